@@ -1,0 +1,282 @@
+Interface
+=========
+
+The host reaches the pod through the FT232H in synchronous FIFO mode, 8 bits at
+60 MHz. Every setting, status bit and counter is a 32-bit register in a 16-bit word
+address space, and the larger memories (breakpoint log, histories, histograms,
+trace) are read as blocks.
+
+Host packet protocol
+--------------------
+
+Every command starts with an opcode byte. Multi-byte fields are little endian. The
+pod answers every command, in order, with a response that starts with the opcode
+plus ``0x80``. Bytes of an unknown opcode are answered with ``0xFF`` and the pod
+resynchronizes at the next byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Bytes sent
+     - Response
+   * - ``0x01`` write register
+     - address (2), data (4)
+     - ``0x81``
+   * - ``0x02`` read register
+     - address (2)
+     - ``0x82``, data (4)
+   * - ``0x03`` block read
+     - space (1), start word (4), word count (2, 0 means 65,536)
+     - ``0x83``, then 4 bytes per word
+   * - ``0x04`` no operation
+     -
+     - ``0x84``
+
+Block spaces: 0 breakpoint log, 1 to 4 history of port 0 to 3, 5 to 8 histograms of
+port 0 to 3, 9 trace. A block read past the end of its space returns zeros. A space
+that is not built returns zeros.
+
+Registers
+---------
+
+Addresses are word addresses. Registers not listed read as zero and ignore writes.
+
+.. list-table:: Global registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - ``0x0000``
+     - ``ID``
+     - R
+     - ``0x42504F44``
+   * - ``0x0001``
+     - ``VERSION``
+     - R
+     - ``0x00010000``
+   * - ``0x0002``
+     - ``CONTROL``
+     - W
+     - bit 0 release the stop latch, bit 1 set the stop latch, bit 2 arm the
+       sequencer, bit 3 disarm, bits 11 to 8 flush port 0 to 3; bits read as zero
+   * - ``0x0003``
+     - ``STATUS``
+     - R
+     - bit 0 stop latch, bit 1 armed, bits 3 to 2 active step, bit 4 stop
+       acknowledge input, bits 11 to 8 port locked, bits 15 to 12 port live
+       (admitted and synchronized), bits 19 to 16 port held out, bit 20 PLL0 lock,
+       bit 21 PLL1 lock
+   * - ``0x0004``
+     - ``STEPS``
+     - RW
+     - bits 1 to 0 number of steps in use minus 1
+   * - ``0x0005``
+     - ``TRIGGER_OUT``
+     - RW
+     - bits 2 to 0 outputs pulsed on a breakpoint, bits 15 to 8 pulse width in core
+       cycles (0 is taken as 1)
+   * - ``0x0006``
+     - ``SETTLE``
+     - RW
+     - settle window in prototype cycles, reset value 4,096
+   * - ``0x0007``
+     - ``POST_COUNT``
+     - RW
+     - cycles after a breakpoint that history and trace keep (P), reset value 0
+   * - ``0x0008``
+     - ``LOG_COUNT``
+     - R
+     - entries written to the breakpoint log since reset
+   * - ``0x0009``
+     - ``BREAK_COUNT``
+     - R
+     - breakpoints since reset
+   * - ``0x000A``
+     - ``RELEASED_LOW``
+     - R
+     - bits 31 to 0 of the newest released cycle
+   * - ``0x000B``
+     - ``RELEASED_HIGH``
+     - R
+     - bits 7 to 0: bits 39 to 32 of the newest released cycle
+   * - ``0x0010 + 4s``
+     - ``STEP_SOURCES_LOW[s]``
+     - RW
+     - step ``s`` source bits 31 to 0
+   * - ``0x0011 + 4s``
+     - ``STEP_SOURCES_HIGH[s]``
+     - RW
+     - bits 3 to 0: step ``s`` source bits 35 to 32
+   * - ``0x0012 + 4s``
+     - ``STEP_COUNT[s]``
+     - RW
+     - bits 15 to 0 occurrence count
+   * - ``0x0013 + 4s``
+     - ``STEP_WINDOW[s]``
+     - RW
+     - bits 23 to 0 window in cycles
+
+Each port ``p`` has a block at ``0x0100 + 0x100 p``; offsets below are within it.
+Every port register resets to zero.
+
+.. list-table:: Port registers
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Contents
+   * - ``0x00``
+     - ``PORT_STATUS``
+     - R
+     - bit 0 locked, bit 1 admitted, bit 2 held out, bit 3 resynchronizing, bit 4
+       settle window running, bit 5 all IDs synchronized
+   * - ``0x01``
+     - ``RECORDS``
+     - R
+     - records received
+   * - ``0x02``
+     - ``LOSSES``
+     - R
+     - link losses
+   * - ``0x03``
+     - ``OVERFLOWS``
+     - R
+     - tracking overflows
+   * - ``0x04``
+     - ``UNTRACKED``
+     - R
+     - completions dropped without a tracked transaction
+   * - ``0x05``
+     - ``ANOMALIES``
+     - R
+     - protocol anomalies
+   * - ``0x06``
+     - ``HITS``
+     - R
+     - conditions fired
+   * - ``0x07``
+     - ``OUTSTANDING``
+     - R
+     - bits 8 to 0 outstanding writes, bits 24 to 16 outstanding reads
+   * - ``0x10 + 4r``
+     - ``RANGE_BASE_LOW[r]``
+     - RW
+     - base bits 31 to 0
+   * - ``0x11 + 4r``
+     - ``RANGE_BASE_HIGH[r]``
+     - RW
+     - bits 7 to 0: base bits 39 to 32
+   * - ``0x12 + 4r``
+     - ``RANGE_LIMIT_LOW[r]``
+     - RW
+     - limit bits 31 to 0
+   * - ``0x13 + 4r``
+     - ``RANGE_LIMIT_HIGH[r]``
+     - RW
+     - bits 7 to 0: limit bits 39 to 32
+   * - ``0x50 + 4m``
+     - ``MASK_LOW[m]``
+     - RW
+     - mask bits 31 to 0
+   * - ``0x51 + 4m``
+     - ``MASK_HIGH[m]``
+     - RW
+     - mask bits 63 to 32
+   * - ``0x52 + 4m``
+     - ``VALUE_LOW[m]``
+     - RW
+     - value bits 31 to 0
+   * - ``0x53 + 4m``
+     - ``VALUE_HIGH[m]``
+     - RW
+     - value bits 63 to 32
+   * - ``0x70 + 4c``
+     - ``COND_CONTROL[c]``
+     - RW
+     - bit 0 enable, bit 1 kind (1 anomaly), bits 3 to 2 directions (bit 2 writes,
+       bit 3 reads), bit 4 mask enable, bits 7 to 5 mask index, bits 11 to 8
+       responses
+   * - ``0x71 + 4c``
+     - ``COND_RANGES[c]``
+     - RW
+     - bits 15 to 0 range select
+   * - ``0x72 + 4c``
+     - ``COND_ID[c]``
+     - RW
+     - bits 7 to 0 ID value, bits 15 to 8 ID mask
+   * - ``0x73 + 4c``
+     - ``COND_LIMITS[c]``
+     - RW
+     - bits 15 to 0 latency minimum, bits 24 to 16 reorder minimum
+
+Settings take effect in the core cycle after the write reaches the register bank.
+A setting changed while traffic flows applies from some event in that core cycle;
+the host is expected to change conditions with the sequencer disarmed.
+
+Breakpoint log
+--------------
+
+The breakpoint log holds the latest 256 entries of 128 bits, read as four words
+each (word 0 holds bits 31 to 0). Entry ``k`` since reset is at log position
+``k mod 256``, and ``LOG_COUNT`` gives the number written, so the host can tell
+which entries have been overwritten.
+
+.. list-table:: Log entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 3 to 0
+     - type: 1 breakpoint, 2 link loss, 3 resume point, 4 hits resumed, 5 held out,
+       6 admitted, 7 tracking overflow, 8 host flush
+   * - 5 to 4
+     - port
+   * - 8 to 6
+     - condition (breakpoint)
+   * - 9
+     - direction, 0 write, 1 read (breakpoint)
+   * - 17 to 10
+     - ID (breakpoint)
+   * - 57 to 18
+     - cycle: breakpoint cycle, last good cycle (loss), resume cycle, hit-enable
+       cycle, or the port's cycle when held out or admitted
+   * - 97 to 58
+     - transaction start address (breakpoint)
+   * - 113 to 98
+     - latency in cycles, saturated at 65,535 (breakpoint)
+   * - 127 to 114
+     - loss reason (link loss: bit 0 CRC, bit 1 cycle number, bit 2 framing, bit 3
+       clock stopped), or zero
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - stop latch
+     - sequencer sets, host releases in the same core cycle
+     - set wins; the host must release again
+   * - breakpoint log
+     - breakpoint and loss entries of the same core cycle
+     - one entry a core cycle; the breakpoint goes first, then ports in number order
+   * - ``CONTROL`` flush and link loss on one port
+     - both in one cycle
+     - one flush, logged as link loss
+   * - ID table entry
+     - events of one ID back to back
+     - each event sees the update of the one before it
+   * - pool slot
+     - a slot freed and allocated in the same cycle
+     - the allocation takes another free slot; a freed slot is reused only after
+       it has left the pipeline
+   * - counters
+     - host read and hardware increment in one cycle
+     - the read returns the value before the increment

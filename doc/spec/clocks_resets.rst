@@ -1,0 +1,141 @@
+Clocks and resets
+=================
+
+The pod runs eleven clocks. The board gives the 25 MHz reference and the FT232H's
+60 MHz CLKOUT; each link brings its own forwarded clock. Everything else comes from
+two PLLs.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Logic
+   * - ``clk_ref``
+     - 25 MHz
+     - oscillator on ball A6 (``ULC_GPLL1T_IN``, bank 0)
+     - PLL0 input, power-on reset counter
+   * - ``clk_core``
+     - 75 MHz
+     - PLL0 ``CLKOP``, VCO 750 MHz divided by 10
+     - record FIFO read sides, port cores, matchers, sequencer, history, latency,
+       trace filter and merge, register bank
+   * - ``clk_sdram``
+     - 125 MHz
+     - PLL0 ``CLKOS``, VCO divided by 6
+     - SDRAM controller
+   * - ``clk_sdram_pin``
+     - 125 MHz, shifted
+     - PLL0 ``CLKOS2``, VCO divided by 6 with a phase shift
+     - SDRAM clock ball through an ``ODDRX1F``
+   * - ``clk_usb``
+     - 60 MHz
+     - FT232H CLKOUT on ball A19 (``URC_GPLL1T_IN``, bank 1), PLL1 in zero-delay mode
+     - USB FIFO interface, packet framing
+   * - ``eclk_N``
+     - 250 MHz
+     - link ``N`` forwarded clock through ``ECLKSYNCB``
+     - ``IDDRX2F`` of link ``N`` only
+   * - ``sclk_N``
+     - 125 MHz
+     - ``CLKDIVF`` divide by 2 of ``eclk_N``
+     - link ``N`` front end and the write side of its record FIFO
+
+The PLL0 feedback is taken from ``CLKOP``, so ``clk_core`` is the reference for the
+SDRAM phase. The SDRAM pin clock phase is set in the SDRAM timing budget.
+
+Reset domains
+-------------
+
+Every domain has its own reset, asserted asynchronously and released synchronously
+to its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Asserted by
+     - Domain
+   * - ``por``
+     - power-on counter on ``clk_ref`` (1,024 cycles after configuration)
+     - stop latch only
+   * - ``rst_core``
+     - ``por``, PLL0 unlocked
+     - ``clk_core``
+   * - ``rst_sdram``
+     - ``por``, PLL0 unlocked
+     - ``clk_sdram``
+   * - ``rst_usb``
+     - ``por``, PLL1 unlocked
+     - ``clk_usb``
+   * - ``rst_link_N``
+     - link manager ``N`` (in ``clk_core``), and ``rst_core``
+     - ``sclk_N``
+
+.. list-table:: What a reset of one domain alone does to the others
+   :header-rows: 1
+
+   * - Domain in reset
+     - Effect on the other domains
+   * - ``clk_core``
+     - Every link is held in reset (its manager is reset), so no record FIFO accepts a
+       record. The register bank stops answering, so the USB side queues commands in its
+       receive FIFO and sends nothing until the core is out of reset; commands already
+       crossed are lost, and the host must resend after reading ``STATUS``. The trace
+       FIFO to the SDRAM stops, and the SDRAM controller finishes its current burst and
+       keeps refreshing. The stop latch holds its state, so a stopped prototype stays
+       stopped.
+   * - ``clk_sdram``
+     - The trace FIFO stops accepting records, and records that find it in reset are
+       counted as trace overflow with a gap record. Core, links and USB continue.
+   * - ``clk_usb``
+     - The command and response FIFOs are held empty on both sides; the core finishes
+       the command in hand and drops its response. Everything else continues.
+   * - ``sclk_N``
+     - The port sees its link lost: records already in the FIFO are processed, then
+       the port is flushed. Other ports lose nothing.
+
+No side of a crossing accepts a transfer while the other side is in reset. Each
+asynchronous FIFO holds its write side full and its read side empty until both of its
+resets have been released, so the first transfer after a reset ends is accepted in the
+first cycle in which both sides are out of reset.
+
+Clock crossings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - ``sclk_N``
+     - ``clk_core``
+     - record FIFO with Gray pointers; lock, loss and overflow by toggle synchronizers
+   * - ``clk_core``
+     - ``sclk_N``
+     - reset with synchronized release; alignment slip and resync mode by toggle and
+       two-flop synchronizers
+   * - ``clk_core``
+     - ``ECLKSYNCB``, ``CLKDIVF``
+     - static controls held through the start-up sequence
+   * - ``clk_core``
+     - ``clk_sdram``
+     - trace FIFO with Gray pointers; control by handshake
+   * - ``clk_sdram``
+     - ``clk_core``
+     - readout FIFO with Gray pointers
+   * - ``clk_usb``
+     - ``clk_core``
+     - command and response FIFOs with Gray pointers
+   * - pins
+     - ``clk_core``
+     - trigger inputs and stop acknowledge through two-flop synchronizers
+   * - ``clk_core``
+     - stop latch
+     - the latch is clocked by ``clk_core`` and reset only by ``por``
+
+Every Gray-coded pointer bus is bounded in the routed design: the skew between its
+bits must stay under one period of the faster of its two clocks. The flow reports
+these paths from the routed netlist, because nextpnr does not honour false paths.

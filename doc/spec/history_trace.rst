@@ -1,0 +1,115 @@
+History, latency and trace
+==========================
+
+Every event that leaves a port's context pipeline feeds three consumers that never
+push back on it: the pre-trigger history, the latency statistics and the trace
+filter. All three work in prototype cycles, so what they keep depends only on the
+traffic and the settings, not on link latency or clock phase.
+
+Commit and release
+------------------
+
+An event is committed to history and trace only after the sequencer has released
+its cycle. A port that runs ahead of the others holds its newest events in a pending
+buffer of 64 events, which covers the 960 ns deadline at one event per core cycle.
+
+Capture end
+-----------
+
+After a breakpoint at cycle ``c`` the capture ends at the earlier of two points:
+
+* every event of cycle ``c + P`` has been committed (``P`` is ``POST_COUNT``);
+* the prototype has stopped: the stop acknowledge input is high and no live port has
+  received a record frame for 1,024 core cycles (13.7 µs).
+
+The second point matters because the stop pin halts the prototype a cycle or two
+after ``c``. Without it, a prototype at 1 MHz with ``P = 8`` would never reach
+``c + 8`` and the capture would never end. At capture end every pending event of a
+released cycle is committed, history freezes, and the trace ring stops after its
+last record. The capture end cycle is ``min(c + P, s)``, where ``s`` is the last
+cycle the prototype ran, and it is readable by the host.
+
+History
+-------
+
+Each port writes every event, unfiltered, into a circular buffer of 2,048 entries of
+144 bits (16 block RAMs). The frozen history is exactly the 2,048 events that end
+with the last event of the capture end cycle. A link loss writes a loss entry.
+
+.. list-table:: History entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 2 to 0
+     - kind (B 0, R 1, AW 2, W 3, AR 4, loss 7)
+   * - 3
+     - end of cycle
+   * - 43 to 4
+     - cycle
+   * - 51 to 44
+     - ID (the transaction's, for W beats the write's)
+   * - 52
+     - tracked without hits or dropped
+   * - 143 to 53
+     - AW, AR: address, length, size, burst, user (40, 8, 3, 2, 16); W: data, strobes,
+       last (64, 8, 1); R: data, response, last (64, 2, 1); B: response (2); loss:
+       last good cycle (40) and reason (4)
+
+Latency
+-------
+
+Each port and direction keeps the minimum, maximum and sum of completion latencies
+and a histogram of 512 bins in block RAM. The bin is the latency shifted right by a
+host-set amount (0 to 7), saturated at 511. Back-to-back updates of one bin are
+forwarded, so every completion is counted. Latency is not recorded during a settle
+window or for a dropped completion.
+
+Trace
+-----
+
+Trace records are 128 bits. A per-port filter keeps an event when its kind is
+selected and it passes an ID value and mask, a range set, and a condition set (the
+event fired one of the selected conditions, or the set is empty).
+
+A per-port token budget then decides whether a kept record is stored. The bucket
+gains the port's rate (0 to 32 sixteenths of a record) every prototype cycle, up to
+64 records. A stored record costs one record of tokens. When a record finds too few
+tokens it is dropped and counted, and the port stops storing until the bucket has
+refilled to the resume level (host-set, 32 records by default). At that point the
+port stores one gap record, which is charged like any other record, with the count
+of records dropped and the cycle span they covered, and then resumes. Because gap
+records are charged and storage resumes only in bursts of the resume level, a port
+under sustained overload stores at most its rate in records including gaps, and at
+least 31 of every 32 stored records are events.
+
+The four rates must sum to at most 32 sixteenths (2 records a cycle at 10 MHz, 20
+million a second). The per-port FIFOs hold 96 records, which covers a 64-record
+burst plus the merge's wait for the released cycle and an SDRAM refresh. An overflow
+there is a fault, logged with a gap record of its own kind.
+
+The merge releases records in order of cycle, port and event position behind the
+sequencer's released cycle, and an asynchronous FIFO carries them to the SDRAM
+domain. The SDRAM controller writes full pages with bank interleave and refreshes
+every 7.8 µs. Its raw rate is 500 MB/s, so at 70 % efficiency it stores 21.9
+million records a second against the 20 million the budgets allow. The 64 MB ring
+holds 4,194,304 records.
+
+.. list-table:: Trace record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 2 to 0
+     - kind (B 0, R 1, AW 2, W 3, AR 4, gap 5, overflow gap 6, loss 7)
+   * - 4 to 3
+     - port
+   * - 44 to 5
+     - cycle
+   * - 52 to 45
+     - ID
+   * - 127 to 53
+     - AW, AR: address, length, size, burst (40, 8, 3, 2); W: data, strobes, last
+       (64, 8, 1); R: data, response, last (64, 2, 1); B: response, latency (2, 16);
+       gap: records dropped (32) and first cycle dropped (40); loss: last good cycle
+       (40) and reason (4)

@@ -1,0 +1,94 @@
+Matchers and conditions
+=======================
+
+Each port has 16 address ranges, 8 data masks and 8 breakpoint conditions. The
+ranges and masks are tested on every beat, a condition collects its beat results in
+the transaction's accumulator, and the transaction tests are applied once, at the
+completion. One set of comparators serves both directions, because the pipeline
+carries one event per cycle.
+
+Beat address
+------------
+
+The address of beat ``n`` (``n`` from 0) of a request with address ``A``, size
+``S`` (``2^S`` bytes a beat) and length ``L+1`` beats follows the AXI rules:
+
+* FIXED: every beat is at ``A``.
+* INCR: beat 0 is at ``A``; beat ``n`` is at ``floor(A / 2^S) * 2^S + n * 2^S``.
+* WRAP: with ``W = (L+1) * 2^S`` bytes, the wrap boundary is ``floor(A / W) * W``,
+  and beat ``n`` is at ``boundary + (A - boundary + n * 2^S) mod W``. AXI allows WRAP
+  only with 2, 4, 8 or 16 beats and an aligned ``A``; other values are rebuilt by
+  the same formula and raise no anomaly.
+* Burst type 3 (reserved) is rebuilt as INCR.
+
+Addresses are 40 bits and wrap modulo ``2^40``. W beats take their address from the
+AW they belong to. Beats past ``L`` (a missing last flag) keep counting with the
+same formula.
+
+Beat tests
+----------
+
+Range ``r`` holds ``base`` and ``limit`` (40 bits each) and matches a beat whose
+address ``a`` satisfies ``base <= a <= limit``. A range with ``base > limit``
+matches nothing.
+
+Data mask ``m`` holds ``mask`` and ``value`` (64 bits each) and matches a beat when
+every byte lane ``b`` whose strobe is set satisfies
+``(data[8b+7:8b] ^ value[8b+7:8b]) & mask[8b+7:8b] == 0``. W beats use their
+WSTRB, R beats count every strobe as set. A W beat with no strobe set matches every
+mask.
+
+Conditions
+----------
+
+.. list-table:: Condition fields
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+   * - enable
+     - 1
+     - the condition can fire
+   * - kind
+     - 1
+     - 0 transaction, 1 anomaly
+   * - directions
+     - 2
+     - bit 0 writes, bit 1 reads
+   * - ranges
+     - 16
+     - beat address must lie in one of the selected ranges; 0 selects no address test
+   * - mask enable, mask index
+     - 1, 3
+     - data mask the beat must also match
+   * - ID value, ID mask
+     - 8, 8
+     - ``(id & id_mask) == (id_value & id_mask)``
+   * - responses
+     - 4
+     - bit ``k`` accepts response ``k`` (OKAY 0, EXOKAY 1, SLVERR 2, DECERR 3)
+   * - latency minimum
+     - 16
+     - latency in prototype cycles must be at least this (0 accepts all)
+   * - reorder minimum
+     - 9
+     - reorder distance must be at least this (0 accepts all)
+
+A beat satisfies a transaction condition when its address passes the range test
+and its data passes the mask test on that same beat. The accumulator keeps one bit
+per condition for each transaction, set by any of its beats, and the highest
+response code seen on its beats. A transaction condition fires at the completion
+(the B of a write, the RLAST beat of a read) when its accumulator bit is set, the
+direction is selected, and the ID, response, latency and reorder tests pass. The
+response tested for a read is the highest code over its beats, for a write the B
+response.
+
+An anomaly condition fires on a completion with no outstanding transaction or a last
+flag at the wrong beat, in a selected direction, when the ID test passes. For a W
+beat the ID is that of the write the beat was given to, or no ID test is made when
+no write was waiting.
+
+Hits are suppressed on a port whose settle window is running, on a transaction
+tracked without hits after a flush, and on completions that are dropped. A
+condition that fires produces a hit for the cycle of its completion record.
