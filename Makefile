@@ -7,7 +7,7 @@ export TMPDIR ?= /tmp
 
 .PHONY: test venv pytest model pins lint sim sim4 synth pnr pack full clean
 
-test: pytest
+test: pytest pins
 
 venv: $(VENV)/.ok
 $(VENV)/.ok: flow/requirements.txt
@@ -26,3 +26,24 @@ model:
 
 clean:
 	rm -rf build/*
+
+# synthesis, place and route
+SEED ?= 1
+RTL_INPUTS := @flow/sources.f @flow/sim_primitives.f flow/sources.f flow/sim_primitives.f flow/blackboxes.txt flow/synth.sh
+STAGE := $(PYTHON) flow/stage.py
+
+synth:
+	$(STAGE) synth --inputs $(RTL_INPUTS) --version "yosys -V" -- bash flow/synth.sh
+
+pnr: synth
+	NETLIST=$$(readlink -f build/synth/latest)/pod_top.json; \
+	$(STAGE) pnr-seed$(SEED) --inputs $$NETLIST constraints/pod.lpf constraints/timing.lpf flow/pnr.sh \
+	  --version "nextpnr-ecp5 --version" -- NETLIST=$$NETLIST SEED=$(SEED) bash flow/pnr.sh
+
+pack: pnr
+	@test -s "$$(readlink -f build/pnr-seed$(SEED)/latest)/pod_top.bit" || { echo "pack: no bitstream"; exit 1; }
+
+full: pnr
+	dir=$$(readlink -f build/pnr-seed$(SEED)/latest); \
+	$(PYTHON) flow/report.py $$dir/report.json $$dir/pnr.log | tee $$dir/summary.md; \
+	$(PYTHON) flow/placement_png.py $$dir/routed.json $$dir/placement.png $$dir/legend.tsv

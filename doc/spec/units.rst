@@ -177,3 +177,57 @@ Every unit that logs (link managers, port cores, sequencer) presents ``log_valid
 and ``log_entry[127:0]`` and waits for ``log_ready``. The breakpoint log arbitrates
 with the breakpoint first, then ports in number order, and writes one entry per
 core cycle.
+
+Port core ports
+---------------
+
+The top level instantiates one ``port_core`` per port with these ports, besides the
+record FIFO read side, the output stream and the log write port above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - 1, 1
+     - in
+     - ``clk_core`` and its reset
+   * - ``flush_request``, ``flush_done``
+     - 1, 1
+     - in, out
+     - flush after a link loss (the FIFO has drained)
+   * - ``host_flush``
+     - 1
+     - in
+     - pulse from ``CONTROL``: flush now and resynchronize (the link stays locked)
+   * - ``rx_overflow``
+     - 1
+     - in
+     - pulse: a record found the FIFO full, so flush and resynchronize
+   * - ``ranges``, ``masks``, ``conds``
+     - 1280, 1024, 552
+     - in
+     - settings from ``port_settings``
+   * - ``settle``
+     - 32
+     - in
+     - settle window in prototype cycles
+   * - ``port_index``
+     - 2
+     - in
+     - port number, for log entries
+   * - ``resynchronizing``, ``settling``, ``all_synced``
+     - 1 each
+     - out
+     - status bits of ``PORT_STATUS``
+   * - ``records``, ``overflows``, ``untracked``, ``anomalies``, ``hits``
+     - 32 each
+     - out
+     - counters of the port register block
+   * - ``outstanding``
+     - 32
+     - out
+     - ``OUTSTANDING`` register layout

@@ -46,4 +46,232 @@ module pod_top (
   inout  wire [3:0]  flash_io
 );
 
+  import pod_pkg::*;
+
+  // clocks and resets
+  logic clk_core, clk_sdram, clk_sdram_pin, clk_usb;
+  logic pll0_locked, pll1_locked, por_n;
+
+  clocks u_clocks (
+    .clk_ref, .usb_clk_pin(usb_clk),
+    .clk_core, .clk_sdram, .clk_sdram_pin, .clk_usb,
+    .pll0_locked, .pll1_locked, .por_n
+  );
+
+  logic rst_core_n, rst_sdram_n, rst_usb_n;
+
+  reset_sync u_rst_core  (.clk(clk_core),  .rst_n(por_n & pll0_locked), .rst_sync_n(rst_core_n));
+  reset_sync u_rst_sdram (.clk(clk_sdram), .rst_n(por_n & pll0_locked), .rst_sync_n(rst_sdram_n));
+  reset_sync u_rst_usb   (.clk(clk_usb),   .rst_n(por_n & pll1_locked), .rst_sync_n(rst_usb_n));
+
+  // core time for record stamps and deadlines
+  logic [STAMP_W-1:0] core_time;
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) core_time <= '0;
+    else             core_time <= core_time + 1'b1;
+
+  // host bridge and settings
+  logic        set_write;
+  logic [15:0] set_address;
+  logic [31:0] set_data;
+  logic        release_stop, host_stop, arm, disarm;
+  logic [PORTS-1:0] host_flush;
+
+  logic [1:0]  steps_used;
+  logic [TRIGGERS-1:0] trigger_select;
+  logic [7:0]  trigger_width;
+  logic [31:0] settle, post_count;
+  logic [STEPS*STEP_BITS-1:0] steps;
+
+  global_settings u_global_settings (
+    .clk(clk_core), .rst_n(rst_core_n),
+    .set_write, .set_address, .set_data,
+    .steps_used, .trigger_select, .trigger_width, .settle, .post_count, .steps
+  );
+
+  // links and ports
+  logic [PORTS-1:0]         link_clk_pin;
+  logic [PORTS*8-1:0]       link_data_pin;
+
+  assign link_clk_pin  = {link3_clk, link2_clk, link1_clk, link0_clk};
+  assign link_data_pin = {link3_data, link2_data, link1_data, link0_data};
+
+  logic [PORTS-1:0]           port_locked, port_live, port_admitted, port_held_out;
+  logic [PORTS*CYCLE_W-1:0]   rx_newest_cycle;
+  logic [PORTS*8*32-1:0]      port_registers;
+  logic [PORTS*CONDITIONS-1:0] log_select;
+  logic [PORTS-1:0]           sum_valid;
+  logic [PORTS*SUM_W-1:0]     sum_data;
+  logic [PORTS-1:0]           link_log_valid, link_log_ready, port_log_valid, port_log_ready;
+  logic [PORTS*LOG_W-1:0]     link_log_entry, port_log_entry;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    logic         rx_valid, rx_pop, rx_control, rx_resync, rx_overflow, rx_lost, rx_locked;
+    logic [319:0] rx_payload;
+    logic [39:0]  rx_cycle, rx_last_good;
+    logic [15:0]  rx_stamp;
+    logic [3:0]   rx_kind, rx_loss_reason;
+    logic [23:0]  rx_info;
+    logic         flush_request, flush_done;
+    logic [31:0]  losses;
+
+    link_receiver u_link (
+      .clk_core, .rst_core_n, .core_cycle(core_time),
+      .link_clk(link_clk_pin[p]), .link_data(link_data_pin[8*p +: 8]),
+      .rx_valid, .rx_pop, .rx_control, .rx_payload, .rx_cycle, .rx_stamp, .rx_kind, .rx_info,
+      .rx_newest_cycle(rx_newest_cycle[CYCLE_W*p +: CYCLE_W]),
+      .rx_locked, .rx_resync, .rx_overflow, .rx_lost, .rx_loss_reason, .rx_last_good,
+      .flush_request, .flush_done,
+      .log_valid(link_log_valid[p]), .log_entry(link_log_entry[LOG_W*p +: LOG_W]),
+      .log_ready(link_log_ready[p]),
+      .losses
+    );
+
+    logic [RANGES*RANGE_BITS-1:0]    ranges;
+    logic [DATA_MASKS*MASK_BITS-1:0] masks;
+    logic [CONDITIONS*COND_BITS-1:0] conds;
+
+    port_settings #(.PORT(p)) u_settings (
+      .clk(clk_core), .rst_n(rst_core_n),
+      .set_write, .set_address, .set_data,
+      .ranges, .masks, .conds
+    );
+
+    logic                  out_valid, out_end_of_cycle, out_trigger, out_write;
+    logic [CYCLE_W-1:0]    out_cycle;
+    logic [STAMP_W-1:0]    out_stamp;
+    logic [CONDITIONS-1:0] out_hit;
+    logic [2:0]            out_kind;
+    logic [ID_W-1:0]       out_id;
+    logic [ADDR_W-1:0]     out_addr;
+    logic [15:0]           out_latency;
+    logic [1:0]            out_anomaly;
+    logic                  resynchronizing, settling, all_synced;
+    logic [31:0]           records, overflows, untracked, anomalies, hits, outstanding;
+
+    port_core u_port (
+      .clk(clk_core), .rst_n(rst_core_n), .port_index(2'(p)),
+      .rx_valid, .rx_pop, .rx_control, .rx_payload, .rx_cycle, .rx_stamp, .rx_kind, .rx_info,
+      .rx_resync, .rx_overflow,
+      .flush_request, .flush_done, .host_flush(host_flush[p]),
+      .ranges, .masks, .conds, .settle,
+      .out_valid, .out_end_of_cycle, .out_cycle, .out_stamp, .out_trigger, .out_hit,
+      .out_kind, .out_write, .out_id, .out_addr, .out_latency, .out_anomaly,
+      .resynchronizing, .settling, .all_synced,
+      .records, .overflows, .untracked, .anomalies, .hits, .outstanding,
+      .log_valid(port_log_valid[p]), .log_entry(port_log_entry[LOG_W*p +: LOG_W]),
+      .log_ready(port_log_ready[p])
+    );
+
+    hit_collect u_collect (
+      .clk(clk_core), .rst_n(rst_core_n),
+      .out_valid, .out_end_of_cycle, .out_cycle, .out_stamp, .out_trigger, .out_hit,
+      .out_kind, .out_write, .out_id, .out_addr, .out_latency,
+      .select(log_select[CONDITIONS*p +: CONDITIONS]),
+      .sum_valid(sum_valid[p]), .sum_data(sum_data[SUM_W*p +: SUM_W])
+    );
+
+    assign port_locked[p] = rx_locked;
+    assign port_live[p]   = rx_locked && !resynchronizing;
+    assign port_registers[256*p +: 256] = {
+      outstanding, hits, anomalies, untracked, overflows, losses, records,
+      26'd0, all_synced, settling, resynchronizing, port_held_out[p], port_admitted[p], rx_locked
+    };
+  end
+
+  // sequencer, triggers and stop
+  logic                trig_valid;
+  logic [TRIGGERS-1:0] trig_bits;
+  logic [CYCLE_W-1:0]  trig_cycle, released_cycle, break_cycle;
+  logic                armed, break_pulse, stopped;
+  logic [1:0]          active_step;
+  logic                seq_log_valid, seq_log_ready;
+  logic [LOG_W-1:0]    seq_log_entry;
+  logic [31:0]         late_count, deadline_count, drop_count;
+
+  trigger_in u_trigger_in (
+    .clk(clk_core), .rst_n(rst_core_n),
+    .trig_pin(trig_in), .rx_newest_cycle, .live(port_live),
+    .trig_valid, .trig_bits, .trig_cycle
+  );
+
+  sequencer u_sequencer (
+    .clk(clk_core), .rst_n(rst_core_n), .core_time,
+    .sum_valid, .sum_data, .port_live,
+    .trig_valid, .trig_bits, .trig_cycle,
+    .arm, .disarm, .last_step(steps_used), .steps,
+    .log_select, .port_admitted, .port_held_out, .armed, .active_step, .released_cycle,
+    .break_pulse, .break_cycle,
+    .log_valid(seq_log_valid), .log_entry(seq_log_entry), .log_ready(seq_log_ready),
+    .late_count, .deadline_count, .drop_count
+  );
+
+  trigger_out u_trigger_out (
+    .clk(clk_core), .rst_n(rst_core_n),
+    .fire(break_pulse), .select(trigger_select), .width(trigger_width),
+    .trig_out
+  );
+
+  stop_latch u_stop_latch (
+    .clk(clk_core), .por_n,
+    .set_break(break_pulse), .set_host(host_stop), .release_host(release_stop),
+    .stopped, .clk_stop
+  );
+
+  // breakpoint log, breakpoint first, then links and ports
+  logic [9:0]  log_address;
+  logic [31:0] log_data, log_count, break_count;
+  logic        log_read;
+
+  bkpt_log #(.INPUTS(1 + 2 * PORTS)) u_log (
+    .clk(clk_core), .rst_n(rst_core_n),
+    .log_valid({port_log_valid, link_log_valid, seq_log_valid}),
+    .log_entry({port_log_entry, link_log_entry, seq_log_entry}),
+    .log_ready({port_log_ready, link_log_ready, seq_log_ready}),
+    .read_address(log_address), .read_data(log_data),
+    .log_count, .break_count
+  );
+
+  // configuration flash
+  logic [31:0] flash_control, flash_data;
+  logic        flash_busy, flash_clk;
+
+  flash_spi u_flash (
+    .clk(clk_core), .rst_n(rst_core_n),
+    .set_write, .set_address, .set_data,
+    .flash_control, .flash_data, .flash_busy,
+    .flash_cs_n, .flash_io, .flash_clk
+  );
+
+  host_bridge u_host (
+    .usb_clk(clk_usb), .usb_rst_n(rst_usb_n), .clk(clk_core), .rst_n(rst_core_n),
+    .usb_d, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
+    .set_write, .set_address, .set_data,
+    .release_stop, .set_stop(host_stop), .arm, .disarm, .flush(host_flush),
+    .stop_latched(stopped), .armed, .active_step, .stop_ack(stop_ack_sync),
+    .port_locked, .port_live, .port_held_out,
+    .log_count, .break_count, .released_cycle, .port_registers,
+    .pll0_lock(pll0_locked), .pll1_lock(pll1_locked),
+    .flash_control, .flash_data, .flash_busy,
+    .log_read, .log_address, .log_data
+  );
+
+  logic stop_ack_sync;
+
+  sync_bit u_stop_ack (.clk(clk_core), .rst_n(rst_core_n), .d(stop_ack), .q(stop_ack_sync));
+
+  // trace SDRAM, held deselected until its controller is built
+  ODDRX1F u_sdram_clk (.D0(1'b0), .D1(1'b1), .SCLK(clk_sdram_pin), .RST(1'b0), .Q(sdram_clk));
+
+  assign sdram_cke   = 1'b0;
+  assign sdram_cs_n  = 1'b1;
+  assign sdram_ras_n = 1'b1;
+  assign sdram_cas_n = 1'b1;
+  assign sdram_we_n  = 1'b1;
+  assign sdram_ba    = '0;
+  assign sdram_a     = '0;
+  assign sdram_dqm   = '1;
+  assign sdram_dq    = 'z;
+
 endmodule
