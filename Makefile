@@ -5,9 +5,9 @@ VENV   := build/venv
 PY     := $(VENV)/bin/python
 export TMPDIR ?= /tmp
 
-.PHONY: test venv pytest model pins lint sim sim4 synth pnr pack full clean
+.PHONY: test venv pytest model pins expected lint sim sim4 synth pnr pack full clean
 
-test: pytest pins
+test: pytest pins expected
 
 venv: $(VENV)/.ok
 $(VENV)/.ok: flow/requirements.txt
@@ -17,6 +17,9 @@ $(VENV)/.ok: flow/requirements.txt
 
 pytest: venv
 	$(PY) -m pytest -q tests/model
+
+expected:
+	$(PYTHON) model/check_expected.py
 
 pins:
 	$(PYTHON) scripts/check_pins.py

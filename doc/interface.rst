@@ -217,6 +217,31 @@ Settings take effect in the core cycle after the write reaches the register bank
 A setting changed while traffic flows applies from some event in that core cycle;
 the host is expected to change conditions with the sequencer disarmed.
 
+Prototype pins
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Direction
+     - Meaning
+   * - ``clk_stop``
+     - out
+     - high while the stop latch is set; the prototype holds its clock while it is high
+   * - ``stop_ack``
+     - in
+     - high while the prototype's clock is stopped
+   * - ``trig_in[2:0]``
+     - in
+     - trigger inputs, a rising edge is an event
+   * - ``trig_out[2:0]``
+     - out
+     - high pulses on a breakpoint, of the width set in ``TRIGGER_OUT``
+
+All four are 3.3 V LVCMOS. Trigger and acknowledge inputs pass two-flop synchronizers,
+so a pulse must be high for at least two core cycles (27 ns) to be seen.
+
 Breakpoint log
 --------------
 

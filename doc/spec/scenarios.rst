@@ -1,0 +1,428 @@
+Scenarios and the reference model
+=================================
+
+A scenario is a folder of plain text files that describes one run of the pod: what
+each port's link carries in every prototype cycle, the register writes the host
+makes, the faults injected on the links, and what the pod must do in response. The
+traffic generator (``model/gen_traffic.py``) writes the folders in
+``tests/cases/traffic/``, and the reference model (``model/run_model.py``) reads a
+folder and writes the expected results beside the inputs. The top-level testbench
+drives the pod from the same files and compares what it reads back from the pod
+with the expected results.
+
+The model works in prototype cycles only. Wherever the pod's behaviour depends on
+link latency or clock phase, the testbench holds the prototype at a cycle boundary
+until the pod has settled, so that the expected results are exact. The holds are
+listed under `Driving a scenario`_.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Written by
+     - Contents
+   * - ``port0.txt`` to ``port3.txt``
+     - generator
+     - one record a line for every cycle of the scenario
+   * - ``settings.txt``
+     - generator
+     - register writes and the cycle they precede
+   * - ``events.txt``
+     - generator
+     - link faults, trigger inputs and timing values given to the model
+   * - ``expected.txt``
+     - model
+     - hits, breakpoints, log entries, counters, latency, trace
+   * - ``history.txt``
+     - model
+     - frozen history of each port
+   * - ``expected.json``
+     - model
+     - the contents of ``expected.txt`` as JSON, with the model's resume and
+       hits-resumed cycles, for Python tests
+
+Every file is line oriented. Numbers are lowercase hexadecimal without a prefix,
+and fields are separated by one space. A line that starts with ``//`` is a comment,
+and the first line of every generated file is a comment that names the command that
+wrote it. A testbench reads a line with ``$fgets``, skips it if it starts with
+``//``, and parses the rest with ``$sscanf``.
+
+Records
+~~~~~~~
+
+Each line of ``portN.txt`` holds the cycle number (10 digits) and the 320-bit record
+payload (80 digits), laid out as in the link format::
+
+   0000001000 00000000000000000000000000000000000000000000000000000000000000000000000000000000
+
+All four port files list the same consecutive cycles, so one cycle counter serves
+them all. A cycle with no handshake has an all-zero payload and is still sent as a
+record frame. Records of cycles that an event marks as lost are in the file too,
+because the transmitter still counts them in its write-data balance and outstanding
+counts (kind 0 and kind 1 idle frames).
+
+Settings
+~~~~~~~~
+
+Each line of ``settings.txt`` is ``cycle address data`` (10, 4 and 8 digits). The
+write is made after every record before ``cycle`` has been processed and before the
+record of ``cycle``. Lines with the first cycle of the scenario are the initial
+settings. Writes of one cycle are made in file order. Arming is a write of
+``CONTROL`` bit 2, and a host flush is a write of ``CONTROL`` bits 11 to 8.
+
+Events
+~~~~~~
+
+Each line of ``events.txt`` is a keyword and four numbers, unused ones zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``pull p a b 0``
+     - the cable of port ``p`` is pulled: the link clock stops before the record
+       frame of cycle ``a``, and the records of cycles ``a`` to ``b`` are never
+       received
+   * - ``reset p a b 0``
+     - the FPGA that holds port ``p``'s transmitter is reset: as ``pull``, and the
+       transmitter's balance and outstanding counts restart from zero with cycle
+       ``b + 1``
+   * - ``biterror p c w k``
+     - bit ``k`` of word ``w`` of the record frame of cycle ``c`` is inverted, so
+       that record is lost (framing error for bits 31 to 24 of word 0, otherwise a
+       CRC error)
+   * - ``trigger n c 0 0``
+     - a rising edge on trigger input ``n`` counts in cycle ``c``
+   * - ``resume p r 0 0``
+     - the resume point of port ``p``'s next flush is cycle ``r``
+   * - ``hitson p h 0 0``
+     - hits of port ``p`` resume at cycle ``h`` after its next flush
+   * - ``sync p i s 0``
+     - ID and direction pair ``i`` (writes 0 to 255, reads 256 to 511) of port
+       ``p`` is synchronized by a kind 1 idle frame just before the record of cycle
+       ``s``
+   * - ``capture 0 e 0 0``
+     - the capture end of the first breakpoint is cycle ``e``
+
+The last four keywords carry values that the specification leaves to timing. The
+model takes them from the file, or uses the defaults below, and predicts everything
+else from them. A testbench that cannot hold the prototype as described writes the
+values it read from the pod's log into a copy of ``events.txt`` and reruns the model
+with ``--events``.
+
+.. list-table:: Defaults of the timing values
+   :header-rows: 1
+
+   * - Value
+     - Default
+   * - resume point after reset
+     - the first cycle of the scenario
+   * - resume point after a pull or reset ending at ``b``
+     - ``b + 1``
+   * - resume point after a bit error at ``c``
+     - ``c + 1``
+   * - resume point after a tracking overflow in cycle ``c``
+     - ``c + 1``
+   * - resume point after a host flush written before cycle ``c``
+     - ``c``
+   * - synchronization of every ID
+     - at the resume point, with the counts of the stream after the record before it
+   * - hits resume
+     - the resume point plus ``SETTLE``, or the last synchronization if later
+   * - capture end
+     - the breakpoint cycle plus ``POST_COUNT``
+
+A resume, hits-resumed or sync line applies to the flush it follows: at or after the
+default's earliest cycle and before the port's next pull, reset, bit error or host
+flush. A resume or hits-resumed line that no flush takes is an error.
+
+Expected results
+~~~~~~~~~~~~~~~~
+
+``expected.txt`` lists, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Fields
+   * - ``hit``
+     - cycle, port, condition, direction (1 read), ID, transaction start address,
+       latency; one line for every condition that an event fires
+   * - ``break``
+     - cycle, source (0 to 35), port, condition, direction, ID, transaction start
+       address, latency
+   * - ``log``
+     - position since reset (4 digits), 128-bit entry (32 digits)
+   * - ``count``
+     - port, register name, value (8 digits), 1 if exact
+   * - ``global``
+     - ``LOG_COUNT``, ``BREAK_COUNT`` and ``RELEASED`` with their values
+   * - ``latency``
+     - port, direction, count, minimum, maximum, sum
+   * - ``bin``
+     - port, direction, bin, count, for every bin that is not zero
+   * - ``tracedrop``
+     - port, records dropped by the budget up to the capture end
+   * - ``capture``
+     - capture end cycle of the first breakpoint (absent without a breakpoint)
+   * - ``trace``
+     - position, 128-bit trace record, in merge order
+
+``history.txt`` holds ``port position entry`` lines, the 144-bit entries (36 digits)
+of each port's frozen history from oldest to newest, at most 2,048 a port.
+
+Counter lines cover ``RECORDS``, ``LOSSES``, ``OVERFLOWS``, ``UNTRACKED``,
+``ANOMALIES``, ``HITS`` and ``OUTSTANDING`` at the end of the scenario. ``RECORDS``
+of a port that lost its link is marked not exact, because it includes whatever the
+receiver accepted between lock and the resume point. Every other counter is exact
+given the resume, synchronization and hits-resumed cycles.
+
+Driving a scenario
+------------------
+
+The holds below make every timing value equal to its default.
+
+#. Reset the pod, let the links lock on idle frames, and make the writes of the
+   first cycle. Start the prototype only when every port shows ``PORT_STATUS``
+   bit 5 (all IDs synchronized).
+#. Before the record of a cycle that has settings lines, hold the prototype until
+   ``RELEASED`` shows the cycle before, then make the writes. After a host flush,
+   also wait for ``PORT_STATUS`` bit 5 of the flushed port.
+#. For ``pull`` and ``reset``, stop the link clock before the record frame of cycle
+   ``a`` and drop the records up to ``b``. Restore the clock and hold the prototype
+   after cycle ``b`` until the port shows bit 5 again, then continue with ``b + 1``.
+   For ``biterror``, corrupt the frame and hold after cycle ``c`` in the same way.
+   A tracking overflow is found in the expected log, and the prototype is held
+   after its cycle in the same way.
+#. For ``trigger n c``, hold the prototype until ``RELEASED`` shows ``c - 1`` and
+   then raise the input. The edge is stamped with ``c - 1``, a cycle already
+   released, so it counts in cycle ``c``.
+#. After each breakpoint, measure the stop latency, write ``CONTROL`` bit 0 to
+   release the stop latch and let the prototype run on. Where it stopped changes no
+   expected value, because every committed scenario has ``POST_COUNT`` at 0.
+#. After the last record, wait for ``RELEASED`` to reach the last cycle, then read
+   the counters, the log, the histories, the histograms and the trace.
+
+Hits are visible only inside the pod, on each port core's output (``out_hit`` with
+``out_cycle``), and as totals in ``HITS``. Breakpoints are compared with the
+breakpoint entries of the log and with ``clk_stop``.
+
+The log interleaves entries from the link managers, the port cores and the
+sequencer, and the order between different writers depends on timing. The model
+lists entries by cycle, then the breakpoint, then ports in number order. The
+testbench therefore compares the entries as a set of 128-bit values, then the order
+of the breakpoint entries, then for each port the order of its loss, resume,
+hits-resumed, overflow and flush entries. ``LOG_COUNT`` and ``BREAK_COUNT`` are
+compared directly.
+
+Rules the model applies
+-----------------------
+
+Where the other pages leave a choice open, the model behaves as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Subject
+     - Rule
+   * - start after reset
+     - every port starts as after a flush: a resume entry and an admitted entry at
+       the first record, and hits from the first record plus ``SETTLE``
+   * - admission
+     - an admitted entry (type 6) is logged at every resume point, with that cycle
+   * - synchronization
+     - kind 1 idle frames between the first kind 0 frame and the resume record
+       synchronize their IDs with the counts at that point
+   * - end of a write's data
+     - the AW's beat count decides it; WLAST only raises the anomaly
+   * - wrong last flag
+     - one anomaly for RLAST before the last beat, one for RLAST missing at the
+       last beat; beats past the last keep counting with no further anomaly
+   * - anomaly on a completion
+     - an event with an anomaly is tested against anomaly conditions only
+   * - replayed W beat
+     - processed as part of its AW's record, so its hits and its history and
+       trace entries carry the AW's cycle and the write's ID; the staging pass is
+       not recorded
+   * - B before the last W beat
+     - the write completes; its remaining beats are counted and discarded
+   * - overflow
+     - the overflowing event and every later event of the port are dropped until
+       the resume point; the log entry carries the overflowing record's cycle
+   * - host flush
+     - the log entry carries the last cycle processed before the flush
+   * - counting
+     - ``UNTRACKED`` counts dropped B and RLAST beats; ``ANOMALIES`` counts events
+       with an anomaly, also in the settle window; ``HITS`` adds one for every
+       condition an event fires
+   * - breakpoint fields
+     - the transaction start address, and the latency of a completion (0 for other
+       events); a breakpoint on trigger sources alone has port, condition and
+       transaction zero and the trigger sources (bits 35 to 32) in the reason field
+   * - prototype trigger
+     - counts from records that a port processes, not from dropped or lost ones
+   * - history
+     - channel events only (no entry for a record without a handshake); the last
+       of a record's entries carries end of cycle; a loss entry carries the last
+       good cycle
+   * - latency
+     - counted for every completion of a tracked transaction outside the settle
+       window, including writes tracked without hits; never frozen
+   * - trace budget
+     - the bucket starts empty at reset and gains the rate once for every record
+       the port processes; a gap record is stored ahead of the events of the cycle
+       in which the bucket reaches the resume level, and carries that cycle
+   * - trace loss records
+     - stored whatever the filter and budget, in the merge at the last good cycle
+   * - capture
+     - history and trace freeze at the capture end of the first breakpoint, and
+       arming again does not restart them
+   * - trace settings
+     - the interface has no trace or histogram registers, so the model and the
+       generator use port block offsets ``0x08`` (bits 4 to 0 kinds, 15 to 8
+       conditions), ``0x09`` (ID value and mask), ``0x0A`` (ranges), ``0x0B`` (bits 5
+       to 0 rate, 14 to 8 resume level, 0 taken as 32) and ``0x0C`` (histogram
+       shift)
+
+Python package
+--------------
+
+``model/podmodel`` uses the standard library only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``frames``
+     - ``Record`` with ``pack_payload`` and ``unpack_payload``; ``crc16``,
+       ``crc16_bits`` and ``frame_crc``; ``record_frame``, ``idle_frame`` and
+       ``decode_frame`` (raises ``FrameError`` with the loss reason); ``balance_info``,
+       ``count_info`` and their decoders; ``word_to_lanes`` and ``lanes_to_word``;
+       ``StreamCounts``, the transmitter's balance and outstanding counts
+   * - ``traffic``
+     - ``Txn`` and ``PortTraffic``, which schedules transactions into records under
+       the AXI ordering rules; ``random_request``, ``burst_fits``, ``beat_lanes``;
+       ``check_axi``, which lists protocol faults in a record stream
+   * - ``matchers``
+     - ``beat_address``; ``PortMatch`` with the port's register decode, ``beat_ok``,
+       ``completion_hits`` and ``anomaly_hits``
+   * - ``tracker``
+     - ``PortTracker``: ``process(cycle, record)`` returns the ``PortEvent`` list of
+       one record and raises ``Overflow``; ``flush``, ``resume(balance)`` and
+       ``sync(read, id, count)`` drive resynchronization
+   * - ``sequencer``
+     - ``Sequencer`` (``arm``, ``disarm``, ``process(cycle, sources)``) and
+       ``LogEntry`` with ``pack`` and ``unpack``
+   * - ``history``
+     - ``Capture``: history, latency statistics, trace filter, budget and merge
+   * - ``pod``
+     - ``Pod`` and ``predict(scenario)``, which returns the results as plain data
+       and the ``Pod`` it ran; ``initial_resync=False`` starts every port
+       synchronized instead
+   * - ``registers``
+     - register addresses and the writes for ranges, masks, conditions and steps
+   * - ``scenario``
+     - ``Scenario``, ``read_scenario``, ``write_scenario``, ``write_expected`` and
+       ``read_expected``
+
+Commands
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Action
+   * - ``python3 model/gen_traffic.py [name ...] [--seed n]``
+     - writes the scenarios and their expected results into ``tests/cases/traffic``
+   * - ``python3 model/run_model.py folder [--events file] [--out folder]``
+     - writes the expected results of a scenario
+   * - ``python3 model/check_expected.py``
+     - reruns the model on every committed scenario and fails on any difference
+   * - ``python3 model/gen_traffic.py --list``
+     - lists the scenarios with their seeds
+
+The generator checks each scenario's traffic with ``check_axi`` and its results
+against what the scenario is meant to show, and stops with an error if either
+fails. Only the anomaly scenario carries protocol faults, on purpose.
+
+Committed scenarios
+-------------------
+
+Every scenario writes ``SETTLE`` as 32 cycles, so hits start 32 cycles after the
+first record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Cycles
+     - What it shows
+   * - ``ooo_reads``
+     - 1,001
+     - out-of-order reads across eight IDs with interleaved beats, back-to-back beats
+       and transactions of one ID, IDs reused in the cycle of their completion and
+       the cycle after; reorder, range, ID and latency conditions, one reorder
+       threshold set above the deepest distance, two breakpoints
+   * - ``write_lead``
+     - 1,109
+     - W in the AW's cycle, W lagging by up to 40 cycles and W leading by up to
+       exactly 16 beats; narrow beats, strobe holes and a data mask; a range that
+       only a replayed beat hits
+   * - ``bursts``
+     - 916
+     - INCR, WRAP and FIXED of every size, INCR up to 256 beats and unaligned;
+       ranges on a wrapped beat, the last beat of 256, one past it, and an
+       unaligned FIXED address
+   * - ``full_256``
+     - 801
+     - port 3 at exactly 256 outstanding reads and writes, with a completion and a
+       new request in the same cycle on both sides; no overflow
+   * - ``saturate``
+     - 461
+     - every channel of every port in every cycle, across the roll-over of the
+       header's 24 cycle bits; a four-step sequence over all ports
+   * - ``two_port_hits``
+     - 621
+     - hits on a saturated and a quiet port in one cycle (the breakpoint names the
+       lower port), a step that must ignore an earlier hit of the lagging port, and
+       a window missed by one cycle
+   * - ``cable_pull``
+     - 1,401
+     - two pulls of port 1 mid-burst, the first with W data owed, the second with W
+       data ahead of an AW sent after it; a breakpoint on port 0 during the pull;
+       writes, reads and the absorbing write that must not fire; trace with a loss
+       record
+   * - ``trigger_hit``
+     - 1,001
+     - trigger input then hit within a window, a hit before the trigger that must
+       not count, the prototype trigger bit with a second hit outside its window,
+       and a breakpoint on a trigger input alone
+   * - ``reorder``
+     - 451
+     - reads and writes completed in reverse order, distances 0 to 8, thresholds at
+       and above the deepest distance
+   * - ``anomalies``
+     - 901
+     - B and R with no transaction, early and missing RLAST and WLAST, burst type
+       3, a 257th outstanding read (overflow and flush of port 3) and a 17th staged
+       W beat (overflow of port 1)
+   * - ``windows``
+     - 901
+     - a step completed exactly at its window and one cycle late, three sources in
+       one cycle, a source fired twice in one cycle counted once, a count of 0
+   * - ``link_events``
+     - 1,201
+     - a bit error on port 2, an FPGA reset on port 3 and a host flush of port 0,
+       each with a transaction across it that must not fire and a breakpoint after
+       hits resume
+   * - ``trace_budget``
+     - 361
+     - trace filters on kind, ID and range, budgets summing to 32 sixteenths,
+       oversubscribed so that gap records appear, and a histogram shift

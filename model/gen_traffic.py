@@ -1,0 +1,1050 @@
+#!/usr/bin/env python3
+"""Writes the traffic scenarios of tests/cases/traffic and their expected results."""
+
+import argparse
+import os
+import random
+import sys
+
+from podmodel import registers as reg
+from podmodel.matchers import FIXED, INCR, WRAP
+from podmodel.pod import predict
+from podmodel.scenario import Scenario, write_scenario
+from podmodel.traffic import PortTraffic, Txn, check_axi, random_request
+from run_model import REPO, write_results
+
+FIRST = 0x1000
+SETTLE_CYCLES = 0x20
+PAGE = 0x1000
+
+
+def port_base(port):
+    return 0x80_0000_0000 + (port << 32)
+
+
+class Builder:
+    def __init__(self, name, seed, first=FIRST):
+        self.name = name
+        self.seed = seed
+        self.rng = random.Random(seed)
+        self.first = first
+        self.engines = [PortTraffic(random.Random(seed * 8 + port), first) for port in range(4)]
+        self.settings = []
+        self.edits = []
+        self.faulty = set()
+        self.pages = [0] * 4
+        self.scenario = Scenario(name=name, first_cycle=first)
+        self.start([(reg.SETTLE, SETTLE_CYCLES)])
+
+    # addresses
+
+    def page(self, port):
+        """A 4 KB page of its own, away from the background traffic."""
+        self.pages[port] += 1
+        return port_base(port) + 0x4000_0000 + self.pages[port] * PAGE
+
+    # settings
+
+    def start(self, pairs):
+        self.at(self.first, pairs)
+
+    def at(self, cycle, pairs):
+        self.settings.extend((cycle, address, data) for address, data in pairs)
+
+    def arm(self, cycle, steps):
+        """Load the steps (sources, count, window) and arm before `cycle`."""
+        pairs = [(reg.STEPS, len(steps) - 1)]
+        for index, (sources, count, window) in enumerate(steps):
+            pairs += reg.step_writes(index, sources, count, window)
+        pairs.append((reg.CONTROL, reg.ARM))
+        self.at(cycle, pairs)
+
+    # traffic
+
+    def background(self, port, start, end, count, reads=0.5, ids=16, latency=(2, 30),
+                   bursts=(INCR, INCR, INCR, INCR, WRAP, FIXED), sizes=(3, 3, 3, 2, 1, 0)):
+        engine = self.engines[port]
+        rng = engine.rng
+        for index in range(count):
+            write = rng.random() >= reads
+            txn = random_request(rng, write, rng.randrange(ids), port_base(port), 0x10_0000,
+                                 burst=rng.choice(bursts), size=rng.choice(sizes), unaligned=0.1)
+            txn.issue_at = start + (end - start) * index // count
+            txn.latency = rng.randint(*latency)
+            engine.add(txn, holes=0.1)
+
+    def single(self, port, write, axi_id, addr, complete, latency=6, **extra):
+        """A one-beat transaction meant to complete in cycle `complete`."""
+        txn = Txn(write=write, id=axi_id, addr=addr, issue_at=complete - latency,
+                  latency=latency, **extra)
+        self.engines[port].add(txn)
+        return txn
+
+    def drain(self, port, limit):
+        """Schedule one port until its traffic is done; returns the next free cycle."""
+        self.engines[port].run_until_idle(limit)
+        return self.engines[port].cycle
+
+    def edit(self, port, cycle, **fields):
+        self.edits.append((port, cycle, fields))
+        self.faulty.add(port)
+
+    def build(self, last):
+        scenario = self.scenario
+        scenario.last_cycle = last
+        for port, engine in enumerate(self.engines):
+            engine.run(last)
+            scenario.records[port] = {cycle: engine.records[cycle] for cycle in range(self.first, last + 1)}
+        for port, cycle, fields in self.edits:
+            record = scenario.records[port][cycle]
+            for name, value in fields.items():
+                setattr(record, name, value)
+        for port in range(4):
+            faults = check_axi(scenario.records[port], self.first, last)
+            if faults and port not in self.faulty:
+                raise AssertionError(f"{self.name}: port {port}: " + "; ".join(faults[:5]))
+        scenario.settings = sorted(self.settings, key=lambda item: item[0])
+        return scenario
+
+    def predict(self):
+        return predict(self.scenario)
+
+
+# checks on the results
+
+def hits_of(results, port, condition):
+    return [hit for hit in results["hits"] if hit["port"] == port and hit["condition"] == condition]
+
+
+def expect(flag, message):
+    if not flag:
+        raise AssertionError(message)
+
+
+def never(results, port, condition):
+    found = hits_of(results, port, condition)
+    expect(not found, f"port {port} condition {condition} must not fire, fired at "
+           + ", ".join(f"{hit['cycle']:#x}" for hit in found[:4]))
+
+
+def fires(results, port, condition, count=None):
+    found = hits_of(results, port, condition)
+    expect(found, f"port {port} condition {condition} never fired")
+    if count is not None:
+        expect(len(found) == count, f"port {port} condition {condition} fired {len(found)} times, "
+               f"expected {count}")
+    return found
+
+
+def breaks(results, cycles):
+    found = [item["cycle"] for item in results["breakpoints"]]
+    expect(found == cycles, "breakpoints at " + ", ".join(f"{c:#x}" for c in found)
+           + ", expected " + ", ".join(f"{c:#x}" for c in cycles))
+
+
+def completes(txn, cycle):
+    expect(txn.complete_cycle == cycle, f"transaction {txn.id:#x} completed at "
+           f"{txn.complete_cycle}, planned {cycle:#x}")
+
+
+# scenarios
+
+def ooo_reads(builder):
+    """Out-of-order read completions across IDs with interleaved beats, back-to-back
+    beats of one ID, and IDs reused right after their completion."""
+    first = builder.first
+    engine = builder.engines[0]
+    engine.r_switch = 0.45
+    rng = engine.rng
+    base = port_base(0)
+    hot = builder.page(0)
+    previous = {}
+    for index in range(140):
+        axi_id = rng.randrange(1, 9)
+        txn = random_request(rng, False, axi_id, base, 0x8000, beats=rng.randint(1, 8))
+        if index % 9 == 4:
+            txn.addr = hot + rng.randrange(0, 0x400, 8)
+            txn.beats = rng.randint(1, 8)
+        txn.issue_at = first + 8 + index * 6
+        txn.latency = rng.randint(2, 48)
+        if index % 7 == 3 and axi_id in previous:
+            txn.after = previous[axi_id]
+            txn.after_gap = index % 2
+        previous[axi_id] = engine.add(txn)
+    for index in range(40):
+        txn = random_request(rng, True, rng.randrange(1, 5), base + 0x10000, 0x8000)
+        txn.issue_at = first + 10 + index * 10
+        txn.latency = rng.randint(2, 60)
+        engine.add(txn)
+    for port in (1, 2, 3):
+        builder.background(port, first + 4, first + 850, 70)
+
+    pairs = reg.range_writes(0, 0, hot, hot + 0x3FF)
+    pairs += reg.condition_writes(0, 0, writes=False, ranges=1)
+    pairs += reg.condition_writes(0, 1, writes=False, reorder_min=3)
+    pairs += reg.condition_writes(0, 2, writes=False, id_value=5, id_mask=0xFF, latency_min=30)
+    pairs += reg.condition_writes(0, 4, reads=False, reorder_min=2)
+    builder.start(pairs)
+    builder.arm(first, [(reg.source(0, 1), 3, 0), (reg.source(0, 0), 1, 200)])
+    builder.build(first + 1000)
+
+    results, pod = builder.predict()
+    deepest = max((event.reorder for events in pod.ports[0].events.values()
+                   for event in events if event.completion and not event.write), default=0)
+    builder.start(reg.condition_writes(0, 3, writes=False, reorder_min=deepest + 1))
+    first_break = results["breakpoints"][0]["cycle"]
+    builder.arm(first_break + 20, [(reg.source(0, 2), 1, 0)])
+    builder.scenario.settings = sorted(builder.settings, key=lambda item: item[0])
+
+    def check(results, pod):
+        reused = {txn.request_cycle - txn.after.complete_cycle for txn in engine.reads if txn.after}
+        expect({0, 1} <= reused, f"ID reuse gaps {sorted(reused)}")
+        beats = sorted((cycle, txn.id, txn) for txn in engine.reads for cycle in txn.beat_cycles)
+        back_to_back = sum(1 for (c0, i0, t0), (c1, i1, t1) in zip(beats, beats[1:])
+                           if c1 == c0 + 1 and i0 == i1 and t0 is not t1)
+        interleaved = sum(1 for (c0, i0, t0), (c1, i1, t1) in zip(beats, beats[1:])
+                          if c1 == c0 + 1 and i0 != i1 and c1 < t0.beat_cycles[-1])
+        expect(back_to_back and interleaved, "no back-to-back or interleaved read beats")
+        for condition in (0, 1, 2, 4):
+            fires(results, 0, condition)
+        never(results, 0, 3)
+        expect(len(results["breakpoints"]) == 2, "two breakpoints expected")
+        expect(deepest >= 4, "reorder distance too shallow")
+    return check
+
+
+def write_lead(builder):
+    """W in the AW's cycle, W leading its AW by up to 16 beats and W lagging, with
+    narrow beats, strobe holes and a data mask."""
+    first = builder.first
+    engine = builder.engines[1]
+    rng = engine.rng
+    base = port_base(1)
+    cycle = first + 10
+    marked = None
+    staged = None
+    pattern = ("same", "lead", "lag", "same", "lead16", "lag", "lead", "same")
+    for index in range(48):
+        kind = pattern[index % len(pattern)]
+        size = 3 if index % 5 else rng.choice((0, 1, 2))
+        beats = 16 if kind == "lead16" else rng.randint(1, 12)
+        txn = random_request(rng, True, rng.randrange(16), base, 0x40000, size=size, beats=beats)
+        txn.latency = rng.randint(1, 20)
+        if kind == "same":
+            txn.issue_at = cycle
+        elif kind == "lag":
+            txn.issue_at = cycle
+            txn.w_delay = rng.randint(10, 40)
+        else:
+            txn.w_early = txn.beats
+            txn.w_from = cycle
+            txn.issue_at = cycle + (40 if kind == "lead16" else rng.randint(3, 12))
+        if index == 12:
+            txn.data = [rng.getrandbits(64) for _ in range(txn.beats)]
+            txn.data[txn.beats // 2] = (txn.data[txn.beats // 2] & ~0xFF00_0000) | 0x5A00_0000
+            txn.size, txn.strobes = 3, [0xFF] * txn.beats
+            txn.addr -= txn.addr % 8
+            marked = txn
+        if kind == "lead16" and staged is None:
+            txn.addr = builder.page(1)
+            staged = txn
+        engine.add(txn, holes=0.25)
+        cycle += beats + rng.randint(2, 14) + (40 if kind == "lead16" else 0)
+    for port in (0, 2, 3):
+        builder.background(port, first + 4, cycle, 50)
+    for index in range(30):
+        txn = random_request(rng, False, rng.randrange(16), base + 0x100000, 0x8000)
+        txn.issue_at = first + 20 + index * 25
+        txn.latency = rng.randint(2, 30)
+        engine.add(txn)
+
+    tenth = staged.beat_address(10)
+    pairs = reg.mask_writes(1, 0, 0xFF00_0000, 0x5A00_0000)
+    pairs += reg.mask_writes(1, 1, 0xFFFF_FFFF_FFFF_FFFF, 0x0123_4567_89AB_CDEF)
+    pairs += reg.range_writes(1, 1, tenth, tenth + 7)
+    pairs += reg.range_writes(1, 2, base, base + 0x3FFFF)
+    pairs += reg.condition_writes(1, 0, reads=False, mask=0)
+    pairs += reg.condition_writes(1, 1, reads=False, ranges=1 << 1)
+    pairs += reg.condition_writes(1, 2, reads=False, ranges=1 << 2, mask=1)
+    pairs += reg.condition_writes(1, 3, reads=False, latency_min=30)
+    builder.start(pairs)
+    builder.arm(first, [(reg.source(1, 1), 1, 0)])
+    last = cycle + 120
+    builder.build(last)
+    results, _ = builder.predict()
+    first_break = results["breakpoints"][0]["cycle"]
+    builder.arm(first_break + 10, [(reg.source(1, 0), 4, 0), (reg.source(1, 3), 1, 300)])
+    builder.scenario.settings = sorted(builder.settings, key=lambda item: item[0])
+
+    def check(results, pod):
+        hits = fires(results, 1, 1, count=1)
+        expect(hits[0]["addr"] == staged.addr, "range hit is not the staged write")
+        expect(any(hit["addr"] == marked.addr for hit in hits_of(results, 1, 0)),
+               "data mask missed the marked write")
+        fires(results, 1, 3)
+        never(results, 1, 2)
+        leading = max(len([c for c in txn.beat_cycles if c < txn.request_cycle])
+                      for txn in engine.writes)
+        expect(leading == 16, f"deepest W lead {leading}, expected 16")
+        expect(any(txn.beat_cycles[0] == txn.request_cycle for txn in engine.writes),
+               "no W in its AW's cycle")
+        expect(any(txn.beat_cycles[0] > txn.request_cycle + 20 for txn in engine.writes),
+               "no W lagging its AW by more than 20 cycles")
+        expect(len(results["breakpoints"]) == 2, "two breakpoints expected")
+    return check
+
+
+def bursts(builder):
+    """INCR, WRAP and FIXED bursts of every size, INCR up to 256 beats, with
+    ranges that only the correct beat address rebuild can hit."""
+    first = builder.first
+    engine = builder.engines[2]
+    engine.r_switch = 0.0
+    rng = engine.rng
+    plan = []
+    incr = {3: (1, 16, 256), 2: (2, 100), 1: (7, 33), 0: (4, 255)}
+    for size in range(4):
+        for beats in incr[size]:
+            plan.append((INCR, size, beats))
+        for beats in (2, 4, 8, 16):
+            plan.append((WRAP, size, beats))
+        for beats in (1, 4, 16):
+            plan.append((FIXED, size, beats))
+    rng.shuffle(plan)
+    special = {}
+    cycle = first + 10
+    for index, (burst, size, beats) in enumerate(plan):
+        for write in (False, True):
+            page = builder.page(2)
+            step = 1 << size
+            if burst == WRAP:
+                span = beats * step
+                addr = page + 0x200 + span - step if beats > 1 else page
+            elif burst == INCR and size and index % 3 == 0 and beats * step <= 0x800:
+                addr = page + 0x100 + rng.randrange(1, step)
+            else:
+                addr = page + 0x100
+            txn = Txn(write=write, id=rng.randrange(4), addr=addr, beats=beats, size=size,
+                      burst=burst, user=rng.getrandbits(16), issue_at=cycle,
+                      latency=rng.randint(2, 10))
+            engine.add(txn)
+            special[(burst, size, beats, write)] = txn
+        cycle += 3
+    for port in (0, 1, 3):
+        builder.background(port, first + 4, first + 800, 60)
+
+    wrap_read = special[(WRAP, 3, 8, False)]
+    boundary = wrap_read.addr - wrap_read.addr % (8 * 8)
+    long_write = special[(INCR, 3, 256, True)]
+    end_beat = long_write.beat_address(255)
+    narrow_read = special[(INCR, 0, 255, False)]
+    narrow_last = narrow_read.beat_address(254)
+    wrap_write = special[(WRAP, 2, 16, True)]
+    wrap_start = wrap_write.addr - wrap_write.addr % 64
+    fixed = special[(FIXED, 3, 16, False)]
+
+    pairs = reg.range_writes(2, 0, boundary, boundary + 7)
+    pairs += reg.range_writes(2, 1, end_beat, end_beat + 7)
+    pairs += reg.range_writes(2, 2, end_beat + 8, end_beat + 0xF)
+    pairs += reg.range_writes(2, 3, fixed.addr + 1, fixed.addr + 7)
+    pairs += reg.range_writes(2, 4, narrow_last, narrow_last)
+    pairs += reg.range_writes(2, 5, wrap_start, wrap_start + 3)
+    pairs += reg.condition_writes(2, 0, writes=False, ranges=1 << 0)
+    pairs += reg.condition_writes(2, 1, reads=False, ranges=1 << 1)
+    pairs += reg.condition_writes(2, 2, reads=False, ranges=1 << 2)
+    pairs += reg.condition_writes(2, 3, ranges=1 << 3)
+    pairs += reg.condition_writes(2, 4, writes=False, ranges=1 << 4)
+    pairs += reg.condition_writes(2, 5, reads=False, ranges=1 << 5)
+    builder.start(pairs)
+    sources = reg.source(2, 0) | reg.source(2, 1) | reg.source(2, 4) | reg.source(2, 5)
+    builder.arm(first, [(sources, 4, 0)])
+    builder.build(builder.drain(2, first + 4000) + 20)
+
+    def check(results, pod):
+        expect(engine.idle(), "bursts did not finish")
+        for condition, txn in ((0, wrap_read), (1, long_write), (4, narrow_read), (5, wrap_write)):
+            hits = fires(results, 2, condition, count=1)
+            expect(hits[0]["addr"] == txn.addr, f"condition {condition} hit the wrong transaction")
+        never(results, 2, 2)
+        never(results, 2, 3)
+        expect(len(results["breakpoints"]) == 1, "one breakpoint expected")
+    return check
+
+
+def full_256(builder):
+    """A port held at exactly 256 outstanding reads and 256 outstanding writes,
+    completing and issuing in the same cycles."""
+    first = builder.first
+    engine = builder.engines[3]
+    rng = engine.rng
+    base = port_base(3)
+    marked = None
+
+    # The first 256 of each direction cannot complete before the pool is full, and
+    # no later one waits longer than 256 cycles, so from then on every cycle sees one
+    # completion and one new request.
+    for write in (False, True):
+        for index in range(1000):
+            latency = rng.randint(256, 300) if index < 256 else rng.randint(200, 256)
+            txn = Txn(write=write, id=rng.randrange(16), addr=base + (write << 20) + index * 64,
+                      issue_at=first + 4, latency=latency)
+            engine.add(txn)
+            if index == 270 and not write:
+                marked = txn
+    for port in (0, 1, 2):
+        builder.background(port, first + 4, first + 800, 60)
+
+    pairs = reg.range_writes(3, 0, marked.addr, marked.addr + 63)
+    pairs += reg.condition_writes(3, 0, writes=False, id_value=3, id_mask=0xFF, latency_min=250)
+    pairs += reg.condition_writes(3, 1, reads=False, reorder_min=6)
+    pairs += reg.condition_writes(3, 2, anomaly=True)
+    pairs += reg.condition_writes(3, 3, writes=False, ranges=1)
+    builder.start(pairs)
+    builder.arm(first, [(reg.source(3, 3), 1, 0)])
+    last = first + 800
+    builder.build(last)
+    results, _ = builder.predict()
+    builder.arm(results["breakpoints"][0]["cycle"] + 5, [(reg.source(3, 0), 5, 0)])
+    builder.scenario.settings = sorted(builder.settings, key=lambda item: item[0])
+
+    def check(results, pod):
+        records = builder.scenario.records[3]
+        outstanding = [0, 0]
+        full_turns = 0
+        for cycle in range(first, last + 1):
+            record = records[cycle]
+            outstanding[0] += record.aw_valid - record.b_valid
+            outstanding[1] += record.ar_valid - (record.r_valid and record.r_last)
+            if (outstanding == [256, 256] and record.b_valid and record.aw_valid
+                    and record.r_valid and record.ar_valid):
+                full_turns += 1
+        expect(full_turns >= 300, f"only {full_turns} cycles turn over at 256 outstanding")
+        expect(results["counters"][3]["OUTSTANDING"] == 0x01000100, "port 3 not full at the end")
+        fires(results, 3, 3, count=1)
+        fires(results, 3, 1)
+        never(results, 3, 2)
+        expect(results["counters"][3]["OVERFLOWS"] == 0, "overflow at 256")
+        expect(len(results["breakpoints"]) == 2, "two breakpoints expected")
+    return check
+
+
+def saturate_ports(builder, ports, start, count):
+    for port in ports:
+        engine = builder.engines[port]
+        engine.b_order = engine.r_order = "oldest"
+        rng = engine.rng
+        base = port_base(port)
+        for index in range(count):
+            engine.add(Txn(write=True, id=rng.randrange(256), addr=base + rng.randrange(0, 0x10000, 8),
+                           issue_at=start, latency=12, user=rng.getrandbits(16)))
+            engine.add(Txn(write=False, id=rng.randrange(256), addr=base + rng.randrange(0, 0x10000, 8),
+                           issue_at=start, latency=10, user=rng.getrandbits(16)))
+
+
+def busy_cycles(records, first, last):
+    busy = 0
+    for cycle in range(first, last + 1):
+        record = records[cycle]
+        busy += bool(record.aw_valid and record.w_valid and record.b_valid and record.ar_valid
+                     and record.r_valid)
+    return busy
+
+
+def saturate(builder):
+    """Every channel of every port handshakes every cycle, across the cycle where
+    the low 24 bits of the cycle number roll over."""
+    first = builder.first
+    saturate_ports(builder, range(4), first + 2, 420)
+    pairs = []
+    for port in range(4):
+        base = port_base(port)
+        pairs += reg.range_writes(port, 0, base + 0x2000, base + 0x23FF)
+        pairs += reg.range_writes(port, 1, base + 0x8000, base + 0x83FF)
+        pairs += reg.condition_writes(port, 0, writes=False, ranges=1)
+        pairs += reg.condition_writes(port, 1, reads=False, ranges=2)
+        pairs += reg.condition_writes(port, 2, writes=False, latency_min=11)
+        pairs += reg.condition_writes(port, 3, reads=False, id_value=0x80, id_mask=0x80,
+                                      responses=0b0100)
+    builder.start(pairs)
+    builder.arm(first, [(reg.source(0, 0), 1, 0), (reg.source(3, 0), 2, 0),
+                        (reg.source(1, 0) | reg.source(1, 1), 1, 0), (reg.source(2, 0), 1, 0)])
+    last = first + 460
+    builder.build(last)
+    results, _ = builder.predict()
+    mixed = reg.source(0, 1) | reg.source(1, 1) | reg.source(2, 0) | reg.source(3, 0)
+    builder.arm(results["breakpoints"][0]["cycle"] + 2, [(mixed, 6, 0)])
+    builder.scenario.settings = sorted(builder.settings, key=lambda item: item[0])
+
+    def check(results, pod):
+        for port in range(4):
+            busy = busy_cycles(builder.scenario.records[port], first, last)
+            expect(busy >= 400, f"port {port} busy on every channel in only {busy} cycles")
+            never(results, port, 2)
+            never(results, port, 3)
+        expect(first < 1 << 24 < last, "scenario does not cross the 24-bit rollover")
+        expect(len(results["breakpoints"]) == 2, "two breakpoints expected")
+    return check
+
+
+def two_port_hits(builder):
+    """Hits on a saturated port and a quiet port in the same cycle and in cycles
+    close together, so the two queues are at different fills when they meet."""
+    first = builder.first
+    saturate_ports(builder, [0], first + 2, 560)
+    engine = builder.engines[0]
+    meet = first + 120
+    quiet_page = builder.page(2)
+    busy_page = builder.page(0)
+    # the busy port completes its reads 10 cycles after issue, oldest first, one a cycle
+    reads = engine.reads
+    plan = {meet: 0, meet + 79: 1, meet + 105: 1, meet + 200: 2}
+    for cycle, slot in plan.items():
+        txn = reads[cycle - 10 - (first + 2)]
+        txn.addr = busy_page + 0x100 * slot
+    builder.single(2, False, 0x21, quiet_page, meet, latency=20)
+    builder.single(2, False, 0x22, quiet_page + 0x100, meet + 80, latency=20)
+    builder.single(2, False, 0x23, quiet_page + 0x200, meet + 206, latency=20)
+    builder.background(1, first + 4, first + 500, 40)
+    builder.background(3, first + 4, first + 500, 40)
+
+    pairs = reg.range_writes(0, 0, busy_page, busy_page + 0xFF)
+    pairs += reg.range_writes(0, 1, busy_page + 0x100, busy_page + 0x1FF)
+    pairs += reg.range_writes(0, 2, busy_page + 0x200, busy_page + 0x2FF)
+    pairs += reg.range_writes(2, 0, quiet_page, quiet_page + 0xFF)
+    pairs += reg.range_writes(2, 1, quiet_page + 0x100, quiet_page + 0x1FF)
+    pairs += reg.range_writes(2, 2, quiet_page + 0x200, quiet_page + 0x2FF)
+    pairs += reg.condition_writes(0, 0, writes=False, ranges=1)
+    pairs += reg.condition_writes(0, 1, writes=False, ranges=2)
+    pairs += reg.condition_writes(0, 2, writes=False, ranges=4)
+    pairs += reg.condition_writes(2, 0, writes=False, ranges=1)
+    pairs += reg.condition_writes(2, 1, writes=False, ranges=2)
+    pairs += reg.condition_writes(2, 2, writes=False, ranges=4)
+    builder.start(pairs)
+    builder.arm(first, [(reg.source(0, 0) | reg.source(2, 0), 2, 0)])
+    builder.arm(meet + 20, [(reg.source(2, 1), 1, 0), (reg.source(0, 1), 1, 30)])
+    builder.arm(meet + 150, [(reg.source(0, 2), 1, 0), (reg.source(2, 2), 1, 5)])
+    last = first + 620
+    builder.build(last)
+
+    def check(results, pod):
+        breaks(results, [meet, meet + 105])
+        expect(results["breakpoints"][0]["port"] == 0, "tie not resolved to the lower port")
+        for hit_cycle, port in ((meet, 0), (meet, 2), (meet + 79, 0), (meet + 80, 2),
+                                (meet + 105, 0), (meet + 200, 0), (meet + 206, 2)):
+            expect(any(hit["cycle"] == hit_cycle and hit["port"] == port for hit in results["hits"]),
+                   f"no hit on port {port} at {hit_cycle:#x}")
+        busy = busy_cycles(builder.scenario.records[0], first, last)
+        expect(busy >= 500, f"port 0 busy in only {busy} cycles")
+    return check
+
+
+def cable_pull(builder):
+    """Port 1 loses its cable twice mid-burst, once with W data owed to earlier AWs
+    and once with W data sent ahead of a later AW, while the other ports run on."""
+    first = builder.first
+    engine = builder.engines[1]
+    rng = engine.rng
+    base = port_base(1)
+    pull1 = (first + 300, first + 560)
+    pull2 = (first + 900, first + 1100)
+    pages = {name: builder.page(1) for name in ("lag", "late", "after1", "after1r", "early", "after2")}
+
+    def random_txn(write, issue):
+        txn = random_request(rng, write, rng.randrange(8), base, 0x10000)
+        txn.issue_at = issue
+        txn.latency = rng.randint(2, 25)
+        return engine.add(txn)
+
+    # before the first pull
+    for index in range(24):
+        random_txn(index % 2 == 0, first + 8 + index * 10)
+    mid_read = engine.add(Txn(write=False, id=0x31, addr=base + 0x20000, beats=16,
+                              issue_at=pull1[0] - 12, latency=4, beat_gap=2))
+    mid_write = engine.add(Txn(write=True, id=0x32, addr=base + 0x21000, beats=16,
+                               issue_at=pull1[0] - 8))
+    lag = engine.add(Txn(write=True, id=0x33, addr=pages["lag"], beats=8, issue_at=pull1[0] - 3,
+                         w_delay=290, latency=2))
+    late = engine.add(Txn(write=False, id=0x34, addr=pages["late"], beats=4, issue_at=pull1[0] - 2,
+                          latency=300))
+    for index in range(8):
+        random_txn(False, pull1[0] + 20 + index * 25)
+    for index in range(4):
+        random_txn(True, pull1[0] + 40 + index * 50)
+
+    # between the pulls
+    after1 = engine.add(Txn(write=True, id=0x35, addr=pages["after1"], beats=4,
+                            issue_at=pull1[1] + 60, latency=5))
+    after1r = engine.add(Txn(write=False, id=0x36, addr=pages["after1r"], beats=4,
+                             issue_at=pull1[1] + 70, latency=5))
+    for index in range(16):
+        random_txn(index % 2 == 1, pull1[1] + 80 + index * 12)
+    for index in range(6):
+        random_txn(False, pull2[0] - 40 + index * 20)
+
+    # second pull: W runs ahead of an AW sent after it
+    early = engine.add(Txn(write=True, id=0x37, addr=pages["early"], beats=12,
+                           issue_at=pull2[1] + 4, w_early=12, w_from=pull2[1] - 6, latency=3))
+    after2 = engine.add(Txn(write=True, id=0x38, addr=pages["after2"], beats=4,
+                            issue_at=pull2[1] + 60, latency=5))
+    for index in range(10):
+        random_txn(index % 2 == 0, pull2[1] + 80 + index * 15)
+
+    for port in (0, 2, 3):
+        builder.background(port, first + 4, first + 1300, 110, reads=0.0 if port == 0 else 0.5)
+    port0_page = builder.page(0)
+    port0_hit = builder.single(0, False, 0x41, port0_page, first + 400)
+
+    builder.scenario.pulls = [(1, *pull1), (1, *pull2)]
+    pairs = reg.range_writes(0, 0, port0_page, port0_page + 0xFFF)
+    pairs += reg.condition_writes(0, 0, writes=False, ranges=1)
+    for index, name in enumerate(("lag", "late", "after1", "after1r", "early", "after2")):
+        pairs += reg.range_writes(1, index, pages[name], pages[name] + 0xFFF)
+        pairs += reg.condition_writes(1, index, ranges=1 << index)
+    pairs += [(reg.port_address(1, reg.TRACE_FILTER), 0x1F),
+              (reg.port_address(1, reg.TRACE_BUDGET), 16),
+              (reg.port_address(0, reg.TRACE_FILTER), 0x01),
+              (reg.port_address(0, reg.TRACE_BUDGET), 8)]
+    builder.start(pairs)
+    builder.arm(first, [(reg.source(0, 0), 1, 0)])
+    builder.arm(first + 600, [(reg.source(1, 2) | reg.source(1, 3), 2, 0)])
+    builder.arm(pull2[1] + 20, [(reg.source(1, 5), 1, 0)])
+    last = first + 1400
+    builder.build(last)
+
+    def check(results, pod):
+        expect(mid_read.beat_cycles[0] < pull1[0] <= mid_read.beat_cycles[-1], "read not cut mid-burst")
+        expect(mid_write.beat_cycles[0] < pull1[0] <= mid_write.beat_cycles[-1], "write not cut mid-burst")
+        expect(lag.beat_cycles[0] > pull1[1] and late.complete_cycle > pull1[1],
+               "lagging data or late read not after the pull")
+        expect(early.beat_cycles[0] <= pull2[1] < early.request_cycle, "W did not lead across the pull")
+        completes(port0_hit, first + 400)
+        for condition in (0, 1, 4):
+            never(results, 1, condition)
+        for condition in (2, 3, 5):
+            fires(results, 1, condition, count=1)
+        breaks(results, [first + 400, max(after1.complete_cycle, after1r.complete_cycle),
+                         after2.complete_cycle])
+        expect(results["counters"][1]["UNTRACKED"] > 0, "no completion was dropped")
+        losses = [record for record in results["trace"] if int(record, 16) & 7 == 7]
+        expect(len(losses) == 1, "loss record missing from the trace")
+        resumes = [entry for entry in results["log"] if entry["type"] == "resume" and entry["port"] == 1]
+        expect([entry["cycle"] for entry in resumes] == [first, pull1[1] + 1, pull2[1] + 1],
+               "resume points")
+    return check
+
+
+def trigger_hit(builder):
+    """Trigger inputs and the prototype trigger bit ahead of port hits, with a hit
+    that comes too early and a second hit that misses its window."""
+    first = builder.first
+    for port in range(4):
+        builder.background(port, first + 4, first + 900, 70, reads=0.5 if port == 2 else 0.0)
+    pages = {port: builder.page(port) for port in range(4)}
+    trigger0 = first + 200
+    marker = first + 400
+    trigger1 = first + 700
+    trigger2 = first + 850
+    early = builder.single(3, False, 0x51, pages[3], trigger0 - 20)
+    after = builder.single(3, False, 0x52, pages[3] + 0x10, trigger0 + 40)
+    window_first = builder.single(1, False, 0x53, pages[1], marker + 10)
+    window_late = builder.single(1, False, 0x54, pages[1] + 0x10, marker + 70)
+    final = builder.single(0, False, 0x55, pages[0], trigger1 + 30)
+    builder.scenario.triggers = [(0, trigger0), (1, trigger1), (2, trigger2)]
+
+    pairs = []
+    for port, page in pages.items():
+        pairs += reg.range_writes(port, 0, page, page + 0xFFF)
+    pairs += reg.condition_writes(3, 0, writes=False, ranges=1)
+    pairs += reg.condition_writes(1, 2, writes=False, ranges=1)
+    pairs += reg.condition_writes(0, 1, writes=False, ranges=1)
+    builder.start(pairs)
+    builder.arm(first, [(reg.trigger_source(0), 1, 0), (reg.source(3, 0), 1, 100)])
+    builder.arm(first + 300, [(reg.PROTOTYPE_TRIGGER, 1, 0), (reg.source(1, 2), 2, 50)])
+    builder.arm(first + 600, [(reg.trigger_source(1), 1, 0), (reg.source(0, 1), 1, 50)])
+    builder.arm(first + 800, [(reg.trigger_source(2) | reg.source(3, 0), 1, 0)])
+    builder.edit(2, marker, trigger=1)
+    builder.faulty.discard(2)
+    builder.build(first + 1000)
+
+    def check(results, pod):
+        for txn, cycle in ((early, trigger0 - 20), (after, trigger0 + 40), (window_first, marker + 10),
+                           (window_late, marker + 70), (final, trigger1 + 30)):
+            completes(txn, cycle)
+        breaks(results, [trigger0 + 40, trigger1 + 30, trigger2])
+        expect(results["breakpoints"][2]["source"] == 34, "trigger-only breakpoint")
+        fires(results, 1, 2, count=2)
+        for shift in (-2, -1, 1, 2):
+            moved = Scenario(**{**vars(builder.scenario)})
+            moved.triggers = [(index, cycle + shift) for index, cycle in builder.scenario.triggers]
+            shifted, _ = predict(moved)
+            expect([item for item in shifted["breakpoints"] if item["source"] < 32]
+                   == [item for item in results["breakpoints"] if item["source"] < 32]
+                   and len(shifted["breakpoints"]) == len(results["breakpoints"]),
+                   f"breakpoints move when the trigger stamps move by {shift}")
+    return check
+
+
+def reorder(builder):
+    """Reads and writes completed in reverse issue order, giving every reorder
+    distance from 0 to 8, against thresholds on both sides."""
+    first = builder.first
+    engine = builder.engines[2]
+    engine.b_order = engine.r_order = "oldest"
+    base = builder.page(2)
+    start = first + 20
+    reads = []
+    for index in range(9):
+        reads.append(engine.add(Txn(write=False, id=index, addr=base + 0x40 * index, beats=2,
+                                    issue_at=start + index, latency=44 - 5 * index)))
+    writes = []
+    for index in range(6):
+        writes.append(engine.add(Txn(write=True, id=0x10 + index, addr=base + 0x800 + 0x40 * index,
+                                     issue_at=start + 100 + index, latency=40 - 6 * index)))
+    tail = []
+    for index, latency in enumerate((30, 8, 20, 2)):
+        tail.append(engine.add(Txn(write=False, id=0x20 + index, addr=base + 0x400 + 0x40 * index,
+                                   issue_at=start + 200 + index, latency=latency)))
+    for port in (0, 1, 3):
+        builder.background(port, first + 4, first + 400, 40)
+
+    pairs = reg.condition_writes(2, 0, writes=False, reorder_min=4)
+    pairs += reg.condition_writes(2, 1, writes=False, reorder_min=8)
+    pairs += reg.condition_writes(2, 2, writes=False, reorder_min=9)
+    pairs += reg.condition_writes(2, 3, reads=False, reorder_min=5)
+    pairs += reg.condition_writes(2, 4, reads=False, reorder_min=6)
+    builder.start(pairs)
+    builder.arm(first, [(reg.source(2, 0), 5, 0)])
+    builder.arm(start + 90, [(reg.source(2, 3), 1, 0)])
+    builder.build(first + 450)
+
+    def check(results, pod):
+        order = sorted(reads, key=lambda txn: txn.complete_cycle)
+        expect(order == reads[::-1], "reads did not complete in reverse order")
+        expect(sorted(writes, key=lambda txn: txn.complete_cycle) == writes[::-1],
+               "writes did not complete in reverse order")
+        fires(results, 2, 0, count=5)
+        fires(results, 2, 1, count=1)
+        never(results, 2, 2)
+        fires(results, 2, 3, count=1)
+        never(results, 2, 4)
+        breaks(results, [reads[0].complete_cycle, writes[0].complete_cycle])
+    return check
+
+
+def anomalies(builder):
+    """Completions with no transaction, wrong RLAST and WLAST, a reserved burst
+    type, a 257th outstanding read and a 17th staged W beat."""
+    first = builder.first
+    builder.faulty.update((0, 1, 3))
+    engine = builder.engines[0]
+    engine.b_order = engine.r_order = "oldest"
+    engine.r_switch = 0.0
+    pages = [builder.page(0) for _ in range(5)]
+    start = first + 40
+    early_read = engine.add(Txn(write=False, id=0x23, addr=pages[0], beats=8, issue_at=start,
+                                latency=5))
+    missing_read = engine.add(Txn(write=False, id=0x24, addr=pages[1], beats=4, issue_at=start + 20,
+                                  latency=5))
+    early_write = engine.add(Txn(write=True, id=0x25, addr=pages[2], beats=4, issue_at=start + 90))
+    missing_write = engine.add(Txn(write=True, id=0x26, addr=pages[3], beats=4, issue_at=start + 110))
+    odd_burst = engine.add(Txn(write=True, id=0x27, addr=pages[4], beats=4, issue_at=start + 130))
+    builder.background(0, start + 200, first + 700, 40)
+    builder.background(2, first + 4, first + 700, 50)
+
+    # port 3: a 257th outstanding read
+    port3 = builder.engines[3]
+    port3.max_outstanding = [256, 257]
+    rng = port3.rng
+    for index in range(257):
+        port3.add(Txn(write=False, id=rng.randrange(16), addr=port_base(3) + 0x40 * index,
+                      issue_at=first + 20, latency=420))
+    overflow_page = builder.page(3)
+    later = [port3.add(Txn(write=False, id=rng.randrange(16), addr=overflow_page + 0x40 * index,
+                           issue_at=first + 720, latency=6)) for index in range(20)]
+
+    # port 1: 17 W beats ahead of any AW, between two stretches of traffic
+    staged_from = first + 200
+    builder.background(1, first + 4, staged_from - 60, 20)
+    builder.background(1, staged_from + 100, first + 700, 30)
+
+    pairs = reg.range_writes(0, 0, pages[0], pages[0] + 0xFFF)
+    odd_beat = odd_burst.beat_address(2)
+    pairs += reg.range_writes(0, 1, odd_beat, odd_beat + 7)
+    past_end = missing_read.beat_address(4)
+    pairs += reg.range_writes(0, 2, past_end, past_end + 7)
+    pairs += reg.condition_writes(0, 0, anomaly=True, writes=False)
+    pairs += reg.condition_writes(0, 1, anomaly=True, reads=False, id_value=0x25, id_mask=0xFF)
+    pairs += reg.condition_writes(0, 2, anomaly=True, id_value=0x3F, id_mask=0xFF)
+    pairs += reg.condition_writes(0, 3, writes=False, ranges=1)
+    pairs += reg.condition_writes(0, 4, reads=False, ranges=2)
+    pairs += reg.condition_writes(0, 5, writes=False, ranges=4)
+    pairs += reg.condition_writes(0, 6, anomaly=True, reads=False)
+    pairs += reg.range_writes(3, 0, overflow_page, overflow_page + 0xFFF)
+    pairs += reg.condition_writes(3, 0, writes=False, ranges=1)
+    pairs += reg.condition_writes(3, 1, anomaly=True)
+    pairs += reg.condition_writes(1, 0, reads=False, id_value=0x11, id_mask=0xFF)
+    builder.start(pairs)
+    builder.arm(first, [(reg.source(0, 0), 3, 0)])
+    builder.arm(first + 690, [(reg.source(3, 0), 1, 0)])
+    last = first + 900
+    builder.build(last)
+
+    # faults, written into the scheduled records
+    records = builder.scenario.records
+    stray_b = next(c for c in range(start, last) if not records[0][c].b_valid)
+    builder.edit(0, stray_b, b_valid=1, b_id=0x21, b_resp=0)
+    stray_r = next(c for c in range(start, last) if not records[0][c].r_valid)
+    builder.edit(0, stray_r, r_valid=1, r_id=0x22, r_data=0x1234, r_resp=0, r_last=1)
+    builder.edit(0, early_read.beat_cycles[4], r_last=1)
+    for cycle in early_read.beat_cycles[5:]:
+        builder.edit(0, cycle, r_valid=0, r_id=0, r_data=0, r_resp=0, r_last=0)
+    builder.edit(0, missing_read.beat_cycles[3], r_last=0)
+    extra = next(c for c in range(missing_read.beat_cycles[3] + 1, last)
+                 if not records[0][c].r_valid and c not in early_read.beat_cycles)
+    builder.edit(0, extra, r_valid=1, r_id=0x24, r_data=0x5555, r_resp=0, r_last=1)
+    builder.edit(0, early_write.beat_cycles[1], w_last=1)
+    builder.edit(0, missing_write.beat_cycles[3], w_last=0)
+    builder.edit(0, odd_burst.request_cycle, aw_burst=3)
+    staged = [c for c in range(staged_from, staged_from + 40) if not records[1][c].w_valid][:17]
+    for index, cycle in enumerate(staged):
+        builder.edit(1, cycle, w_valid=1, w_data=0x1100 + index, w_strb=0xFF, w_last=int(index == 16))
+    aw_cycle = next(c for c in range(staged[-1] + 4, last) if not records[1][c].aw_valid)
+    builder.edit(1, aw_cycle, aw_valid=1, aw_id=0x11, aw_addr=builder.page(1), aw_len=16, aw_size=3,
+                 aw_burst=INCR)
+    b_cycle = next(c for c in range(aw_cycle + 10, last) if not records[1][c].b_valid)
+    builder.edit(1, b_cycle, b_valid=1, b_id=0x11, b_resp=0)
+    builder.build(last)
+    overflow_cycle = max(txn.request_cycle for txn in port3.reads[:257])
+    results, _ = builder.predict()
+    first_break = results["breakpoints"][0]["cycle"]
+    builder.arm(first_break + 5, [(reg.source(0, 1), 1, 0), (reg.source(0, 4), 1, 0)])
+    builder.scenario.settings = sorted(builder.settings, key=lambda item: item[0])
+
+    def check(results, pod):
+        fires(results, 0, 0, count=3)
+        fires(results, 0, 1, count=1)
+        never(results, 0, 2)
+        never(results, 0, 3)
+        fires(results, 0, 4, count=1)
+        fires(results, 0, 5, count=1)
+        fires(results, 0, 6, count=3)
+        never(results, 1, 0)
+        never(results, 3, 1)
+        fires(results, 3, 0)
+        overflows = [entry for entry in results["log"] if entry["type"] == "overflow"]
+        expect([(entry["port"], entry["cycle"]) for entry in overflows]
+               == [(1, staged[-1]), (3, overflow_cycle)], "overflow entries")
+        expect(results["counters"][3]["UNTRACKED"] == 257, "dropped completions on port 3")
+        expect(len(results["breakpoints"]) == 3, "three breakpoints expected")
+        expect(all(txn.complete_cycle for txn in later), "port 3 reads after the overflow unfinished")
+    return check
+
+
+def windows(builder):
+    """Step windows met exactly and missed by one cycle, several sources in one
+    cycle, a source counted once a cycle, and a count of zero."""
+    first = builder.first
+    pages = {port: builder.page(port) for port in range(3)}
+    planned = []
+
+    def hit(port, cycle, offset=0, write=False, axi_id=None):
+        axi_id = 0x60 + len(planned) % 32 if axi_id is None else axi_id
+        txn = builder.single(port, write, axi_id, pages[port] + offset, cycle)
+        planned.append((txn, cycle))
+
+    w0, w1, w2, w3 = first + 100, first + 300, first + 500, first + 800
+    hit(0, w0)
+    hit(0, w0 + 20, 0x100)
+    hit(0, w1)
+    hit(0, w1 + 21, 0x100)
+    hit(0, w1 + 30)
+    hit(0, w1 + 45, 0x100)
+    for port in range(3):
+        hit(port, w2)
+    hit(0, w2 + 5)
+    hit(0, w2 + 5, 0x8, write=True)
+    hit(0, w2 + 8)
+    hit(1, w2 + 8)
+    hit(1, w2 + 12)
+    hit(2, w2 + 100)
+    hit(2, w3)
+    builder.background(3, first + 4, first + 900, 60)
+
+    pairs = []
+    for port, page in pages.items():
+        pairs += reg.range_writes(port, 0, page, page + 0xFF)
+        pairs += reg.range_writes(port, 1, page + 0x100, page + 0x1FF)
+        pairs += reg.condition_writes(port, 0, ranges=1)
+        pairs += reg.condition_writes(port, 1, ranges=2)
+    builder.start(pairs)
+    builder.arm(first, [(reg.source(0, 0), 1, 0), (reg.source(0, 1), 1, 20)])
+    builder.arm(w1 - 10, [(reg.source(0, 0), 1, 0), (reg.source(0, 1), 1, 20)])
+    builder.arm(w2 - 10, [(reg.source(0, 0) | reg.source(1, 0) | reg.source(2, 0), 3, 0),
+                          (reg.source(0, 0), 2, 0), (reg.source(1, 0), 1, 10),
+                          (reg.source(2, 0), 1, 0)])
+    builder.arm(w3 - 10, [(reg.source(2, 0), 0, 0)])
+    builder.build(first + 900)
+
+    def check(results, pod):
+        for txn, cycle in planned:
+            completes(txn, cycle)
+        breaks(results, [w0 + 20, w1 + 45, w2 + 100, w3])
+        two = [hit for hit in hits_of(results, 0, 0) if hit["cycle"] == w2 + 5]
+        expect(len(two) == 2, "two hits of one condition in one cycle expected")
+    return check
+
+
+def link_events(builder):
+    """A bit error on port 2, a reset of port 3's FPGA and a host flush of port 0,
+    each followed by a breakpoint once the port's hits resume."""
+    first = builder.first
+    error_cycle = first + 300
+    reset_span = (first + 500, first + 700)
+    flush_cycle = first + 900
+    last = first + 1200
+    for port in (0, 1, 2):
+        builder.background(port, first + 4, last - 100, 120, reads=0.5 if port == 1 else 0.0)
+    pages = {port: builder.page(port) for port in (0, 2, 3)}
+
+    # port 3 runs, its FPGA resets, and it starts again from an idle bus
+    before = builder.engines[3]
+    builder.background(3, first + 4, reset_span[0] - 10, 40, reads=0.0)
+    lost = before.add(Txn(write=False, id=0x71, addr=pages[3] + 0x100, beats=4,
+                          issue_at=reset_span[0] - 6, latency=200))
+    before.run(reset_span[0] - 1)
+    before.skip_to(reset_span[1] + 1)
+    before.abandon()
+    builder.background(3, reset_span[1] + 2, last - 100, 40, reads=0.0)
+    after_reset = builder.single(3, False, 0x72, pages[3], reset_span[1] + 80)
+
+    spanning = builder.single(2, False, 0x73, pages[2] + 0x100, error_cycle + 10, latency=20)
+    after_error = builder.single(2, False, 0x74, pages[2], error_cycle + 70)
+    spanning_flush = builder.single(0, False, 0x75, pages[0] + 0x100, flush_cycle + 4, latency=10)
+    after_flush = builder.single(0, False, 0x76, pages[0], flush_cycle + 60)
+
+    builder.scenario.bit_errors = [(2, error_cycle, 5, 7)]
+    builder.scenario.resets = [(3, *reset_span)]
+    pairs = []
+    for port, page in pages.items():
+        pairs += reg.range_writes(port, 0, page, page + 0xFF)
+        pairs += reg.range_writes(port, 1, page + 0x100, page + 0x1FF)
+        pairs += reg.condition_writes(port, 0, ranges=1)
+        pairs += reg.condition_writes(port, 1, ranges=2)
+    builder.start(pairs)
+    anything = reg.source(0, 0) | reg.source(2, 0) | reg.source(3, 0)
+    builder.arm(first, [(anything, 1, 0)])
+    builder.arm(error_cycle + 100, [(anything, 1, 0)])
+    builder.arm(flush_cycle - 5, [(anything, 1, 0)])
+    builder.at(flush_cycle, [(reg.CONTROL, reg.flush(0))])
+    builder.build(last)
+
+    def check(results, pod):
+        for txn, cycle in ((after_reset, reset_span[1] + 80), (after_error, error_cycle + 70),
+                           (after_flush, flush_cycle + 60), (spanning, error_cycle + 10),
+                           (spanning_flush, flush_cycle + 4)):
+            completes(txn, cycle)
+        expect(lost.complete_cycle is None, "the read cut by the reset completed")
+        breaks(results, [error_cycle + 70, reset_span[1] + 80, flush_cycle + 60])
+        for port in (0, 2, 3):
+            never(results, port, 1)
+        kinds = [(entry["type"], entry["port"]) for entry in results["log"]
+                 if entry["type"] in ("loss", "flush")]
+        expect(kinds == [("loss", 2), ("loss", 3), ("flush", 0)], f"log entries {kinds}")
+    return check
+
+
+def trace_budget(builder):
+    """Trace filters and token budgets on three busy ports, oversubscribed so that
+    records are dropped and gap records written, up to the first breakpoint."""
+    first = builder.first
+    saturate_ports(builder, (0, 1, 2), first + 2, 330)
+    builder.background(3, first + 4, first + 300, 30)
+    base = port_base(0)
+    pairs = reg.range_writes(0, 0, base + 0x4000, base + 0x43FF)
+    pairs += reg.condition_writes(0, 0, writes=False, ranges=1)
+    pairs += reg.range_writes(2, 0, port_base(2), port_base(2) + 0x7FFF)
+    pairs += [(reg.port_address(0, reg.TRACE_FILTER), 0x1F),
+              (reg.port_address(0, reg.TRACE_BUDGET), 16),
+              (reg.port_address(1, reg.TRACE_FILTER), 0x03),
+              (reg.port_address(1, reg.TRACE_ID), 0x0101),
+              (reg.port_address(1, reg.TRACE_BUDGET), 8 | 8 << 8),
+              (reg.port_address(1, reg.HISTOGRAM_SHIFT), 1),
+              (reg.port_address(2, reg.TRACE_FILTER), 0x14),
+              (reg.port_address(2, reg.TRACE_RANGES), 0x0001),
+              (reg.port_address(2, reg.TRACE_BUDGET), 8),
+              (reg.port_address(3, reg.TRACE_FILTER), 0x1F)]
+    builder.start(pairs)
+    builder.arm(first + 200, [(reg.source(0, 0), 1, 0)])
+    builder.build(first + 360)
+
+    def check(results, pod):
+        records = [int(record, 16) for record in results["trace"]]
+        ports = {record >> 3 & 3 for record in records}
+        expect(ports == {0, 1, 2}, f"trace holds ports {sorted(ports)}")
+        gaps = [record for record in records if record & 7 == 5]
+        expect(len({record >> 3 & 3 for record in gaps}) >= 2, "gap records on fewer than two ports")
+        keys = [(record >> 5 & (1 << 40) - 1, record >> 3 & 3) for record in records]
+        expect(keys == sorted(keys), "trace out of cycle and port order")
+        expect(results["trace_dropped"][0] > 0 and results["trace_dropped"][3] > 0, "drop counts")
+        expect(len(results["breakpoints"]) == 1, "one breakpoint expected")
+    return check
+
+
+SCENARIOS = {
+    "ooo_reads": (ooo_reads, 11, FIRST),
+    "write_lead": (write_lead, 12, FIRST),
+    "bursts": (bursts, 13, FIRST),
+    "full_256": (full_256, 14, FIRST),
+    "saturate": (saturate, 15, 0xFFFF00),
+    "two_port_hits": (two_port_hits, 16, FIRST),
+    "cable_pull": (cable_pull, 17, FIRST),
+    "trigger_hit": (trigger_hit, 18, FIRST),
+    "reorder": (reorder, 19, FIRST),
+    "anomalies": (anomalies, 20, FIRST),
+    "windows": (windows, 21, FIRST),
+    "link_events": (link_events, 22, FIRST),
+    "trace_budget": (trace_budget, 23, FIRST),
+}
+
+
+def generate(name, seed, out):
+    function, default_seed, first = SCENARIOS[name]
+    seed = default_seed if seed is None else seed
+    builder = Builder(name, seed, first)
+    check = function(builder)
+    results, pod = builder.predict()
+    check(results, pod)
+    folder = os.path.join(out, name)
+    command = f"model/gen_traffic.py {name} --seed {seed}"
+    write_scenario(folder, builder.scenario, "generated by " + command)
+    write_results(folder, results)
+    return results
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="scenarios to write, all by default")
+    parser.add_argument("--seed", type=int, help="seed for a single scenario")
+    parser.add_argument("--out", default=os.path.join(REPO, "tests", "cases", "traffic"))
+    parser.add_argument("--list", action="store_true", help="list the scenarios")
+    args = parser.parse_args()
+    if args.list:
+        for name, (function, seed, _) in SCENARIOS.items():
+            summary = " ".join(function.__doc__.split(".")[0].split())
+            print(f"{name:14} seed {seed:3}  {summary}")
+        return 0
+    names = args.names or list(SCENARIOS)
+    unknown = [name for name in names if name not in SCENARIOS]
+    if unknown:
+        parser.error("unknown scenario " + ", ".join(unknown))
+    if args.seed is not None and len(names) != 1:
+        parser.error("--seed needs exactly one scenario")
+    for name in names:
+        results = generate(name, args.seed, args.out)
+        print(f"{name}: {len(results['hits'])} hits, {len(results['breakpoints'])} breakpoints, "
+              f"{len(results['log'])} log entries")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
