@@ -162,6 +162,27 @@ Every port register resets to zero.
      - ``OUTSTANDING``
      - R
      - bits 8 to 0 outstanding writes, bits 24 to 16 outstanding reads
+   * - ``0x08``
+     - ``TRACE_FILTER``
+     - RW
+     - bits 4 to 0 event kinds kept (B, R, AW, W, AR), bits 15 to 8 condition set
+   * - ``0x09``
+     - ``TRACE_ID``
+     - RW
+     - bits 7 to 0 ID value, bits 15 to 8 ID mask
+   * - ``0x0A``
+     - ``TRACE_RANGES``
+     - RW
+     - bits 15 to 0 range set
+   * - ``0x0B``
+     - ``TRACE_BUDGET``
+     - RW
+     - bits 5 to 0 rate in sixteenths of a record per cycle, bits 14 to 8 resume level
+       in records (0 is taken as 32)
+   * - ``0x0C``
+     - ``HISTOGRAM_SHIFT``
+     - RW
+     - bits 2 to 0 latency shift for the histogram bins
    * - ``0x10 + 4r``
      - ``RANGE_BASE_LOW[r]``
      - RW
@@ -212,6 +233,12 @@ Every port register resets to zero.
      - ``COND_LIMITS[c]``
      - RW
      - bits 15 to 0 latency minimum, bits 24 to 16 reorder minimum
+
+Counters count from reset and wrap at 2^32. ``UNTRACKED`` counts only completions
+dropped by resynchronization after a flush (skip counts and unsynchronized IDs). A
+completion with no outstanding transaction counts in ``ANOMALIES`` only, also while
+the settle window runs. ``HITS`` adds one for every condition fired. ``RECORDS`` is
+not exact across a link loss, because records cut by the loss are not counted.
 
 Settings take effect in the core cycle after the write reaches the register bank.
 A setting changed while traffic flows applies from some event in that core cycle;
@@ -274,8 +301,16 @@ which entries have been overwritten.
    * - 113 to 98
      - latency in cycles, saturated at 65,535 (breakpoint)
    * - 127 to 114
-     - loss reason (link loss: bit 0 CRC, bit 1 cycle number, bit 2 framing, bit 3
-       clock stopped), or zero
+     - link loss: reason (bit 0 CRC, bit 1 cycle number, bit 2 framing, bit 3 clock
+       stopped); breakpoint: bits 3 to 0 of the last step's sources that fired among
+       the trigger inputs and the prototype trigger (source bits 35 to 32); otherwise
+       zero
+
+The logged address of a breakpoint is the transaction's start address, and its
+latency is zero unless the firing event is a completion. A breakpoint fired by trigger
+sources alone logs port 0, condition 0, ID 0 and address 0, with the sources in bits
+127 to 114. A tracking overflow logs the cycle of the record that overflowed, and a
+host flush the cycle of the last record the port processed.
 
 Where requests meet
 -------------------

@@ -32,9 +32,13 @@ cycle the prototype ran, and it is readable by the host.
 History
 -------
 
-Each port writes every event, unfiltered, into a circular buffer of 2,048 entries of
+Each port writes every channel event, unfiltered, into a circular buffer of 2,048 entries of
 144 bits (16 block RAMs). The frozen history is exactly the 2,048 events that end
-with the last event of the capture end cycle. A link loss writes a loss entry.
+with the last event of the capture end cycle. A record with no handshake writes no
+entry, and the last entry of a record carries the end-of-cycle flag. A link loss
+writes a loss entry with the last good cycle. History and trace freeze at the first
+breakpoint after arming, and re-arming does not restart them until the host releases
+the stop latch.
 
 .. list-table:: History entry
    :header-rows: 1
@@ -74,11 +78,14 @@ event fired one of the selected conditions, or the set is empty).
 
 A per-port token budget then decides whether a kept record is stored. The bucket
 gains the port's rate (0 to 32 sixteenths of a record) every prototype cycle, up to
-64 records. A stored record costs one record of tokens. When a record finds too few
+64 records. A stored record costs one record of tokens. The bucket starts empty after reset and
+gains its rate once for every record the port processes, before that record's
+events are filtered. Loss records bypass the filter and the budget. When a record finds too few
 tokens it is dropped and counted, and the port stops storing until the bucket has
 refilled to the resume level (host-set, 32 records by default). At that point the
 port stores one gap record, which is charged like any other record, with the count
-of records dropped and the cycle span they covered, and then resumes. Because gap
+of records dropped and the first cycle dropped, stamped with the cycle in which it is
+stored, and then resumes. Because gap
 records are charged and storage resumes only in bursts of the resume level, a port
 under sustained overload stores at most its rate in records including gaps, and at
 least 31 of every 32 stored records are events.

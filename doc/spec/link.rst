@@ -176,6 +176,9 @@ port's results undefined until its next loss and retrain.
   frames are sent until the transmitter has reloaded the global cycle count from the
   prototype's clock and reset controller. Record frames never carry a count that has
   restarted from zero while the prototype as a whole kept running.
+* After a reset the transmitter's write-data balance and outstanding counts start
+  from zero, because the reset also abandons the AXI transactions of the port it
+  probes.
 * The forwarded clock stops only when the transmitter loses power, is reset, or the
   cable is pulled. It restarts with idle frames.
 
@@ -196,7 +199,7 @@ record frame. The link is lost, and the port flushed, on any of these:
 * a CRC error;
 * a record frame whose cycle number is not the previous one plus one;
 * a word, at the position where a frame must start, whose sync byte is neither
-  ``0xD8`` nor ``0xD8``'s idle counterpart ``0x27``, or an idle frame of a reserved kind;
+  ``0xD8`` nor ``0x27``, or an idle frame of a reserved kind (a framing loss);
 * no edge of the link clock for 16 core cycles (213 ns).
 
 A record is written to the record FIFO only after its trailer has passed the CRC

@@ -85,10 +85,13 @@ response tested for a read is the highest code over its beats, for a write the B
 response.
 
 An anomaly condition fires on a completion with no outstanding transaction or a last
-flag at the wrong beat, in a selected direction, when the ID test passes. For a W
-beat the ID is that of the write the beat was given to, or no ID test is made when
-no write was waiting.
+flag at the wrong beat, in a selected direction, when the ID test passes. An event
+that raises an anomaly is tested against anomaly conditions only, so a read whose
+RLAST comes early completes without firing its transaction conditions. For a W
+beat (WLAST at the wrong beat) the ID is that of the write the beat was given to. A
+transaction raises at most one anomaly for its last flag.
 
-Hits are suppressed on a port whose settle window is running, on a transaction
-tracked without hits after a flush, and on completions that are dropped. A
+Hits are suppressed on a transaction requested before the port's hit-enable cycle
+(see the resynchronization rules), on a transaction tracked without hits after a
+flush, and on completions that are dropped. A
 condition that fires produces a hit for the cycle of its completion record.

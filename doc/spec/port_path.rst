@@ -97,10 +97,17 @@ A port tracks at most 256 outstanding transactions per direction. The 257th
 outstanding request, or a 17th W beat waiting in staging, is a tracking overflow
 and flushes the port.
 
-Issue sequence numbers count requests per port and direction from 0 after each
-flush. The reorder distance of a completion is the highest sequence number that has
+Issue sequence numbers are 16 bits and count requests per port and direction from
+0 after each flush. The reorder distance of a completion is the highest sequence number that has
 completed so far in that port and direction (before this completion) minus the
-completion's own, floored at 0.
+completion's own, floored at 0 and saturated at 511. The subtraction is made modulo
+2^16, so a distance above 32,767 is not defined; it needs a transaction to stay
+outstanding while 32,768 later requests of its direction complete.
+
+A B that arrives before its write's last W beat completes the write, and the write's
+remaining beats are discarded. A W beat replayed from staging takes the cycle of the
+AW that released it. After a tracking overflow the overflowing event and everything
+after it are dropped until the resume point.
 
 Latency is the completion's cycle minus its request's cycle, in prototype cycles.
 
@@ -125,17 +132,28 @@ completions of each ID belong to requests the pod never saw.
    an unsynchronized ID is not given a slot. An AW still joins the AW order queue as
    a placeholder, so its W beats are counted and discarded. A completion of an
    unsynchronized ID is counted and dropped.
-4. A control entry of kind 1 for an unsynchronized ID and direction synchronizes it.
+4. A control entry of kind 1 for an unsynchronized ID (including one that arrives
+   between the balance entry and the resume record) and direction synchronizes it.
    Every transaction it counts was sent before that point and is untracked, so the
    ID's skip count is set to the outstanding count. From then on requests of the ID
    are tracked, and its next ``skip`` completions are dropped (for reads, the R
    beats up to and including each RLAST) before completions are matched again.
-5. Hits and latency records resume when every ID is synchronized and the settle
-   window (a host setting in prototype cycles, 4,096 by default) has passed since the
-   resume point. The cycle at which hits resume is logged.
+5. Hits resume at the hit-enable cycle: the first record at which every ID is
+   synchronized and the settle window (a host setting in prototype cycles, 4,096 by
+   default) has passed since the resume point. The hit-enable cycle is logged.
+6. Only transactions whose request was handshaked at or after the hit-enable cycle
+   take part in hits, in the reorder distance and in latency statistics. Such a
+   transaction is always tracked, because every ID is synchronized by then. A
+   transaction requested earlier may or may not be tracked, depending on when its ID
+   synchronized, so it is never matched.
 
-The resume point and the cycle at which each ID synchronizes depend on where the
-receiver locked and which idle frames it forwarded, so they are timing dependent.
-Everything after them is not: given the resume cycle, the tracking state follows
-from the traffic alone, and the reference model takes the logged resume and
-hit-enable cycles from the pod's breakpoint log.
+Issue sequence numbers count every request from the resume point, tracked or not,
+and only completions of eligible transactions raise the highest completed sequence
+number. The same rules apply after power-on, which the port treats as a flush.
+
+The resume point and the hit-enable cycle depend on where the receiver locked and
+which idle frames it forwarded, so they are timing dependent. Everything else is
+not: given the two logged cycles, every hit, reorder distance and latency follows
+from the traffic alone. The reference model takes both cycles from the pod's
+breakpoint log. Counters of dropped and untracked completions between the resume
+point and the hit-enable cycle are not predicted exactly.

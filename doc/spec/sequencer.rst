@@ -51,7 +51,10 @@ the count, the step completes in that cycle, and the next step becomes active fr
 the following cycle. At most one step completes per cycle. If a step has a window
 and the released cycle passes the previous step's completion cycle plus the window
 without completing, the sequencer returns to step 0 with all counts cleared. The
-window of step 0 is ignored.
+window of step 0 is ignored. A cycle whose window check returns the sequencer to step
+0 is counted for step 0. A host write that sets both arm and disarm leaves the
+sequencer armed. A trigger edge whose stamp is a cycle already released counts in the
+next cycle processed.
 
 When the last step completes in cycle ``c``, that is the breakpoint. The sequencer
 disarms, sets the stop latch, pulses the selected trigger outputs, and logs the
@@ -85,7 +88,8 @@ a breakpoint, when its bit is selected.
 Cycle-window admission
 ----------------------
 
-A port whose link has locked is admitted to the sequencer when the cycle number of
+A port becomes live again at every resume point, so an admitted entry is logged at
+each resume point, after the admission check below. A port whose link has locked is admitted to the sequencer when the cycle number of
 its first record lies within 64 cycles of the newest cycle seen at any other live,
 admitted port, or when no other port is live. A port outside that window is held
 out, logged once, and checked again at every record, so it is admitted as soon as

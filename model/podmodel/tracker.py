@@ -31,6 +31,7 @@ class Slot:
     placeholder: bool = False   # AW of an unsynchronized ID, no slot
     no_hits: bool = False       # absorbed W beats of a negative balance
     freed: bool = False         # B arrived before the last W beat
+    eligible: bool = False      # requested at or after the hit-enable cycle
 
 
 @dataclass
@@ -202,11 +203,12 @@ class PortTracker:
         event = PortEvent(cycle, EV_AR if read else EV_AW, write=slot.write, id=axi_id,
                           addr=slot.addr, txn_addr=slot.addr, length=slot.length,
                           size=slot.size, burst=slot.burst, user=slot.user)
+        if self.synced[read][axi_id] and self.outstanding[read] == OUTSTANDING:
+            raise Overflow()
+        slot.seq = self.next_seq[read]
+        self.next_seq[read] += 1
+        slot.eligible = self.hits_enabled(cycle)
         if self.synced[read][axi_id]:
-            if self.outstanding[read] == OUTSTANDING:
-                raise Overflow()
-            slot.seq = self.next_seq[read]
-            self.next_seq[read] += 1
             self.outstanding[read] += 1
             self.lists[read][axi_id].append(slot)
         else:
@@ -288,21 +290,22 @@ class PortTracker:
             event.addr = slot.addr
         event.latency = event.cycle - slot.issue_cycle
         event.reorder = max(0, self.highest[read] - slot.seq)
-        self.highest[read] = max(self.highest[read], slot.seq)
-        event.latency_recorded = self.hits_enabled(event.cycle)
+        if slot.eligible:
+            self.highest[read] = max(self.highest[read], slot.seq)
+        event.latency_recorded = slot.eligible
         if slot.no_hits:
             event.dropped = True
         if wrong:
             self._anomaly_hits(event, slot)
             return
-        if not self.hits_enabled(event.cycle) or slot.no_hits:
+        if not slot.eligible or slot.no_hits:
             return
         event.hits = self.match.completion_hits(bool(slot.write), slot.id, resp, event.latency,
                                                 event.reorder, slot.accumulated)
         self.hits += bin(event.hits).count("1")
 
     def _anomaly_hits(self, event, slot):
-        if not self.hits_enabled(event.cycle) or slot.no_hits:
+        if not slot.eligible or slot.no_hits:
             return
         event.hits = self.match.anomaly_hits(bool(slot.write), slot.id)
         self.hits += bin(event.hits).count("1")
