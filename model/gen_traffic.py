@@ -28,6 +28,7 @@ class Builder:
         self.seed = seed
         self.rng = random.Random(seed)
         self.first = first
+        self.hits_from = first + SETTLE_CYCLES
         self.engines = [PortTraffic(random.Random(seed * 8 + port), first) for port in range(4)]
         self.settings = []
         self.edits = []
@@ -190,7 +191,7 @@ def ooo_reads(builder):
 
     results, pod = builder.predict()
     deepest = max((event.reorder for events in pod.ports[0].events.values()
-                   for event in events if event.completion and not event.write), default=0)
+                   for event in events if event.eligible and not event.write), default=0)
     builder.start(reg.condition_writes(0, 3, writes=False, reorder_min=deepest + 1))
     first_break = results["breakpoints"][0]["cycle"]
     builder.arm(first_break + 20, [(reg.source(0, 2), 1, 0)])
@@ -312,7 +313,7 @@ def bursts(builder):
             plan.append((FIXED, size, beats))
     rng.shuffle(plan)
     special = {}
-    cycle = first + 10
+    cycle = builder.hits_from + 8
     for index, (burst, size, beats) in enumerate(plan):
         for write in (False, True):
             page = builder.page(2)
@@ -582,8 +583,9 @@ def cable_pull(builder):
         random_txn(False, pull2[0] - 40 + index * 20)
 
     # second pull: W runs ahead of an AW sent after it
+    hits_on = pull2[1] + 1 + SETTLE_CYCLES
     early = engine.add(Txn(write=True, id=0x37, addr=pages["early"], beats=12,
-                           issue_at=pull2[1] + 4, w_early=12, w_from=pull2[1] - 6, latency=3))
+                           issue_at=hits_on + 6, w_early=12, w_from=pull2[1] - 6, latency=3))
     after2 = engine.add(Txn(write=True, id=0x38, addr=pages["after2"], beats=4,
                             issue_at=pull2[1] + 60, latency=5))
     for index in range(10):
@@ -617,6 +619,7 @@ def cable_pull(builder):
         expect(lag.beat_cycles[0] > pull1[1] and late.complete_cycle > pull1[1],
                "lagging data or late read not after the pull")
         expect(early.beat_cycles[0] <= pull2[1] < early.request_cycle, "W did not lead across the pull")
+        expect(early.request_cycle >= hits_on, "absorbing write requested before hits resume")
         completes(port0_hit, first + 400)
         for condition in (0, 1, 4):
             never(results, 1, condition)
@@ -691,7 +694,7 @@ def reorder(builder):
     engine = builder.engines[2]
     engine.b_order = engine.r_order = "oldest"
     base = builder.page(2)
-    start = first + 20
+    start = builder.hits_from + 8
     reads = []
     for index in range(9):
         reads.append(engine.add(Txn(write=False, id=index, addr=base + 0x40 * index, beats=2,
@@ -808,7 +811,9 @@ def anomalies(builder):
     staged = [c for c in range(staged_from, staged_from + 40) if not records[1][c].w_valid][:17]
     for index, cycle in enumerate(staged):
         builder.edit(1, cycle, w_valid=1, w_data=0x1100 + index, w_strb=0xFF, w_last=int(index == 16))
-    aw_cycle = next(c for c in range(staged[-1] + 4, last) if not records[1][c].aw_valid)
+    # the absorbing write comes after hits resume, so only its absorbed beats keep it quiet
+    staged_hits_on = staged[-1] + 1 + SETTLE_CYCLES
+    aw_cycle = next(c for c in range(staged_hits_on + 4, last) if not records[1][c].aw_valid)
     builder.edit(1, aw_cycle, aw_valid=1, aw_id=0x11, aw_addr=builder.page(1), aw_len=16, aw_size=3,
                  aw_burst=INCR)
     b_cycle = next(c for c in range(aw_cycle + 10, last) if not records[1][c].b_valid)
@@ -829,6 +834,7 @@ def anomalies(builder):
         fires(results, 0, 5, count=1)
         fires(results, 0, 6, count=3)
         never(results, 1, 0)
+        expect(staged_hits_on <= aw_cycle < staged_from + 100, "absorbing write before hits resume or among later writes")
         never(results, 3, 1)
         fires(results, 3, 0)
         overflows = [entry for entry in results["log"] if entry["type"] == "overflow"]

@@ -66,8 +66,9 @@ Latency
 Each port and direction keeps the minimum, maximum and sum of completion latencies
 and a histogram of 512 bins in block RAM. The bin is the latency shifted right by a
 host-set amount (0 to 7), saturated at 511. Back-to-back updates of one bin are
-forwarded, so every completion is counted. Latency is not recorded during a settle
-window or for a dropped completion.
+forwarded, so every completion is counted. Only completions of eligible transactions
+(requested at or after the port's hit-enable cycle) are recorded, including writes
+tracked without hits, and a dropped completion is never recorded.
 
 Trace
 -----

@@ -100,7 +100,7 @@ Each line of ``events.txt`` is a keyword and four numbers, unused ones zero.
    * - ``resume p r 0 0``
      - the resume point of port ``p``'s next flush is cycle ``r``
    * - ``hitson p h 0 0``
-     - hits of port ``p`` resume at cycle ``h`` after its next flush
+     - the hit-enable cycle of port ``p`` after its next flush is ``h``
    * - ``sync p i s 0``
      - ID and direction pair ``i`` (writes 0 to 255, reads 256 to 511) of port
        ``p`` is synchronized by a kind 1 idle frame just before the record of cycle
@@ -131,14 +131,21 @@ with ``--events``.
      - ``c``
    * - synchronization of every ID
      - at the resume point, with the counts of the stream after the record before it
-   * - hits resume
+   * - hit-enable cycle
      - the resume point plus ``SETTLE``, or the last synchronization if later
    * - capture end
      - the breakpoint cycle plus ``POST_COUNT``
 
 A resume, hits-resumed or sync line applies to the flush it follows: at or after the
 default's earliest cycle and before the port's next pull, reset, bit error or host
-flush. A resume or hits-resumed line that no flush takes is an error.
+flush. For a hits-resumed line that earliest cycle is the default hit-enable cycle of
+the flush, because every transaction requested from the hit-enable cycle on must be
+tracked. A resume or hits-resumed line that no flush takes is an error.
+
+The capture end is ``min(c + P, s)`` (see History, latency and trace, Capture end),
+so a capture line later than the breakpoint cycle plus ``POST_COUNT``, or before the
+breakpoint cycle, is an error, and so is a capture line in a scenario without a
+breakpoint.
 
 Expected results
 ~~~~~~~~~~~~~~~~
@@ -232,7 +239,8 @@ Where the other pages leave a choice open, the model behaves as follows.
      - Rule
    * - start after reset
      - every port starts as after a flush: a resume entry and an admitted entry at
-       the first record, and hits from the first record plus ``SETTLE``
+       the first record, and the hit-enable cycle at the first record plus
+       ``SETTLE``
    * - admission
      - an admitted entry (type 6) is logged at every resume point, with that cycle
    * - synchronization
@@ -243,8 +251,6 @@ Where the other pages leave a choice open, the model behaves as follows.
    * - wrong last flag
      - one anomaly for RLAST before the last beat, one for RLAST missing at the
        last beat; beats past the last keep counting with no further anomaly
-   * - anomaly on a completion
-     - an event with an anomaly is tested against anomaly conditions only
    * - replayed W beat
      - processed as part of its AW's record, so its hits and its history and
        trace entries carry the AW's cycle and the write's ID; the staging pass is
@@ -258,7 +264,7 @@ Where the other pages leave a choice open, the model behaves as follows.
      - the log entry carries the last cycle processed before the flush
    * - counting
      - ``UNTRACKED`` counts dropped B and RLAST beats; ``ANOMALIES`` counts events
-       with an anomaly, also in the settle window; ``HITS`` adds one for every
+       with an anomaly, also before the hit-enable cycle; ``HITS`` adds one for every
        condition an event fires
    * - breakpoint fields
      - the transaction start address, and the latency of a completion (0 for other
@@ -271,8 +277,8 @@ Where the other pages leave a choice open, the model behaves as follows.
        of a record's entries carries end of cycle; a loss entry carries the last
        good cycle
    * - latency
-     - counted for every completion of a tracked transaction outside the settle
-       window, including writes tracked without hits; never frozen
+     - a write tracked without hits still counts when it was requested at or after
+       the hit-enable cycle; the statistics are never frozen
    * - trace budget
      - the bucket starts empty at reset and gains the rate once for every record
        the port processes; a gap record is stored ahead of the events of the cycle
@@ -315,7 +321,8 @@ Python package
    * - ``tracker``
      - ``PortTracker``: ``process(cycle, record)`` returns the ``PortEvent`` list of
        one record and raises ``Overflow``; ``flush``, ``resume(balance)`` and
-       ``sync(read, id, count)`` drive resynchronization
+       ``sync(read, id, count)`` drive resynchronization, and ``hits_from`` holds
+       the hit-enable cycle
    * - ``sequencer``
      - ``Sequencer`` (``arm``, ``disarm``, ``process(cycle, sources)``) and
        ``LogEntry`` with ``pack`` and ``unpack``
@@ -355,8 +362,10 @@ fails. Only the anomaly scenario carries protocol faults, on purpose.
 Committed scenarios
 -------------------
 
-Every scenario writes ``SETTLE`` as 32 cycles, so hits start 32 cycles after the
-first record.
+Every scenario writes ``SETTLE`` as 32 cycles, so the hit-enable cycle after reset
+is 32 cycles after the first record. Every planned hit is on a transaction requested
+at or after the hit-enable cycle of its port, and an absorbing write that must not
+fire is requested after it too, so that only the absorbed beats keep it quiet.
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +385,7 @@ first record.
        exactly 16 beats; narrow beats, strobe holes and a data mask; a range that
        only a replayed beat hits
    * - ``bursts``
-     - 916
+     - 946
      - INCR, WRAP and FIXED of every size, INCR up to 256 beats and unaligned;
        ranges on a wrapped beat, the last beat of 256, one past it, and an
        unaligned FIXED address
@@ -412,7 +421,8 @@ first record.
      - 901
      - B and R with no transaction, early and missing RLAST and WLAST, burst type
        3, a 257th outstanding read (overflow and flush of port 3) and a 17th staged
-       W beat (overflow of port 1)
+       W beat (overflow of port 1), whose write then absorbs every beat and must
+       not fire
    * - ``windows``
      - 901
      - a step completed exactly at its window and one cycle late, three sources in

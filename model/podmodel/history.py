@@ -127,7 +127,7 @@ class Capture:
     # latency
 
     def _latency(self, port, event):
-        if not (event.completion and event.latency_recorded):
+        if not (event.completion and event.eligible):
             return
         stats = self.latency[port][1 - event.write]
         latency = min(event.latency, 0xFFFF)

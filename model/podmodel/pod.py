@@ -195,8 +195,10 @@ class Pod:
                     later = max(later, at)
                 else:
                     tracker.sync(read, axi_id, run.counts.outstanding[read][axi_id])
+        # A hitson line ahead of the settle window or of the last sync would make
+        # untracked transactions eligible, so it is left unmatched and refused later.
         hits_on = max(cycle + self.settle, later)
-        given = self._take_override(self.hits_on_overrides, run.number, cycle, cycle)
+        given = self._take_override(self.hits_on_overrides, run.number, hits_on, cycle)
         resync.hits_on = given if given is not None else hits_on
         tracker.hits_from = resync.hits_on
         run.dropping = False
@@ -290,6 +292,8 @@ class Pod:
             self.released = cycle
             if selected is not None:
                 self._breakpoint(cycle, selected, first_event)
+                if self.capture.capture_end is None:
+                    self._check_capture_end(cycle)
                 self.capture.breakpoint(cycle, self.post_count, scenario.capture_end)
             self.capture.end_cycle(cycle)
         self._check_overrides()
@@ -311,12 +315,33 @@ class Pod:
         self.breakpoints.append((source, entry))
         self._log(cycle, entry)
 
+    def _check_capture_end(self, cycle):
+        """The capture ends at the earlier of c + P and the last cycle the prototype
+        ran, which is never before c."""
+        given = self.scenario.capture_end
+        if given is None:
+            return
+        latest = cycle + self.post_count
+        if given > latest:
+            raise ValueError(f"capture end {given:#x} is later than the breakpoint cycle "
+                             f"{cycle:#x} plus POST_COUNT {self.post_count:#x}")
+        if given < cycle:
+            raise ValueError(f"capture end {given:#x} is before the breakpoint cycle {cycle:#x}")
+
     def _check_overrides(self):
-        for table, name in ((self.resume_overrides, "resume"), (self.hits_on_overrides, "hitson")):
+        rules = (("resume", self.resume_overrides, "at or after the default resume point"),
+                 ("hitson", self.hits_on_overrides,
+                  "at or after the resume point plus SETTLE and the last sync line"))
+        for name, table, rule in rules:
             for port, values in table.items():
                 if values:
                     raise ValueError(f"{name} lines for port {port} match no flush: "
-                                     + ", ".join(f"{v:#x}" for v in values))
+                                     + ", ".join(f"{v:#x}" for v in values)
+                                     + f" (a {name} line must lie {rule} of its flush, "
+                                     "ahead of the next one)")
+        if self.scenario.capture_end is not None and self.capture.capture_end is None:
+            raise ValueError(f"capture end {self.scenario.capture_end:#x} given, but there "
+                             "is no breakpoint")
 
     # results
 

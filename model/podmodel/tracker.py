@@ -52,7 +52,7 @@ class PortEvent:
     dropped: bool = False      # dropped, discarded, or tracked without hits
     staged: bool = False       # W beat put into staging
     replay: bool = False       # staged W beat given to its AW
-    latency_recorded: bool = False
+    eligible: bool = False     # completion of a transaction requested at or after hit enable
     end_of_cycle: bool = False
     trigger: int = 0
     beat: int = 0
@@ -289,10 +289,10 @@ class PortTracker:
         if slot.write:
             event.addr = slot.addr
         event.latency = event.cycle - slot.issue_cycle
-        event.reorder = max(0, self.highest[read] - slot.seq)
+        event.eligible = slot.eligible
         if slot.eligible:
+            event.reorder = max(0, self.highest[read] - slot.seq)
             self.highest[read] = max(self.highest[read], slot.seq)
-        event.latency_recorded = slot.eligible
         if slot.no_hits:
             event.dropped = True
         if wrong:
