@@ -50,3 +50,11 @@ full: pnr
 	dir=$$(readlink -f build/pnr-seed$(SEED)/latest); \
 	$(PYTHON) flow/report.py $$dir/report.json $$dir/pnr.log | tee $$dir/summary.md; \
 	$(PYTHON) flow/placement_png.py $$dir/routed.json $$dir/placement.png $$dir/legend.tsv
+
+# lint: Verilator with the waivers in flow/lint.vlt, then slang elaboration
+lint:
+	verilator --lint-only -Wall --timing --timescale 1ns/1ps flow/lint.vlt \
+	  -f flow/sources.f $$(cat flow/sim_primitives.f) --top-module pod_top
+	yosys -q -p "read_slang -f flow/sources.f -f flow/sim_primitives.f --top pod_top \
+	  $$(grep -v '^#' flow/blackboxes.txt | sed 's/^/--blackboxed-module /' | tr '\n' ' '); hierarchy -top pod_top"
+include flow/checks.mk

@@ -26,6 +26,8 @@ The device is the LFE5U-85F-8BG381.
    spec/history_trace
    spec/host
    spec/budgets
+   spec/timing_checks
+   spec/planted_faults
    spec/units
    spec/tracking_model
    spec/scenarios

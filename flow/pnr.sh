@@ -12,6 +12,7 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --placer static --seed "$seed" \
   --textcfg "$out/$top.config" \
   --report "$out/report.json" --detailed-timing-report \
+  --sdf "$out/routed.sdf" \
   --write "$out/routed.json" \
   --log "$out/pnr.log"
 

@@ -1,0 +1,15 @@
+# Clock-crossing and hold checks on the latest place and route of seed $(SEED)
+
+PNR_LATEST   = build/pnr-seed$(SEED)/latest
+SYNTH_LATEST = build/synth/latest
+
+.PHONY: cdc hold
+
+cdc:
+	$(PYTHON) flow/cdc_check.py --netlist $(SYNTH_LATEST)/pod_top.json --waivers flow/cdc_waivers.txt \
+	  --routed $(PNR_LATEST)/routed.json --sdf $(PNR_LATEST)/routed.sdf \
+	  --report $(PNR_LATEST)/report.json --markdown $(PNR_LATEST)/cdc.md
+
+hold:
+	$(PYTHON) flow/hold_check.py --sdf $(PNR_LATEST)/routed.sdf --netlist $(PNR_LATEST)/routed.json \
+	  --markdown $(PNR_LATEST)/hold.md
