@@ -58,3 +58,4 @@ lint:
 	yosys -q -p "read_slang -f flow/sources.f -f flow/sim_primitives.f --top pod_top \
 	  $$(grep -v '^#' flow/blackboxes.txt | sed 's/^/--blackboxed-module /' | tr '\n' ' '); hierarchy -top pod_top"
 include flow/checks.mk
+include flow/faults.mk

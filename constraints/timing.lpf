@@ -1,0 +1,1 @@
+# Internal clock constraints beyond the ones nextpnr derives from the PLL settings
