@@ -7,7 +7,7 @@ export TMPDIR ?= /tmp
 
 .PHONY: test venv pytest model pins expected lint sim sim4 synth pnr pack full clean
 
-test: pytest pins expected
+test: pytest pins expected faults
 
 venv: $(VENV)/.ok
 $(VENV)/.ok: flow/requirements.txt

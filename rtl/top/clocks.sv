@@ -32,7 +32,7 @@ module clocks (
     .CLKOP(clk_core), .CLKOS(clk_sdram), .CLKOS2(clk_sdram_pin), .CLKOS3(), .CLKINTFB(),
     .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1),
     .PHASELOADREG(1'b1), .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0),
-    .ENCLKOS2(1'b0), .ENCLKOS3(1'b0), .LOCK(pll0_locked), .INTLOCK()
+    .ENCLKOS2(1'b0), .ENCLKOS3(1'b0), .LOCK(pll0_locked), .INTLOCK(), .REFCLK()
   );
 
   // PLL1: zero-delay buffer for the FT232H clock
@@ -51,7 +51,7 @@ module clocks (
     .CLKOP(clk_usb), .CLKOS(), .CLKOS2(), .CLKOS3(), .CLKINTFB(),
     .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1),
     .PHASELOADREG(1'b1), .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0),
-    .ENCLKOS2(1'b0), .ENCLKOS3(1'b0), .LOCK(pll1_locked), .INTLOCK()
+    .ENCLKOS2(1'b0), .ENCLKOS3(1'b0), .LOCK(pll1_locked), .INTLOCK(), .REFCLK()
   );
 
   // power-on reset, 1024 reference cycles after configuration

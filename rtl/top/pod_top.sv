@@ -47,6 +47,7 @@ module pod_top (
 );
 
   import pod_pkg::*;
+  import seq_pkg::*;
 
   // clocks and resets
   logic clk_core, clk_sdram, clk_sdram_pin, clk_usb;
@@ -244,6 +245,10 @@ module pod_top (
     .flash_cs_n, .flash_io, .flash_clk
   );
 
+  logic stop_ack_sync;
+
+  sync_bit u_stop_ack (.clk(clk_core), .rst_n(rst_core_n), .d(stop_ack), .q(stop_ack_sync));
+
   host_bridge u_host (
     .usb_clk(clk_usb), .usb_rst_n(rst_usb_n), .clk(clk_core), .rst_n(rst_core_n),
     .usb_d, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
@@ -256,10 +261,6 @@ module pod_top (
     .flash_control, .flash_data, .flash_busy,
     .log_read, .log_address, .log_data
   );
-
-  logic stop_ack_sync;
-
-  sync_bit u_stop_ack (.clk(clk_core), .rst_n(rst_core_n), .d(stop_ack), .q(stop_ack_sync));
 
   // trace SDRAM, held deselected until its controller is built
   ODDRX1F u_sdram_clk (.D0(1'b0), .D1(1'b1), .SCLK(clk_sdram_pin), .RST(1'b0), .Q(sdram_clk));
