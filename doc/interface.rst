@@ -68,7 +68,7 @@ Addresses are word addresses. Registers not listed read as zero and ignore write
      - bit 0 stop latch, bit 1 armed, bits 3 to 2 active step, bit 4 stop
        acknowledge input, bits 11 to 8 port locked, bits 15 to 12 port live
        (admitted and synchronized), bits 19 to 16 port held out, bit 20 PLL0 lock,
-       bit 21 PLL1 lock
+       bit 21 PLL1 lock, bit 22 USB transmit order fault (sticky)
    * - ``0x0004``
      - ``STEPS``
      - RW
@@ -102,6 +102,17 @@ Addresses are word addresses. Registers not listed read as zero and ignore write
      - ``RELEASED_HIGH``
      - R
      - bits 7 to 0: bits 39 to 32 of the newest released cycle
+   * - ``0x0020``
+     - ``FLASH_CONTROL``
+     - RW
+     - bit 0 chip select asserted, bits 2 to 1 transfer length in bytes minus 1, bit 8
+       busy (read only)
+   * - ``0x0021``
+     - ``FLASH_DATA``
+     - RW
+     - a write sends 1 to 4 bytes, low byte first and each byte most significant bit
+       first, and is answered when the transfer has ended; a read returns the bytes
+       received, the first in bits 7 to 0
    * - ``0x0010 + 4s``
      - ``STEP_SOURCES_LOW[s]``
      - RW
@@ -240,7 +251,14 @@ completion with no outstanding transaction counts in ``ANOMALIES`` only, also wh
 the settle window runs. ``HITS`` adds one for every condition fired. ``RECORDS`` is
 not exact across a link loss, because records cut by the loss are not counted.
 
-Settings take effect in the core cycle after the write reaches the register bank.
+Unused bits of RW registers read as zero. Reading ``RELEASED_LOW`` captures bits 39
+to 32 of the same cycle number for the next read of ``RELEASED_HIGH``. The flash
+master runs SPI mode 0 at a quarter of the core clock, with the clock on CCLK through
+``USRMCLK``.
+
+A global setting takes its new value in the second core cycle after the register bank
+sees the write, and a port setting in the third, because each port's settings have a
+register stage of their own on the way across the die.
 A setting changed while traffic flows applies from some event in that core cycle;
 the host is expected to change conditions with the sequencer disarmed.
 

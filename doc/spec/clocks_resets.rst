@@ -80,9 +80,12 @@ to its clock.
      - Effect on the other domains
    * - ``clk_core``
      - Every link is held in reset (its manager is reset), so no record FIFO accepts a
-       record. The register bank stops answering, so the USB side queues commands in its
-       receive FIFO and sends nothing until the core is out of reset; commands already
-       crossed are lost, and the host must resend after reading ``STATUS``. The trace
+       record. Settings return to their reset values and the register bank reloads its
+       mirror memory for 1,024 core cycles (13.7 µs) after the reset ends. The USB side
+       stops reading the FT232H, so the host's bytes wait in the FT232H. A command cut
+       by the reset can leave bytes that are parsed as a command, so after any reset the
+       host purges the FT232H buffers, sends no-operation commands until ``0x84``
+       returns, and writes its settings again. The trace
        FIFO to the SDRAM stops, and the SDRAM controller finishes its current burst and
        keeps refreshing. The stop latch holds its state, so a stopped prototype stays
        stopped.
@@ -90,8 +93,9 @@ to its clock.
      - The trace FIFO stops accepting records, and records that find it in reset are
        counted as trace overflow with a gap record. Core, links and USB continue.
    * - ``clk_usb``
-     - The command and response FIFOs are held empty on both sides; the core finishes
-       the command in hand and drops its response. Everything else continues.
+     - The USB pins are released, the command and response FIFOs are emptied and the
+       parser waits for an opcode. An access already passed to the register bank
+       completes and its answer is dropped. Everything else continues.
    * - ``sclk_N``
      - The port sees its link lost: records already in the FIFO are processed, then
        the port is flushed. Other ports lose nothing.

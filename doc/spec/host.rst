@@ -1,0 +1,367 @@
+Host bridge
+===========
+
+The host bridge connects the FT232H, running in 245 synchronous FIFO mode, to the
+register bank. It has four parts: the FT232H port in ``clk_usb``, a command FIFO and
+a response FIFO of bytes, the packet parser in ``clk_core``, and the register bank
+with its mirror memory, also in ``clk_core``. The settings blocks beside the units
+and the flash master hang off the register bank's settings bus.
+
+.. list-table:: Modules
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Job
+   * - ``usb_fifo``
+     - ``clk_usb``
+     - FT232H pins, bus direction, receive skid buffer, transmit replay buffer
+   * - ``async_fifo`` (two, 16 bytes each)
+     - both
+     - command bytes to the core, response bytes to the USB side
+   * - ``host_proto``
+     - ``clk_core``
+     - packet parser, response builder, block read streaming
+   * - ``regbank``
+     - ``clk_core``
+     - address decode, mirror memory, status multiplexer, ``CONTROL`` pulses,
+       settings bus, block read ports
+   * - ``port_settings`` (one per port), ``global_settings``
+     - ``clk_core``
+     - settings flip-flops, flat vectors for the units
+   * - ``flash_spi``
+     - ``clk_core``
+     - SPI master on the configuration flash
+
+We put the parser in the core domain. The USB side then only moves bytes, so both
+crossings are 8 bits wide, and the parser, the register bank and the block read
+ports share one clock, so a register access or a block word needs no handshake
+across domains. The core clock (75 MHz) is faster than the USB clock (60 MHz), so a
+parser that handles one byte per core clock keeps up with the pins.
+
+FT232H port
+-----------
+
+Every FT232H pin goes through a register in its I/O cell (``IREG``, ``OREG`` and
+``TSREG`` of the pin's ``IOLOGIC``), so a decision reaches the pins one clock after
+it is made and every status pin is seen one clock late. The data pins are
+instantiated as ``BB`` cells in synthesis. ``SIWU#`` is held high.
+
+Receiving
+~~~~~~~~~
+
+The port lowers ``OE#`` one clock before it lowers ``RD#``. A byte is taken at every
+rising edge at which both ``RD#`` and ``RXF#`` were low, and only those bytes are
+kept. Because the port sees ``RXF#`` one clock late, it may hold ``RD#`` low at an
+edge where the FT232H has nothing left, which the FT232H ignores. A byte asked for
+in one clock arrives two clocks later, so ``RD#`` is only lowered while the
+four-byte skid buffer has room for that byte and for the two before it. The skid
+buffer empties into the command FIFO at one byte per clock.
+
+Sending
+~~~~~~~
+
+The port drives a byte with ``WR#`` low only if the ``TXE#`` it sampled one edge
+earlier was low. The FT232H takes the byte only if ``TXE#`` is still low at the edge
+that ends that clock, and the port learns this one clock later from the ``TXE#`` it
+samples at the same edge. Every byte
+therefore stays in a four-entry replay buffer until it is seen accepted. A refused
+byte is sent again, and so is every byte sent after it.
+
+The scheme is exact as long as ``TXE#``, once high, stays high for at least two
+clocks (assumed). The FT232H raises ``TXE#`` when its transmit buffer is full and
+lowers it when a USB packet has left, which should take far longer than two clocks,
+but no minimum high time has been taken from the data sheet. If ``TXE#`` were high
+for a single clock, the byte after the refused one could be accepted out of order.
+The port detects this, drops the missed byte so that no byte is sent twice, and
+sets ``STATUS`` bit 22, which only a reset clears.
+
+Bus direction
+~~~~~~~~~~~~~
+
+The bus stays in one direction while that direction has work. A switch to sending
+happens when the port has a byte to send, ``TXE#`` is low, and nothing can be read.
+A switch to receiving happens when nothing can be sent and ``RXF#`` is low with
+room in the skid buffer. From idle, sending goes first.
+
+.. list-table:: Direction changes
+   :header-rows: 1
+
+   * - Change
+     - Clock 1
+     - Clock 2
+     - Clock 3
+   * - receive to send
+     - ``OE#`` and ``RD#`` high, FT232H releases the bus
+     - pod drives the bus, first ``WR#`` low
+     -
+   * - send to receive
+     - ``WR#`` high, pod releases the bus
+     - ``OE#`` low, FT232H drives the bus
+     - first ``RD#`` low
+
+We take the FT232H's bus release time after ``OE#`` rises as less than one clock
+(assumed).
+
+Timing budget
+~~~~~~~~~~~~~
+
+PLL1 runs in zero-delay mode on CLKOUT, so the I/O registers are clocked in phase
+with CLKOUT at the pod's ball. The FT232H figures are those of the FT232H data
+sheet (FT245 synchronous FIFO interface timing). They were entered without the data
+sheet at hand and must be checked against it before release. The ECP5 I/O register
+figures and the board delays are assumed.
+
+.. list-table:: Figures
+   :header-rows: 1
+
+   * - Figure
+     - Value (ns)
+     - Source
+   * - CLKOUT period
+     - 16.67
+     - data sheet
+   * - CLKOUT to ``RXF#``, ``TXE#`` and read data, minimum and maximum
+     - 1.0, 7.15
+     - data sheet, to be checked
+   * - write data and ``WR#`` setup, hold
+     - 8.0, 0
+     - data sheet, to be checked
+   * - ``OE#`` and ``RD#`` setup, hold
+     - 8.0, 0
+     - data sheet, to be checked
+   * - ECP5 output register to pad, zero-delay PLL clock
+     - 5.0
+     - assumed
+   * - ECP5 input register setup, hold at the pad
+     - 1.0, 1.0
+     - assumed
+   * - board trace, each signal and CLKOUT
+     - 0.5
+     - assumed
+
+.. list-table:: Budget
+   :header-rows: 1
+
+   * - Path
+     - Arithmetic (ns)
+     - Margin (ns)
+   * - pod to FT232H, setup
+     - 16.67 - (0.5 CLKOUT trace + 5.0 + 0.5) - 8.0
+     - 2.67
+   * - pod to FT232H, hold
+     - 0.5 + (minimum clock to pad, above 0) + 0.5 - 0
+     - above 1.0
+   * - FT232H to pod, setup
+     - (16.67 + 0.5) - 1.0 - (7.15 + 0.5)
+     - 8.52
+   * - FT232H to pod, hold
+     - (1.0 + 0.5) - (0.5 + 1.0)
+     - 0
+
+The input hold margin rests entirely on the assumed ECP5 hold figure. If the data
+sheet gives a larger hold time, the input registers' fixed input delay or a small
+PLL1 phase shift moves the capture edge earlier, at the cost of the 8.5 ns setup
+margin.
+
+Throughput
+~~~~~~~~~~
+
+The port moves one byte per clock in either direction while the FT232H allows it.
+In the development testbench (``tb/unit/host/run.sh``, FT232H model draining at
+once) a 1,024-word block read left the pod at 1.000 bytes per USB clock over its
+last 4,095 bytes, and a stream of 300 register writes sent at once (2,100 bytes in,
+300 out) moved 0.83 bytes per clock, the rest being direction changes.
+
+Command and response FIFOs
+--------------------------
+
+Both FIFOs are ``async_fifo`` instances, 8 bits wide and 16 deep, with Gray-coded
+pointers through two-flop synchronizers and the array in LUT RAM. Each side works
+under a reset that is asserted while either side's reset is asserted and released on
+its own clock, so a reset of either domain empties the FIFO and neither side
+transfers until both are out of reset.
+
+.. list-table:: Crossings in the bridge
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Scheme
+   * - ``clk_usb``
+     - ``clk_core``
+     - command bytes
+     - ``async_fifo`` write pointer, 5-bit Gray, two flops
+   * - ``clk_core``
+     - ``clk_usb``
+     - command FIFO read pointer
+     - 5-bit Gray, two flops
+   * - ``clk_core``
+     - ``clk_usb``
+     - response bytes
+     - ``async_fifo`` write pointer, 5-bit Gray, two flops
+   * - ``clk_usb``
+     - ``clk_core``
+     - response FIFO read pointer
+     - 5-bit Gray, two flops
+   * - both resets
+     - ``clk_usb``, ``clk_core``
+     - FIFO, port and parser resets
+     - ``reset_sync`` on the AND of the two resets
+   * - ``clk_usb``
+     - ``clk_core``
+     - out-of-order flag (``STATUS`` bit 22)
+     - ``sync_bit``, level
+   * - PLL lock outputs
+     - ``clk_core``
+     - ``STATUS`` bits 20 and 21
+     - ``sync_bit``, level
+
+The bits of a Gray pointer may be skewed by up to one period of the faster clock
+(12.5 ns at 80 MHz) without a wrong count. In the out-of-context runs of the host
+bridge (see the host bridge run record) the longest route from a pointer register
+to its first synchronizer flop was 1.35 ns.
+
+Packet parser
+-------------
+
+The parser takes an opcode, then its operands, makes the access and queues the whole
+response before it takes the next opcode, so responses come back in command order.
+A write is answered once the settings bus has carried it (for ``FLASH_DATA``, once
+the SPI transfer has ended), so a read that follows a write returns the new value.
+An unknown opcode, including ``0x00``, is answered with ``0xFF`` and the next byte is
+taken as an opcode.
+
+A block read keeps one word in the byte serializer and fetches the next while the
+first goes out. A fetch is answered three core clocks later, and a word takes four
+clocks to send, so a block read gives one byte per core clock while the response
+FIFO has room. The start word and the count are added in 33 bits, so a block that
+runs past word ``0xFFFFFFFF`` reads zeros instead of wrapping to word 0.
+
+Register bank
+-------------
+
+.. list-table:: Host access timing in core clocks
+   :header-rows: 1
+
+   * - Access
+     - Answer
+   * - register read
+     - 2 clocks after the request
+   * - register write
+     - on the settings bus 1 clock after the request, answered 2 clocks after
+   * - ``FLASH_DATA`` write
+     - answered when the transfer has ended
+   * - block read word
+     - 3 clocks after the request
+
+Mirror memory
+~~~~~~~~~~~~~
+
+Every RW register is stored in a 1,024 x 32 mirror (two ``DP16KD``) when it is
+written, and reads of RW registers come from the mirror. Row 0 (words 0 to 127)
+holds the global registers at their own word address. Row ``p + 1`` holds port
+``p``, with port offset ``0x10`` at word 0 of the row, so offsets ``0x10`` to
+``0x8F`` fill 128 words. A written value is masked to the bits the register defines
+before it is stored and sent on the settings bus, so undefined bits of an RW register
+read as zero.
+
+Block RAM is not cleared by a reset. After every core reset the bank therefore walks
+all 1,024 words and writes each reset value (4,096 in ``SETTLE``, zero elsewhere),
+which takes 1,024 core clocks (13.7 µs at 75 MHz). The parser takes no opcode
+during the walk.
+
+Status registers
+~~~~~~~~~~~~~~~~
+
+The R registers come through a multiplexer of their own. Inputs are sampled in the
+clock of the request, so a counter that increments in that clock reads its value
+before the increment. A read of ``RELEASED_LOW`` also keeps bits 39 to 32 of the same
+sample, and ``RELEASED_HIGH`` returns the kept byte, so the pair reads one 40-bit
+value when read low word first. The port status and counter words arrive as one
+flat vector, ``port_registers``, in which word ``8p + o`` is port ``p``'s register at
+offset ``o``.
+
+Settings bus and CONTROL
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A host write to any RW register, the flash registers included, drives
+``set_write``, ``set_address`` and the masked ``set_data`` for one clock. Writes to
+R or unlisted registers do not reach the bus. Each ``port_settings`` registers the
+bus where it arrives, because the ports sit on the far sides of the die. A global
+setting therefore holds its new value from the second core clock after the bank
+sees the write, and a port setting from the third. A write to ``CONTROL`` gives one-clock pulses on ``release_stop``,
+``set_stop``, ``arm``, ``disarm`` and ``flush[3:0]``, one clock after the request.
+
+Block spaces
+~~~~~~~~~~~~
+
+Space 0 reads the breakpoint log through its read port (``log_read``,
+``log_address[9:0]``, data two clocks later). Words 1,024 and up, and every other
+space, read as zero. Each space still to be built adds its read port beside the log
+port with the same two-clock latency.
+
+Flash master
+------------
+
+The SPI master drives ``flash_cs_n`` and ``flash_io[0]`` (MOSI), reads
+``flash_io[1]`` (MISO) and holds ``flash_io[2]`` (``WP#``) and ``flash_io[3]``
+(``HOLD#``) high. The serial clock reaches the CCLK ball through ``USRMCLK``. It
+runs SPI mode 0 at a quarter of the core clock (18.75 MHz), and MISO is sampled in
+the last core clock before SCK falls, two core clocks after it rose. The host drives
+the flash command by command through two registers.
+
+.. list-table:: Flash registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - ``0x0020``
+     - ``FLASH_CONTROL``
+     - RW
+     - bit 0 chip select (1 drives ``flash_cs_n`` low), bits 2 to 1 transfer length
+       in bytes minus 1; bit 8 transfer running (read only)
+   * - ``0x0021``
+     - ``FLASH_DATA``
+     - RW
+     - a write sends 1 to 4 bytes, bits 7 to 0 first and each byte MSB first; a read
+       returns the bytes received by the last transfer, the first in bits 7 to 0
+
+For example, the JEDEC ID is read by writing ``0x7`` to ``FLASH_CONTROL``, ``0x9F``
+to ``FLASH_DATA``, reading ``FLASH_DATA`` (the ID is in bits 31 to 8) and writing
+``0`` to ``FLASH_CONTROL``.
+
+Resets
+------
+
+The USB reset is released by PLL1 lock and the core reset by PLL0 lock. The FT232H
+port and the parser run under resets taken from both, so after either reset ends the
+bridge holds no stale byte and the parser starts at an opcode.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Domain in reset
+     - Effect
+   * - ``clk_usb``
+     - The FT232H pins are released (``OE#``, ``RD#``, ``WR#`` high, data pins in
+       high impedance), both FIFOs are held empty, and the parser returns to its
+       opcode state. A register access already passed to the bank completes and its
+       answer is dropped. The register bank, the mirror, every setting and the flash
+       master keep their state.
+   * - ``clk_core``
+     - The register bank, the mirror, every setting and the flash master return to
+       their reset values, and the mirror walk runs after the reset. The FT232H port
+       is held in reset too, so it stops reading and the host's bytes wait in the
+       FT232H. Bytes already in the bridge are lost, and so is the answer in
+       progress. ``CONTROL`` pulses are not given during the reset.
+
+The first command the host sends after a reset is taken as soon as both resets and
+the mirror walk are over. Bytes that were in the FT232H when the reset began are
+parsed from an opcode boundary, so a command cut by the reset can leave operand
+bytes that are parsed as commands. After a reset (seen as a missing answer or in
+``STATUS``) the host purges the FT232H buffers, sends no-operation commands until it
+reads ``0x84`` back, and writes its settings again.

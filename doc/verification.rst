@@ -1,0 +1,510 @@
+Verification
+============
+
+The top-level testbench drives ``pod_top`` at its pins. Four link transmitters send
+the records of a scenario, a prototype model supplies the global cycle count and
+takes the clock-stop pin, and an FT232H model carries the host's commands. The
+testbench writes the scenario's settings through the host protocol, runs the
+traffic, reads back the breakpoint log and the counters, and compares them with the
+reference model's expected results. It runs in Verilator for the test list and in
+Icarus for a short four-state run. Scenarios, their file format and the holds that
+make the model's timing values exact are described in Scenarios and the reference
+model.
+
+Testbench parts
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - File
+     - Role
+   * - testbench top
+     - ``tb/top/tb_pod.sv``, ``scenario_files.svh``, ``directed_tests.svh``
+     - loads a scenario, drives the holds, compares, runs the directed tests
+   * - link transmitter
+     - ``tb/models/link_tx.sv``, ``link_frame_pkg.sv``
+     - record and idle frames, CRC, its own drifting clock, faults and cable events
+   * - prototype
+     - ``tb/models/prototype.sv``
+     - prototype clock and cycle count, holds, clock-stop input, stop time, triggers
+   * - FT232H
+     - ``tb/models/ft232h_model.sv``
+     - 245 synchronous FIFO with CLKOUT on ``usb_clk``, byte queues, timing checks
+   * - host
+     - ``tb/models/host_driver.sv``
+     - register write, register read, block read, no operation, unknown opcode
+   * - reference receiver
+     - ``tb/top/link_rx_check.sv``
+     - decodes a link from the pins, written from the link format, for the loopback
+   * - stand-in pod
+     - ``tb/top/oracle_pod.sv``
+     - plays back a scenario's expected results at the pins to check the testbench
+
+Link transmitter
+~~~~~~~~~~~~~~~~
+
+The transmitter samples the global cycle count at each rising prototype edge and
+queues that cycle's record from the scenario. Whenever its frame ends it sends the
+oldest queued record, or else an idle frame, so a record never waits for more than
+one idle frame. Idle frames alternate between kind 0 and kind 1, and kind 1 steps
+through the 512 ID and direction pairs. The balance and the outstanding counts are
+computed from the records as they are framed. A completion for an ID with nothing
+outstanding leaves its count at zero, as the model does.
+
+Each bit is driven half a bit time before its clock edge, so the forwarded clock is
+center aligned. The bit time follows the transmitter's own clock, which has a fixed
+offset and a slow triangle drift, and edge times are accumulated in real time so
+the offset does not round away.
+
+.. list-table:: Transmitter clocks in ``tb_pod``
+   :header-rows: 1
+
+   * - Port
+     - Offset (ppm)
+     - Drift (ppm, triangle period)
+     - Record skew behind the prototype edge (ns)
+     - Bits before the first word
+   * - 0
+     - +80
+     - ±20, 37 µs
+     - 0
+     - 1
+   * - 1
+     - −80
+     - ±20, 43 µs
+     - 20
+     - 2
+   * - 2
+     - +50
+     - ±20, 49 µs
+     - 50
+     - 3
+   * - 3
+     - −30
+     - ±20, 55 µs
+     - 10
+     - 0
+
+.. list-table:: Transmitter events
+   :header-rows: 1
+
+   * - Task
+     - Effect
+   * - ``corrupt``, ``corrupt_record``
+     - inverts one bit of the next frame of a kind, or of one cycle's record frame
+   * - ``disconnect``, ``reconnect``, ``cable_pull``
+     - the pins stop (clock and lanes held low) while the transmitter runs on; on
+       reconnection the stream resumes wherever it is, often mid-frame
+   * - ``power_down``, ``power_up``
+     - FPGA reset: the frame in flight and the queued records are lost, the clock
+       stops, and after power-up only idle frames go out until the count is
+       reloaded; the counts restart when the AXI side was reset too
+   * - ``kill_lanes``
+     - the lanes go low at a frame start while the clock keeps running
+   * - ``withhold_records``
+     - records are dropped and only idle frames go out, a port that is silent
+       without losing its clock
+   * - ``power_up`` with an offset
+     - record frames carry the global count minus the offset, a restarted count
+
+Prototype
+~~~~~~~~~
+
+The prototype clock runs at a set period, 100 ns (10 MHz) by default and down to
+100 µs (10 kHz). The cycle count moves on at the falling edge, so it is stable at
+every rising edge whichever order the simulator wakes its samplers in. A rising
+edge is withheld while ``clk_stop`` is high, and while the testbench holds the
+prototype at a cycle boundary. ``stop_ack`` is high while ``clk_stop`` holds the
+clock.
+
+The prototype keeps the time of every rising edge and of every rise of
+``clk_stop``. The stop time of breakpoint ``k`` runs from the edge that ended the
+breakpoint's cycle to the ``k``-th rise of ``clk_stop``, and it must be under
+1.5 µs. This is stricter than measuring from the transmitter, because it includes
+each transmitter's skew.
+
+FT232H
+~~~~~~
+
+The model follows the FT245 synchronous FIFO interface timing of the FT232H data
+sheet. Every figure below is assumed from that table. Outputs change at the maximum
+delay and inputs are checked at the minimum setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value (ns)
+   * - CLKOUT period
+     - 16.667
+   * - CLKOUT to RXF#, TXE# and read data
+     - 7.15
+   * - OE# low to read data driven
+     - 7.15
+   * - RD#, WR#, OE# and write data setup before CLKOUT
+     - 8.0
+
+A byte moves to the pod at every CLKOUT edge with RD# and RXF# low, and from the
+pod at every edge with WR# and TXE# low. The model flags RD# low without OE# low on
+the edge before, WR# low while OE# is low, unknown write data and every setup
+violation. With ``+usb_stalls=N`` a stall of RXF# or TXE# starts on N % of the edges
+and lasts 2 to 6 clocks, because the bridge assumes that TXE# stays high for at least
+two clocks once it rises. The model drives its outputs at the maximum delay only, so
+the pod's input hold is not exercised.
+
+Running a scenario
+------------------
+
+The testbench reads the four port files, ``settings.txt``, ``events.txt`` and
+``expected.txt``. Its hold points are the cycles with settings, the trigger cycles,
+the cycle after each link event, and every resume point in the expected log. It
+then runs as follows.
+
+#. Wait for the ``ID`` register, check ``VERSION``, an unknown opcode and a no
+   operation, and wait for both PLLs and all four links in ``STATUS``.
+#. Set ``TRIGGER_OUT`` to pulse all three outputs for 3 core cycles, make the
+   first cycle's writes, and wait for ``PORT_STATUS`` bit 5 on every port.
+#. Run the prototype from hold point to hold point. At each, restore any link whose
+   event has ended, wait for ``RELEASED`` where settings or a trigger need it,
+   raise the trigger inputs of that cycle, make the writes, and for a resume point
+   wait for the port's bit 5 to fall and rise again.
+#. Whenever ``clk_stop`` rises, wait 500 ns and release the stop latch through
+   ``CONTROL``.
+#. After the last record, wait for ``RELEASED`` to reach the last cycle, read
+   ``LOG_COUNT``, the whole log, ``BREAK_COUNT``, ``RELEASED`` and the counters, and
+   compare.
+
+A pull or reset cuts the record frame of its first lost cycle at word 6, so the
+link clock stops mid-frame rather than before the frame. With ``+trigger_live``
+the trigger inputs go in 30 ns into their cycle while traffic flows, instead of at
+a hold.
+
+Pass criteria
+~~~~~~~~~~~~~
+
+Every check adds one to the passed or the failed count, and the run ends with
+``N passed, M failed`` on its own line and a non-zero exit on any failure. A check
+that cannot be made, for example a register read that times out after 100 µs, is a
+failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - scenario files
+     - every line parses; latency, histogram, trace and capture lines are counted
+       and reported as not compared
+   * - log as a set
+     - every expected entry is read back once and there is no other entry
+   * - log order
+     - the breakpoint entries, and each port's loss, resume, hits-resumed, overflow
+       and flush entries, come in the expected order
+   * - globals
+     - ``LOG_COUNT``, ``BREAK_COUNT`` and ``RELEASED`` equal the model's
+   * - counters
+     - every counter the model marks exact is equal; the others are printed
+   * - stop time
+     - one ``clk_stop`` rise per breakpoint, each under 1.5 µs after its cycle
+   * - trigger outputs
+     - one pulse per stop on each selected output, within 100 ns of it, of the set
+       width within 2 ns
+   * - host and FT232H
+     - every command answered, no interface timing violation
+   * - four-state
+     - no X or Z on ``clk_stop``, ``trig_out``, the USB strobes, the SDRAM
+       control and ``flash_cs_n`` from 60 µs on (Icarus only)
+
+Test plan
+---------
+
+Every test runs a committed scenario, with options where given. The review row
+names the finding in the design review that the test covers. No test in this table
+has run against the RTL yet, because ``pod_top`` does not elaborate: ``port_core``
+is missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 30 22 8 8
+
+   * - Test
+     - Scenario and options
+     - What it shows
+     - Pass criterion
+     - Review row
+     - Status
+   * - ``ooo_reads``
+     - ``ooo_reads``
+     - out-of-order completions, read beats interleaved across IDs, back-to-back
+       beats of one ID, ID reuse in and after the completion cycle
+     - full compare
+     - R9
+     - not run
+   * - ``write_lead``
+     - ``write_lead``
+     - W in the AW cycle, W lagging, W leading by up to 16 beats
+     - full compare
+     - R1
+     - not run
+   * - ``bursts``
+     - ``bursts``
+     - burst address rebuild for every type and size
+     - full compare
+     -
+     - not run
+   * - ``full_256``
+     - ``full_256``
+     - a port held at exactly 256 outstanding reads and writes, completing and
+       issuing in one cycle; back-to-back AW of one ID in consecutive cycles
+     - full compare, no overflow
+     - R4, R7 (partly)
+     - not run
+   * - ``saturate``
+     - ``saturate``
+     - all four ports at 10 MHz with every channel handshaking every cycle, across
+       the 24-bit roll-over of the header
+     - full compare
+     - R6 (partly)
+     - not run
+   * - ``saturate_stalls``
+     - ``saturate``, ``+usb_stalls=30``
+     - the same with the USB FIFO stalling both ways
+     - full compare
+     -
+     - not run
+   * - ``two_port_hits``
+     - ``two_port_hits``
+     - hits on a saturated and a quiet port, at different queue fills
+     - full compare
+     - R2
+     - not run
+   * - ``cable_pull``
+     - ``cable_pull``
+     - a cable pull mid-burst on one port while the others run, with W lagging and
+       W leading across the pulls and reads outstanding
+     - full compare
+     - R1, S1, S4
+     - not run
+   * - ``trigger_hit``
+     - ``trigger_hit``
+     - trigger input then hit, prototype trigger bit, window missed
+     - full compare
+     - R10
+     - not run
+   * - ``trigger_live``
+     - ``trigger_hit``, ``+trigger_live``
+     - the same with triggers raised while the queues hold traffic
+     - full compare
+     - R10
+     - not run
+   * - ``reorder``
+     - ``reorder``
+     - every reorder distance from 0 to 8 against thresholds on both sides
+     - full compare
+     - R9
+     - not run
+   * - ``anomalies``
+     - ``anomalies``
+     - protocol anomalies, a 257th outstanding read, a 17th staged W beat
+     - full compare
+     - R4
+     - not run
+   * - ``windows``
+     - ``windows``
+     - step windows met and missed by one cycle, counts
+     - full compare
+     -
+     - not run
+   * - ``link_events``
+     - ``link_events``
+     - a bit error, an FPGA reset with restarted counts, a host flush, each in
+       mid-traffic and each followed by a breakpoint in the first cycles hits allow
+     - full compare
+     - S6
+     - not run
+   * - ``trace_budget``
+     - ``trace_budget``
+     - breakpoint, log and counters of the trace scenario; its trace is not read
+     - full compare
+     - R5 (not covered)
+     - not run
+   * - ``silent``
+     - ``two_port_hits``, port 3 withholds records 3 cycles before the first
+       breakpoint
+     - a port that goes silent without losing its clock cannot delay a stop
+     - first breakpoint equal, stop under 1.5 µs
+     - R2
+     - not run
+   * - ``dead_lanes``
+     - ``two_port_hits``, port 3's lanes go low with its clock running
+     - the same, and the framing loss is logged
+     - as ``silent``, and a loss entry for port 3
+     - R2
+     - not run
+   * - ``restart_count``
+     - ``two_port_hits``, port 3's FPGA resets and comes back with a count 100,000
+       cycles behind
+     - a relocked port with a restarted count is held out
+     - first breakpoint equal and in time, held-out entry and status bit for port 3
+     - R2, S6
+     - not run
+   * - ``relock_stopped``
+     - ``reorder``, port 1's cable out for 20 µs after the first stop
+     - reconnect while the prototype is stopped
+     - lock within 100 µs of the clock's return, ``clk_stop`` held, stop latch and
+       stop acknowledge in ``STATUS``
+     - R3
+     - not run
+   * - ``relock_slow``
+     - ``reorder``, prototype at 10 kHz, port 1's cable out for 20 µs
+     - relock with records 100 µs apart
+     - lock within 100 µs, loss entry for port 1
+     - R3
+     - not run
+   * - ``core_reset_stopped``
+     - ``reorder``, reference clock stopped for 20 µs after the first stop
+     - a PLL0 unlock and the core reset it causes leave a stopped prototype stopped
+     - ``clk_stop`` never falls, ``STATUS`` bit 0 set afterwards, ``LOG_COUNT`` back
+       to 0
+     - R11
+     - not run
+   * - ``core_reset``
+     - ``reorder``, reference clock stopped for 20 µs in mid-traffic
+     - the core domain alone in reset; a command sent during the reset
+     - the command answered after the reset, PLL0 and all links locked again
+     - clocks and resets
+     - not run
+   * - ``usb_reset``
+     - ``reorder``, USB clock stopped for 5 µs in mid-traffic
+     - the USB domain alone in reset; a command queued during it
+     - the command answered, and the full compare still passes
+     - clocks and resets
+     - not run
+   * - ``negative``
+     - ``reorder`` against ``tests/cases/tb_negative/reorder_expected.txt``
+     - the testbench fails on a wrong expectation (first breakpoint one cycle late)
+     - the run fails and names the moved entry
+     -
+     - not run
+
+Self-checks of the testbench
+----------------------------
+
+Until the pod elaborates, the models and the harness are checked against
+themselves with ``make -C tb/top self-test``, which takes about 2.5 minutes. The
+figures below come from that run.
+
+The loopback (``tb_link_loopback``) runs the four transmitters into four reference
+receivers for 560 µs with bit errors, a cable pull mid-frame, FPGA resets, dead
+lanes, withheld records, a pull while the prototype is stopped, a restarted count
+and a 10 kHz prototype clock. It checks every record against its source, every
+idle frame's counts against counts rebuilt from the received records, the
+alternation of kinds and pairs, the loss reasons, lock after every loss, the frame
+delay and the measured clock offset.
+
+.. list-table:: Loopback, ``make -C tb/top loopback``
+   :header-rows: 1
+
+   * - Port
+     - Records
+     - Losses (CRC, cycle, framing, clock)
+     - Longest lock (ns)
+     - Longest frame delay (ns)
+     - Measured offset (ppm)
+   * - 0
+     - 1,163
+     - 0, 0, 1, 1
+     - 384
+     - 111
+     - 86.7 (set 80 ± 20)
+   * - 1
+     - 1,149
+     - 1, 0, 1, 1
+     - 1,384
+     - 141
+     - −100.0 (set −100)
+   * - 2
+     - 1,119
+     - 0, 1, 0, 1
+     - 340
+     - 161
+     - 66.7 (set 50 ± 50)
+   * - 3
+     - 1,126
+     - 0, 0, 0, 2
+     - 302
+     - 121
+     - −30.0 (set −30)
+
+The run ends ``51 passed, 0 failed``. With ``+unannounced_error`` (a bit error the
+receiver is not told of) it fails on port 3's CRC loss count, and with
+``+wrong_record`` (one record differing from its source) on port 2's payload check.
+
+``oracle_pod`` stands in for the pod: it decodes the links with the reference
+receiver, answers the host protocol over the FT232H pins, returns the scenario's
+expected log and counters, and raises ``clk_stop`` 800 ns after each expected
+breakpoint cycle has arrived on every locked link. With 20 % USB stalls, every
+committed scenario passed against it, and the edited expectation failed on exactly
+the moved breakpoint (``67 passed, 2 failed`` with the old and new entry named).
+This checks the holds, the stop handling and the comparison, not the pod. The
+directed tests were run against it only to see that their sequences complete,
+because it does not model held-out ports, deadlines or resets.
+
+The four-state run was checked the same way in Icarus: ``reorder`` with
+``+four_state`` gave ``16 passed, 0 failed``, and with ``+oracle_unknown``, which
+drives ``trig_out`` unknown for 1 µs, it failed on the unknown control outputs
+(``15 passed, 1 failed``).
+
+CI and release runs
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Contents
+   * - ``make -C tb/top self-test``
+     - loopback and its two negatives, the stand-in pod on four scenarios and the
+       edited expectation, and the four-state run against the stand-in pod, clean
+       and with an unknown output
+   * - ``make -C tb/top smoke``
+     - ``reorder``, ``link_events``, ``saturate_stalls`` and ``negative`` against the
+       RTL, two at a time, with drifting transmitter clocks on every run
+   * - ``make -C tb/top four-state``
+     - Icarus, ``reorder`` with ``+four_state``: reset, register access and 40 cycles
+       of traffic with the X check
+   * - ``make -C tb/top full``
+     - every test of the test plan
+   * - ``make -C tb/top coverage``
+     - the full list with line coverage; fails under 90 % of the RTL's lines
+   * - ``make -C tb/top run SCENARIO=name PLUSARGS=...``
+     - one scenario with any options
+
+Verilator builds randomize every uninitialized flip-flop (``--x-initial unique``,
+``+verilator+rand+reset+2``) with ``SEED`` as the seed, so a missing reset shows as
+a mismatch. Results go to ``build/tb/runs/``, one log and one result line per test.
+
+Misses and open points
+----------------------
+
+* No test has run against the RTL, because ``pod_top`` does not elaborate yet.
+* The queues on the hit path held at their caps (R6): no scenario fills the record
+  FIFO to 6 records with a 16-beat replay ahead of the hit. The stop time of every
+  breakpoint in every scenario is measured, so ``saturate`` gives a partial figure.
+* Back-to-back AW events of one ID in the pipeline (R7) need a backlog in the
+  record FIFO, which no scenario builds on purpose. ``full_256`` and ``saturate``
+  have AWs of one ID in consecutive cycles, which are 5 events apart.
+* A cable pull right after a matching completion on the pulled port (S5) has no
+  scenario.
+* Histories, latency statistics, histograms and the trace are not read back. The
+  interface gives no word layout for the 144-bit history entries or the histogram
+  spaces and no registers for the latency statistics or the capture end, so R5 and
+  R8 are not covered here.
+* A reset of ``clk_sdram`` alone cannot be caused from the pins, because PLL0 also
+  resets the core. Unit testbenches must cover it.
+* At the pins the testbench cannot aim an access at the first core cycle after a
+  reset. It queues a command during the core and USB resets and checks that it is
+  answered, and the first record after each relock is compared as part of the
+  scenario.

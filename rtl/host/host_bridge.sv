@@ -1,0 +1,215 @@
+// USB host bridge: FT232H port, byte FIFOs, packet protocol and register bank
+//
+// The USB clock domain only moves bytes between the pins and two byte FIFOs. The
+// parser, the register bank and the block reads all run in clk_core. The FT232H
+// port and the parser both run under a reset taken from both domains, so after a
+// reset of either one no stale byte is left anywhere in the bridge and the parser
+// starts at an opcode.
+module host_bridge
+  import pod_pkg::*;
+(
+  input  logic                   usb_clk,
+  input  logic                   usb_rst_n,
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // FT232H
+  inout  wire  [7:0]             usb_d,
+  input  logic                   usb_rxf_n,
+  input  logic                   usb_txe_n,
+  output logic                   usb_rd_n,
+  output logic                   usb_wr_n,
+  output logic                   usb_oe_n,
+  output logic                   usb_siwu_n,
+
+  // settings bus
+  output logic                   set_write,
+  output logic [15:0]            set_address,
+  output logic [31:0]            set_data,
+
+  // CONTROL pulses
+  output logic                   release_stop,
+  output logic                   set_stop,
+  output logic                   arm,
+  output logic                   disarm,
+  output logic [PORTS-1:0]       flush,
+
+  // status
+  input  logic                   stop_latched,
+  input  logic                   armed,
+  input  logic [1:0]             active_step,
+  input  logic                   stop_ack,
+  input  logic [PORTS-1:0]       port_locked,
+  input  logic [PORTS-1:0]       port_live,
+  input  logic [PORTS-1:0]       port_held_out,
+  input  logic [31:0]            log_count,
+  input  logic [31:0]            break_count,
+  input  logic [CYCLE_W-1:0]     released_cycle,
+  input  logic [PORTS*8*32-1:0]  port_registers,
+  input  logic                   pll0_lock,
+  input  logic                   pll1_lock,
+
+  // flash master
+  input  logic [31:0]            flash_control,
+  input  logic [31:0]            flash_data,
+  input  logic                   flash_busy,
+
+  // breakpoint log read port
+  output logic                   log_read,
+  output logic [9:0]             log_address,
+  input  logic [31:0]            log_data
+);
+
+  // USB side
+  logic       rx_valid_usb;
+  logic       rx_ready_usb;
+  logic [7:0] rx_data_usb;
+  logic       tx_valid_usb;
+  logic       tx_ready_usb;
+  logic [7:0] tx_data_usb;
+  logic       order_fault;
+
+  logic port_rst_n;
+
+  reset_sync port_reset (.clk(usb_clk), .rst_n(usb_rst_n & rst_n), .rst_sync_n(port_rst_n));
+
+  usb_fifo usb (
+    .usb_clk     (usb_clk),
+    .usb_rst_n   (port_rst_n),
+    .usb_d       (usb_d),
+    .usb_rxf_n   (usb_rxf_n),
+    .usb_txe_n   (usb_txe_n),
+    .usb_rd_n    (usb_rd_n),
+    .usb_wr_n    (usb_wr_n),
+    .usb_oe_n    (usb_oe_n),
+    .usb_siwu_n  (usb_siwu_n),
+    .rx_valid    (rx_valid_usb),
+    .rx_ready    (rx_ready_usb),
+    .rx_data     (rx_data_usb),
+    .tx_valid    (tx_valid_usb),
+    .tx_ready    (tx_ready_usb),
+    .tx_data     (tx_data_usb),
+    .order_fault (order_fault)
+  );
+
+  // crossings
+  logic       rx_valid;
+  logic       rx_ready;
+  logic [7:0] rx_data;
+  logic       tx_valid;
+  logic       tx_ready;
+  logic [7:0] tx_data;
+
+  async_fifo #(.WIDTH(8), .DEPTH_LOG2(4)) command_fifo (
+    .wr_clk   (usb_clk),
+    .wr_rst_n (usb_rst_n),
+    .wr_valid (rx_valid_usb),
+    .wr_ready (rx_ready_usb),
+    .wr_data  (rx_data_usb),
+    .rd_clk   (clk),
+    .rd_rst_n (rst_n),
+    .rd_valid (rx_valid),
+    .rd_ready (rx_ready),
+    .rd_data  (rx_data)
+  );
+
+  async_fifo #(.WIDTH(8), .DEPTH_LOG2(4)) response_fifo (
+    .wr_clk   (clk),
+    .wr_rst_n (rst_n),
+    .wr_valid (tx_valid),
+    .wr_ready (tx_ready),
+    .wr_data  (tx_data),
+    .rd_clk   (usb_clk),
+    .rd_rst_n (usb_rst_n),
+    .rd_valid (tx_valid_usb),
+    .rd_ready (tx_ready_usb),
+    .rd_data  (tx_data_usb)
+  );
+
+  logic proto_rst_n;
+
+  reset_sync proto_reset (.clk(clk), .rst_n(rst_n & usb_rst_n), .rst_sync_n(proto_rst_n));
+
+  // core side
+  logic        bank_ready;
+  logic        reg_write;
+  logic        reg_read;
+  logic [15:0] reg_address;
+  logic [31:0] reg_wdata;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        block_read;
+  logic [7:0]  block_space;
+  logic [32:0] block_address;
+  logic        block_valid;
+  logic [31:0] block_data;
+
+  host_proto proto (
+    .clk           (clk),
+    .rst_n         (proto_rst_n),
+    .rx_valid      (rx_valid),
+    .rx_ready      (rx_ready),
+    .rx_data       (rx_data),
+    .tx_valid      (tx_valid),
+    .tx_ready      (tx_ready),
+    .tx_data       (tx_data),
+    .bank_ready    (bank_ready),
+    .reg_write     (reg_write),
+    .reg_read      (reg_read),
+    .reg_address   (reg_address),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .block_read    (block_read),
+    .block_space   (block_space),
+    .block_address (block_address),
+    .block_valid   (block_valid),
+    .block_data    (block_data)
+  );
+
+  regbank bank (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .bank_ready      (bank_ready),
+    .reg_write       (reg_write),
+    .reg_read        (reg_read),
+    .reg_address     (reg_address),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata),
+    .block_read      (block_read),
+    .block_space     (block_space),
+    .block_address   (block_address),
+    .block_valid     (block_valid),
+    .block_data      (block_data),
+    .set_write       (set_write),
+    .set_address     (set_address),
+    .set_data        (set_data),
+    .release_stop    (release_stop),
+    .set_stop        (set_stop),
+    .arm             (arm),
+    .disarm          (disarm),
+    .flush           (flush),
+    .stop_latched    (stop_latched),
+    .armed           (armed),
+    .active_step     (active_step),
+    .stop_ack        (stop_ack),
+    .port_locked     (port_locked),
+    .port_live       (port_live),
+    .port_held_out   (port_held_out),
+    .log_count       (log_count),
+    .break_count     (break_count),
+    .released_cycle  (released_cycle),
+    .port_registers  (port_registers),
+    .pll0_lock       (pll0_lock),
+    .pll1_lock       (pll1_lock),
+    .usb_order_fault (order_fault),
+    .flash_control   (flash_control),
+    .flash_data      (flash_data),
+    .flash_busy      (flash_busy),
+    .log_read        (log_read),
+    .log_address     (log_address),
+    .log_data        (log_data)
+  );
+
+endmodule

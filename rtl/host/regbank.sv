@@ -1,0 +1,325 @@
+// Register bank
+//
+// Host writes to settings go out on the settings bus and into a block RAM mirror,
+// and reads of settings come back from the mirror, so the read multiplexer only
+// covers status and counters. After reset the bank walks the mirror once to load
+// every reset value and holds the host off until it is done. Register reads answer
+// two clocks after the request, block reads three.
+module regbank
+  import pod_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // host side
+  output logic                   bank_ready,
+  input  logic                   reg_write,
+  input  logic                   reg_read,
+  input  logic [15:0]            reg_address,
+  input  logic [31:0]            reg_wdata,
+  output logic                   reg_ack,
+  output logic [31:0]            reg_rdata,
+
+  input  logic                   block_read,
+  input  logic [7:0]             block_space,
+  input  logic [32:0]            block_address,
+  output logic                   block_valid,
+  output logic [31:0]            block_data,
+
+  // settings bus
+  output logic                   set_write,
+  output logic [15:0]            set_address,
+  output logic [31:0]            set_data,
+
+  // CONTROL pulses
+  output logic                   release_stop,
+  output logic                   set_stop,
+  output logic                   arm,
+  output logic                   disarm,
+  output logic [PORTS-1:0]       flush,
+
+  // status, already in clk_core
+  input  logic                   stop_latched,
+  input  logic                   armed,
+  input  logic [1:0]             active_step,
+  input  logic                   stop_ack,
+  input  logic [PORTS-1:0]       port_locked,
+  input  logic [PORTS-1:0]       port_live,
+  input  logic [PORTS-1:0]       port_held_out,
+  input  logic [31:0]            log_count,
+  input  logic [31:0]            break_count,
+  input  logic [CYCLE_W-1:0]     released_cycle,
+  input  logic [PORTS*8*32-1:0]  port_registers,
+
+  // status from other clocks
+  input  logic                   pll0_lock,
+  input  logic                   pll1_lock,
+  input  logic                   usb_order_fault,
+
+  // flash master
+  input  logic [31:0]            flash_control,
+  input  logic [31:0]            flash_data,
+  input  logic                   flash_busy,
+
+  // breakpoint log read port, data two clocks after the address
+  output logic                   log_read,
+  output logic [9:0]             log_address,
+  input  logic [31:0]            log_data
+);
+
+  localparam logic [15:0] A_ID            = 16'h0000;
+  localparam logic [15:0] A_VERSION       = 16'h0001;
+  localparam logic [15:0] A_CONTROL       = 16'h0002;
+  localparam logic [15:0] A_STATUS        = 16'h0003;
+  localparam logic [15:0] A_SETTLE        = 16'h0006;
+  localparam logic [15:0] A_LOG_COUNT     = 16'h0008;
+  localparam logic [15:0] A_BREAK_COUNT   = 16'h0009;
+  localparam logic [15:0] A_RELEASED_LOW  = 16'h000A;
+  localparam logic [15:0] A_RELEASED_HIGH = 16'h000B;
+  localparam logic [15:0] A_FLASH_CONTROL = 16'h0020;
+  localparam logic [15:0] A_FLASH_DATA    = 16'h0021;
+
+  localparam logic [31:0] ID_VALUE      = 32'h42504F44;
+  localparam logic [31:0] VERSION_VALUE = 32'h00010000;
+
+  localparam int LOG_WORDS = 1024;
+
+  // address map
+  function automatic logic is_port_block(input logic [7:0] block);
+    return block >= 8'd1 && block <= 8'(PORTS);
+  endfunction
+
+  function automatic logic is_mirrored(input logic [15:0] address);
+    if (address[15:8] == 8'd0)
+      return (address[7:0] >= 8'h04 && address[7:0] <= 8'h07) ||
+             (address[7:0] >= 8'h10 && address[7:0] <= 8'h1F);
+    return is_port_block(address[15:8]) && address[7:0] >= 8'h10 && address[7:0] <= 8'h8F;
+  endfunction
+
+  function automatic logic is_flash(input logic [15:0] address);
+    return address == A_FLASH_CONTROL || address == A_FLASH_DATA;
+  endfunction
+
+  // Globals use row 0 and port p row p + 1, each row 128 words from offset 0x10.
+  function automatic logic [9:0] mirror_index(input logic [7:0] block, input logic [6:0] offset);
+    if (block == 8'd0) return {3'd0, offset};
+    return {block[2:0], offset - 7'h10};
+  endfunction
+
+  // bits a register holds; the rest read as zero
+  function automatic logic [31:0] defined_bits(input logic [15:0] address);
+    logic [7:0] offset;
+    offset = address[7:0];
+    if (address[15:8] == 8'd0) begin
+      case (offset)
+        8'h04:   return 32'h0000_0003;
+        8'h05:   return 32'h0000_FF07;
+        8'h20:   return 32'h0000_0007;
+        8'h21:   return 32'hFFFF_FFFF;
+        default:
+          if (offset >= 8'h10 && offset <= 8'h1F)
+            case (offset[1:0])
+              2'd1:    return 32'h0000_000F;
+              2'd2:    return 32'h0000_FFFF;
+              2'd3:    return 32'h00FF_FFFF;
+              default: return 32'hFFFF_FFFF;
+            endcase
+          else
+            return 32'hFFFF_FFFF;
+      endcase
+    end
+    if (offset < 8'h50)
+      return offset[0] ? 32'h0000_00FF : 32'hFFFF_FFFF;
+    if (offset < 8'h70)
+      return 32'hFFFF_FFFF;
+    case (offset[1:0])
+      2'd0:    return 32'h0000_0FFF;
+      2'd1:    return 32'h0000_FFFF;
+      2'd2:    return 32'h0000_FFFF;
+      default: return 32'h01FF_FFFF;
+    endcase
+  endfunction
+
+  // mirror reset walk
+  logic [10:0] init_count;
+  logic        init_busy;
+
+  assign init_busy  = !init_count[10];
+  assign bank_ready = !init_busy;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)         init_count <= '0;
+    else if (init_busy) init_count <= init_count + 1'b1;
+
+  // mirror memory
+  logic [31:0] mirror [1024];
+  logic        mirror_write;
+  logic [9:0]  mirror_write_index;
+  logic [31:0] mirror_write_data;
+  logic [31:0] mirror_q;
+  logic [31:0] write_value;
+
+  assign write_value = reg_wdata & defined_bits(reg_address);
+
+  always_comb begin
+    if (init_busy) begin
+      mirror_write       = 1'b1;
+      mirror_write_index = init_count[9:0];
+      mirror_write_data  = init_count[9:0] == mirror_index(A_SETTLE[15:8], A_SETTLE[6:0]) ? 32'(SETTLE_DEFAULT) : 32'd0;
+    end else begin
+      mirror_write       = reg_write && is_mirrored(reg_address);
+      mirror_write_index = mirror_index(reg_address[15:8], reg_address[6:0]);
+      mirror_write_data  = write_value;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (mirror_write) mirror[mirror_write_index] <= mirror_write_data;
+
+  always_ff @(posedge clk)
+    mirror_q <= mirror[mirror_index(reg_address[15:8], reg_address[6:0])];
+
+  // settings bus and CONTROL pulses
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      set_write    <= 1'b0;
+      set_address  <= '0;
+      set_data     <= '0;
+      release_stop <= 1'b0;
+      set_stop     <= 1'b0;
+      arm          <= 1'b0;
+      disarm       <= 1'b0;
+      flush        <= '0;
+    end else begin
+      set_write   <= reg_write && (is_mirrored(reg_address) || is_flash(reg_address));
+      set_address <= reg_address;
+      set_data    <= write_value;
+
+      release_stop <= reg_write && reg_address == A_CONTROL && reg_wdata[0];
+      set_stop     <= reg_write && reg_address == A_CONTROL && reg_wdata[1];
+      arm          <= reg_write && reg_address == A_CONTROL && reg_wdata[2];
+      disarm       <= reg_write && reg_address == A_CONTROL && reg_wdata[3];
+      flush        <= reg_write && reg_address == A_CONTROL ? reg_wdata[8 +: PORTS] : '0;
+    end
+
+  // status from other clocks
+  logic pll0_lock_sync;
+  logic pll1_lock_sync;
+  logic usb_fault_sync;
+
+  sync_bit pll0_sync  (.clk(clk), .rst_n(rst_n), .d(pll0_lock),       .q(pll0_lock_sync));
+  sync_bit pll1_sync  (.clk(clk), .rst_n(rst_n), .d(pll1_lock),       .q(pll1_lock_sync));
+  sync_bit fault_sync (.clk(clk), .rst_n(rst_n), .d(usb_order_fault), .q(usb_fault_sync));
+
+  // status and counter multiplexer
+  logic [31:0] status_word;
+  logic [31:0] status_value;
+  logic [7:0]  released_high;
+  logic [1:0]  port_number;
+  logic [4:0]  port_word;
+
+  assign port_number = reg_address[9:8] - 2'd1;
+  assign port_word   = {port_number, reg_address[2:0]};
+
+  always_comb begin
+    status_word = '0;
+    status_word[0]     = stop_latched;
+    status_word[1]     = armed;
+    status_word[3:2]   = active_step;
+    status_word[4]     = stop_ack;
+    status_word[11:8]  = port_locked;
+    status_word[15:12] = port_live;
+    status_word[19:16] = port_held_out;
+    status_word[20]    = pll0_lock_sync;
+    status_word[21]    = pll1_lock_sync;
+    status_word[22]    = usb_fault_sync;
+  end
+
+  always_comb begin
+    status_value = '0;
+    if (is_port_block(reg_address[15:8])) begin
+      if (reg_address[7:0] < 8'd8)
+        status_value = port_registers[32 * port_word +: 32];
+    end else begin
+      case (reg_address)
+        A_ID:            status_value = ID_VALUE;
+        A_VERSION:       status_value = VERSION_VALUE;
+        A_STATUS:        status_value = status_word;
+        A_LOG_COUNT:     status_value = log_count;
+        A_BREAK_COUNT:   status_value = break_count;
+        A_RELEASED_LOW:  status_value = released_cycle[31:0];
+        A_RELEASED_HIGH: status_value = {24'd0, released_high};
+        A_FLASH_CONTROL: status_value = flash_control;
+        A_FLASH_DATA:    status_value = flash_data;
+        default:         status_value = '0;
+      endcase
+    end
+  end
+
+  // Reading RELEASED_LOW keeps the top byte of the same sample for RELEASED_HIGH,
+  // so the host reads a consistent 40-bit cycle as low word then high word.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      released_high <= '0;
+    else if (reg_read && reg_address == A_RELEASED_LOW)
+      released_high <= released_cycle[39:32];
+
+  // read pipeline
+  logic        read_1;
+  logic        from_mirror_1;
+  logic [31:0] status_1;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      read_1        <= 1'b0;
+      from_mirror_1 <= 1'b0;
+      status_1      <= '0;
+      reg_rdata     <= '0;
+    end else begin
+      read_1        <= reg_read;
+      from_mirror_1 <= is_mirrored(reg_address);
+      status_1      <= status_value;
+      if (read_1) reg_rdata <= from_mirror_1 ? mirror_q : status_1;
+    end
+
+  // write completion; a FLASH_DATA write completes when its transfer has ended
+  logic write_1;
+  logic flash_wait;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      write_1    <= 1'b0;
+      flash_wait <= 1'b0;
+      reg_ack    <= 1'b0;
+    end else begin
+      write_1 <= reg_write && reg_address != A_FLASH_DATA;
+      if (reg_write && reg_address == A_FLASH_DATA) flash_wait <= 1'b1;
+      else if (flash_wait && set_write == 1'b0 && !flash_busy) flash_wait <= 1'b0;
+      reg_ack <= read_1 || write_1 || (flash_wait && !set_write && !flash_busy);
+    end
+
+  // block reads
+  logic       log_in_range;
+  logic [1:0] block_stage;
+  logic [1:0] log_stage;
+
+  assign log_in_range = block_space == 8'd0 && block_address < 33'(LOG_WORDS);
+  assign log_read     = block_read && log_in_range;
+  assign log_address  = block_address[9:0];
+
+  // Spaces other than the breakpoint log are not built yet and read as zero; a new
+  // space adds its read port here with the same two-clock latency.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      block_stage <= '0;
+      log_stage   <= '0;
+      block_valid <= 1'b0;
+      block_data  <= '0;
+    end else begin
+      block_stage <= {block_stage[0], block_read};
+      log_stage   <= {log_stage[0], log_read};
+      block_valid <= block_stage[1];
+      block_data  <= log_stage[1] ? log_data : 32'd0;
+    end
+
+endmodule
