@@ -24,7 +24,9 @@ on the transmitter or the board and are obligations on them.
      - cable delay assumed 10 ns; ``IDDRX2F`` and two ``sclk`` registers
    * - CRC check, record FIFO write, pointer synchronization
      - 60
-     - trailer CRC, one write, Gray pointer through two ``clk_core`` flops
+     - trailer CRC, one write, Gray pointer through two ``clk_core`` flops; into an
+       empty FIFO the head fetch adds about 70 ns, but with the queue at its cap the
+       fetch overlaps the records ahead, so the worst case does not grow
    * - queue ahead of the hit
      - 667
      - 6 records of 5 events (30), a 16-beat W replay, 4 earlier events of the hit's
@@ -59,6 +61,8 @@ Retraining
      - Time
    * - clock toggle seen again
      - 16 core cycles (213 ns)
+   * - clock steady (rides out connector bounce)
+     - 256 core cycles (3.41 µs)
    * - edge clock start-up sequence
      - 64 core cycles (853 ns)
    * - word alignment search, 4 positions of at most 16 words each and the slips
@@ -66,7 +70,12 @@ Retraining
    * - lock, 4 frames of up to 12 words
      - 0.4 µs
    * - total
-     - 2.2 µs against the requirement of 100 µs
+     - 5.6 µs against the requirement of 100 µs
+
+The link testbench measured 6.6 to 9.1 µs from the clock's return to lock after a
+cable pull (seeds 1 to 12, recorded in the link timing record), above this estimate
+because the alignment search starts at an arbitrary word position. The receiver's own
+derivation gives 13.6 µs for the worst case.
 
 The flush walk (512 core cycles, 6.8 µs) runs while the link is down, and it
 overlaps retraining when the clock returns early. Idle frames fill the link at every

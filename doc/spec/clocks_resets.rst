@@ -116,11 +116,13 @@ Clock crossings
      - Scheme
    * - ``sclk_N``
      - ``clk_core``
-     - record FIFO with Gray pointers; lock, loss and overflow by toggle synchronizers
+     - record FIFO with Gray pointers; lock and loss as two-flop synchronized levels;
+       overflow as a marker inside the FIFO; the loss record (last good cycle and
+       reason) as static data sampled after the receiver has frozen it
    * - ``clk_core``
      - ``sclk_N``
-     - reset with synchronized release; alignment slip and resync mode by toggle and
-       two-flop synchronizers
+     - reset with synchronized release; alignment slip by toggle handshake; resync
+       mode and hold as two-flop synchronized levels
    * - ``clk_core``
      - ``ECLKSYNCB``, ``CLKDIVF``
      - static controls held through the start-up sequence

@@ -41,18 +41,21 @@ Input cells
 -----------
 
 The clock ball feeds ``ECLKSYNCB`` directly. The LVDS input buffers are not
-instantiated: every link port is declared with ``IO_TYPE=LVDS`` in the constraints,
+instantiated. Every link port is declared with ``IO_TYPE=LVDS`` in the constraints,
 and nextpnr builds a differential input on the true ball. Each data lane goes through
 a ``DELAYG`` in ``ECLK_CENTERED`` mode into an ``IDDRX2F``. Because the transmitter
 centers its data on the clock, the delay only has to match the clock's own insertion
 delay, which is the factory setting of that mode in the ECP5 High-Speed I/O Interface
 technical note. The ``IDDRX2F`` hands over four bits per ``sclk`` with ``Q0`` the
 first in time, so lane ``L`` fills word bits ``4L+3`` (``Q0``) down to ``4L``
-(``Q3``). The ``IDDRX2F`` reset is the ``CLKDIVF`` reset, and ``ALIGNWD`` is driven
-only on the ``IDDRX2F``; the ``CLKDIVF`` input of the same name is tied low.
+(``Q3``). The ``IDDRX2F`` reset is the ``CLKDIVF`` reset. ``ALIGNWD`` is driven only
+on the ``IDDRX2F``, and the ``CLKDIVF`` input of the same name is tied low.
 
-nextpnr chose the edge clocks itself, with no location constraint, and chose the same
-ones for seeds 1 and 2 of the placement harness (``tb/unit/link/place.sh``):
+In the pin plan the data pairs of links 0 and 1 are in bank 7 and those of links 2
+and 3 in bank 2, so each side runs both of its links on the two edge clocks of one
+bank. nextpnr chose the edge clocks itself, with no location constraint, and chose
+the same ones for seeds 1 and 2 of the placement harness
+(``tb/unit/link/place.sh``):
 
 .. list-table:: Edge clock placement, pin plan of ``constraints/pod.lpf``
    :header-rows: 1
@@ -161,8 +164,8 @@ and never in the middle of a good frame. Four slips bring the boundary back to w
 it started, and the search goes round until lock.
 
 For example, if the boundary sits two bits late, no sync byte lines up, the counter
-reaches 16 after 16 words, and two or three slips (depending on the direction the
-silicon shifts) bring the words into line. The next idle or record header starts the
+reaches 16 after 16 words, and two slips bring the words into line whichever way the
+silicon shifts. The next idle or record header starts the
 four frames of the lock.
 
 Frame checks and loss
@@ -178,7 +181,7 @@ the check stage. The search, lock and loss logic act one cycle later on a regist
 verdict, which keeps that logic out of the CRC path.
 
 Once locked, the first good record frame sets the expected cycle number. After that
-a record whose cycle number is not the last good one plus one is a loss, so is a bad
+a record whose cycle number is not the last good one plus one is a loss, as are a bad
 CRC, a word at a frame boundary that is not a sync, and an idle frame of a reserved
 kind. The receiver latches ``lost`` with its reason and stops tracking, and it writes
 nothing more until the link reset. ``last_good`` keeps the cycle of the last record
@@ -256,7 +259,7 @@ because 6 committed entries plus the slot being filled fit in eight.
      - the record
    * - record
      - FIFO full
-     - nothing; this is a tracking overflow, and a gap marker is owed
+     - nothing, which is a tracking overflow, and a gap marker is owed
    * - idle
      - ``rx_resync`` high, no control entry queued, FIFO not full
      - a control entry
@@ -289,7 +292,7 @@ visible records not yet popped. Records within one lock are consecutive, so this
 the newest record cycle the receiver has, except right after an overflow gap and
 before the first pop after a relock, where it lags.
 
-.. list-table:: Record latency, trailer word to ``rx_valid`` with the FIFO empty
+.. list-table:: Record latency, trailer word to ``rx_valid`` with the FIFO empty, counted from the RTL
    :header-rows: 1
 
    * - Step
@@ -324,8 +327,8 @@ been still for 16 cycles.
      - Action
      - Leaves when
    * - ``LOSS``
-     - ``rx_lost`` pulses with ``rx_loss_reason`` and ``rx_last_good``; ``LOSSES``
-       counts
+     - ``rx_lost`` pulses with ``rx_loss_reason`` and ``rx_last_good``, and
+       ``LOSSES`` counts
      - next cycle
    * - ``DRAIN``
      - the port keeps popping the records received before the loss
@@ -430,7 +433,7 @@ Clock crossings
 
 The placement harness runs ``flow/cdc_check.py`` on its routed netlist. In run
 ``place-seed1`` every crossing above passed, the longest routed path into a first
-synchronizer flop was 1.40 ns, and the largest Gray pointer skew was 0.52 ns against
+synchronizer flop was 1.66 ns, and the largest Gray pointer skew was 0.46 ns against
 the 8 ns ``sclk`` period. The harness waives the static signals by their net names in
 ``link_receiver`` (``eclk_stop``, ``divider_reset``, ``last_good``, ``have_good``,
 ``loss_reason``).

@@ -127,10 +127,10 @@ release rule and the step windows need every cycle.
      - 16
      - 2 a port per lock
 
-A summary is released no later than about 74 core cycles after its record's stamp (see
+A summary is released no later than 75 core cycles after its record's stamp (see
 below), and one port's records become visible at most once per record frame (12 words
 at 125 million words a second, 96 ns or 7.2 core cycles). A port queue therefore never
-holds more than 74 / 7.2 + 1, so 11 summaries. A summary that finds its queue full is
+holds more than 75 / 7.2 + 1, so 11 summaries. A summary that finds its queue full is
 dropped and counted in ``drop_count``, which the testbench expects to stay zero.
 
 **Which cycle is next.** The oldest held cycle is the smallest head over the four port
@@ -210,24 +210,27 @@ point. A port that is live but delivers nothing makes every cycle wait for its d
 Steps
 -----
 
-A processed cycle carries its 36-bit source vector. The step logic counts the set bits
-of the vector ANDed with the active step's sources and compares the total with the
-remaining count. The window test runs in the same cycle: if the active step has a
-window and the cycle is later than the previous step's completion cycle plus the
-window, the cycle is evaluated for step 0 with all counts cleared. For example, with
+A processed cycle carries its 36-bit source vector. In a first stage the step logic
+counts the set bits of the vector ANDed with the active step's sources and with step
+0's sources, compares both totals with what remains, and tests the window: if the
+active step has a window and the cycle is later than the previous step's completion
+cycle plus the window, the cycle is evaluated for step 0 with all counts cleared. The
+second stage picks one of the two results and updates the step, its remaining count,
+its registered sources and the window limit. Because no release follows a pop
+directly, the next cycle's first stage always sees the updated state. For example, with
 step 0 completing at cycle 25 and a window of 4 on step 1, a step 1 source at cycle 30
 does not count, and a step 0 source at cycle 30 counts toward a new step 0.
 
-Arming restarts at step 0, also in the cycle of a breakpoint. The settings of the active
-step are registered, so a cycle processed in the core cycle right after the arm command
-is not counted. Arming is asynchronous to the traffic anyway, so the first counted cycle
-is never exact.
+Arming restarts at step 0, also in the cycle of a breakpoint. A cycle whose first
+stage coincides with the arm command is not counted, since it was counted against the
+old state. Arming is asynchronous to the traffic anyway, so the first counted cycle is
+never exact.
 
 Breakpoint
 ----------
 
 When the last step completes in cycle ``c`` the sequencer disarms and pulses
-``break_pulse`` for one core cycle. The pulse sets the stop latch and starts the trigger
+``break_pulse`` for one core cycle, three cycles after the release decision. The pulse sets the stop latch and starts the trigger
 output pulses, and ``break_cycle`` is valid in the same cycle for the history and trace
 units. The log entry takes the lowest set bit of the cycle's vector ANDed with the last
 step's sources. For a port bit it names the port, the condition, and the kept
@@ -338,19 +341,22 @@ Stop latency through this unit
    * - ``e + 5``
      - release decision, processed cycle registered (one cycle later after a pop)
    * - ``e + 6``
-     - step logic, ``break_pulse`` registered
+     - step counts registered
    * - ``e + 7``
+     - step update, ``break_pulse`` registered
+   * - ``e + 8``
      - stop latch and output register loaded, ``clk_stop`` changes at the end
 
-That is 8 to 9 core cycles (107 to 120 ns at 75 MHz) plus the output pad, against the
+That is 9 to 10 core cycles (120 to 133 ns at 75 MHz) plus the output pad, against the
 100 ns that the architecture's stop budget gives transport, sequencing, stop register
-and pad. With the other lines of that budget the total is at most 1,407 ns plus the pad delay, inside the
-requirement's 1.5 µs. When a port is silent the deadline governs instead: a head
-becomes overdue 72 cycles after its stamp and ``clk_stop`` changes 4 to 5 cycles later,
-1,013 to 1,027 ns after the stamp, so 1,383 to 1,397 ns after the cycle ends with the
-budget's 370 ns ahead of the stamp. The hit's own record reaches its queue at most about
-69 cycles after its stamp (667 ns of queue, 200 ns of pipeline, 4 cycles of transport),
-so it is held when its deadline passes.
+and pad. With the other lines of that budget the total is at most 1,420 ns plus the pad
+delay, inside the requirement's 1.5 µs. The second step stage costs the extra cycle and
+is there for timing (see the run record). When a port is silent the deadline governs
+instead: a head becomes overdue 72 cycles after its stamp and ``clk_stop`` changes 5 to
+6 cycles later, 1,027 to 1,040 ns after the stamp, so 1,397 to 1,410 ns after the cycle
+ends with the budget's 370 ns ahead of the stamp. The hit's own record reaches its queue
+at most about 69 cycles after its stamp (667 ns of queue, 200 ns of pipeline, 4 cycles
+of transport), so it is held when its deadline passes.
 
 Clock crossings and timing exceptions
 -------------------------------------

@@ -197,6 +197,12 @@ that the trace does not change between runs.
    * - ``msg_no_placeholder``
      - placeholder AWs absorb the deficit
      - W beat given to its own write
+   * - ``msg_queue_first``
+     - owed beats discarded before the AW order queue takes beats
+     - W beat given to its own write
+   * - ``msg_skip_beats``
+     - skip count drops one completion per RLAST (it drops one per R beat instead)
+     - R beat matched to its own read
 
 Without the per-ID count, an old read that is still owed after the loss takes the
 place of the first new read of its ID. The master below keeps a read of ID 0
@@ -271,8 +277,9 @@ that it does not drop to its own transaction and report no anomaly.
 Decisions
 ---------
 
-The rules in Port data path leave some points open. The model needed an answer for
-each, and each answer below is the only one it accepts.
+The rules in Port data path leave some of these points open and state others only
+in passing. The model needed an answer for each. For the first two and the last two,
+the model was also run with the other answer and found the counterexample named.
 
 * The deficit is applied before staged beats are replayed. Deficit beats went by
   before the resume point and staged beats after it, and W data follows AW order,
@@ -287,9 +294,10 @@ each, and each answer below is the only one it accepts.
 * An AW order queue entry keeps its own length and beat count, because a placeholder
   has no slot to keep them in.
 * The owed beat count is served before the AW order queue, so a new AW that arrives
-  while old beats are still owed waits for them.
+  while old beats are still owed waits for them (``msg_queue_first``).
 * A skip count drops R beats up to and including each RLAST, so an old read that
-  had returned part of its data when its ID synchronized is skipped whole.
+  had returned part of its data when its ID synchronized is skipped whole
+  (``msg_skip_beats``).
 
 What the model leaves out
 -------------------------
@@ -320,14 +328,18 @@ outstanding tracked writes does not bound the queue when the master keeps more
 writes outstanding than that. An AW that finds the AW order queue full should be a
 tracking overflow, like a 257th tracked request.
 
-The receiver writes a
-control entry only when the FIFO holds no other one, and the round trip from writing
-an entry to seeing it popped spans a few idle frames (two pointer synchronizers and a
-pop, which we estimate at 60 to 80 ns against 16 ns a frame). If the round trip is a
-fixed even number of frames, every forwarded entry is of the same kind, because the
-kinds alternate, and the port either never resumes or never synchronizes an ID. A
-repeating pattern of round trips does harm as well. Round trips of 3 and 5 frames in
-turn forward kind 1 frames for only one pair in four. The phase of ``sclk_N`` against
-``clk_core`` drifts, which should break such patterns, but nothing in the rules
-requires it to. The message model cannot see this, and the link receiver testbench
-should hold the round trip at fixed lengths for a full rotation.
+The receiver writes a control entry only when the FIFO holds no other one, and the
+round trip from writing an entry to seeing it popped spans several idle frames (a
+pointer synchronizer each way and a pop, which we estimate at 70 to 90 ns against
+16 ns a frame). If the round trip is a fixed even number of frames, every forwarded
+entry is of the same kind, because the kinds alternate, and the port either never
+resumes or never synchronizes an ID. A repeating pattern of round trips does harm as
+well. Round trips of 3 and 5 frames in turn forward kind 1 frames for only one pair
+in four. ``sclk_N`` and ``clk_core`` come from separate oscillators, so their phase
+drifts, but slowly enough that one pattern can last through a whole rotation of
+1,024 idle frames (16 µs on an idle link). The rules do not exclude this, and the
+message model cannot see it. Forwarding every idle frame while the port
+resynchronizes, and dropping one only when the FIFO is close to full, would remove
+the fixed pattern. We have not worked out what that does to the FIFO occupancy that
+the write side sees through its pointer synchronizer. Holding a refused entry back
+for later is no fix, because a control entry must keep its place among the records.

@@ -1,0 +1,310 @@
+// Link word alignment, frame checks and record FIFO writes (sclk)
+//
+// Before lock we hunt for a sync byte and check the frame it starts. A position that
+// shows no good frame for 16 words is given up through an ALIGNWD slip that the
+// link manager grants, and four good frames in a row declare lock. After lock every
+// frame must follow the last one directly, and a bad frame latches a loss that only
+// the link reset clears. FIFO rows are written as the words arrive, and the entry is
+// committed in the cycle after the trailer, once the CRC and cycle number are known.
+module link_rx
+  import pod_pkg::*;
+(
+  input  logic        sclk,
+  input  logic        rst_n,
+
+  input  logic [31:0] word,
+  output logic        alignwd,
+
+  // from the link manager, raw clk_core levels
+  input  logic        slip_grant,
+  input  logic        hold,
+  input  logic        resync,
+
+  // to the link manager; loss_reason and last_good are stable while lost is high
+  output logic        slip_want,
+  output logic        locked,
+  output logic        lost,
+  output logic [2:0]  loss_reason,
+  output logic        have_good,
+  output logic [39:0] last_good,
+
+  // record FIFO write side
+  output logic        row_write,
+  output logic [2:0]  row_index,
+  output logic [71:0] row_data,
+  output logic        commit,
+  output logic [17:0] commit_side,
+  output logic        commit_control,
+  input  logic        fifo_full,
+  input  logic        control_queued
+);
+
+  localparam int SEARCH_WORDS = 16;
+  localparam int SETTLE_WORDS = 8;
+
+  // crossings from clk_core
+  logic grant_level;
+  logic grant_seen;
+  logic hold_s;
+  logic resync_s;
+
+  sync_bit grant_sync  (.clk(sclk), .rst_n, .d(slip_grant), .q(grant_level));
+  sync_bit hold_sync   (.clk(sclk), .rst_n, .d(hold),       .q(hold_s));
+  sync_bit resync_sync (.clk(sclk), .rst_n, .d(resync),     .q(resync_s));
+
+  // word decode
+  logic sync_record;
+  logic sync_idle;
+  logic is_sync;
+
+  assign sync_record = word[31:24] == SYNC_RECORD;
+  assign sync_idle   = word[31:24] == SYNC_IDLE;
+  assign is_sync     = sync_record | sync_idle;
+
+  // search state
+  typedef enum logic [1:0] {SEARCH, WAIT_GRANT, SETTLE} search_t;
+
+  search_t    search;
+  logic [4:0] window;
+  logic [2:0] settle;
+  logic [1:0] good_count;
+
+  // frame tracking
+  logic        tracking;
+  logic [3:0]  position;
+  logic        frame_record;
+  logic [15:0] crc;
+  logic [23:0] header_cycle;
+  logic [31:0] previous;
+
+  logic frame_start;
+  logic last_word;
+  logic framing_error;
+
+  assign frame_start   = tracking ? position == 4'd0 : (search == SEARCH && is_sync);
+  assign last_word     = tracking && position == (frame_record ? 4'd11 : 4'd1);
+  assign framing_error = tracking && position == 4'd0 && !is_sync;
+
+  // The CRC is linear, so the state and word terms are computed apart and the
+  // choice of seed comes last. It keeps the sync decode off the XOR trees.
+  logic [15:0] crc_from_state;
+  logic [15:0] crc_from_init;
+  logic [15:0] crc_from_word;
+  logic [15:0] crc_word;
+  logic [15:0] crc_trailer;
+  logic [15:0] crc_seed;
+
+  // Icarus loses package constants in port expressions, so the seed goes through a net.
+  assign crc_seed = CRC_INIT;
+
+  crc16 #(.WIDTH(32)) state_step (.crc_in(crc),      .data(32'd0), .crc_out(crc_from_state));
+  crc16 #(.WIDTH(32)) init_step  (.crc_in(crc_seed), .data(32'd0), .crc_out(crc_from_init));
+  crc16 #(.WIDTH(32)) word_step  (.crc_in(16'd0),    .data(word),  .crc_out(crc_from_word));
+
+  assign crc_word = (frame_start ? crc_from_init : crc_from_state) ^ crc_from_word;
+
+  crc16 #(.WIDTH(16)) trailer_step (
+    .crc_in  (crc),
+    .data    (word[31:16]),
+    .crc_out (crc_trailer)
+  );
+
+  // Check stage, the cycle after a last word. The CRC is kept as the XOR of the
+  // computed and received values, so a good frame shows a zero syndrome.
+  logic        check;
+  logic        check_record;
+  logic [15:0] check_syndrome;
+  logic        check_rest_ok;
+  logic [15:0] check_cycle_high;
+  logic        low_match;
+
+  logic [39:0] expected;
+  logic        crc_ok;
+  logic        frame_good;
+  logic [39:0] frame_cycle;
+
+  assign crc_ok      = check_syndrome == 16'h0000;
+  assign frame_good  = crc_ok && check_rest_ok;
+  assign frame_cycle = {check_cycle_high, header_cycle};
+
+  // Verdict stage, one cycle later, for the search and loss logic only. Commits are
+  // made in the check stage so that the next frame's rows go to the next slot.
+  logic       verdict;
+  logic       verdict_good;
+  logic [2:0] verdict_reason;
+  logic       framing_seen;
+
+  // FIFO acceptance
+  logic gap_pending;
+  logic accept;
+  logic take_marker;
+  logic take_record;
+  logic take_control;
+  logic overflow;
+
+  assign accept       = check && frame_good && locked && !lost && !hold_s;
+  assign take_marker  = accept && gap_pending && !fifo_full;
+  assign take_record  = accept && !gap_pending && check_record && !fifo_full;
+  assign take_control = accept && !gap_pending && !check_record && resync_s &&
+                        !control_queued && !fifo_full;
+  assign overflow     = accept && !gap_pending && check_record && fifo_full;
+
+  assign commit         = take_marker | take_record | take_control;
+  assign commit_control = take_control;
+  assign commit_side    = take_marker ? 18'h30000 :
+                          take_control ? 18'h10000 : {2'b00, check_cycle_high};
+
+  // row writes: records fill rows 0 to 4 at positions 2 to 10, idle frames row 0 at 1
+  logic [2:0] record_row;
+
+  assign record_row = 3'(position[3:1] - 3'd1);
+  assign row_write  = tracking &&
+                      (frame_record ? (position[0] == 1'b0 && position >= 4'd2 && position <= 4'd10)
+                                    : position == 4'd1);
+  assign row_index  = frame_record ? record_row : 3'd0;
+
+  logic [7:0] row_nibbles;
+
+  assign row_nibbles = !frame_record      ? 8'h00 :
+                       record_row == 3'd0 ? header_cycle[7:0] :
+                       record_row == 3'd1 ? header_cycle[15:8] :
+                       record_row == 3'd2 ? header_cycle[23:16] : 8'h00;
+  assign row_data    = {row_nibbles[7:4], word, row_nibbles[3:0], previous};
+
+  // frame tracking and checks
+  always_ff @(posedge sclk or negedge rst_n)
+    if (!rst_n) begin
+      tracking         <= 1'b0;
+      position         <= '0;
+      frame_record     <= 1'b0;
+      crc              <= '0;
+      header_cycle     <= '0;
+      previous         <= '0;
+      check            <= 1'b0;
+      check_record     <= 1'b0;
+      check_syndrome   <= '0;
+      check_rest_ok    <= 1'b0;
+      check_cycle_high <= '0;
+      low_match        <= 1'b0;
+      verdict          <= 1'b0;
+      verdict_good     <= 1'b0;
+      verdict_reason   <= '0;
+      framing_seen     <= 1'b0;
+    end else begin
+      previous <= word;
+      check    <= last_word && !lost;
+
+      if (frame_start) begin
+        frame_record <= sync_record;
+        header_cycle <= word[23:0];
+      end
+
+      if (frame_start || tracking) crc <= crc_word;
+
+      if (tracking && position == 4'd1)
+        low_match <= header_cycle == expected[23:0];
+
+      if (last_word) begin
+        check_record     <= frame_record;
+        check_syndrome   <= crc_trailer ^ word[15:0];
+        check_cycle_high <= word[31:16];
+        check_rest_ok    <= frame_record ? !have_good || (low_match && word[31:16] == expected[39:24])
+                                         : word[31:28] == IDLE_KIND_BALANCE || word[31:28] == IDLE_KIND_COUNT;
+      end
+
+      verdict        <= check;
+      verdict_good   <= frame_good;
+      verdict_reason <= {crc_ok && !check_record, crc_ok && check_record, !crc_ok};
+      framing_seen   <= framing_error;
+
+      // tracking drops on a bad frame before lock and stops for good on a loss
+      if (lost || search != SEARCH || framing_error || (verdict && !verdict_good && !locked)) begin
+        tracking <= 1'b0;
+        position <= '0;
+      end else if (frame_start) begin
+        tracking <= 1'b1;
+        position <= 4'd1;
+      end else if (tracking) begin
+        position <= last_word ? 4'd0 : position + 4'd1;
+      end
+    end
+
+  // search, lock and loss
+  always_ff @(posedge sclk or negedge rst_n)
+    if (!rst_n) begin
+      search      <= SEARCH;
+      window      <= '0;
+      settle      <= '0;
+      good_count  <= '0;
+      grant_seen  <= 1'b0;
+      slip_want   <= 1'b0;
+      alignwd     <= 1'b0;
+      locked      <= 1'b0;
+      lost        <= 1'b0;
+      loss_reason <= '0;
+    end else begin
+      grant_seen <= grant_level;
+      alignwd    <= 1'b0;
+
+      if (!locked) begin
+        case (search)
+          SEARCH: begin
+            if (verdict && verdict_good && !framing_seen) begin
+              window <= '0;
+              if (good_count == 2'd3) locked <= 1'b1;
+              good_count <= good_count + 2'd1;
+            end else begin
+              if (window != 5'(SEARCH_WORDS)) window <= window + 5'd1;
+              if ((verdict && !verdict_good) || framing_seen) good_count <= '0;
+              if (!tracking && window == 5'(SEARCH_WORDS)) begin
+                slip_want <= ~slip_want;
+                search    <= WAIT_GRANT;
+              end
+            end
+          end
+          WAIT_GRANT:
+            if (grant_level != grant_seen) begin
+              alignwd <= 1'b1;
+              settle  <= '0;
+              search  <= SETTLE;
+            end
+          default: begin
+            settle <= settle + 3'd1;
+            if (settle == 3'(SETTLE_WORDS - 1)) begin
+              window     <= '0;
+              good_count <= '0;
+              search     <= SEARCH;
+            end
+          end
+        endcase
+      end else if (!lost) begin
+        if (verdict && !verdict_good) begin
+          lost        <= 1'b1;
+          loss_reason <= verdict_reason;
+        end
+        if (framing_seen) begin
+          lost <= 1'b1;
+          loss_reason[2] <= 1'b1;
+        end
+      end
+    end
+
+  // cycle numbers and overflow gap
+  always_ff @(posedge sclk or negedge rst_n)
+    if (!rst_n) begin
+      have_good   <= 1'b0;
+      last_good   <= '0;
+      expected    <= '0;
+      gap_pending <= 1'b0;
+    end else begin
+      if (check && frame_good && check_record && locked && !lost) begin
+        have_good <= 1'b1;
+        last_good <= frame_cycle;
+        expected  <= frame_cycle + 40'd1;
+      end
+
+      if (overflow)    gap_pending <= 1'b1;
+      if (take_marker) gap_pending <= 1'b0;
+    end
+
+endmodule
