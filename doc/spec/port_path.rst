@@ -27,7 +27,10 @@ The splitter turns each record into at most five channel events in the fixed ord
 B, R, AW, W, AR. A record with no handshake becomes one ``NONE`` event, so every
 record leaves at least one event. The last event of a record carries the
 end-of-cycle flag, which tells the sequencer that the port has delivered that cycle.
-A control entry becomes one ``SYNC`` event.
+A control entry becomes one ``SYNC`` event. A control entry can arrive just after
+the port has finished resynchronizing, because the receiver sees the end of the
+resync mode through a synchronizer, so a ``SYNC`` event is ignored while the port is
+not resynchronizing.
 
 .. list-table:: Event fields
    :header-rows: 1
