@@ -447,7 +447,7 @@ receiver, answers the host protocol over the FT232H pins, returns the scenario's
 expected log and counters, and raises ``clk_stop`` 800 ns after each expected
 breakpoint cycle has arrived on every locked link. With 20 % USB stalls, every
 committed scenario passed against it, and the edited expectation failed on exactly
-the moved breakpoint (``67 passed, 2 failed`` with the old and new entry named).
+the moved breakpoint (``69 passed, 2 failed`` with the old and new entry named).
 This checks the holds, the stop handling and the comparison, not the pod. The
 directed tests were run against it only to see that their sequences complete,
 because it does not model held-out ports, deadlines or resets.

@@ -16,9 +16,18 @@ visible on the core side it is stamped with the free-running 16-bit core cycle
 counter. The stamp sets the record's sequencer deadline.
 
 While the port is resynchronizing after a flush, the receiver also writes the
-contents of idle frames into the FIFO as control entries, but only when the FIFO
-holds no other control entry. Control entries are never written while the port is
-synchronized, so they never sit ahead of a hit.
+contents of every idle frame into the FIFO as a control entry, unless 6 control
+entries are already queued, in which case the frame is dropped. Records alone count
+toward the cap of 6 records, so control entries never turn a record into an
+overflow, and the FIFO holds at most 12 entries. Control entries are not written
+while the port is synchronized. At most 6 of them can still be queued when hits
+resume, which the stop latency budget counts.
+
+A dropped idle frame costs nothing but time, because its information comes again in
+the next rotation. An earlier rule, forwarding an idle frame only when no other control
+entry was queued, could stall resynchronization for ever: kinds alternate, so a fixed
+round trip of an even number of frames forwards only one kind, and other round trips
+forward count frames of only some ID pairs.
 
 Event split
 -----------
@@ -97,8 +106,9 @@ RLAST beat in both cases. The same holds for WLAST against AWLEN on the write si
 where the AW order queue's beat count decides the end of the write's data.
 
 A port tracks at most 256 outstanding transactions per direction. The 257th
-outstanding request, or a 17th W beat waiting in staging, is a tracking overflow
-and flushes the port.
+outstanding request, a 17th W beat waiting in staging, or an AW that finds the AW
+order queue full (256 entries, placeholders included) is a tracking overflow and
+flushes the port.
 
 Issue sequence numbers are 16 bits and count requests per port and direction from
 0 after each flush. The reorder distance of a completion is the highest sequence number that has
@@ -131,16 +141,23 @@ completions of each ID belong to requests the pod never saw.
    successive AWs: each new AW absorbs as many of its beats as the deficit still
    holds, the deficit drops by that number, and a write that absorbed any beat is
    tracked without hits.
+   The deficit is applied before staged W beats are replayed, and owed beats are
+   discarded before the AW order queue takes any beat.
 3. At the resume point every ID of both directions is unsynchronized. A request of
    an unsynchronized ID is not given a slot. An AW still joins the AW order queue as
-   a placeholder, so its W beats are counted and discarded. A completion of an
+   a placeholder, so its W beats are counted and discarded. Each AW order queue entry
+   holds its own length and beat count, because a placeholder has no slot to hold
+   them, and a placeholder absorbs the deficit like any other AW. A completion of an
    unsynchronized ID is counted and dropped.
 4. A control entry of kind 1 for an unsynchronized ID (including one that arrives
    between the balance entry and the resume record) and direction synchronizes it.
    Every transaction it counts was sent before that point and is untracked, so the
    ID's skip count is set to the outstanding count. From then on requests of the ID
    are tracked, and its next ``skip`` completions are dropped (for reads, the R
-   beats up to and including each RLAST) before completions are matched again.
+   beats up to and including each RLAST, one skip per RLAST) before completions are
+   matched again. A kind 1 entry before the balance entry is ignored, and after the
+   resume point a kind 0 entry, or a kind 1 entry for an ID already synchronized, is
+   ignored.
 5. Hits resume at the hit-enable cycle: the first record at which every ID is
    synchronized and the settle window (a host setting in prototype cycles, 4,096 by
    default) has passed since the resume point. The hit-enable cycle is logged.

@@ -39,7 +39,7 @@ Size
      - 16 beats
    * - AW order queue
      - 4 entries
-     - one per outstanding write
+     - not stated (see Found by reasoning)
 
 Two IDs with two requests each is the smallest size at which an old completion can
 meet a new request of its own ID while the other ID keeps running. Two single-beat
@@ -61,7 +61,7 @@ Checks
 A message that the pod may drop in legal traffic is one of these: any record before
 the resume point, a completion of an unsynchronized ID, a completion covered by its
 ID's skip count, and a W beat covered by the owed beat count. Every other message
-must find its own transaction, and anything else is an error.
+must go to its own transaction, or the model reports an error.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +108,7 @@ must find its own transaction, and anything else is an error.
    * - W beat with no write to take it and staging full, list and queue overflows
      - assertion
      - no tracking overflow in legal traffic within the bounds
-   * - pod counts the outstanding requests of a synchronized ID
+   * - pod counts the outstanding writes (reads) of a synchronized ID
      - assertion
      - at any kind 1 frame of a synchronized ID, skip count plus list length equals
        the frame's count
@@ -146,7 +146,8 @@ every read event touches read state alone and every write event write state alon
 Checked together they did not finish in five minutes, so the Makefile checks each
 direction alone (``msg_write`` and ``msg_read``), and the liveness check holds for
 both together because each direction reaches synchronization by its own kind 1
-frames. The figures below come from the runs in the Murphi message model run record.
+frames. The figures below come from the ``make model`` run in the Murphi message
+model run record.
 
 .. list-table::
    :header-rows: 1
@@ -159,12 +160,12 @@ frames. The figures below come from the runs in the Murphi message model run rec
    * - ``msg_write``
      - all on, writes only
      - 129,618
-     - 23
+     - 19
      - no error, every cover reached, liveness holds
    * - ``msg_read``
      - all on, reads only
      - 5,100
-     - 1
+     - under 1
      - no error, every cover reached, liveness holds
    * - both directions
      - all on
@@ -272,7 +273,8 @@ Every handshake sits in a record of its own, and any number of empty records may
 come between lines. Idle frames not listed are ones the receiver did not forward.
 Handshakes between ``loss`` and ``lock`` are made by the prototype but never reach
 the pod. With the rules in place, the pod must give every W beat and completion
-that it does not drop to its own transaction and report no anomaly.
+that it does not drop to its own transaction and report no anomaly, whatever other
+idle frames the receiver forwards.
 
 Decisions
 ---------
