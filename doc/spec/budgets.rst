@@ -28,10 +28,9 @@ on the transmitter or the board and are obligations on them.
        empty FIFO the head fetch adds about 70 ns, but with the queue at its cap the
        fetch overlaps the records ahead, so the worst case does not grow
    * - queue ahead of the hit
-     - 747
-     - 6 records of 5 events (30), 6 control entries left from resynchronization, a
-       16-beat W replay, 4 earlier events of the hit's own record: 56 core cycles of
-       13.33 ns
+     - 667
+     - 6 records of 5 events (30), a 16-beat W replay, 4 earlier events of the hit's
+       own record: 50 core cycles of 13.33 ns
    * - event split, context pipeline, matchers, condition
      - 200
      - 15 core cycles
@@ -42,18 +41,17 @@ on the transmitter or the board and are obligations on them.
      - 100
      - three transport stages, two sequencer stages, output register, pad
    * - total
-     - 1,467
+     - 1,387
      -
 
-The plan's budget of 1,387 ns had no control entries. They can be queued only at the
-moment hits resume after a flush, so the 80 ns they add apply to the first hits after
-resynchronization, and the bound still holds with 33 ns to spare.
+Control entries from resynchronization take FIFO places like records, so the cap of
+6 entries covers them, and the queue line does not grow.
 
 A hit is never held past its deadline, 72 core cycles (960 ns) after its record's
 stamp. The stamp is taken at the end of the third step, so a hit whose release waits
 on a port that has failed without being detected still stops the prototype within
 250 + 60 + 60 + 960 + 100 = 1,430 ns. The deadline is longer than the queue and
-pipeline steps together (947 ns), so in normal traffic a cycle is released because
+pipeline steps together (867 ns), so in normal traffic a cycle is released because
 every live port has delivered it, and cycle order holds.
 
 Retraining

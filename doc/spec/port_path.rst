@@ -16,18 +16,25 @@ visible on the core side it is stamped with the free-running 16-bit core cycle
 counter. The stamp sets the record's sequencer deadline.
 
 While the port is resynchronizing after a flush, the receiver also writes the
-contents of every idle frame into the FIFO as a control entry, unless 6 control
-entries are already queued, in which case the frame is dropped. Records alone count
-toward the cap of 6 records, so control entries never turn a record into an
-overflow, and the FIFO holds at most 12 entries. Control entries are not written
-while the port is synchronized. At most 6 of them can still be queued when hits
-resume, which the stop latency budget counts.
+contents of idle frames into the FIFO as control entries, one at a time: an idle
+frame is written only when no other control entry is queued. Which frames are
+written follows a fixed order, so that every ID pair is reached whatever the round
+trip through the FIFO is:
 
-A dropped idle frame costs nothing but time, because its information comes again in
-the next rotation. An earlier rule, forwarding an idle frame only when no other control
-entry was queued, could stall resynchronization for ever: kinds alternate, so a fixed
-round trip of an even number of frames forwards only one kind, and other round trips
-forward count frames of only some ID pairs.
+1. When the port's resync level rises, the receiver clears a 512-bit map of pairs
+   already forwarded.
+2. It first forwards one kind 0 frame (the balance).
+3. After that it forwards a kind 1 frame only if its pair's bit in the map is clear,
+   and sets the bit. Kind 0 frames are no longer forwarded.
+
+A simpler rule, forwarding any idle frame whenever no control entry is queued, could
+stall resynchronization for ever: kinds alternate, so a round trip of an even number
+of frames forwards only one kind, and other round trips reach the count frames of
+only some pairs. With the map, every free slot takes a pair not yet forwarded, so
+all 512 pairs are forwarded within as many rotations as the round trip is long in
+count frames. Records count toward the FIFO cap of 6 entries, and a control entry is
+written only below it, so at most one control entry is ever ahead of a record.
+Control entries are not written while the port is synchronized.
 
 Event split
 -----------
