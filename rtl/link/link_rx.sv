@@ -141,18 +141,59 @@ module link_rx
   logic take_record;
   logic take_control;
   logic overflow;
+  logic forward_wanted;
 
   assign accept       = check && frame_good && locked && !lost && !hold_s;
   assign take_marker  = accept && gap_pending && !fifo_full;
   assign take_record  = accept && !gap_pending && check_record && !fifo_full;
   assign take_control = accept && !gap_pending && !check_record && resync_s &&
-                        !control_queued && !fifo_full;
+                        !control_queued && !fifo_full && forward_wanted;
   assign overflow     = accept && !gap_pending && check_record && fifo_full;
 
   assign commit         = take_marker | take_record | take_control;
   assign commit_control = take_control;
   assign commit_side    = take_marker ? 18'h30000 :
                           take_control ? 18'h10000 : {2'b00, check_cycle_high};
+
+  // Forwarding order while resynchronizing: one balance frame, then each ID pair's
+  // count frame once. Taking any idle frame whenever the slot is free can alias with
+  // the alternating kinds and the pair rotation and never reach some pairs.
+  logic [511:0] forwarded;
+  logic [8:0]   idle_pair;
+  logic         pair_fresh;
+  logic         balance_sent;
+  logic         resync_seen;
+  logic [3:0]   check_kind;
+
+  assign check_kind     = check_cycle_high[15:12];
+  assign forward_wanted = check_kind == IDLE_KIND_BALANCE ? !balance_sent :
+                          check_kind == IDLE_KIND_COUNT && balance_sent && pair_fresh;
+
+  always_ff @(posedge sclk or negedge rst_n)
+    if (!rst_n) begin
+      forwarded    <= '0;
+      idle_pair    <= '0;
+      pair_fresh   <= 1'b0;
+      balance_sent <= 1'b0;
+      resync_seen  <= 1'b0;
+    end else begin
+      resync_seen <= resync_s;
+
+      if (last_word && !frame_record) begin
+        idle_pair  <= previous[17:9];
+        pair_fresh <= !forwarded[previous[17:9]];
+      end
+
+      if (resync_s && !resync_seen) begin
+        forwarded    <= '0;
+        balance_sent <= 1'b0;
+      end else if (take_control) begin
+        if (check_kind == IDLE_KIND_BALANCE)
+          balance_sent <= 1'b1;
+        else
+          forwarded[idle_pair] <= 1'b1;
+      end
+    end
 
   // row writes: records fill rows 0 to 4 at positions 2 to 10, idle frames row 0 at 1
   logic [2:0] record_row;
