@@ -5,9 +5,9 @@ VENV   := build/venv
 PY     := $(VENV)/bin/python
 export TMPDIR ?= /tmp
 
-.PHONY: test venv pytest model pins expected lint sim sim4 synth pnr pack full clean
+.PHONY: test venv pytest model pins expected tbself lint sim sim4 synth pnr pack full clean
 
-test: pytest pins expected faults
+test: pytest pins expected faults tbself
 
 venv: $(VENV)/.ok
 $(VENV)/.ok: flow/requirements.txt
@@ -26,6 +26,16 @@ pins:
 
 model:
 	$(MAKE) -C formal/murphi
+
+# testbenches: harness self-test, short top-level run, four-state run
+tbself:
+	$(MAKE) -C tb/top self-test
+
+sim:
+	$(MAKE) -C tb/top smoke
+
+sim4:
+	$(MAKE) -C tb/top four-state
 
 clean:
 	rm -rf build/*

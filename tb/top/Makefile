@@ -1,0 +1,206 @@
+# Top-level testbench builds and test lists
+
+ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+BUILD := $(ROOT)/build/tb
+CASES := $(ROOT)/tests/cases/traffic
+SEED  ?= 1
+JOBS  ?= 2
+
+RTL   := $(shell cat $(ROOT)/flow/sources.f $(ROOT)/flow/sim_primitives.f 2>/dev/null)
+MODELS := tb/models/link_frame_pkg.sv tb/models/link_tx.sv tb/models/prototype.sv \
+          tb/models/ft232h_model.sv tb/models/host_driver.sv
+TB_DEPS := $(addprefix $(ROOT)/,$(MODELS)) $(wildcard $(ROOT)/tb/top/*.sv $(ROOT)/tb/top/*.svh)
+
+# testbench waivers: models use blocking timing code, wide casts and unused fields
+TB_WAIVERS := -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD \
+              -Wno-ZERODLY -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-INITIALDLY -Wno-WIDTHEXPAND \
+              -Wno-WIDTHTRUNC -Wno-UNDRIVEN -Wno-SYNCASYNCNET
+VERILATE := cd $(ROOT) && verilator --binary --timing -j $(JOBS) --timescale 1ns/1ps -Itb/top
+
+.PHONY: self-test loopback loopback-negative oracle oracle-negative four-state-self-test pod run \
+        smoke full negative four-state coverage summary clean
+
+# models and harness without the RTL
+
+self-test: loopback loopback-negative oracle oracle-negative four-state-self-test
+
+$(BUILD)/loopback/Vtb_link_loopback: $(TB_DEPS) | $(BUILD)/loopback
+	$(VERILATE) -Wall $(TB_WAIVERS) --top-module tb_link_loopback --Mdir $(BUILD)/loopback \
+	  rtl/pkg/pod_pkg.sv tb/models/link_frame_pkg.sv tb/models/link_tx.sv tb/models/prototype.sv \
+	  tb/top/link_rx_check.sv tb/top/tb_link_loopback.sv > $(BUILD)/loopback/verilate.log 2>&1 \
+	  || { tail -30 $(BUILD)/loopback/verilate.log; exit 1; }
+
+loopback: | $(BUILD)/loopback
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(BUILD)/loopback/Vtb_link_loopback
+	$(BUILD)/loopback/Vtb_link_loopback > $(BUILD)/loopback/run.log 2>&1 \
+	  || { tail -30 $(BUILD)/loopback/run.log; exit 1; }
+	grep -E "passed|FAIL" $(BUILD)/loopback/run.log
+
+# Each run has a fault the receiver is not told about and must fail.
+loopback-negative: loopback
+	for fault in unannounced_error wrong_record; do \
+	  if $(BUILD)/loopback/Vtb_link_loopback +$$fault > $(BUILD)/loopback/$$fault.log 2>&1; then \
+	    echo "loopback with +$$fault passed, expected a failure"; exit 1; fi; \
+	  grep -q "^[0-9]* passed, [1-9][0-9]* failed" $(BUILD)/loopback/$$fault.log \
+	    || { echo "loopback with +$$fault did not report its failure"; exit 1; }; \
+	  echo "loopback with +$$fault failed as it should:"; grep "FAIL" $(BUILD)/loopback/$$fault.log; \
+	done
+
+$(BUILD)/oracle/Vtb_pod: $(TB_DEPS) | $(BUILD)/oracle
+	$(VERILATE) -Wall $(TB_WAIVERS) +define+POD_TOP=oracle_pod --top-module tb_pod --Mdir $(BUILD)/oracle \
+	  tb/models/link_frame_pkg.sv rtl/pkg/pod_pkg.sv tb/top/link_rx_check.sv tb/top/oracle_pod.sv \
+	  tb/models/link_tx.sv tb/models/prototype.sv tb/models/ft232h_model.sv tb/models/host_driver.sv \
+	  tb/top/tb_pod.sv > $(BUILD)/oracle/verilate.log 2>&1 \
+	  || { tail -30 $(BUILD)/oracle/verilate.log; exit 1; }
+
+ORACLE_CASES ?= reorder cable_pull link_events trigger_hit
+
+oracle: | $(BUILD)/oracle
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(BUILD)/oracle/Vtb_pod
+	for name in $(ORACLE_CASES); do \
+	  $(BUILD)/oracle/Vtb_pod +scenario=$(CASES)/$$name +oracle=$(CASES)/$$name/expected.txt \
+	    +usb_stalls=20 > $(BUILD)/oracle/$$name.log 2>&1 \
+	    || { grep -E "FAIL|passed" $(BUILD)/oracle/$$name.log; exit 1; }; \
+	  echo "oracle $$name: $$(grep -E '^[0-9]+ passed' $(BUILD)/oracle/$$name.log)"; \
+	done
+
+# The edited expectation must fail on exactly the breakpoint that was moved.
+oracle-negative: oracle
+	if $(BUILD)/oracle/Vtb_pod +scenario=$(CASES)/reorder +oracle=$(CASES)/reorder/expected.txt \
+	    +expected=$(ROOT)/tests/cases/tb_negative/reorder_expected.txt > $(BUILD)/oracle/negative.log 2>&1; then \
+	  echo "edited expectation passed, expected a failure"; exit 1; fi
+	grep -q "missing  type 1 port 2 condition 0 read id 00 cycle 0000001056" $(BUILD)/oracle/negative.log \
+	  || { echo "edited expectation failed for another reason"; exit 1; }
+	grep -E "FAIL|missing|extra|passed" $(BUILD)/oracle/negative.log
+
+# the pod itself
+
+$(BUILD)/pod/Vtb_pod: $(TB_DEPS) $(addprefix $(ROOT)/,$(RTL))
+	mkdir -p $(BUILD)/pod
+	$(VERILATE) -Wno-fatal $(TB_WAIVERS) --x-assign unique --x-initial unique $(COVERAGE_FLAGS) \
+	  --top-module tb_pod --Mdir $(BUILD)/pod flow/lint.vlt tb/models/link_frame_pkg.sv $(RTL) \
+	  tb/models/link_tx.sv tb/models/prototype.sv tb/models/ft232h_model.sv tb/models/host_driver.sv \
+	  tb/top/tb_pod.sv > $(BUILD)/pod/verilate.log 2>&1 \
+	  || { grep -E "%Error" $(BUILD)/pod/verilate.log | head -30; exit 1; }
+
+pod:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(BUILD)/pod/Vtb_pod
+
+# Test list: the scenario defaults to the test's name.
+SMOKE := reorder link_events saturate_stalls negative
+FULL  := ooo_reads write_lead bursts full_256 saturate saturate_stalls two_port_hits cable_pull \
+         trigger_hit trigger_live reorder anomalies windows link_events trace_budget \
+         silent dead_lanes restart_count relock_stopped relock_slow core_reset_stopped \
+         core_reset usb_reset negative
+
+scenario_saturate_stalls    := saturate
+args_saturate_stalls        := +usb_stalls=30
+scenario_trigger_live       := trigger_hit
+args_trigger_live           := +trigger_live
+scenario_silent             := two_port_hits
+args_silent                 := +directed=silent +directed_port=3
+scenario_dead_lanes         := two_port_hits
+args_dead_lanes             := +directed=dead_lanes +directed_port=3
+scenario_restart_count      := two_port_hits
+args_restart_count          := +directed=restart_count +directed_port=3
+scenario_relock_stopped     := reorder
+args_relock_stopped         := +directed=relock_stopped +directed_port=1
+scenario_relock_slow        := reorder
+args_relock_slow            := +directed=relock_slow +directed_port=1
+scenario_core_reset_stopped := reorder
+args_core_reset_stopped     := +directed=core_reset_stopped
+scenario_core_reset         := reorder
+args_core_reset             := +directed=core_reset
+scenario_usb_reset          := reorder
+args_usb_reset              := +directed=usb_reset
+scenario_negative           := reorder
+args_negative               := +expected=$(ROOT)/tests/cases/tb_negative/reorder_expected.txt
+
+RUNS := $(BUILD)/runs
+RUNTIME := +verilator+rand+reset+2 +verilator+seed+$(SEED)
+
+# A negative test passes when the testbench fails and names the moved breakpoint.
+$(RUNS)/%.result: $(BUILD)/pod/Vtb_pod | $(RUNS)
+	@scenario=$(or $(scenario_$*),$*); \
+	if [ ! -d $(CASES)/$$scenario ]; then \
+	  echo "$*: scenario $$scenario missing" > $@; exit 0; fi; \
+	$(BUILD)/pod/Vtb_pod +scenario=$(CASES)/$$scenario $(args_$*) $(RUNTIME) \
+	  $(if $(COVERAGE_FLAGS),+verilator+coverage+file+$(RUNS)/$*.dat) > $(RUNS)/$*.log 2>&1; \
+	status=$$?; summary=$$(grep -E "^[0-9]+ passed, [0-9]+ failed" $(RUNS)/$*.log | tail -1); \
+	if [ "$*" = negative ]; then \
+	  if [ $$status -ne 0 ] && grep -q "cycle 0000001056" $(RUNS)/$*.log; then \
+	    echo "$*: pass (failed on the moved breakpoint; $$summary)" > $@; \
+	  else echo "$*: fail (edited expectation not caught; $$summary)" > $@; fi; \
+	elif [ $$status -eq 0 ] && [ -n "$$summary" ]; then echo "$*: pass ($$summary)" > $@; \
+	else echo "$*: fail (exit $$status; $${summary:-no summary line})" > $@; fi; \
+	cat $@
+
+smoke:
+	rm -f $(addprefix $(RUNS)/,$(addsuffix .result,$(SMOKE)))
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j $(JOBS) $(addprefix $(RUNS)/,$(addsuffix .result,$(SMOKE)))
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) summary LIST="$(SMOKE)"
+
+full:
+	rm -f $(addprefix $(RUNS)/,$(addsuffix .result,$(FULL)))
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j $(JOBS) $(addprefix $(RUNS)/,$(addsuffix .result,$(FULL)))
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) summary LIST="$(FULL)"
+
+negative:
+	rm -f $(RUNS)/negative.result
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(RUNS)/negative.result summary LIST=negative
+
+summary:
+	@cat $(addprefix $(RUNS)/,$(addsuffix .result,$(LIST)))
+	@passed=$$(cat $(addprefix $(RUNS)/,$(addsuffix .result,$(LIST))) | grep -c ": pass"); \
+	failed=$$(cat $(addprefix $(RUNS)/,$(addsuffix .result,$(LIST))) | grep -vc ": pass"); \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+run: pod | $(RUNS)
+	$(BUILD)/pod/Vtb_pod +scenario=$(CASES)/$(SCENARIO) $(PLUSARGS) $(RUNTIME) | tee $(RUNS)/$(SCENARIO).log
+
+# Line coverage of the RTL over the full list. Failing tests still count towards
+# coverage, so their result is left to the list's own summary.
+coverage:
+	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) COVERAGE_FLAGS=--coverage-line BUILD=$(BUILD)/coverage full
+	cd $(ROOT) && verilator_coverage --write-info $(BUILD)/coverage/rtl.info $(BUILD)/coverage/runs/*.dat
+	awk -F'[:,]' '/^SF:/ { file = $$2; rtl = file ~ /(^|\/)rtl\// } \
+	  rtl && /^DA:/ { key = file ":" $$2; if (!(key in seen)) { seen[key] = 1; found++ } \
+	                  if ($$3 > 0 && !(key in hit)) { hit[key] = 1; covered++ } } \
+	  END { if (found == 0) { print "no RTL lines in the coverage data"; exit 1 } \
+	        printf "RTL line coverage %.1f%% (%d of %d)\n", 100 * covered / found, covered, found; \
+	        exit (covered < 0.9 * found) }' $(BUILD)/coverage/rtl.info
+
+# Short four-state run: the X check on the control outputs after reset.
+FOUR_STATE_CASE ?= reorder
+
+four-state: | $(BUILD)/icarus
+	cd $(ROOT) && iverilog -g2012 -Itb/top -s tb_pod -o $(BUILD)/icarus/tb_pod.vvp \
+	  tb/models/link_frame_pkg.sv $(RTL) tb/models/link_tx.sv tb/models/prototype.sv \
+	  tb/models/ft232h_model.sv tb/models/host_driver.sv tb/top/tb_pod.sv \
+	  > $(BUILD)/icarus/compile.log 2>&1 || { head -30 $(BUILD)/icarus/compile.log; exit 1; }
+	vvp -n $(BUILD)/icarus/tb_pod.vvp +scenario=$(CASES)/$(FOUR_STATE_CASE) +four_state +timeout_us=400 \
+	  > $(BUILD)/icarus/run.log 2>&1 || { grep -E "FAIL|unknown|passed" $(BUILD)/icarus/run.log; exit 1; }
+	grep -E "FAIL|unknown|passed" $(BUILD)/icarus/run.log
+
+# The four-state run against the stand-in pod, clean and with an unknown output.
+four-state-self-test: | $(BUILD)/icarus
+	cd $(ROOT) && iverilog -g2012 -Itb/top -DPOD_TOP=oracle_pod -s tb_pod -o $(BUILD)/icarus/oracle.vvp \
+	  tb/models/link_frame_pkg.sv rtl/pkg/pod_pkg.sv tb/top/link_rx_check.sv tb/top/oracle_pod.sv \
+	  tb/models/link_tx.sv tb/models/prototype.sv tb/models/ft232h_model.sv tb/models/host_driver.sv \
+	  tb/top/tb_pod.sv > $(BUILD)/icarus/oracle_compile.log 2>&1 \
+	  || { head -30 $(BUILD)/icarus/oracle_compile.log; exit 1; }
+	vvp -n $(BUILD)/icarus/oracle.vvp +scenario=$(CASES)/$(FOUR_STATE_CASE) +oracle=$(CASES)/$(FOUR_STATE_CASE)/expected.txt \
+	  +four_state > $(BUILD)/icarus/oracle.log 2>&1 || { grep -E "FAIL|passed" $(BUILD)/icarus/oracle.log; exit 1; }
+	grep -E "passed" $(BUILD)/icarus/oracle.log
+	if vvp -n $(BUILD)/icarus/oracle.vvp +scenario=$(CASES)/$(FOUR_STATE_CASE) +oracle=$(CASES)/$(FOUR_STATE_CASE)/expected.txt \
+	    +four_state +oracle_unknown > $(BUILD)/icarus/oracle_unknown.log 2>&1; then \
+	  echo "unknown trig_out passed the four-state check"; exit 1; fi
+	grep -q "FAIL: no unknown control output" $(BUILD)/icarus/oracle_unknown.log \
+	  || { echo "four-state run failed for another reason"; exit 1; }
+	grep -E "unknown control|FAIL|passed" $(BUILD)/icarus/oracle_unknown.log
+
+$(BUILD)/loopback $(BUILD)/oracle $(BUILD)/icarus $(RUNS):
+	mkdir -p $@
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,272 @@
+// Directed tests on top of a scenario's traffic, selected with +directed=NAME
+
+  int      stop_falls = 0;
+  realtime lock_time = -1.0;
+  longint  first_break_cycle = -1;
+  int      first_break_port = -1;
+  bit      directed_done = 0;
+
+  always @(negedge clk_stop) stop_falls++;
+
+  function automatic bit directed_keeps_stop();
+    return directed == "relock_stopped" || directed == "core_reset_stopped";
+  endfunction
+
+  function automatic void find_first_break();
+    for (int i = 0; i < expected_log.size(); i++)
+      if (entry_type(expected_log[i]) == 1) begin
+        first_break_cycle = entry_cycle(expected_log[i]);
+        first_break_port  = entry_port(expected_log[i]);
+        return;
+      end
+  endfunction
+
+  task automatic tx_withhold(int port);
+    case (port)
+      0: transmitter[0].tx.withhold = 1;
+      1: transmitter[1].tx.withhold = 1;
+      2: transmitter[2].tx.withhold = 1;
+      default: transmitter[3].tx.withhold = 1;
+    endcase
+  endtask
+
+  task automatic tx_kill_lanes(int port);
+    case (port)
+      0: transmitter[0].tx.lanes_dead = 1;
+      1: transmitter[1].tx.lanes_dead = 1;
+      2: transmitter[2].tx.lanes_dead = 1;
+      default: transmitter[3].tx.lanes_dead = 1;
+    endcase
+  endtask
+
+  task automatic tx_cable(int port, bit connected);
+    case (port)
+      0: transmitter[0].tx.connected = connected;
+      1: transmitter[1].tx.connected = connected;
+      2: transmitter[2].tx.connected = connected;
+      default: transmitter[3].tx.connected = connected;
+    endcase
+  endtask
+
+  task automatic tx_restart_count(int port, longint offset);
+    case (port)
+      0: transmitter[0].tx.fpga_reset(5000.0, 2, 1, offset);
+      1: transmitter[1].tx.fpga_reset(5000.0, 2, 1, offset);
+      2: transmitter[2].tx.fpga_reset(5000.0, 2, 1, offset);
+      default: transmitter[3].tx.fpga_reset(5000.0, 2, 1, offset);
+    endcase
+  endtask
+
+  // Cuts the link while the prototype is held or stopped and measures the time from
+  // the clock's return to lock.
+  task automatic pull_and_relock(int port, realtime duration);
+    realtime took;
+    realtime start = $realtime;
+    tx_cable(port, 0);
+    poll(PORT_STATUS + 16'h100 * port, 32'h1, 32'h0, duration, took);
+    check(took >= 0.0, $sformatf("port %0d loses lock while its cable is out", port));
+    if ($realtime - start < duration) #(duration - ($realtime - start));
+    tx_cable(port, 1);
+    poll(PORT_STATUS + 16'h100 * port, 32'h1, 32'h1, 200000.0, lock_time);
+    $display("port %0d locked %0.1f ns after its clock returned", port, lock_time);
+    check(lock_time >= 0.0 && lock_time < 100000.0,
+          $sformatf("port %0d relocks within 100 us of its clock's return", port));
+  endtask
+
+  // the first breakpoint, as the model gives it, and its stop time
+  task automatic check_first_break();
+    bit [31:0] count;
+    bit [127:0] first_want, first_got;
+    bit found_want = 0, found_got = 0;
+    realtime latency;
+    reg_read(LOG_COUNT, count);
+    read_log(longint'(count));
+    for (int i = 0; i < expected_log.size() && !found_want; i++)
+      if (entry_type(expected_log[i]) == 1) begin
+        first_want = expected_log[i];
+        found_want = 1;
+      end
+    for (int i = 0; i < pod_log.size() && !found_got; i++)
+      if (entry_type(pod_log[i]) == 1) begin
+        first_got = pod_log[i];
+        found_got = 1;
+      end
+    check(found_want && found_got && first_want == first_got, "first breakpoint matches the model");
+    if (found_want) $display("  expected %s", describe(first_want));
+    if (found_got)  $display("  got      %s", describe(first_got));
+    latency = proto.stop_time(0, first_break_cycle);
+    $display("breakpoint at cycle %010h: stop %0.1f ns after the cycle end", first_break_cycle, latency);
+    check(proto.stop_in_time(0, first_break_cycle),
+          $sformatf("stop for cycle %010h within 1.5 us (%0.1f ns)", first_break_cycle, latency));
+  endtask
+
+  function automatic bit log_has(int kind, int port);
+    for (int i = 0; i < pod_log.size(); i++)
+      if (entry_type(pod_log[i]) == kind && entry_port(pod_log[i]) == port) return 1;
+    return 0;
+  endfunction
+
+  task automatic directed_start();
+    find_first_break();
+    if (directed == "") return;
+    $display("directed test %s on port %0d, first breakpoint at %010h on port %0d", directed,
+             directed_port, first_break_cycle, first_break_port);
+    check(first_break_cycle > first_cycle + 20, "scenario has a breakpoint for the directed test");
+    check(directed_port != first_break_port || directed == "relock_stopped"
+          || directed == "relock_slow" || directed == "usb_reset" || directed == "core_reset"
+          || directed == "core_reset_stopped",
+          "directed port differs from the breakpoint's port");
+
+    // The port stops sending records, or its lanes die, a few cycles before the
+    // breakpoint of another port.
+    if (directed == "silent" || directed == "dead_lanes") begin
+      fork
+        begin
+          while (longint'(proto_cycle) < first_break_cycle - 3) @(posedge proto_clk);
+          if (directed == "silent") tx_withhold(directed_port);
+          else tx_kill_lanes(directed_port);
+        end
+      join_none
+    end
+
+    // The port's FPGA restarts its cycle count 60 cycles before the breakpoint.
+    if (directed == "restart_count") begin
+      fork
+        begin
+          while (longint'(proto_cycle) < first_break_cycle - 60) @(posedge proto_clk);
+          tx_restart_count(directed_port, first_break_cycle - 100000);
+        end
+      join_none
+    end
+  endtask
+
+  task automatic usb_reset_in_traffic();
+    bit [31:0] value;
+    bit ok;
+    #3000;
+    host.lock();
+    host.usb.clock_enabled = 0;
+    #2000;
+    host.send_byte(8'h02);
+    host.send_field(32'h0, 2);
+    #3000;
+    host.usb.clock_enabled = 1;
+    host.receive_byte(value[7:0], ok);
+    check(ok && value[7:0] == 8'h82, "command queued in a USB reset answered after it");
+    host.receive_field(value, 4, ok);
+    check(ok && value == 32'h4250_4F44, $sformatf("ID read after the USB reset: %08h", value));
+    host.unlock();
+  endtask
+
+  task automatic directed_pause(longint cycle);
+    bit [31:0] value;
+    bit ok;
+    realtime took;
+    if (directed == "" || directed_done || cycle <= first_cycle + 1) return;
+
+    // The USB clock stops while traffic flows; a read sent meanwhile waits in the
+    // FT232H and must be answered once the USB side is out of reset.
+    if (directed == "usb_reset") begin
+      directed_done = 1;
+      fork usb_reset_in_traffic(); join_none
+    end
+
+    if (directed == "relock_slow") begin
+      directed_done = 1;
+      proto.set_period(100000.0);
+      proto.hold_at = -1;
+      proto.resume();
+      #150000;
+      pull_and_relock(directed_port, 20000.0);
+      compare_all = 0;
+    end
+
+    if (directed == "core_reset") begin
+      directed_done = 1;
+      proto.hold_at = -1;
+      proto.resume();
+      #5000;
+      ref_running = 0;
+      #5000;
+      host.lock();
+      host.send_byte(8'h02);
+      host.send_field(32'h0, 2);
+      #15000;
+      ref_running = 1;
+      host.receive_byte(value[7:0], ok);
+      check(ok && value[7:0] == 8'h82, "command sent during a core reset answered after it");
+      host.receive_field(value, 4, ok);
+      check(ok && value == 32'h4250_4F44, $sformatf("ID read after the core reset: %08h", value));
+      host.unlock();
+      poll(STATUS, 32'h0010_0F00, 32'h0010_0F00, 200000.0, took);
+      check(took >= 0.0, "PLL0 and all four links locked again after the core reset");
+      reg_read(LOG_COUNT, value);
+      $display("LOG_COUNT after the core reset: %0d", value);
+      compare_all = 0;
+    end
+
+    // the directed part ends once the first breakpoint is well past
+    if ((directed == "silent" || directed == "dead_lanes" || directed == "restart_count")
+        && cycle > first_break_cycle + 20) begin
+      directed_done = 1;
+      compare_all = 0;
+    end
+  endtask
+
+  task automatic directed_finish();
+    bit [31:0] value;
+    realtime took;
+    int falls;
+
+    if (directed == "silent" || directed == "dead_lanes" || directed == "restart_count") begin
+      check_first_break();
+      if (directed == "dead_lanes")
+        check(log_has(2, directed_port), $sformatf("link loss logged for port %0d", directed_port));
+      if (directed == "restart_count") begin
+        check(log_has(5, directed_port), $sformatf("port %0d logged as held out", directed_port));
+        port_status(directed_port, value);
+        check(value[2], $sformatf("port %0d held out in PORT_STATUS", directed_port));
+      end
+    end
+
+    // R3: reconnect while the prototype is stopped
+    if (directed == "relock_stopped") begin
+      falls = stop_falls;
+      reg_read(STATUS, value);
+      check(read_ok && value[0] && value[4], $sformatf("STATUS shows the stop latch and stop acknowledge (%08h)", value));
+      pull_and_relock(directed_port, 20000.0);
+      check(stop_falls == falls && clk_stop === 1'b1, "prototype stays stopped through the relock");
+      check_first_break();
+      release_stop();
+    end
+
+    // R11: the stop latch holds through a PLL0 unlock and the core reset it causes
+    if (directed == "core_reset_stopped") begin
+      falls = stop_falls;
+      ref_running = 0;
+      #20000;
+      ref_running = 1;
+      poll(STATUS, 32'h0010_0000, 32'h0010_0000, 200000.0, took);
+      check(took >= 0.0, "PLL0 locked again after the reference clock returned");
+      reg_read(STATUS, value);
+      check(value[0], "STATUS shows the stop latch set after the core reset");
+      check(stop_falls == falls && clk_stop === 1'b1, "clk_stop held through the PLL0 unlock and core reset");
+      reg_read(LOG_COUNT, value);
+      check(value == 0, $sformatf("core reset took place (LOG_COUNT %0d)", value));
+      latency_of_first_break();
+      release_stop();
+    end
+
+    if (directed == "relock_slow") begin
+      reg_read(LOG_COUNT, value);
+      read_log(longint'(value));
+      check(log_has(2, directed_port), $sformatf("link loss logged for port %0d", directed_port));
+    end
+  endtask
+
+  task automatic latency_of_first_break();
+    realtime latency = proto.stop_time(0, first_break_cycle);
+    $display("breakpoint at cycle %010h: stop %0.1f ns after the cycle end", first_break_cycle, latency);
+    check(proto.stop_in_time(0, first_break_cycle),
+          $sformatf("stop for cycle %010h within 1.5 us (%0.1f ns)", first_break_cycle, latency));
+  endtask
