@@ -1,20 +1,85 @@
 Known issues
 ============
 
-This is the one list of misses, failing tests and unbuilt parts. Each entry gives
-its reason. An entry leaves the list only when the run or test that closes it has
-landed.
+This is the one list of misses, failing tests, unchecked items and unbuilt parts.
+Each entry gives its reason. An entry leaves the list only when the run or test that
+closes it has landed.
+
+Requirements not met
+--------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Kind
      - Reason
    * - SDRAM on the bottom edge
-     - requirement not met
      - CABGA381 bonds no bank 4 or 5, so the bottom edge has only bank 8, with 8 free
-       balls after the flash against 57 SDRAM signals (see the pin plan)
-   * - history, latency histograms, trace filter, merge, SDRAM controller
-     - not built
-     - specified; the RTL follows the main path
+       balls after the flash against 57 SDRAM signals. The SDRAM takes bank 8 and the
+       lower banks 6 and 3 (pin plan).
+   * - each link's forwarded clock on a PCLKT ball of its own bank
+     - nextpnr-ecp5 gives every bank its lowest free edge clock, so with one link per
+       bank both links of a side ask for the same divider and packing fails. Both links
+       of a side put their data in one bank and their clocks on the PCLKT balls of the
+       other bank of that side; the two links still use edge clocks 0 and 1 (pin plan).
+
+Not built
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reason
+   * - history, latency statistics and histograms, trace filter, token budget,
+       merge, SDRAM controller
+     - specified; the main path comes first. The SDRAM pins are held deselected and
+       block spaces 1 to 9 read as zero.
+
+Unchecked or assumed
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reason
+   * - edge clock paths into ``IDDRX2F`` and lane skew along a bank
+     - nextpnr does not time them; the input delay mode and the ``IDDRX2F`` bit order
+       and slip follow the device documentation as recalled, not as measured
+   * - link start-up sequence wait counts (8 core cycles a step)
+     - chosen by us; the technical note's own counts were not read
+   * - FT232H timing figures, and TXE# high for at least two clocks once high
+     - typed without the data sheet at hand and marked assumed; the input hold margin
+       is 0 ns on those assumptions
+   * - SDRAM drive strength (8 mA) and board termination of the LVDS pairs (100 Ω at
+       the balls)
+     - assumptions for the board team
+   * - Gray property of pointer buses, clock tree skew, I/O cell registers
+     - the crossing check takes the Gray property from its waiver list, nextpnr's SDF
+       has no clock tree delay, and I/O registers have placeholder timing
+   * - receiver forwarding order while resynchronizing (balance first, each pair
+       once), the 4-frame lock count and the 16-word slip rule
+     - implemented; no directed test yet
+   * - reorder distance above 32,767
+     - sequence numbers are 16 bits, so such a distance is not defined
+   * - the Murphi message model with both directions in one run
+     - passes five minutes (3.6 million states), so each direction is checked alone;
+       read and write events touch disjoint state
+
+Missing tests
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reason
+   * - stop time with every queue on the hit path at its cap (R6), back-to-back AW
+       of one ID behind a FIFO backlog (R7), a cable pull right after a matching
+       completion (S5), trace and history runs (R5, R8)
+     - scenarios not generated yet
+   * - planted fault F005 in the asynchronous FIFO
+     - deferred until the top-level testbench runs the pod
+   * - SDRAM clock domain reset alone
+     - cannot be caused from the pins (PLL0 also resets the core); needs a unit test
