@@ -145,6 +145,30 @@ trace.
    * - ``out_anomaly``
      - 2
      - bit 0 no outstanding transaction, bit 1 last flag at the wrong beat
+   * - ``out_txn_addr``
+     - 40
+     - transaction start address (the address logged for a breakpoint)
+   * - ``out_len``, ``out_size``, ``out_burst``, ``out_user``
+     - 8, 3, 2, 16
+     - request fields (AW, AR)
+   * - ``out_data``, ``out_strb``, ``out_last``, ``out_resp``
+     - 64, 8, 1, 2
+     - beat fields (W, R) and response (B, R)
+   * - ``out_completion``
+     - 1
+     - the event completes a transaction (B, RLAST)
+   * - ``out_eligible``
+     - 1
+     - the transaction was requested at or after the hit-enable cycle, so its latency
+       is recorded
+   * - ``out_dropped``
+     - 1
+     - tracked without hits, or dropped by resynchronization (history bit 52)
+
+History, latency and trace take the same stream. A ``NONE`` or ``SYNC`` event carries
+only the end-of-cycle flag and its cycle. The sequencer gives every port
+``released_cycle`` (40 bits) and a ``released_valid`` flag, so events of released
+cycles can be committed.
 
 Beat and transaction tests
 --------------------------

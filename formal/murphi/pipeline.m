@@ -15,9 +15,10 @@ const
   STAGE:   2;            -- W staging entries
   LEADMAX: 3;            -- W beats ahead of their AW, STAGE + 1 reaches the overflow
   AWQD:    3;
-  RESYNC:  true;         -- link loss, flush walk and resynchronization
-  FLIGHT:  8;            -- events in C0 to C7 at once, new events wait above it
-  SHORT:   true;         -- single-beat bursts besides two-beat ones
+  -- the run with both directions at once is smaller: no loss, two-beat bursts,
+  -- two transactions per direction and three events in flight
+  BOTH_DIRMAX: 2;
+  BOTH_FLIGHT: 3;
 
   -- forwarding paths; clearing one must give a counterexample
   FWD_C3:  true;         -- ID table, write of the event one stage ahead
@@ -34,6 +35,7 @@ type
   Kind:  enum { KB, KR, KAW, KW, KAR, KSY };
   Op:    enum { ONONE, OCLEAR, OBEAT, OFIN, OBEATFIN };
   Mode:  enum { MRUN, MFLUSH, MWAIT };
+  Traffic: enum { TWRITE, TREAD, TBOTH };
 
   Ent: record
     head: Slot;
@@ -90,6 +92,8 @@ type
   WRef:    record id: ID; par: Par; end;
 
 var
+  traffic: Traffic;
+
   -- pipeline, p[i] is stage Ci
   p:     array[1..LAST] of Ev;
 
@@ -168,7 +172,34 @@ end;
 
 function Room(): boolean;
 begin
-  return mode != MRUN | InFlight() < FLIGHT;
+  return traffic != TBOTH | InFlight() < BOTH_FLIGHT;
+end;
+
+function Writes(): boolean;
+begin
+  return traffic != TREAD;
+end;
+
+function Reads(): boolean;
+begin
+  return traffic != TWRITE;
+end;
+
+function Cap(d: Dir): 0..DIRMAX;
+begin
+  if traffic = TBOTH then return BOTH_DIRMAX; endif;
+  return DIRMAX;
+end;
+
+function LeadMax(): 0..LEADMAX;
+begin
+  if traffic = TBOTH then return STAGE; endif;
+  return LEADMAX;
+end;
+
+function LenOk(l: Beat): boolean;
+begin
+  return traffic != TBOTH | l = 1;
 end;
 
 function DirCount(d: Dir): 0..4;
@@ -681,8 +712,9 @@ begin
   endswitch;
 end;
 
-startstate
+procedure Init(t: Traffic);
 begin
+  traffic := t;
   undefine p;
   for i := 1 to LAST do p[i].v := false; endfor;
   undefine idt;
@@ -701,7 +733,7 @@ begin
   lead := 0;
   lgone := 0;
   racc := false;
-  if !RESYNC then
+  if t = TBOTH then
     for d: Dir do
       for i: ID do
         idt[d][i].sync := true;
@@ -712,6 +744,15 @@ begin
     racc := true;
   endif;
 end;
+
+-- The port starts as after power-on, which it treats as a flush. Each direction
+-- runs alone at full size, because a write event touches write state only and a
+-- read event read state only, and both run together at a smaller size so that
+-- the direction bit of every key is exercised.
+
+startstate "writes" begin Init(TWRITE); end;
+startstate "reads" begin Init(TREAD); end;
+startstate "both" begin Init(TBOTH); end;
 
 -- the clock runs with no new event only while the pipeline holds one
 
@@ -757,7 +798,7 @@ begin
 end;
 
 rule "link loss"
-  RESYNC & mode = MRUN & rep = 0
+  traffic != TBOTH & mode = MRUN & rep = 0
 ==>
 var b: Ev;
 begin
@@ -793,7 +834,7 @@ end;
 
 ruleset d: Dir; i: ID do
   rule "SYNC count"
-    rep = 0 & Room() & mode = MRUN & racc & Unsynced()
+    rep = 0 & Room() & mode = MRUN & racc & Unsynced() & (d = 0) = Writes()
   ==>
   var x: Ev;
   begin
@@ -811,7 +852,7 @@ endruleset;
 
 ruleset i: ID; l: Beat do
   rule "AW"
-    rep = 0 & Room() & (SHORT | l = 1) & ref[0][i].n < IDMAX & DirCount(0) < DIRMAX
+    rep = 0 & Room() & Writes() & LenOk(l) & ref[0][i].n < IDMAX & DirCount(0) < Cap(0)
   ==>
   var x: Ev; t: Txn; n: 0..2; a: 0..2; b: 0..2; c: 0..2; wasacc: boolean;
   begin
@@ -837,6 +878,7 @@ ruleset i: ID; l: Beat do
         if rtrk[0] = CAP then
           x.govf := true;
           RefFlush();
+          t.old := true;
         else
           t.seen := true;
           rtrk[0] := rtrk[0] + 1;
@@ -885,7 +927,7 @@ ruleset i: ID; l: Beat do
   end;
 
   rule "AR"
-    rep = 0 & Room() & (SHORT | l = 1) & ref[1][i].n < IDMAX & DirCount(1) < DIRMAX
+    rep = 0 & Room() & Reads() & LenOk(l) & ref[1][i].n < IDMAX & DirCount(1) < Cap(1)
   ==>
   var x: Ev; t: Txn; wasacc: boolean;
   begin
@@ -912,6 +954,7 @@ ruleset i: ID; l: Beat do
         if rtrk[1] = CAP then
           x.govf := true;
           RefFlush();
+          t.old := true;
         else
           t.seen := true;
           rtrk[1] := rtrk[1] + 1;
@@ -927,7 +970,7 @@ ruleset i: ID; l: Beat do
 endruleset;
 
 rule "W"
-  rep = 0 & Room() & (wqn > 0 | lead < LEADMAX)
+  rep = 0 & Room() & Writes() & (wqn > 0 | lead < LeadMax())
 ==>
 var x: Ev; i: ID; j: 0..IDMAX-1; wasacc: boolean;
 begin
@@ -968,7 +1011,7 @@ end;
 
 ruleset i: ID do
   rule "B"
-    rep = 0 & Room() & ref[0][i].n > 0 &
+    rep = 0 & Room() & Writes() & ref[0][i].n > 0 &
     ref[0][i].q[0].sent = ref[0][i].q[0].len + 1
   ==>
   var x: Ev;
@@ -992,7 +1035,7 @@ ruleset i: ID do
   end;
 
   rule "R"
-    rep = 0 & Room() & ref[1][i].n > 0
+    rep = 0 & Room() & Reads() & ref[1][i].n > 0
   ==>
   var x: Ev;
   begin
