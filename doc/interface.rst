@@ -113,6 +113,19 @@ Addresses are word addresses. Registers not listed read as zero and ignore write
      - a write sends 1 to 4 bytes, low byte first and each byte most significant bit
        first, and is answered when the transfer has ended; a read returns the bytes
        received, the first in bits 7 to 0
+   * - ``0x000C``
+     - ``LATE_COUNT``
+     - R
+     - port summaries that arrived after their cycle was released and were processed
+       at once, out of cycle order
+   * - ``0x000D``
+     - ``DEADLINE_COUNT``
+     - R
+     - cycles released by a record's deadline rather than by every live port
+   * - ``0x000E``
+     - ``SEQUENCER_DROPS``
+     - R
+     - sequencer log entries dropped because its own queue was full
    * - ``0x0010 + 4s``
      - ``STEP_SOURCES_LOW[s]``
      - RW

@@ -21,10 +21,11 @@ the port in Units and their boundaries.
      - one link, the unit that the top level instantiates
    * - ``link_io``
      - ``eclk_N``, ``sclk_N``
-     - ``ECLKSYNCB``, ``CLKDIVF``, ``DELAYG`` and ``IDDRX2F`` cells, word register
+     - ``ECLKSYNCB``, ``CLKDIVF``, ``DELAYG`` and ``IDDRX2F`` cells
    * - ``link_rx``
      - ``sclk_N``
-     - alignment search, frame checks, lock and loss, FIFO row writes and commits
+     - word register, alignment search, frame checks, lock and loss, FIFO row writes
+       and commits
    * - ``crc16``
      - none
      - CRC-16/CCITT-FALSE step over any number of bits
@@ -171,21 +172,28 @@ four frames of the lock.
 Frame checks and loss
 ---------------------
 
-The CRC of a frame is accumulated word by word, 32 bits per ``sclk``. The state and
-word terms are computed apart and the seed is chosen last, which keeps the sync byte
-decode off the XOR trees. On the last word the receiver stores the XOR of the
-computed and received CRC (the syndrome), the cycle number test or the idle kind
-test, and the trailer's cycle bits. The next cycle is the check stage, where a frame
-is good when the syndrome is zero and the other test holds. FIFO commits are made in
-the check stage. The search, lock and loss logic act one cycle later on a registered
-verdict, which keeps that logic out of the CRC path.
+The CRC of a frame is accumulated word by word, 32 bits per ``sclk``. Because the
+CRC is linear, the state and word terms are computed apart and the seed is chosen
+last. The word terms (the word's own CRC step and, for a trailer, the CRC step of its
+upper half XOR its lower half) and the sync byte decode are computed from the
+``IDDRX2F`` outputs and registered beside the word itself, so the CRC loop only has
+the state term, the registered word term and the seed choice. On the last word the
+receiver stores the XOR of the computed and received CRC (the syndrome), the cycle
+number test or the idle kind test, and the trailer's cycle bits. The next cycle is
+the check stage, where a frame is good when the syndrome is zero and the other test
+holds, and where the receiver decides what to commit. The commit itself is
+registered and moves the FIFO's write pointer one cycle later. The search, lock and
+loss logic act on a registered verdict in that same later cycle, which keeps that
+logic out of the CRC path.
 
 Once locked, the first good record frame sets the expected cycle number. After that
 a record whose cycle number is not the last good one plus one is a loss, as are a bad
 CRC, a word at a frame boundary that is not a sync, and an idle frame of a reserved
 kind. The receiver latches ``lost`` with its reason and stops tracking, and it writes
 nothing more until the link reset. ``last_good`` keeps the cycle of the last record
-that passed its checks.
+that passed its checks. It is updated with the commit, one cycle after the check
+stage, so a clock that stops between the two edges never leaves a record reported
+good that the FIFO lacks.
 
 .. list-table:: Loss reasons (``rx_loss_reason`` and the log entry)
    :header-rows: 1
@@ -244,9 +252,12 @@ Rows are written as the words arrive, into the slot after the last committed ent
 A record writes row ``r`` when its frame position is ``2r+2`` (the odd payload word,
 with the even one kept from the cycle before), and an idle frame writes row 0 at
 position 1. These writes are speculative. The entry only becomes part of the FIFO
-when the check stage commits it by moving the Gray write pointer. The FIFO reports
-full at 6 entries, and a slot is never written while the reader may still hold it,
-because 6 committed entries plus the slot being filled fit in eight.
+when its commit, registered in the check stage, moves the Gray write pointer in the
+next cycle. A row written in that commit cycle belongs to the following frame (an
+idle frame writes its row 0 there), so the row address is the write pointer plus the
+commit. The FIFO reports full at 6 entries, and a slot is never written while the
+reader may still hold it, because 6 committed entries plus the slot being filled fit
+in eight.
 
 .. list-table:: What the check stage commits
    :header-rows: 1
@@ -261,7 +272,8 @@ because 6 committed entries plus the slot being filled fit in eight.
      - FIFO full
      - nothing, which is a tracking overflow, and a gap marker is owed
    * - idle
-     - ``rx_resync`` high, no control entry queued, FIFO not full
+     - ``rx_resync`` high, no control entry queued, FIFO not full, the frame next in
+       the forwarding order
      - a control entry
    * - any
      - a gap marker owed and FIFO not full
@@ -269,8 +281,23 @@ because 6 committed entries plus the slot being filled fit in eight.
 
 Nothing is committed before lock, after a loss, or while the manager holds the
 receiver. Commits are at least two ``sclk`` cycles apart, since an idle frame is two
-words, so the full and control-queued flags can be registered and still include the
-last commit.
+words. The full and control-queued flags are therefore registered in the commit
+cycle and still include the last commit at the next check stage, which comes at the
+earliest one cycle after it.
+
+The forwarding order is the one of the Record FIFO section of Port path: after the
+synchronized ``rx_resync`` rises, one balance frame, then the count frame of each
+pair not yet forwarded. The receiver keeps a 512-bit map of forwarded pairs and a
+balance flag, both cleared on the rise. No control entry is taken in the cycle of
+the rise itself, so the first entry always sees the cleared state. The map is read
+in two steps, a 32-to-1 selection of each of 16 groups from word 0 of the idle frame
+and a 16-to-1 selection on the last word, and a pair is entered one cycle after its
+check stage. A lookup can therefore miss the pair forwarded from the frame just
+before, or see bits that the rise is clearing in the same cycle. Neither answer is
+ever used: the earlier control entry is still queued at the next frame's check
+stage, and after a rise no count frame is wanted until a balance frame has been
+taken. The unit testbench compares every lookup that decides a commit with a map
+written at the check stage.
 
 On the core side each committed entry becomes visible one per cycle, and its stamp is
 the core cycle counter at that moment. A fetch engine reads the five rows of the next
@@ -285,7 +312,9 @@ events of a full record, and well inside the 7.5 core cycles between records at
 The gap marker is never shown to the port. When it reaches the head it is dropped,
 and ``rx_overflow`` pulses in the next cycle. The port has then taken every record
 received before the overflow and none of those after it. The receiver goes on writing
-after the marker, so nothing has to be acknowledged.
+after the marker, so nothing has to be acknowledged. A marker is dropped only into an
+empty head, never in the cycle of a pop, because a pop and a drop together would move
+the read pointer by two Gray steps at once.
 
 ``rx_newest_cycle`` is the cycle of the last record popped plus the number of
 visible records not yet popped. Records within one lock are consecutive, so this is
@@ -297,14 +326,19 @@ before the first pop after a relock, where it lags.
 
    * - Step
      - Time
-   * - check stage and commit
-     - 1 ``sclk`` (8 ns)
+   * - check stage, then the registered commit
+     - 2 ``sclk`` (16 ns)
    * - write pointer through two flops, then visible
      - 3 core cycles (40 ns)
    * - fetch of five rows and move to the head
      - 6 core cycles (80 ns)
    * - total
-     - about 128 ns
+     - about 136 ns
+
+The registered commit adds one ``sclk`` cycle (8 ns) to the stop latency. The step
+for the CRC check, FIFO write and pointer synchronization in the stop latency budget
+is 60 ns and now takes 16 + 40 = 56 ns, so the budget's total of 1,387 ns does not
+change.
 
 When the FIFO holds a backlog, the fetch of an entry overlaps the port's work on the
 entry ahead, so at the cap of 6 entries the hit's record waits only for the entries
@@ -396,10 +430,10 @@ Clock crossings
      - Scheme
    * - ``wr_gray[3:0]``
      - ``sclk_N``, ``clk_core``
-     - Gray pointer, two flops a bit
+     - Gray pointer, two flops a bit, one step a cycle at most
    * - ``rd_gray[3:0]``
      - ``clk_core``, ``sclk_N``
-     - Gray pointer, two flops a bit
+     - Gray pointer, two flops a bit, one step a cycle at most
    * - FIFO rows (``DP16KD``)
      - ``sclk_N`` write, ``clk_core`` read
      - rows written before the commit, read only after the pointer shows them
@@ -479,12 +513,25 @@ exactly 6 entries ahead of an overflow and the gap after it, ``LOSSES``, a core 
 in mid-traffic, and no unknown control output after reset. The faults are a flipped
 payload bit, a cycle number out of sequence, a reserved idle kind, a lost sync byte,
 a cable pull in word 6 of a record frame, and a pull while the prototype is stopped.
+After the overflow the port takes each entry only once the next one is staged, so the
+record ahead of the gap marker is popped while the marker waits behind it. Both Gray
+pointers are checked to move by one step a cycle at most.
+
+A directed phase checks the forwarding order with the prototype stopped, so that only
+idle frames arrive. The port holds ``rx_resync`` high until every one of the 512
+pairs has been forwarded, and checks that the balance frame comes first, that no
+second balance frame follows and that no pair comes twice. It then raises
+``rx_resync`` eight more times for about 2 µs each, at different phases of the idle
+frames, and checks the same order each time with the map started afresh, which also
+shows that the rise clears it. Every map lookup that decides a commit is compared
+with a map written at the check stage.
 ``tb_ecp5_models`` checks the primitive models: PLL periods, phase and lock, the
 start-up sequence, one-bit slips, no runt pulse from ``ECLKSYNCB``, the ``DELAYG``
 delay and ``ODDRX1F`` halves.
 
 The run with ``+wrong_crc``, where the transmitter seeds its CRC with zero, must fail
-and does. Five mutants of the RTL were each caught by the testbench: CRC result
+and does. So must the run with ``+wrong_order``, whose port model expects the map to
+be kept across a resync rise, and it fails on the first pair forwarded again. Five mutants of the RTL were each caught by the testbench: CRC result
 ignored, FIFO full at 7, flush without drain, cycle number not checked, and clock
 monitor ignored. The lock count of four frames and the 16-word slip rule are not
 checked by any test, and neither is the behavior of the silicon cells, which only

@@ -15,6 +15,13 @@ is that cycle, and bit 35 for a prototype trigger bit set in that cycle's record
 any live port. A source is counted at most once per cycle, so two completions of one
 port that fire the same condition in one cycle count once.
 
+A port summary that arrives after its cycle has been released (a port that was
+silent past the deadline and then delivers) is processed at once, alone, and counted
+in ``LATE_COUNT``. This is the one exception to cycle order. Arming starts at step 0,
+also in the cycle of a breakpoint, and a cycle released in the arm cycle or the cycle
+before is not counted. Step settings must be changed only while the sequencer is
+disarmed.
+
 Release rule
 ------------
 
@@ -77,9 +84,9 @@ Each of the three trigger inputs passes a two-flop synchronizer in ``clk_core``.
 rising edge is stamped with the newest cycle number seen at any live receiver: the
 cycle of the last record read from that port's record FIFO plus the number of
 records still in the FIFO, the largest over the live ports. The stamp can be early
-by the records still in flight in the transmitters and cables, and late by the
-synchronizer and FIFO pointer crossing, which bounds it to within two prototype
-cycles at 10 MHz. Where an exact cycle is needed, the prototype trigger bit in the
+by the records still in flight in the transmitters, cables and receivers, about
+370 ns from a cycle's end to its record being visible, so at 10 MHz a stamp is 2 to 5
+cycles early and never late. Where an exact cycle is needed, the prototype trigger bit in the
 record gives it.
 
 Each trigger output pulses high for a host-set number of core cycles (1 to 255) on

@@ -68,8 +68,8 @@ if event 1 of a record fires condition 5 and event 3 fires conditions 2 and 5, t
 summary carries event 3 with condition 2. An event replaces the kept one only when
 its lowest selected condition is lower than the kept one's, so the kept event is
 always the first to fire the final lowest condition. This is exact as long as the
-step settings do not change while the sequencer is armed, which the interface already
-requires of the host.
+step settings do not change while the sequencer is armed. The interface expects that of
+the host for the conditions, and we assume it for the steps too.
 
 .. list-table:: Summary layout (``seq_pkg``)
    :header-rows: 1
@@ -94,8 +94,8 @@ requires of the host.
      - its address and latency
 
 The summary is formed combinationally from the accumulated bits and the end-of-cycle
-event and loaded into the first of three plain register stages, so the transport adds
-no cycle of its own. The stages carry no enable and no reset except on the valid bit,
+event and loaded into the first of three plain register stages, so forming it costs no
+cycle beyond the three of the transport. The stages carry no enable and no reset except on the valid bit,
 and the floorplan should place the first beside the port and the third beside the
 sequencer.
 
@@ -127,15 +127,20 @@ release rule and the step windows need every cycle.
      - 16
      - 2 a port per lock
 
-A summary is released no later than 75 core cycles after its record's stamp (see
+A summary is released no later than 76 core cycles after its record's stamp (see
 below), and one port's records become visible at most once per record frame (12 words
 at 125 million words a second, 96 ns or 7.2 core cycles). A port queue therefore never
-holds more than 75 / 7.2 + 1, so 11 summaries. A summary that finds its queue full is
+holds more than 76 / 7.2 + 1, so 11 summaries. A summary that finds its queue full is
 dropped and counted in ``drop_count``, which the testbench expects to stay zero.
 
 **Which cycle is next.** The oldest held cycle is the smallest head over the four port
 queues and the trigger queue. Cycle numbers are compared in serial-number order (the
-sign of the 40-bit difference), so a count that wraps at 2^40 keeps its order.
+sign of the 40-bit difference), so a count that wraps at 2^40 keeps its order. The
+summaries held at one time come from admitted ports and so lie within the admission
+window plus the skew between ports, and a 16-bit comparison would cover them for about
+450 fewer logic cells. We keep all 40 bits because a trigger stamp kept from before every
+port was lost, or the backlog of a port that was silent for a long time, is not bounded
+that way.
 
 **When it is released.** A port is awaited when it is live and not held out, that is
 from lock until its first summary is admitted or held out. The oldest cycle ``c`` is
@@ -151,15 +156,17 @@ forces out every older cycle first.
 became visible in the receiver, and ``core_time`` must be that same count. The age
 ``core_time - stamp`` is taken modulo 2^16 and a head is overdue when the age is at least
 72. A held record never ages past 2^16 cycles because overdue heads are released at
-one per decision, faster than records arrive.
+one cycle every three core cycles, faster than records arrive.
 
 **Decision loop.** The comparisons between heads (ten 40-bit differences), the late
 tests against the released cycle and the deadline tests are registered, and the next
-cycle decides from them. Since a pop makes those flags stale, no decision is taken in
-the cycle after a pop, so the sequencer releases at most one cycle every two core
-cycles. Ports deliver one record every 7.2 core cycles at most and all four deliver the
-same cycles, so the loop runs at about a quarter of its capacity at the specification's
-highest prototype clock.
+cycle decides from them. The decision also counts, for each popped port, its hits that
+the active step and step 0 select, so that the step stage only adds five small numbers.
+A pop makes the flags stale for one cycle and the step state for two, so no decision is
+taken in the two cycles after a pop, and the sequencer releases at most one cycle every
+three core cycles. Ports deliver one record every 7.2 core cycles at most and all four
+deliver the same cycles, so the loop runs at less than half its capacity at the
+specification's highest prototype clock.
 
 .. list-table:: Release order of one decision
    :header-rows: 1
@@ -197,11 +204,13 @@ logged. Otherwise it is held out and a note (type 5) is logged once. Every later
 of a held-out port is checked again, and its summaries are dropped until one falls in
 the window. A held-out port raises no hit and is not awaited.
 
-The newest delivered cycle is a maximum over four registers, pipelined over two
-cycles, so after an admission the admitted cycle stands in for it for four cycles. Only
-one port is checked per cycle, and none in the cycle right after an admission. A port
-whose summary arrives in such a cycle waits for its next record, still awaited, so no
-cycle is released past it.
+The check is registered, so the admission takes effect from the port's next record and
+the checked record itself is not queued. After a lock that record falls in the port's
+settle window and carries no hit. The newest delivered cycle is a maximum over four
+registers, pipelined over two cycles, so after an admission the admitted cycle stands
+in for it for four cycles. Only one port is checked per cycle, and none in the cycle
+after an admission. A port whose summary arrives in such a cycle waits for its next
+record, still awaited, so no cycle is released past it.
 
 ``port_live`` must mean that the port delivers a record every prototype cycle, so it
 should be low while the link is down, while the port is flushing, and until its resume
@@ -210,29 +219,30 @@ point. A port that is live but delivers nothing makes every cycle wait for its d
 Steps
 -----
 
-A processed cycle carries its 36-bit source vector. In a first stage the step logic
-counts the set bits of the vector ANDed with the active step's sources and with step
-0's sources, compares both totals with what remains, and tests the window: if the
-active step has a window and the cycle is later than the previous step's completion
+A processed cycle carries its 36-bit source vector and the per-port counts taken at
+the release. In a first stage the step logic adds up the occurrences for the active
+step and for step 0, compares both totals with what remains, and tests the window: if
+the active step has a window and the cycle is later than the previous step's completion
 cycle plus the window, the cycle is evaluated for step 0 with all counts cleared. The
 second stage picks one of the two results and updates the step, its remaining count,
-its registered sources and the window limit. Because no release follows a pop
-directly, the next cycle's first stage always sees the updated state. For example, with
-step 0 completing at cycle 25 and a window of 4 on step 1, a step 1 source at cycle 30
-does not count, and a step 0 source at cycle 30 counts toward a new step 0.
+its sources and the window limit. For example, with step 0 completing at cycle 25 and
+a window of 4 on step 1, a step 1 source at cycle 30 does not count, and a step 0 source
+at cycle 30 counts toward a new step 0.
 
-Arming restarts at step 0, also in the cycle of a breakpoint. A cycle whose first
-stage coincides with the arm command is not counted, since it was counted against the
-old state. Arming is asynchronous to the traffic anyway, so the first counted cycle is
-never exact.
+The step settings are registered in the sequencer, because the register bank is far
+away, and the host changes them only while the sequencer is disarmed. Arming restarts
+at step 0, also in the cycle of a breakpoint. A cycle released in the cycle of the arm
+command or the one before is not counted, since it was counted against the old step.
+Arming is asynchronous to the traffic anyway, so the first counted cycle is never
+exact.
 
 Breakpoint
 ----------
 
 When the last step completes in cycle ``c`` the sequencer disarms and pulses
-``break_pulse`` for one core cycle, three cycles after the release decision. The pulse sets the stop latch and starts the trigger
-output pulses, and ``break_cycle`` is valid in the same cycle for the history and trace
-units. The log entry takes the lowest set bit of the cycle's vector ANDed with the last
+``break_pulse`` for one core cycle, three cycles after the release decision. The pulse
+sets the stop latch and starts the trigger output pulses, and ``break_cycle`` is valid
+in the same cycle for the history and trace units. The log entry takes the lowest set bit of the cycle's vector ANDed with the last
 step's sources. For a port bit it names the port, the condition, and the kept
 transaction of that port (direction, ID, address, latency). When only trigger bits
 remain, the port, condition and transaction fields are zero and bits 117 to 114 hold
@@ -243,11 +253,13 @@ Trigger inputs
 --------------
 
 Each pin passes two flip-flops and an edge register. Its rising edge is stamped with
-the largest ``rx_newest_cycle`` over the live, admitted ports, taken through two
-pipeline stages because the receivers sit on both sides of the die. With no such port
+the largest ``rx_newest_cycle`` over the live, admitted ports, registered and reduced
+over two more stages because the receivers sit on both sides of the die. The
+synchronizer and these stages take about the same time, three core cycles. With no such port
 the last stamp is kept. An edge whose input already sent an entry with the same stamp
 is dropped, and an edge with the same stamp as the newest queued entry is merged into
-it, so the queue holds one entry per stamp.
+it, so the queue holds one entry per stamp. No trigger entry is popped in a cycle in
+which an edge arrives, so the merge never races a release.
 
 A trigger entry is released with its cycle like a summary. If its cycle has already
 been released, its bits are added to the next released cycle. This keeps cycle order and
@@ -258,18 +270,19 @@ happened after that cycle ended.
 ``T``, and the record of a cycle become visible at the receiver a time ``L`` after the
 cycle ends. The stop latency budget of Breakpoint pod architecture, Sequencer and stop,
 gives ``L`` at most 370 ns (250 ns transmitter, assumed, 60 ns cable and gearing, 60 ns
-CRC and FIFO), and a frame alone takes 96 ns,
-so ``L`` is at least about 150 ns. The edge is stamped with the newest record visible
-when it is sampled, about 0 to 27 ns after it changes, so the stamp ``S`` is the largest
-``k`` with ``(k + 1) P + L <= t``. That gives
+CRC and FIFO), and a frame alone takes 96 ns, so ``L`` is at least about 150 ns. The
+edge is stamped with the newest record visible within about one core cycle of the moment
+``t`` at which it changes, so the stamp ``S`` is the largest ``k`` with
+``(k + 1) P + L <= t``. That gives
 
 ``T - 1 - ceil(L_max / P)  <=  S  <=  T - 1``
 
-and the stamp is never late. At 10 MHz the stamp is 2 to 5 cycles early, at 1 MHz 1 or
-2 cycles early. Sequencer and stop, Trigger inputs and outputs, states two cycles at
-10 MHz, which does not follow from the assumed transmitter figure. A trigger joined to the next released
-cycle moves toward ``T``, never past it. The prototype trigger bit in the record gives
-the exact cycle.
+and the stamp is never late. At 10 MHz the stamp is 2 to 5 cycles early, and at 1 MHz 1
+or 2 cycles early. Sequencer and stop, Trigger inputs and outputs, states two cycles at
+10 MHz, which does not follow from the assumed transmitter figure. A trigger joined to
+the next released cycle moves toward ``T``. It could pass ``T`` only by waiting in the
+queue longer than a record takes from the prototype to the sequencer, which we have not
+found a case for. The prototype trigger bit in the record gives the exact cycle.
 
 Trigger outputs
 ---------------
@@ -339,7 +352,7 @@ Stop latency through this unit
    * - ``e + 4``
      - release flags registered
    * - ``e + 5``
-     - release decision, processed cycle registered (one cycle later after a pop)
+     - release decision, processed cycle registered (up to two cycles later after a pop)
    * - ``e + 6``
      - step counts registered
    * - ``e + 7``
@@ -347,13 +360,13 @@ Stop latency through this unit
    * - ``e + 8``
      - stop latch and output register loaded, ``clk_stop`` changes at the end
 
-That is 9 to 10 core cycles (120 to 133 ns at 75 MHz) plus the output pad, against the
+That is 9 to 11 core cycles (120 to 147 ns at 75 MHz) plus the output pad, against the
 100 ns that the architecture's stop budget gives transport, sequencing, stop register
-and pad. With the other lines of that budget the total is at most 1,420 ns plus the pad
+and pad. With the other lines of that budget the total is at most 1,434 ns plus the pad
 delay, inside the requirement's 1.5 µs. The second step stage costs the extra cycle and
 is there for timing (see the run record). When a port is silent the deadline governs
 instead: a head becomes overdue 72 cycles after its stamp and ``clk_stop`` changes 5 to
-6 cycles later, 1,027 to 1,040 ns after the stamp, so 1,397 to 1,410 ns after the cycle
+7 cycles later, 1,027 to 1,053 ns after the stamp, so 1,397 to 1,423 ns after the cycle
 ends with the budget's 370 ns ahead of the stamp. The hit's own record reaches its queue
 at most about 69 cycles after its stamp (667 ns of queue, 200 ns of pipeline, 4 cycles
 of transport), so it is held when its deadline passes.

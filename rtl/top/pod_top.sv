@@ -193,7 +193,7 @@ module pod_top (
 
   trigger_in u_trigger_in (
     .clk(clk_core), .rst_n(rst_core_n),
-    .trig_pin(trig_in), .rx_newest_cycle, .live(port_live),
+    .trig_pin(trig_in), .rx_newest_cycle, .live(port_admitted),
     .trig_valid, .trig_bits, .trig_cycle
   );
 

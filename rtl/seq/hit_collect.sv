@@ -1,0 +1,134 @@
+// Per-port cycle summary and its transport to the sequencer.
+// Each record of the port core output becomes one summary at its end-of-cycle event: the
+// conditions fired anywhere in the cycle, the prototype trigger bit, and the first event that
+// fired the lowest condition selected by the last step, which is the one a breakpoint logs.
+// The summary then crosses the die to the sequencer over plain pipeline registers.
+module hit_collect
+  import pod_pkg::*;
+  import seq_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  input  logic                   out_valid,
+  input  logic                   out_end_of_cycle,
+  input  logic [CYCLE_W-1:0]     out_cycle,
+  input  logic [STAMP_W-1:0]     out_stamp,
+  input  logic                   out_trigger,
+  input  logic [CONDITIONS-1:0]  out_hit,
+  input  logic [2:0]             out_kind,
+  input  logic                   out_write,
+  input  logic [ID_W-1:0]        out_id,
+  input  logic [ADDR_W-1:0]      out_addr,
+  input  logic [15:0]            out_latency,
+
+  input  logic [CONDITIONS-1:0]  select,
+
+  output logic                   sum_valid,
+  output logic [SUM_W-1:0]       sum_data
+);
+
+  logic                   event_valid;
+  logic [CONDITIONS-1:0]  hits;
+  logic                   best_valid;
+  logic [2:0]             best_cond;
+  logic                   best_write;
+  logic [ID_W-1:0]        best_id;
+  logic [ADDR_W-1:0]      best_addr;
+  logic [15:0]            best_latency;
+
+  logic [CONDITIONS-1:0]  select_q;
+  logic [CONDITIONS-1:0]  selected;
+  logic [CONDITIONS-1:0]  allowed;
+  logic [CONDITIONS-1:0]  below;
+  logic [2:0]             lowest;
+  logic                   take;
+  logic [SUM_W-1:0]       summary;
+
+  // idle frame contents belong to no cycle
+  assign event_valid = out_valid && out_kind != EV_SYNC;
+
+  // the select setting comes from the middle of the die, so it is registered here
+  always_ff @(posedge clk)
+    select_q <= select;
+
+  // Lowest selected condition of this event. The kept event is replaced when the event fires
+  // a selected condition below the kept one, which allowed marks.
+  assign selected = out_hit & select_q;
+  assign take     = (selected & allowed) != '0;
+
+  always_comb begin
+    lowest = '0;
+    for (int c = CONDITIONS-1; c >= 0; c--)
+      if (selected[c])
+        lowest = 3'(c);
+    for (int c = 0; c < CONDITIONS; c++)
+      below[c] = (selected & CONDITIONS'((2 << c) - 1)) == '0;
+  end
+
+  always_comb begin
+    summary = '0;
+    summary[S_CYCLE +: CYCLE_W]       = out_cycle;
+    summary[S_STAMP +: STAMP_W]       = out_stamp;
+    summary[S_HITS +: CONDITIONS]     = hits | out_hit;
+    summary[S_TRIGGER]                = out_trigger;
+    summary[S_DET_VALID]              = take || best_valid;
+    summary[S_DET_COND +: 3]          = take ? lowest      : best_cond;
+    summary[S_DET_WRITE]              = take ? out_write   : best_write;
+    summary[S_DET_ID +: ID_W]         = take ? out_id      : best_id;
+    summary[S_DET_ADDR +: ADDR_W]     = take ? out_addr    : best_addr;
+    summary[S_DET_LATENCY +: 16]      = take ? out_latency : best_latency;
+  end
+
+  // cycle accumulation
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hits       <= '0;
+      best_valid <= 1'b0;
+      allowed    <= '1;
+    end else if (event_valid) begin
+      if (out_end_of_cycle) begin
+        hits       <= '0;
+        best_valid <= 1'b0;
+        allowed    <= '1;
+      end else begin
+        hits <= hits | out_hit;
+        if (take) begin
+          best_valid <= 1'b1;
+          allowed    <= below;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (event_valid && take) begin
+      best_cond    <= lowest;
+      best_write   <= out_write;
+      best_id      <= out_id;
+      best_addr    <= out_addr;
+      best_latency <= out_latency;
+    end
+  end
+
+  // transport toward the die center
+  logic [TRANSPORT_STAGES-1:0] stage_valid;
+  logic [SUM_W-1:0]            stage_data [TRANSPORT_STAGES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      stage_valid <= '0;
+    else
+      stage_valid <= {stage_valid[TRANSPORT_STAGES-2:0], event_valid && out_end_of_cycle};
+  end
+
+  always_ff @(posedge clk) begin
+    stage_data[0] <= summary;
+    for (int s = 1; s < TRANSPORT_STAGES; s++)
+      stage_data[s] <= stage_data[s-1];
+  end
+
+  assign sum_valid = stage_valid[TRANSPORT_STAGES-1];
+  assign sum_data  = stage_data[TRANSPORT_STAGES-1];
+
+endmodule

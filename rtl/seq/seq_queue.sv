@@ -1,0 +1,51 @@
+// Small first-in first-out queue in distributed RAM with a combinational head.
+// A pushed word is always stored behind the tail, and keep decides late in the cycle whether
+// the tail moves past it, so a slow decision never reaches the RAM write enable. With amend the
+// word overwrites the newest entry instead.
+module seq_queue #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 16
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             push,
+  input  logic             keep,
+  input  logic             amend,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+
+  output logic [WIDTH-1:0] head,
+  output logic             not_empty,
+  output logic             full
+);
+
+  localparam int AW = $clog2(DEPTH);
+
+  logic [WIDTH-1:0] store [DEPTH];
+  logic [AW:0]      write_ptr;
+  logic [AW:0]      read_ptr;
+  logic [AW-1:0]    store_ptr;
+
+  assign not_empty = write_ptr != read_ptr;
+  assign full      = write_ptr == (read_ptr ^ {1'b1, {AW{1'b0}}});
+  assign head      = store[read_ptr[AW-1:0]];
+  assign store_ptr = amend ? write_ptr[AW-1:0] - 1'b1 : write_ptr[AW-1:0];
+
+  always_ff @(posedge clk)
+    if (push && (amend || !full))
+      store[store_ptr] <= push_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+    end else begin
+      if (push && keep && !amend && !full)
+        write_ptr <= write_ptr + 1'b1;
+      if (pop && not_empty)
+        read_ptr <= read_ptr + 1'b1;
+    end
+  end
+
+endmodule

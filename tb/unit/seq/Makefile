@@ -1,0 +1,88 @@
+# Development testbenches and out-of-context timing for the sequencer unit
+REPO  := $(abspath ../../..)
+BUILD := $(REPO)/build/seq
+RTL   := $(REPO)/rtl
+
+PKG := $(RTL)/pkg/pod_pkg.sv $(RTL)/seq/seq_pkg.sv
+SEQ := $(RTL)/seq/seq_sync.sv $(RTL)/seq/seq_queue.sv $(RTL)/seq/hit_collect.sv \
+       $(RTL)/seq/sequencer.sv $(RTL)/seq/trigger_in.sv $(RTL)/seq/trigger_out.sv \
+       $(RTL)/seq/stop_latch.sv $(RTL)/seq/bkpt_log.sv
+MATCH := $(RTL)/port/beat_match.sv $(RTL)/port/txn_match.sv
+
+TESTS := tb_beat_match tb_txn_match tb_seq
+SOURCES_tb_beat_match := $(PKG) $(RTL)/port/beat_match.sv
+SOURCES_tb_txn_match  := $(PKG) $(RTL)/port/txn_match.sv
+SOURCES_tb_seq        := $(PKG) $(SEQ)
+
+# shorter runs in Icarus, which is about fifty times slower here
+ICARUS_ARGS_tb_beat_match := +beats=4000
+ICARUS_ARGS_tb_txn_match  := +completions=5000
+ICARUS_ARGS_tb_seq        := +seeds=40
+VERILATOR_ARGS_tb_seq     := +seeds=300
+
+.PHONY: all icarus verilator wrong ooc match-ooc clean
+all: verilator icarus
+
+icarus: $(TESTS:%=$(BUILD)/icarus/%.pass)
+verilator: $(TESTS:%=$(BUILD)/verilator/%.pass)
+
+$(BUILD)/icarus/%.pass: %.sv $(PKG) $(SEQ) $(MATCH)
+	@mkdir -p $(dir $@)
+	iverilog -g2012 -o $(BUILD)/icarus/$* $(SOURCES_$*) $<
+	vvp -n $(BUILD)/icarus/$* $(ICARUS_ARGS_$*) > $(BUILD)/icarus/$*.log
+	grep -q "$* PASSED" $(BUILD)/icarus/$*.log
+	@grep "^$*:" $(BUILD)/icarus/$*.log
+	@touch $@
+
+$(BUILD)/verilator/%.pass: %.sv $(PKG) $(SEQ) $(MATCH)
+	@mkdir -p $(dir $@)
+	verilator --binary --timing -j 2 -Wno-fatal --top-module $* -Mdir $(BUILD)/verilator/$*.obj \
+	  -o $* $(SOURCES_$*) $< > $(BUILD)/verilator/$*.build.log 2>&1
+	$(BUILD)/verilator/$*.obj/$* $(VERILATOR_ARGS_$*) > $(BUILD)/verilator/$*.log
+	grep -q "$* PASSED" $(BUILD)/verilator/$*.log
+	@grep "^$*:" $(BUILD)/verilator/$*.log
+	@touch $@
+
+# the model is told a breakpoint one cycle late, and the testbench must fail
+wrong: $(BUILD)/verilator/tb_seq.pass
+	! $(BUILD)/verilator/tb_seq.obj/tb_seq +seeds=4 +wrong_expectation > $(BUILD)/verilator/wrong.log
+	grep -c "FAIL" $(BUILD)/verilator/wrong.log
+
+ooc: $(BUILD)/ooc/pnr.log
+
+$(BUILD)/ooc/seq_ooc.json: seq_ooc_top.sv ooc_chain.sv $(PKG) $(SEQ) $(MATCH)
+	@mkdir -p $(dir $@)
+	TMPDIR=/tmp yosys -q -l $(BUILD)/ooc/synth.log \
+	  -p "read_slang $(PKG) $(SEQ) $(MATCH) ooc_chain.sv seq_ooc_top.sv --top seq_ooc_top" \
+	  -p "synth_ecp5 -nowidelut -top seq_ooc_top -json $@" \
+	  -p "tee -o $(BUILD)/ooc/stat.txt stat"
+	TMPDIR=/tmp yosys -q -l $(BUILD)/ooc/synth_hier.log \
+	  -p "read_slang --keep-hierarchy $(PKG) $(SEQ) $(MATCH) ooc_chain.sv seq_ooc_top.sv --top seq_ooc_top" \
+	  -p "synth_ecp5 -nowidelut -noflatten -top seq_ooc_top" \
+	  -p "tee -o $(BUILD)/ooc/stat_hier.txt stat"
+
+$(BUILD)/ooc/pnr.log: $(BUILD)/ooc/seq_ooc.json
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 100 --seed 1 \
+	  --json $< --report $(BUILD)/ooc/report.json --log $@.tmp > /dev/null 2>&1 || true
+	grep -q "Max frequency for clock" $@.tmp
+	mv $@.tmp $@
+	grep "Max frequency for clock" $@ | tail -1
+
+match-ooc: $(BUILD)/match_ooc/pnr.log
+
+$(BUILD)/match_ooc/match_ooc.json: match_ooc_top.sv ooc_chain.sv $(PKG) $(MATCH)
+	@mkdir -p $(dir $@)
+	TMPDIR=/tmp yosys -q -l $(BUILD)/match_ooc/synth.log \
+	  -p "read_slang $(PKG) $(MATCH) ooc_chain.sv match_ooc_top.sv --top match_ooc_top" \
+	  -p "synth_ecp5 -nowidelut -top match_ooc_top -json $@" \
+	  -p "tee -o $(BUILD)/match_ooc/stat.txt stat"
+
+$(BUILD)/match_ooc/pnr.log: $(BUILD)/match_ooc/match_ooc.json
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 100 --seed 1 \
+	  --json $< --report $(BUILD)/match_ooc/report.json --log $@.tmp > /dev/null 2>&1 || true
+	grep -q "Max frequency for clock" $@.tmp
+	mv $@.tmp $@
+	grep "Max frequency for clock" $@ | tail -1
+
+clean:
+	rm -rf $(BUILD)/icarus $(BUILD)/verilator $(BUILD)/ooc $(BUILD)/match_ooc
