@@ -19,7 +19,7 @@ def beat_address(addr, size, length, burst, beat):
     step = 1 << size
     if burst == FIXED:
         return addr
-    if burst == WRAP:
+    if burst == WRAP and length in (1, 3, 7, 15):
         span = (length + 1) * step
         boundary = addr - addr % span
         return (boundary + (addr - boundary + beat * step) % span) & ADDR_MASK

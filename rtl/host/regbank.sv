@@ -48,6 +48,9 @@ module regbank
   input  logic [PORTS-1:0]       port_held_out,
   input  logic [31:0]            log_count,
   input  logic [31:0]            break_count,
+  input  logic [31:0]            late_count,
+  input  logic [31:0]            deadline_count,
+  input  logic [31:0]            drop_count,
   input  logic [CYCLE_W-1:0]     released_cycle,
   input  logic [PORTS*8*32-1:0]  port_registers,
 
@@ -76,6 +79,9 @@ module regbank
   localparam logic [15:0] A_BREAK_COUNT   = 16'h0009;
   localparam logic [15:0] A_RELEASED_LOW  = 16'h000A;
   localparam logic [15:0] A_RELEASED_HIGH = 16'h000B;
+  localparam logic [15:0] A_LATE_COUNT    = 16'h000C;
+  localparam logic [15:0] A_DEADLINES     = 16'h000D;
+  localparam logic [15:0] A_SEQ_DROPS     = 16'h000E;
   localparam logic [15:0] A_FLASH_CONTROL = 16'h0020;
   localparam logic [15:0] A_FLASH_DATA    = 16'h0021;
 
@@ -93,7 +99,9 @@ module regbank
     if (address[15:8] == 8'd0)
       return (address[7:0] >= 8'h04 && address[7:0] <= 8'h07) ||
              (address[7:0] >= 8'h10 && address[7:0] <= 8'h1F);
-    return is_port_block(address[15:8]) && address[7:0] >= 8'h10 && address[7:0] <= 8'h8F;
+    return is_port_block(address[15:8]) &&
+           ((address[7:0] >= 8'h08 && address[7:0] <= 8'h0C) ||
+            (address[7:0] >= 8'h10 && address[7:0] <= 8'h8F));
   endfunction
 
   function automatic logic is_flash(input logic [15:0] address);
@@ -101,9 +109,12 @@ module regbank
   endfunction
 
   // Globals use row 0 and port p row p + 1, each row 128 words from offset 0x10.
-  function automatic logic [9:0] mirror_index(input logic [7:0] block, input logic [6:0] offset);
-    if (block == 8'd0) return {3'd0, offset};
-    return {block[2:0], offset - 7'h10};
+  // A port row is full, so the trace and histogram words 0x08 to 0x0C of port p
+  // live in row 0 at 0x40 + 8p.
+  function automatic logic [9:0] mirror_index(input logic [7:0] block, input logic [7:0] offset);
+    if (block == 8'd0) return {3'd0, offset[6:0]};
+    if (offset < 8'h10) return {3'd0, 7'h40 + {block[3:0] - 4'd1, 3'd0} + offset[6:0] - 7'h08};
+    return {block[2:0], offset[6:0] - 7'h10};
   endfunction
 
   // bits a register holds; the rest read as zero
@@ -128,6 +139,14 @@ module regbank
             return 32'hFFFF_FFFF;
       endcase
     end
+    case (offset)
+      8'h08:   return 32'h0000_FF1F;
+      8'h09:   return 32'h0000_FFFF;
+      8'h0A:   return 32'h0000_FFFF;
+      8'h0B:   return 32'h0000_7F3F;
+      8'h0C:   return 32'h0000_0007;
+      default: ;
+    endcase
     if (offset < 8'h50)
       return offset[0] ? 32'h0000_00FF : 32'hFFFF_FFFF;
     if (offset < 8'h70)
@@ -165,10 +184,10 @@ module regbank
     if (init_busy) begin
       mirror_write       = 1'b1;
       mirror_write_index = init_count[9:0];
-      mirror_write_data  = init_count[9:0] == mirror_index(A_SETTLE[15:8], A_SETTLE[6:0]) ? 32'(SETTLE_DEFAULT) : 32'd0;
+      mirror_write_data  = init_count[9:0] == mirror_index(A_SETTLE[15:8], A_SETTLE[7:0]) ? 32'(SETTLE_DEFAULT) : 32'd0;
     end else begin
       mirror_write       = reg_write && is_mirrored(reg_address);
-      mirror_write_index = mirror_index(reg_address[15:8], reg_address[6:0]);
+      mirror_write_index = mirror_index(reg_address[15:8], reg_address[7:0]);
       mirror_write_data  = write_value;
     end
   end
@@ -177,7 +196,7 @@ module regbank
     if (mirror_write) mirror[mirror_write_index] <= mirror_write_data;
 
   always_ff @(posedge clk)
-    mirror_q <= mirror[mirror_index(reg_address[15:8], reg_address[6:0])];
+    mirror_q <= mirror[mirror_index(reg_address[15:8], reg_address[7:0])];
 
   // settings bus and CONTROL pulses
   always_ff @(posedge clk or negedge rst_n)
@@ -249,6 +268,9 @@ module regbank
         A_BREAK_COUNT:   status_value = break_count;
         A_RELEASED_LOW:  status_value = released_cycle[31:0];
         A_RELEASED_HIGH: status_value = {24'd0, released_high};
+        A_LATE_COUNT:    status_value = late_count;
+        A_DEADLINES:     status_value = deadline_count;
+        A_SEQ_DROPS:     status_value = drop_count;
         A_FLASH_CONTROL: status_value = flash_control;
         A_FLASH_DATA:    status_value = flash_data;
         default:         status_value = '0;

@@ -148,6 +148,15 @@ module pod_top (
     logic [ADDR_W-1:0]     out_addr;
     logic [15:0]           out_latency;
     logic [1:0]            out_anomaly;
+    logic [ADDR_W-1:0]     out_txn_addr;
+    logic [7:0]            out_len;
+    logic [2:0]            out_size;
+    logic [1:0]            out_burst;
+    logic [USER_W-1:0]     out_user;
+    logic [DATA_W-1:0]     out_data;
+    logic [STRB_W-1:0]     out_strb;
+    logic                  out_last, out_completion, out_eligible, out_dropped;
+    logic [1:0]            out_resp;
     logic                  resynchronizing, settling, all_synced;
     logic [31:0]           records, overflows, untracked, anomalies, hits, outstanding;
 
@@ -159,6 +168,8 @@ module pod_top (
       .ranges, .masks, .conds, .settle,
       .out_valid, .out_end_of_cycle, .out_cycle, .out_stamp, .out_trigger, .out_hit,
       .out_kind, .out_write, .out_id, .out_addr, .out_latency, .out_anomaly,
+      .out_txn_addr, .out_len, .out_size, .out_burst, .out_user, .out_data, .out_strb,
+      .out_last, .out_resp, .out_completion, .out_eligible, .out_dropped,
       .resynchronizing, .settling, .all_synced,
       .records, .overflows, .untracked, .anomalies, .hits, .outstanding,
       .log_valid(port_log_valid[p]), .log_entry(port_log_entry[LOG_W*p +: LOG_W]),
@@ -168,7 +179,7 @@ module pod_top (
     hit_collect u_collect (
       .clk(clk_core), .rst_n(rst_core_n),
       .out_valid, .out_end_of_cycle, .out_cycle, .out_stamp, .out_trigger, .out_hit,
-      .out_kind, .out_write, .out_id, .out_addr, .out_latency,
+      .out_kind, .out_write, .out_id, .out_addr(out_txn_addr), .out_latency,
       .select(log_select[CONDITIONS*p +: CONDITIONS]),
       .sum_valid(sum_valid[p]), .sum_data(sum_data[SUM_W*p +: SUM_W])
     );
@@ -256,7 +267,8 @@ module pod_top (
     .release_stop, .set_stop(host_stop), .arm, .disarm, .flush(host_flush),
     .stop_latched(stopped), .armed, .active_step, .stop_ack(stop_ack_sync),
     .port_locked, .port_live, .port_held_out,
-    .log_count, .break_count, .released_cycle, .port_registers,
+    .log_count, .break_count, .late_count, .deadline_count, .drop_count,
+    .released_cycle, .port_registers,
     .pll0_lock(pll0_locked), .pll1_lock(pll1_locked),
     .flash_control, .flash_data, .flash_busy,
     .log_read, .log_address, .log_data

@@ -122,7 +122,8 @@ BEATS = [
     (0x5003, 0, 15, WRAP, [0x5003 + n for n in range(13)] + [0x5000, 0x5001, 0x5002]),
     (0x80, 3, 15, WRAP, [0x80 + 8 * n for n in range(16)]),
     (0x1013, 2, 1, WRAP, [0x1013, 0x1017, 0x1013]),
-    (0x30, 3, 2, WRAP, [0x30, 0x38, 0x40, 0x30]),
+    # a 3-beat WRAP is not an AXI length, so it is rebuilt as INCR
+    (0x30, 3, 2, WRAP, [0x30, 0x38, 0x40, 0x48]),
     (0xFF_FFFF_FFF8, 3, 3, WRAP, [0xFF_FFFF_FFF8, 0xFF_FFFF_FFE0, 0xFF_FFFF_FFE8,
                                   0xFF_FFFF_FFF0]),
     (0x1237, 0, 1, FIXED, [0x1237, 0x1237]),

@@ -1,0 +1,146 @@
+# Port core testbench against the reference model, and its out-of-context timing
+REPO   := $(abspath ../../..)
+BUILD  := $(REPO)/build/portb
+PYTHON ?= python3
+
+RTL := $(REPO)/rtl/pkg/pod_pkg.sv $(REPO)/rtl/port/beat_match.sv $(REPO)/rtl/port/txn_match.sv \
+       $(addprefix $(REPO)/rtl/portb/,event_split.sv burst_addr.sv ctx_queue.sv ctx_front.sv \
+       ctx_pipeline.sv port_core.sv)
+
+SCENARIOS := $(notdir $(wildcard $(REPO)/tests/cases/traffic/*))
+DIRECTED  := $(notdir $(wildcard $(REPO)/tests/cases/portb/*))
+CASES     := $(foreach s,$(SCENARIOS),$(foreach p,0 1 2 3,$(s)_p$(p))) \
+             $(foreach s,$(DIRECTED),$(s)_p0)
+# a few cases again with entries held back at random
+GAP_CASES := ooo_reads_p0 write_lead_p1 cable_pull_p1 anomalies_p3 full_256_p3 link_events_p0
+ICARUS_CASES := ooo_reads_p0 write_lead_p1 cable_pull_p1 anomalies_p1 anomalies_p3 \
+                link_events_p0 $(foreach s,$(DIRECTED),$(s)_p0)
+SEEDS := 1 2
+
+folder = $(if $(filter $(1),$(foreach s,$(DIRECTED),$(s)_p0)),$(REPO)/tests/cases/portb,$(REPO)/tests/cases/traffic)
+
+.PHONY: all queue verilator gaps icarus wrong mutants ooc clean
+all: queue verilator gaps icarus wrong mutants
+
+verilator: $(foreach c,$(CASES),$(BUILD)/verilator/$(c).pass)
+gaps: $(foreach c,$(GAP_CASES),$(BUILD)/verilator/$(c).gaps.pass)
+icarus: $(foreach c,$(ICARUS_CASES),$(BUILD)/icarus/$(c).pass)
+
+# record FIFO entries and expectations of each case
+define case_rule
+$(BUILD)/cases/$(1)/stim.txt: make_case.py $(wildcard $(REPO)/model/podmodel/*.py)
+	@mkdir -p $$(dir $$@)
+	$(PYTHON) make_case.py $(call folder,$(1))/$(patsubst %_p$(lastword $(subst _p, ,$(1))),%,$(1)) \
+	  $(lastword $(subst _p, ,$(1))) $(BUILD)/cases/$(1)
+endef
+$(foreach c,$(CASES),$(eval $(call case_rule,$(c))))
+
+$(BUILD)/verilator/tb_port_core: tb_port_core.sv $(RTL)
+	@mkdir -p $(dir $@)
+	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_port_core \
+	  -Mdir $(BUILD)/verilator/obj -o $@ $(RTL) tb_port_core.sv > $(BUILD)/verilator/build.log 2>&1
+
+$(BUILD)/icarus/tb_port_core: tb_port_core.sv $(RTL)
+	@mkdir -p $(dir $@)
+	iverilog -g2012 -o $@ $(RTL) tb_port_core.sv
+
+$(BUILD)/verilator/%.pass: $(BUILD)/cases/%/stim.txt $(BUILD)/verilator/tb_port_core
+	$(BUILD)/verilator/tb_port_core +case=$(BUILD)/cases/$* > $(BUILD)/verilator/$*.log
+	@grep "^tb_port_core " $(BUILD)/verilator/$*.log | sed 's/^/$*: /'
+	grep -q "tb_port_core PASSED" $(BUILD)/verilator/$*.log
+	@touch $@
+
+$(BUILD)/verilator/%.gaps.pass: $(BUILD)/cases/%/stim.txt $(BUILD)/verilator/tb_port_core
+	$(BUILD)/verilator/tb_port_core +case=$(BUILD)/cases/$* +gaps=40 +seed=7 > $(BUILD)/verilator/$*.gaps.log
+	@grep "^tb_port_core " $(BUILD)/verilator/$*.gaps.log | sed 's/^/$* with gaps: /'
+	grep -q "tb_port_core PASSED" $(BUILD)/verilator/$*.gaps.log
+	@touch $@
+
+$(BUILD)/icarus/%.pass: $(BUILD)/cases/%/stim.txt $(BUILD)/icarus/tb_port_core
+	vvp -n $(BUILD)/icarus/tb_port_core +case=$(BUILD)/cases/$* > $(BUILD)/icarus/$*.log
+	@grep "^tb_port_core " $(BUILD)/icarus/$*.log | sed 's/^/$* (Icarus): /'
+	grep -q "tb_port_core PASSED" $(BUILD)/icarus/$*.log
+	@touch $@
+
+# the queues alone, and a copy whose RAM output is never copied, which must fail
+queue: $(BUILD)/queue/pass $(BUILD)/queue/mutant.caught
+
+$(BUILD)/queue/tb_ctx_queue: tb_ctx_queue.sv $(REPO)/rtl/portb/ctx_queue.sv
+	@mkdir -p $(dir $@)
+	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_ctx_queue \
+	  -Mdir $(BUILD)/queue/obj -o $@ $(REPO)/rtl/portb/ctx_queue.sv tb_ctx_queue.sv \
+	  > $(BUILD)/queue/build.log 2>&1
+
+$(BUILD)/queue/pass: $(BUILD)/queue/tb_ctx_queue
+	for seed in 1 2 3; do $< +seed=$$seed > $(BUILD)/queue/seed$$seed.log; \
+	  grep "^tb_ctx_queue" $(BUILD)/queue/seed$$seed.log; \
+	  grep -q "tb_ctx_queue PASSED" $(BUILD)/queue/seed$$seed.log || exit 1; done
+	@touch $@
+
+$(BUILD)/queue/mutant.caught: tb_ctx_queue.sv $(REPO)/rtl/portb/ctx_queue.sv
+	@mkdir -p $(BUILD)/queue/mutant
+	sed 's/else if (next_in_ram\[l\] \&\& !popped\[l\])/else if (0 == 1)/' \
+	  $(REPO)/rtl/portb/ctx_queue.sv > $(BUILD)/queue/mutant/ctx_queue.sv
+	! cmp -s $(REPO)/rtl/portb/ctx_queue.sv $(BUILD)/queue/mutant/ctx_queue.sv
+	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_ctx_queue \
+	  -Mdir $(BUILD)/queue/mutant/obj -o ../tb_ctx_queue $(BUILD)/queue/mutant/ctx_queue.sv \
+	  tb_ctx_queue.sv > $(BUILD)/queue/mutant/build.log 2>&1
+	$(BUILD)/queue/mutant/tb_ctx_queue +seed=1 > $(BUILD)/queue/mutant/run.log
+	grep -q "tb_ctx_queue FAILED" $(BUILD)/queue/mutant/run.log
+	@grep "tb_ctx_queue FAILED" $(BUILD)/queue/mutant/run.log | sed 's/^/queue without the RAM output copy: /'
+	@touch $@
+
+# one expected hit is changed, and the testbench must fail
+wrong: $(BUILD)/cases/ooo_reads_p0/stim.txt $(BUILD)/verilator/tb_port_core
+	$(BUILD)/verilator/tb_port_core +case=$(BUILD)/cases/ooo_reads_p0 +wrong_expectation \
+	  > $(BUILD)/verilator/wrong.log
+	grep -q "tb_port_core FAILED" $(BUILD)/verilator/wrong.log
+	grep "FAIL" $(BUILD)/verilator/wrong.log
+
+# out of context at 100 MHz, two seeds
+ooc: $(foreach s,$(SEEDS),$(BUILD)/ooc/pnr_seed$(s).log)
+
+$(BUILD)/ooc/port_core.json: $(RTL)
+	@mkdir -p $(dir $@)
+	TMPDIR=/tmp yosys -q -l $(BUILD)/ooc/synth.log -p "read_slang $(RTL) --top port_core" \
+	  -p "synth_ecp5 -nowidelut -top port_core -json $@" \
+	  -p "tee -o $(BUILD)/ooc/stat.txt stat"
+
+$(BUILD)/ooc/pnr_seed%.log: $(BUILD)/ooc/port_core.json
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 100 --placer static \
+	  --seed $* --threads 1 --json $< --report $(BUILD)/ooc/report_seed$*.json --log $@.tmp \
+	  > /dev/null 2>&1 || true
+	grep -q "Max frequency for clock" $@.tmp
+	mv $@.tmp $@
+	grep "Max frequency for clock" $@ | tail -1
+
+clean:
+	rm -rf $(BUILD)/verilator $(BUILD)/icarus $(BUILD)/cases $(BUILD)/mutants $(BUILD)/queue $(BUILD)/ooc
+
+# Each forwarding path is removed in turn from a copy of the pipeline, and the cases
+# must then fail, as the pipeline model's counterexamples do.
+MUTANTS := no_fwd_c3 no_fwd_c4 no_fwd_acc
+MUTANT_CASES := same_id_beats_p0 id_reuse_p0 aw_same_id_p0 b_after_w_p0 w_in_aw_cycle_p0 \
+                ooo_reads_p0 outstanding_256_p0
+edit_no_fwd_c3  := s/entry = c2_fwd3 ? c3_entry : c2_base;/entry = c2_base;/
+edit_no_fwd_c4  := s/== c3_key \&\& c3_keyed)/== c3_key \&\& 0 == 1)/
+edit_no_fwd_acc := s/if (acc_store \&\& c7_carry\[K_READ\] == c6_carry\[K_READ\] \&\& c7_slot == c6_slot)/if (0 == 1)/
+
+mutants: $(foreach m,$(MUTANTS),$(BUILD)/mutants/$(m).caught)
+
+$(BUILD)/mutants/%/tb_port_core: tb_port_core.sv $(RTL)
+	@mkdir -p $(dir $@)
+	sed '$(edit_$*)' $(REPO)/rtl/portb/ctx_pipeline.sv > $(dir $@)ctx_pipeline.sv
+	! cmp -s $(REPO)/rtl/portb/ctx_pipeline.sv $(dir $@)ctx_pipeline.sv
+	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_port_core \
+	  -Mdir $(dir $@)obj -o $@ $(filter-out %/ctx_pipeline.sv,$(RTL)) $(dir $@)ctx_pipeline.sv \
+	  tb_port_core.sv > $(dir $@)build.log 2>&1
+
+$(BUILD)/mutants/%.caught: $(BUILD)/mutants/%/tb_port_core $(foreach c,$(MUTANT_CASES),$(BUILD)/cases/$(c)/stim.txt)
+	@failed=""; for c in $(MUTANT_CASES); do \
+	  $(BUILD)/mutants/$*/tb_port_core +case=$(BUILD)/cases/$$c > $(BUILD)/mutants/$*/$$c.log 2>&1; \
+	  grep -q "tb_port_core FAILED" $(BUILD)/mutants/$*/$$c.log && failed="$$failed $$c"; \
+	done; \
+	if [ -z "$$failed" ]; then echo "$*: no case fails"; exit 1; fi; \
+	echo "$*: caught by$$failed"
+	@touch $@

@@ -1,0 +1,152 @@
+#!/usr/bin/env python3
+"""Writes the record FIFO entries of one port of a scenario and the reference model's
+events, log entries and counters for that port.
+
+The entries follow the rules of Driving a scenario: the port starts resynchronizing
+after reset, and at every resume point the testbench waits for rx_resync, then sends
+the balance entry and one count entry for every ID and direction, with the stream's
+counts after the record before the resume point. Link losses become a flush request
+after the last good record, host flushes a pulse, and settings wait for the port to
+go quiet.
+
+stim.txt lines:
+  c RANGES MASKS CONDS SETTLE   settings, applied once the port is quiet
+  r CYCLE PAYLOAD               record
+  k KIND INFO                   control entry
+  s                             wait for rx_resync
+  f                             flush request, wait for flush_done
+  h                             host flush pulse, once the port is quiet
+
+expect.txt lines:
+  e CYCLE KIND HITS ANOMALY ID DROPPED COMPLETION ELIGIBLE LATENCY ADDR TXN_ADDR
+  l TYPE CYCLE
+  n RECORDS OVERFLOWS UNTRACKED ANOMALIES HITS OUTSTANDING
+"""
+
+import argparse
+import os
+import sys
+
+REPO = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
+sys.path.insert(0, os.path.join(REPO, "model"))
+
+from podmodel import sequencer as seq                      # noqa: E402
+from podmodel.frames import StreamCounts, balance_info, count_info, pack_payload  # noqa: E402
+from podmodel.matchers import PortMatch                    # noqa: E402
+from podmodel.pod import CONTROL_FLUSH_SHIFT, SETTLE_DEFAULT, Pod  # noqa: E402
+from podmodel.registers import CONTROL, PORT_BASE, PORT_STRIDE, SETTLE  # noqa: E402
+from podmodel.scenario import read_scenario                # noqa: E402
+
+PORT_LOG_TYPES = (seq.LOG_RESUME, seq.LOG_HITS_ON, seq.LOG_OVERFLOW, seq.LOG_FLUSH)
+
+
+def settings_line(match, settle):
+    ranges = 0
+    for index in range(16):
+        ranges |= (match.bases[index] | match.limits[index] << 40) << (80 * index)
+    masks = 0
+    for index in range(8):
+        masks |= (match.masks[index] | match.values[index] << 64) << (128 * index)
+    conds = 0
+    for index, cond in enumerate(match.conditions):
+        bits = (cond.enable | cond.anomaly << 1 | cond.directions << 2 | cond.mask_enable << 4
+                | cond.mask_index << 5 | cond.responses << 8 | cond.ranges << 12
+                | cond.id_value << 28 | cond.id_mask << 36 | cond.latency_min << 44
+                | cond.reorder_min << 60)
+        conds |= bits << (69 * index)
+    return f"c {ranges:0320x} {masks:0256x} {conds:0138x} {settle & 0xFFFFFFFF:08x}\n"
+
+
+def resume_lines(counts):
+    lines = ["s\n", f"k 0 {balance_info(counts.balance):06x}\n"]
+    for read in (0, 1):
+        for axi_id in range(256):
+            lines.append(f"k 1 {count_info(read, axi_id, counts.outstanding[read][axi_id]):06x}\n")
+    return lines
+
+
+def build(folder, port):
+    scenario = read_scenario(folder)
+    pod = Pod(scenario)
+    pod.run()
+    run = pod.ports[port]
+    resumes = {resync.resume for resync in run.resyncs}
+    flushes = {resync.flush_cycle for resync in run.resyncs if resync.cause == "flush"}
+
+    stim = []
+    match = PortMatch()
+    settle = SETTLE_DEFAULT
+    counts = StreamCounts()
+    writes = sorted(scenario.settings, key=lambda item: item[0])
+    position = 0
+    block = PORT_BASE + PORT_STRIDE * port
+
+    for cycle in range(scenario.first_cycle, scenario.last_cycle + 1):
+        changed = False
+        while position < len(writes) and writes[position][0] <= cycle:
+            _, address, data = writes[position]
+            position += 1
+            if block <= address < block + PORT_STRIDE:
+                changed |= match.write(address - block, data)
+            elif address == SETTLE:
+                settle = data & 0xFFFFFFFF
+                changed = True
+            elif address == CONTROL and data >> (CONTROL_FLUSH_SHIFT + port) & 1:
+                if changed:
+                    stim.append(settings_line(match, settle))
+                    changed = False
+                stim.append("h\n")
+        if changed or cycle == scenario.first_cycle:
+            stim.append(settings_line(match, settle))
+        if cycle in flushes and stim[-1] != "h\n" and not stim[-1].startswith("c"):
+            raise SystemExit(f"host flush at {cycle:#x} not found in the settings")
+
+        link = scenario.link_state(port, cycle)
+        if link.reset_counts:
+            counts.clear()
+        if link.loss is not None:
+            stim.append("f\n")
+        if cycle in resumes:
+            stim.extend(resume_lines(counts))
+        record = scenario.records[port].get(cycle)
+        if not link.lost:
+            stim.append(f"r {cycle:010x} {pack_payload(record):080x}\n")
+        counts.add(record)
+
+    expect = []
+    for cycle in range(scenario.first_cycle, scenario.last_cycle + 1):
+        for event in run.events.get(cycle, []):
+            expect.append("e {:010x} {:x} {:02x} {:x} {:02x} {:x} {:x} {:x} {:04x} {:010x} {:010x}\n".format(
+                event.cycle, event.kind, event.hits, event.anomaly, event.id & 0xFF,
+                int(event.dropped), int(event.completion), int(event.eligible),
+                min(event.latency, 0xFFFF), event.addr, event.txn_addr))
+    for entry in pod.ordered_log():
+        if entry.port == port and entry.type in PORT_LOG_TYPES:
+            expect.append(f"l {entry.type:x} {entry.cycle:010x}\n")
+    counters = pod.counters(port)
+    expect.append("n {:08x} {:08x} {:08x} {:08x} {:08x} {:08x}\n".format(
+        counters["RECORDS"], counters["OVERFLOWS"], counters["UNTRACKED"],
+        counters["ANOMALIES"], counters["HITS"], counters["OUTSTANDING"]))
+    return stim, expect
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("folder", help="scenario folder")
+    parser.add_argument("port", type=int)
+    parser.add_argument("out", help="output folder")
+    args = parser.parse_args()
+
+    stim, expect = build(args.folder, args.port)
+    os.makedirs(args.out, exist_ok=True)
+    command = " ".join(["make_case.py"] + sys.argv[1:])
+    with open(os.path.join(args.out, "stim.txt"), "w") as handle:
+        handle.write(f"// {command}\n")
+        handle.writelines(stim)
+    with open(os.path.join(args.out, "expect.txt"), "w") as handle:
+        handle.write(f"// {command}\n")
+        handle.writelines(expect)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,114 @@
+# Port core out-of-context runs
+
+Tools: yosys 0.69 (`read_slang`, `synth_ecp5 -nowidelut`), nextpnr-ecp5 0.11.1,
+Verilator 5.046, Icarus 13.
+
+`make -C tb/unit/portb ooc` synthesizes `port_core` of `rtl/portb/` as the top, with
+`beat_match` and `txn_match`, and places and routes it at seeds 1 and 2:
+
+```
+yosys -p "read_slang <sources> --top port_core; synth_ecp5 -nowidelut -top port_core -json port_core.json"
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 100 --placer static \
+  --seed N --threads 1 --json port_core.json --report report_seedN.json
+```
+
+The ports stay unplaced, so the settings and the record FIFO head count as ideal
+inputs. In the pod both come from registers.
+
+## Results
+
+LUT4, CCU2C, `TRELLIS_DPR16X4` and DP16KD are yosys's counts, LUT sites
+(`TRELLIS_COMB`) and FF are nextpnr's.
+
+| Run | LUT4 | CCU2C | DPR16X4 | LUT sites | FF | DP16KD | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|---|
+| 1, first netlist | 5,330 | 1,137 | 223 | not kept | 4,551 | 12 | 69.48 MHz | 67.04 MHz |
+| 2, AW deficit path | 5,290 | 1,109 | 223 | 9,224 | 4,553 | 12 | 77.88 MHz | 76.61 MHz |
+| 3, queue heads in registers | 5,400 | 1,109 | 223 | 9,334 | 4,608 | 12 | 92.64 MHz | 96.67 MHz |
+| 4, full flags, kinds decoded at C1 | 5,494 | 1,102 | 223 | 9,410 | 4,692 | 12 | 101.47 MHz | 100.05 MHz |
+| 5, open-write bits in LUT RAM, no read-first emulation | 4,498 | 1,105 | 240 | 8,526 | 4,170 | 12 | 95.94 MHz | 100.28 MHz |
+| 6, C4 forwarding resolved at C1 | 4,447 | 1,102 | 240 | 8,465 | 4,116 | 12 | 100.34 MHz | 104.60 MHz |
+| 7, slots freed at C2, 256-slot pool | 4,389 | 1,101 | 195 | 8,139 | 4,095 | 8 | 99.69 MHz | 107.90 MHz |
+| 8, head chosen last | 4,384 | 1,101 | 195 | 8,134 | 4,095 | 8 | 105.65 MHz | 105.71 MHz |
+
+Run 8 is the delivered netlist. Both seeds meet 100 MHz with about 0.5 ns to spare.
+
+A hierarchical synthesis of run 8 splits the LUTs as follows (LUT4 plus two per
+CCU2C): `beat_match` 2,638, `txn_match` 332, pipeline tables and stages 1,616,
+`burst_addr` 207, the two queues 446, front 610, splitter 337, counters and log 519.
+The matchers therefore take about 2,970 LUTs against the plan's 3,200, and the rest
+of the port about 3,700 against 3,500. LUT RAM adds 195 `TRELLIS_DPR16X4`: next-slot
+tables and accumulators (8 bits and 10 bits by 256 per direction), open-write bits
+and W staging. The 8 block RAMs are the pool (4, 512 by 135), the ID table (2, 512 by
+51), the AW order queue (1) and both free lists (1), against 12 in the plan.
+
+## Cause and fix
+
+Run 1 failed in the front. The AW length came through the splitter's channel mux
+and was compared with the 24-bit deficit, and the result chose the replay count and
+the end-of-cycle flag, 14.4 ns. The front now takes the AW length straight from the
+record register, keeps a deficit of 256 or more as a flag so that 8-bit compares
+suffice, and forms the remaining deficit as `deficit + ~len` beside the compare.
+
+In run 2 the AW order queue's head came from the block RAM output (4.26 ns clock to
+output) through the beat count and the last-beat compare into the queue's pop and
+pointer logic. Both queues now keep their first two entries in registers and copy
+the RAM output into the second one a cycle after the read.
+
+Run 3 ended in the free-list pop: the overflow test compared the outstanding count
+and the queue occupancy with 256 and fed the allocation. Counts never pass 256, so
+bit 8 is the full flag, and the event kind is decoded one stage early. The overflow
+kill to C0 and C1 is registered as well, and C2 ignores the event behind an overflow.
+Run 4 met 100 MHz on both seeds with the ID table loop as the worst path.
+
+Run 5 took 800 LUTs out. The 256 open-write flags with their write decode became a
+LUT RAM, and `no_rw_check` on the block RAMs removed yosys's read-first emulation
+(a 53-bit register and compare on the ID table write), since the forwarding already
+covers a read that meets a write. The loop still ran from the forwarding select
+through the entry mux, the next-slot LUT RAM read and the entry update into the ID
+table, and seed 1 fell to 95.94 MHz, 80 % of it routing.
+
+Run 6 resolves the entry of the event two stages ahead while the event is at C1, so
+C2 keeps a single 2:1 choice before the next-slot read. Run 7 frees a slot at C2, in
+the cycle its completion pops it, instead of at C7. The pool entry has been read by
+then, and a later owner clears the accumulator at its own C7, behind every event of
+the old transaction. The pool is then 256 slots, the slot number 8 bits, each LUT RAM
+16 deep, and the pool 4 block RAMs instead of 8. Run 8 chooses the head field last,
+right before the table write, with the walk's zero folded into the kept value.
+
+The worst path of run 8, seed 1, is the pop of a list head:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_pipe.c2_base_TRELLIS_FF_Q_1.Q
+Info:      logic  0.18  1.69 Source u_pipe.entry_LUT4_Z_15.F
+Info:      logic  0.18  2.82 Source u_pipe.next_write.0.8$DPRAM_COMB3.F
+...
+Info:      logic  0.18  8.36 Source u_pipe.entry_new_LUT4_Z_24.F
+Info:      setup  0.18  9.47 Sink u_pipe.id_table.0.0.DIA3
+Info: 2.01 ns logic, 7.45 ns routing
+```
+
+Seed 2 ends in the splitter, from the pending channels through the record pop into
+the load of the next record (9.46 ns).
+
+## Stage plan as built
+
+The pipeline keeps the stage plan of the Murphi pipeline model with these
+differences:
+
+| Item | Model | Port core |
+|---|---|---|
+| free of a slot | C7 | C2, the pop itself; pool of 256 slots |
+| C3 forwarding | C3's write, when it wrote | C3's updated entry whenever it read the same entry |
+| C4 forwarding | C4's write, chosen at C2 | chosen at C1 into the C2 base entry |
+| kill after an overflow at C2 | at once | one cycle later, with the event then in C2 held from the tables |
+| output | C7 | C8, after `txn_match` |
+
+Removing each forwarding path in a copy of the pipeline makes the cases fail
+(`make -C tb/unit/portb mutants`): C3 forwarding fails 4 of 7 cases, C4 forwarding 5
+and accumulator forwarding 4.
+
+## Not run or not met
+
+No simulation ran on the synthesized netlist. yosys's DP16KD model is a black box,
+and the repository has no block RAM model. Seed 3 was not run.
