@@ -39,10 +39,10 @@ Every record, including one cut short by a tracking overflow, must still end wit
 end-of-cycle event.
 
 The end-of-cycle bit of an entry marks the last entry of its record, which is not
-always the event that carries ``out_end_of_cycle``. For example, a record with an
-AR and a W beat that goes into staging leaves the port core as AR, then the W's
-staging pass with the end-of-cycle flag. The AR's entry must carry the bit, but by
-then the AR has gone by. We therefore keep the newest channel event in a tail
+always the event that carries ``out_end_of_cycle``. For example, a record with a B
+and a W beat that goes into staging leaves the port core as the B, then the W's
+staging pass with the end-of-cycle flag. The B's entry must carry the bit, but by
+then the B has gone by. We therefore keep the newest channel event in a tail
 register until the next event arrives. A channel event, or an event of any kind with
 the end-of-cycle flag, releases the tail into the pending buffer, and the tail's bit
 is set when the releasing event is not a channel event but ends the record. A tail
@@ -83,7 +83,7 @@ The read port has the two-cycle latency of the breakpoint log. The entry number 
 ``address * 13,108 / 65,536``, which equals ``address / 5`` for every address below
 10,240, so the divider is three levels of adders and the word is the low three bits
 of ``address - 5 * entry``. The block RAM registers the entry, and an output register
-selects the word. This divider is the slowest path of the unit (see the run record).
+selects the word. This port holds the slowest paths of the unit (see the run record).
 
 The write pointer is the ring position of the next entry. Until the ring has wrapped
 the entries are positions 0 to ``pointer - 1``, and after that all 2,048 are valid and
@@ -230,7 +230,7 @@ The RAM has one write port and one read port, and the read port is shared. A hos
 read takes it in the cycle it arrives, so the update of that cycle waits in a
 16-entry queue in distributed RAM. An update then runs through three cycles.
 
-.. list-table:: One histogram update, issued in cycle t
+.. list-table:: One histogram update, started in cycle t
    :header-rows: 1
 
    * - Cycle
@@ -246,17 +246,19 @@ The read at the end of cycle ``t`` misses two writes: the one at the same clock 
 for which the block RAM gives no defined value, and the one at the end of ``t + 1``.
 If either is to the same bin, the update takes that write's count instead, the newer
 one first. For example, three completions into bin 37 in consecutive cycles, with
-the bin at 0, all read 0 or an undefined value from the RAM, but write 1, 2 and 3. A host read of a bin that is written at
-the same clock edge returns the written count. A host read otherwise returns the
-count as written by then, without updates still in the queue or in the loop.
+the bin at 0, all read 0 or an undefined value from the RAM, but write 1, 2 and 3.
+A host read of a bin that is written at the same clock edge returns the written
+count. A host read otherwise returns the count as written by then, without updates
+still in the queue or in the loop.
 
 Completions reach the unit at most once per core cycle, and in bursts only from a
 record FIFO backlog (two completions a record, six records queued, then one record
 every 7.2 core cycles). Host reads come at most once every four core cycles, the rate
-of a block read. A burst of 16 completions in 16 cycles therefore queues at most
-four, and the queue drains between records. A completion that finds the queue full is
-counted in ``misses``, which must stay zero. The testbench's ``burst`` case sends
-bursts of 16 back to back with host reads every four cycles and peaked at five queued.
+of a block read. A burst of 16 completions in 16 cycles therefore loses about four
+cycles to the host and leaves about as many updates queued, and the queue drains
+between records. The testbench's ``burst`` case sends such bursts back to back with
+host reads every four cycles, and at most five updates were queued. A completion that
+finds the queue full is counted in ``misses``, which must stay zero.
 
 Block RAM is not cleared by reset, so after every core reset a walk writes zero to all
 1,024 counts, which takes 1,024 core cycles. Updates wait in the queue meanwhile. No

@@ -1,0 +1,271 @@
+// Pre-trigger history of one port.
+// Every channel event waits in a pending buffer until the capture unit's commit cycle has
+// reached its cycle, and is then written in order into a ring of 2,048 entries. Once the capture
+// has ended, the port commits what is left up to the capture end cycle and freezes until the
+// capture restarts. The host reads the ring as 32-bit words at entry * 5 + word.
+module history
+  import pod_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               event_valid,
+  input  logic [2:0]         event_kind,
+  input  logic               event_end_of_cycle,
+  input  logic [CYCLE_W-1:0] event_cycle,
+  input  logic [ID_W-1:0]    event_id,
+  input  logic               event_dropped,
+  input  logic [ADDR_W-1:0]  event_addr,
+  input  logic [7:0]         event_len,
+  input  logic [2:0]         event_size,
+  input  logic [1:0]         event_burst,
+  input  logic [USER_W-1:0]  event_user,
+  input  logic [DATA_W-1:0]  event_data,
+  input  logic [STRB_W-1:0]  event_strb,
+  input  logic               event_last,
+  input  logic [1:0]         event_resp,
+
+  input  logic               loss_valid,
+  input  logic [3:0]         loss_reason,
+  input  logic [CYCLE_W-1:0] loss_last_good,
+
+  input  logic               commit_valid,
+  input  logic [CYCLE_W-1:0] commit_cycle,
+  input  logic               capture_frozen,
+
+  input  logic [13:0]        read_address,
+  output logic [31:0]        read_data,
+
+  output logic [10:0]        write_pointer,
+  output logic               wrapped,
+  output logic               frozen,
+  output logic [31:0]        overflows
+);
+
+  // Entry bits 126 to 143 are zero for every kind (the widest payload, a W beat, ends at
+  // bit 125), so they are not stored and read back as zero.
+  localparam int ENTRY_W  = 126;
+  localparam int PENDING  = 64;
+  localparam logic [2:0] KIND_LOSS = 3'd7;
+
+  function automatic logic earlier(input logic [CYCLE_W-1:0] a, input logic [CYCLE_W-1:0] b);
+    logic [CYCLE_W-1:0] difference;
+    difference = a - b;
+    return difference[CYCLE_W-1];
+  endfunction
+
+  // entry of a channel event
+  logic [ENTRY_W-1:0] event_entry;
+  logic [72:0]        payload;
+
+  always_comb begin
+    payload = '0;
+    case (event_kind)
+      EV_AW, EV_AR: payload[68:0] = {event_user, event_burst, event_size, event_len, event_addr};
+      EV_W:         payload       = {event_last, event_strb, event_data};
+      EV_R:         payload[66:0] = {event_last, event_resp, event_data};
+      EV_B:         payload[1:0]  = event_resp;
+      default:      payload       = '0;
+    endcase
+    event_entry = {payload, event_dropped, event_id, event_cycle, event_end_of_cycle, event_kind};
+  end
+
+  // input register
+  logic               input_valid;
+  logic               input_recorded;
+  logic               input_end;
+  logic [ENTRY_W-1:0] input_entry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= event_valid && !frozen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    input_recorded <= (event_kind <= EV_AR);
+    input_end      <= event_end_of_cycle;
+    input_entry    <= event_entry;
+  end
+
+  // Tail: the newest channel event waits here until the next event shows whether it ends its
+  // record. The staging pass of a W beat and a record with no handshake arrive as NONE events,
+  // which write no entry, so the end-of-cycle flag may belong to the event before them.
+  logic               tail_valid;
+  logic [ENTRY_W-1:0] tail_entry;
+  logic               tail_push;
+  logic               tail_end;
+
+  assign tail_end  = tail_entry[3] || (input_valid && !input_recorded && input_end);
+  assign tail_push = tail_valid && (tail_entry[3] || input_valid && (input_recorded || input_end));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_valid <= 1'b0;
+    end else if (frozen) begin
+      tail_valid <= 1'b0;
+    end else if (input_valid && input_recorded) begin
+      tail_valid <= 1'b1;
+    end else if (tail_push) begin
+      tail_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (input_valid && input_recorded)
+      tail_entry <= input_entry;
+
+  // Loss entry. It follows the port's last events, so it waits until the tail is empty.
+  logic               loss_pending;
+  logic [ENTRY_W-1:0] loss_entry;
+  logic               loss_push;
+
+  assign loss_push = loss_pending && !tail_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loss_pending <= 1'b0;
+    end else if (frozen) begin
+      loss_pending <= 1'b0;
+    end else if (loss_valid) begin
+      loss_pending <= 1'b1;
+    end else if (loss_push) begin
+      loss_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (loss_valid)
+      loss_entry <= {29'd0, loss_reason, loss_last_good, 9'd0, loss_last_good, 1'b0, KIND_LOSS};
+
+  // pending buffer
+  logic               push;
+  logic [ENTRY_W-1:0] push_entry;
+  logic [6:0]         push_index;
+  logic [6:0]         fetch_index;
+  logic [6:0]         stored;
+  logic               full;
+
+  assign push       = tail_push || loss_push;
+  assign push_entry = tail_push ? {tail_entry[ENTRY_W-1:4], tail_end, tail_entry[2:0]} : loss_entry;
+  assign stored     = push_index - fetch_index;
+  assign full       = stored[6];
+
+  (* ram_style = "block", no_rw_check *) logic [ENTRY_W-1:0] pending [PENDING];
+
+  always_ff @(posedge clk)
+    if (push && !full)
+      pending[push_index[5:0]] <= push_entry;
+
+  // Head of the pending buffer in two stages: the block RAM output and a head register. The
+  // commit test then starts from flip-flops, and one entry can still leave every cycle.
+  logic               fetched_valid;
+  logic [ENTRY_W-1:0] fetched;
+  logic               head_valid;
+  logic [ENTRY_W-1:0] head;
+  logic               fetch;
+  logic               advance;
+  logic               ready;
+  logic               commit;
+  logic               drained;
+
+  // A loss entry carries its last good cycle and belongs after it, so it waits for the next.
+  assign ready   = commit_valid && (head[2:0] == KIND_LOSS ? earlier(head[43:4], commit_cycle)
+                                                            : !earlier(commit_cycle, head[43:4]));
+  assign commit  = head_valid && ready && !frozen;
+  assign advance = fetched_valid && (!head_valid || commit);
+  assign fetch   = stored != '0 && (!fetched_valid || advance);
+  assign drained = head_valid ? !ready : !fetched_valid && stored == '0;
+
+  always_ff @(posedge clk)
+    if (fetch)
+      fetched <= pending[fetch_index[5:0]];
+
+  always_ff @(posedge clk)
+    if (advance)
+      head <= fetched;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_index    <= '0;
+      fetch_index   <= '0;
+      fetched_valid <= 1'b0;
+      head_valid    <= 1'b0;
+      overflows     <= '0;
+    end else if (frozen) begin
+      fetch_index   <= push_index;
+      fetched_valid <= 1'b0;
+      head_valid    <= 1'b0;
+    end else begin
+      if (push && !full)
+        push_index <= push_index + 1'b1;
+      if (push && full)
+        overflows <= overflows + 1'b1;
+      if (fetch)
+        fetch_index <= fetch_index + 1'b1;
+      if (fetch)
+        fetched_valid <= 1'b1;
+      else if (advance)
+        fetched_valid <= 1'b0;
+      if (advance)
+        head_valid <= 1'b1;
+      else if (commit)
+        head_valid <= 1'b0;
+    end
+  end
+
+  // ring and freeze
+  (* no_rw_check *) logic [ENTRY_W-1:0] ring [2048];
+
+  always_ff @(posedge clk)
+    if (commit)
+      ring[write_pointer] <= head;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      wrapped       <= 1'b0;
+      frozen        <= 1'b0;
+    end else begin
+      if (commit) begin
+        write_pointer <= write_pointer + 1'b1;
+        if (write_pointer == '1)
+          wrapped <= 1'b1;
+      end
+      if (!capture_frozen)
+        frozen <= 1'b0;
+      else if (drained)
+        frozen <= 1'b1;
+    end
+  end
+
+  // Host read port, two cycles. The entry is address * 13,108 / 2^16, which equals
+  // address / 5 for every address below 10,240, so only shifts and adds are needed.
+  logic [15:0] triple;
+  logic [29:0] scaled;
+  logic [10:0] read_entry;
+  logic [2:0]  read_word;
+  logic [2:0]  word;
+  logic [ENTRY_W-1:0] row;
+
+  assign triple     = {2'b00, read_address} + {1'b0, read_address, 1'b0};
+  assign scaled     = ({2'd0, triple, 12'd0} + {6'd0, triple, 8'd0})
+                    + ({10'd0, triple, 4'd0} + {14'd0, read_address, 2'b00});
+  assign read_entry = 11'(scaled >> 16);
+  assign read_word  = read_address[2:0] - {read_entry[0], 2'b00} - read_entry[2:0];
+
+  always_ff @(posedge clk) begin
+    row  <= ring[read_entry];
+    word <= read_word;
+    case (word)
+      3'd0:    read_data <= row[31:0];
+      3'd1:    read_data <= row[63:32];
+      3'd2:    read_data <= row[95:64];
+      3'd3:    read_data <= {2'b00, row[125:96]};
+      default: read_data <= '0;
+    endcase
+  end
+
+endmodule

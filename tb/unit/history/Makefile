@@ -1,0 +1,82 @@
+# Unit testbench and out-of-context timing of history, latency and capture
+REPO   := $(abspath ../../..)
+BUILD  := $(REPO)/build/history
+RTL    := $(REPO)/rtl
+PYTHON ?= python3
+
+PKG    := $(RTL)/pkg/pod_pkg.sv
+UNIT   := $(RTL)/trace/history.sv $(RTL)/trace/latency.sv $(RTL)/trace/capture.sv
+CHAIN  := $(REPO)/tb/unit/seq/ooc_chain.sv
+
+SCENARIOS := $(notdir $(wildcard $(REPO)/tests/cases/traffic/*))
+VARIANTS  := ooo_reads:post cable_pull:post cable_pull:edge write_lead:stop ooo_reads:stop
+SYNTHETIC := burst bound overflow restart
+CASES     := $(SCENARIOS) $(VARIANTS) $(SYNTHETIC)
+# Icarus is much slower here, so it runs a subset
+ICARUS_CASES := ooo_reads cable_pull:edge write_lead:stop trace_budget burst bound restart
+
+name = $(subst :,_,$(1))
+
+.PHONY: all verilator icarus wrong ooc clean
+all: verilator icarus wrong
+
+verilator: $(foreach c,$(CASES),$(BUILD)/verilator/$(call name,$(c)).pass)
+icarus: $(foreach c,$(ICARUS_CASES),$(BUILD)/icarus/$(call name,$(c)).pass)
+
+# stream and expectations of each case
+define case_rule
+$(BUILD)/cases/$(call name,$(1))/case.txt: make_stream.py $(wildcard $(REPO)/model/podmodel/*.py)
+	@mkdir -p $$(dir $$@)
+	$(PYTHON) make_stream.py $(1) $(BUILD)/cases/$(call name,$(1))
+endef
+$(foreach c,$(CASES),$(eval $(call case_rule,$(c))))
+
+$(BUILD)/verilator/tb_history: tb_history.sv $(PKG) $(UNIT)
+	@mkdir -p $(dir $@)
+	verilator --binary --timing -j 2 -Wno-fatal --top-module tb_history -Mdir $(BUILD)/verilator/obj \
+	  -o $@ $(PKG) $(UNIT) tb_history.sv > $(BUILD)/verilator/build.log 2>&1
+
+$(BUILD)/icarus/tb_history: tb_history.sv $(PKG) $(UNIT)
+	@mkdir -p $(dir $@)
+	iverilog -g2012 -o $@ $(PKG) $(UNIT) tb_history.sv
+
+$(BUILD)/verilator/%.pass: $(BUILD)/cases/%/case.txt $(BUILD)/verilator/tb_history
+	$(BUILD)/verilator/tb_history +case=$(BUILD)/cases/$* +seed=3 +batch=3 > $(BUILD)/verilator/$*.log
+	grep -q "tb_history PASSED" $(BUILD)/verilator/$*.log
+	@grep "^tb_history" $(BUILD)/verilator/$*.log | tail -1
+	@touch $@
+
+$(BUILD)/icarus/%.pass: $(BUILD)/cases/%/case.txt $(BUILD)/icarus/tb_history
+	vvp -n $(BUILD)/icarus/tb_history +case=$(BUILD)/cases/$* +seed=5 +batch=2 > $(BUILD)/icarus/$*.log
+	grep -q "tb_history PASSED" $(BUILD)/icarus/$*.log
+	@grep "^tb_history" $(BUILD)/icarus/$*.log | tail -1
+	@touch $@
+
+# one expected value is changed, and the testbench must fail
+wrong: $(BUILD)/cases/ooo_reads/case.txt $(BUILD)/verilator/tb_history
+	! $(BUILD)/verilator/tb_history +case=$(BUILD)/cases/ooo_reads +batch=3 +wrong_expectation > $(BUILD)/verilator/wrong.log
+	grep "FAIL" $(BUILD)/verilator/wrong.log
+
+SEED ?= 1
+ooc: $(BUILD)/ooc/pnr_$(SEED).log
+
+$(BUILD)/ooc/history_ooc.json: history_ooc_top.sv $(PKG) $(UNIT) $(CHAIN)
+	@mkdir -p $(dir $@)
+	TMPDIR=/tmp yosys -q -l $(BUILD)/ooc/synth.log \
+	  -p "read_slang $(PKG) $(UNIT) $(CHAIN) history_ooc_top.sv --top history_ooc_top" \
+	  -p "synth_ecp5 -nowidelut -top history_ooc_top -json $@" \
+	  -p "tee -o $(BUILD)/ooc/stat.txt stat"
+	TMPDIR=/tmp yosys -q -l $(BUILD)/ooc/synth_hier.log \
+	  -p "read_slang --keep-hierarchy $(PKG) $(UNIT) $(CHAIN) history_ooc_top.sv --top history_ooc_top" \
+	  -p "synth_ecp5 -nowidelut -noflatten -top history_ooc_top" \
+	  -p "tee -o $(BUILD)/ooc/stat_hier.txt stat"
+
+$(BUILD)/ooc/pnr_%.log: $(BUILD)/ooc/history_ooc.json
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 100 --seed $* \
+	  --json $< --report $(BUILD)/ooc/report_$*.json --log $@.tmp > /dev/null 2>&1 || true
+	grep -q "Max frequency for clock" $@.tmp
+	mv $@.tmp $@
+	grep "Max frequency for clock" $@ | tail -1
+
+clean:
+	rm -rf $(BUILD)/verilator $(BUILD)/icarus $(BUILD)/cases $(BUILD)/ooc
