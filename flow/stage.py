@@ -29,10 +29,13 @@ def main():
     parser.add_argument('--inputs', nargs='+', required=True)
     parser.add_argument('--version', action='append', default=[])
     parser.add_argument('--build', default='build')
-    parser.add_argument('command', nargs=argparse.REMAINDER)
-    args = parser.parse_args()
+    argv = sys.argv[1:]
+    if '--' not in argv:
+        sys.exit('stage: no command after --')
+    split = argv.index('--')
+    args = parser.parse_args(argv[:split])
 
-    command = ' '.join(args.command[1:] if args.command[:1] == ['--'] else args.command)
+    command = ' '.join(argv[split + 1:])
     if not command:
         sys.exit('stage: no command')
 

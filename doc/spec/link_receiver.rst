@@ -174,12 +174,13 @@ Frame checks and loss
 
 The CRC of a frame is accumulated word by word, 32 bits per ``sclk``. Because the
 CRC is linear, the state and word terms are computed apart and the seed is chosen
-last. The word terms (the word's own CRC step and, for a trailer, the CRC step of its
-upper half XOR its lower half) and the sync byte decode are computed from the
-``IDDRX2F`` outputs and registered beside the word itself, so the CRC loop only has
-the state term, the registered word term and the seed choice. On the last word the
-receiver stores the XOR of the computed and received CRC (the syndrome), the cycle
-number test or the idle kind test, and the trailer's cycle bits. The next cycle is
+last. The sync byte is decoded from the ``IDDRX2F`` outputs into two registers beside
+the word register, so the frame start and the seed choice do not wait for the decode.
+Each CRC bit is built as an explicit XOR of its state and word terms in kept groups of
+four, which keeps every CRC register within four LUT levels. Without the kept groups, synthesis of the whole design shares partial sums between the bits and
+maps the same loop eight or nine LUTs deep. On the last word the receiver stores the
+XOR of the computed and received CRC (the syndrome), the cycle number test or the
+idle kind test, and the trailer's cycle bits. The next cycle is
 the check stage, where a frame is good when the syndrome is zero and the other test
 holds, and where the receiver decides what to commit. The commit itself is
 registered and moves the FIFO's write pointer one cycle later. The search, lock and

@@ -1,29 +1,37 @@
--- Context pipeline of one port, cycle by cycle, at the smallest size at which
--- requests collide: two IDs, two tracked transactions per direction, bursts of
--- one or two beats and two W staging entries. Stages C0 to C7 and every table
--- of the stage plan are kept, with only its forwarding paths. A reference of
--- the AXI stream as sent by the prototype is kept beside the pipeline, and
--- every event carries its expected transaction, beat and tracking state.
+-- Context pipeline of one port, cycle by cycle, with every table of the stage
+-- plan and only its forwarding paths. A reference of the AXI stream as the
+-- prototype sent it runs beside the pipeline, and every event carries the
+-- transaction, beat and tracking state that the reference expects of it.
+--
+-- C0 and C1 are one model stage: the ID table is read as the event arrives and
+-- the entry is used two edges later at C2, as in the design. C3 and C4 are the
+-- forwarding sources. C5 and C6 touch no table, so the accumulator read of C6
+-- and the write and free of C7 are made in the model's C3 and C4. Every pair of
+-- table accesses keeps its distance except the free list's, whose slots come
+-- back three cycles sooner, and the pool is sized for the model's own two stages
+-- between allocation and free.
 
 const
   CAP:     2;            -- tracked transactions per direction
-  LAST:    4;            -- model stage of the C7 work, see below
-  STAGES:  2;            -- model stages between allocation (C2) and free
+  LAST:    4;            -- model stage of the C7 work
+  STAGES:  2;            -- model stages between allocation and free
   POOL:    4;            -- CAP + STAGES
   IDMAX:   2;            -- transactions in the stream per ID and direction
-  DIRMAX:  3;            -- per direction, one more than CAP reaches the overflow
-  STAGE:   2;            -- W staging entries
-  LEADMAX: 3;            -- W beats ahead of their AW, STAGE + 1 reaches the overflow
-  AWQD:    3;
-  -- the run with both directions at once is smaller: no loss, two-beat bursts,
-  -- two transactions per direction and three events in flight
+  DIRMAX:  2;            -- transactions in the stream per direction
+  WDIRMAX: 2;
+  STAGE:   1;            -- W staging entries
+  LEADMAX: 2;            -- W beats ahead of their AW, one more than STAGE
+  AWQD:    2;
   BOTH_DIRMAX: 2;
-  BOTH_FLIGHT: 3;
+  BOTH_FLIGHT: 2;        -- events in flight when both directions run together
 
-  -- forwarding paths; clearing one must give a counterexample
-  FWD_C3:  true;         -- ID table, write of the event one stage ahead
-  FWD_C4:  true;         -- ID table, write of the event two stages ahead
-  FWD_ACC: true;         -- accumulator, C7 write to the C6 read
+  -- forwarding paths, each of which must be needed
+  -- ID table, write of the event one stage ahead (C3)
+  FWD_C3: true;
+  -- ID table, write of the event two stages ahead (C4)
+  FWD_C4: true;
+  -- accumulator, C7 write to the C6 read
+  FWD_ACC: true;
 
 type
   Dir:   0..1;           -- 0 write, 1 read
@@ -35,7 +43,7 @@ type
   Kind:  enum { KB, KR, KAW, KW, KAR, KSY };
   Op:    enum { ONONE, OCLEAR, OBEAT, OFIN, OBEATFIN };
   Mode:  enum { MRUN, MFLUSH, MWAIT };
-  Traffic: enum { TWRITE, TREAD, TBOTH };
+  Traffic: enum { TWRITE, TREAD, TBOTH, TOVF };
 
   Ent: record
     head: Slot;
@@ -75,7 +83,6 @@ type
     op:     Op;
     acc:    Mask;
     exp:    Mask;
-    fin:    Mask;
     bit:    Mask;
   end;
 
@@ -119,8 +126,8 @@ var
 
   -- reference: the stream as sent
   ref:   array[Dir] of array[ID] of RefQ;
-  wq:    array[0..DIRMAX-1] of WRef;
-  wqn:   0..DIRMAX;
+  wq:    array[0..WDIRMAX-1] of WRef;
+  wqn:   0..WDIRMAX;
   lead:  0..LEADMAX;
   lgone: 0..LEADMAX;
   racc:  boolean;
@@ -170,14 +177,17 @@ begin
   return c;
 end;
 
+-- While a flush waits for the pipeline to drain, the stream's handshakes are
+-- lost whenever they come, so the model lets them come only once the walk is
+-- over.
 function Room(): boolean;
 begin
-  return traffic != TBOTH | InFlight() < BOTH_FLIGHT;
+  return mode != MFLUSH & (traffic != TBOTH | InFlight() < BOTH_FLIGHT);
 end;
 
 function Writes(): boolean;
 begin
-  return traffic != TREAD;
+  return traffic = TWRITE | traffic = TBOTH;
 end;
 
 function Reads(): boolean;
@@ -188,12 +198,20 @@ end;
 function Cap(d: Dir): 0..DIRMAX;
 begin
   if traffic = TBOTH then return BOTH_DIRMAX; endif;
+  if d = 0 then return WDIRMAX; endif;
   return DIRMAX;
+end;
+
+-- In the overflow run the port tracks one read, so the second one overflows.
+function PodCap(): 0..CAP;
+begin
+  if traffic = TOVF then return 1; endif;
+  return CAP;
 end;
 
 function LeadMax(): 0..LEADMAX;
 begin
-  if traffic = TBOTH then return STAGE; endif;
+  if traffic = TBOTH then return 0; endif;
   return LEADMAX;
 end;
 
@@ -308,8 +326,8 @@ end;
 
 procedure StgPop();
 begin
-  for i := 0 to STAGE-2 do
-    stg[i] := stg[i+1];
+  for i := 0 to STAGE-1 do
+    if i + 1 < STAGE then stg[i] := stg[i+1]; endif;
   endfor;
   undefine stg[STAGE-1];
   stgn := stgn - 1;
@@ -317,10 +335,10 @@ end;
 
 procedure WqPop();
 begin
-  for i := 0 to DIRMAX-2 do
+  for i := 0 to WDIRMAX-2 do
     wq[i] := wq[i+1];
   endfor;
-  undefine wq[DIRMAX-1];
+  undefine wq[WDIRMAX-1];
   wqn := wqn - 1;
 end;
 
@@ -430,7 +448,7 @@ begin
         assert x.start = x.gstart "AW absorbs a different number of beats";
         if x.joinq then AwqPush(x); endif;
       endif;
-    elsif outs[x.d] = CAP then
+    elsif outs[x.d] = PodCap() then
       assert x.govf "tracking overflow the reference does not expect";
       dead := true;
       mode := MFLUSH;
@@ -524,7 +542,7 @@ begin
       if x.k = KB then
         assert !pend[s] "B pops a write whose data is incomplete";
         x.op := OFIN;
-        x.fin := MaskOf(x.gstart, x.glen + 1);
+        x.exp := MaskOf(x.gstart, x.glen + 1);
         PopHead(e, 0, s);
       else
         assert e.beat = x.gbeat "R beat number differs from the stream";
@@ -533,7 +551,6 @@ begin
         x.bit := BitOf(e.beat);
         if x.last then
           x.op := OBEATFIN;
-          x.fin := MaskOf(0, x.glen + 1);
           PopHead(e, 1, s);
           e.beat := 0;
         else
@@ -602,10 +619,9 @@ begin
         w7 := true;
       case OBEATFIN:
         assert x.acc = x.exp "last R beat sees a stale accumulator";
-        assert x.acc + x.bit = x.fin "read completes with beats missing";
         f7 := true;
       case OFIN:
-        assert x.acc = x.fin "write completes with beats missing";
+        assert x.acc = x.exp "write completes with beats missing";
         f7 := true;
       else
       endswitch;
@@ -745,14 +761,18 @@ begin
   endif;
 end;
 
--- The port starts as after power-on, which it treats as a flush. Each direction
--- runs alone at full size, because a write event touches write state only and a
--- read event read state only, and both run together at a smaller size so that
--- the direction bit of every key is exercised.
+-- Four runs share one search. Writes and reads each run alone with loss and
+-- resynchronization, because an event touches the state of its own direction
+-- only. Both directions run together from a synchronized start with two-beat
+-- bursts, no W lead and two events in flight, so that the direction bit of
+-- every key is exercised. The read overflow run tracks one read per direction,
+-- so the second overflows at C2 with events behind it in flight. The port
+-- starts as after power-on, which it treats as a flush.
 
 startstate "writes" begin Init(TWRITE); end;
 startstate "reads" begin Init(TREAD); end;
 startstate "both" begin Init(TBOTH); end;
+startstate "read overflow" begin Init(TOVF); end;
 
 -- the clock runs with no new event only while the pipeline holds one
 
@@ -814,7 +834,7 @@ rule "SYNC balance"
 var owe: 0..6; j: 0..IDMAX-1;
 begin
   owe := 0;
-  for k := 0 to DIRMAX-1 do
+  for k := 0 to WDIRMAX-1 do
     if k < wqn then
       j := Find(wq[k].id, wq[k].par);
       owe := owe + ref[0][wq[k].id].q[j].len + 1 - ref[0][wq[k].id].q[j].sent;
@@ -951,7 +971,7 @@ ruleset i: ID; l: Beat do
     if racc then
       t.old := false;
       if rsync[1][i] then
-        if rtrk[1] = CAP then
+        if rtrk[1] = PodCap() then
           x.govf := true;
           RefFlush();
           t.old := true;

@@ -3,7 +3,6 @@
 // The forwarded clock drives an edge clock through ECLKSYNCB, and CLKDIVF halves it
 // into sclk. Each data lane passes a fixed input delay into an IDDRX2F, whose four
 // bits per sclk form the lane's nibble, first bit in time as the most significant.
-// The IDDRX2F outputs are registered once more in the fabric.
 module link_io (
   input  logic        link_clk,
   input  logic [7:0]  link_data,
@@ -13,7 +12,7 @@ module link_io (
   input  logic        alignwd,
 
   output logic        sclk,
-  output logic [31:0] word
+  output logic [31:0] lanes
 );
 
   logic eclk;
@@ -30,8 +29,6 @@ module link_io (
     .ALIGNWD (1'b0),
     .CDIVX   (sclk)
   );
-
-  logic [31:0] lanes;
 
   for (genvar lane = 0; lane < 8; lane++) begin : lane_cells
     logic delayed;
@@ -55,8 +52,5 @@ module link_io (
       .Q3      (lanes[4 * lane])
     );
   end
-
-  always_ff @(posedge sclk)
-    word <= lanes;
 
 endmodule

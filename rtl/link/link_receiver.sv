@@ -40,7 +40,7 @@ module link_receiver
 );
 
   logic        sclk;
-  logic [31:0] word;
+  logic [31:0] lanes;
   logic        alignwd;
   logic        eclk_stop;
   logic        divider_reset;
@@ -56,7 +56,7 @@ module link_receiver
     .divider_reset,
     .alignwd,
     .sclk,
-    .word
+    .lanes
   );
 
   reset_sync link_reset (.clk(sclk), .rst_n(link_rst_n), .rst_sync_n(sclk_rst_n));
@@ -93,7 +93,7 @@ module link_receiver
   link_rx rx (
     .sclk,
     .rst_n      (sclk_rst_n),
-    .word,
+    .lanes,
     .alignwd,
     .slip_grant,
     .hold,

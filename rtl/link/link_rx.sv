@@ -4,15 +4,17 @@
 // shows no good frame for 16 words is given up through an ALIGNWD slip that the
 // link manager grants, and four good frames in a row declare lock. After lock every
 // frame must follow the last one directly, and a bad frame latches a loss that only
-// the link reset clears. FIFO rows are written as the words arrive, and the entry is
-// committed in the cycle after the trailer, once the CRC and cycle number are known.
+// the link reset clears. FIFO rows are written as the words arrive. The check stage
+// after the trailer decides on the entry once the CRC and cycle number are known, and
+// the commit reaches the FIFO one cycle later from a register.
 module link_rx
   import pod_pkg::*;
 (
   input  logic        sclk,
   input  logic        rst_n,
 
-  input  logic [31:0] word,
+  // deserializer outputs, registered in the I/O cells on sclk
+  input  logic [31:0] lanes,
   output logic        alignwd,
 
   // from the link manager, raw clk_core levels
@@ -47,19 +49,26 @@ module link_rx
   logic grant_seen;
   logic hold_s;
   logic resync_s;
+  logic resync_seen;
 
   sync_bit grant_sync  (.clk(sclk), .rst_n, .d(slip_grant), .q(grant_level));
   sync_bit hold_sync   (.clk(sclk), .rst_n, .d(hold),       .q(hold_s));
   sync_bit resync_sync (.clk(sclk), .rst_n, .d(resync),     .q(resync_s));
 
-  // word decode
-  logic sync_record;
-  logic sync_idle;
-  logic is_sync;
+  // Word register. The sync byte is decoded from the deserializer outputs into
+  // registers beside it, so the frame start does not wait for the decode.
+  logic [31:0] word;
+  logic        sync_record;
+  logic        sync_idle;
+  logic        is_sync;
 
-  assign sync_record = word[31:24] == SYNC_RECORD;
-  assign sync_idle   = word[31:24] == SYNC_IDLE;
-  assign is_sync     = sync_record | sync_idle;
+  always_ff @(posedge sclk) begin
+    word        <= lanes;
+    sync_record <= lanes[31:24] == SYNC_RECORD;
+    sync_idle   <= lanes[31:24] == SYNC_IDLE;
+  end
+
+  assign is_sync = sync_record | sync_idle;
 
   // search state
   typedef enum logic [1:0] {SEARCH, WAIT_GRANT, SETTLE} search_t;
@@ -127,8 +136,8 @@ module link_rx
   assign frame_good  = crc_ok && check_rest_ok;
   assign frame_cycle = {check_cycle_high, header_cycle};
 
-  // Verdict stage, one cycle later, for the search and loss logic only. Commits are
-  // made in the check stage so that the next frame's rows go to the next slot.
+  // Verdict stage, one cycle later, for the search and loss logic only. The FIFO
+  // commit is decided in the check stage and registered beside the verdict.
   logic       verdict;
   logic       verdict_good;
   logic [2:0] verdict_reason;
@@ -147,51 +156,80 @@ module link_rx
   assign take_marker  = accept && gap_pending && !fifo_full;
   assign take_record  = accept && !gap_pending && check_record && !fifo_full;
   assign take_control = accept && !gap_pending && !check_record && resync_s &&
-                        !control_queued && !fifo_full && forward_wanted;
+                        resync_seen && !control_queued && !fifo_full && forward_wanted;
   assign overflow     = accept && !gap_pending && check_record && fifo_full;
 
-  assign commit         = take_marker | take_record | take_control;
-  assign commit_control = take_control;
-  assign commit_side    = take_marker ? 18'h30000 :
-                          take_control ? 18'h10000 : {2'b00, check_cycle_high};
+  // The commit is registered, so the FIFO pointer moves in the cycle after the check
+  // stage. Commits stay at least two cycles apart, so the FIFO's registered full and
+  // control_queued still include the last commit at the next check stage.
+  always_ff @(posedge sclk or negedge rst_n)
+    if (!rst_n) begin
+      commit         <= 1'b0;
+      commit_control <= 1'b0;
+      commit_side    <= '0;
+    end else begin
+      commit         <= take_marker | take_record | take_control;
+      commit_control <= take_control;
+      commit_side    <= gap_pending ? 18'h30000 :
+                        !check_record ? 18'h10000 : {2'b00, check_cycle_high};
+    end
 
   // Forwarding order while resynchronizing: one balance frame, then each ID pair's
   // count frame once. Taking any idle frame whenever the slot is free can alias with
-  // the alternating kinds and the pair rotation and never reach some pairs.
+  // the alternating kinds and the pair rotation and never reach some pairs. Nothing is
+  // taken in the cycle the resync level rises, so the first entry after a rise always
+  // sees the cleared map and balance flag.
   logic [511:0] forwarded;
+  logic [15:0]  forwarded_group;
   logic [8:0]   idle_pair;
   logic         pair_fresh;
   logic         balance_sent;
-  logic         resync_seen;
+  logic         resync_rise;
+  logic         map_set;
+  logic [8:0]   map_pair;
   logic [3:0]   check_kind;
 
   assign check_kind     = check_cycle_high[15:12];
+  assign resync_rise    = resync_s && !resync_seen;
   assign forward_wanted = check_kind == IDLE_KIND_BALANCE ? !balance_sent :
                           check_kind == IDLE_KIND_COUNT && balance_sent && pair_fresh;
 
+  // The map is read in two steps, from word 0 of an idle frame and then from its last
+  // word, and written one cycle after the check stage. A lookup can therefore miss the
+  // pair taken from the frame just before, or see bits cleared by a resync rise in the
+  // same cycle. Neither answer is used: the earlier control entry is still queued at
+  // this frame's check stage, and after a clear no count frame is wanted before a
+  // balance frame has been taken.
   always_ff @(posedge sclk or negedge rst_n)
     if (!rst_n) begin
-      forwarded    <= '0;
-      idle_pair    <= '0;
-      pair_fresh   <= 1'b0;
-      balance_sent <= 1'b0;
-      resync_seen  <= 1'b0;
+      forwarded       <= '0;
+      forwarded_group <= '0;
+      idle_pair       <= '0;
+      pair_fresh      <= 1'b0;
+      balance_sent    <= 1'b0;
+      resync_seen     <= 1'b0;
+      map_set         <= 1'b0;
+      map_pair        <= '0;
     end else begin
       resync_seen <= resync_s;
 
+      for (int group = 0; group < 16; group++)
+        forwarded_group[group] <= forwarded[{4'(group), word[13:9]}];
+
       if (last_word && !frame_record) begin
         idle_pair  <= previous[17:9];
-        pair_fresh <= !forwarded[previous[17:9]];
+        pair_fresh <= !forwarded_group[previous[17:14]];
       end
 
-      if (resync_s && !resync_seen) begin
+      map_set  <= take_control && check_kind == IDLE_KIND_COUNT;
+      map_pair <= idle_pair;
+
+      if (resync_rise) begin
         forwarded    <= '0;
         balance_sent <= 1'b0;
-      end else if (take_control) begin
-        if (check_kind == IDLE_KIND_BALANCE)
-          balance_sent <= 1'b1;
-        else
-          forwarded[idle_pair] <= 1'b1;
+      end else begin
+        if (take_control && check_kind == IDLE_KIND_BALANCE) balance_sent <= 1'b1;
+        if (map_set) forwarded[map_pair] <= 1'b1;
       end
     end
 
@@ -331,17 +369,32 @@ module link_rx
     end
 
   // cycle numbers and overflow gap
+  logic        record_passed;
+  logic        passed;
+  logic [39:0] passed_cycle;
+
+  assign record_passed = check && frame_good && check_record && locked && !lost;
+
+  // The last good cycle moves with the commit, a cycle after the expected one, so a
+  // clock that stops between the two edges never leaves a record reported good that
+  // the FIFO lacks.
   always_ff @(posedge sclk or negedge rst_n)
     if (!rst_n) begin
-      have_good   <= 1'b0;
-      last_good   <= '0;
-      expected    <= '0;
-      gap_pending <= 1'b0;
+      have_good    <= 1'b0;
+      last_good    <= '0;
+      expected     <= '0;
+      passed       <= 1'b0;
+      passed_cycle <= '0;
+      gap_pending  <= 1'b0;
     end else begin
-      if (check && frame_good && check_record && locked && !lost) begin
+      passed       <= record_passed;
+      passed_cycle <= frame_cycle;
+
+      if (record_passed) expected <= frame_cycle + 40'd1;
+
+      if (passed) begin
         have_good <= 1'b1;
-        last_good <= frame_cycle;
-        expected  <= frame_cycle + 40'd1;
+        last_good <= passed_cycle;
       end
 
       if (overflow)    gap_pending <= 1'b1;

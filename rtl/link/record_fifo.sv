@@ -78,8 +78,13 @@ module record_fifo
   assign occupancy       = wr_bin - rd_bin_s;
   assign control_in_fifo = control_live && 4'(control_bin - rd_bin_s) < occupancy;
 
+  // A row written in a commit cycle belongs to the entry after the one committed.
+  logic [2:0] fill_slot;
+
+  assign fill_slot = wr_bin[2:0] + 3'(commit);
+
   always_ff @(posedge sclk)
-    if (row_write) rows[{wr_bin[2:0], row_index}] <= row_data;
+    if (row_write) rows[{fill_slot, row_index}] <= row_data;
 
   always_ff @(posedge sclk)
     if (commit) side[wr_bin[2:0]] <= commit_side;
@@ -160,8 +165,10 @@ module record_fifo
   logic transfer;
   logic drop_marker;
 
+  // A gap marker waits for an empty head, so a pop and a drop never meet and the read
+  // pointer moves by one Gray step at most.
   assign pop         = rx_pop && head_valid;
-  assign transfer    = next_valid && (!head_valid || pop);
+  assign transfer    = next_valid && (!head_valid || (pop && !next_side[17]));
   assign drop_marker = transfer && next_side[17];
   assign fetch_live  = fetch_bin != visible_bin;
   assign store       = out_live && (filling || !next_valid || transfer);

@@ -4,7 +4,7 @@ module ooc_link_front
 (
   input  logic         sclk,
   input  logic         sclk_rst_n,
-  input  logic [31:0]  word,
+  input  logic [31:0]  lanes_in,
   output logic         alignwd,
   input  logic         slip_grant,
   input  logic         hold,
@@ -33,6 +33,12 @@ module ooc_link_front
   output logic         empty
 );
 
+  // stands in for the output register of the deserializers
+  logic [31:0] lanes;
+
+  always_ff @(posedge sclk)
+    lanes <= lanes_in;
+
   logic        row_write;
   logic [2:0]  row_index;
   logic [71:0] row_data;
@@ -43,7 +49,7 @@ module ooc_link_front
   logic        control_queued;
 
   link_rx rx (
-    .sclk, .rst_n(sclk_rst_n), .word, .alignwd, .slip_grant, .hold, .resync,
+    .sclk, .rst_n(sclk_rst_n), .lanes, .alignwd, .slip_grant, .hold, .resync,
     .slip_want, .locked, .lost, .loss_reason, .have_good, .last_good,
     .row_write, .row_index, .row_data, .commit, .commit_side, .commit_control,
     .fifo_full(full), .control_queued

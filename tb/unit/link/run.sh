@@ -1,5 +1,6 @@
 #!/bin/bash
-# Link unit testbenches in Icarus and Verilator, with the wrong-CRC run that must fail
+# Link unit testbenches in Icarus and Verilator, with the runs that must fail: a wrong
+# transmitter CRC and a wrong expectation of the resync forwarding order
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 out=build/link/unit
@@ -47,5 +48,7 @@ expect pass "models, verilator"     "$out/models_verilator.log" "$out/vl_models/
 expect pass "link, icarus"          "$out/link_icarus.log"      vvp -n "$out/link.vvp"
 expect pass "link, verilator"       "$out/link_verilator.log"   "$out/vl_link/tb_link_unit"
 expect fail "link, wrong CRC, verilator" "$out/link_wrong_crc.log" "$out/vl_link/tb_link_unit" +wrong_crc
+expect fail "link, wrong forwarding order, verilator" "$out/link_wrong_order.log" \
+  "$out/vl_link/tb_link_unit" +wrong_order
 
 exit $status

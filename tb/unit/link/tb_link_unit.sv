@@ -67,16 +67,20 @@ module tb_link_unit;
     end
   endfunction
 
-  // port model: pops at a random rate, stalls on request
+  // port model: pops at a random rate, stalls on request, or lets each head wait
   logic   port_ready = 1'b0;
   bit     stall = 1'b0;
   bit     stall_gap = 1'b0;
+  bit     slow_pop = 1'b0;
   int     ready_percent = 60;
+  int     head_age = 0;
 
   assign rx_pop = rx_valid && port_ready;
 
-  always @(posedge clk_core)
-    port_ready <= !stall && $urandom_range(99) < ready_percent;
+  always @(posedge clk_core) begin
+    head_age = (rx_valid && !rx_pop) ? head_age + 1 : 0;
+    port_ready <= !stall && (slow_pop ? head_age >= 6 : $urandom_range(99) < ready_percent);
+  end
 
   // popped entries
   longint  last_popped = -1;
@@ -88,6 +92,19 @@ module tb_link_unit;
   longint  gap_after = -1;
   logic [15:0] last_stamp = '0;
   realtime resync_fell = 0.0;
+
+  // resync forwarding order: the balance frame first, then each pair's count frame once
+  bit order_run = 1'b0;
+  bit order_balance_due = 1'b0;
+  bit order_seen [512];
+  int order_counts = 0;
+
+  task automatic order_episode(bit clear_pairs);
+    order_balance_due = 1'b1;
+    order_counts = 0;
+    if (clear_pairs)
+      foreach (order_seen[i]) order_seen[i] = 1'b0;
+  endtask
 
   // entries the port takes after a stall before the overflow pulse: the FIFO's cap
   int     pops_after_stall = -1;
@@ -122,7 +139,18 @@ module tb_link_unit;
         check(rx_kind == 4'd0 || rx_kind == 4'd1, "control entry of a reserved kind");
         check(source.idle_was_sent({rx_kind, rx_info}), "control entry never sent");
         check(rx_resync || ($realtime - resync_fell) < 500.0, "control entry long after resync fell");
-        if (rx_kind == 4'd0 && rx_resync) begin
+        if (order_run) begin
+          if (order_balance_due)
+            check(rx_kind == IDLE_KIND_BALANCE, "count frame forwarded before the balance frame");
+          else if (rx_kind == IDLE_KIND_BALANCE)
+            check(1'b0, "second balance frame forwarded");
+          else begin
+            check(!order_seen[rx_info[17:9]], $sformatf("pair %0d forwarded twice", rx_info[17:9]));
+            order_seen[rx_info[17:9]] = 1'b1;
+            order_counts++;
+          end
+          order_balance_due = 1'b0;
+        end else if (rx_kind == 4'd0 && rx_resync) begin
           rx_resync <= 1'b0;
           resync_fell = $realtime;
         end
@@ -171,6 +199,60 @@ module tb_link_unit;
       check(1'b0, "two control entries queued");
       controls_queued = 1;
     end
+  end
+
+  // The receiver reads its map of forwarded pairs in two steps and writes it a cycle
+  // late. Wherever the answer decides a commit, it must match a map written at the
+  // check stage.
+  bit reference_map [512];
+  int lookups_checked = 0;
+
+  always @(posedge dut.sclk) begin
+    if (dut.rx.accept && !dut.rx.gap_pending && !dut.rx.check_record && dut.rx.resync_s &&
+        dut.rx.resync_seen && !dut.control_queued && !dut.fifo_full && dut.rx.balance_sent &&
+        dut.rx.check_kind == IDLE_KIND_COUNT) begin
+      lookups_checked++;
+      if (dut.rx.pair_fresh == reference_map[dut.rx.idle_pair])
+        check(1'b0, $sformatf("map lookup for pair %0d differs", dut.rx.idle_pair));
+    end
+
+    if (dut.sclk_rst_n !== 1'b1 || (dut.rx.resync_s && !dut.rx.resync_seen))
+      foreach (reference_map[i]) reference_map[i] = 1'b0;
+    else if (dut.rx.take_control && dut.rx.check_kind == IDLE_KIND_COUNT)
+      reference_map[dut.rx.idle_pair] = 1'b1;
+  end
+
+  // Gray pointers step by one code per clock, except across a reset or clear
+  logic [3:0] previous_rd_gray = '0;
+  logic [3:0] previous_wr_gray = '0;
+  bit         rd_side_steady = 1'b0;
+  bit         wr_side_steady = 1'b0;
+  int         gray_faults = 0;
+
+  function automatic bit several_bits(logic [3:0] change);
+    return (change & (change - 4'd1)) != 4'd0;
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (rd_side_steady && rst_core_n === 1'b1 && !dut.fifo_clear &&
+        several_bits(dut.fifo.rd_gray ^ previous_rd_gray)) begin
+      gray_faults++;
+      if (gray_faults <= 4)
+        check(1'b0, $sformatf("read pointer Gray code %b after %b", dut.fifo.rd_gray, previous_rd_gray));
+    end
+    previous_rd_gray = dut.fifo.rd_gray;
+    rd_side_steady   = rst_core_n === 1'b1 && !dut.fifo_clear;
+  end
+
+  always @(posedge dut.sclk) begin
+    if (wr_side_steady && dut.sclk_rst_n === 1'b1 &&
+        several_bits(dut.fifo.wr_gray ^ previous_wr_gray)) begin
+      gray_faults++;
+      if (gray_faults <= 4)
+        check(1'b0, $sformatf("write pointer Gray code %b after %b", dut.fifo.wr_gray, previous_wr_gray));
+    end
+    previous_wr_gray = dut.fifo.wr_gray;
+    wr_side_steady   = dut.sclk_rst_n === 1'b1;
   end
 
   // flush and log
@@ -272,6 +354,8 @@ module tb_link_unit;
   endtask
 
   // scenario
+  realtime order_start;
+
   initial begin
     rx_resync = 1'b1;
     log_ready = 1'b1;
@@ -339,8 +423,16 @@ module tb_link_unit;
     stall     = 1'b1;
     stall_gap = 1'b1;
     #(3000.0);
-    stall = 1'b0;
-    #(2000.0);
+
+    // The port then takes each entry only once the next one is staged, so the last
+    // record ahead of the gap marker is popped while the marker waits behind it. The
+    // prototype runs at half speed meanwhile, so that the FIFO drains.
+    source.proto_ns = 200.0;
+    slow_pop = 1'b1;
+    stall    = 1'b0;
+    #(3000.0);
+    slow_pop = 1'b0;
+    source.proto_ns = 100.0;
     check(overflows == 1, $sformatf("%0d overflow pulses after the stall", overflows));
     run_for(10000.0, 60);
 
@@ -358,6 +450,38 @@ module tb_link_unit;
     rx_resync    = 1'b1;
     wait_lock("core reset", $realtime);
     run_for(10000.0, 60);
+
+    // resync forwarding order, prototype stopped so that only idle frames arrive
+    source.proto_run = 1'b0;
+    wait (!rx_resync);
+    #(2000.0);
+    order_run = 1'b1;
+    order_episode(1'b1);
+    rx_resync = 1'b1;
+    order_start = $realtime;
+    for (int i = 0; i < 60000 && order_counts < 512; i++) @(posedge clk_core);
+    check(order_counts == 512, $sformatf("%0d of 512 pairs forwarded", order_counts));
+    $display("%t resync: all pairs forwarded after %0.1f us", $realtime,
+             ($realtime - order_start) / 1000.0);
+    #(2000.0);
+    rx_resync = 1'b0;
+    resync_fell = $realtime;
+    #(2000.0);
+
+    // Each new resync clears the map, so pairs of the last one are forwarded again.
+    // Short resyncs put the rise at many phases of the idle frames.
+    for (int episode = 0; episode < 8; episode++) begin
+      order_episode(!$test$plusargs("wrong_order"));
+      rx_resync = 1'b1;
+      #(2000.0 + $urandom_range(100));
+      check(order_counts >= 4, $sformatf("%0d pairs forwarded again in 2 us", order_counts));
+      rx_resync = 1'b0;
+      resync_fell = $realtime;
+      #(1000.0);
+    end
+    order_run = 1'b0;
+    source.proto_run = 1'b1;
+    check(lookups_checked >= 512, $sformatf("map lookup checked %0d times", lookups_checked));
 
     $display("records %0d, controls %0d, losses %0d, overflows %0d", records_popped,
              controls_popped, lost_pulses, overflows);
