@@ -290,9 +290,11 @@ forwarded before the balance frame`, Icarus).
 ### Not checked
 
 Hold time was not analysed. The place harness ran for seed 1 only. Step 1 was not run
-out of context for seed 3, and `full-before` not for seed 3. The
-registered commit adds 8 ns to the record latency, which the link receiver design
-counts against the stop latency budget. The 512-bit map of forwarded pairs, added
-before this work, makes the front end about 1,725 LUT sites and 1,764 flip-flops
-against 566 and 1,087 without it, so a link now takes about 1,870 LUT sites against the
-plan's 900. This is not solved here.
+out of context for seed 3, and `full-before` not for seed 3. The registered commit
+adds 8 ns to the record latency, which the link receiver design counts against the
+stop latency budget.
+
+The 512-bit map of forwarded pairs, added before this work, raised the front end from
+566 to 1,566 LUT sites and from 1,087 to 1,611 flip-flops (the seed 1 runs above).
+With this work it is 1,725 and 1,764, so one link with its manager takes about 1,870
+LUT sites against the plan's 900. This is not solved here.
