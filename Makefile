@@ -50,7 +50,7 @@ synth:
 
 pnr: synth
 	NETLIST=$$(readlink -f build/synth/latest)/pod_top.json; \
-	$(STAGE) pnr-seed$(SEED) --inputs $$NETLIST constraints/pod.lpf constraints/timing.lpf flow/pnr.sh \
+	$(STAGE) pnr-seed$(SEED) --inputs $$NETLIST constraints/pod.lpf constraints/timing.lpf flow/pnr.sh flow/floorplan.py \
 	  --version "nextpnr-ecp5 --version" -- NETLIST=$$NETLIST SEED=$(SEED) bash flow/pnr.sh
 
 pack: pnr

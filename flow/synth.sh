@@ -14,4 +14,4 @@ yosys -q -l "$out/synth.log" -p "
   synth_ecp5 -top $top -nowidelut -json $out/$top.json
   tee -q -o $out/stat.txt stat
 "
-grep -q "Number of cells" "$out/stat.txt" || { echo "synth: no cell statistics"; exit 1; }
+grep -qE "^ +[0-9]+ +cells" "$out/stat.txt" || { echo "synth: no cell statistics"; exit 1; }
