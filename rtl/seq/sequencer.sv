@@ -157,6 +157,29 @@ module sequencer
     keep  = sum_valid & (admitted | admit_q);
   end
 
+  // The log names the port's first record after it went live (its resume point), which
+  // does not depend on which port the one-a-cycle check took first. A port admitted after
+  // being held out logs the record that brought it into the window.
+  logic [CYCLE_W-1:0] first_cycle [PORTS];
+  logic [PORTS-1:0]   first_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_seen <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++)
+        if (!port_live[p])
+          first_seen[p] <= 1'b0;
+        else if (sum_valid[p] && !first_seen[p])
+          first_seen[p] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < PORTS; p++)
+      if (port_live[p] && sum_valid[p] && !first_seen[p])
+        first_cycle[p] <= arrival_cycle[p];
+
   always_ff @(posedge clk) begin
     checked_cycle <= arrival_cycle[0];
     for (int p = PORTS-1; p >= 0; p--)
@@ -685,7 +708,8 @@ module sequencer
     note_data = '0;
     for (int p = 0; p < PORTS; p++)
       if (admit_q[p] || hold_q[p])
-        note_data = {checked_cycle, 2'(p), admit_q[p] ? LOG_ADMITTED : LOG_HELD_OUT};
+        note_data = {admit_q[p] && held_out[p] ? checked_cycle : first_cycle[p], 2'(p),
+                     admit_q[p] ? LOG_ADMITTED : LOG_HELD_OUT};
   end
 
   seq_queue #(

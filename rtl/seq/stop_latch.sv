@@ -11,12 +11,12 @@ module stop_latch (
   input  logic set_host,
   input  logic release_host,
 
-  output logic stopped,
-  output logic clk_stop
+  output logic stopped = 1'b0,
+  output logic clk_stop = 1'b0
 );
 
-  // power-on reset, released in this clock
-  logic [1:0] por_sync;
+  // power-on reset, released in this clock; every register starts low from configuration
+  logic [1:0] por_sync = '0;
   logic       reset_n;
 
   always_ff @(posedge clk or negedge por_n) begin

@@ -12,20 +12,24 @@ module trigger_out
   output logic [TRIGGERS-1:0] trig_out
 );
 
-  logic [7:0]          remaining;
+  // The pins must be low from configuration, before the core clock and its reset run.
+  logic [7:0]          remaining = '0;
+  logic [TRIGGERS-1:0] pulse = '0;
+
+  assign trig_out = pulse;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       remaining <= '0;
-      trig_out  <= '0;
+      pulse     <= '0;
     end else begin
       if (fire) begin
         remaining <= width == 8'd0 ? 8'd0 : width - 8'd1;
-        trig_out  <= select;
+        pulse     <= select;
       end else if (remaining != 8'd0) begin
         remaining <= remaining - 8'd1;
       end else begin
-        trig_out <= '0;
+        pulse <= '0;
       end
     end
   end

@@ -116,6 +116,10 @@ module pod_top (
     logic [23:0]  rx_info;
     logic         flush_request, flush_done;
     logic [31:0]  losses;
+    logic [LOG_W-1:0] link_entry;
+
+    // the receiver does not know its port number, so the log entry gets it here
+    assign link_log_entry[LOG_W*p +: LOG_W] = {link_entry[LOG_W-1:6], 2'(p), link_entry[3:0]};
 
     link_receiver u_link (
       .clk_core, .rst_core_n, .core_cycle(core_time),
@@ -124,7 +128,7 @@ module pod_top (
       .rx_newest_cycle(rx_newest_cycle[CYCLE_W*p +: CYCLE_W]),
       .rx_locked, .rx_resync, .rx_overflow, .rx_lost, .rx_loss_reason, .rx_last_good,
       .flush_request, .flush_done,
-      .log_valid(link_log_valid[p]), .log_entry(link_log_entry[LOG_W*p +: LOG_W]),
+      .log_valid(link_log_valid[p]), .log_entry(link_entry),
       .log_ready(link_log_ready[p]),
       .losses
     );
