@@ -24,8 +24,8 @@ specification.
      - serious
      - Idle frames carry the write-data balance, and after a flush the port resumes
        after a balance frame, discarding owed beats or carrying a deficit (row S4).
-     - Murphi message model; testbench cable pull with W lagging and leading
-       (not run yet)
+     - Murphi message model (write direction, ``msg_no_carry``); top-level
+       testbench ``cable_pull`` and ``link_events``
    * - R2
      - A hit on a port with a full queue waits for a port that failed silently, and
        a hold counted from the hit's arrival passes 1.5 µs. A port whose count
@@ -34,23 +34,24 @@ specification.
      - Each record is stamped at its receiver and a held hit is released 960 ns
        after the stamp. A port whose cycle is outside a 64-cycle window is held out.
        Any unexpected word is a loss.
-     - testbench: hits on two ports at different fills, a silent port, a relock with
-       a restarted count (not run yet)
+     - top-level testbench ``two_port_hits``, ``silent``, ``restart_count``;
+       sequencer unit testbench (deadline release, admission)
    * - R3
      - Lock needed 4 record frames. With the prototype stopped, a reseated cable never
        relocks, and below 40 kHz 4 frames take over 100 µs.
      - serious
      - Idle frames are CRC-protected, lock takes 4 good frames of either kind, and
        the expected cycle comes from the first record frame.
-     - testbench: reconnect while stopped and at 10 kHz, lock time under 100 µs
-       (not run yet)
+     - link unit testbench (lock 6.6 to 9.1 µs after a pull); top-level testbench
+       ``relock_stopped`` and ``relock_slow``
    * - R4
      - With 256 writes outstanding, a B and an AW in one cycle were split AW first, so
        the AW found no slot and the port was flushed.
      - serious
      - Split order B, R, AW, W, AR; one extra slot per stage between allocation and
        free; overflow judged on the outstanding count.
-     - Murphi pipeline model; testbench at exactly 256 outstanding (not run yet)
+     - port core testbench (256 outstanding, directed); top-level testbench
+       ``full_256``
    * - R5
      - Which trace records find a full FIFO depended on clock phase and refresh, so
        two runs of the same traffic kept different records.
@@ -65,13 +66,14 @@ specification.
      - serious
      - The FIFO reports full at 6 records, an overflow flushes the port, and the
        budget counts 50 events (667 ns) for 1,387 ns in all.
-     - testbench: every queue at its cap, stop time at the pin (not run yet)
+     - stop time measured at the pin on every breakpoint of the top-level
+       testbench; the run with every queue at its cap does not exist yet
    * - R7
      - An AW needs two pool writes in one cycle (new entry and old tail's successor)
        but the pool block RAM has one write port.
      - serious
      - The next-slot field lives in its own distributed RAM table.
-     - Murphi pipeline model; testbench back-to-back AW on one ID (not run yet)
+     - port core testbench, back-to-back AW of one ID (directed)
    * - R8
      - A port learns of a breakpoint late and overwrites its oldest pre-trigger
        entries, so the frozen history depends on link latency.
@@ -84,19 +86,20 @@ specification.
      - serious
      - Reorder distance is the highest completed sequence number minus the
        completion's own.
-     - reference model tests; testbench thresholds (not run yet)
+     - reference model unit tests; top-level testbench ``reorder``
    * - R10
      - A trigger edge had no prototype cycle, so trigger-then-hit sequences depended
        on queue fill.
      - serious
      - Trigger edges are stamped with the newest cycle at any receiver, and the record
        carries a prototype trigger bit.
-     - testbench trigger-then-hit at different fills (not run yet)
+     - top-level testbench ``trigger_hit`` and ``trigger_live``
    * - R11
      - Loss of PLL lock reset the stop register and released a stopped prototype.
      - minor
      - The stop latch has a power-on reset only and is cleared by the host.
-     - testbench core reset and PLL unlock while stopped (not run yet)
+     - sequencer unit testbench (latch through a core reset and a stopped clock);
+       top-level testbench ``core_reset_stopped``
    * - R12
      - Each CLKDIVF of a side divides only one edge clock number.
      - minor
@@ -111,8 +114,8 @@ specification.
      - Kind 1 idle frames carry each ID's outstanding count. After a flush an ID is
        unsynchronized until its count arrives, and then its next ``count``
        completions are dropped. Hits resume only when every ID is synchronized.
-     - Murphi message model case (a); testbench cable pull with reads outstanding
-       (not run yet)
+     - Murphi message model (read direction, ``msg_no_count``); reference model
+       test of four reads outstanding across a pull
    * - S2
      - The prototype stops a cycle or two after the breakpoint, so with ``P`` larger
        than that the history and trace wait for cycle ``c + P`` for ever.
@@ -133,14 +136,16 @@ specification.
        sent, and every later write takes its successor's beat.
      - serious
      - The deficit is carried across successive AWs, each absorbing its own beats.
-     - Murphi message model case (b); testbench (not run yet)
+     - Murphi message model (``msg_no_carry``); reference model test of the deficit
+       across two writes
    * - S5
      - A good record is in the FIFO when the next frame fails its CRC; flushing at once
        loses a matching completion that was already received.
      - serious
      - On loss the receiver stops writing, the port drains the good records, and only
        then is the port flushed.
-     - testbench cable pull right after a matching completion (not run yet)
+     - link unit testbench (flush without drain is caught); the top-level run does
+       not exist yet
    * - S6
      - A reset prototype FPGA restarts its cycle count at 0; the port relocks but is
        held out of the sequencer for ever.
@@ -148,4 +153,5 @@ specification.
      - A reset transmitter sends only idle frames until it has reloaded the global
        cycle count. A held-out port is rechecked at every record and admitted when
        its count is back inside the window.
-     - testbench FPGA reset (not run yet)
+     - top-level testbench ``restart_count``; sequencer unit testbench
+       (held-out port admitted when its count returns)

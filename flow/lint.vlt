@@ -1,0 +1,20 @@
+`verilator_config
+// Primitive models are checked against the device documentation, not linted
+lint_off -file "sim/ecp5/*"
+lint_off -rule WAITCONST -file "sim/ecp5/EHXPLLL.v"
+// Shared constants: each unit uses a subset
+lint_off -rule UNUSEDPARAM -file "rtl/pkg/*"
+lint_off -rule UNUSEDPARAM -file "rtl/seq/seq_pkg.sv"
+// Unused primitive outputs are left open on purpose
+lint_off -rule PINCONNECTEMPTY
+// Power-up values of the stop and trigger pins and the power-on counter are intended:
+// they hold the pins low from configuration, before any clock or reset runs
+lint_off -rule PROCASSINIT -file "rtl/seq/stop_latch.sv"
+lint_off -rule PROCASSINIT -file "rtl/seq/trigger_out.sv"
+lint_off -rule PROCASSINIT -file "rtl/top/clocks.sv"
+// A single-lane queue carries a lane bit that is always zero in its RAM address
+lint_off -rule WIDTHTRUNC -file "rtl/portb/ctx_queue.sv" -lines 75-76
+lint_off -rule UNUSEDSIGNAL -file "rtl/portb/ctx_queue.sv" -lines 46-47
+// Port core outputs for history, latency and trace, the SDRAM reset and the link's own
+// loss outputs wait for the units that are not in the top level yet (known issues)
+lint_off -rule UNUSEDSIGNAL -file "rtl/top/pod_top.sv"
