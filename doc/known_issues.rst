@@ -31,10 +31,12 @@ Not built
 
    * - Item
      - Reason
-   * - history, latency statistics and histograms, trace filter, token budget,
-       merge, SDRAM controller
-     - specified; the main path comes first. The SDRAM pins are held deselected and
-       block spaces 1 to 9 read as zero.
+   * - history, latency statistics and histograms, capture end
+     - built and tested alone against the reference model (unit testbench, 22 cases)
+       and timed alone; not yet in the top level, so block spaces 1 to 8 read as zero
+   * - trace filter, token budget, merge, SDRAM controller
+     - specified; the RTL is being written. The SDRAM pins are held deselected and
+       block space 9 reads as zero.
 
 Unchecked or assumed
 --------------------
@@ -67,6 +69,42 @@ Unchecked or assumed
      - passes five minutes (3.6 million states), so each direction is checked alone;
        read and write events touch disjoint state
 
+Failing tests
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Reason
+   * - top-level ``trigger_live``
+     - a trigger raised while traffic flows is stamped 3 cycles early; the
+       specification allows 2 to 5 cycles early at 10 MHz, but the test and the model
+       expect the exact cycle
+   * - top-level ``restart_count``
+     - the restarted port relocks only after the first breakpoint has stopped the
+       prototype, so no record reaches the sequencer to be held out; the test is too
+       short for the outage it makes
+
+Design weaknesses
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reason
+   * - the receiver's 512-bit map of forwarded ID pairs takes about 1,000 LUT sites a
+       link
+     - it is held in flip-flops with a wide read multiplexer; distributed RAM with a
+       clearing walk would take a few dozen LUTs
+   * - the port core frees a slot at C2 and emits its output at C8
+     - a change from the stage plan that the Murphi pipeline model checks (free at C7);
+       the model has not been run on the changed plan
+   * - place and route of the whole image with the static placer spends tens of
+       minutes in strict legalisation, and router1 does not converge
+     - router2 is used; the cause of the slow legalisation is not known yet
+
 Missing tests
 -------------
 
@@ -83,3 +121,8 @@ Missing tests
      - deferred until the top-level testbench runs the pod
    * - SDRAM clock domain reset alone
      - cannot be caused from the pins (PLL0 also resets the core); needs a unit test
+   * - smoke test on the synthesized netlist, line coverage of the testbench
+     - not run yet; yosys's block RAM model is a black box, so a netlist simulation
+       needs a DP16KD model first
+   * - hold and clock-crossing checks on the whole image
+     - the checks exist and were run on a stand-in design; not yet on the full image
