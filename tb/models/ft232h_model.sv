@@ -79,7 +79,7 @@ module ft232h_model #(
   bit rx_ready, tx_ready;
 
   always @(posedge usb_clk) begin
-    if (check_known && $isunknown({usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n})) begin
+    if (check_known && (^{usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n}) === 1'bx) begin
       unknown_pins++;
       if (unknown_pins <= 5)
         $display("%t ft232h: unknown control RD#=%b WR#=%b OE#=%b SIWU#=%b", $realtime,

@@ -348,8 +348,10 @@ module tb_pod;
     host.usb.check_known = 1;
     forever begin
       known_samples++;
-      if ($isunknown({clk_stop, trig_out, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n, sdram_cke,
-                      sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, flash_cs_n})) begin
+      // Icarus 13 gives false positives for $isunknown on a concatenation, so the
+      // reduction XOR, which is X when any bit is X or Z, stands in for it.
+      if ((^{clk_stop, trig_out, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n, sdram_cke,
+             sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, flash_cs_n}) === 1'bx) begin
         unknown_outputs++;
         if (unknown_outputs <= 5)
           $display("%t unknown control output: clk_stop %b trig_out %b usb rd %b wr %b oe %b siwu %b sdram cke %b cs %b ras %b cas %b we %b flash cs %b",
