@@ -5,9 +5,28 @@ The context pipeline tracks every outstanding transaction of one port and gives
 each beat and completion the state of its own transaction. It takes one event
 every core cycle, in record order, and never stalls. The only time it refuses a new
 event is while it replays staged W beats behind the AW that owns them, and the
-record FIFO absorbs that wait. This page fixes the stages, the tables and their
-forwarding paths, and the rules for flushes and resynchronization that the port
-data path page leaves to the design. The rules of Port data path hold throughout.
+record FIFO absorbs that wait. The rules of Port data path hold throughout, and
+the points they leave open are settled here.
+
+This page is the stage plan that the Murphi pipeline model checks. The port core in
+the image (``rtl/portb``) follows it with five changes, made to meet timing and
+recorded in the port core's timing record:
+
+1. A slot returns to the free list at C2, in the cycle its completion pops it, so each
+   pool has exactly 256 slots in four DP16KD. The pool entry is read in that same
+   cycle, and a later owner clears the accumulator entry in its own C7, behind every
+   event of the old transaction.
+2. The C3 forwarding path passes the entry of the event one stage ahead whenever it
+   read the same key, whether or not it wrote.
+3. The C4 forwarding choice is made while the event is in C1 and kept in a register,
+   so C2 sees a single two-way choice.
+4. A tracking overflow is acted on one cycle later, and the event then in C2 is kept
+   out of the tables.
+5. Events leave at C8, after the transaction tests, ten core cycles after the record
+   FIFO pop.
+
+The Murphi model has not been run on the changed plan; the port core's own testbench
+shows each of its three forwarding paths to be needed (removing any one fails cases).
 
 Tables
 ------
@@ -33,7 +52,7 @@ the pool of each direction has 261 slots (see Pool size).
      - per direction and slot: the slot after it in its ID list
      - 2 x 261 x 9, distributed RAM
    * - write state
-     - per write slot: idle, data pending, or completed with data pending
+     - per write slot: idle, data pending, or B seen
      - 261 x 2, distributed RAM
    * - accumulator
      - per direction and slot: one bit per condition and the highest read response
@@ -133,10 +152,20 @@ newest value, and these forwarding paths are the only hazard mechanism.
      - C6, asynchronous
      - end of C7
      - from the value written by the event in C7; the key is direction and slot
-   * - counters
+   * - held slots
+     - C2
+     - end of C3
+     - C2 adds the change of the event in C3
+   * - other counters
      - C2 or C4
      - end of the same stage
      - none
+
+The key compares for the ID table are made in C1, against the events then in C2
+and C3, and registered, so that C2 starts from two select bits. The held slot count
+of an event is written at the end of C3 rather than C2, so that the write state read
+in C2 is off the path to the count. The overflow check in C2 adds the change made by
+the event in C3, so it sees every earlier event exactly.
 
 The ID table needs two forwarding paths. The entry read for an event in C0 is
 sampled at the same clock edge at which the event then in C2 writes, and a
@@ -209,10 +238,10 @@ Work at C2
        index; RLAST pops the head, frees the slot and clears the beat index, and
        any other beat raises the beat index, which stops at 511.
    * - B
-     - Dropped as for R, one skip per B. Otherwise pops the head write and frees
-       its slot. If the write state is still pending, the write completes now, its
-       state becomes completed with data pending, and its slot is freed by its last
-       W beat instead.
+     - Dropped as for R, one skip per B. Otherwise pops the head write, completes
+       it and marks its write state as B seen. If the state was idle the B frees
+       the slot. If it was still pending, the slot is freed by the write's last W
+       beat instead, and its remaining beats are discarded.
    * - SYNC kind 1
      - On an unsynchronized pair: set the synchronized bit, set the skip count to the
        outstanding count of the entry, and count the pair as synchronized.
@@ -227,6 +256,17 @@ of a missing read are dropped silently until their RLAST. The last flag check
 ("last flag at the wrong beat") needs the burst length, so it is made in C4 for R
 beats and in C2 for W beats, whose length is in the AW order queue entry.
 
+Beat address
+------------
+
+C4 rebuilds the address of beat ``n`` from the pool entry as Matchers and
+conditions, section Beat address, states, with one exception. A WRAP burst whose
+length is not 2, 4, 8 or 16 beats (or another power of two) has a wrap boundary
+that needs a division by the length, and the port has no divider, so it is rebuilt
+as INCR. AXI does not allow such a burst, and no anomaly is raised for it. A read
+that runs past its length without RLAST keeps counting up to beat 511, and later
+beats take beat 511's address.
+
 Pool size
 ---------
 
@@ -240,9 +280,9 @@ Let ``k`` of the five events in C3 to C7 be pops and ``a`` of them allocations,
 with ``a <= 5 - k``. Before those five events at most 256 slots were held, so now
 at most ``256 + a - k`` are held, and the slots in use are at most
 ``min(255 + k, 256 + a) <= min(255 + k, 261 - k)``. The largest value is 258, at
-``k = 3``, so a pool of 259 slots never runs dry. We keep the plan's 261 (256 plus
-one per stage from C3 to C7), which costs nothing in block RAM and leaves two slots
-of margin. The Murphi pipeline model checks the same rule at its own size: with two
+``k = 3``, so a pool of 259 slots never runs dry. We keep 261 (256 plus one per
+stage from C3 to C7), which costs nothing in block RAM and leaves two slots of
+margin. The Murphi pipeline model checks the same rule at its own size: with two
 stages between allocation and free and two tracked transactions, a pool of three
 slots is enough and a pool of two runs dry.
 
@@ -253,11 +293,12 @@ block RAM part is used only when all three are full.
 Latency
 -------
 
-An event reaches the port core output nine core cycles after the splitter takes it
-from the record FIFO: one cycle in the splitter's register and eight from C0 to C8.
-That is 120 ns at 75 MHz, inside the 200 ns that the stop latency budget gives to
-the event split, context pipeline, matchers and condition. A replay delays the
-events behind its AW by one cycle per replayed beat.
+The first event of a record reaches the port core output ten core cycles after the
+splitter takes the record from the record FIFO: one cycle in the record register,
+one in the event register and eight from C0 to C8. That is 133 ns at 75 MHz, inside
+the 200 ns that the stop latency budget gives to the event split, context pipeline,
+matchers and condition. Each later event of the record adds a cycle, and a replay
+delays the events behind its AW by one cycle per replayed beat.
 
 Flush
 -----
@@ -265,14 +306,18 @@ Flush
 A flush starts on ``flush_request`` from the link manager, on a tracking overflow
 found by the port core, or on ``rx_overflow`` from the record FIFO. From that
 point the port is passive: every event still passes through the pipeline and leaves
-it in order, but it does no table work, raises no hit and is counted as untracked.
-An overflow found in C2 also makes the events then in C0 and C1 passive.
+it in order, but it does no table work, raises no hit and counts toward no counter
+but ``RECORDS``. An overflow found in C2 also makes the events then in C0 and C1
+passive. ``rx_overflow`` while the port is passive is ignored, because its records
+are dropped anyway.
 
 When no tracked event is left in C0 to C7, the port walks its tables for 512 cycles.
 The walk writes every ID table entry to count 0, skip 0 and unsynchronized, refills
 both free lists with slots 0 to 260, and clears the AW order queue, W staging and
 every counter. ``flush_done`` pulses at the end of every walk. A flush request that
-comes during a walk is answered by that walk. Power-on is treated as a flush, so a
+comes during a walk is answered by that walk. One that comes while the port waits
+for the balance starts a new walk, so that ``rx_resync`` falls and rises again and
+the receiver forwards a fresh balance. Power-on is treated as a flush, so a
 walk runs as the core reset is released.
 
 Resynchronization
@@ -320,8 +365,9 @@ Tracking overflow
      - accept
 
 The overflowing event and every event after it are passive until the resume point.
-The port logs the overflow (log type 7) with the cycle of the overflowing event,
-pulses ``overflow``, and flushes. Slots held by writes whose B came before their
+The port logs the overflow (log type 7) with the cycle of the overflowing event
+(for ``rx_overflow``, of the event at the splitter's output), pulses ``overflow``,
+and flushes. Slots held by writes whose B came before their
 data count toward the 256, so such writes cannot exhaust the pool.
 
 Anomalies
@@ -338,7 +384,8 @@ Anomalies
      - B, or R with RLAST, on a synchronized ID with no skip left and an empty list
    * - 1
      - last flag at the wrong beat
-     - R or W beat whose last flag differs from (beat index equals length)
+     - R beat at its read's last beat without RLAST, or with RLAST before it; W beat
+       whose WLAST differs from being its write's last beat by count
 
 Every anomaly after the resume point is counted in ``ANOMALIES``. An anomaly of no
 transaction raises hits once hits are enabled, and one of a transaction only when

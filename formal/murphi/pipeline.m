@@ -134,7 +134,7 @@ var
   rsync: array[Dir] of array[ID] of boolean;
   rtrk:  array[Dir] of 0..CAP;
 
--- helpers
+-- small functions
 
 function Min(a: 0..8; b: 0..8): 0..8;
 begin
