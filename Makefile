@@ -7,7 +7,7 @@ export TMPDIR ?= /tmp
 
 .PHONY: test venv pytest model pins expected tbself lint sim sim4 synth pnr pack full clean
 
-test: pytest pins expected faults tbself
+test: pytest pins expected faults tbself lint sim sim4 synth
 
 venv: $(VENV)/.ok
 $(VENV)/.ok: flow/requirements.txt
@@ -50,22 +50,14 @@ synth:
 
 pnr: synth
 	NETLIST=$$(readlink -f build/synth/latest)/pod_top.json; \
-	$(STAGE) pnr-seed$(SEED) --inputs $$NETLIST constraints/pod.lpf constraints/timing.lpf flow/pnr.sh flow/floorplan.py \
+	$(STAGE) pnr-seed$(SEED) --inputs $$NETLIST constraints/pod.lpf constraints/timing.lpf flow/pnr.sh flow/report.py flow/placement_png.py \
 	  --version "nextpnr-ecp5 --version" -- NETLIST=$$NETLIST SEED=$(SEED) bash flow/pnr.sh
 
 pack: pnr
 	@test -s "$$(readlink -f build/pnr-seed$(SEED)/latest)/pod_top.bit" || { echo "pack: no bitstream"; exit 1; }
 
 full: pnr
-	dir=$$(readlink -f build/pnr-seed$(SEED)/latest); \
-	$(PYTHON) flow/report.py $$dir/report.json $$dir/pnr.log | tee $$dir/summary.md; \
-	$(PYTHON) flow/placement_png.py $$dir/routed.json $$dir/placement.png $$dir/legend.tsv
+	cat build/pnr-seed$(SEED)/latest/summary.md
 
-# lint: Verilator with the waivers in flow/lint.vlt, then slang elaboration
-lint:
-	verilator --lint-only -Wall --timing --timescale 1ns/1ps flow/lint.vlt \
-	  -f flow/sources.f $$(cat flow/sim_primitives.f) --top-module pod_top
-	yosys -q -p "read_slang -f flow/sources.f -f flow/sim_primitives.f --top pod_top \
-	  $$(grep -v '^#' flow/blackboxes.txt | sed 's/^/--blackboxed-module /' | tr '\n' ' '); hierarchy -top pod_top"
 include flow/checks.mk
 include flow/faults.mk
