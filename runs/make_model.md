@@ -1,0 +1,17 @@
+# make model, both Murphi models together
+
+`make model` at commit 9d1d5a0 (rumur with two threads, C built with `-O2 -mcx16`),
+every model under its five-minute limit:
+
+| Model | States | Rules fired | Time | Verdict |
+|---|---|---|---|---|
+| `msg_write` (message model, write direction) | 129,618 | 1,119,727 | 18 s | no error |
+| `msg_read` (message model, read direction) | 5,100 | 49,428 | 1 s | no error |
+| `pipeline` (context pipeline, stage plan) | 1,902,846 | 9,377,984 | 174 s | no error |
+
+The same run checks that each rule switch of the message model, turned off, gives its
+counterexample again (`msg_no_count`, `msg_no_carry`, `msg_replay_first`,
+`msg_no_placeholder`, `msg_queue_first`, `msg_skip_beats`), and that every committed
+test case matches a fresh counterexample. What each model leaves out is in the run
+records of each model and in the specification pages Tracking model and Context
+pipeline.
