@@ -1,6 +1,6 @@
 # make model, both Murphi models together
 
-`make model` at commit 9d1d5a0 (rumur with two threads, C built with `-O2 -mcx16`),
+`make model` at commit 0442f63 (rumur with two threads, C built with `-O2 -mcx16`),
 every model under its five-minute limit:
 
 | Model | States | Rules fired | Time | Verdict |
