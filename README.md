@@ -38,6 +38,33 @@ host sees is in `doc/interface.rst` and the pins in `doc/pinout.rst`.
 
 ## Status
 
-STATUS_TABLE
+Figures name the run that made them; the run records are in `runs/`.
+
+| Area | State | Figures and source |
+|---|---|---|
+| specification, interface, pin plan, review table | written | `doc/` |
+| pin plan | 158 balls on banks 0, 1, 2, 3, 6, 7 and 8, checked against the device database | `make pins`, `runs/pins.md` |
+| Murphi models | both run to a verdict with no error | message model 129,618 and 5,100 states, pipeline model 1,902,846 states (`runs/make_model.md`) |
+| reference model | 13 scenarios with expected results; 243 unit tests pass | `make test` |
+| link receiver and manager | built, unit-tested | sclk 190 MHz out of context against 166; lock 6.6 to 9.1 µs after a cable pull (`runs/link_ooc.md`) |
+| port core (event split, context pipeline, matchers) | built, matches the model event by event | 105.7 MHz out of context against 100, 8,134 LUT sites, 8 block RAMs (`runs/portb_ooc.md`) |
+| sequencer, triggers, stop latch, breakpoint log | built, unit-tested | 126.2 MHz out of context against 100 (`runs/seq_ooc.md`) |
+| host bridge, register bank, settings, flash master | built, unit-tested | 107.9 MHz core side, 142 MHz USB side (`runs/host_ooc.md`) |
+| whole pod under the top-level testbench | 22 of 24 tests pass; every breakpoint of the 13 scenarios matches the model | worst stop time at the pin 630 ns (`runs/tb_top.md`) |
+| four-state run (Icarus) | no unknown control output after reset | 16 passed, 0 failed |
+| history, latency, capture end | built and tested alone, not yet in the top level | 125.8 MHz out of context (`runs/history_ooc.md`) |
+| trace filter, merge, SDRAM controller | not built | SDRAM pins held deselected |
+| whole image, place and route | placed and routed once at full size, timing not met | 60 % of the LUTs, 60 block RAMs; `clk_core` 58.6 MHz against 75, link clocks 110.9 to 149.9 against 125, USB 104 against 60 (`runs/full_run_1.md`, interim port core, seed 1) |
+
+Not met or open, in short:
+
+- Timing closure of the whole image (see the full run record); packing is therefore not
+  part of CI yet.
+- The SDRAM is not on the bottom edge, and each link's forwarded clock sits on a PCLKT
+  ball of the other bank of its side; both are forced by the package and the tools, with
+  the arithmetic in `doc/pinout.rst`.
+- Two top-level tests fail (`trigger_live`, `restart_count`), the stop time with every
+  queue at its cap is not yet tested, and no netlist simulation or coverage run exists.
+- History, latency and trace are not in the image yet.
 
 The one list of misses, unchecked items and unbuilt parts is `doc/known_issues.rst`.
