@@ -140,10 +140,22 @@ module tb_pod;
   // host access
   int host_failures = 0;
 
+  // Every test fails on any unanswered command, so after a few the run stops at once
+  // rather than waiting out its time limit on a host bridge that no longer answers.
+  localparam int HOST_FAILURE_LIMIT = 4;
+
+  task automatic host_failed();
+    host_failures++;
+    if (host_failures == HOST_FAILURE_LIMIT) begin
+      check(0, $sformatf("host bridge answers (%0d commands unanswered, run stopped)", host_failures));
+      finish();
+    end
+  endtask
+
   task automatic reg_write(int address, bit [31:0] data);
     bit ok;
     host.write_register(16'(address), data, ok);
-    if (!ok) host_failures++;
+    if (!ok) host_failed();
   endtask
 
   // read_ok stays with the last read, so a compare can tell a reply from a time-out
@@ -151,7 +163,7 @@ module tb_pod;
 
   task automatic reg_read(int address, output bit [31:0] data);
     host.read_register(16'(address), data, read_ok);
-    if (!read_ok) host_failures++;
+    if (!read_ok) host_failed();
   endtask
 
   task automatic read_released(output longint cycle);
