@@ -35,8 +35,16 @@ Not built
      - built and tested alone against the reference model (unit testbench, 22 cases)
        and timed alone; not yet in the top level, so block spaces 1 to 8 read as zero
    * - trace filter, token budget, merge, SDRAM controller
-     - specified; the RTL is being written. The SDRAM pins are held deselected and
-       block space 9 reads as zero.
+     - built and tested alone against the model's trace records (unit testbench with
+       an SDRAM model); not yet in the top level, so the SDRAM pins are held deselected
+       and block space 9 reads as zero
+   * - trace unit timing out of context
+     - ``clk_sdram`` 129 to 136 MHz against the 166 MHz unit target (125 MHz working
+       clock met on the real balls), ``clk_core`` 95.8 MHz on one of three seeds
+   * - trace unit size
+     - 14,527 LUT sites and 16 block RAMs against the plan's 3,500 and 8; about 5,400
+       LUT sites are range comparators that repeat the matchers', which a range-hit
+       vector from the port core would remove
 
 Unchecked or assumed
 --------------------

@@ -24,6 +24,8 @@ The device is the LFE5U-85F-8BG381.
    spec/sequencer
    spec/sequencer_design
    spec/history_trace
+   spec/history_design
+   spec/trace_design
    spec/host
    spec/budgets
    spec/timing_checks

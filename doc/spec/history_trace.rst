@@ -92,8 +92,10 @@ under sustained overload stores at most its rate in records including gaps, and 
 least 31 of every 32 stored records are events.
 
 The four rates must sum to at most 32 sixteenths (2 records a cycle at 10 MHz, 20
-million a second). The per-port FIFOs hold 96 records, which covers a 64-record
-burst plus the merge's wait for the released cycle and an SDRAM refresh. An overflow
+million a second). The per-port FIFOs hold 512 records. A port can store one record per core cycle while
+the merge serves ports in cycle order, so one port's FIFO can reach about 290 records
+(141 were seen in the trace unit testbench with skewed budgets), and 512 is the depth of
+the four block RAMs a 128-bit port FIFO needs anyway. An overflow
 there is a fault, logged with a gap record of its own kind.
 
 The merge releases records in order of cycle, port and event position behind the

@@ -279,7 +279,7 @@ module pod_top (
   );
 
   // trace SDRAM, held deselected until its controller is built
-  ODDRX1F u_sdram_clk (.D0(1'b0), .D1(1'b1), .SCLK(clk_sdram_pin), .RST(1'b0), .Q(sdram_clk));
+  ODDRX1F u_sdram_clk (.D0(1'b1), .D1(1'b0), .SCLK(clk_sdram_pin), .RST(1'b0), .Q(sdram_clk));
 
   assign sdram_cke   = 1'b0;
   assign sdram_cs_n  = 1'b1;

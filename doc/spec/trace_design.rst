@@ -1,0 +1,372 @@
+Trace design notes
+==================
+
+The trace path keeps a filtered copy of the four ports' events in the SDRAM. Each
+port has a filter that tests every event leaving its port core, a token budget that
+decides whether a kept event is stored, and a FIFO of 128-bit records. A merge takes
+the records of all four FIFOs in order of cycle, port and event once the sequencer
+has released their cycle, and an asynchronous FIFO carries them to ``clk_sdram``. The
+SDRAM controller writes them into a ring of 4,194,304 records and reads the ring back
+for the host when the capture has stopped. The rules that decide what is stored are
+in History, latency and trace, section Trace, and this page describes how the RTL
+keeps them.
+
+.. list-table:: Files
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``rtl/trace/trace_filter.sv``
+     - filter, token budget, write queue and record FIFO of one port
+   * - ``rtl/trace/trace_merge.sv``
+     - merge in cycle order, capture end, stop and restart markers
+   * - ``rtl/trace/sdram_ctrl.sv``
+     - initialization, refresh, ring writes with bank interleave, readout
+   * - ``rtl/trace/trace_top.sv``
+     - the four filters and their settings, the merge, both clock crossings, the
+       controller, status and block reads of space 9
+
+Filter and budget
+-----------------
+
+An event passes three register stages before it can be stored. The first registers
+the event, tests kind, ID and conditions and builds the 75-bit payload. The second
+tests the address against the port's 16 ranges, notes whether the event starts a new
+record and whether its cycle lies past a known capture end. The third runs the token
+budget. A new record starts at the first event whose cycle differs from the event
+before it, so a record cut short by an overflow flush, which may lack its end-of-cycle
+event, still counts once. ``SYNC`` events are ignored, and ``NONE`` events refill the
+bucket but are never stored. The port core must therefore send nothing but ``SYNC``
+for records it drops while resynchronizing, since the model does not refill for them.
+
+The budget keeps the token count (sixteenths, 0 to 1,024) together with its refilled
+value and four flags: tokens at least 16, refilled value at least 16 and at least 32,
+and refilled value at the resume level. All of them are computed a cycle ahead from
+the next token count and thresholds that the settings give (16, 32, the resume level
+and 1,024, each less the rate). The decision for an event is then only a choice among
+registered values, and the next count is one of the token count, the refilled value,
+or either of them less one or two records. This keeps the loop at one carry chain.
+
+A gap record and the first event of the same record can both be stored in one core
+cycle, but the RAM takes one write a cycle. A write queue of two entries sits in
+front of it. Two are enough because a gap record needs a dropped record before the
+next one, and a cycle with a dropped record adds nothing to the queue. The testbench
+checks this with an assertion.
+
+Loss records bypass filter and budget. A loss waits until the port has passed the
+end-of-cycle event of the last good cycle, or until the port core reports
+``flush_done``, and is written in a cycle with no event in the budget stage. Nothing
+of a later cycle can overtake it, because the port core sends no event between a
+loss and the end of its flush, and an assertion checks this in simulation. The same
+idle cycle writes an overflow gap record (kind 6) after records were lost to a full
+FIFO. Records that arrive while an overflow gap is pending are lost and counted too,
+so the gap's count is exact. The budget itself runs as if every stored record fitted,
+so which records are kept never depends on the FIFO.
+
+Record FIFO
+-----------
+
+Each port's FIFO is 512 records of 128 bits in four DP16KD (512 x 36), plus the RAM's
+output register and a head register in fabric, 514 places in all. The specification
+asks for 96. We keep the RAM's whole depth because 96 does not cover the case below,
+and the four block RAMs are needed for the width anyway, since a port can store a
+record every core cycle.
+
+The merge serves records in cycle order, so a port's records wait behind every
+earlier record of the other ports. Take full buckets on all ports, rates of 29, 1, 1
+and 1 sixteenths, and every channel handshaking every cycle. All four ports burst 64
+records and more within the same few prototype cycles, about 280 records. The SDRAM
+works through them at about 3 records a prototype cycle while port 0 goes on storing
+1.8 a cycle behind them, so port 0's FIFO grows well past 96. The ``skewed`` case of
+the testbench is this traffic, and port 0 peaked at 141 records.
+
+A bound that holds for any traffic: the ports together store at most
+4 x 64 + 2 n records in any n prototype cycles, because gap records are charged and
+the rates sum to at most 2 records a cycle. The SDRAM removes records at the measured
+3.07 a cycle at 10 MHz, starting at most L cycles after they are stored, where L
+covers the release deadline (960 ns), the merge's sampling of the released cycle (up
+to 32 core cycles) and one refresh, about 15 prototype cycles. The backlog of all
+ports together is then at most 256 + 2 L, about 290 records. One port can hold at most
+all of it, so 512 places leave 222 to spare. The asynchronous FIFO adds 16 more places
+in front of the SDRAM.
+
+Merge
+-----
+
+A head may leave once the sequencer has released its cycle. The merge samples
+``released_cycle`` every 16 core cycles and uses the sample taken before, so the cycle
+it uses is at least 16 cycles old. An event's record reaches its FIFO head within 8
+core cycles, and the sequencer cannot release a cycle before the port core has sent
+its end-of-cycle event, so every record of a usable cycle is already at its head or
+behind an earlier one. A port that delivers a cycle after the sequencer gave up
+waiting for it (a late record) has its records leave as soon as they arrive, out of
+order.
+
+One cycle compares the four heads (six cycle comparisons and four against the limit)
+and registers the result, and the next cycle takes the winner, so a record leaves
+every second core cycle (37.5 million a second). The limit is the usable released
+cycle, or the capture end once that is earlier. When the usable cycle has reached the
+capture end and no head at or before it is left, the merge sends a stop marker and
+stops. While stopped it discards released heads. The host's stop command sends the
+stop marker at once, and a restart command, or the capture end falling when the host
+releases the stop latch, sends a restart marker. A capture end that was already set
+at a restart belongs to the old capture and does not stop the new one.
+
+SDRAM controller
+----------------
+
+Record ``k`` of the ring lies in bank ``k[8:7]``, row ``k[21:9]`` and columns
+``4 k[6:0]`` to ``4 k[6:0] + 3``, so one row holds 128 records and consecutive rows
+go to consecutive banks. The mode register sets burst length 4, and each record is
+one WRITE. WRITEs four cycles apart in an open row give an unbroken stream of data,
+and the controller can stop at any record. While a row is written, the next bank's
+row is opened and the bank before it is closed in the cycles between WRITEs, so a
+row change costs nothing.
+
+Every 960 cycles (7.68 µs) all banks are closed for one auto refresh, which
+keeps 8,192 refreshes within 64 ms with room for the wait for a burst to end. The
+request comes from a free-running counter, so an occasional late refresh does not
+move the later ones. The first refresh is counted from the last of the eight at
+initialization.
+
+All pin registers are in the I/O cells. Because the balls lie on both sides and the
+bottom of the die, each command and address bit passes two fabric registers first,
+and the write data takes a registered copy of the WRITE decision and has one register
+of its own, so command and data reach the balls on the same edge. Read data is in the
+input register CAS latency plus four cycles after the READ is decided.
+
+.. list-table:: SDRAM timing, in 125 MHz cycles
+   :header-rows: 1
+
+   * - Parameter
+     - Figure
+     - Cycles
+     - Source
+   * - organization
+     - 4 banks, 8,192 rows, 512 columns of 32 bits
+     -
+     - IS42S32160C 16Mx32 512Mb Synchronous DRAM data sheet, features and address
+       table
+   * - CAS latency, tCK at CL 3
+     - 3, 6.0 ns (-6 grade)
+     - 3
+     - same data sheet, key timing parameters
+   * - tAC at CL 3
+     - 5.4 ns
+     -
+     - same data sheet, key timing parameters
+   * - refresh
+     - 8,192 rows in 64 ms (7.81 µs average)
+     - 960
+     - same data sheet, address table
+   * - tRCD, tRP
+     - 18 ns each
+     - 3
+     - assumed
+   * - tRAS, tRC
+     - 42 ns, 60 ns
+     - 6, 8 (through tRAS + tRP)
+     - assumed
+   * - tWR, tRRD
+     - 12 ns each
+     - 2
+     - assumed
+   * - tRFC
+     - 60 ns
+     - 8
+     - assumed
+   * - tMRD
+     - 2 clocks
+     - 2
+     - assumed
+   * - tIS, tIH, tOH
+     - 1.5 ns, 0.8 ns, 2.5 ns
+     -
+     - assumed
+   * - power-up wait, refreshes before the mode register
+     - 200 µs, 8
+     - 25,000
+     - assumed
+
+The assumed figures are typical of a -6 grade part. The SDRAM model in the testbench
+checks every one of them.
+
+Efficiency
+----------
+
+The requirements assume 70 % of the SDRAM's raw rate, 21.9 million records a second.
+The controller's own figure follows from its schedule. A record takes 4 of the 125
+million data cycles a second, 31.25 million records at most. In each 960-cycle
+refresh interval the controller loses the end of the burst in flight, tWR, the
+precharge, tRP, the refresh, tRFC, the activate and tRCD: about 15 cycles. Row changes
+cost nothing with the interleave. That leaves 945 of 960 cycles, 98.4 %, or 30.75
+million records a second, against the 20 million the budgets can send. The testbench
+measured 30.75 million records a second over 120 µs with every port's budget at its
+maximum.
+
+SDRAM interface timing
+----------------------
+
+``sdram_clk`` leaves an ``ODDRX1F`` clocked by ``clk_sdram_pin`` with D0 high and D1
+low, so it follows ``clk_sdram_pin``. ``clk_sdram_pin`` is PLL0's ``CLKOS2``, three
+VCO periods (4.0 ns, 180 degrees) after ``clk_sdram``. The clock and every other
+SDRAM output leave through the same kind of I/O register and buffer over traces of
+equal length, so their delays cancel but for the skew between two I/O cells.
+
+.. list-table:: Assumed figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - I/O register clock to ball, LVCMOS33 8 mA fast
+     - 2.0 to 3.5 ns (assumed)
+   * - skew between two SDRAM outputs of the pod, clock included
+     - 0.5 ns (assumed)
+   * - board trace, each way
+     - 0.4 to 0.6 ns (assumed)
+   * - I/O input register setup and hold at the ball
+     - 0.5 ns each (assumed)
+
+Commands, addresses and write data are launched on a ``clk_sdram`` edge and taken on
+the SDRAM clock edge 4.0 ns later.
+
+.. list-table:: Command and write data at the SDRAM
+   :header-rows: 1
+
+   * - Check
+     - Arithmetic
+     - Margin
+   * - setup
+     - 4.0 - 0.5 skew - 1.5 tIS
+     - 2.0 ns
+   * - hold
+     - 8.0 - 4.0 - 0.5 skew - 0.8 tIH
+     - 2.7 ns
+
+For a read, take the edge ``E`` on which the READ leaves its I/O register. The SDRAM
+sees it at ``E + 4.0`` plus the clock's path (2.4 to 4.1 ns), drives the first word
+from its second edge after that plus tAC, and holds it until its third edge plus tOH.
+The input register takes it on ``E + 32 ns``, four ``clk_sdram`` cycles later.
+
+.. list-table:: Read data at the pod
+   :header-rows: 1
+
+   * - Check
+     - Arithmetic
+     - Margin
+   * - setup
+     - 32 - (4.0 + 4.1 + 16 + 5.4 + 0.6) - 0.5
+     - 1.4 ns
+   * - hold
+     - (4.0 + 2.4 + 24 + 2.5 + 0.4) - 32 - 0.5
+     - 0.8 ns
+
+Both margins rest on the assumed I/O figures, and the read window is the narrower. The
+testbench models a 3.0 ns clock path and 0.6 ns back, near the middle of the window,
+and the SDRAM model drives X outside each word's valid time, so a wrong capture cycle
+fails the readback.
+
+Clock crossings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Scheme and bound
+   * - ``clk_core``
+     - ``clk_sdram``
+     - records and markers, 130 bits
+     - ``async_fifo`` of 16 entries, Gray pointers
+   * - ``clk_sdram``
+     - ``clk_core``
+     - readout words with their address, 56 bits
+     - ``async_fifo`` of 16 entries, Gray pointers
+   * - ``clk_core``
+     - ``clk_sdram``
+     - readout request level, start word (24 bits)
+     - level through ``sync_bit``, and the start word is held from the toggle until
+       the acknowledge returns, so its path must stay under two ``clk_sdram`` periods
+       (16 ns)
+   * - ``clk_sdram``
+     - ``clk_core``
+     - readout acknowledge level
+     - ``sync_bit``
+   * - ``clk_sdram``
+     - ``clk_core``
+     - initialized, stopped
+     - ``sync_bit`` each
+   * - ``clk_sdram``
+     - ``clk_core``
+     - snapshot of stopped, wrapped and the stored count (25 bits)
+     - toggle through ``sync_bit`` and back, and the snapshot is held from the toggle
+       until ``clk_core`` acknowledges it, so its path must stay under two
+       ``clk_core`` periods (26.7 ns)
+
+Both FIFOs hold their write side full and their read side empty until both resets
+have been released, as every ``async_fifo`` does.
+
+A reset of ``clk_sdram`` alone empties both FIFOs and the ring. The merge then holds
+its records in the port FIFOs until the controller has initialized again, and records
+that find a port FIFO full are counted as overflow with a gap record. A reset of
+``clk_core`` alone leaves the controller writing what it already has and refreshing,
+and the ring keeps its position.
+
+Readout
+-------
+
+Block space 9 word ``w`` is word ``w mod 4`` (bits ``32 (w mod 4) + 31`` to
+``32 (w mod 4)``) of record ``w / 4``, counted from the oldest record in the ring. The
+oldest record is record 0 until the ring has wrapped, and after that the record at
+the write position. A read answers zero while the capture runs, and for words at or
+past four times the stored count.
+
+The first read, and any read that does not follow the one before it, sends a start
+word to the controller, which streams words of the ring from there into the readout
+FIFO and stops when the FIFO is full or at the end of the stored records. Each word
+carries its address, so ``clk_core`` drops words of an earlier stream by comparing
+addresses, and no FIFO needs clearing across the clock boundary. A word read ahead is
+always the ring's content, because the ring does not change while the capture is
+stopped.
+
+Ports and registers
+-------------------
+
+``trace_top`` takes the port core streams (``out_*`` of every port, port ``p`` in
+slice ``p``), each port's ``ranges`` vector, ``rx_lost`` with ``rx_last_good`` and
+``rx_loss_reason`` as ``loss_valid``, ``loss_last_good`` and ``loss_reason``, each port
+core's ``flush_done``, the settings bus, ``released_cycle`` with ``released_valid``,
+the capture end (``end_valid``, ``end_cycle``) and two host command pulses. It decodes
+``TRACE_FILTER``, ``TRACE_ID``, ``TRACE_RANGES`` and ``TRACE_BUDGET`` from the
+settings bus itself, with the same register stage as the other port settings.
+
+.. list-table:: Registers the trace adds
+   :header-rows: 1
+
+   * - Register
+     - Access
+     - Contents
+   * - ``CONTROL`` (``0x0002``)
+     - W
+     - bit 4 stops the trace, bit 5 restarts it with an empty ring, and a write with
+       both stops and then restarts
+   * - ``TRACE_STATUS`` (``0x000C``)
+     - R
+     - bit 0 SDRAM initialized, bit 1 capture running, bit 2 stopped (readout
+       possible), bit 3 ring wrapped, bit 4 stopped at the capture end
+   * - ``TRACE_STORED`` (``0x000D``)
+     - R
+     - records in the ring, at most 4,194,304
+   * - ``TRACE_DROPPED`` (port offset ``0x0D``)
+     - R
+     - records dropped by the budget, not counting drops in cycles past a known
+       capture end
+   * - ``TRACE_OVERFLOWS`` (port offset ``0x0E``)
+     - R
+     - records lost to a full port FIFO
+
+``TRACE_DROPPED`` matches the model's count when the capture end is known before the
+port has processed a cycle past it, which holds when ``POST_COUNT`` covers the port's
+lead over the released cycle (at most the 960 ns deadline, 10 cycles at 10 MHz).

@@ -1,0 +1,209 @@
+// Merge of the four port FIFOs in order of cycle, port and event position
+//
+// A head record may leave once the sequencer has released its cycle. Among the heads
+// that may leave, the one with the earliest cycle goes first, and the lower port wins
+// a tie; each FIFO is already in event order. One stage compares the heads and the
+// next takes the winner, so a record leaves every second core cycle at most. The
+// capture end or a host command stops the capture with a stop marker behind the last
+// record, and a restart sends a start marker; both markers travel in the FIFO to the
+// SDRAM controller.
+module trace_merge
+  import pod_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  input  logic [PORTS-1:0]       head_valid,
+  input  logic [PORTS*128-1:0]   head_record,
+  output logic [PORTS-1:0]       head_pop,
+
+  input  logic [CYCLE_W-1:0]     released_cycle,
+  input  logic                   released_valid,
+  input  logic                   end_valid,
+  input  logic [CYCLE_W-1:0]     end_cycle,
+  input  logic                   stop_request,
+  input  logic                   restart_request,
+
+  // to the SDRAM domain: restart marker, stop marker, record
+  output logic                   fifo_valid,
+  input  logic                   fifo_ready,
+  output logic [129:0]           fifo_data,
+
+  output logic                   running,
+  output logic                   ended
+);
+
+  function automatic logic earlier(input logic [CYCLE_W-1:0] a, input logic [CYCLE_W-1:0] b);
+    logic [CYCLE_W-1:0] difference;
+    difference = a - b;
+    return difference[CYCLE_W-1];
+  endfunction
+
+  // Records reach the FIFOs a few core cycles after the port core's end-of-cycle
+  // event, and the sequencer can release that cycle sooner. We therefore use a
+  // released cycle sampled every 16 core cycles and held for 16 more, which is always
+  // at least 16 cycles old.
+  logic [3:0]         sample_timer;
+  logic               released_seen;
+  logic               sample_valid;
+  logic [CYCLE_W-1:0] sample;
+  logic               usable_valid;
+  logic [CYCLE_W-1:0] usable;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      sample_timer  <= '0;
+      released_seen <= 1'b0;
+      sample_valid  <= 1'b0;
+      sample        <= '0;
+      usable_valid  <= 1'b0;
+      usable        <= '0;
+    end else begin
+      sample_timer <= sample_timer + 1'b1;
+      if (released_valid) released_seen <= 1'b1;
+      if (sample_timer == '1) begin
+        sample       <= released_cycle;
+        sample_valid <= released_seen;
+        usable       <= sample;
+        usable_valid <= sample_valid;
+      end
+    end
+
+  // capture state
+  logic running_q;
+  logic ended_q;
+  logic restart_pending;
+  logic end_valid_q;
+  logic end_armed;
+  logic end_active;
+
+  // An end that was already set when the capture restarted belongs to the old
+  // capture, so only an end raised while running stops it.
+  assign end_active = end_valid && end_armed;
+
+  logic               limit_is_end;
+  logic               limit_valid;
+  logic [CYCLE_W-1:0] limit;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      limit_is_end <= 1'b0;
+      limit_valid  <= 1'b0;
+      limit        <= '0;
+    end else begin
+      limit_valid  <= usable_valid;
+      limit_is_end <= running_q && end_active && usable_valid && !earlier(usable, end_cycle);
+      limit        <= running_q && end_active && earlier(end_cycle, usable) ? end_cycle : usable;
+    end
+
+  // compare stage
+  logic                   phase;
+  logic [PORTS-1:0]       eligible;
+  logic [PORTS*PORTS-1:0] ahead;
+  logic                   at_end;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      phase    <= 1'b0;
+      eligible <= '0;
+      ahead   <= '0;
+      at_end   <= 1'b0;
+    end else begin
+      phase  <= !phase;
+      at_end <= limit_is_end;
+      for (int p = 0; p < PORTS; p++)
+        eligible[p] <= head_valid[p] && limit_valid &&
+                       !earlier(limit, head_record[128*p + 5 +: CYCLE_W]);
+
+      // ahead[PORTS*j + i] for i < j: port j's head has an earlier cycle than port i's
+      ahead <= '0;
+      for (int i = 0; i < PORTS; i++)
+        for (int j = i + 1; j < PORTS; j++)
+          ahead[PORTS*j + i] <= earlier(head_record[128*j + 5 +: CYCLE_W],
+                                         head_record[128*i + 5 +: CYCLE_W]);
+    end
+
+  // winner
+  logic [PORTS-1:0] winner;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      winner[p] = eligible[p];
+      for (int q = 0; q < PORTS; q++) begin
+        if (q < p && eligible[q] && !ahead[PORTS*p + q]) winner[p] = 1'b0;
+        if (q > p && eligible[q] && ahead[PORTS*q + p])  winner[p] = 1'b0;
+      end
+    end
+  end
+
+  logic [127:0] winner_record;
+
+  always_comb begin
+    winner_record = head_record[127:0];
+    for (int p = 0; p < PORTS; p++)
+      if (winner[p]) winner_record = head_record[128*p +: 128];
+  end
+
+  // take stage
+  logic out_free;
+  logic capture_done;
+  logic stop_now;
+  logic restart_now;
+
+  assign out_free     = !fifo_valid;
+  assign capture_done = at_end && eligible == '0;
+  assign stop_now     = running_q && (stop_request || restart_pending || capture_done);
+  assign restart_now  = !running_q && restart_pending;
+
+  always_comb begin
+    head_pop = '0;
+    if (phase) begin
+      if (!running_q)
+        head_pop = eligible;
+      else if (out_free && !stop_now)
+        head_pop = winner;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      running_q       <= 1'b1;
+      ended_q         <= 1'b0;
+      restart_pending <= 1'b0;
+      end_valid_q     <= 1'b0;
+      end_armed       <= 1'b0;
+      fifo_valid      <= 1'b0;
+      fifo_data       <= '0;
+    end else begin
+      end_valid_q <= end_valid;
+      if (end_valid && !end_valid_q) end_armed <= 1'b1;
+
+      if (fifo_valid && fifo_ready) fifo_valid <= 1'b0;
+
+      if (restart_request || (end_valid_q && !end_valid && !running_q))
+        restart_pending <= 1'b1;
+
+      if (phase && out_free) begin
+        if (stop_now) begin
+          fifo_valid <= 1'b1;
+          fifo_data  <= {2'b01, 128'd0};
+          running_q  <= 1'b0;
+          ended_q    <= capture_done && !stop_request && !restart_pending;
+        end else if (restart_now) begin
+          fifo_valid      <= 1'b1;
+          fifo_data       <= {2'b10, 128'd0};
+          running_q       <= 1'b1;
+          ended_q         <= 1'b0;
+          restart_pending <= 1'b0;
+          end_armed       <= 1'b0;
+        end else if (running_q && winner != '0) begin
+          fifo_valid <= 1'b1;
+          fifo_data  <= {2'b00, winner_record};
+        end
+      end
+    end
+
+  assign running = running_q;
+  assign ended   = ended_q;
+
+endmodule

@@ -1,0 +1,95 @@
+# Trace unit: testbench runs, the case generator and out-of-context timing
+REPO  := $(abspath ../../..)
+BUILD := $(REPO)/build/trace
+CASES := $(REPO)/tests/cases/trace
+
+RTL := $(REPO)/rtl/pkg/pod_pkg.sv $(REPO)/rtl/common/sync_bit.sv \
+       $(REPO)/rtl/common/reset_sync.sv $(REPO)/rtl/common/async_fifo.sv \
+       $(REPO)/rtl/trace/trace_filter.sv $(REPO)/rtl/trace/trace_merge.sv \
+       $(REPO)/rtl/trace/sdram_ctrl.sv $(REPO)/rtl/trace/trace_top.sv
+TB  := $(REPO)/sim/ecp5/ODDRX1F.v $(REPO)/tb/models/sdram_model.sv tb_trace.sv
+
+VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+             -Wno-style -Wno-TIMESCALEMOD --top-module tb_trace
+
+CASE_NAMES := oversubscribed skewed filters
+
+.PHONY: all verilator icarus wrong dense rate cases ooc place clean
+all: verilator wrong dense rate
+
+# full ring, and a ring of 2,048 records that the oversubscribed case wraps
+$(BUILD)/vl_full/tb_trace: $(RTL) $(TB)
+	@mkdir -p $(dir $@)
+	$(VERILATOR) -GRING_LOG2=22 -Mdir $(dir $@) -o tb_trace $(RTL) $(TB) > $(BUILD)/vl_full.log 2>&1
+
+$(BUILD)/vl_small/tb_trace: $(RTL) $(TB)
+	@mkdir -p $(dir $@)
+	$(VERILATOR) -GRING_LOG2=11 -GROWS_LOG2=2 -Mdir $(dir $@) -o tb_trace $(RTL) $(TB) > $(BUILD)/vl_small.log 2>&1
+
+# A run passes only with its RESULT: PASS line.
+$(BUILD)/run/%.pass: $(BUILD)/vl_full/tb_trace $(CASES)/%/expected.txt
+	@mkdir -p $(dir $@)
+	cd $(REPO) && $(BUILD)/vl_full/tb_trace +case=tests/cases/trace/$* > $(BUILD)/run/$*.log
+	grep -q "^RESULT: PASS" $(BUILD)/run/$*.log
+	@grep -E "^(case|peak|SDRAM)" $(BUILD)/run/$*.log
+	@touch $@
+
+$(BUILD)/run/wrap.pass: $(BUILD)/vl_small/tb_trace $(CASES)/oversubscribed/expected.txt
+	@mkdir -p $(dir $@)
+	cd $(REPO) && $(BUILD)/vl_small/tb_trace +case=tests/cases/trace/oversubscribed > $(BUILD)/run/wrap.log
+	grep -q "^RESULT: PASS" $(BUILD)/run/wrap.log
+	@grep -E "^(case|peak|SDRAM)" $(BUILD)/run/wrap.log
+	@touch $@
+
+verilator: $(CASE_NAMES:%=$(BUILD)/run/%.pass) $(BUILD)/run/wrap.pass
+
+# the first gap record of the expectation has one bit flipped, and the run must fail
+wrong: $(BUILD)/vl_full/tb_trace
+	@mkdir -p $(BUILD)/run
+	cd $(REPO) && $(BUILD)/vl_full/tb_trace +case=tests/cases/trace/oversubscribed \
+	  +wrong_expectation > $(BUILD)/run/wrong.log || true
+	grep "^FAIL" $(BUILD)/run/wrong.log
+	! grep -q "^RESULT: PASS" $(BUILD)/run/wrong.log
+
+# Back-to-back events must store the same records. The filters case has a link that
+# comes back at once after its loss, which a real port cannot do, and the loss-order
+# assertion must stop that run.
+dense: $(BUILD)/vl_full/tb_trace
+	@mkdir -p $(BUILD)/run
+	cd $(REPO) && $(BUILD)/vl_full/tb_trace +case=tests/cases/trace/oversubscribed +dense \
+	  > $(BUILD)/run/dense.log
+	grep -q "^RESULT: PASS" $(BUILD)/run/dense.log
+	cd $(REPO) && $(BUILD)/vl_full/tb_trace +case=tests/cases/trace/filters +dense \
+	  > $(BUILD)/run/dense_loss.log 2>&1 || true
+	grep "ahead of the loss record" $(BUILD)/run/dense_loss.log
+	! grep -q "^RESULT: PASS" $(BUILD)/run/dense_loss.log
+
+# every budget at 32 sixteenths, so the SDRAM write rate is the limit
+rate: $(BUILD)/vl_full/tb_trace
+	@mkdir -p $(BUILD)/run
+	cd $(REPO) && $(BUILD)/vl_full/tb_trace +case=tests/cases/trace/oversubscribed +rate \
+	  > $(BUILD)/run/rate.log
+	grep -q "^RESULT: PASS" $(BUILD)/run/rate.log
+	@grep -E "^(rate|SDRAM)" $(BUILD)/run/rate.log
+
+# Icarus: the filters case on the small ring
+icarus: $(CASES)/filters/expected.txt
+	@mkdir -p $(BUILD)/icarus
+	iverilog -g2012 -o $(BUILD)/icarus/tb_trace -P tb_trace.RING_LOG2=11 -P tb_trace.ROWS_LOG2=2 \
+	  $(RTL) $(TB)
+	cd $(REPO) && vvp -n $(BUILD)/icarus/tb_trace +case=tests/cases/trace/filters \
+	  > $(BUILD)/icarus/filters.log
+	grep -q "^RESULT: PASS" $(BUILD)/icarus/filters.log
+	@grep -E "^(case|peak|SDRAM)" $(BUILD)/icarus/filters.log
+
+cases:
+	python3 gen_cases.py --out $(CASES)
+
+ooc:
+	bash ooc.sh
+
+place:
+	bash place.sh
+
+clean:
+	rm -rf $(BUILD)/vl_full $(BUILD)/vl_small $(BUILD)/run $(BUILD)/icarus

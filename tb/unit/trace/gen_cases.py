@@ -1,0 +1,235 @@
+#!/usr/bin/env python3
+"""Trace unit test cases: port core event streams, settings and the trace records the
+reference model keeps, written to tests/cases/trace/<case>/.
+
+Each port's events are timed in core cycles as a port core would send them: a record
+of a 10 MHz prototype arrives every 7.5 core cycles plus the port's skew, and its
+events leave one per core cycle behind any backlog. The expected records come from
+the model's Capture class, fed with the same events.
+"""
+
+import argparse
+import pathlib
+import random
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT / "model"))
+
+from podmodel.history import Capture  # noqa: E402
+from podmodel.matchers import PortMatch  # noqa: E402
+from podmodel.pod import Pod  # noqa: E402
+from podmodel.registers import (TRACE_BUDGET, TRACE_FILTER, TRACE_ID,  # noqa: E402
+                                TRACE_RANGES, port_address)
+from podmodel.tracker import EV_AR, EV_AW, EV_B, EV_NONE, EV_R, EV_W, PortEvent  # noqa: E402
+
+PORTS = 4
+CORE_PER_CYCLE = 7.5
+KIND_LOSS_LINE = 8
+
+
+class Settings:
+    """Register writes, applied to the model the way Pod applies them."""
+
+    def __init__(self, capture, matches):
+        self.capture = capture
+        self.matches = matches
+        self.lines = []
+
+    def trace(self, port, offset, data):
+        Pod._trace_setting(self, port, offset, data)
+        self.lines.append(f"W {port_address(port, offset):04x} {data:08x}")
+
+    def range(self, port, index, base, limit):
+        self.matches[port].bases[index] = base
+        self.matches[port].limits[index] = limit
+        self.lines.append(f"R {port:x} {index:x} {base:010x} {limit:010x}")
+
+
+def random_event(rng, kind, cycle, ids, addresses):
+    event = PortEvent(cycle, kind)
+    event.id = rng.choice(ids)
+    event.addr = rng.choice(addresses) + 8 * rng.randrange(64)
+    event.hits = rng.choice([0, 0, 0, 0, 1 << rng.randrange(8), rng.randrange(256)])
+    if kind in (EV_AW, EV_AR):
+        event.length = rng.randrange(256)
+        event.size = rng.randrange(8)
+        event.burst = rng.randrange(3)
+        event.user = rng.randrange(1 << 16)
+    elif kind == EV_W:
+        event.data = rng.getrandbits(64)
+        event.strb = rng.randrange(256)
+        event.last = rng.randrange(2)
+    elif kind == EV_R:
+        event.data = rng.getrandbits(64)
+        event.resp = rng.randrange(4)
+        event.last = rng.randrange(2)
+    else:
+        event.resp = rng.randrange(4)
+        event.latency = rng.choice([rng.randrange(100), rng.randrange(1 << 17)])
+    return event
+
+
+def event_line(time, event):
+    latency = min(event.latency, 0xFFFF)
+    return (f"{time:x} {event.cycle:010x} {event.kind:x} {int(event.end_of_cycle):x} "
+            f"{event.id:02x} {event.addr:010x} {event.hits:02x} {latency:04x} "
+            f"{event.length:02x} {event.size:x} {event.burst:x} {event.data:016x} "
+            f"{event.strb:02x} {event.last:x} {event.resp:x}")
+
+
+class Case:
+    def __init__(self, name, seed, cycles, skews, first_cycle=0x1000):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.cycles = cycles
+        self.skews = skews
+        self.first = first_cycle
+        self.matches = [PortMatch() for _ in range(PORTS)]
+        self.capture = Capture(PORTS)
+        self.settings = Settings(self.capture, self.matches)
+        self.lines = [[] for _ in range(PORTS)]
+        self.free_at = [0] * PORTS
+        self.break_cycle = None
+        self.end_cycle = None
+
+    def port_record(self, port, cycle, events):
+        """Send one record's events and run the model's trace rules on them."""
+        if not events:
+            events = [PortEvent(cycle, EV_NONE)]
+        events[-1].end_of_cycle = True
+        arrival = self.skews[port] + int((cycle - self.first) * CORE_PER_CYCLE)
+        time = max(arrival, self.free_at[port])
+        for event in events:
+            self.lines[port].append(event_line(time, event))
+            time += 1
+        self.free_at[port] = time
+        self.capture.port_cycle(port, cycle, events, self.matches[port])
+
+    def loss(self, port, last_good, reason):
+        time = self.free_at[port] + 2
+        self.lines[port].append(f"{time:x} {last_good:010x} {KIND_LOSS_LINE:x} 0 00 "
+                                f"{reason:010x} 00 0000 00 0 0 {0:016x} 00 0 0")
+        self.free_at[port] = time + 1
+        self.capture.loss(port, last_good, reason)
+
+    def end_capture(self, break_cycle, post_count):
+        self.break_cycle = break_cycle
+        self.capture.breakpoint(break_cycle, post_count)
+        self.end_cycle = self.capture.capture_end
+
+    def cycle_done(self, cycle):
+        self.capture.end_cycle(cycle)
+
+    def write(self, folder, wrong=False):
+        folder.mkdir(parents=True, exist_ok=True)
+        for port in range(PORTS):
+            text = "\n".join(self.lines[port]) + "\n"
+            (folder / f"events_{port}.txt").write_text(text)
+        (folder / "settings.txt").write_text("\n".join(self.settings.lines) + "\n")
+        records = self.capture.trace_records()
+        (folder / "expected.txt").write_text("".join(f"{r:032x}\n" for r in records))
+        dropped = " ".join(f"{d:x}" for d in self.capture.trace_dropped)
+        meta = [f"records {len(records):x}",
+                f"break {self.break_cycle:010x}",
+                f"end {self.end_cycle:010x}",
+                f"dropped {dropped}",
+                f"gaps {sum(1 for r in records if r & 7 == 5):x}"]
+        (folder / "meta.txt").write_text("\n".join(meta) + "\n")
+        return records
+
+
+def flood_record(case, port, cycle):
+    """Every channel handshakes: B, R, AW, W, AR."""
+    ids = list(range(16))
+    addresses = [0x10_0000_0000, 0x20_0000_0000, 0x00_4000_0000]
+    return [random_event(case.rng, kind, cycle, ids, addresses)
+            for kind in (EV_B, EV_R, EV_AW, EV_W, EV_AR)]
+
+
+def oversubscribed(length):
+    """Every channel of every port handshakes every cycle, budgets 8 + 8 + 8 + 8."""
+    case = Case("oversubscribed", 1, length, skews=[0, 13, 40, 5])
+    for port in range(PORTS):
+        case.settings.trace(port, TRACE_FILTER, 0x1F)
+        case.settings.trace(port, TRACE_BUDGET, 8)
+    last = case.first + length - 1
+    for cycle in range(case.first, last + 1):
+        for port in range(PORTS):
+            case.port_record(port, cycle, flood_record(case, port, cycle))
+        case.cycle_done(cycle)
+    case.end_capture(last, 0)
+    return case
+
+
+def skewed(quiet, length):
+    """Full buckets on every port, then a flood with rates 29, 1, 1 and 1: port 0's
+    records wait behind the other ports' bursts, which are earlier in cycle order."""
+    case = Case("skewed", 2, quiet + length, skews=[0, 3, 6, 9])
+    rates = [29, 1, 1, 1]
+    for port in range(PORTS):
+        case.settings.trace(port, TRACE_FILTER, 0x1F)
+        case.settings.trace(port, TRACE_BUDGET, rates[port])
+    last = case.first + quiet + length - 1
+    for cycle in range(case.first, last + 1):
+        for port in range(PORTS):
+            flood = cycle >= case.first + quiet
+            case.port_record(port, cycle, flood_record(case, port, cycle) if flood else [])
+        case.cycle_done(cycle)
+    case.end_capture(last, 0)
+    return case
+
+
+def filters(length):
+    """Random traffic through kind, ID, range and condition filters, a link loss on
+    port 2 and a capture end before the traffic stops."""
+    case = Case("filters", 3, length, skews=[20, 0, 35, 8])
+    rng = case.rng
+    regions = [0x10_0000_0000, 0x20_0000_0000, 0x00_4000_0000, 0xFF_FFFF_F000]
+    case.settings.range(0, 0, 0x10_0000_0000, 0x10_0000_00FF)
+    case.settings.range(0, 3, 0x00_4000_0100, 0x00_4000_01FF)
+    case.settings.range(0, 15, 0xFF_FFFF_F000, 0xFF_FFFF_FFFF)
+    case.settings.range(1, 2, 0x20_0000_0000, 0x20_0000_01FF)
+    # port 0: every kind, ranges 0 and 3; port 1: R and W; port 2: ID low nibble 5;
+    # port 3: conditions 0 and 4
+    case.settings.trace(0, TRACE_FILTER, 0x1F)
+    case.settings.trace(0, TRACE_RANGES, 0x0009)
+    case.settings.trace(0, TRACE_BUDGET, 12 | 8 << 8)
+    case.settings.trace(1, TRACE_FILTER, 0x0A)
+    case.settings.trace(1, TRACE_BUDGET, 9 | 64 << 8)
+    case.settings.trace(2, TRACE_FILTER, 0x1F)
+    case.settings.trace(2, TRACE_ID, 0x05 | 0x0F << 8)
+    case.settings.trace(2, TRACE_BUDGET, 6)
+    case.settings.trace(3, TRACE_FILTER, 0x17 | 0x11 << 8)
+    case.settings.trace(3, TRACE_BUDGET, 5 | 16 << 8)
+    loss_at = case.first + length // 2
+    back_at = loss_at + 150
+    for cycle in range(case.first, case.first + length):
+        for port in range(PORTS):
+            if port == 2 and loss_at < cycle < back_at:
+                continue
+            kinds = [k for k in (EV_B, EV_R, EV_AW, EV_W, EV_AR) if rng.random() < 0.55]
+            events = [random_event(rng, kind, cycle, list(range(32)), regions) for kind in kinds]
+            case.port_record(port, cycle, events)
+            if port == 2 and cycle == loss_at:
+                case.loss(2, cycle, 0b1000)
+        case.cycle_done(cycle)
+        if cycle == case.first + length - 400:
+            case.end_capture(cycle, 40)
+    return case
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=str(ROOT / "tests" / "cases" / "trace"))
+    args = parser.parse_args()
+    out = pathlib.Path(args.out)
+    for case in (oversubscribed(1500), skewed(1100, 1000), filters(1600)):
+        records = case.write(out / case.name)
+        gaps = sum(1 for r in records if r & 7 == 5)
+        print(f"{case.name}: {len(records)} records, {gaps} gap records, "
+              f"dropped {case.capture.trace_dropped}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,491 @@
+// Trace unit testbench: port streams from a case folder, trace_top, SDRAM model and readback
+`timescale 1ns/1ps
+module tb_trace;
+  import pod_pkg::*;
+
+  parameter int RING_LOG2 = 22;
+  parameter int ROWS_LOG2 = 6;
+
+  localparam real CORE_PERIOD  = 1000.0 / 75.0;
+  localparam real SDRAM_PERIOD = 8.0;
+  // board: clock to pin and trace to the SDRAM, and the trace back
+  localparam real OUT_DELAY  = 3.0;
+  localparam real BACK_DELAY = 0.6;
+
+  string case_dir;
+  int    errors;
+  logic  rate_mode;
+  logic  wrong_expectation;
+  logic  dense;
+
+  //--------------------------------------------------------------------------
+  // clocks and resets
+
+  logic clk_core = 1'b0;
+  logic clk_sdram = 1'b0;
+  logic clk_sdram_pin = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_sdram_n = 1'b0;
+
+  always #(CORE_PERIOD / 2.0) clk_core = !clk_core;
+  always #(SDRAM_PERIOD / 2.0) clk_sdram = !clk_sdram;
+  always @(clk_sdram) clk_sdram_pin <= #(SDRAM_PERIOD / 2.0) clk_sdram;
+
+  //--------------------------------------------------------------------------
+  // unit under test
+
+  logic                               set_write = 1'b0;
+  logic [15:0]                        set_address = '0;
+  logic [31:0]                        set_data = '0;
+  logic [PORTS*RANGES*RANGE_BITS-1:0] ranges = '0;
+
+  logic [PORTS-1:0]            out_valid = '0;
+  logic [PORTS-1:0]            out_end_of_cycle = '0;
+  logic [PORTS*CYCLE_W-1:0]    out_cycle = '0;
+  logic [PORTS*CONDITIONS-1:0] out_hit = '0;
+  logic [PORTS*3-1:0]          out_kind = '0;
+  logic [PORTS*ID_W-1:0]       out_id = '0;
+  logic [PORTS*ADDR_W-1:0]     out_addr = '0;
+  logic [PORTS*16-1:0]         out_latency = '0;
+  logic [PORTS*8-1:0]          out_len = '0;
+  logic [PORTS*3-1:0]          out_size = '0;
+  logic [PORTS*2-1:0]          out_burst = '0;
+  logic [PORTS*DATA_W-1:0]     out_data = '0;
+  logic [PORTS*STRB_W-1:0]     out_strb = '0;
+  logic [PORTS-1:0]            out_last = '0;
+  logic [PORTS*2-1:0]          out_resp = '0;
+
+  logic [PORTS-1:0]         loss_valid = '0;
+  logic [PORTS*CYCLE_W-1:0] loss_last_good = '0;
+  logic [PORTS*4-1:0]       loss_reason = '0;
+  logic [PORTS-1:0]         flush_done = '0;
+
+  logic [CYCLE_W-1:0] released_cycle = '0;
+  logic               released_valid = 1'b0;
+  logic               end_valid = 1'b0;
+  logic [CYCLE_W-1:0] end_cycle = '0;
+  logic               stop_request = 1'b0;
+  logic               restart_request = 1'b0;
+
+  logic        read_request = 1'b0;
+  logic [32:0] read_address = '0;
+  logic        read_valid;
+  logic [31:0] read_data;
+  logic [31:0] trace_status;
+  logic [31:0] trace_stored;
+  logic [PORTS*32-1:0] dropped;
+  logic [PORTS*32-1:0] overflows;
+
+  logic        sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  logic [1:0]  sdram_ba;
+  logic [12:0] sdram_a;
+  logic [3:0]  sdram_dqm;
+  wire  [31:0] sdram_dq;
+
+  trace_top #(.RING_LOG2(RING_LOG2)) dut (
+    .clk_core, .rst_core_n, .clk_sdram, .rst_sdram_n,
+    .set_write, .set_address, .set_data, .ranges,
+    .out_valid, .out_end_of_cycle, .out_cycle, .out_hit, .out_kind, .out_id, .out_addr,
+    .out_latency, .out_len, .out_size, .out_burst, .out_data, .out_strb, .out_last, .out_resp,
+    .loss_valid, .loss_last_good, .loss_reason, .flush_done,
+    .released_cycle, .released_valid, .end_valid, .end_cycle, .stop_request, .restart_request,
+    .read_request, .read_address, .read_valid, .read_data,
+    .trace_status, .trace_stored, .dropped, .overflows,
+    .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq
+  );
+
+  //--------------------------------------------------------------------------
+  // board and SDRAM
+
+  // The clock and every other output leave through the same kind of I/O register
+  // and the same length of trace, so the model sees them without delay. Only the
+  // read data is late by the round trip, which the model adds to its access time.
+  wire pin_clock;
+
+  ODDRX1F clock_pin (.SCLK(clk_sdram_pin), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(pin_clock));
+
+  sdram_model #(.ROWS_LOG2(ROWS_LOG2), .T_BOARD(OUT_DELAY + BACK_DELAY)) chip (
+    .clk(pin_clock), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
+    .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm),
+    .dq(sdram_dq)
+  );
+
+  //--------------------------------------------------------------------------
+  // case files
+
+  typedef logic [255:0] event_line;
+
+  localparam int MAX_EVENTS  = 16384;
+  localparam int MAX_RECORDS = 8192;
+
+  event_line    events [PORTS][MAX_EVENTS];
+  int           event_count [PORTS];
+  logic [127:0] expected [MAX_RECORDS];
+  int           expected_count;
+  logic [CYCLE_W-1:0] break_cycle;
+  logic [CYCLE_W-1:0] capture_end;
+  logic [31:0] expected_dropped [PORTS];
+
+  // event line layout
+  function automatic logic [31:0] line_time(input event_line line);
+    return line[255:224];
+  endfunction
+
+  task automatic load_case();
+    int fd;
+    int code;
+    string name;
+    string kind;
+    logic [31:0] time_value, port, index, value32;
+    logic [39:0] cycle, addr, base, limit;
+    logic [3:0] ev_kind, size, burst, resp;
+    logic [7:0] id, hit, len, strb;
+    logic [15:0] address, latency;
+    logic [63:0] data;
+    logic eoc, last;
+    logic [127:0] record;
+
+    for (int p = 0; p < PORTS; p++) begin
+      name = $sformatf("%s/events_%0d.txt", case_dir, p);
+      fd = $fopen(name, "r");
+      if (fd == 0) begin
+        $display("FAIL cannot open %s", name);
+        $finish;
+      end
+      event_count[p] = 0;
+      while (!$feof(fd)) begin
+        code = $fscanf(fd, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n", time_value, cycle,
+                       ev_kind, eoc, id, addr, hit, latency, len, size, burst, data, strb,
+                       last, resp);
+        if (code == 15 && event_count[p] < MAX_EVENTS) begin
+          events[p][event_count[p]] = {time_value, cycle, ev_kind, eoc, id, addr, hit, latency,
+                                       len, size[2:0], burst[1:0], data, strb, last, resp[1:0],
+                                       19'd0};
+          event_count[p]++;
+        end
+      end
+      $fclose(fd);
+    end
+
+    fd = $fopen({case_dir, "/expected.txt"}, "r");
+    expected_count = 0;
+    while (!$feof(fd)) begin
+      code = $fscanf(fd, "%h\n", record);
+      if (code == 1 && expected_count < MAX_RECORDS) begin
+        expected[expected_count] = record;
+        expected_count++;
+      end
+    end
+    $fclose(fd);
+
+    fd = $fopen({case_dir, "/meta.txt"}, "r");
+    while (!$feof(fd)) begin
+      code = $fscanf(fd, "%s", kind);
+      if (kind == "break") code = $fscanf(fd, "%h\n", break_cycle);
+      else if (kind == "end") code = $fscanf(fd, "%h\n", capture_end);
+      else if (kind == "dropped")
+        code = $fscanf(fd, "%h %h %h %h\n", expected_dropped[0], expected_dropped[1],
+                       expected_dropped[2], expected_dropped[3]);
+      else code = $fscanf(fd, "%h\n", value32);
+    end
+    $fclose(fd);
+
+    // settings: register writes on the bus, ranges straight into the vector
+    fd = $fopen({case_dir, "/settings.txt"}, "r");
+    while (!$feof(fd)) begin
+      code = $fscanf(fd, "%s", kind);
+      if (kind == "W") begin
+        code = $fscanf(fd, "%h %h\n", address, value32);
+        if (rate_mode && address[7:0] == 8'h0B) value32 = 32'd32;
+        @(negedge clk_core);
+        set_write   = 1'b1;
+        set_address = address;
+        set_data    = value32;
+        @(negedge clk_core);
+        set_write   = 1'b0;
+      end else if (kind == "R") begin
+        code = $fscanf(fd, "%h %h %h %h\n", port, index, base, limit);
+        ranges[(port * RANGES + index) * RANGE_BITS +: RANGE_BITS] = {limit, base};
+      end
+    end
+    $fclose(fd);
+
+    if (rate_mode)
+      for (int p = 0; p < PORTS; p++) begin
+        @(negedge clk_core);
+        set_write   = 1'b1;
+        set_address = 16'(16'h0100 * (p + 1) + 16'h000B);
+        set_data    = 32'd32;
+        @(negedge clk_core);
+        set_write   = 1'b0;
+      end
+
+    if (wrong_expectation) begin
+      int flipped;
+      flipped = 0;
+      for (int i = 0; i < expected_count; i++) begin
+        record = expected[i];
+        if (record[2:0] == 3'd5 && flipped == 0) begin
+          record[53]  = !record[53];
+          expected[i] = record;
+          flipped     = 1;
+        end
+      end
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // port streams and a stand-in for the sequencer's released cycle
+
+  int                 now;
+  logic               streaming = 1'b0;
+  int                 next_line [PORTS];
+  logic [CYCLE_W-1:0] done_cycle [PORTS];
+  logic [PORTS-1:0]   done_seen;
+  logic [PORTS-1:0]   lost;
+  logic [CYCLE_W-1:0] release_pipe [3];
+  logic [2:0]         release_ok;
+
+  initial begin
+    for (int p = 0; p < PORTS; p++) begin
+      next_line[p]  = 0;
+      done_cycle[p] = '0;
+    end
+    done_seen  = '0;
+    lost       = '0;
+    release_ok = '0;
+    for (int i = 0; i < 3; i++) release_pipe[i] = '0;
+    now        = 0;
+  end
+
+  always @(posedge clk_core) begin
+    logic [CYCLE_W-1:0] lowest;
+    logic               any;
+
+    out_valid        <= '0;
+    out_end_of_cycle <= '0;
+    loss_valid       <= '0;
+
+    if (streaming) begin
+      for (int p = 0; p < PORTS; p++) begin
+        // +dense sends every port's lines back to back, one a core cycle, whatever
+        // their times, which must not change what is stored
+        if (next_line[p] < event_count[p] &&
+            (dense || line_time(events[p][next_line[p]]) == 32'(now))) begin
+          event_line line;
+          line = events[p][next_line[p]];
+          next_line[p]++;
+          begin
+            if (line[183:180] == 4'd8) begin
+              loss_valid[p]                           <= 1'b1;
+              loss_last_good[p*CYCLE_W +: CYCLE_W]    <= line[223:184];
+              loss_reason[p*4 +: 4]                   <= line[134:131];
+              lost[p]                                 = 1'b1;
+            end else begin
+              out_valid[p]                            <= 1'b1;
+              out_cycle[p*CYCLE_W +: CYCLE_W]         <= line[223:184];
+              out_kind[p*3 +: 3]                      <= line[182:180];
+              out_end_of_cycle[p]                     <= line[179];
+              out_id[p*ID_W +: ID_W]                  <= line[178:171];
+              out_addr[p*ADDR_W +: ADDR_W]            <= line[170:131];
+              out_hit[p*CONDITIONS +: CONDITIONS]     <= line[130:123];
+              out_latency[p*16 +: 16]                 <= line[122:107];
+              out_len[p*8 +: 8]                       <= line[106:99];
+              out_size[p*3 +: 3]                      <= line[98:96];
+              out_burst[p*2 +: 2]                     <= line[95:94];
+              out_data[p*DATA_W +: DATA_W]            <= line[93:30];
+              out_strb[p*STRB_W +: STRB_W]            <= line[29:22];
+              out_last[p]                             <= line[21];
+              out_resp[p*2 +: 2]                      <= line[20:19];
+              lost[p]                                 = 1'b0;
+              if (line[179]) begin
+                done_cycle[p] = line[223:184];
+                done_seen[p]  = 1'b1;
+              end
+            end
+          end
+        end
+      end
+      now++;
+    end
+
+    // released: the oldest cycle every live port has finished, never going back
+    any    = 1'b0;
+    lowest = '0;
+    for (int p = 0; p < PORTS; p++)
+      if (!lost[p] && (!any || done_cycle[p] < lowest)) begin
+        lowest = done_cycle[p];
+        any    = 1'b1;
+      end
+    if (done_seen == '1 && any && (!release_ok[0] || lowest > release_pipe[0])) begin
+      release_pipe[0] <= lowest;
+      release_ok[0]   <= 1'b1;
+    end
+    release_pipe[1] <= release_pipe[0];
+    release_pipe[2] <= release_pipe[1];
+    release_ok[2:1] <= release_ok[1:0];
+    released_cycle  <= release_pipe[2];
+    released_valid  <= release_ok[2];
+
+    if (released_valid && released_cycle >= break_cycle) begin
+      end_valid <= 1'b1;
+      end_cycle <= capture_end;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // FIFO fill
+
+  int peak [PORTS];
+
+  initial for (int p = 0; p < PORTS; p++) peak[p] = 0;
+
+  int fill [PORTS];
+
+  always @(posedge clk_core) begin
+    fill[0] = int'(dut.port[0].filter.ram_count) + int'(dut.port[0].filter.ram_valid) +
+              int'(dut.port[0].filter.head_valid);
+    fill[1] = int'(dut.port[1].filter.ram_count) + int'(dut.port[1].filter.ram_valid) +
+              int'(dut.port[1].filter.head_valid);
+    fill[2] = int'(dut.port[2].filter.ram_count) + int'(dut.port[2].filter.ram_valid) +
+              int'(dut.port[2].filter.head_valid);
+    fill[3] = int'(dut.port[3].filter.ram_count) + int'(dut.port[3].filter.ram_valid) +
+              int'(dut.port[3].filter.head_valid);
+    for (int p = 0; p < PORTS; p++)
+      if (fill[p] > peak[p]) peak[p] = fill[p];
+  end
+
+  //--------------------------------------------------------------------------
+  // readback
+
+  // Inputs change on the falling edge, away from the unit's sampling edge.
+  task automatic read_word(input logic [32:0] address, output logic [31:0] value);
+    @(negedge clk_core);
+    read_request = 1'b1;
+    read_address = address;
+    @(negedge clk_core);
+    read_request = 1'b0;
+    while (!read_valid) @(negedge clk_core);
+    value = read_data;
+  endtask
+
+  task automatic check_readback();
+    int          stored;
+    int          first;
+    int          shown;
+    logic [31:0] word;
+    logic [127:0] record;
+
+    stored = int'(trace_stored);
+    first  = expected_count > (1 << RING_LOG2) ? expected_count - (1 << RING_LOG2) : 0;
+    if (stored != expected_count - first) begin
+      errors++;
+      $display("FAIL TRACE_STORED %0d, expected %0d", stored, expected_count - first);
+    end
+    if ((expected_count > (1 << RING_LOG2)) != trace_status[3]) begin
+      errors++;
+      $display("FAIL wrap flag %0d", trace_status[3]);
+    end
+
+    shown = 0;
+    for (int r = 0; r < stored && r + first < expected_count; r++) begin
+      for (int w = 0; w < 4; w++) begin
+        read_word(33'(4 * r + w), word);
+        record[32*w +: 32] = word;
+      end
+      if (record !== expected[first + r]) begin
+        errors++;
+        if (shown < 8)
+          $display("FAIL record %0d: read %032h, expected %032h", r, record, expected[first + r]);
+        shown++;
+      end
+    end
+
+    read_word(33'(4 * stored), word);
+    if (word != 32'd0) begin
+      errors++;
+      $display("FAIL word past the ring's records reads %08h", word);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // run
+
+  initial begin
+    int   writes_before;
+    real  time_before;
+    int   gaps;
+
+    errors            = 0;
+    rate_mode         = $test$plusargs("rate");
+    wrong_expectation = $test$plusargs("wrong_expectation");
+    dense             = $test$plusargs("dense");
+    if (!$value$plusargs("case=%s", case_dir)) case_dir = "tests/cases/trace/oversubscribed";
+
+    #100;
+    rst_core_n  = 1'b1;
+    rst_sdram_n = 1'b1;
+    load_case();
+
+    // the ring takes records once the SDRAM is initialized
+    wait (trace_status[0]);
+    repeat (4) @(negedge clk_core);
+    streaming = 1'b1;
+
+    if (rate_mode) begin
+      // the flood of the oversubscribed case lasts 150 us
+      #20us;
+      writes_before = chip.writes;
+      time_before   = $realtime;
+      #120us;
+      $display("rate: %0d records in %.1f us, %.2f million records a second, %.1f %% of the bus",
+               chip.writes - writes_before, ($realtime - time_before) / 1000.0,
+               (chip.writes - writes_before) * 1000.0 / ($realtime - time_before),
+               400.0 * (chip.writes - writes_before) * SDRAM_PERIOD / ($realtime - time_before));
+      if ((chip.writes - writes_before) * 1000.0 / ($realtime - time_before) < 21.875) begin
+        errors++;
+        $display("FAIL below 70 %% of the raw rate");
+      end
+    end else begin
+      wait (end_valid);
+      fork
+        wait (!dut.running && trace_status[2]);
+        #2ms;
+      join_any
+      if (dut.running || !trace_status[2]) begin
+        errors++;
+        $display("FAIL capture did not stop");
+      end
+      check_readback();
+      for (int p = 0; p < PORTS; p++) begin
+        if (overflows[p*32 +: 32] != 0) begin
+          errors++;
+          $display("FAIL port %0d lost %0d records to FIFO overflow", p, overflows[p*32 +: 32]);
+        end
+        if (dropped[p*32 +: 32] != expected_dropped[p]) begin
+          errors++;
+          $display("FAIL port %0d dropped %0d, expected %0d", p, dropped[p*32 +: 32],
+                   expected_dropped[p]);
+        end
+      end
+    end
+
+    gaps = 0;
+    for (int i = 0; i < expected_count; i++) begin
+      logic [127:0] record;
+      record = expected[i];
+      if (record[2:0] == 3'd5) gaps++;
+    end
+    $display("case %s: %0d records, %0d gap records, ring of %0d", case_dir, expected_count,
+             gaps, 1 << RING_LOG2);
+    $display("peak FIFO fill: %0d %0d %0d %0d", peak[0], peak[1], peak[2], peak[3]);
+    $display("SDRAM: %0d writes, %0d reads, %0d refreshes, %0d activates, %0d errors",
+             chip.writes, chip.reads, chip.refreshes, chip.activates, chip.errors);
+    errors += chip.errors;
+    if (errors == 0) $display("RESULT: PASS");
+    else             $display("RESULT: FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+endmodule
