@@ -112,3 +112,12 @@ and accumulator forwarding 4.
 
 No simulation ran on the synthesized netlist. yosys's DP16KD model is a black box,
 and the repository has no block RAM model. Seed 3 was not run.
+
+## Choice of port core
+
+A second port core was written from the same stage plan in parallel, as a hedge while
+the Murphi pipeline model was still running. It timed at 103.6 and 104.1 MHz out of
+context with 8,612 LUT sites and 13 block RAMs, and passed its own random testbench, but
+it had not been run against the reference model scenarios or in the top level. The core
+recorded here was already integrated and matched the model event by event, so it was
+kept and the other was not committed.
