@@ -109,15 +109,18 @@ Design weaknesses
    * - the port core frees a slot at C2 and emits its output at C8
      - a change from the stage plan that the Murphi pipeline model checks (free at C7);
        the model has not been run on the changed plan
-   * - the whole image with the retimed units has not been placed and routed
+   * - the whole image with the fixed link receiver has not been placed and routed
      - on that netlist the static placer never left strict legalisation, the heap
        placement congested in router2, and a floorplan broke the heap placer on a carry
-       chain (full run 2); router1 does not converge on the whole image at all, so
-       router2 is used
+       chain (full run 2); with the receiver from before its fix it places and routes
+       (full run 3). router1 does not converge on the whole image at all, so router2
+       is used
    * - timing of the whole image
-     - the only routed run (full run 1, interim port core) reached 58.6 MHz on
-       ``clk_core`` against 75; the units meet their out-of-context targets, but no
-       routed figure of the current netlist exists
+     - the best routed run (full run 3) reaches 68.5 MHz on ``clk_core`` against 75,
+       limited by routing across a spread port core; the link clocks met 160 MHz and
+       more with the fixed receiver in a run with a stand-in port core, but the fixed
+       receiver stalls the static placer's legalisation on the whole image (full runs 2
+       and 3)
    * - packing in CI
      - nextpnr stops without packing while a clock misses its target, and the project
        uses no allow-fail option, so CI synthesizes but does not pack yet

@@ -54,7 +54,7 @@ Figures name the run that made them; the run records are in `runs/`.
 | four-state run (Icarus) | no unknown control output after reset | 16 passed, 0 failed |
 | history, latency, capture end | built and tested alone, not yet in the top level | 125.8 MHz out of context (`runs/history_ooc.md`) |
 | trace filter, merge, SDRAM controller | not built | SDRAM pins held deselected |
-| whole image, place and route | placed and routed once at full size, timing not met | 60 % of the LUTs, 60 block RAMs; `clk_core` 58.6 MHz against 75, link clocks 110.9 to 149.9 against 125, USB 104 against 60 (`runs/full_run_1.md`, interim port core, seed 1); the retimed netlist did not finish place and route (`runs/full_run_2.md`) |
+| whole image, place and route | placed and routed at full size, timing not met | run 3 (retimed port core, link receiver from before its fix): 55 % of the LUTs, 44 block RAMs, `clk_core` 68.5 MHz against 75, link clocks 96.8 to 107.1 against 125, USB 130.3 against 60 (`runs/full_run_3.md`, seed 1); with the fixed link receiver the placer stalls (`runs/full_run_2.md`) |
 
 Not met or open, in short:
 
