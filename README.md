@@ -11,7 +11,7 @@ host sees is in `doc/interface.rst` and the pins in `doc/pinout.rst`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test command: unit tests of the reference model and of the flow checks, the pin check, the model's expected results, the planted faults, the testbench self-test, lint, the short top-level testbench run, the four-state run, synthesis, place and route and packing |
+| `make test` | the CI test command: unit tests of the reference model and of the flow checks, the pin check, the model's expected results, the planted faults, the testbench self-test, lint, the short top-level testbench run, the four-state run and whole-design synthesis; packing is left out while the image misses timing (known issues) |
 | `make model` | runs both Murphi models to a verdict (outside CI) |
 | `make sim`, `make sim4` | the short top-level run in Verilator, the four-state run in Icarus |
 | `make -C tb/top full` | every top-level test of `doc/verification.rst` |
