@@ -121,6 +121,10 @@ Design weaknesses
        more with the fixed receiver in a run with a stand-in port core, but the fixed
        receiver stalls the static placer's legalisation on the whole image (full runs 2
        and 3)
+   * - CI time
+     - ``.ci/run`` took 47 minutes in a clean clone against an aim of 20, mostly three
+       Verilator builds of the whole pod (the short run, and the clean and planted
+       copies of the asynchronous FIFO fault)
    * - packing in CI
      - nextpnr stops without packing while a clock misses its target, and the project
        uses no allow-fail option, so CI synthesizes but does not pack yet
