@@ -102,25 +102,15 @@ Design weaknesses
 
    * - Item
      - Reason
-   * - the receiver's 512-bit map of forwarded ID pairs takes about 1,000 LUT sites a
-       link
-     - it is held in flip-flops with a wide read multiplexer; distributed RAM with a
-       clearing walk would take a few dozen LUTs
    * - the port core frees a slot at C2 and emits its output at C8
      - a change from the stage plan that the Murphi pipeline model checks (free at C7);
        the model has not been run on the changed plan
-   * - the whole image with the fixed link receiver has not been placed and routed
-     - on that netlist the static placer never left strict legalisation, the heap
-       placement congested in router2, and a floorplan broke the heap placer on a carry
-       chain (full run 2); with the receiver from before its fix it places and routes
-       (full run 3). router1 does not converge on the whole image at all, so router2
-       is used
    * - timing of the whole image
-     - the best routed run (full run 3) reaches 68.5 MHz on ``clk_core`` against 75,
-       limited by routing across a spread port core; the link clocks met 160 MHz and
-       more with the fixed receiver in a run with a stand-in port core, but the fixed
-       receiver stalls the static placer's legalisation on the whole image (full runs 2
-       and 3)
+     - full run 4 (static placer, no floorplan) reaches 69.5 MHz on ``clk_core``
+       against 75 and 115.8 MHz on one link clock against 125, limited by routing:
+       the four ports interleave across the middle of the die and the record FIFOs
+       land far from their receivers. router1 does not converge on the whole image,
+       so router2 is used
    * - CI time
      - ``.ci/run`` took 47 minutes in a clean clone against an aim of 20, mostly three
        Verilator builds of the whole pod (the short run, and the clean and planted

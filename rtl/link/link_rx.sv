@@ -176,60 +176,80 @@ module link_rx
 
   // Forwarding order while resynchronizing: one balance frame, then each ID pair's
   // count frame once. Taking any idle frame whenever the slot is free can alias with
-  // the alternating kinds and the pair rotation and never reach some pairs. Nothing is
-  // taken in the cycle the resync level rises, so the first entry after a rise always
-  // sees the cleared map and balance flag.
-  logic [511:0] forwarded;
+  // the alternating kinds and the pair rotation and never reach some pairs.
+  //
+  // The map of forwarded pairs is a 32 x 16 distributed RAM, addressed by the low five
+  // pair bits with one bit per group of 32 pairs. A resync rise, and the reset, clear
+  // it in a 32-cycle walk, and no balance frame is taken while the walk runs. No count
+  // frame is wanted before a balance frame, so every lookup that can lead to a write
+  // reads the cleared map.
+  logic [15:0]  forwarded [32];
   logic [15:0]  forwarded_group;
+  logic [15:0]  pair_groups;
   logic [8:0]   idle_pair;
   logic         pair_fresh;
   logic         balance_sent;
   logic         resync_rise;
   logic         map_set;
   logic [8:0]   map_pair;
+  logic [15:0]  map_groups;
+  logic         clearing;
+  logic [4:0]   clear_address;
   logic [3:0]   check_kind;
 
   assign check_kind     = check_cycle_high[15:12];
   assign resync_rise    = resync_s && !resync_seen;
-  assign forward_wanted = check_kind == IDLE_KIND_BALANCE ? !balance_sent :
+  assign forward_wanted = check_kind == IDLE_KIND_BALANCE ? !balance_sent && !clearing :
                           check_kind == IDLE_KIND_COUNT && balance_sent && pair_fresh;
 
-  // The map is read in two steps, from word 0 of an idle frame and then from its last
-  // word, and written one cycle after the check stage. A lookup can therefore miss the
-  // pair taken from the frame just before, or see bits cleared by a resync rise in the
-  // same cycle. Neither answer is used: the earlier control entry is still queued at
-  // this frame's check stage, and after a clear no count frame is wanted before a
-  // balance frame has been taken.
+  // The map is read in two steps, the group word from word 0 of an idle frame and
+  // then the pair's bit at its last word, and written with that word one cycle after
+  // the check stage. A lookup can therefore miss the pair taken from the frame just
+  // before. Its answer is not used, because the earlier control entry is still queued
+  // at this frame's check stage, so no write ever starts from a stale group word.
+  always_ff @(posedge sclk)
+    if (clearing)
+      forwarded[clear_address] <= '0;
+    else if (map_set)
+      forwarded[map_pair[4:0]] <= map_groups | (16'd1 << map_pair[8:5]);
+
   always_ff @(posedge sclk or negedge rst_n)
     if (!rst_n) begin
-      forwarded       <= '0;
       forwarded_group <= '0;
+      pair_groups     <= '0;
       idle_pair       <= '0;
       pair_fresh      <= 1'b0;
       balance_sent    <= 1'b0;
       resync_seen     <= 1'b0;
       map_set         <= 1'b0;
       map_pair        <= '0;
+      map_groups      <= '0;
+      clearing        <= 1'b1;
+      clear_address   <= '0;
     end else begin
-      resync_seen <= resync_s;
-
-      for (int group = 0; group < 16; group++)
-        forwarded_group[group] <= forwarded[{4'(group), word[13:9]}];
+      resync_seen     <= resync_s;
+      forwarded_group <= forwarded[word[13:9]];
 
       if (last_word && !frame_record) begin
-        idle_pair  <= previous[17:9];
-        pair_fresh <= !forwarded_group[previous[17:14]];
+        idle_pair   <= previous[17:9];
+        pair_groups <= forwarded_group;
+        pair_fresh  <= !forwarded_group[previous[17:14]];
       end
 
-      map_set  <= take_control && check_kind == IDLE_KIND_COUNT;
-      map_pair <= idle_pair;
+      map_set    <= take_control && check_kind == IDLE_KIND_COUNT;
+      map_pair   <= idle_pair;
+      map_groups <= pair_groups;
 
       if (resync_rise) begin
-        forwarded    <= '0;
-        balance_sent <= 1'b0;
+        clearing      <= 1'b1;
+        clear_address <= '0;
+        balance_sent  <= 1'b0;
       end else begin
+        if (clearing) begin
+          clear_address <= clear_address + 5'd1;
+          if (clear_address == 5'd31) clearing <= 1'b0;
+        end
         if (take_control && check_kind == IDLE_KIND_BALANCE) balance_sent <= 1'b1;
-        if (map_set) forwarded[map_pair] <= 1'b1;
       end
     end
 
