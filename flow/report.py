@@ -43,7 +43,8 @@ def main():
         sys.exit(f'report: no clock frequencies in {log_path}')
     unconstrained = re.findall(r'Warning: .*(?:unconstrained|no clock constraint).*', log, re.I)
     lines.append('')
-    lines.append(f'Clocks missing their constraint: {len(report["fmax"]) and sum(1 for e in report["fmax"].values() if e["constraint"] == 0)}; '
+    without = sum(1 for e in report['fmax'].values() if e['constraint'] == 0)
+    lines.append(f'Clocks below their target: {failed}; clocks without a constraint: {without}; '
                  f'unconstrained warnings in the log: {len(unconstrained)}.')
     print('\n'.join(lines))
     return 1 if failed else 0

@@ -37,7 +37,7 @@ legaliser cannot take, and keep the others.
 | `$glbnet$g_port[2].u_link.sclk` | 96.8 | 125.0 | missed |
 | `$glbnet$g_port[3].u_link.sclk` | 107.1 | 125.0 | missed |
 
-Clocks missing their constraint: 0; unconstrained warnings in the log: 0.
+Clocks below their target: 5 (the summary line of this run said "Clocks missing their constraint: 0", which counted clocks without a constraint; the label was changed after this run); unconstrained warnings in the log: 0.
 
 nextpnr's count: 46,223 LUT4 (55 %), 38,950 flip-flops, 44 block RAMs. The link clocks
 miss 125 MHz here because this run has the link receiver from before its fix, as
