@@ -102,9 +102,6 @@ Design weaknesses
 
    * - Item
      - Reason
-   * - the port core frees a slot at C2 and emits its output at C8
-     - a change from the stage plan that the Murphi pipeline model checks (free at C7);
-       the model has not been run on the changed plan
    * - timing of the whole image
      - full run 4 (static placer, no floorplan) reaches 69.5 MHz on ``clk_core``
        against 75 and 115.8 MHz on one link clock against 125, limited by routing:

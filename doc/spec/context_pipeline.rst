@@ -8,9 +8,9 @@ event is while it replays staged W beats behind the AW that owns them, and the
 record FIFO absorbs that wait. The rules of Port data path hold throughout, and
 the points they leave open are settled here.
 
-This page is the stage plan that the Murphi pipeline model checks. The port core in
-the image (``rtl/portb``) follows it with five changes, made to meet timing and
-recorded in the port core's timing record:
+This page is the stage plan. The port core in the image (``rtl/portb``) follows it
+with five changes, made to meet timing and recorded in the port core's timing
+record:
 
 1. A slot returns to the free list at C2, in the cycle its completion pops it, so each
    pool has exactly 256 slots in four DP16KD. The pool entry is read in that same
@@ -25,8 +25,9 @@ recorded in the port core's timing record:
 5. Events leave at C8, after the transaction tests, ten core cycles after the record
    FIFO pop.
 
-The Murphi model has not been run on the changed plan; the port core's own testbench
-shows each of its three forwarding paths to be needed (removing any one fails cases).
+The Murphi pipeline model follows the port core, changes included (see Model check).
+In the port core's own testbench, removing any one of the three forwarding paths
+fails cases.
 
 Tables
 ------
@@ -282,9 +283,10 @@ at most ``256 + a - k`` are held, and the slots in use are at most
 ``min(255 + k, 256 + a) <= min(255 + k, 261 - k)``. The largest value is 258, at
 ``k = 3``, so a pool of 259 slots never runs dry. We keep 261 (256 plus one per
 stage from C3 to C7), which costs nothing in block RAM and leaves two slots of
-margin. The Murphi pipeline model checks the same rule at its own size: with two
-stages between allocation and free and two tracked transactions, a pool of three
-slots is enough and a pool of two runs dry.
+margin. The port core frees the slot at C2 instead, so its pool needs no margin at
+all, and the Murphi pipeline model checks both at its own size. With the free at C2
+a pool of exactly the outstanding limit never runs dry, and with the free moved to
+C7 it runs dry.
 
 The free list head must be valid whenever the list holds a slot. A slot pushed at
 the end of C7 goes straight into the head registers when they have room, and the
@@ -432,13 +434,96 @@ For a passive or dropped event ``out_id`` is the event's own ID (0 for a W), and
 Model check
 -----------
 
-The Murphi pipeline model (``formal/murphi/pipeline.m``) runs this pipeline cycle by
-cycle with every table and only the forwarding paths above, against a reference of
-the AXI stream. Its size, cuts, results and the counterexamples it gave are in the
-Murphi pipeline model run record, and each counterexample is a test case in
-``tests/cases/murphi/``. A case file lists one core cycle a line: ``start
+The Murphi pipeline model (``formal/murphi/pipeline.m``) runs the port core's
+pipeline cycle by cycle against a reference of the AXI stream, with every table the
+port core keeps for tracking and only its forwarding paths. It follows the RTL, not
+the stage plan above, where the two differ:
+
+* The ID table is read at C0 and written at the end of C2. A read that meets the C2
+  write of the same entry on the same edge gives an undefined value, as the block
+  RAM does. In C1 the entry left by the event in C3 replaces the read when that
+  event read the same key, and a match with the event in C2 is registered. C2 then
+  picks one of two, so an entry is passed on whenever the event ahead read the
+  key, whether or not it wrote.
+* A popped slot goes back to the free list at C2. The free list is a FIFO that the
+  walk fills in slot order, which is the order in which the port core hands out
+  never-used slots and then its queue. Each direction has exactly as many slots as
+  its outstanding limit.
+* The held count changes at C2, and a request that finds the limit reached
+  overflows there. The overflowing event leaves the pipeline. In the next cycle the
+  event in C2 is held from the tables, and it and the events in C1 and C0 leave
+  too.
+* A W beat reads its slot's open bit at C3, before the C2 work of the same cycle, so
+  a B right behind the last beat has not closed it yet. The model leaves the bit
+  undefined after a walk, as the port core leaves it stale.
+* The accumulator is read at C6, with the C7 write forwarded, and written at C7.
+
+The accept step and C0 are one model step. C4, C5 and C8 touch no table of the
+model, so its third stage stands for C3 and C6 and its fourth for C7. Every table
+keeps its distance from read to write.
+
+The model has two IDs and, per direction, two slots and an outstanding limit of two
+in place of 256, at most two transactions per ID, bursts of one or two beats, one W
+staging entry and two W beats of lead. A pool of two behaves as one of 256 because
+the slot logic depends on the size only through the compare of the held count with
+the limit and through the free list FIFO. Four runs share one search:
+
+* writes alone, and reads alone, each from power-on with link loss and
+  resynchronization
+* both directions from a synchronized start, with two-beat bursts, two events in
+  flight and no W lead
+* three two-beat reads from power-on with link loss, so that the third overflows at
+  C2 with events behind it
+
+It leaves out addresses, data, cycles, sequence numbers, latency, reorder distance,
+matchers, hits, the settle window, eligibility and the quiet bit. Only legal
+traffic is sent, so the path that discards the W beats of a write whose B came
+first and the anomalies are not reached, and the sequence number compare at C4 is
+reduced to the pool entry's transaction name checked at C2. The AW order queue never
+fills, so that overflow cause is not reached. A host flush and ``rx_overflow``
+behave as a link loss, the 512-cycle walk is one step, and the log entries and
+counters (among them the guard that counts an overflow once) are not modeled.
+
+.. list-table:: Model results (run record Murphi pipeline model on the port core)
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Time
+     - Result
+   * - ``pipeline``, four runs in one search, two threads
+     - 2,518,903
+     - 132 s
+     - no error
+   * - ``pipeline_fwd_c3``, no C3 forwarding
+     - 943
+     - 0 s
+     - slots owned once, none leaked
+   * - ``pipeline_fwd_c4``, no C4 forwarding
+     - 4,621
+     - 0 s
+     - read of an undefined ID table entry
+   * - ``pipeline_fwd_acc``, no accumulator forwarding
+     - 4,630
+     - 0 s
+     - read of an undefined accumulator entry
+   * - ``pipeline_pool_size``, slot freed at C7
+     - 99,170
+     - 5 s
+     - allocation finds the free list empty
+   * - ``pipeline_no_kill``, C2 not held after an overflow
+     - 236,889
+     - 14 s
+     - event after the overflow tracked
+
+``make model`` runs each switch turned off, one thread, and checks that the first
+counterexample fails its check and that its cycles match the committed case in
+``tests/cases/murphi/``. ``formal/murphi/pipeline_case.py`` writes the case from
+the verifier's trace. A case file lists one core cycle a line: ``start
 synchronized`` or ``start power-on``, then events (``aw``, ``w``, ``b``, ``ar``,
 ``r`` with the transaction's name, ID, length in beats and beat number), ``idle``
 for a cycle with no event, ``loss``, ``balance n`` and ``count dir=D id=I n=N`` for
 control entries. Lines before ``balance`` are records the port drops while it waits,
-and lines starting with ``//`` are comments.
+and lines starting with ``//`` are comments. The overflow case is also a port core
+test (``tests/cases/portb/overflow_257``), at full size with an AW as the 257th
+request.

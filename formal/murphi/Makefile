@@ -16,15 +16,16 @@ OTHERS  := $(sort pipeline $(basename $(filter-out msg.m,$(wildcard *.m))))
 RUNS    := msg_write msg_read $(OTHERS)
 BROKEN  := msg_no_count msg_no_count_anomaly msg_no_carry msg_replay_first msg_no_placeholder \
            msg_queue_first msg_skip_beats
+PIPE_BROKEN := pipeline_fwd_c3 pipeline_fwd_c4 pipeline_fwd_acc pipeline_pool_size pipeline_no_kill
 
 .PHONY: all models broken cases clean
 .DELETE_ON_ERROR:
 
 all: models broken
-	@cat $(addprefix $(OUT)/,$(addsuffix .verdict,$(RUNS) $(BROKEN)))
+	@cat $(addprefix $(OUT)/,$(addsuffix .verdict,$(RUNS) $(BROKEN) $(PIPE_BROKEN)))
 
 models: $(addprefix $(OUT)/,$(addsuffix .verdict,$(RUNS)))
-broken: $(addprefix $(OUT)/,$(addsuffix .verdict,$(BROKEN)))
+broken: $(addprefix $(OUT)/,$(addsuffix .verdict,$(BROKEN) $(PIPE_BROKEN)))
 
 $(OUT):
 	mkdir -p $@
@@ -61,6 +62,21 @@ $(OUT)/msg_skip_beats.m: msg.m | $(OUT)
 
 $(addprefix $(OUT)/,$(addsuffix .m,$(OTHERS))): $(OUT)/%.m: %.m | $(OUT)
 	cp $< $@
+
+$(OUT)/pipeline_fwd_c3.m: pipeline.m | $(OUT)
+	cp $< $@.tmp && $(call set,FWD_C3,false) && mv $@.tmp $@
+
+$(OUT)/pipeline_fwd_c4.m: pipeline.m | $(OUT)
+	cp $< $@.tmp && $(call set,FWD_C4,false) && mv $@.tmp $@
+
+$(OUT)/pipeline_fwd_acc.m: pipeline.m | $(OUT)
+	cp $< $@.tmp && $(call set,FWD_ACC,false) && mv $@.tmp $@
+
+$(OUT)/pipeline_pool_size.m: pipeline.m | $(OUT)
+	cp $< $@.tmp && $(call set,FREE_C2,false) && mv $@.tmp $@
+
+$(OUT)/pipeline_no_kill.m: pipeline.m | $(OUT)
+	cp $< $@.tmp && $(call set,KILL_C2,false) && mv $@.tmp $@
 
 # Models pass only with a clean finish inside the limit. The verifier prints its
 # verdict on the line after "Status:".
@@ -111,10 +127,44 @@ $(addprefix $(OUT)/,$(addsuffix .verdict,$(BROKEN))): $(OUT)/%.verdict: $(OUT)/%
 	@cmp -s $(OUT)/$*.txt $(CASES)/$*.txt || { echo "$*: counterexample differs from $(CASES)/$*.txt (make cases, then review)"; diff $(CASES)/$*.txt $(OUT)/$*.txt; exit 1; }
 	@echo "$*: counterexample as expected, $(check_$*)" > $@
 
-cases: $(addprefix $(OUT)/,$(addsuffix .m,$(BROKEN)))
+# The pipeline model's switches work the same way. Its case files keep their own
+# comments, so only the lines of cycles are compared.
+check_pipeline_fwd_c3        := slots owned once, none leaked
+check_pipeline_fwd_c4        := read of undefined value in e.sync
+check_pipeline_fwd_acc       := read of undefined value in acc
+check_pipeline_pool_size     := allocation finds the free list empty
+check_pipeline_no_kill       := event after the overflow tracked
+
+rule_pipeline_fwd_c3         := FWD_C3 false
+rule_pipeline_fwd_c4         := FWD_C4 false
+rule_pipeline_fwd_acc        := FWD_ACC false
+rule_pipeline_pool_size      := FREE_C2 false
+rule_pipeline_no_kill        := KILL_C2 false
+
+$(addprefix $(OUT)/,$(addsuffix .verdict,$(PIPE_BROKEN))): $(OUT)/%.verdict: $(OUT)/%.m pipeline_case.py
+	$(RUMUR) --threads 1 --counterexample-trace full $< -o $(OUT)/$*.c
+	$(CC) $(CFLAGS) -o $(OUT)/$* $(OUT)/$*.c -lpthread
+	@start=$$(date +%s); \
+	timeout $(LIMIT) $(OUT)/$* > $(OUT)/$*.log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	verdict=$$(grep -A2 '^Status:' $(OUT)/$*.log | tail -1 | tr -d '\t'); \
+	states=$$(grep -o '[0-9]* states, [0-9]* rules fired' $(OUT)/$*.log | tail -1); \
+	echo "$*: exit $$status, $$seconds s, $${states:-no state count}, $${verdict:-no verdict}"; \
+	if [ $$status -eq 124 ]; then echo "$*: not finished in $(LIMIT) s"; exit 1; fi; \
+	case "$$verdict" in *"error(s) found.") ;; *) echo "$*: expected a counterexample"; exit 1;; esac; \
+	grep -A2 'error trace for the error:' $(OUT)/$*.log | grep -qF '$(check_$*)' \
+	  || { echo "$*: the counterexample does not fail \"$(check_$*)\""; exit 1; }
+	$(PYTHON) pipeline_case.py $(OUT)/$*.log "$(check_$*)" "$(rule_$*)" $(OUT)/$*.txt
+	@test -f $(CASES)/$*.txt || { echo "$*: no committed case $(CASES)/$*.txt (make cases, then review)"; exit 1; }
+	@grep -v '^//' $(OUT)/$*.txt > $(OUT)/$*.cycles; grep -v '^//' $(CASES)/$*.txt > $(OUT)/$*.expected; \
+	cmp -s $(OUT)/$*.cycles $(OUT)/$*.expected || { echo "$*: counterexample differs from $(CASES)/$*.txt (make cases, then review)"; diff $(OUT)/$*.expected $(OUT)/$*.cycles; exit 1; }
+	@echo "$*: counterexample as expected, $(check_$*)" > $@
+
+cases: $(addprefix $(OUT)/,$(addsuffix .m,$(BROKEN) $(PIPE_BROKEN)))
 	-$(MAKE) -k broken
 	mkdir -p $(CASES)
-	for name in $(BROKEN); do cp $(OUT)/$$name.txt $(CASES)/$$name.txt; done
+	for name in $(BROKEN) $(PIPE_BROKEN); do cp $(OUT)/$$name.txt $(CASES)/$$name.txt; done
 
 clean:
 	rm -f $(foreach run,$(RUNS) $(BROKEN),$(OUT)/$(run) $(addprefix $(OUT)/$(run),.m .m.tmp .c .log .txt .verdict))
+	rm -f $(foreach run,$(PIPE_BROKEN),$(OUT)/$(run) $(addprefix $(OUT)/$(run),.m .m.tmp .c .log .txt .cycles .expected .verdict))

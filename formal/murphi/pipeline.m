@@ -1,23 +1,21 @@
--- Context pipeline of one port, cycle by cycle, with every table of the stage
--- plan and only its forwarding paths. A reference of the AXI stream as the
--- prototype sent it runs beside the pipeline, and every event carries the
--- transaction, beat and tracking state that the reference expects of it.
+-- Context pipeline of one port as the port core builds it, cycle by cycle, with
+-- every table it keeps for tracking and only its forwarding paths. A reference of
+-- the AXI stream as the prototype sent it runs beside the pipeline, and every event
+-- carries the transaction, beat and tracking state that the reference expects of it.
 --
--- C0 and C1 are one model stage: the ID table is read as the event arrives and
--- the entry is used two edges later at C2, as in the design. C3 and C4 are the
--- forwarding sources. C5 and C6 touch no table, so the accumulator read of C6
--- and the write and free of C7 are made in the model's C3 and C4. Every pair of
--- table accesses keeps its distance except the free list's, whose slots come
--- back three cycles sooner, and the pool is sized for the model's own two stages
--- between allocation and free.
+-- The accept step and C0 are one model step, so p[1] is C1 and p[2] is C2. p[3]
+-- stands for C3, where a W beat reads its write's open bit, and for C6, where the
+-- accumulator is read; p[4] is C7. C4, C5 and C8 touch no table of the model. Every
+-- table keeps its distance from read to write, and a slot goes back to the free list
+-- at C2, so the pool has exactly as many slots as the outstanding limit.
 
 const
-  CAP:     2;            -- tracked transactions per direction
+  CAP:     2;            -- outstanding limit per direction
+  POOL:    2;            -- slots per direction, as many as CAP
   LAST:    4;            -- model stage of the C7 work
-  STAGES:  2;            -- model stages between allocation and free
-  POOL:    4;            -- CAP + STAGES
   IDMAX:   2;            -- transactions in the stream per ID and direction
   DIRMAX:  2;            -- transactions in the stream per direction
+  OVFMAX:  3;            -- reads in the stream of the overflow run, one over CAP
   WDIRMAX: 2;
   STAGE:   1;            -- W staging entries
   LEADMAX: 2;            -- W beats ahead of their AW, one more than STAGE
@@ -25,13 +23,17 @@ const
   BOTH_DIRMAX: 2;
   BOTH_FLIGHT: 2;        -- events in flight when both directions run together
 
-  -- forwarding paths, each of which must be needed
-  -- ID table, write of the event one stage ahead (C3)
+  -- switches, each of which must be needed
+  -- ID table, C2 takes the entry of the event in C3
   FWD_C3: true;
-  -- ID table, write of the event two stages ahead (C4)
+  -- ID table, C1 takes the entry of the event in C3, which is in C4 by C2
   FWD_C4: true;
   -- accumulator, C7 write to the C6 read
   FWD_ACC: true;
+  -- a popped slot is free at C2 (false: at C7, as the stage plan had it)
+  FREE_C2: true;
+  -- the event in C2 one cycle after an overflow is kept out of the tables
+  KILL_C2: true;
 
 type
   Dir:   0..1;           -- 0 write, 1 read
@@ -75,10 +77,14 @@ type
     glen:   Beat;
     govf:   boolean;
     gdead:  boolean;
-    -- ID table read at C0, used at C2
+    -- ID table read at C0, base entry and C3 select from C1
     snap:   Ent;
-    -- from C2 on
+    base:   Ent;
+    fwd3:   boolean;
+    -- from C2 on: wrote the ID table, read it, and the entry it leaves
     idw:    boolean;
+    keyed:  boolean;
+    ent:    Ent;
     slot:   Slot;
     op:     Op;
     acc:    Mask;
@@ -109,8 +115,9 @@ var
   pool:  array[Dir] of array[Slot] of PoolEnt;
   nxt:   array[Dir] of array[Slot] of SlotBox;
   acc:   array[Dir] of array[Slot] of Mask;
-  pend:  array[Slot] of boolean;
-  free:  array[Dir] of array[Slot] of boolean;
+  open:  array[Slot] of boolean;
+  fl:    array[Dir] of array[0..POOL-1] of Slot;
+  fln:   array[Dir] of 0..POOL;
   awq:   array[0..AWQD-1] of AwqEnt;
   awqn:  0..AWQD;
   awqc:  Beat;
@@ -121,7 +128,7 @@ var
   defi:  0..LEADMAX;
   rep:   0..STAGE;
   mode:  Mode;
-  dead:  boolean;
+  kill:  boolean;
   outs:  array[Dir] of 0..CAP;
 
   -- reference: the stream as sent
@@ -161,6 +168,7 @@ end;
 
 function PipeBusy(): boolean;
 begin
+  if kill then return true; endif;
   for i := 1 to LAST do
     if p[i].v then return true; endif;
   endfor;
@@ -195,18 +203,13 @@ begin
   return traffic != TWRITE;
 end;
 
-function Cap(d: Dir): 0..DIRMAX;
+-- The overflow run sends one read more than the port can track.
+function Cap(d: Dir): 0..OVFMAX;
 begin
   if traffic = TBOTH then return BOTH_DIRMAX; endif;
+  if traffic = TOVF then return OVFMAX; endif;
   if d = 0 then return WDIRMAX; endif;
   return DIRMAX;
-end;
-
--- In the overflow run the port tracks one read, so the second one overflows.
-function PodCap(): 0..CAP;
-begin
-  if traffic = TOVF then return 1; endif;
-  return CAP;
 end;
 
 function LeadMax(): 0..LEADMAX;
@@ -217,7 +220,7 @@ end;
 
 function LenOk(l: Beat): boolean;
 begin
-  return traffic != TBOTH | l = 1;
+  return (traffic != TBOTH & traffic != TOVF) | l = 1;
 end;
 
 function DirCount(d: Dir): 0..4;
@@ -273,33 +276,56 @@ procedure Bubble(var x: Ev);
 begin
   undefine x;
   x.v := false;
+  x.keyed := false;
 end;
 
 -- free list and queues
 
--- The free list is kept as a set. Free slots hold no state, so the order in
--- which a FIFO hands them out makes no difference, and the set covers it.
+-- The free list is a FIFO that the walk fills with every slot in order. The port
+-- core hands out slots never used since the walk first, in order, and then its
+-- queue, which comes to the same order.
 
-procedure FlPush(d: Dir; s: Slot);
+function InFree(d: Dir; s: Slot): boolean;
 begin
-  assert !free[d][s] "slot freed twice";
-  free[d][s] := true;
-end;
-
-function FlAny(d: Dir): boolean;
-begin
-  for s: Slot do
-    if free[d][s] then return true; endif;
+  for k := 0 to POOL-1 do
+    if k < fln[d] then
+      if fl[d][k] = s then return true; endif;
+    endif;
   endfor;
   return false;
 end;
 
-function FlHead(d: Dir): Slot;
+procedure FlPush(d: Dir; s: Slot);
 begin
-  for s: Slot do
-    if free[d][s] then return s; endif;
+  assert !InFree(d, s) "slot freed twice";
+  assert fln[d] < POOL "free list overflows";
+  fl[d][fln[d]] := s;
+  fln[d] := fln[d] + 1;
+end;
+
+function FlPop(d: Dir): Slot;
+var s: Slot;
+begin
+  s := fl[d][0];
+  for k := 0 to POOL-2 do
+    if k + 1 < fln[d] then fl[d][k] := fl[d][k+1]; endif;
   endfor;
-  error "free list empty";
+  undefine fl[d][POOL-1];
+  fln[d] := fln[d] - 1;
+  return s;
+end;
+
+-- a write slot still waits for data while the AW order queue holds it
+function Pending(s: Slot): boolean;
+begin
+  for k := 0 to AWQD-1 do
+    if k < awqn then
+      if !awq[k].ph then
+        if awq[k].slot = s then return true; endif;
+      endif;
+    endif;
+  endfor;
+  return false;
 end;
 
 procedure AwqPush(x: Ev);
@@ -363,15 +389,18 @@ begin
       idt[d][i].skip := 0;
       idt[d][i].sync := false;
     endfor;
+    undefine fl[d];
+    fln[d] := 0;
     for s: Slot do
-      free[d][s] := true;
+      fl[d][fln[d]] := s;
+      fln[d] := fln[d] + 1;
     endfor;
     outs[d] := 0;
   endfor;
   undefine pool;
   undefine nxt;
   undefine acc;
-  undefine pend;
+  undefine open;
   undefine awq;
   awqn := 0;
   awqc := 0;
@@ -381,7 +410,7 @@ begin
   disc := 0;
   defi := 0;
   rep := 0;
-  dead := false;
+  kill := false;
   mode := MWAIT;
 end;
 
@@ -404,18 +433,26 @@ begin
   endfor;
 end;
 
--- C2: ID entry with forwarding, list work, pool, AW order queue
+-- C1: the entry left by the event in C3 replaces the table read at once, and the
+-- match with the event in C2 is registered, so that C2 picks from two
 
-function Fwd(): Ent;
+procedure Stage1();
 begin
-  if FWD_C3 & p[3].v & p[3].idw & p[3].d = p[2].d & p[3].id = p[2].id then
-    return idt[p[2].d][p[2].id];
-  endif;
-  if FWD_C4 & p[4].v & p[4].idw & p[4].d = p[2].d & p[4].id = p[2].id then
-    return idt[p[2].d][p[2].id];
-  endif;
-  return p[2].snap;
+  alias x: p[1] do
+    if x.v then
+      if ReadsId(x.k) then
+        if FWD_C4 & p[3].keyed & p[3].d = x.d & p[3].id = x.id then
+          x.base := p[3].ent;
+        else
+          x.base := x.snap;
+        endif;
+        x.fwd3 := FWD_C3 & p[2].keyed & p[2].d = x.d & p[2].id = x.id;
+      endif;
+    endif;
+  endalias;
 end;
+
+-- C2: ID entry, list work, pool, AW order queue
 
 procedure PutEntry(e: Ent);
 begin
@@ -434,8 +471,8 @@ begin
   e.cnt := e.cnt - 1;
   undefine nxt[d][s];
   undefine pool[d][s];
-  if d = 0 then undefine pend[s]; endif;
   outs[d] := outs[d] - 1;
+  if FREE_C2 then FlPush(d, s); endif;
 end;
 
 procedure Request(var e: Ent);
@@ -448,16 +485,13 @@ begin
         assert x.start = x.gstart "AW absorbs a different number of beats";
         if x.joinq then AwqPush(x); endif;
       endif;
-    elsif outs[x.d] = PodCap() then
+    elsif outs[x.d] = CAP then
       assert x.govf "tracking overflow the reference does not expect";
-      dead := true;
-      mode := MFLUSH;
-      rep := 0;
+      kill := true;
     else
       assert x.gseen & !x.govf "tracked request not expected by the reference";
-      assert FlAny(x.d) "allocation finds the free list empty";
-      s := FlHead(x.d);
-      free[x.d][s] := false;
+      assert fln[x.d] > 0 "allocation finds the free list empty";
+      s := FlPop(x.d);
       pool[x.d][s].gid := x.id;
       pool[x.d][s].gpar := x.gpar;
       pool[x.d][s].len := x.len;
@@ -478,7 +512,7 @@ begin
       x.slot := s;
       x.op := OCLEAR;
       if x.d = 0 then
-        pend[s] := x.joinq;
+        open[s] := true;
         if x.joinq then AwqPush(x); endif;
       endif;
       PutEntry(e);
@@ -510,7 +544,6 @@ begin
     if b = h.len then
       AwqPop();
       awqc := 0;
-      if !h.ph then pend[h.slot] := false; endif;
     else
       awqc := awqc + 1;
     endif;
@@ -540,7 +573,8 @@ begin
         "completion reads another transaction's pool entry";
       x.slot := s;
       if x.k = KB then
-        assert !pend[s] "B pops a write whose data is incomplete";
+        assert !Pending(s) "B pops a write whose data is incomplete";
+        undefine open[s];
         x.op := OFIN;
         x.exp := MaskOf(x.gstart, x.glen + 1);
         PopHead(e, 0, s);
@@ -568,43 +602,48 @@ var e: Ent;
 begin
   alias x: p[2] do
     x.idw := false;
+    x.keyed := false;
     x.op := ONONE;
-    if dead then
-      assert x.gdead "event before the overflow dropped";
-    else
-      assert !x.gdead "event after the overflow tracked";
-      if ReadsId(x.k) then e := Fwd(); endif;
-      switch x.k
-      case KAW, KAR:
-        Request(e);
-      case KW:
-        WBeat();
-      case KB, KR:
-        Completion(e);
-      case KSY:
-        if !e.sync then
-          e.sync := true;
-          e.skip := x.cnt;
-          PutEntry(e);
-        endif;
-      endswitch;
+    assert !x.gdead "event after the overflow tracked";
+    if ReadsId(x.k) then
+      if x.fwd3 then e := p[3].ent; else e := x.base; endif;
+      x.keyed := true;
     endif;
+    switch x.k
+    case KAW, KAR:
+      Request(e);
+    case KW:
+      WBeat();
+    case KB, KR:
+      Completion(e);
+    case KSY:
+      if !e.sync then
+        e.sync := true;
+        e.skip := x.cnt;
+        PutEntry(e);
+      endif;
+    endswitch;
+    if x.keyed then x.ent := e; endif;
   endalias;
 end;
 
--- one core clock edge; ne enters C0
+-- one core clock edge; ne is accepted and enters C0
 
 procedure Tick(ne: Ev);
-var s0: Ent; nacc: Mask; w7: boolean; f7: boolean;
+var s0: Ent; nacc: Mask; w7: boolean; f7: boolean; k: boolean; drop: boolean;
 begin
-  -- ID table read of the event in C0, sampled before this edge's C2 write
-  -- lands; the event goes straight to C1
+  -- an overflow at C2 in the last cycle acts now
+  k := kill;
+  kill := false;
+
+  -- ID table read of the event in C0, sampled at the edge where this cycle's C2
+  -- write lands
   undefine s0;
-  if ne.v then
+  if ne.v & !k then
     if ReadsId(ne.k) then s0 := idt[ne.d][ne.id]; endif;
   endif;
 
-  -- C7: accumulator update and slot free
+  -- C7: accumulator update, and the slot free of the stage plan
   w7 := false;
   f7 := false;
   if p[LAST].v then
@@ -641,34 +680,79 @@ begin
     endalias;
   endif;
 
-  if p[2].v then Stage2(); endif;
+  -- C3: a W beat reads the open bit of its slot before this cycle's C2 work, so a B
+  -- right behind the last beat has not closed it yet
+  if p[3].v then
+    alias x: p[3] do
+      if x.d = 0 & x.op = OBEAT then
+        assert !isundefined(open[x.slot]) & open[x.slot] "W beat finds its write closed at C3";
+      endif;
+    endalias;
+  endif;
+
+  -- C2, held from the tables in the cycle after an overflow
+  drop := false;
+  if p[2].v then
+    if k & KILL_C2 then
+      p[2].idw := false;
+      p[2].keyed := false;
+      drop := true;
+    else
+      Stage2();
+      drop := kill;
+    endif;
+  endif;
+
+  Stage1();
 
   -- C7 writes land after C2 took its free slot
   if p[LAST].v then
     if w7 then acc[p[LAST].d][p[LAST].slot] := nacc; endif;
     if f7 then
       undefine acc[p[LAST].d][p[LAST].slot];
-      FlPush(p[LAST].d, p[LAST].slot);
+      if !FREE_C2 then FlPush(p[LAST].d, p[LAST].slot); endif;
     endif;
   endif;
 
-  -- advance
-  for i := LAST to 2 by -1 do
-    p[i] := p[i-1];
-  endfor;
-  p[1] := ne;
-  if p[1].v then p[1].snap := s0; endif;
+  -- A block RAM read that meets a write to the same address on the other port
+  -- returns no defined value.
+  if ne.v & p[2].v then
+    if ReadsId(ne.k) & p[2].idw then
+      if p[2].d = ne.d & p[2].id = ne.id then undefine s0; endif;
+    endif;
+  endif;
+
+  -- advance; the overflowing event leaves, and so do the events behind it a cycle later
+  p[LAST] := p[LAST-1];
+  if drop then Bubble(p[3]); else p[3] := p[2]; endif;
+  if k then
+    Bubble(p[2]);
+    Bubble(p[1]);
+    mode := MFLUSH;
+    rep := 0;
+  else
+    p[2] := p[1];
+    p[1] := ne;
+    if p[1].v then p[1].snap := s0; endif;
+  endif;
 
   -- fields past their last use are dropped so equal states meet
+  if p[2].v then undefine p[2].snap; endif;
   if p[3].v then
     alias x: p[3] do
       undefine x.k; undefine x.len; undefine x.last; undefine x.cnt;
-      undefine x.start; undefine x.joinq; undefine x.snap;
+      undefine x.start; undefine x.joinq; undefine x.snap; undefine x.base; undefine x.fwd3;
       undefine x.gid; undefine x.gpar; undefine x.gknown; undefine x.gseen; undefine x.gold;
       undefine x.gbeat; undefine x.gstart; undefine x.glen; undefine x.govf;
-      undefine x.gdead;
-      if !x.idw then undefine x.id; endif;
-      if x.op = ONONE & !x.idw then Bubble(x); endif;
+      undefine x.gdead; undefine x.idw;
+      if !x.keyed then undefine x.id; undefine x.ent; endif;
+      if x.op = ONONE & !x.keyed then Bubble(x); endif;
+    endalias;
+  endif;
+  if p[LAST].v then
+    alias x: p[LAST] do
+      undefine x.keyed; undefine x.ent; undefine x.id;
+      if x.op = ONONE then Bubble(x); endif;
     endalias;
   endif;
   Canon();
@@ -680,7 +764,7 @@ procedure Front(x: Ev);
 var n: 0..2; a: 0..2; r: 0..2; y: Ev; b: Ev;
 begin
   Bubble(b);
-  if mode != MRUN then
+  if mode != MRUN | kill then
     Tick(b);
     return;
   endif;
@@ -732,7 +816,7 @@ procedure Init(t: Traffic);
 begin
   traffic := t;
   undefine p;
-  for i := 1 to LAST do p[i].v := false; endfor;
+  for i := 1 to LAST do Bubble(p[i]); endfor;
   undefine idt;
   Walk();
   undefine ref;
@@ -790,6 +874,11 @@ rule "replay"
 ==>
 var x: Ev;
 begin
+  if kill then
+    Bubble(x);
+    Tick(x);
+    return;
+  endif;
   undefine x;
   x.v := true;
   x.k := KW;
@@ -971,7 +1060,7 @@ ruleset i: ID; l: Beat do
     if racc then
       t.old := false;
       if rsync[1][i] then
-        if rtrk[1] = PodCap() then
+        if rtrk[1] = CAP then
           x.govf := true;
           RefFlush();
           t.old := true;
@@ -1080,15 +1169,15 @@ ruleset i: ID do
   end;
 endruleset;
 
--- ownership: every slot is free, in one ID list, or popped and in flight to
--- C7, exactly once
+-- ownership: every slot is free or in one ID list, exactly once, and with the
+-- stage plan's free at C7 a popped slot is owned by its event until then
 
 function SlotsOwned(d: Dir): boolean;
 var c: array[Slot] of 0..POOL; s: Slot;
 begin
   for t: Slot do c[t] := 0; endfor;
-  for t: Slot do
-    if free[d][t] then c[t] := 1; endif;
+  for k := 0 to POOL-1 do
+    if k < fln[d] then c[fl[d][k]] := c[fl[d][k]] + 1; endif;
   endfor;
   for i: ID do
     if idt[d][i].cnt > 0 then
@@ -1103,14 +1192,16 @@ begin
       if s != idt[d][i].tail then return false; endif;
     endif;
   endfor;
-  for j := 3 to LAST do
-    if p[j].v then
-      if p[j].d = d & (p[j].op = OFIN | p[j].op = OBEATFIN) then
-        if c[p[j].slot] = POOL then return false; endif;
-        c[p[j].slot] := c[p[j].slot] + 1;
+  if !FREE_C2 then
+    for j := 3 to LAST do
+      if p[j].v then
+        if p[j].d = d & (p[j].op = OFIN | p[j].op = OBEATFIN) then
+          if c[p[j].slot] = POOL then return false; endif;
+          c[p[j].slot] := c[p[j].slot] + 1;
+        endif;
       endif;
-    endif;
-  endfor;
+    endfor;
+  endif;
   for t: Slot do
     if c[t] != 1 then return false; endif;
   endfor;

@@ -25,6 +25,8 @@ class Builder:
     def __init__(self, name, cycles):
         self.scenario = Scenario(name=name, first_cycle=FIRST, last_cycle=FIRST + cycles - 1)
         self.records = self.scenario.records[0]
+        # protocol faults that a case makes on purpose
+        self.allowed = ()
         # range 0 covers 0x40 to 0x7f above BASE, range 1 the second 4 KiB page
         writes = [(SETTLE, 0x20)]
         writes += range_writes(0, 0, BASE + 0x40, BASE + 0x7F)
@@ -68,6 +70,7 @@ class Builder:
 
     def write(self, header):
         faults = check_axi(self.records, self.scenario.first_cycle, self.scenario.last_cycle)
+        faults = [fault for fault in faults if not any(text in fault for text in self.allowed)]
         if faults:
             raise SystemExit(f"{self.scenario.name}: " + "; ".join(faults[:5]))
         self.scenario.settings = self.settings
@@ -210,8 +213,34 @@ def outstanding_256():
     return g
 
 
+def overflow_257():
+    """256 writes outstanding, then a 257th AW overflows at C2 with its W beat and an
+    AR of its own record right behind it. Those two must be kept out of the tables and
+    dropped with the AW, and every write and the read then complete."""
+    g = Builder("overflow_257", 700)
+    t = START
+    for k in range(256):
+        g.aw(t + k, k % 16, BASE + 0x40 + 8 * (k % 8), 0)
+        g.w(t + k, 0x5A00, 1)
+    t += 256
+    g.aw(t, 1, BASE + 0x48, 0)
+    g.w(t, 0x5A00, 1)
+    g.ar(t, 3, BASE + 0x50, 0)
+    g.r(t + 2, 3, 0x5A00, 1)
+    t += 4
+    writes = [[] for _ in range(16)]
+    for k in range(256):
+        writes[k % 16].append(k)
+    writes[1].append(256)
+    order = [axi_id for axi_id in range(16) for _ in writes[axi_id]]
+    for index, axi_id in enumerate(order):
+        g.b(t + index, axi_id)
+    g.allowed = ("more than 256 outstanding writes",)
+    return g
+
+
 CASES = (same_id_beats, id_reuse, w_in_aw_cycle, b_after_w, w_lead_16, aw_same_id,
-         outstanding_256)
+         outstanding_256, overflow_257)
 
 
 def main():

@@ -44,7 +44,7 @@ Figures name the run that made them; the run records are in `runs/`.
 |---|---|---|
 | specification, interface, pin plan, review table | written | `doc/` |
 | pin plan | 158 balls on banks 0, 1, 2, 3, 6, 7 and 8, checked against the device database | `make pins`, `runs/pins.md` |
-| Murphi models | both run to a verdict with no error | message model 129,618 and 5,100 states, pipeline model 1,902,846 states (`runs/make_model.md`) |
+| Murphi models | both run to a verdict with no error | message model 129,618 and 5,100 states, pipeline model (port core as built) 2,518,903 states (`runs/make_model.md`) |
 | reference model | 13 scenarios with expected results; 243 unit tests pass | `make test` |
 | link receiver and manager | built, unit-tested | sclk 190 MHz out of context against 166; lock 6.6 to 9.1 µs after a cable pull (`runs/link_ooc.md`) |
 | port core (event split, context pipeline, matchers) | built, matches the model event by event | 105.7 MHz out of context against 100, 8,134 LUT sites, 8 block RAMs (`runs/portb_ooc.md`) |

@@ -15,3 +15,12 @@ counterexample again (`msg_no_count`, `msg_no_carry`, `msg_replay_first`,
 test case matches a fresh counterexample. What each model leaves out is in the run
 records of each model and in the specification pages Tracking model and Context
 pipeline.
+
+## After the pipeline model followed the port core
+
+The pipeline model now follows the port core as built (`runs/murphi_pipeline_port_core.md`).
+`make model` on the working tree after commit 3d522ca passed in 12 min 31 s: both
+message-model directions with all seven switches, and the pipeline model (2,518,903
+states, 131 s, no error) with its five switches (`FWD_C3`, `FWD_C4`, `FWD_ACC`,
+`FREE_C2`, `KILL_C2`), each giving its committed counterexample again. rumur takes 50
+to 90 s to generate each copy of the pipeline model, which is most of the total.
