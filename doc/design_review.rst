@@ -34,8 +34,9 @@ specification.
      - Each record is stamped at its receiver and a held hit is released 960 ns
        after the stamp. A port whose cycle is outside a 64-cycle window is held out.
        Any unexpected word is a loss.
-     - top-level testbench ``two_port_hits``, ``silent``, ``restart_count``;
-       sequencer unit testbench (deadline release, admission)
+     - top-level testbench ``two_port_hits``, ``silent``, ``queues_deadline``,
+       ``restart_count`` (fails, see Known issues) and ``restart_hold``; sequencer unit
+       testbench (deadline release, admission)
    * - R3
      - Lock needed 4 record frames. With the prototype stopped, a reseated cable never
        relocks, and below 40 kHz 4 frames take over 100 µs.
@@ -67,13 +68,17 @@ specification.
      - The FIFO reports full at 6 records, an overflow flushes the port, and the
        budget counts 50 events (667 ns) for 1,387 ns in all.
      - stop time measured at the pin on every breakpoint of the top-level
-       testbench; the run with every queue at its cap does not exist yet
+       testbench; ``queues_full`` (deepest queues reachable at 10 MHz),
+       ``queues_deadline`` (the same with a silent port, released at the deadline)
+       and ``queues_cap`` (record FIFO at its cap, reached only with a burst faster
+       than the specification)
    * - R7
      - An AW needs two pool writes in one cycle (new entry and old tail's successor)
        but the pool block RAM has one write port.
      - serious
      - The next-slot field lives in its own distributed RAM table.
-     - port core testbench, back-to-back AW of one ID (directed)
+     - port core testbench, back-to-back AW of one ID (directed); top-level
+       testbench ``aw_backlog``
    * - R8
      - A port learns of a breakpoint late and overwrites its oldest pre-trigger
        entries, so the frozen history depends on link latency.
@@ -93,7 +98,8 @@ specification.
      - serious
      - Trigger edges are stamped with the newest cycle at any receiver, and the record
        carries a prototype trigger bit.
-     - top-level testbench ``trigger_hit`` and ``trigger_live``
+     - top-level testbench ``trigger_hit``, ``trigger_live`` (fails, see Known
+       issues) and ``trigger_window``
    * - R11
      - Loss of PLL lock reset the stop register and released a stopped prototype.
      - minor
@@ -144,8 +150,8 @@ specification.
      - serious
      - On loss the receiver stops writing, the port drains the good records, and only
        then is the port flushed.
-     - link unit testbench (flush without drain is caught); the top-level run does
-       not exist yet
+     - link unit testbench (flush without drain is caught); top-level testbench
+       ``pull_after_hit``
    * - S6
      - A reset prototype FPGA restarts its cycle count at 0; the port relocks but is
        held out of the sequencer for ever.
@@ -153,5 +159,6 @@ specification.
      - A reset transmitter sends only idle frames until it has reloaded the global
        cycle count. A held-out port is rechecked at every record and admitted when
        its count is back inside the window.
-     - top-level testbench ``restart_count``; sequencer unit testbench
-       (held-out port admitted when its count returns)
+     - top-level testbench ``restart_count`` (fails, see Known issues) and
+       ``restart_hold``; sequencer unit testbench (held-out port admitted when its
+       count returns)

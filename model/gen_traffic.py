@@ -8,6 +8,7 @@ import sys
 
 from podmodel import registers as reg
 from podmodel.matchers import FIXED, INCR, WRAP
+from podmodel.frames import Record
 from podmodel.pod import predict
 from podmodel.scenario import Scenario, write_scenario
 from podmodel.traffic import PortTraffic, Txn, check_axi, random_request
@@ -34,6 +35,7 @@ class Builder:
         self.edits = []
         self.faulty = set()
         self.pages = [0] * 4
+        self.hand = {}
         self.scenario = Scenario(name=name, first_cycle=first)
         self.start([(reg.SETTLE, SETTLE_CYCLES)])
 
@@ -86,6 +88,12 @@ class Builder:
         self.engines[port].run_until_idle(limit)
         return self.engines[port].cycle
 
+    def placed(self, port):
+        """A port whose traffic is placed cycle by cycle instead of scheduled."""
+        if port not in self.hand:
+            self.hand[port] = HandPort(self.engines[port].rng)
+        return self.hand[port]
+
     def edit(self, port, cycle, **fields):
         self.edits.append((port, cycle, fields))
         self.faulty.add(port)
@@ -94,6 +102,11 @@ class Builder:
         scenario = self.scenario
         scenario.last_cycle = last
         for port, engine in enumerate(self.engines):
+            if port in self.hand:
+                expect(not engine.writes and not engine.reads,
+                       f"{self.name}: port {port} mixes placed and scheduled traffic")
+                scenario.records[port] = self.hand[port].records(self.first, last)
+                continue
             engine.run(last)
             scenario.records[port] = {cycle: engine.records[cycle] for cycle in range(self.first, last + 1)}
         for port, cycle, fields in self.edits:
@@ -109,6 +122,91 @@ class Builder:
 
     def predict(self):
         return predict(self.scenario)
+
+
+class HandPort:
+    """Transactions of one port with every handshake cycle given, for traffic shapes
+    the scheduler does not make. The records are checked with check_axi like any
+    other traffic."""
+
+    def __init__(self, rng):
+        self.rng = rng
+        self.txns = []
+
+    def write(self, axi_id, addr, request, beat_cycles, complete, **extra):
+        txn = Txn(write=True, id=axi_id, addr=addr, beats=len(beat_cycles), **extra)
+        txn.request_cycle, txn.beat_cycles, txn.complete_cycle = request, list(beat_cycles), complete
+        txn.fill(self.rng)
+        self.txns.append(txn)
+        return txn
+
+    def read(self, axi_id, addr, request, beat_cycles, **extra):
+        txn = Txn(write=False, id=axi_id, addr=addr, beats=len(beat_cycles), **extra)
+        txn.request_cycle, txn.beat_cycles = request, list(beat_cycles)
+        txn.complete_cycle = beat_cycles[-1]
+        txn.fill(self.rng)
+        self.txns.append(txn)
+        return txn
+
+    def reads(self, base, ar_cycles, r_cycles, ids=16):
+        """One-beat reads pairing the k-th AR cycle with the k-th R cycle."""
+        ar_cycles, r_cycles = sorted(ar_cycles), sorted(r_cycles)
+        expect(len(ar_cycles) == len(r_cycles), "placed reads: AR and R counts differ")
+        placed = []
+        for index, (request, beat) in enumerate(zip(ar_cycles, r_cycles)):
+            expect(beat > request, f"placed read: R at {beat:#x} not after its AR at {request:#x}")
+            placed.append(self.read(index % ids, base + 8 * (index % 0x200), request, [beat]))
+        return placed
+
+    def records(self, first, last):
+        records = {cycle: Record() for cycle in range(first, last + 1)}
+
+        def put(cycle, channel, **fields):
+            expect(first <= cycle <= last, f"placed {channel} at {cycle:#x} outside the scenario")
+            record = records[cycle]
+            expect(not getattr(record, channel + "_valid"), f"two {channel} handshakes at {cycle:#x}")
+            setattr(record, channel + "_valid", 1)
+            for name, value in fields.items():
+                setattr(record, name, value)
+
+        for txn in self.txns:
+            prefix = "aw" if txn.write else "ar"
+            put(txn.request_cycle, prefix, **{prefix + "_id": txn.id, prefix + "_addr": txn.addr,
+                                               prefix + "_len": txn.length, prefix + "_size": txn.size,
+                                               prefix + "_burst": txn.burst, prefix + "_user": txn.user})
+            for beat, cycle in enumerate(txn.beat_cycles):
+                last_beat = int(beat == txn.length)
+                if txn.write:
+                    put(cycle, "w", w_data=txn.data[beat], w_strb=txn.strobes[beat], w_last=last_beat)
+                else:
+                    put(cycle, "r", r_id=txn.id, r_data=txn.data[beat], r_resp=txn.resp[beat],
+                        r_last=last_beat)
+            if txn.write:
+                put(txn.complete_cycle, "b", b_id=txn.id, b_resp=txn.resp)
+        return records
+
+
+def staged_burst(hand, base, start, replay, chain=0):
+    """Writes that fill W staging and empty it in one record. From `start` every
+    cycle carries an AW with its own W beat, and each of those writes completes 17
+    cycles later, so a B lands in every cycle up to `replay`. The 16 cycles before
+    `replay` carry the beats of write X, whose AW comes in `replay`, so the port
+    replays 16 staged beats behind that AW. With `chain`, writes Z1 to Zn follow
+    with each beat one cycle ahead of its AW, which makes six events a record. The
+    write whose B lands in `replay` is returned first."""
+    lead = 16
+    latency = lead + 1
+    writes = []
+    for cycle in range(start, replay - latency + 1):
+        writes.append(hand.write(0x80 + cycle % 16, base + 0x8000 + 8 * (cycle % 0x800), cycle,
+                                 [cycle], cycle + latency))
+    staged = hand.write(0x70, base, replay, range(replay - lead, replay), replay + 1)
+    chain_writes = []
+    for index in range(1, chain + 1):
+        beat = replay + index - 1
+        chain_writes.append(hand.write(0x60 + index % 8, base + 0x100 * index, replay + index,
+                                       [beat], replay + index + 1))
+    return writes[-1], staged, chain_writes
 
 
 # checks on the results
@@ -676,7 +774,12 @@ def trigger_hit(builder):
         breaks(results, [trigger0 + 40, trigger1 + 30, trigger2])
         expect(results["breakpoints"][2]["source"] == 34, "trigger-only breakpoint")
         fires(results, 1, 2, count=2)
-        for shift in (-2, -1, 1, 2):
+        # A trigger raised while traffic flows is stamped 2 to 5 cycles early at 10 MHz
+        # (Sequencer and stop, Trigger inputs and outputs), and the testbench's
+        # trigger_window test accepts such a stamp on the trigger-only breakpoint
+        # alone. That holds only if a stamp anywhere in the window moves nothing
+        # else, which is checked here for every shift the stamp can take.
+        for shift in (-5, -4, -3, -2, -1, 1, 2):
             moved = Scenario(**{**vars(builder.scenario)})
             moved.triggers = [(index, cycle + shift) for index, cycle in builder.scenario.triggers]
             shifted, _ = predict(moved)
@@ -684,6 +787,15 @@ def trigger_hit(builder):
                    == [item for item in results["breakpoints"] if item["source"] < 32]
                    and len(shifted["breakpoints"]) == len(results["breakpoints"]),
                    f"breakpoints move when the trigger stamps move by {shift}")
+            alone = [item for item in shifted["breakpoints"] if item["source"] >= 32]
+            expect([item["cycle"] for item in alone] == [trigger2 + shift],
+                   f"trigger-only breakpoint does not follow a stamp moved by {shift}")
+            same = {key: value for key, value in shifted.items() if key not in ("breakpoints", "log")}
+            expect(same == {key: value for key, value in results.items() if key not in ("breakpoints", "log")},
+                   f"results other than the breakpoint move with a trigger stamp moved by {shift}")
+            expect(len(shifted["log"]) == len(results["log"])
+                   and sum(a != b for a, b in zip(shifted["log"], results["log"])) == 1,
+                   f"more than one log entry moves with a trigger stamp moved by {shift}")
     return check
 
 
@@ -996,6 +1108,193 @@ def trace_budget(builder):
     return check
 
 
+def channels(record):
+    return "".join(name for name in ("b", "r", "aw", "w", "ar") if getattr(record, name + "_valid"))
+
+
+def every_channel(builder, port, cycles):
+    records = builder.scenario.records[port]
+    short = [cycle for cycle in cycles if channels(records[cycle]) != "brawwar"]
+    expect(not short, f"port {port}: not every channel busy at " + ", ".join(f"{c:#x}" for c in short[:4]))
+
+
+def staged_before(builder, port, replay):
+    records = builder.scenario.records[port]
+    window = range(replay - 16, replay)
+    expect(all(records[c].w_valid and not records[c].aw_valid for c in window)
+           and records[replay].aw_valid and records[replay].aw_len == 15,
+           f"port {port}: 16 W beats do not lead the AW at {replay:#x}")
+
+
+def queues_full(builder):
+    """Every port's hit-cycle record carries all five channels and an AW that
+    releases 16 staged W beats, the deepest queue a port reaches at 10 MHz."""
+    first = builder.first
+    hit = first + 200
+    start = hit - 120
+    hits = {}
+    for port in range(4):
+        hand = builder.placed(port)
+        base = builder.page(port)
+        hits[port], _, _ = staged_burst(hand, base, start, hit, chain=8)
+        hand.reads(base + 0x10000, range(start, hit + 9), range(start + 10, hit + 19))
+    target = hits[0]
+    pairs = reg.range_writes(0, 0, target.addr, target.addr + 7)
+    pairs += reg.condition_writes(0, 0, reads=False, ranges=1)
+    builder.start(pairs)
+    builder.arm(first, [(reg.source(0, 0), 1, 0)])
+    builder.build(hit + 60)
+
+    def check(results, pod):
+        for port in range(4):
+            every_channel(builder, port, range(hit, hit + 8))
+            staged_before(builder, port, hit)
+        completes(target, hit)
+        breaks(results, [hit])
+        fires(results, 0, 0, count=1)
+    return check
+
+
+def queues_cap(builder):
+    """The hit record is the sixth of seven records that carry every channel, the
+    first of them releasing 16 staged W beats and each later one replaying the W
+    beat that led its AW by a cycle. Sent faster than the link allows (see the
+    testbench's burst setting), they fill the record FIFO to its cap."""
+    first = builder.first
+    replay = first + 200
+    hit = replay + 6
+    start = replay - 120
+    hand = builder.placed(0)
+    base = builder.page(0)
+    _, _, chain = staged_burst(hand, base, start, replay, chain=9)
+    hand.reads(base + 0x10000, range(start, replay + 10), range(start + 10, replay + 20))
+    target = chain[4]
+    for port in (1, 2, 3):
+        builder.background(port, first + 4, first + 300, 30)
+    pairs = reg.range_writes(0, 0, target.addr, target.addr + 7)
+    pairs += reg.condition_writes(0, 0, reads=False, ranges=1)
+    builder.start(pairs)
+    builder.arm(first, [(reg.source(0, 0), 1, 0)])
+    builder.build(hit + 100)
+
+    def check(results, pod):
+        every_channel(builder, 0, range(replay, hit + 3))
+        staged_before(builder, 0, replay)
+        records = builder.scenario.records[0]
+        expect(all(records[c].aw_len == 0 for c in range(replay + 1, hit + 1)), "one-beat chain writes")
+        completes(target, hit)
+        breaks(results, [hit])
+        fires(results, 0, 0, count=1)
+    return check
+
+
+def aw_backlog(builder):
+    """AW events of one ID back to back while the record FIFO holds a backlog. Four
+    times a record releases 16 staged W beats, and the two records behind it each
+    carry only an AW of ID 0x5A."""
+    first = builder.first
+    hand = builder.placed(0)
+    base = builder.page(0)
+    replays = [first + 200 + 28 * group for group in range(4)]
+    same_id = []
+    for group, replay in enumerate(replays):
+        hand.write(0x70 + group, base + 0x800 * group, replay, range(replay - 16, replay), replay + 5)
+        for step in (1, 2):
+            same_id.append(hand.write(0x5A, base + 0x4000 + 0x40 * len(same_id), replay + step,
+                                      [replay + 2 + step], replay + 5 + step))
+    hand.reads(base + 0x10000, [replay - 20 for replay in replays], [replay for replay in replays])
+    for port in (1, 2, 3):
+        builder.background(port, first + 4, first + 360, 40)
+
+    marked = [same_id[2], same_id[3], same_id[4], same_id[7]]
+    pairs = []
+    for index, txn in enumerate(marked):
+        pairs += reg.range_writes(0, index, txn.addr, txn.addr + 7)
+        pairs += reg.condition_writes(0, index, reads=False, ranges=1 << index)
+    pairs += reg.range_writes(0, 4, base + 0x4000, base + 0x4000 + 0x40 * len(same_id) - 1)
+    pairs += reg.condition_writes(0, 4, reads=False, ranges=1 << 4, id_value=0x5A, id_mask=0xFF)
+    builder.start(pairs)
+    builder.arm(first, [(reg.source(0, index), 1, 0) for index in range(4)])
+    builder.build(replays[-1] + 60)
+
+    def check(results, pod):
+        records = builder.scenario.records[0]
+        for replay in replays:
+            staged_before(builder, 0, replay)
+            expect(channels(records[replay + 1]) == channels(records[replay + 2]) == "aw"
+                   and records[replay + 1].aw_id == records[replay + 2].aw_id == 0x5A,
+                   f"records {replay + 1:#x} and {replay + 2:#x} do not carry two AW of one ID alone")
+        breaks(results, [marked[-1].complete_cycle])
+        fires(results, 0, 4, count=len(same_id))
+        for index in range(4):
+            fires(results, 0, index, count=1)
+    return check
+
+
+def pull_after_hit(builder):
+    """Links lost right after the record of a matching completion: port 1's cable
+    is pulled in the next record frame, and port 2's next record fails its CRC.
+    Each hit record releases 16 staged W beats, so it is still queued when the
+    loss is seen."""
+    first = builder.first
+    hit1, hit2 = first + 300, first + 600
+    targets = {}
+    for port, hit in ((1, hit1), (2, hit2)):
+        hand = builder.placed(port)
+        base = builder.page(port)
+        start = hit - 100
+        targets[port], _, _ = staged_burst(hand, base, start, hit)
+        hand.reads(base + 0x10000, range(start, hit + 1), range(start + 10, hit + 11))
+    for port in (0, 3):
+        builder.background(port, first + 4, first + 780, 80)
+    builder.scenario.pulls = [(1, hit1 + 1, hit1 + 120)]
+    builder.scenario.bit_errors = [(2, hit2 + 1, 5, 7)]
+    pairs = []
+    for port, txn in targets.items():
+        pairs += reg.range_writes(port, 0, txn.addr, txn.addr + 7)
+        pairs += reg.condition_writes(port, 0, reads=False, ranges=1)
+    builder.start(pairs)
+    builder.arm(first, [(reg.source(1, 0), 1, 0)])
+    builder.arm(hit1 + 150, [(reg.source(2, 0), 1, 0)])
+    builder.build(first + 800)
+
+    def check(results, pod):
+        for port, hit in ((1, hit1), (2, hit2)):
+            completes(targets[port], hit)
+            staged_before(builder, port, hit)
+        breaks(results, [hit1, hit2])
+        expect([item["port"] for item in results["breakpoints"]] == [1, 2], "breakpoint ports")
+        kinds = [(entry["type"], entry["port"], entry["cycle"]) for entry in results["log"]
+                 if entry["type"] == "loss"]
+        expect(kinds == [("loss", 1, hit1), ("loss", 2, hit2)], f"loss entries {kinds}")
+    return check
+
+
+def restart_hold(builder):
+    """Background traffic on every port with breakpoints on port 0 far apart, for a
+    port whose FPGA restarts its cycle count in between (a directed test)."""
+    first = builder.first
+    for port in range(4):
+        builder.background(port, first + 4, first + 1250, 110, reads=0.5 if port == 3 else 0.0)
+    page = builder.page(0)
+    early = builder.single(0, False, 0x41, page, first + 500)
+    late = builder.single(0, False, 0x42, page + 0x100, first + 1100)
+    pairs = reg.range_writes(0, 0, page, page + 0xFF)
+    pairs += reg.range_writes(0, 1, page + 0x100, page + 0x1FF)
+    pairs += reg.condition_writes(0, 0, writes=False, ranges=1)
+    pairs += reg.condition_writes(0, 1, writes=False, ranges=2)
+    builder.start(pairs)
+    builder.arm(first, [(reg.source(0, 0), 1, 0)])
+    builder.arm(first + 600, [(reg.source(0, 1), 1, 0)])
+    builder.build(first + 1300)
+
+    def check(results, pod):
+        completes(early, first + 500)
+        completes(late, first + 1100)
+        breaks(results, [first + 500, first + 1100])
+    return check
+
+
 SCENARIOS = {
     "ooo_reads": (ooo_reads, 11, FIRST),
     "write_lead": (write_lead, 12, FIRST),
@@ -1010,6 +1309,11 @@ SCENARIOS = {
     "windows": (windows, 21, FIRST),
     "link_events": (link_events, 22, FIRST),
     "trace_budget": (trace_budget, 23, FIRST),
+    "queues_full": (queues_full, 24, FIRST),
+    "queues_cap": (queues_cap, 25, FIRST),
+    "aw_backlog": (aw_backlog, 26, FIRST),
+    "pull_after_hit": (pull_after_hit, 27, FIRST),
+    "restart_hold": (restart_hold, 28, FIRST),
 }
 
 

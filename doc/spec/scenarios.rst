@@ -359,6 +359,12 @@ The generator checks each scenario's traffic with ``check_axi`` and its results
 against what the scenario is meant to show, and stops with an error if either
 fails. Only the anomaly scenario carries protocol faults, on purpose.
 
+Most ports are scheduled by ``PortTraffic``. A few tests need handshakes in exact
+cycles, such as a record that carries all five channels and an AW releasing 16
+staged W beats, and the scheduler cannot be steered that closely. For such a port
+the generator places every handshake itself (``HandPort`` in the generator), and
+the records go through ``check_axi`` like any other.
+
 Committed scenarios
 -------------------
 
@@ -436,3 +442,30 @@ fire is requested after it too, so that only the absorbed beats keep it quiet.
      - 361
      - trace filters on kind, ID and range, budgets summing to 32 sixteenths,
        oversubscribed so that gap records appear, and a histogram shift
+   * - ``queues_full``
+     - 261
+     - every port carries all five channels from 80 cycles before the hit, and
+       each port's hit-cycle record holds an AW that releases 16 staged W beats,
+       the deepest queue a port reaches at 10 MHz; the hit is a B on port 0
+   * - ``queues_cap``
+     - 307
+     - port 0 carries all five channels in the seven records that end with the
+       hit, the first releasing 16 staged W beats and each later one replaying the
+       beat that led its AW by a cycle (six events a record); the testbench sends
+       these records faster than the specification allows, so that the record FIFO
+       reaches its cap
+   * - ``aw_backlog``
+     - 345
+     - four times a record that releases 16 staged W beats, followed by two
+       records that each carry only an AW of ID 0x5A, so that the two AW events
+       meet back to back behind queued records; a four-step sequence on four of
+       those writes
+   * - ``pull_after_hit``
+     - 801
+     - a matching B in the last record before a cable pull (port 1) and before a
+       record with a CRC error (port 2), each in a record that releases 16 staged W
+       beats, so that it is still queued when the loss is seen
+   * - ``restart_hold``
+     - 1,301
+     - background traffic on every port and breakpoints on port 0 at 500 and 1,100
+       cycles, for the directed test of a transmitter that restarts its cycle count

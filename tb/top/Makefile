@@ -78,7 +78,7 @@ oracle-negative: oracle
 $(BUILD)/pod/Vtb_pod: $(TB_DEPS) $(addprefix $(ROOT)/,$(RTL))
 	mkdir -p $(BUILD)/pod
 	$(VERILATE) -Wno-fatal $(TB_WAIVERS) --x-assign unique --x-initial unique $(COVERAGE_FLAGS) \
-	  --top-module tb_pod --Mdir $(BUILD)/pod flow/lint.vlt tb/models/link_frame_pkg.sv $(RTL) \
+	  +define+POD_PROBES --top-module tb_pod --Mdir $(BUILD)/pod flow/lint.vlt tb/models/link_frame_pkg.sv $(RTL) \
 	  tb/models/link_tx.sv tb/models/prototype.sv tb/models/ft232h_model.sv tb/models/host_driver.sv \
 	  tb/top/tb_pod.sv > $(BUILD)/pod/verilate.log 2>&1 \
 	  || { grep -E "%Error" $(BUILD)/pod/verilate.log | head -30; exit 1; }
@@ -91,7 +91,47 @@ SMOKE := reorder link_events saturate_stalls negative
 FULL  := ooo_reads write_lead bursts full_256 saturate saturate_stalls two_port_hits cable_pull \
          trigger_hit trigger_live reorder anomalies windows link_events trace_budget \
          silent dead_lanes restart_count relock_stopped relock_slow core_reset_stopped \
-         core_reset usb_reset negative
+         core_reset usb_reset negative \
+         queues_full queues_deadline queues_cap aw_backlog pull_after_hit trigger_window restart_hold
+
+# The queue tests read fills inside the pod through the probes of the RTL build.
+args_queues_full            := +queue_checks +want_replays=16
+scenario_queues_deadline    := queues_full
+args_queues_deadline        := +queue_checks +want_replays=16 +directed=silent +directed_port=3 +silent_lead=12
+args_queues_cap             := +queue_checks +want_replays=16 +want_ahead=6 +burst=7
+args_aw_backlog             := +queue_checks +want_aw_pairs=4
+args_pull_after_hit         := +queue_checks +want_loss_first
+scenario_trigger_window     := trigger_hit
+args_trigger_window         := +trigger_live +trigger_window
+args_restart_hold           := +directed=restart_hold +directed_port=3
+
+# The tests above again, each with a wrong expectation. A run passes when it fails on
+# the line given.
+WRONG := queues_full_wrong queues_deadline_wrong queues_cap_wrong aw_backlog_wrong \
+         pull_after_hit_wrong trigger_window_wrong restart_hold_wrong
+FULL  += $(WRONG)
+
+scenario_queues_full_wrong     := queues_full
+args_queues_full_wrong         := $(args_queues_full) +stop_limit_ns=400
+fail_queues_full_wrong         := FAIL: stop for port 0 cycle 00000010c8
+scenario_queues_deadline_wrong := queues_full
+args_queues_deadline_wrong     := $(args_queues_deadline) +stop_limit_ns=1000
+fail_queues_deadline_wrong     := FAIL: stop for port 0 cycle 00000010c8
+scenario_queues_cap_wrong      := queues_cap
+args_queues_cap_wrong          := $(subst +want_ahead=6,+want_ahead=7,$(args_queues_cap))
+fail_queues_cap_wrong          := FAIL: records ahead of the first hit
+scenario_aw_backlog_wrong      := aw_backlog
+args_aw_backlog_wrong          := $(args_aw_backlog) +expected=$(ROOT)/tests/cases/tb_negative/aw_backlog_expected.txt
+fail_aw_backlog_wrong          := missing  type 1 port 0 condition 3 write id 5a cycle 0000001123 addr 8040005180
+scenario_pull_after_hit_wrong  := pull_after_hit
+args_pull_after_hit_wrong      := $(args_pull_after_hit) +expected=$(ROOT)/tests/cases/tb_negative/pull_after_hit_expected.txt
+fail_pull_after_hit_wrong      := extra    type 1 port 1 condition 0 write id 8b cycle 000000112c
+scenario_trigger_window_wrong  := trigger_hit
+args_trigger_window_wrong      := $(args_trigger_window) +trigger_early_min=6 +trigger_early_max=9
+fail_trigger_window_wrong      := missing  type 1 port 0 condition 0 write id 00 cycle 0000001352
+scenario_restart_hold_wrong    := restart_hold
+args_restart_hold_wrong        := $(args_restart_hold) +held_out_entries=0
+fail_restart_hold_wrong        := FAIL: port 3 held out 1 times in the log, expected 0
 
 scenario_saturate_stalls    := saturate
 args_saturate_stalls        := +usb_stalls=30
@@ -131,6 +171,10 @@ $(RUNS)/%.result: $(BUILD)/pod/Vtb_pod | $(RUNS)
 	  if [ $$status -ne 0 ] && grep -q "cycle 0000001056" $(RUNS)/$*.log; then \
 	    echo "$*: pass (failed on the moved breakpoint; $$summary)" > $@; \
 	  else echo "$*: fail (edited expectation not caught; $$summary)" > $@; fi; \
+	elif [ -n "$(fail_$*)" ]; then \
+	  if [ $$status -ne 0 ] && grep -qF "$(fail_$*)" $(RUNS)/$*.log; then \
+	    echo "$*: pass (failed on its wrong expectation; $$summary)" > $@; \
+	  else echo "$*: fail (wrong expectation not caught; $$summary)" > $@; fi; \
 	elif [ $$status -eq 0 ] && [ -n "$$summary" ]; then echo "$*: pass ($$summary)" > $@; \
 	else echo "$*: fail (exit $$status; $${summary:-no summary line})" > $@; fi; \
 	cat $@

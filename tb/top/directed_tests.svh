@@ -5,8 +5,14 @@
   longint  first_break_cycle = -1;
   int      first_break_port = -1;
   bit      directed_done = 0;
+  int      silent_lead = 3;
 
   always @(negedge clk_stop) stop_falls++;
+
+  // a directed test that runs the whole scenario but checks only what it names
+  function automatic bit directed_checks_only();
+    return directed == "restart_hold";
+  endfunction
 
   function automatic bit directed_keeps_stop();
     return directed == "relock_stopped" || directed == "core_reset_stopped";
@@ -45,6 +51,15 @@
       1: transmitter[1].tx.connected = connected;
       2: transmitter[2].tx.connected = connected;
       default: transmitter[3].tx.connected = connected;
+    endcase
+  endtask
+
+  task automatic tx_reload_count(int port);
+    case (port)
+      0: transmitter[0].tx.cycle_offset = 0;
+      1: transmitter[1].tx.cycle_offset = 0;
+      2: transmitter[2].tx.cycle_offset = 0;
+      default: transmitter[3].tx.cycle_offset = 0;
     endcase
   endtask
 
@@ -120,14 +135,17 @@
     // The port stops sending records, or its lanes die, a few cycles before the
     // breakpoint of another port.
     if (directed == "silent" || directed == "dead_lanes") begin
+      void'($value$plusargs("silent_lead=%d", silent_lead));
       fork
         begin
-          while (longint'(proto_cycle) < first_break_cycle - 3) @(posedge proto_clk);
+          while (longint'(proto_cycle) < first_break_cycle - silent_lead) @(posedge proto_clk);
           if (directed == "silent") tx_withhold(directed_port);
           else tx_kill_lanes(directed_port);
         end
       join_none
     end
+
+    if (directed == "restart_hold") restart_hold_start();
 
     // The port's FPGA restarts its cycle count 60 cycles before the breakpoint.
     if (directed == "restart_count") begin
@@ -138,6 +156,95 @@
         end
       join_none
     end
+  endtask
+
+  // The port's FPGA restarts with its cycle count from zero early in the run, is held
+  // out once its link has locked and resynchronized, and later reloads the global
+  // count. That jump is a link loss, and after the second lock the port is admitted.
+  // The runner holds the prototype after each lock until the port has synchronized
+  // every ID, because at 10 MHz the count frames of all 512 ID pairs take 4,096
+  // cycles to arrive between records.
+  longint second_break_cycle = -1;
+  longint restart_resync[2];
+  int     held_out_entries = 1;
+
+  task automatic restart_hold_start();
+    int found = 0;
+    for (int i = 0; i < expected_log.size(); i++)
+      if (entry_type(expected_log[i]) == 1) begin
+        if (found == 1) second_break_cycle = entry_cycle(expected_log[i]);
+        found++;
+      end
+    check(second_break_cycle > first_break_cycle + 400, "scenario has two breakpoints 400 cycles apart");
+    void'($value$plusargs("held_out_entries=%d", held_out_entries));
+    restart_resync[0] = first_break_cycle - 150;
+    restart_resync[1] = second_break_cycle - 200;
+    add_pause(restart_resync[0]);
+    add_pause(first_break_cycle - 50);
+    add_pause(restart_resync[1]);
+    fork
+      begin
+        wait_cycle(first_cycle + 100);
+        tx_restart_count(directed_port, longint'(proto_cycle));
+        wait_cycle(first_break_cycle + 150);
+        tx_reload_count(directed_port);
+      end
+    join_none
+  endtask
+
+  task automatic restart_hold_pause(longint cycle);
+    bit [31:0] value;
+    if (cycle == restart_resync[0] || cycle == restart_resync[1]) wait_synchronized(directed_port);
+    if (cycle == first_break_cycle - 50) begin
+      port_status(directed_port, value);
+      check(value[0] && value[2] && !value[1],
+            $sformatf("port %0d locked and held out before the first breakpoint (PORT_STATUS %08h)",
+                      directed_port, value));
+      reg_read(STATUS, value);
+      check(value[16 + directed_port], $sformatf("STATUS shows port %0d held out (%08h)", directed_port, value));
+    end
+  endtask
+
+  task automatic restart_hold_finish();
+    bit [31:0] value;
+    bit [127:0] entry;
+    int k = 0, held = 0, loss_at = -1, admitted_at = -1, held_at = -1;
+    realtime latency;
+    wait_released(last_cycle);
+    reg_read(LOG_COUNT, value);
+    read_log(longint'(value));
+    compare_log_order(4);
+    for (int i = 0; i < expected_log.size(); i++) begin
+      if (entry_type(expected_log[i]) != 1) continue;
+      latency = proto.stop_time(k, entry_cycle(expected_log[i]));
+      $display("breakpoint at cycle %010h: stop %0.1f ns after the cycle end", entry_cycle(expected_log[i]), latency);
+      check(latency >= 0.0 && latency < 960.0,
+            $sformatf("stop %0d for cycle %010h not held to a deadline (%0.1f ns, a deadline release takes over 960 ns)",
+                      k, entry_cycle(expected_log[i]), latency));
+      k++;
+    end
+    for (int i = 0; i < pod_log.size(); i++) begin
+      entry = pod_log[i];
+      if (entry_port(entry) != directed_port) continue;
+      $display("  port %0d: %s", directed_port, describe(entry));
+      if (entry_type(entry) == 5) begin
+        held++;
+        if (held_at < 0) held_at = i;
+      end
+      if (entry_type(entry) == 2 && held_at >= 0 && entry[115] && loss_at < 0) loss_at = i;
+      if (entry_type(entry) == 6 && loss_at >= 0 && admitted_at < 0) admitted_at = i;
+    end
+    check(held == held_out_entries, $sformatf("port %0d held out %0d times in the log, expected %0d",
+                                              directed_port, held, held_out_entries));
+    check(held_at >= 0 && entry_cycle(pod_log[held_at]) < first_cycle - 64,
+          "the held-out entry carries the restarted count");
+    check(loss_at >= 0, "the count reload is logged as a loss on the cycle number");
+    check(admitted_at >= 0 && entry_cycle(pod_log[admitted_at]) > first_break_cycle
+          && entry_cycle(pod_log[admitted_at]) < second_break_cycle,
+          "the port is admitted after the reload with the global count");
+    port_status(directed_port, value);
+    check(value[0] && value[1] && !value[2],
+          $sformatf("port %0d locked and admitted at the end (PORT_STATUS %08h)", directed_port, value));
   endtask
 
   task automatic usb_reset_in_traffic();
@@ -163,6 +270,8 @@
     bit ok;
     realtime took;
     if (directed == "" || directed_done || cycle <= first_cycle + 1) return;
+
+    if (directed == "restart_hold") restart_hold_pause(cycle);
 
     // The USB clock stops while traffic flows; a read sent meanwhile waits in the
     // FT232H and must be answered once the USB side is out of reset.
@@ -217,6 +326,8 @@
     bit [31:0] value;
     realtime took;
     int falls;
+
+    if (directed == "restart_hold") restart_hold_finish();
 
     if (directed == "silent" || directed == "dead_lanes" || directed == "restart_count") begin
       check_first_break();

@@ -449,8 +449,35 @@ module tb_pod;
     return entry_port(entry) == source && (kind == 2 || kind == 3 || kind == 4 || kind == 7 || kind == 8);
   endfunction
 
+  // With +trigger_window a trigger-only breakpoint may carry any stamp that the
+  // specification allows for a trigger raised while traffic flows, at 10 MHz 2 to 5
+  // cycles before the cycle the model was given. Every other field must match.
+  int trigger_early_min = 2;
+  int trigger_early_max = 5;
+  bit trigger_window = 0;
+
+  function automatic bit trigger_only(bit [127:0] entry);
+    return entry_type(entry) == 1 && entry[127:114] != 0 && entry[17:4] == 0 && entry[113:58] == 0;
+  endfunction
+
+  function automatic bit same_entry(bit [127:0] want_entry, bit [127:0] got_entry);
+    longint early;
+    if (want_entry == got_entry) return 1;
+    if (!trigger_window || !trigger_only(want_entry)) return 0;
+    if ({want_entry[127:58], want_entry[17:0]} != {got_entry[127:58], got_entry[17:0]}) return 0;
+    early = entry_cycle(want_entry) - entry_cycle(got_entry);
+    return early >= trigger_early_min && early <= trigger_early_max;
+  endfunction
+
+  // the pod's cycle of an expected breakpoint, which differs only within the window
+  function automatic longint pod_cycle_of(bit [127:0] want_entry);
+    for (int j = 0; j < pod_log.size(); j++)
+      if (same_entry(want_entry, pod_log[j])) return entry_cycle(pod_log[j]);
+    return entry_cycle(want_entry);
+  endfunction
+
   task automatic compare_log_set();
-    int skip = expected_log.size() > pod_log.size() ? expected_log.size() - pod_log.size() : 0;
+    int skip = expected_log.size() > 256 ? expected_log.size() - 256 : 0;
     bit found;
     int missing = 0;
     used.delete();
@@ -458,7 +485,7 @@ module tb_pod;
     for (int i = skip; i < expected_log.size(); i++) begin
       found = 0;
       for (int j = 0; j < pod_log.size() && !found; j++)
-        if (!used[j] && pod_log[j] == expected_log[i]) begin
+        if (!used[j] && same_entry(expected_log[i], pod_log[j])) begin
           used[j] = 1;
           found = 1;
         end
@@ -475,7 +502,7 @@ module tb_pod;
   endtask
 
   task automatic compare_log_order(int source);
-    int skip = expected_log.size() > pod_log.size() ? expected_log.size() - pod_log.size() : 0;
+    int skip = expected_log.size() > 256 ? expected_log.size() - 256 : 0;
     bit same;
     string name = "breakpoint";
     if (source != 4) name = $sformatf("port %0d flush", source);
@@ -486,7 +513,7 @@ module tb_pod;
     for (int i = 0; i < pod_log.size(); i++)
       if (ordered_kind(pod_log[i], source)) got.push_back(pod_log[i]);
     same = want.size() == got.size();
-    for (int i = 0; i < want.size() && i < got.size(); i++) same &= want[i] == got[i];
+    for (int i = 0; i < want.size() && i < got.size(); i++) same &= same_entry(want[i], got[i]);
     check(same, $sformatf("order of the %s entries (%0d read, %0d expected)", name, got.size(),
                           want.size()));
     if (!same) begin
@@ -543,6 +570,12 @@ module tb_pod;
     for (int i = 0; i < expected_log.size(); i++) begin
       if (entry_type(expected_log[i]) != 1) continue;
       cycle = entry_cycle(expected_log[i]);
+      if (trigger_window && trigger_only(expected_log[i])) begin
+        cycle = pod_cycle_of(expected_log[i]);
+        $display("trigger-only breakpoint expected at cycle %010h, stamped %0d cycles early (window %0d to %0d)",
+                 entry_cycle(expected_log[i]), entry_cycle(expected_log[i]) - cycle,
+                 trigger_early_min, trigger_early_max);
+      end
       latency = proto.stop_time(k, cycle);
       $display("breakpoint at cycle %010h port %0d condition %0d: stop %0.1f ns after the cycle end",
                cycle, entry_port(expected_log[i]), entry_condition(expected_log[i]), latency);
@@ -582,6 +615,10 @@ module tb_pod;
   endtask
 
   `include "directed_tests.svh"
+`ifdef POD_PROBES
+  `include "pod_probes.svh"
+`endif
+  `include "queue_tests.svh"
 
   // overall time limit
   real limit_us = 20000.0;
@@ -623,6 +660,10 @@ module tb_pod;
     void'($value$plusargs("directed=%s", directed));
     void'($value$plusargs("directed_port=%d", directed_port));
     trigger_live = $test$plusargs("trigger_live");
+    trigger_window = $test$plusargs("trigger_window");
+    void'($value$plusargs("trigger_early_min=%d", trigger_early_min));
+    void'($value$plusargs("trigger_early_max=%d", trigger_early_max));
+    queue_settings();
     if ($value$plusargs("usb_stalls=%d", stalls)) begin
       host.usb.rx_stall_percent = stalls;
       host.usb.tx_stall_percent = stalls;
@@ -669,6 +710,7 @@ module tb_pod;
     proto.hold_at = first_cycle + 1;
     proto.start(first_cycle, period_ns);
     if (trigger_live) fork live_triggers(); join_none
+    queue_start();
     directed_start();
     for (int i = 0; i < pauses.size() && compare_all; i++) begin
       run_to(pauses[i]);
@@ -677,12 +719,13 @@ module tb_pod;
       directed_pause(pauses[i]);
     end
 
-    if (compare_all) begin
+    if (compare_all && !directed_checks_only()) begin
       wait_released(last_cycle);
       compare_results();
     end else begin
       directed_finish();
     end
+    queue_finish();
   endtask
 
   // Short run for the four-state simulator: reset, register access and a few cycles

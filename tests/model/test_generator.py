@@ -1,0 +1,59 @@
+"""Placed traffic of the scenario generator."""
+
+import random
+
+import pytest
+
+import gen_traffic as gen
+from podmodel.traffic import check_axi
+
+BASE = 0x80_4000_0000
+
+
+def placed_burst(replay=200, chain=0):
+    hand = gen.HandPort(random.Random(1))
+    hit, staged, chained = gen.staged_burst(hand, BASE, 100, replay, chain=chain)
+    hand.reads(BASE + 0x10000, range(100, replay + chain + 1), range(110, replay + chain + 11))
+    return hand, hit, staged, chained
+
+
+def test_staged_burst_is_legal_and_fills_every_channel():
+    hand, hit, staged, chained = placed_burst(chain=8)
+    records = hand.records(90, 260)
+    assert check_axi(records, 90, 260) == []
+    assert hit.complete_cycle == 200
+    assert staged.beat_cycles == list(range(184, 200)) and staged.request_cycle == 200
+    for cycle in range(200, 208):
+        assert gen.channels(records[cycle]) == "brawwar"
+    assert all(records[cycle].w_valid and not records[cycle].aw_valid for cycle in range(184, 200))
+    assert [txn.beat_cycles[0] for txn in chained] == [txn.request_cycle - 1 for txn in chained]
+
+
+def test_two_handshakes_in_one_cycle_are_refused():
+    hand, _, _, _ = placed_burst()
+    hand.write(0x11, BASE + 0x9000, 150, [150], 151)
+    with pytest.raises(AssertionError, match="two aw handshakes"):
+        hand.records(90, 260)
+
+
+def test_read_before_its_request_is_refused():
+    hand = gen.HandPort(random.Random(1))
+    with pytest.raises(AssertionError, match="not after its AR"):
+        hand.reads(BASE, [10, 11], [11, 11])
+
+
+def test_placed_port_must_not_mix_with_scheduled_traffic():
+    builder = gen.Builder("mixed", 1)
+    builder.placed(0).write(0x11, BASE, builder.first + 40, [builder.first + 40], builder.first + 45)
+    builder.background(0, builder.first + 4, builder.first + 100, 4)
+    with pytest.raises(AssertionError, match="mixes placed and scheduled traffic"):
+        builder.build(builder.first + 200)
+
+
+def test_broken_placed_traffic_fails_the_protocol_check():
+    hand = gen.HandPort(random.Random(1))
+    hand.write(0x11, BASE, 50, [49, 50], 51)
+    records = hand.records(40, 60)
+    assert check_axi(records, 40, 60) == []
+    records[51].b_id = 0x12
+    assert check_axi(records, 40, 60)

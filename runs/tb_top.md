@@ -62,3 +62,138 @@ so the 1.5 µs bound is not shown at its worst case.
   50 of them, so the port relocks only after the breakpoint has stopped the prototype
   and no record reaches the sequencer to be checked. The test needs a longer run before
   its breakpoint.
+
+# Review cases R6, R7 and S5 at the pins, and the two failing tests again
+
+Seven tests were added to the full list: `queues_full`, `queues_deadline` and
+`queues_cap` for R6, `aw_backlog` for R7, `pull_after_hit` for S5, and
+`trigger_window` and `restart_hold` beside the failing `trigger_live` and
+`restart_count`, which stay in the list unchanged. Each new test has a second run with
+a wrong expectation (`*_wrong`) that passes only when the run fails on the line named
+in the makefile. RTL as at commit 1157275, built from a clean export of that commit
+with the new testbench files (`make -C tb/top full`, JOBS 3, Verilator 5.046, seed 1).
+
+## How the queues were filled
+
+Budgets, Stop latency, counts 6 records of 5 events, a 16-beat W replay and 4 events
+of the hit's own record ahead of the hit. At 10 MHz the record FIFO cannot get there. A
+record frame takes 96 ns (7.2 core cycles) on the link, and a port takes a record in 5
+core cycles (its fetch of five rows, or five events), so only a replay builds a backlog,
+and staging holds 16 beats at most. The deepest queue a port reaches at 10 MHz is
+therefore the 16-beat replay in the hit's own record, with every channel busy. We
+tested that case as it is (`queues_full`), with a live port that goes silent 12
+cycles before the hit so that the release waits for its deadline
+(`queues_deadline`), and with the record FIFO at its cap (`queues_cap`). For the
+last, the testbench sends the seven records ending with the hit at 40 ns a cycle over
+links at three times their rate, which is beyond the specification. The first of
+them releases 16 staged beats and each later one replays the W beat that led its AW by
+a cycle. A burst shortens the transmitter and link part of the stop time, so the test
+also rebuilds the stop time from the record's stamp plus the 370 ns that the budget
+places ahead of the stamp.
+
+The fills are read inside the pod by probes that only the RTL build has
+(`tb/top/pod_probes.svh`, `+define+POD_PROBES`): records ahead of the hit when it
+became visible (FIFO entries plus the one in the splitter), events and replayed beats
+from then to its end of cycle, the record FIFO's peak as its write side counts it,
+the sequencer's port queues, and pairs of AW events of one ID in successive cycles.
+
+| Test | Records ahead | Events (replayed) to its end of cycle | Summary out (core cycles after visible) | Stop after the cycle end (ns) | Stop from the stamp plus 370 ns (ns) |
+|---|---|---|---|---|---|
+| `queues_full` | 1 | 25 (16) | 38 | 823.1 | 1,010.0 |
+| `queues_deadline` | 1 | 25 (16) | 38 | 1,196.4 | 1,383.3 |
+| `queues_cap` | 6 | 49 (16) | 56 | 929.8 | 1,223.3 |
+
+The record FIFO peaked at 4 entries at 10 MHz and at 6, its cap, in the burst. In
+`queues_deadline` 73 cycles were released at their deadline, and the sequencer's port
+queues held 5 summaries at the breakpoint and 8 at most. Their stated bound of 11 is
+not reached, because a summary enters its queue about 38 core cycles after its stamp
+and leaves at 72. No summary was dropped in any run.
+
+## Results
+
+| Test | Result | Worst stop time at the pin (ns) |
+|---|---|---|
+| `queues_full` | pass (68 passed, 0 failed) | 823.1 |
+| `queues_deadline` | pass (24 passed, 0 failed) | 1,196.4 |
+| `queues_cap` | pass (70 passed, 0 failed) | 929.8 |
+| `aw_backlog` | pass (68 passed, 0 failed) | 576.4 |
+| `pull_after_hit` | fail (exit 1; 53 passed, 9 failed) | none |
+| `trigger_window` | pass (79 passed, 0 failed) | 567.0 |
+| `restart_hold` | pass (29 passed, 0 failed) | 569.3 |
+| `trigger_live` | fail (exit 1; 77 passed, 2 failed) | 567.0 |
+| `restart_count` | fail (exit 1; 19 passed, 2 failed) | none |
+
+The list ran 38 tests in 3 minutes after an 8-minute build: 34 passed, and
+`trigger_live`, `restart_count`, `pull_after_hit` and `pull_after_hit_wrong` failed.
+The other 22 tests of the first runs passed as before. The log comparison now skips
+expected entries only beyond the log's 256, because it used to skip the oldest ones
+whenever the pod logged fewer than the model and then reported them as extra. `aw_backlog` saw four
+pairs of AW events of ID 0x5A in successive core cycles, each with records queued
+behind them, and its four-step breakpoint named the eighth write with its address and
+latency. `trigger_window` found the trigger-only breakpoint stamped 3 cycles early,
+inside the 2 to 5 cycles that Sequencer and stop allows at 10 MHz. Its expected results
+differ from the model's only in that entry's cycle, and the generator now checks that a
+stamp moved by 1 to 5 cycles moves nothing else. `restart_hold` saw port 3 held out
+once (with its restarted count 0xfa), the count reload logged as a loss on the cycle
+number, the port admitted again after its second lock, and both breakpoints of port 0
+stop in under 570 ns, so the held-out port held up no release.
+
+Every wrong-expectation run but one failed on its line:
+
+```
+queues_full_wrong      FAIL: stop for port 0 cycle 00000010c8 823.1 ns after the cycle end, limit 400 ns
+queues_deadline_wrong  FAIL: stop for port 0 cycle 00000010c8 1196.4 ns after the cycle end, limit 1000 ns
+queues_cap_wrong       FAIL: records ahead of the first hit 6, expected 7
+aw_backlog_wrong         missing  type 1 port 0 condition 3 write id 5a cycle 0000001123 addr 8040005180 latency 5 reason 0
+trigger_window_wrong     missing  type 1 port 0 condition 0 write id 00 cycle 0000001352 addr 0000000000 latency 0 reason 4
+restart_hold_wrong     FAIL: port 3 held out 1 times in the log, expected 0
+```
+
+`pull_after_hit_wrong` moves port 1's breakpoint by a cycle and must show the pod's
+breakpoint as extra. It cannot while the pod loses that breakpoint, so it fails too.
+
+## Misses
+
+- `pull_after_hit`: neither breakpoint is taken. The link manager leaves its drain
+  when the record FIFO is empty, but the last good record has then only just moved to
+  the splitter. The flush cuts its remaining events, the end-of-cycle event never
+  enters the pipeline, and no summary is sent for the cycle. On port 1 (cable pull) 8
+  of the 16 replayed beats and the AR were cut, and on port 2 (CRC error in the next
+  record) the loss came one core cycle after the pop and cut the AW, its replays and
+  the AR. Link, Training, lock and loss, requires records received whole before the
+  loss to be processed before the flush. The drain must also wait for the splitter and
+  any replay of the held record. Probe trace of port 1 (manager state 7 run, 8 loss, 9
+  drain, 10 flush):
+
+  ```
+  179193333 probe 1: manager 7 empty 0 queued 1 valid 1 pop 1 control 0 cycle 000000112c held 0 flush 0 c0 0 kind 5 ...
+  179326667 probe 1: manager 8 empty 1 queued 0 valid 0 pop 0 control 0 cycle 000000112c held 1 flush 0 c0 1 kind 3 ...
+  179353333 probe 1: manager 10 empty 1 queued 0 valid 0 pop 0 control 0 cycle 000000112c held 1 flush 1 c0 1 kind 3 ...
+  179366667 probe 1: manager 10 empty 1 queued 0 valid 0 pop 0 control 0 cycle 000000112c held 1 flush 1 c0 0 kind 3 ...
+  ```
+
+- `trigger_live`: unchanged, it expects the exact cycle for a trigger raised while
+  traffic flows, where the specification allows 2 to 5 cycles early.
+- `restart_count`: unchanged. Besides the short run, the port must synchronize all 512
+  ID pairs before it is live and checked, and at 10 MHz the count frames take 4,096
+  cycles to arrive between records. `restart_hold` holds the prototype after each lock
+  until the port is synchronized, as the runner does at every resume point.
+
+## Weaknesses found and not covered by a run
+
+- The queue line of the stop budget counts 5 events for each of the 6 records ahead.
+  A record whose W beat leads its AW by one cycle costs 6 (Budgets, Rates), so the
+  line can reach 56 events (747 ns) and the total 1,467 ns, still under 1.5 µs. The
+  hit's summary would then reach its queue about 75 core cycles after its stamp, past
+  the 72-cycle deadline, and be processed as a late summary. `queues_cap` shows 49
+  events, because at three times the link rate the first record has been running 18
+  core cycles before the hit becomes visible. The worse case needs a link faster still.
+- In `restart_hold` the admitted entry carries the hit-enable cycle (0x1384) and not
+  the resume point (0x131c) that Sequencer and stop, Cycle-window admission, names.
+  Everywhere else the runner holds the prototype at the resume point until the port
+  is synchronized, so the two are the same cycle.
+- In the same run port 3 delivered 102 summaries of its restarted count between its
+  resume point and its hit-enable cycle, and the sequencer counted them as late. They
+  carry no hits, so no breakpoint moved.
+- The fills come from probes on RTL names. A netlist run leaves them out, and a test
+  that needs them then fails on "queue probes compiled in".
