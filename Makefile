@@ -7,7 +7,13 @@ export TMPDIR ?= /tmp
 
 .PHONY: test venv pytest model pins expected tbself lint sim sim4 synth pnr pack full clean
 
-test: pytest pins expected faults tbself lint sim sim4 synth
+# The checks are independent, so they run side by side. Verilator builds take
+# JOBS compile jobs each.
+TEST_JOBS ?= 4
+TEST_PARTS := pytest pins expected faults tbself lint sim sim4 synth
+
+test:
+	$(MAKE) -j $(TEST_JOBS) --output-sync=target $(TEST_PARTS)
 
 venv: $(VENV)/.ok
 $(VENV)/.ok: flow/requirements.txt
@@ -37,11 +43,18 @@ sim:
 sim4:
 	$(MAKE) -C tb/top four-state
 
+# Verilator lint of the whole design; yosys read_slang reads it again in synth
+lint:
+	verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module pod_top \
+	  flow/lint.vlt $$(cat flow/sources.f flow/sim_primitives.f)
+
 clean:
 	rm -rf build/*
 
 # synthesis, place and route
 SEED ?= 1
+PLACER ?= static
+FLOORPLAN ?= flow/floorplan.py
 RTL_INPUTS := @flow/sources.f @flow/sim_primitives.f flow/sources.f flow/sim_primitives.f flow/blackboxes.txt flow/synth.sh
 STAGE := $(PYTHON) flow/stage.py
 
@@ -50,14 +63,14 @@ synth:
 
 pnr: synth
 	NETLIST=$$(readlink -f build/synth/latest)/pod_top.json; \
-	$(STAGE) pnr-seed$(SEED) --inputs $$NETLIST constraints/pod.lpf constraints/timing.lpf flow/pnr.sh flow/report.py flow/placement_png.py \
-	  --version "nextpnr-ecp5 --version" -- NETLIST=$$NETLIST SEED=$(SEED) bash flow/pnr.sh
+	$(STAGE) pnr-$(PLACER)$(if $(FLOORPLAN),-fp)-seed$(SEED) --inputs $$NETLIST constraints/pod.lpf constraints/timing.lpf flow/pnr.sh flow/report.py flow/placement_png.py $(FLOORPLAN) \
+	  --version "nextpnr-ecp5 --version" -- NETLIST=$$NETLIST SEED=$(SEED) PLACER=$(PLACER) FLOORPLAN=$(FLOORPLAN) bash flow/pnr.sh
 
 pack: pnr
-	@test -s "$$(readlink -f build/pnr-seed$(SEED)/latest)/pod_top.bit" || { echo "pack: no bitstream"; exit 1; }
+	@test -s "$$(readlink -f build/pnr-$(PLACER)$(if $(FLOORPLAN),-fp)-seed$(SEED)/latest)/pod_top.bit" || { echo "pack: no bitstream"; exit 1; }
 
 full: pnr
-	cat build/pnr-seed$(SEED)/latest/summary.md
+	cat build/pnr-$(PLACER)$(if $(FLOORPLAN),-fp)-seed$(SEED)/latest/summary.md
 
 include flow/checks.mk
 include flow/faults.mk

@@ -88,11 +88,14 @@ Failing tests
    * - top-level ``trigger_live``
      - a trigger raised while traffic flows is stamped 3 cycles early; the
        specification allows 2 to 5 cycles early at 10 MHz, but the test and the model
-       expect the exact cycle
+       expect the exact cycle. ``trigger_window`` checks the stamp against the window
+       and passes
    * - top-level ``restart_count``
      - the restarted port relocks only after the first breakpoint has stopped the
        prototype, so no record reaches the sequencer to be held out; the test is too
-       short for the outage it makes
+       short for the outage it makes. A port is checked for admission only once all
+       512 ID pairs are synchronized, about 4,096 cycles at 10 MHz. ``restart_hold``
+       holds the prototype after each lock and passes
 
 Design weaknesses
 -----------------
@@ -124,10 +127,16 @@ Missing tests
 
    * - Item
      - Reason
-   * - stop time with every queue on the hit path at its cap (R6), back-to-back AW
-       of one ID behind a FIFO backlog (R7), a cable pull right after a matching
-       completion (S5), trace and history runs (R5, R8)
+   * - trace and history runs with skew between ports (R5) and a port lagging by
+       300 ns (R8)
      - scenarios not generated yet
+   * - the record FIFO at its cap of 6 within the specification's rates (R6)
+     - at 10 MHz a record takes 7.2 core cycles on the link and the port takes it in
+       5, so only a W replay builds a backlog (4 entries at most seen). The test that
+       reaches the cap (``queues_cap``) drives the links at three times their rate
+   * - the sequencer's queue bound of 11
+     - the queues held 8 at most with a silent port: a summary enters its queue about
+       38 core cycles after its stamp and leaves at the 72-cycle deadline
    * - planted fault F005 in the asynchronous FIFO
      - deferred until the top-level testbench runs the pod
    * - SDRAM clock domain reset alone

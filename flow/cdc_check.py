@@ -156,6 +156,20 @@ class Netlist:
         self.top = tops[0]
         module = modules[self.top]
         self.cells = module.get('cells', {})
+        # I/O logic cell names that nextpnr gives each pin bit
+        self.pin_cells = defaultdict(set)
+        for name, port in module.get('ports', {}).items():
+            bits = port.get('bits', [])
+            for index, bit in enumerate(bits):
+                if not isinstance(bit, str):
+                    label = name if len(bits) == 1 else f'{name}[{index}]'
+                    self.pin_cells[bit].add(f'{label}$tr_io$IOL')
+        for name, cell in self.cells.items():
+            if cell['type'] == 'TRELLIS_IO':
+                for bits in cell.get('connections', {}).values():
+                    for bit in bits:
+                        if not isinstance(bit, str):
+                            self.pin_cells[bit].add(f'{name}$IOL')
 
         # names per bit, public ones first
         aliases = defaultdict(list)
@@ -777,11 +791,32 @@ class RoutedDesign:
         return clock_to_out[0] + shortest, clock_to_out[1] + longest
 
 
-def bound(crossings, routed, netlist_cells):
+def bound(crossings, routed, netlist):
     """Routed first-stage delays and Gray bus skews, against the clock periods."""
-    if set(name for name, cell in netlist_cells.items() if cell['type'] == 'TRELLIS_FF') != \
-            set(name for name, cell in routed.cells.items() if cell['type'] == 'TRELLIS_FF'):
-        raise CheckError('the flip-flops of the routed netlist differ from the synthesized one')
+    # nextpnr moves pin registers into the I/O cells, so those may be missing; any
+    # other difference means the two netlists do not belong together
+    synthesized = set(name for name, cell in netlist.cells.items() if cell['type'] == 'TRELLIS_FF')
+    placed = set(name for name, cell in routed.cells.items() if cell['type'] == 'TRELLIS_FF')
+    absorbed = synthesized - placed
+    if placed - synthesized:
+        raise CheckError('the flip-flops of the routed netlist differ from the synthesized one: '
+                         f'{len(placed - synthesized)} are new')
+    for name in sorted(absorbed):
+        pins = netlist.cells[name].get('connections', {})
+        homes = set()
+        for pin in ('Q', 'DI'):
+            for bit in pins.get(pin, []):
+                homes |= netlist.pin_cells.get(bit, set())
+        if not homes & set(routed.cells):
+            raise CheckError('the flip-flops of the routed netlist differ from the synthesized one: '
+                             f'{name} is missing and no I/O logic cell of its pin took it')
+    for crossing in crossings:
+        launches = [source.cell for source in crossing['sources'] if source.kind == 'flop']
+        if not launches:
+            continue
+        for cell in [crossing['capture'].cell] + launches:
+            if cell in absorbed:
+                raise CheckError(f'crossing register {cell} sits in an I/O cell, so its routed delay is not known')
     rows = []
     for crossing in crossings:
         if crossing['kind'] not in ('sync', 'gray', 'reset'):
@@ -923,7 +958,7 @@ def main():
         crossings = analysis.run()
         bounds = None
         if args.routed:
-            bounds = bound(crossings, RoutedDesign(args.routed, args.sdf, args.report), netlist.cells)
+            bounds = bound(crossings, RoutedDesign(args.routed, args.sdf, args.report), netlist)
     except CheckError as error:
         print(f'cdc: {error}', file=sys.stderr)
         return 2

@@ -4,14 +4,16 @@ set -uo pipefail
 out=${STAGE_DIR:?}
 netlist=${NETLIST:?}
 seed=${SEED:-1}
+placer=${PLACER:-static}
 top=${TOP:-pod_top}
+floorplan=()
+[ -n "${FLOORPLAN:-}" ] && floorplan=(--pre-place "$FLOORPLAN")
 
-# Placer and router: the static placer spent over an hour in strict legalisation on
-# the whole image, and router1 did not converge (runs/ has both).
+# router2: router1 did not converge on the whole image (runs/ has it)
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$netlist" \
   --lpf constraints/pod.lpf --lpf constraints/timing.lpf \
-  --placer heap --router router2 --seed "$seed" \
+  --placer "$placer" --router router2 --seed "$seed" "${floorplan[@]}" \
   --textcfg "$out/$top.config" \
   --report "$out/report.json" --detailed-timing-report \
   --sdf "$out/routed.sdf" \

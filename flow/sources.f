@@ -2,6 +2,7 @@ rtl/pkg/pod_pkg.sv
 rtl/seq/seq_pkg.sv
 rtl/common/sync_bit.sv
 rtl/common/reset_sync.sv
+rtl/common/reset_copy.sv
 rtl/common/toggle_sync.sv
 rtl/common/async_fifo.sv
 rtl/link/crc16.sv

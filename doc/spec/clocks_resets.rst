@@ -72,6 +72,18 @@ to its clock.
    * - ``rst_link_N``
      - link manager ``N`` (in ``clk_core``), and ``rst_core``
      - ``sclk_N``
+   * - ``rst_beat_N``
+     - ``por``, PLL0 unlocked
+     - ``sclk_N``, the link's beat counter only
+
+``rst_core`` does not drive the core logic itself. Each port (its link manager,
+settings, port core and hit collection), the sequencer side (sequencer, triggers, core
+time) and the host side (register bank, global settings, log, flash) take a copy of it
+from a register of their own. The copies release in the same core cycle, one cycle
+after ``rst_core``, and each copy's net stays inside its unit's region of the die. A
+single ``rst_core`` net spanning the die was the slowest
+``clk_core`` path of the whole image (9.1 ns of routing in one hop). The beat counter
+takes its reset synchronizer straight from ``por`` and PLL0 lock for the same reason.
 
 .. list-table:: What a reset of one domain alone does to the others
    :header-rows: 1

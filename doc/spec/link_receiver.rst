@@ -367,7 +367,8 @@ been still for 16 cycles.
      - next cycle
    * - ``DRAIN``
      - the port keeps popping the records received before the loss
-     - every committed entry has been popped
+     - every committed entry has been popped, split into events and its staged W
+       beats replayed (``rx_drained``)
    * - ``FLUSH``
      - ``flush_request`` held high
      - ``flush_done``

@@ -45,6 +45,7 @@ module link_manager
   output logic [39:0]  rx_last_good,
   output logic         flush_request,
   input  logic         flush_done,
+  input  logic         port_drained,
 
   // breakpoint log
   output logic         log_valid,
@@ -213,8 +214,10 @@ module link_manager
           state <= DRAIN;
         end
 
+        // The port must also have split the last popped record and replayed its staged
+        // beats, or the flush would cut events of a record received whole.
         DRAIN:
-          if (fifo_empty) begin
+          if (fifo_empty && port_drained) begin
             flush_request <= 1'b1;
             state         <= FLUSH;
           end

@@ -6,6 +6,7 @@ module link_receiver
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
+  input  logic         rst_pll_n,
   input  logic [15:0]  core_cycle,
 
   // pins, true side of each LVDS pair
@@ -31,6 +32,7 @@ module link_receiver
 
   output logic         flush_request,
   input  logic         flush_done,
+  input  logic         rx_drained,
 
   output logic         log_valid,
   output logic [127:0] log_entry,
@@ -62,11 +64,12 @@ module link_receiver
   reset_sync link_reset (.clk(sclk), .rst_n(link_rst_n), .rst_sync_n(sclk_rst_n));
 
   // The beat counter is kept out of the link reset, so the manager can watch the
-  // clock while it holds the link in reset.
+  // clock while it holds the link in reset. Its synchronizer takes the PLL lock reset
+  // itself rather than rst_core_n, whose net spans the die.
   logic       beat_rst_n;
   logic [1:0] beat;
 
-  reset_sync beat_reset (.clk(sclk), .rst_n(rst_core_n), .rst_sync_n(beat_rst_n));
+  reset_sync beat_reset (.clk(sclk), .rst_n(rst_pll_n), .rst_sync_n(beat_rst_n));
 
   always_ff @(posedge sclk or negedge beat_rst_n)
     if (!beat_rst_n) beat <= '0;
@@ -165,6 +168,7 @@ module link_receiver
     .rx_last_good,
     .flush_request,
     .flush_done,
+    .port_drained  (rx_drained),
     .log_valid,
     .log_entry,
     .log_ready,

@@ -22,13 +22,14 @@ module link_rx
   input  logic        hold,
   input  logic        resync,
 
-  // to the link manager; loss_reason and last_good are stable while lost is high
+  // To the link manager; loss_reason and last_good are stable while lost is high. They
+  // are kept so the crossing check finds them by name.
   output logic        slip_want,
   output logic        locked,
   output logic        lost,
-  output logic [2:0]  loss_reason,
-  output logic        have_good,
-  output logic [39:0] last_good,
+  (* keep *) output logic [2:0]  loss_reason,
+  (* keep *) output logic        have_good,
+  (* keep *) output logic [39:0] last_good,
 
   // record FIFO write side
   output logic        row_write,

@@ -36,6 +36,7 @@ module ctx_front
   // flush causes
   input  logic                  flush_request,
   output logic                  flush_done,
+  output logic                  drained,
   input  logic                  host_flush,
   input  logic                  rx_overflow,
   input  logic                  kill,
@@ -163,6 +164,10 @@ module ctx_front
     balance_up   = ev_info;
     balance_down = -ev_info;
   end
+
+  // Nothing of a popped record is left outside the pipeline: the splitter holds no
+  // record and no staged beat is being replayed.
+  assign drained = !ev_valid && !replaying;
 
   // the splitter is held only while staged beats are replayed
   assign ev_take = !(mode == RUN && replaying);

@@ -21,6 +21,7 @@ module port_core
   // flush
   input  logic                              flush_request,
   output logic                              flush_done,
+  output logic                              rx_drained,
   input  logic                              host_flush,
 
   // settings
@@ -126,7 +127,7 @@ module port_core
     .ev_valid, .ev_take, .ev_kind, .ev_first, .ev_end, .ev_id, .ev_addr, .ev_len, .ev_size,
     .ev_burst, .ev_user, .ev_data, .ev_strb, .ev_last, .ev_resp, .ev_cycle, .ev_stamp,
     .ev_trigger, .ev_sync_kind, .ev_info, .ev_aw_len,
-    .flush_request, .flush_done, .host_flush, .rx_overflow, .kill, .pipe_empty, .settle,
+    .flush_request, .flush_done, .drained(rx_drained), .host_flush, .rx_overflow, .kill, .pipe_empty, .settle,
     .c0_valid, .c0_kind, .c0_read, .c0_id, .c0_addr, .c0_len, .c0_size, .c0_burst, .c0_user,
     .c0_data, .c0_strb, .c0_last, .c0_resp, .c0_cycle, .c0_stamp, .c0_end, .c0_trigger,
     .c0_first, .c0_work, .c0_start, .c0_queue, .c0_no_hits, .c0_dropped, .c0_count,
@@ -150,8 +151,12 @@ module port_core
     .out_completion, .out_eligible, .out_dropped, .out_untracked
   );
 
+  // The resync level crosses into the link clock, so it leaves from a register.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) rx_resync <= 1'b0;
+    else        rx_resync <= waiting || (running && !all_synced);
+
   // status
-  assign rx_resync       = waiting || (running && !all_synced);
   assign resynchronizing = !running || !all_synced;
   assign settling        = running && resumed && !hits_enabled;
   assign outstanding     = {7'd0, outstanding_reads, 7'd0, outstanding_writes};

@@ -65,11 +65,21 @@ module pod_top (
   reset_sync u_rst_sdram (.clk(clk_sdram), .rst_n(por_n & pll0_locked), .rst_sync_n(rst_sdram_n));
   reset_sync u_rst_usb   (.clk(clk_usb),   .rst_n(por_n & pll1_locked), .rst_sync_n(rst_usb_n));
 
+  // core reset tree, one copy a port, one for the sequencer side, one for the host side
+  logic [PORTS-1:0] rst_port_n;
+  logic             rst_seq_n, rst_host_n;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_reset
+    reset_copy u_copy (.clk(clk_core), .rst_n(rst_core_n), .rst_copy_n(rst_port_n[p]));
+  end
+  reset_copy u_rst_seq  (.clk(clk_core), .rst_n(rst_core_n), .rst_copy_n(rst_seq_n));
+  reset_copy u_rst_host (.clk(clk_core), .rst_n(rst_core_n), .rst_copy_n(rst_host_n));
+
   // core time for record stamps and deadlines
   logic [STAMP_W-1:0] core_time;
 
-  always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n) core_time <= '0;
+  always_ff @(posedge clk_core or negedge rst_seq_n)
+    if (!rst_seq_n) core_time <= '0;
     else             core_time <= core_time + 1'b1;
 
   // host bridge and settings
@@ -86,7 +96,7 @@ module pod_top (
   logic [STEPS*STEP_BITS-1:0] steps;
 
   global_settings u_global_settings (
-    .clk(clk_core), .rst_n(rst_core_n),
+    .clk(clk_core), .rst_n(rst_host_n),
     .set_write, .set_address, .set_data,
     .steps_used, .trigger_select, .trigger_width, .settle, .post_count, .steps
   );
@@ -114,7 +124,7 @@ module pod_top (
     logic [15:0]  rx_stamp;
     logic [3:0]   rx_kind, rx_loss_reason;
     logic [23:0]  rx_info;
-    logic         flush_request, flush_done;
+    logic         flush_request, flush_done, rx_drained;
     logic [31:0]  losses;
     logic [LOG_W-1:0] link_entry;
 
@@ -122,12 +132,12 @@ module pod_top (
     assign link_log_entry[LOG_W*p +: LOG_W] = {link_entry[LOG_W-1:6], 2'(p), link_entry[3:0]};
 
     link_receiver u_link (
-      .clk_core, .rst_core_n, .core_cycle(core_time),
+      .clk_core, .rst_core_n(rst_port_n[p]), .rst_pll_n(por_n & pll0_locked), .core_cycle(core_time),
       .link_clk(link_clk_pin[p]), .link_data(link_data_pin[8*p +: 8]),
       .rx_valid, .rx_pop, .rx_control, .rx_payload, .rx_cycle, .rx_stamp, .rx_kind, .rx_info,
       .rx_newest_cycle(rx_newest_cycle[CYCLE_W*p +: CYCLE_W]),
       .rx_locked, .rx_resync, .rx_overflow, .rx_lost, .rx_loss_reason, .rx_last_good,
-      .flush_request, .flush_done,
+      .flush_request, .flush_done, .rx_drained,
       .log_valid(link_log_valid[p]), .log_entry(link_entry),
       .log_ready(link_log_ready[p]),
       .losses
@@ -138,7 +148,7 @@ module pod_top (
     logic [CONDITIONS*COND_BITS-1:0] conds;
 
     port_settings #(.PORT(p)) u_settings (
-      .clk(clk_core), .rst_n(rst_core_n),
+      .clk(clk_core), .rst_n(rst_port_n[p]),
       .set_write, .set_address, .set_data,
       .ranges, .masks, .conds
     );
@@ -165,10 +175,10 @@ module pod_top (
     logic [31:0]           records, overflows, untracked, anomalies, hits, outstanding;
 
     port_core u_port (
-      .clk(clk_core), .rst_n(rst_core_n), .port_index(2'(p)),
+      .clk(clk_core), .rst_n(rst_port_n[p]), .port_index(2'(p)),
       .rx_valid, .rx_pop, .rx_control, .rx_payload, .rx_cycle, .rx_stamp, .rx_kind, .rx_info,
       .rx_resync, .rx_overflow,
-      .flush_request, .flush_done, .host_flush(host_flush[p]),
+      .flush_request, .flush_done, .rx_drained, .host_flush(host_flush[p]),
       .ranges, .masks, .conds, .settle,
       .out_valid, .out_end_of_cycle, .out_cycle, .out_stamp, .out_trigger, .out_hit,
       .out_kind, .out_write, .out_id, .out_addr, .out_latency, .out_anomaly,
@@ -181,7 +191,7 @@ module pod_top (
     );
 
     hit_collect u_collect (
-      .clk(clk_core), .rst_n(rst_core_n),
+      .clk(clk_core), .rst_n(rst_port_n[p]),
       .out_valid, .out_end_of_cycle, .out_cycle, .out_stamp, .out_trigger, .out_hit,
       .out_kind, .out_write, .out_id, .out_addr(out_txn_addr), .out_latency,
       .select(log_select[CONDITIONS*p +: CONDITIONS]),
@@ -207,13 +217,13 @@ module pod_top (
   logic [31:0]         late_count, deadline_count, drop_count;
 
   trigger_in u_trigger_in (
-    .clk(clk_core), .rst_n(rst_core_n),
+    .clk(clk_core), .rst_n(rst_seq_n),
     .trig_pin(trig_in), .rx_newest_cycle, .live(port_admitted),
     .trig_valid, .trig_bits, .trig_cycle
   );
 
   sequencer u_sequencer (
-    .clk(clk_core), .rst_n(rst_core_n), .core_time,
+    .clk(clk_core), .rst_n(rst_seq_n), .core_time,
     .sum_valid, .sum_data, .port_live,
     .trig_valid, .trig_bits, .trig_cycle,
     .arm, .disarm, .last_step(steps_used), .steps,
@@ -224,7 +234,7 @@ module pod_top (
   );
 
   trigger_out u_trigger_out (
-    .clk(clk_core), .rst_n(rst_core_n),
+    .clk(clk_core), .rst_n(rst_seq_n),
     .fire(break_pulse), .select(trigger_select), .width(trigger_width),
     .trig_out
   );
@@ -241,7 +251,7 @@ module pod_top (
   logic        log_read;
 
   bkpt_log #(.INPUTS(1 + 2 * PORTS)) u_log (
-    .clk(clk_core), .rst_n(rst_core_n),
+    .clk(clk_core), .rst_n(rst_host_n),
     .log_valid({port_log_valid, link_log_valid, seq_log_valid}),
     .log_entry({port_log_entry, link_log_entry, seq_log_entry}),
     .log_ready({port_log_ready, link_log_ready, seq_log_ready}),
@@ -254,7 +264,7 @@ module pod_top (
   logic        flash_busy, flash_clk;
 
   flash_spi u_flash (
-    .clk(clk_core), .rst_n(rst_core_n),
+    .clk(clk_core), .rst_n(rst_host_n),
     .set_write, .set_address, .set_data,
     .flash_control, .flash_data, .flash_busy,
     .flash_cs_n, .flash_io, .flash_clk
@@ -262,10 +272,10 @@ module pod_top (
 
   logic stop_ack_sync;
 
-  sync_bit u_stop_ack (.clk(clk_core), .rst_n(rst_core_n), .d(stop_ack), .q(stop_ack_sync));
+  sync_bit u_stop_ack (.clk(clk_core), .rst_n(rst_seq_n), .d(stop_ack), .q(stop_ack_sync));
 
   host_bridge u_host (
-    .usb_clk(clk_usb), .usb_rst_n(rst_usb_n), .clk(clk_core), .rst_n(rst_core_n),
+    .usb_clk(clk_usb), .usb_rst_n(rst_usb_n), .clk(clk_core), .rst_n(rst_host_n),
     .usb_d, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
     .set_write, .set_address, .set_data,
     .release_stop, .set_stop(host_stop), .arm, .disarm, .flush(host_flush),

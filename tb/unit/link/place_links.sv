@@ -54,11 +54,11 @@ module place_links
     logic [31:0]  losses;
 
     link_receiver #(.PORT(p)) receiver (
-      .clk_core(clk_ref), .rst_core_n(rst_n), .core_cycle,
+      .clk_core(clk_ref), .rst_core_n(rst_n), .rst_pll_n(rst_n), .core_cycle,
       .link_clk(link_clk[p]), .link_data(link_data[p]),
       .rx_valid, .rx_pop(rx_valid), .rx_control, .rx_payload, .rx_cycle, .rx_stamp,
       .rx_kind, .rx_info, .rx_newest_cycle, .rx_locked, .rx_resync(1'b1), .rx_overflow,
-      .rx_lost, .rx_loss_reason, .rx_last_good, .flush_request, .flush_done,
+      .rx_lost, .rx_loss_reason, .rx_last_good, .flush_request, .flush_done, .rx_drained(1'b1),
       .log_valid, .log_entry, .log_ready(1'b1), .losses
     );
 

@@ -47,11 +47,11 @@ module tb_link_unit;
   logic [31:0]  losses;
 
   link_receiver #(.PORT(2)) dut (
-    .clk_core, .rst_core_n, .core_cycle,
+    .clk_core, .rst_core_n, .rst_pll_n(rst_core_n), .core_cycle,
     .link_clk, .link_data,
     .rx_valid, .rx_pop, .rx_control, .rx_payload, .rx_cycle, .rx_stamp, .rx_kind,
     .rx_info, .rx_newest_cycle, .rx_locked, .rx_resync, .rx_overflow, .rx_lost,
-    .rx_loss_reason, .rx_last_good, .flush_request, .flush_done,
+    .rx_loss_reason, .rx_last_good, .flush_request, .flush_done, .rx_drained(1'b1),
     .log_valid, .log_entry, .log_ready, .losses
   );
 

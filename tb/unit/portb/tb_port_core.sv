@@ -223,6 +223,9 @@ module tb_port_core;
         n = $sscanf(text, "k %h %h", kind, info);
         push({1'b1, kind, info, 40'd0, 320'd0});
       end else if (word == "s") begin
+        // The receiver starts forwarding at a rise of the resync level, and the level
+        // is registered, so it can still be high for a cycle after a flush.
+        while (rx_resync) @(posedge clk);
         while (!rx_resync) @(posedge clk);
       end else if (word == "f") begin
         wait_quiet();
