@@ -8,32 +8,17 @@ event is while it replays staged W beats behind the AW that owns them, and the
 record FIFO absorbs that wait. The rules of Port data path hold throughout, and
 the points they leave open are settled here.
 
-This page is the stage plan. The port core in the image (``rtl/portb``) follows it
-with five changes, made to meet timing and recorded in the port core's timing
-record:
-
-1. A slot returns to the free list at C2, in the cycle its completion pops it, so each
-   pool has exactly 256 slots in four DP16KD. The pool entry is read in that same
-   cycle, and a later owner clears the accumulator entry in its own C7, behind every
-   event of the old transaction.
-2. The C3 forwarding path passes the entry of the event one stage ahead whenever it
-   read the same key, whether or not it wrote.
-3. The C4 forwarding choice is made while the event is in C1 and kept in a register,
-   so C2 sees a single two-way choice.
-4. A tracking overflow is acted on one cycle later, and the event then in C2 is kept
-   out of the tables.
-5. Events leave at C8, after the transaction tests, ten core cycles after the record
-   FIFO pop.
-
-The Murphi pipeline model follows the port core, changes included (see Model check).
-In the port core's own testbench, removing any one of the three forwarding paths
-fails cases.
+This page describes the port core as built (``rtl/portb``). It was built from a stage
+plan, and Changes from the stage plan lists where the two differ. The Murphi pipeline
+model follows the port core (see Model check). In the port core's own testbench,
+removing any one of the three forwarding paths fails cases.
 
 Tables
 ------
 
-Each port keeps the tables below. A slot is a transaction's place in the pool, and
-the pool of each direction has 261 slots (see Pool size).
+Each port keeps the tables below. A slot is a transaction's place in the pool. The
+pool of each direction has 256 slots, exactly the outstanding limit (see Pool size),
+so a slot number is 8 bits.
 
 .. list-table::
    :header-rows: 1
@@ -43,40 +28,43 @@ the pool of each direction has 261 slots (see Pool size).
      - Storage
    * - ID table
      - per direction and ID: head slot, tail slot, count, beat index of the head
-       read, skip count, synchronized bit (46 bits)
-     - 512 x 46, two DP16KD
+       read (16 bits), skip count, synchronized bit (51 bits)
+     - 512 x 51, two DP16KD
    * - pool
      - per direction and slot: address, length, size, burst, user, issue cycle,
-       issue sequence number, eligible bit, quiet bit (127 bits)
-     - 1,024 x 127, eight DP16KD
+       issue sequence number, eligible bit, quiet bit, ID (135 bits)
+     - 512 x 135, four DP16KD
    * - next-slot table
      - per direction and slot: the slot after it in its ID list
-     - 2 x 261 x 9, distributed RAM
-   * - write state
-     - per write slot: idle, data pending, or B seen
-     - 261 x 2, distributed RAM
+     - 2 x 256 x 8, distributed RAM
+   * - open bits
+     - per write slot: set by the AW, cleared by the B
+     - 256 x 1, distributed RAM
    * - accumulator
      - per direction and slot: one bit per condition and the highest read response
-     - 2 x 261 x 10, distributed RAM
+     - 2 x 256 x 10, distributed RAM
    * - free lists
-     - per direction, the slots not in use
-     - FIFO of 512 x 9, one DP16KD each
+     - per direction, freed slots waiting to be taken again
+     - two queues of 256 x 8 in one DP16KD
    * - AW order queue
-     - writes whose data is incomplete, in AW order: slot or placeholder, ID,
-       length, first beat
-     - FIFO of 512 x 34, one DP16KD, full at 256 entries
+     - writes whose data is incomplete, in AW order: placeholder bit, slot (the ID
+       for a placeholder), length, first beat, low byte of the issue sequence number
+       (33 bits)
+     - 256 x 33, one DP16KD, full at 256 entries
    * - W staging
      - W beats that came before any write could take them: data, strobes, last
      - 16 x 73, distributed RAM
    * - counters
-     - outstanding slots and issue sequence number per direction, highest completed
-       sequence number per direction, unsynchronized pairs, owed beats, deficit,
-       beats to discard
+     - per direction: held slots, issue sequence number, never-used slots handed
+       out, highest completed sequence number; synchronized pairs, AW order queue
+       entries, beat count of the queue head, owed beats, deficit, beats to discard
      - registers
 
-The three FIFOs keep their newest entries in block RAM and their oldest three in
-registers, so the head is always a register and a push to an almost empty FIFO is
-at the head on the next cycle.
+That is eight DP16KD a port. The free lists and the AW order queue keep the first two
+entries of each queue in registers and the rest in block RAM, so the head is always a
+register and a push to an empty queue is at the head in the next cycle. Slots that
+have not been used since the last walk are handed out first, in slot order, by a
+counter per direction. The free list supplies slots only once all 256 have been used.
 
 Stages
 ------
@@ -94,26 +82,27 @@ C0.
      - W staging, owed beats, deficit and discards (see Front end); an AW starts its
        replay here
    * - C0
-     - ID table read address (direction, ID); settle window compare
+     - ID table read address (direction, ID)
    * - C1
-     - ID table data out of the block RAM, registered at the end of C1
+     - ID table data out of the block RAM; key compares with the events in C2 and
+       C3, and the entry of the event in C3 chosen into the base entry; event kind
+       decoded; settle window compare
    * - C2
      - ID entry with forwarding; allocate, append, pop, skip and synchronize;
-       next-slot read and write; write state read and write; AW order queue head,
-       push and pop; pool write by requests; pool read address; ID table write;
-       counters; tracking overflow
+       next-slot read and write; open bit write; free list pop and push; AW order
+       queue head, push and pop; pool write by requests; pool read address; ID table
+       write; held slots and other counters; tracking overflow
    * - C3
-     - pool data out of the block RAM, registered at the end of C3
+     - pool data out of the block RAM, registered at the end of C3; open bit read
    * - C4
      - beat address; latency; reorder distance and highest completed sequence
-       number; last flag check of R beats
+       number; stale W check; last flag check of R and W beats
    * - C5
      - beat tests, first stage (beat_match)
    * - C6
      - beat tests, second stage; accumulator read with forwarding
    * - C7
-     - accumulator write; transaction tests (txn_match) take the completion; slot
-       pushed to its free list
+     - accumulator write; transaction tests (txn_match) take the completion
    * - C8
      - output register, with the hits of txn_match
 
@@ -131,12 +120,16 @@ newest value, and these forwarding paths are the only hazard mechanism.
    * - ID table
      - address in C0, data in C2
      - end of C2
-     - from the entries written by the events in C3 and C4, C3 first; the key is
-       direction and ID
-   * - next-slot table, write state
+     - from the entries of the events in C3 and C4, C3 first; the key is direction
+       and ID
+   * - next-slot table
      - C2, asynchronous
      - end of C2
      - none, read and written in the same stage
+   * - open bits
+     - C3, asynchronous
+     - end of C2
+     - none, see below
    * - pool
      - address in C2, data in C4
      - end of C2, by the request
@@ -147,26 +140,24 @@ newest value, and these forwarding paths are the only hazard mechanism.
      - none, the head is a register
    * - free lists
      - head in C2
-     - pop at the end of C2, push at the end of C7
-     - none, a slot in flight is owned by its event (see Pool size)
+     - pop and push at the end of C2
+     - none, a pushed slot can be taken in the next cycle at the earliest
    * - accumulator
      - C6, asynchronous
      - end of C7
      - from the value written by the event in C7; the key is direction and slot
-   * - held slots
-     - C2
-     - end of C3
-     - C2 adds the change of the event in C3
-   * - other counters
+   * - held slots, other counters
      - C2 or C4
      - end of the same stage
      - none
 
-The key compares for the ID table are made in C1, against the events then in C2
-and C3, and registered, so that C2 starts from two select bits. The held slot count
-of an event is written at the end of C3 rather than C2, so that the write state read
-in C2 is off the path to the count. The overflow check in C2 adds the change made by
-the event in C3, so it sees every earlier event exactly.
+The key compares for the ID table are made in C1, against the events then in C2 and
+C3. The entry of the event in C3 is chosen into the base entry right there, so C2 is
+left with one two-way choice, between that base and the entry of the event one
+stage ahead. An event passes its entry on whenever it read the same key (requests,
+B, R and count entries), whether or not it wrote the table. An event that did not
+write passes on the value it read, so this is harmless. The held count is read and
+written in C2, so the overflow check sees every earlier event without forwarding.
 
 The ID table needs two forwarding paths. The entry read for an event in C0 is
 sampled at the same clock edge at which the event then in C2 writes, and a
@@ -174,19 +165,28 @@ block RAM read that meets a write to the same address on the other port is not
 defined, so the event two ahead (now in C4) is forwarded as well as the event one
 ahead (now in C3).
 
+The open bit is written in C2 and read in C3, so a W beat in C3 sees the bit as it
+was before the C2 work of the same cycle.
+
 These cases all resolve through the paths above:
 
 * Back-to-back beats of one ID: the second R beat takes the beat index and list
   pointers from the first one in C3.
 * An ID reused in the event after its completion: the AR takes the popped entry
   from the R in C3, and a B followed by an AW works the same way.
-* A B right behind its last W: the W cleared the write state in C2 one cycle
-  earlier, and the write state is read and written in C2.
-* A W in its AW's cycle: the splitter puts the W right behind the AW, the AW
-  order queue head is a register, and the W's accumulator read in C6 takes the
-  clear written by the AW in C7.
+* A B right behind its last W: the W reads the open bit in C3 in the cycle in which
+  the B clears it in C2, so the beat still belongs to its write. The B's
+  accumulator read in C6 takes the W's write in C7.
+* A W in its AW's cycle: the splitter puts the W right behind the AW, and the AW
+  order queue head is a register. The W reads the pool and the open bit one cycle
+  after the AW wrote them, and its accumulator read in C6 takes the clear written
+  by the AW in C7.
 * An R in the cycle after its AR: the R takes the appended entry from the AR in C3
   or C4, and its pool read comes one cycle after the AR's pool write.
+* A slot taken right after its free: a slot popped by a B or an RLAST in C2 goes to
+  a request in C2 in the next cycle when the free list was empty. The old owner
+  read the pool in the cycle of the pop, and the new owner's accumulator clear in
+  its C7 comes after the old owner's accumulator write.
 
 Front end
 ---------
@@ -205,12 +205,13 @@ the resume point (see Resynchronization).
   ``min(staged, owed by the AW)`` staged beats, oldest first, before any new event
   is accepted. Beats that the AW cannot take stay staged.
 
-A replayed beat leaves the pipeline as a W event with ``out_replay`` set and the
-cycle and stamp of the AW's record. When the AW is the last event of its record,
-the last replayed beat takes over its end-of-cycle flag and trigger bit, so the
-whole replay belongs to the AW's cycle and an anomaly on a replayed beat is a hit
-in that cycle. The staged beat itself left the pipeline when it arrived, with no
-transaction, so that history and trace see every handshake once in record order. A replay of 16
+A replayed beat leaves the pipeline as a W event with the cycle and stamp of the
+AW's record. When the AW is the last event of its record, the last replayed beat
+takes over its end-of-cycle flag and trigger bit, so the whole replay belongs to the
+AW's cycle and an anomaly on a replayed beat is a hit in that cycle. The staged beat
+itself left the pipeline when it arrived, as a W event with no transaction (ID 0,
+addresses 0, not dropped). A beat that leads its AW therefore leaves the port core
+twice, and no output field tells the staging pass from the replay. A replay of 16
 beats costs 16 cycles, which the record FIFO cap of Port data path allows for.
 
 Work at C2
@@ -222,75 +223,94 @@ Work at C2
    * - Event
      - Work
    * - AW, AR
-     - Unsynchronized ID: no slot; an AW joins the AW order queue as a placeholder.
-       Otherwise, with 256 slots held in the direction, a tracking overflow.
-       Otherwise take the free list head, write the pool, link the slot after the
-       tail (next-slot write) or make it the head, count it, and for an AW join
-       the AW order queue and mark the write state pending. Every request takes the
-       next issue sequence number.
+     - Unsynchronized ID: no slot; an AW that owes beats joins the AW order queue
+       as a placeholder. Otherwise, with 256 slots held in the direction, a
+       tracking overflow. Otherwise take a never-used slot or the free list head,
+       write the pool, link the slot after the tail (next-slot write) or make it
+       the head, and count it. An AW also sets the slot's open bit and, if it owes
+       beats, joins the AW order queue with the low byte of its sequence number.
+       Every request takes the next issue sequence number.
    * - W
-     - Beat of the AW order queue head at the head's beat count. A placeholder's
-       beat, or a beat of a write whose B has come, is discarded. The last beat by
-       count pops the head and clears the write state. A write whose B has come
-       frees its slot with its last beat.
+     - Beat of the AW order queue head at the head's beat count. The last beat by
+       count pops the head. A placeholder's beat does no slot work. Any other beat
+       reads the slot's pool entry, and C4 decides whether it still belongs to its
+       write (see Writes completed before their data).
    * - R
      - Dropped on an unsynchronized ID, or while the skip count is above zero (an
-       RLAST lowers it by one). Otherwise the beat of the head read at the ID's beat
-       index; RLAST pops the head, frees the slot and clears the beat index, and
-       any other beat raises the beat index, which stops at 511.
+       RLAST lowers it by one). An anomaly on an empty list. Otherwise the beat of
+       the head read at the ID's beat index. RLAST pops the head, frees the slot and
+       clears the beat index, and any other beat raises the beat index.
    * - B
-     - Dropped as for R, one skip per B. Otherwise pops the head write, completes
-       it and marks its write state as B seen. If the state was idle the B frees
-       the slot. If it was still pending, the slot is freed by the write's last W
-       beat instead, and its remaining beats are discarded.
+     - Dropped as for R, one skip per B. An anomaly on an empty list. Otherwise pops
+       the head write, clears its open bit, frees its slot and completes it, whether
+       or not its data is complete.
    * - SYNC kind 1
-     - On an unsynchronized pair: set the synchronized bit, set the skip count to the
-       outstanding count of the entry, and count the pair as synchronized.
+     - On an unsynchronized pair: set the synchronized bit, set the skip count to
+       the count carried by the entry, and count the pair as synchronized.
    * - SYNC kind 0, NONE
      - nothing
-   * - any event after a tracking overflow
-     - nothing, the event passes as untracked
 
-A completion on a synchronized ID with no skip left and an empty list is an anomaly
-("no outstanding transaction"). Only B and R with RLAST are completions, so R beats
-of a missing read are dropped silently until their RLAST. The last flag check
-("last flag at the wrong beat") needs the burst length, so it is made in C4 for R
-beats and in C2 for W beats, whose length is in the AW order queue entry.
+A B, or any R beat, on a synchronized ID with no skip left and an empty list is an
+anomaly ("no outstanding transaction"). Every such R beat is flagged, not only the
+one with RLAST, so a four-beat read that the port has no record of counts four
+anomalies in ``ANOMALIES`` and can fire an anomaly condition on each beat.
+``UNTRACKED`` counts only the B and RLAST events that resynchronization drops. The
+last flag check ("last flag at the wrong beat") needs the burst length, so it is made
+in C4, from the pool entry for R beats and from the AW order queue entry, carried
+along from C2, for W beats.
+
+Writes completed before their data
+----------------------------------
+
+A B that arrives before the last W beat of its write frees the slot at C2 like any
+other B. The write's AW order queue entry stays until its last beat by count, so the
+leftover beats still go to that entry. By then the slot may belong to a later
+write, so such a beat must not touch it. C4 keeps a W beat only if the open bit it
+read in C3 is set and the low byte of the pool entry's sequence number equals the
+one in the queue entry. Otherwise the beat is discarded. It does no accumulator work,
+raises no anomaly and leaves marked dropped.
+
+The low byte is enough. The entry is at the queue head when its beats arrive, and
+every write issued after it is in the queue behind it, because the deficit is used up
+by the earliest writes after a resume. A later owner of the slot therefore found at
+most 255 entries ahead of it, or it would have overflowed, so its sequence number is
+1 to 255 above the stale write's. The open bits are not cleared by a walk, because
+only slots allocated after the walk reach the AW order queue and the AW sets the bit.
 
 Beat address
 ------------
 
 C4 rebuilds the address of beat ``n`` from the pool entry as Matchers and
-conditions, section Beat address, states, with one exception. A WRAP burst whose
-length is not 2, 4, 8 or 16 beats (or another power of two) has a wrap boundary
-that needs a division by the length, and the port has no divider, so it is rebuilt
-as INCR. AXI does not allow such a burst, and no anomaly is raised for it. A read
-that runs past its length without RLAST keeps counting up to beat 511, and later
-beats take beat 511's address.
+conditions, section Beat address, states, with one exception. The port core wraps a
+WRAP burst whenever its length is a power of two, so a WRAP of 32, 64, 128 or 256
+beats is wrapped, and beats past the end of a one-beat WRAP stay at its address.
+That section rebuilds both as INCR. Lengths that are not a power of two need a
+division for the wrap boundary, and the port has no divider, so those are rebuilt
+as INCR. AXI allows none of these lengths, and no anomaly is raised for them. A read
+that runs past its length without RLAST keeps counting, and its later beats take the
+addresses that the same rule gives. The beat index is 16 bits and wraps after beat
+65,535.
 
 Pool size
 ---------
 
-A popped slot stays owned by its event until C7, because the accumulator entry is
-read in C6 and written in C7, and a new owner clears it in its own C7. The slot
-returns to the free list at the end of C7 and can be taken by a request in C2 in
-the next cycle. A request is given a slot only if fewer than 256 slots are held in
-its direction, so at most 255 are held when it allocates.
+A popped slot goes back to its free list at C2, in the cycle its completion pops it.
+Its pool entry is read in that same cycle, and a later owner clears the accumulator
+entry in its own C7, behind every event of the old transaction. A request is given a
+slot only if fewer than 256 slots are held in its direction. Held slots, slots on the
+free list and slots not yet used since the walk always add up to 256, so such a
+request always finds one, and a pool of exactly the outstanding limit never runs
+dry. A pushed slot is at the head of an empty free list in the next cycle.
 
-Let ``k`` of the five events in C3 to C7 be pops and ``a`` of them allocations,
-with ``a <= 5 - k``. Before those five events at most 256 slots were held, so now
-at most ``256 + a - k`` are held, and the slots in use are at most
+The stage plan returned the slot at the end of C7 instead, because the accumulator
+entry is read in C6 and written in C7. Its pool then needs a margin. Let ``k`` of the
+five events in C3 to C7 be pops and ``a`` of them allocations, with
+``a <= 5 - k``. Before those five events at most 256 slots were held, so now at most
+``256 + a - k`` are held, and the slots in use are at most
 ``min(255 + k, 256 + a) <= min(255 + k, 261 - k)``. The largest value is 258, at
-``k = 3``, so a pool of 259 slots never runs dry. We keep 261 (256 plus one per
-stage from C3 to C7), which costs nothing in block RAM and leaves two slots of
-margin. The port core frees the slot at C2 instead, so its pool needs no margin at
-all, and the Murphi pipeline model checks both at its own size. With the free at C2
-a pool of exactly the outstanding limit never runs dry, and with the free moved to
-C7 it runs dry.
-
-The free list head must be valid whenever the list holds a slot. A slot pushed at
-the end of C7 goes straight into the head registers when they have room, and the
-block RAM part is used only when all three are full.
+``k = 3``, so that pool needed at least 259 slots, and the plan kept 261. The Murphi
+pipeline model checks both at its own size. With the free at C2 a pool of exactly
+the outstanding limit never runs dry, and with the free moved to C7 it runs dry.
 
 Latency
 -------
@@ -305,46 +325,56 @@ delays the events behind its AW by one cycle per replayed beat.
 Flush
 -----
 
-A flush starts on ``flush_request`` from the link manager, on a tracking overflow
-found by the port core, or on ``rx_overflow`` from the record FIFO. From that
-point the port is passive: every event still passes through the pipeline and leaves
-it in order, but it does no table work, raises no hit and counts toward no counter
-but ``RECORDS``. An overflow found in C2 also makes the events then in C0 and C1
-passive. ``rx_overflow`` while the port is passive is ignored, because its records
-are dropped anyway.
+A flush starts on ``flush_request`` from the link manager, on a host flush, on a
+tracking overflow found by the port core, or on ``rx_overflow`` from the record
+FIFO. From that cycle no new event enters C0. The splitter goes on taking records,
+and their events are dropped without leaving the port core, as Port data path
+requires. Events already in C0 to C7 finish their table work and leave as usual,
+except after an overflow at C2 (see Tracking overflow).
 
-When no tracked event is left in C0 to C7, the port walks its tables for 512 cycles.
-The walk writes every ID table entry to count 0, skip 0 and unsynchronized, refills
-both free lists with slots 0 to 260, and clears the AW order queue, W staging and
-every counter. ``flush_done`` pulses at the end of every walk. A flush request that
-comes during a walk is answered by that walk. One that comes while the port waits
-for the balance starts a new walk, so that ``rx_resync`` falls and rises again and
-the receiver forwards a fresh balance. Power-on is treated as a flush, so a
-walk runs as the core reset is released.
+When the pipeline is empty, from C0 to the output register, the port walks its
+tables for 512 cycles. The walk writes every ID table entry to count 0, skip 0 and
+unsynchronized, empties both free lists and the AW order queue, resets the counters
+of never-used slots so that slots 0 to 255 are handed out in order again, and clears
+W staging and every tracking counter. The pool, the next-slot tables, the
+accumulators and the open bits keep their contents, since a new owner writes or
+clears each of them before it is read.
+
+The link manager holds ``flush_request`` until ``flush_done``, which pulses at the end
+of the next walk that runs to completion. A new flush cause during the drain,
+the walk or the wait for the balance starts a new drain and walk. A flush request
+that comes during a walk started by another cause is therefore answered by the walk
+after it, and one that comes while the port waits for the balance makes
+``rx_resync`` fall and rise again, so the receiver forwards a fresh balance. An
+``rx_overflow`` during a flush restarts it in the same way and is logged and counted
+as a tracking overflow. Power-on is treated as a flush, so a walk runs as the core
+reset is released.
 
 Resynchronization
 -----------------
 
 After the walk the port raises ``rx_resync`` and waits for the balance entry,
-passing every event as untracked. ``rx_resync`` stays low during the walk so that
-the receiver's first forwarded frame, the balance, comes only when the port can use
-it. ``rx_resync`` falls when every pair is synchronized.
+dropping every record and every other control entry. ``rx_resync`` stays low during
+the drain and the walk so that the receiver's first forwarded frame, the balance,
+comes only when the port can use it. ``rx_resync`` falls when every pair is
+synchronized.
 
 #. The balance entry ends the wait. A positive balance loads the discard count, and
    a negative one the deficit. The record after it is the resume point, and the
    port logs its cycle (log type 3).
-#. Every ID of both directions is unsynchronized at the resume point, and the
-   unsynchronized pair count is 512. Each kind 1 entry for an unsynchronized pair
-   synchronizes it as in Work at C2, and kind 1 entries for synchronized pairs,
-   later balance entries, and any ``SYNC`` event while the port is not
-   resynchronizing are ignored.
+#. Every ID of both directions is unsynchronized after the walk, and the
+   synchronized pair count is 0. Each kind 1 entry for an unsynchronized pair,
+   including one between the balance entry and the resume record, synchronizes it
+   as in Work at C2. Kind 1 entries for synchronized pairs, later balance entries,
+   and any ``SYNC`` event while the port is not resynchronizing are ignored.
 #. Hits are enabled from the first record whose cycle is at least the resume cycle
-   plus the settle window (``SETTLE``) and at which no pair is unsynchronized. That
-   record's cycle is the hit-enable cycle, and the port logs it (log type 4).
+   plus the settle window (``SETTLE``) and at which all 512 pairs are synchronized.
+   That record's cycle is the hit-enable cycle, and the port logs it (log type 4).
 #. A request that passes C2 while hits are enabled marks its slot eligible. A write
    that absorbed any beat of the deficit is marked quiet. Only eligible
-   transactions raise hits, give a latency, give a reorder distance and raise the
-   highest completed sequence number, and a quiet one raises no hit.
+   transactions raise hits, give a reorder distance, raise the highest completed
+   sequence number and set ``out_eligible`` at completion, and a quiet one raises
+   no hit.
 
 Sequence numbers are 16 bits and count every request from the resume point,
 tracked or not, per direction.
@@ -359,18 +389,26 @@ Tracking overflow
      - Found in
    * - a request of a synchronized ID with 256 slots held in its direction
      - C2
-   * - an AW that finds 256 entries in the AW order queue, placeholders included
+   * - an AW that owes beats and finds 256 entries in the AW order queue,
+       placeholders included
      - C2
    * - a W that finds W staging full
      - accept
    * - ``rx_overflow`` from the record FIFO
      - accept
 
-The overflowing event and every event after it are passive until the resume point.
-The port logs the overflow (log type 7) with the cycle of the overflowing event
-(for ``rx_overflow``, of the event at the splitter's output), pulses ``overflow``,
-and flushes. Slots held by writes whose B came before their
-data count toward the 256, so such writes cannot exhaust the pool.
+The overflowing event and every event after it are dropped until the resume point,
+and the events ahead of it leave as usual. An overflow at C2 is acted on one cycle
+later. The event then in C2 is held from the tables, and it and the events in C1
+and C0 are removed together with the overflowing one. A W that overflows W staging
+never enters C0.
+
+The port logs the overflow (log type 7) with the cycle of the overflowing event, or
+for ``rx_overflow`` with the cycle of the last record that entered the pipeline,
+counts it in ``OVERFLOWS`` and flushes. A staging overflow found in the same cycle as
+an overflow at C2 belongs to an event behind it, so it is neither logged nor counted.
+A write whose B came before its data holds no slot but keeps its AW order queue
+entry, so such writes are bounded by the queue and cannot exhaust the pool.
 
 Anomalies
 ---------
@@ -383,36 +421,49 @@ Anomalies
      - Events
    * - 0
      - no outstanding transaction
-     - B, or R with RLAST, on a synchronized ID with no skip left and an empty list
+     - B, or any R beat, on a synchronized ID with no skip left and an empty list
    * - 1
      - last flag at the wrong beat
      - R beat at its read's last beat without RLAST, or with RLAST before it; W beat
-       whose WLAST differs from being its write's last beat by count
+       that still belongs to its write and whose WLAST differs from being the
+       write's last beat by count
 
-Every anomaly after the resume point is counted in ``ANOMALIES``. An anomaly of no
+Every event with an anomaly is counted once in ``ANOMALIES``. An anomaly of no
 transaction raises hits once hits are enabled, and one of a transaction only when
 that transaction is eligible and not quiet.
 
 Output
 ------
 
-The port core output of Units and their boundaries carries two more fields.
+The port core output is the one in Units and their boundaries, section Port core
+output, with no further fields. An event that finds no transaction still leaves with
+the fields below.
 
 .. list-table::
    :header-rows: 1
 
-   * - Signal
-     - Width
-     - Meaning
-   * - ``out_replay``
-     - 1
-     - a staged W beat replayed behind its AW
-   * - ``out_latency_valid``
-     - 1
-     - completion of an eligible transaction, so ``out_latency`` counts
+   * - Event
+     - ``out_id``
+     - ``out_addr``, ``out_txn_addr``
+   * - B or R dropped by resynchronization, or with no outstanding transaction
+     - its own ID
+     - 0
+   * - AW or AR of an unsynchronized ID
+     - its own ID
+     - the request address
+   * - W discarded from the balance, or the staging pass of a W
+     - 0
+     - 0
+   * - W beat of a placeholder
+     - the placeholder's ID
+     - 0
+   * - W beat of a write whose B came first
+     - the ID in the slot's pool entry
+     - beat and start address from the slot's pool entry
 
-For a passive or dropped event ``out_id`` is the event's own ID (0 for a W), and
-``out_addr`` the request address of an AW or AR and 0 otherwise.
+The pool entry of a write whose B came first is still the write's own unless a
+later write has taken the slot, in which case the ID and addresses are the later
+write's.
 
 .. list-table:: Counters of the port register block
    :header-rows: 1
@@ -421,6 +472,8 @@ For a passive or dropped event ``out_id`` is the event's own ID (0 for a W), and
      - Counts
    * - ``RECORDS``
      - records taken from the record FIFO, control entries not included
+   * - ``OVERFLOWS``
+     - tracking overflows
    * - ``UNTRACKED``
      - completions after the resume point dropped on an unsynchronized ID or by a
        skip count
@@ -430,6 +483,77 @@ For a passive or dropped event ``out_id`` is the event's own ID (0 for a W), and
      - conditions fired, summed over ``out_hit``
    * - ``OUTSTANDING``
      - slots held per direction
+
+Changes from the stage plan
+---------------------------
+
+The stage plan is the design that the Murphi pipeline model first checked. The port
+core departs from it as below. Most changes were made to meet timing with fewer block
+RAMs, as the run record Port core out-of-context runs describes. Dropping the
+events after a flush follows Port data path, and flagging every R beat on an empty
+list follows the reference model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Stage plan
+     - Port core
+   * - slot free
+     - end of C7; 261 slots a direction, 9-bit slot numbers, eight pool DP16KD
+     - C2, by the pop itself; 256 slots, 8-bit slot numbers, four pool DP16KD
+   * - free lists
+     - one DP16KD each, refilled by the walk with slots 0 to 260
+     - two queues in one DP16KD, emptied by the walk; never-used slots handed out
+       by a counter first
+   * - queue heads
+     - three entries in registers
+     - two entries in registers
+   * - ID table entry
+     - 46 bits; the beat index stops at 511
+     - 51 bits; a 16-bit beat index that wraps after 65,535
+   * - C3 forwarding
+     - the entry of the event in C3 when it wrote
+     - the entry of the event in C3 whenever it read the same key
+   * - C4 forwarding
+     - chosen in C2
+     - chosen in C1 into the base entry, leaving C2 one two-way choice
+   * - held count
+     - written at the end of C3, with the change of the event in C3 added in C2
+     - read and written in C2
+   * - settle window compare
+     - C0
+     - C1
+   * - B before its write's data
+     - a two-bit write state per slot (idle, data pending, B seen); the slot freed
+       by the write's last W beat
+     - the slot freed by the B; leftover beats recognised in C4 from a one-bit open
+       flag and the low byte of the sequence number, kept in the pool entry and the
+       AW order queue entry; the pool entry also holds the ID
+   * - W last flag check
+     - C2
+     - C4
+   * - overflow at C2
+     - acted on at once
+     - one cycle later, with the event then in C2 held from the tables
+   * - events after a flush
+     - passed through the pipeline as passive events
+     - dropped before C0
+   * - R beat on an empty list
+     - an anomaly only with RLAST; other beats dropped silently
+     - an anomaly on every beat
+   * - output
+     - C7
+     - C8, after txn_match, ten core cycles after the record FIFO pop
+   * - output fields
+     - ``out_replay`` and ``out_latency_valid`` added
+     - neither; ``out_eligible`` marks a completion of an eligible transaction, and
+       a replay is not marked
+   * - flush causes during a flush
+     - a request during a walk answered by that walk; ``flush_done`` after every
+       walk; ``rx_overflow`` ignored
+     - any new cause starts a new drain and walk; ``flush_done`` only after a walk
+       that follows ``flush_request``; ``rx_overflow`` restarts the flush
 
 Model check
 -----------
