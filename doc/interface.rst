@@ -260,8 +260,8 @@ Every port register resets to zero.
 
 Counters count from reset and wrap at 2^32. ``UNTRACKED`` counts only completions
 dropped by resynchronization after a flush (skip counts and unsynchronized IDs). A
-completion with no outstanding transaction counts in ``ANOMALIES`` only, also while
-the settle window runs. ``HITS`` adds one for every condition fired. ``RECORDS`` is
+B, or an R beat, with no outstanding transaction counts in ``ANOMALIES`` only (once a
+beat), also while the settle window runs. ``HITS`` adds one for every condition fired. ``RECORDS`` is
 not exact across a link loss, because records cut by the loss are not counted.
 
 Unused bits of RW registers read as zero. Reading ``RELEASED_LOW`` captures bits 39

@@ -85,8 +85,8 @@ direction is selected, and the ID, response, latency and reorder tests pass. The
 response tested for a read is the highest code over its beats, for a write the B
 response.
 
-An anomaly condition fires on a completion with no outstanding transaction or a last
-flag at the wrong beat, in a selected direction, when the ID test passes. An event
+An anomaly condition fires on a B or an R beat with no outstanding transaction (every
+beat of a stray read burst) or a last flag at the wrong beat, in a selected direction, when the ID test passes. An event
 that raises an anomaly is tested against anomaly conditions only, so a read whose
 RLAST comes early completes without firing its transaction conditions. For a W
 beat (WLAST at the wrong beat) the ID is that of the write the beat was given to. A

@@ -105,8 +105,9 @@ Transaction tracking
      - pops the head write of its ID, evaluates the completion, frees the slot
 
 Reads number their beats from the ID table's beat index, writes from the AW order
-queue's beat counter. A completion that finds its ID's list empty is an anomaly
-("no outstanding transaction") and is otherwise dropped. An R beat with RLAST clear
+queue's beat counter. A B, or any R beat, that finds its ID's list empty is an
+anomaly ("no outstanding transaction") and is otherwise dropped, so a stray read
+burst raises one anomaly a beat. An R beat with RLAST clear
 that reaches the transaction's last beat, or an R beat with RLAST set before the last
 beat, is an anomaly ("last flag at the wrong beat"); the transaction completes at the
 RLAST beat in both cases. The same holds for WLAST against AWLEN on the write side,
