@@ -340,8 +340,9 @@ which entries have been overwritten.
 The logged address of a breakpoint is the transaction's start address, and its
 latency is zero unless the firing event is a completion. A breakpoint fired by trigger
 sources alone logs port 0, condition 0, ID 0 and address 0, with the sources in bits
-127 to 114. A tracking overflow logs the cycle of the record that overflowed, and a
-host flush the cycle of the last record the port processed.
+127 to 114. A tracking overflow logs the cycle of the record that overflowed, a record
+FIFO overflow the cycle of the last record taken before the gap, and a host flush the
+cycle of the last record the port processed.
 
 Where requests meet
 -------------------
@@ -366,8 +367,8 @@ Where requests meet
      - each event sees the update of the one before it
    * - pool slot
      - a slot freed and allocated in the same cycle
-     - the allocation takes another free slot; a freed slot is reused only after
-       it has left the pipeline
+     - the allocation takes another free slot; the freed slot can be allocated from
+       the next cycle, once the never-used slots are gone
    * - counters
      - host read and hardware increment in one cycle
      - the read returns the value before the increment
