@@ -105,6 +105,16 @@ Design weaknesses
 
    * - Item
      - Reason
+   * - WRAP bursts of other than 2, 4, 8 or 16 beats
+     - illegal AXI, but the port core wraps any power of two while the reference model
+       and the Matchers page rebuild them as INCR, so beat addresses of 32 to 256-beat
+       WRAP bursts differ from the model. Found by reading, not by a test
+   * - W beat addresses in two corner cases
+     - a placeholder's W beat leaves the port core with address 0, where the model
+       gives the burst address, and a W beat of a write whose B came first takes its
+       ID and address from the pool entry, which a later write may own by then. No
+       test reaches either case (every unit case synchronizes all IDs before the
+       resume point); history and trace records would differ from the model there
    * - timing of the whole image
      - full run 4 (static placer, no floorplan) reaches 69.5 MHz on ``clk_core``
        against 75 and 115.8 MHz on one link clock against 125, limited by routing:
