@@ -221,9 +221,10 @@ Test plan
 ---------
 
 Every test runs a committed scenario, with options where given. The review row
-names the finding in the design review that the test covers. No test in this table
-has run against the RTL yet, because ``pod_top`` does not elaborate: ``port_core``
-is missing.
+names the finding in the design review that the test covers. The status is that of
+``make -C tb/top full`` on commit 31ebd7d (Verilator, seed 1), where 36 of the 38
+runs passed; each test with a ``_wrong`` twin also runs once with a wrong
+expectation, and that run passes only by failing on the line it names.
 
 .. list-table::
    :header-rows: 1
@@ -241,153 +242,196 @@ is missing.
        beats of one ID, ID reuse in and after the completion cycle
      - full compare
      - R9
-     - not run
+     - pass
    * - ``write_lead``
      - ``write_lead``
      - W in the AW cycle, W lagging, W leading by up to 16 beats
      - full compare
      - R1
-     - not run
+     - pass
    * - ``bursts``
      - ``bursts``
      - burst address rebuild for every type and size
      - full compare
      -
-     - not run
+     - pass
    * - ``full_256``
      - ``full_256``
      - a port held at exactly 256 outstanding reads and writes, completing and
        issuing in one cycle; back-to-back AW of one ID in consecutive cycles
      - full compare, no overflow
      - R4, R7 (partly)
-     - not run
+     - pass
    * - ``saturate``
      - ``saturate``
      - all four ports at 10 MHz with every channel handshaking every cycle, across
        the 24-bit roll-over of the header
      - full compare
      - R6 (partly)
-     - not run
+     - pass
    * - ``saturate_stalls``
      - ``saturate``, ``+usb_stalls=30``
      - the same with the USB FIFO stalling both ways
      - full compare
      -
-     - not run
+     - pass
    * - ``two_port_hits``
      - ``two_port_hits``
      - hits on a saturated and a quiet port, at different queue fills
      - full compare
      - R2
-     - not run
+     - pass
    * - ``cable_pull``
      - ``cable_pull``
      - a cable pull mid-burst on one port while the others run, with W lagging and
        W leading across the pulls and reads outstanding
      - full compare
      - R1, S1, S4
-     - not run
+     - pass
    * - ``trigger_hit``
      - ``trigger_hit``
      - trigger input then hit, prototype trigger bit, window missed
      - full compare
      - R10
-     - not run
+     - pass
    * - ``trigger_live``
      - ``trigger_hit``, ``+trigger_live``
      - the same with triggers raised while the queues hold traffic
      - full compare
      - R10
-     - not run
+     - fail
    * - ``reorder``
      - ``reorder``
      - every reorder distance from 0 to 8 against thresholds on both sides
      - full compare
      - R9
-     - not run
+     - pass
    * - ``anomalies``
      - ``anomalies``
      - protocol anomalies, a 257th outstanding read, a 17th staged W beat
      - full compare
      - R4
-     - not run
+     - pass
    * - ``windows``
      - ``windows``
      - step windows met and missed by one cycle, counts
      - full compare
      -
-     - not run
+     - pass
    * - ``link_events``
      - ``link_events``
      - a bit error, an FPGA reset with restarted counts, a host flush, each in
        mid-traffic and each followed by a breakpoint in the first cycles hits allow
      - full compare
      - S6
-     - not run
+     - pass
    * - ``trace_budget``
      - ``trace_budget``
      - breakpoint, log and counters of the trace scenario; its trace is not read
      - full compare
      - R5 (not covered)
-     - not run
+     - pass
    * - ``silent``
      - ``two_port_hits``, port 3 withholds records 3 cycles before the first
        breakpoint
      - a port that goes silent without losing its clock cannot delay a stop
      - first breakpoint equal, stop under 1.5 µs
      - R2
-     - not run
+     - pass
    * - ``dead_lanes``
      - ``two_port_hits``, port 3's lanes go low with its clock running
      - the same, and the framing loss is logged
      - as ``silent``, and a loss entry for port 3
      - R2
-     - not run
+     - pass
    * - ``restart_count``
      - ``two_port_hits``, port 3's FPGA resets and comes back with a count 100,000
        cycles behind
      - a relocked port with a restarted count is held out
      - first breakpoint equal and in time, held-out entry and status bit for port 3
      - R2, S6
-     - not run
+     - fail
    * - ``relock_stopped``
      - ``reorder``, port 1's cable out for 20 µs after the first stop
      - reconnect while the prototype is stopped
      - lock within 100 µs of the clock's return, ``clk_stop`` held, stop latch and
        stop acknowledge in ``STATUS``
      - R3
-     - not run
+     - pass
    * - ``relock_slow``
      - ``reorder``, prototype at 10 kHz, port 1's cable out for 20 µs
      - relock with records 100 µs apart
      - lock within 100 µs, loss entry for port 1
      - R3
-     - not run
+     - pass
    * - ``core_reset_stopped``
      - ``reorder``, reference clock stopped for 20 µs after the first stop
      - a PLL0 unlock and the core reset it causes leave a stopped prototype stopped
      - ``clk_stop`` never falls, ``STATUS`` bit 0 set afterwards, ``LOG_COUNT`` back
        to 0
      - R11
-     - not run
+     - pass
    * - ``core_reset``
      - ``reorder``, reference clock stopped for 20 µs in mid-traffic
      - the core domain alone in reset; a command sent during the reset
      - the command answered after the reset, PLL0 and all links locked again
      - clocks and resets
-     - not run
+     - pass
    * - ``usb_reset``
      - ``reorder``, USB clock stopped for 5 µs in mid-traffic
      - the USB domain alone in reset; a command queued during it
      - the command answered, and the full compare still passes
      - clocks and resets
-     - not run
+     - pass
+   * - ``queues_full``
+     - ``queues_full``
+     - every queue on the hit path at its fill for legal traffic when the matching
+       completion arrives (16 staged W replays ahead)
+     - full compare, stop under 1.5 µs
+     - R6
+     - pass
+   * - ``queues_deadline``
+     - ``queues_full``, port 3 silent 12 cycles ahead
+     - the same, with the release waiting for the deadline
+     - first breakpoint equal, stop under 1.5 µs
+     - R6, R2
+     - pass
+   * - ``queues_cap``
+     - ``queues_cap``, records at three times the link rate
+     - the record FIFO at its cap of 6 ahead of the hit (beyond the specified rate)
+     - full compare, stop under 1.5 µs, and rebuilt from the stamp
+     - R6
+     - pass
+   * - ``aw_backlog``
+     - ``aw_backlog``
+     - back-to-back AW of one ID while records wait in the FIFO
+     - full compare
+     - R7
+     - pass
+   * - ``pull_after_hit``
+     - ``pull_after_hit``
+     - a cable pull and a CRC error right after a matching completion
+     - full compare (the breakpoint is taken)
+     - S5
+     - pass
+   * - ``trigger_window``
+     - ``trigger_hit``, ``+trigger_live``
+     - a trigger raised while traffic flows is stamped inside its 2 to 5 cycle window
+     - full compare with the window
+     - R10
+     - pass
+   * - ``restart_hold``
+     - ``restart_hold``, port 3 restarts and the prototype is held after each lock
+     - a relocked port with a restarted count is held out, then admitted
+     - held-out and admitted entries, first breakpoint equal
+     - R2, S6
+     - pass
    * - ``negative``
      - ``reorder`` against ``tests/cases/tb_negative/reorder_expected.txt``
      - the testbench fails on a wrong expectation (first breakpoint one cycle late)
      - the run fails and names the moved entry
      -
-     - not run
+     - pass
 
 Self-checks of the testbench
 ----------------------------
