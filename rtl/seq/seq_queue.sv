@@ -1,7 +1,8 @@
-// Small first-in first-out queue in distributed RAM with a combinational head.
+// Small first-in first-out queue in distributed RAM with a registered head.
 // A pushed word is always stored behind the tail, and keep decides late in the cycle whether
 // the tail moves past it, so a slow decision never reaches the RAM write enable. With amend the
-// word overwrites the newest entry instead.
+// word overwrites the newest entry instead. The head register is loaded with the word the
+// read pointer will point at, so it shows the same word a combinational read would.
 module seq_queue #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 16
@@ -29,12 +30,31 @@ module seq_queue #(
 
   assign not_empty = write_ptr != read_ptr;
   assign full      = write_ptr == (read_ptr ^ {1'b1, {AW{1'b0}}});
-  assign head      = store[read_ptr[AW-1:0]];
   assign store_ptr = amend ? write_ptr[AW-1:0] - 1'b1 : write_ptr[AW-1:0];
 
+  logic store_write;
+  logic popping;
+
+  assign store_write = push && (amend || !full);
+  assign popping     = pop && not_empty;
+
   always_ff @(posedge clk)
-    if (push && (amend || !full))
+    if (store_write)
       store[store_ptr] <= push_data;
+
+  // head register: both candidate words are read ahead, so the late pop only steers a mux
+  logic [AW-1:0]    next_read;
+  logic [WIDTH-1:0] word_now;
+  logic [WIDTH-1:0] word_after;
+
+  assign next_read  = read_ptr[AW-1:0] + AW'(popping);
+  assign word_now   = store[read_ptr[AW-1:0]];
+  assign word_after = store[read_ptr[AW-1:0] + 1'b1];
+
+  always_ff @(posedge clk)
+    if (store_write && store_ptr == next_read) head <= push_data;
+    else if (popping)                          head <= word_after;
+    else                                       head <= word_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

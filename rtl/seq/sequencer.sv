@@ -341,9 +341,10 @@ module sequencer
     for (int i = 0; i < HEADS; i++)
       for (int j = 0; j < HEADS; j++)
         if (i < j) begin
+          // equality straight from the heads, not from the end of the subtraction
           difference = head_cycle[i] - head_cycle[j];
           before_q[i*HEADS + j] <= difference[CYCLE_W-1];
-          same_q[i*HEADS + j]   <= difference == '0;
+          same_q[i*HEADS + j]   <= head_cycle[i] == head_cycle[j];
         end
 
     for (int i = 0; i < HEADS; i++)
