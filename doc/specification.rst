@@ -35,6 +35,7 @@ The device is the LFE5U-85F-8BG381.
    spec/scenarios
    interface
    pinout
+   floorplan
    design_review
    verification
    known_issues

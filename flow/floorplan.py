@@ -5,58 +5,96 @@
 # and right sides. The middle columns stay free for the sequencer, host bridge and log.
 # Coordinates are tile columns and rows of the LFE5U-85F (126 x 95).
 #
-# Carry chains are left out of the regions. The heap legaliser cannot place a chain
-# whose cells are split between a region and the free area, so any cell on a chain
-# (a carry input or output in use), and any flip-flop packed beside one, floats and
-# follows its constrained neighbours.
+# The heap legaliser keeps the bels of a region for that region's cells, and it cannot
+# place a carry chain or a LUT and flip-flop pair whose cells are split between a
+# region and the free area. So a carry chain goes into a region whole when all of its
+# cells belong to that region's port, and stays free otherwise, and a flip-flop
+# follows the LUT or chain that drives it.
 import os
 
 REGIONS = {
-    "port1": (2, 2, 50, 37, 1),
-    "port0": (2, 38, 50, 92, 0),
-    "port3": (76, 2, 124, 37, 3),
-    "port2": (76, 38, 124, 92, 2),
+    "port1": (2, 2, 52, 40, 1),
+    "port0": (2, 41, 52, 92, 0),
+    "port3": (74, 2, 124, 40, 3),
+    "port2": (74, 41, 124, 92, 2),
 }
 
 PLACEABLE = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
-
-
-def on_chain(cell):
-    if cell.type == "TRELLIS_FF":
-        data = cell.ports["DI"].net if "DI" in cell.ports else None
-        if data is None or data.driver.cell is None:
-            return False
-        cell = data.driver.cell
-    for port in ("FCI", "FCO"):
-        if port in cell.ports and cell.ports[port].net is not None:
-            return True
-    return False
-
 
 prefixes = {}
 for name, (x0, y0, x1, y1, port) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
     prefixes[name] = tuple(f"g_port[{port}].{unit}." for unit in ("u_port", "u_settings", "u_collect", "u_link"))
 
+
+def region_of(cell_name):
+    for name in REGIONS:
+        if cell_name.startswith(prefixes[name]):
+            return name
+    return None
+
+
+# carry chains, joined through their FCO to FCI nets
+chain_of = {}
+chains = []
+for cell_name, cell in ctx.cells:
+    if cell.type != "TRELLIS_COMB" or "FCO" not in cell.ports:
+        continue
+    net = cell.ports["FCO"].net
+    if net is None:
+        continue
+    for user in net.users:
+        if user.port != "FCI":
+            continue
+        first, second = cell_name, user.cell.name
+        group = chain_of.get(first) or chain_of.get(second)
+        if group is None:
+            group = set()
+            chains.append(group)
+        for member in (first, second):
+            other = chain_of.get(member)
+            if other is not None and other is not group:
+                group |= other
+                for moved in other:
+                    chain_of[moved] = group
+                other.clear()
+            group.add(member)
+            chain_of[member] = group
+
+chain_region = {}
+free_chains = 0
+for group in chains:
+    if not group:
+        continue
+    # cells that nextpnr adds to start or end a chain carry no hierarchy and follow it
+    regions = {region_of(member) for member in group if not member.startswith("$nextpnr")}
+    target = regions.pop() if len(regions) == 1 else None
+    free_chains += target is None
+    for member in group:
+        chain_region[member] = target
+
 counts = {name: 0 for name in REGIONS}
-chained = 0
 for cell_name, cell in ctx.cells:
     if cell.type not in PLACEABLE:
         continue
-    for name in REGIONS:
-        if cell_name.startswith(prefixes[name]):
-            if on_chain(cell):
-                chained += 1
-            else:
-                ctx.constrainCellToRegion(cell_name, name)
-                counts[name] += 1
-            break
+    # A flip-flop may be packed with the LUT that drives it, so it follows that LUT.
+    # Synthesis names many cells after a net of another unit, so names alone can split
+    # such a pair.
+    anchor = cell_name
+    if cell.type == "TRELLIS_FF" and "DI" in cell.ports:
+        data = cell.ports["DI"].net
+        if data is not None and data.driver.cell is not None and data.driver.cell.type == "TRELLIS_COMB":
+            anchor = data.driver.cell.name
+    target = chain_region[anchor] if anchor in chain_region else region_of(anchor)
+    if target is not None:
+        ctx.constrainCellToRegion(cell_name, target)
+        counts[target] += 1
 
 for name, count in counts.items():
     print(f"floorplan: {count} cells constrained to {name}")
     if count == 0:
         raise SystemExit(f"floorplan: no cell matched region {name}")
-print(f"floorplan: {chained} carry-chain cells left free")
+print(f"floorplan: {len([g for g in chains if g])} carry chains, {free_chains} left free")
 
 if os.environ.get("FLOORPLAN_DRY"):
     raise SystemExit("floorplan: dry run, stopping before placement")

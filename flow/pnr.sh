@@ -9,11 +9,18 @@ top=${TOP:-pod_top}
 floorplan=()
 [ -n "${FLOORPLAN:-}" ] && floorplan=(--pre-place "$FLOORPLAN")
 
+# The heap legaliser gives up on a cell after max(10,000, cells^2 / N) tries, and the
+# default N gives 10,000. With the port regions reserved, a cell of the middle whose
+# solved position lies inside a region needs more tries to reach a free bel; N of
+# 40,000 allows about 200,000 for this image.
+placer_options=()
+[ "$placer" = heap ] && placer_options=(--placer-heap-cell-placement-timeout 40000)
+
 # router2: router1 did not converge on the whole image (runs/ has it)
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$netlist" \
   --lpf constraints/pod.lpf --lpf constraints/timing.lpf \
-  --placer "$placer" --router router2 --seed "$seed" "${floorplan[@]}" \
+  --placer "$placer" "${placer_options[@]}" --router router2 --seed "$seed" "${floorplan[@]}" \
   --textcfg "$out/$top.config" \
   --report "$out/report.json" --detailed-timing-report \
   --sdf "$out/routed.sdf" \

@@ -1,0 +1,54 @@
+Floorplan
+=========
+
+The LFE5U-85F is 126 tile columns by 95 rows. Block RAM sits in four rows (22, 46, 70
+and 82), 52 blocks a row. The links come in on the left and right edges between rows
+11 and 44 (ports 1 and 3 in rows 11 to 20, ports 0 and 2 in rows 35 to 44), the SDRAM
+takes the lower halves of both sides and the bottom edge, and the USB FIFO and the
+prototype pins sit on the top edge.
+
+Each port's logic is kept in a region of its own side of the die, and the middle
+columns stay free for the sequencer, the host bridge, the log and the trace unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Columns
+     - Rows
+     - Contents
+   * - ``port1``
+     - 2 to 52
+     - 2 to 40
+     - port 1's link logic, settings, port core and hit collection
+   * - ``port0``
+     - 2 to 52
+     - 41 to 92
+     - the same for port 0
+   * - ``port3``
+     - 74 to 124
+     - 2 to 40
+     - the same for port 3
+   * - ``port2``
+     - 74 to 124
+     - 41 to 92
+     - the same for port 2
+
+The regions are written by ``flow/floorplan.py``, which nextpnr runs after packing
+(``--pre-place``). The heap placer keeps a region's bels for the region's cells, so a
+carry chain goes into a region only when every cell of it belongs to that port, and a
+flip-flop always follows the LUT or chain that drives it. Synthesis names many cells
+after a net of a neighbouring unit, so a split by names alone would put the two halves
+of a LUT and flip-flop pair in different places, which the legaliser cannot place.
+
+Why regions
+-----------
+
+Without regions the four ports, about 17,500 cells each, interleave across the
+middle of the die, and the context pipelines' paths take hops of 4 ns and more
+between their halves (full run 4). Each region holds its port at about half its LUT
+capacity, which leaves the router room: at two thirds, with the carry chains pushed
+into the middle columns, router2 did not converge (full run 5).
+
+The history and latency units and the trace unit are not in the regions. The record
+FIFO of each link sits in its port's region, beside both its writer and its reader.
