@@ -53,7 +53,7 @@ clean:
 
 # synthesis, place and route
 SEED ?= 1
-PLACER ?= static
+PLACER ?= heap
 FLOORPLAN ?= flow/floorplan.py
 RTL_INPUTS := @flow/sources.f @flow/sim_primitives.f flow/sources.f flow/sim_primitives.f flow/blackboxes.txt flow/synth.sh
 STAGE := $(PYTHON) flow/stage.py

@@ -4,7 +4,7 @@ set -uo pipefail
 out=${STAGE_DIR:?}
 netlist=${NETLIST:?}
 seed=${SEED:-1}
-placer=${PLACER:-static}
+placer=${PLACER:-heap}
 top=${TOP:-pod_top}
 floorplan=()
 [ -n "${FLOORPLAN:-}" ] && floorplan=(--pre-place "$FLOORPLAN")
