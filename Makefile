@@ -10,7 +10,7 @@ export TMPDIR ?= /tmp
 # The checks are independent, so they run side by side. Verilator builds take
 # JOBS compile jobs each.
 TEST_JOBS ?= 4
-TEST_PARTS := pytest pins expected faults tbself lint sim sim4 synth
+TEST_PARTS := pytest pins expected faults tbself lint sim sim4 synth pack cdc hold
 
 test:
 	$(MAKE) -j $(TEST_JOBS) --output-sync=target $(TEST_PARTS)
@@ -52,7 +52,7 @@ clean:
 	rm -rf build/*
 
 # synthesis, place and route
-SEED ?= 1
+SEED ?= 2
 PLACER ?= heap
 FLOORPLAN ?= flow/floorplan.py
 RTL_INPUTS := @flow/sources.f @flow/sim_primitives.f flow/sources.f flow/sim_primitives.f flow/blackboxes.txt flow/synth.sh

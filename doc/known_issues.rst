@@ -115,19 +115,19 @@ Design weaknesses
        ID and address from the pool entry, which a later write may own by then. No
        test reaches either case (every unit case synchronizes all IDs before the
        resume point); history and trace records would differ from the model there
-   * - timing of the whole image
-     - full run 4 (static placer, no floorplan) reaches 69.5 MHz on ``clk_core``
-       against 75 and 115.8 MHz on one link clock against 125, limited by routing:
-       the four ports interleave across the middle of the die and the record FIFOs
-       land far from their receivers. router1 does not converge on the whole image,
-       so router2 is used
+   * - timing on a second seed
+     - full run 6 meets every clock on seed 2 (``clk_core`` 76.4 MHz against 75,
+       link clocks 146 to 167 MHz against 125); on seeds 1 and 3 router2 did not
+       converge (overused wires rising after 54 and 215 iterations). A release needs
+       the committed seed and one of three others. The worst path is the sequencer's
+       release decision in the middle columns, with 2 % margin
    * - CI time
      - ``.ci/run`` took 47 minutes in a clean clone against an aim of 20, mostly three
        Verilator builds of the whole pod (the short run, and the clean and planted
        copies of the asynchronous FIFO fault)
-   * - packing in CI
-     - nextpnr stops without packing while a clock misses its target, and the project
-       uses no allow-fail option, so CI synthesizes but does not pack yet
+   * - router2 convergence
+     - router1 does not converge on the whole image at all, and router2 converges on
+       some seeds only (full runs 5 and 6)
 
 Missing tests
 -------------
@@ -147,12 +147,8 @@ Missing tests
    * - the sequencer's queue bound of 11
      - the queues held 8 at most with a silent port: a summary enters its queue about
        38 core cycles after its stamp and leaves at the 72-cycle deadline
-   * - planted fault F005 in the asynchronous FIFO
-     - deferred until the top-level testbench runs the pod
    * - SDRAM clock domain reset alone
      - cannot be caused from the pins (PLL0 also resets the core); needs a unit test
    * - smoke test on the synthesized netlist, line coverage of the testbench
      - not run yet; yosys's block RAM model is a black box, so a netlist simulation
        needs a DP16KD model first
-   * - hold and clock-crossing checks on the whole image
-     - the checks exist and were run on a stand-in design; not yet on the full image

@@ -5,11 +5,11 @@ SYNTH_LATEST = build/synth/latest
 
 .PHONY: cdc hold
 
-cdc:
+cdc: pnr
 	$(PYTHON) flow/cdc_check.py --netlist $(SYNTH_LATEST)/pod_top.json --waivers flow/cdc_waivers.txt \
 	  --routed $(PNR_LATEST)/routed.json --sdf $(PNR_LATEST)/routed.sdf \
 	  --report $(PNR_LATEST)/report.json --markdown $(PNR_LATEST)/cdc.md
 
-hold:
+hold: pnr
 	$(PYTHON) flow/hold_check.py --sdf $(PNR_LATEST)/routed.sdf --netlist $(PNR_LATEST)/routed.json \
 	  --markdown $(PNR_LATEST)/hold.md

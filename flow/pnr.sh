@@ -16,8 +16,9 @@ floorplan=()
 placer_options=()
 [ "$placer" = heap ] && placer_options=(--placer-heap-cell-placement-timeout 40000)
 
-# router2: router1 did not converge on the whole image (runs/ has it)
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+# router2: router1 did not converge on the whole image (runs/ has it). The thread count
+# is fixed, so a run gives the same result on a machine with another core count.
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --threads 4 \
   --json "$netlist" \
   --lpf constraints/pod.lpf --lpf constraints/timing.lpf \
   --placer "$placer" "${placer_options[@]}" --router router2 --seed "$seed" "${floorplan[@]}" \

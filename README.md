@@ -11,11 +11,11 @@ host sees is in `doc/interface.rst` and the pins in `doc/pinout.rst`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test command: unit tests of the reference model and of the flow checks, the pin check, the model's expected results, the planted faults, the testbench self-test, lint, the short top-level testbench run, the four-state run and whole-design synthesis; packing is left out while the image misses timing (known issues) |
+| `make test` | the CI test command: unit tests of the reference model and of the flow checks, the pin check, the model's expected results, the planted faults, the testbench self-test, lint, the short top-level testbench run, the four-state run, and whole-design synthesis, place and route on the committed seed, packing, and the hold and clock-crossing checks on the routed image |
 | `make model` | runs both Murphi models to a verdict (outside CI) |
 | `make sim`, `make sim4` | the short top-level run in Verilator, the four-state run in Icarus |
 | `make -C tb/top full` | every top-level test of `doc/verification.rst` |
-| `make full SEED=n` | full-size synthesis, place and route and packing, with the report summary and the placement picture |
+| `make full SEED=n` | full-size synthesis, place and route (heap placer, floorplan, router2) and packing, with the report summary and the placement picture; `make pack` fails without a bitstream |
 | `make cdc`, `make hold` | clock-crossing and hold checks on the latest place and route |
 
 `.ci/run` installs what the checks need and runs `make test`. Build output goes to
@@ -38,33 +38,37 @@ host sees is in `doc/interface.rst` and the pins in `doc/pinout.rst`.
 
 ## Status
 
-Figures name the run that made them; the run records are in `runs/`.
+Figures name the run that made them; the run records are in `runs/`. The place and
+route figures come from full run 6, on the netlist of commit 79d790e with the floorplan
+of commit 86fbf1b; the top-level test figures from `make -C tb/top full` on commit
+31ebd7d; CI figures from `.ci/run` in a clean clone.
 
 | Area | State | Figures and source |
 |---|---|---|
-| specification, interface, pin plan, review table | written | `doc/` |
+| specification, interface, pin plan, floorplan, review table | written | `doc/` |
 | pin plan | 158 balls on banks 0, 1, 2, 3, 6, 7 and 8, checked against the device database | `make pins`, `runs/pins.md` |
 | Murphi models | both run to a verdict with no error | message model 129,618 and 5,100 states, pipeline model (port core as built) 2,518,903 states (`runs/make_model.md`) |
-| reference model | 13 scenarios with expected results; 243 unit tests pass | `make test` |
+| reference model | 18 scenarios with expected results; model and flow unit tests pass | `make test` |
 | link receiver and manager | built, unit-tested | sclk 190 MHz out of context against 166; lock 6.6 to 9.1 µs after a cable pull (`runs/link_ooc.md`) |
 | port core (event split, context pipeline, matchers) | built, matches the model event by event | 105.7 MHz out of context against 100, 8,134 LUT sites, 8 block RAMs (`runs/portb_ooc.md`) |
 | sequencer, triggers, stop latch, breakpoint log | built, unit-tested | 126.2 MHz out of context against 100 (`runs/seq_ooc.md`) |
 | host bridge, register bank, settings, flash master | built, unit-tested | 107.9 MHz core side, 142 MHz USB side (`runs/host_ooc.md`) |
-| whole pod under the top-level testbench | 22 of 24 tests pass; every breakpoint of the 13 scenarios matches the model | worst stop time at the pin 630 ns (`runs/tb_top.md`) |
+| whole pod under the top-level testbench | 36 of 38 runs pass; every breakpoint of the scenarios matches the model | worst stop time at the pin 1,188 ns, with a silent port holding the release to its deadline (`runs/tb_top.md`) |
 | four-state run (Icarus) | no unknown control output after reset | 16 passed, 0 failed |
-| history, latency, capture end | built and tested alone, not yet in the top level | 125.8 MHz out of context (`runs/history_ooc.md`) |
-| trace filter, merge, SDRAM controller | not built | SDRAM pins held deselected |
-| whole image, place and route | placed and routed at full size, timing not met | run 3 (retimed port core, link receiver from before its fix): 55 % of the LUTs, 44 block RAMs, `clk_core` 68.5 MHz against 75, link clocks 96.8 to 107.1 against 125, USB 130.3 against 60 (`runs/full_run_3.md`, seed 1); with the fixed link receiver the placer stalls (`runs/full_run_2.md`) |
+| history, latency, capture end | built and tested alone, not yet in the image | 125.8 MHz out of context (`runs/history_ooc.md`) |
+| trace filter, merge, SDRAM controller | built and tested alone, not yet in the image | SDRAM pins held deselected (`runs/trace_ooc.md`) |
+| whole image, place and route | every clock met on the committed seed (2), packed; hold and crossing checks pass | 54 % of the LUTs, 44 block RAMs; `clk_core` 76.4 MHz against 75, link clocks 146.4 to 167.1 against 125, USB 126.4 against 60; worst hold slack 0.263 ns (`runs/full_run_6.md`) |
 
 Not met or open, in short:
 
-- Timing closure of the whole image (see the full run record); packing is therefore not
-  part of CI yet.
+- Timing holds on the committed seed only: on seeds 1 and 3 router2 did not converge,
+  and a release needs one of three other seeds as well. `clk_core` has 2 % margin.
 - The SDRAM is not on the bottom edge, and each link's forwarded clock sits on a PCLKT
   ball of the other bank of its side; both are forced by the package and the tools, with
   the arithmetic in `doc/pinout.rst`.
-- Two top-level tests fail (`trigger_live`, `restart_count`), the stop time with every
-  queue at its cap is not yet tested, and no netlist simulation or coverage run exists.
-- History, latency and trace are not in the image yet.
+- Two top-level tests fail (`trigger_live`, `restart_count`); each has a passing
+  companion that checks the specification's rule (`trigger_window`, `restart_hold`).
+- History, latency and trace are not in the image yet, and no netlist simulation or
+  coverage run exists.
 
 The one list of misses, unchecked items and unbuilt parts is `doc/known_issues.rst`.

@@ -197,3 +197,17 @@ breakpoint as extra. It cannot while the pod loses that breakpoint, so it fails 
   carry no hits, so no breakpoint moved.
 - The fills come from probes on RTL names. A netlist run leaves them out, and a test
   that needs them then fails on "queue probes compiled in".
+
+## Full list on commit 31ebd7d
+
+`make -C tb/top full` (Verilator, JOBS 4, seed 1) after the core reset tree, the
+registered resync level and the drain fix: 36 of 38 runs pass. `pull_after_hit` now
+passes (78 passed, 0 failed), since the link manager waits for the port to split the
+last popped record and replay its staged beats before it asks for the flush, and
+`pull_after_hit_wrong` fails on its wrong expectation as it should. The two failures
+are the old `trigger_live` and `restart_count`, unchanged. The worst stop time at the
+pin is 1,187.9 ns in `silent`; `queues_deadline` stops 1,183.1 ns after the cycle end
+(1,383.3 ns when rebuilt from the stamp with the budget's 370 ns ahead of it).
+
+The sequencer's registered queue heads (commit 79d790e) were checked with the short
+list only (`make sim`, 4 of 4) and the sequencer unit tests.
