@@ -18,7 +18,7 @@ TB_WAIVERS := -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-TIMESCAL
 VERILATE := cd $(ROOT) && verilator --binary --timing -j $(JOBS) --timescale 1ns/1ps -Itb/top
 
 .PHONY: self-test loopback loopback-negative oracle oracle-negative four-state-self-test pod run \
-        smoke full negative four-state coverage summary clean
+        smoke full negative four-state coverage coverage-negative netlist-smoke summary clean
 
 # models and harness without the RTL
 
@@ -202,17 +202,65 @@ summary:
 run: pod | $(RUNS)
 	$(BUILD)/pod/Vtb_pod +scenario=$(CASES)/$(SCENARIO) $(PLUSARGS) $(RUNTIME) | tee $(RUNS)/$(SCENARIO).log
 
-# Line coverage of the RTL over the full list. Failing tests still count towards
-# coverage, so their result is left to the list's own summary.
+# Line coverage of the RTL over the full list, per file of flow/sources.f. The list's
+# result is left to its own summary. A run that ends in $fatal writes no coverage
+# file, so failing runs do not count; no coverage file at all fails the target.
+COVERAGE     := $(ROOT)/build/coverage
+COVERAGE_MIN ?= 90
+PYTHON       ?= python3
+
 coverage:
-	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) COVERAGE_FLAGS=--coverage-line BUILD=$(BUILD)/coverage full
-	cd $(ROOT) && verilator_coverage --write-info $(BUILD)/coverage/rtl.info $(BUILD)/coverage/runs/*.dat
-	awk -F'[:,]' '/^SF:/ { file = $$2; rtl = file ~ /(^|\/)rtl\// } \
-	  rtl && /^DA:/ { key = file ":" $$2; if (!(key in seen)) { seen[key] = 1; found++ } \
-	                  if ($$3 > 0 && !(key in hit)) { hit[key] = 1; covered++ } } \
-	  END { if (found == 0) { print "no RTL lines in the coverage data"; exit 1 } \
-	        printf "RTL line coverage %.1f%% (%d of %d)\n", 100 * covered / found, covered, found; \
-	        exit (covered < 0.9 * found) }' $(BUILD)/coverage/rtl.info
+	rm -rf $(COVERAGE)/runs
+	mkdir -p $(COVERAGE)
+	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) COVERAGE_FLAGS=--coverage-line BUILD=$(COVERAGE) JOBS=$(JOBS) full \
+	  > $(COVERAGE)/full.log 2>&1
+	tail -$(words $(FULL) x) $(COVERAGE)/full.log
+	@tests=$(words $(FULL)); files=$$(ls $(COVERAGE)/runs/*.dat 2>/dev/null | wc -l); \
+	echo "$$files coverage files for $$tests tests"; [ $$files -gt 0 ]
+	cd $(ROOT) && verilator_coverage --write-info $(COVERAGE)/rtl.info $(COVERAGE)/runs/*.dat
+	cd $(ROOT) && $(PYTHON) scripts/coverage_report.py $(COVERAGE)/rtl.info --min $(COVERAGE_MIN) \
+	  --markdown $(COVERAGE)/coverage.md --uncovered $(COVERAGE)/uncovered.txt
+
+# The report must fail on a total it cannot reach and on a line it cannot read.
+coverage-negative:
+	if cd $(ROOT) && $(PYTHON) scripts/coverage_report.py $(COVERAGE)/rtl.info --min 100.1 \
+	    > $(COVERAGE)/negative_min.log 2>&1; then echo "coverage passed at 100.1%"; exit 1; fi
+	grep "is below 100.1%" $(COVERAGE)/negative_min.log
+	sed '3s/.*/DA:garbled/' $(COVERAGE)/rtl.info > $(COVERAGE)/garbled.info
+	if cd $(ROOT) && $(PYTHON) scripts/coverage_report.py $(COVERAGE)/garbled.info \
+	    > $(COVERAGE)/negative_garbled.log 2>&1; then echo "garbled coverage file passed"; exit 1; fi
+	grep "unparsed line" $(COVERAGE)/negative_garbled.log
+
+# Smoke list on the synthesized netlist. yosys's ECP5 cells, the DP16KD model and the
+# project's I/O and clock primitive models stand in for the RTL, and the probes are
+# left out. Verilator rejects the tristate test in yosys's TRELLIS_IO model, so the
+# bidirectional pads go back to BB cells, which the project models. The generated C++
+# is compiled file by file at -O1: at Verilator's default -Os, GCC spent over 26
+# minutes on the file holding a 12,800-line register update function, which takes
+# 88 s at -O1. Every netlist flip-flop takes its set or reset value at time 0, as
+# configuration gives it, so start values are zero rather than random: a random 1
+# on an output register would fall at time 0 and count as a trigger pulse.
+NETLIST := $(ROOT)/build/netlist
+CELLS   := /usr/local/share/yosys/ecp5
+
+netlist-smoke:
+	mkdir -p $(NETLIST)/pod
+	$(MAKE) -C $(ROOT) synth > $(NETLIST)/synth_stage.log 2>&1 || { tail -20 $(NETLIST)/synth_stage.log; exit 1; }
+	stage=$$(sed -n 's/^stage synth: .* \(build\/synth\/[0-9a-f]*\)$$/\1/p' $(NETLIST)/synth_stage.log); \
+	[ -s "$(ROOT)/$$stage/pod_top.json" ] || { echo "netlist-smoke: no synthesized netlist"; exit 1; }; \
+	echo "netlist from $$stage"; \
+	cd $(NETLIST) && yosys -q -l yosys.log -p "read_json $(ROOT)/$$stage/pod_top.json; select -module pod_top; \
+	  chtype -set BB t:TRELLIS_IO r:DIR=BIDIR %i; setparam -unset DIR t:BB; select -assert-none t:TRELLIS_IO; \
+	  write_verilog -noattr -selected pod_top.new.v"
+	cd $(NETLIST) && { cmp -s pod_top.new.v pod_top.v || mv pod_top.new.v pod_top.v; }
+	$(VERILATE) -Wno-fatal -Wno-PINMISSING $(TB_WAIVERS) --x-assign unique --x-initial unique --output-groups 0 \
+	  -MAKEFLAGS OPT_FAST=-O1 --top-module tb_pod --Mdir $(NETLIST)/pod -DNO_INCLUDES tb/models/link_frame_pkg.sv $(NETLIST)/pod_top.v \
+	  $(shell cat $(ROOT)/flow/sim_primitives.f) $(CELLS)/common_sim.vh $(CELLS)/ccu2c_sim.vh sim/ecp5/DP16KD.v \
+	  tb/models/link_tx.sv tb/models/prototype.sv tb/models/ft232h_model.sv tb/models/host_driver.sv \
+	  tb/top/tb_pod.sv > $(NETLIST)/pod/verilate.log 2>&1 \
+	  || { grep -E "%Error" $(NETLIST)/pod/verilate.log | head -30; exit 1; }
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) BUILD=$(NETLIST) JOBS=$(JOBS) -o $(NETLIST)/pod/Vtb_pod \
+	  RUNTIME=+verilator+rand+reset+0 smoke
 
 # Short four-state run: the X check on the control outputs after reset.
 FOUR_STATE_CASE ?= reorder
