@@ -55,6 +55,8 @@ of commit 86fbf1b; the top-level test figures from `make -C tb/top full` on comm
 | host bridge, register bank, settings, flash master | built, unit-tested | 107.9 MHz core side, 142 MHz USB side (`runs/host_ooc.md`) |
 | whole pod under the top-level testbench | 36 of 38 runs pass; every breakpoint of the scenarios matches the model | worst stop time at the pin 1,188 ns, with a silent port holding the release to its deadline (`runs/tb_top.md`) |
 | four-state run (Icarus) | no unknown control output after reset | 16 passed, 0 failed |
+| smoke test on the synthesized netlist, line coverage | 4 of 4 on the netlist; 96.2 % of the RTL's line points over the full list, against 90 % | `runs/netlist_coverage.md` |
+| CI | passes in a clean clone with an empty HOME, 29 minutes, including place and route, packing and the routed hold and crossing checks | commit c0b1a18 |
 | history, latency, capture end | built and tested alone, not yet in the image | 125.8 MHz out of context (`runs/history_ooc.md`) |
 | trace filter, merge, SDRAM controller | built and tested alone, not yet in the image | SDRAM pins held deselected (`runs/trace_ooc.md`) |
 | whole image, place and route | every clock met on the committed seed (2), packed; hold and crossing checks pass | 54 % of the LUTs, 44 block RAMs; `clk_core` 76.4 MHz against 75, link clocks 146.4 to 167.1 against 125, USB 126.4 against 60; worst hold slack 0.263 ns (`runs/full_run_6.md`) |
@@ -68,7 +70,9 @@ Not met or open, in short:
   the arithmetic in `doc/pinout.rst`.
 - Two top-level tests fail (`trigger_live`, `restart_count`); each has a passing
   companion that checks the specification's rule (`trigger_window`, `restart_hold`).
-- History, latency and trace are not in the image yet, and no netlist simulation or
-  coverage run exists.
+- History, latency and trace are not in the image yet.
+- CI takes 29 minutes against its aim of 20, set by synthesis and place and route.
+- The flash's MISO pin is driven by the pod in the netlist (no I/O buffer in the RTL);
+  see the known issues.
 
 The one list of misses, unchecked items and unbuilt parts is `doc/known_issues.rst`.
