@@ -118,9 +118,11 @@ Design weaknesses
    * - flash MISO and SDRAM data pins in the netlist
      - the RTL drives ``'z`` onto ``flash_io[1]`` and ``sdram_dq`` without an I/O
        buffer, so synthesis turns them into outputs, ties ``miso`` to x and the pod
-       drives the flash's MISO pin. Found by reading the netlist; the fix is a ``BB``
-       cell with its output disabled, as the USB data pins have, and no test would
-       catch it today
+       drives the flash's MISO pin. Found by reading the netlist; no test would catch
+       it today. A ``BB`` cell with its output disabled on ``flash_io[1]`` and on each
+       ``sdram_dq`` bit, as the USB data pins have, passed lint and the host unit
+       testbench but made synthesis stop in abc9 ("Visited AIG node more than once"),
+       so it was taken out again and the cause is still open
    * - stop times of the netlist run
      - 4.7 ns and 3.3 ns shorter than the RTL's on ``link_events`` and
        ``saturate_stalls``; the cause was not found
