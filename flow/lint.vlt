@@ -15,6 +15,5 @@ lint_off -rule PROCASSINIT -file "rtl/top/clocks.sv"
 // A single-lane queue carries a lane bit that is always zero in its RAM address
 lint_off -rule WIDTHTRUNC -file "rtl/portb/ctx_queue.sv" -lines 75-76
 lint_off -rule UNUSEDSIGNAL -file "rtl/portb/ctx_queue.sv" -lines 46-47
-// Port core outputs for history, latency and trace, the SDRAM reset and the link's own
-// loss outputs wait for the units that are not in the top level yet (known issues)
-lint_off -rule UNUSEDSIGNAL -file "rtl/top/pod_top.sv"
+// The receiver's log entry gets its port number in the top level
+lint_off -rule UNUSEDSIGNAL -file "rtl/top/pod_top.sv" -match "*'link_entry'*"

@@ -30,9 +30,17 @@ rtl/seq/bkpt_log.sv
 rtl/host/usb_fifo.sv
 rtl/host/host_proto.sv
 rtl/host/regbank.sv
+rtl/host/port_readout.sv
 rtl/host/port_settings.sv
 rtl/host/global_settings.sv
 rtl/host/flash_spi.sv
 rtl/host/host_bridge.sv
+rtl/trace/capture.sv
+rtl/trace/history.sv
+rtl/trace/latency.sv
+rtl/trace/trace_filter.sv
+rtl/trace/trace_merge.sv
+rtl/trace/sdram_ctrl.sv
+rtl/trace/trace_top.sv
 rtl/top/clocks.sv
 rtl/top/pod_top.sv

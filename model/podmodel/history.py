@@ -3,6 +3,7 @@ end of the first breakpoint."""
 
 from dataclasses import dataclass, field
 
+from .matchers import DATA_MASKS
 from .tracker import EV_AR, EV_AW, EV_B, EV_NONE, EV_R, EV_W
 
 HISTORY_DEPTH = 2048
@@ -22,6 +23,7 @@ class TraceSettings:
     id_value: int = 0
     id_mask: int = 0
     ranges: int = 0
+    masks: int = 0          # data-mask set, tested on W and R beats only
     rate: int = 0           # sixteenths of a record a cycle, 0 to 32
     resume: int = 0         # records, 0 is taken as 32
     shift: int = 0          # histogram bin shift
@@ -149,6 +151,10 @@ class Capture:
         if (event.id ^ settings.id_value) & settings.id_mask:
             return False
         if settings.ranges and not settings.ranges & match.range_hits(event.addr):
+            return False
+        if settings.masks and event.kind in (EV_W, EV_R) and not any(
+                settings.masks >> index & 1 and match.mask_ok(index, event.data, event.strb)
+                for index in range(DATA_MASKS)):
             return False
         if settings.conditions and not settings.conditions & event.hits:
             return False

@@ -131,6 +131,7 @@ class Pod:
             settings.id_mask = data >> 8 & 0xFF
         elif offset == TRACE_RANGES:
             settings.ranges = data & 0xFFFF
+            settings.masks = data >> 16 & 0xFF
         elif offset == TRACE_BUDGET:
             settings.rate = min(data & 0x3F, 32)
             settings.resume = data >> 8 & 0x7F

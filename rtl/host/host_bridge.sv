@@ -33,6 +33,8 @@ module host_bridge
   output logic                   arm,
   output logic                   disarm,
   output logic [PORTS-1:0]       flush,
+  output logic                   trace_stop,
+  output logic                   trace_restart,
 
   // status
   input  logic                   stop_latched,
@@ -48,7 +50,11 @@ module host_bridge
   input  logic [31:0]            deadline_count,
   input  logic [31:0]            drop_count,
   input  logic [CYCLE_W-1:0]     released_cycle,
-  input  logic [PORTS*8*32-1:0]  port_registers,
+  input  logic                   capture_waiting,
+  input  logic                   capture_frozen,
+  input  logic [CYCLE_W-1:0]     capture_end_cycle,
+  input  logic [31:0]            trace_status,
+  input  logic [31:0]            trace_stored,
   input  logic                   pll0_lock,
   input  logic                   pll1_lock,
 
@@ -60,7 +66,21 @@ module host_bridge
   // breakpoint log read port
   output logic                   log_read,
   output logic [9:0]             log_address,
-  input  logic [31:0]            log_data
+  input  logic [31:0]            log_data,
+
+  // port reads
+  output logic                   port_read,
+  output logic [1:0]             port_read_space,
+  output logic [1:0]             port_read_port,
+  output logic [13:0]            port_read_address,
+  input  logic                   port_reply_valid,
+  input  logic [31:0]            port_reply_data,
+
+  // trace ring
+  output logic                   trace_read,
+  output logic [32:0]            trace_read_address,
+  input  logic                   trace_read_valid,
+  input  logic [31:0]            trace_read_data
 );
 
   // USB side
@@ -193,6 +213,8 @@ module host_bridge
     .arm             (arm),
     .disarm          (disarm),
     .flush           (flush),
+    .trace_stop      (trace_stop),
+    .trace_restart   (trace_restart),
     .stop_latched    (stop_latched),
     .armed           (armed),
     .active_step     (active_step),
@@ -206,7 +228,21 @@ module host_bridge
     .deadline_count  (deadline_count),
     .drop_count      (drop_count),
     .released_cycle  (released_cycle),
-    .port_registers  (port_registers),
+    .capture_waiting   (capture_waiting),
+    .capture_frozen    (capture_frozen),
+    .capture_end_cycle (capture_end_cycle),
+    .trace_status      (trace_status),
+    .trace_stored      (trace_stored),
+    .port_read         (port_read),
+    .port_read_space   (port_read_space),
+    .port_read_port    (port_read_port),
+    .port_read_address (port_read_address),
+    .port_reply_valid  (port_reply_valid),
+    .port_reply_data   (port_reply_data),
+    .trace_read        (trace_read),
+    .trace_read_address(trace_read_address),
+    .trace_read_valid  (trace_read_valid),
+    .trace_read_data   (trace_read_data),
     .pll0_lock       (pll0_lock),
     .pll1_lock       (pll1_lock),
     .usb_order_fault (order_fault),

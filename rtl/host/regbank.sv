@@ -37,6 +37,8 @@ module regbank
   output logic                   arm,
   output logic                   disarm,
   output logic [PORTS-1:0]       flush,
+  output logic                   trace_stop,
+  output logic                   trace_restart,
 
   // status, already in clk_core
   input  logic                   stop_latched,
@@ -52,7 +54,25 @@ module regbank
   input  logic [31:0]            deadline_count,
   input  logic [31:0]            drop_count,
   input  logic [CYCLE_W-1:0]     released_cycle,
-  input  logic [PORTS*8*32-1:0]  port_registers,
+  input  logic                   capture_waiting,
+  input  logic                   capture_frozen,
+  input  logic [CYCLE_W-1:0]     capture_end_cycle,
+  input  logic [31:0]            trace_status,
+  input  logic [31:0]            trace_stored,
+
+  // port reads (registers, history, histograms), answered by the addressed port
+  output logic                   port_read,
+  output logic [1:0]             port_read_space,
+  output logic [1:0]             port_read_port,
+  output logic [13:0]            port_read_address,
+  input  logic                   port_reply_valid,
+  input  logic [31:0]            port_reply_data,
+
+  // trace ring, block space 9
+  output logic                   trace_read,
+  output logic [32:0]            trace_read_address,
+  input  logic                   trace_read_valid,
+  input  logic [31:0]            trace_read_data,
 
   // status from other clocks
   input  logic                   pll0_lock,
@@ -84,11 +104,18 @@ module regbank
   localparam logic [15:0] A_SEQ_DROPS     = 16'h000E;
   localparam logic [15:0] A_FLASH_CONTROL = 16'h0020;
   localparam logic [15:0] A_FLASH_DATA    = 16'h0021;
+  localparam logic [15:0] A_CAPTURE       = 16'h0030;
+  localparam logic [15:0] A_END_LOW       = 16'h0031;
+  localparam logic [15:0] A_END_HIGH      = 16'h0032;
+  localparam logic [15:0] A_TRACE_STATUS  = 16'h0033;
+  localparam logic [15:0] A_TRACE_STORED  = 16'h0034;
 
   localparam logic [31:0] ID_VALUE      = 32'h42504F44;
   localparam logic [31:0] VERSION_VALUE = 32'h00010000;
 
-  localparam int LOG_WORDS = 1024;
+  localparam int LOG_WORDS       = 1024;
+  localparam int HISTORY_WORDS   = 2048 * 5;
+  localparam int HISTOGRAM_WORDS = 1024;
 
   // address map
   function automatic logic is_port_block(input logic [7:0] block);
@@ -102,6 +129,12 @@ module regbank
     return is_port_block(address[15:8]) &&
            ((address[7:0] >= 8'h08 && address[7:0] <= 8'h0C) ||
             (address[7:0] >= 8'h10 && address[7:0] <= 8'h8F));
+  endfunction
+
+  // port words answered by the port itself
+  function automatic logic is_port_word(input logic [15:0] address);
+    return is_port_block(address[15:8]) &&
+           (address[7:0] < 8'h08 || (address[7:0] >= 8'h90 && address[7:0] <= 8'h9C));
   endfunction
 
   function automatic logic is_flash(input logic [15:0] address);
@@ -142,7 +175,7 @@ module regbank
     case (offset)
       8'h08:   return 32'h0000_FF1F;
       8'h09:   return 32'h0000_FFFF;
-      8'h0A:   return 32'h0000_FFFF;
+      8'h0A:   return 32'h00FF_FFFF;
       8'h0B:   return 32'h0000_7F3F;
       8'h0C:   return 32'h0000_0007;
       default: ;
@@ -209,6 +242,8 @@ module regbank
       arm          <= 1'b0;
       disarm       <= 1'b0;
       flush        <= '0;
+      trace_stop    <= 1'b0;
+      trace_restart <= 1'b0;
     end else begin
       set_write   <= reg_write && (is_mirrored(reg_address) || is_flash(reg_address));
       set_address <= reg_address;
@@ -219,6 +254,8 @@ module regbank
       arm          <= reg_write && reg_address == A_CONTROL && reg_wdata[2];
       disarm       <= reg_write && reg_address == A_CONTROL && reg_wdata[3];
       flush        <= reg_write && reg_address == A_CONTROL ? reg_wdata[8 +: PORTS] : '0;
+      trace_stop    <= reg_write && reg_address == A_CONTROL && reg_wdata[4];
+      trace_restart <= reg_write && reg_address == A_CONTROL && reg_wdata[5];
     end
 
   // status from other clocks
@@ -234,11 +271,7 @@ module regbank
   logic [31:0] status_word;
   logic [31:0] status_value;
   logic [7:0]  released_high;
-  logic [1:0]  port_number;
-  logic [4:0]  port_word;
-
-  assign port_number = reg_address[9:8] - 2'd1;
-  assign port_word   = {port_number, reg_address[2:0]};
+  logic [7:0]  end_high;
 
   always_comb begin
     status_word = '0;
@@ -256,10 +289,7 @@ module regbank
 
   always_comb begin
     status_value = '0;
-    if (is_port_block(reg_address[15:8])) begin
-      if (reg_address[7:0] < 8'd8)
-        status_value = port_registers[32 * port_word +: 32];
-    end else begin
+    if (!is_port_block(reg_address[15:8])) begin
       case (reg_address)
         A_ID:            status_value = ID_VALUE;
         A_VERSION:       status_value = VERSION_VALUE;
@@ -273,6 +303,11 @@ module regbank
         A_SEQ_DROPS:     status_value = drop_count;
         A_FLASH_CONTROL: status_value = flash_control;
         A_FLASH_DATA:    status_value = flash_data;
+        A_CAPTURE:       status_value = {30'd0, capture_frozen, capture_waiting};
+        A_END_LOW:       status_value = capture_end_cycle[31:0];
+        A_END_HIGH:      status_value = {24'd0, end_high};
+        A_TRACE_STATUS:  status_value = trace_status;
+        A_TRACE_STORED:  status_value = trace_stored;
         default:         status_value = '0;
       endcase
     end
@@ -286,10 +321,21 @@ module regbank
     else if (reg_read && reg_address == A_RELEASED_LOW)
       released_high <= released_cycle[39:32];
 
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      end_high <= '0;
+    else if (reg_read && reg_address == A_END_LOW)
+      end_high <= capture_end_cycle[39:32];
+
   // read pipeline
   logic        read_1;
   logic        from_mirror_1;
   logic [31:0] status_1;
+
+  logic port_word_wait;
+  logic port_block_wait;
+  logic reply_valid;
+  logic [31:0] reply_data;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -298,10 +344,13 @@ module regbank
       status_1      <= '0;
       reg_rdata     <= '0;
     end else begin
-      read_1        <= reg_read;
+      read_1        <= reg_read && !is_port_word(reg_address);
       from_mirror_1 <= is_mirrored(reg_address);
       status_1      <= status_value;
-      if (read_1) reg_rdata <= from_mirror_1 ? mirror_q : status_1;
+      if (read_1)
+        reg_rdata <= from_mirror_1 ? mirror_q : status_1;
+      else if (port_word_wait && reply_valid)
+        reg_rdata <= reply_data;
     end
 
   // write completion; a FLASH_DATA write completes when its transfer has ended
@@ -317,31 +366,89 @@ module regbank
       write_1 <= reg_write && reg_address != A_FLASH_DATA;
       if (reg_write && reg_address == A_FLASH_DATA) flash_wait <= 1'b1;
       else if (flash_wait && set_write == 1'b0 && !flash_busy) flash_wait <= 1'b0;
-      reg_ack <= read_1 || write_1 || (flash_wait && !set_write && !flash_busy);
+      reg_ack <= read_1 || write_1 || (flash_wait && !set_write && !flash_busy) ||
+                 (port_word_wait && reply_valid);
     end
 
-  // block reads
+  // block reads: the log in two clocks, port spaces when the port answers, the trace
+  // when its readout has the word
   logic       log_in_range;
-  logic [1:0] block_stage;
+  logic       history_read;
+  logic       histogram_read;
+  logic       zero_read;
+  logic [1:0] zero_stage;
   logic [1:0] log_stage;
+  logic       trace_wait;
 
-  assign log_in_range = block_space == 8'd0 && block_address < 33'(LOG_WORDS);
-  assign log_read     = block_read && log_in_range;
-  assign log_address  = block_address[9:0];
+  assign log_in_range   = block_space == 8'd0 && block_address < 33'(LOG_WORDS);
+  assign log_read       = block_read && log_in_range;
+  assign log_address    = block_address[9:0];
+  assign history_read   = block_read && block_space >= 8'd1 && block_space <= 8'd4 &&
+                          block_address < 33'(HISTORY_WORDS);
+  assign histogram_read = block_read && block_space >= 8'd5 && block_space <= 8'd8 &&
+                          block_address < 33'(HISTOGRAM_WORDS);
+  assign zero_read      = block_read && !log_in_range && !history_read && !histogram_read &&
+                          block_space != 8'd9;
 
-  // Spaces other than the breakpoint log are not built yet and read as zero; a new
-  // space adds its read port here with the same two-clock latency.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      block_stage <= '0;
+      port_read          <= 1'b0;
+      port_read_space    <= '0;
+      port_read_port     <= '0;
+      port_read_address  <= '0;
+      port_word_wait     <= 1'b0;
+      port_block_wait    <= 1'b0;
+      reply_valid        <= 1'b0;
+      reply_data         <= '0;
+      trace_read         <= 1'b0;
+      trace_read_address <= '0;
+      trace_wait         <= 1'b0;
+    end else begin
+      reply_valid <= port_reply_valid;
+      reply_data  <= port_reply_data;
+
+      port_read <= (reg_read && is_port_word(reg_address)) || history_read || histogram_read;
+      if (reg_read) begin
+        port_read_space   <= 2'd0;
+        port_read_port    <= reg_address[9:8] - 2'd1;
+        port_read_address <= {6'd0, reg_address[7:0]};
+      end else if (block_read) begin
+        port_read_space   <= histogram_read ? 2'd2 : 2'd1;
+        port_read_port    <= histogram_read ? 2'(block_space - 8'd5) : 2'(block_space - 8'd1);
+        port_read_address <= block_address[13:0];
+      end
+
+      if (reg_read && is_port_word(reg_address)) port_word_wait <= 1'b1;
+      else if (reply_valid)                        port_word_wait <= 1'b0;
+
+      if (history_read || histogram_read) port_block_wait <= 1'b1;
+      else if (reply_valid)               port_block_wait <= 1'b0;
+
+      trace_read         <= block_read && block_space == 8'd9;
+      trace_read_address <= block_address;
+      if (block_read && block_space == 8'd9) trace_wait <= 1'b1;
+      else if (trace_read_valid)               trace_wait <= 1'b0;
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      zero_stage  <= '0;
       log_stage   <= '0;
       block_valid <= 1'b0;
       block_data  <= '0;
     end else begin
-      block_stage <= {block_stage[0], block_read};
+      zero_stage  <= {zero_stage[0], zero_read};
       log_stage   <= {log_stage[0], log_read};
-      block_valid <= block_stage[1];
-      block_data  <= log_stage[1] ? log_data : 32'd0;
+      block_valid <= zero_stage[1] || log_stage[1] || (port_block_wait && reply_valid) ||
+                     (trace_wait && trace_read_valid);
+      if (log_stage[1])
+        block_data <= log_data;
+      else if (port_block_wait && reply_valid)
+        block_data <= reply_data;
+      else if (trace_wait && trace_read_valid)
+        block_data <= trace_read_data;
+      else
+        block_data <= '0;
     end
 
 endmodule

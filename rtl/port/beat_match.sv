@@ -13,7 +13,9 @@ module beat_match
   input  logic [DATA_MASKS*MASK_BITS-1:0]    masks,
   input  logic [CONDITIONS*COND_BITS-1:0]    conds,
 
-  output logic [CONDITIONS-1:0]              beat_ok
+  output logic [CONDITIONS-1:0]              beat_ok,
+  output logic [RANGES-1:0]                  range_hits,
+  output logic [DATA_MASKS-1:0]              mask_hits
 );
 
   logic [RANGES-1:0]     in_range;
@@ -46,6 +48,9 @@ module beat_match
           mask_ok[m] = 1'b0;
     end
   end
+
+  assign range_hits = in_range_q;
+  assign mask_hits  = mask_ok_q;
 
   always_ff @(posedge clk) begin
     in_range_q <= in_range;

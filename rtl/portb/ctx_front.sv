@@ -332,7 +332,9 @@ module ctx_front
       c0_work    <= 1'b1;
       c0_dropped <= 1'b0;
     end else begin
-      c0_kind    <= ev_kind;
+      // The staging pass of a W beat leaves as a NONE event, so history, latency and
+      // trace skip it and record the beat once, when it is replayed.
+      c0_kind    <= w_stage ? EV_NONE : ev_kind;
       c0_read    <= ev_kind == EV_R || ev_kind == EV_AR
                     || (is_control && ev_info[17]);
       c0_id      <= is_control ? ev_info[16:9] : ev_id;

@@ -81,7 +81,9 @@ module ctx_pipeline
   output logic                              out_completion,
   output logic                              out_eligible,
   output logic                              out_dropped,
-  output logic                              out_untracked
+  output logic                              out_untracked,
+  output logic [RANGES-1:0]                 out_range_hits,
+  output logic [DATA_MASKS-1:0]             out_mask_hits
 );
 
   localparam int POOL   = OUTSTANDING;
@@ -729,13 +731,17 @@ module ctx_pipeline
   // C5: beat tests
 
   logic [CONDITIONS-1:0] beat_ok;
+  logic [RANGES-1:0]     c6_range_hits;
+  logic [DATA_MASKS-1:0] c6_mask_hits;
+  logic [RANGES-1:0]     c7_range_hits;
+  logic [DATA_MASKS-1:0] c7_mask_hits;
 
   beat_match u_beat (
     .clk,
     .write(!c5_carry[K_READ]), .addr(c5_beat_address), .data(c5_carry[K_DATA +: DATA_W]),
     .strb(c5_carry[K_STRB +: STRB_W]),
     .ranges, .masks, .conds,
-    .beat_ok
+    .beat_ok, .range_hits(c6_range_hits), .mask_hits(c6_mask_hits)
   );
 
   // C6: accumulator read
@@ -763,6 +769,8 @@ module ctx_pipeline
       c7_acc <= acc_read;
 
     c7_carry        <= c6_carry;
+    c7_range_hits   <= c6_range_hits;
+    c7_mask_hits    <= c6_mask_hits;
     c7_beat_address <= c6_beat_address;
     c7_txn_addr     <= c6_txn_addr;
     c7_id           <= c6_id;
@@ -843,6 +851,8 @@ module ctx_pipeline
     out_eligible     <= c7_eligible;
     out_dropped      <= c7_dropped;
     out_untracked    <= c7_untracked;
+    out_range_hits   <= c7_range_hits;
+    out_mask_hits    <= c7_mask_hits;
   end
 
   assign out_hit = c8_gate ? txn_hit : '0;

@@ -55,6 +55,8 @@ module port_core
   output logic                              out_completion,
   output logic                              out_eligible,
   output logic                              out_dropped,
+  output logic [RANGES-1:0]                 out_range_hits,
+  output logic [DATA_MASKS-1:0]             out_mask_hits,
 
   // status and counters
   output logic                              resynchronizing,
@@ -148,7 +150,8 @@ module port_core
     .out_valid, .out_end_of_cycle, .out_cycle, .out_stamp, .out_trigger, .out_hit, .out_kind,
     .out_write, .out_id, .out_addr, .out_latency, .out_anomaly, .out_txn_addr, .out_len,
     .out_size, .out_burst, .out_user, .out_data, .out_strb, .out_last, .out_resp,
-    .out_completion, .out_eligible, .out_dropped, .out_untracked
+    .out_completion, .out_eligible, .out_dropped, .out_untracked,
+    .out_range_hits, .out_mask_hits
   );
 
   // The resync level crosses into the link clock, so it leaves from a register.

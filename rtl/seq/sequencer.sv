@@ -30,6 +30,7 @@ module sequencer
   output logic                            armed,
   output logic [1:0]                      active_step,
   output logic [CYCLE_W-1:0]              released_cycle,
+  output logic                            released_any,
 
   output logic                            break_pulse,
   output logic [CYCLE_W-1:0]              break_cycle,
@@ -442,6 +443,7 @@ module sequencer
     if (!rst_n) begin
       released        <= '0;
       released_valid  <= 1'b0;
+      released_any    <= 1'b0;
       carry           <= '0;
       popped_q        <= 1'b0;
       popped_qq       <= 1'b0;
@@ -454,6 +456,7 @@ module sequencer
       if (release_cycle) begin
         released       <= oldest_cycle;
         released_valid <= 1'b1;
+        released_any   <= 1'b1;
       end else if (!any_active && not_empty == '0) begin
         released_valid <= 1'b0;
       end

@@ -67,13 +67,14 @@ module pod_top (
 
   // core reset tree, one copy a port, one for the sequencer side, one for the host side
   logic [PORTS-1:0] rst_port_n;
-  logic             rst_seq_n, rst_host_n;
+  logic             rst_seq_n, rst_host_n, rst_trace_n;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_reset
     reset_copy u_copy (.clk(clk_core), .rst_n(rst_core_n), .rst_copy_n(rst_port_n[p]));
   end
   reset_copy u_rst_seq  (.clk(clk_core), .rst_n(rst_core_n), .rst_copy_n(rst_seq_n));
   reset_copy u_rst_host (.clk(clk_core), .rst_n(rst_core_n), .rst_copy_n(rst_host_n));
+  reset_copy u_rst_trace (.clk(clk_core), .rst_n(rst_core_n), .rst_copy_n(rst_trace_n));
 
   // core time for record stamps and deadlines
   logic [STAMP_W-1:0] core_time;
@@ -110,12 +111,39 @@ module pod_top (
 
   logic [PORTS-1:0]           port_locked, port_live, port_admitted, port_held_out;
   logic [PORTS*CYCLE_W-1:0]   rx_newest_cycle;
-  logic [PORTS*8*32-1:0]      port_registers;
   logic [PORTS*CONDITIONS-1:0] log_select;
   logic [PORTS-1:0]           sum_valid;
   logic [PORTS*SUM_W-1:0]     sum_data;
   logic [PORTS-1:0]           link_log_valid, link_log_ready, port_log_valid, port_log_ready;
   logic [PORTS*LOG_W-1:0]     link_log_entry, port_log_entry;
+
+  // port streams to the trace, and what the ports need from the middle
+  logic [PORTS-1:0]            trace_valid, trace_end_of_cycle, trace_last;
+  logic [PORTS*CYCLE_W-1:0]    trace_cycle;
+  logic [PORTS*CONDITIONS-1:0] trace_hit;
+  logic [PORTS*RANGES-1:0]     trace_range_hits;
+  logic [PORTS*DATA_MASKS-1:0] trace_mask_hits;
+  logic [PORTS*3-1:0]          trace_kind, trace_size;
+  logic [PORTS*ID_W-1:0]       trace_id;
+  logic [PORTS*ADDR_W-1:0]     trace_addr;
+  logic [PORTS*16-1:0]         trace_latency;
+  logic [PORTS*8-1:0]          trace_len;
+  logic [PORTS*2-1:0]          trace_burst, trace_resp;
+  logic [PORTS*DATA_W-1:0]     trace_data;
+  logic [PORTS*STRB_W-1:0]     trace_strb;
+  logic [PORTS-1:0]            trace_loss, trace_flush_done, record_arrival;
+  logic [PORTS*CYCLE_W-1:0]    trace_last_good;
+  logic [PORTS*4-1:0]          trace_loss_reason;
+  logic [PORTS*32-1:0]         trace_dropped, trace_overflows;
+
+  logic               commit_valid, capture_frozen, capture_waiting;
+  logic [CYCLE_W-1:0] commit_cycle, capture_end_cycle;
+
+  logic        port_read;
+  logic [1:0]  port_read_space, port_read_port;
+  logic [13:0] port_read_address;
+  logic [PORTS-1:0]    port_reply_valid;
+  logic [PORTS*32-1:0] port_reply_data;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     logic         rx_valid, rx_pop, rx_control, rx_resync, rx_overflow, rx_lost, rx_locked;
@@ -161,7 +189,6 @@ module pod_top (
     logic [ID_W-1:0]       out_id;
     logic [ADDR_W-1:0]     out_addr;
     logic [15:0]           out_latency;
-    logic [1:0]            out_anomaly;
     logic [ADDR_W-1:0]     out_txn_addr;
     logic [7:0]            out_len;
     logic [2:0]            out_size;
@@ -173,6 +200,8 @@ module pod_top (
     logic [1:0]            out_resp;
     logic                  resynchronizing, settling, all_synced;
     logic [31:0]           records, overflows, untracked, anomalies, hits, outstanding;
+    logic [RANGES-1:0]     out_range_hits;
+    logic [DATA_MASKS-1:0] out_mask_hits;
 
     port_core u_port (
       .clk(clk_core), .rst_n(rst_port_n[p]), .port_index(2'(p)),
@@ -181,9 +210,10 @@ module pod_top (
       .flush_request, .flush_done, .rx_drained, .host_flush(host_flush[p]),
       .ranges, .masks, .conds, .settle,
       .out_valid, .out_end_of_cycle, .out_cycle, .out_stamp, .out_trigger, .out_hit,
-      .out_kind, .out_write, .out_id, .out_addr, .out_latency, .out_anomaly,
+      .out_kind, .out_write, .out_id, .out_addr, .out_latency, .out_anomaly(),
       .out_txn_addr, .out_len, .out_size, .out_burst, .out_user, .out_data, .out_strb,
       .out_last, .out_resp, .out_completion, .out_eligible, .out_dropped,
+      .out_range_hits, .out_mask_hits,
       .resynchronizing, .settling, .all_synced,
       .records, .overflows, .untracked, .anomalies, .hits, .outstanding,
       .log_valid(port_log_valid[p]), .log_entry(port_log_entry[LOG_W*p +: LOG_W]),
@@ -200,17 +230,114 @@ module pod_top (
 
     assign port_locked[p] = rx_locked;
     assign port_live[p]   = rx_locked && !resynchronizing;
-    assign port_registers[256*p +: 256] = {
-      outstanding, hits, anomalies, untracked, overflows, losses, records,
-      26'd0, all_synced, settling, resynchronizing, port_held_out[p], port_admitted[p], rx_locked
-    };
+
+    // A loss reaches history and trace once the flush has passed the port's last
+    // event; a host flush alone is not a loss.
+    logic loss_pending;
+
+    always_ff @(posedge clk_core or negedge rst_port_n[p])
+      if (!rst_port_n[p])  loss_pending <= 1'b0;
+      else if (rx_lost)    loss_pending <= 1'b1;
+      else if (flush_done) loss_pending <= 1'b0;
+
+    // capture commit bound, registered once more where the port sits
+    logic               commit_valid_q, capture_frozen_q;
+    logic [CYCLE_W-1:0] commit_cycle_q;
+
+    always_ff @(posedge clk_core or negedge rst_port_n[p])
+      if (!rst_port_n[p]) begin
+        commit_valid_q   <= 1'b0;
+        commit_cycle_q   <= '0;
+        capture_frozen_q <= 1'b0;
+      end else begin
+        commit_valid_q   <= commit_valid;
+        commit_cycle_q   <= commit_cycle;
+        capture_frozen_q <= capture_frozen;
+      end
+
+    logic [13:0] history_address;
+    logic [31:0] history_data, history_overflows;
+    logic [10:0] history_pointer;
+    logic        history_wrapped, history_frozen;
+
+    history u_history (
+      .clk(clk_core), .rst_n(rst_port_n[p]),
+      .event_valid(out_valid), .event_kind(out_kind), .event_end_of_cycle(out_end_of_cycle),
+      .event_cycle(out_cycle), .event_id(out_id), .event_dropped(out_dropped),
+      .event_addr(out_addr), .event_len(out_len), .event_size(out_size),
+      .event_burst(out_burst), .event_user(out_user), .event_data(out_data),
+      .event_strb(out_strb), .event_last(out_last), .event_resp(out_resp),
+      .loss_valid(flush_done && loss_pending), .loss_reason(rx_loss_reason),
+      .loss_last_good(rx_last_good),
+      .commit_valid(commit_valid_q), .commit_cycle(commit_cycle_q),
+      .capture_frozen(capture_frozen_q),
+      .read_address(history_address), .read_data(history_data),
+      .write_pointer(history_pointer), .wrapped(history_wrapped), .frozen(history_frozen),
+      .overflows(history_overflows)
+    );
+
+    logic        histogram_read;
+    logic [9:0]  histogram_address;
+    logic [31:0] histogram_data, histogram_misses;
+    logic [2:0]  histogram_shift;
+    logic [63:0] latency_minimum_maximum, latency_count;
+    logic [95:0] latency_sum;
+
+    latency u_latency (
+      .clk(clk_core), .rst_n(rst_port_n[p]),
+      .event_valid(out_valid), .event_completion(out_completion),
+      .event_eligible(out_eligible), .event_write(out_write), .event_latency(out_latency),
+      .histogram_shift,
+      .read(histogram_read), .read_address(histogram_address), .read_data(histogram_data),
+      .minimum_maximum(latency_minimum_maximum), .sum(latency_sum), .count(latency_count),
+      .misses(histogram_misses)
+    );
+
+    port_readout #(.PORT(p)) u_readout (
+      .clk(clk_core), .rst_n(rst_port_n[p]),
+      .set_write, .set_address, .set_data(set_data[2:0]), .histogram_shift,
+      .read(port_read), .read_space(port_read_space), .read_port(port_read_port),
+      .read_address(port_read_address),
+      .port_status({all_synced, settling, resynchronizing, port_held_out[p], port_admitted[p],
+                    rx_locked}),
+      .records, .losses, .overflows, .untracked, .anomalies, .hits, .outstanding,
+      .history_pointer, .history_wrapped, .history_frozen, .history_overflows,
+      .latency_minimum_maximum, .latency_sum, .latency_count, .histogram_misses,
+      .trace_dropped(trace_dropped[32*p +: 32]), .trace_overflows(trace_overflows[32*p +: 32]),
+      .history_address, .history_data, .histogram_read, .histogram_address, .histogram_data,
+      .reply_valid(port_reply_valid[p]), .reply_data(port_reply_data[32*p +: 32])
+    );
+
+    // stream to the trace filter
+    assign trace_valid[p]                          = out_valid;
+    assign trace_end_of_cycle[p]                   = out_end_of_cycle;
+    assign trace_cycle[CYCLE_W*p +: CYCLE_W]       = out_cycle;
+    assign trace_hit[CONDITIONS*p +: CONDITIONS]   = out_hit;
+    assign trace_range_hits[RANGES*p +: RANGES]    = out_range_hits;
+    assign trace_mask_hits[DATA_MASKS*p +: DATA_MASKS] = out_mask_hits;
+    assign trace_kind[3*p +: 3]                    = out_kind;
+    assign trace_id[ID_W*p +: ID_W]                = out_id;
+    assign trace_addr[ADDR_W*p +: ADDR_W]          = out_addr;
+    assign trace_latency[16*p +: 16]               = out_latency;
+    assign trace_len[8*p +: 8]                     = out_len;
+    assign trace_size[3*p +: 3]                    = out_size;
+    assign trace_burst[2*p +: 2]                   = out_burst;
+    assign trace_data[DATA_W*p +: DATA_W]          = out_data;
+    assign trace_strb[STRB_W*p +: STRB_W]          = out_strb;
+    assign trace_last[p]                           = out_last;
+    assign trace_resp[2*p +: 2]                    = out_resp;
+    assign trace_loss[p]                           = rx_lost;
+    assign trace_last_good[CYCLE_W*p +: CYCLE_W]   = rx_last_good;
+    assign trace_loss_reason[4*p +: 4]             = rx_loss_reason;
+    assign trace_flush_done[p]                     = flush_done;
+    assign record_arrival[p]                       = rx_pop;
   end
 
   // sequencer, triggers and stop
   logic                trig_valid;
   logic [TRIGGERS-1:0] trig_bits;
   logic [CYCLE_W-1:0]  trig_cycle, released_cycle, break_cycle;
-  logic                armed, break_pulse, stopped;
+  logic                armed, break_pulse, stopped, released_any;
   logic [1:0]          active_step;
   logic                seq_log_valid, seq_log_ready;
   logic [LOG_W-1:0]    seq_log_entry;
@@ -228,6 +355,7 @@ module pod_top (
     .trig_valid, .trig_bits, .trig_cycle,
     .arm, .disarm, .last_step(steps_used), .steps,
     .log_select, .port_admitted, .port_held_out, .armed, .active_step, .released_cycle,
+    .released_any,
     .break_pulse, .break_cycle,
     .log_valid(seq_log_valid), .log_entry(seq_log_entry), .log_ready(seq_log_ready),
     .late_count, .deadline_count, .drop_count
@@ -248,7 +376,6 @@ module pod_top (
   // breakpoint log, breakpoint first, then links and ports
   logic [9:0]  log_address;
   logic [31:0] log_data, log_count, break_count;
-  logic        log_read;
 
   bkpt_log #(.INPUTS(1 + 2 * PORTS)) u_log (
     .clk(clk_core), .rst_n(rst_host_n),
@@ -261,16 +388,29 @@ module pod_top (
 
   // configuration flash
   logic [31:0] flash_control, flash_data;
-  logic        flash_busy, flash_clk;
+  logic        flash_busy;
 
   flash_spi u_flash (
     .clk(clk_core), .rst_n(rst_host_n),
     .set_write, .set_address, .set_data,
     .flash_control, .flash_data, .flash_busy,
-    .flash_cs_n, .flash_io, .flash_clk
+    .flash_cs_n, .flash_io, .flash_clk()
   );
 
   logic stop_ack_sync;
+  logic trace_stop, trace_restart;
+  logic [31:0] trace_status, trace_stored;
+  logic        trace_read, trace_read_valid;
+  logic [32:0] trace_read_address;
+  logic [31:0] trace_read_data;
+
+  // only the addressed port answers, the others send zero
+  logic [31:0] reply_word;
+
+  always_comb begin
+    reply_word = '0;
+    for (int p = 0; p < PORTS; p++) reply_word |= port_reply_data[32*p +: 32];
+  end
 
   sync_bit u_stop_ack (.clk(clk_core), .rst_n(rst_seq_n), .d(stop_ack), .q(stop_ack_sync));
 
@@ -279,26 +419,53 @@ module pod_top (
     .usb_d, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
     .set_write, .set_address, .set_data,
     .release_stop, .set_stop(host_stop), .arm, .disarm, .flush(host_flush),
+    .trace_stop, .trace_restart,
     .stop_latched(stopped), .armed, .active_step, .stop_ack(stop_ack_sync),
     .port_locked, .port_live, .port_held_out,
     .log_count, .break_count, .late_count, .deadline_count, .drop_count,
-    .released_cycle, .port_registers,
+    .released_cycle,
+    .capture_waiting, .capture_frozen, .capture_end_cycle, .trace_status, .trace_stored,
     .pll0_lock(pll0_locked), .pll1_lock(pll1_locked),
     .flash_control, .flash_data, .flash_busy,
-    .log_read, .log_address, .log_data
+    .log_read(), .log_address, .log_data,
+    .port_read, .port_read_space, .port_read_port, .port_read_address,
+    .port_reply_valid(|port_reply_valid), .port_reply_data(reply_word),
+    .trace_read, .trace_read_address, .trace_read_valid, .trace_read_data
   );
 
-  // trace SDRAM, held deselected until its controller is built
-  ODDRX1F u_sdram_clk (.D0(1'b1), .D1(1'b0), .SCLK(clk_sdram_pin), .RST(1'b0), .Q(sdram_clk));
+  // capture end, for history and trace; a release of the stop latch starts a new one
+  capture u_capture (
+    .clk(clk_core), .rst_n(rst_seq_n),
+    .released_valid(released_any), .released_cycle, .break_pulse, .break_cycle, .post_count,
+    .stop_ack(stop_ack_sync), .record_arrival, .port_live,
+    .restart(release_stop || trace_restart),
+    .commit_valid, .commit_cycle, .waiting(capture_waiting), .frozen(capture_frozen),
+    .capture_end(), .end_cycle(capture_end_cycle)
+  );
 
-  assign sdram_cke   = 1'b0;
-  assign sdram_cs_n  = 1'b1;
-  assign sdram_ras_n = 1'b1;
-  assign sdram_cas_n = 1'b1;
-  assign sdram_we_n  = 1'b1;
-  assign sdram_ba    = '0;
-  assign sdram_a     = '0;
-  assign sdram_dqm   = '1;
-  assign sdram_dq    = 'z;
+  // trace filters, merge and SDRAM controller
+  trace_top u_trace (
+    .clk_core, .rst_core_n(rst_trace_n), .clk_sdram, .rst_sdram_n,
+    .set_write, .set_address, .set_data(set_data[23:0]),
+    .out_valid(trace_valid), .out_end_of_cycle(trace_end_of_cycle), .out_cycle(trace_cycle),
+    .out_hit(trace_hit), .out_range_hits(trace_range_hits), .out_mask_hits(trace_mask_hits),
+    .out_kind(trace_kind), .out_id(trace_id), .out_addr(trace_addr),
+    .out_latency(trace_latency), .out_len(trace_len), .out_size(trace_size),
+    .out_burst(trace_burst), .out_data(trace_data), .out_strb(trace_strb),
+    .out_last(trace_last), .out_resp(trace_resp),
+    .loss_valid(trace_loss), .loss_last_good(trace_last_good),
+    .loss_reason(trace_loss_reason), .flush_done(trace_flush_done),
+    .released_cycle, .released_valid(released_any),
+    .end_valid(capture_frozen), .end_cycle(capture_end_cycle),
+    .stop_request(trace_stop), .restart_request(trace_restart),
+    .read_request(trace_read), .read_address(trace_read_address),
+    .read_valid(trace_read_valid), .read_data(trace_read_data),
+    .trace_status, .trace_stored, .dropped(trace_dropped), .overflows(trace_overflows),
+    .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_ba, .sdram_a,
+    .sdram_dqm, .sdram_dq
+  );
+
+  // SDRAM clock, shifted, through the output register of its pin
+  ODDRX1F u_sdram_clk (.D0(1'b1), .D1(1'b0), .SCLK(clk_sdram_pin), .RST(1'b0), .Q(sdram_clk));
 
 endmodule

@@ -1,6 +1,7 @@
 // Trace filter, token budget and record FIFO of one port
 //
-// Events from the port core pass the kind, ID, range and condition tests, and the
+// Events from the port core pass the kind, ID, range, data-mask and condition tests,
+// which select from the port core's own range and mask results, and the
 // token budget then decides whether a kept event is stored. The bucket gains the rate
 // at the first event of every record, before that record's events are tested, and a
 // port that has dropped a record stores nothing until the bucket is back at the resume
@@ -22,15 +23,17 @@ module trace_filter
   input  logic [ID_W-1:0]              id_value,
   input  logic [ID_W-1:0]              id_mask,
   input  logic [RANGES-1:0]            range_select,
+  input  logic [DATA_MASKS-1:0]        mask_select,
   input  logic [5:0]                   rate,
   input  logic [6:0]                   resume,
-  input  logic [RANGES*RANGE_BITS-1:0] ranges,
 
   // port core output
   input  logic                         out_valid,
   input  logic                         out_end_of_cycle,
   input  logic [CYCLE_W-1:0]           out_cycle,
   input  logic [CONDITIONS-1:0]        out_hit,
+  input  logic [RANGES-1:0]            out_range_hits,
+  input  logic [DATA_MASKS-1:0]        out_mask_hits,
   input  logic [2:0]                   out_kind,
   input  logic [ID_W-1:0]              out_id,
   input  logic [ADDR_W-1:0]            out_addr,
@@ -91,7 +94,6 @@ module trace_filter
   logic [2:0]            s1_kind;
   logic [CYCLE_W-1:0]    s1_cycle;
   logic [ID_W-1:0]       s1_id;
-  logic [ADDR_W-1:0]     s1_addr;
   logic [74:0]           s1_payload;
 
   logic [74:0] payload;
@@ -116,16 +118,18 @@ module trace_filter
     s1_end     <= out_end_of_cycle;
     s1_pass    <= kinds[out_kind <= EV_AR ? out_kind : 3'd0] &&
                   ((out_id ^ id_value) & id_mask) == '0 &&
-                  (conditions == '0 || (conditions & out_hit) != '0);
+                  (conditions == '0 || (conditions & out_hit) != '0) &&
+                  (range_select == '0 || (range_select & out_range_hits) != '0) &&
+                  (mask_select == '0 || !(out_kind == EV_W || out_kind == EV_R) ||
+                   (mask_select & out_mask_hits) != '0);
     s1_kind    <= out_kind;
     s1_cycle   <= out_cycle;
     s1_id      <= out_id;
-    s1_addr    <= out_addr;
     s1_payload <= payload;
   end
 
   //--------------------------------------------------------------------------
-  // stage 2: range test, record boundary, capture end
+  // stage 2: record boundary, capture end
 
   logic                  s2_valid;
   logic                  s2_end;
@@ -146,17 +150,6 @@ module trace_filter
   assign previous_valid = s2_valid || seen;
   assign previous_cycle = s2_valid ? s2_cycle : last_cycle;
 
-  logic [RANGES-1:0] in_range;
-
-  for (genvar r = 0; r < RANGES; r++) begin : range_test
-    logic [ADDR_W:0] below;
-    logic [ADDR_W:0] above;
-
-    assign below       = {1'b0, s1_addr} - {1'b0, ranges[r*RANGE_BITS +: ADDR_W]};
-    assign above       = {1'b0, ranges[r*RANGE_BITS + ADDR_W +: ADDR_W]} - {1'b0, s1_addr};
-    assign in_range[r] = !below[ADDR_W] && !above[ADDR_W];
-  end
-
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       s2_valid   <= 1'b0;
@@ -171,7 +164,7 @@ module trace_filter
     end
 
   always_ff @(posedge clk) begin
-    s2_keep       <= s1_event && s1_pass && (range_select == '0 || (range_select & in_range) != '0);
+    s2_keep       <= s1_event && s1_pass;
     s2_new_record <= !previous_valid || s1_cycle != previous_cycle;
     s2_past_end   <= end_valid && earlier(end_cycle, s1_cycle);
     s2_end        <= s1_end;
@@ -390,14 +383,21 @@ module trace_filter
   end
 
 `ifndef SYNTHESIS
+  // checks start once the filter has been reset, since the clock can run before the
+  // reset reaches it
+  bit was_reset = 1'b0;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) was_reset <= 1'b1;
+
   always @(posedge clk)
-    if (q_valid[1] && push_gap && push_event)
+    if (was_reset && q_valid[1] && push_gap && push_event)
       $error("trace_filter: a third entry for the write queue");
 
   // A loss record is written in the first idle cycle. The port core sends nothing
   // after a loss until its flush is done, so no later cycle can overtake it.
   always @(posedge clk)
-    if (loss_pending && s2_valid && earlier(loss_cycle, s2_cycle))
+    if (was_reset && loss_pending && s2_valid && earlier(loss_cycle, s2_cycle))
       $error("trace_filter: an event of cycle %h ahead of the loss record of cycle %h",
              s2_cycle, loss_cycle);
 `endif

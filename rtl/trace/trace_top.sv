@@ -11,17 +11,18 @@ module trace_top
   input  logic                               clk_sdram,
   input  logic                               rst_sdram_n,
 
-  // settings bus and each port's ranges
+  // settings bus
   input  logic                               set_write,
   input  logic [15:0]                        set_address,
-  input  logic [31:0]                        set_data,
-  input  logic [PORTS*RANGES*RANGE_BITS-1:0] ranges,
+  input  logic [23:0]                        set_data,
 
   // port core output streams, port p in slice p
   input  logic [PORTS-1:0]                   out_valid,
   input  logic [PORTS-1:0]                   out_end_of_cycle,
   input  logic [PORTS*CYCLE_W-1:0]           out_cycle,
   input  logic [PORTS*CONDITIONS-1:0]        out_hit,
+  input  logic [PORTS*RANGES-1:0]            out_range_hits,
+  input  logic [PORTS*DATA_MASKS-1:0]        out_mask_hits,
   input  logic [PORTS*3-1:0]                 out_kind,
   input  logic [PORTS*ID_W-1:0]              out_id,
   input  logic [PORTS*ADDR_W-1:0]            out_addr,
@@ -86,7 +87,7 @@ module trace_top
     // arrive like the port's other settings
     logic        mine;
     logic [7:0]  offset;
-    logic [15:0] data;
+    logic [23:0] data;
 
     always_ff @(posedge clk_core or negedge rst_core_n)
       if (!rst_core_n) begin
@@ -96,7 +97,7 @@ module trace_top
       end else begin
         mine   <= set_write && set_address[15:8] == BLOCK;
         offset <= set_address[7:0];
-        data   <= set_data[15:0];
+        data   <= set_data;
       end
 
     logic [4:0]            kinds;
@@ -104,6 +105,7 @@ module trace_top
     logic [ID_W-1:0]       id_value;
     logic [ID_W-1:0]       id_mask;
     logic [RANGES-1:0]     range_select;
+    logic [DATA_MASKS-1:0] mask_select;
     logic [5:0]            rate;
     logic [6:0]            resume;
 
@@ -114,6 +116,7 @@ module trace_top
         id_value     <= '0;
         id_mask      <= '0;
         range_select <= '0;
+        mask_select  <= '0;
         rate         <= '0;
         resume       <= '0;
       end else if (mine) begin
@@ -126,7 +129,10 @@ module trace_top
             id_value <= data[7:0];
             id_mask  <= data[15:8];
           end
-          8'h0A: range_select <= data[15:0];
+          8'h0A: begin
+            range_select <= data[15:0];
+            mask_select  <= data[23:16];
+          end
           8'h0B: begin
             rate   <= data[5:0];
             resume <= data[14:8];
@@ -144,13 +150,15 @@ module trace_top
       .id_value         (id_value),
       .id_mask          (id_mask),
       .range_select     (range_select),
+      .mask_select      (mask_select),
       .rate             (rate),
       .resume           (resume),
-      .ranges           (ranges[p*RANGES*RANGE_BITS +: RANGES*RANGE_BITS]),
       .out_valid        (out_valid[p]),
       .out_end_of_cycle (out_end_of_cycle[p]),
       .out_cycle        (out_cycle[p*CYCLE_W +: CYCLE_W]),
       .out_hit          (out_hit[p*CONDITIONS +: CONDITIONS]),
+      .out_range_hits   (out_range_hits[p*RANGES +: RANGES]),
+      .out_mask_hits    (out_mask_hits[p*DATA_MASKS +: DATA_MASKS]),
       .out_kind         (out_kind[p*3 +: 3]),
       .out_id           (out_id[p*ID_W +: ID_W]),
       .out_addr         (out_addr[p*ADDR_W +: ADDR_W]),

@@ -8,7 +8,7 @@ JOBS  ?= 2
 
 RTL   := $(shell cat $(ROOT)/flow/sources.f $(ROOT)/flow/sim_primitives.f 2>/dev/null)
 MODELS := tb/models/link_frame_pkg.sv tb/models/link_tx.sv tb/models/prototype.sv \
-          tb/models/ft232h_model.sv tb/models/host_driver.sv
+          tb/models/ft232h_model.sv tb/models/sdram_model.sv tb/models/host_driver.sv
 TB_DEPS := $(addprefix $(ROOT)/,$(MODELS)) $(wildcard $(ROOT)/tb/top/*.sv $(ROOT)/tb/top/*.svh)
 
 # testbench waivers: models use blocking timing code, wide casts and unused fields
@@ -49,7 +49,7 @@ loopback-negative: loopback
 $(BUILD)/oracle/Vtb_pod: $(TB_DEPS) | $(BUILD)/oracle
 	$(VERILATE) -Wall $(TB_WAIVERS) +define+POD_TOP=oracle_pod --top-module tb_pod --Mdir $(BUILD)/oracle \
 	  tb/models/link_frame_pkg.sv rtl/pkg/pod_pkg.sv tb/top/link_rx_check.sv tb/top/oracle_pod.sv \
-	  tb/models/link_tx.sv tb/models/prototype.sv tb/models/ft232h_model.sv tb/models/host_driver.sv \
+	  tb/models/link_tx.sv tb/models/prototype.sv tb/models/ft232h_model.sv tb/models/sdram_model.sv tb/models/host_driver.sv \
 	  tb/top/tb_pod.sv > $(BUILD)/oracle/verilate.log 2>&1 \
 	  || { tail -30 $(BUILD)/oracle/verilate.log; exit 1; }
 
@@ -79,7 +79,7 @@ $(BUILD)/pod/Vtb_pod: $(TB_DEPS) $(addprefix $(ROOT)/,$(RTL))
 	mkdir -p $(BUILD)/pod
 	$(VERILATE) -Wno-fatal $(TB_WAIVERS) --x-assign unique --x-initial unique $(COVERAGE_FLAGS) \
 	  +define+POD_PROBES --top-module tb_pod --Mdir $(BUILD)/pod flow/lint.vlt tb/models/link_frame_pkg.sv $(RTL) \
-	  tb/models/link_tx.sv tb/models/prototype.sv tb/models/ft232h_model.sv tb/models/host_driver.sv \
+	  tb/models/link_tx.sv tb/models/prototype.sv tb/models/ft232h_model.sv tb/models/sdram_model.sv tb/models/host_driver.sv \
 	  tb/top/tb_pod.sv > $(BUILD)/pod/verilate.log 2>&1 \
 	  || { grep -E "%Error" $(BUILD)/pod/verilate.log | head -30; exit 1; }
 
@@ -256,7 +256,7 @@ netlist-smoke:
 	$(VERILATE) -Wno-fatal -Wno-PINMISSING $(TB_WAIVERS) --x-assign unique --x-initial unique --output-groups 0 \
 	  -MAKEFLAGS OPT_FAST=-O1 --top-module tb_pod --Mdir $(NETLIST)/pod -DNO_INCLUDES tb/models/link_frame_pkg.sv $(NETLIST)/pod_top.v \
 	  $(shell cat $(ROOT)/flow/sim_primitives.f) $(CELLS)/common_sim.vh $(CELLS)/ccu2c_sim.vh sim/ecp5/DP16KD.v \
-	  tb/models/link_tx.sv tb/models/prototype.sv tb/models/ft232h_model.sv tb/models/host_driver.sv \
+	  tb/models/link_tx.sv tb/models/prototype.sv tb/models/ft232h_model.sv tb/models/sdram_model.sv tb/models/host_driver.sv \
 	  tb/top/tb_pod.sv > $(NETLIST)/pod/verilate.log 2>&1 \
 	  || { grep -E "%Error" $(NETLIST)/pod/verilate.log | head -30; exit 1; }
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) BUILD=$(NETLIST) JOBS=$(JOBS) -o $(NETLIST)/pod/Vtb_pod \
@@ -268,7 +268,7 @@ FOUR_STATE_CASE ?= reorder
 four-state: | $(BUILD)/icarus
 	cd $(ROOT) && iverilog -g2012 -Itb/top -s tb_pod -o $(BUILD)/icarus/tb_pod.vvp \
 	  tb/models/link_frame_pkg.sv $(RTL) tb/models/link_tx.sv tb/models/prototype.sv \
-	  tb/models/ft232h_model.sv tb/models/host_driver.sv tb/top/tb_pod.sv \
+	  tb/models/ft232h_model.sv tb/models/sdram_model.sv tb/models/host_driver.sv tb/top/tb_pod.sv \
 	  > $(BUILD)/icarus/compile.log 2>&1 || { head -30 $(BUILD)/icarus/compile.log; exit 1; }
 	vvp -n $(BUILD)/icarus/tb_pod.vvp +scenario=$(CASES)/$(FOUR_STATE_CASE) +four_state +timeout_us=400 \
 	  > $(BUILD)/icarus/run.log 2>&1 || { grep -E "FAIL|unknown|passed" $(BUILD)/icarus/run.log; exit 1; }
@@ -278,7 +278,7 @@ four-state: | $(BUILD)/icarus
 four-state-self-test: | $(BUILD)/icarus
 	cd $(ROOT) && iverilog -g2012 -Itb/top -DPOD_TOP=oracle_pod -s tb_pod -o $(BUILD)/icarus/oracle.vvp \
 	  tb/models/link_frame_pkg.sv rtl/pkg/pod_pkg.sv tb/top/link_rx_check.sv tb/top/oracle_pod.sv \
-	  tb/models/link_tx.sv tb/models/prototype.sv tb/models/ft232h_model.sv tb/models/host_driver.sv \
+	  tb/models/link_tx.sv tb/models/prototype.sv tb/models/ft232h_model.sv tb/models/sdram_model.sv tb/models/host_driver.sv \
 	  tb/top/tb_pod.sv > $(BUILD)/icarus/oracle_compile.log 2>&1 \
 	  || { head -30 $(BUILD)/icarus/oracle_compile.log; exit 1; }
 	vvp -n $(BUILD)/icarus/oracle.vvp +scenario=$(CASES)/$(FOUR_STATE_CASE) +oracle=$(CASES)/$(FOUR_STATE_CASE)/expected.txt \

@@ -45,6 +45,13 @@ module tb_pod;
 
   prototype proto (.clk_stop, .stop_ack, .proto_clk, .proto_cycle, .trig_in);
 
+  // trace SDRAM; rows from 1,024 up are not stored, which no test reaches
+  sdram_model #(.ROWS_LOG2(10)) sdram (
+    .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
+    .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm),
+    .dq(sdram_dq)
+  );
+
   host_driver host (.*);
 
   `POD_TOP dut (

@@ -36,6 +36,7 @@ from podmodel.matchers import PortMatch                    # noqa: E402
 from podmodel.pod import CONTROL_FLUSH_SHIFT, SETTLE_DEFAULT, Pod  # noqa: E402
 from podmodel.registers import CONTROL, PORT_BASE, PORT_STRIDE, SETTLE  # noqa: E402
 from podmodel.scenario import read_scenario                # noqa: E402
+from podmodel.tracker import EV_NONE                        # noqa: E402
 
 PORT_LOG_TYPES = (seq.LOG_RESUME, seq.LOG_HITS_ON, seq.LOG_OVERFLOW, seq.LOG_FLUSH)
 
@@ -117,7 +118,7 @@ def build(folder, port):
     for cycle in range(scenario.first_cycle, scenario.last_cycle + 1):
         for event in run.events.get(cycle, []):
             expect.append("e {:010x} {:x} {:02x} {:x} {:02x} {:x} {:x} {:x} {:04x} {:010x} {:010x}\n".format(
-                event.cycle, event.kind, event.hits, event.anomaly, event.id & 0xFF,
+                event.cycle, EV_NONE if event.staged else event.kind, event.hits, event.anomaly, event.id & 0xFF,
                 int(event.dropped), int(event.completion), int(event.eligible),
                 min(event.latency, 0xFFFF), event.addr, event.txn_addr))
     for entry in pod.ordered_log():

@@ -55,6 +55,18 @@ module tb_trace;
   logic [PORTS-1:0]            out_last = '0;
   logic [PORTS*2-1:0]          out_resp = '0;
 
+  // The port core's range results, computed here from the same ranges; the cases
+  // select no data mask.
+  logic [PORTS*RANGES-1:0]     out_range_hits;
+  logic [PORTS*DATA_MASKS-1:0] out_mask_hits = '0;
+
+  always_comb
+    for (int port = 0; port < PORTS; port++)
+      for (int index = 0; index < RANGES; index++)
+        out_range_hits[port * RANGES + index] =
+          out_addr[port * ADDR_W +: ADDR_W] >= ranges[(port * RANGES + index) * RANGE_BITS +: ADDR_W] &&
+          out_addr[port * ADDR_W +: ADDR_W] <= ranges[(port * RANGES + index) * RANGE_BITS + ADDR_W +: ADDR_W];
+
   logic [PORTS-1:0]         loss_valid = '0;
   logic [PORTS*CYCLE_W-1:0] loss_last_good = '0;
   logic [PORTS*4-1:0]       loss_reason = '0;
@@ -84,8 +96,9 @@ module tb_trace;
 
   trace_top #(.RING_LOG2(RING_LOG2)) dut (
     .clk_core, .rst_core_n, .clk_sdram, .rst_sdram_n,
-    .set_write, .set_address, .set_data, .ranges,
-    .out_valid, .out_end_of_cycle, .out_cycle, .out_hit, .out_kind, .out_id, .out_addr,
+    .set_write, .set_address, .set_data(set_data[23:0]),
+    .out_valid, .out_end_of_cycle, .out_cycle, .out_hit, .out_range_hits, .out_mask_hits,
+    .out_kind, .out_id, .out_addr,
     .out_latency, .out_len, .out_size, .out_burst, .out_data, .out_strb, .out_last, .out_resp,
     .loss_valid, .loss_last_good, .loss_reason, .flush_done,
     .released_cycle, .released_valid, .end_valid, .end_cycle, .stop_request, .restart_request,
