@@ -33,9 +33,39 @@ resynchronizes at the next byte.
      -
      - ``0x84``
 
-Block spaces: 0 breakpoint log, 1 to 4 history of port 0 to 3, 5 to 8 histograms of
-port 0 to 3, 9 trace. A block read past the end of its space returns zeros. A space
-that is not built returns zeros.
+A block read past the end of its space returns zeros, and so does a space number
+above 9.
+
+.. list-table:: Block spaces
+   :header-rows: 1
+
+   * - Space
+     - Contents
+     - Words
+     - Layout
+   * - 0
+     - breakpoint log
+     - 1,024
+     - entry ``k mod 256`` at words ``4 (k mod 256)`` to ``4 (k mod 256) + 3``
+       (Breakpoint log, below)
+   * - 1 + ``p``
+     - history of port ``p``
+     - 10,240
+     - ring position ``n`` at words ``5 n`` to ``5 n + 4``, word 0 holding entry bits
+       31 to 0 and word 4 bits 143 to 128 in its bits 15 to 0 (History, below)
+   * - 5 + ``p``
+     - latency histograms of port ``p``
+     - 1,024
+     - count of bin ``b`` of writes at word ``b``, of reads at word ``512 + b``
+   * - 9
+     - trace ring
+     - 4 times ``TRACE_STORED``
+     - record ``r``, counted from the oldest, at words ``4 r`` to ``4 r + 3``, word 0
+       holding record bits 31 to 0 (Trace, below)
+
+A history or histogram block read takes about six core cycles a word, and a trace read
+as long as the SDRAM controller needs to stream the word, so every block read is
+answered at the USB rate only once the words flow.
 
 Registers
 ---------
@@ -60,8 +90,11 @@ Addresses are word addresses. Registers not listed read as zero and ignore write
    * - ``0x0002``
      - ``CONTROL``
      - W
-     - bit 0 release the stop latch, bit 1 set the stop latch, bit 2 arm the
-       sequencer, bit 3 disarm, bits 11 to 8 flush port 0 to 3; bits read as zero
+     - bit 0 release the stop latch (and start a new capture), bit 1 set the stop
+       latch, bit 2 arm the sequencer, bit 3 disarm, bit 4 stop the trace, bit 5
+       restart the trace with an empty ring and start a new capture (with bit 4 in the
+       same write, the trace stops first), bits 11 to 8 flush port 0 to 3; bits read as
+       zero
    * - ``0x0003``
      - ``STATUS``
      - R
@@ -126,6 +159,29 @@ Addresses are word addresses. Registers not listed read as zero and ignore write
      - ``SEQUENCER_DROPS``
      - R
      - sequencer log entries dropped because its own queue was full
+   * - ``0x0030``
+     - ``CAPTURE_STATUS``
+     - R
+     - bit 0 waiting for the capture end, bit 1 frozen (history and trace hold the
+       capture)
+   * - ``0x0031``
+     - ``CAPTURE_END_LOW``
+     - R
+     - bits 31 to 0 of the capture end cycle, ``min(c + P, s)``; valid while frozen
+   * - ``0x0032``
+     - ``CAPTURE_END_HIGH``
+     - R
+     - bits 7 to 0: bits 39 to 32 of the capture end cycle, captured by the last read
+       of ``CAPTURE_END_LOW``
+   * - ``0x0033``
+     - ``TRACE_STATUS``
+     - R
+     - bit 0 SDRAM initialized, bit 1 trace running, bit 2 stopped (readout possible),
+       bit 3 ring wrapped, bit 4 stopped at the capture end
+   * - ``0x0034``
+     - ``TRACE_STORED``
+     - R
+     - records in the ring, at most 4,194,304
    * - ``0x0010 + 4s``
      - ``STEP_SOURCES_LOW[s]``
      - RW
@@ -197,7 +253,7 @@ Every port register resets to zero.
    * - ``0x0A``
      - ``TRACE_RANGES``
      - RW
-     - bits 15 to 0 range set
+     - bits 15 to 0 range set, bits 23 to 16 data-mask set
    * - ``0x0B``
      - ``TRACE_BUDGET``
      - RW
@@ -207,6 +263,55 @@ Every port register resets to zero.
      - ``HISTOGRAM_SHIFT``
      - RW
      - bits 2 to 0 latency shift for the histogram bins
+   * - ``0x90``
+     - ``HISTORY_STATUS``
+     - R
+     - bits 10 to 0 write position (ring position of the next entry), bit 16 ring
+       wrapped, bit 17 frozen
+   * - ``0x91``
+     - ``HISTORY_OVERFLOWS``
+     - R
+     - events lost because the pending buffer was full (zero in normal operation)
+   * - ``0x92``
+     - ``WRITE_LATENCY``
+     - R
+     - write completions: bits 15 to 0 minimum, bits 31 to 16 maximum latency in
+       prototype cycles
+   * - ``0x93``
+     - ``READ_LATENCY``
+     - R
+     - the same for read completions
+   * - ``0x94``, ``0x95``
+     - ``WRITE_SUM_LOW``, ``WRITE_SUM_HIGH``
+     - R
+     - sum of write latencies, bits 31 to 0, then bits 47 to 32 in bits 15 to 0;
+       reading the low word captures the high bits of the same sum
+   * - ``0x96``, ``0x97``
+     - ``READ_SUM_LOW``, ``READ_SUM_HIGH``
+     - R
+     - the same for reads
+   * - ``0x98``
+     - ``WRITE_COUNT``
+     - R
+     - write completions counted
+   * - ``0x99``
+     - ``READ_COUNT``
+     - R
+     - read completions counted
+   * - ``0x9A``
+     - ``HISTOGRAM_MISSES``
+     - R
+     - completions not counted in the histogram because its update queue was full
+       (zero in normal operation)
+   * - ``0x9B``
+     - ``TRACE_DROPPED``
+     - R
+     - records dropped by the token budget, not counting drops in cycles past a known
+       capture end
+   * - ``0x9C``
+     - ``TRACE_OVERFLOWS``
+     - R
+     - records lost to a full port trace FIFO (zero in normal operation)
    * - ``0x10 + 4r``
      - ``RANGE_BASE_LOW[r]``
      - RW
@@ -258,6 +363,12 @@ Every port register resets to zero.
      - RW
      - bits 15 to 0 latency minimum, bits 24 to 16 reorder minimum
 
+Latency statistics count every completion of an eligible transaction (requested at or
+after the port's hit-enable cycle), writes tracked without hits included, and never
+freeze. Before the first completion of a direction its minimum and maximum read as
+zero. The histogram bin of a completion is its latency shifted right by
+``HISTOGRAM_SHIFT``, saturated at 511.
+
 Counters count from reset and wrap at 2^32. ``UNTRACKED`` counts only completions
 dropped by resynchronization after a flush (skip counts and unsynchronized IDs). A
 B, or an R beat, with no outstanding transaction counts in ``ANOMALIES`` only (once a
@@ -274,6 +385,47 @@ sees the write, and a port setting in the third, because each port's settings ha
 register stage of their own on the way across the die.
 A setting changed while traffic flows applies from some event in that core cycle;
 the host is expected to change conditions with the sequencer disarmed.
+
+History
+-------
+
+Each port keeps the latest 2,048 channel events in a ring, one 144-bit entry each, in
+the format of the History entry table (History, latency and trace page of the
+specification). An event is written once the sequencer has released its cycle. After
+the first breakpoint since the capture was started, at cycle ``c``, the capture ends at
+``min(c + P, s)``, where ``P`` is ``POST_COUNT`` and ``s`` is the last cycle the
+prototype ran (seen as the stop acknowledge high and no record on any live link for
+1,024 core cycles). The ring then holds exactly the 2,048 events that end with the last
+event of the capture end cycle and stops. Until the ring has wrapped its entries are
+positions 0 to ``HISTORY_STATUS`` position minus 1; after that every position is valid
+and the oldest is at the write position. The host reads the ring once
+``CAPTURE_STATUS`` shows it frozen.
+
+A capture starts at reset, at a release of the stop latch and at a trace restart.
+Re-arming the sequencer alone does not start one.
+
+Trace
+-----
+
+Each port's trace filter keeps an event when all of these hold:
+
+* its kind is selected in ``TRACE_FILTER`` bits 4 to 0;
+* its ID matches ``TRACE_ID`` under the ID mask;
+* the range set is empty, or the event's address lies in one of the selected ranges
+  (the port's own ranges ``RANGE_BASE`` and ``RANGE_LIMIT``, tested by the port's
+  matchers on the same address as the event's record);
+* the data-mask set is empty, or the event is not a W or R beat, or its data passes
+  one of the selected data masks with the beat's byte strobes (R beats use every byte);
+* the condition set is empty, or the event fired one of the selected conditions.
+
+The token budget of ``TRACE_BUDGET`` then decides which kept records are stored, and a
+gap record marks every run of records it drops (History, latency and trace page of the
+specification, section Trace). Records are 128 bits in the format of the Trace record
+table there. The merge writes the four ports' records to the SDRAM ring in order of
+cycle, port and event, and the ring stops after the records of the capture end cycle,
+or at once on a trace stop. A trace restart empties the ring. The host reads block
+space 9 when ``TRACE_STATUS`` shows the trace stopped; while it runs, reads return
+zeros.
 
 Prototype pins
 --------------

@@ -30,9 +30,14 @@ Filter and budget
 -----------------
 
 An event passes three register stages before it can be stored. The first registers
-the event, tests kind, ID and conditions and builds the 75-bit payload. The second
-tests the address against the port's 16 ranges, notes whether the event starts a new
-record and whether its cycle lies past a known capture end. The third runs the token
+the event, tests kind, ID, ranges, data masks and conditions and builds the 75-bit
+payload. The filter has no comparators of its own: the port core carries each event's
+range results (``out_range_hits``, the 16 range tests of the event's ``out_addr``) and
+data-mask results (``out_mask_hits``, the 8 mask tests of its data with its strobes)
+from the matchers' beat stage to its output, and the filter selects from them and from
+``out_hit``. The mask results mean something only for W and R beats, so other kinds
+pass the data-mask set. The second stage notes whether the event starts a new record
+and whether its cycle lies past a known capture end. The third runs the token
 budget. A new record starts at the first event whose cycle differs from the event
 before it, so a record cut short by an overflow flush, which may lack its end-of-cycle
 event, still counts once. ``SYNC`` events are ignored, and ``NONE`` events refill the
@@ -335,7 +340,7 @@ Ports and registers
 -------------------
 
 ``trace_top`` takes the port core streams (``out_*`` of every port, port ``p`` in
-slice ``p``), each port's ``ranges`` vector, ``rx_lost`` with ``rx_last_good`` and
+slice ``p``, with ``out_range_hits`` and ``out_mask_hits``), ``rx_lost`` with ``rx_last_good`` and
 ``rx_loss_reason`` as ``loss_valid``, ``loss_last_good`` and ``loss_reason``, each port
 core's ``flush_done``, the settings bus, ``released_cycle`` with ``released_valid``,
 the capture end (``end_valid``, ``end_cycle``) and two host command pulses. It decodes
@@ -352,18 +357,18 @@ settings bus itself, with the same register stage as the other port settings.
      - W
      - bit 4 stops the trace, bit 5 restarts it with an empty ring, and a write with
        both stops and then restarts
-   * - ``TRACE_STATUS`` (``0x000C``)
+   * - ``TRACE_STATUS`` (``0x0033``)
      - R
      - bit 0 SDRAM initialized, bit 1 capture running, bit 2 stopped (readout
        possible), bit 3 ring wrapped, bit 4 stopped at the capture end
-   * - ``TRACE_STORED`` (``0x000D``)
+   * - ``TRACE_STORED`` (``0x0034``)
      - R
      - records in the ring, at most 4,194,304
-   * - ``TRACE_DROPPED`` (port offset ``0x0D``)
+   * - ``TRACE_DROPPED`` (port offset ``0x9B``)
      - R
      - records dropped by the budget, not counting drops in cycles past a known
        capture end
-   * - ``TRACE_OVERFLOWS`` (port offset ``0x0E``)
+   * - ``TRACE_OVERFLOWS`` (port offset ``0x9C``)
      - R
      - records lost to a full port FIFO
 
