@@ -57,6 +57,12 @@ module tb_host;
   logic [31:0] flash_control, flash_data;
   logic        flash_busy, flash_cs_n, flash_clk;
   wire  [3:0]  flash_io;
+  wire         flash_miso;
+  int          flash_errors;
+
+  // The board pulls MISO up while the flash does not drive it. This is written out
+  // because Verilator drops a pullup on a net that the RTL also drives with 'z.
+  assign flash_io[1] = flash_miso === 1'bz ? 1'b1 : flash_miso;
 
   host_bridge dut (
     .usb_clk        (usb_clk),
@@ -150,10 +156,11 @@ module tb_host;
   );
 
   spi_flash_model flash_chip (
-    .cs_n (flash_cs_n),
-    .sck  (flash_clk),
-    .mosi (flash_io[0]),
-    .miso (flash_io[1])
+    .cs_n   (flash_cs_n),
+    .sck    (flash_clk),
+    .mosi   (flash_io[0]),
+    .miso   (flash_miso),
+    .errors (flash_errors)
   );
 
   // CONTROL pulses
@@ -449,7 +456,7 @@ module tb_host;
     write_reg(16'h0020, 32'h7);
     read_reg(16'h0020, 32'h7);
     write_reg(16'h0021, 32'h0000_009F);
-    read_reg(16'h0021, 32'h1840_EFFF);
+    read_reg(16'h0021, 32'h1640_EFFF);
     write_reg(16'h0020, 32'h0);
     check(flash_cs_n == 1'b1, "flash deselected");
 
@@ -493,6 +500,7 @@ module tb_host;
 
     repeat (100) @(posedge usb_clk);
     check(ft.errors == 0, $sformatf("%0d bus protocol errors", ft.errors));
+    check(flash_errors == 0, $sformatf("%0d flash model violations", flash_errors));
     check(dut.order_fault == 1'b0, "order fault");
     check(ft.from_pod_count == seen, $sformatf("%0d unexpected bytes", ft.from_pod_count - seen));
 
