@@ -76,6 +76,15 @@ Unchecked or assumed
    * - the Murphi message model with both directions in one run
      - passes five minutes (3.6 million states), so each direction is checked alone;
        read and write events touch disjoint state
+   * - SDRAM model figures other than tCK, tAC and the refresh count, and every flash
+       model figure (busy times, output valid time)
+     - typed as the usual values of such parts and marked assumed; the SDRAM's own AC
+       table and a flash data sheet were not at hand
+   * - SDRAM tRAS maximum of 100 µs and the 64 ms refresh window at full size
+     - the model testbench checks both rules at scaled limits (5 µs, 8 refreshes in
+       50 µs); no run lasts long enough to reach the real ones
+   * - flash SCK rate and chip select timing
+     - the flash model does not check them
 
 Failing tests
 -------------
@@ -148,6 +157,16 @@ Design weaknesses
    * - router2 convergence
      - router1 does not converge on the whole image at all, and router2 converges on
        some seeds only (full runs 5 and 6)
+   * - a model violation under Verilator
+     - Verilator exits with 0 even when a model's final block calls ``$fatal``, so only
+       Icarus turns a model violation into a failing exit status. ``tb_trace`` and
+       ``tb_host`` add the models' ``errors`` outputs to their own results
+   * - pull-ups in Verilator
+     - Verilator drops a ``pullup`` on a net that the RTL also drives with ``'z``, and
+       the net reads 0 (seen on ``flash_io[1]`` in the host testbench, which now
+       writes the pull-up as an assignment). ``tb_pod`` pulls ``flash_io`` up the same
+       way, so its MISO would read 0 in Verilator, as it did in a small test of the same
+       construction; no top-level test reads the flash
 
 Missing tests
 -------------
@@ -168,7 +187,10 @@ Missing tests
      - the queues held 8 at most with a silent port: a summary enters its queue about
        38 core cycles after its stamp and leaves at the 72-cycle deadline
    * - SDRAM clock domain reset alone
-     - cannot be caused from the pins (PLL0 also resets the core); needs a unit test
+     - cannot be caused from the pins (PLL0 also resets the core); needs a unit test.
+       The controller does not refresh during its 200 µs power-up wait, so the SDRAM
+       model will report ``tREFI`` in such a test although the ring is discarded then;
+       the test must expect it or set ``T_REFI`` to 0
    * - runs that end in a failure add no line coverage
      - a Verilator run that ends in ``$fatal`` writes no coverage file, so the 7
        wrong-expectation runs, ``negative``, ``restart_count`` and ``trigger_live``
@@ -179,7 +201,9 @@ Missing tests
        inside a function (most of the 24 unhit lines of ``regbank.sv``)
    * - flash reads and writes at the top level
      - no test drives a SPI transfer to a flash model, so ``flash_spi.sv`` has 47.7 %
-       of its lines covered
+       of its lines covered. The flash model now answers READ, PAGE PROGRAM, SECTOR
+       ERASE and READ STATUS, but the host testbench still sends only the JEDEC ID
+       through ``flash_spi``
    * - queue tests on the netlist
      - the queue fills are read through probes of the RTL build, so the R6 and R7
        tests cannot run on the synthesized netlist; Verilator's netlist run is

@@ -501,6 +501,223 @@ The four-state run was checked the same way in Icarus: ``reorder`` with
 drives ``trig_out`` unknown for 1 µs, it failed on the unknown control outputs
 (``15 passed, 1 failed``).
 
+Memory models
+-------------
+
+The trace unit testbench runs the SDRAM controller against
+``tb/models/sdram_model.sv``, and the host unit testbench runs the flash master against
+``tb/models/spi_flash_model.sv``. Each model prints every violation as a line such as
+``SDRAM violation at 200676.000 ns: tRCD: ...`` (``FLASH violation`` for the flash),
+counts it in its ``errors`` output, and prints a ``FAIL`` line from its final block when
+the count is not zero. Under Icarus the final block also ends the run with a non-zero
+exit status. Verilator runs the final block but still exits with 0, so a testbench that
+uses a model must add the model's ``errors`` to its own result, as ``tb_trace`` and
+``tb_host`` do.
+
+SDRAM model
+~~~~~~~~~~~
+
+The model is a 512-Mbit x32 SDR SDRAM with 4 banks of 8,192 rows of 512 columns. It
+stores only the first ``2^ROWS_LOG2`` rows of each bank, which keeps the memory small in
+simulation. A command is registered at a rising clock edge when CKE was high at the edge
+before, and CKE low with no burst running is taken as power-down. The mode register may
+select a CAS latency of 2 or 3, a burst of 1, 2, 4 or 8 in sequential or interleaved
+order, and programmed or single-location write bursts. Any other value is a violation,
+and so are the features the model does not have: full-page bursts, auto precharge,
+BURST TERMINATE, self refresh and clock suspend.
+
+For a READ at edge ``n`` with CAS latency CL, word ``i`` is meant to be sampled at edge
+``n + CL + i``. The model drives it from tAC after the edge before that one until tOH
+after it, both moved by the board round trip ``T_BOARD``, and the bus is X or high
+impedance outside that window. DQM high masks a read word two edges later and a write
+byte at once. A new READ or WRITE ends the burst before it, and a PRECHARGE of the bank
+lets a read run on for CL − 1 more words. The model cannot see when the controller
+samples, so a controller that samples at another latency reads X or the neighbouring
+word and fails its own readback compare.
+
+The model takes its figures from the SDRAM timing table in Trace design notes, SDRAM
+controller, where each is marked with its source or as assumed, and adds these:
+
+.. list-table:: Further SDRAM model figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - tCK and tAC at CAS latency 2
+     - 10.0 ns, 6.5 ns
+     - IS42S32160C data sheet, key timing parameters (-6)
+   * - tRAS maximum
+     - 100 µs
+     - assumed
+   * - longest gap between two refreshes
+     - 7.8125 µs
+     - the controller's schedule (rule ``tREFI``)
+
+The IS42S32160C data sheet's AC table was not at hand. The -6 column of the AC table in
+the AS4C32M16SB data sheet has the same values as the assumed figures, except tRAS
+maximum, which it gives as 120 µs, and the model keeps the smaller 100 µs.
+
+.. list-table:: SDRAM model rules
+   :header-rows: 1
+
+   * - Rule
+     - Violation
+   * - ``tCK``
+     - a clock period under the minimum for the CAS latency in the mode register (CAS
+       latency 3 before it is loaded)
+   * - ``tIS``, ``tIH``
+     - a command, address, DQM or write data input that changes inside the setup or
+       hold time of an edge that registers it
+   * - ``power-up wait``
+     - a command other than NOP or COMMAND INHIBIT within the power-up wait after the
+       first edge with CKE high, or CKE low again before the mode register is loaded
+   * - ``init order``
+     - a single-bank PRECHARGE or an AUTO REFRESH before the first PRECHARGE ALL, a LOAD
+       MODE REGISTER before it or after fewer refreshes than the figure, an ACTIVE, READ
+       or WRITE before the mode register is loaded
+   * - ``mode register``
+     - a value the model does not support, or a non-zero bank address
+   * - ``tMRD``
+     - any command within tMRD of LOAD MODE REGISTER
+   * - ``bank state``
+     - ACTIVE to an open bank, READ or WRITE to a closed bank, AUTO REFRESH or LOAD MODE
+       REGISTER with a bank open
+   * - ``tRCD``, ``tRP``, ``tRAS``, ``tRC``, ``tWR``, ``tRRD``
+     - two commands closer than the figure; tRP also applies before AUTO REFRESH and
+       LOAD MODE REGISTER, and tWR runs from the last write word of the bank
+   * - ``tRFC``
+     - any command within tRFC of AUTO REFRESH
+   * - ``tRAS max``
+     - a row open for longer than tRAS maximum
+   * - ``tREF``
+     - fewer than 8,192 refreshes in the 64 ms after any refresh
+   * - ``tREFI``
+     - a longer gap than the figure between two refreshes after initialization
+   * - ``command``
+     - unknown control inputs, or a feature the model does not have
+   * - ``DQ contention``
+     - write data at an edge while the model drives DQ
+   * - ``write data``
+     - an unknown write byte with its DQM low
+   * - ``model size``
+     - a READ or WRITE to a row the model does not store
+   * - ``board delay``
+     - tOH plus ``T_BOARD`` reaching the clock period, where the read window closes
+
+The data sheet bounds only the average refresh interval, so ``tREFI`` is stricter than
+the part. It holds the controller to its own schedule of one refresh every 7.68 µs, and
+``T_REFI = 0`` turns it off. ``tREF`` counts the 8,192 refreshes from the first refresh,
+the initialization refreshes included.
+
+Flash model
+~~~~~~~~~~~
+
+The flash model is a 32-Mbit (4 MB) SPI NOR flash in mode 0 with single I/O, which
+holds the 2.4 MB bitstream with room to spare. It takes MOSI on rising SCK, drives MISO
+7 ns after falling SCK (assumed), and leaves MISO at high impedance otherwise, so the
+testbench supplies the board's pull-up. It reads as erased (0xFF) at the start.
+
+.. list-table:: Flash commands
+   :header-rows: 1
+
+   * - Opcode
+     - Command
+     - Behaviour
+   * - ``0x9F``
+     - JEDEC ID
+     - ``EF 40 16`` (manufacturer, memory type, capacity of 2^22 bytes), repeated
+   * - ``0x03``
+     - READ
+     - 24-bit address, then the data from there on, wrapping at the end of the array
+   * - ``0x05``
+     - READ STATUS
+     - the status byte, repeated and kept up to date: bit 0 busy, bit 1 write enable
+       latch
+   * - ``0x06``, ``0x04``
+     - WRITE ENABLE, WRITE DISABLE
+     - sets or clears the write enable latch when chip select rises after 8 bits
+   * - ``0x02``
+     - PAGE PROGRAM
+     - 24-bit address and at least one data byte; the byte address wraps within the
+       256-byte page, so the last 256 bytes sent are kept, and programming only clears
+       bits. It starts when chip select rises on a byte boundary
+   * - ``0x20``
+     - SECTOR ERASE
+     - 24-bit address; the 4 KB sector becomes 0xFF. Chip select must rise right after
+       the address
+
+A page program keeps the flash busy for 0.4 ms and a sector erase for 45 ms, both
+assumed typical figures, multiplied by the ``TIME_SCALE`` parameter (0.001 in the unit
+testbench). The write enable latch clears when the operation ends. A command that
+breaks a rule is ignored, as the part ignores it.
+
+.. list-table:: Flash model rules
+   :header-rows: 1
+
+   * - Rule
+     - Violation
+   * - ``write enable``
+     - PAGE PROGRAM or SECTOR ERASE with the write enable latch clear
+   * - ``busy``
+     - any opcode but READ STATUS while a program or erase runs
+   * - ``chip select``
+     - chip select rising inside the opcode, after other than 8 bits of WRITE ENABLE or
+       WRITE DISABLE, inside a byte or before the first data byte of PAGE PROGRAM, or
+       after other than 32 bits of SECTOR ERASE
+   * - ``opcode``
+     - an opcode with unknown bits or one the model does not have
+
+The model checks no SCK rate and no chip select setup, hold or high time, and has no
+status register write, protection bits, WP# or HOLD#, and no fast, dual or quad read.
+
+Model testbenches
+~~~~~~~~~~~~~~~~~
+
+``make -C tb/unit/models test`` builds a testbench for each model in Icarus, in which
+the testbench plays the controller or the SPI master, and runs every case of
+``tests/cases/models/sdram.txt`` and ``flash.txt``, three at a time. Each line of a
+table names a case, its build and the one rule it must fail on, or ``pass``. A passing
+case must exit 0 with its PASS line and no violation. A failing case must exit non-zero
+with a FAIL line and name its own rule and no other, so each sequence is shown to break
+only its own rule. The target fails as well when a table and its
+testbench list different cases, or when ``vvp`` is missing.
+
+The SDRAM case ``good`` runs at CAS latency 3 and 125 MHz: the trace controller's
+interleaved writes, reads cut short by reads and by PRECHARGE, byte masks, a read turned
+into a write behind DQM, power-down, a burst of 8 in interleaved order from an unaligned
+column, and refreshes 5.5 µs apart. ``good_cl2`` runs at CAS latency 2 and 100 MHz with
+single-location writes, and ``good_board`` repeats ``good`` with the trace testbench's
+3.6 ns round trip. ``cas_sampling`` samples one edge early and fails on the testbench's
+own read compare (``read data``), which is how a controller with the wrong latency shows
+up. The good flash case erases, programs across a page wrap and over programmed bytes,
+sends 260 bytes to one page, reads across the end of the array, and polls the status.
+
+The SDRAM testbench changes four model figures so that a short run reaches each rule
+on its own: 4 rows per bank, tRC 80 ns, tRAS maximum 5 µs and a refresh window of 8
+refreshes in 50 µs. At the figures above tRAS plus tRP is exactly tRC, so the tRC check
+could not fail alone. No run reaches the 100 µs and 64 ms limits themselves.
+
+.. list-table:: ``make -C tb/unit/models test`` on commit 1bfe97d
+   :header-rows: 1
+
+   * - Model
+     - Cases
+     - Passing as listed
+     - Failing on their rule as listed
+   * - SDRAM
+     - 32
+     - 3
+     - 29
+   * - flash
+     - 8
+     - 1
+     - 7
+
+The target took 18 s of wall time on three cores. With the model of that commit the
+trace unit runs (``make -C tb/unit/trace all icarus``) and the host unit runs
+(``tb/unit/host/run.sh``) pass, with no violation.
+
 CI and release runs
 -------------------
 

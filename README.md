@@ -59,6 +59,7 @@ of commit 86fbf1b; the top-level test figures from `make -C tb/top full` on comm
 | CI | passes in a clean clone with an empty HOME, 29 minutes, including place and route, packing and the routed hold and crossing checks | commit c0b1a18 |
 | history, latency, capture end | built and tested alone, not yet in the image | 125.8 MHz out of context (`runs/history_ooc.md`) |
 | trace filter, merge, SDRAM controller | built and tested alone, not yet in the image | SDRAM pins held deselected (`runs/trace_ooc.md`) |
+| SDRAM and flash models | every checked rule fails its own bad sequence, the good sequences pass | 40 cases as listed in 18 s, `make -C tb/unit/models test` (`runs/memory_models.md`) |
 | whole image, place and route | every clock met on the committed seed (2), packed; hold and crossing checks pass | 54 % of the LUTs, 44 block RAMs; `clk_core` 76.4 MHz against 75, link clocks 146.4 to 167.1 against 125, USB 126.4 against 60; worst hold slack 0.263 ns (`runs/full_run_6.md`) |
 
 Not met or open, in short:
