@@ -714,7 +714,8 @@ could not fail alone. No run reaches the 100 µs and 64 ms limits themselves.
      - 1
      - 7
 
-The target took 18 s of wall time on three cores. With the model of that commit the
+The target took 18 s of wall time on three cores, and 32 s in a fresh clone on a
+busier machine. With the model of that commit the
 trace unit runs (``make -C tb/unit/trace all icarus``) and the host unit runs
 (``tb/unit/host/run.sh``) pass, with no violation.
 

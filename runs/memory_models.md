@@ -17,7 +17,8 @@ sequence per rule (commit 1bfe97d).
 ## Model testbenches
 
 `make -C tb/unit/models clean test` on commit 1bfe97d, 17.7 s of wall time with three
-runs at a time (an earlier run of the same cases took 25.9 s on a busier machine):
+runs at a time. The same cases took 25.9 s in an earlier run and 31.9 s in a fresh clone
+of commit b83ba71, both on a busier machine:
 
 ```
 ok   trc                expected tRC            exit 1   rules tRC
