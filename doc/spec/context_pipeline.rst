@@ -265,10 +265,19 @@ Writes completed before their data
 A B that arrives before the last W beat of its write frees the slot at C2 like any
 other B. The write's AW order queue entry stays until its last beat by count, so the
 leftover beats still go to that entry. By then the slot may belong to a later
-write, so such a beat must not touch it. C4 keeps a W beat only if the open bit it
-read in C3 is set and the low byte of the pool entry's sequence number equals the
-one in the queue entry. Otherwise the beat is discarded. It does no accumulator work,
-raises no anomaly and leaves marked dropped.
+write, so such a beat must not take anything from it. C4 keeps a W beat only if the
+open bit it read in C3 is set and the low byte of the pool entry's sequence number
+equals the one in the queue entry. Otherwise the beat is discarded. It does no
+accumulator work, raises no anomaly and leaves with ID 0, both addresses 0 and the
+dropped flag set, whoever holds the slot by then. The beat address is zeroed before
+C5, so the beat tests also see address 0.
+
+The two tests together decide exactly whether the B has been seen. While the write
+holds the slot its open bit is set and the pool entry is its own. Its B clears the
+bit at C2, and a W beat behind the B reads the bit at C3 at least one cycle later
+(a beat right ahead of the B reads it in the cycle of the clear and still belongs to
+the write). If a later write has taken the slot since, the bit is set again but the
+sequence byte differs.
 
 The low byte is enough. The entry is at the queue head when its beats arrive, and
 every write issued after it is in the queue behind it, because the deficit is used up
@@ -281,15 +290,11 @@ Beat address
 ------------
 
 C4 rebuilds the address of beat ``n`` from the pool entry as Matchers and
-conditions, section Beat address, states, with one exception. The port core wraps a
-WRAP burst whenever its length is a power of two, so a WRAP of 32, 64, 128 or 256
-beats is wrapped, and beats past the end of a one-beat WRAP stay at its address.
-That section rebuilds both as INCR. Lengths that are not a power of two need a
-division for the wrap boundary, and the port has no divider, so those are rebuilt
-as INCR. AXI allows none of these lengths, and no anomaly is raised for them. A read
-that runs past its length without RLAST keeps counting, and its later beats take the
-addresses that the same rule gives. The beat index is 16 bits and wraps after beat
-65,535.
+conditions, section Beat address, states. The wrap mask is used only when the burst
+type is WRAP and the length field is 1, 3, 7 or 15, so no divider is needed, and
+every other WRAP takes the INCR sum. A read that runs past its length without RLAST
+keeps counting, and its later beats take the addresses that the same rule gives. The
+beat index is 16 bits and wraps after beat 65,535.
 
 Pool size
 ---------
@@ -436,8 +441,8 @@ Output
 ------
 
 The port core output is the one in Units and their boundaries, section Port core
-output, with no further fields. An event that finds no transaction still leaves with
-the fields below.
+output, with no further fields. An event that finds no transaction, or a W beat that
+no tracked write takes, still leaves with the fields below.
 
 .. list-table::
    :header-rows: 1
@@ -445,25 +450,40 @@ the fields below.
    * - Event
      - ``out_id``
      - ``out_addr``, ``out_txn_addr``
-   * - B or R dropped by resynchronization, or with no outstanding transaction
+     - ``out_dropped``
+   * - B or R dropped by resynchronization
      - its own ID
+     - 0
+     - 1
+   * - B or R with no outstanding transaction
+     - its own ID
+     - 0
      - 0
    * - AW or AR of an unsynchronized ID
      - its own ID
      - the request address
-   * - W discarded from the balance, or the staging pass of a W
+     - 1
+   * - W discarded from the balance
+     - 0
+     - 0
+     - 1
+   * - staging pass of a W
+     - 0
      - 0
      - 0
    * - W beat of a placeholder
      - the placeholder's ID
      - 0
+     - 1
    * - W beat of a write whose B came first
-     - the ID in the slot's pool entry
-     - beat and start address from the slot's pool entry
+     - 0
+     - 0
+     - 1
 
-The pool entry of a write whose B came first is still the write's own unless a
-later write has taken the slot, in which case the ID and addresses are the later
-write's.
+For example, a write of four beats whose B arrives after its second beat completes at
+the B, and its third and fourth beats each leave as a W event with ID 0, address 0
+and ``out_dropped`` set. They do so whether the slot is still free or a later write
+has taken it (see Writes completed before their data).
 
 .. list-table:: Counters of the port register block
    :header-rows: 1

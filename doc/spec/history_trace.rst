@@ -52,7 +52,8 @@ the stop latch.
    * - 43 to 4
      - cycle
    * - 51 to 44
-     - ID (the transaction's, for W beats the write's)
+     - ID (the transaction's, and for W beats the ``out_id`` that Context pipeline,
+       section Output, gives)
    * - 52
      - tracked without hits or dropped
    * - 143 to 53

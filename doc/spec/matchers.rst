@@ -17,14 +17,16 @@ The address of beat ``n`` (``n`` from 0) of a request with address ``A``, size
 * INCR: beat 0 is at ``A``; beat ``n`` is at ``floor(A / 2^S) * 2^S + n * 2^S``.
 * WRAP: with ``W = (L+1) * 2^S`` bytes, the wrap boundary is ``floor(A / W) * W``,
   and beat ``n`` is at ``boundary + (A - boundary + n * 2^S) mod W``. AXI allows WRAP
-  only with 2, 4, 8 or 16 beats and an aligned ``A``. A WRAP of any other length is
-  rebuilt as INCR, so no divider is needed, and an unaligned ``A`` is rebuilt by the
-  formula above. Neither raises an anomaly.
+  only with 2, 4, 8 or 16 beats and an aligned ``A``, and only those four lengths are
+  wrapped. A WRAP of any other length, one beat and 32, 64, 128 or 256 beats
+  included, is rebuilt as INCR, so no divider is needed, and an unaligned ``A`` is
+  rebuilt by the formula above. Neither raises an anomaly.
 * Burst type 3 (reserved) is rebuilt as INCR.
 
 Addresses are 40 bits and wrap modulo ``2^40``. W beats take their address from the
 AW they belong to. Beats past ``L`` (a missing last flag) keep counting with the
-same formula.
+same formula. A W beat of a placeholder, or of a write whose B came first, has
+address 0 (Context pipeline, section Output).
 
 Beat tests
 ----------
