@@ -259,17 +259,22 @@ class PortTracker:
     def _assign(self, cycle, slot, beat, replay):
         event = self._w_event(cycle, beat)
         event.replay = replay
-        event.id = slot.id
         index = slot.beats
         slot.beats += 1
         if slot.beats == slot.length + 1:
             self.order.popleft()
         event.beat = index
-        event.addr = beat_address(slot.addr, slot.size, slot.length, slot.burst, index)
-        event.txn_addr = slot.addr
+
+        # Beats that no tracked write takes leave with address 0. A placeholder still
+        # names its ID, a write whose B came first names none.
         if slot.placeholder or slot.freed:
+            event.id = slot.id if slot.placeholder else 0
             event.dropped = True
             return event
+
+        event.id = slot.id
+        event.addr = beat_address(slot.addr, slot.size, slot.length, slot.burst, index)
+        event.txn_addr = slot.addr
         data, strobes, last, _ = beat
         slot.accumulated |= self.match.beat_ok(True, event.addr, data, strobes)
         if (last and index < slot.length) or (not last and index == slot.length):

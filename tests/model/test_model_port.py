@@ -122,8 +122,13 @@ BEATS = [
     (0x5003, 0, 15, WRAP, [0x5003 + n for n in range(13)] + [0x5000, 0x5001, 0x5002]),
     (0x80, 3, 15, WRAP, [0x80 + 8 * n for n in range(16)]),
     (0x1013, 2, 1, WRAP, [0x1013, 0x1017, 0x1013]),
-    # a 3-beat WRAP is not an AXI length, so it is rebuilt as INCR
+    # WRAPs other than 2, 4, 8 or 16 beats are rebuilt as INCR
     (0x30, 3, 2, WRAP, [0x30, 0x38, 0x40, 0x48]),
+    (0x1010, 3, 0, WRAP, [0x1010, 0x1018, 0x1020]),
+    (0x1F8, 3, 31, WRAP, [0x1F8 + 8 * n for n in range(33)]),
+    (0x7FC, 2, 63, WRAP, [0x7FC, 0x800, 0x804]),
+    (0x3FFE, 1, 127, WRAP, [0x3FFE, 0x4000, 0x4002]),
+    (0x7FF8, 3, 255, WRAP, [0x7FF8, 0x8000, 0x8008]),
     (0xFF_FFFF_FFF8, 3, 3, WRAP, [0xFF_FFFF_FFF8, 0xFF_FFFF_FFE0, 0xFF_FFFF_FFE8,
                                   0xFF_FFFF_FFF0]),
     (0x1237, 0, 1, FIXED, [0x1237, 0x1237]),
@@ -456,6 +461,28 @@ def test_b_right_behind_last_w():
     assert [only(events[n], W).addr for n in (1, 2)] == [0x20, 0x28]
     done = only(events[3], B)
     assert done.completion and done.latency == 3 and done.hits & 1
+
+
+# B before the write's data: the leftover beats leave with ID 0 and address 0, dropped,
+# whether the slot stays free or a later write takes it (Context pipeline, Output)
+def test_b_before_last_w():
+    tracker = synced_tracker(cond_regs(0, reads=False), cond_regs(1, anomaly=True))
+    events = feed(tracker, [[aw(2, 0x20, length=3)], [w(0xA0, last=0)], [w(0xA1, last=0)],
+                            [b(2)], [w(0xA2, last=0)], [aw(3, 0x300, length=1)],
+                            [w(0xA3, last=0)], [w(0x30, last=0)], [w(0x31, last=1)], [b(3)]])
+    first = only(events[1], W)
+    assert (first.id, first.addr, first.txn_addr, first.dropped) == (2, 0x20, 0x20, False)
+    done = only(events[3], B)
+    assert done.completion and done.hits & 1
+    for cycle in (4, 6):
+        beat = only(events[cycle], W)
+        assert (beat.id, beat.addr, beat.txn_addr, beat.dropped) == (0, 0, 0, True), cycle
+        assert beat.anomaly == 0 and beat.hits == 0 and not beat.completion
+    later = [only(events[cycle], W) for cycle in (7, 8)]
+    assert [(beat.id, beat.addr, beat.dropped) for beat in later] == [(3, 0x300, False),
+                                                                      (3, 0x308, False)]
+    assert only(events[9], B).hits & 1
+    assert tracker.anomalies == 0
 
 
 # Exactly 256 outstanding per direction, 257th overflows (Port data path, Transaction tracking)

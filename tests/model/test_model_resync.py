@@ -100,7 +100,9 @@ def test_unsynchronized_write_placeholder():
     tracker = resumed_tracker(0, settings, synced=[(0, 2)])
     events = feed(tracker, [[aw(1, 0x100, length=1)], [aw(2, 0x200)], [w(0x11, last=0)],
                             [w(0x22)], [w(0x33)], [b(1)], [b(2)]])
-    assert only(events[2], W).dropped and only(events[3], W).dropped
+    for cycle in (2, 3):
+        beat = only(events[cycle], W)
+        assert (beat.id, beat.addr, beat.txn_addr, beat.dropped) == (1, 0, 0, True), cycle
     beat = only(events[4], W)
     assert (beat.id, beat.addr, beat.dropped) == (2, 0x200, False)
     lost = only(events[5], B)
