@@ -614,20 +614,23 @@ module ctx_pipeline
     t_len      = c4_request ? c4_carry[K_LEN +: 8]       : c4_pool[P_LEN +: 8];
     t_size     = c4_request ? c4_carry[K_SIZE +: 3]      : c4_pool[P_SIZE +: 3];
     t_burst    = c4_request ? c4_carry[K_BURST +: 2]     : c4_pool[P_BURST +: 2];
-    if (c4_kind != EV_W)
-      t_id = c4_carry[K_ID +: ID_W];
-    else if (c4_holder)
-      t_id = c4_holder_id;
-    else if (c4_op == OP_BEAT)
-      t_id = c4_pool[P_ID +: ID_W];
-    else
-      t_id = '0;
     t_eligible = c4_request ? c4_eligible : c4_pool[P_ELIGIBLE];
     t_no_hits  = c4_request ? c4_no_hits  : c4_pool[P_NO_HITS];
     t_seq      = c4_pool[P_SEQ +: 16];
 
-    // a W beat whose write was completed early, or whose slot went to a later write
+    // A W beat still belongs to its write while the slot is open and holds the write's
+    // sequence byte. A beat behind an early B takes neither ID nor address from the
+    // slot, because a later write may own it by then.
     alive = c4_kind == EV_W && c4_op == OP_BEAT && c4_live && t_seq[7:0] == c4_order_seq;
+
+    if (c4_kind != EV_W)
+      t_id = c4_carry[K_ID +: ID_W];
+    else if (c4_holder)
+      t_id = c4_holder_id;
+    else if (alive)
+      t_id = c4_pool[P_ID +: ID_W];
+    else
+      t_id = '0;
     op4   = c4_kind == EV_W && !alive ? OP_NONE : c4_op;
 
     completion = tracked && (c4_op == OP_FIN || c4_op == OP_BEATFIN);
@@ -679,10 +682,9 @@ module ctx_pipeline
 
   always_ff @(posedge clk) begin
     c5_carry        <= c4_carry;
-    c5_beat_address <= (c4_kind == EV_W && c4_op == OP_BEAT) || (c4_kind == EV_R && tracked)
+    c5_beat_address <= alive || (c4_kind == EV_R && tracked)
                        ? beat_address : (c4_request || tracked) ? t_addr : '0;
-    c5_txn_addr     <= c4_request || tracked || (c4_kind == EV_W && c4_op == OP_BEAT)
-                       ? t_addr : '0;
+    c5_txn_addr     <= c4_request || tracked || alive ? t_addr : '0;
     c5_id           <= t_id;
     c5_slot         <= c4_slot;
     c5_op           <= op4;
