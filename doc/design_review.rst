@@ -5,8 +5,8 @@ The plan was reviewed before design work by working concrete cases through it:
 rates, buffer depths, clock crossings, resources and pins. Each row below is a fault
 that a case showed, with its fix and the test or run that covers it. Rows R1 to R12
 come from the review of the plan. Rows S1 to S6 come from a second reading of the
-plan against the requirements, and rows W1 onward were found while writing this
-specification.
+plan against the requirements, and rows W1 onward came from reading the port core
+against the reference model.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +162,37 @@ specification.
      - top-level testbench ``restart_count`` (fails, see Known issues) and
        ``restart_hold``; sequencer unit testbench (held-out port admitted when its
        count returns)
+   * - W1
+     - After a cable pull an AW of a still unsynchronized ID (4 beats at ``0x1040``)
+       joins the AW order queue as a placeholder. Its W beats left the port core with
+       address 0 and the model gave them ``0x1040`` to ``0x1058``, so a trace filter
+       on ranges kept different records.
+     - minor
+     - A placeholder's beat leaves with the placeholder's ID, address 0 and the
+       dropped flag (Context pipeline, section Output), and the model does the same.
+     - directed W-address tests at the port core and at the pins; reference model
+       test ``test_unsynchronized_write_placeholder``
+   * - W2
+     - With every slot used since the last walk, write X (ID ``0xC8``, 4 beats) gets
+       its B after two beats, and its slot goes at once to write Y (ID ``0xC9``,
+       2 beats at ``0x40``). X's last two beats left the port core with Y's ID and the
+       addresses ``0x50`` and ``0x58`` from Y's pool entry, while the model gave X's
+       own, so history bits 51 to 44 and the trace differed.
+     - minor
+     - Such a beat leaves with ID 0, address 0 and the dropped flag. The port core
+       decides it from the slot's open bit and the sequence byte of the AW order
+       queue entry and takes nothing from the slot (Context pipeline, section Writes
+       completed before their data), and the model does the same.
+     - directed W-address tests at the port core and at the pins; reference model
+       test ``test_b_before_last_w``
+   * - W3
+     - A WRAP of 32 beats of 8 bytes at ``0x1F8``. The port core wrapped beat 1 to
+       ``0x100`` while the model and the Matchers page give ``0x200``, so range tests,
+       accumulators and hits could differ. A one-beat WRAP differed in the same way
+       on the beats past its end.
+     - minor
+     - The port core wraps only WRAP bursts of 2, 4, 8 and 16 beats and rebuilds
+       every other length as INCR, as the model and Matchers and conditions, section
+       Beat address, do.
+     - directed W-address tests at the port core and at the pins; reference model
+       test ``test_beat_address``

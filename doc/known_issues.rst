@@ -105,16 +105,6 @@ Design weaknesses
 
    * - Item
      - Reason
-   * - WRAP bursts of other than 2, 4, 8 or 16 beats
-     - illegal AXI, but the port core wraps any power of two while the reference model
-       and the Matchers page rebuild them as INCR, so beat addresses of 32 to 256-beat
-       WRAP bursts differ from the model. Found by reading, not by a test
-   * - W beat addresses in two corner cases
-     - a placeholder's W beat leaves the port core with address 0, where the model
-       gives the burst address, and a W beat of a write whose B came first takes its
-       ID and address from the pool entry, which a later write may own by then. No
-       test reaches either case (every unit case synchronizes all IDs before the
-       resume point); history and trace records would differ from the model there
    * - flash MISO and SDRAM data pins in the netlist
      - the RTL drives ``'z`` onto ``flash_io[1]`` and ``sdram_dq`` without an I/O
        buffer, so synthesis turns them into outputs, ties ``miso`` to x and the pod
@@ -145,6 +135,11 @@ Design weaknesses
        against an aim of 20. The checks run side by side, so the time is that of the
        longest chain: synthesis (10 minutes on the loaded machine) and place and route
        of the whole image on seed 2 (about 19 minutes)
+   * - port core out of context on seed 1
+     - 98.67 MHz against 100 MHz after the W beat address change (run record Port
+       core out-of-context runs, run 9), on the ID table loop, which that change did
+       not touch. Seeds 2 to 4 give 107.37, 109.19 and 107.52 MHz. The loop has about
+       5 % margin on a good placement. The pod runs the port core at 75 MHz
    * - router2 convergence
      - router1 does not converge on the whole image at all, and router2 converges on
        some seeds only (full runs 5 and 6)
@@ -180,6 +175,14 @@ Missing tests
    * - flash reads and writes at the top level
      - no test drives a SPI transfer to a flash model, so ``flash_spi.sv`` has 47.7 %
        of its lines covered
+   * - W beats of placeholders and of writes whose B came first, and WRAP bursts of
+       other than 2, 4, 8 or 16 beats, at the port core and at the pins
+     - the port core and the model follow Context pipeline, section Output, and
+       Matchers and conditions, section Beat address, but no committed port core or
+       top-level case reaches these events, so the reference model's unit tests are
+       the only committed check. The port core testbench cannot make a placeholder,
+       because it synchronizes every ID before the resume point. Directed W-address
+       tests at the port core and at the pins are needed
    * - queue tests on the netlist
      - the queue fills are read through probes of the RTL build, so the R6 and R7
        tests cannot run on the synthesized netlist; Verilator's netlist run is

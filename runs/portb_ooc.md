@@ -30,8 +30,12 @@ LUT4, CCU2C, `TRELLIS_DPR16X4` and DP16KD are yosys's counts, LUT sites
 | 6, C4 forwarding resolved at C1 | 4,447 | 1,102 | 240 | 8,465 | 4,116 | 12 | 100.34 MHz | 104.60 MHz |
 | 7, slots freed at C2, 256-slot pool | 4,389 | 1,101 | 195 | 8,139 | 4,095 | 8 | 99.69 MHz | 107.90 MHz |
 | 8, head chosen last | 4,384 | 1,101 | 195 | 8,134 | 4,095 | 8 | 105.65 MHz | 105.71 MHz |
+| 8 again, sources of d7ab09d | 4,344 | 1,101 | 195 | 8,094 | 4,096 | 8 | 104.68 MHz | 103.30 MHz |
+| 9, W beat ID and address, WRAP lengths | 4,368 | 1,101 | 195 | 8,118 | 4,096 | 8 | 98.67 MHz | 107.37 MHz |
 
-Run 8 is the delivered netlist. Both seeds meet 100 MHz with about 0.5 ns to spare.
+Run 9 is the delivered netlist. Seed 2 meets 100 MHz, and seed 1 misses it by 1.3 %
+on the ID table loop, which run 9 did not change (see below). Run 8 met it on both
+seeds with about 0.5 ns to spare, and again at d7ab09d with 0.3 ns.
 
 A hierarchical synthesis of run 8 splits the LUTs as follows (LUT4 plus two per
 CCU2C): `beat_match` 2,638, `txn_match` 332, pipeline tables and stages 1,616,
@@ -91,6 +95,38 @@ Info: 2.01 ns logic, 7.45 ns routing
 Seed 2 ends in the splitter, from the pending channels through the record pop into
 the load of the next record (9.46 ns).
 
+Run 9 changes two things. A W beat behind an early B takes its ID and addresses from
+the slot only when the open bit and the sequence byte show that the beat still
+belongs to its write, so C4 selects the ID and both addresses with that test where it
+used the event kind before. `burst_addr` wraps only the lengths 2, 4, 8 and 16 and
+compares the length field with four constants instead of testing for a power of two.
+The netlist grows by 24 LUT4. Seed 1's worst path is the same list head pop as in
+run 8, with routing up from 7.45 ns to 8.12 ns:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_pipe.c2_fwd3_TRELLIS_FF_Q.Q
+Info:      logic  0.18  2.40 Source u_pipe.entry_LUT4_Z_17.F
+Info:      logic  0.18  3.66 Source u_pipe.next_write.0.4$DPRAM_COMB2.F
+...
+Info:      logic  0.18  9.08 Source u_pipe.entry_new_LUT4_Z_1.F
+Info:      setup  0.18  10.14 Source u_pipe.id_table.0.0.DIA2
+Info: 2.01 ns logic, 8.12 ns routing
+```
+
+Seed 2 ends in the AW order queue, from its head register to the enable of the
+second entry (9.31 ns). Two more seeds of run 9 were placed beside the first two to
+see the spread. Seed 3 gave 109.19 MHz and seed 4 107.52 MHz, against 106.51 MHz for
+seed 3 at d7ab09d. The loop has about 5 % margin on a good placement, and one seed in
+four loses it. That stays listed in Known issues until the loop is shortened.
+
+The changed W beat logic was run against two cases made in the build folder and not
+committed: a write whose B comes after two of its four beats while every slot is in
+use, so that the next write takes the slot at once, and WRAP bursts of 1, 4, 6, 16, 32,
+64, 128 and 256 beats in both directions. Run 9 passed both. The RTL of d7ab09d failed
+both (4 and 886 of 1,157 and 1,207 events): its stale beats carried the next write's
+ID `0xC9` and the addresses `0x50` and `0x58` from that write's pool entry. The
+directed W-address tests at the port core and at the pins replace these cases.
+
 ## Stage plan as built
 
 The pipeline keeps the stage plan of the Murphi pipeline model with these
@@ -111,7 +147,8 @@ and accumulator forwarding 4.
 ## Not run or not met
 
 No simulation ran on the synthesized netlist. yosys's DP16KD model is a black box,
-and the repository has no block RAM model. Seed 3 was not run.
+and the repository has no block RAM model. Seed 3 was not run before run 9. Run 9
+misses 100 MHz on seed 1 (98.67 MHz).
 
 ## Choice of port core
 
