@@ -50,7 +50,7 @@ of commit 86fbf1b; the top-level test figures from `make -C tb/top full` on comm
 | Murphi models | both run to a verdict with no error | message model 129,618 and 5,100 states, pipeline model (port core as built) 2,518,903 states (`runs/make_model.md`) |
 | reference model | 18 scenarios with expected results; model and flow unit tests pass | `make test` |
 | link receiver and manager | built, unit-tested | sclk 190 MHz out of context against 166; lock 6.6 to 9.1 µs after a cable pull (`runs/link_ooc.md`) |
-| port core (event split, context pipeline, matchers) | built, matches the model event by event | 105.7 MHz out of context against 100, 8,134 LUT sites, 8 block RAMs (`runs/portb_ooc.md`) |
+| port core (event split, context pipeline, matchers) | built, matches the model event by event | run 9 out of context: 98.67 MHz on seed 1 (missed, see known issues) and 107.37 MHz on seed 2 against 100, 8,118 LUT sites, 8 block RAMs (`runs/portb_ooc.md`) |
 | sequencer, triggers, stop latch, breakpoint log | built, unit-tested | 126.2 MHz out of context against 100 (`runs/seq_ooc.md`) |
 | host bridge, register bank, settings, flash master | built, unit-tested | 107.9 MHz core side, 142 MHz USB side (`runs/host_ooc.md`) |
 | whole pod under the top-level testbench | 36 of 38 runs pass; every breakpoint of the scenarios matches the model | worst stop time at the pin 1,188 ns, with a silent port holding the release to its deadline (`runs/tb_top.md`) |
