@@ -9,10 +9,11 @@ SEQ := $(RTL)/seq/seq_sync.sv $(RTL)/seq/seq_queue.sv $(RTL)/seq/hit_collect.sv 
        $(RTL)/seq/stop_latch.sv $(RTL)/seq/bkpt_log.sv
 MATCH := $(RTL)/port/beat_match.sv $(RTL)/port/txn_match.sv
 
-TESTS := tb_beat_match tb_txn_match tb_seq
+TESTS := tb_beat_match tb_txn_match tb_seq tb_seq_bound
 SOURCES_tb_beat_match := $(PKG) $(RTL)/port/beat_match.sv
 SOURCES_tb_txn_match  := $(PKG) $(RTL)/port/txn_match.sv
 SOURCES_tb_seq        := $(PKG) $(SEQ)
+SOURCES_tb_seq_bound  := $(PKG) $(SEQ)
 
 # shorter runs in Icarus, which is about fifty times slower here
 ICARUS_ARGS_tb_beat_match := +beats=4000
@@ -20,8 +21,8 @@ ICARUS_ARGS_tb_txn_match  := +completions=5000
 ICARUS_ARGS_tb_seq        := +seeds=40
 VERILATOR_ARGS_tb_seq     := +seeds=300
 
-.PHONY: all icarus verilator wrong ooc match-ooc clean
-all: verilator icarus
+.PHONY: all icarus verilator wrong planted ooc match-ooc clean
+all: verilator icarus planted
 
 icarus: $(TESTS:%=$(BUILD)/icarus/%.pass)
 verilator: $(TESTS:%=$(BUILD)/verilator/%.pass)
@@ -47,6 +48,35 @@ $(BUILD)/verilator/%.pass: %.sv $(PKG) $(SEQ) $(MATCH)
 wrong: $(BUILD)/verilator/tb_seq.pass
 	! $(BUILD)/verilator/tb_seq.obj/tb_seq +seeds=4 +wrong_expectation > $(BUILD)/verilator/wrong.log
 	grep -c "FAIL" $(BUILD)/verilator/wrong.log
+
+# The queue bound test on copies of the RTL with one fault planted each: a longer deadline
+# (bound 12), queues of 8, and a queue that loses its eleventh entry without counting it.
+# Each copy must fail with the message given.
+PLANTED := deadline_80 depth_8 lost_eleventh
+file_deadline_80   := pkg/pod_pkg.sv
+edit_deadline_80   := s/DEADLINE_CYCLES  = 72;/DEADLINE_CYCLES  = 80;/
+fail_deadline_80   := FAIL port 0 queue held 12 at most, bound 11
+file_depth_8       := seq/seq_pkg.sv
+edit_depth_8       := s/SUMMARY_DEPTH    = 16;/SUMMARY_DEPTH    = 8;/
+fail_depth_8       := FAIL drop_count
+file_lost_eleventh := seq/seq_queue.sv
+edit_lost_eleventh := s/if (push \&\& keep \&\& !amend \&\& !full)/if (push \&\& keep \&\& !amend \&\& !full \&\& write_ptr - read_ptr != 10)/
+fail_lost_eleventh := FAIL port 0: 59 summaries queued, 54 released
+
+planted: $(PLANTED:%=$(BUILD)/planted/%.caught)
+
+$(BUILD)/planted/%.caught: tb_seq_bound.sv $(PKG) $(SEQ)
+	@mkdir -p $(BUILD)/planted/$*
+	sed '$(edit_$*)' $(RTL)/$(file_$*) > $(BUILD)/planted/$*/$(notdir $(file_$*))
+	! cmp -s $(RTL)/$(file_$*) $(BUILD)/planted/$*/$(notdir $(file_$*))
+	iverilog -g2012 -o $(BUILD)/planted/$*/tb_seq_bound \
+	  $(patsubst $(RTL)/$(file_$*),$(BUILD)/planted/$*/$(notdir $(file_$*)),$(PKG) $(SEQ)) tb_seq_bound.sv \
+	  2> $(BUILD)/planted/$*/build.log
+	! vvp -n $(BUILD)/planted/$*/tb_seq_bound > $(BUILD)/planted/$*/run.log
+	! grep -q "tb_seq_bound PASSED" $(BUILD)/planted/$*/run.log
+	grep -qF "$(fail_$*)" $(BUILD)/planted/$*/run.log
+	@echo "$*: caught, $$(grep -c FAIL $(BUILD)/planted/$*/run.log) failed checks, first: $$(grep -m1 FAIL $(BUILD)/planted/$*/run.log)"
+	@touch $@
 
 ooc: $(BUILD)/ooc/pnr.log
 
@@ -85,4 +115,4 @@ $(BUILD)/match_ooc/pnr.log: $(BUILD)/match_ooc/match_ooc.json
 	grep "Max frequency for clock" $@ | tail -1
 
 clean:
-	rm -rf $(BUILD)/icarus $(BUILD)/verilator $(BUILD)/ooc $(BUILD)/match_ooc
+	rm -rf $(BUILD)/icarus $(BUILD)/verilator $(BUILD)/planted $(BUILD)/ooc $(BUILD)/match_ooc
