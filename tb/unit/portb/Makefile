@@ -18,9 +18,11 @@ ICARUS_CASES := ooo_reads_p0 write_lead_p1 cable_pull_p1 anomalies_p1 anomalies_
 SEEDS := 1 2
 
 folder = $(if $(filter $(1),$(foreach s,$(DIRECTED),$(s)_p0)),$(REPO)/tests/cases/portb,$(REPO)/tests/cases/traffic)
+# a directed case with a beats file has its W and R beats checked against it too
+beats = $(addprefix +beats=,$(wildcard $(REPO)/tests/cases/portb/$(patsubst %_p0,%,$(1))/beats.txt))
 
-.PHONY: all queue verilator gaps icarus wrong mutants ooc clean
-all: queue verilator gaps icarus wrong mutants
+.PHONY: all queue verilator gaps icarus wrong mutants rules ooc clean
+all: queue verilator gaps icarus wrong mutants rules
 
 verilator: $(foreach c,$(CASES),$(BUILD)/verilator/$(c).pass)
 gaps: $(foreach c,$(GAP_CASES),$(BUILD)/verilator/$(c).gaps.pass)
@@ -45,7 +47,7 @@ $(BUILD)/icarus/tb_port_core: tb_port_core.sv $(RTL)
 	iverilog -g2012 -o $@ $(RTL) tb_port_core.sv
 
 $(BUILD)/verilator/%.pass: $(BUILD)/cases/%/stim.txt $(BUILD)/verilator/tb_port_core
-	$(BUILD)/verilator/tb_port_core +case=$(BUILD)/cases/$* > $(BUILD)/verilator/$*.log
+	$(BUILD)/verilator/tb_port_core +case=$(BUILD)/cases/$* $(call beats,$*) > $(BUILD)/verilator/$*.log
 	@grep "^tb_port_core " $(BUILD)/verilator/$*.log | sed 's/^/$*: /'
 	grep -q "tb_port_core PASSED" $(BUILD)/verilator/$*.log
 	@touch $@
@@ -57,7 +59,7 @@ $(BUILD)/verilator/%.gaps.pass: $(BUILD)/cases/%/stim.txt $(BUILD)/verilator/tb_
 	@touch $@
 
 $(BUILD)/icarus/%.pass: $(BUILD)/cases/%/stim.txt $(BUILD)/icarus/tb_port_core
-	vvp -n $(BUILD)/icarus/tb_port_core +case=$(BUILD)/cases/$* > $(BUILD)/icarus/$*.log
+	vvp -n $(BUILD)/icarus/tb_port_core +case=$(BUILD)/cases/$* $(call beats,$*) > $(BUILD)/icarus/$*.log
 	@grep "^tb_port_core " $(BUILD)/icarus/$*.log | sed 's/^/$* (Icarus): /'
 	grep -q "tb_port_core PASSED" $(BUILD)/icarus/$*.log
 	@touch $@
@@ -96,6 +98,41 @@ wrong: $(BUILD)/cases/ooo_reads_p0/stim.txt $(BUILD)/verilator/tb_port_core
 	  > $(BUILD)/verilator/wrong.log
 	grep -q "tb_port_core FAILED" $(BUILD)/verilator/wrong.log
 	grep "FAIL" $(BUILD)/verilator/wrong.log
+
+# W beat rules: for each case, the port core against the beats file and against the
+# model, the model against the beats file, and a twin with one edited expectation that
+# must fail on the edited beat. Every verdict is printed, and the target fails on any
+# miss.
+RULE_CASES := w_placeholder w_after_b wrap_lengths
+
+rules: $(foreach c,$(RULE_CASES),$(BUILD)/cases/$(c)_p0/stim.txt) $(BUILD)/verilator/tb_port_core
+	@mkdir -p $(BUILD)/rules; missed=0; \
+	for c in $(RULE_CASES); do \
+	  beats=$(REPO)/tests/cases/portb/$$c/beats.txt; log=$(BUILD)/rules/$$c.log; \
+	  $(BUILD)/verilator/tb_port_core +case=$(BUILD)/cases/$${c}_p0 +beats=$$beats > $$log 2>&1; \
+	  summary=$$(grep "^tb_port_core beats:" $$log); \
+	  if [ -z "$$summary" ]; then echo "$$c port core: no beats summary (see $$log)"; missed=1; \
+	  elif grep -q "wrong, rule beats [0-9]*, 0 of them wrong" $$log && grep -q "beats: [0-9]* checked, 0 wrong" $$log; then \
+	    echo "$$c port core against the rule: pass ($${summary#tb_port_core beats: })"; \
+	  else echo "$$c port core against the rule: FAIL ($${summary#tb_port_core beats: })"; missed=1; fi; \
+	  events=$$(grep "^tb_port_core events:" $$log); \
+	  if grep -q "tb_port_core PASSED" $$log; then echo "$$c port core against the model: pass ($${events#tb_port_core events: })"; \
+	  else echo "$$c port core against the model: FAIL ($${events#tb_port_core events: })"; missed=1; fi; \
+	  if $(PYTHON) check_beats.py $(BUILD)/cases/$${c}_p0/expect.txt $$beats > $(BUILD)/rules/$$c.model.log 2>&1; \
+	  then echo "$$c model against the rule: pass ($$(tail -1 $(BUILD)/rules/$$c.model.log))"; \
+	  else echo "$$c model against the rule: FAIL ($$(tail -1 $(BUILD)/rules/$$c.model.log))"; missed=1; fi; \
+	  $(BUILD)/verilator/tb_port_core +case=$(BUILD)/cases/$${c}_p0 +beats=$$beats +wrong_beats > $(BUILD)/rules/$$c.wrong.log 2>&1; \
+	  edited=$$(sed -n 's/^tb_port_core expectation edited: beat \([0-9]*\) .*/\1/p' $(BUILD)/rules/$$c.wrong.log); \
+	  if [ -n "$$edited" ] && grep -q "tb_port_core FAILED" $(BUILD)/rules/$$c.wrong.log \
+	     && grep -q "^FAIL beat $$edited (rule)" $(BUILD)/rules/$$c.wrong.log; then \
+	    echo "$${c}_wrong, port core: pass (failed on edited beat $$edited)"; \
+	  else echo "$${c}_wrong, port core: FAIL (edited beat $${edited:-none} not caught)"; missed=1; fi; \
+	  $(PYTHON) check_beats.py --wrong $(BUILD)/cases/$${c}_p0/expect.txt $$beats > $(BUILD)/rules/$$c.model_wrong.log 2>&1; \
+	  status=$$?; edited=$$(sed -n 's/^edited beat \([0-9]*\).*/\1/p' $(BUILD)/rules/$$c.model_wrong.log); \
+	  if [ $$status -ne 0 ] && [ -n "$$edited" ] && grep -q "^FAIL beat $$edited (rule)" $(BUILD)/rules/$$c.model_wrong.log; then \
+	    echo "$${c}_wrong, model: pass (failed on edited beat $$edited)"; \
+	  else echo "$${c}_wrong, model: FAIL (edited beat $${edited:-none} not caught)"; missed=1; fi; \
+	done; exit $$missed
 
 # out of context at 100 MHz, two seeds
 ooc: $(foreach s,$(SEEDS),$(BUILD)/ooc/pnr_seed$(s).log)

@@ -5,9 +5,10 @@ events, log entries and counters for that port.
 The entries follow the rules of Driving a scenario: the port starts resynchronizing
 after reset, and at every resume point the testbench waits for rx_resync, then sends
 the balance entry and one count entry for every ID and direction, with the stream's
-counts after the record before the resume point. Link losses become a flush request
-after the last good record, host flushes a pulse, and settings wait for the port to
-go quiet.
+counts after the record before the resume point. A pair with a sync line gets its
+count entry just before the record of that line's cycle instead, with the counts at
+that point. Link losses become a flush request after the last good record, host
+flushes a pulse, and settings wait for the port to go quiet.
 
 stim.txt lines:
   c RANGES MASKS CONDS SETTLE   settings, applied once the port is quiet
@@ -57,11 +58,16 @@ def settings_line(match, settle):
     return f"c {ranges:0320x} {masks:0256x} {conds:0138x} {settle & 0xFFFFFFFF:08x}\n"
 
 
-def resume_lines(counts):
+def count_line(counts, read, axi_id):
+    return f"k 1 {count_info(read, axi_id, counts.outstanding[read][axi_id]):06x}\n"
+
+
+def resume_lines(counts, later=()):
     lines = ["s\n", f"k 0 {balance_info(counts.balance):06x}\n"]
     for read in (0, 1):
         for axi_id in range(256):
-            lines.append(f"k 1 {count_info(read, axi_id, counts.outstanding[read][axi_id]):06x}\n")
+            if (read, axi_id) not in later:
+                lines.append(count_line(counts, read, axi_id))
     return lines
 
 
@@ -70,7 +76,11 @@ def build(folder, port):
     pod = Pod(scenario)
     pod.run()
     run = pod.ports[port]
-    resumes = {resync.resume for resync in run.resyncs}
+    resumes = {resync.resume: set(resync.syncs) for resync in run.resyncs}
+    late_syncs = {}
+    for resync in run.resyncs:
+        for pair, cycle in resync.syncs.items():
+            late_syncs.setdefault(cycle, []).append(pair)
     flushes = {resync.flush_cycle for resync in run.resyncs if resync.cause == "flush"}
 
     stim = []
@@ -107,7 +117,9 @@ def build(folder, port):
         if link.loss is not None:
             stim.append("f\n")
         if cycle in resumes:
-            stim.extend(resume_lines(counts))
+            stim.extend(resume_lines(counts, resumes[cycle]))
+        for read, axi_id in sorted(late_syncs.get(cycle, [])):
+            stim.append(count_line(counts, read, axi_id))
         record = scenario.records[port].get(cycle)
         if not link.lost:
             stim.append(f"r {cycle:010x} {pack_payload(record):080x}\n")

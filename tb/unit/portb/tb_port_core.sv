@@ -148,12 +148,80 @@ module tb_port_core;
     $fclose(file);
   endtask
 
+  // Beat expectations written from the specification's rules (beats.txt): kind, cycle,
+  // ID, address, start address, dropped flag and whether the rule under test governs it.
+  logic [132:0] beats [MAX_EVENTS];
+  int           beat_count = 0;
+  int           beats_seen = 0;
+  int           beat_failures = 0;
+  int           rule_beats = 0;
+  int           rule_failures = 0;
+  bit           check_beats = 1'b0;
+
+  task automatic read_beats(input string path);
+    int file, n;
+    string text, word;
+    logic [39:0] cycle, addr, txn;
+    logic [7:0]  kind, id, dropped, rule;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fgets(text, file) != 0) begin
+      n = $sscanf(text, "%s", word);
+      if (word == "b") begin
+        n = $sscanf(text, "b %h %h %h %h %h %h %h", kind, cycle, id, addr, txn, dropped, rule);
+        if (n != 7) fail($sformatf("%s: unparsed line %s", path, text));
+        beats[beat_count] = {rule[0], kind[2:0], cycle, id, addr, txn, dropped[0]};
+        if (rule[0]) rule_beats++;
+        beat_count++;
+      end else if (n > 0 && word != "//") begin
+        fail($sformatf("%s: unparsed line %s", path, text));
+      end
+    end
+    $fclose(file);
+    if (beat_count == 0) fail($sformatf("%s: no beats", path));
+  endtask
+
+  always @(posedge clk)
+    if (rst_n && check_beats && out_valid && (out_kind == EV_W || out_kind == EV_R)) begin
+      logic [132:0] want;
+      logic [131:0] got;
+      got = {out_kind, out_cycle, out_id, out_addr, out_txn_addr, out_dropped};
+      if (beats_seen >= beat_count) begin
+        beat_failures++;
+        fail($sformatf("beat %0d beyond the %0d expected: kind %0d cycle %h", beats_seen,
+                       beat_count, out_kind, out_cycle));
+      end else begin
+        want = beats[beats_seen];
+        if (want[131:0] != got) begin
+          beat_failures++;
+          if (want[132]) rule_failures++;
+          fail($sformatf("beat %0d%s: kind %0d cycle %h id %h addr %h txn %h dropped %b, expected kind %0d cycle %h id %h addr %h txn %h dropped %b",
+                         beats_seen, want[132] ? " (rule)" : "", out_kind, out_cycle, out_id,
+                         out_addr, out_txn_addr, out_dropped, want[131:129], want[128:89],
+                         want[88:81], want[80:41], want[40:1], want[0]));
+        end
+      end
+      beats_seen++;
+    end
+
+  // events that differ from the model, counted apart from the beat rule checks
+  int event_failures = 0;
+
+  function automatic bit want_differs(input logic [159:0] got);
+    return expected[events_seen] != got;
+  endfunction
+
   // event checker
   always @(posedge clk)
     if (rst_n && out_valid && out_kind != EV_SYNC) begin
       logic [159:0] want, got;
       got = {out_cycle, out_kind, out_hit, out_anomaly, out_id, out_dropped, out_completion,
              out_eligible, out_latency, out_addr, out_txn_addr};
+      if (events_seen >= event_count || want_differs(got))
+        event_failures++;
       if (events_seen >= event_count)
         fail($sformatf("event %0d beyond the %0d expected: cycle %h kind %0d hit %h",
                        events_seen, event_count, out_cycle, out_kind, out_hit));
@@ -244,6 +312,7 @@ module tb_port_core;
   endtask
 
   string folder;
+  string beats_path;
   int    seed;
 
   initial begin
@@ -254,6 +323,20 @@ module tb_port_core;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if (!$value$plusargs("gaps=%d", gap_percent)) gap_percent = 0;
     read_expect({folder, "/expect.txt"});
+    if ($value$plusargs("beats=%s", beats_path)) begin
+      read_beats(beats_path);
+      check_beats = 1'b1;
+    end
+
+    // the wrong-expectation twin of a beats file: the first rule beat's dropped flag flips
+    if ($test$plusargs("wrong_beats")) begin
+      for (int i = 0; i < beat_count; i++)
+        if (beats[i][132]) begin
+          beats[i][0] = !beats[i][0];
+          $display("tb_port_core expectation edited: beat %0d dropped %b", i, beats[i][0]);
+          break;
+        end
+    end
 
     // one planted error in the expectations, which the testbench must report
     if ($test$plusargs("wrong_expectation")) begin
@@ -274,6 +357,14 @@ module tb_port_core;
       fail($sformatf("%0d events seen, %0d expected", events_seen, event_count));
     if (logs_seen != log_count)
       fail($sformatf("%0d log entries seen, %0d expected", logs_seen, log_count));
+    $display("tb_port_core events: %0d seen, %0d expected, %0d differ from the model",
+             events_seen, event_count, event_failures);
+    if (check_beats) begin
+      if (beats_seen != beat_count)
+        fail($sformatf("%0d beats seen, %0d expected in the beats file", beats_seen, beat_count));
+      $display("tb_port_core beats: %0d checked, %0d wrong, rule beats %0d, %0d of them wrong",
+               beats_seen, beat_failures, rule_beats, rule_failures);
+    end
     if ({records, overflows, untracked, anomalies, hits, outstanding} != expected_counts)
       fail($sformatf("counters %h %h %h %h %h %h, expected %h", records, overflows, untracked,
                      anomalies, hits, outstanding, expected_counts));
