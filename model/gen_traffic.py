@@ -1295,6 +1295,113 @@ def restart_hold(builder):
     return check
 
 
+def only_faults(builder, port, allowed):
+    """A port marked faulty on purpose breaks the protocol only in the ways allowed."""
+    scenario = builder.scenario
+    faults = check_axi(scenario.records[port], scenario.first_cycle, scenario.last_cycle)
+    stray = [fault for fault in faults if not any(text in fault for text in allowed)]
+    expect(faults and not stray, f"{builder.name}: port {port}: " + "; ".join((stray or ["no fault"])[:5]))
+
+
+def b_before_data(builder):
+    """B before the last W beat of its write, on port 0. The leftover beats must raise
+    no hit and no anomaly, first while the write's slot is free, then after the next
+    write has taken the slot: with 255 writes held, the early B leaves the slot alone
+    on the free list. The leftover beats carry data that condition 1 matches, and the
+    write that took the slot does not, so a leftover beat credited to it would fire
+    condition 1 at its B. The breakpoint is condition 1 on a later write Z."""
+    first = builder.first
+    hand = builder.placed(0)
+    base = builder.page(0)
+    match, other = 0x5A00, 0x1200
+    t = first + 40
+
+    # write X1: B after one beat, its slot not taken again
+    x1 = hand.write(0x41, base + 0x40, t, [t + 1, t + 3, t + 4, t + 5], t + 2,
+                    data=[other, match, match, match])
+    t += 10
+
+    # 255 writes held with their data complete
+    held = []
+    for index in range(255):
+        held.append(hand.write(index % 16, base + 0x800 + 8 * index, t + index, [t + index],
+                               t + 300 + index, data=[other]))
+    t += 255
+
+    # write X2: B after one beat, and Y takes its slot before the leftover beats
+    x2 = hand.write(0xC8, base + 0x40, t, [t + 1, t + 4, t + 5, t + 6], t + 2,
+                    data=[other, match, match, match])
+    y = hand.write(0xC9, base + 0x80, t + 3, [t + 7, t + 8], t + 9, data=[other, other])
+    z = hand.write(0xCA, base + 0x80, t + 20, [t + 21, t + 22], t + 23, data=[other, match])
+
+    pairs = reg.mask_writes(0, 0, 0xFF00, match)
+    pairs += reg.range_writes(0, 0, base + 0x40, base + 0x7F)
+    pairs += reg.range_writes(0, 1, base + 0x80, base + 0xBF)
+    pairs += reg.condition_writes(0, 0, reads=False, ranges=1, mask=0)
+    pairs += reg.condition_writes(0, 1, reads=False, ranges=2, mask=0)
+    pairs += reg.condition_writes(0, 2, anomaly=True)
+    builder.start(pairs)
+    builder.arm(first, [(reg.source(0, 1), 1, 0)])
+    builder.faulty.add(0)
+    builder.build(t + 320)
+
+    def check(results, pod):
+        only_faults(builder, 0, ("before its data",))
+        records = builder.scenario.records[0]
+        for txn in (x1, x2):
+            expect(records[txn.complete_cycle].b_valid and txn.beat_cycles[1] > txn.complete_cycle,
+                   f"write {txn.id:#x}: B not ahead of its second beat")
+        expect(y.request_cycle < x2.beat_cycles[1], "Y's AW is not ahead of X2's leftover beats")
+        expect(results["counters"][0]["OVERFLOWS"] == 0, "overflow with 256 writes held")
+        never(results, 0, 0)
+        never(results, 0, 2)
+        fires(results, 0, 1, count=1)
+        breaks(results, [z.complete_cycle])
+    return check
+
+
+def wrap_rebuild(builder):
+    """WRAP bursts are wrapped only with 2, 4, 8 or 16 beats. A 16-beat WRAP write hits
+    range 0 only with its wrapped beat, and a 32-beat WRAP write, rebuilt as INCR, hits
+    range 1 only with beats past its wrap boundary. The breakpoint takes both in turn,
+    so it needs the 32-beat write rebuilt as INCR."""
+    first = builder.first
+    hand = builder.placed(0)
+    base = builder.page(0)
+    t = first + 40
+
+    # 16 beats of 8 bytes from 0x40 into a 128-byte span: beat 8 wraps to the span's start
+    w16 = hand.write(0x21, base + 0x40, t, range(t + 1, t + 17), t + 18, size=3, burst=WRAP)
+    t += 24
+    # 32 beats of 8 bytes from 0xc0 into a 256-byte span: beats 8 to 31 go past it as INCR
+    w32 = hand.write(0x22, base + 0x1C0, t, range(t + 1, t + 33), t + 34, size=3, burst=WRAP)
+    t += 40
+    # 3 beats, rebuilt as INCR by both rules
+    w3 = hand.write(0x23, base + 0x3F0, t, range(t + 1, t + 4), t + 5, size=3, burst=WRAP)
+
+    pairs = reg.range_writes(0, 0, base, base + 7)
+    pairs += reg.range_writes(0, 1, base + 0x200, base + 0x2FF)
+    pairs += reg.range_writes(0, 2, base + 0x400, base + 0x407)
+    pairs += reg.condition_writes(0, 0, reads=False, ranges=1)
+    pairs += reg.condition_writes(0, 1, reads=False, ranges=2)
+    pairs += reg.condition_writes(0, 2, reads=False, ranges=4)
+    builder.start(pairs)
+    builder.arm(first, [(reg.source(0, 0), 1, 0), (reg.source(0, 1), 1, 0)])
+    builder.faulty.add(0)
+    builder.build(t + 40)
+
+    def check(results, pod):
+        only_faults(builder, 0, ("AW breaks the burst rules",))
+        expect(w16.beat_address(8) == base, "the 16-beat write does not wrap onto range 0")
+        expect(w32.beat_address(8) == base + 0x200, "the 32-beat write is not rebuilt as INCR")
+        expect(w3.beat_address(2) == base + 0x400, "the 3-beat write is not rebuilt as INCR")
+        fires(results, 0, 0, count=1)
+        fires(results, 0, 1, count=1)
+        fires(results, 0, 2, count=1)
+        breaks(results, [w32.complete_cycle])
+    return check
+
+
 SCENARIOS = {
     "ooo_reads": (ooo_reads, 11, FIRST),
     "write_lead": (write_lead, 12, FIRST),
@@ -1314,6 +1421,8 @@ SCENARIOS = {
     "aw_backlog": (aw_backlog, 26, FIRST),
     "pull_after_hit": (pull_after_hit, 27, FIRST),
     "restart_hold": (restart_hold, 28, FIRST),
+    "b_before_data": (b_before_data, 29, FIRST),
+    "wrap_rebuild": (wrap_rebuild, 30, FIRST),
 }
 
 

@@ -92,7 +92,8 @@ FULL  := ooo_reads write_lead bursts full_256 saturate saturate_stalls two_port_
          trigger_hit trigger_live reorder anomalies windows link_events trace_budget \
          silent dead_lanes restart_count relock_stopped relock_slow core_reset_stopped \
          core_reset usb_reset negative \
-         queues_full queues_deadline queues_cap aw_backlog pull_after_hit trigger_window restart_hold
+         queues_full queues_deadline queues_cap aw_backlog pull_after_hit trigger_window restart_hold \
+         b_before_data wrap_rebuild
 
 # The queue tests read fills inside the pod through the probes of the RTL build.
 args_queues_full            := +queue_checks +want_replays=16
@@ -108,7 +109,8 @@ args_restart_hold           := +directed=restart_hold +directed_port=3
 # The tests above again, each with a wrong expectation. A run passes when it fails on
 # the line given.
 WRONG := queues_full_wrong queues_deadline_wrong queues_cap_wrong aw_backlog_wrong \
-         pull_after_hit_wrong trigger_window_wrong restart_hold_wrong
+         pull_after_hit_wrong trigger_window_wrong restart_hold_wrong b_before_data_wrong \
+         wrap_rebuild_wrong
 FULL  += $(WRONG)
 
 scenario_queues_full_wrong     := queues_full
@@ -132,6 +134,12 @@ fail_trigger_window_wrong      := missing  type 1 port 0 condition 0 write id 00
 scenario_restart_hold_wrong    := restart_hold
 args_restart_hold_wrong        := $(args_restart_hold) +held_out_entries=0
 fail_restart_hold_wrong        := FAIL: port 3 held out 1 times in the log, expected 0
+scenario_b_before_data_wrong   := b_before_data
+args_b_before_data_wrong       := +expected=$(ROOT)/tests/cases/tb_negative/b_before_data_expected.txt
+fail_b_before_data_wrong       := missing  type 1 port 0 condition 1 write id c9 cycle 000000113a
+scenario_wrap_rebuild_wrong    := wrap_rebuild
+args_wrap_rebuild_wrong        := +expected=$(ROOT)/tests/cases/tb_negative/wrap_rebuild_expected.txt
+fail_wrap_rebuild_wrong        := missing  type 1 port 0 condition 1 write id 22 cycle 0000001063
 
 scenario_saturate_stalls    := saturate
 args_saturate_stalls        := +usb_stalls=30
