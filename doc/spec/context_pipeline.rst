@@ -268,7 +268,11 @@ leftover beats still go to that entry. By then the slot may belong to a later
 write, so such a beat must not touch it. C4 keeps a W beat only if the open bit it
 read in C3 is set and the low byte of the pool entry's sequence number equals the
 one in the queue entry. Otherwise the beat is discarded. It does no accumulator work,
-raises no anomaly and leaves marked dropped.
+raises no anomaly, gives no hit and no latency, and leaves with ID 0, ``out_addr`` and
+``out_txn_addr`` 0 and ``out_dropped`` set, whatever has since become of the slot.
+The decision rests on the open bit and on the sequence byte that the AW order queue
+entry keeps, and neither the ID nor an address of a discarded beat is taken from the
+pool entry, which a later write may own by then.
 
 The low byte is enough. The entry is at the queue head when its beats arrive, and
 every write issued after it is in the queue behind it, because the deficit is used up
@@ -281,14 +285,12 @@ Beat address
 ------------
 
 C4 rebuilds the address of beat ``n`` from the pool entry as Matchers and
-conditions, section Beat address, states, with one exception. The port core wraps a
-WRAP burst whenever its length is a power of two, so a WRAP of 32, 64, 128 or 256
-beats is wrapped, and beats past the end of a one-beat WRAP stay at its address.
-That section rebuilds both as INCR. Lengths that are not a power of two need a
-division for the wrap boundary, and the port has no divider, so those are rebuilt
-as INCR. AXI allows none of these lengths, and no anomaly is raised for them. A read
-that runs past its length without RLAST keeps counting, and its later beats take the
-addresses that the same rule gives. The beat index is 16 bits and wraps after beat
+conditions, section Beat address, states. A WRAP burst is wrapped only with 2, 4, 8
+or 16 beats. Every other WRAP length (1, 3, 5 and so on up to 256 beats, the powers
+of two 32 to 256 included) is rebuilt as INCR, so no divider is needed, and beats
+past the end of a one-beat WRAP step on as INCR. AXI allows none of these lengths,
+and no anomaly is raised for them. A read that runs past its length without RLAST
+keeps counting, and its later beats take the addresses that the same rule gives. The beat index is 16 bits and wraps after beat
 65,535.
 
 Pool size
@@ -445,25 +447,40 @@ the fields below.
    * - Event
      - ``out_id``
      - ``out_addr``, ``out_txn_addr``
-   * - B or R dropped by resynchronization, or with no outstanding transaction
+     - ``out_dropped``
+   * - B or R dropped by resynchronization
      - its own ID
+     - 0
+     - 1
+   * - B or R with no outstanding transaction
+     - its own ID
+     - 0
      - 0
    * - AW or AR of an unsynchronized ID
      - its own ID
      - the request address
-   * - W discarded from the balance, or the staging pass of a W
+     - 1
+   * - W discarded from the balance
+     - 0
+     - 0
+     - 1
+   * - staging pass of a W
+     - 0
      - 0
      - 0
    * - W beat of a placeholder
      - the placeholder's ID
      - 0
+     - 1
    * - W beat of a write whose B came first
-     - the ID in the slot's pool entry
-     - beat and start address from the slot's pool entry
+     - 0
+     - 0
+     - 1
 
-The pool entry of a write whose B came first is still the write's own unless a
-later write has taken the slot, in which case the ID and addresses are the later
-write's.
+The last two rows hold whatever has happened to the write's pool slot since, and
+history bit 52 records the dropped flag. Known issues lists where the port core and
+the reference model do not follow these rows and the Beat address rule yet, with the
+port core cases that show it.
 
 .. list-table:: Counters of the port register block
    :header-rows: 1

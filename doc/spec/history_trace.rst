@@ -52,7 +52,8 @@ the stop latch.
    * - 43 to 4
      - cycle
    * - 51 to 44
-     - ID (the transaction's, for W beats the write's)
+     - ID (the transaction's, for W beats the write's, 0 for a beat of a write whose
+       B came first)
    * - 52
      - tracked without hits or dropped
    * - 143 to 53

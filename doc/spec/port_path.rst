@@ -153,10 +153,11 @@ completions of each ID belong to requests the pod never saw.
    discarded before the AW order queue takes any beat.
 3. At the resume point every ID of both directions is unsynchronized. A request of
    an unsynchronized ID is not given a slot. An AW still joins the AW order queue as
-   a placeholder, so its W beats are counted and discarded. Each AW order queue entry
-   holds its own length and beat count, because a placeholder has no slot to hold
-   them, and a placeholder absorbs the deficit like any other AW. A completion of an
-   unsynchronized ID is counted and dropped.
+   a placeholder, so its W beats are counted and discarded, and each of them leaves
+   the port core with the placeholder's ID, addresses 0 and the dropped flag. Each AW
+   order queue entry holds its own length and beat count, because a placeholder has
+   no slot to hold them, and a placeholder absorbs the deficit like any other AW. A
+   completion of an unsynchronized ID is counted and dropped.
 4. A control entry of kind 1 for an unsynchronized ID (including one that arrives
    between the balance entry and the resume record) and direction synchronizes it.
    Every transaction it counts was sent before that point and is untracked, so the

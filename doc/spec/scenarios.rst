@@ -256,7 +256,10 @@ Where the other pages leave a choice open, the model behaves as follows.
        trace entries carry the AW's cycle and the write's ID; the staging pass is
        not recorded
    * - B before the last W beat
-     - the write completes; its remaining beats are counted and discarded
+     - the write completes; its remaining beats are counted and discarded, and each
+       leaves with ID 0, addresses 0 and the dropped flag
+   * - W beat of a placeholder
+     - the placeholder's ID, addresses 0 and the dropped flag
    * - overflow
      - the overflowing event and every later event of the port are dropped until
        the resume point; the log entry carries the overflowing record's cycle
@@ -357,7 +360,8 @@ Commands
 
 The generator checks each scenario's traffic with ``check_axi`` and its results
 against what the scenario is meant to show, and stops with an error if either
-fails. Only the anomaly scenario carries protocol faults, on purpose.
+fails. Only ``anomalies``, ``b_before_data`` and ``wrap_rebuild`` carry protocol faults,
+on purpose, and the generator checks that they carry no other.
 
 Most ports are scheduled by ``PortTraffic``. A few tests need handshakes in exact
 cycles, such as a record that carries all five channels and an AW releasing 16
@@ -469,3 +473,14 @@ fire is requested after it too, so that only the absorbed beats keep it quiet.
      - 1,301
      - background traffic on every port and breakpoints on port 0 at 500 and 1,100
        cycles, for the directed test of a transmitter that restarts its cycle count
+   * - ``b_before_data``
+     - 626
+     - on port 0, two writes whose B comes after their first W beat, the second
+       while 255 writes are held, so that the next AW takes its slot before the
+       leftover beats arrive; those beats carry the data that condition 1 matches,
+       and only a later write may fire it
+   * - ``wrap_rebuild``
+     - 145
+     - on port 0, a 16-beat WRAP write that hits range 0 only with its wrapped beat,
+       then a 32-beat WRAP write that hits range 1 only when rebuilt as INCR, as a
+       two-step sequence; a 3-beat WRAP write rebuilt as INCR by both rules

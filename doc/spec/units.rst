@@ -163,7 +163,8 @@ trace.
        is recorded
    * - ``out_dropped``
      - 1
-     - tracked without hits, or dropped by resynchronization (history bit 52)
+     - tracked without hits, dropped by resynchronization, or a W beat of a
+       placeholder or of a write whose B came first (history bit 52)
 
 History, latency and trace take the same stream. A ``NONE`` or ``SYNC`` event carries
 only the end-of-cycle flag and its cycle. The sequencer gives every port
