@@ -5,8 +5,8 @@ The plan was reviewed before design work by working concrete cases through it:
 rates, buffer depths, clock crossings, resources and pins. Each row below is a fault
 that a case showed, with its fix and the test or run that covers it. Rows R1 to R12
 come from the review of the plan. Rows S1 to S6 come from a second reading of the
-plan against the requirements, and rows W1 onward were found while writing this
-specification.
+plan against the requirements, and rows W1 onward were found by reading the port core
+and the reference model against each other and against this specification.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,8 @@ specification.
      - Idle frames carry the write-data balance, and after a flush the port resumes
        after a balance frame, discarding owed beats or carrying a deficit (row S4).
      - Murphi message model (write direction, ``msg_no_carry``); top-level
-       testbench ``cable_pull`` and ``link_events``
+       testbench ``cable_pull`` and ``link_events``; link unit ``order`` (balance
+       frame first after every rise of ``rx_resync``)
    * - R2
      - A hit on a port with a full queue waits for a port that failed silently, and
        a hold counted from the hit's arrival passes 1.5 µs. A port whose count
@@ -43,8 +44,9 @@ specification.
      - serious
      - Idle frames are CRC-protected, lock takes 4 good frames of either kind, and
        the expected cycle comes from the first record frame.
-     - link unit testbench (lock 6.6 to 9.1 µs after a pull); top-level testbench
-       ``relock_stopped`` and ``relock_slow``
+     - link unit testbench (lock 6.6 to 9.1 µs after a pull); link unit ``lock``
+       (no lock on three good frames, lock on four, idle and record frames) and
+       ``slip``; top-level testbench ``relock_stopped`` and ``relock_slow``
    * - R4
      - With 256 writes outstanding, a B and an AW in one cycle were split AW first, so
        the AW found no slot and the port was flushed.
@@ -71,7 +73,8 @@ specification.
        testbench; ``queues_full`` (deepest queues reachable at 10 MHz),
        ``queues_deadline`` (the same with a silent port, released at the deadline)
        and ``queues_cap`` (record FIFO at its cap, reached only with a burst faster
-       than the specification)
+       than the specification); sequencer unit ``tb_seq_bound`` (summary queues at
+       their bound of 11, 1,396.7 ns at the pin before the pad)
    * - R7
      - An AW needs two pool writes in one cycle (new entry and old tail's successor)
        but the pool block RAM has one write port.
@@ -121,7 +124,8 @@ specification.
        unsynchronized until its count arrives, and then its next ``count``
        completions are dropped. Hits resume only when every ID is synchronized.
      - Murphi message model (read direction, ``msg_no_count``); reference model
-       test of four reads outstanding across a pull
+       test of four reads outstanding across a pull; link unit ``order`` (each pair's
+       count once after every rise of ``rx_resync``)
    * - S2
      - The prototype stops a cycle or two after the breakpoint, so with ``P`` larger
        than that the history and trace wait for cycle ``c + P`` for ever.
@@ -162,3 +166,34 @@ specification.
      - top-level testbench ``restart_count`` (fails, see Known issues) and
        ``restart_hold``; sequencer unit testbench (held-out port admitted when its
        count returns)
+   * - W1
+     - After a resume, an AW of an unsynchronized ID is a placeholder without a slot.
+       Its W beats left the port core with address 0 while the reference model gave
+       them the burst address, so the history and trace records of that beat would
+       differ between the pod and the model.
+     - minor
+     - A placeholder's W beat leaves with the placeholder's ID, addresses 0 and the
+       dropped flag, in the port core and in the model (Context pipeline, Output).
+     - port core ``w_placeholder`` (the model fails, see Known issues); no top-level
+       test, since the pins never meet an unsynchronized ID
+   * - W2
+     - Write X gets its B after one W beat, with 255 writes held, so the next AW Y
+       takes X's slot before X's remaining beats arrive. Those beats left the port
+       core with Y's ID and addresses, taken from a pool entry that X no longer
+       owned, while the model gave them X's.
+     - minor
+     - Such a beat leaves with ID 0, addresses 0 and the dropped flag, and gives no
+       hit and no latency. The port core decides from the slot's open bit and the
+       sequence byte kept in the AW order queue entry, and reads neither ID nor
+       address from the pool entry.
+     - port core ``w_after_b`` (the port core and the model fail, see Known issues);
+       top-level testbench ``b_before_data`` (no hit or anomaly from those beats)
+   * - W3
+     - A 32-beat WRAP write, illegal AXI, was wrapped by the port core, whose rule
+       covered every power of two, and rebuilt as INCR by the model and the Matchers
+       page, so a range reached only by the INCR beats fired in the model alone.
+     - minor
+     - WRAP is wrapped only with 2, 4, 8 or 16 beats, and every other length is
+       rebuilt as INCR, in the port core and in the model.
+     - port core ``wrap_lengths``; top-level testbench ``wrap_rebuild`` (both fail
+       on the port core, see Known issues)

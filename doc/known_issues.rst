@@ -68,9 +68,11 @@ Unchecked or assumed
    * - Gray property of pointer buses, clock tree skew, I/O cell registers
      - the crossing check takes the Gray property from its waiver list, nextpnr's SDF
        has no clock tree delay, and I/O registers have placeholder timing
-   * - receiver forwarding order while resynchronizing (balance first, each pair
-       once), the 4-frame lock count and the 16-word slip rule
-     - implemented; no directed test yet
+   * - output pad delay of ``clk_stop``
+     - no run measures it; the stop times at the pin leave it out. At the summary
+       queue bound the unit test gives 1,396.7 ns before the pad, so 33 ns remain for
+       the pad and the route to ball B9 inside the budget's 1,430 ns and 103 ns against
+       the requirement
    * - reorder distance above 32,767
      - sequence numbers are 16 bits, so such a distance is not defined
    * - the Murphi message model with both directions in one run
@@ -90,6 +92,33 @@ Failing tests
        specification allows 2 to 5 cycles early at 10 MHz, but the test and the model
        expect the exact cycle. ``trigger_window`` checks the stamp against the window
        and passes
+   * - port core ``w_placeholder``, model against the rule
+     - the model gives a placeholder's W beat the burst address where the
+       specification gives 0: beat at cycle 0x2028, ID 7, model ``out_addr`` and
+       ``out_txn_addr`` 0x1000000040, expected 0. All 7 placeholder beats differ, and
+       the port core's comparison with the model fails on the same 7 events. The
+       port core follows the rule
+   * - port core ``w_after_b``, port core and model against the rule
+     - a W beat of a write whose B came first leaves with the ID and addresses of the
+       slot's pool entry, where the specification gives ID 0 and addresses 0. Beat
+       at cycle 0x202b: port core and model give ID 1, ``out_addr`` 0x1000000048,
+       ``out_txn_addr`` 0x1000000040. Once a later write owns the slot the port core
+       gives that write's ID and addresses (cycle 0x2135: ID 0xc9, 0x1000001008) and
+       the model the early write's own, so the two also differ on 3 events. The
+       same 3 events fail ``b_before_data_p0`` under ``make -C tb/unit/portb
+       verilator``
+   * - port core ``wrap_lengths``, port core against the rule
+     - the port core wraps WRAP bursts of 32 to 256 beats and keeps the beats past
+       the end of a one-beat WRAP at its address, where the specification rebuilds
+       both as INCR. 32-beat WRAP write of ID 0x17 from 0x1000020018, beat at cycle
+       0x207a: ``out_addr`` 0x1000020000, expected 0x1000020100. 20 beats differ,
+       and the comparison with the model fails on the same 20 events. The model
+       follows the rule. ``wrap_rebuild_p0`` fails on 25 events for the same reason
+   * - top-level ``wrap_rebuild``
+     - the same cause at the pins: the 32-beat WRAP write never reaches range 1, so
+       the breakpoint at cycle 0x1062 is missing and port 0 ``HITS`` is 2 against 3
+       (run on commit 30330be). Its twin ``wrap_rebuild_wrong`` passes, but says
+       little until the main test passes
    * - top-level ``restart_count``
      - the restarted port relocks only after the first breakpoint has stopped the
        prototype, so no record reaches the sequencer to be held out; the test is too
@@ -105,16 +134,6 @@ Design weaknesses
 
    * - Item
      - Reason
-   * - WRAP bursts of other than 2, 4, 8 or 16 beats
-     - illegal AXI, but the port core wraps any power of two while the reference model
-       and the Matchers page rebuild them as INCR, so beat addresses of 32 to 256-beat
-       WRAP bursts differ from the model. Found by reading, not by a test
-   * - W beat addresses in two corner cases
-     - a placeholder's W beat leaves the port core with address 0, where the model
-       gives the burst address, and a W beat of a write whose B came first takes its
-       ID and address from the pool entry, which a later write may own by then. No
-       test reaches either case (every unit case synchronizes all IDs before the
-       resume point); history and trace records would differ from the model there
    * - flash MISO and SDRAM data pins in the netlist
      - the RTL drives ``'z`` onto ``flash_io[1]`` and ``sdram_dq`` without an I/O
        buffer, so synthesis turns them into outputs, ties ``miso`` to x and the pod
@@ -164,9 +183,20 @@ Missing tests
      - at 10 MHz a record takes 7.2 core cycles on the link and the port takes it in
        5, so only a W replay builds a backlog (4 entries at most seen). The test that
        reaches the cap (``queues_cap``) drives the links at three times their rate
-   * - the sequencer's queue bound of 11
-     - the queues held 8 at most with a silent port: a summary enters its queue about
-       38 core cycles after its stamp and leaves at the 72-cycle deadline
+   * - the sequencer's queue bound of 11 with real latencies
+     - the unit test ``tb_seq_bound`` reaches 11 only with each summary stamped in the
+       cycle it enters its queue, the premise of the bound. With real latencies a
+       summary enters its queue about 38 core cycles after its stamp, and the
+       top-level queues held 8 at most with a silent port
+   * - W beat fields at the pins
+     - the top-level testbench sees hits through breakpoints, the log and the
+       counters only, and the history is not in the image, so ``b_before_data`` and
+       ``wrap_rebuild`` check the rules through hits, not through a beat's ID or
+       address
+   * - W beats of a placeholder at the pins
+     - the testbench holds the prototype at every resume point until all 512 pairs
+       are synchronized, so no AW can meet an unsynchronized ID and no top-level
+       test exists for that rule; ``w_placeholder`` at the port core is the check
    * - SDRAM clock domain reset alone
      - cannot be caused from the pins (PLL0 also resets the core); needs a unit test
    * - runs that end in a failure add no line coverage

@@ -432,6 +432,155 @@ expectation, and that run passes only by failing on the line it names.
      - the run fails and names the moved entry
      -
      - pass
+   * - ``b_before_data``
+     - ``b_before_data``
+     - W beats left over after their write's B, with the slot free and with the slot
+       taken by the next write, raise no hit and no anomaly
+     - full compare
+     - W2
+     - pass (commit 30330be)
+   * - ``wrap_rebuild``
+     - ``wrap_rebuild``
+     - a 16-beat WRAP is wrapped and a 32-beat WRAP is rebuilt as INCR
+     - full compare
+     - W3
+     - fail (commit 30330be)
+
+The pins show hits only through breakpoints, the log and the counters, and the
+history is not in the image yet, so neither new test sees a beat's ID or address.
+``b_before_data`` checks that no leftover beat is credited to the write that took the
+slot (it would fire condition 1 at that write's B) and that none raises an anomaly.
+``wrap_rebuild`` sees the rule through a range that only the INCR beats of the
+32-beat write reach. In the run on commit 30330be it failed as the port core still
+wraps that burst: no breakpoint, ``HITS`` 2 against 3. Its twin
+``wrap_rebuild_wrong`` passed, but on this RTL that says little, because the breakpoint
+it moves is missing anyway. No top-level test exists for the W beats of a placeholder,
+because the testbench holds the prototype at every resume point until all 512 pairs
+are synchronized (Scenarios and the reference model, Driving a scenario), so no AW can
+meet an unsynchronized ID at the pins. The port core tests below are the check of all
+three rules.
+
+Directed unit tests
+-------------------
+
+Some rules are checked at the unit that implements them, because the pins cannot
+reach them exactly. Each test also runs on a copy of the RTL with a planted fault, or
+with a twin whose expectation is edited, and its target fails unless the test passes
+on the RTL and the copy or twin fails on the rule's own message. Copies are made at
+run time under ``build/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 24 22 10
+
+   * - Test and target
+     - What it shows
+     - Planted fault or twin
+     - Result
+     - Review row
+   * - ``order``, ``tb/unit/link/run.sh``
+     - after each rise of ``rx_resync`` the balance frame first, then each of the
+       512 pairs once, then nothing
+     - the forwarded-pair test left out
+     - pass, 512 pairs in 98.8 µs; copy fails on a pair forwarded twice
+     - R1, S1
+   * - ``lock``, same
+     - no lock on runs of three good frames, lock on a run of four
+     - lock after three frames
+     - pass; copy locked 9 times on runs of three
+     - R3
+   * - ``slip``, same
+     - a slip asked after exactly 16 words without a sync byte
+     - slip after 15 words
+     - pass, 110 requests at the count; copy asks after 15
+     - R3
+   * - ``tb_seq_bound``, ``make -C tb/unit/seq verilator icarus planted``
+     - summary queues held at their bound of 11 with a silent port, and the stop time
+       of a hit at the bound
+     - deadline of 80 cycles (bound 12), queues of 8, a queue that loses its eleventh
+       entry without counting it
+     - pass, fill 11, 1,396.7 ns at the pin before the pad; all three copies fail
+     - R6, R2
+   * - ``w_placeholder``, ``w_after_b``, ``wrap_lengths``,
+       ``make -C tb/unit/portb rules``
+     - W beat fields of the three settled rules, in the port core and in the model
+     - twin with the dropped flag of the first rule beat flipped
+     - see below
+     - W1, W2, W3
+
+The link tests ran in Icarus on commit a9080f7: ``order`` 19.8 s, ``lock`` 5.0 s,
+``slip`` 2.4 s, and the whole of ``run.sh`` 3 minutes 14 seconds with its Verilator
+builds. ``tb_seq_bound`` runs 9 µs of simulated time, well under a second in either
+simulator, and the three planted copies take 2 seconds together in Icarus. The port
+core rule target takes 12 seconds with its Verilator build.
+
+**Queue bound and stop time.** The bound of the Sequencer design notes, section
+Queues and release, assumes that a summary waits in its queue from its stamp until it
+is released, at most 76 core cycles later, while its port delivers one record every
+7.2 core cycles. ``tb_seq_bound`` drives exactly that premise through the hit
+collectors of ports 0 to 2, one record every 7, 7, 7, 7 and 8 cycles, each stamped
+with the cycle in which its summary enters the queue. Port 3 is live and silent, so
+every cycle is released at its deadline. All three queues reach 11 and no more, no
+summary is dropped, and every summary is released once, in cycle order. A real
+summary reaches its queue at least about 25 cycles after its stamp, so real fills
+stay lower (8 at most in the top-level runs).
+
+The hit is in the summary that fills port 0's queue to 11. Its stop time at the pin
+is the time ahead of the stamp, as the first three lines of Budgets, Stop latency give
+it, plus the time ``T`` from the start of the stamp cycle to ``clk_stop`` at the stop
+latch's output register, plus the output pad:
+
+``250 ns (transmitter, assumed) + 60 ns (cable, pins, gearing) + 60 ns (CRC, FIFO
+write, pointer synchronization) + T + pad``
+
+The test measured ``T`` = 77 core cycles = 1,026.7 ns (72 cycles of deadline, then
+the release decision, the two step stages and the latch), so 370 + 1,026.7 = 1,396.7 ns
+before the pad. The test requires this to stay within the 1,430 ns that the budget
+gives a release at the deadline, whose last line of 100 ns also holds the pad, and so
+under the 1,500 ns of the requirement. That leaves 33 ns for the pad and the route to
+ball B9 inside the budget, and 103 ns against the requirement. No run measures the
+pad delay.
+
+**W beat rules.** ``gen_directed.py`` writes the three cases and, for each, a
+``beats.txt`` with the fields that every W and R beat of the case must carry by the
+rules (ID, ``out_addr``, ``out_txn_addr``, ``out_dropped``), computed from the
+specification rather than from the model. ``tb_port_core`` checks the port core
+against it with ``+beats=``, ``check_beats.py`` checks the model's events against it,
+and the usual comparison of the port core with the model runs as well. A placeholder
+needs an ID that is still unsynchronized after the resume point, so ``make_case.py``
+now honours the scenario's ``sync`` lines and sends such a pair's count entry just
+before the record of its cycle. In the run on commit c8d597b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Port core against the rule
+     - Model against the rule
+     - Port core against the model
+     - Twins
+   * - ``w_placeholder``
+     - pass, 12 beats, 7 under the rule
+     - fail, all 7 rule beats carry the burst address
+     - fail, the same 7 events
+     - both fail on the edited beat
+   * - ``w_after_b``
+     - fail, all 6 leftover beats carry the pool entry's ID and addresses
+     - fail, all 6 carry the write's own ID and burst address
+     - fail, 3 events where a later write owns the slot
+     - both fail on the edited beat
+   * - ``wrap_lengths``
+     - fail, 20 of 555 rule beats: the wrapped beats of 32 to 256-beat WRAP writes and
+       a 32-beat WRAP read, and beats past the end of a one-beat WRAP read
+     - pass
+     - fail, the same 20 events
+     - both fail on the edited beat
+
+The two new traffic scenarios also run at the port core, four ports each, under
+``make -C tb/unit/portb verilator``: ``b_before_data_p0`` fails on 3 events where
+the leftover beats of write 0xc8 leave with the ID 0xc9 and the addresses of the write
+that took the slot, and ``wrap_rebuild_p0`` fails on 25 events of the 32-beat write.
+Every other case of that target passes.
 
 Self-checks of the testbench
 ----------------------------

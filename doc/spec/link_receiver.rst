@@ -501,10 +501,11 @@ Points the link format leaves open
 Verification
 ------------
 
-``tb/unit/link/run.sh`` runs two testbenches in Icarus and Verilator. ``tb_link_unit``
-drives one ``link_receiver`` at its pins from its own transmitter (``link_source``),
-which sends record and idle frames with their CRC on a 250 MHz clock with a 100 ppm
-offset and, later, a 150 ppm triangle drift, starts each connection with up to three
+``tb/unit/link/run.sh`` runs ``tb_link_unit`` and ``tb_ecp5_models`` in Icarus and
+Verilator and ``tb_link_rules`` in Icarus. ``tb_link_unit`` drives one
+``link_receiver`` at its pins from its own transmitter (``link_source``), which sends
+record and idle frames with their CRC on a 250 MHz clock with a 100 ppm offset and,
+later, a 150 ppm triangle drift, starts each connection with up to three
 stray bits, and takes a port model that pops at random, flushes in 512 cycles and
 accepts log entries at random. It checks lock within 100 µs, every popped record
 against what was sent (payload, cycle, never a corrupted one, consecutive within a
@@ -535,6 +536,44 @@ The run with ``+wrong_crc``, where the transmitter seeds its CRC with zero, must
 and does. So must the run with ``+wrong_order``, whose port model expects the map to
 be kept across a resync rise, and it fails on the first pair forwarded again. Five mutants of the RTL were each caught by the testbench: CRC result
 ignored, FIFO full at 7, flush without drain, cycle number not checked, and clock
-monitor ignored. The lock count of four frames and the 16-word slip rule are not
-checked by any test, and neither is the behavior of the silicon cells, which only
-the models stand in for.
+monitor ignored.
+
+``tb_link_rules`` holds one directed test for each of three receiver rules. It drives
+the receiver from the top-level transmitter model (``tb/models/link_tx.sv``), which
+starts two bits off the word boundary, and runs in Icarus with ``+test=`` naming the
+test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Stimulus and pass criterion
+     - Planted copy of ``link_rx`` that must fail
+   * - ``order``
+     - prototype stopped, so only idle frames arrive; after each of two rises of
+       ``rx_resync`` the first control entry is a balance frame, then every one of the
+       512 pairs comes exactly once, and nothing follows while ``rx_resync`` stays high
+     - the map test left out of ``forward_wanted``, so a pair is forwarded again
+   * - ``lock``
+     - one frame in four has a bad CRC for 45 µs, so runs of three good frames must
+       never lock the receiver over several training attempts; then one frame in five,
+       with records among the idle frames, and the receiver must lock on a run of four
+       and lose the link with a CRC error on the bad frame right behind it
+     - lock after three good frames
+   * - ``slip``
+     - lanes held low with the clock running, so no sync byte ever lines up; every
+       ``slip_want`` change must come 17 ``sclk`` cycles after the link reset is
+       released (16 words and the request register) or 25 cycles after an
+       ``ALIGNWD`` pulse (the pulse register, 8 settling words, 16 words and the
+       request register)
+     - a slip after 15 words
+
+``run.sh`` fails unless each test passes on the RTL and fails on its planted copy with
+the message of its rule. In the run on commit a9080f7 the order test saw the balance
+frame and 512 pairs in 98.8 µs after each rise, the lock test saw 3 training attempts
+without lock on runs of three and a lock and CRC loss on runs of four, and the slip
+test measured 3 requests after a link reset and 107 after a slip, all at the count
+above. The copies failed on "pair 250 forwarded twice", "locked 9 times on runs of
+three good frames" and "slip asked 16 cycles after the link reset, expected 17". The
+behavior of the silicon cells is not checked, since only the models stand in for
+them.

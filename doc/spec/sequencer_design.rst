@@ -397,3 +397,11 @@ The development testbenches are in ``tb/unit/seq`` (``make verilator``, ``make
 icarus``, ``make wrong``, ``make ooc``). Their results and the out-of-context timing are
 recorded in the sequencer run record in ``runs``. They are not the project's official
 tests.
+
+``tb_seq_bound`` is a directed test of the summary queue bound. It feeds three ports a
+record every 7.2 core cycles, each stamped in the cycle its summary enters the queue,
+with the fourth port live and silent, and holds all three queues at 11 (``make
+verilator icarus``). The stop time of a hit at the bound and its conversion to the pin
+are in Verification, Directed unit tests. ``make planted`` runs it on three copies of
+the RTL, with a deadline of 80 cycles, queues of 8, and a queue that loses its eleventh
+entry without counting it, and fails unless each copy fails.

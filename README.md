@@ -70,6 +70,10 @@ Not met or open, in short:
   the arithmetic in `doc/pinout.rst`.
 - Two top-level tests fail (`trigger_live`, `restart_count`); each has a passing
   companion that checks the specification's rule (`trigger_window`, `restart_hold`).
+- The port core and the reference model do not follow the W beat rules of the context
+  pipeline's Output and Beat address sections yet: the port core cases `w_after_b` and
+  `wrap_lengths` and the top-level test `wrap_rebuild` fail on the port core, and
+  `w_placeholder` and `w_after_b` on the model (`make -C tb/unit/portb rules`).
 - History, latency and trace are not in the image yet.
 - CI takes 29 minutes against its aim of 20, set by synthesis and place and route.
 - The flash's MISO pin is driven by the pod in the netlist (no I/O buffer in the RTL);
