@@ -509,8 +509,9 @@ run time under ``build/``.
      - W1, W2, W3
 
 The link tests ran in Icarus on commit a9080f7: ``order`` 19.8 s, ``lock`` 5.0 s,
-``slip`` 2.4 s, and the whole of ``run.sh`` 3 minutes 14 seconds with its Verilator
-builds. ``tb_seq_bound`` runs 9 µs of simulated time, well under a second in either
+``slip`` 2.4 s, and the whole of ``run.sh`` took 5 minutes from an empty build folder
+on the shared machine, Verilator builds included, of which the rule tests and their
+three copies take about 45 seconds. ``tb_seq_bound`` runs 9 µs of simulated time, well under a second in either
 simulator, and the three planted copies take 2 seconds together in Icarus. The port
 core rule target takes 12 seconds with its Verilator build.
 
@@ -580,7 +581,7 @@ The two new traffic scenarios also run at the port core, four ports each, under
 ``make -C tb/unit/portb verilator``: ``b_before_data_p0`` fails on 3 events where
 the leftover beats of write 0xc8 leave with the ID 0xc9 and the addresses of the write
 that took the slot, and ``wrap_rebuild_p0`` fails on 25 events of the 32-beat write.
-Every other case of that target passes.
+With the three rule cases above, 5 of the target's 91 cases fail and 86 pass.
 
 Self-checks of the testbench
 ----------------------------
