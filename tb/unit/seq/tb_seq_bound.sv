@@ -1,20 +1,4 @@
-// Summary queues held at their bound of 11, and the stop time of a hit at the bound.
-//
-// The bound of the sequencer design notes assumes that a summary sits in its queue from its
-// stamp until it is released, at most 76 core cycles later, while its port delivers a record
-// every 7.2 core cycles. We drive exactly that: ports 0 to 2 deliver a record every 7.2
-// cycles (7, 7, 7, 7, 8) whose stamp is the cycle its summary enters the queue, and port 3
-// is live but silent, so every cycle waits for its deadline. A real summary reaches its queue
-// at least about 25 cycles after its stamp, so real fills stay lower.
-//
-// Stop time at the pin. The stamp is taken at the end of the third line of the stop latency
-// budget (Budgets, Stop latency), so the pin-level figure is
-//   250 ns (transmitter, assumed) + 60 ns (cable, pins, gearing) + 60 ns (CRC, FIFO write,
-//   pointer synchronization) + T + output pad,
-// where T is measured here from the start of the stamp cycle to the clk_stop register. The
-// test requires 370 ns + T to stay within the 1,430 ns that the budget gives a release at the
-// deadline, whose last line of 100 ns also holds the pad, and so under the 1.5 us of the
-// requirement. The pad delay itself is not simulated.
+// Summary queues held at their bound of 11, and the stop time of a hit at the bound
 `timescale 1ns/1ps
 module tb_seq_bound;
   import pod_pkg::*;
@@ -143,7 +127,12 @@ module tb_seq_bound;
     end
   endtask
 
-  // records: one every 7.2 cycles on ports 0 to 2, stamped with the cycle of their push
+  // The bound of the sequencer design notes assumes that a summary sits in its queue from
+  // its stamp until it is released, at most 76 core cycles later, while its port delivers a
+  // record every 7.2 cycles. Ports 0 to 2 get exactly that, 7, 7, 7, 7 and 8 cycles apart,
+  // each record stamped with the cycle its summary enters the queue, and port 3 is live but
+  // silent, so every cycle waits for its deadline. Real summaries reach their queue about
+  // 25 cycles or more after their stamp, so real fills stay lower.
   int record_at [RECORDS];
 
   initial
@@ -282,7 +271,14 @@ module tb_seq_bound;
     check(late_count == 0, $sformatf("late_count %0d", late_count));
     check(deadline_count >= RECORDS - 5, $sformatf("%0d releases at the deadline", deadline_count));
 
-    // the hit's summary entered a queue at the bound and stopped the prototype in time
+    // The hit's summary entered a queue at the bound. Its stamp is taken at the end of the
+    // third line of the stop latency budget (Budgets, Stop latency), so at the pin
+    //   250 ns (transmitter, assumed) + 60 ns (cable, pins, gearing)
+    //   + 60 ns (CRC, FIFO write, pointer synchronization) + T + output pad,
+    // with T measured here from the start of the stamp cycle to the clk_stop register.
+    // 370 ns + T must stay within the 1,430 ns that the budget gives a release at the
+    // deadline, whose last line of 100 ns also holds the pad, and so under the 1.5 us of
+    // the requirement. The pad itself is not simulated.
     check(hit_fill == BOUND, $sformatf("the hit's summary made the fill %0d, bound %0d", hit_fill, BOUND));
     check(breaks == 1 && breakpoint_cycle == FIRST_CYCLE + 40'(hit_record),
           $sformatf("%0d breakpoints, last at cycle %h, expected one at %h", breaks, breakpoint_cycle,
