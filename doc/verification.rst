@@ -510,7 +510,7 @@ run time under ``build/``.
 
 The link tests ran in Icarus on commit a9080f7: ``order`` 19.8 s, ``lock`` 5.0 s,
 ``slip`` 2.4 s, and the whole of ``run.sh`` took 5 minutes from an empty build folder
-on the shared machine, Verilator builds included, of which the rule tests and their
+on a loaded machine, Verilator builds included, of which the rule tests and their
 three copies take about 45 seconds. ``tb_seq_bound`` runs 9 µs of simulated time, well under a second in either
 simulator, and the three planted copies take 2 seconds together in Icarus. The port
 core rule target takes 12 seconds with its Verilator build.
