@@ -25,7 +25,8 @@ against the reference model.
      - Idle frames carry the write-data balance, and after a flush the port resumes
        after a balance frame, discarding owed beats or carrying a deficit (row S4).
      - Murphi message model (write direction, ``msg_no_carry``); top-level
-       testbench ``cable_pull`` and ``link_events``
+       testbench ``cable_pull`` and ``link_events``; link unit ``order`` (balance
+       frame first after every rise of ``rx_resync``)
    * - R2
      - A hit on a port with a full queue waits for a port that failed silently, and
        a hold counted from the hit's arrival passes 1.5 µs. A port whose count
@@ -43,8 +44,9 @@ against the reference model.
      - serious
      - Idle frames are CRC-protected, lock takes 4 good frames of either kind, and
        the expected cycle comes from the first record frame.
-     - link unit testbench (lock 6.6 to 9.1 µs after a pull); top-level testbench
-       ``relock_stopped`` and ``relock_slow``
+     - link unit testbench (lock 6.6 to 9.1 µs after a pull); link unit ``lock``
+       (no lock on three good frames, lock on four, idle and record frames) and
+       ``slip``; top-level testbench ``relock_stopped`` and ``relock_slow``
    * - R4
      - With 256 writes outstanding, a B and an AW in one cycle were split AW first, so
        the AW found no slot and the port was flushed.
@@ -71,7 +73,8 @@ against the reference model.
        testbench; ``queues_full`` (deepest queues reachable at 10 MHz),
        ``queues_deadline`` (the same with a silent port, released at the deadline)
        and ``queues_cap`` (record FIFO at its cap, reached only with a burst faster
-       than the specification)
+       than the specification); sequencer unit ``tb_seq_bound`` (summary queues at
+       their bound of 11, 1,396.7 ns at the pin before the pad)
    * - R7
      - An AW needs two pool writes in one cycle (new entry and old tail's successor)
        but the pool block RAM has one write port.
@@ -121,7 +124,8 @@ against the reference model.
        unsynchronized until its count arrives, and then its next ``count``
        completions are dropped. Hits resume only when every ID is synchronized.
      - Murphi message model (read direction, ``msg_no_count``); reference model
-       test of four reads outstanding across a pull
+       test of four reads outstanding across a pull; link unit ``order`` (each pair's
+       count once after every rise of ``rx_resync``)
    * - S2
      - The prototype stops a cycle or two after the breakpoint, so with ``P`` larger
        than that the history and trace wait for cycle ``c + P`` for ever.
@@ -170,8 +174,9 @@ against the reference model.
      - minor
      - A placeholder's beat leaves with the placeholder's ID, address 0 and the
        dropped flag (Context pipeline, section Output), and the model does the same.
-     - directed W-address tests at the port core and at the pins; reference model
-       test ``test_unsynchronized_write_placeholder``
+     - port core case ``w_placeholder``; reference model test
+       ``test_unsynchronized_write_placeholder``; no top-level test, since the pins
+       never meet an unsynchronized ID
    * - W2
      - With every slot used since the last walk, write X (ID ``0xC8``, 4 beats) gets
        its B after two beats, and its slot goes at once to write Y (ID ``0xC9``,
@@ -183,8 +188,8 @@ against the reference model.
        decides it from the slot's open bit and the sequence byte of the AW order
        queue entry and takes nothing from the slot (Context pipeline, section Writes
        completed before their data), and the model does the same.
-     - directed W-address tests at the port core and at the pins; reference model
-       test ``test_b_before_last_w``
+     - port core case ``w_after_b``; top-level test ``b_before_data`` (no hit or
+       anomaly from those beats); reference model test ``test_b_before_last_w``
    * - W3
      - A WRAP of 32 beats of 8 bytes at ``0x1F8``. The port core wrapped beat 1 to
        ``0x100`` while the model and the Matchers page give ``0x200``, so range tests,
@@ -194,5 +199,5 @@ against the reference model.
      - The port core wraps only WRAP bursts of 2, 4, 8 and 16 beats and rebuilds
        every other length as INCR, as the model and Matchers and conditions, section
        Beat address, do.
-     - directed W-address tests at the port core and at the pins; reference model
-       test ``test_beat_address``
+     - port core case ``wrap_lengths``; top-level test ``wrap_rebuild``; reference
+       model test ``test_beat_address``
