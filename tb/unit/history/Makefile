@@ -75,6 +75,8 @@ $(BUILD)/ooc/pnr_%.log: $(BUILD)/ooc/history_ooc.json
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 100 --seed $* \
 	  --json $< --report $(BUILD)/ooc/report_$*.json --log $@.tmp > /dev/null 2>&1 || true
 	grep -q "Max frequency for clock" $@.tmp
+	@if grep -q "FAIL at" $@.tmp; then grep "Max frequency" $@.tmp; \
+	  echo "ooc: timing missed, see $@.tmp"; exit 1; fi
 	mv $@.tmp $@
 	grep "Max frequency for clock" $@ | tail -1
 

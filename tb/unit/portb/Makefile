@@ -148,6 +148,8 @@ $(BUILD)/ooc/pnr_seed%.log: $(BUILD)/ooc/port_core.json
 	  --seed $* --threads 1 --json $< --report $(BUILD)/ooc/report_seed$*.json --log $@.tmp \
 	  > /dev/null 2>&1 || true
 	grep -q "Max frequency for clock" $@.tmp
+	@if grep -q "FAIL at" $@.tmp; then grep "Max frequency" $@.tmp; \
+	  echo "ooc seed $*: timing missed, see $@.tmp"; exit 1; fi
 	mv $@.tmp $@
 	grep "Max frequency for clock" $@ | tail -1
 

@@ -95,6 +95,8 @@ $(BUILD)/ooc/pnr.log: $(BUILD)/ooc/seq_ooc.json
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 100 --seed 1 \
 	  --json $< --report $(BUILD)/ooc/report.json --log $@.tmp > /dev/null 2>&1 || true
 	grep -q "Max frequency for clock" $@.tmp
+	@if grep -q "FAIL at" $@.tmp; then grep "Max frequency" $@.tmp; \
+	  echo "ooc: timing missed, see $@.tmp"; exit 1; fi
 	mv $@.tmp $@
 	grep "Max frequency for clock" $@ | tail -1
 
@@ -111,6 +113,8 @@ $(BUILD)/match_ooc/pnr.log: $(BUILD)/match_ooc/match_ooc.json
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 100 --seed 1 \
 	  --json $< --report $(BUILD)/match_ooc/report.json --log $@.tmp > /dev/null 2>&1 || true
 	grep -q "Max frequency for clock" $@.tmp
+	@if grep -q "FAIL at" $@.tmp; then grep "Max frequency" $@.tmp; \
+	  echo "ooc: timing missed, see $@.tmp"; exit 1; fi
 	mv $@.tmp $@
 	grep "Max frequency for clock" $@ | tail -1
 
