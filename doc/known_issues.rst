@@ -23,28 +23,30 @@ Requirements not met
        of a side put their data in one bank and their clocks on the PCLKT balls of the
        other bank of that side; the two links still use edge clocks 0 and 1 (pin plan).
 
-Not built
----------
+Units over their plan or unit target
+------------------------------------
+
+Every unit of the specification is in the image since commit b0775b8.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Reason
-   * - history, latency statistics and histograms, capture end
-     - built and tested alone against the reference model (unit testbench, 22 cases)
-       and timed alone; not yet in the top level, so block spaces 1 to 8 read as zero
-   * - trace filter, token budget, merge, SDRAM controller
-     - built and tested alone against the model's trace records (unit testbench with
-       an SDRAM model); not yet in the top level, so the SDRAM pins are held deselected
-       and block space 9 reads as zero
    * - trace unit timing out of context
      - ``clk_sdram`` 129 to 136 MHz against the 166 MHz unit target (125 MHz working
        clock met on the real balls), ``clk_core`` 95.8 MHz on one of three seeds
    * - trace unit size
-     - 14,527 LUT sites and 16 block RAMs against the plan's 3,500 and 8; about 5,400
-       LUT sites are range comparators that repeat the matchers', which a range-hit
-       vector from the port core would remove
+     - 7,300 LUT sites and 16 block RAMs in the whole-pod synthesis of commit 2872909
+       (filters 4,746, SDRAM controller 1,181, merge 1,121, clock-crossing FIFOs 250),
+       against the plan's 3,500 and 8. The filters no longer repeat the matchers'
+       range comparators (about 5,400 LUT sites before). Each port FIFO holds 512
+       records of 128 bits, and a block RAM is at most 36 bits wide at that depth, so
+       each takes 4 blocks. Each filter carries a 128-bit record through three
+       register stages and a two-entry write queue that also builds gap, overflow and
+       loss records (about 1,190 LUT sites a port), and the merge compares the four
+       40-bit head cycles and selects among four 128-bit heads. No further breakdown
+       was measured
 
 Unchecked or assumed
 --------------------
