@@ -75,6 +75,23 @@ module ft232h_model #(
       violation($sformatf("%s setup %0.2f ns", name, now - changed));
   endfunction
 
+  // Strobes from time 0
+  //
+  // Bus contention is checked at every falling edge, whatever TXE# shows, because the
+  // pod's pin registers change on the rising edge. A pod that starts with both strobes
+  // low never moves them, so a check on their changes would miss it. The FT232H runs
+  // before the pod is out of reset, so an unknown strobe counts from time 0 too.
+  int unknown_strobes = 0;
+
+  always @(negedge usb_clk) begin
+    if (usb_wr_n === 1'b0 && usb_oe_n === 1'b0) violation("WR# low while OE# is low");
+    if ((^{usb_rd_n, usb_wr_n, usb_oe_n}) === 1'bx) begin
+      unknown_strobes++;
+      if (unknown_strobes <= 5)
+        $display("%t ft232h: unknown strobe RD#=%b WR#=%b OE#=%b", $realtime, usb_rd_n, usb_wr_n, usb_oe_n);
+    end
+  end
+
   bit oe_low_before = 0;
   bit rx_ready, tx_ready;
 
@@ -101,7 +118,6 @@ module ft232h_model #(
 
     // write: a byte moves on every edge with WR# and TXE# low
     if (usb_wr_n === 1'b0 && usb_txe_n === 1'b0) begin
-      if (usb_oe_n === 1'b0) violation("WR# low while OE# is low");
       check_setup("data", data_change);
       if ($isunknown(usb_d)) violation($sformatf("write data %b", usb_d));
       from_pod.push_back(usb_d);

@@ -17,12 +17,12 @@ TB_WAIVERS := -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-TIMESCAL
               -Wno-WIDTHTRUNC -Wno-UNDRIVEN -Wno-SYNCASYNCNET
 VERILATE := cd $(ROOT) && verilator --binary --timing -j $(JOBS) --timescale 1ns/1ps -Itb/top
 
-.PHONY: self-test loopback loopback-negative oracle oracle-negative four-state-self-test pod run \
+.PHONY: self-test loopback loopback-negative oracle oracle-negative contention-negative four-state-self-test pod run \
         smoke full negative four-state coverage coverage-negative netlist-smoke summary clean
 
 # models and harness without the RTL
 
-self-test: loopback loopback-negative oracle oracle-negative four-state-self-test
+self-test: loopback loopback-negative oracle oracle-negative contention-negative four-state-self-test
 
 $(BUILD)/loopback/Vtb_link_loopback: $(TB_DEPS) | $(BUILD)/loopback
 	$(VERILATE) -Wall $(TB_WAIVERS) --top-module tb_link_loopback --Mdir $(BUILD)/loopback \
@@ -73,6 +73,15 @@ oracle-negative: oracle
 	  || { echo "edited expectation failed for another reason"; exit 1; }
 	grep -E "FAIL|missing|extra|passed" $(BUILD)/oracle/negative.log
 
+# The stand-in pod lowers WR# and OE# together once, and the run must fail on it.
+contention-negative: oracle
+	if $(BUILD)/oracle/Vtb_pod +scenario=$(CASES)/reorder +oracle=$(CASES)/reorder/expected.txt \
+	    +oracle_contention > $(BUILD)/oracle/contention.log 2>&1; then \
+	  echo "WR# low with OE# low passed"; exit 1; fi
+	grep -q "ft232h: WR# low while OE# is low" $(BUILD)/oracle/contention.log \
+	  || { echo "contention run failed for another reason"; exit 1; }
+	grep -E "WR# low while OE#|FAIL|passed" $(BUILD)/oracle/contention.log
+
 # the pod itself
 
 $(BUILD)/pod/Vtb_pod: $(TB_DEPS) $(addprefix $(ROOT)/,$(RTL))
@@ -92,7 +101,8 @@ FULL  := ooo_reads write_lead bursts full_256 saturate saturate_stalls two_port_
          trigger_hit trigger_live reorder anomalies windows link_events trace_budget \
          silent dead_lanes restart_count relock_stopped relock_slow core_reset_stopped \
          core_reset usb_reset negative \
-         queues_full queues_deadline queues_cap aw_backlog pull_after_hit trigger_window restart_hold
+         queues_full queues_deadline queues_cap aw_backlog pull_after_hit trigger_window restart_hold \
+         zero_start
 
 # The queue tests read fills inside the pod through the probes of the RTL build.
 args_queues_full            := +queue_checks +want_replays=16
@@ -104,6 +114,12 @@ args_pull_after_hit         := +queue_checks +want_loss_first
 scenario_trigger_window     := trigger_hit
 args_trigger_window         := +trigger_live +trigger_window
 args_restart_hold           := +directed=restart_hold +directed_port=3
+
+# Every variable without a declared start value starts at zero instead of at random.
+# Configuration leaves a flip-flop with no set value at zero, and the reset is then
+# already low, so no reset edge comes before the first clock.
+scenario_zero_start         := reorder
+runtime_zero_start          := +verilator+rand+reset+0
 
 # The tests above again, each with a wrong expectation. A run passes when it fails on
 # the line given.
@@ -164,7 +180,7 @@ $(RUNS)/%.result: $(BUILD)/pod/Vtb_pod | $(RUNS)
 	@scenario=$(or $(scenario_$*),$*); \
 	if [ ! -d $(CASES)/$$scenario ]; then \
 	  echo "$*: scenario $$scenario missing" > $@; exit 0; fi; \
-	$(BUILD)/pod/Vtb_pod +scenario=$(CASES)/$$scenario $(args_$*) $(RUNTIME) \
+	$(BUILD)/pod/Vtb_pod +scenario=$(CASES)/$$scenario $(args_$*) $(or $(runtime_$*),$(RUNTIME)) \
 	  $(if $(COVERAGE_FLAGS),+verilator+coverage+file+$(RUNS)/$*.dat) > $(RUNS)/$*.log 2>&1; \
 	status=$$?; summary=$$(grep -E "^[0-9]+ passed, [0-9]+ failed" $(RUNS)/$*.log | tail -1); \
 	if [ "$*" = negative ]; then \
@@ -262,7 +278,8 @@ netlist-smoke:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) BUILD=$(NETLIST) JOBS=$(JOBS) -o $(NETLIST)/pod/Vtb_pod \
 	  RUNTIME=+verilator+rand+reset+0 smoke
 
-# Short four-state run: the X check on the control outputs after reset.
+# Short four-state run: the X check on the control outputs after reset, and on the
+# FT232H strobes from time 0.
 FOUR_STATE_CASE ?= reorder
 
 four-state: | $(BUILD)/icarus

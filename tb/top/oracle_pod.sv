@@ -255,6 +255,22 @@ module oracle_pod (
     usb_oe_n = 1;
   end
 
+  // +oracle_contention lowers WR# and OE# together for half a clock, to see the
+  // FT232H model's contention check fail
+  initial if ($test$plusargs("oracle_contention")) begin
+    logic oe_was, wr_was;
+    #65000 @(posedge usb_clk);
+    #2;
+    oe_was = usb_oe_n;
+    wr_was = usb_wr_n;
+    usb_oe_n = 0;
+    usb_wr_n = 0;
+    @(negedge usb_clk);
+    #0.1;
+    usb_oe_n = oe_was;
+    usb_wr_n = wr_was;
+  end
+
   always @(posedge usb_clk) begin
     if (!usb_rd_n && !usb_rxf_n) command.push_back(usb_d);
     if (!usb_wr_n && !usb_txe_n) void'(response.pop_front());

@@ -645,6 +645,8 @@ module tb_pod;
     check(unknown_outputs == 0 && host.usb.unknown_pins == 0,
           $sformatf("no unknown control output after reset (%0d samples)",
                     unknown_outputs + host.usb.unknown_pins));
+    check(host.usb.unknown_strobes == 0,
+          $sformatf("FT232H strobes known from time 0 (%0d unknown samples)", host.usb.unknown_strobes));
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "tb_pod failed");
     $finish;
