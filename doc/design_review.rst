@@ -6,7 +6,7 @@ rates, buffer depths, clock crossings, resources and pins. Each row below is a f
 that a case showed, with its fix and the test or run that covers it. Rows R1 to R12
 come from the review of the plan. Rows S1 to S6 come from a second reading of the
 plan against the requirements, and rows W1 onward were found while writing this
-specification.
+specification. Rows T1 onward were found by running the testbenches.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +162,15 @@ specification.
      - top-level testbench ``restart_count`` (fails, see Known issues) and
        ``restart_hold``; sequencer unit testbench (held-out port admitted when its
        count returns)
+   * - T1
+     - The RTL simulated with every variable starting at zero. The USB reset is low
+       from time 0 with no edge and ``clk_usb`` runs only once PLL1 locks (550 ns in
+       the model), so RD#, WR# and OE# sit low and the pod drives the data bus until
+       then. The FT232H takes 0x00 bytes, and the host never gets an answer. The
+       netlist and the device hold these registers at their set value.
+     - minor (simulation only)
+     - The strobe and bus-enable registers of ``usb_fifo`` carry their reset value as
+       power-up value. The netlist is unchanged.
+     - top-level testbench ``zero_start``; FT232H model contention and unknown-strobe
+       checks from time 0 in every run and in ``make -C tb/top four-state``;
+       ``contention-negative`` in the self-test

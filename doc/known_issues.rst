@@ -73,6 +73,17 @@ Unchecked or assumed
      - implemented; no directed test yet
    * - reorder distance above 32,767
      - sequence numbers are 16 bits, so such a distance is not defined
+   * - an all-zero start in Icarus
+     - Icarus starts variables at x and has no option for zero. Set to zero through
+       VPI before time 0, the change still reaches the nets as a falling edge, so
+       every asynchronous reset acts at time 0 and the unfixed FT232H strobes passed
+       (run record Host bridge from an all-zero start). The zero start runs in Verilator
+       (``zero_start``), and the four-state run checks the FT232H strobes for x from
+       time 0 instead
+   * - FT232H data bus driven from both sides at the top level
+     - the top-level FT232H model checks WR# against OE# but not the pod's bus
+       enable, and Verilator does not resolve two drivers; only the host unit
+       testbench's model compares the bus with the byte it drives
    * - the Murphi message model with both directions in one run
      - passes five minutes (3.6 million states), so each direction is checked alone;
        read and write events touch disjoint state
@@ -130,10 +141,6 @@ Design weaknesses
      - written from the memory usage guide as remembered, not as read; a port in
        reset does not write, and the narrow widths' bit layout is our choice. The
        netlist uses neither narrow nor mixed widths
-   * - the RTL run from an all-zero start
-     - with every register starting at zero the host bridge never answers and
-       ``WR#`` falls while ``OE#`` is low from 25 ns; the netlist from zero passes.
-       Not looked into
    * - timing on a second seed
      - full run 6 meets every clock on seed 2 (``clk_core`` 76.4 MHz against 75,
        link clocks 146 to 167 MHz against 125); on seeds 1 and 3 router2 did not

@@ -148,8 +148,9 @@ delay and inputs are checked at the minimum setup.
 
 A byte moves to the pod at every CLKOUT edge with RD# and RXF# low, and from the
 pod at every edge with WR# and TXE# low. The model flags RD# low without OE# low on
-the edge before, WR# low while OE# is low, unknown write data and every setup
-violation. With ``+usb_stalls=N`` a stall of RXF# or TXE# starts on N % of the edges
+the edge before, unknown write data and every setup violation. At every falling
+CLKOUT edge from time 0 it also flags WR# low while OE# is low, whatever TXE# shows,
+and an unknown RD#, WR# or OE#, because the FT232H runs before the pod leaves reset. With ``+usb_stalls=N`` a stall of RXF# or TXE# starts on N % of the edges
 and lasts 2 to 6 clocks, because the bridge assumes that TXE# stays high for at least
 two clocks once it rises. The model drives its outputs at the maximum delay only, so
 the pod's input hold is not exercised.
@@ -215,7 +216,8 @@ failure.
      - every command answered, no interface timing violation
    * - four-state
      - no X or Z on ``clk_stop``, ``trig_out``, the USB strobes, the SDRAM
-       control and ``flash_cs_n`` from 60 µs on (Icarus only)
+       control and ``flash_cs_n`` from 60 µs on, and none on RD#, WR# and OE# from
+       time 0 (Icarus only)
 
 Test plan
 ---------
@@ -432,6 +434,13 @@ expectation, and that run passes only by failing on the line it names.
      - the run fails and names the moved entry
      -
      - pass
+   * - ``zero_start``
+     - ``reorder``, every variable starting at zero (``+verilator+rand+reset+0``)
+     - the pod comes up from the start a two-state simulator gives, with every reset
+       already low at time 0 and no reset edge before the first clock
+     - full compare, no FT232H violation
+     - T1
+     - pass (run alone on commit d6d1384)
 
 Self-checks of the testbench
 ----------------------------
@@ -494,7 +503,10 @@ committed scenario passed against it, and the edited expectation failed on exact
 the moved breakpoint (``69 passed, 2 failed`` with the old and new entry named).
 This checks the holds, the stop handling and the comparison, not the pod. The
 directed tests were run against it only to see that their sequences complete,
-because it does not model held-out ports, deadlines or resets.
+because it does not model held-out ports, deadlines or resets. With
+``+oracle_contention`` the stand-in pod lowers WR# and OE# together for half a clock
+at 65 µs, and the run failed on that one violation (``71 passed, 1 failed`` on commit
+164d1ee).
 
 The four-state run was checked the same way in Icarus: ``reorder`` with
 ``+four_state`` gave ``16 passed, 0 failed``, and with ``+oracle_unknown``, which
@@ -510,15 +522,15 @@ CI and release runs
    * - Target
      - Contents
    * - ``make -C tb/top self-test``
-     - loopback and its two negatives, the stand-in pod on four scenarios and the
-       edited expectation, and the four-state run against the stand-in pod, clean
-       and with an unknown output
+     - loopback and its two negatives, the stand-in pod on four scenarios, the
+       edited expectation and WR# lowered with OE# low, and the four-state run
+       against the stand-in pod, clean and with an unknown output
    * - ``make -C tb/top smoke``
      - ``reorder``, ``link_events``, ``saturate_stalls`` and ``negative`` against the
        RTL, two at a time, with drifting transmitter clocks on every run
    * - ``make -C tb/top four-state``
      - Icarus, ``reorder`` with ``+four_state``: reset, register access and 40 cycles
-       of traffic with the X check
+       of traffic with the X check, and the FT232H strobes from time 0
    * - ``make -C tb/top full``
      - every test of the test plan
    * - ``make -C tb/top coverage``
@@ -528,7 +540,9 @@ CI and release runs
 
 Verilator builds randomize every uninitialized flip-flop (``--x-initial unique``,
 ``+verilator+rand+reset+2``) with ``SEED`` as the seed, so a missing reset shows as
-a mismatch. Results go to ``build/tb/runs/``, one log and one result line per test.
+a mismatch. ``zero_start`` starts them all at zero instead. Icarus cannot do that
+faithfully, because a variable set to zero before time 0 still reaches its nets as a
+falling edge and fires every asynchronous reset at time 0 (see Known issues). Results go to ``build/tb/runs/``, one log and one result line per test.
 
 Misses and open points
 ----------------------

@@ -85,6 +85,14 @@ single ``rst_core`` net spanning the die was the slowest
 ``clk_core`` path of the whole image (9.1 ns of routing in one hop). The beat counter
 takes its reset synchronizer straight from ``por`` and PLL0 lock for the same reason.
 
+Every reset is low from the end of configuration, before either PLL has locked, so
+each domain's clock first runs with its reset already asserted and no reset edge
+comes before it. The device holds an asynchronously reset register at its reset
+value during that time, but a simulator applies the reset only at an edge of the
+reset or of the clock. Each pin register whose level matters before its clock runs
+therefore also has its reset value as power-up value: ``clk_stop`` and ``trig_out``
+(low), and RD#, WR# and OE# of the FT232H port (high) with its data pins released.
+
 .. list-table:: What a reset of one domain alone does to the others
    :header-rows: 1
 

@@ -45,7 +45,9 @@ FT232H port
 Every FT232H pin goes through a register in its I/O cell (``IREG``, ``OREG`` and
 ``TSREG`` of the pin's ``IOLOGIC``), so a decision reaches the pins one clock after
 it is made and every status pin is seen one clock late. The data pins are
-instantiated as ``BB`` cells in synthesis. ``SIWU#`` is held high.
+instantiated as ``BB`` cells in synthesis. ``SIWU#`` is held high. ``RD#``, ``WR#`` and
+``OE#`` start high and the data pins released from configuration, because
+``clk_usb`` runs only once PLL1 has locked (see Reset domains in Clocks and resets).
 
 Receiving
 ~~~~~~~~~

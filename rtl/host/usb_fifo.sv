@@ -36,7 +36,7 @@ module usb_fifo (
   // The strobes and the bus enable start released. The reset is already low when
   // configuration ends, so it has no edge, and clk_usb runs only once PLL1 has locked.
   // A simulator that starts these at zero would hold WR# and OE# low together until
-  // then, while configuration loads each one's set value.
+  // then, where the device already holds them at their set value.
   (* syn_useioff *) logic [7:0] din_q;
   (* syn_useioff *) logic [7:0] dout_q;
   (* syn_useioff *) logic [7:0] hiz_q  = '1;
