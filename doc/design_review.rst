@@ -5,8 +5,8 @@ The plan was reviewed before design work by working concrete cases through it:
 rates, buffer depths, clock crossings, resources and pins. Each row below is a fault
 that a case showed, with its fix and the test or run that covers it. Rows R1 to R12
 come from the review of the plan. Rows S1 to S6 come from a second reading of the
-plan against the requirements, and rows W1 onward came from reading the port core
-against the reference model.
+plan against the requirements, rows W1 onward came from reading the port core
+against the reference model, and rows T1 onward were found by running the testbenches.
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +201,15 @@ against the reference model.
        Beat address, do.
      - port core case ``wrap_lengths``; top-level test ``wrap_rebuild``; reference
        model test ``test_beat_address``
+   * - T1
+     - The RTL simulated with every variable starting at zero. The USB reset is low
+       from time 0 with no edge and ``clk_usb`` runs only once PLL1 locks (550 ns in
+       the model), so RD#, WR# and OE# sit low and the pod drives the data bus until
+       then. The FT232H takes 0x00 bytes, and the host never gets an answer. The
+       netlist and the device hold these registers at their set value.
+     - minor (simulation only)
+     - The strobe and bus-enable registers of ``usb_fifo`` carry their reset value as
+       power-up value. The netlist is unchanged.
+     - top-level testbench ``zero_start``; FT232H model contention and unknown-strobe
+       checks from time 0 in every run and in ``make -C tb/top four-state``;
+       ``contention-negative`` in the self-test
