@@ -114,33 +114,6 @@ Failing tests
        specification allows 2 to 5 cycles early at 10 MHz, but the test and the model
        expect the exact cycle. ``trigger_window`` checks the stamp against the window
        and passes
-   * - port core ``w_placeholder``, model against the rule
-     - the model gives a placeholder's W beat the burst address where the
-       specification gives 0: beat at cycle 0x2028, ID 7, model ``out_addr`` and
-       ``out_txn_addr`` 0x1000000040, expected 0. All 7 placeholder beats differ, and
-       the port core's comparison with the model fails on the same 7 events. The
-       port core follows the rule
-   * - port core ``w_after_b``, port core and model against the rule
-     - a W beat of a write whose B came first leaves with the ID and addresses of the
-       slot's pool entry, where the specification gives ID 0 and addresses 0. Beat
-       at cycle 0x202b: port core and model give ID 1, ``out_addr`` 0x1000000048,
-       ``out_txn_addr`` 0x1000000040. Once a later write owns the slot the port core
-       gives that write's ID and addresses (cycle 0x2135: ID 0xc9, 0x1000001008) and
-       the model the early write's own, so the two also differ on 3 events. The
-       same 3 events fail ``b_before_data_p0`` under ``make -C tb/unit/portb
-       verilator``
-   * - port core ``wrap_lengths``, port core against the rule
-     - the port core wraps WRAP bursts of 32 to 256 beats and keeps the beats past
-       the end of a one-beat WRAP at its address, where the specification rebuilds
-       both as INCR. 32-beat WRAP write of ID 0x17 from 0x1000020018, beat at cycle
-       0x207a: ``out_addr`` 0x1000020000, expected 0x1000020100. 20 beats differ,
-       and the comparison with the model fails on the same 20 events. The model
-       follows the rule. ``wrap_rebuild_p0`` fails on 25 events for the same reason
-   * - top-level ``wrap_rebuild``
-     - the same cause at the pins: the 32-beat WRAP write never reaches range 1, so
-       the breakpoint at cycle 0x1062 is missing and port 0 ``HITS`` is 2 against 3
-       (run on commit 30330be). Its twin ``wrap_rebuild_wrong`` passes, but says
-       little until the main test passes
    * - top-level ``restart_count``
      - the restarted port relocks only after the first breakpoint has stopped the
        prototype, so no record reaches the sequencer to be held out; the test is too
@@ -222,10 +195,9 @@ Missing tests
        summary enters its queue about 38 core cycles after its stamp, and the
        top-level queues held 8 at most with a silent port
    * - W beat fields at the pins
-     - the top-level testbench sees hits through breakpoints, the log and the
-       counters only, and the history is not in the image, so ``b_before_data`` and
-       ``wrap_rebuild`` check the rules through hits, not through a beat's ID or
-       address
+     - ``b_before_data`` and ``wrap_rebuild`` compare hits, breakpoints, the log and
+       the counters, so they check the rules through hits, not through a beat's ID
+       or address
    * - W beats of a placeholder at the pins
      - the testbench holds the prototype at every resume point until all 512 pairs
        are synchronized, so no AW can meet an unsynchronized ID and no top-level
@@ -248,14 +220,6 @@ Missing tests
        of its lines covered. The flash model now answers READ, PAGE PROGRAM, SECTOR
        ERASE and READ STATUS, but the host testbench still sends only the JEDEC ID
        through ``flash_spi``
-   * - W beats of placeholders and of writes whose B came first, and WRAP bursts of
-       other than 2, 4, 8 or 16 beats, at the port core and at the pins
-     - the port core and the model follow Context pipeline, section Output, and
-       Matchers and conditions, section Beat address, but no committed port core or
-       top-level case reaches these events, so the reference model's unit tests are
-       the only committed check. The port core testbench cannot make a placeholder,
-       because it synchronizes every ID before the resume point. Directed W-address
-       tests at the port core and at the pins are needed
    * - queue tests on the netlist
      - the queue fills are read through probes of the RTL build, so the R6 and R7
        tests cannot run on the synthesized netlist; Verilator's netlist run is

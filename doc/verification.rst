@@ -446,7 +446,7 @@ expectation, and that run passes only by failing on the line it names.
      - a 16-beat WRAP is wrapped and a 32-beat WRAP is rebuilt as INCR
      - full compare
      - W3
-     - fail (commit 30330be)
+     - pass (commit f18cc3f)
    * - ``zero_start``
      - ``reorder``, every variable starting at zero (``+verilator+rand+reset+0``)
      - the pod comes up from the start a two-state simulator gives, with every reset
@@ -455,15 +455,13 @@ expectation, and that run passes only by failing on the line it names.
      - T1
      - pass (run alone on commit d6d1384)
 
-The pins show hits only through breakpoints, the log and the counters, and the
-history is not in the image yet, so neither new test sees a beat's ID or address.
-``b_before_data`` checks that no leftover beat is credited to the write that took the
-slot (it would fire condition 1 at that write's B) and that none raises an anomaly.
-``wrap_rebuild`` sees the rule through a range that only the INCR beats of the
-32-beat write reach. In the run on commit 30330be it failed as the port core still
-wraps that burst: no breakpoint, ``HITS`` 2 against 3. Its twin
-``wrap_rebuild_wrong`` passed, but on this RTL that says little, because the breakpoint
-it moves is missing anyway. No top-level test exists for the W beats of a placeholder,
+The two tests compare hits, breakpoints, the log and the counters, so neither sees a
+beat's ID or address directly. ``b_before_data`` checks that no leftover beat is
+credited to the write that took the slot (it would fire condition 1 at that write's B)
+and that none raises an anomaly. ``wrap_rebuild`` sees the rule through a range that
+only the INCR beats of the 32-beat write reach. It failed on commit 30330be, before the
+port core followed the rule (no breakpoint, ``HITS`` 2 against 3), and passes with it.
+No top-level test exists for the W beats of a placeholder,
 because the testbench holds the prototype at every resume point until all 512 pairs
 are synchronized (Scenarios and the reference model, Driving a scenario), so no AW can
 meet an unsynchronized ID at the pins. The port core tests below are the check of all
