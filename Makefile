@@ -61,15 +61,23 @@ STAGE := $(PYTHON) flow/stage.py
 synth:
 	$(STAGE) synth --inputs $(RTL_INPUTS) --version "yosys -V" -- bash flow/synth.sh
 
+# TIMING=listed lets the pack step go on past a clock that misses its target, but only
+# if that miss is listed in doc/known_issues.rst, and it says so in capitals. make full
+# is always strict.
+TIMING ?= strict
+PNR_NAME = pnr-$(PLACER)$(if $(FLOORPLAN),-fp)-seed$(SEED)$(if $(filter listed,$(TIMING)),-listed)
+
 pnr: synth
 	NETLIST=$$(readlink -f build/synth/latest)/pod_top.json; \
-	$(STAGE) pnr-$(PLACER)$(if $(FLOORPLAN),-fp)-seed$(SEED) --inputs $$NETLIST constraints/pod.lpf constraints/timing.lpf flow/pnr.sh flow/report.py flow/placement_png.py $(FLOORPLAN) \
-	  --version "nextpnr-ecp5 --version" -- NETLIST=$$NETLIST SEED=$(SEED) PLACER=$(PLACER) FLOORPLAN=$(FLOORPLAN) bash flow/pnr.sh
+	$(STAGE) $(PNR_NAME) --inputs $$NETLIST constraints/pod.lpf constraints/timing.lpf flow/pnr.sh flow/timing_miss.sh flow/report.py flow/placement_png.py $(FLOORPLAN) $(if $(filter listed,$(TIMING)),doc/known_issues.rst) \
+	  --version "nextpnr-ecp5 --version" -- NETLIST=$$NETLIST SEED=$(SEED) PLACER=$(PLACER) FLOORPLAN=$(FLOORPLAN) TIMING=$(TIMING) bash flow/pnr.sh
 
 pack: pnr
-	@test -s "$$(readlink -f build/pnr-$(PLACER)$(if $(FLOORPLAN),-fp)-seed$(SEED)/latest)/pod_top.bit" || { echo "pack: no bitstream"; exit 1; }
+	@test -s "$$(readlink -f build/$(PNR_NAME)/latest)/pod_top.bit" || { echo "pack: no bitstream"; exit 1; }
+	@cat build/$(PNR_NAME)/latest/timing_miss.txt
 
-full: pnr
+full:
+	$(MAKE) pnr TIMING=strict
 	cat build/pnr-$(PLACER)$(if $(FLOORPLAN),-fp)-seed$(SEED)/latest/summary.md
 
 include flow/checks.mk

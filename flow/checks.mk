@@ -1,6 +1,6 @@
 # Clock-crossing and hold checks on the latest place and route of seed $(SEED)
 
-PNR_LATEST   = build/pnr-$(PLACER)$(if $(FLOORPLAN),-fp)-seed$(SEED)/latest
+PNR_LATEST   = build/$(PNR_NAME)/latest
 SYNTH_LATEST = build/synth/latest
 
 .PHONY: cdc hold

@@ -16,12 +16,16 @@ floorplan=()
 placer_options=()
 [ "$placer" = heap ] && placer_options=(--placer-heap-cell-placement-timeout 40000)
 
+# A listed timing miss may be packed, never a silent one (see below).
+timing_options=()
+[ "${TIMING:-strict}" = listed ] && timing_options=(--timing-allow-fail)
+
 # router2: router1 did not converge on the whole image (runs/ has it). The thread count
 # is fixed, so a run gives the same result on a machine with another core count.
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --threads 4 \
   --json "$netlist" \
   --lpf constraints/pod.lpf --lpf constraints/timing.lpf \
-  --placer "$placer" "${placer_options[@]}" --router router2 --seed "$seed" "${floorplan[@]}" \
+  --placer "$placer" "${placer_options[@]}" "${timing_options[@]}" --router router2 --seed "$seed" "${floorplan[@]}" \
   --textcfg "$out/$top.config" \
   --report "$out/report.json" --detailed-timing-report \
   --sdf "$out/routed.sdf" \
@@ -40,5 +44,8 @@ if [ $status -ne 0 ]; then
   echo "pnr: nextpnr failed with exit code $status, see $out/pnr.log and $out/summary.md"
   exit $status
 fi
+
+# Every clock that misses its target must be listed, and is reported in capitals.
+bash flow/timing_miss.sh "$out/pnr.log" doc/known_issues.rst "$out/timing_miss.txt" || exit 1
 
 ecppack --compress "$out/$top.config" "$out/$top.bit"
