@@ -58,8 +58,8 @@ of commit 86fbf1b; the top-level test figures from `make -C tb/top full` on comm
 | pod from an all-zero start (`zero_start`, Verilator) | host answered, no FT232H violation, full compare | 72 passed, 0 failed (`runs/host_zero_start.md`) |
 | smoke test on the synthesized netlist, line coverage | 4 of 4 on the netlist; 96.2 % of the RTL's line points over the full list, against 90 % | `runs/netlist_coverage.md` |
 | CI | passes in a clean clone with an empty HOME, 29 minutes, including place and route, packing and the routed hold and crossing checks | commit c0b1a18 |
-| history, latency, capture end | built and tested alone, not yet in the image | 125.8 MHz out of context (`runs/history_ooc.md`) |
-| trace filter, merge, SDRAM controller | built and tested alone, not yet in the image | SDRAM pins held deselected (`runs/trace_ooc.md`) |
+| history, latency, capture end | in the image since commit b0775b8, beside each port with its own host read port; unit-tested against the model | 125.8 MHz out of context (`runs/history_ooc.md`) |
+| trace filter, merge, SDRAM controller | in the image since commit b0775b8; the filter selects from the port core's range and data-mask results and has no comparators of its own; unit testbench passes every case | 7,300 LUT sites and 16 block RAMs in the whole-pod synthesis, against 3,500 and 8 (known issues); trace unit timing in `runs/trace_ooc.md` |
 | SDRAM and flash models | every checked rule fails its own bad sequence, the good sequences pass | 40 cases as listed in 18 s, `make -C tb/unit/models test` (`runs/memory_models.md`) |
 | whole image, place and route | every clock met on the committed seed (2), packed; hold and crossing checks pass | 54 % of the LUTs, 44 block RAMs; `clk_core` 76.4 MHz against 75, link clocks 146.4 to 167.1 against 125, USB 126.4 against 60; worst hold slack 0.263 ns (`runs/full_run_6.md`) |
 
@@ -72,11 +72,6 @@ Not met or open, in short:
   the arithmetic in `doc/pinout.rst`.
 - Two top-level tests fail (`trigger_live`, `restart_count`); each has a passing
   companion that checks the specification's rule (`trigger_window`, `restart_hold`).
-- The port core and the reference model do not follow the W beat rules of the context
-  pipeline's Output and Beat address sections yet: the port core cases `w_after_b` and
-  `wrap_lengths` and the top-level test `wrap_rebuild` fail on the port core, and
-  `w_placeholder` and `w_after_b` on the model (`make -C tb/unit/portb rules`).
-- History, latency and trace are not in the image yet.
 - CI takes 29 minutes against its aim of 20, set by synthesis and place and route.
 - The flash's MISO pin is driven by the pod in the netlist (no I/O buffer in the RTL);
   see the known issues.
