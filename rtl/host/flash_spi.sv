@@ -39,7 +39,6 @@ module flash_spi (
 
   assign flash_control = {23'd0, flash_busy, 5'd0, length, select};
   assign flash_data    = received;
-  assign miso          = flash_io[1];
 
   // Phases 0 and 1 hold SCK low with the bit on MOSI, phases 2 and 3 hold it high.
   // MISO is taken at the end of phase 3, just before SCK falls again.
@@ -97,12 +96,18 @@ module flash_spi (
       end
     end
 
-  assign flash_cs_n  = ~select;
-  assign flash_io[0] = mosi_q;
-  assign flash_io[1] = 1'bz;
-  assign flash_io[2] = 1'b1;
-  assign flash_io[3] = 1'b1;
-  assign flash_clk   = sck_q;
+  assign flash_cs_n = ~select;
+  assign flash_clk  = sck_q;
+
+  // pin buffers
+  //
+  // Every ball of the bus has its own buffer. A bit of an inout port driven
+  // straight by a register with an asynchronous reset stops synthesis in abc9, and
+  // MISO without a buffer would come out as an output that the pod drives.
+  BB mosi_pad (.I(mosi_q), .T(1'b0), .O(),     .B(flash_io[0]));
+  BB miso_pad (.I(1'b0),   .T(1'b1), .O(miso), .B(flash_io[1]));
+  BB wp_pad   (.I(1'b1),   .T(1'b0), .O(),     .B(flash_io[2]));
+  BB hold_pad (.I(1'b1),   .T(1'b0), .O(),     .B(flash_io[3]));
 
 `ifdef SYNTHESIS
   USRMCLK cclk (.USRMCLKI(sck_q), .USRMCLKTS(1'b0));

@@ -13,7 +13,8 @@ cd "$root"
 rtl="rtl/pkg/pod_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv
      rtl/common/async_fifo.sv rtl/common/toggle_sync.sv rtl/host/usb_fifo.sv
      rtl/host/host_proto.sv rtl/host/regbank.sv rtl/host/host_bridge.sv
-     rtl/host/global_settings.sv rtl/host/port_settings.sv rtl/host/flash_spi.sv"
+     rtl/host/global_settings.sv rtl/host/port_settings.sv rtl/host/flash_spi.sv
+     sim/ecp5/BB.v"
 models="tb/unit/host/ft232h_model.sv tb/unit/host/spi_flash_model.sv"
 
 status=0
