@@ -299,6 +299,8 @@ module pod_top (
   assign sdram_ba    = '0;
   assign sdram_a     = '0;
   assign sdram_dqm   = '1;
-  assign sdram_dq    = 'z;
+  for (genvar i = 0; i < 32; i++) begin : sdram_dq_pin
+    BB pad (.I(1'b0), .T(1'b1), .O(), .B(sdram_dq[i]));
+  end
 
 endmodule
