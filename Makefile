@@ -10,7 +10,7 @@ export TMPDIR ?= /tmp
 # The checks are independent, so they run side by side. Verilator builds take
 # JOBS compile jobs each.
 TEST_JOBS ?= 4
-TEST_PARTS := pytest pins expected faults tbself lint sim sim4 synth pack cdc hold
+TEST_PARTS := pytest pins expected faults tbself lint sim sim4 synth pindir pack cdc hold
 
 test:
 	$(MAKE) -j $(TEST_JOBS) --output-sync=target $(TEST_PARTS)

@@ -343,6 +343,77 @@ sit further left.
    * - ``clk_ref``
      - A6
 
+Directions
+----------
+
+The table gives the direction of every ball as the board sees it, with the
+complement ball of an LVDS pair going the way of its true ball. Each bit of an
+inout port of ``pod_top`` has its own ``BB`` buffer in the RTL, and the table says
+how that buffer is used. The flash bus is one inout port because the board wires
+IO0 to IO3 of a quad flash, but the master runs single-bit SPI. MOSI, ``WP#`` and
+``HOLD#`` are outputs, and MISO is an input whose buffer output is never enabled.
+The SDRAM data buffers stay disabled until the controller is in the top level.
+
+No inout bit may be driven from fabric. yosys 0.69 stops in abc9 when one is driven
+straight by a register with an asynchronous reset or by a carry output, and a bit
+that the RTL only sets to ``'z`` comes out of synthesis as a plain output (pin
+direction run record, ``runs/pin_direction.md``).
+
+====================  =============
+Signal                Direction
+====================  =============
+clk_ref               input
+link0_clk             input
+link0_data[7:0]       input
+link1_clk             input
+link1_data[7:0]       input
+link2_clk             input
+link2_data[7:0]       input
+link3_clk             input
+link3_data[7:0]       input
+sdram_clk             output
+sdram_cke             output
+sdram_cs_n            output
+sdram_ras_n           output
+sdram_cas_n           output
+sdram_we_n            output
+sdram_ba[1:0]         output
+sdram_a[12:0]         output
+sdram_dqm[3:0]        output
+sdram_dq[31:0]        bidirectional
+usb_clk               input
+usb_d[7:0]            bidirectional
+usb_rxf_n             input
+usb_txe_n             input
+usb_rd_n              output
+usb_wr_n              output
+usb_oe_n              output
+usb_siwu_n            output
+clk_stop              output
+stop_ack              input
+trig_in[2:0]          input
+trig_out[2:0]         output
+flash_cs_n            output
+flash_io[0]           output
+flash_io[1]           input
+flash_io[3:2]         output
+====================  =============
+
+``make pindir`` compares this table with the latest synthesized netlist
+(``flow/pin_direction.py``), since the netlist rather than the RTL shows what a
+ball has become. It fails when
+
+* an input or bidirectional ball is a plain output, is tied to a constant, or is
+  driven by anything other than its own I/O buffer;
+* an input ball has a buffer whose output enable is not tied off, or sits on an
+  inout port without a buffer;
+* a bidirectional ball has no ``BIDIR`` buffer;
+* an output ball is missing, undriven, or behind a buffer that is never enabled;
+* a port bit has no row in the table, or a row names a ball the netlist lacks.
+
+It exits with 1 on a problem, and with 2 when the netlist or this table cannot be
+read or a row cannot be parsed, so neither passes.
+
 Pull resistors
 --------------
 

@@ -1,9 +1,13 @@
-# Clock-crossing and hold checks on the latest place and route of seed $(SEED)
+# Pin directions of the latest synthesis; clock crossings and hold on the latest place
+# and route of seed $(SEED)
 
 PNR_LATEST   = build/pnr-$(PLACER)$(if $(FLOORPLAN),-fp)-seed$(SEED)/latest
 SYNTH_LATEST = build/synth/latest
 
-.PHONY: cdc hold
+.PHONY: pindir cdc hold
+
+pindir: synth
+	$(PYTHON) flow/pin_direction.py --netlist $(SYNTH_LATEST)/pod_top.json --plan doc/pinout.rst
 
 cdc: pnr
 	$(PYTHON) flow/cdc_check.py --netlist $(SYNTH_LATEST)/pod_top.json --waivers flow/cdc_waivers.txt \
