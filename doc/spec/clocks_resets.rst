@@ -150,6 +150,10 @@ Clock crossings
    * - pins
      - ``clk_core``
      - trigger inputs and stop acknowledge through two-flop synchronizers
+   * - ``flash_io[1]`` (MISO)
+     - ``clk_core``
+     - sampled without a synchronizer at a fixed point of the SCK period that the
+       flash master makes, and timed by its MISO budget (host page)
    * - ``clk_core``
      - stop latch
      - the latch is clocked by ``clk_core`` and reset only by ``por``

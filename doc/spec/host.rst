@@ -334,6 +334,60 @@ For example, the JEDEC ID is read by writing ``0x7`` to ``FLASH_CONTROL``, ``0x9
 to ``FLASH_DATA``, reading ``FLASH_DATA`` (the ID is in bits 31 to 8) and writing
 ``0`` to ``FLASH_CONTROL``.
 
+Each flash ball has its own ``BB`` buffer, and MISO's output enable is tied off, so
+the pod never drives that ball (pin plan, Directions).
+
+MISO timing
+~~~~~~~~~~~
+
+MISO enters the core clock domain without a synchronizer, because the master makes
+SCK itself and samples at a fixed point in the SCK period. The flash changes MISO
+after a falling SCK edge, and the pod samples it at the core clock edge that starts
+the next falling edge, four core clocks (53.33 ns) later. The flash and board figures
+are assumed, as is the delay from the SCK register through ``USRMCLK`` to the CCLK
+ball, which nextpnr does not report.
+
+.. list-table:: Figures
+   :header-rows: 1
+
+   * - Figure
+     - Value (ns)
+     - Source
+   * - core clock edge to SCK at the CCLK ball, maximum
+     - 10.0
+     - assumed
+   * - flash SCK low to MISO valid, maximum
+     - 8.0
+     - assumed
+   * - flash MISO hold after SCK low, minimum
+     - 0
+     - assumed
+   * - MISO ball to the sampling flip-flop, maximum
+     - 6.0
+     - assumed
+   * - board trace, each way
+     - 0.5
+     - assumed
+   * - slice flip-flop setup, hold
+     - 0, 0.23
+     - ECP5 timing data in nextpnr
+
+.. list-table:: Budget
+   :header-rows: 1
+
+   * - Path
+     - Arithmetic (ns)
+     - Margin (ns)
+   * - MISO setup
+     - 53.33 - (10.0 + 0.5 + 8.0 + 0.5 + 6.0) - 0
+     - 28.33
+   * - MISO hold
+     - (0.5 + 0 + 0.5) - 0.23, with every on-chip delay taken as 0
+     - 0.77
+
+The crossing check accepts MISO by an ``input`` line for ``clk_core`` in
+``flow/cdc_waivers.txt``.
+
 Resets
 ------
 
