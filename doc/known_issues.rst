@@ -36,8 +36,10 @@ Not built
        and timed alone; not yet in the top level, so block spaces 1 to 8 read as zero
    * - trace filter, token budget, merge, SDRAM controller
      - built and tested alone against the model's trace records (unit testbench with
-       an SDRAM model); not yet in the top level, so the SDRAM pins are held deselected
-       and block space 9 reads as zero
+       an SDRAM model); not yet in the top level, so the SDRAM pins are held deselected,
+       the data balls sit behind buffers whose outputs are never enabled, and block
+       space 9 reads as zero. Until then ``make pindir`` passes the SDRAM data balls as
+       bidirectional although the pod cannot drive them
    * - trace unit timing out of context
      - ``clk_sdram`` 129 to 136 MHz against the 166 MHz unit target (125 MHz working
        clock met on the real balls), ``clk_core`` 95.8 MHz on one of three seeds
@@ -62,6 +64,10 @@ Unchecked or assumed
    * - FT232H timing figures, and TXE# high for at least two clocks once high
      - typed without the data sheet at hand and marked assumed; the input hold margin
        is 0 ns on those assumptions
+   * - flash MISO timing
+     - the delay from the SCK register through ``USRMCLK`` to the CCLK ball, the
+       flash's output valid and hold times and the MISO input path are assumed (host
+       page, MISO timing); nextpnr times none of them
    * - SDRAM drive strength (8 mA) and board termination of the LVDS pairs (100 Ω at
        the balls)
      - assumptions for the board team
@@ -115,14 +121,6 @@ Design weaknesses
        ID and address from the pool entry, which a later write may own by then. No
        test reaches either case (every unit case synchronizes all IDs before the
        resume point); history and trace records would differ from the model there
-   * - flash MISO and SDRAM data pins in the netlist
-     - the RTL drives ``'z`` onto ``flash_io[1]`` and ``sdram_dq`` without an I/O
-       buffer, so synthesis turns them into outputs, ties ``miso`` to x and the pod
-       drives the flash's MISO pin. Found by reading the netlist; no test would catch
-       it today. A ``BB`` cell with its output disabled on ``flash_io[1]`` and on each
-       ``sdram_dq`` bit, as the USB data pins have, passed lint and the host unit
-       testbench but made synthesis stop in abc9 ("Visited AIG node more than once"),
-       so it was taken out again and the cause is still open
    * - stop times of the netlist run
      - 4.7 ns and 3.3 ns shorter than the RTL's on ``link_events`` and
        ``saturate_stalls``; the cause was not found
@@ -145,6 +143,17 @@ Design weaknesses
        against an aim of 20. The checks run side by side, so the time is that of the
        longest chain: synthesis (10 minutes on the loaded machine) and place and route
        of the whole image on seed 2 (about 19 minutes)
+   * - place and route of the netlist with the flash and SDRAM pin buffers
+     - router2 did not converge on seeds 1 and 2 (overused wires rising after 54 and
+       71 iterations), so the place and route of ``make test`` on the committed seed 2
+       fails with this netlist. Seed 3 meets every clock (``clk_core`` 77.09 MHz) and
+       passes the crossing and hold checks. The netlist before the buffers still
+       routes on seed 2 (76.41 MHz). The seed is left at 2 because wiring in the SDRAM
+       controller changes the netlist again (pin direction run record)
+   * - ``check_pins.py --placed``
+     - finds only the I/O cells that nextpnr inserts (``<bit>$tr_io``), so every ball
+       with a ``BB`` from the RTL (``usb_d``, ``sdram_dq``, ``flash_io``) is reported as
+       having no I/O cell, and the routed comparison cannot pass on the real image
    * - router2 convergence
      - router1 does not converge on the whole image at all, and router2 converges on
        some seeds only (full runs 5 and 6)

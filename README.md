@@ -11,11 +11,12 @@ host sees is in `doc/interface.rst` and the pins in `doc/pinout.rst`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test command: unit tests of the reference model and of the flow checks, the pin check, the model's expected results, the planted faults, the testbench self-test, lint, the short top-level testbench run, the four-state run, and whole-design synthesis, place and route on the committed seed, packing, and the hold and clock-crossing checks on the routed image |
+| `make test` | the CI test command: unit tests of the reference model and of the flow checks, the pin check, the model's expected results, the planted faults, the testbench self-test, lint, the short top-level testbench run, the four-state run, and whole-design synthesis with the pin direction check, place and route on the committed seed, packing, and the hold and clock-crossing checks on the routed image |
 | `make model` | runs both Murphi models to a verdict (outside CI) |
 | `make sim`, `make sim4` | the short top-level run in Verilator, the four-state run in Icarus |
 | `make -C tb/top full` | every top-level test of `doc/verification.rst` |
 | `make full SEED=n` | full-size synthesis, place and route (heap placer, floorplan, router2) and packing, with the report summary and the placement picture; `make pack` fails without a bitstream |
+| `make pindir` | direction of every ball in the latest synthesized netlist against the pin plan |
 | `make cdc`, `make hold` | clock-crossing and hold checks on the latest place and route |
 
 `.ci/run` installs what the checks need and runs `make test`. Build output goes to
@@ -65,6 +66,8 @@ Not met or open, in short:
 
 - Timing holds on the committed seed only: on seeds 1 and 3 router2 did not converge,
   and a release needs one of three other seeds as well. `clk_core` has 2 % margin.
+- With the flash and SDRAM pin buffers in the netlist, router2 no longer converges on
+  seed 2 (nor on seed 1); seed 3 meets every clock (`runs/pin_direction.md`).
 - The SDRAM is not on the bottom edge, and each link's forwarded clock sits on a PCLKT
   ball of the other bank of its side; both are forced by the package and the tools, with
   the arithmetic in `doc/pinout.rst`.
@@ -72,7 +75,5 @@ Not met or open, in short:
   companion that checks the specification's rule (`trigger_window`, `restart_hold`).
 - History, latency and trace are not in the image yet.
 - CI takes 29 minutes against its aim of 20, set by synthesis and place and route.
-- The flash's MISO pin is driven by the pod in the netlist (no I/O buffer in the RTL);
-  see the known issues.
 
 The one list of misses, unchecked items and unbuilt parts is `doc/known_issues.rst`.
