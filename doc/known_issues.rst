@@ -64,6 +64,10 @@ Unchecked or assumed
    * - FT232H timing figures, and TXE# high for at least two clocks once high
      - typed without the data sheet at hand and marked assumed; the input hold margin
        is 0 ns on those assumptions
+   * - flash MISO timing
+     - the delay from the SCK register through ``USRMCLK`` to the CCLK ball, the
+       flash's output valid and hold times and the MISO input path are assumed (host
+       page, MISO timing); nextpnr times none of them
    * - SDRAM drive strength (8 mA) and board termination of the LVDS pairs (100 Ω at
        the balls)
      - assumptions for the board team
@@ -129,14 +133,6 @@ Design weaknesses
 
    * - Item
      - Reason
-   * - flash MISO and SDRAM data pins in the netlist
-     - the RTL drives ``'z`` onto ``flash_io[1]`` and ``sdram_dq`` without an I/O
-       buffer, so synthesis turns them into outputs, ties ``miso`` to x and the pod
-       drives the flash's MISO pin. Found by reading the netlist; no test would catch
-       it today. A ``BB`` cell with its output disabled on ``flash_io[1]`` and on each
-       ``sdram_dq`` bit, as the USB data pins have, passed lint and the host unit
-       testbench but made synthesis stop in abc9 ("Visited AIG node more than once"),
-       so it was taken out again and the cause is still open
    * - stop times of the netlist run
      - 4.7 ns and 3.3 ns shorter than the RTL's on ``link_events`` and
        ``saturate_stalls``; the cause was not found
@@ -160,6 +156,10 @@ Design weaknesses
        core out-of-context runs, run 9), on the ID table loop, which that change did
        not touch. Seeds 2 to 4 give 107.37, 109.19 and 107.52 MHz. The loop has about
        5 % margin on a good placement. The pod runs the port core at 75 MHz
+   * - ``check_pins.py --placed``
+     - finds only the I/O cells that nextpnr inserts (``<bit>$tr_io``), so every ball
+       with a ``BB`` from the RTL (``usb_d``, ``sdram_dq``, ``flash_io``) is reported as
+       having no I/O cell, and the routed comparison cannot pass on the real image
    * - router2 convergence
      - router1 does not converge on the whole image at all, and router2 converges on
        some seeds only (full runs 5 and 6)
