@@ -14,8 +14,8 @@ VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wn
 
 CASE_NAMES := oversubscribed skewed filters
 
-.PHONY: all verilator icarus wrong dense rate cases ooc place clean
-all: verilator wrong dense rate
+.PHONY: all verilator icarus wrong dense rate sdram-reset cases ooc place clean
+all: verilator wrong dense rate sdram-reset
 
 # full ring, and a ring of 2,048 records that the oversubscribed case wraps
 $(BUILD)/vl_full/tb_trace: $(RTL) $(TB)
@@ -71,6 +71,19 @@ rate: $(BUILD)/vl_full/tb_trace
 	  > $(BUILD)/run/rate.log
 	grep -q "^RESULT: PASS" $(BUILD)/run/rate.log
 	@grep -E "^(rate|SDRAM)" $(BUILD)/run/rate.log
+
+# clk_sdram alone in reset for 10 us, 40 us into the oversubscribed flood. The second
+# run expects the record held by the merge to be lost and must fail on it.
+sdram-reset: $(BUILD)/vl_full/tb_trace
+	@mkdir -p $(BUILD)/run
+	cd $(REPO) && $(BUILD)/vl_full/tb_trace +case=tests/cases/trace/oversubscribed +sdram_reset=40000 \
+	  > $(BUILD)/run/sdram_reset.log
+	@grep -E "^(reset|FAIL|SDRAM)" $(BUILD)/run/sdram_reset.log
+	grep -q "^RESULT: PASS" $(BUILD)/run/sdram_reset.log
+	cd $(REPO) && $(BUILD)/vl_full/tb_trace +case=tests/cases/trace/oversubscribed +sdram_reset=40000 \
+	  +wrong_reset_expectation > $(BUILD)/run/sdram_reset_wrong.log || true
+	grep "^FAIL first record after the reset" $(BUILD)/run/sdram_reset_wrong.log
+	! grep -q "^RESULT: PASS" $(BUILD)/run/sdram_reset_wrong.log
 
 # Icarus: the filters case on the small ring
 icarus: $(CASES)/filters/expected.txt

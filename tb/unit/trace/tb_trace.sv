@@ -423,6 +423,212 @@ module tb_trace;
   endtask
 
   //--------------------------------------------------------------------------
+  // clk_sdram reset alone while records flow (+sdram_reset=ns after streaming starts)
+
+  real          reset_after_ns;
+  logic         reset_mode;
+  logic         wrong_reset;
+  realtime      reset_begin;
+  realtime      reset_end;
+  realtime      ready_again;
+  logic [127:0] accepted [$];
+  realtime      accepted_time [$];
+  int           accepted_before;
+  int           accepts_in_reset;
+  realtime      first_live;
+  logic         first_live_offered;
+  logic         first_live_taken;
+  int           chip_errors_before;
+  int           chip_errors_window;
+  logic [127:0] want [$];
+  logic [127:0] got [$];
+
+  initial begin
+    reset_begin        = -1.0;
+    reset_end          = -1.0;
+    ready_again        = -1.0;
+    accepted_before    = -1;
+    accepts_in_reset   = 0;
+    first_live         = -1.0;
+    first_live_offered = 1'b0;
+    first_live_taken   = 1'b0;
+    chip_errors_before = 0;
+    chip_errors_window = 0;
+  end
+
+  // Records the merge hands to the crossing, read before the edge takes them. The
+  // first edge at which the FIFO's write side is live again is the first cycle in
+  // which a transfer may be accepted.
+  always @(posedge clk_core) begin
+    if (dut.trace_fifo.wr_valid && dut.trace_fifo.wr_ready) begin
+      if (!rst_sdram_n || !rst_core_n) accepts_in_reset++;
+      if (dut.trace_fifo.wr_data[129:128] == 2'b00) begin
+        accepted.push_back(dut.trace_fifo.wr_data[127:0]);
+        accepted_time.push_back($realtime);
+      end
+    end
+    if (reset_end >= 0.0 && first_live < 0.0 && dut.trace_fifo.wr_live_n) begin
+      first_live         = $realtime;
+      first_live_offered = dut.trace_fifo.wr_valid;
+      first_live_taken   = dut.trace_fifo.wr_valid && dut.trace_fifo.wr_ready;
+    end
+  end
+
+  task automatic reset_sdram_domain();
+    #(reset_after_ns);
+    @(negedge clk_sdram);
+    #1.3;
+    chip_errors_before = chip.errors;
+    accepted_before    = accepted.size();
+    reset_begin        = $realtime;
+    rst_sdram_n        = 1'b0;
+    #10us;
+    @(negedge clk_sdram);
+    rst_sdram_n = 1'b1;
+    reset_end   = $realtime;
+    wait (trace_status[0]);
+    ready_again        = $realtime;
+    chip_errors_window = chip.errors - chip_errors_before;
+    $display("reset: clk_sdram reset from %.1f to %.1f ns, %0d records accepted before it, SDRAM ready again at %.1f ns",
+             reset_begin, reset_end, accepted_before, ready_again);
+  endtask
+
+  function automatic logic [2:0] kind_of(input logic [127:0] record);
+    return record[2:0];
+  endfunction
+
+  function automatic int port_of(input logic [127:0] record);
+    return int'(record[4:3]);
+  endfunction
+
+  // What the specification allows: the trace FIFO and the ring are emptied, the merge
+  // holds its records until the controller is ready, and records that find a port
+  // FIFO full are lost and counted by an overflow gap record of that port.
+  task automatic check_after_reset();
+    int           stored;
+    int           shown;
+    int           held;
+    int           at;
+    int           lost;
+    int           gap_count;
+    logic [31:0]  word;
+    logic [127:0] record;
+    logic [127:0] first;
+
+    // no record taken while either side was in reset
+    if (accepts_in_reset != 0) begin
+      errors++;
+      $display("FAIL %0d records accepted by the trace FIFO while a side was in reset", accepts_in_reset);
+    end
+    if (reset_begin < 0.0 || ready_again < 0.0) begin
+      errors++;
+      $display("FAIL the reset did not run to a ready controller");
+      return;
+    end
+
+    // records taken before the reset follow the model
+    for (int i = 0; i < accepted_before; i++)
+      if (accepted[i] !== expected[i]) begin
+        errors++;
+        $display("FAIL record %0d accepted before the reset: %032h, expected %032h", i, accepted[i],
+                 expected[i]);
+        break;
+      end
+
+    // the record the merge held is the first one after the reset, taken in the first
+    // cycle the crossing is live
+    held = wrong_reset ? accepted_before + 1 : accepted_before;
+    if (accepted.size() <= accepted_before || accepted[accepted_before] !== expected[held]) begin
+      errors++;
+      $display("FAIL first record after the reset: %032h, expected %032h",
+               accepted.size() > accepted_before ? accepted[accepted_before] : 128'd0, expected[held]);
+    end
+    if (!first_live_offered) begin
+      errors++;
+      $display("FAIL no record waited at the first live cycle, so the first-cycle access was not made");
+    end else if (!first_live_taken || accepted_time[accepted_before] != first_live) begin
+      errors++;
+      $display("FAIL the waiting record was not taken at the first live cycle (%.1f ns)", first_live);
+    end else begin
+      $display("reset: first record after the reset taken at the first live cycle, %.1f ns after the release",
+               first_live - reset_end);
+    end
+
+    // the ring holds exactly what was accepted after the reset
+    stored = int'(trace_stored);
+    if (stored != accepted.size() - accepted_before) begin
+      errors++;
+      $display("FAIL TRACE_STORED %0d, %0d records accepted after the reset", stored,
+               accepted.size() - accepted_before);
+    end
+    shown = 0;
+    for (int r = 0; r < stored && accepted_before + r < accepted.size(); r++) begin
+      for (int w = 0; w < 4; w++) begin
+        read_word(33'(4 * r + w), word);
+        record[32*w +: 32] = word;
+      end
+      if (record !== accepted[accepted_before + r]) begin
+        errors++;
+        if (shown < 8)
+          $display("FAIL ring record %0d: %032h, accepted %032h", r, record, accepted[accepted_before + r]);
+        shown++;
+      end
+    end
+
+    // each port: the model's records in order, every lost run replaced by one
+    // overflow gap record that counts it
+    for (int p = 0; p < PORTS; p++) begin
+      want.delete();
+      got.delete();
+      for (int i = accepted_before; i < expected_count; i++)
+        if (port_of(expected[i]) == p) want.push_back(expected[i]);
+      for (int i = accepted_before; i < accepted.size(); i++)
+        if (port_of(accepted[i]) == p) got.push_back(accepted[i]);
+      at        = 0;
+      lost      = 0;
+      gap_count = 0;
+      for (int j = 0; j < got.size(); j++) begin
+        record = got[j];
+        first  = at < want.size() ? want[at] : 128'd0;
+        if (kind_of(record) == 3'd6) begin
+          gap_count++;
+          if (at < want.size() && record[124:85] != first[44:5]) begin
+            errors++;
+            $display("FAIL port %0d overflow gap names first cycle %010h, the first lost record is of %010h",
+                     p, record[124:85], first[44:5]);
+          end
+          at   += int'(record[84:53]);
+          lost += int'(record[84:53]);
+        end else if (at >= want.size() || record !== first) begin
+          errors++;
+          $display("FAIL port %0d record %0d after the reset: %032h, expected %032h", p, j, record, first);
+          break;
+        end else begin
+          at++;
+        end
+      end
+      if (at + (int'(overflows[p*32 +: 32]) - lost) != want.size()) begin
+        errors++;
+        $display("FAIL port %0d: %0d of %0d records accounted for after the reset (%0d lost, counter %0d)",
+                 p, at, want.size(), lost, overflows[p*32 +: 32]);
+      end
+      $display("reset: port %0d %0d records after the reset, %0d lost to a full FIFO in %0d gaps, counter %0d",
+               p, want.size(), lost, gap_count, overflows[p*32 +: 32]);
+    end
+
+    // The controller is reset with the SDRAM powered and clocked, so the model sees
+    // refreshes stop for the 200 us of initialization; what it reports in that
+    // window is listed above and counted apart.
+    $display("reset: SDRAM model reported %0d errors between the reset and the end of initialization",
+             chip_errors_window);
+    if (chip_errors_before != 0 || chip.errors - chip_errors_before - chip_errors_window != 0) begin
+      errors++;
+      $display("FAIL SDRAM model errors outside the reset window: %0d before, %0d after",
+               chip_errors_before, chip.errors - chip_errors_before - chip_errors_window);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
   // run
 
   initial begin
@@ -434,6 +640,8 @@ module tb_trace;
     rate_mode         = $test$plusargs("rate");
     wrong_expectation = $test$plusargs("wrong_expectation");
     dense             = $test$plusargs("dense");
+    wrong_reset       = $test$plusargs("wrong_reset_expectation");
+    reset_mode        = $value$plusargs("sdram_reset=%f", reset_after_ns);
     if (!$value$plusargs("case=%s", case_dir)) case_dir = "tests/cases/trace/oversubscribed";
 
     #100;
@@ -445,6 +653,7 @@ module tb_trace;
     wait (trace_status[0]);
     repeat (4) @(negedge clk_core);
     streaming = 1'b1;
+    if (reset_mode) fork reset_sdram_domain(); join_none
 
     if (rate_mode) begin
       // the flood of the oversubscribed case lasts 150 us
@@ -470,8 +679,9 @@ module tb_trace;
         errors++;
         $display("FAIL capture did not stop");
       end
-      check_readback();
-      for (int p = 0; p < PORTS; p++) begin
+      if (reset_mode) check_after_reset();
+      else check_readback();
+      for (int p = 0; p < PORTS && !reset_mode; p++) begin
         if (overflows[p*32 +: 32] != 0) begin
           errors++;
           $display("FAIL port %0d lost %0d records to FIFO overflow", p, overflows[p*32 +: 32]);
@@ -495,7 +705,7 @@ module tb_trace;
     $display("peak FIFO fill: %0d %0d %0d %0d", peak[0], peak[1], peak[2], peak[3]);
     $display("SDRAM: %0d writes, %0d reads, %0d refreshes, %0d activates, %0d errors",
              chip.writes, chip.reads, chip.refreshes, chip.activates, chip.errors);
-    errors += chip.errors;
+    if (!reset_mode) errors += chip.errors;
     if (errors == 0) $display("RESULT: PASS");
     else             $display("RESULT: FAIL (%0d errors)", errors);
     $finish;
