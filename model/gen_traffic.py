@@ -1295,6 +1295,101 @@ def restart_hold(builder):
     return check
 
 
+def link_resets(builder):
+    """Every link is reset twice while all four ports carry traffic: once by its
+    manager after a bit error, with the link clock running, and once by a cable pull
+    that stops the clock. A read on the port completes about 80 cycles after each
+    event, once its hits resume, and each of those completions is a breakpoint."""
+    first = builder.first
+    last = first + 3500
+    for port in range(4):
+        builder.background(port, first + 4, last - 100, 300)
+    pages = {port: builder.page(port) for port in range(4)}
+    events = []
+    for port in range(4):
+        events.append((port, "pull", first + 200 + 400 * port))
+        events.append((port, "error", first + 1800 + 400 * port))
+    events.sort(key=lambda item: item[2])
+    pulls, errors, targets = [], [], []
+    for index, (port, kind, cycle) in enumerate(events):
+        end = cycle + 60 if kind == "pull" else cycle
+        if kind == "pull":
+            pulls.append((port, cycle, end))
+        else:
+            errors.append((port, cycle, 5, 7))
+        txn = builder.single(port, False, 0x50 + index, pages[port] + 0x10 * index, end + 80)
+        targets.append((txn, end, port))
+    builder.scenario.pulls = pulls
+    builder.scenario.bit_errors = errors
+    pairs = []
+    for port, page in pages.items():
+        pairs += reg.range_writes(port, 0, page, page + 0xFF)
+        pairs += reg.condition_writes(port, 0, writes=False, ranges=1)
+    builder.start(pairs)
+    anything = sum(reg.source(port, 0) for port in range(4))
+    builder.arm(first, [(anything, 1, 0)])
+    builder.build(last)
+
+    # the background traffic can delay a read, so the re-arms follow the completions
+    for txn, _, _ in targets[:-1]:
+        builder.arm(txn.complete_cycle + 30, [(anything, 1, 0)])
+    builder.scenario.settings = sorted(builder.settings, key=lambda item: item[0])
+
+    def check(results, pod):
+        for txn, end, port in targets:
+            expect(end + 1 + SETTLE_CYCLES < txn.complete_cycle < end + 150,
+                   f"port {port} read {txn.id:#x} completes at {txn.complete_cycle:#x}")
+        breaks(results, [txn.complete_cycle for txn, _, _ in targets])
+        losses = sorted((entry["port"], entry["cycle"]) for entry in results["log"]
+                        if entry["type"] == "loss")
+        expect(len(losses) == 8 and {port for port, _ in losses} == {0, 1, 2, 3},
+               f"loss entries {losses}")
+    return check
+
+
+RATES_CYCLES = 10_400
+
+
+def rates(builder):
+    """Every channel of every port handshakes every cycle for over 10,000 cycles, with
+    every trace filter keeping every event and the budgets summing to 2 records a
+    cycle. The breakpoints come after the busy stretch, so the trace of the whole
+    stretch is one capture."""
+    first = builder.first
+    saturate_ports(builder, range(4), first + 2, RATES_CYCLES)
+    first_break = first + RATES_CYCLES - 200
+    second_break = first_break + 120
+    pages = {}
+    for port in (0, 2):
+        pages[port] = builder.page(port)
+    # reads complete 10 cycles after issue, oldest first, one a cycle
+    for port, cycle in ((0, first_break), (2, second_break)):
+        txn = builder.engines[port].reads[cycle - 10 - (first + 2)]
+        txn.addr = pages[port]
+    pairs = []
+    for port in range(4):
+        pairs += [(reg.port_address(port, reg.TRACE_FILTER), 0x1F),
+                  (reg.port_address(port, reg.TRACE_BUDGET), 8)]
+    for port, page in pages.items():
+        pairs += reg.range_writes(port, 0, page, page + 0xFF)
+        pairs += reg.condition_writes(port, 0, writes=False, ranges=1)
+    builder.start(pairs)
+    builder.arm(first, [(reg.source(0, 0), 1, 0)])
+    builder.arm(first_break + 40, [(reg.source(2, 0), 1, 0)])
+    last = first + RATES_CYCLES + 100
+    builder.build(last)
+
+    def check(results, pod):
+        for port in range(4):
+            busy = busy_cycles(builder.scenario.records[port], first, last)
+            expect(busy >= 10_000, f"port {port} busy on every channel in only {busy} cycles")
+            expect(results["counters"][port]["OVERFLOWS"] == 0, f"port {port} overflows")
+        breaks(results, [first_break, second_break])
+        kept = len(results["trace"])
+        expect(kept >= 2 * (first_break - first) - 4 * 64, f"only {kept} trace records kept")
+    return check
+
+
 SCENARIOS = {
     "ooo_reads": (ooo_reads, 11, FIRST),
     "write_lead": (write_lead, 12, FIRST),
@@ -1314,6 +1409,8 @@ SCENARIOS = {
     "aw_backlog": (aw_backlog, 26, FIRST),
     "pull_after_hit": (pull_after_hit, 27, FIRST),
     "restart_hold": (restart_hold, 28, FIRST),
+    "link_resets": (link_resets, 30, FIRST),
+    "rates": (rates, 29, FIRST),
 }
 
 
