@@ -18,7 +18,8 @@ TB_WAIVERS := -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-TIMESCAL
 VERILATE := cd $(ROOT) && verilator --binary --timing -j $(JOBS) --timescale 1ns/1ps -Itb/top
 
 .PHONY: self-test loopback loopback-negative oracle oracle-negative four-state-self-test pod run \
-        smoke full negative four-state coverage coverage-negative netlist-smoke summary clean
+        smoke full negative four-state coverage coverage-negative netlist-smoke summary clean \
+        reset-tests rates
 
 # models and harness without the RTL
 
@@ -80,7 +81,7 @@ $(BUILD)/pod/Vtb_pod: $(TB_DEPS) $(addprefix $(ROOT)/,$(RTL))
 	$(VERILATE) -Wno-fatal $(TB_WAIVERS) --x-assign unique --x-initial unique $(COVERAGE_FLAGS) \
 	  +define+POD_PROBES --top-module tb_pod --Mdir $(BUILD)/pod flow/lint.vlt tb/models/link_frame_pkg.sv $(RTL) \
 	  tb/models/link_tx.sv tb/models/prototype.sv tb/models/ft232h_model.sv tb/models/sdram_model.sv tb/models/host_driver.sv \
-	  tb/top/tb_pod.sv > $(BUILD)/pod/verilate.log 2>&1 \
+	  tb/top/crossing_watch.sv tb/top/tb_pod.sv > $(BUILD)/pod/verilate.log 2>&1 \
 	  || { grep -E "%Error" $(BUILD)/pod/verilate.log | head -30; exit 1; }
 
 pod:
@@ -155,6 +156,55 @@ scenario_usb_reset          := reorder
 args_usb_reset              := +directed=usb_reset
 scenario_negative           := reorder
 args_negative               := +expected=$(ROOT)/tests/cases/tb_negative/reorder_expected.txt
+
+# Resets of one domain alone in mid-traffic, with the crossing checks on. Each has a
+# wrong expectation: the core reset expects the scenario's SETTLE to survive it, and
+# the others stretch every reset seen by the crossing checks past the first transfer.
+RESET := core_reset_first usb_reset_first link_reset_first
+RESET_WRONG := core_reset_first_wrong usb_reset_first_wrong link_reset_first_wrong
+FULL += $(RESET) $(RESET_WRONG)
+
+scenario_core_reset_first       := reorder
+args_core_reset_first           := +reset_test=core
+scenario_usb_reset_first        := reorder
+args_usb_reset_first            := +reset_test=usb
+scenario_link_reset_first       := link_resets
+args_link_reset_first           := +reset_test=link
+scenario_core_reset_first_wrong := reorder
+args_core_reset_first_wrong     := +reset_test=core +settle_after_reset=00000020
+fail_core_reset_first_wrong     := FAIL: SETTLE read in the first access after the core reset
+scenario_usb_reset_first_wrong  := reorder
+args_usb_reset_first_wrong      := +reset_test=usb +reset_hold_ns=300
+fail_usb_reset_first_wrong      := FAIL: no transfer accepted while its logic is in reset
+scenario_link_reset_first_wrong := link_resets
+args_link_reset_first_wrong     := +reset_test=link +reset_hold_ns=20000
+fail_link_reset_first_wrong     := FAIL: no transfer accepted while its logic is in reset
+
+reset-tests:
+	rm -f $(addprefix $(RUNS)/,$(addsuffix .result,$(RESET) $(RESET_WRONG)))
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j $(JOBS) $(addprefix $(RUNS)/,$(addsuffix .result,$(RESET) $(RESET_WRONG)))
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) summary LIST="$(RESET) $(RESET_WRONG)"
+
+# Stated rates, outside CI: all four ports busy on every channel for 10,400 cycles at
+# 10 MHz. The scenario is generated into the build folder (5.7 MB) from a fixed seed.
+# rates keeps the specification's budgets (2 records a cycle in all) and checks the
+# trace at the SDRAM pins against the model; rates_capacity raises every budget to
+# 32 sixteenths so that the SDRAM is the limit.
+RATE_CASES := $(BUILD)/cases
+RATES := rates rates_capacity
+args_rates              := +rate_checks +timeout_us=40000
+scenario_rates_capacity := rates
+args_rates_capacity     := +rate_checks +trace_rate=32 +timeout_us=40000
+
+$(RATE_CASES)/rates/expected.txt: $(ROOT)/model/gen_traffic.py $(wildcard $(ROOT)/model/podmodel/*.py)
+	mkdir -p $(RATE_CASES)
+	cd $(ROOT)/model && $(PYTHON) gen_traffic.py rates --out $(RATE_CASES)
+
+rates: $(RATE_CASES)/rates/expected.txt
+	rm -f $(addprefix $(RUNS)/,$(addsuffix .result,$(RATES)))
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j $(JOBS) CASES=$(RATE_CASES) $(addprefix $(RUNS)/,$(addsuffix .result,$(RATES)))
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) summary LIST="$(RATES)"
+	@grep -hE "^(port [0-3] stores|stored rate|SDRAM writes|SDRAM cycles|with )" $(addprefix $(RUNS)/,$(addsuffix .log,$(RATES)))
 
 RUNS := $(BUILD)/runs
 RUNTIME := +verilator+rand+reset+2 +verilator+seed+$(SEED)

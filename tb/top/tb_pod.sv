@@ -626,6 +626,8 @@ module tb_pod;
   `include "pod_probes.svh"
 `endif
   `include "queue_tests.svh"
+  `include "reset_tests.svh"
+  `include "rate_checks.svh"
 
   // overall time limit
   real limit_us = 20000.0;
@@ -719,20 +721,25 @@ module tb_pod;
     if (trigger_live) fork live_triggers(); join_none
     queue_start();
     directed_start();
+    reset_test_start();
+    rate_start();
     for (int i = 0; i < pauses.size() && compare_all; i++) begin
       run_to(pauses[i]);
       if (!compare_all) break;
       at_pause(pauses[i]);
       directed_pause(pauses[i]);
+      reset_test_pause(pauses[i]);
     end
 
     if (compare_all && !directed_checks_only()) begin
       wait_released(last_cycle);
       compare_results();
+      rate_finish();
     end else begin
       directed_finish();
     end
     queue_finish();
+    reset_test_finish();
   endtask
 
   // Short run for the four-state simulator: reset, register access and a few cycles
