@@ -68,6 +68,15 @@ Unchecked or assumed
    * - Gray property of pointer buses, clock tree skew, I/O cell registers
      - the crossing check takes the Gray property from its waiver list, nextpnr's SDF
        has no clock tree delay, and I/O registers have placeholder timing
+   * - the first-cycle rule of the asynchronous FIFOs at the top level
+     - Clocks and resets says a transfer is accepted in the first cycle in which both
+       sides of a FIFO are out of reset. At the top level the logic feeding each FIFO
+       is reset with it, so no transfer is offered in that cycle and the reset tests
+       see none; the rule is shown only on the trace FIFO in the trace unit testbench
+   * - crossing checks at power-up
+     - the reset tests judge transfers only after power-up, because a reset that is
+       low from time zero leaves Verilator's random start values in place until each
+       clock has run; the four-state run covers power-up
    * - receiver forwarding order while resynchronizing (balance first, each pair
        once), the 4-frame lock count and the 16-word slip rule
      - implemented; no directed test yet
@@ -145,6 +154,20 @@ Design weaknesses
        against an aim of 20. The checks run side by side, so the time is that of the
        longest chain: synthesis (10 minutes on the loaded machine) and place and route
        of the whole image on seed 2 (about 19 minutes)
+   * - SDRAM controller reset with the SDRAM still clocked
+     - found by the trace unit testbench (``sdram-reset``): a reset of ``clk_sdram``
+       alone leaves the open banks open and stops refresh until initialization ends
+       211 µs later, so the SDRAM model reports tRAS max exceeded on banks 1 and 2 at
+       every clock (27,914 times) and one refresh gap of 211,760 ns. The ring is
+       emptied by the reset anyway, so no record is lost that the specification does
+       not allow, but the part is run outside its data sheet. At the top level
+       ``clk_sdram`` is reset only with a PLL0 unlock, which also stops the SDRAM clock
+   * - Clocks and resets, ``clk_sdram`` row
+     - says that records that find the trace FIFO in reset are counted as trace
+       overflow. The RTL and the trace design notes hold them in the port FIFOs until
+       the controller is ready, and count only records that find a port FIFO full
+       (167 of 2,240 in the ``sdram-reset`` case). The test checks the design notes'
+       rule; the two pages disagree
    * - router2 convergence
      - router1 does not converge on the whole image at all, and router2 converges on
        some seeds only (full runs 5 and 6)
@@ -167,8 +190,6 @@ Missing tests
    * - the sequencer's queue bound of 11
      - the queues held 8 at most with a silent port: a summary enters its queue about
        38 core cycles after its stamp and leaves at the 72-cycle deadline
-   * - SDRAM clock domain reset alone
-     - cannot be caused from the pins (PLL0 also resets the core); needs a unit test
    * - runs that end in a failure add no line coverage
      - a Verilator run that ends in ``$fatal`` writes no coverage file, so the 7
        wrong-expectation runs, ``negative``, ``restart_count`` and ``trigger_live``

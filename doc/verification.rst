@@ -432,6 +432,233 @@ expectation, and that run passes only by failing on the line it names.
      - the run fails and names the moved entry
      -
      - pass
+   * - ``core_reset_first``
+     - ``reorder``, ``+reset_test=core``
+     - the core domain alone in reset (reference clock stopped for 15 µs, 5 µs into
+       traffic), and a register read that reaches the FT232H as the bridge's port
+       reset ends
+     - as in Resets of one domain alone
+     - clocks and resets
+     - pass
+   * - ``usb_reset_first``
+     - ``reorder``, ``+reset_test=usb``
+     - the USB domain alone in reset (CLKOUT stopped for 5 µs), and an ``ID`` read
+       that reaches the FT232H as the reset ends
+     - as in Resets of one domain alone, and the full compare
+     - clocks and resets
+     - pass
+   * - ``link_reset_first``
+     - ``link_resets``, ``+reset_test=link``
+     - every link domain reset twice in mid-traffic, by a cable pull and by its
+       manager after a bit error, each followed by a breakpoint on that port
+     - as in Resets of one domain alone, and the full compare
+     - clocks and resets
+     - pass
+
+The three ``*_reset_first`` tests and their ``_wrong`` runs were added later and were
+run with ``make -C tb/top reset-tests`` on commit 9875d06 (Resets of one domain
+alone).
+
+Resets of one domain alone
+--------------------------
+
+Clocks and resets states what a reset of each clock domain alone does, and that no
+side of a crossing accepts a transfer while the other side is in reset. These tests
+reset one domain while the prototype runs and watch every crossing from inside the
+RTL build. ``tb/top/crossing_watch.sv`` watches one side of a crossing and
+``tb/top/reset_tests.svh`` places it and runs the tests, so both need
+``POD_PROBES``. Without the probes a reset test fails at once.
+
+A watched side counts every transfer it takes while either of its two resets is
+asserted, and checks that a transfer offered in the first cycle in which the side is
+live again is taken in that cycle. The watched sides are:
+
+* both sides of the command, response, trace and readout FIFOs;
+* both sides of the four record FIFOs, where the core side is judged against its own
+  reset only, because it drains the records already received while the link is in
+  reset;
+* the USB data pins in both directions (a byte moves at an edge with ``RD#`` and
+  ``RXF#``, or ``WR#`` and ``TXE#``, low) against the bridge's port reset;
+* the SDRAM command pins against ``rst_sdram_n``.
+
+Judging starts once power-up has passed (the pod answers and every PLL and link is
+locked). A reset that is low from time zero gives Verilator no edge, so flip-flops
+keep their random start values until their clock has run, and the first edges after
+power-up are not meaningful in a two-state run. The power-up itself is covered by the
+four-state run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Domain, and how it is reset
+     - First access after the reset
+     - Passes when
+   * - ``core_reset_first``
+     - ``clk_core``: the reference oscillator stops, PLL0 drops lock, and the core
+       and SDRAM domains and every link go into reset
+     - a read of ``SETTLE`` is put into the FT232H in the cycle the bridge's port
+       reset ends, so ``RXF#`` falls in the first cycle after it
+     - the first byte is taken within 8 USB cycles (the I/O registers, and ``OE#``
+       a clock ahead of ``RD#``); the read runs within 8 core cycles of the end of
+       the mirror walk and returns ``SETTLE``'s reset value, 4,096, although the
+       scenario wrote 32; PLL0 and every link lock again and every port counts records
+       again; nothing is taken in reset
+   * - ``usb_reset_first``
+     - ``clk_usb``: CLKOUT stops for 5 µs, PLL1 drops lock
+     - an ``ID`` read put into the FT232H in the cycle the port reset ends
+     - the first byte within 8 USB cycles, ``ID`` returned, nothing taken in reset,
+       and the whole scenario still matches the model
+   * - ``link_reset_first``
+     - each ``sclk_N`` twice: a cable pull of 60 cycles, which stops the link clock,
+       and a bit error, after which the manager holds the link in reset with its
+       clock running
+     - the first record frame that passes its checks under lock after each release
+     - that frame is committed to the record FIFO, the link reset is released once
+       at power-up and once after each event, nothing is taken in reset, and the whole
+       scenario matches the model, including each resume point and the breakpoint 80
+       cycles after each event
+   * - ``sdram-reset`` in ``tb/unit/trace``
+     - ``clk_sdram`` alone, for 10 µs, 40 µs into the flood of the ``oversubscribed``
+       case; the clock keeps running
+     - the record the merge holds while the trace FIFO is in reset
+     - nothing is taken by the trace FIFO in reset; the held record is the next of the
+       model's stream and is taken in the first cycle the FIFO's write side is live;
+       the ring after the reset equals what the FIFO took after it; each port's
+       records follow the model with every run lost to a full port FIFO replaced by
+       one overflow gap record that counts it, and ``TRACE_OVERFLOWS`` agrees
+
+A reset of ``clk_sdram`` alone cannot be caused from the pins, because PLL0 also
+resets the core, so it is tested on ``trace_top`` alone. The ``link_resets``
+scenario is written by ``model/gen_traffic.py link_resets`` (seed 30).
+
+Each test has a run that must fail on the line named in the makefile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Wrong expectation
+     - Fails on
+   * - ``core_reset_first_wrong``
+     - ``SETTLE`` keeps the scenario's value through the core reset
+     - the ``SETTLE`` read after the core reset
+   * - ``usb_reset_first_wrong``
+     - every reset lasts 300 ns longer than it does (``+reset_hold_ns=300``)
+     - transfers taken in reset, the bytes of the first command among them
+   * - ``link_reset_first_wrong``
+     - every reset lasts 20 µs longer (``+reset_hold_ns=20000``)
+     - transfers taken in reset, the record FIFO commits after each relock among them
+   * - ``sdram-reset``, second run
+     - the record held by the merge is lost in the reset
+     - the first record after the reset
+
+.. list-table:: Results on commit 9875d06, ``make -C tb/top reset-tests`` (Verilator, seed 1, three at a time, 1 min 22 s for the six runs) and ``make -C tb/unit/trace sdram-reset`` (2.6 s)
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Figures
+   * - ``core_reset_first``
+     - pass, 25 checks
+     - first byte taken in USB cycle 5 after the port reset ends; the mirror walk ends
+       13.6 µs later and the read runs 53.3 ns (4 core cycles) after it; ``SETTLE``
+       reads 4,096; all links lock again
+   * - ``usb_reset_first``
+     - pass, 76 checks
+     - first byte taken in USB cycle 5; both breakpoints match, worst stop 576.4 ns
+   * - ``link_reset_first``
+     - pass, 125 checks
+     - every link reset released 3 times; all 8 breakpoints match, worst stop
+       594.2 ns. The first record frame after each release is taken 102 to 104 µs
+       later, because the runner holds the prototype until the port has
+       resynchronized, and it is taken at once when it comes
+   * - ``sdram-reset``
+     - pass
+     - 700 records taken before the reset; the held record taken in the first live
+       cycle, 35.2 ns after the release; 2,240 records after it, of which 40, 40, 41
+       and 46 were lost to full port FIFOs, each run counted by one overflow gap and
+       by ``TRACE_OVERFLOWS``
+   * - the four wrong expectations
+     - each fails on its line
+     - ``SETTLE`` read ``00001000``; 9 transfers within 300 ns of a release; 1,221
+       within 20 µs, 222 of them on each record FIFO's link side; the first record
+       after the SDRAM reset
+
+No watched side took a transfer in reset in a passing run. At the top level none was
+offered a transfer in its first live cycle (see Misses and open points). The SDRAM
+model reports 27,916 timing errors while the trace unit's controller is in reset and
+initializing, which Known issues lists; it reports none outside that window.
+
+Stated rates
+------------
+
+``make -C tb/top rates`` runs all four ports at 10 MHz with every channel
+handshaking every cycle for 10,400 cycles, and fails if any figure below is missed.
+It is not part of CI. The scenario is written by ``model/gen_traffic.py rates``
+(seed 29) into ``build/tb/cases`` because it is 5.7 MB. Every trace filter keeps every
+event and each port's budget is 8 sixteenths, so the budgets sum to 2 records a
+cycle, the specification's limit. The two breakpoints come after the busy stretch, so
+the trace of the whole stretch is one capture. The traffic starts once
+``TRACE_STATUS`` shows the SDRAM initialized.
+
+``rates`` checks that no port counts a tracking overflow, that every breakpoint
+matches the model (the full compare), that the records written at the SDRAM pins are
+exactly the model's trace of the first capture, in order, that no port FIFO
+overflows, and that the SDRAM stores at least 20 million records a second. The
+stored rate is measured per port between its second and its last gap record. A gap
+record is stored in the cycle whose refill brings the bucket back to the resume
+level, so at both ends the bucket holds the same count, and the records stored in
+between are exactly what the budget allowed. The figure therefore cannot exceed 2
+records a cycle, and any record lost on the way to the pins lowers it. The same
+figure with one stored record taken out must fail, and does.
+
+``rates_capacity`` runs the same traffic with every budget at 32 sixteenths, 8
+records a cycle in all, which is beyond the specification's sum, so the SDRAM is the
+limit. It counts the WRITE commands at the pins between cycles 1,000 and 9,000 after
+the first, checks that a record waited for the controller in every SDRAM cycle of
+that window, and that the rate is at least 70 % of the raw 31.25 million records a
+second (one record takes 4 of the 125 million data cycles). The same window with
+every third write left out must fail, and does. Breakpoints are compared with the
+model in this run too.
+
+.. list-table:: Results on commit 9875d06, ``make -C tb/top rates`` (Verilator, seed 1, both runs side by side, 57 s; the scenario takes 24 s to write the first time)
+   :header-rows: 1
+
+   * - Figure
+     - ``rates``
+     - ``rates_capacity``
+   * - budgets
+     - 8 sixteenths on each port
+     - 32 sixteenths on each port
+   * - tracking overflows
+     - none on any port
+     - none on any port
+   * - breakpoints
+     - 2 of 2 match, worst stop 623.2 ns
+     - 2 of 2 match, worst stop 615.5 ns
+   * - trace at the SDRAM pins
+     - 20,304 of 20,304 records equal the model's
+     - not compared (the open budgets overflow the port FIFOs)
+   * - stored rate between gap records
+     - 20.000 million records a second (0.5000 a cycle on each port over 10,010
+       cycles)
+     -
+   * - SDRAM writes from cycle 1,000 to 9,000 (800 µs)
+     - 16,020: 20.025 million a second, 64.1 % of the raw rate
+     - 24,609: 30.761 million a second, 98.4 % of the raw rate
+   * - SDRAM cycles in that window with no record waiting
+     -
+     - 0
+   * - planted copy
+     - one record removed: 19.999 million, fails
+     - every third write removed: 65.6 %, fails
+
+With the specification's budgets the SDRAM stores every record they pass, 20.0
+million a second, and that figure is set by the budgets. Its efficiency as the trace
+design notes define it, records stored per second over the raw 31.25 million while it
+always has a record waiting, is 98.4 %, against the 70 % that the requirements
+assume. Each run takes about 57 s of wall time for its 10,500 prototype cycles.
 
 Self-checks of the testbench
 ----------------------------
@@ -523,6 +750,12 @@ CI and release runs
      - every test of the test plan
    * - ``make -C tb/top coverage``
      - the full list with line coverage; fails under 90 % of the RTL's lines
+   * - ``make -C tb/top reset-tests``
+     - the three ``*_reset_first`` tests and their wrong expectations (also in ``full``)
+   * - ``make -C tb/top rates``
+     - ``rates`` and ``rates_capacity`` (outside CI)
+   * - ``make -C tb/unit/trace sdram-reset``
+     - the ``clk_sdram`` reset on the trace unit, and its wrong expectation
    * - ``make -C tb/top run SCENARIO=name PLUSARGS=...``
      - one scenario with any options
 
@@ -547,8 +780,10 @@ Misses and open points
   spaces and no registers for the latency statistics or the capture end, so R5 and
   R8 are not covered here.
 * A reset of ``clk_sdram`` alone cannot be caused from the pins, because PLL0 also
-  resets the core. Unit testbenches must cover it.
-* At the pins the testbench cannot aim an access at the first core cycle after a
-  reset. It queues a command during the core and USB resets and checks that it is
-  answered, and the first record after each relock is compared as part of the
-  scenario.
+  resets the core. The trace unit testbench covers it (``sdram-reset``).
+* At the top level no asynchronous FIFO is offered a transfer in its first live
+  cycle, because the logic that feeds each one is reset with it (the FT232H port
+  with the command FIFO, the parser with the response FIFO, the merge with the trace
+  FIFO). The first-cycle rule of Clocks and resets is therefore shown only on the
+  trace FIFO in the trace unit testbench. At the pins the first access after a core
+  or USB reset is a command that reaches the FT232H as the bridge's port reset ends.
