@@ -79,6 +79,15 @@ Unchecked or assumed
        queue bound the unit test gives 1,396.7 ns before the pad, so 33 ns remain for
        the pad and the route to ball B9 inside the budget's 1,430 ns and 103 ns against
        the requirement
+   * - the first-cycle rule of the asynchronous FIFOs at the top level
+     - Clocks and resets says a transfer is accepted in the first cycle in which both
+       sides of a FIFO are out of reset. At the top level the logic feeding each FIFO
+       is reset with it, so no transfer is offered in that cycle and the reset tests
+       see none; the rule is shown only on the trace FIFO in the trace unit testbench
+   * - crossing checks at power-up
+     - the reset tests judge transfers only after power-up, because a reset that is
+       low from time zero leaves Verilator's random start values in place until each
+       clock has run; the four-state run covers power-up
    * - reorder distance above 32,767
      - sequence numbers are 16 bits, so such a distance is not defined
    * - an all-zero start in Icarus
@@ -160,6 +169,20 @@ Design weaknesses
      - finds only the I/O cells that nextpnr inserts (``<bit>$tr_io``), so every ball
        with a ``BB`` from the RTL (``usb_d``, ``sdram_dq``, ``flash_io``) is reported as
        having no I/O cell, and the routed comparison cannot pass on the real image
+   * - SDRAM controller reset with the SDRAM still clocked
+     - found by the trace unit testbench (``sdram-reset``): a reset of ``clk_sdram``
+       alone leaves the open banks open and stops refresh until initialization ends
+       211 µs later, so the SDRAM model reports tRAS max exceeded on banks 1 and 2 at
+       every clock (27,914 times) and one refresh gap of 211,760 ns. The ring is
+       emptied by the reset anyway, so no record is lost that the specification does
+       not allow, but the part is run outside its data sheet. At the top level
+       ``clk_sdram`` is reset only with a PLL0 unlock, which also stops the SDRAM clock
+   * - Clocks and resets, ``clk_sdram`` row
+     - says that records that find the trace FIFO in reset are counted as trace
+       overflow. The RTL and the trace design notes hold them in the port FIFOs until
+       the controller is ready, and count only records that find a port FIFO full
+       (167 of 2,240 in the ``sdram-reset`` case). The test checks the design notes'
+       rule; the two pages disagree
    * - router2 convergence
      - router1 does not converge on the whole image at all, and router2 converges on
        some seeds only (full runs 5 and 6)
@@ -202,11 +225,6 @@ Missing tests
      - the testbench holds the prototype at every resume point until all 512 pairs
        are synchronized, so no AW can meet an unsynchronized ID and no top-level
        test exists for that rule; ``w_placeholder`` at the port core is the check
-   * - SDRAM clock domain reset alone
-     - cannot be caused from the pins (PLL0 also resets the core); needs a unit test.
-       The controller does not refresh during its 200 µs power-up wait, so the SDRAM
-       model will report ``tREFI`` in such a test although the ring is discarded then;
-       the test must expect it or set ``T_REFI`` to 0
    * - runs that end in a failure add no line coverage
      - a Verilator run that ends in ``$fatal`` writes no coverage file, so the 7
        wrong-expectation runs, ``negative``, ``restart_count`` and ``trigger_live``
