@@ -13,11 +13,8 @@ floorplan=()
 # default N gives 10,000. With the port regions reserved, a cell of the middle whose
 # solved position lies inside a region needs more tries to reach a free bel; N of
 # 40,000 allows about 200,000 for this image.
-# The serial annealing refinement took over four minutes an iteration on the whole
-# image with every unit in, against 37 iterations needed, so the parallel refinement
-# engine runs instead.
 placer_options=()
-[ "$placer" = heap ] && placer_options=(--placer-heap-cell-placement-timeout 40000 --parallel-refine)
+[ "$placer" = heap ] && placer_options=(--placer-heap-cell-placement-timeout 40000)
 
 # A listed timing miss may be packed, never a silent one (see below).
 timing_options=()
