@@ -1,8 +1,11 @@
 # Floorplan regions for nextpnr-ecp5, run with --pre-place after packing
 #
-# Each port's core, settings, hit collection and link logic share a region beside its
-# link's balls: ports 1 and 3 in the upper rows, ports 0 and 2 below them, on the left
-# and right sides. The middle columns stay free for the sequencer, host bridge and log.
+# Each port's link logic, settings, port core, hit collection, history, latency,
+# host read port and trace filter share a region on its own side of the die: ports 1
+# and 3 in the upper half, ports 0 and 2 in the lower half. Each region takes two of
+# the four block RAM rows. Ports 0 and 2 come in on balls in rows 35 to 44, so their
+# regions also take a strip along the edge beside those balls. The middle columns stay
+# free for the sequencer, host bridge, log, capture, merge and SDRAM controller.
 # Coordinates are tile columns and rows of the LFE5U-85F (126 x 95).
 #
 # The heap legaliser keeps the bels of a region for that region's cells, and it cannot
@@ -12,19 +15,29 @@
 # follows the LUT or chain that drives it.
 import os
 
+# region: (main rectangle, extra rectangle or None, port)
 REGIONS = {
-    "port1": (2, 2, 52, 40, 1),
-    "port0": (2, 41, 52, 92, 0),
-    "port3": (74, 2, 124, 40, 3),
-    "port2": (74, 41, 124, 92, 2),
+    "port1": ((15, 2, 54, 48), (2, 2, 14, 32), 1),
+    "port0": ((2, 49, 54, 92), (2, 33, 14, 48), 0),
+    "port3": ((72, 2, 111, 48), (112, 2, 124, 32), 3),
+    "port2": ((72, 49, 124, 92), (112, 33, 124, 48), 2),
 }
 
 PLACEABLE = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
 prefixes = {}
-for name, (x0, y0, x1, y1, port) in REGIONS.items():
+extra = {}
+for name, ((x0, y0, x1, y1), strip, port) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
-    prefixes[name] = tuple(f"g_port[{port}].{unit}." for unit in ("u_port", "u_settings", "u_collect", "u_link"))
+    if strip is not None:
+        extra[name] = strip
+    prefixes[name] = (f"g_port[{port}].", f"u_trace.port[{port}].", f"g_reset[{port}].")
+
+for bel in ctx.getBels():
+    location = ctx.getBelLocation(bel)
+    for name, (x0, y0, x1, y1) in extra.items():
+        if x0 <= location.x <= x1 and y0 <= location.y <= y1:
+            ctx.addBelToRegion(name, bel)
 
 
 def region_of(cell_name):

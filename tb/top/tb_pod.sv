@@ -46,10 +46,12 @@ module tb_pod;
   prototype proto (.clk_stop, .stop_ack, .proto_clk, .proto_cycle, .trig_in);
 
   // trace SDRAM; rows from 1,024 up are not stored, which no test reaches
+  int sdram_errors;
+
   sdram_model #(.ROWS_LOG2(10)) sdram (
     .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
     .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm),
-    .dq(sdram_dq)
+    .dq(sdram_dq), .errors(sdram_errors)
   );
 
   host_driver host (.*);
@@ -649,6 +651,7 @@ module tb_pod;
     check(host_failures == 0 && host.errors == 0,
           $sformatf("host commands answered (%0d failed)", host_failures + host.errors));
     check(host.usb.violations == 0, $sformatf("FT232H interface timing (%0d violations)", host.usb.violations));
+    check(sdram_errors == 0, $sformatf("SDRAM command timing (%0d violations)", sdram_errors));
     check(unknown_outputs == 0 && host.usb.unknown_pins == 0,
           $sformatf("no unknown control output after reset (%0d samples)",
                     unknown_outputs + host.usb.unknown_pins));
