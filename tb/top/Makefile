@@ -8,7 +8,8 @@ JOBS  ?= 2
 
 RTL   := $(shell cat $(ROOT)/flow/sources.f $(ROOT)/flow/sim_primitives.f 2>/dev/null)
 MODELS := tb/models/link_frame_pkg.sv tb/models/link_tx.sv tb/models/prototype.sv \
-          tb/models/ft232h_model.sv tb/models/sdram_model.sv tb/models/host_driver.sv
+          tb/models/ft232h_model.sv tb/models/sdram_model.sv tb/models/spi_flash_model.sv \
+          tb/models/host_driver.sv
 TB_DEPS := $(addprefix $(ROOT)/,$(MODELS)) $(wildcard $(ROOT)/tb/top/*.sv $(ROOT)/tb/top/*.svh)
 
 # testbench waivers: models use blocking timing code, wide casts and unused fields
@@ -49,7 +50,7 @@ loopback-negative: loopback
 $(BUILD)/oracle/Vtb_pod: $(TB_DEPS) | $(BUILD)/oracle
 	$(VERILATE) -Wall $(TB_WAIVERS) +define+POD_TOP=oracle_pod --top-module tb_pod --Mdir $(BUILD)/oracle \
 	  tb/models/link_frame_pkg.sv rtl/pkg/pod_pkg.sv tb/top/link_rx_check.sv tb/top/oracle_pod.sv \
-	  tb/models/link_tx.sv tb/models/prototype.sv tb/models/ft232h_model.sv tb/models/sdram_model.sv tb/models/host_driver.sv \
+	  tb/models/link_tx.sv tb/models/prototype.sv tb/models/ft232h_model.sv tb/models/sdram_model.sv tb/models/spi_flash_model.sv tb/models/host_driver.sv \
 	  tb/top/tb_pod.sv > $(BUILD)/oracle/verilate.log 2>&1 \
 	  || { tail -30 $(BUILD)/oracle/verilate.log; exit 1; }
 
@@ -75,11 +76,14 @@ oracle-negative: oracle
 
 # the pod itself
 
+# USRMCLK is left out of the RTL simulation, so the flash clock is taken from the master.
+FLASH_SCK := dut.u_flash.flash_clk
+
 $(BUILD)/pod/Vtb_pod: $(TB_DEPS) $(addprefix $(ROOT)/,$(RTL))
 	mkdir -p $(BUILD)/pod
 	$(VERILATE) -Wno-fatal $(TB_WAIVERS) --x-assign unique --x-initial unique $(COVERAGE_FLAGS) \
-	  +define+POD_PROBES --top-module tb_pod --Mdir $(BUILD)/pod flow/lint.vlt tb/models/link_frame_pkg.sv $(RTL) \
-	  tb/models/link_tx.sv tb/models/prototype.sv tb/models/ft232h_model.sv tb/models/sdram_model.sv tb/models/host_driver.sv \
+	  +define+POD_PROBES +define+FLASH_SCK=$(FLASH_SCK) --top-module tb_pod --Mdir $(BUILD)/pod flow/lint.vlt tb/models/link_frame_pkg.sv $(RTL) \
+	  tb/models/link_tx.sv tb/models/prototype.sv tb/models/ft232h_model.sv tb/models/sdram_model.sv tb/models/spi_flash_model.sv tb/models/host_driver.sv \
 	  tb/top/tb_pod.sv > $(BUILD)/pod/verilate.log 2>&1 \
 	  || { grep -E "%Error" $(BUILD)/pod/verilate.log | head -30; exit 1; }
 
@@ -132,6 +136,21 @@ fail_trigger_window_wrong      := missing  type 1 port 0 condition 0 write id 00
 scenario_restart_hold_wrong    := restart_hold
 args_restart_hold_wrong        := $(args_restart_hold) +held_out_entries=0
 fail_restart_hold_wrong        := FAIL: port 3 held out 1 times in the log, expected 0
+
+# Configuration flash through the host protocol, with no traffic. The wrong twin
+# expects one page byte changed, and the second twin leaves out the WRITE ENABLE, so
+# the flash model's violation count must fail the run.
+FLASH := flash_program flash_program_wrong flash_program_no_enable
+FULL  += $(FLASH)
+
+scenario_flash_program            := reorder
+args_flash_program                := +flash_program
+scenario_flash_program_wrong      := reorder
+args_flash_program_wrong          := +flash_program +flash_wrong_byte=100
+fail_flash_program_wrong          := FAIL: page 023a00 read back: 1 of 264 bytes differ, first at 023a64
+scenario_flash_program_no_enable  := reorder
+args_flash_program_no_enable      := +flash_program +flash_no_enable
+fail_flash_program_no_enable      := FAIL: flash model rules (1 violations)
 
 scenario_saturate_stalls    := saturate
 args_saturate_stalls        := +usb_stalls=30
@@ -256,7 +275,7 @@ netlist-smoke:
 	$(VERILATE) -Wno-fatal -Wno-PINMISSING $(TB_WAIVERS) --x-assign unique --x-initial unique --output-groups 0 \
 	  -MAKEFLAGS OPT_FAST=-O1 --top-module tb_pod --Mdir $(NETLIST)/pod -DNO_INCLUDES tb/models/link_frame_pkg.sv $(NETLIST)/pod_top.v \
 	  $(shell cat $(ROOT)/flow/sim_primitives.f) $(CELLS)/common_sim.vh $(CELLS)/ccu2c_sim.vh sim/ecp5/DP16KD.v \
-	  tb/models/link_tx.sv tb/models/prototype.sv tb/models/ft232h_model.sv tb/models/sdram_model.sv tb/models/host_driver.sv \
+	  tb/models/link_tx.sv tb/models/prototype.sv tb/models/ft232h_model.sv tb/models/sdram_model.sv tb/models/spi_flash_model.sv tb/models/host_driver.sv \
 	  tb/top/tb_pod.sv > $(NETLIST)/pod/verilate.log 2>&1 \
 	  || { grep -E "%Error" $(NETLIST)/pod/verilate.log | head -30; exit 1; }
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) BUILD=$(NETLIST) JOBS=$(JOBS) -o $(NETLIST)/pod/Vtb_pod \
@@ -266,9 +285,9 @@ netlist-smoke:
 FOUR_STATE_CASE ?= reorder
 
 four-state: | $(BUILD)/icarus
-	cd $(ROOT) && iverilog -g2012 -Itb/top -s tb_pod -o $(BUILD)/icarus/tb_pod.vvp \
+	cd $(ROOT) && iverilog -g2012 -Itb/top -DFLASH_SCK=$(FLASH_SCK) -s tb_pod -o $(BUILD)/icarus/tb_pod.vvp \
 	  tb/models/link_frame_pkg.sv $(RTL) tb/models/link_tx.sv tb/models/prototype.sv \
-	  tb/models/ft232h_model.sv tb/models/sdram_model.sv tb/models/host_driver.sv tb/top/tb_pod.sv \
+	  tb/models/ft232h_model.sv tb/models/sdram_model.sv tb/models/spi_flash_model.sv tb/models/host_driver.sv tb/top/tb_pod.sv \
 	  > $(BUILD)/icarus/compile.log 2>&1 || { head -30 $(BUILD)/icarus/compile.log; exit 1; }
 	vvp -n $(BUILD)/icarus/tb_pod.vvp +scenario=$(CASES)/$(FOUR_STATE_CASE) +four_state +timeout_us=400 \
 	  > $(BUILD)/icarus/run.log 2>&1 || { grep -E "FAIL|unknown|passed" $(BUILD)/icarus/run.log; exit 1; }
@@ -278,7 +297,7 @@ four-state: | $(BUILD)/icarus
 four-state-self-test: | $(BUILD)/icarus
 	cd $(ROOT) && iverilog -g2012 -Itb/top -DPOD_TOP=oracle_pod -s tb_pod -o $(BUILD)/icarus/oracle.vvp \
 	  tb/models/link_frame_pkg.sv rtl/pkg/pod_pkg.sv tb/top/link_rx_check.sv tb/top/oracle_pod.sv \
-	  tb/models/link_tx.sv tb/models/prototype.sv tb/models/ft232h_model.sv tb/models/sdram_model.sv tb/models/host_driver.sv \
+	  tb/models/link_tx.sv tb/models/prototype.sv tb/models/ft232h_model.sv tb/models/sdram_model.sv tb/models/spi_flash_model.sv tb/models/host_driver.sv \
 	  tb/top/tb_pod.sv > $(BUILD)/icarus/oracle_compile.log 2>&1 \
 	  || { head -30 $(BUILD)/icarus/oracle_compile.log; exit 1; }
 	vvp -n $(BUILD)/icarus/oracle.vvp +scenario=$(CASES)/$(FOUR_STATE_CASE) +oracle=$(CASES)/$(FOUR_STATE_CASE)/expected.txt \

@@ -37,7 +37,10 @@ module tb_pod;
   wire         proto_clk;
   wire  [39:0] proto_cycle;
 
-  pullup flash_pull[3:0] (flash_io);
+  // Board pull-up on MISO, written as an assignment from the flash's own output. A
+  // pullup on a net that the RTL also drives with 'z reads 0 in Verilator.
+  wire flash_miso;
+  assign flash_io[1] = flash_miso === 1'bz ? 1'b1 : flash_miso;
 
   // reference oscillator, stopped to take PLL0 out of lock
   bit ref_running = 1;
@@ -55,6 +58,21 @@ module tb_pod;
   );
 
   host_driver host (.*);
+
+  // CCLK is not a port of pod_top, so each build names the net that carries it
+  wire flash_sck;
+`ifdef FLASH_SCK
+  assign flash_sck = `FLASH_SCK;
+`else
+  assign flash_sck = 1'b0;
+`endif
+
+  // configuration flash, busy times at a hundredth to keep runs short
+  int flash_errors;
+
+  spi_flash_model #(.TIME_SCALE(0.01)) flash (
+    .cs_n(flash_cs_n), .sck(flash_sck), .mosi(flash_io[0]), .miso(flash_miso), .errors(flash_errors)
+  );
 
   `POD_TOP dut (
     .clk_ref,
@@ -628,6 +646,7 @@ module tb_pod;
   `include "pod_probes.svh"
 `endif
   `include "queue_tests.svh"
+  `include "flash_tests.svh"
 
   // overall time limit
   real limit_us = 20000.0;
@@ -652,6 +671,7 @@ module tb_pod;
           $sformatf("host commands answered (%0d failed)", host_failures + host.errors));
     check(host.usb.violations == 0, $sformatf("FT232H interface timing (%0d violations)", host.usb.violations));
     check(sdram_errors == 0, $sformatf("SDRAM command timing (%0d violations)", sdram_errors));
+    check(flash_errors == 0, $sformatf("flash model rules (%0d violations)", flash_errors));
     check(unknown_outputs == 0 && host.usb.unknown_pins == 0,
           $sformatf("no unknown control output after reset (%0d samples)",
                     unknown_outputs + host.usb.unknown_pins));
@@ -683,6 +703,7 @@ module tb_pod;
     else begin
       load_scenario();
       if ($test$plusargs("four_state")) run_four_state();
+      else if ($test$plusargs("flash_program")) run_flash_program();
       else if (!$test$plusargs("parse_only")) run_scenario();
     end
     finish();
