@@ -84,7 +84,11 @@ Unchecked or assumed
      - the model testbench checks both rules at scaled limits (5 µs, 8 refreshes in
        50 µs); no run lasts long enough to reach the real ones
    * - flash SCK rate and chip select timing
-     - the flash model does not check them
+     - the flash model does not check them, and in the RTL simulation the flash clock
+       comes straight from the master's register, without the ``USRMCLK`` path to CCLK
+   * - flash busy times at the top level
+     - ``tb_pod`` runs the flash model's busy times at a hundredth (erase 450 µs,
+       program 4 µs), so the host's polling over a 45 ms erase is not run
 
 Failing tests
 -------------
@@ -127,8 +131,8 @@ Design weaknesses
    * - flash MISO and SDRAM data pins in the netlist
      - the RTL drives ``'z`` onto ``flash_io[1]`` and ``sdram_dq`` without an I/O
        buffer, so synthesis turns them into outputs, ties ``miso`` to x and the pod
-       drives the flash's MISO pin. Found by reading the netlist; no test would catch
-       it today. A ``BB`` cell with its output disabled on ``flash_io[1]`` and on each
+       drives the flash's MISO pin. Found by reading the netlist. ``flash_program``
+       would catch it, but it runs on the RTL only. A ``BB`` cell with its output disabled on ``flash_io[1]`` and on each
        ``sdram_dq`` bit, as the USB data pins have, passed lint and the host unit
        testbench but made synthesis stop in abc9 ("Visited AIG node more than once"),
        so it was taken out again and the cause is still open
@@ -159,14 +163,15 @@ Design weaknesses
        some seeds only (full runs 5 and 6)
    * - a model violation under Verilator
      - Verilator exits with 0 even when a model's final block calls ``$fatal``, so only
-       Icarus turns a model violation into a failing exit status. ``tb_trace`` and
-       ``tb_host`` add the models' ``errors`` outputs to their own results
+       Icarus turns a model violation into a failing exit status. ``tb_trace``,
+       ``tb_host`` and ``tb_pod`` add the models' ``errors`` outputs to their own
+       results
    * - pull-ups in Verilator
      - Verilator drops a ``pullup`` on a net that the RTL also drives with ``'z``, and
-       the net reads 0 (seen on ``flash_io[1]`` in the host testbench, which now
-       writes the pull-up as an assignment). ``tb_pod`` pulls ``flash_io`` up the same
-       way, so its MISO would read 0 in Verilator, as it did in a small test of the same
-       construction; no top-level test reads the flash
+       the net reads 0. A pull-strength or weak continuous assignment reads 0 too, or
+       is not supported on a bit select. Both ``tb_host`` and ``tb_pod`` therefore drive
+       ``flash_io[1]`` with the flash's output, or 1 while it floats. With a
+       ``pullup`` instead, ``flash_program`` fails on the JEDEC ID (``1640ef00``)
 
 Missing tests
 -------------
@@ -192,18 +197,18 @@ Missing tests
        model will report ``tREFI`` in such a test although the ring is discarded then;
        the test must expect it or set ``T_REFI`` to 0
    * - runs that end in a failure add no line coverage
-     - a Verilator run that ends in ``$fatal`` writes no coverage file, so the 7
-       wrong-expectation runs, ``negative``, ``restart_count`` and ``trigger_live``
-       do not count towards the 96.2 %
+     - a Verilator run that ends in ``$fatal`` writes no coverage file, so the 8
+       wrong-expectation runs, ``flash_program_no_enable``, ``negative``,
+       ``restart_count`` and ``trigger_live`` do not count towards the line coverage.
+       The 96.2 % figure predates the flash tests
    * - the 90 % line bar is weak
      - Verilator puts its line points per block, and ``reorder`` alone reaches
        92.5 %; Verilator 5.046 also never marks ``case`` arms that end in ``return``
        inside a function (most of the 24 unhit lines of ``regbank.sv``)
-   * - flash reads and writes at the top level
-     - no test drives a SPI transfer to a flash model, so ``flash_spi.sv`` has 47.7 %
-       of its lines covered. The flash model now answers READ, PAGE PROGRAM, SECTOR
-       ERASE and READ STATUS, but the host testbench still sends only the JEDEC ID
-       through ``flash_spi``
+   * - flash access on the netlist and during traffic
+     - ``flash_program`` runs on the RTL only, because the netlist build names no
+       flash clock net and its MISO is lost (above), and it runs with the links idle
+       and the prototype not started
    * - queue tests on the netlist
      - the queue fills are read through probes of the RTL build, so the R6 and R7
        tests cannot run on the synthesized netlist; Verilator's netlist run is

@@ -21,8 +21,10 @@ Testbench parts
      - File
      - Role
    * - testbench top
-     - ``tb/top/tb_pod.sv``, ``scenario_files.svh``, ``directed_tests.svh``
-     - loads a scenario, drives the holds, compares, runs the directed tests
+     - ``tb/top/tb_pod.sv``, ``scenario_files.svh``, ``directed_tests.svh``,
+       ``flash_tests.svh``
+     - loads a scenario, drives the holds, compares, runs the directed tests and the
+       flash test
    * - link transmitter
      - ``tb/models/link_tx.sv``, ``link_frame_pkg.sv``
      - record and idle frames, CRC, its own drifting clock, faults and cable events
@@ -35,6 +37,10 @@ Testbench parts
    * - host
      - ``tb/models/host_driver.sv``
      - register write, register read, block read, no operation, unknown opcode
+   * - configuration flash
+     - ``tb/models/spi_flash_model.sv``
+     - SPI NOR flash on ``flash_cs_n``, ``flash_io[1:0]`` and the master's clock, with
+       busy times at a hundredth
    * - reference receiver
      - ``tb/top/link_rx_check.sv``
      - decodes a link from the pins, written from the link format, for the loopback
@@ -213,9 +219,50 @@ failure.
        width within 2 ns
    * - host and FT232H
      - every command answered, no interface timing violation
+   * - memory models
+     - no violation of the SDRAM or the flash model's rules
    * - four-state
      - no X or Z on ``clk_stop``, ``trig_out``, the USB strobes, the SDRAM
        control and ``flash_cs_n`` from 60 µs on (Icarus only)
+
+Configuration flash
+~~~~~~~~~~~~~~~~~~~
+
+The flash test drives the configuration flash through ``FLASH_CONTROL`` and
+``FLASH_DATA`` alone, with the links idle and the prototype not started. CCLK is not a
+port of ``pod_top`` and the RTL simulation leaves ``USRMCLK`` out, so the flash model is
+clocked by the master's ``flash_clk``, which the build names with the ``FLASH_SCK``
+define. A build without it fails the test at once, as the stand-in pod's build did.
+
+The board's pull-up on MISO is written as an assignment that drives ``flash_io[1]``
+with the flash's output, or 1 while the flash leaves it floating. Verilator 5.046 reads
+0 on a net with a ``pullup`` or a weak assignment when the RTL drives it with ``'z``,
+whereas Icarus reads 1. The JEDEC ID check sees the difference, because the first byte
+of that transfer is clocked in while the opcode goes out and must read 0xFF.
+
+Before power-up the testbench loads an old image into the model's array from 256 bytes
+below sector 0x023000 to 256 bytes above it. After step 1 of the scenario run it goes
+through these steps, each answered over the host protocol:
+
+#. Read the JEDEC ID with a 4-byte transfer. ``FLASH_DATA`` must read ``0x1640EFFF``.
+#. Read 8 bytes from 0x022FFC, across the sector's lower boundary, and compare them
+   with the old image.
+#. Send WRITE ENABLE and read the status, which must be 0x02. Erase the sector and
+   poll the busy bit with chip select held low, one byte a poll, since the status byte
+   repeats. Then the status must read 0x00.
+#. Read 4,104 bytes from 0x022FFC. The sector must read 0xFF and the 4 bytes on either
+   side must keep the old image.
+#. Send WRITE ENABLE, program page 0x023A00 with byte ``i`` set to ``(37 i + 11) mod
+   256``, which takes every value once, and poll as before.
+#. Read 264 bytes from 0x0239FC. The page must hold the pattern and the 4 bytes on
+   either side must read 0xFF.
+
+Each poll must see the busy bit at least once, and must see it clear within 2 ms for
+the erase (450 µs at the model's scaled time) and 200 µs for the program (4 µs).
+Chip select must be high after the JEDEC ID and at the end, and the model must count
+one erase, one program and no violation. The run takes about 2,970 host commands and
+3.6 ms of simulated time. ``+flash_wrong_byte=N`` changes the expected value of page
+byte ``N``, and ``+flash_no_enable`` leaves out the WRITE ENABLE before the program.
 
 Test plan
 ---------
@@ -224,7 +271,9 @@ Every test runs a committed scenario, with options where given. The review row
 names the finding in the design review that the test covers. The status is that of
 ``make -C tb/top full`` on commit 31ebd7d (Verilator, seed 1), where 36 of the 38
 runs passed; each test with a ``_wrong`` twin also runs once with a wrong
-expectation, and that run passes only by failing on the line it names.
+expectation, and that run passes only by failing on the line it names. The flash rows
+come from their own runs on commit ae573f6, where ``flash_program_wrong`` (page byte
+100 expected as 0x7E) failed as it should.
 
 .. list-table::
    :header-rows: 1
@@ -426,6 +475,20 @@ expectation, and that run passes only by failing on the line it names.
      - held-out and admitted entries, first breakpoint equal
      - R2, S6
      - pass
+   * - ``flash_program``
+     - ``reorder``, ``+flash_program``, no traffic
+     - JEDEC ID, read, sector erase, page program and read back of the configuration
+       flash through the host protocol
+     - as in Configuration flash
+     -
+     - pass
+   * - ``flash_program_no_enable``
+     - ``reorder``, ``+flash_program +flash_no_enable``
+     - a flash model violation fails the run under Verilator, which ignores the
+       model's own ``$fatal``
+     - the run fails on the model's violation count
+     -
+     - pass
    * - ``negative``
      - ``reorder`` against ``tests/cases/tb_negative/reorder_expected.txt``
      - the testbench fails on a wrong expectation (first breakpoint one cycle late)
@@ -505,14 +568,14 @@ Memory models
 -------------
 
 The trace unit testbench runs the SDRAM controller against
-``tb/models/sdram_model.sv``, and the host unit testbench runs the flash master against
-``tb/models/spi_flash_model.sv``. Each model prints every violation as a line such as
+``tb/models/sdram_model.sv``, and the host unit testbench and ``tb_pod`` run the flash
+master against ``tb/models/spi_flash_model.sv``. Each model prints every violation as a line such as
 ``SDRAM violation at 200676.000 ns: tRCD: ...`` (``FLASH violation`` for the flash),
 counts it in its ``errors`` output, and prints a ``FAIL`` line from its final block when
 the count is not zero. Under Icarus the final block also ends the run with a non-zero
 exit status. Verilator runs the final block but still exits with 0, so a testbench that
-uses a model must add the model's ``errors`` to its own result, as ``tb_trace`` and
-``tb_host`` do.
+uses a model must add the model's ``errors`` to its own result, as ``tb_trace``,
+``tb_host`` and ``tb_pod`` do.
 
 SDRAM model
 ~~~~~~~~~~~
@@ -649,7 +712,7 @@ testbench supplies the board's pull-up. It reads as erased (0xFF) at the start.
 
 A page program keeps the flash busy for 0.4 ms and a sector erase for 45 ms, both
 assumed typical figures, multiplied by the ``TIME_SCALE`` parameter (0.001 in the unit
-testbench). The write enable latch clears when the operation ends. A command that
+testbench, 0.01 in ``tb_pod``). The write enable latch clears when the operation ends. A command that
 breaks a rule is ignored, as the part ignores it.
 
 .. list-table:: Flash model rules
