@@ -41,7 +41,7 @@ drives MISO.
 
 `make -C tb/top` with the three result targets, two runs at a time on a loaded machine,
 seed 1. The Icarus run used the four-state build (`make -C tb/top four-state`, which
-still passes with 18 checks) with `+scenario=.../reorder +flash_program`.
+passes with 18 checks) with `+scenario=.../reorder +flash_program`.
 
 | Run | Result | Wall time |
 |---|---|---|
