@@ -19,7 +19,7 @@ TB_WAIVERS := -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-TIMESCAL
 VERILATE := cd $(ROOT) && verilator --binary --timing -j $(JOBS) --timescale 1ns/1ps -Itb/top
 
 .PHONY: self-test loopback loopback-negative oracle oracle-negative four-state-self-test pod run \
-        smoke full negative four-state coverage coverage-negative netlist-smoke summary clean
+        smoke full negative four-state coverage coverage-negative netlist-smoke netlist-flash summary clean
 
 # models and harness without the RTL
 
@@ -262,6 +262,10 @@ coverage-negative:
 NETLIST := $(ROOT)/build/netlist
 CELLS   := /usr/local/share/yosys/ecp5
 
+# In the netlist the flash clock is the pin net of the USRMCLK model, under the
+# instance name that yosys keeps from the RTL.
+NETLIST_FLASH_SCK := dut.\u_flash.cclk .cclk
+
 netlist-smoke:
 	mkdir -p $(NETLIST)/pod
 	$(MAKE) -C $(ROOT) synth > $(NETLIST)/synth_stage.log 2>&1 || { tail -20 $(NETLIST)/synth_stage.log; exit 1; }
@@ -273,13 +277,19 @@ netlist-smoke:
 	  write_verilog -noattr -selected pod_top.new.v"
 	cd $(NETLIST) && { cmp -s pod_top.new.v pod_top.v || mv pod_top.new.v pod_top.v; }
 	$(VERILATE) -Wno-fatal -Wno-PINMISSING $(TB_WAIVERS) --x-assign unique --x-initial unique --output-groups 0 \
-	  -MAKEFLAGS OPT_FAST=-O1 --top-module tb_pod --Mdir $(NETLIST)/pod -DNO_INCLUDES tb/models/link_frame_pkg.sv $(NETLIST)/pod_top.v \
+	  -MAKEFLAGS OPT_FAST=-O1 --top-module tb_pod --Mdir $(NETLIST)/pod "+define+FLASH_SCK=$(NETLIST_FLASH_SCK)" -DNO_INCLUDES tb/models/link_frame_pkg.sv $(NETLIST)/pod_top.v \
 	  $(shell cat $(ROOT)/flow/sim_primitives.f) $(CELLS)/common_sim.vh $(CELLS)/ccu2c_sim.vh sim/ecp5/DP16KD.v \
 	  tb/models/link_tx.sv tb/models/prototype.sv tb/models/ft232h_model.sv tb/models/sdram_model.sv tb/models/spi_flash_model.sv tb/models/host_driver.sv \
 	  tb/top/tb_pod.sv > $(NETLIST)/pod/verilate.log 2>&1 \
 	  || { grep -E "%Error" $(NETLIST)/pod/verilate.log | head -30; exit 1; }
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) BUILD=$(NETLIST) JOBS=$(JOBS) -o $(NETLIST)/pod/Vtb_pod \
 	  RUNTIME=+verilator+rand+reset+0 smoke
+
+# The flash test on the netlist that netlist-smoke built.
+netlist-flash:
+	rm -f $(NETLIST)/runs/flash_program.result
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) BUILD=$(NETLIST) JOBS=$(JOBS) -o $(NETLIST)/pod/Vtb_pod \
+	  RUNTIME=+verilator+rand+reset+0 $(NETLIST)/runs/flash_program.result summary LIST=flash_program
 
 # Short four-state run: the X check on the control outputs after reset.
 FOUR_STATE_CASE ?= reorder
