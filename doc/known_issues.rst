@@ -109,6 +109,12 @@ Failing tests
        short for the outage it makes. A port is checked for admission only once all
        512 ID pairs are synchronized, about 4,096 cycles at 10 MHz. ``restart_hold``
        holds the prototype after each lock and passes
+   * - ``flash_program`` on the netlist (``make -C tb/top netlist-flash``)
+     - every flash read returns 0 (``FAIL: JEDEC ID, FLASH_DATA reads 00000000,
+       expected 1640efff``), so the busy polls end at once and the READ after the
+       erase reaches the flash while it is busy (``FLASH violation ... busy``); 21
+       passed, 8 failed. The netlist ties ``miso`` to x (design weaknesses, flash
+       MISO). The same test passes on the RTL in Verilator and in Icarus
 
 Design weaknesses
 -----------------
@@ -131,8 +137,8 @@ Design weaknesses
    * - flash MISO and SDRAM data pins in the netlist
      - the RTL drives ``'z`` onto ``flash_io[1]`` and ``sdram_dq`` without an I/O
        buffer, so synthesis turns them into outputs, ties ``miso`` to x and the pod
-       drives the flash's MISO pin. Found by reading the netlist. ``flash_program``
-       would catch it, but it runs on the RTL only. A ``BB`` cell with its output disabled on ``flash_io[1]`` and on each
+       drives the flash's MISO pin. Found by reading the netlist, and seen since in
+       ``flash_program`` on the netlist (failing tests). A ``BB`` cell with its output disabled on ``flash_io[1]`` and on each
        ``sdram_dq`` bit, as the USB data pins have, passed lint and the host unit
        testbench but made synthesis stop in abc9 ("Visited AIG node more than once"),
        so it was taken out again and the cause is still open
@@ -205,10 +211,8 @@ Missing tests
      - Verilator puts its line points per block, and ``reorder`` alone reaches
        92.5 %; Verilator 5.046 also never marks ``case`` arms that end in ``return``
        inside a function (most of the 24 unhit lines of ``regbank.sv``)
-   * - flash access on the netlist and during traffic
-     - ``flash_program`` runs on the RTL only, because the netlist build names no
-       flash clock net and its MISO is lost (above), and it runs with the links idle
-       and the prototype not started
+   * - flash access during traffic
+     - ``flash_program`` runs with the links idle and the prototype not started
    * - queue tests on the netlist
      - the queue fills are read through probes of the RTL build, so the R6 and R7
        tests cannot run on the synthesized netlist; Verilator's netlist run is

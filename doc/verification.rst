@@ -232,7 +232,10 @@ The flash test drives the configuration flash through ``FLASH_CONTROL`` and
 ``FLASH_DATA`` alone, with the links idle and the prototype not started. CCLK is not a
 port of ``pod_top`` and the RTL simulation leaves ``USRMCLK`` out, so the flash model is
 clocked by the master's ``flash_clk``, which the build names with the ``FLASH_SCK``
-define. A build without it fails the test at once, as the stand-in pod's build did.
+define. The netlist build names the pin net of the ``USRMCLK`` model instead, and
+``make -C tb/top netlist-flash`` runs the test on the netlist that ``netlist-smoke``
+built. A build without the define fails the test at once, as the stand-in pod's build
+did.
 
 The board's pull-up on MISO is written as an assignment that drives ``flash_io[1]``
 with the flash's output, or 1 while the flash leaves it floating. Verilator 5.046 reads

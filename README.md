@@ -73,7 +73,7 @@ Not met or open, in short:
   companion that checks the specification's rule (`trigger_window`, `restart_hold`).
 - History, latency and trace are not in the image yet.
 - CI takes 29 minutes against its aim of 20, set by synthesis and place and route.
-- The flash's MISO pin is driven by the pod in the netlist (no I/O buffer in the RTL);
-  see the known issues.
+- The flash's MISO pin is driven by the pod in the netlist (no I/O buffer in the RTL),
+  so `flash_program` passes on the RTL and fails on the netlist; see the known issues.
 
 The one list of misses, unchecked items and unbuilt parts is `doc/known_issues.rst`.

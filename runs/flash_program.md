@@ -69,10 +69,33 @@ A line-coverage build (`COVERAGE_FLAGS=--coverage-line`) ran `flash_program` alo
 `rtl/host/flash_spi.sv` has 44 of 44 line points hit, against 21 of 44 over the full
 list before. The full coverage run was not repeated.
 
+## On the netlist
+
+The netlist build of `make -C tb/top netlist-smoke` (yosys, the design at commit
+7695e38) was verilated again with the flash clock taken from the `USRMCLK` model's
+pin net (`dut.\u_flash.cclk .cclk`), 22 min 51 s with two jobs. The smoke list passed
+4 of 4 on it, as it did without the flash clock. `make -C tb/top netlist-flash` then
+failed in 11 min:
+
+```
+FAIL: JEDEC ID, FLASH_DATA reads 00000000, expected 1640efff
+FAIL: old image at 022ffc: 8 of 8 bytes differ, first at 022ffc (read 00, expected 36)
+FAIL: status 00 after WRITE ENABLE, expected 02
+FAIL: erase of sector 023000 seen busy in the status register
+FLASH violation at 83073.333 ns: busy: opcode 03 while a program or erase runs
+FAIL: page 023a00 read back: 263 of 264 bytes differ, first at 0239fc (read 00, expected ff)
+21 passed, 8 failed
+```
+
+The flash is clocked and takes the commands, but nothing comes back. The netlist has
+`assign flash_io[1] = 1'hx` and `assign \u_flash.miso = 1'hx`, because the RTL drives
+`'z` onto `flash_io[1]` without an I/O buffer and yosys demotes the pin to an output.
+Verilator also reports the pod and the testbench both driving `flash_io[1]`
+(`MULTIDRIVEN`). This is the netlist MISO finding of the known issues, now with a
+failing case. The test stays listed as failing until the pin has its buffer.
+
 ## Not run
 
-- `flash_program` on the synthesized netlist. The netlist build names no flash clock
-  net, and its MISO is tied to x (Known issues, flash MISO pin).
 - The real busy times. The model runs at a `TIME_SCALE` of 0.01, so the erase lasts
   450 µs instead of 45 ms.
 - A flash access with traffic on the links.
