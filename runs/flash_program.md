@@ -73,7 +73,8 @@ list before. The full coverage run was not repeated.
 
 The netlist build of `make -C tb/top netlist-smoke` (yosys, the design at commit
 7695e38) was verilated again with the flash clock taken from the `USRMCLK` model's
-pin net (`dut.\u_flash.cclk .cclk`), 22 min 51 s with two jobs. The smoke list passed
+pin net (`dut.\u_flash.cclk .cclk`, the build command of commit ba7f00e), 22 min
+51 s with two jobs. The smoke list passed
 4 of 4 on it, as it did without the flash clock. `make -C tb/top netlist-flash` then
 failed in 11 min:
 
