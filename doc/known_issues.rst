@@ -137,6 +137,14 @@ Failing tests
        short for the outage it makes. A port is checked for admission only once all
        512 ID pairs are synchronized, about 4,096 cycles at 10 MHz. ``restart_hold``
        holds the prototype after each lock and passes
+   * - ``flash_program`` on the netlist (``make -C tb/top netlist-flash``)
+     - every flash read returns 0 (``FAIL: JEDEC ID, FLASH_DATA reads 00000000,
+       expected 1640efff``), so the busy polls end at once and the READ after the
+       erase reaches the flash while it is busy (``FLASH violation ... busy``); 21
+       passed, 8 failed, on the netlist of commit 7695e38, which tied ``miso`` to x.
+       The flash balls have had their own buffers since commit bfb2993, and the
+       test has not been run on a netlist with them. The same test passes on the
+       RTL in Verilator and in Icarus
 
 Design weaknesses
 -----------------
@@ -239,10 +247,8 @@ Missing tests
      - Verilator puts its line points per block, and ``reorder`` alone reaches
        92.5 %; Verilator 5.046 also never marks ``case`` arms that end in ``return``
        inside a function (most of the 24 unhit lines of ``regbank.sv``)
-   * - flash access on the netlist and during traffic
-     - ``flash_program`` runs on the RTL only, because the netlist build names no
-       flash clock net and its MISO is lost (above), and it runs with the links idle
-       and the prototype not started
+   * - flash access during traffic
+     - ``flash_program`` runs with the links idle and the prototype not started
    * - queue tests on the netlist
      - the queue fills are read through probes of the RTL build, so the R6 and R7
        tests cannot run on the synthesized netlist; Verilator's netlist run is
