@@ -17,6 +17,23 @@ Requirements not met
      - CABGA381 bonds no bank 4 or 5, so the bottom edge has only bank 8, with 8 free
        balls after the flash against 57 SDRAM signals. The SDRAM takes bank 8 and the
        lower banks 6 and 3 (pin plan).
+   * - the whole image placed, routed and packed, with every clock met on the
+       committed seed and one of three others
+     - not met. With every unit in (72 % of the LUT sites, 61 % of the flip-flops, 140
+       block RAMs), full run 8 on seeds 1 to 4 gave no routed image: router2 stayed at
+       11,707 and 19,059 overused wires on seeds 1 and 2, and the heap legaliser found
+       no bel for a flip-flop of a port region on seeds 3 and 4. After placement, the
+       timing miss estimates were ``clk_core`` 70.0 and 70.8 MHz against 75 and
+       ``clk_sdram`` 86.1 and 86.9 MHz against 125; the link clocks and ``clk_usb`` met
+       theirs. The static placer without regions routed no better and estimated
+       ``clk_core`` at 57 MHz. Full run 6 had met every clock on seed 2 with the
+       main path alone (``clk_core`` 76.4 MHz). Causes and next steps are in the run
+       record of full run 8
+   * - CI packs the image
+     - not met. Since no seed routes the whole image, ``make test`` stops after
+       synthesis, the pin direction check and the crossing check on the synthesized
+       netlist, and prints ``NOT PACKED, NOT A PASS``. The routed hold and crossing
+       checks have no routed image to run on
    * - each link's forwarded clock on a PCLKT ball of its own bank
      - nextpnr-ecp5 gives every bank its lowest free edge clock, so with one link per
        bank both links of a side ask for the same divider and packing fails. Both links
@@ -161,17 +178,6 @@ Design weaknesses
      - written from the memory usage guide as remembered, not as read; a port in
        reset does not write, and the narrow widths' bit layout is our choice. The
        netlist uses neither narrow nor mixed widths
-   * - timing on a second seed
-     - full run 6 meets every clock on seed 2 (``clk_core`` 76.4 MHz against 75,
-       link clocks 146 to 167 MHz against 125); on seeds 1 and 3 router2 did not
-       converge (overused wires rising after 54 and 215 iterations). A release needs
-       the committed seed and one of three others. The worst path is the sequencer's
-       release decision in the middle columns, with 2 % margin
-   * - CI time
-     - ``.ci/run`` took 29 minutes in a clean clone with an empty HOME (commit c0b1a18)
-       against an aim of 20. The checks run side by side, so the time is that of the
-       longest chain: synthesis (10 minutes on the loaded machine) and place and route
-       of the whole image on seed 2 (about 19 minutes)
    * - port core out of context on seed 1
      - 98.67 MHz against 100 MHz after the W beat address change (run record Port
        core out-of-context runs, run 9), on the ID table loop, which that change did
@@ -195,9 +201,6 @@ Design weaknesses
        the controller is ready, and count only records that find a port FIFO full
        (167 of 2,240 in the ``sdram-reset`` case). The test checks the design notes'
        rule; the two pages disagree
-   * - router2 convergence
-     - router1 does not converge on the whole image at all, and router2 converges on
-       some seeds only (full runs 5 and 6)
    * - a model violation under Verilator
      - Verilator exits with 0 even when a model's final block calls ``$fatal``, so only
        Icarus turns a model violation into a failing exit status. ``tb_trace``,
