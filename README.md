@@ -11,15 +11,15 @@ host sees is in `doc/interface.rst` and the pins in `doc/pinout.rst`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test command: unit tests of the reference model and of the flow checks, the pin check, the model's expected results, the planted faults, the testbench self-test, lint, the short top-level testbench run, the four-state run, and whole-design synthesis with the pin direction check, place and route on the committed seed, packing, and the hold and clock-crossing checks on the routed image |
+| `make test` | the CI test command: unit tests of the reference model and of the flow checks, the pin check, the model's expected results, the planted faults, the testbench self-test, lint, the short top-level testbench run, the four-state run, whole-design synthesis, the pin direction check and the crossing check on the synthesized netlist; it prints `NOT PACKED, NOT A PASS` because the whole image does not route yet |
 | `make model` | runs both Murphi models to a verdict (outside CI) |
 | `make sim`, `make sim4` | the short top-level run in Verilator, the four-state run in Icarus |
 | `make -C tb/top full` | every top-level test of `doc/verification.rst` |
 | `make -C tb/top reset-tests` | resets of one clock domain alone in mid-traffic, with the clock-crossing checks |
 | `make -C tb/top rates` | the stated rates: 10,400 cycles of every channel busy, trace rate and SDRAM efficiency (outside CI) |
-| `make full SEED=n` | full-size synthesis, place and route (heap placer, floorplan, router2) and packing, with the report summary and the placement picture; `make pack` fails without a bitstream |
+| `make full SEED=n` | full-size synthesis, place and route (heap placer, floorplan, router2, never an allow-fail option) and packing, with the report summary and the placement picture; `make pack` fails without a bitstream, and `make pack TIMING=listed` packs past a clock miss only if a timing-miss row of the known issues names it |
 | `make pindir` | direction of every ball in the latest synthesized netlist against the pin plan |
-| `make cdc`, `make hold` | clock-crossing and hold checks on the latest place and route |
+| `make cdc`, `make hold` | clock-crossing and hold checks on the latest place and route; `make cdc-synth` checks the crossings on the synthesized netlist alone, `make pindir` the pin directions |
 
 `.ci/run` installs what the checks need and runs `make test`. Build output goes to
 `build/`, and each stage is keyed on the content of its inputs.
@@ -41,10 +41,11 @@ host sees is in `doc/interface.rst` and the pins in `doc/pinout.rst`.
 
 ## Status
 
-Figures name the run that made them; the run records are in `runs/`. The place and
-route figures come from full run 6, on the netlist of commit 79d790e with the floorplan
-of commit 86fbf1b; the top-level test figures from `make -C tb/top full` on commit
-31ebd7d; CI figures from `.ci/run` in a clean clone.
+Figures name the run that made them; the run records are in `runs/`. Place and route
+figures of the whole image come from full run 8 (netlist of commit fab710f, floorplan
+of commit b9f5b36); the main-path figures from full run 6 (netlist of commit 79d790e).
+Top-level test figures come from `make -C tb/top full` on commit 31ebd7d unless a row
+names another run; CI figures from `.ci/run` in a clean clone.
 
 | Area | State | Figures and source |
 |---|---|---|
@@ -62,23 +63,21 @@ of commit 86fbf1b; the top-level test figures from `make -C tb/top full` on comm
 | resets of one domain alone | core, USB and every link domain reset in mid-traffic at the top level, the SDRAM domain on the trace unit; no transfer taken in reset | 3 of 3 pass, each wrong expectation fails (`runs/reset_tests.md`) |
 | stated rates | 10,400 cycles of every channel busy on all ports at 10 MHz, no tracking overflow, breakpoints and trace equal to the model | 20.0 M records/s stored with the specification's budgets, SDRAM efficiency 98.4 % (30.76 M/s) (`runs/rates.md`) |
 | smoke test on the synthesized netlist, line coverage | 4 of 4 on the netlist; 96.2 % of the RTL's line points over the full list, against 90 % | `runs/netlist_coverage.md` |
-| CI | passes in a clean clone with an empty HOME, 29 minutes, including place and route, packing and the routed hold and crossing checks | commit c0b1a18 |
+| CI | `make test` runs lint, unit and model tests, the planted faults, the short top-level and four-state runs, synthesis, the pin direction check and the crossing check on the synthesized netlist; it does not place, route or pack, and says so (`NOT PACKED, NOT A PASS`) | see the end of this page |
 | history, latency, capture end | in the image since commit b0775b8, beside each port with its own host read port; unit-tested against the model | 125.8 MHz out of context (`runs/history_ooc.md`) |
 | trace filter, merge, SDRAM controller | in the image since commit b0775b8; the filter selects from the port core's range and data-mask results and has no comparators of its own; unit testbench passes every case | 7,300 LUT sites and 16 block RAMs in the whole-pod synthesis, against 3,500 and 8 (known issues); trace unit timing in `runs/trace_ooc.md` |
 | SDRAM and flash models | every checked rule fails its own bad sequence, the good sequences pass | 40 cases as listed in 18 s, `make -C tb/unit/models test` (`runs/memory_models.md`) |
-| whole image, place and route | every clock met on the committed seed (2), packed; hold and crossing checks pass | 54 % of the LUTs, 44 block RAMs; `clk_core` 76.4 MHz against 75, link clocks 146.4 to 167.1 against 125, USB 126.4 against 60; worst hold slack 0.263 ns (`runs/full_run_6.md`) |
+| whole image, place and route | not routed: no seed of four gives a routed image with every unit in | 72 % of the LUT sites, 61 % of the flip-flops, 140 block RAMs; after placement `clk_core` 70.0 to 70.8 MHz and `clk_sdram` 86.1 to 86.9 MHz against 75 and 125, link clocks and `clk_usb` met; router2 stuck at 11,707 overused wires on the best seed (`runs/full_run_8.md`). The main path alone met every clock on seed 2 in full run 6 (`clk_core` 76.4 MHz) |
 
 Not met or open, in short:
 
-- Timing holds on the committed seed only: on seeds 1 and 3 router2 did not converge,
-  and a release needs one of three other seeds as well. `clk_core` has 2 % margin.
-- With the flash and SDRAM pin buffers in the netlist, router2 no longer converges on
-  seed 2 (nor on seed 1); seed 3 meets every clock (`runs/pin_direction.md`).
+- The whole image with every unit in does not place and route on any of four seeds
+  (full run 8), so no bitstream of it exists, its timing is known only from placement
+  estimates (`clk_core` and `clk_sdram` miss), and CI does not pack.
 - The SDRAM is not on the bottom edge, and each link's forwarded clock sits on a PCLKT
   ball of the other bank of its side; both are forced by the package and the tools, with
   the arithmetic in `doc/pinout.rst`.
 - Two top-level tests fail (`trigger_live`, `restart_count`); each has a passing
   companion that checks the specification's rule (`trigger_window`, `restart_hold`).
-- CI takes 29 minutes against its aim of 20, set by synthesis and place and route.
 
 The one list of misses, unchecked items and unbuilt parts is `doc/known_issues.rst`.
