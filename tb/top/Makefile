@@ -108,7 +108,7 @@ args_restart_hold           := +directed=restart_hold +directed_port=3
 # The tests above again, each with a wrong expectation. A run passes when it fails on
 # the line given.
 WRONG := queues_full_wrong queues_deadline_wrong queues_cap_wrong aw_backlog_wrong \
-         pull_after_hit_wrong trigger_window_wrong restart_hold_wrong
+         pull_after_hit_wrong trigger_window_wrong restart_hold_wrong restart_count_wrong
 FULL  += $(WRONG)
 
 scenario_queues_full_wrong     := queues_full
@@ -132,6 +132,10 @@ fail_trigger_window_wrong      := missing  type 1 port 0 condition 0 write id 00
 scenario_restart_hold_wrong    := restart_hold
 args_restart_hold_wrong        := $(args_restart_hold) +held_out_entries=0
 fail_restart_hold_wrong        := FAIL: port 3 held out 1 times in the log, expected 0
+# the restarted port comes back with the global count, so it is admitted, not held out
+scenario_restart_count_wrong   := two_port_hits
+args_restart_count_wrong       := +directed=restart_count +directed_port=3 +restart_offset=0
+fail_restart_count_wrong       := FAIL: port 3 logged as held out
 
 scenario_saturate_stalls    := saturate
 args_saturate_stalls        := +usb_stalls=30

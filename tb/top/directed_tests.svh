@@ -6,6 +6,8 @@
   int      first_break_port = -1;
   bit      directed_done = 0;
   int      silent_lead = 3;
+  longint  restart_relock_at = -1;
+  longint  restart_offset;
 
   always @(negedge clk_stop) stop_falls++;
 
@@ -147,15 +149,33 @@
 
     if (directed == "restart_hold") restart_hold_start();
 
-    // The port's FPGA restarts its cycle count 60 cycles before the breakpoint.
+    // The port's FPGA restarts its cycle count 60 cycles before the breakpoint. Its
+    // link is down for 50 cycles, and at 10 MHz the count frames of all 512 ID pairs
+    // take 4,096 cycles, so the runner holds the prototype 20 cycles before the
+    // breakpoint until the port has relocked and synchronized. The port then sends 18
+    // records with the restarted count before the breakpoint.
     if (directed == "restart_count") begin
+      restart_offset = first_break_cycle - 100000;
+      void'($value$plusargs("restart_offset=%d", restart_offset));
+      restart_relock_at = first_break_cycle - 20;
+      add_pause(restart_relock_at);
       fork
         begin
           while (longint'(proto_cycle) < first_break_cycle - 60) @(posedge proto_clk);
-          tx_restart_count(directed_port, first_break_cycle - 100000);
+          tx_restart_count(directed_port, restart_offset);
         end
       join_none
     end
+  endtask
+
+  task automatic restart_count_pause(longint cycle);
+    realtime took;
+    if (cycle != restart_relock_at) return;
+    poll(PORT_STATUS + 16'h100 * directed_port, 32'h1, 32'h1, 200000.0, took);
+    check(took >= 0.0, $sformatf("port %0d relocks after its FPGA reset", directed_port));
+    wait_resynchronized(directed_port);
+    $display("port %0d relocked and synchronized at %0.3f ns, prototype held at cycle %010h",
+             directed_port, $realtime, cycle);
   endtask
 
   // The port's FPGA restarts with its cycle count from zero early in the run, is held
@@ -272,6 +292,7 @@
     if (directed == "" || directed_done || cycle <= first_cycle + 1) return;
 
     if (directed == "restart_hold") restart_hold_pause(cycle);
+    if (directed == "restart_count") restart_count_pause(cycle);
 
     // The USB clock stops while traffic flows; a read sent meanwhile waits in the
     // FT232H and must be answered once the USB side is out of reset.
@@ -334,6 +355,9 @@
       if (directed == "dead_lanes")
         check(log_has(2, directed_port), $sformatf("link loss logged for port %0d", directed_port));
       if (directed == "restart_count") begin
+        for (int i = 0; i < pod_log.size(); i++)
+          if (entry_port(pod_log[i]) == directed_port && entry_type(pod_log[i]) != 1)
+            $display("  port %0d: %s", directed_port, describe(pod_log[i]));
         check(log_has(5, directed_port), $sformatf("port %0d logged as held out", directed_port));
         port_status(directed_port, value);
         check(value[2], $sformatf("port %0d held out in PORT_STATUS", directed_port));
