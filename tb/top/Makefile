@@ -78,7 +78,7 @@ oracle-negative: oracle
 $(BUILD)/pod/Vtb_pod: $(TB_DEPS) $(addprefix $(ROOT)/,$(RTL))
 	mkdir -p $(BUILD)/pod
 	$(VERILATE) -Wno-fatal $(TB_WAIVERS) --x-assign unique --x-initial unique $(COVERAGE_FLAGS) \
-	  +define+POD_PROBES --top-module tb_pod --Mdir $(BUILD)/pod flow/lint.vlt tb/models/link_frame_pkg.sv $(RTL) \
+	  +define+POD_PROBES +define+TIMING_PROBES --top-module tb_pod --Mdir $(BUILD)/pod flow/lint.vlt tb/models/link_frame_pkg.sv $(RTL) \
 	  tb/models/link_tx.sv tb/models/prototype.sv tb/models/ft232h_model.sv tb/models/host_driver.sv \
 	  tb/top/tb_pod.sv > $(BUILD)/pod/verilate.log 2>&1 \
 	  || { grep -E "%Error" $(BUILD)/pod/verilate.log | head -30; exit 1; }
@@ -243,7 +243,8 @@ coverage-negative:
 # minutes on the file holding a 12,800-line register update function, which takes
 # 88 s at -O1. Every netlist flip-flop takes its set or reset value at time 0, as
 # configuration gives it, so start values are zero rather than random: a random 1
-# on an output register would fall at time 0 and count as a trigger pulse.
+# on an output register would fall at time 0 and count as a trigger pulse. The seed
+# is the RTL run's, so the FT232H model stalls on the same edges in both runs.
 NETLIST := $(ROOT)/build/netlist
 CELLS   := /usr/local/share/yosys/ecp5
 
@@ -258,13 +259,13 @@ netlist-smoke:
 	  write_verilog -noattr -selected pod_top.new.v"
 	cd $(NETLIST) && { cmp -s pod_top.new.v pod_top.v || mv pod_top.new.v pod_top.v; }
 	$(VERILATE) -Wno-fatal -Wno-PINMISSING $(TB_WAIVERS) --x-assign unique --x-initial unique --output-groups 0 \
-	  -MAKEFLAGS OPT_FAST=-O1 --top-module tb_pod --Mdir $(NETLIST)/pod -DNO_INCLUDES tb/models/link_frame_pkg.sv $(NETLIST)/pod_top.v \
+	  -MAKEFLAGS OPT_FAST=-O1 +define+POD_NETLIST +define+TIMING_PROBES --top-module tb_pod --Mdir $(NETLIST)/pod -DNO_INCLUDES tb/models/link_frame_pkg.sv $(NETLIST)/pod_top.v \
 	  $(shell cat $(ROOT)/flow/sim_primitives.f) $(CELLS)/common_sim.vh $(CELLS)/ccu2c_sim.vh sim/ecp5/DP16KD.v \
 	  tb/models/link_tx.sv tb/models/prototype.sv tb/models/ft232h_model.sv tb/models/host_driver.sv \
 	  tb/top/tb_pod.sv > $(NETLIST)/pod/verilate.log 2>&1 \
 	  || { grep -E "%Error" $(NETLIST)/pod/verilate.log | head -30; exit 1; }
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) BUILD=$(NETLIST) JOBS=$(JOBS) -o $(NETLIST)/pod/Vtb_pod \
-	  RUNTIME=+verilator+rand+reset+0 smoke
+	  RUNTIME="+verilator+rand+reset+0 +verilator+seed+$(SEED)" smoke
 
 # Short four-state run: the X check on the control outputs after reset.
 FOUR_STATE_CASE ?= reorder

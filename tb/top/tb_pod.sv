@@ -381,6 +381,7 @@ module tb_pod;
     bit ok;
     poll(16'h0000, 32'hFFFF_FFFF, 32'h4250_4F44, 300000.0, took);
     check(took >= 0.0, "ID register reads 42504F44");
+    $display("ID read at %0.3f ns", $realtime);
     host.unknown_opcode(8'h55, ok);
     check(ok, "unknown opcode 55 answered with FF");
     host.no_operation(ok);
@@ -389,6 +390,7 @@ module tb_pod;
     check(value == 32'h0001_0000, $sformatf("VERSION reads %08h", value));
     poll(STATUS, 32'h0030_0F00, 32'h0030_0F00, 200000.0, took);
     check(took >= 0.0, "both PLLs and all four links locked after power-up");
+    $display("PLLs and links locked at %0.3f ns", $realtime);
     reset_done = 1;
   endtask
 
@@ -618,6 +620,9 @@ module tb_pod;
 `ifdef POD_PROBES
   `include "pod_probes.svh"
 `endif
+`ifdef TIMING_PROBES
+  `include "timing_probes.svh"
+`endif
   `include "queue_tests.svh"
 
   // overall time limit
@@ -707,6 +712,7 @@ module tb_pod;
     apply_settings(first_cycle);
     for (int i = 0; i < 4; i++) wait_synchronized(i);
 
+    $display("prototype starts at %0.3f ns", $realtime);
     proto.hold_at = first_cycle + 1;
     proto.start(first_cycle, period_ns);
     if (trigger_live) fork live_triggers(); join_none
