@@ -5,8 +5,8 @@ The plan was reviewed before design work by working concrete cases through it:
 rates, buffer depths, clock crossings, resources and pins. Each row below is a fault
 that a case showed, with its fix and the test or run that covers it. Rows R1 to R12
 come from the review of the plan. Rows S1 to S6 come from a second reading of the
-plan against the requirements, and rows W1 onward were found while writing this
-specification.
+plan against the requirements, rows W1 onward were found while writing this
+specification, and rows V1 onward were found with the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +35,8 @@ specification.
        after the stamp. A port whose cycle is outside a 64-cycle window is held out.
        Any unexpected word is a loss.
      - top-level testbench ``two_port_hits``, ``silent``, ``queues_deadline``,
-       ``restart_count`` (fails, see Known issues) and ``restart_hold``; sequencer unit
-       testbench (deadline release, admission)
+       ``restart_count`` and ``restart_hold``; sequencer unit testbench (deadline
+       release, admission)
    * - R3
      - Lock needed 4 record frames. With the prototype stopped, a reseated cable never
        relocks, and below 40 kHz 4 frames take over 100 µs.
@@ -98,8 +98,8 @@ specification.
      - serious
      - Trigger edges are stamped with the newest cycle at any receiver, and the record
        carries a prototype trigger bit.
-     - top-level testbench ``trigger_hit``, ``trigger_live`` (fails, see Known
-       issues) and ``trigger_window``
+     - top-level testbench ``trigger_hit``, ``trigger_live`` (fails, see row V1) and
+       ``trigger_window``
    * - R11
      - Loss of PLL lock reset the stop register and released a stopped prototype.
      - minor
@@ -159,6 +159,29 @@ specification.
      - A reset transmitter sends only idle frames until it has reloaded the global
        cycle count. A held-out port is rechecked at every record and admitted when
        its count is back inside the window.
-     - top-level testbench ``restart_count`` (fails, see Known issues) and
-       ``restart_hold``; sequencer unit testbench (held-out port admitted when its
-       count returns)
+     - top-level testbench ``restart_count`` and ``restart_hold``; sequencer unit
+       testbench (held-out port admitted when its count returns)
+   * - V1
+     - A trigger input cannot be given its exact prototype cycle. At 10 MHz a
+       transmitter of 120 ns on a prototype whose edges come 100 ns later than those of
+       a second prototype with a 220 ns transmitter puts the same words on the link
+       pins at the same times. Both meet the 250 ns budget, but an edge on ``trig_in``
+       lies one cycle later for the second, and the pod sees identical pins.
+     - serious
+     - None on these pins: the pod has no prototype clock input, and the
+       transmitter's share of the record latency cannot be seen. The stamp stays 2 to
+       5 cycles early at 10 MHz, the prototype trigger bit gives the exact cycle, and
+       the requirement is listed as not met for trigger inputs.
+     - top-level testbench ``trigger_live`` (fails) and ``trigger_window``
+   * - V2
+     - An asynchronous reset that is low from time 0 gives the RTL simulation no edge.
+       With random start values the USB strobes are random until the USB PLL locks,
+       and ``link_events`` fails on seeds 2 to 5 (host bridge stops answering, lost
+       commands, a trigger pulse counted at time 0). The netlist run, which starts
+       from the configured values, passes.
+     - minor
+     - None yet: the RTL does not state the start values that configuration gives.
+       Start values on the reset synchronizers and the USB output registers are the
+       proposed fix. Listed in Known issues.
+     - ``link_events`` with ``+verilator+seed`` 2 to 5; RTL against netlist event
+       times with ``+timing_probes`` and ``+zero_beat``

@@ -22,6 +22,23 @@ Requirements not met
        bank both links of a side ask for the same divider and packing fails. Both links
        of a side put their data in one bank and their clocks on the PCLKT balls of the
        other bank of that side; the two links still use edge clocks 0 and 1 (pin plan).
+   * - exact prototype cycle of a breakpoint whose last source is a trigger input
+     - no design on these pins can name it. The trigger pins are asynchronous to the
+       prototype and the pod has no prototype clock pin, so it learns where a cycle
+       ends only from that cycle's record, a time ``L`` later. Budgets, Stop latency,
+       bounds the transmitter's share of ``L`` at 250 ns (assumed) and the 12-word
+       frame alone takes 96 ns (8 ns a word), which leaves 154 ns that the pod cannot
+       see. Take a transmitter with 120 ns on a prototype whose edges come 100 ns later
+       than those of a second prototype with a 220 ns transmitter. Both meet the
+       budget, and both put the same words on the link pins at the same times, but at
+       10 MHz an edge on ``trig_in`` at a given time lies one cycle later for the
+       second. The pod sees identical pins and must give both the same cycle, so it is
+       wrong for one of them, whatever the edge's time. At slower clocks an edge is
+       ambiguous when it falls within 154 ns before a prototype edge, and with a known
+       transmitter still within one sampling period of it. What Sequencer and stop
+       promises instead is a stamp that is never late and, at 10 MHz, 2 to 5 cycles
+       early (``L`` from 150 to 370 ns), and the exact cycle through the prototype
+       trigger bit of the record (source bit 35)
 
 Not built
 ---------
@@ -86,16 +103,14 @@ Failing tests
    * - Test
      - Reason
    * - top-level ``trigger_live``
-     - a trigger raised while traffic flows is stamped 3 cycles early; the
-       specification allows 2 to 5 cycles early at 10 MHz, but the test and the model
-       expect the exact cycle. ``trigger_window`` checks the stamp against the window
-       and passes
-   * - top-level ``restart_count``
-     - the restarted port relocks only after the first breakpoint has stopped the
-       prototype, so no record reaches the sequencer to be held out; the test is too
-       short for the outage it makes. A port is checked for admission only once all
-       512 ID pairs are synchronized, about 4,096 cycles at 10 MHz. ``restart_hold``
-       holds the prototype after each lock and passes
+     - the test and the model expect the exact cycle of a trigger raised 30 ns into
+       its cycle while traffic flows, which no design on these pins can give (see
+       Requirements not met). The pod stamps it 3 cycles early. The newest record
+       visible is that of the fastest port, port 0, whose records become visible
+       about 170 ns after their cycle ends in this testbench, so the stamp is
+       1 + ceil((170 - 30) / 100) = 3 cycles early, inside the 2 to 5 of Sequencer
+       and stop. ``trigger_window`` checks the stamp against that window and passes.
+       The test stays in the list as a miss of the requirement
 
 Design weaknesses
 -----------------
@@ -123,17 +138,31 @@ Design weaknesses
        ``sdram_dq`` bit, as the USB data pins have, passed lint and the host unit
        testbench but made synthesis stop in abc9 ("Visited AIG node more than once"),
        so it was taken out again and the cause is still open
-   * - stop times of the netlist run
-     - 4.7 ns and 3.3 ns shorter than the RTL's on ``link_events`` and
-       ``saturate_stalls``; the cause was not found
    * - the DP16KD simulation model
      - written from the memory usage guide as remembered, not as read; a port in
        reset does not write, and the narrow widths' bit layout is our choice. The
        netlist uses neither narrow nor mixed widths
-   * - the RTL run from an all-zero start
-     - with every register starting at zero the host bridge never answers and
-       ``WR#`` falls while ``OE#`` is low from 25 ns; the netlist from zero passes.
-       Not looked into
+   * - RTL runs from start values other than those of seed 1
+     - an asynchronous reset that is low from time 0 gives Verilator no edge, so in the
+       RTL run a register keeps its random start value until the first edge of its
+       clock, and for good if that clock does not run before the reset rises.
+       Configuration and the netlist run give every register its reset value at once.
+       ``link_events`` passes on seed 1 only of seeds 1 to 5. The USB strobes are random
+       until the USB PLL locks, so on seeds 2 and 3 the FT232H model reports ``WR#`` low
+       while ``OE#`` is low, or ``RD#`` low without ``OE#``, from 25 ns and the host
+       bridge stops answering, and seed 4 loses three commands. On seed 5 a trigger
+       output register falls from a random 1 to its start value at time 0, which the
+       testbench counts as a pulse. From an all-zero start the host bridge never answers
+       either. In the RTL run the beat counters of the link clock monitors and their
+       reset synchronizers keep their random start values, because no ``sclk`` edge
+       comes before ``por_n`` rises, and this moved a relock's divider phase and two
+       stops of ``link_events`` by one core cycle against the netlist (run record Smoke
+       test on the synthesized netlist, Stop times of the netlist run). Every test of
+       the list runs on seed 1. In hardware the registers start from configuration, so
+       we see no fault in the device, but the RTL does not state the start values it
+       relies on. Start values on the reset synchronizers and on the USB output
+       registers, as the stop and trigger pins have, would remove it; the RTL is
+       unchanged
    * - timing on a second seed
      - full run 6 meets every clock on seed 2 (``clk_core`` 76.4 MHz against 75,
        link clocks 146 to 167 MHz against 125); on seeds 1 and 3 router2 did not
@@ -170,9 +199,10 @@ Missing tests
    * - SDRAM clock domain reset alone
      - cannot be caused from the pins (PLL0 also resets the core); needs a unit test
    * - runs that end in a failure add no line coverage
-     - a Verilator run that ends in ``$fatal`` writes no coverage file, so the 7
-       wrong-expectation runs, ``negative``, ``restart_count`` and ``trigger_live``
-       do not count towards the 96.2 %
+     - a Verilator run that ends in ``$fatal`` writes no coverage file, so the
+       wrong-expectation runs, ``negative`` and ``trigger_live`` do not count. The
+       96.2 % comes from the coverage run on 00e81c7, in which ``restart_count``
+       failed and did not count either; coverage has not been run since
    * - the 90 % line bar is weak
      - Verilator puts its line points per block, and ``reorder`` alone reaches
        92.5 %; Verilator 5.046 also never marks ``case`` arms that end in ``return``
@@ -180,6 +210,10 @@ Missing tests
    * - flash reads and writes at the top level
      - no test drives a SPI transfer to a flash model, so ``flash_spi.sv`` has 47.7 %
        of its lines covered
+   * - an access in the first core cycle after a reset
+     - the testbench cannot aim one from the pins. It queues a command during the
+       core and USB resets and checks the answer, and the first record after each
+       relock is compared as part of its scenario
    * - queue tests on the netlist
      - the queue fills are read through probes of the RTL build, so the R6 and R7
        tests cannot run on the synthesized netlist; Verilator's netlist run is

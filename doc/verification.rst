@@ -222,9 +222,9 @@ Test plan
 
 Every test runs a committed scenario, with options where given. The review row
 names the finding in the design review that the test covers. The status is that of
-``make -C tb/top full`` on commit 31ebd7d (Verilator, seed 1), where 36 of the 38
-runs passed; each test with a ``_wrong`` twin also runs once with a wrong
-expectation, and that run passes only by failing on the line it names.
+``make -C tb/top full`` on commit bfe5796 (Verilator, seed 1), where 38 of the 39
+runs passed. Each test with a ``_wrong`` twin also runs once with a wrong
+expectation or input, and that run passes only by failing on the line it names.
 
 .. list-table::
    :header-rows: 1
@@ -345,12 +345,15 @@ expectation, and that run passes only by failing on the line it names.
      - R2
      - pass
    * - ``restart_count``
-     - ``two_port_hits``, port 3's FPGA resets and comes back with a count 100,000
-       cycles behind
-     - a relocked port with a restarted count is held out
-     - first breakpoint equal and in time, held-out entry and status bit for port 3
+     - ``two_port_hits``, port 3's FPGA resets 60 cycles before the first breakpoint
+       and comes back with a count that reads 100,000 at that breakpoint; the
+       prototype is held 20 cycles before it until port 3 has relocked and
+       synchronized, so 18 records with the restarted count arrive first
+     - a relocked port with a restarted count is held out and holds up no stop
+     - first breakpoint equal and in time, held-out entry and status bit for port 3;
+       the ``_wrong`` twin brings port 3 back with the global count
      - R2, S6
-     - fail
+     - pass
    * - ``relock_stopped``
      - ``reorder``, port 1's cable out for 20 µs after the first stop
      - reconnect while the prototype is stopped
@@ -523,32 +526,28 @@ CI and release runs
      - every test of the test plan
    * - ``make -C tb/top coverage``
      - the full list with line coverage; fails under 90 % of the RTL's lines
+   * - ``make -C tb/top netlist-smoke``
+     - the smoke list on the netlist of ``make synth``, from configured start values
+       and with the RTL run's seed
    * - ``make -C tb/top run SCENARIO=name PLUSARGS=...``
      - one scenario with any options
 
 Verilator builds randomize every uninitialized flip-flop (``--x-initial unique``,
 ``+verilator+rand+reset+2``) with ``SEED`` as the seed, so a missing reset shows as
-a mismatch. Results go to ``build/tb/runs/``, one log and one result line per test.
+a mismatch. Of seeds 1 to 5, ``link_events`` passes on seed 1 only, for the reason
+given in Known issues. Results go to ``build/tb/runs/``, one log and one result line
+per test.
+
+Every run prints the times at which the ``ID`` register answered, the links locked
+and the prototype started. With ``+timing_probes`` both builds also print every
+record commit at each receiver, the edge clock start-up at each link's ``ECLKSYNCB``
+and ``CLKDIVF``, and every rise of ``clk_stop``, so an RTL run and a netlist run can
+be compared line by line with ``diff``. ``+zero_beat`` (RTL only) starts the clock
+monitors' beat counters and their reset synchronizers at zero, as configuration
+does. With it, ``link_events`` on seed 1 gives the netlist run's events exactly.
 
 Misses and open points
 ----------------------
 
-* No test has run against the RTL, because ``pod_top`` does not elaborate yet.
-* The queues on the hit path held at their caps (R6): no scenario fills the record
-  FIFO to 6 records with a 16-beat replay ahead of the hit. The stop time of every
-  breakpoint in every scenario is measured, so ``saturate`` gives a partial figure.
-* Back-to-back AW events of one ID in the pipeline (R7) need a backlog in the
-  record FIFO, which no scenario builds on purpose. ``full_256`` and ``saturate``
-  have AWs of one ID in consecutive cycles, which are 5 events apart.
-* A cable pull right after a matching completion on the pulled port (S5) has no
-  scenario.
-* Histories, latency statistics, histograms and the trace are not read back. The
-  interface gives no word layout for the 144-bit history entries or the histogram
-  spaces and no registers for the latency statistics or the capture end, so R5 and
-  R8 are not covered here.
-* A reset of ``clk_sdram`` alone cannot be caused from the pins, because PLL0 also
-  resets the core. Unit testbenches must cover it.
-* At the pins the testbench cannot aim an access at the first core cycle after a
-  reset. It queues a command during the core and USB resets and checks that it is
-  answered, and the first record after each relock is compared as part of the
-  scenario.
+Failing tests, tests not yet written and what the testbench cannot check are listed
+in Known issues.

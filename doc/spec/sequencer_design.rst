@@ -278,9 +278,10 @@ edge is stamped with the newest record visible within about one core cycle of th
 ``T - 1 - ceil(L_max / P)  <=  S  <=  T - 1``
 
 and the stamp is never late. At 10 MHz the stamp is 2 to 5 cycles early, and at 1 MHz 1
-or 2 cycles early. Sequencer and stop, Trigger inputs and outputs, states two cycles at
-10 MHz, which does not follow from the assumed transmitter figure. A trigger joined to
-the next released cycle moves toward ``T``. It could pass ``T`` only by waiting in the
+or 2 cycles early, as Sequencer and stop, Trigger inputs and outputs, states. No design
+on these pins can do better for every edge, because the part of ``L`` spent in the
+transmitter cannot be seen at the pod's pins (the arithmetic is in Known issues). A
+trigger joined to the next released cycle moves toward ``T``. It could pass ``T`` only by waiting in the
 queue longer than a record takes from the prototype to the sequencer, which we have not
 found a case for. The prototype trigger bit in the record gives the exact cycle.
 

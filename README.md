@@ -41,7 +41,7 @@ host sees is in `doc/interface.rst` and the pins in `doc/pinout.rst`.
 Figures name the run that made them; the run records are in `runs/`. The place and
 route figures come from full run 6, on the netlist of commit 79d790e with the floorplan
 of commit 86fbf1b; the top-level test figures from `make -C tb/top full` on commit
-31ebd7d; CI figures from `.ci/run` in a clean clone.
+bfe5796; CI figures from `.ci/run` in a clean clone.
 
 | Area | State | Figures and source |
 |---|---|---|
@@ -53,7 +53,7 @@ of commit 86fbf1b; the top-level test figures from `make -C tb/top full` on comm
 | port core (event split, context pipeline, matchers) | built, matches the model event by event | 105.7 MHz out of context against 100, 8,134 LUT sites, 8 block RAMs (`runs/portb_ooc.md`) |
 | sequencer, triggers, stop latch, breakpoint log | built, unit-tested | 126.2 MHz out of context against 100 (`runs/seq_ooc.md`) |
 | host bridge, register bank, settings, flash master | built, unit-tested | 107.9 MHz core side, 142 MHz USB side (`runs/host_ooc.md`) |
-| whole pod under the top-level testbench | 36 of 38 runs pass; every breakpoint of the scenarios matches the model | worst stop time at the pin 1,188 ns, with a silent port holding the release to its deadline (`runs/tb_top.md`) |
+| whole pod under the top-level testbench | 38 of 39 runs pass; every breakpoint of the scenarios matches the model except the trigger stamp that `trigger_live` expects exactly | worst stop time at the pin 1,188 ns, with a silent port holding the release to its deadline (`runs/tb_top.md`) |
 | four-state run (Icarus) | no unknown control output after reset | 16 passed, 0 failed |
 | smoke test on the synthesized netlist, line coverage | 4 of 4 on the netlist; 96.2 % of the RTL's line points over the full list, against 90 % | `runs/netlist_coverage.md` |
 | CI | passes in a clean clone with an empty HOME, 29 minutes, including place and route, packing and the routed hold and crossing checks | commit c0b1a18 |
@@ -68,8 +68,12 @@ Not met or open, in short:
 - The SDRAM is not on the bottom edge, and each link's forwarded clock sits on a PCLKT
   ball of the other bank of its side; both are forced by the package and the tools, with
   the arithmetic in `doc/pinout.rst`.
-- Two top-level tests fail (`trigger_live`, `restart_count`); each has a passing
-  companion that checks the specification's rule (`trigger_window`, `restart_hold`).
+- A breakpoint on a trigger input cannot name its exact prototype cycle: the pod has
+  no prototype clock pin and cannot see the transmitter's latency, so the stamp is 2
+  to 5 cycles early at 10 MHz. `trigger_live` fails for that reason and stays in the
+  list; the prototype trigger bit in the record gives the exact cycle.
+- The RTL testbench passes on its seed 1 only, because registers whose reset is
+  asserted from time 0 keep random start values in Verilator (see the known issues).
 - History, latency and trace are not in the image yet.
 - CI takes 29 minutes against its aim of 20, set by synthesis and place and route.
 - The flash's MISO pin is driven by the pod in the netlist (no I/O buffer in the RTL);

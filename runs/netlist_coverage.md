@@ -27,8 +27,9 @@ The smoke list then runs as it does against the RTL.
 Every breakpoint and log entry matched the model, and `negative` failed on its moved
 breakpoint (`missing type 1 port 2 condition 0 read id 00 cycle 0000001056`). The RTL
 column is the coverage run of the same commit. The worst stop times of `link_events`
-and `saturate_stalls` are 4.7 ns and 3.3 ns shorter on the netlist; we did not find
-the cause. The breakpoint cycles are the same. The Verilator build of the netlist took
+and `saturate_stalls` are 4.7 ns and 3.3 ns shorter on the netlist. The cause was found
+later and is given under "Stop times of the netlist run" below; it is not a fault of
+the design. The breakpoint cycles are the same. The Verilator build of the netlist took
 13 minutes on three cores (verilation 10 minutes, C++ 3 minutes), and the four tests
 ran in 94 s side by side (`make -C tb/top netlist-smoke JOBS=3`, 102 s with the build
 already done).
@@ -170,11 +171,89 @@ The report fails on a total below its limit and on a line it cannot parse
   `reorder`, `link_events` and `saturate_stalls`: the FT232H model reports
   `WR# low while OE# is low` from 25 ns on and the host bridge never answers. The
   netlist from the same RTL passes from zero, because its cell models load each
-  flip-flop's configured value. We suspect asynchronous resets that are low from time
-  0 and so never see a falling edge in the RTL run, and did not look further.
+  flip-flop's configured value. The section below traces the same symptom on other
+  seeds to asynchronous resets that are low from time 0 and so never see an edge in
+  the RTL run: the USB strobes keep their start values until the USB clock runs, and
+  from an all-zero start `WR#` and `OE#` are both low. The zero start itself was not
+  traced further.
+
+## Stop times of the netlist run
+
+The 4.7 ns and 3.3 ns above are differences between worst cases, and the worst case is
+a different breakpoint in each run. Per breakpoint, `link_events` stops exactly one
+core cycle (13.4 ns) earlier on the netlist for its second and third breakpoints, and
+`saturate_stalls` moves both of its stops. We compared the two builds with the
+testbench's new `+timing_probes`, which prints every record commit at every receiver,
+the edge clock start-up at the `ECLKSYNCB` and `CLKDIVF` instances, and every rise of
+`clk_stop`. These are the only points that can be compared: after abc9 most register
+names in the netlist are undriven aliases, so the record FIFO's write pointer after
+its synchronizer and the summaries into the sequencer read as constants there. Runs
+on commit bfe5796 (RTL build) and the netlist of `build/synth/fa66f5cae71f68c0`, which
+is the same RTL.
+
+| Run | `link_events` stops (ns) | `saturate_stalls` stops (ns) |
+|---|---|---|
+| RTL, random start values, seed 1 (the test list's run) | 598.2, 602.9, 568.6 | 617.2, 630.0 |
+| netlist, as `netlist-smoke` ran it before (no seed) | 598.2, 589.5, 555.2 | 626.7, 616.7 |
+| netlist, seed 1 | 598.2, 589.5, 555.2 | 617.2, 630.0 |
+| RTL, seed 1, `+zero_beat` | 598.2, 589.5, 555.2 | 617.2, 630.0 |
+
+There are two causes, and neither is in the design.
+
+**`saturate_stalls`: the FT232H stalls.** The netlist run was started without
+`+verilator+seed`, so the FT232H model stalled on other edges, the host commands took
+other times, and the prototype started at 187,123.3 ns instead of 181,039.5 ns. The
+phase between the prototype, link and core clocks is then different, and each stop
+moves by up to a core cycle. With seed 1 the netlist run gives the RTL's record
+commits at all four receivers and both stops to the picosecond (1,846 probe lines
+identical). `netlist-smoke` now passes the seed.
+
+**`link_events`: the start value of a reset synchronizer.** Power-up is identical in
+both runs (ID read at 54,929.4 ns, prototype start at 148,853.6 ns), and so is every
+record commit until port 2 relocks after its bit error in cycle 0x112c:
+
+```
+RTL     probe 189726.667 eclk_stop 2 1      netlist  probe 189740.000 eclk_stop 2 1
+RTL     probe 190086.667 eclk_stop 2 0      netlist  probe 190100.000 eclk_stop 2 0
+RTL     probe 190095.506 first sclk 2       netlist  probe 190107.505 first sclk 2
+RTL     probe 193263.388 commit 2           netlist  probe 193259.388 commit 2
+```
+
+Port 2's manager left its wait for a steady clock one core cycle earlier in the RTL
+run, so the edge clock restarted one core cycle earlier, the divider came up in its
+other phase, and from then on the netlist committed each of port 2's records 4 ns (one
+edge clock period) earlier. Port 2 has the largest transmitter skew (50 ns), so it is
+the last port to deliver each cycle, and in the netlist the second and third
+breakpoints were released one core cycle earlier.
+
+The wait counts 256 core cycles from the first change of the clock monitor's beat,
+and the beat counter's phase comes from its reset synchronizer (`beat_reset` in
+`link_receiver`). That reset, `por_n & pll0_locked`, is low from time 0 and no `sclk`
+edge comes before it rises, so Verilator never applies it and the synchronizer keeps
+its random start value. In seed 1 port 2's stages start at `01`, so its counter leaves
+reset one `sclk` edge early. Configuration, and the netlist run, start them at zero.
+`+zero_beat` deposits zero into the four beat counters and their synchronizers at time
+0, and the RTL run of seed 1 then matches the netlist run event for event (6,163 probe
+lines; the only differences are two places where two events of one time step print in
+the other order).
+
+In hardware either divider phase can come out of a relock, depending on the phase
+between the link clock and `clk_core`, so a stop one core cycle earlier or later after
+a relock is within the design. The stops are 555 to 603 ns against the 1.5 µs limit.
+
+The same mechanism makes the RTL run depend on its seed. With random start values,
+`link_events` passes on seed 1 only of seeds 1 to 5: on seeds 2 and 3 the USB strobes
+are random from time 0 until the USB clock runs, the FT232H model reports `WR# low
+while OE# is low` or `RD# low without OE# low` from 25 ns and the host bridge stops
+answering, seed 4 loses three commands, and on seed 5 a trigger output register goes
+from a random 1 to its start value at time 0, which counts as a zero-width pulse. Seeds
+2 and 3 stopped before the traffic, and on seeds 4 and 5 every breakpoint and log entry
+matched the model. This is listed in Known issues.
 
 ## Not done
 
 * No four-state run of the netlist; Icarus was not tried on it.
+* The netlist run was compared with the RTL only at the record commits, the edge clock
+  primitives and `clk_stop`, and only on `link_events` and `saturate_stalls`.
 * The DP16KD model against the memory usage guide itself, and the narrow widths and
   mixed port widths, which the netlist does not use.

@@ -211,3 +211,47 @@ pin is 1,187.9 ns in `silent`; `queues_deadline` stops 1,183.1 ns after the cycl
 
 The sequencer's registered queue heads (commit 79d790e) were checked with the short
 list only (`make sim`, 4 of 4) and the sequencer unit tests.
+
+# restart_count reaches its case, and the full list on bfe5796
+
+`restart_count` had never checked the held-out rule. Port 3's FPGA reset 60 cycles
+before the first breakpoint, its link was down for the next 50 (a 5 µs reset), and a
+relocked port is checked for admission only once all 512 ID pairs are synchronized,
+which takes 4,096 cycles at 10 MHz. The breakpoint stopped the prototype first, so no
+record with the restarted count reached the sequencer.
+
+The runner now holds the prototype 20 cycles before the breakpoint until port 3 has
+relocked and synchronized, which it did at 268.6 µs, and then lets it run. Port 3
+sends 18 records with its restarted count (0x1868e in global cycle 0x1066, 100,000 in
+the breakpoint's cycle), is held out on the first of them, and the breakpoint on port 0
+stops the prototype 573.5 ns after its cycle. The name and the checks are unchanged,
+so this is the same test run long enough. No fault was found in the design.
+
+```
+port 3 relocked and synchronized at 268596.486 ns, prototype held at cycle 0000001064
+breakpoint at cycle 0000001078: stop 573.5 ns after the cycle end
+  port 3: type 2 port 3 condition 0 write id 00 cycle 000000103a addr 0000000000 latency 0 reason 8
+  port 3: type 3 port 3 condition 0 write id 00 cycle 000001868e addr 0000000000 latency 0 reason 0
+  port 3: type 5 port 3 condition 0 write id 00 cycle 000001868e addr 0000000000 latency 0 reason 0
+```
+
+`restart_count_wrong` brings port 3 back with the global count (`+restart_offset=0`).
+It is admitted at 0x1066 and the run fails on `FAIL: port 3 logged as held out` and
+`FAIL: port 3 held out in PORT_STATUS`, the two checks that the short run had failed.
+
+| `restart_count` | Before | After |
+|---|---|---|
+| result | fail (19 passed, 2 failed) | pass (23 passed, 0 failed) |
+| port 3 records before the breakpoint | 0 | 18 |
+| held-out entry | none | cycle 0x1868e |
+| first stop after its cycle | 569.8 ns | 573.5 ns |
+
+The full list (`make -C tb/top full`, RTL as at bfe5796, Verilator 5.046, seed 1,
+JOBS 2) ran 39 runs in 4 min 53 s after an 8.5-minute build: 38 passed and
+`trigger_live` failed as before. The worst stop time was 1,187.9 ns in
+`queues_deadline`, where a silent port holds the release to its deadline.
+
+`trigger_live` stays a listed miss. Its trigger-only breakpoint is stamped at
+0x134f, 3 cycles before the 0x1352 that the model expects, inside the 2 to 5 cycles
+of Sequencer and stop. Known issues gives the arithmetic by which no design on these
+pins can name that cycle exactly.
