@@ -90,7 +90,7 @@ pod:
 SMOKE := reorder link_events saturate_stalls negative
 FULL  := ooo_reads write_lead bursts full_256 saturate saturate_stalls two_port_hits cable_pull \
          trigger_hit trigger_live reorder anomalies windows link_events trace_budget \
-         silent dead_lanes restart_count relock_stopped relock_slow core_reset_stopped \
+         silent dead_lanes restart_count restart_live relock_stopped relock_slow core_reset_stopped \
          core_reset usb_reset negative \
          queues_full queues_deadline queues_cap aw_backlog pull_after_hit trigger_window restart_hold
 
@@ -147,6 +147,8 @@ scenario_dead_lanes         := two_port_hits
 args_dead_lanes             := +directed=dead_lanes +directed_port=3
 scenario_restart_count      := two_port_hits
 args_restart_count          := +directed=restart_count +directed_port=3
+scenario_restart_live       := two_port_hits
+args_restart_live           := +directed=restart_live +directed_port=3
 scenario_relock_stopped     := reorder
 args_relock_stopped         := +directed=relock_stopped +directed_port=1
 scenario_relock_slow        := reorder

@@ -13,7 +13,7 @@
 
   // a directed test that runs the whole scenario but checks only what it names
   function automatic bit directed_checks_only();
-    return directed == "restart_hold";
+    return directed == "restart_hold" || directed == "restart_live";
   endfunction
 
   function automatic bit directed_keeps_stop();
@@ -65,12 +65,14 @@
     endcase
   endtask
 
+  realtime restart_down_ns = 5000.0;
+
   task automatic tx_restart_count(int port, longint offset);
     case (port)
-      0: transmitter[0].tx.fpga_reset(5000.0, 2, 1, offset);
-      1: transmitter[1].tx.fpga_reset(5000.0, 2, 1, offset);
-      2: transmitter[2].tx.fpga_reset(5000.0, 2, 1, offset);
-      default: transmitter[3].tx.fpga_reset(5000.0, 2, 1, offset);
+      0: transmitter[0].tx.fpga_reset(restart_down_ns, 2, 1, offset);
+      1: transmitter[1].tx.fpga_reset(restart_down_ns, 2, 1, offset);
+      2: transmitter[2].tx.fpga_reset(restart_down_ns, 2, 1, offset);
+      default: transmitter[3].tx.fpga_reset(restart_down_ns, 2, 1, offset);
     endcase
   endtask
 
@@ -154,9 +156,10 @@
     // take 4,096 cycles, so the runner holds the prototype 20 cycles before the
     // breakpoint until the port has relocked and synchronized. The port then sends 18
     // records with the restarted count before the breakpoint.
-    if (directed == "restart_count") begin
+    if (directed == "restart_count" || directed == "restart_live") begin
       restart_offset = first_break_cycle - 100000;
       void'($value$plusargs("restart_offset=%d", restart_offset));
+      void'($value$plusargs("restart_down_ns=%f", restart_down_ns));
       restart_relock_at = first_break_cycle - 20;
       add_pause(restart_relock_at);
       fork
@@ -168,14 +171,47 @@
     end
   endtask
 
+  // restart_live lets the prototype run on as soon as the port has relocked, so the
+  // port resynchronizes with its restarted count while the other ports deliver.
   task automatic restart_count_pause(longint cycle);
     realtime took;
     if (cycle != restart_relock_at) return;
     poll(PORT_STATUS + 16'h100 * directed_port, 32'h1, 32'h1, 200000.0, took);
     check(took >= 0.0, $sformatf("port %0d relocks after its FPGA reset", directed_port));
+    if (directed == "restart_live") begin
+      $display("port %0d relocked at %0.3f ns, prototype held at cycle %010h", directed_port,
+               $realtime, cycle);
+      return;
+    end
     wait_resynchronized(directed_port);
     $display("port %0d relocked and synchronized at %0.3f ns, prototype held at cycle %010h",
              directed_port, $realtime, cycle);
+  endtask
+
+  // While the restarted port resynchronizes it is not live, so it must neither hold up
+  // nor force a release: every breakpoint of the other ports is taken in order and in
+  // time, and no cycle is released by a deadline or out of order.
+  task automatic restart_live_finish();
+    bit [31:0] count, late, deadline;
+    int k = 0;
+    realtime latency;
+    wait_released(last_cycle);
+    reg_read(LOG_COUNT, count);
+    read_log(longint'(count));
+    compare_log_order(4);
+    for (int i = 0; i < expected_log.size(); i++) begin
+      if (entry_type(expected_log[i]) != 1) continue;
+      latency = proto.stop_time(k, entry_cycle(expected_log[i]));
+      $display("breakpoint at cycle %010h: stop %0.1f ns after the cycle end", entry_cycle(expected_log[i]), latency);
+      check(proto.stop_in_time(k, entry_cycle(expected_log[i])),
+            $sformatf("stop %0d for cycle %010h within 1.5 us (%0.1f ns)", k, entry_cycle(expected_log[i]), latency));
+      k++;
+    end
+    reg_read(LATE_COUNT, late);
+    reg_read(DEADLINE_COUNT, deadline);
+    check(late == 0 && deadline == 0,
+          $sformatf("no late summary and no deadline release while port %0d resynchronizes (LATE_COUNT %0d, DEADLINE_COUNT %0d)",
+                    directed_port, late, deadline));
   endtask
 
   // The port's FPGA restarts with its cycle count from zero early in the run, is held
@@ -292,7 +328,7 @@
     if (directed == "" || directed_done || cycle <= first_cycle + 1) return;
 
     if (directed == "restart_hold") restart_hold_pause(cycle);
-    if (directed == "restart_count") restart_count_pause(cycle);
+    if (directed == "restart_count" || directed == "restart_live") restart_count_pause(cycle);
 
     // The USB clock stops while traffic flows; a read sent meanwhile waits in the
     // FT232H and must be answered once the USB side is out of reset.
@@ -349,6 +385,8 @@
     int falls;
 
     if (directed == "restart_hold") restart_hold_finish();
+
+    if (directed == "restart_live") restart_live_finish();
 
     if (directed == "silent" || directed == "dead_lanes" || directed == "restart_count") begin
       check_first_break();

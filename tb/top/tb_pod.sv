@@ -15,6 +15,8 @@ module tb_pod;
   localparam int BREAK_COUNT   = 16'h0009;
   localparam int RELEASED_LOW  = 16'h000A;
   localparam int RELEASED_HIGH = 16'h000B;
+  localparam int LATE_COUNT     = 16'h000C;
+  localparam int DEADLINE_COUNT = 16'h000D;
   localparam int PORT_STATUS   = 16'h0100;
 
   localparam bit [31:0] RELEASE_STOP = 32'h1;
