@@ -101,4 +101,6 @@ its first record lies within 64 cycles of the newest cycle seen at any other liv
 admitted port, or when no other port is live. A port outside that window is held
 out, logged once, and checked again at every record, so it is admitted as soon as
 its count falls inside the window. A held-out port raises no hit and does not hold
-up the release of any cycle.
+up the release of any cycle. A flush ends a port's admission, and a port that is not
+live, such as one resynchronizing after a flush, neither holds up nor forces the release
+of any cycle.

@@ -216,6 +216,17 @@ record, still awaited, so no cycle is released past it.
 should be low while the link is down, while the port is flushing, and until its resume
 point. A port that is live but delivers nothing makes every cycle wait for its deadline.
 
+A flush ends the port's admission. The port's summaries keep going into its queue
+after its link is lost, because the records received whole before the loss are still
+drained and one of them may carry the breakpoint. Once the flush walk has started
+(``port_synced`` low for 7 core cycles, which covers the transport of the last drained
+summary), the port is neither admitted nor held out, and the summaries it sends while it
+resynchronizes are dropped. Before this rule a port that relocked with a restarted
+count kept its old admission: its summaries of cycles far ahead of the others filled
+its queue, its head was never the oldest, and once overdue it forced every release, so
+the other ports' summaries arrived late, a breakpoint was processed alone out of cycle
+order and the stop could miss 1.5 µs.
+
 Steps
 -----
 

@@ -14,6 +14,7 @@ module sequencer
   input  logic [PORTS-1:0]                sum_valid,
   input  logic [PORTS*SUM_W-1:0]          sum_data,
   input  logic [PORTS-1:0]                port_live,
+  input  logic [PORTS-1:0]                port_synced,
 
   input  logic                            trig_valid,
   input  logic [TRIGGERS-1:0]             trig_bits,
@@ -47,6 +48,7 @@ module sequencer
   localparam int TRIGGER_HEAD = PORTS;
   localparam int NOTE_W       = 4 + 2 + CYCLE_W;
   localparam int GUARD_CYCLES = 4;
+  localparam int FLUSH_DELAY  = 7;
   localparam int SPAN_BITS    = $clog2(2 * ADMIT_WINDOW + 1);
   localparam int AGE_BITS     = $clog2(DEADLINE_CYCLES + 1);
 
@@ -187,6 +189,29 @@ module sequencer
         checked_cycle <= arrival_cycle[p];
   end
 
+  // A flush ends the port's admission, so the summaries it sends while it resynchronizes
+  // are not queued. Without this a port that relocks with a restarted count fills its
+  // queue with heads that are never the oldest and, once overdue, force every release.
+  // The synced flag falls when the flush walk starts, after the pipeline has emptied; the
+  // delay lets the last drained summary through the transport stages and still be kept.
+  logic [2:0]       unsynced_for [PORTS];
+  logic [PORTS-1:0] flushed;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      for (int p = 0; p < PORTS; p++) unsynced_for[p] <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++)
+        if (port_synced[p])
+          unsynced_for[p] <= '0;
+        else if (unsynced_for[p] != 3'(FLUSH_DELAY))
+          unsynced_for[p] <= unsynced_for[p] + 1'b1;
+    end
+
+  always_comb
+    for (int p = 0; p < PORTS; p++)
+      flushed[p] = unsynced_for[p] == 3'(FLUSH_DELAY);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       live_q   <= '0;
@@ -200,7 +225,7 @@ module sequencer
       admit_q <= admit;
       hold_q  <= check & ~admit;
       for (int p = 0; p < PORTS; p++) begin
-        if (port_live[p] && !live_q[p]) begin
+        if (flushed[p] || (port_live[p] && !live_q[p])) begin
           admitted[p] <= 1'b0;
           held_out[p] <= 1'b0;
         end else if (admit_q[p]) begin

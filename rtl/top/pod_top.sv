@@ -108,7 +108,7 @@ module pod_top (
   assign link_clk_pin  = {link3_clk, link2_clk, link1_clk, link0_clk};
   assign link_data_pin = {link3_data, link2_data, link1_data, link0_data};
 
-  logic [PORTS-1:0]           port_locked, port_live, port_admitted, port_held_out;
+  logic [PORTS-1:0]           port_locked, port_live, port_synced, port_admitted, port_held_out;
   logic [PORTS*CYCLE_W-1:0]   rx_newest_cycle;
   logic [PORTS*8*32-1:0]      port_registers;
   logic [PORTS*CONDITIONS-1:0] log_select;
@@ -200,6 +200,7 @@ module pod_top (
 
     assign port_locked[p] = rx_locked;
     assign port_live[p]   = rx_locked && !resynchronizing;
+    assign port_synced[p] = all_synced;
     assign port_registers[256*p +: 256] = {
       outstanding, hits, anomalies, untracked, overflows, losses, records,
       26'd0, all_synced, settling, resynchronizing, port_held_out[p], port_admitted[p], rx_locked
@@ -224,7 +225,7 @@ module pod_top (
 
   sequencer u_sequencer (
     .clk(clk_core), .rst_n(rst_seq_n), .core_time,
-    .sum_valid, .sum_data, .port_live,
+    .sum_valid, .sum_data, .port_live, .port_synced,
     .trig_valid, .trig_bits, .trig_cycle,
     .arm, .disarm, .last_step(steps_used), .steps,
     .log_select, .port_admitted, .port_held_out, .armed, .active_step, .released_cycle,

@@ -174,6 +174,7 @@ module seq_ooc_top
     .sum_valid      (sum_valid),
     .sum_data       (sum_data),
     .port_live      (port_live),
+    .port_synced    (port_live),
     .trig_valid     (trig_valid),
     .trig_bits      (trig_bits),
     .trig_cycle     (trig_cycle),

@@ -116,6 +116,7 @@ module tb_seq;
     .sum_valid      (sum_valid),
     .sum_data       (sum_data),
     .port_live      (port_live),
+    .port_synced    ('1),
     .trig_valid     (trig_valid),
     .trig_bits      (trig_bits),
     .trig_cycle     (trig_cycle),
