@@ -35,8 +35,8 @@ specification, and rows V1 onward were found with the top-level testbench.
        after the stamp. A port whose cycle is outside a 64-cycle window is held out.
        Any unexpected word is a loss.
      - top-level testbench ``two_port_hits``, ``silent``, ``queues_deadline``,
-       ``restart_count`` and ``restart_hold``; sequencer unit testbench (deadline
-       release, admission)
+       ``restart_count``, ``restart_live`` and ``restart_hold``; sequencer unit
+       testbench (deadline release, admission)
    * - R3
      - Lock needed 4 record frames. With the prototype stopped, a reseated cable never
        relocks, and below 40 kHz 4 frames take over 100 µs.
@@ -159,8 +159,8 @@ specification, and rows V1 onward were found with the top-level testbench.
      - A reset transmitter sends only idle frames until it has reloaded the global
        cycle count. A held-out port is rechecked at every record and admitted when
        its count is back inside the window.
-     - top-level testbench ``restart_count`` and ``restart_hold``; sequencer unit
-       testbench (held-out port admitted when its count returns)
+     - top-level testbench ``restart_count``, ``restart_live`` and ``restart_hold``;
+       sequencer unit testbench (held-out port admitted when its count returns)
    * - V1
      - A trigger input cannot be given its exact prototype cycle. At 10 MHz a
        transmitter of 120 ns on a prototype whose edges come 100 ns later than those of
@@ -185,3 +185,17 @@ specification, and rows V1 onward were found with the top-level testbench.
        proposed fix. Listed in Known issues.
      - ``link_events`` with ``+verilator+seed`` 2 to 5; RTL against netlist event
        times with ``+timing_probes`` and ``+zero_beat``
+   * - V3
+     - Port 3's FPGA resets 60 cycles before a breakpoint of port 0 and relocks while
+       the prototype runs, with a count near 100,000 against 0x1064. The port kept
+       the admission it had before the loss, so the summaries it sent while
+       resynchronizing went into its queue. Their head was never the oldest and, once
+       overdue, forced every release: port 0's second breakpoint was never taken, with
+       1,290 late summaries and 58 deadline releases.
+     - serious
+     - A flush ends the port's admission. The sequencer clears admitted and held-out
+       once the port's synced flag has been low for 7 core cycles, after the last
+       drained summary has arrived, so summaries sent while resynchronizing are not
+       queued.
+     - top-level testbench ``restart_live`` (fails on the RTL before the fix) and
+       ``pull_after_hit`` (drained breakpoint still taken)

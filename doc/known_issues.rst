@@ -90,6 +90,11 @@ Unchecked or assumed
      - implemented; no directed test yet
    * - reorder distance above 32,767
      - sequence numbers are 16 bits, so such a distance is not defined
+   * - timing of the sequencer's flush rule (commit 97e2769)
+     - synthesized (20 more LUT4 and 12 more flip-flops) and run on the netlist, not
+       placed and routed. The last timing figures are full run 6, on the netlist of
+       79d790e. The rule adds one input to each port's admission registers, off the
+       release decision path
    * - the Murphi message model with both directions in one run
      - passes five minutes (3.6 million states), so each direction is checked alone;
        read and write events touch disjoint state
@@ -163,6 +168,13 @@ Design weaknesses
        relies on. Start values on the reset synchronizers and on the USB output
        registers, as the stop and trigger pins have, would remove it; the RTL is
        unchanged
+   * - ``SEQUENCER_DROPS`` counts more than Interface says
+     - Interface, Registers, describes it as sequencer log entries dropped because
+       the log queue was full. The sequencer also adds port summaries dropped at a
+       full port queue, trigger edges dropped at a full trigger queue, and a
+       breakpoint that finds the previous one still pending. Found by reading while
+       tracing ``restart_live``, where the counter reached 659 before the flush rule.
+       Neither the register nor its description was changed
    * - timing on a second seed
      - full run 6 meets every clock on seed 2 (``clk_core`` 76.4 MHz against 75,
        link clocks 146 to 167 MHz against 125); on seeds 1 and 3 router2 did not

@@ -222,7 +222,7 @@ Test plan
 
 Every test runs a committed scenario, with options where given. The review row
 names the finding in the design review that the test covers. The status is that of
-``make -C tb/top full`` on commit bfe5796 (Verilator, seed 1), where 38 of the 39
+``make -C tb/top full`` on commit 97e2769 (Verilator, seed 1), where 39 of the 40
 runs passed. Each test with a ``_wrong`` twin also runs once with a wrong
 expectation or input, and that run passes only by failing on the line it names.
 
@@ -353,6 +353,15 @@ expectation or input, and that run passes only by failing on the line it names.
      - first breakpoint equal and in time, held-out entry and status bit for port 3;
        the ``_wrong`` twin brings port 3 back with the global count
      - R2, S6
+     - pass
+   * - ``restart_live``
+     - as ``restart_count``, but the prototype runs on as soon as port 3 has
+       relocked, so port 3 resynchronizes with its restarted count while the other
+       ports deliver
+     - a port that is not live neither holds up nor forces a release
+     - every breakpoint in order and under 1.5 µs, ``LATE_COUNT`` and
+       ``DEADLINE_COUNT`` zero
+     - R2, V3
      - pass
    * - ``relock_stopped``
      - ``reorder``, port 1's cable out for 20 µs after the first stop

@@ -41,7 +41,7 @@ host sees is in `doc/interface.rst` and the pins in `doc/pinout.rst`.
 Figures name the run that made them; the run records are in `runs/`. The place and
 route figures come from full run 6, on the netlist of commit 79d790e with the floorplan
 of commit 86fbf1b; the top-level test figures from `make -C tb/top full` on commit
-bfe5796; CI figures from `.ci/run` in a clean clone.
+97e2769; CI figures from `.ci/run` in a clean clone.
 
 | Area | State | Figures and source |
 |---|---|---|
@@ -53,7 +53,7 @@ bfe5796; CI figures from `.ci/run` in a clean clone.
 | port core (event split, context pipeline, matchers) | built, matches the model event by event | 105.7 MHz out of context against 100, 8,134 LUT sites, 8 block RAMs (`runs/portb_ooc.md`) |
 | sequencer, triggers, stop latch, breakpoint log | built, unit-tested | 126.2 MHz out of context against 100 (`runs/seq_ooc.md`) |
 | host bridge, register bank, settings, flash master | built, unit-tested | 107.9 MHz core side, 142 MHz USB side (`runs/host_ooc.md`) |
-| whole pod under the top-level testbench | 38 of 39 runs pass; every breakpoint of the scenarios matches the model except the trigger stamp that `trigger_live` expects exactly | worst stop time at the pin 1,188 ns, with a silent port holding the release to its deadline (`runs/tb_top.md`) |
+| whole pod under the top-level testbench | 39 of 40 runs pass; every breakpoint of the scenarios matches the model except the trigger stamp that `trigger_live` expects exactly | worst stop time at the pin 1,188 ns, with a silent port holding the release to its deadline (`runs/tb_top.md`) |
 | four-state run (Icarus) | no unknown control output after reset | 16 passed, 0 failed |
 | smoke test on the synthesized netlist, line coverage | 4 of 4 on the netlist; 96.2 % of the RTL's line points over the full list, against 90 % | `runs/netlist_coverage.md` |
 | CI | passes in a clean clone with an empty HOME, 29 minutes, including place and route, packing and the routed hold and crossing checks | commit c0b1a18 |

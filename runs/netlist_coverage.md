@@ -206,7 +206,10 @@ other times, and the prototype started at 187,123.3 ns instead of 181,039.5 ns. 
 phase between the prototype, link and core clocks is then different, and each stop
 moves by up to a core cycle. With seed 1 the netlist run gives the RTL's record
 commits at all four receivers and both stops to the picosecond (1,846 probe lines
-identical). `netlist-smoke` now passes the seed.
+identical). `netlist-smoke` now passes the seed. Run again on bfe5796
+(`make -C tb/top netlist-smoke JOBS=3`, 13 min 48 s with the build), it passed 4 of 4
+with the stops of the third row, and again on the netlist of 97e2769, which changes
+the sequencer's admission after a flush (`build/synth/dcc8c8a821804e86`).
 
 **`link_events`: the start value of a reset synchronizer.** Power-up is identical in
 both runs (ID read at 54,929.4 ns, prototype start at 148,853.6 ns), and so is every

@@ -255,3 +255,59 @@ JOBS 2) ran 39 runs in 4 min 53 s after an 8.5-minute build: 38 passed and
 0x134f, 3 cycles before the 0x1352 that the model expects, inside the 2 to 5 cycles
 of Sequencer and stop. Known issues gives the arithmetic by which no design on these
 pins can name that cycle exactly.
+
+# restart_live, and a flush that now ends a port's admission
+
+`restart_count` holds the prototype until the restarted port has synchronized every
+ID, so it never sees records of that port arrive while it resynchronizes. A run of it
+with a 400 µs FPGA reset (`+restart_down_ns=400000`), made to see its relock check fail,
+let the prototype run on while port 3 relocked. Besides the two relock checks it failed
+on the first breakpoint, which named port 2 instead of port 0 and stopped the prototype
+1,820.2 ns after its cycle, with 433 late summaries and 34 deadline releases.
+
+`restart_live` makes that case on purpose: port 3 resets as in `restart_count`, and the
+prototype runs on as soon as port 3 has relocked. Port 3 then resynchronizes with its
+restarted count while the other ports deliver. The test runs the whole scenario and
+checks the breakpoints in order, every stop under 1.5 µs, and `LATE_COUNT` and
+`DEADLINE_COUNT` at zero, because no port is silent. On the RTL of 9c39aa7:
+
+```
+FAIL: order of the breakpoint entries (1 read, 2 expected)
+FAIL: stop 1 for cycle 00000010e1 within 1.5 us (-1.0 ns)
+FAIL: no late summary and no deadline release while port 3 resynchronizes (LATE_COUNT 1290, DEADLINE_COUNT 58)
+queue: releases at the deadline 58, late summaries 1290, dropped summaries 659
+```
+
+The cause is in the sequencer. A port's admission was cleared only when the port
+became live again, so port 3 kept the admission it had before its link was lost, and
+the summaries it sent while resynchronizing were queued. Their cycles (near 100,000)
+are far ahead of the others' (0x10xx), so port 3's head was never the oldest, its
+queue filled, and once its head was overdue it forced a release at every decision.
+The other ports' summaries then arrived after their cycles had gone and were
+processed alone as late ones, and port 0's second breakpoint was lost.
+
+The fix clears a port's admitted and held-out state once its synced flag has been low
+for 7 core cycles. The flag falls when the flush walk starts, which is after the port's
+pipeline has emptied, and the delay covers the transport stages, so the drained
+summaries of records received before the loss are still queued (`pull_after_hit` takes
+its breakpoint as before). After the flush nothing from the port is queued until it is
+live and checked again.
+
+| Run | Before (9c39aa7) | After (97e2769) |
+|---|---|---|
+| `restart_live` | fail (19 passed, 3 failed) | pass (23 passed, 0 failed) |
+| its breakpoints taken | 1 of 2 | 2 of 2, stops 568.2 and 573.9 ns |
+| late summaries, deadline releases, dropped summaries | 1,290, 58, 659 | 0, 0, 0 |
+| `restart_count` with a 400 µs reset | first stop 1,820.2 ns, port 2 named | first stop 580.2 ns, port 0 named |
+| `restart_hold`, late summaries | 102 | 0 |
+
+The 102 late summaries of `restart_hold`, noted above as harmless, had the same cause.
+The full list on 97e2769 (`make -C tb/top full`, JOBS 2) ran 40 runs in 4 min 7 s:
+39 passed and `trigger_live` failed as listed, with the worst stop 1,187.9 ns in
+`queues_deadline` as before. The sequencer unit testbench passed in Verilator (1,256
+checks, 300 seeds) and Icarus (235 checks), with the new input tied high, and the
+four-state run gave 16 passed, 0 failed. Synthesis of 97e2769 gives 26,142 LUT4 and
+37,456 flip-flops (20 and 12 more than before), and on that netlist the smoke list
+passed 4 of 4 with the same stops (`make -C tb/top netlist-smoke JOBS=2`, 21 min 25 s
+with synthesis and the build) and `restart_live` passed with stops of 568.2 and
+573.9 ns. The fix has not been placed and routed.
