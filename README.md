@@ -72,8 +72,9 @@ Not met or open, in short:
   no prototype clock pin and cannot see the transmitter's latency, so the stamp is 2
   to 5 cycles early at 10 MHz. `trigger_live` fails for that reason and stays in the
   list; the prototype trigger bit in the record gives the exact cycle.
-- The RTL testbench passes on its seed 1 only, because registers whose reset is
-  asserted from time 0 keep random start values in Verilator (see the known issues).
+- Of seeds 1 to 5, the RTL run of `link_events` passes on seed 1 only, because
+  registers whose reset is asserted from time 0 keep random start values in Verilator
+  (see the known issues). The test list runs on seed 1.
 - History, latency and trace are not in the image yet.
 - CI takes 29 minutes against its aim of 20, set by synthesis and place and route.
 - The flash's MISO pin is driven by the pod in the netlist (no I/O buffer in the RTL);
