@@ -6,7 +6,8 @@ rates, buffer depths, clock crossings, resources and pins. Each row below is a f
 that a case showed, with its fix and the test or run that covers it. Rows R1 to R12
 come from the review of the plan. Rows S1 to S6 come from a second reading of the
 plan against the requirements, rows W1 onward came from reading the port core
-against the reference model, and rows T1 onward were found by running the testbenches.
+against the reference model, and rows T1 and V1 onward were found by running the
+testbenches.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +37,7 @@ against the reference model, and rows T1 onward were found by running the testbe
        after the stamp. A port whose cycle is outside a 64-cycle window is held out.
        Any unexpected word is a loss.
      - top-level testbench ``two_port_hits``, ``silent``, ``queues_deadline``,
-       ``restart_count`` (fails, see Known issues) and ``restart_hold``; sequencer unit
+       ``restart_count``, ``restart_live`` and ``restart_hold``; sequencer unit
        testbench (deadline release, admission)
    * - R3
      - Lock needed 4 record frames. With the prototype stopped, a reseated cable never
@@ -101,8 +102,8 @@ against the reference model, and rows T1 onward were found by running the testbe
      - serious
      - Trigger edges are stamped with the newest cycle at any receiver, and the record
        carries a prototype trigger bit.
-     - top-level testbench ``trigger_hit``, ``trigger_live`` (fails, see Known
-       issues) and ``trigger_window``
+     - top-level testbench ``trigger_hit``, ``trigger_live`` (fails, see row V1) and
+       ``trigger_window``
    * - R11
      - Loss of PLL lock reset the stop register and released a stopped prototype.
      - minor
@@ -163,9 +164,8 @@ against the reference model, and rows T1 onward were found by running the testbe
      - A reset transmitter sends only idle frames until it has reloaded the global
        cycle count. A held-out port is rechecked at every record and admitted when
        its count is back inside the window.
-     - top-level testbench ``restart_count`` (fails, see Known issues) and
-       ``restart_hold``; sequencer unit testbench (held-out port admitted when its
-       count returns)
+     - top-level testbench ``restart_count``, ``restart_live`` and ``restart_hold``;
+       sequencer unit testbench (held-out port admitted when its count returns)
    * - W1
      - After a cable pull an AW of a still unsynchronized ID (4 beats at ``0x1040``)
        joins the AW order queue as a placeholder. Its W beats left the port core with
@@ -213,3 +213,41 @@ against the reference model, and rows T1 onward were found by running the testbe
      - top-level testbench ``zero_start``; FT232H model contention and unknown-strobe
        checks from time 0 in every run and in ``make -C tb/top four-state``;
        ``contention-negative`` in the self-test
+   * - V1
+     - A trigger input cannot be given its exact prototype cycle. At 10 MHz a
+       transmitter of 120 ns on a prototype whose edges come 100 ns later than those of
+       a second prototype with a 220 ns transmitter puts the same words on the link
+       pins at the same times. Both meet the 250 ns budget, but an edge on ``trig_in``
+       lies one cycle later for the second, and the pod sees identical pins.
+     - serious
+     - None on these pins: the pod has no prototype clock input, and the
+       transmitter's share of the record latency cannot be seen. The stamp stays 2 to
+       5 cycles early at 10 MHz, the prototype trigger bit gives the exact cycle, and
+       the requirement is listed as not met for trigger inputs.
+     - top-level testbench ``trigger_live`` (fails) and ``trigger_window``
+   * - V2
+     - An asynchronous reset that is low from time 0 gives the RTL simulation no edge.
+       With random start values the USB strobes are random until the USB PLL locks,
+       and ``link_events`` fails on seeds 2 to 5 (host bridge stops answering, lost
+       commands, a trigger pulse counted at time 0). The netlist run, which starts
+       from the configured values, passes.
+     - minor
+     - None yet: the RTL does not state the start values that configuration gives.
+       Start values on the reset synchronizers and the USB output registers are the
+       proposed fix. Listed in Known issues.
+     - ``link_events`` with ``+verilator+seed`` 2 to 5; RTL against netlist event
+       times with ``+timing_probes`` and ``+zero_beat``
+   * - V3
+     - Port 3's FPGA resets 60 cycles before a breakpoint of port 0 and relocks while
+       the prototype runs, with a count near 100,000 against 0x1064. The port kept
+       the admission it had before the loss, so the summaries it sent while
+       resynchronizing went into its queue. Their head was never the oldest and, once
+       overdue, forced every release: port 0's second breakpoint was never taken, with
+       1,290 late summaries and 58 deadline releases.
+     - serious
+     - A flush ends the port's admission. The sequencer clears admitted and held-out
+       once the port's synced flag has been low for 7 core cycles, after the last
+       drained summary has arrived, so summaries sent while resynchronizing are not
+       queued.
+     - top-level testbench ``restart_live`` (fails on the RTL before the fix) and
+       ``pull_after_hit`` (drained breakpoint still taken)

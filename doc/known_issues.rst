@@ -39,6 +39,23 @@ Requirements not met
        bank both links of a side ask for the same divider and packing fails. Both links
        of a side put their data in one bank and their clocks on the PCLKT balls of the
        other bank of that side; the two links still use edge clocks 0 and 1 (pin plan).
+   * - exact prototype cycle of a breakpoint whose last source is a trigger input
+     - no design on these pins can name it. The trigger pins are asynchronous to the
+       prototype and the pod has no prototype clock pin, so it learns where a cycle
+       ends only from that cycle's record, a time ``L`` later. Budgets, Stop latency,
+       bounds the transmitter's share of ``L`` at 250 ns (assumed) and the 12-word
+       frame alone takes 96 ns (8 ns a word), which leaves 154 ns that the pod cannot
+       see. Take a transmitter with 120 ns on a prototype whose edges come 100 ns later
+       than those of a second prototype with a 220 ns transmitter. Both meet the
+       budget, and both put the same words on the link pins at the same times, but at
+       10 MHz an edge on ``trig_in`` at a given time lies one cycle later for the
+       second. The pod sees identical pins and must give both the same cycle, so it is
+       wrong for one of them, whatever the edge's time. At slower clocks an edge is
+       ambiguous when it falls within 154 ns before a prototype edge, and with a known
+       transmitter still within one sampling period of it. What Sequencer and stop
+       promises instead is a stamp that is never late and, at 10 MHz, 2 to 5 cycles
+       early (``L`` from 150 to 370 ns), and the exact cycle through the prototype
+       trigger bit of the record (source bit 35)
 
 Units over their plan or unit target
 ------------------------------------
@@ -118,6 +135,11 @@ Unchecked or assumed
      - the top-level FT232H model checks WR# against OE# but not the pod's bus
        enable, and Verilator does not resolve two drivers; only the host unit
        testbench's model compares the bus with the byte it drives
+   * - timing of the sequencer's flush rule (commit 97e2769)
+     - synthesized (20 more LUT4 and 12 more flip-flops) and run on the netlist, not
+       placed and routed. The last timing figures are full run 6, on the netlist of
+       79d790e. The rule adds one input to each port's admission registers, off the
+       release decision path
    * - the Murphi message model with both directions in one run
      - passes five minutes (3.6 million states), so each direction is checked alone;
        read and write events touch disjoint state
@@ -144,16 +166,14 @@ Failing tests
    * - Test
      - Reason
    * - top-level ``trigger_live``
-     - a trigger raised while traffic flows is stamped 3 cycles early; the
-       specification allows 2 to 5 cycles early at 10 MHz, but the test and the model
-       expect the exact cycle. ``trigger_window`` checks the stamp against the window
-       and passes
-   * - top-level ``restart_count``
-     - the restarted port relocks only after the first breakpoint has stopped the
-       prototype, so no record reaches the sequencer to be held out; the test is too
-       short for the outage it makes. A port is checked for admission only once all
-       512 ID pairs are synchronized, about 4,096 cycles at 10 MHz. ``restart_hold``
-       holds the prototype after each lock and passes
+     - the test and the model expect the exact cycle of a trigger raised 30 ns into
+       its cycle while traffic flows, which no design on these pins can give (see
+       Requirements not met). The pod stamps it 3 cycles early. The newest record
+       visible is that of the fastest port, port 0, whose records become visible
+       about 170 ns after their cycle ends in this testbench, so the stamp is
+       1 + ceil((170 - 30) / 100) = 3 cycles early, inside the 2 to 5 of Sequencer
+       and stop. ``trigger_window`` checks the stamp against that window and passes.
+       The test stays in the list as a miss of the requirement
    * - ``flash_program`` on the netlist (``make -C tb/top netlist-flash``)
      - every flash read returns 0 (``FAIL: JEDEC ID, FLASH_DATA reads 00000000,
        expected 1640efff``), so the busy polls end at once and the READ after the
@@ -171,9 +191,6 @@ Design weaknesses
 
    * - Item
      - Reason
-   * - stop times of the netlist run
-     - 4.7 ns and 3.3 ns shorter than the RTL's on ``link_events`` and
-       ``saturate_stalls``; the cause was not found
    * - the DP16KD simulation model
      - written from the memory usage guide as remembered, not as read; a port in
        reset does not write, and the narrow widths' bit layout is our choice. The
@@ -212,6 +229,34 @@ Design weaknesses
        is not supported on a bit select. Both ``tb_host`` and ``tb_pod`` therefore drive
        ``flash_io[1]`` with the flash's output, or 1 while it floats. With a
        ``pullup`` instead, ``flash_program`` fails on the JEDEC ID (``1640ef00``)
+   * - RTL runs from start values other than those of seed 1
+     - an asynchronous reset that is low from time 0 gives Verilator no edge, so in the
+       RTL run a register keeps its random start value until the first edge of its
+       clock, and for good if that clock does not run before the reset rises.
+       Configuration and the netlist run give every register its reset value at once.
+       ``link_events`` passes on seed 1 only of seeds 1 to 5. The USB strobes are random
+       until the USB PLL locks, so on seeds 2 and 3 the FT232H model reports ``WR#`` low
+       while ``OE#`` is low, or ``RD#`` low without ``OE#``, from 25 ns and the host
+       bridge stops answering, and seed 4 loses three commands. On seed 5 a trigger
+       output register falls from a random 1 to its start value at time 0, which the
+       testbench counts as a pulse. From an all-zero start the host bridge never answers
+       either. In the RTL run the beat counters of the link clock monitors and their
+       reset synchronizers keep their random start values, because no ``sclk`` edge
+       comes before ``por_n`` rises, and this moved a relock's divider phase and two
+       stops of ``link_events`` by one core cycle against the netlist (run record Smoke
+       test on the synthesized netlist, Stop times of the netlist run). Every test of
+       the list runs on seed 1. In hardware the registers start from configuration, so
+       we see no fault in the device, but the RTL does not state the start values it
+       relies on. Start values on the reset synchronizers and on the USB output
+       registers, as the stop and trigger pins have, would remove it; the RTL is
+       unchanged
+   * - ``SEQUENCER_DROPS`` counts more than Interface says
+     - Interface, Registers, describes it as sequencer log entries dropped because
+       the log queue was full. The sequencer also adds port summaries dropped at a
+       full port queue, trigger edges dropped at a full trigger queue, and a
+       breakpoint that finds the previous one still pending. Found by reading while
+       tracing ``restart_live``, where the counter reached 659 before the flush rule.
+       Neither the register nor its description was changed
 
 Missing tests
 -------------
@@ -252,6 +297,10 @@ Missing tests
        inside a function (most of the 24 unhit lines of ``regbank.sv``)
    * - flash access during traffic
      - ``flash_program`` runs with the links idle and the prototype not started
+   * - an access in the first core cycle after a reset
+     - the testbench cannot aim one from the pins. It queues a command during the
+       core and USB resets and checks the answer, and the first record after each
+       relock is compared as part of its scenario
    * - queue tests on the netlist
      - the queue fills are read through probes of the RTL build, so the R6 and R7
        tests cannot run on the synthesized netlist; Verilator's netlist run is

@@ -274,8 +274,8 @@ Test plan
 
 Every test runs a committed scenario, with options where given. The review row
 names the finding in the design review that the test covers. The status is that of
-``make -C tb/top full`` on commit 31ebd7d (Verilator, seed 1), where 36 of the 38
-runs passed; each test with a ``_wrong`` twin also runs once with a wrong
+``make -C tb/top full`` on commit 97e2769 (Verilator, seed 1, the main path before
+history and trace joined the top level), where 39 of the 40 runs passed; each test with a ``_wrong`` twin also runs once with a wrong
 expectation, and that run passes only by failing on the line it names. The flash rows
 come from their own runs on commit ae573f6, where ``flash_program_wrong`` (page byte
 100 expected as 0x7E) failed as it should.
@@ -399,12 +399,24 @@ come from their own runs on commit ae573f6, where ``flash_program_wrong`` (page 
      - R2
      - pass
    * - ``restart_count``
-     - ``two_port_hits``, port 3's FPGA resets and comes back with a count 100,000
-       cycles behind
-     - a relocked port with a restarted count is held out
-     - first breakpoint equal and in time, held-out entry and status bit for port 3
+     - ``two_port_hits``, port 3's FPGA resets 60 cycles before the first breakpoint
+       and comes back with a count that reads 100,000 at that breakpoint; the
+       prototype is held 20 cycles before it until port 3 has relocked and
+       synchronized, so 18 records with the restarted count arrive first
+     - a relocked port with a restarted count is held out and holds up no stop
+     - first breakpoint equal and in time, held-out entry and status bit for port 3;
+       the ``_wrong`` twin brings port 3 back with the global count
      - R2, S6
-     - fail
+     - pass
+   * - ``restart_live``
+     - as ``restart_count``, but the prototype runs on as soon as port 3 has
+       relocked, so port 3 resynchronizes with its restarted count while the other
+       ports deliver
+     - a port that is not live neither holds up nor forces a release
+     - every breakpoint in order and under 1.5 µs, ``LATE_COUNT`` and
+       ``DEADLINE_COUNT`` zero
+     - R2, V3
+     - pass
    * - ``relock_stopped``
      - ``reorder``, port 1's cable out for 20 µs after the first stop
      - reconnect while the prototype is stopped
@@ -1200,6 +1212,9 @@ CI and release runs
      - ``rates`` and ``rates_capacity`` (outside CI)
    * - ``make -C tb/unit/trace sdram-reset``
      - the ``clk_sdram`` reset on the trace unit, and its wrong expectation
+   * - ``make -C tb/top netlist-smoke``
+     - the smoke list on the netlist of ``make synth``, from configured start values
+       and with the RTL run's seed
    * - ``make -C tb/top run SCENARIO=name PLUSARGS=...``
      - one scenario with any options
 
@@ -1207,7 +1222,18 @@ Verilator builds randomize every uninitialized flip-flop (``--x-initial unique``
 ``+verilator+rand+reset+2``) with ``SEED`` as the seed, so a missing reset shows as
 a mismatch. ``zero_start`` starts them all at zero instead. Icarus cannot do that
 faithfully, because a variable set to zero before time 0 still reaches its nets as a
-falling edge and fires every asynchronous reset at time 0 (see Known issues). Results go to ``build/tb/runs/``, one log and one result line per test.
+falling edge and fires every asynchronous reset at time 0 (see Known issues).
+Of seeds 1 to 5, ``link_events`` passes on seed 1 only, for the reason
+given in Known issues. Results go to ``build/tb/runs/``, one log and one result line
+per test.
+
+Every run prints the times at which the ``ID`` register answered, the links locked
+and the prototype started. With ``+timing_probes`` both builds also print every
+record commit at each receiver, the edge clock start-up at each link's ``ECLKSYNCB``
+and ``CLKDIVF``, and every rise of ``clk_stop``, so an RTL run and a netlist run can
+be compared line by line with ``diff``. ``+zero_beat`` (RTL only) starts the clock
+monitors' beat counters and their reset synchronizers at zero, as configuration
+does. With it, ``link_events`` on seed 1 gives the netlist run's events exactly.
 
 Misses and open points
 ----------------------

@@ -216,6 +216,17 @@ record, still awaited, so no cycle is released past it.
 should be low while the link is down, while the port is flushing, and until its resume
 point. A port that is live but delivers nothing makes every cycle wait for its deadline.
 
+A flush ends the port's admission. The port's summaries keep going into its queue
+after its link is lost, because the records received whole before the loss are still
+drained and one of them may carry the breakpoint. Once the flush walk has started
+(``port_synced`` low for 7 core cycles, which covers the transport of the last drained
+summary), the port is neither admitted nor held out, and the summaries it sends while it
+resynchronizes are dropped. Before this rule a port that relocked with a restarted
+count kept its old admission: its summaries of cycles far ahead of the others filled
+its queue, its head was never the oldest, and once overdue it forced every release, so
+the other ports' summaries arrived late, a breakpoint was processed alone out of cycle
+order and the stop could miss 1.5 µs.
+
 Steps
 -----
 
@@ -278,9 +289,10 @@ edge is stamped with the newest record visible within about one core cycle of th
 ``T - 1 - ceil(L_max / P)  <=  S  <=  T - 1``
 
 and the stamp is never late. At 10 MHz the stamp is 2 to 5 cycles early, and at 1 MHz 1
-or 2 cycles early. Sequencer and stop, Trigger inputs and outputs, states two cycles at
-10 MHz, which does not follow from the assumed transmitter figure. A trigger joined to
-the next released cycle moves toward ``T``. It could pass ``T`` only by waiting in the
+or 2 cycles early, as Sequencer and stop, Trigger inputs and outputs, states. No design
+on these pins can do better for every edge, because the part of ``L`` spent in the
+transmitter cannot be seen at the pod's pins (the arithmetic is in Known issues). A
+trigger joined to the next released cycle moves toward ``T``. It could pass ``T`` only by waiting in the
 queue longer than a record takes from the prototype to the sequencer, which we have not
 found a case for. The prototype trigger bit in the record gives the exact cycle.
 

@@ -109,7 +109,7 @@ module pod_top (
   assign link_clk_pin  = {link3_clk, link2_clk, link1_clk, link0_clk};
   assign link_data_pin = {link3_data, link2_data, link1_data, link0_data};
 
-  logic [PORTS-1:0]           port_locked, port_live, port_admitted, port_held_out;
+  logic [PORTS-1:0]           port_locked, port_live, port_synced, port_admitted, port_held_out;
   logic [PORTS*CYCLE_W-1:0]   rx_newest_cycle;
   logic [PORTS*CONDITIONS-1:0] log_select;
   logic [PORTS-1:0]           sum_valid;
@@ -331,6 +331,7 @@ module pod_top (
     assign trace_loss_reason[4*p +: 4]             = rx_loss_reason;
     assign trace_flush_done[p]                     = flush_done;
     assign record_arrival[p]                       = rx_pop;
+    assign port_synced[p] = all_synced;
   end
 
   // sequencer, triggers and stop
@@ -351,7 +352,7 @@ module pod_top (
 
   sequencer u_sequencer (
     .clk(clk_core), .rst_n(rst_seq_n), .core_time,
-    .sum_valid, .sum_data, .port_live,
+    .sum_valid, .sum_data, .port_live, .port_synced,
     .trig_valid, .trig_bits, .trig_cycle,
     .arm, .disarm, .last_step(steps_used), .steps,
     .log_select, .port_admitted, .port_held_out, .armed, .active_step, .released_cycle,

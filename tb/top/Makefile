@@ -92,7 +92,7 @@ FLASH_SCK := dut.u_flash.flash_clk
 $(BUILD)/pod/Vtb_pod: $(TB_DEPS) $(addprefix $(ROOT)/,$(RTL))
 	mkdir -p $(BUILD)/pod
 	$(VERILATE) -Wno-fatal $(TB_WAIVERS) --x-assign unique --x-initial unique $(COVERAGE_FLAGS) \
-	  +define+POD_PROBES +define+FLASH_SCK=$(FLASH_SCK) --top-module tb_pod --Mdir $(BUILD)/pod flow/lint.vlt tb/models/link_frame_pkg.sv $(RTL) \
+	  +define+POD_PROBES +define+TIMING_PROBES +define+FLASH_SCK=$(FLASH_SCK) --top-module tb_pod --Mdir $(BUILD)/pod flow/lint.vlt tb/models/link_frame_pkg.sv $(RTL) \
 	  tb/models/link_tx.sv tb/models/prototype.sv tb/models/ft232h_model.sv tb/models/sdram_model.sv tb/models/spi_flash_model.sv tb/models/host_driver.sv \
 	  tb/top/crossing_watch.sv tb/top/tb_pod.sv > $(BUILD)/pod/verilate.log 2>&1 \
 	  || { grep -E "%Error" $(BUILD)/pod/verilate.log | head -30; exit 1; }
@@ -104,7 +104,7 @@ pod:
 SMOKE := reorder link_events saturate_stalls negative
 FULL  := ooo_reads write_lead bursts full_256 saturate saturate_stalls two_port_hits cable_pull \
          trigger_hit trigger_live reorder anomalies windows link_events trace_budget \
-         silent dead_lanes restart_count relock_stopped relock_slow core_reset_stopped \
+         silent dead_lanes restart_count restart_live relock_stopped relock_slow core_reset_stopped \
          core_reset usb_reset negative \
          queues_full queues_deadline queues_cap aw_backlog pull_after_hit trigger_window restart_hold \
          b_before_data wrap_rebuild zero_start
@@ -130,7 +130,7 @@ runtime_zero_start          := +verilator+rand+reset+0
 # the line given.
 WRONG := queues_full_wrong queues_deadline_wrong queues_cap_wrong aw_backlog_wrong \
          pull_after_hit_wrong trigger_window_wrong restart_hold_wrong b_before_data_wrong \
-         wrap_rebuild_wrong
+         wrap_rebuild_wrong restart_count_wrong
 FULL  += $(WRONG)
 
 scenario_queues_full_wrong     := queues_full
@@ -176,6 +176,11 @@ scenario_flash_program_no_enable  := reorder
 args_flash_program_no_enable      := +flash_program +flash_no_enable
 fail_flash_program_no_enable      := FAIL: flash model rules (1 violations)
 
+# the restarted port comes back with the global count, so it is admitted, not held out
+scenario_restart_count_wrong   := two_port_hits
+args_restart_count_wrong       := +directed=restart_count +directed_port=3 +restart_offset=0
+fail_restart_count_wrong       := FAIL: port 3 logged as held out
+
 scenario_saturate_stalls    := saturate
 args_saturate_stalls        := +usb_stalls=30
 scenario_trigger_live       := trigger_hit
@@ -186,6 +191,8 @@ scenario_dead_lanes         := two_port_hits
 args_dead_lanes             := +directed=dead_lanes +directed_port=3
 scenario_restart_count      := two_port_hits
 args_restart_count          := +directed=restart_count +directed_port=3
+scenario_restart_live       := two_port_hits
+args_restart_live           := +directed=restart_live +directed_port=3
 scenario_relock_stopped     := reorder
 args_relock_stopped         := +directed=relock_stopped +directed_port=1
 scenario_relock_slow        := reorder
@@ -331,7 +338,8 @@ coverage-negative:
 # minutes on the file holding a 12,800-line register update function, which takes
 # 88 s at -O1. Every netlist flip-flop takes its set or reset value at time 0, as
 # configuration gives it, so start values are zero rather than random: a random 1
-# on an output register would fall at time 0 and count as a trigger pulse.
+# on an output register would fall at time 0 and count as a trigger pulse. The seed
+# is the RTL run's, so the FT232H model stalls on the same edges in both runs.
 NETLIST := $(ROOT)/build/netlist
 CELLS   := /usr/local/share/yosys/ecp5
 
@@ -350,13 +358,13 @@ netlist-smoke:
 	  write_verilog -noattr -selected pod_top.new.v"
 	cd $(NETLIST) && { cmp -s pod_top.new.v pod_top.v || mv pod_top.new.v pod_top.v; }
 	$(VERILATE) -Wno-fatal -Wno-PINMISSING $(TB_WAIVERS) --x-assign unique --x-initial unique --output-groups 0 \
-	  -MAKEFLAGS OPT_FAST=-O1 --top-module tb_pod --Mdir $(NETLIST)/pod "+define+FLASH_SCK=$(NETLIST_FLASH_SCK)" -DNO_INCLUDES tb/models/link_frame_pkg.sv $(NETLIST)/pod_top.v \
+	  -MAKEFLAGS OPT_FAST=-O1 +define+POD_NETLIST +define+TIMING_PROBES --top-module tb_pod --Mdir $(NETLIST)/pod "+define+FLASH_SCK=$(NETLIST_FLASH_SCK)" -DNO_INCLUDES tb/models/link_frame_pkg.sv $(NETLIST)/pod_top.v \
 	  $(shell cat $(ROOT)/flow/sim_primitives.f) $(CELLS)/common_sim.vh $(CELLS)/ccu2c_sim.vh sim/ecp5/DP16KD.v \
 	  tb/models/link_tx.sv tb/models/prototype.sv tb/models/ft232h_model.sv tb/models/sdram_model.sv tb/models/spi_flash_model.sv tb/models/host_driver.sv \
 	  tb/top/tb_pod.sv > $(NETLIST)/pod/verilate.log 2>&1 \
 	  || { grep -E "%Error" $(NETLIST)/pod/verilate.log | head -30; exit 1; }
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) BUILD=$(NETLIST) JOBS=$(JOBS) -o $(NETLIST)/pod/Vtb_pod \
-	  RUNTIME=+verilator+rand+reset+0 smoke
+	  RUNTIME="+verilator+rand+reset+0 +verilator+seed+$(SEED)" smoke
 
 # The flash test on the netlist that netlist-smoke built.
 netlist-flash:
