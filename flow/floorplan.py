@@ -17,7 +17,6 @@
 # follows the LUT or chain that drives it.
 import os
 
-# region: (main rectangle, extra rectangle or None, port)
 REGIONS = {
     "port1": (2, 2, 52, 48, 1),
     "port0": (2, 49, 52, 92, 0),
@@ -28,8 +27,7 @@ REGIONS = {
 PLACEABLE = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
 prefixes = {}
-extra = {}
-for name, ((x0, y0, x1, y1), strip, port) in REGIONS.items():
+for name, (x0, y0, x1, y1, port) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
     prefixes[name] = (f"g_port[{port}].", f"u_trace.port[{port}].", f"g_reset[{port}].")
 
