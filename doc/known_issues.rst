@@ -174,6 +174,16 @@ Failing tests
        1 + ceil((170 - 30) / 100) = 3 cycles early, inside the 2 to 5 of Sequencer
        and stop. ``trigger_window`` checks the stamp against that window and passes.
        The test stays in the list as a miss of the requirement
+   * - top-level ``core_reset``, ``core_reset_stopped`` and ``core_reset_first``
+     - each fails on one SDRAM model violation, ``power-up wait: CKE 0 before
+       initialization completed`` (at 194.9, 179.2 and 189.9 µs). The PLL0 unlock of
+       these tests comes before the SDRAM controller has finished its 200 µs power-up
+       wait, and the controller's reset drives CKE low again. After the reset the
+       controller starts its initialization from the beginning, and every other check
+       of the three tests passes. The model treats CKE falling during the power-up
+       sequence as a violation; the SDRAM data sheets at hand do not say whether a
+       restarted initialization is allowed, so the runs stay failing (``make -C tb/top
+       full`` on commit fc4899d, 50 of 54 runs pass)
    * - ``flash_program`` on the netlist (``make -C tb/top netlist-flash``)
      - every flash read returns 0 (``FAIL: JEDEC ID, FLASH_DATA reads 00000000,
        expected 1640efff``), so the busy polls end at once and the READ after the

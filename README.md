@@ -57,7 +57,7 @@ before history and trace joined the top level) unless a row names another run; C
 | port core (event split, context pipeline, matchers) | built, matches the model event by event | run 9 out of context: 98.67 MHz on seed 1 (missed, see known issues) and 107.37 MHz on seed 2 against 100, 8,118 LUT sites, 8 block RAMs (`runs/portb_ooc.md`) |
 | sequencer, triggers, stop latch, breakpoint log | built, unit-tested | 126.2 MHz out of context against 100 (`runs/seq_ooc.md`) |
 | host bridge, register bank, settings, flash master | built, unit-tested | 107.9 MHz core side, 142 MHz USB side (`runs/host_ooc.md`) |
-| whole pod under the top-level testbench | 39 of 40 runs pass; every breakpoint of the scenarios matches the model except the trigger stamp that `trigger_live` expects exactly | worst stop time at the pin 1,188 ns, with a silent port holding the release to its deadline (`runs/tb_top.md`) |
+| whole pod under the top-level testbench | 50 of 54 runs pass on commit fc4899d, with every unit in; every breakpoint of the scenarios matches the model except the trigger stamp that `trigger_live` expects exactly | `core_reset`, `core_reset_stopped` and `core_reset_first` fail on one SDRAM model rule each (known issues); worst stop time at the pin 1,188 ns on commit 97e2769 (`runs/tb_top.md`) |
 | four-state run (Icarus) | no unknown control output after reset, no unknown FT232H strobe from time 0 | 17 passed, 0 failed (`runs/host_zero_start.md`) |
 | pod from an all-zero start (`zero_start`, Verilator) | host answered, no FT232H violation, full compare | 72 passed, 0 failed (`runs/host_zero_start.md`) |
 | resets of one domain alone | core, USB and every link domain reset in mid-traffic at the top level, the SDRAM domain on the trace unit; no transfer taken in reset | 3 of 3 pass, each wrong expectation fails (`runs/reset_tests.md`) |
@@ -77,6 +77,9 @@ Not met or open, in short:
 - The SDRAM is not on the bottom edge, and each link's forwarded clock sits on a PCLKT
   ball of the other bank of its side; both are forced by the package and the tools, with
   the arithmetic in `doc/pinout.rst`.
+- Three core-reset tests fail on the SDRAM model's rule that CKE must not fall during
+  the power-up sequence, because PLL0 is made to unlock before the SDRAM's 200 µs
+  initialization has finished.
 - A breakpoint on a trigger input cannot name its exact prototype cycle: the pod has
   no prototype clock pin and cannot see the transmitter's latency, so the stamp is 2
   to 5 cycles early at 10 MHz. `trigger_live` fails for that reason and stays in the
