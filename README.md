@@ -63,7 +63,7 @@ before history and trace joined the top level) unless a row names another run; C
 | resets of one domain alone | core, USB and every link domain reset in mid-traffic at the top level, the SDRAM domain on the trace unit; no transfer taken in reset | 3 of 3 pass, each wrong expectation fails (`runs/reset_tests.md`) |
 | stated rates | 10,400 cycles of every channel busy on all ports at 10 MHz, no tracking overflow, breakpoints and trace equal to the model | 20.0 M records/s stored with the specification's budgets, SDRAM efficiency 98.4 % (30.76 M/s) (`runs/rates.md`) |
 | smoke test on the synthesized netlist, line coverage | 4 of 4 on the netlist; 96.2 % of the RTL's line points over the full list, against 90 % | `runs/netlist_coverage.md` |
-| CI | `make test` runs lint, unit and model tests, the planted faults, the short top-level and four-state runs, synthesis, the pin direction check and the crossing check on the synthesized netlist; it does not place, route or pack, and says so (`NOT PACKED, NOT A PASS`) | see the end of this page |
+| CI | `make test` runs lint, unit and model tests, the planted faults, the short top-level and four-state runs, synthesis, the pin direction check and the crossing check on the synthesized netlist; it does not place, route or pack, and says so (`NOT PACKED, NOT A PASS`) | `.ci/run` in a clean clone with an empty HOME passed on commit fc4899d in 34 minutes; the longest chain is synthesis |
 | history, latency, capture end | in the image since commit b0775b8, beside each port with its own host read port; unit-tested against the model | 125.8 MHz out of context (`runs/history_ooc.md`) |
 | trace filter, merge, SDRAM controller | in the image since commit b0775b8; the filter selects from the port core's range and data-mask results and has no comparators of its own; unit testbench passes every case | 7,300 LUT sites and 16 block RAMs in the whole-pod synthesis, against 3,500 and 8 (known issues); trace unit timing in `runs/trace_ooc.md` |
 | SDRAM and flash models | every checked rule fails its own bad sequence, the good sequences pass | 40 cases as listed in 18 s, `make -C tb/unit/models test` (`runs/memory_models.md`) |
