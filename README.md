@@ -87,4 +87,5 @@ Not met or open, in short:
 - Of seeds 1 to 5, the RTL run of `link_events` passes on seed 1 only, because
   registers whose reset is asserted from time 0 keep random start values in Verilator
   (see the known issues). The test list runs on seed 1.
+
 The one list of misses, unchecked items and unbuilt parts is `doc/known_issues.rst`.
