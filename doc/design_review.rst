@@ -251,3 +251,18 @@ testbenches.
        queued.
      - top-level testbench ``restart_live`` (fails on the RTL before the fix) and
        ``pull_after_hit`` (drained breakpoint still taken)
+   * - P1
+     - The flash master drove ``'z`` onto ``flash_io[1]`` (MISO) and the top level onto
+       every ``sdram_dq`` bit without an I/O buffer, so synthesis made them plain
+       outputs: the netlist drove the flash's MISO ball and tied ``miso`` to x, and
+       ``flash_program`` on that netlist read every byte as 0. A ``BB`` on MISO alone
+       stopped abc9 ("Visited AIG node more than once"), because the inout port's
+       other bits were driven straight from a flip-flop with asynchronous reset, whose
+       abc9 bypass box output was then both a port input and a box output.
+     - serious (board contention)
+     - Every flash ball has its own ``BB``, MISO with its output disabled and read
+       through the buffer, and the SDRAM data balls are the controller's registered
+       ``BB`` cells; no inout bit is driven from fabric. No synthesis option changed.
+     - ``make pindir`` on every synthesis (fails on the old netlist with 33 problems,
+       and on the planted cases of ``tests/model/test_pin_direction.py``);
+       ``flash_program`` on the RTL
