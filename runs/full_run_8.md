@@ -38,6 +38,16 @@ this netlist. The crossing check on the synthesized netlist alone passes
   of a region are nearly full, and the wide history and trace entries (126 and 128
   bits) fan into them. Where the overused wires lie was not measured: router2's
   heat map was not enabled on these runs.
+- Seed 1 was placed again (the same placement, since a seed repeats exactly) with
+  router2's heat map on. At its 13th iteration 11,665 wires were overused, and of the
+  23,418 overuse counts 9,309 (40 %) lay in port 2's region, most of them in columns
+  83 to 100 and rows 75 to 85, 5,227 in the middle columns, and 1,948 to 4,127 in each
+  other port region. By net, port 2's port core led (3,693), then the sequencer
+  (2,458), port 0's port core (1,640), port 2's history (1,228) and hit collection
+  (1,076). The single nets with the most overuse were the core, SDRAM and USB reset
+  synchronizer outputs and port 2's settings data bus (`g_port[2].u_settings.data`),
+  which fans out to every range, mask and condition register of the port. Why port 2
+  is worse than the other three was not found.
 - `clk_sdram` is estimated at 86 MHz against 125. The SDRAM balls lie on the left,
   right and bottom edges (pin plan), so the controller's pin stages reach both sides
   of the die. The controller alone on the real balls made 129 to 136 MHz (trace unit
@@ -46,7 +56,9 @@ this netlist. The crossing check on the synthesized netlist alone passes
 
 ## Next steps
 
-Measure the congestion with `--router2-heatmap`, give the SDRAM controller its own
+Look into port 2's region first (its link enters in rows 35 to 44, inside port 3's
+region, as port 0's does on the left), register the settings bus once more inside
+each port's settings block to cut its fan-out, give the SDRAM controller its own
 region at the bottom middle with a pin stage per side, and size the regions to the
 flip-flop packing rather than the LUT count. Until the image routes, `make test` does
 not pack (README).
