@@ -62,8 +62,8 @@ testbenches.
      - serious
      - Token budgets in prototype cycles decide drops, the merge follows the released
        cycle, and the ring stops at a set cycle.
-     - not built yet; oversubscribed trace run with different skews (does not exist
-       yet)
+     - trace unit testbench cases ``oversubscribed`` and ``skewed``; no top-level
+       run with different skews and refresh phases yet (Known issues)
    * - R6
      - A record FIFO of 102 records takes 6.8 µs to drain, and the budget left out a
        16-beat replay and the hit's own record.
@@ -88,7 +88,8 @@ testbenches.
        entries, so the frozen history depends on link latency.
      - serious
      - History commits only released cycles and freezes at the capture end.
-     - not built yet; breakpoint with one port 300 ns behind (does not exist yet)
+     - history unit testbench; no top-level run with one port 300 ns behind yet
+       (Known issues)
    * - R9
      - Reorder depth as a rank among outstanding transactions cannot be computed by a
        pipeline that reads each table once.
@@ -133,14 +134,16 @@ testbenches.
      - serious
      - Capture ends at ``c + P`` or when the stop acknowledge is high and no record
        has arrived for 1,024 core cycles, whichever is first.
-     - not built yet; test with ``P = 8`` at 1 MHz (does not exist yet)
+     - history unit testbench (prototype stopping three cycles after the
+       breakpoint); no top-level run at 1 MHz with ``P = 8`` yet (Known issues)
    * - S3
      - Under sustained overload every token stores one record and one gap record,
        doubling the trace rate into the SDRAM path.
      - serious
      - Gap records are charged to the budget, and storage resumes only after the
        bucket has refilled to 32 records.
-     - not built yet; overload trace run (does not exist yet)
+     - trace unit testbench case ``oversubscribed``; stated-rate run ``rates``; no
+       top-level overload run yet (Known issues)
    * - S4
      - W leads AW by two single-beat writes at the resume point. A balance of -2
        charged to the first AW alone leaves the second waiting for a beat it already

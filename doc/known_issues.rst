@@ -157,6 +157,24 @@ Unchecked or assumed
      - ``tb_pod`` runs the flash model's busy times at a hundredth (erase 450 µs,
        program 4 µs), so the host's polling over a 45 ms erase is not run
 
+Tests not yet in the list
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Reason
+   * - history, histogram, latency, capture and trace readout at the pins, compared
+       with the model record by record (R5 with three skews and refresh phases, R8,
+       S2, S3, ``POST_COUNT`` at 0 and at its largest value, a cable pulled during
+       capture)
+     - written, with a readout harness for ``tb_pod``, but not in the tree yet: with
+       the readout in every scenario the short list took over 20 minutes under load,
+       so the planted-fault run of ``make sim`` hit its 1,200 s limit in CI. Until
+       then the top-level runs compare breakpoints, the log and the counters, and the
+       unit testbenches compare history, histograms and trace with the model
+
 Failing tests
 -------------
 
@@ -201,6 +219,13 @@ Design weaknesses
 
    * - Item
      - Reason
+   * - a cable pulled during a capture
+     - the top level pulses the history's loss input when the port's flush is done,
+       about 512 core cycles after the drain. If the capture ends on the other ports'
+       released cycles before that, the frozen history lacks the port's loss entry,
+       which the model writes at the first lost cycle. Seen in a top-level readout run
+       with the cable pulled two cycles after the breakpoint and ``P = 4`` (151 entries
+       expected, 150 read, the kind 7 entry missing); not fixed
    * - the DP16KD simulation model
      - written from the memory usage guide as remembered, not as read; a port in
        reset does not write, and the narrow widths' bit layout is our choice. The
