@@ -77,6 +77,8 @@ Not met or open, in short:
 - The SDRAM is not on the bottom edge, and each link's forwarded clock sits on a PCLKT
   ball of the other bank of its side; both are forced by the package and the tools, with
   the arithmetic in `doc/pinout.rst`.
+- The top-level runs do not read back and compare history, histograms or the trace
+  ring yet; those comparisons are made in the unit testbenches (known issues).
 - Three core-reset tests fail on the SDRAM model's rule that CKE must not fall during
   the power-up sequence, because PLL0 is made to unlock before the SDRAM's 200 µs
   initialization has finished.
