@@ -226,6 +226,11 @@ Design weaknesses
        which the model writes at the first lost cycle. Seen in a top-level readout run
        with the cable pulled two cycles after the breakpoint and ``P = 4`` (151 entries
        expected, 150 read, the kind 7 entry missing); not fixed
+   * - a loss whose last good cycle is the capture end
+     - in a top-level readout run of ``pull_after_hit`` the loss record's last good
+       cycle (0x112c) equals the capture end cycle; the pod stores the loss record in
+       the trace ring (``TRACE_STORED`` 1) and the model stores nothing. The
+       specification does not say which is right, so the rule is open
    * - the DP16KD simulation model
      - written from the memory usage guide as remembered, not as read; a port in
        reset does not write, and the narrow widths' bit layout is our choice. The
