@@ -120,11 +120,23 @@ module link_tx
     pending_payload.push_back(record_of(cycle));
   endtask
 
-  longint ended_cycle;
+  // Records are queued skew_ns after their edge, in cycle order, also when the skew is
+  // longer than the prototype period.
+  longint  due_cycle[$];
+  realtime due_time[$];
+  event    due_added;
+
   always @(posedge proto_clk) begin
-    ended_cycle = longint'(proto_cycle);
-    if (skew_ns > 0.0) #(skew_ns);
-    cycle_ended(ended_cycle);
+    due_cycle.push_back(longint'(proto_cycle));
+    due_time.push_back($realtime + (skew_ns > 0.0 ? skew_ns : 0.0));
+    ->due_added;
+  end
+
+  initial forever begin
+    while (due_cycle.size() == 0) @(due_added);
+    if (due_time[0] > $realtime) #(due_time[0] - $realtime);
+    cycle_ended(due_cycle.pop_front());
+    void'(due_time.pop_front());
   end
 
   // stream counts
