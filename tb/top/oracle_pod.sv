@@ -2,8 +2,8 @@
 // It checks the testbench itself: the host protocol on the FT232H pins, the link
 // decode, the holds, the stop handling and the comparison. It decodes the links with
 // the reference receiver, answers registers from a mirror, reports the expected
-// counters and log, and raises clk_stop 800 ns after each expected breakpoint cycle
-// has been received on every locked link.
+// counters, log, capture, trace, histories and latency, and raises clk_stop 800 ns
+// after each expected breakpoint cycle has been received on every locked link.
 `timescale 1ns/1ps
 module oracle_pod (
   input  wire        clk_ref,
@@ -76,13 +76,28 @@ module oracle_pod (
   longint     break_cycles[$];
   longint     log_count = 0, break_count = 0;
 
+  // capture, trace, history and latency, played back as the ring and registers hold them
+  longint     capture_cycle = -1;
+  bit [127:0] trace_records[$];
+  bit [143:0] history_entries[$];
+  int         history_first[4] = '{0, 0, 0, 0};
+  int         history_count[4] = '{0, 0, 0, 0};
+  bit [31:0]  latency_words[4][16];
+  bit [31:0]  histogram[4][1024];
+  bit         trace_stopped = 0;
+
   initial begin
     string path, line, keyword, name;
     int fd, index;
     bit [127:0] entry;
+    bit [143:0] history_entry;
     bit [39:0] value;
     bit [3:0] port;
+    bit [31:0] direction, bin, count, minimum, maximum;
+    bit [47:0] sum;
     for (int p = 0; p < 4; p++) for (int k = 0; k < 8; k++) counter_value[p][k] = 0;
+    for (int p = 0; p < 4; p++) for (int k = 0; k < 16; k++) latency_words[p][k] = 0;
+    for (int p = 0; p < 4; p++) for (int k = 0; k < 1024; k++) histogram[p][k] = 0;
     if (!$value$plusargs("oracle=%s", path)) $fatal(1, "oracle_pod needs +oracle=expected file");
     fd = $fopen(path, "r");
     if (fd == 0) $fatal(1, "oracle_pod cannot open %s", path);
@@ -100,6 +115,35 @@ module oracle_pod (
       end else if (keyword == "global" && $sscanf(line, "%s %s %h", keyword, name, value) == 3) begin
         if (name == "LOG_COUNT") log_count = longint'(value);
         if (name == "BREAK_COUNT") break_count = longint'(value);
+      end else if (keyword == "capture" && $sscanf(line, "%s %h", keyword, value) == 2) begin
+        capture_cycle = longint'(value);
+      end else if (keyword == "trace" && $sscanf(line, "%s %h %h", keyword, index, entry) == 3) begin
+        trace_records.push_back(entry);
+      end else if (keyword == "tracedrop" && $sscanf(line, "%s %h %h", keyword, port, count) == 3) begin
+        latency_words[port][4'hB] = count;
+      end else if (keyword == "bin" && $sscanf(line, "%s %h %h %h %h", keyword, port, direction, bin, count) == 5) begin
+        histogram[port][512 * direction + bin] = count;
+      end else if (keyword == "latency" && $sscanf(line, "%s %h %h %h %h %h %h", keyword, port, direction,
+                                                   count, minimum, maximum, sum) == 7) begin
+        latency_words[port][2 + direction] = {maximum[15:0], minimum[15:0]};
+        latency_words[port][4 + 2 * direction] = sum[31:0];
+        latency_words[port][5 + 2 * direction] = {16'h0, sum[47:32]};
+        latency_words[port][8 + direction] = count;
+      end
+    end
+    $fclose(fd);
+
+    // history.txt beside the expected results
+    path = {path.substr(0, path.len() - 14), "/history.txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0) $fatal(1, "oracle_pod cannot open %s", path);
+    while (!$feof(fd)) begin
+      line = "";
+      if ($fgets(line, fd) == 0) break;
+      if ($sscanf(line, "%h %h %h", port, index, history_entry) == 3 && line.substr(0, 1) != "//") begin
+        if (index == 0) history_first[port] = history_entries.size();
+        history_entries.push_back(history_entry);
+        history_count[port]++;
       end
     end
     $fclose(fd);
@@ -180,7 +224,47 @@ module oracle_pod (
     if (port >= 0 && port < 4 && (address & 8'hFF) == 0)
       return {26'h0, synchronized[port], 4'h0, locked[port]};
     if (port >= 0 && port < 4 && (address & 8'hFF) <= 7) return 32'(counter_value[port][address & 8'hFF]);
+    if (port >= 0 && port < 4 && (address & 8'hFF) == 8'h90) return history_status(port);
+    if (port >= 0 && port < 4 && (address & 8'hF0) == 8'h90) return latency_words[port][address & 8'hF];
+    if (address == 16'h30) return {30'h0, frozen(), 1'b0};
+    if (address == 16'h31) return capture_cycle < 0 ? 0 : capture_cycle[31:0];
+    if (address == 16'h32) return capture_cycle < 0 ? 0 : {24'h0, capture_cycle[39:32]};
+    if (address == 16'h33) return {27'h0, frozen(), 1'b0, frozen() || trace_stopped, !(frozen() || trace_stopped), 1'b1};
+    if (address == 16'h34) return 32'(trace_records.size());
     return mirror[address];
+  endfunction
+
+  // the capture freezes at the first stop
+  function automatic bit frozen();
+    return capture_cycle >= 0 && next_break > 0;
+  endfunction
+
+  function automatic bit [31:0] history_status(int port);
+    int entries = history_count[port];
+    return {14'h0, frozen(), entries == 2048, 5'h0, 11'(entries % 2048)};
+  endfunction
+
+  function automatic bit [31:0] block_word(int space, int word);
+    bit [127:0] record;
+    bit [159:0] entry;
+    if (space == 0) begin
+      if (word / 4 < 256 && word / 4 < log_entries.size()) begin
+        record = log_entries[word / 4];
+        return record[32 * (word % 4) +: 32];
+      end
+      return 0;
+    end
+    if (space >= 1 && space <= 4) begin
+      if (word / 5 >= history_count[space - 1]) return 0;
+      entry = 160'(history_entries[history_first[space - 1] + word / 5]);
+      return entry[32 * (word % 5) +: 32];
+    end
+    if (space >= 5 && space <= 8) return word < 1024 ? histogram[space - 5][word] : 0;
+    if (space == 9 && (frozen() || trace_stopped) && word / 4 < trace_records.size()) begin
+      record = trace_records[word / 4];
+      return record[32 * (word % 4) +: 32];
+    end
+    return 0;
   endfunction
 
   task automatic write_register(int address, bit [31:0] data);
@@ -188,6 +272,7 @@ module oracle_pod (
       if (data[0]) clk_stop = 0;
       if (data[1]) clk_stop = 1;
       for (int p = 0; p < 4; p++) if (data[8 + p]) sync_from[p] = $realtime + 8000.0;
+      if (data[4]) trace_stopped = 1;
       return;
     end
     if (address == 5) trigger_setting = data;
@@ -229,14 +314,7 @@ module oracle_pod (
         count = {command[7], command[6]};
         if (count == 0) count = 65536;
         response.push_back(8'h83);
-        for (int i = 0; i < count; i++) begin
-          int word = int'(start) + i;
-          int entry = word / 4;
-          if (command[1] == 0 && entry < 256 && entry < log_entries.size()) begin
-            entry_now = log_entries[entry];
-            push_word(entry_now[32 * (word % 4) +: 32]);
-          end else push_word(0);
-        end
+        for (int i = 0; i < count; i++) push_word(block_word(int'(command[1]), int'(start) + i));
       end
       8'h04: response.push_back(8'h84);
       default: response.push_back(8'hFF);

@@ -30,7 +30,22 @@
   string      count_name[$];
   longint     count_value[$];
   int         count_exact[$];
-  int         uncompared_lines = 0;
+
+  // capture, trace, latency and history
+  longint     expected_capture = -1;
+  bit [127:0] expected_trace[$];
+  longint     expected_dropped[4] = '{-1, -1, -1, -1};
+  bit         latency_given[4][2];
+  longint     latency_count[4][2];
+  longint     latency_minimum[4][2];
+  longint     latency_maximum[4][2];
+  longint     latency_sum[4][2];
+  longint     expected_bins[4][2][512];
+  // history.txt lists the ports in order, so each port's entries are one run
+  bit [143:0] expected_history[$];
+  int         history_first[4] = '{0, 0, 0, 0};
+  int         history_count[4] = '{0, 0, 0, 0};
+  longint     events_capture = -1;
 
   int file_errors = 0;
 
@@ -151,7 +166,10 @@
       end else if (keyword == "trigger") begin
         trigger_index.push_back(int'(a));
         trigger_cycle.push_back(longint'(b));
-      end else if (keyword == "resume" || keyword == "hitson" || keyword == "sync" || keyword == "capture") begin
+      end else if (keyword == "capture") begin
+        // the last cycle the prototype runs, which the testbench checks at the stop
+        events_capture = longint'(b);
+      end else if (keyword == "resume" || keyword == "hitson" || keyword == "sync") begin
         // Timing overrides for the model. The testbench places these points itself,
         // so they are counted and reported.
         override_lines++;
@@ -170,6 +188,13 @@
     bit [15:0] index;
     bit [3:0] port;
     int exact;
+    bit [31:0] direction, bin, count, minimum, maximum;
+    bit [39:0] sum;
+    for (int p = 0; p < 4; p++)
+      for (int d = 0; d < 2; d++) begin
+        latency_given[p][d] = 0;
+        for (int b = 0; b < 512; b++) expected_bins[p][d][b] = 0;
+      end
     fd = $fopen(path, "r");
     if (fd == 0) begin
       file_error({"cannot open ", path});
@@ -183,12 +208,6 @@
         continue;
       end
       if (keyword == "hit") continue;
-      // histograms, trace and capture end are not read back yet
-      if (keyword == "latency" || keyword == "bin" || keyword == "tracedrop" || keyword == "capture"
-          || keyword == "trace") begin
-        uncompared_lines++;
-        continue;
-      end
       if (keyword == "break") begin
         expected_breaks++;
       end else if (keyword == "log") begin
@@ -211,12 +230,77 @@
         else if (name == "BREAK_COUNT") expected_break_count = longint'(value);
         else if (name == "RELEASED") expected_released = longint'(value);
         else file_error($sformatf("%s:%0d: unknown global %s", path, number, name));
+      end else if (keyword == "latency") begin
+        if ($sscanf(line, "%s %h %h %h %h %h %h", keyword, port, direction, count, minimum, maximum,
+                    sum) != 7 || port > 3 || direction > 1)
+          file_error($sformatf("%s:%0d: unparsed latency line", path, number));
+        else begin
+          latency_given[port][direction]   = 1;
+          latency_count[port][direction]   = longint'(count);
+          latency_minimum[port][direction] = longint'(minimum);
+          latency_maximum[port][direction] = longint'(maximum);
+          latency_sum[port][direction]     = longint'(sum);
+        end
+      end else if (keyword == "bin") begin
+        if ($sscanf(line, "%s %h %h %h %h", keyword, port, direction, bin, count) != 5 || port > 3
+            || direction > 1 || bin > 511)
+          file_error($sformatf("%s:%0d: unparsed bin line", path, number));
+        else expected_bins[port][direction][bin] = longint'(count);
+      end else if (keyword == "tracedrop") begin
+        if ($sscanf(line, "%s %h %h", keyword, port, count) != 3 || port > 3)
+          file_error($sformatf("%s:%0d: unparsed tracedrop line", path, number));
+        else expected_dropped[port] = longint'(count);
+      end else if (keyword == "capture") begin
+        if ($sscanf(line, "%s %h", keyword, value) != 2)
+          file_error($sformatf("%s:%0d: unparsed capture line", path, number));
+        else expected_capture = longint'(value);
+      end else if (keyword == "trace") begin
+        if ($sscanf(line, "%s %h %h", keyword, count, entry) != 3 || int'(count) != expected_trace.size())
+          file_error($sformatf("%s:%0d: unparsed trace line", path, number));
+        else expected_trace.push_back(entry);
       end else begin
         file_error($sformatf("%s:%0d: unknown line %s", path, number, keyword));
       end
     end
     $fclose(fd);
+    for (int p = 0; p < 4; p++) begin
+      if (expected_dropped[p] < 0) file_error($sformatf("%s: no tracedrop line for port %0d", path, p));
+      for (int d = 0; d < 2; d++)
+        if (!latency_given[p][d])
+          file_error($sformatf("%s: no latency line for port %0d %s", path, p, d ? "reads" : "writes"));
+    end
     if (expected_log_count < 0) file_error({path, ": no LOG_COUNT line"});
     if (expected_break_count < 0) file_error({path, ": no BREAK_COUNT line"});
     if (expected_released < 0) file_error({path, ": no RELEASED line"});
+  endtask
+
+  // history.txt: port, ring position counted from the oldest, 144-bit entry
+  task automatic load_history(string path);
+    string line;
+    int fd, number = 0;
+    bit [3:0] port;
+    bit [15:0] index;
+    bit [143:0] entry;
+    int last_port = -1;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      file_error({"cannot open ", path});
+      return;
+    end
+    forever begin
+      next_line(fd, line, number);
+      if (line == "") break;
+      if ($sscanf(line, "%h %h %h", port, index, entry) != 3 || port > 3
+          || int'(index) != history_count[port] || index >= 2048
+          || (index == 0 && expected_history.size() != 0 && int'(port) <= last_port))
+        file_error($sformatf("%s:%0d: unparsed history line", path, number));
+      else begin
+        if (index == 0) history_first[port] = expected_history.size();
+        expected_history.push_back(entry);
+        history_count[port]++;
+        last_port = int'(port);
+      end
+    end
+    $fclose(fd);
+    if (number == 0) file_error({path, ": empty"});
   endtask

@@ -45,8 +45,11 @@ module tb_pod;
 
   prototype proto (.clk_stop, .stop_ack, .proto_clk, .proto_cycle, .trig_in);
 
-  // trace SDRAM; rows from 1,024 up are not stored, which no test reaches
-  sdram_model #(.ROWS_LOG2(10)) sdram (
+  // Trace SDRAM; rows from 1,024 up are not stored, which no test reaches. The read
+  // data comes back late by the board's round trip, 3.0 ns of clock path and 0.6 ns
+  // back (trace design notes, SDRAM interface timing), without which the pod samples
+  // after the data has gone.
+  sdram_model #(.ROWS_LOG2(10), .T_BOARD(3.6)) sdram (
     .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
     .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm),
     .dq(sdram_dq)
@@ -85,9 +88,30 @@ module tb_pod;
     return port == 0 ? 80.0 : port == 1 ? -80.0 : port == 2 ? 50.0 : -30.0;
   endfunction
 
-  function automatic real port_skew(int port);
+  function automatic real default_skew(int port);
     return port == 1 ? 20.0 : port == 2 ? 50.0 : port == 3 ? 10.0 : 0.0;
   endfunction
+
+  real skew_ns[4] = '{0.0, 20.0, 50.0, 10.0};
+
+  function automatic real port_skew(int port);
+    return skew_ns[port];
+  endfunction
+
+  // +skewN_ns=T sends port N's records T ns after the prototype edge
+  task automatic skew_settings();
+    real value;
+    if ($value$plusargs("skew0_ns=%f", value)) skew_ns[0] = value;
+    if ($value$plusargs("skew1_ns=%f", value)) skew_ns[1] = value;
+    if ($value$plusargs("skew2_ns=%f", value)) skew_ns[2] = value;
+    if ($value$plusargs("skew3_ns=%f", value)) skew_ns[3] = value;
+    transmitter[0].tx.skew_ns = skew_ns[0];
+    transmitter[1].tx.skew_ns = skew_ns[1];
+    transmitter[2].tx.skew_ns = skew_ns[2];
+    transmitter[3].tx.skew_ns = skew_ns[3];
+    $display("record skew behind the prototype edge: %0.0f %0.0f %0.0f %0.0f ns", skew_ns[0], skew_ns[1],
+             skew_ns[2], skew_ns[3]);
+  endtask
 
   `include "scenario_files.svh"
 
@@ -98,7 +122,7 @@ module tb_pod;
   genvar p;
   for (p = 0; p < 4; p++) begin : transmitter
     link_tx #(.PORT(p), .PPM(port_ppm(p)), .DRIFT_PPM(20.0), .DRIFT_PERIOD_NS(37000.0 + 6000.0 * p),
-              .SKEW_NS(port_skew(p)), .LEAD_BITS((p + 1) % 4)) tx (
+              .SKEW_NS(default_skew(p)), .LEAD_BITS((p + 1) % 4)) tx (
       .proto_clk, .proto_cycle,
       .link_clk (link_clk[p]), .link_data (link_data[8 * p +: 8]));
 
@@ -203,6 +227,7 @@ module tb_pod;
   // run settings
   string  folder;
   string  expected_path;
+  string  history_path;
   real    period_ns        = 100.0;
   real    sync_limit_ns    = 200000.0;
   string  directed         = "";
@@ -273,6 +298,7 @@ module tb_pod;
   task automatic run_to(longint target);
     realtime start = $realtime;
     realtime limit = 200000.0 + 3.0 * period_ns * real'(target - longint'(proto_cycle));
+    realtime stopped_at;
     proto.hold_at = target;
     proto.resume();
     while (!(proto.holding && longint'(proto_cycle) == target)) begin
@@ -281,7 +307,12 @@ module tb_pod;
         compare_all = 0;
         return;
       end
-      if (clk_stop === 1'b1) release_stop();
+      // time spent reading back a capture does not count against the limit
+      if (clk_stop === 1'b1) begin
+        stopped_at = $realtime;
+        stop_seen();
+        start += $realtime - stopped_at;
+      end
       if ($realtime - start > limit) begin
         check(0, $sformatf("prototype reached cycle %0h", target));
         return;
@@ -337,6 +368,7 @@ module tb_pod;
     apply_settings(cycle);
     for (int i = 0; i < resume_cycle.size(); i++)
       if (resume_cycle[i] == cycle) wait_resynchronized(resume_port[i]);
+    stop_hold_pause(cycle);
   endtask
 
   // trigger output pulses, checked against the stops
@@ -622,6 +654,7 @@ module tb_pod;
   endtask
 
   `include "directed_tests.svh"
+  `include "readout.svh"
 `ifdef POD_PROBES
   `include "pod_probes.svh"
 `endif
@@ -649,6 +682,7 @@ module tb_pod;
     check(host_failures == 0 && host.errors == 0,
           $sformatf("host commands answered (%0d failed)", host_failures + host.errors));
     check(host.usb.violations == 0, $sformatf("FT232H interface timing (%0d violations)", host.usb.violations));
+    check(sdram.errors == 0, $sformatf("SDRAM timing (%0d violations)", sdram.errors));
     check(unknown_outputs == 0 && host.usb.unknown_pins == 0,
           $sformatf("no unknown control output after reset (%0d samples)",
                     unknown_outputs + host.usb.unknown_pins));
@@ -663,6 +697,7 @@ module tb_pod;
   initial begin
     if (!$value$plusargs("scenario=%s", folder)) folder = "";
     if (!$value$plusargs("expected=%s", expected_path)) expected_path = {folder, "/expected.txt"};
+    if (!$value$plusargs("history=%s", history_path)) history_path = {folder, "/history.txt"};
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("directed=%s", directed));
     void'($value$plusargs("directed_port=%d", directed_port));
@@ -671,6 +706,8 @@ module tb_pod;
     void'($value$plusargs("trigger_early_min=%d", trigger_early_min));
     void'($value$plusargs("trigger_early_max=%d", trigger_early_max));
     queue_settings();
+    readout_settings();
+    skew_settings();
     if ($value$plusargs("usb_stalls=%d", stalls)) begin
       host.usb.rx_stall_percent = stalls;
       host.usb.tx_stall_percent = stalls;
@@ -693,15 +730,15 @@ module tb_pod;
     load_settings(folder);
     load_events(folder);
     load_expected(expected_path);
+    load_history(history_path);
     check(file_errors == 0, $sformatf("scenario files read (%0d errors)", file_errors));
-    if (uncompared_lines > 0)
-      $display("note: %0d latency, histogram, trace and capture lines are not compared", uncompared_lines);
     if (override_lines > 0)
-      $display("note: %0d resume, hitson, sync or capture lines ignored; the testbench holds the prototype at those points",
+      $display("note: %0d resume, hitson or sync lines ignored; the testbench holds the prototype at those points",
                override_lines);
     for (int i = 0; i < setting_cycle.size(); i++)
       if (setting_address[i] == TRIGGER_OUT) trigger_setting = setting_data[i];
     plan_pauses();
+    plan_stop_hold();
     loaded = 1;
     $display("scenario %s: cycles %0h to %0h, %0d settings, %0d link events, %0d triggers, %0d pause points",
              folder, first_cycle, last_cycle, setting_cycle.size(), event_kind.size(),
@@ -709,10 +746,18 @@ module tb_pod;
   endtask
 
   task automatic run_scenario();
+    realtime took;
     power_up();
     reg_write(TRIGGER_OUT, 32'h0000_0307);
     apply_settings(first_cycle);
     for (int i = 0; i < 4; i++) wait_synchronized(i);
+
+    // Records wait in the port trace FIFOs until the SDRAM has been initialized, and
+    // the start delay moves the refresh phase against the traffic.
+    poll(TRACE_STATUS, 32'h1, 32'h1, 400000.0, took);
+    check(took >= 0.0, "TRACE_STATUS shows the SDRAM initialized");
+    if (start_delay_ns > 0.0) #(start_delay_ns);
+    $display("prototype starts %0.1f ns after the SDRAM's last refresh", $realtime - sdram.last_ref);
 
     proto.hold_at = first_cycle + 1;
     proto.start(first_cycle, period_ns);
@@ -729,6 +774,10 @@ module tb_pod;
     if (compare_all && !directed_checks_only()) begin
       wait_released(last_cycle);
       compare_results();
+      if (readout_applies()) begin
+        if (!readout_done) capture_readout();
+        latency_readout();
+      end
     end else begin
       directed_finish();
     end
