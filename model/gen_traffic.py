@@ -11,6 +11,7 @@ from podmodel.matchers import FIXED, INCR, WRAP
 from podmodel.frames import Record
 from podmodel.pod import predict
 from podmodel.scenario import Scenario, write_scenario
+from podmodel.tracker import EV_NONE
 from podmodel.traffic import PortTraffic, Txn, check_axi, random_request
 from run_model import REPO, write_results
 
@@ -1295,6 +1296,324 @@ def restart_hold(builder):
     return check
 
 
+def busy_ports(builder, ports, start, count, extra=None):
+    """Every channel of the ports busy from `start` for about `count` cycles: one-beat
+    writes and reads, one request of each kind a cycle, completed oldest first. The
+    transactions in `extra` (port -> list) go into the same queues by request cycle."""
+    for port in ports:
+        engine = builder.engines[port]
+        engine.b_order = engine.r_order = "oldest"
+        rng = engine.rng
+        base = port_base(port)
+        for index in range(count):
+            engine.add(Txn(write=True, id=rng.randrange(256), addr=base + rng.randrange(0, 0x10000, 8),
+                           issue_at=start + index, latency=12, user=rng.getrandbits(16)))
+            engine.add(Txn(write=False, id=rng.randrange(256), addr=base + rng.randrange(0, 0x10000, 8),
+                           issue_at=start + index, latency=10, user=rng.getrandbits(16)))
+        for txn in (extra or {}).get(port, []):
+            engine.add(txn)
+
+
+def keep_everything(builder, rates, resume=None):
+    pairs = []
+    for port, rate in enumerate(rates):
+        level = resume[port] if resume else 0
+        pairs += [(reg.port_address(port, reg.TRACE_FILTER), 0x1F),
+                  (reg.port_address(port, reg.TRACE_BUDGET), rate | level << 8)]
+    builder.start(pairs)
+
+
+def first_break(results):
+    expect(results["breakpoints"], "no breakpoint")
+    return results["breakpoints"][0]["cycle"]
+
+
+def ring_traffic(builder):
+    """Mixed bursts on every port, then every channel busy, with a breakpoint on a
+    read of port 2 while all four ports are saturated."""
+    first = builder.first
+    for port in range(4):
+        builder.background(port, first + 4, first + 380, 110)
+    page = builder.page(2)
+    target = Txn(write=False, id=0x5C, addr=page + 0x40, issue_at=first + 560, latency=10,
+                 user=0x1234)
+    busy_ports(builder, range(4), first + 400, 420, extra={2: [target]})
+    pairs = reg.range_writes(2, 0, page, page + 0xFF)
+    pairs += reg.condition_writes(2, 0, writes=False, ranges=1)
+    builder.start(pairs)
+    builder.arm(first, [(reg.source(2, 0), 1, 0)])
+    builder.build(first + 900)
+    return target
+
+
+def check_ring(builder, results, pod, target):
+    first = builder.first
+    hit = first_break(results)
+    expect(target.complete_cycle == hit, f"breakpoint at {hit:#x}, target read completed at "
+           f"{target.complete_cycle}")
+    for port in range(4):
+        events = len(pod.capture.history[port])
+        expect(events > 2148, f"port {port}: {events} history events, the ring must wrap")
+        every_channel(builder, port, range(hit - 20, hit + 10))
+    expect(len(results["breakpoints"]) == 1, "one breakpoint expected")
+
+
+def history_ring(builder):
+    """Every port's history ring wrapped and frozen by a breakpoint with POST_COUNT
+    at 0, all four ports saturated around it."""
+    target = ring_traffic(builder)
+
+    def check(results, pod):
+        check_ring(builder, results, pod, target)
+        expect(results["capture_end"] == first_break(results), "capture end is not the breakpoint")
+    return check
+
+
+def history_post_max(builder):
+    """The traffic of history_ring with POST_COUNT at its largest value, so the
+    capture ends where the prototype stops (held two cycles after the breakpoint)."""
+    target = ring_traffic(builder)
+    builder.start([(reg.POST_COUNT, 0xFFFFFFFF)])
+    builder.scenario.settings = sorted(builder.settings, key=lambda item: item[0])
+    results, _ = builder.predict()
+    builder.scenario.capture_end = first_break(results) + 2
+
+    def check(results, pod):
+        check_ring(builder, results, pod, target)
+        expect(results["capture_end"] == first_break(results) + 2, "capture end is not c + 2")
+    return check
+
+
+def stop_1mhz(builder):
+    """Traffic for a 1 MHz prototype with POST_COUNT at 8: the prototype stops in
+    the breakpoint's own cycle, long before c + 8, and the capture ends there."""
+    first = builder.first
+    for port in range(4):
+        builder.background(port, first + 4, first + 230, 45)
+    page = builder.page(1)
+    hit = first + 200
+    target = builder.single(1, True, 0x2B, page, hit)
+    pairs = reg.range_writes(1, 0, page, page + 0xFF)
+    pairs += reg.condition_writes(1, 0, reads=False, ranges=1)
+    pairs += [(reg.POST_COUNT, 8)]
+    builder.start(pairs)
+    keep_everything(builder, (8, 8, 8, 8))
+    builder.arm(first, [(reg.source(1, 0), 1, 0)])
+    builder.build(hit + 40)
+    builder.scenario.capture_end = hit
+
+    def check(results, pod):
+        completes(target, hit)
+        breaks(results, [hit])
+        expect(results["capture_end"] == hit, "capture end is not the breakpoint cycle")
+        expect(len(results["trace"]) > 200, "too few trace records")
+    return check
+
+
+def latency_mix(builder):
+    """Out-of-order completions of writes and reads, read beats interleaved across
+    IDs, latencies from 2 to 700 cycles and a different histogram shift per port."""
+    first = builder.first
+    shifts = (0, 2, 0, 7)
+    spans = ((2, 120), (2, 400), (2, 700), (2, 300))
+    for port in range(4):
+        engine = builder.engines[port]
+        engine.r_switch = 0.5
+        rng = engine.rng
+        base = port_base(port)
+        for index in range(70):
+            write = index % 2 == port % 2 if port != 0 else index % 4 == 0
+            burst = rng.choice((INCR, INCR, WRAP, FIXED))
+            beats = rng.choice((2, 4, 8)) if burst == WRAP else rng.randint(1, 8)
+            txn = random_request(rng, write, rng.randrange(1, 9), base, 0x20000, burst=burst, beats=beats)
+            txn.issue_at = first + 8 + index * 12
+            txn.latency = rng.randint(*spans[port])
+            engine.add(txn)
+    pairs = []
+    for port, shift in enumerate(shifts):
+        pairs.append((reg.port_address(port, reg.HISTOGRAM_SHIFT), shift))
+    pairs += reg.condition_writes(1, 0, reads=False, latency_min=300)
+    builder.start(pairs)
+    builder.arm(first, [(reg.source(1, 0), 1, 0)])
+    builder.build(first + 1700)
+
+    def check(results, pod):
+        for item in results["latency"]:
+            expect(item["count"] > 8, f"port {item['port']} direction {item['read']}: "
+                   f"{item['count']} completions")
+        saturated = [item for item in results["latency"] if item["port"] == 2 and "511" in item["bins"]]
+        expect(saturated, "no completion of port 2 in bin 511")
+        for port in range(4):
+            reordered = [event for events in pod.ports[port].events.values() for event in events
+                         if event.completion and event.eligible and event.reorder > 0]
+            expect(len(reordered) >= 4, f"port {port}: {len(reordered)} out-of-order completions")
+        reads = sorted((cycle, txn.id, txn) for txn in builder.engines[0].reads for cycle in txn.beat_cycles)
+        interleaved = sum(1 for (c0, i0, t0), (c1, i1, t1) in zip(reads, reads[1:])
+                          if c1 == c0 + 1 and i0 != i1 and c1 < t0.beat_cycles[-1])
+        expect(interleaved >= 4, f"{interleaved} interleaved read beats on port 0")
+        expect(len(results["breakpoints"]) >= 1, "no breakpoint")
+    return check
+
+
+def trace_mix(builder):
+    """Trace filters on data masks, IDs, ranges and conditions over mixed traffic,
+    budgets oversubscribed on two ports, and a CRC error on port 3 whose loss
+    record is stored; more than 512 records, so the ring spans every bank."""
+    first = builder.first
+    for port in range(4):
+        builder.background(port, first + 4, first + 880, 150 if port < 2 else 90)
+    base0, base2 = port_base(0), port_base(2)
+    pairs = reg.mask_writes(0, 0, 0x3, 0x1)
+    pairs += reg.range_writes(2, 0, base2, base2 + 0x7FFFF)
+    pairs += reg.range_writes(2, 1, base2 + 0x80000, base2 + 0xFFFFF)
+    pairs += reg.condition_writes(2, 1, writes=False, ranges=2)
+    pairs += reg.condition_writes(3, 0, reads=False, latency_min=8)
+    page = builder.page(0)
+    pairs += reg.range_writes(0, 0, page, page + 0xFFF)
+    pairs += reg.condition_writes(0, 0, writes=False, ranges=1)
+    pairs += [(reg.port_address(0, reg.TRACE_FILTER), 0x1F),
+              (reg.port_address(0, reg.TRACE_RANGES), 0x01 << 16),
+              (reg.port_address(0, reg.TRACE_BUDGET), 8),
+              (reg.port_address(1, reg.TRACE_FILTER), 0x17),
+              (reg.port_address(1, reg.TRACE_ID), 0x02 | 0x06 << 8),
+              (reg.port_address(1, reg.TRACE_BUDGET), 2 | 8 << 8),
+              (reg.port_address(2, reg.TRACE_FILTER), 0x1F | 0x02 << 8),
+              (reg.port_address(2, reg.TRACE_RANGES), 0x0003),
+              (reg.port_address(2, reg.TRACE_BUDGET), 12),
+              (reg.port_address(3, reg.TRACE_FILTER), 0x05 | 0x01 << 8),
+              (reg.port_address(3, reg.TRACE_BUDGET), 8),
+              (reg.POST_COUNT, 3)]
+    builder.start(pairs)
+    hit = first + 900
+    target = builder.single(0, False, 0x41, page + 0x100, hit)
+    builder.arm(first, [(reg.source(0, 0), 1, 0)])
+    builder.scenario.bit_errors = [(3, first + 500, 4, 9)]
+    builder.build(hit + 40)
+
+    def check(results, pod):
+        completes(target, hit)
+        breaks(results, [hit])
+        records = [int(record, 16) for record in results["trace"]]
+        expect(len(records) > 512, f"{len(records)} trace records")
+        kinds = {}
+        for record in records:
+            kinds.setdefault(record >> 3 & 3, set()).add(record & 7)
+        expect(sorted(kinds) == [0, 1, 2, 3], f"trace holds ports {sorted(kinds)}")
+        gapped = [port for port in kinds if 5 in kinds[port]]
+        expect(len(gapped) >= 2, f"gap records on ports {gapped}")
+        expect(7 in kinds.get(3, set()), "no loss record of port 3")
+        expect(kinds[3] <= {0, 2, 5, 7}, f"port 3 stores kinds {sorted(kinds[3])}")
+        expect(kinds[1] <= {0, 1, 2, 4, 5}, f"port 1 stores kinds {sorted(kinds[1])}")
+    return check
+
+
+def saturated_trace(builder, cycles, rates, resume=None, post=4):
+    """All four ports busy on every channel, every event kept by the filter, and the
+    budgets deciding; a breakpoint on port 0 near the end."""
+    first = builder.first
+    page = builder.page(0)
+    start = first + 40
+    hit_at = start + cycles - 30
+    target = Txn(write=False, id=0x3E, addr=page, issue_at=hit_at, latency=10)
+    busy_ports(builder, range(4), start, cycles, extra={0: [target]})
+    pairs = reg.range_writes(0, 0, page, page + 0xFF)
+    pairs += reg.condition_writes(0, 0, writes=False, ranges=1)
+    pairs += [(reg.POST_COUNT, post)]
+    builder.start(pairs)
+    keep_everything(builder, rates, resume)
+    builder.arm(first, [(reg.source(0, 0), 1, 0)])
+    builder.build(start + cycles + 40)
+    return target, start
+
+
+def trace_skew(builder):
+    """Four saturated ports, every event kept, budgets of 12, 8, 8 and 4 sixteenths
+    with different resume levels, for runs with different link skews and SDRAM
+    refresh phases."""
+    target, start = saturated_trace(builder, 420, (12, 8, 8, 4), (0, 16, 8, 40))
+
+    def check(results, pod):
+        hit = first_break(results)
+        expect(target.complete_cycle == hit, "breakpoint is not the target read")
+        for port in range(4):
+            every_channel(builder, port, range(start + 20, hit))
+        records = [int(record, 16) for record in results["trace"]]
+        gapped = {record >> 3 & 3 for record in records if record & 7 == 5}
+        expect(gapped == {0, 1, 2, 3}, f"gap records on ports {sorted(gapped)}")
+        expect(len(records) > 700, f"{len(records)} trace records")
+    return check
+
+
+def trace_overload(builder):
+    """Sustained overload: four saturated ports for 1,500 cycles, every event kept and
+    budgets of 8 sixteenths each, so gap records are stored and charged all along."""
+    target, start = saturated_trace(builder, 1500, (8, 8, 8, 8))
+
+    def check(results, pod):
+        hit = first_break(results)
+        end = results["capture_end"]
+        expect(target.complete_cycle == hit, "breakpoint is not the target read")
+        records = [int(record, 16) for record in results["trace"]]
+        for port in range(4):
+            every_channel(builder, port, range(start + 20, hit))
+            mine = [record for record in records if record >> 3 & 3 == port]
+            gaps = [record for record in mine if record & 7 == 5]
+            cycles = end - builder.first + 1
+            # half a record a cycle, after a bucket that starts empty
+            expect(len(mine) <= cycles // 2, f"port {port}: {len(mine)} records in {cycles} cycles")
+            expect(len(gaps) >= 20 and 32 * len(gaps) <= len(mine) + 31,
+                   f"port {port}: {len(gaps)} gap records among {len(mine)}")
+            expect(results["trace_dropped"][port] > 4 * len(mine), f"port {port}: too few drops")
+    return check
+
+
+def pull_capture(builder):
+    """Port 1's cable is pulled two cycles after a breakpoint on port 0, in the middle
+    of a read and a write burst, while the capture runs to c + 4. Every event of the
+    other ports is kept."""
+    first = builder.first
+    hit = first + 400
+    # traffic starts once the buckets, empty after reset, have filled
+    for port in range(4):
+        builder.background(port, first + 120, first + 560, 20)
+    engine = builder.engines[1]
+    base = port_base(1)
+    read = engine.add(Txn(write=False, id=0x21, addr=base + 0x30000, beats=16, issue_at=hit - 14,
+                          latency=4, beat_gap=1))
+    write = engine.add(Txn(write=True, id=0x22, addr=base + 0x31000, beats=16, issue_at=hit - 6))
+    page = builder.page(0)
+    target = builder.single(0, False, 0x41, page, hit)
+    pairs = reg.range_writes(0, 0, page, page + 0xFF)
+    pairs += reg.condition_writes(0, 0, writes=False, ranges=1)
+    pairs += [(reg.POST_COUNT, 4)]
+    builder.start(pairs)
+    keep_everything(builder, (8, 8, 8, 8))
+    builder.arm(first, [(reg.source(0, 0), 1, 0)])
+    builder.build(first + 600)
+    results, _ = builder.predict()
+    hit = first_break(results)
+    builder.scenario.pulls = [(1, hit + 2, hit + 80)]
+
+    def check(results, pod):
+        expect(target.complete_cycle == hit, "breakpoint is not the target read")
+        breaks(results, [hit])
+        expect(min(read.beat_cycles) < hit + 2 <= max(read.beat_cycles), "pull is not inside the read")
+        expect(min(write.beat_cycles) < hit + 2 <= max(write.beat_cycles), "pull is not inside the write")
+        expect(not any(results["trace_dropped"]), "records dropped")
+        losses = [int(record, 16) for record in results["trace"] if int(record, 16) & 7 == 7]
+        expect(len(losses) == 1 and losses[0] >> 3 & 3 == 1, "one loss record of port 1")
+        history = [int(entry, 16) for entry in results["history"][1]]
+        expect(history[-1] & 7 == 7 and history[-1] >> 4 & (1 << 40) - 1 == hit + 1,
+               "port 1 history does not end with its loss entry")
+        for port in (0, 2, 3):
+            kept = sum(1 for record in results["trace"] if int(record, 16) >> 3 & 3 == port)
+            events = sum(1 for cycle, events in pod.ports[port].events.items()
+                         if cycle <= results["capture_end"] for event in events
+                         if event.kind != EV_NONE and not event.staged)
+            expect(kept == events, f"port {port}: {kept} records for {events} events")
+    return check
+
+
 SCENARIOS = {
     "ooo_reads": (ooo_reads, 11, FIRST),
     "write_lead": (write_lead, 12, FIRST),
@@ -1314,6 +1633,14 @@ SCENARIOS = {
     "aw_backlog": (aw_backlog, 26, FIRST),
     "pull_after_hit": (pull_after_hit, 27, FIRST),
     "restart_hold": (restart_hold, 28, FIRST),
+    "history_ring": (history_ring, 29, FIRST),
+    "history_post_max": (history_post_max, 29, FIRST),
+    "stop_1mhz": (stop_1mhz, 30, FIRST),
+    "latency_mix": (latency_mix, 31, FIRST),
+    "trace_mix": (trace_mix, 32, FIRST),
+    "trace_skew": (trace_skew, 33, FIRST),
+    "trace_overload": (trace_overload, 34, FIRST),
+    "pull_capture": (pull_capture, 35, FIRST),
 }
 
 
