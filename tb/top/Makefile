@@ -64,7 +64,8 @@ oracle: | $(BUILD)/oracle
 	  echo "oracle $$name: $$(grep -E '^[0-9]+ passed' $(BUILD)/oracle/$$name.log)"; \
 	done
 
-# The edited expectation must fail on exactly the breakpoint that was moved.
+# The edited expectation must fail on exactly the breakpoint that was moved, and the
+# edited history on exactly the entry that was changed.
 oracle-negative: oracle
 	if $(BUILD)/oracle/Vtb_pod +scenario=$(CASES)/reorder +oracle=$(CASES)/reorder/expected.txt \
 	    +expected=$(ROOT)/tests/cases/tb_negative/reorder_expected.txt > $(BUILD)/oracle/negative.log 2>&1; then \
@@ -72,6 +73,12 @@ oracle-negative: oracle
 	grep -q "missing  type 1 port 2 condition 0 read id 00 cycle 0000001056" $(BUILD)/oracle/negative.log \
 	  || { echo "edited expectation failed for another reason"; exit 1; }
 	grep -E "FAIL|missing|extra|passed" $(BUILD)/oracle/negative.log
+	if $(BUILD)/oracle/Vtb_pod +scenario=$(CASES)/reorder +oracle=$(CASES)/reorder/expected.txt \
+	    +history=$(ROOT)/tests/cases/tb_negative/reorder_history.txt > $(BUILD)/oracle/negative_history.log 2>&1; then \
+	  echo "edited history passed, expected a failure"; exit 1; fi
+	grep -q "differs  port 0 history entry 008" $(BUILD)/oracle/negative_history.log \
+	  || { echo "edited history failed for another reason"; exit 1; }
+	grep -E "FAIL|differs|passed" $(BUILD)/oracle/negative_history.log
 
 # the pod itself
 
@@ -132,6 +139,65 @@ fail_trigger_window_wrong      := missing  type 1 port 0 condition 0 write id 00
 scenario_restart_hold_wrong    := restart_hold
 args_restart_hold_wrong        := $(args_restart_hold) +held_out_entries=0
 fail_restart_hold_wrong        := FAIL: port 3 held out 1 times in the log, expected 0
+
+# Readout tests: capture end, histories, latency statistics, histograms and the trace
+# ring read back through the host protocol. With +stop_hold=N the prototype is held
+# after cycle c + N of the first breakpoint, so the capture end does not depend on the
+# stop time. The three trace_skew runs differ in link skews and in the SDRAM refresh
+# phase at the prototype start, and must store the same records.
+READOUT := history_ring history_post_max history_lag stop_1mhz latency_mix trace_mix \
+           trace_skew_a trace_skew_b trace_skew_c trace_overload pull_capture
+FULL    += $(READOUT)
+
+args_history_post_max := +stop_hold=2
+scenario_history_lag  := history_ring
+args_history_lag      := +skew2_ns=300
+args_stop_1mhz        := +period_ns=1000
+args_trace_mix        := +stop_hold=3
+scenario_trace_skew_a := trace_skew
+args_trace_skew_a     := +stop_hold=4
+scenario_trace_skew_b := trace_skew
+args_trace_skew_b     := +stop_hold=4 +skew0_ns=250 +skew1_ns=0 +skew2_ns=120 +skew3_ns=60 +start_delay_ns=2600
+scenario_trace_skew_c := trace_skew
+args_trace_skew_c     := +stop_hold=4 +skew0_ns=40 +skew1_ns=300 +skew2_ns=0 +skew3_ns=180 +start_delay_ns=5300
+args_trace_overload   := +stop_hold=4
+args_pull_capture     := +stop_hold=4
+
+# Their twins run against a copy written by model/wrong_expectations.py, which prints
+# the line each must fail on.
+NEGATIVE := $(ROOT)/tests/cases/tb_negative
+READOUT_WRONG := history_ring_wrong history_post_max_wrong history_lag_wrong stop_1mhz_wrong \
+                 latency_mix_wrong trace_mix_wrong trace_skew_wrong trace_overload_wrong \
+                 pull_capture_wrong
+FULL += $(READOUT_WRONG)
+
+scenario_history_ring_wrong     := history_ring
+args_history_ring_wrong         := +history=$(NEGATIVE)/history_ring_history.txt
+fail_history_ring_wrong         := differs  port 3 history entry 7ff
+scenario_history_post_max_wrong := history_post_max
+args_history_post_max_wrong     := $(args_history_post_max) +expected=$(NEGATIVE)/history_post_max_expected.txt
+fail_history_post_max_wrong     := FAIL: CAPTURE_END 00000012bb, expected 00000012bc
+scenario_history_lag_wrong      := history_ring
+args_history_lag_wrong          := $(args_history_lag) +history=$(NEGATIVE)/history_lag_history.txt
+fail_history_lag_wrong          := differs  port 2 history entry 7ff
+scenario_stop_1mhz_wrong        := stop_1mhz
+args_stop_1mhz_wrong            := $(args_stop_1mhz) +expected=$(NEGATIVE)/stop_1mhz_expected.txt
+fail_stop_1mhz_wrong            := FAIL: CAPTURE_END 00000010c8, expected 00000010d0
+scenario_latency_mix_wrong      := latency_mix
+args_latency_mix_wrong          := +expected=$(NEGATIVE)/latency_mix_expected.txt
+fail_latency_mix_wrong          := differs  port 2 write histogram bin 1ff: expected 12, read 11
+scenario_trace_mix_wrong        := trace_mix
+args_trace_mix_wrong            := $(args_trace_mix) +expected=$(NEGATIVE)/trace_mix_expected.txt
+fail_trace_mix_wrong            := differs  trace record 000008
+scenario_trace_skew_wrong       := trace_skew
+args_trace_skew_wrong           := $(args_trace_skew_c) +expected=$(NEGATIVE)/trace_skew_expected.txt
+fail_trace_skew_wrong           := differs  trace record 000062
+scenario_trace_overload_wrong   := trace_overload
+args_trace_overload_wrong       := $(args_trace_overload) +expected=$(NEGATIVE)/trace_overload_expected.txt
+fail_trace_overload_wrong       := differs  trace record 000066
+scenario_pull_capture_wrong     := pull_capture
+args_pull_capture_wrong         := $(args_pull_capture) +expected=$(NEGATIVE)/pull_capture_expected.txt
+fail_pull_capture_wrong         := differs  trace record 000223
 
 scenario_saturate_stalls    := saturate
 args_saturate_stalls        := +usb_stalls=30
