@@ -52,6 +52,7 @@ module sdram_model #(
   int writes;
   int reads;
   int refreshes;
+  int refresh_gaps;
   int activates;
 
   // bank state
@@ -141,6 +142,7 @@ module sdram_model #(
     writes          = 0;
     reads           = 0;
     refreshes       = 0;
+    refresh_gaps    = 0;
     activates       = 0;
     last_act        = -1.0e9;
     last_ref        = -1.0e9;
@@ -330,6 +332,7 @@ module sdram_model #(
     // refresh kept up while idle too
     if (mode_set && last_ref > 0 && $realtime - last_ref > T_REFI + 0.001 && !refresh_late) begin
       refresh_late = 1'b1;
+      refresh_gaps++;
       fail($sformatf("no refresh for %.1f ns", $realtime - last_ref));
     end
 

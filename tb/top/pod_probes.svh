@@ -12,6 +12,7 @@
   longint  watch_cycle[$];
   bit      watch_popped[$];
   int      watch_stamp[$];
+  realtime watch_visible[$];
   int      watch_ahead[$];
   longint  watch_events[$];
   longint  watch_replays[$];
@@ -23,6 +24,7 @@
     watch_cycle.push_back(cycle);
     watch_popped.push_back(0);
     watch_stamp.push_back(0);
+    watch_visible.push_back(-1.0);
     watch_ahead.push_back(-1);
     watch_events.push_back(-1);
     watch_replays.push_back(-1);
@@ -110,8 +112,10 @@
       if (dut.g_port[p].rx_pop && !dut.g_port[p].rx_control) begin
         index = watched(p, longint'(dut.g_port[p].rx_cycle));
         if (index >= 0) begin
-          watch_popped[index] = 1;
-          watch_stamp[index]  = int'(dut.g_port[p].rx_stamp);
+          watch_popped[index]  = 1;
+          watch_stamp[index]   = int'(dut.g_port[p].rx_stamp);
+          // taken now, because the time ring wraps after 65,536 core cycles (874 us)
+          watch_visible[index] = core_time_at[16'(dut.g_port[p].rx_stamp)];
         end
       end
 

@@ -103,7 +103,7 @@
     bit loss_seen;
     for (int k = 0; k < watch_port.size(); k++) begin
       if (watch_trigger_only[k]) continue;
-      visible = watch_popped[k] ? core_time_at[16'(watch_stamp[k])] : -1.0;
+      visible = watch_popped[k] ? watch_visible[k] : -1.0;
       stop_ns = proto.stop_time(k, watch_cycle[k]);
       from_visible = (k < proto.stop_times.size() && visible >= 0.0) ? proto.stop_times[k] - visible : -1.0;
       rebuilt = from_visible + AHEAD_OF_STAMP_NS;
