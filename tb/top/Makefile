@@ -230,19 +230,21 @@ $(RUNS)/%.result: $(BUILD)/pod/Vtb_pod | $(RUNS)
 	@scenario=$(or $(scenario_$*),$*); \
 	if [ ! -d $(CASES)/$$scenario ]; then \
 	  echo "$*: scenario $$scenario missing" > $@; exit 0; fi; \
+	start=$$(date +%s); \
 	$(BUILD)/pod/Vtb_pod +scenario=$(CASES)/$$scenario $(args_$*) $(RUNTIME) \
 	  $(if $(COVERAGE_FLAGS),+verilator+coverage+file+$(RUNS)/$*.dat) > $(RUNS)/$*.log 2>&1; \
-	status=$$?; summary=$$(grep -E "^[0-9]+ passed, [0-9]+ failed" $(RUNS)/$*.log | tail -1); \
+	status=$$?; took="$$(( $$(date +%s) - start )) s"; \
+	summary=$$(grep -E "^[0-9]+ passed, [0-9]+ failed" $(RUNS)/$*.log | tail -1); \
 	if [ "$*" = negative ]; then \
 	  if [ $$status -ne 0 ] && grep -q "cycle 0000001056" $(RUNS)/$*.log; then \
-	    echo "$*: pass (failed on the moved breakpoint; $$summary)" > $@; \
-	  else echo "$*: fail (edited expectation not caught; $$summary)" > $@; fi; \
+	    echo "$*: pass (failed on the moved breakpoint; $$summary; $$took)" > $@; \
+	  else echo "$*: fail (edited expectation not caught; $$summary; $$took)" > $@; fi; \
 	elif [ -n "$(fail_$*)" ]; then \
 	  if [ $$status -ne 0 ] && grep -qF "$(fail_$*)" $(RUNS)/$*.log; then \
-	    echo "$*: pass (failed on its wrong expectation; $$summary)" > $@; \
-	  else echo "$*: fail (wrong expectation not caught; $$summary)" > $@; fi; \
-	elif [ $$status -eq 0 ] && [ -n "$$summary" ]; then echo "$*: pass ($$summary)" > $@; \
-	else echo "$*: fail (exit $$status; $${summary:-no summary line})" > $@; fi; \
+	    echo "$*: pass (failed on its wrong expectation; $$summary; $$took)" > $@; \
+	  else echo "$*: fail (wrong expectation not caught; $$summary; $$took)" > $@; fi; \
+	elif [ $$status -eq 0 ] && [ -n "$$summary" ]; then echo "$*: pass ($$summary; $$took)" > $@; \
+	else echo "$*: fail (exit $$status; $${summary:-no summary line}; $$took)" > $@; fi; \
 	cat $@
 
 smoke:
