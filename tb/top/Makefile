@@ -231,7 +231,7 @@ $(RUNS)/%.result: $(BUILD)/pod/Vtb_pod | $(RUNS)
 	if [ ! -d $(CASES)/$$scenario ]; then \
 	  echo "$*: scenario $$scenario missing" > $@; exit 0; fi; \
 	start=$$(date +%s); \
-	$(BUILD)/pod/Vtb_pod +scenario=$(CASES)/$$scenario $(args_$*) $(RUNTIME) \
+	$(BUILD)/pod/Vtb_pod +scenario=$(CASES)/$$scenario $(args_$*) $(RUN_ARGS) $(RUNTIME) \
 	  $(if $(COVERAGE_FLAGS),+verilator+coverage+file+$(RUNS)/$*.dat) > $(RUNS)/$*.log 2>&1; \
 	status=$$?; took="$$(( $$(date +%s) - start )) s"; \
 	summary=$$(grep -E "^[0-9]+ passed, [0-9]+ failed" $(RUNS)/$*.log | tail -1); \
@@ -247,9 +247,12 @@ $(RUNS)/%.result: $(BUILD)/pod/Vtb_pod | $(RUNS)
 	else echo "$*: fail (exit $$status; $${summary:-no summary line}; $$took)" > $@; fi; \
 	cat $@
 
+# The smoke list reads its captures with the USB FIFO not stalling, which takes
+# saturate_stalls from 458 s to about 180 s; the full list reads them stalling.
 smoke:
 	rm -f $(addprefix $(RUNS)/,$(addsuffix .result,$(SMOKE)))
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j $(JOBS) $(addprefix $(RUNS)/,$(addsuffix .result,$(SMOKE)))
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j $(JOBS) RUN_ARGS=+readout_stalls=0 \
+	  $(addprefix $(RUNS)/,$(addsuffix .result,$(SMOKE)))
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) summary LIST="$(SMOKE)"
 
 full:

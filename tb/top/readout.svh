@@ -31,6 +31,10 @@
   realtime capture_limit_ns = 200000.0;
   real     start_delay_ns = 0.0;
 
+  // +readout_stalls=N sets the USB stall rate for the readouts alone
+  int      readout_stalls = -1;
+  int      traffic_stalls[2];
+
   // a few lines for the run record
   int      trace_digest_records = 0;
   longint  trace_digest = 0;
@@ -44,6 +48,20 @@
     void'($value$plusargs("stop_hold=%d", stop_hold));
     void'($value$plusargs("capture_limit_ns=%f", capture_limit_ns));
     void'($value$plusargs("start_delay_ns=%f", start_delay_ns));
+    void'($value$plusargs("readout_stalls=%d", readout_stalls));
+  endtask
+
+  task automatic readout_begin();
+    traffic_stalls[0] = host.usb.rx_stall_percent;
+    traffic_stalls[1] = host.usb.tx_stall_percent;
+    if (readout_stalls < 0) return;
+    host.usb.rx_stall_percent = readout_stalls;
+    host.usb.tx_stall_percent = readout_stalls;
+  endtask
+
+  task automatic readout_end();
+    host.usb.rx_stall_percent = traffic_stalls[0];
+    host.usb.tx_stall_percent = traffic_stalls[1];
   endtask
 
   // Only runs that follow the scenario as the model does read the capture back.
@@ -112,6 +130,7 @@
     realtime took;
     longint end_cycle;
     readout_done = 1;
+    readout_begin();
     $display("readout of the capture at %0.1f ns", $realtime);
 
     if (expected_capture >= 0) begin
@@ -142,6 +161,7 @@
     compare_trace();
     for (int port = 0; port < 4; port++) compare_history(port);
     for (int port = 0; port < 4; port++) compare_trace_counts(port);
+    readout_end();
   endtask
 
   task automatic compare_trace();
@@ -254,6 +274,7 @@
     longint sum;
     int differ;
     string name;
+    readout_begin();
     for (int port = 0; port < 4; port++) begin
       for (int d = 0; d < 2; d++) begin
         name = d ? "read" : "write";
@@ -288,4 +309,5 @@
         end
       check(differ == 0, $sformatf("port %0d histograms: %0d of 1024 bins differ", port, differ));
     end
+    readout_end();
   endtask
