@@ -59,8 +59,10 @@ specification.
      - serious
      - Token budgets in prototype cycles decide drops, the merge follows the released
        cycle, and the ring stops at a set cycle.
-     - not built yet; oversubscribed trace run with different skews (does not exist
-       yet)
+     - top-level testbench ``trace_skew_a``, ``trace_skew_b`` and ``trace_skew_c``
+       (four saturated ports, every event kept by the filters, three sets of link
+       skews up to 300 ns and three SDRAM refresh phases; the same 856 records, equal
+       to the model, in each), ``trace_overload`` and ``trace_mix``
    * - R6
      - A record FIFO of 102 records takes 6.8 µs to drain, and the budget left out a
        16-beat replay and the hit's own record.
@@ -84,7 +86,9 @@ specification.
        entries, so the frozen history depends on link latency.
      - serious
      - History commits only released cycles and freezes at the capture end.
-     - not built yet; breakpoint with one port 300 ns behind (does not exist yet)
+     - top-level testbench ``history_lag`` (port 2's records 300 ns behind the
+       others, every port saturated and its ring wrapped; every frozen history equal
+       to the model) and ``history_ring``
    * - R9
      - Reorder depth as a rank among outstanding transactions cannot be computed by a
        pipeline that reads each table once.
@@ -128,14 +132,18 @@ specification.
      - serious
      - Capture ends at ``c + P`` or when the stop acknowledge is high and no record
        has arrived for 1,024 core cycles, whichever is first.
-     - not built yet; test with ``P = 8`` at 1 MHz (does not exist yet)
+     - top-level testbench ``stop_1mhz`` (1 MHz, ``P = 8``, the prototype stops in
+       cycle ``c``; capture end, history and trace equal to the model) and
+       ``history_post_max`` (``P`` = 0xFFFFFFFF)
    * - S3
      - Under sustained overload every token stores one record and one gap record,
        doubling the trace rate into the SDRAM path.
      - serious
      - Gap records are charged to the budget, and storage resumes only after the
        bucket has refilled to 32 records.
-     - not built yet; overload trace run (does not exist yet)
+     - top-level testbench ``trace_overload`` (four saturated ports for 1,500 cycles
+       at 8 sixteenths each; every record and gap record equal to the model,
+       ``TRACE_OVERFLOWS`` zero)
    * - S4
      - W leads AW by two single-beat writes at the resume point. A balance of -2
        charged to the first AW alone leaves the second waiting for a beat it already

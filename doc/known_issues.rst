@@ -31,13 +31,6 @@ Not built
 
    * - Item
      - Reason
-   * - history, latency statistics and histograms, capture end
-     - built and tested alone against the reference model (unit testbench, 22 cases)
-       and timed alone; not yet in the top level, so block spaces 1 to 8 read as zero
-   * - trace filter, token budget, merge, SDRAM controller
-     - built and tested alone against the model's trace records (unit testbench with
-       an SDRAM model); not yet in the top level, so the SDRAM pins are held deselected
-       and block space 9 reads as zero
    * - trace unit timing out of context
      - ``clk_sdram`` 129 to 136 MHz against the 166 MHz unit target (125 MHz working
        clock met on the real balls), ``clk_core`` 95.8 MHz on one of three seeds
@@ -96,6 +89,31 @@ Failing tests
        short for the outage it makes. A port is checked for admission only once all
        512 ID pairs are synchronized, about 4,096 cycles at 10 MHz. ``restart_hold``
        holds the prototype after each lock and passes
+   * - top-level ``pull_capture``
+     - the pod's frozen history of port 1 lacks the loss entry that the model and the
+       interface (History) put in it. Port 1's cable is pulled in cycle 0x1194, two
+       cycles after the breakpoint at 0x1192, with ``POST_COUNT`` at 4, so the loss
+       (last good cycle 0x1193) lies inside the capture, which ends at 0x1196. As
+       ``pod_top`` reads, the history takes the loss when the port core reports
+       ``flush_done``, after the walk of its tables (512 core cycles in the plan), while
+       the capture ends once the released cycle reaches 0x1196, which no longer waits
+       for the lost port, and a frozen ring ignores the entry. The run reads 150 of the 151 entries (``missing  port 1 history entry
+       096: 000000000001000000023260000000011937``). The trace's loss record, taken from
+       the receiver's loss at once, is stored and equal to the model. An RTL fault: the
+       freeze must wait for a pending loss whose last good cycle is before the capture
+       end
+   * - top-level ``pull_after_hit``
+     - the pod stores port 1's loss record in the trace, the model does not. The cable
+       is pulled in cycle 0x112d, right after the breakpoint at 0x112c, with
+       ``POST_COUNT`` at 0, so the loss record's cycle (its last good cycle, 0x112c)
+       equals the capture end. The pod reads ``TRACE_STORED 1`` with the record
+       ``0000000100000002258000000002258f``; the model freezes at the end of cycle
+       0x112c and meets the loss only in cycle 0x112d. The pages do not settle it: the
+       interface stops the ring "after the records of the capture end cycle", which
+       includes a record stamped 0x112c, while the model's rule stores loss records "in
+       the merge at the last good cycle" and freezes at the capture end, and the history
+       keeps the same loss out (History design notes, Commit). The specification must
+       decide, then the model or the RTL follow. The run's queue checks pass
 
 Design weaknesses
 -----------------
@@ -157,9 +175,24 @@ Missing tests
 
    * - Item
      - Reason
-   * - trace and history runs with skew between ports (R5) and a port lagging by
-       300 ns (R8)
-     - scenarios not generated yet
+   * - readout of a capture without a breakpoint
+     - the testbench stops the trace with ``CONTROL`` bit 4 and reads an unfrozen
+       history when a scenario has no breakpoint, but every committed scenario has one,
+       so that path has not run against the pod
+   * - ``TRACE_DROPPED`` with ``POST_COUNT`` below the port's lead
+     - the interface makes the count exact only when the capture end is known before a
+       port processes a cycle past it; with ``POST_COUNT`` at 0 and the prototype
+       running on to its stop, the testbench only checks that the count is at least the
+       model's (``trace_budget``: 1,018, 143 and 248 against 1,011, 142 and 245)
+   * - capture end when the stop comes before the held cycle
+     - ``+stop_hold`` makes the last prototype cycle exact only if the stop comes after
+       the held edge; every stop of a port hit in the full run came 561 ns or more
+       after its cycle (five cycles at 10 MHz), and the tests hold at most four cycles
+       after the breakpoint. The testbench fails the run if the prototype stopped
+       elsewhere than the scenario's capture line says
+   * - SDRAM read timing at other board delays
+     - the top-level testbench models one board round trip (3.6 ns, the trace design's
+       assumed clock path and trace), so only that point of the read window is run
    * - the record FIFO at its cap of 6 within the specification's rates (R6)
      - at 10 MHz a record takes 7.2 core cycles on the link and the port takes it in
        5, so only a W replay builds a backlog (4 entries at most seen). The test that
@@ -172,7 +205,9 @@ Missing tests
    * - runs that end in a failure add no line coverage
      - a Verilator run that ends in ``$fatal`` writes no coverage file, so the 7
        wrong-expectation runs, ``negative``, ``restart_count`` and ``trigger_live``
-       do not count towards the 96.2 %
+       did not count towards the 96.2 %. That figure predates the readout tests; the
+       coverage target has not been run on the list with them, where 16
+       wrong-expectation runs and four failing tests would not count
    * - the 90 % line bar is weak
      - Verilator puts its line points per block, and ``reorder`` alone reaches
        92.5 %; Verilator 5.046 also never marks ``case`` arms that end in ``return``

@@ -3,10 +3,12 @@ Verification
 
 The top-level testbench drives ``pod_top`` at its pins. Four link transmitters send
 the records of a scenario, a prototype model supplies the global cycle count and
-takes the clock-stop pin, and an FT232H model carries the host's commands. The
-testbench writes the scenario's settings through the host protocol, runs the
-traffic, reads back the breakpoint log and the counters, and compares them with the
-reference model's expected results. It runs in Verilator for the test list and in
+takes the clock-stop pin, an SDRAM model sits on the trace SDRAM pins, and an FT232H
+model carries the host's commands. The testbench writes the scenario's settings
+through the host protocol, runs the traffic, reads back the breakpoint log, the
+counters, the capture end, every port's history, the trace ring, the latency
+statistics and the histograms, and compares them with the reference model's
+expected results. It runs in Verilator for the test list and in
 Icarus for a short four-state run. Scenarios, their file format and the holds that
 make the model's timing values exact are described in Scenarios and the reference
 model.
@@ -21,8 +23,14 @@ Testbench parts
      - File
      - Role
    * - testbench top
-     - ``tb/top/tb_pod.sv``, ``scenario_files.svh``, ``directed_tests.svh``
-     - loads a scenario, drives the holds, compares, runs the directed tests
+     - ``tb/top/tb_pod.sv``, ``scenario_files.svh``, ``directed_tests.svh``,
+       ``readout.svh``
+     - loads a scenario, drives the holds, reads back and compares, runs the
+       directed tests
+   * - SDRAM
+     - ``tb/models/sdram_model.sv``
+     - 512-Mbit x32 SDR SDRAM with the timing checks of the trace design notes, read
+       data late by a board round trip of 3.6 ns
    * - link transmitter
      - ``tb/models/link_tx.sv``, ``link_frame_pkg.sv``
      - record and idle frames, CRC, its own drifting clock, faults and cable events
@@ -86,6 +94,10 @@ the offset does not round away.
      - ±20, 55 µs
      - 10
      - 0
+
+``+skewN_ns=T`` sets port ``N``'s record skew to ``T`` ns. Records queue behind each
+other in cycle order, so a skew may be longer than the prototype period (300 ns at
+10 MHz puts a port three records behind).
 
 .. list-table:: Transmitter events
    :header-rows: 1
@@ -166,20 +178,78 @@ then runs as follows.
    operation, and wait for both PLLs and all four links in ``STATUS``.
 #. Set ``TRIGGER_OUT`` to pulse all three outputs for 3 core cycles, make the
    first cycle's writes, and wait for ``PORT_STATUS`` bit 5 on every port.
+#. Wait for ``TRACE_STATUS`` bit 0 (SDRAM initialized, about 200 µs after PLL0
+   lock), since records wait in the port trace FIFOs until then, and wait
+   ``+start_delay_ns`` more if given.
 #. Run the prototype from hold point to hold point. At each, restore any link whose
    event has ended, wait for ``RELEASED`` where settings or a trigger need it,
    raise the trigger inputs of that cycle, make the writes, and for a resume point
    wait for the port's bit 5 to fall and rise again.
-#. Whenever ``clk_stop`` rises, wait 500 ns and release the stop latch through
-   ``CONTROL``.
+#. At the first rise of ``clk_stop``, read back the capture (below). Whenever
+   ``clk_stop`` rises, wait 500 ns and release the stop latch through ``CONTROL``.
 #. After the last record, wait for ``RELEASED`` to reach the last cycle, read
-   ``LOG_COUNT``, the whole log, ``BREAK_COUNT``, ``RELEASED`` and the counters, and
-   compare.
+   ``LOG_COUNT``, the whole log, ``BREAK_COUNT``, ``RELEASED`` and the counters, then
+   the latency registers and both histograms of every port, and compare.
 
 A pull or reset cuts the record frame of its first lost cycle at word 6, so the
 link clock stops mid-frame rather than before the frame. With ``+trigger_live``
 the trigger inputs go in 30 ns into their cycle while traffic flows, instead of at
 a hold.
+
+Capture readout
+~~~~~~~~~~~~~~~
+
+A release of the stop latch starts a new capture, so the first capture is read
+while the prototype is stopped at the first breakpoint. The testbench waits for
+``stop_ack``, notes the last cycle the prototype ran, waits up to 200 µs for
+``CAPTURE_STATUS`` to show the capture frozen and for ``TRACE_STATUS`` to show the
+trace stopped, and then reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - Read through
+     - Compared with
+   * - capture end
+     - ``CAPTURE_END_LOW``, then ``CAPTURE_END_HIGH``
+     - the ``capture`` line
+   * - trace status
+     - ``TRACE_STATUS``
+     - initialized, not wrapped, stopped at the capture end
+   * - trace ring
+     - ``TRACE_STORED``, block space 9 in reads of 4,096 words
+     - the ``trace`` lines, record by record in ring order
+   * - histories
+     - ``HISTORY_STATUS`` (frozen, wrapped, write position), block spaces 1 to 4
+     - ``history.txt``, entry by entry from the oldest, all 160 bits of the five
+       words
+   * - trace and history counters
+     - ``TRACE_DROPPED``, ``TRACE_OVERFLOWS``, ``HISTORY_OVERFLOWS`` of every port
+     - the ``tracedrop`` lines, zero, zero
+
+The latency statistics never freeze, so ``WRITE_LATENCY`` to ``READ_COUNT``,
+``HISTOGRAM_MISSES`` (zero) and block spaces 5 to 8 are read after the last cycle
+and compared with the ``latency`` and ``bin`` lines, every one of the 1,024 bins of
+a port. A scenario without a breakpoint is read at the end too, after the host has
+stopped the trace with ``CONTROL`` bit 4; no committed scenario takes that path.
+
+Each compare prints its first six differences (``differs``, ``missing`` or ``extra``
+with the position, the expected and the read value) and counts as one check.
+``TRACE_DROPPED`` is compared exactly when the prototype ran no cycle past the capture
+end, or when the end lies at least a release deadline (960 ns, 10 cycles at 10 MHz)
+after the breakpoint (Trace design notes, Ports and registers). Otherwise a port may
+have processed a few cycles past the end before it was known, so the count must be at
+least the model's and the difference is printed as a note.
+
+``+stop_hold=N`` holds the prototype after cycle ``c + N`` of the first breakpoint
+and waits there for the stop. The last cycle the prototype runs is then ``c + N``
+whatever the stop time, provided the stop comes later than the edge that would end
+``c + N + 1``. At 10 MHz every stop of a port hit in the full run came 561 ns or more
+after its cycle ended, after the edge of ``c + 5``, so the tests hold at most four
+cycles after the breakpoint. Where ``events.txt`` has a ``capture`` line, the
+testbench also checks that the prototype's last cycle before the stop is that cycle.
+``+readout_stalls=N`` sets the USB stall rate for the readouts alone.
 
 Pass criteria
 ~~~~~~~~~~~~~
@@ -195,8 +265,8 @@ failure.
    * - Check
      - Passes when
    * - scenario files
-     - every line parses; latency, histogram, trace and capture lines are counted
-       and reported as not compared
+     - every line of the expected results and ``history.txt`` parses, and every port
+       has its ``latency`` and ``tracedrop`` lines
    * - log as a set
      - every expected entry is read back once and there is no other entry
    * - log order
@@ -211,8 +281,21 @@ failure.
    * - trigger outputs
      - one pulse per stop on each selected output, within 100 ns of it, of the set
        width within 2 ns
+   * - capture and trace
+     - ``CAPTURE_END`` and ``TRACE_STORED`` equal the model's, every trace record
+       equal, ``TRACE_OVERFLOWS`` zero
+   * - histories
+     - every port's ring frozen, of the model's length, every entry equal,
+       ``HISTORY_OVERFLOWS`` zero
+   * - latency and histograms
+     - count, minimum, maximum and sum of each port and direction, and every bin,
+       equal; ``HISTOGRAM_MISSES`` zero
    * - host and FT232H
      - every command answered, no interface timing violation
+   * - SDRAM
+     - no timing violation in the SDRAM model; a run that stops the reference clock
+       has one refresh gap while PLL0 is out of lock, which is reported and not
+       counted
    * - four-state
      - no X or Z on ``clk_stop``, ``trig_out``, the USB strobes, the SDRAM
        control and ``flash_cs_n`` from 60 µs on (Icarus only)
@@ -222,8 +305,9 @@ Test plan
 
 Every test runs a committed scenario, with options where given. The review row
 names the finding in the design review that the test covers. The status is that of
-``make -C tb/top full`` on commit 31ebd7d (Verilator, seed 1), where 36 of the 38
-runs passed; each test with a ``_wrong`` twin also runs once with a wrong
+``make -C tb/top full`` on commit a6ea28a (Verilator, seed 1, three runs at a time),
+where 54 of the 58 runs passed in 35.7 minutes; the run record is
+``runs/tb_readout.md``. Each test with a ``_wrong`` twin also runs once with a wrong
 expectation, and that run passes only by failing on the line it names.
 
 .. list-table::
@@ -327,9 +411,10 @@ expectation, and that run passes only by failing on the line it names.
      - pass
    * - ``trace_budget``
      - ``trace_budget``
-     - breakpoint, log and counters of the trace scenario; its trace is not read
-     - full compare
-     - R5 (not covered)
+     - trace filters on kind, ID and range, budgets summing to 32 sixteenths with gap
+       records, a histogram shift
+     - full compare (``TRACE_DROPPED`` as a bound, ``POST_COUNT`` is 0)
+     - S3 (partly)
      - pass
    * - ``silent``
      - ``two_port_hits``, port 3 withholds records 3 cycles before the first
@@ -413,7 +498,7 @@ expectation, and that run passes only by failing on the line it names.
      - a cable pull and a CRC error right after a matching completion
      - full compare (the breakpoint is taken)
      - S5
-     - pass
+     - fail
    * - ``trigger_window``
      - ``trigger_hit``, ``+trigger_live``
      - a trigger raised while traffic flows is stamped inside its 2 to 5 cycle window
@@ -426,6 +511,80 @@ expectation, and that run passes only by failing on the line it names.
      - held-out and admitted entries, first breakpoint equal
      - R2, S6
      - pass
+   * - ``history_ring``
+     - ``history_ring``
+     - every port's ring wrapped and frozen by a breakpoint with ``POST_COUNT`` at 0,
+       all four ports saturated around it
+     - full compare
+     - R8
+     - pass
+   * - ``history_post_max``
+     - ``history_post_max``, ``+stop_hold=2``
+     - ``POST_COUNT`` at 0xFFFFFFFF, so the capture ends at the prototype stop two
+       cycles after the breakpoint
+     - full compare, ``CAPTURE_END`` at ``c + 2``
+     - S2
+     - pass
+   * - ``history_lag``
+     - ``history_ring``, ``+skew2_ns=300``
+     - port 2's records 300 ns (three cycles) behind the others at the breakpoint
+     - full compare, every frozen history equal
+     - R8
+     - pass
+   * - ``stop_1mhz``
+     - ``stop_1mhz``, ``+period_ns=1000``
+     - a 1 MHz prototype with ``POST_COUNT`` at 8 stops in the breakpoint's cycle;
+       history and trace freeze there
+     - full compare, ``CAPTURE_END`` at ``c``
+     - S2
+     - pass
+   * - ``latency_mix``
+     - ``latency_mix``
+     - out-of-order completions, interleaved read beats, latencies up to 700 cycles,
+       four histogram shifts, the saturated bin 511
+     - full compare, every bin
+     - R9
+     - pass
+   * - ``trace_mix``
+     - ``trace_mix``, ``+stop_hold=3``
+     - trace filters on a data mask, IDs, ranges and conditions, gap records on two
+       ports, a CRC loss record, 583 records over every SDRAM bank
+     - full compare
+     - R5
+     - pass
+   * - ``trace_skew_a``
+     - ``trace_skew``, ``+stop_hold=4``
+     - four saturated ports, every event kept by the filters, budgets of 12, 8, 8 and
+       4 sixteenths; record skews 0, 20, 50, 10 ns, prototype started 664 ns after an
+       SDRAM refresh
+     - full compare
+     - R5
+     - pass
+   * - ``trace_skew_b``
+     - ``trace_skew``, skews 250, 0, 120, 60 ns, ``+start_delay_ns=2600``
+     - the same, started 3,264 ns after a refresh
+     - full compare
+     - R5
+     - pass
+   * - ``trace_skew_c``
+     - ``trace_skew``, skews 40, 300, 0, 180 ns, ``+start_delay_ns=5300``
+     - the same, started 5,964 ns after a refresh
+     - full compare
+     - R5
+     - pass
+   * - ``trace_overload``
+     - ``trace_overload``, ``+stop_hold=4``
+     - sustained overload: four saturated ports for 1,500 cycles at 8 sixteenths each
+     - full compare, ``TRACE_OVERFLOWS`` zero
+     - S3, R5
+     - pass
+   * - ``pull_capture``
+     - ``pull_capture``, ``+stop_hold=4``
+     - port 1's cable pulled mid-burst two cycles after the breakpoint, inside the
+       capture; every event of the other ports kept
+     - full compare, loss record in the trace and loss entry in port 1's history
+     - R1, S5
+     - fail
    * - ``negative``
      - ``reorder`` against ``tests/cases/tb_negative/reorder_expected.txt``
      - the testbench fails on a wrong expectation (first breakpoint one cycle late)
@@ -433,11 +592,56 @@ expectation, and that run passes only by failing on the line it names.
      -
      - pass
 
+Wrong expectations
+~~~~~~~~~~~~~~~~~~
+
+The readout tests have twins that run the same scenario and options against a copy
+of the expected results with one value changed. ``model/wrong_expectations.py``
+writes the copies into ``tests/cases/tb_negative`` and prints the line each twin
+must fail on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Twin
+     - Changed value
+     - Must fail on
+   * - ``history_ring_wrong``
+     - port 3's newest history entry without its end-of-cycle flag
+     - ``differs  port 3 history entry 7ff``
+   * - ``history_post_max_wrong``
+     - capture end one cycle after the prototype stopped
+     - ``FAIL: CAPTURE_END 00000012bb, expected 00000012bc``
+   * - ``history_lag_wrong``
+     - port 2's newest history entry one cycle later
+     - ``differs  port 2 history entry 7ff``
+   * - ``stop_1mhz_wrong``
+     - capture end at ``c + 8``, as if the prototype had not stopped
+     - ``FAIL: CAPTURE_END 00000010c8, expected 00000010d0``
+   * - ``latency_mix_wrong``
+     - one more write completion in port 2's bin 511
+     - ``differs  port 2 write histogram bin 1ff: expected 12, read 11``
+   * - ``trace_mix_wrong``
+     - one more dropped record in port 1's first gap record
+     - ``differs  trace record 000008``
+   * - ``trace_skew_wrong`` (options of ``trace_skew_c``)
+     - port 2's first gap record starting a cycle earlier
+     - ``differs  trace record 000062``
+   * - ``trace_overload_wrong``
+     - one dropped record fewer in port 1's first gap record
+     - ``differs  trace record 000066``
+   * - ``pull_capture_wrong``
+     - port 1's loss record giving a CRC error instead of a stopped clock
+     - ``differs  trace record 000223``
+
+Every twin failed on its line in the run above.
+
 Self-checks of the testbench
 ----------------------------
 
-Until the pod elaborates, the models and the harness are checked against
-themselves with ``make -C tb/top self-test``, which takes about 2.5 minutes. The
+The models and the harness are checked against themselves with ``make -C tb/top
+self-test``, which took 7.1 minutes with three jobs on a loaded machine, most of it
+building the stand-in pod. The
 figures below come from that run.
 
 The loopback (``tb_link_loopback``) runs the four transmitters into four reference
@@ -488,18 +692,25 @@ receiver is not told of) it fails on port 3's CRC loss count, and with
 
 ``oracle_pod`` stands in for the pod: it decodes the links with the reference
 receiver, answers the host protocol over the FT232H pins, returns the scenario's
-expected log and counters, and raises ``clk_stop`` 800 ns after each expected
-breakpoint cycle has arrived on every locked link. With 20 % USB stalls, every
-committed scenario passed against it, and the edited expectation failed on exactly
-the moved breakpoint (``69 passed, 2 failed`` with the old and new entry named).
-This checks the holds, the stop handling and the comparison, not the pod. The
-directed tests were run against it only to see that their sequences complete,
-because it does not model held-out ports, deadlines or resets.
+expected log, counters, capture end, trace, histories, latency statistics and
+histograms, and raises ``clk_stop`` 800 ns after each expected breakpoint cycle has
+arrived on every locked link. With 20 % USB stalls, ``reorder``, ``cable_pull``,
+``link_events`` and ``trigger_hit`` passed against it (119, 126, 125 and 127 checks),
+the edited expectation failed on exactly the moved breakpoint (``117 passed, 2
+failed`` with the old and new entry named), and an edited history
+(``tests/cases/tb_negative/reorder_history.txt``) failed on exactly the changed
+entry (``118 passed, 1 failed``). The readout scenarios passed against it too, but
+for ``stop_1mhz``, where its 800 ns stop lets a 1 MHz prototype run one cycle
+further than the capture line says, and the testbench failed it on that line. This
+checks the holds, the stop handling and the comparison, not the pod. The directed
+tests were run against it only to see that their sequences complete, because it does
+not model held-out ports, deadlines or resets.
 
 The four-state run was checked the same way in Icarus: ``reorder`` with
-``+four_state`` gave ``16 passed, 0 failed``, and with ``+oracle_unknown``, which
+``+four_state`` gave ``17 passed, 0 failed``, and with ``+oracle_unknown``, which
 drives ``trig_out`` unknown for 1 µs, it failed on the unknown control outputs
-(``15 passed, 1 failed``).
+(``16 passed, 1 failed``). Against the RTL, ``make -C tb/top four-state`` gave ``17
+passed, 0 failed``.
 
 CI and release runs
 -------------------
@@ -510,12 +721,16 @@ CI and release runs
    * - Target
      - Contents
    * - ``make -C tb/top self-test``
-     - loopback and its two negatives, the stand-in pod on four scenarios and the
-       edited expectation, and the four-state run against the stand-in pod, clean
-       and with an unknown output
+     - loopback and its two negatives, the stand-in pod on four scenarios, the edited
+       expectation and the edited history, and the four-state run against the
+       stand-in pod, clean and with an unknown output
    * - ``make -C tb/top smoke``
      - ``reorder``, ``link_events``, ``saturate_stalls`` and ``negative`` against the
-       RTL, two at a time, with drifting transmitter clocks on every run
+       RTL, two at a time, with drifting transmitter clocks on every run. The smoke
+       list reads its captures with ``+readout_stalls=0``, because ``saturate_stalls``
+       reads four wrapped history rings (40,960 words) and took 458 s with the USB
+       FIFO stalling 30 % of the time through the readout, and 166 s without. The
+       list took 2.8 minutes with three jobs; the full list reads with the stalls
    * - ``make -C tb/top four-state``
      - Icarus, ``reorder`` with ``+four_state``: reset, register access and 40 cycles
        of traffic with the X check
@@ -533,19 +748,15 @@ a mismatch. Results go to ``build/tb/runs/``, one log and one result line per te
 Misses and open points
 ----------------------
 
-* No test has run against the RTL, because ``pod_top`` does not elaborate yet.
-* The queues on the hit path held at their caps (R6): no scenario fills the record
-  FIFO to 6 records with a 16-beat replay ahead of the hit. The stop time of every
-  breakpoint in every scenario is measured, so ``saturate`` gives a partial figure.
-* Back-to-back AW events of one ID in the pipeline (R7) need a backlog in the
-  record FIFO, which no scenario builds on purpose. ``full_256`` and ``saturate``
-  have AWs of one ID in consecutive cycles, which are 5 events apart.
-* A cable pull right after a matching completion on the pulled port (S5) has no
-  scenario.
-* Histories, latency statistics, histograms and the trace are not read back. The
-  interface gives no word layout for the 144-bit history entries or the histogram
-  spaces and no registers for the latency statistics or the capture end, so R5 and
-  R8 are not covered here.
+* Four runs fail (``trigger_live``, ``restart_count``, ``pull_after_hit``,
+  ``pull_capture``); the cases are in Known issues, Failing tests.
+* The record FIFO reaches its cap of 6 only with records sent faster than the
+  specification allows (``queues_cap``).
+* ``TRACE_DROPPED`` is compared as a lower bound where the interface does not make it
+  exact (``POST_COUNT`` below the port's lead and the prototype running past the
+  capture end), as in ``trace_budget`` and every scenario with ``POST_COUNT`` at 0.
+* No committed scenario is without a breakpoint, so the readout after a host trace
+  stop has not run against the pod.
 * A reset of ``clk_sdram`` alone cannot be caused from the pins, because PLL0 also
   resets the core. Unit testbenches must cover it.
 * At the pins the testbench cannot aim an access at the first core cycle after a

@@ -209,11 +209,17 @@ The holds below make every timing value equal to its default.
 #. For ``trigger n c``, hold the prototype until ``RELEASED`` shows ``c - 1`` and
    then raise the input. The edge is stamped with ``c - 1``, a cycle already
    released, so it counts in cycle ``c``.
-#. After each breakpoint, measure the stop latency, write ``CONTROL`` bit 0 to
-   release the stop latch and let the prototype run on. Where it stopped changes no
-   expected value, because every committed scenario has ``POST_COUNT`` at 0.
+#. After the first breakpoint, leave the stop latch set until the capture has been
+   read back (``CAPTURE_STATUS`` frozen, then the capture end, the trace and the
+   histories), because a release starts a new capture. After every breakpoint,
+   measure the stop latency, write ``CONTROL`` bit 0 to release the stop latch and let
+   the prototype run on.
+#. Where the capture end depends on where the prototype stops (``POST_COUNT`` larger
+   than the cycles the prototype runs after the breakpoint), hold the prototype after
+   the cycle the scenario's ``capture`` line gives, so that this is the last cycle it
+   runs whatever the stop time.
 #. After the last record, wait for ``RELEASED`` to reach the last cycle, then read
-   the counters, the log, the histories, the histograms and the trace.
+   the counters, the log, the latency statistics and the histograms.
 
 Hits are visible only inside the pod, on each port core's output (``out_hit`` with
 ``out_cycle``), and as totals in ``HITS``. Breakpoints are compared with the
@@ -469,3 +475,41 @@ fire is requested after it too, so that only the absorbed beats keep it quiet.
      - 1,301
      - background traffic on every port and breakpoints on port 0 at 500 and 1,100
        cycles, for the directed test of a transmitter that restarts its cycle count
+   * - ``history_ring``
+     - 901
+     - mixed bursts on every port, then every channel of every port busy, and a
+       breakpoint on a read of port 2 while all four are saturated, after more than
+       2,148 events on each port, so every history ring has wrapped
+   * - ``history_post_max``
+     - 901
+     - the traffic of ``history_ring`` with ``POST_COUNT`` at 0xFFFFFFFF and a capture
+       line two cycles after the breakpoint, where the prototype is held
+   * - ``stop_1mhz``
+     - 241
+     - background traffic kept by the trace filters on every port, ``POST_COUNT`` at 8
+       and a capture line at the breakpoint cycle, for a 1 MHz prototype that stops
+       in that cycle
+   * - ``latency_mix``
+     - 1,701
+     - out-of-order completions of reads and writes on every port, read beats
+       interleaved across IDs, latencies of 2 to 700 cycles, histogram shifts of 0, 2,
+       0 and 7, and completions in the saturated bin 511
+   * - ``trace_mix``
+     - 941
+     - trace filters on a data mask, an ID value and mask, a range set and condition
+       sets, budgets oversubscribed on ports 0 and 1 (gap records), a CRC error on
+       port 3 (loss record) and more than 512 stored records
+   * - ``trace_skew``
+     - 501
+     - every channel of every port busy for 420 cycles, every event kept by the
+       filters, budgets of 12, 8, 8 and 4 sixteenths with resume levels of 32, 16, 8
+       and 40 records, and ``POST_COUNT`` at 4
+   * - ``trace_overload``
+     - 1,581
+     - the same for 1,500 cycles with budgets of 8 sixteenths on every port, so gap
+       records are written and charged all along
+   * - ``pull_capture``
+     - 601
+     - light traffic kept in full by the trace, a breakpoint on port 0 with
+       ``POST_COUNT`` at 4, and port 1's cable pulled two cycles after it, inside a
+       16-beat read and a 16-beat write

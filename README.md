@@ -41,24 +41,24 @@ host sees is in `doc/interface.rst` and the pins in `doc/pinout.rst`.
 Figures name the run that made them; the run records are in `runs/`. The place and
 route figures come from full run 6, on the netlist of commit 79d790e with the floorplan
 of commit 86fbf1b; the top-level test figures from `make -C tb/top full` on commit
-31ebd7d; CI figures from `.ci/run` in a clean clone.
+a6ea28a; CI figures from `.ci/run` in a clean clone.
 
 | Area | State | Figures and source |
 |---|---|---|
 | specification, interface, pin plan, floorplan, review table | written | `doc/` |
 | pin plan | 158 balls on banks 0, 1, 2, 3, 6, 7 and 8, checked against the device database | `make pins`, `runs/pins.md` |
 | Murphi models | both run to a verdict with no error | message model 129,618 and 5,100 states, pipeline model (port core as built) 2,518,903 states (`runs/make_model.md`) |
-| reference model | 18 scenarios with expected results; model and flow unit tests pass | `make test` |
+| reference model | 26 scenarios with expected results; model and flow unit tests pass | `make test` |
 | link receiver and manager | built, unit-tested | sclk 190 MHz out of context against 166; lock 6.6 to 9.1 µs after a cable pull (`runs/link_ooc.md`) |
 | port core (event split, context pipeline, matchers) | built, matches the model event by event | 105.7 MHz out of context against 100, 8,134 LUT sites, 8 block RAMs (`runs/portb_ooc.md`) |
 | sequencer, triggers, stop latch, breakpoint log | built, unit-tested | 126.2 MHz out of context against 100 (`runs/seq_ooc.md`) |
 | host bridge, register bank, settings, flash master | built, unit-tested | 107.9 MHz core side, 142 MHz USB side (`runs/host_ooc.md`) |
-| whole pod under the top-level testbench | 36 of 38 runs pass; every breakpoint of the scenarios matches the model | worst stop time at the pin 1,188 ns, with a silent port holding the release to its deadline (`runs/tb_top.md`) |
-| four-state run (Icarus) | no unknown control output after reset | 16 passed, 0 failed |
+| whole pod under the top-level testbench | 54 of 58 runs pass; breakpoints, capture end, histories, trace records, latency statistics and histograms read back at the pins and compared with the model | worst stop time at the pin 1,188 ns, with a silent port holding the release to its deadline (`runs/tb_top.md`, `runs/tb_readout.md`) |
+| four-state run (Icarus) | no unknown control output after reset | 17 passed, 0 failed |
 | smoke test on the synthesized netlist, line coverage | 4 of 4 on the netlist; 96.2 % of the RTL's line points over the full list, against 90 % | `runs/netlist_coverage.md` |
 | CI | passes in a clean clone with an empty HOME, 29 minutes, including place and route, packing and the routed hold and crossing checks | commit c0b1a18 |
-| history, latency, capture end | built and tested alone, not yet in the image | 125.8 MHz out of context (`runs/history_ooc.md`) |
-| trace filter, merge, SDRAM controller | built and tested alone, not yet in the image | SDRAM pins held deselected (`runs/trace_ooc.md`) |
+| history, latency, capture end | in the image, read back at the pins; the loss entry of a pull inside the capture is missing from the frozen history | 125.8 MHz out of context (`runs/history_ooc.md`) |
+| trace filter, merge, SDRAM controller | in the image, the trace ring read back at the pins from the SDRAM model | the same 856 records under three link skews and SDRAM refresh phases (`runs/trace_ooc.md`, `runs/tb_readout.md`) |
 | whole image, place and route | every clock met on the committed seed (2), packed; hold and crossing checks pass | 54 % of the LUTs, 44 block RAMs; `clk_core` 76.4 MHz against 75, link clocks 146.4 to 167.1 against 125, USB 126.4 against 60; worst hold slack 0.263 ns (`runs/full_run_6.md`) |
 
 Not met or open, in short:
@@ -68,9 +68,11 @@ Not met or open, in short:
 - The SDRAM is not on the bottom edge, and each link's forwarded clock sits on a PCLKT
   ball of the other bank of its side; both are forced by the package and the tools, with
   the arithmetic in `doc/pinout.rst`.
-- Two top-level tests fail (`trigger_live`, `restart_count`); each has a passing
-  companion that checks the specification's rule (`trigger_window`, `restart_hold`).
-- History, latency and trace are not in the image yet.
+- Four top-level tests fail. `trigger_live` and `restart_count` each have a passing
+  companion that checks the specification's rule (`trigger_window`, `restart_hold`);
+  `pull_capture` shows the history losing a loss entry inside the capture, and
+  `pull_after_hit` a loss record at the capture end that the model and the RTL treat
+  differently.
 - CI takes 29 minutes against its aim of 20, set by synthesis and place and route.
 - The flash's MISO pin is driven by the pod in the netlist (no I/O buffer in the RTL);
   see the known issues.
