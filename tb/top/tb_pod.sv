@@ -46,14 +46,19 @@ module tb_pod;
 
   // reference oscillator, stopped to take PLL0 out of lock
   bit ref_running = 1;
+  bit reference_stopped = 0;
   always #20.0 clk_ref = ref_running ? !clk_ref : 1'b0;
+  always @(negedge ref_running) reference_stopped = 1;
 
   prototype proto (.clk_stop, .stop_ack, .proto_clk, .proto_cycle, .trig_in);
 
-  // trace SDRAM; rows from 1,024 up are not stored, which no test reaches
+  // Trace SDRAM; rows from 1,024 up are not stored, which no test reaches. The read
+  // data comes back late by the board's round trip, 3.0 ns of clock path and 0.6 ns
+  // back (trace design notes, SDRAM interface timing), without which the pod samples
+  // after the data has gone.
   int sdram_errors;
 
-  sdram_model #(.ROWS_LOG2(10)) sdram (
+  sdram_model #(.ROWS_LOG2(10), .T_BOARD(3.6)) sdram (
     .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
     .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm),
     .dq(sdram_dq), .errors(sdram_errors)
@@ -107,9 +112,30 @@ module tb_pod;
     return port == 0 ? 80.0 : port == 1 ? -80.0 : port == 2 ? 50.0 : -30.0;
   endfunction
 
-  function automatic real port_skew(int port);
+  function automatic real default_skew(int port);
     return port == 1 ? 20.0 : port == 2 ? 50.0 : port == 3 ? 10.0 : 0.0;
   endfunction
+
+  real skew_ns[4] = '{0.0, 20.0, 50.0, 10.0};
+
+  function automatic real port_skew(int port);
+    return skew_ns[port];
+  endfunction
+
+  // +skewN_ns=T sends port N's records T ns after the prototype edge
+  task automatic skew_settings();
+    real value;
+    if ($value$plusargs("skew0_ns=%f", value)) skew_ns[0] = value;
+    if ($value$plusargs("skew1_ns=%f", value)) skew_ns[1] = value;
+    if ($value$plusargs("skew2_ns=%f", value)) skew_ns[2] = value;
+    if ($value$plusargs("skew3_ns=%f", value)) skew_ns[3] = value;
+    transmitter[0].tx.skew_ns = skew_ns[0];
+    transmitter[1].tx.skew_ns = skew_ns[1];
+    transmitter[2].tx.skew_ns = skew_ns[2];
+    transmitter[3].tx.skew_ns = skew_ns[3];
+    $display("record skew behind the prototype edge: %0.0f %0.0f %0.0f %0.0f ns", skew_ns[0], skew_ns[1],
+             skew_ns[2], skew_ns[3]);
+  endtask
 
   `include "scenario_files.svh"
 
@@ -120,7 +146,7 @@ module tb_pod;
   genvar p;
   for (p = 0; p < 4; p++) begin : transmitter
     link_tx #(.PORT(p), .PPM(port_ppm(p)), .DRIFT_PPM(20.0), .DRIFT_PERIOD_NS(37000.0 + 6000.0 * p),
-              .SKEW_NS(port_skew(p)), .LEAD_BITS((p + 1) % 4)) tx (
+              .SKEW_NS(default_skew(p)), .LEAD_BITS((p + 1) % 4)) tx (
       .proto_clk, .proto_cycle,
       .link_clk (link_clk[p]), .link_data (link_data[8 * p +: 8]));
 
@@ -225,6 +251,7 @@ module tb_pod;
   // run settings
   string  folder;
   string  expected_path;
+  string  history_path;
   real    period_ns        = 100.0;
   real    sync_limit_ns    = 200000.0;
   string  directed         = "";
@@ -295,6 +322,7 @@ module tb_pod;
   task automatic run_to(longint target);
     realtime start = $realtime;
     realtime limit = 200000.0 + 3.0 * period_ns * real'(target - longint'(proto_cycle));
+    realtime stopped_at;
     proto.hold_at = target;
     proto.resume();
     while (!(proto.holding && longint'(proto_cycle) == target)) begin
@@ -303,7 +331,12 @@ module tb_pod;
         compare_all = 0;
         return;
       end
-      if (clk_stop === 1'b1) release_stop();
+      // time spent reading back a capture does not count against the limit
+      if (clk_stop === 1'b1) begin
+        stopped_at = $realtime;
+        stop_seen();
+        start += $realtime - stopped_at;
+      end
       if ($realtime - start > limit) begin
         check(0, $sformatf("prototype reached cycle %0h", target));
         return;
@@ -359,6 +392,7 @@ module tb_pod;
     apply_settings(cycle);
     for (int i = 0; i < resume_cycle.size(); i++)
       if (resume_cycle[i] == cycle) wait_resynchronized(resume_port[i]);
+    stop_hold_pause(cycle);
   endtask
 
   // trigger output pulses, checked against the stops
@@ -646,6 +680,7 @@ module tb_pod;
   endtask
 
   `include "directed_tests.svh"
+  `include "readout.svh"
 `ifdef POD_PROBES
   `include "pod_probes.svh"
 `endif
@@ -697,6 +732,7 @@ module tb_pod;
   initial begin
     if (!$value$plusargs("scenario=%s", folder)) folder = "";
     if (!$value$plusargs("expected=%s", expected_path)) expected_path = {folder, "/expected.txt"};
+    if (!$value$plusargs("history=%s", history_path)) history_path = {folder, "/history.txt"};
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("directed=%s", directed));
     void'($value$plusargs("directed_port=%d", directed_port));
@@ -705,6 +741,8 @@ module tb_pod;
     void'($value$plusargs("trigger_early_min=%d", trigger_early_min));
     void'($value$plusargs("trigger_early_max=%d", trigger_early_max));
     queue_settings();
+    readout_settings();
+    skew_settings();
     if ($value$plusargs("usb_stalls=%d", stalls)) begin
       host.usb.rx_stall_percent = stalls;
       host.usb.tx_stall_percent = stalls;
@@ -728,15 +766,15 @@ module tb_pod;
     load_settings(folder);
     load_events(folder);
     load_expected(expected_path);
+    load_history(history_path);
     check(file_errors == 0, $sformatf("scenario files read (%0d errors)", file_errors));
-    if (uncompared_lines > 0)
-      $display("note: %0d latency, histogram, trace and capture lines are not compared", uncompared_lines);
     if (override_lines > 0)
-      $display("note: %0d resume, hitson, sync or capture lines ignored; the testbench holds the prototype at those points",
+      $display("note: %0d resume, hitson or sync lines ignored; the testbench holds the prototype at those points",
                override_lines);
     for (int i = 0; i < setting_cycle.size(); i++)
       if (setting_address[i] == TRIGGER_OUT) trigger_setting = setting_data[i];
     plan_pauses();
+    plan_stop_hold();
     loaded = 1;
     $display("scenario %s: cycles %0h to %0h, %0d settings, %0d link events, %0d triggers, %0d pause points",
              folder, first_cycle, last_cycle, setting_cycle.size(), event_kind.size(),
@@ -744,12 +782,19 @@ module tb_pod;
   endtask
 
   task automatic run_scenario();
+    realtime took;
     power_up();
     reg_write(TRIGGER_OUT, 32'h0000_0307);
     apply_settings(first_cycle);
     for (int i = 0; i < 4; i++) wait_synchronized(i);
 
-    $display("prototype starts at %0.3f ns", $realtime);
+    // Records wait in the port trace FIFOs until the SDRAM has been initialized, and
+    // the start delay moves the refresh phase against the traffic.
+    poll(TRACE_STATUS, 32'h1, 32'h1, 400000.0, took);
+    check(took >= 0.0, "TRACE_STATUS shows the SDRAM initialized");
+    if (start_delay_ns > 0.0) #(start_delay_ns);
+    $display("prototype starts %0.1f ns after the SDRAM's last refresh", $realtime - sdram.last_refresh);
+
     proto.hold_at = first_cycle + 1;
     proto.start(first_cycle, period_ns);
     if (trigger_live) fork live_triggers(); join_none
@@ -769,6 +814,10 @@ module tb_pod;
       wait_released(last_cycle);
       compare_results();
       rate_finish();
+      if (readout_applies()) begin
+        if (!readout_done) capture_readout();
+        latency_readout();
+      end
     end else begin
       directed_finish();
     end

@@ -44,28 +44,28 @@ host sees is in `doc/interface.rst` and the pins in `doc/pinout.rst`.
 Figures name the run that made them; the run records are in `runs/`. Place and route
 figures of the whole image come from full run 8 (netlist of commit fab710f, floorplan
 of commit b9f5b36); the main-path figures from full run 6 (netlist of commit 79d790e).
-Top-level test figures come from `make -C tb/top full` on commit 97e2769 (the main path
-before history and trace joined the top level) unless a row names another run; CI figures from `.ci/run` in a clean clone.
+Top-level test figures come from `make -C tb/top full` on commit @FULLCOMMIT@ unless a
+row names another run; CI figures from `.ci/run` in a clean clone.
 
 | Area | State | Figures and source |
 |---|---|---|
 | specification, interface, pin plan, floorplan, review table | written | `doc/` |
 | pin plan | 158 balls on banks 0, 1, 2, 3, 6, 7 and 8, checked against the device database | `make pins`, `runs/pins.md` |
 | Murphi models | both run to a verdict with no error | message model 129,618 and 5,100 states, pipeline model (port core as built) 2,518,903 states (`runs/make_model.md`) |
-| reference model | 18 scenarios with expected results; model and flow unit tests pass | `make test` |
+| reference model | 26 scenarios with expected results; model and flow unit tests pass | `make test` |
 | link receiver and manager | built, unit-tested | sclk 190 MHz out of context against 166; lock 6.6 to 9.1 µs after a cable pull (`runs/link_ooc.md`) |
 | port core (event split, context pipeline, matchers) | built, matches the model event by event | run 9 out of context: 98.67 MHz on seed 1 (missed, see known issues) and 107.37 MHz on seed 2 against 100, 8,118 LUT sites, 8 block RAMs (`runs/portb_ooc.md`) |
 | sequencer, triggers, stop latch, breakpoint log | built, unit-tested | 126.2 MHz out of context against 100 (`runs/seq_ooc.md`) |
 | host bridge, register bank, settings, flash master | built, unit-tested | 107.9 MHz core side, 142 MHz USB side (`runs/host_ooc.md`) |
-| whole pod under the top-level testbench | 50 of 54 runs pass on commit fc4899d, with every unit in; every breakpoint of the scenarios matches the model except the trigger stamp that `trigger_live` expects exactly | `core_reset`, `core_reset_stopped` and `core_reset_first` fail on one SDRAM model rule each (known issues); worst stop time at the pin 1,188 ns on commit 97e2769 (`runs/tb_top.md`) |
+| whole pod under the top-level testbench | @FULLPASS@ runs pass on commit @FULLCOMMIT@, with every unit in; breakpoints, capture end, histories, trace records, latency statistics and histograms are read back at the pins and compared with the model | the failing runs are listed below and in the known issues; worst stop time at the pin 1,188 ns on commit 97e2769 (`runs/tb_top.md`, `runs/tb_readout.md`) |
 | four-state run (Icarus) | no unknown control output after reset, no unknown FT232H strobe from time 0 | 17 passed, 0 failed (`runs/host_zero_start.md`) |
 | pod from an all-zero start (`zero_start`, Verilator) | host answered, no FT232H violation, full compare | 72 passed, 0 failed (`runs/host_zero_start.md`) |
 | resets of one domain alone | core, USB and every link domain reset in mid-traffic at the top level, the SDRAM domain on the trace unit; no transfer taken in reset | 3 of 3 pass, each wrong expectation fails (`runs/reset_tests.md`) |
 | stated rates | 10,400 cycles of every channel busy on all ports at 10 MHz, no tracking overflow, breakpoints and trace equal to the model | 20.0 M records/s stored with the specification's budgets, SDRAM efficiency 98.4 % (30.76 M/s) (`runs/rates.md`) |
-| smoke test on the synthesized netlist, line coverage | 4 of 4 on the netlist; 96.2 % of the RTL's line points over the full list, against 90 % | `runs/netlist_coverage.md` |
+| smoke test on the synthesized netlist, line coverage | 4 of 4 on the netlist; 96.2 % of the RTL's line points over the full list as it was before the flash and readout tests, against 90 % | `runs/netlist_coverage.md` |
 | CI | `make test` runs lint, unit and model tests, the planted faults, the short top-level and four-state runs, synthesis, the pin direction check and the crossing check on the synthesized netlist; it does not place, route or pack, and says so (`NOT PACKED, NOT A PASS`) | `.ci/run` in a clean clone with an empty HOME passed on commit fc4899d in 34 minutes; the longest chain is synthesis |
-| history, latency, capture end | in the image since commit b0775b8, beside each port with its own host read port; unit-tested against the model | 125.8 MHz out of context (`runs/history_ooc.md`) |
-| trace filter, merge, SDRAM controller | in the image since commit b0775b8; the filter selects from the port core's range and data-mask results and has no comparators of its own; unit testbench passes every case | 7,300 LUT sites and 16 block RAMs in the whole-pod synthesis, against 3,500 and 8 (known issues); trace unit timing in `runs/trace_ooc.md` |
+| history, latency, capture end | in the image since commit b0775b8, beside each port with its own host read port; read back at the pins and compared with the model; the loss entry of a cable pulled inside the capture is missing from the frozen history | 125.8 MHz out of context (`runs/history_ooc.md`) |
+| trace filter, merge, SDRAM controller | in the image since commit b0775b8; the filter selects from the port core's range and data-mask results and has no comparators of its own; the trace ring is read back at the pins from the SDRAM model | the same 856 records under three link skews and SDRAM refresh phases (`runs/tb_readout.md`); 7,300 LUT sites and 16 block RAMs in the whole-pod synthesis, against 3,500 and 8 (known issues); trace unit timing in `runs/trace_ooc.md` |
 | SDRAM and flash models | every checked rule fails its own bad sequence, the good sequences pass | 40 cases as listed in 18 s, `make -C tb/unit/models test` (`runs/memory_models.md`) |
 | whole image, place and route | not routed: no seed of four gives a routed image with every unit in | 72 % of the LUT sites, 61 % of the flip-flops, 140 block RAMs; after placement `clk_core` 70.0 to 70.8 MHz and `clk_sdram` 86.1 to 86.9 MHz against 75 and 125, link clocks and `clk_usb` met; router2 stuck at 11,707 overused wires on the best seed (`runs/full_run_8.md`). The main path alone met every clock on seed 2 in full run 6 (`clk_core` 76.4 MHz) |
 
@@ -77,8 +77,10 @@ Not met or open, in short:
 - The SDRAM is not on the bottom edge, and each link's forwarded clock sits on a PCLKT
   ball of the other bank of its side; both are forced by the package and the tools, with
   the arithmetic in `doc/pinout.rst`.
-- The top-level runs do not read back and compare history, histograms or the trace
-  ring yet; those comparisons are made in the unit testbenches (known issues).
+- `pull_capture` fails: a cable pulled inside the capture leaves its loss entry out of
+  the frozen history, because the history takes the loss only after the port's flush.
+  `pull_after_hit` fails because the model and the pod treat a loss record whose last
+  good cycle is the capture end differently, and the specification does not decide it.
 - Three core-reset tests fail on the SDRAM model's rule that CKE must not fall during
   the power-up sequence, because PLL0 is made to unlock before the SDRAM's 200 µs
   initialization has finished.
