@@ -183,7 +183,7 @@ Failing tests
        of the three tests passes. The model treats CKE falling during the power-up
        sequence as a violation; the SDRAM data sheets at hand do not say whether a
        restarted initialization is allowed, so the runs stay failing (``make -C tb/top
-       full`` on commit fc4899d, 50 of 54 runs pass)
+       full`` on commit e19158d, 68 of 74 runs pass)
    * - ``flash_program`` on the netlist (``make -C tb/top netlist-flash``)
      - every flash read returns 0 (``FAIL: JEDEC ID, FLASH_DATA reads 00000000,
        expected 1640efff``), so the busy polls end at once and the READ after the

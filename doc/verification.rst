@@ -351,8 +351,8 @@ Test plan
 
 Every test runs a committed scenario, with options where given. The review row
 names the finding in the design review that the test covers. The status is that of
-``make -C tb/top full`` on commit @FULLCOMMIT@ (Verilator, seed 1), where @FULLPASS@ runs
-passed in @FULLTIME@ minutes. Each test with a ``_wrong`` twin also runs once with a
+``make -C tb/top full`` on commit e19158d (Verilator, seed 1), where 68 of 74 runs
+passed in 46 minutes with eight runs at a time, the Verilator build included. Each test with a ``_wrong`` twin also runs once with a
 wrong expectation, and that run passes only by failing on the line it names.
 
 .. list-table::

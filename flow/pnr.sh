@@ -9,12 +9,16 @@ top=${TOP:-pod_top}
 floorplan=()
 [ -n "${FLOORPLAN:-}" ] && floorplan=(--pre-place "$FLOORPLAN")
 
-# The heap legaliser gives up on a cell after max(10,000, cells^2 / N) tries, and the
-# default N gives 10,000. With the port regions reserved, a cell of the middle whose
-# solved position lies inside a region needs more tries to reach a free bel; N of
-# 40,000 allows about 200,000 for this image.
-placer_options=()
-[ "$placer" = heap ] && placer_options=(--placer-heap-cell-placement-timeout 40000)
+# The heap legaliser's limit of tries per cell is max(10,000, cells^2 / N), but nextpnr
+# squares the cell count in a 32-bit int, which overflows beyond 46,340 cells, so this
+# image gets 10,000 whatever N is. No limit at all (N = 0) kept seeds 3 and 4 of full
+# run 9 in their first legalisation for 20 minutes, so the default stays.
+
+# router2's alternate weights keep the present-congestion cost low and let the history
+# cost settle the conflicts, for a router that stalls at a flat overuse count.
+router_options=(--router router2)
+[ "${ROUTER_WEIGHTS:-alternate}" = alternate ] && router_options+=(--router2-alt-weights)
+[ -n "${HEATMAP:-}" ] && router_options+=(--router2-heatmap "$out/heat")
 
 # A listed timing miss may be packed, never a silent one (see below).
 timing_options=()
@@ -25,7 +29,7 @@ timing_options=()
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --threads 4 \
   --json "$netlist" \
   --lpf constraints/pod.lpf --lpf constraints/timing.lpf \
-  --placer "$placer" "${placer_options[@]}" "${timing_options[@]}" --router router2 --seed "$seed" "${floorplan[@]}" \
+  --placer "$placer" "${timing_options[@]}" "${router_options[@]}" --seed "$seed" "${floorplan[@]}" \
   --textcfg "$out/$top.config" \
   --report "$out/report.json" --detailed-timing-report \
   --sdf "$out/routed.sdf" \

@@ -44,7 +44,7 @@ host sees is in `doc/interface.rst` and the pins in `doc/pinout.rst`.
 Figures name the run that made them; the run records are in `runs/`. Place and route
 figures of the whole image come from full run 8 (netlist of commit fab710f, floorplan
 of commit b9f5b36); the main-path figures from full run 6 (netlist of commit 79d790e).
-Top-level test figures come from `make -C tb/top full` on commit @FULLCOMMIT@ unless a
+Top-level test figures come from `make -C tb/top full` on commit e19158d unless a
 row names another run; CI figures from `.ci/run` in a clean clone.
 
 | Area | State | Figures and source |
@@ -57,7 +57,7 @@ row names another run; CI figures from `.ci/run` in a clean clone.
 | port core (event split, context pipeline, matchers) | built, matches the model event by event | run 9 out of context: 98.67 MHz on seed 1 (missed, see known issues) and 107.37 MHz on seed 2 against 100, 8,118 LUT sites, 8 block RAMs (`runs/portb_ooc.md`) |
 | sequencer, triggers, stop latch, breakpoint log | built, unit-tested | 126.2 MHz out of context against 100 (`runs/seq_ooc.md`) |
 | host bridge, register bank, settings, flash master | built, unit-tested | 107.9 MHz core side, 142 MHz USB side (`runs/host_ooc.md`) |
-| whole pod under the top-level testbench | @FULLPASS@ runs pass on commit @FULLCOMMIT@, with every unit in; breakpoints, capture end, histories, trace records, latency statistics and histograms are read back at the pins and compared with the model | the failing runs are listed below and in the known issues; worst stop time at the pin 1,188 ns on commit 97e2769 (`runs/tb_top.md`, `runs/tb_readout.md`) |
+| whole pod under the top-level testbench | 68 of 74 runs pass on commit e19158d, with every unit in; breakpoints, capture end, histories, trace records, latency statistics and histograms are read back at the pins and compared with the model | the failing runs are listed below and in the known issues; worst stop time at the pin 1,188 ns on commit 97e2769 (`runs/tb_top.md`, `runs/tb_readout.md`) |
 | four-state run (Icarus) | no unknown control output after reset, no unknown FT232H strobe from time 0 | 17 passed, 0 failed (`runs/host_zero_start.md`) |
 | pod from an all-zero start (`zero_start`, Verilator) | host answered, no FT232H violation, full compare | 72 passed, 0 failed (`runs/host_zero_start.md`) |
 | resets of one domain alone | core, USB and every link domain reset in mid-traffic at the top level, the SDRAM domain on the trace unit; no transfer taken in reset | 3 of 3 pass, each wrong expectation fails (`runs/reset_tests.md`) |

@@ -111,6 +111,15 @@ record whose last good cycle is the capture end, which the pages leave open. Bot
 in the known issues with their cases; `trigger_live` and `restart_count` failed as
 before.
 
+## Full list on the merged tree
+
+After the readout work joined the tree beside the flash tests, the crossing watch and
+the reset tests, `make -C tb/top full JOBS=8` on commit e19158d passed 68 of 74 runs in
+46 minutes, the Verilator build included. The six failures are the listed ones:
+`trigger_live`, `core_reset`, `core_reset_stopped`, `core_reset_first` (the SDRAM
+model's power-up rule), `pull_capture` and `pull_after_hit`. `restart_count` passes on
+this tree, and every wrong-expectation twin fails on its line.
+
 ## Other runs
 
 | Target | Result | Time |
