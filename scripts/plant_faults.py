@@ -21,7 +21,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = 'tests/faults/faults.tsv'
 MUTANTS = os.path.join('build', 'mutants')
 CONTEXT_LINES = 2
-CHECK_TIMEOUT = 1200
+# A clean make sim builds tb_pod in Verilator first, which took over 20 minutes when
+# the other CI parts and place and route runs shared the cores.
+CHECK_TIMEOUT = 2400
 
 COLUMNS = ('id', 'file', 'operator', 'variant', 'column', 'site', 'line', 'fault',
            'before', 'after', 'check', 'status', 'reason', 'drawn')

@@ -132,7 +132,8 @@ copies the tree and runs every check once on the clean copy. A check that has no
 make recipe, names a missing program, fails on the clean copy or times out fails
 every row that uses it, because a fault is only caught by a check that passed
 without it. Each row then gets its own copy, its fault and its check, with a
-default limit of 1,200 s per check. The run ends with ``N passed, M failed``,
+default limit of 2,400 s per check (a clean ``make sim`` builds the top-level
+testbench first). The run ends with ``N passed, M failed``,
 where passed counts caught rows, and it exits non-zero when M is not zero. The
 results are also written to ``build/mutants/results.tsv``.
 
