@@ -3,25 +3,31 @@
 # Each port's link logic, settings, port core, hit collection, history, latency,
 # host read port and trace filter share a rectangle on its own side of the die: ports
 # 1 and 3 in the upper half, ports 0 and 2 in the lower half. Each region takes two of
-# the four block RAM rows. The middle columns stay free for the sequencer, host
-# bridge, log, capture, merge and SDRAM controller. Coordinates are tile columns and
-# rows of the LFE5U-85F (126 x 95).
+# the four block RAM rows. The sequencer, host bridge, log, capture, merge and SDRAM
+# controller are not constrained and take the free columns in the middle and whatever
+# bels the ports leave. Coordinates are tile columns and rows of the LFE5U-85F
+# (126 x 95).
+#
+# The regions reach to within five columns of the middle. With the inner edges at
+# columns 52 and 74 (full runs 8 to 10), the units that talk to the middle (hit
+# collection, history, host read port) piled up against those edges at 81 to 89 % of
+# the LUT bels while the middle columns stayed near 62 %, and router2's overuse
+# gathered there.
 #
 # Regions are plain rectangles: with an edge strip added bel by bel to the lower
 # regions, the annealing refinement slowed to minutes an iteration (full run 7).
 #
-# The heap legaliser keeps the bels of a region for that region's cells, and it cannot
-# place a carry chain or a LUT and flip-flop pair whose cells are split between a
-# region and the free area. So a carry chain goes into a region whole when all of its
-# cells belong to that region's port, and stays free otherwise, and a flip-flop
-# follows the LUT or chain that drives it.
+# The heap legaliser cannot place a carry chain or a LUT and flip-flop pair whose
+# cells are split between a region and the free area. So a carry chain goes into a
+# region whole when all of its cells belong to that region's port, and stays free
+# otherwise, and a flip-flop follows the LUT or chain that drives it.
 import os
 
 REGIONS = {
-    "port1": (2, 2, 52, 48, 1),
-    "port0": (2, 49, 52, 92, 0),
-    "port3": (74, 2, 124, 48, 3),
-    "port2": (74, 49, 124, 92, 2),
+    "port1": (2, 2, 60, 48, 1),
+    "port0": (2, 49, 60, 92, 0),
+    "port3": (66, 2, 124, 48, 3),
+    "port2": (66, 49, 124, 92, 2),
 }
 
 PLACEABLE = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")

@@ -26,10 +26,11 @@ timing_options=()
 
 # router2: router1 did not converge on the whole image (runs/ has it). The thread count
 # is fixed, so a run gives the same result on a machine with another core count.
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 --threads 4 \
+PLACEMENT_JSON="$out/placed.json" nextpnr-ecp5 --85k --package CABGA381 --speed 8 --threads 4 \
   --json "$netlist" \
   --lpf constraints/pod.lpf --lpf constraints/timing.lpf \
   --placer "$placer" "${timing_options[@]}" "${router_options[@]}" --seed "$seed" "${floorplan[@]}" \
+  --pre-route flow/placement_dump.py \
   --textcfg "$out/$top.config" \
   --report "$out/report.json" --detailed-timing-report \
   --sdf "$out/routed.sdf" \
@@ -38,11 +39,15 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --threads 4 \
 status=$?
 
 # The summary and picture are made even when timing fails, because that is when
-# they are needed.
+# they are needed. Without a routed netlist the picture and the column densities
+# come from the placement.
 if [ -s "$out/report.json" ] && [ -s "$out/routed.json" ]; then
   python3 flow/report.py "$out/report.json" "$out/pnr.log" > "$out/summary.md" || true
   python3 flow/placement_png.py "$out/routed.json" "$out/placement.png" "$out/legend.tsv"
+elif [ -s "$out/placed.json" ]; then
+  python3 flow/placement_png.py "$out/placed.json" "$out/placement.png" "$out/legend.tsv"
 fi
+[ -s "$out/placed.json" ] && python3 flow/density.py "$out/placed.json" > "$out/density.md"
 
 if [ $status -ne 0 ]; then
   echo "pnr: nextpnr failed with exit code $status, see $out/pnr.log and $out/summary.md"
