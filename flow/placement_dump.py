@@ -9,7 +9,10 @@ cells = {}
 for name, cell in ctx.cells:
     if cell.bel is None:
         continue
-    cells[name] = {"type": str(cell.type), "attributes": {"NEXTPNR_BEL": str(ctx.getBelName(cell.bel))}}
+    loc = ctx.getBelLocation(cell.bel)
+    kind = str(cell.type)
+    site = "SLICE" if kind.startswith("TRELLIS_") and kind != "TRELLIS_IO" else kind
+    cells[name] = {"type": kind, "attributes": {"NEXTPNR_BEL": f"X{loc.x}/Y{loc.y}/{site}{loc.z}"}}
 
 path = os.environ["PLACEMENT_JSON"]
 with open(path, "w") as f:
