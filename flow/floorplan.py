@@ -1,18 +1,20 @@
 # Floorplan regions for nextpnr-ecp5, run with --pre-place after packing
 #
-# Each port's link logic, settings, port core, hit collection, history, latency,
-# host read port and trace filter share a rectangle on its own side of the die: ports
-# 1 and 3 in the upper half, ports 0 and 2 in the lower half. Each region takes two of
-# the four block RAM rows. The sequencer, host bridge, log, capture, merge and SDRAM
-# controller are not constrained and take the free columns in the middle and whatever
-# bels the ports leave. Coordinates are tile columns and rows of the LFE5U-85F
-# (126 x 95).
+# Each port's link logic, settings and port core share a rectangle on its own side of
+# the die: ports 1 and 3 in the upper half, ports 0 and 2 in the lower half, reaching
+# to within five columns of the middle. The SDRAM controller and the trace FIFO's read
+# side have a region at the bottom middle that overlaps the lower port regions'
+# corners. Everything else is free: the sequencer, host bridge, log, capture and
+# merge, and each port's hit collection, history, latency unit, host read port and
+# trace filter. Coordinates are tile columns and rows of the LFE5U-85F (126 x 95).
 #
-# The regions reach to within five columns of the middle. With the inner edges at
-# columns 52 and 74 (full runs 8 to 10), the units that talk to the middle (hit
-# collection, history, host read port) piled up against those edges at 81 to 89 % of
-# the LUT bels while the middle columns stayed near 62 %, and router2's overuse
-# gathered there.
+# A region's edge that faces the middle becomes a wall. With the port's middle-facing
+# units inside the region, the placer piled them against it: at 84 to 86 % of the LUT
+# bels with the edges at columns 52 and 74 (full run 10), and at 94 % with the edges at
+# 60 and 66 (full run 11), where router2's overuse gathered. Free, those units can
+# spread between their port core and the middle. Free, the SDRAM controller spread
+# from column 8 to 123 toward its balls on three edges, and clk_sdram fell to 79 to
+# 92 MHz (full run 10).
 #
 # Regions are plain rectangles: with an edge strip added bel by bel to the lower
 # regions, the annealing refinement slowed to minutes an iteration (full run 7).
@@ -24,23 +26,28 @@
 import os
 
 REGIONS = {
-    "port1": (2, 2, 60, 48, 1),
-    "port0": (2, 49, 60, 92, 0),
-    "port3": (66, 2, 124, 48, 3),
-    "port2": (66, 49, 124, 92, 2),
+    "port1": (2, 2, 60, 48),
+    "port0": (2, 49, 60, 92),
+    "port3": (66, 2, 124, 48),
+    "port2": (66, 49, 124, 92),
+    "sdram": (50, 80, 76, 92),
+}
+
+PREFIXES = {
+    **{f"port{p}": (f"g_port[{p}].u_port.", f"g_port[{p}].u_link.", f"g_port[{p}].u_settings.",
+                    f"g_reset[{p}].") for p in range(4)},
+    "sdram": ("u_trace.controller.", "u_trace.trace_fifo."),
 }
 
 PLACEABLE = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
-prefixes = {}
-for name, (x0, y0, x1, y1, port) in REGIONS.items():
+for name, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
-    prefixes[name] = (f"g_port[{port}].", f"u_trace.port[{port}].", f"g_reset[{port}].")
 
 
 def region_of(cell_name):
     for name in REGIONS:
-        if cell_name.startswith(prefixes[name]):
+        if cell_name.startswith(PREFIXES[name]):
             return name
     return None
 
