@@ -2,19 +2,19 @@
 #
 # Each port's link logic, settings and port core share a rectangle on its own side of
 # the die: ports 1 and 3 in the upper half, ports 0 and 2 in the lower half, reaching
-# to within five columns of the middle. The SDRAM controller and the trace FIFO's read
-# side have a region at the bottom middle that overlaps the lower port regions'
-# corners. Everything else is free: the sequencer, host bridge, log, capture and
-# merge, and each port's hit collection, history, latency unit, host read port and
-# trace filter. Coordinates are tile columns and rows of the LFE5U-85F (126 x 95).
+# to within five columns of the middle. Everything else is free: the sequencer, host
+# bridge, log, capture, merge and SDRAM controller, and each port's hit collection,
+# history, latency unit, host read port and trace filter. Coordinates are tile columns and rows of the LFE5U-85F (126 x 95).
 #
 # A region's edge that faces the middle becomes a wall. With the port's middle-facing
 # units inside the region, the placer piled them against it: at 84 to 86 % of the LUT
 # bels with the edges at columns 52 and 74 (full run 10), and at 94 % with the edges at
 # 60 and 66 (full run 11), where router2's overuse gathered. Free, those units can
-# spread between their port core and the middle. Free, the SDRAM controller spread
-# from column 8 to 123 toward its balls on three edges, and clk_sdram fell to 79 to
-# 92 MHz (full run 10).
+# spread between their port core and the middle.
+#
+# A region of 27 by 13 tiles at the bottom middle for the SDRAM controller and the
+# trace FIFO's read side (1,470 LUT and 943 flip-flop cells on 2,592 bels) failed the
+# heap legaliser on every seed of full run 12, with or without the port regions.
 #
 # Regions are plain rectangles: with an edge strip added bel by bel to the lower
 # regions, the annealing refinement slowed to minutes an iteration (full run 7).
@@ -30,13 +30,12 @@ REGIONS = {
     "port0": (2, 49, 60, 92),
     "port3": (66, 2, 124, 48),
     "port2": (66, 49, 124, 92),
-    "sdram": (50, 80, 76, 92),
 }
 
 PREFIXES = {
-    **{f"port{p}": (f"g_port[{p}].u_port.", f"g_port[{p}].u_link.", f"g_port[{p}].u_settings.",
-                    f"g_reset[{p}].") for p in range(4)},
-    "sdram": ("u_trace.controller.", "u_trace.trace_fifo."),
+    f"port{p}": (f"g_port[{p}].u_port.", f"g_port[{p}].u_link.", f"g_port[{p}].u_settings.",
+                 f"g_reset[{p}].")
+    for p in range(4)
 }
 
 PLACEABLE = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
