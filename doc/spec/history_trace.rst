@@ -29,6 +29,12 @@ released cycle is committed, history freezes, and the trace ring stops after its
 last record. The capture end cycle is ``min(c + P, s)``, where ``s`` is the last
 cycle the prototype ran, and it is readable by the host.
 
+A link loss belongs to the capture when its first lost cycle, the last good cycle
+plus one, is at or before the capture end cycle. Its history entry and its trace record
+are then both kept, and otherwise neither is. With the capture ending at cycle 0x112c,
+a pull whose last good cycle is 0x112b is kept, while a pull whose last good cycle is
+0x112c is not, although the port's events of cycle 0x112c are.
+
 History
 -------
 

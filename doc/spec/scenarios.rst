@@ -296,7 +296,8 @@ Where the other pages leave a choice open, the model behaves as follows.
      - stored whatever the filter and budget, in the merge at the last good cycle
    * - capture
      - history and trace freeze at the capture end of the first breakpoint, and
-       arming again does not restart them
+       arming again does not restart them; a loss entry and its trace record are kept
+       by the rule of History, latency and trace, Capture end
    * - trace settings
      - the interface has no trace or histogram registers, so the model and the
        generator use port block offsets ``0x08`` (bits 4 to 0 kinds, 15 to 8

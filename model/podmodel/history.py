@@ -111,7 +111,10 @@ class Capture:
                 self._store(port, cycle, position, trace_record(event, port))
 
     def loss(self, port, last_good, reason):
-        if self.frozen:
+        """A loss belongs to the capture when its first lost cycle, last_good + 1, is at
+        or before the capture end; its history entry and trace record are then kept, and
+        otherwise neither is. The trace record sorts after the port's last good cycle."""
+        if self.frozen or (self.capture_end is not None and last_good + 1 > self.capture_end):
             return
         entry = KIND_LOSS | (last_good & (1 << 40) - 1) << 4 | loss_payload(last_good, reason) << 53
         self.history[port].append(entry)

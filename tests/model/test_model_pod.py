@@ -305,6 +305,27 @@ def test_capture_end(given, end):
     assert results['history'][1] == []
 
 
+# A link loss belongs to the capture when its first lost cycle is at or before the capture
+# end, in history and trace alike (History, latency and trace, Capture end)
+@pytest.mark.parametrize('first_lost, kept', [(24, True), (25, True), (26, False)])
+def test_loss_at_capture_end(first_lost, kept):
+    traffic = ar_every_cycle(59)
+    for cycle in range(first_lost):
+        traffic.add(1, cycle, ar(1, 0x2000 + 0x40 * cycle))
+    settings = step_settings((1 << 32, 1, 0)) + [(0, POST_COUNT, 5)]
+    results = run(traffic, 59, settings, triggers=[(0, 20)], pulls=[(1, first_lost, 40)])
+    assert results['capture_end'] == 25
+    history = [history_fields(entry) for entry in results['history'][1]]
+    losses = [item for item in history if item[0] == 7]
+    trace = [int(record, 16) for record in results['trace'] if int(record, 16) & 7 == 7]
+    assert history[-1][2] == min(first_lost - 1, 25)
+    if kept:
+        assert losses == [(7, 0, first_lost - 1, 0)]
+        assert len(trace) == 1 and trace[0] >> 3 & 3 == 1 and trace[0] >> 5 & TOP == first_lost - 1
+    else:
+        assert losses == [] and trace == []
+
+
 # A capture end past c + P cannot occur, so the model refuses it or holds to c + P (History,
 # latency and trace, Capture end)
 def test_capture_end_past_post_count():
