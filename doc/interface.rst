@@ -396,10 +396,15 @@ the first breakpoint since the capture was started, at cycle ``c``, the capture 
 ``min(c + P, s)``, where ``P`` is ``POST_COUNT`` and ``s`` is the last cycle the
 prototype ran (seen as the stop acknowledge high and no record on any live link for
 1,024 core cycles). The ring then holds exactly the 2,048 events that end with the last
-event of the capture end cycle and stops. Until the ring has wrapped its entries are
+event of the capture end cycle and stops. A link loss is in the ring, and its record in the
+trace, when it belongs to the capture (History, latency and trace page of the
+specification, section Capture end). Until the ring has wrapped its entries are
 positions 0 to ``HISTORY_STATUS`` position minus 1; after that every position is valid
-and the oldest is at the write position. The host reads the ring once
-``CAPTURE_STATUS`` shows it frozen.
+and the oldest is at the write position. The host reads a port's ring once
+``CAPTURE_STATUS`` shows the capture frozen and the port's ``HISTORY_STATUS`` shows its
+ring frozen. The two differ only on a port whose link loss belongs to the capture, which
+freezes once its loss entry is in, at most 7.5 µs later (the drain of the records
+received before the loss and the flush walk of 512 core cycles).
 
 A capture starts at reset, at a release of the stop latch and at a trace restart.
 Re-arming the sequencer alone does not start one.

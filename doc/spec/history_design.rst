@@ -49,10 +49,13 @@ is set when the releasing event is not a channel event but ends the record. A ta
 that carries the flag itself goes on in the next cycle. At most one entry enters the
 pending buffer per core cycle.
 
-A link loss writes an entry of kind 7 with the last good cycle and the reason. It
-waits in its own register until the tail is empty, so it always follows the port's
-last events. The loss input must therefore be pulsed only after the last event of
-the lost link's records has left the port core.
+A link loss writes an entry of kind 7 with the last good cycle and the reason. The
+entry is taken from the receiver's loss pulse (``rx_lost``) and written once the port
+core reports ``flush_done`` and the tail is empty, so it always follows the port's last
+events. Written any earlier, after the drain for example, it could commit while a
+breakpoint from a late summary has not yet pulled ``commit_cycle`` back to the capture
+end. Such a summary comes from a record drained after the loss, so it has reached the
+sequencer long before the flush walk of 512 core cycles ends.
 
 Stored width and host layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -96,12 +99,9 @@ Commit
 
 An entry leaves the pending buffer when ``commit_valid`` is high and its cycle is not
 after ``commit_cycle``, in serial-number order over 40 bits. A loss entry belongs to
-the cycle after its last good cycle, because the model writes it when it meets the
-first lost cycle, so it needs its last good cycle to be before ``commit_cycle``. For
-example, with the capture ending at cycle 0x1383 and a pull whose last good cycle is
-0x1383, the port's events of cycle 0x1383 are kept and the loss entry is not. Entries
-leave in the order they arrived, so an entry that may not leave yet holds back
-everything behind it.
+its first lost cycle (History, latency and trace, Capture end), so it needs its last
+good cycle to be before ``commit_cycle``. Entries leave in the order they arrived, so
+an entry that may not leave yet holds back everything behind it.
 
 The pending buffer is 64 entries of 126 bits in four ``DP16KD`` used as 512 x 36
 blocks. Its head passes through two stages, the block RAM output and a head register,
@@ -160,6 +160,14 @@ an event to its head, while ``capture_frozen`` arrives at least seven core cycle
 after the end-of-cycle event of that cycle has left the port core, since the cycle
 is released only once that event has reached the sequencer (Sequencer design notes,
 Stop latency through this unit).
+
+A loss can belong to the capture while its entry still waits for ``flush_done``. The
+history therefore does not freeze while a loss entry waits whose last good cycle is
+before ``commit_cycle``, which can take the whole flush walk. The lost port sends no
+event until its flush is done, so nothing else enters meanwhile, and the other
+histories freeze as before. For example, with the capture ending at 0x1196 and a pull
+whose last good cycle is 0x1193, port 1 freezes only once its loss entry has been
+committed, about 7 µs after the others.
 
 Capture
 -------
@@ -300,7 +308,11 @@ Ports
    * - ``loss_valid``, ``loss_reason``, ``loss_last_good``
      - 1, 4, 40
      - in
-     - the link's loss, after the port's last event has left the port core
+     - the receiver's loss pulse (``rx_lost``) with its reason and last good cycle
+   * - ``flush_done``
+     - 1
+     - in
+     - the port core's end of flush
    * - ``commit_valid``, ``commit_cycle``, ``capture_frozen``
      - 1, 40, 1
      - in

@@ -231,15 +231,6 @@ module pod_top (
     assign port_locked[p] = rx_locked;
     assign port_live[p]   = rx_locked && !resynchronizing;
 
-    // A loss reaches history and trace once the flush has passed the port's last
-    // event; a host flush alone is not a loss.
-    logic loss_pending;
-
-    always_ff @(posedge clk_core or negedge rst_port_n[p])
-      if (!rst_port_n[p])  loss_pending <= 1'b0;
-      else if (rx_lost)    loss_pending <= 1'b1;
-      else if (flush_done) loss_pending <= 1'b0;
-
     // capture commit bound, registered once more where the port sits
     logic               commit_valid_q, capture_frozen_q;
     logic [CYCLE_W-1:0] commit_cycle_q;
@@ -267,8 +258,8 @@ module pod_top (
       .event_addr(out_addr), .event_len(out_len), .event_size(out_size),
       .event_burst(out_burst), .event_user(out_user), .event_data(out_data),
       .event_strb(out_strb), .event_last(out_last), .event_resp(out_resp),
-      .loss_valid(flush_done && loss_pending), .loss_reason(rx_loss_reason),
-      .loss_last_good(rx_last_good),
+      .loss_valid(rx_lost), .loss_reason(rx_loss_reason), .loss_last_good(rx_last_good),
+      .flush_done,
       .commit_valid(commit_valid_q), .commit_cycle(commit_cycle_q),
       .capture_frozen(capture_frozen_q),
       .read_address(history_address), .read_data(history_data),

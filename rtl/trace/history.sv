@@ -28,6 +28,7 @@ module history
   input  logic               loss_valid,
   input  logic [3:0]         loss_reason,
   input  logic [CYCLE_W-1:0] loss_last_good,
+  input  logic               flush_done,
 
   input  logic               commit_valid,
   input  logic [CYCLE_W-1:0] commit_cycle,
@@ -117,28 +118,41 @@ module history
     if (input_valid && input_recorded)
       tail_entry <= input_entry;
 
-  // Loss entry. It follows the port's last events, so it waits until the tail is empty.
+  // Loss entry. It is taken when the receiver reports the loss and written once the port's
+  // flush is done, after its last events. Written earlier, it could commit before a late
+  // breakpoint has pulled the commit cycle back to the capture end.
   logic               loss_pending;
+  logic               loss_flushed;
   logic [ENTRY_W-1:0] loss_entry;
   logic               loss_push;
 
-  assign loss_push = loss_pending && !tail_valid;
+  assign loss_push = loss_pending && loss_flushed && !input_valid && !tail_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loss_pending <= 1'b0;
+      loss_flushed <= 1'b0;
     end else if (frozen) begin
       loss_pending <= 1'b0;
     end else if (loss_valid) begin
       loss_pending <= 1'b1;
+      loss_flushed <= 1'b0;
     end else if (loss_push) begin
       loss_pending <= 1'b0;
+    end else if (flush_done) begin
+      loss_flushed <= 1'b1;
     end
   end
 
   always_ff @(posedge clk)
     if (loss_valid)
       loss_entry <= {29'd0, loss_reason, loss_last_good, 9'd0, loss_last_good, 1'b0, KIND_LOSS};
+
+  // A loss that belongs to the capture holds the freeze until its entry is in the pending
+  // buffer, which can be the whole flush walk after the other ports have frozen.
+  logic loss_holds;
+
+  assign loss_holds = loss_pending && commit_valid && earlier(loss_entry[43:4], commit_cycle);
 
   // pending buffer
   logic               push;
@@ -236,7 +250,7 @@ module history
       end
       if (!capture_frozen)
         frozen <= 1'b0;
-      else if (drained)
+      else if (drained && !loss_holds)
         frozen <= 1'b1;
     end
   end

@@ -209,9 +209,13 @@
     int entries, oldest, position, differ = 0;
     int expected = history_count[port];
     int first = history_first[port];
+    realtime took;
+    // a port whose link was lost inside the capture freezes once its loss entry is in
+    if (expected_capture >= 0) begin
+      poll(port_register(port, HISTORY_STATUS), 32'h0002_0000, 32'h0002_0000, 10000.0, took);
+      check(took >= 0.0, $sformatf("port %0d HISTORY_STATUS shows the ring frozen within 10 us", port));
+    end
     reg_read(port_register(port, HISTORY_STATUS), status);
-    if (expected_capture >= 0)
-      check(read_ok && status[17], $sformatf("port %0d HISTORY_STATUS %08h shows the ring frozen", port, status));
     entries = status[16] ? 2048 : int'(status[10:0]);
     oldest  = status[16] ? int'(status[10:0]) : 0;
     check(entries == expected, $sformatf("port %0d history holds %0d entries, expected %0d", port,

@@ -9,11 +9,11 @@ UNIT   := $(RTL)/trace/history.sv $(RTL)/trace/latency.sv $(RTL)/trace/capture.s
 CHAIN  := $(REPO)/tb/unit/seq/ooc_chain.sv
 
 SCENARIOS := $(notdir $(wildcard $(REPO)/tests/cases/traffic/*))
-VARIANTS  := ooo_reads:post cable_pull:post cable_pull:edge write_lead:stop ooo_reads:stop
+VARIANTS  := ooo_reads:post cable_pull:post cable_pull:edge cable_pull:inside write_lead:stop ooo_reads:stop
 SYNTHETIC := burst bound overflow restart
 CASES     := $(SCENARIOS) $(VARIANTS) $(SYNTHETIC)
 # Icarus is much slower here, so it runs a subset
-ICARUS_CASES := ooo_reads cable_pull:edge write_lead:stop trace_budget burst bound restart
+ICARUS_CASES := ooo_reads cable_pull:edge cable_pull:inside write_lead:stop trace_budget burst bound restart
 
 name = $(subst :,_,$(1))
 

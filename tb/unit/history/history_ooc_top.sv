@@ -27,7 +27,7 @@ module history_ooc_top
   localparam int EVENT_W   = 3 + 1 + CYCLE_W + ID_W + 1 + ADDR_W + 8 + 3 + 2 + USER_W + DATA_W
                            + STRB_W + 1 + 2 + 1 + 1 + 1 + 16 + 1;
   localparam int CONTROL_W = 4 + CYCLE_W + 3 + 1 + 10 + 14 + 1 + CYCLE_W + 1 + CYCLE_W + 32 + 1
-                           + PORTS + PORTS + 1;
+                           + PORTS + PORTS + 1 + 1;
 
   logic [EVENT_W-1:0]   stream;
   logic [CONTROL_W-1:0] control;
@@ -78,8 +78,9 @@ module history_ooc_top
   logic [PORTS-1:0]   record_arrival;
   logic [PORTS-1:0]   port_live;
   logic               loss_valid;
+  logic               flush_done;
 
-  assign {loss_valid, port_live, record_arrival, stop_ack, post_count, break_cycle, break_pulse,
+  assign {flush_done, loss_valid, port_live, record_arrival, stop_ack, post_count, break_cycle, break_pulse,
           released_cycle, released_valid, history_address, histogram_address, histogram_read,
           histogram_shift, loss_last_good, loss_reason} = control;
 
@@ -102,7 +103,7 @@ module history_ooc_top
     .event_end_of_cycle (event_end),
     .event_cycle, .event_id, .event_dropped, .event_addr, .event_len, .event_size,
     .event_burst, .event_user, .event_data, .event_strb, .event_last, .event_resp,
-    .loss_valid, .loss_reason, .loss_last_good,
+    .loss_valid, .loss_reason, .loss_last_good, .flush_done,
     .commit_valid, .commit_cycle, .capture_frozen,
     .read_address       (history_address),
     .read_data          (history_data),

@@ -112,16 +112,18 @@ def scenario_case(name, variant):
     directives = []
     if variant == "post":
         scenario.settings.append((scenario.first_cycle, POST_COUNT, 5))
-    if variant == "edge":
+    if variant in ("edge", "inside"):
         # The capture ends exactly at the last good cycle of a link loss, so the loss entry,
-        # which belongs to the cycle after, stays out of the history.
+        # which belongs to the cycle after, stays out of the history. One cycle later it is
+        # in, and the history must wait for the flush before it freezes.
         probe = Pod(read_scenario(folder))
         lines = StreamRecorder(probe).lines
         probe.run()
         start = probe.breakpoints[0][1].cycle
         goods = [int(line.split()[2], 16) for line in lines if line.startswith("l ")]
         edge = min(good for good in goods if good >= start)
-        scenario.settings.append((scenario.first_cycle, POST_COUNT, edge - start))
+        post = edge - start + (variant == "inside")
+        scenario.settings.append((scenario.first_cycle, POST_COUNT, post))
     if variant == "stop":
         # The prototype stops three cycles after the first breakpoint, long before
         # POST_COUNT runs out, so the stop acknowledge ends the capture.

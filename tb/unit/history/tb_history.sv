@@ -86,6 +86,7 @@ module tb_history;
   logic [1:0]             event_resp [PORTS];
   logic [2:0]             shift [PORTS];
   logic [PORTS-1:0]       loss_valid;
+  logic [PORTS-1:0]       flush_done;
   logic [3:0]             loss_reason [PORTS];
   logic [CYCLE_W-1:0]     loss_last_good [PORTS];
 
@@ -169,6 +170,7 @@ module tb_history;
       .loss_valid         (loss_valid[p]),
       .loss_reason        (loss_reason[p]),
       .loss_last_good     (loss_last_good[p]),
+      .flush_done         (flush_done[p]),
       .commit_valid       (stage_valid[COMMIT_STAGES-1]),
       .commit_cycle       (stage_cycle[COMMIT_STAGES-1]),
       .capture_frozen     (stage_frozen[COMMIT_STAGES-1]),
@@ -358,6 +360,7 @@ module tb_history;
   int                 position [PORTS];
   int                 idle [PORTS];
   int                 credit [PORTS];
+  int                 flush_wait [PORTS];
   logic [CYCLE_W-1:0] last_started [PORTS];
   logic               started [PORTS];
   logic [CYCLE_W-1:0] newest_sent;
@@ -402,8 +405,17 @@ module tb_history;
     logic               ready;
     event_valid    = '0;
     loss_valid     = '0;
+    flush_done     = '0;
     record_arrival = '0;
     break_pulse    = 1'b0;
+
+    // The port core sends no channel event from a loss until a few cycles after its flush
+    // walk is done.
+    for (int p = 0; p < PORTS; p++)
+      if (flush_wait[p] > 0) begin
+        flush_wait[p]--;
+        flush_done[p] = flush_wait[p] == 4;
+      end
 
     // Every port sees the same prototype cycles, so no port runs more than skew cycles ahead
     // of the slowest one.
@@ -426,6 +438,7 @@ module tb_history;
         if (idle[p] == 0)
           position[p]++;
       end else if (position[p] < line_count[p] && next_tag(p) != NEVER && next_tag(p) <= slowest + skew
+          && !(flush_wait[p] > 0 && line_type[p][position[p]] == 2'd0 && line_kind[p][position[p]] <= EV_AR)
           && (free_run || !new_record(p) || credit[p] >= RECORD_COST) && random_below(100) < rate) begin
         automatic int i = position[p];
         if (new_record(p)) begin
@@ -437,6 +450,7 @@ module tb_history;
           loss_valid[p]     = 1'b1;
           loss_last_good[p] = line_cycle[p][i];
           loss_reason[p]    = line_addr[p][i][3:0];
+          flush_wait[p]     = 516 + int'(random_below(64));
         end else begin
           event_valid[p]      = 1'b1;
           event_kind[p]       = line_kind[p][i];
@@ -682,6 +696,7 @@ module tb_history;
     record_arrival = '0;
     event_valid    = '0;
     loss_valid     = '0;
+    flush_done     = '0;
     histogram_read = '0;
     newest_sent    = '0;
     any_sent       = 1'b0;
@@ -693,6 +708,7 @@ module tb_history;
       event_latency[p] = '0;
       loss_reason[p] = '0;
       loss_last_good[p] = '0;
+      flush_wait[p] = 0;
     end
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
