@@ -60,7 +60,9 @@ checks this with an assertion.
 
 Loss records bypass filter and budget. A loss waits until the port has passed the
 end-of-cycle event of the last good cycle, or until the port core reports
-``flush_done``, and is written in a cycle with no event in the budget stage. Nothing
+``flush_done``, and is written in a cycle with no event in the budget stage. The
+comparison with the last end-of-cycle cycle is registered, so the cycle after a new
+loss is skipped, because it still compares the previous loss. Nothing
 of a later cycle can overtake it, because the port core sends no event between a
 loss and the end of its flush, and an assertion checks this in simulation. The same
 idle cycle writes an overflow gap record (kind 6) after records were lost to a full
@@ -112,9 +114,17 @@ and registers the result, and the next cycle takes the winner, so a record leave
 every second core cycle (37.5 million a second). The limit is the usable released
 cycle, or the capture end once that is earlier. When the usable cycle has reached the
 capture end and no head at or before it is left, the merge sends a stop marker and
-stops. While stopped it discards released heads. The host's stop command sends the
-stop marker at once, and a restart command, or the capture end falling when the host
-releases the stop latch, sends a restart marker. A capture end that was already set
+stops. While stopped it discards released heads.
+
+Two rules apply the loss rule of History, latency and trace, Capture end. With the
+limit at the capture end, a loss record of the end cycle itself may not leave, since
+its first lost cycle lies after the end. And the merge does not stop while a filter
+holds a loss record that belongs to the capture and has not yet left its FIFO
+(``loss_open``), because the record reaches its FIFO only once the port has drained
+its records, which can be after the last good cycle has been released.
+
+The host's stop command sends the stop marker at once, and a restart command, or the
+capture end falling when the host releases the stop latch, sends a restart marker. A capture end that was already set
 at a restart belongs to the old capture and does not stop the new one.
 
 SDRAM controller

@@ -61,6 +61,10 @@ module trace_filter
   output logic [127:0]                 head_record,
   input  logic                         head_pop,
 
+  // a loss record not yet taken by the merge
+  output logic                         loss_open,
+  output logic [CYCLE_W-1:0]           loss_open_cycle,
+
   output logic [31:0]                  dropped,
   output logic [31:0]                  overflows
 );
@@ -331,13 +335,17 @@ module trace_filter
   logic insert_loss;
 
   logic loss_done;
+  logic loss_fresh;
 
+  // loss_done is a cycle late and still compares the previous loss in the cycle after a
+  // new one, so that cycle is skipped. Without it a loss could overtake the records the
+  // port still drains.
   always_ff @(posedge clk) loss_done <= done_seen && !earlier(last_done, loss_cycle);
 
   // Idle means no event in the budget stage, which a register tells without waiting
   // for the budget's decision.
   assign queue_idle      = q_valid == '0 && !s2_valid;
-  assign loss_ready      = loss_pending && (loss_flushed || loss_done);
+  assign loss_ready      = loss_pending && !loss_fresh && (loss_flushed || loss_done);
   assign insert_overflow = queue_idle && overflow_pending && !full;
   assign insert_loss     = queue_idle && !overflow_pending && loss_ready;
 
@@ -426,8 +434,11 @@ module trace_filter
       loss_cycle       <= '0;
       loss_why         <= '0;
       loss_flushed     <= 1'b0;
+      loss_fresh       <= 1'b0;
+      loss_open        <= 1'b0;
     end else begin
       if (write) wr_pointer <= wr_pointer + 1'b1;
+      loss_fresh <= loss_valid;
 
       if (insert_overflow) begin
         overflow_pending <= 1'b0;
@@ -449,7 +460,15 @@ module trace_filter
       end else if (flush_done && loss_pending) begin
         loss_flushed <= 1'b1;
       end
+
+      // The loss record leaves through the merge, or is lost to a full FIFO.
+      if (loss_valid)
+        loss_open <= 1'b1;
+      else if ((head_pop && head_record[2:0] == KIND_LOSS) || (lose && q_record[0][2:0] == KIND_LOSS))
+        loss_open <= 1'b0;
     end
+
+  assign loss_open_cycle = loss_cycle;
 
   //--------------------------------------------------------------------------
   // FIFO read: the RAM's output register, then the head register in fabric, so

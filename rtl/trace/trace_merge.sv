@@ -16,6 +16,8 @@ module trace_merge
   input  logic [PORTS-1:0]       head_valid,
   input  logic [PORTS*128-1:0]   head_record,
   output logic [PORTS-1:0]       head_pop,
+  input  logic [PORTS-1:0]       loss_open,
+  input  logic [PORTS*CYCLE_W-1:0] loss_open_cycle,
 
   input  logic [CYCLE_W-1:0]     released_cycle,
   input  logic                   released_valid,
@@ -96,6 +98,22 @@ module trace_merge
       limit        <= running_q && end_active && earlier(end_cycle, usable) ? end_cycle : usable;
     end
 
+  // A loss belongs to the capture when its first lost cycle is at or before the capture
+  // end. Its record carries the last good cycle, so at the end a loss record of the end
+  // cycle itself stays out, and the capture waits for every loss record that belongs to it
+  // and has not yet reached its FIFO head.
+  logic loss_waits;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      loss_waits <= 1'b0;
+    end else begin
+      loss_waits <= 1'b0;
+      for (int p = 0; p < PORTS; p++)
+        if (loss_open[p] && earlier(loss_open_cycle[CYCLE_W*p +: CYCLE_W], end_cycle))
+          loss_waits <= 1'b1;
+    end
+
   // compare stage
   logic                   phase;
   logic [PORTS-1:0]       eligible;
@@ -113,7 +131,9 @@ module trace_merge
       at_end <= limit_is_end;
       for (int p = 0; p < PORTS; p++)
         eligible[p] <= head_valid[p] && limit_valid &&
-                       !earlier(limit, head_record[128*p + 5 +: CYCLE_W]);
+                       !earlier(limit, head_record[128*p + 5 +: CYCLE_W]) &&
+                       !(limit_is_end && head_record[128*p +: 3] == 3'd7 &&
+                         head_record[128*p + 5 +: CYCLE_W] == limit);
 
       // ahead[PORTS*j + i] for i < j: port j's head has an earlier cycle than port i's
       ahead <= '0;
@@ -151,7 +171,7 @@ module trace_merge
   logic restart_now;
 
   assign out_free     = !fifo_valid;
-  assign capture_done = at_end && eligible == '0;
+  assign capture_done = at_end && eligible == '0 && !loss_waits;
   assign stop_now     = running_q && (stop_request || restart_pending || capture_done);
   assign restart_now  = !running_q && restart_pending;
 

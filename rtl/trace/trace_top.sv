@@ -79,6 +79,8 @@ module trace_top
   logic [PORTS-1:0]     head_valid;
   logic [PORTS*128-1:0] head_record;
   logic [PORTS-1:0]     head_pop;
+  logic [PORTS-1:0]     loss_open;
+  logic [PORTS*CYCLE_W-1:0] loss_open_cycle;
 
   for (genvar p = 0; p < PORTS; p++) begin : port
     localparam logic [7:0] BLOCK = 8'(1 + p);
@@ -179,6 +181,8 @@ module trace_top
       .head_valid       (head_valid[p]),
       .head_record      (head_record[p*128 +: 128]),
       .head_pop         (head_pop[p]),
+      .loss_open        (loss_open[p]),
+      .loss_open_cycle  (loss_open_cycle[p*CYCLE_W +: CYCLE_W]),
       .dropped          (dropped[p*32 +: 32]),
       .overflows        (overflows[p*32 +: 32])
     );
@@ -199,6 +203,8 @@ module trace_top
     .head_valid      (head_valid),
     .head_record     (head_record),
     .head_pop        (head_pop),
+    .loss_open       (loss_open),
+    .loss_open_cycle (loss_open_cycle),
     .released_cycle  (released_cycle),
     .released_valid  (released_valid),
     .end_valid       (end_valid),
