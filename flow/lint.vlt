@@ -21,3 +21,5 @@ lint_off -rule UNUSEDSIGNAL -file "rtl/portb/ctx_queue.sv" -lines 46-47
 lint_off -rule UNUSEDSIGNAL -file "rtl/top/pod_top.sv" -match "*'link_entry'*"
 // Simulation-only flag of the trace filter's checks, which start once it has been reset
 lint_off -rule PROCASSINIT -file "rtl/trace/trace_filter.sv" -match "*was_reset*"
+// The SDRAM controller's reset also gates the first rise of CKE, which only power-on resets
+lint_off -rule SYNCASYNCNET -file "rtl/top/pod_top.sv" -match "*'pod_top.rst_sdram_n'*"

@@ -66,6 +66,9 @@ to its clock.
    * - ``rst_sdram``
      - ``por``, PLL0 unlocked
      - ``clk_sdram``
+   * - ``rst_sdram_power``
+     - ``por``
+     - ``clk_sdram``, the SDRAM CKE registers only
    * - ``rst_usb``
      - ``por``, PLL1 unlocked
      - ``clk_usb``
@@ -111,7 +114,8 @@ therefore also has its reset value as power-up value: ``clk_stop`` and ``trig_ou
        stopped.
    * - ``clk_sdram``
      - The trace FIFO stops accepting records, and records that find it in reset are
-       counted as trace overflow with a gap record. Core, links and USB continue.
+       counted as trace overflow with a gap record. Core, links and USB continue. The
+       SDRAM keeps CKE high and is initialized again from its 200 µs power-up wait.
    * - ``clk_usb``
      - The USB pins are released, the command and response FIFOs are emptied and the
        parser waits for an opcode. An access already passed to the register bank

@@ -144,6 +144,20 @@ request comes from a free-running counter, so an occasional late refresh does no
 move the later ones. The first refresh is counted from the last of the eight at
 initialization.
 
+Initialization starts at every release of ``rst_sdram``: the 200 µs power-up wait with
+NOP, PRECHARGE ALL, eight auto refreshes and the mode register. CKE is the one pin that
+``rst_sdram`` does not reset. Its three registers are reset by ``rst_sdram_power``, the
+power-on reset on ``clk_sdram``, and CKE first rises when ``rst_sdram`` is released
+after power-on. An SDR SDRAM must see CKE high with NOP or COMMAND INHIBIT from the
+start of the power-up wait to the mode register load, and a PLL0 unlock can come at any
+point of that sequence. On such a reset CKE therefore stays high while the command pins
+return to COMMAND INHIBIT, and the controller runs the whole sequence again from the
+200 µs wait, because ``clk_sdram`` may have stopped or left its specification while
+PLL0 was unlocked. A reset in the middle of a write masks the rest of that burst,
+since DQM returns high with the command pins, and the ring is emptied anyway. The
+banks open at the reset stay open until the PRECHARGE ALL of the new sequence (Known
+issues, Design weaknesses).
+
 All pin registers are in the I/O cells. Because the balls lie on both sides and the
 bottom of the die, each command and address bit passes two fabric registers first,
 and the write data takes a registered copy of the WRITE decision and has one register
@@ -323,7 +337,8 @@ Clock crossings
 Both FIFOs hold their write side full and their read side empty until both resets
 have been released, as every ``async_fifo`` does.
 
-A reset of ``clk_sdram`` alone empties both FIFOs and the ring. The merge then holds
+A reset of ``clk_sdram`` alone empties both FIFOs and the ring, keeps CKE high and
+restarts initialization (SDRAM controller). The merge then holds
 its records in the port FIFOs until the controller has initialized again, and records
 that find a port FIFO full are counted as overflow with a gap record. A reset of
 ``clk_core`` alone leaves the controller writing what it already has and refreshing,

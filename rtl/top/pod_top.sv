@@ -59,11 +59,14 @@ module pod_top (
     .pll0_locked, .pll1_locked, .por_n
   );
 
-  logic rst_core_n, rst_sdram_n, rst_usb_n;
+  logic rst_core_n, rst_sdram_n, rst_sdram_power_n, rst_usb_n;
 
   reset_sync u_rst_core  (.clk(clk_core),  .rst_n(por_n & pll0_locked), .rst_sync_n(rst_core_n));
   reset_sync u_rst_sdram (.clk(clk_sdram), .rst_n(por_n & pll0_locked), .rst_sync_n(rst_sdram_n));
   reset_sync u_rst_usb   (.clk(clk_usb),   .rst_n(por_n & pll1_locked), .rst_sync_n(rst_usb_n));
+
+  // SDRAM CKE only, which a PLL0 unlock must not take low
+  reset_sync u_rst_sdram_power (.clk(clk_sdram), .rst_n(por_n), .rst_sync_n(rst_sdram_power_n));
 
   // core reset tree, one copy a port, one for the sequencer side, one for the host side
   logic [PORTS-1:0] rst_port_n;
@@ -437,7 +440,7 @@ module pod_top (
 
   // trace filters, merge and SDRAM controller
   trace_top u_trace (
-    .clk_core, .rst_core_n(rst_trace_n), .clk_sdram, .rst_sdram_n,
+    .clk_core, .rst_core_n(rst_trace_n), .clk_sdram, .rst_sdram_n, .rst_sdram_power_n,
     .set_write, .set_address, .set_data(set_data[23:0]),
     .out_valid(trace_valid), .out_end_of_cycle(trace_end_of_cycle), .out_cycle(trace_cycle),
     .out_hit(trace_hit), .out_range_hits(trace_range_hits), .out_mask_hits(trace_mask_hits),

@@ -14,6 +14,7 @@ module sdram_ctrl #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 rst_power_n,
 
   // restart marker, stop marker, record
   input  logic                 in_valid,
@@ -121,25 +122,34 @@ module sdram_ctrl #(
   logic [31:0] dq_stage;
   logic        hiz_stage;
 
+  // CKE is reset by power-on only. A reset of the controller alone (a PLL0 unlock) keeps
+  // it high and restarts initialization from the power-up wait, because an SDR SDRAM must
+  // see CKE high with NOP or COMMAND INHIBIT from the start of that wait to the mode
+  // register load. rst_n only gates the first rise, and it is released on this clock.
+  always_ff @(posedge clk or negedge rst_power_n)
+    if (!rst_power_n) begin
+      cke_early <= 1'b0;
+      cke_stage <= 1'b0;
+    end else begin
+      if (rst_n) cke_early <= cke_next;
+      cke_stage <= cke_early;
+    end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      cke_early <= 1'b0;
       cmd_early <= CMD_NOP;
       ba_early  <= '0;
       a_early   <= '0;
       dqm_early <= 1'b1;
-      cke_stage <= 1'b0;
       cmd_stage <= CMD_NOP;
       ba_stage  <= '0;
       a_stage   <= '0;
       dqm_stage <= 1'b1;
     end else begin
-      cke_early <= cke_next;
       cmd_early <= cmd_next;
       ba_early  <= ba_next;
       a_early   <= a_next;
       dqm_early <= dqm_next;
-      cke_stage <= cke_early;
       cmd_stage <= cmd_early;
       ba_stage  <= ba_early;
       a_stage   <= a_early;
@@ -214,9 +224,9 @@ module sdram_ctrl #(
   end
 
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) cke_q <= 1'b0;
-    else        cke_q <= cke_stage;
+  always_ff @(posedge clk or negedge rst_power_n)
+    if (!rst_power_n) cke_q <= 1'b0;
+    else              cke_q <= cke_stage;
 
   for (genvar i = 0; i < 32; i++) begin : data_pin
     (* keep *)

@@ -10,6 +10,7 @@ module trace_top
   input  logic                               rst_core_n,
   input  logic                               clk_sdram,
   input  logic                               rst_sdram_n,
+  input  logic                               rst_sdram_power_n,
 
   // settings bus
   input  logic                               set_write,
@@ -277,6 +278,7 @@ module trace_top
   ) controller (
     .clk          (clk_sdram),
     .rst_n        (rst_sdram_n),
+    .rst_power_n  (rst_sdram_power_n),
     .in_valid     (record_valid),
     .in_ready     (record_ready),
     .in_data      (record_data),

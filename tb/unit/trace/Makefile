@@ -73,7 +73,8 @@ rate: $(BUILD)/vl_full/tb_trace
 	@grep -E "^(rate|SDRAM)" $(BUILD)/run/rate.log
 
 # clk_sdram alone in reset for 10 us, 40 us into the oversubscribed flood. The second
-# run expects the record held by the merge to be lost and must fail on it.
+# run expects the record held by the merge to be lost and must fail on it. The third
+# resets it 100 us into the power-up wait, where CKE must stay high.
 sdram-reset: $(BUILD)/vl_full/tb_trace
 	@mkdir -p $(BUILD)/run
 	cd $(REPO) && $(BUILD)/vl_full/tb_trace +case=tests/cases/trace/oversubscribed +sdram_reset=40000 \
@@ -84,6 +85,10 @@ sdram-reset: $(BUILD)/vl_full/tb_trace
 	  +wrong_reset_expectation > $(BUILD)/run/sdram_reset_wrong.log || true
 	grep "^FAIL first record after the reset" $(BUILD)/run/sdram_reset_wrong.log
 	! grep -q "^RESULT: PASS" $(BUILD)/run/sdram_reset_wrong.log
+	cd $(REPO) && $(BUILD)/vl_full/tb_trace +case=tests/cases/trace/filters +init_reset=100000 \
+	  > $(BUILD)/run/sdram_reset_init.log
+	@grep -E "^(reset|FAIL|SDRAM)" $(BUILD)/run/sdram_reset_init.log
+	grep -q "^RESULT: PASS" $(BUILD)/run/sdram_reset_init.log
 
 # Icarus: the filters case on the small ring
 icarus: $(CASES)/filters/expected.txt

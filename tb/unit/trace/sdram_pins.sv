@@ -52,6 +52,7 @@ module sdram_pins (
   sdram_ctrl controller (
     .clk          (clk_ref),
     .rst_n        (rst_n),
+    .rst_power_n  (rst_n),
     .in_valid     (1'b1),
     .in_ready     (in_ready),
     .in_data      (in_data),

@@ -26,6 +26,7 @@ module tb_trace;
   logic clk_sdram_pin = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_sdram_n = 1'b0;
+  logic rst_sdram_power_n = 1'b0;
 
   always #(CORE_PERIOD / 2.0) clk_core = !clk_core;
   always #(SDRAM_PERIOD / 2.0) clk_sdram = !clk_sdram;
@@ -95,7 +96,7 @@ module tb_trace;
   wire  [31:0] sdram_dq;
 
   trace_top #(.RING_LOG2(RING_LOG2)) dut (
-    .clk_core, .rst_core_n, .clk_sdram, .rst_sdram_n,
+    .clk_core, .rst_core_n, .clk_sdram, .rst_sdram_n, .rst_sdram_power_n,
     .set_write, .set_address, .set_data(set_data[23:0]),
     .out_valid, .out_end_of_cycle, .out_cycle, .out_hit, .out_range_hits, .out_mask_hits,
     .out_kind, .out_id, .out_addr,
@@ -493,6 +494,22 @@ module tb_trace;
              reset_begin, reset_end, accepted_before, ready_again);
   endtask
 
+  // clk_sdram alone in reset during the power-up wait (+init_reset=ns after power-up). CKE
+  // must stay high, and the wait must start again from the release.
+  real     init_reset_ns;
+  realtime init_release;
+
+  task automatic reset_in_power_up_wait();
+    #(init_reset_ns);
+    @(negedge clk_sdram);
+    rst_sdram_n = 1'b0;
+    #10us;
+    @(negedge clk_sdram);
+    rst_sdram_n  = 1'b1;
+    init_release = $realtime;
+    $display("reset: clk_sdram reset during the power-up wait, released at %.1f ns", init_release);
+  endtask
+
   function automatic logic [2:0] kind_of(input logic [127:0] record);
     return record[2:0];
   endfunction
@@ -645,12 +662,23 @@ module tb_trace;
     if (!$value$plusargs("case=%s", case_dir)) case_dir = "tests/cases/trace/oversubscribed";
 
     #100;
-    rst_core_n  = 1'b1;
-    rst_sdram_n = 1'b1;
+    rst_core_n        = 1'b1;
+    rst_sdram_n       = 1'b1;
+    rst_sdram_power_n = 1'b1;
+    init_release      = -1.0;
+    if ($value$plusargs("init_reset=%f", init_reset_ns)) fork reset_in_power_up_wait(); join_none
     load_case();
 
     // the ring takes records once the SDRAM is initialized
     wait (trace_status[0]);
+    if (init_release >= 0.0) begin
+      $display("reset: SDRAM initialized %.1f ns after the release", $realtime - init_release);
+      if ($realtime - init_release < 200000.0) begin
+        errors++;
+        $display("FAIL SDRAM initialized %.1f ns after the reset, before a new power-up wait",
+                 $realtime - init_release);
+      end
+    end
     repeat (4) @(negedge clk_core);
     streaming = 1'b1;
     if (reset_mode) fork reset_sdram_domain(); join_none
