@@ -121,6 +121,7 @@ module sdram_model #(
   logic [31:0] memory [WORDS];
 
   int rule_count [RULES];
+  int refresh_gaps;
   int writes;
   int reads;
   int refreshes;
@@ -202,6 +203,7 @@ module sdram_model #(
   task automatic violation(input int rule, input string text);
     errors++;
     rule_count[rule]++;
+    if (rule == R_TREFI) refresh_gaps++;
     if (rule_count[rule] <= PRINT_LIMIT)
       $display("SDRAM violation at %.3f ns: %s: %s", $realtime, rule_name(rule), text);
     if (rule_count[rule] == PRINT_LIMIT)
@@ -258,6 +260,7 @@ module sdram_model #(
     writes          = 0;
     reads           = 0;
     refreshes       = 0;
+    refresh_gaps    = 0;
     activates       = 0;
     cas_latency     = 3;
     burst_length    = 4;

@@ -46,9 +46,9 @@ module tb_pod;
 
   // reference oscillator, stopped to take PLL0 out of lock
   bit ref_running = 1;
-  bit reference_stopped = 0;
+  int reference_stops = 0;
   always #20.0 clk_ref = ref_running ? !clk_ref : 1'b0;
-  always @(negedge ref_running) reference_stopped = 1;
+  always @(negedge ref_running) reference_stops++;
 
   prototype proto (.clk_stop, .stop_ack, .proto_clk, .proto_cycle, .trig_in);
 
@@ -702,6 +702,7 @@ module tb_pod;
   end
 
   task automatic finish();
+    int waived_gaps;
     transmitter[0].tx.report();
     transmitter[1].tx.report();
     transmitter[2].tx.report();
@@ -714,7 +715,15 @@ module tb_pod;
     check(host_failures == 0 && host.errors == 0,
           $sformatf("host commands answered (%0d failed)", host_failures + host.errors));
     check(host.usb.violations == 0, $sformatf("FT232H interface timing (%0d violations)", host.usb.violations));
-    check(sdram_errors == 0, $sformatf("SDRAM command timing (%0d violations)", sdram_errors));
+    // The SDRAM clock stops with PLL0, so each stop of the reference clock leaves one
+    // refresh gap longer than the controller's 7.8 us schedule. Those gaps are noted and
+    // not counted; the 64 ms refresh window and every other rule still count.
+    waived_gaps = sdram.refresh_gaps < reference_stops ? sdram.refresh_gaps : reference_stops;
+    if (waived_gaps > 0)
+      $display("note: %0d SDRAM refresh gap(s) across %0d stop(s) of the reference clock, not counted",
+               waived_gaps, reference_stops);
+    check(sdram_errors - waived_gaps == 0,
+          $sformatf("SDRAM command timing (%0d violations)", sdram_errors - waived_gaps));
     check(flash_errors == 0, $sformatf("flash model rules (%0d violations)", flash_errors));
     check(unknown_outputs == 0 && host.usb.unknown_pins == 0,
           $sformatf("no unknown control output after reset (%0d samples)",
