@@ -259,6 +259,39 @@ testbenches.
        queued.
      - top-level testbench ``restart_live`` (fails on the RTL before the fix) and
        ``pull_after_hit`` (drained breakpoint still taken)
+   * - V4
+     - Port 1's cable is pulled two cycles after a breakpoint at 0x1192 with
+       ``POST_COUNT`` at 4, so its loss (last good cycle 0x1193) lies inside the
+       capture, which ends at 0x1196. The history wrote the loss entry at the port's
+       ``flush_done``, 512 core cycles after the walk began, when every ring had
+       frozen; the trace kept its loss record and the history lost the entry.
+     - serious
+     - The history takes the loss at ``rx_lost``, writes the entry at ``flush_done``
+       and does not freeze while an entry that belongs to the capture waits. The merge
+       does not stop while such a loss record has not left its FIFO.
+     - top-level testbench ``pull_capture``; history unit ``pull_capture`` and
+       ``cable_pull:inside`` (both fail without the hold)
+   * - V5
+     - The cable is pulled in the cycle after a breakpoint at 0x112c with
+       ``POST_COUNT`` at 0, so the loss record's cycle, its last good cycle, equals the
+       capture end. The trace stored the record, the history and the model left it
+       out, and the specification did not decide between them.
+     - minor
+     - A loss belongs to the capture when its first lost cycle is at or before the
+       capture end (History, latency and trace, Capture end). At the capture end the
+       merge keeps a loss record of the end cycle back.
+     - top-level testbench ``pull_after_hit``; model test ``test_loss_at_capture_end``
+   * - V6
+     - PLL0 unlocks during the SDRAM's 200 µs power-up wait. The controller's reset took
+       CKE low, while an SDR SDRAM needs CKE high with NOP or COMMAND INHIBIT from the
+       start of the wait to the mode register load.
+     - minor
+     - CKE is reset by power-on only and stays high through a controller reset, which
+       returns the command pins to COMMAND INHIBIT and repeats the whole sequence from
+       the power-up wait.
+     - trace unit testbench ``sdram-reset`` (reset 100 µs into the wait, fails with the
+       old CKE reset); top-level ``core_reset``, ``core_reset_stopped`` and
+       ``core_reset_first`` unlock PLL0 after initialization only
    * - P1
      - The flash master drove ``'z`` onto ``flash_io[1]`` (MISO) and the top level onto
        every ``sdram_dq`` bit without an I/O buffer, so synthesis made them plain

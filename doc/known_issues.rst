@@ -153,6 +153,18 @@ Unchecked or assumed
    * - flash SCK rate and chip select timing
      - the flash model does not check them, and in the RTL simulation the flash clock
        comes straight from the master's register, without the ``USRMCLK`` path to CCLK
+   * - the CKE registers and ``rst_sdram_power`` after synthesis
+     - not synthesized, placed or routed since CKE got its own power-on reset, so the
+       crossing check has not seen the new reset synchronizer on ``clk_sdram`` and it
+       is not known whether the CKE pin register still goes into its I/O cell
+   * - one SDRAM refresh gap per stop of the reference clock
+     - waived in ``tb_pod``: the SDRAM clock stops with PLL0, so no controller can
+       refresh while the reference clock is stopped, and each such stop leaves one gap
+       longer than the controller's own 7.8 µs schedule (20.6 to 24.2 µs in
+       ``core_reset``, ``core_reset_stopped`` and ``core_reset_first``). At most one
+       tREFI violation per stop is printed as a note and not counted; the 64 ms refresh
+       window and every other rule of the model still count. The SDRAM contents are
+       lost with the ring anyway
    * - flash busy times at the top level
      - ``tb_pod`` runs the flash model's busy times at a hundredth (erase 450 µs,
        program 4 µs), so the host's polling over a 45 ms erase is not run
@@ -174,16 +186,6 @@ Failing tests
        1 + ceil((170 - 30) / 100) = 3 cycles early, inside the 2 to 5 of Sequencer
        and stop. ``trigger_window`` checks the stamp against that window and passes.
        The test stays in the list as a miss of the requirement
-   * - top-level ``core_reset``, ``core_reset_stopped`` and ``core_reset_first``
-     - each fails on one SDRAM model violation, ``power-up wait: CKE 0 before
-       initialization completed`` (at 194.9, 179.2 and 189.9 µs). The PLL0 unlock of
-       these tests comes before the SDRAM controller has finished its 200 µs power-up
-       wait, and the controller's reset drives CKE low again. After the reset the
-       controller starts its initialization from the beginning, and every other check
-       of the three tests passes. The model treats CKE falling during the power-up
-       sequence as a violation; the SDRAM data sheets at hand do not say whether a
-       restarted initialization is allowed, so the runs stay failing (``make -C tb/top
-       full`` on commit fc4899d, 50 of 54 runs pass)
    * - ``flash_program`` on the netlist (``make -C tb/top netlist-flash``)
      - every flash read returns 0 (``FAIL: JEDEC ID, FLASH_DATA reads 00000000,
        expected 1640efff``), so the busy polls end at once and the READ after the
@@ -192,31 +194,16 @@ Failing tests
        The flash balls have had their own buffers since commit bfb2993, and the
        test has not been run on a netlist with them. The same test passes on the
        RTL in Verilator and in Icarus
-   * - top-level ``pull_capture``
-     - the pod's frozen history of port 1 lacks the loss entry that the model and the
-       interface (History) put in it. Port 1's cable is pulled in cycle 0x1194, two
-       cycles after the breakpoint at 0x1192, with ``POST_COUNT`` at 4, so the loss
-       (last good cycle 0x1193) lies inside the capture, which ends at 0x1196. As
-       ``pod_top`` reads, the history takes the loss when the port core reports
-       ``flush_done``, after the walk of its tables (512 core cycles in the plan), while
-       the capture ends once the released cycle reaches 0x1196, which no longer waits
-       for the lost port, and a frozen ring ignores the entry. The run reads 150 of the 151 entries (``missing  port 1 history entry
-       096: 000000000001000000023260000000011937``). The trace's loss record, taken from
-       the receiver's loss at once, is stored and equal to the model. An RTL fault: the
-       freeze must wait for a pending loss whose last good cycle is before the capture
-       end
-   * - top-level ``pull_after_hit``
-     - the pod stores port 1's loss record in the trace, the model does not. The cable
-       is pulled in cycle 0x112d, right after the breakpoint at 0x112c, with
-       ``POST_COUNT`` at 0, so the loss record's cycle (its last good cycle, 0x112c)
-       equals the capture end. The pod reads ``TRACE_STORED 1`` with the record
-       ``0000000100000002258000000002258f``; the model freezes at the end of cycle
-       0x112c and meets the loss only in cycle 0x112d. The pages do not settle it: the
-       interface stops the ring "after the records of the capture end cycle", which
-       includes a record stamped 0x112c, while the model's rule stores loss records "in
-       the merge at the last good cycle" and freezes at the capture end, and the history
-       keeps the same loss out (History design notes, Commit). The specification must
-       decide, then the model or the RTL follow. The run's queue checks pass
+   * - history unit ``history_post_max`` and ``stop_1mhz`` (``make -C tb/unit/history
+       verilator``)
+     - the plain case of a scenario with a capture line expects the committed history,
+       whose capture ends where the prototype stopped, but the unit testbench stream
+       sends no stop for that line, so the capture ends at ``c + POST_COUNT`` (or never,
+       with ``POST_COUNT`` at 0xFFFFFFFF) and the histories hold more entries. Sending
+       the stop makes the histories match, but then the latency statistics stop short of
+       the committed ones, which count every cycle of the scenario. The same two cases
+       fail on the history RTL before the loss change. The top-level tests of both
+       scenarios pass
 
 Design weaknesses
 -----------------
@@ -242,11 +229,26 @@ Design weaknesses
    * - SDRAM controller reset with the SDRAM still clocked
      - found by the trace unit testbench (``sdram-reset``): a reset of ``clk_sdram``
        alone leaves the open banks open and stops refresh until initialization ends
-       211 µs later, so the SDRAM model reports tRAS max exceeded on banks 1 and 2 at
-       every clock (27,914 times) and one refresh gap of 211,760 ns. The ring is
-       emptied by the reset anyway, so no record is lost that the specification does
-       not allow, but the part is run outside its data sheet. At the top level
-       ``clk_sdram`` is reset only with a PLL0 unlock, which also stops the SDRAM clock
+       about 200 µs later. CKE now stays high through the reset, and the SDRAM model
+       reports tRAS max exceeded once on each of banks 1 and 2 and one refresh gap
+       (3 violations, counted apart by the testbench). The ring is emptied by the reset
+       anyway, so no record is lost that the specification does not allow, but the
+       part is run outside its data sheet. At the top level ``clk_sdram`` is reset
+       only with a PLL0 unlock, which also stops the SDRAM clock
+   * - order of a lost port's last records in the trace
+     - after ``rx_lost`` the port is no longer live, so the sequencer releases later
+       cycles without waiting for the records the port still drains (up to 6 records
+       and their W replays) or for the loss record, which the filter writes after the
+       drain. The merge uses a released cycle at least 16 core cycles old, so a drain
+       that takes longer lets other ports' records of later cycles leave first, and the
+       lost port's last records and its loss record then leave out of cycle order, as
+       late records do. Found by reading the merge and the release rule; no test shows
+       it (the drain of ``pull_capture`` is shorter, and ``pull_after_hit`` keeps no
+       trace records). The histories are not affected, because each ring holds one
+       port. In the same way, when the breakpoint comes from the lost port's drained
+       records (a late summary, as in ``pull_after_hit``), a loss record of the
+       breakpoint cycle can leave before the capture end reaches the merge, against the
+       loss rule; in ``pull_after_hit`` the merge's released cycle lagged enough
    * - Clocks and resets, ``clk_sdram`` row
      - says that records that find the trace FIFO in reset are counted as trace
        overflow. The RTL and the trace design notes hold them in the port FIFOs until
@@ -345,6 +347,11 @@ Missing tests
      - Verilator puts its line points per block, and ``reorder`` alone reaches
        92.5 %; Verilator 5.046 also never marks ``case`` arms that end in ``return``
        inside a function (most of the 24 unhit lines of ``regbank.sv``)
+   * - PLL0 unlock during the SDRAM power-up wait at the top level
+     - the top-level testbench starts the prototype only once ``TRACE_STATUS`` shows the
+       SDRAM initialized, so every PLL0 unlock of the reset tests comes after
+       initialization. CKE through a reset in the power-up wait is checked on the trace
+       unit only (``sdram-reset``, third run)
    * - flash access during traffic
      - ``flash_program`` runs with the links idle and the prototype not started
    * - an access in the first core cycle after a reset

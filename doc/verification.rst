@@ -351,8 +351,8 @@ Test plan
 
 Every test runs a committed scenario, with options where given. The review row
 names the finding in the design review that the test covers. The status is that of
-``make -C tb/top full`` on commit @FULLCOMMIT@ (Verilator, seed 1), where @FULLPASS@ runs
-passed in @FULLTIME@ minutes. Each test with a ``_wrong`` twin also runs once with a
+``make -C tb/top full`` on commit d383faf (Verilator, seed 1, three at a time), where 73
+of the 74 runs passed in 48 minutes. Each test with a ``_wrong`` twin also runs once with a
 wrong expectation, and that run passes only by failing on the line it names.
 
 .. list-table::
@@ -553,9 +553,10 @@ wrong expectation, and that run passes only by failing on the line it names.
    * - ``pull_after_hit``
      - ``pull_after_hit``
      - a cable pull and a CRC error right after a matching completion
-     - full compare (the breakpoint is taken)
-     - S5
-     - fail
+     - full compare (the breakpoint is taken), no loss record in the trace and no
+       loss entry in port 1's history, since the loss starts after the capture end
+     - S5, V5
+     - pass
    * - ``trigger_window``
      - ``trigger_hit``, ``+trigger_live``
      - a trigger raised while traffic flows is stamped inside its 2 to 5 cycle window
@@ -654,8 +655,8 @@ wrong expectation, and that run passes only by failing on the line it names.
      - port 1's cable pulled mid-burst two cycles after the breakpoint, inside the
        capture; every event of the other ports kept
      - full compare, loss record in the trace and loss entry in port 1's history
-     - R1, S5
-     - fail
+     - R1, S5, V4
+     - pass
    * - ``negative``
      - ``reorder`` against ``tests/cases/tb_negative/reorder_expected.txt``
      - the testbench fails on a wrong expectation (first breakpoint one cycle late)
@@ -668,20 +669,20 @@ wrong expectation, and that run passes only by failing on the line it names.
        taken by the next write, raise no hit and no anomaly
      - full compare
      - W2
-     - pass (commit 30330be)
+     - pass
    * - ``wrap_rebuild``
      - ``wrap_rebuild``
      - a 16-beat WRAP is wrapped and a 32-beat WRAP is rebuilt as INCR
      - full compare
      - W3
-     - pass (commit f18cc3f)
+     - pass
    * - ``zero_start``
      - ``reorder``, every variable starting at zero (``+verilator+rand+reset+0``)
      - the pod comes up from the start a two-state simulator gives, with every reset
        already low at time 0 and no reset edge before the first clock
      - full compare, no FT232H violation
      - T1
-     - pass (run alone on commit d6d1384)
+     - pass
 
 The two tests compare hits, breakpoints, the log and the counters, so neither sees a
 beat's ID or address directly. ``b_before_data`` checks that no leftover beat is
@@ -912,9 +913,20 @@ four-state run.
        the ring after the reset equals what the FIFO took after it; each port's
        records follow the model with every run lost to a full port FIFO replaced by
        one overflow gap record that counts it, and ``TRACE_OVERFLOWS`` agrees
+   * - ``sdram-reset`` third run
+     - ``clk_sdram`` alone, for 10 µs, 100 µs into the SDRAM's power-up wait
+       (``+init_reset``, ``filters`` case)
+     - the power-up wait, which must start again at the release
+     - no SDRAM model violation (CKE high throughout), the SDRAM initialized at least
+       200 µs after the release, and the whole ring equal to the model
 
 A reset of ``clk_sdram`` alone cannot be caused from the pins, because PLL0 also
-resets the core, so it is tested on ``trace_top`` alone. The ``link_resets``
+resets the core, so it is tested on ``trace_top`` alone. The third run passed on
+commit 3987ec6 with the SDRAM initialized 200,585 ns after the release; built with the
+controller's old CKE reset it fails on ``power-up wait: CKE 0 before initialization
+completed``. The top-level reset tests stop the reference clock only after the SDRAM
+has initialized, and each such stop leaves one refresh gap that the testbench notes
+and does not count (Known issues, Unchecked or assumed). The ``link_resets``
 scenario is written by ``model/gen_traffic.py link_resets`` (seed 30).
 
 Each test has a run that must fail on the line named in the makefile:
@@ -1443,8 +1455,7 @@ does. With it, ``link_events`` on seed 1 gives the netlist run's events exactly.
 Misses and open points
 ----------------------
 
-* Four runs fail (``trigger_live``, ``restart_count``, ``pull_after_hit``,
-  ``pull_capture``); the cases are in Known issues, Failing tests.
+* One run fails (``trigger_live``); the case is in Known issues, Failing tests.
 * The record FIFO reaches its cap of 6 only with records sent faster than the
   specification allows (``queues_cap``).
 * ``TRACE_DROPPED`` is compared as a lower bound where the interface does not make it

@@ -444,13 +444,16 @@ stands in for the sequencer: a cycle is released once every port has delivered i
 a set time has passed since its first event, at most one cycle every two core cycles,
 and the breakpoint pulse follows two core cycles after its cycle is released. With
 ``+batch`` above 1, releases come in bursts as after a slow port, and the breakpoint
-cycle waits until the next cycle can be released together with the pulse. At the end
+cycle waits until the next cycle can be released together with the pulse. It pulses
+``flush_done`` 512 to 575 core cycles after each loss and holds the port's channel
+events until a few cycles after that, as the port core does. At the end
 it reads every ring and histogram through the host read ports and compares them, the
 statistics and the capture end cycle with the model.
 
 Plain scenario cases compare with the committed ``history.txt`` and ``expected.txt``.
 Variants with ``POST_COUNT`` at 5, with the capture ending exactly at a loss's last
-good cycle, and with the prototype stopping three cycles after the breakpoint are
+good cycle (``cable_pull:edge``) or one cycle later (``cable_pull:inside``, where the
+history must wait for the flush before it freezes), and with the prototype stopping three cycles after the breakpoint are
 compared with a model run of the changed scenario. Synthetic cases cover histogram
 bursts with host reads (``burst``), the pending buffer's worst case (``bound`` and
 ``overflow``) and a restart between two captures (``restart``). The results are in the

@@ -77,13 +77,9 @@ Not met or open, in short:
 - The SDRAM is not on the bottom edge, and each link's forwarded clock sits on a PCLKT
   ball of the other bank of its side; both are forced by the package and the tools, with
   the arithmetic in `doc/pinout.rst`.
-- `pull_capture` fails: a cable pulled inside the capture leaves its loss entry out of
-  the frozen history, because the history takes the loss only after the port's flush.
-  `pull_after_hit` fails because the model and the pod treat a loss record whose last
-  good cycle is the capture end differently, and the specification does not decide it.
-- Three core-reset tests fail on the SDRAM model's rule that CKE must not fall during
-  the power-up sequence, because PLL0 is made to unlock before the SDRAM's 200 µs
-  initialization has finished.
+- The top-level reset tests stop the reference clock, which stops the SDRAM clock with
+  PLL0, so each stop leaves one SDRAM refresh gap longer than the controller's 7.8 µs
+  schedule; the testbench notes that gap and does not count it.
 - A breakpoint on a trigger input cannot name its exact prototype cycle: the pod has
   no prototype clock pin and cannot see the transmitter's latency, so the stamp is 2
   to 5 cycles early at 10 MHz. `trigger_live` fails for that reason and stays in the
