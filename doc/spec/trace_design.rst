@@ -60,7 +60,9 @@ checks this with an assertion.
 
 Loss records bypass filter and budget. A loss waits until the port has passed the
 end-of-cycle event of the last good cycle, or until the port core reports
-``flush_done``, and is written in a cycle with no event in the budget stage. Nothing
+``flush_done``, and is written in a cycle with no event in the budget stage. The
+comparison with the last end-of-cycle cycle is registered, so the cycle after a new
+loss is skipped, because it still compares the previous loss. Nothing
 of a later cycle can overtake it, because the port core sends no event between a
 loss and the end of its flush, and an assertion checks this in simulation. The same
 idle cycle writes an overflow gap record (kind 6) after records were lost to a full
@@ -112,9 +114,17 @@ and registers the result, and the next cycle takes the winner, so a record leave
 every second core cycle (37.5 million a second). The limit is the usable released
 cycle, or the capture end once that is earlier. When the usable cycle has reached the
 capture end and no head at or before it is left, the merge sends a stop marker and
-stops. While stopped it discards released heads. The host's stop command sends the
-stop marker at once, and a restart command, or the capture end falling when the host
-releases the stop latch, sends a restart marker. A capture end that was already set
+stops. While stopped it discards released heads.
+
+Two rules apply the loss rule of History, latency and trace, Capture end. With the
+limit at the capture end, a loss record of the end cycle itself may not leave, since
+its first lost cycle lies after the end. And the merge does not stop while a filter
+holds a loss record that belongs to the capture and has not yet left its FIFO
+(``loss_open``), because the record reaches its FIFO only once the port has drained
+its records, which can be after the last good cycle has been released.
+
+The host's stop command sends the stop marker at once, and a restart command, or the
+capture end falling when the host releases the stop latch, sends a restart marker. A capture end that was already set
 at a restart belongs to the old capture and does not stop the new one.
 
 SDRAM controller
@@ -133,6 +143,20 @@ keeps 8,192 refreshes within 64 ms with room for the wait for a burst to end. Th
 request comes from a free-running counter, so an occasional late refresh does not
 move the later ones. The first refresh is counted from the last of the eight at
 initialization.
+
+Initialization starts at every release of ``rst_sdram``: the 200 µs power-up wait with
+NOP, PRECHARGE ALL, eight auto refreshes and the mode register. CKE is the one pin that
+``rst_sdram`` does not reset. Its three registers are reset by ``rst_sdram_power``, the
+power-on reset on ``clk_sdram``, and CKE first rises when ``rst_sdram`` is released
+after power-on. An SDR SDRAM must see CKE high with NOP or COMMAND INHIBIT from the
+start of the power-up wait to the mode register load, and a PLL0 unlock can come at any
+point of that sequence. On such a reset CKE therefore stays high while the command pins
+return to COMMAND INHIBIT, and the controller runs the whole sequence again from the
+200 µs wait, because ``clk_sdram`` may have stopped or left its specification while
+PLL0 was unlocked. A reset in the middle of a write masks the rest of that burst,
+since DQM returns high with the command pins, and the ring is emptied anyway. The
+banks open at the reset stay open until the PRECHARGE ALL of the new sequence (Known
+issues, Design weaknesses).
 
 All pin registers are in the I/O cells. Because the balls lie on both sides and the
 bottom of the die, each command and address bit passes two fabric registers first,
@@ -313,7 +337,8 @@ Clock crossings
 Both FIFOs hold their write side full and their read side empty until both resets
 have been released, as every ``async_fifo`` does.
 
-A reset of ``clk_sdram`` alone empties both FIFOs and the ring. The merge then holds
+A reset of ``clk_sdram`` alone empties both FIFOs and the ring, keeps CKE high and
+restarts initialization (SDRAM controller). The merge then holds
 its records in the port FIFOs until the controller has initialized again, and records
 that find a port FIFO full are counted as overflow with a gap record. A reset of
 ``clk_core`` alone leaves the controller writing what it already has and refreshing,

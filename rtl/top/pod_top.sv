@@ -59,11 +59,14 @@ module pod_top (
     .pll0_locked, .pll1_locked, .por_n
   );
 
-  logic rst_core_n, rst_sdram_n, rst_usb_n;
+  logic rst_core_n, rst_sdram_n, rst_sdram_power_n, rst_usb_n;
 
   reset_sync u_rst_core  (.clk(clk_core),  .rst_n(por_n & pll0_locked), .rst_sync_n(rst_core_n));
   reset_sync u_rst_sdram (.clk(clk_sdram), .rst_n(por_n & pll0_locked), .rst_sync_n(rst_sdram_n));
   reset_sync u_rst_usb   (.clk(clk_usb),   .rst_n(por_n & pll1_locked), .rst_sync_n(rst_usb_n));
+
+  // SDRAM CKE only, which a PLL0 unlock must not take low
+  reset_sync u_rst_sdram_power (.clk(clk_sdram), .rst_n(por_n), .rst_sync_n(rst_sdram_power_n));
 
   // core reset tree, one copy a port, one for the sequencer side, one for the host side
   logic [PORTS-1:0] rst_port_n;
@@ -231,15 +234,6 @@ module pod_top (
     assign port_locked[p] = rx_locked;
     assign port_live[p]   = rx_locked && !resynchronizing;
 
-    // A loss reaches history and trace once the flush has passed the port's last
-    // event; a host flush alone is not a loss.
-    logic loss_pending;
-
-    always_ff @(posedge clk_core or negedge rst_port_n[p])
-      if (!rst_port_n[p])  loss_pending <= 1'b0;
-      else if (rx_lost)    loss_pending <= 1'b1;
-      else if (flush_done) loss_pending <= 1'b0;
-
     // capture commit bound, registered once more where the port sits
     logic               commit_valid_q, capture_frozen_q;
     logic [CYCLE_W-1:0] commit_cycle_q;
@@ -267,8 +261,8 @@ module pod_top (
       .event_addr(out_addr), .event_len(out_len), .event_size(out_size),
       .event_burst(out_burst), .event_user(out_user), .event_data(out_data),
       .event_strb(out_strb), .event_last(out_last), .event_resp(out_resp),
-      .loss_valid(flush_done && loss_pending), .loss_reason(rx_loss_reason),
-      .loss_last_good(rx_last_good),
+      .loss_valid(rx_lost), .loss_reason(rx_loss_reason), .loss_last_good(rx_last_good),
+      .flush_done,
       .commit_valid(commit_valid_q), .commit_cycle(commit_cycle_q),
       .capture_frozen(capture_frozen_q),
       .read_address(history_address), .read_data(history_data),
@@ -446,7 +440,7 @@ module pod_top (
 
   // trace filters, merge and SDRAM controller
   trace_top u_trace (
-    .clk_core, .rst_core_n(rst_trace_n), .clk_sdram, .rst_sdram_n,
+    .clk_core, .rst_core_n(rst_trace_n), .clk_sdram, .rst_sdram_n, .rst_sdram_power_n,
     .set_write, .set_address, .set_data(set_data[23:0]),
     .out_valid(trace_valid), .out_end_of_cycle(trace_end_of_cycle), .out_cycle(trace_cycle),
     .out_hit(trace_hit), .out_range_hits(trace_range_hits), .out_mask_hits(trace_mask_hits),
