@@ -20,20 +20,33 @@ Requirements not met
    * - the whole image placed, routed and packed, with every clock met on the
        committed seed and one of three others
      - not met. With every unit in (72 % of the LUT sites, 61 % of the flip-flops, 140
-       block RAMs), full run 8 on seeds 1 to 4 gave no routed image: router2 stayed at
-       11,707 and 19,059 overused wires on seeds 1 and 2, and the heap legaliser found
-       no bel for a flip-flop of a port region on seeds 3 and 4. After placement, the
-       timing miss estimates were ``clk_core`` 70.0 and 70.8 MHz against 75 and
-       ``clk_sdram`` 86.1 and 86.9 MHz against 125; the link clocks and ``clk_usb`` met
-       theirs. The static placer without regions routed no better and estimated
-       ``clk_core`` at 57 MHz. Full run 6 had met every clock on seed 2 with the
-       main path alone (``clk_core`` 76.4 MHz). Causes and next steps are in the run
-       record of full run 8
+       block RAMs), no seed has given a routed image in full runs 8 to 13. Router2's
+       overuse falls to about 6,000 wires after 200 iterations and then only slowly. Three different
+       approaches were tried after run 8: placer and router options (run 9: the
+       heap's spreading density has no effect, its try limit overflows, router2's
+       alternate weights flatten at 10,100), port regions reaching toward the middle
+       (runs 10 and 11: the ports' middle-facing units pile against whatever edge
+       faces the middle, at up to 94 % of the LUT bels), and regions for the port
+       cores only (run 13: overuse about a quarter lower at the same iteration, best
+       5,505 overused wires after 203 iterations (seed 2 without regions; 5,857 on seed 1 with the port regions), still falling slowly when stopped). The limit is the middle of the die, which every port feeds with its
+       hit summaries, its read data and its 128-bit trace records, and which stays
+       above 80 % full with or without regions. After placement ``clk_core`` is
+       estimated at 61.9 to 75.8 MHz against 75 and ``clk_sdram`` at 74 to 94 MHz
+       against 125 (the SDRAM controller spreads toward its balls on three edges; a
+       region for it failed the legaliser in run 12); the link clocks and ``clk_usb``
+       meet theirs. Full run 6 had met every clock on seed 2 with the main path alone
+       (``clk_core`` 76.4 MHz). The records of runs 9 to 13 give the figures and the
+       design changes that come next
    * - CI packs the image
      - not met. Since no seed routes the whole image, ``make test`` stops after
        synthesis, the pin direction check and the crossing check on the synthesized
        netlist, and prints ``NOT PACKED, NOT A PASS``. The routed hold and crossing
        checks have no routed image to run on
+   * - CI within its aim of 20 minutes
+     - not met. ``.ci/run`` took 34 minutes alone on commit fc4899d and 63 minutes on
+       commit b8dc1c5 with place and route runs sharing the machine. The longest
+       chains are synthesis and the Verilator builds of the top-level testbench for
+       the short run and for the planted faults
    * - each link's forwarded clock on a PCLKT ball of its own bank
      - nextpnr-ecp5 gives every bank its lowest free edge clock, so with one link per
        bank both links of a side ask for the same divider and packing fails. Both links

@@ -42,8 +42,9 @@ host sees is in `doc/interface.rst` and the pins in `doc/pinout.rst`.
 ## Status
 
 Figures name the run that made them; the run records are in `runs/`. Place and route
-figures of the whole image come from full run 8 (netlist of commit fab710f, floorplan
-of commit b9f5b36); the main-path figures from full run 6 (netlist of commit 79d790e).
+figures of the whole image come from full runs 8 to 13 (netlists of commits fab710f
+and e19158d, before the loss and CKE fixes); the main-path figures from full run 6
+(netlist of commit 79d790e).
 Top-level test figures come from `make -C tb/top full` on commit d383faf unless a
 row names another run; CI figures from `.ci/run` in a clean clone.
 
@@ -63,17 +64,20 @@ row names another run; CI figures from `.ci/run` in a clean clone.
 | resets of one domain alone | core, USB and every link domain reset in mid-traffic at the top level, the SDRAM domain on the trace unit; no transfer taken in reset | 3 of 3 pass, each wrong expectation fails (`runs/reset_tests.md`) |
 | stated rates | 10,400 cycles of every channel busy on all ports at 10 MHz, no tracking overflow, breakpoints and trace equal to the model | 20.0 M records/s stored with the specification's budgets, SDRAM efficiency 98.4 % (30.76 M/s) (`runs/rates.md`) |
 | smoke test on the synthesized netlist, line coverage | 4 of 4 on the netlist; 96.2 % of the RTL's line points over the full list as it was before the flash and readout tests, against 90 % | `runs/netlist_coverage.md` |
-| CI | `make test` runs lint, unit and model tests, the planted faults, the short top-level and four-state runs, synthesis, the pin direction check and the crossing check on the synthesized netlist; it does not place, route or pack, and says so (`NOT PACKED, NOT A PASS`) | `.ci/run` in a clean clone with an empty HOME passed on commit fc4899d in 34 minutes; the longest chain is synthesis |
+| CI | `make test` runs lint, unit and model tests, the planted faults, the short top-level and four-state runs, synthesis, the pin direction check and the crossing check on the synthesized netlist; it does not place, route or pack, and says so (`NOT PACKED, NOT A PASS`) | `.ci/run` in a clean clone with an empty HOME passed on commit b8dc1c5 in 63 minutes, with three to five place and route runs sharing the machine (34 minutes on commit fc4899d without them); the planted faults caught 5 of 5 |
 | history, latency, capture end | in the image since commit b0775b8, beside each port with its own host read port; read back at the pins and compared with the model; a loss inside the capture holds the lost port's freeze until its entry is written (`runs/loss_capture_cke.md`) | 125.8 MHz out of context (`runs/history_ooc.md`) |
 | trace filter, merge, SDRAM controller | in the image since commit b0775b8; the filter selects from the port core's range and data-mask results and has no comparators of its own; the trace ring is read back at the pins from the SDRAM model | the same 856 records under three link skews and SDRAM refresh phases (`runs/tb_readout.md`); 7,300 LUT sites and 16 block RAMs in the whole-pod synthesis, against 3,500 and 8 (known issues); trace unit timing in `runs/trace_ooc.md` |
 | SDRAM and flash models | every checked rule fails its own bad sequence, the good sequences pass | 40 cases as listed in 18 s, `make -C tb/unit/models test` (`runs/memory_models.md`) |
-| whole image, place and route | not routed: no seed of four gives a routed image with every unit in | 72 % of the LUT sites, 61 % of the flip-flops, 140 block RAMs; after placement `clk_core` 70.0 to 70.8 MHz and `clk_sdram` 86.1 to 86.9 MHz against 75 and 125, link clocks and `clk_usb` met; router2 stuck at 11,707 overused wires on the best seed (`runs/full_run_8.md`). The main path alone met every clock on seed 2 in full run 6 (`clk_core` 76.4 MHz) |
+| whole image, place and route | not routed: no seed gives a routed image with every unit in, after three different approaches (options, regions toward the middle, regions for the port cores only) | 72 % of the LUT sites, 61 % of the flip-flops, 140 block RAMs; router2's overuse falls to about 6,000 wires in two and a half hours of routing, best 5,505 overused wires after 203 iterations (seed 2 without regions; 5,857 on seed 1 with the port regions), still falling slowly when stopped (`runs/full_run_13.md`); the middle of the die, which every port feeds, stays above 80 % full; after placement `clk_core` 61.9 to 75.8 MHz against 75, `clk_sdram` 74 to 94 MHz against 125, link clocks and `clk_usb` met (runs 10 to 13). The main path alone met every clock on seed 2 in full run 6 (`clk_core` 76.4 MHz) |
 
 Not met or open, in short:
 
-- The whole image with every unit in does not place and route on any of four seeds
-  (full run 8), so no bitstream of it exists, its timing is known only from placement
-  estimates (`clk_core` and `clk_sdram` miss), and CI does not pack.
+- The whole image with every unit in does not route on any seed (full runs 8 to 13),
+  so no bitstream of it exists, its timing is known only from placement estimates
+  (`clk_core` and `clk_sdram` miss), and CI does not pack. Router2 stays near 6,000
+  overused wires because the middle of the die, which every port feeds, is above 80 %
+  full; the next steps are design changes that cut the wires into the middle
+  (`runs/full_run_13.md`).
 - The SDRAM is not on the bottom edge, and each link's forwarded clock sits on a PCLKT
   ball of the other bank of its side; both are forced by the package and the tools, with
   the arithmetic in `doc/pinout.rst`.
