@@ -199,14 +199,6 @@ Failing tests
        1 + ceil((170 - 30) / 100) = 3 cycles early, inside the 2 to 5 of Sequencer
        and stop. ``trigger_window`` checks the stamp against that window and passes.
        The test stays in the list as a miss of the requirement
-   * - ``flash_program`` on the netlist (``make -C tb/top netlist-flash``)
-     - every flash read returns 0 (``FAIL: JEDEC ID, FLASH_DATA reads 00000000,
-       expected 1640efff``), so the busy polls end at once and the READ after the
-       erase reaches the flash while it is busy (``FLASH violation ... busy``); 21
-       passed, 8 failed, on the netlist of commit 7695e38, which tied ``miso`` to x.
-       The flash balls have had their own buffers since commit bfb2993, and the
-       test has not been run on a netlist with them. The same test passes on the
-       RTL in Verilator and in Icarus
    * - history unit ``history_post_max`` and ``stop_1mhz`` (``make -C tb/unit/history
        verilator``)
      - the plain case of a scenario with a capture line expects the committed history,

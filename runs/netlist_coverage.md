@@ -61,6 +61,27 @@ contents.
   lost: the netlist has `assign \u_flash.miso = 1'hx`, and `flash_io[1]` is driven as
   an output. No top-level test reads the flash, so the smoke list cannot see it.
 
+## Netlist runs on commit b8dc1c5
+
+The smoke list and the flash test ran again on the netlist of commit b8dc1c5
+(synthesis stage `77fdfe7d`), which has every unit of the image in it and the flash
+balls on their own buffers.
+
+| Test | Result | Worst stop (ns) or run time |
+|---|---|---|
+| `reorder` | pass (121 passed, 0 failed) | |
+| `link_events` | pass (127 passed, 0 failed) | |
+| `saturate_stalls` | pass (121 passed, 0 failed) | 906 s |
+| `negative` | fails on its moved breakpoint, as it must | |
+| `flash_program` (`make -C tb/top netlist-flash`) | pass (30 passed, 0 failed) | 972 s |
+
+`flash_program` had failed on the netlist of commit 7695e38, whose MISO was tied to
+x (every flash read returned 0); with the flash balls' own buffers the JEDEC ID, the
+erase, the program and the read back all match on the netlist. The line coverage of
+the full list was started on the same tree and had not finished when that session
+ended; its log did not survive, so the 96.2 % figure below is still the one of commit
+00e81c7.
+
 ## DP16KD model
 
 Yosys's `cells_sim.v` declares DP16KD as a black box, so `sim/ecp5/DP16KD.v` models it:
