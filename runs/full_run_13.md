@@ -95,4 +95,16 @@ middle: a narrower trace record path to the merge (records queued beside their p
 and sent in pieces), registered copies of the settings and read buses per side, and
 the host read ports moved beside the host bridge with a narrow request path.
 
+The first of these, from reading `pod_top` and `trace_top` at commit 01c3423: the four
+trace filters sit inside the trace unit in the middle, so each port sends its whole
+event stream there, about 276 wires a port (cycle 40, address 40, data 64, range and
+mask hits, ID, latency, length, size, burst, strobes, response, the loss fields), and
+its dropped and overflow counters (64 wires) travel back to the port's host read port.
+With each filter beside its port, in the port's own hierarchy, a port would send its
+filtered 128-bit record head, its valid and loss-open lines and the 40-bit loss-open
+cycle to the merge, about 171 wires, and take the 41-bit capture end from the middle,
+and the filters' 4,781 LUT sites and 5,044 flip-flops would leave the middle. The
+split keeps the trace unit's testbench on the same RTL (trace unit = four filter ports
+and the merge, FIFO and SDRAM side). It is not built yet.
+
 ![placement, seed 3, before routing](full/run13_placement.png)
