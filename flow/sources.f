@@ -41,6 +41,7 @@ rtl/trace/latency.sv
 rtl/trace/trace_filter.sv
 rtl/trace/trace_merge.sv
 rtl/trace/sdram_ctrl.sv
-rtl/trace/trace_top.sv
+rtl/trace/trace_port.sv
+rtl/trace/trace_core.sv
 rtl/top/clocks.sv
 rtl/top/pod_top.sv

@@ -14,7 +14,7 @@ UNITS = [
     ('latency units', r'g_port\[\d\]\.u_latency\.'),
     ('port host read ports', r'g_port\[\d\]\.u_readout\.'),
     ('port settings', r'g_port\[\d\]\.u_settings\.'),
-    ('trace filters', r'u_trace\.port\[\d\]\.'),
+    ('trace filters', r'g_port\[\d\]\.u_trace_port\.'),
     ('merge', r'u_trace\.merge\.'),
     ('SDRAM controller', r'u_trace\.controller\.'),
     ('trace readout and crossings', r'u_trace\.'),

@@ -22,9 +22,16 @@ keeps them.
      - merge in cycle order, capture end, stop and restart markers
    * - ``rtl/trace/sdram_ctrl.sv``
      - initialization, refresh, ring writes with bank interleave, readout
+   * - ``rtl/trace/trace_port.sv``
+     - one port's trace settings (``TRACE_FILTER``, ``TRACE_ID``, ``TRACE_RANGES``,
+       ``TRACE_BUDGET``) and its filter; the top level places one in each port's
+       hierarchy, beside its port core
+   * - ``rtl/trace/trace_core.sv``
+     - the merge, both clock crossings, the controller, status and block reads of
+       space 9; the top level places it once, as ``u_trace``
    * - ``rtl/trace/trace_top.sv``
-     - the four filters and their settings, the merge, both clock crossings, the
-       controller, status and block reads of space 9
+     - four ``trace_port`` and one ``trace_core`` as one block, for the trace unit's
+       testbench and its out-of-context runs
 
 Filter and budget
 -----------------
@@ -364,7 +371,13 @@ stopped.
 Ports and registers
 -------------------
 
-``trace_top`` takes the port core streams (``out_*`` of every port, port ``p`` in
+The top level wires each port core's stream to the ``trace_port`` in the same port
+hierarchy, and each ``trace_port`` sends ``trace_core`` only its FIFO head (128 bits
+and a valid line), its open-loss line and cycle (41 bits), and takes a pop line and
+the capture end (41 bits) back; its ``TRACE_DROPPED`` and ``TRACE_OVERFLOWS`` counters
+go to the port's own host read port. So about 171 wires a port cross to the merge in
+the middle of the die instead of the whole event stream (about 276) and the two
+counters (64). ``trace_top`` joins the same modules for the unit testbench. It takes the port core streams (``out_*`` of every port, port ``p`` in
 slice ``p``, with ``out_range_hits`` and ``out_mask_hits``), ``rx_lost`` with ``rx_last_good`` and
 ``rx_loss_reason`` as ``loss_valid``, ``loss_last_good`` and ``loss_reason``, each port
 core's ``flush_done``, the settings bus, ``released_cycle`` with ``released_valid``,

@@ -120,23 +120,10 @@ module pod_top (
   logic [PORTS-1:0]           link_log_valid, link_log_ready, port_log_valid, port_log_ready;
   logic [PORTS*LOG_W-1:0]     link_log_entry, port_log_entry;
 
-  // port streams to the trace, and what the ports need from the middle
-  logic [PORTS-1:0]            trace_valid, trace_end_of_cycle, trace_last;
-  logic [PORTS*CYCLE_W-1:0]    trace_cycle;
-  logic [PORTS*CONDITIONS-1:0] trace_hit;
-  logic [PORTS*RANGES-1:0]     trace_range_hits;
-  logic [PORTS*DATA_MASKS-1:0] trace_mask_hits;
-  logic [PORTS*3-1:0]          trace_kind, trace_size;
-  logic [PORTS*ID_W-1:0]       trace_id;
-  logic [PORTS*ADDR_W-1:0]     trace_addr;
-  logic [PORTS*16-1:0]         trace_latency;
-  logic [PORTS*8-1:0]          trace_len;
-  logic [PORTS*2-1:0]          trace_burst, trace_resp;
-  logic [PORTS*DATA_W-1:0]     trace_data;
-  logic [PORTS*STRB_W-1:0]     trace_strb;
-  logic [PORTS-1:0]            trace_loss, trace_flush_done, record_arrival;
-  logic [PORTS*CYCLE_W-1:0]    trace_last_good;
-  logic [PORTS*4-1:0]          trace_loss_reason;
+  // trace filter heads to the merge, and what the ports need from the middle
+  logic [PORTS-1:0]            trace_head_valid, trace_head_pop, trace_loss_open, record_arrival;
+  logic [PORTS*128-1:0]        trace_head_record;
+  logic [PORTS*CYCLE_W-1:0]    trace_loss_open_cycle;
   logic [PORTS*32-1:0]         trace_dropped, trace_overflows;
 
   logic               commit_valid, capture_frozen, capture_waiting;
@@ -302,28 +289,23 @@ module pod_top (
       .reply_valid(port_reply_valid[p]), .reply_data(port_reply_data[32*p +: 32])
     );
 
-    // stream to the trace filter
-    assign trace_valid[p]                          = out_valid;
-    assign trace_end_of_cycle[p]                   = out_end_of_cycle;
-    assign trace_cycle[CYCLE_W*p +: CYCLE_W]       = out_cycle;
-    assign trace_hit[CONDITIONS*p +: CONDITIONS]   = out_hit;
-    assign trace_range_hits[RANGES*p +: RANGES]    = out_range_hits;
-    assign trace_mask_hits[DATA_MASKS*p +: DATA_MASKS] = out_mask_hits;
-    assign trace_kind[3*p +: 3]                    = out_kind;
-    assign trace_id[ID_W*p +: ID_W]                = out_id;
-    assign trace_addr[ADDR_W*p +: ADDR_W]          = out_addr;
-    assign trace_latency[16*p +: 16]               = out_latency;
-    assign trace_len[8*p +: 8]                     = out_len;
-    assign trace_size[3*p +: 3]                    = out_size;
-    assign trace_burst[2*p +: 2]                   = out_burst;
-    assign trace_data[DATA_W*p +: DATA_W]          = out_data;
-    assign trace_strb[STRB_W*p +: STRB_W]          = out_strb;
-    assign trace_last[p]                           = out_last;
-    assign trace_resp[2*p +: 2]                    = out_resp;
-    assign trace_loss[p]                           = rx_lost;
-    assign trace_last_good[CYCLE_W*p +: CYCLE_W]   = rx_last_good;
-    assign trace_loss_reason[4*p +: 4]             = rx_loss_reason;
-    assign trace_flush_done[p]                     = flush_done;
+    // trace settings and filter of this port, beside the port core; only the FIFO head
+    // and the open loss go to the merge in the middle
+    trace_port #(.PORT(p)) u_trace_port (
+      .clk(clk_core), .rst_n(rst_port_n[p]),
+      .set_write, .set_address, .set_data(set_data[23:0]),
+      .out_valid, .out_end_of_cycle, .out_cycle, .out_hit, .out_range_hits, .out_mask_hits,
+      .out_kind, .out_id, .out_addr, .out_latency, .out_len, .out_size, .out_burst,
+      .out_data, .out_strb, .out_last, .out_resp,
+      .loss_valid(rx_lost), .loss_last_good(rx_last_good), .loss_reason(rx_loss_reason),
+      .flush_done,
+      .end_valid(capture_frozen), .end_cycle(capture_end_cycle),
+      .head_valid(trace_head_valid[p]), .head_record(trace_head_record[128*p +: 128]),
+      .head_pop(trace_head_pop[p]), .loss_open(trace_loss_open[p]),
+      .loss_open_cycle(trace_loss_open_cycle[CYCLE_W*p +: CYCLE_W]),
+      .dropped(trace_dropped[32*p +: 32]), .overflows(trace_overflows[32*p +: 32])
+    );
+
     assign record_arrival[p]                       = rx_pop;
     assign port_synced[p] = all_synced;
   end
@@ -438,24 +420,17 @@ module pod_top (
     .capture_end(), .end_cycle(capture_end_cycle)
   );
 
-  // trace filters, merge and SDRAM controller
-  trace_top u_trace (
+  // trace merge and SDRAM controller; the filters sit in g_port
+  trace_core u_trace (
     .clk_core, .rst_core_n(rst_trace_n), .clk_sdram, .rst_sdram_n, .rst_sdram_power_n,
-    .set_write, .set_address, .set_data(set_data[23:0]),
-    .out_valid(trace_valid), .out_end_of_cycle(trace_end_of_cycle), .out_cycle(trace_cycle),
-    .out_hit(trace_hit), .out_range_hits(trace_range_hits), .out_mask_hits(trace_mask_hits),
-    .out_kind(trace_kind), .out_id(trace_id), .out_addr(trace_addr),
-    .out_latency(trace_latency), .out_len(trace_len), .out_size(trace_size),
-    .out_burst(trace_burst), .out_data(trace_data), .out_strb(trace_strb),
-    .out_last(trace_last), .out_resp(trace_resp),
-    .loss_valid(trace_loss), .loss_last_good(trace_last_good),
-    .loss_reason(trace_loss_reason), .flush_done(trace_flush_done),
+    .head_valid(trace_head_valid), .head_record(trace_head_record), .head_pop(trace_head_pop),
+    .loss_open(trace_loss_open), .loss_open_cycle(trace_loss_open_cycle),
     .released_cycle, .released_valid(released_any),
     .end_valid(capture_frozen), .end_cycle(capture_end_cycle),
     .stop_request(trace_stop), .restart_request(trace_restart),
     .read_request(trace_read), .read_address(trace_read_address),
     .read_valid(trace_read_valid), .read_data(trace_read_data),
-    .trace_status, .trace_stored, .dropped(trace_dropped), .overflows(trace_overflows),
+    .trace_status, .trace_stored,
     .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_ba, .sdram_a,
     .sdram_dqm, .sdram_dq
   );

@@ -6,7 +6,8 @@ CASES := $(REPO)/tests/cases/trace
 RTL := $(REPO)/rtl/pkg/pod_pkg.sv $(REPO)/rtl/common/sync_bit.sv \
        $(REPO)/rtl/common/reset_sync.sv $(REPO)/rtl/common/async_fifo.sv \
        $(REPO)/rtl/trace/trace_filter.sv $(REPO)/rtl/trace/trace_merge.sv \
-       $(REPO)/rtl/trace/sdram_ctrl.sv $(REPO)/rtl/trace/trace_top.sv
+       $(REPO)/rtl/trace/sdram_ctrl.sv $(REPO)/rtl/trace/trace_port.sv \
+       $(REPO)/rtl/trace/trace_core.sv $(REPO)/rtl/trace/trace_top.sv
 TB  := $(REPO)/sim/ecp5/ODDRX1F.v $(REPO)/tb/models/sdram_model.sv tb_trace.sv
 
 VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint \

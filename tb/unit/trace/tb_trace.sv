@@ -358,14 +358,14 @@ module tb_trace;
   int fill [PORTS];
 
   always @(posedge clk_core) begin
-    fill[0] = int'(dut.port[0].filter.ram_count) + int'(dut.port[0].filter.ram_valid) +
-              int'(dut.port[0].filter.head_valid);
-    fill[1] = int'(dut.port[1].filter.ram_count) + int'(dut.port[1].filter.ram_valid) +
-              int'(dut.port[1].filter.head_valid);
-    fill[2] = int'(dut.port[2].filter.ram_count) + int'(dut.port[2].filter.ram_valid) +
-              int'(dut.port[2].filter.head_valid);
-    fill[3] = int'(dut.port[3].filter.ram_count) + int'(dut.port[3].filter.ram_valid) +
-              int'(dut.port[3].filter.head_valid);
+    fill[0] = int'(dut.port[0].u_trace_port.filter.ram_count) + int'(dut.port[0].u_trace_port.filter.ram_valid) +
+              int'(dut.port[0].u_trace_port.filter.head_valid);
+    fill[1] = int'(dut.port[1].u_trace_port.filter.ram_count) + int'(dut.port[1].u_trace_port.filter.ram_valid) +
+              int'(dut.port[1].u_trace_port.filter.head_valid);
+    fill[2] = int'(dut.port[2].u_trace_port.filter.ram_count) + int'(dut.port[2].u_trace_port.filter.ram_valid) +
+              int'(dut.port[2].u_trace_port.filter.head_valid);
+    fill[3] = int'(dut.port[3].u_trace_port.filter.ram_count) + int'(dut.port[3].u_trace_port.filter.ram_valid) +
+              int'(dut.port[3].u_trace_port.filter.head_valid);
     for (int p = 0; p < PORTS; p++)
       if (fill[p] > peak[p]) peak[p] = fill[p];
   end
@@ -461,17 +461,17 @@ module tb_trace;
   // first edge at which the FIFO's write side is live again is the first cycle in
   // which a transfer may be accepted.
   always @(posedge clk_core) begin
-    if (dut.trace_fifo.wr_valid && dut.trace_fifo.wr_ready) begin
+    if (dut.core.trace_fifo.wr_valid && dut.core.trace_fifo.wr_ready) begin
       if (!rst_sdram_n || !rst_core_n) accepts_in_reset++;
-      if (dut.trace_fifo.wr_data[129:128] == 2'b00) begin
-        accepted.push_back(dut.trace_fifo.wr_data[127:0]);
+      if (dut.core.trace_fifo.wr_data[129:128] == 2'b00) begin
+        accepted.push_back(dut.core.trace_fifo.wr_data[127:0]);
         accepted_time.push_back($realtime);
       end
     end
-    if (reset_end >= 0.0 && first_live < 0.0 && dut.trace_fifo.wr_live_n) begin
+    if (reset_end >= 0.0 && first_live < 0.0 && dut.core.trace_fifo.wr_live_n) begin
       first_live         = $realtime;
-      first_live_offered = dut.trace_fifo.wr_valid;
-      first_live_taken   = dut.trace_fifo.wr_valid && dut.trace_fifo.wr_ready;
+      first_live_offered = dut.core.trace_fifo.wr_valid;
+      first_live_taken   = dut.core.trace_fifo.wr_valid && dut.core.trace_fifo.wr_ready;
     end
   end
 
@@ -700,10 +700,10 @@ module tb_trace;
     end else begin
       wait (end_valid);
       fork
-        wait (!dut.running && trace_status[2]);
+        wait (!dut.core.running && trace_status[2]);
         #2ms;
       join_any
-      if (dut.running || !trace_status[2]) begin
+      if (dut.core.running || !trace_status[2]) begin
         errors++;
         $display("FAIL capture did not stop");
       end
