@@ -15,8 +15,23 @@ TEST_JOBS ?= 4
 # its output that no bitstream was packed. make full and make pack run place and route.
 TEST_PARTS := pytest pins expected faults tbself lint sim sim4 synth pindir cdc-synth not-packed
 
+# Each part's output is kept in build/parts and printed when the part ends; the
+# summary at the end names every part with its result and time, shows the end of
+# each failed part's output, and fails if any part failed or did not run.
+PART_DIR := build/parts
+
 test:
-	$(MAKE) -j $(TEST_JOBS) --output-sync=target $(TEST_PARTS)
+	@rm -rf $(PART_DIR); mkdir -p $(PART_DIR)
+	@$(MAKE) -j $(TEST_JOBS) --output-sync=target $(TEST_PARTS:%=part-%); \
+	  $(PYTHON) flow/test_summary.py $(PART_DIR) $(TEST_PARTS)
+
+# part-NAME runs make NAME; parts that share a stage wait for the part that makes it
+part-%:
+	@start=$$(date +%s); $(MAKE) --no-print-directory $* > $(PART_DIR)/$*.log 2>&1; rc=$$?; \
+	  echo "$$rc $$(( $$(date +%s) - start ))" > $(PART_DIR)/$*.rc; cat $(PART_DIR)/$*.log
+
+part-pindir part-cdc-synth: part-synth
+part-faults: part-pytest
 
 not-packed:
 	@echo "NOT PACKED, NOT A PASS: make test does not place, route or pack the whole image, because it"

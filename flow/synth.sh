@@ -15,3 +15,4 @@ yosys -q -l "$out/synth.log" -p "
   tee -q -o $out/stat.txt stat
 "
 grep -qE "^ +[0-9]+ +cells" "$out/stat.txt" || { echo "synth: no cell statistics"; exit 1; }
+python3 flow/synth_log.py "$out/synth.log"
