@@ -171,6 +171,18 @@ and the write data takes a registered copy of the WRITE decision and has one reg
 of its own, so command and data reach the balls on the same edge. Read data is in the
 input register CAS latency plus four cycles after the READ is decided.
 
+The command and address balls are on the right side and three data bytes on the left,
+so the controller's decisions and its data lanes sit on opposite sides of the die, and
+the trace FIFO's read side sits with its write side near the merge in the middle.
+Three registers keep every wire between those places starting and ending at a flop:
+the record at the FIFO's head is loaded into a head register beside the controller
+before any decision looks at it (the head register empties a cycle after its record is
+taken, so a record can be taken every third cycle, and a burst takes four); the read
+buffer's four load enables are decided two cycles ahead and pass a second register on
+the way to the buffer beside the data balls; and the four words read are copied into a
+push buffer beside the readout FIFO a cycle after the last arrives, from which the
+words are pushed. The reader stays one cycle longer in its data state for the copy.
+
 .. list-table:: SDRAM timing, in 125 MHz cycles
    :header-rows: 1
 

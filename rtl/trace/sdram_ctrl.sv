@@ -86,7 +86,9 @@ module sdram_ctrl #(
   logic      close_for_refresh;
   logic      mode_sent;
 
-  logic head_ready;
+  logic         head_ready;
+  logic         in_held;
+  logic [129:0] in_head;
 
   // decisions of this cycle
   logic       take;
@@ -166,7 +168,7 @@ module sdram_ctrl #(
   logic [95:0]  data_rest;
   logic [1:0]   data_left;
 
-  always_ff @(posedge clk) held_record <= in_data[127:0];
+  always_ff @(posedge clk) held_record <= in_head[127:0];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -343,6 +345,7 @@ module sdram_ctrl #(
   logic [RING_LOG2+1:0] next_word;
   logic [3:0]          read_count;
   logic [31:0]         read_buffer [4];
+  logic [31:0]         push_buffer [4];
   logic [1:0]          push_index;
 
   // The ring position and the records left to read are kept as registers and
@@ -360,7 +363,7 @@ module sdram_ctrl #(
 
   assign word_valid   = reader == READ_PUSH;
   assign word_address = next_word;
-  assign word_data    = read_buffer[push_index];
+  assign word_data    = push_buffer[push_index];
 
   // The WRITE and READ row tests, tRCD included, are registered a cycle ahead
   // (tRCD - 1 there is tRCD at the cycle of use), and the write side's ACTIVE and
@@ -439,8 +442,8 @@ module sdram_ctrl #(
   logic is_stop;
   logic is_restart;
 
-  assign is_restart = in_data[129];
-  assign is_stop    = in_data[128];
+  assign is_restart = in_head[129];
+  assign is_stop    = in_head[128];
   assign is_record  = !is_restart && !is_stop;
 
   function automatic logic [12:0] row_address(input logic [ROW_BITS-1:0] row);
@@ -546,17 +549,28 @@ module sdram_ctrl #(
              (en_mode ? MODE : '0);
   end
 
-  // The FIFO is popped a cycle after its head is taken, so the pop starts at a flop
-  // rather than at the end of the decision logic. The head is stale in that cycle
-  // and is not looked at.
+  // The FIFO's read data comes out of distributed RAM that sits with the FIFO's write
+  // side in the middle of the die, so it is loaded into a head register here before
+  // any decision looks at it. The head register is emptied a cycle after its record
+  // is taken, so the emptying starts at a flop rather than at the end of the decision
+  // logic; the head is stale in that cycle and is not looked at. A record is taken
+  // at most every third cycle this way, and a burst takes four.
   logic take_q;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) take_q <= 1'b0;
     else        take_q <= take;
 
-  assign in_ready   = take_q;
-  assign head_ready = in_valid && !take_q;
+  assign in_ready   = in_valid && !in_held;
+  assign head_ready = in_held && !take_q;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)                     in_held <= 1'b0;
+    else if (take_q)                in_held <= 1'b0;
+    else if (in_valid && !in_held)  in_held <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (in_valid && !in_held) in_head <= in_data;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) position_settle <= '1;
@@ -757,7 +771,7 @@ module sdram_ctrl #(
 
         READ_DATA: begin
           read_count <= read_count + 1'b1;
-          if (read_count == 4'(READ_LATENCY + 3)) begin
+          if (read_count == 4'(READ_LATENCY + 4)) begin
             reader     <= READ_PUSH;
             push_index <= next_word[1:0];
           end
@@ -780,9 +794,32 @@ module sdram_ctrl #(
       endcase
     end
 
-  always_ff @(posedge clk)
-    if (reader == READ_DATA)
+  // The read buffer sits beside the DQ balls, far from the reader. Its load enables
+  // are decided two cycles ahead and pass a second register on the way, and the four
+  // words are copied to the push buffer beside the readout FIFO a cycle after the
+  // last arrives, so every wire between the two sides of the die starts and ends at
+  // a flop.
+  logic [3:0] capture_early;
+  logic [3:0] capture_now;
+  logic       copy_now;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      capture_early <= '0;
+      capture_now   <= '0;
+      copy_now      <= 1'b0;
+    end else begin
       for (int i = 0; i < 4; i++)
-        if (read_count == 4'(READ_LATENCY + i)) read_buffer[i] <= dq_in_q;
+        capture_early[i] <= reader == READ_DATA && read_count == 4'(READ_LATENCY - 2 + i);
+      capture_now <= capture_early;
+      copy_now    <= reader == READ_DATA && read_count == 4'(READ_LATENCY + 3);
+    end
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < 4; i++)
+      if (capture_now[i]) read_buffer[i] <= dq_in_q;
+
+  always_ff @(posedge clk)
+    if (copy_now) push_buffer <= read_buffer;
 
 endmodule
