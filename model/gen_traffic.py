@@ -1401,6 +1401,8 @@ def wrap_rebuild(builder):
         fires(results, 0, 2, count=1)
         breaks(results, [w32.complete_cycle])
 
+    return check
+
 
 def link_resets(builder):
     """Every link is reset twice while all four ports carry traffic: once by its
@@ -1494,6 +1496,8 @@ def rates(builder):
         breaks(results, [first_break, second_break])
         kept = len(results["trace"])
         expect(kept >= 2 * (first_break - first) - 4 * 64, f"only {kept} trace records kept")
+
+    return check
 
 
 def busy_ports(builder, ports, start, count, extra=None):
@@ -1853,6 +1857,8 @@ def generate(name, seed, out):
     seed = default_seed if seed is None else seed
     builder = Builder(name, seed, first)
     check = function(builder)
+    if not callable(check):
+        raise SystemExit(f"gen_traffic: scenario {name} returns no check")
     results, pod = builder.predict()
     check(results, pod)
     folder = os.path.join(out, name)

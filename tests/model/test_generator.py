@@ -57,3 +57,24 @@ def test_broken_placed_traffic_fails_the_protocol_check():
     assert check_axi(records, 40, 60) == []
     records[51].b_id = 0x12
     assert check_axi(records, 40, 60)
+
+
+def test_every_scenario_returns_its_check():
+    """A scenario function that forgets to return its check must not pass unchecked."""
+    import ast
+    import inspect
+    tree = ast.parse(inspect.getsource(gen))
+    missing = []
+    for node in tree.body:
+        if not isinstance(node, ast.FunctionDef) or node.name not in gen.SCENARIOS:
+            continue
+        returns = [n for n in ast.walk(node) if isinstance(n, ast.Return) and n.value is not None]
+        if not returns:
+            missing.append(node.name)
+    assert missing == []
+
+
+def test_scenario_without_check_stops_the_generator(tmp_path, monkeypatch):
+    monkeypatch.setitem(gen.SCENARIOS, "no_check", (lambda builder: None, 1, gen.FIRST))
+    with pytest.raises(SystemExit, match="returns no check"):
+        gen.generate("no_check", None, str(tmp_path))
