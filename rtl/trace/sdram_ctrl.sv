@@ -88,7 +88,7 @@ module sdram_ctrl #(
 
   logic         head_ready;
   logic         in_held;
-  logic [129:0] in_head;
+  logic [1:0]   in_head;
 
   // decisions of this cycle
   logic       take;
@@ -101,6 +101,17 @@ module sdram_ctrl #(
   logic       restart_now;
   logic       stop_now;
   logic       take_start;
+
+  //--------------------------------------------------------------------------
+  // reset copies: the controller and the data lanes on the left and bottom each take
+  // their own, so no reset net spans the die; they release in the same cycle, a cycle
+  // after rst_n. The command and address registers on the right keep rst_n itself, so
+  // a reset reaches their balls as soon as it comes, before any copy.
+  logic rst_ctrl_n;
+  logic rst_lane_n;
+
+  reset_copy u_rst_ctrl (.clk, .rst_n, .rst_copy_n(rst_ctrl_n));
+  reset_copy u_rst_lane (.clk, .rst_n, .rst_copy_n(rst_lane_n));
 
   //--------------------------------------------------------------------------
   // pin registers, all in the I/O cells
@@ -168,23 +179,39 @@ module sdram_ctrl #(
   logic [95:0]  data_rest;
   logic [1:0]   data_left;
 
-  always_ff @(posedge clk) held_record <= in_head[127:0];
+  always_ff @(posedge clk) held_record <= in_data[127:0];
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      write_go  <= 1'b0;
-      data_rest <= '0;
-      data_left <= '0;
-      dq_stage  <= '0;
-      hiz_stage <= 1'b1;
+  // The decision's registered copy is kept four times, one a 32-bit lane of the
+  // write data, so that no net of 128 loads crosses from the decisions to the lanes.
+  // The data registers need no reset: the balls stay high-impedance until hiz_stage
+  // turns them round.
+  logic [3:0] write_go_lane;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : write_lane
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_lane_n)
+      if (!rst_lane_n) write_go_lane[lane] <= 1'b0;
+      else             write_go_lane[lane] <= issue_write;
+  end
+
+  always_ff @(posedge clk or negedge rst_lane_n)
+    if (!rst_lane_n) begin
+      write_go      <= 1'b0;
+      data_left     <= '0;
+      hiz_stage     <= 1'b1;
     end else begin
-      write_go  <= issue_write;
-      dq_stage  <= write_go ? held_record[31:0] : data_rest[31:0];
-      data_rest <= write_go ? held_record[127:32] : {32'd0, data_rest[95:32]};
+      write_go      <= issue_write;
       if (write_go)               data_left <= 2'd3;
       else if (data_left != '0)   data_left <= data_left - 1'b1;
       hiz_stage <= !write_go && data_left == '0;
     end
+
+  always_ff @(posedge clk) begin
+    dq_stage <= write_go_lane[0] ? held_record[31:0] : data_rest[31:0];
+    for (int lane = 1; lane < 4; lane++)
+      data_rest[32*(lane-1) +: 32] <= write_go_lane[lane] ? held_record[32*lane +: 32] :
+                                      lane < 3 ? data_rest[32*lane +: 32] : 32'd0;
+  end
 
   (* syn_useioff *) logic        cke_q;
   (* syn_useioff *) logic [3:0]  cmd_q;
@@ -202,26 +229,26 @@ module sdram_ctrl #(
   for (genvar i = 0; i < 4; i++) begin : command_pin
     (* keep *)
     always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) cmd_q[i] <= 1'b1;
+      if (!rst_n)  cmd_q[i] <= 1'b1;
       else        cmd_q[i] <= cmd_stage[i];
 
     (* keep *)
     always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) dqm_q[i] <= 1'b1;
+      if (!rst_n)  dqm_q[i] <= 1'b1;
       else        dqm_q[i] <= dqm_stage;
   end
 
   for (genvar i = 0; i < 2; i++) begin : bank_pin
     (* keep *)
     always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) ba_q[i] <= 1'b0;
+      if (!rst_n)  ba_q[i] <= 1'b0;
       else        ba_q[i] <= ba_stage[i];
   end
 
   for (genvar i = 0; i < 13; i++) begin : address_pin
     (* keep *)
     always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) a_q[i] <= 1'b0;
+      if (!rst_n)  a_q[i] <= 1'b0;
       else        a_q[i] <= a_stage[i];
   end
 
@@ -232,18 +259,14 @@ module sdram_ctrl #(
 
   for (genvar i = 0; i < 32; i++) begin : data_pin
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) hiz_q[i] <= 1'b1;
-      else        hiz_q[i] <= hiz_stage;
+    always_ff @(posedge clk or negedge rst_lane_n)
+      if (!rst_lane_n) hiz_q[i] <= 1'b1;
+      else             hiz_q[i] <= hiz_stage;
 
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) dq_out_q[i] <= 1'b0;
-      else        dq_out_q[i] <= dq_stage[i];
+    always_ff @(posedge clk) dq_out_q[i] <= dq_stage[i];
 
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) dq_in_q[i] <= 1'b0;
-      else        dq_in_q[i] <= pad_in[i];
+    always_ff @(posedge clk) dq_in_q[i] <= pad_in[i];
 
 `ifdef SYNTHESIS
     BB pad (.I(dq_out_q[i]), .T(hiz_q[i]), .O(pad_in[i]), .B(sdram_dq[i]));
@@ -317,8 +340,8 @@ module sdram_ctrl #(
   logic                              refresh_issue;
   logic                              timer_on;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_ctrl_n)
+    if (!rst_ctrl_n) begin
       refresh_timer <= '0;
       refresh_due   <= 1'b0;
     end else begin
@@ -384,8 +407,8 @@ module sdram_ctrl #(
 
   assign position_stable = position_settle == '0;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_ctrl_n)
+    if (!rst_ctrl_n) begin
       write_row_open <= 1'b0;
       read_row_open  <= 1'b0;
       read_rcd_done  <= 1'b0;
@@ -442,8 +465,8 @@ module sdram_ctrl #(
   logic is_stop;
   logic is_restart;
 
-  assign is_restart = in_head[129];
-  assign is_stop    = in_head[128];
+  assign is_restart = in_head[1];
+  assign is_stop    = in_head[0];
   assign is_record  = !is_restart && !is_stop;
 
   function automatic logic [12:0] row_address(input logic [ROW_BITS-1:0] row);
@@ -550,37 +573,37 @@ module sdram_ctrl #(
   end
 
   // The FIFO's read data comes out of distributed RAM that sits with the FIFO's write
-  // side in the middle of the die, so it is loaded into a head register here before
-  // any decision looks at it. The head register is emptied a cycle after its record
-  // is taken, so the emptying starts at a flop rather than at the end of the decision
-  // logic; the head is stale in that cycle and is not looked at. A record is taken
-  // at most every third cycle this way, and a burst takes four.
+  // side in the middle of the die. The decisions look only at a registered copy of its
+  // valid flag and its two marker bits; the 128 record bits go straight to the write
+  // data registers beside the data balls. The FIFO is popped a cycle after its head is
+  // taken, so the pop starts at a flop rather than at the end of the decision logic.
+  // The registered copy is stale in the cycle of the pop and the one after, when it
+  // still shows the record taken, and is not looked at then; a record can be taken
+  // every third cycle this way, and a burst takes four.
   logic take_q;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) take_q <= 1'b0;
+  always_ff @(posedge clk or negedge rst_ctrl_n)
+    if (!rst_ctrl_n) take_q <= 1'b0;
     else        take_q <= take;
 
-  assign in_ready   = in_valid && !in_held;
+  assign in_ready   = take_q;
   assign head_ready = in_held && !take_q;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)                     in_held <= 1'b0;
-    else if (take_q)                in_held <= 1'b0;
-    else if (in_valid && !in_held)  in_held <= 1'b1;
+  always_ff @(posedge clk or negedge rst_ctrl_n)
+    if (!rst_ctrl_n) in_held <= 1'b0;
+    else        in_held <= in_valid && !take_q;
 
-  always_ff @(posedge clk)
-    if (in_valid && !in_held) in_head <= in_data;
+  always_ff @(posedge clk) in_head <= in_data[129:128];
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) position_settle <= '1;
+  always_ff @(posedge clk or negedge rst_ctrl_n)
+    if (!rst_ctrl_n) position_settle <= '1;
     else        position_settle <= {position_settle[0], issue_write || restart_now};
 
   //--------------------------------------------------------------------------
   // state
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_ctrl_n)
+    if (!rst_ctrl_n) begin
       state             <= INIT_WAIT;
       resume_state      <= RUN;
       close_for_refresh <= 1'b0;
@@ -727,8 +750,8 @@ module sdram_ctrl #(
   //--------------------------------------------------------------------------
   // readout engine
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_ctrl_n)
+    if (!rst_ctrl_n) begin
       reader        <= READ_IDLE;
       start_pending <= 1'b0;
       start_word    <= '0;
@@ -803,8 +826,8 @@ module sdram_ctrl #(
   logic [3:0] capture_now;
   logic       copy_now;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_ctrl_n)
+    if (!rst_ctrl_n) begin
       capture_early <= '0;
       capture_now   <= '0;
       copy_now      <= 1'b0;
