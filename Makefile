@@ -87,13 +87,12 @@ synth:
 # if that miss is listed in doc/known_issues.rst, and it says so in capitals. make full
 # is always strict.
 TIMING ?= strict
-HEAP_BETA ?=
-PNR_NAME = pnr-$(PLACER)$(if $(FLOORPLAN),-fp)$(if $(HEAP_BETA),-beta$(HEAP_BETA))-seed$(SEED)$(if $(filter listed,$(TIMING)),-listed)
+PNR_NAME = pnr-$(PLACER)$(if $(FLOORPLAN),-fp)-seed$(SEED)$(if $(filter listed,$(TIMING)),-listed)
 
 pnr: synth
 	NETLIST=$$(readlink -f build/synth/latest)/pod_top.json; \
 	$(STAGE) $(PNR_NAME) --inputs $$NETLIST constraints/pod.lpf constraints/timing.lpf flow/pnr.sh flow/timing_miss.sh flow/report.py flow/placement_png.py flow/placement_dump.py flow/density.py $(FLOORPLAN) $(if $(filter listed,$(TIMING)),doc/known_issues.rst) \
-	  --version "nextpnr-ecp5 --version" -- NETLIST=$$NETLIST SEED=$(SEED) PLACER=$(PLACER) FLOORPLAN=$(FLOORPLAN) HEAP_BETA=$(HEAP_BETA) TIMING=$(TIMING) bash flow/pnr.sh
+	  --version "nextpnr-ecp5 --version" -- NETLIST=$$NETLIST SEED=$(SEED) PLACER=$(PLACER) FLOORPLAN=$(FLOORPLAN) TIMING=$(TIMING) bash flow/pnr.sh
 
 pack: pnr
 	@test -s "$$(readlink -f build/$(PNR_NAME)/latest)/pod_top.bit" || { echo "pack: no bitstream"; exit 1; }
@@ -101,7 +100,7 @@ pack: pnr
 
 full:
 	$(MAKE) pnr TIMING=strict
-	cat build/$(PNR_NAME)/latest/summary.md
+	cat build/pnr-$(PLACER)$(if $(FLOORPLAN),-fp)-seed$(SEED)/latest/summary.md
 
 include flow/checks.mk
 include flow/faults.mk

@@ -14,12 +14,6 @@ floorplan=()
 # image gets 10,000 whatever N is. No limit at all (N = 0) kept seeds 3 and 4 of full
 # run 9 in their first legalisation for 20 minutes, so the default stays.
 
-# HEAP_BETA caps the heap placer's cell density per spreading area (nextpnr's default
-# is 0.9). The middle columns of the die sat at that cap in full run 14, where router2's
-# overuse gathers, while the whole image uses about two thirds of the LUTs.
-placer_options=()
-[ -n "${HEAP_BETA:-}" ] && placer_options+=(--placer-heap-beta "$HEAP_BETA")
-
 # router2's alternate weights keep the present-congestion cost low and let the history
 # cost settle the conflicts, for a router that stalls at a flat overuse count.
 router_options=(--router router2)
@@ -35,7 +29,7 @@ timing_options=()
 PLACEMENT_JSON="$out/placed.json" nextpnr-ecp5 --85k --package CABGA381 --speed 8 --threads 4 \
   --json "$netlist" \
   --lpf constraints/pod.lpf --lpf constraints/timing.lpf \
-  --placer "$placer" "${placer_options[@]}" "${timing_options[@]}" "${router_options[@]}" --seed "$seed" "${floorplan[@]}" \
+  --placer "$placer" "${timing_options[@]}" "${router_options[@]}" --seed "$seed" "${floorplan[@]}" \
   --pre-route flow/placement_dump.py \
   --textcfg "$out/$top.config" \
   --report "$out/report.json" --detailed-timing-report \
