@@ -183,8 +183,8 @@ module sdram_ctrl #(
 
   // The decision's registered copy is kept four times, one a 32-bit lane of the
   // write data, so that no net of 128 loads crosses from the decisions to the lanes.
-  // The data registers need no reset: the balls stay high-impedance until hiz_stage
-  // turns them round.
+  // The fabric data registers need no reset: the balls stay high-impedance until
+  // hiz_stage turns them round.
   logic [3:0] write_go_lane;
 
   for (genvar lane = 0; lane < 4; lane++) begin : write_lane
@@ -263,10 +263,16 @@ module sdram_ctrl #(
       if (!rst_lane_n) hiz_q[i] <= 1'b1;
       else             hiz_q[i] <= hiz_stage;
 
+    // An I/O cell has one reset line for its three registers, so the data registers
+    // of the ball take the same reset as its enable register.
     (* keep *)
-    always_ff @(posedge clk) dq_out_q[i] <= dq_stage[i];
+    always_ff @(posedge clk or negedge rst_lane_n)
+      if (!rst_lane_n) dq_out_q[i] <= 1'b0;
+      else             dq_out_q[i] <= dq_stage[i];
 
-    always_ff @(posedge clk) dq_in_q[i] <= pad_in[i];
+    always_ff @(posedge clk or negedge rst_lane_n)
+      if (!rst_lane_n) dq_in_q[i] <= 1'b0;
+      else             dq_in_q[i] <= pad_in[i];
 
 `ifdef SYNTHESIS
     BB pad (.I(dq_out_q[i]), .T(hiz_q[i]), .O(pad_in[i]), .B(sdram_dq[i]));
