@@ -13,7 +13,7 @@ TEST_JOBS ?= 4
 # The whole image with every unit in does not place and route yet (known issues), so
 # the test command checks the clock crossings on the synthesized netlist and says in
 # its output that no bitstream was packed. make full and make pack run place and route.
-TEST_PARTS := pytest pins expected faults tbself lint sim sim4 synth pindir cdc-synth not-packed
+TEST_PARTS := pytest pins expected faults tbself lint sim sim4 synth pindir pack-check cdc-synth not-packed
 
 # Each part's output is kept in build/parts and printed when the part ends; the
 # summary at the end names every part with its result and time, shows the end of
@@ -30,7 +30,7 @@ part-%:
 	@start=$$(date +%s); $(MAKE) --no-print-directory $* > $(PART_DIR)/$*.log 2>&1; rc=$$?; \
 	  echo "$$rc $$(( $$(date +%s) - start ))" > $(PART_DIR)/$*.rc; cat $(PART_DIR)/$*.log
 
-part-pindir part-cdc-synth: part-synth
+part-pindir part-pack-check part-cdc-synth: part-synth
 part-faults: part-pytest
 
 not-packed:
