@@ -370,6 +370,22 @@ module sdram_ctrl #(
   read_state           reader;
   logic                start_pending;
   logic [RING_LOG2+1:0] start_word;
+  logic [1:0]          start_wait;
+
+  // The start of a readout stream is worked out in registers from the start word and
+  // the ring's position, fill and wrap flag, which do not change while the capture is
+  // stopped; the start waits two cycles after a new start word for them, so no adder
+  // or comparison of the ring lies on the path of the reader's decisions.
+  logic [RING_LOG2-1:0] start_position;
+  logic [RING_LOG2:0]   start_left;
+
+  always_ff @(posedge clk) begin
+    logic [RING_LOG2:0] first;
+
+    first          = {1'b0, start_word[RING_LOG2+1:2]};
+    start_position <= (wrapped ? write_position : '0) + start_word[RING_LOG2+1:2];
+    start_left     <= first < stored ? stored - first : '0;
+  end
   logic                streaming;
   logic [RING_LOG2+1:0] next_word;
   logic [3:0]          read_count;
@@ -388,7 +404,11 @@ module sdram_ctrl #(
 
   assign read_bank    = read_position[8:7];
   assign read_row     = read_position[RING_LOG2-1:9];
-  assign read_in_ring = read_left != '0;
+  // records left, as a flag a cycle behind read_left; the reader waits a cycle
+  // (READ_NEXT) after every change of read_left before it looks
+  always_ff @(posedge clk or negedge rst_ctrl_n)
+    if (!rst_ctrl_n) read_in_ring <= 1'b0;
+    else             read_in_ring <= read_left != '0;
 
   assign word_valid   = reader == READ_PUSH;
   assign word_address = next_word;
@@ -531,7 +551,7 @@ module sdram_ctrl #(
   // a word waiting for the readout FIFO does not hold up a refresh
   assign reader_free   = state == STOPPED && reader == READ_IDLE &&
                          !(refresh_due && reader != READ_DATA);
-  assign take_start    = reader_free && start_pending;
+  assign take_start    = reader_free && start_pending && start_wait == '0;
   assign en_discard    = reader_free && !start_pending && head_ready;
   assign read_go       = reader_free && !start_pending && !head_ready && streaming &&
                          read_in_ring;
@@ -761,6 +781,7 @@ module sdram_ctrl #(
       reader        <= READ_IDLE;
       start_pending <= 1'b0;
       start_word    <= '0;
+      start_wait    <= '0;
       streaming     <= 1'b0;
       next_word     <= '0;
       read_count    <= '0;
@@ -775,14 +796,14 @@ module sdram_ctrl #(
         start_pending <= 1'b0;
       end
 
-      if (take_start) begin
-        logic [RING_LOG2:0] first;
+      if (stream_start)           start_wait <= 2'd2;
+      else if (start_wait != '0)  start_wait <= start_wait - 1'b1;
 
-        first = {1'b0, start_word[RING_LOG2+1:2]};
+      if (take_start) begin
         streaming     <= 1'b1;
         next_word     <= start_word;
-        read_position <= (wrapped ? write_position : '0) + start_word[RING_LOG2+1:2];
-        read_left     <= first < stored ? stored - first : '0;
+        read_position <= start_position;
+        read_left     <= start_left;
       end else if (reader == READ_IDLE && streaming && !read_in_ring) begin
         streaming <= 1'b0;
       end

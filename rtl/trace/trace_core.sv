@@ -164,6 +164,23 @@ module trace_core
     .sdram_dq     (sdram_dq)
   );
 
+  // The readout FIFO's full flag is a comparison of synchronized pointers; a register
+  // slice keeps it out of the reader's decisions in the controller.
+  logic              slice_valid;
+  logic              slice_ready;
+  logic [WORD_W+31:0] slice_data;
+
+  reg_slice #(.WIDTH(WORD_W + 32)) readout_slice (
+    .clk       (clk_sdram),
+    .rst_n     (rst_sdram_n),
+    .in_valid  (word_valid),
+    .in_ready  (word_ready),
+    .in_data   ({word_address, word_data}),
+    .out_valid (slice_valid),
+    .out_ready (slice_ready),
+    .out_data  (slice_data)
+  );
+
   logic                     head_word_valid;
   logic                     head_word_ready;
   logic [WORD_W+31:0]       head_word;
@@ -171,9 +188,9 @@ module trace_core
   async_fifo #(.WIDTH(WORD_W + 32), .DEPTH_LOG2(4)) readout_fifo (
     .wr_clk   (clk_sdram),
     .wr_rst_n (rst_sdram_n),
-    .wr_valid (word_valid),
-    .wr_ready (word_ready),
-    .wr_data  ({word_address, word_data}),
+    .wr_valid (slice_valid),
+    .wr_ready (slice_ready),
+    .wr_data  (slice_data),
     .rd_clk   (clk_core),
     .rd_rst_n (rst_core_n),
     .rd_valid (head_word_valid),

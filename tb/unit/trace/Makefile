@@ -4,7 +4,7 @@ BUILD := $(REPO)/build/trace
 CASES := $(REPO)/tests/cases/trace
 
 RTL := $(REPO)/rtl/pkg/pod_pkg.sv $(REPO)/rtl/common/sync_bit.sv \
-       $(REPO)/rtl/common/reset_sync.sv $(REPO)/rtl/common/reset_copy.sv $(REPO)/rtl/common/async_fifo.sv \
+       $(REPO)/rtl/common/reset_sync.sv $(REPO)/rtl/common/reset_copy.sv $(REPO)/rtl/common/async_fifo.sv $(REPO)/rtl/common/reg_slice.sv \
        $(REPO)/rtl/trace/trace_filter.sv $(REPO)/rtl/trace/trace_merge.sv \
        $(REPO)/rtl/trace/sdram_ctrl.sv $(REPO)/rtl/trace/trace_port.sv \
        $(REPO)/rtl/trace/trace_core.sv $(REPO)/rtl/trace/trace_top.sv
