@@ -106,6 +106,7 @@
     realtime took;
     rate_checks = $test$plusargs("rate_checks");
     void'($value$plusargs("trace_rate=%d", trace_rate));
+    budgets_beyond_model = trace_rate >= 0;
     if (!rate_checks) return;
 
     // The SDRAM initializes for 200 us after PLL0 locks. Until then the records wait

@@ -6,6 +6,10 @@
   localparam int TRACE_STATUS     = 16'h0033;
   localparam int TRACE_STORED     = 16'h0034;
 
+  // set by the rate checks when +trace_rate raises every budget beyond the scenario's,
+  // which the model's trace, drop and overflow figures do not follow
+  bit budgets_beyond_model = 1'b0;
+
   localparam int HISTORY_STATUS    = 8'h90;
   localparam int HISTORY_OVERFLOWS = 8'h91;
   localparam int WRITE_LATENCY     = 8'h92;
@@ -158,7 +162,10 @@
           $sformatf("TRACE_STATUS %08h: initialized, not wrapped, %s", value,
                     expected_capture >= 0 ? "stopped at the capture end" : "stopped by the host"));
 
-    compare_trace();
+    if (budgets_beyond_model)
+      $display("not compared: the trace ring, TRACE_STORED, TRACE_DROPPED and TRACE_OVERFLOWS, because +trace_rate set budgets the model's expected results do not have");
+    else
+      compare_trace();
     for (int port = 0; port < 4; port++) compare_history(port);
     for (int port = 0; port < 4; port++) compare_trace_counts(port);
     readout_end();
@@ -255,7 +262,10 @@
   task automatic compare_trace_counts(int port);
     bit [31:0] dropped, overflows, lost;
     reg_read(port_register(port, TRACE_DROPPED), dropped);
-    if (drops_exact())
+    if (budgets_beyond_model) begin
+      reg_read(port_register(port, TRACE_OVERFLOWS), overflows);
+      $display("port %0d TRACE_DROPPED %0d, TRACE_OVERFLOWS %0d (not compared)", port, dropped, overflows);
+    end else if (drops_exact())
       check(read_ok && longint'(dropped) == expected_dropped[port],
             $sformatf("port %0d TRACE_DROPPED %0d, expected %0d", port, dropped, expected_dropped[port]));
     else begin
@@ -265,8 +275,10 @@
         $display("note: port %0d TRACE_DROPPED %0d, model %0d up to the capture end (drops after it are counted until the end is known)",
                  port, dropped, expected_dropped[port]);
     end
-    reg_read(port_register(port, TRACE_OVERFLOWS), overflows);
-    check(read_ok && overflows == 0, $sformatf("port %0d TRACE_OVERFLOWS %0d", port, overflows));
+    if (!budgets_beyond_model) begin
+      reg_read(port_register(port, TRACE_OVERFLOWS), overflows);
+      check(read_ok && overflows == 0, $sformatf("port %0d TRACE_OVERFLOWS %0d", port, overflows));
+    end
     reg_read(port_register(port, HISTORY_OVERFLOWS), lost);
     check(read_ok && lost == 0, $sformatf("port %0d HISTORY_OVERFLOWS %0d", port, lost));
   endtask
