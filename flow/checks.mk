@@ -4,7 +4,7 @@
 PNR_LATEST   = build/$(PNR_NAME)/latest
 SYNTH_LATEST = build/synth/latest
 
-.PHONY: pindir pack-check cdc cdc-synth hold
+.PHONY: pindir pack-check paths cdc cdc-synth hold
 
 pindir: synth
 	$(PYTHON) flow/pin_direction.py --netlist $(SYNTH_LATEST)/pod_top.json --plan doc/pinout.rst
@@ -21,6 +21,17 @@ pack-check: synth
 	@grep -q "Program finished normally" build/pack-check/pack.log || { echo "pack-check: FAIL, nextpnr did not finish"; exit 1; }
 	@echo "pack-check: PASS, the netlist packs (placement and routing not run):"
 	@sed -n '/Device utilisation/,/^$$/p' build/pack-check/pack.log | grep -E "TRELLIS_(COMB|FF|IO|RAMW)|DP16KD|IOLOGIC"
+
+# Longest estimated paths of CLOCK after placement of seed SEED with the floorplan
+# (nextpnr places, flow/net_dump.py writes every net's predicted delays and stops it)
+CLOCK ?= clk_sdram
+paths: synth
+	@mkdir -p build/paths
+	NET_DUMP=build/paths/seed$(SEED).json nextpnr-ecp5 --85k --package CABGA381 --speed 8 --threads 4 \
+	  --json $(SYNTH_LATEST)/pod_top.json --lpf constraints/pod.lpf --lpf constraints/timing.lpf \
+	  --placer $(PLACER) --seed $(SEED) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) \
+	  --pre-route flow/net_dump.py --log build/paths/seed$(SEED).log > /dev/null
+	$(PYTHON) flow/path_estimate.py build/paths/seed$(SEED).json $(CLOCK) 20 | tee build/paths/seed$(SEED)_$(CLOCK).txt
 
 cdc: pnr
 	$(PYTHON) flow/cdc_check.py --netlist $(SYNTH_LATEST)/pod_top.json --waivers flow/cdc_waivers.txt \

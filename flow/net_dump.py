@@ -1,0 +1,32 @@
+# Every net's driver and loads with nextpnr's predicted delay, written by nextpnr's
+# --pre-route hook after placement, for flow/path_estimate.py. nextpnr 0.11.1 prints
+# no critical path without routing, and the whole image does not route. The hook ends
+# nextpnr once the file is written, so a run with it places and stops.
+import json
+import os
+
+nets = []
+for name, net in ctx.nets:
+    driver = net.driver
+    if driver.cell is None:
+        continue
+    loads = [[user.cell.name, str(user.port), ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))]
+             for user in net.users]
+    nets.append([name, driver.cell.name, str(driver.port), loads])
+
+cells = {}
+for name, cell in ctx.cells:
+    clock = None
+    if "CLK" in cell.ports and cell.ports["CLK"].net is not None:
+        clock = cell.ports["CLK"].net.name
+    location = None
+    if cell.bel is not None:
+        loc = ctx.getBelLocation(cell.bel)
+        location = [loc.x, loc.y, loc.z]
+    cells[name] = [str(cell.type), clock, location]
+
+path = os.environ["NET_DUMP"]
+with open(path, "w") as f:
+    json.dump({"nets": nets, "cells": cells}, f)
+print(f"net_dump: {len(nets)} nets and {len(cells)} cells written to {path}")
+os._exit(0)
