@@ -7,8 +7,12 @@ and 82), 52 blocks a row. The links come in on the left and right edges between 
 takes the lower halves of both sides and the bottom edge, and the USB FIFO and the
 prototype pins sit on the top edge.
 
-Each port's logic is kept in a region of its own side of the die, and the middle
-columns stay free for the sequencer, the host bridge, the log and the trace unit:
+Each port's link logic, settings, port core and trace filter are kept in a region of
+its own side of the die, reaching to within five columns of the middle. The middle
+columns and every region's free bels stay open for the sequencer, the host bridge,
+the log, the capture end, the trace merge and SDRAM controller, and each port's hit
+collection, history, latency unit and host read port, which the placer puts between
+their port and the middle:
 
 .. list-table::
    :header-rows: 1
@@ -18,20 +22,20 @@ columns stay free for the sequencer, the host bridge, the log and the trace unit
      - Rows
      - Contents
    * - ``port1``
-     - 2 to 52
-     - 2 to 40
-     - port 1's link logic, settings, port core and hit collection
+     - 2 to 60
+     - 2 to 48
+     - port 1's link logic, settings, port core and trace filter
    * - ``port0``
-     - 2 to 52
-     - 41 to 92
+     - 2 to 60
+     - 49 to 92
      - the same for port 0
    * - ``port3``
-     - 74 to 124
-     - 2 to 40
+     - 66 to 124
+     - 2 to 48
      - the same for port 3
    * - ``port2``
-     - 74 to 124
-     - 41 to 92
+     - 66 to 124
+     - 49 to 92
      - the same for port 2
 
 The regions are written by ``flow/floorplan.py``, which nextpnr runs after packing
@@ -50,5 +54,9 @@ between their halves (full run 4). Each region holds its port at about half its 
 capacity, which leaves the router room: at two thirds, with the carry chains pushed
 into the middle columns, router2 did not converge (full run 5).
 
-The history and latency units and the trace unit are not in the regions. The record
+The middle-facing units are not in the regions: inside them, the placer piled them
+against the region edge that faces the middle, at up to 94 % of the LUT bels (full
+runs 10 and 11). The trace filter is, since full run 17: left free, filter cells
+filled the lower regions' free bels and the heap legaliser found no place for port 0
+flip-flops (full runs 16 and 17). The record
 FIFO of each link sits in its port's region, beside both its writer and its reader.

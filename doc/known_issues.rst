@@ -20,23 +20,23 @@ Requirements not met
    * - the whole image placed, routed and packed, with every clock met on the
        committed seed and one of three others
      - not met. With every unit in (72 % of the LUT sites, 61 % of the flip-flops, 140
-       block RAMs), no seed has given a routed image in full runs 8 to 13. Router2's
-       overuse falls to about 6,000 wires after 200 iterations and then only slowly. Three different
-       approaches were tried after run 8: placer and router options (run 9: the
-       heap's spreading density has no effect, its try limit overflows, router2's
-       alternate weights flatten at 10,100), port regions reaching toward the middle
-       (runs 10 and 11: the ports' middle-facing units pile against whatever edge
-       faces the middle, at up to 94 % of the LUT bels), and regions for the port
-       cores only (run 13: overuse about a quarter lower at the same iteration, best
-       5,505 overused wires after 203 iterations (seed 2 without regions; 5,857 on seed 1 with the port regions), still falling slowly when stopped). The limit is the middle of the die, which every port feeds with its
-       hit summaries, its read data and its 128-bit trace records, and which stays
-       above 80 % full with or without regions. After placement ``clk_core`` is
-       estimated at 61.9 to 75.8 MHz against 75 and ``clk_sdram`` at 74 to 94 MHz
-       against 125 (the SDRAM controller spreads toward its balls on three edges; a
-       region for it failed the legaliser in run 12); the link clocks and ``clk_usb``
-       meet theirs. Full run 6 had met every clock on seed 2 with the main path alone
-       (``clk_core`` 76.4 MHz). The records of runs 9 to 13 give the figures and the
-       design changes that come next
+       block RAMs), no seed has given a routed image in full runs 8 to 17. Router2's
+       overuse falls to between 5,500 and 6,000 wires after about 200 iterations and
+       then stays there: 5,574 at iteration 238 and 5,714 at 346 on run 14 (seed 2
+       with the port regions). Approaches tried since run 8: placer and router options
+       (run 9, and the heap's density cap again in run 15: no effect), port regions
+       reaching toward the middle (runs 10 and 11), regions for the port cores only
+       (run 13), and design changes that cut the wires into the middle (run 14: each
+       trace filter beside its port, about 171 wires a port into the middle instead of
+       about 340; the same overuse). The middle of the die, which every port feeds with
+       its hit summaries, read data and trace heads, stays at 80 to 90 % of its LUT
+       bels. After placement ``clk_core`` is estimated at 55 to 80 MHz against 75
+       (79.61 MHz on seed 1 of run 15) and ``clk_sdram`` at 67 to 85 MHz against 125;
+       the link clocks and ``clk_usb`` meet theirs with the port regions. The
+       ``clk_sdram`` paths found after placement (runs 14 to 16, ``make paths``) were
+       fixed in turn; run 17 places the netlist with the last of them fixed. Full run 6
+       had met every clock on seed 2 with the main path alone (``clk_core`` 76.4 MHz).
+       The run records give the figures
    * - CI packs the image
      - not met. Since no seed routes the whole image, ``make test`` stops after
        synthesis, the pin direction check and the crossing check on the synthesized
@@ -82,11 +82,13 @@ Every unit of the specification is in the image since commit b0775b8.
      - Reason
    * - trace unit timing out of context
      - ``clk_sdram`` 129 to 136 MHz against the 166 MHz unit target (125 MHz working
-       clock met on the real balls), ``clk_core`` 95.8 MHz on one of three seeds
+       clock met on the real balls), ``clk_core`` 95.8 MHz on one of three seeds. Not
+       rerun after the SDRAM controller changes of commits 65f0554 to fdd1144 (head
+       register, read path, reset copies, readout register slice)
    * - trace unit size
-     - 7,300 LUT sites and 16 block RAMs in the whole-pod synthesis of commit 2872909
-       (filters 4,746, SDRAM controller 1,181, merge 1,121, clock-crossing FIFOs 250),
-       against the plan's 3,500 and 8. The filters no longer repeat the matchers'
+     - 7,492 LUT sites and 16 block RAMs in the whole-pod synthesis of commit cc37bb1
+       (filters 4,907, now beside their ports; merge 1,113; SDRAM controller 1,171;
+       readout and clock crossings 301), against the plan's 3,500 and 8. The filters no longer repeat the matchers'
        range comparators (about 5,400 LUT sites before). Each port FIFO holds 512
        records of 128 bits, and a block RAM is at most 36 bits wide at that depth, so
        each takes 4 blocks. Each filter carries a 128-bit record through three
@@ -178,6 +180,12 @@ Unchecked or assumed
        tREFI violation per stop is printed as a note and not counted; the 64 ms refresh
        window and every other rule of the model still count. The SDRAM contents are
        lost with the ring anyway
+   * - trace figures of ``rates_capacity``
+     - that run raises every trace budget beyond the scenario's to measure the SDRAM,
+       and the model's expected results do not follow those budgets, so it does not
+       compare the trace ring, ``TRACE_STORED``, ``TRACE_DROPPED`` or
+       ``TRACE_OVERFLOWS`` with the model (it prints that it does not); ``rates``
+       compares them with the specification's budgets
    * - flash busy times at the top level
      - ``tb_pod`` runs the flash model's busy times at a hundredth (erase 450 µs,
        program 4 µs), so the host's polling over a 45 ms erase is not run

@@ -1,10 +1,16 @@
 # Floorplan regions for nextpnr-ecp5, run with --pre-place after packing
 #
-# Each port's link logic, settings and port core share a rectangle on its own side of
-# the die: ports 1 and 3 in the upper half, ports 0 and 2 in the lower half, reaching
-# to within five columns of the middle. Everything else is free: the sequencer, host
-# bridge, log, capture, merge and SDRAM controller, and each port's hit collection,
-# history, latency unit, host read port and trace filter. Coordinates are tile columns and rows of the LFE5U-85F (126 x 95).
+# Each port's link logic, settings, port core and trace filter share a rectangle on its
+# own side of the die: ports 1 and 3 in the upper half, ports 0 and 2 in the lower
+# half, reaching to within five columns of the middle. Everything else is free: the
+# sequencer, host bridge, log, capture, merge and SDRAM controller, and each port's hit
+# collection, history, latency unit and host read port.
+#
+# The trace filter joined its port's region when it moved beside the port (full run
+# 17): left free, filter cells filled the lower regions' free bels (5,174 of them inside
+# port 0's region on seed 3 of full run 16, with the merge, hit collection and history
+# cells), and the heap legaliser found no place for a port 0 flip-flop on three and
+# then four seeds of four. Coordinates are tile columns and rows of the LFE5U-85F (126 x 95).
 #
 # A region's edge that faces the middle becomes a wall. With the port's middle-facing
 # units inside the region, the placer piled them against it: at 84 to 86 % of the LUT
@@ -34,7 +40,7 @@ REGIONS = {
 
 PREFIXES = {
     f"port{p}": (f"g_port[{p}].u_port.", f"g_port[{p}].u_link.", f"g_port[{p}].u_settings.",
-                 f"g_reset[{p}].")
+                 f"g_port[{p}].u_trace_port.", f"g_reset[{p}].")
     for p in range(4)
 }
 
