@@ -10,8 +10,10 @@ for name, net in ctx.nets:
     driver = net.driver
     if driver.cell is None:
         continue
-    loads = [[user.cell.name, str(user.port), ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))]
-             for user in net.users]
+    loads = []
+    for user in net.users:
+        loads.append([user.cell.name, str(user.port),
+                      ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))])
     nets.append([name, driver.cell.name, str(driver.port), loads])
 
 cells = {}

@@ -870,6 +870,7 @@ module sdram_ctrl #(
       if (capture_now[i]) read_buffer[i] <= dq_in_q;
 
   always_ff @(posedge clk)
-    if (copy_now) push_buffer <= read_buffer;
+    if (copy_now)
+      for (int i = 0; i < 4; i++) push_buffer[i] <= read_buffer[i];
 
 endmodule

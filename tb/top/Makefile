@@ -451,7 +451,7 @@ four-state: | $(BUILD)/icarus
 	cd $(ROOT) && iverilog -g2012 -Itb/top -DFLASH_SCK=$(FLASH_SCK) -s tb_pod -o $(BUILD)/icarus/tb_pod.vvp \
 	  tb/models/link_frame_pkg.sv $(RTL) tb/models/link_tx.sv tb/models/prototype.sv \
 	  tb/models/ft232h_model.sv tb/models/sdram_model.sv tb/models/spi_flash_model.sv tb/models/host_driver.sv tb/top/tb_pod.sv \
-	  > $(BUILD)/icarus/compile.log 2>&1 || { head -30 $(BUILD)/icarus/compile.log; exit 1; }
+	  > $(BUILD)/icarus/compile.log 2>&1 || { grep -v "sorry: constant selects" $(BUILD)/icarus/compile.log | head -30; exit 1; }
 	vvp -n $(BUILD)/icarus/tb_pod.vvp +scenario=$(CASES)/$(FOUR_STATE_CASE) +four_state +timeout_us=400 \
 	  > $(BUILD)/icarus/run.log 2>&1 || { grep -E "FAIL|unknown|passed" $(BUILD)/icarus/run.log; exit 1; }
 	grep -E "FAIL|unknown|passed" $(BUILD)/icarus/run.log
