@@ -11,7 +11,7 @@ host sees is in `doc/interface.rst` and the pins in `doc/pinout.rst`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test command: unit tests of the reference model and of the flow checks, the pin check, the model's expected results, the planted faults, the testbench self-test, lint, the short top-level testbench run, the four-state run, whole-design synthesis, the pin direction check and the crossing check on the synthesized netlist; it prints `NOT PACKED, NOT A PASS` because the whole image does not route yet |
+| `make test` | the CI test command: unit tests of the reference model and of the flow checks, the pin check, the model's expected results, the planted faults, the testbench self-test, lint, the short top-level testbench run, the four-state run, whole-design synthesis (which fails if ABC aborts), the pin direction check, nextpnr's packer alone on the netlist and the crossing check on the synthesized netlist; it ends with every part's result and time, and prints `NOT PACKED, NOT A PASS` because the whole image does not route yet |
 | `make model` | runs both Murphi models to a verdict (outside CI) |
 | `make sim`, `make sim4` | the short top-level run in Verilator, the four-state run in Icarus |
 | `make -C tb/top full` | every top-level test of `doc/verification.rst` |
@@ -19,6 +19,7 @@ host sees is in `doc/interface.rst` and the pins in `doc/pinout.rst`.
 | `make -C tb/top rates` | the stated rates: 10,400 cycles of every channel busy, trace rate and SDRAM efficiency (outside CI) |
 | `make full SEED=n` | full-size synthesis, place and route (heap placer, floorplan, router2, never an allow-fail option) and packing, with the report summary and the placement picture; `make pack` fails without a bitstream, and `make pack TIMING=listed` packs past a clock miss only if a timing-miss row of the known issues names it |
 | `make pindir` | direction of every ball in the latest synthesized netlist against the pin plan |
+| `make paths SEED=n CLOCK=c` | the longest estimated register-to-register paths of one clock after placement, since nextpnr prints none without routing |
 | `make cdc`, `make hold` | clock-crossing and hold checks on the latest place and route; `make cdc-synth` checks the crossings on the synthesized netlist alone, `make pindir` the pin directions |
 
 `.ci/run` installs what the checks need and runs `make test`. Build output goes to
@@ -42,10 +43,9 @@ host sees is in `doc/interface.rst` and the pins in `doc/pinout.rst`.
 ## Status
 
 Figures name the run that made them; the run records are in `runs/`. Place and route
-figures of the whole image come from full runs 8 to 13 (netlists of commits fab710f
-and e19158d, before the loss and CKE fixes); the main-path figures from full run 6
-(netlist of commit 79d790e).
-Top-level test figures come from `make -C tb/top full` on commit d383faf unless a
+figures of the whole image come from full runs 14 to 17 (netlists of commits cc37bb1
+to fdd1144); the main-path figures from full run 6 (netlist of commit 79d790e).
+Top-level test figures come from `make -C tb/top full` on commit fdd1144 unless a
 row names another run; CI figures from `.ci/run` in a clean clone.
 
 | Area | State | Figures and source |
@@ -58,26 +58,28 @@ row names another run; CI figures from `.ci/run` in a clean clone.
 | port core (event split, context pipeline, matchers) | built, matches the model event by event | run 9 out of context: 98.67 MHz on seed 1 (missed, see known issues) and 107.37 MHz on seed 2 against 100, 8,118 LUT sites, 8 block RAMs (`runs/portb_ooc.md`) |
 | sequencer, triggers, stop latch, breakpoint log | built, unit-tested | 126.2 MHz out of context against 100 (`runs/seq_ooc.md`) |
 | host bridge, register bank, settings, flash master | built, unit-tested | 107.9 MHz core side, 142 MHz USB side (`runs/host_ooc.md`) |
-| whole pod under the top-level testbench | 73 of 74 runs pass on commit d383faf, with every unit in; breakpoints, capture end, histories, trace records, latency statistics and histograms are read back at the pins and compared with the model | `trigger_live` fails, as listed below and in the known issues; worst stop time at the pin 1,188 ns on commit 97e2769 (`runs/tb_top.md`, `runs/tb_readout.md`) |
+| whole pod under the top-level testbench | 73 of 74 runs pass on commit fdd1144, with every unit in; breakpoints, capture end, histories, trace records, latency statistics and histograms are read back at the pins and compared with the model | `trigger_live` fails, as listed below and in the known issues; worst stop time at the pin 1,188 ns on commit 97e2769 (`runs/tb_top.md`, `runs/tb_readout.md`) |
 | four-state run (Icarus) | no unknown control output after reset, no unknown FT232H strobe from time 0 | 17 passed, 0 failed (`runs/host_zero_start.md`) |
 | pod from an all-zero start (`zero_start`, Verilator) | host answered, no FT232H violation, full compare | 72 passed, 0 failed (`runs/host_zero_start.md`) |
 | resets of one domain alone | core, USB and every link domain reset in mid-traffic at the top level, the SDRAM domain on the trace unit; no transfer taken in reset | 3 of 3 pass, each wrong expectation fails (`runs/reset_tests.md`) |
-| stated rates | 10,400 cycles of every channel busy on all ports at 10 MHz, no tracking overflow, breakpoints and trace equal to the model | 20.0 M records/s stored with the specification's budgets, SDRAM efficiency 98.4 % (30.76 M/s) (`runs/rates.md`) |
+| stated rates | 10,400 cycles of every channel busy on all ports at 10 MHz, no tracking overflow, breakpoints and trace equal to the model | 20.0 M records/s stored with the specification's budgets, SDRAM efficiency 98.4 % (30.76 M/s), rerun on the RTL of commit fdd1144 (`runs/rates.md`) |
 | smoke test on the synthesized netlist, line coverage | 4 of 4 and `flash_program` on the netlist of commit b8dc1c5; 96.2 % of the RTL's line points over the full list as it was before the flash and readout tests, against 90 % | `runs/netlist_coverage.md` |
 | CI | `make test` runs lint, unit and model tests, the planted faults, the short top-level and four-state runs, synthesis, the pin direction check and the crossing check on the synthesized netlist; it does not place, route or pack, and says so (`NOT PACKED, NOT A PASS`) | `.ci/run` in a clean clone with an empty HOME passed on commit b8dc1c5 in 63 minutes, with three to five place and route runs sharing the machine (34 minutes on commit fc4899d without them); the planted faults caught 5 of 5 |
 | history, latency, capture end | in the image since commit b0775b8, beside each port with its own host read port; read back at the pins and compared with the model; a loss inside the capture holds the lost port's freeze until its entry is written (`runs/loss_capture_cke.md`) | 125.8 MHz out of context (`runs/history_ooc.md`) |
-| trace filter, merge, SDRAM controller | in the image since commit b0775b8; the filter selects from the port core's range and data-mask results and has no comparators of its own; the trace ring is read back at the pins from the SDRAM model | the same 856 records under three link skews and SDRAM refresh phases (`runs/tb_readout.md`); 7,300 LUT sites and 16 block RAMs in the whole-pod synthesis, against 3,500 and 8 (known issues); trace unit timing in `runs/trace_ooc.md` |
+| trace filter, merge, SDRAM controller | in the image since commit b0775b8; each filter sits beside its port since commit cc37bb1 and selects from the port core's range and data-mask results, with no comparators of its own; the trace ring is read back at the pins from the SDRAM model | the same 856 records under three link skews and SDRAM refresh phases (`runs/tb_readout.md`); 7,492 LUT sites and 16 block RAMs in the whole-pod synthesis of cc37bb1, against 3,500 and 8 (known issues); trace unit timing in `runs/trace_ooc.md`, not rerun after the SDRAM changes of 65f0554 to fdd1144 |
 | SDRAM and flash models | every checked rule fails its own bad sequence, the good sequences pass | 40 cases as listed in 18 s, `make -C tb/unit/models test` (`runs/memory_models.md`) |
-| whole image, place and route | not routed: no seed gives a routed image with every unit in, after three different approaches (options, regions toward the middle, regions for the port cores only) | 72 % of the LUT sites, 61 % of the flip-flops, 140 block RAMs; router2's overuse falls to about 6,000 wires in two and a half hours of routing, best 5,505 overused wires after 203 iterations (seed 2 without regions; 5,857 on seed 1 with the port regions), still falling slowly when stopped (`runs/full_run_13.md`); the middle of the die, which every port feeds, stays above 80 % full; after placement `clk_core` 61.9 to 75.8 MHz against 75, `clk_sdram` 74 to 94 MHz against 125, link clocks and `clk_usb` met (runs 10 to 13). The main path alone met every clock on seed 2 in full run 6 (`clk_core` 76.4 MHz) |
+| whole image, place and route | not routed: no seed gives a routed image with every unit in, after options, regions toward the middle, regions for the port cores only, and cutting the wires into the middle (trace filters beside their ports) | 72 % of the LUT sites, 61 % of the flip-flops, 140 block RAMs; router2's overuse flattens between 5,500 and 6,000 wires after about 200 iterations (5,574 at iteration 238 on seed 2 with the port regions, run 14; 5,505 in run 13); the middle of the die stays at 80 to 90 % of its LUT bels; after placement `clk_core` 67.0 to 70.2 MHz and `clk_sdram` 78.6 to 96.5 MHz on seeds 1 to 4 of run 17 (targets 75 and 125; best `clk_core` 79.61 MHz on seed 1 of run 15), link clocks and `clk_usb` met (`runs/full_run_14.md` to `runs/full_run_17.md`). The main path alone met every clock on seed 2 in full run 6 (`clk_core` 76.4 MHz) |
 
 Not met or open, in short:
 
-- The whole image with every unit in does not route on any seed (full runs 8 to 13),
+- The whole image with every unit in does not route on any seed (full runs 8 to 17),
   so no bitstream of it exists, its timing is known only from placement estimates
-  (`clk_core` and `clk_sdram` miss), and CI does not pack. Router2 stays near 6,000
-  overused wires because the middle of the die, which every port feeds, is above 80 %
-  full; the next steps are design changes that cut the wires into the middle
-  (`runs/full_run_13.md`).
+  (`clk_core` and `clk_sdram` miss), and CI does not pack; it runs nextpnr's packer
+  alone on the netlist. Router2 flattens near 5,600 overused wires because the middle
+  of the die, which every port feeds, stays above 80 % full; moving the trace filters
+  beside their ports (run 14) did not change that. `clk_sdram` after placement rose
+  only on one seed of run 17 (96.5 MHz against 125) after the paths found with
+  `make paths` were registered in turn.
 - CI takes 34 minutes on a quiet machine against its aim of 20; synthesis and the
   Verilator builds are the longest chains.
 - The SDRAM is not on the bottom edge, and each link's forwarded clock sits on a PCLKT

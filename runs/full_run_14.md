@@ -14,16 +14,16 @@ committed configuration); seeds 1 to 4 ran without regions, side by side.
 
 | Run | Heap, refinement (s) | `clk_core`, `clk_sdram` after placement (MHz) | Router2 overused wires: at iteration 34, 100, 150; last; fewest |
 |---|---|---|---|
-| seed 2, regions | 344, 410 | 74.02, 84.50 | 9,777; 7,843; 7,367; 6,085 at 240; 5,574 at 238 |
+| seed 2, regions | 344, 410 | 74.02, 84.50 | 9,777; 7,843; 7,367; 5,714 at 346; 5,574 at 238 |
 | seed 1, no regions | 507, 522 | 54.88, 75.83 | 10,740; 8,396; 8,383; 7,595 at 204; 7,464 at 200 |
 | seed 2, no regions | 288, 513 | 69.85, 75.48 | 13,972; 11,293; -; 11,491 at 108; 10,816 at 99 |
 | seed 3, no regions | 336, 497 | 59.98, 85.39 | 12,910; 10,733; -; 10,720 at 107; 9,903 at 98 |
 | seed 4, no regions | 392, 511 | 65.59, 74.09 | 11,039; 8,321; 7,820; 7,854 at 213; 7,479 at 202 |
 
 The runs without regions on seeds 2 and 3 were stopped at iteration 108 and 107 to
-free cores for the next netlist, seeds 1 and 4 at 204 and 213; the seed 2 run with
-regions was still routing when this record was written (its row gives the figures up
-to iteration 240). No run converged, so there is no routed image, routed timing, hold
+free cores for the next netlist, seeds 1 and 4 at 204 and 213, and seed 2 with regions
+at 346, about four and a half hours into routing, after 100 iterations without a new
+low. No run converged, so there is no routed image, routed timing, hold
 figure or routed crossing check from this run.
 
 Estimates after placement, every clock (MHz):

@@ -48,3 +48,20 @@ The stored rate with the specification's budgets cannot exceed 2 records a cycle
 lost. The SDRAM's own rate needs budgets beyond the specification's sum, and there the
 port FIFOs overflow, so that run compares only the breakpoints with the model. Only
 seed 1 was run, and the trace was taken at the SDRAM pins, not read back over USB.
+
+## Rerun on commit fdd1144
+
+`make -C tb/top rates` (JOBS 2) on commit 9ab1c29, whose RTL is that of fdd1144 (trace
+filters beside their ports, the SDRAM controller's head register, read path, reset
+copies and readout register slice). The rates scenario had not generated since commit
+e19158d (its scenario function returned no check, fixed in 178e013), and
+`rates_capacity` then failed 10 checks because the readout tests added in e19158d
+compared its trace ring and trace counters, which its raised budgets change, with the
+model's expected results; it now prints that it does not compare them (9ab1c29).
+
+| Check | `rates` | `rates_capacity` |
+|---|---|---|
+| result | pass, 136 checks | pass, 122 checks |
+| stored rate (target 20 M/s) | 20.000 M/s, 0.5000 records a cycle on every port | |
+| SDRAM writes in the window | 16,020 (20.025 M/s, 64.1 %) | 24,609 (30.761 M/s, 98.4 %), no cycle without a record waiting |
+| wall time | 307 s | 162 s |
