@@ -43,10 +43,10 @@ Requirements not met
        netlist, and prints ``NOT PACKED, NOT A PASS``. The routed hold and crossing
        checks have no routed image to run on
    * - CI within its aim of 20 minutes
-     - not met. ``.ci/run`` took 34 minutes alone on commit fc4899d and 63 minutes on
-       commit b8dc1c5 with place and route runs sharing the machine. The longest
-       chains are synthesis and the Verilator builds of the top-level testbench for
-       the short run and for the planted faults
+     - not met. ``.ci/run`` took 25 minutes 48 seconds on commit 4bdd8af with one
+       placement run sharing the machine (34 minutes alone on commit fc4899d). The
+       longest part is the planted faults (1,462 s), each a Verilator build of the pod
+       with its fault
    * - each link's forwarded clock on a PCLKT ball of its own bank
      - nextpnr-ecp5 gives every bank its lowest free edge clock, so with one link per
        bank both links of a side ask for the same divider and packing fails. Both links

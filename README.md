@@ -64,7 +64,7 @@ row names another run; CI figures from `.ci/run` in a clean clone.
 | resets of one domain alone | core, USB and every link domain reset in mid-traffic at the top level, the SDRAM domain on the trace unit; no transfer taken in reset | 3 of 3 pass, each wrong expectation fails (`runs/reset_tests.md`) |
 | stated rates | 10,400 cycles of every channel busy on all ports at 10 MHz, no tracking overflow, breakpoints and trace equal to the model | 20.0 M records/s stored with the specification's budgets, SDRAM efficiency 98.4 % (30.76 M/s), rerun on the RTL of commit fdd1144 (`runs/rates.md`) |
 | smoke test on the synthesized netlist, line coverage | 4 of 4 and `flash_program` on the netlist of commit b8dc1c5; 96.2 % of the RTL's line points over the full list as it was before the flash and readout tests, against 90 % | `runs/netlist_coverage.md` |
-| CI | `make test` runs lint, unit and model tests, the planted faults, the short top-level and four-state runs, synthesis, the pin direction check and the crossing check on the synthesized netlist; it does not place, route or pack, and says so (`NOT PACKED, NOT A PASS`) | `.ci/run` in a clean clone with an empty HOME passed on commit b8dc1c5 in 63 minutes, with three to five place and route runs sharing the machine (34 minutes on commit fc4899d without them); the planted faults caught 5 of 5 |
+| CI | `make test` runs lint, unit and model tests, the planted faults, the short top-level and four-state runs, synthesis, the pin direction check, nextpnr's packer alone on the netlist and the crossing check on the synthesized netlist, and ends with every part's result and time; it does not place, route or pack, and says so (`NOT PACKED, NOT A PASS`) | `.ci/run` in a clean clone with an empty HOME passed on commit 4bdd8af in 25 minutes 48 seconds, with one placement run sharing the machine: 13 of 13 parts, planted faults 5 of 5 (the planted faults took 1,462 s, the longest part); the commits after it change only documents and run records |
 | history, latency, capture end | in the image since commit b0775b8, beside each port with its own host read port; read back at the pins and compared with the model; a loss inside the capture holds the lost port's freeze until its entry is written (`runs/loss_capture_cke.md`) | 125.8 MHz out of context (`runs/history_ooc.md`) |
 | trace filter, merge, SDRAM controller | in the image since commit b0775b8; each filter sits beside its port since commit cc37bb1 and selects from the port core's range and data-mask results, with no comparators of its own; the trace ring is read back at the pins from the SDRAM model | the same 856 records under three link skews and SDRAM refresh phases (`runs/tb_readout.md`); 7,492 LUT sites and 16 block RAMs in the whole-pod synthesis of cc37bb1, against 3,500 and 8 (known issues); trace unit timing in `runs/trace_ooc.md`, not rerun after the SDRAM changes of 65f0554 to fdd1144 |
 | SDRAM and flash models | every checked rule fails its own bad sequence, the good sequences pass | 40 cases as listed in 18 s, `make -C tb/unit/models test` (`runs/memory_models.md`) |
@@ -80,8 +80,8 @@ Not met or open, in short:
   beside their ports (run 14) did not change that. `clk_sdram` after placement rose
   only on one seed of run 17 (96.5 MHz against 125) after the paths found with
   `make paths` were registered in turn.
-- CI takes 34 minutes on a quiet machine against its aim of 20; synthesis and the
-  Verilator builds are the longest chains.
+- CI takes about 26 minutes against its aim of 20 (commit 4bdd8af); the planted faults
+  (24 minutes, each a Verilator build of the pod) are the longest part.
 - The SDRAM is not on the bottom edge, and each link's forwarded clock sits on a PCLKT
   ball of the other bank of its side; both are forced by the package and the tools, with
   the arithmetic in `doc/pinout.rst`.

@@ -24,13 +24,32 @@ Estimates after placement of the other clocks (MHz), seeds 1 to 4: `clk_usb` 168
 168.35, 163.08, 175.13 against 60; links 0 to 3 `sclk` 142.86 to 185.63 against 125
 on every seed; `clk_ref` 384.91.
 
-The runs were still routing when this record was written, between iterations 43 and
-64, and they are not expected to converge (runs 13 and 14 flattened near 5,600). The
+The runs were stopped between iterations 43 and 64 to free the machine for CI; runs
+13 and 14 had flattened near 5,600 overused wires, and these were on the same course. The
 middle columns 52 to 63 hold 82 to 88 % of their LUT bels on seed 4.
 
 `clk_sdram` moved on one seed only (96.50 MHz on seed 4, 78.59 to 82.61 on the
-others), against 125. The paths of `clk_sdram` after this placement are the next
-thing to read (`make paths SEED=2`).
+others), against 125.
+
+`make paths SEED=2` on commit 43289c8 (same RTL; its own placement estimated
+`clk_sdram` at 92.75 and `clk_core` at 66.16 MHz, not the 78.59 and 70.22 of the seed 2
+run above, so the heap's four threads do not repeat a placement exactly) lists, longest
+first:
+
+```
+11.60 ns  controller take register (106, 88) -> 5.02 ns net -> trace FIFO read pointer
+          increment (52, 76) -> pointer compare -> read-valid register (64, 80)
+10.77 ns  rst_sdram_n inverter -> hiz_stage reset
+10.60 ns  controller decisions -> copy_now enables (45, 91)
+10.56 ns  controller decisions -> command and address registers (121, 85)
+10.34 ns  readout register slice: out_free -> spare and out data enables, spread from
+          column 3 to 79
+```
+
+The reader and command paths are down from 14.5 to 10.6 ns in this sum. The next fixes
+are the trace FIFO's pop, which crosses 54 columns from the controller into the FIFO's
+read pointer logic in the middle, and the readout slice, whose 56 data registers the
+placer spread across the bottom of the die.
 
 Per unit (`flow/unit_usage.py`): trace filters 5,190 LUT sites, 5,038 flip-flops and 16
 block RAMs; merge 830; SDRAM controller 1,186 LUT sites and 1,056 flip-flops; trace
