@@ -167,6 +167,14 @@ module host_bridge
   logic        block_valid;
   logic [31:0] block_data;
 
+  logic        proto_write;
+  logic        proto_read;
+  logic [15:0] proto_address;
+  logic [31:0] proto_wdata;
+  logic        proto_block_read;
+  logic [7:0]  proto_block_space;
+  logic [32:0] proto_block_address;
+
   host_proto proto (
     .clk           (clk),
     .rst_n         (proto_rst_n),
@@ -177,18 +185,39 @@ module host_bridge
     .tx_ready      (tx_ready),
     .tx_data       (tx_data),
     .bank_ready    (bank_ready),
-    .reg_write     (reg_write),
-    .reg_read      (reg_read),
-    .reg_address   (reg_address),
-    .reg_wdata     (reg_wdata),
+    .reg_write     (proto_write),
+    .reg_read      (proto_read),
+    .reg_address   (proto_address),
+    .reg_wdata     (proto_wdata),
     .reg_ack       (reg_ack),
     .reg_rdata     (reg_rdata),
-    .block_read    (block_read),
-    .block_space   (block_space),
-    .block_address (block_address),
+    .block_read    (proto_block_read),
+    .block_space   (proto_block_space),
+    .block_address (proto_block_address),
     .block_valid   (block_valid),
     .block_data    (block_data)
   );
+
+  // Request stage. The bank's decode and settings bus spread over the die, and without
+  // this stage they pulled the parser's operand register, and the clock enable that
+  // loads it from the command FIFO, away from the parser (full run 18).
+  always_ff @(posedge clk or negedge proto_rst_n)
+    if (!proto_rst_n) begin
+      reg_write  <= 1'b0;
+      reg_read   <= 1'b0;
+      block_read <= 1'b0;
+    end else begin
+      reg_write  <= proto_write;
+      reg_read   <= proto_read;
+      block_read <= proto_block_read;
+    end
+
+  always_ff @(posedge clk) begin
+    reg_address   <= proto_address;
+    reg_wdata     <= proto_wdata;
+    block_space   <= proto_block_space;
+    block_address <= proto_block_address;
+  end
 
   regbank bank (
     .clk             (clk),
