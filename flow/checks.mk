@@ -4,7 +4,7 @@
 PNR_LATEST   = build/$(PNR_NAME)/latest
 SYNTH_LATEST = build/synth/latest
 
-.PHONY: pindir pack-check paths cdc cdc-synth hold
+.PHONY: pindir pack-check paths routed-paths cdc cdc-synth hold
 
 pindir: synth
 	$(PYTHON) flow/pin_direction.py --netlist $(SYNTH_LATEST)/pod_top.json --plan doc/pinout.rst
@@ -45,3 +45,7 @@ hold: pnr
 # the crossing structure alone, without routed bounds, for when no routed image exists
 cdc-synth: synth
 	$(PYTHON) flow/cdc_check.py --netlist $(SYNTH_LATEST)/pod_top.json --waivers flow/cdc_waivers.txt
+
+# the longest routed paths of one clock, from the routed delays of the last run
+routed-paths:
+	$(PYTHON) flow/path_estimate.py $(PNR_LATEST)/routed_nets.json $(CLOCK) 20 | tee $(PNR_LATEST)/paths_$(CLOCK).txt

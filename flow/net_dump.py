@@ -1,7 +1,8 @@
-# Every net's driver and loads with nextpnr's predicted delay, written by nextpnr's
-# --pre-route hook after placement, for flow/path_estimate.py. nextpnr 0.11.1 prints
-# no critical path without routing, and the whole image does not route. The hook ends
-# nextpnr once the file is written, so a run with it places and stops.
+# Every net's driver and loads with nextpnr's delay, for flow/path_estimate.py. As the
+# --pre-route hook it gives the placer's predicted delays and ends nextpnr once the file
+# is written, since nextpnr 0.11.1 prints no critical path without routing. As the
+# --post-route hook with NET_DUMP_CONTINUE set it gives the routed delays and lets
+# nextpnr go on to its reports.
 import json
 import os
 
@@ -31,4 +32,5 @@ path = os.environ["NET_DUMP"]
 with open(path, "w") as f:
     json.dump({"nets": nets, "cells": cells}, f)
 print(f"net_dump: {len(nets)} nets and {len(cells)} cells written to {path}")
-os._exit(0)
+if not os.environ.get("NET_DUMP_CONTINUE"):
+    os._exit(0)

@@ -14,29 +14,44 @@ floorplan=()
 # image gets 10,000 whatever N is. No limit at all (N = 0) kept seeds 3 and 4 of full
 # run 9 in their first legalisation for 20 minutes, so the default stays.
 
-# router2's alternate weights keep the present-congestion cost low and let the history
-# cost settle the conflicts, for a router that stalls at a flat overuse count.
-router_options=(--router router2)
-[ "${ROUTER_WEIGHTS:-alternate}" = alternate ] && router_options+=(--router2-alt-weights)
-[ -n "${HEATMAP:-}" ] && router_options+=(--router2-heatmap "$out/heat")
-
 # A listed timing miss may be packed, never a silent one (see below).
 timing_options=()
 [ "${TIMING:-strict}" = listed ] && timing_options=(--timing-allow-fail)
 
-# router2: router1 did not converge on the whole image (runs/ has it). The thread count
-# is fixed, so a run gives the same result on a machine with another core count.
-PLACEMENT_JSON="$out/placed.json" nextpnr-ecp5 --85k --package CABGA381 --speed 8 --threads 4 \
+# Placement is timing-driven, routing is not. With timing-driven costs the arcs of a
+# failing clock hardly pay for congestion, and router2 stalled near 5,000 overused
+# wires on every seed (full runs 8 to 17). router1 without them routed seed 1 of full
+# run 18 in 24 minutes. The thread count is fixed, so a run gives the same result on a
+# machine with another core count.
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --threads 4 \
   --json "$netlist" \
   --lpf constraints/pod.lpf --lpf constraints/timing.lpf \
-  --placer "$placer" "${timing_options[@]}" "${router_options[@]}" --seed "$seed" "${floorplan[@]}" \
-  --pre-route flow/placement_dump.py \
-  --textcfg "$out/$top.config" \
-  --report "$out/report.json" --detailed-timing-report \
-  --sdf "$out/routed.sdf" \
-  --write "$out/routed.json" \
-  --log "$out/pnr.log"
+  --placer "$placer" --seed "$seed" "${floorplan[@]}" \
+  --no-route --write "$out/placed.json" \
+  --log "$out/place.log"
 status=$?
+
+if [ $status -eq 0 ]; then
+  python3 flow/route_setup.py --place-log "$out/place.log" --lpf constraints/timing.lpf \
+    --placed "$out/placed.json" --router router1 --timing-driven 0 \
+    --out-json "$out/route_in.json" --out-lpf "$out/route.lpf"
+  status=$?
+fi
+
+if [ $status -eq 0 ]; then
+  NET_DUMP="$out/routed_nets.json" NET_DUMP_CONTINUE=1 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+    --threads 4 --json "$out/route_in.json" --no-pack --no-place --no-tmdriv --router router1 \
+    --lpf constraints/pod.lpf --lpf constraints/timing.lpf --lpf "$out/route.lpf" \
+    "${timing_options[@]}" \
+    --post-route flow/net_dump.py \
+    --textcfg "$out/$top.config" \
+    --report "$out/report.json" --detailed-timing-report \
+    --sdf "$out/routed.sdf" \
+    --write "$out/routed.json" \
+    --log "$out/pnr.log"
+  status=$?
+  rm -f "$out/route_in.json"
+fi
 
 # The summary and picture are made even when timing fails, because that is when
 # they are needed. Without a routed netlist the picture and the column densities

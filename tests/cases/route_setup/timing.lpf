@@ -1,0 +1,1 @@
+FREQUENCY PORT "clk_ref" 25 MHZ;
