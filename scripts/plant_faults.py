@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Draw planted faults into the committed table, or run every row against its check."""
 import argparse
+import concurrent.futures
 import difflib
 import io
 import keyword
@@ -24,6 +25,7 @@ CONTEXT_LINES = 2
 # A clean make sim builds tb_pod in Verilator first, which took over 20 minutes when
 # the other CI parts and place and route runs shared the cores.
 CHECK_TIMEOUT = 2400
+FAULT_JOBS = int(os.environ.get('FAULT_JOBS', '4'))
 
 COLUMNS = ('id', 'file', 'operator', 'variant', 'column', 'site', 'line', 'fault',
            'before', 'after', 'check', 'status', 'reason', 'drawn')
@@ -1162,35 +1164,19 @@ def run(arguments):
     # clean tree: every check must be present and pass before a fault can count as caught
     clean = os.path.join(base, 'clean')
     copy_tree(pristine, clean)
-    verdicts = {}
-    for number, command in enumerate(sorted({row.check for row, *_ in active})):
-        missing = check_present(command, clean)
-        if missing:
-            verdicts[command] = ('check not built', missing)
-            continue
-        code, output = run_command(command, clean, arguments.timeout,
-                                   os.path.join(base, f'clean-{number}.log'))
-        if code is None:
-            verdicts[command] = ('timed out', f'clean tree, {arguments.timeout} s')
-        elif code != 0:
-            verdicts[command] = ('fails on clean tree', last_line(output))
-        else:
-            verdicts[command] = ('', last_line(output))
-        print(f'clean  {command}: {"passes" if code == 0 else verdicts[command][0]}')
+    commands = sorted({row.check for row, *_ in active})
+    missing = {command: check_present(command, clean) for command in commands}
 
+    # fault trees, each with its one changed file
+    planted = []
     clean_errors = {}
     for row, found, text, where in active:
-        problem, why = verdicts[row.check]
         note = f'{found.how}; ' if found.how != 'in place' else ''
-        if problem == 'check not built' and row.status == 'deferred':
-            results.append(Result(row, 'deferred', f'{row.reason} ({why})', where))
-            continue
-        if problem:
-            results.append(Result(row, problem, f'{note}{why}', where, failed=True))
+        if missing[row.check]:
+            planted.append((row, where, note, None))
             continue
         if row.status == 'deferred':
             note += 'deferred, but its check now exists; '
-
         tree = os.path.join(base, row.id)
         copy_tree(pristine, tree)
         language = found.source.language
@@ -1206,7 +1192,45 @@ def run(arguments):
         if not ok:
             results.append(Result(row, 'not built', f'{note}{why}', where))
             continue
-        code, output = run_command(row.check, tree, arguments.timeout, os.path.join(base, f'{row.id}.log'))
+        planted.append((row, where, note, tree))
+
+    # The clean checks and the planted copies run side by side, because the slowest
+    # check (a Verilator build of the pod) would otherwise run once for each.
+    jobs = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=FAULT_JOBS) as pool:
+        for number, command in enumerate(commands):
+            if not missing[command]:
+                jobs[('clean', command)] = pool.submit(run_command, command, clean, arguments.timeout,
+                                                       os.path.join(base, f'clean-{number}.log'))
+        for row, where, note, tree in planted:
+            if tree is not None:
+                jobs[('fault', row.id)] = pool.submit(run_command, row.check, tree, arguments.timeout,
+                                                      os.path.join(base, f'{row.id}.log'))
+        outcomes = {key: job.result() for key, job in jobs.items()}
+
+    verdicts = {}
+    for command in commands:
+        if missing[command]:
+            verdicts[command] = ('check not built', missing[command])
+            continue
+        code, output = outcomes[('clean', command)]
+        if code is None:
+            verdicts[command] = ('timed out', f'clean tree, {arguments.timeout} s')
+        elif code != 0:
+            verdicts[command] = ('fails on clean tree', last_line(output))
+        else:
+            verdicts[command] = ('', last_line(output))
+        print(f'clean  {command}: {"passes" if code == 0 else verdicts[command][0]}')
+
+    for row, where, note, tree in planted:
+        problem, why = verdicts[row.check]
+        if problem == 'check not built' and row.status == 'deferred':
+            results.append(Result(row, 'deferred', f'{row.reason} ({why})', where))
+            continue
+        if problem:
+            results.append(Result(row, problem, f'{note}{why}', where, failed=True))
+            continue
+        code, output = outcomes[('fault', row.id)]
         if code is None:
             results.append(Result(row, 'timed out', f'{note}{arguments.timeout} s', where, failed=True))
         elif code == 0:
