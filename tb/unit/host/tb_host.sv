@@ -27,15 +27,115 @@ module tb_host;
   );
 
   // unit status
-  logic [CYCLE_W-1:0]    released_cycle;
-  logic [PORTS*8*32-1:0] port_registers;
+  logic [CYCLE_W-1:0] released_cycle;
+  logic [CYCLE_W-1:0] capture_end_cycle = 40'hA5_1234_5678;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) released_cycle <= 40'h12_FFFF_F000;
     else        released_cycle <= released_cycle + 1'b1;
 
-  initial
-    for (int i = 0; i < PORTS * 8; i++) port_registers[32 * i +: 32] = 32'h5000_0000 + 32'(i);
+  // port readout stand-in
+  // Each port takes the broadcast request and answers three clocks later, only when
+  // addressed, and sends zero otherwise. The ports stay out of a core reset of the
+  // bridge, because in the pod they have resets of their own.
+  logic                   port_rst_n = 1'b1;
+  logic                   port_read;
+  logic [1:0]             port_read_space;
+  logic [1:0]             port_read_port;
+  logic [13:0]            port_read_address;
+  logic [PORTS-1:0]       port_valid;
+  logic [PORTS-1:0][31:0] port_data;
+  logic [31:0]            port_reply_data;
+  int                     port_requests = 0;
+  int                     stray_requests = 0;
+
+  function automatic logic [31:0] port_word(input int port_number, input logic [1:0] space,
+                                            input logic [13:0] address);
+    case (space)
+      2'd0:    return {4'h5, 2'(port_number), 12'd0, address};
+      2'd1:    return {4'h6, 2'(port_number), 12'd0, address};
+      2'd2:    return {4'h7, 2'(port_number), 12'd0, address};
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  function automatic logic is_port_register(input logic [13:0] address);
+    return address < 14'h08 || (address >= 14'h90 && address <= 14'h9C);
+  endfunction
+
+  for (genvar p = 0; p < PORTS; p++) begin : responder
+    logic [2:0]  pending;
+    logic [1:0]  space [3];
+    logic [13:0] address [3];
+
+    always @(posedge clk or negedge port_rst_n)
+      if (!port_rst_n) begin
+        pending       <= '0;
+        port_valid[p] <= 1'b0;
+        port_data[p]  <= '0;
+      end else begin
+        pending       <= {pending[1:0], port_read && port_read_port == 2'(p)};
+        space[0]      <= port_read_space;
+        space[1]      <= space[0];
+        space[2]      <= space[1];
+        address[0]    <= port_read_address;
+        address[1]    <= address[0];
+        address[2]    <= address[1];
+        port_valid[p] <= pending[2];
+        port_data[p]  <= pending[2] ? port_word(p, space[2], address[2]) : 32'd0;
+      end
+  end
+
+  always_comb begin
+    port_reply_data = '0;
+    for (int p = 0; p < PORTS; p++) port_reply_data |= port_data[p];
+  end
+
+  always @(posedge clk)
+    if (port_read) begin
+      port_requests++;
+      if (port_read_space == 2'd3 ||
+          (port_read_space == 2'd0 && !is_port_register(port_read_address))) begin
+        stray_requests++;
+        $display("%t FAIL port request space %0d port %0d address %h", $time, port_read_space,
+                 port_read_port, port_read_address);
+      end
+    end
+
+  // trace readout stand-in, one word at a time after 1 to 12 clocks
+  logic        trace_read;
+  logic [32:0] trace_read_address;
+  logic        trace_read_valid;
+  logic [31:0] trace_read_data;
+  logic [32:0] trace_pending_address;
+  int          trace_delay = 0;
+  int          trace_overlaps = 0;
+
+  // 1,000 records stored, as TRACE_STORED reads
+  function automatic logic [31:0] trace_word(input logic [32:0] address);
+    return address < 33'd4000 ? {4'h9, address[27:0]} : 32'd0;
+  endfunction
+
+  always @(posedge clk or negedge port_rst_n)
+    if (!port_rst_n) begin
+      trace_read_valid <= 1'b0;
+      trace_read_data  <= '0;
+      trace_delay      <= 0;
+    end else begin
+      trace_read_valid <= 1'b0;
+      trace_read_data  <= '0;
+      if (trace_read) begin
+        if (trace_delay != 0) trace_overlaps++;
+        trace_pending_address <= trace_read_address;
+        trace_delay           <= $urandom_range(1, 12);
+      end else if (trace_delay == 1) begin
+        trace_read_valid <= 1'b1;
+        trace_read_data  <= trace_word(trace_pending_address);
+        trace_delay      <= 0;
+      end else if (trace_delay != 0) begin
+        trace_delay <= trace_delay - 1;
+      end
+    end
 
   // breakpoint log, two clocks from address to data
   logic        log_read;
@@ -52,7 +152,7 @@ module tb_host;
   logic        set_write;
   logic [15:0] set_address;
   logic [31:0] set_data;
-  logic        release_stop, set_stop, arm, disarm;
+  logic        release_stop, set_stop, arm, disarm, trace_stop, trace_restart;
   logic [3:0]  flush;
   logic [31:0] flash_control, flash_data;
   logic        flash_busy, flash_cs_n, flash_clk;
@@ -84,6 +184,8 @@ module tb_host;
     .arm            (arm),
     .disarm         (disarm),
     .flush          (flush),
+    .trace_stop     (trace_stop),
+    .trace_restart  (trace_restart),
     .stop_latched   (1'b1),
     .armed          (1'b0),
     .active_step    (2'd2),
@@ -93,8 +195,15 @@ module tb_host;
     .port_held_out  (4'b0001),
     .log_count      (32'd77),
     .break_count    (32'd5),
+    .late_count     (32'd31),
+    .deadline_count (32'd6),
+    .drop_count     (32'd2),
     .released_cycle (released_cycle),
-    .port_registers (port_registers),
+    .capture_waiting   (1'b0),
+    .capture_frozen    (1'b1),
+    .capture_end_cycle (capture_end_cycle),
+    .trace_status      (32'h0000_0015),
+    .trace_stored      (32'd1000),
     .pll0_lock      (1'b1),
     .pll1_lock      (1'b1),
     .flash_control  (flash_control),
@@ -102,7 +211,17 @@ module tb_host;
     .flash_busy     (flash_busy),
     .log_read       (log_read),
     .log_address    (log_address),
-    .log_data       (log_data)
+    .log_data       (log_data),
+    .port_read         (port_read),
+    .port_read_space   (port_read_space),
+    .port_read_port    (port_read_port),
+    .port_read_address (port_read_address),
+    .port_reply_valid  (|port_valid),
+    .port_reply_data   (port_reply_data),
+    .trace_read         (trace_read),
+    .trace_read_address (trace_read_address),
+    .trace_read_valid   (trace_read_valid),
+    .trace_read_data    (trace_read_data)
   );
 
   logic [1:0]                    steps_used;
@@ -165,13 +284,16 @@ module tb_host;
 
   // CONTROL pulses
   int arm_pulses = 0, disarm_pulses = 0, release_pulses = 0, stop_pulses = 0;
+  int trace_stop_pulses = 0, trace_restart_pulses = 0;
   logic [3:0] flush_seen = '0;
 
   always @(posedge clk) begin
-    if (arm)          arm_pulses++;
-    if (disarm)       disarm_pulses++;
-    if (release_stop) release_pulses++;
-    if (set_stop)     stop_pulses++;
+    if (arm)           arm_pulses++;
+    if (disarm)        disarm_pulses++;
+    if (release_stop)  release_pulses++;
+    if (set_stop)      stop_pulses++;
+    if (trace_stop)    trace_stop_pulses++;
+    if (trace_restart) trace_restart_pulses++;
     if (rst_n) flush_seen |= flush;
   end
 
@@ -258,6 +380,19 @@ module tb_host;
     return address < 1024 ? 32'hC0DE_0000 | 32'(address) : 32'd0;
   endfunction
 
+  // block space contents, zero past the end of a space and above space 9
+  function automatic logic [31:0] block_word(input logic [7:0] space, input longint address);
+    if (space == 0)
+      return log_word(address);
+    if (space >= 1 && space <= 4)
+      return address < 10240 ? port_word(space - 1, 2'd1, 14'(address)) : 32'd0;
+    if (space >= 5 && space <= 8)
+      return address < 1024 ? port_word(space - 5, 2'd2, 14'(address)) : 32'd0;
+    if (space == 9)
+      return trace_word(33'(address));
+    return 32'd0;
+  endfunction
+
   task automatic block_check(input logic [7:0] space, input logic [31:0] start, input int count);
     logic [31:0] got;
     int bad;
@@ -266,7 +401,7 @@ module tb_host;
     expect_byte(8'h83, "block reply");
     for (int i = 0; i < (count == 0 ? 65536 : count); i++) begin
       take_word(got);
-      if (got !== (space == 0 ? log_word(longint'(start) + i) : 32'd0)) begin
+      if (got !== block_word(space, longint'(start) + i)) begin
         if (bad < 4) $display("%t FAIL block %0d word %0d: %h", $time, space, i, got);
         bad++;
       end
@@ -285,16 +420,19 @@ module tb_host;
   logic [31:0] low, high;
   real         start_time, rate;
   int          start_count;
+  int          requests_before;
 
   initial begin
     if ($test$plusargs("plant_wrong")) plant_wrong = 1;
 
     #1;
-    rst_n     = 1'b0;
-    usb_rst_n = 1'b0;
+    rst_n      = 1'b0;
+    usb_rst_n  = 1'b0;
+    port_rst_n = 1'b0;
     #100;
-    ft.active = 1;
-    usb_rst_n = 1'b1;
+    ft.active  = 1;
+    usb_rst_n  = 1'b1;
+    port_rst_n = 1'b1;
     #150;
     rst_n = 1'b1;
 
@@ -339,9 +477,37 @@ module tb_host;
     read_reg(16'h0009, 32'd5);
     read_reg(16'h0002, 32'd0);
     read_reg(16'h00FF, 32'd0);
-    read_reg(16'h0306, 32'h5000_0000 + 32'(2 * 8 + 6));
-    read_reg(16'h0400, 32'h5000_0000 + 32'(3 * 8));
+    read_reg(16'h000C, 32'd31);
+    read_reg(16'h000D, 32'd6);
+    read_reg(16'h000E, 32'd2);
+    read_reg(16'h0030, 32'h2);
+    read_reg(16'h0033, 32'h15);
+    read_reg(16'h0034, 32'd1000);
+    read_reg(16'h0306, port_word(2, 2'd0, 14'h06));
+    read_reg(16'h0400, port_word(3, 2'd0, 14'h00));
     read_reg(16'h0500, 32'd0);
+
+    // CAPTURE_END_HIGH keeps the sample of the last CAPTURE_END_LOW read
+    read_reg(16'h0031, 32'h1234_5678);
+    capture_end_cycle = 40'h5A_0000_0001;
+    read_reg(16'h0032, 32'hA5);
+    read_reg(16'h0031, 32'h0000_0001);
+    read_reg(16'h0032, 32'h5A);
+
+    // port words, each answered by its own port
+    for (int p = 0; p < PORTS; p++)
+      for (int offset = 0; offset < 256; offset++)
+        if (is_port_register(14'(offset)))
+          read_reg(16'(256 * (p + 1) + offset), port_word(p, 2'd0, 14'(offset)));
+
+    // settings and globals never reach the ports
+    requests_before = port_requests;
+    read_reg(16'h0001, 32'h0001_0000);
+    read_reg(16'h0108, 32'd0);
+    read_reg(16'h019D, 32'd0);
+    read_reg(16'h01FF, 32'd0);
+    check(port_requests == requests_before,
+          $sformatf("%0d port requests for bank registers", port_requests - requests_before));
 
     // RELEASED_HIGH comes from the same sample as RELEASED_LOW
     repeat (4) begin
@@ -399,7 +565,9 @@ module tb_host;
     write_reg(16'h0008, 32'h1111_1111);
     read_reg(16'h0008, 32'd77);
     write_reg(16'h0190, 32'h2222_2222);
-    read_reg(16'h0190, 32'd0);
+    read_reg(16'h0190, port_word(0, 2'd0, 14'h90));
+    write_reg(16'h019D, 32'h3333_3333);
+    read_reg(16'h019D, 32'd0);
 
     // CONTROL
     write_reg(16'h0002, 32'h0000_0A0F);
@@ -408,6 +576,14 @@ module tb_host;
           flush_seen == 4'b1010,
           $sformatf("CONTROL pulses %0d %0d %0d %0d %b", arm_pulses, disarm_pulses, release_pulses,
                     stop_pulses, flush_seen));
+    write_reg(16'h0002, 32'h0000_0010);
+    repeat (4) @(posedge clk);
+    check(trace_stop_pulses == 1 && trace_restart_pulses == 0,
+          $sformatf("trace stop pulses %0d %0d", trace_stop_pulses, trace_restart_pulses));
+    write_reg(16'h0002, 32'h0000_0020);
+    repeat (4) @(posedge clk);
+    check(trace_stop_pulses == 1 && trace_restart_pulses == 1 && arm_pulses == 1 && release_pulses == 1,
+          $sformatf("trace restart pulses %0d %0d", trace_stop_pulses, trace_restart_pulses));
 
     // pipelined commands, with a nop and an unknown opcode between them
     send_read(16'h0001);
@@ -426,8 +602,24 @@ module tb_host;
     // block reads: inside, across the end, an unbuilt space
     block_check(8'd0, 32'd0, 16);
     block_check(8'd0, 32'd1020, 9);
-    block_check(8'd5, 32'd0, 4);
+    block_check(8'd10, 32'd0, 4);
+    block_check(8'd255, 32'd100, 4);
     block_check(8'd0, 32'hFFFF_FFFE, 3);
+
+    // histories, histograms and the trace ring
+    requests_before = port_requests;
+    block_check(8'd1, 32'd0, 64);
+    block_check(8'd4, 32'd5000, 16);
+    block_check(8'd2, 32'd10236, 8);
+    block_check(8'd3, 32'hFFFF_FFFF, 2);
+    block_check(8'd5, 32'd0, 16);
+    block_check(8'd8, 32'd500, 24);
+    block_check(8'd6, 32'd1020, 8);
+    check(port_requests == requests_before + 64 + 16 + 4 + 16 + 24 + 4,
+          $sformatf("%0d port requests for the block reads", port_requests - requests_before));
+    block_check(8'd9, 32'd0, 32);
+    block_check(8'd9, 32'd3996, 8);
+    check(trace_overlaps == 0, $sformatf("%0d trace reads while one was waiting", trace_overlaps));
 
     // throughput: a long block read with the host draining at once
     ft.drain_all = 1;
@@ -464,11 +656,13 @@ module tb_host;
     @(posedge clk) rst_n <= 1'b0;
     send_read(16'h0006);
     send_read(16'h0324);
+    send_read(16'h0207);
     repeat (50) @(posedge clk);
     check(settle == 32'd4096, "SETTLE output in core reset");
     @(posedge clk) rst_n <= 1'b1;
     expect_read(16'h0006, 32'd4096);
     expect_read(16'h0324, 32'd0);
+    expect_read(16'h0207, port_word(1, 2'd0, 14'h07));
     check(ranges[2][5 * RANGE_BITS +: RANGE_BITS] == '0, "port 2 range 5 after core reset");
 
     // core reset alone in the middle of a block read
@@ -502,6 +696,7 @@ module tb_host;
     check(ft.errors == 0, $sformatf("%0d bus protocol errors", ft.errors));
     check(flash_errors == 0, $sformatf("%0d flash model violations", flash_errors));
     check(dut.order_fault == 1'b0, "order fault");
+    check(stray_requests == 0, $sformatf("%0d stray port requests", stray_requests));
     check(ft.from_pod_count == seen, $sformatf("%0d unexpected bytes", ft.from_pod_count - seen));
 
     if (errors == 0) $display("PASS tb_host");
