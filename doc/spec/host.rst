@@ -173,7 +173,9 @@ The port moves one byte per clock in either direction while the FT232H allows it
 In the development testbench (``tb/unit/host/run.sh``, FT232H model draining at
 once) a 1,024-word block read left the pod at 1.000 bytes per USB clock over its
 last 4,095 bytes, and a stream of 300 register writes sent at once (2,100 bytes in,
-300 out) moved 0.83 bytes per clock, the rest being direction changes.
+300 out) moved 0.77 bytes per clock, the rest being direction changes and the clock
+of the request stage between the parser and the register bank in every write (0.83
+before that stage).
 
 Command and response FIFOs
 --------------------------
