@@ -5,7 +5,7 @@ VENV   := build/venv
 PY     := $(VENV)/bin/python
 export TMPDIR ?= /tmp
 
-.PHONY: test not-packed venv pytest model pins expected tbself lint sim sim4 synth pnr pack full clean
+.PHONY: test not-packed venv pytest model pins expected tbself host-unit lint sim sim4 synth pnr pack full clean
 
 # The checks are independent, so they run side by side. Verilator builds take
 # JOBS compile jobs each.
@@ -13,7 +13,7 @@ TEST_JOBS ?= 4
 # The whole image with every unit in does not place and route yet (known issues), so
 # the test command checks the clock crossings on the synthesized netlist and says in
 # its output that no bitstream was packed. make full and make pack run place and route.
-TEST_PARTS := pytest pins expected faults tbself lint sim sim4 synth pindir pack-check cdc-synth not-packed
+TEST_PARTS := pytest pins expected faults tbself host-unit lint sim sim4 synth pindir pack-check cdc-synth not-packed
 
 # Each part's output is kept in build/parts and printed when the part ends; the
 # summary at the end names every part with its result and time, shows the end of
@@ -61,6 +61,10 @@ tbself:
 
 sim:
 	$(MAKE) -C tb/top smoke
+
+# host bridge unit bench in Icarus and Verilator, with its planted wrong expectation
+host-unit:
+	sh tb/unit/host/run.sh
 
 sim4:
 	$(MAKE) -C tb/top four-state
