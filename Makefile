@@ -95,7 +95,7 @@ PNR_NAME = pnr-$(PLACER)$(if $(FLOORPLAN),-fp)-seed$(SEED)$(if $(filter listed,$
 
 pnr: synth
 	NETLIST=$$(readlink -f build/synth/latest)/pod_top.json; \
-	$(STAGE) $(PNR_NAME) --inputs $$NETLIST constraints/pod.lpf constraints/timing.lpf flow/pnr.sh flow/timing_miss.sh flow/report.py flow/placement_png.py flow/route_setup.py flow/net_dump.py flow/density.py $(FLOORPLAN) $(if $(filter listed,$(TIMING)),doc/known_issues.rst) \
+	$(STAGE) $(PNR_NAME) --inputs $$NETLIST constraints/pod.lpf constraints/timing.lpf flow/pnr.sh flow/route.sh flow/timing_miss.sh flow/report.py flow/placement_png.py flow/route_setup.py flow/net_dump.py flow/density.py $(FLOORPLAN) $(if $(filter listed,$(TIMING)),doc/known_issues.rst) \
 	  --version "nextpnr-ecp5 --version" -- NETLIST=$$NETLIST SEED=$(SEED) PLACER=$(PLACER) FLOORPLAN=$(FLOORPLAN) TIMING=$(TIMING) bash flow/pnr.sh
 
 pack: pnr
