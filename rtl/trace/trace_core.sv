@@ -180,18 +180,34 @@ module trace_core
     .sdram_dq     (sdram_dq)
   );
 
-  // The readout FIFO's full flag is a comparison of synchronized pointers; a register
-  // slice keeps it out of the reader's decisions in the controller.
+  // The readout FIFO's full flag is a comparison of synchronized pointers; register
+  // slices keep it out of the reader's decisions in the controller. There are two,
+  // because the FIFO sits in the middle of the die: the first one's ready flag stays by
+  // the controller, the second one's by the FIFO (full run 19, seeds 2 and 4).
+  logic              near_valid;
+  logic              near_ready;
+  logic [WORD_W+31:0] near_data;
   logic              slice_valid;
   logic              slice_ready;
   logic [WORD_W+31:0] slice_data;
 
-  reg_slice #(.WIDTH(WORD_W + 32)) readout_slice (
+  reg_slice #(.WIDTH(WORD_W + 32)) readout_near (
     .clk       (clk_sdram),
     .rst_n     (rst_sdram_n),
     .in_valid  (word_valid),
     .in_ready  (word_ready),
     .in_data   ({word_address, word_data}),
+    .out_valid (near_valid),
+    .out_ready (near_ready),
+    .out_data  (near_data)
+  );
+
+  reg_slice #(.WIDTH(WORD_W + 32)) readout_slice (
+    .clk       (clk_sdram),
+    .rst_n     (rst_sdram_n),
+    .in_valid  (near_valid),
+    .in_ready  (near_ready),
+    .in_data   (near_data),
     .out_valid (slice_valid),
     .out_ready (slice_ready),
     .out_data  (slice_data)
