@@ -601,23 +601,30 @@ module sdram_ctrl #(
   // The FIFO's read data comes out of distributed RAM that sits with the FIFO's write
   // side in the middle of the die. The decisions look only at a registered copy of its
   // valid flag and its two marker bits; the 128 record bits go straight to the write
-  // data registers beside the data balls. The FIFO is popped a cycle after its head is
-  // taken, so the pop starts at a flop rather than at the end of the decision logic.
-  // The registered copy is stale in the cycle of the pop and the one after, when it
-  // still shows the record taken, and is not looked at then; a record can be taken
-  // every third cycle this way, and a burst takes four.
+  // data registers beside the data balls. The FIFO is popped two cycles after its head
+  // is taken, from a second flop that can sit by the FIFO's read pointer, since the
+  // controller is on the far side of the die from it (full runs 18 and 19). The
+  // registered copy is stale from the cycle after the take until the popped FIFO shows
+  // its next head, and is not looked at then; a record can be taken every fourth cycle
+  // this way, which is as long as its burst takes.
   logic take_q;
+  logic take_qq;
 
   always_ff @(posedge clk or negedge rst_ctrl_n)
-    if (!rst_ctrl_n) take_q <= 1'b0;
-    else        take_q <= take;
+    if (!rst_ctrl_n) begin
+      take_q  <= 1'b0;
+      take_qq <= 1'b0;
+    end else begin
+      take_q  <= take;
+      take_qq <= take_q;
+    end
 
-  assign in_ready   = take_q;
+  assign in_ready   = take_qq;
   assign head_ready = in_held && !take_q;
 
   always_ff @(posedge clk or negedge rst_ctrl_n)
     if (!rst_ctrl_n) in_held <= 1'b0;
-    else        in_held <= in_valid && !take_q;
+    else        in_held <= in_valid && !take_q && !take_qq;
 
   always_ff @(posedge clk) in_head <= in_data[129:128];
 

@@ -80,9 +80,6 @@ module trace_core
     .ended           (ended)
   );
 
-  logic         fifo_valid;
-  logic         fifo_ready;
-  logic [129:0] fifo_data;
   logic         record_valid;
   logic         record_ready;
   logic [129:0] record_data;
@@ -95,22 +92,9 @@ module trace_core
     .wr_data  (merge_data),
     .rd_clk   (clk_sdram),
     .rd_rst_n (rst_sdram_n),
-    .rd_valid (fifo_valid),
-    .rd_ready (fifo_ready),
-    .rd_data  (fifo_data)
-  );
-
-  // The FIFO's read side sits by its block RAMs in the middle and the controller by the
-  // SDRAM balls, so a register slice keeps the controller's take off the read pointer.
-  reg_slice #(.WIDTH(130)) record_slice (
-    .clk       (clk_sdram),
-    .rst_n     (rst_sdram_n),
-    .in_valid  (fifo_valid),
-    .in_ready  (fifo_ready),
-    .in_data   (fifo_data),
-    .out_valid (record_valid),
-    .out_ready (record_ready),
-    .out_data  (record_data)
+    .rd_valid (record_valid),
+    .rd_ready (record_ready),
+    .rd_data  (record_data)
   );
 
   //--------------------------------------------------------------------------
