@@ -207,6 +207,14 @@ Failing tests
        1 + ceil((170 - 30) / 100) = 3 cycles early, inside the 2 to 5 of Sequencer
        and stop. ``trigger_window`` checks the stamp against that window and passes.
        The test stays in the list as a miss of the requirement
+   * - top-level ``pull_after_hit`` (commits b11d509 to 331cedf)
+     - a loss record of port 1 at the capture end cycle 0x112C (its link is pulled in
+       the next cycle) was stored in the trace ring, where the model keeps none
+       (``TRACE_STORED`` 1 against 0): the case of the design weakness "order of a lost
+       port's last records in the trace", which the host bridge's request stage brought
+       out by moving every host write by a core clock and the prototype's start by 100 ns
+       against the SDRAM refresh. The test passes on commit fb2b88b and with the trace
+       FIFO change alone (9ff32f6)
    * - history unit ``history_post_max`` and ``stop_1mhz`` (``make -C tb/unit/history
        verilator``)
      - the plain case of a scenario with a capture line expects the committed history,

@@ -114,6 +114,36 @@ module trace_merge
           loss_waits <= 1'b1;
     end
 
+  // A lost port's drained records can bring a breakpoint in a late summary after the
+  // released cycle has moved on, because the sequencer no longer waits for that port.
+  // Its loss record is written after the drain, so while a loss record is new at a FIFO
+  // head nothing leaves, which lets such a capture end reach us first and keeps the
+  // records in cycle order. LOSS_HOLD covers the late summary's way through the
+  // sequencer and the capture end with room to spare.
+  localparam int LOSS_HOLD = 63;
+
+  logic [5:0]       loss_age [PORTS];
+  logic [PORTS-1:0] loss_young;
+  logic             loss_hold;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      for (int p = 0; p < PORTS; p++) loss_age[p] <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++)
+        if (!head_valid[p] || head_record[128*p +: 3] != 3'd7 || head_pop[p])
+          loss_age[p] <= '0;
+        else if (loss_age[p] != 6'(LOSS_HOLD))
+          loss_age[p] <= loss_age[p] + 1'b1;
+    end
+
+  always_comb
+    for (int p = 0; p < PORTS; p++)
+      loss_young[p] = head_valid[p] && head_record[128*p +: 3] == 3'd7 &&
+                      loss_age[p] != 6'(LOSS_HOLD);
+
+  assign loss_hold = loss_young != '0;
+
   // compare stage
   logic                   phase;
   logic [PORTS-1:0]       eligible;
@@ -171,7 +201,7 @@ module trace_merge
   logic restart_now;
 
   assign out_free     = !fifo_valid;
-  assign capture_done = at_end && eligible == '0 && !loss_waits;
+  assign capture_done = at_end && eligible == '0 && !loss_waits && !loss_hold;
   assign stop_now     = running_q && (stop_request || restart_pending || capture_done);
   assign restart_now  = !running_q && restart_pending;
 
@@ -180,7 +210,7 @@ module trace_merge
     if (phase) begin
       if (!running_q)
         head_pop = eligible;
-      else if (out_free && !stop_now)
+      else if (out_free && !stop_now && !loss_hold)
         head_pop = winner;
     end
   end
@@ -216,7 +246,7 @@ module trace_merge
           ended_q         <= 1'b0;
           restart_pending <= 1'b0;
           end_armed       <= 1'b0;
-        end else if (running_q && winner != '0) begin
+        end else if (running_q && winner != '0 && !loss_hold) begin
           fifo_valid <= 1'b1;
           fifo_data  <= {2'b00, winner_record};
         end
