@@ -5,7 +5,7 @@ VENV   := build/venv
 PY     := $(VENV)/bin/python
 export TMPDIR ?= /tmp
 
-.PHONY: test not-packed venv pytest model pins expected tbself host-unit lint sim sim4 synth pnr pack full clean
+.PHONY: test pack-ci venv pytest model pins expected tbself host-unit lint sim sim4 synth pnr pack full clean
 
 # The checks are independent, so they run side by side. Verilator builds take
 # JOBS compile jobs each.
@@ -13,7 +13,7 @@ TEST_JOBS ?= 4
 # The whole image with every unit in does not place and route yet (known issues), so
 # the test command checks the clock crossings on the synthesized netlist and says in
 # its output that no bitstream was packed. make full and make pack run place and route.
-TEST_PARTS := pytest pins expected faults tbself host-unit lint sim sim4 synth pindir pack-check cdc-synth not-packed
+TEST_PARTS := pytest pins expected faults tbself host-unit lint sim sim4 synth pindir pack-check cdc-synth pack-ci
 
 # Each part's output is kept in build/parts and printed when the part ends; the
 # summary at the end names every part with its result and time, shows the end of
@@ -30,12 +30,16 @@ part-%:
 	@start=$$(date +%s); $(MAKE) --no-print-directory $* > $(PART_DIR)/$*.log 2>&1; rc=$$?; \
 	  echo "$$rc $$(( $$(date +%s) - start ))" > $(PART_DIR)/$*.rc; cat $(PART_DIR)/$*.log
 
-part-pindir part-pack-check part-cdc-synth: part-synth
+part-pindir part-pack-check part-cdc-synth part-pack-ci: part-synth
 part-faults: part-pytest
 
-not-packed:
-	@echo "NOT PACKED, NOT A PASS: make test does not place, route or pack the whole image, because it"
-	@echo "does not place and route yet (doc/known_issues.rst, runs/full_run_8.md); make full runs it"
+# Place, route and pack on the committed seed, then the hold and crossing checks on the
+# routed image. A clock that misses its target is packed past only when a timing-miss
+# row of the known issues names it, and the part then says so in capitals; make full
+# never packs past a miss.
+pack-ci:
+	$(MAKE) pack TIMING=listed
+	$(MAKE) hold cdc TIMING=listed
 
 venv: $(VENV)/.ok
 $(VENV)/.ok: flow/requirements.txt
