@@ -60,3 +60,17 @@ runs 10 and 11). The trace filter is, since full run 17: left free, filter cells
 filled the lower regions' free bels and the heap legaliser found no place for port 0
 flip-flops (full runs 16 and 17). The record
 FIFO of each link sits in its port's region, beside both its writer and its reader.
+
+Routing
+-------
+
+The placer is timing-driven, the router is not. nextpnr's router2 scales an arc's
+cost for an overused wire down by its criticality, and with ``clk_core`` short of 75
+MHz after placement many arcs are near critical, keep their wires, and the overuse
+stayed near 5,000 wires on every seed and setting tried (full runs 8 to 18). router1
+without the timing-driven cost routes the placed image in 20 to 25 minutes (full run
+18), and the routed clocks come out 14 to 16 % faster than the placer's estimates.
+``flow/pnr.sh`` therefore places with ``--no-route``, and ``flow/route.sh`` routes the
+placed netlist again with ``--no-pack --no-place``. That second run derives no clock
+constraint of its own, so ``flow/route_setup.py`` writes the ones that the placement
+run derived, for every clock net and its global copy.

@@ -24,13 +24,13 @@ timing-driven cost every arc pays for congestion.
 | 2 | router2, off, alternate | 6,568; 6,282; 5,109 at 85 | stopped, flat |
 | 3 | router2, off, present-cost weight 2 growing by 0.2 | 5,453; 5,152; 4,937 at 56 | stopped, flat |
 | 1 | router1, off | | **routed in 1,443 s** |
-| 2 | router1, off | | 14,563 arcs left at 1,213 s (see below) |
-| 3 | router1, off | | 6,401 arcs left at 1,213 s (see below) |
+| 2 | router1, off | | routed in 1,320 s |
+| 3 | router1, off | | routed in 1,233 s |
 
 router1 ripped up about a quarter as many arcs as with the timing-driven cost in its
 first 120,000 (3,316 against 12,036 on seed 1), and finished.
 
-## Routed figures, seed 1
+## Routed figures
 
 These routing runs loaded the placed netlist without packing, so nextpnr derived no PLL
 or divider constraint and timed every clock against its 12 MHz default. The maximum
@@ -38,16 +38,17 @@ frequencies below are the routed ones; the pass and fail lines and the crossing 
 of this run are not valid. `flow/route_setup.py` now writes the derived constraints for
 the routing run.
 
-| Clock | Target (MHz) | Routed (MHz) | Placement estimate (MHz) |
-|---|---:|---:|---:|
-| `clk_core` | 75 | 72.07 | 62.32 |
-| `clk_sdram` | 125 | 104.76 | 91.52 |
-| link 0 to 3 `sclk` | 125 | 154.61, 144.26, 140.41, 146.78 | 132 to 199 |
-| `clk_usb` | 60 | 131.75 | 156.59 |
-| `clk_ref` | 25 | 378.64 | 404.20 |
+| Clock | Target (MHz) | Seed 1 routed (estimate) | Seed 2 routed (estimate) | Seed 3 routed (estimate) |
+|---|---:|---:|---:|---:|
+| `clk_core` | 75 | 72.07 (62.32) | 72.28 (66.16) | 76.98 (66.16) |
+| `clk_sdram` | 125 | 104.76 (91.52) | 109.69 (92.75) | 101.09 (77.86) |
+| link 0 to 3 `sclk` | 125 | 140.41 to 154.61 | | 139.70 to 157.65 |
+| `clk_usb` | 60 | 131.75 | | 119.42 |
+| `clk_ref` | 25 | 378.64 | | 353.23 |
 
-The routed `clk_core` came out 16 % faster than the placer's estimate, and `clk_sdram`
-14 %.
+The routed clocks came out 9 to 30 % faster than the placer's estimates.
+
+Seed 1:
 
 ```
 clk_sdram 9.55 ns: controller take register (113, 87) -> 2.59 ns -> trace FIFO read
@@ -57,6 +58,8 @@ clk_core 13.88 ns: command FIFO read side (78, 2) -> host parser clock enable ->
           2.83 ns to a LUT at (72, 52) -> 3.31 ns back to the operand register
           enables at (75, 5); the enable also loads operand bits at rows 36 to 55
 ```
+
+Seed 3's `clk_sdram` path is the same take-to-read-pointer path (9.89 ns).
 
 The parser's operand register drives the register bank's address and write data,
 whose decode and settings bus reach across the die, so the placer spread it toward the
