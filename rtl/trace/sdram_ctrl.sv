@@ -607,8 +607,11 @@ module sdram_ctrl #(
   // registered copy is stale from the cycle after the take until the popped FIFO shows
   // its next head, and is not looked at then; a record can be taken every fourth cycle
   // this way, which is as long as its burst takes.
+  // take_pop is a copy of take_qq that drives the pop alone, so the placer can put it
+  // by the FIFO (full run 20 kept the shared flop by the controller).
   logic take_q;
   logic take_qq;
+  logic take_pop;
 
   always_ff @(posedge clk or negedge rst_ctrl_n)
     if (!rst_ctrl_n) begin
@@ -619,7 +622,12 @@ module sdram_ctrl #(
       take_qq <= take_q;
     end
 
-  assign in_ready   = take_qq;
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_ctrl_n)
+    if (!rst_ctrl_n) take_pop <= 1'b0;
+    else             take_pop <= take_q;
+
+  assign in_ready   = take_pop;
   assign head_ready = in_held && !take_q;
 
   always_ff @(posedge clk or negedge rst_ctrl_n)

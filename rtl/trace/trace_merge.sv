@@ -122,27 +122,29 @@ module trace_merge
   // sequencer and the capture end with room to spare.
   localparam int LOSS_HOLD = 63;
 
+  // The hold is registered beside the compare stage and has its timing, so the heads
+  // never reach the pops in one cycle (full run 20).
   logic [5:0]       loss_age [PORTS];
   logic [PORTS-1:0] loss_young;
   logic             loss_hold;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      for (int p = 0; p < PORTS; p++) loss_age[p] <= '0;
-    end else begin
-      for (int p = 0; p < PORTS; p++)
-        if (!head_valid[p] || head_record[128*p +: 3] != 3'd7 || head_pop[p])
-          loss_age[p] <= '0;
-        else if (loss_age[p] != 6'(LOSS_HOLD))
-          loss_age[p] <= loss_age[p] + 1'b1;
-    end
 
   always_comb
     for (int p = 0; p < PORTS; p++)
       loss_young[p] = head_valid[p] && head_record[128*p +: 3] == 3'd7 &&
                       loss_age[p] != 6'(LOSS_HOLD);
 
-  assign loss_hold = loss_young != '0;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      for (int p = 0; p < PORTS; p++) loss_age[p] <= '0;
+      loss_hold <= 1'b0;
+    end else begin
+      for (int p = 0; p < PORTS; p++)
+        if (!head_valid[p] || head_record[128*p +: 3] != 3'd7 || head_pop[p])
+          loss_age[p] <= '0;
+        else if (loss_age[p] != 6'(LOSS_HOLD))
+          loss_age[p] <= loss_age[p] + 1'b1;
+      loss_hold <= loss_young != '0;
+    end
 
   // compare stage
   logic                   phase;
