@@ -5,7 +5,7 @@ VENV   := build/venv
 PY     := $(VENV)/bin/python
 export TMPDIR ?= /tmp
 
-.PHONY: test pack-ci venv pytest model pins expected tbself host-unit lint sim sim4 synth pnr pack full clean
+.PHONY: test pack-ci venv pytest model pins expected tbself host-unit seq-unit trace-unit lint sim sim4 synth pnr pack full clean
 
 # The checks are independent, so they run side by side. Verilator builds take
 # JOBS compile jobs each.
@@ -13,7 +13,7 @@ TEST_JOBS ?= 4
 # The whole image with every unit in does not place and route yet (known issues), so
 # the test command checks the clock crossings on the synthesized netlist and says in
 # its output that no bitstream was packed. make full and make pack run place and route.
-TEST_PARTS := pytest pins expected faults tbself host-unit lint sim sim4 synth pindir pack-check cdc-synth pack-ci
+TEST_PARTS := pytest pins expected faults tbself host-unit seq-unit trace-unit lint sim sim4 synth pindir pack-check cdc-synth pack-ci
 
 # Each part's output is kept in build/parts and printed when the part ends; the
 # summary at the end names every part with its result and time, shows the end of
@@ -66,9 +66,15 @@ tbself:
 sim:
 	$(MAKE) -C tb/top smoke
 
-# host bridge unit bench in Icarus and Verilator, with its planted wrong expectation
+# unit benches in Icarus and Verilator, each with its planted wrong expectations
 host-unit:
 	sh tb/unit/host/run.sh
+
+seq-unit:
+	$(MAKE) -C tb/unit/seq all
+
+trace-unit:
+	$(MAKE) -C tb/unit/trace all
 
 sim4:
 	$(MAKE) -C tb/top four-state

@@ -28,6 +28,38 @@ module hit_collect
   output logic [SUM_W-1:0]       sum_data
 );
 
+  // Input stage. This unit sits outside its port's region, and the port core's match
+  // result drove the clock enables of the kept event here in one cycle (13.93 ns on
+  // seed 3 of full run 20).
+  logic                   in_valid;
+  logic                   in_end_of_cycle;
+  logic [CYCLE_W-1:0]     in_cycle;
+  logic [STAMP_W-1:0]     in_stamp;
+  logic                   in_trigger;
+  logic [CONDITIONS-1:0]  in_hit;
+  logic [2:0]             in_kind;
+  logic                   in_write;
+  logic [ID_W-1:0]        in_id;
+  logic [ADDR_W-1:0]      in_addr;
+  logic [15:0]            in_latency;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) in_valid <= 1'b0;
+    else        in_valid <= out_valid;
+
+  always_ff @(posedge clk) begin
+    in_end_of_cycle <= out_end_of_cycle;
+    in_cycle        <= out_cycle;
+    in_stamp        <= out_stamp;
+    in_trigger      <= out_trigger;
+    in_hit          <= out_hit;
+    in_kind         <= out_kind;
+    in_write        <= out_write;
+    in_id           <= out_id;
+    in_addr         <= out_addr;
+    in_latency      <= out_latency;
+  end
+
   logic                   event_valid;
   logic [CONDITIONS-1:0]  hits;
   logic                   best_valid;
@@ -46,7 +78,7 @@ module hit_collect
   logic [SUM_W-1:0]       summary;
 
   // idle frame contents belong to no cycle
-  assign event_valid = out_valid && out_kind != EV_SYNC;
+  assign event_valid = in_valid && in_kind != EV_SYNC;
 
   // the select setting comes from the middle of the die, so it is registered here
   always_ff @(posedge clk)
@@ -54,7 +86,7 @@ module hit_collect
 
   // Lowest selected condition of this event. The kept event is replaced when the event fires
   // a selected condition below the kept one, which allowed marks.
-  assign selected = out_hit & select_q;
+  assign selected = in_hit & select_q;
   assign take     = (selected & allowed) != '0;
 
   always_comb begin
@@ -68,16 +100,16 @@ module hit_collect
 
   always_comb begin
     summary = '0;
-    summary[S_CYCLE +: CYCLE_W]       = out_cycle;
-    summary[S_STAMP +: STAMP_W]       = out_stamp;
-    summary[S_HITS +: CONDITIONS]     = hits | out_hit;
-    summary[S_TRIGGER]                = out_trigger;
+    summary[S_CYCLE +: CYCLE_W]       = in_cycle;
+    summary[S_STAMP +: STAMP_W]       = in_stamp;
+    summary[S_HITS +: CONDITIONS]     = hits | in_hit;
+    summary[S_TRIGGER]                = in_trigger;
     summary[S_DET_VALID]              = take || best_valid;
     summary[S_DET_COND +: 3]          = take ? lowest      : best_cond;
-    summary[S_DET_WRITE]              = take ? out_write   : best_write;
-    summary[S_DET_ID +: ID_W]         = take ? out_id      : best_id;
-    summary[S_DET_ADDR +: ADDR_W]     = take ? out_addr    : best_addr;
-    summary[S_DET_LATENCY +: 16]      = take ? out_latency : best_latency;
+    summary[S_DET_WRITE]              = take ? in_write   : best_write;
+    summary[S_DET_ID +: ID_W]         = take ? in_id      : best_id;
+    summary[S_DET_ADDR +: ADDR_W]     = take ? in_addr    : best_addr;
+    summary[S_DET_LATENCY +: 16]      = take ? in_latency : best_latency;
   end
 
   // cycle accumulation
@@ -87,12 +119,12 @@ module hit_collect
       best_valid <= 1'b0;
       allowed    <= '1;
     end else if (event_valid) begin
-      if (out_end_of_cycle) begin
+      if (in_end_of_cycle) begin
         hits       <= '0;
         best_valid <= 1'b0;
         allowed    <= '1;
       end else begin
-        hits <= hits | out_hit;
+        hits <= hits | in_hit;
         if (take) begin
           best_valid <= 1'b1;
           allowed    <= below;
@@ -104,31 +136,33 @@ module hit_collect
   always_ff @(posedge clk) begin
     if (event_valid && take) begin
       best_cond    <= lowest;
-      best_write   <= out_write;
-      best_id      <= out_id;
-      best_addr    <= out_addr;
-      best_latency <= out_latency;
+      best_write   <= in_write;
+      best_id      <= in_id;
+      best_addr    <= in_addr;
+      best_latency <= in_latency;
     end
   end
 
-  // transport toward the die center
-  logic [TRANSPORT_STAGES-1:0] stage_valid;
-  logic [SUM_W-1:0]            stage_data [TRANSPORT_STAGES];
+  // transport toward the die center; the input stage is the first of its stages
+  localparam int SHIFT = TRANSPORT_STAGES - 1;
+
+  logic [SHIFT-1:0] stage_valid;
+  logic [SUM_W-1:0] stage_data [SHIFT];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       stage_valid <= '0;
     else
-      stage_valid <= {stage_valid[TRANSPORT_STAGES-2:0], event_valid && out_end_of_cycle};
+      stage_valid <= {stage_valid[SHIFT-2:0], event_valid && in_end_of_cycle};
   end
 
   always_ff @(posedge clk) begin
     stage_data[0] <= summary;
-    for (int s = 1; s < TRANSPORT_STAGES; s++)
+    for (int s = 1; s < SHIFT; s++)
       stage_data[s] <= stage_data[s-1];
   end
 
-  assign sum_valid = stage_valid[TRANSPORT_STAGES-1];
-  assign sum_data  = stage_data[TRANSPORT_STAGES-1];
+  assign sum_valid = stage_valid[SHIFT-1];
+  assign sum_data  = stage_data[SHIFT-1];
 
 endmodule

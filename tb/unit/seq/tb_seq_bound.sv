@@ -82,6 +82,7 @@ module tb_seq_bound;
     .sum_valid      (sum_valid),
     .sum_data       (sum_data),
     .port_live      (port_live),
+    .port_synced    ('1),
     .trig_valid     (1'b0),
     .trig_bits      ('0),
     .trig_cycle     ('0),
