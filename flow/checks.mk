@@ -9,6 +9,9 @@ SYNTH_LATEST = build/synth/latest
 pindir: synth
 	$(PYTHON) flow/pin_direction.py --netlist $(SYNTH_LATEST)/pod_top.json --plan doc/pinout.rst
 
+# the Trellis database that ecppack reads
+TRELLIS_DB ?= $(shell dirname "$$(command -v ecppack)")/../share/trellis/database/ECP5
+
 # nextpnr's packer alone (about 15 s): I/O cell registers, edge clocks and the pin
 # constraints must be legal before any placement. A register pair that cannot share an
 # I/O cell stops here rather than at the start of a place and route run.
@@ -16,9 +19,10 @@ pack-check: synth
 	@mkdir -p build/pack-check
 	@nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(SYNTH_LATEST)/pod_top.json \
 	  --lpf constraints/pod.lpf --lpf constraints/timing.lpf --pack-only \
-	  --log build/pack-check/pack.log > /dev/null 2>&1 \
+	  --write build/pack-check/packed.json --log build/pack-check/pack.log > /dev/null 2>&1 \
 	  || { echo "pack-check: FAIL, nextpnr could not pack the netlist:"; grep -E "^ERROR" build/pack-check/pack.log; exit 1; }
 	@grep -q "Program finished normally" build/pack-check/pack.log || { echo "pack-check: FAIL, nextpnr did not finish"; exit 1; }
+	@$(PYTHON) flow/io_tiles.py --netlist build/pack-check/packed.json --database $(TRELLIS_DB) --device LFE5U-85F
 	@echo "pack-check: PASS, the netlist packs (placement and routing not run):"
 	@sed -n '/Device utilisation/,/^$$/p' build/pack-check/pack.log | grep -E "TRELLIS_(COMB|FF|IO|RAMW)|DP16KD|IOLOGIC"
 

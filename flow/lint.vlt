@@ -23,3 +23,7 @@ lint_off -rule UNUSEDSIGNAL -file "rtl/top/pod_top.sv" -match "*'link_entry'*"
 lint_off -rule PROCASSINIT -file "rtl/trace/trace_filter.sv" -match "*was_reset*"
 // The SDRAM controller's reset also gates the first rise of CKE, which only power-on resets
 lint_off -rule SYNCASYNCNET -file "rtl/top/pod_top.sv" -match "*'pod_top.rst_sdram_n'*"
+// Bit 7 of the SDRAM pin register vectors stays empty, its registers are fabric flops
+lint_off -rule UNUSEDSIGNAL -file "rtl/trace/sdram_ctrl.sv" -match "*'dq_out_q'*"
+lint_off -rule UNUSEDSIGNAL -file "rtl/trace/sdram_ctrl.sv" -match "*'hiz_q'*"
+lint_off -rule UNUSEDSIGNAL -file "rtl/trace/sdram_ctrl.sv" -match "*'dq_in_q'*"

@@ -223,6 +223,12 @@ module sdram_ctrl #(
   (* syn_useioff *) logic [31:0] dq_in_q;
 
   logic [31:0] pad_in;
+  logic [31:0] dq_in_all;
+
+  // DQ7 is on ball T3, whose I/O tile the bitstream tool's device database knows only as
+  // a plain I/O, with no I/O cell register settings, so its three registers are fabric
+  // flops beside the ball (full run 21, CI pack step).
+  localparam int FABRIC_DQ = 7;
 
   // Pin registers with equal inputs would be merged into one fabric flop, so each
   // bit is kept apart.
@@ -258,26 +264,56 @@ module sdram_ctrl #(
     else              cke_q <= cke_stage;
 
   for (genvar i = 0; i < 32; i++) begin : data_pin
-    (* keep *)
-    always_ff @(posedge clk or negedge rst_lane_n)
-      if (!rst_lane_n) hiz_q[i] <= 1'b1;
-      else             hiz_q[i] <= hiz_stage;
+    logic pad_out;
+    logic pad_hiz;
 
-    // An I/O cell has one reset line for its three registers, so the data registers
-    // of the ball take the same reset as its enable register.
-    (* keep *)
-    always_ff @(posedge clk or negedge rst_lane_n)
-      if (!rst_lane_n) dq_out_q[i] <= 1'b0;
-      else             dq_out_q[i] <= dq_stage[i];
+    if (i == FABRIC_DQ) begin : fabric
+      logic hiz_f;
+      logic out_f;
+      logic in_f;
 
-    always_ff @(posedge clk or negedge rst_lane_n)
-      if (!rst_lane_n) dq_in_q[i] <= 1'b0;
-      else             dq_in_q[i] <= pad_in[i];
+      // kept, or the enable flop would be merged with another ball's
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_lane_n)
+        if (!rst_lane_n) begin
+          hiz_f <= 1'b1;
+          out_f <= 1'b0;
+          in_f  <= 1'b0;
+        end else begin
+          hiz_f <= hiz_stage;
+          out_f <= dq_stage[i];
+          in_f  <= pad_in[i];
+        end
+
+      assign pad_hiz      = hiz_f;
+      assign pad_out      = out_f;
+      assign dq_in_all[i] = in_f;
+    end else begin : io_cell
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_lane_n)
+        if (!rst_lane_n) hiz_q[i] <= 1'b1;
+        else             hiz_q[i] <= hiz_stage;
+
+      // An I/O cell has one reset line for its three registers, so the data registers
+      // of the ball take the same reset as its enable register.
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_lane_n)
+        if (!rst_lane_n) dq_out_q[i] <= 1'b0;
+        else             dq_out_q[i] <= dq_stage[i];
+
+      always_ff @(posedge clk or negedge rst_lane_n)
+        if (!rst_lane_n) dq_in_q[i] <= 1'b0;
+        else             dq_in_q[i] <= pad_in[i];
+
+      assign pad_hiz      = hiz_q[i];
+      assign pad_out      = dq_out_q[i];
+      assign dq_in_all[i] = dq_in_q[i];
+    end
 
 `ifdef SYNTHESIS
-    BB pad (.I(dq_out_q[i]), .T(hiz_q[i]), .O(pad_in[i]), .B(sdram_dq[i]));
+    BB pad (.I(pad_out), .T(pad_hiz), .O(pad_in[i]), .B(sdram_dq[i]));
 `else
-    assign sdram_dq[i] = hiz_q[i] ? 1'bz : dq_out_q[i];
+    assign sdram_dq[i] = pad_hiz ? 1'bz : pad_out;
     assign pad_in[i]   = sdram_dq[i];
 `endif
   end
@@ -882,7 +918,7 @@ module sdram_ctrl #(
 
   always_ff @(posedge clk)
     for (int i = 0; i < 4; i++)
-      if (capture_now[i]) read_buffer[i] <= dq_in_q;
+      if (capture_now[i]) read_buffer[i] <= dq_in_all;
 
   always_ff @(posedge clk)
     if (copy_now)
