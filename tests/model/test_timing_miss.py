@@ -31,3 +31,21 @@ def test_unlisted_miss_fails(tmp_path):
 def test_missing_log_fails(tmp_path):
     result, _ = run("listed.rst", tmp_path, log="absent.log")
     assert result.returncode == 1
+
+
+def test_miss_printed_as_warning_is_reported(tmp_path):
+    # nextpnr prints a failing clock as a warning under --timing-allow-fail
+    result, out = run("listed.rst", tmp_path, log="pnr_warning.log")
+    assert result.returncode == 0
+    assert "clk_core 72.41 MHz against 75.00 MHz" in out.read_text()
+
+
+def test_unlisted_warning_miss_fails(tmp_path):
+    result, _ = run("unlisted.rst", tmp_path, log="pnr_warning.log")
+    assert result.returncode == 1
+
+
+def test_unparsed_clock_line_fails(tmp_path):
+    result, _ = run("listed.rst", tmp_path, log="pnr_unparsed.log")
+    assert result.returncode == 1
+    assert "not understood" in result.stdout
