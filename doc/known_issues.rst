@@ -17,36 +17,34 @@ Requirements not met
      - CABGA381 bonds no bank 4 or 5, so the bottom edge has only bank 8, with 8 free
        balls after the flash against 57 SDRAM signals. The SDRAM takes bank 8 and the
        lower banks 6 and 3 (pin plan).
-   * - the whole image placed, routed and packed, with every clock met on the
-       committed seed and one of three others
-     - not met. With every unit in (72 % of the LUT sites, 61 % of the flip-flops, 140
-       block RAMs), no seed has given a routed image in full runs 8 to 17. Router2's
-       overuse falls to between 5,500 and 6,000 wires after about 200 iterations and
-       then stays there: 5,574 at iteration 238 and 5,714 at 346 on run 14 (seed 2
-       with the port regions). Approaches tried since run 8: placer and router options
-       (run 9, and the heap's density cap again in run 15: no effect), port regions
-       reaching toward the middle (runs 10 and 11), regions for the port cores only
-       (run 13), and design changes that cut the wires into the middle (run 14: each
-       trace filter beside its port, about 171 wires a port into the middle instead of
-       about 340; the same overuse). The middle of the die, which every port feeds with
-       its hit summaries, read data and trace heads, stays at 80 to 90 % of its LUT
-       bels. After placement ``clk_core`` is estimated at 55 to 80 MHz against 75
-       (79.61 MHz on seed 1 of run 15) and ``clk_sdram`` at 67 to 85 MHz against 125;
-       the link clocks and ``clk_usb`` meet theirs with the port regions. The
-       ``clk_sdram`` paths found after placement (runs 14 to 16, ``make paths``) were
-       fixed in turn; run 17 places the netlist with the last of them fixed. Full run 6
-       had met every clock on seed 2 with the main path alone (``clk_core`` 76.4 MHz).
-       The run records give the figures
-   * - CI packs the image
-     - not met. Since no seed routes the whole image, ``make test`` stops after
-       synthesis, the pin direction check and the crossing check on the synthesized
-       netlist, and prints ``NOT PACKED, NOT A PASS``. The routed hold and crossing
-       checks have no routed image to run on
+   * - timing miss: ``clk_sdram`` on every seed, so the whole image does not meet
+       every clock on the committed seed and one of three others
+     - not met. The whole image routes on every seed since full run 18 (router1
+       without the timing-driven cost, floorplan page, Routing). ``clk_sdram`` reached
+       101.94, 99.03, 94.30 and 105.83 MHz on seeds 1 to 4 of full run 21 and 97.73
+       MHz in CI's run of seed 2 on commit 1bc8caf, against 125 (best 111.26, run 20
+       seed 4). The limits are the trace FIFO's read-valid flag, which still waits for
+       the increment and compare of its read pointer after the pop, and the
+       controller's own decisions, nine LUT levels from its state flops to its command
+       registers (run 21 record). Earlier attempts: registered FIFO head flags, lane
+       copies of the write decision, reset copies, readout and record slices, a pop
+       flop by the FIFO (runs 14 to 21)
+   * - timing miss: ``clk_core`` on some seeds
+     - met on every seed of full run 19 and on seeds 2 to 4 of full run 21 (80.67,
+       78.27 and 84.07 MHz against 75), but 71.27 MHz on seed 1 of run 21 (a sequencer
+       queue's not-empty flag to its write pointer enable) and 72.70 MHz in CI's run of
+       seed 2 on commit 1bc8caf; the heap placer does not repeat a placement exactly,
+       so the same seed can meet or miss it
+   * - CI packs the image past a listed timing miss
+     - ``make test`` places, routes and packs the committed seed with ``TIMING=listed``
+       (part ``pack-ci``) and runs the hold and crossing checks on the routed image. A
+       clock that misses its target is packed past only when a timing-miss row above
+       names it, and both the part and the summary say so in capitals, never as a
+       pass. ``make full`` never packs past a miss
    * - CI within its aim of 20 minutes
-     - not met. ``.ci/run`` took 25 minutes 48 seconds on commit 4bdd8af with one
-       placement run sharing the machine (34 minutes alone on commit fc4899d). The
-       longest part is the planted faults (1,462 s), each a Verilator build of the pod
-       with its fault
+     - not met. ``.ci/run`` took 40 minutes 7 seconds on commit 1bc8caf, of which the
+       place, route and pack of the image took 2,085 s; the other parts end within 13
+       minutes (planted faults 685 s, side by side since commit 642dcce)
    * - each link's forwarded clock on a PCLKT ball of its own bank
      - nextpnr-ecp5 gives every bank its lowest free edge clock, so with one link per
        bank both links of a side ask for the same divider and packing fails. Both links
@@ -123,6 +121,11 @@ Unchecked or assumed
    * - Gray property of pointer buses, clock tree skew, I/O cell registers
      - the crossing check takes the Gray property from its waiver list, nextpnr's SDF
        has no clock tree delay, and I/O registers have placeholder timing
+   * - DQ7's timing at the SDRAM
+     - DQ7's registers are fabric flops beside ball T3, because ecppack cannot configure
+       an I/O register in that tile (SDRAM interface timing page). The routed paths
+       between those flops and the pad are not bounded against the SDRAM's setup, hold
+       and access times, so the read and write margins of DQ7 are not known
    * - output pad delay of ``clk_stop``
      - no run measures it; the stop times at the pin leave it out. At the summary
        queue bound the unit test gives 1,396.7 ns before the pad, so 33 ns remain for
@@ -168,10 +171,6 @@ Unchecked or assumed
    * - flash SCK rate and chip select timing
      - the flash model does not check them, and in the RTL simulation the flash clock
        comes straight from the master's register, without the ``USRMCLK`` path to CCLK
-   * - the CKE registers and ``rst_sdram_power`` after synthesis
-     - not synthesized, placed or routed since CKE got its own power-on reset, so the
-       crossing check has not seen the new reset synchronizer on ``clk_sdram`` and it
-       is not known whether the CKE pin register still goes into its I/O cell
    * - one SDRAM refresh gap per stop of the reference clock
      - waived in ``tb_pod``: the SDRAM clock stops with PLL0, so no controller can
        refresh while the reference clock is stopped, and each such stop leaves one gap
@@ -207,14 +206,6 @@ Failing tests
        1 + ceil((170 - 30) / 100) = 3 cycles early, inside the 2 to 5 of Sequencer
        and stop. ``trigger_window`` checks the stamp against that window and passes.
        The test stays in the list as a miss of the requirement
-   * - top-level ``pull_after_hit`` (commits b11d509 to 331cedf)
-     - a loss record of port 1 at the capture end cycle 0x112C (its link is pulled in
-       the next cycle) was stored in the trace ring, where the model keeps none
-       (``TRACE_STORED`` 1 against 0): the case of the design weakness "order of a lost
-       port's last records in the trace", which the host bridge's request stage brought
-       out by moving every host write by a core clock and the prototype's start by 100 ns
-       against the SDRAM refresh. The test passes on commit fb2b88b and with the trace
-       FIFO change alone (9ff32f6)
    * - history unit ``history_post_max`` and ``stop_1mhz`` (``make -C tb/unit/history
        verilator``)
      - the plain case of a scenario with a capture line expects the committed history,
@@ -275,10 +266,14 @@ Design weaknesses
        late records do. Found by reading the merge and the release rule; no test shows
        it (the drain of ``pull_capture`` is shorter, and ``pull_after_hit`` keeps no
        trace records). The histories are not affected, because each ring holds one
-       port. In the same way, when the breakpoint comes from the lost port's drained
-       records (a late summary, as in ``pull_after_hit``), a loss record of the
-       breakpoint cycle can leave before the capture end reaches the merge, against the
-       loss rule; in ``pull_after_hit`` the merge's released cycle lagged enough
+       port. When the breakpoint came from the lost port's drained records (a late
+       summary, as in ``pull_after_hit``), a loss record of the breakpoint cycle could
+       leave before the capture end reached the merge, against the loss rule;
+       ``pull_after_hit`` failed so after commit b11d509 moved its timing. Since commit
+       7999693 the merge holds every record for 63 core cycles while a loss record is
+       new at a FIFO head, which covers the loss record; the 63 cycles are a margin
+       over the late summary's way through the sequencer and the capture end, not a
+       proven bound, and the drained records before the loss record are not held
    * - Clocks and resets, ``clk_sdram`` row
      - says that records that find the trace FIFO in reset are counted as trace
        overflow. The RTL and the trace design notes hold them in the port FIFOs until

@@ -165,7 +165,10 @@ since DQM returns high with the command pins, and the ring is emptied anyway. Th
 banks open at the reset stay open until the PRECHARGE ALL of the new sequence (Known
 issues, Design weaknesses).
 
-All pin registers are in the I/O cells. Because the balls lie on both sides and the
+All pin registers are in the I/O cells but the three of DQ7. Its ball T3 lies in a
+bottom tile that the Trellis database describes only as a plain pad, with no I/O
+register settings, so ecppack cannot configure a register there, and DQ7's output,
+enable and input registers are fabric flops beside the ball. Because the balls lie on both sides and the
 bottom of the die, each command and address bit passes two fabric registers first,
 and the write data takes a registered copy of the WRITE decision and has one register
 of its own, so command and data reach the balls on the same edge. Read data is in the
@@ -274,6 +277,10 @@ equal length, so their delays cancel but for the skew between two I/O cells.
      - 0.4 to 0.6 ns (assumed)
    * - I/O input register setup and hold at the ball
      - 0.5 ns each (assumed)
+
+The figures hold for every SDRAM ball but DQ7, whose fabric registers add the routed
+path between flop and pad, which nextpnr reports but no budget here bounds (Known
+issues).
 
 Commands, addresses and write data are launched on a ``clk_sdram`` edge and taken on
 the SDRAM clock edge 4.0 ns later.

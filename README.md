@@ -11,15 +11,15 @@ host sees is in `doc/interface.rst` and the pins in `doc/pinout.rst`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test command: unit tests of the reference model and of the flow checks, the pin check, the model's expected results, the planted faults, the testbench self-test, lint, the short top-level testbench run, the four-state run, whole-design synthesis (which fails if ABC aborts), the pin direction check, nextpnr's packer alone on the netlist and the crossing check on the synthesized netlist; it ends with every part's result and time, and prints `NOT PACKED, NOT A PASS` because the whole image does not route yet |
+| `make test` | the CI test command: unit tests of the reference model and of the flow checks, the pin check, the model's expected results, the planted faults, the testbench self-test, the host bridge unit bench, lint, the short top-level testbench run, the four-state run, whole-design synthesis (which fails if ABC aborts), the pin direction check, nextpnr's packer alone on the netlist, the crossing check on the synthesized netlist, and place, route and pack of the committed seed (`pack-ci`); it ends with every part's result and time, and names in capitals any listed clock miss that the pack went past |
 | `make model` | runs both Murphi models to a verdict (outside CI) |
 | `make sim`, `make sim4` | the short top-level run in Verilator, the four-state run in Icarus |
 | `make -C tb/top full` | every top-level test of `doc/verification.rst` |
 | `make -C tb/top reset-tests` | resets of one clock domain alone in mid-traffic, with the clock-crossing checks |
 | `make -C tb/top rates` | the stated rates: 10,400 cycles of every channel busy, trace rate and SDRAM efficiency (outside CI) |
-| `make full SEED=n` | full-size synthesis, place and route (heap placer, floorplan, router2, never an allow-fail option) and packing, with the report summary and the placement picture; `make pack` fails without a bitstream, and `make pack TIMING=listed` packs past a clock miss only if a timing-miss row of the known issues names it |
+| `make full SEED=n` | full-size synthesis, timing-driven heap placement with the floorplan, routing of the placed netlist with router1 without the timing-driven cost (`flow/route.sh`), and packing, with the report summary and the placement picture, never with an allow-fail option; `make pack` fails without a bitstream, and `make pack TIMING=listed` packs past a clock miss only if a timing-miss row of the known issues names it |
 | `make pindir` | direction of every ball in the latest synthesized netlist against the pin plan |
-| `make paths SEED=n CLOCK=c` | the longest estimated register-to-register paths of one clock after placement, since nextpnr prints none without routing |
+| `make paths SEED=n CLOCK=c` | the longest estimated register-to-register paths of one clock after placement, since nextpnr prints none without routing; `make routed-paths` lists them from the routed delays of the last run |
 | `make cdc`, `make hold` | clock-crossing and hold checks on the latest place and route; `make cdc-synth` checks the crossings on the synthesized netlist alone, `make pindir` the pin directions |
 
 `.ci/run` installs what the checks need and runs `make test`. Build output goes to
@@ -43,10 +43,11 @@ host sees is in `doc/interface.rst` and the pins in `doc/pinout.rst`.
 ## Status
 
 Figures name the run that made them; the run records are in `runs/`. Place and route
-figures of the whole image come from full runs 14 to 17 (netlists of commits cc37bb1
-to fdd1144); the main-path figures from full run 6 (netlist of commit 79d790e).
-Top-level test figures come from `make -C tb/top full` on commit fdd1144 unless a
-row names another run; CI figures from `.ci/run` in a clean clone.
+figures of the whole image come from full run 21 (netlist of commit c42442f, four
+seeds) and CI's place and route of seed 2 on commit 1bc8caf; runs 18 to 20 are the
+earlier routed runs. Top-level test figures come from
+`make -C tb/top full` on commit c42442f unless a row names another run; CI figures
+from `.ci/run` in a clean clone.
 
 | Area | State | Figures and source |
 |---|---|---|
@@ -57,31 +58,30 @@ row names another run; CI figures from `.ci/run` in a clean clone.
 | link receiver and manager | built, unit-tested | sclk 190 MHz out of context against 166; lock 6.6 to 9.1 µs after a cable pull (`runs/link_ooc.md`) |
 | port core (event split, context pipeline, matchers) | built, matches the model event by event | run 9 out of context: 98.67 MHz on seed 1 (missed, see known issues) and 107.37 MHz on seed 2 against 100, 8,118 LUT sites, 8 block RAMs (`runs/portb_ooc.md`) |
 | sequencer, triggers, stop latch, breakpoint log | built, unit-tested | 126.2 MHz out of context against 100 (`runs/seq_ooc.md`) |
-| host bridge, register bank, settings, flash master | built, unit-tested | 107.9 MHz core side, 142 MHz USB side (`runs/host_ooc.md`) |
-| whole pod under the top-level testbench | 73 of 74 runs pass on commit fdd1144, with every unit in; breakpoints, capture end, histories, trace records, latency statistics and histograms are read back at the pins and compared with the model | `trigger_live` fails, as listed below and in the known issues; worst stop time at the pin 1,188 ns on commit 97e2769 (`runs/tb_top.md`, `runs/tb_readout.md`) |
+| host bridge, register bank, settings, flash master | built; the unit bench (`tb/unit/host/run.sh`) runs in CI again since commit 0f6ebdb | 107.9 MHz core side, 142 MHz USB side out of context (`runs/host_ooc.md`); a request stage between parser and register bank since commit b11d509 |
+| whole pod under the top-level testbench | 73 of 74 runs pass on commit c42442f, with every unit in; breakpoints, capture end, histories, trace records, latency statistics and histograms are read back at the pins and compared with the model | `trigger_live` fails, as listed below and in the known issues; worst stop time at the pin 1,185.6 ns in `queues_deadline` (`runs/tb_top.md`, `runs/tb_readout.md`) |
 | four-state run (Icarus) | no unknown control output after reset, no unknown FT232H strobe from time 0 | 17 passed, 0 failed (`runs/host_zero_start.md`) |
 | pod from an all-zero start (`zero_start`, Verilator) | host answered, no FT232H violation, full compare | 72 passed, 0 failed (`runs/host_zero_start.md`) |
 | resets of one domain alone | core, USB and every link domain reset in mid-traffic at the top level, the SDRAM domain on the trace unit; no transfer taken in reset | 3 of 3 pass, each wrong expectation fails (`runs/reset_tests.md`) |
-| stated rates | 10,400 cycles of every channel busy on all ports at 10 MHz, no tracking overflow, breakpoints and trace equal to the model | 20.0 M records/s stored with the specification's budgets, SDRAM efficiency 98.4 % (30.76 M/s), rerun on the RTL of commit fdd1144 (`runs/rates.md`) |
-| smoke test on the synthesized netlist, line coverage | 4 of 4 and `flash_program` on the netlist of commit b8dc1c5; 96.2 % of the RTL's line points over the full list as it was before the flash and readout tests, against 90 % | `runs/netlist_coverage.md` |
-| CI | `make test` runs lint, unit and model tests, the planted faults, the short top-level and four-state runs, synthesis, the pin direction check, nextpnr's packer alone on the netlist and the crossing check on the synthesized netlist, and ends with every part's result and time; it does not place, route or pack, and says so (`NOT PACKED, NOT A PASS`) | `.ci/run` in a clean clone with an empty HOME passed on commit 4bdd8af in 25 minutes 48 seconds, with one placement run sharing the machine: 13 of 13 parts, planted faults 5 of 5 (the planted faults took 1,462 s, the longest part); the commits after it change only documents and run records |
+| stated rates | 10,400 cycles of every channel busy on all ports at 10 MHz, no tracking overflow, breakpoints and trace equal to the model | 20.0 M records/s stored with the specification's budgets, SDRAM efficiency 98.4 % (30.76 M/s), rerun on the RTL of commit c42442f (`runs/rates.md`) |
+| smoke test on the synthesized netlist, line coverage | 4 of 4 and `flash_program` on the netlist of commit b8dc1c5; 96.2 % of the RTL's line points over the full list as it was before the flash and readout tests, against 90 % | `runs/netlist_coverage.md`; not rerun since |
+| CI | `make test` runs lint, unit and model tests, the unit benches of the host bridge, sequencer and trace unit, the planted faults, the short top-level and four-state runs, synthesis, the pin direction check, the packer with the I/O tile check, the crossing check on the netlist, and places, routes and packs seed 2 (`pack-ci`) with the hold and crossing checks on the routed image; a clock miss is packed past only when listed, and named in capitals | `.ci/run` in a clean clone with an empty HOME on commit 1bc8caf: 16 of 16 parts in 40 min 7 s (`pack-ci` 2,085 s, planted faults 685 s, `sim` 722 s). Its summary said every clock met while `clk_core` (72.70 MHz) and `clk_sdram` (97.73 MHz) missed, because `flow/timing_miss.sh` read only misses printed as Info and nextpnr prints them as warnings under `--timing-allow-fail`. Commit e5e5357 fixes the check, and on that run's log it names both misses as listed; CI was not run again after the fix |
 | history, latency, capture end | in the image since commit b0775b8, beside each port with its own host read port; read back at the pins and compared with the model; a loss inside the capture holds the lost port's freeze until its entry is written (`runs/loss_capture_cke.md`) | 125.8 MHz out of context (`runs/history_ooc.md`) |
-| trace filter, merge, SDRAM controller | in the image since commit b0775b8; each filter sits beside its port since commit cc37bb1 and selects from the port core's range and data-mask results, with no comparators of its own; the trace ring is read back at the pins from the SDRAM model | the same 856 records under three link skews and SDRAM refresh phases (`runs/tb_readout.md`); 7,492 LUT sites and 16 block RAMs in the whole-pod synthesis of cc37bb1, against 3,500 and 8 (known issues); trace unit timing in `runs/trace_ooc.md`, not rerun after the SDRAM changes of 65f0554 to fdd1144 |
+| trace filter, merge, SDRAM controller | in the image since commit b0775b8; each filter sits beside its port and selects from the port core's range and data-mask results, with no comparators of its own; the trace ring is read back at the pins from the SDRAM model | the same 856 records under three link skews and SDRAM refresh phases (`runs/tb_readout.md`); 7,492 LUT sites and 16 block RAMs in the whole-pod synthesis of cc37bb1, against 3,500 and 8 (known issues); trace unit timing out of context in `runs/trace_ooc.md` is older than the SDRAM changes of 65f0554 to 331cedf |
 | SDRAM and flash models | every checked rule fails its own bad sequence, the good sequences pass | 40 cases as listed in 18 s, `make -C tb/unit/models test` (`runs/memory_models.md`) |
-| whole image, place and route | not routed: no seed gives a routed image with every unit in, after options, regions toward the middle, regions for the port cores only, and cutting the wires into the middle (trace filters beside their ports) | 72 % of the LUT sites, 61 % of the flip-flops, 140 block RAMs; router2's overuse flattens between 5,500 and 6,000 wires after about 200 iterations (5,574 at iteration 238 on seed 2 with the port regions, run 14; 5,505 in run 13); the middle of the die stays at 80 to 90 % of its LUT bels; after placement `clk_core` 67.0 to 70.2 MHz and `clk_sdram` 78.6 to 96.5 MHz on seeds 1 to 4 of run 17 (targets 75 and 125; best `clk_core` 79.61 MHz on seed 1 of run 15), link clocks and `clk_usb` met (`runs/full_run_14.md` to `runs/full_run_17.md`). The main path alone met every clock on seed 2 in full run 6 (`clk_core` 76.4 MHz) |
+| whole image, place and route | routed on every seed since full run 18 (timing-driven heap placement, then router1 without the timing-driven cost on the placed netlist); `clk_core` met on three seeds of four, `clk_sdram` on none; hold and clock crossings pass on the routed image | run 21, seeds 1 to 4: `clk_core` 71.27, 80.67, 78.27, 84.07 MHz against 75; `clk_sdram` 101.94, 99.03, 94.30, 105.83 MHz against 125 (best 111.26, run 20 seed 4); link `sclk` 131.8 to 171.1 against 125; `clk_usb` 122.7 to 151.0 against 60; no hold violation on any seed (worst slack 0.258 ns); every crossing within its routed bound; 60,953 of 83,640 LUT4 and carry cells, 51,625 flip-flops, 140 block RAMs; router1 21 to 23 minutes a seed (`runs/full_run_18.md` to `runs/full_run_21.md`). CI's seed 2 on commit 1bc8caf: `clk_core` 72.70, `clk_sdram` 97.73 MHz, link clocks, `clk_usb` and `clk_ref` met, no hold violation, crossings pass, bitstream packed (1.67 MB) |
 
 Not met or open, in short:
 
-- The whole image with every unit in does not route on any seed (full runs 8 to 17),
-  so no bitstream of it exists, its timing is known only from placement estimates
-  (`clk_core` and `clk_sdram` miss), and CI does not pack; it runs nextpnr's packer
-  alone on the netlist. Router2 flattens near 5,600 overused wires because the middle
-  of the die, which every port feeds, stays above 80 % full; moving the trace filters
-  beside their ports (run 14) did not change that. `clk_sdram` after placement rose
-  only on one seed of run 17 (96.5 MHz against 125) after the paths found with
-  `make paths` were registered in turn.
-- CI takes about 26 minutes against its aim of 20 (commit 4bdd8af); the planted faults
-  (24 minutes, each a Verilator build of the pod) are the longest part.
+- `clk_sdram` misses 125 MHz on every routed seed: 103.70 to 109.31 MHz on the four
+  seeds of full run 19 and 94.30 to 105.83 MHz on those of run 21. The limits are the
+  trace FIFO's read pointer, which its read-valid flag still waits for after the pop,
+  and the controller's own decisions, nine LUT levels deep (`runs/full_run_21.md`).
+  `clk_core` met 75 MHz on all four seeds of run 19 and on three of run 21 (78.27 to
+  84.07 MHz), but 71.27 MHz on seed 1 of run 21, so a seed can still miss it. Both are timing-miss rows of the known issues, which `make test`
+  packs past and names in capitals.
+- CI took 40 minutes against its aim of 20, because it now places, routes and packs
+  the image (35 minutes of it); the other parts end within 13 minutes.
 - The SDRAM is not on the bottom edge, and each link's forwarded clock sits on a PCLKT
   ball of the other bank of its side; both are forced by the package and the tools, with
   the arithmetic in `doc/pinout.rst`.
@@ -95,5 +95,10 @@ Not met or open, in short:
 - Of seeds 1 to 5, the RTL run of `link_events` passes on seed 1 only, because
   registers whose reset is asserted from time 0 keep random start values in Verilator
   (see the known issues). The test list runs on seed 1.
+- The netlist smoke test and the coverage figure were not rerun on the RTL of this
+  stop; the top-level list ran on c42442f, and commit 1bc8caf after it only moves DQ7's
+  registers out of the I/O cell (the same logic in simulation), so CI's short run is
+  the only top-level run on it. DQ7's margins at the SDRAM are not bounded (known
+  issues).
 
 The one list of misses, unchecked items and unbuilt parts is `doc/known_issues.rst`.

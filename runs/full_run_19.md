@@ -39,7 +39,11 @@ seed 2. The checks on I/O cell registers (371) are not made, because nextpnr wri
 placeholder figures for them. `flow/cdc_check.py` on the routed netlist and SDF of
 seeds 2 to 4: every crossing passes, with its routed first-stage delay and Gray bus
 skew inside their limits. These are the commands of `make hold` and `make cdc`, run on
-each stage folder.
+each stage folder. On seed 2 the routed crossing table bounds the
+`por_n` paths into `clk_sdram` reset synchronizers at 3.7 to 5.2 ns against 8, among
+them `u_rst_sdram_power`, the CKE power-on reset, and the CKE register sits in its I/O
+cell (`sdram_cke$tr_io$IOL` at X126/Y92), which no run had shown since CKE got its own
+reset.
 
 ## What limits `clk_sdram`
 

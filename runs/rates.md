@@ -65,3 +65,12 @@ model's expected results; it now prints that it does not compare them (9ab1c29).
 | stored rate (target 20 M/s) | 20.000 M/s, 0.5000 records a cycle on every port | |
 | SDRAM writes in the window | 16,020 (20.025 M/s, 64.1 %) | 24,609 (30.761 M/s, 98.4 %), no cycle without a record waiting |
 | wall time | 307 s | 162 s |
+
+## Rerun on commit c42442f
+
+`make -C tb/top rates` on the RTL of commit c42442f (the trace FIFO popped two cycles
+after the take, a record taken at most every fourth cycle), 6 min 18 s: `rates` 136
+passed, 0 failed, and `rates_capacity` 122 passed, 0 failed. Stored rate 20.000 million
+records a second with the specification's budgets (0.5000 records a cycle on each
+port); with every budget raised, the SDRAM wrote 24,609 records in 800 µs, 30.761
+million a second, 98.4 % of the bus, as before.

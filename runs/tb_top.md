@@ -311,3 +311,27 @@ four-state run gave 16 passed, 0 failed. Synthesis of 97e2769 gives 26,142 LUT4 
 passed 4 of 4 with the same stops (`make -C tb/top netlist-smoke JOBS=2`, 21 min 25 s
 with synthesis and the build) and `restart_live` passed with stops of 568.2 and
 573.9 ns. The fix has not been placed and routed.
+
+# pull_after_hit after the host request stage, and the full list on 7999693
+
+On commit 0f6ebdb, with the host bridge's request stage, `make -C tb/top full` gave
+72 of 74: `trigger_live` as listed, and `pull_after_hit` with one loss record of port
+1 (cycle 0x112C, the capture end cycle, the link pulled in the next cycle) in the
+trace ring, where the model keeps none. The test alone passed on fb2b88b and on
+9ff32f6 (the trace FIFO change without the request stage). The request stage moves
+every host write by a core clock, and the run's prototype started 100 ns later
+against the SDRAM refresh (1,222.4 ns against 1,122.4 ns), which brought out the
+listed weakness of a lost port's last records: the breakpoint came from port 1's
+drained records in a late summary, after the merge's released cycle had moved on.
+
+Commit 7999693 holds the merge while a loss record is new at a FIFO head. The full
+list on 7999693 (JOBS 4, 32 min 34 s with place and route runs sharing the machine):
+73 of 74, `trigger_live` failing as listed, `pull_after_hit` 128 passed, 0 failed,
+and every wrong-expectation twin failing on its planted line. Worst stop time over
+the runs that are not wrong-expectation twins: 1,185.6 ns in `queues_deadline`
+(1,187.9 ns on 97e2769).
+
+The list again on commit c42442f (the merge's hold registered, the trace FIFO's pop
+flop, the hit collection's input stage; JOBS 4, 32 min 26 s with place and route and
+CI sharing the machine): 73 of 74, `trigger_live` failing as listed, the same worst
+stop of 1,185.6 ns in `queues_deadline`.
