@@ -5,15 +5,16 @@ VENV   := build/venv
 PY     := $(VENV)/bin/python
 export TMPDIR ?= /tmp
 
-.PHONY: test pack-ci venv pytest model pins expected tbself host-unit seq-unit trace-unit lint sim sim4 synth pnr pack full clean
+.PHONY: test venv pytest model pins expected tbself host-unit seq-unit trace-unit lint sim sim4 synth pnr pack full clean
 
 # The checks are independent, so they run side by side. Verilator builds take
 # JOBS compile jobs each.
 TEST_JOBS ?= 4
-# The whole image with every unit in does not place and route yet (known issues), so
-# the test command checks the clock crossings on the synthesized netlist and says in
-# its output that no bitstream was packed. make full and make pack run place and route.
-TEST_PARTS := pytest pins expected faults tbself host-unit seq-unit trace-unit lint sim sim4 synth pindir pack-check cdc-synth pack-ci
+# CI synthesizes the whole image and packs it for the device with nextpnr's packer and
+# the I/O tile check; the crossing check runs on the synthesized netlist. Place, route
+# and the bitstream take 40 minutes or more, so they belong to make full, with the
+# checks on the routed image.
+TEST_PARTS := pytest pins expected faults tbself host-unit seq-unit trace-unit lint sim sim4 synth pindir pack-check cdc-synth
 
 # Each part's output is kept in build/parts and printed when the part ends; the
 # summary at the end names every part with its result and time, shows the end of
@@ -30,16 +31,8 @@ part-%:
 	@start=$$(date +%s); $(MAKE) --no-print-directory $* > $(PART_DIR)/$*.log 2>&1; rc=$$?; \
 	  echo "$$rc $$(( $$(date +%s) - start ))" > $(PART_DIR)/$*.rc; cat $(PART_DIR)/$*.log
 
-part-pindir part-pack-check part-cdc-synth part-pack-ci: part-synth
+part-pindir part-pack-check part-cdc-synth: part-synth
 part-faults: part-pytest
-
-# Place, route and pack on the committed seed, then the hold and crossing checks on the
-# routed image. A clock that misses its target is packed past only when a timing-miss
-# row of the known issues names it, and the part then says so in capitals; make full
-# never packs past a miss.
-pack-ci:
-	$(MAKE) pack TIMING=listed
-	$(MAKE) hold cdc TIMING=listed
 
 venv: $(VENV)/.ok
 $(VENV)/.ok: flow/requirements.txt
@@ -112,9 +105,20 @@ pack: pnr
 	@test -s "$$(readlink -f build/$(PNR_NAME)/latest)/pod_top.bit" || { echo "pack: no bitstream"; exit 1; }
 	@cat build/$(PNR_NAME)/latest/timing_miss.txt
 
+# The release run of one seed: place, route and pack with every clock met, then hold,
+# clock crossings and pins on the routed image. Every check runs even when an earlier
+# one fails, so a run reports in full, and the target fails if any of them failed.
+full: TIMING = strict
 full:
-	$(MAKE) pnr TIMING=strict
-	cat build/pnr-$(PLACER)$(if $(FLOORPLAN),-fp)-seed$(SEED)/latest/summary.md
+	@status=0; \
+	$(MAKE) --no-print-directory pnr TIMING=strict || status=1; \
+	for check in $(ROUTED_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check-routed TIMING=strict || { echo "full: $$check FAILED"; status=1; }; \
+	done; \
+	cat $(PNR_LATEST)/summary.md || status=1; \
+	if [ $$status -eq 0 ]; then echo "full: PASS, seed $(SEED), every clock met, bitstream packed, $(ROUTED_CHECKS) pass"; \
+	else echo "full: FAIL, seed $(SEED)"; fi; \
+	exit $$status
 
 include flow/checks.mk
 include flow/faults.mk

@@ -35,16 +35,12 @@ Requirements not met
        queue's not-empty flag to its write pointer enable) and 72.70 MHz in CI's run of
        seed 2 on commit 1bc8caf; the heap placer does not repeat a placement exactly,
        so the same seed can meet or miss it
-   * - CI packs the image past a listed timing miss
-     - ``make test`` places, routes and packs the committed seed with ``TIMING=listed``
-       (part ``pack-ci``) and runs the hold and crossing checks on the routed image. A
-       clock that misses its target is packed past only when a timing-miss row above
-       names it, and both the part and the summary say so in capitals, never as a
-       pass. ``make full`` never packs past a miss
    * - CI within its aim of 20 minutes
-     - not met. ``.ci/run`` took 40 minutes 7 seconds on commit 1bc8caf, of which the
-       place, route and pack of the image took 2,085 s; the other parts end within 13
-       minutes (planted faults 685 s, side by side since commit 642dcce)
+     - not yet measured since commit 1bc8caf, where ``.ci/run`` took 40 minutes 7 seconds,
+       2,085 s of it for the place, route and pack part. That part has left CI: place,
+       route, the bitstream and the checks on the routed image are in ``make full``.
+       The other parts ended within 13 minutes on that run (planted faults 685 s, side
+       by side since commit 642dcce)
    * - each link's forwarded clock on a PCLKT ball of its own bank
      - nextpnr-ecp5 gives every bank its lowest free edge clock, so with one link per
        bank both links of a side ask for the same divider and packing fails. Both links

@@ -4,7 +4,10 @@
 PNR_LATEST   = build/$(PNR_NAME)/latest
 SYNTH_LATEST = build/synth/latest
 
-.PHONY: pindir pack-check paths routed-paths cdc cdc-synth hold
+.PHONY: pindir pack-check paths routed-paths cdc cdc-synth hold hold-routed cdc-routed
+
+# checks that make full runs on the routed image of the seed, whether or not it met timing
+ROUTED_CHECKS := hold cdc
 
 pindir: synth
 	$(PYTHON) flow/pin_direction.py --netlist $(SYNTH_LATEST)/pod_top.json --plan doc/pinout.rst
@@ -38,11 +41,19 @@ paths: synth
 	$(PYTHON) flow/path_estimate.py build/paths/seed$(SEED).json $(CLOCK) 20 | tee build/paths/seed$(SEED)_$(CLOCK).txt
 
 cdc: pnr
+	$(MAKE) --no-print-directory cdc-routed
+
+cdc-routed:
+	@test -s $(PNR_LATEST)/routed.json || { echo "cdc: no routed image in $(PNR_LATEST)"; exit 1; }
 	$(PYTHON) flow/cdc_check.py --netlist $(SYNTH_LATEST)/pod_top.json --waivers flow/cdc_waivers.txt \
 	  --routed $(PNR_LATEST)/routed.json --sdf $(PNR_LATEST)/routed.sdf \
 	  --report $(PNR_LATEST)/report.json --markdown $(PNR_LATEST)/cdc.md
 
 hold: pnr
+	$(MAKE) --no-print-directory hold-routed
+
+hold-routed:
+	@test -s $(PNR_LATEST)/routed.sdf || { echo "hold: no routed SDF in $(PNR_LATEST)"; exit 1; }
 	$(PYTHON) flow/hold_check.py --sdf $(PNR_LATEST)/routed.sdf --netlist $(PNR_LATEST)/routed.json \
 	  --markdown $(PNR_LATEST)/hold.md
 

@@ -39,21 +39,3 @@ def test_part_without_result_fails(tmp_path):
 def test_unparsed_result_fails(tmp_path):
     (tmp_path / "a.rc").write_text("zero\n")
     assert run(tmp_path, ["a"]).returncode == 1
-
-
-def test_pack_past_listed_miss_is_named(tmp_path):
-    (tmp_path / "pack-ci.rc").write_text("0 900\n")
-    (tmp_path / "pack-ci.log").write_text(
-        "TIMING MISS, listed in doc/known_issues.rst, not a pass: clk_sdram 104.76 MHz against 125.00 MHz\n")
-    result = run(tmp_path, ["pack-ci"])
-    assert result.returncode == 0
-    assert "PAST LISTED TIMING MISSES" in result.stdout
-    assert "clk_sdram 104.76 MHz" in result.stdout
-
-
-def test_pack_with_every_clock_met(tmp_path):
-    (tmp_path / "pack-ci.rc").write_text("0 900\n")
-    (tmp_path / "pack-ci.log").write_text("Info: Program finished normally.\n")
-    result = run(tmp_path, ["pack-ci"])
-    assert result.returncode == 0
-    assert "every clock met" in result.stdout

@@ -11,13 +11,13 @@ host sees is in `doc/interface.rst` and the pins in `doc/pinout.rst`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test command: unit tests of the reference model and of the flow checks, the pin check, the model's expected results, the planted faults, the testbench self-test, the host bridge unit bench, lint, the short top-level testbench run, the four-state run, whole-design synthesis (which fails if ABC aborts), the pin direction check, nextpnr's packer alone on the netlist, the crossing check on the synthesized netlist, and place, route and pack of the committed seed (`pack-ci`); it ends with every part's result and time, and names in capitals any listed clock miss that the pack went past |
+| `make test` | the CI test command: unit tests of the reference model and of the flow checks, the pin check, the model's expected results, the planted faults, the testbench self-test, the unit benches of the host bridge, sequencer and trace unit, lint, the short top-level testbench run, the four-state run, whole-design synthesis (which fails if ABC aborts), the pin direction check, nextpnr's packer alone on the netlist with the I/O tile check, and the crossing check on the synthesized netlist; it ends with every part's result and time. It does not place, route or make a bitstream |
 | `make model` | runs both Murphi models to a verdict (outside CI) |
 | `make sim`, `make sim4` | the short top-level run in Verilator, the four-state run in Icarus |
 | `make -C tb/top full` | every top-level test of `doc/verification.rst` |
 | `make -C tb/top reset-tests` | resets of one clock domain alone in mid-traffic, with the clock-crossing checks |
 | `make -C tb/top rates` | the stated rates: 10,400 cycles of every channel busy, trace rate and SDRAM efficiency (outside CI) |
-| `make full SEED=n` | full-size synthesis, timing-driven heap placement with the floorplan, routing of the placed netlist with router1 without the timing-driven cost (`flow/route.sh`), and packing, with the report summary and the placement picture, never with an allow-fail option; `make pack` fails without a bitstream, and `make pack TIMING=listed` packs past a clock miss only if a timing-miss row of the known issues names it |
+| `make full SEED=n` | the release run of one seed: full-size synthesis, timing-driven heap placement with the floorplan, routing of the placed netlist with router1 without the timing-driven cost (`flow/route.sh`), packing only with every clock met (no allow-fail option), then the hold and clock-crossing checks on the routed image; every step runs and the target fails if any failed. `make pack TIMING=listed` packs past a clock miss only if a timing-miss row of the known issues names it |
 | `make pindir` | direction of every ball in the latest synthesized netlist against the pin plan |
 | `make paths SEED=n CLOCK=c` | the longest estimated register-to-register paths of one clock after placement, since nextpnr prints none without routing; `make routed-paths` lists them from the routed delays of the last run |
 | `make cdc`, `make hold` | clock-crossing and hold checks on the latest place and route; `make cdc-synth` checks the crossings on the synthesized netlist alone, `make pindir` the pin directions |
