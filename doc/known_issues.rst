@@ -239,10 +239,6 @@ Design weaknesses
        (the start-up sequence) before the first flush ends, which the port's drain and
        flush (tens of core cycles) make unlikely but the RTL does not exclude. No test
        makes it
-   * - ``check_pins.py --placed``
-     - finds only the I/O cells that nextpnr inserts (``<bit>$tr_io``), so every ball
-       with a ``BB`` from the RTL (``usb_d``, ``sdram_dq``, ``flash_io``) is reported as
-       having no I/O cell, and the routed comparison cannot pass on the real image
    * - SDRAM controller reset with the SDRAM still clocked
      - found by the trace unit testbench (``sdram-reset``): a reset of ``clk_sdram``
        alone leaves the open banks open and stops refresh until initialization ends

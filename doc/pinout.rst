@@ -11,6 +11,11 @@ The constraints are ``constraints/pod.lpf`` and the bank plan is
 ``constraints/banks.toml``. ``make pins`` runs ``scripts/check_pins.py``, which
 checks both against the port list of ``pod_top``, the package and bank data of the
 Trellis device database, and the ball tables at the end of this document.
+``make pins-routed`` compares every I/O cell of the last routed image
+(``build/<stage>/latest/routed.json``) with the constraints: its ball, I/O standard,
+drive, slew, pull, termination and direction. It finds the cells by their pad nets,
+which nextpnr names after the port bits, so a ``BB`` from the RTL (``usb_d``,
+``sdram_dq``, ``flash_io``) is checked like a cell that nextpnr inserted.
 
 .. list-table::
    :header-rows: 1

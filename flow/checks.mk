@@ -1,10 +1,10 @@
-# Pin directions of the latest synthesis; clock crossings and hold on the latest place
+# Pin directions of the latest synthesis; clock crossings, hold and pins on the latest place
 # and route of seed $(SEED)
 
 PNR_LATEST   = build/$(PNR_NAME)/latest
 SYNTH_LATEST = build/synth/latest
 
-.PHONY: pindir pack-check paths routed-paths cdc cdc-synth hold hold-routed cdc-routed
+.PHONY: pindir pack-check paths routed-paths cdc cdc-synth hold hold-routed cdc-routed pins-routed
 
 # checks that make full runs on the routed image of the seed, whether or not it met timing
 ROUTED_CHECKS := hold cdc
@@ -64,3 +64,9 @@ cdc-synth: synth
 # the longest routed paths of one clock, from the routed delays of the last run
 routed-paths:
 	$(PYTHON) flow/path_estimate.py $(PNR_LATEST)/routed_nets.json $(CLOCK) 20 | tee $(PNR_LATEST)/paths_$(CLOCK).txt
+
+# Every I/O cell of the last routed image against the pin plan, whichever of the RTL or
+# nextpnr made it. Place and route is not started here, so a missing image fails.
+pins-routed:
+	@test -s $(PNR_LATEST)/routed.json || { echo "pins-routed: FAIL, no routed image $(PNR_LATEST)/routed.json"; exit 1; }
+	$(PYTHON) scripts/check_pins.py --placed $(PNR_LATEST)/routed.json

@@ -444,8 +444,8 @@ def check_doc(path, locates, iobufs, used, balls, problems):
         problems.append(f'{name}: free ball {ball} is missing from the free ball table')
 
 
-def check_placed(path, ports, locates, iobufs, by_site, problems):
-    """Compare the I/O cells of a routed nextpnr netlist with the constraints."""
+def load_routed(path):
+    """Return the single module of a nextpnr JSON netlist."""
     try:
         with open(path) as f:
             netlist = json.load(f)
@@ -453,30 +453,89 @@ def check_placed(path, ports, locates, iobufs, by_site, problems):
         raise InputError(f'cannot read routed netlist {path}: {err.strerror}')
     except json.JSONDecodeError as err:
         raise InputError(f'{path}: not JSON: {err}')
-    modules = list(netlist.get('modules', {}).values())
+    modules = list(netlist.get('modules', {}).values()) if isinstance(netlist, dict) else []
     if len(modules) != 1:
         raise InputError(f'{path}: expected one module, found {len(modules)}')
-    cells = modules[0].get('cells', {})
-    direction_names = {'input': 'INPUT', 'output': 'OUTPUT', 'inout': 'BIDIR'}
-    for bit, direction in ports.items():
-        cell = cells.get(f'{bit}$tr_io')
-        if cell is None or cell.get('type') != 'TRELLIS_IO':
-            problems.append(f'routed: no I/O cell for {bit}')
+    module = modules[0]
+    for key in ('cells', 'netnames'):
+        if not isinstance(module.get(key), dict):
+            raise InputError(f'{path}: no "{key}" section')
+    return module
+
+
+def placed_io(module, ports):
+    """Map each port bit to the TRELLIS_IO cells on its pad net, and list stray cells.
+
+    nextpnr names the pad net after the port bit, whether the I/O cell came from a BB
+    in the RTL or was inserted by nextpnr itself, so the cell name is never used.
+    """
+    net_names = {}
+    for name, net in module['netnames'].items():
+        for bit in net.get('bits', []):
+            net_names.setdefault(bit, set()).add(name)
+
+    found, strays = {}, []
+    for name, cell in sorted(module['cells'].items()):
+        if cell.get('type') != 'TRELLIS_IO':
             continue
+        pads = cell.get('connections', {}).get('B', [])
+        owners = {n for bit in pads for n in net_names.get(bit, ()) if n in ports}
+        if len(pads) != 1 or len(owners) != 1:
+            strays.append((name, sorted(owners)))
+            continue
+        found.setdefault(owners.pop(), []).append((name, cell))
+    return found, strays
+
+
+def check_placed(path, ports, locates, iobufs, balls, by_site, problems):
+    """Compare every I/O cell of a routed nextpnr netlist with the constraints."""
+    module = load_routed(path)
+    found, strays = placed_io(module, ports)
+    direction_names = {'input': 'INPUT', 'output': 'OUTPUT', 'inout': 'BIDIR'}
+
+    for name, owners in strays:
+        what = f'ports {", ".join(owners)}' if owners else 'no port'
+        problems.append(f'routed: I/O cell {name} has its pad on {what}')
+
+    placed = {}
+    for bit, direction in ports.items():
+        cells = found.get(bit, [])
+        if len(cells) != 1:
+            names = ', '.join(name for name, _ in cells)
+            problems.append(f'routed: {bit} has {len(cells)} I/O cells' + (f' ({names})' if names else ''))
+            continue
+        name, cell = cells[0]
         attributes = cell.get('attributes', {})
         bel = re.match(r'^X(\d+)/Y(\d+)/PIO([A-D])$', attributes.get('NEXTPNR_BEL', ''))
         if not bel:
-            problems.append(f'routed: {bit} is not placed on a PIO')
+            problems.append(f'routed: {bit} ({name}) is not placed on a PIO')
             continue
         ball = by_site.get((int(bel.group(1)), int(bel.group(2)), bel.group(3)))
-        if bit in locates and ball != locates[bit][0]:
-            problems.append(f'routed: {bit} is on ball {ball}, constrained to {locates[bit][0]}')
-        for key, value in iobufs.get(bit, ({}, 0))[0].items():
-            if attributes.get(key) != value:
-                problems.append(f'routed: {bit} has {key}={attributes.get(key)}, constrained to {value}')
+        if ball is None:
+            problems.append(f'routed: {bit} ({name}) is placed on {attributes["NEXTPNR_BEL"]}, '
+                            f'which no ball of the package bonds')
+            continue
+        placed.setdefault(ball, []).append(bit)
+        wanted = locates.get(bit, (None, 0))[0]
+        if ball != wanted:
+            problems.append(f'routed: {bit} is on ball {ball} (bank {balls[ball]["bank"]}), '
+                            f'constrained to {wanted}')
+
+        constrained = iobufs.get(bit, ({}, 0))[0]
+        for key in sorted(KNOWN_ATTRIBUTES):
+            if attributes.get(key) != constrained.get(key):
+                problems.append(f'routed: {bit} has {key}={attributes.get(key)}, '
+                                f'constrained to {constrained.get(key)}')
         placed_direction = cell.get('parameters', {}).get('DIR')
         if placed_direction != direction_names[direction]:
             problems.append(f'routed: {bit} is placed as {placed_direction}, the port is {direction}')
+
+    for ball, bits in sorted(placed.items()):
+        if len(bits) > 1:
+            problems.append(f'routed: ball {ball} holds {" and ".join(bits)}')
+
+    from_rtl = sum(1 for cells in found.values() for name, _ in cells if not name.endswith('$tr_io'))
+    return len(placed), from_rtl
 
 
 def main():
@@ -492,6 +551,7 @@ def main():
     args = parser.parse_args()
 
     problems = []
+    placed = None
     try:
         plan = load_plan(args.plan)
         ports = parse_ports(args.top, args.module)
@@ -500,7 +560,7 @@ def main():
         used = check(os.path.basename(args.lpf), ports, locates, iobufs, frequencies, balls, plan, problems)
         check_doc(args.doc, locates, iobufs, used, balls, problems)
         if args.placed:
-            check_placed(args.placed, ports, locates, iobufs, by_site, problems)
+            placed = check_placed(args.placed, ports, locates, iobufs, balls, by_site, problems)
     except InputError as err:
         print(f'check_pins: {err}')
         return 2
@@ -511,7 +571,10 @@ def main():
         print(f'check_pins: {len(problems)} problem{"s" if len(problems) > 1 else ""}')
         return 1
     banks = ' '.join(str(b) for b in sorted({balls[ball]['bank'] for ball in used}))
-    routed = ', routed netlist matches' if args.placed else ''
+    routed = ''
+    if placed:
+        routed = (f', routed netlist matches ({placed[0]} I/O cells, {placed[1]} of them '
+                  f'instantiated in the RTL)')
     print(f'check_pins: {len(ports)} port bits on {len(used)} balls in banks {banks}, '
           f'{len(plan["links"])} links, {os.path.basename(args.doc)} agrees{routed}, no problems')
     return 0

@@ -3,6 +3,7 @@ import importlib.util
 import json
 import os
 import pathlib
+import re
 import subprocess
 import sys
 
@@ -118,21 +119,33 @@ def test_missing_document_fails(tmp_path):
 
 
 def routed_netlist():
-    """Write a routed netlist whose I/O cells follow the constraints exactly."""
+    """Write a routed netlist whose I/O cells follow the constraints exactly.
+
+    Bidirectional bits get cell names of the kind a BB in the RTL gives, the rest the
+    names that nextpnr gives its own I/O cells.
+    """
     checker = load_checker()
     problems = []
     locates, iobufs, _ = checker.parse_lpf(str(ROOT / 'constraints' / 'pod.lpf'), problems)
     ports = checker.parse_ports(str(ROOT / 'rtl' / 'top' / 'pod_top.sv'), 'pod_top')
     balls, _ = checker.load_package(checker.DEFAULT_IODB, 'CABGA381')
     assert not problems
-    cells = {}
-    for bit, direction in ports.items():
+    cells, netnames = {}, {}
+    for index, (bit, direction) in enumerate(ports.items()):
         site = balls[locates[bit][0]]
         attributes = dict(iobufs[bit][0], NEXTPNR_BEL=f'X{site["col"]}/Y{site["row"]}/PIO{site["pio"]}')
-        cells[f'{bit}$tr_io'] = {
-            'type': 'TRELLIS_IO', 'attributes': attributes,
+        name = f'u_pad{index}.pad' if direction == 'inout' else f'{bit}$tr_io'
+        cells[name] = {
+            'type': 'TRELLIS_IO', 'attributes': attributes, 'connections': {'B': [1000 + index]},
             'parameters': {'DIR': {'input': 'INPUT', 'output': 'OUTPUT', 'inout': 'BIDIR'}[direction]}}
-    return {'modules': {'top': {'cells': cells}}}
+        netnames[bit] = {'bits': [1000 + index]}
+    return {'modules': {'top': {'cells': cells, 'netnames': netnames}}}
+
+
+def cell_of(netlist, bit):
+    module = netlist['modules']['top']
+    pad = module['netnames'][bit]['bits']
+    return next(cell for cell in module['cells'].values() if cell['connections']['B'] == pad)
 
 
 def test_routed_netlist_matches(tmp_path):
@@ -140,19 +153,75 @@ def test_routed_netlist_matches(tmp_path):
     path.write_text(json.dumps(routed_netlist()))
     code, out = run('--placed', path)
     assert code == 0, out
-    assert 'routed netlist matches' in out
+    assert 'routed netlist matches (122 I/O cells, 44 of them instantiated in the RTL)' in out
 
 
 def test_routed_netlist_mismatch_fails(tmp_path):
     netlist = routed_netlist()
+    cell_of(netlist, 'sdram_dq[0]')['attributes']['NEXTPNR_BEL'] = 'X4/Y95/PIOB'
+    cell_of(netlist, 'usb_wr_n')['attributes']['DRIVE'] = '16'
+    cell_of(netlist, 'flash_io[2]')['attributes']['IO_TYPE'] = 'LVCMOS25'
+    cell_of(netlist, 'usb_d[1]')['parameters']['DIR'] = 'OUTPUT'
+    del cell_of(netlist, 'trig_in[1]')['attributes']['PULLMODE']
     cells = netlist['modules']['top']['cells']
-    cells['sdram_dq[0]$tr_io']['attributes']['NEXTPNR_BEL'] = 'X4/Y95/PIOB'
-    cells['usb_wr_n$tr_io']['attributes']['DRIVE'] = '16'
-    del cells['trig_in[1]$tr_io']
+    del cells['trig_in[2]$tr_io']
     path = tmp_path / 'routed.json'
     path.write_text(json.dumps(netlist))
     code, out = run('--placed', path)
     assert code == 1, out
-    assert 'routed: sdram_dq[0] is on ball T1, constrained to R1' in out
+    assert 'routed: sdram_dq[0] is on ball T1 (bank 8), constrained to R1' in out
+    assert 'routed: ball T1 holds sdram_dq[0] and sdram_dq[1]' in out
     assert 'routed: usb_wr_n has DRIVE=16, constrained to 8' in out
-    assert 'routed: no I/O cell for trig_in[1]' in out
+    assert 'routed: flash_io[2] has IO_TYPE=LVCMOS25, constrained to LVCMOS33' in out
+    assert 'routed: usb_d[1] is placed as OUTPUT, the port is inout' in out
+    assert 'routed: trig_in[1] has PULLMODE=None, constrained to' in out
+    assert 'routed: trig_in[2] has 0 I/O cells' in out
+
+
+def test_routed_stray_and_shared_cells_fail(tmp_path):
+    netlist = routed_netlist()
+    module = netlist['modules']['top']
+    module['cells']['spare$tr_io'] = {'type': 'TRELLIS_IO', 'attributes': {}, 'parameters': {},
+                                      'connections': {'B': [9999]}}
+    module['cells']['copy.pad'] = json.loads(json.dumps(cell_of(netlist, 'usb_d[5]')))
+    module['netnames']['u_host.usb.alias'] = {'bits': module['netnames']['usb_d[6]']['bits']}
+    shared = cell_of(netlist, 'usb_d[7]')['attributes']['NEXTPNR_BEL']
+    cell_of(netlist, 'usb_d[6]')['attributes']['NEXTPNR_BEL'] = shared
+    path = tmp_path / 'routed.json'
+    path.write_text(json.dumps(netlist))
+    code, out = run('--placed', path)
+    assert code == 1, out
+    assert 'routed: I/O cell spare$tr_io has its pad on no port' in out
+    assert 'routed: usb_d[5] has 2 I/O cells' in out
+    assert re.search(r'routed: ball \w+ holds usb_d\[6\] and usb_d\[7\]', out), out
+    assert 'check_pins: 4 problems' in out
+
+
+def test_routed_netlist_without_net_names_fails(tmp_path):
+    netlist = routed_netlist()
+    del netlist['modules']['top']['netnames']
+    path = tmp_path / 'routed.json'
+    path.write_text(json.dumps(netlist))
+    code, out = run('--placed', path)
+    assert code == 2, out
+    assert 'no "netnames" section' in out
+
+
+def test_missing_routed_netlist_fails(tmp_path):
+    code, out = run('--placed', tmp_path / 'routed.json')
+    assert code == 2, out
+    assert 'cannot read routed netlist' in out
+
+
+# I/O cells of a real routed image, trimmed by tests/cases/pins/trim_routed.py
+def test_routed_image_passes():
+    code, out = run('--placed', CASES / 'routed_io.json')
+    assert code == 0, out
+    assert 'routed netlist matches (122 I/O cells, 44 of them instantiated in the RTL)' in out
+
+
+def test_routed_image_with_a_moved_ball_fails():
+    code, out = run('--placed', CASES / 'routed_io_wrong_ball.json')
+    assert code == 1, out
+    assert out.splitlines() == ['routed: sdram_dq[7] is on ball K3 (bank 6), constrained to T3',
+                                'check_pins: 1 problem']

@@ -111,3 +111,51 @@ check_pins: 10 problems
   LVTTL thresholds). No signal integrity simulation was run.
 - Whether the bitstream leaves T2, U2, R3 and T3 as user I/O after configuration
   was not checked in the bitstream.
+
+## Pin check on the routed image
+
+`check_pins.py --placed` looked up each port bit's I/O cell as `<bit>$tr_io`, the
+name nextpnr gives the cells it inserts. The 44 bidirectional balls (`usb_d`,
+`sdram_dq`, `flash_io`) have a `BB` in the RTL, whose cell keeps its RTL name
+(`u_trace.controller.data_pin[7].pad`), so the check reported 44 balls with no I/O
+cell on every real image and could not pass.
+
+The check now takes every `TRELLIS_IO` cell of the routed netlist and finds its
+port through the net on its `B` pin, which nextpnr names after the port bit in both
+cases. Each cell's site (`NEXTPNR_BEL`) is turned into a ball through the package
+table of `iodb.json` and compared with the `LOCATE`, and `IO_TYPE`, `DRIVE`,
+`SLEWRATE`, `PULLMODE`, `DIFFRESISTOR`, `HYSTERESIS` and `OPENDRAIN` with the `IOBUF`
+line (an attribute on one side only is a mismatch). The direction must match the
+port. A cell whose pad net names no port, a port with no cell or two, and two cells
+on one ball are faults.
+
+| Routed image | Before | After |
+|---|---|---|
+| run 21, seed 1 (`pnr-heap-fp-seed1/8d150af21786c4f4`) | 44 problems, starting `routed: no I/O cell for sdram_dq[0]` | passes |
+| CI pack of commit 1bc8caf, seed 2 (DQ7 in fabric flops) | 44 problems | passes |
+
+```
+$ make pins-routed TIMING=listed
+check_pins: 122 port bits on 158 balls in banks 0 1 2 3 6 7 8, 4 links, pinout.rst agrees, routed netlist matches (122 I/O cells, 44 of them instantiated in the RTL), no problems
+$ make pins-routed SEED=3      # no routed image in that stage folder
+pins-routed: FAIL, no routed image build/pnr-heap-fp-seed3/latest/routed.json
+```
+
+`tests/cases/pins/routed_io.json` holds the 122 I/O cells and their pad nets of the
+CI image, written by `tests/cases/pins/trim_routed.py`, which also writes
+`routed_io_wrong_ball.json` with the cell of `sdram_dq[7]` moved to the free ball K3.
+The first passes and the second fails with exactly one line:
+
+```
+routed: sdram_dq[7] is on ball K3 (bank 6), constrained to T3
+check_pins: 1 problem
+```
+
+`build/venv/bin/python -m pytest -q tests/model/test_pins.py`: 28 passed. Besides
+those two files the tests build a netlist from the constraints with both kinds of
+cell name and change a ball, a drive, a standard, a direction and a pull, drop a
+cell, add a cell on no port, give one port two cells, put two ports on one ball,
+leave out the net names and the file itself.
+
+The routed check reads the netlist that nextpnr writes, not the bitstream. Whether
+ecppack sets each pad as the netlist says was not checked.
