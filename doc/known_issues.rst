@@ -63,6 +63,16 @@ Requirements not met
        promises instead is a stamp that is never late and, at 10 MHz, 2 to 5 cycles
        early (``L`` from 150 to 370 ns), and the exact cycle through the prototype
        trigger bit of the record (source bit 35)
+   * - DQ7 write and read setup
+     - not met on the only routed image with DQ7 in fabric flops (CI's seed 2 on
+       commit 1bc8caf). ``make dq7-margin`` gives -1.101 ns of write setup at the SDRAM
+       and -0.059 ns of read setup at the capture flop, with 2.837 and 1.559 ns of hold
+       (trace design notes, SDRAM interface timing, DQ7). The data flop was placed 27
+       rows above ball T3, so its wire to the pad takes up to 2.406 ns. A placement
+       beside the ball would give 0.545 ns of write setup. The read setup rests on the
+       assumed input buffer (1.0 ns at most) and clock tree skew (0.3 ns). A capture
+       clock about 0.8 ns behind ``clk_sdram`` would give 0.77 ns of setup and 0.73 ns
+       of hold. Neither fix is in the RTL or the floorplan yet
 
 Units over their plan or unit target
 ------------------------------------
@@ -117,11 +127,6 @@ Unchecked or assumed
    * - Gray property of pointer buses, clock tree skew, I/O cell registers
      - the crossing check takes the Gray property from its waiver list, nextpnr's SDF
        has no clock tree delay, and I/O registers have placeholder timing
-   * - DQ7's timing at the SDRAM
-     - DQ7's registers are fabric flops beside ball T3, because ecppack cannot configure
-       an I/O register in that tile (SDRAM interface timing page). The routed paths
-       between those flops and the pad are not bounded against the SDRAM's setup, hold
-       and access times, so the read and write margins of DQ7 are not known
    * - output pad delay of ``clk_stop``
      - no run measures it; the stop times at the pin leave it out. At the summary
        queue bound the unit test gives 1,396.7 ns before the pad, so 33 ns remain for

@@ -4,7 +4,7 @@
 PNR_LATEST   = build/$(PNR_NAME)/latest
 SYNTH_LATEST = build/synth/latest
 
-.PHONY: pindir pack-check paths routed-paths cdc cdc-synth hold hold-routed cdc-routed pins-routed
+.PHONY: pindir pack-check paths routed-paths cdc cdc-synth hold hold-routed cdc-routed pins-routed dq7-margin
 
 # checks that make full runs on the routed image of the seed, whether or not it met timing
 ROUTED_CHECKS := hold cdc
@@ -70,3 +70,8 @@ routed-paths:
 pins-routed:
 	@test -s $(PNR_LATEST)/routed.json || { echo "pins-routed: FAIL, no routed image $(PNR_LATEST)/routed.json"; exit 1; }
 	$(PYTHON) scripts/check_pins.py --placed $(PNR_LATEST)/routed.json
+
+# DQ7's write and read margins from the routed delays of its fabric flops
+dq7-margin:
+	@for file in routed.json routed.sdf; do test -s $(PNR_LATEST)/$$file || { echo "dq7-margin: FAIL, no $(PNR_LATEST)/$$file"; exit 1; }; done
+	$(PYTHON) flow/dq7_margin.py --netlist $(PNR_LATEST)/routed.json --sdf $(PNR_LATEST)/routed.sdf

@@ -261,26 +261,47 @@ SDRAM interface timing
 ``sdram_clk`` leaves an ``ODDRX1F`` clocked by ``clk_sdram_pin`` with D0 high and D1
 low, so it follows ``clk_sdram_pin``. ``clk_sdram_pin`` is PLL0's ``CLKOS2``, three
 VCO periods (4.0 ns, 180 degrees) after ``clk_sdram``. The clock and every other
-SDRAM output leave through the same kind of I/O register and buffer over traces of
-equal length, so their delays cancel but for the skew between two I/O cells.
+SDRAM output but DQ7 leave through the same kind of I/O register and buffer over
+traces of equal length, so their delays cancel but for the skew between two I/O
+cells. Every time below is taken from a ``clk_sdram`` edge at the registers, where
+nextpnr's SDF puts every clock, since it writes zero delay on the global clock wires.
 
-.. list-table:: Assumed figures
+.. list-table:: SDRAM interface figures
    :header-rows: 1
 
    * - Figure
      - Value
+     - Source
+   * - ``clk_sdram`` period
+     - 8.0 ns
+     - Clocks and resets
+   * - ``sdram_clk`` behind ``clk_sdram`` at the registers
+     - 4.0 ns
+     - PLL0 ``CLKOS2``, three VCO periods
+   * - read data capture, cycles after the READ leaves its register
+     - 4 cycles
+     - controller, CAS latency plus one
    * - I/O register clock to ball, LVCMOS33 8 mA fast
-     - 2.0 to 3.5 ns (assumed)
-   * - skew between two SDRAM outputs of the pod, clock included
-     - 0.5 ns (assumed)
-   * - board trace, each way
-     - 0.4 to 0.6 ns (assumed)
+     - 2.0 to 3.5 ns
+     - assumed
+   * - I/O register clock to its pad, part of the line above
+     - 0.0 to 0.5 ns
+     - assumed
+   * - skew between two SDRAM output buffers, clock included
+     - 0.5 ns
+     - assumed
+   * - input buffer, ball to the pad output
+     - 0.2 to 1.0 ns
+     - assumed
    * - I/O input register setup and hold at the ball
-     - 0.5 ns each (assumed)
-
-The figures hold for every SDRAM ball but DQ7, whose fabric registers add the routed
-path between flop and pad, which nextpnr reports but no budget here bounds (Known
-issues).
+     - 0.5 ns each
+     - assumed
+   * - clock tree skew between a fabric flop and an I/O cell
+     - 0.3 ns
+     - assumed, because the SDF has none
+   * - board trace, each way
+     - 0.4 to 0.6 ns
+     - assumed
 
 Commands, addresses and write data are launched on a ``clk_sdram`` edge and taken on
 the SDRAM clock edge 4.0 ns later.
@@ -320,6 +341,86 @@ Both margins rest on the assumed I/O figures, and the read window is the narrowe
 testbench models a 3.0 ns clock path and 0.6 ns back, near the middle of the window,
 and the SDRAM model drives X outside each word's valid time, so a wrong capture cycle
 fails the readback.
+
+DQ7
+~~~
+
+DQ7's three registers are fabric flops (SDRAM controller), so its output leaves
+through the flop's clock-to-out and a routed wire to the pad instead of an I/O
+register, and its input reaches a flop over a routed wire. ``flow/dq7_margin.py``
+finds the ball's I/O cell by its pad net (``sdram_dq[7]``), the flops that drive the
+pad's data and enable pins and the flop that its output feeds through the routed
+netlist, takes their delays from the SDF and the other figures from the two tables
+above, and fails on a negative margin or a missing delay. ``make dq7-margin`` runs it
+on the last routed image.
+
+For the write, the data or enable path ``Tout`` (clock to Q plus wire to the pad,
+the later of the two for setup and the earlier for hold) replaces the I/O register's
+own 0.0 to 0.5 ns, and the fabric clock may be 0.3 ns off the I/O cell's:
+
+* setup = 4.0 + 0.0 - ``Tout`` (max) - 0.5 skew - 0.3 tree - 1.5 tIS
+* hold = 8.0 - 4.0 + ``Tout`` (min) - 0.5 - 0.5 skew - 0.3 tree - 0.8 tIH
+
+For the read, the word reaches the ball as in the table above and then passes the
+input buffer and the wire ``Tin`` to the flop, which takes it 32 ns after ``E``:
+
+* setup = 32 - (4.0 + 4.1 + 16 + 5.4 + 0.6 + 1.0 + ``Tin`` (max)) - 0.3 tree - flop setup
+* hold = (4.0 + 2.4 + 24 + 2.5 + 0.4 + 0.2 + ``Tin`` (min)) - 32 - 0.3 tree - flop hold
+
+The only routed image with DQ7 in fabric flops is CI's seed 2 on commit 1bc8caf. Its
+data flop was placed 27 rows above the ball (X24/Y68 against X18/Y95), while the
+enable and input flops sit two and three rows from it (Y93, Y92).
+
+.. list-table:: DQ7 on the routed image of commit 1bc8caf, seed 2
+   :header-rows: 1
+
+   * - Path
+     - Routed delay (ns)
+   * - data flop clock to Q, wire to pad I
+     - 0.329 to 0.395, 2.023 to 2.406
+   * - enable flop clock to Q, wire to pad T
+     - 0.329 to 0.395, 0.608 to 0.760
+   * - pad O to the input flop
+     - 0.590 to 0.659
+   * - input flop setup, hold
+     - 0.000, 0.196 to 0.231
+
+.. list-table:: DQ7 margins on that image
+   :header-rows: 1
+
+   * - Check
+     - Arithmetic
+     - Margin
+   * - write setup
+     - 4.0 + 0.0 - 2.801 - 0.5 - 0.3 - 1.5
+     - -1.101 ns
+   * - write hold
+     - 8.0 - 4.0 + 0.937 - 0.5 - 0.5 - 0.3 - 0.8
+     - 2.837 ns
+   * - read setup
+     - 32 - (4.0 + 4.1 + 16 + 5.4 + 0.6 + 1.0 + 0.659) - 0.3 - 0.000
+     - -0.059 ns
+   * - read hold
+     - (4.0 + 2.4 + 24 + 2.5 + 0.4 + 0.2 + 0.590) - 32 - 0.3 - 0.231
+     - 1.559 ns
+
+Both setup margins are negative, so DQ7 is not bounded on this image (Known issues).
+The write fails on placement. The floorplan leaves the controller free, and the data
+flop landed inside port 0's region. With the data flop beside the ball, as the enable
+flop already is (0.760 ns at most), the write setup becomes 4.0 + 0.0 - 1.155 - 2.3 =
+0.545 ns. So the three DQ7 flops want a region of their own in rows 93 and 94 next
+to column 18, found through the pad net as this check finds them. A falling-edge
+launch is the weaker fix. It moves the whole 4 ns window, so with today's data wire the
+write setup becomes 2.899 ns but the hold only 0.252 ns, and with a short wire the
+hold goes negative.
+
+The read misses by 0.06 ns on the assumed input buffer and clock tree skew, with
+1.56 ns of hold. The input flop is already three rows from the pad, so the fix is
+the capture phase. Taking DQ7 on PLL0's free ``CLKOS3`` at 125 MHz, set 0.83 ns
+(five eighths of a VCO period) behind ``clk_sdram``, gives 0.77 ns of setup and
+0.73 ns of hold. The flop's output then crosses into ``clk_sdram`` with 7.2 ns for
+its wire into the read buffer, which the crossing list would have to carry. A
+measured input buffer delay for the ball would show whether the change is needed.
 
 Clock crossings
 ---------------

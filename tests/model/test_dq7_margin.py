@@ -1,0 +1,126 @@
+# DQ7 margins on the trimmed routed image and on changed copies of it
+import json
+import pathlib
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+SCRIPT = ROOT / 'flow' / 'dq7_margin.py'
+CASES = ROOT / 'tests' / 'cases' / 'dq7'
+DATA_WIRE = '(2023:2214:2406) (2023:2214:2406)'
+INPUT_WIRE = '(590:624:659) (590:624:659)'
+
+
+def run(netlist=CASES / 'routed.json', sdf=CASES / 'routed.sdf', doc=None):
+    args = [sys.executable, str(SCRIPT), '--netlist', str(netlist), '--sdf', str(sdf)]
+    if doc:
+        args += ['--doc', str(doc)]
+    result = subprocess.run(args, capture_output=True, text=True, timeout=60)
+    return result.returncode, result.stdout + result.stderr
+
+
+def write(tmp_path, netlist=None, sdf=None):
+    paths = []
+    for name, text in (('routed.json', netlist), ('routed.sdf', sdf)):
+        if text is None:
+            text = (CASES / name).read_text()
+        (tmp_path / name).write_text(text)
+        paths.append(tmp_path / name)
+    return paths
+
+
+def test_routed_image_fails_on_both_setups():
+    code, out = run()
+    assert code == 1, out
+    assert 'write setup at the SDRAM        4 + 0 - 2.801 - 0.5 - 0.3 - 1.5 = -1.101  NEGATIVE' in out
+    assert 'read setup at the capture flop  32 - (4 + 4.1 + 16 + 5.4 + 0.6 + 1 + 0.659) - 0.3 - 0.000 = -0.059' in out
+    assert '= 2.837\n' in out and '= 1.559\n' in out
+    assert 'input buffer, ball to the pad output' in out and '0.2 to 1  (assumed)' in out
+    assert 'dq7_margin: FAIL, 2 margins of sdram_dq[7] negative' in out
+
+
+def test_short_wires_pass(tmp_path):
+    sdf = (CASES / 'routed.sdf').read_text()
+    assert DATA_WIRE in sdf and INPUT_WIRE in sdf
+    sdf = sdf.replace(DATA_WIRE, '(608:684:760) (608:684:760)').replace(INPUT_WIRE, '(450:500:550) (450:500:550)')
+    code, out = run(*write(tmp_path, sdf=sdf))
+    assert code == 0, out
+    assert '= 0.545\n' in out and '= 0.050\n' in out
+    assert 'dq7_margin: PASS' in out
+
+
+def test_renamed_flops_are_found_through_the_pad(tmp_path):
+    old = 'u_trace.controller.data_pin[7].fabric.'
+    escaped = old.replace('[', '\\[').replace(']', '\\]')
+    netlist = (CASES / 'routed.json').read_text().replace(old, 'u_trace.controller.lane0.dq_')
+    sdf = (CASES / 'routed.sdf').read_text().replace(escaped, 'u_trace.controller.lane0.dq_')
+    code, out = run(*write(tmp_path, netlist, sdf))
+    assert code == 1, out
+    assert 'u_trace.controller.lane0.dq_out_f_TRELLIS_FF_Q' in out
+    assert '= -1.101  NEGATIVE' in out
+
+
+def test_missing_wire_cannot_run(tmp_path):
+    sdf = ''.join(line for line in (CASES / 'routed.sdf').read_text().splitlines(True)
+                  if INPUT_WIRE not in line)
+    code, out = run(*write(tmp_path, sdf=sdf))
+    assert code == 2, out
+    assert 'no routed delay for pad output to' in out
+
+
+def test_missing_setup_cannot_run(tmp_path):
+    sdf = (CASES / 'routed.sdf').read_text()
+    start = sdf.index('(INSTANCE u_trace.controller.data_pin\\[7\\].fabric.in_f_TRELLIS_FF_Q)')
+    end = sdf.index('(SETUPHOLD (posedge LSR)', start)
+    block = sdf[start:end]
+    kept = ''.join(line for line in block.splitlines(True) if '(SETUPHOLD' not in line)
+    code, out = run(*write(tmp_path, sdf=sdf.replace(block, kept)))
+    assert code == 2, out
+    assert 'no routed delay for setup of' in out
+
+
+def test_io_register_pad_cannot_run(tmp_path):
+    netlist = json.loads((CASES / 'routed.json').read_text())
+    pad = netlist['modules']['top']['cells']['u_trace.controller.data_pin[7].pad']
+    pad['connections']['IOLDO'] = pad['connections'].pop('I')
+    pad['connections']['IOLTO'] = pad['connections'].pop('T')
+    code, out = run(*write(tmp_path, netlist=json.dumps(netlist)))
+    assert code == 2, out
+    assert 'has no I, T pin (it uses I/O cell register pins IOLDO, IOLTO)' in out
+
+
+def test_logic_between_flop_and_pad_cannot_run(tmp_path):
+    netlist = json.loads((CASES / 'routed.json').read_text())
+    cells = netlist['modules']['top']['cells']
+    flop = cells['u_trace.controller.data_pin[7].fabric.out_f_TRELLIS_FF_Q']
+    flop['type'] = 'TRELLIS_COMB'
+    flop['connections']['F'] = flop['connections'].pop('Q')
+    flop['port_directions']['F'] = flop['port_directions'].pop('Q')
+    code, out = run(*write(tmp_path, netlist=json.dumps(netlist)))
+    assert code == 2, out
+    assert 'pad pin I is driven by' in out and 'not one flop output' in out
+
+
+def test_other_clock_cannot_run(tmp_path):
+    netlist = json.loads((CASES / 'routed.json').read_text())
+    names = netlist['modules']['top']['netnames']
+    names['$glbnet$clk_sdram_pin'] = names.pop('$glbnet$clk_sdram')
+    code, out = run(*write(tmp_path, netlist=json.dumps(netlist)))
+    assert code == 2, out
+    assert 'is clocked by clk_sdram_pin, not clk_sdram' in out
+
+
+def test_missing_figure_cannot_run(tmp_path):
+    doc = (ROOT / 'doc' / 'spec' / 'trace_design.rst').read_text()
+    assert '   * - input buffer, ball to the pad output\n' in doc
+    (tmp_path / 'page.rst').write_text(doc.replace('   * - input buffer, ball to the pad output\n',
+                                                   '   * - input buffer\n'))
+    code, out = run(doc=tmp_path / 'page.rst')
+    assert code == 2, out
+    assert 'has no row "input buffer, ball to the pad output"' in out
+
+
+def test_missing_sdf_cannot_run(tmp_path):
+    code, out = run(sdf=tmp_path / 'routed.sdf')
+    assert code == 2, out
+    assert 'cannot read SDF' in out
