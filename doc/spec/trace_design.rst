@@ -364,8 +364,10 @@ own 0.0 to 0.5 ns, and the fabric clock may be 0.3 ns off the I/O cell's:
 For the read, the word reaches the ball as in the table above and then passes the
 input buffer and the wire ``Tin`` to the flop, which takes it 32 ns after ``E``:
 
-* setup = 32 - (4.0 + 4.1 + 16 + 5.4 + 0.6 + 1.0 + ``Tin`` (max)) - 0.3 tree - flop setup
-* hold = (4.0 + 2.4 + 24 + 2.5 + 0.4 + 0.2 + ``Tin`` (min)) - 32 - 0.3 tree - flop hold
+* setup = 32 - (4.0 + 4.1 + 16 + 5.4 + 0.6 + 1.0 + ``Tin`` (max)) - 0.3 tree -
+  flop setup
+* hold = (4.0 + 2.4 + 24 + 2.5 + 0.4 + 0.2 + ``Tin`` (min)) - 32 - 0.3 tree -
+  flop hold
 
 The only routed image with DQ7 in fabric flops is CI's seed 2 on commit 1bc8caf. Its
 data flop was placed 27 rows above the ball (X24/Y68 against X18/Y95), while the
@@ -410,9 +412,9 @@ flop landed inside port 0's region. With the data flop beside the ball, as the e
 flop already is (0.760 ns at most), the write setup becomes 4.0 + 0.0 - 1.155 - 2.3 =
 0.545 ns. So the three DQ7 flops want a region of their own in rows 93 and 94 next
 to column 18, found through the pad net as this check finds them. A falling-edge
-launch is the weaker fix. It moves the whole 4 ns window, so with today's data wire the
-write setup becomes 2.899 ns but the hold only 0.252 ns, and with a short wire the
-hold goes negative.
+launch is the weaker fix. It moves the whole 4 ns window, so with today's data wire
+the write setup becomes 2.899 ns but the hold only 0.252 ns, and with a short wire
+the hold goes negative.
 
 The read misses by 0.06 ns on the assumed input buffer and clock tree skew, with
 1.56 ns of hold. The input flop is already three rows from the pad, so the fix is
