@@ -4,7 +4,7 @@
 PNR_LATEST   = build/$(PNR_NAME)/latest
 SYNTH_LATEST = build/synth/latest
 
-.PHONY: pindir pack-check paths routed-paths cdc cdc-synth hold hold-routed cdc-routed pins-routed dq7-margin
+.PHONY: pindir pack-check paths routed-paths cdc cdc-synth hold hold-routed cdc-routed pins-routed dq7-margin io-paths
 
 # checks that make full runs on the routed image of the seed, whether or not it met timing
 ROUTED_CHECKS := hold cdc
@@ -75,3 +75,8 @@ pins-routed:
 dq7-margin:
 	@for file in routed.json routed.sdf; do test -s $(PNR_LATEST)/$$file || { echo "dq7-margin: FAIL, no $(PNR_LATEST)/$$file"; exit 1; }; done
 	$(PYTHON) flow/dq7_margin.py --netlist $(PNR_LATEST)/routed.json --sdf $(PNR_LATEST)/routed.sdf
+
+# Routed delays between each ball and its fabric registers, for the interface budgets
+io-paths:
+	@for file in routed.json routed.sdf; do test -s $(PNR_LATEST)/$$file || { echo "io-paths: FAIL, no $(PNR_LATEST)/$$file"; exit 1; }; done
+	$(PYTHON) flow/io_paths.py --netlist $(PNR_LATEST)/routed.json --sdf $(PNR_LATEST)/routed.sdf
