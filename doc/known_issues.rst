@@ -110,17 +110,26 @@ Unchecked or assumed
    * - Item
      - Reason
    * - edge clock paths into ``IDDRX2F`` and lane skew along a bank
-     - nextpnr does not time them; the input delay mode and the ``IDDRX2F`` bit order
-       and slip follow the device documentation as recalled, not as measured
+     - nextpnr does not time them. External interface timing, Links, budgets the bit
+       with assumed figures only (transmitter, cable, ``IDDRX2F`` window, edge clock
+       skew), leaving 0.25 ns a side. The input delay mode and the ``IDDRX2F`` bit
+       order and slip follow the device documentation as recalled, not as measured
+   * - device I/O figures (buffer delays, I/O register clock-to-out, input register
+       setup and hold, clock tree skew between fabric and I/O cells)
+     - assumed in External interface timing, because nextpnr writes no buffer delay,
+       placeholders for I/O cell registers and zero for global clock wires. Every
+       interface budget rests on them, and no data sheet table was read for them
    * - link start-up sequence wait counts (8 core cycles a step)
      - chosen by us; the technical note's own counts were not read
    * - FT232H timing figures, and TXE# high for at least two clocks once high
      - typed without the data sheet at hand and marked assumed; the input hold margin
        is 0 ns on those assumptions
-   * - flash MISO timing
-     - the delay from the SCK register through ``USRMCLK`` to the CCLK ball, the
-       flash's output valid and hold times and the MISO input path are assumed (host
-       page, MISO timing); nextpnr times none of them
+   * - flash MISO and MOSI timing
+     - the delay from ``USRMCLK`` to the CCLK ball and the flash's own times are
+       assumed (Host bridge, MISO timing, and External interface timing, Flash). The
+       wires from the SCK register to ``USRMCLK``, from the MOSI register to its pad
+       and from the MISO pad to its 33 sampling flops are routed figures of CI's
+       image of commit 1bc8caf only
    * - SDRAM drive strength (8 mA) and board termination of the LVDS pairs (100 Ω at
        the balls)
      - assumptions for the board team
@@ -128,10 +137,13 @@ Unchecked or assumed
      - the crossing check takes the Gray property from its waiver list, nextpnr's SDF
        has no clock tree delay, and I/O registers have placeholder timing
    * - output pad delay of ``clk_stop``
-     - no run measures it; the stop times at the pin leave it out. At the summary
-       queue bound the unit test gives 1,396.7 ns before the pad, so 33 ns remain for
-       the pad and the route to ball B9 inside the budget's 1,430 ns and 103 ns against
-       the requirement
+     - bounded, not measured. From the stop flop's clock to ball B9 it takes at most
+       10.6 ns on CI's image of commit 1bc8caf (4.556 ns routed and the assumed
+       slow-slew buffer, External interface timing). At the summary queue bound the
+       unit test gives 1,396.7 ns before the pad, so the stop reaches the ball within
+       1,407.3 ns, 22.7 ns inside the budget's 1,430 ns and 92.7 ns inside the
+       requirement. The clock's own way from PLL0 to the flop is not in the SDF, and
+       the stop times at the pin of the testbench leave the pad out
    * - the first-cycle rule of the asynchronous FIFOs at the top level
      - Clocks and resets says a transfer is accepted in the first cycle in which both
        sides of a FIFO are out of reset. At the top level the logic feeding each FIFO

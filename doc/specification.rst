@@ -28,6 +28,7 @@ The device is the LFE5U-85F-8BG381.
    spec/trace_design
    spec/host
    spec/budgets
+   spec/io_timing
    spec/timing_checks
    spec/planted_faults
    spec/units

@@ -3,8 +3,9 @@
 
 The ball is found by its pad net, which nextpnr names after the port bit, and its
 flops through the netlist: the flops that drive the pad's I and T pins and the flops
-that the pad's O pin feeds. Their routed delays come from the SDF, and the SDRAM and
-board figures from the tables of the trace design notes, so no cell name is assumed.
+that the pad's O pin feeds. Their routed delays come from the SDF, and the SDRAM,
+device and board figures from the tables of the trace design notes and External
+interface timing, so no cell name is assumed.
 """
 import argparse
 import json
@@ -14,20 +15,24 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-# rows of the trace design notes that the margins use
-INTERFACE_TABLE = 'SDRAM interface figures'
+# tables of the trace design notes and of External interface timing, and their rows
 SDRAM_TABLE = 'SDRAM timing, in 125 MHz cycles'
 FIGURES = {
-    'period': '``clk_sdram`` period',
-    'shift': '``sdram_clk`` behind ``clk_sdram`` at the registers',
-    'capture': 'read data capture, cycles after the READ leaves its register',
-    'clock_out': 'I/O register clock to ball, LVCMOS33 8 mA fast',
-    'register_out': 'I/O register clock to its pad, part of the line above',
-    'buffer_skew': 'skew between two SDRAM output buffers, clock included',
-    'input_buffer': 'input buffer, ball to the pad output',
-    'tree_skew': 'clock tree skew between a fabric flop and an I/O cell',
-    'trace': 'board trace, each way',
+    'SDRAM interface figures': {
+        'period': '``clk_sdram`` period',
+        'shift': '``sdram_clk`` behind ``clk_sdram`` at the registers',
+        'capture': 'read data capture, cycles after the READ leaves its register',
+        'buffer_skew': 'skew between two SDRAM output buffers, clock included',
+        'trace': 'board trace, each way',
+    },
+    'Device I/O figures': {
+        'clock_out': 'I/O register clock to ball, LVCMOS33 8 mA fast',
+        'register_out': 'I/O register clock to its pad, part of the line above',
+        'input_buffer': 'input buffer, ball to the pad output',
+        'tree_skew': 'clock tree skew between a fabric flop and an I/O cell',
+    },
 }
+PAGES = [os.path.join(ROOT, 'doc', 'spec', name) for name in ('trace_design.rst', 'io_timing.rst')]
 
 
 class InputError(Exception):
@@ -78,25 +83,28 @@ def number_range(text, what):
     return low, high
 
 
-def read_figures(path):
-    try:
-        with open(path) as f:
-            tables = list_tables(f.read())
-    except OSError as err:
-        raise InputError(f'cannot read {path}: {err.strerror}')
-    name = os.path.basename(path)
-    for title in (INTERFACE_TABLE, SDRAM_TABLE):
+def read_figures(paths):
+    tables = {}
+    for path in paths:
+        try:
+            with open(path) as f:
+                tables.update(list_tables(f.read()))
+        except OSError as err:
+            raise InputError(f'cannot read {path}: {err.strerror}')
+    name = ', '.join(os.path.basename(path) for path in paths)
+    for title in list(FIGURES) + [SDRAM_TABLE]:
         if title not in tables:
             raise InputError(f'{name}: no table "{title}"')
 
     figures = {}
-    rows = {row[0]: row for row in tables[INTERFACE_TABLE]}
-    for key, label in FIGURES.items():
-        row = rows.get(label)
-        if row is None or len(row) != 3:
-            raise InputError(f'{name}: table "{INTERFACE_TABLE}" has no row "{label}" with value and source')
-        low, high = number_range(row[1], label)
-        figures[key] = Figure(low, high, row[2].lower().startswith('assumed'), label)
+    for title, wanted in FIGURES.items():
+        rows = {row[0]: row for row in tables[title]}
+        for key, label in wanted.items():
+            row = rows.get(label)
+            if row is None or len(row) != 3:
+                raise InputError(f'{name}: table "{title}" has no row "{label}" with value and source')
+            low, high = number_range(row[1], label)
+            figures[key] = Figure(low, high, row[2].lower().startswith('assumed'), label)
 
     sdram = {row[0]: row for row in tables[SDRAM_TABLE]}
 
@@ -272,13 +280,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('--netlist', required=True, help='routed nextpnr netlist (routed.json)')
     parser.add_argument('--sdf', required=True, help='its SDF (routed.sdf)')
-    parser.add_argument('--doc', default=os.path.join(ROOT, 'doc', 'spec', 'trace_design.rst'))
+    parser.add_argument('--doc', action='append',
+                        help='pages with the figure tables (default the trace design notes and '
+                             'External interface timing)')
     parser.add_argument('--port', default='sdram_dq[7]')
     parser.add_argument('--clock', default='clk_sdram')
     args = parser.parse_args()
 
     try:
-        f = read_figures(args.doc)
+        f = read_figures(args.doc or PAGES)
         module = load_netlist(args.netlist)
         pad, launch, capture = find_ball(module, args.port, args.clock)
         del module
@@ -316,7 +326,7 @@ def main():
         print(f'  {label:<26} {low:6.3f} to {high:6.3f}  {name}')
 
     print()
-    print('Figures of the trace design notes (ns or cycles)')
+    print('Figures of the trace design notes and External interface timing (ns or cycles)')
     for figure in f.values():
         value = f'{figure.low:g}' if figure.low == figure.high else f'{figure.low:g} to {figure.high:g}'
         print(f'  {figure.label.replace("``", ""):<62} {value}' + ('  (assumed)' if figure.assumed else ''))

@@ -134,10 +134,12 @@ figures and the board delays are assumed.
      - data sheet, to be checked
    * - ECP5 output register to pad, zero-delay PLL clock
      - 5.0
-     - assumed
+     - assumed, the device figure (External interface timing) and 1.5 for PLL1's
+       alignment
    * - ECP5 input register setup, hold at the pad
      - 1.0, 1.0
-     - assumed
+     - assumed, the device figure (External interface timing) and 0.5 for PLL1's
+       alignment
    * - board trace, each signal and CLKOUT
      - 0.5
      - assumed
@@ -349,7 +351,9 @@ SCK itself and samples at a fixed point in the SCK period. The flash changes MIS
 after a falling SCK edge, and the pod samples it at the core clock edge that starts
 the next falling edge, four core clocks (53.33 ns) later. The flash and board figures
 are assumed, as is the delay from the SCK register through ``USRMCLK`` to the CCLK
-ball, which nextpnr does not report.
+ball, of which nextpnr reports only the wire to ``USRMCLK`` (External interface
+timing, Flash). The MISO path from the pad to the flops that sample it is routed, and
+the ball's input buffer is the device figure of External interface timing.
 
 .. list-table:: Figures
    :header-rows: 1
@@ -366,9 +370,9 @@ ball, which nextpnr does not report.
    * - flash MISO hold after SCK low, minimum
      - 0
      - assumed
-   * - MISO ball to the sampling flip-flop, maximum
-     - 6.0
-     - assumed
+   * - MISO pad to the sampling flip-flops (``in_byte`` and ``received``, 33 flops)
+     - 4.023 to 6.397
+     - routed, CI's place and route of commit 1bc8caf, seed 2 (``make io-paths``)
    * - board trace, each way
      - 0.5
      - assumed
@@ -383,11 +387,11 @@ ball, which nextpnr does not report.
      - Arithmetic (ns)
      - Margin (ns)
    * - MISO setup
-     - 53.33 - (10.0 + 0.5 + 8.0 + 0.5 + 6.0) - 0
-     - 28.33
+     - 53.33 - (10.0 + 0.5 + 8.0 + 0.5 + 1.0 + 6.397) - 0
+     - 26.93
    * - MISO hold
-     - (0.5 + 0 + 0.5) - 0.23, with every on-chip delay taken as 0
-     - 0.77
+     - (0 + 0.5 + 0 + 0.5 + 0.2 + 4.023) - 0.23, with SCK's own delay taken as 0
+     - 4.99
 
 The crossing check accepts MISO by an ``input`` line for ``clk_core`` in
 ``flow/cdc_waivers.txt``.

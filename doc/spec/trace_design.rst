@@ -265,6 +265,8 @@ SDRAM output but DQ7 leave through the same kind of I/O register and buffer over
 traces of equal length, so their delays cancel but for the skew between two I/O
 cells. Every time below is taken from a ``clk_sdram`` edge at the registers, where
 nextpnr's SDF puts every clock, since it writes zero delay on the global clock wires.
+The I/O cell, buffer and clock tree figures are the device figures of External
+interface timing, and the table below adds those of this interface.
 
 .. list-table:: SDRAM interface figures
    :header-rows: 1
@@ -281,24 +283,9 @@ nextpnr's SDF puts every clock, since it writes zero delay on the global clock w
    * - read data capture, cycles after the READ leaves its register
      - 4 cycles
      - controller, CAS latency plus one
-   * - I/O register clock to ball, LVCMOS33 8 mA fast
-     - 2.0 to 3.5 ns
-     - assumed
-   * - I/O register clock to its pad, part of the line above
-     - 0.0 to 0.5 ns
-     - assumed
    * - skew between two SDRAM output buffers, clock included
      - 0.5 ns
      - assumed
-   * - input buffer, ball to the pad output
-     - 0.2 to 1.0 ns
-     - assumed
-   * - I/O input register setup and hold at the ball
-     - 0.5 ns each
-     - assumed
-   * - clock tree skew between a fabric flop and an I/O cell
-     - 0.3 ns
-     - assumed, because the SDF has none
    * - board trace, each way
      - 0.4 to 0.6 ns
      - assumed
@@ -350,9 +337,10 @@ through the flop's clock-to-out and a routed wire to the pad instead of an I/O
 register, and its input reaches a flop over a routed wire. ``flow/dq7_margin.py``
 finds the ball's I/O cell by its pad net (``sdram_dq[7]``), the flops that drive the
 pad's data and enable pins and the flop that its output feeds through the routed
-netlist, takes their delays from the SDF and the other figures from the two tables
-above, and fails on a negative margin or a missing delay. ``make dq7-margin`` runs it
-on the last routed image.
+netlist, and takes their delays from the SDF. The other figures it reads from the
+SDRAM timing and interface tables above and the device figures of External
+interface timing. It fails on a negative margin or a missing delay.
+``make dq7-margin`` runs it on the last routed image.
 
 For the write, the data or enable path ``Tout`` (clock to Q plus wire to the pad,
 the later of the two for setup and the earlier for hold) replaces the I/O register's

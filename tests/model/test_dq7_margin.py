@@ -13,8 +13,8 @@ INPUT_WIRE = '(590:624:659) (590:624:659)'
 
 def run(netlist=CASES / 'routed.json', sdf=CASES / 'routed.sdf', doc=None):
     args = [sys.executable, str(SCRIPT), '--netlist', str(netlist), '--sdf', str(sdf)]
-    if doc:
-        args += ['--doc', str(doc)]
+    for page in doc or []:
+        args += ['--doc', str(page)]
     result = subprocess.run(args, capture_output=True, text=True, timeout=60)
     return result.returncode, result.stdout + result.stderr
 
@@ -111,13 +111,19 @@ def test_other_clock_cannot_run(tmp_path):
 
 
 def test_missing_figure_cannot_run(tmp_path):
-    doc = (ROOT / 'doc' / 'spec' / 'trace_design.rst').read_text()
+    doc = (ROOT / 'doc' / 'spec' / 'io_timing.rst').read_text()
     assert '   * - input buffer, ball to the pad output\n' in doc
     (tmp_path / 'page.rst').write_text(doc.replace('   * - input buffer, ball to the pad output\n',
                                                    '   * - input buffer\n'))
-    code, out = run(doc=tmp_path / 'page.rst')
+    code, out = run(doc=[ROOT / 'doc' / 'spec' / 'trace_design.rst', tmp_path / 'page.rst'])
     assert code == 2, out
-    assert 'has no row "input buffer, ball to the pad output"' in out
+    assert 'table "Device I/O figures" has no row "input buffer, ball to the pad output"' in out
+
+
+def test_missing_page_cannot_run():
+    code, out = run(doc=[ROOT / 'doc' / 'spec' / 'trace_design.rst'])
+    assert code == 2, out
+    assert 'no table "Device I/O figures"' in out
 
 
 def test_missing_sdf_cannot_run(tmp_path):
