@@ -30,11 +30,12 @@ to PLL1. The fabric paths, in ns:
 | `sdram_dq[7]` (T3) | data, enable, input | 2.352 to 2.801, 0.937 to 1.155, 0.590 to 0.659 | I/O cell registers |
 
 The SCK line was read from the SDF by hand (clock-to-Q 0.329 to 0.395 ns plus the
-wire to `u_flash.cclk/PADDO`), because CCLK is not a port. The 33 flops behind MISO
-all come from the flash master's register block: synthesis shares the byte-lane
-logic of `received` with the MISO bit, so the walk reaches more flops than the five
-that take MISO itself. They all load at the sampling point, so the longest path
-counts for the MISO budget.
+wire to `u_flash.cclk/PADDO`), because CCLK is not a port. On run 21 every one of the
+33 flops behind MISO carries the source line of the flash master's register block.
+Synthesis shares the byte-lane logic of `received` with the MISO bit, so the walk
+reaches more flops than the five that take MISO itself (`in_byte[0]` and the low bit
+of each received byte). They take MISO only at the sampling point, so the longest
+path counts for the MISO budget.
 
 What changed in the budgets (External interface timing, Host bridge):
 
