@@ -21,6 +21,7 @@ host sees is in `doc/interface.rst` and the pins in `doc/pinout.rst`.
 | `make pindir` | direction of every ball in the latest synthesized netlist against the pin plan |
 | `make paths SEED=n CLOCK=c` | the longest estimated register-to-register paths of one clock after placement, since nextpnr prints none without routing; `make routed-paths` lists them from the routed delays of the last run |
 | `make cdc`, `make hold` | clock-crossing and hold checks on the latest place and route; `make cdc-synth` checks the crossings on the synthesized netlist alone, `make pindir` the pin directions |
+| `make pins-routed`, `make dq7-margin`, `make io-paths` | on the latest routed image, without running place and route: every I/O cell against the pin plan, DQ7's write and read margins from its routed delays, and the routed delays between each ball and its fabric registers (External interface timing) |
 
 `.ci/run` installs what the checks need and runs `make test`. Build output goes to
 `build/`, and each stage is keyed on the content of its inputs.
@@ -98,7 +99,12 @@ Not met or open, in short:
 - The netlist smoke test and the coverage figure were not rerun on the RTL of this
   stop; the top-level list ran on c42442f, and commit 1bc8caf after it only moves DQ7's
   registers out of the I/O cell (the same logic in simulation), so CI's short run is
-  the only top-level run on it. DQ7's margins at the SDRAM are not bounded (known
-  issues).
+  the only top-level run on it.
+- DQ7's setup margins are negative on CI's image of commit 1bc8caf, the only routed
+  image with its fabric flops: -1.101 ns for writes at the SDRAM, because the data
+  flop was placed 27 rows from ball T3, and -0.059 ns for reads on the assumed input
+  buffer (`make dq7-margin`, `runs/dq7_margin.md`). The fixes, a placement beside the
+  ball and a later capture clock, are described in the trace design notes and not
+  yet made.
 
 The one list of misses, unchecked items and unbuilt parts is `doc/known_issues.rst`.
