@@ -166,6 +166,9 @@ and the falling SCK are launched on the same core clock edge, and SCK rises two 
 clocks (26.67 ns) later, so MOSI has two core clocks of setup and two of hold around
 the rising edge at which the flash takes it. SCK leaves ``sck_q`` for ``USRMCLK``
 over a routed wire, and the way from ``USRMCLK`` to the CCLK ball is not in the SDF.
+The master's flops were placed near the middle of the die (``sck_q`` at X65/Y64),
+about 30 rows from the flash balls on the bottom edge, so each of its wires takes 4
+to 6 ns.
 
 .. list-table:: Flash figures
    :header-rows: 1
@@ -225,11 +228,12 @@ of Sequencer and stop.
 ``clk_stop`` and the three trigger outputs leave fabric flops through slow-slew
 buffers. From the flop's clock to the ball, ``clk_stop`` takes the routed 3.895 to
 4.556 ns plus the slow buffer, 6.4 to 10.6 ns, and the trigger outputs take 0.972 to
-1.317 ns routed, 3.5 to 7.3 ns in all. The stop flop sits by the sequencer in the
-middle of the die, far from ball B9, which is why its wire is long. Against the stop
-latency budget (Budgets, Stop latency), the pad step of ``clk_stop`` is then at most
-10.6 ns. The trigger outputs are pulses of 1 to 255 core cycles, and a prototype
-that samples them needs no more than the pulse width, since they carry no data.
+1.317 ns routed, 3.5 to 7.3 ns in all. The stop flop was placed in the middle of the
+die (X75/Y56), 56 rows from ball B9 on the top edge, which is why its wire is long.
+Against the stop latency budget (Budgets, Stop latency), the pad step of
+``clk_stop`` is then at most 10.6 ns. The trigger outputs are pulses of 1 to 255
+core cycles, and a prototype that samples them needs no more than the pulse width,
+since they carry no data.
 
 Clock inputs
 ------------
