@@ -13,7 +13,7 @@ their clock-to-Q, wires and setup and hold from the SDF, and works the four marg
 with the figures of the trace design notes (SDRAM interface timing).
 
 The only routed image with fabric flops on DQ7 is CI's place and route of commit
-1bc8caf on seed 2 (`ciclone6/build/pnr-heap-fp-seed2-listed/3abb87ad0a7aa712`). Full
+1bc8caf on seed 2 (stage folder `pnr-heap-fp-seed2-listed/3abb87ad0a7aa712` of that clone). Full
 run 21 predates them. `make dq7-margin` with `build/pnr-heap-fp-seed2-listed/latest`
 pointing at the CI image, 8 s:
 
