@@ -44,7 +44,7 @@ class Figure:
         self.low, self.high, self.assumed, self.label = low, high, assumed, label
 
 
-# Trace design notes
+# Figure tables
 
 def list_tables(text):
     """Return {title: rows} of the list-tables of a page, each row a list of cells."""
@@ -214,7 +214,7 @@ def unescape(name):
 
 TRIPLE = r'\((-?[0-9.]+):(-?[0-9.]+):(-?[0-9.]+)\)'
 DELAY = re.compile(r'^\((INTERCONNECT|IOPATH) (\S+) (\S+) ' + TRIPLE + ' ' + TRIPLE + r'\)$')
-CHECK = re.compile(r'^\(SETUPHOLD \((?:posedge|negedge) (\S+)\) \(posedge (\S+)\) '
+CHECK = re.compile(r'^\(SETUPHOLD \((?:posedge|negedge) (\S+)\) \((posedge|negedge) (\S+)\) '
                    + TRIPLE + ' ' + TRIPLE + r'\)$')
 
 
@@ -260,9 +260,11 @@ def read_sdf(path, instances):
                     found = CHECK.match(text)
                     if not found or scale is None:
                         raise InputError(f'{path}: cannot parse: {text[:120]}')
-                    key = (instance, found.group(1), found.group(2))
-                    widen(setups, key, span(found.groups()[2:5], scale))
-                    widen(holds, key, span(found.groups()[5:8], scale))
+                    if found.group(2) != 'posedge':
+                        continue
+                    key = (instance, found.group(1), found.group(3))
+                    widen(setups, key, span(found.groups()[3:6], scale))
+                    widen(holds, key, span(found.groups()[6:9], scale))
     except OSError as err:
         raise InputError(f'cannot read SDF {path}: {err.strerror}')
     if scale is None:

@@ -20,7 +20,7 @@ import check_pins  # noqa: E402
 
 TRIPLE = r'\((-?[0-9.]+):(-?[0-9.]+):(-?[0-9.]+)\)'
 DELAY = re.compile(r'^\((INTERCONNECT|IOPATH) (\S+) (\S+) ' + TRIPLE + ' ' + TRIPLE + r'\)$')
-CHECK = re.compile(r'^\(SETUPHOLD \((?:posedge|negedge) (\S+)\) \(posedge (\S+)\) '
+CHECK = re.compile(r'^\(SETUPHOLD \((?:posedge|negedge) (\S+)\) \((posedge|negedge) (\S+)\) '
                    + TRIPLE + ' ' + TRIPLE + r'\)$')
 FLOP = 'TRELLIS_FF'
 DEPTH = 8
@@ -87,10 +87,10 @@ class Routed:
                     found = CHECK.match(text)
                     if not found or scale is None:
                         raise InputError(f'{path}: cannot parse: {text[:120]}')
-                    if found.group(2) != 'CLK' or celltype != FLOP:
+                    if found.group(2) != 'posedge' or found.group(3) != 'CLK' or celltype != FLOP:
                         continue
                     key = f'{instance}/{found.group(1)}'
-                    setup, hold = span(found.groups()[2:5], scale), span(found.groups()[5:8], scale)
+                    setup, hold = span(found.groups()[3:6], scale), span(found.groups()[6:9], scale)
                     if key in self.checks:
                         old = self.checks[key]
                         setup = (min(setup[0], old[0][0]), max(setup[1], old[0][1]))
