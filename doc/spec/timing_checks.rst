@@ -134,8 +134,8 @@ Limits
        skew on ``DCCA`` clocks; the real spine skew is not in the SDF and not checked
    * - ``IOLOGIC`` registers (``IDDRX2F``, ``ODDRX1F``, I/O flip-flops)
      - nextpnr writes placeholders (500 ps clock-to-out, 100 ps setup, 0 hold), so
-       their checks and the fabric endpoints they feed are listed as unchecked;
-       their timing at the balls is in External interface timing
+       their checks and the fabric endpoints they feed are listed as unchecked. Their
+       timing at the balls is in External interface timing
    * - ``eclk_N`` paths into ``IDDRX2F``
      - not in the SDF at all; External interface timing, Links, budgets them
    * - paths between clocks

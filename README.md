@@ -53,7 +53,7 @@ from `.ci/run` in a clean clone.
 | Area | State | Figures and source |
 |---|---|---|
 | specification, interface, pin plan, floorplan, review table | written | `doc/` |
-| pin plan | 158 balls on banks 0, 1, 2, 3, 6, 7 and 8, checked against the device database; every I/O cell of the routed images of run 21 seed 1 and CI's seed 2 on commit 1bc8caf on its ball with its standard, drive and direction | `make pins`, `make pins-routed`, `runs/pins.md` |
+| pin plan | 158 balls on banks 0, 1, 2, 3, 6, 7 and 8, checked against the device database, and every I/O cell of the routed images of run 21 seed 1 and CI's seed 2 on commit 1bc8caf on its ball with its standard, drive and direction | `make pins`, `make pins-routed`, `runs/pins.md` |
 | Murphi models | both run to a verdict with no error | message model 129,618 and 5,100 states, pipeline model (port core as built) 2,518,903 states (`runs/make_model.md`) |
 | reference model | 26 scenarios with expected results; model and flow unit tests pass | `make test` |
 | link receiver and manager | built, unit-tested | sclk 190 MHz out of context against 166; lock 6.6 to 9.1 µs after a cable pull (`runs/link_ooc.md`) |
