@@ -106,14 +106,14 @@ pack: pnr
 	@cat build/$(PNR_NAME)/latest/timing_miss.txt
 
 # The release run of one seed: place, route and pack with every clock met, then hold,
-# clock crossings and pins on the routed image. Every check runs even when an earlier
+# clock crossings, pins and the DQ7 margins on the routed image. Every check runs even when an earlier
 # one fails, so a run reports in full, and the target fails if any of them failed.
 full: TIMING = strict
 full:
 	@status=0; \
 	$(MAKE) --no-print-directory pnr TIMING=strict || status=1; \
 	for check in $(ROUTED_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check-routed TIMING=strict || { echo "full: $$check FAILED"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check TIMING=strict || { echo "full: $$check FAILED"; status=1; }; \
 	done; \
 	cat $(PNR_LATEST)/summary.md || status=1; \
 	if [ $$status -eq 0 ]; then echo "full: PASS, seed $(SEED), every clock met, bitstream packed, $(ROUTED_CHECKS) pass"; \

@@ -7,7 +7,7 @@ SYNTH_LATEST = build/synth/latest
 .PHONY: pindir pack-check paths routed-paths cdc cdc-synth hold hold-routed cdc-routed pins-routed dq7-margin io-paths
 
 # checks that make full runs on the routed image of the seed, whether or not it met timing
-ROUTED_CHECKS := hold cdc
+ROUTED_CHECKS := hold-routed cdc-routed pins-routed dq7-margin
 
 pindir: synth
 	$(PYTHON) flow/pin_direction.py --netlist $(SYNTH_LATEST)/pod_top.json --plan doc/pinout.rst

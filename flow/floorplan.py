@@ -36,6 +36,8 @@ REGIONS = {
     "port0": (2, 49, 60, 92),
     "port3": (66, 2, 124, 48),
     "port2": (66, 49, 124, 92),
+    "sdram_command": (112, 70, 124, 94),
+    "sdram_data": (2, 78, 14, 94),
 }
 
 PREFIXES = {
@@ -43,6 +45,12 @@ PREFIXES = {
                  f"g_port[{p}].u_trace_port.", f"g_reset[{p}].")
     for p in range(4)
 }
+PREFIXES["sdram_command"] = ("u_trace.controller.",)
+PREFIXES["sdram_data"] = ()
+
+# The SDRAM regions lie inside the lower port regions, near the command balls on the
+# right and the data balls on the left, and are matched first.
+MATCH_ORDER = ["sdram_data", "sdram_command", "port1", "port0", "port3", "port2"]
 
 PLACEABLE = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
@@ -51,8 +59,8 @@ for name, (x0, y0, x1, y1) in REGIONS.items():
 
 
 def region_of(cell_name):
-    for name in REGIONS:
-        if cell_name.startswith(PREFIXES[name]):
+    for name in MATCH_ORDER:
+        if PREFIXES[name] and cell_name.startswith(PREFIXES[name]):
             return name
     return None
 
@@ -115,7 +123,7 @@ for cell_name, cell in ctx.cells:
 
 for name, count in counts.items():
     print(f"floorplan: {count} cells constrained to {name}")
-    if count == 0:
+    if count == 0 and PREFIXES[name]:
         raise SystemExit(f"floorplan: no cell matched region {name}")
 print(f"floorplan: {len([g for g in chains if g])} carry chains, {free_chains} left free")
 

@@ -17,7 +17,7 @@ host sees is in `doc/interface.rst` and the pins in `doc/pinout.rst`.
 | `make -C tb/top full` | every top-level test of `doc/verification.rst` |
 | `make -C tb/top reset-tests` | resets of one clock domain alone in mid-traffic, with the clock-crossing checks |
 | `make -C tb/top rates` | the stated rates: 10,400 cycles of every channel busy, trace rate and SDRAM efficiency (outside CI) |
-| `make full SEED=n` | the release run of one seed: full-size synthesis, timing-driven heap placement with the floorplan, routing of the placed netlist with router1 without the timing-driven cost (`flow/route.sh`), packing only with every clock met (no allow-fail option), then the hold and clock-crossing checks on the routed image; every step runs and the target fails if any failed. `make pack TIMING=listed` packs past a clock miss only if a timing-miss row of the known issues names it |
+| `make full SEED=n` | the release run of one seed: full-size synthesis, timing-driven heap placement with the floorplan, routing of the placed netlist with router1 without the timing-driven cost (`flow/route.sh`), packing only with every clock met (no allow-fail option), then the hold, clock-crossing, pin and DQ7 margin checks on the routed image; every step runs and the target fails if any failed. `make pack TIMING=listed` packs past a clock miss only if a timing-miss row of the known issues names it |
 | `make pindir` | direction of every ball in the latest synthesized netlist against the pin plan |
 | `make paths SEED=n CLOCK=c` | the longest estimated register-to-register paths of one clock after placement, since nextpnr prints none without routing; `make routed-paths` lists them from the routed delays of the last run |
 | `make cdc`, `make hold` | clock-crossing and hold checks on the latest place and route; `make cdc-synth` checks the crossings on the synthesized netlist alone, `make pindir` the pin directions |
