@@ -17,6 +17,7 @@ from podmodel.tracker import EV_AR, EV_AW, EV_B, EV_NONE, EV_R, EV_W, PortEvent 
 
 TRAFFIC = os.path.join(REPO, "tests", "cases", "traffic")
 PORTS = 4
+UNTIL_FLUSH_DONE = 0
 
 
 def event_line(port, event, kind, end):
@@ -285,9 +286,62 @@ def restart_case(rng):
     return stream.lines, directives + result_expectations(results)
 
 
+def loss_case(rng):
+    """Losses that follow one another before the first loss's flush is done. Port 3 loses
+    its link once, port 0 twice with the second loss about 300 core cycles into the
+    first flush, port 1 twice with the second loss in the very cycle of the first
+    flush_done, and port 2 three times just before the breakpoint, so that its history
+    must wait for three flushes before it freezes. Every loss is followed by two lost
+    cycles and by records dropped before the resume point, which reach the history as
+    NONE events."""
+    first, records, post = 0x5000, 260, 1
+    bkpt = first + 204
+    walk = 600
+    # port: [(first lost cycle, reason, dropped records, core cycles idle before the loss)];
+    # an idle of 0 lasts until the port's next flush_done
+    plans = {3: [(first + 40, 8, 4, None)],
+             0: [(first + 80, 8, 2, None), (first + 84, 1, 4, 300)],
+             1: [(first + 140, 8, 2, None), (first + 144, 4, 4, UNTIL_FLUSH_DONE)],
+             2: [(first + 196, 8, 1, None), (first + 199, 2, 1, 100), (first + 202, 8, 2, 100)]}
+    losses = {(port, plan[0]): plan for port, items in plans.items() for plan in items}
+    capture = Capture(PORTS)
+    stream = Stream()
+    lost = [0] * PORTS
+    dropping = [0] * PORTS
+    kinds = (EV_B, EV_R, EV_AW, EV_W, EV_AR)
+    for cycle in range(first, first + records):
+        for port in range(PORTS):
+            plan = losses.get((port, cycle))
+            if plan is not None:
+                _, reason, dropped, idle = plan
+                if idle is not None:
+                    stream.lines.append(f"i {port:x} {idle}\n")
+                stream.lines.append(f"l {port:x} {cycle - 1:010x} {reason:x}\n")
+                capture.loss(port, cycle - 1, reason)
+                lost[port], dropping[port] = 2, dropped
+            if lost[port]:
+                lost[port] -= 1
+                continue
+            if dropping[port]:
+                dropping[port] -= 1
+                events = []
+            else:
+                events = [synthetic_event(rng, cycle, kind)
+                          for kind in rng.sample(kinds, rng.randrange(1, 4))]
+                events[-1].end_of_cycle = True
+            stream.add(port, cycle, events, 0)
+            capture.port_cycle(port, cycle, events, None)
+        if cycle == bkpt:
+            capture.breakpoint(cycle, post)
+        capture.end_cycle(cycle)
+    results = frozen_results(capture)
+    directives = ["rate 100\n", f"walk {walk:x}\n", "meeting\n", f"break {bkpt:010x} {post:08x}\n"]
+    return stream.lines, directives + result_expectations(results)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("case", help="scenario[:post|:stop|:edge], burst, bound, overflow or restart")
+    parser.add_argument("case", help="scenario[:post|:stop|:edge|:inside], burst, bound, overflow, restart or losses")
     parser.add_argument("out", help="folder for stream.txt and case.txt")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
@@ -299,6 +353,8 @@ def main():
         stream, case = bound_case(rng, 60)
     elif name == "restart":
         stream, case = restart_case(rng)
+    elif name == "losses":
+        stream, case = loss_case(rng)
     elif name == "overflow":
         stream, case = bound_case(rng, 72)
         case = [line for line in case if not line.startswith("history")] + ["overflow\n"]

@@ -58,6 +58,8 @@ module tb_history;
   logic         overflow_expected;
   logic         forwarding_expected;
   logic         free_run;
+  logic         meeting_expected;
+  int           walk;
   int           rate;
   int           hold;
   int           skew;
@@ -349,6 +351,10 @@ module tb_history;
         forwarding_expected = 1'b1;
       end else if (word == "freerun") begin
         free_run = 1'b1;
+      end else if (word == "walk") begin
+        walk = int'(a);
+      end else if (word == "meeting") begin
+        meeting_expected = 1'b1;
       end else begin
         fail({"unknown case line ", word});
       end
@@ -361,6 +367,9 @@ module tb_history;
   int                 idle [PORTS];
   int                 credit [PORTS];
   int                 flush_wait [PORTS];
+  int                 flushes [PORTS];
+  int                 flush_hold [PORTS];
+  int                 meetings [PORTS];
   logic [CYCLE_W-1:0] last_started [PORTS];
   logic               started [PORTS];
   logic [CYCLE_W-1:0] newest_sent;
@@ -376,6 +385,11 @@ module tb_history;
 
   function automatic logic [CYCLE_W-1:0] tag_of(input int p, input int i);
     return line_type[p][i] == 2'd1 ? line_cycle[p][i] + 1'b1 : line_cycle[p][i];
+  endfunction
+
+  // core cycles from a loss, or from the end of the walk before it, to flush_done
+  function automatic int walk_length();
+    return walk > 0 ? walk : 512 + int'(random_below(64));
   endfunction
 
   // next line that counts for release, or NEVER
@@ -403,19 +417,29 @@ module tb_history;
     logic [CYCLE_W-1:0] candidate;
     logic [CYCLE_W-1:0] slowest;
     logic               ready;
+    logic               waited;
     event_valid    = '0;
     loss_valid     = '0;
     flush_done     = '0;
     record_arrival = '0;
     break_pulse    = 1'b0;
 
-    // The port core sends no channel event from a loss until a few cycles after its flush
-    // walk is done.
-    for (int p = 0; p < PORTS; p++)
-      if (flush_wait[p] > 0) begin
+    // The port core walks its tables once for every loss, in the order of the losses, and
+    // sends no channel event from a loss until a few cycles after its last walk is done.
+    for (int p = 0; p < PORTS; p++) begin
+      if (flush_hold[p] > 0)
+        flush_hold[p]--;
+      if (flushes[p] > 0) begin
         flush_wait[p]--;
-        flush_done[p] = flush_wait[p] == 4;
+        if (flush_wait[p] == 0) begin
+          flush_done[p] = 1'b1;
+          flushes[p]--;
+          if (flushes[p] > 0)
+            flush_wait[p] = walk_length();
+          flush_hold[p] = 4;
+        end
       end
+    end
 
     // Every port sees the same prototype cycles, so no port runs more than skew cycles ahead
     // of the slowest one.
@@ -431,14 +455,26 @@ module tb_history;
         shift[p] = line_kind[p][position[p]];
         position[p]++;
       end
+      // An idle line of 0 cycles waits for the port's next flush_done, and the line after
+      // it may then go in that same cycle.
+      waited = 1'b0;
       if (position[p] < line_count[p] && line_type[p][position[p]] == 2'd3) begin
-        if (idle[p] == 0)
-          idle[p] = int'(line_cycle[p][position[p]]);
-        idle[p]--;
-        if (idle[p] == 0)
-          position[p]++;
-      end else if (position[p] < line_count[p] && next_tag(p) != NEVER && next_tag(p) <= slowest + skew
-          && !(flush_wait[p] > 0 && line_type[p][position[p]] == 2'd0 && line_kind[p][position[p]] <= EV_AR)
+        waited = 1'b1;
+        if (line_cycle[p][position[p]] == 0) begin
+          waited = !flush_done[p];
+          if (flush_done[p])
+            position[p]++;
+        end else begin
+          if (idle[p] == 0)
+            idle[p] = int'(line_cycle[p][position[p]]);
+          idle[p]--;
+          if (idle[p] == 0)
+            position[p]++;
+        end
+      end
+      if (!waited && position[p] < line_count[p] && next_tag(p) != NEVER && next_tag(p) <= slowest + skew
+          && !((flushes[p] > 0 || flush_hold[p] > 0) && line_type[p][position[p]] == 2'd0
+               && line_kind[p][position[p]] <= EV_AR)
           && (free_run || !new_record(p) || credit[p] >= RECORD_COST) && random_below(100) < rate) begin
         automatic int i = position[p];
         if (new_record(p)) begin
@@ -450,7 +486,11 @@ module tb_history;
           loss_valid[p]     = 1'b1;
           loss_last_good[p] = line_cycle[p][i];
           loss_reason[p]    = line_addr[p][i][3:0];
-          flush_wait[p]     = 516 + int'(random_below(64));
+          if (flushes[p] == 0)
+            flush_wait[p] = walk_length();
+          flushes[p]++;
+          if (flush_done[p])
+            meetings[p]++;
         end else begin
           event_valid[p]      = 1'b1;
           event_kind[p]       = line_kind[p][i];
@@ -617,12 +657,15 @@ module tb_history;
                        readback[b], expected_bin[p][b]));
     if (forwarding_expected && (forwarded_last[p] == 0 || forwarded_before[p] == 0))
       fail($sformatf("port %0d: a forwarding path was not used", p));
+    if (flushes[p] != 0)
+      fail($sformatf("port %0d: %0d flushes still running", p, flushes[p]));
     $display("tb_history: port %0d: %0d entries, peak %0d held, %0d and %0d completions, %0d overflows, forwarded %0d and %0d, peak %0d queued",
              p, entries, peak[p], count[p][31:0], count[p][63:32], overflows[p], forwarded_last[p],
              forwarded_before[p], queue_peak[p]);
   endtask
 
   string folder;
+  int    total_meetings;
   int    seed;
   int    timeout;
 
@@ -651,6 +694,8 @@ module tb_history;
     overflow_expected = 1'b0;
     forwarding_expected = 1'b0;
     free_run = 1'b0;
+    meeting_expected = 1'b0;
+    walk = 0;
     post = '0;
     for (int p = 0; p < PORTS; p++) begin
       line_count[p] = 0;
@@ -709,6 +754,9 @@ module tb_history;
       loss_reason[p] = '0;
       loss_last_good[p] = '0;
       flush_wait[p] = 0;
+      flushes[p] = 0;
+      flush_hold[p] = 0;
+      meetings[p] = 0;
     end
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
@@ -784,6 +832,12 @@ module tb_history;
       check_port(p);
 
     $display("tb_history: %0d breakpoint pulses came with the next release", coincident);
+    total_meetings = 0;
+    for (int p = 0; p < PORTS; p++)
+      total_meetings += meetings[p];
+    $display("tb_history: %0d losses came in the cycle of a flush_done", total_meetings);
+    if (meeting_expected && total_meetings == 0)
+      fail("no loss came in the cycle of a flush_done");
     if (failures == 0) begin
       $display("tb_history PASSED %s", folder);
       $finish;
