@@ -271,7 +271,8 @@ Every port register resets to zero.
    * - ``0x91``
      - ``HISTORY_OVERFLOWS``
      - R
-     - events lost because the pending buffer was full (zero in normal operation)
+     - events lost because the pending buffer was full, and link losses left out of the
+       ring because four were already waiting for their flush (zero in normal operation)
    * - ``0x92``
      - ``WRITE_LATENCY``
      - R

@@ -234,15 +234,16 @@ Design weaknesses
        core out-of-context runs, run 9), on the ID table loop, which that change did
        not touch. Seeds 2 to 4 give 107.37, 109.19 and 107.52 MHz. The loop has about
        5 % margin on a good placement. The pod runs the port core at 75 MHz
-   * - a second link loss before the first loss's flush ends, in the history
-     - found by reading ``rtl/trace/history.sv``: the history keeps one pending loss
-       entry. A new ``loss_valid`` replaces a pending one and clears its flush flag,
-       and a ``flush_done`` in the same cycle as a new ``loss_valid`` is not counted,
-       so the first loss's entry is then lost from the history and the second is
-       written after the second flush. A second loss needs the link to lock again
-       (the start-up sequence) before the first flush ends, which the port's drain and
-       flush (tens of core cycles) make unlikely but the RTL does not exclude. No test
-       makes it
+   * - a second link loss before the first loss's record is written, in the trace
+       filter
+     - found by reading ``rtl/trace/trace_filter.sv``: the filter keeps one pending loss
+       record, and a new ``loss_valid`` replaces it and clears its flush flag, so the
+       first loss's record would be lost from the trace. The history had the same fault
+       and now queues its losses (History, latency and capture design notes, Which
+       events write an entry). At the top level the link manager retrains only after
+       ``flush_done``, and its start-up sequence takes at least 296 core cycles before a
+       second loss can come, while the filter writes the record in its first idle cycle
+       after ``flush_done``. No test can make it there. The trace filter was not changed
    * - ``check_pins.py --placed``
      - finds only the I/O cells that nextpnr inserts (``<bit>$tr_io``), so every ball
        with a ``BB`` from the RTL (``usb_d``, ``sdram_dq``, ``flash_io``) is reported as

@@ -57,6 +57,17 @@ breakpoint from a late summary has not yet pulled ``commit_cycle`` back to the c
 end. Such a summary comes from a record drained after the loss, so it has reached the
 sequencer long before the flush walk of 512 core cycles ends.
 
+Losses wait in a queue of four in the order they came, and each ``flush_done`` answers
+the oldest loss whose flush is still running. A ``flush_done`` in the same cycle as a
+new loss therefore belongs to the loss before it, never to the new one. For example,
+a loss with last good cycle 0x504f is followed by a second one with last good cycle
+0x5053 that arrives 300 core cycles into the first flush walk. The first entry is
+written once the first walk is done, and the second once its own walk is done. At
+the top level the link manager retrains only
+after ``flush_done``, so a second loss never comes that early and at most one loss
+waits for its flush, but the history does not rely on that. A loss that finds four
+losses waiting is dropped and counted in ``overflows``.
+
 Stored width and host layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -162,8 +173,9 @@ is released only once that event has reached the sequencer (Sequencer design not
 Stop latency through this unit).
 
 A loss can belong to the capture while its entry still waits for ``flush_done``. The
-history therefore does not freeze while a loss entry waits whose last good cycle is
-before ``commit_cycle``, which can take the whole flush walk. The lost port sends no
+history therefore does not freeze while a loss waits whose last good cycle is before
+``commit_cycle``, which can take the whole flush walk, or one walk for each such loss
+in the queue. Losses queue in cycle order, so only the oldest is compared. The lost port sends no
 event until its flush is done, so nothing else enters meanwhile, and the other
 histories freeze as before. For example, with the capture ending at 0x1196 and a pull
 whose last good cycle is 0x1193, port 1 freezes only once its loss entry has been
@@ -328,7 +340,8 @@ Ports
    * - ``overflows``
      - 32
      - out
-     - events dropped because the pending buffer was full
+     - events dropped because the pending buffer was full, and losses dropped because
+       four were waiting
 
 .. list-table:: ``latency`` (one per port)
    :header-rows: 1
@@ -444,9 +457,11 @@ stands in for the sequencer: a cycle is released once every port has delivered i
 a set time has passed since its first event, at most one cycle every two core cycles,
 and the breakpoint pulse follows two core cycles after its cycle is released. With
 ``+batch`` above 1, releases come in bursts as after a slow port, and the breakpoint
-cycle waits until the next cycle can be released together with the pulse. It pulses
-``flush_done`` 512 to 575 core cycles after each loss and holds the port's channel
-events until a few cycles after that, as the port core does. At the end
+cycle waits until the next cycle can be released together with the pulse. For every
+loss it runs one flush walk of 512 to 575 core cycles (or the case's fixed length),
+starting at the loss or at the end of the walk before it, pulses ``flush_done`` at the
+end of each walk, and holds the port's channel events until four cycles after the
+last, as the port core does. At the end
 it reads every ring and histogram through the host read ports and compares them, the
 statistics and the capture end cycle with the model.
 
@@ -456,5 +471,11 @@ good cycle (``cable_pull:edge``) or one cycle later (``cable_pull:inside``, wher
 history must wait for the flush before it freezes), and with the prototype stopping three cycles after the breakpoint are
 compared with a model run of the changed scenario. Synthetic cases cover histogram
 bursts with host reads (``burst``), the pending buffer's worst case (``bound`` and
-``overflow``) and a restart between two captures (``restart``). The results are in the
+``overflow``), a restart between two captures (``restart``), and losses that come
+before the flush of the loss ahead of them is done (``losses``, with walks of 600 core
+cycles). In ``losses`` port 0 loses its link a second time 300 core cycles into the
+first walk, port 1 a second time in the cycle of the first ``flush_done``, and port 2
+three times just before the capture end, so that it freezes only after three walks.
+``loss_queue`` sends five losses on every port before the first walk is done, and
+expects the first four in the history and one overflow. The results are in the
 out-of-context run record.

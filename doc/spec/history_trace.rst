@@ -42,7 +42,9 @@ Each port writes every channel event, unfiltered, into a circular buffer of 2,04
 144 bits (16 block RAMs). The frozen history is exactly the 2,048 events that end
 with the last event of the capture end cycle. A record with no handshake writes no
 entry, and the last entry of a record carries the end-of-cycle flag. A link loss
-writes a loss entry with the last good cycle. History and trace freeze at the first
+writes a loss entry with the last good cycle. Every loss writes its own entry, in the
+order of the losses and after the port's events before it, also when a second loss
+comes before the port has finished flushing after the first. History and trace freeze at the first
 breakpoint after arming, and re-arming does not restart them until the host releases
 the stop latch.
 

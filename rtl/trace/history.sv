@@ -118,41 +118,58 @@ module history
     if (input_valid && input_recorded)
       tail_entry <= input_entry;
 
-  // Loss entry. It is taken when the receiver reports the loss and written once the port's
-  // flush is done, after its last events. Written earlier, it could commit before a late
-  // breakpoint has pulled the commit cycle back to the capture end.
-  logic               loss_pending;
-  logic               loss_flushed;
-  logic [ENTRY_W-1:0] loss_entry;
-  logic               loss_push;
+  // Loss queue. A loss is taken when the receiver reports it and written once its own flush
+  // is done, after its last events. Written earlier, it could commit before a late breakpoint
+  // has pulled the commit cycle back to the capture end. Each flush_done answers the oldest
+  // loss whose flush is still running, never one that arrives in the same cycle, so losses
+  // that come before the flush ahead of them is done wait their turn. Entry 0 is the head.
+  localparam int LOSSES = 4;
 
-  assign loss_push = loss_pending && loss_flushed && !input_valid && !tail_valid;
+  logic [CYCLE_W-1:0] loss_good [LOSSES];
+  logic [3:0]         loss_why  [LOSSES];
+  logic [2:0]         loss_count;
+  logic [2:0]         loss_flushed;
+  logic               loss_take;
+  logic               loss_drop;
+  logic               loss_answer;
+  logic               loss_push;
+  logic [ENTRY_W-1:0] loss_entry;
+
+  assign loss_take   = loss_valid && loss_count != 3'(LOSSES);
+  assign loss_drop   = loss_valid && loss_count == 3'(LOSSES) && !frozen;
+  assign loss_answer = flush_done && loss_flushed != loss_count;
+  assign loss_push   = loss_flushed != '0 && !input_valid && !tail_valid;
+  assign loss_entry  = {29'd0, loss_why[0], loss_good[0], 9'd0, loss_good[0], 1'b0, KIND_LOSS};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      loss_pending <= 1'b0;
-      loss_flushed <= 1'b0;
+      loss_count   <= '0;
+      loss_flushed <= '0;
     end else if (frozen) begin
-      loss_pending <= 1'b0;
-    end else if (loss_valid) begin
-      loss_pending <= 1'b1;
-      loss_flushed <= 1'b0;
-    end else if (loss_push) begin
-      loss_pending <= 1'b0;
-    end else if (flush_done) begin
-      loss_flushed <= 1'b1;
+      loss_count   <= '0;
+      loss_flushed <= '0;
+    end else begin
+      loss_count   <= loss_count + 3'(loss_take) - 3'(loss_push);
+      loss_flushed <= loss_flushed + 3'(loss_answer) - 3'(loss_push);
     end
   end
 
   always_ff @(posedge clk)
-    if (loss_valid)
-      loss_entry <= {29'd0, loss_reason, loss_last_good, 9'd0, loss_last_good, 1'b0, KIND_LOSS};
+    for (int i = 0; i < LOSSES; i++)
+      if (loss_take && 3'(i) == loss_count - 3'(loss_push)) begin
+        loss_good[i] <= loss_last_good;
+        loss_why[i]  <= loss_reason;
+      end else if (loss_push && i < LOSSES - 1) begin
+        loss_good[i] <= loss_good[i < LOSSES - 1 ? i + 1 : i];
+        loss_why[i]  <= loss_why[i < LOSSES - 1 ? i + 1 : i];
+      end
 
   // A loss that belongs to the capture holds the freeze until its entry is in the pending
-  // buffer, which can be the whole flush walk after the other ports have frozen.
+  // buffer, which can be the whole flush walk after the other ports have frozen. Losses
+  // queue in cycle order, so only the head needs the compare.
   logic loss_holds;
 
-  assign loss_holds = loss_pending && commit_valid && earlier(loss_entry[43:4], commit_cycle);
+  assign loss_holds = loss_count != '0 && commit_valid && earlier(loss_good[0], commit_cycle);
 
   // pending buffer
   logic               push;
@@ -215,8 +232,8 @@ module history
     end else begin
       if (push && !full)
         push_index <= push_index + 1'b1;
-      if (push && full)
-        overflows <= overflows + 1'b1;
+      if (push && full || loss_drop)
+        overflows <= overflows + 32'(push && full) + 32'(loss_drop);
       if (fetch)
         fetch_index <= fetch_index + 1'b1;
       if (fetch)

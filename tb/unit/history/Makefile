@@ -10,7 +10,7 @@ CHAIN  := $(REPO)/tb/unit/seq/ooc_chain.sv
 
 SCENARIOS := $(notdir $(wildcard $(REPO)/tests/cases/traffic/*))
 VARIANTS  := ooo_reads:post cable_pull:post cable_pull:edge cable_pull:inside write_lead:stop ooo_reads:stop
-SYNTHETIC := burst bound overflow restart losses
+SYNTHETIC := burst bound overflow restart losses loss_queue
 CASES     := $(SCENARIOS) $(VARIANTS) $(SYNTHETIC)
 # Icarus is much slower here, so it runs a subset
 ICARUS_CASES := ooo_reads cable_pull:edge cable_pull:inside write_lead:stop trace_budget burst bound restart losses

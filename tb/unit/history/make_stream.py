@@ -18,6 +18,7 @@ from podmodel.tracker import EV_AR, EV_AW, EV_B, EV_NONE, EV_R, EV_W, PortEvent 
 TRAFFIC = os.path.join(REPO, "tests", "cases", "traffic")
 PORTS = 4
 UNTIL_FLUSH_DONE = 0
+LOSS_QUEUE = 4
 
 
 def event_line(port, event, kind, end):
@@ -286,7 +287,7 @@ def restart_case(rng):
     return stream.lines, directives + result_expectations(results)
 
 
-def loss_case(rng):
+def loss_case(rng, queue=False):
     """Losses that follow one another before the first loss's flush is done. Port 3 loses
     its link once, port 0 twice with the second loss about 300 core cycles into the
     first flush, port 1 twice with the second loss in the very cycle of the first
@@ -303,7 +304,13 @@ def loss_case(rng):
              0: [(first + 80, 8, 2, None), (first + 84, 1, 4, 300)],
              1: [(first + 140, 8, 2, None), (first + 144, 4, 4, UNTIL_FLUSH_DONE)],
              2: [(first + 196, 8, 1, None), (first + 199, 2, 1, 100), (first + 202, 8, 2, 100)]}
+    if queue:
+        # Five losses on every port before the first flush is done: the fifth finds four
+        # waiting, is dropped and counted, and the other four are written in order.
+        plans = {port: [(first + 30 + 40 * port + 4 * n, 8, 2, None if n == 0 else 50)
+                        for n in range(5)] for port in range(PORTS)}
     losses = {(port, plan[0]): plan for port, items in plans.items() for plan in items}
+    queued = [0] * PORTS
     capture = Capture(PORTS)
     stream = Stream()
     lost = [0] * PORTS
@@ -317,7 +324,9 @@ def loss_case(rng):
                 if idle is not None:
                     stream.lines.append(f"i {port:x} {idle}\n")
                 stream.lines.append(f"l {port:x} {cycle - 1:010x} {reason:x}\n")
-                capture.loss(port, cycle - 1, reason)
+                queued[port] += 1
+                if queued[port] <= LOSS_QUEUE:
+                    capture.loss(port, cycle - 1, reason)
                 lost[port], dropping[port] = 2, dropped
             if lost[port]:
                 lost[port] -= 1
@@ -335,13 +344,17 @@ def loss_case(rng):
             capture.breakpoint(cycle, post)
         capture.end_cycle(cycle)
     results = frozen_results(capture)
-    directives = ["rate 100\n", f"walk {walk:x}\n", "meeting\n", f"break {bkpt:010x} {post:08x}\n"]
+    directives = ["rate 100\n", f"walk {walk:x}\n", f"break {bkpt:010x} {post:08x}\n"]
+    if queue:
+        directives.append("overflow 1\n")
+    else:
+        directives.append("meeting\n")
     return stream.lines, directives + result_expectations(results)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("case", help="scenario[:post|:stop|:edge|:inside], burst, bound, overflow, restart or losses")
+    parser.add_argument("case", help="scenario[:post|:stop|:edge|:inside], burst, bound, overflow, restart, losses or loss_queue")
     parser.add_argument("out", help="folder for stream.txt and case.txt")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
@@ -355,6 +368,8 @@ def main():
         stream, case = restart_case(rng)
     elif name == "losses":
         stream, case = loss_case(rng)
+    elif name == "loss_queue":
+        stream, case = loss_case(rng, queue=True)
     elif name == "overflow":
         stream, case = bound_case(rng, 72)
         case = [line for line in case if not line.startswith("history")] + ["overflow\n"]

@@ -56,6 +56,7 @@ module tb_history;
   logic         restart_planned;
   logic         restart;
   logic         overflow_expected;
+  int           overflows_expected;
   logic         forwarding_expected;
   logic         free_run;
   logic         meeting_expected;
@@ -346,7 +347,10 @@ module tb_history;
       end else if (word == "hostreads") begin
         host_reads = 1'b1;
       end else if (word == "overflow") begin
+        // without a count any overflow will do and the histories are not compared
         overflow_expected = 1'b1;
+        if (n > 1)
+          overflows_expected = int'(a);
       end else if (word == "forwarding") begin
         forwarding_expected = 1'b1;
       end else if (word == "freerun") begin
@@ -618,12 +622,16 @@ module tb_history;
     end
     histogram_read[p] = 1'b0;
 
-    if (overflow_expected) begin
+    if (overflows_expected > 0) begin
+      if (overflows[p] != overflows_expected)
+        fail($sformatf("port %0d: %0d overflows counted, expected %0d", p, overflows[p], overflows_expected));
+    end else if (overflow_expected) begin
       if (overflows[p] == 0)
         fail($sformatf("port %0d: pending buffer overflow not counted", p));
-    end else begin
-      if (overflows[p] != 0)
-        fail($sformatf("port %0d: %0d pending buffer overflows", p, overflows[p]));
+    end else if (overflows[p] != 0) begin
+      fail($sformatf("port %0d: %0d pending buffer overflows", p, overflows[p]));
+    end
+    if (!overflow_expected || overflows_expected > 0) begin
       if (entries != expected_entries[p])
         fail($sformatf("port %0d: %0d history entries, expected %0d", p, entries, expected_entries[p]));
       for (int k = 0; k < entries && k < expected_entries[p]; k++)
@@ -692,6 +700,7 @@ module tb_history;
     restart_planned = 1'b0;
     restart = 1'b0;
     overflow_expected = 1'b0;
+    overflows_expected = 0;
     forwarding_expected = 1'b0;
     free_run = 1'b0;
     meeting_expected = 1'b0;
