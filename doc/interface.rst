@@ -272,7 +272,7 @@ Every port register resets to zero.
      - ``HISTORY_OVERFLOWS``
      - R
      - events lost because the pending buffer was full, and link losses left out of the
-       ring because four were already waiting for their flush (zero in normal operation)
+       ring because two were already waiting for their flush (zero in normal operation)
    * - ``0x92``
      - ``WRITE_LATENCY``
      - R

@@ -57,7 +57,7 @@ breakpoint from a late summary has not yet pulled ``commit_cycle`` back to the c
 end. Such a summary comes from a record drained after the loss, so it has reached the
 sequencer long before the flush walk of 512 core cycles ends.
 
-Losses wait in a queue of four in the order they came, and each ``flush_done`` answers
+Losses wait in a queue of two in the order they came, and each ``flush_done`` answers
 the oldest loss whose flush is still running. A ``flush_done`` in the same cycle as a
 new loss therefore belongs to the loss before it, never to the new one. For example,
 a loss with last good cycle 0x504f is followed by a second one with last good cycle
@@ -65,7 +65,9 @@ a loss with last good cycle 0x504f is followed by a second one with last good cy
 written once the first walk is done, and the second once its own walk is done. At
 the top level the link manager retrains only
 after ``flush_done``, so a second loss never comes that early and at most one loss
-waits for its flush, but the history does not rely on that. A loss that finds four
+waits for its flush. The second place of the queue keeps the history correct without
+relying on that, and costs about 64 LUT4 and 48 flip-flops a port in a synthesis of the
+history alone, against about 160 and 136 for a queue of four. A loss that finds two
 losses waiting is dropped and counted in ``overflows``.
 
 Stored width and host layout
@@ -341,7 +343,7 @@ Ports
      - 32
      - out
      - events dropped because the pending buffer was full, and losses dropped because
-       four were waiting
+       two were waiting
 
 .. list-table:: ``latency`` (one per port)
    :header-rows: 1
@@ -475,7 +477,7 @@ bursts with host reads (``burst``), the pending buffer's worst case (``bound`` a
 before the flush of the loss ahead of them is done (``losses``, with walks of 600 core
 cycles). In ``losses`` port 0 loses its link a second time 300 core cycles into the
 first walk, port 1 a second time in the cycle of the first ``flush_done``, and port 2
-three times just before the capture end, so that it freezes only after three walks.
-``loss_queue`` sends five losses on every port before the first walk is done, and
-expects the first four in the history and one overflow. The results are in the
+twice just before the capture end, so that it freezes only after two walks.
+``loss_queue`` sends three losses on every port before the first walk is done, and
+expects the first two in the history and one overflow. The results are in the
 out-of-context run record.

@@ -123,20 +123,20 @@ module history
   // has pulled the commit cycle back to the capture end. Each flush_done answers the oldest
   // loss whose flush is still running, never one that arrives in the same cycle, so losses
   // that come before the flush ahead of them is done wait their turn. Entry 0 is the head.
-  localparam int LOSSES = 4;
+  localparam int LOSSES = 2;
 
   logic [CYCLE_W-1:0] loss_good [LOSSES];
   logic [3:0]         loss_why  [LOSSES];
-  logic [2:0]         loss_count;
-  logic [2:0]         loss_flushed;
+  logic [1:0]         loss_count;
+  logic [1:0]         loss_flushed;
   logic               loss_take;
   logic               loss_drop;
   logic               loss_answer;
   logic               loss_push;
   logic [ENTRY_W-1:0] loss_entry;
 
-  assign loss_take   = loss_valid && loss_count != 3'(LOSSES);
-  assign loss_drop   = loss_valid && loss_count == 3'(LOSSES) && !frozen;
+  assign loss_take   = loss_valid && loss_count != 2'(LOSSES);
+  assign loss_drop   = loss_valid && loss_count == 2'(LOSSES) && !frozen;
   assign loss_answer = flush_done && loss_flushed != loss_count;
   assign loss_push   = loss_flushed != '0 && !input_valid && !tail_valid;
   assign loss_entry  = {29'd0, loss_why[0], loss_good[0], 9'd0, loss_good[0], 1'b0, KIND_LOSS};
@@ -149,14 +149,14 @@ module history
       loss_count   <= '0;
       loss_flushed <= '0;
     end else begin
-      loss_count   <= loss_count + 3'(loss_take) - 3'(loss_push);
-      loss_flushed <= loss_flushed + 3'(loss_answer) - 3'(loss_push);
+      loss_count   <= loss_count + 2'(loss_take) - 2'(loss_push);
+      loss_flushed <= loss_flushed + 2'(loss_answer) - 2'(loss_push);
     end
   end
 
   always_ff @(posedge clk)
     for (int i = 0; i < LOSSES; i++)
-      if (loss_take && 3'(i) == loss_count - 3'(loss_push)) begin
+      if (loss_take && 2'(i) == loss_count - 2'(loss_push)) begin
         loss_good[i] <= loss_last_good;
         loss_why[i]  <= loss_reason;
       end else if (loss_push && i < LOSSES - 1) begin

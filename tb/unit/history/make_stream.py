@@ -18,7 +18,7 @@ from podmodel.tracker import EV_AR, EV_AW, EV_B, EV_NONE, EV_R, EV_W, PortEvent 
 TRAFFIC = os.path.join(REPO, "tests", "cases", "traffic")
 PORTS = 4
 UNTIL_FLUSH_DONE = 0
-LOSS_QUEUE = 4
+LOSS_QUEUE = 2
 
 
 def event_line(port, event, kind, end):
@@ -291,8 +291,8 @@ def loss_case(rng, queue=False):
     """Losses that follow one another before the first loss's flush is done. Port 3 loses
     its link once, port 0 twice with the second loss about 300 core cycles into the
     first flush, port 1 twice with the second loss in the very cycle of the first
-    flush_done, and port 2 three times just before the breakpoint, so that its history
-    must wait for three flushes before it freezes. Every loss is followed by two lost
+    flush_done, and port 2 twice just before the breakpoint, so that its history must
+    wait for two flushes before it freezes. Every loss is followed by two lost
     cycles and by records dropped before the resume point, which reach the history as
     NONE events."""
     first, records, post = 0x5000, 260, 1
@@ -303,12 +303,12 @@ def loss_case(rng, queue=False):
     plans = {3: [(first + 40, 8, 4, None)],
              0: [(first + 80, 8, 2, None), (first + 84, 1, 4, 300)],
              1: [(first + 140, 8, 2, None), (first + 144, 4, 4, UNTIL_FLUSH_DONE)],
-             2: [(first + 196, 8, 1, None), (first + 199, 2, 1, 100), (first + 202, 8, 2, 100)]}
+             2: [(first + 199, 2, 1, None), (first + 202, 8, 2, 100)]}
     if queue:
-        # Five losses on every port before the first flush is done: the fifth finds four
-        # waiting, is dropped and counted, and the other four are written in order.
+        # Three losses on every port before the first flush is done: the third finds two
+        # waiting, is dropped and counted, and the other two are written in order.
         plans = {port: [(first + 30 + 40 * port + 4 * n, 8, 2, None if n == 0 else 50)
-                        for n in range(5)] for port in range(PORTS)}
+                        for n in range(3)] for port in range(PORTS)}
     losses = {(port, plan[0]): plan for port, items in plans.items() for plan in items}
     queued = [0] * PORTS
     capture = Capture(PORTS)
@@ -346,7 +346,7 @@ def loss_case(rng, queue=False):
     results = frozen_results(capture)
     directives = ["rate 100\n", f"walk {walk:x}\n", f"break {bkpt:010x} {post:08x}\n"]
     if queue:
-        directives.append("overflow 1\n")
+        directives.append("overflows 1\n")
     else:
         directives.append("meeting\n")
     return stream.lines, directives + result_expectations(results)

@@ -347,10 +347,11 @@ module tb_history;
       end else if (word == "hostreads") begin
         host_reads = 1'b1;
       end else if (word == "overflow") begin
-        // without a count any overflow will do and the histories are not compared
         overflow_expected = 1'b1;
-        if (n > 1)
-          overflows_expected = int'(a);
+      end else if (word == "overflows") begin
+        // an exact count, with the histories still compared
+        overflow_expected = 1'b1;
+        overflows_expected = int'(a);
       end else if (word == "forwarding") begin
         forwarding_expected = 1'b1;
       end else if (word == "freerun") begin
