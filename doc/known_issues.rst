@@ -206,16 +206,6 @@ Failing tests
        1 + ceil((170 - 30) / 100) = 3 cycles early, inside the 2 to 5 of Sequencer
        and stop. ``trigger_window`` checks the stamp against that window and passes.
        The test stays in the list as a miss of the requirement
-   * - history unit ``history_post_max`` and ``stop_1mhz`` (``make -C tb/unit/history
-       verilator``)
-     - the plain case of a scenario with a capture line expects the committed history,
-       whose capture ends where the prototype stopped, but the unit testbench stream
-       sends no stop for that line, so the capture ends at ``c + POST_COUNT`` (or never,
-       with ``POST_COUNT`` at 0xFFFFFFFF) and the histories hold more entries. Sending
-       the stop makes the histories match, but then the latency statistics stop short of
-       the committed ones, which count every cycle of the scenario. The same two cases
-       fail on the history RTL before the loss change. The top-level tests of both
-       scenarios pass
 
 Design weaknesses
 -----------------

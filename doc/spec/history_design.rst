@@ -468,6 +468,12 @@ it reads every ring and histogram through the host read ports and compares them,
 statistics and the capture end cycle with the model.
 
 Plain scenario cases compare with the committed ``history.txt`` and ``expected.txt``.
+A scenario with a capture line (``history_post_max``, ``stop_1mhz``) is sent as the
+top-level testbench sends it. The stream stops after the capture line's cycle and the
+stop acknowledge rises, the histories are read once the capture has frozen, and then a
+restart, which the host's release of the stop latch gives at the top level, comes
+ahead of the rest of the scenario. The statistics, which never freeze, are read after
+the last cycle.
 Variants with ``POST_COUNT`` at 5, with the capture ending exactly at a loss's last
 good cycle (``cable_pull:edge``) or one cycle later (``cable_pull:inside``, where the
 history must wait for the flush before it freezes), and with the prototype stopping three cycles after the breakpoint are

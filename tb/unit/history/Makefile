@@ -13,7 +13,7 @@ VARIANTS  := ooo_reads:post cable_pull:post cable_pull:edge cable_pull:inside wr
 SYNTHETIC := burst bound overflow restart losses loss_queue
 CASES     := $(SCENARIOS) $(VARIANTS) $(SYNTHETIC)
 # Icarus is much slower here, so it runs a subset
-ICARUS_CASES := ooo_reads cable_pull:edge cable_pull:inside write_lead:stop trace_budget burst bound restart losses
+ICARUS_CASES := ooo_reads cable_pull:edge cable_pull:inside write_lead:stop trace_budget burst bound restart losses stop_1mhz
 
 name = $(subst :,_,$(1))
 

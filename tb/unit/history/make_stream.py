@@ -107,8 +107,9 @@ def result_expectations(results):
 def scenario_case(name, variant):
     """Every event that leaves the port cores while the model runs a committed scenario,
     with every link loss and histogram shift change. The plain case expects the
-    committed history.txt and expected.txt; a variant changes POST_COUNT or the capture
-    end and expects a model run of the changed scenario."""
+    committed history.txt and expected.txt, with the stop and release of the scenario's
+    capture line where it has one; a variant changes POST_COUNT or the capture end and
+    expects a model run of the changed scenario."""
     folder = os.path.join(TRAFFIC, name)
     scenario = read_scenario(folder)
     directives = []
@@ -141,6 +142,11 @@ def scenario_case(name, variant):
     results = frozen_results(pod.capture)
     if variant == "plain":
         expected = committed_expectations(folder)
+        if scenario.capture_end is not None:
+            # The top-level testbench holds the prototype after the capture line's cycle,
+            # reads the histories once the capture has frozen, and then releases the stop,
+            # which restarts the capture, and runs the scenario to its last cycle.
+            directives += [f"stop {scenario.capture_end:010x}\n", "release\n"]
     else:
         expected = result_expectations(results)
     post = pod.post_count

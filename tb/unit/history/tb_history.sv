@@ -51,6 +51,7 @@ module tb_history;
   logic [31:0]  post;
   logic [CYCLE_W-1:0] stop_at;
   logic         stop_planned;
+  logic         release_planned;
   logic [CYCLE_W-1:0] held_after;
   logic [CYCLE_W-1:0] second_break;
   logic         restart_planned;
@@ -334,6 +335,8 @@ module tb_history;
       end else if (word == "stop") begin
         stop_at = a[39:0];
         stop_planned = 1'b1;
+      end else if (word == "release") begin
+        release_planned = 1'b1;
       end else if (word == "restart") begin
         held_after = a[39:0];
         second_break = b[39:0];
@@ -598,14 +601,15 @@ module tb_history;
   endtask
 
   // readout
-  task automatic check_port(input int p);
+  int read_entries [PORTS];
+
+  task automatic check_history(input int p);
     int entries;
     int oldest;
-    logic [143:0] entry;
     logic [143:0] words [2048];
-    logic [31:0]  readback [1024];
     entries = wrapped[p] ? 2048 : int'(write_pointer[p]);
     oldest  = wrapped[p] ? int'(write_pointer[p]) : 0;
+    read_entries[p] = entries;
 
     for (int k = 0; k < entries * 5 + 2; k++) begin
       @(negedge clk);
@@ -614,14 +618,6 @@ module tb_history;
       if (k >= 2)
         words[(k - 2) / 5][32 * ((k - 2) % 5) +: 32] = history_data[p];
     end
-    for (int k = 0; k < 1024 + 2; k++) begin
-      @(negedge clk);
-      histogram_read[p]    = k < 1024;
-      histogram_address[p] = 10'(k);
-      if (k >= 2)
-        readback[k - 2] = histogram_data[p];
-    end
-    histogram_read[p] = 1'b0;
 
     if (overflows_expected > 0) begin
       if (overflows[p] != overflows_expected)
@@ -642,6 +638,19 @@ module tb_history;
     end
     if (frozen[p] !== capture_expected)
       fail($sformatf("port %0d: frozen %0d", p, frozen[p]));
+  endtask
+
+  task automatic check_statistics(input int p);
+    logic [31:0] readback [1024];
+    for (int k = 0; k < 1024 + 2; k++) begin
+      @(negedge clk);
+      histogram_read[p]    = k < 1024;
+      histogram_address[p] = 10'(k);
+      if (k >= 2)
+        readback[k - 2] = histogram_data[p];
+    end
+    histogram_read[p] = 1'b0;
+
     if (misses[p] != 0)
       fail($sformatf("port %0d: %0d histogram updates missed", p, misses[p]));
 
@@ -669,7 +678,7 @@ module tb_history;
     if (flushes[p] != 0)
       fail($sformatf("port %0d: %0d flushes still running", p, flushes[p]));
     $display("tb_history: port %0d: %0d entries, peak %0d held, %0d and %0d completions, %0d overflows, forwarded %0d and %0d, peak %0d queued",
-             p, entries, peak[p], count[p][31:0], count[p][63:32], overflows[p], forwarded_last[p],
+             p, read_entries[p], peak[p], count[p][31:0], count[p][63:32], overflows[p], forwarded_last[p],
              forwarded_before[p], queue_peak[p]);
   endtask
 
@@ -698,6 +707,7 @@ module tb_history;
     capture_expected = 1'b0;
     break_planned = 1'b0;
     stop_planned = 1'b0;
+    release_planned = 1'b0;
     restart_planned = 1'b0;
     restart = 1'b0;
     overflow_expected = 1'b0;
@@ -838,8 +848,39 @@ module tb_history;
     if (!capture_expected && (capture_frozen || waiting))
       fail("capture ended without a breakpoint");
 
+    // The histories are read while the prototype is stopped. A release of the stop
+    // latch then restarts the capture, the prototype runs to the end of the scenario,
+    // and the statistics, which never freeze, are read after its last cycle.
     for (int p = 0; p < PORTS; p++)
-      check_port(p);
+      check_history(p);
+    if (release_planned) begin
+      stop_planned = 1'b0;
+      @(negedge clk);
+      restart = 1'b1;
+      drive_cycle();
+      @(negedge clk);
+      restart = 1'b0;
+      traffic_done = 1'b0;
+      drive_cycle();
+      timeout = 0;
+      while (!traffic_done) begin
+        @(negedge clk);
+        drive_cycle();
+        host_traffic();
+        timeout++;
+        if (timeout > 2000000) begin
+          fail("traffic after the release did not finish");
+          break;
+        end
+      end
+      repeat (1500) begin
+        @(negedge clk);
+        drive_cycle();
+        histogram_read = '0;
+      end
+    end
+    for (int p = 0; p < PORTS; p++)
+      check_statistics(p);
 
     $display("tb_history: %0d breakpoint pulses came with the next release", coincident);
     total_meetings = 0;
