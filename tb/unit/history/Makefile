@@ -71,11 +71,12 @@ $(BUILD)/ooc/history_ooc.json: history_ooc_top.sv $(PKG) $(UNIT) $(CHAIN)
 	  -p "synth_ecp5 -nowidelut -noflatten -top history_ooc_top" \
 	  -p "tee -o $(BUILD)/ooc/stat_hier.txt stat"
 
+# nextpnr prints an estimate after placement and the routed figure last; only the last counts
 $(BUILD)/ooc/pnr_%.log: $(BUILD)/ooc/history_ooc.json
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 100 --seed $* \
 	  --json $< --report $(BUILD)/ooc/report_$*.json --log $@.tmp > /dev/null 2>&1 || true
 	grep -q "Max frequency for clock" $@.tmp
-	@if grep -q "FAIL at" $@.tmp; then grep "Max frequency" $@.tmp; \
+	@if grep "Max frequency for clock" $@.tmp | tail -1 | grep -q "FAIL at"; then grep "Max frequency" $@.tmp; \
 	  echo "ooc: timing missed, see $@.tmp"; exit 1; fi
 	mv $@.tmp $@
 	grep "Max frequency for clock" $@ | tail -1

@@ -59,6 +59,28 @@ about 580, against 600 and 1,000 a port in Breakpoint pod architecture, Resource
 The capture unit adds about 240 once. Block RAMs are 20 a port against 18 there,
 because of the pending buffer.
 
+## After the loss queue
+
+The same flow on the history with its queue of two losses (the history losses run
+record), `make ooc SEED=N` at 100 MHz:
+
+| Run | LUT sites (`TRELLIS_COMB`) | FF | DP16KD | `clk` Fmax |
+|---|---|---|---|---|
+| seed 1 | 1,619 | 1,620 | 20 | 126.66 MHz |
+| seed 2 | 1,619 | 1,620 | 20 | 122.31 MHz |
+| seed 3 | 1,619 | 1,620 | 20 | 116.66 MHz |
+
+Seed 1's worst path ends in the freeze and seed 3's in the pending buffer's fetch
+enable, both through a 40-bit cycle compare, and seed 2's is the host read address
+into the ring, as before. Kept hierarchical, `history` maps to 467 LUT4,
+116 CCU2C and 569 flip-flops, so one port's history is about 700 LUTs against the 600
+a port of Breakpoint pod architecture, Resources.
+
+The rule of `make ooc` used to fail a seed on any `FAIL at` in the log. nextpnr also
+prints an estimate after placement, and seed 2 gave 99.08 MHz there and 122.31 MHz
+after routing, so the rule now judges the last figure, the routed one. On a log whose
+last line is a miss it still fails.
+
 ## Pending buffer
 
 The pending buffer (64 events of 126 bits) was first tried in distributed RAM. A
