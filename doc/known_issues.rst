@@ -94,6 +94,13 @@ Every unit of the specification is in the image since commit b0775b8.
        loss records (about 1,190 LUT sites a port), and the merge compares the four
        40-bit head cycles and selects among four 128-bit heads. No further breakdown
        was measured
+   * - history unit size
+     - about 700 LUTs and 18 block RAMs a port (467 LUT4 and 116 CCU2C, a CCU2C
+       counted as two LUT4) in the hierarchical out-of-context synthesis of commit
+       758b8f5 (run record History and latency out-of-context runs), against 600 and 16
+       in Breakpoint pod architecture, Resources. The pending buffer takes 4 of the
+       block RAMs and the queue of two link losses about 64 LUT4 and 48 flip-flops
+       (History, latency and capture design notes). Neither was cut to meet the plan
 
 Unchecked or assumed
 --------------------
