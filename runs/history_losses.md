@@ -70,6 +70,21 @@ attempt did.
 | `make -C tb/unit/history verilator` (`+seed=3 +batch=3`) | 41 of 41 passed (29 scenarios, 6 variants, 6 synthetic), 25 s |
 | `make -C tb/unit/history icarus` (`+seed=5 +batch=2`) | 10 of 10 passed, with `losses` and `stop_1mhz` |
 | `make -C tb/unit/history wrong` | failed as it must, 2 checks |
-| `make lint` | no warning |
+| `make lint` | no warning, 107 s |
+| `make synth` (whole pod) | `synth_log: PASS`; 36,888 LUT4, 7,603 CCU2C, 1,078 DPR16X4, 51,958 FF, 140 DP16KD; 7.4 min |
+| `make -C tb/top JOBS=4 -j4` on 16 runs: the readout list, `link_events`, `cable_pull`, `pull_after_hit`, `history_post_max_wrong`, `stop_1mhz_wrong` | 16 of 16 passed, 15.0 min |
+
+Lines from the top-level summary:
+
+```
+history_post_max: pass (115 passed, 0 failed; 277 s)
+stop_1mhz: pass (114 passed, 0 failed; 99 s)
+pull_capture: pass (113 passed, 0 failed; 104 s)
+cable_pull: pass (128 passed, 0 failed; 120 s)
+stop_1mhz_wrong: pass (failed on its wrong expectation; 113 passed, 1 failed; 104 s)
+```
+
+The rest of the top-level list, the coverage run, the netlist runs and place and route
+of the whole image were not run on this change.
 
 The out-of-context figures are in the history out-of-context run record.
