@@ -63,9 +63,8 @@ new loss therefore belongs to the loss before it, never to the new one. For exam
 a loss with last good cycle 0x504f is followed by a second one with last good cycle
 0x5053 that arrives 300 core cycles into the first flush walk. The first entry is
 written once the first walk is done, and the second once its own walk is done. At
-the top level the link manager retrains only
-after ``flush_done``, so a second loss never comes that early and at most one loss
-waits for its flush. The second place of the queue keeps the history correct without
+the top level the link manager retrains only after ``flush_done``, so a second loss
+never comes that early and at most one loss waits for its flush. The second place of the queue keeps the history correct without
 relying on that, and costs about 64 LUT4 and 48 flip-flops a port in a synthesis of the
 history alone, against about 160 and 136 for a queue of four. A loss that finds two
 losses waiting is dropped and counted in ``overflows``.
@@ -486,4 +485,4 @@ first walk, port 1 a second time in the cycle of the first ``flush_done``, and p
 twice just before the capture end, so that it freezes only after two walks.
 ``loss_queue`` sends three losses on every port before the first walk is done, and
 expects the first two in the history and one overflow. The results are in the
-out-of-context run record.
+out-of-context run record and the history losses run record.
