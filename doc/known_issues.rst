@@ -100,6 +100,13 @@ Every unit of the specification is in the image since commit b0775b8.
        loss records (about 1,190 LUT sites a port), and the merge compares the four
        40-bit head cycles and selects among four 128-bit heads. No further breakdown
        was measured
+   * - history unit size
+     - about 700 LUTs and 18 block RAMs a port (467 LUT4 and 116 CCU2C, a CCU2C
+       counted as two LUT4) in the hierarchical out-of-context synthesis of commit
+       758b8f5 (run record History and latency out-of-context runs), against 600 and 16
+       in Breakpoint pod architecture, Resources. The pending buffer takes 4 of the
+       block RAMs and the queue of two link losses about 64 LUT4 and 48 flip-flops
+       (History, latency and capture design notes). Neither was cut to meet the plan
 
 Unchecked or assumed
 --------------------
@@ -219,16 +226,6 @@ Failing tests
        1 + ceil((170 - 30) / 100) = 3 cycles early, inside the 2 to 5 of Sequencer
        and stop. ``trigger_window`` checks the stamp against that window and passes.
        The test stays in the list as a miss of the requirement
-   * - history unit ``history_post_max`` and ``stop_1mhz`` (``make -C tb/unit/history
-       verilator``)
-     - the plain case of a scenario with a capture line expects the committed history,
-       whose capture ends where the prototype stopped, but the unit testbench stream
-       sends no stop for that line, so the capture ends at ``c + POST_COUNT`` (or never,
-       with ``POST_COUNT`` at 0xFFFFFFFF) and the histories hold more entries. Sending
-       the stop makes the histories match, but then the latency statistics stop short of
-       the committed ones, which count every cycle of the scenario. The same two cases
-       fail on the history RTL before the loss change. The top-level tests of both
-       scenarios pass
 
 Design weaknesses
 -----------------
@@ -247,15 +244,16 @@ Design weaknesses
        core out-of-context runs, run 9), on the ID table loop, which that change did
        not touch. Seeds 2 to 4 give 107.37, 109.19 and 107.52 MHz. The loop has about
        5 % margin on a good placement. The pod runs the port core at 75 MHz
-   * - a second link loss before the first loss's flush ends, in the history
-     - found by reading ``rtl/trace/history.sv``: the history keeps one pending loss
-       entry. A new ``loss_valid`` replaces a pending one and clears its flush flag,
-       and a ``flush_done`` in the same cycle as a new ``loss_valid`` is not counted,
-       so the first loss's entry is then lost from the history and the second is
-       written after the second flush. A second loss needs the link to lock again
-       (the start-up sequence) before the first flush ends, which the port's drain and
-       flush (tens of core cycles) make unlikely but the RTL does not exclude. No test
-       makes it
+   * - a second link loss before the first loss's record is written, in the trace
+       filter
+     - found by reading ``rtl/trace/trace_filter.sv``: the filter keeps one pending loss
+       record, and a new ``loss_valid`` replaces it and clears its flush flag, so the
+       first loss's record would be lost from the trace. The history had the same fault
+       and now queues its losses (History, latency and capture design notes, Which
+       events write an entry). At the top level the link manager retrains only after
+       ``flush_done``, and its start-up sequence takes at least 296 core cycles before a
+       second loss can come, while the filter writes the record in its first idle cycle
+       after ``flush_done``. No test can make it there. The trace filter was not changed
    * - SDRAM controller reset with the SDRAM still clocked
      - found by the trace unit testbench (``sdram-reset``): a reset of ``clk_sdram``
        alone leaves the open banks open and stops refresh until initialization ends

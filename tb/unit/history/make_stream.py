@@ -17,6 +17,8 @@ from podmodel.tracker import EV_AR, EV_AW, EV_B, EV_NONE, EV_R, EV_W, PortEvent 
 
 TRAFFIC = os.path.join(REPO, "tests", "cases", "traffic")
 PORTS = 4
+UNTIL_FLUSH_DONE = 0
+LOSS_QUEUE = 2
 
 
 def event_line(port, event, kind, end):
@@ -105,8 +107,9 @@ def result_expectations(results):
 def scenario_case(name, variant):
     """Every event that leaves the port cores while the model runs a committed scenario,
     with every link loss and histogram shift change. The plain case expects the
-    committed history.txt and expected.txt; a variant changes POST_COUNT or the capture
-    end and expects a model run of the changed scenario."""
+    committed history.txt and expected.txt, with the stop and release of the scenario's
+    capture line where it has one; a variant changes POST_COUNT or the capture end and
+    expects a model run of the changed scenario."""
     folder = os.path.join(TRAFFIC, name)
     scenario = read_scenario(folder)
     directives = []
@@ -139,6 +142,11 @@ def scenario_case(name, variant):
     results = frozen_results(pod.capture)
     if variant == "plain":
         expected = committed_expectations(folder)
+        if scenario.capture_end is not None:
+            # The top-level testbench holds the prototype after the capture line's cycle,
+            # reads the histories once the capture has frozen, and then releases the stop,
+            # which restarts the capture, and runs the scenario to its last cycle.
+            directives += [f"stop {scenario.capture_end:010x}\n", "release\n"]
     else:
         expected = result_expectations(results)
     post = pod.post_count
@@ -285,9 +293,74 @@ def restart_case(rng):
     return stream.lines, directives + result_expectations(results)
 
 
+def loss_case(rng, queue=False):
+    """Losses that follow one another before the first loss's flush is done. Port 3 loses
+    its link once, port 0 twice with the second loss about 300 core cycles into the
+    first flush, port 1 twice with the second loss in the very cycle of the first
+    flush_done, and port 2 twice just before the breakpoint, so that its history must
+    wait for two flushes before it freezes. Every loss is followed by two lost
+    cycles and by records dropped before the resume point, which reach the history as
+    NONE events."""
+    first, records, post = 0x5000, 260, 1
+    bkpt = first + 204
+    walk = 600
+    # port: [(first lost cycle, reason, dropped records, core cycles idle before the loss)];
+    # an idle of 0 lasts until the port's next flush_done
+    plans = {3: [(first + 40, 8, 4, None)],
+             0: [(first + 80, 8, 2, None), (first + 84, 1, 4, 300)],
+             1: [(first + 140, 8, 2, None), (first + 144, 4, 4, UNTIL_FLUSH_DONE)],
+             2: [(first + 199, 2, 1, None), (first + 202, 8, 2, 100)]}
+    if queue:
+        # Three losses on every port before the first flush is done: the third finds two
+        # waiting, is dropped and counted, and the other two are written in order.
+        plans = {port: [(first + 30 + 40 * port + 4 * n, 8, 2, None if n == 0 else 50)
+                        for n in range(3)] for port in range(PORTS)}
+    losses = {(port, plan[0]): plan for port, items in plans.items() for plan in items}
+    queued = [0] * PORTS
+    capture = Capture(PORTS)
+    stream = Stream()
+    lost = [0] * PORTS
+    dropping = [0] * PORTS
+    kinds = (EV_B, EV_R, EV_AW, EV_W, EV_AR)
+    for cycle in range(first, first + records):
+        for port in range(PORTS):
+            plan = losses.get((port, cycle))
+            if plan is not None:
+                _, reason, dropped, idle = plan
+                if idle is not None:
+                    stream.lines.append(f"i {port:x} {idle}\n")
+                stream.lines.append(f"l {port:x} {cycle - 1:010x} {reason:x}\n")
+                queued[port] += 1
+                if queued[port] <= LOSS_QUEUE:
+                    capture.loss(port, cycle - 1, reason)
+                lost[port], dropping[port] = 2, dropped
+            if lost[port]:
+                lost[port] -= 1
+                continue
+            if dropping[port]:
+                dropping[port] -= 1
+                events = []
+            else:
+                events = [synthetic_event(rng, cycle, kind)
+                          for kind in rng.sample(kinds, rng.randrange(1, 4))]
+                events[-1].end_of_cycle = True
+            stream.add(port, cycle, events, 0)
+            capture.port_cycle(port, cycle, events, None)
+        if cycle == bkpt:
+            capture.breakpoint(cycle, post)
+        capture.end_cycle(cycle)
+    results = frozen_results(capture)
+    directives = ["rate 100\n", f"walk {walk:x}\n", f"break {bkpt:010x} {post:08x}\n"]
+    if queue:
+        directives.append("overflows 1\n")
+    else:
+        directives.append("meeting\n")
+    return stream.lines, directives + result_expectations(results)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("case", help="scenario[:post|:stop|:edge], burst, bound, overflow or restart")
+    parser.add_argument("case", help="scenario[:post|:stop|:edge|:inside], burst, bound, overflow, restart, losses or loss_queue")
     parser.add_argument("out", help="folder for stream.txt and case.txt")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
@@ -299,6 +372,10 @@ def main():
         stream, case = bound_case(rng, 60)
     elif name == "restart":
         stream, case = restart_case(rng)
+    elif name == "losses":
+        stream, case = loss_case(rng)
+    elif name == "loss_queue":
+        stream, case = loss_case(rng, queue=True)
     elif name == "overflow":
         stream, case = bound_case(rng, 72)
         case = [line for line in case if not line.startswith("history")] + ["overflow\n"]

@@ -51,13 +51,17 @@ module tb_history;
   logic [31:0]  post;
   logic [CYCLE_W-1:0] stop_at;
   logic         stop_planned;
+  logic         release_planned;
   logic [CYCLE_W-1:0] held_after;
   logic [CYCLE_W-1:0] second_break;
   logic         restart_planned;
   logic         restart;
   logic         overflow_expected;
+  int           overflows_expected;
   logic         forwarding_expected;
   logic         free_run;
+  logic         meeting_expected;
+  int           walk;
   int           rate;
   int           hold;
   int           skew;
@@ -331,6 +335,8 @@ module tb_history;
       end else if (word == "stop") begin
         stop_at = a[39:0];
         stop_planned = 1'b1;
+      end else if (word == "release") begin
+        release_planned = 1'b1;
       end else if (word == "restart") begin
         held_after = a[39:0];
         second_break = b[39:0];
@@ -345,10 +351,18 @@ module tb_history;
         host_reads = 1'b1;
       end else if (word == "overflow") begin
         overflow_expected = 1'b1;
+      end else if (word == "overflows") begin
+        // an exact count, with the histories still compared
+        overflow_expected = 1'b1;
+        overflows_expected = int'(a);
       end else if (word == "forwarding") begin
         forwarding_expected = 1'b1;
       end else if (word == "freerun") begin
         free_run = 1'b1;
+      end else if (word == "walk") begin
+        walk = int'(a);
+      end else if (word == "meeting") begin
+        meeting_expected = 1'b1;
       end else begin
         fail({"unknown case line ", word});
       end
@@ -361,6 +375,9 @@ module tb_history;
   int                 idle [PORTS];
   int                 credit [PORTS];
   int                 flush_wait [PORTS];
+  int                 flushes [PORTS];
+  int                 flush_hold [PORTS];
+  int                 meetings [PORTS];
   logic [CYCLE_W-1:0] last_started [PORTS];
   logic               started [PORTS];
   logic [CYCLE_W-1:0] newest_sent;
@@ -376,6 +393,11 @@ module tb_history;
 
   function automatic logic [CYCLE_W-1:0] tag_of(input int p, input int i);
     return line_type[p][i] == 2'd1 ? line_cycle[p][i] + 1'b1 : line_cycle[p][i];
+  endfunction
+
+  // core cycles from a loss, or from the end of the walk before it, to flush_done
+  function automatic int walk_length();
+    return walk > 0 ? walk : 512 + int'(random_below(64));
   endfunction
 
   // next line that counts for release, or NEVER
@@ -403,19 +425,29 @@ module tb_history;
     logic [CYCLE_W-1:0] candidate;
     logic [CYCLE_W-1:0] slowest;
     logic               ready;
+    logic               waited;
     event_valid    = '0;
     loss_valid     = '0;
     flush_done     = '0;
     record_arrival = '0;
     break_pulse    = 1'b0;
 
-    // The port core sends no channel event from a loss until a few cycles after its flush
-    // walk is done.
-    for (int p = 0; p < PORTS; p++)
-      if (flush_wait[p] > 0) begin
+    // The port core walks its tables once for every loss, in the order of the losses, and
+    // sends no channel event from a loss until a few cycles after its last walk is done.
+    for (int p = 0; p < PORTS; p++) begin
+      if (flush_hold[p] > 0)
+        flush_hold[p]--;
+      if (flushes[p] > 0) begin
         flush_wait[p]--;
-        flush_done[p] = flush_wait[p] == 4;
+        if (flush_wait[p] == 0) begin
+          flush_done[p] = 1'b1;
+          flushes[p]--;
+          if (flushes[p] > 0)
+            flush_wait[p] = walk_length();
+          flush_hold[p] = 4;
+        end
       end
+    end
 
     // Every port sees the same prototype cycles, so no port runs more than skew cycles ahead
     // of the slowest one.
@@ -431,14 +463,26 @@ module tb_history;
         shift[p] = line_kind[p][position[p]];
         position[p]++;
       end
+      // An idle line of 0 cycles waits for the port's next flush_done, and the line after
+      // it may then go in that same cycle.
+      waited = 1'b0;
       if (position[p] < line_count[p] && line_type[p][position[p]] == 2'd3) begin
-        if (idle[p] == 0)
-          idle[p] = int'(line_cycle[p][position[p]]);
-        idle[p]--;
-        if (idle[p] == 0)
-          position[p]++;
-      end else if (position[p] < line_count[p] && next_tag(p) != NEVER && next_tag(p) <= slowest + skew
-          && !(flush_wait[p] > 0 && line_type[p][position[p]] == 2'd0 && line_kind[p][position[p]] <= EV_AR)
+        waited = 1'b1;
+        if (line_cycle[p][position[p]] == 0) begin
+          waited = !flush_done[p];
+          if (flush_done[p])
+            position[p]++;
+        end else begin
+          if (idle[p] == 0)
+            idle[p] = int'(line_cycle[p][position[p]]);
+          idle[p]--;
+          if (idle[p] == 0)
+            position[p]++;
+        end
+      end
+      if (!waited && position[p] < line_count[p] && next_tag(p) != NEVER && next_tag(p) <= slowest + skew
+          && !((flushes[p] > 0 || flush_hold[p] > 0) && line_type[p][position[p]] == 2'd0
+               && line_kind[p][position[p]] <= EV_AR)
           && (free_run || !new_record(p) || credit[p] >= RECORD_COST) && random_below(100) < rate) begin
         automatic int i = position[p];
         if (new_record(p)) begin
@@ -450,7 +494,11 @@ module tb_history;
           loss_valid[p]     = 1'b1;
           loss_last_good[p] = line_cycle[p][i];
           loss_reason[p]    = line_addr[p][i][3:0];
-          flush_wait[p]     = 516 + int'(random_below(64));
+          if (flushes[p] == 0)
+            flush_wait[p] = walk_length();
+          flushes[p]++;
+          if (flush_done[p])
+            meetings[p]++;
         end else begin
           event_valid[p]      = 1'b1;
           event_kind[p]       = line_kind[p][i];
@@ -553,14 +601,15 @@ module tb_history;
   endtask
 
   // readout
-  task automatic check_port(input int p);
+  int read_entries [PORTS];
+
+  task automatic check_history(input int p);
     int entries;
     int oldest;
-    logic [143:0] entry;
     logic [143:0] words [2048];
-    logic [31:0]  readback [1024];
     entries = wrapped[p] ? 2048 : int'(write_pointer[p]);
     oldest  = wrapped[p] ? int'(write_pointer[p]) : 0;
+    read_entries[p] = entries;
 
     for (int k = 0; k < entries * 5 + 2; k++) begin
       @(negedge clk);
@@ -569,21 +618,17 @@ module tb_history;
       if (k >= 2)
         words[(k - 2) / 5][32 * ((k - 2) % 5) +: 32] = history_data[p];
     end
-    for (int k = 0; k < 1024 + 2; k++) begin
-      @(negedge clk);
-      histogram_read[p]    = k < 1024;
-      histogram_address[p] = 10'(k);
-      if (k >= 2)
-        readback[k - 2] = histogram_data[p];
-    end
-    histogram_read[p] = 1'b0;
 
-    if (overflow_expected) begin
+    if (overflows_expected > 0) begin
+      if (overflows[p] != overflows_expected)
+        fail($sformatf("port %0d: %0d overflows counted, expected %0d", p, overflows[p], overflows_expected));
+    end else if (overflow_expected) begin
       if (overflows[p] == 0)
         fail($sformatf("port %0d: pending buffer overflow not counted", p));
-    end else begin
-      if (overflows[p] != 0)
-        fail($sformatf("port %0d: %0d pending buffer overflows", p, overflows[p]));
+    end else if (overflows[p] != 0) begin
+      fail($sformatf("port %0d: %0d pending buffer overflows", p, overflows[p]));
+    end
+    if (!overflow_expected || overflows_expected > 0) begin
       if (entries != expected_entries[p])
         fail($sformatf("port %0d: %0d history entries, expected %0d", p, entries, expected_entries[p]));
       for (int k = 0; k < entries && k < expected_entries[p]; k++)
@@ -593,6 +638,19 @@ module tb_history;
     end
     if (frozen[p] !== capture_expected)
       fail($sformatf("port %0d: frozen %0d", p, frozen[p]));
+  endtask
+
+  task automatic check_statistics(input int p);
+    logic [31:0] readback [1024];
+    for (int k = 0; k < 1024 + 2; k++) begin
+      @(negedge clk);
+      histogram_read[p]    = k < 1024;
+      histogram_address[p] = 10'(k);
+      if (k >= 2)
+        readback[k - 2] = histogram_data[p];
+    end
+    histogram_read[p] = 1'b0;
+
     if (misses[p] != 0)
       fail($sformatf("port %0d: %0d histogram updates missed", p, misses[p]));
 
@@ -617,12 +675,15 @@ module tb_history;
                        readback[b], expected_bin[p][b]));
     if (forwarding_expected && (forwarded_last[p] == 0 || forwarded_before[p] == 0))
       fail($sformatf("port %0d: a forwarding path was not used", p));
+    if (flushes[p] != 0)
+      fail($sformatf("port %0d: %0d flushes still running", p, flushes[p]));
     $display("tb_history: port %0d: %0d entries, peak %0d held, %0d and %0d completions, %0d overflows, forwarded %0d and %0d, peak %0d queued",
-             p, entries, peak[p], count[p][31:0], count[p][63:32], overflows[p], forwarded_last[p],
+             p, read_entries[p], peak[p], count[p][31:0], count[p][63:32], overflows[p], forwarded_last[p],
              forwarded_before[p], queue_peak[p]);
   endtask
 
   string folder;
+  int    total_meetings;
   int    seed;
   int    timeout;
 
@@ -646,11 +707,15 @@ module tb_history;
     capture_expected = 1'b0;
     break_planned = 1'b0;
     stop_planned = 1'b0;
+    release_planned = 1'b0;
     restart_planned = 1'b0;
     restart = 1'b0;
     overflow_expected = 1'b0;
+    overflows_expected = 0;
     forwarding_expected = 1'b0;
     free_run = 1'b0;
+    meeting_expected = 1'b0;
+    walk = 0;
     post = '0;
     for (int p = 0; p < PORTS; p++) begin
       line_count[p] = 0;
@@ -709,6 +774,9 @@ module tb_history;
       loss_reason[p] = '0;
       loss_last_good[p] = '0;
       flush_wait[p] = 0;
+      flushes[p] = 0;
+      flush_hold[p] = 0;
+      meetings[p] = 0;
     end
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
@@ -780,10 +848,47 @@ module tb_history;
     if (!capture_expected && (capture_frozen || waiting))
       fail("capture ended without a breakpoint");
 
+    // The histories are read while the prototype is stopped. A release of the stop
+    // latch then restarts the capture, the prototype runs to the end of the scenario,
+    // and the statistics, which never freeze, are read after its last cycle.
     for (int p = 0; p < PORTS; p++)
-      check_port(p);
+      check_history(p);
+    if (release_planned) begin
+      stop_planned = 1'b0;
+      @(negedge clk);
+      restart = 1'b1;
+      drive_cycle();
+      @(negedge clk);
+      restart = 1'b0;
+      traffic_done = 1'b0;
+      drive_cycle();
+      timeout = 0;
+      while (!traffic_done) begin
+        @(negedge clk);
+        drive_cycle();
+        host_traffic();
+        timeout++;
+        if (timeout > 2000000) begin
+          fail("traffic after the release did not finish");
+          break;
+        end
+      end
+      repeat (1500) begin
+        @(negedge clk);
+        drive_cycle();
+        histogram_read = '0;
+      end
+    end
+    for (int p = 0; p < PORTS; p++)
+      check_statistics(p);
 
     $display("tb_history: %0d breakpoint pulses came with the next release", coincident);
+    total_meetings = 0;
+    for (int p = 0; p < PORTS; p++)
+      total_meetings += meetings[p];
+    $display("tb_history: %0d losses came in the cycle of a flush_done", total_meetings);
+    if (meeting_expected && total_meetings == 0)
+      fail("no loss came in the cycle of a flush_done");
     if (failures == 0) begin
       $display("tb_history PASSED %s", folder);
       $finish;
