@@ -33,11 +33,10 @@ import os
 
 REGIONS = {
     "port1": (2, 2, 60, 48),
-    "port0": (2, 49, 60, 92),
+    "port0": (2, 49, 60, 86),
     "port3": (66, 2, 124, 48),
-    "port2": (66, 49, 124, 92),
-    "sdram_command": (112, 70, 124, 94),
-    "sdram_data": (2, 78, 14, 94),
+    "port2": (66, 49, 124, 86),
+    "dq7": (15, 90, 21, 94),
 }
 
 PREFIXES = {
@@ -45,12 +44,6 @@ PREFIXES = {
                  f"g_port[{p}].u_trace_port.", f"g_reset[{p}].")
     for p in range(4)
 }
-PREFIXES["sdram_command"] = ("u_trace.controller.",)
-PREFIXES["sdram_data"] = ()
-
-# The SDRAM regions lie inside the lower port regions, near the command balls on the
-# right and the data balls on the left, and are matched first.
-MATCH_ORDER = ["sdram_data", "sdram_command", "port1", "port0", "port3", "port2"]
 
 PLACEABLE = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
@@ -59,8 +52,8 @@ for name, (x0, y0, x1, y1) in REGIONS.items():
 
 
 def region_of(cell_name):
-    for name in MATCH_ORDER:
-        if PREFIXES[name] and cell_name.startswith(PREFIXES[name]):
+    for name in PREFIXES:
+        if cell_name.startswith(PREFIXES[name]):
             return name
     return None
 
@@ -104,7 +97,7 @@ for group in chains:
     for member in group:
         chain_region[member] = target
 
-counts = {name: 0 for name in REGIONS}
+counts = {name: 0 for name in PREFIXES}
 for cell_name, cell in ctx.cells:
     if cell.type not in PLACEABLE:
         continue
@@ -121,9 +114,39 @@ for cell_name, cell in ctx.cells:
         ctx.constrainCellToRegion(cell_name, target)
         counts[target] += 1
 
+# DQ7's ball (T3) has no I/O register in the bitstream database, so its registers are
+# fabric flops, and their wires to the pad are part of the SDRAM's setup and hold
+# budget. They are found through the pad net and kept beside the ball, each with the
+# LUT that feeds it.
+dq7_cells = set()
+for cell_name, cell in ctx.cells:
+    if cell.type != "TRELLIS_IO" or "B" not in cell.ports or cell.ports["B"].net is None:
+        continue
+    if cell.ports["B"].net.name != "sdram_dq[7]":
+        continue
+    for pin in ("I", "T"):
+        net = cell.ports[pin].net if pin in cell.ports else None
+        if net is not None and net.driver.cell is not None:
+            dq7_cells.add(net.driver.cell.name)
+    net = cell.ports["O"].net if "O" in cell.ports else None
+    if net is not None:
+        for user in net.users:
+            if user.cell.type == "TRELLIS_FF":
+                dq7_cells.add(user.cell.name)
+for cell_name in list(dq7_cells):
+    cell = ctx.cells[cell_name]
+    if cell.type != "TRELLIS_FF":
+        raise SystemExit(f"floorplan: DQ7 pad is driven by {cell_name} ({cell.type}), not a flop")
+    data = cell.ports["DI"].net if "DI" in cell.ports else None
+    if data is not None and data.driver.cell is not None and data.driver.cell.type == "TRELLIS_COMB":
+        dq7_cells.add(data.driver.cell.name)
+for cell_name in dq7_cells:
+    ctx.constrainCellToRegion(cell_name, "dq7")
+counts["dq7"] = len(dq7_cells)
+
 for name, count in counts.items():
     print(f"floorplan: {count} cells constrained to {name}")
-    if count == 0 and PREFIXES[name]:
+    if count == 0:
         raise SystemExit(f"floorplan: no cell matched region {name}")
 print(f"floorplan: {len([g for g in chains if g])} carry chains, {free_chains} left free")
 
