@@ -33,8 +33,10 @@ Requirements not met
      - met on every seed of full run 19 and on seeds 2 to 4 of full run 21 (80.67,
        78.27 and 84.07 MHz against 75), but 71.27 MHz on seed 1 of run 21 (a sequencer
        queue's not-empty flag to its write pointer enable) and 72.70 MHz in CI's run of
-       seed 2 on commit 1bc8caf; the heap placer does not repeat a placement exactly,
-       so the same seed can meet or miss it
+       seed 2 on commit 1bc8caf with ``TIMING=listed``, and 74.61 MHz on the same
+       netlist and seed with the strict flow (full run 22). The strict flow repeats its
+       result exactly for a given netlist and seed, so the spread comes from small
+       netlist changes moving the placement
    * - CI within its aim of 20 minutes
      - not yet measured since commit 1bc8caf, where ``.ci/run`` took 40 minutes 7 seconds,
        2,085 s of it for the place, route and pack part. That part has left CI: place,
