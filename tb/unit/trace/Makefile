@@ -13,10 +13,10 @@ TB  := $(REPO)/sim/ecp5/ODDRX1F.v $(REPO)/tb/models/sdram_model.sv tb_trace.sv
 VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint \
              -Wno-style -Wno-TIMESCALEMOD --top-module tb_trace
 
-CASE_NAMES := oversubscribed skewed filters
+CASE_NAMES := oversubscribed skewed filters drain
 
-.PHONY: all verilator icarus wrong dense rate sdram-reset cases ooc place clean
-all: verilator wrong dense rate sdram-reset
+.PHONY: all verilator icarus wrong drain-wrong dense rate sdram-reset cases ooc place clean
+all: verilator wrong drain-wrong dense rate sdram-reset
 
 # full ring, and a ring of 2,048 records that the oversubscribed case wraps
 $(BUILD)/vl_full/tb_trace: $(RTL) $(TB)
@@ -51,6 +51,14 @@ wrong: $(BUILD)/vl_full/tb_trace
 	  +wrong_expectation > $(BUILD)/run/wrong.log || true
 	grep "^FAIL" $(BUILD)/run/wrong.log
 	! grep -q "^RESULT: PASS" $(BUILD)/run/wrong.log
+
+# the drain case with its loss record swapped with the record after it must fail
+drain-wrong: $(BUILD)/vl_full/tb_trace
+	@mkdir -p $(BUILD)/run
+	cd $(REPO) && $(BUILD)/vl_full/tb_trace +case=tests/cases/trace/drain \
+	  +wrong_order > $(BUILD)/run/drain_wrong.log || true
+	grep "^FAIL record" $(BUILD)/run/drain_wrong.log
+	! grep -q "^RESULT: PASS" $(BUILD)/run/drain_wrong.log
 
 # Back-to-back events must store the same records. The filters case has a link that
 # comes back at once after its loss, which a real port cannot do, and the loss-order

@@ -93,21 +93,22 @@ class Case:
         self.break_cycle = None
         self.end_cycle = None
 
-    def port_record(self, port, cycle, events):
+    def port_record(self, port, cycle, events, start=None):
         """Send one record's events and run the model's trace rules on them."""
         if not events:
             events = [PortEvent(cycle, EV_NONE)]
         events[-1].end_of_cycle = True
         arrival = self.skews[port] + int((cycle - self.first) * CORE_PER_CYCLE)
-        time = max(arrival, self.free_at[port])
+        time = max(arrival if start is None else start, self.free_at[port])
         for event in events:
             self.lines[port].append(event_line(time, event))
             time += 1
         self.free_at[port] = time
         self.capture.port_cycle(port, cycle, events, self.matches[port])
 
-    def loss(self, port, last_good, reason):
-        time = self.free_at[port] + 2
+    def loss(self, port, last_good, reason, time=None):
+        if time is None:
+            time = self.free_at[port] + 2
         self.lines[port].append(f"{time:x} {last_good:010x} {KIND_LOSS_LINE:x} 0 00 "
                                 f"{reason:010x} 00 0000 00 0 0 {0:016x} 00 0 0")
         self.free_at[port] = time + 1
@@ -219,12 +220,54 @@ def filters(length):
     return case
 
 
+def drain(length):
+    """Port 1 loses its link while seven records are still to pass its port core: the
+    one in the pipeline and six in the record FIFO, one of them with a 16-beat W
+    replay. The port is no longer live, so the other ports' later cycles are released
+    while it drains its records for another 65 core cycles, and its loss record comes
+    last. Port 1 runs 45 core cycles behind the others, its queue backlog."""
+    case = Case("drain", 4, length, skews=[0, 45, 9, 4])
+    rng = case.rng
+    regions = [0x10_0000_0000, 0x20_0000_0000]
+    rates = [6, 8, 6, 6]
+    # Port 1 keeps only AR, so its drained records reach the merge a few core cycles
+    # apart and the merge runs dry in between. A resume level of 8 records keeps the
+    # other ports' stored records steady.
+    for port in range(PORTS):
+        case.settings.trace(port, TRACE_FILTER, 0x10 if port == 1 else 0x1F)
+        case.settings.trace(port, TRACE_BUDGET, rates[port] | 8 << 8)
+    loss_at = case.first + length // 2
+    drained = range(loss_at - 6, loss_at + 1)
+    for cycle in range(case.first, case.first + length):
+        for port in range(PORTS):
+            if port == 1 and cycle > loss_at:
+                continue
+            if port == 1 and cycle in drained:
+                # the drained events leave the port core back to back, from 15 core
+                # cycles (the pipeline) after the loss
+                if cycle == drained[0]:
+                    loss_time = case.free_at[1]
+                    case.loss(1, loss_at, 0b1000, time=loss_time)
+                events = flood_record(case, 1, cycle)
+                if cycle == drained[1]:
+                    events[3:3] = [random_event(rng, EV_W, cycle, [0], regions) for _ in range(16)]
+                case.port_record(1, cycle, events, start=loss_time + 15)
+                continue
+            odds = 0.12 if port == 1 else 0.3
+            kinds = [k for k in (EV_B, EV_R, EV_AW, EV_W, EV_AR) if rng.random() < odds]
+            events = [random_event(rng, kind, cycle, list(range(16)), regions) for kind in kinds]
+            case.port_record(port, cycle, events)
+        case.cycle_done(cycle)
+    case.end_capture(case.first + length - 1, 0)
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases" / "trace"))
     args = parser.parse_args()
     out = pathlib.Path(args.out)
-    for case in (oversubscribed(1500), skewed(1100, 1000), filters(1600)):
+    for case in (oversubscribed(1500), skewed(1100, 1000), filters(1600), drain(400)):
         records = case.write(out / case.name)
         gaps = sum(1 for r in records if r & 7 == 5)
         print(f"{case.name}: {len(records)} records, {gaps} gap records, "

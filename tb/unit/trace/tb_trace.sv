@@ -17,6 +17,7 @@ module tb_trace;
   logic  rate_mode;
   logic  wrong_expectation;
   logic  dense;
+  logic  wrong_order;
 
   //--------------------------------------------------------------------------
   // clocks and resets
@@ -235,6 +236,16 @@ module tb_trace;
         set_write   = 1'b0;
       end
 
+    // the first loss record swapped with the record after it
+    if (wrong_order)
+      for (int i = 0; i + 1 < expected_count; i++)
+        if (expected[i][2:0] == 3'd7) begin
+          record          = expected[i];
+          expected[i]     = expected[i + 1];
+          expected[i + 1] = record;
+          break;
+        end
+
     if (wrong_expectation) begin
       int flipped;
       flipped = 0;
@@ -258,6 +269,9 @@ module tb_trace;
   logic [CYCLE_W-1:0] done_cycle [PORTS];
   logic [PORTS-1:0]   done_seen;
   logic [PORTS-1:0]   lost;
+  // A lost port drains the records it received whole before the loss, all of cycles up
+  // to its last good one, and is live again only with a later cycle.
+  logic [CYCLE_W-1:0] lost_cycle [PORTS];
   logic [CYCLE_W-1:0] release_pipe [3];
   logic [2:0]         release_ok;
 
@@ -265,6 +279,7 @@ module tb_trace;
     for (int p = 0; p < PORTS; p++) begin
       next_line[p]  = 0;
       done_cycle[p] = '0;
+      lost_cycle[p] = '0;
     end
     done_seen  = '0;
     lost       = '0;
@@ -296,6 +311,7 @@ module tb_trace;
               loss_last_good[p*CYCLE_W +: CYCLE_W]    <= line[223:184];
               loss_reason[p*4 +: 4]                   <= line[134:131];
               lost[p]                                 = 1'b1;
+              lost_cycle[p]                           = line[223:184];
             end else begin
               out_valid[p]                            <= 1'b1;
               out_cycle[p*CYCLE_W +: CYCLE_W]         <= line[223:184];
@@ -312,7 +328,7 @@ module tb_trace;
               out_strb[p*STRB_W +: STRB_W]            <= line[29:22];
               out_last[p]                             <= line[21];
               out_resp[p*2 +: 2]                      <= line[20:19];
-              lost[p]                                 = 1'b0;
+              if (line[223:184] > lost_cycle[p]) lost[p] = 1'b0;
               if (line[179]) begin
                 done_cycle[p] = line[223:184];
                 done_seen[p]  = 1'b1;
@@ -657,6 +673,7 @@ module tb_trace;
     rate_mode         = $test$plusargs("rate");
     wrong_expectation = $test$plusargs("wrong_expectation");
     dense             = $test$plusargs("dense");
+    wrong_order       = $test$plusargs("wrong_order");
     wrong_reset       = $test$plusargs("wrong_reset_expectation");
     reset_mode        = $value$plusargs("sdram_reset=%f", reset_after_ns);
     if (!$value$plusargs("case=%s", case_dir)) case_dir = "tests/cases/trace/oversubscribed";
