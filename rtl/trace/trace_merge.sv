@@ -2,7 +2,9 @@
 //
 // A head record may leave once the sequencer has released its cycle. Among the heads
 // that may leave, the one with the earliest cycle goes first, and the lower port wins
-// a tie; each FIFO is already in event order. One stage compares the heads and the
+// a tie; each FIFO is already in event order. A port whose link is lost still drains
+// records of cycles the sequencer has already released, so until its loss record has
+// left, nothing leaves while its head is empty. One stage compares the heads and the
 // next takes the winner, so a record leaves every second core cycle at most. The
 // capture end or a host command stops the capture with a stop marker behind the last
 // record, and a restart sends a start marker; both markers travel in the FIFO to the
@@ -116,10 +118,10 @@ module trace_merge
 
   // A lost port's drained records can bring a breakpoint in a late summary after the
   // released cycle has moved on, because the sequencer no longer waits for that port.
-  // Its loss record is written after the drain, so while a loss record is new at a FIFO
-  // head nothing leaves, which lets such a capture end reach us first and keeps the
-  // records in cycle order. LOSS_HOLD covers the late summary's way through the
-  // sequencer and the capture end with room to spare.
+  // While a loss record is new at a FIFO head nothing leaves, so that such a capture end
+  // reaches us before a loss record of the end cycle could leave. LOSS_HOLD covers the
+  // late summary's way through the sequencer and the capture end with room to spare, and
+  // is a margin rather than a bound.
   localparam int LOSS_HOLD = 63;
 
   // The hold is registered beside the compare stage and has its timing, so the heads
@@ -151,16 +153,24 @@ module trace_merge
   logic [PORTS-1:0]       eligible;
   logic [PORTS*PORTS-1:0] ahead;
   logic                   at_end;
+  logic                   drain_wait;
 
+  // A lost port is not live, so the sequencer releases later cycles without it while the
+  // port still drains records of earlier ones, and its loss record comes last. The port
+  // stays in the order until that record has left: while its head is empty nothing
+  // leaves. loss_open rises two cycles after port_live falls, and the released cycle we
+  // use is at least 16 cycles old, so no cycle released without the port gets here first.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      phase    <= 1'b0;
-      eligible <= '0;
-      ahead   <= '0;
-      at_end   <= 1'b0;
+      phase      <= 1'b0;
+      eligible   <= '0;
+      ahead      <= '0;
+      at_end     <= 1'b0;
+      drain_wait <= 1'b0;
     end else begin
-      phase  <= !phase;
-      at_end <= limit_is_end;
+      phase      <= !phase;
+      at_end     <= limit_is_end;
+      drain_wait <= (loss_open & ~head_valid) != '0;
       for (int p = 0; p < PORTS; p++)
         eligible[p] <= head_valid[p] && limit_valid &&
                        !earlier(limit, head_record[128*p + 5 +: CYCLE_W]) &&
@@ -203,7 +213,7 @@ module trace_merge
   logic restart_now;
 
   assign out_free     = !fifo_valid;
-  assign capture_done = at_end && eligible == '0 && !loss_waits && !loss_hold;
+  assign capture_done = at_end && eligible == '0 && !loss_waits && !loss_hold && !drain_wait;
   assign stop_now     = running_q && (stop_request || restart_pending || capture_done);
   assign restart_now  = !running_q && restart_pending;
 
@@ -212,7 +222,7 @@ module trace_merge
     if (phase) begin
       if (!running_q)
         head_pop = eligible;
-      else if (out_free && !stop_now && !loss_hold)
+      else if (out_free && !stop_now && !loss_hold && !drain_wait)
         head_pop = winner;
     end
   end
@@ -248,7 +258,7 @@ module trace_merge
           ended_q         <= 1'b0;
           restart_pending <= 1'b0;
           end_armed       <= 1'b0;
-        end else if (running_q && winner != '0 && !loss_hold) begin
+        end else if (running_q && winner != '0 && !loss_hold && !drain_wait) begin
           fifo_valid <= 1'b1;
           fifo_data  <= {2'b00, winner_record};
         end
