@@ -292,6 +292,17 @@ testbenches.
      - trace unit testbench ``sdram-reset`` (reset 100 µs into the wait, fails with the
        old CKE reset); top-level ``core_reset``, ``core_reset_stopped`` and
        ``core_reset_first`` unlock PLL0 after initialization only
+   * - V7
+     - Port 1's link is lost while seven of its records are still to pass its port
+       core, about 65 core cycles of events. The port is no longer live, so the
+       sequencer released the other ports' later cycles at once, and while port 1's
+       FIFO head was empty between its drained records the merge let the other ports'
+       records of 0x10c7 leave ahead of port 1's record of 0x10c3.
+     - serious
+     - A lost port stays in the merge's order until its loss record has left: while
+       its loss is open and its FIFO head is empty, no record leaves and the capture
+       does not end (Trace design notes, Merge).
+     - trace unit testbench ``drain`` (fails before the fix) and ``drain-wrong``
    * - P1
      - The flash master drove ``'z`` onto ``flash_io[1]`` (MISO) and the top level onto
        every ``sdram_dq`` bit without an I/O buffer, so synthesis made them plain

@@ -256,24 +256,28 @@ Design weaknesses
        anyway, so no record is lost that the specification does not allow, but the
        part is run outside its data sheet. At the top level ``clk_sdram`` is reset
        only with a PLL0 unlock, which also stops the SDRAM clock
-   * - order of a lost port's last records in the trace
-     - after ``rx_lost`` the port is no longer live, so the sequencer releases later
-       cycles without waiting for the records the port still drains (up to 6 records
-       and their W replays) or for the loss record, which the filter writes after the
-       drain. The merge uses a released cycle at least 16 core cycles old, so a drain
-       that takes longer lets other ports' records of later cycles leave first, and the
-       lost port's last records and its loss record then leave out of cycle order, as
-       late records do. Found by reading the merge and the release rule; no test shows
-       it (the drain of ``pull_capture`` is shorter, and ``pull_after_hit`` keeps no
-       trace records). The histories are not affected, because each ring holds one
-       port. When the breakpoint came from the lost port's drained records (a late
-       summary, as in ``pull_after_hit``), a loss record of the breakpoint cycle could
-       leave before the capture end reached the merge, against the loss rule;
-       ``pull_after_hit`` failed so after commit b11d509 moved its timing. Since commit
-       7999693 the merge holds every record for 63 core cycles while a loss record is
-       new at a FIFO head, which covers the loss record; the 63 cycles are a margin
-       over the late summary's way through the sequencer and the capture end, not a
-       proven bound, and the drained records before the loss record are not held
+   * - a breakpoint in a lost port's drained records, at the capture end
+     - the sequencer processes a lost port's summaries late, after it has released
+       later cycles, so a breakpoint in the port's drained records (as in
+       ``pull_after_hit``) reaches the merge as a capture end only after the records
+       behind it have reached their FIFO heads. The merge holds every record for 63
+       core cycles while a loss record is new at a FIFO head, so that a loss record of
+       the end cycle stays out. The 63 cycles are a margin over the late summary's way
+       through the sequencer and the capture end, not a proven bound. The drained
+       records of cycles after the breakpoint, and the other ports' records of the
+       same cycles, are not held, so with a ``POST_COUNT`` shorter than the rest of
+       the drain they can be stored past the capture end. Found by reading the merge
+       and the sequencer's late path; no test makes it. The order of a lost port's
+       last records itself follows from the merge's rule for lost ports (Trace design
+       notes, Merge) and is tested by the trace unit's ``drain`` case
+   * - merge stopped by several link losses in a row
+     - found by reasoning on the merge's rule for lost ports: while a lost port's loss
+       is open and its FIFO head is empty, the whole merge waits. When the drain does
+       not reach the end of the last good cycle (a port that was resynchronizing), the
+       loss record waits for the flush walk, and the merge stops for up to about 8 µs.
+       One such stop keeps the Record FIFO bound at 446 of 514 places, but two or more
+       of them back to back, with every budget at its maximum, can fill a port FIFO,
+       and the records lost are counted with an overflow gap record. No test makes it
    * - Clocks and resets, ``clk_sdram`` row
      - says that records that find the trace FIFO in reset are counted as trace
        overflow. The RTL and the trace design notes hold them in the port FIFOs until

@@ -111,7 +111,10 @@ there is a fault, logged with a gap record of its own kind.
 
 The merge releases records in order of cycle, port and event position behind the
 sequencer's released cycle, and an asynchronous FIFO carries them to the SDRAM
-domain. The SDRAM controller writes full pages with bank interleave and refreshes
+domain. A port whose link is lost keeps its place in that order until its loss record
+has left. The records it drains after the loss and the loss record, which sorts after
+the port's events of its last good cycle, therefore leave in cycle order, although the
+sequencer no longer waits for the port. The SDRAM controller writes full pages with bank interleave and refreshes
 every 7.8 µs. Its raw rate is 500 MB/s, so at 70 % efficiency it stores 21.9
 million records a second against the 20 million the budgets allow. The 64 MB ring
 holds 4,194,304 records.

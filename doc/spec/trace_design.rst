@@ -101,8 +101,9 @@ the rates sum to at most 2 records a cycle. The SDRAM removes records at the mea
 covers the release deadline (960 ns), the merge's sampling of the released cycle (up
 to 32 core cycles) and one refresh, about 15 prototype cycles. The backlog of all
 ports together is then at most 256 + 2 L, about 290 records. One port can hold at most
-all of it, so 512 places leave 222 to spare. The asynchronous FIFO adds 16 more places
-in front of the SDRAM.
+all of it, so 512 places leave 222 to spare. A link loss can stop the merge for up to
+80 more prototype cycles (Merge), which raises the bound to 446 records. The
+asynchronous FIFO adds 16 more places in front of the SDRAM.
 
 Merge
 -----
@@ -123,12 +124,51 @@ cycle, or the capture end once that is earlier. When the usable cycle has reache
 capture end and no head at or before it is left, the merge sends a stop marker and
 stops. While stopped it discards released heads.
 
+A lost port needs one more rule. Once its link is lost the port is no longer live,
+so the sequencer releases later cycles without waiting for it, while the port still
+drains the records it received whole before the loss (up to 6 records and their W
+replays, about 65 core cycles in the worst case). Its filter writes the loss record
+after the last drained record. The filter raises ``loss_open`` with the loss and drops
+it when the loss record leaves its FIFO head (or is lost to a full FIFO). While a port's
+``loss_open`` is high and its FIFO head is empty, nothing leaves the merge and the
+capture does not end. The port thus stays in the cycle order until its loss record
+has left, and every record it still drains is compared with the other heads like a
+live port's record. The rule needs no time bound. ``loss_open`` rises two core cycles
+after ``port_live`` falls, and the released cycle the merge uses is at least 16 cycles
+old, so no cycle released without the port can reach the merge first.
+
+For example, take port 1 with the last good cycle 0x10c8 and its records of 0x10c2 to
+0x10c8 still to pass its port core when the loss is seen, while the other ports have
+delivered up to 0x10c8 and go on. The released cycle jumps to 0x10c8 at once. Port 1
+keeps only AR, so its drained records reach its FIFO head about one every 5 core
+cycles (21 across the record with the W replay), and its head is empty in between.
+Without the rule, the other ports' records of 0x10c7 left ahead of port 1's record of
+0x10c3. With it, each of port 1's records leaves in its place, then its loss record,
+then the other ports' records of 0x10c8 and later. This is the ``drain`` case of the
+trace unit testbench, run on the merge of commit ed803ec (17 records out of place)
+and of commit 6cc50fc (every record in the model's order).
+
+While the head stays empty the whole merge waits, at most until the loss record is
+written. That is after the drain, or after the port's flush walk (512 core cycles) when
+the drain does not reach the end of the last good cycle, as for a port that was
+resynchronizing. One loss therefore stops the merge for at most about 8 µs (80
+prototype cycles at 10 MHz), and the Record FIFO bound grows to 256 + 2 (15 + 80), or
+446 of 514 places.
+
 Two rules apply the loss rule of History, latency and trace, Capture end. With the
 limit at the capture end, a loss record of the end cycle itself may not leave, since
 its first lost cycle lies after the end. And the merge does not stop while a filter
 holds a loss record that belongs to the capture and has not yet left its FIFO
 (``loss_open``), because the record reaches its FIFO only once the port has drained
 its records, which can be after the last good cycle has been released.
+
+A breakpoint can also come from a lost port's drained records. The sequencer then
+processes that port's summary late, after it has released later cycles, and the
+capture end follows. The merge holds every record for 63 core cycles while a loss
+record is new at a FIFO head, so that the capture end reaches it before a loss record
+of the end cycle can leave. The 63 cycles are a margin over the late summary's way
+through the sequencer and the capture end, not a derived bound (Known issues, Design
+weaknesses).
 
 The host's stop command sends the stop marker at once, and a restart command, or the
 capture end falling when the host releases the stop latch, sends a restart marker. A capture end that was already set

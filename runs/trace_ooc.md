@@ -166,3 +166,73 @@ run's 141 records in port 0's FIFO is the case against the specification's 96.
   checked to answer zero by the code, not by a run.
 - The SDRAM interface budget rests on assumed I/O figures, and nextpnr does not time the
   pins.
+
+## Lost port in the merge order
+
+After a link loss the port is no longer live, so the sequencer releases later cycles
+at once, while the port still drains the records it received whole and its filter
+writes the loss record last. The merge compared only the heads it had, so whenever
+the lost port's head was empty between two drained records, the other ports' records
+of later cycles left first. The `drain` case of `tb/unit/trace/gen_cases.py` makes
+this happen: port 1 runs 45 core cycles behind the others, its link is lost with seven
+records still to pass its port core (65 core cycles of events, one record with a
+16-beat W replay), and it keeps only AR, so its head is often empty. The testbench's
+stand-in for the sequencer now keeps a lost port out of the released cycle until it
+sends a record of a later cycle, as the sequencer does. On the merge of commit ed803ec
+the case failed:
+
+```
+FAIL record 226: read 000000021680000003600000000218e5, expected 00000105820000001e00c0000002186c
+RESULT: FAIL (17 errors)
+```
+
+Record 226 is port 1's AR of cycle 0x10c3. The merge read back a gap record of port 0
+of cycle 0x10c7 in its place. The 63-cycle hold on a new loss record did not help,
+because the records out of place are the drained ones before it.
+
+The merge now keeps a lost port in its order until the port's loss record has left.
+`loss_open` already rose with the loss and fell when the loss record left its FIFO
+head, so the merge registers whether any port has `loss_open` high and its head
+empty, and while it has, no record leaves and the capture does not end. No port
+interface changed. `loss_open` rises two core cycles after `port_live` falls, and the
+merge uses a released cycle at least 16 cycles old, so the rule holds without a time
+bound. The `drain-wrong` twin swaps the expected loss record with the record after it
+and must fail.
+
+| Run (`make -C tb/unit/trace all`) | commit ed803ec | commit 6cc50fc |
+|---|---|---|
+| `drain`, 467 records, 45 gap records | fails, 17 records out of place | pass, peak FIFO fill 11, 3, 11, 11 |
+| `drain-wrong` (`+wrong_order`) | fails as it must | fails as it must, on records 239 and 240 |
+| `oversubscribed`, `skewed`, ring of 2,048, `+dense` | pass | pass, same records and fills |
+| `filters` | pass | pass, peak fill on port 0 13 instead of 12 |
+| `wrong`, `dense` on `filters`, `rate`, `sdram-reset` | as before | as before (30.75 million records a second) |
+
+A probe bound into the testbench (not committed) counted 10 takes held by the rule in
+the `drain` case, the longest wait 7 core cycles, and none in `filters`, whose loss
+record follows its last record by a few cycles. `make -C tb/unit/trace icarus` passes
+on commit 6cc50fc as well.
+
+Out of context (`tb/unit/trace/ooc.sh`, seeds 1 and 2 side by side with the base
+commit a3d15ab, one thread each):
+
+| Netlist | Seed | `TRELLIS_COMB` | FF | `clk_core` Fmax (100 MHz) | `clk_sdram` Fmax (166 MHz) |
+|---|---|---|---|---|---|
+| a3d15ab | 1 | 9,137 | 7,708 | 120.67 MHz | 132.91 MHz, fails |
+| a3d15ab | 2 | 9,137 | 7,708 | 116.86 MHz | 130.92 MHz, fails |
+| 6cc50fc | 1 | 9,107 | 7,709 | 115.39 MHz | 121.09 MHz, fails |
+| 6cc50fc | 2 | 9,107 | 7,709 | 117.33 MHz | 130.70 MHz, fails |
+
+The rule adds one flip-flop and one term of each port's pop. The worst `clk_core` path
+of both new seeds runs, as on the base, from the merge's compare registers through a
+port's pop into its filter (8.67 ns, 6.16 ns of it routing, on seed 1). The
+`clk_sdram` logic did not change, and its miss of 166 MHz is the one already listed.
+
+At the top level, on commit 6cc50fc with `JOBS=4`: `pull_capture`, `pull_after_hit`,
+`cable_pull`, `trace_mix`, `trace_skew_a`, `trace_skew_b`, `trace_skew_c` and
+`trace_overload` pass, their five wrong twins fail on their lines as they must, and
+`make -C tb/top smoke` passes 4 of 4 (`link_events` among them). `make lint` and
+`make synth` pass (36,569 LUT4, 7,612 CCU2C, 51,775 flip-flops, 140 DP16KD).
+
+Not checked: no top-level scenario makes a drain long enough to meet the rule, and
+the merge's wait for a port whose loss record comes only after its flush walk (about
+8 µs) was reasoned, not run. Seed 3 was not run out of context.
