@@ -124,8 +124,17 @@ module trace_merge
   // is a margin rather than a bound.
   localparam int LOSS_HOLD = 63;
 
-  // The hold is registered beside the compare stage and has its timing, so the heads
-  // never reach the pops in one cycle (full run 20).
+  // A lost port is not live, so the sequencer releases later cycles without it while the
+  // port still drains records of earlier ones, and its loss record comes last. The port
+  // stays in the order until that record has left: while its head is empty nothing
+  // leaves. loss_open rises two cycles after port_live falls, and the released cycle we
+  // use is at least 16 cycles old, so no cycle released without the port gets here first.
+  logic [PORTS-1:0] drain_open;
+
+  assign drain_open = loss_open & ~head_valid;
+
+  // Both holds share one register beside the compare stage and have its timing, so the
+  // heads never reach the pops in one cycle (full run 20).
   logic [5:0]       loss_age [PORTS];
   logic [PORTS-1:0] loss_young;
   logic             loss_hold;
@@ -145,7 +154,7 @@ module trace_merge
           loss_age[p] <= '0;
         else if (loss_age[p] != 6'(LOSS_HOLD))
           loss_age[p] <= loss_age[p] + 1'b1;
-      loss_hold <= loss_young != '0;
+      loss_hold <= loss_young != '0 || drain_open != '0;
     end
 
   // compare stage
@@ -153,24 +162,16 @@ module trace_merge
   logic [PORTS-1:0]       eligible;
   logic [PORTS*PORTS-1:0] ahead;
   logic                   at_end;
-  logic                   drain_wait;
 
-  // A lost port is not live, so the sequencer releases later cycles without it while the
-  // port still drains records of earlier ones, and its loss record comes last. The port
-  // stays in the order until that record has left: while its head is empty nothing
-  // leaves. loss_open rises two cycles after port_live falls, and the released cycle we
-  // use is at least 16 cycles old, so no cycle released without the port gets here first.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      phase      <= 1'b0;
-      eligible   <= '0;
-      ahead      <= '0;
-      at_end     <= 1'b0;
-      drain_wait <= 1'b0;
+      phase    <= 1'b0;
+      eligible <= '0;
+      ahead    <= '0;
+      at_end   <= 1'b0;
     end else begin
-      phase      <= !phase;
-      at_end     <= limit_is_end;
-      drain_wait <= (loss_open & ~head_valid) != '0;
+      phase  <= !phase;
+      at_end <= limit_is_end;
       for (int p = 0; p < PORTS; p++)
         eligible[p] <= head_valid[p] && limit_valid &&
                        !earlier(limit, head_record[128*p + 5 +: CYCLE_W]) &&
@@ -213,7 +214,7 @@ module trace_merge
   logic restart_now;
 
   assign out_free     = !fifo_valid;
-  assign capture_done = at_end && eligible == '0 && !loss_waits && !loss_hold && !drain_wait;
+  assign capture_done = at_end && eligible == '0 && !loss_waits && !loss_hold;
   assign stop_now     = running_q && (stop_request || restart_pending || capture_done);
   assign restart_now  = !running_q && restart_pending;
 
@@ -222,7 +223,7 @@ module trace_merge
     if (phase) begin
       if (!running_q)
         head_pop = eligible;
-      else if (out_free && !stop_now && !loss_hold && !drain_wait)
+      else if (out_free && !stop_now && !loss_hold)
         head_pop = winner;
     end
   end
@@ -258,7 +259,7 @@ module trace_merge
           ended_q         <= 1'b0;
           restart_pending <= 1'b0;
           end_armed       <= 1'b0;
-        end else if (running_q && winner != '0 && !loss_hold && !drain_wait) begin
+        end else if (running_q && winner != '0 && !loss_hold) begin
           fifo_valid <= 1'b1;
           fifo_data  <= {2'b00, winner_record};
         end
