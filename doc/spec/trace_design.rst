@@ -146,7 +146,7 @@ Without the rule, the other ports' records of 0x10c7 left ahead of port 1's reco
 0x10c3. With it, each of port 1's records leaves in its place, then its loss record,
 then the other ports' records of 0x10c8 and later. This is the ``drain`` case of the
 trace unit testbench, run on the merge of commit ed803ec (17 records out of place)
-and of commit 6cc50fc (every record in the model's order).
+and of commits 6cc50fc and a2c39bc (every record in the model's order).
 
 While the head stays empty the whole merge waits, at most until the loss record is
 written. That is after the drain, or after the port's flush walk (512 core cycles) when

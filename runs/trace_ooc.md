@@ -210,10 +210,11 @@ and must fail.
 A probe bound into the testbench (not committed) counted 10 takes held by the rule in
 the `drain` case, the longest wait 7 core cycles, and none in `filters`, whose loss
 record follows its last record by a few cycles. `make -C tb/unit/trace icarus` passes
-on commit 6cc50fc as well.
+on commit 6cc50fc as well, and `make -C tb/unit/trace all` gives the same results on
+commit a2c39bc.
 
-Out of context (`tb/unit/trace/ooc.sh`, seeds 1 and 2 side by side with the base
-commit a3d15ab, one thread each):
+Out of context (`tb/unit/trace/ooc.sh`, seeds 1 and 2, one thread each, with the
+base commit a3d15ab run side by side):
 
 | Netlist | Seed | `TRELLIS_COMB` | FF | `clk_core` Fmax (100 MHz) | `clk_sdram` Fmax (166 MHz) |
 |---|---|---|---|---|---|
@@ -221,18 +222,31 @@ commit a3d15ab, one thread each):
 | a3d15ab | 2 | 9,137 | 7,708 | 116.86 MHz | 130.92 MHz, fails |
 | 6cc50fc | 1 | 9,107 | 7,709 | 115.39 MHz | 121.09 MHz, fails |
 | 6cc50fc | 2 | 9,107 | 7,709 | 117.33 MHz | 130.70 MHz, fails |
+| a2c39bc | 1 | 9,117 | 7,708 | 107.99 MHz | 130.40 MHz, fails |
+| a2c39bc | 2 | 9,117 | 7,708 | 112.96 MHz | 137.91 MHz, fails |
 
-The rule adds one flip-flop and one term of each port's pop. The worst `clk_core` path
-of both new seeds runs, as on the base, from the merge's compare registers through a
-port's pop into its filter (8.67 ns, 6.16 ns of it routing, on seed 1). The
-`clk_sdram` logic did not change, and its miss of 166 MHz is the one already listed.
+On commit 6cc50fc the rule had a register of its own and added one term to each
+port's pop. The worst `clk_core` path of both its seeds ran, as on the base, from the
+merge's compare registers through a port's pop into its filter (8.67 ns, 6.16 ns of it
+routing, on seed 1). Commit a2c39bc folds the wait into the loss hold's register, so
+the pops have the terms they had before. Its worst `clk_core` paths lie inside the
+filters (a loss flag into the write queue on seed 1, 9.25 ns with 6.84 ns routing, and
+a record flag into the drop counter's enable on seed 2), and the spread between seeds
+is placement. The `clk_sdram` logic did not change, and its miss of 166 MHz is the one
+already listed.
 
-At the top level, on commit 6cc50fc with `JOBS=4`: `pull_capture`, `pull_after_hit`,
-`cable_pull`, `trace_mix`, `trace_skew_a`, `trace_skew_b`, `trace_skew_c` and
-`trace_overload` pass, their five wrong twins fail on their lines as they must, and
-`make -C tb/top smoke` passes 4 of 4 (`link_events` among them). `make lint` and
-`make synth` pass (36,569 LUT4, 7,612 CCU2C, 51,775 flip-flops, 140 DP16KD).
+| Top level and whole design | commit 6cc50fc | commit a2c39bc |
+|---|---|---|
+| `pull_capture`, `pull_after_hit`, `cable_pull`, `trace_mix`, `trace_skew_a`, `trace_skew_b`, `trace_skew_c`, `trace_overload` (`JOBS=4`) | 8 pass | 8 pass |
+| their five wrong twins | fail on their lines as they must | fail on their lines as they must |
+| `make -C tb/top smoke` (`JOBS=3`, `link_events` among them) | 4 of 4 | 4 of 4 |
+| `make lint` | clean | clean |
+| `make synth` | 36,569 LUT4, 7,612 CCU2C, 51,775 FF, 140 DP16KD | 36,796 LUT4, 7,612 CCU2C, 51,774 FF, 140 DP16KD |
+
+The 227 LUT4 between the two netlists come from the mapping of the whole design, since
+the change removes one flip-flop and one pop term.
 
 Not checked: no top-level scenario makes a drain long enough to meet the rule, and
 the merge's wait for a port whose loss record comes only after its flush walk (about
-8 µs) was reasoned, not run. Seed 3 was not run out of context.
+8 µs) was reasoned, not run. Seed 3 was not run out of context, and Icarus was not
+rerun on commit a2c39bc.
