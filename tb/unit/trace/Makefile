@@ -73,7 +73,8 @@ rate: $(BUILD)/vl_full/tb_trace
 	grep -q "^RESULT: PASS" $(BUILD)/run/rate.log
 	@grep -E "^(rate|SDRAM)" $(BUILD)/run/rate.log
 
-# clk_sdram alone in reset for 10 us, 40 us into the oversubscribed flood. The second
+# clk_sdram alone in reset for 10 us, 40 us into the oversubscribed flood, with every
+# SDRAM model rule counted and the controller ready again within 2 us. The second
 # run expects the record held by the merge to be lost and must fail on it. The third
 # resets it 100 us into the power-up wait, where CKE must stay high.
 sdram-reset: $(BUILD)/vl_full/tb_trace

@@ -444,6 +444,10 @@ module tb_trace;
   logic [127:0] want [$];
   logic [127:0] got [$];
 
+  // PRECHARGE ALL, eight auto refreshes and the mode register, with the status
+  // synchronizers, come well inside this
+  localparam real REINIT_LIMIT = 2000.0;
+
   initial begin
     reset_begin        = -1.0;
     reset_end          = -1.0;
@@ -633,15 +637,21 @@ module tb_trace;
                p, want.size(), lost, gap_count, overflows[p*32 +: 32]);
     end
 
-    // The controller is reset with the SDRAM powered and clocked, so the model sees
-    // refreshes stop for the 200 us of initialization; what it reports in that
-    // window is listed above and counted apart.
+    // The SDRAM stays powered and clocked through the reset, so the controller must
+    // close its banks and keep refreshing, and every rule of the model counts.
     $display("reset: SDRAM model reported %0d errors between the reset and the end of initialization",
              chip_errors_window);
-    if (chip_errors_before != 0 || chip.errors - chip_errors_before - chip_errors_window != 0) begin
+    if (chip.errors != 0) begin
       errors++;
-      $display("FAIL SDRAM model errors outside the reset window: %0d before, %0d after",
-               chip_errors_before, chip.errors - chip_errors_before - chip_errors_window);
+      $display("FAIL SDRAM model errors: %0d before the reset, %0d from the reset to the end of initialization, %0d after",
+               chip_errors_before, chip_errors_window, chip.errors - chip_errors_before - chip_errors_window);
+    end
+
+    // only the first power-up waits 200 us
+    if (ready_again - reset_end > REINIT_LIMIT) begin
+      errors++;
+      $display("FAIL SDRAM initialized %.1f ns after the reset ended, limit %.1f ns", ready_again - reset_end,
+               REINIT_LIMIT);
     end
   endtask
 
