@@ -5,6 +5,7 @@ rtl/common/reset_sync.sv
 rtl/common/reset_copy.sv
 rtl/common/toggle_sync.sv
 rtl/common/async_fifo.sv
+rtl/common/prefetch_fifo.sv
 rtl/common/reg_slice.sv
 rtl/link/crc16.sv
 rtl/link/link_io.sv

@@ -4,7 +4,7 @@ BUILD := $(REPO)/build/trace
 CASES := $(REPO)/tests/cases/trace
 
 RTL := $(REPO)/rtl/pkg/pod_pkg.sv $(REPO)/rtl/common/sync_bit.sv \
-       $(REPO)/rtl/common/reset_sync.sv $(REPO)/rtl/common/reset_copy.sv $(REPO)/rtl/common/async_fifo.sv $(REPO)/rtl/common/reg_slice.sv \
+       $(REPO)/rtl/common/reset_sync.sv $(REPO)/rtl/common/reset_copy.sv $(REPO)/rtl/common/async_fifo.sv $(REPO)/rtl/common/prefetch_fifo.sv $(REPO)/rtl/common/reg_slice.sv \
        $(REPO)/rtl/trace/trace_filter.sv $(REPO)/rtl/trace/trace_merge.sv \
        $(REPO)/rtl/trace/sdram_ctrl.sv $(REPO)/rtl/trace/trace_port.sv \
        $(REPO)/rtl/trace/trace_core.sv $(REPO)/rtl/trace/trace_top.sv
@@ -15,8 +15,8 @@ VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wn
 
 CASE_NAMES := oversubscribed skewed filters
 
-.PHONY: all verilator icarus wrong dense rate sdram-reset cases ooc place clean
-all: verilator wrong dense rate sdram-reset
+.PHONY: all fifo verilator icarus wrong dense rate sdram-reset cases ooc place clean
+all: fifo verilator wrong dense rate sdram-reset
 
 # full ring, and a ring of 2,048 records that the oversubscribed case wraps
 $(BUILD)/vl_full/tb_trace: $(RTL) $(TB)
@@ -113,3 +113,24 @@ place:
 
 clean:
 	rm -rf $(BUILD)/vl_full $(BUILD)/vl_small $(BUILD)/run $(BUILD)/icarus
+
+# The trace FIFO alone, with its read clock faster and then slower than its write
+# clock. The wrong run takes a copy whose valid flag after a pop looks at the popped
+# entry, and must fail.
+FIFO_RTL := $(REPO)/rtl/common/sync_bit.sv $(REPO)/rtl/common/reset_sync.sv
+fifo:
+	@mkdir -p $(BUILD)/fifo
+	iverilog -g2012 -o $(BUILD)/fifo/fast $(FIFO_RTL) $(REPO)/rtl/common/prefetch_fifo.sv tb_prefetch_fifo.sv
+	iverilog -g2012 -o $(BUILD)/fifo/slow -P tb_prefetch_fifo.RD_PERIOD=16.0 $(FIFO_RTL) \
+	  $(REPO)/rtl/common/prefetch_fifo.sv tb_prefetch_fifo.sv
+	vvp -n $(BUILD)/fifo/fast > $(BUILD)/fifo/fast.log
+	vvp -n $(BUILD)/fifo/slow > $(BUILD)/fifo/slow.log
+	@grep -h "^sent" $(BUILD)/fifo/fast.log $(BUILD)/fifo/slow.log
+	grep -q "^RESULT: PASS" $(BUILD)/fifo/fast.log
+	grep -q "^RESULT: PASS" $(BUILD)/fifo/slow.log
+	sed 's/rd_fire ? valid_popped : valid_kept/valid_kept/' $(REPO)/rtl/common/prefetch_fifo.sv > $(BUILD)/fifo/wrong.sv
+	! cmp -s $(BUILD)/fifo/wrong.sv $(REPO)/rtl/common/prefetch_fifo.sv
+	iverilog -g2012 -o $(BUILD)/fifo/wrong $(FIFO_RTL) $(BUILD)/fifo/wrong.sv tb_prefetch_fifo.sv
+	vvp -n $(BUILD)/fifo/wrong > $(BUILD)/fifo/wrong.log
+	grep -m 1 "^FAIL" $(BUILD)/fifo/wrong.log
+	! grep -q "^RESULT: PASS" $(BUILD)/fifo/wrong.log

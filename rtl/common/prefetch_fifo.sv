@@ -1,0 +1,154 @@
+// Dual-clock FIFO whose head word and valid flag are registers of the read side
+//
+// The pointers, resets and crossings are those of async_fifo. The read side keeps the
+// read pointer and the pointer after it, each also in Gray code, and works out the next
+// valid flag and the next RAM address for a pop and for no pop, so a pop only selects
+// between registered results. The RAM sits in the read side's instance, so that the
+// head can be placed by the logic that pops it, while the write side stays by its
+// writer.
+module prefetch_fifo #(
+  parameter int WIDTH      = 8,
+  parameter int DEPTH_LOG2 = 4
+) (
+  input  logic             wr_clk,
+  input  logic             wr_rst_n,
+  input  logic             wr_valid,
+  output logic             wr_ready,
+  input  logic [WIDTH-1:0] wr_data,
+
+  input  logic             rd_clk,
+  input  logic             rd_rst_n,
+  output logic             rd_valid,
+  input  logic             rd_ready,
+  output logic [WIDTH-1:0] rd_data
+);
+
+  localparam int PW = DEPTH_LOG2 + 1;
+
+  function automatic logic [PW-1:0] to_gray(input logic [PW-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  // both-sides-live resets, one per clock
+  logic both_rst_n;
+  logic wr_live_n;
+  logic rd_live_n;
+
+  assign both_rst_n = wr_rst_n & rd_rst_n;
+
+  reset_sync wr_reset (.clk(wr_clk), .rst_n(both_rst_n), .rst_sync_n(wr_live_n));
+  reset_sync rd_reset (.clk(rd_clk), .rst_n(both_rst_n), .rst_sync_n(rd_live_n));
+
+  // write side
+  logic [PW-1:0] wr_bin;
+  logic [PW-1:0] wr_gray;
+  logic [PW-1:0] rd_gray;
+  logic [PW-1:0] rd_gray_at_wr;
+  logic          full;
+  logic          wr_fire;
+
+  assign full     = wr_gray == {~rd_gray_at_wr[PW-1 -: 2], rd_gray_at_wr[PW-3:0]};
+  assign wr_ready = wr_live_n & ~full;
+  assign wr_fire  = wr_valid & wr_ready;
+
+  always_ff @(posedge wr_clk or negedge wr_live_n)
+    if (!wr_live_n) begin
+      wr_bin  <= '0;
+      wr_gray <= '0;
+    end else if (wr_fire) begin
+      wr_bin  <= wr_bin + 1'b1;
+      wr_gray <= to_gray(wr_bin + 1'b1);
+    end
+
+  for (genvar i = 0; i < PW; i++) begin : pointer_sync
+    sync_bit rd_to_wr (.clk(wr_clk), .rst_n(wr_live_n), .d(rd_gray[i]), .q(rd_gray_at_wr[i]));
+  end
+
+  prefetch_fifo_read #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) head (
+    .wr_clk,
+    .wr_fire,
+    .wr_address (wr_bin[DEPTH_LOG2-1:0]),
+    .wr_data,
+    .wr_gray,
+    .rd_clk,
+    .rd_live_n,
+    .rd_gray,
+    .rd_valid,
+    .rd_ready,
+    .rd_data
+  );
+
+endmodule
+
+// Read side of prefetch_fifo, with the RAM
+module prefetch_fifo_read #(
+  parameter int WIDTH      = 8,
+  parameter int DEPTH_LOG2 = 4
+) (
+  input  logic                  wr_clk,
+  input  logic                  wr_fire,
+  input  logic [DEPTH_LOG2-1:0] wr_address,
+  input  logic [WIDTH-1:0]      wr_data,
+  input  logic [DEPTH_LOG2:0]   wr_gray,
+
+  input  logic                  rd_clk,
+  input  logic                  rd_live_n,
+  output logic [DEPTH_LOG2:0]   rd_gray,
+  output logic                  rd_valid,
+  input  logic                  rd_ready,
+  output logic [WIDTH-1:0]      rd_data
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+  localparam int PW    = DEPTH_LOG2 + 1;
+
+  function automatic logic [PW-1:0] to_gray(input logic [PW-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  logic [WIDTH-1:0] mem [DEPTH];
+
+  always_ff @(posedge wr_clk)
+    if (wr_fire) mem[wr_address] <= wr_data;
+
+  logic [PW-1:0] wr_gray_at_rd;
+
+  for (genvar i = 0; i < PW; i++) begin : pointer_sync
+    sync_bit wr_to_rd (.clk(rd_clk), .rst_n(rd_live_n), .d(wr_gray[i]), .q(wr_gray_at_rd[i]));
+  end
+
+  // head pointer and the one after it
+  logic [PW-1:0] rd_bin;
+  logic [PW-1:0] rd_after;
+  logic [PW-1:0] rd_after_gray;
+  logic [PW-1:0] rd_later_gray;
+  logic          rd_fire;
+  logic          valid_kept;
+  logic          valid_popped;
+
+  assign rd_fire      = rd_valid & rd_ready;
+  assign valid_kept   = rd_gray != wr_gray_at_rd;
+  assign valid_popped = rd_after_gray != wr_gray_at_rd;
+  assign rd_later_gray = to_gray(rd_after + 1'b1);
+
+  always_ff @(posedge rd_clk)
+    rd_data <= mem[rd_fire ? rd_after[DEPTH_LOG2-1:0] : rd_bin[DEPTH_LOG2-1:0]];
+
+  always_ff @(posedge rd_clk or negedge rd_live_n)
+    if (!rd_live_n) begin
+      rd_bin        <= '0;
+      rd_after      <= PW'(1);
+      rd_gray       <= '0;
+      rd_after_gray <= to_gray(PW'(1));
+      rd_valid      <= 1'b0;
+    end else begin
+      rd_valid <= rd_fire ? valid_popped : valid_kept;
+      if (rd_fire) begin
+        rd_bin        <= rd_after;
+        rd_after      <= rd_after + 1'b1;
+        rd_gray       <= rd_after_gray;
+        rd_after_gray <= rd_later_gray;
+      end
+    end
+
+endmodule
