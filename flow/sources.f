@@ -5,6 +5,7 @@ rtl/common/reset_sync.sv
 rtl/common/reset_copy.sv
 rtl/common/toggle_sync.sv
 rtl/common/async_fifo.sv
+rtl/common/prefetch_fifo_read.sv
 rtl/common/prefetch_fifo.sv
 rtl/common/reg_slice.sv
 rtl/link/crc16.sv
@@ -42,6 +43,8 @@ rtl/trace/history.sv
 rtl/trace/latency.sv
 rtl/trace/trace_filter.sv
 rtl/trace/trace_merge.sv
+rtl/trace/sdram_lanes.sv
+rtl/trace/sdram_engine.sv
 rtl/trace/sdram_ctrl.sv
 rtl/trace/trace_port.sv
 rtl/trace/trace_core.sv

@@ -4,9 +4,9 @@ BUILD := $(REPO)/build/trace
 CASES := $(REPO)/tests/cases/trace
 
 RTL := $(REPO)/rtl/pkg/pod_pkg.sv $(REPO)/rtl/common/sync_bit.sv \
-       $(REPO)/rtl/common/reset_sync.sv $(REPO)/rtl/common/reset_copy.sv $(REPO)/rtl/common/async_fifo.sv $(REPO)/rtl/common/prefetch_fifo.sv $(REPO)/rtl/common/reg_slice.sv \
+       $(REPO)/rtl/common/reset_sync.sv $(REPO)/rtl/common/reset_copy.sv $(REPO)/rtl/common/async_fifo.sv $(REPO)/rtl/common/prefetch_fifo_read.sv $(REPO)/rtl/common/prefetch_fifo.sv $(REPO)/rtl/common/reg_slice.sv \
        $(REPO)/rtl/trace/trace_filter.sv $(REPO)/rtl/trace/trace_merge.sv \
-       $(REPO)/rtl/trace/sdram_ctrl.sv $(REPO)/rtl/trace/trace_port.sv \
+       $(REPO)/rtl/trace/sdram_lanes.sv $(REPO)/rtl/trace/sdram_engine.sv $(REPO)/rtl/trace/sdram_ctrl.sv $(REPO)/rtl/trace/trace_port.sv \
        $(REPO)/rtl/trace/trace_core.sv $(REPO)/rtl/trace/trace_top.sv
 TB  := $(REPO)/sim/ecp5/ODDRX1F.v $(REPO)/tb/models/sdram_model.sv tb_trace.sv
 
@@ -118,19 +118,19 @@ clean:
 # clock. The wrong run takes a copy whose valid flag after a pop looks at the popped
 # entry, and must fail.
 FIFO_RTL := $(REPO)/rtl/common/sync_bit.sv $(REPO)/rtl/common/reset_sync.sv
+FIFO     := $(REPO)/rtl/common/prefetch_fifo_read.sv $(REPO)/rtl/common/prefetch_fifo.sv
 fifo:
 	@mkdir -p $(BUILD)/fifo
-	iverilog -g2012 -o $(BUILD)/fifo/fast $(FIFO_RTL) $(REPO)/rtl/common/prefetch_fifo.sv tb_prefetch_fifo.sv
-	iverilog -g2012 -o $(BUILD)/fifo/slow -P tb_prefetch_fifo.RD_PERIOD=16.0 $(FIFO_RTL) \
-	  $(REPO)/rtl/common/prefetch_fifo.sv tb_prefetch_fifo.sv
+	iverilog -g2012 -o $(BUILD)/fifo/fast $(FIFO_RTL) $(FIFO) tb_prefetch_fifo.sv
+	iverilog -g2012 -o $(BUILD)/fifo/slow -P tb_prefetch_fifo.RD_PERIOD=16.0 $(FIFO_RTL) $(FIFO) tb_prefetch_fifo.sv
 	vvp -n $(BUILD)/fifo/fast > $(BUILD)/fifo/fast.log
 	vvp -n $(BUILD)/fifo/slow > $(BUILD)/fifo/slow.log
 	@grep -h "^sent" $(BUILD)/fifo/fast.log $(BUILD)/fifo/slow.log
 	grep -q "^RESULT: PASS" $(BUILD)/fifo/fast.log
 	grep -q "^RESULT: PASS" $(BUILD)/fifo/slow.log
-	sed 's/rd_fire ? valid_popped : valid_kept/valid_kept/' $(REPO)/rtl/common/prefetch_fifo.sv > $(BUILD)/fifo/wrong.sv
-	! cmp -s $(BUILD)/fifo/wrong.sv $(REPO)/rtl/common/prefetch_fifo.sv
-	iverilog -g2012 -o $(BUILD)/fifo/wrong $(FIFO_RTL) $(BUILD)/fifo/wrong.sv tb_prefetch_fifo.sv
+	sed 's/rd_fire ? valid_popped : valid_kept/valid_kept/' $(REPO)/rtl/common/prefetch_fifo_read.sv > $(BUILD)/fifo/wrong.sv
+	! cmp -s $(BUILD)/fifo/wrong.sv $(REPO)/rtl/common/prefetch_fifo_read.sv
+	iverilog -g2012 -o $(BUILD)/fifo/wrong $(FIFO_RTL) $(BUILD)/fifo/wrong.sv $(REPO)/rtl/common/prefetch_fifo.sv tb_prefetch_fifo.sv
 	vvp -n $(BUILD)/fifo/wrong > $(BUILD)/fifo/wrong.log
 	grep -m 1 "^FAIL" $(BUILD)/fifo/wrong.log
 	! grep -q "^RESULT: PASS" $(BUILD)/fifo/wrong.log

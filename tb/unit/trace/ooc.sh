@@ -7,8 +7,8 @@ out=build/trace/ooc-seed$seed
 mkdir -p "$out"
 export TMPDIR=/tmp
 
-rtl="rtl/pkg/pod_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/reset_copy.sv rtl/common/async_fifo.sv rtl/common/prefetch_fifo.sv rtl/common/reg_slice.sv \
-     rtl/trace/trace_filter.sv rtl/trace/trace_merge.sv rtl/trace/sdram_ctrl.sv rtl/trace/trace_port.sv rtl/trace/trace_core.sv rtl/trace/trace_top.sv"
+rtl="rtl/pkg/pod_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/reset_copy.sv rtl/common/async_fifo.sv rtl/common/prefetch_fifo_read.sv rtl/common/prefetch_fifo.sv rtl/common/reg_slice.sv \
+     rtl/trace/trace_filter.sv rtl/trace/trace_merge.sv rtl/trace/sdram_lanes.sv rtl/trace/sdram_engine.sv rtl/trace/sdram_ctrl.sv rtl/trace/trace_port.sv rtl/trace/trace_core.sv rtl/trace/trace_top.sv"
 
 # Out of context there are no pins, so the SDRAM pin registers stay in fabric here.
 # place.sh checks that they go into the I/O cells.

@@ -9,7 +9,7 @@ export TMPDIR=/tmp
 
 yosys -q -l "$out/synth.log" -p "
   read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v
-  read_slang rtl/common/reset_sync.sv rtl/common/reset_copy.sv rtl/trace/sdram_ctrl.sv tb/unit/trace/sdram_pins.sv --top sdram_pins
+  read_slang rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/reset_copy.sv rtl/trace/sdram_lanes.sv rtl/trace/sdram_engine.sv rtl/trace/sdram_ctrl.sv tb/unit/trace/sdram_pins.sv --top sdram_pins
   synth_ecp5 -nowidelut -top sdram_pins -json $out/sdram_pins.json
 "
 

@@ -1,0 +1,154 @@
+// SDRAM data lanes beside the DQ balls: write data out, read data in
+//
+// A plain register pipeline. The WRITE and the read buffer's load enables come from
+// the controller's registers and are registered again here before they fan out, so
+// no wire from the controller ends in logic on this side of the die.
+module sdram_lanes (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         write_issue,
+  input  logic [127:0] record,
+  input  logic [3:0]   capture_early,
+  output logic [127:0] read_words,
+
+  inout  wire  [31:0]  sdram_dq
+);
+
+  logic rst_lane_n;
+
+  reset_copy u_rst_lane (.clk, .rst_n, .rst_copy_n(rst_lane_n));
+
+  //--------------------------------------------------------------------------
+  // write data
+
+  // The WRITE reaches this side a cycle after it issues, together with the record it
+  // took, and has one register fewer than the command on the way out, so data and
+  // command reach the balls on the same edge. The data registers load every cycle
+  // rather than on an enable, which would be a net of 128 loads. The WRITE is kept
+  // once a 32-bit lane.
+  logic         write_go;
+  logic [3:0]   write_go_lane;
+  logic [127:0] held_record;
+  logic [95:0]  data_rest;
+  logic [1:0]   data_left;
+  logic [31:0]  dq_stage;
+  logic         hiz_stage;
+
+  always_ff @(posedge clk) held_record <= record;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : write_lane
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_lane_n)
+      if (!rst_lane_n) write_go_lane[lane] <= 1'b0;
+      else             write_go_lane[lane] <= write_issue;
+  end
+
+  always_ff @(posedge clk or negedge rst_lane_n)
+    if (!rst_lane_n) begin
+      write_go  <= 1'b0;
+      data_left <= '0;
+      hiz_stage <= 1'b1;
+    end else begin
+      write_go <= write_issue;
+      if (write_go)             data_left <= 2'd3;
+      else if (data_left != '0) data_left <= data_left - 1'b1;
+      hiz_stage <= !write_go && data_left == '0;
+    end
+
+  always_ff @(posedge clk) begin
+    dq_stage <= write_go_lane[0] ? held_record[31:0] : data_rest[31:0];
+    for (int lane = 1; lane < 4; lane++)
+      data_rest[32*(lane-1) +: 32] <= write_go_lane[lane] ? held_record[32*lane +: 32] :
+                                      lane < 3 ? data_rest[32*lane +: 32] : 32'd0;
+  end
+
+  //--------------------------------------------------------------------------
+  // read data
+
+  logic [3:0]  capture_now;
+  logic [31:0] read_buffer [4];
+  logic [31:0] dq_in_all;
+
+  always_ff @(posedge clk or negedge rst_lane_n)
+    if (!rst_lane_n) capture_now <= '0;
+    else             capture_now <= capture_early;
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < 4; i++)
+      if (capture_now[i]) read_buffer[i] <= dq_in_all;
+
+  for (genvar i = 0; i < 4; i++) begin : read_word
+    assign read_words[32*i +: 32] = read_buffer[i];
+  end
+
+  //--------------------------------------------------------------------------
+  // pin registers
+
+  (* syn_useioff *) logic [31:0] dq_out_q;
+  (* syn_useioff *) logic [31:0] hiz_q;
+  (* syn_useioff *) logic [31:0] dq_in_q;
+
+  logic [31:0] pad_in;
+
+  // DQ7 is on ball T3, whose I/O tile the bitstream tool's device database knows only as
+  // a plain I/O, with no I/O cell register settings, so its three registers are fabric
+  // flops beside the ball (full run 21, CI pack step).
+  localparam int FABRIC_DQ = 7;
+
+  for (genvar i = 0; i < 32; i++) begin : data_pin
+    logic pad_out;
+    logic pad_hiz;
+
+    if (i == FABRIC_DQ) begin : fabric
+      logic hiz_f;
+      logic out_f;
+      logic in_f;
+
+      // kept, or the enable flop would be merged with another ball's
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_lane_n)
+        if (!rst_lane_n) begin
+          hiz_f <= 1'b1;
+          out_f <= 1'b0;
+          in_f  <= 1'b0;
+        end else begin
+          hiz_f <= hiz_stage;
+          out_f <= dq_stage[i];
+          in_f  <= pad_in[i];
+        end
+
+      assign pad_hiz      = hiz_f;
+      assign pad_out      = out_f;
+      assign dq_in_all[i] = in_f;
+    end else begin : io_cell
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_lane_n)
+        if (!rst_lane_n) hiz_q[i] <= 1'b1;
+        else             hiz_q[i] <= hiz_stage;
+
+      // An I/O cell has one reset line for its three registers, so the data registers
+      // of the ball take the same reset as its enable register.
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_lane_n)
+        if (!rst_lane_n) dq_out_q[i] <= 1'b0;
+        else             dq_out_q[i] <= dq_stage[i];
+
+      always_ff @(posedge clk or negedge rst_lane_n)
+        if (!rst_lane_n) dq_in_q[i] <= 1'b0;
+        else             dq_in_q[i] <= pad_in[i];
+
+      assign pad_hiz      = hiz_q[i];
+      assign pad_out      = dq_out_q[i];
+      assign dq_in_all[i] = dq_in_q[i];
+    end
+
+`ifdef SYNTHESIS
+    BB pad (.I(pad_out), .T(pad_hiz), .O(pad_in[i]), .B(sdram_dq[i]));
+`else
+    assign sdram_dq[i] = pad_hiz ? 1'bz : pad_out;
+    assign pad_in[i]   = sdram_dq[i];
+`endif
+  end
+
+endmodule
