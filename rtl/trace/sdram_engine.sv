@@ -4,10 +4,10 @@
 // Every command is decided a cycle before it is issued. The decision stage looks only
 // at registers, chooses at most one command and loads it into a one-hot set of
 // decision registers, and the next cycle issues it: the pin values are ANDed and ORed
-// from those registers and the bank state is updated. The decision stage makes no
-// choice in the cycle a command issues, because the state it reads does not show that
-// command yet, so commands are at least two cycles apart; a burst takes four, which
-// leaves one free decision between two WRITEs for an ACTIVE or a PRECHARGE.
+// from those registers and the bank state is updated. Decisions are made every other
+// cycle (decide), so the state a decision reads always shows the command before it; a
+// burst takes four cycles, which leaves one decision between two WRITEs for an
+// ACTIVE or a PRECHARGE.
 //
 // The bank state, timers, refresh and the pins run on the power-on reset. A reset of
 // clk_sdram alone clears the ring, the FIFO handshake and the readout, and the bank
@@ -128,19 +128,21 @@ module sdram_engine #(
   logic issue_pre_all;
   logic issue_refresh;
   logic take;
-  logic busy;
+  logic decide;
 
   assign issue_act     = en_act_q || en_read_act_q;
   assign issue_pre_all = en_close_q || en_read_close_q || en_init_pre_q;
   assign issue_refresh = en_refresh_q || en_init_refresh_q;
   assign take          = en_write_q || en_stop_q || en_restart_q || en_discard_q;
-  assign busy          = en_write_q || en_read_q || issue_act || en_pre_q || issue_pre_all ||
-                         issue_refresh || en_mode_q || en_stop_q || en_restart_q || en_discard_q;
+
+  always_ff @(posedge clk or negedge rst_power_n)
+    if (!rst_power_n) decide <= 1'b1;
+    else              decide <= !decide;
 
   assign write_issue = en_write_q;
 
   // decision stage terms and the plan, formed further down
-  typedef enum logic [1:0] { READ_IDLE, READ_DATA, READ_PUSH, READ_NEXT } read_state;
+  typedef enum logic [2:0] { READ_IDLE, READ_DATA, READ_PUSH, READ_NEXT, READ_SETTLE } read_state;
 
   read_state reader;
   logic      take_start;
@@ -166,7 +168,7 @@ module sdram_engine #(
   logic                write_row_open;
   logic                read_row_open;
   logic                read_rcd_done;
-  logic [1:0]          position_settle;
+  logic [2:0]          position_settle;
   logic                position_stable;
   logic                plan_act;
   logic                plan_pre;
@@ -174,6 +176,9 @@ module sdram_engine #(
   logic [ROW_BITS-1:0] plan_row;
   logic                restart_now;
   logic                row_change;
+  logic [3:0]          row_is_write;
+  logic [3:0]          row_is_next;
+  logic [3:0]          row_is_read;
 
   //--------------------------------------------------------------------------
   // ring position
@@ -321,20 +326,30 @@ module sdram_engine #(
   //--------------------------------------------------------------------------
   // registered row tests and the write side's plan
 
-  // Both row tests are registered a cycle before the decision that reads them, and
-  // the plan too. A WRITE is decided at least three cycles after the WRITE before it,
-  // so its row test has seen that WRITE's position. The plan waits two cycles after
-  // the position enters a new row or restarts, by when row_after and the plan have
-  // caught up; within a row the banks it works on do not change. A plan that has not
-  // seen the last command is checked again against the bank's open flag and timers
-  // when it is decided, and a bank that passes the row test is closed only by CLOSE.
+  // Each bank's row is compared with the write, next and read rows into registers,
+  // and the row tests and the plan are registered from those, so both are two cycles
+  // behind a bank's row and one behind its open flag. A WRITE is decided three cycles
+  // after the WRITE before it, by when its row test has seen that WRITE's position.
+  // The plan waits three cycles after the position enters a new row or restarts, and
+  // the reader two after its position moves; within a row the banks the plan works on
+  // do not change. A plan that has not seen the last commands is checked again
+  // against the bank's open flag and timers when it is decided: it can only propose a
+  // PRECHARGE of a bank opened in the last two cycles, which tRAS holds back, and a
+  // bank that passes the row test is closed only by CLOSE.
 
   assign position_stable = position_settle == '0;
   assign row_change      = en_write_q && write_position[6:0] == '1;
 
   always_ff @(posedge clk or negedge rst_ctrl_n)
     if (!rst_ctrl_n) position_settle <= '1;
-    else             position_settle <= {position_settle[0], row_change || restart_now};
+    else             position_settle <= {position_settle[1:0], row_change || restart_now};
+
+  always_ff @(posedge clk)
+    for (int b = 0; b < 4; b++) begin
+      row_is_write[b] <= bank_row[b] == write_row;
+      row_is_next[b]  <= bank_row[b] == next_row;
+      row_is_read[b]  <= bank_row[b] == read_row;
+    end
 
   always_ff @(posedge clk or negedge rst_power_n)
     if (!rst_power_n) begin
@@ -349,11 +364,11 @@ module sdram_engine #(
       logic write_match;
       logic next_match;
 
-      write_match = bank_row[write_bank] == write_row;
-      next_match  = bank_row[next_bank] == next_row;
+      write_match = row_is_write[write_bank];
+      next_match  = row_is_next[next_bank];
 
       write_row_open <= bank_open[write_bank] && write_match && rcd_ok[write_bank];
-      read_row_open  <= bank_open[read_bank] && bank_row[read_bank] == read_row;
+      read_row_open  <= bank_open[read_bank] && row_is_read[read_bank];
       read_rcd_done  <= rcd_ok[read_bank];
 
       // open the current and the next row, close the rest
@@ -605,8 +620,8 @@ module sdram_engine #(
     start_left     <= first < stored ? stored - first : '0;
   end
 
-  // records left as a flag a cycle behind read_left; the reader waits a cycle
-  // (READ_NEXT) after every change of read_left before it looks
+  // records left as a flag a cycle behind read_left; the reader waits two cycles
+  // (READ_NEXT, READ_SETTLE) after every change of its position before it looks
   always_ff @(posedge clk or negedge rst_ctrl_n)
     if (!rst_ctrl_n) read_in_ring <= 1'b0;
     else             read_in_ring <= read_left != '0;
@@ -679,6 +694,8 @@ module sdram_engine #(
             end
           end
 
+        READ_NEXT: reader <= READ_SETTLE;
+
         default: reader <= READ_IDLE;
       endcase
     end
@@ -721,7 +738,7 @@ module sdram_engine #(
 
   assign all_precharged = pre_ok == '1;
 
-  assign hold_off       = busy || !rfc_ok;
+  assign hold_off       = !decide || !rfc_ok;
   assign in_run         = state == RUN && !halt && !refresh_due;
   assign burst_ok       = burst_wait == '0;
   assign marker_stop    = head_ready && is_stop && burst_ok;
