@@ -1,9 +1,9 @@
-// Dual-clock FIFO whose head word and valid flag are registers of the read side
+// Dual-clock FIFO whose full flag, head word and valid flag are registers
 //
-// The pointers, resets and crossings are those of async_fifo. The read side keeps the
-// read pointer and the pointer after it, each also in Gray code, and works out the next
-// valid flag and the next RAM address for a pop and for no pop, so a pop only selects
-// between registered results. The RAM sits in the read side's instance, so that the
+// The pointers, resets and crossings are those of async_fifo. Each side keeps its
+// pointer and the pointer after it, each also in Gray code, and works out its next
+// flag (full, or valid) for a transfer and for none, so a push or a pop only selects
+// between registered results. The full flag sees a pop a cycle later than async_fifo's. The RAM sits in the read side's instance, so that the
 // head can be placed by the logic that pops it, while the write side stays by its
 // writer.
 module prefetch_fifo #(
@@ -42,22 +42,31 @@ module prefetch_fifo #(
   // write side
   logic [PW-1:0] wr_bin;
   logic [PW-1:0] wr_gray;
+  logic [PW-1:0] wr_after_gray;
   logic [PW-1:0] rd_gray;
   logic [PW-1:0] rd_gray_at_wr;
+  logic [PW-1:0] rd_gray_full;
   logic          full;
   logic          wr_fire;
 
-  assign full     = wr_gray == {~rd_gray_at_wr[PW-1 -: 2], rd_gray_at_wr[PW-3:0]};
-  assign wr_ready = wr_live_n & ~full;
-  assign wr_fire  = wr_valid & wr_ready;
+  // the write pointer that equals a full FIFO's read pointer
+  assign rd_gray_full = {~rd_gray_at_wr[PW-1 -: 2], rd_gray_at_wr[PW-3:0]};
+  assign wr_ready     = wr_live_n & ~full;
+  assign wr_fire      = wr_valid & wr_ready;
 
   always_ff @(posedge wr_clk or negedge wr_live_n)
     if (!wr_live_n) begin
-      wr_bin  <= '0;
-      wr_gray <= '0;
-    end else if (wr_fire) begin
-      wr_bin  <= wr_bin + 1'b1;
-      wr_gray <= to_gray(wr_bin + 1'b1);
+      wr_bin        <= '0;
+      wr_gray       <= '0;
+      wr_after_gray <= to_gray(PW'(1));
+      full          <= 1'b0;
+    end else begin
+      full <= wr_fire ? wr_after_gray == rd_gray_full : wr_gray == rd_gray_full;
+      if (wr_fire) begin
+        wr_bin        <= wr_bin + 1'b1;
+        wr_gray       <= wr_after_gray;
+        wr_after_gray <= to_gray(wr_bin + 2'd2);
+      end
     end
 
   for (genvar i = 0; i < PW; i++) begin : pointer_sync

@@ -201,7 +201,7 @@ module trace_core
   logic                     head_word_ready;
   logic [WORD_W+31:0]       head_word;
 
-  async_fifo #(.WIDTH(WORD_W + 32), .DEPTH_LOG2(4)) readout_fifo (
+  prefetch_fifo #(.WIDTH(WORD_W + 32), .DEPTH_LOG2(4)) readout_fifo (
     .wr_clk   (clk_sdram),
     .wr_rst_n (rst_sdram_n),
     .wr_valid (slice_valid),

@@ -115,8 +115,8 @@ clean:
 	rm -rf $(BUILD)/vl_full $(BUILD)/vl_small $(BUILD)/run $(BUILD)/icarus
 
 # The trace FIFO alone, with its read clock faster and then slower than its write
-# clock. The wrong run takes a copy whose valid flag after a pop looks at the popped
-# entry, and must fail.
+# clock. The wrong runs take copies whose valid flag after a pop looks at the popped
+# entry, or whose full flag after a push looks at the old write pointer, and must fail.
 FIFO_RTL := $(REPO)/rtl/common/sync_bit.sv $(REPO)/rtl/common/reset_sync.sv
 FIFO     := $(REPO)/rtl/common/prefetch_fifo_read.sv $(REPO)/rtl/common/prefetch_fifo.sv
 fifo:
@@ -134,3 +134,11 @@ fifo:
 	vvp -n $(BUILD)/fifo/wrong > $(BUILD)/fifo/wrong.log
 	grep -m 1 "^FAIL" $(BUILD)/fifo/wrong.log
 	! grep -q "^RESULT: PASS" $(BUILD)/fifo/wrong.log
+	sed 's/full <= wr_fire ? wr_after_gray == rd_gray_full : wr_gray == rd_gray_full/full <= wr_gray == rd_gray_full/' \
+	  $(REPO)/rtl/common/prefetch_fifo.sv > $(BUILD)/fifo/wrong_full.sv
+	! cmp -s $(BUILD)/fifo/wrong_full.sv $(REPO)/rtl/common/prefetch_fifo.sv
+	iverilog -g2012 -o $(BUILD)/fifo/wrong_full -P tb_prefetch_fifo.RD_PERIOD=16.0 $(FIFO_RTL) \
+	  $(REPO)/rtl/common/prefetch_fifo_read.sv $(BUILD)/fifo/wrong_full.sv tb_prefetch_fifo.sv
+	vvp -n $(BUILD)/fifo/wrong_full > $(BUILD)/fifo/wrong_full.log
+	grep -m 1 "^FAIL" $(BUILD)/fifo/wrong_full.log
+	! grep -q "^RESULT: PASS" $(BUILD)/fifo/wrong_full.log
