@@ -28,7 +28,11 @@ Requirements not met
        controller's own decisions, nine LUT levels from its state flops to its command
        registers (run 21 record). Earlier attempts: registered FIFO head flags, lane
        copies of the write decision, reset copies, readout and record slices, a pop
-       flop by the FIFO (runs 14 to 21)
+       flop by the FIFO (runs 14 to 21). Both limits are reworked since (prefetched
+       FIFO head and full flag, decisions a cycle ahead, engine and data lanes apart),
+       and the trace unit out of context reaches 148.61 to 169.55 MHz (SDRAM out of
+       context record), but the whole image has not been placed and routed with them
+       and the engine and lanes have no floorplan region yet
    * - timing miss: ``clk_core`` on some seeds
      - met on every seed of full run 19 and on seeds 2 to 4 of full run 21 (80.67,
        78.27 and 84.07 MHz against 75), but 71.27 MHz on seed 1 of run 21 (a sequencer
@@ -79,10 +83,13 @@ Every unit of the specification is in the image since commit b0775b8.
    * - Item
      - Reason
    * - trace unit timing out of context
-     - ``clk_sdram`` 129 to 136 MHz against the 166 MHz unit target (125 MHz working
-       clock met on the real balls), ``clk_core`` 95.8 MHz on one of three seeds. Not
-       rerun after the SDRAM controller changes of commits 65f0554 to fdd1144 (head
-       register, read path, reset copies, readout register slice)
+     - ``clk_sdram`` 167.36 and 169.55 MHz on seeds 2 and 3 but 148.61 MHz on seed 1
+       against the 166 MHz unit target, on commit 56a2deb (SDRAM out of context
+       record). The worst paths are the SDRAM engine's state register next-state
+       logic, seven and eight LUT levels, against the four the engine was reworked
+       for. ``clk_core`` meets 100 MHz on those three seeds (103.03 to 112.94 MHz), but
+       reached 93.73 MHz on one seed of an earlier netlist in the filters' token
+       budget
    * - trace unit size
      - 7,492 LUT sites and 16 block RAMs in the whole-pod synthesis of commit cc37bb1
        (filters 4,907, now beside their ports; merge 1,113; SDRAM controller 1,171;
@@ -247,15 +254,19 @@ Design weaknesses
      - finds only the I/O cells that nextpnr inserts (``<bit>$tr_io``), so every ball
        with a ``BB`` from the RTL (``usb_d``, ``sdram_dq``, ``flash_io``) is reported as
        having no I/O cell, and the routed comparison cannot pass on the real image
-   * - SDRAM controller reset with the SDRAM still clocked
-     - found by the trace unit testbench (``sdram-reset``): a reset of ``clk_sdram``
-       alone leaves the open banks open and stops refresh until initialization ends
-       about 200 µs later. CKE now stays high through the reset, and the SDRAM model
-       reports tRAS max exceeded once on each of banks 1 and 2 and one refresh gap
-       (3 violations, counted apart by the testbench). The ring is emptied by the reset
-       anyway, so no record is lost that the specification does not allow, but the
-       part is run outside its data sheet. At the top level ``clk_sdram`` is reset
-       only with a PLL0 unlock, which also stops the SDRAM clock
+   * - a REFRESH cut out of the SDRAM pin stages by a ``clk_sdram`` reset
+     - ``rst_sdram`` clears the command pin stages at once, so that a command held
+       there while PLL0 stops the clock does not reach the SDRAM twice. If a REFRESH
+       was among them, the controller's refresh at the start of the reset comes about
+       12 cycles after it, and the gap since the refresh before can pass the 7.8 µs
+       schedule (976 cycles) by a few cycles when that one came early. Found by reading
+       the RTL; the ``sdram-reset`` case does not hit it. The data sheet bounds only
+       the average, which one late refresh does not break
+   * - no top-level test of a ``clk_sdram`` reset with the clock running
+     - at the top level ``rst_sdram`` comes only with a PLL0 unlock, which stops the
+       clock, and ``reset_tests.svh`` counts any SDRAM command while ``rst_sdram`` is
+       low as a transfer in reset. The controller's refreshes through such a reset are
+       checked on the trace unit only (``sdram-reset``)
    * - order of a lost port's last records in the trace
      - after ``rx_lost`` the port is no longer live, so the sequencer releases later
        cycles without waiting for the records the port still drains (up to 6 records

@@ -68,7 +68,8 @@ to its clock.
      - ``clk_sdram``
    * - ``rst_sdram_power``
      - ``por``
-     - ``clk_sdram``, the SDRAM CKE registers only
+     - ``clk_sdram``, the SDRAM controller's bank state, refresh timer, state machine
+       and command, address and CKE pins
    * - ``rst_usb``
      - ``por``, PLL1 unlocked
      - ``clk_usb``
@@ -115,7 +116,11 @@ therefore also has its reset value as power-up value: ``clk_stop`` and ``trig_ou
    * - ``clk_sdram``
      - The trace FIFO stops accepting records, and records that find it in reset are
        counted as trace overflow with a gap record. Core, links and USB continue. The
-       SDRAM keeps CKE high and is initialized again from its 200 µs power-up wait.
+       ring is emptied. The SDRAM keeps CKE high, and the controller's bank side, which
+       runs on ``rst_sdram_power``, closes every bank and keeps refreshing through the
+       reset. After the release it loads the mode register again (PRECHARGE ALL, eight
+       auto refreshes, mode register) without the 200 µs power-up wait, which only
+       follows power-on or a reset during that wait.
    * - ``clk_usb``
      - The USB pins are released, the command and response FIFOs are emptied and the
        parser waits for an opcode. An access already passed to the register bank

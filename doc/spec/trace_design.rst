@@ -21,7 +21,14 @@ keeps them.
    * - ``rtl/trace/trace_merge.sv``
      - merge in cycle order, capture end, stop and restart markers
    * - ``rtl/trace/sdram_ctrl.sv``
-     - initialization, refresh, ring writes with bank interleave, readout
+     - the SDRAM controller, as an engine and data lanes
+   * - ``rtl/trace/sdram_engine.sv``
+     - command decisions, bank and refresh bookkeeping, initialization, ring position,
+       readout engine, command, address, mask and CKE pins
+   * - ``rtl/trace/sdram_lanes.sv``
+     - write data and read capture registers and the DQ pins
+   * - ``rtl/common/prefetch_fifo.sv``, ``rtl/common/prefetch_fifo_read.sv``
+     - the asynchronous FIFO to ``clk_sdram``, with a registered head
    * - ``rtl/trace/trace_port.sv``
      - one port's trace settings (``TRACE_FILTER``, ``TRACE_ID``, ``TRACE_RANGES``,
        ``TRACE_BUDGET``) and its filter; the top level places one in each port's
@@ -151,19 +158,34 @@ request comes from a free-running counter, so an occasional late refresh does no
 move the later ones. The first refresh is counted from the last of the eight at
 initialization.
 
-Initialization starts at every release of ``rst_sdram``: the 200 µs power-up wait with
-NOP, PRECHARGE ALL, eight auto refreshes and the mode register. CKE is the one pin that
-``rst_sdram`` does not reset. Its three registers are reset by ``rst_sdram_power``, the
-power-on reset on ``clk_sdram``, and CKE first rises when ``rst_sdram`` is released
-after power-on. An SDR SDRAM must see CKE high with NOP or COMMAND INHIBIT from the
-start of the power-up wait to the mode register load, and a PLL0 unlock can come at any
-point of that sequence. On such a reset CKE therefore stays high while the command pins
-return to COMMAND INHIBIT, and the controller runs the whole sequence again from the
-200 µs wait, because ``clk_sdram`` may have stopped or left its specification while
-PLL0 was unlocked. A reset in the middle of a write masks the rest of that burst,
-since DQM returns high with the command pins, and the ring is emptied anyway. The
-banks open at the reset stay open until the PRECHARGE ALL of the new sequence (Known
-issues, Design weaknesses).
+Initialization follows power-on: the 200 µs power-up wait with NOP, PRECHARGE ALL,
+eight auto refreshes and the mode register. CKE is reset by ``rst_sdram_power``, the
+power-on reset on ``clk_sdram``, and first rises when ``rst_sdram`` is released after
+power-on. An SDR SDRAM must see CKE high with NOP or COMMAND INHIBIT from the start of
+the power-up wait to the mode register load.
+
+The engine keeps its bank state, timers, refresh timer, state machine and command
+pins on ``rst_sdram_power``, and takes ``rst_sdram`` through a synchronizer
+(``halt``). The ring position, the FIFO handshake, the readout and the data lanes are
+reset by ``rst_sdram`` itself. So a reset of ``clk_sdram`` alone (a PLL0 unlock, or
+``rst_sdram`` with the clock running in the unit testbench) does the following:
+
+#. ``rst_sdram`` clears the command and address pin stages at once and sets DQM high.
+   A command already decided is lost, and the rest of a burst in flight is masked.
+#. Two cycles later ``halt`` is seen. The pin stages are handed back to the engine,
+   every bank counts as open, and the engine closes them with PRECHARGE ALL once tRAS
+   and write recovery allow, then gives an auto refresh at once (a REFRESH may have
+   been among the commands lost in step 1).
+#. While the reset lasts the engine refreshes every 960 cycles and issues nothing else.
+#. When ``halt`` falls it runs PRECHARGE ALL, eight auto refreshes and the mode
+   register without the power-up wait, and reports the SDRAM initialized again about
+   77 cycles later (614 ns after the release in the ``sdram-reset`` case).
+
+A reset during the power-up wait, before the mode register was first loaded, starts
+the wait again from the release instead. The ring is empty after any such reset.
+Note that a PLL0 unlock also stops ``clk_sdram``, and nothing can be refreshed while
+it is stopped; the pin stages are cleared at the unlock so that a command held in
+them does not reach the SDRAM a second time when the clock returns.
 
 All pin registers are in the I/O cells but the three of DQ7. Its ball T3 lies in a
 bottom tile that the Trellis database describes only as a plain pad, with no I/O
@@ -175,16 +197,66 @@ of its own, so command and data reach the balls on the same edge. Read data is i
 input register CAS latency plus four cycles after the READ is decided.
 
 The command and address balls are on the right side and three data bytes on the left,
-so the controller's decisions and its data lanes sit on opposite sides of the die, and
-the trace FIFO's read side sits with its write side near the merge in the middle.
-Three registers keep every wire between those places starting and ending at a flop:
-the record at the FIFO's head is loaded into a head register beside the controller
-before any decision looks at it (the head register empties a cycle after its record is
-taken, so a record can be taken every third cycle, and a burst takes four); the read
-buffer's four load enables are decided two cycles ahead and pass a second register on
-the way to the buffer beside the data balls; and the four words read are copied into a
-push buffer beside the readout FIFO a cycle after the last arrives, from which the
-words are pushed. The reader stays one cycle longer in its data state for the copy.
+so the controller is split in two instances. The engine (``controller.engine``)
+makes the decisions, keeps the bank state and drives the command, address, mask and
+CKE pins, and belongs beside the command balls together with the trace FIFO's read
+side (``trace_fifo.head``, which holds the FIFO's RAM) and the readout slices. The data
+lanes (``controller.lanes``) are a plain register pipeline beside the DQ balls. The
+WRITE decision and the read buffer's four load enables leave the engine from registers
+and are registered again in the lanes before they fan out, the record goes from the
+FIFO's head register to the lanes' write data register, and the four words read go
+from the lanes' read buffer to the engine's push buffer a cycle after the last
+arrives. Every wire between the two sides therefore starts and ends at a flop.
+
+Command timing
+--------------
+
+A command is decided in one cycle and issued in the next. The decision stage reads
+registers only: the state, the registered copy of the FIFO head's valid flag and
+marker bits, the row tests and the plan, and one ok flag per bank and rule (tRAS,
+tRCD, tRP, write recovery, tRRD, tRFC). Each ok flag is registered from the next
+value of its age counter and already allows for the cycle between decision and issue.
+The stage picks at most one command into a one-hot set of decision registers. In the
+issue cycle the pin values are ANDed and ORed from those registers and the bank state
+and ages are updated. Decisions are made on every other cycle only, so a decision
+always sees the state after the command before it. The ACTIVE or PRECHARGE that the
+plan asks for is checked again against the bank's open flag and ok flags when it is
+decided.
+
+Each bank's row is compared with the write, next and read rows into registers, and the
+row tests and the plan are registered from those comparisons, so the plan is two
+cycles behind a bank's row. It can then only propose a PRECHARGE of a bank opened in
+the last two cycles, which tRAS holds back. The plan waits three cycles after the
+write position enters a new row or restarts, and the reader waits two after its
+position moves.
+
+.. list-table:: Streaming writes, cycle by cycle (WRITE issued in cycle 0)
+   :header-rows: 1
+
+   * - Cycle
+     - Decision stage
+     - Issued
+   * - 0
+     - none (issue cycle)
+     - WRITE, record taken
+   * - 1
+     - ACTIVE or PRECHARGE of the plan, if any (not after a row change)
+     - the FIFO head is popped
+   * - 2
+     - none
+     - that ACTIVE or PRECHARGE
+   * - 3
+     - next WRITE (head valid again, burst done in cycle 4)
+     - none
+   * - 4
+     - none
+     - WRITE
+
+Command and write data reach the balls on the edge that ends cycle 2: the command
+passes the early, stage and I/O cell registers, and the lanes take the WRITE at the
+end of cycle 0, load the first word at the end of cycle 1 and drive it from the I/O
+cell register from cycle 3. Read data is in the input register CAS latency plus four
+cycles after the READ issues.
 
 .. list-table:: SDRAM timing, in 125 MHz cycles
    :header-rows: 1
@@ -250,10 +322,11 @@ The controller's own figure follows from its schedule. A record takes 4 of the 1
 million data cycles a second, 31.25 million records at most. In each 960-cycle
 refresh interval the controller loses the end of the burst in flight, tWR, the
 precharge, tRP, the refresh, tRFC, the activate and tRCD: about 15 cycles. Row changes
-cost nothing with the interleave. That leaves 945 of 960 cycles, 98.4 %, or 30.75
-million records a second, against the 20 million the budgets can send. The testbench
-measured 30.75 million records a second over 120 µs with every port's budget at its
-maximum.
+cost nothing with the interleave. Decisions on every other cycle round tRP and tRFC
+up to whole pairs of cycles, which adds about three. That leaves about 942 of 960
+cycles, 98.1 %, or 30.6 million records a second, against the 20 million the budgets
+can send. The trace unit testbench (``make -C tb/unit/trace rate``) measured 30.64
+million records a second over 120 µs with every port's budget at its maximum.
 
 SDRAM interface timing
 ----------------------
@@ -334,7 +407,7 @@ Clock crossings
    * - ``clk_core``
      - ``clk_sdram``
      - records and markers, 130 bits
-     - ``async_fifo`` of 16 entries, Gray pointers
+     - ``prefetch_fifo`` of 16 entries, Gray pointers
    * - ``clk_sdram``
      - ``clk_core``
      - readout words with their address, 56 bits
@@ -361,10 +434,15 @@ Clock crossings
        ``clk_core`` periods (26.7 ns)
 
 Both FIFOs hold their write side full and their read side empty until both resets
-have been released, as every ``async_fifo`` does.
+have been released, as every ``async_fifo`` does. ``prefetch_fifo`` has the same
+pointers and resets, but its read side keeps the head word and its valid flag in
+registers. It keeps the read pointer and the pointer after it, each also in Gray code,
+works out the next valid flag and RAM address for a pop and for no pop, and a pop
+only selects between them.
 
-A reset of ``clk_sdram`` alone empties both FIFOs and the ring, keeps CKE high and
-restarts initialization (SDRAM controller). The merge then holds
+A reset of ``clk_sdram`` alone empties both FIFOs and the ring, keeps CKE high, closes
+the banks and keeps refreshing, and loads the mode register again after the release
+(SDRAM controller). The merge then holds
 its records in the port FIFOs until the controller has initialized again, and records
 that find a port FIFO full are counted as overflow with a gap record. A reset of
 ``clk_core`` alone leaves the controller writing what it already has and refreshing,
