@@ -27,13 +27,14 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --seed "$seed" \
 grep -E "^Info:\s+(TRELLIS_FF|TRELLIS_COMB|DP16KD):" "$out/pnr.log" | head -n 3
 grep "Max frequency for clock" "$out/pnr.log" | tail -n 1
 
-# The bitstream text must hold 56 output registers (CKE, command, bank, address,
-# masks, data), 32 tristate and 32 input registers, and the clock's ODDRX1F.
+# The bitstream text must hold 55 output registers (CKE, command, bank, address,
+# masks, data), 31 tristate and 31 input registers, and the clock's ODDRX1F. DQ7's three
+# registers are fabric flops, because its ball's tile takes no I/O cell registers.
 count() { grep -cE "^enum: S?IOLOGIC[A-D]\.$1\$" "$out/sdram_pins.config" || true; }
 outputs=$(count "OUTREG.OUTREGMODE FF")
 tristates=$(count "TSREG.OUTREGMODE FF")
 inputs=$(count "FF.INREGMODE FF")
 ddr=$(count "MODE IDDRX1_ODDRX1")
 echo "I/O cell registers: $outputs output, $tristates tristate, $inputs input; $ddr ODDRX1F"
-[ "$outputs" = 56 ] && [ "$tristates" = 32 ] && [ "$inputs" = 32 ] && [ "$ddr" = 1 ] \
+[ "$outputs" = 55 ] && [ "$tristates" = 31 ] && [ "$inputs" = 31 ] && [ "$ddr" = 1 ] \
   || { echo "an SDRAM pin register is not in its I/O cell"; exit 1; }
