@@ -181,7 +181,7 @@ Unchecked or assumed
    * - one SDRAM refresh gap per stop of the reference clock
      - waived in ``tb_pod``: the SDRAM clock stops with PLL0, so no controller can
        refresh while the reference clock is stopped, and each such stop leaves one gap
-       longer than the controller's own 7.8 µs schedule (20.6 to 24.2 µs in
+       longer than the controller's own 7.8 µs schedule (17.7 to 24.2 µs in
        ``core_reset``, ``core_reset_stopped`` and ``core_reset_first``). At most one
        tREFI violation per stop is printed as a note and not counted; the 64 ms refresh
        window and every other rule of the model still count. The SDRAM contents are

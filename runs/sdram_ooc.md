@@ -72,3 +72,18 @@ exit test and the reset override in one cone), seven and eight levels after next
 packing. `clk_sdram` met 166 MHz on two of three seeds and reached 148.61 MHz on the
 third. The whole image has not been placed and routed with these changes, so the
 floorplan regions for the engine and lanes and the full-run figure are still to come.
+
+## Tests on the last netlist
+
+| Command | Result |
+|---|---|
+| `make -C tb/unit/trace all` | pass: FIFO bench both clock ratios and both planted faults caught, four cases, wrong, dense, rate 30.64 M records/s (98.1 %), `sdram-reset` with no SDRAM model violation and the SDRAM ready 614 ns after the release (before: 3 violations, 200.6 µs) |
+| `bash tb/unit/trace/place.sh` | pass at 125 MHz (169.95 MHz, seed 1), 55, 31 and 31 I/O cell registers |
+| `make lint`, `make synth`, `make cdc-synth` | pass; whole image 54,090 LUT sites and 51,865 flip-flops, SDRAM controller 1,240 and 1,115 (`flow/unit_usage.py`) |
+| `make -C tb/top smoke` | 4 of 4 pass |
+| `make -C tb/top rates` | 2 of 2 pass: `rates` stores 20.000 million records a second (2.0000 a cycle at 10 MHz), `rates_capacity` writes 30.664 million a second, 98.1 % of 31.25 million (before: 20.000 and 98.4 %) |
+| `tb/top` trace and reset runs | 13 of 13 pass: `trace_mix`, `trace_skew_a` to `c`, `trace_overload`, `trace_budget`, `pull_capture`, `core_reset`, `core_reset_stopped`, `core_reset_first` and the wrong twins `trace_mix_wrong`, `trace_skew_wrong`, `core_reset_first_wrong` |
+
+The PLL0 unlocks of the core reset runs still leave one waived refresh gap each (17.7 to
+24.2 µs), since `clk_sdram` stops with PLL0. The SDRAM pins' crossing watch saw no
+command while `rst_sdram` was low. The rest of the top-level list was not run.
