@@ -28,7 +28,11 @@ Requirements not met
        controller's own decisions, nine LUT levels from its state flops to its command
        registers (run 21 record). Earlier attempts: registered FIFO head flags, lane
        copies of the write decision, reset copies, readout and record slices, a pop
-       flop by the FIFO (runs 14 to 21)
+       flop by the FIFO (runs 14 to 21). Both limits are reworked since (prefetched
+       FIFO head and full flag, decisions a cycle ahead, engine and data lanes apart),
+       and the trace unit out of context reaches 148.61 to 169.55 MHz (SDRAM out of
+       context record), but the whole image has not been placed and routed with them
+       and the engine and lanes have no floorplan region yet
    * - timing miss: ``clk_core`` on some seeds
      - met on every seed of full run 19 and on seeds 2 to 4 of full run 21 (80.67,
        78.27 and 84.07 MHz against 75), but 71.27 MHz on seed 1 of run 21 (a sequencer
@@ -87,10 +91,13 @@ Every unit of the specification is in the image since commit b0775b8.
    * - Item
      - Reason
    * - trace unit timing out of context
-     - ``clk_sdram`` 129 to 136 MHz against the 166 MHz unit target (125 MHz working
-       clock met on the real balls), ``clk_core`` 95.8 MHz on one of three seeds. Not
-       rerun after the SDRAM controller changes of commits 65f0554 to fdd1144 (head
-       register, read path, reset copies, readout register slice)
+     - ``clk_sdram`` 167.36 and 169.55 MHz on seeds 2 and 3 but 148.61 MHz on seed 1
+       against the 166 MHz unit target, on commit 56a2deb (SDRAM out of context
+       record). The worst paths are the SDRAM engine's state register next-state
+       logic, seven and eight LUT levels, against the four the engine was reworked
+       for. ``clk_core`` meets 100 MHz on those three seeds (103.03 to 112.94 MHz), but
+       reached 93.73 MHz on one seed of an earlier netlist in the filters' token
+       budget
    * - trace unit size
      - 7,492 LUT sites and 16 block RAMs in the whole-pod synthesis of commit cc37bb1
        (filters 4,907, now beside their ports; merge 1,113; SDRAM controller 1,171;
@@ -196,7 +203,7 @@ Unchecked or assumed
    * - one SDRAM refresh gap per stop of the reference clock
      - waived in ``tb_pod``: the SDRAM clock stops with PLL0, so no controller can
        refresh while the reference clock is stopped, and each such stop leaves one gap
-       longer than the controller's own 7.8 µs schedule (20.6 to 24.2 µs in
+       longer than the controller's own 7.8 µs schedule (17.7 to 24.2 µs in
        ``core_reset``, ``core_reset_stopped`` and ``core_reset_first``). At most one
        tREFI violation per stop is printed as a note and not counted; the 64 ms refresh
        window and every other rule of the model still count. The SDRAM contents are
@@ -256,15 +263,6 @@ Design weaknesses
        ``flush_done``, and its start-up sequence takes at least 296 core cycles before a
        second loss can come, while the filter writes the record in its first idle cycle
        after ``flush_done``. No test can make it there. The trace filter was not changed
-   * - SDRAM controller reset with the SDRAM still clocked
-     - found by the trace unit testbench (``sdram-reset``): a reset of ``clk_sdram``
-       alone leaves the open banks open and stops refresh until initialization ends
-       about 200 µs later. CKE now stays high through the reset, and the SDRAM model
-       reports tRAS max exceeded once on each of banks 1 and 2 and one refresh gap
-       (3 violations, counted apart by the testbench). The ring is emptied by the reset
-       anyway, so no record is lost that the specification does not allow, but the
-       part is run outside its data sheet. At the top level ``clk_sdram`` is reset
-       only with a PLL0 unlock, which also stops the SDRAM clock
    * - a breakpoint in a lost port's drained records, at the capture end
      - the sequencer processes a lost port's summaries late, after it has released
        later cycles, so a breakpoint in the port's drained records (as in
@@ -287,6 +285,19 @@ Design weaknesses
        One such stop keeps the Record FIFO bound at 446 of 514 places, but two or more
        of them back to back, with every budget at its maximum, can fill a port FIFO,
        and the records lost are counted with an overflow gap record. No test makes it
+   * - a REFRESH cut out of the SDRAM pin stages by a ``clk_sdram`` reset
+     - ``rst_sdram`` clears the command pin stages at once, so that a command held
+       there while PLL0 stops the clock does not reach the SDRAM twice. If a REFRESH
+       was among them, the controller's refresh at the start of the reset comes about
+       12 cycles after it, and the gap since the refresh before can pass the 7.8 µs
+       schedule (976 cycles) by a few cycles when that one came early. Found by reading
+       the RTL; the ``sdram-reset`` case does not hit it. The data sheet bounds only
+       the average, which one late refresh does not break
+   * - no top-level test of a ``clk_sdram`` reset with the clock running
+     - at the top level ``rst_sdram`` comes only with a PLL0 unlock, which stops the
+       clock, and ``reset_tests.svh`` counts any SDRAM command while ``rst_sdram`` is
+       low as a transfer in reset. The controller's refreshes through such a reset are
+       checked on the trace unit only (``sdram-reset``)
    * - Clocks and resets, ``clk_sdram`` row
      - says that records that find the trace FIFO in reset are counted as trace
        overflow. The RTL and the trace design notes hold them in the port FIFOs until

@@ -84,7 +84,7 @@ module trace_core
   logic         record_ready;
   logic [129:0] record_data;
 
-  async_fifo #(.WIDTH(130), .DEPTH_LOG2(4)) trace_fifo (
+  prefetch_fifo #(.WIDTH(130), .DEPTH_LOG2(4)) trace_fifo (
     .wr_clk   (clk_core),
     .wr_rst_n (rst_core_n),
     .wr_valid (merge_valid),
@@ -201,7 +201,7 @@ module trace_core
   logic                     head_word_ready;
   logic [WORD_W+31:0]       head_word;
 
-  async_fifo #(.WIDTH(WORD_W + 32), .DEPTH_LOG2(4)) readout_fifo (
+  prefetch_fifo #(.WIDTH(WORD_W + 32), .DEPTH_LOG2(4)) readout_fifo (
     .wr_clk   (clk_sdram),
     .wr_rst_n (rst_sdram_n),
     .wr_valid (slice_valid),
