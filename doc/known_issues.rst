@@ -298,12 +298,6 @@ Design weaknesses
        clock, and ``reset_tests.svh`` counts any SDRAM command while ``rst_sdram`` is
        low as a transfer in reset. The controller's refreshes through such a reset are
        checked on the trace unit only (``sdram-reset``)
-   * - Clocks and resets, ``clk_sdram`` row
-     - says that records that find the trace FIFO in reset are counted as trace
-       overflow. The RTL and the trace design notes hold them in the port FIFOs until
-       the controller is ready, and count only records that find a port FIFO full
-       (167 of 2,240 in the ``sdram-reset`` case). The test checks the design notes'
-       rule; the two pages disagree
    * - a model violation under Verilator
      - Verilator exits with 0 even when a model's final block calls ``$fatal``, so only
        Icarus turns a model violation into a failing exit status. ``tb_trace``,

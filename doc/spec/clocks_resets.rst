@@ -114,9 +114,11 @@ therefore also has its reset value as power-up value: ``clk_stop`` and ``trig_ou
        keeps refreshing. The stop latch holds its state, so a stopped prototype stays
        stopped.
    * - ``clk_sdram``
-     - The trace FIFO stops accepting records, and records that find it in reset are
-       counted as trace overflow with a gap record. Core, links and USB continue. The
-       ring is emptied. The SDRAM keeps CKE high, and the controller's bank side, which
+     - The trace FIFO accepts no record while either side is in reset. The merge holds
+       the records in the port FIFOs until the controller has initialized again, so the
+       first record after the reset is the one the merge held, and only records that
+       find a port FIFO full are counted as trace overflow with a gap record. Core,
+       links and USB continue. The ring is emptied. The SDRAM keeps CKE high, and the controller's bank side, which
        runs on ``rst_sdram_power``, closes every bank and keeps refreshing through the
        reset. After the release it loads the mode register again (PRECHARGE ALL, eight
        auto refreshes, mode register) without the 200 µs power-up wait, which only
