@@ -164,7 +164,13 @@ cycle decides from them. The decision also counts, for each popped port, its hit
 the active step and step 0 select, so that the step stage only adds five small numbers.
 A pop makes the flags stale for one cycle and the step state for two, so no decision is
 taken in the two cycles after a pop, and the sequencer releases at most one cycle every
-three core cycles. Ports deliver one record every 7.2 core cycles at most and all four
+three core cycles. The port and trigger queues use this gap. Their head registers are
+loaded from the read pointer alone and show the new head one cycle after the pop, so the
+pop drives the five-bit read pointer and not the head multiplexers of 134 bits. In full
+run 21 (seed 1) the pop had been placed beside those multiplexers, 30 rows from the
+sequencer, and the decision reached the read pointer in 14.03 ns. The flags that a
+decision uses were registered from the heads of the cycle before, and the testbenches
+stop on a decision whose heads have changed since or on a pop in the cycle after a pop. Ports deliver one record every 7.2 core cycles at most and all four
 deliver the same cycles, so the loop runs at less than half its capacity at the
 specification's highest prototype clock.
 

@@ -2,10 +2,13 @@
 // A pushed word is always stored behind the tail, and keep decides late in the cycle whether
 // the tail moves past it, so a slow decision never reaches the RAM write enable. With amend the
 // word overwrites the newest entry instead. The head register is loaded with the word the
-// read pointer will point at, so it shows the same word a combinational read would.
+// read pointer will point at, so it shows the same word a combinational read would. With
+// LAGGING_HEAD the head is loaded from the read pointer itself and shows the new word one
+// cycle after a pop, so the pop reaches only the pointer and not the head multiplexer.
 module seq_queue #(
-  parameter int WIDTH = 8,
-  parameter int DEPTH = 16
+  parameter int WIDTH        = 8,
+  parameter int DEPTH        = 16,
+  parameter bit LAGGING_HEAD = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -42,19 +45,44 @@ module seq_queue #(
     if (store_write)
       store[store_ptr] <= push_data;
 
-  // head register: both candidate words are read ahead, so the late pop only steers a mux
   logic [AW-1:0]    next_read;
   logic [WIDTH-1:0] word_now;
-  logic [WIDTH-1:0] word_after;
 
-  assign next_read  = read_ptr[AW-1:0] + AW'(popping);
-  assign word_now   = store[read_ptr[AW-1:0]];
-  assign word_after = store[read_ptr[AW-1:0] + 1'b1];
+  assign word_now = store[read_ptr[AW-1:0]];
 
-  always_ff @(posedge clk)
-    if (store_write && store_ptr == next_read) head <= push_data;
-    else if (popping)                          head <= word_after;
-    else                                       head <= word_now;
+  if (LAGGING_HEAD) begin : g_lagging
+    // The head is stale in the cycle after a pop. The owner must neither pop nor use the
+    // head in that cycle, which the check below holds it to in simulation.
+    assign next_read = read_ptr[AW-1:0];
+
+    always_ff @(posedge clk)
+      if (store_write && store_ptr == next_read) head <= push_data;
+      else                                       head <= word_now;
+
+`ifndef SYNTHESIS
+    logic popped;
+
+    always @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        popped <= 1'b0;
+      end else begin
+        popped <= popping;
+        if (popped && pop)
+          $fatal(1, "seq_queue: pop in the cycle after a pop, while the head is stale");
+      end
+`endif
+  end else begin : g_immediate
+    // both candidate words are read ahead, so the late pop only steers a mux
+    logic [WIDTH-1:0] word_after;
+
+    assign next_read  = read_ptr[AW-1:0] + AW'(popping);
+    assign word_after = store[read_ptr[AW-1:0] + 1'b1];
+
+    always_ff @(posedge clk)
+      if (store_write && store_ptr == next_read) head <= push_data;
+      else if (popping)                          head <= word_after;
+      else                                       head <= word_now;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

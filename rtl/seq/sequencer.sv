@@ -280,10 +280,13 @@ module sequencer
   logic [PORTS-1:0]       pop;
   logic                   pop_trigger;
 
+  // The port and trigger heads lag a pop by one cycle, so a pop steers only the read pointer.
+  // No decision reads them in the two cycles after a pop anyway (see the decision below).
   for (genvar p = 0; p < PORTS; p++) begin : g_queue
     seq_queue #(
-      .WIDTH (SUM_W),
-      .DEPTH (SUMMARY_DEPTH)
+      .WIDTH        (SUM_W),
+      .DEPTH        (SUMMARY_DEPTH),
+      .LAGGING_HEAD (1'b1)
     ) u_queue (
       .clk       (clk),
       .rst_n     (rst_n),
@@ -318,8 +321,9 @@ module sequencer
     end
 
   seq_queue #(
-    .WIDTH (TRIGGERS + CYCLE_W),
-    .DEPTH (TRIGGER_DEPTH)
+    .WIDTH        (TRIGGERS + CYCLE_W),
+    .DEPTH        (TRIGGER_DEPTH),
+    .LAGGING_HEAD (1'b1)
   ) u_trigger_queue (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -451,6 +455,29 @@ module sequencer
     pop         = (release_cycle ? oldest[PORTS-1:0] : '0) | (take_late ? first_late : '0);
     pop_trigger = (release_cycle && oldest[TRIGGER_HEAD]) || take_trigger_late;
   end
+
+`ifndef SYNTHESIS
+  // Every decision must see the heads that its flags were registered from.
+  logic [CYCLE_W-1:0] flagged_cycle [HEADS];
+  logic [STAMP_W-1:0] flagged_stamp [PORTS];
+
+  always @(posedge clk) begin
+    for (int i = 0; i < HEADS; i++)
+      flagged_cycle[i] <= head_cycle[i];
+    for (int p = 0; p < PORTS; p++)
+      flagged_stamp[p] <= head_stamp[p];
+  end
+
+  always @(posedge clk or negedge rst_n)
+    if (rst_n && (pop != '0 || pop_trigger)) begin
+      for (int i = 0; i < HEADS; i++)
+        if (not_empty_q[i] && flagged_cycle[i] != head_cycle[i])
+          $fatal(1, "sequencer: decision on a stale head cycle of queue %0d", i);
+      for (int p = 0; p < PORTS; p++)
+        if (not_empty_q[p] && flagged_stamp[p] != head_stamp[p])
+          $fatal(1, "sequencer: decision on a stale head stamp of queue %0d", p);
+    end
+`endif
 
   //--------------------------------------------------------------------------
   // released cycle, carried trigger bits and the processed entry

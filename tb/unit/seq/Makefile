@@ -50,9 +50,10 @@ wrong: $(BUILD)/verilator/tb_seq.pass
 	grep -c "FAIL" $(BUILD)/verilator/wrong.log
 
 # The queue bound test on copies of the RTL with one fault planted each: a longer deadline
-# (bound 12), queues of 8, and a queue that loses its eleventh entry without counting it.
-# Each copy must fail with the message given.
-PLANTED := deadline_80 depth_8 lost_eleventh
+# (bound 12), queues of 8, a queue that loses its eleventh entry without counting it, and
+# a decision loop that waits one cycle after a pop where the lagging heads need two, or
+# only the second cycle. Each copy must fail with the message given.
+PLANTED := deadline_80 depth_8 lost_eleventh stale_flags pop_after_pop
 file_deadline_80   := pkg/pod_pkg.sv
 edit_deadline_80   := s/DEADLINE_CYCLES  = 72;/DEADLINE_CYCLES  = 80;/
 fail_deadline_80   := FAIL port 0 queue held 12 at most, bound 11
@@ -62,6 +63,12 @@ fail_depth_8       := FAIL drop_count
 file_lost_eleventh := seq/seq_queue.sv
 edit_lost_eleventh := s/if (push \&\& keep \&\& !amend \&\& !full)/if (push \&\& keep \&\& !amend \&\& !full \&\& write_ptr - read_ptr != 10)/
 fail_lost_eleventh := FAIL port 0: 59 summaries queued, 54 released
+file_stale_flags   := seq/sequencer.sv
+edit_stale_flags   := s/fresh             = !popped_q \&\& !popped_qq;/fresh             = !popped_q;/
+fail_stale_flags   := sequencer: decision on a stale head cycle
+file_pop_after_pop := seq/sequencer.sv
+edit_pop_after_pop := s/fresh             = !popped_q \&\& !popped_qq;/fresh             = !popped_qq;/
+fail_pop_after_pop := seq_queue: pop in the cycle after a pop
 
 planted: $(PLANTED:%=$(BUILD)/planted/%.caught)
 
