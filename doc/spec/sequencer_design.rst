@@ -71,6 +71,13 @@ always the first to fire the final lowest condition. This is exact as long as th
 step settings do not change while the sequencer is armed. The interface expects that of
 the host for the conditions, and we assume it for the steps too.
 
+The collector registers each event as it arrives and decides there, a cycle ahead,
+whether the event replaces the kept one. The test uses the mask of conditions that the
+kept event still allows as it will stand once the event before has been handled, so the
+registered decision drives the 67 detail flip-flops and the summary's detail
+multiplexer. In full run 20 (seed 3) the same decision, made from the input stage,
+reached those enables in 13.93 ns.
+
 .. list-table:: Summary layout (``seq_pkg``)
    :header-rows: 1
 

@@ -31,36 +31,19 @@ module hit_collect
   // Input stage. This unit sits outside its port's region, and the port core's match
   // result drove the clock enables of the kept event here in one cycle (13.93 ns on
   // seed 3 of full run 20).
-  logic                   in_valid;
+  logic                   in_event;
   logic                   in_end_of_cycle;
   logic [CYCLE_W-1:0]     in_cycle;
   logic [STAMP_W-1:0]     in_stamp;
   logic                   in_trigger;
   logic [CONDITIONS-1:0]  in_hit;
-  logic [2:0]             in_kind;
+  logic [CONDITIONS-1:0]  in_selected;
+  logic                   in_take;
   logic                   in_write;
   logic [ID_W-1:0]        in_id;
   logic [ADDR_W-1:0]      in_addr;
   logic [15:0]            in_latency;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) in_valid <= 1'b0;
-    else        in_valid <= out_valid;
-
-  always_ff @(posedge clk) begin
-    in_end_of_cycle <= out_end_of_cycle;
-    in_cycle        <= out_cycle;
-    in_stamp        <= out_stamp;
-    in_trigger      <= out_trigger;
-    in_hit          <= out_hit;
-    in_kind         <= out_kind;
-    in_write        <= out_write;
-    in_id           <= out_id;
-    in_addr         <= out_addr;
-    in_latency      <= out_latency;
-  end
-
-  logic                   event_valid;
   logic [CONDITIONS-1:0]  hits;
   logic                   best_valid;
   logic [2:0]             best_cond;
@@ -69,33 +52,56 @@ module hit_collect
   logic [ADDR_W-1:0]      best_addr;
   logic [15:0]            best_latency;
 
-  logic [CONDITIONS-1:0]  select_q;
-  logic [CONDITIONS-1:0]  selected;
   logic [CONDITIONS-1:0]  allowed;
+  logic [CONDITIONS-1:0]  allowed_next;
   logic [CONDITIONS-1:0]  below;
   logic [2:0]             lowest;
-  logic                   take;
+  logic                   out_event;
   logic [SUM_W-1:0]       summary;
 
   // idle frame contents belong to no cycle
-  assign event_valid = in_valid && in_kind != EV_SYNC;
+  assign out_event = out_valid && out_kind != EV_SYNC;
 
-  // the select setting comes from the middle of the die, so it is registered here
-  always_ff @(posedge clk)
-    select_q <= select;
+  // The kept event is replaced when the event fires a selected condition below the kept
+  // one, which allowed marks. That test is made here against the allowed mask of the next
+  // cycle, so the decision that enables 67 detail flops and steers the summary comes
+  // straight from a register (in_take).
+  always_comb begin
+    allowed_next = allowed;
+    if (in_event)
+      allowed_next = in_end_of_cycle ? '1 : in_take ? below : allowed;
+  end
 
-  // Lowest selected condition of this event. The kept event is replaced when the event fires
-  // a selected condition below the kept one, which allowed marks.
-  assign selected = in_hit & select_q;
-  assign take     = (selected & allowed) != '0;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      in_event <= 1'b0;
+      in_take  <= 1'b0;
+    end else begin
+      in_event <= out_event;
+      in_take  <= out_event && (out_hit & select & allowed_next) != '0;
+    end
 
+  always_ff @(posedge clk) begin
+    in_end_of_cycle <= out_end_of_cycle;
+    in_cycle        <= out_cycle;
+    in_stamp        <= out_stamp;
+    in_trigger      <= out_trigger;
+    in_hit          <= out_hit;
+    in_selected     <= out_hit & select;
+    in_write        <= out_write;
+    in_id           <= out_id;
+    in_addr         <= out_addr;
+    in_latency      <= out_latency;
+  end
+
+  // lowest selected condition of this event
   always_comb begin
     lowest = '0;
     for (int c = CONDITIONS-1; c >= 0; c--)
-      if (selected[c])
+      if (in_selected[c])
         lowest = 3'(c);
     for (int c = 0; c < CONDITIONS; c++)
-      below[c] = (selected & CONDITIONS'((2 << c) - 1)) == '0;
+      below[c] = (in_selected & CONDITIONS'((2 << c) - 1)) == '0;
   end
 
   always_comb begin
@@ -104,12 +110,12 @@ module hit_collect
     summary[S_STAMP +: STAMP_W]       = in_stamp;
     summary[S_HITS +: CONDITIONS]     = hits | in_hit;
     summary[S_TRIGGER]                = in_trigger;
-    summary[S_DET_VALID]              = take || best_valid;
-    summary[S_DET_COND +: 3]          = take ? lowest      : best_cond;
-    summary[S_DET_WRITE]              = take ? in_write   : best_write;
-    summary[S_DET_ID +: ID_W]         = take ? in_id      : best_id;
-    summary[S_DET_ADDR +: ADDR_W]     = take ? in_addr    : best_addr;
-    summary[S_DET_LATENCY +: 16]      = take ? in_latency : best_latency;
+    summary[S_DET_VALID]              = in_take || best_valid;
+    summary[S_DET_COND +: 3]          = in_take ? lowest     : best_cond;
+    summary[S_DET_WRITE]              = in_take ? in_write   : best_write;
+    summary[S_DET_ID +: ID_W]         = in_take ? in_id      : best_id;
+    summary[S_DET_ADDR +: ADDR_W]     = in_take ? in_addr    : best_addr;
+    summary[S_DET_LATENCY +: 16]      = in_take ? in_latency : best_latency;
   end
 
   // cycle accumulation
@@ -118,23 +124,23 @@ module hit_collect
       hits       <= '0;
       best_valid <= 1'b0;
       allowed    <= '1;
-    end else if (event_valid) begin
-      if (in_end_of_cycle) begin
-        hits       <= '0;
-        best_valid <= 1'b0;
-        allowed    <= '1;
-      end else begin
-        hits <= hits | in_hit;
-        if (take) begin
-          best_valid <= 1'b1;
-          allowed    <= below;
+    end else begin
+      allowed <= allowed_next;
+      if (in_event) begin
+        if (in_end_of_cycle) begin
+          hits       <= '0;
+          best_valid <= 1'b0;
+        end else begin
+          hits <= hits | in_hit;
+          if (in_take)
+            best_valid <= 1'b1;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (event_valid && take) begin
+    if (in_take) begin
       best_cond    <= lowest;
       best_write   <= in_write;
       best_id      <= in_id;
@@ -153,7 +159,7 @@ module hit_collect
     if (!rst_n)
       stage_valid <= '0;
     else
-      stage_valid <= {stage_valid[SHIFT-2:0], event_valid && in_end_of_cycle};
+      stage_valid <= {stage_valid[SHIFT-2:0], in_event && in_end_of_cycle};
   end
 
   always_ff @(posedge clk) begin
