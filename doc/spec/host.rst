@@ -173,9 +173,9 @@ The port moves one byte per clock in either direction while the FT232H allows it
 In the development testbench (``tb/unit/host/run.sh``, FT232H model draining at
 once) a 1,024-word block read left the pod at 1.000 bytes per USB clock over its
 last 4,095 bytes, and a stream of 300 register writes sent at once (2,100 bytes in,
-300 out) moved 0.77 bytes per clock, the rest being direction changes and the clock
-of the request stage between the parser and the register bank in every write (0.83
-before that stage).
+300 out) moved 0.71 bytes per clock, the rest being direction changes and the clocks
+of the request and response stages between the parser and the register bank in every
+write (0.83 without either stage, 0.77 with the request stage alone).
 
 Command and response FIFOs
 --------------------------
@@ -237,10 +237,17 @@ the SPI transfer has ended), so a read that follows a write returns the new valu
 An unknown opcode, including ``0x00``, is answered with ``0xFF`` and the next byte is
 taken as an opcode.
 
-A block read keeps one word in the byte serializer and fetches the next while the
-first goes out. A fetch is answered three core clocks later, and a word takes four
-clocks to send, so a block read gives one byte per core clock while the response
-FIFO has room. The start word and the count are added in 33 bits, so a block that
+Requests to the register bank and its answers each pass a register stage beside the
+parser, because the bank's decoders and read multiplexers are spread over the die. A
+register read or write is therefore answered to the parser four clocks after it makes
+the request, and a block word five clocks after the fetch.
+
+A block read keeps one word in the byte serializer and up to two words ahead of it.
+The bank serves one block word at a time, so one fetch is in flight, and the next
+fetch goes out in the clock in which the answer arrives if no other word is waiting.
+The fetch is decided from the parser's own registers and the response stage, never
+from the response FIFO's ready. Log words therefore come every five core clocks, 60
+Mbyte/s at 75 MHz, which matches the FT232H at one byte per USB clock. The start word and the count are added in 33 bits, so a block that
 runs past word ``0xFFFFFFFF`` reads zeros instead of wrapping to word 0.
 
 Register bank

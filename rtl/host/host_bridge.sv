@@ -219,6 +219,28 @@ module host_bridge
     block_address <= proto_block_address;
   end
 
+  // Response stage. The bank's read data comes from multiplexers spread over the die,
+  // and the parser's word registers, loaded straight from them, drew the parser's
+  // control logic down to the middle of the die (full runs 20 and 21, and CI's seed 2).
+  logic        bank_ack;
+  logic [31:0] bank_rdata;
+  logic        bank_block_valid;
+  logic [31:0] bank_block_data;
+
+  always_ff @(posedge clk or negedge proto_rst_n)
+    if (!proto_rst_n) begin
+      reg_ack     <= 1'b0;
+      block_valid <= 1'b0;
+    end else begin
+      reg_ack     <= bank_ack;
+      block_valid <= bank_block_valid;
+    end
+
+  always_ff @(posedge clk) begin
+    reg_rdata  <= bank_rdata;
+    block_data <= bank_block_data;
+  end
+
   regbank bank (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -227,13 +249,13 @@ module host_bridge
     .reg_read        (reg_read),
     .reg_address     (reg_address),
     .reg_wdata       (reg_wdata),
-    .reg_ack         (reg_ack),
-    .reg_rdata       (reg_rdata),
+    .reg_ack         (bank_ack),
+    .reg_rdata       (bank_rdata),
     .block_read      (block_read),
     .block_space     (block_space),
     .block_address   (block_address),
-    .block_valid     (block_valid),
-    .block_data      (block_data),
+    .block_valid     (bank_block_valid),
+    .block_data      (bank_block_data),
     .set_write       (set_write),
     .set_address     (set_address),
     .set_data        (set_data),

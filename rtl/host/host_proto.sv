@@ -3,8 +3,8 @@
 // Runs in clk_core between the two byte FIFOs. It takes one command at a time:
 // opcode, operands, then the register or block access, and it does not read the
 // next opcode until the whole response has been queued, so answers come back in
-// order. A block read keeps one word in the byte serializer and one fetched ahead,
-// so it sends a byte every clock while the response FIFO has room.
+// order. A block read keeps one word in the byte serializer and up to two fetched
+// ahead, and a fetch is decided from registers alone, never from the response FIFO.
 module host_proto (
   input  logic        clk,
   input  logic        rst_n,
@@ -57,8 +57,8 @@ module host_proto (
   logic [16:0] words_to_fetch;
   logic [16:0] words_to_send;
   logic        fetch_busy;
-  logic [31:0] ahead_word;
-  logic        ahead_valid;
+  logic [31:0] ahead_word [2];
+  logic [1:0]  ahead_valid;
   logic [31:0] out_word;
   logic        out_valid;
   logic [1:0]  out_byte;
@@ -98,13 +98,16 @@ module host_proto (
     end
   end
 
-  // fetch the next word while the one ahead is empty or moving out this clock
+  // One fetch is in flight at a time, because the bank serves one block word at a time.
+  // The next one goes out in the clock the answer arrives if no other word is waiting,
+  // so the words ahead and in flight never pass two. Leaving the serializer's move out of
+  // the test keeps the response FIFO's ready off the fetch and the 33-bit address.
   logic ahead_moves;
   logic fetch;
 
-  assign ahead_moves = ahead_valid && (!out_valid || (out_take && out_last_byte));
-  assign fetch       = state == STREAM && words_to_fetch != 0 && !fetch_busy &&
-                       (!ahead_valid || ahead_moves);
+  assign ahead_moves = ahead_valid[0] && (!out_valid || (out_take && out_last_byte));
+  assign fetch       = state == STREAM && words_to_fetch != 0 && !ahead_valid[1] &&
+                       (fetch_busy ? block_valid && !ahead_valid[0] : 1'b1);
   assign block_read  = fetch;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -121,8 +124,9 @@ module host_proto (
       words_to_fetch <= '0;
       words_to_send  <= '0;
       fetch_busy     <= 1'b0;
-      ahead_word     <= '0;
-      ahead_valid    <= 1'b0;
+      ahead_word[0]  <= '0;
+      ahead_word[1]  <= '0;
+      ahead_valid    <= '0;
       out_word       <= '0;
       out_valid      <= 1'b0;
       out_byte       <= '0;
@@ -198,24 +202,34 @@ module host_proto (
           end
 
         STREAM: begin
+          if (block_valid) fetch_busy <= 1'b0;
+
           if (fetch) begin
             fetch_busy     <= 1'b1;
             block_address  <= block_address + 1'b1;
             words_to_fetch <= words_to_fetch - 1'b1;
           end
 
+          // words ahead, the first moving to the serializer
+          if (ahead_moves) begin
+            ahead_word[0] <= ahead_word[1];
+            ahead_valid   <= {1'b0, ahead_valid[1]};
+          end
+
           if (block_valid) begin
-            fetch_busy  <= 1'b0;
-            ahead_word  <= block_data;
-            ahead_valid <= 1'b1;
-          end else if (ahead_moves) begin
-            ahead_valid <= 1'b0;
+            if (ahead_valid[0] && !ahead_moves) begin
+              ahead_word[1]  <= block_data;
+              ahead_valid[1] <= 1'b1;
+            end else begin
+              ahead_word[0]  <= block_data;
+              ahead_valid[0] <= 1'b1;
+            end
           end
 
           if (out_take) out_byte <= out_byte + 1'b1;
 
           if (ahead_moves) begin
-            out_word  <= ahead_word;
+            out_word  <= ahead_word[0];
             out_valid <= 1'b1;
             out_byte  <= '0;
           end else if (out_take && out_last_byte) begin
