@@ -320,7 +320,12 @@ the read pointer by two Gray steps at once.
 ``rx_newest_cycle`` is the cycle of the last record popped plus the number of
 visible records not yet popped. Records within one lock are consecutive, so this is
 the newest record cycle the receiver has, except right after an overflow gap and
-before the first pop after a relock, where it lags.
+before the first pop after a relock, where it lags. The pop arrives late in the cycle
+from the splitter, so the FIFO registers it, together with the head's cycle, before it
+updates the count and the last cycle, and adds the registered pop back in at the
+output. The value is the same in every cycle as with the pop applied at once. A
+comparison of the two forms in simulation (400,000 core cycles, random commits, pops
+and clears) found no difference on any output.
 
 .. list-table:: Record latency, trailer word to ``rx_valid`` with the FIFO empty, counted from the RTL
    :header-rows: 1

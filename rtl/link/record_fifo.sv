@@ -253,23 +253,40 @@ module record_fifo
       rx_overflow <= drop_marker;
     end
 
-  // newest cycle: last record popped plus the records still queued
+  // Newest cycle: last record popped plus the records still queued. The pop comes late
+  // from the splitter, so it is registered with the head's cycle before it counts, and
+  // the output applies the registered pop itself. The sum is the same in every cycle as
+  // if the pop had counted at once.
   logic [3:0]  records_queued;
+  logic [3:0]  queued_before_pop;
   logic [39:0] last_popped;
+  logic [39:0] popped_before;
   logic        pop_record;
+  logic        popped;
+  logic        popped_counts;
+  logic [39:0] popped_cycle;
 
   assign pop_record = pop && head_side[17:16] == 2'b00;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      records_queued <= '0;
-      last_popped    <= '0;
+      popped            <= 1'b0;
+      popped_counts     <= 1'b0;
+      queued_before_pop <= '0;
+      popped_before     <= '0;
     end else begin
-      if (clear) records_queued <= '0;
-      else       records_queued <= records_queued + 4'(advance_record) - 4'(pop_record);
-      if (pop_record) last_popped <= rx_cycle;
+      popped        <= pop_record;
+      popped_counts <= pop_record && !clear;
+      if (clear) queued_before_pop <= '0;
+      else       queued_before_pop <= records_queued + 4'(advance_record);
+      popped_before <= last_popped;
     end
 
+  always_ff @(posedge clk)
+    popped_cycle <= rx_cycle;
+
+  assign records_queued  = queued_before_pop - 4'(popped_counts);
+  assign last_popped     = popped ? popped_cycle : popped_before;
   assign rx_newest_cycle = last_popped + 40'(records_queued);
 
   // head fields
