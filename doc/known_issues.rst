@@ -31,10 +31,18 @@ Requirements not met
        flop by the FIFO (runs 14 to 21)
    * - timing miss: ``clk_core`` on some seeds
      - met on every seed of full run 19 and on seeds 2 to 4 of full run 21 (80.67,
-       78.27 and 84.07 MHz against 75), but 71.27 MHz on seed 1 of run 21 (a sequencer
-       queue's not-empty flag to its write pointer enable) and 72.70 MHz in CI's run of
-       seed 2 on commit 1bc8caf; the heap placer does not repeat a placement exactly,
-       so the same seed can meet or miss it
+       78.27 and 84.07 MHz against 75), but 71.27 MHz on seed 1 of run 21 and 72.70
+       MHz in CI's run of seed 2 on commit 1bc8caf; the heap placer does not repeat a
+       placement exactly, so the same seed can meet or miss it. The run record Core
+       clock paths of full runs 19 to 21 lists every ``clk_core`` path of runs 19 to
+       21 and CI within 10 % of the period. The sequencer's release decision to a
+       queue read pointer (run 21 seed 1), the hit collection's kept-event enables,
+       the host parser drawn to the register bank (CI's seed 2) and the record pop to
+       the newest-cycle count have been restructured since, and the whole image has
+       not been placed and routed with those changes. Still open: the port core's
+       read-modify-write loop (13.83 ns, run 20 seed 4; 12.78 ns, run 21 seed 3) and
+       the record pop to the capture unit's quiet count (12.89 ns, run 20 seed 1),
+       which a register would move by one core cycle in the trace design's capture
    * - CI packs the image past a listed timing miss
      - ``make test`` places, routes and packs the committed seed with ``TIMING=listed``
        (part ``pack-ci``) and runs the hold and crossing checks on the routed image. A
