@@ -247,8 +247,9 @@ The bank serves one block word at a time, so one fetch is in flight, and the nex
 fetch goes out in the clock in which the answer arrives if no other word is waiting.
 The fetch is decided from the parser's own registers and the response stage, never
 from the response FIFO's ready. Log words therefore come every five core clocks, 60
-Mbyte/s at 75 MHz, which matches the FT232H at one byte per USB clock. The start word and the count are added in 33 bits, so a block that
-runs past word ``0xFFFFFFFF`` reads zeros instead of wrapping to word 0.
+Mbyte/s at 75 MHz, which matches the FT232H at one byte per USB clock. The start word
+and the count are added in 33 bits, so a block that runs past word ``0xFFFFFFFF``
+reads zeros instead of wrapping to word 0.
 
 Register bank
 -------------

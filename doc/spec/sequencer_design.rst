@@ -75,8 +75,8 @@ The collector registers each event as it arrives and decides there, a cycle ahea
 whether the event replaces the kept one. The test uses the mask of conditions that the
 kept event still allows as it will stand once the event before has been handled, so the
 registered decision drives the 67 detail flip-flops and the summary's detail
-multiplexer. In full run 20 (seed 3) the same decision, made from the input stage,
-reached those enables in 13.93 ns.
+multiplexer. In full run 20 (seed 3), when the decision was still made from the port
+core's output, it reached those enables in 13.93 ns.
 
 .. list-table:: Summary layout (``seq_pkg``)
    :header-rows: 1

@@ -18,7 +18,7 @@ every path within the margin. The table holds every one that came within 10 % of
 | CI c42442f, 2 | 12.84 | same, from a deadline flag | sequencer | fixed |
 | 20, 2 | 12.94 | same, port 2's queue | sequencer | fixed |
 | 20, 4 | 12.93 | same, into `popped_q` through a LUT at (63, 18) | sequencer | fixed |
-| 20, 3 | 13.93 | port 0's transaction hit -> kept-event enables of its hit collection | hit collection | fixed |
+| 20, 3 | 13.93 | port 0's transaction hit -> kept-event enables of its hit collection | hit collection | input stage since c42442f, decision registered here |
 | 20, 3 | 14.00 | parser register -> logic at rows 41 and 56 -> parser register | host bridge | fixed |
 | 21, 2 | 12.40 | response FIFO ready -> parser fetch -> logic at (79, 42) -> parser register | host bridge | fixed |
 | CI 1bc8caf, 2 | 13.76 | parser opcode -> logic at rows 43 and 55 -> parser register | host bridge | fixed |
@@ -121,6 +121,8 @@ not in the parser. Out of context the link front's pop is an ideal input, and it
 | `tb/unit/link/run.sh` | pass, and the six runs that must fail fail |
 | `make -C tb/top smoke` | 4 of 4 pass (`reorder`, `link_events`, `saturate_stalls`, `negative`) |
 | `queues_full`, `queues_deadline`, `queues_cap`, `aw_backlog` | pass |
+| `trigger_hit`, `core_reset`, `usb_reset` | pass |
+| `trigger_live` | fails as listed in Known issues: the trigger breakpoint is stamped at cycle 0x134f against 0x1352, the same 3 cycles early |
 | `make lint` | pass |
 | `make synth` | pass; 36,616 LUT4, 7,614 CCU2C, 51,797 FF, 1,078 DPR16X4, 140 DP16KD (36,662, 7,611, 51,774 at 1bc8caf, whose RTL is that of a3d15ab) |
 
@@ -134,7 +136,12 @@ budget's 370 ns ahead of it, and after the cycle end):
 | `queues_cap` | 6 | 56 | 1,223.3 | 928.9 |
 | `aw_backlog` | 1 | 18 | 783.3 | 582.3 |
 
-The worst is `queues_deadline`, 1,383.3 ns against 1,500.
+The worst is `queues_deadline`, 1,383.3 ns against 1,500. A clean export of a3d15ab,
+built and run the same way in the build folder, gives 1,036.7 ns for `queues_full` and
+1,223.3 ns for `queues_cap`. In `queues_full` this branch's hit is one core cycle
+quicker from visible to stop. The host's register accesses take a clock more here, so
+the links lock 50 ns later and the traffic meets the sequencer at another phase. We
+take that as the cause and did not look further.
 
 ## Not run or open
 
