@@ -734,8 +734,9 @@ run time under ``build/``.
      - summary queues held at their bound of 11 with a silent port, and the stop time
        of a hit at the bound
      - deadline of 80 cycles (bound 12), queues of 8, a queue that loses its eleventh
-       entry without counting it
-     - pass, fill 11, 1,396.7 ns at the pin before the pad; all three copies fail
+       entry without counting it, a decision loop that waits one cycle after a pop
+       where the lagging queue heads need two, and one that waits only the second
+     - pass, fill 11, 1,396.7 ns at the pin before the pad; all five copies fail
      - R6, R2
    * - ``w_placeholder``, ``w_after_b``, ``wrap_lengths``,
        ``make -C tb/unit/portb rules``
