@@ -26,7 +26,7 @@ every path within the margin. The table holds every one that came within 10 % of
 | 21, 3 | 12.78 | port 0 pipeline C2 -> allocation -> free list write | port core | open |
 | 19, 3 and 4 | 12.63, 13.00 | splitter state -> record pop -> record FIFO newest-cycle registers | record FIFO | fixed |
 | 19, 2; 20, 1 | 12.23, 12.89 | splitter state -> record pop (`record_arrival`) -> capture quiet counter | port core, capture | open |
-| 19, 1; 20, 1 and 2 | 12.69, 13.58, 13.81 | trace merge and filters | trace | not ours |
+| 19, 1; 20, 1 and 2 | 12.69, 13.58, 13.81 | trace merge and filters | trace | trace design, not changed here |
 
 Seed 4 of run 21 (11.90 ns) is the sequencer path again, just outside the margin.
 
@@ -40,8 +40,8 @@ twice. The port and trigger queues now load their head from the read pointer alo
 the read pointer and the processed entry. The sequencer already takes no decision in the
 two cycles after a pop, so no decision sees the stale head, and the release order, the
 step counts and the stop latency are unchanged: `tb_seq` still matches its model on
-every breakpoint, and `tb_seq_bound` gives the same stop time as at a3d15ab. Two simulation checks hold the
-rule: the sequencer stops on a decision whose heads differ from those its flags came
+every breakpoint, and `tb_seq_bound` gives the same stop time as at a3d15ab. Two
+simulation checks hold the rule: the sequencer stops on a decision whose heads differ from those its flags came
 from, and the queue stops on a pop in the cycle after a pop. Two planted copies (the
 decision waiting only one cycle, or only the second cycle) fail on them.
 
@@ -84,6 +84,7 @@ MHz and `clk` at 100 MHz). `--out-of-context --threads 1`, seeds side by side.
 | sequencer | 1 | 129.87 | 128.67 |
 | sequencer | 2 | 123.81 | 121.71 |
 | sequencer | 3 | 123.96 | 128.19 |
+| sequencer with matchers (`MATCHERS=1`) | 1 | 132.80 | 127.75 |
 | host bridge | 1 | 118.20 | 117.32 |
 | host bridge | 2 | 118.02 | 118.54 |
 | link front, `clk` | 1 | 162.63 | 160.93 |
@@ -96,8 +97,9 @@ MHz and `clk` at 100 MHz). `--out-of-context --threads 1`, seeds side by side.
 | link front (nextpnr LUT sites) | 842 | 1,332 | 797 | 1,290 |
 
 Every unit met 100 MHz before and after, and out of context the change is within the
-seed spread. Neither run shows the fault, which came from placement in the whole image:
-the queue heads spread toward the far ports and the bank's multiplexers over the die.
+seed spread. None of these runs shows the fault, which came from placement in the whole
+image, with the queue heads placed toward the far ports and the bank's multiplexers
+spread over the die.
 The baseline's worst paths were the hit collection's kept-event enables (seeds 1 and
 3) and the step counts (seed 2). On this branch the release decision to a read pointer
 is the worst (seeds 2 and 3) with the head comparisons to `processed_cycle` (seed 1):
@@ -108,7 +110,9 @@ Info: 1.84 ns logic, 6.38 ns routing
 Info: Max frequency for clock 'clk': 121.71 MHz (PASS at 100.00 MHz)
 ```
 
-The host bridge's worst path is in the bank's register address decode on both sides,
+With the matchers in, both sides end in the step counts (`processed_active` to
+`counted_active`, 7.5 and 7.8 ns). The host bridge's worst path is in the bank's
+register address decode on both sides,
 not in the parser. Out of context the link front's pop is an ideal input, and its worst
 `clk` path is the block RAM output into the staging register on both sides.
 
@@ -147,7 +151,7 @@ take that as the cause and did not look further.
 
 The whole image was not placed and routed here, so the fixes are not yet shown on the
 seeds that failed. The port core's read-modify-write loop and the record pop from the
-splitter to the capture unit were not changed, and the full sequencer harness with the
-matchers (`make -C tb/unit/seq ooc`) was not run. A register on
+splitter to the capture unit were not changed. The sequencer with matchers was placed
+on seed 1 only. A register on
 `record_arrival` would move the capture unit's quiet count by a core cycle, and that
 unit belongs to the trace design.
