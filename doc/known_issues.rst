@@ -40,7 +40,15 @@ Requirements not met
        seed 2 on commit 1bc8caf with ``TIMING=listed``, and 74.61 MHz on the same
        netlist and seed with the strict flow (full run 22). The strict flow repeats its
        result exactly for a given netlist and seed, so the spread comes from small
-       netlist changes moving the placement
+       netlist changes moving the placement. The run record Core
+       clock paths of full runs 19 to 21 lists every ``clk_core`` path of runs 19 to
+       21 and CI within 10 % of the period. The sequencer's release decision to a
+       queue read pointer (run 21 seed 1), the hit collection's kept-event enables,
+       the host parser drawn to the register bank (CI's seed 2) and the record pop to
+       the newest-cycle count have been restructured since. Still open: the port
+       core's read-modify-write loop (13.83 ns, run 20 seed 4; 12.78 ns, run 21 seed
+       3) and the record pop to the capture unit's quiet count (12.89 ns, run 20 seed
+       1), which a register would move by one core cycle in the trace design's capture
    * - CI within its aim of 20 minutes
      - not yet measured since commit 1bc8caf, where ``.ci/run`` took 40 minutes 7 seconds,
        2,085 s of it for the place, route and pack part. That part has left CI: place,
