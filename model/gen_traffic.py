@@ -1818,6 +1818,282 @@ def pull_capture(builder):
     return check
 
 
+# release acceptance traffic
+
+ACCEPTANCE_CYCLES = 2_000
+ACCEPTANCE_LONG_CYCLES = 10_400
+
+
+def mixed_port(builder, port, start, end, reads=0.6, ids=8, chain=0.15, lead=0.0):
+    """Reads and writes over a few IDs with random completion order, read beats that
+    switch IDs, and a share of requests chained to the last one of their ID and
+    direction, so that the ID is taken again in the cycle of that completion or the
+    next. With `lead`, that share of the writes sends its data ahead of the AW."""
+    engine = builder.engines[port]
+    engine.r_switch = 0.4
+    rng = engine.rng
+    base = port_base(port)
+    previous = {}
+    count = (end - start) // 6
+    for index in range(count):
+        write = rng.random() >= reads
+        axi_id = rng.randrange(1, ids + 1)
+        burst = rng.choice((INCR, INCR, INCR, WRAP, FIXED))
+        beats = rng.choice((2, 4, 8)) if burst == WRAP else rng.randint(1, 8)
+        txn = random_request(rng, write, axi_id, base, 0x10_0000, burst=burst, beats=beats,
+                             size=rng.choice((3, 3, 3, 2)), unaligned=0.1)
+        txn.issue_at = start + (end - start) * index // count
+        txn.latency = rng.randint(2, 60)
+        key = (write, axi_id)
+        if key in previous and rng.random() < chain:
+            txn.after = previous[key]
+            txn.after_gap = rng.choice((0, 1, 1))
+        if write and lead and rng.random() < lead:
+            txn.w_early = txn.beats
+            txn.w_from = txn.issue_at - rng.randint(2, 10)
+            txn.issue_at += rng.randint(2, 6)
+        previous[key] = engine.add(txn, holes=0.1 if write else 0.0)
+
+
+def beats_of(txns):
+    return sorted((cycle, txn.id, txn) for txn in txns for cycle in txn.beat_cycles)
+
+
+def interleaved_beats(txns):
+    beats = beats_of(txns)
+    return sum(1 for (c0, i0, t0), (c1, i1, _) in zip(beats, beats[1:])
+               if c1 == c0 + 1 and i0 != i1 and c1 < t0.beat_cycles[-1])
+
+
+def same_id_beats(txns):
+    """R beats of one ID in successive cycles that belong to different reads."""
+    beats = beats_of(txns)
+    return sum(1 for (c0, i0, t0), (c1, i1, t1) in zip(beats, beats[1:])
+               if c1 == c0 + 1 and i0 == i1 and t0 is not t1)
+
+
+def emptied_reuse(txns, gap):
+    """Requests of an ID made `gap` cycles after the completion that left the ID
+    with nothing outstanding."""
+    found = 0
+    done = [txn for txn in txns if txn.complete_cycle is not None]
+    for txn in done:
+        for other in txns:
+            if other.id != txn.id or other.request_cycle != txn.complete_cycle + gap:
+                continue
+            busy = any(third is not txn and third is not other and third.id == txn.id
+                       and third.request_cycle is not None and third.request_cycle <= txn.complete_cycle
+                       and (third.complete_cycle is None or third.complete_cycle > txn.complete_cycle)
+                       for third in txns)
+            found += not busy
+    return found
+
+
+def acceptance_traffic(builder, cycles):
+    """Release acceptance traffic on all four ports: out-of-order completions, read
+    beats interleaved across IDs, beats of one ID back to back, IDs taken again right
+    after their completion, and port 1's cable pulled in the middle of a read and a
+    write burst. Three breakpoints: a sequence over ports 2, 1 and 3, a read on
+    port 0 that reuses its ID, and a step that counts hits of ports 2 and 3. Every
+    port's trace filter is set, with budgets that leave gap records."""
+    first = builder.first
+    last = first + cycles
+
+    def at(fraction):
+        return first + int(cycles * fraction)
+
+    pull = (at(0.35), at(0.35) + 60)
+    hits_on = pull[1] + 1 + SETTLE_CYCLES
+    step_read_at = at(0.70)
+    for port in range(4):
+        mixed_port(builder, port, first + 4, last - 60, reads=0.5 if port == 2 else 0.6,
+                   chain=0.0 if port == 1 else 0.15, lead=0.15 if port == 3 else 0.0)
+    pages = {port: builder.page(port) for port in range(4)}
+    second = builder.page(1)
+
+    # port 1: bursts cut by the pull, data owed across it, a read that outlives it
+    pulled = builder.engines[1]
+    mid_read = pulled.add(Txn(write=False, id=0x31, addr=port_base(1) + 0x20_0000, beats=16,
+                           issue_at=pull[0] - 24, latency=4, beat_gap=1))
+    mid_write = pulled.add(Txn(write=True, id=0x32, addr=port_base(1) + 0x21_0000, beats=16,
+                            issue_at=pull[0] - 8))
+    lag = pulled.add(Txn(write=True, id=0x33, addr=second, beats=8, issue_at=pull[0] - 3,
+                      w_delay=pull[1] - pull[0] + 30, latency=2))
+    late = pulled.add(Txn(write=False, id=0x34, addr=pages[1] + 0x80, beats=4, issue_at=pull[0] - 2,
+                       latency=pull[1] - pull[0] + 40))
+    step_read = builder.single(1, False, 0x35, pages[1], step_read_at, latency=8)
+
+    # Port 3 gives the sequence's last step once too early and once inside its window.
+    # Port 1's step read can wait behind earlier reads, so port 1 is scheduled first
+    # and the port 3 writes are placed around the step read as it turned out.
+    pulled.run(step_read_at + 300)
+    expect(step_read.complete_cycle is not None, "the port 1 step read did not complete")
+    marker = 0xACCE_55ED_0000_0000
+    decoy = builder.single(3, True, 0x36, pages[3] + 0x400, step_read.complete_cycle - 60, latency=8,
+                           data=[marker | 0x1111], strobes=[0xFF])
+    final = builder.single(3, True, 0x37, pages[3] + 0x500, step_read.complete_cycle + 40, latency=8,
+                           data=[marker | 0x2222], strobes=[0xFF])
+
+    # port 0: a read whose ID was emptied by the completion one cycle before
+    reuse_at = at(0.82)
+    lead_read = builder.engines[0].add(Txn(write=False, id=0x44, addr=pages[0] + 0x800, beats=4,
+                             issue_at=reuse_at - 40, latency=6))
+    reuse_read = builder.engines[0].add(Txn(write=False, id=0x44, addr=pages[0] + 0x40, beats=2,
+                                            issue_at=reuse_at - 40, latency=4, after=lead_read,
+                                            after_gap=1))
+
+    # ports 2 and 3: one hit each for the counting step, the write on an ID just emptied
+    count_at = at(0.92)
+    lead_write = builder.engines[2].add(Txn(write=True, id=0x45, addr=pages[2] + 0x800, beats=2,
+                                            issue_at=count_at - 60, latency=4))
+    reuse_write = builder.engines[2].add(Txn(write=True, id=0x45, addr=pages[2] + 0x40, beats=2,
+                                             issue_at=count_at - 60, latency=4, after=lead_write,
+                                             after_gap=1))
+    count_read = builder.single(3, False, 0x38, pages[3], count_at, latency=10)
+
+    builder.scenario.pulls = [(1, *pull)]
+
+    pairs = reg.range_writes(0, 0, pages[0], pages[0] + 0xFF)
+    pairs += reg.condition_writes(0, 0, writes=False, ranges=1)
+    pairs += reg.condition_writes(0, 1, reads=False, reorder_min=4)
+    pairs += reg.condition_writes(0, 2, writes=False, id_value=0x04, id_mask=0x07, latency_min=30)
+    pairs += reg.range_writes(1, 0, pages[1], pages[1] + 0xFF)
+    pairs += reg.range_writes(1, 1, second, second + 0xFFF)
+    pairs += reg.condition_writes(1, 0, writes=False, ranges=1)
+    pairs += reg.condition_writes(1, 1, reads=False, ranges=2)
+    pairs += reg.condition_writes(1, 2, reorder_min=3)
+    pairs += reg.range_writes(2, 0, pages[2], pages[2] + 0xFF)
+    pairs += reg.condition_writes(2, 0, writes=False, reorder_min=2)
+    pairs += reg.condition_writes(2, 1, reads=False, reorder_min=2, latency_min=20)
+    pairs += reg.condition_writes(2, 2, reads=False, ranges=1)
+    pairs += reg.mask_writes(3, 0, 0xFFFF_FFFF_0000_0000, marker)
+    pairs += reg.range_writes(3, 0, pages[3], pages[3] + 0xFF)
+    pairs += reg.range_writes(3, 1, pages[3] + 0x400, pages[3] + 0x5FF)
+    pairs += reg.condition_writes(3, 0, reads=False, ranges=2, mask=0)
+    pairs += reg.condition_writes(3, 1, writes=False, ranges=1)
+    pairs += reg.condition_writes(3, 2, writes=False, reorder_min=3)
+    pairs += [(reg.port_address(0, reg.TRACE_FILTER), 0x12),
+              (reg.port_address(0, reg.TRACE_BUDGET), 4 | 16 << 8),
+              (reg.port_address(1, reg.TRACE_FILTER), 0x1F),
+              (reg.port_address(1, reg.TRACE_BUDGET), 6),
+              (reg.port_address(2, reg.TRACE_FILTER), 0x1F | 0x05 << 8),
+              (reg.port_address(2, reg.TRACE_BUDGET), 4),
+              (reg.port_address(3, reg.TRACE_FILTER), 0x1F),
+              (reg.port_address(3, reg.TRACE_ID), 0x02 | 0x06 << 8),
+              (reg.port_address(3, reg.TRACE_BUDGET), 8),
+              (reg.POST_COUNT, 4)]
+    for port in range(4):
+        pairs.append((reg.port_address(port, reg.HISTOGRAM_SHIFT), port))
+    builder.start(pairs)
+    builder.arm(first, [(reg.source(2, 0), 2, 0), (reg.source(1, 0), 1, 0),
+                        (reg.source(3, 0), 1, 100)])
+    builder.build(last)
+
+    # the later steps are armed once the earlier breakpoint is known
+    results, _ = builder.predict()
+    expect(results["breakpoints"], "the sequence over ports 2, 1 and 3 never completed")
+    builder.arm(results["breakpoints"][0]["cycle"] + 20, [(reg.source(0, 0), 1, 0)])
+    builder.scenario.settings = sorted(builder.settings, key=lambda item: item[0])
+    results, _ = builder.predict()
+    expect(len(results["breakpoints"]) >= 2, "the read on port 0 did not break")
+    builder.arm(results["breakpoints"][1]["cycle"] + 20,
+                [(reg.source(2, 2) | reg.source(3, 1), 2, 0)])
+    builder.scenario.settings = sorted(builder.settings, key=lambda item: item[0])
+
+    def check(results, pod):
+        engines = builder.engines
+        expect(mid_read.beat_cycles[0] < pull[0] <= mid_read.beat_cycles[-1], "read not cut mid-burst")
+        expect(mid_write.beat_cycles[0] < pull[0] <= mid_write.beat_cycles[-1], "write not cut mid-burst")
+        expect(lag.beat_cycles[0] > pull[1] and late.complete_cycle > pull[1],
+               "owed data or late read not after the pull")
+        expect(step_read.request_cycle >= hits_on, "the port 1 step read is requested before hits resume")
+        expect(decoy.complete_cycle < step_read.complete_cycle < final.complete_cycle
+               <= step_read.complete_cycle + 100, "port 3 writes not around the port 1 step")
+        expect(reuse_read.request_cycle == lead_read.complete_cycle + 1,
+               "port 0 read ID not reused in the next cycle")
+        expect(reuse_write.request_cycle == lead_write.complete_cycle + 1,
+               "port 2 write ID not reused in the next cycle")
+
+        # traffic kinds on every port
+        same_cycle = 0
+        for port in range(4):
+            events = [event for events in pod.ports[port].events.values() for event in events]
+            for write in (0, 1):
+                late_ones = [event for event in events if event.completion and event.eligible
+                             and event.write == write and event.reorder > 0]
+                expect(len(late_ones) >= 4, f"port {port}: {len(late_ones)} out-of-order "
+                       f"{'write' if write else 'read'} completions")
+            reads, writes = engines[port].reads, engines[port].writes
+            expect(interleaved_beats(reads) >= 4, f"port {port}: too few interleaved read beats")
+            expect(same_id_beats(reads) >= 1, f"port {port}: no R beats of one ID back to back")
+            expect(emptied_reuse(reads, 1) and emptied_reuse(writes, 1) or port == 1,
+                   f"port {port}: no ID taken again in the cycle after its completion")
+            same_cycle += emptied_reuse(reads, 0) + emptied_reuse(writes, 0)
+            expect(results["counters"][port]["OVERFLOWS"] == 0, f"port {port} overflows")
+            expect(results["counters"][port]["ANOMALIES"] == 0, f"port {port} anomalies")
+        expect(same_cycle, "no ID taken again in the cycle of its completion")
+
+        # breakpoints
+        found = results["breakpoints"]
+        expect(len(found) == 3, f"{len(found)} breakpoints, expected 3")
+        expect([item["port"] for item in found][:2] == [3, 0], "breakpoint ports")
+        expect(found[0]["cycle"] == final.complete_cycle and found[0]["addr"] == final.addr,
+               "the sequence did not end on the port 3 write in its window")
+        expect(found[1]["addr"] == reuse_read.addr and found[1]["cycle"] == reuse_read.complete_cycle,
+               "the port 0 breakpoint is not the reused ID's read")
+        counted = [hit for hit in hits_of(results, 2, 2) + hits_of(results, 3, 1)
+                   if hit["addr"] in (reuse_write.addr, count_read.addr)]
+        expect(len(counted) == 2 and found[2]["cycle"] == max(hit["cycle"] for hit in counted),
+               "the counting step did not end on the later of the port 2 write and the port 3 read")
+        steps = hits_of(results, 2, 0)
+        expect(len(steps) >= 2 and steps[1]["cycle"] < step_read.complete_cycle,
+               "port 2 reorder hits do not come before the port 1 step")
+        fires(results, 1, 0, count=1)
+        never(results, 1, 1)
+        fires(results, 3, 0, count=2)
+        for port, condition in ((0, 1), (0, 2), (1, 2), (2, 1), (3, 2)):
+            fires(results, port, condition)
+
+        # link loss and retraining
+        kinds = [(entry["type"], entry["port"], entry["cycle"]) for entry in results["log"]
+                 if entry["type"] in ("loss", "resume") and entry["port"] == 1]
+        expect(kinds == [("resume", 1, first), ("loss", 1, pull[0] - 1), ("resume", 1, pull[1] + 1)],
+               f"port 1 loss and resume entries {kinds}")
+        expect(results["counters"][1]["UNTRACKED"] > 0, "no completion dropped after the pull")
+
+        # trace and history
+        records = [int(record, 16) for record in results["trace"]]
+        keys = [(record >> 5 & (1 << 40) - 1, record >> 3 & 3) for record in records]
+        expect(keys == sorted(keys), "trace out of cycle and port order")
+        kinds = {}
+        for record in records:
+            kinds.setdefault(record >> 3 & 3, set()).add(record & 7)
+        expect(sorted(kinds) == [0, 1, 2, 3], f"trace holds ports {sorted(kinds)}")
+        expect(kinds[0] <= {1, 4, 5}, f"port 0 stores kinds {sorted(kinds[0])}")
+        expect(7 in kinds[1], "no loss record of port 1")
+        gapped = [port for port in kinds if 5 in kinds[port]]
+        expect(len(gapped) >= 2, f"gap records on ports {gapped}")
+        expect(results["capture_end"] == found[0]["cycle"] + 4, "capture end is not c + 4")
+        for port in range(4):
+            events = len(pod.capture.history[port])
+            expect(events > 2048 or cycles < ACCEPTANCE_LONG_CYCLES,
+                   f"port {port}: {events} history events, the ring must wrap")
+        if cycles == ACCEPTANCE_CYCLES:
+            history = [int(entry, 16) & 7 for entry in results["history"][1]]
+            expect(7 in history, "port 1 history does not hold its loss entry")
+    return check
+
+
+def acceptance(builder):
+    """Release acceptance traffic over 2,000 cycles (see acceptance_traffic)."""
+    return acceptance_traffic(builder, ACCEPTANCE_CYCLES)
+
+
+def acceptance_long(builder):
+    """Release acceptance traffic over 10,400 cycles, for runs over several seeds."""
+    return acceptance_traffic(builder, ACCEPTANCE_LONG_CYCLES)
+
+
 SCENARIOS = {
     "ooo_reads": (ooo_reads, 11, FIRST),
     "write_lead": (write_lead, 12, FIRST),
@@ -1849,6 +2125,8 @@ SCENARIOS = {
     "trace_skew": (trace_skew, 33, FIRST),
     "trace_overload": (trace_overload, 34, FIRST),
     "pull_capture": (pull_capture, 35, FIRST),
+    "acceptance": (acceptance, 36, FIRST),
+    "acceptance_long": (acceptance_long, 1, FIRST),
 }
 
 

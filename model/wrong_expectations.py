@@ -58,6 +58,24 @@ def trace_record(index, change):
     return edit
 
 
+def breakpoint_entry(index, delta):
+    """The log entry at `index`, a breakpoint, moved by `delta` cycles."""
+    def edit(line):
+        fields = line.split()
+        if fields[:2] != ["log", f"{index:04x}"]:
+            return line, None
+        old = int(fields[2], 16)
+        if old & 0xF != 1:
+            raise ValueError(f"log entry {index:04x} is not a breakpoint")
+        new = (old & ~(CYCLE_MASK << 18)) | ((old >> 18 & CYCLE_MASK) + delta & CYCLE_MASK) << 18
+        port, condition, axi_id = new >> 4 & 3, new >> 6 & 7, new >> 10 & 0xFF
+        direction = "read" if new >> 9 & 1 else "write"
+        return (f"log {index:04x} {new:032x}\n",
+                f"missing  type 1 port {port} condition {condition} {direction} id {axi_id:02x} "
+                f"cycle {new >> 18 & CYCLE_MASK:010x}")
+    return edit
+
+
 def gap_count(delta):
     return lambda record: record + (delta << 53)
 
@@ -90,6 +108,10 @@ TWINS = {
                    "port 2's first gap record starting one cycle earlier"),
     "trace_overload": ("trace_overload", "expected.txt", trace_record(0x066, gap_count(-1)),
                        "one dropped record fewer in port 1's first gap record"),
+    "acceptance": ("acceptance", "expected.txt", breakpoint_entry(0x11, 1),
+                   "the breakpoint on port 0's reused read ID one cycle later"),
+    "acceptance_trace": ("acceptance", "expected.txt", trace_record(0x25C, lambda r: r - (1 << 53)),
+                         "port 1's loss record naming the cycle before its last good cycle"),
     "pull_capture": ("pull_capture", "expected.txt", trace_record(0x223, lambda r: r ^ 0x9 << 93),
                      "port 1's loss record giving a CRC error instead of a stopped clock"),
 }

@@ -20,7 +20,7 @@ VERILATE := cd $(ROOT) && verilator --binary --timing -j $(JOBS) --timescale 1ns
 
 .PHONY: self-test loopback loopback-negative oracle oracle-negative contention-negative four-state-self-test pod run \
         smoke full negative four-state coverage coverage-negative netlist-smoke netlist-flash summary clean \
-        reset-tests rates
+        reset-tests rates acceptance-long
 
 # models and harness without the RTL
 
@@ -247,6 +247,21 @@ scenario_pull_capture_wrong     := pull_capture
 args_pull_capture_wrong         := $(args_pull_capture) +expected=$(NEGATIVE)/pull_capture_expected.txt
 fail_pull_capture_wrong         := differs  trace record 000223
 
+# Release acceptance traffic: every breakpoint, the log, the counters, the trace ring,
+# the frozen histories, the latency statistics and the histograms against the model.
+# One twin moves the port 0 breakpoint by a cycle, the other changes port 1's loss
+# record in the trace.
+ACCEPT := acceptance acceptance_wrong acceptance_trace_wrong
+FULL   += $(ACCEPT)
+
+args_acceptance               := +stop_hold=4
+scenario_acceptance_wrong     := acceptance
+args_acceptance_wrong         := $(args_acceptance) +expected=$(NEGATIVE)/acceptance_expected.txt
+fail_acceptance_wrong         := missing  type 1 port 0 condition 0 read id 44 cycle 0000001658
+scenario_acceptance_trace_wrong := acceptance
+args_acceptance_trace_wrong   := $(args_acceptance) +expected=$(NEGATIVE)/acceptance_trace_expected.txt
+fail_acceptance_trace_wrong   := differs  trace record 00025c
+
 scenario_saturate_stalls    := saturate
 args_saturate_stalls        := +usb_stalls=30
 scenario_trigger_live       := trigger_hit
@@ -320,6 +335,26 @@ rates: $(RATE_CASES)/rates/expected.txt
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j $(JOBS) CASES=$(RATE_CASES) $(addprefix $(RUNS)/,$(addsuffix .result,$(RATES)))
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) summary LIST="$(RATES)"
 	@grep -hE "^(port [0-3] stores|stored rate|SDRAM writes|SDRAM cycles|with )" $(addprefix $(RUNS)/,$(addsuffix .log,$(RATES)))
+
+# Acceptance traffic at full length, outside CI: 10,400 cycles of the acceptance mix
+# for each generator seed in SEEDS, generated into the build folder (about 5 MB each).
+SEEDS ?= 1 2 3 4 5
+LONG  := $(addprefix acceptance_long_,$(SEEDS))
+
+$(foreach seed,$(SEEDS),$(eval scenario_acceptance_long_$(seed) := acceptance_long_$(seed)/acceptance_long))
+$(foreach seed,$(SEEDS),$(eval args_acceptance_long_$(seed) := +stop_hold=4 +timeout_us=40000))
+
+$(RATE_CASES)/acceptance_long_%/acceptance_long/expected.txt: $(ROOT)/model/gen_traffic.py $(wildcard $(ROOT)/model/podmodel/*.py)
+	mkdir -p $(RATE_CASES)/acceptance_long_$*
+	cd $(ROOT)/model && $(PYTHON) gen_traffic.py acceptance_long --seed $* --out $(RATE_CASES)/acceptance_long_$*
+
+acceptance-long: $(foreach seed,$(SEEDS),$(RATE_CASES)/acceptance_long_$(seed)/acceptance_long/expected.txt)
+	rm -f $(addprefix $(RUNS)/,$(addsuffix .result,$(LONG)))
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j $(JOBS) CASES=$(RATE_CASES) $(addprefix $(RUNS)/,$(addsuffix .result,$(LONG)))
+	@for name in $(LONG); do \
+	  echo "$$name: $$(grep -c '^breakpoint at cycle' $(RUNS)/$$name.log) breakpoints, $$(grep -h '^trace: ' $(RUNS)/$$name.log), $$(grep -h '^scenario ' $(RUNS)/$$name.log | sed 's/.*: cycles/cycles/; s/, [0-9]* settings.*//')"; \
+	done
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) summary LIST="$(LONG)"
 
 RUNS := $(BUILD)/runs
 RUNTIME := +verilator+rand+reset+2 +verilator+seed+$(SEED)

@@ -78,3 +78,66 @@ def test_scenario_without_check_stops_the_generator(tmp_path, monkeypatch):
     monkeypatch.setitem(gen.SCENARIOS, "no_check", (lambda builder: None, 1, gen.FIRST))
     with pytest.raises(SystemExit, match="returns no check"):
         gen.generate("no_check", None, str(tmp_path))
+
+
+def one_beat(write, axi_id, request, complete):
+    txn = gen.Txn(write=write, id=axi_id, addr=BASE)
+    txn.request_cycle, txn.complete_cycle = request, complete
+    txn.beat_cycles = [complete]
+    return txn
+
+
+def test_reuse_counts_only_an_emptied_id():
+    first = one_beat(False, 4, 100, 110)
+    again = one_beat(False, 4, 111, 120)
+    assert gen.emptied_reuse([first, again], 1) == 1
+    assert gen.emptied_reuse([first, again], 0) == 0
+    other = one_beat(False, 4, 105, 130)
+    assert gen.emptied_reuse([first, again, other], 1) == 0
+
+
+def test_beat_counts_tell_interleaved_from_same_id():
+    long_read = gen.Txn(write=False, id=1, addr=BASE, beats=3)
+    long_read.beat_cycles = [10, 12, 14]
+    other = gen.Txn(write=False, id=2, addr=BASE, beats=1)
+    other.beat_cycles = [11]
+    follower = gen.Txn(write=False, id=1, addr=BASE, beats=1)
+    follower.beat_cycles = [15]
+    assert gen.interleaved_beats([long_read, other]) == 1
+    assert gen.same_id_beats([long_read, other]) == 0
+    assert gen.same_id_beats([long_read, follower]) == 1
+
+
+@pytest.fixture(scope="module")
+def acceptance():
+    builder = gen.Builder("acceptance", gen.SCENARIOS["acceptance"][1])
+    check = gen.acceptance(builder)
+    results, pod = builder.predict()
+    check(results, pod)
+    return builder, check
+
+
+def test_acceptance_check_fails_without_the_port_0_breakpoint(acceptance):
+    builder, check = acceptance
+    kept = builder.scenario.settings
+    second_arm = sorted({cycle for cycle, address, _ in kept if address == gen.reg.CONTROL})[1]
+    builder.scenario.settings = [item for item in kept if item[0] != second_arm]
+    try:
+        results, pod = builder.predict()
+        with pytest.raises(AssertionError, match="breakpoints, expected 3"):
+            check(results, pod)
+    finally:
+        builder.scenario.settings = kept
+
+
+def test_acceptance_check_fails_with_the_pull_moved(acceptance):
+    builder, check = acceptance
+    kept = builder.scenario.pulls
+    port, start, end = kept[0]
+    builder.scenario.pulls = [(port, start + 1, end + 1)]
+    try:
+        results, pod = builder.predict()
+        with pytest.raises(AssertionError, match="loss and resume entries"):
+            check(results, pod)
+    finally:
+        builder.scenario.pulls = kept
