@@ -657,6 +657,15 @@ wrong expectation, and that run passes only by failing on the line it names.
      - full compare, loss record in the trace and loss entry in port 1's history
      - R1, S5, V4
      - pass
+   * - ``acceptance``
+     - ``acceptance``, ``+stop_hold=4``
+     - the release acceptance traffic: out-of-order completions, interleaved and
+       same-ID read beats, IDs reused right after their completion and a cable pulled
+       mid-burst on all four ports, a three-port sequence and two more breakpoints,
+       every trace filter set, gap and loss records
+     - full compare, 1,220 trace records and four frozen histories
+     - R1, R5, R9
+     - pass on 9ac6c4b, run alone
    * - ``negative``
      - ``reorder`` against ``tests/cases/tb_negative/reorder_expected.txt``
      - the testbench fails on a wrong expectation (first breakpoint one cycle late)
@@ -1098,8 +1107,16 @@ must fail on.
    * - ``pull_capture_wrong``
      - port 1's loss record giving a CRC error instead of a stopped clock
      - ``differs  trace record 000223``
+   * - ``acceptance_wrong``
+     - the breakpoint on port 0's reused read ID one cycle later
+     - ``missing  type 1 port 0 condition 0 read id 44 cycle 0000001658``
+   * - ``acceptance_trace_wrong``
+     - port 1's loss record naming the cycle before its last good cycle
+     - ``differs  trace record 00025c``
 
-Every twin failed on its line in the run above.
+Every twin failed on its line in the run above. The two ``acceptance`` twins were
+added later and failed on their lines on commit 9ac6c4b (``make -C tb/top`` on the
+three results, run record Release acceptance traffic).
 
 Self-checks of the testbench
 ----------------------------
@@ -1427,6 +1444,8 @@ CI and release runs
      - the three ``*_reset_first`` tests and their wrong expectations (also in ``full``)
    * - ``make -C tb/top rates``
      - ``rates`` and ``rates_capacity`` (outside CI)
+   * - ``make -C tb/top acceptance-long SEEDS="1 2 3 4 5"``
+     - the acceptance traffic over 10,400 cycles on each generator seed (outside CI)
    * - ``make -C tb/unit/trace sdram-reset``
      - the ``clk_sdram`` reset on the trace unit, and its wrong expectation
    * - ``make -C tb/top netlist-smoke``

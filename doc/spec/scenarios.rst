@@ -529,3 +529,105 @@ fire is requested after it too, so that only the absorbed beats keep it quiet.
      - light traffic kept in full by the trace, a breakpoint on port 0 with
        ``POST_COUNT`` at 4, and port 1's cable pulled two cycles after it, inside a
        16-beat read and a 16-beat write
+   * - ``acceptance``
+     - 2,001
+     - the release acceptance traffic on all four ports, described below
+
+Acceptance traffic
+------------------
+
+The release is accepted on one scenario that puts every kind of table work that the
+context pipeline resolves by forwarding into the same run as a link loss, the
+cross-port sequencer and the trace filters. ``acceptance`` is 2,000 cycles long and
+committed. ``acceptance_long`` is the same traffic over 10,400 cycles. It is written
+for each generator seed of a release run into the build folder (``make -C tb/top
+acceptance-long SEEDS="1 2 3 4 5"``), because one seed takes about 5 MB. Positions
+below are given as a share of the length ``L`` after the first cycle, so the two
+scenarios differ only in how much background traffic they carry.
+
+Every port carries mixed traffic from the fourth cycle to 60 cycles before the end.
+A request comes every 6 cycles on average, 60 % of them reads (50 % on port 2), with
+IDs 1 to 8 and INCR, WRAP and FIXED bursts of 1 to 8 beats. Each completion comes
+2 to 60 cycles after its request at the earliest, B and R pick any ready ID, and a
+read beat moves to another ready read with a probability of 0.4. On ports 0, 2
+and 3, 15 % of the requests wait for the completion of the previous request of their
+ID and direction and go out in that cycle or the next, so the ID table entry is
+emptied and taken again at once. On port 3, 15 % of the writes send their data up
+to 16 cycles ahead of the AW.
+
+.. list-table:: Directed parts of the acceptance traffic
+   :header-rows: 1
+
+   * - Part
+     - Traffic and settings
+   * - cable pull
+     - port 1's cable is pulled from ``0.35 L`` for 61 cycles, during a 16-beat read
+       (an idle cycle between beats) and a 16-beat write. A write on range 1 owes its
+       data across the pull, and a read on range 0 completes after it. Neither may
+       fire its condition (port 1 conditions 1 and 0)
+   * - first breakpoint
+     - a three-step sequence: two read completions on port 2 with a reorder distance
+       of at least 2 (condition 0), then port 1's read on range 0 (condition 0),
+       requested after hits resume and completing near ``0.70 L``, then within 100
+       cycles a write on port 3 whose beat carries the marker data 0xACCE55ED in its
+       upper half, on range 1 (condition 0). A write with the same marker completes
+       60 cycles before the port 1 read and must not end the sequence
+   * - capture
+     - ``POST_COUNT`` is 4, so the trace and the histories freeze at ``c + 4`` of the
+       first breakpoint. The testbench holds the prototype after ``c + 4``
+       (``+stop_hold=4``), which makes the capture end and ``TRACE_DROPPED`` exact
+   * - second breakpoint
+     - armed 20 cycles after the first, a read of ID 0x44 on port 0's range 0,
+       requested in the cycle after the completion that left ID 0x44 with nothing
+       outstanding, near ``0.82 L``
+   * - third breakpoint
+     - armed 20 cycles after the second, one step that counts two hits of port 2
+       condition 2 or port 3 condition 1: a write of ID 0x45 on port 2's range 0
+       that takes its ID in the cycle after the previous write of that ID completed,
+       and a read on port 3's range 0, near ``0.92 L``. The later of the two ends it
+   * - other conditions
+     - reorder, ID and latency conditions on every port that fire on the mixed
+       traffic and count only in ``HITS``. The histogram shift of each port is its
+       port number
+
+.. list-table:: Trace settings of the acceptance traffic
+   :header-rows: 1
+
+   * - Port
+     - Kinds kept
+     - Other filters
+     - Rate (sixteenths)
+     - Resume level
+   * - 0
+     - R, AR
+     - none
+     - 4
+     - 16
+   * - 1
+     - all
+     - none
+     - 6
+     - 32
+   * - 2
+     - all
+     - conditions 0 and 2
+     - 4
+     - 32
+   * - 3
+     - all
+     - ID value 0x02, mask 0x06
+     - 8
+     - 32
+
+The generator stops unless the traffic shows what the scenario is for: both bursts
+cut by the pull and the owed data and the late read after it; at least four
+out-of-order completions of each direction, four interleaved read beats and one pair
+of R beats of one ID from different reads in successive cycles on every port; an ID
+taken again in the cycle after the completion that emptied it, for reads and for
+writes on ports 0, 2 and 3, and in the same cycle somewhere; no overflow or anomaly;
+the three breakpoints on the transactions named above; port 1's loss and resume
+entries at the pull's ends; trace records of every port in cycle order with port 1's
+loss record and gap records of at least two ports. In ``acceptance`` port 1's frozen
+history holds its loss entry, and in ``acceptance_long`` every history ring has
+wrapped.
+

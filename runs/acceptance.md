@@ -1,0 +1,75 @@
+# Release acceptance traffic
+
+The acceptance scenario (Scenarios and the reference model, Acceptance traffic) runs
+out-of-order completions, read beats interleaved across IDs, R beats of one ID back
+to back, IDs taken again right after their completion and a cable pulled mid-burst on
+all four ports in one run. Three breakpoints are armed in turn: a sequence over ports
+2, 1 and 3, a read on port 0 that reuses its ID, and a step counting hits of ports 2
+and 3. Every trace filter is set and two ports run over their budgets. The testbench
+compares every log entry (breakpoints with their cycles, loss, resume and admission
+entries), the counters, the trace ring with its gap and loss records, `TRACE_STORED`
+and `TRACE_DROPPED`, all four frozen histories, the latency statistics and the
+histograms with the reference model. All runs were made on the RTL of commit a3d15ab,
+Verilator 5.046, `SEED` 1 (the start values), on a machine shared with place and route
+runs.
+
+## Committed scenario and its twins
+
+`acceptance` (seed 36, 2,001 cycles) and its two twins, on commit 9ac6c4b, three at a
+time (`make -C tb/top -j 3` on the three result files):
+
+| Run | Result | Checks | Time (s) |
+|---|---|---|---|
+| `acceptance` | pass | 129 passed, 0 failed | 176 |
+| `acceptance_wrong` | pass, failed on its line | 127 passed, 2 failed | 166 |
+| `acceptance_trace_wrong` | pass, failed on its line | 128 passed, 1 failed | 177 |
+
+```
+trace: 1220 records read, digest 6247d07a3d64fec3
+breakpoint at cycle 00000015a1 port 3 condition 0: stop 560.9 ns after the cycle end
+breakpoint at cycle 0000001657 port 0 condition 0: stop 584.3 ns after the cycle end
+breakpoint at cycle 0000001730 port 3 condition 1: stop 568.9 ns after the cycle end
+```
+
+The twins failed on the lines they name:
+
+```
+acceptance_wrong         missing  type 1 port 0 condition 0 read id 44 cycle 0000001658 addr 8040001040 latency 10 reason 0
+acceptance_trace_wrong   differs  trace record 00025c: expected 0000000100000002574000000002576f (kind 7 port 1 cycle 00000012bb id 00), read 0000000100000002576000000002576f (kind 7 port 1 cycle 00000012bb id 00)
+```
+
+The model predicts 180 hits, 19 log entries, 1,220 trace records (22 gap records and
+port 1's loss record), 5,648 history entries over the four ports and 1,255 latency
+samples, and the pod matched every one that the testbench reads.
+
+## Full length on five seeds
+
+`make -C tb/top JOBS=4 acceptance-long SEEDS="1 2 3 4 5"` on commit 9ac6c4b: 10,401
+prototype cycles per seed at 10 MHz, four at a time, 12 min 37 s in all. Writing the
+five scenarios took about 3 s each.
+
+| Seed | Result | Checks | Breakpoints (cycle) | Worst stop (ns) | Trace records (gap) | History entries | Hits | Time (s) |
+|---|---|---|---|---|---|---|---|---|
+| 1 | pass | 129, 0 failed | 0x2c97, 0x3138, 0x357a | 591.4 | 6,431 (114) | 8,192 | 913 | 473 |
+| 2 | pass | 129, 0 failed | 0x2c99, 0x313c, 0x3562 | 580.7 | 6,587 (116) | 8,192 | 961 | 487 |
+| 3 | pass | 129, 0 failed | 0x2c97, 0x3137, 0x3564 | 591.4 | 6,430 (116) | 8,192 | 920 | 495 |
+| 4 | pass | 129, 0 failed | 0x2c97, 0x313a, 0x3560 | 580.7 | 6,591 (116) | 8,192 | 879 | 493 |
+| 5 | pass | 129, 0 failed | 0x2c9d, 0x3144, 0x3560 | 580.7 | 6,550 (119) | 8,192 | 883 | 264 |
+
+Every trace record and every history entry was compared, each seed's trace holds port
+1's loss record, and every history ring had wrapped. The third breakpoint fell on port
+2 in seed 1 and on port 3 in the others, because the counting step ends on whichever
+of its two hits comes later. Seed 5 ran alone at the end, which is why it took half the
+time. The record FIFOs peaked at 2 or 3 records and no summary reached its deadline.
+
+## What these runs do not show
+
+- `RECORDS` of port 1 is not compared, because the specification does not make it
+  exact for a port that lost its link.
+- Only `SEED` 1 of the start values was run. Known issues lists why other start
+  values fail in the RTL run.
+- Neither the second link loss before the first flush ends nor a drain longer than 16
+  core cycles was reached. The pull falls between records, and port 1's record FIFO
+  held at most 2 records, so the drain was short and the merge kept cycle order.
+- The full list (`make -C tb/top full`) was not run with the new entries. Only the
+  three acceptance runs above were run from it.
