@@ -61,6 +61,8 @@
   int      fifo_max[4]        = '{0, 0, 0, 0};
   int      aw_pairs[4]        = '{0, 0, 0, 0};
   int      aw_pairs_queued[4] = '{0, 0, 0, 0};
+  int      same_id_next[4]    = '{0, 0, 0, 0};
+  int      same_id_second[4]  = '{0, 0, 0, 0};
   realtime loss_time[4][$];
 
   // +probe_trace=port with +probe_from and +probe_to (prototype cycles, hex) prints
@@ -83,6 +85,10 @@
     longint   replays = 0;
     bit       last_aw = 0;
     bit [7:0] last_id;
+    bit       recent_valid[2] = '{0, 0};
+    bit       recent_read[2];
+    bit [7:0] recent_id[2];
+    bit       tracked;
     int       index;
 
     // entries held once a record is committed, as the write side counts them
@@ -146,6 +152,23 @@
       end else begin
         last_aw = 0;
       end
+
+      // B, R, AW and AR events of one ID and direction one or two core cycles apart,
+      // where the context loop relies on forwarding
+      tracked = dut.g_port[p].u_port.c0_valid && dut.g_port[p].u_port.c0_kind != 3'd3
+                && dut.g_port[p].u_port.c0_kind <= 3'd4;
+      if (tracked && recent_valid[0] && recent_read[0] == dut.g_port[p].u_port.c0_read
+          && recent_id[0] == dut.g_port[p].u_port.c0_id)
+        same_id_next[p]++;
+      else if (tracked && recent_valid[1] && recent_read[1] == dut.g_port[p].u_port.c0_read
+               && recent_id[1] == dut.g_port[p].u_port.c0_id)
+        same_id_second[p]++;
+      recent_valid[1] = recent_valid[0];
+      recent_read[1]  = recent_read[0];
+      recent_id[1]    = recent_id[0];
+      recent_valid[0] = tracked;
+      recent_read[0]  = dut.g_port[p].u_port.c0_read;
+      recent_id[0]    = dut.g_port[p].u_port.c0_id;
 
       // the end-of-cycle event leaves the port core
       if (dut.g_port[p].out_valid && dut.g_port[p].out_end_of_cycle) begin

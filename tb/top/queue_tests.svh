@@ -147,6 +147,9 @@
     $display("queue: back-to-back AW of one ID %0d %0d %0d %0d, with records queued %0d %0d %0d %0d",
              aw_pairs[0], aw_pairs[1], aw_pairs[2], aw_pairs[3],
              aw_pairs_queued[0], aw_pairs_queued[1], aw_pairs_queued[2], aw_pairs_queued[3]);
+    $display("queue: events of one ID and direction in successive core cycles %0d %0d %0d %0d, two cycles apart %0d %0d %0d %0d",
+             same_id_next[0], same_id_next[1], same_id_next[2], same_id_next[3],
+             same_id_second[0], same_id_second[1], same_id_second[2], same_id_second[3]);
     $display("queue: releases at the deadline %0d, late summaries %0d, dropped summaries %0d",
              dut.deadline_count, dut.late_count, dut.drop_count);
 
