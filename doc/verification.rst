@@ -665,7 +665,7 @@ wrong expectation, and that run passes only by failing on the line it names.
        every trace filter set, gap and loss records
      - full compare, 1,220 trace records and four frozen histories
      - R1, R5, R9
-     - pass on 9ac6c4b, run alone
+     - pass on 26f79ae
    * - ``negative``
      - ``reorder`` against ``tests/cases/tb_negative/reorder_expected.txt``
      - the testbench fails on a wrong expectation (first breakpoint one cycle late)
@@ -1066,6 +1066,43 @@ design notes define it, records stored per second over the raw 31.25 million whi
 always has a record waiting, is 98.4 %, against the 70 % that the requirements
 assume. Each run takes about 57 s of wall time for its 10,500 prototype cycles.
 
+Acceptance at full length
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -C tb/top acceptance-long SEEDS="1 2 3 4 5"`` writes ``acceptance_long`` for
+each seed into ``build/tb/cases`` and runs it with ``+stop_hold=4``, four at a time.
+Each run is the full compare of ``acceptance`` over 10,401 cycles: three breakpoints,
+the whole trace ring of the first capture, all four wrapped histories, the counters,
+the latency statistics and the histograms. It is not part of CI.
+
+.. list-table:: ``make -C tb/top JOBS=4 acceptance-long SEEDS="1 2 3 4 5"`` on commit 26f79ae (9 min 5 s)
+   :header-rows: 1
+
+   * - Seed
+     - Result
+     - Trace records compared
+     - Worst stop (ns)
+   * - 1
+     - pass, 129 checks
+     - 6,431
+     - 591.4
+   * - 2
+     - pass, 129 checks
+     - 6,587
+     - 580.7
+   * - 3
+     - pass, 129 checks
+     - 6,430
+     - 591.4
+   * - 4
+     - pass, 129 checks
+     - 6,591
+     - 580.7
+   * - 5
+     - pass, 129 checks
+     - 6,550
+     - 580.7
+
 Wrong expectations
 ~~~~~~~~~~~~~~~~~~
 
@@ -1115,8 +1152,9 @@ must fail on.
      - ``differs  trace record 00025c``
 
 Every twin failed on its line in the run above. The two ``acceptance`` twins were
-added later and failed on their lines on commit 9ac6c4b (``make -C tb/top`` on the
-three results, run record Release acceptance traffic).
+added later and failed on their lines in ``make -C tb/top full`` on commit 26f79ae,
+where 76 of the 77 runs passed and ``trigger_live`` failed as listed (run record
+Release acceptance traffic).
 
 Self-checks of the testbench
 ----------------------------
