@@ -657,6 +657,15 @@ wrong expectation, and that run passes only by failing on the line it names.
      - full compare, loss record in the trace and loss entry in port 1's history
      - R1, S5, V4
      - pass
+   * - ``acceptance``
+     - ``acceptance``, ``+stop_hold=4``
+     - the release acceptance traffic: out-of-order completions, interleaved and
+       same-ID read beats, IDs reused right after their completion and a cable pulled
+       mid-burst on all four ports, a three-port sequence and two more breakpoints,
+       every trace filter set, gap and loss records
+     - full compare, 1,220 trace records and four frozen histories
+     - R1, R5, R9
+     - pass on 26f79ae
    * - ``negative``
      - ``reorder`` against ``tests/cases/tb_negative/reorder_expected.txt``
      - the testbench fails on a wrong expectation (first breakpoint one cycle late)
@@ -1058,6 +1067,43 @@ design notes define it, records stored per second over the raw 31.25 million whi
 always has a record waiting, is 98.4 %, against the 70 % that the requirements
 assume. Each run takes about 57 s of wall time for its 10,500 prototype cycles.
 
+Acceptance at full length
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -C tb/top acceptance-long SEEDS="1 2 3 4 5"`` writes ``acceptance_long`` for
+each seed into ``build/tb/cases`` and runs it with ``+stop_hold=4``, four at a time.
+Each run is the full compare of ``acceptance`` over 10,401 cycles: three breakpoints,
+the whole trace ring of the first capture, all four wrapped histories, the counters,
+the latency statistics and the histograms. It is not part of CI.
+
+.. list-table:: ``make -C tb/top JOBS=4 acceptance-long SEEDS="1 2 3 4 5"`` on commit 26f79ae (9 min 5 s)
+   :header-rows: 1
+
+   * - Seed
+     - Result
+     - Trace records compared
+     - Worst stop (ns)
+   * - 1
+     - pass, 129 checks
+     - 6,431
+     - 591.4
+   * - 2
+     - pass, 129 checks
+     - 6,587
+     - 580.7
+   * - 3
+     - pass, 129 checks
+     - 6,430
+     - 591.4
+   * - 4
+     - pass, 129 checks
+     - 6,591
+     - 580.7
+   * - 5
+     - pass, 129 checks
+     - 6,550
+     - 580.7
+
 Wrong expectations
 ~~~~~~~~~~~~~~~~~~
 
@@ -1099,8 +1145,17 @@ must fail on.
    * - ``pull_capture_wrong``
      - port 1's loss record giving a CRC error instead of a stopped clock
      - ``differs  trace record 000223``
+   * - ``acceptance_wrong``
+     - the breakpoint on port 0's reused read ID one cycle later
+     - ``missing  type 1 port 0 condition 0 read id 44 cycle 0000001658``
+   * - ``acceptance_trace_wrong``
+     - port 1's loss record naming the cycle before its last good cycle
+     - ``differs  trace record 00025c``
 
-Every twin failed on its line in the run above.
+Every twin failed on its line in the run above. The two ``acceptance`` twins were
+added later and failed on their lines in ``make -C tb/top full`` on commit 26f79ae,
+where 76 of the 77 runs passed and ``trigger_live`` failed as listed (run record
+Release acceptance traffic).
 
 Self-checks of the testbench
 ----------------------------
@@ -1428,6 +1483,8 @@ CI and release runs
      - the three ``*_reset_first`` tests and their wrong expectations (also in ``full``)
    * - ``make -C tb/top rates``
      - ``rates`` and ``rates_capacity`` (outside CI)
+   * - ``make -C tb/top acceptance-long SEEDS="1 2 3 4 5"``
+     - the acceptance traffic over 10,400 cycles on each generator seed (outside CI)
    * - ``make -C tb/unit/trace sdram-reset``
      - the ``clk_sdram`` reset on the trace unit, and its wrong expectation
    * - ``make -C tb/top netlist-smoke``
