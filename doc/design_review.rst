@@ -7,7 +7,8 @@ that a case showed, with its fix and the test or run that covers it. Rows R1 to 
 come from the review of the plan. Rows S1 to S6 come from a second reading of the
 plan against the requirements, rows W1 onward came from reading the port core
 against the reference model, and rows T1 and V1 onward were found by running the
-testbenches.
+testbenches. Rows D1 onward come from working cases through the SDRAM side as rebuilt
+for 125 MHz (prefetched trace FIFO head, engine and data lanes).
 
 .. list-table::
    :header-rows: 1
@@ -307,3 +308,59 @@ testbenches.
      - ``make pindir`` on every synthesis (fails on the old netlist with 33 problems,
        and on the planted cases of ``tests/model/test_pin_direction.py``);
        ``flash_program`` on the RTL
+   * - D1
+     - ``clk_core`` alone is reset 1 ns into the ``clk_sdram`` cycle that decides a
+       WRITE, with the trace FIFO full. The FIFO's read side takes both resets, so its
+       head register reloads from ``mem[0]`` at the end of that cycle, but the engine
+       decides on its copy of the valid flag from the cycle before and the WRITE
+       issues. Ring position 49 then holds record 49, which position 48 already holds.
+       Clocks and resets says the controller finishes its current burst.
+     - minor (the top level asserts ``rst_core`` and ``rst_sdram`` together)
+     - Not fixed yet. The FIFO's read side should assert the write side's reset
+       through a ``clk_sdram`` synchronizer, and the engine should clear ``in_held``
+       from the stage before it, so no WRITE is decided on a head that the reset then
+       removes.
+     - trace unit ``core-reset`` (fails; the same reset in the WRITE's issue cycle
+       passes)
+   * - D2
+     - ``rst_sdram`` falls 0.4 ns after the SDRAM clock edge that registers a WRITE
+       (bank 1, column 0xEC, 40,016 ns into the oversubscribed stream). The
+       asynchronous clear of ``cmd_q``, ``ba_q`` and ``a_q`` changes CS#, CAS#, WE#, BA
+       and A inside tIH, and the SDRAM model reports it. PLL0 lock has no relation to
+       the clock, so every phase occurs. With the pins clearing in any order the SDRAM
+       can register a mix of a command and COMMAND INHIBIT, for example a PRECHARGE
+       (0010) read with WE# already high as an ACTIVE to an open bank, or a REFRESH as
+       a READ. The controller before this change cleared these pins the same way.
+     - minor (the ring is emptied and the SDRAM initialized again after the reset)
+     - Not fixed yet. Clear only CS# asynchronously and keep RAS#, CAS#, WE#, BA and A
+       as plain registers, so that a reset at any phase gives the whole command or
+       COMMAND INHIBIT. The engine already allows for both (every bank counted open,
+       a refresh at once). The DQ and DQM changes hit only a burst the reset discards.
+     - trace unit ``sdram-reset-phase`` (fails)
+   * - D3
+     - Trace design notes, SDRAM controller, put read data in the input register CAS
+       latency plus four cycles after the READ is decided, and Command timing puts it
+       there after the READ issues. A READ issued in cycle ``r`` leaves ``cmd_q`` on
+       the edge that ends ``r + 2``, and its first word is in the input register at the
+       end of ``r + 6``, seven cycles after the issue cycle begins and eight after the
+       decision, so the first statement is a cycle short.
+     - minor (documentation)
+     - The figure stays under Command timing only, counted from the issue.
+     - every trace unit case reads the ring back through the SDRAM model, which drives
+       X outside each word's valid time
+   * - D4
+     - Command spacing, pin alignment, refresh and rate, worked cycle by cycle from the
+       ok flags with decisions on alternate cycles. ACTIVE to WRITE or READ takes at
+       least 4 cycles (tRCD 3), PRECHARGE to ACTIVE or REFRESH 4 (tRP 3), ACTIVE to
+       PRECHARGE 6 (tRAS 6), ACTIVE to ACTIVE of a bank 10 (tRC 8), of another bank 2
+       (tRRD 2), last write word to PRECHARGE 3 (tWR 2), REFRESH to the next command 8
+       (tRFC 8), mode register to the next command 4 (tMRD 2). A WRITE and its first
+       word leave on the edge that ends ``w + 2``, DQ is driven from ``w + 3`` to
+       ``w + 6``, and a WRITE 4 cycles later follows with no gap. A refresh waits at
+       most about 10 cycles while writing, so the 960-cycle timer keeps 8,192
+       refreshes within 62.9 ms. A refresh costs about 18 cycles, 98.1 % or 30.6
+       million records a second against the 20 million required. No fault found.
+     - none
+     - none needed
+     - trace unit ``rate`` (30.64 million records a second) and every trace unit case
+       with the SDRAM model's timing checks

@@ -223,6 +223,15 @@ Failing tests
        the committed ones, which count every cycle of the scenario. The same two cases
        fail on the history RTL before the loss change. The top-level tests of both
        scenarios pass
+   * - trace unit ``core-reset`` (``make -C tb/unit/trace core-reset``)
+     - a ``clk_core`` reset asserted in the cycle that decides a WRITE resets the
+       trace FIFO's read side under the engine, which saw the head valid a cycle
+       earlier. The WRITE still issues and the lanes take ``mem[0]``, so record 49 of
+       the ring repeats record 48. Design review row D1
+   * - trace unit ``sdram-reset-phase`` (``make -C tb/unit/trace sdram-reset-phase``)
+     - ``rst_sdram`` clears the command and address pins asynchronously, and falling
+       0.4 ns after the SDRAM's clock edge with a WRITE on the pins it breaks the
+       SDRAM's input hold time. Design review row D2
 
 Design weaknesses
 -----------------

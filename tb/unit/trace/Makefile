@@ -15,7 +15,7 @@ VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wn
 
 CASE_NAMES := oversubscribed skewed filters
 
-.PHONY: all fifo verilator icarus wrong dense rate sdram-reset cases ooc place clean
+.PHONY: all fifo verilator icarus wrong dense rate sdram-reset sdram-reset-phase core-reset cases ooc place clean
 all: fifo verilator wrong dense rate sdram-reset
 
 # full ring, and a ring of 2,048 records that the oversubscribed case wraps
@@ -91,6 +91,35 @@ sdram-reset: $(BUILD)/vl_full/tb_trace
 	  > $(BUILD)/run/sdram_reset_init.log
 	@grep -E "^(reset|FAIL|SDRAM)" $(BUILD)/run/sdram_reset_init.log
 	grep -q "^RESULT: PASS" $(BUILD)/run/sdram_reset_init.log
+
+# Known failing, outside all. The reset falls 0.4 ns after the SDRAM's clock edge while a
+# WRITE is on the command pins, and their asynchronous clear breaks the input hold time.
+sdram-reset-phase: $(BUILD)/vl_full/tb_trace
+	@mkdir -p $(BUILD)/run
+	cd $(REPO) && $(BUILD)/vl_full/tb_trace +case=tests/cases/trace/oversubscribed +sdram_reset=40016 \
+	  +reset_phase=4.4 > $(BUILD)/run/sdram_reset_phase.log || true
+	@grep -E "^(reset: pins|SDRAM violation)" $(BUILD)/run/sdram_reset_phase.log
+	grep -q "^RESULT: PASS" $(BUILD)/run/sdram_reset_phase.log
+
+# Known failing, outside all. A clk_core reset 1 ns into a WRITE decision writes a stale
+# FIFO entry into the ring. The same reset in the WRITE's issue cycle must pass.
+CORE_RESET_RTL := $(REPO)/rtl/common/sync_bit.sv $(REPO)/rtl/common/reset_sync.sv \
+       $(REPO)/rtl/common/reset_copy.sv $(REPO)/rtl/common/prefetch_fifo_read.sv \
+       $(REPO)/rtl/common/prefetch_fifo.sv $(REPO)/rtl/trace/sdram_lanes.sv \
+       $(REPO)/rtl/trace/sdram_engine.sv $(REPO)/rtl/trace/sdram_ctrl.sv
+$(BUILD)/core_reset/tb_core_reset: $(CORE_RESET_RTL) $(REPO)/sim/ecp5/ODDRX1F.v $(REPO)/tb/models/sdram_model.sv tb_core_reset.sv
+	@mkdir -p $(dir $@)
+	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-TIMESCALEMOD --top-module tb_core_reset -Mdir $(dir $@) -o tb_core_reset \
+	  $(CORE_RESET_RTL) $(REPO)/sim/ecp5/ODDRX1F.v $(REPO)/tb/models/sdram_model.sv \
+	  tb_core_reset.sv > $(BUILD)/core_reset.log 2>&1
+
+core-reset: $(BUILD)/core_reset/tb_core_reset
+	$(BUILD)/core_reset/tb_core_reset +at_issue > $(BUILD)/core_reset/issue.log
+	grep -q "^RESULT: PASS" $(BUILD)/core_reset/issue.log
+	$(BUILD)/core_reset/tb_core_reset > $(BUILD)/core_reset/decision.log || true
+	@grep -E "^(reset|FAIL)" $(BUILD)/core_reset/decision.log
+	grep -q "^RESULT: PASS" $(BUILD)/core_reset/decision.log
 
 # Icarus: the filters case on the small ring
 icarus: $(CASES)/filters/expected.txt

@@ -424,9 +424,11 @@ module tb_trace;
   endtask
 
   //--------------------------------------------------------------------------
-  // clk_sdram reset alone while records flow (+sdram_reset=ns after streaming starts)
+  // clk_sdram reset alone while records flow (+sdram_reset=ns after streaming starts,
+  // +reset_phase=ns after a clk_sdram edge)
 
   real          reset_after_ns;
+  real          reset_phase_ns;
   logic         reset_mode;
   logic         wrong_reset;
   realtime      reset_begin;
@@ -481,8 +483,15 @@ module tb_trace;
 
   task automatic reset_sdram_domain();
     #(reset_after_ns);
-    @(negedge clk_sdram);
-    #1.3;
+    if (reset_phase_ns >= 0.0) begin
+      @(posedge clk_sdram);
+      #(reset_phase_ns);
+      $display("reset: pins at the reset cs_n %b ras_n %b cas_n %b we_n %b ba %0d a %h",
+               sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a);
+    end else begin
+      @(negedge clk_sdram);
+      #1.3;
+    end
     chip_errors_before = chip.errors;
     accepted_before    = accepted.size();
     reset_begin        = $realtime;
@@ -669,6 +678,7 @@ module tb_trace;
     dense             = $test$plusargs("dense");
     wrong_reset       = $test$plusargs("wrong_reset_expectation");
     reset_mode        = $value$plusargs("sdram_reset=%f", reset_after_ns);
+    if (!$value$plusargs("reset_phase=%f", reset_phase_ns)) reset_phase_ns = -1.0;
     if (!$value$plusargs("case=%s", case_dir)) case_dir = "tests/cases/trace/oversubscribed";
 
     #100;
