@@ -243,6 +243,15 @@ Failing tests
        1 + ceil((170 - 30) / 100) = 3 cycles early, inside the 2 to 5 of Sequencer
        and stop. ``trigger_window`` checks the stamp against that window and passes.
        The test stays in the list as a miss of the requirement
+   * - trace unit ``core-reset`` (``make -C tb/unit/trace core-reset``)
+     - a ``clk_core`` reset asserted in the cycle that decides a WRITE resets the
+       trace FIFO's read side under the engine, which saw the head valid a cycle
+       earlier. The WRITE still issues and the lanes take ``mem[0]``, so record 49 of
+       the ring repeats record 48. Design review row D1
+   * - trace unit ``sdram-reset-phase`` (``make -C tb/unit/trace sdram-reset-phase``)
+     - ``rst_sdram`` clears the command and address pins asynchronously, and falling
+       0.4 ns after the SDRAM's clock edge with a WRITE on the pins it breaks the
+       SDRAM's input hold time. Design review row D2
 
 Design weaknesses
 -----------------
