@@ -19,7 +19,7 @@ TB_WAIVERS := -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-TIMESCAL
 VERILATE := cd $(ROOT) && verilator --binary --timing -j $(JOBS) --timescale 1ns/1ps -Itb/top
 
 .PHONY: self-test loopback loopback-negative oracle oracle-negative contention-negative four-state-self-test pod run \
-        smoke full negative four-state coverage coverage-negative netlist-smoke netlist-flash summary clean \
+        smoke full negative four-state coverage coverage-negative coverage-return-arms netlist-smoke netlist-flash summary clean \
         reset-tests rates
 
 # models and harness without the RTL
@@ -372,9 +372,12 @@ summary:
 run: pod | $(RUNS)
 	$(BUILD)/pod/Vtb_pod +scenario=$(CASES)/$(SCENARIO) $(PLUSARGS) $(RUNTIME) | tee $(RUNS)/$(SCENARIO).log
 
-# Line coverage of the RTL over the full list, per file of flow/sources.f. The list's
-# result is left to its own summary. A run that ends in $fatal writes no coverage
-# file, so failing runs do not count; no coverage file at all fails the target.
+# Line coverage of the RTL over the full list, per unit of tb/top/coverage_units.txt
+# and per file of flow/sources.f, with every unit and the total at COVERAGE_MIN or
+# more. The list's result is left to its own summary. A run that ends in $fatal writes
+# no coverage file, so failing runs do not count; no coverage file at all fails the
+# target. The unhit lines are listed by group in coverage.md, with the reasons of
+# tb/top/coverage_notes.txt beside those that have one.
 COVERAGE     := $(ROOT)/build/coverage
 COVERAGE_MIN ?= 90
 PYTHON       ?= python3
@@ -382,6 +385,7 @@ PYTHON       ?= python3
 coverage:
 	rm -rf $(COVERAGE)/runs
 	mkdir -p $(COVERAGE)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) coverage-return-arms
 	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) COVERAGE_FLAGS=--coverage-line BUILD=$(COVERAGE) JOBS=$(JOBS) full \
 	  > $(COVERAGE)/full.log 2>&1
 	tail -$(words $(FULL) x) $(COVERAGE)/full.log
@@ -389,13 +393,47 @@ coverage:
 	echo "$$files coverage files for $$tests tests"; [ $$files -gt 0 ]
 	cd $(ROOT) && verilator_coverage --write-info $(COVERAGE)/rtl.info $(COVERAGE)/runs/*.dat
 	cd $(ROOT) && $(PYTHON) scripts/coverage_report.py $(COVERAGE)/rtl.info --min $(COVERAGE_MIN) \
+	  --unit-min $(COVERAGE_MIN) --units tb/top/coverage_units.txt --notes tb/top/coverage_notes.txt \
 	  --markdown $(COVERAGE)/coverage.md --uncovered $(COVERAGE)/uncovered.txt
 
-# The report must fail on a total it cannot reach and on a line it cannot read.
+# Verilator marks a block's line point only when the block runs to its end, so a
+# function arm that ends in return is never marked. tests/cases/coverage/return_arms.sv
+# has such arms beside the same arms written as assignments, each with its expected
+# mark. The target fails if any of them is marked otherwise, which means that the notes
+# on return arms in tb/top/coverage_notes.txt no longer hold for the installed Verilator.
+RETURN_ARMS := $(COVERAGE)/return_arms
+
+coverage-return-arms:
+	rm -rf $(RETURN_ARMS)
+	mkdir -p $(RETURN_ARMS)
+	cd $(ROOT) && verilator --binary --timing --coverage-line -Wno-fatal --Mdir $(RETURN_ARMS) \
+	  tests/cases/coverage/return_arms.sv > $(RETURN_ARMS)/verilate.log 2>&1 \
+	  || { tail -20 $(RETURN_ARMS)/verilate.log; exit 1; }
+	$(RETURN_ARMS)/Vreturn_arms +verilator+coverage+file+$(RETURN_ARMS)/run.dat > $(RETURN_ARMS)/run.log 2>&1
+	verilator_coverage --write-info $(RETURN_ARMS)/run.info $(RETURN_ARMS)/run.dat
+	awk 'FNR == NR { if (/never marked/) want[FNR] = "zero"; else if (/marked/) want[FNR] = "some"; next } \
+	  /^SF:/ { ours = ($$0 ~ /return_arms\.sv$$/) } \
+	  ours && /^DA:/ { split(substr($$0, 4), f, ","); count[f[1]] = f[2] } \
+	  END { bad = 0; checked = 0; \
+	    for (line in want) { checked++; \
+	      if (!(line in count)) { print "return arms: line " line " has no line point"; bad++ } \
+	      else if ((want[line] == "zero") != (count[line] == 0)) { \
+	        print "return arms: line " line " counted " count[line] ", expected " want[line]; bad++ } } \
+	    if (checked == 0) { print "return arms: no expectations read"; exit 1 } \
+	    print "return arms: " checked - bad " of " checked " lines as expected"; exit bad > 0 }' \
+	  $(ROOT)/tests/cases/coverage/return_arms.sv $(RETURN_ARMS)/run.info
+
+# The report must fail on a total it cannot reach, on one unit under its bar while the
+# total passes (the latency unit's counts set to zero), and on a line it cannot read.
 coverage-negative:
 	if cd $(ROOT) && $(PYTHON) scripts/coverage_report.py $(COVERAGE)/rtl.info --min 100.1 \
 	    > $(COVERAGE)/negative_min.log 2>&1; then echo "coverage passed at 100.1%"; exit 1; fi
 	grep "is below 100.1%" $(COVERAGE)/negative_min.log
+	awk -F, '/^SF:/ { zero = ($$0 ~ /rtl\/trace\/latency\.sv$$/) } \
+	  zero && /^DA:/ { print $$1 ",0"; next } { print }' $(COVERAGE)/rtl.info > $(COVERAGE)/unit_low.info
+	if cd $(ROOT) && $(PYTHON) scripts/coverage_report.py $(COVERAGE)/unit_low.info --min 0 --unit-min $(COVERAGE_MIN) \
+	    > $(COVERAGE)/negative_unit.log 2>&1; then echo "latency unit at zero passed"; exit 1; fi
+	grep "unit latency 0.0% is below" $(COVERAGE)/negative_unit.log
 	sed '3s/.*/DA:garbled/' $(COVERAGE)/rtl.info > $(COVERAGE)/garbled.info
 	if cd $(ROOT) && $(PYTHON) scripts/coverage_report.py $(COVERAGE)/garbled.info \
 	    > $(COVERAGE)/negative_garbled.log 2>&1; then echo "garbled coverage file passed"; exit 1; fi
