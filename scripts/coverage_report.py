@@ -215,14 +215,14 @@ def main():
         name = os.path.relpath(source, root)
         rows = []
         for run in runs:
+            # a note that touches a group speaks for the whole group
             reasons = []
             for note in notes:
                 if note['source'] == source and note['lines'] & set(run):
                     note['used'] += 1
                     if note['reason'] not in reasons:
                         reasons.append(note['reason'])
-                    for line in note['lines'] & set(run):
-                        explained[source] = explained.get(source, set()) | {line}
+                    explained[source] = explained.get(source, set()) | set(run)
             span = f'{run[0]}' if len(run) == 1 else f'{run[0]}-{run[-1]}'
             first = text[run[0] - 1].strip() if run[0] <= len(text) else ''
             rows.append(f'| {span} | {len(run)} | `{first[:60]}` | {"; ".join(reasons) or "open"} |')
