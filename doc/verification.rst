@@ -683,6 +683,20 @@ wrong expectation, and that run passes only by failing on the line it names.
      - full compare, no FT232H violation
      - T1
      - pass
+   * - ``disarm``
+     - ``disarm``
+     - a hit of a two-step sequence's second step while the sequencer is disarmed
+       raises no breakpoint, and arming again starts at step 0
+     - full compare
+     -
+     - pass
+   * - ``trace_edges``
+     - ``trace_mix``, ``+stop_hold=3 +trace_edges``
+     - a read of block space 9 while the capture runs, eight words at four times
+       ``TRACE_STORED`` and six records read out of order, each a new start word
+     - full compare, zeros for the first two reads, the model's records for the rest
+     -
+     - pass
 
 The two tests compare hits, breakpoints, the log and the counters, so neither sees a
 beat's ID or address directly. ``b_before_data`` checks that no leftover beat is
@@ -1101,6 +1115,14 @@ must fail on.
 
 Every twin failed on its line in the run above.
 
+``disarm_wrong`` runs ``disarm`` against the results that the model predicts for the
+same traffic without the ``DISARM`` write (``model/gen_traffic.py --twin disarm``), and
+must fail on ``missing  type 1 port 0 condition 1 write id 32 cycle 0000001096``.
+``trace_edges_wrong`` expects ones where ``trace_edges`` expects zeros
+(``+edge_fill=1``) and must fail on ``FAIL: trace ring past the stored count: 8 of 8
+words differ from 00000001``. Both failed on their lines in the coverage run of
+``runs/coverage.md``, and their tests passed there.
+
 Self-checks of the testbench
 ----------------------------
 
@@ -1422,7 +1444,14 @@ CI and release runs
    * - ``make -C tb/top full``
      - every test of the test plan
    * - ``make -C tb/top coverage``
-     - the full list with line coverage; fails under 90 % of the RTL's lines
+     - the full list with line coverage, less ``negative`` and the twins, which end in
+       ``$fatal`` and write no coverage file; fails when a unit of
+       ``tb/top/coverage_units.txt`` or the total is under 90 % of its lines
+   * - ``make -C tb/top coverage-negative``
+     - the report on a total of 100.1 %, on the latency unit's counts set to zero and
+       on a garbled line; each must fail
+   * - ``make -C tb/top coverage-return-arms``
+     - the Verilator return-arm artefact that ``tb/top/coverage_notes.txt`` relies on
    * - ``make -C tb/top reset-tests``
      - the three ``*_reset_first`` tests and their wrong expectations (also in ``full``)
    * - ``make -C tb/top rates``

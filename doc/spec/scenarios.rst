@@ -529,3 +529,8 @@ fire is requested after it too, so that only the absorbed beats keep it quiet.
      - light traffic kept in full by the trace, a breakpoint on port 0 with
        ``POST_COUNT`` at 4, and port 1's cable pulled two cycles after it, inside a
        16-beat read and a 16-beat write
+   * - ``disarm``
+     - 461
+     - a two-step sequence disarmed after its first step, so the second step's hit
+       raises no breakpoint; armed again, it starts at step 0 and breaks only once
+       both steps have fired again

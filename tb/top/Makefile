@@ -272,6 +272,22 @@ args_usb_reset              := +directed=usb_reset
 scenario_negative           := reorder
 args_negative               := +expected=$(ROOT)/tests/cases/tb_negative/reorder_expected.txt
 
+# Tests that reach lines the list above left unhit (runs/coverage.md), each with a
+# wrong-expectation twin. disarm_wrong expects the results of the same traffic without
+# its DISARM write (model/gen_traffic.py --twin disarm), and trace_edges_wrong expects
+# ones instead of the zeros that trace reads past the stored count must return.
+COVER := disarm disarm_wrong trace_edges trace_edges_wrong
+FULL += $(COVER)
+
+scenario_disarm_wrong      := disarm
+args_disarm_wrong          := +expected=$(NEGATIVE)/disarm_expected.txt
+fail_disarm_wrong          := missing  type 1 port 0 condition 1 write id 32 cycle 0000001096
+scenario_trace_edges       := trace_mix
+args_trace_edges           := +stop_hold=3 +trace_edges
+scenario_trace_edges_wrong := trace_mix
+args_trace_edges_wrong     := $(args_trace_edges) +edge_fill=1
+fail_trace_edges_wrong     := FAIL: trace ring past the stored count: 8 of 8 words differ from 00000001
+
 # Resets of one domain alone in mid-traffic, with the crossing checks on. Each has a
 # wrong expectation: the core reset expects the scenario's SETTLE to survive it, and
 # the others stretch every reset seen by the crossing checks past the first transfer.
@@ -375,22 +391,26 @@ run: pod | $(RUNS)
 # Line coverage of the RTL over the full list, per unit of tb/top/coverage_units.txt
 # and per file of flow/sources.f, with every unit and the total at COVERAGE_MIN or
 # more. The list's result is left to its own summary. A run that ends in $fatal writes
-# no coverage file, so failing runs do not count; no coverage file at all fails the
-# target. The unhit lines are listed by group in coverage.md, with the reasons of
-# tb/top/coverage_notes.txt beside those that have one.
+# no coverage file, so failing runs do not count, and the runs that must fail
+# (negative and every twin with a fail_ line) are left out of this list, since they
+# cannot add a line. No coverage file at all fails the target. The unhit lines are
+# listed by group in coverage.md, with the reasons of tb/top/coverage_notes.txt
+# beside those that have one.
 COVERAGE     := $(ROOT)/build/coverage
 COVERAGE_MIN ?= 90
 PYTHON       ?= python3
+COVERAGE_LIST := $(foreach test,$(filter-out negative,$(FULL)),$(if $(fail_$(test)),,$(test)))
 
 coverage:
 	rm -rf $(COVERAGE)/runs
 	mkdir -p $(COVERAGE)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) coverage-return-arms
-	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) COVERAGE_FLAGS=--coverage-line BUILD=$(COVERAGE) JOBS=$(JOBS) full \
-	  > $(COVERAGE)/full.log 2>&1
-	tail -$(words $(FULL) x) $(COVERAGE)/full.log
-	@tests=$(words $(FULL)); files=$$(ls $(COVERAGE)/runs/*.dat 2>/dev/null | wc -l); \
-	echo "$$files coverage files for $$tests tests"; [ $$files -gt 0 ]
+	@echo "coverage: $(words $(COVERAGE_LIST)) of the $(words $(FULL)) tests of the full list, started $$(date -u +%H:%M:%S)"
+	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) COVERAGE_FLAGS=--coverage-line BUILD=$(COVERAGE) JOBS=$(JOBS) \
+	  FULL="$(COVERAGE_LIST)" full > $(COVERAGE)/full.log 2>&1
+	tail -$(words $(COVERAGE_LIST) x) $(COVERAGE)/full.log
+	@tests=$(words $(COVERAGE_LIST)); files=$$(ls $(COVERAGE)/runs/*.dat 2>/dev/null | wc -l); \
+	echo "$$files coverage files for $$tests tests, finished $$(date -u +%H:%M:%S)"; [ $$files -gt 0 ]
 	cd $(ROOT) && verilator_coverage --write-info $(COVERAGE)/rtl.info $(COVERAGE)/runs/*.dat
 	cd $(ROOT) && $(PYTHON) scripts/coverage_report.py $(COVERAGE)/rtl.info --min $(COVERAGE_MIN) \
 	  --unit-min $(COVERAGE_MIN) --units tb/top/coverage_units.txt --notes tb/top/coverage_notes.txt \

@@ -53,6 +53,7 @@
     void'($value$plusargs("capture_limit_ns=%f", capture_limit_ns));
     void'($value$plusargs("start_delay_ns=%f", start_delay_ns));
     void'($value$plusargs("readout_stalls=%d", readout_stalls));
+    trace_edges_settings();
   endtask
 
   task automatic readout_begin();
@@ -205,6 +206,7 @@
     trace_digest_records = records;
     check(differ == 0, $sformatf("trace records: %0d of %0d differ", differ, expected_trace.size()));
     $display("trace: %0d records read, digest %016h", records, trace_digest);
+    trace_edge_reads(int'(stored));
   endtask
 
   // The ring holds positions 0 to the write position minus 1 until it wraps, and then
@@ -326,4 +328,65 @@
       check(differ == 0, $sformatf("port %0d histograms: %0d of 1024 bins differ", port, differ));
     end
     readout_end();
+  endtask
+
+  // Trace ring reads at its edges (+trace_edges): a read while the capture runs, words
+  // past the stored count, and records out of order, each of which sends a new start
+  // word. With +edge_fill=V the zeros are expected as V instead, which must fail.
+  bit        trace_edges = 0;
+  bit [31:0] edge_fill = '0;
+  int        edge_running_cycle = 100;
+
+  task automatic trace_edges_settings();
+    trace_edges = $test$plusargs("trace_edges");
+    void'($value$plusargs("edge_fill=%h", edge_fill));
+    void'($value$plusargs("edge_running_cycle=%d", edge_running_cycle));
+  endtask
+
+  task automatic trace_edges_start();
+    if (trace_edges) fork running_trace_read(); join_none
+  endtask
+
+  task automatic running_trace_read();
+    bit [31:0] status, seen[$];
+    bit ok;
+    int differ = 0;
+    while (longint'(proto_cycle) < first_cycle + edge_running_cycle) @(posedge proto_clk);
+    reg_read(TRACE_STATUS, status);
+    check(read_ok && status[1] && !status[2],
+          $sformatf("TRACE_STATUS %08h shows the capture running at cycle %010h", status, proto_cycle));
+    host.block_read(8'd9, 32'd0, 8, ok);
+    seen = host.block_words;
+    if (!ok) host_failed();
+    foreach (seen[i]) if (seen[i] != edge_fill) differ++;
+    check(ok && seen.size() == 8 && differ == 0,
+          $sformatf("trace read while the capture runs: %0d of 8 words differ from %08h", differ, edge_fill));
+  endtask
+
+  task automatic trace_edge_reads(int stored);
+    bit ok;
+    int differ = 0;
+    int order[$];
+    bit [127:0] record;
+    if (!trace_edges) return;
+    read_words(9, 4 * stored, 8, ok);
+    foreach (words[i]) if (words[i] != edge_fill) differ++;
+    check(ok && words.size() == 8 && differ == 0,
+          $sformatf("trace ring past the stored count: %0d of 8 words differ from %08h", differ, edge_fill));
+
+    // last record, then backwards, then a jump forward
+    if (stored < 8) begin
+      check(0, $sformatf("trace_edges needs 8 stored records, %0d stored", stored));
+      return;
+    end
+    order = '{stored - 1, stored / 2, 3, 2, stored / 2 + 1, stored - 2};
+    differ = 0;
+    foreach (order[i]) begin
+      read_words(9, 4 * order[i], 4, ok);
+      record = ok ? {words[3], words[2], words[1], words[0]} : '0;
+      if (order[i] < expected_trace.size() && record == expected_trace[order[i]]) continue;
+      differ++;
+      $display("  differs  trace record %06h read out of order: %032h", order[i], record);
+    end
+    check(differ == 0, $sformatf("trace records read out of order: %0d of %0d differ", differ, order.size()));
   endtask

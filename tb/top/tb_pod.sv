@@ -811,6 +811,7 @@ module tb_pod;
     directed_start();
     reset_test_start();
     rate_start();
+    trace_edges_start();
     for (int i = 0; i < pauses.size() && compare_all; i++) begin
       run_to(pauses[i]);
       if (!compare_all) break;
