@@ -360,14 +360,25 @@ Missing tests
        are synchronized, so no AW can meet an unsynchronized ID and no top-level
        test exists for that rule; ``w_placeholder`` at the port core is the check
    * - runs that end in a failure add no line coverage
-     - a Verilator run that ends in ``$fatal`` writes no coverage file, so the
-       wrong-expectation twins, ``negative`` and every failing test do not count
-       towards the line coverage. The 96.2 % figure predates the flash and readout
-       tests, and the coverage target has not been run on the list since
+     - a Verilator run that ends in ``$fatal`` writes no coverage file, so a failing
+       test (``trigger_live``) adds nothing. ``negative`` and the twins cannot add a
+       line either, so the coverage target leaves them out. The figures (98.0 %, every
+       unit at 94.6 % or more) are of the RTL of commit 98c3db9, and the one command
+       did not run end to end on it (run record Line coverage of the top-level list,
+       How long it takes); they must be taken again on the release RTL
    * - the 90 % line bar is weak
-     - Verilator puts its line points per block, and ``reorder`` alone reaches
-       92.5 %; Verilator 5.046 also never marks ``case`` arms that end in ``return``
-       inside a function (most of the 24 unhit lines of ``regbank.sv``)
+     - Verilator puts its line points per block, and ``write_lead`` alone reaches
+       91.6 %. Verilator 5.046 also never marks a function's ``if`` or ``case`` arm
+       that ends in ``return`` (``make -C tb/top coverage-return-arms``), which leaves
+       24 lines of ``regbank.sv`` and 4 of ``host_proto.sv`` unhit whatever runs
+   * - line groups that the full list leaves unhit
+     - the flush log entry of a tracking overflow (``ctx_front.sv``), a port trace
+       FIFO overflow (``trace_filter.sv``, reached only on the trace unit bench's
+       ``clk_sdram`` reset run), a trace loss that waits for the flush
+       (``trace_filter.sv``), the ring's next bank open at another row when writes
+       resume (``sdram_ctrl.sv``), and a block read that sees the trace restart while
+       it waits (``trace_core.sv``, no way from the pins seen). Each has its reason in
+       ``tb/top/coverage_notes.txt``; no test reaches them
    * - PLL0 unlock during the SDRAM power-up wait at the top level
      - the top-level testbench starts the prototype only once ``TRACE_STATUS`` shows the
        SDRAM initialized, so every PLL0 unlock of the reset tests comes after

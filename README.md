@@ -64,7 +64,7 @@ from `.ci/run` in a clean clone.
 | pod from an all-zero start (`zero_start`, Verilator) | host answered, no FT232H violation, full compare | 72 passed, 0 failed (`runs/host_zero_start.md`) |
 | resets of one domain alone | core, USB and every link domain reset in mid-traffic at the top level, the SDRAM domain on the trace unit; no transfer taken in reset | 3 of 3 pass, each wrong expectation fails (`runs/reset_tests.md`) |
 | stated rates | 10,400 cycles of every channel busy on all ports at 10 MHz, no tracking overflow, breakpoints and trace equal to the model | 20.0 M records/s stored with the specification's budgets, SDRAM efficiency 98.4 % (30.76 M/s), rerun on the RTL of commit c42442f (`runs/rates.md`) |
-| smoke test on the synthesized netlist, line coverage | 4 of 4 and `flash_program` on the netlist of commit b8dc1c5; 96.2 % of the RTL's line points over the full list as it was before the flash and readout tests, against 90 % | `runs/netlist_coverage.md`; not rerun since |
+| smoke test on the synthesized netlist, line coverage | 4 of 4 and `flash_program` on the netlist of commit b8dc1c5; line coverage of the full list on the RTL of commit 98c3db9 98.0 % (3,314 of 3,382 line points), every unit at 94.6 % or more against 90 % a unit, each unhit line group with its reason | `runs/netlist_coverage.md`, `runs/coverage.md`; the coverage ran in two parts on two builds of the same RTL, not as one command |
 | CI | `make test` runs lint, unit and model tests, the unit benches of the host bridge, sequencer and trace unit, the planted faults, the short top-level and four-state runs, synthesis, the pin direction check, the packer with the I/O tile check, the crossing check on the netlist, and places, routes and packs seed 2 (`pack-ci`) with the hold and crossing checks on the routed image; a clock miss is packed past only when listed, and named in capitals | `.ci/run` in a clean clone with an empty HOME on commit 1bc8caf: 16 of 16 parts in 40 min 7 s (`pack-ci` 2,085 s, planted faults 685 s, `sim` 722 s). Its summary said every clock met while `clk_core` (72.70 MHz) and `clk_sdram` (97.73 MHz) missed, because `flow/timing_miss.sh` read only misses printed as Info and nextpnr prints them as warnings under `--timing-allow-fail`. Commit e5e5357 fixes the check, and on that run's log it names both misses as listed. A second clean-clone run on commit c1d786a passed its 15 other parts (planted faults 785 s, `sim` 839 s); its place, route and pack part was still routing when this was written, so no run after the fix has finished that part |
 | history, latency, capture end | in the image since commit b0775b8, beside each port with its own host read port; read back at the pins and compared with the model; a loss inside the capture holds the lost port's freeze until its entry is written (`runs/loss_capture_cke.md`) | 125.8 MHz out of context (`runs/history_ooc.md`) |
 | trace filter, merge, SDRAM controller | in the image since commit b0775b8; each filter sits beside its port and selects from the port core's range and data-mask results, with no comparators of its own; the trace ring is read back at the pins from the SDRAM model | the same 856 records under three link skews and SDRAM refresh phases (`runs/tb_readout.md`); 7,492 LUT sites and 16 block RAMs in the whole-pod synthesis of cc37bb1, against 3,500 and 8 (known issues); trace unit timing out of context in `runs/trace_ooc.md` is older than the SDRAM changes of 65f0554 to 331cedf |
@@ -95,9 +95,10 @@ Not met or open, in short:
 - Of seeds 1 to 5, the RTL run of `link_events` passes on seed 1 only, because
   registers whose reset is asserted from time 0 keep random start values in Verilator
   (see the known issues). The test list runs on seed 1.
-- The netlist smoke test and the coverage figure were not rerun on the RTL of this
-  stop; the top-level list ran on c42442f, and commit 1bc8caf after it only moves DQ7's
-  registers out of the I/O cell (the same logic in simulation), so CI's short run is
+- The netlist smoke test was not rerun on the RTL of this stop, and the coverage
+  figure is of commit 98c3db9; the top-level list ran on c42442f, and commit 1bc8caf
+  after it only moves DQ7's registers out of the I/O cell (the same logic in
+  simulation), so CI's short run is
   the only top-level run on it. DQ7's margins at the SDRAM are not bounded (known
   issues).
 
