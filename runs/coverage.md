@@ -17,7 +17,7 @@ reason that `tb/top/coverage_notes.txt` gives for it, and fails when a unit or t
 is under 90 %. A file in no unit or in two, a unit pattern that matches no file and a
 note on a missing function or file stop the report too.
 
-The units follow the specification's units (the customer's table of eight, with the
+The units follow the specification's units (the requirements' table of eight, with the
 capture unit beside the history, as in History, latency and capture design notes) and
 add one for the clocks, resets, package and common cells.
 
@@ -33,7 +33,7 @@ add one for the clocks, resets, package and common cells.
 | host bridge | `rtl/host/` |
 | clocks, resets and common | `rtl/top/`, `rtl/pkg/`, `rtl/common/` |
 
-A run that ends in `$fatal` writes no coverage file, so the 26 runs that must fail
+A run that ends in `$fatal` writes no coverage file, so the 27 runs that must fail
 (`negative` and the twins with a `fail_` line) cannot add a line. The target used to
 run them anyway. It now leaves them out, which takes about a third off its time; they
 still run in `make -C tb/top full`.
