@@ -631,3 +631,8 @@ loss record and gap records of at least two ports. In ``acceptance`` port 1's fr
 history holds its loss entry, and in ``acceptance_long`` every history ring has
 wrapped.
 
+   * - ``disarm``
+     - 461
+     - a two-step sequence disarmed after its first step, so the second step's hit
+       raises no breakpoint; armed again, it starts at step 0 and breaks only once
+       both steps have fired again
