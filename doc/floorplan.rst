@@ -61,6 +61,28 @@ filled the lower regions' free bels and the heap legaliser found no place for po
 flip-flops (full runs 16 and 17). The record
 FIFO of each link sits in its port's region, beside both its writer and its reader.
 
+The SDRAM side
+--------------
+
+The SDRAM logic has no region. Region-bound groups of a few hundred cells that share
+their area with free cells stall the heap legaliser even with plenty of bels left:
+the controller's 2,214 cells at the bottom right, and later the 304 cells of the data
+lanes below port 0, each kept it in its first legalisation until it was stopped (full
+run 23). Left free, the engine settles by the command balls on the right and the data
+lanes by the DQ balls, because their pins pull them there. Lowering the port regions
+to row 86 to leave a free strip along the bottom edge raised ``clk_sdram`` to 121 MHz
+on the old controller (full run 23), but the denser ports took twice as long to route.
+With the rebuilt SDRAM side the full-height regions meet every clock (full run 24),
+so the regions keep their full height.
+
+DQ7 is the exception. Its ball (T3) has no I/O register in the bitstream database,
+so its output, enable and capture registers are fabric flops, and the wire between
+them and the pad counts against the SDRAM's setup time. ``flow/floorplan.py`` finds
+the three flops through the pad net and fixes them in the slice tile nearest the
+ball (column 18, row 93). A small region around the ball was tried first, and on two
+seeds of four the legaliser found its slices taken and gave up on DQ7's data flop
+(full run 24).
+
 Routing
 -------
 

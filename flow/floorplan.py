@@ -33,10 +33,9 @@ import os
 
 REGIONS = {
     "port1": (2, 2, 60, 48),
-    "port0": (2, 49, 60, 86),
+    "port0": (2, 49, 60, 92),
     "port3": (66, 2, 124, 48),
-    "port2": (66, 49, 124, 86),
-    "dq7": (15, 90, 21, 94),
+    "port2": (66, 49, 124, 92),
 }
 
 PREFIXES = {
@@ -116,9 +115,12 @@ for cell_name, cell in ctx.cells:
 
 # DQ7's ball (T3) has no I/O register in the bitstream database, so its registers are
 # fabric flops, and their wires to the pad are part of the SDRAM's setup and hold
-# budget. They are found through the pad net and kept beside the ball, each with the
-# LUT that feeds it.
-dq7_cells = set()
+# budget. They are found through the pad net and given fixed places in the slice
+# tile nearest the ball (column 18, row 93; row 94 has no slices). A small region
+# for them was tried first: on two seeds of four the heap legaliser found its slices
+# taken by free cells and gave up on DQ7's data flop (full run 24).
+DQ7_BELS = {"I": "X18/Y93/SLICEA.FF0", "T": "X18/Y93/SLICEA.FF1", "O": "X18/Y93/SLICEB.FF0"}
+dq7_cells = {}
 for cell_name, cell in ctx.cells:
     if cell.type != "TRELLIS_IO" or "B" not in cell.ports or cell.ports["B"].net is None:
         continue
@@ -127,22 +129,19 @@ for cell_name, cell in ctx.cells:
     for pin in ("I", "T"):
         net = cell.ports[pin].net if pin in cell.ports else None
         if net is not None and net.driver.cell is not None:
-            dq7_cells.add(net.driver.cell.name)
+            dq7_cells[pin] = net.driver.cell
     net = cell.ports["O"].net if "O" in cell.ports else None
     if net is not None:
         for user in net.users:
             if user.cell.type == "TRELLIS_FF":
-                dq7_cells.add(user.cell.name)
-for cell_name in list(dq7_cells):
-    cell = ctx.cells[cell_name]
+                dq7_cells["O"] = user.cell
+if sorted(dq7_cells) != ["I", "O", "T"]:
+    raise SystemExit(f"floorplan: DQ7 flops not found on the pad net (found {sorted(dq7_cells)})")
+for pin, cell in dq7_cells.items():
     if cell.type != "TRELLIS_FF":
-        raise SystemExit(f"floorplan: DQ7 pad is driven by {cell_name} ({cell.type}), not a flop")
-    data = cell.ports["DI"].net if "DI" in cell.ports else None
-    if data is not None and data.driver.cell is not None and data.driver.cell.type == "TRELLIS_COMB":
-        dq7_cells.add(data.driver.cell.name)
-for cell_name in dq7_cells:
-    ctx.constrainCellToRegion(cell_name, "dq7")
-counts["dq7"] = len(dq7_cells)
+        raise SystemExit(f"floorplan: DQ7 pad pin {pin} is driven by {cell.name} ({cell.type}), not a flop")
+    cell.setAttr("BEL", DQ7_BELS[pin])
+    print(f"floorplan: DQ7 {pin} flop {cell.name} fixed at {DQ7_BELS[pin]}")
 
 for name, count in counts.items():
     print(f"floorplan: {count} cells constrained to {name}")
