@@ -13,7 +13,7 @@ TEST_JOBS ?= 4
 # The whole image with every unit in does not place and route yet (known issues), so
 # the test command checks the clock crossings on the synthesized netlist and says in
 # its output that no bitstream was packed. make full and make pack run place and route.
-TEST_PARTS := pytest pins expected faults tbself host-unit seq-unit trace-unit lint sim sim4 synth pindir pack-check cdc-synth pack-ci
+TEST_PARTS := pytest pins expected faults tbself host-unit seq-unit trace-unit lint start-values sim sim4 synth pindir pack-check cdc-synth pack-ci
 
 # Each part's output is kept in build/parts and printed when the part ends; the
 # summary at the end names every part with its result and time, shows the end of

@@ -4,7 +4,7 @@
 PNR_LATEST   = build/$(PNR_NAME)/latest
 SYNTH_LATEST = build/synth/latest
 
-.PHONY: pindir pack-check paths routed-paths cdc cdc-synth hold
+.PHONY: pindir pack-check paths routed-paths cdc cdc-synth hold start-values
 
 pindir: synth
 	$(PYTHON) flow/pin_direction.py --netlist $(SYNTH_LATEST)/pod_top.json --plan doc/pinout.rst
@@ -53,3 +53,25 @@ cdc-synth: synth
 # the longest routed paths of one clock, from the routed delays of the last run
 routed-paths:
 	$(PYTHON) flow/path_estimate.py $(PNR_LATEST)/routed_nets.json $(CLOCK) 20 | tee $(PNR_LATEST)/paths_$(CLOCK).txt
+
+# Start values against reset values, on the design after proc and opt and before any
+# mapping. The case with a start value that differs from its asynchronous reset value
+# must fail on that register.
+START := build/start-values
+BLACKBOX_FLAGS := $(foreach cell,$(shell grep -v '^\#' flow/blackboxes.txt),--blackboxed-module $(cell))
+
+start-values:
+	@mkdir -p $(START)
+	yosys -q -l $(START)/design.log -p "read_slang -f flow/sources.f -f flow/sim_primitives.f --top pod_top \
+	  $(BLACKBOX_FLAGS); proc; opt; write_json $(START)/design.json"
+	$(PYTHON) flow/start_values.py $(START)/design.json
+	yosys -q -l $(START)/agree.log -p "read_slang tests/cases/start_values/agree.sv --top agree; proc; opt; \
+	  write_json $(START)/agree.json"
+	$(PYTHON) flow/start_values.py $(START)/agree.json
+	yosys -q -l $(START)/disagree.log -p "read_slang tests/cases/start_values/disagree.sv --top disagree; proc; opt; \
+	  write_json $(START)/disagree.json"
+	@if $(PYTHON) flow/start_values.py $(START)/disagree.json > $(START)/disagree.txt 2>&1; then \
+	  echo "start-values: a start value away from its reset value passed"; exit 1; fi
+	@grep -q "held\[0\] starts at 1 but its async reset value is 0" $(START)/disagree.txt \
+	  || { echo "start-values: the disagreeing case failed for another reason"; cat $(START)/disagree.txt; exit 1; }
+	@echo "start-values: the disagreeing case failed as it should:"; grep -A1 "FAIL" $(START)/disagree.txt

@@ -1,0 +1,25 @@
+// One bit of an asynchronously reset register and one synchronously reset register
+// start away from their reset values
+module disagree (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic [3:0] d,
+  output logic [3:0] q,
+  output logic       r
+);
+
+  logic [3:0] held = 4'b1011;
+  logic       clear = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) held <= 4'b1010;
+    else        held <= d;
+
+  always_ff @(posedge clk)
+    if (!rst_n) clear <= 1'b1;
+    else        clear <= ^d;
+
+  assign q = held;
+  assign r = clear;
+
+endmodule

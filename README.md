@@ -11,7 +11,7 @@ host sees is in `doc/interface.rst` and the pins in `doc/pinout.rst`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test command: unit tests of the reference model and of the flow checks, the pin check, the model's expected results, the planted faults, the testbench self-test, the host bridge unit bench, lint, the short top-level testbench run, the four-state run, whole-design synthesis (which fails if ABC aborts), the pin direction check, nextpnr's packer alone on the netlist, the crossing check on the synthesized netlist, and place, route and pack of the committed seed (`pack-ci`); it ends with every part's result and time, and names in capitals any listed clock miss that the pack went past |
+| `make test` | the CI test command: unit tests of the reference model and of the flow checks, the pin check, the model's expected results, the planted faults, the testbench self-test, the host bridge unit bench, lint, the start-value check (every declared start value against its register's asynchronous reset value, with a case that must fail), the short top-level testbench run, the four-state run, whole-design synthesis (which fails if ABC aborts), the pin direction check, nextpnr's packer alone on the netlist, the crossing check on the synthesized netlist, and place, route and pack of the committed seed (`pack-ci`); it ends with every part's result and time, and names in capitals any listed clock miss that the pack went past |
 | `make model` | runs both Murphi models to a verdict (outside CI) |
 | `make sim`, `make sim4` | the short top-level run in Verilator, the four-state run in Icarus |
 | `make -C tb/top full` | every top-level test of `doc/verification.rst` |
