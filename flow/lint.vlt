@@ -7,13 +7,21 @@ lint_off -rule UNUSEDPARAM -file "rtl/pkg/*"
 lint_off -rule UNUSEDPARAM -file "rtl/seq/seq_pkg.sv"
 // Unused primitive outputs are left open on purpose
 lint_off -rule PINCONNECTEMPTY
-// Power-up values of the stop, trigger and FT232H pins and the power-on counter are
-// intended: they hold the pins at their reset level from configuration, before any
-// clock or reset runs
+// Start values are the values that configuration loads (Clocks and resets, Start
+// values), and make start-values checks each against its reset value
+lint_off -rule PROCASSINIT -file "rtl/common/reset_sync.sv"
+lint_off -rule PROCASSINIT -file "rtl/common/reset_copy.sv"
+lint_off -rule PROCASSINIT -file "rtl/common/sync_bit.sv"
+lint_off -rule PROCASSINIT -file "rtl/common/toggle_sync.sv"
+lint_off -rule PROCASSINIT -file "rtl/link/link_manager.sv"
+lint_off -rule PROCASSINIT -file "rtl/link/link_receiver.sv"
+lint_off -rule PROCASSINIT -file "rtl/link/link_rx.sv"
+lint_off -rule PROCASSINIT -file "rtl/link/record_fifo.sv"
 lint_off -rule PROCASSINIT -file "rtl/seq/stop_latch.sv"
 lint_off -rule PROCASSINIT -file "rtl/seq/trigger_out.sv"
 lint_off -rule PROCASSINIT -file "rtl/top/clocks.sv"
 lint_off -rule PROCASSINIT -file "rtl/host/usb_fifo.sv"
+lint_off -rule PROCASSINIT -file "rtl/host/flash_spi.sv"
 // A single-lane queue carries a lane bit that is always zero in its RAM address
 lint_off -rule WIDTHTRUNC -file "rtl/portb/ctx_queue.sv" -lines 75-76
 lint_off -rule UNUSEDSIGNAL -file "rtl/portb/ctx_queue.sv" -lines 46-47

@@ -88,14 +88,6 @@ single ``rst_core`` net spanning the die was the slowest
 ``clk_core`` path of the whole image (9.1 ns of routing in one hop). The beat counter
 takes its reset synchronizer straight from ``por`` and PLL0 lock for the same reason.
 
-Every reset is low from the end of configuration, before either PLL has locked, so
-each domain's clock first runs with its reset already asserted and no reset edge
-comes before it. The device holds an asynchronously reset register at its reset
-value during that time, but a simulator applies the reset only at an edge of the
-reset or of the clock. Each pin register whose level matters before its clock runs
-therefore also has its reset value as power-up value: ``clk_stop`` and ``trig_out``
-(low), and RD#, WR# and OE# of the FT232H port (high) with its data pins released.
-
 .. list-table:: What a reset of one domain alone does to the others
    :header-rows: 1
 
@@ -128,6 +120,66 @@ No side of a crossing accepts a transfer while the other side is in reset. Each
 asynchronous FIFO holds its write side full and its read side empty until both of its
 resets have been released, so the first transfer after a reset ends is accepted in the
 first cycle in which both sides are out of reset.
+
+Start values
+------------
+
+At the end of configuration the global set/reset loads every flip-flop with its set
+or reset value. A register with an asynchronous reset therefore holds its reset value.
+A register with a synchronous reset or none holds its start value where the RTL
+declares one, and otherwise zero or its synchronous reset value, whichever synthesis
+maps, so no logic may depend on it. Memories are not covered by this rule.
+
+Every reset is low from the end of configuration, before either PLL has locked, so
+each domain's clock first runs with its reset already asserted and no reset edge
+comes before it. A simulator applies an asynchronous reset only at an edge of the
+reset or of the clock, so in simulation a register keeps its random start value until
+its clock's first edge. The RTL therefore declares a start value, equal to the reset
+value, on every register that is seen before that edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Start value
+     - Seen before their first clock edge by
+   * - reset synchronizers and reset copies (``rst_core``, ``rst_sdram``,
+       ``rst_usb``, ``rst_link_N``, ``rst_beat_N``, the unit copies and the
+       synchronizers inside each asynchronous FIFO)
+     - asserted
+     - every register of their domain
+   * - power-on counter
+     - zero
+     - the stop latch and every reset synchronizer
+   * - link manager's ``eclk_stop``, ``divider_reset``, link reset, FIFO clear, hold
+       and slip grant
+     - the reset values (edge clock stopped, divider and link in reset)
+     - ``ECLKSYNCB``, ``CLKDIVF`` and the ``sclk_N`` domain
+   * - receiver's lock, loss, loss reason, last good cycle and slip request, record
+       FIFO write pointer, beat counter
+     - zero
+     - ``clk_core``, which may leave reset before ``sclk_N`` runs
+   * - level and toggle synchronizers
+     - zero
+     - the domain they feed
+   * - ``clk_stop``, ``trig_out``
+     - low
+     - the prototype
+   * - FT232H port registers
+     - RD#, WR#, OE# high, data released
+     - the FT232H
+   * - flash chip select, SCK and MOSI registers
+     - deselected (``flash_cs_n`` high), low, low
+     - the flash
+
+Every other register with a reset takes its reset value at its clock's first edge,
+because its domain releases the reset only after two more edges of that clock. The
+simulation then starts from the device's state as far as any logic or pin can tell.
+Synthesis keeps each start value as the flip-flop's initial value, and for a register
+with an asynchronous reset yosys accepts it only when it equals the reset value.
+``make start-values`` checks every declared start value against its register's reset
+value on the design before mapping, and fails on a register with an asynchronous reset
+whose start value differs.
 
 Clock crossings
 ---------------

@@ -9,7 +9,7 @@ module reset_copy (
   output logic rst_copy_n
 );
 
-  logic copy;
+  logic copy = 1'b0;
 
   (* keep *) always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) copy <= 1'b0;

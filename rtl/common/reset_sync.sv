@@ -7,7 +7,10 @@ module reset_sync #(
   output logic rst_sync_n
 );
 
-  (* async_reg = "true" *) logic [STAGES-1:0] stage;
+  // Configuration leaves every register at its reset value, so the domain starts in
+  // reset. The start value says so to the simulator, which applies an asynchronous reset
+  // only at an edge and sees none while rst_n is low from time 0.
+  (* async_reg = "true" *) logic [STAGES-1:0] stage = '0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) stage <= '0;

@@ -8,7 +8,7 @@ module sync_bit #(
   output logic q
 );
 
-  (* async_reg = "true" *) logic [STAGES-1:0] stage;
+  (* async_reg = "true" *) logic [STAGES-1:0] stage = '0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) stage <= '0;

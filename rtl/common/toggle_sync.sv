@@ -17,14 +17,14 @@ module toggle_sync #(
   output logic dst_pulse
 );
 
-  logic src_level;
+  logic src_level = 1'b0;
 
   always_ff @(posedge src_clk or negedge src_rst_n)
     if (!src_rst_n)     src_level <= 1'b0;
     else if (src_pulse) src_level <= ~src_level;
 
   logic dst_level;
-  logic dst_last;
+  logic dst_last = 1'b0;
 
   sync_bit #(.STAGES(STAGES)) level_sync (
     .clk   (dst_clk),

@@ -25,7 +25,7 @@ module flash_spi (
   localparam logic [15:0] A_FLASH_CONTROL = 16'h0020;
   localparam logic [15:0] A_FLASH_DATA    = 16'h0021;
 
-  logic        select;
+  logic        select = 1'b0;
   logic [1:0]  length;
   logic [31:0] send_bytes;
   logic [31:0] received;
@@ -33,8 +33,8 @@ module flash_spi (
   logic [1:0]  phase;
   logic [2:0]  bit_index;
   logic [1:0]  byte_index;
-  logic        sck_q;
-  logic        mosi_q;
+  logic        sck_q  = 1'b0;
+  logic        mosi_q = 1'b0;
   logic        miso;
 
   assign flash_control = {23'd0, flash_busy, 5'd0, length, select};

@@ -37,11 +37,11 @@ module usb_fifo (
   // configuration ends, so it has no edge, and clk_usb runs only once PLL1 has locked.
   // A simulator that starts these at zero would hold WR# and OE# low together until
   // then, where the device already holds them at their set value.
-  (* syn_useioff *) logic [7:0] din_q;
-  (* syn_useioff *) logic [7:0] dout_q;
-  (* syn_useioff *) logic [7:0] hiz_q  = '1;
-  (* syn_useioff *) logic       rxf_n_q;
-  (* syn_useioff *) logic       txe_n_q;
+  (* syn_useioff *) logic [7:0] din_q   = '0;
+  (* syn_useioff *) logic [7:0] dout_q  = '0;
+  (* syn_useioff *) logic [7:0] hiz_q   = '1;
+  (* syn_useioff *) logic       rxf_n_q = 1'b1;
+  (* syn_useioff *) logic       txe_n_q = 1'b1;
   (* syn_useioff *) logic       rd_n_q = 1'b1;
   (* syn_useioff *) logic       wr_n_q = 1'b1;
   (* syn_useioff *) logic       oe_n_q = 1'b1;

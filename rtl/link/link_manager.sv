@@ -18,12 +18,13 @@ module link_manager
   input  logic         clk,
   input  logic         rst_n,
 
-  // edge clock controls and link reset
-  output logic         eclk_stop,
-  output logic         divider_reset,
-  output logic         link_rst_n,
-  output logic         fifo_clear,
-  output logic         hold,
+  // Edge clock controls and link reset. Their start values are the reset values, which
+  // the edge clock, the divider and the sclk domain see before clk_core first runs.
+  output logic         eclk_stop     = 1'b1,
+  output logic         divider_reset = 1'b1,
+  output logic         link_rst_n    = 1'b0,
+  output logic         fifo_clear    = 1'b1,
+  output logic         hold          = 1'b1,
 
   // from the sclk domain, raw
   input  logic         sclk_beat,
@@ -34,7 +35,7 @@ module link_manager
   input  logic         rx_have_good,
   input  logic [39:0]  rx_good_cycle,
 
-  output logic         slip_grant,
+  output logic         slip_grant = 1'b0,
 
   input  logic         fifo_empty,
 

@@ -67,7 +67,7 @@ module link_receiver
   // clock while it holds the link in reset. Its synchronizer takes the PLL lock reset
   // itself rather than rst_core_n, whose net spans the die.
   logic       beat_rst_n;
-  logic [1:0] beat;
+  logic [1:0] beat = '0;
 
   reset_sync beat_reset (.clk(sclk), .rst_n(rst_pll_n), .rst_sync_n(beat_rst_n));
 

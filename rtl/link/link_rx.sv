@@ -24,12 +24,12 @@ module link_rx
 
   // To the link manager; loss_reason and last_good are stable while lost is high. They
   // are kept so the crossing check finds them by name.
-  output logic        slip_want,
-  output logic        locked,
-  output logic        lost,
-  (* keep *) output logic [2:0]  loss_reason,
-  (* keep *) output logic        have_good,
-  (* keep *) output logic [39:0] last_good,
+  output logic        slip_want = 1'b0,
+  output logic        locked    = 1'b0,
+  output logic        lost      = 1'b0,
+  (* keep *) output logic [2:0]  loss_reason = '0,
+  (* keep *) output logic        have_good   = 1'b0,
+  (* keep *) output logic [39:0] last_good   = '0,
 
   // record FIFO write side
   output logic        row_write,

@@ -60,8 +60,8 @@ module record_fifo
   logic [15:0] stamps [8];
 
   // write side
-  logic [3:0] wr_bin;
-  logic [3:0] wr_gray;
+  logic [3:0] wr_bin  = '0;
+  logic [3:0] wr_gray = '0;
   logic [3:0] rd_gray_s;
   logic [3:0] rd_bin_s;
   logic [3:0] occupancy;
