@@ -18,7 +18,7 @@ TB_WAIVERS := -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-TIMESCAL
               -Wno-WIDTHTRUNC -Wno-UNDRIVEN -Wno-SYNCASYNCNET
 VERILATE := cd $(ROOT) && verilator --binary --timing -j $(JOBS) --timescale 1ns/1ps -Itb/top
 
-.PHONY: self-test loopback loopback-negative oracle oracle-negative contention-negative four-state-self-test pod run \
+.PHONY: full-seeds self-test loopback loopback-negative oracle oracle-negative contention-negative four-state-self-test pod run \
         smoke full negative four-state coverage coverage-negative netlist-smoke netlist-flash summary clean \
         reset-tests rates
 
@@ -358,6 +358,20 @@ full:
 	rm -f $(addprefix $(RUNS)/,$(addsuffix .result,$(FULL)))
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j $(JOBS) $(addprefix $(RUNS)/,$(addsuffix .result,$(FULL)))
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) summary LIST="$(FULL)"
+
+# The full list on each seed of SEEDS in turn, each seed's results in runs-seedN. Two
+# calls with different SEEDS can run side by side.
+SEEDS ?= 1 2 3
+
+full-seeds: pod
+	@status=0; for seed in $(SEEDS); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory SEED=$$seed RUNS=$(BUILD)/runs-seed$$seed \
+	    JOBS=$(JOBS) full > $(BUILD)/full-seed$$seed.log 2>&1 || status=1; \
+	  grep -q "^[0-9]* passed, [0-9]* failed" $(BUILD)/full-seed$$seed.log \
+	    || { echo "seed $$seed: no summary line"; status=1; continue; }; \
+	  echo "seed $$seed: $$(grep "^[0-9]* passed, [0-9]* failed" $(BUILD)/full-seed$$seed.log)"; \
+	  grep -v ": pass" $(BUILD)/runs-seed$$seed/*.result | sed "s/^/  /"; \
+	done; exit $$status
 
 negative:
 	rm -f $(RUNS)/negative.result

@@ -29,9 +29,7 @@ module crossing_watch #(
   int      cycles_released = 0;
 
   // Signals are read before the edge acts on them, so taken means the transfer that
-  // this edge completes. Nothing is judged before judge rises, because a reset that is
-  // low from time zero gives Verilator no edge, and flip-flops keep their random start
-  // values until their clock has run under it.
+  // this edge completes. Nothing is judged while judge is low.
   always @(posedge clk) begin
     bit in_reset;
     in_reset = !reset_a_n || !reset_b_n;

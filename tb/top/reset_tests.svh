@@ -5,61 +5,60 @@
 
 `ifdef POD_PROBES
 
-  // every crossing, both sides, and the pins of the USB and SDRAM domains, from the
-  // end of power-up on
+  // every crossing, both sides, and the pins of the USB and SDRAM domains, from time 0
   crossing_watch #(.NAME("command FIFO, USB side")) watch_command_write (
     .clk(dut.clk_usb), .reset_a_n(dut.u_host.command_fifo.wr_rst_n),
     .reset_b_n(dut.u_host.command_fifo.rd_rst_n), .offered(dut.u_host.command_fifo.wr_valid),
     .taken(dut.u_host.command_fifo.wr_valid && dut.u_host.command_fifo.wr_ready),
-    .live(dut.u_host.command_fifo.wr_live_n), .judge(reset_done));
+    .live(dut.u_host.command_fifo.wr_live_n), .judge(1'b1));
   crossing_watch #(.NAME("command FIFO, core side")) watch_command_read (
     .clk(dut.clk_core), .reset_a_n(dut.u_host.command_fifo.wr_rst_n),
     .reset_b_n(dut.u_host.command_fifo.rd_rst_n), .offered(dut.u_host.command_fifo.rd_valid),
     .taken(dut.u_host.command_fifo.rd_valid && dut.u_host.command_fifo.rd_ready),
-    .live(dut.u_host.command_fifo.rd_live_n), .judge(reset_done));
+    .live(dut.u_host.command_fifo.rd_live_n), .judge(1'b1));
   crossing_watch #(.NAME("response FIFO, core side")) watch_response_write (
     .clk(dut.clk_core), .reset_a_n(dut.u_host.response_fifo.wr_rst_n),
     .reset_b_n(dut.u_host.response_fifo.rd_rst_n), .offered(dut.u_host.response_fifo.wr_valid),
     .taken(dut.u_host.response_fifo.wr_valid && dut.u_host.response_fifo.wr_ready),
-    .live(dut.u_host.response_fifo.wr_live_n), .judge(reset_done));
+    .live(dut.u_host.response_fifo.wr_live_n), .judge(1'b1));
   crossing_watch #(.NAME("response FIFO, USB side")) watch_response_read (
     .clk(dut.clk_usb), .reset_a_n(dut.u_host.response_fifo.wr_rst_n),
     .reset_b_n(dut.u_host.response_fifo.rd_rst_n), .offered(dut.u_host.response_fifo.rd_valid),
     .taken(dut.u_host.response_fifo.rd_valid && dut.u_host.response_fifo.rd_ready),
-    .live(dut.u_host.response_fifo.rd_live_n), .judge(reset_done));
+    .live(dut.u_host.response_fifo.rd_live_n), .judge(1'b1));
   crossing_watch #(.NAME("trace FIFO, core side")) watch_trace_write (
     .clk(dut.clk_core), .reset_a_n(dut.u_trace.trace_fifo.wr_rst_n),
     .reset_b_n(dut.u_trace.trace_fifo.rd_rst_n), .offered(dut.u_trace.trace_fifo.wr_valid),
     .taken(dut.u_trace.trace_fifo.wr_valid && dut.u_trace.trace_fifo.wr_ready),
-    .live(dut.u_trace.trace_fifo.wr_live_n), .judge(reset_done));
+    .live(dut.u_trace.trace_fifo.wr_live_n), .judge(1'b1));
   crossing_watch #(.NAME("trace FIFO, SDRAM side")) watch_trace_read (
     .clk(dut.clk_sdram), .reset_a_n(dut.u_trace.trace_fifo.wr_rst_n),
     .reset_b_n(dut.u_trace.trace_fifo.rd_rst_n), .offered(dut.u_trace.trace_fifo.rd_valid),
     .taken(dut.u_trace.trace_fifo.rd_valid && dut.u_trace.trace_fifo.rd_ready),
-    .live(dut.u_trace.trace_fifo.rd_live_n), .judge(reset_done));
+    .live(dut.u_trace.trace_fifo.rd_live_n), .judge(1'b1));
   crossing_watch #(.NAME("readout FIFO, SDRAM side")) watch_readout_write (
     .clk(dut.clk_sdram), .reset_a_n(dut.u_trace.readout_fifo.wr_rst_n),
     .reset_b_n(dut.u_trace.readout_fifo.rd_rst_n), .offered(dut.u_trace.readout_fifo.wr_valid),
     .taken(dut.u_trace.readout_fifo.wr_valid && dut.u_trace.readout_fifo.wr_ready),
-    .live(dut.u_trace.readout_fifo.wr_live_n), .judge(reset_done));
+    .live(dut.u_trace.readout_fifo.wr_live_n), .judge(1'b1));
   crossing_watch #(.NAME("readout FIFO, core side")) watch_readout_read (
     .clk(dut.clk_core), .reset_a_n(dut.u_trace.readout_fifo.wr_rst_n),
     .reset_b_n(dut.u_trace.readout_fifo.rd_rst_n), .offered(dut.u_trace.readout_fifo.rd_valid),
     .taken(dut.u_trace.readout_fifo.rd_valid && dut.u_trace.readout_fifo.rd_ready),
-    .live(dut.u_trace.readout_fifo.rd_live_n), .judge(reset_done));
+    .live(dut.u_trace.readout_fifo.rd_live_n), .judge(1'b1));
 
   // The pins take several clocks from a release to their first transfer, so they are
   // watched for transfers in reset only (live tied low).
   crossing_watch #(.NAME("USB pins, bytes in")) watch_usb_in (
     .clk(usb_clk), .reset_a_n(dut.u_host.port_rst_n), .reset_b_n(1'b1), .offered(!usb_rxf_n),
-    .taken(!usb_rd_n && !usb_rxf_n), .live(1'b0), .judge(reset_done));
+    .taken(!usb_rd_n && !usb_rxf_n), .live(1'b0), .judge(1'b1));
   crossing_watch #(.NAME("USB pins, bytes out")) watch_usb_out (
     .clk(usb_clk), .reset_a_n(dut.u_host.port_rst_n), .reset_b_n(1'b1), .offered(!usb_txe_n),
-    .taken(!usb_wr_n && !usb_txe_n), .live(1'b0), .judge(reset_done));
+    .taken(!usb_wr_n && !usb_txe_n), .live(1'b0), .judge(1'b1));
   crossing_watch #(.NAME("SDRAM pins, commands")) watch_sdram_pins (
     .clk(sdram_clk), .reset_a_n(dut.rst_sdram_n), .reset_b_n(1'b1), .offered(1'b0),
     .taken(sdram_cke && !sdram_cs_n && !(sdram_ras_n && sdram_cas_n && sdram_we_n)), .live(1'b0),
-    .judge(reset_done));
+    .judge(1'b1));
 
   // A record is written when its frame is committed, so a commit is both the offer and
   // the transfer. The read side may drain records while the link is in reset (the
@@ -73,12 +72,12 @@
       .clk(dut.g_port[p].u_link.sclk), .reset_a_n(dut.g_port[p].u_link.fifo.wr_rst_n),
       .reset_b_n(dut.g_port[p].u_link.fifo.rst_n), .offered(dut.g_port[p].u_link.fifo.commit),
       .taken(dut.g_port[p].u_link.fifo.commit), .live(dut.g_port[p].u_link.fifo.wr_rst_n),
-      .judge(reset_done));
+      .judge(1'b1));
     crossing_watch #(.NAME(NAME_OUT)) core_side (
       .clk(dut.clk_core), .reset_a_n(dut.g_port[p].u_link.fifo.rst_n), .reset_b_n(1'b1),
       .offered(dut.g_port[p].u_link.rx_valid),
       .taken(dut.g_port[p].u_link.rx_valid && dut.g_port[p].u_link.rx_pop),
-      .live(dut.g_port[p].u_link.fifo.rst_n), .judge(reset_done));
+      .live(dut.g_port[p].u_link.fifo.rst_n), .judge(1'b1));
 
     // After each release of the link reset, the first record frame that passes its
     // checks under lock must be taken into the FIFO.
