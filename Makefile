@@ -30,7 +30,7 @@ part-%:
 	@start=$$(date +%s); $(MAKE) --no-print-directory $* > $(PART_DIR)/$*.log 2>&1; rc=$$?; \
 	  echo "$$rc $$(( $$(date +%s) - start ))" > $(PART_DIR)/$*.rc; cat $(PART_DIR)/$*.log
 
-part-pindir part-pack-check part-cdc-synth part-pack-ci: part-synth
+part-pindir part-pack-check part-cdc-synth part-pack-ci part-start-values: part-synth
 part-faults: part-pytest
 
 # Place, route and pack on the committed seed, then the hold and crossing checks on the

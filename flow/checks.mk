@@ -55,16 +55,16 @@ routed-paths:
 	$(PYTHON) flow/path_estimate.py $(PNR_LATEST)/routed_nets.json $(CLOCK) 20 | tee $(PNR_LATEST)/paths_$(CLOCK).txt
 
 # Start values against reset values, on the design after proc and opt and before any
-# mapping. The case with a start value that differs from its asynchronous reset value
-# must fail on that register.
+# mapping, and against REGSET of the synthesized flip-flops. The case with a start value
+# that differs from its asynchronous reset value must fail on that register.
 START := build/start-values
 BLACKBOX_FLAGS := $(foreach cell,$(shell grep -v '^\#' flow/blackboxes.txt),--blackboxed-module $(cell))
 
-start-values:
+start-values: synth
 	@mkdir -p $(START)
 	yosys -q -l $(START)/design.log -p "read_slang -f flow/sources.f -f flow/sim_primitives.f --top pod_top \
 	  $(BLACKBOX_FLAGS); proc; opt; write_json $(START)/design.json"
-	$(PYTHON) flow/start_values.py $(START)/design.json
+	$(PYTHON) flow/start_values.py $(START)/design.json --mapped $(SYNTH_LATEST)/pod_top.json
 	yosys -q -l $(START)/agree.log -p "read_slang tests/cases/start_values/agree.sv --top agree; proc; opt; \
 	  write_json $(START)/agree.json"
 	$(PYTHON) flow/start_values.py $(START)/agree.json

@@ -98,16 +98,70 @@ def check(netlist):
     return counts, errors, notes
 
 
+def mapped_check(netlist, mapped, top):
+    """Compare each declared start value with REGSET of the mapped flip-flop of that name.
+
+    Modules that synthesis flattens are named MODULE$TOP.PATH before mapping, and their
+    nets become PATH.NET in the top module. A net whose bits no longer drive a
+    TRELLIS_FF under that name (a renamed last synchronizer stage, say) is counted as
+    untraced.
+    """
+    module = mapped.get('modules', {}).get(top)
+    if module is None:
+        raise ValueError(f'no module {top} in the mapped netlist')
+    nets = module.get('netnames', {})
+    regset = {}
+    for cell in module.get('cells', {}).values():
+        if cell['type'] == 'TRELLIS_FF':
+            regset[cell['connections']['Q'][0]] = cell['parameters'].get('REGSET', 'RESET')
+    equal, untraced, errors = 0, 0, []
+    for module_name, pre in netlist['modules'].items():
+        prefix = ''
+        if module_name != top:
+            if f'${top}.' not in module_name:
+                continue
+            prefix = module_name.split(f'${top}.', 1)[1] + '.'
+        for name, net in pre.get('netnames', {}).items():
+            init = net.get('attributes', {}).get('init')
+            if init is None:
+                continue
+            values = value_bits(init, len(net['bits']))
+            target = nets.get(prefix + name)
+            for index, value in enumerate(values):
+                if value not in '01':
+                    continue
+                bit = target['bits'][index] if target and index < len(target['bits']) else None
+                if bit not in regset:
+                    untraced += 1
+                elif (regset[bit] == 'SET') != (value == '1'):
+                    errors.append(f'{prefix}{name}[{index}] starts at {value} but its flip-flop has REGSET {regset[bit]}')
+                else:
+                    equal += 1
+    if equal + len(errors) == 0:
+        raise ValueError('no declared start value found on a mapped flip-flop')
+    return equal, untraced, errors
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('netlist', help='yosys JSON written after proc and opt')
+    parser.add_argument('--mapped', help='yosys JSON after synth_ecp5, to compare start values with REGSET')
+    parser.add_argument('--top', default='pod_top')
     args = parser.parse_args()
     try:
         with open(args.netlist) as handle:
             netlist = json.load(handle)
         counts, errors, notes = check(netlist)
+        if args.mapped:
+            with open(args.mapped) as handle:
+                mapped = json.load(handle)
+            equal, untraced, mapped_errors = mapped_check(netlist, mapped, args.top)
     except (OSError, ValueError, KeyError) as error:
         sys.exit(f'start_values: FAIL, cannot check {args.netlist}: {error}')
+    if args.mapped:
+        print(f'start_values: declared start value bits on a mapped flip-flop of the same name: {equal} with '
+              f'REGSET equal, {len(mapped_errors)} with REGSET different, {untraced} not traced by name')
+        errors += mapped_errors
 
     print(f"start_values: flip-flop bits with an asynchronous reset: {counts['async equal']} with a start "
           f"value equal to it, {counts['async none']} without one")

@@ -68,3 +68,28 @@ def test_missing_netlist_fails(tmp_path):
     result = subprocess.run([sys.executable, os.path.join(REPO, "flow", "start_values.py"),
                              str(tmp_path / "absent.json")], capture_output=True, text=True, check=False)
     assert result.returncode == 1
+
+
+def mapped_case(tmp_path, regset):
+    design = netlist({"a": flop("$adff", [2], ARST_VALUE="1")},
+                     {"level": {"bits": [2], "attributes": {"init": "1"}}})
+    mapped = {"modules": {"top": {"cells": {"ff": {"type": "TRELLIS_FF", "parameters": {"REGSET": regset},
+                                                    "connections": {"Q": [7]}}},
+                                  "netnames": {"level": {"bits": [7], "attributes": {}}}}}}
+    (tmp_path / "design.json").write_text(json.dumps(design))
+    (tmp_path / "mapped.json").write_text(json.dumps(mapped))
+    return subprocess.run([sys.executable, os.path.join(REPO, "flow", "start_values.py"),
+                           str(tmp_path / "design.json"), "--mapped", str(tmp_path / "mapped.json"),
+                           "--top", "top"], capture_output=True, text=True, check=False)
+
+
+def test_mapped_regset_equal_passes(tmp_path):
+    result = mapped_case(tmp_path, "SET")
+    assert result.returncode == 0, result.stdout
+    assert "1 with REGSET equal" in result.stdout
+
+
+def test_mapped_regset_different_fails(tmp_path):
+    result = mapped_case(tmp_path, "RESET")
+    assert result.returncode == 1
+    assert "level[0] starts at 1 but its flip-flop has REGSET RESET" in result.stdout
