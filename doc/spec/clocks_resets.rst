@@ -124,8 +124,9 @@ first cycle in which both sides are out of reset.
 Start values
 ------------
 
-At the end of configuration the global set/reset loads every flip-flop with its set
-or reset value. A register with an asynchronous reset therefore holds its reset value.
+At the end of configuration every flip-flop holds its set or reset value (its
+``REGSET`` setting), which is also how yosys's cell model starts it in the netlist run.
+A register with an asynchronous reset therefore holds its reset value.
 A register with a synchronous reset or none holds its start value where the RTL
 declares one, and otherwise zero or its synchronous reset value, whichever synthesis
 maps, so no logic may depend on it. Memories are not covered by this rule.
@@ -173,13 +174,15 @@ value, on every register that is seen before that edge:
      - the flash
 
 Every other register with a reset takes its reset value at its clock's first edge,
-because its domain releases the reset only after two more edges of that clock. The
-simulation then starts from the device's state as far as any logic or pin can tell.
+because its domain releases the reset only after two more edges of that clock, so no
+logic and no pin sees it before then. The table comes from reading the reset tree and
+the crossings, and no tool checks that it is complete.
 Synthesis keeps each start value as the flip-flop's initial value, and for a register
 with an asynchronous reset yosys accepts it only when it equals the reset value.
 ``make start-values`` checks every declared start value against its register's reset
 value on the design before mapping, and fails on a register with an asynchronous reset
-whose start value differs.
+whose start value differs. It also compares each start value with ``REGSET`` of the
+synthesized flip-flop of the same name.
 
 Clock crossings
 ---------------

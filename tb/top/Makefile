@@ -114,7 +114,7 @@ FULL  := ooo_reads write_lead bursts full_256 saturate saturate_stalls two_port_
          silent dead_lanes restart_count restart_live relock_stopped relock_slow core_reset_stopped \
          core_reset usb_reset negative \
          queues_full queues_deadline queues_cap aw_backlog pull_after_hit trigger_window restart_hold \
-         b_before_data wrap_rebuild zero_start
+         b_before_data wrap_rebuild zero_start ones_start
 
 # The queue tests read fills inside the pod through the probes of the RTL build.
 args_queues_full            := +queue_checks +want_replays=16
@@ -132,6 +132,10 @@ args_restart_hold           := +directed=restart_hold +directed_port=3
 # already low, so no reset edge comes before the first clock.
 scenario_zero_start         := reorder
 runtime_zero_start          := +verilator+rand+reset+0
+
+# The same with every such variable at one.
+scenario_ones_start         := reorder
+runtime_ones_start          := +verilator+rand+reset+1
 
 # The tests above again, each with a wrong expectation. A run passes when it fails on
 # the line given.

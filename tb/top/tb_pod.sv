@@ -400,10 +400,15 @@ module tb_pod;
   int        pulse_output[$];
   realtime   pulse_rise[$];
   realtime   pulse_width[$];
+  // A fall at time 0 is the testbench net's own start value meeting the pod's, so it is
+  // not a pulse. The pins are checked at 1 ns for the levels that configuration gives.
+  bit pins_low_at_start = 0;
+  initial #1 pins_low_at_start = trig_out === 3'b000 && clk_stop === 1'b0;
+
   for (p = 0; p < 3; p++) begin : trigger_watch
     realtime rise;
     always @(posedge trig_out[p]) rise = $realtime;
-    always @(negedge trig_out[p]) begin
+    always @(negedge trig_out[p]) if ($realtime > 0.0) begin
       pulse_output.push_back(p);
       pulse_rise.push_back(rise);
       pulse_width.push_back($realtime - rise);
@@ -660,6 +665,7 @@ module tb_pod;
     int width = trigger_setting[15:8] == 0 ? 1 : int'(trigger_setting[15:8]);
     realtime nominal = 13.333 * width;
     int pulses;
+    check(pins_low_at_start, "trigger outputs and clk_stop low at 1 ns");
     for (int index = 0; index < 3; index++) begin
       if (!trigger_setting[index]) continue;
       pulses = 0;
