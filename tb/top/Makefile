@@ -426,9 +426,9 @@ coverage-negative:
 # is compiled file by file at -O1: at Verilator's default -Os, GCC spent over 26
 # minutes on the file holding a 12,800-line register update function, which takes
 # 88 s at -O1. Every netlist flip-flop takes its set or reset value at time 0, as
-# configuration gives it, so start values are zero rather than random: a random 1
-# on an output register would fall at time 0 and count as a trigger pulse. The seed
-# is the RTL run's, so the FT232H model stalls on the same edges in both runs.
+# configuration gives it, so start values are zero rather than random, which is also
+# what configuration gives a flip-flop without a reset. The seed is the RTL run's, so
+# the FT232H model stalls on the same edges in both runs.
 NETLIST := $(ROOT)/build/netlist
 CELLS   := /usr/local/share/yosys/ecp5
 

@@ -29,23 +29,29 @@ module crossing_watch #(
   int      cycles_released = 0;
 
   // Signals are read before the edge acts on them, so taken means the transfer that
-  // this edge completes. Nothing is judged while judge is low.
+  // this edge completes. Nothing is judged while judge is low, nor at the clock's
+  // first edge: the values read there are those before any edge, which the device
+  // holds at their reset values and a two-state run leaves at random.
+  bit clock_seen = 0;
+
   always @(posedge clk) begin
     bit in_reset;
+    bit judged;
     in_reset = !reset_a_n || !reset_b_n;
+    judged   = judge && clock_seen;
     if (in_reset) begin
       last_in_reset = $realtime;
       if (!was_in_reset && judge) resets++;
     end
 
-    if (judge && taken && (in_reset || $realtime - last_in_reset < hold_ns)) begin
+    if (judged && taken && (in_reset || $realtime - last_in_reset < hold_ns)) begin
       taken_in_reset++;
       if (taken_in_reset <= 4)
         $display("%t %s: transfer taken %0.1f ns after a reset was last seen", $realtime, NAME,
                  $realtime - last_in_reset);
     end
 
-    if (was_in_reset && !in_reset && judge) begin
+    if (was_in_reset && !in_reset && judged) begin
       waiting_live    = 1;
       waiting_taken   = 1;
       cycles_released = 0;
@@ -53,7 +59,7 @@ module crossing_watch #(
     if (!in_reset) cycles_released++;
 
     // the first cycle in which the side is live again
-    if (waiting_live && live && !in_reset && judge) begin
+    if (waiting_live && live && !in_reset && judged) begin
       waiting_live = 0;
       if (offered) first_offered++;
       if (offered && !taken) begin
@@ -62,12 +68,13 @@ module crossing_watch #(
       end
     end
 
-    if (waiting_taken && taken && !in_reset && judge) begin
+    if (waiting_taken && taken && !in_reset && judged) begin
       waiting_taken = 0;
       first_latency.push_back(cycles_released);
     end
 
     was_in_reset = in_reset;
+    clock_seen   = 1;
   end
 
   function automatic string summary();
