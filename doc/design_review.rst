@@ -240,11 +240,13 @@ testbenches.
        commands, a trigger pulse counted at time 0). The netlist run, which starts
        from the configured values, passes.
      - minor
-     - None yet: the RTL does not state the start values that configuration gives.
-       Start values on the reset synchronizers and the USB output registers are the
-       proposed fix. Listed in Known issues.
-     - ``link_events`` with ``+verilator+seed`` 2 to 5; RTL against netlist event
-       times with ``+timing_probes`` and ``+zero_beat``
+     - Start values equal to the reset values on the reset synchronizers and copies,
+       the link controls and levels that clk_core reads before sclk runs, the beat
+       counters and the FT232H and flash pin registers (Clocks and resets, Start
+       values). ``make start-values`` checks them against the reset values and the
+       synthesized ``REGSET``.
+     - the top-level full list on Verilator seeds 1 to 3 with ``zero_start`` and
+       ``ones_start`` (run record Start values)
    * - V3
      - Port 3's FPGA resets 60 cycles before a breakpoint of port 0 and relocks while
        the prototype runs, with a count near 100,000 against 0x1064. The port kept

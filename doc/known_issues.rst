@@ -136,10 +136,15 @@ Unchecked or assumed
        sides of a FIFO are out of reset. At the top level the logic feeding each FIFO
        is reset with it, so no transfer is offered in that cycle and the reset tests
        see none; the rule is shown only on the trace FIFO in the trace unit testbench
-   * - crossing checks at power-up
-     - the reset tests judge transfers only after power-up, because a reset that is
-       low from time zero leaves Verilator's random start values in place until each
-       clock has run; the four-state run covers power-up
+   * - flip-flop values at the end of configuration, and the start-value table
+     - Clocks and resets, Start values, takes each flip-flop's value at the end of
+       configuration to be its ``REGSET`` value, as yosys's ``TRELLIS_FF`` model starts
+       it; no device documentation was read for it, and the synthesized netlist has
+       ``GSR`` DISABLED on every flip-flop. Which registers need a start value was
+       worked out by reading the reset tree and the crossings. ``make start-values``
+       checks the start values that are declared, not that the table is complete, and
+       147 of the 583 declared start-value bits are not found by name in the mapped
+       netlist, so their ``REGSET`` is not compared
    * - reorder distance above 32,767
      - sequence numbers are 16 bits, so such a distance is not defined
    * - an all-zero start in Icarus
@@ -291,27 +296,6 @@ Design weaknesses
        is not supported on a bit select. Both ``tb_host`` and ``tb_pod`` therefore drive
        ``flash_io[1]`` with the flash's output, or 1 while it floats. With a
        ``pullup`` instead, ``flash_program`` fails on the JEDEC ID (``1640ef00``)
-   * - RTL runs from start values other than those of seed 1
-     - an asynchronous reset that is low from time 0 gives Verilator no edge, so in the
-       RTL run a register keeps its random start value until the first edge of its
-       clock, and for good if that clock does not run before the reset rises.
-       Configuration and the netlist run give every register its reset value at once.
-       ``link_events`` passes on seed 1 only of seeds 1 to 5. The USB strobes are random
-       until the USB PLL locks, so on seeds 2 and 3 the FT232H model reports ``WR#`` low
-       while ``OE#`` is low, or ``RD#`` low without ``OE#``, from 25 ns and the host
-       bridge stops answering, and seed 4 loses three commands. On seed 5 a trigger
-       output register falls from a random 1 to its start value at time 0, which the
-       testbench counts as a pulse. From an all-zero start the host bridge never answers
-       either. In the RTL run the beat counters of the link clock monitors and their
-       reset synchronizers keep their random start values, because no ``sclk`` edge
-       comes before ``por_n`` rises, and this moved a relock's divider phase and two
-       stops of ``link_events`` by one core cycle against the netlist (run record Smoke
-       test on the synthesized netlist, Stop times of the netlist run). Every test of
-       the list runs on seed 1. In hardware the registers start from configuration, so
-       we see no fault in the device, but the RTL does not state the start values it
-       relies on. Start values on the reset synchronizers and on the USB output
-       registers, as the stop and trigger pins have, would remove it; the RTL is
-       unchanged
    * - ``SEQUENCER_DROPS`` counts more than Interface says
      - Interface, Registers, describes it as sequencer log entries dropped because
        the log queue was full. The sequencer also adds port summaries dropped at a

@@ -867,11 +867,11 @@ live again is taken in that cycle. The watched sides are:
   ``RXF#``, or ``WR#`` and ``TXE#``, low) against the bridge's port reset;
 * the SDRAM command pins against ``rst_sdram_n``.
 
-Judging starts once power-up has passed (the pod answers and every PLL and link is
-locked). A reset that is low from time zero gives Verilator no edge, so flip-flops
-keep their random start values until their clock has run, and the first edges after
-power-up are not meaningful in a two-state run. The power-up itself is covered by the
-four-state run.
+Judging starts at time 0, so the release of every reset at power-up is judged too.
+This holds in the two-state run because the reset synchronizers and copies start
+asserted (Clocks and resets, Start values), so each watched side is in reset from
+time 0 and not only from its clock's first edge. The four-state run covers the
+power-up as well.
 
 .. list-table::
    :header-rows: 1
@@ -1429,6 +1429,8 @@ CI and release runs
      - ``rates`` and ``rates_capacity`` (outside CI)
    * - ``make -C tb/unit/trace sdram-reset``
      - the ``clk_sdram`` reset on the trace unit, and its wrong expectation
+   * - ``make -C tb/top full-seeds SEEDS="1 2 3"``
+     - the full list on each seed in turn, results in ``build/tb/runs-seedN``
    * - ``make -C tb/top netlist-smoke``
      - the smoke list on the netlist of ``make synth``, from configured start values
        and with the RTL run's seed
@@ -1437,20 +1439,20 @@ CI and release runs
 
 Verilator builds randomize every uninitialized flip-flop (``--x-initial unique``,
 ``+verilator+rand+reset+2``) with ``SEED`` as the seed, so a missing reset shows as
-a mismatch. ``zero_start`` starts them all at zero instead. Icarus cannot do that
-faithfully, because a variable set to zero before time 0 still reaches its nets as a
-falling edge and fires every asynchronous reset at time 0 (see Known issues).
-Of seeds 1 to 5, ``link_events`` passes on seed 1 only, for the reason
-given in Known issues. Results go to ``build/tb/runs/``, one log and one result line
-per test.
+a mismatch. ``zero_start`` starts them all at zero instead, and ``ones_start`` at one.
+Icarus cannot do that faithfully, because a variable set to zero before time 0 still
+reaches its nets as a falling edge and fires every asynchronous reset at time 0 (see
+Known issues). Registers with a declared start value (Clocks and resets, Start values)
+keep it in every build, so each domain starts in reset whatever the seed. Results go to
+``build/tb/runs/``, one log and one result line per test.
 
 Every run prints the times at which the ``ID`` register answered, the links locked
 and the prototype started. With ``+timing_probes`` both builds also print every
 record commit at each receiver, the edge clock start-up at each link's ``ECLKSYNCB``
 and ``CLKDIVF``, and every rise of ``clk_stop``, so an RTL run and a netlist run can
-be compared line by line with ``diff``. ``+zero_beat`` (RTL only) starts the clock
-monitors' beat counters and their reset synchronizers at zero, as configuration
-does. With it, ``link_events`` on seed 1 gives the netlist run's events exactly.
+be compared line by line with ``diff``. ``+zero_beat`` (RTL only) deposits zero into
+the clock monitors' beat counters and their reset synchronizers at time 0. Both now
+start at zero from their declared start values, so the option no longer changes a run.
 
 Misses and open points
 ----------------------

@@ -92,9 +92,9 @@ Not met or open, in short:
   no prototype clock pin and cannot see the transmitter's latency, so the stamp is 2
   to 5 cycles early at 10 MHz. `trigger_live` fails for that reason and stays in the
   list; the prototype trigger bit in the record gives the exact cycle.
-- Of seeds 1 to 5, the RTL run of `link_events` passes on seed 1 only, because
-  registers whose reset is asserted from time 0 keep random start values in Verilator
-  (see the known issues). The test list runs on seed 1.
+- The top-level list has run on Verilator seeds 1 to 3 since the RTL declares the
+  start values that configuration gives (run record Start values); `trigger_live`
+  fails on each seed as listed.
 - The netlist smoke test and the coverage figure were not rerun on the RTL of this
   stop; the top-level list ran on c42442f, and commit 1bc8caf after it only moves DQ7's
   registers out of the I/O cell (the same logic in simulation), so CI's short run is
