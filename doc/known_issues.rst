@@ -145,6 +145,13 @@ Unchecked or assumed
        checks the start values that are declared, not that the table is complete, and
        147 of the 583 declared start-value bits are not found by name in the mapped
        netlist, so their ``REGSET`` is not compared
+   * - a transfer at a clock's first edge
+     - the crossing watches judge from the second edge of their clock, because at the
+       first edge they read registers that no edge has reached yet. A two-state run
+       leaves those at random (the valid registers of the asynchronous FIFOs, the record
+       FIFO's commit), where the device holds them at zero from configuration. The
+       logic of the pod is in reset at that edge, so no transfer can happen there, but
+       no run shows it
    * - reorder distance above 32,767
      - sequence numbers are 16 bits, so such a distance is not defined
    * - an all-zero start in Icarus
