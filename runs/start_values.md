@@ -100,7 +100,7 @@ results stand for both binaries. Seed 3 ran the whole list on the second binary.
 |---|---|---|---|
 | 1 | 74 of 75 | `trigger_live` (128 passed, 2 failed) | 1,185.6 ns in `queues_deadline` |
 | 2 | 74 of 75 | `trigger_live` (128 passed, 2 failed) | 1,185.6 ns in `queues_deadline` |
-| 3 | still running when this was written (51 of 75 done, only `trigger_live` failed) | | |
+| 3 | 74 of 75 (50 min 52 s) | `trigger_live` (128 passed, 2 failed) | 1,185.6 ns in `queues_deadline` |
 
 `trigger_live` is the listed miss (Known issues, Failing tests): its trigger-only
 breakpoint is stamped 3 cycles early. `zero_start` (all zero) and `ones_start` (all
