@@ -14,7 +14,7 @@ TEST_JOBS ?= 4
 # the I/O tile check; the crossing check runs on the synthesized netlist. Place, route
 # and the bitstream take 40 minutes or more, so they belong to make full, with the
 # checks on the routed image.
-TEST_PARTS := pytest pins expected faults tbself host-unit seq-unit trace-unit history-unit lint sim sim4 synth pindir pack-check cdc-synth
+TEST_PARTS := pytest pins expected faults tbself host-unit seq-unit trace-unit history-unit lint start-values sim sim4 synth pindir pack-check cdc-synth
 
 # Each part's output is kept in build/parts and printed when the part ends; the
 # summary at the end names every part with its result and time, shows the end of
@@ -31,7 +31,7 @@ part-%:
 	@start=$$(date +%s); $(MAKE) --no-print-directory $* > $(PART_DIR)/$*.log 2>&1; rc=$$?; \
 	  echo "$$rc $$(( $$(date +%s) - start ))" > $(PART_DIR)/$*.rc; cat $(PART_DIR)/$*.log
 
-part-pindir part-pack-check part-cdc-synth: part-synth
+part-pindir part-pack-check part-cdc-synth part-start-values: part-synth
 part-faults: part-pytest
 
 venv: $(VENV)/.ok

@@ -18,7 +18,7 @@ TB_WAIVERS := -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-TIMESCAL
               -Wno-WIDTHTRUNC -Wno-UNDRIVEN -Wno-SYNCASYNCNET
 VERILATE := cd $(ROOT) && verilator --binary --timing -j $(JOBS) --timescale 1ns/1ps -Itb/top
 
-.PHONY: self-test loopback loopback-negative oracle oracle-negative contention-negative four-state-self-test pod run \
+.PHONY: full-seeds self-test loopback loopback-negative oracle oracle-negative contention-negative four-state-self-test pod run \
         smoke full negative four-state coverage coverage-negative coverage-return-arms netlist-smoke netlist-flash summary clean \
         reset-tests rates acceptance-long
 
@@ -114,7 +114,7 @@ FULL  := ooo_reads write_lead bursts full_256 saturate saturate_stalls two_port_
          silent dead_lanes restart_count restart_live relock_stopped relock_slow core_reset_stopped \
          core_reset usb_reset negative \
          queues_full queues_deadline queues_cap aw_backlog pull_after_hit trigger_window restart_hold \
-         b_before_data wrap_rebuild zero_start
+         b_before_data wrap_rebuild zero_start ones_start
 
 # The queue tests read fills inside the pod through the probes of the RTL build.
 args_queues_full            := +queue_checks +want_replays=16
@@ -132,6 +132,10 @@ args_restart_hold           := +directed=restart_hold +directed_port=3
 # already low, so no reset edge comes before the first clock.
 scenario_zero_start         := reorder
 runtime_zero_start          := +verilator+rand+reset+0
+
+# The same with every such variable at one.
+scenario_ones_start         := reorder
+runtime_ones_start          := +verilator+rand+reset+1
 
 # The tests above again, each with a wrong expectation. A run passes when it fails on
 # the line given.
@@ -410,6 +414,20 @@ full:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j $(JOBS) $(addprefix $(RUNS)/,$(addsuffix .result,$(FULL)))
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) summary LIST="$(FULL)"
 
+# The full list on each seed of SEEDS in turn, each seed's results in runs-seedN. Two
+# calls with different SEEDS can run side by side.
+SEEDS ?= 1 2 3
+
+full-seeds: pod
+	@status=0; for seed in $(SEEDS); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory SEED=$$seed RUNS=$(BUILD)/runs-seed$$seed \
+	    JOBS=$(JOBS) full > $(BUILD)/full-seed$$seed.log 2>&1 || status=1; \
+	  grep -q "^[0-9]* passed, [0-9]* failed" $(BUILD)/full-seed$$seed.log \
+	    || { echo "seed $$seed: no summary line"; status=1; continue; }; \
+	  echo "seed $$seed: $$(grep "^[0-9]* passed, [0-9]* failed" $(BUILD)/full-seed$$seed.log)"; \
+	  grep -v ": pass" $(BUILD)/runs-seed$$seed/*.result | sed "s/^/  /"; \
+	done; exit $$status
+
 negative:
 	rm -f $(RUNS)/negative.result
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(RUNS)/negative.result summary LIST=negative
@@ -501,9 +519,9 @@ coverage-negative:
 # is compiled file by file at -O1: at Verilator's default -Os, GCC spent over 26
 # minutes on the file holding a 12,800-line register update function, which takes
 # 88 s at -O1. Every netlist flip-flop takes its set or reset value at time 0, as
-# configuration gives it, so start values are zero rather than random: a random 1
-# on an output register would fall at time 0 and count as a trigger pulse. The seed
-# is the RTL run's, so the FT232H model stalls on the same edges in both runs.
+# configuration gives it, so start values are zero rather than random, which is also
+# what configuration gives a flip-flop without a reset. The seed is the RTL run's, so
+# the FT232H model stalls on the same edges in both runs.
 NETLIST := $(ROOT)/build/netlist
 CELLS   := /usr/local/share/yosys/ecp5
 
