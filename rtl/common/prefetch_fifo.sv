@@ -65,7 +65,7 @@ module prefetch_fifo #(
       if (wr_fire) begin
         wr_bin        <= wr_bin + 1'b1;
         wr_gray       <= wr_after_gray;
-        wr_after_gray <= to_gray(wr_bin + 2'd2);
+        wr_after_gray <= to_gray(wr_bin + PW'(2));
       end
     end
 

@@ -85,10 +85,18 @@ module sdram_engine #(
   localparam logic [3:0] CMD_REFRESH   = 4'b0001;
   localparam logic [3:0] CMD_MODE      = 4'b0000;
 
-  typedef enum logic [3:0] {
-    INIT_WAIT, INIT_PRECHARGE, INIT_REFRESH, INIT_MODE,
-    RUN, CLOSE, REFRESH_WAIT, REFRESH_DONE, STOPPED, HOLD
-  } ctrl_state;
+  // one-hot state bits
+  localparam int INIT_WAIT      = 0;
+  localparam int INIT_PRECHARGE = 1;
+  localparam int INIT_REFRESH   = 2;
+  localparam int INIT_MODE      = 3;
+  localparam int RUN            = 4;
+  localparam int CLOSE          = 5;
+  localparam int REFRESH_WAIT   = 6;
+  localparam int REFRESH_DONE   = 7;
+  localparam int STOPPED        = 8;
+  localparam int HOLD           = 9;
+  localparam int STATES         = 10;
 
   //--------------------------------------------------------------------------
   // resets
@@ -99,14 +107,20 @@ module sdram_engine #(
   logic halt;
   logic halt_seen;
   logic halt_start;
+  logic halt_started;
   logic rst_pins_n;
 
   reset_copy u_rst_ctrl (.clk, .rst_n, .rst_copy_n(rst_ctrl_n));
   sync_bit   halt_sync  (.clk, .rst_n(rst_power_n), .d(!rst_n), .q(halt));
 
   always_ff @(posedge clk or negedge rst_power_n)
-    if (!rst_power_n) halt_seen <= 1'b0;
-    else              halt_seen <= halt;
+    if (!rst_power_n) begin
+      halt_seen    <= 1'b0;
+      halt_started <= 1'b0;
+    end else begin
+      halt_seen    <= halt;
+      halt_started <= halt_start;
+    end
 
   assign halt_start = halt && !halt_seen;
 
@@ -123,6 +137,11 @@ module sdram_engine #(
   logic en_close_q, en_read_close_q, en_init_pre_q;
   logic en_refresh_q, en_init_refresh_q, en_mode_q;
   logic en_stop_q, en_restart_q, en_discard_q;
+
+  // transitions and readout steps decided with the commands
+  logic close_exit_q;
+  logic restart_q;
+  logic take_start_q;
 
   logic issue_act;
   logic issue_pre_all;
@@ -141,44 +160,12 @@ module sdram_engine #(
 
   assign write_issue = en_write_q;
 
-  // decision stage terms and the plan, formed further down
   typedef enum logic [2:0] { READ_IDLE, READ_DATA, READ_PUSH, READ_NEXT, READ_SETTLE } read_state;
 
-  read_state reader;
-  logic      take_start;
-  logic      start_pending;
-  logic      stop_now;
-  logic is_restart;
-  logic is_stop;
-  logic is_record;
-  logic hold_off;
-  logic in_run;
-  logic burst_ok;
-  logic marker_stop;
-  logic marker_restart;
-  logic write_cond;
-  logic maintain;
-  logic reader_free;
-  logic read_go;
-  logic all_closable;
-  logic all_precharged;
-  logic [3:0] act_ready;
-  logic [3:0] pre_ready;
-
-  logic                write_row_open;
-  logic                read_row_open;
-  logic                read_rcd_done;
-  logic [2:0]          position_settle;
-  logic                position_stable;
-  logic                plan_act;
-  logic                plan_pre;
-  logic [1:0]          plan_bank;
-  logic [ROW_BITS-1:0] plan_row;
-  logic                restart_now;
-  logic                row_change;
-  logic [3:0]          row_is_write;
-  logic [3:0]          row_is_next;
-  logic [3:0]          row_is_read;
+  logic [STATES-1:0] state;
+  read_state         reader;
+  logic              start_pending;
+  logic              refresh_due;
 
   //--------------------------------------------------------------------------
   // ring position
@@ -196,6 +183,13 @@ module sdram_engine #(
   assign next_row   = write_bank == 2'd3 ? row_after : write_row;
 
   always_ff @(posedge clk) row_after <= write_row + 1'b1;
+
+  logic [RING_LOG2-1:0] read_position;
+  logic [1:0]           read_bank;
+  logic [ROW_BITS-1:0]  read_row;
+
+  assign read_bank = read_position[8:7];
+  assign read_row  = read_position[RING_LOG2-1:9];
 
   //--------------------------------------------------------------------------
   // bank state and timers
@@ -217,25 +211,29 @@ module sdram_engine #(
   logic                rrd_ok;
   logic                rfc_ok;
   logic [1:0]          burst_wait;
+  logic                burst_ok;
 
+  // the plan of the cycle a command is decided, for its issue
+  logic [3:0]          maint_select;
   logic [1:0]          maint_bank;
   logic [ROW_BITS-1:0] maint_row;
-  logic [1:0]          command_bank;
   logic [ROW_BITS-1:0] act_row;
+  logic [3:0]          act_hit;
+  logic [3:0]          pre_hit;
+  logic [3:0]          write_hit;
 
   function automatic logic [3:0] older(input logic [3:0] age);
     return age == 4'hF ? age : age + 1'b1;
   endfunction
 
-  logic [RING_LOG2-1:0] read_position;
-  logic [1:0]           read_bank;
-  logic [ROW_BITS-1:0]  read_row;
+  assign act_row = en_act_q ? maint_row : read_row;
 
-  assign read_bank = read_position[8:7];
-  assign read_row  = read_position[RING_LOG2-1:9];
-
-  assign command_bank = en_write_q ? write_bank : en_act_q || en_pre_q ? maint_bank : read_bank;
-  assign act_row      = en_act_q ? maint_row : read_row;
+  always_comb
+    for (int b = 0; b < 4; b++) begin
+      act_hit[b]   = (en_act_q && maint_select[b]) || (en_read_act_q && read_bank == 2'(b));
+      pre_hit[b]   = issue_pre_all || (en_pre_q && maint_select[b]);
+      write_hit[b] = en_write_q && write_bank == 2'(b);
+    end
 
   always_ff @(posedge clk or negedge rst_power_n)
     if (!rst_power_n) begin
@@ -245,6 +243,7 @@ module sdram_engine #(
       rrd_ok      <= 1'b1;
       rfc_ok      <= 1'b1;
       burst_wait  <= '0;
+      burst_ok    <= 1'b1;
       ras_ok      <= '1;
       rcd_ok      <= '1;
       pre_ok      <= '1;
@@ -256,44 +255,41 @@ module sdram_engine #(
         recover[b]  <= '0;
       end
     end else begin
-      logic [3:0] act_next;
-      logic [3:0] pre_next;
-      logic [3:0] any_next;
-      logic [3:0] refresh_next;
-      logic [1:0] recover_next;
+      act_any_age <= issue_act ? 4'd1 : older(act_any_age);
+      refresh_age <= issue_refresh ? 4'd1 : older(refresh_age);
+      rrd_ok      <= issue_act ? 1 >= T_RRD - 1 : older(act_any_age) >= 4'(T_RRD - 1);
+      rfc_ok      <= issue_refresh ? 1 >= T_RFC - 1 : older(refresh_age) >= 4'(T_RFC - 1);
 
-      any_next     = issue_act ? 4'd1 : older(act_any_age);
-      refresh_next = issue_refresh ? 4'd1 : older(refresh_age);
-      act_any_age <= any_next;
-      refresh_age <= refresh_next;
-      rrd_ok      <= any_next >= 4'(T_RRD - 1);
-      rfc_ok      <= refresh_next >= 4'(T_RFC - 1);
-
+      // A command's own bank flags are worked out from its one-hot hit, so they wait
+      // for no comparison of bank numbers.
       for (int b = 0; b < 4; b++) begin
-        act_next     = issue_act && command_bank == 2'(b) ? 4'd1 : older(act_age[b]);
-        pre_next     = issue_pre_all || (en_pre_q && command_bank == 2'(b)) ? 4'd1 :
-                       older(pre_age[b]);
+        act_age[b] <= act_hit[b] ? 4'd1 : older(act_age[b]);
+        pre_age[b] <= pre_hit[b] ? 4'd1 : older(pre_age[b]);
+        ras_ok[b]  <= act_hit[b] ? 1 >= T_RAS - 1 : older(act_age[b]) >= 4'(T_RAS - 1);
+        rcd_ok[b]  <= act_hit[b] ? 1 >= T_RCD - 2 : older(act_age[b]) >= 4'(T_RCD - 2);
+        pre_ok[b]  <= pre_hit[b] ? 1 >= T_RP - 1  : older(pre_age[b]) >= 4'(T_RP - 1);
+
         // A PRECHARGE decided in the cycle after this count reaches zero issues
         // T_WR after the burst's last word.
-        recover_next = en_write_q && write_bank == 2'(b) ? 2'(BURST + T_WR - 3) :
-                       recover[b] != '0 ? recover[b] - 1'b1 : '0;
-        act_age[b] <= act_next;
-        pre_age[b] <= pre_next;
-        recover[b] <= recover_next;
-        ras_ok[b]  <= act_next >= 4'(T_RAS - 1);
-        rcd_ok[b]  <= act_next >= 4'(T_RCD - 2);
-        pre_ok[b]  <= pre_next >= 4'(T_RP - 1);
-        wr_ok[b]   <= recover_next == '0;
+        if (write_hit[b]) begin
+          recover[b] <= 2'(BURST + T_WR - 3);
+          wr_ok[b]   <= BURST + T_WR - 3 == 0;
+        end else begin
+          recover[b] <= recover[b] != '0 ? recover[b] - 1'b1 : '0;
+          wr_ok[b]   <= recover[b] <= 2'd1;
+        end
       end
 
       burst_wait <= en_write_q ? 2'(BURST - 2) : burst_wait != '0 ? burst_wait - 1'b1 : '0;
+      burst_ok   <= en_write_q ? BURST == 2 : burst_wait <= 2'd1;
 
-      if (issue_act) begin
-        bank_open[command_bank] <= 1'b1;
-        bank_row[command_bank]  <= act_row;
+      for (int b = 0; b < 4; b++) begin
+        if (act_hit[b]) begin
+          bank_open[b] <= 1'b1;
+          bank_row[b]  <= act_row;
+        end
+        if (pre_hit[b]) bank_open[b] <= 1'b0;
       end
-      if (en_pre_q)      bank_open[command_bank] <= 1'b0;
-      if (issue_pre_all) bank_open <= '0;
 
       // A reset may have cut a PRECHARGE out of the pin stages, so every bank counts
       // as open until the PRECHARGE ALL that the reset starts.
@@ -304,21 +300,19 @@ module sdram_engine #(
   // refresh timer, running from the end of the first initialization
 
   logic [$clog2(REFRESH_CYCLES)-1:0] refresh_timer;
-  logic                              refresh_due;
+  logic                              refresh_last;
   logic                              timer_on;
 
   always_ff @(posedge clk or negedge rst_power_n)
     if (!rst_power_n) begin
       refresh_timer <= '0;
+      refresh_last  <= 1'b0;
       refresh_due   <= 1'b0;
     end else begin
       if (timer_on) begin
-        if (refresh_timer == ($clog2(REFRESH_CYCLES))'(REFRESH_CYCLES - 1)) begin
-          refresh_timer <= '0;
-          refresh_due   <= 1'b1;
-        end else begin
-          refresh_timer <= refresh_timer + 1'b1;
-        end
+        refresh_timer <= refresh_last ? '0 : refresh_timer + 1'b1;
+        refresh_last  <= refresh_timer == ($clog2(REFRESH_CYCLES))'(REFRESH_CYCLES - 2);
+        if (refresh_last) refresh_due <= 1'b1;
       end
       if (en_refresh_q) refresh_due <= 1'b0;
     end
@@ -336,13 +330,32 @@ module sdram_engine #(
   // against the bank's open flag and timers when it is decided: it can only propose a
   // PRECHARGE of a bank opened in the last two cycles, which tRAS holds back, and a
   // bank that passes the row test is closed only by CLOSE.
+  logic [1:0]          position_settle;
+  logic                position_stable;
+  logic                row_change;
+  logic [3:0]          row_is_write;
+  logic [3:0]          row_is_next;
+  logic [3:0]          row_is_read;
+  logic                write_row_open;
+  logic                read_row_open;
+  logic                read_rcd_done;
+  logic [3:0]          plan_act;
+  logic [3:0]          plan_pre;
+  logic [1:0]          plan_bank;
+  logic                plan_next_row;
+  logic [ROW_BITS-1:0] plan_write_row;
+  logic [ROW_BITS-1:0] plan_row_after;
 
-  assign position_stable = position_settle == '0;
-  assign row_change      = en_write_q && write_position[6:0] == '1;
+  assign row_change = en_write_q && write_position[6:0] == '1;
 
   always_ff @(posedge clk or negedge rst_ctrl_n)
-    if (!rst_ctrl_n) position_settle <= '1;
-    else             position_settle <= {position_settle[1:0], row_change || restart_now};
+    if (!rst_ctrl_n) begin
+      position_settle <= '1;
+      position_stable <= 1'b0;
+    end else begin
+      position_settle <= {position_settle[0], row_change || restart_q};
+      position_stable <= !(row_change || restart_q) && position_settle == '0;
+    end
 
   always_ff @(posedge clk)
     for (int b = 0; b < 4; b++) begin
@@ -351,15 +364,17 @@ module sdram_engine #(
       row_is_read[b]  <= bank_row[b] == read_row;
     end
 
+  // The plan is kept one hot per bank, so a decision tests its bank's flags with an
+  // AND-OR rather than a multiplexer on the bank number.
   always_ff @(posedge clk or negedge rst_power_n)
     if (!rst_power_n) begin
       write_row_open <= 1'b0;
       read_row_open  <= 1'b0;
       read_rcd_done  <= 1'b0;
-      plan_act       <= 1'b0;
-      plan_pre       <= 1'b0;
+      plan_act       <= '0;
+      plan_pre       <= '0;
       plan_bank      <= '0;
-      plan_row       <= '0;
+      plan_next_row  <= 1'b0;
     end else begin
       logic write_match;
       logic next_match;
@@ -372,58 +387,72 @@ module sdram_engine #(
       read_rcd_done  <= rcd_ok[read_bank];
 
       // open the current and the next row, close the rest
-      plan_act  <= 1'b0;
-      plan_pre  <= 1'b0;
-      plan_bank <= write_bank;
-      plan_row  <= write_row;
+      plan_act      <= '0;
+      plan_pre      <= '0;
+      plan_bank     <= write_bank;
+      plan_next_row <= 1'b0;
       if (bank_open[write_bank] && !write_match) begin
-        plan_pre <= 1'b1;
+        plan_pre[write_bank] <= 1'b1;
       end else if (!bank_open[write_bank]) begin
-        plan_act <= 1'b1;
+        plan_act[write_bank] <= 1'b1;
       end else if (bank_open[next_bank] && !next_match) begin
-        plan_pre  <= 1'b1;
-        plan_bank <= next_bank;
+        plan_pre[next_bank] <= 1'b1;
+        plan_bank           <= next_bank;
       end else if (!bank_open[next_bank]) begin
-        plan_act  <= 1'b1;
-        plan_bank <= next_bank;
-        plan_row  <= next_row;
+        plan_act[next_bank] <= 1'b1;
+        plan_bank           <= next_bank;
+        plan_next_row       <= 1'b1;
       end else begin
         for (int b = 0; b < 4; b++)
           if (2'(b) != write_bank && 2'(b) != next_bank && bank_open[b]) begin
-            plan_pre  <= 1'b1;
-            plan_bank <= 2'(b);
+            plan_pre      <= '0;
+            plan_pre[b]   <= 1'b1;
+            plan_bank     <= 2'(b);
           end
       end
     end
 
-  // the plan of the cycle a command is decided, for its issue
   always_ff @(posedge clk) begin
-    maint_bank <= plan_bank;
-    maint_row  <= plan_row;
+    plan_write_row <= write_row;
+    plan_row_after <= next_row;
+  end
+
+  always_ff @(posedge clk) begin
+    maint_select <= plan_act | plan_pre;
+    maint_bank   <= plan_bank;
+    maint_row    <= plan_next_row ? plan_row_after : plan_write_row;
   end
 
   //--------------------------------------------------------------------------
   // FIFO head
 
   // The head is popped a cycle after it is taken, from a flop of its own that can sit
-  // by the FIFO's read side. The registered copy of the head's valid flag shows the
-  // next head two cycles after the pop, and is not looked at until then.
-  logic       in_held;
-  logic [1:0] in_head;
+  // by the FIFO's read side. The head flags are registered from the FIFO's valid flag
+  // and marker bits and leave out a head taken in the last two cycles, whose pop has
+  // not yet reached the FIFO's registered valid flag.
   logic       take_q;
-  logic       take_qq;
   logic       take_pop;
   logic       head_ready;
+  logic       head_stop;
+  logic       head_restart;
+  logic       head_record;
 
   always_ff @(posedge clk or negedge rst_ctrl_n)
     if (!rst_ctrl_n) begin
-      take_q  <= 1'b0;
-      take_qq <= 1'b0;
-      in_held <= 1'b0;
+      take_q       <= 1'b0;
+      head_ready   <= 1'b0;
+      head_stop    <= 1'b0;
+      head_restart <= 1'b0;
+      head_record  <= 1'b0;
     end else begin
-      take_q  <= take;
-      take_qq <= take_q;
-      in_held <= in_valid;
+      logic fresh;
+
+      fresh         = in_valid && !take && !take_q;
+      take_q       <= take;
+      head_ready   <= fresh;
+      head_stop    <= fresh && in_marker[0];
+      head_restart <= fresh && in_marker[1];
+      head_record  <= fresh && in_marker == 2'b00;
     end
 
   (* keep *)
@@ -431,135 +460,172 @@ module sdram_engine #(
     if (!rst_ctrl_n) take_pop <= 1'b0;
     else             take_pop <= take;
 
-  always_ff @(posedge clk) in_head <= in_marker;
-
-  assign in_ready   = take_pop;
-  assign head_ready = in_held && !take_q && !take_qq;
+  assign in_ready = take_pop;
 
   //--------------------------------------------------------------------------
   // state
 
-  ctrl_state   state;
-  ctrl_state   resume_state;
-  logic        close_for_refresh;
-  logic        mode_sent;
-  logic        initialized;
-  logic [15:0] wait_count;
-  logic        wait_zero;
-  logic [3:0]  refresh_count;
+  // The state is one hot, and every transition is a state bit ANDed with registered
+  // flags: the decision registers, the wait counters' zero flags, refresh_due and
+  // halt. A transition that follows a decision happens in its issue cycle, so the
+  // next decision sees it. A reset moves the state to CLOSE (halt_start), and a CLOSE
+  // exit decided in that cycle is dropped, because it was decided before every bank
+  // counted as open.
+  logic [STATES-1:0] resume_state;
+  logic              close_for_refresh;
+  logic              mode_sent;
+  logic              initialized;
+  logic [2:0]        wait_count;
+  logic              wait_zero;
+  logic [3:0]        refresh_count;
+  logic              init_last;
+  logic [$clog2(INIT_CYCLES+1)-1:0] powerup_count;
+  logic              powerup_done;
+
+  logic force_init;
+  logic go_on;
+  logic wait_done;
+  logic mode_done;
+  logic run_stop;
+  logic run_refresh;
+  logic stop_refresh;
+  logic hold_refresh;
+  logic hold_end;
+  logic close_done;
+  logic refresh_sent;
+  logic refresh_done;
+  logic init_pre_sent;
+  logic init_refresh_sent;
+  logic restart_seen;
+  logic resume_go;
+  logic [STATES-1:0] state_next;
+
+  assign force_init = halt && !initialized;
+  assign go_on      = !halt_started;
+
+  assign wait_done         = state[INIT_WAIT] && powerup_done;
+  assign init_pre_sent     = state[INIT_PRECHARGE] && en_init_pre_q;
+  assign init_refresh_sent = state[INIT_REFRESH] && en_init_refresh_q;
+  assign mode_done         = state[INIT_MODE] && mode_sent && wait_zero;
+  assign run_stop          = state[RUN] && en_stop_q;
+  assign run_refresh       = state[RUN] && !en_stop_q && refresh_due;
+  assign close_done        = state[CLOSE] && close_exit_q && go_on;
+  assign refresh_sent      = state[REFRESH_WAIT] && en_refresh_q;
+  assign refresh_done      = state[REFRESH_DONE] && wait_zero;
+  assign restart_seen      = state[STOPPED] && restart_q;
+  assign stop_refresh      = state[STOPPED] && !restart_q && refresh_due &&
+                             reader != READ_DATA && !en_read_q;
+  assign hold_refresh      = state[HOLD] && refresh_due;
+  assign hold_end          = state[HOLD] && !refresh_due && !halt;
+  assign resume_go         = (close_done && !close_for_refresh) || refresh_done;
+
+  always_comb begin
+    state_next = '0;
+    state_next[INIT_WAIT]      = state[INIT_WAIT] && !powerup_done;
+    state_next[INIT_PRECHARGE] = (state[INIT_PRECHARGE] && !init_pre_sent) || wait_done ||
+                                 hold_end;
+    state_next[INIT_REFRESH]   = (state[INIT_REFRESH] && !(init_refresh_sent && init_last)) ||
+                                 init_pre_sent;
+    state_next[INIT_MODE]      = (state[INIT_MODE] && !mode_done) ||
+                                 (init_refresh_sent && init_last);
+    state_next[RUN]            = (state[RUN] && !run_stop && !run_refresh) || mode_done ||
+                                 restart_seen || (resume_go && resume_state[RUN]);
+    state_next[CLOSE]          = (state[CLOSE] && !close_done) || run_stop || run_refresh ||
+                                 stop_refresh || hold_refresh;
+    state_next[REFRESH_WAIT]   = (state[REFRESH_WAIT] && !refresh_sent) ||
+                                 (close_done && close_for_refresh);
+    state_next[REFRESH_DONE]   = (state[REFRESH_DONE] && !refresh_done) || refresh_sent;
+    state_next[STOPPED]        = (state[STOPPED] && !restart_seen && !stop_refresh) ||
+                                 (resume_go && resume_state[STOPPED]);
+    state_next[HOLD]           = (state[HOLD] && !hold_refresh && !hold_end) ||
+                                 (resume_go && resume_state[HOLD]);
+  end
 
   always_ff @(posedge clk or negedge rst_power_n)
     if (!rst_power_n) begin
-      state             <= INIT_WAIT;
-      resume_state      <= RUN;
+      state             <= STATES'(1) << INIT_WAIT;
+      resume_state      <= STATES'(1) << RUN;
       close_for_refresh <= 1'b0;
-      wait_count        <= 16'(INIT_CYCLES);
-      wait_zero         <= INIT_CYCLES == 0;
+      powerup_count     <= ($clog2(INIT_CYCLES+1))'(INIT_CYCLES);
+      powerup_done      <= INIT_CYCLES == 0;
+      wait_count        <= '0;
+      wait_zero         <= 1'b1;
       refresh_count     <= '0;
+      init_last         <= 1'b0;
       mode_sent         <= 1'b0;
       initialized       <= 1'b0;
       timer_on          <= 1'b0;
     end else begin
+      state <= state_next;
+
+      if (powerup_count != '0) powerup_count <= powerup_count - 1'b1;
+      powerup_done <= powerup_count <= 1;
+
       if (wait_count != '0) wait_count <= wait_count - 1'b1;
-      wait_zero <= wait_count <= 16'd1;
+      wait_zero <= wait_count <= 3'd1;
 
-      case (state)
-        INIT_WAIT:
-          if (wait_zero) state <= INIT_PRECHARGE;
+      init_last <= refresh_count == 4'(INIT_REFRESHES - 1);
 
-        INIT_PRECHARGE:
-          if (en_init_pre_q) begin
-            state      <= INIT_REFRESH;
-            wait_count <= 16'(T_RP - 2);
-            wait_zero  <= T_RP == 2;
-          end
+      if (init_pre_sent) begin
+        wait_count <= 3'(T_RP - 2);
+        wait_zero  <= T_RP == 2;
+      end
 
-        INIT_REFRESH:
-          if (en_init_refresh_q) begin
-            refresh_count <= refresh_count + 1'b1;
-            wait_count    <= 16'(T_RFC - 2);
-            wait_zero     <= 1'b0;
-            if (refresh_count == 4'(INIT_REFRESHES - 1)) begin
-              state    <= INIT_MODE;
-              timer_on <= 1'b1;
-            end
-          end
+      if (init_refresh_sent) begin
+        refresh_count <= refresh_count + 1'b1;
+        wait_count    <= 3'(T_RFC - 2);
+        wait_zero     <= 1'b0;
+        if (init_last) timer_on <= 1'b1;
+      end
 
-        INIT_MODE:
-          if (en_mode_q) begin
-            mode_sent   <= 1'b1;
-            initialized <= 1'b1;
-            wait_count  <= 16'(T_MRD - 2);
-            wait_zero   <= T_MRD == 2;
-          end else if (mode_sent && wait_zero) begin
-            state <= RUN;
-          end
+      if (state[INIT_MODE] && en_mode_q) begin
+        mode_sent   <= 1'b1;
+        initialized <= 1'b1;
+        wait_count  <= 3'(T_MRD - 2);
+        wait_zero   <= T_MRD == 2;
+      end
 
-        RUN:
-          if (stop_now) begin
-            state             <= CLOSE;
-            resume_state      <= STOPPED;
-            close_for_refresh <= refresh_due;
-          end else if (refresh_due) begin
-            state             <= CLOSE;
-            resume_state      <= RUN;
-            close_for_refresh <= 1'b1;
-          end
+      if (refresh_sent) begin
+        wait_count <= 3'(T_RFC - 3);
+        wait_zero  <= 1'b0;
+      end
 
-        CLOSE:
-          if (!hold_off && (bank_open == '0 || all_closable)) begin
-            if (close_for_refresh) state <= REFRESH_WAIT;
-            else                   state <= resume_state;
-          end
+      if (hold_end) begin
+        refresh_count <= '0;
+        mode_sent     <= 1'b0;
+        wait_count    <= '0;
+        wait_zero     <= 1'b1;
+      end
 
-        REFRESH_WAIT:
-          if (en_refresh_q) begin
-            state      <= REFRESH_DONE;
-            wait_count <= 16'(T_RFC - 3);
-            wait_zero  <= 1'b0;
-          end
-
-        REFRESH_DONE:
-          if (wait_zero) state <= resume_state;
-
-        STOPPED:
-          if (restart_now) begin
-            state <= RUN;
-          end else if (refresh_due && reader != READ_DATA && !en_read_q) begin
-            state             <= CLOSE;
-            resume_state      <= STOPPED;
-            close_for_refresh <= 1'b1;
-          end
-
-        HOLD:
-          if (refresh_due) begin
-            state             <= CLOSE;
-            resume_state      <= HOLD;
-            close_for_refresh <= 1'b1;
-          end else if (!halt) begin
-            state         <= INIT_PRECHARGE;
-            refresh_count <= '0;
-            mode_sent     <= 1'b0;
-            wait_count    <= '0;
-            wait_zero     <= 1'b1;
-          end
-
-        default: state <= INIT_WAIT;
-      endcase
+      if (run_stop) begin
+        resume_state      <= STATES'(1) << STOPPED;
+        close_for_refresh <= refresh_due;
+      end else if (run_refresh) begin
+        resume_state      <= STATES'(1) << RUN;
+        close_for_refresh <= 1'b1;
+      end else if (stop_refresh) begin
+        resume_state      <= STATES'(1) << STOPPED;
+        close_for_refresh <= 1'b1;
+      end else if (hold_refresh) begin
+        resume_state      <= STATES'(1) << HOLD;
+        close_for_refresh <= 1'b1;
+      end
 
       // A reset of this domain alone: during the first initialization the power-up
       // wait starts again from the release, and after it every bank is closed and
       // refreshed at once, since the reset may have cut a REFRESH out of the pin
       // stages, and the refreshes go on until the release.
-      if (halt && !initialized) begin
-        state         <= INIT_WAIT;
-        wait_count    <= 16'(INIT_CYCLES);
-        wait_zero     <= INIT_CYCLES == 0;
+      if (force_init) begin
+        state         <= STATES'(1) << INIT_WAIT;
+        powerup_count <= ($clog2(INIT_CYCLES+1))'(INIT_CYCLES);
+        powerup_done  <= INIT_CYCLES == 0;
+        wait_count    <= '0;
+        wait_zero     <= 1'b1;
         refresh_count <= '0;
         mode_sent     <= 1'b0;
       end else if (halt_start) begin
-        state             <= CLOSE;
-        resume_state      <= HOLD;
+        state             <= STATES'(1) << CLOSE;
+        resume_state      <= STATES'(1) << HOLD;
         close_for_refresh <= 1'b1;
       end
     end
@@ -567,30 +633,35 @@ module sdram_engine #(
   //--------------------------------------------------------------------------
   // ring and status
 
+  logic position_last;
+
   always_ff @(posedge clk or negedge rst_ctrl_n)
     if (!rst_ctrl_n) begin
       write_position <= '0;
+      position_last  <= 1'b0;
       wrapped        <= 1'b0;
       stored         <= '0;
       ready          <= 1'b0;
       stopped        <= 1'b0;
     end else begin
+      position_last <= write_position == '1;
+
       if (en_write_q) begin
         write_position <= write_position + 1'b1;
-        if (write_position == '1) wrapped <= 1'b1;
+        if (position_last) wrapped <= 1'b1;
         if (stored[RING_LOG2] == 1'b0) stored <= stored + 1'b1;
       end
 
-      if (restart_now) begin
+      if (restart_q) begin
         write_position <= '0;
         wrapped        <= 1'b0;
         stored         <= '0;
       end
 
-      if (state == INIT_MODE && mode_sent && wait_zero && !halt) ready <= 1'b1;
+      if (state[INIT_MODE] && mode_sent && wait_zero && !halt) ready <= 1'b1;
 
-      if (restart_now)           stopped <= 1'b0;
-      else if (state == STOPPED) stopped <= 1'b1;
+      if (restart_q)             stopped <= 1'b0;
+      else if (state[STOPPED])   stopped <= 1'b1;
     end
 
   //--------------------------------------------------------------------------
@@ -608,16 +679,21 @@ module sdram_engine #(
 
   // The start of a readout stream is worked out in registers from the start word and
   // the ring's position, fill and wrap flag, which do not change while the capture is
-  // stopped; the start waits two cycles after a new start word for them.
+  // stopped. The records left take two register stages, a compare and a subtract and
+  // then the choice, and the start waits two cycles after a new start word for them.
   logic [RING_LOG2-1:0] start_position;
   logic [RING_LOG2:0]   start_left;
+  logic [RING_LOG2:0]   start_rest;
+  logic                 start_inside;
 
   always_ff @(posedge clk) begin
     logic [RING_LOG2:0] first;
 
     first          = {1'b0, start_word[RING_LOG2+1:2]};
     start_position <= (wrapped ? write_position : '0) + start_word[RING_LOG2+1:2];
-    start_left     <= first < stored ? stored - first : '0;
+    start_inside   <= first < stored;
+    start_rest     <= stored - first;
+    start_left     <= start_inside ? start_rest : '0;
   end
 
   // records left as a flag a cycle behind read_left; the reader waits two cycles
@@ -646,14 +722,14 @@ module sdram_engine #(
       if (stream_start) begin
         start_pending <= 1'b1;
         start_word    <= stream_word;
-      end else if (take_start) begin
+      end else if (take_start_q) begin
         start_pending <= 1'b0;
       end
 
       if (stream_start)           start_wait <= 2'd2;
       else if (start_wait != '0)  start_wait <= start_wait - 1'b1;
 
-      if (take_start) begin
+      if (take_start_q) begin
         streaming     <= 1'b1;
         next_word     <= start_word;
         read_position <= start_position;
@@ -662,11 +738,11 @@ module sdram_engine #(
         streaming <= 1'b0;
       end
 
-      if (restart_now) streaming <= 1'b0;
+      if (restart_q) streaming <= 1'b0;
 
       case (reader)
         READ_IDLE:
-          if (take_start) begin
+          if (take_start_q) begin
             reader <= READ_NEXT;
           end else if (en_read_q) begin
             reader     <= READ_DATA;
@@ -722,38 +798,39 @@ module sdram_engine #(
   //--------------------------------------------------------------------------
   // decision stage
 
-
-  assign is_restart = in_head[1];
-  assign is_stop    = in_head[0];
-  assign is_record  = !is_restart && !is_stop;
+  // Every term below is a register or an AND of a few, so a decision is an AND-OR of
+  // registered flags of at most three LUT levels.
+  logic slot;
+  logic in_run;
+  logic reader_free;
+  logic marker_stop;
+  logic head_busy;
+  logic maintain;
+  logic read_go;
+  logic all_closable;
+  logic act_plan_ok;
+  logic pre_plan_ok;
 
   always_comb begin
     all_closable = 1'b1;
+    act_plan_ok  = 1'b0;
+    pre_plan_ok  = 1'b0;
     for (int b = 0; b < 4; b++) begin
-      act_ready[b] = !bank_open[b] && pre_ok[b];
-      pre_ready[b] = bank_open[b] && ras_ok[b] && wr_ok[b];
       if (bank_open[b] && !(ras_ok[b] && wr_ok[b])) all_closable = 1'b0;
+      if (plan_act[b] && !bank_open[b] && pre_ok[b]) act_plan_ok = 1'b1;
+      if (plan_pre[b] && bank_open[b] && ras_ok[b] && wr_ok[b]) pre_plan_ok = 1'b1;
     end
   end
 
-  assign all_precharged = pre_ok == '1;
-
-  assign hold_off       = !decide || !rfc_ok;
-  assign in_run         = state == RUN && !halt && !refresh_due;
-  assign burst_ok       = burst_wait == '0;
-  assign marker_stop    = head_ready && is_stop && burst_ok;
-  assign marker_restart = head_ready && is_restart;
-  assign write_cond     = head_ready && is_record && burst_ok && write_row_open;
-  assign maintain       = in_run && !marker_stop && !marker_restart && !write_cond &&
-                          position_stable;
+  assign slot        = decide && rfc_ok;
+  assign in_run      = state[RUN] && !halt && !refresh_due;
+  assign marker_stop = head_stop && burst_ok;
+  assign head_busy   = marker_stop || head_restart || (head_record && burst_ok && write_row_open);
+  assign maintain    = in_run && !head_busy && position_stable;
 
   // stopped: a new start, then stray FIFO entries, then the next record of the stream
-  assign reader_free = state == STOPPED && !halt && reader == READ_IDLE && !refresh_due;
-  assign take_start  = reader_free && start_pending && start_wait == '0 && !hold_off;
+  assign reader_free = state[STOPPED] && !halt && reader == READ_IDLE && !refresh_due;
   assign read_go     = reader_free && !start_pending && !head_ready && streaming && read_in_ring;
-
-  assign stop_now    = en_stop_q;
-  assign restart_now = en_restart_q || (en_discard_q && in_head[1]);
 
   always_ff @(posedge clk or negedge rst_power_n)
     if (!rst_power_n) begin
@@ -771,27 +848,35 @@ module sdram_engine #(
       en_stop_q         <= 1'b0;
       en_restart_q      <= 1'b0;
       en_discard_q      <= 1'b0;
+      close_exit_q      <= 1'b0;
+      restart_q         <= 1'b0;
+      take_start_q      <= 1'b0;
     end else begin
-      en_stop_q    <= !hold_off && in_run && marker_stop;
-      en_restart_q <= !hold_off && in_run && !marker_stop && marker_restart;
-      en_write_q   <= !hold_off && in_run && write_cond;
-      en_act_q     <= !hold_off && maintain && plan_act && act_ready[plan_bank] && rrd_ok;
-      en_pre_q     <= !hold_off && maintain && plan_pre && pre_ready[plan_bank];
+      en_stop_q    <= slot && in_run && marker_stop;
+      en_restart_q <= slot && in_run && !marker_stop && head_restart;
+      en_write_q   <= slot && in_run && head_record && burst_ok && write_row_open;
+      en_act_q     <= slot && maintain && act_plan_ok && rrd_ok;
+      en_pre_q     <= slot && maintain && pre_plan_ok;
 
-      en_close_q   <= !hold_off && state == CLOSE && bank_open != '0 && all_closable;
-      en_refresh_q <= !hold_off && state == REFRESH_WAIT && bank_open == '0 &&
-                      all_precharged;
+      // CLOSE ends once every open bank may be precharged, with a PRECHARGE ALL if
+      // any is open
+      en_close_q   <= slot && state[CLOSE] && bank_open != '0 && all_closable;
+      close_exit_q <= slot && state[CLOSE] && all_closable;
+      en_refresh_q <= slot && state[REFRESH_WAIT] && bank_open == '0 && pre_ok == '1;
 
-      en_discard_q    <= !hold_off && reader_free && !start_pending && head_ready;
-      en_read_q       <= !hold_off && read_go && read_row_open && read_rcd_done;
-      en_read_close_q <= !hold_off && read_go && !read_row_open && bank_open != '0 &&
+      en_discard_q    <= slot && reader_free && !start_pending && head_ready;
+      restart_q       <= slot && head_restart &&
+                         ((in_run && !marker_stop) || (reader_free && !start_pending));
+      take_start_q    <= slot && reader_free && start_pending && start_wait == '0;
+      en_read_q       <= slot && read_go && read_row_open && read_rcd_done;
+      en_read_close_q <= slot && read_go && !read_row_open && bank_open != '0 &&
                          all_closable;
-      en_read_act_q   <= !hold_off && read_go && !read_row_open && bank_open == '0 &&
-                         act_ready[read_bank] && rrd_ok;
+      en_read_act_q   <= slot && read_go && !read_row_open && bank_open == '0 &&
+                         pre_ok[read_bank] && rrd_ok;
 
-      en_init_pre_q     <= !hold_off && !halt && state == INIT_PRECHARGE && wait_zero;
-      en_init_refresh_q <= !hold_off && !halt && state == INIT_REFRESH && wait_zero;
-      en_mode_q         <= !hold_off && !halt && state == INIT_MODE && wait_zero && !mode_sent;
+      en_init_pre_q     <= slot && !halt && state[INIT_PRECHARGE] && wait_zero;
+      en_init_refresh_q <= slot && !halt && state[INIT_REFRESH] && wait_zero;
+      en_mode_q         <= slot && !halt && state[INIT_MODE] && wait_zero && !mode_sent;
     end
 
   //--------------------------------------------------------------------------
@@ -812,8 +897,8 @@ module sdram_engine #(
                (en_pre_q || issue_pre_all ? CMD_PRECHARGE : 4'hF) &
                (issue_refresh ? CMD_REFRESH : 4'hF) &
                (en_mode_q ? CMD_MODE : 4'hF);
-    dqm_next = state == INIT_WAIT || state == INIT_PRECHARGE || state == INIT_REFRESH ||
-               state == INIT_MODE || state == HOLD;
+    dqm_next = state[INIT_WAIT] || state[INIT_PRECHARGE] || state[INIT_REFRESH] ||
+               state[INIT_MODE] || state[HOLD];
 
     ba_next = (en_write_q ? write_bank : '0) | (en_act_q || en_pre_q ? maint_bank : '0) |
               (en_read_q || en_read_act_q ? read_bank : '0);
