@@ -226,7 +226,8 @@ module sdram_engine #(
     return age == 4'hF ? age : age + 1'b1;
   endfunction
 
-  assign act_row = en_act_q ? maint_row : read_row;
+  assign act_row    = en_act_q ? maint_row : read_row;
+  assign maint_bank = {maint_select[3] || maint_select[2], maint_select[3] || maint_select[1]};
 
   always_comb
     for (int b = 0; b < 4; b++) begin
@@ -334,14 +335,13 @@ module sdram_engine #(
   logic                position_stable;
   logic                row_change;
   logic [3:0]          row_is_write;
-  logic [3:0]          row_is_next;
+  logic                row_is_after;
   logic [3:0]          row_is_read;
   logic                write_row_open;
   logic                read_row_open;
   logic                read_rcd_done;
   logic [3:0]          plan_act;
   logic [3:0]          plan_pre;
-  logic [1:0]          plan_bank;
   logic                plan_next_row;
   logic [ROW_BITS-1:0] plan_write_row;
   logic [ROW_BITS-1:0] plan_row_after;
@@ -357,15 +357,31 @@ module sdram_engine #(
       position_stable <= !(row_change || restart_q) && position_settle == '0;
     end
 
-  always_ff @(posedge clk)
+  // The next bank's row is the write row but for bank 0, whose next row is the row
+  // after, so only bank 0 is compared with that.
+  always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       row_is_write[b] <= bank_row[b] == write_row;
-      row_is_next[b]  <= bank_row[b] == next_row;
       row_is_read[b]  <= bank_row[b] == read_row;
     end
+    row_is_after <= bank_row[0] == row_after;
+  end
 
-  // The plan is kept one hot per bank, so a decision tests its bank's flags with an
-  // AND-OR rather than a multiplexer on the bank number.
+  // banks open at the row they hold as the write bank and as the next bank
+  logic [3:0] good_write;
+  logic [3:0] good_next;
+
+  always_comb
+    for (int b = 0; b < 4; b++) begin
+      good_write[b] = bank_open[b] && row_is_write[b];
+      good_next[b]  = bank_open[b] && (b == 0 ? row_is_after : row_is_write[b]);
+    end
+
+  // The plan opens the write row and then the next row, and closes the rest, in that
+  // order. It is worked out for each bank from the bank's place after the write bank
+  // (0 to 3), and kept one hot, so a decision tests its bank's flags with an AND-OR
+  // rather than a multiplexer on the bank number. Of two banks to close, the higher
+  // numbered goes first.
   always_ff @(posedge clk or negedge rst_power_n)
     if (!rst_power_n) begin
       write_row_open <= 1'b0;
@@ -373,42 +389,29 @@ module sdram_engine #(
       read_rcd_done  <= 1'b0;
       plan_act       <= '0;
       plan_pre       <= '0;
-      plan_bank      <= '0;
       plan_next_row  <= 1'b0;
     end else begin
-      logic write_match;
-      logic next_match;
-
-      write_match = row_is_write[write_bank];
-      next_match  = row_is_next[next_bank];
-
-      write_row_open <= bank_open[write_bank] && write_match && rcd_ok[write_bank];
+      write_row_open <= good_write[write_bank] && rcd_ok[write_bank];
       read_row_open  <= bank_open[read_bank] && row_is_read[read_bank];
       read_rcd_done  <= rcd_ok[read_bank];
+      plan_next_row  <= good_write[write_bank] && !bank_open[next_bank];
 
-      // open the current and the next row, close the rest
-      plan_act      <= '0;
-      plan_pre      <= '0;
-      plan_bank     <= write_bank;
-      plan_next_row <= 1'b0;
-      if (bank_open[write_bank] && !write_match) begin
-        plan_pre[write_bank] <= 1'b1;
-      end else if (!bank_open[write_bank]) begin
-        plan_act[write_bank] <= 1'b1;
-      end else if (bank_open[next_bank] && !next_match) begin
-        plan_pre[next_bank] <= 1'b1;
-        plan_bank           <= next_bank;
-      end else if (!bank_open[next_bank]) begin
-        plan_act[next_bank] <= 1'b1;
-        plan_bank           <= next_bank;
-        plan_next_row       <= 1'b1;
-      end else begin
-        for (int b = 0; b < 4; b++)
-          if (2'(b) != write_bank && 2'(b) != next_bank && bank_open[b]) begin
-            plan_pre      <= '0;
-            plan_pre[b]   <= 1'b1;
-            plan_bank     <= 2'(b);
-          end
+      for (int b = 0; b < 4; b++) begin
+        logic own, second, third, fourth;
+
+        own    = write_bank == 2'(b);
+        second = write_bank == 2'(b + 3);
+        third  = write_bank == 2'(b + 2);
+        fourth = write_bank == 2'(b + 1);
+
+        plan_act[b] <= !bank_open[b] && (own || (second && good_write[(b + 3) % 4]));
+        plan_pre[b] <= bank_open[b] &&
+                       ((own && !row_is_write[b]) ||
+                        (second && good_write[(b + 3) % 4] && !good_next[b]) ||
+                        (third && good_write[(b + 2) % 4] && good_next[(b + 3) % 4] &&
+                         (b == 3 || !bank_open[(b + 1) % 4])) ||
+                        (fourth && good_write[(b + 1) % 4] && good_next[(b + 2) % 4] &&
+                         (b != 0 || !bank_open[(b + 3) % 4])));
       end
     end
 
@@ -419,7 +422,6 @@ module sdram_engine #(
 
   always_ff @(posedge clk) begin
     maint_select <= plan_act | plan_pre;
-    maint_bank   <= plan_bank;
     maint_row    <= plan_next_row ? plan_row_after : plan_write_row;
   end
 
@@ -679,21 +681,18 @@ module sdram_engine #(
 
   // The start of a readout stream is worked out in registers from the start word and
   // the ring's position, fill and wrap flag, which do not change while the capture is
-  // stopped. The records left take two register stages, a compare and a subtract and
-  // then the choice, and the start waits two cycles after a new start word for them.
+  // stopped. The records left take two register stages, a subtract and then the
+  // choice, and the start waits two cycles after a new start word for them.
   logic [RING_LOG2-1:0] start_position;
   logic [RING_LOG2:0]   start_left;
-  logic [RING_LOG2:0]   start_rest;
-  logic                 start_inside;
+  logic [RING_LOG2+1:0] start_rest;
 
+  // start_rest has a bit more than the count, which is set when the start lies past
+  // the stored records
   always_ff @(posedge clk) begin
-    logic [RING_LOG2:0] first;
-
-    first          = {1'b0, start_word[RING_LOG2+1:2]};
     start_position <= (wrapped ? write_position : '0) + start_word[RING_LOG2+1:2];
-    start_inside   <= first < stored;
-    start_rest     <= stored - first;
-    start_left     <= start_inside ? start_rest : '0;
+    start_rest     <= {1'b0, stored} - {2'b00, start_word[RING_LOG2+1:2]};
+    start_left     <= start_rest[RING_LOG2+1] ? '0 : start_rest[RING_LOG2:0];
   end
 
   // records left as a flag a cycle behind read_left; the reader waits two cycles

@@ -96,9 +96,20 @@ module sdram_lanes (
   // flops beside the ball (full run 21, CI pack step).
   localparam int FABRIC_DQ = 7;
 
+  // Each byte's pin registers take a reset copy of their own, so no reset net has to
+  // reach all 32 balls from one flop.
+  logic [3:0] rst_byte_n;
+
+  for (genvar byte_lane = 0; byte_lane < 4; byte_lane++) begin : byte_reset
+    reset_copy u_rst_byte (.clk, .rst_n, .rst_copy_n(rst_byte_n[byte_lane]));
+  end
+
   for (genvar i = 0; i < 32; i++) begin : data_pin
     logic pad_out;
     logic pad_hiz;
+    logic rst_pin_n;
+
+    assign rst_pin_n = rst_byte_n[i / 8];
 
     if (i == FABRIC_DQ) begin : fabric
       logic hiz_f;
@@ -107,8 +118,8 @@ module sdram_lanes (
 
       // kept, or the enable flop would be merged with another ball's
       (* keep *)
-      always_ff @(posedge clk or negedge rst_lane_n)
-        if (!rst_lane_n) begin
+      always_ff @(posedge clk or negedge rst_pin_n)
+        if (!rst_pin_n) begin
           hiz_f <= 1'b1;
           out_f <= 1'b0;
           in_f  <= 1'b0;
@@ -123,19 +134,19 @@ module sdram_lanes (
       assign dq_in_all[i] = in_f;
     end else begin : io_cell
       (* keep *)
-      always_ff @(posedge clk or negedge rst_lane_n)
-        if (!rst_lane_n) hiz_q[i] <= 1'b1;
+      always_ff @(posedge clk or negedge rst_pin_n)
+        if (!rst_pin_n) hiz_q[i] <= 1'b1;
         else             hiz_q[i] <= hiz_stage;
 
       // An I/O cell has one reset line for its three registers, so the data registers
       // of the ball take the same reset as its enable register.
       (* keep *)
-      always_ff @(posedge clk or negedge rst_lane_n)
-        if (!rst_lane_n) dq_out_q[i] <= 1'b0;
+      always_ff @(posedge clk or negedge rst_pin_n)
+        if (!rst_pin_n) dq_out_q[i] <= 1'b0;
         else             dq_out_q[i] <= dq_stage[i];
 
-      always_ff @(posedge clk or negedge rst_lane_n)
-        if (!rst_lane_n) dq_in_q[i] <= 1'b0;
+      always_ff @(posedge clk or negedge rst_pin_n)
+        if (!rst_pin_n) dq_in_q[i] <= 1'b0;
         else             dq_in_q[i] <= pad_in[i];
 
       assign pad_hiz      = hiz_q[i];
