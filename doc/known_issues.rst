@@ -30,9 +30,9 @@ Requirements not met
        copies of the write decision, reset copies, readout and record slices, a pop
        flop by the FIFO (runs 14 to 21). Both limits are reworked since (prefetched
        FIFO head and full flag, decisions a cycle ahead, engine and data lanes apart),
-       and the trace unit out of context reaches 148.61 to 169.55 MHz (SDRAM out of
-       context record), but the whole image has not been placed and routed with them
-       and the engine and lanes have no floorplan region yet
+       and the trace unit out of context reaches 181.36 to 197.86 MHz on three seeds
+       (SDRAM out of context record), but the whole image has not been placed and
+       routed with them and the engine and lanes have no floorplan region yet
    * - timing miss: ``clk_core`` on some seeds
      - met on every seed of full run 19 and on seeds 2 to 4 of full run 21 (80.67,
        78.27 and 84.07 MHz against 75), but 71.27 MHz on seed 1 of run 21 (a sequencer
@@ -83,13 +83,15 @@ Every unit of the specification is in the image since commit b0775b8.
    * - Item
      - Reason
    * - trace unit timing out of context
-     - ``clk_sdram`` 167.36 and 169.55 MHz on seeds 2 and 3 but 148.61 MHz on seed 1
-       against the 166 MHz unit target, on commit 56a2deb (SDRAM out of context
-       record). The worst paths are the SDRAM engine's state register next-state
-       logic, seven and eight LUT levels, against the four the engine was reworked
-       for. ``clk_core`` meets 100 MHz on those three seeds (103.03 to 112.94 MHz), but
-       reached 93.73 MHz on one seed of an earlier netlist in the filters' token
-       budget
+     - met: ``clk_sdram`` 197.86, 188.86 and 181.36 MHz on seeds 1 to 3 against the
+       166 MHz unit target, ``clk_core`` 112.28 to 116.13 MHz against 100 (SDRAM out of
+       context record, next-state logic split). The SDRAM engine synthesized alone has
+       no path of more than four LUT levels, but in the whole trace unit 15 of its
+       flip-flop inputs are five or six levels deep, because ABC maps the netlist
+       against the deepest path of any clock (the filters' token budget) and lets
+       shorter cones grow up to it. Seeds 2 and 3 have such a cone as their critical
+       path. ``clk_core`` reached 93.73 MHz on one seed of an earlier netlist in the
+       filters' token budget
    * - trace unit size
      - 7,492 LUT sites and 16 block RAMs in the whole-pod synthesis of commit cc37bb1
        (filters 4,907, now beside their ports; merge 1,113; SDRAM controller 1,171;

@@ -175,7 +175,8 @@ reset by ``rst_sdram`` itself. So a reset of ``clk_sdram`` alone (a PLL0 unlock,
 #. Two cycles later ``halt`` is seen. The pin stages are handed back to the engine,
    every bank counts as open, and the engine closes them with PRECHARGE ALL once tRAS
    and write recovery allow, then gives an auto refresh at once (a REFRESH may have
-   been among the commands lost in step 1).
+   been among the commands lost in step 1). An end of CLOSE decided in that cycle is
+   dropped, because it was decided before every bank counted as open.
 #. While the reset lasts the engine refreshes every 960 cycles and issues nothing else.
 #. When ``halt`` falls it runs PRECHARGE ALL, eight auto refreshes and the mode
    register without the power-up wait, and reports the SDRAM initialized again about
@@ -203,7 +204,8 @@ CKE pins, and belongs beside the command balls together with the trace FIFO's re
 side (``trace_fifo.head``, which holds the FIFO's RAM) and the readout slices. The data
 lanes (``controller.lanes``) are a plain register pipeline beside the DQ balls. The
 WRITE decision and the read buffer's four load enables leave the engine from registers
-and are registered again in the lanes before they fan out, the record goes from the
+and are registered again in the lanes before they fan out, each byte's DQ pin registers
+take a reset copy of their own, the record goes from the
 FIFO's head register to the lanes' write data register, and the four words read go
 from the lanes' read buffer to the engine's push buffer a cycle after the last
 arrives. Every wire between the two sides therefore starts and ends at a flop.
@@ -223,9 +225,25 @@ always sees the state after the command before it. The ACTIVE or PRECHARGE that 
 plan asks for is checked again against the bank's open flag and ok flags when it is
 decided.
 
-Each bank's row is compared with the write, next and read rows into registers, and the
-row tests and the plan are registered from those comparisons, so the plan is two
-cycles behind a bank's row. It can then only propose a PRECHARGE of a bank opened in
+The controller's state is one hot, and each of its transitions is a state bit ANDed
+with registered flags. A transition that follows a command (the end of CLOSE, the
+REFRESH, the initialization commands, a restart marker while stopped) is decided with
+that command into a register of its own and takes effect in the issue cycle, so the
+next decision sees it and no command moves. The start of a readout stream is decided
+the same way. An assertion checks in simulation that the state stays one hot, and
+``make -C tb/unit/trace onehot`` runs a copy that breaks it, which must trip it. Counters that end a wait (the power-up wait, the short waits after
+PRECHARGE ALL, REFRESH and the mode register, the refresh interval, the ring's last
+position) are compared with their constants a cycle early into flags, and the head
+flags (record, stop marker, restart marker) are registered from the FIFO's valid flag
+and marker bits. The plan is kept one hot per bank, so a decision tests the planned
+bank's open and ok flags with an AND-OR instead of a multiplexer on the bank number.
+Synthesized alone, the engine then has no path of more than four LUT levels (SDRAM
+out of context record).
+
+Each bank's row is compared with the write and read rows into registers, and bank 0's
+row also with the row after the write row, because that is the next row of bank 0
+only. The row tests and the plan are registered from those comparisons, so the plan is
+two cycles behind a bank's row. It can then only propose a PRECHARGE of a bank opened in
 the last two cycles, which tRAS holds back. The plan waits three cycles after the
 write position enters a new row or restarts, and the reader waits two after its
 position moves.

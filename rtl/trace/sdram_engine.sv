@@ -7,7 +7,7 @@
 // from those registers and the bank state is updated. Decisions are made every other
 // cycle (decide), so the state a decision reads always shows the command before it; a
 // burst takes four cycles, which leaves one decision between two WRITEs for an
-// ACTIVE or a PRECHARGE.
+// ACTIVE or a PRECHARGE. The state is one hot and moves only on registered flags.
 //
 // The bank state, timers, refresh and the pins run on the power-on reset. A reset of
 // clk_sdram alone clears the ring, the FIFO handshake and the readout, and the bank
@@ -321,8 +321,8 @@ module sdram_engine #(
   //--------------------------------------------------------------------------
   // registered row tests and the write side's plan
 
-  // Each bank's row is compared with the write, next and read rows into registers,
-  // and the row tests and the plan are registered from those, so both are two cycles
+  // Each bank's row is compared with the write and read rows into registers, and the
+  // row tests and the plan are registered from those, so both are two cycles
   // behind a bank's row and one behind its open flag. A WRITE is decided three cycles
   // after the WRITE before it, by when its row test has seen that WRITE's position.
   // The plan waits three cycles after the position enters a new row or restarts, and
@@ -632,6 +632,12 @@ module sdram_engine #(
       end
     end
 
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (rst_power_n && (state == '0 || (state & (state - 1'b1)) != '0))
+      $error("sdram_engine: state %b is not one hot", state);
+`endif
+
   //--------------------------------------------------------------------------
   // ring and status
 
@@ -676,6 +682,7 @@ module sdram_engine #(
   logic [3:0]           read_count;
   logic [31:0]          push_buffer [4];
   logic [1:0]           push_index;
+  logic [1:0]           push_pick;
   logic [RING_LOG2:0]   read_left;
   logic                 read_in_ring;
 
@@ -703,7 +710,7 @@ module sdram_engine #(
 
   assign word_valid   = reader == READ_PUSH;
   assign word_address = next_word;
-  assign word_data    = push_buffer[push_index];
+  assign word_data    = push_buffer[push_pick];
 
   always_ff @(posedge clk or negedge rst_ctrl_n)
     if (!rst_ctrl_n) begin
@@ -775,6 +782,17 @@ module sdram_engine #(
       endcase
     end
 
+  // A copy of push_index selects the word offered, so the reader's copy can sit by its
+  // state and this one by the push buffer and its 32 multiplexers.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_ctrl_n)
+    if (!rst_ctrl_n)
+      push_pick <= '0;
+    else if (reader == READ_DATA && read_count == 4'(READ_LATENCY + 4))
+      push_pick <= next_word[1:0];
+    else if (reader == READ_PUSH && !start_pending && word_ready)
+      push_pick <= push_pick + 1'b1;
+
   // The read buffer sits in the data lanes beside the DQ balls. Its load enables are
   // decided two cycles ahead and registered again there, and the four words are
   // copied into the push buffer here a cycle after the last arrives.
@@ -797,8 +815,8 @@ module sdram_engine #(
   //--------------------------------------------------------------------------
   // decision stage
 
-  // Every term below is a register or an AND of a few, so a decision is an AND-OR of
-  // registered flags of at most three LUT levels.
+  // Every term below is a register or an AND of a few, so a decision is a short AND-OR
+  // of registered flags.
   logic slot;
   logic in_run;
   logic reader_free;

@@ -15,8 +15,8 @@ VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wn
 
 CASE_NAMES := oversubscribed skewed filters
 
-.PHONY: all fifo verilator icarus wrong dense rate sdram-reset cases ooc place clean
-all: fifo verilator wrong dense rate sdram-reset
+.PHONY: all fifo onehot depth verilator icarus wrong dense rate sdram-reset cases ooc place clean
+all: fifo onehot depth verilator wrong dense rate sdram-reset
 
 # full ring, and a ring of 2,048 records that the oversubscribed case wraps
 $(BUILD)/vl_full/tb_trace: $(RTL) $(TB)
@@ -101,6 +101,38 @@ icarus: $(CASES)/filters/expected.txt
 	  > $(BUILD)/icarus/filters.log
 	grep -q "^RESULT: PASS" $(BUILD)/icarus/filters.log
 	@grep -E "^(case|peak|SDRAM)" $(BUILD)/icarus/filters.log
+
+# The engine's state must stay one hot. A copy whose CLOSE bit is never cleared runs
+# the filters case in Icarus, and its one-hot assertion must fire.
+onehot: $(CASES)/filters/expected.txt
+	@mkdir -p $(BUILD)/onehot
+	sed 's/(state\[CLOSE\] \&\& !close_done) || run_stop/state[CLOSE] || run_stop/' \
+	  $(REPO)/rtl/trace/sdram_engine.sv > $(BUILD)/onehot/wrong.sv
+	! cmp -s $(BUILD)/onehot/wrong.sv $(REPO)/rtl/trace/sdram_engine.sv
+	iverilog -g2012 -o $(BUILD)/onehot/tb_trace -P tb_trace.RING_LOG2=11 -P tb_trace.ROWS_LOG2=2 \
+	  $(subst $(REPO)/rtl/trace/sdram_engine.sv,$(BUILD)/onehot/wrong.sv,$(RTL)) $(TB) 2> $(BUILD)/onehot/build.log
+	cd $(REPO) && vvp -n $(BUILD)/onehot/tb_trace +case=tests/cases/trace/filters \
+	  > $(BUILD)/onehot/wrong.log 2>&1 || true
+	grep -m 1 "is not one hot" $(BUILD)/onehot/wrong.log
+
+# The engine synthesized alone must have no flip-flop input more than four LUT levels
+# from a register. A copy whose decisions also wait for a compare of the write and
+# read positions must fail.
+ENGINE_RTL := $(REPO)/rtl/common/sync_bit.sv $(REPO)/rtl/common/reset_copy.sv
+ENGINE_SYNTH = yosys -q -l $(BUILD)/depth/$(1).log -p "read_verilog -lib -specify +/ecp5/cells_sim.v \
+  +/ecp5/cells_bb.v; read_slang $(ENGINE_RTL) $(2) --top sdram_engine; \
+  synth_ecp5 -nowidelut -top sdram_engine -json $(BUILD)/depth/$(1).json"
+depth:
+	@mkdir -p $(BUILD)/depth
+	$(call ENGINE_SYNTH,engine,$(REPO)/rtl/trace/sdram_engine.sv)
+	python3 lut_depth.py $(BUILD)/depth/engine.json --clock clk --limit 4 --show 3
+	sed "s/assign slot        = decide \&\& rfc_ok;/assign slot = decide \&\& rfc_ok \&\& write_position != read_position;/" \
+	  $(REPO)/rtl/trace/sdram_engine.sv > $(BUILD)/depth/wrong.sv
+	! cmp -s $(BUILD)/depth/wrong.sv $(REPO)/rtl/trace/sdram_engine.sv
+	$(call ENGINE_SYNTH,wrong,$(BUILD)/depth/wrong.sv)
+	python3 lut_depth.py $(BUILD)/depth/wrong.json --clock clk --limit 4 --show 3 \
+	  > $(BUILD)/depth/wrong.txt || true
+	grep "^FAIL: " $(BUILD)/depth/wrong.txt
 
 cases:
 	python3 gen_cases.py --out $(CASES)
