@@ -21,6 +21,8 @@ lint_off -rule UNUSEDSIGNAL -file "rtl/portb/ctx_queue.sv" -lines 46-47
 lint_off -rule UNUSEDSIGNAL -file "rtl/top/pod_top.sv" -match "*'link_entry'*"
 // Simulation-only flag of the trace filter's checks, which start once it has been reset
 lint_off -rule PROCASSINIT -file "rtl/trace/trace_filter.sv" -match "*was_reset*"
+// The same for the SDRAM engine's one-hot check
+lint_off -rule PROCASSINIT -file "rtl/trace/sdram_engine.sv" -match "*state_reset*"
 // The SDRAM controller's reset also gates the first rise of CKE and feeds the bank side's
 // synchronizer, and the pin stages' reset is it or that synchronizer's output
 lint_off -rule SYNCASYNCNET -file "rtl/top/pod_top.sv" -match "*'pod_top.rst_sdram_n'*"

@@ -633,8 +633,13 @@ module sdram_engine #(
     end
 
 `ifndef SYNTHESIS
+  bit state_reset = 1'b0;
+
+  always @(posedge clk or negedge rst_power_n)
+    if (!rst_power_n) state_reset <= 1'b1;
+
   always @(posedge clk)
-    if (rst_power_n && (state == '0 || (state & (state - 1'b1)) != '0))
+    if (state_reset && (state == '0 || (state & (state - 1'b1)) != '0))
       $error("sdram_engine: state %b is not one hot", state);
 `endif
 
