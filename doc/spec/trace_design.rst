@@ -234,8 +234,8 @@ register settings, so ecppack cannot configure a register there, and DQ7's outpu
 enable and input registers are fabric flops beside the ball. Because the balls lie on both sides and the
 bottom of the die, each command and address bit passes two fabric registers first,
 and the write data takes a registered copy of the WRITE decision and has one register
-of its own, so command and data reach the balls on the same edge. Read data is in the
-input register CAS latency plus four cycles after the READ is decided.
+of its own, so command and data reach the balls on the same edge. When read data
+reaches the input register is given under Command timing.
 
 The command and address balls are on the right side and three data bytes on the left,
 so the controller is split in two instances. The engine (``controller.engine``)
