@@ -60,9 +60,11 @@ def main():
     latest = os.path.join(args.build, args.name, 'latest')
     done = os.path.join(stage_dir, '.done')
     os.makedirs(stage_dir, exist_ok=True)
-    if os.path.islink(latest) or os.path.exists(latest):
-        os.remove(latest)
-    os.symlink(key, latest)
+    # make full runs seeds side by side, and each one checks the synthesis stage, so the
+    # link is replaced in one rename rather than removed and made again
+    staged = f'{latest}.{os.getpid()}'
+    os.symlink(key, staged)
+    os.replace(staged, latest)
 
     if os.path.exists(done):
         print(f'stage {args.name}: inputs unchanged, reusing {stage_dir}')
