@@ -356,6 +356,15 @@ Missing tests
 
    * - Item
      - Reason
+   * - link-loss corner cases under the acceptance traffic
+     - the acceptance traffic pulls one cable per run, and port 1's record FIFO held at
+       most 2 records (Release acceptance traffic record), so it makes neither a second
+       loss before the first flush ends nor a drain longer than 16 core cycles. Both are
+       tested on the unit benches only (history ``losses``, trace ``drain``)
+   * - same-ID events one and two core cycles apart at the port pipeline
+     - the RTL-build probes count them in ``acceptance`` (4 to 16 a port one cycle
+       apart) and in each long seed, but the counts are printed, not checked, and a
+       netlist run has no such figure
    * - readout of a capture without a breakpoint
      - the testbench stops the trace with ``CONTROL`` bit 4 and reads an unfrozen
        history when a scenario has no breakpoint, but every committed scenario has one,
