@@ -330,6 +330,18 @@
     readout_end();
   endtask
 
+  // Icarus 13 stops with a segmentation fault before time 0 when it elaborates the
+  // tasks below, so the four-state run, which never sets +trace_edges, gets empty ones.
+`ifdef __ICARUS__
+  task automatic trace_edges_settings();
+  endtask
+
+  task automatic trace_edges_start();
+  endtask
+
+  task automatic trace_edge_reads(int stored);
+  endtask
+`else
   // Trace ring reads at its edges (+trace_edges): a read while the capture runs, words
   // past the stored count, and records out of order, each of which sends a new start
   // word. With +edge_fill=V the zeros are expected as V instead, which must fail.
@@ -390,3 +402,4 @@
     end
     check(differ == 0, $sformatf("trace records read out of order: %0d of %0d differ", differ, order.size()));
   endtask
+`endif
