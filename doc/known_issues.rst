@@ -17,38 +17,19 @@ Requirements not met
      - CABGA381 bonds no bank 4 or 5, so the bottom edge has only bank 8, with 8 free
        balls after the flash against 57 SDRAM signals. The SDRAM takes bank 8 and the
        lower banks 6 and 3 (pin plan).
-   * - timing miss: ``clk_sdram`` on every seed, so the whole image does not meet
-       every clock on the committed seed and one of three others
-     - not met. The whole image routes on every seed since full run 18 (router1
-       without the timing-driven cost, floorplan page, Routing). ``clk_sdram`` reached
-       101.94, 99.03, 94.30 and 105.83 MHz on seeds 1 to 4 of full run 21 and 97.73
-       MHz in CI's run of seed 2 on commit 1bc8caf, against 125 (best 111.26, run 20
-       seed 4). The limits are the trace FIFO's read-valid flag, which still waits for
-       the increment and compare of its read pointer after the pop, and the
-       controller's own decisions, nine LUT levels from its state flops to its command
-       registers (run 21 record). Earlier attempts: registered FIFO head flags, lane
-       copies of the write decision, reset copies, readout and record slices, a pop
-       flop by the FIFO (runs 14 to 21). Both limits are reworked since (prefetched
-       FIFO head and full flag, decisions a cycle ahead, engine and data lanes apart),
-       and the trace unit out of context reaches 181.36 to 197.86 MHz on three seeds
-       (SDRAM out of context record), but the whole image has not been placed and
-       routed with them and the engine and lanes have no floorplan region yet
-   * - timing miss: ``clk_core`` on some seeds
-     - met on every seed of full run 19 and on seeds 2 to 4 of full run 21 (80.67,
-       78.27 and 84.07 MHz against 75), but 71.27 MHz on seed 1 of run 21 (a sequencer
-       queue's not-empty flag to its write pointer enable) and 72.70 MHz in CI's run of
-       seed 2 on commit 1bc8caf with ``TIMING=listed``, and 74.61 MHz on the same
-       netlist and seed with the strict flow (full run 22). The strict flow repeats its
-       result exactly for a given netlist and seed, so the spread comes from small
-       netlist changes moving the placement. The run record Core
-       clock paths of full runs 19 to 21 lists every ``clk_core`` path of runs 19 to
-       21 and CI within 10 % of the period. The sequencer's release decision to a
-       queue read pointer (run 21 seed 1), the hit collection's kept-event enables,
-       the host parser drawn to the register bank (CI's seed 2) and the record pop to
-       the newest-cycle count have been restructured since. Still open: the port
-       core's read-modify-write loop (13.83 ns, run 20 seed 4; 12.78 ns, run 21 seed
-       3) and the record pop to the capture unit's quiet count (12.89 ns, run 20 seed
-       1), which a register would move by one core cycle in the trace design's capture
+   * - timing miss: ``clk_sdram`` on seeds 1 and 4
+     - the release run (full run 25, RTL of commit 996b613) meets every clock on the
+       committed seed 2 (``clk_sdram`` 132.2 MHz) and on seed 3 (129.2 MHz), as the
+       sign-off asks, but seeds 1 and 4 reach 122.1 and 121.8 MHz against 125. On seed
+       4 the limit is the data lanes' per-byte reset copies, whose clear comes from a
+       LUT of the SDRAM engine at the right edge, 5.16 ns across the die to the DQ
+       balls; the same net is the worst ``clk_sdram`` path on seeds 2 and 3. On seed 1
+       it is the trace FIFO head's data register after the engine's take. A reset
+       synchronizer of the lanes' own is the next change and was not made. Attempts
+       before the rebuild: registered FIFO head flags, lane copies of the write
+       decision, reset copies, readout and record slices, a pop flop by the FIFO (runs
+       14 to 21, best 111.26 MHz); then the prefetched FIFO head, the engine deciding
+       a cycle ahead with one-hot state, and the engine and lanes apart (runs 24 and 25)
    * - CI within its aim of 20 minutes
      - not yet measured since commit 1bc8caf, where ``.ci/run`` took 40 minutes 7 seconds,
        2,085 s of it for the place, route and pack part. That part has left CI: place,
@@ -77,16 +58,16 @@ Requirements not met
        promises instead is a stamp that is never late and, at 10 MHz, 2 to 5 cycles
        early (``L`` from 150 to 370 ns), and the exact cycle through the prototype
        trigger bit of the record (source bit 35)
-   * - DQ7 write and read setup
-     - not met on the only routed image with DQ7 in fabric flops (CI's seed 2 on
-       commit 1bc8caf). ``make dq7-margin`` gives -1.101 ns of write setup at the SDRAM
-       and -0.059 ns of read setup at the capture flop, with 2.837 and 1.559 ns of hold
-       (trace design notes, SDRAM interface timing, DQ7). The data flop was placed 27
-       rows above ball T3, so its wire to the pad takes up to 2.406 ns. A placement
-       beside the ball would give 0.545 ns of write setup. The read setup rests on the
-       assumed input buffer (1.0 ns at most) and clock tree skew (0.3 ns). A capture
-       clock about 0.8 ns behind ``clk_sdram`` would give 0.77 ns of setup and 0.73 ns
-       of hold. Neither fix is in the RTL or the floorplan yet
+   * - DQ7 read setup
+     - not met. ``make dq7-margin`` on the release run gives -0.057 ns of read setup at
+       the capture flop on seeds 2 and 3 (-0.244 ns on seed 4), with 1.558 ns of hold,
+       so ``make full`` fails on every seed. The write margins are met since DQ7's
+       flops are fixed in the slice tile beside ball T3 (0.594 ns setup, 2.703 ns hold,
+       from -1.101 ns setup on CI's image of commit 1bc8caf). The read setup rests on
+       the assumed input buffer (1.0 ns) and clock tree skew (0.3 ns) and on the routed
+       0.657 ns from the pad to the flop, which placement can hardly shorten. A capture
+       clock about 0.8 ns behind ``clk_sdram`` (a fourth PLL0 output) would give about
+       0.7 ns of setup and hold, and adds a crossing to list and bound; it is not built
 
 Units over their plan or unit target
 ------------------------------------

@@ -194,6 +194,12 @@ synthesized flip-flop of the same name.
 Clock crossings
 ---------------
 
+Every crossing below is checked by ``make cdc`` on the routed netlist and SDF, with the
+first stage of each synchronizer and the skew of each Gray bus bounded by the routed
+delays. The release run's figures (seed 2) are in the run record Clock crossings of the
+release run: the longest first-stage path is 6.81 ns against 8.0 ns (``por_n`` into a
+link clock's reset synchronizer) and the largest Gray bus skew 0.59 ns.
+
 .. list-table::
    :header-rows: 1
 

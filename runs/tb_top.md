@@ -335,3 +335,14 @@ The list again on commit c42442f (the merge's hold registered, the trace FIFO's 
 flop, the hit collection's input stage; JOBS 4, 32 min 26 s with place and route and
 CI sharing the machine): 73 of 74, `trigger_live` failing as listed, the same worst
 stop of 1,185.6 ns in `queues_deadline`.
+
+## Release 1.0
+
+The list on the release RTL (commit 996b613, testbench of commit 310fa4a; JOBS 4,
+with the release place and route runs and the coverage run sharing the machine): 81 of
+82, `trigger_live` failing as listed (128 passed, 2 failed), `acceptance` 130 passed, 0
+failed, and every wrong-expectation twin failing on its planted line. Worst stop time
+over the runs that are not wrong-expectation twins: 1,195.6 ns after the cycle end in
+`queues_deadline` (1,383.3 ns when rebuilt from the stamp with the budget's 370 ns
+ahead of it), against 1,185.6 ns on c42442f. We did not trace which change added the
+10 ns; the sequencer queue heads that follow a pop a cycle later are the likeliest.
