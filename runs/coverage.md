@@ -181,3 +181,30 @@ a missing input.
   Its counts are not merged into the figures.
 * Other seeds, the netlist, branch or toggle coverage.
 * The 90 % bar is per block: `write_lead` alone gave 91.6 % of the same points.
+
+## Release RTL
+
+`make -C tb/top coverage JOBS=3` on the release RTL (commit 996b613, testbench of
+commit 310fa4a), started 07:54, with the release place and route runs, the top-level
+list, the netlist smoke test and CI sharing the machine. Every test ran (53 of the 82
+of the full list; the twins and `negative` are left out as before), and the target then
+stopped in the report: the rebuilt SDRAM side's new files `sdram_engine.sv` and
+`sdram_lanes.sv` belonged to no unit of `tb/top/coverage_units.txt`. They now belong to
+the trace unit, and the report step alone was run again on the same coverage files.
+
+| Unit | Lines hit | Lines | Coverage |
+|---|---:|---:|---:|
+| link receiver | 414 | 432 | 95.8 % |
+| port core | 731 | 734 | 99.6 % |
+| matchers | 50 | 50 | 100.0 % |
+| sequencer | 585 | 587 | 99.7 % |
+| history and capture | 156 | 156 | 100.0 % |
+| latency | 77 | 78 | 98.7 % |
+| trace | 844 | 865 | 97.6 % |
+| host bridge | 569 | 602 | 94.5 % |
+| clocks, resets and common | 100 | 100 | 100.0 % |
+| total | 3,526 | 3,604 | 97.8 % |
+
+Of the 78 unhit lines, 64 have a reason in `tb/top/coverage_notes.txt`. The other 14
+were not read: 10 in `sdram_engine.sv`, whose lines moved with the rebuild, and 4 in
+`trace_core.sv`. Two notes of the old controller match no line any more.
