@@ -384,10 +384,10 @@ Missing tests
    * - runs that end in a failure add no line coverage
      - a Verilator run that ends in ``$fatal`` writes no coverage file, so a failing
        test (``trigger_live``) adds nothing. ``negative`` and the twins cannot add a
-       line either, so the coverage target leaves them out. The figures (98.0 %, every
-       unit at 94.6 % or more) are of the RTL of commit 98c3db9, and the one command
-       did not run end to end on it (run record Line coverage of the top-level list,
-       How long it takes); they must be taken again on the release RTL
+       line either, so the coverage target leaves them out. On the release RTL the
+       figures are 97.8 % in all and 94.5 % or more a unit; the target's report step
+       was run a second time there after two new files were given their unit (run
+       record Line coverage of the top-level list, Release RTL)
    * - the 90 % line bar is weak
      - Verilator puts its line points per block, and ``write_lead`` alone reaches
        91.6 %. Verilator 5.046 also never marks a function's ``if`` or ``case`` arm
@@ -398,9 +398,11 @@ Missing tests
        FIFO overflow (``trace_filter.sv``, reached only on the trace unit bench's
        ``clk_sdram`` reset run), a trace loss that waits for the flush
        (``trace_filter.sv``), the ring's next bank open at another row when writes
-       resume (``sdram_ctrl.sv``), and a block read that sees the trace restart while
+       resume (old controller), and a block read that sees the trace restart while
        it waits (``trace_core.sv``, no way from the pins seen). Each has its reason in
-       ``tb/top/coverage_notes.txt``; no test reaches them
+       ``tb/top/coverage_notes.txt``; no test reaches them. On the release RTL 14
+       unhit lines have no note yet (10 of ``sdram_engine.sv``, 4 of ``trace_core.sv``)
+       and were not read
    * - PLL0 unlock during the SDRAM power-up wait at the top level
      - the top-level testbench starts the prototype only once ``TRACE_STATUS`` shows the
        SDRAM initialized, so every PLL0 unlock of the reset tests comes after
