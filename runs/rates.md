@@ -74,3 +74,19 @@ passed, 0 failed, and `rates_capacity` 122 passed, 0 failed. Stored rate 20.000 
 records a second with the specification's budgets (0.5000 records a cycle on each
 port); with every budget raised, the SDRAM wrote 24,609 records in 800 µs, 30.761
 million a second, 98.4 % of the bus, as before.
+
+## Release RTL
+
+`make -C tb/top rates` on the release RTL (commit 996b613, testbench of commit
+308f1e5), with the release runs sharing the machine: `rates` 137 passed, 0 failed
+(372 s), `rates_capacity` 123 passed, 0 failed (198 s).
+
+```
+port 0 stores 0.5000 records a cycle over 10010 cycles between its gap records
+stored rate 20.000 million records a second (2.0000 records a cycle at 10.00 MHz), 64.0 % of 31.25 million
+with record 9945 of port 0 removed: 19.999 million records a second
+SDRAM writes from cycle 13e8 to 3328: 24532 in 800.0 us, 30.665 million records a second, 98.1 % of 31.25 million
+```
+
+The SDRAM efficiency is 98.1 % against 98.4 % before the rebuild, because the engine
+decides on every other cycle, which rounds tRP and tRFC up to whole decision steps.
