@@ -30,12 +30,6 @@ Requirements not met
        decision, reset copies, readout and record slices, a pop flop by the FIFO (runs
        14 to 21, best 111.26 MHz); then the prefetched FIFO head, the engine deciding
        a cycle ahead with one-hot state, and the engine and lanes apart (runs 24 and 25)
-   * - CI within its aim of 20 minutes
-     - not yet measured since commit 1bc8caf, where ``.ci/run`` took 40 minutes 7 seconds,
-       2,085 s of it for the place, route and pack part. That part has left CI: place,
-       route, the bitstream and the checks on the routed image are in ``make full``.
-       The other parts ended within 13 minutes on that run (planted faults 685 s, side
-       by side since commit 642dcce)
    * - each link's forwarded clock on a PCLKT ball of its own bank
      - nextpnr-ecp5 gives every bank its lowest free edge clock, so with one link per
        bank both links of a side ask for the same divider and packing fails. Both links
