@@ -281,3 +281,11 @@ matched the model. This is listed in Known issues.
   primitives and `clk_stop`, and only on `link_events` and `saturate_stalls`.
 * The DP16KD model against the memory usage guide itself, and the narrow widths and
   mixed port widths, which the netlist does not use.
+
+## Release netlist
+
+`make -C tb/top netlist-smoke JOBS=2` on the netlist of the release run (synthesis
+stage `22322e85`, RTL of commit 996b613), with the release runs sharing the machine:
+4 of 4, `reorder` 122 passed, `link_events` 128 passed, `saturate_stalls` 122 passed,
+and `negative` failing on its moved breakpoint as it must. Worst stop time on the
+netlist 630.0 ns.
