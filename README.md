@@ -31,6 +31,7 @@ coverage report's unit list and a race in the stage script. The release record i
 | Line coverage | 90 % of the RTL's lines, per unit | 97.8 % in all; link receiver 95.8, port core 99.6, matchers 100, sequencer 99.7, history and capture 100, latency 98.7, trace 97.6, host bridge 94.5, clocks and common 100 % | `make -C tb/top coverage` (`runs/coverage.md`) |
 | Netlist smoke test | passes on the synthesized netlist | 4 of 4 on the release netlist (`negative` fails on its moved breakpoint as it must) | `make -C tb/top netlist-smoke` |
 | Four-state run | no unknown control output after reset (Icarus) | 19 passed, 0 failed | `make sim4` on the release RTL |
+| Protocol models | the message and pipeline models run to a verdict | no error: message model 129,618 and 5,100 states, pipeline model 2,518,903 states; not rerun for this release, the context pipeline is unchanged since | `make model` (`runs/make_model.md`) |
 | Planted faults | at least three, one in constraints or flow settings, each caught | 5 rows (one in the pin constraints), each caught | `make test` |
 | Bitstream | packs | packed on seeds 2 and 3 (1.68 MB) | release run |
 | CI | about 20 minutes, clean checkout, empty HOME | 17 of 17 parts in 15 min 33 s on commit 308f1e5, with the release runs sharing the machine | `.ci/run` |
