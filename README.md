@@ -25,7 +25,7 @@ coverage report's unit list and a race in the stage script. The release record i
 | Trace | 20 M records/s stored at 70 % SDRAM efficiency, marked gap on overflow | 20.000 M records/s stored with the specification's budgets; SDRAM capacity 30.665 M records/s, 98.1 % efficiency | `make -C tb/top rates` (`runs/rates.md`) |
 | Link loss | flush, log and retrain within 100 µs of the clock's return, other ports lose nothing | lock 6.6 to 9.1 µs after a cable pull; `cable_pull`, `pull_capture`, `pull_after_hit`, `link_events` and the acceptance pull pass | `runs/link_ooc.md`, `make -C tb/top full` |
 | Pin plan | 36 LVDS pairs, 57 SDRAM, 15 USB, 8 trigger and stop, 6 flash; links two a side, USB and triggers on top at 3.3 V LVCMOS, SDRAM on the bottom | 158 balls as planned, every I/O cell of the routed image on its ball with its standard; the SDRAM takes bank 8 and the lower banks 6 and 3 (not met, see below) | `make pins`, `make pins-routed` on every seed |
-| Acceptance traffic | out-of-order completions, interleaved reads, same-ID beats, ID reuse, a cable pulled mid-burst, every breakpoint cycle and trace record matching the model | `acceptance` 130 checks pass, both twins fail; `acceptance-long` passes on generator seeds 1 to 5, 10,401 cycles each, on the RTL of commit a3d15ab | `make -C tb/top full`, `acceptance-long` (`runs/acceptance.md`) |
+| Acceptance traffic | out-of-order completions, interleaved reads, same-ID beats, ID reuse, a cable pulled mid-burst, every breakpoint cycle and trace record matching the model | `acceptance` 130 checks pass, both twins fail; `acceptance-long` passes on generator seeds 1 to 5, 10,401 cycles each, on the release RTL | `make -C tb/top full`, `acceptance-long` (`runs/acceptance.md`) |
 | Clock crossings | listed, synchronized, bounded in the routed delays | every crossing passes on the routed netlist and SDF of every seed | `make cdc` in the release run |
 | External interfaces | a timing budget each, assumed figures marked | links, SDRAM, FT232H, flash, trigger and stop pins in External interface timing; DQ7's read setup misses by 57 ps (not met) | `make dq7-margin`, `make io-paths` |
 | Line coverage | 90 % of the RTL's lines, per unit | 97.8 % in all; link receiver 95.8, port core 99.6, matchers 100, sequencer 99.7, history and capture 100, latency 98.7, trace 97.6, host bridge 94.5, clocks and common 100 % | `make -C tb/top coverage` (`runs/coverage.md`) |

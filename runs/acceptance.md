@@ -114,3 +114,20 @@ The counts are printed, not checked. `aw_backlog` (4, 2, 0, 0 and 0, 0, 1, 0) an
   nothing about the 1.5 µs bound at its worst case.
 - The coverage target was not run with the new entries, so the line coverage figure
   of Verification does not include them.
+
+## Release RTL
+
+`make -C tb/top acceptance-long JOBS=3 SEEDS="1 2 3 4 5"` on the release RTL (commit
+996b613, testbench of commit 308f1e5, in a build folder of its own), with the release
+runs and CI sharing the machine: every seed passes, 130 checks each.
+
+| Seed | Trace records | Time (s) |
+|---|---:|---:|
+| 1 | 6,431 | 250 |
+| 2 | 6,587 | 246 |
+| 3 | 6,430 | 252 |
+| 4 | 6,591 | 258 |
+| 5 | 6,550 | 257 |
+
+Each run has 3 breakpoints over cycles 0x1000 to 0x38a0, and the trace counts equal
+those on the RTL of commit a3d15ab. The digests were not compared with that run.
