@@ -81,6 +81,7 @@ not made for this release.
 | `make -C tb/top full` (testbench of 310fa4a) | 81 of 82, `trigger_live` failing as listed; worst stop 1,195.6 ns after the cycle end in `queues_deadline` (`runs/tb_top.md`) |
 | `make -C tb/top rates` (testbench of 308f1e5) | 20.000 M records/s stored; SDRAM capacity 30.665 M records/s, 98.1 % (`runs/rates.md`) |
 | `make -C tb/top coverage` | every test ran; the report stopped on two files without a unit, and after they joined the trace unit the report step alone gave 97.8 % in all and 94.5 % or more a unit (`runs/coverage.md`) |
+| `make -C tb/top acceptance-long SEEDS="1 2 3 4 5"` | every seed passes, 130 checks, 6,430 to 6,591 trace records each (`runs/acceptance.md`) |
 | `make -C tb/top netlist-smoke` on stage `22322e85` | 4 of 4 (`runs/netlist_coverage.md`) |
 | `make sim4` (testbench of 308f1e5) | 19 passed, 0 failed; it had stopped with a segmentation fault in Icarus on the trace edge read tasks of commit 58be660, which are now empty under Icarus |
 | `.ci/run`, clean clone, empty HOME, commit 308f1e5 | 17 of 17 parts in 15 min 33 s (planted faults 731 s, `sim` 765 s) |
