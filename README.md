@@ -34,7 +34,7 @@ coverage report's unit list and a race in the stage script. The release record i
 | Protocol models | the message and pipeline models run to a verdict | no error: message model 129,618 and 5,100 states, pipeline model 2,518,903 states; not rerun for this release, the context pipeline is unchanged since | `make model` (`runs/make_model.md`) |
 | Planted faults | at least three, one in constraints or flow settings, each caught | 5 rows (one in the pin constraints), each caught | `make test` |
 | Bitstream | packs | packed on seeds 2 and 3 (1.68 MB) | release run |
-| CI | about 20 minutes, clean checkout, empty HOME | 17 of 17 parts in 15 min 33 s on commit 308f1e5, with the release runs sharing the machine | `.ci/run` |
+| CI | about 20 minutes, clean checkout, empty HOME | 17 of 17 parts in 15 min 42 s on commit 756a190 (15 min 33 s on 308f1e5), planted faults 744 s and `sim` 788 s the longest | `.ci/run` |
 
 Not met, in short (each with its reason in `doc/known_issues.rst`):
 

@@ -84,6 +84,6 @@ not made for this release.
 | `make -C tb/top acceptance-long SEEDS="1 2 3 4 5"` | every seed passes, 130 checks, 6,430 to 6,591 trace records each (`runs/acceptance.md`) |
 | `make -C tb/top netlist-smoke` on stage `22322e85` | 4 of 4 (`runs/netlist_coverage.md`) |
 | `make sim4` (testbench of 308f1e5) | 19 passed, 0 failed; it had stopped with a segmentation fault in Icarus on the trace edge read tasks of commit 58be660, which are now empty under Icarus |
-| `.ci/run`, clean clone, empty HOME, commit 308f1e5 | 17 of 17 parts in 15 min 33 s (planted faults 731 s, `sim` 765 s) |
+| `.ci/run`, clean clone, empty HOME, commits 308f1e5 and 756a190 | 17 of 17 parts in 15 min 33 s and 15 min 42 s (planted faults 744 s, `sim` 788 s on 756a190) |
 
 ![placement, seed 2, routed](full/run25_placement.png)
