@@ -22,6 +22,7 @@ lint_off -rule PROCASSINIT -file "rtl/seq/trigger_out.sv"
 lint_off -rule PROCASSINIT -file "rtl/top/clocks.sv"
 lint_off -rule PROCASSINIT -file "rtl/host/usb_fifo.sv"
 lint_off -rule PROCASSINIT -file "rtl/host/flash_spi.sv"
+lint_off -rule PROCASSINIT -file "rtl/trace/sdram_lanes.sv" -match "*'rst_stage'*"
 // A single-lane queue carries a lane bit that is always zero in its RAM address
 lint_off -rule WIDTHTRUNC -file "rtl/portb/ctx_queue.sv" -lines 75-76
 lint_off -rule UNUSEDSIGNAL -file "rtl/portb/ctx_queue.sv" -lines 46-47

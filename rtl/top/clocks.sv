@@ -5,6 +5,7 @@ module clocks (
   output logic clk_core,
   output logic clk_sdram,
   output logic clk_sdram_pin,
+  output logic clk_dq7,
   output logic clk_usb,
   output logic pll0_locked,
   output logic pll1_locked,
@@ -13,10 +14,12 @@ module clocks (
 
   // PLL0: VCO 750 MHz from 25 MHz, feedback from CLKOP
   // CPHASE 5 lines CLKOS up with CLKOP; CLKOS2 is three VCO periods later (180 degrees at 125 MHz).
+  // CLKOS3 is five eighths of a VCO period (0.833 ns) after CLKOS, through FPHASE 5.
   (* FREQUENCY_PIN_CLKI = "25" *)
   (* FREQUENCY_PIN_CLKOP = "75" *)
   (* FREQUENCY_PIN_CLKOS = "125" *)
   (* FREQUENCY_PIN_CLKOS2 = "125" *)
+  (* FREQUENCY_PIN_CLKOS3 = "125" *)
   (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"), .STDBY_ENABLE("DISABLED"),
@@ -26,10 +29,11 @@ module clocks (
     .CLKI_DIV(1), .CLKFB_DIV(3), .FEEDBK_PATH("CLKOP"),
     .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(10), .CLKOP_CPHASE(5), .CLKOP_FPHASE(0),
     .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(6), .CLKOS_CPHASE(5), .CLKOS_FPHASE(0),
-    .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(6), .CLKOS2_CPHASE(8), .CLKOS2_FPHASE(0)
+    .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(6), .CLKOS2_CPHASE(8), .CLKOS2_FPHASE(0),
+    .CLKOS3_ENABLE("ENABLED"), .CLKOS3_DIV(6), .CLKOS3_CPHASE(5), .CLKOS3_FPHASE(5)
   ) pll0 (
     .RST(1'b0), .STDBY(1'b0), .CLKI(clk_ref), .CLKFB(clk_core),
-    .CLKOP(clk_core), .CLKOS(clk_sdram), .CLKOS2(clk_sdram_pin), .CLKOS3(), .CLKINTFB(),
+    .CLKOP(clk_core), .CLKOS(clk_sdram), .CLKOS2(clk_sdram_pin), .CLKOS3(clk_dq7), .CLKINTFB(),
     .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1),
     .PHASELOADREG(1'b1), .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0),
     .ENCLKOS2(1'b0), .ENCLKOS3(1'b0), .LOCK(pll0_locked), .INTLOCK(), .REFCLK()

@@ -50,19 +50,22 @@ module pod_top (
   import seq_pkg::*;
 
   // clocks and resets
-  logic clk_core, clk_sdram, clk_sdram_pin, clk_usb;
+  logic clk_core, clk_sdram, clk_sdram_pin, clk_dq7, clk_usb;
   logic pll0_locked, pll1_locked, por_n;
 
   clocks u_clocks (
     .clk_ref, .usb_clk_pin(usb_clk),
-    .clk_core, .clk_sdram, .clk_sdram_pin, .clk_usb,
+    .clk_core, .clk_sdram, .clk_sdram_pin, .clk_dq7, .clk_usb,
     .pll0_locked, .pll1_locked, .por_n
   );
 
+  logic rst_pll0_n;
   logic rst_core_n, rst_sdram_n, rst_sdram_power_n, rst_usb_n;
 
-  reset_sync u_rst_core  (.clk(clk_core),  .rst_n(por_n & pll0_locked), .rst_sync_n(rst_core_n));
-  reset_sync u_rst_sdram (.clk(clk_sdram), .rst_n(por_n & pll0_locked), .rst_sync_n(rst_sdram_n));
+  assign rst_pll0_n = por_n & pll0_locked;
+
+  reset_sync u_rst_core  (.clk(clk_core),  .rst_n(rst_pll0_n), .rst_sync_n(rst_core_n));
+  reset_sync u_rst_sdram (.clk(clk_sdram), .rst_n(rst_pll0_n), .rst_sync_n(rst_sdram_n));
   reset_sync u_rst_usb   (.clk(clk_usb),   .rst_n(por_n & pll1_locked), .rst_sync_n(rst_usb_n));
 
   // SDRAM CKE only, which a PLL0 unlock must not take low
@@ -150,7 +153,7 @@ module pod_top (
     assign link_log_entry[LOG_W*p +: LOG_W] = {link_entry[LOG_W-1:6], 2'(p), link_entry[3:0]};
 
     link_receiver u_link (
-      .clk_core, .rst_core_n(rst_port_n[p]), .rst_pll_n(por_n & pll0_locked), .core_cycle(core_time),
+      .clk_core, .rst_core_n(rst_port_n[p]), .rst_pll_n(rst_pll0_n), .core_cycle(core_time),
       .link_clk(link_clk_pin[p]), .link_data(link_data_pin[8*p +: 8]),
       .rx_valid, .rx_pop, .rx_control, .rx_payload, .rx_cycle, .rx_stamp, .rx_kind, .rx_info,
       .rx_newest_cycle(rx_newest_cycle[CYCLE_W*p +: CYCLE_W]),
@@ -422,7 +425,8 @@ module pod_top (
 
   // trace merge and SDRAM controller; the filters sit in g_port
   trace_core u_trace (
-    .clk_core, .rst_core_n(rst_trace_n), .clk_sdram, .rst_sdram_n, .rst_sdram_power_n,
+    .clk_core, .rst_core_n(rst_trace_n), .clk_sdram, .clk_dq7, .rst_sdram_n,
+    .rst_sdram_async_n(rst_pll0_n), .rst_sdram_power_n,
     .head_valid(trace_head_valid), .head_record(trace_head_record), .head_pop(trace_head_pop),
     .loss_open(trace_loss_open), .loss_open_cycle(trace_loss_open_cycle),
     .released_cycle, .released_valid(released_any),

@@ -13,7 +13,9 @@ module sdram_ctrl #(
   parameter int REFRESH_CYCLES = 960
 ) (
   input  logic                 clk,
+  input  logic                 clk_dq7,
   input  logic                 rst_n,
+  input  logic                 rst_async_n,
   input  logic                 rst_power_n,
 
   // restart marker, stop marker, record
@@ -83,9 +85,12 @@ module sdram_ctrl #(
     .sdram_dqm
   );
 
+  // The lanes synchronize rst_async_n themselves rather than take rst_n, which
+  // synthesis would invert in a LUT shared with the engine's halt synchronizer.
   sdram_lanes lanes (
     .clk,
-    .rst_n,
+    .clk_dq7,
+    .rst_async_n,
     .write_issue,
     .record        (in_data[127:0]),
     .capture_early,

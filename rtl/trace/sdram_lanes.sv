@@ -2,10 +2,12 @@
 //
 // A plain register pipeline. The WRITE and the read buffer's load enables come from
 // the controller's registers and are registered again here before they fan out, so
-// no wire from the controller ends in logic on this side of the die.
+// no wire from the controller ends in logic on this side of the die. The reset is
+// synchronized here too, from the clk_sdram reset before its synchronizer.
 module sdram_lanes (
   input  logic         clk,
-  input  logic         rst_n,
+  input  logic         clk_dq7,
+  input  logic         rst_async_n,
 
   input  logic         write_issue,
   input  logic [127:0] record,
@@ -15,7 +17,20 @@ module sdram_lanes (
   inout  wire  [31:0]  sdram_dq
 );
 
+  // reset synchronizer
+  // It runs active high, unlike reset_sync. A copy of the controller's own synchronizer
+  // would be merged with it by synthesis, and the inverter on rst_n that the LSR pins
+  // need would again be shared with the engine. This one drives the copies' LSR pins
+  // straight from its flop.
+  (* async_reg = "true" *) logic [1:0] rst_stage = '1;
+  logic rst_n;
   logic rst_lane_n;
+
+  always_ff @(posedge clk or negedge rst_async_n)
+    if (!rst_async_n) rst_stage <= '1;
+    else              rst_stage <= {rst_stage[0], 1'b0};
+
+  assign rst_n = !rst_stage[1];
 
   reset_copy u_rst_lane (.clk, .rst_n, .rst_copy_n(rst_lane_n));
 
@@ -93,7 +108,9 @@ module sdram_lanes (
 
   // DQ7 is on ball T3, whose I/O tile the bitstream tool's device database knows only as
   // a plain I/O, with no I/O cell register settings, so its three registers are fabric
-  // flops beside the ball (full run 21, CI pack step).
+  // flops beside the ball (full run 21, CI pack step). Its read data is captured on
+  // clk_dq7, 0.833 ns after clk_sdram, because the routed wire from the pad costs the
+  // fabric flop the setup time that an I/O register would have.
   localparam int FABRIC_DQ = 7;
 
   // Each byte's pin registers take a reset copy of their own, so no reset net has to
@@ -122,12 +139,15 @@ module sdram_lanes (
         if (!rst_pin_n) begin
           hiz_f <= 1'b1;
           out_f <= 1'b0;
-          in_f  <= 1'b0;
         end else begin
           hiz_f <= hiz_stage;
           out_f <= dq_stage[i];
-          in_f  <= pad_in[i];
         end
+
+      // The capture flop has no reset, so no clk_sdram reset crosses into clk_dq7. The
+      // read buffer takes its output on the next clk_sdram edge, 7.167 ns later.
+      always_ff @(posedge clk_dq7)
+        in_f <= pad_in[i];
 
       assign pad_hiz      = hiz_f;
       assign pad_out      = out_f;

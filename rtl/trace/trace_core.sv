@@ -10,7 +10,9 @@ module trace_core
   input  logic                               clk_core,
   input  logic                               rst_core_n,
   input  logic                               clk_sdram,
+  input  logic                               clk_dq7,
   input  logic                               rst_sdram_n,
+  input  logic                               rst_sdram_async_n,
   input  logic                               rst_sdram_power_n,
 
   // from the trace filters beside the ports, port p in slice p
@@ -138,7 +140,9 @@ module trace_core
     .REFRESH_CYCLES (REFRESH_CYCLES)
   ) controller (
     .clk          (clk_sdram),
+    .clk_dq7      (clk_dq7),
     .rst_n        (rst_sdram_n),
+    .rst_async_n  (rst_sdram_async_n),
     .rst_power_n  (rst_sdram_power_n),
     .in_valid     (record_valid),
     .in_ready     (record_ready),

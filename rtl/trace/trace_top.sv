@@ -11,7 +11,9 @@ module trace_top
   input  logic                               clk_core,
   input  logic                               rst_core_n,
   input  logic                               clk_sdram,
+  input  logic                               clk_dq7,
   input  logic                               rst_sdram_n,
+  input  logic                               rst_sdram_async_n,
   input  logic                               rst_sdram_power_n,
 
   // settings bus
@@ -126,7 +128,8 @@ module trace_top
     .INIT_CYCLES    (INIT_CYCLES),
     .REFRESH_CYCLES (REFRESH_CYCLES)
   ) core (
-    .clk_core, .rst_core_n, .clk_sdram, .rst_sdram_n, .rst_sdram_power_n,
+    .clk_core, .rst_core_n, .clk_sdram, .clk_dq7, .rst_sdram_n, .rst_sdram_async_n,
+    .rst_sdram_power_n,
     .head_valid, .head_record, .head_pop, .loss_open, .loss_open_cycle,
     .released_cycle, .released_valid, .end_valid, .end_cycle, .stop_request,
     .restart_request, .read_request, .read_address, .read_valid, .read_data,

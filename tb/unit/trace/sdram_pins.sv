@@ -51,7 +51,9 @@ module sdram_pins (
 
   sdram_ctrl controller (
     .clk          (clk_ref),
+    .clk_dq7      (clk_ref),
     .rst_n        (rst_n),
+    .rst_async_n  (stop_ack),
     .rst_power_n  (rst_n),
     .in_valid     (1'b1),
     .in_ready     (in_ready),

@@ -13,6 +13,7 @@ module tb_core_reset;
   logic clk_core = 1'b0;
   logic clk_sdram = 1'b0;
   logic clk_sdram_pin = 1'b0;
+  logic clk_dq7 = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_sdram_n = 1'b0;
   logic rst_sdram_power_n = 1'b0;
@@ -20,6 +21,7 @@ module tb_core_reset;
   always #(CORE_PERIOD / 2.0) clk_core = !clk_core;
   always #(SDRAM_PERIOD / 2.0) clk_sdram = !clk_sdram;
   always @(clk_sdram) clk_sdram_pin <= #(SDRAM_PERIOD / 2.0) clk_sdram;
+  always @(clk_sdram) clk_dq7 <= #(0.625 * SDRAM_PERIOD / 6.0) clk_sdram;
 
   // FIFO and controller as trace_core connects them
   logic         push_valid = 1'b0;
@@ -58,7 +60,9 @@ module tb_core_reset;
 
   sdram_ctrl #(.RING_LOG2(RING_LOG2)) controller (
     .clk          (clk_sdram),
+    .clk_dq7      (clk_dq7),
     .rst_n        (rst_sdram_n),
+    .rst_async_n  (rst_sdram_n),
     .rst_power_n  (rst_sdram_power_n),
     .in_valid     (record_valid),
     .in_ready     (record_ready),

@@ -25,13 +25,20 @@ module tb_trace;
   logic clk_core = 1'b0;
   logic clk_sdram = 1'b0;
   logic clk_sdram_pin = 1'b0;
+  logic clk_dq7 = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_sdram_n = 1'b0;
   logic rst_sdram_power_n = 1'b0;
 
+  // clk_dq7 is five eighths of a 750 MHz VCO period behind clk_sdram, or +dq7_delay=ns
+  real dq7_delay = 0.625 * SDRAM_PERIOD / 6.0;
+
+  initial void'($value$plusargs("dq7_delay=%f", dq7_delay));
+
   always #(CORE_PERIOD / 2.0) clk_core = !clk_core;
   always #(SDRAM_PERIOD / 2.0) clk_sdram = !clk_sdram;
   always @(clk_sdram) clk_sdram_pin <= #(SDRAM_PERIOD / 2.0) clk_sdram;
+  always @(clk_sdram) clk_dq7 <= #(dq7_delay) clk_sdram;
 
   //--------------------------------------------------------------------------
   // unit under test
@@ -97,7 +104,8 @@ module tb_trace;
   wire  [31:0] sdram_dq;
 
   trace_top #(.RING_LOG2(RING_LOG2)) dut (
-    .clk_core, .rst_core_n, .clk_sdram, .rst_sdram_n, .rst_sdram_power_n,
+    .clk_core, .rst_core_n, .clk_sdram, .clk_dq7, .rst_sdram_n,
+    .rst_sdram_async_n(rst_sdram_n), .rst_sdram_power_n,
     .set_write, .set_address, .set_data(set_data[23:0]),
     .out_valid, .out_end_of_cycle, .out_cycle, .out_hit, .out_range_hits, .out_mask_hits,
     .out_kind, .out_id, .out_addr,
