@@ -30,11 +30,13 @@ KIND_TEXT = {
     'static': 'static control (waived)',
     'reset': 'reset synchronizer',
     'input': 'synchronous input (declared)',
+    'phase': 'fixed phase, one PLL (declared)',
     'bus': 'bus through synchronizers, not declared Gray',
     'unsync': 'unsynchronized',
     'reset-unsync': 'reset released without synchronizer',
+    'phase-unrelated': 'declared fixed phase, clocks not one PLL at one frequency',
 }
-FAILING = ('bus', 'unsync', 'reset-unsync')
+FAILING = ('bus', 'unsync', 'reset-unsync', 'phase-unrelated')
 
 
 def is_true(value):
@@ -52,12 +54,13 @@ def glob(pattern):
 
 
 class Waivers:
-    """The committed list of static controls, Gray buses and synchronous pins."""
+    """The committed list of static controls, Gray buses, synchronous pins and fixed-phase launches."""
 
     def __init__(self, path):
         self.static = []
         self.gray = []
         self.inputs = []
+        self.phase = []
         self.used = set()
         if path is None:
             return
@@ -72,14 +75,14 @@ class Waivers:
                 continue
             fields = text.split(None, 3)
             kind = fields[0]
-            if kind in ('static', 'gray') and len(fields) >= 3:
+            if kind in ('static', 'gray', 'phase') and len(fields) >= 3:
                 reason = ' '.join(fields[2:])
                 entry = (number, fields[1], glob(fields[1]), reason)
-                (self.static if kind == 'static' else self.gray).append(entry)
+                {'static': self.static, 'gray': self.gray, 'phase': self.phase}[kind].append(entry)
             elif kind == 'input' and len(fields) == 4:
                 self.inputs.append((number, fields[1], glob(fields[1]), fields[2], fields[3]))
             else:
-                raise CheckError(f'{path}:{number}: expected "static|gray <net> <reason>" '
+                raise CheckError(f'{path}:{number}: expected "static|gray|phase <net> <reason>" '
                                  f'or "input <pin> <clock> <reason>", got: {text}')
 
     def match(self, entries, names):
@@ -99,6 +102,7 @@ class Waivers:
     def unused(self):
         entries = [(e[0], 'static', e[1]) for e in self.static] + \
                   [(e[0], 'gray', e[1]) for e in self.gray] + \
+                  [(e[0], 'phase', e[1]) for e in self.phase] + \
                   [(e[0], 'input', e[1]) for e in self.inputs]
         return sorted(entry for entry in entries if entry[0] not in self.used)
 
@@ -599,6 +603,18 @@ class Analysis:
             crossing['kind'] = 'reset' if self.reset_synchronizer(capture) else 'reset-unsync'
             return crossing
 
+        entries = [self.waivers.match(self.waivers.phase, source.names) if source.kind == 'flop' else None
+                   for source in foreign]
+        if all(entries):
+            windows = [self.phase_window(source.domain, capture.domain) for source in foreign]
+            crossing['reason'] = entries[0][3]
+            if all(window is not None for window in windows):
+                crossing['kind'] = 'phase'
+                crossing['window'] = min(windows)
+            else:
+                crossing['kind'] = 'phase-unrelated'
+            return crossing
+
         if len(foreign) == 1 and others[0].kind in ('flop', 'pin', 'async') and self.synchronizer(capture):
             crossing['kind'] = 'sync'
             crossing['direct'] = self.direct(capture, others[0])
@@ -662,6 +678,36 @@ class Analysis:
                 and netlist.param(cell, 'SRMODE', 'LSR_OVER_CE') == 'ASYNC'
                 and netlist.bit(cell, 'LSR') == netlist.bit(capture.cell, 'LSR')
                 and self.cell_domain(cell, 'CLK') is capture.domain)
+
+    def phase_window(self, launch, capture):
+        """Time in ns from a launch edge to the next capture edge, for two outputs of one
+        PLL with one divider; None for any other pair of clocks."""
+        if launch is None or launch.key[0] != capture.key[0] or 'PLL' not in launch.kind:
+            return None
+        cell = launch.key[0]
+        ports = (launch.key[1], capture.key[1])
+        if any(port not in ('CLKOP', 'CLKOS', 'CLKOS2', 'CLKOS3') for port in ports):
+            return None
+
+        def number(name):
+            text = self.netlist.param(cell, name, '0')
+            try:
+                return int(text, 2) if len(text) > 8 and set(text) <= {'0', '1'} else int(text)
+            except ValueError:
+                raise CheckError(f'{cell}: cannot read {name} "{text}"')
+
+        dividers = [number(f'{port}_DIV') for port in ports]
+        if dividers[0] != dividers[1] or dividers[0] < 1:
+            return None
+        attributes = self.netlist.cells[cell].get('attributes', {})
+        frequency = attributes.get(f'FREQUENCY_PIN_{ports[1]}')
+        try:
+            period = 1000.0 / float(frequency)
+        except (TypeError, ValueError, ZeroDivisionError):
+            raise CheckError(f'{cell}: no FREQUENCY_PIN_{ports[1]} attribute, so the phase window is unknown')
+        phases = [number(f'{port}_CPHASE') * 8 + number(f'{port}_FPHASE') for port in ports]
+        eighths = (phases[1] - phases[0]) % (8 * dividers[0])
+        return period * (eighths or 8 * dividers[0]) / (8 * dividers[0])
 
     def group_buses(self, crossings):
         """Synchronized bits of one launch bus are a Gray bus or a fault.
@@ -819,7 +865,7 @@ def bound(crossings, routed, netlist):
                 raise CheckError(f'crossing register {cell} sits in an I/O cell, so its routed delay is not known')
     rows = []
     for crossing in crossings:
-        if crossing['kind'] not in ('sync', 'gray', 'reset'):
+        if crossing['kind'] not in ('sync', 'gray', 'reset', 'phase'):
             continue
         capture = crossing['capture']
         for source in crossing['sources']:
@@ -827,8 +873,10 @@ def bound(crossings, routed, netlist):
                 continue
             pins = ['LSR'] if crossing['reset'] else ['DI', 'M', 'CE']
             low, high = routed.delay(source.cell, capture.cell, pins)
+            capture_period = routed.period(capture.cell, 'CLK')
             rows.append({'crossing': crossing, 'source': source, 'min': low, 'max': high,
-                         'capture_period': routed.period(capture.cell, 'CLK'),
+                         'capture_period': capture_period,
+                         'limit': crossing.get('window', capture_period),
                          'launch_period': routed.period(source.cell, 'CLK')})
     buses = defaultdict(list)
     for row in rows:
@@ -836,7 +884,7 @@ def bound(crossings, routed, netlist):
             capture = row['crossing']['capture']
             buses[(row['crossing']['bus'], capture.domain.name)].append(row)
     for row in rows:
-        row['ok'] = row['max'] / 1000.0 <= row['capture_period']
+        row['ok'] = row['max'] / 1000.0 <= row['limit']
     skews = []
     for (bus, domain), members in sorted(buses.items()):
         skew = max(row['max'] for row in members) - min(row['min'] for row in members)
@@ -904,10 +952,11 @@ def markdown(analysis, crossings, bounds, netlist_path):
             crossing = row['crossing']
             rows.append([f"`{row['source'].label}`", f"`{crossing['capture'].domain.name}`",
                          KIND_TEXT[crossing['kind']], f"{row['max'] / 1000:.3f}",
-                         f"{row['capture_period']:.3f}", 'pass' if row['ok'] else 'FAIL'])
+                         f"{row['limit']:.3f}", 'pass' if row['ok'] else 'FAIL'])
         lines += ['## Routed first-stage delays', '',
                   'Delay is the launch clock-to-out plus the longest routed path to the first '
-                  'capture register, in ns, against the capture clock period.', ''] + \
+                  'capture register, in ns, against the capture clock period, or for a fixed-phase '
+                  'crossing against the time from the launch edge to the next capture edge.', ''] + \
             table(['Launch', 'Capture clock', 'Kind', 'Delay', 'Limit', 'Result'], rows) + ['']
         rows = [[f"`{s['bus']}`", f"`{s['from']}`", f"`{s['to']}`", s['bits'],
                  f"{s['skew'] / 1000:.3f}", f"{s['limit']:.3f}", 'pass' if s['ok'] else 'FAIL']
@@ -926,7 +975,10 @@ def markdown(analysis, crossings, bounds, netlist_path):
              'A signal synchronized twice into one clock (divergence), and the reconvergence of '
              'separately synchronized bits that are not a declared Gray bus, are not detected.',
              'Dual-clock RAM reads are accepted on their structure; that the pointers keep a '
-             'word stable while it is read is left to the FIFO design and its tests.']
+             'word stable while it is read is left to the FIFO design and its tests.',
+             'A fixed-phase crossing is bounded on its setup side only, without the capture '
+             "register's setup time or the skew between the two clock trees; its launch edge "
+             'comes after the capture edge before it, so a wire of any length meets hold.']
     notes += analysis.notes
     for celltype, count in sorted(analysis.unclocked.items()):
         notes.append(f'{count} {celltype} cell(s) have a constant clock and are skipped.')

@@ -197,3 +197,79 @@ def test_brackets_in_patterns_are_literal():
     import cdc_check
     assert cdc_check.glob('g_port[*].sync').match('g_port[3].sync')
     assert not cdc_check.glob('g_port[1].sync').match('g_port1.sync')
+
+
+# fixed-phase crossing between two outputs of one PLL (phase.sv)
+
+PHASE = CASES / 'phase.sv'
+PHASE_WAIVERS = CASES / 'phase_waivers.txt'
+
+
+@pytest.fixture(scope='module')
+def phase_design(tmp_path_factory):
+    folder = tmp_path_factory.mktemp('cdc_phase')
+    netlist = folder / 'phase.json'
+    subprocess.run([tool('yosys'), '-q', '-p',
+                    f'read_verilog -sv {PHASE}; synth_ecp5 -top phase_crossing -json {netlist}'],
+                   check=True, timeout=300, env=dict(os.environ, TMPDIR='/tmp'))
+    subprocess.run([tool('nextpnr-ecp5'), '--85k', '--package', 'CABGA381', '--speed', '8',
+                    '--json', str(netlist), '--lpf', str(CASES / 'phase.lpf'),
+                    '--seed', '1', '--report', str(folder / 'report.json'),
+                    '--sdf', str(folder / 'routed.sdf'), '--write', str(folder / 'routed.json'),
+                    '--log', str(folder / 'pnr.log')],
+                   check=True, timeout=600, capture_output=True)
+    return folder
+
+
+def pll_changed(folder, tmp_path, parameters=None, attribute=None):
+    """The synthesized netlist with the PLL's settings changed; placement is unaffected."""
+    data = json.loads((folder / 'phase.json').read_text())
+    pll = next(cell for cell in data['modules']['phase_crossing']['cells'].values()
+               if cell['type'] == 'EHXPLLL')
+    for name, value in (parameters or {}).items():
+        pll['parameters'][name] = format(value, '032b')
+    if attribute:
+        del pll['attributes'][attribute]
+    path = tmp_path / 'changed.json'
+    path.write_text(json.dumps(data))
+    return path
+
+
+def test_fixed_phase_crossing_passes(phase_design):
+    code, out = run('--netlist', phase_design / 'phase.json', '--waivers', PHASE_WAIVERS,
+                    *routed_args(phase_design))
+    assert code == 0, out
+    assert rows(out, '`clk_late` | `clk_early` | fixed phase, one PLL (declared) | 1 | pass')
+    delays = section(out, 'Routed first-stage delays')
+    assert len(delays) == 1 and delays[0].endswith('| 7.167 | pass |'), out
+
+
+def test_fixed_phase_crossing_needs_its_waiver(phase_design, tmp_path):
+    waivers = tmp_path / 'waivers.txt'
+    waivers.write_text('input data_in clk_late  Data input\n')
+    code, out = run('--netlist', phase_design / 'phase.json', '--waivers', waivers)
+    assert code == 1, out
+    assert rows(out, '`clk_late` | `clk_early` | unsynchronized | 1 | FAIL')
+
+
+def test_fixed_phase_between_frequencies_fails(phase_design, tmp_path):
+    netlist = pll_changed(phase_design, tmp_path, {'CLKOS3_DIV': 5})
+    code, out = run('--netlist', netlist, '--waivers', PHASE_WAIVERS)
+    assert code == 1, out
+    assert rows(out, 'declared fixed phase, clocks not one PLL at one frequency | 1 | FAIL')
+
+
+def test_fixed_phase_window_shorter_than_the_path_fails(phase_design, tmp_path):
+    # launch one eighth of a VCO period before the capture edge: 0.167 ns
+    netlist = pll_changed(phase_design, tmp_path, {'CLKOS3_CPHASE': 4, 'CLKOS3_FPHASE': 7})
+    code, out = run('--netlist', netlist, '--waivers', PHASE_WAIVERS, *routed_args(phase_design))
+    assert code == 1, out
+    delays = section(out, 'Routed first-stage delays')
+    assert len(delays) == 1 and delays[0].endswith('| 0.167 | FAIL |'), out
+
+
+def test_fixed_phase_without_frequency_is_an_error(phase_design, tmp_path):
+    netlist = pll_changed(phase_design, tmp_path, attribute='FREQUENCY_PIN_CLKOP')
+    code, out = run('--netlist', netlist, '--waivers', PHASE_WAIVERS)
+    assert code == 2, out
+    assert 'FREQUENCY_PIN_CLKOP' in out

@@ -15,8 +15,8 @@ VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wn
 
 CASE_NAMES := oversubscribed skewed filters drain
 
-.PHONY: all fifo onehot depth verilator icarus wrong drain-wrong dense rate sdram-reset sdram-reset-phase core-reset cases ooc place clean
-all: fifo onehot depth verilator wrong drain-wrong dense rate sdram-reset
+.PHONY: all fifo onehot depth verilator icarus dq7-late wrong drain-wrong dense rate sdram-reset sdram-reset-phase core-reset cases ooc place clean
+all: fifo onehot depth verilator icarus dq7-late wrong drain-wrong dense rate sdram-reset
 
 # full ring, and a ring of 2,048 records that the oversubscribed case wraps
 $(BUILD)/vl_full/tb_trace: $(RTL) $(TB)
@@ -138,6 +138,19 @@ icarus: $(CASES)/filters/expected.txt
 	  > $(BUILD)/icarus/filters.log
 	grep -q "^RESULT: PASS" $(BUILD)/icarus/filters.log
 	@grep -E "^(case|peak|SDRAM)" $(BUILD)/icarus/filters.log
+
+# clk_dq7 half a clk_sdram period late (4.833 ns after clk_sdram) samples DQ7 after the
+# SDRAM model has turned the word to X or released the bus, so the readback must fail,
+# and only in bits 7 to 4 of a word. Icarus, because Verilator reads the model's X as a
+# value and this run passes there.
+dq7-late: $(CASES)/filters/expected.txt
+	@mkdir -p $(BUILD)/dq7
+	iverilog -g2012 -o $(BUILD)/dq7/tb_trace -P tb_trace.RING_LOG2=11 -P tb_trace.ROWS_LOG2=2 \
+	  $(RTL) $(TB) 2> $(BUILD)/dq7/build.log
+	cd $(REPO) && vvp -n $(BUILD)/dq7/tb_trace +case=tests/cases/trace/filters +dq7_delay=4.833 \
+	  > $(BUILD)/dq7/late.log 2>&1 || true
+	! grep -q "^RESULT: PASS" $(BUILD)/dq7/late.log
+	python3 dq7_bits.py $(BUILD)/dq7/late.log
 
 # The engine's state must stay one hot. A copy whose CLOSE bit is never cleared runs
 # the filters case in Icarus, and its one-hot assertion must fire.
