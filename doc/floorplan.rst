@@ -78,10 +78,15 @@ so the regions keep their full height.
 DQ7 is the exception. Its ball (T3) has no I/O register in the bitstream database,
 so its output, enable and capture registers are fabric flops, and the wire between
 them and the pad counts against the SDRAM's setup time. ``flow/floorplan.py`` finds
-the three flops through the pad net and fixes them in the slice tile nearest the
-ball (column 18, row 93). A small region around the ball was tried first, and on two
-seeds of four the legaliser found its slices taken and gave up on DQ7's data flop
-(full run 24).
+the three flops through the pad net and fixes the output and enable flops in the
+slice tile nearest the ball (column 18, row 93). The capture flop runs on
+``clk_dq7``, and nextpnr gives all eight flip-flops of a slice tile one clock and
+one LSR net, so fixing it in the same tile stops placement at once. It sits in the
+tile above instead (column 18, row 92). A trial placement of the ball and one flop
+alone routed the pad to row 92 in 0.659 ns at most, as to row 93, against 0.721 to
+0.867 ns for the other tiles tried (columns 16, 17, 19 and 20 of row 93, and row 91). A small region around the ball was
+tried first, and on two seeds of four the legaliser found its slices taken and gave
+up on DQ7's data flop (full run 24).
 
 Routing
 -------

@@ -2,9 +2,10 @@
 """Write and read margins of an SDRAM data ball whose registers are fabric flops.
 
 The ball is found by its pad net, which nextpnr names after the port bit, and its
-flops through the netlist: the flops that drive the pad's I and T pins and the flops
-that the pad's O pin feeds. Their routed delays come from the SDF, and the SDRAM,
-device and board figures from the tables of the trace design notes and External
+flops through the netlist: the flops that drive the pad's I and T pins, the flop that
+the pad's O pin feeds (on the later capture clock) and the read buffer flops that take
+its output back on the launch clock. Their routed delays come from the SDF, and the
+SDRAM, device and board figures from the tables of the trace design notes and External
 interface timing, so no cell name is assumed.
 """
 import argparse
@@ -21,6 +22,8 @@ FIGURES = {
     'SDRAM interface figures': {
         'period': '``clk_sdram`` period',
         'shift': '``sdram_clk`` behind ``clk_sdram`` at the registers',
+        'capture_shift': '``clk_dq7`` behind ``clk_sdram``',
+        'clock_skew': 'skew between ``clk_dq7`` and ``clk_sdram`` at fabric flops',
         'capture': 'read data capture, cycles after the READ leaves its register',
         'buffer_skew': 'skew between two SDRAM output buffers, clock included',
         'trace': 'board trace, each way',
@@ -143,8 +146,9 @@ def load_netlist(path):
     return modules[0]
 
 
-def find_ball(module, port, clock):
-    """Return the pad cell, the flops driving its I and T pins and the flops its O pin feeds."""
+def find_ball(module, port, clock, capture_clock):
+    """Return the pad cell, the flops driving its I and T pins, the flops its O pin feeds
+    and the launch-clock flops that those feed."""
     names = {}
     for name, net in module['netnames'].items():
         for bit in net.get('bits', []):
@@ -172,7 +176,7 @@ def find_ball(module, port, clock):
                          + (f' (it uses I/O cell register pins {", ".join(register_pins)})'
                             if register_pins else ''))
 
-    def flop(name, role):
+    def flop(name, role, clock=clock):
         cell = module['cells'][name]
         if cell.get('type') != 'TRELLIS_FF':
             raise InputError(f'{port}: {role} is {name}, a {cell.get("type")}, not a flop')
@@ -200,10 +204,20 @@ def find_ball(module, port, clock):
             continue
         if pin not in ('M', 'DI'):
             raise InputError(f'{port}: pad output feeds {name}/{pin}, not a flop data input')
-        capture.append((flop(name, 'the flop the pad output feeds'), pin))
+        capture.append((flop(name, 'the flop the pad output feeds', capture_clock), pin))
     if not capture:
         raise InputError(f'{port}: pad output {pad}/O feeds no flop')
-    return pad, launch, capture
+
+    # the crossing back into the launch clock, flop to flop
+    back = []
+    for name, _ in capture:
+        for load, pin in loads.get(module['cells'][name]['connections']['Q'][0], []):
+            if pin not in ('M', 'DI'):
+                raise InputError(f'{port}: capture flop {name} feeds {load}/{pin}, not a flop data input')
+            back.append((name, flop(load, f'the flop that {name} feeds'), pin))
+    if not back:
+        raise InputError(f'{port}: the capture flops feed no flop')
+    return pad, launch, capture, back
 
 
 # Routed delays
@@ -287,14 +301,16 @@ def main():
                              'External interface timing)')
     parser.add_argument('--port', default='sdram_dq[7]')
     parser.add_argument('--clock', default='clk_sdram')
+    parser.add_argument('--capture-clock', default='clk_dq7')
     args = parser.parse_args()
 
     try:
         f = read_figures(args.doc or PAGES)
         module = load_netlist(args.netlist)
-        pad, launch, capture = find_ball(module, args.port, args.clock)
+        pad, launch, capture, back = find_ball(module, args.port, args.clock, args.capture_clock)
         del module
-        instances = {pad, launch['I'], launch['T']} | {name for name, _ in capture}
+        instances = ({pad, launch['I'], launch['T']} | {name for name, _ in capture}
+                     | {name for _, name, _ in back})
         interconnect, iopath, setups, holds = read_sdf(args.sdf, instances)
 
         # routed delays, ns (min, max)
@@ -309,6 +325,13 @@ def main():
                           need(interconnect, (f'{pad}/O', f'{flop}/{pin}'), f'pad output to {flop}'),
                           need(setups, (flop, pin, 'CLK'), f'setup of {flop}/{pin}'),
                           need(holds, (flop, pin, 'CLK'), f'hold of {flop}/{pin}')))
+        crossings = []
+        for source, flop, pin in back:
+            crossings.append((flop,
+                              need(iopath, (source, 'CLK', 'Q'), f'clock to Q of {source}'),
+                              need(interconnect, (f'{source}/Q', f'{flop}/{pin}'), f'{source} to {flop}'),
+                              need(setups, (flop, pin, 'CLK'), f'setup of {flop}/{pin}'),
+                              need(holds, (flop, pin, 'CLK'), f'hold of {flop}/{pin}')))
     except InputError as err:
         print(f'dq7_margin: cannot run: {err}')
         return 2
@@ -324,6 +347,12 @@ def main():
         rows.append(('pad O to capture flop', route, flop))
         rows.append(('capture flop setup', setup, ''))
         rows.append(('capture flop hold', hold, ''))
+    for index, (flop, clock_to_q, route, setup, hold) in enumerate(crossings):
+        if index == 0:
+            rows.append(('capture flop clock to Q', clock_to_q, ''))
+        rows.append(('wire to read buffer flop', route, flop))
+        rows.append(('read buffer flop setup', setup, ''))
+        rows.append(('read buffer flop hold', hold, ''))
     for label, (low, high), name in rows:
         print(f'  {label:<26} {low:6.3f} to {high:6.3f}  {name}')
 
@@ -350,9 +379,11 @@ def main():
                     - f['tree_skew'].high - f['tih'].high))
 
     # read: the SDRAM takes the READ at shift plus the clock's way to it, and drives
-    # the word CL - 1 cycles later plus tAC until CL cycles later plus tOH
+    # the word CL - 1 cycles later plus tAC until CL cycles later plus tOH; the capture
+    # flop takes it on the capture clock's edge that follows the clk_sdram edge
     cas = int(f['cas'].high)
-    capture_at = f['capture'].high * period
+    capture_shift = f['capture_shift'].high
+    capture_at = f['capture'].high * period + capture_shift
     path_late = f['clock_out'].high + f['trace'].high
     path_early = f['clock_out'].low + f['trace'].low
     for flop, route, setup, hold in reads:
@@ -361,15 +392,26 @@ def main():
         arrive_early = (shift + path_early + cas * period + f['toh'].low + f['trace'].low
                         + f['input_buffer'].low + route[0])
         margins.append(('read setup at the capture flop',
-                        f'{capture_at:g} - ({shift:g} + {path_late:g} + {(cas - 1) * period:g} + {f["tac"].high:g} '
+                        f'{capture_at:.3f} - ({shift:g} + {path_late:g} + {(cas - 1) * period:g} + {f["tac"].high:g} '
                         f'+ {f["trace"].high:g} + {f["input_buffer"].high:g} + {route[1]:.3f}) '
                         f'- {f["tree_skew"].high:g} - {setup[1]:.3f}',
                         capture_at - arrive_late - f['tree_skew'].high - setup[1]))
         margins.append(('read hold at the capture flop',
                         f'({shift:g} + {path_early:g} + {cas * period:g} + {f["toh"].low:g} + {f["trace"].low:g} '
-                        f'+ {f["input_buffer"].low:g} + {route[0]:.3f}) - {capture_at:g} '
+                        f'+ {f["input_buffer"].low:g} + {route[0]:.3f}) - {capture_at:.3f} '
                         f'- {f["tree_skew"].high:g} - {hold[1]:.3f}',
                         arrive_early - capture_at - f['tree_skew'].high - hold[1]))
+
+    # crossing back: launched on the capture clock, taken on the next clk_sdram edge
+    skew = f['clock_skew'].high
+    for flop, clock_to_q, route, setup, hold in crossings:
+        margins.append(('crossing setup at the read buffer',
+                        f'({period:g} - {capture_shift:g}) - ({clock_to_q[1]:.3f} + {route[1]:.3f}) '
+                        f'- {skew:g} - {setup[1]:.3f}',
+                        period - capture_shift - clock_to_q[1] - route[1] - skew - setup[1]))
+        margins.append(('crossing hold at the read buffer',
+                        f'{capture_shift:g} + {clock_to_q[0]:.3f} + {route[0]:.3f} - {skew:g} - {hold[1]:.3f}',
+                        capture_shift + clock_to_q[0] + route[0] - skew - hold[1]))
 
     print()
     print('Margins (ns)')
@@ -377,7 +419,7 @@ def main():
     for label, arithmetic, value in margins:
         flag = '' if value >= 0 else '  NEGATIVE'
         negative += value < 0
-        print(f'  {label:<31} {arithmetic} = {value:.3f}{flag}')
+        print(f'  {label:<34} {arithmetic} = {value:.3f}{flag}')
     print()
     if negative:
         print(f'dq7_margin: FAIL, {negative} margin{"s" if negative > 1 else ""} of {args.port} negative')

@@ -1,7 +1,7 @@
 Clocks and resets
 =================
 
-The pod runs eleven clocks. The board gives the 25 MHz reference and the FT232H's
+The pod runs twelve clocks. The board gives the 25 MHz reference and the FT232H's
 60 MHz CLKOUT; each link brings its own forwarded clock. Everything else comes from
 two PLLs.
 
@@ -29,6 +29,10 @@ two PLLs.
      - 125 MHz, shifted
      - PLL0 ``CLKOS2``, VCO divided by 6 with a phase shift
      - SDRAM clock ball through an ``ODDRX1F``
+   * - ``clk_dq7``
+     - 125 MHz, 0.833 ns behind ``clk_sdram``
+     - PLL0 ``CLKOS3``, VCO divided by 6 with a phase shift
+     - DQ7's read capture flop only
    * - ``clk_usb``
      - 60 MHz
      - FT232H CLKOUT on ball A19 (``URC_GPLL1T_IN``, bank 1), PLL1 in zero-delay mode
@@ -44,6 +48,48 @@ two PLLs.
 
 The PLL0 feedback is taken from ``CLKOP``, so ``clk_core`` is the reference for the
 SDRAM phase. The SDRAM pin clock phase is set in the SDRAM timing budget.
+
+Each PLL0 output is placed by its divider and its phase, counted in VCO periods
+(``CPHASE``) and eighths of one (``FPHASE``). The VCO runs at 750 MHz (1.333 ns).
+``CLKOP`` and ``CLKOS`` both have ``CPHASE`` 5, so a ``clk_core`` edge and a
+``clk_sdram`` edge coincide every 40 ns (three core cycles, five SDRAM cycles). The
+other SDRAM outputs are set against ``CLKOS``:
+
+.. list-table:: PLL0 output settings
+   :header-rows: 1
+
+   * - Output
+     - Clock
+     - ``DIV``
+     - ``CPHASE``
+     - ``FPHASE``
+     - Behind ``clk_sdram``
+   * - ``CLKOS``
+     - ``clk_sdram``
+     - 6
+     - 5
+     - 0
+     - 0
+   * - ``CLKOS2``
+     - ``clk_sdram_pin``
+     - 6
+     - 8
+     - 0
+     - 3 VCO periods, 4.0 ns (180 degrees)
+   * - ``CLKOS3``
+     - ``clk_dq7``
+     - 6
+     - 5
+     - 5
+     - 5/8 VCO period, 0.833 ns (37.5 degrees)
+
+nextpnr takes each output's frequency from the ``FREQUENCY_PIN_*`` attributes of
+the PLL instance in ``rtl/top/clocks.sv`` and constrains ``clk_dq7`` at 125 MHz as it
+does the others. It does not model the phase, so it leaves the one path from
+``clk_dq7`` into ``clk_sdram`` untimed, and ``make cdc`` bounds it instead (Clock
+crossings, below). The PLL simulation model (``sim/ecp5/EHXPLLL.v``) places every
+output edge at its ``CPHASE`` and ``FPHASE`` against the feedback output, so the
+top-level testbench sees ``clk_dq7`` 0.833 ns after ``clk_sdram``.
 
 Reset domains
 -------------
@@ -66,6 +112,9 @@ to its clock.
    * - ``rst_sdram``
      - ``por``, PLL0 unlocked
      - ``clk_sdram``
+   * - ``rst_lanes``
+     - ``por``, PLL0 unlocked
+     - ``clk_sdram``, the SDRAM data lanes only
    * - ``rst_sdram_power``
      - ``por``
      - ``clk_sdram``, the SDRAM controller's bank state, refresh timer, state machine
@@ -88,6 +137,24 @@ after ``rst_core``, and each copy's net stays inside its unit's region of the di
 single ``rst_core`` net spanning the die was the slowest
 ``clk_core`` path of the whole image (9.1 ns of routing in one hop). The beat counter
 takes its reset synchronizer straight from ``por`` and PLL0 lock for the same reason.
+
+The SDRAM data lanes sit by the DQ balls at the bottom left, far from the engine at
+the right edge, and they have a synchronizer of their own (``rst_lanes``), fed from
+``por`` and PLL0 lock as ``rst_sdram`` is. When they took a copy of ``rst_sdram``,
+the inverter that their copies' active-high LSR pins need was merged by synthesis
+with the engine's halt synchronizer input (``!rst_n``) into one LUT, which its 43
+other loads in the engine and the trace unit's ``clk_sdram`` side pulled to the right. That LUT's net to the lanes' copies
+was the slowest ``clk_sdram`` path on seed 4 of the release run (5.16 ns of routing).
+``rst_lanes`` runs active high, set while asserted, so synthesis cannot merge it
+with ``rst_sdram``, and its flop drives the copies' LSR pins without a LUT. The lanes'
+copies release in the same cycle as the engine's copy of ``rst_sdram``, or a cycle
+apart when the two first stages resolve the release differently. The lanes cannot
+tell, because the engine sends no WRITE or READ until its initialization ends,
+thousands of cycles later.
+
+DQ7's capture flop on ``clk_dq7`` has no reset. Its value only reaches the read
+buffer when the engine asks for a read word, so it needs none, and no reset has to
+cross into ``clk_dq7``.
 
 .. list-table:: What a reset of one domain alone does to the others
    :header-rows: 1
@@ -196,7 +263,10 @@ Clock crossings
 
 Every crossing below is checked by ``make cdc`` on the routed netlist and SDF, with the
 first stage of each synchronizer and the skew of each Gray bus bounded by the routed
-delays. The release run's figures (seed 2) are in the run record Clock crossings of the
+delays. The ``clk_dq7`` crossing is declared in ``flow/cdc_waivers.txt`` as a fixed-phase
+crossing, and the check works its window from the PLL settings in the netlist (43
+eighths of a VCO period, 7.167 ns) and fails if the two clocks are not outputs of one
+PLL with one divider or if the routed path is longer than the window. The release run's figures (seed 2) are in the run record Clock crossings of the
 release run: the longest first-stage path is 6.81 ns against 8.0 ns (``por_n`` into a
 link clock's reset synchronizer) and the largest Gray bus skew 0.59 ns.
 
@@ -224,6 +294,14 @@ link clock's reset synchronizer) and the largest Gray bus skew 0.59 ns.
    * - ``clk_sdram``
      - ``clk_core``
      - readout FIFO with Gray pointers
+   * - ``clk_dq7``
+     - ``clk_sdram``
+     - DQ7's read bit into the read buffer without a synchronizer, because both are
+       PLL0 outputs at 125 MHz a fixed 0.833 ns apart; bounded by the 7.167 ns from a
+       ``clk_dq7`` edge to the next ``clk_sdram`` edge
+   * - ``sdram_dq[7]``
+     - ``clk_dq7``
+     - DQ7's ball, timed by the SDRAM read budget
    * - ``clk_usb``
      - ``clk_core``
      - command and response FIFOs with Gray pointers

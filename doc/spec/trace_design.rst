@@ -414,6 +414,12 @@ interface timing, and the table below adds those of this interface.
    * - read data capture, cycles after the READ leaves its register
      - 4 cycles
      - controller, CAS latency plus one
+   * - ``clk_dq7`` behind ``clk_sdram``
+     - 0.833 ns
+     - PLL0 ``CLKOS3``, five eighths of a VCO period
+   * - skew between ``clk_dq7`` and ``clk_sdram`` at fabric flops
+     - 0.3 ns
+     - assumed
    * - skew between two SDRAM output buffers, clock included
      - 0.5 ns
      - assumed

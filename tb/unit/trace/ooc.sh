@@ -1,5 +1,5 @@
 #!/bin/bash
-# Out-of-context synthesis and place and route of trace_top, clk_core at 100 MHz and clk_sdram at 166 MHz
+# Out-of-context synthesis and place and route of trace_top, clk_core at 100 MHz, clk_sdram and clk_dq7 at 166 MHz
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 seed=${SEED:-1}
@@ -23,6 +23,7 @@ yosys -q -l "$out/synth.log" -p "
 cat > "$out/clocks.py" <<PY
 ctx.addClock("clk_core", 100)
 ctx.addClock("clk_sdram", 166)
+ctx.addClock("clk_dq7", 166)
 PY
 
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --seed "$seed" \
@@ -32,4 +33,4 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --seed "$seed" 
 
 grep -q "Max frequency for clock" "$out/pnr.log" || { echo "no frequency report in $out/pnr.log"; exit 1; }
 grep -E "TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD" "$out/pnr.log" | head -n 4
-grep "Max frequency for clock" "$out/pnr.log" | tail -n 2
+grep "Max frequency for clock" "$out/pnr.log" | tail -n 3
