@@ -1,4 +1,5 @@
-# DP16KD model: directed checks, and the pod's RAM styles through synthesis against their RTL
+# DP16KD model: directed checks, and the pod's RAM styles through synthesis against their RTL;
+# EHXPLLL model: the phases of the pod's SDRAM clocks
 
 ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/netlist/unit
@@ -10,8 +11,8 @@ DIRECTED := $(MODEL) dp16kd_pins.sv tb_dp16kd.sv
 # cells_sim.v declares DP16KD as a black box, so its two included files are read instead
 NETLIST_CELLS := -DNO_INCLUDES $(CELLS)/common_sim.vh $(CELLS)/ccu2c_sim.vh $(MODEL)
 
-.PHONY: all directed directed-verilator directed-wrong styles styles-wrong clean
-all: directed directed-verilator directed-wrong styles styles-wrong
+.PHONY: all directed directed-verilator directed-wrong styles styles-wrong pll pll-wrong clean
+all: directed directed-verilator directed-wrong styles styles-wrong pll pll-wrong
 
 # A run passes on its RESULT: PASS line only.
 directed: | $(BUILD)
@@ -56,6 +57,23 @@ styles-wrong: $(BUILD)/ram_styles_netlist.v
 	grep -q "FAIL: log: netlist" $(BUILD)/styles_wrong.log && ! grep -q "^RESULT: PASS" $(BUILD)/styles_wrong.log \
 	  || { echo "netlist with output registers was not caught"; exit 1; }
 	grep -E "passed" $(BUILD)/styles_wrong.log
+
+# The clocks of rtl/top/clocks.sv: clk_dq7 0.833 ns and clk_sdram_pin 4.0 ns after clk_sdram.
+# A copy with CLKOS3_FPHASE at 0 puts clk_dq7 on clk_sdram and must fail.
+PLL := $(ROOT)/sim/ecp5/EHXPLLL.v
+pll: | $(BUILD)
+	iverilog -g2012 -s tb_pll_phase -o $(BUILD)/pll.vvp $(PLL) $(ROOT)/rtl/top/clocks.sv tb_pll_phase.sv
+	vvp -n $(BUILD)/pll.vvp > $(BUILD)/pll.log 2>&1 || true
+	grep -E "clk_dq7|clk_sdram_pin|FAIL" $(BUILD)/pll.log
+	grep -q "^RESULT: PASS" $(BUILD)/pll.log
+
+pll-wrong: | $(BUILD)
+	sed 's/CLKOS3_FPHASE(5)/CLKOS3_FPHASE(0)/' $(ROOT)/rtl/top/clocks.sv > $(BUILD)/clocks_wrong.sv
+	! cmp -s $(BUILD)/clocks_wrong.sv $(ROOT)/rtl/top/clocks.sv
+	iverilog -g2012 -s tb_pll_phase -o $(BUILD)/pll_wrong.vvp $(PLL) $(BUILD)/clocks_wrong.sv tb_pll_phase.sv
+	vvp -n $(BUILD)/pll_wrong.vvp > $(BUILD)/pll_wrong.log 2>&1 || true
+	grep "^FAIL clk_dq7 after clk_sdram$$" $(BUILD)/pll_wrong.log
+	! grep -q "^RESULT: PASS" $(BUILD)/pll_wrong.log
 
 $(BUILD):
 	mkdir -p $@
