@@ -114,8 +114,9 @@ module tb_core_reset;
   always @(posedge clk_sdram) begin
     #0.01;
     if (armed && (at_issue ? controller.engine.en_write_q :
-                  controller.engine.decide && controller.engine.write_cond &&
-                  controller.engine.in_run && !controller.engine.hold_off)) begin
+                  controller.engine.slot && controller.engine.in_run &&
+                  controller.engine.head_record && controller.engine.burst_ok &&
+                  controller.engine.write_row_open)) begin
       armed = 1'b0;
       #1.0;
       reset_at   = $realtime;
