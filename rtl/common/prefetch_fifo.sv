@@ -1,11 +1,13 @@
 // Dual-clock FIFO whose full flag, head word and valid flag are registers
 //
-// The pointers, resets and crossings are those of async_fifo. Each side keeps its
-// pointer and the pointer after it, each also in Gray code, and works out its next
-// flag (full, or valid) for a transfer and for none, so a push or a pop only selects
-// between registered results. The full flag sees a pop a cycle later than async_fifo's. The RAM sits in the read side's instance, so that the
-// head can be placed by the logic that pops it, while the write side stays by its
-// writer.
+// The pointers and crossings are those of async_fifo. Each side keeps its pointer and
+// the pointer after it, each also in Gray code, and works out its next flag (full, or
+// valid) for a transfer and for none, so a push or a pop only selects between
+// registered results. The full flag sees a pop a cycle later than async_fifo's. The
+// RAM sits in the read side's instance, so that the head can be placed by the logic
+// that pops it, while the write side stays by its writer. The write side takes either
+// reset at once; the read side takes both through a synchronizer, and a head seen
+// valid stays in rd_data for two more read clock edges unless it is popped.
 module prefetch_fifo #(
   parameter int WIDTH      = 8,
   parameter int DEPTH_LOG2 = 4
@@ -33,11 +35,23 @@ module prefetch_fifo #(
   logic both_rst_n;
   logic wr_live_n;
   logic rd_live_n;
+  logic rd_closing_n;
 
   assign both_rst_n = wr_rst_n & rd_rst_n;
 
   reset_sync wr_reset (.clk(wr_clk), .rst_n(both_rst_n), .rst_sync_n(wr_live_n));
-  reset_sync rd_reset (.clk(rd_clk), .rst_n(both_rst_n), .rst_sync_n(rd_live_n));
+
+  // The read side's reset is asserted on a read clock edge, not at once, and the valid
+  // flag falls one edge before it. A reader that acts on a head a cycle or two after
+  // seeing it valid would otherwise take the word of mem[0] when the other side's
+  // reset lands in between.
+  logic [1:0] rd_closing_delay = '0;
+
+  sync_bit rd_reset (.clk(rd_clk), .rst_n(1'b1), .d(both_rst_n), .q(rd_closing_n));
+
+  always_ff @(posedge rd_clk) rd_closing_delay <= {rd_closing_delay[0], rd_closing_n};
+
+  assign rd_live_n = rd_closing_delay[1];
 
   // write side
   logic [PW-1:0] wr_bin;
@@ -81,6 +95,7 @@ module prefetch_fifo #(
     .wr_gray,
     .rd_clk,
     .rd_live_n,
+    .rd_closing_n,
     .rd_gray,
     .rd_valid,
     .rd_ready,

@@ -11,6 +11,7 @@ module prefetch_fifo_read #(
 
   input  logic                  rd_clk,
   input  logic                  rd_live_n,
+  input  logic                  rd_closing_n,
   output logic [DEPTH_LOG2:0]   rd_gray,
   output logic                  rd_valid,
   input  logic                  rd_ready,
@@ -60,7 +61,7 @@ module prefetch_fifo_read #(
       rd_after_gray <= to_gray(PW'(1));
       rd_valid      <= 1'b0;
     end else begin
-      rd_valid <= rd_fire ? valid_popped : valid_kept;
+      rd_valid <= (rd_fire ? valid_popped : valid_kept) && rd_closing_n;
       if (rd_fire) begin
         rd_address    <= rd_after[DEPTH_LOG2-1:0];
         rd_after      <= rd_after + 1'b1;

@@ -16,7 +16,7 @@ VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wn
 CASE_NAMES := oversubscribed skewed filters drain
 
 .PHONY: all fifo onehot depth verilator icarus wrong drain-wrong dense rate sdram-reset sdram-reset-phase core-reset cases ooc place clean
-all: fifo onehot depth verilator wrong drain-wrong dense rate sdram-reset
+all: fifo onehot depth verilator wrong drain-wrong dense rate sdram-reset core-reset
 
 # full ring, and a ring of 2,048 records that the oversubscribed case wraps
 $(BUILD)/vl_full/tb_trace: $(RTL) $(TB)
@@ -109,8 +109,8 @@ sdram-reset-phase: $(BUILD)/vl_full/tb_trace
 	@grep -E "^(reset: pins|SDRAM violation)" $(BUILD)/run/sdram_reset_phase.log
 	grep -q "^RESULT: PASS" $(BUILD)/run/sdram_reset_phase.log
 
-# Known failing, outside all. A clk_core reset 1 ns into a WRITE decision writes a stale
-# FIFO entry into the ring. The same reset in the WRITE's issue cycle must pass.
+# A clk_core reset 1 ns into the cycle that decides a WRITE, and the same reset in the
+# WRITE's issue cycle. No record of the ring may repeat or go back.
 CORE_RESET_RTL := $(REPO)/rtl/common/sync_bit.sv $(REPO)/rtl/common/reset_sync.sv \
        $(REPO)/rtl/common/reset_copy.sv $(REPO)/rtl/common/prefetch_fifo_read.sv \
        $(REPO)/rtl/common/prefetch_fifo.sv $(REPO)/rtl/trace/sdram_lanes.sv \
@@ -185,7 +185,8 @@ clean:
 
 # The trace FIFO alone, with its read clock faster and then slower than its write
 # clock. The wrong runs take copies whose valid flag after a pop looks at the popped
-# entry, or whose full flag after a push looks at the old write pointer, and must fail.
+# entry, whose full flag after a push looks at the old write pointer, or whose read
+# side is reset at once instead of on a read clock edge, and must fail.
 FIFO_RTL := $(REPO)/rtl/common/sync_bit.sv $(REPO)/rtl/common/reset_sync.sv
 FIFO     := $(REPO)/rtl/common/prefetch_fifo_read.sv $(REPO)/rtl/common/prefetch_fifo.sv
 fifo:
@@ -211,3 +212,11 @@ fifo:
 	vvp -n $(BUILD)/fifo/wrong_full > $(BUILD)/fifo/wrong_full.log
 	grep -m 1 "^FAIL" $(BUILD)/fifo/wrong_full.log
 	! grep -q "^RESULT: PASS" $(BUILD)/fifo/wrong_full.log
+	sed 's/assign rd_live_n = rd_closing_delay\[1\];/assign rd_live_n = both_rst_n \&\& rd_closing_delay[1];/' \
+	  $(REPO)/rtl/common/prefetch_fifo.sv > $(BUILD)/fifo/wrong_reset.sv
+	! cmp -s $(BUILD)/fifo/wrong_reset.sv $(REPO)/rtl/common/prefetch_fifo.sv
+	iverilog -g2012 -o $(BUILD)/fifo/wrong_reset $(FIFO_RTL) \
+	  $(REPO)/rtl/common/prefetch_fifo_read.sv $(BUILD)/fifo/wrong_reset.sv tb_prefetch_fifo.sv
+	vvp -n $(BUILD)/fifo/wrong_reset > $(BUILD)/fifo/wrong_reset.log
+	grep -m 1 "^FAIL head" $(BUILD)/fifo/wrong_reset.log
+	! grep -q "^RESULT: PASS" $(BUILD)/fifo/wrong_reset.log

@@ -38,6 +38,16 @@ module tb_prefetch_fifo;
     wr_data  <= next_data;
   end
 
+  // Read clock edges since either reset asserted. The read side sees a reset through
+  // its synchronizer, so its valid flag may stay up for the first four edges, and a
+  // word popped then still follows the count.
+  int closing_edges = 0;
+  int resets = 0;
+
+  always @(posedge rd_clk)
+    if (!wr_rst_n || !rd_rst_n) closing_edges++;
+    else                        closing_edges = 0;
+
   always @(posedge rd_clk) begin
     if (rd_valid && rd_ready) begin
       if (!resync && rd_data !== expect_data) begin
@@ -50,13 +60,34 @@ module tb_prefetch_fifo;
       received++;
     end
     last_pop = rd_valid && rd_ready;
+    if (closing_edges >= 4) resync = 1;
     rd_ready <= $urandom_range(0, 3) < read_odds;
+  end
+
+  // A head seen valid and not popped must stay in rd_data for the next two edges, so a
+  // reader may act on it a cycle or two after it saw the flag.
+  logic             seen_valid [2] = '{1'b0, 1'b0};
+  logic             seen_pop [2]   = '{1'b0, 1'b0};
+  logic [WIDTH-1:0] seen_data [2];
+
+  always @(posedge rd_clk) begin
+    if (seen_valid[1] && !seen_pop[1] && !seen_pop[0] && rd_data !== seen_data[1]) begin
+      errors++;
+      if (errors < 5) $display("FAIL head %h seen valid two edges ago reads %h at %t", seen_data[1],
+                               rd_data, $time);
+    end
+    seen_valid[1] = seen_valid[0];
+    seen_pop[1]   = seen_pop[0];
+    seen_data[1]  = seen_data[0];
+    seen_valid[0] = rd_valid;
+    seen_pop[0]   = rd_valid && rd_ready;
+    seen_data[0]  = rd_data;
   end
 
   always @(posedge wr_clk) if (wr_valid && wr_ready && (!wr_rst_n || !rd_rst_n)) begin
     errors++; $display("FAIL write accepted in reset at %t", $time);
   end
-  always @(posedge rd_clk) if (rd_valid && (!wr_rst_n || !rd_rst_n)) begin
+  always @(posedge rd_clk) if (rd_valid && closing_edges > 4) begin
     errors++; $display("FAIL read valid in reset at %t", $time);
   end
 
@@ -84,6 +115,19 @@ module tb_prefetch_fifo;
     read_odds = 1;
     #20000;
 
+    // resets of either side at any phase, with the head often waiting
+    read_odds = 2;
+    for (int i = 0; i < 40; i++) begin
+      #($urandom_range(500, 2000));
+      #($urandom_range(0, 159) / 10.0);
+      if (i % 2 == 0) wr_rst_n = 0;
+      else            rd_rst_n = 0;
+      resets++;
+      #($urandom_range(100, 300));
+      if (i % 2 == 0) @(posedge wr_clk) #1 wr_rst_n = 1;
+      else            @(posedge rd_clk) #1 rd_rst_n = 1;
+    end
+
     // drain
     write_odds = 0;
     read_odds  = 4;
@@ -91,7 +135,7 @@ module tb_prefetch_fifo;
 
     $display("sent %0d, received %0d, %0d popped in consecutive cycles, errors %0d", sent, received,
              popped_back_to_back, errors);
-    if (sent - received > 2 * 16 + 4) begin
+    if (sent - received > (2 + resets) * (16 + 4)) begin
       errors++;
       $display("FAIL %0d words more sent than received, more than two resets can empty", sent - received);
     end
