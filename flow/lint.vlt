@@ -22,6 +22,9 @@ lint_off -rule PROCASSINIT -file "rtl/seq/trigger_out.sv"
 lint_off -rule PROCASSINIT -file "rtl/top/clocks.sv"
 lint_off -rule PROCASSINIT -file "rtl/host/usb_fifo.sv"
 lint_off -rule PROCASSINIT -file "rtl/host/flash_spi.sv"
+lint_off -rule PROCASSINIT -file "rtl/common/prefetch_fifo.sv" -match "*rd_closing_delay*"
+lint_off -rule PROCASSINIT -file "rtl/trace/sdram_ctrl.sv" -match "*lanes_delay*"
+lint_off -rule PROCASSINIT -file "rtl/trace/sdram_engine.sv" -match "*ring_live*"
 // A single-lane queue carries a lane bit that is always zero in its RAM address
 lint_off -rule WIDTHTRUNC -file "rtl/portb/ctx_queue.sv" -lines 75-76
 lint_off -rule UNUSEDSIGNAL -file "rtl/portb/ctx_queue.sv" -lines 46-47
@@ -31,9 +34,12 @@ lint_off -rule UNUSEDSIGNAL -file "rtl/top/pod_top.sv" -match "*'link_entry'*"
 lint_off -rule PROCASSINIT -file "rtl/trace/trace_filter.sv" -match "*was_reset*"
 // The same for the SDRAM engine's one-hot check
 lint_off -rule PROCASSINIT -file "rtl/trace/sdram_engine.sv" -match "*state_reset*"
-// The SDRAM controller's reset also gates the first rise of CKE and feeds the bank side's
-// synchronizer, and the pin stages' reset is it or that synchronizer's output
+// The SDRAM controller's reset is the data input of the engine's and the lanes'
+// synchronizers, and the reset of the rest of the clk_sdram side
 lint_off -rule SYNCASYNCNET -file "rtl/top/pod_top.sv" -match "*'pod_top.rst_sdram_n'*"
+// A prefetch FIFO's joint reset clears the write side at once and reaches the read side
+// through a synchronizer
+lint_off -rule SYNCASYNCNET -file "rtl/common/prefetch_fifo.sv" -match "*both_rst_n*"
 // Bit 7 of the SDRAM pin register vectors stays empty, its registers are fabric flops
 lint_off -rule UNUSEDSIGNAL -file "rtl/trace/sdram_lanes.sv" -match "*'dq_out_q'*"
 lint_off -rule UNUSEDSIGNAL -file "rtl/trace/sdram_lanes.sv" -match "*'hiz_q'*"

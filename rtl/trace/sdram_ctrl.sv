@@ -49,6 +49,18 @@ module sdram_ctrl #(
   logic [3:0]   capture_early;
   logic [127:0] read_words;
 
+  // The lanes see rst_n through a synchronizer of their own and two more edges, so DQ
+  // is released on a clock edge and never before the engine has set DQM high, even
+  // when the two synchronizers resolve a cycle apart.
+  logic       lanes_seen_n;
+  logic [1:0] lanes_delay = '0;
+
+  sync_bit lanes_sync (.clk, .rst_n(rst_power_n), .d(rst_n), .q(lanes_seen_n));
+
+  always_ff @(posedge clk or negedge rst_power_n)
+    if (!rst_power_n) lanes_delay <= '0;
+    else              lanes_delay <= {lanes_delay[0], lanes_seen_n};
+
   sdram_engine #(
     .RING_LOG2      (RING_LOG2),
     .INIT_CYCLES    (INIT_CYCLES),
@@ -85,7 +97,7 @@ module sdram_ctrl #(
 
   sdram_lanes lanes (
     .clk,
-    .rst_n,
+    .rst_n         (lanes_delay[1]),
     .write_issue,
     .record        (in_data[127:0]),
     .capture_early,

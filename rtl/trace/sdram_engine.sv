@@ -9,10 +9,12 @@
 // burst takes four cycles, which leaves one decision between two WRITEs for an
 // ACTIVE or a PRECHARGE. The state is one hot and moves only on registered flags.
 //
-// The bank state, timers, refresh and the pins run on the power-on reset. A reset of
-// clk_sdram alone clears the ring, the FIFO handshake and the readout, and the bank
-// side then closes every bank and keeps refreshing until the reset ends, after which
-// it loads the mode register again without the power-up wait.
+// The bank state, timers, refresh and the command pins run on the power-on reset, and
+// every register sees rst_n only at a clock edge, so no pin moves between edges. A
+// reset of clk_sdram alone lets the commands already decided reach the SDRAM, clears
+// the ring, the FIFO handshake and the readout, and the bank side then closes every
+// bank and keeps refreshing until the reset ends, after which it loads the mode
+// register again without the power-up wait.
 module sdram_engine #(
   parameter int RING_LOG2      = 22,
   parameter int INIT_CYCLES    = 25000,
@@ -101,34 +103,33 @@ module sdram_engine #(
   //--------------------------------------------------------------------------
   // resets
 
-  // The ring side takes a copy of rst_n. The bank side sees rst_n through a
-  // synchronizer (halt), because it keeps running through that reset.
+  // rst_n falls at any time, so it passes a synchronizer (halt) before anything here
+  // sees it, and the ring side is reset an edge after halt rises. A command decided
+  // before halt then still finds its ring or read position when it issues, and no
+  // register that feeds a pin changes between two edges.
+  logic rst_seen_n;
+  logic ring_live = 1'b0;
   logic rst_ctrl_n;
   logic halt;
   logic halt_seen;
   logic halt_start;
-  logic halt_started;
-  logic rst_pins_n;
 
-  reset_copy u_rst_ctrl (.clk, .rst_n, .rst_copy_n(rst_ctrl_n));
-  sync_bit   halt_sync  (.clk, .rst_n(rst_power_n), .d(!rst_n), .q(halt));
+  sync_bit halt_sync (.clk, .rst_n(rst_power_n), .d(rst_n), .q(rst_seen_n));
+
+  assign halt = !rst_seen_n;
 
   always_ff @(posedge clk or negedge rst_power_n)
     if (!rst_power_n) begin
-      halt_seen    <= 1'b0;
-      halt_started <= 1'b0;
+      halt_seen <= 1'b1;
+      ring_live <= 1'b0;
     end else begin
-      halt_seen    <= halt;
-      halt_started <= halt_start;
+      halt_seen <= halt;
+      ring_live <= !halt;
     end
 
   assign halt_start = halt && !halt_seen;
 
-  // The command and address stages are cleared as soon as rst_n falls, and are given
-  // back to the bank side once it has seen the reset. PLL0 stops clk_sdram as it
-  // resets this domain, and a command left in the pin stages would otherwise reach the
-  // SDRAM a second time when the clock returns.
-  assign rst_pins_n = rst_n | halt;
+  reset_copy u_rst_ctrl (.clk, .rst_n(ring_live), .rst_copy_n(rst_ctrl_n));
 
   //--------------------------------------------------------------------------
   // decision registers, one hot
@@ -291,10 +292,6 @@ module sdram_engine #(
         end
         if (pre_hit[b]) bank_open[b] <= 1'b0;
       end
-
-      // A reset may have cut a PRECHARGE out of the pin stages, so every bank counts
-      // as open until the PRECHARGE ALL that the reset starts.
-      if (halt_start) bank_open <= '1;
     end
 
   //--------------------------------------------------------------------------
@@ -470,9 +467,7 @@ module sdram_engine #(
   // The state is one hot, and every transition is a state bit ANDed with registered
   // flags: the decision registers, the wait counters' zero flags, refresh_due and
   // halt. A transition that follows a decision happens in its issue cycle, so the
-  // next decision sees it. A reset moves the state to CLOSE (halt_start), and a CLOSE
-  // exit decided in that cycle is dropped, because it was decided before every bank
-  // counted as open.
+  // next decision sees it. A reset moves the state to CLOSE (halt_start).
   logic [STATES-1:0] resume_state;
   logic              close_for_refresh;
   logic              mode_sent;
@@ -485,7 +480,6 @@ module sdram_engine #(
   logic              powerup_done;
 
   logic force_init;
-  logic go_on;
   logic wait_done;
   logic mode_done;
   logic run_stop;
@@ -503,7 +497,6 @@ module sdram_engine #(
   logic [STATES-1:0] state_next;
 
   assign force_init = halt && !initialized;
-  assign go_on      = !halt_started;
 
   assign wait_done         = state[INIT_WAIT] && powerup_done;
   assign init_pre_sent     = state[INIT_PRECHARGE] && en_init_pre_q;
@@ -511,7 +504,7 @@ module sdram_engine #(
   assign mode_done         = state[INIT_MODE] && mode_sent && wait_zero;
   assign run_stop          = state[RUN] && en_stop_q;
   assign run_refresh       = state[RUN] && !en_stop_q && refresh_due;
-  assign close_done        = state[CLOSE] && close_exit_q && go_on;
+  assign close_done        = state[CLOSE] && close_exit_q;
   assign refresh_sent      = state[REFRESH_WAIT] && en_refresh_q;
   assign refresh_done      = state[REFRESH_DONE] && wait_zero;
   assign restart_seen      = state[STOPPED] && restart_q;
@@ -615,8 +608,9 @@ module sdram_engine #(
 
       // A reset of this domain alone: during the first initialization the power-up
       // wait starts again from the release, and after it every bank is closed and
-      // refreshed at once, since the reset may have cut a REFRESH out of the pin
-      // stages, and the refreshes go on until the release.
+      // refreshed at once, because a PLL0 unlock stops the clock with the reset and
+      // the SDRAM has had no refresh while it was stopped. The refreshes go on until
+      // the release.
       if (force_init) begin
         state         <= STATES'(1) << INIT_WAIT;
         powerup_count <= ($clog2(INIT_CYCLES+1))'(INIT_CYCLES);
@@ -945,20 +939,23 @@ module sdram_engine #(
   logic [12:0] a_early,    a_stage;
   logic        dqm_early,  dqm_stage;
 
-  // CKE is reset by power-on only and first rises when rst_n is released, because an
-  // SDR SDRAM must see CKE high with NOP or COMMAND INHIBIT from the start of the
-  // power-up wait to the mode register load.
+  // CKE is reset by power-on only and first rises when halt falls, because an SDR
+  // SDRAM must see CKE high with NOP or COMMAND INHIBIT from the start of the power-up
+  // wait to the mode register load.
   always_ff @(posedge clk or negedge rst_power_n)
     if (!rst_power_n) begin
       cke_early <= 1'b0;
       cke_stage <= 1'b0;
     end else begin
-      if (rst_n) cke_early <= cke_next;
+      if (!halt) cke_early <= cke_next;
       cke_stage <= cke_early;
     end
 
-  always_ff @(posedge clk or negedge rst_pins_n)
-    if (!rst_pins_n) begin
+  // A reset of this domain does not clear the command and address stages: the commands
+  // in them were counted by the bank side when they issued, so they go out on their
+  // edges, and the pins then carry NOP until the bank side's next command.
+  always_ff @(posedge clk or negedge rst_power_n)
+    if (!rst_power_n) begin
       cmd_early <= CMD_NOP;
       ba_early  <= '0;
       a_early   <= '0;
@@ -974,10 +971,11 @@ module sdram_engine #(
       a_stage   <= a_early;
     end
 
-  // DQM goes high with rst_n and stays high through the reset, which masks the rest
-  // of a burst that the reset cut short.
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  // DQM goes high with the ring side's reset and stays high through the reset, which
+  // masks the rest of a burst that the reset cut short. The data lanes release DQ no
+  // earlier than this edge (sdram_ctrl).
+  always_ff @(posedge clk or negedge rst_ctrl_n)
+    if (!rst_ctrl_n) begin
       dqm_early <= 1'b1;
       dqm_stage <= 1'b1;
     end else begin
@@ -995,27 +993,27 @@ module sdram_engine #(
   // bit is kept apart.
   for (genvar i = 0; i < 4; i++) begin : command_pin
     (* keep *)
-    always_ff @(posedge clk or negedge rst_pins_n)
-      if (!rst_pins_n) cmd_q[i] <= 1'b1;
+    always_ff @(posedge clk or negedge rst_power_n)
+      if (!rst_power_n) cmd_q[i] <= 1'b1;
       else             cmd_q[i] <= cmd_stage[i];
 
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) dqm_q[i] <= 1'b1;
+    always_ff @(posedge clk or negedge rst_ctrl_n)
+      if (!rst_ctrl_n) dqm_q[i] <= 1'b1;
       else        dqm_q[i] <= dqm_stage;
   end
 
   for (genvar i = 0; i < 2; i++) begin : bank_pin
     (* keep *)
-    always_ff @(posedge clk or negedge rst_pins_n)
-      if (!rst_pins_n) ba_q[i] <= 1'b0;
+    always_ff @(posedge clk or negedge rst_power_n)
+      if (!rst_power_n) ba_q[i] <= 1'b0;
       else             ba_q[i] <= ba_stage[i];
   end
 
   for (genvar i = 0; i < 13; i++) begin : address_pin
     (* keep *)
-    always_ff @(posedge clk or negedge rst_pins_n)
-      if (!rst_pins_n) a_q[i] <= 1'b0;
+    always_ff @(posedge clk or negedge rst_power_n)
+      if (!rst_power_n) a_q[i] <= 1'b0;
       else             a_q[i] <= a_stage[i];
   end
 

@@ -15,8 +15,8 @@ VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wn
 
 CASE_NAMES := oversubscribed skewed filters drain
 
-.PHONY: all fifo onehot depth verilator icarus wrong drain-wrong dense rate sdram-reset sdram-reset-phase core-reset cases ooc place clean
-all: fifo onehot depth verilator wrong drain-wrong dense rate sdram-reset core-reset
+.PHONY: all fifo onehot depth verilator icarus wrong drain-wrong dense rate sdram-reset sdram-reset-phase sdram-reset-refresh core-reset cases ooc place clean
+all: fifo onehot depth verilator wrong drain-wrong dense rate sdram-reset sdram-reset-phase sdram-reset-refresh core-reset
 
 # full ring, and a ring of 2,048 records that the oversubscribed case wraps
 $(BUILD)/vl_full/tb_trace: $(RTL) $(TB)
@@ -100,14 +100,24 @@ sdram-reset: $(BUILD)/vl_full/tb_trace
 	@grep -E "^(reset|FAIL|SDRAM)" $(BUILD)/run/sdram_reset_init.log
 	grep -q "^RESULT: PASS" $(BUILD)/run/sdram_reset_init.log
 
-# Known failing, outside all. The reset falls 0.4 ns after the SDRAM's clock edge while a
-# WRITE is on the command pins, and their asynchronous clear breaks the input hold time.
+# The reset falls 0.4 ns after the SDRAM's clock edge that registers a WRITE. No pin may
+# change inside the SDRAM's input hold time.
 sdram-reset-phase: $(BUILD)/vl_full/tb_trace
 	@mkdir -p $(BUILD)/run
 	cd $(REPO) && $(BUILD)/vl_full/tb_trace +case=tests/cases/trace/oversubscribed +sdram_reset=40016 \
 	  +reset_phase=4.4 > $(BUILD)/run/sdram_reset_phase.log || true
 	@grep -E "^(reset: pins|SDRAM violation)" $(BUILD)/run/sdram_reset_phase.log
 	grep -q "^RESULT: PASS" $(BUILD)/run/sdram_reset_phase.log
+
+# clk_sdram reset 1 ns after a REFRESH's issue cycle, so the REFRESH is in the pin
+# stages. The SDRAM must register every REFRESH the engine issued, and the model's tRFC,
+# tRP and tWR checks must hold across the reset.
+sdram-reset-refresh: $(BUILD)/vl_full/tb_trace
+	@mkdir -p $(BUILD)/run
+	cd $(REPO) && $(BUILD)/vl_full/tb_trace +case=tests/cases/trace/oversubscribed +sdram_reset=40000 \
+	  +reset_at_refresh > $(BUILD)/run/sdram_reset_refresh.log || true
+	@grep -E "^(reset: 1 ns|FAIL|SDRAM)" $(BUILD)/run/sdram_reset_refresh.log
+	grep -q "^RESULT: PASS" $(BUILD)/run/sdram_reset_refresh.log
 
 # A clk_core reset 1 ns into the cycle that decides a WRITE, and the same reset in the
 # WRITE's issue cycle. No record of the ring may repeat or go back.

@@ -441,10 +441,12 @@ module tb_trace;
 
   //--------------------------------------------------------------------------
   // clk_sdram reset alone while records flow (+sdram_reset=ns after streaming starts,
-  // +reset_phase=ns after a clk_sdram edge)
+  // +reset_phase=ns after the next clk_sdram edge that puts a WRITE on the pins)
 
   real          reset_after_ns;
   real          reset_phase_ns;
+  logic         reset_at_refresh;
+  int           engine_refreshes;
   logic         reset_mode;
   logic         wrong_reset;
   realtime      reset_begin;
@@ -477,7 +479,12 @@ module tb_trace;
     first_live_taken   = 1'b0;
     chip_errors_before = 0;
     chip_errors_window = 0;
+    engine_refreshes   = 0;
   end
+
+  // every REFRESH the engine issues, to be matched by the SDRAM's count
+  always @(negedge clk_sdram)
+    if (dut.core.controller.engine.issue_refresh) engine_refreshes++;
 
   // Records the merge hands to the crossing, read before the edge takes them. The
   // first edge at which the FIFO's write side is live again is the first cycle in
@@ -500,10 +507,23 @@ module tb_trace;
   task automatic reset_sdram_domain();
     #(reset_after_ns);
     if (reset_phase_ns >= 0.0) begin
-      @(posedge clk_sdram);
-      #(reset_phase_ns);
+      // the first clk_sdram edge after the delay that puts a WRITE on the pins
+      do begin
+        @(posedge clk_sdram);
+        #0.1;
+      end while (!(sdram_cs_n == 1'b0 && sdram_ras_n == 1'b1 && sdram_cas_n == 1'b0 &&
+                   sdram_we_n == 1'b0));
+      #(reset_phase_ns - 0.1);
       $display("reset: pins at the reset cs_n %b ras_n %b cas_n %b we_n %b ba %0d a %h",
                sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a);
+    end else if (reset_at_refresh) begin
+      // 1 ns after the edge that ends a REFRESH's issue cycle, with the REFRESH in the
+      // first pin stage
+      do @(negedge clk_sdram);
+      while (!dut.core.controller.engine.issue_refresh);
+      @(posedge clk_sdram);
+      #1.0;
+      $display("reset: 1 ns after a REFRESH issued, %0d refreshes issued", engine_refreshes);
     end else begin
       @(negedge clk_sdram);
       #1.3;
@@ -696,6 +716,7 @@ module tb_trace;
     wrong_reset       = $test$plusargs("wrong_reset_expectation");
     reset_mode        = $value$plusargs("sdram_reset=%f", reset_after_ns);
     if (!$value$plusargs("reset_phase=%f", reset_phase_ns)) reset_phase_ns = -1.0;
+    reset_at_refresh  = $test$plusargs("reset_at_refresh");
     if (!$value$plusargs("case=%s", case_dir)) case_dir = "tests/cases/trace/oversubscribed";
 
     #100;
@@ -771,6 +792,16 @@ module tb_trace;
     $display("SDRAM: %0d writes, %0d reads, %0d refreshes, %0d activates, %0d errors",
              chip.writes, chip.reads, chip.refreshes, chip.activates, chip.errors);
     if (!reset_mode) errors += chip.errors;
+
+    // the last REFRESH has left the pin stages once it is five cycles old
+    wait (dut.core.controller.engine.refresh_age >= 4'd5);
+    #1;
+    if (engine_refreshes != chip.refreshes) begin
+      errors++;
+      $display("FAIL the engine issued %0d REFRESH commands and the SDRAM registered %0d",
+               engine_refreshes, chip.refreshes);
+    end
+
     if (errors == 0) $display("RESULT: PASS");
     else             $display("RESULT: FAIL (%0d errors)", errors);
     $finish;
