@@ -113,6 +113,7 @@ module sdram_engine #(
   logic halt;
   logic halt_seen;
   logic halt_start;
+  logic halt_started;
 
   sync_bit halt_sync (.clk, .rst_n(rst_power_n), .d(rst_n), .q(rst_seen_n));
 
@@ -120,11 +121,13 @@ module sdram_engine #(
 
   always_ff @(posedge clk or negedge rst_power_n)
     if (!rst_power_n) begin
-      halt_seen <= 1'b1;
-      ring_live <= 1'b0;
+      halt_seen    <= 1'b1;
+      halt_started <= 1'b0;
+      ring_live    <= 1'b0;
     end else begin
-      halt_seen <= halt;
-      ring_live <= !halt;
+      halt_seen    <= halt;
+      halt_started <= halt_start;
+      ring_live    <= !halt;
     end
 
   assign halt_start = halt && !halt_seen;
@@ -292,6 +295,12 @@ module sdram_engine #(
         end
         if (pre_hit[b]) bank_open[b] <= 1'b0;
       end
+
+      // Every bank counts as open until the PRECHARGE ALL that a reset starts. With
+      // the clock running every command reaches the SDRAM, but when PLL0 stops the
+      // clock within the 4 ns between a clk_sdram edge and the SDRAM's, the command
+      // then in the last pin register is never seen.
+      if (halt_start) bank_open <= '1;
     end
 
   //--------------------------------------------------------------------------
@@ -467,7 +476,9 @@ module sdram_engine #(
   // The state is one hot, and every transition is a state bit ANDed with registered
   // flags: the decision registers, the wait counters' zero flags, refresh_due and
   // halt. A transition that follows a decision happens in its issue cycle, so the
-  // next decision sees it. A reset moves the state to CLOSE (halt_start).
+  // next decision sees it. A reset moves the state to CLOSE (halt_start), and a CLOSE
+  // exit decided in that cycle is dropped, because it was decided before every bank
+  // counted as open.
   logic [STATES-1:0] resume_state;
   logic              close_for_refresh;
   logic              mode_sent;
@@ -480,6 +491,7 @@ module sdram_engine #(
   logic              powerup_done;
 
   logic force_init;
+  logic go_on;
   logic wait_done;
   logic mode_done;
   logic run_stop;
@@ -497,6 +509,7 @@ module sdram_engine #(
   logic [STATES-1:0] state_next;
 
   assign force_init = halt && !initialized;
+  assign go_on      = !halt_started;
 
   assign wait_done         = state[INIT_WAIT] && powerup_done;
   assign init_pre_sent     = state[INIT_PRECHARGE] && en_init_pre_q;
@@ -504,7 +517,7 @@ module sdram_engine #(
   assign mode_done         = state[INIT_MODE] && mode_sent && wait_zero;
   assign run_stop          = state[RUN] && en_stop_q;
   assign run_refresh       = state[RUN] && !en_stop_q && refresh_due;
-  assign close_done        = state[CLOSE] && close_exit_q;
+  assign close_done        = state[CLOSE] && close_exit_q && go_on;
   assign refresh_sent      = state[REFRESH_WAIT] && en_refresh_q;
   assign refresh_done      = state[REFRESH_DONE] && wait_zero;
   assign restart_seen      = state[STOPPED] && restart_q;
