@@ -435,9 +435,12 @@ module sdram_engine #(
   // FIFO head
 
   // The head is popped a cycle after it is taken, from a flop of its own that can sit
-  // by the FIFO's read side. The head flags are registered from the FIFO's valid flag
-  // and marker bits and leave out a head taken in the last two cycles, whose pop has
-  // not yet reached the FIFO's registered valid flag.
+  // by the FIFO's read side, where it selects the RAM word loaded into the head. The
+  // engine keeps a second flop (take_q) for its head flags. Both are kept, because
+  // synthesis merges two equal flops into one, which then sits halfway. The head flags
+  // are registered from the FIFO's valid flag and marker bits and leave out a head
+  // taken in the last two cycles, whose pop has not yet reached the FIFO's registered
+  // valid flag.
   logic       take_q;
   logic       take_pop;
   logic       head_ready;
@@ -445,9 +448,13 @@ module sdram_engine #(
   logic       head_restart;
   logic       head_record;
 
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_ctrl_n)
+    if (!rst_ctrl_n) take_q <= 1'b0;
+    else             take_q <= take;
+
   always_ff @(posedge clk or negedge rst_ctrl_n)
     if (!rst_ctrl_n) begin
-      take_q       <= 1'b0;
       head_ready   <= 1'b0;
       head_stop    <= 1'b0;
       head_restart <= 1'b0;
@@ -456,7 +463,6 @@ module sdram_engine #(
       logic fresh;
 
       fresh         = in_valid && !take && !take_q;
-      take_q       <= take;
       head_ready   <= fresh;
       head_stop    <= fresh && in_marker[0];
       head_restart <= fresh && in_marker[1];

@@ -25,11 +25,18 @@ ctx.addClock("clk_core", 100)
 ctx.addClock("clk_sdram", 166)
 PY
 
+NET_DUMP="$out/routed_nets.json" NET_DUMP_CONTINUE=1 \
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --seed "$seed" \
-  --json "$out/trace_top.json" --pre-pack "$out/clocks.py" \
+  --json "$out/trace_top.json" --pre-pack "$out/clocks.py" --post-route flow/net_dump.py \
   --report "$out/report.json" --log "$out/pnr.log" > /dev/null 2>&1 \
   || { grep -E "ERROR|Max frequency" "$out/pnr.log"; exit 1; }
 
 grep -q "Max frequency for clock" "$out/pnr.log" || { echo "no frequency report in $out/pnr.log"; exit 1; }
 grep -E "TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD" "$out/pnr.log" | head -n 4
 grep "Max frequency for clock" "$out/pnr.log" | tail -n 2
+
+# the worst routed path into the trace FIFO's head word, estimated as flow/path_estimate.py does
+python3 flow/path_estimate.py "$out/routed_nets.json" clk_sdram 100000 > "$out/paths_clk_sdram.txt"
+head_path=$(grep -n -m 1 "ns to core.trace_fifo.head.rd_data" "$out/paths_clk_sdram.txt") \
+  || { echo "no path into core.trace_fifo.head.rd_data in $out/paths_clk_sdram.txt"; exit 1; }
+echo "head word: ${head_path#*:}, rank $(grep -c "ns to " <(head -n "${head_path%%:*}" "$out/paths_clk_sdram.txt"))"
