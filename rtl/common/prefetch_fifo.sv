@@ -7,10 +7,12 @@
 // RAM sits in the read side's instance, so that the head can be placed by the logic
 // that pops it, while the write side stays by its writer. The write side takes either
 // reset at once; the read side takes both through a synchronizer, and a head seen
-// valid stays in rd_data for two more read clock edges unless it is popped.
+// valid stays in rd_data for two more read clock edges unless it is popped. With
+// POP_AHEAD, rd_ready asks for the pop of the next cycle.
 module prefetch_fifo #(
   parameter int WIDTH      = 8,
-  parameter int DEPTH_LOG2 = 4
+  parameter int DEPTH_LOG2 = 4,
+  parameter bit POP_AHEAD  = 1'b0
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
@@ -87,7 +89,7 @@ module prefetch_fifo #(
     sync_bit rd_to_wr (.clk(wr_clk), .rst_n(wr_live_n), .d(rd_gray[i]), .q(rd_gray_at_wr[i]));
   end
 
-  prefetch_fifo_read #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) head (
+  prefetch_fifo_read #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .POP_AHEAD(POP_AHEAD)) head (
     .wr_clk,
     .wr_fire,
     .wr_address (wr_bin[DEPTH_LOG2-1:0]),

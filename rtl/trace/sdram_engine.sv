@@ -24,7 +24,7 @@ module sdram_engine #(
   input  logic                 rst_n,
   input  logic                 rst_power_n,
 
-  // FIFO head: valid, marker bits {restart, stop}, and the pop
+  // FIFO head: valid, marker bits {restart, stop}, and the pop of the next cycle
   input  logic                 in_valid,
   output logic                 in_ready,
   input  logic [1:0]           in_marker,
@@ -434,15 +434,14 @@ module sdram_engine #(
   //--------------------------------------------------------------------------
   // FIFO head
 
-  // The head is popped a cycle after it is taken, from a flop of its own that can sit
-  // by the FIFO's read side, where it selects the RAM word loaded into the head. The
-  // engine keeps a second flop (take_q) for its head flags. Both are kept, because
-  // synthesis merges two equal flops into one, which then sits halfway. The head flags
-  // are registered from the FIFO's valid flag and marker bits and leave out a head
-  // taken in the last two cycles, whose pop has not yet reached the FIFO's registered
-  // valid flag.
+  // The head is popped a cycle after it is taken. The take goes to the FIFO as the
+  // request for that pop (POP_AHEAD), and the FIFO registers it beside its RAM, so the
+  // head word's address is worked out a cycle early. The engine keeps its own copy
+  // (take_q) for the head flags, and both flops are kept, because synthesis merges two
+  // equal flops into one, which then sits halfway. The head flags are registered from
+  // the FIFO's valid flag and marker bits and leave out a head taken in the last two
+  // cycles, whose pop has not yet reached the FIFO's registered valid flag.
   logic       take_q;
-  logic       take_pop;
   logic       head_ready;
   logic       head_stop;
   logic       head_restart;
@@ -469,12 +468,7 @@ module sdram_engine #(
       head_record  <= fresh && in_marker == 2'b00;
     end
 
-  (* keep *)
-  always_ff @(posedge clk or negedge rst_ctrl_n)
-    if (!rst_ctrl_n) take_pop <= 1'b0;
-    else             take_pop <= take;
-
-  assign in_ready = take_pop;
+  assign in_ready = take;
 
   //--------------------------------------------------------------------------
   // state

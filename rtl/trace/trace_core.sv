@@ -84,7 +84,7 @@ module trace_core
   logic         record_ready;
   logic [129:0] record_data;
 
-  prefetch_fifo #(.WIDTH(130), .DEPTH_LOG2(4)) trace_fifo (
+  prefetch_fifo #(.WIDTH(130), .DEPTH_LOG2(4), .POP_AHEAD(1'b1)) trace_fifo (
     .wr_clk   (clk_core),
     .wr_rst_n (rst_core_n),
     .wr_valid (merge_valid),

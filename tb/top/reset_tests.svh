@@ -34,7 +34,7 @@
   crossing_watch #(.NAME("trace FIFO, SDRAM side")) watch_trace_read (
     .clk(dut.clk_sdram), .reset_a_n(dut.u_trace.trace_fifo.wr_rst_n),
     .reset_b_n(dut.u_trace.trace_fifo.rd_rst_n), .offered(dut.u_trace.trace_fifo.rd_valid),
-    .taken(dut.u_trace.trace_fifo.rd_valid && dut.u_trace.trace_fifo.rd_ready),
+    .taken(dut.u_trace.trace_fifo.head.rd_fire),
     .live(dut.u_trace.trace_fifo.rd_live_n), .judge(1'b1));
   crossing_watch #(.NAME("readout FIFO, SDRAM side")) watch_readout_write (
     .clk(dut.clk_sdram), .reset_a_n(dut.u_trace.readout_fifo.wr_rst_n),

@@ -194,20 +194,29 @@ clean:
 	rm -rf $(BUILD)/vl_full $(BUILD)/vl_small $(BUILD)/run $(BUILD)/icarus
 
 # The trace FIFO alone, with its read clock faster and then slower than its write
-# clock. The wrong runs take copies whose valid flag after a pop looks at the popped
-# entry, whose full flag after a push looks at the old write pointer, or whose read
-# side is reset at once instead of on a read clock edge, and must fail.
+# clock, with the pop in the cycle of rd_ready and a cycle after it. The wrong runs take copies whose valid flag after a pop looks at the popped
+# entry, whose full flag after a push looks at the old write pointer, whose read side
+# is reset at once instead of on a read clock edge, or whose early pop ignores rd_ready,
+# and must fail.
 FIFO_RTL := $(REPO)/rtl/common/sync_bit.sv $(REPO)/rtl/common/reset_sync.sv
 FIFO     := $(REPO)/rtl/common/prefetch_fifo_read.sv $(REPO)/rtl/common/prefetch_fifo.sv
 fifo:
 	@mkdir -p $(BUILD)/fifo
 	iverilog -g2012 -o $(BUILD)/fifo/fast $(FIFO_RTL) $(FIFO) tb_prefetch_fifo.sv
 	iverilog -g2012 -o $(BUILD)/fifo/slow -P tb_prefetch_fifo.RD_PERIOD=16.0 $(FIFO_RTL) $(FIFO) tb_prefetch_fifo.sv
+	iverilog -g2012 -o $(BUILD)/fifo/ahead_fast -P tb_prefetch_fifo.POP_AHEAD=1 $(FIFO_RTL) $(FIFO) tb_prefetch_fifo.sv
+	iverilog -g2012 -o $(BUILD)/fifo/ahead_slow -P tb_prefetch_fifo.POP_AHEAD=1 -P tb_prefetch_fifo.RD_PERIOD=16.0 \
+	  $(FIFO_RTL) $(FIFO) tb_prefetch_fifo.sv
 	vvp -n $(BUILD)/fifo/fast > $(BUILD)/fifo/fast.log
 	vvp -n $(BUILD)/fifo/slow > $(BUILD)/fifo/slow.log
-	@grep -h "^sent" $(BUILD)/fifo/fast.log $(BUILD)/fifo/slow.log
+	vvp -n $(BUILD)/fifo/ahead_fast > $(BUILD)/fifo/ahead_fast.log
+	vvp -n $(BUILD)/fifo/ahead_slow > $(BUILD)/fifo/ahead_slow.log
+	@grep -h "^sent" $(BUILD)/fifo/fast.log $(BUILD)/fifo/slow.log $(BUILD)/fifo/ahead_fast.log \
+	  $(BUILD)/fifo/ahead_slow.log
 	grep -q "^RESULT: PASS" $(BUILD)/fifo/fast.log
 	grep -q "^RESULT: PASS" $(BUILD)/fifo/slow.log
+	grep -q "^RESULT: PASS" $(BUILD)/fifo/ahead_fast.log
+	grep -q "^RESULT: PASS" $(BUILD)/fifo/ahead_slow.log
 	sed 's/rd_fire ? valid_popped : valid_kept/valid_kept/' $(REPO)/rtl/common/prefetch_fifo_read.sv > $(BUILD)/fifo/wrong.sv
 	! cmp -s $(BUILD)/fifo/wrong.sv $(REPO)/rtl/common/prefetch_fifo_read.sv
 	iverilog -g2012 -o $(BUILD)/fifo/wrong $(FIFO_RTL) $(BUILD)/fifo/wrong.sv $(REPO)/rtl/common/prefetch_fifo.sv tb_prefetch_fifo.sv
@@ -230,3 +239,11 @@ fifo:
 	vvp -n $(BUILD)/fifo/wrong_reset > $(BUILD)/fifo/wrong_reset.log
 	grep -m 1 "^FAIL head" $(BUILD)/fifo/wrong_reset.log
 	! grep -q "^RESULT: PASS" $(BUILD)/fifo/wrong_reset.log
+	sed "s/else            rd_pop <= rd_ready;/else            rd_pop <= 1'b1;/" \
+	  $(REPO)/rtl/common/prefetch_fifo_read.sv > $(BUILD)/fifo/wrong_ahead.sv
+	! cmp -s $(BUILD)/fifo/wrong_ahead.sv $(REPO)/rtl/common/prefetch_fifo_read.sv
+	iverilog -g2012 -o $(BUILD)/fifo/wrong_ahead -P tb_prefetch_fifo.POP_AHEAD=1 $(FIFO_RTL) \
+	  $(BUILD)/fifo/wrong_ahead.sv $(REPO)/rtl/common/prefetch_fifo.sv tb_prefetch_fifo.sv
+	vvp -n $(BUILD)/fifo/wrong_ahead > $(BUILD)/fifo/wrong_ahead.log
+	grep -m 1 "^FAIL" $(BUILD)/fifo/wrong_ahead.log
+	! grep -q "^RESULT: PASS" $(BUILD)/fifo/wrong_ahead.log

@@ -5,6 +5,7 @@ module tb_prefetch_fifo;
 
   parameter real WR_PERIOD = 13.333;
   parameter real RD_PERIOD = 8.0;
+  parameter bit  POP_AHEAD = 1'b0;
 
   localparam int WIDTH = 16;
 
@@ -17,7 +18,13 @@ module tb_prefetch_fifo;
   always #(WR_PERIOD / 2.0) wr_clk = ~wr_clk;
   always #(RD_PERIOD / 2.0) rd_clk = ~rd_clk;
 
-  prefetch_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(4)) dut (.*);
+  prefetch_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(4), .POP_AHEAD(POP_AHEAD)) dut (.*);
+
+  // With POP_AHEAD the pop is that of rd_ready a cycle earlier
+  logic ready_late = 1'b0;
+  wire  popping    = rd_valid && (POP_AHEAD ? ready_late : rd_ready);
+
+  always @(posedge rd_clk) ready_late <= rd_ready;
 
   // Words count up between resets. A reset empties the FIFO, so the first word after
   // one sets the count again.
@@ -49,7 +56,7 @@ module tb_prefetch_fifo;
     else                        closing_edges = 0;
 
   always @(posedge rd_clk) begin
-    if (rd_valid && rd_ready) begin
+    if (popping) begin
       if (!resync && rd_data !== expect_data) begin
         errors++;
         if (errors < 5) $display("FAIL got %h, expected %h at %t", rd_data, expect_data, $time);
@@ -59,7 +66,7 @@ module tb_prefetch_fifo;
       resync = 0;
       received++;
     end
-    last_pop = rd_valid && rd_ready;
+    last_pop = popping;
     if (closing_edges >= 4) resync = 1;
     rd_ready <= $urandom_range(0, 3) < read_odds;
   end
@@ -80,7 +87,7 @@ module tb_prefetch_fifo;
     seen_pop[1]   = seen_pop[0];
     seen_data[1]  = seen_data[0];
     seen_valid[0] = rd_valid;
-    seen_pop[0]   = rd_valid && rd_ready;
+    seen_pop[0]   = popping;
     seen_data[0]  = rd_data;
   end
 
