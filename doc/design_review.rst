@@ -329,12 +329,15 @@ for 125 MHz (prefetched trace FIFO head, engine and data lanes).
        issues. Ring position 49 then holds record 49, which position 48 already holds.
        Clocks and resets says the controller finishes its current burst.
      - minor (the top level asserts ``rst_core`` and ``rst_sdram`` together)
-     - Not fixed yet. The FIFO's read side should assert the write side's reset
-       through a ``clk_sdram`` synchronizer, and the engine should clear ``in_held``
-       from the stage before it, so no WRITE is decided on a head that the reset then
-       removes.
-     - trace unit ``core-reset`` (fails; the same reset in the WRITE's issue cycle
-       passes)
+     - The FIFO's read side takes both resets through a ``clk_sdram`` synchronizer
+       and two more flops. Its valid flag falls an edge before its pointers and head
+       address are cleared, so a head seen valid stays in the head register for the
+       two edges in which the engine decides and issues its WRITE, and the engine
+       needs no change.
+     - trace unit ``core-reset`` (passes, and so does the same reset in the WRITE's
+       issue cycle); the FIFO bench's check that a head seen valid stays two edges,
+       over 40 resets of either side, catches a copy whose read side is reset at
+       once
    * - D2
      - ``rst_sdram`` falls 0.4 ns after the SDRAM clock edge that registers a WRITE
        (bank 1, column 0xEC, 40,016 ns into the oversubscribed stream). The
@@ -345,11 +348,18 @@ for 125 MHz (prefetched trace FIFO head, engine and data lanes).
        (0010) read with WE# already high as an ACTIVE to an open bank, or a REFRESH as
        a READ. The controller before this change cleared these pins the same way.
      - minor (the ring is emptied and the SDRAM initialized again after the reset)
-     - Not fixed yet. Clear only CS# asynchronously and keep RAS#, CAS#, WE#, BA and A
-       as plain registers, so that a reset at any phase gives the whole command or
-       COMMAND INHIBIT. The engine already allows for both (every bank counted open,
-       a refresh at once). The DQ and DQM changes hit only a burst the reset discards.
-     - trace unit ``sdram-reset-phase`` (fails)
+     - Clearing CS# alone asynchronously would still move a pin inside tIH. No
+       register of the engine takes ``rst_sdram`` as a reset any more. It passes a
+       two-flop synchronizer (``halt``), the ring side and DQM are reset an edge later,
+       and the command and address stages run on the power-on reset, so the commands
+       already decided reach the SDRAM and every pin changes on an edge. The lanes take
+       their own synchronizer, two flops longer, so DQ is released on an edge after
+       DQM is high. As no command is cut, a REFRESH in the pin stages is no longer
+       lost either.
+     - trace unit ``sdram-reset-phase`` (passes; the reset now falls 0.4 ns after the
+       next SDRAM edge that registers a WRITE) and ``sdram-reset-refresh`` (the reset
+       with a REFRESH in the pin stages; the SDRAM must register every REFRESH the
+       engine issued, 81 against 80 before the change)
    * - D3
      - Trace design notes, SDRAM controller, put read data in the input register CAS
        latency plus four cycles after the READ is decided, and Command timing puts it

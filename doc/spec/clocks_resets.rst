@@ -89,6 +89,12 @@ single ``rst_core`` net spanning the die was the slowest
 ``clk_core`` path of the whole image (9.1 ns of routing in one hop). The beat counter
 takes its reset synchronizer straight from ``por`` and PLL0 lock for the same reason.
 
+``rst_sdram`` is not used as an asynchronous reset by the SDRAM controller. The
+engine and the data lanes take it through two-flop synchronizers of their own, so
+their registers, and the command, address, mask and data pins, change on ``clk_sdram``
+edges only, and the SDRAM never sees a pin move inside its input hold time (Trace
+design notes, SDRAM controller).
+
 .. list-table:: What a reset of one domain alone does to the others
    :header-rows: 1
 
@@ -102,17 +108,19 @@ takes its reset synchronizer straight from ``por`` and PLL0 lock for the same re
        by the reset can leave bytes that are parsed as a command, so after any reset the
        host purges the FT232H buffers, sends no-operation commands until ``0x84``
        returns, and writes its settings again. The trace
-       FIFO to the SDRAM stops, and the SDRAM controller finishes its current burst and
-       keeps refreshing. The stop latch holds its state, so a stopped prototype stays
-       stopped.
+       FIFO to the SDRAM stops. Its read side sees the reset on the third ``clk_sdram``
+       edge, and the SDRAM controller writes the records it has taken by then,
+       finishes its current burst and keeps refreshing. The stop latch holds its
+       state, so a stopped prototype stays stopped.
    * - ``clk_sdram``
      - The trace FIFO accepts no record while either side is in reset. The merge holds
        the records in the port FIFOs until the controller has initialized again, so the
        first record after the reset is the one the merge held, and only records that
        find a port FIFO full are counted as trace overflow with a gap record. Core,
-       links and USB continue. The ring is emptied. The SDRAM keeps CKE high, and the controller's bank side, which
-       runs on ``rst_sdram_power``, closes every bank and keeps refreshing through the
-       reset. After the release it loads the mode register again (PRECHARGE ALL, eight
+       links and USB continue. The ring is emptied. The SDRAM keeps CKE high. The
+       commands the controller decided before it saw the reset reach the SDRAM, and
+       its bank side, which runs on ``rst_sdram_power``, then closes every bank and
+       keeps refreshing through the reset. After the release it loads the mode register again (PRECHARGE ALL, eight
        auto refreshes, mode register) without the 200 µs power-up wait, which only
        follows power-on or a reset during that wait.
    * - ``clk_usb``
@@ -126,7 +134,10 @@ takes its reset synchronizer straight from ``por`` and PLL0 lock for the same re
 No side of a crossing accepts a transfer while the other side is in reset. Each
 asynchronous FIFO holds its write side full and its read side empty until both of its
 resets have been released, so the first transfer after a reset ends is accepted in the
-first cycle in which both sides are out of reset.
+first cycle in which both sides are out of reset. The trace and readout FIFOs
+(``prefetch_fifo``) take a reset into their read side through a synchronizer, so the
+read side may still pop records already written for up to three read clock edges after
+either reset asserts (Trace design notes, Clock crossings).
 
 Start values
 ------------
@@ -220,10 +231,16 @@ link clock's reset synchronizer) and the largest Gray bus skew 0.59 ns.
      - static controls held through the start-up sequence
    * - ``clk_core``
      - ``clk_sdram``
-     - trace FIFO with Gray pointers; control by handshake
+     - trace FIFO with Gray pointers; control by handshake; ``rst_core`` into the
+       FIFO's read side through a two-flop synchronizer and two more flops
    * - ``clk_sdram``
      - ``clk_core``
-     - readout FIFO with Gray pointers
+     - readout FIFO with Gray pointers; ``rst_sdram`` into the FIFO's read side
+       through a two-flop synchronizer and two more flops
+   * - PLL0 lock
+     - ``clk_sdram``
+     - ``rst_sdram`` into the SDRAM engine (``halt``) and into the data lanes through
+       two-flop synchronizers
    * - ``clk_usb``
      - ``clk_core``
      - command and response FIFOs with Gray pointers

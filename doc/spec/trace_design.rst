@@ -204,29 +204,50 @@ power-on reset on ``clk_sdram``, and first rises when ``rst_sdram`` is released 
 power-on. An SDR SDRAM must see CKE high with NOP or COMMAND INHIBIT from the start of
 the power-up wait to the mode register load.
 
-The engine keeps its bank state, timers, refresh timer, state machine and command
-pins on ``rst_sdram_power``, and takes ``rst_sdram`` through a synchronizer
-(``halt``). The ring position, the FIFO handshake, the readout and the data lanes are
-reset by ``rst_sdram`` itself. So a reset of ``clk_sdram`` alone (a PLL0 unlock, or
-``rst_sdram`` with the clock running in the unit testbench) does the following:
+The engine keeps its bank state, timers, refresh timer, state machine and the
+command, address and CKE pins on ``rst_sdram_power``. ``rst_sdram`` can fall at any
+point of a cycle, so no register of the engine sees it directly. It passes a two-flop
+synchronizer (``halt``), and the ring position, the FIFO handshake, the readout and
+DQM are reset one edge after ``halt`` rises. Every input of a pin register therefore
+changes on a ``clk_sdram`` edge, and no pin moves inside the SDRAM's input hold time.
+The data lanes take ``rst_sdram`` through a synchronizer of their own in
+``sdram_ctrl``, two flops longer than the engine's, so DQ is released on an edge too,
+and never before DQM is high, even when the two synchronizers resolve a cycle apart.
+A reset of ``clk_sdram`` alone (a PLL0 unlock, or ``rst_sdram`` with the clock running
+in the unit testbench) then goes as follows:
 
-#. ``rst_sdram`` clears the command and address pin stages at once and sets DQM high.
-   A command already decided is lost, and the rest of a burst in flight is masked.
-#. Two cycles later ``halt`` is seen. The pin stages are handed back to the engine,
-   every bank counts as open, and the engine closes them with PRECHARGE ALL once tRAS
-   and write recovery allow, then gives an auto refresh at once (a REFRESH may have
-   been among the commands lost in step 1). An end of CLOSE decided in that cycle is
-   dropped, because it was decided before every bank counted as open.
+#. Every command decided before ``halt`` was seen issues and passes the pin stages to
+   the SDRAM in order. No REFRESH, PRECHARGE or burst is cut, so the bank side's
+   timers hold tRFC, tRP, tWR and tRAS for all of them.
+#. In the first cycle of ``halt`` every bank counts as open, and the engine closes
+   them with PRECHARGE ALL once tRAS and write recovery allow, then gives an auto
+   refresh at once. An end of CLOSE decided in that cycle is dropped, because it was
+   decided before every bank counted as open.
+#. One edge later the ring side is reset and DQM goes high, which masks the rest of
+   a burst in flight. The lanes release DQ one or two edges after that.
 #. While the reset lasts the engine refreshes every 960 cycles and issues nothing else.
 #. When ``halt`` falls it runs PRECHARGE ALL, eight auto refreshes and the mode
    register without the power-up wait, and reports the SDRAM initialized again about
-   77 cycles later (614 ns after the release in the ``sdram-reset`` case).
+   77 cycles later (611 ns after the release in the ``sdram-reset`` case).
 
 A reset during the power-up wait, before the mode register was first loaded, starts
 the wait again from the release instead. The ring is empty after any such reset.
-Note that a PLL0 unlock also stops ``clk_sdram``, and nothing can be refreshed while
-it is stopped; the pin stages are cleared at the unlock so that a command held in
-them does not reach the SDRAM a second time when the clock returns.
+
+Only the first flop of each synchronizer samples ``rst_sdram`` as data. It can go
+metastable when ``rst_sdram`` falls inside its setup and hold window, and it has a
+whole cycle to settle before the second flop takes it, as in every two-flop
+synchronizer of the pod. Clearing only the stages in front of the pin registers
+asynchronously would not do: a pin register would then take an input that moves
+between edges and could go metastable itself, at the ball.
+
+A PLL0 unlock stops ``clk_sdram`` and the SDRAM's clock together, because both come
+from PLL0, so the SDRAM sees no edge while the pins keep their values. The pin stages
+keep their commands and pass them on when the clock returns. At the restart the first
+``clk_sdram`` edge comes 4.0 ns before the first SDRAM clock edge (``CLKOS2``
+follows ``CLKOS`` by three VCO periods), so no command reaches the SDRAM twice. When
+the clock stops within the 4 ns between a ``clk_sdram`` edge and the SDRAM clock edge,
+the command in the last pin register is never seen, which is why every bank counts as
+open and a refresh comes at once. Nothing can be refreshed while the clock is stopped.
 
 All pin registers are in the I/O cells but the three of DQ7. Its ball T3 lies in a
 bottom tile that the Trellis database describes only as a plain pad, with no I/O
@@ -584,17 +605,37 @@ Clock crossings
 
 Both FIFOs hold their write side full and their read side empty until both resets
 have been released, as every ``async_fifo`` does. ``prefetch_fifo`` has the same
-pointers and resets, but its read side keeps the head word and its valid flag in
-registers. It keeps the read pointer and the pointer after it, each also in Gray code,
-works out the next valid flag and RAM address for a pop and for no pop, and a pop
-only selects between them.
+pointers, but its read side keeps the head word and its valid flag in registers. It
+keeps the read pointer and the pointer after it, each also in Gray code, works out the
+next valid flag and RAM address for a pop and for no pop, and a pop only selects
+between them.
+
+The write side of ``prefetch_fifo`` takes either reset at once. The read side takes
+both through a two-flop synchronizer of the read clock and two more flops, so its
+registers change on read clock edges only. Its valid flag falls on the edge after the
+synchronizer's output, and its pointers and RAM address are cleared one edge later.
+A head seen valid therefore stays in the head register for two more edges unless it
+is popped, and that is as long as the engine acts on it: the head flags register the
+valid flag, the WRITE is decided in the next cycle and issued in the one after, when
+the lanes take the word. Before this a ``clk_core`` reset that fell in the cycle that
+decides a WRITE cleared the read side at once, the head register took ``mem[0]`` at
+the end of that cycle, and the lanes wrote that stale word to the ring (design review
+row D1). The read side goes on popping for up to three read clock edges after either
+reset asserts, and the records it pops then are written.
+
+The trace FIFO is built with ``POP_AHEAD``. There ``rd_ready`` asks for the pop of the
+next cycle, so the engine's take goes to the FIFO straight from its decision
+registers, the pop flop sits by the FIFO's RAM, and the RAM address of the head word
+is a register worked out a cycle ahead. The address net to the 33 RAM blocks then
+starts at a flop, and the take reaches only the last multiplexer in front of it.
 
 A reset of ``clk_sdram`` alone empties both FIFOs and the ring, keeps CKE high, closes
 the banks and keeps refreshing, and loads the mode register again after the release
 (SDRAM controller). The merge then holds
 its records in the port FIFOs until the controller has initialized again, and records
 that find a port FIFO full are counted as overflow with a gap record. A reset of
-``clk_core`` alone leaves the controller writing what it already has and refreshing,
+``clk_core`` alone leaves the controller writing the records it takes in the three
+``clk_sdram`` cycles before the trace FIFO's read side sees the reset, and refreshing,
 and the ring keeps its position.
 
 Readout

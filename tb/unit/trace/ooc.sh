@@ -32,7 +32,7 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --seed "$seed" 
   || { grep -E "ERROR|Max frequency" "$out/pnr.log"; exit 1; }
 
 grep -q "Max frequency for clock" "$out/pnr.log" || { echo "no frequency report in $out/pnr.log"; exit 1; }
-grep -E "TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD" "$out/pnr.log" | head -n 4
+grep -m 4 -E "TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD" "$out/pnr.log"
 grep "Max frequency for clock" "$out/pnr.log" | tail -n 2
 
 # the worst routed path into the trace FIFO's head word, estimated as flow/path_estimate.py does
