@@ -138,19 +138,24 @@ single ``rst_core`` net spanning the die was the slowest
 ``clk_core`` path of the whole image (9.1 ns of routing in one hop). The beat counter
 takes its reset synchronizer straight from ``por`` and PLL0 lock for the same reason.
 
-The SDRAM data lanes sit by the DQ balls at the bottom left, far from the engine at
-the right edge, and they have a synchronizer of their own (``rst_lanes``), fed from
-``por`` and PLL0 lock as ``rst_sdram`` is. When they took a copy of ``rst_sdram``,
-the inverter that their copies' active-high LSR pins need was merged by synthesis
-with the engine's halt synchronizer input (``!rst_n``) into one LUT, which its 43
-other loads in the engine and the trace unit's ``clk_sdram`` side pulled to the right. That LUT's net to the lanes' copies
-was the slowest ``clk_sdram`` path on seed 4 of the release run (5.16 ns of routing).
-``rst_lanes`` runs active high, set while asserted, so synthesis cannot merge it
-with ``rst_sdram``, and its flop drives the copies' LSR pins without a LUT. The lanes'
-copies release in the same cycle as the engine's copy of ``rst_sdram``, or a cycle
-apart when the two first stages resolve the release differently. The lanes cannot
-tell, because the engine sends no WRITE or READ until its initialization ends,
-thousands of cycles later.
+``rst_sdram`` is not used as an asynchronous reset by the SDRAM controller. The
+engine and the data lanes take it through two-flop synchronizers of their own, so
+their registers, and the command, address, mask and data pins, change on ``clk_sdram``
+edges only, and the SDRAM never sees a pin move inside its input hold time (Trace
+design notes, SDRAM controller).
+
+The data lanes sit by the DQ balls at the bottom left, far from the engine at the
+right edge. Their reset leaves the controller's synchronizer two edges after the
+engine's and passes one more synchronizer in the lanes (``rst_lanes``), which runs
+active high. When the lanes took a copy of ``rst_sdram`` itself, the inverter that
+their copies' active-high LSR pins need was merged by synthesis with the engine's
+halt synchronizer input (``!rst_n``) into one LUT, which its 43 other loads in the
+engine and the trace unit's ``clk_sdram`` side pulled to the right. That LUT's net to
+the lanes' copies was the slowest ``clk_sdram`` path on seed 4 of the release 1.0 run
+(5.16 ns of routing). ``rst_lanes`` is set while asserted, so synthesis cannot merge it
+with ``rst_sdram``, and its flop drives the copies' LSR pins without a LUT. The engine
+sends no WRITE or READ until its initialization ends, thousands of cycles after the
+release, so the lanes' later release is never seen.
 
 DQ7's capture flop on ``clk_dq7`` has no reset. Its value only reaches the read
 buffer when the engine asks for a read word, so it needs none, and no reset has to
@@ -169,17 +174,19 @@ cross into ``clk_dq7``.
        by the reset can leave bytes that are parsed as a command, so after any reset the
        host purges the FT232H buffers, sends no-operation commands until ``0x84``
        returns, and writes its settings again. The trace
-       FIFO to the SDRAM stops, and the SDRAM controller finishes its current burst and
-       keeps refreshing. The stop latch holds its state, so a stopped prototype stays
-       stopped.
+       FIFO to the SDRAM stops. Its read side sees the reset on the third ``clk_sdram``
+       edge, and the SDRAM controller writes the records it has taken by then,
+       finishes its current burst and keeps refreshing. The stop latch holds its
+       state, so a stopped prototype stays stopped.
    * - ``clk_sdram``
      - The trace FIFO accepts no record while either side is in reset. The merge holds
        the records in the port FIFOs until the controller has initialized again, so the
        first record after the reset is the one the merge held, and only records that
        find a port FIFO full are counted as trace overflow with a gap record. Core,
-       links and USB continue. The ring is emptied. The SDRAM keeps CKE high, and the controller's bank side, which
-       runs on ``rst_sdram_power``, closes every bank and keeps refreshing through the
-       reset. After the release it loads the mode register again (PRECHARGE ALL, eight
+       links and USB continue. The ring is emptied. The SDRAM keeps CKE high. The
+       commands the controller decided before it saw the reset reach the SDRAM, and
+       its bank side, which runs on ``rst_sdram_power``, then closes every bank and
+       keeps refreshing through the reset. After the release it loads the mode register again (PRECHARGE ALL, eight
        auto refreshes, mode register) without the 200 µs power-up wait, which only
        follows power-on or a reset during that wait.
    * - ``clk_usb``
@@ -193,7 +200,10 @@ cross into ``clk_dq7``.
 No side of a crossing accepts a transfer while the other side is in reset. Each
 asynchronous FIFO holds its write side full and its read side empty until both of its
 resets have been released, so the first transfer after a reset ends is accepted in the
-first cycle in which both sides are out of reset.
+first cycle in which both sides are out of reset. The trace and readout FIFOs
+(``prefetch_fifo``) take a reset into their read side through a synchronizer, so the
+read side may still pop records already written for up to three read clock edges after
+either reset asserts (Trace design notes, Clock crossings).
 
 Start values
 ------------
@@ -290,10 +300,12 @@ link clock's reset synchronizer) and the largest Gray bus skew 0.59 ns.
      - static controls held through the start-up sequence
    * - ``clk_core``
      - ``clk_sdram``
-     - trace FIFO with Gray pointers; control by handshake
+     - trace FIFO with Gray pointers; control by handshake; ``rst_core`` into the
+       FIFO's read side through a two-flop synchronizer and two more flops
    * - ``clk_sdram``
      - ``clk_core``
-     - readout FIFO with Gray pointers
+     - readout FIFO with Gray pointers; ``rst_sdram`` into the FIFO's read side
+       through a two-flop synchronizer and two more flops
    * - ``clk_dq7``
      - ``clk_sdram``
      - DQ7's read bit into the read buffer without a synchronizer, because both are
@@ -302,6 +314,10 @@ link clock's reset synchronizer) and the largest Gray bus skew 0.59 ns.
    * - ``sdram_dq[7]``
      - ``clk_dq7``
      - DQ7's ball, timed by the SDRAM read budget
+   * - PLL0 lock
+     - ``clk_sdram``
+     - ``rst_sdram`` into the SDRAM engine (``halt``) and into the data lanes through
+       two-flop synchronizers
    * - ``clk_usb``
      - ``clk_core``
      - command and response FIFOs with Gray pointers

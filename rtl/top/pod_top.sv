@@ -425,8 +425,7 @@ module pod_top (
 
   // trace merge and SDRAM controller; the filters sit in g_port
   trace_core u_trace (
-    .clk_core, .rst_core_n(rst_trace_n), .clk_sdram, .clk_dq7, .rst_sdram_n,
-    .rst_sdram_async_n(rst_pll0_n), .rst_sdram_power_n,
+    .clk_core, .rst_core_n(rst_trace_n), .clk_sdram, .clk_dq7, .rst_sdram_n, .rst_sdram_power_n,
     .head_valid(trace_head_valid), .head_record(trace_head_record), .head_pop(trace_head_pop),
     .loss_open(trace_loss_open), .loss_open_cycle(trace_loss_open_cycle),
     .released_cycle, .released_valid(released_any),

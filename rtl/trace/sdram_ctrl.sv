@@ -15,7 +15,6 @@ module sdram_ctrl #(
   input  logic                 clk,
   input  logic                 clk_dq7,
   input  logic                 rst_n,
-  input  logic                 rst_async_n,
   input  logic                 rst_power_n,
 
   // restart marker, stop marker, record
@@ -51,6 +50,18 @@ module sdram_ctrl #(
   logic [3:0]   capture_early;
   logic [127:0] read_words;
 
+  // The lanes see rst_n through a synchronizer of their own and two more edges, so DQ
+  // is released on a clock edge and never before the engine has set DQM high, even
+  // when the two synchronizers resolve a cycle apart.
+  logic       lanes_seen_n;
+  logic [1:0] lanes_delay = '0;
+
+  sync_bit lanes_sync (.clk, .rst_n(rst_power_n), .d(rst_n), .q(lanes_seen_n));
+
+  always_ff @(posedge clk or negedge rst_power_n)
+    if (!rst_power_n) lanes_delay <= '0;
+    else              lanes_delay <= {lanes_delay[0], lanes_seen_n};
+
   sdram_engine #(
     .RING_LOG2      (RING_LOG2),
     .INIT_CYCLES    (INIT_CYCLES),
@@ -85,12 +96,10 @@ module sdram_ctrl #(
     .sdram_dqm
   );
 
-  // The lanes synchronize rst_async_n themselves rather than take rst_n, which
-  // synthesis would invert in a LUT shared with the engine's halt synchronizer.
   sdram_lanes lanes (
     .clk,
     .clk_dq7,
-    .rst_async_n,
+    .rst_lanes_n   (lanes_delay[1]),
     .write_issue,
     .record        (in_data[127:0]),
     .capture_early,

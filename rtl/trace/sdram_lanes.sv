@@ -2,12 +2,13 @@
 //
 // A plain register pipeline. The WRITE and the read buffer's load enables come from
 // the controller's registers and are registered again here before they fan out, so
-// no wire from the controller ends in logic on this side of the die. The reset is
-// synchronized here too, from the clk_sdram reset before its synchronizer.
+// no wire from the controller ends in logic on this side of the die. The reset comes
+// from the controller's own flop, two edges after the engine sees it, and is
+// synchronized once more here.
 module sdram_lanes (
   input  logic         clk,
   input  logic         clk_dq7,
-  input  logic         rst_async_n,
+  input  logic         rst_lanes_n,
 
   input  logic         write_issue,
   input  logic [127:0] record,
@@ -18,16 +19,15 @@ module sdram_lanes (
 );
 
   // reset synchronizer
-  // It runs active high, unlike reset_sync. A copy of the controller's own synchronizer
-  // would be merged with it by synthesis, and the inverter on rst_n that the LSR pins
-  // need would again be shared with the engine. This one drives the copies' LSR pins
-  // straight from its flop.
+  // It runs active high, unlike reset_sync, so it drives the copies' LSR pins straight
+  // from its flop. When the lanes took rst_n, synthesis merged the inverter those pins
+  // need with the engine's, and that net crossed the die.
   (* async_reg = "true" *) logic [1:0] rst_stage = '1;
   logic rst_n;
   logic rst_lane_n;
 
-  always_ff @(posedge clk or negedge rst_async_n)
-    if (!rst_async_n) rst_stage <= '1;
+  always_ff @(posedge clk or negedge rst_lanes_n)
+    if (!rst_lanes_n) rst_stage <= '1;
     else              rst_stage <= {rst_stage[0], 1'b0};
 
   assign rst_n = !rst_stage[1];

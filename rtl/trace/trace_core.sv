@@ -12,7 +12,6 @@ module trace_core
   input  logic                               clk_sdram,
   input  logic                               clk_dq7,
   input  logic                               rst_sdram_n,
-  input  logic                               rst_sdram_async_n,
   input  logic                               rst_sdram_power_n,
 
   // from the trace filters beside the ports, port p in slice p
@@ -86,7 +85,7 @@ module trace_core
   logic         record_ready;
   logic [129:0] record_data;
 
-  prefetch_fifo #(.WIDTH(130), .DEPTH_LOG2(4)) trace_fifo (
+  prefetch_fifo #(.WIDTH(130), .DEPTH_LOG2(4), .POP_AHEAD(1'b1)) trace_fifo (
     .wr_clk   (clk_core),
     .wr_rst_n (rst_core_n),
     .wr_valid (merge_valid),
@@ -142,7 +141,6 @@ module trace_core
     .clk          (clk_sdram),
     .clk_dq7      (clk_dq7),
     .rst_n        (rst_sdram_n),
-    .rst_async_n  (rst_sdram_async_n),
     .rst_power_n  (rst_sdram_power_n),
     .in_valid     (record_valid),
     .in_ready     (record_ready),

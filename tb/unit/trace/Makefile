@@ -15,8 +15,8 @@ VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wn
 
 CASE_NAMES := oversubscribed skewed filters drain
 
-.PHONY: all fifo onehot depth verilator icarus dq7-late wrong drain-wrong dense rate sdram-reset sdram-reset-phase core-reset cases ooc place clean
-all: fifo onehot depth verilator icarus dq7-late wrong drain-wrong dense rate sdram-reset
+.PHONY: all fifo onehot depth verilator icarus dq7-late wrong drain-wrong dense rate sdram-reset sdram-reset-phase sdram-reset-refresh core-reset cases ooc place clean
+all: fifo onehot depth verilator icarus dq7-late wrong drain-wrong dense rate sdram-reset sdram-reset-phase sdram-reset-refresh core-reset
 
 # full ring, and a ring of 2,048 records that the oversubscribed case wraps
 $(BUILD)/vl_full/tb_trace: $(RTL) $(TB)
@@ -100,8 +100,8 @@ sdram-reset: $(BUILD)/vl_full/tb_trace
 	@grep -E "^(reset|FAIL|SDRAM)" $(BUILD)/run/sdram_reset_init.log
 	grep -q "^RESULT: PASS" $(BUILD)/run/sdram_reset_init.log
 
-# Known failing, outside all. The reset falls 0.4 ns after the SDRAM's clock edge while a
-# WRITE is on the command pins, and their asynchronous clear breaks the input hold time.
+# The reset falls 0.4 ns after the SDRAM's clock edge that registers a WRITE. No pin may
+# change inside the SDRAM's input hold time.
 sdram-reset-phase: $(BUILD)/vl_full/tb_trace
 	@mkdir -p $(BUILD)/run
 	cd $(REPO) && $(BUILD)/vl_full/tb_trace +case=tests/cases/trace/oversubscribed +sdram_reset=40016 \
@@ -109,8 +109,18 @@ sdram-reset-phase: $(BUILD)/vl_full/tb_trace
 	@grep -E "^(reset: pins|SDRAM violation)" $(BUILD)/run/sdram_reset_phase.log
 	grep -q "^RESULT: PASS" $(BUILD)/run/sdram_reset_phase.log
 
-# Known failing, outside all. A clk_core reset 1 ns into a WRITE decision writes a stale
-# FIFO entry into the ring. The same reset in the WRITE's issue cycle must pass.
+# clk_sdram reset 1 ns after a REFRESH's issue cycle, so the REFRESH is in the pin
+# stages. The SDRAM must register every REFRESH the engine issued, and the model's tRFC,
+# tRP and tWR checks must hold across the reset.
+sdram-reset-refresh: $(BUILD)/vl_full/tb_trace
+	@mkdir -p $(BUILD)/run
+	cd $(REPO) && $(BUILD)/vl_full/tb_trace +case=tests/cases/trace/oversubscribed +sdram_reset=40000 \
+	  +reset_at_refresh > $(BUILD)/run/sdram_reset_refresh.log || true
+	@grep -E "^(reset: 1 ns|FAIL|SDRAM)" $(BUILD)/run/sdram_reset_refresh.log
+	grep -q "^RESULT: PASS" $(BUILD)/run/sdram_reset_refresh.log
+
+# A clk_core reset 1 ns into the cycle that decides a WRITE, and the same reset in the
+# WRITE's issue cycle. No record of the ring may repeat or go back.
 CORE_RESET_RTL := $(REPO)/rtl/common/sync_bit.sv $(REPO)/rtl/common/reset_sync.sv \
        $(REPO)/rtl/common/reset_copy.sv $(REPO)/rtl/common/prefetch_fifo_read.sv \
        $(REPO)/rtl/common/prefetch_fifo.sv $(REPO)/rtl/trace/sdram_lanes.sv \
@@ -197,19 +207,29 @@ clean:
 	rm -rf $(BUILD)/vl_full $(BUILD)/vl_small $(BUILD)/run $(BUILD)/icarus
 
 # The trace FIFO alone, with its read clock faster and then slower than its write
-# clock. The wrong runs take copies whose valid flag after a pop looks at the popped
-# entry, or whose full flag after a push looks at the old write pointer, and must fail.
+# clock, with the pop in the cycle of rd_ready and a cycle after it. The wrong runs take copies whose valid flag after a pop looks at the popped
+# entry, whose full flag after a push looks at the old write pointer, whose read side
+# is reset at once instead of on a read clock edge, or whose early pop ignores rd_ready,
+# and must fail.
 FIFO_RTL := $(REPO)/rtl/common/sync_bit.sv $(REPO)/rtl/common/reset_sync.sv
 FIFO     := $(REPO)/rtl/common/prefetch_fifo_read.sv $(REPO)/rtl/common/prefetch_fifo.sv
 fifo:
 	@mkdir -p $(BUILD)/fifo
 	iverilog -g2012 -o $(BUILD)/fifo/fast $(FIFO_RTL) $(FIFO) tb_prefetch_fifo.sv
 	iverilog -g2012 -o $(BUILD)/fifo/slow -P tb_prefetch_fifo.RD_PERIOD=16.0 $(FIFO_RTL) $(FIFO) tb_prefetch_fifo.sv
+	iverilog -g2012 -o $(BUILD)/fifo/ahead_fast -P tb_prefetch_fifo.POP_AHEAD=1 $(FIFO_RTL) $(FIFO) tb_prefetch_fifo.sv
+	iverilog -g2012 -o $(BUILD)/fifo/ahead_slow -P tb_prefetch_fifo.POP_AHEAD=1 -P tb_prefetch_fifo.RD_PERIOD=16.0 \
+	  $(FIFO_RTL) $(FIFO) tb_prefetch_fifo.sv
 	vvp -n $(BUILD)/fifo/fast > $(BUILD)/fifo/fast.log
 	vvp -n $(BUILD)/fifo/slow > $(BUILD)/fifo/slow.log
-	@grep -h "^sent" $(BUILD)/fifo/fast.log $(BUILD)/fifo/slow.log
+	vvp -n $(BUILD)/fifo/ahead_fast > $(BUILD)/fifo/ahead_fast.log
+	vvp -n $(BUILD)/fifo/ahead_slow > $(BUILD)/fifo/ahead_slow.log
+	@grep -h "^sent" $(BUILD)/fifo/fast.log $(BUILD)/fifo/slow.log $(BUILD)/fifo/ahead_fast.log \
+	  $(BUILD)/fifo/ahead_slow.log
 	grep -q "^RESULT: PASS" $(BUILD)/fifo/fast.log
 	grep -q "^RESULT: PASS" $(BUILD)/fifo/slow.log
+	grep -q "^RESULT: PASS" $(BUILD)/fifo/ahead_fast.log
+	grep -q "^RESULT: PASS" $(BUILD)/fifo/ahead_slow.log
 	sed 's/rd_fire ? valid_popped : valid_kept/valid_kept/' $(REPO)/rtl/common/prefetch_fifo_read.sv > $(BUILD)/fifo/wrong.sv
 	! cmp -s $(BUILD)/fifo/wrong.sv $(REPO)/rtl/common/prefetch_fifo_read.sv
 	iverilog -g2012 -o $(BUILD)/fifo/wrong $(FIFO_RTL) $(BUILD)/fifo/wrong.sv $(REPO)/rtl/common/prefetch_fifo.sv tb_prefetch_fifo.sv
@@ -224,3 +244,19 @@ fifo:
 	vvp -n $(BUILD)/fifo/wrong_full > $(BUILD)/fifo/wrong_full.log
 	grep -m 1 "^FAIL" $(BUILD)/fifo/wrong_full.log
 	! grep -q "^RESULT: PASS" $(BUILD)/fifo/wrong_full.log
+	sed 's/assign rd_live_n = rd_closing_delay\[1\];/assign rd_live_n = both_rst_n \&\& rd_closing_delay[1];/' \
+	  $(REPO)/rtl/common/prefetch_fifo.sv > $(BUILD)/fifo/wrong_reset.sv
+	! cmp -s $(BUILD)/fifo/wrong_reset.sv $(REPO)/rtl/common/prefetch_fifo.sv
+	iverilog -g2012 -o $(BUILD)/fifo/wrong_reset $(FIFO_RTL) \
+	  $(REPO)/rtl/common/prefetch_fifo_read.sv $(BUILD)/fifo/wrong_reset.sv tb_prefetch_fifo.sv
+	vvp -n $(BUILD)/fifo/wrong_reset > $(BUILD)/fifo/wrong_reset.log
+	grep -m 1 "^FAIL head" $(BUILD)/fifo/wrong_reset.log
+	! grep -q "^RESULT: PASS" $(BUILD)/fifo/wrong_reset.log
+	sed "s/else            rd_pop <= rd_ready;/else            rd_pop <= 1'b1;/" \
+	  $(REPO)/rtl/common/prefetch_fifo_read.sv > $(BUILD)/fifo/wrong_ahead.sv
+	! cmp -s $(BUILD)/fifo/wrong_ahead.sv $(REPO)/rtl/common/prefetch_fifo_read.sv
+	iverilog -g2012 -o $(BUILD)/fifo/wrong_ahead -P tb_prefetch_fifo.POP_AHEAD=1 $(FIFO_RTL) \
+	  $(BUILD)/fifo/wrong_ahead.sv $(REPO)/rtl/common/prefetch_fifo.sv tb_prefetch_fifo.sv
+	vvp -n $(BUILD)/fifo/wrong_ahead > $(BUILD)/fifo/wrong_ahead.log
+	grep -m 1 "^FAIL" $(BUILD)/fifo/wrong_ahead.log
+	! grep -q "^RESULT: PASS" $(BUILD)/fifo/wrong_ahead.log

@@ -31,7 +31,7 @@ module tb_core_reset;
   logic         record_ready;
   logic [129:0] record_data;
 
-  prefetch_fifo #(.WIDTH(130), .DEPTH_LOG2(4)) trace_fifo (
+  prefetch_fifo #(.WIDTH(130), .DEPTH_LOG2(4), .POP_AHEAD(1'b1)) trace_fifo (
     .wr_clk   (clk_core),
     .wr_rst_n (rst_core_n),
     .wr_valid (push_valid),
@@ -62,7 +62,6 @@ module tb_core_reset;
     .clk          (clk_sdram),
     .clk_dq7      (clk_dq7),
     .rst_n        (rst_sdram_n),
-    .rst_async_n  (rst_sdram_n),
     .rst_power_n  (rst_sdram_power_n),
     .in_valid     (record_valid),
     .in_ready     (record_ready),
@@ -118,8 +117,9 @@ module tb_core_reset;
   always @(posedge clk_sdram) begin
     #0.01;
     if (armed && (at_issue ? controller.engine.en_write_q :
-                  controller.engine.decide && controller.engine.write_cond &&
-                  controller.engine.in_run && !controller.engine.hold_off)) begin
+                  controller.engine.slot && controller.engine.in_run &&
+                  controller.engine.head_record && controller.engine.burst_ok &&
+                  controller.engine.write_row_open)) begin
       armed = 1'b0;
       #1.0;
       reset_at   = $realtime;
