@@ -100,7 +100,8 @@ Addresses are word addresses. Registers not listed read as zero and ignore write
      - R
      - bit 0 stop latch, bit 1 armed, bits 3 to 2 active step, bit 4 stop
        acknowledge input, bits 11 to 8 port locked, bits 15 to 12 port live
-       (admitted and synchronized), bits 19 to 16 port held out, bit 20 PLL0 lock,
+       (locked and synchronized, and after a link loss until the records received
+       before it have passed the port), bits 19 to 16 port held out, bit 20 PLL0 lock,
        bit 21 PLL1 lock, bit 22 USB transmit order fault (sticky)
    * - ``0x0004``
      - ``STEPS``
@@ -312,7 +313,9 @@ Every port register resets to zero.
    * - ``0x9C``
      - ``TRACE_OVERFLOWS``
      - R
-     - records lost to a full port trace FIFO (zero in normal operation)
+     - records lost to a full port trace FIFO, and link losses dropped because two
+       losses of the port were still open in its trace filter (zero in normal
+       operation)
    * - ``0x10 + 4r``
      - ``RANGE_BASE_LOW[r]``
      - RW
@@ -404,8 +407,9 @@ positions 0 to ``HISTORY_STATUS`` position minus 1; after that every position is
 and the oldest is at the write position. The host reads a port's ring once
 ``CAPTURE_STATUS`` shows the capture frozen and the port's ``HISTORY_STATUS`` shows its
 ring frozen. The two differ only on a port whose link loss belongs to the capture, which
-freezes once its loss entry is in, at most 7.5 µs later (the drain of the records
-received before the loss and the flush walk of 512 core cycles).
+freezes once its loss entry is in, within about 80 core cycles (1.07 µs) of the loss
+being seen (the drain of the records received before the loss, specification page Budgets,
+section Link loss).
 
 A capture starts at reset, at a release of the stop latch and at a trace restart.
 Re-arming the sequencer alone does not start one.

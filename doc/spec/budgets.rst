@@ -54,6 +54,102 @@ on a port that has failed without being detected still stops the prototype withi
 pipeline steps together (867 ns), so in normal traffic a cycle is released because
 every live port has delivered it, and cycle order holds.
 
+Link loss
+---------
+
+A lost port stays in the live set until the records it received whole before the loss
+have passed through it. It then writes its loss record, stamped with its last good
+cycle, and leaves the sequencer's and the merge's live set, and only after that does
+its flush walk of 512 core cycles run. The other ports therefore wait for the drain
+alone. Every figure below is in core cycles, counted from the cycle in which the link
+manager's ``rx_lost`` is high (cycle 0), and every one of them is a bound that the
+testbench may check.
+
+.. list-table:: Drain, from ``rx_lost`` to ``loss_drained``
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - split what the port still holds: at most 6 records in the record FIFO and one in
+       the splitter, each taking 5 cycles (5 events, or one FIFO fetch)
+     - 35
+   * - W beat replays: 16 beats staged at the loss, and one beat staged by each of the
+       next 6 records
+     - 22
+   * - last event taken, then ``flush_request`` and the port core's own flush start
+     - 2
+   * - last event through C0 to C7 and the output register, pipeline seen empty
+     - 9
+   * - flush walk starts, ``loss_drained`` pulses
+     - 1
+   * - total, rounded up
+     - 70
+
+The W replay line is generous, because a record that stages its W beat seldom also
+brings the AW that replays it, but the bound does not rely on that.
+
+.. list-table:: Link loss bounds
+   :header-rows: 1
+
+   * - Event
+     - Core cycles after ``rx_lost``
+   * - ``loss_drained`` (first cycle of the flush walk)
+     - at most 70
+   * - ``port_live`` low (exactly 4 cycles after ``loss_drained``)
+     - at most 74
+   * - loss record written into the port's trace FIFO (at most 4 cycles after
+       ``loss_drained``)
+     - at most 74
+   * - loss entry in the port's history pending buffer (at most 3 cycles after
+       ``loss_drained``)
+     - at most 73
+   * - the merge no longer waits on the lost port (its loss record is at its FIFO head,
+       or has left)
+     - at most 80
+   * - flush walk ends, ``flush_done``
+     - at most 582
+
+While the drain runs the port is live, so the sequencer holds cycles after the lost
+port's last good cycle until ``port_live`` falls, and never past their deadline. The
+merge holds every port while the lost port's loss is open and its FIFO head is empty.
+One loss therefore holds the other ports for at most 80 core cycles (1.07 µs, 10.7
+prototype cycles at 10 MHz). Losses on two ports in a row hold them for at most 160
+core cycles, because each loss holds for at most 80 and two holds add up only when
+they do not overlap. Losses on all four ports in a row hold them for at most 320.
+
+One port cannot lose its link twice within one hold. Its second ``rx_lost`` comes at
+least 814 core cycles after the first, and later by the training: the walk (512),
+the log entry, ``RESTART`` (9), ``WAIT_CLOCK`` (256) and the start-up sequence (36). The backlog left by
+the first hold, at most 2 records a prototype cycle for 10.7 cycles, drains at the
+SDRAM's 3.07 records a cycle in about 21 prototype cycles (160 core cycles), so one port
+lost twice in a row needs no more room than one loss.
+
+Between the link's last good record and ``rx_lost`` the port is a live port that has
+gone silent, and the deadline rule of Stop latency bounds that wait, as for any
+silent port. For a stopped clock ``rx_lost`` comes at most about 21 core cycles after
+the last ``sclk`` edge (16 quiet cycles, the synchronizer and the manager).
+
+.. list-table:: Trace record FIFO bound (Trace design notes, Record FIFO)
+   :header-rows: 1
+
+   * - Case
+     - Merge stop (prototype cycles at 10 MHz)
+     - Backlog, 256 + 2 (15 + stop)
+   * - no loss
+     - 0
+     - 290
+   * - one loss, or one port lost twice in a row
+     - 10.7
+     - 308
+   * - losses on two ports in a row
+     - 21.3
+     - 329
+   * - losses on all four ports in a row
+     - 42.7
+     - 372
+
+Each port FIFO has 514 places, so every case fits with at least 142 to spare.
+
 Retraining
 ----------
 

@@ -51,20 +51,22 @@ pending buffer per core cycle.
 
 A link loss writes an entry of kind 7 with the last good cycle and the reason. The
 entry is taken from the receiver's loss pulse (``rx_lost``) and written once the port
-core reports ``flush_done`` and the tail is empty, so it always follows the port's last
-events. Written any earlier, after the drain for example, it could commit while a
-breakpoint from a late summary has not yet pulled ``commit_cycle`` back to the capture
-end. Such a summary comes from a record drained after the loss, so it has reached the
-sequencer long before the flush walk of 512 core cycles ends.
+core reports ``loss_drained`` and the tail is empty, so it always follows the port's
+last events. ``loss_drained`` pulses in the first cycle of the flush walk, when the
+records received before the loss have left the port core, at most 70 core cycles
+after ``rx_lost`` (Budgets, Link loss). The entry cannot commit before a breakpoint in
+those records has pulled ``commit_cycle`` back to the capture end, because the port
+stays live until 4 cycles after ``loss_drained`` and the sequencer releases no later
+cycle before that.
 
-Losses wait in a queue of two in the order they came, and each ``flush_done`` answers
-the oldest loss whose flush is still running. A ``flush_done`` in the same cycle as a
-new loss therefore belongs to the loss before it, never to the new one. For example,
-a loss with last good cycle 0x504f is followed by a second one with last good cycle
-0x5053 that arrives 300 core cycles into the first flush walk. The first entry is
-written once the first walk is done, and the second once its own walk is done. At
-the top level the link manager retrains only after ``flush_done``, so a second loss
-never comes that early and at most one loss waits for its flush. The second place of the queue keeps the history correct without
+Losses wait in a queue of two in the order they came, and each ``loss_drained``
+answers the oldest loss not yet answered. A ``loss_drained`` in the same cycle as a new
+loss therefore belongs to the loss before it, never to the new one. For example, a
+loss with last good cycle 0x504f is followed by a second one with last good cycle
+0x5053 that arrives before the first is answered. The first entry is written at the
+first ``loss_drained``, and the second at its own. At the top level the link manager
+retrains only after ``flush_done``, so a second loss never comes that early and at
+most one loss waits. The second place of the queue keeps the history correct without
 relying on that, and costs about 64 LUT4 and 48 flip-flops a port in a synthesis of the
 history alone, against about 160 and 136 for a queue of four. A loss that finds two
 losses waiting is dropped and counted in ``overflows``.
@@ -173,14 +175,14 @@ after the end-of-cycle event of that cycle has left the port core, since the cyc
 is released only once that event has reached the sequencer (Sequencer design notes,
 Stop latency through this unit).
 
-A loss can belong to the capture while its entry still waits for ``flush_done``. The
+A loss can belong to the capture while its entry still waits for ``loss_drained``. The
 history therefore does not freeze while a loss waits whose last good cycle is before
-``commit_cycle``, which can take the whole flush walk, or one walk for each such loss
-in the queue. Losses queue in cycle order, so only the oldest is compared. The lost port sends no
-event until its flush is done, so nothing else enters meanwhile, and the other
-histories freeze as before. For example, with the capture ending at 0x1196 and a pull
-whose last good cycle is 0x1193, port 1 freezes only once its loss entry has been
-committed, about 7 µs after the others.
+``commit_cycle``. Losses queue in cycle order, so only the oldest is compared. The lost
+port sends no event after ``loss_drained`` until it resumes, so nothing else enters
+meanwhile, and the other histories freeze as before. At the top level the wait ends
+at most 73 core cycles after ``rx_lost``. For example, with the capture ending at
+0x1196 and a pull whose last good cycle is 0x1193, port 1 freezes once its loss entry
+has been committed, a few core cycles after the others.
 
 Capture
 -------
@@ -322,10 +324,10 @@ Ports
      - 1, 4, 40
      - in
      - the receiver's loss pulse (``rx_lost``) with its reason and last good cycle
-   * - ``flush_done``
+   * - ``loss_drained``
      - 1
      - in
-     - the port core's end of flush
+     - the port core's pulse in the first cycle of the flush walk after a loss
    * - ``commit_valid``, ``commit_cycle``, ``capture_frozen``
      - 1, 40, 1
      - in
@@ -460,8 +462,9 @@ and the breakpoint pulse follows two core cycles after its cycle is released. Wi
 ``+batch`` above 1, releases come in bursts as after a slow port, and the breakpoint
 cycle waits until the next cycle can be released together with the pulse. For every
 loss it runs one flush walk of 512 to 575 core cycles (or the case's fixed length),
-starting at the loss or at the end of the walk before it, pulses ``flush_done`` at the
-end of each walk, and holds the port's channel events until four cycles after the
+starting at the loss or at the end of the walk before it, pulses ``loss_drained`` at
+the end of each walk (a far longer drain than the port core's, which is the harder case
+for the freeze), and holds the port's channel events until four cycles after the
 last, as the port core does. At the end
 it reads every ring and histogram through the host read ports and compares them, the
 statistics and the capture end cycle with the model.
@@ -481,7 +484,7 @@ bursts with host reads (``burst``), the pending buffer's worst case (``bound`` a
 ``overflow``), a restart between two captures (``restart``), and losses that come
 before the flush of the loss ahead of them is done (``losses``, with walks of 600 core
 cycles). In ``losses`` port 0 loses its link a second time 300 core cycles into the
-first walk, port 1 a second time in the cycle of the first ``flush_done``, and port 2
+first walk, port 1 a second time in the cycle of the first ``loss_drained``, and port 2
 twice just before the capture end, so that it freezes only after two walks.
 ``loss_queue`` sends three losses on every port before the first walk is done, and
 expects the first two in the history and one overflow. The results are in the

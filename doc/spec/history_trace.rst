@@ -35,6 +35,22 @@ are then both kept, and otherwise neither is. With the capture ending at cycle 0
 a pull whose last good cycle is 0x112b is kept, while a pull whose last good cycle is
 0x112c is not, although the port's events of cycle 0x112c are.
 
+A breakpoint can lie in the records that a lost port drains after its loss, the
+records it received whole before the loss was seen. Such a port stays in the
+sequencer's live set until those records have passed it (Budgets, Link loss), so the
+breakpoint is sequenced in cycle order like any other, and the capture ends by the
+same rule at ``min(c + P, s)``. Drained records of cycles after the capture end cycle
+are not stored, any more than the other ports' records of those cycles, and the loss
+itself is kept only if its first lost cycle is at or before the capture end cycle.
+For example, with ``P = 2``, a breakpoint in port 1's drained record of cycle 0x2040
+and port 1's last good cycle 0x2045, the capture ends at 0x2042. Port 1's drained
+records of 0x2043 to 0x2045 and its loss are neither in its history nor in the trace.
+
+A summary that reaches the sequencer after its cycle was released is late and is
+processed alone (Sequencer and stop). For a drained record this can only happen when
+the record misses its deadline, which the stop latency budget excludes, so in every
+test ``LATE_COUNT`` must stay unchanged across a loss.
+
 History
 -------
 
@@ -115,8 +131,7 @@ The merge releases records in order of cycle, port and event position behind the
 sequencer's released cycle, and an asynchronous FIFO carries them to the SDRAM
 domain. A port whose link is lost keeps its place in that order until its loss record
 has left. The records it drains after the loss and the loss record, which sorts after
-the port's events of its last good cycle, therefore leave in cycle order, although the
-sequencer no longer waits for the port. The SDRAM controller writes full pages with bank interleave and refreshes
+the port's events of its last good cycle, therefore leave in cycle order. The SDRAM controller writes full pages with bank interleave and refreshes
 every 7.8 µs. Its raw rate is 500 MB/s, so at 70 % efficiency it stores 21.9
 million records a second against the 20 million the budgets allow. The 64 MB ring
 holds 4,194,304 records.

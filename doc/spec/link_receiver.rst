@@ -375,7 +375,8 @@ been still for 16 cycles.
      - every committed entry has been popped, split into events and its staged W
        beats replayed (``rx_drained``)
    * - ``FLUSH``
-     - ``flush_request`` held high
+     - ``flush_request`` held high; once the port core's pipeline is empty it starts
+       its walk and pulses ``loss_drained``, and ``port_live`` falls 4 cycles later
      - ``flush_done``
    * - ``LOG``
      - ``log_valid`` with a type 2 entry (last good cycle, reason)
@@ -383,6 +384,11 @@ been still for 16 cycles.
    * - ``RESTART``
      - link reset, FIFO cleared on both sides, then ``WAIT_CLOCK``
      -
+
+The port stays live from the loss to 4 cycles after ``loss_drained``, so its drained
+records are sequenced in cycle order, and its loss record and history entry are written
+at ``loss_drained``. Budgets, Link loss, bounds these times (``loss_drained`` at most
+70 core cycles after ``rx_lost``).
 
 The FIFO is cleared only after it has drained, so both pointers are equal when the
 write side is reset and the read side is cleared. ``rx_last_good`` keeps its last
@@ -399,7 +405,7 @@ Retraining time
 
    * - Step
      - Time
-   * - rest of the drain (up to 40 cycles), flush walk (512 cycles) and log, if the
+   * - rest of the drain (up to 70 cycles), flush walk (512 cycles) and log, if the
        clock returns during them
      - up to 7.5 µs
    * - clock seen steady in ``WAIT_CLOCK``

@@ -29,7 +29,9 @@ A cycle is released when every live, admitted port has delivered it (passed the
 end-of-cycle event of that cycle through its pipeline), or when the deadline of the
 earliest held record of that cycle has passed. The deadline is 72 core cycles
 (960 ns) after the record's stamp. Released cycles are processed in increasing
-order. A cycle with no hits needs no processing beyond the window checks.
+order. A port whose link is lost counts as live until the records it received
+before the loss have passed its pipeline (Budgets, Link loss), so those records are
+sequenced in cycle order with the other ports'. A cycle with no hits needs no processing beyond the window checks.
 
 Steps
 -----

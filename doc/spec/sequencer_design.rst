@@ -204,8 +204,8 @@ leaves cycle order, and the reference model must treat a breakpoint from a late
 summary as an ordering exception. A late entry never expires a step window, since its
 cycle is older than one that was already checked. A port that stays silent without
 losing its link costs every cycle its full deadline (``deadline_count`` counts those
-releases), and its backlog then arrives late. A lost port is no longer live and holds
-up nothing.
+releases), and its backlog then arrives late. A lost port holds up later cycles only
+until its drain is done and ``port_live`` falls (Admission).
 
 Admission
 ---------
@@ -229,12 +229,20 @@ record, still awaited, so no cycle is released past it.
 should be low while the link is down, while the port is flushing, and until its resume
 point. A port that is live but delivers nothing makes every cycle wait for its deadline.
 
-A flush ends the port's admission. The port's summaries keep going into its queue
-after its link is lost, because the records received whole before the loss are still
-drained and one of them may carry the breakpoint. Once the flush walk has started
-(``port_synced`` low for 7 core cycles, which covers the transport of the last drained
-summary), the port is neither admitted nor held out, and the summaries it sends while it
-resynchronizes are dropped. Before this rule a port that relocked with a restarted
+A link loss is the exception. The port core keeps ``port_live`` high after the loss
+until the records received whole before it have passed its pipeline, and lowers it 4
+core cycles after ``loss_drained``, the first cycle of its flush walk (Budgets, Link
+loss). The last drained summary leaves the port core at least one cycle before
+``loss_drained`` and is in its queue 3 cycles after it leaves, so it is queued before the
+sequencer's registered ``live_q`` falls. Every drained summary therefore goes into the
+queue of a port that is still awaited and is released in cycle order, and one of them
+may carry the breakpoint. A flush for any other cause (a host flush or a tracking
+overflow) lowers ``port_live`` at once, as before.
+
+A flush ends the port's admission. Once the flush walk has started (``port_synced`` low
+for 7 core cycles, which covers the transport of the last drained summary), the port is
+neither admitted nor held out, and the summaries it sends while it resynchronizes are
+dropped. Before this rule a port that relocked with a restarted
 count kept its old admission: its summaries of cycles far ahead of the others filled
 its queue, its head was never the oldest, and once overdue it forced every release, so
 the other ports' summaries arrived late, a breakpoint was processed alone out of cycle

@@ -72,13 +72,21 @@ front of it. Two are enough because a gap record needs a dropped record before t
 next one, and a cycle with a dropped record adds nothing to the queue. The testbench
 checks this with an assertion.
 
-Loss records bypass filter and budget. A loss waits until the port has passed the
-end-of-cycle event of the last good cycle, or until the port core reports
-``flush_done``, and is written in a cycle with no event in the budget stage. The
-comparison with the last end-of-cycle cycle is registered, so the cycle after a new
-loss is skipped, because it still compares the previous loss. Nothing
-of a later cycle can overtake it, because the port core sends no event between a
-loss and the end of its flush, and an assertion checks this in simulation. The same
+Loss records bypass filter and budget. The filter takes a loss from ``loss_valid``
+and keeps it in a queue of two, in the order the losses came, until its record has
+left the FIFO head or has been lost to a full FIFO. Each ``loss_drained`` pulse from
+the port core answers the oldest loss not yet answered, and never a loss that arrives
+in the same cycle. An answered loss is written in the first cycle in which the write
+queue is empty and no event is in the budget stage, which is at most 4 core cycles
+after its ``loss_drained``. The port core sends no event between ``loss_drained`` and
+its resume point, so nothing can overtake the loss record, and an assertion checks
+this in simulation. For example, a loss with last good cycle 0x504f and a second
+loss with last good cycle 0x5053 that arrives before the first is answered each get
+their own record, the first at the first ``loss_drained`` and the second at the next.
+A loss that finds two losses of the port still open is dropped and counted in
+``TRACE_OVERFLOWS``. At the top level a port cannot have a second loss within about
+814 core cycles of the first (Budgets, Link loss), so the second place is never
+needed there, but the filter does not rely on it. The same
 idle cycle writes an overflow gap record (kind 6) after records were lost to a full
 FIFO. Records that arrive while an overflow gap is pending are lost and counted too,
 so the gap's count is exact. The budget itself runs as if every stored record fitted,
@@ -108,8 +116,9 @@ the rates sum to at most 2 records a cycle. The SDRAM removes records at the mea
 covers the release deadline (960 ns), the merge's sampling of the released cycle (up
 to 32 core cycles) and one refresh, about 15 prototype cycles. The backlog of all
 ports together is then at most 256 + 2 L, about 290 records. One port can hold at most
-all of it, so 512 places leave 222 to spare. A link loss can stop the merge for up to
-80 more prototype cycles (Merge), which raises the bound to 446 records. The
+all of it, so 512 places leave 222 to spare. A link loss stops the merge for the lost
+port's drain, at most 80 core cycles, and Budgets, Link loss, gives the bound for
+one loss and for losses in a row (at most 372 records, with a loss on every port). The
 asynchronous FIFO adds 16 more places in front of the SDRAM.
 
 Merge
@@ -131,51 +140,45 @@ cycle, or the capture end once that is earlier. When the usable cycle has reache
 capture end and no head at or before it is left, the merge sends a stop marker and
 stops. While stopped it discards released heads.
 
-A lost port needs one more rule. Once its link is lost the port is no longer live,
-so the sequencer releases later cycles without waiting for it, while the port still
-drains the records it received whole before the loss (up to 6 records and their W
-replays, about 65 core cycles in the worst case). Its filter writes the loss record
-after the last drained record. The filter raises ``loss_open`` with the loss and drops
-it when the loss record leaves its FIFO head (or is lost to a full FIFO). While a port's
-``loss_open`` is high and its FIFO head is empty, nothing leaves the merge and the
-capture does not end. The port thus stays in the cycle order until its loss record
-has left, and every record it still drains is compared with the other heads like a
-live port's record. The rule needs no time bound. ``loss_open`` rises two core cycles
-after ``port_live`` falls, and the released cycle the merge uses is at least 16 cycles
-old, so no cycle released without the port can reach the merge first.
+A lost port needs one more rule. The port stays live, and the sequencer goes on
+waiting for it, until the records it received whole before the loss have passed its
+port core (Budgets, Link loss). Its drained records therefore reach the merge in
+cycle order like those of any live port. Its loss record is written right behind
+them, within 4 core cycles of ``loss_drained``, and ``port_live`` falls 4 core cycles
+after ``loss_drained``. The loss record reaches its FIFO head within 8 core cycles of
+``loss_drained``, while a cycle released once the port has left reaches the merge at
+least 16 core cycles after its release, so no record of a later cycle can pass the
+loss record.
+
+The filter raises ``loss_open`` with the loss and drops it once every loss it holds has
+left its FIFO head (or was lost to a full FIFO). While a port's ``loss_open`` is high and
+its FIFO head is empty, nothing leaves the merge and the capture does not end. This
+matters for a loss on a port that is not live, for example one that was
+resynchronizing, since the sequencer does not wait for such a port. The wait lasts
+until the loss record is at its head, at most 80 core cycles after ``rx_lost``.
 
 For example, take port 1 with the last good cycle 0x10c8 and its records of 0x10c2 to
 0x10c8 still to pass its port core when the loss is seen, while the other ports have
-delivered up to 0x10c8 and go on. The released cycle jumps to 0x10c8 at once. Port 1
-keeps only AR, so its drained records reach its FIFO head about one every 5 core
-cycles (21 across the record with the W replay), and its head is empty in between.
-Without the rule, the other ports' records of 0x10c7 left ahead of port 1's record of
-0x10c3. With it, each of port 1's records leaves in its place, then its loss record,
-then the other ports' records of 0x10c8 and later. This is the ``drain`` case of the
-trace unit testbench, run on the merge of commit ed803ec (17 records out of place)
-and of commits 6cc50fc and a2c39bc (every record in the model's order).
-
-While the head stays empty the whole merge waits, at most until the loss record is
-written. That is after the drain, or after the port's flush walk (512 core cycles) when
-the drain does not reach the end of the last good cycle, as for a port that was
-resynchronizing. One loss therefore stops the merge for at most about 8 µs (80
-prototype cycles at 10 MHz), and the Record FIFO bound grows to 256 + 2 (15 + 80), or
-446 of 514 places.
+delivered up to 0x10c8 and go on. The sequencer releases 0x10c2 to 0x10c8 as port 1's
+summaries arrive, and 0x10c9 only once ``port_live`` of port 1 has fallen. Port 1 keeps
+only AR, so its drained records reach its FIFO head about one every 5 core cycles,
+and each leaves in its place, then its loss record, then the other ports' records of
+0x10c9 and later. The ``drain`` case of the trace unit testbench is harder on the
+merge: its released cycle jumps to 0x10c8 at once, as if the sequencer did not wait
+for port 1, and the ``loss_open`` rule alone keeps every record in the model's
+order.
 
 Two rules apply the loss rule of History, latency and trace, Capture end. With the
 limit at the capture end, a loss record of the end cycle itself may not leave, since
 its first lost cycle lies after the end. And the merge does not stop while a filter
 holds a loss record that belongs to the capture and has not yet left its FIFO
-(``loss_open``), because the record reaches its FIFO only once the port has drained
-its records, which can be after the last good cycle has been released.
+(``loss_open``, with ``loss_open_cycle`` the last good cycle of the oldest open loss).
 
-A breakpoint can also come from a lost port's drained records. The sequencer then
-processes that port's summary late, after it has released later cycles, and the
-capture end follows. The merge holds every record for 63 core cycles while a loss
-record is new at a FIFO head, so that the capture end reaches it before a loss record
-of the end cycle can leave. The 63 cycles are a margin over the late summary's way
-through the sequencer and the capture end, not a derived bound (Known issues, Design
-weaknesses).
+A breakpoint can also come from a lost port's drained records. Because the port is
+still live, the sequencer processes that summary in cycle order, and the capture end
+``c + P`` is known before any cycle after ``c`` is released. The merge then needs no
+hold of its own. A released cycle that it uses is at least 16 core cycles old, and the
+capture end reaches it a few core cycles after the release of ``c + P``.
 
 The host's stop command sends the stop marker at once, and a restart command, or the
 capture end falling when the host releases the stop latch, sends a restart marker. A capture end that was already set
@@ -626,7 +629,7 @@ the middle of the die instead of the whole event stream (about 276) and the two
 counters (64). ``trace_top`` joins the same modules for the unit testbench. It takes the port core streams (``out_*`` of every port, port ``p`` in
 slice ``p``, with ``out_range_hits`` and ``out_mask_hits``), ``rx_lost`` with ``rx_last_good`` and
 ``rx_loss_reason`` as ``loss_valid``, ``loss_last_good`` and ``loss_reason``, each port
-core's ``flush_done``, the settings bus, ``released_cycle`` with ``released_valid``,
+core's ``loss_drained``, the settings bus, ``released_cycle`` with ``released_valid``,
 the capture end (``end_valid``, ``end_cycle``) and two host command pulses. It decodes
 ``TRACE_FILTER``, ``TRACE_ID``, ``TRACE_RANGES`` and ``TRACE_BUDGET`` from the
 settings bus itself, with the same register stage as the other port settings.
@@ -654,7 +657,8 @@ settings bus itself, with the same register stage as the other port settings.
        capture end
    * - ``TRACE_OVERFLOWS`` (port offset ``0x9C``)
      - R
-     - records lost to a full port FIFO
+     - records lost to a full port FIFO, and losses dropped because two losses of the
+       port were still open
 
 ``TRACE_DROPPED`` matches the model's count when the capture end is known before the
 port has processed a cycle past it, which holds when ``POST_COUNT`` covers the port's

@@ -93,8 +93,9 @@ Record FIFO read side
        ``rx_last_good`` (40 bits)
 
 The link manager asks the port core to flush with ``flush_request`` only after the
-FIFO has drained, and the port core answers with ``flush_done`` after walking its
-tables.
+FIFO has drained. The port core pulses ``loss_drained`` when the drained events have
+left its pipeline and its walk starts, and answers with ``flush_done`` after walking
+its tables.
 
 Port core output
 ----------------
@@ -224,6 +225,16 @@ record FIFO read side, the output stream and the log write port above.
      - 1, 1
      - in, out
      - flush after a link loss (the FIFO has drained)
+   * - ``loss_drained``
+     - 1
+     - out
+     - pulse in the first cycle of the walk that answers ``flush_request``, when every
+       event of the records received before the loss has left the port core
+   * - ``rx_locked``, ``port_live``
+     - 1, 1
+     - in, out
+     - ``port_live`` is high while the link is locked and the port synchronized, and
+       after a loss until 4 cycles after ``loss_drained`` (Budgets, Link loss)
    * - ``host_flush``
      - 1
      - in
