@@ -36,6 +36,7 @@ module ctx_front
   // flush causes
   input  logic                  flush_request,
   output logic                  flush_done,
+  output logic                  loss_drained,
   output logic                  drained,
   input  logic                  host_flush,
   input  logic                  rx_overflow,
@@ -91,6 +92,7 @@ module ctx_front
 
   logic [1:0]          mode;
   logic                answer_loss;
+  logic                drain_loss;
   logic                resume_next;
   logic [23:0]         discard;
   logic [23:0]         deficit;
@@ -181,7 +183,9 @@ module ctx_front
     if (!rst_n) begin
       mode           <= DRAIN;
       answer_loss    <= 1'b0;
+      drain_loss     <= 1'b0;
       flush_done     <= 1'b0;
+      loss_drained   <= 1'b0;
       walk_index     <= '0;
       resume_next    <= 1'b0;
       resumed        <= 1'b0;
@@ -201,6 +205,7 @@ module ctx_front
       overflow_pulse <= 1'b0;
     end else begin
       flush_done     <= 1'b0;
+      loss_drained   <= 1'b0;
       log_request    <= 1'b0;
       overflow_pulse <= 1'b0;
 
@@ -208,7 +213,13 @@ module ctx_front
         mode    <= DRAIN;
         replays <= '0;
         resumed <= 1'b0;
-        if (loss_start) answer_loss <= 1'b1;
+        // The link manager lowers flush_request only in the cycle after flush_done, so a
+        // request seen in the flush_done cycle starts one more walk. That walk belongs
+        // to the loss already answered and must not report a second drain.
+        if (loss_start) begin
+          answer_loss <= 1'b1;
+          drain_loss  <= !flush_done;
+        end
         if (host_start) begin
           log_request <= 1'b1;
           log_type    <= LOG_FLUSH;
@@ -221,10 +232,15 @@ module ctx_front
         if (rx_overflow && !kill) overflow_pulse <= 1'b1;
       end else
         case (mode)
+          // The first walk after a loss request tells the port's consumers that every
+          // event received before the loss has left; a walk restarted by a later cause
+          // does not tell them again.
           DRAIN:
             if (pipe_empty) begin
-              mode       <= WALK;
-              walk_index <= '0;
+              mode         <= WALK;
+              walk_index   <= '0;
+              loss_drained <= drain_loss;
+              drain_loss   <= 1'b0;
             end
 
           WALK: begin

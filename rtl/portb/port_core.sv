@@ -21,8 +21,11 @@ module port_core
   // flush
   input  logic                              flush_request,
   output logic                              flush_done,
+  output logic                              loss_drained,
   output logic                              rx_drained,
   input  logic                              host_flush,
+  input  logic                              rx_locked,
+  output logic                              port_live,
 
   // settings
   input  logic [RANGES*RANGE_BITS-1:0]      ranges,
@@ -129,7 +132,7 @@ module port_core
     .ev_valid, .ev_take, .ev_kind, .ev_first, .ev_end, .ev_id, .ev_addr, .ev_len, .ev_size,
     .ev_burst, .ev_user, .ev_data, .ev_strb, .ev_last, .ev_resp, .ev_cycle, .ev_stamp,
     .ev_trigger, .ev_sync_kind, .ev_info, .ev_aw_len,
-    .flush_request, .flush_done, .drained(rx_drained), .host_flush, .rx_overflow, .kill, .pipe_empty, .settle,
+    .flush_request, .flush_done, .loss_drained, .drained(rx_drained), .host_flush, .rx_overflow, .kill, .pipe_empty, .settle,
     .c0_valid, .c0_kind, .c0_read, .c0_id, .c0_addr, .c0_len, .c0_size, .c0_burst, .c0_user,
     .c0_data, .c0_strb, .c0_last, .c0_resp, .c0_cycle, .c0_stamp, .c0_end, .c0_trigger,
     .c0_first, .c0_work, .c0_start, .c0_queue, .c0_no_hits, .c0_dropped, .c0_count,
@@ -161,6 +164,24 @@ module port_core
 
   // status
   assign resynchronizing = !running || !all_synced;
+
+  // Live set. After a link loss the port stays live until the records it received
+  // before the loss have left the pipeline, and 4 cycles more, so that its last cycle
+  // summaries are queued at the sequencer while it still waits for this port.
+  logic       loss_live;
+  logic [2:0] drained_delay;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      loss_live     <= 1'b0;
+      drained_delay <= '0;
+    end else begin
+      drained_delay <= {drained_delay[1:0], loss_drained};
+      if (rx_locked)             loss_live <= !resynchronizing;
+      else if (drained_delay[2]) loss_live <= 1'b0;
+    end
+
+  assign port_live = rx_locked ? !resynchronizing : loss_live;
   assign settling        = running && resumed && !hits_enabled;
   assign outstanding     = {7'd0, outstanding_reads, 7'd0, outstanding_writes};
 

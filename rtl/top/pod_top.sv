@@ -142,7 +142,7 @@ module pod_top (
     logic [15:0]  rx_stamp;
     logic [3:0]   rx_kind, rx_loss_reason;
     logic [23:0]  rx_info;
-    logic         flush_request, flush_done, rx_drained;
+    logic         flush_request, flush_done, loss_drained, rx_drained;
     logic [31:0]  losses;
     logic [LOG_W-1:0] link_entry;
 
@@ -197,7 +197,8 @@ module pod_top (
       .clk(clk_core), .rst_n(rst_port_n[p]), .port_index(2'(p)),
       .rx_valid, .rx_pop, .rx_control, .rx_payload, .rx_cycle, .rx_stamp, .rx_kind, .rx_info,
       .rx_resync, .rx_overflow,
-      .flush_request, .flush_done, .rx_drained, .host_flush(host_flush[p]),
+      .flush_request, .flush_done, .loss_drained, .rx_drained, .host_flush(host_flush[p]),
+      .rx_locked, .port_live(port_live[p]),
       .ranges, .masks, .conds, .settle,
       .out_valid, .out_end_of_cycle, .out_cycle, .out_stamp, .out_trigger, .out_hit,
       .out_kind, .out_write, .out_id, .out_addr, .out_latency, .out_anomaly(),
@@ -219,7 +220,6 @@ module pod_top (
     );
 
     assign port_locked[p] = rx_locked;
-    assign port_live[p]   = rx_locked && !resynchronizing;
 
     // capture commit bound, registered once more where the port sits
     logic               commit_valid_q, capture_frozen_q;
@@ -249,7 +249,7 @@ module pod_top (
       .event_burst(out_burst), .event_user(out_user), .event_data(out_data),
       .event_strb(out_strb), .event_last(out_last), .event_resp(out_resp),
       .loss_valid(rx_lost), .loss_reason(rx_loss_reason), .loss_last_good(rx_last_good),
-      .flush_done,
+      .loss_drained,
       .commit_valid(commit_valid_q), .commit_cycle(commit_cycle_q),
       .capture_frozen(capture_frozen_q),
       .read_address(history_address), .read_data(history_data),
@@ -294,11 +294,11 @@ module pod_top (
     trace_port #(.PORT(p)) u_trace_port (
       .clk(clk_core), .rst_n(rst_port_n[p]),
       .set_write, .set_address, .set_data(set_data[23:0]),
-      .out_valid, .out_end_of_cycle, .out_cycle, .out_hit, .out_range_hits, .out_mask_hits,
+      .out_valid, .out_cycle, .out_hit, .out_range_hits, .out_mask_hits,
       .out_kind, .out_id, .out_addr, .out_latency, .out_len, .out_size, .out_burst,
       .out_data, .out_strb, .out_last, .out_resp,
       .loss_valid(rx_lost), .loss_last_good(rx_last_good), .loss_reason(rx_loss_reason),
-      .flush_done,
+      .loss_drained,
       .end_valid(capture_frozen), .end_cycle(capture_end_cycle),
       .head_valid(trace_head_valid[p]), .head_record(trace_head_record[128*p +: 128]),
       .head_pop(trace_head_pop[p]), .loss_open(trace_loss_open[p]),

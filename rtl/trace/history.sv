@@ -28,7 +28,7 @@ module history
   input  logic               loss_valid,
   input  logic [3:0]         loss_reason,
   input  logic [CYCLE_W-1:0] loss_last_good,
-  input  logic               flush_done,
+  input  logic               loss_drained,
 
   input  logic               commit_valid,
   input  logic [CYCLE_W-1:0] commit_cycle,
@@ -118,17 +118,16 @@ module history
     if (input_valid && input_recorded)
       tail_entry <= input_entry;
 
-  // Loss queue. A loss is taken when the receiver reports it and written once its own flush
-  // is done, after its last events. Written earlier, it could commit before a late breakpoint
-  // has pulled the commit cycle back to the capture end. Each flush_done answers the oldest
-  // loss whose flush is still running, never one that arrives in the same cycle, so losses
-  // that come before the flush ahead of them is done wait their turn. Entry 0 is the head.
+  // Loss queue. A loss is taken when the receiver reports it and written once the port has
+  // drained the events received before it. Each loss_drained answers the oldest loss not yet
+  // answered, never one that arrives in the same cycle, so losses that come before the drain
+  // ahead of them is done wait their turn. Entry 0 is the head.
   localparam int LOSSES = 2;
 
   logic [CYCLE_W-1:0] loss_good [LOSSES];
   logic [3:0]         loss_why  [LOSSES];
   logic [1:0]         loss_count;
-  logic [1:0]         loss_flushed;
+  logic [1:0]         loss_answered;
   logic               loss_take;
   logic               loss_drop;
   logic               loss_answer;
@@ -137,20 +136,20 @@ module history
 
   assign loss_take   = loss_valid && loss_count != 2'(LOSSES);
   assign loss_drop   = loss_valid && loss_count == 2'(LOSSES) && !frozen;
-  assign loss_answer = flush_done && loss_flushed != loss_count;
-  assign loss_push   = loss_flushed != '0 && !input_valid && !tail_valid;
+  assign loss_answer = loss_drained && loss_answered != loss_count;
+  assign loss_push   = loss_answered != '0 && !input_valid && !tail_valid;
   assign loss_entry  = {29'd0, loss_why[0], loss_good[0], 9'd0, loss_good[0], 1'b0, KIND_LOSS};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loss_count   <= '0;
-      loss_flushed <= '0;
+      loss_answered <= '0;
     end else if (frozen) begin
       loss_count   <= '0;
-      loss_flushed <= '0;
+      loss_answered <= '0;
     end else begin
       loss_count   <= loss_count + 2'(loss_take) - 2'(loss_push);
-      loss_flushed <= loss_flushed + 2'(loss_answer) - 2'(loss_push);
+      loss_answered <= loss_answered + 2'(loss_answer) - 2'(loss_push);
     end
   end
 
@@ -165,8 +164,8 @@ module history
       end
 
   // A loss that belongs to the capture holds the freeze until its entry is in the pending
-  // buffer, which can be the whole flush walk after the other ports have frozen. Losses
-  // queue in cycle order, so only the head needs the compare.
+  // buffer, which can be the rest of the port's drain after the other ports have frozen.
+  // Losses queue in cycle order, so only the head needs the compare.
   logic loss_holds;
 
   assign loss_holds = loss_count != '0 && commit_valid && earlier(loss_good[0], commit_cycle);

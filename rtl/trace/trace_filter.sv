@@ -7,7 +7,9 @@
 // port that has dropped a record stores nothing until the bucket is back at the resume
 // level, when a gap record goes first. Stored records wait in a block RAM FIFO until
 // the merge takes them; a record that finds the FIFO full is lost and an overflow gap
-// record reports it.
+// record reports it. Link losses wait in a queue of two until the port core reports
+// that the events received before the loss have passed, and each loss stays open to
+// the merge until its record has left the FIFO head.
 module trace_filter
   import pod_pkg::*;
 #(
@@ -29,7 +31,6 @@ module trace_filter
 
   // port core output
   input  logic                         out_valid,
-  input  logic                         out_end_of_cycle,
   input  logic [CYCLE_W-1:0]           out_cycle,
   input  logic [CONDITIONS-1:0]        out_hit,
   input  logic [RANGES-1:0]            out_range_hits,
@@ -50,7 +51,7 @@ module trace_filter
   input  logic                         loss_valid,
   input  logic [CYCLE_W-1:0]           loss_last_good,
   input  logic [3:0]                   loss_reason,
-  input  logic                         flush_done,
+  input  logic                         loss_drained,
 
   // capture end, for the drop count
   input  logic                         end_valid,
@@ -61,7 +62,7 @@ module trace_filter
   output logic [127:0]                 head_record,
   input  logic                         head_pop,
 
-  // a loss record not yet taken by the merge
+  // the oldest loss whose record the merge has not yet taken
   output logic                         loss_open,
   output logic [CYCLE_W-1:0]           loss_open_cycle,
 
@@ -93,7 +94,6 @@ module trace_filter
 
   logic                  s1_valid;
   logic                  s1_event;
-  logic                  s1_end;
   logic                  s1_pass;
   logic [2:0]            s1_kind;
   logic [CYCLE_W-1:0]    s1_cycle;
@@ -119,7 +119,6 @@ module trace_filter
 
   always_ff @(posedge clk) begin
     s1_event   <= out_kind <= EV_AR;
-    s1_end     <= out_end_of_cycle;
     s1_pass    <= kinds[out_kind <= EV_AR ? out_kind : 3'd0] &&
                   ((out_id ^ id_value) & id_mask) == '0 &&
                   (conditions == '0 || (conditions & out_hit) != '0) &&
@@ -136,7 +135,6 @@ module trace_filter
   // stage 2: record boundary, capture end
 
   logic                  s2_valid;
-  logic                  s2_end;
   logic                  s2_keep;
   logic                  s2_new_record;
   logic                  s2_past_end;
@@ -171,7 +169,6 @@ module trace_filter
     s2_keep       <= s1_event && s1_pass;
     s2_new_record <= !previous_valid || s1_cycle != previous_cycle;
     s2_past_end   <= end_valid && earlier(end_cycle, s1_cycle);
-    s2_end        <= s1_end;
     s2_kind       <= s1_kind;
     s2_cycle      <= s1_cycle;
     s2_id         <= s1_id;
@@ -193,8 +190,6 @@ module trace_filter
   logic               dropping;
   logic [31:0]        episode;
   logic [CYCLE_W-1:0] first_dropped;
-  logic               done_seen;
-  logic [CYCLE_W-1:0] last_done;
 
   // settings, registered
   logic [5:0]         rate_used;
@@ -282,16 +277,9 @@ module trace_filter
       dropping      <= 1'b0;
       episode       <= '0;
       first_dropped <= '0;
-      done_seen     <= 1'b0;
-      last_done     <= '0;
       dropped       <= '0;
     end else begin
       dropping <= dropping_next;
-
-      if (s2_valid && s2_end) begin
-        done_seen <= 1'b1;
-        last_done <= s2_cycle;
-      end
 
       if (drop_event) begin
         episode <= (push_gap ? 32'd0 : episode) + 1'b1;
@@ -312,12 +300,21 @@ module trace_filter
   logic [1:0]   q_special;
   logic [127:0] q_record [2];
 
-  // link loss and overflow gap, written when the queue is idle
-  logic               loss_pending;
+  // link losses and the overflow gap, written when the queue is idle
+  localparam int LOSSES = 2;
+
+  logic [CYCLE_W-1:0] loss_good [LOSSES];
+  logic [3:0]         loss_why  [LOSSES];
+  logic [1:0]         loss_count;
+  logic [1:0]         loss_answered;
+  logic [1:0]         loss_written;
+  logic               loss_take;
+  logic               loss_drop;
+  logic               loss_answer;
+  logic               loss_leave;
+  logic               loss_next;
   logic [CYCLE_W-1:0] loss_cycle;
-  logic [3:0]         loss_why;
-  logic               loss_flushed;
-  logic               loss_ready;
+  logic [3:0]         loss_reason_next;
 
   logic               overflow_pending;
   logic [31:0]        overflow_count;
@@ -334,20 +331,47 @@ module trace_filter
   logic insert_overflow;
   logic insert_loss;
 
-  logic loss_done;
-  logic loss_fresh;
-
-  // loss_done is a cycle late and still compares the previous loss in the cycle after a
-  // new one, so that cycle is skipped. Without it a loss could overtake the records the
-  // port still drains.
-  always_ff @(posedge clk) loss_done <= done_seen && !earlier(last_done, loss_cycle);
-
   // Idle means no event in the budget stage, which a register tells without waiting
-  // for the budget's decision.
+  // for the budget's decision. A loss record, like the overflow gap, waits for room in
+  // the RAM rather than being lost.
   assign queue_idle      = q_valid == '0 && !s2_valid;
-  assign loss_ready      = loss_pending && !loss_fresh && (loss_flushed || loss_done);
   assign insert_overflow = queue_idle && overflow_pending && !full;
-  assign insert_loss     = queue_idle && !overflow_pending && loss_ready;
+  assign insert_loss     = queue_idle && !overflow_pending && !full && loss_written != loss_answered;
+
+  // Entries below loss_written are in the FIFO, those below loss_answered have drained,
+  // and the rest wait for their loss_drained. A loss_drained answers the oldest loss not
+  // yet answered, never one taken in the same cycle. Entry 0 is the oldest open loss.
+  assign loss_leave  = head_pop && head_record[2:0] == KIND_LOSS;
+  assign loss_take   = loss_valid && (loss_count != 2'(LOSSES) || loss_leave);
+  assign loss_drop   = loss_valid && !loss_take;
+  assign loss_answer = loss_drained && loss_answered != loss_count;
+  assign loss_next   = loss_written[0];
+  assign loss_cycle  = loss_good[loss_next];
+  assign loss_reason_next = loss_why[loss_next];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      loss_count    <= '0;
+      loss_answered <= '0;
+      loss_written  <= '0;
+    end else begin
+      loss_count    <= loss_count + 2'(loss_take) - 2'(loss_leave);
+      loss_answered <= loss_answered + 2'(loss_answer) - 2'(loss_leave);
+      loss_written  <= loss_written + 2'(insert_loss) - 2'(loss_leave);
+    end
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < LOSSES; i++)
+      if (loss_take && 2'(i) == loss_count - 2'(loss_leave)) begin
+        loss_good[i] <= loss_last_good;
+        loss_why[i]  <= loss_reason;
+      end else if (loss_leave && i < LOSSES - 1) begin
+        loss_good[i] <= loss_good[i < LOSSES - 1 ? i + 1 : i];
+        loss_why[i]  <= loss_why[i < LOSSES - 1 ? i + 1 : i];
+      end
+
+  assign loss_open       = loss_count != '0;
+  assign loss_open_cycle = loss_good[0];
 
   logic [127:0] special_record;
 
@@ -355,7 +379,7 @@ module trace_filter
     ? pack_record(KIND_OVERFLOW, port_index, last_cycle, '0,
                   {3'd0, overflow_first, overflow_count})
     : pack_record(KIND_LOSS, port_index, loss_cycle, '0,
-                  {31'd0, loss_why, loss_cycle});
+                  {31'd0, loss_reason_next, loss_cycle});
 
   // queue update: the head always leaves, then up to two entries join in the order
   // held entry, gap record, event record
@@ -371,7 +395,7 @@ module trace_filter
   assign q0_valid_next   = insert || q_valid[1] || push_gap || push_event;
   assign q1_valid_next   = !insert &&
                            ((q_valid[1] && (push_gap || push_event)) || (push_gap && push_event));
-  assign q0_special_next = insert ? insert_overflow : q_valid[1] && q_special[1];
+  assign q0_special_next = insert || (q_valid[1] && q_special[1]);
   assign q0_record_next  = insert ? special_record :
                            q_valid[1] ? q_record[1] : push_gap ? gap_record : event_record;
   assign q1_record_next  = q_valid[1] && push_gap ? gap_record : event_record;
@@ -402,10 +426,11 @@ module trace_filter
     if (was_reset && q_valid[1] && push_gap && push_event)
       $error("trace_filter: a third entry for the write queue");
 
-  // A loss record is written in the first idle cycle. The port core sends nothing
-  // after a loss until its flush is done, so no later cycle can overtake it.
+  // A loss record is written in the first idle cycle after its drain. The port core
+  // sends only the events received before the loss until it resumes, so no event of a
+  // later cycle can overtake the record.
   always @(posedge clk)
-    if (was_reset && loss_pending && s2_valid && earlier(loss_cycle, s2_cycle))
+    if (was_reset && loss_written != loss_count && s2_valid && earlier(loss_cycle, s2_cycle))
       $error("trace_filter: an event of cycle %h ahead of the loss record of cycle %h",
              s2_cycle, loss_cycle);
 `endif
@@ -430,15 +455,8 @@ module trace_filter
       overflow_count   <= '0;
       overflow_first   <= '0;
       overflows        <= '0;
-      loss_pending     <= 1'b0;
-      loss_cycle       <= '0;
-      loss_why         <= '0;
-      loss_flushed     <= 1'b0;
-      loss_fresh       <= 1'b0;
-      loss_open        <= 1'b0;
     end else begin
       if (write) wr_pointer <= wr_pointer + 1'b1;
-      loss_fresh <= loss_valid;
 
       if (insert_overflow) begin
         overflow_pending <= 1'b0;
@@ -448,27 +466,8 @@ module trace_filter
         overflow_count   <= overflow_count + 1'b1;
         if (!overflow_pending) overflow_first <= q_record[0][5 +: CYCLE_W];
       end
-      if (lose) overflows <= overflows + 1'b1;
-
-      if (insert_loss) begin
-        loss_pending <= 1'b0;
-      end else if (loss_valid) begin
-        loss_pending <= 1'b1;
-        loss_cycle   <= loss_last_good;
-        loss_why     <= loss_reason;
-        loss_flushed <= 1'b0;
-      end else if (flush_done && loss_pending) begin
-        loss_flushed <= 1'b1;
-      end
-
-      // The loss record leaves through the merge, or is lost to a full FIFO.
-      if (loss_valid)
-        loss_open <= 1'b1;
-      else if ((head_pop && head_record[2:0] == KIND_LOSS) || (lose && q_record[0][2:0] == KIND_LOSS))
-        loss_open <= 1'b0;
+      if (lose || loss_drop) overflows <= overflows + 32'(lose) + 32'(loss_drop);
     end
-
-  assign loss_open_cycle = loss_cycle;
 
   //--------------------------------------------------------------------------
   // FIFO read: the RAM's output register, then the head register in fabric, so

@@ -2,9 +2,9 @@
 //
 // A head record may leave once the sequencer has released its cycle. Among the heads
 // that may leave, the one with the earliest cycle goes first, and the lower port wins
-// a tie; each FIFO is already in event order. A port whose link is lost still drains
-// records of cycles the sequencer has already released, so until its loss record has
-// left, nothing leaves while its head is empty. One stage compares the heads and the
+// a tie; each FIFO is already in event order. A port whose link is lost keeps its place
+// in that order until its loss record has left, so while its head is empty nothing
+// leaves. One stage compares the heads and the
 // next takes the winner, so a record leaves every second core cycle at most. The
 // capture end or a host command stops the capture with a stop marker behind the last
 // record, and a restart sends a start marker; both markers travel in the FIFO to the
@@ -116,46 +116,18 @@ module trace_merge
           loss_waits <= 1'b1;
     end
 
-  // A lost port's drained records can bring a breakpoint in a late summary after the
-  // released cycle has moved on, because the sequencer no longer waits for that port.
-  // While a loss record is new at a FIFO head nothing leaves, so that such a capture end
-  // reaches us before a loss record of the end cycle could leave. LOSS_HOLD covers the
-  // late summary's way through the sequencer and the capture end with room to spare, and
-  // is a margin rather than a bound.
-  localparam int LOSS_HOLD = 63;
-
-  // A lost port is not live, so the sequencer releases later cycles without it while the
-  // port still drains records of earlier ones, and its loss record comes last. The port
-  // stays in the order until that record has left: while its head is empty nothing
-  // leaves. loss_open rises two cycles after port_live falls, and the released cycle we
-  // use is at least 16 cycles old, so no cycle released without the port gets here first.
-  logic [PORTS-1:0] drain_open;
-
-  assign drain_open = loss_open & ~head_valid;
-
-  // Both holds share one register beside the compare stage and have its timing, so the
-  // heads never reach the pops in one cycle (full run 20).
-  logic [5:0]       loss_age [PORTS];
-  logic [PORTS-1:0] loss_young;
-  logic             loss_hold;
-
-  always_comb
-    for (int p = 0; p < PORTS; p++)
-      loss_young[p] = head_valid[p] && head_record[128*p +: 3] == 3'd7 &&
-                      loss_age[p] != 6'(LOSS_HOLD);
+  // A lost port stays live until it has drained the records received before the loss,
+  // and its loss record reaches its FIFO head within 8 cycles of that, while a cycle
+  // released without the port reaches us at least 16 cycles after its release. The
+  // hold below matters for a loss on a port that was not live, which the sequencer
+  // does not wait for: until that loss record is at its head, nothing leaves while the
+  // head is empty. It is registered beside the compare stage, so the heads never reach
+  // the pops in one cycle (full run 20).
+  logic loss_hold;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      for (int p = 0; p < PORTS; p++) loss_age[p] <= '0;
-      loss_hold <= 1'b0;
-    end else begin
-      for (int p = 0; p < PORTS; p++)
-        if (!head_valid[p] || head_record[128*p +: 3] != 3'd7 || head_pop[p])
-          loss_age[p] <= '0;
-        else if (loss_age[p] != 6'(LOSS_HOLD))
-          loss_age[p] <= loss_age[p] + 1'b1;
-      loss_hold <= loss_young != '0 || drain_open != '0;
-    end
+    if (!rst_n) loss_hold <= 1'b0;
+    else        loss_hold <= (loss_open & ~head_valid) != '0;
 
   // compare stage
   logic                   phase;

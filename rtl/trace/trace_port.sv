@@ -19,7 +19,6 @@ module trace_port
 
   // port core output stream
   input  logic                  out_valid,
-  input  logic                  out_end_of_cycle,
   input  logic [CYCLE_W-1:0]    out_cycle,
   input  logic [CONDITIONS-1:0] out_hit,
   input  logic [RANGES-1:0]     out_range_hits,
@@ -40,7 +39,7 @@ module trace_port
   input  logic                  loss_valid,
   input  logic [CYCLE_W-1:0]    loss_last_good,
   input  logic [3:0]            loss_reason,
-  input  logic                  flush_done,
+  input  logic                  loss_drained,
 
   // capture end
   input  logic                  end_valid,
@@ -130,7 +129,6 @@ module trace_port
     .rate             (rate),
     .resume           (resume),
     .out_valid        (out_valid),
-    .out_end_of_cycle (out_end_of_cycle),
     .out_cycle        (out_cycle),
     .out_hit          (out_hit),
     .out_range_hits   (out_range_hits),
@@ -149,7 +147,7 @@ module trace_port
     .loss_valid       (loss_valid),
     .loss_last_good   (loss_last_good),
     .loss_reason      (loss_reason),
-    .flush_done       (flush_done),
+    .loss_drained     (loss_drained),
     .end_valid        (end_valid),
     .end_cycle        (end_cycle),
     .head_valid       (head_valid),

@@ -21,7 +21,6 @@ module trace_top
 
   // port core output streams, port p in slice p
   input  logic [PORTS-1:0]                   out_valid,
-  input  logic [PORTS-1:0]                   out_end_of_cycle,
   input  logic [PORTS*CYCLE_W-1:0]           out_cycle,
   input  logic [PORTS*CONDITIONS-1:0]        out_hit,
   input  logic [PORTS*RANGES-1:0]            out_range_hits,
@@ -42,7 +41,7 @@ module trace_top
   input  logic [PORTS-1:0]                   loss_valid,
   input  logic [PORTS*CYCLE_W-1:0]           loss_last_good,
   input  logic [PORTS*4-1:0]                 loss_reason,
-  input  logic [PORTS-1:0]                   flush_done,
+  input  logic [PORTS-1:0]                   loss_drained,
 
   // sequencer, capture end and host commands
   input  logic [CYCLE_W-1:0]                 released_cycle,
@@ -89,7 +88,6 @@ module trace_top
       .set_address      (set_address),
       .set_data         (set_data),
       .out_valid        (out_valid[p]),
-      .out_end_of_cycle (out_end_of_cycle[p]),
       .out_cycle        (out_cycle[p*CYCLE_W +: CYCLE_W]),
       .out_hit          (out_hit[p*CONDITIONS +: CONDITIONS]),
       .out_range_hits   (out_range_hits[p*RANGES +: RANGES]),
@@ -108,7 +106,7 @@ module trace_top
       .loss_valid       (loss_valid[p]),
       .loss_last_good   (loss_last_good[p*CYCLE_W +: CYCLE_W]),
       .loss_reason      (loss_reason[p*4 +: 4]),
-      .flush_done       (flush_done[p]),
+      .loss_drained     (loss_drained[p]),
       .end_valid        (end_valid),
       .end_cycle        (end_cycle),
       .head_valid       (head_valid[p]),

@@ -78,9 +78,9 @@ module history_ooc_top
   logic [PORTS-1:0]   record_arrival;
   logic [PORTS-1:0]   port_live;
   logic               loss_valid;
-  logic               flush_done;
+  logic               loss_drained;
 
-  assign {flush_done, loss_valid, port_live, record_arrival, stop_ack, post_count, break_cycle, break_pulse,
+  assign {loss_drained, loss_valid, port_live, record_arrival, stop_ack, post_count, break_cycle, break_pulse,
           released_cycle, released_valid, history_address, histogram_address, histogram_read,
           histogram_shift, loss_last_good, loss_reason} = control;
 
@@ -103,7 +103,7 @@ module history_ooc_top
     .event_end_of_cycle (event_end),
     .event_cycle, .event_id, .event_dropped, .event_addr, .event_len, .event_size,
     .event_burst, .event_user, .event_data, .event_strb, .event_last, .event_resp,
-    .loss_valid, .loss_reason, .loss_last_good, .flush_done,
+    .loss_valid, .loss_reason, .loss_last_good, .loss_drained,
     .commit_valid, .commit_cycle, .capture_frozen,
     .read_address       (history_address),
     .read_data          (history_data),

@@ -297,7 +297,7 @@ def loss_case(rng, queue=False):
     """Losses that follow one another before the first loss's flush is done. Port 3 loses
     its link once, port 0 twice with the second loss about 300 core cycles into the
     first flush, port 1 twice with the second loss in the very cycle of the first
-    flush_done, and port 2 twice just before the breakpoint, so that its history must
+    loss_drained, and port 2 twice just before the breakpoint, so that its history must
     wait for two flushes before it freezes. Every loss is followed by two lost
     cycles and by records dropped before the resume point, which reach the history as
     NONE events."""
@@ -305,7 +305,7 @@ def loss_case(rng, queue=False):
     bkpt = first + 204
     walk = 600
     # port: [(first lost cycle, reason, dropped records, core cycles idle before the loss)];
-    # an idle of 0 lasts until the port's next flush_done
+    # an idle of 0 lasts until the port's next loss_drained
     plans = {3: [(first + 40, 8, 4, None)],
              0: [(first + 80, 8, 2, None), (first + 84, 1, 4, 300)],
              1: [(first + 140, 8, 2, None), (first + 144, 4, 4, UNTIL_FLUSH_DONE)],

@@ -90,7 +90,7 @@ module tb_history;
   logic [1:0]             event_resp [PORTS];
   logic [2:0]             shift [PORTS];
   logic [PORTS-1:0]       loss_valid;
-  logic [PORTS-1:0]       flush_done;
+  logic [PORTS-1:0]       loss_drained;
   logic [3:0]             loss_reason [PORTS];
   logic [CYCLE_W-1:0]     loss_last_good [PORTS];
 
@@ -174,7 +174,7 @@ module tb_history;
       .loss_valid         (loss_valid[p]),
       .loss_reason        (loss_reason[p]),
       .loss_last_good     (loss_last_good[p]),
-      .flush_done         (flush_done[p]),
+      .loss_drained         (loss_drained[p]),
       .commit_valid       (stage_valid[COMMIT_STAGES-1]),
       .commit_cycle       (stage_cycle[COMMIT_STAGES-1]),
       .capture_frozen     (stage_frozen[COMMIT_STAGES-1]),
@@ -395,7 +395,7 @@ module tb_history;
     return line_type[p][i] == 2'd1 ? line_cycle[p][i] + 1'b1 : line_cycle[p][i];
   endfunction
 
-  // core cycles from a loss, or from the end of the walk before it, to flush_done
+  // core cycles from a loss, or from the end of the walk before it, to loss_drained
   function automatic int walk_length();
     return walk > 0 ? walk : 512 + int'(random_below(64));
   endfunction
@@ -428,7 +428,7 @@ module tb_history;
     logic               waited;
     event_valid    = '0;
     loss_valid     = '0;
-    flush_done     = '0;
+    loss_drained     = '0;
     record_arrival = '0;
     break_pulse    = 1'b0;
 
@@ -440,7 +440,7 @@ module tb_history;
       if (flushes[p] > 0) begin
         flush_wait[p]--;
         if (flush_wait[p] == 0) begin
-          flush_done[p] = 1'b1;
+          loss_drained[p] = 1'b1;
           flushes[p]--;
           if (flushes[p] > 0)
             flush_wait[p] = walk_length();
@@ -463,14 +463,14 @@ module tb_history;
         shift[p] = line_kind[p][position[p]];
         position[p]++;
       end
-      // An idle line of 0 cycles waits for the port's next flush_done, and the line after
+      // An idle line of 0 cycles waits for the port's next loss_drained, and the line after
       // it may then go in that same cycle.
       waited = 1'b0;
       if (position[p] < line_count[p] && line_type[p][position[p]] == 2'd3) begin
         waited = 1'b1;
         if (line_cycle[p][position[p]] == 0) begin
-          waited = !flush_done[p];
-          if (flush_done[p])
+          waited = !loss_drained[p];
+          if (loss_drained[p])
             position[p]++;
         end else begin
           if (idle[p] == 0)
@@ -497,7 +497,7 @@ module tb_history;
           if (flushes[p] == 0)
             flush_wait[p] = walk_length();
           flushes[p]++;
-          if (flush_done[p])
+          if (loss_drained[p])
             meetings[p]++;
         end else begin
           event_valid[p]      = 1'b1;
@@ -761,7 +761,7 @@ module tb_history;
     record_arrival = '0;
     event_valid    = '0;
     loss_valid     = '0;
-    flush_done     = '0;
+    loss_drained     = '0;
     histogram_read = '0;
     newest_sent    = '0;
     any_sent       = 1'b0;
@@ -886,9 +886,9 @@ module tb_history;
     total_meetings = 0;
     for (int p = 0; p < PORTS; p++)
       total_meetings += meetings[p];
-    $display("tb_history: %0d losses came in the cycle of a flush_done", total_meetings);
+    $display("tb_history: %0d losses came in the cycle of a loss_drained", total_meetings);
     if (meeting_expected && total_meetings == 0)
-      fail("no loss came in the cycle of a flush_done");
+      fail("no loss came in the cycle of a loss_drained");
     if (failures == 0) begin
       $display("tb_history PASSED %s", folder);
       $finish;

@@ -42,7 +42,6 @@ module tb_trace;
   logic [PORTS*RANGES*RANGE_BITS-1:0] ranges = '0;
 
   logic [PORTS-1:0]            out_valid = '0;
-  logic [PORTS-1:0]            out_end_of_cycle = '0;
   logic [PORTS*CYCLE_W-1:0]    out_cycle = '0;
   logic [PORTS*CONDITIONS-1:0] out_hit = '0;
   logic [PORTS*3-1:0]          out_kind = '0;
@@ -72,7 +71,7 @@ module tb_trace;
   logic [PORTS-1:0]         loss_valid = '0;
   logic [PORTS*CYCLE_W-1:0] loss_last_good = '0;
   logic [PORTS*4-1:0]       loss_reason = '0;
-  logic [PORTS-1:0]         flush_done = '0;
+  logic [PORTS-1:0]         loss_drained = '0;
 
   logic [CYCLE_W-1:0] released_cycle = '0;
   logic               released_valid = 1'b0;
@@ -99,10 +98,10 @@ module tb_trace;
   trace_top #(.RING_LOG2(RING_LOG2)) dut (
     .clk_core, .rst_core_n, .clk_sdram, .rst_sdram_n, .rst_sdram_power_n,
     .set_write, .set_address, .set_data(set_data[23:0]),
-    .out_valid, .out_end_of_cycle, .out_cycle, .out_hit, .out_range_hits, .out_mask_hits,
+    .out_valid, .out_cycle, .out_hit, .out_range_hits, .out_mask_hits,
     .out_kind, .out_id, .out_addr,
     .out_latency, .out_len, .out_size, .out_burst, .out_data, .out_strb, .out_last, .out_resp,
-    .loss_valid, .loss_last_good, .loss_reason, .flush_done,
+    .loss_valid, .loss_last_good, .loss_reason, .loss_drained,
     .released_cycle, .released_valid, .end_valid, .end_cycle, .stop_request, .restart_request,
     .read_request, .read_address, .read_valid, .read_data,
     .trace_status, .trace_stored, .dropped, .overflows,
@@ -272,6 +271,10 @@ module tb_trace;
   // A lost port drains the records it received whole before the loss, all of cycles up
   // to its last good one, and is live again only with a later cycle.
   logic [CYCLE_W-1:0] lost_cycle [PORTS];
+  // The port core reports each loss drained a few cycles after the last event it still
+  // sends of a cycle up to the last good one, as its pipeline empties.
+  int                 drains_owed [PORTS];
+  int                 quiet_for [PORTS];
   logic [CYCLE_W-1:0] release_pipe [3];
   logic [2:0]         release_ok;
 
@@ -280,6 +283,8 @@ module tb_trace;
       next_line[p]  = 0;
       done_cycle[p] = '0;
       lost_cycle[p] = '0;
+      drains_owed[p] = 0;
+      quiet_for[p]   = 0;
     end
     done_seen  = '0;
     lost       = '0;
@@ -293,8 +298,8 @@ module tb_trace;
     logic               any;
 
     out_valid        <= '0;
-    out_end_of_cycle <= '0;
     loss_valid       <= '0;
+    loss_drained     <= '0;
 
     if (streaming) begin
       for (int p = 0; p < PORTS; p++) begin
@@ -312,11 +317,12 @@ module tb_trace;
               loss_reason[p*4 +: 4]                   <= line[134:131];
               lost[p]                                 = 1'b1;
               lost_cycle[p]                           = line[223:184];
+              drains_owed[p]++;
+              quiet_for[p]                            = -1;
             end else begin
               out_valid[p]                            <= 1'b1;
               out_cycle[p*CYCLE_W +: CYCLE_W]         <= line[223:184];
               out_kind[p*3 +: 3]                      <= line[182:180];
-              out_end_of_cycle[p]                     <= line[179];
               out_id[p*ID_W +: ID_W]                  <= line[178:171];
               out_addr[p*ADDR_W +: ADDR_W]            <= line[170:131];
               out_hit[p*CONDITIONS +: CONDITIONS]     <= line[130:123];
@@ -329,6 +335,7 @@ module tb_trace;
               out_last[p]                             <= line[21];
               out_resp[p*2 +: 2]                      <= line[20:19];
               if (line[223:184] > lost_cycle[p]) lost[p] = 1'b0;
+              quiet_for[p] = -1;
               if (line[179]) begin
                 done_cycle[p] = line[223:184];
                 done_seen[p]  = 1'b1;
@@ -338,6 +345,19 @@ module tb_trace;
         end
       end
       now++;
+
+      for (int p = 0; p < PORTS; p++)
+        if (drains_owed[p] != 0) begin
+          logic draining;
+          draining = next_line[p] < event_count[p] && events[p][next_line[p]][183:180] != 4'd8 &&
+                     events[p][next_line[p]][223:184] <= lost_cycle[p];
+          quiet_for[p]++;
+          if (!draining && quiet_for[p] >= 3) begin
+            loss_drained[p] <= 1'b1;
+            drains_owed[p]--;
+            quiet_for[p] = 0;
+          end
+        end
     end
 
     // released: the oldest cycle every live port has finished, never going back
