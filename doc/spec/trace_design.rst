@@ -74,7 +74,8 @@ checks this with an assertion.
 
 Loss records bypass filter and budget. The filter takes a loss from ``loss_valid``
 and keeps it in a queue of two, in the order the losses came, until its record has
-left the FIFO head or has been lost to a full FIFO. Each ``loss_drained`` pulse from
+left the FIFO head. Like the overflow gap record, a loss record waits for room in the
+RAM rather than being lost to a full FIFO. Each ``loss_drained`` pulse from
 the port core answers the oldest loss not yet answered, and never a loss that arrives
 in the same cycle. An answered loss is written in the first cycle in which the write
 queue is empty and no event is in the budget stage, which is at most 4 core cycles
@@ -151,7 +152,7 @@ least 16 core cycles after its release, so no record of a later cycle can pass t
 loss record.
 
 The filter raises ``loss_open`` with the loss and drops it once every loss it holds has
-left its FIFO head (or was lost to a full FIFO). While a port's ``loss_open`` is high and
+left its FIFO head. While a port's ``loss_open`` is high and
 its FIFO head is empty, nothing leaves the merge and the capture does not end. This
 matters for a loss on a port that is not live, for example one that was
 resynchronizing, since the sequencer does not wait for such a port. The wait lasts
@@ -626,8 +627,9 @@ and a valid line), its open-loss line and cycle (41 bits), and takes a pop line 
 the capture end (41 bits) back; its ``TRACE_DROPPED`` and ``TRACE_OVERFLOWS`` counters
 go to the port's own host read port. So about 171 wires a port cross to the merge in
 the middle of the die instead of the whole event stream (about 276) and the two
-counters (64). ``trace_top`` joins the same modules for the unit testbench. It takes the port core streams (``out_*`` of every port, port ``p`` in
-slice ``p``, with ``out_range_hits`` and ``out_mask_hits``), ``rx_lost`` with ``rx_last_good`` and
+counters (64). ``trace_top`` joins the same modules for the unit testbench. It takes the port core streams (``out_*`` of every port but
+``out_end_of_cycle``, port ``p`` in slice ``p``, with ``out_range_hits`` and
+``out_mask_hits``), ``rx_lost`` with ``rx_last_good`` and
 ``rx_loss_reason`` as ``loss_valid``, ``loss_last_good`` and ``loss_reason``, each port
 core's ``loss_drained``, the settings bus, ``released_cycle`` with ``released_valid``,
 the capture end (``end_valid``, ``end_cycle``) and two host command pulses. It decodes
