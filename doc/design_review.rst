@@ -8,7 +8,8 @@ come from the review of the plan. Rows S1 to S6 come from a second reading of th
 plan against the requirements, rows W1 onward came from reading the port core
 against the reference model, and rows T1 and V1 onward were found by running the
 testbenches. Rows D1 onward come from working cases through the SDRAM side as rebuilt
-for 125 MHz (prefetched trace FIFO head, engine and data lanes).
+for 125 MHz (prefetched trace FIFO head, engine and data lanes). Row N3 comes from the review of the plan's
+release 1 corrections.
 
 .. list-table::
    :header-rows: 1
@@ -377,3 +378,21 @@ for 125 MHz (prefetched trace FIFO head, engine and data lanes).
      - none needed
      - trace unit ``rate`` (30.64 million records a second) and every trace unit case
        with the SDRAM model's timing checks
+   * - N3
+     - Port 1's cable is pulled while port 0 stores at its full trace budget. Port 1
+       was resynchronizing, so its loss record waited for the flush walk (512 core
+       cycles), and until then the merge held every port at port 1's last good cycle:
+       port 0 queued about 137 records, and two such losses in a row could overflow
+       its FIFO. A breakpoint in port 1's drained records reached the sequencer late,
+       and only a 63-cycle hold in the merge kept the capture end ahead of the
+       records after it.
+     - serious
+     - The port stays live until the records received before the loss have passed
+       its port core (``loss_drained``, at most 70 core cycles after ``rx_lost``),
+       writes its loss record and history entry then, and leaves the live set 4
+       cycles later; the walk runs after that. Drained summaries are sequenced in
+       cycle order, so the capture end needs no hold (Budgets, Link loss). The trace
+       filter queues two losses.
+     - trace unit ``drain`` and ``losses``; history unit ``losses``; top-level tests
+       of the cable pull at full budget and of losses on two ports in a row are not
+       yet in this branch

@@ -182,6 +182,41 @@ module port_core
     end
 
   assign port_live = rx_locked ? !resynchronizing : loss_live;
+
+`ifndef SYNTHESIS
+  // Drain bound of a link loss, counted from rx_lost, the cycle after the lock falls.
+  // +drain_limit=N changes the bound so that a run can be made to fail on it.
+  int   drain_limit;
+  int   drain_age;
+  int   drain_longest;
+  logic locked_q;
+
+  initial begin
+    drain_limit   = 70;
+    drain_age     = -1;
+    drain_longest = -1;
+    locked_q      = 1'b0;
+    void'($value$plusargs("drain_limit=%d", drain_limit));
+  end
+
+  always @(posedge clk) begin
+    locked_q <= rx_locked;
+    if (locked_q && !rx_locked) begin
+      drain_age <= 0;
+    end else if (drain_age >= 0) begin
+      drain_age <= loss_drained ? -1 : drain_age + 1;
+      if (loss_drained && drain_age > drain_longest) drain_longest <= drain_age;
+      if (loss_drained && drain_age > drain_limit)
+        $error("port_core %0d: loss drained %0d core cycles after rx_lost, bound %0d",
+               port_index, drain_age, drain_limit);
+    end
+  end
+
+  final
+    if (drain_longest >= 0)
+      $display("port_core %0d: longest loss drain %0d core cycles after rx_lost",
+               port_index, drain_longest);
+`endif
   assign settling        = running && resumed && !hits_enabled;
   assign outstanding     = {7'd0, outstanding_reads, 7'd0, outstanding_writes};
 

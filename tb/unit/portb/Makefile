@@ -143,13 +143,15 @@ $(BUILD)/ooc/port_core.json: $(RTL)
 	  -p "synth_ecp5 -nowidelut -top port_core -json $@" \
 	  -p "tee -o $(BUILD)/ooc/stat.txt stat"
 
+# nextpnr reports an estimate after placement and the routed figure last, and only the
+# routed figure of a run that finished routing decides.
 $(BUILD)/ooc/pnr_seed%.log: $(BUILD)/ooc/port_core.json
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 100 --placer static \
 	  --seed $* --threads 1 --json $< --report $(BUILD)/ooc/report_seed$*.json --log $@.tmp \
 	  > /dev/null 2>&1 || true
-	grep -q "Max frequency for clock" $@.tmp
-	@if grep -q "FAIL at" $@.tmp; then grep "Max frequency" $@.tmp; \
-	  echo "ooc seed $*: timing missed, see $@.tmp"; exit 1; fi
+	grep -q "Routing complete" $@.tmp
+	@if grep "Max frequency for clock" $@.tmp | tail -1 | grep -q "FAIL at"; then \
+	  grep "Max frequency" $@.tmp; echo "ooc seed $*: timing missed, see $@.tmp"; exit 1; fi
 	mv $@.tmp $@
 	grep "Max frequency for clock" $@ | tail -1
 
