@@ -390,7 +390,7 @@ release 1 corrections.
      - The port stays live until the records received before the loss have passed
        its port core (``loss_drained``, at most 70 core cycles after ``rx_lost``),
        writes its loss record and history entry then, and leaves the live set 4
-       cycles later; the walk runs after that. Drained summaries are sequenced in
+       cycles later. The walk runs after that. Drained summaries are sequenced in
        cycle order, so the capture end needs no hold (Budgets, Link loss). The trace
        filter queues two losses.
      - trace unit ``drain`` and ``losses``; history unit ``losses``; top-level tests

@@ -375,7 +375,7 @@ been still for 16 cycles.
      - every committed entry has been popped, split into events and its staged W
        beats replayed (``rx_drained``)
    * - ``FLUSH``
-     - ``flush_request`` held high; once the port core's pipeline is empty it starts
+     - ``flush_request`` held high. Once the port core's pipeline is empty it starts
        its walk and pulses ``loss_drained``, and ``port_live`` falls 4 cycles later
      - ``flush_done``
    * - ``LOG``
