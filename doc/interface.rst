@@ -158,7 +158,13 @@ Addresses are word addresses. Registers not listed read as zero and ignore write
    * - ``0x000E``
      - ``SEQUENCER_DROPS``
      - R
-     - sequencer log entries dropped because its own queue was full
+     - items the sequencer lost since reset because their place was taken, added
+       together: port summaries that found their port queue full, trigger edges that
+       found the trigger queue full (an edge merged into the newest entry is not
+       counted), held out (5) and admitted (6) log entries that found the sequencer's
+       queue of admission notes full, and breakpoints whose log entry was lost because
+       the previous breakpoint's entry was still waiting for the log and was not taken
+       in the same core cycle. Up to seven can count in one core cycle
    * - ``0x0030``
      - ``CAPTURE_STATUS``
      - R

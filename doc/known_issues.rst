@@ -315,13 +315,14 @@ Design weaknesses
        is not supported on a bit select. Both ``tb_host`` and ``tb_pod`` therefore drive
        ``flash_io[1]`` with the flash's output, or 1 while it floats. With a
        ``pullup`` instead, ``flash_program`` fails on the JEDEC ID (``1640ef00``)
-   * - ``SEQUENCER_DROPS`` counts more than Interface says
-     - Interface, Registers, describes it as sequencer log entries dropped because
-       the log queue was full. The sequencer also adds port summaries dropped at a
-       full port queue, trigger edges dropped at a full trigger queue, and a
-       breakpoint that finds the previous one still pending. Found by reading while
-       tracing ``restart_live``, where the counter reached 659 before the flush rule.
-       Neither the register nor its description was changed
+   * - a breakpoint in the cycle its predecessor's log entry is taken
+     - found by reading ``rtl/seq/sequencer.sv``: the breakpoint entry is frozen while
+       ``break_pending`` is high, and a breakpoint that fires in the very core cycle in
+       which the log takes the previous entry keeps ``break_pending`` high without
+       loading its own entry. The previous entry is then written a second time and the
+       new one is lost, and ``SEQUENCER_DROPS`` does not count it. It needs an arm
+       between a breakpoint and the log taking its entry, a few core cycles, and a
+       second breakpoint right after it, which no test makes. Not changed
 
 Missing tests
 -------------
