@@ -242,6 +242,17 @@ Failing tests
        0.4 ns after the SDRAM's clock edge with a WRITE on the pins it breaks the
        SDRAM's input hold time. Design review row D2
 
+   * - trace unit ``losses`` (``make -C tb/unit/trace losses``)
+     - the filter keeps one pending loss record, and a new ``loss_valid`` replaces it
+       and clears its flush flag. Ports 0 and 1 each lose their link a second time
+       before the first loss record is written (300 core cycles into the first flush
+       walk, and in the cycle of the first ``flush_done``), so the first loss record
+       of each is missing: ``TRACE_STORED`` 1,019 against 1,021, and record 201, port
+       0's loss of cycle 0x106e, is not there. The history queues its losses (History,
+       latency and capture design notes, Which events write an entry). At the top level
+       the link manager retrains only after ``flush_done``, so no top-level test makes
+       it. The case stays outside ``all`` until the filter queues its losses
+
 Design weaknesses
 -----------------
 
@@ -259,16 +270,6 @@ Design weaknesses
        core out-of-context runs, run 9), on the ID table loop, which that change did
        not touch. Seeds 2 to 4 give 107.37, 109.19 and 107.52 MHz. The loop has about
        5 % margin on a good placement. The pod runs the port core at 75 MHz
-   * - a second link loss before the first loss's record is written, in the trace
-       filter
-     - found by reading ``rtl/trace/trace_filter.sv``: the filter keeps one pending loss
-       record, and a new ``loss_valid`` replaces it and clears its flush flag, so the
-       first loss's record would be lost from the trace. The history had the same fault
-       and now queues its losses (History, latency and capture design notes, Which
-       events write an entry). At the top level the link manager retrains only after
-       ``flush_done``, and its start-up sequence takes at least 296 core cycles before a
-       second loss can come, while the filter writes the record in its first idle cycle
-       after ``flush_done``. No test can make it there. The trace filter was not changed
    * - a breakpoint in a lost port's drained records, at the capture end
      - the sequencer processes a lost port's summaries late, after it has released
        later cycles, so a breakpoint in the port's drained records (as in

@@ -15,7 +15,7 @@ VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wn
 
 CASE_NAMES := oversubscribed skewed filters drain
 
-.PHONY: all fifo onehot depth verilator icarus wrong drain-wrong dense rate sdram-reset sdram-reset-phase core-reset cases ooc place clean
+.PHONY: all fifo onehot depth verilator icarus wrong drain-wrong losses losses-wrong dense rate sdram-reset sdram-reset-phase core-reset cases ooc place clean
 all: fifo onehot depth verilator wrong drain-wrong dense rate sdram-reset
 
 # full ring, and a ring of 2,048 records that the oversubscribed case wraps
@@ -59,6 +59,23 @@ drain-wrong: $(BUILD)/vl_full/tb_trace
 	  +wrong_order > $(BUILD)/run/drain_wrong.log || true
 	grep "^FAIL record" $(BUILD)/run/drain_wrong.log
 	! grep -q "^RESULT: PASS" $(BUILD)/run/drain_wrong.log
+
+# Second losses before the first loss's record is written: each port's loss records
+# must all be stored, in order. A filter that keeps one pending loss fails it, so it
+# stays outside all until the filter queues its losses. The twin swaps the first loss
+# record with the record after it and must fail.
+losses: $(BUILD)/vl_full/tb_trace
+	@mkdir -p $(BUILD)/run
+	cd $(REPO) && $(BUILD)/vl_full/tb_trace +case=tests/cases/trace/losses > $(BUILD)/run/losses.log || true
+	@grep -E "^(FAIL|case|peak)" $(BUILD)/run/losses.log
+	grep -q "^RESULT: PASS" $(BUILD)/run/losses.log
+
+losses-wrong: $(BUILD)/vl_full/tb_trace
+	@mkdir -p $(BUILD)/run
+	cd $(REPO) && $(BUILD)/vl_full/tb_trace +case=tests/cases/trace/losses \
+	  +wrong_order > $(BUILD)/run/losses_wrong.log || true
+	grep "^FAIL record" $(BUILD)/run/losses_wrong.log
+	! grep -q "^RESULT: PASS" $(BUILD)/run/losses_wrong.log
 
 # Back-to-back events must store the same records. The filters case has a link that
 # comes back at once after its loss, which a real port cannot do, and the loss-order

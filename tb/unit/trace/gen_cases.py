@@ -26,6 +26,7 @@ from podmodel.tracker import EV_AR, EV_AW, EV_B, EV_NONE, EV_R, EV_W, PortEvent 
 PORTS = 4
 CORE_PER_CYCLE = 7.5
 KIND_LOSS_LINE = 8
+KIND_FLUSH_DONE_LINE = 9
 
 
 class Settings:
@@ -106,13 +107,20 @@ class Case:
         self.free_at[port] = time
         self.capture.port_cycle(port, cycle, events, self.matches[port])
 
-    def loss(self, port, last_good, reason, time=None):
+    def loss(self, port, last_good, reason, time=None, flush_done=False):
+        """A loss line; with flush_done the port core's flush_done comes in the same
+        core cycle, where it answers the loss before this one."""
         if time is None:
             time = self.free_at[port] + 2
-        self.lines[port].append(f"{time:x} {last_good:010x} {KIND_LOSS_LINE:x} 0 00 "
+        self.lines[port].append(f"{time:x} {last_good:010x} {KIND_LOSS_LINE:x} {int(flush_done):x} 00 "
                                 f"{reason:010x} 00 0000 00 0 0 {0:016x} 00 0 0")
         self.free_at[port] = time + 1
         self.capture.loss(port, last_good, reason)
+
+    def flush_done(self, port, time):
+        self.lines[port].append(f"{time:x} {0:010x} {KIND_FLUSH_DONE_LINE:x} 0 00 "
+                                f"{0:010x} 00 0000 00 0 0 {0:016x} 00 0 0")
+        self.free_at[port] = time + 1
 
     def end_capture(self, break_cycle, post_count):
         self.break_cycle = break_cycle
@@ -262,12 +270,63 @@ def drain(length):
     return case
 
 
+def losses(length):
+    """Second losses before the first loss's record is written. Ports 0 and 1 are
+    resynchronizing when their links are lost, so the port core delivers no end of
+    the last good cycle and each loss record waits for its flush_done (walks of 600
+    core cycles, one after the other). Port 0 loses its link again 300 core cycles
+    into the first walk, and port 1 in the core cycle of the first flush_done. Both
+    loss records of each port must be stored, in order, and the other ports run on."""
+    case = Case("losses", 5, length, skews=[0, 6, 11, 3])
+    rng = case.rng
+    regions = [0x10_0000_0000, 0x20_0000_0000]
+    for port in range(PORTS):
+        case.settings.trace(port, TRACE_FILTER, 0x1F)
+        case.settings.trace(port, TRACE_BUDGET, 8 | 8 << 8)
+    walk = 600
+    # port: (last good cycle of the first loss, cycles of silence before it, second
+    # loss after this many core cycles, its last good cycle, on the flush_done line)
+    plans = {0: (case.first + 110, 10, 300, case.first + 150, False),
+             1: (case.first + 260, 8, walk, case.first + 330, True)}
+    resume = {}
+    for port, (last_good, quiet, after, second_good, with_done) in plans.items():
+        arrival = case.skews[port] + int((last_good - case.first) * CORE_PER_CYCLE)
+        first_loss = arrival + 20
+        second_loss = first_loss + after
+        resume[port] = (last_good - quiet, second_good,
+                        (first_loss, second_loss, first_loss + walk, first_loss + 2 * walk))
+    done = set()
+    for cycle in range(case.first, case.first + length):
+        for port in range(PORTS):
+            if port in resume:
+                silent_from, second_good, (first_loss, second_loss, first_done, second_done) = resume[port]
+                last_good, _, _, _, with_done = plans[port]
+                arrival = case.skews[port] + int((cycle - case.first) * CORE_PER_CYCLE)
+                if cycle == last_good and port not in done:
+                    done.add(port)
+                    case.loss(port, last_good, 0b1000, time=first_loss)
+                    if with_done:
+                        case.loss(port, second_good, 0b1000, time=first_done, flush_done=True)
+                    else:
+                        case.loss(port, second_good, 0b1000, time=second_loss)
+                        case.flush_done(port, first_done)
+                    case.flush_done(port, second_done)
+                if cycle > silent_from and arrival < second_done + 20:
+                    continue
+            kinds = [k for k in (EV_B, EV_R, EV_AW, EV_W, EV_AR) if rng.random() < 0.3]
+            events = [random_event(rng, kind, cycle, list(range(16)), regions) for kind in kinds]
+            case.port_record(port, cycle, events)
+        case.cycle_done(cycle)
+    case.end_capture(case.first + length - 1, 0)
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases" / "trace"))
     args = parser.parse_args()
     out = pathlib.Path(args.out)
-    for case in (oversubscribed(1500), skewed(1100, 1000), filters(1600), drain(400)):
+    for case in (oversubscribed(1500), skewed(1100, 1000), filters(1600), drain(400), losses(600)):
         records = case.write(out / case.name)
         gaps = sum(1 for r in records if r & 7 == 5)
         print(f"{case.name}: {len(records)} records, {gaps} gap records, "

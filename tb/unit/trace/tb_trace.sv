@@ -295,6 +295,7 @@ module tb_trace;
     out_valid        <= '0;
     out_end_of_cycle <= '0;
     loss_valid       <= '0;
+    flush_done       <= '0;
 
     if (streaming) begin
       for (int p = 0; p < PORTS; p++) begin
@@ -306,8 +307,12 @@ module tb_trace;
           line = events[p][next_line[p]];
           next_line[p]++;
           begin
-            if (line[183:180] == 4'd8) begin
+            // a loss line with its end-of-cycle field set also carries flush_done
+            if (line[183:180] == 4'd9) begin
+              flush_done[p]                           <= 1'b1;
+            end else if (line[183:180] == 4'd8) begin
               loss_valid[p]                           <= 1'b1;
+              flush_done[p]                           <= line[179];
               loss_last_good[p*CYCLE_W +: CYCLE_W]    <= line[223:184];
               loss_reason[p*4 +: 4]                   <= line[134:131];
               lost[p]                                 = 1'b1;
