@@ -245,9 +245,9 @@ Failing tests
    * - trace unit ``losses`` (``make -C tb/unit/trace losses``)
      - the filter keeps one pending loss record, and a new ``loss_valid`` replaces it
        and clears its flush flag. Ports 0 and 1 each lose their link a second time
-       before the first loss record is written (300 core cycles into the first flush
-       walk, and in the cycle of the first ``flush_done``), so the first loss record
-       of each is missing: ``TRACE_STORED`` 1,019 against 1,021, and record 201, port
+       before the first loss record is written (300 core cycles after the first loss,
+       and in the cycle in which the port core answers the first), so the first loss
+       record of each is missing: ``TRACE_STORED`` 1,019 against 1,021, and record 201, port
        0's loss of cycle 0x106e, is not there. The history queues its losses (History,
        latency and capture design notes, Which events write an entry). At the top level
        the link manager retrains only after ``flush_done``, so no top-level test makes

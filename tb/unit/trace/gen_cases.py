@@ -26,7 +26,7 @@ from podmodel.tracker import EV_AR, EV_AW, EV_B, EV_NONE, EV_R, EV_W, PortEvent 
 PORTS = 4
 CORE_PER_CYCLE = 7.5
 KIND_LOSS_LINE = 8
-KIND_FLUSH_DONE_LINE = 9
+KIND_DRAINED_LINE = 9
 
 
 class Settings:
@@ -107,18 +107,19 @@ class Case:
         self.free_at[port] = time
         self.capture.port_cycle(port, cycle, events, self.matches[port])
 
-    def loss(self, port, last_good, reason, time=None, flush_done=False):
-        """A loss line; with flush_done the port core's flush_done comes in the same
-        core cycle, where it answers the loss before this one."""
+    def loss(self, port, last_good, reason, time=None, drained=False):
+        """A loss line; with `drained` the port core reports a loss drained in the same
+        core cycle, which answers the loss before this one."""
         if time is None:
             time = self.free_at[port] + 2
-        self.lines[port].append(f"{time:x} {last_good:010x} {KIND_LOSS_LINE:x} {int(flush_done):x} 00 "
+        self.lines[port].append(f"{time:x} {last_good:010x} {KIND_LOSS_LINE:x} {int(drained):x} 00 "
                                 f"{reason:010x} 00 0000 00 0 0 {0:016x} 00 0 0")
         self.free_at[port] = time + 1
         self.capture.loss(port, last_good, reason)
 
-    def flush_done(self, port, time):
-        self.lines[port].append(f"{time:x} {0:010x} {KIND_FLUSH_DONE_LINE:x} 0 00 "
+    def drained(self, port, time):
+        """The port core's answer to its oldest unanswered loss."""
+        self.lines[port].append(f"{time:x} {0:010x} {KIND_DRAINED_LINE:x} 0 00 "
                                 f"{0:010x} 00 0000 00 0 0 {0:016x} 00 0 0")
         self.free_at[port] = time + 1
 
@@ -271,12 +272,12 @@ def drain(length):
 
 
 def losses(length):
-    """Second losses before the first loss's record is written. Ports 0 and 1 are
-    resynchronizing when their links are lost, so the port core delivers no end of
-    the last good cycle and each loss record waits for its flush_done (walks of 600
-    core cycles, one after the other). Port 0 loses its link again 300 core cycles
-    into the first walk, and port 1 in the core cycle of the first flush_done. Both
-    loss records of each port must be stored, in order, and the other ports run on."""
+    """Second losses before the first loss's record is written. Ports 0 and 1 send no
+    events for a few records before their links are lost, as a resynchronizing port
+    does, and the port core answers each loss 600 core cycles after the one before,
+    far later than a real drain. Port 0 loses its link again 300 core cycles after the
+    first loss, and port 1 in the core cycle of the first answer. Both loss records of
+    each port must be stored, in order, and the other ports run on."""
     case = Case("losses", 5, length, skews=[0, 6, 11, 3])
     rng = case.rng
     regions = [0x10_0000_0000, 0x20_0000_0000]
@@ -285,7 +286,7 @@ def losses(length):
         case.settings.trace(port, TRACE_BUDGET, 8 | 8 << 8)
     walk = 600
     # port: (last good cycle of the first loss, cycles of silence before it, second
-    # loss after this many core cycles, its last good cycle, on the flush_done line)
+    # loss after this many core cycles, its last good cycle, in the cycle of an answer)
     plans = {0: (case.first + 110, 10, 300, case.first + 150, False),
              1: (case.first + 260, 8, walk, case.first + 330, True)}
     resume = {}
@@ -306,11 +307,11 @@ def losses(length):
                     done.add(port)
                     case.loss(port, last_good, 0b1000, time=first_loss)
                     if with_done:
-                        case.loss(port, second_good, 0b1000, time=first_done, flush_done=True)
+                        case.loss(port, second_good, 0b1000, time=first_done, drained=True)
                     else:
                         case.loss(port, second_good, 0b1000, time=second_loss)
-                        case.flush_done(port, first_done)
-                    case.flush_done(port, second_done)
+                        case.drained(port, first_done)
+                    case.drained(port, second_done)
                 if cycle > silent_from and arrival < second_done + 20:
                     continue
             kinds = [k for k in (EV_B, EV_R, EV_AW, EV_W, EV_AR) if rng.random() < 0.3]

@@ -307,7 +307,9 @@ module tb_trace;
           line = events[p][next_line[p]];
           next_line[p]++;
           begin
-            // a loss line with its end-of-cycle field set also carries flush_done
+            // A drained line is the port core's answer to its oldest unanswered loss, which
+            // this filter takes as flush_done; a loss line with its end-of-cycle field set
+            // carries one in the same cycle.
             if (line[183:180] == 4'd9) begin
               flush_done[p]                           <= 1'b1;
             end else if (line[183:180] == 4'd8) begin
