@@ -1818,6 +1818,151 @@ def pull_capture(builder):
     return check
 
 
+# link losses beside a port at its full trace budget
+
+def backlog_port(builder, port, replay, tail=4):
+    """A port whose record FIFO holds a backlog at `replay`: the AW in that record
+    releases 16 staged W beats, a B lands in every cycle up to it, writes with each
+    beat one cycle ahead of its AW follow for `tail` cycles, and one-beat reads run
+    throughout. Returns the write whose B lands in `replay`."""
+    hand = builder.placed(port)
+    base = builder.page(port)
+    start = replay - 100
+    target, _, _ = staged_burst(hand, base, start, replay, chain=tail)
+    hand.reads(base + 0x10000, range(start, replay + tail + 1), range(start + 10, replay + tail + 11))
+    return target
+
+
+def budget_port(builder, start, count, rate):
+    """Port 0 busy on every channel from `start`, every event kept and its budget at
+    `rate`, with a target read near the end for the breakpoint."""
+    page = builder.page(0)
+    hit_at = start + count - 30
+    target = Txn(write=False, id=0x3E, addr=page, issue_at=hit_at, latency=10)
+    busy_ports(builder, [0], start, count, extra={0: [target]})
+    pairs = reg.range_writes(0, 0, page, page + 0xFF)
+    pairs += reg.condition_writes(0, 0, writes=False, ranges=1)
+    pairs += [(reg.port_address(0, reg.TRACE_FILTER), 0x1F),
+              (reg.port_address(0, reg.TRACE_BUDGET), rate),
+              (reg.POST_COUNT, 4)]
+    builder.start(pairs)
+    builder.arm(builder.first, [(reg.source(0, 0), 1, 0)])
+    return target
+
+
+def lossy_budget(builder, losses, rate=24):
+    """Port 0 at its full trace budget while other ports lose their links, each right
+    after a record that releases 16 staged W beats, so that the port may still drain
+    records when the loss is seen. `losses` lists (port, kind, cycle): a cable pulled
+    at that cycle for 60 cycles, or a CRC error in that cycle's record, or after the
+    port's resume point a second loss with its own staged write. The breakpoint on
+    port 0 comes after every port has resumed."""
+    first = builder.first
+    last_loss = max(cycle for _, _, cycle in losses)
+    target = budget_port(builder, first + 60, last_loss + 180 - first - 60, rate)
+    lost = sorted({port for port, _, _ in losses})
+    share = (32 - rate) // len(lost)
+    pairs = []
+    for port in lost:
+        pairs += [(reg.port_address(port, reg.TRACE_FILTER), 0x1F),
+                  (reg.port_address(port, reg.TRACE_BUDGET), share)]
+    builder.start(pairs)
+    resumed = {}
+    for port, kind, cycle in sorted(losses, key=lambda item: item[2]):
+        if port in resumed:
+            hand = builder.placed(port)
+            base = builder.page(port)
+            staged_burst(hand, base, resumed[port] + 1, cycle - 1)
+        else:
+            backlog_port(builder, port, cycle - 1)
+        if kind == "pull":
+            builder.scenario.pulls.append((port, cycle, cycle + 60))
+            resumed[port] = cycle + 61
+        else:
+            builder.scenario.bit_errors.append((port, cycle, 5, 7))
+            resumed[port] = cycle + 1
+    for port in range(1, 4):
+        if port not in lost:
+            builder.background(port, first + 4, last_loss + 200, 60)
+    builder.build(last_loss + 220)
+    return target
+
+
+def check_lossy_budget(builder, losses, target):
+    def check(results, pod):
+        hit = first_break(results)
+        expect(target.complete_cycle == hit, "breakpoint is not the target read")
+        breaks(results, [hit])
+        for port, _, cycle in losses:
+            every_channel(builder, 0, range(cycle - 20, cycle + 20))
+            staged_before(builder, port, cycle - 1)
+        records = [int(record, 16) for record in results["trace"]]
+        found = sorted((record >> 3 & 3, record >> 5 & (1 << 40) - 1) for record in records
+                       if record & 7 == 7)
+        expect(found == sorted((port, cycle - 1) for port, _, cycle in losses), f"loss records {found}")
+        gapped = {record >> 3 & 3 for record in records if record & 7 == 5}
+        expect(0 in gapped, "port 0 is not held to its budget")
+    return check
+
+
+def loss_budget(builder):
+    """Port 1's cable is pulled while port 0 stores at its full trace budget (24
+    sixteenths, every channel busy, every event kept)."""
+    losses = [(1, "pull", builder.first + 300)]
+    return check_lossy_budget(builder, losses, lossy_budget(builder, losses))
+
+
+def loss_two_ports(builder):
+    """Port 1's cable is pulled and, two cycles later, port 2's record fails its CRC
+    while port 0 stores at its full trace budget."""
+    losses = [(1, "pull", builder.first + 300), (2, "crc", builder.first + 302)]
+    return check_lossy_budget(builder, losses, lossy_budget(builder, losses))
+
+
+def loss_twice(builder):
+    """Port 1's cable is pulled, and 30 cycles after its resume point its record fails
+    its CRC, while port 0 stores at its full trace budget."""
+    first = builder.first
+    losses = [(1, "pull", first + 300), (1, "crc", first + 391)]
+    return check_lossy_budget(builder, losses, lossy_budget(builder, losses))
+
+
+def loss_drained_end(builder):
+    """A breakpoint in a lost port's drained records. Port 1's hit is the B in a
+    record that releases 16 staged W beats, the next record follows whole, and the
+    one after it fails its CRC, so the loss is seen while the hit and the record
+    after it are still queued. POST_COUNT is 0, so that drained record lies past the
+    capture end, and every other port keeps every event."""
+    first = builder.first
+    hit = first + 300
+    target = backlog_port(builder, 1, hit, tail=3)
+    for port in (0, 2, 3):
+        builder.background(port, first + 120, first + 500, 200)
+    page_pairs = reg.range_writes(1, 0, target.addr, target.addr + 7)
+    page_pairs += reg.condition_writes(1, 0, reads=False, ranges=1)
+    builder.start(page_pairs)
+    keep_everything(builder, (8, 8, 8, 8))
+    builder.arm(first, [(reg.source(1, 0), 1, 0)])
+    builder.build(first + 520)
+    builder.scenario.bit_errors = [(1, hit + 2, 5, 7)]
+
+    def check(results, pod):
+        completes(target, hit)
+        staged_before(builder, 1, hit)
+        breaks(results, [hit])
+        expect(results["capture_end"] == hit, "capture end is not the breakpoint cycle")
+        records = [int(record, 16) for record in results["trace"]]
+        expect(not any(record >> 5 & (1 << 40) - 1 > hit for record in records),
+               "a record past the capture end")
+        expect(not any(record & 7 == 7 for record in records), "the loss lies past the capture end")
+        for port in range(4):
+            kept = [record for record in records if record >> 3 & 3 == port]
+            expect(kept, f"port {port} stores nothing")
+        later = [event for event in pod.ports[1].events.get(hit + 1, []) if event.kind != EV_NONE]
+        expect(later, "port 1 has no events in the drained record after the hit")
+    return check
+
+
 # release acceptance traffic
 
 ACCEPTANCE_CYCLES = 2_000
@@ -2164,6 +2309,10 @@ SCENARIOS = {
     "acceptance": (acceptance, 36, FIRST),
     "acceptance_long": (acceptance_long, 1, FIRST),
     "disarm": (disarm, 36, FIRST),
+    "loss_budget": (loss_budget, 37, FIRST),
+    "loss_two_ports": (loss_two_ports, 38, FIRST),
+    "loss_twice": (loss_twice, 40, FIRST),
+    "loss_drained_end": (loss_drained_end, 39, FIRST),
 }
 
 # Wrong expectations that the model itself writes: the scenario's traffic predicted

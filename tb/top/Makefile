@@ -307,6 +307,53 @@ scenario_trace_edges_wrong := trace_mix
 args_trace_edges_wrong     := $(args_trace_edges) +edge_fill=1
 fail_trace_edges_wrong     := FAIL: trace ring past the stored count: 8 of 8 words differ from 00000001
 
+# Link losses beside a port at its full trace budget, with the bounds of Budgets, Link
+# loss, in core cycles after rx_lost: port_live low and the loss record written within
+# 74, the loss record at its FIFO head within 80, the other ports held for at most 80
+# a loss (160 for two ports in a row), and the trace FIFO of a port without a loss at
+# most 308 records (329 for two ports). LATE_COUNT must not change across a loss. Each
+# test has a twin whose trace has two records swapped, and three more twins set a
+# bound that the run cannot meet, so that each kind of check is seen to fail.
+# loss_drained_end has its breakpoint in records drained after the loss, past which
+# nothing may be stored.
+LOSS := loss_budget loss_two_ports loss_twice loss_drained_end
+LOSS_WRONG := loss_budget_wrong loss_two_ports_wrong loss_twice_wrong loss_drained_end_wrong \
+              loss_budget_fifo_wrong loss_two_ports_hold_wrong loss_twice_drain_wrong \
+              loss_drained_end_past_wrong
+FULL += $(LOSS) $(LOSS_WRONG)
+
+LOSS_DRAIN := +loss_checks +live_bound=74 +record_bound=74 +head_bound=80
+args_loss_budget               := $(LOSS_DRAIN) +hold_bound=80 +fifo_bound=308 +stop_hold=4
+args_loss_two_ports            := $(LOSS_DRAIN) +hold_bound=160 +fifo_bound=329 +stop_hold=4
+args_loss_twice                := $(LOSS_DRAIN) +hold_bound=80 +fifo_bound=308 +stop_hold=4
+args_loss_drained_end          := +loss_checks +live_bound=74 +hold_bound=80 +past_end_check
+
+scenario_loss_budget_wrong     := loss_budget
+args_loss_budget_wrong         := $(args_loss_budget) +expected=$(NEGATIVE)/loss_budget_expected.txt
+fail_loss_budget_wrong         := differs  trace record 00020f
+scenario_loss_two_ports_wrong  := loss_two_ports
+args_loss_two_ports_wrong      := $(args_loss_two_ports) +expected=$(NEGATIVE)/loss_two_ports_expected.txt
+fail_loss_two_ports_wrong      := differs  trace record 00020a
+scenario_loss_twice_wrong      := loss_twice
+args_loss_twice_wrong          := $(args_loss_twice) +expected=$(NEGATIVE)/loss_twice_expected.txt
+fail_loss_twice_wrong          := differs  trace record 000297
+scenario_loss_drained_end_wrong := loss_drained_end
+args_loss_drained_end_wrong    := $(args_loss_drained_end) +expected=$(NEGATIVE)/loss_drained_end_expected.txt
+fail_loss_drained_end_wrong    := FAIL: CAPTURE_END 000000112c, expected 000000112d
+
+scenario_loss_budget_fifo_wrong      := loss_budget
+args_loss_budget_fifo_wrong          := $(args_loss_budget) +fifo_bound=16
+fail_loss_budget_fifo_wrong          := FAIL: port 0 trace FIFO peak
+scenario_loss_two_ports_hold_wrong   := loss_two_ports
+args_loss_two_ports_hold_wrong       := $(args_loss_two_ports) +hold_bound=2
+fail_loss_two_ports_hold_wrong       := FAIL: hold of 2 losses: merge waits
+scenario_loss_twice_drain_wrong      := loss_twice
+args_loss_twice_drain_wrong          := $(args_loss_twice) +record_bound=1
+fail_loss_twice_drain_wrong          := FAIL: port 1 loss 1: loss record written
+scenario_loss_drained_end_past_wrong := loss_drained_end
+args_loss_drained_end_past_wrong     := $(args_loss_drained_end) +expected=$(NEGATIVE)/loss_drained_end_early_expected.txt
+fail_loss_drained_end_past_wrong     := FAIL: no stored record past the capture end
+
 # Resets of one domain alone in mid-traffic, with the crossing checks on. Each has a
 # wrong expectation: the core reset expects the scenario's SETTLE to survive it, and
 # the others stretch every reset seen by the crossing checks past the first transfer.

@@ -39,6 +39,9 @@
   int      readout_stalls = -1;
   int      traffic_stalls[2];
 
+  // the records read back from the ring
+  bit [127:0] ring_records[$];
+
   // a few lines for the run record
   int      trace_digest_records = 0;
   longint  trace_digest = 0;
@@ -190,8 +193,10 @@
     trace_digest = 0;
     for (int r = 0; r < records || r < expected_trace.size(); r++) begin
       record = r < records ? {words[4 * r + 3], words[4 * r + 2], words[4 * r + 1], words[4 * r]} : '0;
-      if (r < records) trace_digest = {trace_digest[62:0], trace_digest[63]} ^ longint'(record[63:0])
-                                      ^ longint'(record[127:64]);
+      if (r < records) begin
+        trace_digest = {trace_digest[62:0], trace_digest[63]} ^ longint'(record[63:0]) ^ longint'(record[127:64]);
+        ring_records.push_back(record);
+      end
       if (r < records && r < expected_trace.size() && record == expected_trace[r]) continue;
       differ++;
       if (differ > SHOWN) continue;

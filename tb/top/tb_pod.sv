@@ -694,6 +694,7 @@ module tb_pod;
   `include "timing_probes.svh"
 `endif
   `include "queue_tests.svh"
+  `include "loss_tests.svh"
   `include "reset_tests.svh"
   `include "rate_checks.svh"
   `include "flash_tests.svh"
@@ -756,6 +757,7 @@ module tb_pod;
     void'($value$plusargs("trigger_early_min=%d", trigger_early_min));
     void'($value$plusargs("trigger_early_max=%d", trigger_early_max));
     queue_settings();
+    loss_settings();
     readout_settings();
     skew_settings();
     if ($value$plusargs("usb_stalls=%d", stalls)) begin
@@ -838,6 +840,7 @@ module tb_pod;
       directed_finish();
     end
     queue_finish();
+    loss_finish();
     reset_test_finish();
   endtask
 
