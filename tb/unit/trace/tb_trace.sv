@@ -72,6 +72,8 @@ module tb_trace;
   logic [PORTS*CYCLE_W-1:0] loss_last_good = '0;
   logic [PORTS*4-1:0]       loss_reason = '0;
   logic [PORTS-1:0]         loss_drained = '0;
+  // ports whose case gives their loss_drained pulses as lines
+  logic [PORTS-1:0]         drained_lines = '0;
 
   logic [CYCLE_W-1:0] released_cycle = '0;
   logic               released_valid = 1'b0;
@@ -275,7 +277,6 @@ module tb_trace;
   // The port core reports each loss drained a few cycles after the last event it still
   // sends of a cycle up to the last good one, as its pipeline empties.
   int                 drains_owed [PORTS];
-  logic [PORTS-1:0]   drained_lines = '0;
   int                 quiet_for [PORTS];
   logic [CYCLE_W-1:0] release_pipe [3];
   logic [2:0]         release_ok;
