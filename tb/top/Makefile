@@ -313,7 +313,8 @@ fail_trace_edges_wrong     := FAIL: trace ring past the stored count: 8 of 8 wor
 # a loss (160 for two ports in a row), and the trace FIFO of a port without a loss at
 # most 308 records (329 for two ports). LATE_COUNT must not change across a loss. Each
 # test has a twin whose trace has two records swapped, and three more twins set a
-# bound that the run cannot meet, so that each kind of check is seen to fail.
+# bound that the run cannot meet, so that each kind of check is seen to fail. A
+# plusarg is read from its first occurrence, so the twins put their bound first.
 # loss_drained_end has its breakpoint in records drained after the loss, past which
 # nothing may be stored.
 LOSS := loss_budget loss_two_ports loss_twice loss_drained_end
@@ -342,13 +343,13 @@ args_loss_drained_end_wrong    := $(args_loss_drained_end) +expected=$(NEGATIVE)
 fail_loss_drained_end_wrong    := FAIL: CAPTURE_END 000000112c, expected 000000112d
 
 scenario_loss_budget_fifo_wrong      := loss_budget
-args_loss_budget_fifo_wrong          := $(args_loss_budget) +fifo_bound=16
+args_loss_budget_fifo_wrong          := +fifo_bound=16 $(args_loss_budget)
 fail_loss_budget_fifo_wrong          := FAIL: port 0 trace FIFO peak
 scenario_loss_two_ports_hold_wrong   := loss_two_ports
-args_loss_two_ports_hold_wrong       := $(args_loss_two_ports) +hold_bound=2
+args_loss_two_ports_hold_wrong       := +hold_bound=2 $(args_loss_two_ports)
 fail_loss_two_ports_hold_wrong       := FAIL: hold of 2 losses: merge waits
 scenario_loss_twice_drain_wrong      := loss_twice
-args_loss_twice_drain_wrong          := $(args_loss_twice) +record_bound=1
+args_loss_twice_drain_wrong          := +record_bound=1 $(args_loss_twice)
 fail_loss_twice_drain_wrong          := FAIL: port 1 loss 1: loss record written
 scenario_loss_drained_end_past_wrong := loss_drained_end
 args_loss_drained_end_past_wrong     := $(args_loss_drained_end) +expected=$(NEGATIVE)/loss_drained_end_early_expected.txt
