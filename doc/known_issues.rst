@@ -242,6 +242,17 @@ Failing tests
        0.4 ns after the SDRAM's clock edge with a WRITE on the pins it breaks the
        SDRAM's input hold time. Design review row D2
 
+   * - trace unit ``losses`` (``make -C tb/unit/trace losses``)
+     - the filter keeps one pending loss record, and a new ``loss_valid`` replaces it
+       and clears its flush flag. Ports 0 and 1 each lose their link a second time
+       before the first loss record is written (300 core cycles after the first loss,
+       and in the cycle in which the port core answers the first), so the first loss
+       record of each is missing: ``TRACE_STORED`` 1,019 against 1,021, and record 201, port
+       0's loss of cycle 0x106e, is not there. The history queues its losses (History,
+       latency and capture design notes, Which events write an entry). At the top level
+       the link manager retrains only after ``flush_done``, so no top-level test makes
+       it. The case stays outside ``all`` until the filter queues its losses
+
 Design weaknesses
 -----------------
 
@@ -259,16 +270,6 @@ Design weaknesses
        core out-of-context runs, run 9), on the ID table loop, which that change did
        not touch. Seeds 2 to 4 give 107.37, 109.19 and 107.52 MHz. The loop has about
        5 % margin on a good placement. The pod runs the port core at 75 MHz
-   * - a second link loss before the first loss's record is written, in the trace
-       filter
-     - found by reading ``rtl/trace/trace_filter.sv``: the filter keeps one pending loss
-       record, and a new ``loss_valid`` replaces it and clears its flush flag, so the
-       first loss's record would be lost from the trace. The history had the same fault
-       and now queues its losses (History, latency and capture design notes, Which
-       events write an entry). At the top level the link manager retrains only after
-       ``flush_done``, and its start-up sequence takes at least 296 core cycles before a
-       second loss can come, while the filter writes the record in its first idle cycle
-       after ``flush_done``. No test can make it there. The trace filter was not changed
    * - a breakpoint in a lost port's drained records, at the capture end
      - the sequencer processes a lost port's summaries late, after it has released
        later cycles, so a breakpoint in the port's drained records (as in
@@ -315,13 +316,14 @@ Design weaknesses
        is not supported on a bit select. Both ``tb_host`` and ``tb_pod`` therefore drive
        ``flash_io[1]`` with the flash's output, or 1 while it floats. With a
        ``pullup`` instead, ``flash_program`` fails on the JEDEC ID (``1640ef00``)
-   * - ``SEQUENCER_DROPS`` counts more than Interface says
-     - Interface, Registers, describes it as sequencer log entries dropped because
-       the log queue was full. The sequencer also adds port summaries dropped at a
-       full port queue, trigger edges dropped at a full trigger queue, and a
-       breakpoint that finds the previous one still pending. Found by reading while
-       tracing ``restart_live``, where the counter reached 659 before the flush rule.
-       Neither the register nor its description was changed
+   * - a breakpoint in the cycle its predecessor's log entry is taken
+     - found by reading ``rtl/seq/sequencer.sv``: the breakpoint entry is frozen while
+       ``break_pending`` is high, and a breakpoint that fires in the very core cycle in
+       which the log takes the previous entry keeps ``break_pending`` high without
+       loading its own entry. The previous entry is then written a second time and the
+       new one is lost, and ``SEQUENCER_DROPS`` does not count it. It needs an arm
+       between a breakpoint and the log taking its entry, a few core cycles, and a
+       second breakpoint right after it, which no test makes. Not changed
 
 Missing tests
 -------------

@@ -79,6 +79,8 @@ module tb_trace;
   logic [PORTS*CYCLE_W-1:0] loss_last_good = '0;
   logic [PORTS*4-1:0]       loss_reason = '0;
   logic [PORTS-1:0]         loss_drained = '0;
+  // ports whose case gives their loss_drained pulses as lines
+  logic [PORTS-1:0]         drained_lines = '0;
 
   logic [CYCLE_W-1:0] released_cycle = '0;
   logic               released_valid = 1'b0;
@@ -180,6 +182,7 @@ module tb_trace;
                        ev_kind, eoc, id, addr, hit, latency, len, size, burst, data, strb,
                        last, resp);
         if (code == 15 && event_count[p] < MAX_EVENTS) begin
+          if (ev_kind == 4'd9 || (ev_kind == 4'd8 && eoc)) drained_lines[p] = 1'b1;
           events[p][event_count[p]] = {time_value, cycle, ev_kind, eoc, id, addr, hit, latency,
                                        len, size[2:0], burst[1:0], data, strb, last, resp[1:0],
                                        19'd0};
@@ -318,13 +321,19 @@ module tb_trace;
           line = events[p][next_line[p]];
           next_line[p]++;
           begin
-            if (line[183:180] == 4'd8) begin
+            // A drained line is the port core's loss_drained, and a loss line with its
+            // end-of-cycle field set carries one in the same cycle. A case that has them
+            // gives every loss_drained of the port itself.
+            if (line[183:180] == 4'd9) begin
+              loss_drained[p]                         <= 1'b1;
+            end else if (line[183:180] == 4'd8) begin
               loss_valid[p]                           <= 1'b1;
+              if (line[179]) loss_drained[p]          <= 1'b1;
               loss_last_good[p*CYCLE_W +: CYCLE_W]    <= line[223:184];
               loss_reason[p*4 +: 4]                   <= line[134:131];
               lost[p]                                 = 1'b1;
               lost_cycle[p]                           = line[223:184];
-              drains_owed[p]++;
+              if (!drained_lines[p]) drains_owed[p]++;
               quiet_for[p]                            = -1;
             end else begin
               out_valid[p]                            <= 1'b1;
