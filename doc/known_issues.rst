@@ -253,6 +253,22 @@ Failing tests
        the link manager retrains only after ``flush_done``, so no top-level test makes
        it. The case stays outside ``all`` until the filter queues its losses
 
+   * - top-level ``loss_budget``, ``loss_two_ports``, ``loss_twice``
+     - the port leaves the live set in the cycle its loss is seen, so the summaries it
+       still drains reach the sequencer late and ``LATE_COUNT`` rises across the loss
+       (0 to 1, 3 and 2), against History, latency and trace, Trace. In ``loss_budget``
+       and the first loss of ``loss_twice`` port 1's loss record reaches its FIFO head
+       97 core cycles after ``rx_lost`` and the merge waits for it as long, against 80
+       in Budgets, Link loss. The trace, the FIFO fills (45 records at most on port 0)
+       and the release of the other ports' cycles are within their bounds
+   * - top-level ``loss_drained_end``
+     - port 1's breakpoint at 0x112c lies in a record it drains after a CRC error, and
+       ``POST_COUNT`` is 0. The summary reaches the sequencer late, so ports 0, 2 and 3
+       commit two history entries of cycle 0x112d past the capture end before the
+       breakpoint is processed, and ``LATE_COUNT`` rises by 2. The trace holds no
+       record past the capture end in this run, which the merge's 63-cycle hold on a new
+       loss record gave; that hold is a margin, not a bound
+
 Design weaknesses
 -----------------
 
@@ -270,20 +286,6 @@ Design weaknesses
        core out-of-context runs, run 9), on the ID table loop, which that change did
        not touch. Seeds 2 to 4 give 107.37, 109.19 and 107.52 MHz. The loop has about
        5 % margin on a good placement. The pod runs the port core at 75 MHz
-   * - a breakpoint in a lost port's drained records, at the capture end
-     - the sequencer processes a lost port's summaries late, after it has released
-       later cycles, so a breakpoint in the port's drained records (as in
-       ``pull_after_hit``) reaches the merge as a capture end only after the records
-       behind it have reached their FIFO heads. The merge holds every record for 63
-       core cycles while a loss record is new at a FIFO head, so that a loss record of
-       the end cycle stays out. The 63 cycles are a margin over the late summary's way
-       through the sequencer and the capture end, not a proven bound. The drained
-       records of cycles after the breakpoint, and the other ports' records of the
-       same cycles, are not held, so with a ``POST_COUNT`` shorter than the rest of
-       the drain they can be stored past the capture end. Found by reading the merge
-       and the sequencer's late path; no test makes it. The order of a lost port's
-       last records itself follows from the merge's rule for lost ports (Trace design
-       notes, Merge) and is tested by the trace unit's ``drain`` case
    * - merge stopped by several link losses in a row
      - found by reasoning on the merge's rule for lost ports: while a lost port's loss
        is open and its FIFO head is empty, the whole merge waits. When the drain does
@@ -291,7 +293,9 @@ Design weaknesses
        loss record waits for the flush walk, and the merge stops for up to about 8 µs.
        One such stop keeps the Record FIFO bound at 446 of 514 places, but two or more
        of them back to back, with every budget at its maximum, can fill a port FIFO,
-       and the records lost are counted with an overflow gap record. No test makes it
+       and the records lost are counted with an overflow gap record. The loss tests
+       lose ports that are live, so none of them makes it
+
    * - a REFRESH cut out of the SDRAM pin stages by a ``clk_sdram`` reset
      - ``rst_sdram`` clears the command pin stages at once, so that a command held
        there while PLL0 stops the clock does not reach the SDRAM twice. If a REFRESH

@@ -657,6 +657,35 @@ wrong expectation, and that run passes only by failing on the line it names.
      - full compare, loss record in the trace and loss entry in port 1's history
      - R1, S5, V4
      - pass
+   * - ``loss_budget``
+     - ``loss_budget``, ``+stop_hold=4``, bounds of Budgets, Link loss
+     - a cable pull beside a port at its full trace budget (review row N3)
+     - full compare; after ``rx_lost``, ``port_live`` low and the loss record written
+       within 74 core cycles and at its FIFO head within 80; the other ports' cycles
+       released within 80 of ``rx_lost`` over their usual latency; port 0's trace FIFO
+       at most 308 records; ``LATE_COUNT`` unchanged across the loss
+     - N3
+     - fails on 90a2891, listed
+   * - ``loss_two_ports``
+     - ``loss_two_ports``, ``+stop_hold=4``
+     - losses on two ports two cycles apart
+     - as ``loss_budget``, with a hold of at most 160 and a FIFO bound of 329
+     - N3
+     - fails on 90a2891, listed
+   * - ``loss_twice``
+     - ``loss_twice``, ``+stop_hold=4``
+     - one port lost twice in a row, the second time after its resume point
+     - as ``loss_budget`` for each loss
+     - N3
+     - fails on 90a2891, listed
+   * - ``loss_drained_end``
+     - ``loss_drained_end``
+     - a breakpoint in a lost port's drained records with ``POST_COUNT`` shorter than
+       the rest of the drain
+     - full compare, capture end at the breakpoint, no stored record past it,
+       ``port_live`` low within 74 core cycles, ``LATE_COUNT`` unchanged
+     - N3
+     - fails on 90a2891, listed
    * - ``acceptance``
      - ``acceptance``, ``+stop_hold=4``
      - the release acceptance traffic: out-of-order completions, interleaved and
@@ -1159,6 +1188,28 @@ must fail on.
    * - ``pull_capture_wrong``
      - port 1's loss record giving a CRC error instead of a stopped clock
      - ``differs  trace record 000223``
+   * - ``loss_budget_wrong``
+     - port 1's loss record after the record that follows it
+     - ``differs  trace record 00020f``
+   * - ``loss_two_ports_wrong``
+     - the loss records of ports 1 and 2 in each other's place
+     - ``differs  trace record 00020a``
+   * - ``loss_twice_wrong``
+     - port 1's second loss record after the record that follows it
+     - ``differs  trace record 000297``
+   * - ``loss_drained_end_wrong``
+     - the capture end one cycle after the breakpoint, in the drained record
+     - ``FAIL: CAPTURE_END 000000112c, expected 000000112d``
+   * - ``loss_drained_end_past_wrong``
+     - the capture end one cycle before the breakpoint, so the check for stored
+       records past it must fire
+     - ``FAIL: no stored record past the capture end``
+   * - ``loss_budget_fifo_wrong``, ``loss_two_ports_hold_wrong``,
+       ``loss_twice_drain_wrong``
+     - no expected file changed; a trace FIFO bound of 16, a hold bound of 2 and a
+       loss record bound of 1 core cycle, which no run can meet
+     - ``FAIL: port 0 trace FIFO peak``, ``FAIL: hold of 2 losses: merge waits``,
+       ``FAIL: port 1 loss 1: loss record written``
    * - ``acceptance_wrong``
      - the breakpoint on port 0's reused read ID one cycle later
      - ``missing  type 1 port 0 condition 0 read id 44 cycle 0000001658``

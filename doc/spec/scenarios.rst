@@ -529,6 +529,26 @@ fire is requested after it too, so that only the absorbed beats keep it quiet.
      - light traffic kept in full by the trace, a breakpoint on port 0 with
        ``POST_COUNT`` at 4, and port 1's cable pulled two cycles after it, inside a
        16-beat read and a 16-beat write
+   * - ``loss_budget``
+     - 521
+     - port 0 busy on every channel with every event kept at 24 sixteenths, and
+       port 1's cable pulled for 60 cycles right after a record that releases 16
+       staged W beats, so that port 1 still drains when the loss is seen; a
+       breakpoint on port 0 after port 1 has resumed, ``POST_COUNT`` at 4
+   * - ``loss_two_ports``
+     - 523
+     - the same with port 1's cable pulled and, two cycles later, a CRC error in
+       port 2's record behind its own 16-beat replay (4 sixteenths each)
+   * - ``loss_twice``
+     - 612
+     - the traffic of ``loss_budget``, then a second loss on port 1, a CRC error 30
+       cycles after its resume point behind a new 16-beat replay
+   * - ``loss_drained_end``
+     - 521
+     - port 1's breakpoint is the B in a record that releases 16 staged W beats, the
+       next record follows whole and the one after it fails its CRC, so the hit and
+       one more record are drained after the loss; ``POST_COUNT`` at 0 and every event
+       of every port kept at 8 sixteenths
    * - ``acceptance``
      - 2,001
      - the release acceptance traffic on all four ports, described below
