@@ -38,6 +38,7 @@
   realtime live_low_at[4][$];
   realtime record_at[4][$];
   realtime head_at[4][$];
+  realtime free_at[4][$];
   bit      live_at_loss[4][$];
   int      late_at_first_loss = -1;
 
@@ -59,6 +60,8 @@
   for (p = 0; p < 4; p++) begin : loss_probe
     bit     live_before = 0;
     bit     head_before = 0;
+    bit     blocked_before = 0;
+    bit     blocked;
     int     fill;
     longint cycle;
 
@@ -81,6 +84,11 @@
       if (dut.trace_head_valid[p] && dut.trace_head_record[128*p +: 3] == 3'd7 && !head_before)
         head_at[p].push_back($realtime);
       head_before = dut.trace_head_valid[p] && dut.trace_head_record[128*p +: 3] == 3'd7;
+
+      // the merge waits on this port while its loss is open and its head is empty
+      blocked = dut.g_port[p].u_trace_port.filter.loss_open && !dut.trace_head_valid[p];
+      if (reset_done && blocked_before && !blocked) free_at[p].push_back($realtime);
+      blocked_before = blocked;
 
       if (dut.g_port[p].out_valid && dut.g_port[p].out_end_of_cycle && !port_lost_in_scenario(p)) begin
         cycle = longint'(dut.g_port[p].out_cycle);
@@ -142,7 +150,7 @@
   bit      grouped[$];
 
   task automatic loss_finish();
-    realtime lost, live_low, written, at_head, finished, group_start, group_end, first_loss;
+    realtime lost, live_low, written, at_head, merge_free, finished, group_start, group_end, first_loss;
     int normal, held, merge_held, losses_in_group;
     bit grew;
     longint normal_cycle, held_cycle;
@@ -160,12 +168,18 @@
         live_low = live_at_loss[port][k] ? first_after(live_low_at[port], lost) : lost;
         written  = first_after(record_at[port], lost);
         at_head  = first_after(head_at[port], lost);
-        finished = live_low > at_head ? live_low : at_head;
-        $display("loss: port %0d loss %0d, rx_lost at %0.1f ns: port_live low after %0d, loss record written after %0d, at the FIFO head after %0d core cycles",
-                 port, k, lost, since(live_low, lost), since(written, lost), since(at_head, lost));
+        // the last time the merge stopped waiting on the port before its loss record
+        // reached the head, or the loss itself if it never waited
+        merge_free = at_head < 0.0 ? -1.0 : lost;
+        foreach (free_at[port][i])
+          if (at_head >= 0.0 && free_at[port][i] > merge_free && free_at[port][i] <= at_head)
+            merge_free = free_at[port][i];
+        finished = live_low > merge_free ? live_low : merge_free;
+        $display("loss: port %0d loss %0d, rx_lost at %0.1f ns: port_live low after %0d, loss record written after %0d, merge free of the port after %0d, record at the FIFO head after %0d core cycles",
+                 port, k, lost, since(live_low, lost), since(written, lost), since(merge_free, lost), since(at_head, lost));
         if (first_loss < 0.0 || lost < first_loss) first_loss = lost;
         loss_start.push_back(lost);
-        loss_end.push_back(at_head < 0.0 ? $realtime : finished);
+        loss_end.push_back(merge_free < 0.0 ? $realtime : finished);
         if (!loss_checks) continue;
         if (live_bound >= 0)
           check(since(live_low, lost) <= live_bound,
@@ -176,9 +190,9 @@
                 $sformatf("port %0d loss %0d: loss record written %0d core cycles after rx_lost, bound %0d", port, k,
                           since(written, lost), record_bound));
         if (head_bound >= 0)
-          check(at_head >= 0.0 && since(at_head, lost) <= head_bound,
-                $sformatf("port %0d loss %0d: loss record at the FIFO head %0d core cycles after rx_lost, bound %0d",
-                          port, k, since(at_head, lost), head_bound));
+          check(merge_free >= 0.0 && since(merge_free, lost) <= head_bound,
+                $sformatf("port %0d loss %0d: merge waits on the port until %0d core cycles after rx_lost, bound %0d",
+                          port, k, since(merge_free, lost), head_bound));
       end
 
     // Losses whose holds come within HOLD_GAP of each other are one hold. The ports
