@@ -103,7 +103,14 @@ figures above were read from its log and dump, and the script now uses `grep -m 
 | `make -C tb/unit/trace icarus` | pass |
 | `bash tb/unit/trace/place.sh` | pass at 125 MHz (133.10 MHz, seed 1), 55 output, 31 tristate and 31 input I/O cell registers |
 | `make lint` | pass |
-| `make start-values`, `make cdc-synth` | pass, on the netlist of f7b3b01 (before the head word change) |
+| `make start-values`, `make cdc-synth` | pass on the final RTL (crossings by structure only) |
+| `make -C tb/top full JOBS=3` | 81 of 82 pass, `trigger_live` failing as listed; `core_reset`, `core_reset_stopped`, `core_reset_first` and its wrong twin, the trace and acceptance runs pass, and no crossing watch saw a transfer in reset |
+| `make -C tb/top rates JOBS=2` | 2 of 2 pass: 20.000 million records a second stored, `rates_capacity` 30.665 million a second, 98.1 % of 31.25 million |
 
-The whole image was not placed and routed, so the release run's seed 1 path itself has
+The three PLL0 unlock runs of the list write nothing to the SDRAM (0 writes), so no
+command was in the pin stages and no record in the trace FIFO when the clock stopped.
+The drain of those stages, and the read side's pops in the edges after the clock
+returns, are therefore not run at the top level. The watches `SDRAM pins, commands` and
+`trace FIFO, SDRAM side` judge against `rst_sdram` itself and would count such a
+command or pop as a transfer in reset. The whole image was not placed and routed, so the release run's seed 1 path itself has
 not been timed again.
