@@ -208,3 +208,27 @@ the trace unit, and the report step alone was run again on the same coverage fil
 Of the 78 unhit lines, 64 have a reason in `tb/top/coverage_notes.txt`. The other 14
 were not read: 10 in `sdram_engine.sv`, whose lines moved with the rebuild, and 4 in
 `trace_core.sv`. Two notes of the old controller match no line any more.
+
+## SDRAM resets on clock edges
+
+`make -C tb/top coverage JOBS=3` on the RTL of commit d3d25a2 (the SDRAM engine and
+trace FIFO with resets on clock edges and the pop a cycle ahead), 14:05 to 15:11 with
+a top-level full run and out-of-context runs sharing the machine. All 53 tests ran and
+passed, and the report passed its bar.
+
+| Unit | Lines hit | Lines | Coverage |
+|---|---:|---:|---:|
+| trace | 857 | 870 | 98.5 % |
+| total | 3,549 | 3,619 | 98.1 % |
+
+The other units are as on the release RTL. `sdram_engine.sv` has 419 of 421 lines hit,
+and its two unhit lines are the refresh taken while the engine holds for a
+`clk_sdram` reset. That needs a reset longer than 960 cycles with the clock running,
+which the top level cannot make, and the trace unit's `sdram-reset` run reaches it
+once (a line-coverage build of the trace unit bench over its ten cases). They now have
+a note. The four unhit lines of `trace_core.sv` are the waiting block read that sees
+the trace restart, which the existing note covers. The report step was run again after
+the note was added and after the two notes of the old controller, which matched no line,
+were removed: 66 of the 70 unhit lines have a reason, and the four without one are in
+the link receiver and the host bridge (`end else begin` and two `out_of_order` lines),
+which were not read here.
