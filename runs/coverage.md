@@ -230,5 +230,5 @@ a note. The four unhit lines of `trace_core.sv` are the waiting block read that 
 the trace restart, which the existing note covers. The report step was run again after
 the note was added and after the two notes of the old controller, which matched no line,
 were removed: 66 of the 70 unhit lines have a reason, and the four without one are in
-the link receiver and the host bridge (`end else begin` and two `out_of_order` lines),
-which were not read here.
+`sequencer.sv` (an `end else begin` of two lines) and `usb_fifo.sv` (two
+`out_of_order` lines), which were not read here.
