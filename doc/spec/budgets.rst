@@ -103,8 +103,9 @@ brings the AW that replays it, but the bound does not rely on that.
    * - loss entry in the port's history pending buffer (at most 3 cycles after
        ``loss_drained``)
      - at most 73
-   * - the merge no longer waits on the lost port (its loss record is at its FIFO head,
-       or has left)
+   * - the merge no longer waits on the lost port (its loss record is in its FIFO, so
+       its head is not empty while the loss is open; the record itself can reach the
+       head later, behind the port's earlier records)
      - at most 80
    * - flush walk ends, ``flush_done``
      - at most 582
