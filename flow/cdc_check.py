@@ -292,6 +292,8 @@ class Analysis:
         netlist = self.netlist
         current = bit
         seen = set()
+        # a clock that passes a DCCA takes the name of the buffered net
+        label = None
         while True:
             if current in CONSTANTS:
                 domain = None
@@ -312,7 +314,7 @@ class Analysis:
                 domain = self.domain(('pin', name), name, 'input pin')
                 break
             if celltype == 'EHXPLLL' and port in PLL_CLOCKS:
-                domain = self.domain((cell, port), netlist.names(current)[0], f'PLL {port}')
+                domain = self.domain((cell, port), label or netlist.names(current)[0], f'PLL {port}')
                 break
             if celltype == 'CLKDIVF' and port == 'CDIVX':
                 domain = self.domain((cell, port), netlist.names(current)[0], 'CLKDIVF')
@@ -320,6 +322,7 @@ class Analysis:
             if celltype in ('ECLKSYNCB', 'TRELLIS_ECLKBUF') and port == 'ECLKO':
                 current = netlist.bit(cell, 'ECLKI')
             elif celltype == 'DCCA' and port == 'CLKO':
+                label = label or netlist.names(current)[0]
                 current = netlist.bit(cell, 'CLKI')
             else:
                 raise CheckError(f'clock of {user} comes from {celltype} {cell}.{port}; only PLL '
@@ -874,10 +877,13 @@ def bound(crossings, routed, netlist):
             pins = ['LSR'] if crossing['reset'] else ['DI', 'M', 'CE']
             low, high = routed.delay(source.cell, capture.cell, pins)
             capture_period = routed.period(capture.cell, 'CLK')
+            # a fixed-phase launch clock may have no path of its own, so no constraint in
+            # the report, and only Gray buses need it
             rows.append({'crossing': crossing, 'source': source, 'min': low, 'max': high,
                          'capture_period': capture_period,
                          'limit': crossing.get('window', capture_period),
-                         'launch_period': routed.period(source.cell, 'CLK')})
+                         'launch_period': (routed.period(source.cell, 'CLK')
+                                           if crossing['kind'] == 'gray' else None)})
     buses = defaultdict(list)
     for row in rows:
         if row['crossing']['kind'] == 'gray':

@@ -15,6 +15,8 @@ module clocks (
   // PLL0: VCO 750 MHz from 25 MHz, feedback from CLKOP
   // CPHASE 5 lines CLKOS up with CLKOP; CLKOS2 is three VCO periods later (180 degrees at 125 MHz).
   // CLKOS3 is five eighths of a VCO period (0.833 ns) after CLKOS, through FPHASE 5.
+  logic dq7_unbuffered;
+
   (* FREQUENCY_PIN_CLKI = "25" *)
   (* FREQUENCY_PIN_CLKOP = "75" *)
   (* FREQUENCY_PIN_CLKOS = "125" *)
@@ -33,11 +35,15 @@ module clocks (
     .CLKOS3_ENABLE("ENABLED"), .CLKOS3_DIV(6), .CLKOS3_CPHASE(5), .CLKOS3_FPHASE(5)
   ) pll0 (
     .RST(1'b0), .STDBY(1'b0), .CLKI(clk_ref), .CLKFB(clk_core),
-    .CLKOP(clk_core), .CLKOS(clk_sdram), .CLKOS2(clk_sdram_pin), .CLKOS3(clk_dq7), .CLKINTFB(),
+    .CLKOP(clk_core), .CLKOS(clk_sdram), .CLKOS2(clk_sdram_pin), .CLKOS3(dq7_unbuffered), .CLKINTFB(),
     .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1),
     .PHASELOADREG(1'b1), .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0),
     .ENCLKOS2(1'b0), .ENCLKOS3(1'b0), .LOCK(pll0_locked), .INTLOCK(), .REFCLK()
   );
+
+  // clk_dq7 clocks one flop, and nextpnr promotes only clocks of five or more flops to a
+  // global net on its own, so this one would reach its flop through fabric routing.
+  DCCA u_dq7_buffer (.CLKI(dq7_unbuffered), .CE(1'b1), .CLKO(clk_dq7));
 
   // PLL1: zero-delay buffer for the FT232H clock
   (* FREQUENCY_PIN_CLKI = "60" *)

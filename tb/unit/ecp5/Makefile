@@ -60,7 +60,7 @@ styles-wrong: $(BUILD)/ram_styles_netlist.v
 
 # The clocks of rtl/top/clocks.sv: clk_dq7 0.833 ns and clk_sdram_pin 4.0 ns after clk_sdram.
 # A copy with CLKOS3_FPHASE at 0 puts clk_dq7 on clk_sdram and must fail.
-PLL := $(ROOT)/sim/ecp5/EHXPLLL.v
+PLL := $(ROOT)/sim/ecp5/EHXPLLL.v $(ROOT)/sim/ecp5/DCCA.v
 pll: | $(BUILD)
 	iverilog -g2012 -s tb_pll_phase -o $(BUILD)/pll.vvp $(PLL) $(ROOT)/rtl/top/clocks.sv tb_pll_phase.sv
 	vvp -n $(BUILD)/pll.vvp > $(BUILD)/pll.log 2>&1 || true
