@@ -332,6 +332,18 @@ def main():
                               need(interconnect, (f'{source}/Q', f'{flop}/{pin}'), f'{source} to {flop}'),
                               need(setups, (flop, pin, 'CLK'), f'setup of {flop}/{pin}'),
                               need(holds, (flop, pin, 'CLK'), f'hold of {flop}/{pin}')))
+        # Every clock must arrive on a global net, where the SDF has zero delay and the
+        # tree skew figures apply. A clock routed through the fabric would shift its
+        # edge by the wire, which the arithmetic below does not carry.
+        flops = [launch['I'], launch['T']] + [name for name, _ in capture] + [name for _, name, _ in back]
+        for flop in flops:
+            wires = [(ends[0], value) for ends, value in interconnect.items() if ends[1] == f'{flop}/CLK']
+            if not wires:
+                raise InputError(f'no routed clock wire to {flop} in the SDF')
+            for source, (low, high) in wires:
+                if high > 0.0:
+                    raise InputError(f'the clock of {flop} comes from {source} through fabric routing '
+                                     f'({low:.3f} to {high:.3f} ns), not from a global net')
     except InputError as err:
         print(f'dq7_margin: cannot run: {err}')
         return 2
