@@ -23,7 +23,7 @@ and the device figures that all of them share, and points to the rest.
      - Links, below
    * - SDRAM
      - 57
-     - ``clk_sdram``, and ``clk_sdram_pin`` for ``sdram_clk``
+     - ``clk_sdram``, ``clk_sdram_pin`` for ``sdram_clk``, ``clk_dq7`` for DQ7's read
      - I/O cells, DQ7 in fabric flops
      - Trace design notes, SDRAM interface timing
    * - FT232H
@@ -147,8 +147,11 @@ SDRAM
 The SDRAM budget, DQ7 included, is in Trace design notes, SDRAM interface timing. It
 uses the device figures above and the SDRAM's own. Every ball but DQ7 has its
 registers in its I/O cell, so their margins rest on assumed figures alone. DQ7's
-three fabric flops are timed from the routed image by ``make dq7-margin``, and both
-of its setup margins are negative on the CI image (Known issues).
+three fabric flops are timed from the routed image by ``make dq7-margin``. Its read
+is captured on ``clk_dq7``, 0.833 ns after ``clk_sdram``, because on ``clk_sdram``
+the routed wire from the pad left the read setup 0.057 ns short on the release run.
+The captured bit crosses back into ``clk_sdram`` with 7.167 ns for its wire, which
+the same check and ``make cdc`` bound.
 
 FT232H
 ------

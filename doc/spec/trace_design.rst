@@ -471,13 +471,16 @@ DQ7
 
 DQ7's three registers are fabric flops (SDRAM controller), so its output leaves
 through the flop's clock-to-out and a routed wire to the pad instead of an I/O
-register, and its input reaches a flop over a routed wire. ``flow/dq7_margin.py``
-finds the ball's I/O cell by its pad net (``sdram_dq[7]``), the flops that drive the
-pad's data and enable pins and the flop that its output feeds through the routed
-netlist, and takes their delays from the SDF. The other figures it reads from the
-SDRAM timing and interface tables above and the device figures of External
-interface timing. It fails on a negative margin or a missing delay.
-``make dq7-margin`` runs it on the last routed image.
+register, and its input reaches a flop over a routed wire. The output and enable
+flops run on ``clk_sdram``. The capture flop runs on ``clk_dq7``, 0.833 ns later, and
+the four read buffer flops of bit 7 take its output back on the next ``clk_sdram``
+edge. ``flow/dq7_margin.py`` finds the ball's I/O cell by its pad net
+(``sdram_dq[7]``), the flops that drive the pad's data and enable pins, the flop that
+its output feeds and the flops that one feeds through the routed netlist, and takes
+their delays from the SDF. The other figures it reads from the SDRAM timing and
+interface tables above and the device figures of External interface timing. It fails
+on a negative margin, and stops on a missing delay or on a flop whose clock does not
+come from a global net. ``make dq7-margin`` runs it on the last routed image.
 
 For the write, the data or enable path ``Tout`` (clock to Q plus wire to the pad,
 the later of the two for setup and the earlier for hold) replaces the I/O register's
@@ -487,67 +490,53 @@ own 0.0 to 0.5 ns, and the fabric clock may be 0.3 ns off the I/O cell's:
 * hold = 8.0 - 4.0 + ``Tout`` (min) - 0.5 - 0.5 skew - 0.3 tree - 0.8 tIH
 
 For the read, the word reaches the ball as in the table above and then passes the
-input buffer and the wire ``Tin`` to the flop, which takes it 32 ns after ``E``:
+input buffer and the wire ``Tin`` to the capture flop, which takes it on the
+``clk_dq7`` edge 32.833 ns after ``E``:
 
-* setup = 32 - (4.0 + 4.1 + 16 + 5.4 + 0.6 + 1.0 + ``Tin`` (max)) - 0.3 tree -
+* setup = 32.833 - (4.0 + 4.1 + 16 + 5.4 + 0.6 + 1.0 + ``Tin`` (max)) - 0.3 tree -
   flop setup
-* hold = (4.0 + 2.4 + 24 + 2.5 + 0.4 + 0.2 + ``Tin`` (min)) - 32 - 0.3 tree -
+* hold = (4.0 + 2.4 + 24 + 2.5 + 0.4 + 0.2 + ``Tin`` (min)) - 32.833 - 0.3 tree -
   flop hold
 
-The only routed image with DQ7 in fabric flops is CI's seed 2 on commit 1bc8caf. Its
-data flop was placed 27 rows above the ball (X24/Y68 against X18/Y95), while the
-enable and input flops sit two and three rows from it (Y93, Y92).
+The captured bit then goes to the read buffer over the path ``Tback`` (clock to Q
+plus wire), launched on ``clk_dq7`` and taken on ``clk_sdram`` 7.167 ns later:
 
-.. list-table:: DQ7 on the routed image of commit 1bc8caf, seed 2
-   :header-rows: 1
+* setup = (8.0 - 0.833) - ``Tback`` (max) - 0.3 clock skew - flop setup
+* hold = 0.833 + ``Tback`` (min) - 0.3 clock skew - flop hold
 
-   * - Path
-     - Routed delay (ns)
-   * - data flop clock to Q, wire to pad I
-     - 0.329 to 0.395, 2.023 to 2.406
-   * - enable flop clock to Q, wire to pad T
-     - 0.329 to 0.395, 0.608 to 0.760
-   * - pad O to the input flop
-     - 0.590 to 0.659
-   * - input flop setup, hold
-     - 0.000, 0.196 to 0.231
+The 0.3 ns skew between the two PLL0 outputs at the flops is assumed, as nextpnr
+writes zero delay on global clock wires.
 
-.. list-table:: DQ7 margins on that image
-   :header-rows: 1
+Why 0.833 ns
+^^^^^^^^^^^^
 
-   * - Check
-     - Arithmetic
-     - Margin
-   * - write setup
-     - 4.0 + 0.0 - 2.801 - 0.5 - 0.3 - 1.5
-     - -1.101 ns
-   * - write hold
-     - 8.0 - 4.0 + 0.937 - 0.5 - 0.5 - 0.3 - 0.8
-     - 2.837 ns
-   * - read setup
-     - 32 - (4.0 + 4.1 + 16 + 5.4 + 0.6 + 1.0 + 0.659) - 0.3 - 0.000
-     - -0.059 ns
-   * - read hold
-     - (4.0 + 2.4 + 24 + 2.5 + 0.4 + 0.2 + 0.590) - 32 - 0.3 - 0.231
-     - 1.559 ns
+On ``clk_sdram`` the read missed setup by 0.057 ns on the release run (seed 2) and
+had 1.558 ns of hold, with ``Tin`` at 0.657 ns. The input flop already sat in the
+slice tile beside the ball, so placement could not win the 0.06 ns back, and the
+budget's assumed input buffer (up to 1.0 ns) and tree skew carry the miss. A later
+capture edge moves margin from hold to setup one for one. PLL0 steps its outputs
+in eighths of a VCO period (0.167 ns), and five eighths balances the two best with
+that ``Tin``: 0.776 ns of setup and 0.725 ns of hold, against 0.610 and 0.891 ns at
+four eighths and 0.943 and 0.558 ns at six. ``clk_dq7`` is PLL0's fourth output,
+``CLKOS3``, with ``CLKOS``'s divider and ``CPHASE`` and an ``FPHASE`` of 5 (Clocks
+and resets, PLL0 output settings). It reaches its one flop through a ``DCCA``,
+because nextpnr puts a clock on a global net by itself only when it has five or
+more flip-flop loads. The first place and route of this design had no ``DCCA`` and
+routed ``clk_dq7`` from the PLL through the fabric in 5.3 to 6.1 ns, which is why
+the check now stops on a clock that does not come from a global net (run record
+DQ7 capture clock and lane reset).
 
-Both setup margins are negative, so DQ7 is not bounded on this image (Known issues).
-The write fails on placement. The floorplan leaves the controller free, and the data
-flop landed inside port 0's region. With the data flop beside the ball, as the enable
-flop already is (0.760 ns at most), the write setup becomes 4.0 + 0.0 - 1.155 - 2.3 =
-0.545 ns. So the three DQ7 flops want a region of their own in rows 93 and 94 next
-to column 18, found through the pad net as this check finds them. A falling-edge
-launch is the weaker fix. It moves the whole 4 ns window, so with today's data wire
-the write setup becomes 2.899 ns but the hold only 0.252 ns, and with a short wire
-the hold goes negative.
+In simulation the SDRAM model holds each read word valid from 13.0 to 18.1 ns after
+the ``clk_sdram`` edge that precedes its capture edge (the testbenches' 3.6 ns board
+round trip), so ``clk_dq7`` at 16.833 ns takes it with 2.2 ns to spare. The trace
+unit testbench reads its ring back correctly in Icarus with ``clk_dq7`` up to 2.0 ns
+behind ``clk_sdram`` and fails from 2.3 ns, and ``make -C tb/unit/trace dq7-late``
+moves it to 4.833 ns and must see the readback fail in DQ7's bits alone.
 
-The read misses by 0.06 ns on the assumed input buffer and clock tree skew, with
-1.56 ns of hold. The input flop is already three rows from the pad, so the fix is
-the capture phase. Taking DQ7 on PLL0's free ``CLKOS3`` at 125 MHz, set 0.83 ns
-(five eighths of a VCO period) behind ``clk_sdram``, gives 0.77 ns of setup and
-0.73 ns of hold. The flop's output then crosses into ``clk_sdram`` with 7.2 ns for
-its wire into the read buffer, which the crossing list would have to carry. A
-measured input buffer delay for the ball would show whether the change is needed.
+Routed figures
+^^^^^^^^^^^^^^
+
+DQ7_ROUTED_FIGURES
 
 Clock crossings
 ---------------
@@ -587,6 +576,11 @@ Clock crossings
      - toggle through ``sync_bit`` and back, and the snapshot is held from the toggle
        until ``clk_core`` acknowledges it, so its path must stay under two
        ``clk_core`` periods (26.7 ns)
+   * - ``clk_dq7``
+     - ``clk_sdram``
+     - DQ7's captured read bit
+     - straight into the four read buffer flops of bit 7, which load on the next
+       ``clk_sdram`` edge, 7.167 ns after the ``clk_dq7`` edge (DQ7, above)
 
 Both FIFOs hold their write side full and their read side empty until both resets
 have been released, as every ``async_fifo`` does. ``prefetch_fifo`` has the same

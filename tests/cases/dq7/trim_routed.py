@@ -24,8 +24,9 @@ def main():
     args = parser.parse_args()
 
     module = dq7_margin.load_netlist(args.netlist)
-    pad, launch, capture = dq7_margin.find_ball(module, args.port, 'clk_sdram')
-    instances = {pad, launch['I'], launch['T']} | {name for name, _ in capture}
+    pad, launch, capture, back = dq7_margin.find_ball(module, args.port, 'clk_sdram', 'clk_dq7')
+    instances = ({pad, launch['I'], launch['T']} | {name for name, _ in capture}
+                 | {name for _, name, _ in back})
 
     # the cells and the names of the pad net and the clock net
     cells = {name: module['cells'][name] for name in sorted(instances)}
