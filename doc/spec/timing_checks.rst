@@ -54,10 +54,14 @@ turns up, the capture is sorted as follows.
        the previous flop of the same reset chain
    * - synchronous input
      - the ball is declared against this clock in an ``input`` line
+   * - fixed phase, one PLL
+     - every source from the other clock is a register named in a ``phase`` line,
+       and both clocks are outputs of one PLL with one divider
 
 Anything else fails: an unsynchronized crossing, a bus through separate
 synchronizers that is not declared Gray, or a reset released without a
-synchronizer. Bits that synthesis merged with another register still join their
+synchronizer, and a ``phase`` crossing between clocks that are not outputs of one
+PLL with one divider. Bits that synthesis merged with another register still join their
 bus, because a Gray pointer's top bit is often the binary counter's. The Gray property itself is not proved, so
 a ``gray`` line is a promise made by the FIFO design.
 
@@ -75,6 +79,9 @@ The waiver file holds one crossing per line. Only ``*`` and ``?`` are wildcards,
      - the named launch bus changes in one bit at a time
    * - ``input <ball> <clock> <reason>``
      - the ball is sampled by that clock and timed by its interface budget
+   * - ``phase <net> <reason>``
+     - the named register launches into another output of its PLL, a fixed phase
+       away, without a synchronizer
 
 A waiver needs the net to keep its name through synthesis. yosys drops the names
 of some registers, and a crossing through them then fails until the RTL keeps the
@@ -92,6 +99,15 @@ settle. For a Gray bus the skew is the latest bit arrival minus the earliest
 (maximum against minimum figures), and it must not exceed the period of the faster
 of the two clocks, so the reading side never sees two bits of one change in
 different cycles. Periods come from the constraints in nextpnr's JSON report.
+
+A fixed-phase crossing gets no full period. Its window runs from the launch edge to
+the next capture edge, worked from the two outputs' ``CPHASE`` and ``FPHASE`` and
+the capture output's ``FREQUENCY_PIN`` attribute in the synthesized netlist, and the
+routed path must fit in it. For ``clk_dq7`` into ``clk_sdram`` that is 43 eighths of
+the 1.333 ns VCO period, 7.167 ns. The window leaves out the capture flop's setup
+and the skew between the two clock trees, and the check does not look at clock wires,
+so it relies on both clocks being on global nets (``make dq7-margin`` checks that for
+DQ7's flops).
 
 For example, the record FIFO's write pointer runs from ``sclk_N`` (125 MHz) into
 ``clk_core`` (75 MHz). Each first stage may take up to 13.33 ns and the four bits may

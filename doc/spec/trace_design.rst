@@ -536,7 +536,45 @@ moves it to 4.833 ns and must see the readback fail in DQ7's bits alone.
 Routed figures
 ^^^^^^^^^^^^^^
 
-DQ7_ROUTED_FIGURES
+The release run of this design is commit d728fe4 on seeds 2 and 4 (run record DQ7
+capture clock and lane reset), with the output and enable flops at X18/Y93 and the
+capture flop at X18/Y92. ``make dq7-margin`` passes on both.
+
+.. list-table:: DQ7 on the routed images of commit d728fe4
+   :header-rows: 1
+
+   * - Path (ns)
+     - Seed 2
+     - Seed 4
+   * - data flop clock to Q plus wire to pad I (``Tout``)
+     - 0.907 to 1.106
+     - 0.907 to 1.106
+   * - pad O to the capture flop (``Tin``)
+     - 0.590 to 0.659
+     - 0.892 to 1.043
+   * - capture flop to the read buffer (``Tback``)
+     - 0.770 to 1.105
+     - 0.640 to 0.947
+
+.. list-table:: DQ7 margins on those images (ns)
+   :header-rows: 1
+
+   * - Check
+     - Seed 2
+     - Seed 4
+   * - write setup, hold
+     - 0.594, 2.703
+     - 0.594, 2.703
+   * - read setup, hold
+     - 0.774, 0.726
+     - 0.390, 1.028
+   * - crossing setup, hold (worst of four flops)
+     - 5.762, 1.072
+     - 5.920, 0.942
+
+On seed 4 the router took a longer way from the pad to the capture flop, one row from
+it, so that seed keeps 0.39 ns of read setup. Every figure at the ball is still the
+assumed one of External interface timing.
 
 Clock crossings
 ---------------

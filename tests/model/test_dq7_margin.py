@@ -7,8 +7,11 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 SCRIPT = ROOT / 'flow' / 'dq7_margin.py'
 CASES = ROOT / 'tests' / 'cases' / 'dq7'
-DATA_WIRE = '(2023:2214:2406) (2023:2214:2406)'
 INPUT_WIRE = '(590:624:659) (590:624:659)'
+BACK_WIRE = '(602:656:710) (602:656:710)'
+READ_SETUP = '1 + 0.659) - 0.3 - 0.000 = 0.774\n'
+READ_HOLD = '0.2 + 0.590) - 32.833 - 0.3 - 0.231 = 0.726\n'
+CAPTURE = 'u_trace.controller.lanes.data_pin[7].fabric.in_f_TRELLIS_FF_Q'
 
 
 def run(netlist=CASES / 'routed.json', sdf=CASES / 'routed.sdf', doc=None):
@@ -29,35 +32,53 @@ def write(tmp_path, netlist=None, sdf=None):
     return paths
 
 
-def test_routed_image_fails_on_both_setups():
+def test_routed_image_passes():
     code, out = run()
-    assert code == 1, out
-    assert 'write setup at the SDRAM        4 + 0 - 2.801 - 0.5 - 0.3 - 1.5 = -1.101  NEGATIVE' in out
-    assert 'read setup at the capture flop  32 - (4 + 4.1 + 16 + 5.4 + 0.6 + 1 + 0.659) - 0.3 - 0.000 = -0.059' in out
-    assert '= 2.837\n' in out and '= 1.559\n' in out
-    assert 'input buffer, ball to the pad output' in out and '0.2 to 1  (assumed)' in out
-    assert 'dq7_margin: FAIL, 2 margins of sdram_dq[7] negative' in out
-
-
-def test_short_wires_pass(tmp_path):
-    sdf = (CASES / 'routed.sdf').read_text()
-    assert DATA_WIRE in sdf and INPUT_WIRE in sdf
-    sdf = sdf.replace(DATA_WIRE, '(608:684:760) (608:684:760)').replace(INPUT_WIRE, '(450:500:550) (450:500:550)')
-    code, out = run(*write(tmp_path, sdf=sdf))
     assert code == 0, out
-    assert '= 0.545\n' in out and '= 0.050\n' in out
-    assert 'dq7_margin: PASS' in out
+    assert READ_SETUP in out and READ_HOLD in out, out
+    assert 'crossing setup at the read buffer  (8 - 0.833)' in out
+    assert 'clk_dq7 behind clk_sdram                                       0.833' in out
+    assert 'dq7_margin: PASS, every margin of sdram_dq[7] at least 0' in out
+
+
+def test_long_input_wire_fails_the_read_setup(tmp_path):
+    sdf = (CASES / 'routed.sdf').read_text()
+    assert INPUT_WIRE in sdf
+    sdf = sdf.replace(INPUT_WIRE, '(1500:1600:1700) (1500:1600:1700)')
+    code, out = run(*write(tmp_path, sdf=sdf))
+    assert code == 1, out
+    assert 'read setup at the capture flop' in out and 'NEGATIVE' in out
+
+
+def test_long_wire_back_fails_the_crossing(tmp_path):
+    sdf = (CASES / 'routed.sdf').read_text()
+    assert BACK_WIRE in sdf
+    sdf = sdf.replace(BACK_WIRE, '(7000:7100:7200) (7000:7100:7200)', 1)
+    code, out = run(*write(tmp_path, sdf=sdf))
+    assert code == 1, out
+    assert 'crossing setup at the read buffer' in out and 'NEGATIVE' in out
+
+
+def test_capture_clock_through_fabric_cannot_run(tmp_path):
+    lines = (CASES / 'routed.sdf').read_text().splitlines(True)
+    clock = [i for i, line in enumerate(lines)
+             if 'INTERCONNECT' in line and line.split()[2] == CAPTURE.replace('[', '\\[').replace(']', '\\]') + '/CLK']
+    assert len(clock) == 1, clock
+    lines[clock[0]] = lines[clock[0]].replace('(0:0:0) (0:0:0)', '(5307:5704:6102) (5307:5704:6102)')
+    code, out = run(*write(tmp_path, sdf=''.join(lines)))
+    assert code == 2, out
+    assert 'through fabric routing (5.307 to 6.102 ns), not from a global net' in out
 
 
 def test_renamed_flops_are_found_through_the_pad(tmp_path):
-    old = 'u_trace.controller.data_pin[7].fabric.'
+    old = 'u_trace.controller.lanes.data_pin[7].fabric.'
     escaped = old.replace('[', '\\[').replace(']', '\\]')
     netlist = (CASES / 'routed.json').read_text().replace(old, 'u_trace.controller.lane0.dq_')
     sdf = (CASES / 'routed.sdf').read_text().replace(escaped, 'u_trace.controller.lane0.dq_')
     code, out = run(*write(tmp_path, netlist, sdf))
-    assert code == 1, out
+    assert code == 0, out
     assert 'u_trace.controller.lane0.dq_out_f_TRELLIS_FF_Q' in out
-    assert '= -1.101  NEGATIVE' in out
+    assert READ_SETUP in out
 
 
 def test_missing_wire_cannot_run(tmp_path):
@@ -70,9 +91,9 @@ def test_missing_wire_cannot_run(tmp_path):
 
 def test_missing_setup_cannot_run(tmp_path):
     sdf = (CASES / 'routed.sdf').read_text()
-    start = sdf.index('(INSTANCE u_trace.controller.data_pin\\[7\\].fabric.in_f_TRELLIS_FF_Q)')
-    end = sdf.index('(SETUPHOLD (posedge LSR)', start)
-    block = sdf[start:end]
+    start = sdf.index('(INSTANCE u_trace.controller.lanes.data_pin\\[7\\].fabric.in_f_TRELLIS_FF_Q)')
+    end = sdf.find('(CELL', start)
+    block = sdf[start:end if end > 0 else len(sdf)]
     kept = ''.join(line for line in block.splitlines(True) if '(SETUPHOLD' not in line)
     code, out = run(*write(tmp_path, sdf=sdf.replace(block, kept)))
     assert code == 2, out
@@ -81,7 +102,7 @@ def test_missing_setup_cannot_run(tmp_path):
 
 def test_io_register_pad_cannot_run(tmp_path):
     netlist = json.loads((CASES / 'routed.json').read_text())
-    pad = netlist['modules']['top']['cells']['u_trace.controller.data_pin[7].pad']
+    pad = netlist['modules']['top']['cells']['u_trace.controller.lanes.data_pin[7].pad']
     pad['connections']['IOLDO'] = pad['connections'].pop('I')
     pad['connections']['IOLTO'] = pad['connections'].pop('T')
     code, out = run(*write(tmp_path, netlist=json.dumps(netlist)))
@@ -92,7 +113,7 @@ def test_io_register_pad_cannot_run(tmp_path):
 def test_logic_between_flop_and_pad_cannot_run(tmp_path):
     netlist = json.loads((CASES / 'routed.json').read_text())
     cells = netlist['modules']['top']['cells']
-    flop = cells['u_trace.controller.data_pin[7].fabric.out_f_TRELLIS_FF_Q']
+    flop = cells['u_trace.controller.lanes.data_pin[7].fabric.out_f_TRELLIS_FF_Q']
     flop['type'] = 'TRELLIS_COMB'
     flop['connections']['F'] = flop['connections'].pop('Q')
     flop['port_directions']['F'] = flop['port_directions'].pop('Q')

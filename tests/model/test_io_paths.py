@@ -18,8 +18,8 @@ def run(sdf=CASES / 'routed.sdf', port='sdram_dq[7]'):
 def test_fabric_paths_of_dq7():
     code, out = run()
     assert code == 0, out
-    assert 'sdram_dq[7]         T3    out     clock to pad 2.352 to 2.801' in out
-    assert 'sdram_dq[7]         T3    enable  clock to pad 0.937 to 1.155' in out
+    assert 'sdram_dq[7]         T3    out     clock to pad 0.907 to 1.106' in out
+    assert 'sdram_dq[7]         T3    enable  clock to pad 0.803 to 1.022' in out
     assert 'sdram_dq[7]         T3    in      pad to flop 0.590 to 0.659, setup 0.000, hold 0.231' in out
 
 
@@ -30,7 +30,7 @@ def test_missing_wire_fails(tmp_path):
     (tmp_path / 'routed.sdf').write_text(''.join(kept))
     code, out = run(sdf=tmp_path / 'routed.sdf')
     assert code == 2, out
-    assert 'sdram_dq[7]: no routed wire into u_trace.controller.data_pin[7].pad/I' in out
+    assert 'sdram_dq[7]: no routed wire into u_trace.controller.lanes.data_pin[7].pad/I' in out
 
 
 def test_port_without_cell_cannot_run():
