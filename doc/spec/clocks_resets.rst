@@ -113,7 +113,7 @@ to its clock.
      - ``por``, PLL0 unlocked
      - ``clk_sdram``
    * - ``rst_lanes``
-     - ``por``, PLL0 unlocked
+     - ``rst_sdram``, two edges after the engine sees it
      - ``clk_sdram``, the SDRAM data lanes only
    * - ``rst_sdram_power``
      - ``por``

@@ -24,6 +24,9 @@ came from the lanes' flop and the shared inverter stayed. The synchronizer in
 `sdram_lanes.sv` now runs active high (set while asserted, shifting in zeros), so no
 other flop matches it, and its second stage drives the five copies' LSR pins without
 a LUT. Its input is `rst_pll0_n` (`por_n & pll0_locked`), the input of `u_rst_sdram`.
+In the merge with the SDRAM reset changes its input became the controller's own
+flop that follows `rst_sdram_n` two edges after the engine (`lanes_delay[1]`), so DQ
+is released after DQM is high; the lanes' synchronizer and its LSR drive are kept.
 After the change `halt_sync.d` has 43 loads and none in the lanes.
 
 DQ7's read is captured on `clk_dq7`, PLL0 `CLKOS3` with `DIV` 6, `CPHASE` 5 and
