@@ -103,15 +103,20 @@ brings the AW that replays it, but the bound does not rely on that.
    * - loss entry in the port's history pending buffer (at most 3 cycles after
        ``loss_drained``)
      - at most 73
-   * - the merge no longer waits on the lost port (its loss record is at its FIFO head,
-       or has left)
+   * - last cycle in which the merge can wait on the lost port (its loss open and its
+       FIFO head empty)
      - at most 80
    * - flush walk ends, ``flush_done``
      - at most 582
 
 While the drain runs the port is live, so the sequencer holds cycles after the lost
 port's last good cycle until ``port_live`` falls, and never past their deadline. The
-merge holds every port while the lost port's loss is open and its FIFO head is empty.
+merge holds every port only in cycles in which the lost port's loss is open and its
+FIFO head is empty. The loss record reaches the head within 3 cycles of its write when
+the lost port's FIFO is otherwise empty. When records of the lost port are still in
+its FIFO, its head stays valid, those records leave in cycle order like any others,
+and the loss record follows them, so it can reach the head later than 80 cycles
+after ``rx_lost`` without holding anything.
 One loss therefore holds the other ports for at most 80 core cycles (1.07 µs, 10.7
 prototype cycles at 10 MHz). Losses on two ports in a row hold them for at most 160
 core cycles, because each loss holds for at most 80 and two holds add up only when
