@@ -393,6 +393,6 @@ release 1 corrections.
        cycles later. The walk runs after that. Drained summaries are sequenced in
        cycle order, so the capture end needs no hold (Budgets, Link loss). The trace
        filter queues two losses.
-     - trace unit ``drain`` and ``losses``; history unit ``losses``; top-level tests
-       of the cable pull at full budget and of losses on two ports in a row are not
-       yet in this branch
+     - top-level testbench ``loss_budget``, ``loss_two_ports``, ``loss_twice`` and
+       ``loss_drained_end``, each with its twins; trace unit ``drain`` and ``losses``;
+       history unit ``losses``
