@@ -97,8 +97,30 @@ took the placement estimate's "FAIL at" line as a miss (seed 2: 96.07 MHz estima
 of the seed 2 log with its routed line set to 93.88 MHz FAIL fails the check, and the
 same log cut after placement is rejected.
 
+## Top-level loss tests on a scratch merge
+
+The top-level loss tests (`loss_budget`, `loss_two_ports`, `loss_twice`,
+`loss_drained_end` and their twins) are written separately from the specification. We
+ran them on a scratch merge of that work with this branch, not on this branch itself.
+
+| Test | Result | Figures (core cycles after `rx_lost`) |
+|---|---|---|
+| `loss_two_ports` | pass | port 1: `port_live` low 23, record 21, head 24; port 2: 35, 33, 36; merge free after 42; port 0 FIFO peak 45 |
+| `loss_drained_end` | pass | breakpoint in drained records, nothing stored past the capture end |
+| `loss_budget` | fails on its head check | `port_live` low 25, record 23, loss record at the head 97 (bound 80); port 0 FIFO peak 45 of 308 |
+| `loss_twice` | fails on the same check for its first loss | second loss: 31, 29, 32 |
+
+The failing check measured when the loss record reached its FIFO head, and in
+`loss_budget` 53 of the lost port's own records were ahead of it, leaving in cycle
+order. A probe of the merge's `loss_hold` in the same build showed that the merge
+never waited on port 1 in `loss_budget` (0 cycles), and waited 31 cycles in
+`loss_twice`, the last 32 cycles after the second `rx_lost`. So the 80-cycle bound holds
+for the merge's wait, and Budgets, Link loss, now says that it bounds the wait and not
+the record's arrival at the head. The twins that append a second bound
+(`+hold_bound=2`, `+fifo_bound=16`, `+record_bound=1`) were not caught, because
+`$value$plusargs` takes the first occurrence, which is the test's own bound.
+
 ## Not run here
 
-The top-level tests of a cable pull at full trace budget, of losses on two ports in a
-row and of a breakpoint in drained records are written separately and were not run on
-this branch. No place and route of the whole image was run.
+No place and route of the whole image was run, and the top-level list was not rerun
+with the drain check built in (nine loss tests were).
