@@ -86,7 +86,7 @@ Addresses are word addresses. Registers not listed read as zero and ignore write
    * - ``0x0001``
      - ``VERSION``
      - R
-     - ``0x00010000``
+     - ``0x00020000`` (release 1 read ``0x00010000``)
    * - ``0x0002``
      - ``CONTROL``
      - W
@@ -213,7 +213,7 @@ Every port register resets to zero.
      - ``PORT_STATUS``
      - R
      - bit 0 locked, bit 1 admitted, bit 2 held out, bit 3 resynchronizing, bit 4
-       settle window running, bit 5 all IDs synchronized
+       settle window running, bit 5 all IDs synchronized, bit 6 user-table hold-off
    * - ``0x01``
      - ``RECORDS``
      - R
@@ -253,7 +253,8 @@ Every port register resets to zero.
    * - ``0x0A``
      - ``TRACE_RANGES``
      - RW
-     - bits 15 to 0 range set, bits 23 to 16 data-mask set
+     - bits 15 to 0 range set for ranges 0 to 15, bits 23 to 16 data-mask set,
+       bits 25 to 24 range set for ranges 16 and 17
    * - ``0x0B``
      - ``TRACE_BUDGET``
      - RW
@@ -354,7 +355,7 @@ Every port register resets to zero.
    * - ``0x71 + 4c``
      - ``COND_RANGES[c]``
      - RW
-     - bits 15 to 0 range select
+     - bits 17 to 0 range select, bit ``r`` for range ``r``
    * - ``0x72 + 4c``
      - ``COND_ID[c]``
      - RW
@@ -363,6 +364,26 @@ Every port register resets to zero.
      - ``COND_LIMITS[c]``
      - RW
      - bits 15 to 0 latency minimum, bits 24 to 16 reorder minimum
+   * - ``0xA0 + 4(r - 16)``
+     - ``RANGE_BASE_LOW[r]``, ``r`` 16 or 17
+     - RW
+     - base bits 31 to 0
+   * - ``0xA1 + 4(r - 16)``
+     - ``RANGE_BASE_HIGH[r]``
+     - RW
+     - bits 7 to 0: base bits 39 to 32
+   * - ``0xA2 + 4(r - 16)``
+     - ``RANGE_LIMIT_LOW[r]``
+     - RW
+     - limit bits 31 to 0
+   * - ``0xA3 + 4(r - 16)``
+     - ``RANGE_LIMIT_HIGH[r]``
+     - RW
+     - bits 7 to 0: limit bits 39 to 32
+   * - ``0xA8 + c``
+     - ``COND_USER[c]``
+     - RW
+     - bits 15 to 0 user value, bits 31 to 16 user mask
 
 Latency statistics count every completion of an eligible transaction (requested at or
 after the port's hit-enable cycle), writes tracked without hits included, and never
@@ -386,6 +407,99 @@ sees the write, and a port setting in the third, because each port's settings ha
 register stage of their own on the way across the die.
 A setting changed while traffic flows applies from some event in that core cycle;
 the host is expected to change conditions with the sequencer disarmed.
+
+Ranges 16 and 17 and the user test
+----------------------------------
+
+Release 2 gives every port two more address ranges and a test on the request's
+16-bit user field. Their registers take port offsets ``0xA0`` to ``0xAF``, which
+release 1 left unused, and their select bits take bits that release 1 left undefined
+(``COND_RANGES`` bits 17 and 16, ``TRACE_RANGES`` bits 25 and 24). No release 1
+field moves, and release 1 settings, which leave all of these zero, behave as before.
+
+Ranges 16 and 17 test the beat address exactly as ranges 0 to 15 do, and a condition
+or the trace filter selects them like any other range. Condition ``c`` passes the
+user test on an event when ``((user ^ value) & mask) == 0``, with ``value`` and
+``mask`` from ``COND_USER[c]`` and ``user`` the ``AWUSER`` (writes) or ``ARUSER``
+(reads) of the event's transaction. A zero mask passes every event. Which events take
+the test is given in the Matchers and conditions page of the specification, section
+User test.
+
+.. list-table:: Release 2 port registers, reset value zero
+   :header-rows: 1
+
+   * - Offset
+     - Register
+     - Bits held
+   * - ``0xA0``, ``0xA1``, ``0xA2``, ``0xA3``
+     - base low, base high, limit low, limit high of range 16
+     - 32, 8 (bits 7 to 0), 32, 8 (bits 7 to 0)
+   * - ``0xA4``, ``0xA5``, ``0xA6``, ``0xA7``
+     - the same for range 17
+     - 32, 8, 32, 8
+   * - ``0xA8`` to ``0xAF``
+     - ``COND_USER[0]`` to ``COND_USER[7]``
+     - 32 (value 15 to 0, mask 31 to 16)
+   * - ``0x71 + 4c``
+     - ``COND_RANGES[c]``, now 18 bits
+     - bits 17 and 16 select ranges 17 and 16
+   * - ``0x0A``
+     - ``TRACE_RANGES``, now 26 bits
+     - bits 25 and 24 select ranges 17 and 16
+
+User tables and hold-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The user test reads four tables in each port, one for each nibble of the user field,
+whose entries say which conditions accept that nibble value. A fill rewrites them
+from the eight ``COND_USER`` registers, one entry of all four tables in each core
+cycle, entries 0 to 15 in 16 consecutive cycles. A fill starts at every write to a
+``COND_USER`` register of the port, whatever the value, and at the end of a core
+reset. A write that the port sees while a fill runs restarts the fill at entry 0, so
+the tables always end on the registers' current values.
+
+Every condition of the port is held off in each core cycle in which a fill writes an
+entry, and while the core reset is asserted. An event whose match stage falls in such
+a cycle fires no condition and sets no accumulator bit, whatever it is (an anomaly
+with no transaction included). The match stage is the core cycle in which the port's
+matchers compare the event's address with the ranges, and the table read takes
+its address at the end of that cycle. ``PORT_STATUS`` bit 6 reads 1 in every held-off
+cycle.
+
+.. list-table:: Hold-off, in core cycles
+   :header-rows: 1
+
+   * - Start
+     - Cycle 0
+     - Entries 0 to 15 written, and events held off, in cycles
+     - First match stage that can fire
+   * - write to ``COND_USER[c]``
+     - the register bank sees the write
+     - 3 to 18
+     - 19
+   * - core reset
+     - the first cycle with ``rst_core`` released
+     - 1 to 16, and every cycle of the reset
+     - 17
+
+After a write the hold-off is 16 core cycles (213.3 ns) and starts in the cycle in
+which the port's register takes the new value, the third after the bank sees the
+write, as for every port setting. Events whose match stage is in cycles 0 to 2 are
+tested against the old value with the old tables. A write whose register takes its
+value in cycle ``W`` of an earlier fill (``W`` from 4 to 18) restarts it, and the
+hold-off then lasts to ``W + 15``. The bridge needs 117 ns (nine core cycles) to take
+the seven bytes of a write command, less than one fill, so eight writes to
+``COND_USER`` back to back hold the port off without a gap from cycle 3 of the first
+to cycle 18 of the last.
+
+After a core reset the fill writes tables in which every mask is zero, so every
+condition passes every user field. The fill ends long before a port can see its first
+event or the host its first write, because links retrain and the register bank walks
+its mirror (1,024 core cycles) after every core reset. A core reset during a fill
+abandons it, and the fill after the reset writes all 16 entries again.
+
+The reference model works in prototype cycles. It takes the events that a hold-off
+covers from the scenario (Scenarios and the reference model, section Events).
 
 History
 -------
@@ -530,3 +644,13 @@ Where requests meet
    * - counters
      - host read and hardware increment in one cycle
      - the read returns the value before the increment
+   * - user table entry
+     - fill write and lookup of the same entry in one core cycle
+     - the lookup's result is not used, because the event is held off
+   * - user tables
+     - a ``COND_USER`` write while a fill runs
+     - the fill restarts at entry 0 and the hold-off ends 15 cycles after the new
+       write's cycle ``W``
+   * - user tables
+     - core reset while a fill runs
+     - the fill is abandoned, and the fill after the reset writes every entry

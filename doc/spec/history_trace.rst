@@ -84,7 +84,7 @@ Trace
 
 Trace records are 128 bits. A per-port filter keeps an event when its kind is
 selected and it passes an ID value and mask, a range set (the event's address lies in
-one of the selected ranges of the port, or the set is empty), a data-mask set (the
+one of the selected ranges 0 to 17 of the port, or the set is empty), a data-mask set (the
 event is not a W or R beat, or its data passes one of the selected data masks of the
 port with its byte strobes, or the set is empty), and a condition set (the event fired
 one of the selected conditions, or the set is empty). The range and data-mask results

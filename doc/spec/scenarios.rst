@@ -107,8 +107,12 @@ Each line of ``events.txt`` is a keyword and four numbers, unused ones zero.
        ``s``
    * - ``capture 0 e 0 0``
      - the capture end of the first breakpoint is cycle ``e``
+   * - ``holdoff p c n k``
+     - port ``p``'s ``COND_USER`` writes of one settings cycle take effect at event
+       ``n`` (from 0) of the record of cycle ``c``, and the user-table hold-off
+       covers ``k`` events of the port from there
 
-The last four keywords carry values that the specification leaves to timing. The
+The last five keywords carry values that the specification leaves to timing. The
 model takes them from the file, or uses the defaults below, and predicts everything
 else from them. A testbench that cannot hold the prototype as described writes the
 values it read from the pod's log into a copy of ``events.txt`` and reruns the model
@@ -135,12 +139,27 @@ with ``--events``.
      - the resume point plus ``SETTLE``, or the last synchronization if later
    * - capture end
      - the breakpoint cycle plus ``POST_COUNT``
+   * - ``COND_USER`` writes
+     - take effect before the record of their settings cycle, and the hold-off
+       covers no event
 
 A resume, hits-resumed or sync line applies to the flush it follows: at or after the
 default's earliest cycle and before the port's next pull, reset, bit error or host
 flush. For a hits-resumed line that earliest cycle is the default hit-enable cycle of
 the flush, because every transaction requested from the hit-enable cycle on must be
 tracked. A resume or hits-resumed line that no flush takes is an error.
+
+A holdoff line takes every ``COND_USER`` write of its port in the earliest settings
+cycle ``S`` that no earlier holdoff line of that port took, and ``S`` must be at most
+``c + 1``, because the host cannot make the write before the record ahead of ``S`` has
+been sent. The events of a port are counted in the order they pass its pipeline: for
+each record B, R, AW, the W beats that the AW releases from staging, W and AR, a W
+beat counting once when it is staged and once when it is replayed. A record with no
+handshake has no event. ``k`` is at most 16, because at most one event a core cycle
+passes the match stage. An event that the hold-off covers sets no accumulator bit and
+fires no condition (Matchers and conditions, section User test). The events of the
+port before event ``n`` of cycle ``c`` are tested with the earlier values. A holdoff
+line that finds no such writes is an error.
 
 The capture end is ``min(c + P, s)`` (see History, latency and trace, Capture end),
 so a capture line later than the breakpoint cycle plus ``POST_COUNT``, or before the
@@ -199,7 +218,9 @@ The holds below make every timing value equal to its default.
    bit 5 (all IDs synchronized).
 #. Before the record of a cycle that has settings lines, hold the prototype until
    ``RELEASED`` shows the cycle before, then make the writes. After a host flush,
-   also wait for ``PORT_STATUS`` bit 5 of the flushed port.
+   also wait for ``PORT_STATUS`` bit 5 of the flushed port. After a ``COND_USER``
+   write, also wait until the port's ``PORT_STATUS`` bit 6 reads 0, so that the
+   hold-off covers no event.
 #. For ``pull`` and ``reset``, stop the link clock before the record frame of cycle
    ``a`` and drop the records up to ``b``. Restore the clock and hold the prototype
    after cycle ``b`` until the port shows bit 5 again, then continue with ``b + 1``.
@@ -298,6 +319,10 @@ Where the other pages leave a choice open, the model behaves as follows.
      - history and trace freeze at the capture end of the first breakpoint, and
        arming again does not restart them; a loss entry and its trace record are kept
        by the rule of History, latency and trace, Capture end
+   * - user test
+     - tested directly as ``((user ^ value) & mask) == 0`` on every beat, the
+       completion and a wrong-last anomaly, which is what filled tables give; the
+       reset fill and any fill whose hold-off no holdoff line names cover no event
    * - trace settings
      - the interface has no trace or histogram registers, so the model and the
        generator use port block offsets ``0x08`` (bits 4 to 0 kinds, 15 to 8

@@ -46,7 +46,7 @@ Filter and budget
 An event passes three register stages before it can be stored. The first registers
 the event, tests kind, ID, ranges, data masks and conditions and builds the 75-bit
 payload. The filter has no comparators of its own: the port core carries each event's
-range results (``out_range_hits``, the 16 range tests of the event's ``out_addr``) and
+range results (``out_range_hits``, the 18 range tests of the event's ``out_addr``) and
 data-mask results (``out_mask_hits``, the 8 mask tests of its data with its strobes)
 from the matchers' beat stage to its output, and the filter selects from them and from
 ``out_hit``. The mask results mean something only for W and R beats, so other kinds
