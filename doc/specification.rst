@@ -21,6 +21,7 @@ The device is the LFE5U-85F-8BG381.
    spec/port_path
    spec/context_pipeline
    spec/matchers
+   spec/matchers_design
    spec/sequencer
    spec/sequencer_design
    spec/history_trace

@@ -6,7 +6,7 @@ from dataclasses import dataclass, field
 from . import sequencer as seq
 from .frames import Record, StreamCounts
 from .history import Capture
-from .matchers import PortMatch
+from .matchers import CONDITIONS, USER_BASE, PortMatch
 from .registers import (ARM, CONTROL, DISARM, HISTOGRAM_SHIFT, PORT_BASE, PORT_STRIDE,
                         POST_COUNT, RELEASE, SETTLE, STEP_BASE, STEPS, STOP, TRACE_BUDGET,
                         TRACE_FILTER, TRACE_ID, TRACE_RANGES, TRIGGER_OUT)
@@ -80,13 +80,42 @@ class Pod:
         self.hits_on_overrides = {p: sorted(scenario.hits_on.get(p, [])) for p in range(PORTS)}
         self.released = None
         self.capture = Capture(PORTS)
+        self.holdoffs = self._assign_holdoffs()
+
+    def _assign_holdoffs(self):
+        """Give each holdoff line the port's COND_USER writes of the earliest settings
+        cycle that no earlier line took: {(port, settings cycle): (cycle, event, count)}."""
+        taken = {}
+        for port in range(PORTS):
+            cycles = sorted({cycle for cycle, address, _ in self.scenario.settings
+                             if self._user_offset(address, port) is not None})
+            lines = sorted(line[1:] for line in self.scenario.holdoffs if line[0] == port)
+            if len(lines) > len(cycles):
+                raise ValueError(f"holdoff lines of port {port} outnumber its settings cycles "
+                                 "with COND_USER writes")
+            for settings_cycle, (cycle, position, count) in zip(cycles, lines):
+                if settings_cycle > cycle + 1:
+                    raise ValueError(f"holdoff line of port {port} at cycle {cycle:#x} is ahead "
+                                     f"of its COND_USER writes of cycle {settings_cycle:#x}")
+                taken[(port, settings_cycle)] = (cycle, position, count)
+        return taken
+
+    @staticmethod
+    def _user_offset(address, port):
+        offset = address - PORT_BASE - PORT_STRIDE * port
+        return offset if USER_BASE <= offset < USER_BASE + CONDITIONS else None
 
     # host writes
 
     def write(self, address, data, cycle):
         if address >= PORT_BASE:
             port, offset = divmod(address - PORT_BASE, PORT_STRIDE)
-            if port < PORTS and not self.ports[port].match.write(offset, data):
+            if port >= PORTS:
+                return
+            holdoff = self.holdoffs.get((port, cycle))
+            if holdoff is not None and self._user_offset(address, port) is not None:
+                self._defer_user_write(port, holdoff, offset, data)
+            elif not self.ports[port].match.write(offset, data):
                 self._trace_setting(port, offset, data)
             return
         if address == CONTROL:
@@ -121,6 +150,15 @@ class Pod:
             else:
                 step.window = data & 0xFFFFFF
 
+    def _defer_user_write(self, port, holdoff, offset, data):
+        """Writes of one settings cycle share one schedule entry, made at the first."""
+        match = self.ports[port].match
+        for entry in match.pending:
+            if entry[:3] == holdoff:
+                entry[3].append((offset, data))
+                return
+        match.schedule(*holdoff, [(offset, data)])
+
     def _trace_setting(self, port, offset, data):
         settings = self.capture.settings[port]
         if offset == TRACE_FILTER:
@@ -130,7 +168,7 @@ class Pod:
             settings.id_value = data & 0xFF
             settings.id_mask = data >> 8 & 0xFF
         elif offset == TRACE_RANGES:
-            settings.ranges = data & 0xFFFF
+            settings.ranges = data & 0xFFFF | (data >> 24 & 3) << 16
             settings.masks = data >> 16 & 0xFF
         elif offset == TRACE_BUDGET:
             settings.rate = min(data & 0x3F, 32)

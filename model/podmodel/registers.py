@@ -33,7 +33,7 @@ def port_address(port, offset):
 
 
 def range_writes(port, index, base, limit):
-    at = port_address(port, 0x10 + 4 * index)
+    at = port_address(port, 0x10 + 4 * index if index < 16 else 0xA0 + 4 * (index - 16))
     return [(at, base & 0xFFFFFFFF), (at + 1, base >> 32 & 0xFF),
             (at + 2, limit & 0xFFFFFFFF), (at + 3, limit >> 32 & 0xFF)]
 
@@ -54,6 +54,15 @@ def condition_writes(port, index, enable=True, anomaly=False, writes=True, reads
     at = port_address(port, 0x70 + 4 * index)
     return [(at, control), (at + 1, ranges), (at + 2, id_value | id_mask << 8),
             (at + 3, latency_min | reorder_min << 16)]
+
+
+def user_writes(port, index, value, mask):
+    return [(port_address(port, 0xA8 + index), value & 0xFFFF | (mask & 0xFFFF) << 16)]
+
+
+def trace_ranges(ranges, masks=0):
+    """TRACE_RANGES data for an 18-bit range set and an 8-bit data-mask set."""
+    return ranges & 0xFFFF | (masks & 0xFF) << 16 | (ranges >> 16 & 3) << 24
 
 
 def step_writes(index, sources, count=1, window=0):

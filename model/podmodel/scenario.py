@@ -13,7 +13,9 @@ EVENTS_FILE = "events.txt"
 EXPECTED_TEXT = "expected.txt"
 EXPECTED_JSON = "expected.json"
 HISTORY_FILE = "history.txt"
-EVENT_KEYWORDS = ("pull", "reset", "biterror", "resume", "hitson", "sync", "trigger", "capture")
+EVENT_KEYWORDS = ("pull", "reset", "biterror", "resume", "hitson", "sync", "trigger", "capture",
+                  "holdoff")
+HOLDOFF_LIMIT = 16
 
 
 def port_file(port):
@@ -46,6 +48,7 @@ class Scenario:
     syncs: dict = field(default_factory=dict)         # port -> {(read, id): cycle}
     triggers: list = field(default_factory=list)      # (input, cycle)
     capture_end: int = None
+    holdoffs: list = field(default_factory=list)      # (port, cycle, event, count)
 
     # link events, cycle by cycle
 
@@ -95,6 +98,10 @@ class Scenario:
         for index, _ in self.triggers:
             if not 0 <= index < 3:
                 raise ScenarioError(f"trigger input {index}")
+        for port, cycle, _, count in self.holdoffs:
+            if count > HOLDOFF_LIMIT:
+                raise ScenarioError(f"holdoff of port {port} at {cycle:#x} covers {count} "
+                                    f"events, more than {HOLDOFF_LIMIT}")
 
 
 # reading
@@ -176,6 +183,8 @@ def read_scenario(folder):
             scenario.resume.setdefault(a, []).append(b)
         elif keyword == "hitson":
             scenario.hits_on.setdefault(a, []).append(b)
+        elif keyword == "holdoff":
+            scenario.holdoffs.append((a, b, c, d))
         elif keyword == "sync":
             if b >= 512:
                 raise ScenarioError(f"{path}:{number}: pair {b}")
@@ -222,6 +231,8 @@ def write_scenario(folder, scenario, header):
         lines.append(f"trigger {index:x} {cycle:010x} 0 0\n")
     if scenario.capture_end is not None:
         lines.append(f"capture 0 {scenario.capture_end:010x} 0 0\n")
+    for port, cycle, position, count in scenario.holdoffs:
+        lines.append(f"holdoff {port:x} {cycle:010x} {position:x} {count:x}\n")
     _write(os.path.join(folder, EVENTS_FILE), lines)
 
 

@@ -148,6 +148,7 @@ class PortTracker:
         return True
 
     def _b(self, cycle, record):
+        self.match.advance(cycle)
         event = PortEvent(cycle, EV_B, write=1, id=record.b_id, resp=record.b_resp)
         if self._dropped_completion(0, record.b_id, True):
             event.dropped = True
@@ -164,6 +165,7 @@ class PortTracker:
         return event
 
     def _r(self, cycle, record):
+        self.match.advance(cycle)
         event = PortEvent(cycle, EV_R, write=0, id=record.r_id, data=record.r_data,
                           strb=0xFF, last=record.r_last, resp=record.r_resp)
         if self._dropped_completion(1, record.r_id, record.r_last):
@@ -179,7 +181,8 @@ class PortTracker:
         event.beat = beat
         event.addr = beat_address(slot.addr, slot.size, slot.length, slot.burst, beat)
         event.txn_addr = slot.addr
-        slot.accumulated |= self.match.beat_ok(False, event.addr, record.r_data, 0xFF)
+        slot.accumulated |= self.match.beat_ok(False, event.addr, record.r_data, 0xFF,
+                                                slot.user)
         slot.max_resp = max(slot.max_resp, record.r_resp)
         wrong = (record.r_last and beat < slot.length) or (not record.r_last and beat == slot.length)
         if wrong:
@@ -194,6 +197,7 @@ class PortTracker:
         return event
 
     def _request(self, cycle, read, record):
+        self.match.advance(cycle)
         prefix = "ar_" if read else "aw_"
         axi_id = getattr(record, prefix + "id")
         slot = Slot(write=int(not read), id=axi_id, addr=getattr(record, prefix + "addr"),
@@ -228,6 +232,7 @@ class PortTracker:
         if slot.beats <= slot.length:
             self.order.append(slot)
         while self.staging and self.order:
+            self.match.advance(cycle)
             beat = self.staging.popleft()
             events.append(self._assign(cycle, self.order[0], beat, True))
         return events
@@ -236,6 +241,7 @@ class PortTracker:
         return self._request(cycle, 1, record)[1]
 
     def _w(self, cycle, record):
+        self.match.advance(cycle)
         beat = (record.w_data, record.w_strb, record.w_last, cycle)
         if self.discard:
             self.discard -= 1
@@ -276,7 +282,7 @@ class PortTracker:
         event.addr = beat_address(slot.addr, slot.size, slot.length, slot.burst, index)
         event.txn_addr = slot.addr
         data, strobes, last, _ = beat
-        slot.accumulated |= self.match.beat_ok(True, event.addr, data, strobes)
+        slot.accumulated |= self.match.beat_ok(True, event.addr, data, strobes, slot.user)
         if (last and index < slot.length) or (not last and index == slot.length):
             self.anomalies += 1
             event.anomaly = ANOMALY_WRONG_LAST
@@ -306,13 +312,13 @@ class PortTracker:
         if not slot.eligible or slot.no_hits:
             return
         event.hits = self.match.completion_hits(bool(slot.write), slot.id, resp, event.latency,
-                                                event.reorder, slot.accumulated)
+                                                event.reorder, slot.accumulated, slot.user)
         self.hits += bin(event.hits).count("1")
 
     def _anomaly_hits(self, event, slot):
         if not slot.eligible or slot.no_hits:
             return
-        event.hits = self.match.anomaly_hits(bool(slot.write), slot.id)
+        event.hits = self.match.anomaly_hits(bool(slot.write), slot.id, slot.user)
         self.hits += bin(event.hits).count("1")
 
     def _no_transaction(self, event):
