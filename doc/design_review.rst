@@ -377,3 +377,73 @@ for 125 MHz (prefetched trace FIFO head, engine and data lanes).
      - none needed
      - trace unit ``rate`` (30.64 million records a second) and every trace unit case
        with the SDRAM model's timing checks
+
+Release 2
+---------
+
+The plan's release 1 corrections and its second release were reviewed once more from
+the requirements and the plan alone. Rows N1 to N5 are that review's findings. None
+of the tests they name has been written or run yet, and N3's fix is not built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - N1
+     - Two ``DP16KD`` gave the four nibble lookups all four of their ports. A
+       ``DP16KD`` writes whole words, so a fill cycle either returned the written
+       entry to a lookup in flight (a write with ``AWUSER`` ``0x0003`` matched a
+       condition set for ``0x0005``) or waited for idle cycles and had no fixed
+       length.
+     - serious
+     - Each nibble table has a ``DP16KD`` of its own, read on port A and filled on
+       port B with whole words worked from all eight conditions' user registers, one
+       entry a cycle in 16 core cycles (Matchers, release 2 design).
+     - top-level testbench ``user_w_replay_write`` (a ``COND_USER`` write while the
+       port drains a 16-beat W replay, every hit checked against the model); not yet
+       written or run
+   * - N2
+     - Block RAM keeps its contents through a core reset while the registers return to
+       zero, so after a reset a zero mask failed user ``0x0000``, and a fill cut short
+       by a reset left a condition matching its old value.
+     - serious
+     - A fill starts at every ``COND_USER`` write and at the end of the core reset,
+       every condition of the port is held off while it writes, and a write during a
+       fill restarts it. The hold-off cycles are in the interface (User tables and
+       hold-off).
+     - top-level testbench ``user_reset_mid_fill`` (a core reset in mid-fill and a
+       register access in the first cycle after it) and ``user_writes_back_to_back``
+       (eight ``COND_USER`` writes back to back); model unit tests of the fill and
+       hold-off (``tests/model/test_model_release2.py``, run); top-level tests not yet
+       written or run
+   * - N3
+     - A lost port held every live port at its last cycle for the flush walk (finding
+       of the review of the plan's release 1 corrections, placeholder row).
+     - serious
+     - placeholder, to be written with the fix
+     - placeholder
+   * - N4
+     - Distributed-RAM tables take 48 LUT sites a port, which a count of LUT4 and
+       ``CCU2C`` alone counts as zero, and the bar had no fixed figure.
+     - serious
+     - The bar is 1,188 LUT sites, or a tenth of the release 1 matchers if they
+       measure less in the same synthesis, counted with two sites a ``CCU2C`` and six
+       a ``TRELLIS_DPR16X4``. The tables are in block RAM, 156 of 208 in all.
+     - hierarchical synthesis of both releases in one run record (LUT bar record);
+       not yet run. The probe syntheses (run record Release 2 matcher budget, probe
+       syntheses) put the estimate over the bar (known issues)
+   * - N5
+     - A wrong-last anomaly falls on a tracked read, whose slot holds ``ARUSER``, yet
+       the anomaly skipped the user test, so a condition set on one master's user
+       value fired for another master.
+     - minor
+     - The wrong-last anomaly takes the user test with its transaction's user field,
+       and only a completion with no tracked transaction skips it (Matchers and
+       conditions, User test).
+     - top-level testbench ``user_wrong_last``; model unit tests (run); top-level
+       test not yet written or run

@@ -63,6 +63,52 @@ Requirements not met
        clock about 0.8 ns behind ``clk_sdram`` (a fourth PLL0 output) would give about
        0.7 ns of setup and hold, and adds a crossing to list and bound; it is not built
 
+Release 2
+---------
+
+Release 2 (ranges 16 and 17 and the user test) is specified and in the reference
+model. Its RTL, its top-level tests and its LUT bar record are not in this state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reason
+   * - LUT bar of release 2, at risk
+     - the bar is 1,188 LUT sites for both features over four ports (Matchers, release
+       2 design, Budget). Probe syntheses of the pieces (run record Release 2 matcher
+       budget, probe syntheses) put the per-port fill word logic at 160 LUT sites,
+       where the plan gave the whole user test about 70, and the estimate at about
+       1,510 to 1,680. A fill engine shared by the four ports would come to about
+       1,050 but changes the hold-off and the plan, and was not adopted. The figure
+       that decides is the hierarchical synthesis of both releases, not yet run
+   * - release 2 RTL
+     - not built in this state: the matchers, port settings, register bank and trace
+       filter changes of Interface, Ranges 16 and 17 and the user test
+   * - release 2 top-level tests
+     - not written: ``range16_17_hit_miss``, ``user_hit_miss``, ``user_wrong_last``,
+       ``user_w_replay_write``, ``user_reset_mid_fill`` and ``user_writes_back_to_back``
+       (design review rows N1, N2 and N5). The model's scenarios for the first five
+       are in ``tests/cases/traffic`` (``range16_17``, ``user_match``,
+       ``user_wrong_last``, ``user_w_replay``, ``user_writes_back_to_back``), with
+       ``user_random`` beside them. A core reset has no scenario line, so
+       ``user_reset_mid_fill`` can be checked only against the core-cycle model
+       (``podmodel.usertables``)
+   * - release 2 model unit tests by the model's writer
+     - ``tests/model/test_model_release2.py`` was written from the specification by
+       the engineer who wrote the release 2 model, not by another one. Each of its
+       rules fails on a planted wrong model in the same file
+   * - ``VERSION`` check of the top-level testbench
+     - the interface gives ``VERSION`` as ``0x00020000`` for release 2, and the
+       testbench still expects release 1's ``0x00010000``
+   * - hold-off of a fill that the model is not told about
+     - the model works in prototype cycles, so a ``COND_USER`` write made while
+       traffic runs needs a ``holdoff`` line naming the events it covers; without
+       one the model applies the write before the record of its settings cycle
+       and holds off nothing. The testbench must take the covered events from the
+       pod (``PORT_STATUS`` bit 6 or the port's own hold-off signal) or wait for the
+       fill to end, as the scenarios do
+
 Units over their plan or unit target
 ------------------------------------
 

@@ -66,13 +66,15 @@ class Builder:
     # traffic
 
     def background(self, port, start, end, count, reads=0.5, ids=16, latency=(2, 30),
-                   bursts=(INCR, INCR, INCR, INCR, WRAP, FIXED), sizes=(3, 3, 3, 2, 1, 0)):
+                   bursts=(INCR, INCR, INCR, INCR, WRAP, FIXED), sizes=(3, 3, 3, 2, 1, 0),
+                   users=None):
         engine = self.engines[port]
         rng = engine.rng
         for index in range(count):
             write = rng.random() >= reads
             txn = random_request(rng, write, rng.randrange(ids), port_base(port), 0x10_0000,
-                                 burst=rng.choice(bursts), size=rng.choice(sizes), unaligned=0.1)
+                                 burst=rng.choice(bursts), size=rng.choice(sizes), unaligned=0.1,
+                                 users=users)
             txn.issue_at = start + (end - start) * index // count
             txn.latency = rng.randint(*latency)
             engine.add(txn, holes=0.1)
@@ -2130,6 +2132,387 @@ def disarm(builder, disarmed=True):
     return check
 
 
+# release 2: ranges 16 and 17 and the user test
+
+USER_BASES = (0x0A35, 0x5C01, 0xBEEF)
+USER_MASKS = (0xFFFF, 0xFF0F, 0xF0FF, 0xFFF0, 0x0000)
+
+
+def near_misses(user):
+    """The user field with one nibble changed, once for each nibble."""
+    return [user ^ 0x3 << 4 * nibble for nibble in range(4)]
+
+
+def user_pool():
+    """A few user fields and their near misses, so that random traffic gives both."""
+    pool = []
+    for user in USER_BASES:
+        pool += [user] + near_misses(user)
+    return pool
+
+
+def nibbles_off(user, value, mask):
+    difference = (user ^ value) & mask
+    return sum(1 for nibble in range(4) if difference >> 4 * nibble & 0xF)
+
+
+def hits_on(results, port, condition, txn):
+    return [hit for hit in hits_of(results, port, condition)
+            if hit["cycle"] == txn.complete_cycle and hit["id"] == txn.id
+            and hit["read"] == int(not txn.write)]
+
+
+def range16_17(builder):
+    """Ranges 16 and 17 at their edges: the first and last beat inside, one beat
+    outside on each side, and a burst that enters range 16 on its third beat. The
+    conditions select range 16 alone, range 17 alone, both with range 0, and every
+    release 1 range, and port 0's trace keeps range 17 only."""
+    first = builder.first
+    range_0, page_16, page_17 = builder.page(0), builder.page(0), builder.page(0)
+    low_16, high_16 = page_16 + 0x100, page_16 + 0x1FF
+    low_17, high_17 = page_17 + 0x40, page_17 + 0x7F
+    planned = {}
+    at = [builder.hits_from + 12]
+
+    def single(name, write, addr, **extra):
+        txn = builder.single(0, write, 0x30 + len(planned), addr, at[0], **extra)
+        planned[name] = txn
+        at[0] += 14
+        return txn
+
+    single("below_16", False, low_16 - 8)
+    single("low_16", False, low_16)
+    single("high_16", False, high_16 - 7)
+    single("above_16", False, high_16 + 1)
+    single("burst_16", True, low_16 - 0x10, beats=4)
+    single("range_0", False, range_0 + 0x20)
+    single("below_17", True, low_17 - 8)
+    single("low_17", True, low_17)
+    single("above_17", True, high_17 + 1)
+    single("high_17", True, high_17 - 7)
+    for port in (1, 2, 3):
+        builder.background(port, first + 4, at[0], 40)
+
+    pairs = reg.range_writes(0, 0, range_0, range_0 + 0xFF)
+    pairs += reg.range_writes(0, 16, low_16, high_16)
+    pairs += reg.range_writes(0, 17, low_17, high_17)
+    pairs += reg.condition_writes(0, 0, ranges=1 << 16)
+    pairs += reg.condition_writes(0, 1, reads=False, ranges=1 << 17)
+    pairs += reg.condition_writes(0, 2, ranges=1 | 1 << 16 | 1 << 17)
+    pairs += reg.condition_writes(0, 3, ranges=0xFFFF)
+    pairs += [(reg.port_address(0, reg.TRACE_FILTER), 0x1F),
+              (reg.port_address(0, reg.TRACE_RANGES), reg.trace_ranges(1 << 17)),
+              (reg.port_address(0, reg.TRACE_BUDGET), 32)]
+    builder.start(pairs)
+    builder.arm(first, [(reg.source(0, 1), 2, 0)])
+    builder.build(at[0] + 20)
+
+    def check(results, pod):
+        for name, txn in planned.items():
+            completes(txn, txn.issue_at + txn.latency)
+        expected = {0: {"low_16", "high_16", "burst_16"}, 1: {"low_17", "high_17"},
+                    2: {"low_16", "high_16", "burst_16", "range_0", "low_17", "high_17"},
+                    3: {"range_0"}}
+        for condition, names in expected.items():
+            for name, txn in planned.items():
+                found = hits_on(results, 0, condition, txn)
+                expect(bool(found) == (name in names),
+                       f"condition {condition} on {name}: {'fired' if found else 'quiet'}")
+        records = [int(record, 16) for record in results["trace"]]
+        expect(len(records) == 6 and all(record >> 3 & 3 == 0 for record in records),
+               f"trace holds {len(records)} records, expected the AW, W and B of two writes")
+        breaks(results, [planned["high_17"].complete_cycle])
+    return check
+
+
+def user_match(builder):
+    """User values and masks on reads and writes: exact matches, one nibble off in
+    each nibble, a mask that ignores a nibble, a zero mask, and a user test joined
+    with range 16 on the same beat. The other ports draw their user fields from a
+    small set and test them with user conditions."""
+    first = builder.first
+    range_0, page_16 = builder.page(0), builder.page(0) + 0x100
+    planned = []
+    at = [builder.hits_from + 12]
+
+    def single(write, addr, user, fires_on, **extra):
+        txn = builder.single(0, write, 0x40 + len(planned) % 0x20, addr, at[0], user=user, **extra)
+        planned.append((txn, set(fires_on)))
+        at[0] += 12
+        return txn
+
+    other = builder.page(0)
+    single(True, other, 0x0A35, {0})
+    for user in near_misses(0x0A35):
+        single(True, other + 0x40, user, set())
+    single(False, other + 0x80, 0x0A35, {1})
+    for nibble, user in enumerate(near_misses(0x0A35)):
+        single(False, other + 0xC0, user, {1} if nibble == 1 else set())
+    single(True, other + 0x100, 0xB123, {3})
+    single(False, other + 0x140, 0xB123 ^ 0x3000, set())
+    single(False, range_0, 0xFFFF, {2})
+    single(True, range_0 + 0x40, 0x0000, {2})
+    single(True, page_16 - 0x10, 0x5C01, {4}, beats=4)
+    single(True, page_16 - 0x10, 0x5C01 ^ 0x0300, set(), beats=4)
+    single(True, page_16 + 0x200, 0x5C01, set(), beats=4)
+
+    pool = user_pool()
+    for port in (1, 2, 3):
+        builder.background(port, first + 4, at[0], 60, users=pool)
+
+    pairs = reg.range_writes(0, 0, range_0, range_0 + 0xFF)
+    pairs += reg.range_writes(0, 16, page_16, page_16 + 0x7)
+    pairs += reg.condition_writes(0, 0, reads=False) + reg.user_writes(0, 0, 0x0A35, 0xFFFF)
+    pairs += reg.condition_writes(0, 1, writes=False) + reg.user_writes(0, 1, 0x0A35, 0xFF0F)
+    pairs += reg.condition_writes(0, 2, ranges=1) + reg.user_writes(0, 2, 0x1234, 0x0000)
+    pairs += reg.condition_writes(0, 3) + reg.user_writes(0, 3, 0xB000, 0xF000)
+    pairs += reg.condition_writes(0, 4, reads=False, ranges=1 << 16)
+    pairs += reg.user_writes(0, 4, 0x5C01, 0xFFFF)
+    for port in (1, 2, 3):
+        for condition, (user, mask) in enumerate(zip(USER_BASES, (0xFFFF, 0xFF0F, 0x0FFF))):
+            pairs += reg.condition_writes(port, condition)
+            pairs += reg.user_writes(port, condition, user, mask)
+    builder.start(pairs)
+    builder.arm(first, [(reg.source(0, 0), 1, 0)])
+    builder.build(at[0] + 20)
+
+    def check(results, pod):
+        for txn, conditions in planned:
+            completes(txn, txn.issue_at + txn.latency)
+            for condition in range(5):
+                found = hits_on(results, 0, condition, txn)
+                expect(bool(found) == (condition in conditions),
+                       f"condition {condition} on user {txn.user:#06x} at {txn.addr:#x}")
+        matched = missed = 0
+        for port in (1, 2, 3):
+            engine = builder.engines[port]
+            for txn in engine.writes + engine.reads:
+                if txn.complete_cycle is None:
+                    continue
+                for condition, (user, mask) in enumerate(zip(USER_BASES, (0xFFFF, 0xFF0F, 0x0FFF))):
+                    off = nibbles_off(txn.user, user, mask)
+                    found = hits_on(results, port, condition, txn)
+                    expect(bool(found) == (off == 0 and txn.request_cycle >= builder.hits_from),
+                           f"port {port} condition {condition} on user {txn.user:#06x}")
+                    matched += bool(found)
+                    missed += off == 1
+        expect(matched >= 10 and missed >= 10, f"{matched} matches, {missed} near misses")
+        breaks(results, [planned[0][0].complete_cycle])
+    return check
+
+
+def user_wrong_last(builder):
+    """A last flag at the wrong beat on reads and writes whose user field the anomaly
+    condition accepts or rejects, and a B and an R with no transaction, which skip the
+    user test."""
+    first = builder.first
+    builder.faulty.add(0)
+    engine = builder.engines[0]
+    engine.b_order = engine.r_order = "oldest"
+    engine.r_switch = 0.0
+    start = builder.hits_from + 10
+    pages = [builder.page(0) for _ in range(6)]
+    early_miss = engine.add(Txn(write=False, id=0x23, addr=pages[0], beats=8, issue_at=start,
+                                latency=5, user=0x0A36))
+    early_hit = engine.add(Txn(write=False, id=0x24, addr=pages[1], beats=4, issue_at=start + 30,
+                               latency=5, user=0x0A35))
+    missing_miss = engine.add(Txn(write=False, id=0x25, addr=pages[2], beats=4, issue_at=start + 60,
+                                  latency=5, user=0x0B35))
+    missing_hit = engine.add(Txn(write=False, id=0x26, addr=pages[3], beats=4, issue_at=start + 90,
+                                 latency=5, user=0x0A35))
+    wlast_miss = engine.add(Txn(write=True, id=0x27, addr=pages[4], beats=4, issue_at=start + 120,
+                                user=0x1A35))
+    wlast_hit = engine.add(Txn(write=True, id=0x28, addr=pages[5], beats=4, issue_at=start + 150,
+                               user=0x0A35))
+    for port in (1, 2, 3):
+        builder.background(port, first + 4, start + 200, 30)
+
+    pairs = reg.condition_writes(0, 0, anomaly=True, writes=False) + reg.user_writes(0, 0, 0x0A35, 0xFFFF)
+    pairs += reg.condition_writes(0, 1, anomaly=True, reads=False) + reg.user_writes(0, 1, 0x0A35, 0xFFFF)
+    pairs += reg.condition_writes(0, 2, anomaly=True, writes=False)
+    builder.start(pairs)
+    builder.arm(first, [(reg.source(0, 0), 3, 0)])
+    last = start + 260
+    builder.build(last)
+
+    records = builder.scenario.records
+    for read in (early_miss, early_hit):
+        cut = 4 if read.beats == 8 else 2
+        builder.edit(0, read.beat_cycles[cut], r_last=1)
+        for cycle in read.beat_cycles[cut + 1:]:
+            builder.edit(0, cycle, r_valid=0, r_id=0, r_data=0, r_resp=0, r_last=0)
+    for read in (missing_miss, missing_hit):
+        builder.edit(0, read.beat_cycles[3], r_last=0)
+        extra = next(c for c in range(read.beat_cycles[3] + 1, last) if not records[0][c].r_valid)
+        builder.edit(0, extra, r_valid=1, r_id=read.id, r_data=0x5555, r_resp=0, r_last=1)
+    for write in (wlast_miss, wlast_hit):
+        builder.edit(0, write.beat_cycles[1], w_last=1)
+    quiet = [c for c in range(start + 200, last) if not records[0][c].b_valid and not records[0][c].r_valid]
+    stray_r, stray_b = quiet[0], quiet[10]
+    builder.edit(0, stray_r, r_valid=1, r_id=0x2A, r_data=0x1234, r_resp=0, r_last=1)
+    builder.edit(0, stray_b, b_valid=1, b_id=0x2B, b_resp=0)
+    builder.build(last)
+
+    def check(results, pod):
+        only_faults(builder, 0, ("RLAST", "WLAST", "outstanding"))
+        cycles = lambda port, condition: sorted(hit["cycle"] for hit in hits_of(results, port, condition))
+        expect(cycles(0, 0) == sorted([early_hit.beat_cycles[2], missing_hit.beat_cycles[3], stray_r]),
+               f"read anomalies that take or skip the user test: {cycles(0, 0)}")
+        expect(cycles(0, 1) == sorted([wlast_hit.beat_cycles[1], stray_b]),
+               f"write anomalies that take or skip the user test: {cycles(0, 1)}")
+        expect(cycles(0, 2) == sorted([early_miss.beat_cycles[4], early_hit.beat_cycles[2],
+                                       missing_miss.beat_cycles[3], missing_hit.beat_cycles[3], stray_r]),
+               f"read anomalies at mask zero: {cycles(0, 2)}")
+        breaks(results, [stray_r])
+    return check
+
+
+def user_w_replay(builder):
+    """A COND_USER write while port 0 replays 16 staged W beats of a write with AWUSER
+    0x0003. The holdoff line puts the write at the fifth event of the replay record and
+    holds off the last 12 replayed beats. A condition set for 0x0005 never fires on
+    the write, a condition switched to 0x0003 fires only on a later write, and beats
+    inside the hold-off set no accumulator bit even at mask zero."""
+    first = builder.first
+    hand = builder.placed(0)
+    page = builder.page(0)
+    replay = builder.hits_from + 40
+    staged = hand.write(0x70, page, replay, range(replay - 16, replay), replay + 6, user=0x0003)
+    later = hand.write(0x71, page + 0x10, replay + 20, [replay + 21], replay + 24, user=0x0003)
+    for port in (1, 2, 3):
+        builder.background(port, first + 4, replay + 40, 30)
+
+    pairs = reg.range_writes(0, 0, page, page + 0xFFF)
+    pairs += reg.range_writes(0, 1, page + 0x18, page + 0x1F)
+    pairs += reg.range_writes(0, 16, page + 0x10, page + 0x17)
+    pairs += reg.range_writes(0, 17, page + 0x70, page + 0x77)
+    pairs += reg.condition_writes(0, 0, reads=False, ranges=1) + reg.user_writes(0, 0, 0x0005, 0xFFFF)
+    pairs += reg.condition_writes(0, 1, reads=False, ranges=1 << 16)
+    pairs += reg.user_writes(0, 1, 0x0005, 0xFFFF)
+    pairs += reg.condition_writes(0, 2, reads=False, ranges=1 << 17)
+    pairs += reg.condition_writes(0, 3, reads=False, ranges=1)
+    pairs += reg.condition_writes(0, 4, reads=False, ranges=2) + reg.user_writes(0, 4, 0x0003, 0xFFFF)
+    builder.start(pairs)
+    builder.at(replay, reg.user_writes(0, 1, 0x0003, 0xFFFF))
+    builder.arm(first, [(reg.source(0, 3), 1, 0)])
+    builder.scenario.holdoffs.append((0, replay, 5, 12))
+    builder.build(replay + 60)
+
+    def check(results, pod):
+        never(results, 0, 0)
+        never(results, 0, 2)
+        expect([hit["cycle"] for hit in hits_of(results, 0, 1)] == [later.complete_cycle],
+               "condition 1 must fire on the later write only")
+        expect([hit["cycle"] for hit in hits_of(results, 0, 3)]
+               == [staged.complete_cycle, later.complete_cycle], "condition 3")
+        expect([hit["cycle"] for hit in hits_of(results, 0, 4)] == [staged.complete_cycle],
+               "condition 4")
+        expect(staged.beat_address(14) == page + 0x70 and staged.beat_address(2) == page + 0x10,
+               "beat addresses of the staged write")
+        breaks(results, [staged.complete_cycle])
+    return check
+
+
+def user_writes_back_to_back(builder):
+    """Eight COND_USER writes back to back on port 2 while traffic runs. Before them
+    every condition fires on its old value, after them only on its new one."""
+    first = builder.first
+    page = builder.page(2)
+    old = [0x1000 + 0x111 * c for c in range(8)]
+    new = [0x2000 + 0x10 * c for c in range(8)]
+    at = [builder.hits_from + 12]
+    planned = []
+
+    def single(user, condition, fire):
+        txn = builder.single(2, len(planned) % 2 == 0, 0x50 + len(planned) % 16,
+                             page + 0x40 * len(planned), at[0], user=user)
+        planned.append((txn, condition if fire else None))
+        at[0] += 9
+
+    for condition in range(8):
+        single(old[condition], condition, True)
+    change = at[0] + 4
+    at[0] += 12
+    for condition in range(8):
+        single(old[condition], condition, False)
+        single(new[condition], condition, True)
+    for port in (0, 1, 3):
+        builder.background(port, first + 4, at[0], 40, users=user_pool())
+
+    pairs = []
+    for condition in range(8):
+        pairs += reg.condition_writes(2, condition) + reg.user_writes(2, condition, old[condition], 0xFFFF)
+    builder.start(pairs)
+    changes = []
+    for condition in range(8):
+        changes += reg.user_writes(2, condition, new[condition], 0xFFFF)
+    builder.at(change, changes)
+    builder.arm(first, [(reg.source(2, 7), 2, 0)])
+    builder.build(at[0] + 20)
+
+    def check(results, pod):
+        for txn, condition in planned:
+            completes(txn, txn.issue_at + txn.latency)
+            for other in range(8):
+                found = hits_on(results, 2, other, txn)
+                expect(bool(found) == (other == condition),
+                       f"condition {other} on user {txn.user:#06x} at {txn.complete_cycle:#x}")
+        expect(all(txn.complete_cycle < change for txn, _ in planned[:8]), "old values used late")
+        breaks(results, [planned[-1][0].complete_cycle])
+    return check
+
+
+def user_random(builder):
+    """Random traffic on every port with user fields from a small set, random user
+    values and masks, ranges 16 and 17 in random conditions and trace range sets."""
+    first = builder.first
+    rng = builder.rng
+    pool = user_pool()
+    end = first + 900
+    settings = {}
+    pairs = []
+    for port in range(4):
+        builder.background(port, first + 4, end - 60, 120, users=pool)
+        base = port_base(port)
+        for index in (0, 16, 17):
+            low = base + rng.randrange(0, 0x10_0000, 0x100)
+            pairs += reg.range_writes(port, index, low, low + rng.randrange(0x1000, 0x40000, 0x100))
+        for condition in range(8):
+            user, mask = rng.choice(USER_BASES), rng.choice(USER_MASKS)
+            ranges = rng.choice((0, 1 << 16, 1 << 17, 1 << 16 | 1 << 17, 1 | 1 << 16))
+            writes, reads = rng.choice(((True, True), (True, False), (False, True)))
+            pairs += reg.condition_writes(port, condition, writes=writes, reads=reads, ranges=ranges)
+            pairs += reg.user_writes(port, condition, user, mask)
+            settings[(port, condition)] = (user, mask, ranges, writes, reads)
+        pairs += [(reg.port_address(port, reg.TRACE_FILTER), 0x1F),
+                  (reg.port_address(port, reg.TRACE_RANGES),
+                   reg.trace_ranges(rng.choice((1 << 16, 1 << 17, 1 << 16 | 1 << 17)))),
+                  (reg.port_address(port, reg.TRACE_BUDGET), 8)]
+    builder.start(pairs)
+    builder.arm(first, [(reg.source(1, 0) | reg.source(2, 0), 3, 0)])
+    builder.build(end)
+
+    def check(results, pod):
+        user_hits = [hit for hit in results["hits"] if settings[(hit["port"], hit["condition"])][1]]
+        ranged = [hit for hit in results["hits"] if settings[(hit["port"], hit["condition"])][2] >> 16]
+        near = 0
+        for port in range(4):
+            engine = builder.engines[port]
+            for txn in engine.writes + engine.reads:
+                for condition in range(8):
+                    user, mask, _, writes, reads = settings[(port, condition)]
+                    if nibbles_off(txn.user, user, mask) == 1 and (writes if txn.write else reads):
+                        near += 1
+                        expect(not hits_on(results, port, condition, txn),
+                               f"port {port} condition {condition} fired on a near miss")
+        expect(len(user_hits) >= 20, f"{len(user_hits)} hits of conditions with a user mask")
+        expect(len(ranged) >= 10, f"{len(ranged)} hits of conditions on ranges 16 and 17")
+        expect(near >= 50, f"{near} near misses")
+        expect(results["trace"], "empty trace")
+        expect(results["breakpoints"], "no breakpoint")
+    return check
+
+
 SCENARIOS = {
     "ooo_reads": (ooo_reads, 11, FIRST),
     "write_lead": (write_lead, 12, FIRST),
@@ -2164,6 +2547,12 @@ SCENARIOS = {
     "acceptance": (acceptance, 36, FIRST),
     "acceptance_long": (acceptance_long, 1, FIRST),
     "disarm": (disarm, 36, FIRST),
+    "range16_17": (range16_17, 40, FIRST),
+    "user_match": (user_match, 41, FIRST),
+    "user_wrong_last": (user_wrong_last, 42, FIRST),
+    "user_w_replay": (user_w_replay, 43, FIRST),
+    "user_writes_back_to_back": (user_writes_back_to_back, 44, FIRST),
+    "user_random": (user_random, 45, FIRST),
 }
 
 # Wrong expectations that the model itself writes: the scenario's traffic predicted

@@ -149,17 +149,16 @@ flush. For a hits-resumed line that earliest cycle is the default hit-enable cyc
 the flush, because every transaction requested from the hit-enable cycle on must be
 tracked. A resume or hits-resumed line that no flush takes is an error.
 
-A holdoff line takes every ``COND_USER`` write of its port in the earliest settings
-cycle ``S`` that no earlier holdoff line of that port took, and ``S`` must be at most
-``c + 1``, because the host cannot make the write before the record ahead of ``S`` has
-been sent. The events of a port are counted in the order they pass its pipeline: for
+A holdoff line takes every ``COND_USER`` write of its port in the latest settings
+cycle ``S`` at or before ``c + 1`` (the write cannot reach the port before the record
+ahead of ``S`` has been sent), and no two lines may take the same cycle. The events of a port are counted in the order they pass its pipeline: for
 each record B, R, AW, the W beats that the AW releases from staging, W and AR, a W
 beat counting once when it is staged and once when it is replayed. A record with no
 handshake has no event. ``k`` is at most 16, because at most one event a core cycle
 passes the match stage. An event that the hold-off covers sets no accumulator bit and
 fires no condition (Matchers and conditions, section User test). The events of the
 port before event ``n`` of cycle ``c`` are tested with the earlier values. A holdoff
-line that finds no such writes is an error.
+line that finds no such writes is an error, and so is a line with ``k`` above 16.
 
 The capture end is ``min(c + P, s)`` (see History, latency and trace, Capture end),
 so a capture line later than the breakpoint cycle plus ``POST_COUNT``, or before the
@@ -352,7 +351,12 @@ Python package
        ``check_axi``, which lists protocol faults in a record stream
    * - ``matchers``
      - ``beat_address``; ``PortMatch`` with the port's register decode, ``beat_ok``,
-       ``completion_hits`` and ``anomaly_hits``
+       ``completion_hits``, ``anomaly_hits`` and ``user_hits``, and ``schedule`` and
+       ``advance``, which place a ``COND_USER`` write and its hold-off at an event
+   * - ``usertables``
+     - ``UserTables``, the four nibble tables of one port with their fill and hold-off
+       core cycle by core cycle; ``held_cycles``, the held-off cycles after given
+       ``COND_USER`` writes and a core reset, counted as in the interface's table
    * - ``tracker``
      - ``PortTracker``: ``process(cycle, record)`` returns the ``PortEvent`` list of
        one record and raises ``Overflow``; ``flush``, ``resume(balance)`` and
@@ -557,6 +561,38 @@ fire is requested after it too, so that only the absorbed beats keep it quiet.
    * - ``acceptance``
      - 2,001
      - the release acceptance traffic on all four ports, described below
+   * - ``range16_17``
+     - 205
+     - on port 0, reads and writes at the first and last beat of ranges 16 and 17,
+       one beat outside on each side, and a burst that enters range 16 on its third
+       beat; conditions on range 16 alone, range 17 alone, both with range 0, and
+       every release 1 range; port 0's trace keeps range 17 only
+   * - ``user_match``
+     - 269
+     - on port 0, writes and reads whose user field matches, misses by one nibble in
+       each nibble, falls in a nibble that the mask ignores, or meets a zero mask, and
+       a user test joined with range 16 on the same beat; user conditions on ports 1
+       to 3 over background traffic whose user fields come from a small set
+   * - ``user_wrong_last``
+     - 303
+     - early and missing RLAST and early WLAST on transactions whose user field the
+       anomaly condition accepts or rejects, and a B and an R with no transaction,
+       which skip the user test
+   * - ``user_w_replay``
+     - 133
+     - a ``COND_USER`` write while port 0 replays 16 staged W beats of a write with
+       ``AWUSER`` 0x0003, with a holdoff line over the last 12 replayed beats; a
+       condition set for 0x0005 must never fire on it, and a held-off beat sets no
+       accumulator bit even at mask zero
+   * - ``user_writes_back_to_back``
+     - 293
+     - eight ``COND_USER`` writes back to back on port 2 between two phases of
+       traffic, each condition firing on its old value before them and on its new
+       value after
+   * - ``user_random``
+     - 901
+     - random traffic on every port with user fields from a small set, random user
+       values and masks, ranges 16 and 17 in random conditions and trace range sets
 
 Acceptance traffic
 ------------------

@@ -83,21 +83,23 @@ class Pod:
         self.holdoffs = self._assign_holdoffs()
 
     def _assign_holdoffs(self):
-        """Give each holdoff line the port's COND_USER writes of the earliest settings
-        cycle that no earlier line took: {(port, settings cycle): (cycle, event, count)}."""
+        """Give each holdoff line the port's COND_USER writes of the latest settings
+        cycle at or before the line's cycle plus one: {(port, settings cycle): (cycle,
+        event, count)}."""
         taken = {}
         for port in range(PORTS):
             cycles = sorted({cycle for cycle, address, _ in self.scenario.settings
                              if self._user_offset(address, port) is not None})
-            lines = sorted(line[1:] for line in self.scenario.holdoffs if line[0] == port)
-            if len(lines) > len(cycles):
-                raise ValueError(f"holdoff lines of port {port} outnumber its settings cycles "
-                                 "with COND_USER writes")
-            for settings_cycle, (cycle, position, count) in zip(cycles, lines):
-                if settings_cycle > cycle + 1:
-                    raise ValueError(f"holdoff line of port {port} at cycle {cycle:#x} is ahead "
-                                     f"of its COND_USER writes of cycle {settings_cycle:#x}")
-                taken[(port, settings_cycle)] = (cycle, position, count)
+            for line in sorted(line[1:] for line in self.scenario.holdoffs if line[0] == port):
+                cycle = line[0]
+                earlier = [settings for settings in cycles if settings <= cycle + 1]
+                if not earlier:
+                    raise ValueError(f"holdoff line of port {port} at cycle {cycle:#x} has no "
+                                     "COND_USER write at or before the next cycle")
+                if (port, earlier[-1]) in taken:
+                    raise ValueError(f"two holdoff lines of port {port} take the COND_USER "
+                                     f"writes of cycle {earlier[-1]:#x}")
+                taken[(port, earlier[-1])] = line
         return taken
 
     @staticmethod

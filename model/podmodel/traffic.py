@@ -88,8 +88,9 @@ def burst_fits(addr, beats, size, burst):
 
 
 def random_request(rng, write, axi_id, base, span, burst=INCR, size=3, beats=None,
-                   unaligned=0.0):
-    """A legal request somewhere in [base, base + span)."""
+                   unaligned=0.0, users=None):
+    """A legal request somewhere in [base, base + span), with a user field drawn from
+    `users` when given."""
     if beats is None:
         if burst == WRAP:
             beats = rng.choice((2, 4, 8, 16))
@@ -103,8 +104,9 @@ def random_request(rng, write, axi_id, base, span, burst=INCR, size=3, beats=Non
         if burst != WRAP and unaligned and rng.random() < unaligned:
             addr += rng.randrange(step)
         if burst_fits(addr, beats, size, burst):
+            user = rng.getrandbits(16) if users is None else rng.choice(users)
             return Txn(write=write, id=axi_id, addr=addr, beats=beats, size=size, burst=burst,
-                       user=rng.getrandbits(16))
+                       user=user)
 
 
 class PortTraffic:

@@ -141,3 +141,62 @@ def test_acceptance_check_fails_with_the_pull_moved(acceptance):
             check(results, pod)
     finally:
         builder.scenario.pulls = kept
+
+
+# The release 2 scenarios' own checks, each on the model and on a planted wrong one
+
+def ignore_ranges_16_17(monkeypatch):
+    from podmodel import matchers
+    original = matchers.PortMatch.range_hits
+    monkeypatch.setattr(matchers.PortMatch, 'range_hits', lambda self, addr: original(self, addr) & 0xFFFF)
+
+
+def ignore_user_test(monkeypatch):
+    from podmodel import matchers
+    monkeypatch.setattr(matchers.Condition, 'user_ok', lambda self, user: True)
+
+
+def wrong_last_skips_user(monkeypatch):
+    from podmodel import matchers
+    original = matchers.PortMatch.anomaly_hits
+    monkeypatch.setattr(matchers.PortMatch, 'anomaly_hits',
+                        lambda self, write, axi_id, user=None: original(self, write, axi_id))
+
+
+def no_holdoff(monkeypatch):
+    from podmodel import matchers
+    original = matchers.PortMatch.advance
+
+    def advance(self, cycle):
+        original(self, cycle)
+        self.held = False
+    monkeypatch.setattr(matchers.PortMatch, 'advance', advance)
+
+
+def writes_ignored(monkeypatch):
+    from podmodel import pod
+    original = pod.Pod.write
+
+    def write(self, address, data, cycle):
+        if cycle > self.scenario.first_cycle and 0xA8 <= address & 0xFF < 0xB0:
+            return
+        original(self, address, data, cycle)
+    monkeypatch.setattr(pod.Pod, 'write', write)
+
+
+RELEASE_2 = [("range16_17", ignore_ranges_16_17), ("user_match", ignore_user_test),
+             ("user_wrong_last", wrong_last_skips_user), ("user_w_replay", no_holdoff),
+             ("user_writes_back_to_back", writes_ignored), ("user_random", ignore_user_test)]
+
+
+@pytest.mark.parametrize("name, plant", RELEASE_2, ids=[name for name, _ in RELEASE_2])
+def test_release_2_scenario_checks(name, plant, monkeypatch):
+    function, seed, first = gen.SCENARIOS[name]
+    builder = gen.Builder(name, seed, first)
+    check = function(builder)
+    check(*builder.predict())
+    plant(monkeypatch)
+    builder = gen.Builder(name, seed, first)
+    check = function(builder)
+    with pytest.raises(AssertionError):
+        check(*builder.predict())
