@@ -278,9 +278,9 @@ written, and reads of RW registers come from the mirror. Row 0 (words 0 to 127)
 holds the global registers at their own word address. Row ``p + 1`` holds port
 ``p``, with port offset ``0x10`` at word 0 of the row, so offsets ``0x10`` to
 ``0x8F`` fill 128 words. The release 2 registers of port ``p``, offsets ``0xA0`` to
-``0xAF``, are stored in row 5 at words ``16p`` to ``16p + 15``. A written value is masked to the bits the register defines
-before it is stored and sent on the settings bus, so undefined bits of an RW register
-read as zero.
+``0xAF``, are stored in row 5 at words ``16p`` to ``16p + 15``. A written value is
+masked to the bits the register defines before it is stored and sent on the settings
+bus, so undefined bits of an RW register read as zero.
 
 Block RAM is not cleared by a reset. After every core reset the bank therefore walks
 all 1,024 words and writes each reset value (4,096 in ``SETTLE``, zero elsewhere),

@@ -59,6 +59,14 @@ Not met, in short (each with its reason in `doc/known_issues.rst`):
   cycle, the SDRAM command pins' asynchronous clear, a breakpoint in a lost port's
   drained records at the capture end, and several losses in a row stopping the merge.
 
+## Release 2
+
+Release 2 adds address ranges 16 and 17 and a match on the 16-bit AXI user field to
+every port. It is specified in `doc/interface.rst` (section Ranges 16 and 17 and the
+user test) and the matcher pages, and the reference model and the scenarios carry it.
+Its RTL and top-level tests are not built yet, and the budget estimate lies over the
+LUT bar (`doc/known_issues.rst`, section Release 2).
+
 ## Commands
 
 | Command | What it does |
