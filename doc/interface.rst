@@ -487,10 +487,10 @@ which the port's register takes the new value, the third after the bank sees the
 write, as for every port setting. Events whose match stage is in cycles 0 to 2 are
 tested against the old value with the old tables. A write whose register takes its
 value in cycle ``W`` of an earlier fill (``W`` from 4 to 18) restarts it, and the
-hold-off then lasts to ``W + 15``. The bridge needs 117 ns (nine core cycles) to take
-the seven bytes of a write command, less than one fill, so eight writes to
-``COND_USER`` back to back hold the port off without a gap from cycle 3 of the first
-to cycle 18 of the last.
+hold-off then lasts to ``W + 15``. A write command is seven bytes, 117 ns at the full
+USB rate, so writes sent back to back reach the bank about nine core cycles apart,
+less than one fill. Eight writes to ``COND_USER`` sent that way hold the port off
+without a gap from cycle 3 of the first to cycle 18 of the last.
 
 After a core reset the fill writes tables in which every mask is zero, so every
 condition passes every user field. The fill ends long before a port can see its first

@@ -23,8 +23,8 @@ new offsets (``0xA0`` to ``0xA7``) because release 1's range block, ``0x10`` to
 
 Each compare is a 40-bit magnitude compare on the carry chain, 20 ``CCU2C``. We write
 the limit test with the limit on the left (``limit >= addr``). Written as release 1
-writes it (``addr <= limit``), yosys builds the compare with about 30 extra LUT4s
-(run record Release 2 matcher budget, probe syntheses).
+writes it (``addr <= limit``), yosys builds the compare with about 30 extra LUT4s a
+range (run record Release 2 matcher budget, probe syntheses).
 
 User tables
 -----------
@@ -65,8 +65,10 @@ A write with ``AWUSER`` ``0x0A75`` reads entries 5, 7, ``0xA`` and 0, whose AND 
 six conditions with mask zero pass. ``0x0003`` gives ``0xFC`` too, and ``0x1A35``
 gives ``0xFE``, failing only condition 0 on its top nibble.
 
-Each table has a ``DP16KD`` of its own, with both ports 9 bits wide, of which entries
-0 to 15 and bits 7 to 0 are used. Port A is the lookup, read in every core cycle with
+Each table has a ``DP16KD`` of its own, with both ports 18 bits wide (1,024 by 18),
+of which entries 0 to 15 and bits 7 to 0 are used. We keep to the width that the rest
+of the image uses, because the project's ``DP16KD`` simulation model has not been
+checked at the narrow widths (known issues). Port A is the lookup, read in every core cycle with
 the event's nibble as its address, and port B is written only by the fill. A fill
 therefore never takes a read port from a lookup, which was the fault of two shared
 block RAMs. Four block RAMs a port make 16, and the image then holds 156 of the 208.
