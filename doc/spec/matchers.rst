@@ -5,8 +5,8 @@ Each port has 18 address ranges, 8 data masks and 8 breakpoint conditions. The
 ranges and masks are tested on every beat, a condition collects its beat results in
 the transaction's accumulator, and the transaction tests are applied once, at the
 completion. Ranges 16 and 17 and the user test came with release 2, and their design
-is in Matchers, release 2 design. One set of comparators serves both directions, because the pipeline
-carries one event per cycle.
+is in Matchers, release 2 design. One set of comparators serves both directions,
+because the pipeline carries one event per cycle.
 
 Beat address
 ------------
@@ -32,8 +32,8 @@ address 0 (Context pipeline, section Output).
 Beat tests
 ----------
 
-Range ``r`` (0 to 17) holds ``base`` and ``limit`` (40 bits each) and matches a beat whose
-address ``a`` satisfies ``base <= a <= limit``. A range with ``base > limit``
+Range ``r`` (0 to 17) holds ``base`` and ``limit`` (40 bits each) and matches a beat
+whose address ``a`` satisfies ``base <= a <= limit``. A range with ``base > limit``
 matches nothing.
 
 Data mask ``m`` holds ``mask`` and ``value`` (64 bits each) and matches a beat when
