@@ -107,8 +107,12 @@ Each line of ``events.txt`` is a keyword and four numbers, unused ones zero.
        ``s``
    * - ``capture 0 e 0 0``
      - the capture end of the first breakpoint is cycle ``e``
+   * - ``holdoff p c n k``
+     - port ``p``'s ``COND_USER`` writes of one settings cycle take effect at event
+       ``n`` (from 0) of the record of cycle ``c``, and the user-table hold-off
+       covers ``k`` events of the port from there
 
-The last four keywords carry values that the specification leaves to timing. The
+The last five keywords carry values that the specification leaves to timing. The
 model takes them from the file, or uses the defaults below, and predicts everything
 else from them. A testbench that cannot hold the prototype as described writes the
 values it read from the pod's log into a copy of ``events.txt`` and reruns the model
@@ -135,12 +139,26 @@ with ``--events``.
      - the resume point plus ``SETTLE``, or the last synchronization if later
    * - capture end
      - the breakpoint cycle plus ``POST_COUNT``
+   * - ``COND_USER`` writes
+     - take effect before the record of their settings cycle, and the hold-off
+       covers no event
 
 A resume, hits-resumed or sync line applies to the flush it follows: at or after the
 default's earliest cycle and before the port's next pull, reset, bit error or host
 flush. For a hits-resumed line that earliest cycle is the default hit-enable cycle of
 the flush, because every transaction requested from the hit-enable cycle on must be
 tracked. A resume or hits-resumed line that no flush takes is an error.
+
+A holdoff line takes every ``COND_USER`` write of its port in the latest settings
+cycle ``S`` at or before ``c + 1`` (the write cannot reach the port before the record
+ahead of ``S`` has been sent), and no two lines may take the same cycle. The events of a port are counted in the order they pass its pipeline: for
+each record B, R, AW, the W beats that the AW releases from staging, W and AR, a W
+beat counting once when it is staged and once when it is replayed. A record with no
+handshake has no event. ``k`` is at most 16, because at most one event a core cycle
+passes the match stage. An event that the hold-off covers sets no accumulator bit and
+fires no condition (Matchers and conditions, section User test). The events of the
+port before event ``n`` of cycle ``c`` are tested with the earlier values. A holdoff
+line that finds no such writes is an error, and so is a line with ``k`` above 16.
 
 The capture end is ``min(c + P, s)`` (see History, latency and trace, Capture end),
 so a capture line later than the breakpoint cycle plus ``POST_COUNT``, or before the
@@ -199,7 +217,9 @@ The holds below make every timing value equal to its default.
    bit 5 (all IDs synchronized).
 #. Before the record of a cycle that has settings lines, hold the prototype until
    ``RELEASED`` shows the cycle before, then make the writes. After a host flush,
-   also wait for ``PORT_STATUS`` bit 5 of the flushed port.
+   also wait for ``PORT_STATUS`` bit 5 of the flushed port. After a ``COND_USER``
+   write, also wait until the port's ``PORT_STATUS`` bit 6 reads 0, so that the
+   hold-off covers no event.
 #. For ``pull`` and ``reset``, stop the link clock before the record frame of cycle
    ``a`` and drop the records up to ``b``. Restore the clock and hold the prototype
    after cycle ``b`` until the port shows bit 5 again, then continue with ``b + 1``.
@@ -298,6 +318,10 @@ Where the other pages leave a choice open, the model behaves as follows.
      - history and trace freeze at the capture end of the first breakpoint, and
        arming again does not restart them; a loss entry and its trace record are kept
        by the rule of History, latency and trace, Capture end
+   * - user test
+     - tested directly as ``((user ^ value) & mask) == 0`` on every beat, the
+       completion and a wrong-last anomaly, which is what filled tables give; the
+       reset fill and any fill whose hold-off no holdoff line names cover no event
    * - trace settings
      - the interface has no trace or histogram registers, so the model and the
        generator use port block offsets ``0x08`` (bits 4 to 0 kinds, 15 to 8
@@ -327,7 +351,12 @@ Python package
        ``check_axi``, which lists protocol faults in a record stream
    * - ``matchers``
      - ``beat_address``; ``PortMatch`` with the port's register decode, ``beat_ok``,
-       ``completion_hits`` and ``anomaly_hits``
+       ``completion_hits``, ``anomaly_hits`` and ``user_hits``, and ``schedule`` and
+       ``advance``, which place a ``COND_USER`` write and its hold-off at an event
+   * - ``usertables``
+     - ``UserTables``, the four nibble tables of one port with their fill and hold-off
+       core cycle by core cycle; ``held_cycles``, the held-off cycles after given
+       ``COND_USER`` writes and a core reset, counted as in the interface's table
    * - ``tracker``
      - ``PortTracker``: ``process(cycle, record)`` returns the ``PortEvent`` list of
        one record and raises ``Overflow``; ``flush``, ``resume(balance)`` and
@@ -552,6 +581,38 @@ fire is requested after it too, so that only the absorbed beats keep it quiet.
    * - ``acceptance``
      - 2,001
      - the release acceptance traffic on all four ports, described below
+   * - ``range16_17``
+     - 205
+     - on port 0, reads and writes at the first and last beat of ranges 16 and 17,
+       one beat outside on each side, and a burst that enters range 16 on its third
+       beat; conditions on range 16 alone, range 17 alone, both with range 0, and
+       every release 1 range; port 0's trace keeps range 17 only
+   * - ``user_match``
+     - 269
+     - on port 0, writes and reads whose user field matches, misses by one nibble in
+       each nibble, falls in a nibble that the mask ignores, or meets a zero mask, and
+       a user test joined with range 16 on the same beat; user conditions on ports 1
+       to 3 over background traffic whose user fields come from a small set
+   * - ``user_wrong_last``
+     - 303
+     - early and missing RLAST and early WLAST on transactions whose user field the
+       anomaly condition accepts or rejects, and a B and an R with no transaction,
+       which skip the user test
+   * - ``user_w_replay``
+     - 133
+     - a ``COND_USER`` write while port 0 replays 16 staged W beats of a write with
+       ``AWUSER`` 0x0003, with a holdoff line over the last 12 replayed beats; a
+       condition set for 0x0005 must never fire on it, and a held-off beat sets no
+       accumulator bit even at mask zero
+   * - ``user_writes_back_to_back``
+     - 293
+     - eight ``COND_USER`` writes back to back on port 2 between two phases of
+       traffic, each condition firing on its old value before them and on its new
+       value after
+   * - ``user_random``
+     - 901
+     - random traffic on every port with user fields from a small set, random user
+       values and masks, ranges 16 and 17 in random conditions and trace range sets
 
 Acceptance traffic
 ------------------
