@@ -16,6 +16,7 @@ rtl/link/link_manager.sv
 rtl/link/link_receiver.sv
 rtl/port/beat_match.sv
 rtl/port/txn_match.sv
+rtl/port/user_match.sv
 rtl/portb/burst_addr.sv
 rtl/portb/event_split.sv
 rtl/portb/ctx_queue.sv

@@ -25,7 +25,7 @@ module port_readout
   input  logic [13:0]        read_address,
 
   // status and counters
-  input  logic [5:0]         port_status,
+  input  logic [6:0]         port_status,
   input  logic [31:0]        records,
   input  logic [31:0]        losses,
   input  logic [31:0]        overflows,

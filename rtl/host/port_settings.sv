@@ -13,7 +13,9 @@ module port_settings
 
   output logic [RANGES*RANGE_BITS-1:0]   ranges,
   output logic [DATA_MASKS*MASK_BITS-1:0] masks,
-  output logic [CONDITIONS*COND_BITS-1:0] conds
+  output logic [CONDITIONS*COND_BITS-1:0] conds,
+  output logic [CONDITIONS*USER_BITS-1:0] users,
+  output logic                           user_write
 );
 
   localparam logic [7:0] BLOCK = 8'(1 + PORT);
@@ -42,13 +44,17 @@ module port_settings
       ranges <= '0;
       masks  <= '0;
       conds  <= '0;
+      users  <= '0;
     end else if (mine) begin
-      // range r at 0x10 + 4r: base low, base high, limit low, limit high
+      // range r at 0x10 + 4r, ranges 16 and 17 at 0xA0 + 4(r - 16): base low, base
+      // high, limit low, limit high
       for (int r = 0; r < RANGES; r++) begin
-        if (offset == 8'(8'h10 + 4 * r)) ranges[r * RANGE_BITS +: 32]      <= data;
-        if (offset == 8'(8'h11 + 4 * r)) ranges[r * RANGE_BITS + 32 +: 8]  <= data[7:0];
-        if (offset == 8'(8'h12 + 4 * r)) ranges[r * RANGE_BITS + 40 +: 32] <= data;
-        if (offset == 8'(8'h13 + 4 * r)) ranges[r * RANGE_BITS + 72 +: 8]  <= data[7:0];
+        logic [7:0] first;
+        first = r < 16 ? 8'(8'h10 + 4 * r) : 8'(8'hA0 + 4 * (r - 16));
+        if (offset == first)         ranges[r * RANGE_BITS +: 32]      <= data;
+        if (offset == first + 8'd1)  ranges[r * RANGE_BITS + 32 +: 8]  <= data[7:0];
+        if (offset == first + 8'd2)  ranges[r * RANGE_BITS + 40 +: 32] <= data;
+        if (offset == first + 8'd3)  ranges[r * RANGE_BITS + 72 +: 8]  <= data[7:0];
       end
 
       // data mask m at 0x50 + 4m: mask low, mask high, value low, value high
@@ -62,13 +68,20 @@ module port_settings
       // condition c at 0x70 + 4c: control, ranges, ID, limits
       for (int c = 0; c < CONDITIONS; c++) begin
         if (offset == 8'(8'h70 + 4 * c)) conds[c * COND_BITS +: 12]              <= data[11:0];
-        if (offset == 8'(8'h71 + 4 * c)) conds[c * COND_BITS + C_RANGES +: 16]   <= data[15:0];
+        if (offset == 8'(8'h71 + 4 * c)) conds[c * COND_BITS + C_RANGES +: 18]   <= data[17:0];
         if (offset == 8'(8'h72 + 4 * c)) conds[c * COND_BITS + C_ID_VALUE +: 16] <= data[15:0];
         if (offset == 8'(8'h73 + 4 * c)) begin
           conds[c * COND_BITS + C_LATENCY +: 16] <= data[15:0];
           conds[c * COND_BITS + C_REORDER +: 9]  <= data[24:16];
         end
       end
+
+      // COND_USER[c] at 0xA8 + c
+      for (int c = 0; c < CONDITIONS; c++)
+        if (offset == 8'(8'hA8 + c)) users[c * USER_BITS +: USER_BITS] <= data;
     end
+
+  // Any COND_USER write starts a user-table fill as the register takes the value.
+  assign user_write = mine && offset[7:3] == 5'b10101;
 
 endmodule

@@ -111,7 +111,7 @@ module regbank
   localparam logic [15:0] A_TRACE_STORED  = 16'h0034;
 
   localparam logic [31:0] ID_VALUE      = 32'h42504F44;
-  localparam logic [31:0] VERSION_VALUE = 32'h00010000;
+  localparam logic [31:0] VERSION_VALUE = 32'h00020000;
 
   localparam int LOG_WORDS       = 1024;
   localparam int HISTORY_WORDS   = 2048 * 5;
@@ -128,7 +128,8 @@ module regbank
              (address[7:0] >= 8'h10 && address[7:0] <= 8'h1F);
     return is_port_block(address[15:8]) &&
            ((address[7:0] >= 8'h08 && address[7:0] <= 8'h0C) ||
-            (address[7:0] >= 8'h10 && address[7:0] <= 8'h8F));
+            (address[7:0] >= 8'h10 && address[7:0] <= 8'h8F) ||
+            address[7:4] == 4'hA);
   endfunction
 
   // port words answered by the port itself
@@ -143,10 +144,11 @@ module regbank
 
   // Globals use row 0 and port p row p + 1, each row 128 words from offset 0x10.
   // A port row is full, so the trace and histogram words 0x08 to 0x0C of port p
-  // live in row 0 at 0x40 + 8p.
+  // live in row 0 at 0x40 + 8p, and its words 0xA0 to 0xAF in row 5 at 16p.
   function automatic logic [9:0] mirror_index(input logic [7:0] block, input logic [7:0] offset);
     if (block == 8'd0) return {3'd0, offset[6:0]};
     if (offset < 8'h10) return {3'd0, 7'h40 + {block[3:0] - 4'd1, 3'd0} + offset[6:0] - 7'h08};
+    if (offset[7:4] == 4'hA) return {3'd5, 1'b0, block[1:0] - 2'd1, offset[3:0]};
     return {block[2:0], offset[6:0] - 7'h10};
   endfunction
 
@@ -175,18 +177,20 @@ module regbank
     case (offset)
       8'h08:   return 32'h0000_FF1F;
       8'h09:   return 32'h0000_FFFF;
-      8'h0A:   return 32'h00FF_FFFF;
+      8'h0A:   return 32'h03FF_FFFF;
       8'h0B:   return 32'h0000_7F3F;
       8'h0C:   return 32'h0000_0007;
       default: ;
     endcase
-    if (offset < 8'h50)
+    if (offset < 8'h50 || offset[7:3] == 5'b10100)
       return offset[0] ? 32'h0000_00FF : 32'hFFFF_FFFF;
+    if (offset[7:3] == 5'b10101)
+      return 32'hFFFF_FFFF;
     if (offset < 8'h70)
       return 32'hFFFF_FFFF;
     case (offset[1:0])
       2'd0:    return 32'h0000_0FFF;
-      2'd1:    return 32'h0000_FFFF;
+      2'd1:    return 32'h0003_FFFF;
       2'd2:    return 32'h0000_FFFF;
       default: return 32'h01FF_FFFF;
     endcase

@@ -71,7 +71,7 @@ package pod_pkg;
   localparam logic [1:0] BURST_WRAP  = 2'd2;
 
   // matcher sizes
-  localparam int RANGES     = 16;
+  localparam int RANGES     = 18;
   localparam int DATA_MASKS = 8;
   localparam int CONDITIONS = 8;
   localparam int STEPS      = 4;
@@ -85,18 +85,19 @@ package pod_pkg;
   // per-port settings, flat vectors
   localparam int RANGE_BITS = 80;    // base 39:0, limit 79:40
   localparam int MASK_BITS  = 128;   // mask 63:0, value 127:64
-  localparam int COND_BITS  = 69;
+  localparam int COND_BITS  = 71;
   localparam int C_ENABLE   = 0;
   localparam int C_KIND     = 1;     // 1 anomaly
   localparam int C_DIRS     = 2;     // 2 bits, bit 0 writes, bit 1 reads
   localparam int C_MASK_EN  = 4;
   localparam int C_MASK_IDX = 5;     // 3
   localparam int C_RESP     = 8;     // 4
-  localparam int C_RANGES   = 12;    // 16
-  localparam int C_ID_VALUE = 28;    // 8
-  localparam int C_ID_MASK  = 36;    // 8
-  localparam int C_LATENCY  = 44;    // 16
-  localparam int C_REORDER  = 60;    // 9
+  localparam int C_RANGES   = 12;    // 18
+  localparam int C_ID_VALUE = 30;    // 8
+  localparam int C_ID_MASK  = 38;    // 8
+  localparam int C_LATENCY  = 46;    // 16
+  localparam int C_REORDER  = 62;    // 9
+  localparam int USER_BITS  = 32;    // value 15:0, mask 31:16
 
   // sequencer step settings
   localparam int SOURCES    = 36;    // 32 port conditions, 3 trigger inputs, prototype trigger

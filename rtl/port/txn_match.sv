@@ -11,6 +11,7 @@ module txn_match
   input  logic [8:0]                         reorder,
   input  logic [CONDITIONS-1:0]              accumulated,
   input  logic [1:0]                         anomaly,
+  input  logic [CONDITIONS-1:0]              user_pass,
 
   input  logic [CONDITIONS*COND_BITS-1:0]    conds,
 
@@ -37,7 +38,7 @@ module txn_match
       // either anomaly kind fires an anomaly condition
       anomaly_pass = cond[C_KIND] && anomaly != 2'b00;
 
-      hit[c] <= cond[C_ENABLE] && direction_pass && id_pass
+      hit[c] <= cond[C_ENABLE] && direction_pass && id_pass && user_pass[c]
                 && (transaction_pass || anomaly_pass);
     end
   end

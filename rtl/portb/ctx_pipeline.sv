@@ -2,8 +2,8 @@
 // The ID table is read at C0 and written at C2, and C2 takes the newest entry from the
 // events one and two stages ahead, the only writes that the read can miss. Slots are
 // taken and given back at C2, where the pool is also written and read, so 256 slots
-// serve 256 outstanding transactions. Beat addresses follow at C4, beat_match at C5,
-// and the accumulator is read at C6 with the C7 write forwarded.
+// serve 256 outstanding transactions. Beat addresses follow at C4, beat_match and the
+// user tables at C5, and the accumulator is read at C6 with the C7 write forwarded.
 module ctx_pipeline
   import pod_pkg::*;
 (
@@ -55,6 +55,9 @@ module ctx_pipeline
   input  logic [RANGES*RANGE_BITS-1:0]      ranges,
   input  logic [DATA_MASKS*MASK_BITS-1:0]   masks,
   input  logic [CONDITIONS*COND_BITS-1:0]   conds,
+  input  logic [CONDITIONS*USER_BITS-1:0]   users,
+  input  logic                              user_write,
+  output logic                              user_holding,
 
   // output stream
   output logic                              out_valid,
@@ -669,6 +672,7 @@ module ctx_pipeline
   // C4 to C5
 
   logic [ADDR_W-1:0] c5_beat_address, c6_beat_address, c7_beat_address;
+  logic [USER_W-1:0] c5_user;
   logic [ADDR_W-1:0] c5_txn_addr, c6_txn_addr, c7_txn_addr;
   logic [ID_W-1:0]   c5_id, c6_id, c7_id;
   logic [SLOT_W-1:0] c5_slot, c6_slot, c7_slot;
@@ -687,6 +691,7 @@ module ctx_pipeline
     c5_beat_address <= alive || (c4_kind == EV_R && tracked)
                        ? beat_address : (c4_request || tracked) ? t_addr : '0;
     c5_txn_addr     <= c4_request || tracked || alive ? t_addr : '0;
+    c5_user         <= c4_pool[P_USER +: USER_W];
     c5_id           <= t_id;
     c5_slot         <= c4_slot;
     c5_op           <= op4;
@@ -746,6 +751,14 @@ module ctx_pipeline
     .beat_ok, .range_hits(c6_range_hits), .mask_hits(c6_mask_hits)
   );
 
+  logic [CONDITIONS-1:0] user_pass;
+
+  user_match u_user (
+    .clk, .rst_n, .users, .user_write,
+    .user(c5_user), .skip(c5_anomaly[0]),
+    .user_pass, .holding(user_holding)
+  );
+
   // C6: accumulator read
 
   localparam int ACC = CONDITIONS + 2;
@@ -800,7 +813,7 @@ module ctx_pipeline
   assign c7_resp = c7_carry[K_RESP +: 2];
 
   always_comb begin
-    beat_bits = c7_op == OP_BEAT || c7_op == OP_BEATFIN ? beat_ok : '0;
+    beat_bits = c7_op == OP_BEAT || c7_op == OP_BEATFIN ? beat_ok & user_pass : '0;
     resp_high = c7_read && c7_resp > c7_acc[CONDITIONS +: 2] ? c7_resp : c7_acc[CONDITIONS +: 2];
     acc_new   = c7_op == OP_CLEAR ? '0 : {resp_high, c7_acc[CONDITIONS-1:0] | beat_bits};
     acc_store = c7_valid && (c7_op == OP_CLEAR || c7_op == OP_BEAT);
@@ -814,7 +827,7 @@ module ctx_pipeline
     .clk,
     .write(!c7_read), .id(c7_id), .resp(txn_resp), .latency(c7_latency),
     .reorder(c7_reorder), .accumulated(acc_new[CONDITIONS-1:0]), .anomaly(c7_anomaly),
-    .conds,
+    .user_pass, .conds,
     .hit(txn_hit)
   );
 

@@ -164,11 +164,13 @@ module pod_top (
     logic [RANGES*RANGE_BITS-1:0]    ranges;
     logic [DATA_MASKS*MASK_BITS-1:0] masks;
     logic [CONDITIONS*COND_BITS-1:0] conds;
+    logic [CONDITIONS*USER_BITS-1:0] users;
+    logic                            user_write;
 
     port_settings #(.PORT(p)) u_settings (
       .clk(clk_core), .rst_n(rst_port_n[p]),
       .set_write, .set_address, .set_data,
-      .ranges, .masks, .conds
+      .ranges, .masks, .conds, .users, .user_write
     );
 
     logic                  out_valid, out_end_of_cycle, out_trigger, out_write;
@@ -188,7 +190,7 @@ module pod_top (
     logic [STRB_W-1:0]     out_strb;
     logic                  out_last, out_completion, out_eligible, out_dropped;
     logic [1:0]            out_resp;
-    logic                  resynchronizing, settling, all_synced;
+    logic                  resynchronizing, settling, all_synced, user_holding;
     logic [31:0]           records, overflows, untracked, anomalies, hits, outstanding;
     logic [RANGES-1:0]     out_range_hits;
     logic [DATA_MASKS-1:0] out_mask_hits;
@@ -198,13 +200,13 @@ module pod_top (
       .rx_valid, .rx_pop, .rx_control, .rx_payload, .rx_cycle, .rx_stamp, .rx_kind, .rx_info,
       .rx_resync, .rx_overflow,
       .flush_request, .flush_done, .rx_drained, .host_flush(host_flush[p]),
-      .ranges, .masks, .conds, .settle,
+      .ranges, .masks, .conds, .users, .user_write, .settle,
       .out_valid, .out_end_of_cycle, .out_cycle, .out_stamp, .out_trigger, .out_hit,
       .out_kind, .out_write, .out_id, .out_addr, .out_latency, .out_anomaly(),
       .out_txn_addr, .out_len, .out_size, .out_burst, .out_user, .out_data, .out_strb,
       .out_last, .out_resp, .out_completion, .out_eligible, .out_dropped,
       .out_range_hits, .out_mask_hits,
-      .resynchronizing, .settling, .all_synced,
+      .resynchronizing, .settling, .all_synced, .user_holding,
       .records, .overflows, .untracked, .anomalies, .hits, .outstanding,
       .log_valid(port_log_valid[p]), .log_entry(port_log_entry[LOG_W*p +: LOG_W]),
       .log_ready(port_log_ready[p])
@@ -279,7 +281,7 @@ module pod_top (
       .set_write, .set_address, .set_data(set_data[2:0]), .histogram_shift,
       .read(port_read), .read_space(port_read_space), .read_port(port_read_port),
       .read_address(port_read_address),
-      .port_status({all_synced, settling, resynchronizing, port_held_out[p], port_admitted[p],
+      .port_status({user_holding, all_synced, settling, resynchronizing, port_held_out[p], port_admitted[p],
                     rx_locked}),
       .records, .losses, .overflows, .untracked, .anomalies, .hits, .outstanding,
       .history_pointer, .history_wrapped, .history_frozen, .history_overflows,
@@ -293,7 +295,7 @@ module pod_top (
     // and the open loss go to the merge in the middle
     trace_port #(.PORT(p)) u_trace_port (
       .clk(clk_core), .rst_n(rst_port_n[p]),
-      .set_write, .set_address, .set_data(set_data[23:0]),
+      .set_write, .set_address, .set_data(set_data[25:0]),
       .out_valid, .out_end_of_cycle, .out_cycle, .out_hit, .out_range_hits, .out_mask_hits,
       .out_kind, .out_id, .out_addr, .out_latency, .out_len, .out_size, .out_burst,
       .out_data, .out_strb, .out_last, .out_resp,

@@ -15,7 +15,7 @@ module trace_port
   // settings bus
   input  logic                  set_write,
   input  logic [15:0]           set_address,
-  input  logic [23:0]           set_data,
+  input  logic [25:0]           set_data,
 
   // port core output stream
   input  logic                  out_valid,
@@ -63,7 +63,7 @@ module trace_port
   // arrive like the port's other settings
   logic        mine;
   logic [7:0]  offset;
-  logic [23:0] data;
+  logic [25:0] data;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -106,7 +106,7 @@ module trace_port
           id_mask  <= data[15:8];
         end
         8'h0A: begin
-          range_select <= data[15:0];
+          range_select <= {data[25:24], data[15:0]};
           mask_select  <= data[23:16];
         end
         8'h0B: begin

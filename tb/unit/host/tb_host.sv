@@ -558,7 +558,7 @@ module tb_host;
     write_reg(16'h048F, 32'hFFFF_FFFF);
     read_reg(16'h048C, 32'hABC);
     read_reg(16'h048F, 32'h01FF_FFFF);
-    check(conds[3][7 * COND_BITS +: COND_BITS] == {9'h1FF, 16'hFFFF, 8'hF0, 8'h0F, 16'h8001, 12'hABC},
+    check(conds[3][7 * COND_BITS +: COND_BITS] == {9'h1FF, 16'hFFFF, 8'hF0, 8'h0F, 18'h38001, 12'hABC},
           "port 3 condition 7");
 
     // read-only and unlisted registers ignore writes

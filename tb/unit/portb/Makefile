@@ -3,7 +3,7 @@ REPO   := $(abspath ../../..)
 BUILD  := $(REPO)/build/portb
 PYTHON ?= python3
 
-RTL := $(REPO)/rtl/pkg/pod_pkg.sv $(REPO)/rtl/port/beat_match.sv $(REPO)/rtl/port/txn_match.sv \
+RTL := $(REPO)/rtl/pkg/pod_pkg.sv $(REPO)/rtl/port/beat_match.sv $(REPO)/rtl/port/txn_match.sv $(REPO)/rtl/port/user_match.sv \
        $(addprefix $(REPO)/rtl/portb/,event_split.sv burst_addr.sv ctx_queue.sv ctx_front.sv \
        ctx_pipeline.sv port_core.sv)
 

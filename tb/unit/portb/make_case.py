@@ -44,7 +44,7 @@ PORT_LOG_TYPES = (seq.LOG_RESUME, seq.LOG_HITS_ON, seq.LOG_OVERFLOW, seq.LOG_FLU
 
 def settings_line(match, settle):
     ranges = 0
-    for index in range(16):
+    for index in range(len(match.bases)):
         ranges |= (match.bases[index] | match.limits[index] << 40) << (80 * index)
     masks = 0
     for index in range(8):
@@ -53,10 +53,10 @@ def settings_line(match, settle):
     for index, cond in enumerate(match.conditions):
         bits = (cond.enable | cond.anomaly << 1 | cond.directions << 2 | cond.mask_enable << 4
                 | cond.mask_index << 5 | cond.responses << 8 | cond.ranges << 12
-                | cond.id_value << 28 | cond.id_mask << 36 | cond.latency_min << 44
-                | cond.reorder_min << 60)
-        conds |= bits << (69 * index)
-    return f"c {ranges:0320x} {masks:0256x} {conds:0138x} {settle & 0xFFFFFFFF:08x}\n"
+                | cond.id_value << 30 | cond.id_mask << 38 | cond.latency_min << 46
+                | cond.reorder_min << 62)
+        conds |= bits << (71 * index)
+    return f"c {ranges:0360x} {masks:0256x} {conds:0142x} {settle & 0xFFFFFFFF:08x}\n"
 
 
 def count_line(counts, read, axi_id):

@@ -50,7 +50,7 @@ module tb_port_core;
     .rx_valid, .rx_pop, .rx_control, .rx_payload, .rx_cycle, .rx_stamp, .rx_kind, .rx_info,
     .rx_resync, .rx_overflow,
     .flush_request, .flush_done, .host_flush,
-    .ranges, .masks, .conds, .settle,
+    .ranges, .masks, .conds, .users('0), .user_write(1'b0), .settle,
     .out_valid, .out_end_of_cycle, .out_cycle, .out_stamp, .out_trigger, .out_hit, .out_kind,
     .out_write, .out_id, .out_addr, .out_latency, .out_anomaly, .out_txn_addr, .out_len,
     .out_size, .out_burst, .out_user, .out_data, .out_strb, .out_last, .out_resp,
