@@ -5,7 +5,7 @@ VENV   := build/venv
 PY     := $(VENV)/bin/python
 export TMPDIR ?= /tmp
 
-.PHONY: test venv pytest model pins expected tbself host-unit seq-unit trace-unit history-unit lint sim sim4 synth pnr pack full clean
+.PHONY: test venv pytest model pins expected tbself host-unit seq-unit trace-unit history-unit lint sim sim4 synth pnr pack full clean lut-bar
 
 # The checks are independent, so they run side by side. Verilator builds take
 # JOBS compile jobs each.
@@ -82,6 +82,15 @@ lint:
 
 clean:
 	rm -rf build/*
+
+# Release 2 LUT bar: release 1.0 and a commit, each synthesized with its hierarchy kept,
+# compared unit by unit
+LUT_BAR_BASE ?= 90a2891
+LUT_BAR_COMMIT ?= HEAD
+lut-bar:
+	bash flow/unit_sites.sh $(LUT_BAR_BASE) build/lut-bar/base
+	bash flow/unit_sites.sh $(LUT_BAR_COMMIT) build/lut-bar/commit
+	$(PYTHON) flow/lut_bar.py build/lut-bar/base/sites.json build/lut-bar/commit/sites.json
 
 # synthesis, place and route
 SEED ?= 2
