@@ -84,11 +84,14 @@ clean:
 	rm -rf build/*
 
 # Release 2 LUT bar: release 1.0 and a commit, each synthesized with its hierarchy kept,
-# compared unit by unit
+# compared unit by unit. Release 1's range compares are first written in release 2's
+# form, so the cheaper form is not counted as room for the features. LUT_BAR_EDIT=
+# synthesizes release 1 as it stands.
 LUT_BAR_BASE ?= 90a2891
 LUT_BAR_COMMIT ?= HEAD
+LUT_BAR_EDIT ?= s/addr >= base \&\& addr <= limit;/addr >= base \&\& limit >= addr;/
 lut-bar:
-	bash flow/unit_sites.sh $(LUT_BAR_BASE) build/lut-bar/base
+	bash flow/unit_sites.sh $(LUT_BAR_BASE) build/lut-bar/base $(if $(LUT_BAR_EDIT),'$(LUT_BAR_EDIT)' rtl/port/beat_match.sv)
 	bash flow/unit_sites.sh $(LUT_BAR_COMMIT) build/lut-bar/commit
 	$(PYTHON) flow/lut_bar.py build/lut-bar/base/sites.json build/lut-bar/commit/sites.json
 

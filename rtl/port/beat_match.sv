@@ -35,7 +35,9 @@ module beat_match
     for (int r = 0; r < RANGES; r++) begin
       base  = ranges[r*RANGE_BITS +: ADDR_W];
       limit = ranges[r*RANGE_BITS + ADDR_W +: ADDR_W];
-      in_range[r] = addr >= base && addr <= limit;
+      // The limit goes on the left because yosys builds addr <= limit with about
+      // 30 LUT4s beside its carry chain, and limit >= addr with none.
+      in_range[r] = addr >= base && limit >= addr;
     end
 
     for (int m = 0; m < DATA_MASKS; m++) begin

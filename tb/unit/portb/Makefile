@@ -143,15 +143,17 @@ $(BUILD)/ooc/port_core.json: $(RTL)
 	  -p "synth_ecp5 -nowidelut -top port_core -json $@" \
 	  -p "tee -o $(BUILD)/ooc/stat.txt stat"
 
+# The placer prints an estimate first, so only the figure after routing counts.
 $(BUILD)/ooc/pnr_seed%.log: $(BUILD)/ooc/port_core.json
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 100 --placer static \
 	  --seed $* --threads 1 --json $< --report $(BUILD)/ooc/report_seed$*.json --log $@.tmp \
 	  > /dev/null 2>&1 || true
-	grep -q "Max frequency for clock" $@.tmp
-	@if grep -q "FAIL at" $@.tmp; then grep "Max frequency" $@.tmp; \
-	  echo "ooc seed $*: timing missed, see $@.tmp"; exit 1; fi
+	grep -q "Program finished normally" $@.tmp
+	@sed -n '/Routing complete/,$$p' $@.tmp | grep "Max frequency for clock" > $@.routed
+	@if ! grep -q "PASS at" $@.routed || grep -q "FAIL at" $@.routed; then cat $@.routed; \
+	  echo "ooc seed $*: timing missed or not reported after routing, see $@.tmp"; exit 1; fi
 	mv $@.tmp $@
-	grep "Max frequency for clock" $@ | tail -1
+	cat $@.routed
 
 clean:
 	rm -rf $(BUILD)/verilator $(BUILD)/icarus $(BUILD)/cases $(BUILD)/mutants $(BUILD)/queue $(BUILD)/ooc
