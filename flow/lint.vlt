@@ -2,6 +2,9 @@
 // Primitive models are checked against the device documentation, not linted
 lint_off -file "sim/ecp5/*"
 lint_off -rule WAITCONST -file "sim/ecp5/EHXPLLL.v"
+lint_off -rule MULTIDRIVEN -file "sim/ecp5/DP16KD.v"
+// Bits 17 to 8 of the user tables' x18 words are not used
+lint_off -rule UNUSEDSIGNAL -file "rtl/port/user_match.sv" -match "*'read_data'*"
 // Shared constants: each unit uses a subset
 lint_off -rule UNUSEDPARAM -file "rtl/pkg/*"
 lint_off -rule UNUSEDPARAM -file "rtl/seq/seq_pkg.sv"

@@ -7,3 +7,4 @@ sim/ecp5/IDDRX2F.v
 sim/ecp5/ODDRX1F.v
 sim/ecp5/USRMCLK.v
 sim/ecp5/BB.v
+sim/ecp5/DP16KD.v

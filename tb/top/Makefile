@@ -541,7 +541,7 @@ netlist-smoke:
 	cd $(NETLIST) && { cmp -s pod_top.new.v pod_top.v || mv pod_top.new.v pod_top.v; }
 	$(VERILATE) -Wno-fatal -Wno-PINMISSING $(TB_WAIVERS) --x-assign unique --x-initial unique --output-groups 0 \
 	  -MAKEFLAGS OPT_FAST=-O1 +define+POD_NETLIST +define+TIMING_PROBES --top-module tb_pod --Mdir $(NETLIST)/pod "+define+FLASH_SCK=$(NETLIST_FLASH_SCK)" -DNO_INCLUDES tb/models/link_frame_pkg.sv $(NETLIST)/pod_top.v \
-	  $(shell cat $(ROOT)/flow/sim_primitives.f) $(CELLS)/common_sim.vh $(CELLS)/ccu2c_sim.vh sim/ecp5/DP16KD.v \
+	  $(shell cat $(ROOT)/flow/sim_primitives.f) $(CELLS)/common_sim.vh $(CELLS)/ccu2c_sim.vh \
 	  tb/models/link_tx.sv tb/models/prototype.sv tb/models/ft232h_model.sv tb/models/sdram_model.sv tb/models/spi_flash_model.sv tb/models/host_driver.sv \
 	  tb/top/tb_pod.sv > $(NETLIST)/pod/verilate.log 2>&1 \
 	  || { grep -E "%Error" $(NETLIST)/pod/verilate.log | head -30; exit 1; }

@@ -4,6 +4,7 @@ BUILD  := $(REPO)/build/portb
 PYTHON ?= python3
 
 RTL := $(REPO)/rtl/pkg/pod_pkg.sv $(REPO)/rtl/port/beat_match.sv $(REPO)/rtl/port/txn_match.sv $(REPO)/rtl/port/user_match.sv \
+       $(REPO)/sim/ecp5/DP16KD.v \
        $(addprefix $(REPO)/rtl/portb/,event_split.sv burst_addr.sv ctx_queue.sv ctx_front.sv \
        ctx_pipeline.sv port_core.sv)
 
@@ -139,7 +140,7 @@ ooc: $(foreach s,$(SEEDS),$(BUILD)/ooc/pnr_seed$(s).log)
 
 $(BUILD)/ooc/port_core.json: $(RTL)
 	@mkdir -p $(dir $@)
-	TMPDIR=/tmp yosys -q -l $(BUILD)/ooc/synth.log -p "read_slang $(RTL) --top port_core" \
+	TMPDIR=/tmp yosys -q -l $(BUILD)/ooc/synth.log -p "read_slang $(RTL) --top port_core --blackboxed-module DP16KD" \
 	  -p "synth_ecp5 -nowidelut -top port_core -json $@" \
 	  -p "tee -o $(BUILD)/ooc/stat.txt stat"
 

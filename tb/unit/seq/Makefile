@@ -107,23 +107,29 @@ $(BUILD)/ooc/pnr.log: $(BUILD)/ooc/seq_ooc.json
 	mv $@.tmp $@
 	grep "Max frequency for clock" $@ | tail -1
 
-match-ooc: $(BUILD)/match_ooc/pnr.log
+# one port's matchers alone, three seeds
+MATCH_SEEDS ?= 1 2 3
+match-ooc: $(foreach s,$(MATCH_SEEDS),$(BUILD)/match_ooc/pnr_seed$(s).log)
 
-$(BUILD)/match_ooc/match_ooc.json: match_ooc_top.sv ooc_chain.sv $(PKG) $(MATCH)
+USER_MATCH := $(RTL)/port/user_match.sv $(REPO)/sim/ecp5/DP16KD.v
+
+$(BUILD)/match_ooc/match_ooc.json: match_ooc_top.sv ooc_chain.sv $(PKG) $(MATCH) $(USER_MATCH)
 	@mkdir -p $(dir $@)
 	TMPDIR=/tmp yosys -q -l $(BUILD)/match_ooc/synth.log \
-	  -p "read_slang $(PKG) $(MATCH) ooc_chain.sv match_ooc_top.sv --top match_ooc_top" \
+	  -p "read_slang $(PKG) $(MATCH) $(USER_MATCH) ooc_chain.sv match_ooc_top.sv --top match_ooc_top --blackboxed-module DP16KD" \
 	  -p "synth_ecp5 -nowidelut -top match_ooc_top -json $@" \
 	  -p "tee -o $(BUILD)/match_ooc/stat.txt stat"
 
-$(BUILD)/match_ooc/pnr.log: $(BUILD)/match_ooc/match_ooc.json
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 100 --seed 1 \
-	  --json $< --report $(BUILD)/match_ooc/report.json --log $@.tmp > /dev/null 2>&1 || true
-	grep -q "Max frequency for clock" $@.tmp
-	@if grep -q "FAIL at" $@.tmp; then grep "Max frequency" $@.tmp; \
-	  echo "ooc: timing missed, see $@.tmp"; exit 1; fi
+# The placer prints an estimate first, so only the figure after routing counts.
+$(BUILD)/match_ooc/pnr_seed%.log: $(BUILD)/match_ooc/match_ooc.json
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 100 --seed $* --threads 1 \
+	  --json $< --report $(BUILD)/match_ooc/report_seed$*.json --log $@.tmp > /dev/null 2>&1 || true
+	grep -q "Program finished normally" $@.tmp
+	@sed -n '/Routing complete/,$$p' $@.tmp | grep "Max frequency for clock" > $@.routed
+	@if ! grep -q "PASS at" $@.routed || grep -q "FAIL at" $@.routed; then cat $@.routed; \
+	  echo "match ooc seed $*: timing missed or not reported after routing, see $@.tmp"; exit 1; fi
 	mv $@.tmp $@
-	grep "Max frequency for clock" $@ | tail -1
+	cat $@.routed
 
 clean:
 	rm -rf $(BUILD)/icarus $(BUILD)/verilator $(BUILD)/planted $(BUILD)/ooc $(BUILD)/match_ooc

@@ -30,7 +30,7 @@ module seq_ooc_top
 
   localparam int MATCH_SETTINGS = RANGES*RANGE_BITS + DATA_MASKS*MASK_BITS + CONDITIONS*COND_BITS;
   localparam int BEAT_IN   = 1 + ADDR_W + DATA_W + STRB_W;
-  localparam int TXN_IN    = 1 + ID_W + 2 + 16 + 9 + CONDITIONS + 2;
+  localparam int TXN_IN    = 1 + ID_W + 2 + 16 + 9 + CONDITIONS + 2 + CONDITIONS;
   localparam int STREAM_IN = 1 + 1 + CYCLE_W + STAMP_W + 1 + CONDITIONS + 3 + 1 + ID_W + ADDR_W + 16;
   localparam int EVENT_IN  = BEAT_IN + TXN_IN + STREAM_IN + 1 + CYCLE_W;
 
@@ -93,6 +93,7 @@ module seq_ooc_top
         .reorder     (stimulus[T0 + 27 +: 9]),
         .accumulated (stimulus[T0 + 36 +: CONDITIONS]),
         .anomaly     (stimulus[T0 + 44 +: 2]),
+        .user_pass   (stimulus[T0 + 46 +: CONDITIONS]),
         .conds       (settings[C0 +: CONDITIONS*COND_BITS]),
         .hit         (hit[p*CONDITIONS +: CONDITIONS])
       );

@@ -13,6 +13,7 @@ module tb_txn_match;
   logic [8:0]                      reorder;
   logic [CONDITIONS-1:0]           accumulated;
   logic [1:0]                      anomaly;
+  logic [CONDITIONS-1:0]           user_pass = '1;
   logic [CONDITIONS*COND_BITS-1:0] conds;
   logic [CONDITIONS-1:0]           hit;
 
