@@ -98,3 +98,24 @@ The port benches run release 1 settings, so every user mask is zero and they cov
 neither ranges 16 and 17 nor the user test. Those tests are written separately from
 the specification. Every case passes, so no expected hit fell in the hold-off of the
 fill after reset.
+
+## Top-level list with release 1 settings
+
+`make -C tb/top full JOBS=4` on 2fef0b3 ran 82 runs in 40 minutes, 11.5 of them the
+Verilator build, beside other jobs: 81 passed and `trigger_live` failed as listed in
+the known issues, on the same entry as release 1.0 (breakpoint logged at cycle 0x134f
+against 0x1352). Every wrong-expectation twin failed as it must, `acceptance` passed
+its 130 checks, and the queue tests stop at the pin as in the release record:
+
+| Test | Stop after the cycle end (ns) |
+|---|---:|
+| `queues_full` | 835.6 |
+| `queues_deadline` | 1,195.6 |
+| `queues_cap` | 928.9 |
+| `aw_backlog` | 582.3 |
+
+The list ran with one line of `tb/top/tb_pod.sv` changed in the working tree and not
+committed: the power-up check expects `VERSION` 0x00020000, as the interface now
+gives, where the committed testbench still expects 0x00010000 and so fails every test
+at power-up. The four-state run (`make -C tb/top four-state`, Icarus) with the same
+change gave 19 passed, 0 failed. None of the release 2 top-level tests were run.
