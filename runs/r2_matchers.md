@@ -119,3 +119,13 @@ committed: the power-up check expects `VERSION` 0x00020000, as the interface now
 gives, where the committed testbench still expects 0x00010000 and so fails every test
 at power-up. The four-state run (`make -C tb/top four-state`, Icarus) with the same
 change gave 19 passed, 0 failed. None of the release 2 top-level tests were run.
+
+## Whole design, netlist and packer
+
+`make synth` on 2fef0b3 (flat, as the release flow): 35,974 LUT4, 7,932 CCU2C, 1,078
+`TRELLIS_DPR16X4`, 54,083 flip-flops and 156 DP16KD, against 36,616, 7,614, 1,078,
+51,797 and 140 in the release 1 record. `make pack-check` passes: 61,062 of 83,640
+`TRELLIS_COMB`, 156 of 208 DP16KD, every I/O logic cell in a tile with I/O logic
+settings. `make -C tb/top netlist-smoke JOBS=4` passes 4 of 4 on that netlist
+(`negative` fails on its moved breakpoint as it must), with the same uncommitted
+`VERSION` line as the list above. Place and route of the whole image was not run.
