@@ -3,7 +3,8 @@ REPO   := $(abspath ../../..)
 BUILD  := $(REPO)/build/portb
 PYTHON ?= python3
 
-RTL := $(REPO)/rtl/pkg/pod_pkg.sv $(REPO)/rtl/port/beat_match.sv $(REPO)/rtl/port/txn_match.sv \
+RTL := $(REPO)/rtl/pkg/pod_pkg.sv $(REPO)/rtl/port/beat_match.sv $(REPO)/rtl/port/txn_match.sv $(REPO)/rtl/port/user_match.sv \
+       $(REPO)/sim/ecp5/DP16KD.v \
        $(addprefix $(REPO)/rtl/portb/,event_split.sv burst_addr.sv ctx_queue.sv ctx_front.sv \
        ctx_pipeline.sv port_core.sv)
 
@@ -139,21 +140,21 @@ ooc: $(foreach s,$(SEEDS),$(BUILD)/ooc/pnr_seed$(s).log)
 
 $(BUILD)/ooc/port_core.json: $(RTL)
 	@mkdir -p $(dir $@)
-	TMPDIR=/tmp yosys -q -l $(BUILD)/ooc/synth.log -p "read_slang $(RTL) --top port_core" \
+	TMPDIR=/tmp yosys -q -l $(BUILD)/ooc/synth.log -p "read_slang $(RTL) --top port_core --blackboxed-module DP16KD" \
 	  -p "synth_ecp5 -nowidelut -top port_core -json $@" \
 	  -p "tee -o $(BUILD)/ooc/stat.txt stat"
 
-# nextpnr reports an estimate after placement and the routed figure last, and only the
-# routed figure of a run that finished routing decides.
+# The placer prints an estimate first, so only the figure after routing counts.
 $(BUILD)/ooc/pnr_seed%.log: $(BUILD)/ooc/port_core.json
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 100 --placer static \
 	  --seed $* --threads 1 --json $< --report $(BUILD)/ooc/report_seed$*.json --log $@.tmp \
 	  > /dev/null 2>&1 || true
-	grep -q "Routing complete" $@.tmp
-	@if grep "Max frequency for clock" $@.tmp | tail -1 | grep -q "FAIL at"; then \
-	  grep "Max frequency" $@.tmp; echo "ooc seed $*: timing missed, see $@.tmp"; exit 1; fi
+	grep -q "Program finished normally" $@.tmp
+	@sed -n '/Routing complete/,$$p' $@.tmp | grep "Max frequency for clock" > $@.routed
+	@if ! grep -q "PASS at" $@.routed || grep -q "FAIL at" $@.routed; then cat $@.routed; \
+	  echo "ooc seed $*: timing missed or not reported after routing, see $@.tmp"; exit 1; fi
 	mv $@.tmp $@
-	grep "Max frequency for clock" $@ | tail -1
+	cat $@.routed
 
 clean:
 	rm -rf $(BUILD)/verilator $(BUILD)/icarus $(BUILD)/cases $(BUILD)/mutants $(BUILD)/queue $(BUILD)/ooc
