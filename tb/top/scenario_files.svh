@@ -20,6 +20,12 @@
   longint trigger_cycle[$];
   int     override_lines = 0;
 
+  // user-table hold-off lines: port, record cycle, first event covered, events covered
+  int     holdoff_port[$];
+  longint holdoff_cycle[$];
+  int     holdoff_event[$];
+  int     holdoff_count[$];
+
   // expected results
   bit [127:0] expected_log[$];
   longint     expected_log_count   = -1;
@@ -30,6 +36,15 @@
   string      count_name[$];
   longint     count_value[$];
   int         count_exact[$];
+
+  // hits, one for every condition that an event fires
+  longint     hit_cycle[$];
+  int         hit_port[$];
+  int         hit_condition[$];
+  int         hit_read[$];
+  int         hit_id[$];
+  longint     hit_addr[$];
+  int         hit_latency[$];
 
   // capture, trace, latency and history
   longint     expected_capture = -1;
@@ -169,6 +184,11 @@
       end else if (keyword == "capture") begin
         // the last cycle the prototype runs, which the testbench checks at the stop
         events_capture = longint'(b);
+      end else if (keyword == "holdoff") begin
+        holdoff_port.push_back(int'(a));
+        holdoff_cycle.push_back(longint'(b));
+        holdoff_event.push_back(int'(c));
+        holdoff_count.push_back(int'(d));
       end else if (keyword == "resume" || keyword == "hitson" || keyword == "sync") begin
         // Timing overrides for the model. The testbench places these points itself,
         // so they are counted and reported.
@@ -207,8 +227,20 @@
         file_error($sformatf("%s:%0d: unparsed line", path, number));
         continue;
       end
-      if (keyword == "hit") continue;
-      if (keyword == "break") begin
+      if (keyword == "hit") begin
+        if ($sscanf(line, "%s %h %h %h %h %h %h %h", keyword, value, port, index, direction, count,
+                    sum, minimum) != 8 || port > 3 || index > 7 || direction > 1)
+          file_error($sformatf("%s:%0d: unparsed hit line", path, number));
+        else begin
+          hit_cycle.push_back(longint'(value));
+          hit_port.push_back(int'(port));
+          hit_condition.push_back(int'(index));
+          hit_read.push_back(int'(direction));
+          hit_id.push_back(int'(count));
+          hit_addr.push_back(longint'(sum));
+          hit_latency.push_back(int'(minimum));
+        end
+      end else if (keyword == "break") begin
         expected_breaks++;
       end else if (keyword == "log") begin
         if ($sscanf(line, "%s %h %h", keyword, index, entry) != 3 || int'(index) != expected_log.size())

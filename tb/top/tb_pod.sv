@@ -192,6 +192,8 @@ module tb_pod;
     endcase
   endtask
 
+  `include "user_tests.svh"
+
   // host access
   int host_failures = 0;
 
@@ -370,10 +372,21 @@ module tb_pod;
     wait_synchronized(port);
   endtask
 
+  // With +user_burst, COND_USER writes that follow each other in the file go out
+  // back to back.
   task automatic apply_settings(longint cycle);
-    for (int i = 0; i < setting_cycle.size(); i++)
-      if (setting_cycle[i] == cycle || (cycle == first_cycle && setting_cycle[i] < first_cycle))
-        reg_write(setting_address[i], setting_data[i]);
+    for (int i = 0; i < setting_cycle.size(); i++) begin
+      if (!(setting_cycle[i] == cycle || (cycle == first_cycle && setting_cycle[i] < first_cycle))) continue;
+      if (setting_live(i)) continue;
+      if (user_burst && cond_user_port(setting_address[i]) >= 0) begin
+        burst_addresses.push_back(setting_address[i]);
+        burst_values.push_back(setting_data[i]);
+        continue;
+      end
+      user_write_burst();
+      reg_write(setting_address[i], setting_data[i]);
+    end
+    user_write_burst();
   endtask
 
   task automatic at_pause(longint cycle);
@@ -390,6 +403,7 @@ module tb_pod;
     if (busy) #300;
 
     apply_settings(cycle);
+    user_pause(cycle);
     for (int i = 0; i < resume_cycle.size(); i++)
       if (resume_cycle[i] == cycle) wait_resynchronized(resume_port[i]);
     stop_hold_pause(cycle);
@@ -658,6 +672,8 @@ module tb_pod;
     $display("worst stop time %0.1f ns over %0d breakpoints", worst, k);
 
     check_triggers();
+    compare_hits();
+    holdoff_report();
   endtask
 
   // every stop pulses the selected trigger outputs for the set width
@@ -757,6 +773,7 @@ module tb_pod;
     void'($value$plusargs("trigger_early_max=%d", trigger_early_max));
     queue_settings();
     readout_settings();
+    user_settings();
     skew_settings();
     if ($value$plusargs("usb_stalls=%d", stalls)) begin
       host.usb.rx_stall_percent = stalls;
@@ -782,6 +799,7 @@ module tb_pod;
     load_events(folder);
     load_expected(expected_path);
     load_history(history_path);
+    plan_holdoffs();
     check(file_errors == 0, $sformatf("scenario files read (%0d errors)", file_errors));
     if (override_lines > 0)
       $display("note: %0d resume, hitson or sync lines ignored; the testbench holds the prototype at those points",
@@ -799,8 +817,10 @@ module tb_pod;
   task automatic run_scenario();
     realtime took;
     power_up();
+    if (user_reset_test) user_reset_mid_fill();
     reg_write(TRIGGER_OUT, 32'h0000_0307);
     apply_settings(first_cycle);
+    user_pause(first_cycle);
     for (int i = 0; i < 4; i++) wait_synchronized(i);
 
     // Records wait in the port trace FIFOs until the SDRAM has been initialized, and

@@ -1,0 +1,388 @@
+// Hits against the model, COND_USER writes and the user-table hold-off
+
+  bit        hit_checks = 0;
+  bit        user_burst = 0;
+  bit        user_reset_test = 0;
+  real       holdoff_delay_ns = 0.0;
+  bit [31:0] user_stale = 32'hFFFF_7777;
+  bit [31:0] user_after_reset = 32'h0;
+  int        setting_holdoff[$];
+  longint    holdoff_settings[$];
+
+  // COND_USER writes waiting to go out back to back
+  int        burst_addresses[$];
+  bit [31:0] burst_values[$];
+
+  function automatic int cond_user_port(int address);
+    if (address[15:8] >= 1 && address[15:8] <= 4 && address[7:0] >= 8'hA8 && address[7:0] <= 8'hAF)
+      return address[15:8] - 1;
+    return -1;
+  endfunction
+
+  function automatic bit setting_live(int index);
+    return index < setting_holdoff.size() && setting_holdoff[index] >= 0;
+  endfunction
+
+  task automatic user_settings();
+    hit_checks = $test$plusargs("hit_checks");
+    user_burst = $test$plusargs("user_burst");
+    user_reset_test = $test$plusargs("user_reset_test");
+    void'($value$plusargs("holdoff_delay_ns=%f", holdoff_delay_ns));
+    void'($value$plusargs("user_after_reset=%h", user_after_reset));
+`ifndef POD_PROBES
+    if (hit_checks || user_burst || user_reset_test || holdoff_port.size() > 0)
+      check(0, "hit checks, COND_USER bursts, hold-off lines and the reset test need the RTL build with POD_PROBES");
+`endif
+  endtask
+
+  // A holdoff line takes the port's COND_USER writes of the latest settings cycle at
+  // or before the line's cycle plus one. Those writes are made while the prototype
+  // runs, not at the pause.
+  task automatic plan_holdoffs();
+    longint taken;
+    setting_holdoff.delete();
+    for (int i = 0; i < setting_cycle.size(); i++) setting_holdoff.push_back(-1);
+    for (int h = 0; h < holdoff_port.size(); h++) begin
+      taken = -1;
+      for (int i = 0; i < setting_cycle.size(); i++)
+        if (cond_user_port(setting_address[i]) == holdoff_port[h] && setting_cycle[i] <= holdoff_cycle[h] + 1
+            && setting_cycle[i] > taken)
+          taken = setting_cycle[i];
+      holdoff_settings.push_back(taken);
+      if (taken <= first_cycle) begin
+        file_error($sformatf("holdoff line %0d: no COND_USER write of port %0d after the first cycle", h,
+                             holdoff_port[h]));
+        continue;
+      end
+      for (int i = 0; i < setting_cycle.size(); i++)
+        if (setting_cycle[i] == taken && cond_user_port(setting_address[i]) == holdoff_port[h])
+          setting_holdoff[i] = h;
+    end
+  endtask
+
+`ifdef POD_PROBES
+
+  // core cycles, and the port setting writes as the ports' settings registers take them
+  longint core_cycles = 0;
+  always @(posedge dut.clk_core) core_cycles++;
+
+  longint user_write_cycle[$];
+  realtime user_write_time[$];
+  int     user_write_address[$];
+
+  always @(negedge dut.clk_core)
+    if (dut.set_write && cond_user_port(int'(dut.set_address)) >= 0) begin
+      user_write_cycle.push_back(core_cycles);
+      user_write_time.push_back($realtime);
+      user_write_address.push_back(int'(dut.set_address));
+    end
+
+  // Events entering the context pipeline of a port that a holdoff line names, with
+  // their record and their place in it. The match stage is C5, five cycles later.
+  localparam int MATCH_STAGE = 5;
+
+  int     event_port_of[$];
+  longint event_cycle_at[$];
+  longint event_record[$];
+  int     event_index[$];
+
+  // hits as the port cores give them
+  longint pod_hit_cycle[$];
+  int     pod_hit_port[$];
+  int     pod_hit_condition[$];
+  int     pod_hit_read[$];
+  int     pod_hit_id[$];
+  longint pod_hit_addr[$];
+  int     pod_hit_latency[$];
+
+  for (p = 0; p < 4; p++) begin : user_probe
+    longint record = -1;
+    int     index = 0;
+    bit     watched = 0;
+
+    initial begin
+      wait (loaded);
+      for (int h = 0; h < holdoff_port.size(); h++) watched |= holdoff_port[h] == p;
+    end
+
+    always @(negedge dut.clk_core) begin
+      if (watched && dut.g_port[p].u_port.c0_valid && dut.g_port[p].u_port.c0_kind <= 3'd4) begin
+        if (longint'(dut.g_port[p].u_port.c0_cycle) != record) index = 0;
+        record = longint'(dut.g_port[p].u_port.c0_cycle);
+        event_port_of.push_back(p);
+        event_cycle_at.push_back(core_cycles);
+        event_record.push_back(record);
+        event_index.push_back(index);
+        index++;
+      end
+
+      if (hit_checks && dut.g_port[p].out_valid && dut.g_port[p].out_hit != '0)
+        for (int c = 0; c < 8; c++)
+          if (dut.g_port[p].out_hit[c]) begin
+            pod_hit_cycle.push_back(longint'(dut.g_port[p].out_cycle));
+            pod_hit_port.push_back(p);
+            pod_hit_condition.push_back(c);
+            pod_hit_read.push_back(int'(!dut.g_port[p].out_write));
+            pod_hit_id.push_back(int'(dut.g_port[p].out_id));
+            pod_hit_addr.push_back(longint'(dut.g_port[p].out_txn_addr));
+            pod_hit_latency.push_back(int'(dut.g_port[p].out_latency));
+          end
+    end
+  end
+
+  function automatic string describe_hit(longint cycle, int port, int condition, int read, int id,
+                                         longint addr, int latency);
+    return $sformatf("hit port %0d condition %0d %s id %02h cycle %010h addr %010h latency %0d", port,
+                     condition, read ? "read" : "write", id, cycle, addr, latency);
+  endfunction
+
+  // Hits of every port and condition as a set: a hit that the pod gives and the
+  // model does not is extra, and one the model gives and the pod does not is missing.
+  bit hit_used[$];
+
+  task automatic compare_hits();
+    bit found;
+    int missing = 0;
+    int extra = 0;
+    if (!hit_checks) return;
+    hit_used.delete();
+    for (int j = 0; j < pod_hit_cycle.size(); j++) hit_used.push_back(0);
+    for (int i = 0; i < hit_cycle.size(); i++) begin
+      found = 0;
+      for (int j = 0; j < pod_hit_cycle.size() && !found; j++)
+        if (!hit_used[j] && pod_hit_cycle[j] == hit_cycle[i] && pod_hit_port[j] == hit_port[i]
+            && pod_hit_condition[j] == hit_condition[i] && pod_hit_read[j] == hit_read[i]
+            && pod_hit_id[j] == hit_id[i] && pod_hit_addr[j] == hit_addr[i]
+            && pod_hit_latency[j] == hit_latency[i]) begin
+          hit_used[j] = 1;
+          found = 1;
+        end
+      if (!found) begin
+        missing++;
+        if (missing <= 20)
+          $display("  missing  %s", describe_hit(hit_cycle[i], hit_port[i], hit_condition[i], hit_read[i],
+                                                 hit_id[i], hit_addr[i], hit_latency[i]));
+      end
+    end
+    for (int j = 0; j < pod_hit_cycle.size(); j++)
+      if (!hit_used[j]) begin
+        extra++;
+        if (extra <= 20)
+          $display("  extra    %s", describe_hit(pod_hit_cycle[j], pod_hit_port[j], pod_hit_condition[j],
+                                                 pod_hit_read[j], pod_hit_id[j], pod_hit_addr[j],
+                                                 pod_hit_latency[j]));
+      end
+    $display("hits: %0d expected, %0d from the port cores", hit_cycle.size(), pod_hit_cycle.size());
+    check(missing == 0 && extra == 0, $sformatf("every hit against the model: %0d missing, %0d extra",
+                                                missing, extra));
+  endtask
+
+  // COND_USER writes sent without waiting for each answer, so that each reaches its
+  // port while the fill of the one before still runs
+  task automatic user_write_burst();
+    bit ok;
+    int first_write = user_write_cycle.size();
+    longint gap = 0;
+    if (burst_addresses.size() == 0) return;
+    host.lock();
+    foreach (burst_addresses[k]) begin
+      host.commands++;
+      host.send_byte(8'h01);
+      host.send_field(32'(burst_addresses[k]), 2);
+      host.send_field(burst_values[k], 4);
+    end
+    foreach (burst_addresses[k]) begin
+      host.expect_opcode(8'h81, $sformatf("write %04h in a burst", burst_addresses[k]), ok);
+      if (!ok) host_failed();
+    end
+    host.unlock();
+    #200;
+    for (int w = first_write + 1; w < user_write_cycle.size(); w++)
+      if (user_write_cycle[w] - user_write_cycle[w - 1] > gap) gap = user_write_cycle[w] - user_write_cycle[w - 1];
+    $display("%0d COND_USER writes back to back, at most %0d core cycles apart at the ports", burst_addresses.size(), gap);
+    check(user_write_cycle.size() - first_write == burst_addresses.size(),
+          $sformatf("%0d COND_USER writes reach the ports, %0d sent", user_write_cycle.size() - first_write,
+                    burst_addresses.size()));
+    check(gap < 16, $sformatf("each COND_USER write of the burst reaches its port within one fill of the one before (%0d core cycles)", gap));
+    burst_addresses.delete();
+    burst_values.delete();
+  endtask
+
+  // The holdoff line's writes, sent a set time after port p's transmitter starts the
+  // record frame of the line's cycle, so that they reach the port while it works
+  // through that record.
+  int holdoff_first_write[int];
+
+  task automatic live_user_writes(int h);
+    bit ok;
+    int sent = 0;
+    case (holdoff_port[h])
+      0: transmitter[0].tx.wait_frame(holdoff_cycle[h], 0);
+      1: transmitter[1].tx.wait_frame(holdoff_cycle[h], 0);
+      2: transmitter[2].tx.wait_frame(holdoff_cycle[h], 0);
+      default: transmitter[3].tx.wait_frame(holdoff_cycle[h], 0);
+    endcase
+    if (holdoff_delay_ns > 0.0) #(holdoff_delay_ns);
+    host.lock();
+    holdoff_first_write[h] = user_write_cycle.size();
+    for (int i = 0; i < setting_cycle.size(); i++)
+      if (setting_holdoff[i] == h) begin
+        host.commands++;
+        host.send_byte(8'h01);
+        host.send_field(32'(setting_address[i]), 2);
+        host.send_field(setting_data[i], 4);
+        sent++;
+      end
+    for (int k = 0; k < sent; k++) begin
+      host.expect_opcode(8'h81, $sformatf("COND_USER write of holdoff line %0d", h), ok);
+      if (!ok) host_failed();
+    end
+    host.unlock();
+  endtask
+
+  // The hold-off a line's writes gave: from the cycle the first write's register takes
+  // its value (two core cycles after the settings bus) to 15 cycles after the last.
+  task automatic holdoff_report();
+    longint start, finish, record;
+    int writes, first_event, covered;
+    for (int h = 0; h < holdoff_port.size(); h++) begin
+      start = -1;
+      finish = -1;
+      writes = 0;
+      if (holdoff_first_write.exists(h))
+        for (int w = holdoff_first_write[h]; w < user_write_cycle.size(); w++) begin
+          if (cond_user_port(user_write_address[w]) != holdoff_port[h]) continue;
+          if (start < 0) start = user_write_cycle[w] + 2;
+          else if (user_write_cycle[w] + 2 > finish) break;
+          finish = user_write_cycle[w] + 2 + 15;
+          writes++;
+        end
+      covered = 0;
+      first_event = -1;
+      record = -1;
+      for (int e = 0; e < event_port_of.size(); e++) begin
+        if (event_port_of[e] != holdoff_port[h] || start < 0) continue;
+        if (event_cycle_at[e] + MATCH_STAGE < start || event_cycle_at[e] + MATCH_STAGE > finish) continue;
+        if (covered == 0) begin
+          record = event_record[e];
+          first_event = event_index[e];
+        end
+        covered++;
+      end
+      $display("hold-off of port %0d: %0d write(s), core cycles %0d to %0d, measured line: holdoff %0h %010h %0h %0h",
+               holdoff_port[h], writes, start, finish, holdoff_port[h], record, first_event, covered);
+      check(writes > 0, $sformatf("holdoff line %0d: its COND_USER writes reach port %0d", h, holdoff_port[h]));
+      check(record == holdoff_cycle[h] && first_event == holdoff_event[h] && covered == holdoff_count[h],
+            $sformatf("hold-off covers the events of the holdoff line: %0h %010h %0h %0h measured, %0h %010h %0h %0h given",
+                      holdoff_port[h], record, first_event, covered, holdoff_port[h], holdoff_cycle[h],
+                      holdoff_event[h], holdoff_count[h]));
+    end
+  endtask
+
+  // Core reset in the middle of a fill, before the scenario starts. Port 0's tables
+  // are first filled with a stale value that rejects the scenario's user fields, then
+  // one more write starts a fill and the reference clock is stopped as that write
+  // reaches the port, so PLL0's lock and the core reset fall inside the fill. A
+  // register read queued during the reset is the first access after it.
+  realtime reset_fell_at = -1.0;
+  always @(negedge dut.rst_core_n) if (user_reset_test && reset_done) reset_fell_at = $realtime;
+
+  task automatic user_reset_mid_fill();
+    int first_write;
+    bit [7:0] opcode;
+    bit [31:0] value;
+    bit ok;
+    realtime took, write_time;
+    real into_fill;
+
+    for (int c = 0; c < 8; c++) begin
+      burst_addresses.push_back(16'h01A8 + c);
+      burst_values.push_back(user_stale);
+    end
+    user_write_burst();
+    poll(PORT_STATUS, 32'h40, 32'h0, 20000.0, took);
+    check(took >= 0.0, "port 0 user-table hold-off over after eight stale COND_USER writes");
+
+    first_write = user_write_cycle.size();
+    host.lock();
+    host.send_byte(8'h01);
+    host.send_field(32'h01A8, 2);
+    host.send_field(user_stale, 4);
+    for (int t = 0; t < 500 && user_write_cycle.size() == first_write; t++) #10;
+    check(user_write_cycle.size() > first_write, "the COND_USER write before the core reset reaches the settings bus");
+    write_time = user_write_cycle.size() > first_write ? user_write_time[first_write] : $realtime;
+    ref_running = 0;
+    wait (reset_fell_at >= 0.0);
+    into_fill = (reset_fell_at - write_time) / 13.333;
+    $display("core reset %0.1f core cycles after the COND_USER write reached the settings bus", into_fill);
+    check(into_fill > 2.0 && into_fill <= 17.0,
+          $sformatf("core reset falls inside the fill, cycles 3 to 18 after the bank (%0.1f after the bus)", into_fill));
+
+    // first access: a read of COND_USER[0], queued while the core is in reset
+    #2000;
+    host.usb.from_pod.delete();
+    host.send_byte(8'h02);
+    host.send_field(32'h01A8, 2);
+    #15000;
+    ref_running = 1;
+    host.receive_byte(opcode, ok);
+    if (ok && opcode == 8'h81) begin
+      $display("note: the write before the reset was answered after it");
+      host.receive_byte(opcode, ok);
+    end
+    check(ok && opcode == 8'h82, $sformatf("read queued during the core reset answered (opcode %02h)", opcode));
+    host.receive_field(value, 4, ok);
+    host.unlock();
+    check(ok && value == user_after_reset,
+          $sformatf("COND_USER[0] read in the first access after the core reset: %08h, expected %08h", value,
+                    user_after_reset));
+
+    poll(STATUS, 32'h0030_0F00, 32'h0030_0F00, 200000.0, took);
+    check(took >= 0.0, "PLLs and all four links locked again after the core reset");
+    port_status(0, value);
+    check(read_ok && !value[6], $sformatf("port 0 out of its hold-off after the core reset (PORT_STATUS %08h)", value));
+  endtask
+
+`else
+
+  task automatic compare_hits();
+  endtask
+
+  task automatic user_write_burst();
+    foreach (burst_addresses[k]) reg_write(burst_addresses[k], burst_values[k]);
+    burst_addresses.delete();
+    burst_values.delete();
+  endtask
+
+  task automatic live_user_writes(int h);
+  endtask
+
+  task automatic holdoff_report();
+  endtask
+
+  task automatic user_reset_mid_fill();
+  endtask
+
+`endif
+
+  // after the writes of a pause: wait out each port's hold-off, then start the writes
+  // that a holdoff line places
+  task automatic user_pause(longint cycle);
+    bit touched[4] = '{0, 0, 0, 0};
+    realtime took;
+    for (int i = 0; i < setting_cycle.size(); i++)
+      if ((setting_cycle[i] == cycle || (cycle == first_cycle && setting_cycle[i] < first_cycle))
+          && !setting_live(i) && cond_user_port(setting_address[i]) >= 0)
+        touched[cond_user_port(setting_address[i])] = 1;
+    for (int port = 0; port < 4; port++)
+      if (touched[port]) begin
+        poll(PORT_STATUS + 16'h100 * port, 32'h40, 32'h0, 20000.0, took);
+        check(took >= 0.0, $sformatf("port %0d user-table hold-off over after its COND_USER writes", port));
+      end
+    for (int h = 0; h < holdoff_port.size(); h++)
+      if (holdoff_settings[h] == cycle)
+        fork
+          automatic int line = h;
+          live_user_writes(line);
+        join_none
+  endtask
