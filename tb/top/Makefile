@@ -20,7 +20,7 @@ VERILATE := cd $(ROOT) && verilator --binary --timing -j $(JOBS) --timescale 1ns
 
 .PHONY: full-seeds self-test loopback loopback-negative oracle oracle-negative contention-negative four-state-self-test pod run \
         smoke full negative four-state coverage coverage-negative coverage-return-arms netlist-smoke netlist-flash summary clean \
-        reset-tests rates acceptance-long
+        reset-tests user-tests rates acceptance-long
 
 # models and harness without the RTL
 
@@ -251,14 +251,16 @@ scenario_pull_capture_wrong     := pull_capture
 args_pull_capture_wrong         := $(args_pull_capture) +expected=$(NEGATIVE)/pull_capture_expected.txt
 fail_pull_capture_wrong         := differs  trace record 000223
 
-# Release acceptance traffic: every breakpoint, the log, the counters, the trace ring,
-# the frozen histories, the latency statistics and the histograms against the model.
+# Release acceptance traffic: every breakpoint and hit, the log, the counters, the trace
+# ring, the frozen histories, the latency statistics and the histograms against the
+# model. tb/top/acceptance_user.py writes the scenario with the range 16 and 17 and
+# user conditions of tests/cases/acceptance_user/settings.txt added.
 # One twin moves the port 0 breakpoint by a cycle, the other changes port 1's loss
 # record in the trace.
 ACCEPT := acceptance acceptance_wrong acceptance_trace_wrong
 FULL   += $(ACCEPT)
 
-args_acceptance               := +stop_hold=4
+args_acceptance               := +stop_hold=4 +hit_checks
 scenario_acceptance_wrong     := acceptance
 args_acceptance_wrong         := $(args_acceptance) +expected=$(NEGATIVE)/acceptance_expected.txt
 fail_acceptance_wrong         := missing  type 1 port 0 condition 0 read id 44 cycle 0000001658
@@ -306,6 +308,57 @@ args_trace_edges           := +stop_hold=3 +trace_edges
 scenario_trace_edges_wrong := trace_mix
 args_trace_edges_wrong     := $(args_trace_edges) +edge_fill=1
 fail_trace_edges_wrong     := FAIL: trace ring past the stored count: 8 of 8 words differ from 00000001
+
+# Ranges 16 and 17 and the user test, with every hit of the port cores compared with
+# the model's (+hit_checks). user_w_replay_write makes its COND_USER write while port 0
+# replays 16 staged W beats, timed from the start of that record's frame so that the
+# hold-off covers the events of the scenario's holdoff line, which the run measures.
+# user_reset_mid_fill fills port 0's user tables with a stale value, resets the core
+# inside the next fill and then runs range16_17, whose conditions all have a zero
+# user mask. The twins expect the model's results for the scenario with one setting or
+# event changed (tb/top/user_twins.py, which prints the line each must fail on); the
+# reset twin expects the stale value back from the first access after the reset.
+USER := range16_17 user_match user_wrong_last user_w_replay_write user_writes_back_to_back \
+        user_random user_reset_mid_fill
+USER_WRONG := $(addsuffix _wrong,$(USER))
+FULL += $(USER) $(USER_WRONG)
+
+args_range16_17               := +hit_checks
+args_user_match               := +hit_checks
+args_user_wrong_last          := +hit_checks
+scenario_user_w_replay_write  := user_w_replay
+args_user_w_replay_write      := +hit_checks +holdoff_delay_ns=0
+args_user_writes_back_to_back := +hit_checks +user_burst
+args_user_random              := +hit_checks
+scenario_user_reset_mid_fill  := range16_17
+args_user_reset_mid_fill      := +hit_checks +user_reset_test
+
+scenario_range16_17_wrong               := range16_17
+args_range16_17_wrong                   := $(args_range16_17) +expected=$(NEGATIVE)/range16_17_wrong_expected.txt
+fail_range16_17_wrong                   := missing  hit port 0 condition 0 read id 30 cycle 000000102c addr 80400020f8 latency 6
+scenario_user_match_wrong               := user_match
+args_user_match_wrong                   := $(args_user_match) +expected=$(NEGATIVE)/user_match_wrong_expected.txt
+fail_user_match_wrong                   := missing  hit port 0 condition 1 read id 48 cycle 000000108c addr 80400030c0 latency 6
+scenario_user_wrong_last_wrong          := user_wrong_last
+args_user_wrong_last_wrong              := $(args_user_wrong_last) +expected=$(NEGATIVE)/user_wrong_last_wrong_expected.txt
+fail_user_wrong_last_wrong              := missing  hit port 0 condition 0 read id 23 cycle 0000001033 addr 8040001000 latency 9
+scenario_user_w_replay_write_wrong      := user_w_replay
+args_user_w_replay_write_wrong          := $(args_user_w_replay_write) +expected=$(NEGATIVE)/user_w_replay_write_wrong_expected.txt
+fail_user_w_replay_write_wrong          := missing  hit port 0 condition 1 write id 70 cycle 000000104e addr 8040001000 latency 6
+scenario_user_writes_back_to_back_wrong := user_writes_back_to_back
+args_user_writes_back_to_back_wrong     := $(args_user_writes_back_to_back) +expected=$(NEGATIVE)/user_writes_back_to_back_wrong_expected.txt
+fail_user_writes_back_to_back_wrong     := missing  hit port 2 condition 7 write id 56 cycle 00000010fe addr 8240001580 latency 6
+scenario_user_random_wrong              := user_random
+args_user_random_wrong                  := $(args_user_random) +expected=$(NEGATIVE)/user_random_wrong_expected.txt
+fail_user_random_wrong                  := missing  hit port 0 condition 0 write id 0f cycle 0000001046 addr 80000c5a1e latency 18
+scenario_user_reset_mid_fill_wrong      := range16_17
+args_user_reset_mid_fill_wrong          := $(args_user_reset_mid_fill) +user_after_reset=ffff7777
+fail_user_reset_mid_fill_wrong          := FAIL: COND_USER[0] read in the first access after the core reset
+
+user-tests:
+	rm -f $(addprefix $(RUNS)/,$(addsuffix .result,$(USER) $(USER_WRONG)))
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j $(JOBS) $(addprefix $(RUNS)/,$(addsuffix .result,$(USER) $(USER_WRONG)))
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) summary LIST="$(USER) $(USER_WRONG)"
 
 # Resets of one domain alone in mid-traffic, with the crossing checks on. Each has a
 # wrong expectation: the core reset expects the scenario's SETTLE to survive it, and
@@ -357,16 +410,18 @@ rates: $(RATE_CASES)/rates/expected.txt
 	@grep -hE "^(port [0-3] stores|stored rate|SDRAM writes|SDRAM cycles|with )" $(addprefix $(RUNS)/,$(addsuffix .log,$(RATES)))
 
 # Acceptance traffic at full length, outside CI: 10,400 cycles of the acceptance mix
-# for each generator seed in SEEDS, generated into the build folder (about 5 MB each).
+# with the added range and user conditions for each generator seed in SEEDS,
+# generated into the build folder (about 5 MB each).
 SEEDS ?= 1 2 3 4 5
 LONG  := $(addprefix acceptance_long_,$(SEEDS))
 
 $(foreach seed,$(SEEDS),$(eval scenario_acceptance_long_$(seed) := acceptance_long_$(seed)/acceptance_long))
-$(foreach seed,$(SEEDS),$(eval args_acceptance_long_$(seed) := +stop_hold=4 +timeout_us=40000))
+$(foreach seed,$(SEEDS),$(eval args_acceptance_long_$(seed) := +stop_hold=4 +hit_checks +timeout_us=40000))
 
-$(RATE_CASES)/acceptance_long_%/acceptance_long/expected.txt: $(ROOT)/model/gen_traffic.py $(wildcard $(ROOT)/model/podmodel/*.py)
+$(RATE_CASES)/acceptance_long_%/acceptance_long/expected.txt: $(ROOT)/model/gen_traffic.py $(wildcard $(ROOT)/model/podmodel/*.py) \
+    $(ROOT)/tb/top/acceptance_user.py $(ROOT)/tests/cases/acceptance_user/settings.txt
 	mkdir -p $(RATE_CASES)/acceptance_long_$*
-	cd $(ROOT)/model && $(PYTHON) gen_traffic.py acceptance_long --seed $* --out $(RATE_CASES)/acceptance_long_$*
+	$(PYTHON) $(ROOT)/tb/top/acceptance_user.py acceptance_long --seed $* --out $(RATE_CASES)/acceptance_long_$*
 
 acceptance-long: $(foreach seed,$(SEEDS),$(RATE_CASES)/acceptance_long_$(seed)/acceptance_long/expected.txt)
 	rm -f $(addprefix $(RUNS)/,$(addsuffix .result,$(LONG)))
