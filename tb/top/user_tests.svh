@@ -271,6 +271,12 @@
       end
       $display("hold-off of port %0d: %0d write(s), core cycles %0d to %0d, measured line: holdoff %0h %010h %0h %0h",
                holdoff_port[h], writes, start, finish, holdoff_port[h], record, first_event, covered);
+      for (int e = 0; e < event_port_of.size(); e++)
+        if (event_port_of[e] == holdoff_port[h] && event_record[e] == holdoff_cycle[h]
+            && event_index[e] == holdoff_event[h])
+          $display("  event %0h of cycle %010h reaches C5 in core cycle %0d, %0d after the hold-off starts",
+                   holdoff_event[h], holdoff_cycle[h], event_cycle_at[e] + MATCH_STAGE,
+                   event_cycle_at[e] + MATCH_STAGE - start);
       check(writes > 0, $sformatf("holdoff line %0d: its COND_USER writes reach port %0d", h, holdoff_port[h]));
       check(record == holdoff_cycle[h] && first_event == holdoff_event[h] && covered == holdoff_count[h],
             $sformatf("hold-off covers the events of the holdoff line: %0h %010h %0h %0h measured, %0h %010h %0h %0h given",
