@@ -132,8 +132,10 @@
 
   function automatic string describe_hit(longint cycle, int port, int condition, int read, int id,
                                          longint addr, int latency);
+    string direction = "write";
+    if (read != 0) direction = "read";
     return $sformatf("hit port %0d condition %0d %s id %02h cycle %010h addr %010h latency %0d", port,
-                     condition, read ? "read" : "write", id, cycle, addr, latency);
+                     condition, direction, id, cycle, addr, latency);
   endfunction
 
   // Hits of every port and condition as a set: a hit that the pod gives and the
