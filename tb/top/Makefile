@@ -311,8 +311,11 @@ fail_trace_edges_wrong     := FAIL: trace ring past the stored count: 8 of 8 wor
 
 # Ranges 16 and 17 and the user test, with every hit of the port cores compared with
 # the model's (+hit_checks). user_w_replay_write makes its COND_USER write while port 0
-# replays 16 staged W beats, timed from the start of that record's frame so that the
+# replays 16 staged W beats, 70 ns after the start of that record's frame, so that the
 # hold-off covers the events of the scenario's holdoff line, which the run measures.
+# The FT232H clock is 4/5 of the core clock, so a write reaches the port only in four
+# of every five core cycles; port 0's records go 12 ns late to put the replay on a
+# cycle that the write can reach.
 # user_reset_mid_fill fills port 0's user tables with a stale value, resets the core
 # inside the next fill and then runs range16_17, whose conditions all have a zero
 # user mask. The twins expect the model's results for the scenario with one setting or
@@ -327,7 +330,7 @@ args_range16_17               := +hit_checks
 args_user_match               := +hit_checks
 args_user_wrong_last          := +hit_checks
 scenario_user_w_replay_write  := user_w_replay
-args_user_w_replay_write      := +hit_checks +holdoff_delay_ns=0
+args_user_w_replay_write      := +hit_checks +skew0_ns=12 +holdoff_delay_ns=70
 args_user_writes_back_to_back := +hit_checks +user_burst
 args_user_random              := +hit_checks
 scenario_user_reset_mid_fill  := range16_17

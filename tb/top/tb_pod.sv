@@ -456,6 +456,10 @@ module tb_pod;
     end
   end
 
+  // +version=00010000 runs the list against the release 1 RTL
+  bit [31:0] expected_version = 32'h0002_0000;
+  initial void'($value$plusargs("version=%h", expected_version));
+
   // power-up: the pod answers, its PLLs lock and every link locks
   task automatic power_up();
     bit [31:0] value;
@@ -469,7 +473,7 @@ module tb_pod;
     host.no_operation(ok);
     check(ok, "no operation answered after the unknown opcode");
     reg_read(16'h0001, value);
-    check(value == 32'h0001_0000, $sformatf("VERSION reads %08h", value));
+    check(value == expected_version, $sformatf("VERSION reads %08h, expected %08h", value, expected_version));
     poll(STATUS, 32'h0030_0F00, 32'h0030_0F00, 200000.0, took);
     check(took >= 0.0, "both PLLs and all four links locked after power-up");
     $display("PLLs and links locked at %0.3f ns", $realtime);
