@@ -331,6 +331,27 @@ Missing tests
 
    * - Item
      - Reason
+   * - an event at the user tables in the first core cycle after a core reset
+     - the links retrain and the register bank walks its mirror after every core
+       reset, so the first access that the pins can make is a host command.
+       ``user_reset_mid_fill`` resets the core inside a fill, reads ``COND_USER[0]``
+       as that first access and then checks every hit of ``range16_17`` against the
+       model, which shows that the fill after the reset ran; no event meets the tables
+       while the reset or its hold-off lasts
+   * - holdoff lines whose events include a staged W beat
+     - the testbench measures the hold-off from the events that pass C0, where a
+       staged W beat does not pass, while Scenarios and the reference model counts
+       its staging pass as an event. The window of ``user_w_replay`` holds none, so
+       its measurement is exact; another line could be miscounted
+   * - placement of the replay write in ``user_w_replay_write``
+     - the write lands on the holdoff line only with the fixed clock phases of the
+       Verilator build (FT232H clock at 4/5 of the core clock, port 0's records 12 ns
+       late, write 70 ns after the frame start). A change in the bridge's or the
+       receiver's latency moves it, and the run then fails with the measured line.
+       It has run on Verilator seed 1 only
+   * - every hit on the netlist
+     - ``+hit_checks`` reads the port cores' outputs by their RTL names, so the
+       netlist smoke run compares ``HITS`` and the breakpoints only
    * - link-loss corner cases under the acceptance traffic
      - the acceptance traffic pulls one cable per run, and port 1's record FIFO held at
        most 2 records (Release acceptance traffic record), so it makes neither a second

@@ -719,6 +719,156 @@ are synchronized (Scenarios and the reference model, Driving a scenario), so no 
 meet an unsynchronized ID at the pins. The port core tests below are the check of all
 three rules.
 
+Ranges 16 and 17 and the user test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These tests run with ``+hit_checks``. The testbench then records every hit that a
+port core gives (``out_hit`` with the event's cycle, direction, ID, transaction
+address and latency) and compares them as a set with the ``hit`` lines of the
+expected results, printing each difference as ``missing`` (the model's hit that the
+pod did not give) or ``extra``. Breakpoints, ``HITS``, the log, the trace and the
+histories are compared as in every other test, so a hit is checked both inside the
+pod and at the pins. The hit check reads RTL names and needs the build with
+``POD_PROBES``.
+
+After a settings cycle with ``COND_USER`` writes the testbench waits until the port's
+``PORT_STATUS`` bit 6 reads 0 before it lets the prototype run. With ``+user_burst``
+the ``COND_USER`` writes that follow each other in ``settings.txt`` are sent without
+waiting for each answer, and the run checks that each reaches the port's settings bus
+fewer than 16 core cycles after the one before, so that every write after the first
+lands inside the fill of the one before.
+
+A ``holdoff`` line in ``events.txt`` takes the port's ``COND_USER`` writes of its
+settings cycle out of the pause. The testbench sends them ``+holdoff_delay_ns`` after
+the port's transmitter starts the record frame of the line's cycle, and measures the
+hold-off it got. The hold-off starts two core cycles after the write appears on the
+settings bus (``set_write``), the cycle in which the port's register takes the value,
+and lasts 16 cycles, or to 15 cycles after the last write of a burst. An event is
+covered when it entered the context pipeline at C0 five cycles before a hold-off
+cycle, because the match stage is C5. Events are numbered per record in C0 order,
+leaving out records with no handshake. The run fails unless the measured cycle, first
+event and count equal the line. Note that a staged W beat does not pass C0 in the
+pod, while the model counts its staging pass as an event, so a holdoff line whose
+events include a staging pass cannot be measured this way. ``user_w_replay`` has
+none.
+
+``user_reset_mid_fill`` runs before the scenario starts. Port 0's eight ``COND_USER``
+registers are written back to back with value ``0x7777`` and mask ``0xFFFF``, and
+once that fill is over one more write goes out. The reference clock is stopped in the
+core cycle in which that write appears on the settings bus, so PLL0's lock and the
+core reset fall inside its fill (the run measures how far in). A read of
+``COND_USER[0]`` sent during the reset is the first access after it and must return
+zero. The scenario, ``range16_17``, then runs from the reset state, and its
+conditions all have a zero user mask, so every hit that it expects needs the fill
+that the end of the reset starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 30 22 8 8
+
+   * - Test
+     - Scenario and options
+     - What it shows
+     - Pass criterion
+     - Review row
+     - Status
+   * - ``range16_17``
+     - ``range16_17``, ``+hit_checks``
+     - reads and writes at the first and last beat of ranges 16 and 17 and one beat
+       outside each, a burst entering range 16 on its third beat, conditions on range
+       16, range 17, both with range 0 and every release 1 range, and port 0's trace
+       kept by range 17 alone
+     - full compare and every hit
+     -
+     - see Results below
+   * - ``user_match``
+     - ``user_match``, ``+hit_checks``
+     - user values under full and partial masks on writes and reads, a near miss in
+       each nibble, a zero mask, and a user test joined with range 16 on one beat
+     - full compare and every hit
+     -
+     - see Results below
+   * - ``user_wrong_last``
+     - ``user_wrong_last``, ``+hit_checks``
+     - early and missing RLAST and early WLAST on transactions that the user test
+       accepts or rejects, and a B and an R with no transaction, which skip it
+     - full compare and every hit
+     - N5
+     - see Results below
+   * - ``user_w_replay_write``
+     - ``user_w_replay``, ``+hit_checks +skew0_ns=12 +holdoff_delay_ns=70``
+     - a ``COND_USER`` write that reaches port 0 while it replays 16 staged W beats
+       of a write with ``AWUSER`` 0x0003, the hold-off covering the last 12
+     - full compare, every hit, and the measured hold-off equal to the holdoff line
+     - N1
+     - see Results below
+   * - ``user_writes_back_to_back``
+     - ``user_writes_back_to_back``, ``+hit_checks +user_burst``
+     - eight ``COND_USER`` writes of port 2 back to back between two phases of
+       traffic, each condition firing on its old value before them and its new value
+       after
+     - full compare, every hit, each write within 15 core cycles of the one before
+     - N2
+     - see Results below
+   * - ``user_random``
+     - ``user_random``, ``+hit_checks``
+     - random traffic with user fields from a small set, random user values and
+       masks, ranges 16 and 17 in conditions and trace range sets on every port
+     - full compare and every hit
+     -
+     - see Results below
+   * - ``user_reset_mid_fill``
+     - ``range16_17``, ``+hit_checks +user_reset_test``
+     - a core reset inside a fill after the tables were filled with a stale value,
+       and a register read as the first access after it
+     - the reset inside the fill, the read returning zero, full compare and every hit
+     - N2
+     - see Results below
+
+Each of these has a ``_wrong`` twin. ``tb/top/user_twins.py`` writes the twins'
+expected results with the reference model from a copy of the scenario with one
+setting or event changed, and prints the hit line on which each twin must fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Twin
+     - Change in the copy
+     - Fails on
+   * - ``range16_17_wrong``
+     - range 16 based 8 bytes lower
+     - the beat just below range 16 expected to hit condition 0
+   * - ``user_match_wrong``
+     - condition 1's mask ignoring nibble 2 as well
+     - a read one nibble off expected to hit
+   * - ``user_wrong_last_wrong``
+     - condition 0's user mask zero, as if a wrong last flag skipped the user test
+     - an early RLAST of a rejected master expected to hit
+   * - ``user_w_replay_write_wrong``
+     - no holdoff line, so the write applies before the replay record
+     - condition 1 expected on the replayed write, whose range 16 beat the copy
+       tests with the new value
+   * - ``user_writes_back_to_back_wrong``
+     - the last of the eight writes left out
+     - condition 7 expected on its old value
+   * - ``user_random_wrong``
+     - port 0 condition 0's user mask zero
+     - a write that the mask rejects expected to hit
+   * - ``user_reset_mid_fill_wrong``
+     - ``+user_after_reset=ffff7777``
+     - the stale value expected from the first access after the reset
+
+The acceptance traffic carries conditions 4 to 7 on every port on top of its release 1
+settings (``tests/cases/acceptance_user/settings.txt``): range 16 with user nibble 0
+equal to 5, reads in range 16 or 17, user nibble 3 equal to A in any range, and writes
+in range 0 or 17 with user nibble 1 equal to 3. ``tb/top/acceptance_user.py`` builds
+the acceptance scenarios with them, checks that each added condition fires at least
+three times and that one of them fires on every port, and writes the scenario and
+the model's results. ``acceptance`` and ``acceptance-long`` run with ``+hit_checks``.
+The added conditions are not step sources and the trace settings are unchanged, so
+the breakpoints, the log and the trace are those of the release 1 acceptance traffic
+and only the hits and ``HITS`` grow.
+
 Directed unit tests
 -------------------
 
@@ -1508,6 +1658,8 @@ CI and release runs
        on a garbled line; each must fail
    * - ``make -C tb/top coverage-return-arms``
      - the Verilator return-arm artefact that ``tb/top/coverage_notes.txt`` relies on
+   * - ``make -C tb/top user-tests``
+     - the range and user tests and their twins (also in ``full``)
    * - ``make -C tb/top reset-tests``
      - the three ``*_reset_first`` tests and their wrong expectations (also in ``full``)
    * - ``make -C tb/top rates``
