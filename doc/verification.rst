@@ -780,28 +780,28 @@ that the end of the reset starts.
        kept by range 17 alone
      - full compare and every hit
      -
-     - see Results below
+     - pass (run record Range 16 and 17 and user tests at the top level)
    * - ``user_match``
      - ``user_match``, ``+hit_checks``
      - user values under full and partial masks on writes and reads, a near miss in
        each nibble, a zero mask, and a user test joined with range 16 on one beat
      - full compare and every hit
      -
-     - see Results below
+     - pass (run record Range 16 and 17 and user tests at the top level)
    * - ``user_wrong_last``
      - ``user_wrong_last``, ``+hit_checks``
      - early and missing RLAST and early WLAST on transactions that the user test
        accepts or rejects, and a B and an R with no transaction, which skip it
      - full compare and every hit
      - N5
-     - see Results below
+     - pass (run record Range 16 and 17 and user tests at the top level)
    * - ``user_w_replay_write``
      - ``user_w_replay``, ``+hit_checks +skew0_ns=12 +holdoff_delay_ns=70``
      - a ``COND_USER`` write that reaches port 0 while it replays 16 staged W beats
        of a write with ``AWUSER`` 0x0003, the hold-off covering the last 12
      - full compare, every hit, and the measured hold-off equal to the holdoff line
      - N1
-     - see Results below
+     - pass (run record Range 16 and 17 and user tests at the top level)
    * - ``user_writes_back_to_back``
      - ``user_writes_back_to_back``, ``+hit_checks +user_burst``
      - eight ``COND_USER`` writes of port 2 back to back between two phases of
@@ -809,21 +809,21 @@ that the end of the reset starts.
        after
      - full compare, every hit, each write within 15 core cycles of the one before
      - N2
-     - see Results below
+     - pass (run record Range 16 and 17 and user tests at the top level)
    * - ``user_random``
      - ``user_random``, ``+hit_checks``
      - random traffic with user fields from a small set, random user values and
        masks, ranges 16 and 17 in conditions and trace range sets on every port
      - full compare and every hit
      -
-     - see Results below
+     - pass (run record Range 16 and 17 and user tests at the top level)
    * - ``user_reset_mid_fill``
      - ``range16_17``, ``+hit_checks +user_reset_test``
      - a core reset inside a fill after the tables were filled with a stale value,
        and a register read as the first access after it
      - the reset inside the fill, the read returning zero, full compare and every hit
      - N2
-     - see Results below
+     - pass (run record Range 16 and 17 and user tests at the top level)
 
 Each of these has a ``_wrong`` twin. ``tb/top/user_twins.py`` writes the twins'
 expected results with the reference model from a copy of the scenario with one
