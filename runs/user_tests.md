@@ -38,6 +38,7 @@ conditional string operator gives, and the twin lines have one space.
 | `make -C tb/top user-tests` | 4 of 14 (only the VERSION failure in the tests) | 14 of 14 |
 | `acceptance`, `acceptance_wrong`, `acceptance_trace_wrong` | not run | 3 of 3, `hits: 472 expected, 472 from the port cores` |
 | `reorder`, `anomalies`, `link_events`, `cable_pull` with `+hit_checks` | not run | pass, 7, 29, 3 and 4 hits equal to the model |
+| `make -C tb/top acceptance-long SEEDS="1 2 3 4 5" JOBS=5` | not run | 5 of 5, 10,401 cycles each (0x1000 to 0x38A0), 2,394, 2,435, 2,409, 2,419 and 2,318 hits equal to the model, 3 breakpoints each, 288 to 299 s a seed |
 
 Lines from the passing runs:
 
@@ -74,9 +75,7 @@ only the measured line tells those two apart.
 
 ## Not run
 
-The full list was not run on the release 2 merge, only the runs above.
-`acceptance-long` and a run on the later release 2 commits have their own record
-lines in Verification when they are made. The timing of the replay write holds for
+The full list was not run on the release 2 merge, only the runs above. The timing of the replay write holds for
 this RTL and Verilator's fixed clock phases; a change in the bridge's or the
 receiver's latency moves the landing, which the run then reports as a failure with
 the measured line.
