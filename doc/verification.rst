@@ -658,14 +658,16 @@ wrong expectation, and that run passes only by failing on the line it names.
      - R1, S5, V4
      - pass
    * - ``acceptance``
-     - ``acceptance``, ``+stop_hold=4``
+     - ``acceptance``, ``+stop_hold=4 +hit_checks``
      - the release acceptance traffic: out-of-order completions, interleaved and
        same-ID read beats, IDs reused right after their completion and a cable pulled
        mid-burst on all four ports, a three-port sequence and two more breakpoints,
-       every trace filter set, gap and loss records
-     - full compare, 1,220 trace records and four frozen histories
+       every trace filter set, gap and loss records, and conditions 4 to 7 on ranges
+       16 and 17 and user values on every port
+     - full compare, 1,220 trace records, four frozen histories and 472 hits
      - R1, R5, R9
-     - pass on 26f79ae
+     - pass on the release 2 merge (run record Range 16 and 17 and user tests at
+       the top level); fails on the release 1 RTL, which has neither
    * - ``negative``
      - ``reorder`` against ``tests/cases/tb_negative/reorder_expected.txt``
      - the testbench fails on a wrong expectation (first breakpoint one cycle late)
