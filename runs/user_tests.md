@@ -50,6 +50,12 @@ user_reset_mid_fill:      core reset 4.5 core cycles after the COND_USER write r
 user_random:              hits: 297 expected, 297 from the port cores
 ```
 
+The same runs on a merge with the later release 2 commits (specification a8d56d4,
+RTL 9f626f3, whose user tables are explicit DP16KD cells) gave the same results:
+`make -C tb/top user-tests` 14 of 14, `acceptance` and `acceptance_wrong` pass, and
+the replay write again measured `holdoff 0 0000001048 5 c`. `acceptance-long` was
+not repeated there.
+
 ## Placing the replay write
 
 `user_w_replay_write` must land its write so that the hold-off starts at the C5 cycle
