@@ -52,7 +52,8 @@ user_random:              hits: 297 expected, 297 from the port cores
 
 The same runs on a merge with the later release 2 commits (specification a8d56d4,
 RTL 9f626f3, whose user tables are explicit DP16KD cells) gave the same results:
-`make -C tb/top user-tests` 14 of 14, `acceptance` and `acceptance_wrong` pass, and
+`make -C tb/top user-tests` 14 of 14, `acceptance`, `acceptance_wrong` and
+`acceptance_trace_wrong` pass, and
 the replay write again measured `holdoff 0 0000001048 5 c`. `acceptance-long` was
 not repeated there.
 
