@@ -82,9 +82,13 @@ the three flops through the pad net and fixes the output and enable flops in the
 slice tile nearest the ball (column 18, row 93). The capture flop runs on
 ``clk_dq7``, and nextpnr gives all eight flip-flops of a slice tile one clock and
 one LSR net, so fixing it in the same tile stops placement at once. It sits in the
-tile above instead (column 18, row 92). A trial placement of the ball and one flop
-alone routed the pad to row 92 in 0.659 ns at most, as to row 93, against 0.721 to
-0.867 ns for the other tiles tried (columns 16, 17, 19 and 20 of row 93, and row 91). A small region around the ball was
+next tile of the row instead (column 17, row 93). A trial placement of the ball and
+one flop alone routed the pad to rows 92 and 93 of column 18 in 0.659 ns at most,
+against 0.721 to 0.867 ns for the other tiles tried (columns 16, 17, 19 and 20 of row
+93, and row 91). Row 92 lies in port 0's region, and with the flop fixed there the
+heap legaliser stalled on three seeds of four, trying port 0's cells in that tile
+(full run 26), so the capture flop gives up up to 0.2 ns of its read setup for a
+tile outside every region. A small region around the ball was
 tried first, and on two seeds of four the legaliser found its slices taken and gave
 up on DQ7's data flop (full run 24).
 

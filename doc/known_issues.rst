@@ -232,42 +232,6 @@ Failing tests
        1 + ceil((170 - 30) / 100) = 3 cycles early, inside the 2 to 5 of Sequencer
        and stop. ``trigger_window`` checks the stamp against that window and passes.
        The test stays in the list as a miss of the requirement
-   * - trace unit ``core-reset`` (``make -C tb/unit/trace core-reset``)
-     - a ``clk_core`` reset asserted in the cycle that decides a WRITE resets the
-       trace FIFO's read side under the engine, which saw the head valid a cycle
-       earlier. The WRITE still issues and the lanes take ``mem[0]``, so record 49 of
-       the ring repeats record 48. Design review row D1
-   * - trace unit ``sdram-reset-phase`` (``make -C tb/unit/trace sdram-reset-phase``)
-     - ``rst_sdram`` clears the command and address pins asynchronously, and falling
-       0.4 ns after the SDRAM's clock edge with a WRITE on the pins it breaks the
-       SDRAM's input hold time. Design review row D2
-
-   * - trace unit ``losses`` (``make -C tb/unit/trace losses``)
-     - the filter keeps one pending loss record, and a new ``loss_valid`` replaces it
-       and clears its flush flag. Ports 0 and 1 each lose their link a second time
-       before the first loss record is written (300 core cycles after the first loss,
-       and in the cycle in which the port core answers the first), so the first loss
-       record of each is missing: ``TRACE_STORED`` 1,019 against 1,021, and record 201, port
-       0's loss of cycle 0x106e, is not there. The history queues its losses (History,
-       latency and capture design notes, Which events write an entry). At the top level
-       the link manager retrains only after ``flush_done``, so no top-level test makes
-       it. The case stays outside ``all`` until the filter queues its losses
-
-   * - top-level ``loss_budget``, ``loss_two_ports``, ``loss_twice``
-     - the port leaves the live set in the cycle its loss is seen, so the summaries it
-       still drains reach the sequencer late and ``LATE_COUNT`` rises across the loss
-       (0 to 1, 3 and 2), against History, latency and trace, Trace. In ``loss_budget``
-       and the first loss of ``loss_twice`` port 1's loss record reaches its FIFO head
-       97 core cycles after ``rx_lost`` and the merge waits for it as long, against 80
-       in Budgets, Link loss. The trace, the FIFO fills (45 records at most on port 0)
-       and the release of the other ports' cycles are within their bounds
-   * - top-level ``loss_drained_end``
-     - port 1's breakpoint at 0x112c lies in a record it drains after a CRC error, and
-       ``POST_COUNT`` is 0. The summary reaches the sequencer late, so ports 0, 2 and 3
-       commit two history entries of cycle 0x112d past the capture end before the
-       breakpoint is processed, and ``LATE_COUNT`` rises by 2. The trace holds no
-       record past the capture end in this run, which the merge's 63-cycle hold on a new
-       loss record gave; that hold is a margin, not a bound
 
 Design weaknesses
 -----------------
@@ -286,24 +250,39 @@ Design weaknesses
        core out-of-context runs, run 9), on the ID table loop, which that change did
        not touch. Seeds 2 to 4 give 107.37, 109.19 and 107.52 MHz. The loop has about
        5 % margin on a good placement. The pod runs the port core at 75 MHz
-   * - merge stopped by several link losses in a row
-     - found by reasoning on the merge's rule for lost ports: while a lost port's loss
-       is open and its FIFO head is empty, the whole merge waits. When the drain does
-       not reach the end of the last good cycle (a port that was resynchronizing), the
-       loss record waits for the flush walk, and the merge stops for up to about 8 µs.
-       One such stop keeps the Record FIFO bound at 446 of 514 places, but two or more
-       of them back to back, with every budget at its maximum, can fill a port FIFO,
-       and the records lost are counted with an overflow gap record. The loss tests
-       lose ports that are live, so none of them makes it
 
-   * - a REFRESH cut out of the SDRAM pin stages by a ``clk_sdram`` reset
-     - ``rst_sdram`` clears the command pin stages at once, so that a command held
-       there while PLL0 stops the clock does not reach the SDRAM twice. If a REFRESH
-       was among them, the controller's refresh at the start of the reset comes about
-       12 cycles after it, and the gap since the refresh before can pass the 7.8 µs
-       schedule (976 cycles) by a few cycles when that one came early. Found by reading
-       the RTL; the ``sdram-reset`` case does not hit it. The data sheet bounds only
-       the average, which one late refresh does not break
+   * - a command in the last SDRAM pin register when PLL0 stops the clock
+     - if PLL0 stops the clock within 4 ns after a ``clk_sdram`` edge, the SDRAM never
+       sees the command in the last pin register, so after a reset the engine counts
+       every bank open and refreshes at once. A refresh lost that way falls in the
+       stop's waived gap (one SDRAM refresh gap per stop of the reference clock,
+       above). With the clock running no command is cut: the trace unit case
+       ``sdram-reset-refresh`` compares the engine's REFRESH count with the SDRAM
+       model's (81 against 80 before the change, equal after)
+   * - SDRAM watches of the top-level testbench and the pin stages' drain
+     - the watches ``SDRAM pins, commands`` and ``trace FIFO, SDRAM side`` judge against
+       ``rst_sdram`` itself, while by Clocks and resets the pin stages drain and the
+       FIFO's read side may pop for up to three ``clk_sdram`` edges after a reset. The
+       PLL0 unlock runs of the top-level list write nothing to the SDRAM, so neither
+       happens there and the watches do not see it; the trace unit cases
+       ``sdram-reset`` and ``sdram-reset-phase`` run it with the clock going
+   * - a second flush walk after every link loss
+     - found by reading ``ctx_front.sv``: the link manager lowers ``flush_request`` only
+       in the cycle after ``flush_done``, so the port core starts a second walk after
+       the first. It sends no event and does not pulse ``loss_drained`` again, and the
+       link is down meanwhile, so nothing is lost; not changed
+   * - fixed-phase crossing bound
+     - ``make cdc-routed`` bounds the ``clk_dq7`` to ``clk_sdram`` crossing by the
+       routed wire against the 7.167 ns window worked from the PLL settings, without
+       clock skew or setup, and takes both clocks to be on global nets. ``make
+       dq7-margin`` adds the assumed 0.3 ns skew and stops if any DQ7 flop's clock comes
+       through fabric, which the first routed run of ``clk_dq7`` did (one load, so
+       nextpnr left it off the global network; it has a ``DCCA`` now)
+   * - link loss drain bound
+     - the 70 core cycles from ``rx_lost`` to ``loss_drained`` (Budgets, Link loss) are
+       derived, not reached. No run drains a record FIFO at its cap of 6 with a 16-beat
+       replay behind it; the longest drain seen is 29 core cycles (``pull_after_hit``,
+       port 2), and the port core's simulation check stops a run past the bound
    * - no top-level test of a ``clk_sdram`` reset with the clock running
      - at the top level ``rst_sdram`` comes only with a PLL0 unlock, which stops the
        clock, and ``reset_tests.svh`` counts any SDRAM command while ``rst_sdram`` is

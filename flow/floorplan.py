@@ -120,9 +120,10 @@ for cell_name, cell in ctx.cells:
 # for them was tried first: on two seeds of four the heap legaliser found its slices
 # taken by free cells and gave up on DQ7's data flop (full run 24). nextpnr gives all
 # flip-flops of a slice tile one clock and one LSR net, so the capture flop, which runs
-# on clk_dq7, takes the tile above. A trial placement of the ball and one flop alone
-# routed the pad to row 92 in 0.659 ns at most, the same as to row 93.
-DQ7_BELS = {"I": "X18/Y93/SLICEA.FF0", "T": "X18/Y93/SLICEA.FF1", "O": "X18/Y92/SLICEA.FF0"}
+# on clk_dq7, takes the next tile of row 93. Row 92 routes the pad as fast, but it lies
+# in port 0's region, whose cells the heap legaliser then kept trying in that tile, and
+# placement stalled on three seeds of four (full run 26).
+DQ7_BELS = {"I": "X18/Y93/SLICEA.FF0", "T": "X18/Y93/SLICEA.FF1", "O": "X17/Y93/SLICEA.FF0"}
 dq7_cells = {}
 for cell_name, cell in ctx.cells:
     if cell.type != "TRELLIS_IO" or "B" not in cell.ports or cell.ports["B"].net is None:

@@ -309,7 +309,7 @@ fail_trace_edges_wrong     := FAIL: trace ring past the stored count: 8 of 8 wor
 
 # Link losses beside a port at its full trace budget, with the bounds of Budgets, Link
 # loss, in core cycles after rx_lost: port_live low and the loss record written within
-# 74, the loss record at its FIFO head within 80, the other ports held for at most 80
+# 74, the merge waiting on the lost port for at most 80, the other ports held for at most 80
 # a loss (160 for two ports in a row), and the trace FIFO of a port without a loss at
 # most 308 records (329 for two ports). LATE_COUNT must not change across a loss. Each
 # test has a twin whose trace has two records swapped, and three more twins set a
