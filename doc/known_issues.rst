@@ -66,41 +66,40 @@ Requirements not met
 Release 2
 ---------
 
-Release 2 (ranges 16 and 17 and the user test) is specified and in the reference
-model. Its RTL, its top-level tests and its LUT bar record are not in this state.
+Release 2 (ranges 16 and 17 and the user test) is specified, in the reference model,
+in the RTL and tested at the pins, but it is not closed: no place and route of the
+release 2 RTL was run, and its LUT bar is missed.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Reason
-   * - LUT bar of release 2, at risk
-     - the bar is 1,188 LUT sites for both features over four ports (Matchers, release
-       2 design, Budget). Probe syntheses of the pieces (run record Release 2 matcher
-       budget, probe syntheses) put the per-port fill word logic at 160 LUT sites,
-       where the plan gave the whole user test about 70, and the estimate at about
-       1,510 to 1,680. A fill engine shared by the four ports would come to about
-       1,050 but changes the hold-off and the plan, and was not adopted. The figure
-       that decides is the hierarchical synthesis of both releases, not yet run
-   * - release 2 RTL
-     - not built in this state: the matchers, port settings, register bank and trace
-       filter changes of Interface, Ranges 16 and 17 and the user test
-   * - release 2 top-level tests
-     - not written: ``range16_17_hit_miss``, ``user_hit_miss``, ``user_wrong_last``,
-       ``user_w_replay_write``, ``user_reset_mid_fill`` and ``user_writes_back_to_back``
-       (design review rows N1, N2 and N5). The model's scenarios for the first five
-       are in ``tests/cases/traffic`` (``range16_17``, ``user_match``,
-       ``user_wrong_last``, ``user_w_replay``, ``user_writes_back_to_back``), with
-       ``user_random`` beside them. A core reset has no scenario line, so
-       ``user_reset_mid_fill`` can be checked only against the core-cycle model
-       (``podmodel.usertables``)
+   * - LUT bar of release 2, not met
+     - ``make lut-bar`` (run record LUT bar of the second release, RTL of commit
+       2fef0b3) counts 1,672 LUT sites added over the units that grow against a bar
+       of 988, a tenth of the release 1 matchers, which measure 9,888 for four ports
+       in the same synthesis. The two ranges and their range-select bits take 184 a
+       port (160 of them the four carry chains), so they alone use 736 of the 988. The
+       fill's word logic takes 160 a port: each of its 32 bits is a function of 12
+       inputs, four LUT4 at least. Three ways of writing it gave 178, 178 and 242
+       LUT4 for the user test. A fill engine shared by the four ports, working from
+       the register mirror, would save about 480 and changes the hold-off; it is the
+       next change and is not built. Nothing else was cut to make room
+   * - release 2 closure
+     - not run: the out-of-context port core at 100 MHz was (107.41, 110.22 and 105.34
+       MHz on seeds 1 to 3, run record Release 2 matchers), but no ``make full`` of the
+       release 2 RTL, no release 2 record, coverage, netlist smoke or planted faults on
+       it. The release figures of this state are release 1.1's
+   * - hold-off after a core reset
+     - the fill starts at the port's reset copy, one core cycle after ``rst_core``,
+       so its entries are written in cycles 2 to 17 counted as Interface counts them
+       from the core reset. No event reaches a port that early after a reset, so no
+       hold-off is missed, but Interface should name the copy
    * - release 2 model unit tests by the model's writer
      - ``tests/model/test_model_release2.py`` was written from the specification by
        the engineer who wrote the release 2 model, not by another one. Each of its
        rules fails on a planted wrong model in the same file
-   * - ``VERSION`` check of the top-level testbench
-     - the interface gives ``VERSION`` as ``0x00020000`` for release 2, and the
-       testbench still expects release 1's ``0x00010000``
    * - hold-off of a fill that the model is not told about
      - the model works in prototype cycles, so a ``COND_USER`` write made while
        traffic runs needs a ``holdoff`` line naming the events it covers; without
