@@ -434,8 +434,10 @@ on the second release; its N3 concerns release 1 and is in the table above.
        port B with whole words worked from all eight conditions' user registers, one
        entry a cycle in 16 core cycles (Matchers, release 2 design).
      - top-level testbench ``user_w_replay_write`` (a ``COND_USER`` write while the
-       port drains a 16-beat W replay, every hit checked against the model); not yet
-       written or run
+       port drains a 16-beat W replay, every hit checked against the model, and the
+       events the hold-off covered measured against the scenario's line) with its twin
+       ``user_w_replay_write_wrong``, both as expected (run record Range 16 and 17 and
+       user tests at the top level)
    * - N2
      - Block RAM keeps its contents through a core reset while the registers return to
        zero, so after a reset a zero mask failed user ``0x0000``, and a fill cut short
@@ -448,8 +450,9 @@ on the second release; its N3 concerns release 1 and is in the table above.
      - top-level testbench ``user_reset_mid_fill`` (a core reset in mid-fill and a
        register access in the first cycle after it) and ``user_writes_back_to_back``
        (eight ``COND_USER`` writes back to back); model unit tests of the fill and
-       hold-off (``tests/model/test_model_release2.py``, run); top-level tests not yet
-       written or run
+       hold-off (``tests/model/test_model_release2.py``). Both top-level tests pass and
+       their twins fail as they must; the reset test shows the refill through every
+       hit afterwards, since no event can reach the tables during the reset's fill
    * - N4
      - Distributed-RAM tables take 48 LUT sites a port, which a count of LUT4 and
        ``CCU2C`` alone counts as zero, and the bar had no fixed figure.
@@ -457,9 +460,9 @@ on the second release; its N3 concerns release 1 and is in the table above.
      - The bar is 1,188 LUT sites, or a tenth of the release 1 matchers if they
        measure less in the same synthesis, counted with two sites a ``CCU2C`` and six
        a ``TRELLIS_DPR16X4``. The tables are in block RAM, 156 of 208 in all.
-     - hierarchical synthesis of both releases in one run record (LUT bar record);
-       not yet run. The probe syntheses (run record Release 2 matcher budget, probe
-       syntheses) put the estimate over the bar (known issues)
+     - ``make lut-bar``, run record LUT bar of the second release: 1,672 LUT sites
+       added against a bar of 988, missed and listed in the known issues; the user
+       tables are 16 ``DP16KD`` with no LUT RAM
    * - N5
      - A wrong-last anomaly falls on a tracked read, whose slot holds ``ARUSER``, yet
        the anomaly skipped the user test, so a condition set on one master's user
@@ -468,5 +471,5 @@ on the second release; its N3 concerns release 1 and is in the table above.
      - The wrong-last anomaly takes the user test with its transaction's user field,
        and only a completion with no tracked transaction skips it (Matchers and
        conditions, User test).
-     - top-level testbench ``user_wrong_last``; model unit tests (run); top-level
-       test not yet written or run
+     - top-level testbench ``user_wrong_last`` and its twin ``user_wrong_last_wrong``
+       (as expected); model unit tests
