@@ -30,6 +30,13 @@ if [ $status -eq 0 ]; then
     --log "$out/pnr.log"
   status=$?
   rm -f "$out/route_in.json"
+
+  # nextpnr exits 0 even when a file it writes is cut short (a full disk, seen once),
+  # so every routed output must be whole before the stage can pass.
+  if [ $status -eq 0 ]; then
+    python3 flow/routed_outputs.py "$out/report.json" "$out/routed.json" "$out/routed.sdf" "$out/$top.config" \
+      || status=1
+  fi
 fi
 
 # The summary and picture are made even when timing fails, because that is when
