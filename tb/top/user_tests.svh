@@ -63,8 +63,8 @@
 `ifdef POD_PROBES
 
   // core cycles, and the port setting writes as the ports' settings registers take them
-  longint core_cycles = 0;
-  always @(posedge dut.clk_core) core_cycles++;
+  longint core_cycle_count = 0;
+  always @(posedge dut.clk_core) core_cycle_count++;
 
   longint user_write_cycle[$];
   realtime user_write_time[$];
@@ -72,7 +72,7 @@
 
   always @(negedge dut.clk_core)
     if (dut.set_write && cond_user_port(int'(dut.set_address)) >= 0) begin
-      user_write_cycle.push_back(core_cycles);
+      user_write_cycle.push_back(core_cycle_count);
       user_write_time.push_back($realtime);
       user_write_address.push_back(int'(dut.set_address));
     end
@@ -110,7 +110,7 @@
         if (longint'(dut.g_port[p].u_port.c0_cycle) != record) index = 0;
         record = longint'(dut.g_port[p].u_port.c0_cycle);
         event_port_of.push_back(p);
-        event_cycle_at.push_back(core_cycles);
+        event_cycle_at.push_back(core_cycle_count);
         event_record.push_back(record);
         event_index.push_back(index);
         index++;
