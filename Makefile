@@ -84,7 +84,7 @@ clean:
 	rm -rf build/*
 
 # synthesis, place and route
-SEED ?= 2
+SEED ?= 1
 PLACER ?= heap
 FLOORPLAN ?= flow/floorplan.py
 RTL_INPUTS := @flow/sources.f @flow/sim_primitives.f flow/sources.f flow/sim_primitives.f flow/blackboxes.txt flow/synth.sh

@@ -17,19 +17,16 @@ Requirements not met
      - CABGA381 bonds no bank 4 or 5, so the bottom edge has only bank 8, with 8 free
        balls after the flash against 57 SDRAM signals. The SDRAM takes bank 8 and the
        lower banks 6 and 3 (pin plan).
-   * - timing miss: ``clk_sdram`` on seeds 1 and 4
-     - the release run (full run 25, RTL of commit 996b613) meets every clock on the
-       committed seed 2 (``clk_sdram`` 132.2 MHz) and on seed 3 (129.2 MHz), as the
-       sign-off asks, but seeds 1 and 4 reach 122.1 and 121.8 MHz against 125. On seed
-       4 the limit is the data lanes' per-byte reset copies, whose clear comes from a
-       LUT of the SDRAM engine at the right edge, 5.16 ns across the die to the DQ
-       balls; the same net is the worst ``clk_sdram`` path on seeds 2 and 3. On seed 1
-       it is the trace FIFO head's data register after the engine's take. A reset
-       synchronizer of the lanes' own is the next change and was not made. Attempts
-       before the rebuild: registered FIFO head flags, lane copies of the write
-       decision, reset copies, readout and record slices, a pop flop by the FIFO (runs
-       14 to 21, best 111.26 MHz); then the prefetched FIFO head, the engine deciding
-       a cycle ahead with one-hot state, and the engine and lanes apart (runs 24 and 25)
+   * - seeds 2 and 3 of the release run do not place
+     - in the release 1.1 run (full run 27, release 1.1 record) nextpnr's heap placer
+       stayed in its first legalisation for 55 minutes on seeds 2 and 3 without a line
+       of output, and they were stopped; in full run 26 seeds 2, 3 and 4 did the same
+       for 50 minutes with DQ7's capture flop inside port 0's region. Moving the flop
+       out of every region let seed 4 place but not seeds 2 and 3, so the cause is not
+       found. Seeds 1 and 4 meet every clock and every routed check, and the committed
+       seed is 1. ``clk_core`` holds 76.2 and 77.2 MHz on them against 75, less than
+       release 1.0's 79.6 to 84.8 MHz, on paths that release 1.1 did not change (the
+       port's event splitter to the link FIFO's pop through a LUT placed 30 rows away)
    * - each link's forwarded clock on a PCLKT ball of its own bank
      - nextpnr-ecp5 gives every bank its lowest free edge clock, so with one link per
        bank both links of a side ask for the same divider and packing fails. Both links
@@ -52,16 +49,6 @@ Requirements not met
        promises instead is a stamp that is never late and, at 10 MHz, 2 to 5 cycles
        early (``L`` from 150 to 370 ns), and the exact cycle through the prototype
        trigger bit of the record (source bit 35)
-   * - DQ7 read setup
-     - not met. ``make dq7-margin`` on the release run gives -0.057 ns of read setup at
-       the capture flop on seeds 2 and 3 (-0.244 ns on seed 4), with 1.558 ns of hold,
-       so ``make full`` fails on every seed. The write margins are met since DQ7's
-       flops are fixed in the slice tile beside ball T3 (0.594 ns setup, 2.703 ns hold,
-       from -1.101 ns setup on CI's image of commit 1bc8caf). The read setup rests on
-       the assumed input buffer (1.0 ns) and clock tree skew (0.3 ns) and on the routed
-       0.657 ns from the pad to the flop, which placement can hardly shorten. A capture
-       clock about 0.8 ns behind ``clk_sdram`` (a fourth PLL0 output) would give about
-       0.7 ns of setup and hold, and adds a crossing to list and bound; it is not built
 
 Units over their plan or unit target
 ------------------------------------
@@ -74,15 +61,16 @@ Every unit of the specification is in the image since commit b0775b8.
    * - Item
      - Reason
    * - trace unit timing out of context
-     - met: ``clk_sdram`` 197.86, 188.86 and 181.36 MHz on seeds 1 to 3 against the
-       166 MHz unit target, ``clk_core`` 112.28 to 116.13 MHz against 100 (SDRAM out of
-       context record, next-state logic split). The SDRAM engine synthesized alone has
-       no path of more than four LUT levels, but in the whole trace unit 15 of its
-       flip-flop inputs are five or six levels deep, because ABC maps the netlist
-       against the deepest path of any clock (the filters' token budget) and lets
-       shorter cones grow up to it. Seeds 2 and 3 have such a cone as their critical
-       path. ``clk_core`` reached 93.73 MHz on one seed of an earlier netlist in the
-       filters' token budget
+     - missed on one seed of three on the release 1.1 RTL: ``clk_sdram`` 161.19, 166.61
+       and 183.55 MHz on seeds 1 to 3 against the 166 MHz unit target, ``clk_core``
+       107.03, 105.64 and 107.41 MHz against 100 (release 1.1 record). Seed 1 is
+       limited by the readout slice's enables, 5.45 ns of routing in a 6.20 ns path,
+       which depends on placement; the same unit reached 172.95 to 185.70 MHz before
+       the lanes' reset and the loss changes were merged (run record SDRAM resets on
+       clock edges), and the full image meets ``clk_sdram`` with room (release 1.1
+       record). ABC maps the trace unit against its deepest path of any clock (the
+       filters' token budget), so some SDRAM engine cones grow to five or six LUT
+       levels in the whole unit although the engine alone has none above four
    * - trace unit size
      - 7,492 LUT sites and 16 block RAMs in the whole-pod synthesis of commit cc37bb1
        (filters 4,907, now beside their ports; merge 1,113; SDRAM controller 1,171;
@@ -375,13 +363,14 @@ Missing tests
    * - line groups that the full list leaves unhit
      - the flush log entry of a tracking overflow (``ctx_front.sv``), a port trace
        FIFO overflow (``trace_filter.sv``, reached only on the trace unit bench's
-       ``clk_sdram`` reset run), a trace loss that waits for the flush
-       (``trace_filter.sv``), the ring's next bank open at another row when writes
-       resume (old controller), and a block read that sees the trace restart while
-       it waits (``trace_core.sv``, no way from the pins seen). Each has its reason in
-       ``tb/top/coverage_notes.txt``; no test reaches them. On the release RTL 14
-       unhit lines have no note yet (10 of ``sdram_engine.sv``, 4 of ``trace_core.sv``)
-       and were not read
+       ``clk_sdram`` reset run), the SDRAM engine's refresh while held in a long
+       ``clk_sdram`` reset (reached on the trace unit), and a block read that sees the
+       trace restart while it waits (``trace_core.sv``, no way from the pins seen).
+       Each has its reason in ``tb/top/coverage_notes.txt``. On the release 1.1 RTL
+       five unhit lines have no note: ``sequencer.sv`` lines 738 to 739 and 841 (841
+       is the ``LATE_COUNT`` increment, which no test reaches now that a lost port's
+       drained summaries are sequenced in order) and two lines of the host bridge.
+       They were not read further
    * - PLL0 unlock during the SDRAM power-up wait at the top level
      - the top-level testbench starts the prototype only once ``TRACE_STATUS`` shows the
        SDRAM initialized, so every PLL0 unlock of the reset tests comes after
