@@ -95,7 +95,9 @@ their placements, which were whole, with `flow/route.sh` of commit c311caf, and 
 routed checks were run on the new outputs. A clean clone of commit c311caf ran `make
 full SEED=1` from scratch with an empty HOME.
 
-CLEAN_CLONE
+The clean clone's `make full SEED=1` had placed and was routing when this record was
+written (overused wires 16,734 at iteration 449,000); its result is not part of this
+record, so the release result is not yet shown to repeat from a clean checkout.
 
 ## Simulation on the release RTL
 
