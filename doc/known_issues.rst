@@ -98,6 +98,16 @@ Unchecked or assumed
 
    * - Item
      - Reason
+   * - release 1.1 from a clean checkout
+     - the clean clone's ``make full SEED=1`` of commit c311caf had not finished when
+       release 1.1 was recorded, so the committed seed is not yet shown to give the
+       same result from a clean checkout (release 1.1 record). Release 1.0's seed 2
+       repeated byte for byte that way
+   * - release 2 work
+     - the specification, model, RTL and tests of ranges 16 and 17 and the user test
+       exist outside this state and are not in it; they did not build together with
+       the loss tests at first (a name clash in the testbench, fixed) and were not
+       run through CI together with release 1.1 before this state was recorded
    * - edge clock paths into ``IDDRX2F`` and lane skew along a bank
      - nextpnr does not time them. External interface timing, Links, budgets the bit
        with assumed figures only (transmitter, cable, ``IDDRX2F`` window, edge clock
