@@ -99,10 +99,10 @@ Unchecked or assumed
    * - Item
      - Reason
    * - release 1.1 from a clean checkout
-     - the clean clone's ``make full SEED=1`` of commit c311caf had not finished when
-       release 1.1 was recorded, so the committed seed is not yet shown to give the
-       same result from a clean checkout (release 1.1 record). Release 1.0's seed 2
-       repeated byte for byte that way
+     - the clean clone's ``make full SEED=1`` of commit c311caf passes every check
+       (``clk_core`` 75.5 MHz), but its bitstream differs from the working checkout's
+       seed 1 (76.2 MHz), whose placement was routed a second time by hand after a full
+       disk cut its outputs short; the cause was not looked into (release 1.1 record)
    * - release 2 work
      - the specification, model, RTL and tests of ranges 16 and 17 and the user test
        exist outside this state and are not in it; they did not build together with

@@ -35,7 +35,7 @@ trace record, and lets a lost port leave the live set once its drain is done.
 | Four-state run | no unknown control output after reset (Icarus) | 19 passed, 0 failed | `make sim4` on the release RTL |
 | Protocol models | the message and pipeline models run to a verdict | no error: message model 129,618 and 5,100 states, pipeline model 2,518,903 states; not rerun for this release, the context pipeline's state machine is unchanged | `make model` (`runs/make_model.md`) |
 | Planted faults | at least three, one in constraints or flow settings, each caught | 5 rows (one in the pin constraints), each caught | `make test` |
-| Bitstream | packs | packed on seeds 1 and 4 (1.68 MB), `make full` ends with `full: PASS` on both | release 1.1 run |
+| Bitstream | packs | packed on seeds 1 and 4 (1.68 MB), `make full` ends with `full: PASS` on both, and on seed 1 in a clean clone with an empty HOME (`clk_core` 75.5 MHz there) | release 1.1 run |
 | CI | about 20 minutes, clean checkout, empty HOME | 17 parts; on commit c311caf in a clean clone with an empty HOME, 16 passed and `sim` was killed by the out-of-memory killer while two full runs, a second CI run and simulations shared the machine (26 min 40 s); `make sim` then passed 4 of 4 in that clone. The last unloaded run took 15 min 42 s (release 1.0) | `.ci/run` |
 
 Not met, in short (each with its reason in `doc/known_issues.rst`):

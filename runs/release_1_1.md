@@ -95,9 +95,12 @@ their placements, which were whole, with `flow/route.sh` of commit c311caf, and 
 routed checks were run on the new outputs. A clean clone of commit c311caf ran `make
 full SEED=1` from scratch with an empty HOME.
 
-The clean clone's `make full SEED=1` had placed and was routing when this record was
-written (overused wires 16,734 at iteration 449,000); its result is not part of this
-record, so the release result is not yet shown to repeat from a clean checkout.
+The clean clone of commit c311caf with an empty HOME ended `full: PASS, seed 1, every
+clock met, bitstream packed, hold-routed cdc-routed pins-routed dq7-margin pass`, with
+`clk_core` 75.5 and `clk_sdram` 161.0 MHz. Its bitstream and SDF are not byte for
+byte those of the working checkout's seed 1 (76.2 MHz), which was routed a second
+time from its placement by hand after the full disk; the cause of the difference was
+not looked into.
 
 ## Simulation on the release RTL
 
