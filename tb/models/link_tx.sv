@@ -140,8 +140,8 @@ module link_tx
   end
 
   // stream counts
-  task automatic count_record(bit [319:0] p);
-    record_t r = unpack_record(p);
+  task automatic count_record(bit [319:0] packed_record);
+    record_t r = unpack_record(packed_record);
     if (r.aw_valid) begin
       balance += int'(r.aw_len) + 1;
       outstanding[{1'b0, r.aw_id}]++;

@@ -35,8 +35,8 @@ module prototype #(
   // every rising edge of clk_stop
   realtime stop_times[$];
 
-  task automatic start(longint first_cycle, real new_period_ns);
-    proto_cycle = 40'(first_cycle);
+  task automatic start(longint start_cycle, real new_period_ns);
+    proto_cycle = 40'(start_cycle);
     period_ns   = new_period_ns;
     running     = 1;
   endtask

@@ -105,8 +105,8 @@ module link_rx_check
     counts_valid = 0;
   endfunction
 
-  function automatic void count_record(bit [319:0] p);
-    record_t r = unpack_record(p);
+  function automatic void count_record(bit [319:0] packed_record);
+    record_t r = unpack_record(packed_record);
     if (r.aw_valid) begin
       balance += int'(r.aw_len) + 1;
       outstanding[{1'b0, r.aw_id}]++;
