@@ -33,6 +33,7 @@ rtl/seq/stop_latch.sv
 rtl/seq/bkpt_log.sv
 rtl/host/usb_fifo.sv
 rtl/host/host_proto.sv
+rtl/host/user_fill.sv
 rtl/host/regbank.sv
 rtl/host/port_readout.sv
 rtl/host/port_settings.sv

@@ -27,6 +27,12 @@ module host_bridge
   output logic [15:0]            set_address,
   output logic [31:0]            set_data,
 
+  // user-table writes to the ports
+  output logic [3:0]             table_entry,
+  output logic [USER_W/4-1:0][CONDITIONS-1:0] table_words,
+  output logic [PORTS-1:0]       table_write,
+  output logic [PORTS-1:0]       table_hold,
+
   // CONTROL pulses
   output logic                   release_stop,
   output logic                   set_stop,
@@ -240,6 +246,18 @@ module host_bridge
     reg_rdata  <= bank_rdata;
     block_data <= bank_block_data;
   end
+
+  user_fill user_fill (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .set_write   (set_write),
+    .set_address (set_address),
+    .set_data    (set_data),
+    .table_entry (table_entry),
+    .table_words (table_words),
+    .table_write (table_write),
+    .table_hold  (table_hold)
+  );
 
   regbank bank (
     .clk             (clk),

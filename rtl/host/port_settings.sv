@@ -13,9 +13,7 @@ module port_settings
 
   output logic [RANGES*RANGE_BITS-1:0]   ranges,
   output logic [DATA_MASKS*MASK_BITS-1:0] masks,
-  output logic [CONDITIONS*COND_BITS-1:0] conds,
-  output logic [CONDITIONS*USER_BITS-1:0] users,
-  output logic                           user_write
+  output logic [CONDITIONS*COND_BITS-1:0] conds
 );
 
   localparam logic [7:0] BLOCK = 8'(1 + PORT);
@@ -44,7 +42,6 @@ module port_settings
       ranges <= '0;
       masks  <= '0;
       conds  <= '0;
-      users  <= '0;
     end else if (mine) begin
       // range r at 0x10 + 4r, ranges 16 and 17 at 0xA0 + 4(r - 16): base low, base
       // high, limit low, limit high
@@ -75,13 +72,6 @@ module port_settings
           conds[c * COND_BITS + C_REORDER +: 9]  <= data[24:16];
         end
       end
-
-      // COND_USER[c] at 0xA8 + c
-      for (int c = 0; c < CONDITIONS; c++)
-        if (offset == 8'(8'hA8 + c)) users[c * USER_BITS +: USER_BITS] <= data;
     end
-
-  // Any COND_USER write starts a user-table fill as the register takes the value.
-  assign user_write = mine && offset[7:3] == 5'b10101;
 
 endmodule

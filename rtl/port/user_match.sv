@@ -1,18 +1,20 @@
 // User test of every condition: four nibble tables, one block RAM each, read at C5
-// beside the range compares and filled from the COND_USER registers.
+// beside the range compares and written by the shared fill beside the register bank.
 //
 // Each table entry holds one reject bit per condition, set when that nibble value fails
-// the condition's value and mask. A fill writes entries 0 to 15 of all four tables in
-// 16 cycles, starting after a core reset and at every COND_USER write, and a write
-// during a fill starts it again. Every condition is held off while a fill writes.
+// the condition's value and mask. The fill's words and its hold flag are registered
+// here before they reach the tables, so every table write falls inside the hold-off.
 module user_match
   import pod_pkg::*;
 (
   input  logic                              clk,
   input  logic                              rst_n,
 
-  input  logic [CONDITIONS*USER_BITS-1:0]   users,
-  input  logic                              user_write,
+  // table writes from the fill
+  input  logic [3:0]                        table_entry,
+  input  logic [USER_W/4-1:0][CONDITIONS-1:0] table_words,
+  input  logic                              table_write,
+  input  logic                              table_hold,
 
   // C5
   input  logic [USER_W-1:0]                 user,
@@ -26,38 +28,30 @@ module user_match
 
   localparam int NIBBLES = USER_W / 4;
 
-  // fill sequence
-  logic       reset_fill;
-  logic       filling;
-  logic [3:0] entry;
+  // The four ports take the same entry and words from the fill, so the keep stops
+  // synthesis from merging these registers across the ports.
+  logic [3:0]                         entry;
+  logic [NIBBLES-1:0][CONDITIONS-1:0] fill_word;
+  logic                               filling;
+  logic                               hold;
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      reset_fill <= 1'b1;
-      filling    <= 1'b0;
-      entry      <= '0;
+      filling <= 1'b0;
+      hold    <= 1'b1;
     end else begin
-      reset_fill <= 1'b0;
-      if (reset_fill || user_write) begin
-        filling <= 1'b1;
-        entry   <= '0;
-      end else if (filling) begin
-        filling <= entry != 4'd15;
-        entry   <= entry + 1'b1;
-      end
+      filling <= table_write;
+      hold    <= table_hold;
     end
 
-  assign holding = filling;
-
-  // entry words
-  logic [NIBBLES-1:0][CONDITIONS-1:0] fill_word;
-
-  for (genvar n = 0; n < NIBBLES; n++) begin : g_word
-    for (genvar c = 0; c < CONDITIONS; c++) begin : g_condition
-      assign fill_word[n][c] = ((entry ^ users[c*USER_BITS + 4*n +: 4])
-                                & users[c*USER_BITS + USER_W + 4*n +: 4]) != 4'd0;
-    end
+  (* keep *)
+  always_ff @(posedge clk) begin
+    entry     <= table_entry;
+    fill_word <= table_words;
   end
+
+  assign holding = hold;
 
   // Each table is a DP16KD of its own, 1,024 by 18 on both ports with entries 0 to 15
   // and bits 7 to 0 in use. Port A is the lookup and port B the fill. The lookup
@@ -129,7 +123,7 @@ module user_match
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) held <= 1'b1;
-    else        held <= filling;
+    else        held <= hold;
 
   always_ff @(posedge clk)
     if (held) user_pass <= '0;

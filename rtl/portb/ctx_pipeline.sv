@@ -55,8 +55,10 @@ module ctx_pipeline
   input  logic [RANGES*RANGE_BITS-1:0]      ranges,
   input  logic [DATA_MASKS*MASK_BITS-1:0]   masks,
   input  logic [CONDITIONS*COND_BITS-1:0]   conds,
-  input  logic [CONDITIONS*USER_BITS-1:0]   users,
-  input  logic                              user_write,
+  input  logic [3:0]                        table_entry,
+  input  logic [USER_W/4-1:0][CONDITIONS-1:0] table_words,
+  input  logic                              table_write,
+  input  logic                              table_hold,
   output logic                              user_holding,
 
   // output stream
@@ -754,7 +756,7 @@ module ctx_pipeline
   logic [CONDITIONS-1:0] user_pass;
 
   user_match u_user (
-    .clk, .rst_n, .users, .user_write,
+    .clk, .rst_n, .table_entry, .table_words, .table_write, .table_hold,
     .user(c5_user), .skip(c5_anomaly[0]),
     .user_pass, .holding(user_holding)
   );

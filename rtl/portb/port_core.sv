@@ -31,8 +31,10 @@ module port_core
   input  logic [RANGES*RANGE_BITS-1:0]      ranges,
   input  logic [DATA_MASKS*MASK_BITS-1:0]   masks,
   input  logic [CONDITIONS*COND_BITS-1:0]   conds,
-  input  logic [CONDITIONS*USER_BITS-1:0]   users,
-  input  logic                              user_write,
+  input  logic [3:0]                        table_entry,
+  input  logic [USER_W/4-1:0][CONDITIONS-1:0] table_words,
+  input  logic                              table_write,
+  input  logic                              table_hold,
   input  logic [31:0]                       settle,
 
   // output stream
@@ -152,7 +154,8 @@ module port_core
     .walking, .walk_index, .resumed, .settle_end,
     .kill, .pipe_empty, .all_synced, .hits_enabled, .outstanding_writes, .outstanding_reads,
     .log_request(pipe_log), .log_type(pipe_log_type), .log_cycle(pipe_log_cycle),
-    .ranges, .masks, .conds, .users, .user_write, .user_holding,
+    .ranges, .masks, .conds, .table_entry, .table_words, .table_write, .table_hold,
+    .user_holding,
     .out_valid, .out_end_of_cycle, .out_cycle, .out_stamp, .out_trigger, .out_hit, .out_kind,
     .out_write, .out_id, .out_addr, .out_latency, .out_anomaly, .out_txn_addr, .out_len,
     .out_size, .out_burst, .out_user, .out_data, .out_strb, .out_last, .out_resp,

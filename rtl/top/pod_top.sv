@@ -96,6 +96,10 @@ module pod_top (
   logic        release_stop, host_stop, arm, disarm;
   logic [PORTS-1:0] host_flush;
 
+  logic [3:0]  table_entry;
+  logic [USER_W/4-1:0][CONDITIONS-1:0] table_words;
+  logic [PORTS-1:0] table_write, table_hold;
+
   logic [1:0]  steps_used;
   logic [TRIGGERS-1:0] trigger_select;
   logic [7:0]  trigger_width;
@@ -167,13 +171,11 @@ module pod_top (
     logic [RANGES*RANGE_BITS-1:0]    ranges;
     logic [DATA_MASKS*MASK_BITS-1:0] masks;
     logic [CONDITIONS*COND_BITS-1:0] conds;
-    logic [CONDITIONS*USER_BITS-1:0] users;
-    logic                            user_write;
 
     port_settings #(.PORT(p)) u_settings (
       .clk(clk_core), .rst_n(rst_port_n[p]),
       .set_write, .set_address, .set_data,
-      .ranges, .masks, .conds, .users, .user_write
+      .ranges, .masks, .conds
     );
 
     logic                  out_valid, out_end_of_cycle, out_trigger, out_write;
@@ -204,7 +206,8 @@ module pod_top (
       .rx_resync, .rx_overflow,
       .flush_request, .flush_done, .loss_drained, .rx_drained, .host_flush(host_flush[p]),
       .rx_locked, .port_live(port_live[p]),
-      .ranges, .masks, .conds, .users, .user_write, .settle,
+      .ranges, .masks, .conds, .settle,
+      .table_entry, .table_words, .table_write(table_write[p]), .table_hold(table_hold[p]),
       .out_valid, .out_end_of_cycle, .out_cycle, .out_stamp, .out_trigger, .out_hit,
       .out_kind, .out_write, .out_id, .out_addr, .out_latency, .out_anomaly(),
       .out_txn_addr, .out_len, .out_size, .out_burst, .out_user, .out_data, .out_strb,
@@ -400,6 +403,7 @@ module pod_top (
     .usb_clk(clk_usb), .usb_rst_n(rst_usb_n), .clk(clk_core), .rst_n(rst_host_n),
     .usb_d, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
     .set_write, .set_address, .set_data,
+    .table_entry, .table_words, .table_write, .table_hold,
     .release_stop, .set_stop(host_stop), .arm, .disarm, .flush(host_flush),
     .trace_stop, .trace_restart,
     .stop_latched(stopped), .armed, .active_step, .stop_ack(stop_ack_sync),

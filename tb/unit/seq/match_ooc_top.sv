@@ -13,10 +13,10 @@ module match_ooc_top
 );
 
   localparam int MATCH_SETTINGS = RANGES*RANGE_BITS + DATA_MASKS*MASK_BITS + CONDITIONS*COND_BITS
-                                  + CONDITIONS*USER_BITS;
+                                  + 4 + USER_W/4*CONDITIONS;
   localparam int BEAT_IN = 1 + ADDR_W + DATA_W + STRB_W;
   localparam int TXN_IN  = 1 + ID_W + 2 + 16 + 9 + CONDITIONS + 2;
-  localparam int USER_IN = 1 + USER_W + 1;
+  localparam int USER_IN = 2 + USER_W + 1;
   localparam int M0 = RANGES*RANGE_BITS;
   localparam int C0 = M0 + DATA_MASKS*MASK_BITS;
   localparam int U0 = C0 + CONDITIONS*COND_BITS;
@@ -47,10 +47,12 @@ module match_ooc_top
   user_match u_user (
     .clk        (clk),
     .rst_n      (rst_n),
-    .users      (settings[U0 +: CONDITIONS*USER_BITS]),
-    .user_write (stimulus[S0]),
-    .user       (stimulus[S0 + 1 +: USER_W]),
-    .skip       (stimulus[S0 + 1 + USER_W]),
+    .table_entry (settings[U0 +: 4]),
+    .table_words (settings[U0 + 4 +: USER_W/4*CONDITIONS]),
+    .table_write (stimulus[S0]),
+    .table_hold  (stimulus[S0 + 1]),
+    .user        (stimulus[S0 + 2 +: USER_W]),
+    .skip        (stimulus[S0 + 2 + USER_W]),
     .user_pass  (user_pass),
     .holding    (holding)
   );
