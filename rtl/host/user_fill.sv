@@ -51,7 +51,6 @@ module user_fill
   logic [1:0]       port_next;
   logic [7:0]       count_next;
   logic [PORTS-1:0] pending_next;
-  logic [PORTS-1:0] hold_next;
 
   logic [PORTS-1:0] walking;
   logic [PORTS-1:0] request;
@@ -68,6 +67,10 @@ module user_fill
   assign clear_write = clearing && !count[5];
   assign clear_end   = clearing && count[5] && count[2] && count[1];
   assign walk_end    = active && count[7] && count[2:0] == 3'd7;
+
+  // A port is held from the cycle after its write is on the bus until its own walk
+  // has ended, and the port registers the flag once more.
+  assign table_hold  = pending | walking | {PORTS{clearing}};
 
   always_comb begin
     walking       = active ? PORTS'(1) << port : '0;
@@ -89,9 +92,6 @@ module user_fill
         if (request[p]) port_next = 2'(p);
       pending_next = request & ~(PORTS'(1) << port_next);
     end
-
-    hold_next = pending_next | (active_next ? PORTS'(1) << port_next : '0)
-              | {PORTS{clearing_next}};
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -101,14 +101,12 @@ module user_fill
       port       <= '0;
       count      <= '0;
       pending    <= '0;
-      table_hold <= '1;
     end else begin
       clearing   <= clearing_next;
       active     <= active_next;
       port       <= port_next;
       count      <= count_next;
       pending    <= pending_next;
-      table_hold <= hold_next;
     end
 
   // copy RAM
