@@ -13,10 +13,6 @@ module beat_match
   input  logic [DATA_MASKS*MASK_BITS-1:0]    masks,
   input  logic [CONDITIONS*COND_BITS-1:0]    conds,
 
-  // C6, from the user tables
-  input  logic [CONDITIONS-1:0]              user_accept,
-  input  logic                               user_held,
-
   output logic [CONDITIONS-1:0]              beat_ok,
   output logic [RANGES-1:0]                  range_hits,
   output logic [DATA_MASKS-1:0]              mask_hits
@@ -64,7 +60,7 @@ module beat_match
     write_q    <= write;
   end
 
-  // per condition, nothing during a user-table hold-off
+  // per condition
   always_ff @(posedge clk) begin
     logic [COND_BITS-1:0] cond;
     logic [RANGES-1:0]    select;
@@ -78,7 +74,7 @@ module beat_match
       range_pass     = select == '0 || (select & in_range_q) != '0;
       mask_pass      = !cond[C_MASK_EN] || mask_ok_q[cond[C_MASK_IDX +: 3]];
       direction_pass = write_q ? cond[C_DIRS] : cond[C_DIRS + 1];
-      beat_ok[c] <= user_held ? 1'b0 : range_pass && mask_pass && direction_pass && user_accept[c];
+      beat_ok[c] <= range_pass && mask_pass && direction_pass;
     end
   end
 

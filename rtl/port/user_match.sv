@@ -20,10 +20,6 @@ module user_match
   input  logic [USER_W-1:0]                 user,
   input  logic                              skip,
 
-  // C6
-  output logic [CONDITIONS-1:0]             user_accept,
-  output logic                              user_held,
-
   // C7
   output logic [CONDITIONS-1:0]             user_pass,
 
@@ -129,13 +125,8 @@ module user_match
     if (!rst_n) held <= 1'b1;
     else        held <= hold;
 
-  // The beat test takes the lookup a cycle early and ends on a gate with inputs to
-  // spare, so the accumulator needs no gate of its own for the user test.
-  assign user_accept = ~(reject[0] | reject[1] | reject[2] | reject[3]);
-  assign user_held   = held;
-
   always_ff @(posedge clk)
     if (held) user_pass <= '0;
-    else      user_pass <= user_accept;
+    else      user_pass <= ~(reject[0] | reject[1] | reject[2] | reject[3]);
 
 endmodule

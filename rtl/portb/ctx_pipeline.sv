@@ -740,9 +740,6 @@ module ctx_pipeline
   // C5: beat tests
 
   logic [CONDITIONS-1:0] beat_ok;
-  logic [CONDITIONS-1:0] user_accept;
-  logic                  user_held;
-  logic [CONDITIONS-1:0] user_pass;
   logic [RANGES-1:0]     c6_range_hits;
   logic [DATA_MASKS-1:0] c6_mask_hits;
   logic [RANGES-1:0]     c7_range_hits;
@@ -752,14 +749,16 @@ module ctx_pipeline
     .clk,
     .write(!c5_carry[K_READ]), .addr(c5_beat_address), .data(c5_carry[K_DATA +: DATA_W]),
     .strb(c5_carry[K_STRB +: STRB_W]),
-    .ranges, .masks, .conds, .user_accept, .user_held,
+    .ranges, .masks, .conds,
     .beat_ok, .range_hits(c6_range_hits), .mask_hits(c6_mask_hits)
   );
+
+  logic [CONDITIONS-1:0] user_pass;
 
   user_match u_user (
     .clk, .rst_n, .table_entry, .table_words, .table_write, .table_hold,
     .user(c5_user), .skip(c5_anomaly[0]),
-    .user_accept, .user_held, .user_pass, .holding(user_holding)
+    .user_pass, .holding(user_holding)
   );
 
   // C6: accumulator read
@@ -816,7 +815,7 @@ module ctx_pipeline
   assign c7_resp = c7_carry[K_RESP +: 2];
 
   always_comb begin
-    beat_bits = c7_op == OP_BEAT || c7_op == OP_BEATFIN ? beat_ok : '0;
+    beat_bits = c7_op == OP_BEAT || c7_op == OP_BEATFIN ? beat_ok & user_pass : '0;
     resp_high = c7_read && c7_resp > c7_acc[CONDITIONS +: 2] ? c7_resp : c7_acc[CONDITIONS +: 2];
     acc_new   = c7_op == OP_CLEAR ? '0 : {resp_high, c7_acc[CONDITIONS-1:0] | beat_bits};
     acc_store = c7_valid && (c7_op == OP_CLEAR || c7_op == OP_BEAT);

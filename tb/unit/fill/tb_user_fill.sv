@@ -42,8 +42,7 @@ module tb_user_fill;
     user_match u_user (
       .clk, .rst_n(rst_port_n[p]),
       .table_entry, .table_words, .table_write(table_write[p]), .table_hold(table_hold[p]),
-      .user(user[p]), .skip(1'b0), .user_accept(), .user_held(), .user_pass(user_pass[p]),
-      .holding(holding[p])
+      .user(user[p]), .skip(1'b0), .user_pass(user_pass[p]), .holding(holding[p])
     );
   end
 

@@ -26,8 +26,6 @@ module match_ooc_top
   logic [MATCH_SETTINGS-1:0]         settings;
   logic [BEAT_IN+TXN_IN+USER_IN-1:0] stimulus;
   logic [CONDITIONS-1:0]             user_pass;
-  logic [CONDITIONS-1:0]             user_accept;
-  logic                              user_held;
 
   ooc_chain #(.WIDTH(MATCH_SETTINGS)) u_settings (
     .clk (clk), .shift (shift), .serial (setting_in), .value (settings));
@@ -43,8 +41,6 @@ module match_ooc_top
     .ranges  (settings[0 +: RANGES*RANGE_BITS]),
     .masks   (settings[M0 +: DATA_MASKS*MASK_BITS]),
     .conds   (settings[C0 +: CONDITIONS*COND_BITS]),
-    .user_accept (user_accept),
-    .user_held   (user_held),
     .beat_ok (beat_ok)
   );
 
@@ -57,8 +53,6 @@ module match_ooc_top
     .table_hold  (stimulus[S0 + 1]),
     .user        (stimulus[S0 + 2 +: USER_W]),
     .skip        (stimulus[S0 + 2 + USER_W]),
-    .user_accept (user_accept),
-    .user_held   (user_held),
     .user_pass  (user_pass),
     .holding    (holding)
   );

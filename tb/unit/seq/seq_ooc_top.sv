@@ -81,8 +81,6 @@ module seq_ooc_top
         .ranges  (settings[R0 +: RANGES*RANGE_BITS]),
         .masks   (settings[M0 +: DATA_MASKS*MASK_BITS]),
         .conds   (settings[C0 +: CONDITIONS*COND_BITS]),
-        .user_accept ('1),
-        .user_held   (1'b0),
         .beat_ok (beat_ok[p*CONDITIONS +: CONDITIONS])
       );
 

@@ -16,9 +16,6 @@ module tb_beat_match;
   logic [DATA_MASKS*MASK_BITS-1:0] masks;
   logic [CONDITIONS*COND_BITS-1:0] conds;
   logic [CONDITIONS-1:0]           beat_ok;
-  // the user test passes every beat here
-  logic [CONDITIONS-1:0]           user_accept = '1;
-  logic                            user_held = 1'b0;
   // per-range and per-mask results for the trace filter, not checked here
   logic [RANGES-1:0]               range_hits;
   logic [DATA_MASKS-1:0]           mask_hits;
