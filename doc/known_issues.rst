@@ -63,26 +63,35 @@ release 2 RTL was run, and its LUT bar is missed.
    * - Item
      - Reason
    * - LUT bar of release 2, not met
-     - ``make lut-bar`` (run record LUT bar of the second release, RTL of commit
-       2fef0b3) counts 1,672 LUT sites added over the units that grow against a bar
-       of 988, a tenth of the release 1 matchers, which measure 9,888 for four ports
-       in the same synthesis. The two ranges and their range-select bits take 184 a
-       port (160 of them the four carry chains), so they alone use 736 of the 988. The
-       fill's word logic takes 160 a port: each of its 32 bits is a function of 12
-       inputs, four LUT4 at least. Three ways of writing it gave 178, 178 and 242
-       LUT4 for the user test. A fill engine shared by the four ports, working from
-       the register mirror, would save about 480 and changes the hold-off; it is the
-       next change and is not built. Nothing else was cut to make room
+     - ``make lut-bar``'s syntheses (run record LUT bar of the second release, RTL of
+       commit 914b99a) count 1,117 LUT sites added over the units that grow against
+       a bar of 988, a tenth of the release 1 matchers, which measure 9,888 for four
+       ports in the same synthesis. The two ranges and their range-select bits take
+       736 of the 988 (640 of them the carry chains). The user test, now one fill
+       engine for the four ports (130) and the ports' lookups (36), takes 166 where
+       the per-port fill took 712. 65 of the 1,117 are release 1.1's fixes in units
+       the features do not touch, and against release 1.1 the features add 1,061,
+       73 over the bar. Nothing was cut to make room
+   * - port core out of context, seed 2 of 62e316a
+     - 90.38 MHz against 100 MHz on the release 1 ID table loop (run record Shared
+       user-table fill), which the shared fill does not touch. Seeds 1, 3 and 4 give
+       106.29, 109.69 and 113.53 MHz
    * - release 2 closure
      - not run: the out-of-context port core at 100 MHz was (107.41, 110.22 and 105.34
        MHz on seeds 1 to 3, run record Release 2 matchers), but no ``make full`` of the
        release 2 RTL, no release 2 record, coverage, netlist smoke or planted faults on
        it. The release figures of this state are release 1.1's
-   * - hold-off after a core reset
-     - the fill starts at the port's reset copy, one core cycle after ``rst_core``,
-       so its entries are written in cycles 2 to 17 counted as Interface counts them
-       from the core reset. No event reaches a port that early after a reset, so no
-       hold-off is missed, but Interface should name the copy
+   * - hold-off figures of the interface in this state
+     - the RTL follows the shared fill (Matchers, release 2 design, section Fill and
+       hold-off): 3 to 138 after a write with the engine idle, 136 a queued walk, 1
+       to 40 after a core reset. Interface, Scenarios and the reference model, the
+       top-level testbench and its traffic cases still give the per-port fill's 16
+       cycles until they are changed to the same figures
+   * - ``user_w_replay_write`` fails on the shared fill
+     - it expects the 16-cycle hold-off, so two hits that it expects fall inside the
+       136-cycle one (``port 0 HITS 2, expected 4``), and the breakpoint, capture end
+       and histories that follow differ from the model (``make -C tb/top
+       user-tests`` on 62e316a, 13 of 14 pass, run record Shared user-table fill)
    * - release 2 model unit tests by the model's writer
      - ``tests/model/test_model_release2.py`` was written from the specification by
        the engineer who wrote the release 2 model, not by another one. Each of its

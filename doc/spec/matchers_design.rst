@@ -6,10 +6,11 @@ every port's matchers. Ranges 16 and 17 are two more base and limit compares bes
 the sixteen of release 1. The user test does not compare the user field with each
 condition's value. Instead each port looks the field up, a nibble at a time, in four
 small tables that say which conditions accept each nibble value, and a condition
-passes when all four tables agree. The tables are rewritten by a fill whenever the
-host writes a user register and after a core reset. The rules that a testbench checks
-are in Matchers and conditions (section User test) and in the interface (section User
-tables and hold-off); this page explains how the port meets them and what they cost.
+passes when all four tables agree. One fill engine for the whole pod rewrites a
+port's tables whenever the host writes one of its user registers, and every table
+after a core reset. The rules that a testbench checks are in Matchers and conditions
+(section User test) and in the interface (section User tables and hold-off); this
+page explains how the pod meets them and what they cost.
 
 Ranges 16 and 17
 ----------------
@@ -71,7 +72,7 @@ of the image uses, because the project's ``DP16KD`` simulation model has not bee
 checked at the narrow widths (known issues). Port A is the lookup, read in every core cycle with
 the event's nibble as its address, and port B is written only by the fill. A fill
 therefore never takes a read port from a lookup, which was the fault of two shared
-block RAMs. Four block RAMs a port make 16, and the image then holds 156 of the 208.
+block RAMs. Four block RAMs a port make 16, and with the fill's copy the image holds 157 of the 208.
 Distributed RAM would take 48 LUT sites a port for the same tables.
 
 The lookup address is the user field that the event carries from its slot, so a W
@@ -83,34 +84,83 @@ registered range results. The user test therefore adds no stage.
 Fill and hold-off
 -----------------
 
-The fill has a 4-bit entry counter and a busy flag. In the cycle in which a
-``COND_USER`` register of the port takes a new value, the counter goes to 0 and the
-flag is set. In every busy cycle the fill writes entry ``counter`` of all four tables
-on port B, with words worked from the eight user registers as they are in that cycle,
-and the counter steps on. After entry 15 the flag clears. Each word is built from all
-eight conditions, so no entry is read back and merged, and a fill needs nothing from
-the tables' old contents.
+One fill engine serves the four ports. It sits beside the register bank
+(``user_fill`` in the host bridge) and keeps its own copy of the 32 ``COND_USER``
+words in one ``DP16KD`` in its 512 by 36 mode, condition ``c`` of port ``p`` at entry
+``{p, c}``. The copy is written from the settings bus in the cycle in which the bus
+carries a ``COND_USER`` write, with the value that the bank writes into its mirror.
+Host reads of ``COND_USER`` still come from the mirror, and the ports keep no user
+registers.
 
-A write during a fill simply sends the counter back to 0, so the last fill always
-runs to its end on the registers' final values. Block RAM keeps its contents through a
-reset while the registers return to zero, so the release of the port's reset copy
-starts a fill as well. Without it, a condition at mask zero would fail whatever user
-field the old tables rejected.
+A walk rebuilds the tables of one port. For each entry ``v`` from 0 to 15 it reads
+the port's eight copy words in turn, and from each word it works the condition's
+four reject bits, ``((v ^ value_n) & mask_n) != 0`` for nibbles 0 to 3. The bits of
+conditions 0 to 6 shift into four registers, and with condition 7 the four words of
+entry ``v`` are complete and go to the port. The word logic is therefore four nibble
+terms in the whole pod, about 16 LUT4, where the per-port fill needed 32 terms in
+every port. A walk makes 128 copy reads and 16 table writes and takes 136 cycles, the
+last eight of which let the last word reach the tables. Each word is still built from
+all eight conditions, so no table entry is read back.
 
-The hold-off is the busy flag, taken with the event at the match stage. While it is
-set the port's conditions take no accumulator bit and fire nothing. This covers two
-hazards at once: a lookup in a partly written table, and a lookup of the entry that
-port B writes at the same clock edge, whose port A data the ``DP16KD`` does not
-define. The last entry is written at the end of busy cycle 15, and an event whose
-match stage is that cycle registers its lookup address at the same edge, so it is
-held off too. An event one cycle later reads the finished table.
+Each port registers the entry number, the four words, its own write enable and its
+own hold flag where they arrive, in its own region, and then writes port B of its
+four tables. Because the hold flag takes the same register stage as the words, a
+table write always falls inside the port's hold-off.
 
-After a write the register bank needs three cycles to bring the value to the port, so
-the busy cycles are cycles 3 to 18 after the bank sees the write. The pipeline takes
-one event a core cycle, so a user write while traffic runs holds off at most 16
-events, about two records at 10 MHz. The host changes conditions with the
-sequencer disarmed, as it does for every other setting, and the scenarios wait for
-``PORT_STATUS`` bit 6 to clear before sending more traffic.
+Every ``COND_USER`` write marks its port pending. When no walk runs, the engine
+starts the lowest-numbered pending port and clears its mark. A write to the port
+whose walk is running restarts that walk at entry 0 and condition 0, and the copy
+already holds the new value when the restarted walk reads it. A write to any other
+port only marks it, so walks of several ports queue behind each other. A port's hold
+flag is set from the cycle after its write is on the bus until its own walk has
+ended.
+
+After a core reset the engine clears the 32 copy entries and writes the all-pass
+word into entries 0 to 15 of all sixteen tables at once, because block RAM keeps its
+contents through a reset while the bank's mirror returns to zero. No ``COND_USER``
+write can arrive meanwhile, since the bank holds the host off for its 1,024-cycle
+mirror walk after the same reset. The reset walk writes in its first 32 cycles and
+the hold flags fall after its 39th, which places the first match stage that can fire
+where the interface puts it.
+
+At the port the lookup is read on port A as before. An event with no transaction
+resets the table output (``RSTA``) and so rejects nothing, and a held-off event
+clears the registered user result through the flip-flops' synchronous reset.
+
+The cycles below are counted as in the interface, from the cycle in which the
+register bank sees the write. The bus carries the write in cycle 1 and the copy takes
+it at the end of that cycle. A walk started by it reads the copy in cycles 2 to 129,
+its words reach the port in cycles 4 to 131, and the tables are written at the ends
+of cycles 12 to 132. The engine's hold flag is up in cycles 2 to 137 and the port's
+registered flag in cycles 3 to 138.
+
+.. list-table:: Hold-off at the port's match stage, in core cycles
+   :header-rows: 1
+
+   * - Case
+     - Held off in cycles
+     - First match stage that can fire
+   * - write with the engine idle
+     - 3 to 138 (136 cycles)
+     - 139
+   * - write in cycle ``W`` of a running walk of the same port
+     - through ``W + 138``
+     - ``W + 139``
+   * - write while another port's walk runs or waits
+     - from cycle 3 until its own walk ends, 136 cycles after the hold-off of the
+       walk before it ends
+     - the cycle after its hold-off
+   * - core reset (cycle 0 is the first with ``rst_core`` released)
+     - every cycle of the reset and cycles 1 to 40 (the port's reset copy still
+       holds cycle 0)
+     - 41
+
+Events whose match stage is in cycles 0 to 2 after a write are tested against the
+old tables. Four ports written together end at most 4 x 136 = 544 cycles after cycle
+3 of the last write. The engine's own bench, ``tb/unit/fill/run.sh``, checks each row
+of the table cycle by cycle at the port's registered flag, the table contents through
+the memory model after each walk, and some lookups. It must fail when its expected
+hold-off is moved by one cycle.
 
 Budget
 ------
@@ -127,51 +177,63 @@ release 1's own range compares would make the difference smaller without making 
 features cheaper, so release 1 is synthesized with the same compare form before the
 difference is taken.
 
-.. list-table:: LUT sites per port
+.. list-table:: LUT sites added, ``make lut-bar`` on 914b99a against 90a2891
    :header-rows: 1
 
-   * - Part
-     - Plan
-     - Probe syntheses
-   * - ranges 16 and 17, four 40-bit compares
-     - 160
-     - 162 (219 written as release 1)
-   * - two more select bits in 8 conditions and the trace filter
-     - 12
-     - not probed, taken as 12
-   * - lookup, four table bits and the hold-off for 8 conditions
-     - about 70 together
-     - 16
-   * - fill word logic, 32 bits from the counter and 8 user registers
+   * - Unit
+     - Four ports
+     - Per port
+   * - ``beat_match``, ranges 16 and 17 and the wider range sets
+     - 736
+     - 184 (160 of them the four carry chains)
+   * - ``user_fill``, the one engine (122 LUT4, 4 ``CCU2C``)
+     - 130
      -
-     - 160
-   * - fill counter, restart and write enable
-     -
+   * - ``user_match``, lookup and hold-off
+     - 36
+     - 9
+   * - ``txn_match``, the user test at completion
+     - 36
+     - 9
+   * - ``port_settings``, ranges 16 and 17
+     - 36
+     - 9
+   * - ``trace_filter``, the wider range set
+     - 52
+     - 13
+   * - ``ctx_pipeline``, the user field to the tables and the beat gate
+     - 15
+     - 4
+   * - ``port_readout``, ``PORT_STATUS`` bit 6
      - 11
-   * - settings registers and their write decode
-     - 16 to 60
-     - not probed, taken as 16 to 60
-   * - total per port
-     - about 260 to 300
-     - about 377 to 421
-   * - four ports
-     - 1,040 to 1,200
-     - about 1,510 to 1,680
+     -
+   * - units changed by release 1.1 only (``ctx_front``, ``link_manager``,
+       ``port_core``, ``prefetch_fifo_read``, the SDRAM units, ``sync_bit``)
+     - 65
+     -
+   * - total over the units that grow
+     - 1,117
+     -
 
-The probe figures come from small modules synthesized alone (run record Release 2
-matcher budget, probe syntheses). The fill's word logic is what the plan did not
-price. Each of its 32 bits is a function of 12 inputs (four bits each of the counter,
-the value and the mask), and with LUT4s and no wide muxes, as the flow maps, each
-takes five. The tables then cost as much as one plain comparator per condition (176
-against 168 LUT sites), and the estimate lies about 320 to 490 LUT sites over the
-bar. The bar is not eased, and the miss is listed in the known issues.
+The release 1 matchers measure 9,888 LUT sites for four ports in this synthesis, so
+the bar is 988, and the 1,117 miss it by 129. The per-port fill measured 178 LUT
+sites a port, 712 in all, and the shared engine with the four ports' lookups takes
+166, so the change saved 546 there and 36 more in ``port_settings``. The count runs from release 1.0, so it also takes in 65
+sites of release 1.1's fixes in units that the features do not touch. Against release
+1.1 (fa9d189), synthesized the same way, the features add 1,061 and still miss the
+bar by 73. The ranges and their selects alone use 736 of the 988, which leaves 252 for
+the user test, the settings, the trace filter and the status bit, and they take 325.
+The bar is not eased, and the miss is listed in the known issues.
 
-One structure that the probes say fits is a single fill engine for all four ports,
-beside the register bank. It would read the written port's eight ``COND_USER`` words
-from the mirror memory, work the words once and send entry numbers and words to that
-port over a register pipeline, so that each port keeps only its tables, its lookup
-and its range registers. That is about 210 LUT sites a port and about 210 for the
-engine, near 1,050 in all. It lengthens the hold-off by the mirror reads and makes
-writes to two ports queue behind each other, so it changes the interface's hold-off
-table and the plan, and it needs the same review as any other change of the plan
-before it is built.
+Of the engine's 122 LUT4, zeroing the copy's write data during the reset walk takes
+32, one for each bit, the copy's write address 5 and the four nibble terms about 20
+(probe syntheses of the engine alone). The rest are the bus decode, the pending marks,
+the walk counter and the write enables. The hold flags are decoded straight from the
+walk state and registered only in the ports, which saved 11 LUT4 against registering
+them in the engine as well.
+
+The image holds 157 of the 208 block RAMs: release 1's 140, the 16 tables and the
+copy. The whole design synthesizes (``make synth`` on 62e316a) to 35,566 LUT4, 7,842
+``CCU2C``, 1,078 ``TRELLIS_DPR16X4`` and 53,309 flip-flops, and ``make pack-check``
+packs it into 60,444 of the 83,640 ``TRELLIS_COMB`` (run record Shared user-table
+fill).

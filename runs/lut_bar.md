@@ -5,7 +5,102 @@ run by `make lut-bar` (`flow/unit_sites.sh`, `flow/unit_sites.py`, `flow/lut_bar
 Each unit's LUT sites are summed over all its instances, one site for a LUT4, two for a
 CCU2C and six for a `TRELLIS_DPR16X4`.
 
-## Result
+## Result with the shared fill
+
+Release 1.0 is 90a2891 with `limit >= addr` as below, and release 2 is 914b99a, whose
+user tables are filled by one engine for the four ports (run record Shared user-table
+fill). Every unit whose count changed:
+
+| Unit | Release 1.0 | Release 2 | Change |
+|---|---:|---:|---:|
+| `beat_match` | 8,560 | 9,296 | +736 |
+| `user_fill` | | 130 | +130 |
+| `trace_filter` | 5,452 | 5,504 | +52 |
+| `user_match` | | 36 | +36 |
+| `port_settings` | 576 | 612 | +36 |
+| `txn_match` | 1,328 | 1,364 | +36 |
+| `ctx_front` | 2,920 | 2,940 | +20 |
+| `link_manager` | 520 | 536 | +16 |
+| `ctx_pipeline` | 10,717 | 10,732 | +15 |
+| `port_core` | 2,080 | 2,092 | +12 |
+| `port_readout` | 3,141 | 3,152 | +11 |
+| `prefetch_fifo_read` | 341 | 348 | +7 |
+| `sdram_engine` | 1,084 | 1,088 | +4 |
+| `sync_bit` | 111 | 114 | +3 |
+| `sdram_lanes` | 106 | 108 | +2 |
+| `sdram_ctrl` | 0 | 1 | +1 |
+| `prefetch_fifo` | 54 | 51 | -3 |
+| `sequencer` | 3,948 | 3,945 | -3 |
+| `hit_collect` | 336 | 332 | -4 |
+| `pod_top` | 62 | 58 | -4 |
+| `reset_sync` | 22 | 20 | -2 |
+| `latency` | 2,401 | 2,389 | -12 |
+| `regbank` | 806 | 765 | -41 |
+| `trace_merge` | 1,352 | 1,272 | -80 |
+
+```
+release 1 matchers, 4 ports: 9888 LUT sites
+bar: 988 LUT sites
+added over the units that grow: 1117 LUT sites (net change +968)
+lut_bar: FAIL, 1117 is not under 988
+```
+
+The bar is still missed, by 129 LUT sites. `user_fill` is one instance with one
+DP16KD (the copy) and `user_match` keeps its 16, so the image holds 157 block RAMs.
+The user test now costs 166 LUT sites for the pod where it cost 712, and
+`port_settings` lost its 36 of COND_USER decode.
+
+This state holds release 1.1, so `ctx_front`, `link_manager`, `port_core`,
+`prefetch_fifo_read`, `sync_bit` and the SDRAM units grow by 65 through release 1.1's
+fixes, not through the features. Release 1.1 (fa9d189), synthesized the same way with
+the same edit, against 914b99a gives 1,061 added, 73 over the bar:
+
+```
+beat_match                  8560      9296    +736
+ctx_pipeline               10680     10732     +52
+port_core                   2088      2092      +4
+port_readout                3141      3152     +11
+port_settings                576       612     +36
+regbank                      806       765     -41
+trace_filter                5484      5504     +20
+txn_match                   1328      1364     +36
+user_fill                      0       130    +130
+user_match                     0        36     +36
+added over the units that grow: 1061 LUT sites (net change +1020)
+lut_bar: FAIL, 1061 is not under 988
+```
+
+The `make lut-bar` target was not run as one command for these figures: release
+1.0's synthesis was run once by `flow/unit_sites.sh` with the target's edit and
+compared with each commit's synthesis by `flow/lut_bar.py`, the same three steps.
+
+### Changes tried after the engine
+
+| Commit | Change | Added | Kept |
+|---|---|---:|---|
+| 62e316a | the shared engine | 1,127 | yes |
+| 914b99a | hold flags decoded from the walk state, not registered in the engine | 1,117 | yes |
+| 9a7eef6 | beat test takes the user lookup at C6 and drops the accumulator's user gate | 1,142 | no, reverted in 5a4c64f |
+
+In 9a7eef6 `beat_match` grew by 40 and `ctx_pipeline` shrank by 30, below release 1,
+so the design as a whole grew by 10 and the check counted only the growth.
+
+The other release 2 additions were read for a shorter form of the same function and
+none was found that is not also a change of release 1's own logic. `txn_match` (+9 a
+port) is one more input on each condition's final AND, `port_settings` (+9 a port)
+the decode of offsets 0xA0 to 0xA7, `user_match` (9 a port) one four-input NOR per
+condition with the hold-off on the flip-flops' synchronous reset, and `port_readout`
+one more status bit in its read multiplexer. The range-set test of `beat_match` and
+`trace_filter` (`select == 0 || (select & hits) != 0`) would take fewer LUTs with
+the empty-set flag stored when the condition is written (not synthesized), but that
+test is
+release 1's, and the saving would pass as room for the features, as the limit compare
+would have, so it was not made. In `user_fill`, zeroing only the mask halves of the
+copy during the reset walk would save 16 LUT4 with the same tables, because a word
+with a zero mask rejects nothing, but the fill's definition clears the whole copy.
+Neither was built.
+
+## Result of 2fef0b3, per-port fill
 
 Release 1.0 is 90a2891 with its range compares written as release 2 writes them
 (`limit >= addr`), and release 2 is 2fef0b3. Every unit whose count changed:
@@ -69,4 +164,5 @@ masked compare as written (178 LUT4), written as `(entry & mask) != (value & mas
 as an OR reduction (178 each), and as a chain of four terms with kept intermediate
 nets (242). Each of the 32 bits is a function of 12 inputs, so four LUT4 a bit is the
 floor, 128 a port, which would still leave the total over the bar. A fill engine
-shared by the four ports changes the hold-off and the plan and was not built.
+shared by the four ports changes the hold-off and the plan and was not built at
+2fef0b3. It is built since, with the result at the top of this record.
