@@ -92,6 +92,14 @@ release 2 RTL was run, and its LUT bar is missed.
        136-cycle one (``port 0 HITS 2, expected 4``), and the breakpoint, capture end
        and histories that follow differ from the model (``make -C tb/top
        user-tests`` on 62e316a, 13 of 14 pass, run record Shared user-table fill)
+   * - port core bench on the acceptance traffic
+     - ``make -C tb/unit/portb all`` fails at ``acceptance_p0`` (298 of 2,568 events,
+       all extra hits) because the bench passes every user field while the
+       acceptance traffic has user conditions. Not run on the state before the shared
+       fill, where the bench passed every user field in the same way
+   * - unit bench of the user fill by the engine's writer
+     - ``tb/unit/fill`` was written by the engineer who wrote ``user_fill``, from the
+       fill's definition. The top-level user tests are the independent check
    * - release 2 model unit tests by the model's writer
      - ``tests/model/test_model_release2.py`` was written from the specification by
        the engineer who wrote the release 2 model, not by another one. Each of its

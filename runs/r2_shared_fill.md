@@ -89,6 +89,8 @@ Place and route of the whole image was not run.
 | `tb/unit/host/run.sh` | 62e316a | pass, planted miss seen |
 | `make lint` | 914b99a, 9a7eef6 | pass |
 | `make -C tb/top user-tests JOBS=4` | 62e316a | 13 of 14 pass, `user_w_replay_write` fails |
+| `make -C tb/unit/seq icarus verilator` | ce759d7 | pass |
+| `make -C tb/unit/portb all` | ce759d7 | stops at its first case, `acceptance_p0`: 298 failures over 2,568 events, all extra hits |
 
 `user_w_replay_write` expects the 16-cycle hold-off of the per-port fill. With 136
 cycles, two hits that it expects after the hold-off fall inside it:
@@ -102,5 +104,12 @@ hold-off of port 0: 1 write(s), core cycles 18909 to 18924, measured line: holdo
 The later breakpoint, capture end and histories differ from the model for the same
 reason. The other user tests and every wrong-expectation twin pass. The top-level
 tests and the model follow the new hold-off in separate work, so they were not edited
-here. The port benches (`make -C tb/unit/portb all`), the sequencer benches and the
-netlist smoke test were not run on these commits.
+here.
+
+The port core bench ties the user tables to pass every field, before this change
+through zero user registers and now through tables that are never written, while the
+acceptance traffic has carried user conditions since the release 2 tests were merged
+(6d2a58d). Its extra hits are the events that those conditions reject in the model
+(`FAIL event 58: ... hit c0, expected ... hit 00`). We take it to fail on fe005c6 in
+the same way, but the bench was not run there. The netlist smoke test, `make full` and
+the routed checks were not run on these commits.
