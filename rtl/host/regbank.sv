@@ -251,7 +251,7 @@ module regbank
     end else begin
       set_write   <= reg_write && (is_mirrored(reg_address) || is_flash(reg_address));
       set_address <= reg_address;
-      set_data    <= write_value;
+      if (reg_write) set_data <= write_value;
 
       release_stop <= reg_write && reg_address == A_CONTROL && reg_wdata[0];
       set_stop     <= reg_write && reg_address == A_CONTROL && reg_wdata[1];

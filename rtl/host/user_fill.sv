@@ -118,7 +118,10 @@ module user_fill
 
   assign copy_write       = user_write || clear_write;
   assign copy_write_entry = clearing ? count[4:0] : {written_port, set_address[2:0]};
-  assign copy_write_data  = clearing ? '0 : set_data;
+  // The bank's set_data keeps its reset value of zero until the first host write,
+  // which the bank's 1,024-cycle mirror walk holds off, so the reset walk clears the
+  // copy with it and needs no data multiplexer.
+  assign copy_write_data  = set_data;
   assign copy_read_entry  = {port, count[2:0]};
 
   // One DP16KD in its 512 by 36 mode: port A writes {DIB, DIA} with byte enables on
@@ -215,5 +218,11 @@ module user_fill
       table_write <= clear_write ? '1 : read_last ? PORTS'(1) << port : '0;
       if (read_last) table_words <= word;
     end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (rst_n && clear_write && (set_write || set_data != '0))
+      $error("user_fill: settings bus busy during the reset walk");
+`endif
 
 endmodule

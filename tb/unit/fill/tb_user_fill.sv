@@ -234,6 +234,7 @@ module tb_user_fill;
     idle(40);
     next_cycle;
     rst_core_n = 1'b0;
+    set_data   = '0;
     w1 = now;
     idle(3);
     next_cycle;
