@@ -83,11 +83,11 @@ lint:
 clean:
 	rm -rf build/*
 
-# Release 2 LUT bar: release 1.0 and a commit, each synthesized with its hierarchy kept,
+# Release 2 LUT bar: release 1.1's RTL (3ba4516), on which release 2 is built, and a commit, each synthesized with its hierarchy kept,
 # compared unit by unit. Release 1's range compares are first written in release 2's
 # form, so the cheaper form is not counted as room for the features. LUT_BAR_EDIT=
 # synthesizes release 1 as it stands.
-LUT_BAR_BASE ?= 90a2891
+LUT_BAR_BASE ?= 3ba4516
 LUT_BAR_COMMIT ?= HEAD
 LUT_BAR_EDIT ?= s/addr >= base \&\& addr <= limit;/addr >= base \&\& limit >= addr;/
 lut-bar:
