@@ -460,52 +460,79 @@ User tables and hold-off
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The user test reads four tables in each port, one for each nibble of the user field,
-whose entries say which conditions accept that nibble value. A fill rewrites them
-from the eight ``COND_USER`` registers, one entry of all four tables in each core
-cycle, entries 0 to 15 in 16 consecutive cycles. A fill starts at every write to a
-``COND_USER`` register of the port, whatever the value, and at the end of a core
-reset. A write that the port sees while a fill runs restarts the fill at entry 0, so
-the tables always end on the registers' current values.
+whose entries say which conditions accept that nibble value. One fill engine beside the
+register bank rewrites the tables of all four ports. It keeps a copy of the 32
+``COND_USER`` registers, and a walk of one port works every entry of that port's four
+tables from all eight of its conditions. A walk takes 136 core cycles, and the engine
+runs one walk at a time.
 
-Every condition of the port is held off in each core cycle in which a fill writes an
-entry, and while the core reset is asserted. An event whose match stage falls in such
-a cycle fires no condition and sets no accumulator bit, whatever it is (an anomaly
-with no transaction included). The match stage is the core cycle in which the port's
-matchers compare the event's address with the ranges, and the table read takes
-its address at the end of that cycle. ``PORT_STATUS`` bit 6 reads 1 in every held-off
-cycle.
+A write to a ``COND_USER`` register of port ``p``, whatever the value, marks port ``p``
+pending. When the engine is idle it starts the walk of a pending port at once. When a
+walk ends, the next walk starts in the following cycle with the lowest-numbered port
+pending in that cycle. A write to the port whose walk runs restarts that walk from its
+first entry, so the tables always end on the registers' current values. A write to
+any other port only marks that port pending, and a further write to a pending port
+changes only the copy, which the walk reads when it runs. The release of the core
+reset starts a fill of its own, which sets the tables of all four ports at once.
+
+Port ``p`` is held off from cycle 3 of a write that finds it neither pending nor
+walking until the end of the walk that takes its newest write. An event whose match stage falls in a
+held-off cycle of its port fires no condition and sets no accumulator bit, whatever it
+is (an anomaly with no transaction included). The match stage is the core cycle in
+which the port's matchers compare the event's address with the ranges, and the table
+read takes its address at the end of that cycle. Other ports are not held off by a
+write to port ``p``. ``PORT_STATUS`` bit 6 of the port reads 1 in every held-off
+cycle and 0 in every other, and a host read samples it with the bank's usual read
+latency.
 
 .. list-table:: Hold-off, in core cycles
    :header-rows: 1
 
    * - Start
      - Cycle 0
-     - Entries 0 to 15 written, and events held off, in cycles
+     - Events held off in cycles
      - First match stage that can fire
-   * - write to ``COND_USER[c]``
+   * - write to ``COND_USER[c]`` of port ``p``, engine idle
      - the register bank sees the write
-     - 3 to 18
-     - 19
+     - 3 to 138 (port ``p`` only)
+     - 139
+   * - write to ``COND_USER[c]`` of port ``p`` that restarts port ``p``'s running walk
+     - the bank sees the write that started the walk
+     - 3 to ``W`` + 138
+     - ``W`` + 139
+   * - write to ``COND_USER[c]`` of port ``p`` while another port's walk runs
+     - the register bank sees the write
+     - 3 to the end of the walks ahead of it plus 136
+     - the cycle after that
    * - core reset
      - the first cycle with ``rst_core`` released
-     - 1 to 16, and every cycle of the reset
-     - 17
+     - every cycle of the reset, and 0 to 40 (all ports)
+     - 41
 
-After a write the hold-off is 16 core cycles (213.3 ns) and starts in the cycle in
-which the port's register takes the new value, the third after the bank sees the
-write, as for every port setting. Events whose match stage is in cycles 0 to 2 are
-tested against the old value with the old tables. A write whose register takes its
-value in cycle ``W`` of an earlier fill (``W`` from 4 to 18) restarts it, and the
-hold-off then lasts to ``W + 15``. A write command is seven bytes, 117 ns at the full
-USB rate, so writes sent back to back reach the bank about nine core cycles apart,
-less than one fill. Eight writes to ``COND_USER`` sent that way hold the port off
-without a gap from cycle 3 of the first to cycle 18 of the last.
+In the restart row the bank sees the restarting write in cycle ``W``, and the restart
+takes effect in cycle ``W`` + 3, which must lie inside the running walk. Events whose
+match stage is in cycles 0 to 2 of a write are tested against the old tables. A port that waits behind other walks holds off from
+cycle 3 of its write until its own walk has ended, and its hold-off ends exactly 136
+cycles after the hold-off end of the walk before it. For example, writes to port 2 in
+cycle 0 and to port 1 in cycle 9, with the engine idle, hold off port 2 in cycles 3 to
+138 and port 1 in cycles 12 to 274. Had port 0 been written in cycle 20 as well, port 0
+would walk next (cycles 139 to 274) and port 1 after it, to cycle 410. Every port's
+hold-off ends at most 4 x 136 = 544 cycles after cycle 3 of the last ``COND_USER``
+write to any port.
 
-After a core reset the fill writes tables in which every mask is zero, so every
-condition passes every user field. The fill ends long before a port can see its first
-event or the host its first write, because links retrain and the register bank walks
-its mirror (1,024 core cycles) after every core reset. A core reset during a fill
-abandons it, and the fill after the reset writes all 16 entries again.
+The pipeline passes one event a core cycle, so a write that finds the engine idle
+holds off at most 136 events of its port (1.81 µs). A write command is seven bytes,
+117 ns at the full USB rate, so writes sent back to back reach the bank about nine
+core cycles apart. Eight writes to one port sent that way restart its walk each time
+and hold the port off without a gap from cycle 3 of the first to cycle 138 of the
+last.
+
+After a core reset the copy of the ``COND_USER`` registers is zero and every table
+entry accepts every value, so every condition passes every user field until the next
+``COND_USER`` write. The reset fill ends long before a port can see its first event or
+the host its first write, because links retrain and the register bank holds the host
+off for its 1,024-cycle mirror walk after every core reset. A core reset abandons any
+walk and any pending port, and the reset fill rewrites every table.
 
 The reference model works in prototype cycles. It takes the events that a hold-off
 covers from the scenario (Scenarios and the reference model, section Events).

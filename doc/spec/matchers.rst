@@ -136,10 +136,11 @@ as in release 1 behaves as before.
      - none, the test is skipped
 
 The test is applied on every beat and again at the completion, with the user tables
-as they are when that event passes the match stage. While a fill of the user tables
-runs, every condition of the port is held off: an event whose match stage falls in a
-fill cycle sets no accumulator bit and fires no condition of any kind, an anomaly with
-no transaction included. The cycles are given in the interface, section User tables
-and hold-off. A beat held off leaves its transaction's accumulator bit as it was, so
+as they are when that event passes the match stage. From a ``COND_USER`` write until
+the walk of the fill engine that rewrites the port's tables has ended, and after a core
+reset until the reset fill has ended, every condition of the port is held off: an event
+whose match stage falls in a held-off cycle sets no accumulator bit and fires no
+condition of any kind, an anomaly with no transaction included. The cycles are given
+in the interface, section User tables and hold-off. A beat held off leaves its transaction's accumulator bit as it was, so
 a transaction whose only matching beat was held off does not fire, and a completion
 held off does not fire even if its beats matched.

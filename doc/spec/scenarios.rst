@@ -154,11 +154,15 @@ cycle ``S`` at or before ``c + 1`` (the write cannot reach the port before the r
 ahead of ``S`` has been sent), and no two lines may take the same cycle. The events of a port are counted in the order they pass its pipeline: for
 each record B, R, AW, the W beats that the AW releases from staging, W and AR, a W
 beat counting once when it is staged and once when it is replayed. A record with no
-handshake has no event. ``k`` is at most 16, because at most one event a core cycle
-passes the match stage. An event that the hold-off covers sets no accumulator bit and
-fires no condition (Matchers and conditions, section User test). The events of the
-port before event ``n`` of cycle ``c`` are tested with the earlier values. A holdoff
-line that finds no such writes is an error, and so is a line with ``k`` above 16.
+handshake has no event. At most one event a core cycle passes the match stage, so a
+line whose writes find the fill engine idle and start one walk covers at most 136
+events. A line whose hold-off also takes restarts of its own walk, or waits behind the
+walks of other ports, covers at most 544 (Interface, User tables and hold-off). An event
+that the hold-off covers sets no accumulator bit and fires no condition (Matchers and
+conditions, section User test). The events of the port before event ``n`` of cycle
+``c`` are tested with the earlier values. A holdoff line that finds no such writes is
+an error, and so is a line with ``k`` above 544, or above 136 when its settings cycle
+holds one ``COND_USER`` write of its port and no other port has a holdoff line.
 
 The capture end is ``min(c + P, s)`` (see History, latency and trace, Capture end),
 so a capture line later than the breakpoint cycle plus ``POST_COUNT``, or before the
