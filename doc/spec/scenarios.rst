@@ -358,8 +358,9 @@ Python package
        ``completion_hits``, ``anomaly_hits`` and ``user_hits``, and ``schedule`` and
        ``advance``, which place a ``COND_USER`` write and its hold-off at an event
    * - ``usertables``
-     - ``UserTables``, the four nibble tables of one port with their fill and hold-off
-       core cycle by core cycle; ``held_cycles``, the held-off cycles after given
+     - ``FillEngine``, the copy of the ``COND_USER`` registers, the pending ports, the
+       walks and the nibble tables of all four ports with their hold-off, core cycle by
+       core cycle; ``held_cycles``, the held-off cycles of each port after given
        ``COND_USER`` writes and a core reset, counted as in the interface's table
    * - ``tracker``
      - ``PortTracker``: ``process(cycle, record)`` returns the ``PortEvent`` list of

@@ -6,6 +6,7 @@ from dataclasses import dataclass, field
 from . import sequencer as seq
 from .frames import Record, StreamCounts
 from .history import Capture
+from .scenario import HOLDOFF_WALK
 from .matchers import CONDITIONS, USER_BASE, PortMatch
 from .registers import (ARM, CONTROL, DISARM, HISTOGRAM_SHIFT, PORT_BASE, PORT_STRIDE,
                         POST_COUNT, RELEASE, SETTLE, STEP_BASE, STEPS, STOP, TRACE_BUDGET,
@@ -100,6 +101,13 @@ class Pod:
                     raise ValueError(f"two holdoff lines of port {port} take the COND_USER "
                                      f"writes of cycle {earlier[-1]:#x}")
                 taken[(port, earlier[-1])] = line
+        for (port, settings), (cycle, _, count) in taken.items():
+            writes = sum(1 for at, address, _ in self.scenario.settings
+                         if at == settings and self._user_offset(address, port) is not None)
+            others = any(line[0] != port for line in self.scenario.holdoffs)
+            if count > HOLDOFF_WALK and writes == 1 and not others:
+                raise ValueError(f"holdoff line of port {port} at cycle {cycle:#x} covers {count} "
+                                 f"events, more than one walk can hold off ({HOLDOFF_WALK})")
         return taken
 
     @staticmethod

@@ -15,7 +15,8 @@ EXPECTED_JSON = "expected.json"
 HISTORY_FILE = "history.txt"
 EVENT_KEYWORDS = ("pull", "reset", "biterror", "resume", "hitson", "sync", "trigger", "capture",
                   "holdoff")
-HOLDOFF_LIMIT = 16
+HOLDOFF_WALK = 136         # events a walk that finds the fill engine idle can hold off
+HOLDOFF_LIMIT = 544        # with restarts and the walks of the other ports ahead of it
 
 
 def port_file(port):

@@ -9,7 +9,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / 'model'))
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from podmodel import matchers, pod as pod_module, usertables  # noqa: E402
+from podmodel import matchers, pod as pod_module, scenario as scenario_module, usertables  # noqa: E402
 from podmodel.pod import Pod, predict  # noqa: E402
 from podmodel.scenario import Scenario, read_scenario  # noqa: E402
 from podmodel.tracker import PortTracker  # noqa: E402
@@ -205,65 +205,157 @@ def check_holdoff_line_errors():
     assert Pod(scenario).holdoffs == {(0, 0x10): (0x0F, 0, 4)}
 
 
-# User tables, core cycle by core cycle (Interface, User tables and hold-off)
+# Fill engine and hold-off, core cycle by core cycle (Interface, User tables and hold-off)
 
-def check_holdoff_cycles():
-    assert usertables.held_cycles([0]) == list(range(3, 19))
-    assert usertables.held_cycles(reset_release=0) == list(range(0, 17))
-    assert usertables.held_cycles([0, 10]) == list(range(3, 29))
-    assert usertables.held_cycles([0, 16]) == list(range(3, 35))
-    eight = [9 * n for n in range(8)]
-    assert usertables.held_cycles(eight) == list(range(3, 63 + 3 + 16))
+def span(cycles):
+    return (cycles[0], cycles[-1]) if cycles else None
 
 
-def random_settings(rng):
-    return [(condition, rng.getrandbits(32)) for condition in range(8)]
+def spans(writes=(), reset_release=None):
+    held = usertables.held_cycles(writes, reset_release)
+    for port, cycles in held.items():
+        assert cycles == list(range(cycles[0], cycles[-1] + 1)) if cycles else True, \
+            f"port {port} hold-off has a gap"
+    return [span(held[port]) for port in range(4)]
 
 
-def run_until_idle(tables):
-    while tables.cycle():
+def check_holdoff_idle_engine():
+    for port in range(4):
+        expected = [None] * 4
+        expected[port] = (3, 138)
+        assert spans([(0, port)]) == expected
+
+
+def check_holdoff_restart_on_walked_port():
+    assert spans([(0, 1), (10, 1)])[1] == (3, 148)
+    assert spans([(0, 1), (135, 1)])[1] == (3, 273)
+    assert spans([(9 * n, 2) for n in range(8)])[2] == (3, 63 + 138)
+
+
+def check_holdoff_queued_port():
+    held = spans([(0, 2), (9, 1)])
+    assert held[2] == (3, 138) and held[1] == (12, 138 + 136)
+    assert held[0] is None and held[3] is None
+
+
+def check_holdoff_lowest_pending_first():
+    held = spans([(0, 2), (9, 1), (20, 0)])
+    assert held[2] == (3, 138)
+    assert held[0] == (23, 274)
+    assert held[1] == (12, 410)
+
+
+def check_holdoff_write_to_pending_port():
+    # a second write to a waiting port moves nothing
+    assert spans([(0, 2), (9, 1), (40, 1)]) == spans([(0, 2), (9, 1)])
+
+
+def check_holdoff_bound():
+    writes = [(0, 3), (1, 2), (2, 1), (3, 0)]
+    held = spans(writes)
+    assert max(end for _, end in held) == 3 + 3 + 4 * 136 - 4
+    assert all(end <= 3 + 3 + 544 for _, end in held)
+    assert [end for _, end in held] == [274, 410, 546, 138]
+
+
+def check_holdoff_reset():
+    assert spans(reset_release=0) == [(0, 40)] * 4
+    held = usertables.held_cycles([(60, 1)], reset_release=5)
+    assert held[0] == list(range(0, 46)) and held[1] == list(range(0, 46)) + list(range(63, 199))
+
+
+def random_words(rng):
+    return [rng.getrandbits(32) for _ in range(8)]
+
+
+def run_until_idle(engine):
+    while any(engine.cycle()):
         pass
 
 
 def check_full_tables_equal_direct_test():
     rng = random.Random(7)
-    for _ in range(3):
-        tables = usertables.UserTables()
-        for write in random_settings(rng):
-            tables.cycle(write)
-        run_until_idle(tables)
-        for user in range(1 << 16):
-            assert tables.lookup(user) == usertables.direct_hits(tables.values, tables.masks, user)
+    engine = usertables.FillEngine()
+    for port in (3, 0, 2, 1):
+        for condition, data in enumerate(random_words(rng)):
+            engine.cycle([(port, condition, data)])
+    run_until_idle(engine)
+    for port in range(4):
+        values, masks = engine.values(port), engine.masks(port)
+        for user in range(0, 1 << 16, 7):
+            assert engine.lookup(port, user) == usertables.direct_hits(values, masks, user)
 
 
-def check_write_during_fill_restarts():
-    tables = usertables.UserTables()
-    tables.cycle((0, 0x5 | 0xFFFF << 16))
-    for _ in range(9):
-        tables.cycle()
-    tables.cycle((1, 0x3 | 0x000F << 16))
-    run_until_idle(tables)
+def check_write_during_walk_restarts():
+    engine = usertables.FillEngine()
+    engine.cycle([(0, 0, 0x5 | 0xFFFF << 16)])
+    for _ in range(70):
+        engine.cycle()
+    engine.cycle([(0, 1, 0x3 | 0x000F << 16)])
+    run_until_idle(engine)
+    assert [walk[0] for walk in engine.walks] == [0]
     for user in (0x0003, 0x0005, 0x0013, 0x0000):
-        assert tables.lookup(user) == usertables.direct_hits(tables.values, tables.masks, user)
+        assert engine.lookup(0, user) == usertables.direct_hits(engine.values(0), engine.masks(0), user)
 
 
-def check_reset_mid_fill():
-    old = [[0x00] * 16 for _ in range(4)]
-    tables = usertables.UserTables(contents=old)
-    tables.cycle((0, 0x0005 | 0xFFFF << 16))
-    for _ in range(5):
-        tables.cycle()
-    assert tables.cycle(reset=True) and tables.cycle(reset=True)
-    held = [tables.cycle() for _ in range(17)]
-    assert held == [True] * 16 + [False]
-    assert tables.lookup(0x0000) == EVERY and tables.lookup(0x0005) == EVERY
+def check_waiting_port_reads_newest_copy():
+    engine = usertables.FillEngine()
+    engine.cycle([(2, 0, 0x1111 | 0xFFFF << 16)])
+    engine.cycle([(1, 0, 0x2222 | 0xFFFF << 16)])
+    for _ in range(30):
+        engine.cycle()
+    engine.cycle([(1, 0, 0x3333 | 0xFFFF << 16)])
+    run_until_idle(engine)
+    assert [walk[0] for walk in engine.walks] == [2, 1]
+    assert engine.lookup(1, 0x3333) & 1 and not engine.lookup(1, 0x2222) & 1
+    assert engine.lookup(2, 0x1111) & 1
 
 
-def check_lookup_held_during_fill():
-    tables = usertables.UserTables()
-    for write in random_settings(random.Random(3)):
-        tables.cycle(write)
-    assert tables.held and tables.lookup(0x1234) == 0
+def check_reset_mid_walk():
+    stale = [[[0x00] * 16 for _ in range(4)] for _ in range(4)]
+    engine = usertables.FillEngine(contents=stale)
+    engine.cycle([(0, 0, 0x0005 | 0xFFFF << 16)])
+    engine.cycle([(3, 0, 0x0005 | 0xFFFF << 16)])
+    for _ in range(40):
+        engine.cycle()
+    assert engine.cycle(reset=True) == [True] * 4
+    held = [engine.cycle() for _ in range(42)]
+    assert held == [[True] * 4] * 41 + [[False] * 4]
+    assert all(engine.lookup(port, user) == EVERY for port in range(4) for user in (0, 5, 0xFFFF))
+    assert engine.walks[-1][2] is None
+
+
+def check_lookup_held_during_walk():
+    engine = usertables.FillEngine()
+    engine.cycle([(1, 0, 0)])
+    assert engine.held == [False, True, False, False]
+    assert engine.lookup(1, 0x1234) == 0 and engine.lookup(0, 0x1234) == EVERY
+
+
+def accepted(scenario):
+    try:
+        scenario.validate()
+        Pod(scenario)
+    except ValueError as error:
+        raise AssertionError(f"scenario rejected: {error}")
+
+
+def check_holdoff_line_bound():
+    scenario = Scenario(first_cycle=0x0E, last_cycle=0x20)
+    scenario.settings = [(0x10, port_address(0, 0xA8), 1)]
+    scenario.holdoffs = [(0, 0x0F, 0, 136)]
+    accepted(scenario)
+    scenario.holdoffs = [(0, 0x0F, 0, 137)]
+    with pytest.raises(ValueError):
+        Pod(scenario)
+    scenario.settings.append((0x10, port_address(0, 0xA9), 1))
+    accepted(scenario)
+    scenario.settings = [(0x10, port_address(0, 0xA8), 1), (0x10, port_address(1, 0xA8), 1)]
+    scenario.holdoffs = [(0, 0x0F, 0, 544), (1, 0x0F, 0, 3)]
+    accepted(scenario)
+    scenario.holdoffs = [(0, 0x0F, 0, 545), (1, 0x0F, 0, 3)]
+    with pytest.raises(ValueError):
+        scenario.validate()
 
 
 CHECKS = {name[len('check_'):]: function for name, function in list(globals().items())
@@ -379,56 +471,113 @@ def plant_earliest_holdoff_write(monkeypatch):
     monkeypatch.setattr(pod_module.Pod, '_assign_holdoffs', assign)
 
 
-def plant_short_holdoff(monkeypatch):
-    monkeypatch.setattr(usertables, 'PORT_SETTING_DELAY', 2)
+class PerPortFill:
+    """The first release 2 model: a fill engine of its own in every port, 16 entries in
+    16 cycles from cycle 3 of a write, restarted by every write, and a reset fill of 16
+    cycles after the port's reset copy. It must fail every hold-off check above."""
+
+    def __init__(self, contents=None):
+        self.entry = [None] * 4
+        self.in_reset = False
+        self.held = [False] * 4
+
+    def cycle(self, writes=(), reset=False):
+        if reset:
+            self.entry = [None] * 4
+            self.in_reset = True
+            self.held = [True] * 4
+            return list(self.held)
+        if self.in_reset:
+            self.in_reset = False
+            self.entry = [-1] * 4
+            self.held = [True] * 4
+            return list(self.held)
+        for port, _, _ in writes:
+            self.entry[port] = 0
+        for port in range(4):
+            self.held[port] = self.entry[port] is not None
+            if self.entry[port] is not None:
+                self.entry[port] = self.entry[port] + 1 if self.entry[port] + 1 < 16 else None
+        return list(self.held)
+
+
+def plant_per_port_sixteen_cycle_fill(monkeypatch):
+    monkeypatch.setattr(usertables, 'FillEngine', PerPortFill)
 
 
 def plant_no_restart(monkeypatch):
-    original = usertables.UserTables.cycle
-
-    def cycle(self, write=None, reset=False):
-        running = self.entry
-        held = original(self, write, reset)
-        if write is not None and running is not None:
-            self.entry = running + 1 if running + 1 < usertables.ENTRIES else None
-        return held
-    monkeypatch.setattr(usertables.UserTables, 'cycle', cycle)
+    def take(self, port, condition, data):
+        self.copy[port][condition] = data
+        self.pending[port] = True
+    monkeypatch.setattr(usertables.FillEngine, 'take', take)
 
 
-def plant_no_reset_fill(monkeypatch):
-    original = usertables.UserTables.cycle
+def plant_restart_on_any_write(monkeypatch):
+    original = usertables.FillEngine.take
 
-    def cycle(self, write=None, reset=False):
-        if not reset and self.in_reset:
-            self.in_reset = False
-            self.held = False
-            return False
-        return original(self, write, reset)
-    monkeypatch.setattr(usertables.UserTables, 'cycle', cycle)
+    def take(self, port, condition, data):
+        original(self, port, condition, data)
+        self.step = 0
+    monkeypatch.setattr(usertables.FillEngine, 'take', take)
 
 
-def plant_written_condition_only(monkeypatch):
-    def entry_word(values, masks, nibble, entry):
-        word = 0
-        for condition in range(8):
-            if masks[condition] == 0 or condition == 0:
-                value = values[condition] >> 4 * nibble & 0xF
-                mask = masks[condition] >> 4 * nibble & 0xF
-                word |= int(not (entry ^ value) & mask) << condition
-        return word
-    monkeypatch.setattr(usertables, 'entry_word', entry_word)
+def plant_highest_pending_first(monkeypatch):
+    monkeypatch.setattr(usertables.FillEngine, 'next_port',
+                        lambda self: 3 - self.pending[::-1].index(True))
 
 
-def plant_lookup_during_fill(monkeypatch):
-    original = usertables.UserTables.lookup
+def plant_waiting_port_not_held(monkeypatch):
+    monkeypatch.setattr(usertables.FillEngine, 'holds', lambda self, port: port == self.walking)
 
-    def lookup(self, user):
-        held, self.held = self.held, False
+
+def plant_copy_taken_when_pending(monkeypatch):
+    original = usertables.FillEngine.take
+
+    def take(self, port, condition, data):
+        if not self.pending[port]:
+            original(self, port, condition, data)
+    monkeypatch.setattr(usertables.FillEngine, 'take', take)
+
+
+def plant_short_reset_fill(monkeypatch):
+    monkeypatch.setattr(usertables, 'RESET_FILL', 17)
+
+
+def plant_no_reset_table_fill(monkeypatch):
+    def reset_fill(self):
+        self.reset_left = usertables.RESET_FILL
+        self.copy = [[0] * 8 for _ in range(4)]
+    monkeypatch.setattr(usertables.FillEngine, 'reset_fill', reset_fill)
+
+
+def plant_word_bits_kept(monkeypatch):
+    original = usertables.FillEngine.walk_step
+
+    def walk_step(self):
+        kept = list(self.words)
+        original(self)
+        self.words = [word | old for word, old in zip(self.words, kept)]
+    monkeypatch.setattr(usertables.FillEngine, 'walk_step', walk_step)
+
+
+def plant_lookup_during_hold(monkeypatch):
+    original = usertables.FillEngine.lookup
+
+    def lookup(self, port, user):
+        held, self.held = self.held, [False] * 4
         try:
-            return original(self, user)
+            return original(self, port, user)
         finally:
             self.held = held
-    monkeypatch.setattr(usertables.UserTables, 'lookup', lookup)
+    monkeypatch.setattr(usertables.FillEngine, 'lookup', lookup)
+
+
+def plant_release2_holdoff_bound(monkeypatch):
+    monkeypatch.setattr(pod_module, 'HOLDOFF_WALK', 16)
+
+
+def plant_no_queued_bound(monkeypatch):
+    monkeypatch.setattr(scenario_module, 'HOLDOFF_LIMIT', 1 << 20)
 
 
 PLANTED = [
@@ -447,11 +596,26 @@ PLANTED = [
     ('holdoff_write_takes_effect_at_its_event', plant_write_at_settings_cycle),
     ('holdoff_line_takes_latest_write', plant_earliest_holdoff_write),
     ('holdoff_line_errors', plant_earliest_holdoff_write),
-    ('holdoff_cycles', plant_short_holdoff),
-    ('full_tables_equal_direct_test', plant_written_condition_only),
-    ('write_during_fill_restarts', plant_no_restart),
-    ('reset_mid_fill', plant_no_reset_fill),
-    ('lookup_held_during_fill', plant_lookup_during_fill),
+    ('holdoff_idle_engine', plant_per_port_sixteen_cycle_fill),
+    ('holdoff_restart_on_walked_port', plant_per_port_sixteen_cycle_fill),
+    ('holdoff_restart_on_walked_port', plant_no_restart),
+    ('holdoff_queued_port', plant_per_port_sixteen_cycle_fill),
+    ('holdoff_queued_port', plant_restart_on_any_write),
+    ('holdoff_queued_port', plant_waiting_port_not_held),
+    ('holdoff_lowest_pending_first', plant_highest_pending_first),
+    ('holdoff_write_to_pending_port', plant_restart_on_any_write),
+    ('holdoff_bound', plant_per_port_sixteen_cycle_fill),
+    ('holdoff_bound', plant_highest_pending_first),
+    ('holdoff_reset', plant_per_port_sixteen_cycle_fill),
+    ('holdoff_reset', plant_short_reset_fill),
+    ('full_tables_equal_direct_test', plant_word_bits_kept),
+    ('write_during_walk_restarts', plant_no_restart),
+    ('waiting_port_reads_newest_copy', plant_copy_taken_when_pending),
+    ('reset_mid_walk', plant_no_reset_table_fill),
+    ('reset_mid_walk', plant_short_reset_fill),
+    ('lookup_held_during_walk', plant_lookup_during_hold),
+    ('holdoff_line_bound', plant_release2_holdoff_bound),
+    ('holdoff_line_bound', plant_no_queued_bound),
 ]
 
 
