@@ -765,33 +765,55 @@ pod and at the pins. The hit check reads RTL names and needs the build with
 After a settings cycle with ``COND_USER`` writes the testbench waits until the port's
 ``PORT_STATUS`` bit 6 reads 0 before it lets the prototype run. With ``+user_burst``
 the ``COND_USER`` writes that follow each other in ``settings.txt`` are sent without
-waiting for each answer, and the run checks that each reaches the port's settings bus
-fewer than 16 core cycles after the one before, so that every write after the first
-lands inside the fill of the one before.
+waiting for each answer, and the run checks that each reaches the settings bus fewer
+than 136 core cycles (one walk) after the one before, so that every write after the
+first restarts the walk of the one before.
+
+The testbench works out the hold-off of every port in every core cycle from the
+``COND_USER`` writes on the settings bus (``set_write``) and from ``rst_core``, by the
+rules of the interface. Cycle 3 of a write is its bus cycle plus two, a walk holds its
+port for 136 cycles, pending ports walk lowest first, a write to the walked port
+restarts it, and the reset fill holds every port to cycle 40 after the release. With
+``+holdoff_checks`` the run compares ``PORT_STATUS`` bit 6 of every port, as the
+register bank takes it (the ``port_status`` input of ``port_readout``), with that
+hold-off in every core cycle except the cycles of a core reset and its release cycle,
+in which the status register is itself in reset.
 
 A ``holdoff`` line in ``events.txt`` takes the port's ``COND_USER`` writes of its
 settings cycle out of the pause. The testbench sends them ``+holdoff_delay_ns`` after
-the port's transmitter starts the record frame of the line's cycle, and measures the
-hold-off it got. The hold-off starts two core cycles after the write appears on the
-settings bus (``set_write``), the cycle in which the port's register takes the value,
-and lasts 16 cycles, or to 15 cycles after the last write of a burst. An event is
-covered when it entered the context pipeline at C0 five cycles before a hold-off
-cycle, because the match stage is C5. Events are numbered per record in C0 order,
-leaving out records with no handshake. The run fails unless the measured cycle, first
-event and count equal the line. Note that a staged W beat does not pass C0 in the
-pod, while the model counts its staging pass as an event, so a holdoff line whose
-events include a staging pass cannot be measured this way. ``user_w_replay`` has
-none.
+the port's transmitter starts the record frame of the line's cycle, and lines that
+take the same settings cycle are sent together, back to back in the order of
+``settings.txt``. A line's hold-off runs from cycle 3 of its port's first write to
+the end of the held-off span that the rules give. An event is covered when it entered
+the context pipeline at C0 five cycles before a hold-off cycle, because the match stage
+is C5. Events are numbered per record in C0 order, leaving out records with no
+handshake. The run fails unless the measured cycle, first event and count equal the
+line, and for lines sent together unless each one's hold-off, read from ``PORT_STATUS``
+bit 6, ends 136 cycles (``+holdoff_gap``) after the one before. For each line the run
+also prints the line that the port's own walk alone would give. Note that a staged W
+beat does not pass C0 in the pod, while the model counts its staging pass as an event,
+so a holdoff line whose events include a staging pass cannot be measured this way.
+``user_w_replay`` and ``user_two_ports`` have none.
 
 ``user_reset_mid_fill`` runs before the scenario starts. Port 0's eight ``COND_USER``
 registers are written back to back with value ``0x7777`` and mask ``0xFFFF``, and
-once that fill is over one more write goes out. The reference clock is stopped in the
+once that walk is over one more write goes out. The reference clock is stopped in the
 core cycle in which that write appears on the settings bus, so PLL0's lock and the
-core reset fall inside its fill (the run measures how far in). A read of
+core reset fall inside its walk (the run measures how far in). A read of
 ``COND_USER[0]`` sent during the reset is the first access after it and must return
 zero. The scenario, ``range16_17``, then runs from the reset state, and its
 conditions all have a zero user mask, so every hit that it expects needs the fill
 that the end of the reset starts.
+
+``user_reset_pass`` is the same run with ``+user_reset_pass``. From the release of
+``rst_core`` the testbench forces port 0's C5 user field to ``0x1234`` and its
+no-transaction flag to 0, which no link can deliver that early, and samples the user
+test output (``user_pass``, C7) for match stages 2 to 55 and ``PORT_STATUS`` bit 6 of
+every port in cycles 1 to 55. The stale tables reject ``0x1234`` in every condition, so
+the output shows all eight conditions passing only once the reset fill has ended. The
+run passes when match stages up to 40 give zero and every stage from 41 gives all ones,
+and bit 6 reads 1 in cycles 1 to 40 and 0 from cycle 41. ``+reset_held`` moves the
+expected last held cycle, which the twin uses.
 
 .. list-table::
    :header-rows: 1

@@ -2515,15 +2515,16 @@ def user_wrong_last(builder):
 def user_w_replay(builder):
     """A COND_USER write while port 0 replays 16 staged W beats of a write with AWUSER
     0x0003. The holdoff line puts the write at the fifth event of the replay record and
-    holds off the last 12 replayed beats. A condition set for 0x0005 never fires on
-    the write, a condition switched to 0x0003 fires only on a later write, and beats
-    inside the hold-off set no accumulator bit even at mask zero."""
+    holds off the last 12 replayed beats. Port 0 has no other event until the write's
+    B, which comes after the hold-off. A condition set for 0x0005 never fires on the
+    write, a condition switched to 0x0003 fires only on a later write, and beats inside
+    the hold-off set no accumulator bit even at mask zero."""
     first = builder.first
     hand = builder.placed(0)
     page = builder.page(0)
     replay = builder.hits_from + 40
-    staged = hand.write(0x70, page, replay, range(replay - 16, replay), replay + 6, user=0x0003)
-    later = hand.write(0x71, page + 0x10, replay + 20, [replay + 21], replay + 24, user=0x0003)
+    staged = hand.write(0x70, page, replay, range(replay - 16, replay), replay + 24, user=0x0003)
+    later = hand.write(0x71, page + 0x10, replay + 26, [replay + 27], replay + 30, user=0x0003)
     for port in (1, 2, 3):
         builder.background(port, first + 4, replay + 40, 30)
 
@@ -2604,6 +2605,59 @@ def user_writes_back_to_back(builder):
                        f"condition {other} on user {txn.user:#06x} at {txn.complete_cycle:#x}")
         expect(all(txn.complete_cycle < change for txn, _ in planned[:8]), "old values used late")
         breaks(results, [planned[-1][0].complete_cycle])
+    return check
+
+
+def user_two_ports(builder):
+    """COND_USER writes to ports 2 and 1 back to back while every port carries a
+    one-beat transaction in every cycle. Port 2 walks first and port 1 waits for it, so
+    port 1's hold-off ends one walk after port 2's, and no event of either port fires
+    inside its hold-off. Condition 0 has a zero mask and fires on every completion that
+    the hold-off spares; condition 1 moves from user 0x1111 to 0x2222 on ports 2 and 1."""
+    first = builder.first
+    start = builder.hits_from + 4
+    change = builder.hits_from + 30
+    end = change + 70
+    pages = [builder.page(port) for port in range(4)]
+    placed = {port: [] for port in range(4)}
+    for port in range(4):
+        hand = builder.placed(port)
+        for index, cycle in enumerate(range(start, end)):
+            user = (0x1111, 0x1111, 0x2222, 0x2222)[index % 4]
+            addr = pages[port] + 8 * (index % 0x200)
+            if index % 2:
+                txn = hand.write(index % 16, addr, cycle, [cycle], cycle + 3, user=user)
+            else:
+                txn = hand.read(index % 16, addr, cycle, [cycle + 3], user=user)
+            placed[port].append(txn)
+
+    pairs = []
+    for port in range(4):
+        pairs += reg.range_writes(port, 0, pages[port], pages[port] + 0xFFF)
+        pairs += reg.condition_writes(port, 0, ranges=1)
+        pairs += reg.condition_writes(port, 1, ranges=1) + reg.user_writes(port, 1, 0x1111, 0xFFFF)
+    builder.start(pairs)
+    builder.at(change, reg.user_writes(2, 1, 0x2222, 0xFFFF) + reg.user_writes(1, 1, 0x2222, 0xFFFF))
+    builder.arm(first, [(reg.source(3, 0), len(placed[3]) - 4, 0)])
+    lines = [(2, change, 1, 0x30), (1, change, 2, 0x60)]
+    builder.scenario.holdoffs += lines
+    builder.build(end + 10)
+    taken = {port: cycle for port, cycle, _, _ in lines}
+
+    def check(results, pod):
+        for port in (0, 3):
+            expect(len(hits_of(results, port, 0)) == len(placed[port]),
+                   f"port {port} is held off by the writes to ports 2 and 1")
+        for port in (1, 2):
+            held = len(placed[port]) - len(hits_of(results, port, 0))
+            expect(held > 0, f"port {port}: no completion held off")
+            for hit in hits_of(results, port, 1):
+                txn = [txn for txn in placed[port] if txn.complete_cycle == hit["cycle"]][0]
+                expect(txn.user == (0x1111 if hit["cycle"] <= taken[port] else 0x2222),
+                       f"port {port} condition 1 on user {txn.user:#06x} at {hit['cycle']:#x}")
+        expect(len(placed[1]) - len(hits_of(results, 1, 0)) > len(placed[2]) - len(hits_of(results, 2, 0)),
+               "port 1 must be held off longer than port 2")
+        breaks(results, [placed[3][-5].complete_cycle])
     return check
 
 
@@ -2702,6 +2756,7 @@ SCENARIOS = {
     "user_w_replay": (user_w_replay, 43, FIRST),
     "user_writes_back_to_back": (user_writes_back_to_back, 44, FIRST),
     "user_random": (user_random, 45, FIRST),
+    "user_two_ports": (user_two_ports, 46, FIRST),
 }
 
 # Wrong expectations that the model itself writes: the scenario's traffic predicted

@@ -606,14 +606,20 @@ fire is requested after it too, so that only the absorbed beats keep it quiet.
    * - ``user_w_replay``
      - 133
      - a ``COND_USER`` write while port 0 replays 16 staged W beats of a write with
-       ``AWUSER`` 0x0003, with a holdoff line over the last 12 replayed beats; a
-       condition set for 0x0005 must never fire on it, and a held-off beat sets no
-       accumulator bit even at mask zero
+       ``AWUSER`` 0x0003, with a holdoff line over the last 12 replayed beats and the
+       write's B after the hold-off; a condition set for 0x0005 must never fire on it,
+       and a held-off beat sets no accumulator bit even at mask zero
    * - ``user_writes_back_to_back``
      - 293
      - eight ``COND_USER`` writes back to back on port 2 between two phases of
        traffic, each condition firing on its old value before them and on its new
        value after
+   * - ``user_two_ports``
+     - 143
+     - ``COND_USER`` writes to ports 2 and 1 back to back while every port completes a
+       one-beat read or write in every cycle; port 1 waits for port 2's walk, so its
+       holdoff line covers about twice the events of port 2's, and ports 0 and 3 are
+       not held off
    * - ``user_random``
      - 901
      - random traffic on every port with user fields from a small set, random user

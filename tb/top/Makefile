@@ -370,7 +370,7 @@ fail_loss_drained_end_past_wrong     := FAIL: no stored record past the capture 
 # event changed (tb/top/user_twins.py, which prints the line each must fail on); the
 # reset twin expects the stale value back from the first access after the reset.
 USER := range16_17 user_match user_wrong_last user_w_replay_write user_writes_back_to_back \
-        user_random user_reset_mid_fill
+        user_random user_reset_mid_fill user_two_ports user_reset_pass
 USER_WRONG := $(addsuffix _wrong,$(USER))
 FULL += $(USER) $(USER_WRONG)
 
@@ -378,11 +378,14 @@ args_range16_17               := +hit_checks
 args_user_match               := +hit_checks
 args_user_wrong_last          := +hit_checks
 scenario_user_w_replay_write  := user_w_replay
-args_user_w_replay_write      := +hit_checks +skew0_ns=12 +holdoff_delay_ns=70
-args_user_writes_back_to_back := +hit_checks +user_burst
+args_user_w_replay_write      := +hit_checks +holdoff_checks +skew0_ns=12 +holdoff_delay_ns=70
+args_user_writes_back_to_back := +hit_checks +holdoff_checks +user_burst
 args_user_random              := +hit_checks
 scenario_user_reset_mid_fill  := range16_17
-args_user_reset_mid_fill      := +hit_checks +user_reset_test
+args_user_reset_mid_fill      := +hit_checks +holdoff_checks +user_reset_test
+args_user_two_ports           := +hit_checks +holdoff_checks +holdoff_delay_ns=70
+scenario_user_reset_pass      := range16_17
+args_user_reset_pass          := +hit_checks +holdoff_checks +user_reset_test +user_reset_pass
 
 scenario_range16_17_wrong               := range16_17
 args_range16_17_wrong                   := $(args_range16_17) +expected=$(NEGATIVE)/range16_17_wrong_expected.txt
@@ -395,7 +398,7 @@ args_user_wrong_last_wrong              := $(args_user_wrong_last) +expected=$(N
 fail_user_wrong_last_wrong              := missing  hit port 0 condition 0 read id 23 cycle 0000001033 addr 8040001000 latency 9
 scenario_user_w_replay_write_wrong      := user_w_replay
 args_user_w_replay_write_wrong          := $(args_user_w_replay_write) +expected=$(NEGATIVE)/user_w_replay_write_wrong_expected.txt
-fail_user_w_replay_write_wrong          := missing  hit port 0 condition 1 write id 70 cycle 000000104e addr 8040001000 latency 6
+fail_user_w_replay_write_wrong          := missing  hit port 0 condition 1 write id 70 cycle 0000001060 addr 8040001000 latency 24
 scenario_user_writes_back_to_back_wrong := user_writes_back_to_back
 args_user_writes_back_to_back_wrong     := $(args_user_writes_back_to_back) +expected=$(NEGATIVE)/user_writes_back_to_back_wrong_expected.txt
 fail_user_writes_back_to_back_wrong     := missing  hit port 2 condition 7 write id 56 cycle 00000010fe addr 8240001580 latency 6
@@ -405,6 +408,12 @@ fail_user_random_wrong                  := missing  hit port 0 condition 0 write
 scenario_user_reset_mid_fill_wrong      := range16_17
 args_user_reset_mid_fill_wrong          := $(args_user_reset_mid_fill) +user_after_reset=ffff7777
 fail_user_reset_mid_fill_wrong          := FAIL: COND_USER[0] read in the first access after the core reset
+scenario_user_two_ports_wrong           := user_two_ports
+args_user_two_ports_wrong               := $(args_user_two_ports) +expected=$(NEGATIVE)/user_two_ports_wrong_expected.txt
+fail_user_two_ports_wrong               := missing  hit port 1 condition 0
+scenario_user_reset_pass_wrong          := range16_17
+args_user_reset_pass_wrong              := $(args_user_reset_pass) +reset_held=16
+fail_user_reset_pass_wrong              := FAIL: user test of port 0 after the core reset: first match stage passing user 1234 is
 
 user-tests:
 	rm -f $(addprefix $(RUNS)/,$(addsuffix .result,$(USER) $(USER_WRONG)))

@@ -678,6 +678,7 @@ module tb_pod;
     check_triggers();
     compare_hits();
     holdoff_report();
+    holdoff_status_check();
   endtask
 
   // every stop pulses the selected trigger outputs for the set width

@@ -3,11 +3,23 @@
   bit        hit_checks = 0;
   bit        user_burst = 0;
   bit        user_reset_test = 0;
+  bit        user_reset_pass = 0;
+  bit        holdoff_checks = 0;
   real       holdoff_delay_ns = 0.0;
   bit [31:0] user_stale = 32'hFFFF_7777;
   bit [31:0] user_after_reset = 32'h0;
   int        setting_holdoff[$];
   longint    holdoff_settings[$];
+  int        holdoff_leader[$];
+
+  // The hold-off rules of the interface. A walk holds a port off for walk_cycles, the
+  // reset fill to cycle reset_held after the release of rst_core, and holdoff_gap is the
+  // distance between the hold-off ends of lines that share a settings cycle. With
+  // +user_per_port every port fills on its own, as the first release 2 design did.
+  int        walk_cycles = 136;
+  int        reset_held = 40;
+  int        holdoff_gap = -1;
+  bit        per_port_fill = 0;
 
   // COND_USER writes waiting to go out back to back
   int        burst_addresses[$];
@@ -27,17 +39,24 @@
     hit_checks = $test$plusargs("hit_checks");
     user_burst = $test$plusargs("user_burst");
     user_reset_test = $test$plusargs("user_reset_test");
+    user_reset_pass = $test$plusargs("user_reset_pass");
+    holdoff_checks = $test$plusargs("holdoff_checks");
+    per_port_fill = $test$plusargs("user_per_port");
     void'($value$plusargs("holdoff_delay_ns=%f", holdoff_delay_ns));
     void'($value$plusargs("user_after_reset=%h", user_after_reset));
+    void'($value$plusargs("walk_cycles=%d", walk_cycles));
+    void'($value$plusargs("reset_held=%d", reset_held));
+    if (!$value$plusargs("holdoff_gap=%d", holdoff_gap)) holdoff_gap = walk_cycles;
 `ifndef POD_PROBES
-    if (hit_checks || user_burst || user_reset_test || holdoff_port.size() > 0)
-      check(0, "hit checks, COND_USER bursts, hold-off lines and the reset test need the RTL build with POD_PROBES");
+    if (hit_checks || user_burst || user_reset_test || holdoff_checks || holdoff_port.size() > 0)
+      check(0, "hit checks, COND_USER bursts, hold-off lines and checks and the reset test need the RTL build with POD_PROBES");
 `endif
   endtask
 
   // A holdoff line takes the port's COND_USER writes of the latest settings cycle at
   // or before the line's cycle plus one. Those writes are made while the prototype
-  // runs, not at the pause.
+  // runs, not at the pause. Lines that take the same settings cycle send their writes
+  // together, in the order of settings.txt, led by the first line of them.
   task automatic plan_holdoffs();
     longint taken;
     setting_holdoff.delete();
@@ -49,6 +68,9 @@
             && setting_cycle[i] > taken)
           taken = setting_cycle[i];
       holdoff_settings.push_back(taken);
+      holdoff_leader.push_back(h);
+      for (int g = 0; g < h; g++)
+        if (holdoff_settings[g] == taken && holdoff_leader[h] == h) holdoff_leader[h] = g;
       if (taken <= first_cycle) begin
         file_error($sformatf("holdoff line %0d: no COND_USER write of port %0d after the first cycle", h,
                              holdoff_port[h]));
@@ -76,6 +98,122 @@
       user_write_time.push_back($realtime);
       user_write_address.push_back(int'(dut.set_address));
     end
+
+  // PORT_STATUS bit 6 of every port as the register bank takes it, and rst_core, in
+  // every core cycle (index = core_cycle_count)
+  bit [3:0] status_holding[$];
+  bit       core_in_reset[$];
+
+  always @(negedge dut.clk_core) begin
+    while (status_holding.size() < core_cycle_count) begin
+      status_holding.push_back(status_holding.size() > 0 ? status_holding[$] : 4'h0);
+      core_in_reset.push_back(1'b1);
+    end
+    status_holding.push_back({dut.g_port[3].u_readout.port_status[6], dut.g_port[2].u_readout.port_status[6],
+                              dut.g_port[1].u_readout.port_status[6], dut.g_port[0].u_readout.port_status[6]});
+    core_in_reset.push_back(!dut.rst_core_n);
+  end
+
+  // The hold-off of every port in every core cycle as the interface gives it, worked
+  // from the COND_USER writes on the settings bus (cycle 1, so cycle 3 is the bus cycle
+  // plus 2) and from rst_core. Cycles of a core reset and its release cycle are marked
+  // as reset, because the status register is then in reset itself.
+  bit [3:0] expected_holding[$];
+  bit       status_unchecked[$];
+
+  task automatic work_holdoffs();
+    int      next_write = 0;
+    bit      pending[4] = '{0, 0, 0, 0};
+    int      left[4] = '{0, 0, 0, 0};
+    int      walking = -1;
+    int      step = 0;
+    int      reset_left = 0;
+    int      port;
+    bit [3:0] held;
+    expected_holding.delete();
+    status_unchecked.delete();
+    for (longint cycle = 0; cycle < core_in_reset.size(); cycle++) begin
+      held = 4'h0;
+      if (core_in_reset[cycle]) begin
+        pending = '{0, 0, 0, 0};
+        left = '{0, 0, 0, 0};
+        walking = -1;
+        reset_left = reset_held + 1;
+        held = 4'hF;
+      end else if (reset_left > 0) begin
+        reset_left--;
+        held = 4'hF;
+      end
+      while (next_write < user_write_cycle.size() && user_write_cycle[next_write] + 2 <= cycle) begin
+        port = cond_user_port(user_write_address[next_write]);
+        if (user_write_cycle[next_write] + 2 == cycle && held == 4'h0) begin
+          if (per_port_fill) left[port] = walk_cycles;
+          else if (port == walking) step = 0;
+          else pending[port] = 1;
+        end
+        next_write++;
+      end
+      if (held == 4'h0) begin
+        if (per_port_fill)
+          for (int p = 0; p < 4; p++) begin
+            held[p] = left[p] > 0;
+            if (left[p] > 0) left[p]--;
+          end
+        else begin
+          if (walking < 0)
+            for (int p = 3; p >= 0; p--) if (pending[p]) walking = p;
+          if (walking >= 0) pending[walking] = 0;
+          for (int p = 0; p < 4; p++) held[p] = pending[p] || p == walking;
+          if (walking >= 0) begin
+            step++;
+            if (step == walk_cycles) begin
+              walking = -1;
+              step = 0;
+            end
+          end
+        end
+      end
+      expected_holding.push_back(held);
+      status_unchecked.push_back(core_in_reset[cycle] || (cycle > 0 && core_in_reset[cycle - 1]));
+    end
+  endtask
+
+  // the held-off span of a port that contains a cycle, from expected_holding
+  function automatic longint holdoff_end(int port, longint cycle, bit measured);
+    longint last = cycle;
+    if (cycle < 0 || cycle >= expected_holding.size()) return -1;
+    if (!(measured ? status_holding[cycle][port] : expected_holding[cycle][port])) return -1;
+    while (last + 1 < expected_holding.size()
+           && (measured ? status_holding[last + 1][port] : expected_holding[last + 1][port]))
+      last++;
+    return last;
+  endfunction
+
+  // PORT_STATUS bit 6 of every port in every core cycle against the interface's hold-off
+  task automatic holdoff_status_check();
+    int     wrong[4] = '{0, 0, 0, 0};
+    longint first[4] = '{-1, -1, -1, -1};
+    int     spans[4] = '{0, 0, 0, 0};
+    if (!holdoff_checks) return;
+    work_holdoffs();
+    for (longint cycle = 0; cycle < expected_holding.size(); cycle++) begin
+      if (status_unchecked[cycle]) continue;
+      for (int p = 0; p < 4; p++) begin
+        if (expected_holding[cycle][p] && (cycle == 0 || !expected_holding[cycle - 1][p])) spans[p]++;
+        if (status_holding[cycle][p] != expected_holding[cycle][p]) begin
+          if (wrong[p] == 0) first[p] = cycle;
+          wrong[p]++;
+        end
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (wrong[p] > 0)
+        $display("  port %0d PORT_STATUS bit 6 first differs in core cycle %0d: %0d, expected %0d", p, first[p],
+                 status_holding[first[p]][p], expected_holding[first[p]][p]);
+      check(wrong[p] == 0, $sformatf("port %0d PORT_STATUS bit 6 equal to the hold-off in every core cycle (%0d spans, %0d cycles differ)",
+                                     p, spans[p], wrong[p]));
+    end
+  endtask
 
   // Events entering the context pipeline of a port that a holdoff line names, with
   // their record and their place in it. The match stage is C5, five cycles later.
@@ -179,8 +317,8 @@
                                                 missing, extra));
   endtask
 
-  // COND_USER writes sent without waiting for each answer, so that each reaches its
-  // port while the fill of the one before still runs
+  // COND_USER writes sent without waiting for each answer, so that each reaches the
+  // engine while the walk of the one before still runs
   task automatic user_write_burst();
     bit ok;
     int first_write = user_write_cycle.size();
@@ -205,7 +343,7 @@
     check(user_write_cycle.size() - first_write == burst_addresses.size(),
           $sformatf("%0d COND_USER writes reach the ports, %0d sent", user_write_cycle.size() - first_write,
                     burst_addresses.size()));
-    check(gap < 16, $sformatf("each COND_USER write of the burst reaches its port within one fill of the one before (%0d core cycles)", gap));
+    check(gap < walk_cycles, $sformatf("each COND_USER write of the burst reaches the settings bus within one walk of the one before (%0d core cycles)", gap));
     burst_addresses.delete();
     burst_values.delete();
   endtask
@@ -228,7 +366,7 @@
     host.lock();
     holdoff_first_write[h] = user_write_cycle.size();
     for (int i = 0; i < setting_cycle.size(); i++)
-      if (setting_holdoff[i] == h) begin
+      if (setting_holdoff[i] >= 0 && holdoff_leader[setting_holdoff[i]] == h) begin
         host.commands++;
         host.send_byte(8'h01);
         host.send_field(32'(setting_address[i]), 2);
@@ -242,50 +380,84 @@
     host.unlock();
   endtask
 
-  // The hold-off a line's writes gave: from the cycle the first write's register takes
-  // its value (two core cycles after the settings bus) to 15 cycles after the last.
-  task automatic holdoff_report();
-    longint start, finish, record;
-    int writes, first_event, covered;
-    for (int h = 0; h < holdoff_port.size(); h++) begin
-      start = -1;
-      finish = -1;
-      writes = 0;
-      if (holdoff_first_write.exists(h))
-        for (int w = holdoff_first_write[h]; w < user_write_cycle.size(); w++) begin
-          if (cond_user_port(user_write_address[w]) != holdoff_port[h]) continue;
-          if (start < 0) start = user_write_cycle[w] + 2;
-          else if (user_write_cycle[w] + 2 > finish) break;
-          finish = user_write_cycle[w] + 2 + 15;
-          writes++;
-        end
-      covered = 0;
-      first_event = -1;
-      record = -1;
-      for (int e = 0; e < event_port_of.size(); e++) begin
-        if (event_port_of[e] != holdoff_port[h] || start < 0) continue;
-        if (event_cycle_at[e] + MATCH_STAGE < start || event_cycle_at[e] + MATCH_STAGE > finish) continue;
-        if (covered == 0) begin
-          record = event_record[e];
-          first_event = event_index[e];
-        end
-        covered++;
+  // The hold-off of a line: from cycle 3 of the first write of its port (the bus cycle
+  // plus 2) to the end of the held-off span that the interface gives from there. The
+  // events covered are those whose match stage falls in it. The events that the port's
+  // own walk alone would cover are printed too, for the twins.
+  function automatic int events_in(int port, longint start, longint finish, output longint record,
+                                   output int first_event);
+    int covered = 0;
+    record = -1;
+    first_event = -1;
+    for (int e = 0; e < event_port_of.size(); e++) begin
+      if (event_port_of[e] != port) continue;
+      if (event_cycle_at[e] + MATCH_STAGE < start || event_cycle_at[e] + MATCH_STAGE > finish) continue;
+      if (covered == 0) begin
+        record = event_record[e];
+        first_event = event_index[e];
       end
-      $display("hold-off of port %0d: %0d write(s), core cycles %0d to %0d, measured line: holdoff %0h %010h %0h %0h",
-               holdoff_port[h], writes, start, finish, holdoff_port[h], record, first_event, covered);
+      covered++;
+    end
+    return covered;
+  endfunction
+
+  task automatic holdoff_report();
+    longint start[$], finish[$], measured[$];
+    longint record, alone_record;
+    int writes, first_event, covered, alone, alone_first;
+    if (holdoff_port.size() == 0) return;
+    work_holdoffs();
+    for (int h = 0; h < holdoff_port.size(); h++) begin
+      start.push_back(-1);
+      writes = 0;
+      if (holdoff_first_write.exists(holdoff_leader[h]))
+        for (int w = holdoff_first_write[holdoff_leader[h]]; w < user_write_cycle.size(); w++) begin
+          if (cond_user_port(user_write_address[w]) != holdoff_port[h]) continue;
+          if (start[h] < 0) start[h] = user_write_cycle[w] + 2;
+          writes++;
+          if (writes == holdoff_writes(h)) break;
+        end
+      finish.push_back(holdoff_end(holdoff_port[h], start[h], 0));
+      measured.push_back(holdoff_end(holdoff_port[h], start[h], 1));
+      covered = start[h] < 0 ? 0 : events_in(holdoff_port[h], start[h], finish[h], record, first_event);
+      alone = start[h] < 0 ? 0 : events_in(holdoff_port[h], start[h], start[h] + walk_cycles - 1, alone_record,
+                                           alone_first);
+      $display("hold-off of port %0d: %0d write(s), core cycles %0d to %0d (PORT_STATUS bit 6 to %0d), measured line: holdoff %0h %010h %0h %0h",
+               holdoff_port[h], writes, start[h], finish[h], measured[h], holdoff_port[h], record, first_event, covered);
+      $display("  its own walk alone would cover: holdoff %0h %010h %0h %0h", holdoff_port[h], alone_record,
+               alone_first, alone);
       for (int e = 0; e < event_port_of.size(); e++)
         if (event_port_of[e] == holdoff_port[h] && event_record[e] == holdoff_cycle[h]
             && event_index[e] == holdoff_event[h])
           $display("  event %0h of cycle %010h reaches C5 in core cycle %0d, %0d after the hold-off starts",
                    holdoff_event[h], holdoff_cycle[h], event_cycle_at[e] + MATCH_STAGE,
-                   event_cycle_at[e] + MATCH_STAGE - start);
-      check(writes > 0, $sformatf("holdoff line %0d: its COND_USER writes reach port %0d", h, holdoff_port[h]));
+                   event_cycle_at[e] + MATCH_STAGE - start[h]);
+      check(writes > 0 && finish[h] >= start[h],
+            $sformatf("holdoff line %0d: its COND_USER writes reach port %0d", h, holdoff_port[h]));
       check(record == holdoff_cycle[h] && first_event == holdoff_event[h] && covered == holdoff_count[h],
             $sformatf("hold-off covers the events of the holdoff line: %0h %010h %0h %0h measured, %0h %010h %0h %0h given",
                       holdoff_port[h], record, first_event, covered, holdoff_port[h], holdoff_cycle[h],
                       holdoff_event[h], holdoff_count[h]));
     end
+
+    // lines sent together: each hold-off ends holdoff_gap cycles after the one before
+    for (int h = 0; h < holdoff_port.size(); h++)
+      for (int g = 0; g < h; g++)
+        if (holdoff_leader[g] == holdoff_leader[h] && measured[g] >= 0 && measured[h] >= 0) begin
+          $display("hold-off of port %0d ends %0d core cycles after port %0d's (PORT_STATUS bit 6)",
+                   holdoff_port[h], measured[h] - measured[g], holdoff_port[g]);
+          if (h == g + 1)
+            check(measured[h] - measured[g] == holdoff_gap,
+                  $sformatf("hold-off of port %0d ends %0d core cycles after port %0d's, expected %0d",
+                            holdoff_port[h], measured[h] - measured[g], holdoff_port[g], holdoff_gap));
+        end
   endtask
+
+  function automatic int holdoff_writes(int h);
+    int count = 0;
+    for (int i = 0; i < setting_cycle.size(); i++) count += setting_holdoff[i] == h;
+    return count;
+  endfunction
 
   // Core reset in the middle of a fill, before the scenario starts. Port 0's tables
   // are first filled with a stale value that rejects the scenario's user fields, then
@@ -294,6 +466,53 @@
   // register read queued during the reset is the first access after it.
   realtime reset_fell_at = -1.0;
   always @(negedge dut.rst_core_n) if (user_reset_test && reset_done) reset_fell_at = $realtime;
+
+  // With +user_reset_pass, port 0's match stage is given user 0x1234 on a tracked
+  // transaction in every cycle from the release of rst_core, which no link can do this
+  // early, so the user test output shows the first match stage after the reset that
+  // passes. The stale tables reject 0x1234 in every condition.
+  localparam int PASS_WATCH = 56;
+  bit [7:0] pass_after_reset[PASS_WATCH + 2];
+  bit [3:0] holding_after_reset[PASS_WATCH + 2];
+
+  task automatic watch_reset_release();
+    @(posedge dut.rst_core_n);
+    @(negedge dut.clk_core);
+    force dut.g_port[0].u_port.u_pipe.c5_user = 16'h1234;
+    force dut.g_port[0].u_port.u_pipe.c5_anomaly = 2'b00;
+    for (int cycle = 0; cycle < PASS_WATCH + 2; cycle++) begin
+      pass_after_reset[cycle] = dut.g_port[0].u_port.u_pipe.user_pass;
+      holding_after_reset[cycle] = {dut.g_port[3].u_readout.port_status[6], dut.g_port[2].u_readout.port_status[6],
+                                    dut.g_port[1].u_readout.port_status[6], dut.g_port[0].u_readout.port_status[6]};
+      @(negedge dut.clk_core);
+    end
+    release dut.g_port[0].u_port.u_pipe.c5_user;
+    release dut.g_port[0].u_port.u_pipe.c5_anomaly;
+  endtask
+
+  // user_pass in cycle t is the test of the match stage in cycle t - 2
+  task automatic reset_pass_report();
+    int first_pass = -1;
+    int first_free = -1;
+    int wrong_pass = 0;
+    int wrong_status = 0;
+    for (int stage = 2; stage < PASS_WATCH; stage++) begin
+      if (first_pass < 0 && pass_after_reset[stage + 2] == 8'hFF) first_pass = stage;
+      if (pass_after_reset[stage + 2] != (stage > reset_held ? 8'hFF : 8'h00)) wrong_pass++;
+    end
+    for (int cycle = 1; cycle < PASS_WATCH; cycle++) begin
+      if (first_free < 0 && holding_after_reset[cycle] == 4'h0) first_free = cycle;
+      if (holding_after_reset[cycle] != (cycle > reset_held ? 4'h0 : 4'hF)) wrong_status++;
+    end
+    $display("after the core reset: user 1234 first passes every condition of port 0 at match stage %0d, PORT_STATUS bit 6 of every port first 0 in cycle %0d",
+             first_pass, first_free);
+    check(wrong_pass == 0 && first_pass == reset_held + 1,
+          $sformatf("user test of port 0 after the core reset: first match stage passing user 1234 is %0d, expected %0d (%0d stages differ)",
+                    first_pass, reset_held + 1, wrong_pass));
+    check(wrong_status == 0,
+          $sformatf("PORT_STATUS bit 6 of every port 1 in cycles 1 to %0d after the core reset and 0 after: first 0 in cycle %0d (%0d cycles differ)",
+                    reset_held, first_free, wrong_status));
+  endtask
 
   task automatic user_reset_mid_fill();
     int first_write;
@@ -320,11 +539,16 @@
     check(user_write_cycle.size() > first_write, "the COND_USER write before the core reset reaches the settings bus");
     write_time = user_write_cycle.size() > first_write ? user_write_time[first_write] : $realtime;
     ref_running = 0;
+    if (user_reset_pass)
+      fork
+        watch_reset_release();
+      join_none
     wait (reset_fell_at >= 0.0);
     into_fill = (reset_fell_at - write_time) / 13.333;
     $display("core reset %0.1f core cycles after the COND_USER write reached the settings bus", into_fill);
-    check(into_fill > 2.0 && into_fill <= 17.0,
-          $sformatf("core reset falls inside the fill, cycles 3 to 18 after the bank (%0.1f after the bus)", into_fill));
+    check(into_fill > 2.0 && into_fill <= real'(walk_cycles + 1),
+          $sformatf("core reset falls inside the walk, cycles 3 to %0d after the bank (%0.1f after the bus)",
+                    walk_cycles + 2, into_fill));
 
     // first access: a read of COND_USER[0], queued while the core is in reset
     #2000;
@@ -349,6 +573,7 @@
     check(took >= 0.0, "PLLs and all four links locked again after the core reset");
     port_status(0, value);
     check(read_ok && !value[6], $sformatf("port 0 out of its hold-off after the core reset (PORT_STATUS %08h)", value));
+    if (user_reset_pass) reset_pass_report();
   endtask
 
 `else
@@ -366,6 +591,9 @@
   endtask
 
   task automatic holdoff_report();
+  endtask
+
+  task automatic holdoff_status_check();
   endtask
 
   task automatic user_reset_mid_fill();
@@ -388,7 +616,7 @@
         check(took >= 0.0, $sformatf("port %0d user-table hold-off over after its COND_USER writes", port));
       end
     for (int h = 0; h < holdoff_port.size(); h++)
-      if (holdoff_settings[h] == cycle)
+      if (holdoff_settings[h] == cycle && holdoff_leader[h] == h)
         fork
           automatic int line = h;
           live_user_writes(line);

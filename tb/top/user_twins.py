@@ -43,6 +43,25 @@ def no_holdoff(name, lines):
     return kept
 
 
+# Events that port 1's hold-off in user_two_ports covers when it ends one walk after
+# its own write, as the testbench prints it ("its own walk alone would cover").
+TWO_PORTS_ALONE = 0x30
+
+
+def holdoff_line(port, count):
+    """Gives port `port`'s holdoff line another event count."""
+    def edit(name, lines):
+        if name != "events.txt":
+            return lines
+        found = [line for line in lines if line.startswith(f"holdoff {port:x} ")]
+        if len(found) != 1:
+            raise SystemExit(f"user_twins: holdoff line of port {port} found {len(found)} times")
+        fields = found[0].split()
+        changed = " ".join(fields[:4] + [f"{count:x}"]) + "\n"
+        return [changed if line is found[0] else line for line in lines]
+    return edit
+
+
 TWINS = {
     "range16_17_wrong": ("range16_17", setting(0x1000, 0x01A0, 0x400020F8),
                          "range 16 based 8 bytes lower, so the beat below it hits"),
@@ -56,6 +75,9 @@ TWINS = {
                                        "the last of the eight COND_USER writes left out"),
     "user_random_wrong": ("user_random", setting(0x1000, 0x01A8, 0x00005C01),
                           "port 0 condition 0's user mask zero"),
+    "user_two_ports_wrong": ("user_two_ports", holdoff_line(1, TWO_PORTS_ALONE),
+                             "port 1's hold-off ending with a walk of its own, as if it did not "
+                             "wait for port 2's"),
 }
 
 
