@@ -434,25 +434,29 @@ on the second release; its N3 concerns release 1 and is in the table above.
        port B with whole words worked from all eight conditions' user registers, one
        entry a cycle in 16 core cycles (Matchers, release 2 design).
      - top-level testbench ``user_w_replay_write`` (a ``COND_USER`` write while the
-       port drains a 16-beat W replay, every hit checked against the model, and the
-       events the hold-off covered measured against the scenario's line) with its twin
-       ``user_w_replay_write_wrong``, both as expected (run record Range 16 and 17 and
-       user tests at the top level)
+       port drains a 16-beat W replay, every hit checked against the model, the events
+       the hold-off covered measured against the scenario's line, and ``PORT_STATUS``
+       bit 6 checked against the hold-off in every core cycle) with its twin
+       ``user_w_replay_write_wrong``; with the shared fill engine the tables are filled
+       by its walks (run record User tests on the shared fill)
    * - N2
      - Block RAM keeps its contents through a core reset while the registers return to
        zero, so after a reset a zero mask failed user ``0x0000``, and a fill cut short
        by a reset left a condition matching its old value.
      - serious
      - A fill starts at every ``COND_USER`` write and at the end of the core reset,
-       every condition of the port is held off while it writes, and a write during a
-       fill restarts it. The hold-off cycles are in the interface (User tables and
-       hold-off).
-     - top-level testbench ``user_reset_mid_fill`` (a core reset in mid-fill and a
-       register access in the first cycle after it) and ``user_writes_back_to_back``
-       (eight ``COND_USER`` writes back to back); model unit tests of the fill and
-       hold-off (``tests/model/test_model_release2.py``). Both top-level tests pass and
-       their twins fail as they must; the reset test shows the refill through every
-       hit afterwards, since no event can reach the tables during the reset's fill
+       every condition of the port is held off until its tables are written, and a
+       write during the port's walk restarts it. The hold-off cycles are in the
+       interface (User tables and hold-off).
+     - top-level testbench ``user_reset_mid_fill`` (a core reset in mid-walk and a
+       register access in the first cycle after it), ``user_reset_pass`` (a zero mask
+       passing a transaction whose match stage is cycle 41 after the reset, and
+       ``PORT_STATUS`` bit 6 falling in that cycle), ``user_writes_back_to_back`` (eight
+       ``COND_USER`` writes back to back) and ``user_two_ports`` (writes to two ports
+       back to back, the second hold-off ending one walk after the first), each with
+       its twin; model unit tests of the fill engine and hold-off
+       (``tests/model/test_model_release2.py``), which fail on the per-port 16-cycle
+       fill (run record User tests on the shared fill)
    * - N4
      - Distributed-RAM tables take 48 LUT sites a port, which a count of LUT4 and
        ``CCU2C`` alone counts as zero, and the bar had no fixed figure.
