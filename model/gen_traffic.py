@@ -2639,7 +2639,7 @@ def user_two_ports(builder):
     builder.start(pairs)
     builder.at(change, reg.user_writes(2, 1, 0x2222, 0xFFFF) + reg.user_writes(1, 1, 0x2222, 0xFFFF))
     builder.arm(first, [(reg.source(3, 0), len(placed[3]) - 4, 0)])
-    lines = [(2, change + 2, 0, 0x2d), (1, change + 4, 0, 0x56)]
+    lines = [(2, change, 0, 0x2d), (1, change + 2, 0, 0x57)]
     builder.scenario.holdoffs += lines
     builder.build(end + 10)
     taken = {port: cycle for port, cycle, _, _ in lines}

@@ -383,7 +383,7 @@ args_user_writes_back_to_back := +hit_checks +holdoff_checks +user_burst
 args_user_random              := +hit_checks
 scenario_user_reset_mid_fill  := range16_17
 args_user_reset_mid_fill      := +hit_checks +holdoff_checks +user_reset_test
-args_user_two_ports           := +hit_checks +holdoff_checks +holdoff_delay_ns=70
+args_user_two_ports           := +hit_checks +holdoff_checks
 scenario_user_reset_pass      := range16_17
 args_user_reset_pass          := +hit_checks +holdoff_checks +user_reset_test +user_reset_pass
 
@@ -410,7 +410,7 @@ args_user_reset_mid_fill_wrong          := $(args_user_reset_mid_fill) +user_aft
 fail_user_reset_mid_fill_wrong          := FAIL: COND_USER[0] read in the first access after the core reset
 scenario_user_two_ports_wrong           := user_two_ports
 args_user_two_ports_wrong               := $(args_user_two_ports) +expected=$(NEGATIVE)/user_two_ports_wrong_expected.txt
-fail_user_two_ports_wrong               := missing  hit port 1 condition 0 read id 0e cycle 0000001055 addr 8140001170 latency 3
+fail_user_two_ports_wrong               := missing  hit port 1 condition 0 read id 0c cycle 0000001053 addr 8140001160 latency 3
 scenario_user_reset_pass_wrong          := range16_17
 args_user_reset_pass_wrong              := $(args_user_reset_pass) +reset_held=16
 fail_user_reset_pass_wrong              := FAIL: user test of port 0 after the core reset: first match stage passing user 1234 is

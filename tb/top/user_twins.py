@@ -45,7 +45,7 @@ def no_holdoff(name, lines):
 
 # Events that port 1's hold-off in user_two_ports covers when it ends one walk after
 # its own write, as the testbench prints it ("its own walk alone would cover").
-TWO_PORTS_ALONE = 0x2d
+TWO_PORTS_ALONE = 0x2e
 
 
 def holdoff_line(port, count):
