@@ -833,50 +833,69 @@ expected last held cycle, which the twin uses.
        kept by range 17 alone
      - full compare and every hit
      -
-     - pass (run record Range 16 and 17 and user tests at the top level)
+     - pass (run record User tests on the shared fill)
    * - ``user_match``
      - ``user_match``, ``+hit_checks``
      - user values under full and partial masks on writes and reads, a near miss in
        each nibble, a zero mask, and a user test joined with range 16 on one beat
      - full compare and every hit
      -
-     - pass (run record Range 16 and 17 and user tests at the top level)
+     - pass (run record User tests on the shared fill)
    * - ``user_wrong_last``
      - ``user_wrong_last``, ``+hit_checks``
      - early and missing RLAST and early WLAST on transactions that the user test
        accepts or rejects, and a B and an R with no transaction, which skip it
      - full compare and every hit
      - N5
-     - pass (run record Range 16 and 17 and user tests at the top level)
+     - pass (run record User tests on the shared fill)
    * - ``user_w_replay_write``
-     - ``user_w_replay``, ``+hit_checks +skew0_ns=12 +holdoff_delay_ns=70``
+     - ``user_w_replay``, ``+hit_checks +holdoff_checks +skew0_ns=12 +holdoff_delay_ns=70``
      - a ``COND_USER`` write that reaches port 0 while it replays 16 staged W beats
        of a write with ``AWUSER`` 0x0003, the hold-off covering the last 12
-     - full compare, every hit, and the measured hold-off equal to the holdoff line
+     - full compare, every hit, the measured hold-off equal to the holdoff line, and
+       ``PORT_STATUS`` bit 6 equal to the hold-off in every core cycle
      - N1
-     - pass (run record Range 16 and 17 and user tests at the top level)
+     - pass (run record User tests on the shared fill)
    * - ``user_writes_back_to_back``
-     - ``user_writes_back_to_back``, ``+hit_checks +user_burst``
+     - ``user_writes_back_to_back``, ``+hit_checks +holdoff_checks +user_burst``
      - eight ``COND_USER`` writes of port 2 back to back between two phases of
        traffic, each condition firing on its old value before them and its new value
        after
-     - full compare, every hit, each write within 15 core cycles of the one before
+     - full compare, every hit, each write within 135 core cycles of the one before,
+       ``PORT_STATUS`` bit 6 in every core cycle
      - N2
-     - pass (run record Range 16 and 17 and user tests at the top level)
+     - pass (run record User tests on the shared fill)
    * - ``user_random``
      - ``user_random``, ``+hit_checks``
      - random traffic with user fields from a small set, random user values and
        masks, ranges 16 and 17 in conditions and trace range sets on every port
      - full compare and every hit
      -
-     - pass (run record Range 16 and 17 and user tests at the top level)
+     - pass (run record User tests on the shared fill)
    * - ``user_reset_mid_fill``
-     - ``range16_17``, ``+hit_checks +user_reset_test``
-     - a core reset inside a fill after the tables were filled with a stale value,
+     - ``range16_17``, ``+hit_checks +holdoff_checks +user_reset_test``
+     - a core reset inside a walk after the tables were filled with a stale value,
        and a register read as the first access after it
-     - the reset inside the fill, the read returning zero, full compare and every hit
+     - the reset inside the walk, the read returning zero, full compare, every hit,
+       ``PORT_STATUS`` bit 6 in every core cycle
      - N2
-     - pass (run record Range 16 and 17 and user tests at the top level)
+     - pass (run record User tests on the shared fill)
+   * - ``user_two_ports``
+     - ``user_two_ports``, ``+hit_checks +holdoff_checks``
+     - ``COND_USER`` writes to ports 2 and 1 back to back while every port completes a
+       transaction in every cycle; port 1 waits for port 2's walk
+     - full compare, every hit, both holdoff lines measured, port 1's hold-off ending
+       136 cycles after port 2's, ``PORT_STATUS`` bit 6 in every core cycle
+     - N2
+     - pass (run record User tests on the shared fill)
+   * - ``user_reset_pass``
+     - ``range16_17``, ``+hit_checks +holdoff_checks +user_reset_test +user_reset_pass``
+     - after a core reset in mid-walk, a tracked transaction with user ``0x1234``
+       forced into port 0's match stage in every cycle from the release
+     - match stages up to 40 held off and every stage from 41 passing all eight
+       conditions, ``PORT_STATUS`` bit 6 of every port falling in cycle 41
+     - N2
+     - pass (run record User tests on the shared fill)
 
 Each of these has a ``_wrong`` twin. ``tb/top/user_twins.py`` writes the twins'
 expected results with the reference model from a copy of the scenario with one
@@ -910,6 +929,12 @@ setting or event changed, and prints the hit line on which each twin must fail:
    * - ``user_reset_mid_fill_wrong``
      - ``+user_after_reset=ffff7777``
      - the stale value expected from the first access after the reset
+   * - ``user_two_ports_wrong``
+     - port 1's holdoff line as its own walk alone would give it (46 events, not 87)
+     - a read of port 1 after that walk expected to hit condition 0
+   * - ``user_reset_pass_wrong``
+     - ``+reset_held=16``, the reset fill of the per-port design
+     - match stage 17 expected to pass user ``0x1234``
 
 The acceptance traffic carries conditions 4 to 7 on every port on top of its release 1
 settings (``tests/cases/acceptance_user/settings.txt``): range 16 with user nibble 0

@@ -365,10 +365,15 @@ fail_loss_drained_end_past_wrong     := FAIL: no stored record past the capture 
 # of every five core cycles; port 0's records go 12 ns late to put the replay on a
 # cycle that the write can reach.
 # user_reset_mid_fill fills port 0's user tables with a stale value, resets the core
-# inside the next fill and then runs range16_17, whose conditions all have a zero
-# user mask. The twins expect the model's results for the scenario with one setting or
-# event changed (tb/top/user_twins.py, which prints the line each must fail on); the
-# reset twin expects the stale value back from the first access after the reset.
+# inside the next walk and then runs range16_17, whose conditions all have a zero
+# user mask. user_reset_pass adds the user test output of port 0 for match stages
+# forced from the release of rst_core, and PORT_STATUS bit 6 of every port after it.
+# user_two_ports sends the COND_USER writes of ports 2 and 1 together at the start of
+# the line's frame. +holdoff_checks compares PORT_STATUS bit 6 with the interface's
+# hold-off in every core cycle. The twins expect the model's results for the scenario
+# with one setting or event changed (tb/top/user_twins.py, which prints the line each
+# must fail on); the reset twins expect the stale value back from the first access
+# after the reset, or the reset fill ending at cycle 16.
 USER := range16_17 user_match user_wrong_last user_w_replay_write user_writes_back_to_back \
         user_random user_reset_mid_fill user_two_ports user_reset_pass
 USER_WRONG := $(addsuffix _wrong,$(USER))
