@@ -765,33 +765,55 @@ pod and at the pins. The hit check reads RTL names and needs the build with
 After a settings cycle with ``COND_USER`` writes the testbench waits until the port's
 ``PORT_STATUS`` bit 6 reads 0 before it lets the prototype run. With ``+user_burst``
 the ``COND_USER`` writes that follow each other in ``settings.txt`` are sent without
-waiting for each answer, and the run checks that each reaches the port's settings bus
-fewer than 16 core cycles after the one before, so that every write after the first
-lands inside the fill of the one before.
+waiting for each answer, and the run checks that each reaches the settings bus fewer
+than 136 core cycles (one walk) after the one before, so that every write after the
+first restarts the walk of the one before.
+
+The testbench works out the hold-off of every port in every core cycle from the
+``COND_USER`` writes on the settings bus (``set_write``) and from ``rst_core``, by the
+rules of the interface. Cycle 3 of a write is its bus cycle plus two, a walk holds its
+port for 136 cycles, pending ports walk lowest first, a write to the walked port
+restarts it, and the reset fill holds every port to cycle 40 after the release. With
+``+holdoff_checks`` the run compares ``PORT_STATUS`` bit 6 of every port, as the
+register bank takes it (the ``port_status`` input of ``port_readout``), with that
+hold-off in every core cycle except the cycles of a core reset and its release cycle,
+in which the status register is itself in reset.
 
 A ``holdoff`` line in ``events.txt`` takes the port's ``COND_USER`` writes of its
 settings cycle out of the pause. The testbench sends them ``+holdoff_delay_ns`` after
-the port's transmitter starts the record frame of the line's cycle, and measures the
-hold-off it got. The hold-off starts two core cycles after the write appears on the
-settings bus (``set_write``), the cycle in which the port's register takes the value,
-and lasts 16 cycles, or to 15 cycles after the last write of a burst. An event is
-covered when it entered the context pipeline at C0 five cycles before a hold-off
-cycle, because the match stage is C5. Events are numbered per record in C0 order,
-leaving out records with no handshake. The run fails unless the measured cycle, first
-event and count equal the line. Note that a staged W beat does not pass C0 in the
-pod, while the model counts its staging pass as an event, so a holdoff line whose
-events include a staging pass cannot be measured this way. ``user_w_replay`` has
-none.
+the port's transmitter starts the record frame of the line's cycle, and lines that
+take the same settings cycle are sent together, back to back in the order of
+``settings.txt``. A line's hold-off runs from cycle 3 of its port's first write to
+the end of the held-off span that the rules give. An event is covered when it entered
+the context pipeline at C0 five cycles before a hold-off cycle, because the match stage
+is C5. Events are numbered per record in C0 order, leaving out records with no
+handshake. The run fails unless the measured cycle, first event and count equal the
+line, and for lines sent together unless each one's hold-off, read from ``PORT_STATUS``
+bit 6, ends 136 cycles (``+holdoff_gap``) after the one before. For each line the run
+also prints the line that the port's own walk alone would give. Note that a staged W
+beat does not pass C0 in the pod, while the model counts its staging pass as an event,
+so a holdoff line whose events include a staging pass cannot be measured this way.
+``user_w_replay`` and ``user_two_ports`` have none.
 
 ``user_reset_mid_fill`` runs before the scenario starts. Port 0's eight ``COND_USER``
 registers are written back to back with value ``0x7777`` and mask ``0xFFFF``, and
-once that fill is over one more write goes out. The reference clock is stopped in the
+once that walk is over one more write goes out. The reference clock is stopped in the
 core cycle in which that write appears on the settings bus, so PLL0's lock and the
-core reset fall inside its fill (the run measures how far in). A read of
+core reset fall inside its walk (the run measures how far in). A read of
 ``COND_USER[0]`` sent during the reset is the first access after it and must return
 zero. The scenario, ``range16_17``, then runs from the reset state, and its
 conditions all have a zero user mask, so every hit that it expects needs the fill
 that the end of the reset starts.
+
+``user_reset_pass`` is the same run with ``+user_reset_pass``. From the release of
+``rst_core`` the testbench forces port 0's C5 user field to ``0x1234`` and its
+no-transaction flag to 0, which no link can deliver that early, and samples the user
+test output (``user_pass``, C7) for match stages 2 to 55 and ``PORT_STATUS`` bit 6 of
+every port in cycles 1 to 55. The stale tables reject ``0x1234`` in every condition, so
+the output shows all eight conditions passing only once the reset fill has ended. The
+run passes when match stages up to 40 give zero and every stage from 41 gives all ones,
+and bit 6 reads 1 in cycles 1 to 40 and 0 from cycle 41. ``+reset_held`` moves the
+expected last held cycle, which the twin uses.
 
 .. list-table::
    :header-rows: 1
@@ -811,50 +833,69 @@ that the end of the reset starts.
        kept by range 17 alone
      - full compare and every hit
      -
-     - pass (run record Range 16 and 17 and user tests at the top level)
+     - pass (run record User tests on the shared fill)
    * - ``user_match``
      - ``user_match``, ``+hit_checks``
      - user values under full and partial masks on writes and reads, a near miss in
        each nibble, a zero mask, and a user test joined with range 16 on one beat
      - full compare and every hit
      -
-     - pass (run record Range 16 and 17 and user tests at the top level)
+     - pass (run record User tests on the shared fill)
    * - ``user_wrong_last``
      - ``user_wrong_last``, ``+hit_checks``
      - early and missing RLAST and early WLAST on transactions that the user test
        accepts or rejects, and a B and an R with no transaction, which skip it
      - full compare and every hit
      - N5
-     - pass (run record Range 16 and 17 and user tests at the top level)
+     - pass (run record User tests on the shared fill)
    * - ``user_w_replay_write``
-     - ``user_w_replay``, ``+hit_checks +skew0_ns=12 +holdoff_delay_ns=70``
+     - ``user_w_replay``, ``+hit_checks +holdoff_checks +skew0_ns=12 +holdoff_delay_ns=70``
      - a ``COND_USER`` write that reaches port 0 while it replays 16 staged W beats
        of a write with ``AWUSER`` 0x0003, the hold-off covering the last 12
-     - full compare, every hit, and the measured hold-off equal to the holdoff line
+     - full compare, every hit, the measured hold-off equal to the holdoff line, and
+       ``PORT_STATUS`` bit 6 equal to the hold-off in every core cycle
      - N1
-     - pass (run record Range 16 and 17 and user tests at the top level)
+     - pass (run record User tests on the shared fill)
    * - ``user_writes_back_to_back``
-     - ``user_writes_back_to_back``, ``+hit_checks +user_burst``
+     - ``user_writes_back_to_back``, ``+hit_checks +holdoff_checks +user_burst``
      - eight ``COND_USER`` writes of port 2 back to back between two phases of
        traffic, each condition firing on its old value before them and its new value
        after
-     - full compare, every hit, each write within 15 core cycles of the one before
+     - full compare, every hit, each write within 135 core cycles of the one before,
+       ``PORT_STATUS`` bit 6 in every core cycle
      - N2
-     - pass (run record Range 16 and 17 and user tests at the top level)
+     - pass (run record User tests on the shared fill)
    * - ``user_random``
      - ``user_random``, ``+hit_checks``
      - random traffic with user fields from a small set, random user values and
        masks, ranges 16 and 17 in conditions and trace range sets on every port
      - full compare and every hit
      -
-     - pass (run record Range 16 and 17 and user tests at the top level)
+     - pass (run record User tests on the shared fill)
    * - ``user_reset_mid_fill``
-     - ``range16_17``, ``+hit_checks +user_reset_test``
-     - a core reset inside a fill after the tables were filled with a stale value,
+     - ``range16_17``, ``+hit_checks +holdoff_checks +user_reset_test``
+     - a core reset inside a walk after the tables were filled with a stale value,
        and a register read as the first access after it
-     - the reset inside the fill, the read returning zero, full compare and every hit
+     - the reset inside the walk, the read returning zero, full compare, every hit,
+       ``PORT_STATUS`` bit 6 in every core cycle
      - N2
-     - pass (run record Range 16 and 17 and user tests at the top level)
+     - pass (run record User tests on the shared fill)
+   * - ``user_two_ports``
+     - ``user_two_ports``, ``+hit_checks +holdoff_checks``
+     - ``COND_USER`` writes to ports 2 and 1 back to back while every port completes a
+       transaction in every cycle; port 1 waits for port 2's walk
+     - full compare, every hit, both holdoff lines measured, port 1's hold-off ending
+       136 cycles after port 2's, ``PORT_STATUS`` bit 6 in every core cycle
+     - N2
+     - pass (run record User tests on the shared fill)
+   * - ``user_reset_pass``
+     - ``range16_17``, ``+hit_checks +holdoff_checks +user_reset_test +user_reset_pass``
+     - after a core reset in mid-walk, a tracked transaction with user ``0x1234``
+       forced into port 0's match stage in every cycle from the release
+     - match stages up to 40 held off and every stage from 41 passing all eight
+       conditions, ``PORT_STATUS`` bit 6 of every port falling in cycle 41
+     - N2
+     - pass (run record User tests on the shared fill)
 
 Each of these has a ``_wrong`` twin. ``tb/top/user_twins.py`` writes the twins'
 expected results with the reference model from a copy of the scenario with one
@@ -888,6 +929,12 @@ setting or event changed, and prints the hit line on which each twin must fail:
    * - ``user_reset_mid_fill_wrong``
      - ``+user_after_reset=ffff7777``
      - the stale value expected from the first access after the reset
+   * - ``user_two_ports_wrong``
+     - port 1's holdoff line as its own walk alone would give it (46 events, not 87)
+     - a read of port 1 after that walk expected to hit condition 0
+   * - ``user_reset_pass_wrong``
+     - ``+reset_held=16``, the reset fill of the per-port design
+     - match stage 17 expected to pass user ``0x1234``
 
 The acceptance traffic carries conditions 4 to 7 on every port on top of its release 1
 settings (``tests/cases/acceptance_user/settings.txt``): range 16 with user nibble 0

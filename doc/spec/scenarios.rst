@@ -154,11 +154,15 @@ cycle ``S`` at or before ``c + 1`` (the write cannot reach the port before the r
 ahead of ``S`` has been sent), and no two lines may take the same cycle. The events of a port are counted in the order they pass its pipeline: for
 each record B, R, AW, the W beats that the AW releases from staging, W and AR, a W
 beat counting once when it is staged and once when it is replayed. A record with no
-handshake has no event. ``k`` is at most 16, because at most one event a core cycle
-passes the match stage. An event that the hold-off covers sets no accumulator bit and
-fires no condition (Matchers and conditions, section User test). The events of the
-port before event ``n`` of cycle ``c`` are tested with the earlier values. A holdoff
-line that finds no such writes is an error, and so is a line with ``k`` above 16.
+handshake has no event. At most one event a core cycle passes the match stage, so a
+line whose writes find the fill engine idle and start one walk covers at most 136
+events. A line whose hold-off also takes restarts of its own walk, or waits behind the
+walks of other ports, covers at most 544 (Interface, User tables and hold-off). An event
+that the hold-off covers sets no accumulator bit and fires no condition (Matchers and
+conditions, section User test). The events of the port before event ``n`` of cycle
+``c`` are tested with the earlier values. A holdoff line that finds no such writes is
+an error, and so is a line with ``k`` above 544, or above 136 when its settings cycle
+holds one ``COND_USER`` write of its port and no other port has a holdoff line.
 
 The capture end is ``min(c + P, s)`` (see History, latency and trace, Capture end),
 so a capture line later than the breakpoint cycle plus ``POST_COUNT``, or before the
@@ -354,8 +358,9 @@ Python package
        ``completion_hits``, ``anomaly_hits`` and ``user_hits``, and ``schedule`` and
        ``advance``, which place a ``COND_USER`` write and its hold-off at an event
    * - ``usertables``
-     - ``UserTables``, the four nibble tables of one port with their fill and hold-off
-       core cycle by core cycle; ``held_cycles``, the held-off cycles after given
+     - ``FillEngine``, the copy of the ``COND_USER`` registers, the pending ports, the
+       walks and the nibble tables of all four ports with their hold-off, core cycle by
+       core cycle; ``held_cycles``, the held-off cycles of each port after given
        ``COND_USER`` writes and a core reset, counted as in the interface's table
    * - ``tracker``
      - ``PortTracker``: ``process(cycle, record)`` returns the ``PortEvent`` list of
@@ -601,14 +606,20 @@ fire is requested after it too, so that only the absorbed beats keep it quiet.
    * - ``user_w_replay``
      - 133
      - a ``COND_USER`` write while port 0 replays 16 staged W beats of a write with
-       ``AWUSER`` 0x0003, with a holdoff line over the last 12 replayed beats; a
-       condition set for 0x0005 must never fire on it, and a held-off beat sets no
-       accumulator bit even at mask zero
+       ``AWUSER`` 0x0003, with a holdoff line over the last 12 replayed beats and the
+       write's B after the hold-off; a condition set for 0x0005 must never fire on it,
+       and a held-off beat sets no accumulator bit even at mask zero
    * - ``user_writes_back_to_back``
      - 293
      - eight ``COND_USER`` writes back to back on port 2 between two phases of
        traffic, each condition firing on its old value before them and on its new
        value after
+   * - ``user_two_ports``
+     - 143
+     - ``COND_USER`` writes to ports 2 and 1 back to back while every port completes a
+       one-beat read or write in every cycle; port 1 waits for port 2's walk, so its
+       holdoff line covers about twice the events of port 2's, and ports 0 and 3 are
+       not held off
    * - ``user_random``
      - 901
      - random traffic on every port with user fields from a small set, random user
