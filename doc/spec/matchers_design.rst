@@ -115,7 +115,8 @@ port only marks it, so walks of several ports queue behind each other. A port's 
 flag is set from the cycle after its write is on the bus until its own walk has
 ended.
 
-After a core reset the engine clears the 32 copy entries and writes the all-pass
+After a core reset the engine clears the 32 copy entries with the bank's zero
+``set_data`` and writes the all-pass
 word into entries 0 to 15 of all sixteen tables at once, because block RAM keeps its
 contents through a reset while the bank's mirror returns to zero. No ``COND_USER``
 write can arrive meanwhile, since the bank holds the host off for its 1,024-cycle
@@ -177,7 +178,7 @@ release 1's own range compares would make the difference smaller without making 
 features cheaper, so release 1 is synthesized with the same compare form before the
 difference is taken.
 
-.. list-table:: LUT sites added, ``make lut-bar`` on 914b99a against 90a2891
+.. list-table:: LUT sites added, ``make lut-bar`` on a20674e against release 1.1 (3ba4516)
    :header-rows: 1
 
    * - Unit
@@ -186,8 +187,8 @@ difference is taken.
    * - ``beat_match``, ranges 16 and 17 and the wider range sets
      - 736
      - 184 (160 of them the four carry chains)
-   * - ``user_fill``, the one engine (122 LUT4, 4 ``CCU2C``)
-     - 130
+   * - ``user_fill``, the one engine (87 LUT4, 4 ``CCU2C``)
+     - 95
      -
    * - ``user_match``, lookup and hold-off
      - 36
@@ -199,41 +200,48 @@ difference is taken.
      - 36
      - 9
    * - ``trace_filter``, the wider range set
+     - 20
+     - 5
+   * - ``ctx_pipeline``, the user field to the tables and the beat gate
      - 52
      - 13
-   * - ``ctx_pipeline``, the user field to the tables and the beat gate
-     - 15
-     - 4
    * - ``port_readout``, ``PORT_STATUS`` bit 6
      - 11
      -
-   * - units changed by release 1.1 only (``ctx_front``, ``link_manager``,
-       ``port_core``, ``prefetch_fifo_read``, the SDRAM units, ``sync_bit``)
-     - 65
+   * - ``port_core``, wiring only
+     - 4
      -
    * - total over the units that grow
-     - 1,117
+     - 1,026
      -
 
-The release 1 matchers measure 9,888 LUT sites for four ports in this synthesis, so
-the bar is 988, and the 1,117 miss it by 129. The per-port fill measured 178 LUT
-sites a port, 712 in all, and the shared engine with the four ports' lookups takes
-166, so the change saved 546 there and 36 more in ``port_settings``. The count runs from release 1.0, so it also takes in 65
-sites of release 1.1's fixes in units that the features do not touch. Against release
-1.1 (fa9d189), synthesized the same way, the features add 1,061 and still miss the
-bar by 73. The ranges and their selects alone use 736 of the 988, which leaves 252 for
-the user test, the settings, the trace filter and the status bit, and they take 325.
-The bar is not eased, and the miss is listed in the known issues.
+Release 2 is built on release 1.1, so the count runs from release 1.1's RTL. Run from
+release 1.0 it also took in 65 sites of release 1.1's fixes in units that the
+features do not touch. The release 1 matchers measure 9,888 LUT sites for four ports
+in this synthesis, so the bar is 988, and the 1,026 miss it by 38. The per-port fill
+measured 178 LUT sites a port, 712 in all, and the shared engine with the four ports'
+lookups takes 131. The ranges and their selects alone use 736 of the 988, which leaves
+252 for the user test, the settings, the trace filter and the status bit, and they
+take 290. ``port_readout`` and ``port_core`` gain 15 sites for one status bit and
+some wiring, which is how the synthesis happens to map them. The bar is not eased,
+and the miss is listed in the known issues.
 
-Of the engine's 122 LUT4, zeroing the copy's write data during the reset walk takes
-32, one for each bit, the copy's write address 5 and the four nibble terms about 20
-(probe syntheses of the engine alone). The rest are the bus decode, the pending marks,
-the walk counter and the write enables. The hold flags are decoded straight from the
-walk state and registered only in the ports, which saved 11 LUT4 against registering
-them in the engine as well.
+The engine's 87 LUT4 are the bus decode, the copy's write address, the pending marks,
+the walk counter, the four nibble terms (about 16) and the write enables. The copy
+takes the bank's ``set_data`` as it is. The bank loads ``set_data`` only on a host
+write, so it holds its reset value of zero through the reset walk and clears the copy
+with no data multiplexer, which saved 35 sites against the first engine. An assertion
+in simulation stops a run that puts a write on the bus during the reset walk. The hold
+flags are decoded straight from the walk state and registered only in the ports,
+which saved 10 more.
+
+Two more savings were probed and not kept. Taking the user lookup into
+``beat_match`` a stage earlier, with the hold-off as the synchronous reset of its
+result, moves the beat gate out of ``ctx_pipeline``. In the whole-design count (then run
+from release 1.0, commit 9a7eef6) it gave ``beat_match`` 40 sites more and
+``ctx_pipeline`` 30 fewer, 10 more in all, so it was reverted. Storing an empty-range-set flag with each condition would
+shrink the range-set test, but that test is release 1's own logic, so the saving would
+count as room for the features.
 
 The image holds 157 of the 208 block RAMs: release 1's 140, the 16 tables and the
-copy. The whole design synthesizes (``make synth`` on 62e316a) to 35,566 LUT4, 7,842
-``CCU2C``, 1,078 ``TRELLIS_DPR16X4`` and 53,309 flip-flops, and ``make pack-check``
-packs it into 60,444 of the 83,640 ``TRELLIS_COMB`` (run record Shared user-table
-fill).
+copy. The packed figures of the whole image are in the release 2.0 record.

@@ -5,7 +5,45 @@ run by `make lut-bar` (`flow/unit_sites.sh`, `flow/unit_sites.py`, `flow/lut_bar
 Each unit's LUT sites are summed over all its instances, one site for a LUT4, two for a
 CCU2C and six for a `TRELLIS_DPR16X4`.
 
-## Result with the shared fill
+## Result on release 1.1's base
+
+Release 2 is built on release 1.1, so `make lut-bar` now takes release 1.1's RTL
+(3ba4516) as its base, with `limit >= addr` as below. Release 2 is a20674e, the shared
+fill with the copy RAM taking the bank's `set_data` without a clearing multiplexer.
+Every unit whose count changed:
+
+| Unit | Release 1.1 | Release 2 | Change |
+|---|---:|---:|---:|
+| `beat_match` | 8,560 | 9,296 | +736 |
+| `user_fill` | | 95 | +95 |
+| `ctx_pipeline` | 10,680 | 10,732 | +52 |
+| `user_match` | | 36 | +36 |
+| `port_settings` | 576 | 612 | +36 |
+| `txn_match` | 1,328 | 1,364 | +36 |
+| `trace_filter` | 5,484 | 5,504 | +20 |
+| `port_readout` | 3,141 | 3,152 | +11 |
+| `port_core` | 2,088 | 2,092 | +4 |
+| `regbank` | 806 | 779 | -27 |
+
+```
+release 1 matchers, 4 ports: 9888 LUT sites
+bar: 988 LUT sites
+added over the units that grow: 1026 LUT sites (net change +999)
+lut_bar: FAIL, 1026 is not under 988
+```
+
+The bar is missed by 38. The run from release 1.0 below counted 65 sites of release
+1.1's fixes in `ctx_front`, `link_manager`, `prefetch_fifo_read`, the SDRAM units and
+`sync_bit`, which the features do not touch; against release 1.1 these units are
+equal. The engine fell from 130 to 95 sites when the copy's write data lost its
+clearing multiplexer (87 LUT4 and 4 CCU2C now). Four attempts at the user test have
+now been made: three forms of the per-port fill's word logic (178, 178 and 242 a port)
+and the shared engine, which took the added total from 1,672 to 1,026. What is left
+over the bar is the ranges' 736 and about 290 for the user test's lookups and gates,
+the settings and the trace filter, and no further form of that logic was found that
+keeps the function.
+
+## Result with the shared fill, from release 1.0
 
 Release 1.0 is 90a2891 with `limit >= addr` as below, and release 2 is 914b99a, whose
 user tables are filled by one engine for the four ports (run record Shared user-table
