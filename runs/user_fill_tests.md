@@ -54,3 +54,10 @@ user_writes_back_to_back: 8 COND_USER writes back to back, at most 14 core cycle
 `user_reset_pass_wrong` failed as it must on `first match stage passing user 1234 is
 41, expected 17`. The model tests (`tests/model`, 431) pass, and every planted wrong
 model in `test_model_release2.py` is caught, the per-port 16-cycle fill among them.
+
+The 18 user tests and twins ran again on a merge with the later shared-fill RTL
+(commit c6a85d4, whose hold flags are decoded from the walk state) in a fresh build:
+`make -C tb/top user-tests` 18 of 18 as expected, with the same lines. The whole
+`make -C tb/top full` list ran on the first merge and had not finished at the time of
+this record (80 of 112 results, every one as expected but `trigger_live`, which is a
+listed miss), so the rest of the list is unchecked on the shared fill.
