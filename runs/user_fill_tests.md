@@ -58,6 +58,6 @@ model in `test_model_release2.py` is caught, the per-port 16-cycle fill among th
 The 18 user tests and twins ran again on a merge with the later shared-fill RTL
 (commit c6a85d4, whose hold flags are decoded from the walk state) in a fresh build:
 `make -C tb/top user-tests` 18 of 18 as expected, with the same lines. The whole
-`make -C tb/top full` list ran on the first merge and had not finished at the time of
-this record (80 of 112 results, every one as expected but `trigger_live`, which is a
-listed miss), so the rest of the list is unchecked on the shared fill.
+`make -C tb/top full` list ran on the first merge (commit 62e316a): 111 of 112, and
+the one failure is `trigger_live`, which is a listed miss. `acceptance` passed with
+its two twins failing as they must. The list was not repeated on commit c6a85d4.
