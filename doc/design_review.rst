@@ -430,9 +430,10 @@ on the second release; its N3 concerns release 1 and is in the table above.
        condition set for ``0x0005``) or waited for idle cycles and had no fixed
        length.
      - serious
-     - Each nibble table has a ``DP16KD`` of its own, read on port A and filled on
-       port B with whole words worked from all eight conditions' user registers, one
-       entry a cycle in 16 core cycles (Matchers, release 2 design).
+     - Each nibble table has a ``DP16KD`` of its own, read on port A and written in
+       whole words on port B by one fill engine beside the register bank, which works
+       each port's words from a copy of all eight conditions' ``COND_USER`` words in a
+       136-cycle walk (Matchers, release 2 design).
      - top-level testbench ``user_w_replay_write`` (a ``COND_USER`` write while the
        port drains a 16-beat W replay, every hit checked against the model, the events
        the hold-off covered measured against the scenario's line, and ``PORT_STATUS``
@@ -463,10 +464,12 @@ on the second release; its N3 concerns release 1 and is in the table above.
      - serious
      - The bar is 1,188 LUT sites, or a tenth of the release 1 matchers if they
        measure less in the same synthesis, counted with two sites a ``CCU2C`` and six
-       a ``TRELLIS_DPR16X4``. The tables are in block RAM, 156 of 208 in all.
-     - ``make lut-bar``, run record LUT bar of the second release: 1,672 LUT sites
-       added against a bar of 988, missed and listed in the known issues; the user
-       tables are 16 ``DP16KD`` with no LUT RAM
+       a ``TRELLIS_DPR16X4``. The tables and the fill's copy are in block RAM, 157 of
+       208 in all.
+     - ``make lut-bar``, run record LUT bar of the second release: 1,026 LUT sites
+       added against a bar of 988 on release 1.1's base (1,672 with the per-port
+       fill), missed and listed in the known issues; the user tables and the copy are
+       17 ``DP16KD`` with no LUT RAM
    * - N5
      - A wrong-last anomaly falls on a tracked read, whose slot holds ``ARUSER``, yet
        the anomaly skipped the user test, so a condition set on one master's user
