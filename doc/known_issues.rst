@@ -17,16 +17,6 @@ Requirements not met
      - CABGA381 bonds no bank 4 or 5, so the bottom edge has only bank 8, with 8 free
        balls after the flash against 57 SDRAM signals. The SDRAM takes bank 8 and the
        lower banks 6 and 3 (pin plan).
-   * - seeds 2 and 3 of the release run do not place
-     - in the release 1.1 run (full run 27, release 1.1 record) nextpnr's heap placer
-       stayed in its first legalisation for 55 minutes on seeds 2 and 3 without a line
-       of output, and they were stopped; in full run 26 seeds 2, 3 and 4 did the same
-       for 50 minutes with DQ7's capture flop inside port 0's region. Moving the flop
-       out of every region let seed 4 place but not seeds 2 and 3, so the cause is not
-       found. Seeds 1 and 4 meet every clock and every routed check, and the committed
-       seed is 1. ``clk_core`` holds 76.2 and 77.2 MHz on them against 75, less than
-       release 1.0's 79.6 to 84.8 MHz, on paths that release 1.1 did not change (the
-       port's event splitter to the link FIFO's pop through a LUT placed 30 rows away)
    * - each link's forwarded clock on a PCLKT ball of its own bank
      - nextpnr-ecp5 gives every bank its lowest free edge clock, so with one link per
        bank both links of a side ask for the same divider and packing fails. Both links
@@ -53,9 +43,9 @@ Requirements not met
 Release 2
 ---------
 
-Release 2 (ranges 16 and 17 and the user test) is specified, in the reference model,
-in the RTL and tested at the pins, but it is not closed: no place and route of the
-release 2 RTL was run, and its LUT bar is missed.
+Release 2.0 (ranges 16 and 17 and the user test, with one fill engine for the four
+ports) is closed on seeds 2 and 3 of full run 28 (release 2.0 record). These items
+remain.
 
 .. list-table::
    :header-rows: 1
@@ -63,40 +53,36 @@ release 2 RTL was run, and its LUT bar is missed.
    * - Item
      - Reason
    * - LUT bar of release 2, not met
-     - ``make lut-bar``'s syntheses (run record LUT bar of the second release, RTL of
-       commit 914b99a) count 1,117 LUT sites added over the units that grow against
-       a bar of 988, a tenth of the release 1 matchers, which measure 9,888 for four
-       ports in the same synthesis. The two ranges and their range-select bits take
-       736 of the 988 (640 of them the carry chains). The user test, now one fill
-       engine for the four ports (130) and the ports' lookups (36), takes 166 where
-       the per-port fill took 712. 65 of the 1,117 are release 1.1's fixes in units
-       the features do not touch, and against release 1.1 the features add 1,061,
-       73 over the bar. Nothing was cut to make room
+     - ``make lut-bar`` on the release RTL (a20674e) against release 1.1's RTL with
+       the same compare form counts 1,026 LUT sites added over the units that grow,
+       against a bar of 988, a tenth of the 9,888 that the release 1 matchers measure
+       in that synthesis (run record LUT bar of the second release). The two ranges
+       and their range-select bits take 736 (640 of them the carry chains), the fill
+       engine 95, the ports' lookups 36, the user gates at the beat and the
+       completion 88, the settings 36, the trace filter's range set 20 and the status
+       bit and wiring 15. Four attempts were made at the user test: three forms of the
+       per-port fill's word logic (178, 178 and 242 sites a port) and the shared engine
+       with a copy RAM, which took the total from 1,672 to 1,026. Nothing was cut to
+       make room
+   * - ``clk_core`` on seeds 1 and 4 of the release run
+     - 73.1 and 71.2 MHz against 75 (seeds 2 and 3: 77.2 and 80.0). Seed 1's path, and
+       seed 3's, is the trace merge's take stage: the winner and ``stop_now`` drive
+       ``head_pop`` across the die to port 3's trace FIFO read pointer, with about 10
+       ns of routing. Registering ``head_pop`` would let a port's next head be taken
+       twice or halve one port's rate below the trace target, so it needs a change of
+       the merge's compare stage, not built. Seed 4's path runs from the host
+       protocol's register read through the bank's decode and the global settings to
+       the flash port, eight LUTs spread over the free area. Both are release 1 logic
    * - port core out of context, seed 2 of 62e316a
      - 90.38 MHz against 100 MHz on the release 1 ID table loop (run record Shared
        user-table fill), which the shared fill does not touch. Seeds 1, 3 and 4 give
-       106.29, 109.69 and 113.53 MHz
-   * - release 2 closure
-     - not run: the out-of-context port core at 100 MHz was (107.41, 110.22 and 105.34
-       MHz on seeds 1 to 3, run record Release 2 matchers), but no ``make full`` of the
-       release 2 RTL, no release 2 record, coverage, netlist smoke or planted faults on
-       it. The release figures of this state are release 1.1's
-   * - hold-off figures of the interface in this state
-     - the RTL follows the shared fill (Matchers, release 2 design, section Fill and
-       hold-off): 3 to 138 after a write with the engine idle, 136 a queued walk, 1
-       to 40 after a core reset. Interface, Scenarios and the reference model, the
-       top-level testbench and its traffic cases still give the per-port fill's 16
-       cycles until they are changed to the same figures
-   * - ``user_w_replay_write`` fails on the shared fill
-     - it expects the 16-cycle hold-off, so two hits that it expects fall inside the
-       136-cycle one (``port 0 HITS 2, expected 4``), and the breakpoint, capture end
-       and histories that follow differ from the model (``make -C tb/top
-       user-tests`` on 62e316a, 13 of 14 pass, run record Shared user-table fill)
+       106.29, 109.69 and 113.53 MHz. The matchers themselves are not timed alone
    * - port core bench on the acceptance traffic
      - ``make -C tb/unit/portb all`` fails at ``acceptance_p0`` (298 of 2,568 events,
-       all extra hits) because the bench passes every user field while the
-       acceptance traffic has user conditions. Not run on the state before the shared
-       fill, where the bench passed every user field in the same way
+       all extra hits) because the bench ties the user tables' write port off and so
+       passes every user field, while the acceptance traffic has user conditions. The
+       bench does not model the fill engine. The top-level tests check the user test
+       at the pins. The port bench is not part of ``make test``
    * - unit bench of the user fill by the engine's writer
      - ``tb/unit/fill`` was written by the engineer who wrote ``user_fill``, from the
        fill's definition. The top-level user tests are the independent check
@@ -111,6 +97,20 @@ release 2 RTL was run, and its LUT bar is missed.
        and holds off nothing. The testbench must take the covered events from the
        pod (``PORT_STATUS`` bit 6 or the port's own hold-off signal) or wait for the
        fill to end, as the scenarios do
+   * - holdoff lines measured on the pod's timing
+     - ``user_w_replay_write`` and ``user_two_ports`` place their ``COND_USER`` writes
+       at given events by the time at which the host's write reaches the bank, so a
+       change of the USB or host-path timing moves the measured holdoff line and the
+       test then fails on the line until it is measured again
+   * - a write landing on the cycle after a walk ends
+     - the interface takes such a write as pending for the next choice of port. No
+       test places a write on exactly that cycle
+   * - the reset walk relies on the bank's quiet bus
+     - the fill engine clears its copy with ``set_data``, which holds zero from the
+       core reset to the first host write because the bank holds the host off for its
+       1,024-cycle mirror walk. An assertion in simulation stops any run that puts a
+       write on the bus during the reset walk; it was seen to fire on the fill bench
+       before that bench drove ``set_data`` to zero in reset as the bank does
 
 Units over their plan or unit target
 ------------------------------------
@@ -132,7 +132,8 @@ Every unit of the specification is in the image since commit b0775b8.
        clock edges), and the full image meets ``clk_sdram`` with room (release 1.1
        record). ABC maps the trace unit against its deepest path of any clock (the
        filters' token budget), so some SDRAM engine cones grow to five or six LUT
-       levels in the whole unit although the engine alone has none above four
+       levels in the whole unit although the engine alone has none above four. Not
+       rerun on the release 2 RTL, whose trace filter gains the two range bits
    * - trace unit size
      - 7,492 LUT sites and 16 block RAMs in the whole-pod synthesis of commit cc37bb1
        (filters 4,907, now beside their ports; merge 1,113; SDRAM controller 1,171;
@@ -165,11 +166,6 @@ Unchecked or assumed
        (``clk_core`` 75.5 MHz), but its bitstream differs from the working checkout's
        seed 1 (76.2 MHz), whose placement was routed a second time by hand after a full
        disk cut its outputs short; the cause was not looked into (release 1.1 record)
-   * - release 2 work
-     - the specification, model, RTL and tests of ranges 16 and 17 and the user test
-       exist outside this state and are not in it; they did not build together with
-       the loss tests at first (a name clash in the testbench, fixed) and were not
-       run through CI together with release 1.1 before this state was recorded
    * - edge clock paths into ``IDDRX2F`` and lane skew along a bank
      - nextpnr does not time them. External interface timing, Links, budgets the bit
        with assumed figures only (transmitter, cable, ``IDDRX2F`` window, edge clock
