@@ -7,65 +7,59 @@ sequences the hits of all four ports, and stops the prototype's clock within 1.5
 a matching completion. The specification starts at `doc/specification.rst`; what the
 host sees is in `doc/interface.rst` and the pins in `doc/pinout.rst`.
 
-## Release 1.1
+## Release 2.0
 
-This state is release 1.1. Its RTL is that of commit 3ba4516, and its constraints and
-flow those of commit c311caf, the last change to any of them; the commits after it
-change documents and run records only. The release record is `runs/release_1_1.md`
-(release 1.0's is `runs/release_1_0.md`). Release 1.1 captures DQ7's read on a clock
-of its own, gives the SDRAM data lanes their own reset synchronizer, makes every SDRAM
-pin change on a clock edge through a reset, stops a `clk_core` reset from repeating a
-trace record, and lets a lost port leave the live set once its drain is done.
+This state is release 2.0. Its RTL, constraints and flow are those of commit a20674e;
+the commits after it change documents, tests, the model, run records and the committed
+seed. The release record is `runs/release_2_0.md` (release 1.1's is
+`runs/release_1_1.md`, release 1.0's `runs/release_1_0.md`). Release 2.0 adds address
+ranges 16 and 17 and a per-condition value and mask on the request's 16-bit AXI user
+field (`doc/interface.rst`, Ranges 16 and 17 and the user test), with the user tables
+of the four ports filled by one engine beside the register bank. The pins, clocks and
+LPF constraints are release 1.1's, unchanged.
 
 | Requirement | Target | Measured | Run |
 |---|---|---|---|
-| Device and resources | LFE5U-85F-8BG381, about 44,800 LUTs and 142 block RAMs | 61,202 of 83,640 LUT4 and carry cells, 140 block RAMs, 122 I/O cells on 158 balls | release 1.1 run |
-| Clocks | link `sclk` 125, `clk_core` 75, `clk_sdram` 125, `clk_dq7` 125, `clk_usb` 60 MHz, met on the committed seed and one of three others, hold too, no allow-fail option | seed 1 (committed): 154.4/156.4/157.2/141.4, 76.2, 161.0, 141.5 MHz; seed 4: 151.1/149.6/160.4/142.3, 77.2, 178.2, 141.3 MHz; no hold violation (worst 0.317 ns); seeds 2 and 3 did not place (heap legaliser, see below) | release 1.1 run (`runs/release_1_1.md`) |
+| Device and resources | LFE5U-85F-8BG381, about 44,800 LUTs and 142 block RAMs | 60,250 of 83,640 LUT4 and carry cells, 53,159 flip-flops, 157 of 208 block RAMs, 122 I/O cells on 158 balls | full run 28 |
+| Release 2 LUT bar | the logic both features add under a tenth of the four ports' release 1 matchers | 1,026 LUT sites added against a bar of 988 (not met, see below); 1,672 before the shared fill | `make lut-bar` on a20674e (`runs/lut_bar.md`) |
+| Clocks | link `sclk` 125, `clk_core` 75, `clk_sdram` 125, `clk_dq7` 125, `clk_usb` 60 MHz, met on the committed seed and one of three others, hold too, no allow-fail option | seed 2 (committed): 143.6/147.0/162.4/166.4, 77.2, 167.5, 127.4 MHz; seed 3: 146.9/153.4/142.0/145.7, 80.0, 161.9, 133.3 MHz; seeds 1 and 4 miss `clk_core` (73.1, 71.2 MHz) and meet the rest; no hold violation on any seed (worst 0.258 ns) | full run 28 (`runs/release_2_0.md`) |
 | Stop latency | 1.5 µs from a matching completion, every queue full | worst 1,195.6 ns after the cycle end at the pin (`queues_deadline`), 1,383.3 ns rebuilt from the stamp with the budget's 370 ns; `clk_stop` pad step bounded at 10.6 ns | `make -C tb/top full` on the release RTL, External interface timing |
 | Breakpoint cycle | each breakpoint names its exact prototype cycle | exact for every port source in every run; a trigger-input source is stamped 2 to 5 cycles early (not met, see below) | `make -C tb/top full` |
-| Throughput | every channel of every port busy every cycle at 10 MHz | `rates` passes: 10,400 cycles on all four ports, breakpoints and trace equal to the model | `make -C tb/top rates` on the release RTL |
-| Trace | 20 M records/s stored at 70 % SDRAM efficiency, marked gap on overflow | 20.000 M records/s stored with the specification's budgets; SDRAM capacity 30.665 M records/s, 98.1 % efficiency (`rates_capacity`); the trace unit's `rate` case gives 30.63 M records/s, 98.0 % | `make -C tb/top rates`, trace unit |
-| Link loss | flush, log and retrain within 100 µs of the clock's return, other ports lose nothing | a lost port leaves the live set within 74 core cycles of the loss (Budgets, Link loss); `loss_budget`, `loss_two_ports`, `loss_twice`, `loss_drained_end` pass with a port at its full trace budget beside the loss (FIFO peak within 308 and 329 of 514, no record lost, `LATE_COUNT` unchanged); lock 6.6 to 9.1 µs after a cable pull | `make -C tb/top full`, `runs/loss_tests.md`, `runs/loss_drain.md` |
-| Pin plan | 36 LVDS pairs, 57 SDRAM, 15 USB, 8 trigger and stop, 6 flash; links two a side, USB and triggers on top at 3.3 V LVCMOS, SDRAM on the bottom | 158 balls as planned, every I/O cell of the routed image on its ball with its standard; the SDRAM takes bank 8 and the lower banks 6 and 3 (not met, see below) | `make pins`, `make pins-routed` on every routed seed |
-| Acceptance traffic | out-of-order completions, interleaved reads, same-ID beats, ID reuse, a cable pulled mid-burst, every breakpoint cycle and trace record matching the model | `acceptance` passes, both twins fail; `acceptance-long` passes on generator seeds 1 to 5, 10,401 cycles each (6,430 to 6,591 trace records) | `make -C tb/top full`, `acceptance-long` |
-| Clock crossings | listed, synchronized, bounded in the routed delays | every crossing passes on the routed netlist and SDF of seeds 1 and 4, the new `clk_dq7` to `clk_sdram` crossing at 0.974 ns of its 7.167 ns window | `make cdc` in the release run |
-| External interfaces | a timing budget each, assumed figures marked | links, SDRAM, FT232H, flash, trigger and stop pins in External interface timing; DQ7 on `clk_dq7`: read setup 0.711 and 0.647 ns, hold 0.760 and 0.818 ns, write 0.594 / 2.703 ns on seeds 1 and 4 | `make dq7-margin`, `make io-paths` |
-| Line coverage | 90 % of the RTL's lines, per unit | 98.1 % in all; link receiver 95.8, port core 99.6, matchers 100, sequencer 99.5, history and capture 100, latency 98.7, trace 98.6, host bridge 94.5, clocks and common 100 % | `make -C tb/top coverage` on the release RTL |
-| Netlist smoke test | passes on the synthesized netlist | 4 of 4 (`negative` fails on its moved breakpoint as it must) | `make -C tb/top netlist-smoke` |
+| Ranges 16 and 17, user test | the same base and limit test as ranges 0 to 15; value and mask on `AWUSER`/`ARUSER` applied to every beat and the completion | `range16_17`, `user_match`, `user_wrong_last`, `user_w_replay_write`, `user_writes_back_to_back`, `user_random`, `user_reset_mid_fill`, `user_two_ports`, `user_reset_pass` pass with every hit checked against the model, each twin fails | `make -C tb/top full` on the release RTL |
+| Throughput | every channel of every port busy every cycle at 10 MHz | @@RATES@@ | `make -C tb/top rates` on the release RTL |
+| Trace | 20 M records/s stored at 70 % SDRAM efficiency, marked gap on overflow | @@TRACE@@ | `make -C tb/top rates` |
+| Link loss | flush, log and retrain within 100 µs of the clock's return, other ports lose nothing | a lost port leaves the live set within 74 core cycles of the loss; `loss_budget`, `loss_two_ports`, `loss_twice`, `loss_drained_end` pass with a port at its full trace budget beside the loss | `make -C tb/top full` on the release RTL |
+| Pin plan | 36 LVDS pairs, 57 SDRAM, 15 USB, 8 trigger and stop, 6 flash; links two a side, USB and triggers on top at 3.3 V LVCMOS, SDRAM on the bottom | 158 balls as planned and as in release 1.1, every I/O cell of the routed image on its ball with its standard on all four seeds; the SDRAM takes bank 8 and the lower banks 6 and 3 (not met, see below) | `make pins`, `make pins-routed` |
+| Acceptance traffic | out-of-order completions, interleaved reads, same-ID beats, ID reuse, a cable pulled mid-burst, every breakpoint cycle and trace record matching the model | `acceptance` (with conditions on ranges 16 and 17 and on user values) passes, both twins fail; @@ACCEPT@@ | `make -C tb/top full`, `acceptance-long` |
+| Clock crossings | listed, synchronized, bounded in the routed delays | every crossing passes on the routed netlist and SDF of all four seeds; `clk_dq7` to `clk_sdram` at 0.950 ns (seed 2) of its 7.167 ns window | `make cdc` in full run 28 |
+| External interfaces | a timing budget each, assumed figures marked | links, SDRAM, FT232H, flash, trigger and stop pins in External interface timing; DQ7 on `clk_dq7`: read setup 0.647 and hold 0.818 ns, write 0.594 / 2.703 ns on seeds 2 and 3 | `make dq7-margin` |
+| Line coverage | 90 % of the RTL's lines, per unit | @@COVERAGE@@ | `make -C tb/top coverage` on the release RTL |
+| Netlist smoke test | passes on the synthesized netlist | @@SMOKE@@ | `make -C tb/top netlist-smoke` |
 | Four-state run | no unknown control output after reset (Icarus) | 19 passed, 0 failed | `make sim4` on the release RTL |
 | Protocol models | the message and pipeline models run to a verdict | no error: message model 129,618 and 5,100 states, pipeline model 2,518,903 states; not rerun for this release, the context pipeline's state machine is unchanged | `make model` (`runs/make_model.md`) |
 | Planted faults | at least three, one in constraints or flow settings, each caught | 5 rows (one in the pin constraints), each caught | `make test` |
-| Bitstream | packs | packed on seeds 1 and 4 (1.68 MB), `make full` ends with `full: PASS` on both, and on seed 1 in a clean clone with an empty HOME (`clk_core` 75.5 MHz there) | release 1.1 run |
-| CI | about 20 minutes, clean checkout, empty HOME | 17 parts; on commit c311caf in a clean clone with an empty HOME, 16 passed and `sim` was killed by the out-of-memory killer while two full runs, a second CI run and simulations shared the machine (26 min 40 s); `make sim` then passed 4 of 4 in that clone. The last unloaded run took 15 min 42 s (release 1.0) | `.ci/run` |
+| Bitstream | packs | `make full` ends with `full: PASS` on seeds 2 (committed) and 3 in a clean clone with an empty HOME, bitstreams packed (1.71 MB) | full run 28 |
+| CI | about 20 minutes, clean checkout, empty HOME | @@CI@@ | `.ci/run` |
 
 Not met, in short (each with its reason in `doc/known_issues.rst`):
 
-- Seeds 2 and 3 of the four do not place: nextpnr's heap placer stayed in its first
-  legalisation for 55 minutes on each and was stopped, on two floorplans of the DQ7
-  capture flop. Seeds 1 and 4 meet every clock and every routed check, so the
-  committed seed is now 1. The cause of the stall was not found.
-- `clk_core` holds 1.6 to 2.9 % of margin on the seeds that place (76.2 and 77.2 MHz),
-  against 79.6 to 84.8 MHz in release 1.0, on paths that release 1.1 did not change.
-- The trace unit out of context misses its 166 MHz unit target on one seed of three
-  (161.19 MHz, the readout slice's enables); the full image meets `clk_sdram` with
-  29 to 43 % to spare.
-
+- The release 2 LUT bar: the features add 1,026 LUT sites against 988. The two
+  ranges and their selects take 736 of them, the carry chains the plan priced; the
+  user test takes 131 in the fill engine and the lookups, and its gates, the settings,
+  the trace filter's range set and the status bit the rest. Four attempts at the user
+  test's cost were made, the last the shared fill (1,672 to 1,026).
+- `clk_core` is met on seeds 2 and 3 with 2.9 and 6.7 % to spare and missed on seeds
+  1 and 4 (73.1 and 71.2 MHz), on release 1 paths: the trace merge's `head_pop` to a
+  port's FIFO pointer across the die, and the host register decode. The committed
+  seed is now 2.
 - A breakpoint whose last source is a trigger input cannot name its exact prototype
   cycle on these pins (no prototype clock pin), so `trigger_live` fails as listed; the
   prototype trigger bit in the record gives the exact cycle.
 - The SDRAM is not on the bottom edge alone, because CABGA381 bonds too few balls
   there, and each link's forwarded clock sits on a PCLKT ball of the other bank of
   its side; both are forced by the package and the tools (`doc/pinout.rst`).
-- The image takes 61,202 LUT4 and carry cells against the plan's 44,800 LUTs, with the
+- The image takes 60,250 LUT4 and carry cells against the plan's 44,800 LUTs, with the
   reasons per unit in the known issues; nothing was padded or cut.
-
-## Release 2
-
-Release 2 adds address ranges 16 and 17 and a match on the 16-bit AXI user field to
-every port. It is specified in `doc/interface.rst` (section Ranges 16 and 17 and the
-user test) and the matcher pages, and the reference model and the scenarios carry it.
-Its RTL and top-level tests are not built yet, and the budget estimate lies over the
-LUT bar (`doc/known_issues.rst`, section Release 2).
 
 ## Commands
 
