@@ -62,6 +62,7 @@ sim:
 # unit benches in Icarus and Verilator, each with its planted wrong expectations
 host-unit:
 	sh tb/unit/host/run.sh
+	bash tb/unit/fill/run.sh
 
 seq-unit:
 	$(MAKE) -C tb/unit/seq all
