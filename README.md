@@ -26,15 +26,15 @@ LPF constraints are release 1.1's, unchanged.
 | Stop latency | 1.5 µs from a matching completion, every queue full | worst 1,195.6 ns after the cycle end at the pin (`queues_deadline`), 1,383.3 ns rebuilt from the stamp with the budget's 370 ns; `clk_stop` pad step bounded at 10.6 ns | `make -C tb/top full` on the release RTL, External interface timing |
 | Breakpoint cycle | each breakpoint names its exact prototype cycle | exact for every port source in every run; a trigger-input source is stamped 2 to 5 cycles early (not met, see below) | `make -C tb/top full` |
 | Ranges 16 and 17, user test | the same base and limit test as ranges 0 to 15; value and mask on `AWUSER`/`ARUSER` applied to every beat and the completion | `range16_17`, `user_match`, `user_wrong_last`, `user_w_replay_write`, `user_writes_back_to_back`, `user_random`, `user_reset_mid_fill`, `user_two_ports`, `user_reset_pass` pass with every hit checked against the model, each twin fails | `make -C tb/top full` on the release RTL |
-| Throughput | every channel of every port busy every cycle at 10 MHz | @@RATES@@ | `make -C tb/top rates` on the release RTL |
-| Trace | 20 M records/s stored at 70 % SDRAM efficiency, marked gap on overflow | @@TRACE@@ | `make -C tb/top rates` |
+| Throughput | every channel of every port busy every cycle at 10 MHz | `rates` passes: 10,400 cycles on all four ports, breakpoints and trace equal to the model | `make -C tb/top rates` on the release RTL |
+| Trace | 20 M records/s stored at 70 % SDRAM efficiency, marked gap on overflow | 20.000 M records/s stored with the specification's budgets; SDRAM capacity 30.665 M records/s, 98.1 % efficiency (`rates_capacity`) | `make -C tb/top rates` |
 | Link loss | flush, log and retrain within 100 µs of the clock's return, other ports lose nothing | a lost port leaves the live set within 74 core cycles of the loss; `loss_budget`, `loss_two_ports`, `loss_twice`, `loss_drained_end` pass with a port at its full trace budget beside the loss | `make -C tb/top full` on the release RTL |
 | Pin plan | 36 LVDS pairs, 57 SDRAM, 15 USB, 8 trigger and stop, 6 flash; links two a side, USB and triggers on top at 3.3 V LVCMOS, SDRAM on the bottom | 158 balls as planned and as in release 1.1, every I/O cell of the routed image on its ball with its standard on all four seeds; the SDRAM takes bank 8 and the lower banks 6 and 3 (not met, see below) | `make pins`, `make pins-routed` |
-| Acceptance traffic | out-of-order completions, interleaved reads, same-ID beats, ID reuse, a cable pulled mid-burst, every breakpoint cycle and trace record matching the model | `acceptance` (with conditions on ranges 16 and 17 and on user values) passes, both twins fail; @@ACCEPT@@ | `make -C tb/top full`, `acceptance-long` |
+| Acceptance traffic | out-of-order completions, interleaved reads, same-ID beats, ID reuse, a cable pulled mid-burst, every breakpoint cycle and trace record matching the model | `acceptance` (with conditions on ranges 16 and 17 and on user values) passes, both twins fail; `acceptance-long` passes on generator seeds 1 to 5, 10,401 cycles each (6,430 to 6,591 trace records) | `make -C tb/top full`, `acceptance-long` |
 | Clock crossings | listed, synchronized, bounded in the routed delays | every crossing passes on the routed netlist and SDF of all four seeds; `clk_dq7` to `clk_sdram` at 0.950 ns (seed 2) of its 7.167 ns window | `make cdc` in full run 28 |
 | External interfaces | a timing budget each, assumed figures marked | links, SDRAM, FT232H, flash, trigger and stop pins in External interface timing; DQ7 on `clk_dq7`: read setup 0.647 and hold 0.818 ns, write 0.594 / 2.703 ns on seeds 2 and 3 | `make dq7-margin` |
-| Line coverage | 90 % of the RTL's lines, per unit | @@COVERAGE@@ | `make -C tb/top coverage` on the release RTL |
-| Netlist smoke test | passes on the synthesized netlist | @@SMOKE@@ | `make -C tb/top netlist-smoke` |
+| Line coverage | 90 % of the RTL's lines, per unit | 98.1 % in all; link receiver 95.8, port core 99.6, matchers (with the user lookup) 100, sequencer 99.5, history and capture 100, latency 98.7, trace 98.6, host bridge (with the fill engine, 100 % of its lines) 94.8, clocks and common 100 % | `make -C tb/top coverage` on the release RTL |
+| Netlist smoke test | passes on the synthesized netlist | 4 of 4 (`negative` fails on its moved breakpoint as it must) | `make -C tb/top netlist-smoke` |
 | Four-state run | no unknown control output after reset (Icarus) | 19 passed, 0 failed | `make sim4` on the release RTL |
 | Protocol models | the message and pipeline models run to a verdict | no error: message model 129,618 and 5,100 states, pipeline model 2,518,903 states; not rerun for this release, the context pipeline's state machine is unchanged | `make model` (`runs/make_model.md`) |
 | Planted faults | at least three, one in constraints or flow settings, each caught | 5 rows (one in the pin constraints), each caught | `make test` |

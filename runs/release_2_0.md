@@ -117,7 +117,22 @@ block RAMs (release 1.1: 140).
 
 ## Simulation on the release RTL
 
-SIMULATION_RESULTS
+All on the RTL of a20674e in the working checkout, Verilator seed 1 unless named.
+
+| Run | Result |
+|---|---|
+| `make -C tb/top full` | 111 of 112 pass (1 h 04 min); `trigger_live` fails as listed. The nine range and user tests and their twins are in the list |
+| Stop bound | worst stop 1,195.6 ns after the cycle end at the pin (`queues_deadline`), 1,383.3 ns rebuilt from the stamp with the budget's 370 ns, as in release 1.1 |
+| `make -C tb/top rates` | `rates` and `rates_capacity` pass: 20.000 M records/s stored, SDRAM capacity 30.665 M records/s, 98.1 % |
+| `make -C tb/top acceptance-long SEEDS="1 2 3 4 5"` | all five pass, 10,401 cycles each with the range 16 and 17 and user conditions, 6,431, 6,587, 6,430, 6,591 and 6,550 trace records |
+| `make -C tb/top coverage` | 98.1 % of 3,706 lines; every unit 94.8 % or more; `user_fill.sv` and `user_match.sv` 100 %; 5 unhit lines without a note, as in release 1.1 |
+| `make -C tb/top netlist-smoke` | 4 of 4 on synthesis `78be354c` |
+| `make sim4` | 19 passed, 0 failed |
+| `tb/unit/fill/run.sh` | passes, and its twin with the hold-off moved a cycle fails |
+
+The first coverage report stopped with `coverage: no unit for rtl/port/user_match.sv`,
+because the coverage units did not name the new file. `user_match.sv` joined the
+matchers unit and the report was made again from the same coverage data.
 
 ## Placement
 
