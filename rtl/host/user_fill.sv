@@ -221,7 +221,7 @@ module user_fill
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (rst_n && clear_write && (set_write || set_data != '0))
+    if (clear_write && (set_write || set_data != '0))
       $error("user_fill: settings bus busy during the reset walk");
 `endif
 
