@@ -64,8 +64,8 @@ remain.
        per-port fill's word logic (178, 178 and 242 sites a port) and the shared engine
        with a copy RAM, which took the total from 1,672 to 1,026. Nothing was cut to
        make room
-   * - ``clk_core`` on seeds 1 and 4 of the release run
-     - 73.1 and 71.2 MHz against 75 (seeds 2 and 3: 77.2 and 80.0). Seed 1's path, and
+   * - ``clk_core`` on seeds 1, 4 and 6 of the release run
+     - 73.1, 71.2 and 70.9 MHz against 75 (seeds 2, 3 and 5: 77.2, 80.0 and 76.1). Seed 1's path, and
        seed 3's, is the trace merge's take stage: the winner and ``stop_now`` drive
        ``head_pop`` across the die to port 3's trace FIFO read pointer, with about 10
        ns of routing. Registering ``head_pop`` would let a port's next head be taken

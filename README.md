@@ -22,7 +22,7 @@ LPF constraints are release 1.1's, unchanged.
 |---|---|---|---|
 | Device and resources | LFE5U-85F-8BG381, about 44,800 LUTs and 142 block RAMs | 60,250 of 83,640 LUT4 and carry cells, 53,159 flip-flops, 157 of 208 block RAMs, 122 I/O cells on 158 balls | full run 28 |
 | Release 2 LUT bar | the logic both features add under a tenth of the four ports' release 1 matchers | 1,026 LUT sites added against a bar of 988 (not met, see below); 1,672 before the shared fill | `make lut-bar` on a20674e (`runs/lut_bar.md`) |
-| Clocks | link `sclk` 125, `clk_core` 75, `clk_sdram` 125, `clk_dq7` 125, `clk_usb` 60 MHz, met on the committed seed and one of three others, hold too, no allow-fail option | seed 2 (committed): 143.6/147.0/162.4/166.4, 77.2, 167.5, 127.4 MHz; seed 3: 146.9/153.4/142.0/145.7, 80.0, 161.9, 133.3 MHz; seeds 1 and 4 miss `clk_core` (73.1, 71.2 MHz) and meet the rest; no hold violation on any seed (worst 0.258 ns) | full run 28 (`runs/release_2_0.md`) |
+| Clocks | link `sclk` 125, `clk_core` 75, `clk_sdram` 125, `clk_dq7` 125, `clk_usb` 60 MHz, met on the committed seed and one of three others, hold too, no allow-fail option | seed 2 (committed): 143.6/147.0/162.4/166.4, 77.2, 167.5, 127.4 MHz; seed 3: 146.9/153.4/142.0/145.7, 80.0, 161.9, 133.3 MHz; seeds 1 and 4 miss `clk_core` (73.1, 71.2 MHz) and meet the rest; of two more seeds, 5 passes (76.1) and 6 misses (70.9); no hold violation on any seed (worst 0.258 ns) | full run 28 (`runs/release_2_0.md`) |
 | Stop latency | 1.5 µs from a matching completion, every queue full | worst 1,195.6 ns after the cycle end at the pin (`queues_deadline`), 1,383.3 ns rebuilt from the stamp with the budget's 370 ns; `clk_stop` pad step bounded at 10.6 ns | `make -C tb/top full` on the release RTL, External interface timing |
 | Breakpoint cycle | each breakpoint names its exact prototype cycle | exact for every port source in every run; a trigger-input source is stamped 2 to 5 cycles early (not met, see below) | `make -C tb/top full` |
 | Ranges 16 and 17, user test | the same base and limit test as ranges 0 to 15; value and mask on `AWUSER`/`ARUSER` applied to every beat and the completion | `range16_17`, `user_match`, `user_wrong_last`, `user_w_replay_write`, `user_writes_back_to_back`, `user_random`, `user_reset_mid_fill`, `user_two_ports`, `user_reset_pass` pass with every hit checked against the model, each twin fails | `make -C tb/top full` on the release RTL |

@@ -35,6 +35,12 @@ empty `HOME` (`/var/cache/reunion-bkpt/rel2clean`, nothing reused from another b
 | 3 | **80.0** | **161.9** | 133.3 | 146.9, 153.4, 142.0, 145.7 | 378.6 | 0 violations, 0.317 ns | pass | pass | pass | **PASS**, packed |
 | 4 | 71.2 (missed) | 159.4 | 146.6 | 162.5, 140.1, 135.8, 164.6 | 355.2 | 0 violations, 0.317 ns | pass | pass | pass | FAIL (`clk_core`) |
 
+Seeds 5 and 6 were run the same way afterwards, beside the four: seed 5 passes `make
+full` (`clk_core` 76.1, `clk_sdram` 160.6, `clk_usb` 125.0, `sclk` 150.1, 153.9,
+155.6, 134.5 MHz, hold worst 0.263 ns), and seed 6 misses `clk_core` (70.9 MHz) and
+passes every other check (`clk_sdram` 133.1 MHz). Over six seeds `clk_core` lands
+between 70.9 and 80.0 MHz, and three of six pass.
+
 Clocks in MHz against `clk_core` 75, `clk_sdram` 125, `clk_usb` 60, `sclk` 125 and
 `clk_ref` 25. Seeds 2 and 3 end with `full: PASS` (every clock, hold, the crossings,
 the routed pins and every DQ7 margin, bitstream packed, 1.71 MB). Seeds 1 and 4 miss
