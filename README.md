@@ -10,8 +10,9 @@ host sees is in `doc/interface.rst` and the pins in `doc/pinout.rst`.
 ## Release 2.0
 
 This state is release 2.0. Its RTL, constraints and flow are those of commit a20674e;
-the commits after it change documents, tests, the model, run records and the committed
-seed. The release record is `runs/release_2_0.md` (release 1.1's is
+the commits after it change documents, tests, the model, run records, the committed
+seed and one simulation-only assertion (b178a9e), whose synthesized netlist is
+byte-identical to a20674e's. The release record is `runs/release_2_0.md` (release 1.1's is
 `runs/release_1_1.md`, release 1.0's `runs/release_1_0.md`). Release 2.0 adds address
 ranges 16 and 17 and a per-condition value and mask on the request's 16-bit AXI user
 field (`doc/interface.rst`, Ranges 16 and 17 and the user test), with the user tables

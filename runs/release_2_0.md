@@ -6,7 +6,10 @@ tables a port, each in a `DP16KD` of its own, which one fill engine beside the
 register bank writes from a copy of the 32 `COND_USER` words (Matchers, release 2
 design; run records Shared user-table fill and User tests on the shared fill). The
 RTL, constraints and flow are those of commit a20674e; the commits after it change
-documents, tests, the model and run records, and the committed seed (`SEED ?= 2`).
+documents, tests, the model and run records, the committed seed (`SEED ?= 2`) and,
+in b178a9e, the condition of a simulation-only assertion in `user_fill`, after which
+`make synth` gives a netlist byte-identical to a20674e's (stage `8e2d19bd` against
+`78be354c`).
 Synthesis stage `78be354c`: 60,250 of 83,640 LUT4 and carry cells after packing,
 53,159 flip-flops, 157 of 208 block RAMs, 122 I/O. Yosys 0.69, nextpnr-ecp5 0.11.1,
 Verilator 5.046, Icarus 13.
