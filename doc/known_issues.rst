@@ -83,13 +83,14 @@ remain.
        passes every user field, while the acceptance traffic has user conditions. The
        bench does not model the fill engine. The top-level tests check the user test
        at the pins. The port bench is not part of ``make test``
-   * - unit bench of the user fill by the engine's writer
-     - ``tb/unit/fill`` was written by the engineer who wrote ``user_fill``, from the
-       fill's definition. The top-level user tests are the independent check
-   * - release 2 model unit tests by the model's writer
-     - ``tests/model/test_model_release2.py`` was written from the specification by
-       the engineer who wrote the release 2 model, not by another one. Each of its
-       rules fails on a planted wrong model in the same file
+   * - unit bench of the user fill, not independent
+     - ``tb/unit/fill`` was written together with ``user_fill``, from the fill's
+       definition, so it is not an independent check. The top-level user tests,
+       written apart from the RTL from the interface, are
+   * - release 2 model unit tests, not independent
+     - ``tests/model/test_model_release2.py`` was written together with the release 2
+       model, from the specification, not apart from it. Each of its rules fails on a
+       planted wrong model in the same file
    * - hold-off of a fill that the model is not told about
      - the model works in prototype cycles, so a ``COND_USER`` write made while
        traffic runs needs a ``holdoff`` line naming the events it covers; without
