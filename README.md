@@ -40,7 +40,7 @@ LPF constraints are release 1.1's, unchanged.
 | Protocol models | the message and pipeline models run to a verdict | no error: message model 129,618 and 5,100 states, pipeline model 2,518,903 states; not rerun for this release, the context pipeline's state machine is unchanged | `make model` (`runs/make_model.md`) |
 | Planted faults | at least three, one in constraints or flow settings, each caught | 5 rows (one in the pin constraints), each caught | `make test` |
 | Bitstream | packs | `make full` ends with `full: PASS` on seeds 2 (committed) and 3 in a clean clone with an empty HOME, bitstreams packed (1.71 MB) | full run 28 |
-| CI | about 20 minutes, clean checkout, empty HOME | @@CI@@ | `.ci/run` |
+| CI | about 20 minutes, clean checkout, empty HOME | 17 of 17 parts pass in a clean clone of bc09e9b with an empty HOME, 21 min 49 s (planted faults 999 s and the short top-level run 1,093 s in parallel) | `.ci/run` |
 
 Not met, in short (each with its reason in `doc/known_issues.rst`):
 
