@@ -58,6 +58,15 @@ def main():
     print(f'release 1 matchers, {PORTS} ports: {matchers} LUT sites')
     print(f'bar: {bar} LUT sites')
     print(f'added over the units that grow: {added} LUT sites (net change {net:+})')
+
+    # Block RAM is outside the bar, which counts LUT sites, so it is reported beside it.
+    rams = {}
+    for unit in sorted(set(old) | set(new)):
+        grown = new.get(unit, {}).get('DP16KD', 0) - old.get(unit, {}).get('DP16KD', 0)
+        if grown > 0:
+            rams[unit] = grown
+    listed = ', '.join(f'{unit} {count}' for unit, count in rams.items()) or 'none'
+    print(f'block RAMs added beside the bar: {sum(rams.values())} DP16KD ({listed})')
     if added < bar:
         print('lut_bar: PASS')
     else:

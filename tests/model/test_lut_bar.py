@@ -25,6 +25,7 @@ def test_under_the_bar_passes():
     assert result.returncode == 0
     assert "bar: 1182 LUT sites" in result.stdout
     assert "added over the units that grow: 1020 LUT sites (net change +964)" in result.stdout
+    assert "block RAMs added beside the bar: 16 DP16KD (user_match 16)" in result.stdout
 
 
 def test_over_the_bar_fails():
