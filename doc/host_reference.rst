@@ -11,8 +11,8 @@ to the host, the choice is made here and marked as the host's.
 The package is layered. A transport moves bytes, the protocol layer turns the four
 commands into Python calls, the register map names every register, and the settings,
 readout and flash modules use those to do the work of the command line. Each layer
-sees only the one below it, so the protocol's tests run against a byte-level fake
-device and the command line's tests against the testbench.
+builds on the ones below it and on nothing else, so the protocol's tests can run
+against a byte-level fake device and the command line's tests against the testbench.
 
 Package layout
 --------------
@@ -755,8 +755,8 @@ goes through these steps.
    breakpoint log from entry ``n0`` on, the newest of types 2, 3, 4, 7 and 8 is a hits
    resumed entry (type 4) with a host flush entry (type 8) before it, and its
    ``PORT_STATUS`` then reads bits 3 (resynchronizing) and 4 (settle window running)
-   as 0. Held out and admitted entries (types 5 and 6) are passed over. The wait is bounded by
-   ``settle`` and a time-out exits with 6, naming the ports still settling. A port that
+   as 0. Held out and admitted entries (types 5 and 6) are passed over. The wait is
+   bounded by ``settle`` and a time-out exits with 6, naming the ports still settling. A port that
    reads unlocked during the wait is dropped from it with a notice, since its link
    loss flushes it again. If more than 256 entries are written during the wait, the
    log has overwritten ``n0`` and the wait relies on bits 3 and 4 alone.
@@ -769,10 +769,10 @@ resume point. The loader then flushes but does not wait, and says that the named
 will settle once the prototype runs. Waiting is not needed for correctness, because the
 flush has already dropped every transaction that was open.
 
-Step 10 uses the log rather than the status bits alone, because a stopped prototype
-keeps sending idle frames. A port can synchronize every ID from those before its
-resume record, and it then reads bits 3 and 4 as 0 although its settle window has not
-started.
+Step 10 uses the log rather than the status bits alone, because a slow or paused
+prototype sends idle frames between its records. A port can synchronize every ID from
+those before its resume record, and it then reads bits 3 and 4 as 0 although its
+settle window has not started.
 
 A port's match settings are its ranges, data masks, conditions and user values, the
 registers at port offsets ``0x10`` to ``0x8F`` and ``0xA0`` to ``0xAF``. They changed
@@ -1020,8 +1020,8 @@ Trace
 It reads ``TRACE_STORED`` (``n``), ``TRACE_STATUS`` and ``CAPTURE_STATUS`` (with the
 capture end if frozen), then block space 9 from word 0 for ``4 n`` words, in pieces of
 65,536 words (16,384 records). Records come oldest first, as the ring gives them
-(Interface, section Host packet protocol), and bits are those of the Trace record table of the
-History, latency and trace page. The ring holds no marker of its own, since the merge's
+(Interface, section Host packet protocol), and bits are those of the Trace record
+table of the History, latency and trace page. The ring holds no marker of its own, since the merge's
 stop and restart markers end at the SDRAM controller (Trace design notes, section
 Merge). The host writes a ``start`` record before the first record and a ``stop``
 record after the last, to say how the ring was found. These two have only ``record``
