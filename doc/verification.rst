@@ -1620,7 +1620,7 @@ Flash model
 ~~~~~~~~~~~
 
 The flash model is a 32-Mbit (4 MB) SPI NOR flash in mode 0 with single I/O, which
-holds the 2.4 MB bitstream with room to spare. It takes MOSI on rising SCK, drives MISO
+holds the image's bitstream (1.71 MB from ``ecppack`` in full run 28) with room to spare. It takes MOSI on rising SCK, drives MISO
 7 ns after falling SCK (assumed), and leaves MISO at high impedance otherwise, so the
 testbench supplies the board's pull-up. It reads as erased (0xFF) at the start.
 

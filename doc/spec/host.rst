@@ -313,9 +313,12 @@ Block spaces
 ~~~~~~~~~~~~
 
 Space 0 reads the breakpoint log through its read port (``log_read``,
-``log_address[9:0]``, data two clocks later). Words 1,024 and up, and every other
-space, read as zero. Each space still to be built adds its read port beside the log
-port with the same two-clock latency.
+``log_address[9:0]``, data two clocks later). Spaces 1 to 8 go to the ports' readout
+(``port_read``, with ``port_read_space`` naming history or histograms and
+``port_read_port`` the port), which answers a word when it has it, and space 9 goes to
+the trace readout on the SDRAM side (``trace_read``, ``trace_read_address``). A word
+past the end of its space, and every space above 9, reads as zero. The spaces and
+their layouts are in the interface (Host packet protocol, Block spaces).
 
 Flash master
 ------------
