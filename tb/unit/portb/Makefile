@@ -22,8 +22,8 @@ folder = $(if $(filter $(1),$(foreach s,$(DIRECTED),$(s)_p0)),$(REPO)/tests/case
 # a directed case with a beats file has its W and R beats checked against it too
 beats = $(addprefix +beats=,$(wildcard $(REPO)/tests/cases/portb/$(patsubst %_p0,%,$(1))/beats.txt))
 
-.PHONY: all queue verilator gaps icarus wrong mutants rules ooc clean
-all: queue verilator gaps icarus wrong mutants rules
+.PHONY: all queue verilator gaps icarus wrong mutants rules tables ooc clean
+all: queue verilator gaps icarus wrong mutants rules tables
 
 verilator: $(foreach c,$(CASES),$(BUILD)/verilator/$(c).pass)
 gaps: $(foreach c,$(GAP_CASES),$(BUILD)/verilator/$(c).gaps.pass)
@@ -135,6 +135,33 @@ rules: $(foreach c,$(RULE_CASES),$(BUILD)/cases/$(c)_p0/stim.txt) $(BUILD)/veril
 	  else echo "$${c}_wrong, model: FAIL (edited beat $${edited:-none} not caught)"; missed=1; fi; \
 	done; exit $$missed
 
+# User tables: with one table word written wrong a user case must fail on a hit, and
+# with the hold-off of a holdoff line started one event late or early the hold-off
+# check must fail.
+TABLE_CASES := user_match_p0 acceptance_p0 user_random_p0
+HOLD_CASES  := user_w_replay_p0 user_two_ports_p2
+
+tables: $(foreach c,$(TABLE_CASES) $(HOLD_CASES),$(BUILD)/cases/$(c)/stim.txt) $(BUILD)/verilator/tb_port_core
+	@mkdir -p $(BUILD)/tables; missed=0; \
+	for c in $(TABLE_CASES); do \
+	  log=$(BUILD)/tables/$$c.wrong_table.log; \
+	  $(BUILD)/verilator/tb_port_core +case=$(BUILD)/cases/$$c +wrong_table > $$log 2>&1; \
+	  edited=$$(sed -n 's/^tb_port_core table word edited: //p' $$log); \
+	  if [ -n "$$edited" ] && grep -q "tb_port_core FAILED" $$log && grep -q "^FAIL event [0-9]*: cycle .* hit" $$log; then \
+	    echo "$$c with $$edited wrong: pass (events that differ: $$(grep -c '^FAIL event [0-9]*: cycle' $$log))"; \
+	  else echo "$$c with $${edited:-no word} wrong: FAIL (not caught, see $$log)"; missed=1; fi; \
+	done; \
+	for c in $(HOLD_CASES); do \
+	  for shift in 1 -1; do \
+	    log=$(BUILD)/tables/$$c.wrong_hold$$shift.log; \
+	    if [ $$shift = 1 ]; then want="not held off by its holdoff line"; else want="held off outside every holdoff line"; fi; \
+	    $(BUILD)/verilator/tb_port_core +case=$(BUILD)/cases/$$c +wrong_hold=$$shift > $$log 2>&1; \
+	    if grep -q "tb_port_core FAILED" $$log && grep -q "$$want" $$log; then \
+	      echo "$$c with the hold-off moved by $$shift event: pass ($$(grep -m1 "$$want" $$log))"; \
+	    else echo "$$c with the hold-off moved by $$shift event: FAIL (not caught, see $$log)"; missed=1; fi; \
+	  done; \
+	done; exit $$missed
+
 # out of context at 100 MHz, two seeds
 ooc: $(foreach s,$(SEEDS),$(BUILD)/ooc/pnr_seed$(s).log)
 
@@ -157,7 +184,7 @@ $(BUILD)/ooc/pnr_seed%.log: $(BUILD)/ooc/port_core.json
 	cat $@.routed
 
 clean:
-	rm -rf $(BUILD)/verilator $(BUILD)/icarus $(BUILD)/cases $(BUILD)/mutants $(BUILD)/queue $(BUILD)/ooc
+	rm -rf $(BUILD)/verilator $(BUILD)/icarus $(BUILD)/cases $(BUILD)/mutants $(BUILD)/queue $(BUILD)/tables $(BUILD)/ooc
 
 # Each forwarding path is removed in turn from a copy of the pipeline, and the cases
 # must then fail, as the pipeline model's counterexamples do.

@@ -8,7 +8,9 @@ the balance entry and one count entry for every ID and direction, with the strea
 counts after the record before the resume point. A pair with a sync line gets its
 count entry just before the record of that line's cycle instead, with the counts at
 that point. Link losses become a flush request after the last good record, host
-flushes a pulse, and settings wait for the port to go quiet.
+flushes a pulse, and settings wait for the port to go quiet. COND_USER writes become
+a walk of the user tables, made once the port is quiet, or, for writes that a
+holdoff line takes, started as the line's first event reaches the match stage.
 
 stim.txt lines:
   c RANGES MASKS CONDS SETTLE   settings, applied once the port is quiet
@@ -17,6 +19,12 @@ stim.txt lines:
   s                             wait for rx_resync
   f                             flush request, wait for flush_done
   h                             host flush pulse, once the port is quiet
+  u USER0 .. USER7              walk of the user tables, once the port is quiet
+  uh USER0 .. USER7 FIRST LAST NEXT
+                                walk whose hold-off starts at event FIRST and covers
+                                events FIRST to LAST; NEXT is the next event the
+                                model counts (events numbered as in expect.txt)
+  w                             wait for the walk to end
 
 expect.txt lines:
   e CYCLE KIND HITS ANOMALY ID DROPPED COMPLETION ELIGIBLE LATENCY ADDR TXN_ADDR
@@ -33,7 +41,7 @@ sys.path.insert(0, os.path.join(REPO, "model"))
 
 from podmodel import sequencer as seq                      # noqa: E402
 from podmodel.frames import StreamCounts, balance_info, count_info, pack_payload  # noqa: E402
-from podmodel.matchers import PortMatch                    # noqa: E402
+from podmodel.matchers import CONDITIONS, USER_BASE, PortMatch  # noqa: E402
 from podmodel.pod import CONTROL_FLUSH_SHIFT, SETTLE_DEFAULT, Pod  # noqa: E402
 from podmodel.registers import CONTROL, PORT_BASE, PORT_STRIDE, SETTLE  # noqa: E402
 from podmodel.scenario import read_scenario                # noqa: E402
@@ -72,11 +80,55 @@ def resume_lines(counts, later=()):
     return lines
 
 
+def user_line(user, window=None):
+    words = " ".join(f"{word:08x}" for word in user)
+    if window is None:
+        return f"u {words}\n"
+    return "uh {} {} {} {}\n".format(words, *window)
+
+
+def holdoff_windows(pod, port):
+    """Each holdoff line of the port as (settings cycle, first, last, next, first
+    record, next record): the events it holds off, first to last, and the next event
+    that the model counts, numbered as the events of expect.txt. An event that the
+    model counts is any but the one that stands for a record with no handshake."""
+    numbered = []
+    for cycle in range(pod.scenario.first_cycle, pod.scenario.last_cycle + 1):
+        position = 0
+        for event in pod.ports[port].events.get(cycle, []):
+            counted = not (event.kind == EV_NONE and not event.staged)
+            numbered.append((cycle, position if counted else None))
+            position += counted
+    windows = []
+    for (line_port, settings), (cycle, position, count) in sorted(pod.holdoffs.items()):
+        if line_port != port:
+            continue
+        counted = [index for index, (record, place) in enumerate(numbered)
+                   if place is not None and (record, place) >= (cycle, position)]
+        if len(counted) < count:
+            raise SystemExit(f"holdoff at {cycle:#x} covers {count} events, the port has "
+                             f"{len(counted)} from there")
+        first, last = counted[0], counted[count - 1]
+        following = counted[count] if len(counted) > count else len(numbered)
+        next_record = numbered[following][0] if following < len(numbered) else None
+        # The bench holds back the record of the next event until the walk ends, so
+        # the hold-off must end between two records.
+        if next_record == numbered[last][0]:
+            raise SystemExit(f"holdoff at {cycle:#x} ends inside the record of cycle "
+                             f"{next_record:#x}")
+        windows.append((settings, first, last, following, numbered[first][0], next_record))
+    return windows
+
+
 def build(folder, port):
     scenario = read_scenario(folder)
     pod = Pod(scenario)
     pod.run()
     run = pod.ports[port]
+    windows = holdoff_windows(pod, port)
+    held_writes = {window[0] for window in windows}
+    starts = {window[4]: window for window in windows}
+    waits = {window[5] for window in windows}
     resumes = {resync.resume: set(resync.syncs) for resync in run.resyncs}
     late_syncs = {}
     for resync in run.resyncs:
@@ -91,13 +143,29 @@ def build(folder, port):
     writes = sorted(scenario.settings, key=lambda item: item[0])
     position = 0
     block = PORT_BASE + PORT_STRIDE * port
+    user = [0] * CONDITIONS
+    deferred = {}
 
+    # COND_USER writes that a holdoff line takes, by settings cycle
+    for cycle, address, data in writes:
+        if cycle in held_writes and block + USER_BASE <= address < block + USER_BASE + CONDITIONS:
+            deferred.setdefault(cycle, []).append((address - block - USER_BASE, data))
+
+    open_window = False
     for cycle in range(scenario.first_cycle, scenario.last_cycle + 1):
+        if cycle in waits:
+            stim.append("w\n")
+            open_window = False
         changed = False
+        user_changed = False
         while position < len(writes) and writes[position][0] <= cycle:
             _, address, data = writes[position]
             position += 1
-            if block <= address < block + PORT_STRIDE:
+            if block + USER_BASE <= address < block + USER_BASE + CONDITIONS:
+                if cycle not in held_writes:
+                    user[address - block - USER_BASE] = data & 0xFFFFFFFF
+                    user_changed = True
+            elif block <= address < block + PORT_STRIDE:
                 changed |= match.write(address - block, data)
             elif address == SETTLE:
                 settle = data & 0xFFFFFFFF
@@ -106,11 +174,29 @@ def build(folder, port):
                 if changed:
                     stim.append(settings_line(match, settle))
                     changed = False
+                if user_changed:
+                    stim.append(user_line(user))
+                    user_changed = False
                 stim.append("h\n")
         if changed or cycle == scenario.first_cycle:
             stim.append(settings_line(match, settle))
         if cycle in flushes and stim[-1] != "h\n" and not stim[-1].startswith("c"):
             raise SystemExit(f"host flush at {cycle:#x} not found in the settings")
+        if user_changed:
+            # the bench would wait for the running walk, which waits for this record
+            if open_window:
+                raise SystemExit(f"COND_USER written at {cycle:#x} inside a holdoff")
+            stim.append(user_line(user))
+        if cycle in starts:
+            settings, first, last, following, _, _ = starts[cycle]
+            if any(write_cycle > settings and write_cycle <= cycle and write_cycle not in held_writes
+                   and block + USER_BASE <= address < block + USER_BASE + CONDITIONS
+                   for write_cycle, address, _ in writes):
+                raise SystemExit(f"COND_USER written again before the holdoff of cycle {settings:#x}")
+            for condition, data in deferred[settings]:
+                user[condition] = data & 0xFFFFFFFF
+            stim.append(user_line(user, (first, last, following)))
+            open_window = True
 
         link = scenario.link_state(port, cycle)
         if link.reset_counts:

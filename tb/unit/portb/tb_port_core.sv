@@ -24,6 +24,12 @@ module tb_port_core;
   logic [CONDITIONS*COND_BITS-1:0] conds = '0;
   logic [31:0]                     settle = 32'd4096;
 
+  // user table write port, driven as the fill engine beside the register bank drives it
+  logic [3:0]                                 table_entry = '0;
+  logic [USER_W/4-1:0][CONDITIONS-1:0]        table_words = '0;
+  logic                                       table_write = 1'b0;
+  logic                                       table_hold;
+
   logic                   out_valid, out_end_of_cycle, out_trigger, out_write;
   logic [CYCLE_W-1:0]     out_cycle;
   logic [STAMP_W-1:0]     out_stamp;
@@ -39,7 +45,7 @@ module tb_port_core;
   logic [STRB_W-1:0]      out_strb;
   logic                   out_last, out_completion, out_eligible, out_dropped;
 
-  logic                   resynchronizing, settling, all_synced;
+  logic                   resynchronizing, settling, all_synced, user_holding;
   logic [31:0]            records, overflows, untracked, anomalies, hits, outstanding;
   logic                   log_valid;
   logic                   log_ready = 1'b1;
@@ -51,12 +57,12 @@ module tb_port_core;
     .rx_resync, .rx_overflow,
     .flush_request, .flush_done, .host_flush,
     .ranges, .masks, .conds, .settle,
-    .table_entry('0), .table_words('0), .table_write(1'b0), .table_hold(1'b0),
+    .table_entry, .table_words, .table_write, .table_hold,
     .out_valid, .out_end_of_cycle, .out_cycle, .out_stamp, .out_trigger, .out_hit, .out_kind,
     .out_write, .out_id, .out_addr, .out_latency, .out_anomaly, .out_txn_addr, .out_len,
     .out_size, .out_burst, .out_user, .out_data, .out_strb, .out_last, .out_resp,
     .out_completion, .out_eligible, .out_dropped,
-    .resynchronizing, .settling, .all_synced,
+    .resynchronizing, .settling, .all_synced, .user_holding,
     .records, .overflows, .untracked, .anomalies, .hits, .outstanding,
     .log_valid, .log_entry, .log_ready
   );
@@ -258,6 +264,173 @@ module tb_port_core;
       logs_seen++;
     end
 
+  // Fill engine. The bench stands in for the engine beside the register bank, with
+  // its timing seen from the port: a walk holds the port off for 136 cycles (counts 0
+  // to 135) and sends the words of entry k in count 9 + 8k, and the reset walk sends
+  // the all-pass word to every entry in counts 1 to 32 and holds to count 38. A walk
+  // restarts from entry 0 as a COND_USER write to the walking port would make it.
+  localparam int WALK_CYCLES = 136;
+  localparam int RESET_CYCLES = 39;
+
+  logic [31:0] user_copy [CONDITIONS];
+  logic        clearing = 1'b1;
+  logic        walking = 1'b0;
+  int          walk_count = 0;
+  int          walks = 0;
+  int          restarts = 0;
+
+  // requests from the stimulus
+  logic        walk_request = 1'b0;
+  logic        walk_armed = 1'b0;
+  int          walk_first = 0;
+  int          walk_last = 0;
+  int          armed_walks = 0;
+
+  initial
+    for (int c = 0; c < CONDITIONS; c++) user_copy[c] = '0;
+
+  // events as they reach C4, numbered as in expect.txt
+  logic c4_event;
+  int   c4_index = 0;
+
+  assign c4_event = dut.u_pipe.c4_valid && dut.u_pipe.c4_kind != EV_SYNC;
+
+  always @(posedge clk)
+    if (rst_n && c4_event) c4_index <= c4_index + 1;
+
+  // The port registers the hold once, so an event held off at C5 is the one at C4 in
+  // the cycle the engine starts.
+  logic start_now;
+
+  assign start_now  = !clearing && !walking
+                      && (walk_request || (walk_armed && c4_event && c4_index == walk_first));
+  assign table_hold = clearing || walking || start_now;
+
+  // one table word planted wrong
+  bit       wrong_table = 1'b0;
+  int       hold_shift = 0;
+  bit       wrong_chosen = 1'b0;
+  int       wrong_nibble, wrong_entry, wrong_condition;
+
+  // The port's tables hold reject bits, the complement of the accept bits that the
+  // user test defines, so the all-zero word of the reset walk passes every field.
+  function automatic logic [USER_W/4-1:0][CONDITIONS-1:0] reject_words(input int entry);
+    logic [3:0] value, mask;
+    for (int n = 0; n < USER_W / 4; n++)
+      for (int c = 0; c < CONDITIONS; c++) begin
+        value = user_copy[c][4 * n +: 4];
+        mask  = user_copy[c][16 + 4 * n +: 4];
+        reject_words[n][c] = ((4'(entry) ^ value) & mask) != 4'd0;
+        if (wrong_chosen && n == wrong_nibble && entry == wrong_entry && c == wrong_condition)
+          reject_words[n][c] = !reject_words[n][c];
+      end
+  endfunction
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      clearing    <= 1'b1;
+      walking     <= 1'b0;
+      walk_count  <= 0;
+      table_write <= 1'b0;
+    end else begin
+      int  count;
+      bit  passed;
+      table_write <= 1'b0;
+
+      if (clearing) begin
+        if (walk_count < 32) begin
+          table_write <= 1'b1;
+          table_entry <= 4'(walk_count);
+          table_words <= '0;
+        end
+        walk_count <= walk_count + 1;
+        if (walk_count == RESET_CYCLES - 1) begin
+          clearing   <= 1'b0;
+          walk_count <= 0;
+        end
+
+      end else if (walking || start_now) begin
+        count = start_now ? 0 : walk_count;
+        if (start_now) walks <= walks + 1;
+        if (count >= 8 && count <= 128 && count % 8 == 0) begin
+          table_write <= 1'b1;
+          table_entry <= 4'(count / 8 - 1);
+          table_words <= reject_words(count / 8 - 1);
+        end
+
+        // a walk of a holdoff line lasts until its last event has passed C4
+        passed = c4_index + int'(c4_event) > walk_last;
+        if (count == WALK_CYCLES - 1 && walk_armed && !passed) begin
+          walk_count <= 0;
+          restarts   <= restarts + 1;
+        end else if (count == WALK_CYCLES - 1) begin
+          walking    <= 1'b0;
+          walk_count <= 0;
+        end else begin
+          walking    <= 1'b1;
+          walk_count <= count + 1;
+        end
+      end
+    end
+
+  // Hold-off check at C5: every event of a holdoff line is held off, and no event is
+  // held off outside the lines. Events after the last one of a line that the model
+  // does not count (records with no handshake) may fall either way.
+  int   window_first [16];
+  int   window_last [16];
+  int   window_next [16];
+  int   windows = 0;
+  int   held_events = 0;
+  logic c5_event = 1'b0;
+  int   c5_index = 0;
+
+  always @(posedge clk) begin
+    c5_event <= rst_n && c4_event;
+    c5_index <= c4_index;
+  end
+
+  always @(posedge clk)
+    if (rst_n && c5_event) begin
+      bit covered, near;
+      covered = 1'b0;
+      near   = 1'b0;
+      for (int w = 0; w < windows; w++) begin
+        if (c5_index >= window_first[w] && c5_index <= window_last[w]) covered = 1'b1;
+        if (c5_index >= window_first[w] && c5_index < window_next[w]) near = 1'b1;
+      end
+      if (covered && !user_holding)
+        fail($sformatf("event %0d at the match stage not held off by its holdoff line", c5_index));
+      if (!near && user_holding)
+        fail($sformatf("event %0d at the match stage held off outside every holdoff line", c5_index));
+      if (user_holding) held_events++;
+    end
+
+  task automatic choose_wrong_word();
+    for (int c = 0; c < CONDITIONS && !wrong_chosen; c++) begin
+      bit hit;
+      hit = 1'b0;
+      for (int i = 0; i < event_count; i++)
+        if (expected[i][109 + c]) hit = 1'b1;
+      if (hit && user_copy[c][31:16] != '0) begin
+        wrong_condition = c;
+        wrong_nibble = 0;
+        while (user_copy[c][16 + 4 * wrong_nibble +: 4] == '0) wrong_nibble++;
+        for (int n = USER_W / 4 - 1; n >= 0; n--)
+          if (user_copy[c][16 + 4 * n +: 4] == 4'hf) wrong_nibble = n;
+        wrong_entry  = user_copy[c][4 * wrong_nibble +: 4];
+        wrong_chosen = 1'b1;
+        $display("tb_port_core table word edited: table %0d entry %0d condition %0d",
+                 wrong_nibble, wrong_entry, wrong_condition);
+      end
+    end
+  endtask
+
+  task automatic load_user(input logic [31:0] words [CONDITIONS]);
+    while (clearing || walking || walk_armed) @(posedge clk);
+    for (int c = 0; c < CONDITIONS; c++) user_copy[c] = words[c];
+    if (wrong_table && !wrong_chosen) choose_wrong_word();
+  endtask
+
   // stimulus
   task automatic run_stimulus(input string path);
     int file, n;
@@ -270,6 +443,8 @@ module tb_port_core;
     logic [RECORD_W-1:0]             payload;
     logic [3:0]                      kind;
     logic [23:0]                     info;
+    logic [31:0]                     words [CONDITIONS];
+    int                              first, last, following, started;
     file = $fopen(path, "r");
     if (file == 0) begin
       $display("FAIL cannot open %s", path);
@@ -307,6 +482,36 @@ module tb_port_core;
         #1 host_flush = 1'b1;
         @(posedge clk);
         #1 host_flush = 1'b0;
+      end else if (word == "u") begin
+        n = $sscanf(text, "u %h %h %h %h %h %h %h %h", words[0], words[1], words[2], words[3],
+                    words[4], words[5], words[6], words[7]);
+        if (n != 8) fail($sformatf("unparsed line %s", text));
+        wait_quiet();
+        load_user(words);
+        started = walks;
+        #1 walk_request = 1'b1;
+        while (walks == started) @(posedge clk);
+        #1 walk_request = 1'b0;
+        while (walking) @(posedge clk);
+      end else if (word == "uh") begin
+        n = $sscanf(text, "uh %h %h %h %h %h %h %h %h %d %d %d", words[0], words[1], words[2],
+                    words[3], words[4], words[5], words[6], words[7], first, last, following);
+        if (n != 11) fail($sformatf("unparsed line %s", text));
+        load_user(words);
+        if (windows == 16) fail("more than 16 holdoff lines");
+        else begin
+          window_first[windows] = first;
+          window_last[windows]  = last;
+          window_next[windows]  = following;
+          windows++;
+        end
+        armed_walks = walks;
+        walk_first  = first + hold_shift;
+        walk_last   = last;
+        #1 walk_armed = 1'b1;
+      end else if (word == "w") begin
+        while (walks == armed_walks || walking) @(posedge clk);
+        #1 walk_armed = 1'b0;
       end
     end
     $fclose(file);
@@ -348,11 +553,24 @@ module tb_port_core;
         end
     end
 
+    // planted errors of the table writes: one word wrong, or each hold-off started
+    // an event late or early (+wrong_hold=1 or -1)
+    wrong_table = $test$plusargs("wrong_table");
+    if (!$value$plusargs("wrong_hold=%d", hold_shift)) hold_shift = 0;
+
+    // traffic starts once the reset walk has filled the tables
     repeat (5) @(posedge clk);
     #1 rst_n = 1'b1;
+    @(posedge clk);
+    while (clearing) @(posedge clk);
     run_stimulus({folder, "/stim.txt"});
     wait_quiet();
+    while (walking) @(posedge clk);
     repeat (20) @(posedge clk);
+    if (walk_armed && walks == armed_walks)
+      fail($sformatf("holdoff walk from event %0d never started", walk_first));
+    if (wrong_table && !wrong_chosen)
+      fail("+wrong_table: no condition with a user mask and an expected hit");
 
     if (events_seen != event_count)
       fail($sformatf("%0d events seen, %0d expected", events_seen, event_count));
@@ -366,6 +584,8 @@ module tb_port_core;
       $display("tb_port_core beats: %0d checked, %0d wrong, rule beats %0d, %0d of them wrong",
                beats_seen, beat_failures, rule_beats, rule_failures);
     end
+    $display("tb_port_core user tables: %0d walks, %0d restarts, %0d holdoff lines, %0d events held off",
+             walks, restarts, windows, held_events);
     if ({records, overflows, untracked, anomalies, hits, outstanding} != expected_counts)
       fail($sformatf("counters %h %h %h %h %h %h, expected %h", records, overflows, untracked,
                      anomalies, hits, outstanding, expected_counts));
