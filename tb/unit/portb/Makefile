@@ -15,7 +15,8 @@ CASES     := $(foreach s,$(SCENARIOS),$(foreach p,0 1 2 3,$(s)_p$(p))) \
 # a few cases again with entries held back at random
 GAP_CASES := ooo_reads_p0 write_lead_p1 cable_pull_p1 anomalies_p3 full_256_p3 link_events_p0
 ICARUS_CASES := ooo_reads_p0 write_lead_p1 cable_pull_p1 anomalies_p1 anomalies_p3 \
-                link_events_p0 $(foreach s,$(DIRECTED),$(s)_p0)
+                link_events_p0 user_match_p0 user_w_replay_p0 user_two_ports_p1 \
+                $(foreach s,$(DIRECTED),$(s)_p0)
 SEEDS := 1 2
 
 folder = $(if $(filter $(1),$(foreach s,$(DIRECTED),$(s)_p0)),$(REPO)/tests/cases/portb,$(REPO)/tests/cases/traffic)

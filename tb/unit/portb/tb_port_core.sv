@@ -314,16 +314,18 @@ module tb_port_core;
 
   // The port's tables hold reject bits, the complement of the accept bits that the
   // user test defines, so the all-zero word of the reset walk passes every field.
-  function automatic logic [USER_W/4-1:0][CONDITIONS-1:0] reject_words(input int entry);
-    logic [3:0] value, mask;
+  function automatic logic [USER_W/4*CONDITIONS-1:0] reject_words(input int entry);
+    logic [3:0]                      value, mask;
+    logic [USER_W/4*CONDITIONS-1:0] words;
     for (int n = 0; n < USER_W / 4; n++)
       for (int c = 0; c < CONDITIONS; c++) begin
         value = user_copy[c][4 * n +: 4];
         mask  = user_copy[c][16 + 4 * n +: 4];
-        reject_words[n][c] = ((4'(entry) ^ value) & mask) != 4'd0;
+        words[CONDITIONS * n + c] = ((4'(entry) ^ value) & mask) != 4'd0;
         if (wrong_chosen && n == wrong_nibble && entry == wrong_entry && c == wrong_condition)
-          reject_words[n][c] = !reject_words[n][c];
+          words[CONDITIONS * n + c] = !words[CONDITIONS * n + c];
       end
+    return words;
   endfunction
 
   always @(posedge clk or negedge rst_n)
@@ -425,9 +427,9 @@ module tb_port_core;
     end
   endtask
 
-  task automatic load_user(input logic [31:0] words [CONDITIONS]);
+  task automatic load_user(input logic [CONDITIONS*32-1:0] words);
     while (clearing || walking || walk_armed) @(posedge clk);
-    for (int c = 0; c < CONDITIONS; c++) user_copy[c] = words[c];
+    for (int c = 0; c < CONDITIONS; c++) user_copy[c] = words[32 * c +: 32];
     if (wrong_table && !wrong_chosen) choose_wrong_word();
   endtask
 
@@ -443,7 +445,7 @@ module tb_port_core;
     logic [RECORD_W-1:0]             payload;
     logic [3:0]                      kind;
     logic [23:0]                     info;
-    logic [31:0]                     words [CONDITIONS];
+    logic [31:0]                     user0, user1, user2, user3, user4, user5, user6, user7;
     int                              first, last, following, started;
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -483,21 +485,21 @@ module tb_port_core;
         @(posedge clk);
         #1 host_flush = 1'b0;
       end else if (word == "u") begin
-        n = $sscanf(text, "u %h %h %h %h %h %h %h %h", words[0], words[1], words[2], words[3],
-                    words[4], words[5], words[6], words[7]);
+        n = $sscanf(text, "u %h %h %h %h %h %h %h %h", user0, user1, user2, user3, user4,
+                    user5, user6, user7);
         if (n != 8) fail($sformatf("unparsed line %s", text));
         wait_quiet();
-        load_user(words);
+        load_user({user7, user6, user5, user4, user3, user2, user1, user0});
         started = walks;
         #1 walk_request = 1'b1;
         while (walks == started) @(posedge clk);
         #1 walk_request = 1'b0;
         while (walking) @(posedge clk);
       end else if (word == "uh") begin
-        n = $sscanf(text, "uh %h %h %h %h %h %h %h %h %d %d %d", words[0], words[1], words[2],
-                    words[3], words[4], words[5], words[6], words[7], first, last, following);
+        n = $sscanf(text, "uh %h %h %h %h %h %h %h %h %d %d %d", user0, user1, user2, user3,
+                    user4, user5, user6, user7, first, last, following);
         if (n != 11) fail($sformatf("unparsed line %s", text));
-        load_user(words);
+        load_user({user7, user6, user5, user4, user3, user2, user1, user0});
         if (windows == 16) fail("more than 16 holdoff lines");
         else begin
           window_first[windows] = first;
