@@ -5,7 +5,7 @@ VENV   := build/venv
 PY     := $(VENV)/bin/python
 export TMPDIR ?= /tmp
 
-.PHONY: test venv pytest model pins expected tbself host-unit seq-unit trace-unit history-unit lint sim sim4 synth pnr pack full clean lut-bar
+.PHONY: test venv pytest model pins expected tbself host-unit seq-unit trace-unit history-unit portb-unit lint sim sim4 synth pnr pack full clean lut-bar
 
 # The checks are independent, so they run side by side. Verilator builds take
 # JOBS compile jobs each.
@@ -14,7 +14,7 @@ TEST_JOBS ?= 4
 # the I/O tile check; the crossing check runs on the synthesized netlist. Place, route
 # and the bitstream take 40 minutes or more, so they belong to make full, with the
 # checks on the routed image.
-TEST_PARTS := pytest pins expected faults tbself host-unit seq-unit trace-unit history-unit lint start-values sim sim4 synth pindir pack-check cdc-synth
+TEST_PARTS := pytest pins expected faults tbself host-unit seq-unit trace-unit history-unit portb-unit lint start-values sim sim4 synth pindir pack-check cdc-synth
 
 # Each part's output is kept in build/parts and printed when the part ends; the
 # summary at the end names every part with its result and time, shows the end of
@@ -72,6 +72,9 @@ trace-unit:
 
 history-unit:
 	$(MAKE) -C tb/unit/history all
+
+portb-unit:
+	$(MAKE) -C tb/unit/portb all
 
 sim4:
 	$(MAKE) -C tb/top four-state
