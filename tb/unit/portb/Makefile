@@ -12,8 +12,11 @@ SCENARIOS := $(notdir $(wildcard $(REPO)/tests/cases/traffic/*))
 DIRECTED  := $(notdir $(wildcard $(REPO)/tests/cases/portb/*))
 CASES     := $(foreach s,$(SCENARIOS),$(foreach p,0 1 2 3,$(s)_p$(p))) \
              $(foreach s,$(DIRECTED),$(s)_p0)
-# a few cases again with entries held back at random
-GAP_CASES := ooo_reads_p0 write_lead_p1 cable_pull_p1 anomalies_p3 full_256_p3 link_events_p0
+# a few cases again with entries held back at random, and a holdoff line with so few
+# records that its walk must restart to cover them
+GAP_CASES := ooo_reads_p0 write_lead_p1 cable_pull_p1 anomalies_p3 full_256_p3 link_events_p0 \
+             user_w_replay_p0 user_two_ports_p2
+SLOW_CASES := user_two_ports_p1
 ICARUS_CASES := ooo_reads_p0 write_lead_p1 cable_pull_p1 anomalies_p1 anomalies_p3 \
                 link_events_p0 user_match_p0 user_w_replay_p0 user_two_ports_p1 \
                 $(foreach s,$(DIRECTED),$(s)_p0)
@@ -27,7 +30,8 @@ beats = $(addprefix +beats=,$(wildcard $(REPO)/tests/cases/portb/$(patsubst %_p0
 all: queue verilator gaps icarus wrong mutants rules tables
 
 verilator: $(foreach c,$(CASES),$(BUILD)/verilator/$(c).pass)
-gaps: $(foreach c,$(GAP_CASES),$(BUILD)/verilator/$(c).gaps.pass)
+gaps: $(foreach c,$(GAP_CASES),$(BUILD)/verilator/$(c).gaps.pass) \
+      $(foreach c,$(SLOW_CASES),$(BUILD)/verilator/$(c).slow.pass)
 icarus: $(foreach c,$(ICARUS_CASES),$(BUILD)/icarus/$(c).pass)
 
 # record FIFO entries and expectations of each case
@@ -58,6 +62,13 @@ $(BUILD)/verilator/%.gaps.pass: $(BUILD)/cases/%/stim.txt $(BUILD)/verilator/tb_
 	$(BUILD)/verilator/tb_port_core +case=$(BUILD)/cases/$* +gaps=40 +seed=7 > $(BUILD)/verilator/$*.gaps.log
 	@grep "^tb_port_core " $(BUILD)/verilator/$*.gaps.log | sed 's/^/$* with gaps: /'
 	grep -q "tb_port_core PASSED" $(BUILD)/verilator/$*.gaps.log
+	@touch $@
+
+$(BUILD)/verilator/%.slow.pass: $(BUILD)/cases/%/stim.txt $(BUILD)/verilator/tb_port_core
+	$(BUILD)/verilator/tb_port_core +case=$(BUILD)/cases/$* +gaps=80 +seed=7 > $(BUILD)/verilator/$*.slow.log
+	@grep "^tb_port_core " $(BUILD)/verilator/$*.slow.log | sed 's/^/$* with long gaps: /'
+	grep -q "tb_port_core PASSED" $(BUILD)/verilator/$*.slow.log
+	grep -q "user tables: .* [1-9][0-9]* restarts" $(BUILD)/verilator/$*.slow.log
 	@touch $@
 
 $(BUILD)/icarus/%.pass: $(BUILD)/cases/%/stim.txt $(BUILD)/icarus/tb_port_core

@@ -306,7 +306,7 @@ module tb_port_core;
                       && (walk_request || (walk_armed && c4_event && c4_index == walk_first));
   assign table_hold = clearing || walking || start_now;
 
-  // one table word planted wrong
+  // planted errors
   bit       wrong_table = 1'b0;
   int       hold_shift = 0;
   bit       wrong_chosen = 1'b0;
