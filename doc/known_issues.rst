@@ -77,12 +77,21 @@ remain.
      - 90.38 MHz against 100 MHz on the release 1 ID table loop (run record Shared
        user-table fill), which the shared fill does not touch. Seeds 1, 3 and 4 give
        106.29, 109.69 and 113.53 MHz. The matchers themselves are not timed alone
-   * - port core bench on the acceptance traffic
-     - ``make -C tb/unit/portb all`` fails at ``acceptance_p0`` (298 of 2,568 events,
-       all extra hits) because the bench ties the user tables' write port off and so
-       passes every user field, while the acceptance traffic has user conditions. The
-       bench does not model the fill engine. The top-level tests check the user test
-       at the pins. The port bench is not part of ``make test``
+   * - user tables in the port core bench
+     - ``tb_port_core`` stands in for the fill engine and writes the tables and the
+       hold itself, with the walk timing of Matchers, release 2 design, Fill and
+       hold-off, so ``user_fill`` is not in the bench. It starts the walk of a
+       holdoff line when the line's first event reaches C4, so it shows that the port
+       holds off exactly the events the model names, not that the pod's timing puts
+       the hold-off there (the top-level user tests show that). A line whose hold-off
+       ends between two events of one record cannot be placed this way, and
+       ``make_case.py`` stops on it; none of the committed lines does
+   * - table bits in Matchers, release 2 design
+     - the section User tables gives an entry's bit ``c`` as set when condition ``c``
+       accepts the nibble value, and its example in that form (``0xFF``, ``0xFC``),
+       while the port's tables hold the complement, as the section Fill and hold-off
+       (reject bits, the all-pass word) and ``user_match.sv`` have it. The behaviour
+       at the pins is the same either way. The port core bench writes reject bits
    * - unit bench of the user fill, not independent
      - ``tb/unit/fill`` was written together with ``user_fill``, from the fill's
        definition, so it is not an independent check. The top-level user tests,

@@ -947,6 +947,65 @@ The added conditions are not step sources and the trace settings are unchanged, 
 the breakpoints, the log and the trace are those of the release 1 acceptance traffic
 and only the hits and ``HITS`` grow.
 
+Port core bench
+---------------
+
+``tb/unit/portb/tb_port_core.sv`` drives ``port_core`` alone from a record FIFO
+model and compares every event, log entry and counter with the reference model.
+``make_case.py`` turns one port of a scenario into FIFO entries and expectations, so
+every traffic scenario runs at each of the four ports, and the directed cases of
+``tests/cases/portb`` at port 0.
+
+Since release 2 the port's user tables are written by the fill engine beside the
+register bank, so the bench drives the table write port and the hold as that engine
+does. The ``COND_USER`` writes of a settings cycle become one walk of the port's eight
+user words, made once the port is quiet. It holds off no event, which is what the
+model assumes for a write that no holdoff line takes. The writes that a holdoff line
+takes become a walk that starts as the line's first event reaches C4, so the hold at
+the match stage begins with that event, and the record after the line's last event
+waits until the walk has ended. A walk holds the port for 136 cycles and sends the four
+words of entry ``k`` in its cycle ``9 + 8k``, the engine's cycles in Matchers, release
+2 design, Fill and hold-off. If the line's last event has not reached C4 by the end
+of the walk, the walk restarts, as a ``COND_USER`` write to the walking port restarts
+the engine. Every word is worked from the user test, ``((v ^ value) & mask) != 0`` for
+each condition and nibble, and written as reject bits, the form the tables hold.
+After reset the bench sends the all-pass word to every entry under a 39-cycle hold, as
+the reset walk does, and starts the traffic only then. At C5 it checks against
+``user_holding`` that every event of a holdoff line is held off and that no other
+event the model counts is.
+
+.. list-table:: ``make -C tb/unit/portb all`` on commit 0577c06
+   :header-rows: 1
+
+   * - Part
+     - Runs
+     - Result
+   * - ``verilator``
+     - 179 cases: 42 scenarios at four ports and 11 directed cases
+     - all pass, ``acceptance`` and the seven user scenarios included
+   * - ``gaps``
+     - 8 cases with 40 % of the FIFO cycles held back, and ``user_two_ports_p1`` with 80 %
+     - all pass; the 80 % run restarts its walk twice and holds off the line's 87 events
+   * - ``icarus``
+     - 20 cases, ``user_match_p0``, ``user_w_replay_p0`` and ``user_two_ports_p1`` among them
+     - all pass
+   * - ``tables``
+     - one table word written wrong on ``user_match_p0``, ``acceptance_p0`` and
+       ``user_random_p0``; the hold-off started one event late and one early on
+       ``user_w_replay_p0`` and ``user_two_ports_p2``
+     - every twin fails: on 1, 3 and 5 events that lose a hit, and on the hold-off
+       check's own message at the line's first event or the one before it
+   * - ``wrong``, ``mutants``, ``rules``, ``queue``
+     - the edited expectation, the four pipeline copies without a forwarding path, the
+       W beat rules and their twins, the queue and its copy
+     - as before, each copy and twin fails
+
+From an empty build folder with ``-j3`` the whole target took 2 min 1 s on commit
+91d1b1d and 3 min 9 s on 0577c06, the second with the machine's load average at 24 on
+15 cores. As part ``portb-unit`` of ``make test``, run alone with three jobs, it took
+137 s on 91d1b1d. That is under four minutes, so the full bench runs in CI rather than
+a subset.
+
 Directed unit tests
 -------------------
 
