@@ -1128,7 +1128,8 @@ The two new traffic scenarios also run at the port core, four ports each, under
 ``make -C tb/unit/portb verilator``: ``b_before_data_p0`` fails on 3 events where
 the leftover beats of write 0xc8 leave with the ID 0xc9 and the addresses of the write
 that took the slot, and ``wrap_rebuild_p0`` fails on 25 events of the 32-beat write.
-With the three rule cases above, 5 of the target's 91 cases fail and 86 pass.
+With the three rule cases above, 5 of the target's 91 cases fail and 86 pass. All
+five pass on commit 0577c06 (Port core bench).
    * - ``core_reset_first``
      - ``reorder``, ``+reset_test=core``
      - the core domain alone in reset (reference clock stopped for 15 µs, 5 µs into
