@@ -86,12 +86,6 @@ remain.
        the hold-off there (the top-level user tests show that). A line whose hold-off
        ends between two events of one record cannot be placed this way, and
        ``make_case.py`` stops on it; none of the committed lines does
-   * - table bits in Matchers, release 2 design
-     - the section User tables gives an entry's bit ``c`` as set when condition ``c``
-       accepts the nibble value, and its example in that form (``0xFF``, ``0xFC``),
-       while the port's tables hold the complement, as the section Fill and hold-off
-       (reject bits, the all-pass word) and ``user_match.sv`` have it. The behaviour
-       at the pins is the same either way. The port core bench writes reject bits
    * - unit bench of the user fill, not independent
      - ``tb/unit/fill`` was written together with ``user_fill``, from the fill's
        definition, so it is not an independent check. The top-level user tests,

@@ -737,6 +737,28 @@ wrong expectation, and that run passes only by failing on the line it names.
      - full compare, zeros for the first two reads, the model's records for the rest
      -
      - pass
+   * - ``core_reset_first``
+     - ``reorder``, ``+reset_test=core``
+     - the core domain alone in reset (reference clock stopped for 15 µs, 5 µs into
+       traffic), and a register read that reaches the FT232H as the bridge's port
+       reset ends
+     - as in Resets of one domain alone
+     - clocks and resets
+     - pass
+   * - ``usb_reset_first``
+     - ``reorder``, ``+reset_test=usb``
+     - the USB domain alone in reset (CLKOUT stopped for 5 µs), and an ``ID`` read
+       that reaches the FT232H as the reset ends
+     - as in Resets of one domain alone, and the full compare
+     - clocks and resets
+     - pass
+   * - ``link_reset_first``
+     - ``link_resets``, ``+reset_test=link``
+     - every link domain reset twice in mid-traffic, by a cable pull and by its
+       manager after a bit error, each followed by a breakpoint on that port
+     - as in Resets of one domain alone, and the full compare
+     - clocks and resets
+     - pass
 
 The two tests compare hits, breakpoints, the log and the counters, so neither sees a
 beat's ID or address directly. ``b_before_data`` checks that no leftover beat is
@@ -1130,28 +1152,6 @@ the leftover beats of write 0xc8 leave with the ID 0xc9 and the addresses of the
 that took the slot, and ``wrap_rebuild_p0`` fails on 25 events of the 32-beat write.
 With the three rule cases above, 5 of the target's 91 cases fail and 86 pass. All
 five pass on commit 0577c06 (Port core bench).
-   * - ``core_reset_first``
-     - ``reorder``, ``+reset_test=core``
-     - the core domain alone in reset (reference clock stopped for 15 µs, 5 µs into
-       traffic), and a register read that reaches the FT232H as the bridge's port
-       reset ends
-     - as in Resets of one domain alone
-     - clocks and resets
-     - pass
-   * - ``usb_reset_first``
-     - ``reorder``, ``+reset_test=usb``
-     - the USB domain alone in reset (CLKOUT stopped for 5 µs), and an ``ID`` read
-       that reaches the FT232H as the reset ends
-     - as in Resets of one domain alone, and the full compare
-     - clocks and resets
-     - pass
-   * - ``link_reset_first``
-     - ``link_resets``, ``+reset_test=link``
-     - every link domain reset twice in mid-traffic, by a cable pull and by its
-       manager after a bit error, each followed by a breakpoint on that port
-     - as in Resets of one domain alone, and the full compare
-     - clocks and resets
-     - pass
 
 The three ``*_reset_first`` tests and their ``_wrong`` runs were added later and were
 run with ``make -C tb/top reset-tests`` on commit 9875d06 (Resets of one domain

@@ -31,16 +31,17 @@ User tables
 -----------
 
 The user field is split into four nibbles. Table ``n`` has 16 entries, one for each
-value of nibble ``n``, and bit ``c`` of entry ``v`` is set when condition ``c`` accepts
+value of nibble ``n``, and bit ``c`` of entry ``v`` is set when condition ``c`` rejects
 ``v`` in that nibble:
 
-``table[n][v] bit c = ((v ^ value_c[n]) & mask_c[n]) == 0``
+``table[n][v] bit c = ((v ^ value_c[n]) & mask_c[n]) != 0``
 
 where ``value_c[n]`` and ``mask_c[n]`` are nibble ``n`` of ``COND_USER[c]``. A
 condition accepts the whole field exactly when it accepts each of its nibbles, so the
-user test of condition ``c`` is the AND of bit ``c`` of the four entries that the
-field's nibbles address. That AND, with the hold-off, is one small gate per
-condition.
+user test of condition ``c`` fails when the OR of bit ``c`` of the four entries that the
+field's nibbles address is set. That OR, with the hold-off, is one small gate per
+condition. The tables hold reject bits rather than accept bits so that a zeroed table
+output (block RAM in reset) rejects nothing.
 
 As an example, take condition 0 set to value ``0x0A35`` with mask ``0xFF0F`` (nibble 1
 is ignored), condition 1 to value ``0x0005`` with mask ``0x000F``, and the other six
@@ -52,19 +53,19 @@ conditions left at mask zero.
    * - Table
      - Entries
    * - 0 (user bits 3 to 0)
-     - entry 5 is ``0xFF``, every other entry ``0xFC``
+     - entry 5 is ``0x00``, every other entry ``0x03``
    * - 1 (bits 7 to 4)
-     - every entry ``0xFF``
+     - every entry ``0x00``
    * - 2 (bits 11 to 8)
-     - entry ``0xA`` is ``0xFF``, every other entry ``0xFE``
+     - entry ``0xA`` is ``0x00``, every other entry ``0x01``
    * - 3 (bits 15 to 12)
-     - entry 0 is ``0xFF``, every other entry ``0xFE``
+     - entry 0 is ``0x00``, every other entry ``0x01``
 
-A write with ``AWUSER`` ``0x0A75`` reads entries 5, 7, ``0xA`` and 0, whose AND is
-``0xFF``, so both conditions accept it (nibble 1 differs, but condition 0 ignores it).
-``0x0A74`` is one nibble off and reads ``0xFC`` from table 0, so both fail, while the
-six conditions with mask zero pass. ``0x0003`` gives ``0xFC`` too, and ``0x1A35``
-gives ``0xFE``, failing only condition 0 on its top nibble.
+A write with ``AWUSER`` ``0x0A75`` reads entries 5, 7, ``0xA`` and 0, whose OR is
+``0x00``, so both conditions accept it (nibble 1 differs, but condition 0 ignores it).
+``0x0A74`` is one nibble off and reads ``0x03`` from table 0, so both fail, while the
+six conditions with mask zero pass. ``0x0003`` gives ``0x03`` too, and ``0x1A35``
+gives ``0x01``, failing only condition 0 on its top nibble.
 
 Each table has a ``DP16KD`` of its own, with both ports 18 bits wide (1,024 by 18),
 of which entries 0 to 15 and bits 7 to 0 are used. We keep to the width that the rest
