@@ -56,14 +56,13 @@ class ResponseTimeout(ProtocolError):
 
 
 class ResyncError(ProtocolError):
-    def __init__(self, attempts, last=b"", message=None):
+    def __init__(self, attempts, received=b"", message=None):
         self.attempts = attempts
-        self.last = bytes(last)
         if message is None:
-            shown = self.last[:16].hex(" ") or "nothing"
+            shown = bytes(received[:16]).hex(" ") or "nothing"
             message = (f"resynchronization failed after {attempts} attempts, "
                        f"last attempt received {shown}")
-        super().__init__(message, None, last)
+        super().__init__(message, None, received)
 
 
 class PodIdentityError(ProtocolError):
