@@ -56,8 +56,9 @@ backend is setuptools, and ``pyproject.toml`` declares the console script
    * - ``__main__``
      - ``python -m reunion_pod``, the same as ``pod``
 
-The package's own tests sit in ``host/tests/``. Settings files and other inputs
-that the tests use are written by the project and go in ``tests/cases/host/``.
+The package's tests sit in ``tests/host/``, beside the project's other unit tests.
+Settings files and other inputs that the tests use are written by the project and go
+in ``tests/cases/host/``.
 
 Transports
 ----------
@@ -166,9 +167,9 @@ host's choice and have not been tried on a board.
      - 10
      -
 
-``resync_attempts`` is 16 on both transports. A polled wait reads its status once more
-after its time-out has passed, so a late poll cannot report a time-out for a condition
-that already holds.
+``resync_attempts``, a field of ``Timeouts`` as well, is 16 on both transports. A
+polled wait reads its status once more after its time-out has passed, so a late poll
+cannot report a time-out for a condition that already holds.
 
 Simulation transport
 ~~~~~~~~~~~~~~~~~~~~
@@ -340,9 +341,9 @@ prefix ``pod:`` and a space, and exits with that code.
    * - ``ProtocolError``
      - ``PodError``
      - 4
-     - ``command``, a ``Command`` (opcode, command name, operands, and the register
-       name where the map knows the address), and ``received``, the bytes of the
-       answer so far
+     - ``command``, a ``protocol.Command`` (``opcode``, ``name``, ``operands``, and
+       ``register``, the register name where the map knows the address, else
+       ``None``), and ``received``, the bytes of the answer so far
    * - ``BadOpcode``
      - ``ProtocolError``
      - 4
@@ -351,11 +352,12 @@ prefix ``pod:`` and a space, and exits with that code.
      - ``ProtocolError``
      - 4
      - ``expected``, the answer length in bytes, and ``received``; for a block read
-       also the piece and the whole words received
+       also ``piece``, the piece's number from 0, and ``words``, the whole words
+       received in it (both ``None`` for other commands)
    * - ``ResyncError``
      - ``ProtocolError``
      - 4
-     - ``attempts`` and the bytes of the last attempt
+     - ``attempts``, and ``received``, the bytes of the last attempt
    * - ``PodIdentityError``
      - ``ProtocolError``
      - 4
@@ -363,28 +365,32 @@ prefix ``pod:`` and a space, and exits with that code.
    * - ``DecodeError``
      - ``ProtocolError``
      - 4
-     - block space, record index and the raw words of a record of undefined kind
+     - ``space``, ``index`` (the record or entry index) and ``raw`` (its words) of the
+       first record of undefined kind
    * - ``ReadbackMismatch``
      - ``PodError``
      - 5
-     - ``mismatches``, a list of (register name, address, written, read)
+     - ``mismatches``, a list of (register name, address, written, read), empty when
+       ``pod arm`` or ``pod release`` finds ``STATUS`` wrong
    * - ``WaitTimeout``
      - ``PodError``
      - 6
-     - what was waited for, the last value read, and the seconds waited
+     - ``what`` was waited for, ``last``, the last value read (``None`` where no
+       single register was polled), and ``seconds`` waited
    * - ``FlashError``
      - ``PodError``
      - 7
-     - ``step`` (identify, erase, program, compare), the flash address, and what was
-       seen
+     - ``step`` (identify, erase, program, compare), ``address`` in the flash, and
+       ``seen``, what was seen
    * - ``TransportError``
      - ``PodError``
      - 8
-     - the transport name and the cause
+     - ``transport``, the transport name, and ``cause``
    * - ``StateError``
      - ``PodError``
      - 9
-     - the register name, the value read and the state the command needs
+     - ``register``, the register name, ``value`` as read, and ``needed``, the state
+       the command needs
 
 A ``ValueError`` from a bad argument, or any other exception that is not a
 ``PodError``, is a fault of the package and exits with 1.
@@ -432,7 +438,7 @@ its busy bit as a read-only field, so its ``writable`` is ``0x7``.
 Comparison with the RTL
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A test in ``host/tests/`` compares the map with the RTL in three ways, and fails if
+A test in ``tests/host/`` compares the map with the RTL in three ways, and fails if
 any source file, tool or expected line is missing.
 
 #. It parses every line of ``rtl/host/regbank.sv`` of the form
@@ -1172,8 +1178,8 @@ Global options come before the command word: ``--sim HOST:PORT``, ``--url URL`` 
 ``--timeout S`` (the response time-out). An option after the command word belongs to
 that command, so ``pod --timeout 2 wait --timeout 60`` waits up to 60 s for the
 capture with a response time-out of 2 s. Every command opens the transport,
-resynchronizes and checks the identity before it does its own work, except ``pod
-load``, which checks its file first.
+resynchronizes and checks the identity before it does its own work, except that
+``pod load`` checks its file and ``pod flash`` reads its image first.
 
 .. list-table:: Commands
    :header-rows: 1
@@ -1344,6 +1350,6 @@ top-level testbench: the acceptance settings are loaded from a TOML file, the tr
 runs to its breakpoint, and every output is compared with the reference model, with a
 twin holding one wrong expectation that must fail. The same tests cover a slow
 prototype with ``POST_COUNT`` beyond the stop, a transaction held open across a load
-with and without the flush, and the ``COND_USER`` write order. When this page was
-written, neither the package nor its tests existed, and nothing on this page had been
-run.
+with and without the flush, and the ``COND_USER`` write order. When the package was
+written from this page its tests did not exist yet, and it had been run only against a
+loopback fake of the data connection, not against the testbench.

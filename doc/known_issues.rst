@@ -271,6 +271,17 @@ Unchecked or assumed
    * - flash busy times at the top level
      - ``tb_pod`` runs the flash model's busy times at a hundredth (erase 450 µs,
        program 4 µs), so the host's polling over a 45 ms erase is not run
+   * - host hardware transport
+     - the build machines have no FT232H, so ``HardwareTransport`` has never opened a
+       device. Only its failures to open were run (no ``pyftdi``, and ``pyftdi`` with
+       no USB backend, both exit 8). The synchronous FIFO mode set-up, the 1 ms latency
+       timer, every hardware time-out and the batch window against the FT232H's buffer
+       are untried (Host software reference, What cannot run here)
+   * - host package against the testbench
+     - the package was run only against a loopback fake of the bridge's data
+       connection, written for that purpose and not kept, because the simulation
+       bridge was not in the repository when the package was written. The decoders
+       were checked on that fake's made-up words, not on records of the RTL
 
 Failing tests
 -------------
@@ -364,6 +375,14 @@ Design weaknesses
        new one is lost, and ``SEQUENCER_DROPS`` does not count it. It needs an arm
        between a breakpoint and the log taking its entry, a few core cycles, and a
        second breakpoint right after it, which no test makes. Not changed
+   * - a load that repeats an interrupted load does not flush
+     - the loader flushes a port when the image differs from the registers read at
+       the start of the load (Host software reference, Load sequence). A load stopped
+       between its writes and its flush, then run again with the same file, finds
+       nothing changed, so transactions opened under the settings before the first
+       attempt keep their beat results. Found by reading the load sequence. The
+       loader prints no warning for it; loading a different file first, or
+       ``CONTROL`` flush bits written by hand, clears it
 
 Missing tests
 -------------
