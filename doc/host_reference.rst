@@ -1174,10 +1174,13 @@ each in table order.
 Commands
 --------
 
-Global options come before the command word: ``--sim HOST:PORT``, ``--url URL`` and
-``--timeout S`` (the response time-out). An option after the command word belongs to
-that command, so ``pod --timeout 2 wait --timeout 60`` waits up to 60 s for the
-capture with a response time-out of 2 s. Every command opens the transport,
+The global options are ``--sim HOST:PORT``, ``--url URL`` and ``--timeout S`` (the
+response time-out). ``--sim`` and ``--url`` may stand before or after the command
+word, since no command has options of those names, so ``pod status --sim
+127.0.0.1:7301`` and ``pod --sim 127.0.0.1:7301 status`` are the same. ``--timeout``
+is global only before the command word, and after it belongs to the command, so
+``pod --timeout 2 wait --timeout 60`` waits up to 60 s for the capture with a
+response time-out of 2 s, and ``pod status --timeout 2`` is a usage error. Every command opens the transport,
 resynchronizes and checks the identity before it does its own work, except that
 ``pod load`` checks its file and ``pod flash`` reads its image first.
 

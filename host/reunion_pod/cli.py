@@ -42,32 +42,40 @@ def build_parser():
     commands = parser.add_subparsers(dest="command", metavar="COMMAND", parser_class=_Parser)
     commands.required = True
 
-    status = commands.add_parser("status", help="status and counters")
+    # --sim and --url are taken after the command word too, since no command has its own
+    connection = _Parser(add_help=False)
+    connection.add_argument("--sim", metavar="HOST:PORT", default=argparse.SUPPRESS,
+                            help="simulation bridge of the testbench")
+    connection.add_argument("--url", metavar="URL", default=argparse.SUPPRESS,
+                            help="FTDI URL of the FT232H")
+    add = lambda name, **keywords: commands.add_parser(name, parents=[connection], **keywords)
+
+    status = add("status", help="status and counters")
     status.add_argument("--format", choices=("text", "jsonl", "csv"), default="text")
     status.add_argument("--out", metavar="FILE")
 
-    load = commands.add_parser("load", help="load a settings file")
+    load = add("load", help="load a settings file")
     load.add_argument("file", metavar="FILE")
     load.add_argument("--no-flush", action="store_true",
                       help="skip the flush of ports whose match settings changed")
     load.add_argument("--settle-timeout", metavar="S", type=_seconds)
 
-    commands.add_parser("arm", help="arm the sequencer")
+    add("arm", help="arm the sequencer")
 
-    wait = commands.add_parser("wait", help="wait for the capture to freeze")
+    wait = add("wait", help="wait for the capture to freeze")
     wait.add_argument("--timeout", metavar="S", type=_seconds, dest="capture_timeout")
     wait.add_argument("--format", choices=("text", "jsonl"), default="text")
 
-    commands.add_parser("release", help="release the stop latch and start a new capture")
+    add("release", help="release the stop latch and start a new capture")
 
-    read = commands.add_parser("read", help="read the log, histories, latency or trace")
+    read = add("read", help="read the log, histories, latency or trace")
     read.add_argument("kind", choices=("log", "history", "latency", "trace"))
     read.add_argument("--format", choices=("jsonl", "csv"), default="jsonl")
     read.add_argument("--out", metavar="FILE")
     read.add_argument("--port", type=_port, help="history and latency: one port, p0 to p3")
     read.add_argument("--stop", action="store_true", help="trace: stop the trace first")
 
-    flash_command = commands.add_parser("flash", help="write a bitstream to the configuration flash")
+    flash_command = add("flash", help="write a bitstream to the configuration flash")
     flash_command.add_argument("image", metavar="IMAGE")
     return parser
 
