@@ -275,8 +275,12 @@ def command_read(pod, options):
     try:
         for record in records:
             output.write(record)
-    finally:
-        output.close()
+    except BaseException:
+        # keep what was decoded, but make no file for a read that never started
+        if output.writer is not None:
+            output.close()
+        raise
+    output.close()
 
 
 def command_flash(pod, options, image):
