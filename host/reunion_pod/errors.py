@@ -101,8 +101,10 @@ class WaitTimeout(PodError):
         self.what = what
         self.last = last
         self.seconds = seconds
-        shown = f"0x{last:08x}" if isinstance(last, int) else str(last)
-        super().__init__(f"timed out after {seconds:g} s waiting for {what}, last read {shown}")
+        text = f"timed out after {seconds:g} s waiting for {what}"
+        if isinstance(last, int):
+            text += f", last read 0x{last:08x}"
+        super().__init__(text)
 
 
 class FlashError(PodError):
