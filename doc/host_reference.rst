@@ -1354,5 +1354,6 @@ runs to its breakpoint, and every output is compared with the reference model, w
 twin holding one wrong expectation that must fail. The same tests cover a slow
 prototype with ``POST_COUNT`` beyond the stop, a transaction held open across a load
 with and without the flush, and the ``COND_USER`` write order. When the package was
-written from this page its tests did not exist yet, and it had been run only against a
-loopback fake of the data connection, not against the testbench.
+written from this page its tests did not exist yet, and it had been run against a
+loopback fake of the data connection and, without traffic, against the bridge (Known
+issues).

@@ -278,10 +278,14 @@ Unchecked or assumed
        timer, every hardware time-out and the batch window against the FT232H's buffer
        are untried (Host software reference, What cannot run here)
    * - host package against the testbench
-     - the package was run only against a loopback fake of the bridge's data
-       connection, written for that purpose and not kept, because the simulation
-       bridge was not in the repository when the package was written. The decoders
-       were checked on that fake's made-up words, not on records of the RTL
+     - the simulation bridge was not on the main line when the package was written.
+       The package ran against a loopback fake of the data connection (not kept) for
+       every command, and against the bridge of commit 4d12f2b for ``pod status``,
+       ``pod load`` (with ``--no-flush``, 616 registers compared, and with the flush,
+       which times out because an idle prototype never settles), ``pod arm``, ``pod
+       read latency`` and ``pod read trace --stop`` (see the trace stop below). No
+       traffic was run, so the log, history and trace decoders were checked only on
+       made-up words, and ``pod wait`` and ``pod flash`` only on the fake
 
 Failing tests
 -------------
