@@ -274,6 +274,21 @@ Unchecked or assumed
    * - flash busy times at the top level
      - ``tb_pod`` runs the flash model's busy times at a hundredth (erase 450 µs,
        program 4 µs), so the host's polling over a 45 ms erase is not run
+   * - host hardware transport
+     - the build machines have no FT232H, so ``HardwareTransport`` has never opened a
+       device. Only its failures to open were run (no ``pyftdi``, and ``pyftdi`` with
+       no USB backend, both exit 8). The synchronous FIFO mode set-up, the 1 ms latency
+       timer, every hardware time-out and the batch window against the FT232H's buffer
+       are untried (Host software reference, What cannot run here)
+   * - host package against the testbench
+     - the simulation bridge was not on the main line when the package was written.
+       The package ran against a loopback fake of the data connection (not kept) for
+       every command, and against the bridge of commit 4d12f2b for ``pod status``,
+       ``pod load`` (with ``--no-flush``, 616 registers compared, and with the flush,
+       which times out because an idle prototype never settles), ``pod arm``, ``pod
+       read latency`` and ``pod read trace --stop`` (see the trace stop below). No
+       traffic was run, so the log, history and trace decoders were checked only on
+       made-up words, and ``pod wait`` and ``pod flash`` only on the fake
 
 Failing tests
 -------------
@@ -367,6 +382,22 @@ Design weaknesses
        new one is lost, and ``SEQUENCER_DROPS`` does not count it. It needs an arm
        between a breakpoint and the log taking its entry, a few core cycles, and a
        second breakpoint right after it, which no test makes. Not changed
+   * - a host trace stop can be lost in the merge
+     - found by a probe and then by reading ``rtl/trace/trace_merge.sv``: ``CONTROL``
+       bit 4 reaches the merge as a one-cycle ``stop_request``, which is only looked at
+       in a cycle with ``phase`` high and the output register free, and is not held
+       like ``restart_pending``. A stop in any other cycle is dropped, so roughly every
+       second host stop does nothing. ``pod read trace --stop`` on the simulation
+       bridge (commit 4d12f2b, idle prototype) read ``TRACE_STATUS`` as 0x3 for 60 s
+       after its write and exited with 6. Writing bit 4 again clears it. Not changed
+   * - a load that repeats an interrupted load does not flush
+     - the loader flushes a port when the image differs from the registers read at
+       the start of the load (Host software reference, Load sequence). A load stopped
+       between its writes and its flush, then run again with the same file, finds
+       nothing changed, so transactions opened under the settings before the first
+       attempt keep their beat results. Found by reading the load sequence. The
+       loader prints no warning for it; loading a different file first, or
+       ``CONTROL`` flush bits written by hand, clears it
 
 Missing tests
 -------------
