@@ -302,7 +302,8 @@ class Fault:
     (first byte replaced by value), short (answer cut after value words, then
     silence), silent (no answer), stall (value words, then a pause of seconds, or for
     ever when seconds is None), late (whole answer after seconds), trickle (one word
-    every seconds). times is how often it fires, None for every match."""
+    every seconds), close (the simulation server drops the connection). times is how
+    often it fires, None for every match."""
     kind: str
     opcode: int | None = None
     address: int | None = None
@@ -412,6 +413,7 @@ class FakePod:
         self.faults = []
         self.readback_xor = {}
         self.arm_ignored = False
+        self.release_ignored = False
         self.log_count_drift = False
         self.holdoff_commands = 12
         self.settle_commands = 10
@@ -519,6 +521,8 @@ class FakePod:
                 return [(0.0, answer[:cut]), (fault.seconds, answer[cut:])]
             if fault.kind == 'late':
                 return [(fault.seconds, answer)]
+            if fault.kind == 'close':
+                return [('close', b'')]
             if fault.kind == 'trickle':
                 return [(0.0, answer[:1])] + [(fault.seconds, answer[at:at + 4])
                                               for at in range(1, len(answer), 4)]
@@ -567,7 +571,7 @@ class FakePod:
             self._holdoff_until = len(self.commands) + self.holdoff_commands
 
     def _control(self, value):
-        if value & 0x1:
+        if value & 0x1 and not self.release_ignored:
             self.stop_latched = False
             self.capture_frozen = False
         if value & 0x2:
@@ -738,11 +742,15 @@ class _Schedule:
         self.device = device
         self.queue = []
         self.withheld = False
+        self.closing = False
         self.last = 0.0
 
     def add(self, segments):
         now = time.monotonic()
         for delay, data in segments:
+            if delay == 'close':
+                self.closing = True
+                continue
             if self.withheld or delay is None:
                 self.withheld = True
                 continue
@@ -874,6 +882,8 @@ class SimServer:
                 if not data:
                     return
                 schedule.add(self.device.feed(data))
+                if schedule.closing:
+                    return
             out = schedule.take(1 << 30, time.monotonic())
             if out:
                 try:
