@@ -5,7 +5,7 @@ VENV   := build/venv
 PY     := $(VENV)/bin/python
 export TMPDIR ?= /tmp
 
-.PHONY: test venv pytest model pins expected tbself host-unit seq-unit trace-unit history-unit lint sim sim4 synth pnr pack full clean lut-bar
+.PHONY: test venv pytest host-tests model pins expected tbself host-unit seq-unit trace-unit history-unit lint sim sim4 synth pnr pack full clean lut-bar
 
 # The checks are independent, so they run side by side. Verilator builds take
 # JOBS compile jobs each.
@@ -42,6 +42,17 @@ $(VENV)/.ok: flow/requirements.txt
 
 pytest: venv
 	$(PY) -m pytest -q tests/model
+
+# Host software tests on the fake pod. The package is installed from host/ into the
+# venv first; without host/ the tests that need it fail, the fake pod's own checks
+# still run, and the target fails.
+host-tests: venv
+	@status=0; \
+	if [ -d host ]; then $(VENV)/bin/pip install --no-deps --quiet ./host || status=1; \
+	else echo "host-tests: host/ is missing, so reunion_pod cannot be installed"; status=1; fi; \
+	$(PY) -m pytest -q tests/host || status=1; \
+	if [ $$status -ne 0 ]; then echo "host-tests: FAIL"; fi; \
+	exit $$status
 
 expected:
 	$(PYTHON) model/check_expected.py
