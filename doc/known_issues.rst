@@ -289,6 +289,12 @@ Failing tests
        1 + ceil((170 - 30) / 100) = 3 cycles early, inside the 2 to 5 of Sequencer
        and stop. ``trigger_window`` checks the stamp against that window and passes.
        The test stays in the list as a miss of the requirement
+   * - ``make host-tests``
+     - the host package is not in this tree yet, so every test that imports
+       ``reunion_pod`` or runs ``pod`` fails with a message that names the missing
+       package, and the target fails. The fake pod's own checks, the register map
+       comparison run on the fake's map and the load order checker with their twins
+       pass (28 of 177)
 
 Design weaknesses
 -----------------
@@ -476,3 +482,18 @@ Missing tests
      - the queue fills are read through probes of the RTL build, so the R6 and R7
        tests cannot run on the synthesized netlist; Verilator's netlist run is
        two-state and has no delays
+   * - host command line end to end on the top-level testbench
+     - the acceptance settings loaded with ``pod load``, the run to the breakpoint and
+       the readout compared with the reference model, a slow prototype with
+       ``POST_COUNT`` beyond the stop, a transaction held open across a load with and
+       without the flush, and the ``COND_USER`` write order seen at the pins need the
+       simulation bridge, which is not in this tree. The same checks run against the
+       fake pod only
+   * - hold-off and settle timing in the host tests
+     - the fake pod counts its hold-off and settle window in host commands, not core
+       cycles, so the load tests check the order of the writes and the waits, not the
+       544-cycle bound of the hold-off or a settle window in prototype cycles
+   * - host exit code 1
+     - the test plants an exception in ``Pod.resynchronize``. Python also exits with 1
+       on an exception that nothing catches, so the test cannot tell a handled package
+       fault from an unhandled one

@@ -69,6 +69,7 @@ Not met, in short (each with its reason in `doc/known_issues.rst`):
 | `make test` | the CI test command: unit tests of the reference model and of the flow checks, the pin check, the model's expected results, the planted faults, the testbench self-test, the unit benches of the host bridge and user-table fill, sequencer, trace unit and history, lint, the start-value check, the short top-level run, the four-state run, whole-design synthesis (which fails if ABC aborts), the pin direction check, nextpnr's packer alone with the I/O tile check, and the crossing check on the synthesized netlist; it ends with every part's result and time. It does not place, route or make a bitstream |
 | `make full SEED=n` | the release run of one seed: synthesis, timing-driven heap placement with the floorplan, routing of the placed netlist with router1 without the timing-driven cost (`flow/route.sh`), packing only with every clock met (no allow-fail option), then the hold, clock-crossing, routed pin and DQ7 margin checks; every step runs, and the target fails if any failed |
 | `make model` | runs both Murphi models to a verdict |
+| `make host-tests` | installs the host package from `host/` into the venv and runs its tests against the byte-level fake pod (`tests/host`); fails while `host/` is missing |
 | `make lut-bar` | hierarchical syntheses of release 1.1's RTL and of `HEAD`, LUT sites per unit and the release 2 bar's verdict |
 | `make sim`, `make sim4` | the short top-level run in Verilator, the four-state run in Icarus |
 | `make -C tb/top full`, `full-seeds SEEDS="1 2 3"` | every top-level test of `doc/verification.rst`, on one or several Verilator seeds |
