@@ -14,7 +14,7 @@ TEST_JOBS ?= 4
 # the I/O tile check; the crossing check runs on the synthesized netlist. Place, route
 # and the bitstream take 40 minutes or more, so they belong to make full, with the
 # checks on the routed image.
-TEST_PARTS := pytest pins expected faults tbself host-unit seq-unit trace-unit history-unit portb-unit lint start-values sim sim4 synth pindir pack-check cdc-synth
+TEST_PARTS := pytest host-tests pins expected faults tbself host-unit seq-unit trace-unit history-unit portb-unit lint start-values sim sim4 synth pindir pack-check cdc-synth
 
 # Each part's output is kept in build/parts and printed when the part ends; the
 # summary at the end names every part with its result and time, shows the end of
@@ -33,6 +33,7 @@ part-%:
 
 part-pindir part-pack-check part-cdc-synth part-start-values: part-synth
 part-faults: part-pytest
+part-host-tests: part-pytest
 
 venv: $(VENV)/.ok
 $(VENV)/.ok: flow/requirements.txt
