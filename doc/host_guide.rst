@@ -50,18 +50,19 @@ point names its cause by the exit code.
    :header-rows: 1
 
    * - Exit
-     - Message
+     - Error
      - Points to
    * - 8
-     - transport unavailable
+     - ``TransportError``
      - no FT232H at the URL, ``pyftdi`` missing, or no permission on the USB device
        (the udev rule)
    * - 4
-     - response time-out or failed resynchronization
+     - ``ResponseTimeout``, ``ResyncError``
      - the FT232H is there but the pod does not answer: the device is not configured,
-       or PLL0 (25 MHz reference) or PLL1 (FT232H CLKOUT) is not locked
+       PLL0 (25 MHz reference) or PLL1 (FT232H CLKOUT) is not locked, or the FT232H's
+       EEPROM does not select the 245 FIFO interface
    * - 4
-     - not a pod of this release
+     - ``PodIdentityError`` (not a pod of this release)
      - ``ID`` is not ``0x42504F44``, or ``VERSION`` bits 31 to 16 are not ``0x0002``
        (a release 1 image reads ``0x00010000``)
 
@@ -100,6 +101,10 @@ result::
      - Source
      - Normal
      - Meaning, and what another value points to
+   * - ``id``, ``version``
+     - ``ID``, ``VERSION``
+     - ``0x42504f44``, ``0x0002`` and any minor version
+     - checked by every command before its own work (First failures, above)
    * - ``pll0_lock``, ``pll1_lock``
      - ``STATUS`` 20, 21
      - yes
@@ -110,6 +115,51 @@ result::
      - sticky until a reset. ``TXE#`` was high for a single USB clock and a response
        byte was dropped, which breaks an assumption of the FT232H port (Host bridge,
        Sending). Treat any output read since then as suspect
+   * - ``trace_ready``
+     - ``TRACE_STATUS`` 0
+     - yes
+     - the SDRAM is initialized. No points to the SDRAM or its power-up
+   * - ``locked``
+     - ``PORT_STATUS`` 0
+     - yes
+     - the link has trained. The transmitter sends idle frames while the prototype is
+       stopped, so a stopped prototype still locks. No points to the forwarded clock
+       (cable, prototype FPGA not configured or in reset) or to the pairs and their
+       termination
+   * - ``live``
+     - ``STATUS`` 12 + p
+     - yes
+     - locked and resynchronized, so the sequencer waits for this port's cycles
+   * - ``admitted``, ``held_out``
+     - ``PORT_STATUS`` 1, 2
+     - yes, no
+     - a held out port has a cycle number more than 64 cycles away from the other
+       live ports, so its prototype FPGA's count is not the prototype's global count.
+       It raises no hit until its count comes back into the window
+   * - ``resynchronizing``
+     - ``PORT_STATUS`` 3
+     - no
+     - set from a flush until the port has found its resume point at a balance idle
+       frame and every ID is synchronized. Staying yes points to a transmitter that
+       sends no kind 0 or kind 1 idle frames
+   * - ``ids_synchronized``
+     - ``PORT_STATUS`` 5
+     - yes
+     - each of the 512 ID and direction pairs is synchronized by one kind 1 idle
+       frame, and idle frames are rare under dense traffic, so this can take a while
+       after a flush. Staying no points to the transmitter
+   * - ``settling``
+     - ``PORT_STATUS`` 4
+     - no
+     - the settle window runs after a flush, and the port raises no hit until it ends
+       and every ID is synchronized. It counts prototype cycles, so it does not end
+       while the prototype is stopped
+   * - ``user_holdoff``
+     - ``PORT_STATUS`` 6
+     - no
+     - yes for at most 544 core cycles after a ``COND_USER`` write (Changing settings
+       between runs)
+
    * - ``stop_latched``
      - ``STATUS`` 0
      - no
@@ -134,10 +184,6 @@ result::
      - no, no
      - after a breakpoint the capture waits for its end, then freezes. ``capture_end``
        is shown only while frozen
-   * - ``trace_ready``
-     - ``TRACE_STATUS`` 0
-     - yes
-     - the SDRAM is initialized. No points to the SDRAM or its power-up
    * - ``trace_running``, ``trace_stopped``
      - ``TRACE_STATUS`` 1, 2
      - yes, no
@@ -151,45 +197,6 @@ result::
      - as loaded
      - 1, 0 and 4,096 after a load mean the core was reset (a PLL0 unlock), which
        returns every setting to its reset value. Load the settings again
-   * - ``locked``
-     - ``PORT_STATUS`` 0
-     - yes
-     - the link has trained. The transmitter sends idle frames while the prototype is
-       stopped, so a stopped prototype still locks. No points to the forwarded clock
-       (cable, prototype FPGA not configured or in reset) or to the pairs and their
-       termination
-   * - ``live``
-     - ``STATUS`` 12 + p
-     - yes
-     - locked and synchronized, so the sequencer waits for this port's cycles
-   * - ``admitted``, ``held_out``
-     - ``PORT_STATUS`` 1, 2
-     - yes, no
-     - a held out port has a cycle number more than 64 cycles away from the other
-       live ports, so its prototype FPGA's count is not the prototype's global count.
-       It raises no hit until its count comes back into the window
-   * - ``resynchronizing``
-     - ``PORT_STATUS`` 3
-     - no
-     - after a flush the port waits for a balance idle frame. Staying yes points to a
-       transmitter that sends no kind 0 idle frames
-   * - ``ids_synchronized``
-     - ``PORT_STATUS`` 5
-     - yes
-     - each of the 512 ID and direction pairs is synchronized by one kind 1 idle
-       frame, and idle frames are rare under dense traffic, so this can take a while
-       after a flush. Staying no points to the transmitter
-   * - ``settling``
-     - ``PORT_STATUS`` 4
-     - no
-     - the settle window runs after a flush, and the port raises no hit until it ends
-       and every ID is synchronized. It counts prototype cycles, so it does not end
-       while the prototype is stopped
-   * - ``user_holdoff``
-     - ``PORT_STATUS`` 6
-     - no
-     - yes for at most 544 core cycles after a ``COND_USER`` write (Changing settings
-       between runs)
 
 .. list-table:: Counters shown by ``pod status``
    :header-rows: 1
@@ -428,8 +435,8 @@ so a larger count ends the capture at the stop instead (A session, below). We ke
 
 ``settle`` is the settle window in prototype cycles. After a flush a port raises no
 hit until the window has passed and every ID is synchronized, and ``pod load`` waits
-for it. The default of 4,096 cycles takes 41 ms at 100 kHz, and we shorten it to
-1,024.
+for it. The default of 4,096 cycles takes 41 ms at 100 kHz, so we shorten it to
+1,024 to keep loads short on a slow prototype.
 
 .. code-block:: toml
 
@@ -456,8 +463,8 @@ gives::
 A session
 ---------
 
-A capture takes five commands. The text outputs in this section are examples of the
-format, made from the package's decoders, not recorded results.
+A capture takes five commands. The outputs in this section are examples of each
+format, written for this guide, not results recorded on a pod.
 
 ``pod load FILE`` disarms the sequencer, writes all 616 registers of the image, waits
 for the user-table hold-off, reads every register back and flushes the ports whose
@@ -505,8 +512,8 @@ frozen and trace needs the trace stopped, and both read the log too, to fill in 
 spans of link losses.
 
 ``pod read log`` gives the newest 256 entries of the breakpoint log. Four entries of
-our session follow. The load flushed port 1 (``host_flush``), the port resumed at its
-next balance idle frame (``resume``) and raised hits again 1,024 cycles later
+our session follow. The load flushed port 1 (``host_flush``), the port found its
+resume point (``resume``) and raised hits again 1,024 cycles later
 (``hits_resumed``). The breakpoint names the port, the condition, the transaction's
 ID and start address, and its latency. ``sources`` lists trigger inputs that fired in
 the last step, empty here. ::
@@ -517,8 +524,9 @@ the last step, empty here. ::
    {"record": "log", "index": 21, "position": 21, "type": "breakpoint", "port": "p1", "cycle": 1310520, "condition": 0, "direction": "write", "id": 3, "addr": "0x0080000040", "latency": 12, "sources": []}
 
 ``pod read history --port p1`` gives port 1's frozen ring, oldest first, up to 2,048
-events ending with the capture end cycle. Every channel event is there, unfiltered, with the
-request's user field on AW and AR. These are the doorbell write's AW, W and B. ::
+events ending with the capture end cycle. Every channel event is there, unfiltered,
+with the request's user field on AW and AR. These are the doorbell write's AW, W and
+B. ::
 
    {"record": "aw", "port": "p1", "index": 2041, "position": 1017, "cycle": 1310508, "end_of_cycle": true, "id": 3, "without_hits": false, "addr": "0x0080000040", "len": 0, "size": 2, "burst": "incr", "user": "0x0005"}
    {"record": "w", "port": "p1", "index": 2042, "position": 1018, "cycle": 1310509, "end_of_cycle": true, "id": 3, "without_hits": false, "data": "0x00000000cafe0001", "strb": "0x0f", "last": true}
@@ -574,8 +582,9 @@ whose ranges, data masks, conditions or user values changed. The flush forgets e
 open transaction of the port and is logged as a ``host_flush`` entry. Records are
 then dropped up to the port's resume point, completions of the forgotten transactions
 count in ``untracked``, and the port raises no hit until its settle window has
-passed. Only transactions requested at or after that point take part in hits. A load that changes
-only global registers, trace settings or histogram shifts flushes nothing.
+passed. Only transactions requested at or after that point take part in hits. A load
+that changes only global registers, trace settings or histogram shifts flushes
+nothing.
 
 ``pod load --no-flush`` skips the flush and prints a warning naming the ports whose
 match settings changed. Their open transactions can then fire on results of the old
@@ -648,10 +657,10 @@ take 1.12 s. The FT232H's sustained rate on a real host is lower, about 40 Mbyte
 (assumed), which gives 1.7 s. Each block read waits for the whole answer of the one
 before, which adds one USB round trip each. If the short last packet of every answer
 waits out the FT232H's 1 ms latency timer (assumed), that adds 0.26 s. These figures
-are worked out, not measured. Decoding takes longer than
-the transfer. The package decodes and writes a trace record as a JSON line in about
-12 µs, so a full ring takes about 50 s and writes about 550 MB of JSON lines or 260 MB
-of CSV (run record Host trace decode rate).
+are worked out, not measured. Decoding takes far longer than the transfer. On the
+project's build machine the package decoded and wrote a trace record as a JSON line
+in 12 to 14 µs, so a full ring takes about a minute and writes about 550 MB of JSON
+lines or 260 MB of CSV (run record Host trace decode rate).
 
 Flash update
 ------------
@@ -671,8 +680,8 @@ The new image loads at the next configuration of the device, which ``pod`` canno
 start. Until then the device runs the image it has, so a failed update can be run
 again. Any failure exits with 7 and names the step and the flash address.
 
-* Identify fails: the flash does not answer on its pins. No flash update will work
-  until that is found.
+* Identify fails: the flash does not answer on its pins, or it is too small for the
+  image. No flash update will work until that is found.
 * Erase or program times out: the part is busier than the hardware time-outs allow
   (1 s a sector, 50 ms a page, both the host's choice and untried).
 * Compare fails: run the update again. A second failure at the same address points to
@@ -692,8 +701,9 @@ socket. They cover the protocol with its faults, the settings limits and the loa
 order, the register map against the RTL, the decoders on hand-built words, the flash
 update on a fake SPI flash and every exit code. The fake counts the hold-off and the
 settle window in host commands, not in core or prototype cycles. The example file of
-this guide is checked by ``test_guide_example.py`` there, and its output examples were
-made from hand-built words with the package's decoders.
+this guide is checked by ``test_guide_example.py`` there. Its log, history, latency
+and trace lines were made from hand-built words with the package's decoders, and the
+``pod load`` and ``pod wait`` lines by the command on the fake pod.
 
 The end-to-end tests on the top-level testbench, through the simulation bridge, are
 not in this tree yet (Known issues). The hardware transport has never run, because
