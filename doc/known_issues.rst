@@ -404,6 +404,16 @@ Design weaknesses
        attempt keep their beat results. Found by reading the load sequence. The
        loader prints no warning for it; loading a different file first, or
        ``CONTROL`` flush bits written by hand, clears it
+   * - ``pod flash`` refuses a pod that holds a release 1 image
+     - every command checks ``ID`` and ``VERSION`` before its own work, ``pod flash``
+       included, and a release 1 image reads ``VERSION`` as ``0x00010000``, so the
+       command exits with 4 and cannot move such a board to release 2. Found by
+       reading the command line and seen on the fake pod with that ``VERSION``
+   * - ``pod flash`` writes any file
+     - the image is only checked to be readable and not empty, so a file that is not
+       a bitstream for the LFE5U-85F is erased, programmed and compared like one, and
+       the device fails at its next configuration. Seen on the fake pod with 5,000
+       random bytes, which ``pod flash`` wrote and compared with exit 0
 
 Missing tests
 -------------

@@ -91,7 +91,7 @@ Not met, in short (each with its reason in `doc/known_issues.rst`):
 | `sim/ecp5/` | simulation models of the ECP5 primitives that have no behavioural model installed |
 | `tb/` | top-level testbench and bus-functional models (`top`, `models`), unit testbenches (`unit`) |
 | `model/` | Python reference model and traffic generator |
-| `host/` | host software: the Python package `reunion_pod` and its `pod` command (`pip install ./host`, described in `doc/host_reference.rst`) |
+| `host/` | host software: the Python package `reunion_pod` and its `pod` command (`pip install ./host`, described in `doc/host_reference.rst`, user guide `doc/host_guide.rst`) |
 | `formal/murphi/` | Murphi models of transaction tracking and of the context pipeline |
 | `constraints/` | LPF pin and clock constraints |
 | `flow/`, `scripts/` | flow scripts and checks |
