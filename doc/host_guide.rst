@@ -92,7 +92,8 @@ result::
      ...
 
 ``--format jsonl`` writes the same values as one ``status`` record and four
-``port_status`` records, with the keys of the tables below.
+``port_status`` records, with the keys of the tables below. The text output spells
+the same keys with spaces.
 
 .. list-table:: Status bits shown by ``pod status``
    :header-rows: 1
