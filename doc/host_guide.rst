@@ -278,7 +278,7 @@ A settings file is a TOML file that gives every setting a user makes. ``pod load
 writes all of them, so a setting the file leaves out gets its default, not the value
 the pod had before. Every key, its limits, its default and its register bits are
 listed in the Host software reference, section Settings file, and we do not repeat
-them here. Instead we build one file step by step for a real debugging task.
+them here. Instead we build one file step by step for a typical debugging task.
 
 Our prototype has a DMA engine on port 1 that rings a doorbell in a mailbox at
 ``0x00_8000_0000`` by writing ``0xcafe0001`` to offset ``0x40``. The bug shows up when
