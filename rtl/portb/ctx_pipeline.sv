@@ -1,9 +1,10 @@
 // Context pipeline of one port, stages C0 to C8, one event a cycle and never stalled.
-// The ID table is read at C0 and written at C2, and C2 takes the newest entry from the
-// events one and two stages ahead, the only writes that the read can miss. Slots are
-// taken and given back at C2, where the pool is also written and read, so 256 slots
-// serve 256 outstanding transactions. Beat addresses follow at C4, beat_match and the
-// user tables at C5, and the accumulator is read at C6 with the C7 write forwarded.
+// The ID table is read at C0 and written at C2. The entry that C2 works on is chosen at
+// the end of C1 from the read and the new entries of the events one and two stages
+// ahead, the only writes that the read can miss. Slots are taken and given back at C2,
+// where the pool is also written and read, so 256 slots serve 256 outstanding
+// transactions. Beat addresses follow at C4, beat_match and the user tables at C5, and
+// the accumulator is read at C6 with the C7 write forwarded.
 module ctx_pipeline
   import pod_pkg::*;
 (
@@ -175,13 +176,12 @@ module ctx_pipeline
   logic              c1_no_hits, c2_no_hits;
   logic              c1_dropped, c2_dropped;
   logic [8:0]        c1_count, c2_count;
-  logic              c2_fwd3;
   logic              c2_work_request, c2_work_w, c2_work_b, c2_work_r, c2_work_count, c2_aw;
   logic              c2_settled;
 
   (* no_rw_check *) logic [ENTRY-1:0] id_table [512];
   logic [ENTRY-1:0]  id_read;
-  logic [ENTRY-1:0]  c2_base;
+  logic [ENTRY-1:0]  c2_entry;
   logic              id_write;
   logic [8:0]        id_write_address;
   logic [ENTRY-1:0]  id_write_data;
@@ -195,6 +195,7 @@ module ctx_pipeline
   logic [8:0] c2_key, c3_key;
   logic       c2_keyed, c3_keyed;
   logic [ENTRY-1:0] c3_entry;
+  logic [ENTRY-1:0] entry_new;
 
   always_ff @(posedge clk) begin
     c1_carry   <= pack_carry(c0_kind, c0_read, c0_id, c0_addr, c0_len, c0_size, c0_burst,
@@ -222,14 +223,16 @@ module ctx_pipeline
     c2_work_r       <= c1_work && c1_carry[K_KIND +: 3] == EV_R;
     c2_work_count   <= c1_work && c1_carry[K_KIND +: 3] == EV_SYNC;
     c2_aw           <= c1_carry[K_KIND +: 3] == EV_AW;
-    // Forwarding, prepared one stage early. An event ahead that read the same entry
-    // passes on its updated copy, written to the table or not. The event two stages
-    // ahead is resolved here already, so C2 keeps a single 2:1 choice in its loop.
-    c2_fwd3    <= c1_carry[K_READ -: 1+ID_W] == c2_key && c2_keyed;
-    if (c1_carry[K_READ -: 1+ID_W] == c3_key && c3_keyed)
-      c2_base <= c3_entry;
+    // Forwarding, chosen before C2. An event ahead that read the same entry passes on
+    // its updated copy, written to the table or not. The new entry of the event in C2
+    // goes straight into the register, so no select sits between the register and
+    // the next-slot read in the C2 loop.
+    if (c1_carry[K_READ -: 1+ID_W] == c2_key && c2_keyed)
+      c2_entry <= entry_new;
+    else if (c1_carry[K_READ -: 1+ID_W] == c3_key && c3_keyed)
+      c2_entry <= c3_entry;
     else
-      c2_base <= id_read;
+      c2_entry <= id_read;
     c2_settled <= c1_carry[K_CYCLE +: CYCLE_W] >= settle_end;
   end
 
@@ -287,8 +290,11 @@ module ctx_pipeline
   );
 
   // next-slot tables, pool, write slots still open
-  logic [SLOT_W-1:0] next_write [POOL];
-  logic [SLOT_W-1:0] next_read  [POOL];
+  // The next-slot read address comes straight from a register, so yosys would fold
+  // that register into a block RAM read port. Distributed RAM is forced to keep the
+  // tables out of block RAM.
+  (* ram_style = "distributed" *) logic [SLOT_W-1:0] next_write [POOL];
+  (* ram_style = "distributed" *) logic [SLOT_W-1:0] next_read  [POOL];
   (* no_rw_check *) logic [TXN-1:0] pool [2*POOL];
   logic [TXN-1:0]   pool_read;
   (* ram_style = "distributed" *) logic open_write [POOL];
@@ -298,8 +304,6 @@ module ctx_pipeline
   logic [9:0]  synced;
   logic        hit_enable;
 
-  logic [ENTRY-1:0] entry;
-  logic [ENTRY-1:0] entry_new;
   logic [SLOT_W-1:0] e_head, e_tail;
   logic [8:0]  e_count, e_skip;
   logic [15:0] e_beat;
@@ -319,14 +323,12 @@ module ctx_pipeline
   logic [SLOT_W:0] pool_read_address;
 
   always_comb begin
-    entry = c2_fwd3 ? c3_entry : c2_base;
-
-    e_head  = entry[E_HEAD +: SLOT_W];
-    e_tail  = entry[E_TAIL +: SLOT_W];
-    e_count = entry[E_COUNT +: 9];
-    e_beat  = entry[E_BEAT +: 16];
-    e_skip  = entry[E_SKIP +: 9];
-    e_sync  = entry[E_SYNC];
+    e_head  = c2_entry[E_HEAD +: SLOT_W];
+    e_tail  = c2_entry[E_TAIL +: SLOT_W];
+    e_count = c2_entry[E_COUNT +: 9];
+    e_beat  = c2_entry[E_BEAT +: 16];
+    e_skip  = c2_entry[E_SKIP +: 9];
+    e_sync  = c2_entry[E_SYNC];
 
     successor  = c2_read ? next_read[e_head] : next_write[e_head];
     take_fresh = !fresh[c2_read][SLOT_W];
@@ -381,7 +383,7 @@ module ctx_pipeline
     head_kept  = walking ? '0 : alloc && e_count == '0 ? free_head : e_head;
     head_moves = pop_head && !walking;
 
-    entry_new = entry;
+    entry_new = c2_entry;
     if (alloc) begin
       entry_new[E_TAIL +: SLOT_W] = free_head;
       entry_new[E_COUNT +: 9] = e_count + 1'b1;

@@ -203,7 +203,7 @@ clean:
 MUTANTS := no_fwd_c3 no_fwd_c4 no_fwd_acc no_kill_c2
 MUTANT_CASES := same_id_beats_p0 id_reuse_p0 aw_same_id_p0 b_after_w_p0 w_in_aw_cycle_p0 \
                 ooo_reads_p0 outstanding_256_p0 overflow_257_p0
-edit_no_fwd_c3  := s/entry = c2_fwd3 ? c3_entry : c2_base;/entry = c2_base;/
+edit_no_fwd_c3  := s/== c2_key \&\& c2_keyed)/== c2_key \&\& 0 == 1)/
 edit_no_fwd_c4  := s/== c3_key \&\& c3_keyed)/== c3_key \&\& 0 == 1)/
 edit_no_kill_c2  := s/assign c2_live  = c2_valid \&\& !kill;/assign c2_live  = c2_valid;/
 edit_no_fwd_acc := s/if (acc_store \&\& c7_carry\[K_READ\] == c6_carry\[K_READ\] \&\& c7_slot == c6_slot)/if (0 == 1)/
