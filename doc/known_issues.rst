@@ -73,10 +73,11 @@ remain.
        the merge's compare stage, not built. Seed 4's path runs from the host
        protocol's register read through the bank's decode and the global settings to
        the flash port, eight LUTs spread over the free area. Both are release 1 logic
-   * - port core out of context, seed 2 of 62e316a
-     - 90.38 MHz against 100 MHz on the release 1 ID table loop (run record Shared
-       user-table fill), which the shared fill does not touch. Seeds 1, 3 and 4 give
-       106.29, 109.69 and 113.53 MHz. The matchers themselves are not timed alone
+   * - matchers alone out of context after the shared fill
+     - the last recorded run of ``make -C tb/unit/seq match-ooc`` is at 2fef0b3 (run
+       record Release 2 matchers), before the shared fill changed ``user_match``. The
+       port core, which contains the matchers, is timed out of context on four seeds
+       (run record Port core out-of-context runs)
    * - user tables in the port core bench
      - ``tb_port_core`` stands in for the fill engine and writes the tables and the
        hold itself, with the walk timing of Matchers, release 2 design, Fill and
@@ -326,12 +327,6 @@ Design weaknesses
      - written from the memory usage guide as remembered, not as read; a port in
        reset does not write, and the narrow widths' bit layout is our choice. The
        netlist uses neither narrow nor mixed widths
-   * - port core out of context on seed 1
-     - 98.67 MHz against 100 MHz after the W beat address change (run record Port
-       core out-of-context runs, run 9), on the ID table loop, which that change did
-       not touch. Seeds 2 to 4 give 107.37, 109.19 and 107.52 MHz. The loop has about
-       5 % margin on a good placement. The pod runs the port core at 75 MHz
-
    * - a command in the last SDRAM pin register when PLL0 stops the clock
      - if PLL0 stops the clock within 4 ns after a ``clk_sdram`` edge, the SDRAM never
        sees the command in the last pin register, so after a reset the engine counts

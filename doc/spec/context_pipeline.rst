@@ -85,10 +85,10 @@ C0.
      - ID table read address (direction, ID)
    * - C1
      - ID table data out of the block RAM; key compares with the events in C2 and
-       C3, and the entry of the event in C3 chosen into the base entry; event kind
-       decoded; settle window compare
+       C3, and the ID entry for C2 chosen from the read and the entries of those
+       events; event kind decoded; settle window compare
    * - C2
-     - ID entry with forwarding; allocate, append, pop, skip and synchronize;
+     - allocate, append, pop, skip and synchronize on the chosen ID entry;
        next-slot read and write; open bit write; free list pop and push; AW order
        queue head, push and pop; pool write by requests; pool read address; ID table
        write; held slots and other counters; tracking overflow
@@ -152,12 +152,16 @@ newest value, and these forwarding paths are the only hazard mechanism.
      - none
 
 The key compares for the ID table are made in C1, against the events then in C2 and
-C3. The entry of the event in C3 is chosen into the base entry right there, so C2 is
-left with one two-way choice, between that base and the entry of the event one
-stage ahead. An event passes its entry on whenever it read the same key (requests,
-B, R and count entries), whether or not it wrote the table. An event that did not
-write passes on the value it read, so this is harmless. The held count is read and
-written in C2, so the overflow check sees every earlier event without forwarding.
+C3, and the choice is made at the end of C1 as well. The entry register of C2 takes
+the new entry that the event in C2 is forming when that event has the same key, else
+the entry of the event in C3 when it has, else the block RAM read. C2 therefore
+starts from a register, and a pop addresses the next-slot table straight from it.
+The forwarding select sits behind the C2 work, on the way back into the register,
+not in front of the next-slot read. An event passes its entry on whenever it read
+the same key (requests, B, R and count entries), whether or not it wrote the table.
+An event that did not write passes on the value it read, so this is harmless. The
+held count is read and written in C2, so the overflow check sees every earlier event
+without forwarding.
 
 The ID table needs two forwarding paths. The entry read for an event in C0 is
 sampled at the same clock edge at which the event then in C2 writes, and a
@@ -534,10 +538,11 @@ list follows the reference model.
      - 51 bits; a 16-bit beat index that wraps after 65,535
    * - C3 forwarding
      - the entry of the event in C3 when it wrote
-     - the entry of the event in C3 whenever it read the same key
+     - the new entry of the event one ahead whenever it read the same key, chosen at
+       the end of C1 while that event is still in C2
    * - C4 forwarding
      - chosen in C2
-     - chosen in C1 into the base entry, leaving C2 one two-way choice
+     - chosen at the end of C1, with the C3 forwarding, so C2 starts from a register
    * - held count
      - written at the end of C3, with the change of the event in C3 added in C2
      - read and written in C2
@@ -588,7 +593,9 @@ the stage plan above, where the two differ:
   RAM does. In C1 the entry left by the event in C3 replaces the read when that
   event read the same key, and a match with the event in C2 is registered. C2 then
   picks one of two, so an entry is passed on whenever the event ahead read the
-  key, whether or not it wrote.
+  key, whether or not it wrote. The port core makes that second pick at the end of
+  C1 from the new entry of the event then in C2, which is the value the model's C2
+  takes from the event in C3, so the two agree cycle by cycle.
 * A popped slot goes back to the free list at C2. The free list is a FIFO that the
   walk fills in slot order, which is the order in which the port core hands out
   never-used slots and then its queue. Each direction has exactly as many slots as

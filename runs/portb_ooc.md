@@ -135,8 +135,8 @@ differences:
 | Item | Model | Port core |
 |---|---|---|
 | free of a slot | C7 | C2, the pop itself; pool of 256 slots |
-| C3 forwarding | C3's write, when it wrote | C3's updated entry whenever it read the same entry |
-| C4 forwarding | C4's write, chosen at C2 | chosen at C1 into the C2 base entry |
+| C3 forwarding | C3's write, when it wrote | the updated entry of the event ahead whenever it read the same entry, chosen at the end of C1 (release 2.1) |
+| C4 forwarding | C4's write, chosen at C2 | chosen at the end of C1 with the C3 forwarding |
 | kill after an overflow at C2 | at once | one cycle later, with the event then in C2 held from the tables |
 | output | C7 | C8, after `txn_match` |
 
@@ -149,6 +149,86 @@ and accumulator forwarding 4.
 No simulation ran on the synthesized netlist. yosys's DP16KD model is a black box,
 and the repository has no block RAM model. Seed 3 was not run before run 9. Run 9
 misses 100 MHz on seed 1 (98.67 MHz).
+
+## Release 2.1: forwarding chosen before C2
+
+Release 2.0's port core (the RTL of a20674e, unchanged on main at 2584615) missed 100 MHz
+on seed 2, and all four seeds ended on the ID table loop. The worst path of seed 2:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_pipe.c2_fwd3_TRELLIS_FF_Q.Q
+Info:    routing  2.00  2.39 Net u_pipe.c2_fwd3 (77,47) -> (66,64)
+Info:      logic  0.18  2.57 Source u_pipe.entry_LUT4_Z_17.F
+Info:    routing  1.21  3.79 Net u_pipe.e_head[3] (66,64) -> (65,71)
+Info:      logic  0.18  3.96 Source u_pipe.next_write.0.24$DPRAM_COMB1.F
+...
+Info:    routing  1.42  10.89 Net u_pipe.entry_new[1] (76,56) -> (80,46)
+Info:      setup  0.18  11.06 Source u_pipe.id_table.0.0.DIA1
+Info: 2.01 ns logic, 9.05 ns routing
+ERROR: Max frequency for clock 'clk': 90.38 MHz (FAIL at 100.00 MHz)
+```
+
+The C3 forwarding select `c2_fwd3` chose between `c3_entry` and the base entry at the
+start of C2, and its output addressed the next-slot LUT RAM. Its fanout reaches every
+`TRELLIS_DPR16X4` of both next-slot tables, so the select cost a LUT and two long
+routes before the read even started.
+
+We now make that choice at the end of C1, as run 6 did for the event two stages
+ahead. The C2 entry register `c2_entry` is loaded with `entry_new` of the event in C2
+when the event in C1 has its key, else with `c3_entry` when the event in C3 has it,
+else with the ID table read. This is the value that the old select gave one cycle
+later, so the pipeline's behaviour does not change and no bypass is added. The loop is
+now the register, the next-slot read, the head select and the ID table write, with
+the forwarding select behind `entry_new` on the way back into the register.
+
+The first synthesis of the change had 14 DP16KD and 131 `TRELLIS_DPR16X4`. With a
+register as the read address, yosys folded it into a block RAM read port and moved
+both next-slot tables into block RAM (`merged address FF to cell`, then `mapping
+memory port_core.u_pipe.next_write via $__DP16KD_`). That run was stopped before
+routing. The tables now carry `ram_style = "distributed"`, as the open bits and
+accumulators already do, and yosys keeps them in LUT RAM with the address register in
+front of them.
+
+| Netlist | LUT4 | CCU2C | DPR16X4 | LUT sites | FF | DP16KD |
+|---|---|---|---|---|---|---|
+| a20674e, release 2.0 | 3,950 | 1,178 | 195 | 7,476 | 4,235 | 12 |
+| forwarding chosen before C2 | 3,928 | 1,178 | 195 | 7,454 | 4,234 | 12 |
+
+LUT sites count each LUT4, two for each CCU2C and six for each `TRELLIS_DPR16X4`.
+The change saves 22 LUT sites and one flip-flop, and the LUT RAM and block RAM counts
+do not change. `make -C tb/unit/portb ooc SEEDS="1 2 3 4"` with `-j4`, the four seeds
+side by side, one thread each:
+
+| Seed | Release 2.0 | Limiting path | Forwarding before C2 | Limiting path |
+|---|---:|---|---:|---|
+| 1 | 106.29 | `c2_fwd3` through `next_read` to the ID table's DIA, 9.41 ns | 116.81 | `c2_entry` through the B and R decode to the free list's write pointer, 8.56 ns |
+| 2 | 90.38 (FAIL) | `c2_fwd3` through `next_write` to the ID table's DIA, 11.06 ns | 110.39 | `c2_read` through the AW decode and `alloc` to the open bits' write enable, 9.06 ns |
+| 3 | 109.69 | `c2_fwd3` through `next_read` to the ID table's DIA, 9.12 ns | 103.59 | `c2_read` through `alloc` to the free list's write pointer carry chain, 9.65 ns |
+| 4 | 113.53 | `c3_entry` through `next_write` to the ID table's DIA, 8.81 ns | 109.41 | `c2_entry` through the B and R decode to the free list's write address enable, 9.14 ns |
+
+Figures are MHz after routing. Every seed meets 100 MHz, and the ID table loop is the
+worst path of none of them, so its own margin is at least that of the path shown.
+nextpnr reports only the worst path, and the loop's own delay was not extracted. The
+new limit is the allocation and free path into the free list queue, which was already
+there in release 2.0 and is not part of the ID table loop. Seed 3's path:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_pipe.c2_read_TRELLIS_FF_Q.Q
+Info:      logic  0.18  1.66 Source u_pipe.c2_aw_LUT4_D_Z_LUT4_Z.F
+Info:      logic  0.18  3.55 Source u_pipe.alloc_LUT4_Z.F
+Info:    routing  1.78  5.33 Net u_pipe.alloc (63,37) -> (52,21)
+...
+Info:      setup  0.00  9.65 Source u_pipe.u_free.ram_write_..._CCU2C_S1_B1_T
+Info: 2.57 ns logic, 7.08 ns routing
+```
+
+The port core testbench (`make -C tb/unit/portb all`) gives the same result on the
+new RTL as on a20674e's: 183 case runs pass and the same 19 fail with the same failure
+counts (the acceptance and user cases, because the bench passes every user field),
+every event line equal. The `no_fwd_c3` mutant now removes the match with the event
+in C2 in the C1 select and is caught by the same four cases as before. The Murphi
+pipeline model was not changed or rerun, since the values that C2 works on are the
+same cycle by cycle.
 
 ## Choice of port core
 
