@@ -208,9 +208,22 @@ side by side, one thread each:
 
 Figures are MHz after routing. Every seed meets 100 MHz, and the ID table loop is the
 worst path of none of them, so its own margin is at least that of the path shown.
+Seeds 5 and 6 were then placed on both netlists, two at a time, to see the spread:
+
+| Seed | Release 2.0 | Limiting path | Forwarding before C2 | Limiting path |
+|---|---:|---|---:|---|
+| 5 | 109.51 | `c2_fwd3` through the next-slot read to the ID table's DIA, 9.13 ns | 104.20 | the front's event kind decode through the record pop to the load of the next record, 9.60 ns |
+| 6 | 113.64 | `c3_entry` through the next-slot read to the ID table's DIA, 8.80 ns | 108.28 | `c2_entry` through the B and R decode to the free list's write pointer, 9.23 ns |
+
+Over the six seeds the lowest figure rises from 90.38 to 103.59 MHz and the mean from
+107.2 to 108.8 MHz. Seeds 3, 4, 5 and 6 come out lower than before, on the free list
+and front paths outside the ID table loop, which move with the placement, so the gain
+is in the worst seed rather than in every one.
+
 nextpnr reports only the worst path, and the loop's own delay was not extracted. The
-new limit is the allocation and free path into the free list queue, which was already
-there in release 2.0 and is not part of the ID table loop. Seed 3's path:
+new limits are the allocation and free paths into the free list queue and the open
+bits on five seeds and the front's record pop on seed 5. All of them were there in
+release 2.0, and none is part of the ID table loop. Seed 3's path:
 
 ```
 Info:   clk-to-q  0.40  0.40 Source u_pipe.c2_read_TRELLIS_FF_Q.Q
