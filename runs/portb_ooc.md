@@ -235,13 +235,32 @@ Info:      setup  0.00  9.65 Source u_pipe.u_free.ram_write_..._CCU2C_S1_B1_T
 Info: 2.57 ns logic, 7.08 ns routing
 ```
 
-The port core testbench (`make -C tb/unit/portb all`) gives the same result on the
-new RTL as on a20674e's: 183 case runs pass and the same 19 fail with the same failure
-counts (the acceptance and user cases, because the bench passes every user field),
-every event line equal. The `no_fwd_c3` mutant now removes the match with the event
-in C2 in the C1 select and is caught by the same four cases as before. The Murphi
-pipeline model was not changed or rerun, since the values that C2 works on are the
-same cycle by cycle.
+The port core testbench (`make -C tb/unit/portb all`, rebuilt from scratch) gives the
+same result on the new RTL as on a20674e's: 183 case runs pass and the same 19 fail
+with the same failure counts (the acceptance and user cases, because the bench passes
+every user field), and every event line is equal. The queue, rule, wrong-expectation
+and mutant targets pass on both. The `no_fwd_c3` mutant now removes the match with the
+event in C2 from the C1 select and is caught by the same four cases as before.
+
+The top-level tests that load the ID table loop were run on the new RTL in Verilator,
+on simulator seed 1:
+
+| Test | Result |
+|---|---|
+| `ooo_reads` | pass, 122 checks |
+| `full_256` | pass, 122 checks |
+| `aw_backlog` | pass, 119 checks |
+| `b_before_data` | pass, 114 checks |
+| `write_lead` | pass, 122 checks |
+| `bursts` | pass, 114 checks |
+| `latency_mix` | pass, 114 checks |
+| `reorder` | pass, 122 checks |
+| `acceptance` | pass, 135 checks, 1,220 trace records, 472 of 472 hits from the port cores |
+| `acceptance_wrong` | fails on its moved breakpoint, as it must |
+
+The rest of the full list, the other simulator seeds, coverage and the netlist smoke
+test were not run for this change. The Murphi pipeline model was not changed or
+rerun, since the values that C2 works on are the same cycle by cycle.
 
 ## Choice of port core
 
