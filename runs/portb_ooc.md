@@ -235,12 +235,16 @@ Info:      setup  0.00  9.65 Source u_pipe.u_free.ram_write_..._CCU2C_S1_B1_T
 Info: 2.57 ns logic, 7.08 ns routing
 ```
 
-The port core testbench (`make -C tb/unit/portb all`, rebuilt from scratch) gives the
-same result on the new RTL as on a20674e's: 183 case runs pass and the same 19 fail
-with the same failure counts (the acceptance and user cases, because the bench passes
-every user field), and every event line is equal. The queue, rule, wrong-expectation
-and mutant targets pass on both. The `no_fwd_c3` mutant now removes the match with the
-event in C2 from the C1 select and is caught by the same four cases as before.
+The port core testbench (`make -C tb/unit/portb all`, rebuilt from scratch) was run
+twice. The bench of 2584615, which ties the user tables off, gives the same result on
+the new RTL as on a20674e's: 183 case runs pass and the same 19 fail with the same
+failure counts (the acceptance and user cases, because that bench passes every user
+field), and every event line is equal. The bench of 5839184, which writes the user
+tables and the hold itself, passes all 207 case runs on the new RTL and on 5839184's
+own, again with every event line equal, and the target ends with exit 0 on both. The
+queue, rule, hold-off, wrong-expectation and mutant targets pass in every run. The
+`no_fwd_c3` mutant now removes the match with the event in C2 from the C1 select and
+is caught by the same four cases as before.
 
 The top-level tests that load the ID table loop were run on the new RTL in Verilator,
 on simulator seed 1:
@@ -258,8 +262,9 @@ on simulator seed 1:
 | `acceptance` | pass, 135 checks, 1,220 trace records, 472 of 472 hits from the port cores |
 | `acceptance_wrong` | fails on its moved breakpoint, as it must |
 
-The rest of the full list, the other simulator seeds, coverage and the netlist smoke
-test were not run for this change. The Murphi pipeline model was not changed or
+The four-state run in Icarus (`make sim4`) gives 19 passed, 0 failed. The rest of the
+full list, the other simulator seeds, coverage, the netlist smoke test and a full
+place and route of the pod were not run for this change. The Murphi pipeline model was not changed or
 rerun, since the values that C2 works on are the same cycle by cycle.
 
 ## Choice of port core
