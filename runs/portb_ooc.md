@@ -169,9 +169,9 @@ ERROR: Max frequency for clock 'clk': 90.38 MHz (FAIL at 100.00 MHz)
 ```
 
 The C3 forwarding select `c2_fwd3` chose between `c3_entry` and the base entry at the
-start of C2, and its output addressed the next-slot LUT RAM. Its fanout reaches every
-`TRELLIS_DPR16X4` of both next-slot tables, so the select cost a LUT and two long
-routes before the read even started.
+start of C2, and the selected head addressed the next-slot LUT RAM. That head fans out
+to the read address of every `TRELLIS_DPR16X4` of both next-slot tables, so the select
+cost a LUT and two long routes before the read even started.
 
 We now make that choice at the end of C1, as run 6 did for the event two stages
 ahead. The C2 entry register `c2_entry` is loaded with `entry_new` of the event in C2
