@@ -30,6 +30,10 @@ module ft232h_model #(
   int rx_stall_left = 0;
   int tx_stall_left = 0;
 
+  // With a limit, TXE# rises while the host side holds that many bytes, for two clocks
+  // at least. Zero leaves the transmit FIFO unbounded.
+  int tx_buffer_limit = 0;
+
   // checks
   int  violations  = 0;
   int  unknown_pins = 0;
@@ -130,6 +134,7 @@ module ft232h_model #(
     else if ($urandom_range(99) < rx_stall_percent) rx_stall_left = $urandom_range(6, 2);
     if (tx_stall_left > 0) tx_stall_left--;
     else if ($urandom_range(99) < tx_stall_percent) tx_stall_left = $urandom_range(6, 2);
+    if (tx_buffer_limit > 0 && from_pod.size() >= tx_buffer_limit && tx_stall_left < 2) tx_stall_left = 2;
     rx_ready = to_pod.size() > 0 && rx_stall_left == 0;
     tx_ready = tx_stall_left == 0;
     usb_rxf_n <= #(T_CO_NS) !rx_ready;

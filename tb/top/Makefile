@@ -20,7 +20,7 @@ VERILATE := cd $(ROOT) && verilator --binary --timing -j $(JOBS) --timescale 1ns
 
 .PHONY: full-seeds self-test loopback loopback-negative oracle oracle-negative contention-negative four-state-self-test pod run \
         smoke full negative four-state coverage coverage-negative coverage-return-arms netlist-smoke netlist-flash summary clean \
-        reset-tests user-tests rates acceptance-long
+        reset-tests user-tests rates acceptance-long host-sim host-sim-smoke host-sim-rates
 
 # models and harness without the RTL
 
@@ -106,6 +106,36 @@ $(BUILD)/pod/Vtb_pod: $(TB_DEPS) $(addprefix $(ROOT)/,$(RTL))
 
 pod:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(BUILD)/pod/Vtb_pod
+
+# The pod build with the simulation transport in place of the scripted host, for the
+# host software's tests (doc/host_sim_transport.rst). The probes are left out.
+HOST_SIM := $(BUILD)/host/Vtb_pod
+
+$(HOST_SIM): $(TB_DEPS) $(ROOT)/tb/top/host_socket.cpp $(addprefix $(ROOT)/,$(RTL))
+	mkdir -p $(BUILD)/host
+	$(VERILATE) -Wno-fatal $(TB_WAIVERS) --x-assign unique --x-initial unique \
+	  +define+HOST_BRIDGE +define+FLASH_SCK=$(FLASH_SCK) --top-module tb_pod --Mdir $(BUILD)/host flow/lint.vlt tb/models/link_frame_pkg.sv $(RTL) \
+	  tb/models/link_tx.sv tb/models/prototype.sv tb/models/ft232h_model.sv tb/models/sdram_model.sv tb/models/spi_flash_model.sv tb/models/host_driver.sv \
+	  tb/top/crossing_watch.sv tb/top/tb_pod.sv tb/top/host_socket.cpp > $(BUILD)/host/verilate.log 2>&1 \
+	  || { grep -E "%Error|error:" $(BUILD)/host/verilate.log | head -30; exit 1; }
+
+host-sim:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(HOST_SIM)
+
+# ID and VERSION through the data connection, checked against the interface document.
+# The twin expects a wrong ID and must fail on it.
+host-sim-smoke: host-sim
+	$(PYTHON) $(ROOT)/tb/top/host_sim_smoke.py --binary $(HOST_SIM) --log $(BUILD)/host/smoke.log
+	if $(PYTHON) $(ROOT)/tb/top/host_sim_smoke.py --binary $(HOST_SIM) --expect-id 42504F45 \
+	    --log $(BUILD)/host/smoke_wrong.log > $(BUILD)/host/smoke_wrong.out 2>&1; then \
+	  cat $(BUILD)/host/smoke_wrong.out; echo "wrong ID expected and passed"; exit 1; fi
+	grep -q "FAIL: ID 42504f44, expected 42504f45" $(BUILD)/host/smoke_wrong.out \
+	  || { cat $(BUILD)/host/smoke_wrong.out; echo "wrong ID run failed for another reason"; exit 1; }
+	@echo "host-sim-smoke twin failed as it should: $$(grep FAIL $(BUILD)/host/smoke_wrong.out)"
+
+# Simulated time per wall second and block read rates at the FT232H pins.
+host-sim-rates: host-sim
+	$(PYTHON) $(ROOT)/tb/top/host_sim_rates.py --binary $(HOST_SIM) --log $(BUILD)/host/rates.log
 
 # Test list: the scenario defaults to the test's name.
 SMOKE := reorder link_events saturate_stalls negative

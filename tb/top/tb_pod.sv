@@ -719,6 +719,9 @@ module tb_pod;
   `include "reset_tests.svh"
   `include "rate_checks.svh"
   `include "flash_tests.svh"
+`ifdef HOST_BRIDGE
+  `include "host_bridge.svh"
+`endif
 
   // overall time limit
   real limit_us = 20000.0;
@@ -787,6 +790,9 @@ module tb_pod;
       host.usb.tx_stall_percent = stalls;
     end
 
+`ifdef HOST_BRIDGE
+    bridge_run();
+`else
     if (folder == "") check(0, "a scenario is named with +scenario=");
     else begin
       load_scenario();
@@ -794,6 +800,7 @@ module tb_pod;
       else if ($test$plusargs("flash_program")) run_flash_program();
       else if (!$test$plusargs("parse_only")) run_scenario();
     end
+`endif
     finish();
   end
 
