@@ -20,7 +20,7 @@ VERILATE := cd $(ROOT) && verilator --binary --timing -j $(JOBS) --timescale 1ns
 
 .PHONY: full-seeds self-test loopback loopback-negative oracle oracle-negative contention-negative four-state-self-test pod run \
         smoke full negative four-state coverage coverage-negative coverage-return-arms netlist-smoke netlist-flash summary clean \
-        reset-tests user-tests rates acceptance-long host-sim host-sim-smoke host-sim-rates
+        reset-tests user-tests rates acceptance-long host-sim host-sim-smoke host-sim-rates host-sim-acceptance
 
 # models and harness without the RTL
 
@@ -132,6 +132,18 @@ host-sim-smoke: host-sim
 	grep -q "FAIL: ID 42504f44, expected 42504f45" $(BUILD)/host/smoke_wrong.out \
 	  || { cat $(BUILD)/host/smoke_wrong.out; echo "wrong ID run failed for another reason"; exit 1; }
 	@echo "host-sim-smoke twin failed as it should: $$(grep FAIL $(BUILD)/host/smoke_wrong.out)"
+
+# The acceptance traffic through both connections: the host writes the settings, arms
+# and releases each stop, and the breakpoint log is compared with the model's. The twin
+# expects the first breakpoint one cycle later and must fail on it.
+host-sim-acceptance: host-sim
+	$(PYTHON) $(ROOT)/tb/top/host_sim_acceptance.py --binary $(HOST_SIM) --log $(BUILD)/host/acceptance.log
+	if $(PYTHON) $(ROOT)/tb/top/host_sim_acceptance.py --binary $(HOST_SIM) --wrong \
+	    --log $(BUILD)/host/acceptance_wrong.log > $(BUILD)/host/acceptance_wrong.out 2>&1; then \
+	  cat $(BUILD)/host/acceptance_wrong.out; echo "moved breakpoint expected and passed"; exit 1; fi
+	grep -q "FAIL: breakpoint log: 1 missing, 1 extra" $(BUILD)/host/acceptance_wrong.out \
+	  || { cat $(BUILD)/host/acceptance_wrong.out; echo "moved breakpoint run failed for another reason"; exit 1; }
+	@echo "host-sim-acceptance twin failed as it should: $$(grep FAIL $(BUILD)/host/acceptance_wrong.out)"
 
 # Simulated time per wall second and block read rates at the FT232H pins.
 host-sim-rates: host-sim

@@ -21,11 +21,21 @@
   bit bridge_idle_wait = 0;
   bit bridge_command_busy = 0;
 
-  // pins
+  // Pin byte times, taken at the clock edge on which the model counts the byte. An
+  // event control on the model's counters is not woken in Verilator, so they are
+  // compared here.
   realtime bridge_to_pod_at = 0.0;
   realtime bridge_from_pod_at = 0.0;
-  always @(host.usb.bytes_to_pod) bridge_to_pod_at = $realtime;
-  always @(host.usb.bytes_from_pod) bridge_from_pod_at = $realtime;
+  int      bridge_to_pod_seen = 0;
+  int      bridge_from_pod_seen = 0;
+
+  always @(posedge usb_clk) begin
+    #1;
+    if (host.usb.bytes_to_pod != bridge_to_pod_seen) bridge_to_pod_at = $realtime - 1.0;
+    if (host.usb.bytes_from_pod != bridge_from_pod_seen) bridge_from_pod_at = $realtime - 1.0;
+    bridge_to_pod_seen = host.usb.bytes_to_pod;
+    bridge_from_pod_seen = host.usb.bytes_from_pod;
+  end
 
   // traffic
   bit     bridge_loaded = 0;
@@ -52,15 +62,15 @@
       $display("%t bridge: data connection closed", $realtime);
       bridge_done = 1;
     end else if (bridge_idle_wait && bridge_quiet()) begin
-      pod_socket_wait(250);
+      pod_socket_wait(1000);
     end
   end
 
-  // Nothing in flight, no response owed, no command or pause being worked on and no
-  // prototype clock running.
+  // Nothing in flight, no response owed, no command or pause being worked on, and the
+  // traffic, if any, waiting for the host (held, stopped or done).
   function automatic bit bridge_quiet();
     return host.usb.to_pod.size() == 0 && host.usb.from_pod.size() == 0 && pod_socket_busy() == 0
-           && !bridge_command_busy && !runner_busy && !(traffic_started && proto.running && !proto.in_gate);
+           && !bridge_command_busy && !runner_busy && !(traffic_started && traffic_state() == "running");
   endfunction
 
   function automatic string traffic_state();
