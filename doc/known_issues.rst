@@ -476,3 +476,36 @@ Missing tests
      - the queue fills are read through probes of the RTL build, so the R6 and R7
        tests cannot run on the synthesized netlist; Verilator's netlist run is
        two-state and has no delays
+
+Simulation transport
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reason
+   * - the transport on the synthesized netlist
+     - the traffic runner reads ``port_synced`` and ``released_cycle`` of the RTL top
+       level to place its holds, so ``host-sim`` is built from the RTL only
+   * - a full trace ring read in simulation
+     - the simulation gives 11 to 15 µs of simulated time a wall second, so a ring of
+       4,194,304 records (16,777,216 words, 1.34 s at the pins) would take more than a
+       day. The time for a full ring is worked out from the measured rate of a ring of
+       1,220 records (Simulation transport, Readout rate), not run
+   * - flow control against a real FT232H
+     - the kernel socket buffers hold a few kilobytes beyond the model's 1 KB transmit
+       FIFO, so a host that stops reading stalls the pod's writes some kilobytes later
+       than the FT232H alone would. The pod's side of the handshake is the same
+   * - idle ``wait`` mode
+     - each blocking wait gives up after one wall second and lets one USB clock pass,
+       so a host that is silent for a minute moves simulated time by about 1 µs
+   * - history block read rate
+     - a history block of 10,240 words reads at 120 ns (9 core cycles) a word at the
+       pins, against the "about six core cycles a word" of the interface's Host packet
+       protocol section (run record Simulation transport). The cause was not looked
+       into, and the interface text is unchanged
+   * - one scenario a run
+     - the transmitters keep the records of the first scenario loaded, so a second
+       ``scenario`` command is refused, and a test that needs other traffic starts a
+       new simulation

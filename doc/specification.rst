@@ -36,6 +36,7 @@ The device is the LFE5U-85F-8BG381.
    spec/tracking_model
    spec/scenarios
    interface
+   host_sim_transport
    pinout
    floorplan
    design_review
