@@ -17,6 +17,10 @@ LOG_COUNT = 0x0008
 BREAK_COUNT = 0x0009
 RELEASED_LOW = 0x000A
 RELEASED_HIGH = 0x000B
+POST_COUNT = 0x0007
+CAPTURE_STATUS = 0x0030
+CAPTURE_END_LOW = 0x0031
+CAPTURE_END_HIGH = 0x0032
 TRACE_STATUS = 0x0033
 RELEASE_STOP = 0x1
 
@@ -41,6 +45,20 @@ def wait_released(simulation, cycle, limit_ns=100000.0):
     while released(simulation) < cycle:
         if simulation.status("run 1000").time_ns - start > limit_ns:
             raise SimulationError(f"cycle {cycle:010x} not released")
+
+
+# The capture ends at min(c + P, s), with s the last cycle the prototype ran.
+def check_capture_end(simulation, expected_log, post_count, last_run, failures):
+    first_break = min((entry >> 18) & (1 << 40) - 1 for entry in expected_log if entry & 0xF == 1)
+    want = min(first_break + post_count, last_run)
+    poll(simulation, CAPTURE_STATUS, 0x3, 0x2, 400000.0)
+    low = read_register(simulation, CAPTURE_END_LOW)
+    end = (read_register(simulation, CAPTURE_END_HIGH) & 0xFF) << 32 | low
+    verdict = "pass" if end == want else "FAIL"
+    print(f"{verdict}: CAPTURE_END {end:010x}, expected {want:010x} (breakpoint {first_break:010x}, "
+          f"POST_COUNT {post_count}, last cycle run {last_run:010x})")
+    if end != want:
+        failures.append(f"CAPTURE_END {end:010x}, expected {want:010x}")
 
 
 def load_settings(folder):
@@ -72,6 +90,9 @@ def main():
     parser.add_argument("--wrong", action="store_true",
                         help="expect the first breakpoint one cycle later, which must fail")
     parser.add_argument("--idle", default="run", choices=("run", "wait"))
+    parser.add_argument("--period", type=float, default=100.0, help="prototype clock period in ns")
+    parser.add_argument("--post-count", type=int,
+                        help="POST_COUNT in place of the scenario's; the first capture end is then checked")
     parser.add_argument("--log")
     arguments = parser.parse_args()
     settings = load_settings(arguments.scenario)
@@ -92,6 +113,8 @@ def main():
 
         write_register(simulation, TRIGGER_OUT, 0x0000_0307)
         for address, value in settings.get(first, []):
+            if address == POST_COUNT and arguments.post_count is not None:
+                value = arguments.post_count
             write_register(simulation, address, value)
         for port in range(4):
             poll(simulation, 0x0100 + 0x100 * port, 0x60, 0x20, 400000.0)
@@ -100,7 +123,7 @@ def main():
         holds = sorted(cycle for cycle in settings if cycle > first)
         if holds:
             simulation.command(f"hold {holds[0]:x}")
-        status = simulation.status("start 100")
+        status = simulation.status(f"start {arguments.period}")
         print(f"started at {status}")
         stops = 0
         while status.state != "done":
@@ -108,6 +131,8 @@ def main():
             if status.state == "stopped":
                 stops += 1
                 print(f"stop {stops} at {status}")
+                if stops == 1 and arguments.post_count is not None:
+                    check_capture_end(simulation, expected_log, arguments.post_count, status.cycle - 1, failures)
                 simulation.command("run 500")
                 write_register(simulation, CONTROL, RELEASE_STOP)
                 poll(simulation, STATUS, 0x1, 0x0, 20000.0, 100)

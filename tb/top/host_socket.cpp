@@ -229,10 +229,12 @@ void pod_socket_poll() {
 
 int pod_socket_closed() { return data_closed ? 1 : 0; }
 
-// Host bytes received and not yet handed on, or pod bytes not yet sent, or a
-// response not yet complete.
+// Host bytes received and not yet handed on, pod bytes not yet sent, a response not
+// yet complete, or a control line read from the socket and not yet taken. Without the
+// last, a line read in the same clock as the idle test waits out the idle timeout.
 int pod_socket_busy() {
-    return receive_head != receive_count || send_count > 0 || owed > 0 ? 1 : 0;
+    bool line_waiting = control_input.find('\n') != std::string::npos;
+    return receive_head != receive_count || send_count > 0 || owed > 0 || line_waiting ? 1 : 0;
 }
 
 // Next complete control line without its end of line, or "" when none.
