@@ -51,8 +51,8 @@ the FT232H's own buffer size, and moves every byte the pod has written to the so
 far as the socket takes it. Bytes the socket does not take stay in the model's transmit
 FIFO, whose ``TXE#`` rises when it holds 1,024 bytes and then stays high for two clocks
 at least, as the pod's bridge expects. The sockets' kernel buffers are set to 4 KB, so
-a host that stops reading stalls the pod's writes after a few kilobytes, exactly as a
-full FT232H would. The pod's ``RXF#``/``RD#`` and ``TXE#``/``WR#`` handshakes are the
+a host that stops reading stalls the pod's writes after a few kilobytes, and the pod
+then sees ``TXE#`` high as it would at a full FT232H. The pod's ``RXF#``/``RD#`` and ``TXE#``/``WR#`` handshakes are the
 only flow control, and the model's interface timing checks stay on.
 
 Time
@@ -73,8 +73,8 @@ sockets whenever it is otherwise idle: no byte in either FIFO or in the bridge, 
 response byte still owed to the host, no control command in progress, no pause of the
 traffic runner being worked on, and no prototype clock running. Time then passes only
 while the host has a command in flight, while a ``run`` or ``wait`` command lasts, or
-while the prototype runs, so a host test gives the same simulated times however fast
-the host is. The bridge counts owed response bytes from the opcodes it hands on (one
+while the prototype runs. The time a host spends between commands while the traffic
+is held, stopped or done, or before it starts, then costs no simulated time. The bridge counts owed response bytes from the opcodes it hands on (one
 byte for a write and a no-operation, five for a register read, one plus four a word for
 a block read, one for any other opcode). A command that the pod never answers keeps the
 simulation running, so the host's time-out in simulated time still fires. Each blocking
@@ -183,7 +183,7 @@ there, waits until ``RELEASED`` shows the cycle before, writes the settings and 
 the hold on. In outline::
 
   scenario tests/cases/traffic/acceptance
-  (write the settings of cycle 1000, CONTROL bit 2 last)
+  (write the 213 settings of cycle 1000 in the file's order, as the scripted run does)
   hold 15b5
   start
   run 5000                     (repeated until the state is stopped, held or done)
@@ -193,8 +193,8 @@ the hold on. In outline::
   ...
   resume
 
-In the run of the record the three stops came at cycles ``15a7``, ``165d`` and
-``1736``, six or seven cycles after their breakpoints at 10 MHz, and the breakpoint log
+In the run of the record the three stops came with cycles ``15a7``, ``165d`` and
+``1736`` in progress, six cycles after their breakpoints at 10 MHz, and the breakpoint log
 (19 entries), ``LOG_COUNT`` and ``BREAK_COUNT`` equal the model's. A ``hold`` at
 ``c + 5`` of a breakpoint at ``c`` does what ``+stop_hold=4`` does for the scripted
 run, so that the capture end does not depend on the stop time.
@@ -207,7 +207,13 @@ A slow prototype clock with ``POST_COUNT`` beyond the stop takes ``start 1000`` 
 or ``period 1000`` at any point. At 1 MHz the stop comes one or two cycles after the
 breakpoint, so the capture ends at the last cycle the prototype ran, once the stop
 acknowledge has been high for 1,024 core cycles with no record on any live link, and
-``CAPTURE_END`` gives that cycle.
+``CAPTURE_END`` gives that cycle. ``make -C tb/top host-sim-slow-stop`` runs the
+acceptance traffic so with ``POST_COUNT`` 100. The first breakpoint is at ``15a1``,
+the prototype stops with ``15a2`` in progress, and ``CAPTURE_END`` reads ``15a1``. Its
+twin expects ``c + P`` (``1605``) and must fail.
+
+The same test in ``wait`` mode (``host_sim_acceptance.py --idle wait``) gives the same
+stops and log.
 
 ``tb/top/host_sim.py`` starts the binary, connects both connections and has the three
 packet commands as functions. ``make -C tb/top host-sim-smoke`` reads ``ID`` and

@@ -505,6 +505,9 @@ Simulation transport
        pins, against the "about six core cycles a word" of the interface's Host packet
        protocol section (run record Simulation transport). The cause was not looked
        into, and the interface text is unchanged
+   * - control commands without a test
+     - ``period``, ``pull``, ``restore`` and ``trigger`` were tried once by hand
+       (Simulation transport record), and no committed test runs them
    * - one scenario a run
      - the transmitters keep the records of the first scenario loaded, so a second
        ``scenario`` command is refused, and a test that needs other traffic starts a

@@ -20,7 +20,7 @@ VERILATE := cd $(ROOT) && verilator --binary --timing -j $(JOBS) --timescale 1ns
 
 .PHONY: full-seeds self-test loopback loopback-negative oracle oracle-negative contention-negative four-state-self-test pod run \
         smoke full negative four-state coverage coverage-negative coverage-return-arms netlist-smoke netlist-flash summary clean \
-        reset-tests user-tests rates acceptance-long host-sim host-sim-smoke host-sim-rates host-sim-acceptance
+        reset-tests user-tests rates acceptance-long host-sim host-sim-smoke host-sim-rates host-sim-acceptance host-sim-slow-stop
 
 # models and harness without the RTL
 
@@ -144,6 +144,18 @@ host-sim-acceptance: host-sim
 	grep -q "FAIL: breakpoint log: 1 missing, 1 extra" $(BUILD)/host/acceptance_wrong.out \
 	  || { cat $(BUILD)/host/acceptance_wrong.out; echo "moved breakpoint run failed for another reason"; exit 1; }
 	@echo "host-sim-acceptance twin failed as it should: $$(grep FAIL $(BUILD)/host/acceptance_wrong.out)"
+
+# The same at a 1 MHz prototype clock with POST_COUNT beyond the stop: the first capture
+# must end at the last cycle the prototype ran. The twin expects c + P and must fail.
+host-sim-slow-stop: host-sim
+	$(PYTHON) $(ROOT)/tb/top/host_sim_acceptance.py --binary $(HOST_SIM) --period 1000 --post-count 100 \
+	  --log $(BUILD)/host/slow_stop.log
+	if $(PYTHON) $(ROOT)/tb/top/host_sim_acceptance.py --binary $(HOST_SIM) --period 1000 --post-count 100 \
+	    --wrong-capture --log $(BUILD)/host/slow_stop_wrong.log > $(BUILD)/host/slow_stop_wrong.out 2>&1; then \
+	  cat $(BUILD)/host/slow_stop_wrong.out; echo "capture end c + P expected and passed"; exit 1; fi
+	grep -q "FAIL: CAPTURE_END 00000015a1, expected 0000001605" $(BUILD)/host/slow_stop_wrong.out \
+	  || { cat $(BUILD)/host/slow_stop_wrong.out; echo "capture end twin failed for another reason"; exit 1; }
+	@echo "host-sim-slow-stop twin failed as it should: $$(grep -m1 FAIL $(BUILD)/host/slow_stop_wrong.out)"
 
 # Simulated time per wall second and block read rates at the FT232H pins.
 host-sim-rates: host-sim

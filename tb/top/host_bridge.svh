@@ -102,7 +102,7 @@
       return;
     end
     pod_socket_accept();
-    $display("%t bridge: data connection open, idle %s", $realtime, bridge_idle_wait ? "wait" : "run");
+    $display("%t bridge: data connection open, idle %s", $realtime, idle);
     bridge_open = 1;
     fork bridge_control(); join_none
     wait (bridge_done);

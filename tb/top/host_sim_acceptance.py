@@ -93,6 +93,8 @@ def main():
     parser.add_argument("--period", type=float, default=100.0, help="prototype clock period in ns")
     parser.add_argument("--post-count", type=int,
                         help="POST_COUNT in place of the scenario's; the first capture end is then checked")
+    parser.add_argument("--wrong-capture", action="store_true",
+                        help="expect the first capture to end at c + P whatever the stop, which must fail")
     parser.add_argument("--log")
     arguments = parser.parse_args()
     settings = load_settings(arguments.scenario)
@@ -132,7 +134,8 @@ def main():
                 stops += 1
                 print(f"stop {stops} at {status}")
                 if stops == 1 and arguments.post_count is not None:
-                    check_capture_end(simulation, expected_log, arguments.post_count, status.cycle - 1, failures)
+                    last_run = status.cycle - 1 if not arguments.wrong_capture else 1 << 40
+                    check_capture_end(simulation, expected_log, arguments.post_count, last_run, failures)
                 simulation.command("run 500")
                 write_register(simulation, CONTROL, RELEASE_STOP)
                 poll(simulation, STATUS, 0x1, 0x0, 20000.0, 100)

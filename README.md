@@ -75,7 +75,7 @@ Not met, in short (each with its reason in `doc/known_issues.rst`):
 | `make -C tb/top acceptance-long SEEDS="1 2 3 4 5"` | the acceptance traffic over 10,400 prototype cycles per generator seed |
 | `make -C tb/top rates` | the stated rates: 10,400 cycles of every channel busy, trace rate and SDRAM efficiency |
 | `make -C tb/top coverage`, `netlist-smoke` | line coverage of the full list per unit and file, the smoke list on the synthesized netlist |
-| `make -C tb/top host-sim`, `host-sim-smoke`, `host-sim-acceptance`, `host-sim-rates` | the top level with the simulation transport for host software (`doc/host_sim_transport.rst`), its ID and VERSION smoke test, the acceptance traffic driven through it, and its speed and readout rates |
+| `make -C tb/top host-sim`, `host-sim-smoke`, `host-sim-acceptance`, `host-sim-slow-stop`, `host-sim-rates` | the top level with the simulation transport for host software (`doc/host_sim_transport.rst`), its ID and VERSION smoke test, the acceptance traffic driven through it at 10 and 1 MHz, and its speed and readout rates |
 | `make pins-routed`, `make dq7-margin`, `make io-paths`, `make hold`, `make cdc` | checks on the latest routed image of seed `SEED` |
 | `make paths SEED=n CLOCK=c`, `make routed-paths` | the longest estimated or routed register-to-register paths of one clock |
 
