@@ -8,13 +8,17 @@ import subprocess
 import sys
 
 
-def digest(paths, command, versions):
+def digest(paths, command, versions, build):
+    # The build folder's own location is left out of the key, so that a clone elsewhere,
+    # or a build folder linked from another place, reuses or rebuilds on content alone.
+    root = os.path.realpath(build) + os.sep
     h = hashlib.sha256()
     for path in paths:
-        h.update(path.encode())
+        name = path.replace(root, 'build' + os.sep) if os.path.isabs(path) else path
+        h.update(name.encode())
         with open(path, 'rb') as f:
             h.update(hashlib.sha256(f.read()).digest())
-    h.update(command.encode())
+    h.update(command.replace(root, 'build' + os.sep).encode())
     for version in versions:
         out = subprocess.run(version, shell=True, capture_output=True, text=True)
         if out.returncode != 0:
@@ -55,7 +59,7 @@ def main():
         paths.extend(matches)
     paths = sorted(set(paths))
 
-    key = digest(paths, command, args.version)
+    key = digest(paths, command, args.version, args.build)
     stage_dir = os.path.join(args.build, args.name, key)
     latest = os.path.join(args.build, args.name, 'latest')
     done = os.path.join(stage_dir, '.done')
