@@ -3,8 +3,10 @@
 // Host writes to settings go out on the settings bus and into a block RAM mirror,
 // and reads of settings come back from the mirror, so the read multiplexer only
 // covers status and counters. After reset the bank walks the mirror once to load
-// every reset value and holds the host off until it is done. Register reads answer
-// two clocks after the request, block reads three.
+// every reset value and holds the host off until it is done. A register read is
+// decoded into select flags, which are registered before they pick the mirror word,
+// a status word or a port, so a read answers three clocks after the request, as a
+// block word does.
 module regbank
   import pod_pkg::*;
 (
@@ -232,8 +234,69 @@ module regbank
   always_ff @(posedge clk)
     if (mirror_write) mirror[mirror_write_index] <= mirror_write_data;
 
+  // read decode
+  // A read is decoded into flags in the clock of the request and selects from the
+  // registered flags in the next, because the decode and the selects it drives are
+  // spread over the die. Writes are still decoded and taken in one clock.
+  typedef enum int {
+    S_ID, S_VERSION, S_STATUS, S_LOG_COUNT, S_BREAK_COUNT, S_RELEASED_LOW, S_RELEASED_HIGH,
+    S_LATE_COUNT, S_DEADLINES, S_SEQ_DROPS, S_FLASH_CONTROL, S_FLASH_DATA, S_CAPTURE,
+    S_END_LOW, S_END_HIGH, S_TRACE_STATUS, S_TRACE_STORED, STATUS_REGISTERS
+  } status_register;
+
+  logic [STATUS_REGISTERS-1:0] status_decode;
+
+  always_comb begin
+    status_decode = '0;
+    case (reg_address)
+      A_ID:            status_decode[S_ID]            = 1'b1;
+      A_VERSION:       status_decode[S_VERSION]       = 1'b1;
+      A_STATUS:        status_decode[S_STATUS]        = 1'b1;
+      A_LOG_COUNT:     status_decode[S_LOG_COUNT]     = 1'b1;
+      A_BREAK_COUNT:   status_decode[S_BREAK_COUNT]   = 1'b1;
+      A_RELEASED_LOW:  status_decode[S_RELEASED_LOW]  = 1'b1;
+      A_RELEASED_HIGH: status_decode[S_RELEASED_HIGH] = 1'b1;
+      A_LATE_COUNT:    status_decode[S_LATE_COUNT]    = 1'b1;
+      A_DEADLINES:     status_decode[S_DEADLINES]     = 1'b1;
+      A_SEQ_DROPS:     status_decode[S_SEQ_DROPS]     = 1'b1;
+      A_FLASH_CONTROL: status_decode[S_FLASH_CONTROL] = 1'b1;
+      A_FLASH_DATA:    status_decode[S_FLASH_DATA]    = 1'b1;
+      A_CAPTURE:       status_decode[S_CAPTURE]       = 1'b1;
+      A_END_LOW:       status_decode[S_END_LOW]       = 1'b1;
+      A_END_HIGH:      status_decode[S_END_HIGH]      = 1'b1;
+      A_TRACE_STATUS:  status_decode[S_TRACE_STATUS]  = 1'b1;
+      A_TRACE_STORED:  status_decode[S_TRACE_STORED]  = 1'b1;
+      default: ;
+    endcase
+  end
+
+  logic                        read_1;
+  logic                        port_word_1;
+  logic                        from_mirror_1;
+  logic [STATUS_REGISTERS-1:0] status_select_1;
+  logic [9:0]                  mirror_index_1;
+  logic [9:0]                  port_address_1;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      read_1          <= 1'b0;
+      port_word_1     <= 1'b0;
+      from_mirror_1   <= 1'b0;
+      status_select_1 <= '0;
+    end else begin
+      read_1          <= reg_read;
+      port_word_1     <= is_port_word(reg_address);
+      from_mirror_1   <= is_mirrored(reg_address);
+      status_select_1 <= status_decode;
+    end
+
+  always_ff @(posedge clk) begin
+    mirror_index_1 <= mirror_index(reg_address[15:8], reg_address[7:0]);
+    port_address_1 <= reg_address[9:0];
+  end
+
   always_ff @(posedge clk)
-    mirror_q <= mirror[mirror_index(reg_address[15:8], reg_address[7:0])];
+    mirror_q <= mirror[mirror_index_1];
 
   // settings bus and CONTROL pulses
   always_ff @(posedge clk or negedge rst_n)
@@ -291,30 +354,31 @@ module regbank
     status_word[22]    = usb_fault_sync;
   end
 
+  logic [STATUS_REGISTERS-1:0][31:0] status_input;
+
+  assign status_input[S_ID]            = ID_VALUE;
+  assign status_input[S_VERSION]       = VERSION_VALUE;
+  assign status_input[S_STATUS]        = status_word;
+  assign status_input[S_LOG_COUNT]     = log_count;
+  assign status_input[S_BREAK_COUNT]   = break_count;
+  assign status_input[S_RELEASED_LOW]  = released_cycle[31:0];
+  assign status_input[S_RELEASED_HIGH] = {24'd0, released_high};
+  assign status_input[S_LATE_COUNT]    = late_count;
+  assign status_input[S_DEADLINES]     = deadline_count;
+  assign status_input[S_SEQ_DROPS]     = drop_count;
+  assign status_input[S_FLASH_CONTROL] = flash_control;
+  assign status_input[S_FLASH_DATA]    = flash_data;
+  assign status_input[S_CAPTURE]       = {30'd0, capture_frozen, capture_waiting};
+  assign status_input[S_END_LOW]       = capture_end_cycle[31:0];
+  assign status_input[S_END_HIGH]      = {24'd0, end_high};
+  assign status_input[S_TRACE_STATUS]  = trace_status;
+  assign status_input[S_TRACE_STORED]  = trace_stored;
+
+  // one-hot AND-OR
   always_comb begin
     status_value = '0;
-    if (!is_port_block(reg_address[15:8])) begin
-      case (reg_address)
-        A_ID:            status_value = ID_VALUE;
-        A_VERSION:       status_value = VERSION_VALUE;
-        A_STATUS:        status_value = status_word;
-        A_LOG_COUNT:     status_value = log_count;
-        A_BREAK_COUNT:   status_value = break_count;
-        A_RELEASED_LOW:  status_value = released_cycle[31:0];
-        A_RELEASED_HIGH: status_value = {24'd0, released_high};
-        A_LATE_COUNT:    status_value = late_count;
-        A_DEADLINES:     status_value = deadline_count;
-        A_SEQ_DROPS:     status_value = drop_count;
-        A_FLASH_CONTROL: status_value = flash_control;
-        A_FLASH_DATA:    status_value = flash_data;
-        A_CAPTURE:       status_value = {30'd0, capture_frozen, capture_waiting};
-        A_END_LOW:       status_value = capture_end_cycle[31:0];
-        A_END_HIGH:      status_value = {24'd0, end_high};
-        A_TRACE_STATUS:  status_value = trace_status;
-        A_TRACE_STORED:  status_value = trace_stored;
-        default:         status_value = '0;
-      endcase
-    end
+    for (int k = 0; k < STATUS_REGISTERS; k++)
+      status_value |= {32{status_select_1[k]}} & status_input[k];
   end
 
   // Reading RELEASED_LOW keeps the top byte of the same sample for RELEASED_HIGH,
@@ -322,19 +386,19 @@ module regbank
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       released_high <= '0;
-    else if (reg_read && reg_address == A_RELEASED_LOW)
+    else if (read_1 && status_select_1[S_RELEASED_LOW])
       released_high <= released_cycle[39:32];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       end_high <= '0;
-    else if (reg_read && reg_address == A_END_LOW)
+    else if (read_1 && status_select_1[S_END_LOW])
       end_high <= capture_end_cycle[39:32];
 
   // read pipeline
-  logic        read_1;
-  logic        from_mirror_1;
-  logic [31:0] status_1;
+  logic        read_2;
+  logic        from_mirror_2;
+  logic [31:0] status_2;
 
   logic port_word_wait;
   logic port_block_wait;
@@ -343,16 +407,16 @@ module regbank
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      read_1        <= 1'b0;
-      from_mirror_1 <= 1'b0;
-      status_1      <= '0;
+      read_2        <= 1'b0;
+      from_mirror_2 <= 1'b0;
+      status_2      <= '0;
       reg_rdata     <= '0;
     end else begin
-      read_1        <= reg_read && !is_port_word(reg_address);
-      from_mirror_1 <= is_mirrored(reg_address);
-      status_1      <= status_value;
-      if (read_1)
-        reg_rdata <= from_mirror_1 ? mirror_q : status_1;
+      read_2        <= read_1 && !port_word_1;
+      from_mirror_2 <= from_mirror_1;
+      status_2      <= status_value;
+      if (read_2)
+        reg_rdata <= from_mirror_2 ? mirror_q : status_2;
       else if (port_word_wait && reply_valid)
         reg_rdata <= reply_data;
     end
@@ -370,7 +434,7 @@ module regbank
       write_1 <= reg_write && reg_address != A_FLASH_DATA;
       if (reg_write && reg_address == A_FLASH_DATA) flash_wait <= 1'b1;
       else if (flash_wait && set_write == 1'b0 && !flash_busy) flash_wait <= 1'b0;
-      reg_ack <= read_1 || write_1 || (flash_wait && !set_write && !flash_busy) ||
+      reg_ack <= read_2 || write_1 || (flash_wait && !set_write && !flash_busy) ||
                  (port_word_wait && reply_valid);
     end
 
@@ -411,19 +475,19 @@ module regbank
       reply_valid <= port_reply_valid;
       reply_data  <= port_reply_data;
 
-      port_read <= (reg_read && is_port_word(reg_address)) || history_read || histogram_read;
-      if (reg_read) begin
+      port_read <= (read_1 && port_word_1) || history_read || histogram_read;
+      if (read_1) begin
         port_read_space   <= 2'd0;
-        port_read_port    <= reg_address[9:8] - 2'd1;
-        port_read_address <= {6'd0, reg_address[7:0]};
+        port_read_port    <= port_address_1[9:8] - 2'd1;
+        port_read_address <= {6'd0, port_address_1[7:0]};
       end else if (block_read) begin
         port_read_space   <= histogram_read ? 2'd2 : 2'd1;
         port_read_port    <= histogram_read ? 2'(block_space - 8'd5) : 2'(block_space - 8'd1);
         port_read_address <= block_address[13:0];
       end
 
-      if (reg_read && is_port_word(reg_address)) port_word_wait <= 1'b1;
-      else if (reply_valid)                        port_word_wait <= 1'b0;
+      if (read_1 && port_word_1) port_word_wait <= 1'b1;
+      else if (reply_valid)      port_word_wait <= 1'b0;
 
       if (history_read || histogram_read) port_block_wait <= 1'b1;
       else if (reply_valid)               port_block_wait <= 1'b0;

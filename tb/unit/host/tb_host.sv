@@ -309,6 +309,57 @@ module tb_host;
     end
   endtask
 
+  // parser request to answer
+  // Clocks from the parser's request to the answer it sees, as Interface, Host packet
+  // protocol, Response timing gives them. A port word and a FLASH_DATA write wait for
+  // the port or the transfer and are only checked for one answer each.
+  localparam int READ_ANSWER  = 5;
+  localparam int WRITE_ANSWER = 4;
+
+  function automatic logic answered_by_port(input logic [15:0] address);
+    return address[15:8] >= 8'd1 && address[15:8] <= 8'(PORTS) && is_port_register(14'(address[7:0]));
+  endfunction
+
+  int          core_clock = 0;
+  bit          request_open = 0;
+  bit          request_is_read;
+  logic [15:0] request_address;
+  int          request_clock;
+  int          timed_reads = 0, timed_writes = 0, other_answers = 0;
+
+  always @(posedge clk) begin
+    core_clock++;
+    if (!dut.proto_rst_n) begin
+      request_open = 0;
+    end else begin
+      if (dut.reg_ack) begin
+        if (!request_open) begin
+          check(0, "register answer with no request open");
+        end else if (request_is_read && !answered_by_port(request_address)) begin
+          timed_reads++;
+          check(core_clock - request_clock == READ_ANSWER,
+                $sformatf("read %h answered %0d clocks after the request, expected %0d",
+                          request_address, core_clock - request_clock, READ_ANSWER));
+        end else if (!request_is_read && request_address != 16'h0021) begin
+          timed_writes++;
+          check(core_clock - request_clock == WRITE_ANSWER,
+                $sformatf("write %h answered %0d clocks after the request, expected %0d",
+                          request_address, core_clock - request_clock, WRITE_ANSWER));
+        end else begin
+          other_answers++;
+        end
+        request_open = 0;
+      end
+      if (dut.proto_read || dut.proto_write) begin
+        check(!request_open, $sformatf("request %h while %h is open", dut.proto_address, request_address));
+        request_open    = 1;
+        request_is_read = dut.proto_read;
+        request_address = dut.proto_address;
+        request_clock   = core_clock;
+      end
+    end
+  end
+
   task automatic send_write(input logic [15:0] address, input logic [31:0] data);
     ft.push(8'h01);
     ft.push(address[7:0]); ft.push(address[15:8]);
@@ -698,6 +749,10 @@ module tb_host;
     check(dut.order_fault == 1'b0, "order fault");
     check(stray_requests == 0, $sformatf("%0d stray port requests", stray_requests));
     check(ft.from_pod_count == seen, $sformatf("%0d unexpected bytes", ft.from_pod_count - seen));
+    check(!request_open, "register request left open");
+    check(timed_reads > 0 && timed_writes > 0, "no register answer timed");
+    $display("register answers: %0d reads in %0d clocks, %0d writes in %0d, %0d port words and flash transfers",
+             timed_reads, READ_ANSWER, timed_writes, WRITE_ANSWER, other_answers);
 
     if (errors == 0) $display("PASS tb_host");
     else             $display("FAIL tb_host: %0d errors", errors);
