@@ -1,8 +1,8 @@
 #!/bin/sh
 # Host bridge development tests in Icarus and Verilator
 #
-# Every run must print its PASS line, and the run with a planted wrong expectation
-# must fail on the planted check alone. A missing tool, a failed build, a crash or a
+# Every run must print its PASS line, and the runs with a planted wrong expectation
+# or an earlier read time must fail on that check alone. A missing tool, a failed build, a crash or a
 # time-out fails the script.
 set -u
 
@@ -52,6 +52,18 @@ planted() {
   fi
 }
 
+answer_twin() {
+  # the twin expecting release 2.0's read time must fail on read timing alone
+  if grep -q "FAIL read .* answered 5 clocks after the request, expected 4" "$1" &&
+     grep -q "^FAIL tb_host: [0-9]* errors" "$1" &&
+     ! grep "FAIL" "$1" | grep -v "answered 5 clocks after the request, expected 4" |
+       grep -qv "^FAIL tb_host: "; then
+    echo "ok   $1 (read time twin fails on its expectation)"
+  else
+    fail "$1 (read time twin did not fail on read timing alone)"
+  fi
+}
+
 built() {
   # built LOG: report a failed build with its first errors
   if [ "$2" -ne 0 ]; then
@@ -75,6 +87,8 @@ expect PASS "$out/host_icarus.log"
 timeout $limit vvp -n "$out/host.vvp" +plant_wrong > "$out/host_icarus_planted.log" 2>&1
 expect FAIL "$out/host_icarus_planted.log"
 planted "$out/host_icarus_planted.log"
+timeout $limit vvp -n "$out/host.vvp" +read_answer=4 > "$out/host_icarus_answer.log" 2>&1
+answer_twin "$out/host_icarus_answer.log"
 
 # Verilator
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_async_fifo \

@@ -320,6 +320,10 @@ module tb_host;
     return address[15:8] >= 8'd1 && address[15:8] <= 8'(PORTS) && is_port_register(14'(address[7:0]));
   endfunction
 
+  // +read_answer=N is the twin that expects another read time
+  int          read_answer = READ_ANSWER;
+  initial void'($value$plusargs("read_answer=%d", read_answer));
+
   int          core_clock = 0;
   bit          request_open = 0;
   bit          request_is_read;
@@ -337,9 +341,9 @@ module tb_host;
           check(0, "register answer with no request open");
         end else if (request_is_read && !answered_by_port(request_address)) begin
           timed_reads++;
-          check(core_clock - request_clock == READ_ANSWER,
+          check(core_clock - request_clock == read_answer,
                 $sformatf("read %h answered %0d clocks after the request, expected %0d",
-                          request_address, core_clock - request_clock, READ_ANSWER));
+                          request_address, core_clock - request_clock, read_answer));
         end else if (!request_is_read && request_address != 16'h0021) begin
           timed_writes++;
           check(core_clock - request_clock == WRITE_ANSWER,
@@ -752,7 +756,7 @@ module tb_host;
     check(!request_open, "register request left open");
     check(timed_reads > 0 && timed_writes > 0, "no register answer timed");
     $display("register answers: %0d reads in %0d clocks, %0d writes in %0d, %0d port words and flash transfers",
-             timed_reads, READ_ANSWER, timed_writes, WRITE_ANSWER, other_answers);
+             timed_reads, read_answer, timed_writes, WRITE_ANSWER, other_answers);
 
     if (errors == 0) $display("PASS tb_host");
     else             $display("FAIL tb_host: %0d errors", errors);
