@@ -67,6 +67,38 @@ A history or histogram block read takes about six core cycles a word, and a trac
 as long as the SDRAM controller needs to stream the word, so every block read is
 answered at the USB rate only once the words flow.
 
+Response timing
+~~~~~~~~~~~~~~~
+
+The pod takes one command at a time and queues its whole response before it reads the
+next opcode, so the responses keep the order of the commands whatever each one waits
+for. Inside the pod a command becomes one request from the packet parser to the
+register bank, and the table gives the core cycles from that request to the answer
+that the parser sees. The response bytes then cross to the USB clock and leave at the
+rate that the FT232H takes them.
+
+.. list-table:: Request to answer at the packet parser, in core cycles
+   :header-rows: 1
+
+   * - Access
+     - Core cycles
+   * - register read, except the port words
+     - 5
+   * - register write, except ``FLASH_DATA``
+     - 4
+   * - block read word from the breakpoint log or past the end of a space
+     - 5
+   * - port word (port offsets ``0x00`` to ``0x07`` and ``0x90`` to ``0x9C``), history,
+       histogram or trace word
+     - when the port or the trace readout has the word
+   * - ``FLASH_DATA`` write
+     - when the SPI transfer has ended
+
+A register read takes one core cycle more than a write, because the bank registers the
+decoded read address before it selects a status word, a mirrored setting or a port. A
+status or counter register returns the value it holds two core cycles after the
+request.
+
 Registers
 ---------
 

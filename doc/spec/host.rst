@@ -240,9 +240,9 @@ An unknown opcode, including ``0x00``, is answered with ``0xFF`` and the next by
 taken as an opcode.
 
 Requests to the register bank and its answers each pass a register stage beside the
-parser, because the bank's decoders and read multiplexers are spread over the die. A
-register read or write is therefore answered to the parser four clocks after it makes
-the request, and a block word five clocks after the fetch.
+parser, because the bank's decoders and read multiplexers are spread over the die.
+Each adds a clock to every answer, and the times that result at the parser are those
+of Interface, Host packet protocol, Response timing.
 
 A block read keeps one word in the byte serializer and up to two words ahead of it.
 The bank serves one block word at a time, so one fetch is in flight, and the next
@@ -262,7 +262,7 @@ Register bank
    * - Access
      - Answer
    * - register read
-     - 2 clocks after the request
+     - 3 clocks after the request, the first taken by the registered decode
    * - register write
      - on the settings bus 1 clock after the request, answered 2 clocks after
    * - ``FLASH_DATA`` write
@@ -290,9 +290,10 @@ during the walk.
 Status registers
 ~~~~~~~~~~~~~~~~
 
-The R registers come through a multiplexer of their own. Inputs are sampled in the
-clock of the request, so a counter that increments in that clock reads its value
-before the increment. A read of ``RELEASED_LOW`` also keeps bits 39 to 32 of the same
+The R registers come through a multiplexer of their own, selected by one registered
+flag each. Inputs are sampled in the clock after the request, when the flags are
+ready, so a counter that increments in that clock reads its value before the
+increment. A read of ``RELEASED_LOW`` also keeps bits 39 to 32 of the same
 sample, and ``RELEASED_HIGH`` returns the kept byte, so the pair reads one 40-bit
 value when read low word first. The port status and counter words arrive as one
 flat vector, ``port_registers``, in which word ``8p + o`` is port ``p``'s register at
