@@ -40,6 +40,27 @@ module flash_spi (
   assign flash_control = {23'd0, flash_busy, 5'd0, length, select};
   assign flash_data    = received;
 
+  // bus decode
+  // The decode is registered before it enables anything, because the enables sit
+  // beside the register bank's read multiplexer while the decode shares logic with
+  // the global settings. A write therefore takes effect one clock later than a
+  // global setting, which the bank allows for before it looks at flash_busy.
+  logic        control_write;
+  logic        data_write;
+  logic [31:0] write_data;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      control_write <= 1'b0;
+      data_write    <= 1'b0;
+    end else begin
+      control_write <= set_write && set_address == A_FLASH_CONTROL;
+      data_write    <= set_write && set_address == A_FLASH_DATA;
+    end
+
+  always_ff @(posedge clk)
+    write_data <= set_data;
+
   // Phases 0 and 1 hold SCK low with the bit on MOSI, phases 2 and 3 hold it high.
   // MISO is taken at the end of phase 3, just before SCK falls again.
   always_ff @(posedge clk or negedge rst_n)
@@ -56,20 +77,20 @@ module flash_spi (
       sck_q      <= 1'b0;
       mosi_q     <= 1'b0;
     end else begin
-      if (set_write && set_address == A_FLASH_CONTROL) begin
-        select <= set_data[0];
-        length <= set_data[2:1];
+      if (control_write) begin
+        select <= write_data[0];
+        length <= write_data[2:1];
       end
 
       if (!flash_busy) begin
-        if (set_write && set_address == A_FLASH_DATA) begin
-          send_bytes <= set_data;
+        if (data_write) begin
+          send_bytes <= write_data;
           received   <= '0;
           flash_busy <= 1'b1;
           phase      <= '0;
           bit_index  <= 3'd7;
           byte_index <= '0;
-          mosi_q     <= set_data[7];
+          mosi_q     <= write_data[7];
         end
       end else begin
         phase <= phase + 1'b1;

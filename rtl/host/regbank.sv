@@ -422,20 +422,27 @@ module regbank
     end
 
   // write completion; a FLASH_DATA write completes when its transfer has ended
+  // The flash master registers its bus decode, so flash_busy rises two clocks after
+  // set_write, and the bank does not look at it before then.
   logic write_1;
   logic flash_wait;
+  logic set_write_1;
+  logic flash_done;
+
+  assign flash_done = flash_wait && !set_write && !set_write_1 && !flash_busy;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      write_1    <= 1'b0;
-      flash_wait <= 1'b0;
-      reg_ack    <= 1'b0;
+      write_1     <= 1'b0;
+      flash_wait  <= 1'b0;
+      set_write_1 <= 1'b0;
+      reg_ack     <= 1'b0;
     end else begin
-      write_1 <= reg_write && reg_address != A_FLASH_DATA;
+      write_1     <= reg_write && reg_address != A_FLASH_DATA;
+      set_write_1 <= set_write;
       if (reg_write && reg_address == A_FLASH_DATA) flash_wait <= 1'b1;
-      else if (flash_wait && set_write == 1'b0 && !flash_busy) flash_wait <= 1'b0;
-      reg_ack <= read_2 || write_1 || (flash_wait && !set_write && !flash_busy) ||
-                 (port_word_wait && reply_valid);
+      else if (flash_done)                          flash_wait <= 1'b0;
+      reg_ack <= read_2 || write_1 || flash_done || (port_word_wait && reply_valid);
     end
 
   // block reads: the log in two clocks, port spaces when the port answers, the trace
