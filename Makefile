@@ -5,7 +5,7 @@ VENV   := build/venv
 PY     := $(VENV)/bin/python
 export TMPDIR ?= /tmp
 
-.PHONY: test venv pytest model pins expected tbself host-unit seq-unit trace-unit history-unit lint sim sim4 synth pnr pack full clean lut-bar
+.PHONY: test venv pytest model pins expected tbself host-unit host-ooc seq-unit trace-unit history-unit lint sim sim4 synth pnr pack full clean lut-bar
 
 # The checks are independent, so they run side by side. Verilator builds take
 # JOBS compile jobs each.
@@ -63,6 +63,12 @@ sim:
 host-unit:
 	sh tb/unit/host/run.sh
 	bash tb/unit/fill/run.sh
+
+# host bridge out of context on one commit's RTL, the seeds side by side; not in CI
+HOST_OOC_COMMIT ?= HEAD
+HOST_OOC_SEEDS ?= 1 2 3 4
+host-ooc:
+	bash tb/unit/host/ooc.sh $(HOST_OOC_COMMIT) build/host-ooc/$(HOST_OOC_COMMIT) $(HOST_OOC_SEEDS)
 
 seq-unit:
 	$(MAKE) -C tb/unit/seq all

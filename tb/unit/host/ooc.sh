@@ -73,7 +73,7 @@ for seed in "$@"; do
     elif ! echo "$line" | grep -q "(PASS at"; then
       verdict="FAIL ($clock missed)"
     fi
-    echo "seed $seed $clock: ${line#Info: }"
+    echo "seed $seed $clock: $(echo "$line" | sed 's/^[A-Za-z]*: *//')"
   done
   grep -E "Max delay posedge" "$log" 2>/dev/null | sed "s/^Info: /seed $seed crossing: /" || true
   for clock in clk usb_clk; do
