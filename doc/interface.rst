@@ -445,7 +445,8 @@ master runs SPI mode 0 at a quarter of the core clock, with the clock on CCLK th
 
 A global setting takes its new value in the second core cycle after the register bank
 sees the write, and a port setting in the third, because each port's settings have a
-register stage of their own on the way across the die.
+register stage of their own on the way across the die. The flash master also acts on
+a write to ``FLASH_CONTROL`` or ``FLASH_DATA`` in the third.
 A setting changed while traffic flows applies from some event in that core cycle;
 the host is expected to change conditions with the sequencer disarmed.
 

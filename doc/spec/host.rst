@@ -328,6 +328,12 @@ runs SPI mode 0 at a quarter of the core clock (18.75 MHz), and MISO is sampled 
 the last core clock before SCK falls, two core clocks after it rose. The host drives
 the flash command by command through two registers.
 
+The master registers its decode of the settings bus before the decode enables any of
+its registers, because those registers sit beside the bank's read multiplexer while
+the decode shares logic with the global settings. It therefore acts on a write one
+clock after a global setting would, and the bank ignores ``flash_busy`` for one more
+clock before it answers a ``FLASH_DATA`` write.
+
 .. list-table:: Flash registers
    :header-rows: 1
 
