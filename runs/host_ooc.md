@@ -6,7 +6,8 @@ Icarus 13, Verilator 5.046.
 The unit is the host bridge (`host_bridge`: FT232H port, both byte FIFOs, parser,
 register bank) together with `global_settings`, `flash_spi` and four
 `port_settings`, under a wrapper that brings every port of these blocks out. The
-wrapper and the scripts stay in the build folder. `clk` is constrained to 100 MHz
+wrapper and the scripts of these first runs stayed in the build folder and are lost;
+the release 2.1 runs at the end use committed ones. `clk` is constrained to 100 MHz
 and `usb_clk` to 80 MHz through a pre-pack script (`ctx.addClock`), because an LPF
 in out-of-context mode asks for a location for every port.
 
@@ -127,3 +128,79 @@ the pin budget in the host bridge document rests on data sheet and assumed figur
 The out-of-context runs do not include the routes from the far-side ports to the
 settings registers or to the status multiplexer, which only the full image shows.
 Seeds 3 and 4 were not run.
+
+## Release 2.1: registered read decode and flash decode
+
+Release 2.0's `clk_core` misses on seeds 1, 4 and 6 of the full run, and seed 4's
+path is the host register path. We rebuilt the out-of-context run so that it can be
+repeated from the checkout: `tb/unit/host/host_ooc.sv` (the same unit, every port
+out), `tb/unit/host/clocks.py` (`clk` 100 MHz, `usb_clk` 80 MHz, before packing) and
+`tb/unit/host/ooc.sh`, which synthesizes one commit's RTL and places and routes the
+seeds side by side (`make host-ooc HOST_OOC_COMMIT=c HOST_OOC_SEEDS="1 2"`). A seed
+passes only if nextpnr exits with 0 and both routed Fmax lines say PASS, since
+nextpnr exits with 0 on a missed clock. The first try read the cell library with
+`read_verilog -lib` as above and stopped on the user-table fill's block RAM
+(`parameter 'DATA_WIDTH_A' does not exist in 'DP16KD'`), so the script reads the
+primitives from `sim/ecp5` and keeps them as cells, as the whole-design synthesis
+does. The netlist therefore differs from the one of the tables above, and the LUT
+figures of the two are not compared.
+
+| RTL | Seed | LUT4, CCU2C, FF | `clk` (MHz) | `usb_clk` (MHz) | Worst `clk` path |
+|---|---|---|---:|---:|---|
+| release 2.0 (e05e303) | 1 | 1,925, 106, 13,803 | 117.81 | 143.41 | request stage `reg_address` through the bank's read decode (7 LUTs and a carry chain) to the status register, 5.98 of 8.49 ns in routing |
+| | 2 | | 109.13 | 133.69 | settings bus `set_address` through a decode shared by the global settings and the flash master (8 LUTs over four regions) to a flash register's enable, 7.33 of 9.16 ns in routing |
+| read decode registered (71aa294) | 1 | 1,968, 110, 13,843 | 114.98 | 140.81 | settings bus to a flash enable, as seed 2 above |
+| | 2 | | 123.27 | 130.70 | the same |
+| | 3 | | **96.76 (missed)** | 150.35 | the same, 8.50 of 10.34 ns in routing |
+| | 4 | | 116.67 | 125.53 | the same |
+| flash decode registered too (3a151f7) | 1 | 1,946, 106, 13,878 | 122.90 | 143.84 | settings bus to a global step register's enable (7 LUTs) |
+| | 2 | | 120.35 | 122.06 | response FIFO pointer to the parser's block word register |
+| | 3 | | 116.54 | 116.28 | `set_write` to a global step register's enable |
+| | 4 | | 126.39 | 106.83 | request stage `reg_address` to the mirror's write data |
+
+Registering the read decode takes the read path out of every seed, but the worst
+path of all four seeds is then the write path of release 2.0's seed 2, and seed 3
+misses 100 MHz on it:
+
+```
+Info:   clk-to-q  0.40  0.40 Source set_address_TRELLIS_FF_Q_3.Q
+Info:    routing  2.34  5.11 Net set_write_LUT4_A_Z_LUT4_D_Z_LUT4_D_Z[2] (63,8) -> (35,8)
+Info:    routing  2.90  9.58 Net armed_LUT4_B_D_LUT4_Z_C_LUT4_B_Z_LUT4_D_Z_LUT4_B_Z_TRELLIS_FF_CE_DI[3] (35,14) -> (76,14)
+Info:      setup  0.00  10.34 Source port_locked_LUT4_D_2_A_TRELLIS_FF_Q.CE
+Info: 1.84 ns logic, 8.50 ns routing
+ERROR: Max frequency for clock     'clk': 96.76 MHz (FAIL at 100.00 MHz)
+```
+
+The sink is a flash master register (`flash_spi.sv`, the SPI process). It is placed
+beside the bank's read multiplexer, which it feeds through `FLASH_CONTROL` and
+`FLASH_DATA`, while synthesis builds its enable partly from the global settings'
+decode of the same bus, so the path crosses the die twice. The release record's
+description of seed 4 in the full image (eight LUTs over four regions through the
+global settings and the flash port's decode to a clock enable) fits this path, which
+starts at the settings bus rather than at the parser; the full image was not rerun
+to confirm it. The flash master now registers its two
+write strobes and the data, and the bank waits one more clock before it reads
+`flash_busy`. With that, all four seeds pass at 116.54 MHz or more. The worst path
+of seeds 1 and 3 is now the global settings' own enable, 7 LUTs from the settings
+bus, which passes with 16 % to spare here and was left as it is.
+
+The two Gray pointer crossings stay short: at most 1.30 ns over the ten runs, against
+12.5 ns. In the hierarchical synthesis of the whole image (`flow/unit_sites.sh`),
+`regbank` goes from 779 LUT sites (671 LUT4, 54 CCU2C, 357 flip-flops) on e05e303 to
+765 with the read decode and 762 with both changes (658, 52, 398), and `flash_spi`
+from 99 to 97 sites (84 to 118 flip-flops). The image's total goes from 62,100 to
+62,081 sites.
+
+A register read is now answered five core clocks after the parser's request instead
+of four, and `tb_host` times every answer against the parser's request: 352 reads in
+5 clocks and 624 writes in 4, with 89 port words and flash transfers checked for one
+answer each. Run with release 2.0's `regbank.sv`, it fails on all 352 reads
+(`FAIL read 0355 answered 4 clocks after the request, expected 5`), and `run.sh` keeps
+a twin with `+read_answer=4` that must fail on read timing alone. Leaving out the
+bank's extra wait before `flash_busy` makes the JEDEC ID read fail (`FAIL read 0021
+gave 00000000, expected 1640efff`).
+
+Not run: the full image with these changes, so the release run's `clk_core` seeds
+are not yet known to pass; the pin-placed `usb_echo` run; hold, which these logs do
+not report.
+
