@@ -72,7 +72,10 @@ remain.
        twice or halve one port's rate below the trace target, so it needs a change of
        the merge's compare stage, not built. Seed 4's path runs from the host
        protocol's register read through the bank's decode and the global settings to
-       the flash port, eight LUTs spread over the free area. Both are release 1 logic
+       the flash port, eight LUTs spread over the free area. Both are release 1 logic.
+       The host bridge now registers its read decode and the flash master's bus
+       decode, and all four out-of-context seeds pass at 116.54 MHz or more (host
+       bridge run record, Release 2.1), but the full image has not been rerun with it
    * - port core out of context, seed 2 of 62e316a
      - 90.38 MHz against 100 MHz on the release 1 ID table loop (run record Shared
        user-table fill), which the shared fill does not touch. Seeds 1, 3 and 4 give
@@ -87,6 +90,11 @@ remain.
      - ``tb/unit/fill`` was written together with ``user_fill``, from the fill's
        definition, so it is not an independent check. The top-level user tests,
        written apart from the RTL from the interface, are
+   * - answer time check of the host bench, not independent
+     - the check in ``tb_host`` that times each register answer against the parser's
+       request was added with the registered read decode, by its author, from
+       Interface, Response timing. It is not an independent check, and the top-level
+       tests see the new timing only through their own register traffic
    * - release 2 model unit tests, not independent
      - ``tests/model/test_model_release2.py`` was written together with the release 2
        model, from the specification, not apart from it. Each of its rules fails on a
@@ -298,6 +306,12 @@ Design weaknesses
 
    * - Item
      - Reason
+   * - the global settings' decode of the settings bus
+     - out of context the worst core path of seeds 1 and 3 runs from ``set_address``
+       through 7 LUTs of the global settings' decode to a step register's enable
+       (122.90 and 116.54 MHz against 100 MHz, host bridge run record, Release 2.1).
+       It passes, so it still decodes and enables in one clock; it is the next host
+       path to register if the full image shows it
    * - the DP16KD simulation model
      - written from the memory usage guide as remembered, not as read; a port in
        reset does not write, and the narrow widths' bit layout is our choice. The
