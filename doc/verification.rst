@@ -995,6 +995,14 @@ run time under ``build/``.
      - twin with the dropped flag of the first rule beat flipped
      - see below
      - W1, W2, W3
+   * - answer times, ``tb/unit/host/run.sh``
+     - every register read other than a port word answered 5 core cycles after the
+       parser's request and every write other than ``FLASH_DATA`` in 4 (Interface,
+       Response timing), with exactly one answer to each request
+     - twin with ``+read_answer=4``, the read time of release 2.0
+     - pass, 352 reads and 624 writes timed, 89 port words and flash transfers
+       answered once each; the twin fails on read timing alone
+     - none
 
 The link tests ran in Icarus on commit a9080f7: ``order`` 19.8 s, ``lock`` 5.0 s,
 ``slip`` 2.4 s, and the whole of ``run.sh`` took 5 minutes from an empty build folder
