@@ -288,6 +288,14 @@ Failing tests
 
    * - Test
      - Reason
+   * - top-level ``user_w_replay_write``
+     - with the registered read decode every register read before the test's
+       ``COND_USER`` write answers one core cycle later, so the write reaches port 0
+       one core cycle later and its hold-off covers another set of events: the run
+       measures ``holdoff 0 0000001048 4 d`` against the scenario's ``5 c``, misses one
+       hit (``HITS`` 3, expected 4) and fails (119 passed, 3 failed, Verilator seed 1).
+       The test places its write by the fixed latencies of the bridge (Missing tests,
+       placement of the replay write), and that placement has not been retuned
    * - top-level ``trigger_live``
      - the test and the model expect the exact cycle of a trigger raised 30 ns into
        its cycle while traffic flows, which no design on these pins can give (see

@@ -200,6 +200,17 @@ a twin with `+read_answer=4` that must fail on read timing alone. Leaving out th
 bank's extra wait before `flash_busy` makes the JEDEC ID read fail (`FAIL read 0021
 gave 00000000, expected 1640efff`).
 
+The top-level testbench ran on 3a151f7's RTL (Verilator seed 1, `JOBS=3`): the
+flash group (`flash_program` 30 passed, both twins fail on their lines), the reset
+group (`core_reset_first`, `usb_reset_first`, `link_reset_first` pass, their three
+twins fail on their lines), `make -C tb/top smoke` (4 of 4), and `core_reset`,
+`usb_reset` and `core_reset_stopped` pass. `user_w_replay_write` fails (119 passed, 3
+failed): its `COND_USER` write now reaches port 0 one core cycle later, behind reads
+that each answer a cycle later, and the measured hold-off line is
+`holdoff 0 0000001048 4 d` against the scenario's `5 c`. The test places its write by
+the bridge's fixed latencies and is listed with the failing tests. `make sim4` gives
+19 passed, 0 failed.
+
 Not run: the full image with these changes, so the release run's `clk_core` seeds
 are not yet known to pass; the pin-placed `usb_echo` run; hold, which these logs do
 not report.
