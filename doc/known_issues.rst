@@ -72,7 +72,10 @@ remain.
        twice or halve one port's rate below the trace target, so it needs a change of
        the merge's compare stage, not built. Seed 4's path runs from the host
        protocol's register read through the bank's decode and the global settings to
-       the flash port, eight LUTs spread over the free area. Both are release 1 logic
+       the flash port, eight LUTs spread over the free area. Both are release 1 logic.
+       The host bridge now registers its read decode and the flash master's bus
+       decode, and all four out-of-context seeds pass at 116.54 MHz or more (host
+       bridge run record, Release 2.1), but the full image has not been rerun with it
    * - matchers alone out of context after the shared fill
      - the last recorded run of ``make -C tb/unit/seq match-ooc`` is at 2fef0b3 (run
        record Release 2 matchers), before the shared fill changed ``user_match``. The
@@ -91,6 +94,11 @@ remain.
      - ``tb/unit/fill`` was written together with ``user_fill``, from the fill's
        definition, so it is not an independent check. The top-level user tests,
        written apart from the RTL from the interface, are
+   * - answer time check of the host bench, not independent
+     - the check in ``tb_host`` that times each register answer against the parser's
+       request was added with the registered read decode, by its author, from
+       Interface, Response timing. It is not an independent check, and the top-level
+       tests see the new timing only through their own register traffic
    * - release 2 model unit tests, not independent
      - ``tests/model/test_model_release2.py`` was written together with the release 2
        model, from the specification, not apart from it. Each of its rules fails on a
@@ -299,6 +307,14 @@ Failing tests
 
    * - Test
      - Reason
+   * - top-level ``user_w_replay_write``
+     - with the registered read decode every register read before the test's
+       ``COND_USER`` write answers one core cycle later, so the write reaches port 0
+       one core cycle later and its hold-off covers another set of events: the run
+       measures ``holdoff 0 0000001048 4 d`` against the scenario's ``5 c``, misses one
+       hit (``HITS`` 3, expected 4) and fails (119 passed, 3 failed, Verilator seed 1).
+       The test places its write by the fixed latencies of the bridge (Missing tests,
+       placement of the replay write), and that placement has not been retuned
    * - top-level ``trigger_live``
      - the test and the model expect the exact cycle of a trigger raised 30 ns into
        its cycle while traffic flows, which no design on these pins can give (see
@@ -323,6 +339,12 @@ Design weaknesses
 
    * - Item
      - Reason
+   * - the global settings' decode of the settings bus
+     - out of context the worst core path of seeds 1 and 3 runs from ``set_address``
+       through 7 LUTs of the global settings' decode to a step register's enable
+       (122.90 and 116.54 MHz against 100 MHz, host bridge run record, Release 2.1).
+       It passes, so it still decodes and enables in one clock; it is the next host
+       path to register if the full image shows it
    * - the DP16KD simulation model
      - written from the memory usage guide as remembered, not as read; a port in
        reset does not write, and the narrow widths' bit layout is our choice. The
