@@ -4,11 +4,13 @@
 // that may leave, the one with the earliest cycle goes first, and the lower port wins
 // a tie; each FIFO is already in event order. A port whose link is lost keeps its place
 // in that order until its loss record has left, so while its head is empty nothing
-// leaves. One stage compares the heads and the
-// next takes the winner, so a record leaves every second core cycle at most. The
-// capture end or a host command stops the capture with a stop marker behind the last
-// record, and a restart sends a start marker; both markers travel in the FIFO to the
-// SDRAM controller.
+// leaves. The merge keeps one head register a port beside it and compares those, so
+// the take never reaches a port's FIFO. A record moves from the FIFO head into the
+// empty head register, and the pop that follows is a registered request. One stage
+// compares the heads and the next takes the winner, so a record leaves every second
+// core cycle at most. The capture end or a host command stops the capture with a stop
+// marker behind the last record, and a restart sends a start marker; both markers
+// travel in the FIFO to the SDRAM controller.
 module trace_merge
   import pod_pkg::*;
 (
@@ -100,10 +102,40 @@ module trace_merge
       limit        <= running_q && end_active && earlier(end_cycle, usable) ? end_cycle : usable;
     end
 
+  // head registers, one a port, loaded from the port FIFO's head
+  //
+  // A register is loaded when it is empty or its record leaves, and the FIFO pops the
+  // loaded record in the next cycle. In that cycle the FIFO head still shows the record
+  // just loaded, so nothing is loaded then. The FIFO head is refilled in the cycle
+  // after the pop, in time for the next take two cycles after this one.
+  logic [PORTS-1:0]       held_valid;
+  logic [PORTS*128-1:0]   held_record;
+  logic [PORTS-1:0]       take;
+  logic [PORTS-1:0]       load;
+  logic [PORTS-1:0]       pop_pending;
+
+  assign load     = ~pop_pending & (~held_valid | take);
+  assign head_pop = pop_pending;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      held_valid  <= '0;
+      pop_pending <= '0;
+    end else begin
+      pop_pending <= load & head_valid;
+      held_valid  <= (load & head_valid) | (held_valid & ~take);
+    end
+
+  // The record is loaded even when the FIFO head is empty, so the far head_valid only
+  // reaches the two flags above and never the clock enable of the record.
+  always_ff @(posedge clk)
+    for (int p = 0; p < PORTS; p++)
+      if (load[p]) held_record[128*p +: 128] <= head_record[128*p +: 128];
+
   // A loss belongs to the capture when its first lost cycle is at or before the capture
   // end. Its record carries the last good cycle, so at the end a loss record of the end
   // cycle itself stays out, and the capture waits for every loss record that belongs to it
-  // and has not yet reached its FIFO head.
+  // and has not yet reached its head register.
   logic loss_waits;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -120,14 +152,14 @@ module trace_merge
   // and its loss record reaches its FIFO head within 8 cycles of that, while a cycle
   // released without the port reaches us at least 16 cycles after its release. The
   // hold below matters for a loss on a port that was not live, which the sequencer
-  // does not wait for: until that loss record is at its head, nothing leaves while the
-  // head is empty. It is registered beside the compare stage, so the heads never reach
-  // the pops in one cycle (full run 20).
+  // does not wait for: until that loss record is in the port's head register, nothing
+  // leaves while that register is empty. It is registered beside the compare stage
+  // (full run 20).
   logic loss_hold;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) loss_hold <= 1'b0;
-    else        loss_hold <= (loss_open & ~head_valid) != '0;
+    else        loss_hold <= (loss_open & ~held_valid) != '0;
 
   // compare stage
   logic                   phase;
@@ -145,17 +177,17 @@ module trace_merge
       phase  <= !phase;
       at_end <= limit_is_end;
       for (int p = 0; p < PORTS; p++)
-        eligible[p] <= head_valid[p] && limit_valid &&
-                       !earlier(limit, head_record[128*p + 5 +: CYCLE_W]) &&
-                       !(limit_is_end && head_record[128*p +: 3] == 3'd7 &&
-                         head_record[128*p + 5 +: CYCLE_W] == limit);
+        eligible[p] <= held_valid[p] && limit_valid &&
+                       !earlier(limit, held_record[128*p + 5 +: CYCLE_W]) &&
+                       !(limit_is_end && held_record[128*p +: 3] == 3'd7 &&
+                         held_record[128*p + 5 +: CYCLE_W] == limit);
 
       // ahead[PORTS*j + i] for i < j: port j's head has an earlier cycle than port i's
       ahead <= '0;
       for (int i = 0; i < PORTS; i++)
         for (int j = i + 1; j < PORTS; j++)
-          ahead[PORTS*j + i] <= earlier(head_record[128*j + 5 +: CYCLE_W],
-                                         head_record[128*i + 5 +: CYCLE_W]);
+          ahead[PORTS*j + i] <= earlier(held_record[128*j + 5 +: CYCLE_W],
+                                         held_record[128*i + 5 +: CYCLE_W]);
     end
 
   // winner
@@ -174,9 +206,9 @@ module trace_merge
   logic [127:0] winner_record;
 
   always_comb begin
-    winner_record = head_record[127:0];
+    winner_record = held_record[127:0];
     for (int p = 0; p < PORTS; p++)
-      if (winner[p]) winner_record = head_record[128*p +: 128];
+      if (winner[p]) winner_record = held_record[128*p +: 128];
   end
 
   // take stage
@@ -190,13 +222,14 @@ module trace_merge
   assign stop_now     = running_q && (stop_request || restart_pending || capture_done);
   assign restart_now  = !running_q && restart_pending;
 
+  // While stopped, released heads are discarded.
   always_comb begin
-    head_pop = '0;
+    take = '0;
     if (phase) begin
       if (!running_q)
-        head_pop = eligible;
+        take = eligible;
       else if (out_free && !stop_now && !loss_hold)
-        head_pop = winner;
+        take = winner;
     end
   end
 

@@ -15,8 +15,8 @@ VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wn
 
 CASE_NAMES := oversubscribed skewed filters drain
 
-.PHONY: all fifo onehot depth verilator icarus dq7-late wrong drain-wrong losses losses-wrong dense rate sdram-reset sdram-reset-phase sdram-reset-refresh core-reset cases ooc place clean
-all: fifo onehot depth verilator icarus dq7-late wrong drain-wrong losses losses-wrong dense rate sdram-reset sdram-reset-phase sdram-reset-refresh core-reset
+.PHONY: all fifo onehot depth verilator icarus dq7-late wrong drain-wrong losses losses-wrong dense rate sdram-reset sdram-reset-phase sdram-reset-refresh core-reset merge merge-wrong cases ooc place clean
+all: fifo onehot depth verilator icarus dq7-late wrong drain-wrong losses losses-wrong dense rate sdram-reset sdram-reset-phase sdram-reset-refresh core-reset merge merge-wrong
 
 # full ring, and a ring of 2,048 records that the oversubscribed case wraps
 $(BUILD)/vl_full/tb_trace: $(RTL) $(TB)
@@ -210,6 +210,67 @@ depth:
 	python3 lut_depth.py $(BUILD)/depth/wrong.json --clock clk --limit 4 --show 3 \
 	  > $(BUILD)/depth/wrong.txt || true
 	grep "^FAIL: " $(BUILD)/depth/wrong.txt
+
+# The merge behind four filters, the crossing always ready. rate: one port alone must
+# fill every take slot over 5,200 records with its FIFO near full and near empty, and
+# again with the crossing stalling; ties: four ports on equal cycles; end: a capture
+# end while the head registers hold records on both sides of it, arriving 0 to 8 core
+# cycles after the end cycle's release, and 40 cycles after it without the loss of the
+# end cycle.
+MERGE_RTL := $(REPO)/rtl/pkg/pod_pkg.sv $(REPO)/rtl/trace/trace_filter.sv
+MERGE_VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+                   -Wno-style -Wno-TIMESCALEMOD --top-module tb_merge
+MERGE_RUN = cd $(REPO) && $(BUILD)/merge/$(1)/tb_merge $(2) > $(BUILD)/merge/$(3).log 2>&1 || true
+
+$(BUILD)/merge/good/tb_merge: $(MERGE_RTL) $(REPO)/rtl/trace/trace_merge.sv tb_merge.sv
+	@mkdir -p $(dir $@)
+	$(MERGE_VERILATOR) -Mdir $(dir $@) -o tb_merge $(MERGE_RTL) $(REPO)/rtl/trace/trace_merge.sv \
+	  tb_merge.sv > $(BUILD)/merge/good.log 2>&1
+
+merge: $(BUILD)/merge/good/tb_merge
+	$(call MERGE_RUN,good,+mode=rate,rate)
+	$(call MERGE_RUN,good,+mode=rate +stalls,rate_stalls)
+	$(call MERGE_RUN,good,+mode=ties,ties)
+	for delay in 0 1 2 4 8; do \
+	  cd $(REPO) && $(BUILD)/merge/good/tb_merge +mode=end +end_delay=$$delay \
+	    > $(BUILD)/merge/end_$$delay.log 2>&1 || true; done
+	$(call MERGE_RUN,good,+mode=end +end_delay=40 +no_loss_at_end,end_late)
+	@grep -hE "^(rate|case|fill|FAIL)" $(BUILD)/merge/rate.log $(BUILD)/merge/rate_stalls.log \
+	  $(BUILD)/merge/ties.log $(BUILD)/merge/end_0.log $(BUILD)/merge/end_late.log
+	for run in rate rate_stalls ties end_0 end_1 end_2 end_4 end_8 end_late; do \
+	  grep -q "^RESULT: PASS" $(BUILD)/merge/$$run.log || { echo "merge: $$run failed"; exit 1; }; done
+
+# Copies of the merge whose head register keeps a taken record when the FIFO has no
+# next one (a duplicate), or is loaded only once empty (half the take rate), and
+# expectations with two tied records swapped or the stop marker one record early. Each
+# must fail.
+$(BUILD)/merge/%/tb_merge: $(BUILD)/merge/%.sv $(MERGE_RTL) tb_merge.sv
+	@mkdir -p $(dir $@)
+	$(MERGE_VERILATOR) -Mdir $(dir $@) -o tb_merge $(MERGE_RTL) $< tb_merge.sv > $(BUILD)/merge/$*.build.log 2>&1
+
+$(BUILD)/merge/duplicate.sv: $(REPO)/rtl/trace/trace_merge.sv
+	@mkdir -p $(dir $@)
+	sed 's/| (held_valid \& ~take);/| (held_valid \& ~(take \& head_valid));/' $< > $@
+	! cmp -s $@ $<
+
+$(BUILD)/merge/half_rate.sv: $(REPO)/rtl/trace/trace_merge.sv
+	@mkdir -p $(dir $@)
+	sed 's/assign load     = ~pop_pending \& (~held_valid | take);/assign load     = ~pop_pending \& ~held_valid;/' $< > $@
+	! cmp -s $@ $<
+
+merge-wrong: $(BUILD)/merge/good/tb_merge $(BUILD)/merge/duplicate/tb_merge $(BUILD)/merge/half_rate/tb_merge
+	$(call MERGE_RUN,duplicate,+mode=rate,duplicate)
+	grep -m 1 "^FAIL record" $(BUILD)/merge/duplicate.log
+	! grep -q "^RESULT: PASS" $(BUILD)/merge/duplicate.log
+	$(call MERGE_RUN,half_rate,+mode=rate,half_rate)
+	grep -m 1 "^FAIL record .* left" $(BUILD)/merge/half_rate.log
+	! grep -q "^RESULT: PASS" $(BUILD)/merge/half_rate.log
+	$(call MERGE_RUN,good,+mode=ties +wrong_order,ties_wrong)
+	grep -m 1 "^FAIL record" $(BUILD)/merge/ties_wrong.log
+	! grep -q "^RESULT: PASS" $(BUILD)/merge/ties_wrong.log
+	$(call MERGE_RUN,good,+mode=end +end_delay=2 +wrong_end,end_wrong)
+	grep -m 1 "^FAIL .* after the capture end" $(BUILD)/merge/end_wrong.log
+	! grep -q "^RESULT: PASS" $(BUILD)/merge/end_wrong.log
 
 cases:
 	python3 gen_cases.py --out $(CASES)
