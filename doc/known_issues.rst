@@ -68,9 +68,12 @@ remain.
      - 73.1, 71.2 and 70.9 MHz against 75 (seeds 2, 3 and 5: 77.2, 80.0 and 76.1). Seed 1's path, and
        seed 3's, is the trace merge's take stage: the winner and ``stop_now`` drive
        ``head_pop`` across the die to port 3's trace FIFO read pointer, with about 10
-       ns of routing. Registering ``head_pop`` would let a port's next head be taken
-       twice or halve one port's rate below the trace target, so it needs a change of
-       the merge's compare stage, not built. Seed 4's path runs from the host
+       ns of routing. The merge now compares head registers of its own and pops the
+       port FIFOs from a flop (Trace design notes, Merge), which cuts that path at the
+       same take rate; out of context ``clk_core`` gives 112.0 to 124.6 MHz on seeds 1
+       to 4, limited in the filters' token budgets (run record Trace unit out of
+       context with the merge's head registers). The full run has not been made on
+       that RTL. Seed 4's path runs from the host
        protocol's register read through the bank's decode and the global settings to
        the flash port, eight LUTs spread over the free area. Both are release 1 logic
    * - port core out of context, seed 2 of 62e316a
@@ -124,17 +127,22 @@ Every unit of the specification is in the image since commit b0775b8.
    * - Item
      - Reason
    * - trace unit timing out of context
-     - missed on one seed of three on the release 1.1 RTL: ``clk_sdram`` 161.19, 166.61
-       and 183.55 MHz on seeds 1 to 3 against the 166 MHz unit target, ``clk_core``
-       107.03, 105.64 and 107.41 MHz against 100 (release 1.1 record). Seed 1 is
+     - ``clk_sdram`` missed on seed 2 of four with the merge's head registers: 173.25,
+       163.83, 170.42 and 178.28 MHz against the 166 MHz unit target, ``clk_core``
+       122.88, 123.17, 111.99 and 124.64 MHz against 100. Seed 2 is limited by the
+       trace FIFO's read address (``valid_next`` to ``read_address``, 4.45 ns of
+       routing in 6.10 ns), which the merge change does not touch and which gives
+       170.15 MHz on release 2.0's seed 2 (run record Trace unit out of context with
+       the merge's head registers). Earlier, on the release 1.1 RTL, ``clk_sdram``
+       gave 161.19, 166.61 and 183.55 MHz on seeds 1 to 3 and ``clk_core`` 107.03,
+       105.64 and 107.41 MHz (release 1.1 record). Seed 1 there was
        limited by the readout slice's enables, 5.45 ns of routing in a 6.20 ns path,
        which depends on placement; the same unit reached 172.95 to 185.70 MHz before
        the lanes' reset and the loss changes were merged (run record SDRAM resets on
        clock edges), and the full image meets ``clk_sdram`` with room (release 1.1
        record). ABC maps the trace unit against its deepest path of any clock (the
        filters' token budget), so some SDRAM engine cones grow to five or six LUT
-       levels in the whole unit although the engine alone has none above four. Not
-       rerun on the release 2 RTL, whose trace filter gains the two range bits
+       levels in the whole unit although the engine alone has none above four
    * - trace unit size
      - 7,492 LUT sites and 16 block RAMs in the whole-pod synthesis of commit cc37bb1
        (filters 4,907, now beside their ports; merge 1,113; SDRAM controller 1,171;
@@ -144,8 +152,18 @@ Every unit of the specification is in the image since commit b0775b8.
        each takes 4 blocks. Each filter carries a 128-bit record through three
        register stages and a two-entry write queue that also builds gap, overflow and
        loss records (about 1,190 LUT sites a port), and the merge compares the four
-       40-bit head cycles and selects among four 128-bit heads. No further breakdown
-       was measured
+       40-bit head cycles and selects among four 128-bit heads. The merge's head
+       registers add 17 LUT sites and 520 flip-flops to it (1,268 to 1,285 sites in a
+       hierarchical synthesis of the trace unit alone). No further breakdown was
+       measured
+   * - placement of the merge's head registers
+     - the merge sits in the free area of the floorplan, so only timing-driven
+       placement keeps its four 128-bit head registers beside the compare stage. Each
+       register bit is a flop fed straight from its port's FIFO head, and its clock
+       enable comes from the take. If the placer drew the registers toward a port,
+       the take's enable net would cross part of the die again. Out of context the
+       take to the enables is 9.41 ns by the path estimate on seed 1; not checked on
+       the full image
    * - history unit size
      - about 700 LUTs and 18 block RAMs a port (467 LUT4 and 116 CCU2C, a CCU2C
        counted as two LUT4) in the hierarchical out-of-context synthesis of commit

@@ -104,7 +104,7 @@ brings the AW that replays it, but the bound does not rely on that.
        ``loss_drained``)
      - at most 73
    * - last cycle in which the merge can wait on the lost port (its loss open and its
-       FIFO head empty)
+       head register in the merge empty)
      - at most 80
    * - flush walk ends, ``flush_done``
      - at most 582
@@ -112,11 +112,13 @@ brings the AW that replays it, but the bound does not rely on that.
 While the drain runs the port is live, so the sequencer holds cycles after the lost
 port's last good cycle until ``port_live`` falls, and never past their deadline. The
 merge holds every port only in cycles in which the lost port's loss is open and its
-FIFO head is empty. The loss record reaches the head within 3 cycles of its write when
-the lost port's FIFO is otherwise empty. When records of the lost port are still in
-its FIFO, its head stays valid, those records leave in cycle order like any others,
-and the loss record follows them, so it can reach the head later than 80 cycles
-after ``rx_lost`` without holding anything.
+head register in the merge is empty. The loss record reaches the FIFO head within 3
+cycles of its write when the lost port's FIFO is otherwise empty, and the merge's head
+register one cycle later, so the last held cycle is at most 74 + 3 + 1 = 78. When
+records of the lost port are still in its FIFO, its head register stays valid, those
+records leave in cycle order like any others, and the loss record follows them, so it
+can reach the head register later than 80 cycles after ``rx_lost`` without holding
+anything.
 One loss therefore holds the other ports for at most 80 core cycles (1.07 µs, 10.7
 prototype cycles at 10 MHz). Losses on two ports in a row hold them for at most 160
 core cycles, because each loss holds for at most 80 and two holds add up only when
@@ -153,7 +155,8 @@ the last ``sclk`` edge (16 quiet cycles, the synchronizer and the manager).
      - 42.7
      - 372
 
-Each port FIFO has 514 places, so every case fits with at least 142 to spare.
+Each port FIFO has 514 places and the merge's head register one more, so every case
+fits with at least 143 to spare.
 
 Retraining
 ----------

@@ -128,8 +128,9 @@ the four block RAMs a 128-bit port FIFO needs anyway. An overflow
 there is a fault, logged with a gap record of its own kind.
 
 The merge releases records in order of cycle, port and event position behind the
-sequencer's released cycle, and an asynchronous FIFO carries them to the SDRAM
-domain. A port whose link is lost keeps its place in that order until its loss record
+sequencer's released cycle, at most one every second core cycle, and an asynchronous
+FIFO carries them to the SDRAM domain. It keeps the next record of each port in a head
+register of its own and decides the order and the capture end on those. A port whose link is lost keeps its place in that order until its loss record
 has left. The records it drains after the loss and the loss record, which sorts after
 the port's events of its last good cycle, therefore leave in cycle order. The SDRAM controller writes full pages with bank interleave and refreshes
 every 7.8 µs. Its raw rate is 500 MB/s, so at 70 % efficiency it stores 21.9

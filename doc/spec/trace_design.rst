@@ -19,7 +19,8 @@ keeps them.
    * - ``rtl/trace/trace_filter.sv``
      - filter, token budget, write queue and record FIFO of one port
    * - ``rtl/trace/trace_merge.sv``
-     - merge in cycle order, capture end, stop and restart markers
+     - merge in cycle order with a head register a port, capture end, stop and restart
+       markers
    * - ``rtl/trace/sdram_ctrl.sv``
      - the SDRAM controller, as an engine and data lanes
    * - ``rtl/trace/sdram_engine.sv``
@@ -97,7 +98,9 @@ Record FIFO
 -----------
 
 Each port's FIFO is 512 records of 128 bits in four DP16KD (512 x 36), plus the RAM's
-output register and a head register in fabric, 514 places in all. The specification
+output register and a head register in fabric, 514 places in all. The merge keeps one
+more record of each port in its own head register (Merge, below), so a port holds at
+most 515 records between its filter and the merge. The specification
 asks for 96. We keep the RAM's whole depth because 96 does not cover the case below,
 and the four block RAMs are needed for the width anyway, since a port can store a
 record every core cycle.
@@ -108,7 +111,9 @@ and 1 sixteenths, and every channel handshaking every cycle. All four ports burs
 records and more within the same few prototype cycles, about 280 records. The SDRAM
 works through them at about 3 records a prototype cycle while port 0 goes on storing
 1.8 a cycle behind them, so port 0's FIFO grows well past 96. The ``skewed`` case of
-the testbench is this traffic, and port 0 peaked at 141 records.
+the testbench is this traffic. Port 0's FIFO peaked at 141 records with the release
+2.0 merge and at 140 with the merge of head registers, which holds the port's next
+record itself (``make -C tb/unit/trace verilator``).
 
 A bound that holds for any traffic: the ports together store at most
 4 x 64 + 2 n records in any n prototype cycles, because gap records are charged and
@@ -122,41 +127,88 @@ port's drain, at most 80 core cycles, and Budgets, Link loss, gives the bound fo
 one loss and for losses in a row (at most 372 records, with a loss on every port). The
 asynchronous FIFO adds 16 more places in front of the SDRAM.
 
+The merge's head registers leave this bound as it is. The merge still takes one record
+every second core cycle, 37.5 million a second against the SDRAM's 30.7 million, so
+the SDRAM stays the rate that drains the backlog. A record now reaches the merge's
+head register one core cycle after its FIFO head, at most 9 core cycles after its
+event, which is inside the 16 core cycles by which the released cycle the merge uses
+is old. A record therefore waits in the head register for its release, not the other
+way round, and L does not grow. The wait on a lost port grows by the same core cycle,
+from 77 to 78 core cycles after ``rx_lost`` against its bound of 80 (Budgets, Link
+loss). The depth stays at 512.
+
 Merge
 -----
+
+The merge sits in the middle of the die and the port FIFOs beside their ports, so it
+does not compare the FIFO heads themselves. It keeps one record of each port in a
+head register of its own and compares those. A head register is loaded from its FIFO
+head when it is empty or when its record is taken, and the pop goes to the FIFO one
+cycle later from a flop beside the merge. In that cycle the FIFO head still shows the
+record that was just loaded, so the head register is not loaded again, and the FIFO
+refills its head at the end of the pop cycle. The take thus reaches only the head
+registers' clock enables and the pop flops, and nothing runs from the winner,
+``stop_now`` or the usable cycle to a port FIFO in the same cycle.
 
 A head may leave once the sequencer has released its cycle. The merge samples
 ``released_cycle`` every 16 core cycles and uses the sample taken before, so the cycle
 it uses is at least 16 cycles old. An event's record reaches its FIFO head within 8
-core cycles, and the sequencer cannot release a cycle before the port core has sent
-its end-of-cycle event, so every record of a usable cycle is already at its head or
-behind an earlier one. A port that delivers a cycle after the sequencer gave up
-waiting for it (a late record) has its records leave as soon as they arrive, out of
-order.
+core cycles and the merge's head register one cycle later, and the sequencer cannot
+release a cycle before the port core has sent its end-of-cycle event, so every record
+of a usable cycle is already in its head register or behind an earlier one. A port
+that delivers a cycle after the sequencer gave up waiting for it (a late record) has
+its records leave as soon as they arrive, out of order.
 
-One cycle compares the four heads (six cycle comparisons and four against the limit)
-and registers the result, and the next cycle takes the winner, so a record leaves
-every second core cycle (37.5 million a second). The limit is the usable released
-cycle, or the capture end once that is earlier. When the usable cycle has reached the
-capture end and no head at or before it is left, the merge sends a stop marker and
-stops. While stopped it discards released heads.
+One cycle compares the four head registers (six cycle comparisons and four against
+the limit) and registers the result, and the next cycle takes the winner, so a record
+leaves every second core cycle (37.5 million a second). One head register a port is
+enough for one port alone to fill every take, because the FIFO's refill comes back
+before the next take:
+
+.. list-table:: One port alone, record n taken at core cycle t
+   :header-rows: 1
+
+   * - Core cycle
+     - Merge
+     - Port FIFO
+   * - t
+     - takes n, loads n + 1 from the FIFO head
+     - shows n + 1
+   * - t + 1
+     - compares n + 1
+     - pops n + 1, refills its head with n + 2
+   * - t + 2
+     - takes n + 1, loads n + 2
+     - shows n + 2
+
+A take every cycle would need a second head register a port. The record bits are
+loaded even when the FIFO head is empty and only the valid flag follows
+``head_valid``, so the valid line that crosses the die reaches two flops and none of
+the 128 clock enables.
+
+The limit is the usable released cycle, or the capture end once that is earlier. When
+the usable cycle has reached the capture end and no head register at or before it is
+left, the merge sends a stop marker and stops. While stopped it discards released
+heads. Eligibility, the capture end and the loss rules below are all decided on the
+head registers.
 
 A lost port needs one more rule. The port stays live, and the sequencer goes on
 waiting for it, until the records it received whole before the loss have passed its
 port core (Budgets, Link loss). Its drained records therefore reach the merge in
 cycle order like those of any live port. Its loss record is written right behind
 them, within 4 core cycles of ``loss_drained``, and ``port_live`` falls 4 core cycles
-after ``loss_drained``. The loss record reaches its FIFO head within 8 core cycles of
-``loss_drained``, while a cycle released once the port has left reaches the merge at
-least 16 core cycles after its release, so no record of a later cycle can pass the
-loss record.
+after ``loss_drained``. The loss record reaches the merge's head register within 9
+core cycles of ``loss_drained``, while a cycle released once the port has left reaches
+the merge at least 16 core cycles after its release, so no record of a later cycle can
+pass the loss record.
 
 The filter raises ``loss_open`` with the loss and drops it once every loss it holds has
-left its FIFO head. While a port's ``loss_open`` is high and
-its FIFO head is empty, nothing leaves the merge and the capture does not end. This
-matters for a loss on a port that is not live, for example one that was
+left its FIFO for the merge's head register. While a port's ``loss_open`` is high and
+its head register is empty, nothing leaves the merge and the capture does not end.
+This matters for a loss on a port that is not live, for example one that was
 resynchronizing, since the sequencer does not wait for such a port. The wait lasts
-until the loss record is at its head, at most 80 core cycles after ``rx_lost``.
+until the loss record is in the head register, at most 80 core cycles after
+``rx_lost``. Once there, the loss record keeps its port's place like any other head.
 
 For example, take port 1 with the last good cycle 0x10c8 and its records of 0x10c2 to
 0x10c8 still to pass its port core when the loss is seen, while the other ports have
@@ -174,6 +226,9 @@ limit at the capture end, a loss record of the end cycle itself may not leave, s
 its first lost cycle lies after the end. And the merge does not stop while a filter
 holds a loss record that belongs to the capture and has not yet left its FIFO
 (``loss_open``, with ``loss_open_cycle`` the last good cycle of the oldest open loss).
+A loss record that has reached the head register and belongs to the capture is at or
+before the limit, so it, or a record ahead of it, is eligible and the merge does not
+stop either.
 
 A breakpoint can also come from a lost port's drained records. Because the port is
 still live, the sequencer processes that summary in cycle order, and the capture end
@@ -702,7 +757,8 @@ Ports and registers
 
 The top level wires each port core's stream to the ``trace_port`` in the same port
 hierarchy, and each ``trace_port`` sends ``trace_core`` only its FIFO head (128 bits
-and a valid line), its open-loss line and cycle (41 bits), and takes a pop line and
+and a valid line), its open-loss line and cycle (41 bits), and takes a pop line from a
+flop of the merge and
 the capture end (41 bits) back; its ``TRACE_DROPPED`` and ``TRACE_OVERFLOWS`` counters
 go to the port's own host read port. So about 171 wires a port cross to the merge in
 the middle of the die instead of the whole event stream (about 276) and the two
