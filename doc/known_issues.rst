@@ -63,7 +63,9 @@ remain.
        bit and wiring 15. Four attempts were made at the user test: three forms of the
        per-port fill's word logic (178, 178 and 242 sites a port) and the shared engine
        with a copy RAM, which took the total from 1,672 to 1,026. Nothing was cut to
-       make room
+       make room. The merge's head registers, built for closure margin after the
+       release, add 11 sites to ``trace_merge`` in the same synthesis, so the count on
+       e1bd609 is 1,037 and the miss 49
    * - ``clk_core`` on seeds 1, 4 and 6 of the release run
      - 73.1, 71.2 and 70.9 MHz against 75 (seeds 2, 3 and 5: 77.2, 80.0 and 76.1). Seed 1's path, and
        seed 3's, is the trace merge's take stage: the winner and ``stop_now`` drive

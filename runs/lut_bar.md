@@ -43,6 +43,24 @@ over the bar is the ranges' 736 and about 290 for the user test's lookups and ga
 the settings and the trace filter, and no further form of that logic was found that
 keeps the function.
 
+## With the merge's head registers
+
+`make lut-bar` on e1bd609, whose trace merge keeps a head register a port for closure
+margin, counts one more unit that grows. Every other unit is as in the table above.
+
+| Unit | Release 1.1 | e1bd609 | Change |
+|---|---:|---:|---:|
+| `trace_merge` | 1,272 | 1,283 | +11 |
+
+```
+added over the units that grow: 1037 LUT sites (net change +1010)
+lut_bar: FAIL, 1037 is not under 988
+```
+
+The head register bits are flip-flops loaded under a clock enable with no
+multiplexer in front of them. The 11 sites were not broken down further. The bar is
+now missed by 49.
+
 ## Result with the shared fill, from release 1.0
 
 Release 1.0 is 90a2891 with `limit >= addr` as below, and release 2 is 914b99a, whose
