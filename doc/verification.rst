@@ -661,9 +661,11 @@ wrong expectation, and that run passes only by failing on the line it names.
      - ``loss_budget``, ``+stop_hold=4``, bounds of Budgets, Link loss
      - a cable pull beside a port at its full trace budget (review row N3)
      - full compare; after ``rx_lost``, ``port_live`` low and the loss record written
-       within 74 core cycles and at its FIFO head within 80; the other ports' cycles
-       released within 80 of ``rx_lost`` over their usual latency; port 0's trace FIFO
-       at most 308 records; ``LATE_COUNT`` unchanged across the loss
+       within 74 core cycles, and the merge no longer waiting on the port (its loss
+       open and its head register in the merge empty) within 80; the other ports'
+       cycles released within 80 of ``rx_lost`` over their usual latency; port 0's
+       trace FIFO and the merge's head register at most 308 records; ``LATE_COUNT``
+       unchanged across the loss
      - N3
      - fails on 90a2891, listed
    * - ``loss_two_ports``

@@ -28,7 +28,7 @@
   endfunction
 
 `ifdef POD_PROBES
-  localparam int TRACE_FIFO_PLACES = 514;
+  localparam int TRACE_FIFO_PLACES = 515;
 
   // losses of one port closer than this many core cycles form one hold
   localparam int HOLD_GAP = 200;
@@ -67,7 +67,7 @@
 
     always @(posedge dut.clk_core) begin
       fill = int'(dut.g_port[p].u_trace_port.filter.ram_count) + int'(dut.g_port[p].u_trace_port.filter.ram_valid)
-             + int'(dut.g_port[p].u_trace_port.filter.head_valid);
+             + int'(dut.g_port[p].u_trace_port.filter.head_valid) + int'(dut.u_trace.merge.held_valid[p]);
       if (reset_done && fill > trace_fill_peak[p]) trace_fill_peak[p] = fill;
 
       if (reset_done && dut.g_port[p].rx_lost) begin
@@ -81,12 +81,12 @@
       if (reset_done && dut.g_port[p].u_trace_port.filter.write
           && dut.g_port[p].u_trace_port.filter.q_record[0][2:0] == 3'd7)
         record_at[p].push_back($realtime);
-      if (dut.trace_head_valid[p] && dut.trace_head_record[128*p +: 3] == 3'd7 && !head_before)
+      if (dut.u_trace.merge.held_valid[p] && dut.u_trace.merge.held_record[128*p +: 3] == 3'd7 && !head_before)
         head_at[p].push_back($realtime);
-      head_before = dut.trace_head_valid[p] && dut.trace_head_record[128*p +: 3] == 3'd7;
+      head_before = dut.u_trace.merge.held_valid[p] && dut.u_trace.merge.held_record[128*p +: 3] == 3'd7;
 
-      // the merge waits on this port while its loss is open and its head is empty
-      blocked = dut.g_port[p].u_trace_port.filter.loss_open && !dut.trace_head_valid[p];
+      // the merge waits on this port while its loss is open and its head register is empty
+      blocked = dut.g_port[p].u_trace_port.filter.loss_open && !dut.u_trace.merge.held_valid[p];
       if (reset_done && blocked_before && !blocked) free_at[p].push_back($realtime);
       blocked_before = blocked;
 
