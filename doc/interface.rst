@@ -469,11 +469,14 @@ runs one walk at a time.
 A write to a ``COND_USER`` register of port ``p``, whatever the value, marks port ``p``
 pending. When the engine is idle it starts the walk of a pending port at once. When a
 walk ends, the next walk starts in the following cycle with the lowest-numbered port
-pending in that cycle. A write to the port whose walk runs restarts that walk from its
-first entry, so the tables always end on the registers' current values. A write to
-any other port only marks that port pending, and a further write to a pending port
-changes only the copy, which the walk reads when it runs. The release of the core
-reset starts a fill of its own, which sets the tables of all four ports at once.
+pending in the walk's last cycle, a write that reaches the engine in that cycle
+included. A write to the port whose walk runs restarts that walk from its first entry,
+so the tables always end on the registers' current values. This holds for a write
+that reaches the engine in the walk's last cycle too, and the restart then goes ahead
+of every pending port. A write to any other port only marks that port pending, and a
+further write to a pending port changes only the copy, which the walk reads when it
+runs. The release of the core reset starts a fill of its own, which sets the tables
+of all four ports at once.
 
 Port ``p`` is held off from cycle 3 of a write that finds it neither pending nor
 walking until the end of the walk that takes its newest write. An event whose match stage falls in a
@@ -509,11 +512,18 @@ latency.
      - every cycle of the reset, and 0 to 40 (all ports)
      - 41
 
-In the restart row the bank sees the restarting write in cycle ``W``, and the restart
-takes effect in cycle ``W`` + 3, which must lie inside the running walk. Events whose
-match stage is in cycles 0 to 2 of a write are tested against the old tables. A port that waits behind other walks holds off from
-cycle 3 of its write until its own walk has ended, and its hold-off ends exactly 136
-cycles after the hold-off end of the walk before it. For example, writes to port 2 in
+In the restart row the bank sees the restarting write in cycle ``W``, and the write
+restarts the walk when its cycle ``W`` + 3 lies inside the port's hold-off or is the
+first cycle after it. The hold-off then runs without a gap to ``W`` + 138. A write one
+cycle later finds the walk ended, so the port is free in exactly one cycle, ``W`` + 2,
+in which an event is tested against the tables of the walk that ended, and it is held
+off again from ``W`` + 3. For example, after a write in cycle 0 with the engine idle, a
+second write to the same port in cycle 136 holds it off in cycles 3 to 274, while one
+in cycle 137 leaves cycle 139 free and holds it off from 140 to the end of its own
+walk. Events whose match stage is in cycles 0 to 2 of a write are tested against the
+old tables. A port that waits behind other walks holds off from cycle 3 of its write
+until its own walk has ended, and its hold-off ends exactly 136 cycles after the
+hold-off end of the walk before it. For example, writes to port 2 in
 cycle 0 and to port 1 in cycle 9, with the engine idle, hold off port 2 in cycles 3 to
 138 and port 1 in cycles 12 to 274. Had port 0 been written in cycle 20 as well, port 0
 would walk next (cycles 139 to 274) and port 1 after it, to cycle 410. Every port's
@@ -529,10 +539,16 @@ last.
 
 After a core reset the copy of the ``COND_USER`` registers is zero and every table
 entry accepts every value, so every condition passes every user field until the next
-``COND_USER`` write. The reset fill ends long before a port can see its first event or
-the host its first write, because links retrain and the register bank holds the host
-off for its 1,024-cycle mirror walk after every core reset. A core reset abandons any
-walk and any pending port, and the reset fill rewrites every table.
+``COND_USER`` write. A core reset abandons any walk and any pending port, and the reset
+fill rewrites every table. The reset fill clears the copy in its first 32 cycles, and a
+``COND_USER`` write that reached the engine in those cycles would not be kept: the
+register would read back the new value while the tables passed every user field. No
+such write can arrive, but only because the register bank holds every host command
+off for its 1,024-cycle mirror walk after each core reset, far longer than the reset
+fill's 40 cycles. The fill depends on that order. The first ``COND_USER`` write after a
+core reset therefore always lands after the reset fill, and from then on the rules
+above apply. Links also retrain after a core reset, so no port sees an event during
+the reset fill either.
 
 The reference model works in prototype cycles. It takes the events that a hold-off
 covers from the scenario (Scenarios and the reference model, section Events).
@@ -685,9 +701,19 @@ Where requests meet
      - fill write and lookup of the same entry in one core cycle
      - the lookup's result is not used, because the event is held off
    * - user tables
-     - a ``COND_USER`` write while a fill runs
-     - the fill restarts at entry 0 and the hold-off ends 15 cycles after the new
-       write's cycle ``W``
+     - a ``COND_USER`` write to the port being walked, in cycle ``W``, while its walk
+       runs or in the walk's last cycle
+     - the walk restarts at entry 0, ahead of any pending port, and the port's
+       hold-off ends in cycle ``W`` + 138
+   * - user tables
+     - a ``COND_USER`` write to another port while a walk runs
+     - the written port is pending, walks when the engine takes it (lowest-numbered
+       pending port first), and its hold-off ends 136 cycles after that of the walk
+       before its own
    * - user tables
      - core reset while a fill runs
      - the fill is abandoned, and the fill after the reset writes every entry
+   * - user table copy
+     - the reset fill's clear and a ``COND_USER`` write
+     - cannot meet: the register bank takes no host command during its 1,024-cycle
+       mirror walk after the reset, and the clear ends in cycle 32

@@ -120,7 +120,11 @@ After a core reset the engine clears the 32 copy entries with the bank's zero
 word into entries 0 to 15 of all sixteen tables at once, because block RAM keeps its
 contents through a reset while the bank's mirror returns to zero. No ``COND_USER``
 write can arrive meanwhile, since the bank holds the host off for its 1,024-cycle
-mirror walk after the same reset. The reset walk writes in its first 32 cycles and
+mirror walk after the same reset. The engine depends on that order and has no guard
+of its own. During the clear the copy's address follows the clear, so a write on the
+bus would land in the entry being cleared rather than its own, and its value would go
+into every entry cleared after it, while the mirror kept the written value. Only the
+simulation assertion below would see it. The reset walk writes in its first 32 cycles and
 the hold flags fall after its 39th, which places the first match stage that can fire
 where the interface puts it.
 
