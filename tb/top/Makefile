@@ -359,38 +359,50 @@ fail_loss_drained_end_past_wrong     := FAIL: no stored record past the capture 
 
 # Ranges 16 and 17 and the user test, with every hit of the port cores compared with
 # the model's (+hit_checks). user_w_replay_write makes its COND_USER write while port 0
-# replays 16 staged W beats, 70 ns after the start of that record's frame, so that the
-# hold-off covers the events of the scenario's holdoff line, which the run measures.
-# The FT232H clock is 4/5 of the core clock, so a write reaches the port only in four
-# of every five core cycles; port 0's records go 12 ns late to put the replay on a
-# cycle that the write can reach.
+# replays 16 staged W beats, 70 ns after the start of that record's frame, with port
+# 0's records 12 ns late, and user_two_ports sends the COND_USER writes of ports 2 and 1
+# together at the start of the line's frame. Both read the events that each hold-off
+# covers from PORT_STATUS bit 6 once it is over, and run the model again on those
+# holdoff lines (+measured_holdoffs, into the run's .model folder), so how long the host
+# path takes moves the hold-off but not the check.
 # user_reset_mid_fill fills port 0's user tables with a stale value, resets the core
 # inside the next walk and then runs range16_17, whose conditions all have a zero
 # user mask. user_reset_pass adds the user test output of port 0 for match stages
 # forced from the release of rst_core, and PORT_STATUS bit 6 of every port after it.
-# user_two_ports sends the COND_USER writes of ports 2 and 1 together at the start of
-# the line's frame. +holdoff_checks compares PORT_STATUS bit 6 with the interface's
-# hold-off in every core cycle. The twins expect the model's results for the scenario
-# with one setting or event changed (tb/top/user_twins.py, which prints the line each
-# must fail on); the reset twins expect the stale value back from the first access
-# after the reset, or the reset fill ending at cycle 16.
+# user_walk_tie aims a COND_USER write of port 1 at the last cycle of port 1's walk,
+# with port 0 pending, before user_match runs. user_first_write sends port 0's
+# COND_USER[0] as the first command after a core reset, and user_match then runs
+# without the scenario's own write of it. +holdoff_checks compares PORT_STATUS bit 6
+# with the interface's hold-off in every core cycle. The twins expect the model's
+# results for the scenario with one setting or event changed (tb/top/user_twins.py,
+# which prints the line each must fail on; the twins of the measured tests run it on
+# the measured events, and user_two_ports_wrong names only the port and condition of
+# its first missing hit, which moves with the hold-off); the reset twins expect the
+# stale value back from the first access after the reset, or the reset fill ending at
+# cycle 16.
 USER := range16_17 user_match user_wrong_last user_w_replay_write user_writes_back_to_back \
-        user_random user_reset_mid_fill user_two_ports user_reset_pass
+        user_random user_reset_mid_fill user_two_ports user_reset_pass user_walk_tie user_first_write
 USER_WRONG := $(addsuffix _wrong,$(USER))
 FULL += $(USER) $(USER_WRONG)
+
+MEASURED = +measured_holdoffs +repo=$(ROOT) +python=$(PYTHON) +model_out=$(RUNS)/$*.model
 
 args_range16_17               := +hit_checks
 args_user_match               := +hit_checks
 args_user_wrong_last          := +hit_checks
 scenario_user_w_replay_write  := user_w_replay
-args_user_w_replay_write      := +hit_checks +holdoff_checks +skew0_ns=12 +holdoff_delay_ns=70
+args_user_w_replay_write       = +hit_checks +holdoff_checks +skew0_ns=12 +holdoff_delay_ns=70 $(MEASURED)
 args_user_writes_back_to_back := +hit_checks +holdoff_checks +user_burst
 args_user_random              := +hit_checks
 scenario_user_reset_mid_fill  := range16_17
 args_user_reset_mid_fill      := +hit_checks +holdoff_checks +user_reset_test
-args_user_two_ports           := +hit_checks +holdoff_checks
+args_user_two_ports            = +hit_checks +holdoff_checks $(MEASURED)
 scenario_user_reset_pass      := range16_17
 args_user_reset_pass          := +hit_checks +holdoff_checks +user_reset_test +user_reset_pass
+scenario_user_walk_tie        := user_match
+args_user_walk_tie            := +hit_checks +holdoff_checks +user_walk_tie
+scenario_user_first_write     := user_match
+args_user_first_write         := +hit_checks +holdoff_checks +user_first_write
 
 scenario_range16_17_wrong               := range16_17
 args_range16_17_wrong                   := $(args_range16_17) +expected=$(NEGATIVE)/range16_17_wrong_expected.txt
@@ -402,7 +414,7 @@ scenario_user_wrong_last_wrong          := user_wrong_last
 args_user_wrong_last_wrong              := $(args_user_wrong_last) +expected=$(NEGATIVE)/user_wrong_last_wrong_expected.txt
 fail_user_wrong_last_wrong              := missing  hit port 0 condition 0 read id 23 cycle 0000001033 addr 8040001000 latency 9
 scenario_user_w_replay_write_wrong      := user_w_replay
-args_user_w_replay_write_wrong          := $(args_user_w_replay_write) +expected=$(NEGATIVE)/user_w_replay_write_wrong_expected.txt
+args_user_w_replay_write_wrong           = $(args_user_w_replay_write) +holdoff_twin=user_w_replay_write_wrong
 fail_user_w_replay_write_wrong          := missing  hit port 0 condition 1 write id 70 cycle 0000001060 addr 8040001000 latency 24
 scenario_user_writes_back_to_back_wrong := user_writes_back_to_back
 args_user_writes_back_to_back_wrong     := $(args_user_writes_back_to_back) +expected=$(NEGATIVE)/user_writes_back_to_back_wrong_expected.txt
@@ -414,11 +426,17 @@ scenario_user_reset_mid_fill_wrong      := range16_17
 args_user_reset_mid_fill_wrong          := $(args_user_reset_mid_fill) +user_after_reset=ffff7777
 fail_user_reset_mid_fill_wrong          := FAIL: COND_USER[0] read in the first access after the core reset
 scenario_user_two_ports_wrong           := user_two_ports
-args_user_two_ports_wrong               := $(args_user_two_ports) +expected=$(NEGATIVE)/user_two_ports_wrong_expected.txt
-fail_user_two_ports_wrong               := missing  hit port 1 condition 0 read id 0c cycle 0000001053 addr 8140001160 latency 3
+args_user_two_ports_wrong                = $(args_user_two_ports) +holdoff_twin=user_two_ports_wrong
+fail_user_two_ports_wrong               := missing  hit port 1 condition 0
 scenario_user_reset_pass_wrong          := range16_17
 args_user_reset_pass_wrong              := $(args_user_reset_pass) +reset_held=16
 fail_user_reset_pass_wrong              := FAIL: user test of port 0 after the core reset: first match stage passing user 1234 is
+scenario_user_walk_tie_wrong            := user_match
+args_user_walk_tie_wrong                := $(args_user_walk_tie) +expected=$(NEGATIVE)/user_walk_tie_wrong_expected.txt
+fail_user_walk_tie_wrong                := extra    hit port 1 condition 0 read id 09 cycle 000000106d addr 810004986c latency 24
+scenario_user_first_write_wrong         := user_match
+args_user_first_write_wrong             := $(args_user_first_write) +expected=$(NEGATIVE)/user_first_write_wrong_expected.txt
+fail_user_first_write_wrong             := missing  hit port 0 condition 0 write id 41 cycle 0000001038 addr 8040003040 latency 6
 
 user-tests:
 	rm -f $(addprefix $(RUNS)/,$(addsuffix .result,$(USER) $(USER_WRONG)))

@@ -138,6 +138,7 @@
     realtime took;
     longint end_cycle;
     readout_done = 1;
+    wait_holdoff_model();
     readout_begin();
     $display("readout of the capture at %0.1f ns", $realtime);
 

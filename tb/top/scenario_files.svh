@@ -306,6 +306,32 @@
     if (expected_released < 0) file_error({path, ": no RELEASED line"});
   endtask
 
+  // empties the expected results before another expected.txt and history.txt are read
+  task automatic clear_expected();
+    expected_log.delete();
+    expected_log_count = -1;
+    expected_break_count = -1;
+    expected_released = -1;
+    expected_breaks = 0;
+    count_port.delete();
+    count_name.delete();
+    count_value.delete();
+    count_exact.delete();
+    hit_cycle.delete();
+    hit_port.delete();
+    hit_condition.delete();
+    hit_read.delete();
+    hit_id.delete();
+    hit_addr.delete();
+    hit_latency.delete();
+    expected_capture = -1;
+    expected_trace.delete();
+    expected_dropped = '{-1, -1, -1, -1};
+    expected_history.delete();
+    history_first = '{0, 0, 0, 0};
+    history_count = '{0, 0, 0, 0};
+  endtask
+
   // history.txt: port, ring position counted from the oldest, 144-bit entry
   task automatic load_history(string path);
     string line;

@@ -377,7 +377,7 @@ module tb_pod;
   task automatic apply_settings(longint cycle);
     for (int i = 0; i < setting_cycle.size(); i++) begin
       if (!(setting_cycle[i] == cycle || (cycle == first_cycle && setting_cycle[i] < first_cycle))) continue;
-      if (setting_live(i)) continue;
+      if (setting_taken(i)) continue;
       if (user_burst && cond_user_port(setting_address[i]) >= 0) begin
         burst_addresses.push_back(setting_address[i]);
         burst_values.push_back(setting_data[i]);
@@ -825,9 +825,11 @@ module tb_pod;
     realtime took;
     power_up();
     if (user_reset_test) user_reset_mid_fill();
+    if (first_write_test) user_first_write();
     reg_write(TRIGGER_OUT, 32'h0000_0307);
     apply_settings(first_cycle);
     user_pause(first_cycle);
+    if (walk_tie_test) user_walk_tie();
     for (int i = 0; i < 4; i++) wait_synchronized(i);
 
     // Records wait in the port trace FIFOs until the SDRAM has been initialized, and
@@ -855,6 +857,7 @@ module tb_pod;
 
     if (compare_all && !directed_checks_only()) begin
       wait_released(last_cycle);
+      wait_holdoff_model();
       compare_results();
       rate_finish();
       if (readout_applies()) begin

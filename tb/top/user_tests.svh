@@ -21,6 +21,23 @@
   int        holdoff_gap = -1;
   bit        per_port_fill = 0;
 
+  // With +measured_holdoffs the events that each holdoff line covers are read from
+  // PORT_STATUS bit 6 once the line's hold-off is over, and the model runs again on
+  // those lines, so the expected results do not depend on how long the host path
+  // takes. +holdoff_twin runs a twin of tb/top/user_twins.py on them instead.
+  bit        measured_holdoffs = 0;
+  string     repo_path = "";
+  string     python_command = "python3";
+  string     model_out = "";
+  string     holdoff_twin = "";
+  bit        holdoffs_modelled = 0;
+  bit        measuring = 0;
+
+  // +user_walk_tie and +user_first_write, below
+  bit        walk_tie_test = 0;
+  bit        first_write_test = 0;
+  int        first_write_setting = -1;
+
   // COND_USER writes waiting to go out back to back
   int        burst_addresses[$];
   bit [31:0] burst_values[$];
@@ -35,6 +52,19 @@
     return index < setting_holdoff.size() && setting_holdoff[index] >= 0;
   endfunction
 
+  // settings that the pauses do not write: live holdoff writes and the first write
+  // after the core reset
+  function automatic bit setting_taken(int index);
+    return setting_live(index) || index == first_write_setting;
+  endfunction
+
+  function automatic int scenario_setting(int address);
+    int found = -1;
+    for (int i = 0; i < setting_cycle.size(); i++)
+      if (setting_cycle[i] <= first_cycle && setting_address[i] == address) found = i;
+    return found;
+  endfunction
+
   task automatic user_settings();
     hit_checks = $test$plusargs("hit_checks");
     user_burst = $test$plusargs("user_burst");
@@ -47,8 +77,18 @@
     void'($value$plusargs("walk_cycles=%d", walk_cycles));
     void'($value$plusargs("reset_held=%d", reset_held));
     if (!$value$plusargs("holdoff_gap=%d", holdoff_gap)) holdoff_gap = walk_cycles;
+    measured_holdoffs = $test$plusargs("measured_holdoffs");
+    walk_tie_test = $test$plusargs("user_walk_tie");
+    first_write_test = $test$plusargs("user_first_write");
+    void'($value$plusargs("repo=%s", repo_path));
+    void'($value$plusargs("python=%s", python_command));
+    void'($value$plusargs("model_out=%s", model_out));
+    void'($value$plusargs("holdoff_twin=%s", holdoff_twin));
+    if (measured_holdoffs && (repo_path == "" || model_out == ""))
+      check(0, "+measured_holdoffs names the repository with +repo= and a folder with +model_out=");
 `ifndef POD_PROBES
-    if (hit_checks || user_burst || user_reset_test || holdoff_checks || holdoff_port.size() > 0)
+    if (hit_checks || user_burst || user_reset_test || holdoff_checks || measured_holdoffs || walk_tie_test
+        || first_write_test || holdoff_port.size() > 0)
       check(0, "hit checks, COND_USER bursts, hold-off lines and checks and the reset test need the RTL build with POD_PROBES");
 `endif
   endtask
@@ -127,6 +167,8 @@
     int      left[4] = '{0, 0, 0, 0};
     int      walking = -1;
     int      step = 0;
+    int      ended = -1;
+    longint  ended_at = -1;
     int      reset_left = 0;
     int      port;
     bit [3:0] held;
@@ -138,6 +180,7 @@
         pending = '{0, 0, 0, 0};
         left = '{0, 0, 0, 0};
         walking = -1;
+        ended = -1;
         reset_left = reset_held + 1;
         held = 4'hF;
       end else if (reset_left > 0) begin
@@ -149,7 +192,11 @@
         if (user_write_cycle[next_write] + 2 == cycle && held == 4'h0) begin
           if (per_port_fill) left[port] = walk_cycles;
           else if (port == walking) step = 0;
-          else pending[port] = 1;
+          else if (walking < 0 && port == ended && ended_at == cycle - 1) begin
+            // cycle 3 right after the port's own hold-off: the walk restarts
+            walking = port;
+            step = 0;
+          end else pending[port] = 1;
         end
         next_write++;
       end
@@ -167,6 +214,8 @@
           if (walking >= 0) begin
             step++;
             if (step == walk_cycles) begin
+              ended = walking;
+              ended_at = cycle;
               walking = -1;
               step = 0;
             end
@@ -351,7 +400,8 @@
   // The holdoff line's writes, sent a set time after port p's transmitter starts the
   // record frame of the line's cycle, so that they reach the port while it works
   // through that record.
-  int holdoff_first_write[int];
+  int     holdoff_first_write[int];
+  longint holdoff_sent_cycle[int];
 
   task automatic live_user_writes(int h);
     bit ok;
@@ -365,6 +415,7 @@
     if (holdoff_delay_ns > 0.0) #(holdoff_delay_ns);
     host.lock();
     holdoff_first_write[h] = user_write_cycle.size();
+    holdoff_sent_cycle[h] = core_cycle_count;
     for (int i = 0; i < setting_cycle.size(); i++)
       if (setting_holdoff[i] >= 0 && holdoff_leader[setting_holdoff[i]] == h) begin
         host.commands++;
@@ -401,6 +452,14 @@
     return covered;
   endfunction
 
+  function automatic int in_record(int port, longint start, longint finish, longint record);
+    int covered = 0;
+    for (int e = 0; e < event_port_of.size(); e++)
+      covered += event_port_of[e] == port && event_record[e] == record
+                 && event_cycle_at[e] + MATCH_STAGE >= start && event_cycle_at[e] + MATCH_STAGE <= finish;
+    return covered;
+  endfunction
+
   task automatic holdoff_report();
     longint start[$], finish[$], measured[$];
     longint record, alone_record;
@@ -434,10 +493,31 @@
                    event_cycle_at[e] + MATCH_STAGE - start[h]);
       check(writes > 0 && finish[h] >= start[h],
             $sformatf("holdoff line %0d: its COND_USER writes reach port %0d", h, holdoff_port[h]));
-      check(record == holdoff_cycle[h] && first_event == holdoff_event[h] && covered == holdoff_count[h],
-            $sformatf("hold-off covers the events of the holdoff line: %0h %010h %0h %0h measured, %0h %010h %0h %0h given",
-                      holdoff_port[h], record, first_event, covered, holdoff_port[h], holdoff_cycle[h],
-                      holdoff_event[h], holdoff_count[h]));
+      if (!measured_holdoffs) begin
+        check(record == holdoff_cycle[h] && first_event == holdoff_event[h] && covered == holdoff_count[h],
+              $sformatf("hold-off covers the events of the holdoff line: %0h %010h %0h %0h measured, %0h %010h %0h %0h given",
+                        holdoff_port[h], record, first_event, covered, holdoff_port[h], holdoff_cycle[h],
+                        holdoff_event[h], holdoff_count[h]));
+        continue;
+      end
+
+      // The model took this line from PORT_STATUS bit 6. The span must be the one that
+      // the interface gives for the writes on the settings bus, and it must still fall
+      // in the record that the scenario aims the writes at.
+      if (h >= measured_start.size()) begin
+        check(0, $sformatf("holdoff line %0d measured from PORT_STATUS bit 6", h));
+        continue;
+      end
+      covered = events_in(holdoff_port[h], measured_start[h], measured_finish[h], record, first_event);
+      $display("  PORT_STATUS bit 6 holds core cycles %0d to %0d: holdoff %0h %010h %0h %0h (the scenario's line is holdoff %0h %010h %0h %0h)",
+               measured_start[h], measured_finish[h], holdoff_port[h], record, first_event, covered,
+               holdoff_port[h], holdoff_cycle[h], holdoff_event[h], holdoff_count[h]);
+      check(measured_start[h] == start[h] && measured_finish[h] == finish[h],
+            $sformatf("hold-off of port %0d in PORT_STATUS bit 6 (%0d to %0d) as the interface gives it from the settings bus (%0d to %0d)",
+                      holdoff_port[h], measured_start[h], measured_finish[h], start[h], finish[h]));
+      check(in_record(holdoff_port[h], measured_start[h], measured_finish[h], holdoff_cycle[h]) > 0,
+            $sformatf("hold-off of port %0d covers events of record %010h, as the scenario aims it", holdoff_port[h],
+                      holdoff_cycle[h]));
     end
 
     // lines sent together: each hold-off ends holdoff_gap cycles after the one before
@@ -458,6 +538,90 @@
     for (int i = 0; i < setting_cycle.size(); i++) count += setting_holdoff[i] == h;
     return count;
   endfunction
+
+  // Each line's hold-off as PORT_STATUS bit 6 shows it: from the first held cycle after
+  // the host sent the line's writes to the end of that span, waited for in the run.
+  longint measured_start[$];
+  longint measured_finish[$];
+
+  task automatic measure_holdoffs();
+    longint cycle, limit;
+    int     port;
+    for (int h = 0; h < holdoff_port.size(); h++) begin
+      wait (holdoff_sent_cycle.exists(holdoff_leader[h]));
+      port = holdoff_port[h];
+      cycle = holdoff_sent_cycle[holdoff_leader[h]];
+      limit = cycle + 2000;
+      measured_start.push_back(-1);
+      measured_finish.push_back(-1);
+      while (cycle < limit) begin
+        while (status_holding.size() <= cycle + 1) @(negedge dut.clk_core);
+        if (measured_start[h] < 0 && status_holding[cycle][port]) measured_start[h] = cycle;
+        if (measured_start[h] >= 0 && !status_holding[cycle + 1][port]) begin
+          measured_finish[h] = cycle;
+          break;
+        end
+        cycle++;
+      end
+      check(measured_finish[h] >= 0,
+            $sformatf("holdoff line %0d: PORT_STATUS bit 6 of port %0d rises and falls within 2,000 core cycles of the writes (from %0d to %0d)",
+                      h, port, measured_start[h], measured_finish[h]));
+    end
+    holdoff_model();
+  endtask
+
+  // The scenario's events with the measured holdoff lines, the events that each port's
+  // own walk alone would cover given as comments for the twins, and the model run on
+  // them. Its results replace the expected results loaded at the start.
+  task automatic holdoff_model();
+    string  events_path = {model_out, "/events.txt"};
+    string  line, command;
+    longint record;
+    int     first_event, covered, status, errors_before;
+    int     source, target;
+    void'($system({"mkdir -p ", model_out}));
+    source = $fopen({folder, "/events.txt"}, "r");
+    target = $fopen(events_path, "w");
+    if (source == 0 || target == 0) begin
+      check(0, $sformatf("measured events %s written from %s/events.txt", events_path, folder));
+      holdoffs_modelled = 1;
+      return;
+    end
+    while ($fgets(line, source) > 0)
+      if (line.len() < 8 || line.substr(0, 7) != "holdoff ") $fwrite(target, "%s", line);
+    $fclose(source);
+    for (int h = 0; h < holdoff_port.size(); h++) begin
+      covered = events_in(holdoff_port[h], measured_start[h], measured_finish[h], record, first_event);
+      $fdisplay(target, "holdoff %0h %010h %0h %0h", holdoff_port[h], record, first_event, covered);
+      covered = events_in(holdoff_port[h], measured_start[h], measured_start[h] + walk_cycles - 1, record,
+                          first_event);
+      $fdisplay(target, "// own walk: holdoff %0h %010h %0h %0h", holdoff_port[h], record, first_event, covered);
+    end
+    $fclose(target);
+
+    if (holdoff_twin == "")
+      command = {python_command, " ", repo_path, "/model/run_model.py ", folder, " --events ", events_path,
+                 " --out ", model_out};
+    else
+      command = {python_command, " ", repo_path, "/tb/top/user_twins.py ", holdoff_twin, " --events ", events_path,
+                 " --out ", model_out};
+    $display("model on the measured hold-off: %s", command);
+    $fflush();
+    status = $system(command);
+    check(status == 0, $sformatf("model run on the measured hold-off (exit %0d)", status));
+    if (status == 0) begin
+      errors_before = file_errors;
+      clear_expected();
+      load_expected({model_out, "/expected.txt"});
+      load_history({model_out, "/history.txt"});
+      check(file_errors == errors_before, $sformatf("expected results of the measured hold-off read from %s", model_out));
+    end
+    holdoffs_modelled = 1;
+  endtask
+
+  task automatic wait_holdoff_model();
+    if (measured_holdoffs && holdoff_port.size() > 0) wait (holdoffs_modelled);
+  endtask
 
   // Core reset in the middle of a fill, before the scenario starts. Port 0's tables
   // are first filled with a stale value that rejects the scenario's user fields, then
@@ -576,6 +740,196 @@
     if (user_reset_pass) reset_pass_report();
   endtask
 
+  task automatic send_write(int address, bit [31:0] data);
+    host.commands++;
+    host.send_byte(8'h01);
+    host.send_field(32'(address), 2);
+    host.send_field(data, 4);
+  endtask
+
+  // spans of PORT_STATUS bit 6 of a port within core cycles first to last
+  function automatic string held_spans(int port, longint first, longint last, output int count,
+                                       output longint start0, output longint end0, output longint start1,
+                                       output longint end1);
+    string text = "";
+    longint begin_at = -1;
+    count = 0;
+    start0 = -1;
+    end0 = -1;
+    start1 = -1;
+    end1 = -1;
+    for (longint cycle = first; cycle <= last && cycle < status_holding.size(); cycle++) begin
+      if (status_holding[cycle][port] && begin_at < 0) begin_at = cycle;
+      if (begin_at >= 0 && (!status_holding[cycle][port] || cycle == last)) begin
+        if (count == 0) begin start0 = begin_at; end0 = status_holding[cycle][port] ? cycle : cycle - 1; end
+        if (count == 1) begin start1 = begin_at; end1 = status_holding[cycle][port] ? cycle : cycle - 1; end
+        text = {text, $sformatf(" %0d to %0d", begin_at - first, (status_holding[cycle][port] ? cycle : cycle - 1) - first)};
+        count++;
+        begin_at = -1;
+      end
+    end
+    return text;
+  endfunction
+
+  // Walk ties, before the prototype starts. Write A puts a stale value in port 1's
+  // COND_USER[0] with the engine idle, a write of port 0's COND_USER[0] follows it so
+  // that port 0 is pending when port 1's walk ends, and write B gives port 1's register
+  // its scenario value again, aimed at a set distance after A on the settings bus.
+  // Distance 136 puts B in the last cycle of A's walk, so its cycle 3 is the first
+  // cycle after A's hold-off: the walk restarts ahead of port 0. At 135 B restarts a
+  // running walk, and at 137 the walk has ended, port 0 walks first and port 1 is free
+  // for one cycle. Each distance is tried until it lands, the tie last, so the tables
+  // end on B's value only if the tie restarted the walk.
+  int tie_distances[3] = '{137, 135, 136};
+
+  task automatic user_walk_tie();
+    int      port1_setting = scenario_setting(16'h02A8);
+    int      port0_setting = scenario_setting(16'h01A8);
+    int      first, distance, count0, count1;
+    longint  a_cycle, o_cycle, end1, end0;
+    longint  s0, e0, s1, e1, t0, f0, t1, f1;
+    realtime sent, target, latency, aim;
+    realtime took;
+    string   spans0, spans1;
+    bit      ok, landed;
+
+    check(port1_setting >= 0 && port0_setting >= 0, "the scenario sets COND_USER[0] of ports 0 and 1 before its first cycle");
+    if (port1_setting < 0 || port0_setting < 0) return;
+    aim = 0.0;
+    foreach (tie_distances[d]) begin
+      landed = 0;
+      for (int attempt = 0; attempt < 24 && !landed; attempt++) begin
+        for (int p = 0; p < 2; p++) begin
+          poll(PORT_STATUS + 16'h100 * p, 32'h40, 32'h0, 20000.0, took);
+          check(took >= 0.0, $sformatf("port %0d out of its hold-off before walk tie attempt %0d", p, attempt));
+        end
+
+        // A's phase against the USB clock moves from one attempt to the next
+        #($urandom_range(0, 40));
+        host.lock();
+        check(host.usb.to_pod.size() == 0, "no command waiting when write A goes out");
+        first = user_write_cycle.size();
+        sent = $realtime;
+        send_write(16'h02A8, user_stale);
+        send_write(16'h01A8, setting_data[port0_setting]);
+        for (int t = 0; t < 2000 && user_write_cycle.size() < first + 2; t++) #5;
+        if (user_write_cycle.size() < first + 2) begin
+          check(0, "walk tie writes A and port 0's reach the settings bus");
+          host.unlock();
+          return;
+        end
+        a_cycle = user_write_cycle[first];
+        o_cycle = user_write_cycle[first + 1];
+        latency = user_write_time[first] - sent;
+
+        // B alone in the FIFO, sent so that it would take A's latency
+        target = user_write_time[first] + tie_distances[d] * CORE_NS - latency + aim;
+        if (target > $realtime) #(target - $realtime);
+        send_write(16'h02A8, setting_data[port1_setting]);
+        for (int t = 0; t < 4000 && user_write_cycle.size() < first + 3; t++) #5;
+        for (int k = 0; k < 3; k++) begin
+          host.expect_opcode(8'h81, "walk tie write", ok);
+          if (!ok) host_failed();
+        end
+        host.unlock();
+        if (user_write_cycle.size() < first + 3) begin
+          check(0, "walk tie write B reaches the settings bus");
+          return;
+        end
+        distance = int'(user_write_cycle[first + 2] - a_cycle);
+        landed = distance == tie_distances[d];
+        if (!landed) begin
+          aim += (tie_distances[d] - distance) * CORE_NS;
+          $display("walk tie: B %0d core cycles after A on the settings bus, aimed at %0d", distance, tie_distances[d]);
+          continue;
+        end
+
+        // both hold-offs over, then their spans from A's bus cycle
+        for (int p = 0; p < 2; p++) begin
+          poll(PORT_STATUS + 16'h100 * p, 32'h40, 32'h0, 20000.0, took);
+          check(took >= 0.0, $sformatf("port %0d out of its hold-off after the walk tie", p));
+        end
+        spans1 = held_spans(1, a_cycle, a_cycle + 600, count1, s1, e1, t1, f1);
+        spans0 = held_spans(0, a_cycle, a_cycle + 600, count0, s0, e0, t0, f0);
+        $display("walk tie: B %0d core cycles after A on the settings bus, port 0's write %0d after A; PORT_STATUS bit 6 from A's bus cycle, port 1:%s, port 0:%s",
+                 distance, o_cycle - a_cycle, spans1, spans0);
+        if (distance <= walk_cycles) begin
+          end1 = a_cycle + distance + walk_cycles + 1;
+          end0 = end1 + walk_cycles;
+          check(count1 == 1 && s1 == a_cycle + 2 && e1 == end1,
+                $sformatf("B %0d cycles after A restarts port 1's walk: held from A + 2 to A + %0d without a gap (%s)",
+                          distance, end1 - a_cycle, spans1));
+        end else begin
+          end0 = a_cycle + walk_cycles + 1 + walk_cycles;
+          end1 = end0 + walk_cycles;
+          check(count1 == 2 && s1 == a_cycle + 2 && e1 == a_cycle + walk_cycles + 1 && t1 == e1 + 2 && f1 == end1,
+                $sformatf("B %0d cycles after A starts a new walk after port 0's: port 1 free for exactly one cycle, A + %0d, and held to A + %0d (%s)",
+                          distance, walk_cycles + 2, end1 - a_cycle, spans1));
+        end
+        check(count0 == 1 && s0 == o_cycle + 2 && e0 == end0,
+              $sformatf("port 0, pending at the end of port 1's walk, held from its write's cycle 3 to A + %0d (%s)",
+                        end0 - a_cycle, spans0));
+      end
+      check(landed, $sformatf("walk tie: write B lands %0d core cycles after A on the settings bus within 24 attempts",
+                              tie_distances[d]));
+      if (!landed) return;
+    end
+  endtask
+
+  // First command after a core reset. The reference clock stops, so PLL0's lock and
+  // rst_core fall, and a write of port 0's COND_USER[0] is queued while the core is in
+  // reset, so it is the first command the pod takes after it. The scenario's own write
+  // of that register is left out of the settings, and the tables hold the value only if
+  // the write outlived the reset fill.
+  realtime first_write_release = -1.0;
+  longint  first_write_release_cycle = -1;
+  always @(posedge dut.rst_core_n)
+    if (first_write_test && reset_done) begin
+      first_write_release = $realtime;
+      first_write_release_cycle = core_cycle_count;
+    end
+
+  task automatic user_first_write();
+    int        first;
+    bit        ok;
+    realtime   took;
+    bit [31:0] value;
+    longint    after;
+
+    first_write_setting = scenario_setting(16'h01A8);
+    check(first_write_setting >= 0, "the scenario sets port 0's COND_USER[0] before its first cycle");
+    if (first_write_setting < 0) return;
+    #2000;
+    host.lock();
+    check(host.usb.to_pod.size() == 0 && host.usb.from_pod.size() == 0, "no command in flight before the core reset");
+    ref_running = 0;
+    for (int t = 0; t < 2000 && dut.rst_core_n; t++) #10;
+    check(!dut.rst_core_n, "rst_core falls once the reference clock stops");
+    #2000;
+    first = user_write_cycle.size();
+    send_write(16'h01A8, setting_data[first_write_setting]);
+    #15000;
+    ref_running = 1;
+    host.expect_opcode(8'h81, "COND_USER write queued during the core reset", ok);
+    if (!ok) host_failed();
+    host.unlock();
+    check(user_write_cycle.size() == first + 1 && first_write_release_cycle >= 0,
+          "the COND_USER write queued during the core reset reaches the settings bus once after it");
+    if (user_write_cycle.size() != first + 1 || first_write_release_cycle < 0) return;
+    after = user_write_cycle[first] - first_write_release_cycle;
+    $display("first command after the core reset: COND_USER[0] of port 0 = %08h on the settings bus %0d core cycles after rst_core released (reset fill to cycle %0d)",
+             setting_data[first_write_setting], after, reset_held);
+    check(after > reset_held + 1, $sformatf("the first write after the core reset reaches the engine after the reset fill (%0d cycles)", after));
+
+    poll(STATUS, 32'h0030_0F00, 32'h0030_0F00, 200000.0, took);
+    check(took >= 0.0, "PLLs and all four links locked again after the core reset");
+    poll(PORT_STATUS, 32'h40, 32'h0, 20000.0, took);
+    check(took >= 0.0, "port 0 out of the hold-off of the first write after the core reset");
+    reg_read(16'h01A8, value);
+    check(read_ok && value == setting_data[first_write_setting],
+          $sformatf("COND_USER[0] of port 0 reads back %08h, written %08h", value, setting_data[first_write_setting]));
+  endtask
+
 `else
 
   task automatic compare_hits();
@@ -599,6 +953,18 @@
   task automatic user_reset_mid_fill();
   endtask
 
+  task automatic wait_holdoff_model();
+  endtask
+
+  task automatic measure_holdoffs();
+  endtask
+
+  task automatic user_walk_tie();
+  endtask
+
+  task automatic user_first_write();
+  endtask
+
 `endif
 
   // after the writes of a pause: wait out each port's hold-off, then start the writes
@@ -608,7 +974,7 @@
     realtime took;
     for (int i = 0; i < setting_cycle.size(); i++)
       if ((setting_cycle[i] == cycle || (cycle == first_cycle && setting_cycle[i] < first_cycle))
-          && !setting_live(i) && cond_user_port(setting_address[i]) >= 0)
+          && !setting_taken(i) && cond_user_port(setting_address[i]) >= 0)
         touched[cond_user_port(setting_address[i])] = 1;
     for (int port = 0; port < 4; port++)
       if (touched[port]) begin
@@ -616,9 +982,16 @@
         check(took >= 0.0, $sformatf("port %0d user-table hold-off over after its COND_USER writes", port));
       end
     for (int h = 0; h < holdoff_port.size(); h++)
-      if (holdoff_settings[h] == cycle && holdoff_leader[h] == h)
+      if (holdoff_settings[h] == cycle && holdoff_leader[h] == h) begin
         fork
           automatic int line = h;
           live_user_writes(line);
         join_none
+        if (measured_holdoffs && !measuring) begin
+          measuring = 1;
+          fork
+            measure_holdoffs();
+          join_none
+        end
+      end
   endtask

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Writes the wrong expectations of the range and user tests: the reference model's
 results for a copy of a scenario with one setting or event changed. Prints the hit
-line on which each twin run must fail."""
+line on which each twin run must fail. Twins of tests whose holdoff lines are measured
+in the run take the testbench's events file (--events) and write to --out."""
 
 import argparse
 import os
@@ -43,21 +44,21 @@ def no_holdoff(name, lines):
     return kept
 
 
-# Events that port 1's hold-off in user_two_ports covers when it ends one walk after
-# its own write, as the testbench prints it ("its own walk alone would cover").
-TWO_PORTS_ALONE = 0x2e
+OWN_WALK = "// own walk: "
 
 
-def holdoff_line(port, count):
-    """Gives port `port`'s holdoff line another event count."""
+def own_walk(port):
+    """Gives port `port`'s holdoff line the events that its own walk alone would cover,
+    which the testbench writes as a comment beside each measured line."""
     def edit(name, lines):
         if name != "events.txt":
             return lines
         found = [line for line in lines if line.startswith(f"holdoff {port:x} ")]
-        if len(found) != 1:
-            raise SystemExit(f"user_twins: holdoff line of port {port} found {len(found)} times")
-        fields = found[0].split()
-        changed = " ".join(fields[:4] + [f"{count:x}"]) + "\n"
+        own = [line for line in lines if line.startswith(f"{OWN_WALK}holdoff {port:x} ")]
+        if len(found) != 1 or len(own) != 1:
+            raise SystemExit(f"user_twins: holdoff line of port {port} found {len(found)} times, "
+                             f"its own walk {len(own)} times")
+        changed = own[0][len(OWN_WALK):]
         return [changed if line is found[0] else line for line in lines]
     return edit
 
@@ -75,10 +76,19 @@ TWINS = {
                                        "the last of the eight COND_USER writes left out"),
     "user_random_wrong": ("user_random", setting(0x1000, 0x01A8, 0x00005C01),
                           "port 0 condition 0's user mask zero"),
-    "user_two_ports_wrong": ("user_two_ports", holdoff_line(1, TWO_PORTS_ALONE),
+    "user_two_ports_wrong": ("user_two_ports", own_walk(1),
                              "port 1's hold-off ending with a walk of its own, as if it did not "
                              "wait for port 2's"),
+    "user_walk_tie_wrong": ("user_match", setting(0x1000, 0x02A8, 0xFFFF7777),
+                            "port 1's condition 0 left on the stale value, as if the write in the "
+                            "last cycle of its walk had not restarted the walk"),
+    "user_first_write_wrong": ("user_match", setting(0x1000, 0x01A8, 0x00000000),
+                               "port 0's condition 0 passing every user field, as if the reset fill "
+                               "had cleared the first write after the core reset"),
 }
+
+# twins whose test takes its holdoff lines from PORT_STATUS bit 6
+MEASURED = {"user_w_replay_write_wrong", "user_two_ports_wrong"}
 
 
 def hits(path):
@@ -111,8 +121,9 @@ def first_difference(right, wrong):
     return None
 
 
-def write_twin(name):
-    scenario, edit, what = TWINS[name]
+def copy_scenario(scenario, edit, events=None):
+    """A scratch copy of a scenario's input files, edited, with the events file
+    taken from `events` when given."""
     source = os.path.join(TRAFFIC, scenario)
     scratch = tempfile.mkdtemp(prefix="user-twin-")
     folder = os.path.join(scratch, scenario)
@@ -120,37 +131,69 @@ def write_twin(name):
     for file_name in sorted(os.listdir(source)):
         if not file_name.endswith(".txt") or file_name.startswith("expected"):
             continue
-        with open(os.path.join(source, file_name)) as handle:
+        path = events if events is not None and file_name == "events.txt" else os.path.join(source, file_name)
+        with open(path) as handle:
             lines = handle.readlines()
         with open(os.path.join(folder, file_name), "w") as handle:
             handle.writelines(edit(file_name, lines))
+    return scratch, folder
+
+
+def unchanged(name, lines):
+    return lines
+
+
+def write_twin(name, events=None, out=None):
+    scenario, edit, what = TWINS[name]
+    if name in MEASURED and events is None:
+        raise SystemExit(f"user_twins: {name} takes the events that its test measured (--events)")
+    scratch, folder = copy_scenario(scenario, edit, events)
     run(folder)
     wrong_path = os.path.join(folder, "expected.txt")
     with open(wrong_path) as handle:
         body = [line for line in handle if not line.startswith("//")]
-    line = first_difference(hits(os.path.join(source, "expected.txt")), hits(wrong_path))
-    shutil.rmtree(scratch)
+    if events is None:
+        right = hits(os.path.join(TRAFFIC, scenario, "expected.txt"))
+    else:
+        right_scratch, right_folder = copy_scenario(scenario, unchanged, events)
+        run(right_folder)
+        right = hits(os.path.join(right_folder, "expected.txt"))
+        shutil.rmtree(right_scratch)
+    line = first_difference(right, hits(wrong_path))
     if line is None:
+        shutil.rmtree(scratch)
         raise SystemExit(f"user_twins: {name} expects the same hits as {scenario}")
-    target = os.path.join(NEGATIVE, f"{name}_expected.txt")
-    with open(target, "w") as handle:
-        handle.write(f"// generated by tb/top/user_twins.py {name}: expected results of "
-                     f"tests/cases/traffic/{scenario} with {what}\n")
-        handle.writelines(body)
+    if out is None:
+        target = os.path.join(NEGATIVE, f"{name}_expected.txt")
+        with open(target, "w") as handle:
+            handle.write(f"// generated by tb/top/user_twins.py {name}: expected results of "
+                         f"tests/cases/traffic/{scenario} with {what}\n")
+            handle.writelines(body)
+    else:
+        os.makedirs(out, exist_ok=True)
+        for file_name in ("expected.txt", "history.txt", "expected.json"):
+            shutil.copy(os.path.join(folder, file_name), out)
+        target = os.path.join(out, "expected.txt")
+    shutil.rmtree(scratch)
     return target, line
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("names", nargs="*", help="twins to write, all by default")
+    parser.add_argument("names", nargs="*", help="twins to write, all but the measured ones by default")
+    parser.add_argument("--events", help="events file of the test run, with its measured holdoff lines")
+    parser.add_argument("--out", help="folder for the twin's expected results, with --events")
     args = parser.parse_args()
-    names = args.names or list(TWINS)
+    if (args.events is None) != (args.out is None) or (args.events and len(args.names) != 1):
+        parser.error("--events and --out go together, with exactly one twin")
+    names = args.names or [name for name in TWINS if name not in MEASURED]
     unknown = [name for name in names if name not in TWINS]
     if unknown:
         parser.error("unknown twin " + ", ".join(unknown))
     for name in names:
-        target, line = write_twin(name)
-        print(f"{os.path.relpath(target, REPO)}: {line}")
+        target, line = write_twin(name, args.events, args.out)
+        shown = os.path.relpath(target, REPO) if args.out is None else target
+        print(f"{shown}: {line}")
     return 0
 
 
