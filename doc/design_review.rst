@@ -435,9 +435,9 @@ on the second release; its N3 concerns release 1 and is in the table above.
        each port's words from a copy of all eight conditions' ``COND_USER`` words in a
        136-cycle walk (Matchers, release 2 design).
      - top-level testbench ``user_w_replay_write`` (a ``COND_USER`` write while the
-       port drains a 16-beat W replay, every hit checked against the model, the events
-       the hold-off covered measured against the scenario's line, and ``PORT_STATUS``
-       bit 6 checked against the hold-off in every core cycle) with its twin
+       port drains a 16-beat W replay, every hit checked against the model run on the
+       events that ``PORT_STATUS`` bit 6 shows the hold-off covering, and that bit
+       checked against the hold-off in every core cycle) with its twin
        ``user_w_replay_write_wrong``; with the shared fill engine the tables are filled
        by its walks (run record User tests on the shared fill)
    * - N2

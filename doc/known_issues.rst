@@ -98,20 +98,24 @@ remain.
        and holds off nothing. The testbench must take the covered events from the
        pod (``PORT_STATUS`` bit 6 or the port's own hold-off signal) or wait for the
        fill to end, as the scenarios do
-   * - holdoff lines measured on the pod's timing
-     - ``user_w_replay_write`` and ``user_two_ports`` place their ``COND_USER`` writes
-       at given events by the time at which the host's write reaches the bank, so a
-       change of the USB or host-path timing moves the measured holdoff line and the
-       test then fails on the line until it is measured again
-   * - a write landing on the cycle after a walk ends
-     - the interface takes such a write as pending for the next choice of port. No
-       test places a write on exactly that cycle
+   * - holdoff lines taken from the pod
+     - ``user_w_replay_write`` and ``user_two_ports`` read the events that each
+       hold-off covers from ``PORT_STATUS`` bit 6 and run the model again on them, so
+       a change of the host path's timing no longer fails them. The hold-off itself
+       is checked against the interface from the settings bus, not from the host, and
+       a change large enough to move the writes out of the record that the scenario
+       aims them at fails the run on that check
    * - the reset walk relies on the bank's quiet bus
      - the fill engine clears its copy with ``set_data``, which holds zero from the
        core reset to the first host write because the bank holds the host off for its
-       1,024-cycle mirror walk. An assertion in simulation stops any run that puts a
-       write on the bus during the reset walk; it was seen to fire on the fill bench
-       before that bench drove ``set_data`` to zero in reset as the bank does
+       1,024-cycle mirror walk. Nothing in the engine orders the two: a write on the
+       bus during the clear would land in the entry being cleared and put its value in
+       every entry cleared after it. An assertion in simulation stops any run that
+       puts a write on the bus during the reset walk; it was seen to fire on the fill
+       bench before that bench drove ``set_data`` to zero in reset as the bank does.
+       ``user_first_write`` shows the first write after a core reset reaching the
+       engine after the fill, but a shorter mirror walk or a longer reset fill would
+       need a guard in the engine
 
 Units over their plan or unit target
 ------------------------------------
@@ -383,14 +387,23 @@ Missing tests
    * - holdoff lines whose events include a staged W beat
      - the testbench measures the hold-off from the events that pass C0, where a
        staged W beat does not pass, while Scenarios and the reference model counts
-       its staging pass as an event. The window of ``user_w_replay`` holds none, so
-       its measurement is exact; another line could be miscounted
+       its staging pass as an event. The windows of ``user_w_replay_write`` and
+       ``user_two_ports`` hold none, so their lines are exact. Since the measured line
+       now goes to the model, a window with a staged W beat would give the model a
+       miscounted line and fail the run rather than pass it
+   * - ``user_first_write`` not yet run as committed
+     - its first run (run record User tests: measured hold-off, walk ties and the
+       first write after a core reset) passed every hit and the write's landing after
+       the reset fill but failed once on the testbench, which read ``PORT_STATUS``
+       bit 6 a single time inside the walk that the write had started. The read now
+       polls the bit to zero, and that version has not run
    * - placement of the replay write in ``user_w_replay_write``
-     - the write lands on the holdoff line only with the fixed clock phases of the
-       Verilator build (FT232H clock at 4/5 of the core clock, port 0's records 12 ns
-       late, write 70 ns after the frame start). A change in the bridge's or the
-       receiver's latency moves it, and the run then fails with the measured line.
-       It has run on Verilator seed 1 only
+     - the write is aimed at the replay with the clock phases of the Verilator build
+       (FT232H clock at 4/5 of the core clock, port 0's records 12 ns late, write
+       70 ns after the frame start). The expected results follow the measured
+       hold-off, so a change in the bridge's or the receiver's latency moves which
+       replayed beats are held off rather than failing the run. It has run on
+       Verilator seed 1 only
    * - every hit on the netlist
      - ``+hit_checks`` reads the port cores' outputs by their RTL names, so the
        netlist smoke run compares ``HITS`` and the breakpoints only

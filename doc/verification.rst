@@ -849,13 +849,17 @@ expected last held cycle, which the twin uses.
      - N5
      - pass (run record User tests on the shared fill)
    * - ``user_w_replay_write``
-     - ``user_w_replay``, ``+hit_checks +holdoff_checks +skew0_ns=12 +holdoff_delay_ns=70``
+     - ``user_w_replay``, ``+hit_checks +holdoff_checks +skew0_ns=12 +holdoff_delay_ns=70
+       +measured_holdoffs``
      - a ``COND_USER`` write that reaches port 0 while it replays 16 staged W beats
-       of a write with ``AWUSER`` 0x0003, the hold-off covering the last 12
-     - full compare, every hit, the measured hold-off equal to the holdoff line, and
+       of a write with ``AWUSER`` 0x0003, the hold-off covering the last of them
+     - full compare and every hit against the model run again on the holdoff line
+       read from ``PORT_STATUS`` bit 6, that span equal to the interface's hold-off
+       from the settings bus and covering events of the scenario's record, and
        ``PORT_STATUS`` bit 6 equal to the hold-off in every core cycle
      - N1
-     - pass (run record User tests on the shared fill)
+     - pass (run record User tests: measured hold-off, walk ties and the first write
+       after a core reset)
    * - ``user_writes_back_to_back``
      - ``user_writes_back_to_back``, ``+hit_checks +holdoff_checks +user_burst``
      - eight ``COND_USER`` writes of port 2 back to back between two phases of
@@ -881,13 +885,15 @@ expected last held cycle, which the twin uses.
      - N2
      - pass (run record User tests on the shared fill)
    * - ``user_two_ports``
-     - ``user_two_ports``, ``+hit_checks +holdoff_checks``
+     - ``user_two_ports``, ``+hit_checks +holdoff_checks +measured_holdoffs``
      - ``COND_USER`` writes to ports 2 and 1 back to back while every port completes a
        transaction in every cycle; port 1 waits for port 2's walk
-     - full compare, every hit, both holdoff lines measured, port 1's hold-off ending
-       136 cycles after port 2's, ``PORT_STATUS`` bit 6 in every core cycle
+     - full compare and every hit against the model run again on both holdoff lines
+       read from ``PORT_STATUS`` bit 6, port 1's hold-off ending 136 cycles after port
+       2's, ``PORT_STATUS`` bit 6 in every core cycle
      - N2
-     - pass (run record User tests on the shared fill)
+     - pass (run record User tests: measured hold-off, walk ties and the first write
+       after a core reset)
    * - ``user_reset_pass``
      - ``range16_17``, ``+hit_checks +holdoff_checks +user_reset_test +user_reset_pass``
      - after a core reset in mid-walk, a tracked transaction with user ``0x1234``
@@ -896,10 +902,36 @@ expected last held cycle, which the twin uses.
        conditions, ``PORT_STATUS`` bit 6 of every port falling in cycle 41
      - N2
      - pass (run record User tests on the shared fill)
+   * - ``user_walk_tie``
+     - ``user_match``, ``+hit_checks +holdoff_checks +user_walk_tie``
+     - before the traffic, a stale write to port 1's ``COND_USER[0]`` with the engine
+       idle, a write of port 0 behind it, and the scenario's value written again 137,
+       135 and finally 136 cycles after the stale one on the settings bus (the last
+       cycle of its walk), each distance tried until it lands
+     - port 1 held without a gap to 137 cycles after the last write at 135 and 136,
+       free for exactly one cycle at 137, port 0 walking after port 1's restart and
+       before port 1's new walk, ``PORT_STATUS`` bit 6 in every core cycle, full
+       compare and every hit with the scenario's value in the tables
+     - N2
+     - pass (run record User tests: measured hold-off, walk ties and the first write
+       after a core reset)
+   * - ``user_first_write``
+     - ``user_match``, ``+hit_checks +holdoff_checks +user_first_write``
+     - a core reset, with port 0's ``COND_USER[0]`` write queued during it as the
+       first host command after it; the scenario's own write of that register is
+       left out
+     - the write reaching the engine after the reset fill, its read-back, and full
+       compare and every hit, port 0's condition 0 firing on the matching user value
+       and rejecting the others
+     -
+     - fail on its first run, on a testbench read of ``PORT_STATUS`` bit 6 inside
+       the walk that the write started; the fix is not yet run (known issues)
 
 Each of these has a ``_wrong`` twin. ``tb/top/user_twins.py`` writes the twins'
 expected results with the reference model from a copy of the scenario with one
-setting or event changed, and prints the hit line on which each twin must fail:
+setting or event changed, and prints the hit line on which each twin must fail. The
+twins of the two tests with measured holdoff lines make that change to the events that
+their run measured, and the testbench runs the script itself:
 
 .. list-table::
    :header-rows: 1
@@ -917,7 +949,8 @@ setting or event changed, and prints the hit line on which each twin must fail:
      - condition 0's user mask zero, as if a wrong last flag skipped the user test
      - an early RLAST of a rejected master expected to hit
    * - ``user_w_replay_write_wrong``
-     - no holdoff line, so the write applies before the replay record
+     - the measured holdoff line left out, so the write applies before the replay
+       record
      - condition 1 expected on the replayed write, whose range 16 beat the copy
        tests with the new value
    * - ``user_writes_back_to_back_wrong``
@@ -930,11 +963,22 @@ setting or event changed, and prints the hit line on which each twin must fail:
      - ``+user_after_reset=ffff7777``
      - the stale value expected from the first access after the reset
    * - ``user_two_ports_wrong``
-     - port 1's holdoff line as its own walk alone would give it (46 events, not 87)
-     - a read of port 1 after that walk expected to hit condition 0
+     - port 1's measured holdoff line as its own walk alone would give it (46 events,
+       not 87, in the run recorded)
+     - an event of port 1 after that walk expected to hit condition 0 (the run
+       matches only ``missing  hit port 1 condition 0``, since the event moves with
+       the hold-off)
    * - ``user_reset_pass_wrong``
      - ``+reset_held=16``, the reset fill of the per-port design
      - match stage 17 expected to pass user ``0x1234``
+   * - ``user_walk_tie_wrong``
+     - port 1's ``COND_USER[0]`` left on the stale value, as if the write in the last
+       cycle of the walk had been lost
+     - a read of port 1 that the scenario's value accepts, expected not to hit
+   * - ``user_first_write_wrong``
+     - port 0's ``COND_USER[0]`` zero, as if the reset fill had cleared the first
+       write after the reset
+     - a write of port 0 that the written value rejects, expected to hit
 
 The acceptance traffic carries conditions 4 to 7 on every port on top of its release 1
 settings (``tests/cases/acceptance_user/settings.txt``): range 16 with user nibble 0
