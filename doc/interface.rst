@@ -470,7 +470,7 @@ A write to a ``COND_USER`` register of port ``p``, whatever the value, marks por
 pending. When the engine is idle it starts the walk of a pending port at once. When a
 walk ends, the next walk starts in the following cycle with the lowest-numbered port
 pending in the walk's last cycle, a write that reaches the engine in that cycle
-included. A write to the port whose walk runs restarts that walk from its first entry,
+included (a write reaches the engine in the cycle after the register bank sees it). A write to the port whose walk runs restarts that walk from its first entry,
 so the tables always end on the registers' current values. This holds for a write
 that reaches the engine in the walk's last cycle too, and the restart then goes ahead
 of every pending port. A write to any other port only marks that port pending, and a
