@@ -429,14 +429,6 @@ Design weaknesses
        new one is lost, and ``SEQUENCER_DROPS`` does not count it. It needs an arm
        between a breakpoint and the log taking its entry, a few core cycles, and a
        second breakpoint right after it, which no test makes. Not changed
-   * - a host trace stop can be lost in the merge
-     - found by a probe and then by reading ``rtl/trace/trace_merge.sv``: ``CONTROL``
-       bit 4 reaches the merge as a one-cycle ``stop_request``, which is only looked at
-       in a cycle with ``phase`` high and the output register free, and is not held
-       like ``restart_pending``. A stop in any other cycle is dropped, so roughly every
-       second host stop does nothing. ``pod read trace --stop`` on the simulation
-       bridge (commit 4d12f2b, idle prototype) read ``TRACE_STATUS`` as 0x3 for 60 s
-       after its write and exited with 6. Writing bit 4 again clears it. Not changed
    * - a load that repeats an interrupted load does not flush
      - the loader flushes a port when the image differs from the registers read at
        the start of the load (Host software reference, Load sequence). A load stopped

@@ -79,6 +79,7 @@ module trace_merge
   logic running_q;
   logic ended_q;
   logic restart_pending;
+  logic stop_pending;
   logic end_valid_q;
   logic end_armed;
   logic end_active;
@@ -219,7 +220,7 @@ module trace_merge
 
   assign out_free     = !fifo_valid;
   assign capture_done = at_end && eligible == '0 && !loss_waits && !loss_hold;
-  assign stop_now     = running_q && (stop_request || restart_pending || capture_done);
+  assign stop_now     = running_q && (stop_request || stop_pending || restart_pending || capture_done);
   assign restart_now  = !running_q && restart_pending;
 
   // While stopped, released heads are discarded.
@@ -238,6 +239,7 @@ module trace_merge
       running_q       <= 1'b1;
       ended_q         <= 1'b0;
       restart_pending <= 1'b0;
+      stop_pending    <= 1'b0;
       end_valid_q     <= 1'b0;
       end_armed       <= 1'b0;
       fifo_valid      <= 1'b0;
@@ -251,12 +253,17 @@ module trace_merge
       if (restart_request || (end_valid_q && !end_valid && !running_q))
         restart_pending <= 1'b1;
 
+      // The host's stop is a one-cycle pulse, and the take acts only in a phase cycle
+      // with the output free, so it is held until the stop marker goes out.
+      if (stop_request && running_q) stop_pending <= 1'b1;
+
       if (phase && out_free) begin
         if (stop_now) begin
           fifo_valid <= 1'b1;
           fifo_data  <= {2'b01, 128'd0};
-          running_q  <= 1'b0;
-          ended_q    <= capture_done && !stop_request && !restart_pending;
+          running_q    <= 1'b0;
+          stop_pending <= 1'b0;
+          ended_q      <= capture_done && !stop_request && !stop_pending && !restart_pending;
         end else if (restart_now) begin
           fifo_valid      <= 1'b1;
           fifo_data       <= {2'b10, 128'd0};

@@ -15,8 +15,8 @@ VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wn
 
 CASE_NAMES := oversubscribed skewed filters drain
 
-.PHONY: all fifo onehot depth verilator icarus dq7-late wrong drain-wrong losses losses-wrong dense rate sdram-reset sdram-reset-phase sdram-reset-refresh core-reset merge merge-wrong cases ooc place clean
-all: fifo onehot depth verilator icarus dq7-late wrong drain-wrong losses losses-wrong dense rate sdram-reset sdram-reset-phase sdram-reset-refresh core-reset merge merge-wrong
+.PHONY: all fifo onehot depth verilator icarus dq7-late wrong drain-wrong losses losses-wrong dense rate sdram-reset sdram-reset-phase sdram-reset-refresh core-reset merge merge-wrong merge-stop cases ooc place clean
+all: fifo onehot depth verilator icarus dq7-late wrong drain-wrong losses losses-wrong dense rate sdram-reset sdram-reset-phase sdram-reset-refresh core-reset merge merge-wrong merge-stop
 
 # full ring, and a ring of 2,048 records that the oversubscribed case wraps
 $(BUILD)/vl_full/tb_trace: $(RTL) $(TB)
@@ -338,3 +338,18 @@ fifo:
 	vvp -n $(BUILD)/fifo/wrong_ahead > $(BUILD)/fifo/wrong_ahead.log
 	grep -m 1 "^FAIL" $(BUILD)/fifo/wrong_ahead.log
 	! grep -q "^RESULT: PASS" $(BUILD)/fifo/wrong_ahead.log
+
+# Host stop and restart pulses at every phase of the merge's take and with its output
+# busy. The wrong copy drops the held stop, so a pulse outside a take cycle is lost.
+merge-stop:
+	@mkdir -p $(BUILD)/merge_stop
+	sed -e "s/if (stop_request \&\& running_q) stop_pending <= 1'b1;//" $(REPO)/rtl/trace/trace_merge.sv \
+	  > $(BUILD)/merge_stop/held_not.sv
+	! cmp -s $(REPO)/rtl/trace/trace_merge.sv $(BUILD)/merge_stop/held_not.sv
+	iverilog -g2012 -o $(BUILD)/merge_stop/good $(REPO)/rtl/pkg/pod_pkg.sv $(REPO)/rtl/trace/trace_merge.sv tb_merge_stop.sv
+	iverilog -g2012 -o $(BUILD)/merge_stop/wrong $(REPO)/rtl/pkg/pod_pkg.sv $(BUILD)/merge_stop/held_not.sv tb_merge_stop.sv
+	vvp -n $(BUILD)/merge_stop/good > $(BUILD)/merge_stop/good.log
+	vvp -n $(BUILD)/merge_stop/wrong > $(BUILD)/merge_stop/wrong.log
+	grep -q "^RESULT: PASS" $(BUILD)/merge_stop/good.log
+	grep -m 1 "^FAIL stop at offset" $(BUILD)/merge_stop/wrong.log
+	! grep -q "^RESULT: PASS" $(BUILD)/merge_stop/wrong.log
