@@ -65,6 +65,22 @@ flops. The record bits load straight from the FIFO heads under a clock enable, s
 take no multiplexer. In the flat out-of-context build the LUT count falls by 26, as
 the compare stage now reads flops beside it.
 
+## Top level
+
+On the same RTL with the loss tests' probes moved to the merge's head register
+(fc5146f), Verilator seed 1, three runs at a time:
+
+| Run | Result |
+|---|---|
+| `rates` | pass, 137 checks, 20.000 million records a second stored, 0.5000 records a cycle a port |
+| `rates_capacity` | pass, 123 checks, 30.665 million records a second, 98.1 % of the bus |
+| `acceptance`, `acceptance_wrong`, `acceptance_trace_wrong` | pass, both twins fail on their wrong expectations |
+| `loss_budget`, `loss_two_ports`, `loss_twice`, `loss_drained_end` and their eight twins | pass, each twin fails on its own check |
+
+The merge waits on a lost port for at most 37 core cycles after `rx_lost` in these
+runs, against the bound of 80, and the largest trace fill of a port is 54 of 515
+places. The rest of the full list was not run.
+
 ## Not met, not run
 
 Seed 2 of the change misses `clk_sdram` at 163.83 MHz against 166 on the trace FIFO's
