@@ -118,7 +118,7 @@ Addresses are word addresses. Registers not listed read as zero and ignore write
    * - ``0x0001``
      - ``VERSION``
      - R
-     - ``0x00020000`` (release 1 read ``0x00010000``)
+     - ``0x00020001``, minor 1 for release 2.1 (release 2.0 read ``0x00020000``, release 1 ``0x00010000``)
    * - ``0x0002``
      - ``CONTROL``
      - W
