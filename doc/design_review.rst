@@ -480,3 +480,80 @@ on the second release; its N3 concerns release 1 and is in the table above.
        conditions, User test).
      - top-level testbench ``user_wrong_last`` and its twin ``user_wrong_last_wrong``
        (as expected); model unit tests
+
+Shared fill, release 2.1 and host software
+------------------------------------------
+
+The shared user-table fill, the release 2.1 closure changes (head registers at the
+trace merge, the registered host decode) and the host software were reviewed once
+from the requirements and the plan alone. No fault was shown in the closure changes.
+H2, H4 and H5 are covered by the host software's tests and stay open until the
+end-to-end tests on the top level pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - The bar counts LUT sites, so the 16 nibble tables and the fill's copy, 17
+       ``DP16KD`` holding 3,072 bits, cost nothing in it, while the matchers they
+       extend use no block RAM. Counted as distributed RAM the miss would be 230 LUT
+       sites, not 38.
+     - serious
+     - The bar stays in LUT sites, and every report of it states the 17 block RAMs
+       beside it with the image's total. Packing two tables a block would save 8
+       blocks but add address multiplexers in LUTs, so it is not done.
+     - ``make lut-bar`` prints the block RAMs added beside the bar, per unit
+       (``tests/model/test_lut_bar.py``); the README, the release 2.1 record and the
+       known issues give both
+   * - H2
+     - At a 1 MHz prototype clock the stop comes within one or two cycles of the
+       breakpoint, so with ``POST_COUNT`` 4 the cycle ``c + P`` never arrives, and a
+       host that waits for the freeze waits for ever.
+     - serious
+     - The capture ends at ``min(c + P, s)`` with ``s`` the last cycle the prototype
+       ran (Specification, History and capture), ``pod wait`` has a time-out, and
+       the guide says that P counts only cycles the prototype runs.
+     - ``make -C tb/top host-sim-slow-stop`` (1 MHz, ``POST_COUNT`` 100,
+       ``CAPTURE_END`` at the last cycle run, twin expecting ``c + P`` fails); the
+       host end-to-end test of ``pod wait`` at a slow clock (open until it passes)
+   * - H3
+     - Clearing the 32-word copy after a core reset takes tens of cycles, and a
+       ``COND_USER`` write landing in them would be overwritten by the clear while its
+       read-back shows the new value. Only the bank's 1,024-cycle mirror walk, which
+       holds host commands off for longer, keeps it from happening.
+     - serious
+     - The dependence is stated in the interface (User tables and hold-off) and the
+       matcher design notes; a simulation assertion stops any run that writes during
+       the reset walk.
+     - top-level testbench ``user_first_write`` (a ``COND_USER`` write as the first
+       host command after a core reset, then traffic that matches and traffic that
+       the value rejects, both against the model) and its twin
+       ``user_first_write_wrong``
+   * - H4
+     - Thirty-two user writes in condition order, one every 17 cycles, restart port
+       0's walk seven times and hold port 3 off for 966 cycles. The bound of 544
+       cycles after the last write to any port holds, but a host that keeps writing
+       one port holds the higher ports off while it writes.
+     - minor
+     - The bound is stated per write, as the interface gives it, and the host loader
+       writes the ``COND_USER`` words last and port by port.
+     - host tests ``tests/host/test_settings_load.py`` (the loader's write order on
+       the fake pod's command log); the order at the pins in the host end-to-end
+       tests (open until they pass)
+   * - H5
+     - A write whose beats matched range 0 keeps its accumulator bit while range 0 is
+       moved, and once armed its B fires the condition, although the new settings
+       would not.
+     - minor
+     - The loader ends by flushing every port whose match settings changed and waits
+       out the settle window, logged as host flushes; ``--no-flush`` skips it and the
+       guide states the risk.
+     - host tests ``tests/host/test_settings_load.py`` (the flush of exactly the
+       changed ports, none with ``--no-flush``); a transaction held open across a
+       load in the host end-to-end tests (open until they pass)
