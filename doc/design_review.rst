@@ -517,7 +517,7 @@ end-to-end tests on the top level pass.
        host that waits for the freeze waits for ever.
      - serious
      - The capture ends at ``min(c + P, s)`` with ``s`` the last cycle the prototype
-       ran (Specification, History and capture), ``pod wait`` has a time-out, and
+       ran (History, latency and trace, Capture end), ``pod wait`` has a time-out, and
        the guide says that P counts only cycles the prototype runs.
      - ``make -C tb/top host-sim-slow-stop`` (1 MHz, ``POST_COUNT`` 100,
        ``CAPTURE_END`` at the last cycle run, twin expecting ``c + P`` fails); the
