@@ -391,12 +391,6 @@ Missing tests
        ``user_two_ports`` hold none, so their lines are exact. Since the measured line
        now goes to the model, a window with a staged W beat would give the model a
        miscounted line and fail the run rather than pass it
-   * - ``user_first_write`` not yet run as committed
-     - its first run (run record User tests: measured hold-off, walk ties and the
-       first write after a core reset) passed every hit and the write's landing after
-       the reset fill but failed once on the testbench, which read ``PORT_STATUS``
-       bit 6 a single time inside the walk that the write had started. The read now
-       polls the bit to zero, and that version has not run
    * - placement of the replay write in ``user_w_replay_write``
      - the write is aimed at the replay with the clock phases of the Verilator build
        (FT232H clock at 4/5 of the core clock, port 0's records 12 ns late, write

@@ -924,8 +924,8 @@ expected last held cycle, which the twin uses.
        compare and every hit, port 0's condition 0 firing on the matching user value
        and rejecting the others
      -
-     - fail on its first run, on a testbench read of ``PORT_STATUS`` bit 6 inside
-       the walk that the write started; the fix is not yet run (known issues)
+     - pass (run record User tests: measured hold-off, walk ties and the first write
+       after a core reset)
 
 Each of these has a ``_wrong`` twin. ``tb/top/user_twins.py`` writes the twins'
 expected results with the reference model from a copy of the scenario with one

@@ -54,13 +54,18 @@ writes that its twin, with the register at zero, expects to hit. Its one failure
 the testbench's: it read `PORT_STATUS` once right after the links relocked, within
 the 136 cycles of the walk that the write had started, and saw bit 6 set
 (`PORT_STATUS 00000049`). The check now polls the bit to zero.
-The test with that fix has not run yet.
+With that fix, on a build of commit eeceba7's testbench, `user_first_write` passes
+(131 checks, 92 s, the same 1,035 cycles and 46 of 46 hits) and
+`user_first_write_wrong` fails on its line and on `port 0 HITS 7, expected 16`, and
+nothing else.
 
 The other seven user tests and their twins ran on the same build: every test passes
 (`user_random` 224 s the longest) and every twin fails on its line. With the eight
 runs above, the summary of the user group (`make -C tb/top summary` over the list of
-`user-tests`) read `21 passed, 1 failed`, the one being `user_first_write`. The group's
-own target was not started, because its result files were made by the runs above.
+`user-tests`) read `21 passed, 1 failed`, the one being `user_first_write` before its
+fix, so all 22 now pass or fail as they must. The group's own target was not started
+as one command, and the other 20 runs were not repeated on the fixed build, whose
+change touches only `user_first_write`.
 
 ## Not run
 
