@@ -28,6 +28,13 @@ Both connections are on 127.0.0.1, and the simulator listens on both.
    * - ``+pod_idle=wait``
      - start with the simulation waiting while idle (Time, below); the default is
        ``run``
+   * - ``+pod_reconnect``
+     - a closed data connection does not end the run, and the next client is taken
+       (below)
+   * - ``+pod_byte_log=F``
+     - file that receives every byte the bridge hands the pod (``>``) and every byte it
+       takes from the pod (``<``), a line per USB clock with the simulated time in ns,
+       and a ``connection N`` line at each new data connection
    * - ``+timeout_us=T``
      - the testbench's overall limit in simulated microseconds, 20,000 unless given;
        ``tb/top/host_sim.py`` sets it far beyond any test
@@ -50,7 +57,11 @@ the socket into the model's receive FIFO while that FIFO holds fewer than 1,024 
 the FT232H's own buffer size, and moves every byte the pod has written to the socket as
 far as the socket takes it. Bytes the socket does not take stay in the model's transmit
 FIFO, whose ``TXE#`` rises when it holds 1,024 bytes and then stays high for two clocks
-at least, as the pod's bridge expects. The sockets' kernel buffers are set to 4 KB, so
+at least, as the pod's bridge expects. With ``+pod_reconnect`` a closed data connection only waits for the next one, so every
+``pod`` command, which opens and closes its own connection, can run against the same
+simulation. The bridge then forgets the command it was following and drops the bytes the
+pod writes while no client is connected, as the hardware transport purges the FT232H's
+buffers when it opens. The run ends on ``finish``. The sockets' kernel buffers are set to 4 KB, so
 a host that stops reading stalls the pod's writes after a few kilobytes, and the pod
 then sees ``TXE#`` high as it would at a full FT232H. The pod's ``RXF#``/``RD#`` and ``TXE#``/``WR#`` handshakes are the
 only flow control, and the model's interface timing checks stay on.
@@ -157,6 +168,10 @@ up to ``C - 1`` have gone out.
      - ``ok IN OUT T_IN T_OUT``
      - bytes moved to and from the pod at the pins since start, and the simulated
        times of the last byte each way
+   * - ``flash F N``
+     - ``ok N``
+     - writes bytes 0 to ``N - 1`` of the flash model to the file ``F``, in hex, 16 a
+       line
    * - ``finish``
      - ``ok T``
      - ends the run; the testbench then prints its checks and exits

@@ -11,15 +11,20 @@
   import "DPI-C" function void   pod_control_write(input string line);
   import "DPI-C" function void   pod_socket_wait(input int milliseconds);
   import "DPI-C" function void   pod_socket_close();
+  import "DPI-C" function void   pod_socket_reconnect(input int enable);
+  import "DPI-C" function int    pod_socket_connections();
 
   // The FT232H holds 1 KB in each direction. Host bytes are taken from the socket only
   // while the receive FIFO has room, and TXE# rises when the transmit FIFO is full.
   localparam int BRIDGE_FIFO_BYTES = 1024;
+  localparam int BRIDGE_FLASH_BYTES = 1 << 22;
 
   bit bridge_open = 0;
   bit bridge_done = 0;
   bit bridge_idle_wait = 0;
   bit bridge_command_busy = 0;
+  int bridge_byte_log = 0;
+  int bridge_connections = 0;
 
   // Pin byte times, taken at the clock edge on which the model counts the byte. An
   // event control on the model's counters is not woken in Verilator, so they are
@@ -50,14 +55,29 @@
   // byte exchange, once every USB clock
   always @(posedge usb_clk) if (bridge_open && !bridge_done) begin : exchange
     int value;
+    string to_pod, from_pod;
+    to_pod = "";
+    from_pod = "";
     while (host.usb.to_pod.size() < BRIDGE_FIFO_BYTES) begin
       value = pod_socket_receive();
       if (value < 0) break;
       host.usb.to_pod.push_back(8'(value));
+      if (bridge_byte_log != 0) to_pod = {to_pod, $sformatf("%02x", value)};
     end
-    while (host.usb.from_pod.size() > 0 && pod_socket_send(int'(host.usb.from_pod[0])) != 0)
+    while (host.usb.from_pod.size() > 0 && pod_socket_send(int'(host.usb.from_pod[0])) != 0) begin
+      if (bridge_byte_log != 0) from_pod = {from_pod, $sformatf("%02x", host.usb.from_pod[0])};
       void'(host.usb.from_pod.pop_front());
+    end
+    // The log is flushed as it is written, because tests read it while the run goes on.
+    if (to_pod != "") $fdisplay(bridge_byte_log, "%0.3f > %s", $realtime, to_pod);
+    if (from_pod != "") $fdisplay(bridge_byte_log, "%0.3f < %s", $realtime, from_pod);
+    if (to_pod != "" || from_pod != "") $fflush(bridge_byte_log);
     pod_socket_poll();
+    if (pod_socket_connections() != bridge_connections) begin
+      bridge_connections = pod_socket_connections();
+      $display("%t bridge: data connection %0d open", $realtime, bridge_connections);
+      if (bridge_byte_log != 0) $fdisplay(bridge_byte_log, "%0.3f connection %0d", $realtime, bridge_connections);
+    end
     if (pod_socket_closed() != 0) begin
       $display("%t bridge: data connection closed", $realtime);
       bridge_done = 1;
@@ -90,12 +110,21 @@
     int    control_port = 0;
     string port_file = "";
     string idle = "run";
+    string byte_log = "";
     void'($value$plusargs("pod_socket=%d", data_port));
     void'($value$plusargs("pod_control=%d", control_port));
     void'($value$plusargs("pod_socket_file=%s", port_file));
     void'($value$plusargs("pod_idle=%s", idle));
     bridge_idle_wait = idle == "wait";
     host.usb.tx_buffer_limit = BRIDGE_FIFO_BYTES;
+    pod_socket_reconnect($test$plusargs("pod_reconnect") ? 1 : 0);
+    if ($value$plusargs("pod_byte_log=%s", byte_log)) begin
+      bridge_byte_log = $fopen(byte_log, "w");
+      if (bridge_byte_log == 0) begin
+        check(0, {"byte log ", byte_log, " opened"});
+        return;
+      end
+    end
 
     if (pod_socket_open(data_port, control_port, port_file) != 0) begin
       check(0, "bridge sockets opened");
@@ -108,6 +137,7 @@
     wait (bridge_done);
     $display("bridge: %0d bytes to the pod, %0d bytes from the pod", host.usb.bytes_to_pod,
              host.usb.bytes_from_pod);
+    if (bridge_byte_log != 0) $fclose(bridge_byte_log);
     pod_socket_close();
   endtask
 
@@ -242,6 +272,12 @@
       "usb": pod_control_write($sformatf("ok %0d %0d %0.3f %0.3f", host.usb.bytes_to_pod,
                                          host.usb.bytes_from_pod, bridge_to_pod_at, bridge_from_pod_at));
 
+      "flash": begin
+        if (fields != 3 || $sscanf(extra, "%d", number) != 1 || number < 0 || number > BRIDGE_FLASH_BYTES)
+          pod_control_write("error flash takes a file and a byte count");
+        else bridge_flash_dump(argument, int'(number));
+      end
+
       "finish": begin
         pod_control_write($sformatf("ok %0.3f", $realtime));
         bridge_done = 1;
@@ -249,6 +285,19 @@
 
       default: pod_control_write({"error unknown command ", word});
     endcase
+  endtask
+
+  // The flash model keeps its bytes inverted, so an erased byte reads 0xFF.
+  task automatic bridge_flash_dump(string path, int count);
+    int fd = $fopen(path, "w");
+    if (fd == 0) begin
+      pod_control_write({"error cannot write ", path});
+      return;
+    end
+    for (int i = 0; i < count; i++) $fwrite(fd, "%02x%s", ~flash.stored[i], i % 16 == 15 ? "\n" : "");
+    if (count % 16 != 0) $fwrite(fd, "\n");
+    $fclose(fd);
+    pod_control_write($sformatf("ok %0d", count));
   endtask
 
   task automatic bridge_wait(string state, real limit);

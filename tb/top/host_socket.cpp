@@ -38,6 +38,8 @@ unsigned char send_buffer[chunk];
 int send_count = 0;
 
 bool data_closed = false;
+bool reconnect = false;
+int data_connections = 0;
 std::string control_input;
 std::string control_output;
 std::string command;
@@ -102,11 +104,28 @@ void take_connection(Socket &socket_state) {
     setsockopt(fd, IPPROTO_TCP, TCP_NODELAY, &one, sizeof one);
     fcntl(fd, F_SETFL, O_NONBLOCK);
     socket_state.connection = fd;
+    if (&socket_state == &data) data_connections++;
 }
 
 void drop_connection(Socket &socket_state) {
     if (socket_state.connection >= 0) close(socket_state.connection);
     socket_state.connection = -1;
+}
+
+// With reconnect set, a closed data connection only waits for the next client. The
+// command parse starts afresh and pod bytes are dropped until then, as the hardware
+// transport purges the FT232H's buffers when it opens.
+void close_data() {
+    drop_connection(data);
+    receive_head = receive_count = 0;
+    send_count = 0;
+    if (reconnect) {
+        owed = 0;
+        pending_opcode = -1;
+        argument_left = 0;
+    } else {
+        data_closed = true;
+    }
 }
 
 void flush_data() {
@@ -117,8 +136,8 @@ void flush_data() {
         else if (sent < 0 && (errno == EAGAIN || errno == EWOULDBLOCK)) break;
         else if (sent < 0 && errno == EINTR) continue;
         else {
-            data_closed = true;
-            drop_connection(data);
+            close_data();
+            return;
         }
     }
     std::memmove(send_buffer, send_buffer + done, size_t(send_count - done));
@@ -198,10 +217,8 @@ int pod_socket_receive() {
         receive_head = 0;
         receive_count = 0;
         if (got > 0) receive_count = int(got);
-        else if (got == 0 || (errno != EAGAIN && errno != EWOULDBLOCK && errno != EINTR)) {
-            data_closed = true;
-            drop_connection(data);
-        }
+        else if (got == 0 || (errno != EAGAIN && errno != EWOULDBLOCK && errno != EINTR))
+            close_data();
     }
     if (receive_head == receive_count) return -1;
     unsigned value = receive_buffer[receive_head++];
@@ -211,7 +228,7 @@ int pod_socket_receive() {
 
 // Takes one pod byte for the host: 1 when taken, 0 when the buffers are full.
 int pod_socket_send(int value) {
-    if (data.connection < 0) return data_closed ? 1 : 0;
+    if (data.connection < 0) return data_closed || reconnect ? 1 : 0;
     if (send_count == chunk) flush_data();
     if (send_count == chunk) return 0;
     send_buffer[send_count++] = (unsigned char)value;
@@ -222,12 +239,17 @@ int pod_socket_send(int value) {
 // Once every USB clock: sends what is buffered and serves the control listener.
 void pod_socket_poll() {
     flush_data();
+    if (reconnect && data.connection < 0) take_connection(data);
     if (control.connection < 0) take_connection(control);
     read_control();
     flush_control();
 }
 
 int pod_socket_closed() { return data_closed ? 1 : 0; }
+
+void pod_socket_reconnect(int enable) { reconnect = enable != 0; }
+
+int pod_socket_connections() { return data_connections; }
 
 // Host bytes received and not yet handed on, pod bytes not yet sent, a response not
 // yet complete, or a control line read from the socket and not yet taken. Without the
@@ -259,7 +281,8 @@ void pod_socket_wait(int milliseconds) {
     fd_set readable;
     FD_ZERO(&readable);
     int top = -1;
-    int watched[3] = {data.connection, control.connection, control.connection < 0 ? control.listener : -1};
+    int watched[4] = {data.connection, control.connection, control.connection < 0 ? control.listener : -1,
+                      reconnect && data.connection < 0 ? data.listener : -1};
     for (int fd : watched)
         if (fd >= 0) {
             FD_SET(fd, &readable);
