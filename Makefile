@@ -5,7 +5,7 @@ VENV   := build/venv
 PY     := $(VENV)/bin/python
 export TMPDIR ?= /tmp
 
-.PHONY: test venv pytest host-tests model pins expected tbself host-unit seq-unit trace-unit history-unit portb-unit lint sim sim4 synth pnr pack full clean lut-bar
+.PHONY: test venv pytest host-tests host-e2e model pins expected tbself host-unit seq-unit trace-unit history-unit portb-unit lint sim sim4 synth pnr pack full clean lut-bar
 
 # The checks are independent, so they run side by side. Verilator builds take
 # JOBS compile jobs each.
@@ -54,6 +54,14 @@ host-tests: venv
 	$(PY) -m pytest -q tests/host || status=1; \
 	if [ $$status -ne 0 ]; then echo "host-tests: FAIL"; fi; \
 	exit $$status
+
+# The pod command line end to end on the simulation transport, each test against a
+# simulation of its own (tests/host_e2e). It takes longer than CI allows, so it runs in
+# the release run.
+host-e2e: venv
+	$(MAKE) -C tb/top host-sim JOBS=3
+	$(VENV)/bin/pip install --no-deps --quiet ./host
+	$(PY) tests/host_e2e/run_all.py
 
 expected:
 	$(PYTHON) model/check_expected.py
