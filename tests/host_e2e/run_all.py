@@ -30,6 +30,8 @@ CHECKS = [
      "FAIL: pod wait capture record"),
     ("flash twin", ["flash.py", "--recheck", os.path.join(OUT, "flash")], "flash",
      "FAIL: flash bytes 0 to"),
+    ("hold_open twin", ["hold_open_load.py", "--recheck", os.path.join(OUT, "hold_open_no_flush")],
+     "hold_open_no_flush", "FAIL: no breakpoint after the flushed load"),
     ("pins twin", ["pins.py", "--twin", os.path.join(OUT, "acceptance")], "acceptance",
      "FAIL: COND_USER writes"),
 ]

@@ -44,7 +44,8 @@ def body(run, arguments):
     run.pod("load", "--no-flush", SETTINGS, name="load")
     run.pod("arm")
     run.control(f"scenario {e2e.ACCEPTANCE}")
-    print(f"  started at {run.status(f'start {PERIOD_NS}')}")
+    run.control("start 100")
+    print(f"  started at 10 MHz, {run.status(f'period {PERIOD_NS}')}")
 
     outputs["wait"] = run.records("wait", "--format", "jsonl")
     stopped = run.wait_state("stopped", 100000.0)
