@@ -92,11 +92,16 @@ whose exit calls ``close()``. Only one client can use the pod at a time.
    * - ``close() -> None``
      - releases the connection or the USB interface; a second call does nothing
 
-Time-outs are in wall-clock seconds. The testbench runs far slower than the pod, about
-18 µs of pod time a second under full traffic (10,500 prototype cycles at 10 MHz in
-about 57 s, Verification, section Stated rates), so the simulation transport has
-defaults of its own. The hardware figures are the
-host's choice and have not been tried on a board.
+Time-outs are in wall-clock seconds. The testbench runs far slower than the pod, 11 to
+16 µs of pod time a wall second (Simulation transport, section Time), so the simulation
+transport has defaults of its own. Each is the pod time its wait can take, divided by a
+floor of 2 µs of pod time a wall second, so that a loaded machine slows a test down
+without failing it. The flash model's sector erase (450 µs in the testbench) gives
+``flash_erase`` 600 s, and a settle window of 4,096 prototype cycles at 1 MHz (4.1 ms)
+gives ``settle`` 3,600 s. The response time-out bounds the silence inside an answer,
+not the answer, so a block that streams for minutes of wall time (a history of 10,240
+words takes 1.23 ms of pod time, about 80 s) stays within 60 s. The hardware figures
+are the host's choice and have not been tried on a board.
 
 .. list-table:: ``Timeouts`` fields and defaults (seconds)
    :header-rows: 1
@@ -139,7 +144,7 @@ host's choice and have not been tried on a board.
    * - ``settle``
      - wait for flushed ports to resume hits after a load
      - 30
-     - 1,200
+     - 3,600
      - ``pod load --settle-timeout``
    * - ``freeze``
      - wait for a port's history to freeze, or for the trace to stop
@@ -154,7 +159,7 @@ host's choice and have not been tried on a board.
    * - ``flash_erase``
      - one sector erase
      - 1
-     - 60
+     - 600
      -
    * - ``flash_program``
      - one page program

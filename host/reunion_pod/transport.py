@@ -28,8 +28,10 @@ class Timeouts:
     resync_attempts: int = 16
 
 
-# The hardware figures have not been tried on a board. The testbench carries about
-# 20 us of pod time a wall second, so its figures are far longer.
+# The hardware figures have not been tried on a board. The testbench carries 11 to 16 us
+# of pod time a wall second, so each simulation figure is the pod time its wait can
+# take, over a floor of 2 us a wall second: the flash model's 450 us sector erase and a
+# 4,096-cycle settle window at 1 MHz (4.1 ms) would otherwise time out on a loaded machine.
 HARDWARE_TIMEOUTS = Timeouts(
     response=1, drain_quiet=0.05, drain_limit=10, nop_answer=0.2, poll_interval=0.01,
     holdoff=1, settle=30, freeze=1, capture=600, flash_erase=1, flash_program=0.05,
@@ -37,7 +39,7 @@ HARDWARE_TIMEOUTS = Timeouts(
 
 SIMULATION_TIMEOUTS = Timeouts(
     response=60, drain_quiet=2, drain_limit=600, nop_answer=10, poll_interval=0.2,
-    holdoff=60, settle=1200, freeze=60, capture=3600, flash_erase=60, flash_program=10,
+    holdoff=60, settle=3600, freeze=60, capture=3600, flash_erase=600, flash_program=10,
     connect=10)
 
 
