@@ -33,10 +33,10 @@ plugged in.
 
 Without hardware, ``pod --sim HOST:PORT`` (or the environment variable ``POD_SIM``)
 connects to the top-level testbench instead, where a bridge stands in for the FT232H's
-USB side. The testbench side is described in Host simulation transport, and it is not
-in this tree yet (Known issues). The testbench runs about 18 µs of pod time a wall
-second under full traffic, so the simulation transport has much longer time-outs
-(Host software reference, Transports).
+USB side. The testbench side is described in Simulation transport, and every
+``pod`` command needs its ``+pod_reconnect`` option, since each command opens a data
+connection of its own. The testbench runs 11 to 16 µs of pod time a wall second, so the
+simulation transport has much longer time-outs (Host software reference, Transports).
 
 Board bring-up
 --------------
@@ -706,8 +706,12 @@ this guide is checked by ``test_guide_example.py`` there. Its log, history, late
 and trace lines were made from hand-built words with the package's decoders, and the
 ``pod load`` and ``pod wait`` lines by the command on the fake pod.
 
-The end-to-end tests on the top-level testbench, through the simulation bridge, are
-not in this tree yet (Known issues). The hardware transport has never run, because
+The end-to-end tests (``make host-e2e``, run record Host end-to-end tests) run the
+``pod`` command on the top-level testbench through the simulation bridge: the
+acceptance settings and traffic with every decoded output against the reference
+model, a slow prototype with ``POST_COUNT`` beyond the stop, a write held open across a
+load with and without the flush, the load's write order in the bytes the pod received,
+a flash update and the readout rates. The hardware transport has never run, because
 the project's build machines have no FT232H. The udev rule, the FT232H EEPROM
 setting, every hardware time-out, the USB rate of a full trace read and the flash
 timing on a real part are untried.

@@ -7,7 +7,8 @@ scripted host: the FT232H model stays at the pins, and the bytes of its FIFOs co
 and go to a TCP connection instead of the testbench's host tasks. A second connection
 carries line-based control commands, which run traffic on the links, move the
 prototype clock and report simulated time. The binary runs until the control
-connection sends ``finish`` or the data connection closes, and then prints the
+connection sends ``finish`` or the data connection closes (unless ``+pod_reconnect``
+is given), and then prints the
 testbench's own checks (FT232H interface timing, SDRAM command timing, flash rules)
 with its ``passed, failed`` line. It exits non-zero when any of them failed.
 

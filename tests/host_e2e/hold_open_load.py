@@ -68,10 +68,17 @@ def body(run, arguments):
             time.sleep(1.0)
         print(f"  flush written after {time.monotonic() - started:.0f} s, at {run.status(f'hold {SYNC:x}')}")
 
-        # Hits come back at the first record after every ID is synchronized again, which
-        # takes idle frames, so the prototype is held for 50 us and then runs on.
-        print(f"  held at {run.wait_state('held', 400000.0)}")
-        run.control("run 50000")
+        # Hits come back at the first record after every ID is synchronized again, and
+        # the IDs are synchronized by idle frames, which dense traffic leaves little room
+        # for. The prototype therefore runs in steps of 8 cycles with 50 us held between
+        # them until the loader has seen the port settle.
+        cycle = run.wait_state("held", 400000.0).cycle
+        while load.poll() is None and cycle + 8 < AFTER:
+            run.control("run 50000")
+            cycle += 8
+            run.control(f"hold {cycle:x}")
+            run.wait_state("held", 400000.0)
+        print(f"  loader done with the prototype at {cycle:x}")
         run.control(f"hold {AFTER:x}")
         stdout, stderr = load.communicate(timeout=3600)
         run.commands.append({"command": "pod load " + after_file, "connection": connection, "exit": load.returncode,
