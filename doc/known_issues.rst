@@ -281,15 +281,33 @@ Unchecked or assumed
        no USB backend, both exit 8). The synchronous FIFO mode set-up, the 1 ms latency
        timer, every hardware time-out and the batch window against the FT232H's buffer
        are untried (Host software reference, What cannot run here)
-   * - host package against the testbench
-     - the simulation bridge was not on the main line when the package was written.
-       The package ran against a loopback fake of the data connection (not kept) for
-       every command, and against the bridge of commit 4d12f2b for ``pod status``,
-       ``pod load`` (with ``--no-flush``, 616 registers compared, and with the flush,
-       which times out because an idle prototype never settles), ``pod arm``, ``pod
-       read latency`` and ``pod read trace --stop`` (see the trace stop below). No
-       traffic was run, so the log, history and trace decoders were checked only on
-       made-up words, and ``pod wait`` and ``pod flash`` only on the fake
+   * - loads of the acceptance test
+     - the end-to-end acceptance test loads its first settings with ``--no-flush``,
+       because no transaction is open before the traffic starts, the model expects no
+       flush, and a flush would wait for a settle that an idle prototype never reaches.
+       Its loads at cycles ``15b5`` and ``166b`` write the whole image where the scripted
+       run writes six registers, and are ``--no-flush`` for the same reason. The image
+       differs from the scripted run's registers only where the interface makes them
+       equal: step registers past ``STEPS`` are written 0, and a ``TRACE_BUDGET``
+       resume level of 0 is written as 32. The loader's flush is run by the held-open
+       load test only
+   * - twins of the end-to-end tests
+     - each twin (acceptance, slow stop, held-open load, flash, write order) runs its
+       comparisons again on the outputs its test kept, with one expectation changed,
+       not a second simulation. The held-open twin checks the run without the flush
+       against the flushed run's expectations
+   * - times in the bridge's byte log
+     - taken when the bridge moves a byte between the socket and the FT232H model's
+       FIFOs, not at the pins. The pod's bytes leave the FIFO within a USB clock
+       because the host reads far faster than the simulation runs, and the readout
+       rates from the log agree with the pin times of the run record Simulation
+       transport to 0.1 %
+   * - the hold-off bound at the pins
+     - the write order test sees the ``COND_USER`` writes and that only
+       ``PORT_STATUS`` reads follow them until the hold-off reads clear, but the
+       loader polls every 0.2 s of wall time (about 3 µs of pod time), so the
+       544-cycle bound itself is not measured. In the run the wait ended 7.7 µs after
+       the last write's answer, with one read showing the hold-off set
 
 Failing tests
 -------------
@@ -308,12 +326,13 @@ Failing tests
        1 + ceil((170 - 30) / 100) = 3 cycles early, inside the 2 to 5 of Sequencer
        and stop. ``trigger_window`` checks the stamp against that window and passes.
        The test stays in the list as a miss of the requirement
-   * - ``make host-tests``
-     - the host package is not in this tree yet, so every test that imports
-       ``reunion_pod`` or runs ``pod`` fails with a message that names the missing
-       package, and the target fails. The fake pod's own checks, the register map
-       comparison run on the fake's map and the load order checker with their twins
-       pass (28 of 177)
+   * - ``make host-e2e``, ``pod read trace --stop`` in ``slow_stop``
+     - the host trace stop is lost in the merge (Design weaknesses, a host trace stop
+       can be lost in the merge): ``TRACE_STATUS`` read ``0x3`` for the 60 s of the
+       ``freeze`` time-out and the command exited with 6. The RTL fix is made apart
+       from these tests, and until it lands the target fails on this check. The other
+       end-to-end tests read the trace after the capture has ended, where the ring
+       stops on its own
 
 Design weaknesses
 -----------------
@@ -391,6 +410,14 @@ Design weaknesses
        second host stop does nothing. ``pod read trace --stop`` on the simulation
        bridge (commit 4d12f2b, idle prototype) read ``TRACE_STATUS`` as 0x3 for 60 s
        after its write and exited with 6. Writing bit 4 again clears it. Not changed
+   * - the loader's settle wait on a paused prototype
+     - a flushed port enables hits at the first record after every ID is synchronized
+       again, and the IDs are synchronized by idle frames. A prototype that pauses
+       without the pod's stop latch (held by the testbench, or its own clock gated)
+       sends no record, so ``pod load`` waits out ``settle`` and exits with 6 although
+       the flush was done. Found by the held-open load test, whose first run waited
+       with the prototype held at one cycle; the test now runs it in steps of 8
+       cycles. Not changed in the loader
    * - a load that repeats an interrupted load does not flush
      - the loader flushes a port when the image differs from the registers read at
        the start of the load (Host software reference, Load sequence). A load stopped
@@ -521,13 +548,12 @@ Missing tests
      - the queue fills are read through probes of the RTL build, so the R6 and R7
        tests cannot run on the synthesized netlist; Verilator's netlist run is
        two-state and has no delays
-   * - host command line end to end on the top-level testbench
-     - the acceptance settings loaded with ``pod load``, the run to the breakpoint and
-       the readout compared with the reference model, a slow prototype with
-       ``POST_COUNT`` beyond the stop, a transaction held open across a load with and
-       without the flush, and the ``COND_USER`` write order seen at the pins are not yet
-       written on the simulation transport (Simulation transport, below), which is in
-       this tree; the same checks run against the fake pod only
+   * - host end-to-end tests not written
+     - ``make host-e2e`` has no test of a link loss seen through ``pod status``, of
+       ``pod read`` in CSV, of a wrapped history or trace ring, or of ``pod flash``
+       with an image larger than the 5,000 bytes written. A wrapped ring takes 2,048
+       events a port or 4,194,304 trace records, which the acceptance traffic does not
+       reach
    * - hold-off and settle timing in the host tests
      - the fake pod counts its hold-off and settle window in host commands, not core
        cycles, so the load tests check the order of the writes and the waits, not the
@@ -566,8 +592,13 @@ Simulation transport
        protocol section (run record Simulation transport). The cause was not looked
        into, and the interface text is unchanged
    * - control commands without a test
-     - ``period``, ``pull``, ``restore`` and ``trigger`` were tried once by hand
-       (Simulation transport record), and no committed test runs them
+     - ``pull``, ``restore`` and ``trigger`` were tried once by hand (Simulation
+       transport record), and no committed test runs them. ``period`` is run by the
+       end-to-end slow-stop test
+   * - ``pod flash`` in simulation
+     - the end-to-end flash test writes a made-up image of 5,000 bytes (two sectors,
+       19 pages) in about 470 s of wall time for 6.3 ms of pod time, with the flash
+       model's busy times at a hundredth. A bitstream-sized image was not written
    * - one scenario a run
      - the transmitters keep the records of the first scenario loaded, so a second
        ``scenario`` command is refused, and a test that needs other traffic starts a

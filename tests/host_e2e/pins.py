@@ -60,7 +60,7 @@ def load_order(commands):
     for index in range(user[-1] + 1, len(commands)):
         command = commands[index]
         if command.opcode != 0x02:
-            failures.append(f"{command.opcode:#04x} command to {command.address} while the hold-off wait lasts")
+            failures.append(f"{command.opcode:#04x} command to {command.address:#06x} while the hold-off wait lasts")
             break
         port = PORT_STATUS_ADDRESSES.get(command.address)
         if port is None:
@@ -84,11 +84,15 @@ def load_order(commands):
 
 
 def out_of_order(commands):
-    """The same commands with ports 0 and 1 of the COND_USER words swapped, which must fail."""
+    """The same commands with ports 0 and 1 of the COND_USER words swapped and a settings
+    write put into the hold-off wait, which must fail twice."""
     changed = list(commands)
     user = [index for index, command in enumerate(changed)
             if command.opcode == 0x01 and command.address in USER_ORDER]
     changed[user[0]:user[0] + 16] = changed[user[0] + 8:user[0] + 16] + changed[user[0]:user[0] + 8]
+    settings_write = next(command for command in changed if command.opcode == 0x01 and command.address != 0x0002
+                          and command.address not in USER_ORDER)
+    changed.insert(user[-1] + 1, settings_write)
     return changed
 
 
@@ -115,11 +119,12 @@ def main():
     load = [command for command in commands if command.connection == connection_of(table, "load_1000")]
     if arguments.twin:
         load = out_of_order(load)
-        print("COND_USER words of ports 0 and 1 swapped")
+        print("COND_USER words of ports 0 and 1 swapped, a settings write put into the hold-off wait")
     problems, seen = load_order(load)
     failures += problems
+    wait = seen.get("wait_ns")
     print(f"load: {seen.get('user_writes')} COND_USER writes, {seen.get('held_reads')} PORT_STATUS reads with "
-          f"the hold-off set, wait ended {seen.get('wait_ns')} ns after the last write's answer")
+          f"the hold-off set, wait ended {'-' if wait is None else f'{wait:.0f}'} ns after the last write's answer")
     for problem in problems:
         print(f"FAIL: {problem}")
 

@@ -57,10 +57,12 @@ def main():
                    "--out", os.path.join(OUT, name)]
         running.append((name, subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, cwd=HERE),
                         log, time.monotonic()))
-    for name, process, log, begun in running:
-        code = process.wait()
-        log.close()
-        results[name] = (code == 0, time.monotonic() - begun, f"exit {code}")
+    while len(results) < len(running):
+        for name, process, log, begun in running:
+            if name not in results and process.poll() is not None:
+                log.close()
+                results[name] = (process.returncode == 0, time.monotonic() - begun, f"exit {process.returncode}")
+        time.sleep(1.0)
 
     for name, script, needs, failure_line in CHECKS:
         if needs not in results:
