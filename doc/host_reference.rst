@@ -1358,7 +1358,7 @@ top-level testbench: the acceptance settings are loaded from a TOML file, the tr
 runs to its breakpoint, and every output is compared with the reference model, with a
 twin holding one wrong expectation that must fail. The same tests cover a slow
 prototype with ``POST_COUNT`` beyond the stop, a transaction held open across a load
-with and without the flush, and the ``COND_USER`` write order. When the package was
-written from this page its tests did not exist yet, and it had been run against a
-loopback fake of the data connection and, without traffic, against the bridge (Known
-issues).
+with and without the flush, and the ``COND_USER`` write order. These are
+``make host-e2e`` (``tests/host_e2e``, run record Host end-to-end tests), which needs
+the bridge's ``+pod_reconnect`` because every ``pod`` command opens its own data
+connection.

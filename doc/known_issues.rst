@@ -306,8 +306,8 @@ Unchecked or assumed
      - the write order test sees the ``COND_USER`` writes and that only
        ``PORT_STATUS`` reads follow them until the hold-off reads clear, but the
        loader polls every 0.2 s of wall time (about 3 µs of pod time), so the
-       544-cycle bound itself is not measured. In the run the wait ended 7.7 µs after
-       the last write's answer, with one read showing the hold-off set
+       544-cycle bound itself is not measured. In two runs the wait ended 7.8 and
+       6.4 µs after the last write's answer, with one read showing the hold-off set
 
 Failing tests
 -------------
@@ -597,7 +597,7 @@ Simulation transport
        end-to-end slow-stop test
    * - ``pod flash`` in simulation
      - the end-to-end flash test writes a made-up image of 5,000 bytes (two sectors,
-       19 pages) in about 470 s of wall time for 6.3 ms of pod time, with the flash
+       19 pages) in about 500 s of wall time for 6.2 ms of pod time, with the flash
        model's busy times at a hundredth. A bitstream-sized image was not written
    * - one scenario a run
      - the transmitters keep the records of the first scenario loaded, so a second

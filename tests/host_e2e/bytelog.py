@@ -1,6 +1,6 @@
 """The bridge's byte log parsed into host packet commands and their answers."""
 
-from dataclasses import dataclass, field
+from dataclasses import dataclass
 
 ARGUMENTS = {0x01: 6, 0x02: 2, 0x03: 7, 0x04: 0}
 
@@ -19,7 +19,6 @@ class Command:
     space: int = None
     start: int = None
     words: int = None
-    extra: dict = field(default_factory=dict)
 
     def answer_length(self):
         if self.opcode == 0x03:

@@ -70,7 +70,7 @@ Not met, in short (each with its reason in `doc/known_issues.rst`):
 | `make full SEED=n` | the release run of one seed: synthesis, timing-driven heap placement with the floorplan, routing of the placed netlist with router1 without the timing-driven cost (`flow/route.sh`), packing only with every clock met (no allow-fail option), then the hold, clock-crossing, routed pin and DQ7 margin checks; every step runs, and the target fails if any failed |
 | `make model` | runs both Murphi models to a verdict |
 | `make host-tests` | installs the host package from `host/` into the venv and runs its tests against the byte-level fake pod (`tests/host`); fails while `host/` is missing |
-| `make host-e2e` | the `pod` command line end to end on the simulation transport, each test on a simulation of its own (`tests/host_e2e`, run record `runs/host_e2e.md`); builds `host-sim` if needed and installs `host/` first. It takes about a quarter of an hour, so it runs in the release run, not in CI |
+| `make host-e2e` | the `pod` command line end to end on the simulation transport, each test on a simulation of its own (`tests/host_e2e`, run record `runs/host_e2e.md`); builds `host-sim` if needed and installs `host/` first. It takes about 12 minutes, so it runs in the release run, not in CI. It fails while a host trace stop can be lost (`doc/known_issues.rst`) |
 | `make lut-bar` | hierarchical syntheses of release 1.1's RTL and of `HEAD`, LUT sites per unit and the release 2 bar's verdict |
 | `make sim`, `make sim4` | the short top-level run in Verilator, the four-state run in Icarus |
 | `make -C tb/top full`, `full-seeds SEEDS="1 2 3"` | every top-level test of `doc/verification.rst`, on one or several Verilator seeds |
