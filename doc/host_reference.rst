@@ -1279,6 +1279,15 @@ written 0. Addresses go most significant byte first. For example, SECTOR ERASE o
 of the flash model in the Verification page (section Flash model), since the
 specification names no part.
 
+Before the flash is touched, the file is checked to be a bitstream for this device:
+an optional comment block that starts with the bytes ``FF 00`` and ends at the next
+``00 FF``, then the preamble ``FF FF BD B3`` within the first 4,096 bytes, and within the 64 bytes after it a
+VERIFY_ID command, the bytes ``E2 00 00 00`` followed by the LFE5U-85F's IDCODE
+``41 11 30 43`` (``ecppack`` writes it after the dummy bytes and the CRC reset). A file that fails any of these raises ``FlashError`` naming the check,
+exits with 7 and sends nothing to the pod. ``pod flash`` checks ``ID`` but accepts any
+``VERSION``, so a pod that holds an older image can be moved to this one; every other
+command keeps the ``VERSION`` check of section Identity.
+
 #. Identify: one 4-byte transfer of ``0x9F``. ``FLASH_DATA`` then holds the
    manufacturer in bits 15 to 8, the memory type in bits 23 to 16 and the capacity code
    in bits 31 to 24 (the model reads ``0x1640EFFF``). The manufacturer must be neither
