@@ -53,19 +53,22 @@ remain.
    * - Item
      - Reason
    * - LUT bar of release 2, not met
-     - ``make lut-bar`` on the release RTL (a20674e) against release 1.1's RTL with
-       the same compare form counts 1,026 LUT sites added over the units that grow,
+     - ``make lut-bar`` on the release 2.1 RTL (bb5a050) against release 1.1's RTL with
+       the same compare form counts 1,016 LUT sites added over the units that grow,
        against a bar of 988, a tenth of the 9,888 that the release 1 matchers measure
-       in that synthesis (run record LUT bar of the second release). The two ranges
-       and their range-select bits take 736 (640 of them the carry chains), the fill
-       engine 95, the ports' lookups 36, the user gates at the beat and the
-       completion 88, the settings 36, the trace filter's range set 20 and the status
-       bit and wiring 15. Four attempts were made at the user test: three forms of the
-       per-port fill's word logic (178, 178 and 242 sites a port) and the shared engine
-       with a copy RAM, which took the total from 1,672 to 1,026. Nothing was cut to
-       make room. The merge's head registers, built for closure margin after the
-       release, add 11 sites to ``trace_merge`` in the same synthesis, so the count on
-       e1bd609 is 1,037 and the miss 49
+       in that synthesis (release 2.1 record, LUT bar). Beside the bar, which counts
+       LUT sites only, the user test takes 17 block RAMs (the 16 nibble tables and the
+       fill's copy, 3,072 bits used), and the image holds 157 of the 208. The two
+       ranges and their range-select bits take 736 sites (640 of them the carry
+       chains), the fill engine 95, the ports' lookups 36, the user gates at the beat
+       and the completion 88, the settings 36, the trace filter's range set 20 and the
+       status bit and wiring 15. Four attempts were made at the user test: three forms
+       of the per-port fill's word logic (178, 178 and 242 sites a port) and the shared
+       engine with a copy RAM, which took the total from 1,672 to 1,026 in release
+       2.0. Release 2.1's closure changes move it to 1,016: the context pipeline's C1
+       forwarding choice takes 30 sites off ``ctx_pipeline``, the merge's head
+       registers add 20 to ``trace_merge``, and the registered host decodes take 16
+       off ``regbank`` and 2 off ``flash_spi``. Nothing was cut to make room
    * - ``clk_core`` on seeds 1, 4 and 6 of the release run
      - 73.1, 71.2 and 70.9 MHz against 75 (seeds 2, 3 and 5: 77.2, 80.0 and 76.1). Seed 1's path, and
        seed 3's, is the trace merge's take stage: the winner and ``stop_now`` drive
