@@ -43,23 +43,39 @@ over the bar is the ranges' 736 and about 290 for the user test's lookups and ga
 the settings and the trace filter, and no further form of that logic was found that
 keeps the function.
 
-## With the merge's head registers
+## Release 2.1
 
-`make lut-bar` on e1bd609, whose trace merge keeps a head register a port for closure
-margin, counts one more unit that grows. Every other unit is as in the table above.
-
-| Unit | Release 1.1 | e1bd609 | Change |
-|---|---:|---:|---:|
-| `trace_merge` | 1,272 | 1,283 | +11 |
+`make lut-bar LUT_BAR_COMMIT=bb5a050` (release 2.1's RTL) against the same base:
 
 ```
-added over the units that grow: 1037 LUT sites (net change +1010)
-lut_bar: FAIL, 1037 is not under 988
+unit                   release 1 release 2  change
+beat_match                  8560      9296    +736
+ctx_pipeline               10680     10702     +22
+flash_spi                     99        97      -2
+port_core                   2088      2092      +4
+port_readout                3141      3152     +11
+port_settings                576       612     +36
+regbank                      806       763     -43
+trace_filter                5484      5504     +20
+trace_merge                 1272      1292     +20
+txn_match                   1328      1364     +36
+user_fill                      0        95     +95
+user_match                     0        36     +36
+release 1 matchers, 4 ports: 9888 LUT sites
+bar: 988 LUT sites
+added over the units that grow: 1016 LUT sites (net change +971)
+block RAMs added beside the bar: 17 DP16KD (user_fill 1, user_match 16)
+lut_bar: FAIL, 1016 is not under 988
 ```
 
-The head register bits are flip-flops loaded under a clock enable with no
-multiplexer in front of them. The 11 sites were not broken down further. The bar is
-now missed by 49.
+Against release 2.0 (1,026), three closure changes moved the count: the context
+pipeline chooses its forwarded entry at the end of C1 (`ctx_pipeline` +52 to +22), the
+trace merge keeps a head register a port (`trace_merge` 0 to +20; e1bd609 alone gave
++11, and the held host stop adds the rest), and the host bridge registers its read
+decode and the flash master's bus decode (`regbank` -27 to -43, `flash_spi` -2, which
+the count leaves out as a shrinking unit). The bar is missed by 28. The block RAM line
+is new in `flow/lut_bar.py`: it states the user test's 17 block RAMs beside the LUT
+sites, since the bar itself counts LUT sites only.
 
 ## Result with the shared fill, from release 1.0
 
