@@ -385,7 +385,7 @@ prefix ``pod:`` and a space, and exits with that code.
    * - ``FlashError``
      - ``PodError``
      - 7
-     - ``step`` (identify, erase, program, compare), ``address`` in the flash, and
+     - ``step`` (image, identify, erase, program, compare), ``address`` in the flash, and
        ``seen``, what was seen
    * - ``TransportError``
      - ``PodError``
@@ -1187,7 +1187,7 @@ is global only before the command word, and after it belongs to the command, so
 ``pod --timeout 2 wait --timeout 60`` waits up to 60 s for the capture with a
 response time-out of 2 s, and ``pod status --timeout 2`` is a usage error. Every command opens the transport,
 resynchronizes and checks the identity before it does its own work, except that
-``pod load`` checks its file and ``pod flash`` reads its image first.
+``pod load`` checks its file and ``pod flash`` reads and checks its image first.
 
 .. list-table:: Commands
    :header-rows: 1
@@ -1280,11 +1280,13 @@ of the flash model in the Verification page (section Flash model), since the
 specification names no part.
 
 Before the flash is touched, the file is checked to be a bitstream for this device:
-an optional comment block that starts with the bytes ``FF 00`` and ends at the next
-``00 FF``, then the preamble ``FF FF BD B3`` within the first 4,096 bytes, and within the 64 bytes after it a
+an optional comment block that starts with the bytes ``FF 00`` at offset 0 and ends at the next
+``00 FF`` (an empty block, ``FF 00 FF``, closes on the ``00`` of its ``FF 00``), then after it the preamble ``FF FF BD B3`` wholly within the first 4,096 bytes, and within the 64 bytes after it a
 VERIFY_ID command, the bytes ``E2 00 00 00`` followed by the LFE5U-85F's IDCODE
-``41 11 30 43`` (``ecppack`` writes it after the dummy bytes and the CRC reset). A file that fails any of these raises ``FlashError`` naming the check,
-exits with 7 and sends nothing to the pod. ``pod flash`` checks ``ID`` but accepts any
+``41 11 30 43``, all eight bytes inside those 64 (``ecppack`` writes them after the dummy bytes and the CRC reset). A file that fails any of these raises ``FlashError`` naming the check,
+exits with 7 and sends nothing to the pod. Its ``step`` is ``image``, its ``address`` is the
+file offset at which the failed check starts, and ``seen`` begins with the check's name
+(``comment block``, ``preamble``, ``VERIFY_ID`` or ``IDCODE``). ``pod flash`` checks ``ID`` but accepts any
 ``VERSION``, so a pod that holds an older image can be moved to this one; every other
 command keeps the ``VERSION`` check of section Identity.
 
@@ -1336,7 +1338,7 @@ Exit codes
      - wait time-out: ``pod wait``, the hold-off or the settle wait of ``pod load``,
        a history freeze or a trace stop
    * - 7
-     - flash: identity, erase, program or compare failed
+     - flash: the image check, identity, erase, program or compare failed
    * - 8
      - transport unavailable: no simulation bridge, no FT232H, no ``pyftdi``, or a
        connection lost

@@ -128,7 +128,8 @@ def _open_pod(options):
         if operations > 1:
             _notice(f"warning: resynchronizing took {operations} no-operations, so a cut command may "
                     "have written a register; load the settings again")
-        pod.check_identity()
+        # pod flash takes a pod of any VERSION, so that an older image can be replaced
+        pod.check_identity(check_version=options.command != "flash")
     except BaseException:
         transport.close()
         raise
@@ -312,7 +313,9 @@ def run(arguments):
     if options.command == "load":
         extra = (settings.image(settings.load(options.file)),)
     elif options.command == "flash":
-        extra = (_read_image(options.image),)
+        image = _read_image(options.image)
+        flash.check_image(image)
+        extra = (image,)
 
     handlers = {
         "status": command_status, "load": command_load, "arm": command_arm, "wait": command_wait,

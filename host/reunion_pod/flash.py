@@ -20,6 +20,15 @@ PAGE = 256
 TRANSFER = 4
 BATCH_TRANSFERS = 64
 
+# bitstream header
+COMMENT_OPEN = b"\xff\x00"
+COMMENT_CLOSE = b"\x00\xff"
+PREAMBLE = b"\xff\xff\xbd\xb3"
+VERIFY_ID = b"\xe2\x00\x00\x00"
+IDCODE = b"\x41\x11\x30\x43"
+HEADER_SPAN = 4096
+COMMAND_SPAN = 64
+
 
 def _control(**values):
     return register("FLASH_CONTROL").pack(**values)
@@ -33,6 +42,42 @@ def _pack(data):
 def _command(opcode, flash_address):
     # addresses go most significant byte first
     return bytes([opcode]) + flash_address.to_bytes(3, "big")
+
+
+def _shown(data):
+    return data.hex(" ").upper()
+
+
+def check_image(image):
+    """Offset of the LFE5U-85F IDCODE in the bitstream; FlashError naming the failed check otherwise."""
+    start = 0
+    if image[:2] == COMMENT_OPEN:
+        # an empty block is FF 00 FF, so the close may reuse the opening 00
+        close = image.find(COMMENT_CLOSE, 1, HEADER_SPAN)
+        if close < 0:
+            raise FlashError("image", 0, f"comment block opened by FF 00 is not closed by 00 FF "
+                                         f"in the first {HEADER_SPAN} bytes")
+        start = close + len(COMMENT_CLOSE)
+
+    preamble = image.find(PREAMBLE, start, HEADER_SPAN)
+    if preamble < 0:
+        raise FlashError("image", start, f"preamble {_shown(PREAMBLE)} not found in the first "
+                                         f"{HEADER_SPAN} bytes")
+
+    # the IDCODE must end inside the window as well
+    commands = preamble + len(PREAMBLE)
+    verify = image.find(VERIFY_ID, commands, commands + COMMAND_SPAN - len(IDCODE))
+    if verify < 0:
+        raise FlashError("image", commands, f"VERIFY_ID {_shown(VERIFY_ID)} and its IDCODE not found "
+                                            f"in the {COMMAND_SPAN} bytes after the preamble")
+
+    offset = verify + len(VERIFY_ID)
+    code = image[offset:offset + len(IDCODE)]
+    if code != IDCODE:
+        found = _shown(code) if len(code) == len(IDCODE) else "cut short by the end of the file"
+        raise FlashError("image", offset, f"IDCODE after VERIFY_ID is {found}, the LFE5U-85F's is "
+                                          f"{_shown(IDCODE)}")
+    return offset
 
 
 class Flash:
@@ -155,6 +200,7 @@ class Flash:
 
 
 def update(pod, image, progress=None):
+    check_image(image)
     flash = Flash(pod, progress)
     identity = flash.identify(len(image))
     sectors = flash.erase(len(image))

@@ -125,11 +125,11 @@ class Pod:
         return Batch(self, window)
 
     # identity
-    def check_identity(self):
+    def check_identity(self, check_version=True):
         identity = self.read_register(registers.address("ID"))
         version = self.read_register(registers.address("VERSION"))
         major = registers.register("VERSION").get(version, "major")
-        if identity != registers.ID_VALUE or major != registers.VERSION_MAJOR:
+        if identity != registers.ID_VALUE or (check_version and major != registers.VERSION_MAJOR):
             raise PodIdentityError(identity, version)
         return identity, version
 
