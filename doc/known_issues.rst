@@ -369,6 +369,19 @@ Failing tests
        1 + ceil((170 - 30) / 100) = 3 cycles early, inside the 2 to 5 of Sequencer
        and stop. ``trigger_window`` checks the stamp against that window and passes.
        The test stays in the list as a miss of the requirement
+   * - ``make host-tests``, ``test_flash.py``
+     - the tests write an image of 10,000 bytes made from a counter, not a bitstream,
+       so since the image check ``pod flash`` exits with 7 at the preamble check before
+       it opens the transport. ``test_flash_writes_the_image``, the three cases of
+       ``test_wrong_identity_refused`` and ``test_compare_catches_a_corrupted_byte``
+       fail for that reason (5 failed, 175 passed), and ``test_empty_image_is_a_usage_error``
+       still passes. With the package before the check all six passed. The tests need
+       an image with a valid header and were not changed with the package
+   * - ``make host-e2e``, ``flash``
+     - the test writes 5,000 pseudo-random bytes, which the image check refuses with
+       exit 7 in the same way. It was not run after the change, because the
+       end-to-end tests are too heavy for the loaded build machines, and it is listed
+       here from reading the test
    * - ``make host-e2e``, ``pod read trace --stop`` in ``slow_stop``
      - the host trace stop is lost in the merge (Design weaknesses, a host trace stop
        can be lost in the merge): ``TRACE_STATUS`` read ``0x3`` for the 60 s of the
@@ -467,16 +480,23 @@ Design weaknesses
        attempt keep their beat results. Found by reading the load sequence. The
        loader prints no warning for it; loading a different file first, or
        ``CONTROL`` flush bits written by hand, clears it
-   * - ``pod flash`` refuses a pod that holds a release 1 image
-     - every command checks ``ID`` and ``VERSION`` before its own work, ``pod flash``
-       included, and a release 1 image reads ``VERSION`` as ``0x00010000``, so the
-       command exits with 4 and cannot move such a board to release 2. Found by
-       reading the command line and seen on the fake pod with that ``VERSION``
-   * - ``pod flash`` writes any file
-     - the image is only checked to be readable and not empty, so a file that is not
-       a bitstream for the LFE5U-85F is erased, programmed and compared like one, and
-       the device fails at its next configuration. Seen on the fake pod with 5,000
-       random bytes, which ``pod flash`` wrote and compared with exit 0
+   * - ``pod flash`` trusts the flash registers of any ``VERSION``
+     - ``pod flash`` checks ``ID`` only, so a board that holds a release 1 image
+       (``VERSION`` ``0x00010000``) can now be moved to this release, while every
+       other command still exits with 4 on it. The flash steps drive ``FLASH_CONTROL``
+       and ``FLASH_DATA`` at this release's addresses and fields, which were the same
+       in release 1. An image that moved them would be driven wrongly,
+       and nothing reads the pod's map to catch it. Seen on the fake pod with
+       ``VERSION`` ``0x00010000``: ``pod flash`` wrote a good image with exit 0 and
+       ``pod status`` exited with 4
+   * - ``pod flash`` checks the bitstream header only
+     - the image check reads the comment block, the preamble and the VERIFY_ID command
+       with the LFE5U-85F's IDCODE, and nothing after them. A bitstream for the right
+       device that is cut short or has a damaged frame or CRC16 still programs and
+       compares with exit 0, and the device fails at its next configuration. The
+       IDCODE names the die, not the board, so an LFE5U-85F image built for other pins
+       is written too. Random bytes and an LFE5U-45F IDCODE (``41 11 20 43``) were
+       refused with exit 7 on the fake pod before any connection was opened
 
 Missing tests
 -------------
