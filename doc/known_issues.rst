@@ -369,19 +369,11 @@ Failing tests
        1 + ceil((170 - 30) / 100) = 3 cycles early, inside the 2 to 5 of Sequencer
        and stop. ``trigger_window`` checks the stamp against that window and passes.
        The test stays in the list as a miss of the requirement
-   * - ``make host-tests``, ``test_flash.py``
-     - the tests write an image of 10,000 bytes made from a counter, not a bitstream,
-       so since the image check ``pod flash`` exits with 7 at the preamble check before
-       it opens the transport. ``test_flash_writes_the_image``, the three cases of
-       ``test_wrong_identity_refused`` and ``test_compare_catches_a_corrupted_byte``
-       fail for that reason (5 failed, 175 passed), and ``test_empty_image_is_a_usage_error``
-       still passes. With the package before the check all six passed. The tests need
-       an image with a valid header and were not changed with the package
    * - ``make host-e2e``, ``flash``
-     - the test writes 5,000 pseudo-random bytes, which the image check refuses with
-       exit 7 in the same way. It was not run after the change, because the
-       end-to-end tests are too heavy for the loaded build machines, and it is listed
-       here from reading the test
+     - the test wrote 5,000 pseudo-random bytes, which the image check refuses with
+       exit 7. It now writes an image with an LFE5U-85F bitstream header from
+       ``tests/host/bitstream_image.py``; the end-to-end run on the release commit
+       decides whether it passes
    * - ``make host-e2e``, ``pod read trace --stop`` in ``slow_stop``
      - the host trace stop is lost in the merge (Design weaknesses, a host trace stop
        can be lost in the merge): ``TRACE_STATUS`` read ``0x3`` for the 60 s of the

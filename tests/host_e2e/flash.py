@@ -3,21 +3,21 @@
 
 import argparse
 import os
-import random
 import sys
 
 import e2e
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "host"))
+import bitstream_image  # noqa: E402
 
 IMAGE_BYTES = 5000
 SECTOR = 4096
 
 
 def made_up_image():
-    """Pseudo-random bytes, with page 5 left all 0xFF so that the program step skips it."""
-    generator = random.Random(1)
-    image = bytearray(generator.randrange(256) for _ in range(IMAGE_BYTES))
-    image[5 * 256:6 * 256] = b"\xff" * 256
-    return bytes(image)
+    """A bitstream header for the LFE5U-85F that pod flash accepts, then filler with
+    page 5 left all 0xFF so that the program step skips it."""
+    return bitstream_image.build(size=IMAGE_BYTES)
 
 
 def read_dump(path):
