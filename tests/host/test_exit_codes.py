@@ -231,9 +231,12 @@ def test_interrupt_exits_with_130():
     device.armed = True
     server = SimServer(device)
     try:
+        # A job started in the background of a script inherits SIGINT ignored, and
+        # Python then never raises KeyboardInterrupt, so the child gets the default back.
         process = subprocess.Popen([pod_program(), '--sim', server.address, 'wait',
                                     '--timeout', '600'], stdout=subprocess.PIPE,
-                                   stderr=subprocess.PIPE, text=True, cwd=ROOT)
+                                   stderr=subprocess.PIPE, text=True, cwd=ROOT,
+                                   preexec_fn=lambda: signal.signal(signal.SIGINT, signal.SIG_DFL))
         deadline = time.monotonic() + 60
         while time.monotonic() < deadline and not any(
                 command.address == address('CAPTURE_STATUS') for command in device.commands):
