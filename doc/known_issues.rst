@@ -369,18 +369,6 @@ Failing tests
        1 + ceil((170 - 30) / 100) = 3 cycles early, inside the 2 to 5 of Sequencer
        and stop. ``trigger_window`` checks the stamp against that window and passes.
        The test stays in the list as a miss of the requirement
-   * - ``make host-e2e``, ``flash``
-     - the test wrote 5,000 pseudo-random bytes, which the image check refuses with
-       exit 7. It now writes an image with an LFE5U-85F bitstream header from
-       ``tests/host/bitstream_image.py``; the end-to-end run on the release commit
-       decides whether it passes
-   * - ``make host-e2e``, ``pod read trace --stop`` in ``slow_stop``
-     - the host trace stop is lost in the merge (Design weaknesses, a host trace stop
-       can be lost in the merge): ``TRACE_STATUS`` read ``0x3`` for the 60 s of the
-       ``freeze`` time-out and the command exited with 6. The RTL fix is made apart
-       from these tests, and until it lands the target fails on this check. The other
-       end-to-end tests read the trace after the capture has ended, where the ring
-       stops on its own
 
 Design weaknesses
 -----------------

@@ -86,13 +86,36 @@ FIFO mode, an assumed figure, so on a board the USB side would set the time, abo
 1.7 s for 64 MB. The latency a real host adds between blocks is left out, and a full
 ring was not read.
 
+## Runs on the release commits
+
+After the merge held the host's trace stop (5891fa5), `make host-e2e` ran on a clean
+clone of 6c4b791 and passed 11 of 11 in 827 s of wall time, `pod read trace --stop`
+included. `pod flash` then began to refuse files that are not an LFE5U-85F bitstream,
+so the flash test now writes a 5,000-byte image with a bitstream header from
+`tests/host/bitstream_image.py`. On f77532d, with the package's image check, the same
+clone passed 11 of 11 again in 811 s:
+
+```
+  pass  hold_open_flush            167 s  exit 0
+  pass  hold_open_no_flush         171 s  exit 0
+  pass  slow_stop                  293 s  exit 0
+  pass  flash                      648 s  exit 0
+  pass  acceptance                 808 s  exit 0
+  pass  pins                         1 s  exit 0
+  pass  acceptance twin              0 s  failed as it must
+  pass  slow_stop twin               0 s  failed as it must
+  pass  flash twin                   0 s  failed as it must
+  pass  hold_open twin               0 s  failed as it must
+  pass  pins twin                    1 s  failed as it must
+host-e2e: 11 of 11 pass, 811 s wall
+```
+
 ## Not run or not met
 
-`pod read trace --stop` fails: the trace stop written by the host is lost in the merge
-(known issue), `TRACE_STATUS` read `0x3` for the whole 60 s `freeze` time-out, and the
-command exited with 6. It stays in the slow-stop test as a failing check, so `make
-host-e2e` fails until the RTL fix lands. The acceptance test reads the trace after the
-capture has ended instead, where the ring stops by itself.
+In the first two runs above (before 5891fa5) `pod read trace --stop` failed: the
+trace stop written by the host was lost in the merge, `TRACE_STATUS` read `0x3` for
+the whole 60 s `freeze` time-out, and the command exited with 6. The acceptance test
+reads the trace after the capture has ended, where the ring stops by itself.
 
 The twins rerun the comparisons on the outputs kept by their runs, not a second
 simulation. The acceptance test's first load and its loads at `15b5` and `166b` use
