@@ -592,7 +592,7 @@ Missing tests
      - the queue fills are read through probes of the RTL build, so the R6 and R7
        tests cannot run on the synthesized netlist; Verilator's netlist run is
        two-state and has no delays
-   * - host end-to-end tests not written
+   * - host end-to-end cases without a test
      - ``make host-e2e`` has no test of a link loss seen through ``pod status``, of
        ``pod read`` in CSV, of a wrapped history or trace ring, or of ``pod flash``
        with an image larger than the 5,000 bytes written. A wrapped ring takes 2,048
