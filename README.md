@@ -66,11 +66,11 @@ Not met, in short (each with its reason in `doc/known_issues.rst`):
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test command: unit tests of the reference model and of the flow checks, the pin check, the model's expected results, the planted faults, the testbench self-test, the unit benches of the host bridge and user-table fill, sequencer, trace unit, history and port core, lint, the start-value check, the short top-level run, the four-state run, whole-design synthesis (which fails if ABC aborts), the pin direction check, nextpnr's packer alone with the I/O tile check, and the crossing check on the synthesized netlist; it ends with every part's result and time. It does not place, route or make a bitstream |
+| `make test` | the CI test command: unit tests of the reference model and of the flow checks, the host package's tests against the fake pod, the pin check, the model's expected results, the planted faults, the testbench self-test, the unit benches of the host bridge and user-table fill, sequencer, trace unit, history and port core, lint, the start-value check, the short top-level run, the four-state run, whole-design synthesis (which fails if ABC aborts), the pin direction check, nextpnr's packer alone with the I/O tile check, and the crossing check on the synthesized netlist; it ends with every part's result and time. It does not place, route or make a bitstream |
 | `make full SEED=n` | the release run of one seed: synthesis, timing-driven heap placement with the floorplan, routing of the placed netlist with router1 without the timing-driven cost (`flow/route.sh`), packing only with every clock met (no allow-fail option), then the hold, clock-crossing, routed pin and DQ7 margin checks; every step runs, and the target fails if any failed |
 | `make model` | runs both Murphi models to a verdict |
 | `make host-tests` | installs the host package from `host/` into the venv and runs its tests against the byte-level fake pod (`tests/host`); fails while `host/` is missing |
-| `make host-e2e` | the `pod` command line end to end on the simulation transport, each test on a simulation of its own (`tests/host_e2e`, run record `runs/host_e2e.md`); builds `host-sim` if needed and installs `host/` first. It takes about 12 minutes, so it runs in the release run, not in CI. It fails while a host trace stop can be lost (`doc/known_issues.rst`) |
+| `make host-e2e` | the `pod` command line end to end on the simulation transport, each test on a simulation of its own (`tests/host_e2e`, run record `runs/host_e2e.md`); builds `host-sim` if needed and installs `host/` first. It takes about 14 minutes, so it runs in the release run, not in CI |
 | `make lut-bar` | hierarchical syntheses of release 1.1's RTL and of `HEAD`, LUT sites per unit and the release 2 bar's verdict |
 | `make host-ooc` | the host bridge out of context on one commit's RTL, seeds side by side (`HOST_OOC_COMMIT`, `HOST_OOC_SEEDS`), `clk` at 100 and `usb_clk` at 80 MHz |
 | `make sim`, `make sim4` | the short top-level run in Verilator, the four-state run in Icarus |
