@@ -69,21 +69,18 @@ remain.
        forwarding choice takes 30 sites off ``ctx_pipeline``, the merge's head
        registers add 20 to ``trace_merge``, and the registered host decodes take 16
        off ``regbank`` and 2 off ``flash_spi``. Nothing was cut to make room
-   * - ``clk_core`` on seeds 1, 4 and 6 of the release run
-     - 73.1, 71.2 and 70.9 MHz against 75 (seeds 2, 3 and 5: 77.2, 80.0 and 76.1). Seed 1's path, and
-       seed 3's, is the trace merge's take stage: the winner and ``stop_now`` drive
-       ``head_pop`` across the die to port 3's trace FIFO read pointer, with about 10
-       ns of routing. The merge now compares head registers of its own and pops the
-       port FIFOs from a flop (Trace design notes, Merge), which cuts that path at the
-       same take rate; out of context ``clk_core`` gives 112.0 to 124.6 MHz on seeds 1
-       to 4, limited in the filters' token budgets (run record Trace unit out of
-       context with the merge's head registers). The full run has not been made on
-       that RTL. Seed 4's path runs from the host
-       protocol's register read through the bank's decode and the global settings to
-       the flash port, eight LUTs spread over the free area. Both are release 1 logic.
-       The host bridge now registers its read decode and the flash master's bus
-       decode, and all four out-of-context seeds pass at 116.54 MHz or more (host
-       bridge run record, Release 2.1), but the full image has not been rerun with it
+   * - thin ``clk_core`` margin on some seeds
+     - full run 29 on release 2.1's RTL meets every clock on all six seeds, but seed 5
+       gives 75.5 MHz, 0.7 % above 75 (release 2.1 record). The paths that now limit
+       ``clk_core`` were not read out of the routed logs before the record was written
+   * - top-level full list and coverage on release 2.1's RTL
+     - the full list had 80 of 116 runs ended, none failed, when the release was
+       written, and the coverage build was stopped once by the out-of-memory killer
+       beside seven place-and-route runs; both figures in the README are release 2.0's
+   * - planted fault F005 under load
+     - a local ``.ci/run`` beside seven place-and-route runs timed out on F005
+       (``make sim`` on the mutant, 2,400 s); the other four faults were caught. On an
+       unloaded machine the faults part took 999 s in release 2.0's CI
    * - matchers alone out of context after the shared fill
      - the last recorded run of ``make -C tb/unit/seq match-ooc`` is at 2fef0b3 (run
        record Release 2 matchers), before the shared fill changed ``user_match``. The

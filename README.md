@@ -7,29 +7,47 @@ sequences the hits of all four ports, and stops the prototype's clock within 1.5
 a matching completion. The specification starts at `doc/specification.rst`; what the
 host sees is in `doc/interface.rst` and the pins in `doc/pinout.rst`.
 
-## Release 2.0
+## Release 3.0 and image release 2.1
 
-This state is release 2.0. Its RTL, constraints and flow are those of commit a20674e;
-the commits after it change documents, tests, the model, run records, the committed
-seed and one simulation-only assertion (b178a9e), whose synthesized netlist is
-byte-identical to a20674e's. The release record is `runs/release_2_0.md` (release 1.1's is
-`runs/release_1_1.md`, release 1.0's `runs/release_1_0.md`). Release 2.0 adds address
-ranges 16 and 17 and a per-condition value and mask on the request's 16-bit AXI user
-field (`doc/interface.rst`, Ranges 16 and 17 and the user test), with the user tables
-of the four ports filled by one engine beside the register bank. The pins, clocks and
-LPF constraints are release 1.1's, unchanged.
+This state is release 3.0, the host software, running against image release 2.1. The
+host package `reunion_pod` (`host/`, command `pod`) loads settings, arms, waits for a
+breakpoint, reads the log, histories, latency figures and trace as decoded records and
+updates the flash; its reference is `doc/host_reference.rst` and its user guide
+`doc/host_guide.rst`. Its figures come from commit f77532d (release record
+`runs/release_3_0.md`). Image release 2.1 takes release 2.0's two `clk_core` limits
+out of the single cycle (head registers at the trace merge, a registered host decode)
+and times the port core's ID table loop at 100 MHz on four seeds. Its RTL,
+constraints and flow are those of commit bb5a050, and its figures come from full run 29
+and the simulation runs on that RTL (release record `runs/release_2_1.md`). Release
+2.0's record is `runs/release_2_0.md`, release 1.1's `runs/release_1_1.md`.
+
+### Host software
+
+| Target | Measured | Run |
+|---|---|---|
+| package with a hardware transport on `pyftdi` and a simulation transport into the top-level testbench | both built; the simulation transport runs every test below; the hardware transport was not run (no FT232H on these machines) | `make host-tests`, `make host-e2e` |
+| protocol: opcode checks, block reads split at 65,536 words, time-outs, resynchronization | each fault against the byte-level fake pod raises its error naming the command, resynchronization after a time-out in the middle of a 65,536-word block succeeds, each check's twin fails | `make host-tests`: 196 of 196 |
+| settings file checked before anything is written, `COND_USER` last and port by port, hold-off waited out, read back, changed ports flushed | 60 limit files rejected with the field named and no write sent; every field loaded and read back; write order and flush checked on the fake pod's log and, for the order, at the bridge | `make host-tests`, `make host-e2e` |
+| acceptance scenario end to end on the real top level, every decoded record equal to the model | 51 of 51 checks: breakpoints, log, four histories, 1,220 trace records, 238 latency and bin records, counters; the twin fails | `make host-e2e`: 11 of 11, 811 s |
+| a slow prototype with `POST_COUNT` beyond the stop (review H2) | capture frozen at the last cycle the prototype ran, `pod wait` returns; its time-out exits with 6 | `make host-e2e` |
+| a transaction held open across a load (review H5) | no hit after the loader's flush; the old result fires with `--no-flush` | `make host-e2e` |
+| flash update | JEDEC ID, erase, program, read-back compare of an image with an LFE5U-85F bitstream header, equal to the flash model's array; a file that is not such a bitstream is refused before the flash is touched | `make host-e2e`, `make host-tests` |
+| readout rate | history 8.330 M words/s and trace 12.475 M words/s at the FT232H pins in simulation; a full ring of 4,194,304 records works out to 1.345 s on the pod side, about 1.7 s at the FT232H's assumed 40 MB/s (worked out, not run) | `runs/host_e2e.md` |
+| user guide | installation, bring-up from `ID`, `VERSION`, the lock bits and counters, a worked settings example kept loadable by a test, sessions, trace reading, flash update, what was run | `doc/host_guide.rst` |
+
+### Image release 2.1
 
 | Requirement | Target | Measured | Run |
 |---|---|---|---|
-| Device and resources | LFE5U-85F-8BG381, about 44,800 LUTs and 142 block RAMs | 60,250 of 83,640 LUT4 and carry cells, 53,159 flip-flops, 157 of 208 block RAMs, 122 I/O cells on 158 balls | full run 28 |
-| Release 2 LUT bar | the logic both features add under a tenth of the four ports' release 1 matchers | 1,026 LUT sites added against a bar of 988 (not met, see below); 1,672 before the shared fill | `make lut-bar` on a20674e (`runs/lut_bar.md`) |
-| Clocks | link `sclk` 125, `clk_core` 75, `clk_sdram` 125, `clk_dq7` 125, `clk_usb` 60 MHz, met on the committed seed and one of three others, hold too, no allow-fail option | seed 2 (committed): 143.6/147.0/162.4/166.4, 77.2, 167.5, 127.4 MHz; seed 3: 146.9/153.4/142.0/145.7, 80.0, 161.9, 133.3 MHz; seeds 1 and 4 miss `clk_core` (73.1, 71.2 MHz) and meet the rest; of two more seeds, 5 passes (76.1) and 6 misses (70.9); no hold violation on any seed (worst 0.258 ns) | full run 28 (`runs/release_2_0.md`) |
-| Stop latency | 1.5 µs from a matching completion, every queue full | worst 1,195.6 ns after the cycle end at the pin (`queues_deadline`), 1,383.3 ns rebuilt from the stamp with the budget's 370 ns; `clk_stop` pad step bounded at 10.6 ns | `make -C tb/top full` on the release RTL, External interface timing |
+| Device and resources | LFE5U-85F-8BG381, about 44,800 LUTs and 142 block RAMs | 60,441 of 83,640 LUT4 and carry cells, 53,751 flip-flops, 157 of 208 block RAMs, 122 I/O cells on 158 balls | full run 29 |
+| Release 2 LUT bar | the logic both features add under a tenth of the four ports' release 1 matchers | 1,016 LUT sites added against a bar of 988 (not met, see below), beside 17 block RAMs for the user test (3,072 bits; 157 of 208 in the image) | `make lut-bar` on bb5a050 (`runs/lut_bar.md`) |
+| Clocks | link `sclk` 125, `clk_core` 75, `clk_sdram` 125, `clk_dq7` 125, `clk_usb` 60 MHz, met on the committed seed and one of three others, hold too, no allow-fail option | met on all six seeds run: `clk_core` 79.1, 79.3 (seed 2, committed), 80.0, 76.8, 75.5, 80.1 MHz; `clk_sdram` 132.9 to 172.4; `clk_usb` 129.1 to 150.2; no hold violation (worst 0.258 ns) | full run 29 (`runs/release_2_1.md`) |
+| Stop latency | 1.5 µs from a matching completion, every queue full | worst 1,195.6 ns after the cycle end at the pin (`queues_deadline`), 1,383.3 ns rebuilt from the stamp with the budget's 370 ns; `clk_stop` pad step bounded at 10.6 ns | `make -C tb/top full` on release 2.0's RTL, External interface timing |
 | Breakpoint cycle | each breakpoint names its exact prototype cycle | exact for every port source in every run; a trigger-input source is stamped 2 to 5 cycles early (not met, see below) | `make -C tb/top full` |
-| Ranges 16 and 17, user test | the same base and limit test as ranges 0 to 15; value and mask on `AWUSER`/`ARUSER` applied to every beat and the completion | `range16_17`, `user_match`, `user_wrong_last`, `user_w_replay_write`, `user_writes_back_to_back`, `user_random`, `user_reset_mid_fill`, `user_two_ports`, `user_reset_pass` pass with every hit checked against the model, each twin fails | `make -C tb/top full` on the release RTL |
+| Ranges 16 and 17, user test | the same base and limit test as ranges 0 to 15; value and mask on `AWUSER`/`ARUSER` applied to every beat and the completion | `range16_17`, `user_match`, `user_wrong_last`, `user_w_replay_write`, `user_writes_back_to_back`, `user_random`, `user_reset_mid_fill`, `user_two_ports`, `user_reset_pass` pass with every hit checked against the model, each twin fails | `make -C tb/top full` on release 2.0's RTL |
 | Throughput | every channel of every port busy every cycle at 10 MHz | `rates` passes: 10,400 cycles on all four ports, breakpoints and trace equal to the model | `make -C tb/top rates` on the release RTL |
 | Trace | 20 M records/s stored at 70 % SDRAM efficiency, marked gap on overflow | 20.000 M records/s stored with the specification's budgets; SDRAM capacity 30.665 M records/s, 98.1 % efficiency (`rates_capacity`) | `make -C tb/top rates` |
-| Link loss | flush, log and retrain within 100 µs of the clock's return, other ports lose nothing | a lost port leaves the live set within 74 core cycles of the loss; `loss_budget`, `loss_two_ports`, `loss_twice`, `loss_drained_end` pass with a port at its full trace budget beside the loss | `make -C tb/top full` on the release RTL |
+| Link loss | flush, log and retrain within 100 µs of the clock's return, other ports lose nothing | a lost port leaves the live set within 74 core cycles of the loss; `loss_budget`, `loss_two_ports`, `loss_twice`, `loss_drained_end` pass with a port at its full trace budget beside the loss | `make -C tb/top full` on release 2.0's RTL |
 | Pin plan | 36 LVDS pairs, 57 SDRAM, 15 USB, 8 trigger and stop, 6 flash; links two a side, USB and triggers on top at 3.3 V LVCMOS, SDRAM on the bottom | 158 balls as planned and as in release 1.1, every I/O cell of the routed image on its ball with its standard on all four seeds; the SDRAM takes bank 8 and the lower banks 6 and 3 (not met, see below) | `make pins`, `make pins-routed` |
 | Acceptance traffic | out-of-order completions, interleaved reads, same-ID beats, ID reuse, a cable pulled mid-burst, every breakpoint cycle and trace record matching the model | `acceptance` (with conditions on ranges 16 and 17 and on user values) passes, both twins fail; `acceptance-long` passes on generator seeds 1 to 5, 10,401 cycles each (6,430 to 6,591 trace records) | `make -C tb/top full`, `acceptance-long` |
 | Clock crossings | listed, synchronized, bounded in the routed delays | every crossing passes on the routed netlist and SDF of all four seeds; `clk_dq7` to `clk_sdram` at 0.950 ns (seed 2) of its 7.167 ns window | `make cdc` in full run 28 |
@@ -39,20 +57,17 @@ LPF constraints are release 1.1's, unchanged.
 | Four-state run | no unknown control output after reset (Icarus) | 19 passed, 0 failed | `make sim4` on the release RTL |
 | Protocol models | the message and pipeline models run to a verdict | no error: message model 129,618 and 5,100 states, pipeline model 2,518,903 states; not rerun for this release, the context pipeline's state machine is unchanged | `make model` (`runs/make_model.md`) |
 | Planted faults | at least three, one in constraints or flow settings, each caught | 5 rows (one in the pin constraints), each caught | `make test` |
-| Bitstream | packs | `make full` ends with `full: PASS` on seeds 2 (committed) and 3 in a clean clone with an empty HOME, bitstreams packed (1.71 MB) | full run 28 |
+| Bitstream | packs, reproducibly | `make full` ends with `full: PASS` on seeds 1 to 6 in a clean clone with an empty HOME; a second clone's seed 2 gives a byte-identical bitstream | full run 29 |
 | CI | about 20 minutes, clean checkout, empty HOME | 17 of 17 parts pass in a clean clone of bc09e9b with an empty HOME, 21 min 49 s (planted faults 999 s and the short top-level run 1,093 s in parallel) | `.ci/run` |
 
 Not met, in short (each with its reason in `doc/known_issues.rst`):
 
-- The release 2 LUT bar: the features add 1,026 LUT sites against 988. The two
+- The release 2 LUT bar: the features add 1,016 LUT sites against 988 (17 block RAMs beside). The two
   ranges and their selects take 736 of them, the carry chains the plan priced; the
   user test takes 131 in the fill engine and the lookups, and its gates, the settings,
   the trace filter's range set and the status bit the rest. Four attempts at the user
   test's cost were made, the last the shared fill (1,672 to 1,026).
-- `clk_core` is met on seeds 2 and 3 with 2.9 and 6.7 % to spare and missed on seeds
-  1 and 4 (73.1 and 71.2 MHz), on release 1 paths: the trace merge's `head_pop` to a
-  port's FIFO pointer across the die, and the host register decode. The committed
-  seed is now 2.
+- `clk_core` is met on all six seeds of full run 29, with 0.7 % to spare on seed 5 (75.5 MHz).
 - A breakpoint whose last source is a trigger input cannot name its exact prototype
   cycle on these pins (no prototype clock pin), so `trigger_live` fails as listed; the
   prototype trigger bit in the record gives the exact cycle.
@@ -61,6 +76,11 @@ Not met, in short (each with its reason in `doc/known_issues.rst`):
   its side; both are forced by the package and the tools (`doc/pinout.rst`).
 - The image takes 60,250 LUT4 and carry cells against the plan's 44,800 LUTs, with the
   reasons per unit in the known issues; nothing was padded or cut.
+
+
+The rows that cite `make -C tb/top full` and the line coverage come from release 2.0's
+RTL: on release 2.1's RTL the full list had not finished (80 of 116 runs, none failed)
+and coverage had not been rerun when this state was written (`runs/release_2_1.md`).
 
 ## Commands
 
