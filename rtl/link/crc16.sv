@@ -72,7 +72,9 @@ module crc16
 
     for (genvar k = 0; k < 4 * FIRST; k++) begin : pick
       if (k < COUNT) begin : term
-        assign picked[k] = inputs[position_of(MASK, k)];
+        // a parameter, so every simulator folds the search at elaboration
+        localparam int POSITION = position_of(MASK, k);
+        assign picked[k] = inputs[POSITION];
       end else begin : pad
         assign picked[k] = 1'b0;
       end
