@@ -487,8 +487,9 @@ Shared fill, release 2.1 and host software
 The shared user-table fill, the release 2.1 closure changes (head registers at the
 trace merge, the registered host decode) and the host software were reviewed once
 from the requirements and the plan alone. No fault was shown in the closure changes.
-H2, H4 and H5 are covered by the host software's tests and stay open until the
-end-to-end tests on the top level pass.
+H2, H4 and H5 are covered by the host software's tests, the unit tests on the fake pod
+and the end-to-end tests of ``make host-e2e`` on the top level, which passed 11 of 11
+on 6c4b791 and on f77532d (run record Host end-to-end tests).
 
 .. list-table::
    :header-rows: 1
@@ -521,7 +522,9 @@ end-to-end tests on the top level pass.
        the guide says that P counts only cycles the prototype runs.
      - ``make -C tb/top host-sim-slow-stop`` (1 MHz, ``POST_COUNT`` 100,
        ``CAPTURE_END`` at the last cycle run, twin expecting ``c + P`` fails); the
-       host end-to-end test of ``pod wait`` at a slow clock (open until it passes)
+       host end-to-end test ``slow_stop`` (``pod wait`` at a 1 MHz clock with
+       ``POST_COUNT`` 100: capture end at the last cycle run, and the time-out on a
+       held prototype, exit 6) and its twin
    * - H3
      - Clearing the 32-word copy after a core reset takes tens of cycles, and a
        ``COND_USER`` write landing in them would be overwritten by the clear while its
@@ -544,8 +547,9 @@ end-to-end tests on the top level pass.
      - The bound is stated per write, as the interface gives it, and the host loader
        writes the ``COND_USER`` words last and port by port.
      - host tests ``tests/host/test_settings_load.py`` (the loader's write order on
-       the fake pod's command log); the order at the pins in the host end-to-end
-       tests (open until they pass)
+       the fake pod's command log); host end-to-end test ``pins`` (the first load's
+       bytes at the FT232H model: 32 ``COND_USER`` writes port by port, last, then
+       only ``PORT_STATUS`` reads until the hold-off clears) and its twin
    * - H5
      - A write whose beats matched range 0 keeps its accumulator bit while range 0 is
        moved, and once armed its B fires the condition, although the new settings
@@ -555,5 +559,7 @@ end-to-end tests on the top level pass.
        out the settle window, logged as host flushes; ``--no-flush`` skips it and the
        guide states the risk.
      - host tests ``tests/host/test_settings_load.py`` (the flush of exactly the
-       changed ports, none with ``--no-flush``); a transaction held open across a
-       load in the host end-to-end tests (open until they pass)
+       changed ports, none with ``--no-flush``); host end-to-end tests
+       ``hold_open_flush`` and ``hold_open_no_flush`` (a write held open across a
+       load: no hit after the flush, the old result firing without it) and their
+       twin

@@ -71,8 +71,11 @@ remain.
        off ``regbank`` and 2 off ``flash_spi``. Nothing was cut to make room
    * - thin ``clk_core`` margin on some seeds
      - full run 29 on release 2.1's RTL meets every clock on all six seeds, but seed 5
-       gives 75.5 MHz, 0.7 % above 75 (release 2.1 record). The paths that now limit
-       ``clk_core`` were not read out of the routed logs before the record was written
+       gives 75.5 MHz, 0.7 % above 75 (release 2.1 record). Four seeds are limited by
+       the sequencer's release decision into a queue's read pointer (13.25 ns on seed
+       5, 11.23 ns of it routing across the four queues), two by port 0's C2
+       allocation into the user hold-off counter (release 2.1 record, Paths that now
+       limit ``clk_core``). Registering the release decision was not tried
    * - top-level full list and coverage on release 2.1's RTL
      - the full list had 80 of 116 runs ended, none failed, when the release was
        written, and the coverage build was stopped once by the out-of-memory killer

@@ -26,10 +26,37 @@ empty `HOME`; synthesis stage `aeec7b02`. 60,441 of 83,640 LUT4 and carry cells,
 Every seed ends with `full: PASS` (every clock, hold with no violation, the routed
 crossings, the routed pins and every DQ7 margin, bitstream packed). `clk_core` now
 lands between 75.5 and 80.1 MHz over six seeds, against 70.9 to 80.0 before; the
-lowest seed, 5, has 0.7 % to spare, so the margin is thin on some seeds. The paths
-that now limit `clk_core` were not read out of the routed logs before this record
-was written; they stay listed in the known issues. Under a load average of 10 to 46
-each seed took about two hours.
+lowest seed, 5, has 0.7 % to spare, so the margin is thin on some seeds. Under a
+load average of 10 to 46 each seed took about two hours.
+
+## Paths that now limit `clk_core`
+
+Read afterwards from each seed's routed timing report (`report.json` of nextpnr in
+the run's build folder), the worst `clk_core` to `clk_core` path:
+
+| Seed | Path (ns) | Routing (ns) | Cells | From | To |
+|---|---:|---:|---:|---|---|
+| 1 | 12.64 | 10.63 | 11 | sequencer `not_empty_q` | sequencer queue 3 `read_ptr` |
+| 2 | 12.61 | 10.95 | 9 | sequencer `overdue_q` | sequencer queue 3 `read_ptr` |
+| 3 | 12.51 | 10.42 | 11 | port 0 context pipeline `c2_aw` | port 0 user hold counter (`u_user.hold`) |
+| 4 | 13.03 | 11.20 | 10 | sequencer `not_empty_q` | sequencer queue 3 `read_ptr` |
+| 5 | 13.25 | 11.23 | 11 | sequencer `same_q` | sequencer queue 1 `read_ptr` |
+| 6 | 12.48 | 10.28 | 13 | port 0 context pipeline `c2_read` | port 0 context pipeline C2 entry (`c2_aw` carry chain) |
+
+Neither of release 2.0's two limits (the merge's take, the host read decode) is the
+worst path on any seed. Four seeds are limited by the sequencer's release decision:
+the registered queue state (`same_q`, `not_empty_q`, `overdue_q`) goes through LUT
+levels (seven on seed 5) to `release_cycle`, then to the queue memory's read data and the
+queues' `not_empty`, and ends at a queue's read pointer. On seed 5 two hops carry
+most of it: 3.32 ns from `release_cycle` to queue 3's store output and 2.60 ns from
+there to queue 1's `not_empty`, because the four queues are spread around the
+sequencer. The other two seeds are limited in port 0's context pipeline, where the
+C2 allocation (`alloc`, 3.54 ns of routing on seed 3) feeds the user hold-off's
+counter through a carry chain. Each path is 80 to 85 % routing. The sequencer's
+path is release 1 logic that release 2.1 did not change; the port path runs into
+release 2's user hold-off. Both pass on every seed. Registering the release decision
+before the queues' read pointers would be the next step for more margin on the
+sequencer path; it was not tried.
 
 ## Reproducible image
 

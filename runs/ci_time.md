@@ -1,0 +1,49 @@
+# CI time: the top-level testbench build
+
+## The failing run
+
+CI on 3a14b44 (release 3.0 on image release 2.1) failed after 95 min 9 s: 18 of 19
+parts passed, and the planted fault F005 (`make sim` on a mutant of
+`rtl/common/async_fifo.sv`) hit its 2,400 s time-out. The short top-level run took
+5,104 s and the testbench self-test 1,826 s. A local clean-clone run of the same
+tree had given 85 min with the same F005 time-out, which was then put down to the
+place-and-route runs beside it.
+
+## Cause
+
+Read from that local run's Verilator output folder (`build/tb/pod`):
+
+| Item | Figure |
+|---|---|
+| Verilator's report | 17.7 MB of sources into 646.9 MB of C++ in 667 files; 3,692 s of its 4,056 s wall time was the C++ build |
+| `crc16` | 583 of the files, 611.6 MB: in each `output_bits[*].pick[*]` term, `inputs[position_of(MASK, k)]` was evaluated at run time, with the search over all 48 mask bits unrolled, in both the settle and the evaluation code |
+| `tb_pod` itself | one coroutine of 127,745 lines (the test's `initial` block with every task inlined), in `Vtb_pod_tb_pod__0.cpp`, 9.7 MB |
+
+Compiling that one file by hand: `g++ -O0` 47.8 s (1.6 GB); `-O1` had not finished
+after 6 minutes and `-Os`, Verilator's default, after 38 minutes, when both were
+stopped. The oracle build of the self-test and every planted-fault copy of the pod
+compile the same testbench.
+
+## Fix (0cc5dc2)
+
+- `rtl/link/crc16.sv`: the term's position is a `localparam`, so it is folded at
+  elaboration. Verilator's output for `tb_pod` drops to 21.8 MB in 47 files. Yosys's
+  netlist of the whole image is byte-identical to full run 29's (SHA-256
+  `b5f54f3a2170e97b...` both), so the image and its figures do not change.
+- `tb/top/tb_compile.mk`, read by Verilator's make through `MAKEFILES`: the
+  testbench module's own files (`Vtb_pod_tb_pod__*`) are compiled at `-O0` without
+  the precompiled header; the RTL's files keep `-Os`. `/*verilator no_inline_task*/`
+  on the host driver's tasks was tried first and refused by Verilator (IMPURE:
+  the tasks use the module's signals).
+
+## After
+
+| Run | Before | After |
+|---|---:|---:|
+| `make sim`, working tree, machine otherwise idle | (74 min in the failing CI) | 6 min 34 s; Verilator 72 s wall, of which C++ 49 s |
+| short run times: `reorder`, `link_events`, `saturate_stalls`, `negative` | 95, 177, 405, 97 s (local run under load) | 75, 160, 321, 76 s |
+| `.ci/run`, clean clone of 0cc5dc2, empty `HOME` | 95 min 9 s, 18 of 19 | 13 min 1 s, 19 of 19; planted faults 5 of 5 caught in 395 s |
+
+The clean-clone CI ran beside `make -C tb/top full JOBS=6` in a second clone (load
+average 6 on 15 cores). Its longest parts were the short top-level run (413 s), the
+planted faults (395 s), the host tests (386 s) and synthesis (385 s).
