@@ -76,14 +76,6 @@ remain.
        5, 11.23 ns of it routing across the four queues), two by port 0's C2
        allocation into the user hold-off counter (release 2.1 record, Paths that now
        limit ``clk_core``). Registering the release decision was not tried
-   * - top-level full list and coverage on release 2.1's RTL
-     - the full list had 80 of 116 runs ended, none failed, when the release was
-       written, and the coverage build was stopped once by the out-of-memory killer
-       beside seven place-and-route runs; both figures in the README are release 2.0's
-   * - planted fault F005 under load
-     - a local ``.ci/run`` beside seven place-and-route runs timed out on F005
-       (``make sim`` on the mutant, 2,400 s); the other four faults were caught. On an
-       unloaded machine the faults part took 999 s in release 2.0's CI
    * - matchers alone out of context after the shared fill
      - the last recorded run of ``make -C tb/unit/seq match-ooc`` is at 2fef0b3 (run
        record Release 2 matchers), before the shared fill changed ``user_match``. The
@@ -352,14 +344,6 @@ Failing tests
 
    * - Test
      - Reason
-   * - top-level ``user_w_replay_write``
-     - with the registered read decode every register read before the test's
-       ``COND_USER`` write answers one core cycle later, so the write reaches port 0
-       one core cycle later and its hold-off covers another set of events: the run
-       measures ``holdoff 0 0000001048 4 d`` against the scenario's ``5 c``, misses one
-       hit (``HITS`` 3, expected 4) and fails (119 passed, 3 failed, Verilator seed 1).
-       The test places its write by the fixed latencies of the bridge (Missing tests,
-       placement of the replay write), and that placement has not been retuned
    * - top-level ``trigger_live``
      - the test and the model expect the exact cycle of a trigger raised 30 ns into
        its cycle while traffic flows, which no design on these pins can give (see

@@ -17,8 +17,11 @@ updates the flash; its reference is `doc/host_reference.rst` and its user guide
 `runs/release_3_0.md`). Image release 2.1 takes release 2.0's two `clk_core` limits
 out of the single cycle (head registers at the trace merge, a registered host decode)
 and times the port core's ID table loop at 100 MHz on four seeds. Its RTL,
-constraints and flow are those of commit bb5a050, and its figures come from full run 29
-and the simulation runs on that RTL (release record `runs/release_2_1.md`). Release
+constraints and flow are those of commit bb5a050, and its place-and-route figures come
+from full run 29 (release record `runs/release_2_1.md`). Commit 0cc5dc2 rewrites one
+expression of `rtl/link/crc16.sv` as a parameter so that Verilator folds it; the
+synthesized netlist stays byte-identical, and the top-level list and coverage ran on
+0cc5dc2. Release
 2.0's record is `runs/release_2_0.md`, release 1.1's `runs/release_1_1.md`.
 
 ### Host software
@@ -28,7 +31,7 @@ and the simulation runs on that RTL (release record `runs/release_2_1.md`). Rele
 | package with a hardware transport on `pyftdi` and a simulation transport into the top-level testbench | both built; the simulation transport runs every test below; the hardware transport was not run (no FT232H on these machines) | `make host-tests`, `make host-e2e` |
 | protocol: opcode checks, block reads split at 65,536 words, time-outs, resynchronization | each fault against the byte-level fake pod raises its error naming the command, resynchronization after a time-out in the middle of a 65,536-word block succeeds, each check's twin fails | `make host-tests`: 196 of 196 |
 | settings file checked before anything is written, `COND_USER` last and port by port, hold-off waited out, read back, changed ports flushed | 60 limit files rejected with the field named and no write sent; every field loaded and read back; write order and flush checked on the fake pod's log and, for the order, at the bridge | `make host-tests`, `make host-e2e` |
-| acceptance scenario end to end on the real top level, every decoded record equal to the model | 51 of 51 checks: breakpoints, log, four histories, 1,220 trace records, 238 latency and bin records, counters; the twin fails | `make host-e2e`: 11 of 11, 811 s |
+| acceptance scenario end to end on the real top level, every decoded record equal to the model | 51 of 51 checks: breakpoints, log, four histories, 1,220 trace records, 238 latency and bin records, counters; the twin fails | `make host-e2e`: 11 of 11, 811 s on f77532d and 537 s on da00504 |
 | a slow prototype with `POST_COUNT` beyond the stop (review H2) | capture frozen at the last cycle the prototype ran, `pod wait` returns; its time-out exits with 6 | `make host-e2e` |
 | a transaction held open across a load (review H5) | no hit after the loader's flush; the old result fires with `--no-flush` | `make host-e2e` |
 | flash update | JEDEC ID, erase, program, read-back compare of an image with an LFE5U-85F bitstream header, equal to the flash model's array; a file that is not such a bitstream is refused before the flash is touched | `make host-e2e`, `make host-tests` |
@@ -42,23 +45,23 @@ and the simulation runs on that RTL (release record `runs/release_2_1.md`). Rele
 | Device and resources | LFE5U-85F-8BG381, about 44,800 LUTs and 142 block RAMs | 60,441 of 83,640 LUT4 and carry cells, 53,751 flip-flops, 157 of 208 block RAMs, 122 I/O cells on 158 balls | full run 29 |
 | Release 2 LUT bar | the logic both features add under a tenth of the four ports' release 1 matchers | 1,016 LUT sites added against a bar of 988 (not met, see below), beside 17 block RAMs for the user test (3,072 bits; 157 of 208 in the image) | `make lut-bar` on bb5a050 (`runs/lut_bar.md`) |
 | Clocks | link `sclk` 125, `clk_core` 75, `clk_sdram` 125, `clk_dq7` 125, `clk_usb` 60 MHz, met on the committed seed and one of three others, hold too, no allow-fail option | met on all six seeds run: `clk_core` 79.1, 79.3 (seed 2, committed), 80.0, 76.8, 75.5, 80.1 MHz; `clk_sdram` 132.9 to 172.4; `clk_usb` 129.1 to 150.2; no hold violation (worst 0.258 ns) | full run 29 (`runs/release_2_1.md`) |
-| Stop latency | 1.5 µs from a matching completion, every queue full | worst 1,195.6 ns after the cycle end at the pin (`queues_deadline`), 1,383.3 ns rebuilt from the stamp with the budget's 370 ns; `clk_stop` pad step bounded at 10.6 ns | `make -C tb/top full` on release 2.0's RTL, External interface timing |
+| Stop latency | 1.5 µs from a matching completion, every queue full | worst 1,188.9 ns after the cycle end at the pin (`queues_deadline`), 1,383.3 ns rebuilt from the stamp with the budget's 370 ns; `clk_stop` pad step bounded at 10.6 ns | `make -C tb/top full` on 0cc5dc2 (115 of 116, `trigger_live` as listed), External interface timing |
 | Breakpoint cycle | each breakpoint names its exact prototype cycle | exact for every port source in every run; a trigger-input source is stamped 2 to 5 cycles early (not met, see below) | `make -C tb/top full` |
-| Ranges 16 and 17, user test | the same base and limit test as ranges 0 to 15; value and mask on `AWUSER`/`ARUSER` applied to every beat and the completion | `range16_17`, `user_match`, `user_wrong_last`, `user_w_replay_write`, `user_writes_back_to_back`, `user_random`, `user_reset_mid_fill`, `user_two_ports`, `user_reset_pass` pass with every hit checked against the model, each twin fails | `make -C tb/top full` on release 2.0's RTL |
+| Ranges 16 and 17, user test | the same base and limit test as ranges 0 to 15; value and mask on `AWUSER`/`ARUSER` applied to every beat and the completion | `range16_17`, `user_match`, `user_wrong_last`, `user_w_replay_write`, `user_writes_back_to_back`, `user_random`, `user_reset_mid_fill`, `user_two_ports`, `user_reset_pass`, `user_walk_tie`, `user_first_write` pass with every hit checked against the model, each twin fails | `make -C tb/top full` on 0cc5dc2 |
 | Throughput | every channel of every port busy every cycle at 10 MHz | `rates` passes: 10,400 cycles on all four ports, breakpoints and trace equal to the model | `make -C tb/top rates` on the release RTL |
 | Trace | 20 M records/s stored at 70 % SDRAM efficiency, marked gap on overflow | 20.000 M records/s stored with the specification's budgets; SDRAM capacity 30.665 M records/s, 98.1 % efficiency (`rates_capacity`) | `make -C tb/top rates` |
-| Link loss | flush, log and retrain within 100 µs of the clock's return, other ports lose nothing | a lost port leaves the live set within 74 core cycles of the loss; `loss_budget`, `loss_two_ports`, `loss_twice`, `loss_drained_end` pass with a port at its full trace budget beside the loss | `make -C tb/top full` on release 2.0's RTL |
+| Link loss | flush, log and retrain within 100 µs of the clock's return, other ports lose nothing | a lost port leaves the live set within 74 core cycles of the loss; `loss_budget`, `loss_two_ports`, `loss_twice`, `loss_drained_end` pass with a port at its full trace budget beside the loss | `make -C tb/top full` on 0cc5dc2 |
 | Pin plan | 36 LVDS pairs, 57 SDRAM, 15 USB, 8 trigger and stop, 6 flash; links two a side, USB and triggers on top at 3.3 V LVCMOS, SDRAM on the bottom | 158 balls as planned and as in release 1.1, every I/O cell of the routed image on its ball with its standard on all four seeds; the SDRAM takes bank 8 and the lower banks 6 and 3 (not met, see below) | `make pins`, `make pins-routed` |
-| Acceptance traffic | out-of-order completions, interleaved reads, same-ID beats, ID reuse, a cable pulled mid-burst, every breakpoint cycle and trace record matching the model | `acceptance` (with conditions on ranges 16 and 17 and on user values) passes, both twins fail; `acceptance-long` passes on generator seeds 1 to 5, 10,401 cycles each (6,430 to 6,591 trace records) | `make -C tb/top full`, `acceptance-long` |
+| Acceptance traffic | out-of-order completions, interleaved reads, same-ID beats, ID reuse, a cable pulled mid-burst, every breakpoint cycle and trace record matching the model | `acceptance` (with conditions on ranges 16 and 17 and on user values) passes, both twins fail; `acceptance-long` passes on generator seeds 1 to 5, 10,401 cycles each (6,430 to 6,591 trace records) | `make -C tb/top full` on 0cc5dc2, `acceptance-long` on bb5a050 |
 | Clock crossings | listed, synchronized, bounded in the routed delays | every crossing passes on the routed netlist and SDF of all four seeds; `clk_dq7` to `clk_sdram` at 0.950 ns (seed 2) of its 7.167 ns window | `make cdc` in full run 28 |
 | External interfaces | a timing budget each, assumed figures marked | links, SDRAM, FT232H, flash, trigger and stop pins in External interface timing; DQ7 on `clk_dq7`: read setup 0.647 and hold 0.818 ns, write 0.594 / 2.703 ns on seeds 2 and 3 | `make dq7-margin` |
-| Line coverage | 90 % of the RTL's lines, per unit | 98.1 % in all; link receiver 95.8, port core 99.6, matchers (with the user lookup) 100, sequencer 99.5, history and capture 100, latency 98.7, trace 98.6, host bridge (with the fill engine, 100 % of its lines) 94.8, clocks and common 100 % | `make -C tb/top coverage` on the release RTL |
+| Line coverage | 90 % of the RTL's lines, per unit | 97.9 % in all; link receiver 94.2 (the CRC's 25 lines run at elaboration only), port core 99.6, matchers (with the user lookup) 100, sequencer 99.5, history and capture 100, latency 98.7, trace 98.6, host bridge (with the fill engine, 100 % of its lines) 95.0, clocks and common 100 %; every unhit line has a noted reason | `make -C tb/top coverage` on 0cc5dc2 (`runs/coverage.md`) |
 | Netlist smoke test | passes on the synthesized netlist | 4 of 4 (`negative` fails on its moved breakpoint as it must) | `make -C tb/top netlist-smoke` |
 | Four-state run | no unknown control output after reset (Icarus) | 19 passed, 0 failed | `make sim4` on the release RTL |
 | Protocol models | the message and pipeline models run to a verdict | no error: message model 129,618 and 5,100 states, pipeline model 2,518,903 states; not rerun for this release, the context pipeline's state machine is unchanged | `make model` (`runs/make_model.md`) |
-| Planted faults | at least three, one in constraints or flow settings, each caught | 5 rows (one in the pin constraints), each caught | `make test` |
+| Planted faults | at least three, one in constraints or flow settings, each caught | 5 rows (one in the pin constraints), each caught, in 395 s in the clean-clone CI of 0cc5dc2 | `make test` |
 | Bitstream | packs, reproducibly | `make full` ends with `full: PASS` on seeds 1 to 6 in a clean clone with an empty HOME; a second clone's seed 2 gives a byte-identical bitstream | full run 29 |
-| CI | about 20 minutes, clean checkout, empty HOME | 17 of 17 parts pass in a clean clone of bc09e9b with an empty HOME, 21 min 49 s (planted faults 999 s and the short top-level run 1,093 s in parallel) | `.ci/run` |
+| CI | about 20 minutes, clean checkout, empty HOME | 19 of 19 parts pass in a clean clone of 0cc5dc2 with an empty HOME, 13 min 1 s (the short top-level run 413 s, planted faults 395 s, host tests 386 s and synthesis 385 s in parallel); the top-level testbench now builds in about a minute (`runs/ci_time.md`) | `.ci/run` |
 
 Not met, in short (each with its reason in `doc/known_issues.rst`):
 
@@ -74,13 +77,13 @@ Not met, in short (each with its reason in `doc/known_issues.rst`):
 - The SDRAM is not on the bottom edge alone, because CABGA381 bonds too few balls
   there, and each link's forwarded clock sits on a PCLKT ball of the other bank of
   its side; both are forced by the package and the tools (`doc/pinout.rst`).
-- The image takes 60,250 LUT4 and carry cells against the plan's 44,800 LUTs, with the
+- The image takes 60,441 LUT4 and carry cells against the plan's 44,800 LUTs, with the
   reasons per unit in the known issues; nothing was padded or cut.
 
 
-The rows that cite `make -C tb/top full` and the line coverage come from release 2.0's
-RTL: on release 2.1's RTL the full list had not finished (80 of 116 runs, none failed)
-and coverage had not been rerun when this state was written (`runs/release_2_1.md`).
+The top-level list and the line coverage ran on 0cc5dc2, whose netlist is
+byte-identical to bb5a050's; `rates`, `acceptance-long`, the netlist smoke test and
+the four-state run ran on bb5a050 (`runs/release_2_1.md`).
 
 ## Commands
 
@@ -90,11 +93,11 @@ and coverage had not been rerun when this state was written (`runs/release_2_1.m
 | `make full SEED=n` | the release run of one seed: synthesis, timing-driven heap placement with the floorplan, routing of the placed netlist with router1 without the timing-driven cost (`flow/route.sh`), packing only with every clock met (no allow-fail option), then the hold, clock-crossing, routed pin and DQ7 margin checks; every step runs, and the target fails if any failed |
 | `make model` | runs both Murphi models to a verdict |
 | `make host-tests` | installs the host package from `host/` into the venv and runs its tests against the byte-level fake pod (`tests/host`); fails while `host/` is missing |
-| `make host-e2e` | the `pod` command line end to end on the simulation transport, each test on a simulation of its own (`tests/host_e2e`, run record `runs/host_e2e.md`); builds `host-sim` if needed and installs `host/` first. It takes about 14 minutes, so it runs in the release run, not in CI |
+| `make host-e2e` | the `pod` command line end to end on the simulation transport, each test on a simulation of its own (`tests/host_e2e`, run record `runs/host_e2e.md`); builds `host-sim` if needed and installs `host/` first. It took 9 min 58 s with the build on da00504 (537 s for the tests), so it runs in the release run, not in CI |
 | `make lut-bar` | hierarchical syntheses of release 1.1's RTL and of `HEAD`, LUT sites per unit and the release 2 bar's verdict |
 | `make host-ooc` | the host bridge out of context on one commit's RTL, seeds side by side (`HOST_OOC_COMMIT`, `HOST_OOC_SEEDS`), `clk` at 100 and `usb_clk` at 80 MHz |
 | `make sim`, `make sim4` | the short top-level run in Verilator, the four-state run in Icarus |
-| `make -C tb/top full`, `full-seeds SEEDS="1 2 3"` | every top-level test of `doc/verification.rst`, on one or several Verilator seeds |
+| `make -C tb/top full`, `full-seeds SEEDS="1 2 3"` | every top-level test of `doc/verification.rst`, on one or several Verilator seeds (116 runs, 67 minutes at `JOBS=6` on 0cc5dc2) |
 | `make -C tb/top acceptance-long SEEDS="1 2 3 4 5"` | the acceptance traffic over 10,400 prototype cycles per generator seed |
 | `make -C tb/top rates` | the stated rates: 10,400 cycles of every channel busy, trace rate and SDRAM efficiency |
 | `make -C tb/top coverage`, `netlist-smoke` | line coverage of the full list per unit and file, the smoke list on the synthesized netlist |

@@ -232,3 +232,30 @@ the note was added and after the two notes of the old controller, which matched 
 were removed: 66 of the 70 unhit lines have a reason, and the four without one are in
 `sequencer.sv` (an `end else begin` of two lines) and `usb_fifo.sv` (two
 `out_of_order` lines), which were not read here.
+
+## Release 2.1 (0cc5dc2)
+
+`make -C tb/top coverage JOBS=6` in a clean clone of 0cc5dc2 with an empty `HOME`,
+right after the top-level list in the same clone: 68 tests of the full list (the runs
+that must fail are left out), 67 coverage files, `trigger_live` failing as listed and
+writing none; 41 min 43 s with the build. The report passed its bar.
+
+| Unit | Lines hit | Lines | Coverage | Unhit with a note |
+|---|---:|---:|---:|---:|
+| link receiver | 407 | 432 | 94.2 % | 25 |
+| port core | 766 | 769 | 99.6 % | 3 |
+| matchers | 66 | 66 | 100.0 % | 0 |
+| sequencer | 584 | 587 | 99.5 % | 3 |
+| history and capture | 156 | 156 | 100.0 % | 0 |
+| latency | 77 | 78 | 98.7 % | 1 |
+| trace | 852 | 864 | 98.6 % | 12 |
+| host bridge | 651 | 685 | 95.0 % | 34 |
+| clocks, resets and common | 110 | 110 | 100.0 % | 0 |
+| total | 3,669 | 3,747 | 97.9 % | 78 |
+
+The link receiver falls from 95.8 % to 94.2 % because `crc16.sv` now has 0 of its 25
+lines hit: with the term position a parameter (0cc5dc2), every function of the module
+runs at elaboration only, where before `position_of` ran in the simulation and its
+lines counted as hit. Those lines were noted already as elaboration only, and
+`position_of` got a note of its own after the run; the report step, run again on the
+same data, gives the same figures. Every one of the 78 unhit lines has a note.

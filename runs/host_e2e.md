@@ -110,6 +110,10 @@ clone passed 11 of 11 again in 811 s:
 host-e2e: 11 of 11 pass, 811 s wall
 ```
 
+On da00504, where the top-level testbench builds in about a minute (run record CI
+time), a clean clone with an empty `HOME` passed 11 of 11 again: 537 s for the tests
+and 9 min 58 s with the `host-sim` build, beside the top-level list.
+
 ## Not run or not met
 
 In the first two runs above (before 5891fa5) `pod read trace --stop` failed: the

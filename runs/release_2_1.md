@@ -110,9 +110,21 @@ Clean clone of e717a6e plus the `VERSION` change (bb5a050), Verilator seed 1.
 | `make -C tb/top rates` | `rates` pass (137 checks), 20.025 M records/s stored; `rates_capacity` pass |
 | `make -C tb/top acceptance-long SEEDS="1 2 3 4 5"` | all five pass, 135 checks each |
 | `make -C tb/top netlist-smoke` | `reorder`, `link_events`, `saturate_stalls` pass, `negative` fails on its moved breakpoint as it must |
-| `make -C tb/top full` | not finished when this record was written: 80 of 116 runs had ended, none failed |
-| `make -C tb/top coverage` | not rerun: the first build was stopped by the out-of-memory killer beside seven place-and-route runs, and the second had not finished |
+| `make -C tb/top full` | not finished when this record was first written: 80 of 116 runs had ended, none failed; the whole list then ran on 0cc5dc2, below |
+| `make -C tb/top coverage` | not rerun on bb5a050: the first build was stopped by the out-of-memory killer beside seven place-and-route runs; it then ran on 0cc5dc2, below |
 | `make sim4` | 19 passed, 0 failed (part of `make test`) |
+
+### The top-level list on 0cc5dc2
+
+0cc5dc2 changes only the form of `rtl/link/crc16.sv` for the simulator (the term
+positions as parameters) and the testbench's compile flags (run record CI time); the
+synthesized netlist is byte-identical to full run 29's. In a clean clone of 0cc5dc2
+with an empty `HOME`, Verilator seed 1, `JOBS=6`, beside a clean-clone CI run:
+
+| Run | Result |
+|---|---|
+| `make -C tb/top full` | 115 of 116 in 66 min 39 s; `trigger_live` fails as listed (128 passed, 2 failed). Every wrong-expectation twin fails on its planted line. `user_w_replay_write` passes (126 passed, 0 failed) with its hold-off taken from the pod, and so do `user_two_ports`, `user_walk_tie` and `user_first_write`. Worst stop 1,188.9 ns after the cycle end at the pin (`queues_deadline`), 1,383.3 ns rebuilt from the stamp with the budget's 370 ns ahead of it (release 2.0: 1,195.6 and 1,383.3 ns) |
+| `make -C tb/top coverage` | 97.9 % of the RTL's lines, every unit at 94.2 % or more, every unhit line with a noted reason (run record Line coverage of the top-level list, section Release 2.1) |
 
 ## Placement
 
