@@ -272,6 +272,12 @@ Unchecked or assumed
        placed and routed. The last timing figures are full run 6, on the netlist of
        79d790e. The rule adds one input to each port's admission registers, off the
        release decision path
+   * - the pipeline model against release 2.1's C1 forwarding choice
+     - the port core now chooses its forwarded ID entry at the end of C1 (commit
+       0cb08b9). ``make model`` passes again on 0cc5dc2, but its files were not
+       changed and were not read against that commit, so whether the model still
+       describes the port core's forwarding was not checked. The port core bench and
+       the top-level list pass on the release RTL
    * - the Murphi message model with both directions in one run
      - passes five minutes (3.6 million states), so each direction is checked alone;
        read and write events touch disjoint state

@@ -58,7 +58,7 @@ synthesized netlist stays byte-identical, and the top-level list and coverage ra
 | Line coverage | 90 % of the RTL's lines, per unit | 97.9 % in all; link receiver 94.2 (the CRC's 25 lines run at elaboration only), port core 99.6, matchers (with the user lookup) 100, sequencer 99.5, history and capture 100, latency 98.7, trace 98.6, host bridge (with the fill engine, 100 % of its lines) 95.0, clocks and common 100 %; every unhit line has a noted reason | `make -C tb/top coverage` on 0cc5dc2 (`runs/coverage.md`) |
 | Netlist smoke test | passes on the synthesized netlist | 4 of 4 (`negative` fails on its moved breakpoint as it must) | `make -C tb/top netlist-smoke` |
 | Four-state run | no unknown control output after reset (Icarus) | 19 passed, 0 failed | `make sim4` on the release RTL |
-| Protocol models | the message and pipeline models run to a verdict | no error: message model 129,618 and 5,100 states, pipeline model 2,518,903 states; not rerun for this release, the context pipeline's state machine is unchanged | `make model` (`runs/make_model.md`) |
+| Protocol models | the message and pipeline models run to a verdict | no error: message model 129,618 and 5,100 states, pipeline model 2,518,903 states, and each of the 12 broken copies gives its counterexample; rerun in a clone of 0cc5dc2 in 15 min 32 s. The models are written from the design and do not read the RTL; whether release 2.1's C1 forwarding choice changes what the pipeline model describes was not checked | `make model` (`runs/make_model.md`) |
 | Planted faults | at least three, one in constraints or flow settings, each caught | 5 rows (one in the pin constraints), each caught, in 395 s in the clean-clone CI of 0cc5dc2 | `make test` |
 | Bitstream | packs, reproducibly | `make full` ends with `full: PASS` on seeds 1 to 6 in a clean clone with an empty HOME; a second clone's seed 2 gives a byte-identical bitstream | full run 29 |
 | CI | about 20 minutes, clean checkout, empty HOME | 19 of 19 parts pass in a clean clone of 0cc5dc2 with an empty HOME, 13 min 1 s (the short top-level run 413 s, planted faults 395 s, host tests 386 s and synthesis 385 s in parallel); the top-level testbench now builds in about a minute (`runs/ci_time.md`) | `.ci/run` |

@@ -24,3 +24,11 @@ message-model directions with all seven switches, and the pipeline model (2,518,
 states, 131 s, no error) with its five switches (`FWD_C3`, `FWD_C4`, `FWD_ACC`,
 `FREE_C2`, `KILL_C2`), each giving its committed counterexample again. rumur takes 50
 to 90 s to generate each copy of the pipeline model, which is most of the total.
+
+## Release 2.1 (0cc5dc2)
+
+`make model` in a clean clone of 0cc5dc2, Debian's `rumur` 2025.02.02, 15 min 32 s
+of wall time: `msg_write` pass (129,618 states, 24 s), `msg_read` pass (5,100 states,
+1 s), `pipeline` pass (2,518,903 states, 153 s), and each of the 7 broken message
+models and 5 broken pipeline models ends in its expected counterexample. The
+`formal/murphi` files are unchanged since the previous run.
