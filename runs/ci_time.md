@@ -47,3 +47,8 @@ compile the same testbench.
 The clean-clone CI ran beside `make -C tb/top full JOBS=6` in a second clone (load
 average 6 on 15 cores). Its longest parts were the short top-level run (413 s), the
 planted faults (395 s), the host tests (386 s) and synthesis (385 s).
+
+A second clean-clone run, on b36f9d7 (records and one coverage note changed since
+0cc5dc2), passed 19 of 19 in 18 min 5 s, with `make model` running beside it for its
+first 15 minutes. Its longest parts were the short top-level run (479 s), synthesis
+(466 s) and the planted faults (462 s).
