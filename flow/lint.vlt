@@ -15,7 +15,6 @@ lint_off -rule PINCONNECTEMPTY
 lint_off -rule PROCASSINIT -file "rtl/common/reset_sync.sv"
 lint_off -rule PROCASSINIT -file "rtl/common/reset_copy.sv"
 lint_off -rule PROCASSINIT -file "rtl/common/sync_bit.sv"
-lint_off -rule PROCASSINIT -file "rtl/common/toggle_sync.sv"
 lint_off -rule PROCASSINIT -file "rtl/link/link_manager.sv"
 lint_off -rule PROCASSINIT -file "rtl/link/link_receiver.sv"
 lint_off -rule PROCASSINIT -file "rtl/link/link_rx.sv"

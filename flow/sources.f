@@ -3,7 +3,6 @@ rtl/seq/seq_pkg.sv
 rtl/common/sync_bit.sv
 rtl/common/reset_sync.sv
 rtl/common/reset_copy.sv
-rtl/common/toggle_sync.sv
 rtl/common/async_fifo.sv
 rtl/common/prefetch_fifo_read.sv
 rtl/common/prefetch_fifo.sv

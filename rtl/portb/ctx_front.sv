@@ -372,7 +372,7 @@ module ctx_front
                     && ev_kind != EV_NONE;
       c0_start   <= deficit[7:0];
       c0_queue   <= !absorb_all;
-      c0_no_hits <= deficit != '0;
+      c0_no_hits <= is_aw && deficit != '0;
       c0_dropped <= w_discard;
       c0_count   <= ev_info[8:0];
     end

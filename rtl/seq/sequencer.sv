@@ -49,6 +49,7 @@ module sequencer
   localparam int TRIGGER_HEAD = PORTS;
   localparam int NOTE_W       = 4 + 2 + CYCLE_W;
   localparam int GUARD_CYCLES = 4;
+  localparam int PORT_W       = $clog2(PORTS);
   localparam int FLUSH_DELAY  = 7;
   localparam int SPAN_BITS    = $clog2(2 * ADMIT_WINDOW + 1);
   localparam int AGE_BITS     = $clog2(DEADLINE_CYCLES + 1);
@@ -127,6 +128,8 @@ module sequencer
   logic [CYCLE_W-1:0] checked_cycle;
   logic [PORTS-1:0]   keep;
   logic [2:0]         guard;
+  logic [PORTS-1:0]   first_check;
+  logic [PORT_W-1:0]  recheck_next;
 
   logic [CYCLE_W-1:0] pair_newest [2];
   logic [1:0]         pair_valid;
@@ -146,15 +149,27 @@ module sequencer
                          && offset_cycle[SPAN_BITS-1:0] <= SPAN_BITS'(2 * ADMIT_WINDOW);
     end
 
-    // one check a cycle, lowest port first, and none while an admission takes effect; a port
-    // that is not checked waits for its next record
+    // One check a cycle, and none while an admission takes effect. A port's first check
+    // goes ahead of any re-check, lowest port first, and held-out ports take their
+    // re-checks in turn, so a held-out port that sends every cycle cannot starve another.
+    // A port that is not checked waits for its next record.
+    first_check = candidate & ~held_out;
     check = '0;
-    if (admit_q == '0)
-      for (int p = PORTS-1; p >= 0; p--)
-        if (candidate[p]) begin
-          check    = '0;
-          check[p] = 1'b1;
-        end
+    if (admit_q == '0) begin
+      if (first_check != '0) begin
+        for (int p = PORTS-1; p >= 0; p--)
+          if (first_check[p]) begin
+            check    = '0;
+            check[p] = 1'b1;
+          end
+      end else begin
+        for (int k = PORTS-1; k >= 0; k--)
+          if (candidate[PORT_W'(recheck_next + PORT_W'(k))]) begin
+            check = '0;
+            check[PORT_W'(recheck_next + PORT_W'(k))] = 1'b1;
+          end
+      end
+    end
 
     admit = check & (any_active ? in_window : {PORTS{1'b1}});
     keep  = sum_valid & (admitted | admit_q);
@@ -221,6 +236,7 @@ module sequencer
       admit_q  <= '0;
       hold_q   <= '0;
       guard    <= '0;
+      recheck_next <= '0;
     end else begin
       live_q  <= port_live;
       admit_q <= admit;
@@ -236,6 +252,9 @@ module sequencer
           held_out[p] <= 1'b1;
         end
       end
+      for (int p = 0; p < PORTS; p++)
+        if (check[p] && held_out[p])
+          recheck_next <= PORT_W'(p + 1);
       if (admit_q != '0)
         guard <= 3'(GUARD_CYCLES);
       else if (guard != '0)

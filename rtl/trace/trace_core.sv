@@ -279,9 +279,14 @@ module trace_core
 
   logic [32:0] ring_words;
   logic        in_ring;
+  logic        more_words;
 
   assign ring_words = {{(30 - RING_LOG2){1'b0}}, snap_stored, 2'b00};
   assign in_ring    = read_address < ring_words;
+
+  // The stream ends at the last stored word, so a read after it starts a new one. The
+  // next address is compared at full width because wanted + 1 wraps on a full ring.
+  assign more_words = 33'(wanted) + 33'd1 < ring_words;
 
   assign head_matches    = head_word[WORD_W+31:32] == wanted;
   assign head_word_ready = head_word_valid && waiting;
@@ -320,7 +325,7 @@ module trace_core
           waiting        <= 1'b0;
           read_valid     <= 1'b1;
           read_data      <= head_word[31:0];
-          expected_valid <= 1'b1;
+          expected_valid <= more_words;
           expected       <= wanted + 1'b1;
         end
       end

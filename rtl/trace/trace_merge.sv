@@ -49,6 +49,11 @@ module trace_merge
   // event, and the sequencer can release that cycle sooner. We therefore use a
   // released cycle sampled every 16 core cycles and held for 16 more, which is always
   // at least 16 cycles old.
+  //
+  // A cycle's records leave only once the next cycle is released, or at the capture
+  // end. A port that loses its link after delivering cycle c holds c + 1 until it has
+  // written its loss record, whose cycle is c, so that record cannot be passed by
+  // another port's records of c.
   logic [3:0]         sample_timer;
   logic               released_seen;
   logic               sample_valid;
@@ -100,7 +105,8 @@ module trace_merge
     end else begin
       limit_valid  <= usable_valid;
       limit_is_end <= running_q && end_active && usable_valid && !earlier(usable, end_cycle);
-      limit        <= running_q && end_active && earlier(end_cycle, usable) ? end_cycle : usable;
+      limit        <= running_q && end_active && !earlier(usable, end_cycle) ? end_cycle
+                                                                           : usable - 1'b1;
     end
 
   // head registers, one a port, loaded from the port FIFO's head

@@ -15,7 +15,7 @@ cd "$root"
 rm -f "$out"/*.log "$out"/*.vvp "$out/vl_fifo/Vtb_async_fifo" "$out/vl_host/Vtb_host"
 
 rtl="rtl/pkg/pod_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv
-     rtl/common/async_fifo.sv rtl/common/toggle_sync.sv rtl/host/usb_fifo.sv
+     rtl/common/async_fifo.sv rtl/host/usb_fifo.sv
      rtl/host/host_proto.sv rtl/host/regbank.sv rtl/host/user_fill.sv rtl/host/host_bridge.sv
      rtl/host/global_settings.sv rtl/host/port_settings.sv rtl/host/flash_spi.sv
      sim/ecp5/BB.v sim/ecp5/DP16KD.v"
