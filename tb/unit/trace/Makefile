@@ -15,8 +15,8 @@ VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wn
 
 CASE_NAMES := oversubscribed skewed filters drain
 
-.PHONY: all fifo onehot depth verilator icarus dq7-late wrong drain-wrong losses losses-wrong dense rate sdram-reset sdram-reset-phase sdram-reset-refresh core-reset merge merge-wrong merge-stop cases ooc place clean
-all: fifo onehot depth verilator icarus dq7-late wrong drain-wrong losses losses-wrong dense rate sdram-reset sdram-reset-phase sdram-reset-refresh core-reset merge merge-wrong merge-stop
+.PHONY: all fifo onehot depth verilator icarus dq7-late wrong drain-wrong losses losses-wrong loss-order loss-order-wrong readout dense rate sdram-reset sdram-reset-phase sdram-reset-refresh core-reset merge merge-wrong merge-stop cases ooc place clean
+all: fifo onehot depth verilator icarus dq7-late wrong drain-wrong losses losses-wrong loss-order loss-order-wrong readout dense rate sdram-reset sdram-reset-phase sdram-reset-refresh core-reset merge merge-wrong merge-stop
 
 # full ring, and a ring of 2,048 records that the oversubscribed case wraps
 $(BUILD)/vl_full/tb_trace: $(RTL) $(TB)
@@ -76,6 +76,36 @@ losses-wrong: $(BUILD)/vl_full/tb_trace
 	  +wrong_order > $(BUILD)/run/losses_wrong.log || true
 	grep "^FAIL record" $(BUILD)/run/losses_wrong.log
 	! grep -q "^RESULT: PASS" $(BUILD)/run/losses_wrong.log
+
+# Losses seen 0 to 44 core cycles after the release of their last good cycle, each port
+# live until 4 cycles after its loss_drained: every loss record must be stored behind
+# its port's events of that cycle and ahead of the higher ports' records of it. The twin
+# swaps the first loss record with the record after it and must fail.
+loss-order: $(BUILD)/vl_full/tb_trace $(CASES)/loss_order/expected.txt
+	@mkdir -p $(BUILD)/run
+	cd $(REPO) && $(BUILD)/vl_full/tb_trace +case=tests/cases/trace/loss_order > $(BUILD)/run/loss_order.log || true
+	@grep -E "^(FAIL|case|peak)" $(BUILD)/run/loss_order.log
+	grep -q "^RESULT: PASS" $(BUILD)/run/loss_order.log
+
+loss-order-wrong: $(BUILD)/vl_full/tb_trace $(CASES)/loss_order/expected.txt
+	@mkdir -p $(BUILD)/run
+	cd $(REPO) && $(BUILD)/vl_full/tb_trace +case=tests/cases/trace/loss_order \
+	  +wrong_order > $(BUILD)/run/loss_order_wrong.log || true
+	grep -m 1 "^FAIL record" $(BUILD)/run/loss_order_wrong.log
+	! grep -q "^RESULT: PASS" $(BUILD)/run/loss_order_wrong.log
+
+# The host stops the readout case. After the readback, words 0, 5 and the last are read
+# again, then the word past the ring and word 0. On the ring of 2,048 records the last
+# word is 8,191, and the address after it wraps to 0. On the full ring the same case
+# fills the ring only in part.
+readout: $(BUILD)/vl_small/tb_trace $(BUILD)/vl_full/tb_trace $(CASES)/readout/expected.txt
+	@mkdir -p $(BUILD)/run
+	cd $(REPO) && $(BUILD)/vl_small/tb_trace +case=tests/cases/trace/readout > $(BUILD)/run/readout_wrap.log || true
+	@grep -E "^(FAIL|stop|readout|case)" $(BUILD)/run/readout_wrap.log
+	grep -q "^RESULT: PASS" $(BUILD)/run/readout_wrap.log
+	cd $(REPO) && $(BUILD)/vl_full/tb_trace +case=tests/cases/trace/readout > $(BUILD)/run/readout_part.log || true
+	@grep -E "^(FAIL|stop|readout|case)" $(BUILD)/run/readout_part.log
+	grep -q "^RESULT: PASS" $(BUILD)/run/readout_part.log
 
 # Back-to-back events must store the same records. The filters case has a link that
 # comes back at once after its loss, which a real port cannot do, and the loss-order

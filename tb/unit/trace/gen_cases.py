@@ -93,6 +93,7 @@ class Case:
         self.free_at = [0] * PORTS
         self.break_cycle = None
         self.end_cycle = None
+        self.meta = []
 
     def port_record(self, port, cycle, events, start=None):
         """Send one record's events and run the model's trace rules on them."""
@@ -144,7 +145,7 @@ class Case:
                 f"break {self.break_cycle:010x}",
                 f"end {self.end_cycle:010x}",
                 f"dropped {dropped}",
-                f"gaps {sum(1 for r in records if r & 7 == 5):x}"]
+                f"gaps {sum(1 for r in records if r & 7 == 5):x}"] + self.meta
         (folder / "meta.txt").write_text("\n".join(meta) + "\n")
         return records
 
@@ -322,12 +323,104 @@ def losses(length):
     return case
 
 
+def readout(length, quiet):
+    """The oversubscribed flood without a capture end: the host stops the trace once
+    every port has sent a few records with no events after it. No port reaches its
+    resume level in the quiet cycles, so no gap record falls in them, and the ring holds
+    the same records whichever cycle the merge holds back at the stop."""
+    case = Case("readout", 6, length + quiet, skews=[0, 13, 40, 5])
+    for port in range(PORTS):
+        case.settings.trace(port, TRACE_FILTER, 0x1F)
+        case.settings.trace(port, TRACE_BUDGET, 8)
+    last = case.first + length - 1
+    stop = last + quiet
+    for cycle in range(case.first, stop + 1):
+        for port in range(PORTS):
+            flood = cycle <= last
+            case.port_record(port, cycle, flood_record(case, port, cycle) if flood else [])
+        case.cycle_done(cycle)
+    late = [item for item in case.capture.trace if item[0] > last]
+    assert not late, f"readout: {len(late)} records after the flood"
+    case.break_cycle = stop
+    case.end_cycle = stop
+    case.meta.append(f"stop {stop:010x}")
+    return case
+
+
+def loss_order(length):
+    """Losses whose port has already delivered its last good cycle X when the sequencer
+    releases X, with loss_valid 0 to 44 core cycles after released_cycle shows X and
+    loss_drained 12 to 18 cycles after that. Each port stays live until 4 cycles after
+    its loss_drained, so X + 1 is released only then. The lost port has one event in X
+    and every other port five. Ports 0, 1 and 2 lose their links alone in turn, then
+    all four within 10 prototype cycles, and port 0 once more after it has relocked.
+    Each loss record must sit right behind its port's events of X and ahead of the
+    higher ports' records of X."""
+    case = Case("loss_order", 7, length, skews=[12, 0, 4, 8])
+    rng = case.rng
+    regions = [0x10_0000_0000, 0x20_0000_0000]
+    for port in range(PORTS):
+        case.settings.trace(port, TRACE_FILTER, 0x1F)
+        case.settings.trace(port, TRACE_BUDGET, 8 | 8 << 8)
+    first = case.first
+    # (port, last good cycle, core cycles from released_cycle to loss_valid, drain)
+    alone = [(index % 3, first + 40 + 45 * index, 4 * index, 12 + 2 * (index % 4))
+             for index in range(12)]
+    cluster = first + 40 + 45 * 12 + 30
+    plans = alone + [(0, cluster, 16, 14), (1, cluster + 2, 4, 18), (2, cluster + 5, 22, 12),
+                     (3, cluster + 9, 12, 16), (0, cluster + 150, 28, 14)]
+    # a relocked port sends again 120 prototype cycles (900 core cycles) after its loss
+    outage = 120
+    out = {}
+    for port, last_good, _, _ in plans:
+        out.setdefault(port, []).append(range(last_good + 1, last_good + 1 + outage))
+    losses_at = {last_good: [plan for plan in plans if plan[1] == last_good]
+                 for _, last_good, _, _ in plans}
+
+    def away(port, cycle):
+        return any(cycle in span for span in out.get(port, []))
+
+    for cycle in range(first, first + length):
+        for port in range(PORTS):
+            if away(port, cycle):
+                continue
+            if any(plan[0] == port for plan in losses_at.get(cycle, [])):
+                # one event, so the port's head register in the merge is soon empty
+                events = [random_event(rng, rng.choice((EV_B, EV_R, EV_AW, EV_W, EV_AR)), cycle,
+                                       list(range(16)), regions)]
+            elif cycle in losses_at:
+                events = flood_record(case, port, cycle)
+            else:
+                kinds = [k for k in (EV_B, EV_R, EV_AW, EV_W, EV_AR) if rng.random() < 0.08]
+                events = [random_event(rng, kind, cycle, list(range(16)), regions) for kind in kinds]
+            case.port_record(port, cycle, events)
+        for port, last_good, delay, drain in losses_at.get(cycle, []):
+            # the testbench's released_cycle follows the last end-of-cycle line by 3
+            released = 3 + max(case.free_at[other] - 1 for other in range(PORTS)
+                               if not away(other, cycle))
+            case.loss(port, last_good, 0b1000, time=released + delay)
+            case.drained(port, released + delay + drain)
+        case.cycle_done(cycle)
+    case.end_capture(first + length - 1, 0)
+    case.meta.append("live_until_drained 1")
+
+    # each lone loss record must have a record of its cycle from a higher port behind it
+    records = case.capture.trace_records()
+    for port, last_good, _, _ in alone:
+        at = next(i for i, r in enumerate(records)
+                  if r & 7 == 7 and (r >> 3) & 3 == port and (r >> 5) & (1 << 40) - 1 == last_good)
+        behind = records[at + 1]
+        assert (behind >> 5) & (1 << 40) - 1 == last_good and (behind >> 3) & 3 > port, \
+            f"loss_order: the loss record of port {port} has no higher port's record of its cycle behind it"
+    return case
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases" / "trace"))
     args = parser.parse_args()
     out = pathlib.Path(args.out)
-    for case in (oversubscribed(1500), skewed(1100, 1000), filters(1600), drain(400), losses(600)):
+    for case in (oversubscribed(1500), skewed(1100, 1000), filters(1600), drain(400), losses(600),
+                 readout(1700, 8), loss_order(900)):
         records = case.write(out / case.name)
         gaps = sum(1 for r in records if r & 7 == 5)
         print(f"{case.name}: {len(records)} records, {gaps} gap records, "

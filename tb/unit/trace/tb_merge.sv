@@ -542,6 +542,7 @@ module tb_merge;
     int                 ties;
     logic [CYCLE_W-1:0] capture;
     int                 swap;
+    int                 held;
 
     errors      = 0;
     stalls      = $test$plusargs("stalls");
@@ -617,6 +618,15 @@ module tb_merge;
       end
     end
 
+    // A cycle's records leave only once a later cycle is released, so without a capture
+    // end the records of the last released cycle stay in the head registers.
+    held = 0;
+    if (mode != "end") begin
+      foreach (records[i])
+        if (!released_valid || !(records[i].cycle < released_cycle)) held++;
+      count -= held;
+    end
+
     check_records(count);
     if (mode == "rate" && !stalls) check_rate();
 
@@ -632,7 +642,7 @@ module tb_merge;
       end
     end else if (taken.size() != count) begin
       errors++;
-      $display("FAIL %0d records taken, %0d sent", taken.size(), count);
+      $display("FAIL %0d records taken, %0d expected", taken.size(), count);
     end
 
     for (int p = 0; p < PORTS; p++)
@@ -642,8 +652,8 @@ module tb_merge;
                  overflows[p], dropped[p]);
       end
 
-    $display("case %s: %0d records expected, %0d taken, %0d adjacent pairs tied on cycle",
-             mode, count, taken.size(), ties);
+    $display("case %s: %0d records expected, %0d taken, %0d adjacent pairs tied on cycle, %0d held with the last released cycle %010h",
+             mode, count, taken.size(), ties, held, released_cycle);
     $display("fill: peak %0d records in the port, its FIFO head empty in %0d cycles while sending",
              peak_fill, empty_cycles);
     if (mode == "rate" && (peak_fill < cap_records || empty_cycles < 1000)) begin

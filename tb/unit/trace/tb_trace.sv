@@ -149,6 +149,12 @@ module tb_trace;
   logic [CYCLE_W-1:0] break_cycle;
   logic [CYCLE_W-1:0] capture_end;
   logic [31:0] expected_dropped [PORTS];
+  // A case with a stop cycle ends by the host's stop command once that cycle is
+  // released, and not at its break. With live_until_drained a lost port stays live
+  // until 4 core cycles after its loss_drained, as the sequencer's live set does.
+  logic               host_stop = 1'b0;
+  logic [CYCLE_W-1:0] stop_cycle = '0;
+  logic               live_until_drained = 1'b0;
 
   // event line layout
   function automatic logic [31:0] line_time(input event_line line);
@@ -211,6 +217,13 @@ module tb_trace;
       else if (kind == "dropped")
         code = $fscanf(fd, "%h %h %h %h\n", expected_dropped[0], expected_dropped[1],
                        expected_dropped[2], expected_dropped[3]);
+      else if (kind == "stop") begin
+        code      = $fscanf(fd, "%h\n", stop_cycle);
+        host_stop = 1'b1;
+      end else if (kind == "live_until_drained") begin
+        code               = $fscanf(fd, "%h\n", value32);
+        live_until_drained = value32 != 0;
+      end
       else code = $fscanf(fd, "%h\n", value32);
     end
     $fclose(fd);
@@ -285,6 +298,7 @@ module tb_trace;
   // sends of a cycle up to the last good one, as its pipeline empties.
   int                 drains_owed [PORTS];
   int                 quiet_for [PORTS];
+  int                 leave_at [PORTS];
   logic [CYCLE_W-1:0] release_pipe [3];
   logic [2:0]         release_ok;
 
@@ -295,6 +309,7 @@ module tb_trace;
       lost_cycle[p] = '0;
       drains_owed[p] = 0;
       quiet_for[p]   = 0;
+      leave_at[p]    = -1;
     end
     done_seen  = '0;
     lost       = '0;
@@ -306,6 +321,11 @@ module tb_trace;
   always @(posedge clk_core) begin
     logic [CYCLE_W-1:0] lowest;
     logic               any;
+
+    // the loss_drained that the unit takes at this edge
+    if (streaming && live_until_drained)
+      for (int p = 0; p < PORTS; p++)
+        if (loss_drained[p]) leave_at[p] = now + 5;
 
     out_valid        <= '0;
     loss_valid       <= '0;
@@ -331,7 +351,7 @@ module tb_trace;
               if (line[179]) loss_drained[p]          <= 1'b1;
               loss_last_good[p*CYCLE_W +: CYCLE_W]    <= line[223:184];
               loss_reason[p*4 +: 4]                   <= line[134:131];
-              lost[p]                                 = 1'b1;
+              if (!live_until_drained) lost[p]        = 1'b1;
               lost_cycle[p]                           = line[223:184];
               if (!drained_lines[p]) drains_owed[p]++;
               quiet_for[p]                            = -1;
@@ -376,6 +396,12 @@ module tb_trace;
         end
     end
 
+    for (int p = 0; p < PORTS; p++)
+      if (leave_at[p] >= 0 && now >= leave_at[p]) begin
+        lost[p]     = 1'b1;
+        leave_at[p] = -1;
+      end
+
     // released: the oldest cycle every live port has finished, never going back
     any    = 1'b0;
     lowest = '0;
@@ -394,7 +420,7 @@ module tb_trace;
     released_cycle  <= release_pipe[2];
     released_valid  <= release_ok[2];
 
-    if (released_valid && released_cycle >= break_cycle) begin
+    if (!host_stop && released_valid && released_cycle >= break_cycle) begin
       end_valid <= 1'b1;
       end_cycle <= capture_end;
     end
@@ -425,15 +451,50 @@ module tb_trace;
   //--------------------------------------------------------------------------
   // readback
 
-  // Inputs change on the falling edge, away from the unit's sampling edge.
+  // Inputs change on the falling edge, away from the unit's sampling edge. A read that
+  // starts a stream is answered within a few hundred core cycles.
+  localparam int READ_LIMIT = 20000;
+
+  logic [32:0] last_read = '0;
+
   task automatic read_word(input logic [32:0] address, output logic [31:0] value);
+    int waited;
+
     @(negedge clk_core);
     read_request = 1'b1;
     read_address = address;
     @(negedge clk_core);
     read_request = 1'b0;
-    while (!read_valid) @(negedge clk_core);
-    value = read_data;
+    waited = 0;
+    while (!read_valid && waited < READ_LIMIT) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (read_valid) begin
+      value = read_data;
+    end else begin
+      errors++;
+      value = '0;
+      $display("FAIL read of word %0d after word %0d not answered in %0d core cycles", address,
+               last_read, READ_LIMIT);
+    end
+    last_read = address;
+  endtask
+
+  // one word of the ring, read again out of order
+  task automatic read_again(input int first, input int index);
+    logic [32:0]  previous;
+    logic [31:0]  word;
+    logic [127:0] record;
+
+    previous = last_read;
+    record   = expected[first + index / 4];
+    read_word(33'(index), word);
+    if (word !== record[32 * (index % 4) +: 32]) begin
+      errors++;
+      $display("FAIL word %0d read after word %0d: %08h, expected %08h", index, previous, word,
+               record[32 * (index % 4) +: 32]);
+    end
   endtask
 
   task automatic check_readback();
@@ -468,10 +529,23 @@ module tb_trace;
       end
     end
 
+    // The stream stops at the last stored word, so each read below must start a new one,
+    // word 0 after the last word of a full ring included.
+    if (stored > 0 && stored + first <= expected_count) begin
+      read_again(first, 0);
+      read_again(first, 5 % (4 * stored));
+      read_again(first, 4 * stored - 1);
+    end
+
     read_word(33'(4 * stored), word);
     if (word != 32'd0) begin
       errors++;
       $display("FAIL word past the ring's records reads %08h", word);
+    end
+    if (stored > 0 && stored + first <= expected_count) begin
+      read_again(first, 0);
+      $display("readout: %0d records read, then words 0, %0d and %0d, the word past the ring and word 0 again",
+               stored, 5 % (4 * stored), 4 * stored - 1);
     end
   endtask
 
@@ -737,6 +811,41 @@ module tb_trace;
   endtask
 
   //--------------------------------------------------------------------------
+  // host stop: once the stop cycle is released and every expected record has reached
+  // the trace FIFO, or 2 ms after that release
+
+  task automatic host_stop_trace();
+    int waited;
+
+    waited = 0;
+    while (!(released_valid && released_cycle >= stop_cycle) && waited < 150000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!(released_valid && released_cycle >= stop_cycle)) begin
+      errors++;
+      $display("FAIL cycle %010h not released before the host stop", stop_cycle);
+    end
+    waited = 0;
+    while (accepted.size() < expected_count && waited < 150000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (accepted.size() < expected_count) begin
+      errors++;
+      $display("FAIL %0d of %0d records reached the trace FIFO before the host stop",
+               accepted.size(), expected_count);
+    end
+    repeat (200) @(posedge clk_core);
+    @(negedge clk_core);
+    stop_request = 1'b1;
+    @(negedge clk_core);
+    stop_request = 1'b0;
+    $display("stop: host stop at %.1f ns with cycle %010h released, %0d records in the trace FIFO",
+             $realtime, released_cycle, accepted.size());
+  endtask
+
+  //--------------------------------------------------------------------------
   // run
 
   initial begin
@@ -792,7 +901,8 @@ module tb_trace;
         $display("FAIL below 70 %% of the raw rate");
       end
     end else begin
-      wait (end_valid);
+      if (host_stop) host_stop_trace();
+      else wait (end_valid);
       fork
         wait (!dut.core.running && trace_status[2]);
         #2ms;
@@ -800,6 +910,10 @@ module tb_trace;
       if (dut.core.running || !trace_status[2]) begin
         errors++;
         $display("FAIL capture did not stop");
+      end
+      if (host_stop && trace_status[4]) begin
+        errors++;
+        $display("FAIL TRACE_STATUS shows the capture end after a host stop");
       end
       if (reset_mode) check_after_reset();
       else check_readback();
