@@ -5,7 +5,7 @@ VENV   := build/venv
 PY     := $(VENV)/bin/python
 export TMPDIR ?= /tmp
 
-.PHONY: test venv pytest host-tests host-e2e model pins expected tbself host-unit host-ooc seq-unit trace-unit history-unit portb-unit lint sim sim4 synth pnr pack full clean lut-bar
+.PHONY: test venv pytest host-tests host-e2e model pins expected tbself host-unit host-ooc seq-unit trace-unit history-unit portb-unit lint hierarchy sim sim4 synth pnr pack full clean lut-bar
 
 # The checks are independent, so they run side by side. Verilator builds take
 # JOBS compile jobs each.
@@ -14,7 +14,7 @@ TEST_JOBS ?= 4
 # the I/O tile check; the crossing check runs on the synthesized netlist. Place, route
 # and the bitstream take 40 minutes or more, so they belong to make full, with the
 # checks on the routed image.
-TEST_PARTS := pytest host-tests pins expected faults tbself host-unit seq-unit trace-unit history-unit portb-unit lint start-values sim sim4 synth pindir pack-check cdc-synth
+TEST_PARTS := pytest host-tests pins expected faults tbself host-unit seq-unit trace-unit history-unit portb-unit lint hierarchy start-values sim sim4 synth pindir pack-check cdc-synth
 
 # Each part's output is kept in build/parts and printed when the part ends; the
 # summary at the end names every part with its result and time, shows the end of
@@ -109,6 +109,15 @@ sim4:
 lint:
 	verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module pod_top \
 	  flow/lint.vlt $$(cat flow/sources.f flow/sim_primitives.f)
+
+# Every module of flow/sources.f must be instantiated under pod_top as synthesis reads
+# it; the device models of flow/sim_primitives.f are not counted
+HIERARCHY ?= build/hierarchy
+hierarchy:
+	@mkdir -p $(HIERARCHY); rm -f $(HIERARCHY)/design.json
+	yosys -q -l $(HIERARCHY)/read.log -p "read_slang -f flow/sources.f -f flow/sim_primitives.f --top pod_top \
+	  --keep-hierarchy $(BLACKBOX_FLAGS); write_json $(HIERARCHY)/design.json"
+	$(PYTHON) flow/hierarchy.py $(HIERARCHY)/design.json --sources flow/sources.f --primitives flow/sim_primitives.f
 
 clean:
 	rm -rf build/*

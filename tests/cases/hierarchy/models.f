@@ -1,0 +1,1 @@
+tests/cases/hierarchy/pad_model.v

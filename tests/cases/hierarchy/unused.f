@@ -1,0 +1,3 @@
+tests/cases/hierarchy/top.sv
+tests/cases/hierarchy/stage.sv
+tests/cases/hierarchy/spare.sv

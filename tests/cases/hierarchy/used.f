@@ -1,0 +1,2 @@
+tests/cases/hierarchy/top.sv
+tests/cases/hierarchy/stage.sv
