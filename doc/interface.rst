@@ -63,9 +63,11 @@ above 9.
      - record ``r``, counted from the oldest, at words ``4 r`` to ``4 r + 3``, word 0
        holding record bits 31 to 0 (Trace, below)
 
-A history or histogram block read takes about six core cycles a word, and a trace read
-as long as the SDRAM controller needs to stream the word, so every block read is
-answered at the USB rate only once the words flow.
+A block read of the breakpoint log takes 5 core cycles (67 ns) a word, one of a
+history or of the histograms 9 core cycles (120 ns), and one of the trace 6 core
+cycles (80 ns) while the SDRAM controller streams the words, after the start word's
+wait for the first of them. The words then leave at the rate that the FT232H takes
+them, if that is lower.
 
 Response timing
 ~~~~~~~~~~~~~~~
@@ -118,11 +120,12 @@ Addresses are word addresses. Registers not listed read as zero and ignore write
    * - ``0x0001``
      - ``VERSION``
      - R
-     - ``0x00020001``, minor 1 for release 2.1 (release 2.0 read ``0x00020000``, release 1 ``0x00010000``)
+     - ``0x00020002``, minor 2 for release 2.2 (release 2.1 read ``0x00020001``, release 2.0 ``0x00020000``, release 1 ``0x00010000``)
    * - ``0x0002``
      - ``CONTROL``
      - W
-     - bit 0 release the stop latch (and start a new capture), bit 1 set the stop
+     - bit 0 release the stop latch (and start a new capture, which restarts a
+       stopped trace and leaves a running one as it is), bit 1 set the stop
        latch, bit 2 arm the sequencer, bit 3 disarm, bit 4 stop the trace, bit 5
        restart the trace with an empty ring and start a new capture (with bit 4 in the
        same write, the trace stops first), bits 11 to 8 flush port 0 to 3; bits read as
@@ -130,7 +133,8 @@ Addresses are word addresses. Registers not listed read as zero and ignore write
    * - ``0x0003``
      - ``STATUS``
      - R
-     - bit 0 stop latch, bit 1 armed, bits 3 to 2 active step, bit 4 stop
+     - bit 0 stop latch, bit 1 armed, bits 3 to 2 active step (after a breakpoint or a
+       disarm, the step that was active, until the next arm), bit 4 stop
        acknowledge input, bits 11 to 8 port locked, bits 15 to 12 port live
        (locked and synchronized, and after a link loss until the records received
        before it have passed the port), bits 19 to 16 port held out, bit 20 PLL0 lock,
@@ -284,7 +288,8 @@ Every port register resets to zero.
    * - ``0x08``
      - ``TRACE_FILTER``
      - RW
-     - bits 4 to 0 event kinds kept (B, R, AW, W, AR), bits 15 to 8 condition set
+     - bit ``k`` of bits 4 to 0 keeps event kind ``k`` (B 0, R 1, AW 2, W 3, AR 4),
+       bits 15 to 8 condition set
    * - ``0x09``
      - ``TRACE_ID``
      - RW
@@ -428,7 +433,8 @@ Every port register resets to zero.
 
 Latency statistics count every completion of an eligible transaction (requested at or
 after the port's hit-enable cycle), writes tracked without hits included, and never
-freeze. Before the first completion of a direction its minimum and maximum read as
+freeze. A flush or a link loss leaves the latency statistics and histograms as they
+are. Before the first completion of a direction its minimum and maximum read as
 zero. The histogram bin of a completion is its latency shifted right by
 ``HISTOGRAM_SHIFT``, saturated at 511.
 
@@ -629,7 +635,10 @@ gap record marks every run of records it drops (History, latency and trace page 
 specification, section Trace). Records are 128 bits in the format of the Trace record
 table there. The merge writes the four ports' records to the SDRAM ring in order of
 cycle, port and event, and the ring stops after the records of the capture end cycle,
-or at once on a trace stop. A trace restart empties the ring. The host reads block
+or at once on a trace stop. A cycle's records are written once a later cycle has been
+released, or at the capture end. A trace stop therefore leaves out the records of the
+cycle that was the newest released one 16 to 32 core cycles before the stop, and of
+every cycle after it. A trace restart empties the ring. The host reads block
 space 9 when ``TRACE_STATUS`` shows the trace stopped; while it runs, reads return
 zeros.
 
@@ -698,9 +707,11 @@ which entries have been overwritten.
 The logged address of a breakpoint is the transaction's start address, and its
 latency is zero unless the firing event is a completion. A breakpoint fired by trigger
 sources alone logs port 0, condition 0, ID 0 and address 0, with the sources in bits
-127 to 114. A tracking overflow logs the cycle of the record that overflowed, a record
-FIFO overflow the cycle of the last record taken before the gap, and a host flush the
-cycle of the last record the port processed.
+127 to 114. A tracking overflow logs the cycle of the record that overflowed, and a record
+FIFO overflow the cycle of the last record taken before the gap. A host flush logs the
+cycle of the last record of which the port had taken an event when its flush began. The
+flush begins one core cycle after the register bank takes the ``CONTROL`` write, so
+that is the last record the port took in or before the cycle of the write.
 
 Where requests meet
 -------------------

@@ -620,11 +620,6 @@ Simulation transport
    * - idle ``wait`` mode
      - each blocking wait gives up after one wall second and lets one USB clock pass,
        so a host that is silent for a minute moves simulated time by about 1 µs
-   * - history block read rate
-     - a history block of 10,240 words reads at 120 ns (9 core cycles) a word at the
-       pins, against the "about six core cycles a word" of the interface's Host packet
-       protocol section (run record Simulation transport). The cause was not looked
-       into, and the interface text is unchanged
    * - control commands without a test
      - ``pull``, ``restore`` and ``trigger`` were tried once by hand (Simulation
        transport record), and no committed test runs them. ``period`` is run by the

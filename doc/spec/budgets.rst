@@ -141,22 +141,22 @@ the last ``sclk`` edge (16 quiet cycles, the synchronizer and the manager).
 
    * - Case
      - Merge stop (prototype cycles at 10 MHz)
-     - Backlog, 256 + 2 (15 + stop)
+     - Backlog, 256 + 2 (16 + stop)
    * - no loss
      - 0
-     - 290
+     - 288
    * - one loss, or one port lost twice in a row
      - 10.7
-     - 308
+     - 310
    * - losses on two ports in a row
      - 21.3
-     - 329
+     - 331
    * - losses on all four ports in a row
      - 42.7
-     - 372
+     - 374
 
 Each port FIFO has 514 places and the merge's head register one more, so every case
-fits with at least 143 to spare.
+fits with at least 140 to spare.
 
 Retraining
 ----------

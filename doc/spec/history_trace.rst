@@ -85,6 +85,8 @@ the stop latch.
        last (64, 8, 1); R: data, response, last (64, 2, 1); B: response (2); loss:
        last good cycle (40) and reason (4)
 
+A loss entry has the end-of-cycle bit, the ID and bit 52 clear.
+
 Latency
 -------
 
@@ -120,6 +122,10 @@ records are charged and storage resumes only in bursts of the resume level, a po
 under sustained overload stores at most its rate in records including gaps, and at
 least 31 of every 32 stored records are events.
 
+Kept events of cycles past a known capture end are charged to the bucket as usual;
+only ``TRACE_DROPPED`` leaves their drops out. A flush or a link loss leaves the
+bucket's level as it is.
+
 The four rates must sum to at most 32 sixteenths (2 records a cycle at 10 MHz, 20
 million a second). The per-port FIFOs hold 512 records. A port can store one record per core cycle while
 the merge serves ports in cycle order, so one port's FIFO can reach about 290 records
@@ -127,8 +133,8 @@ the merge serves ports in cycle order, so one port's FIFO can reach about 290 re
 the four block RAMs a 128-bit port FIFO needs anyway. An overflow
 there is a fault, logged with a gap record of its own kind.
 
-The merge releases records in order of cycle, port and event position behind the
-sequencer's released cycle, at most one every second core cycle, and an asynchronous
+The merge releases records in order of cycle, port and event position, each cycle
+once the sequencer has released a later one or it is the capture end, at most one every second core cycle, and an asynchronous
 FIFO carries them to the SDRAM domain. It keeps the next record of each port in a head
 register of its own and decides the order and the capture end on those. A port whose link is lost keeps its place in that order until its loss record
 has left. The records it drains after the loss and the loss record, which sorts after
@@ -155,3 +161,7 @@ holds 4,194,304 records.
        (64, 8, 1); R: data, response, last (64, 2, 1); B: response, latency (2, 16);
        gap: records dropped (32) and first cycle dropped (40); loss: last good cycle
        (40) and reason (4)
+
+Gap, overflow gap and loss records carry ID 0. A loss record's cycle field holds its
+last good cycle, and an overflow gap record carries the cycle of the last event that
+the port's filter took before writing it.

@@ -100,9 +100,14 @@ Cycle-window admission
 A port becomes live again at every resume point, so an admitted entry is logged at
 each resume point, after the admission check below. A port whose link has locked is admitted to the sequencer when the cycle number of
 its first record lies within 64 cycles of the newest cycle seen at any other live,
-admitted port, or when no other port is live. A port outside that window is held
-out, logged once, and checked again at every record, so it is admitted as soon as
-its count falls inside the window. A held-out port raises no hit and does not hold
-up the release of any cycle. A flush ends a port's admission, and a port that is not
+admitted port, or when no live port is admitted. A port outside that window is held
+out, logged once, and checked again at its records, so it is admitted as soon as
+its count falls inside the window. The sequencer checks one port a core cycle. A
+port's first check goes ahead of every re-check, lowest port first, and held-out
+ports take their re-checks in turn, starting after the port re-checked last. A port
+whose record is not checked waits for its next one. So when several ports go live
+together, the first one checked is admitted and the others are judged against it. A
+held-out port's conditions still fire and count in its ``HITS``, but its hits do not
+reach the sequencer, and it does not hold up the release of any cycle. A flush ends a port's admission, and a port that is not
 live, such as one resynchronizing after a flush, neither holds up nor forces the release
 of any cycle.

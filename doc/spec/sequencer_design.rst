@@ -225,6 +225,16 @@ in for it for four cycles. Only one port is checked per cycle, and none in the c
 after an admission. A port whose summary arrives in such a cycle waits for its next
 record, still awaited, so no cycle is released past it.
 
+The check goes to a port that has not been checked since it went live, the lowest
+such port first. Only when there is none does a held-out port get its re-check, and a
+pointer (``recheck_next``) that moves past each port re-checked makes them take turns.
+For example, with all four links on one forwarded clock and port 1's count 317 ahead,
+every summary of the four ports arrives in the same core cycle. Port 0 is checked at
+its first record and admitted, port 1 at its next one and held out, then ports 2 and 3
+are admitted at the two records after that, and only then does port 1 get re-checked
+at every record. If the lowest held-out port always took the check, ports 2 and 3
+would never be checked.
+
 ``port_live`` must mean that the port delivers a record every prototype cycle, so it
 should be low while the link is down, while the port is flushing, and until its resume
 point. A port that is live but delivers nothing makes every cycle wait for its deadline.

@@ -119,12 +119,13 @@ A bound that holds for any traffic: the ports together store at most
 4 x 64 + 2 n records in any n prototype cycles, because gap records are charged and
 the rates sum to at most 2 records a cycle. The SDRAM removes records at the measured
 3.07 a cycle at 10 MHz, starting at most L cycles after they are stored, where L
-covers the release deadline (960 ns), the merge's sampling of the released cycle (up
-to 32 core cycles) and one refresh, about 15 prototype cycles. The backlog of all
-ports together is then at most 256 + 2 L, about 290 records. One port can hold at most
+covers the release of the next cycle (one prototype cycle and the 960 ns deadline),
+the merge's sampling of the released cycle (up to 32 core cycles) and one refresh,
+about 16 prototype cycles. The backlog of all ports together is then at most
+256 + 2 L, about 290 records. One port can hold at most
 all of it, so 512 places leave 222 to spare. A link loss stops the merge for the lost
 port's drain, at most 80 core cycles, and Budgets, Link loss, gives the bound for
-one loss and for losses in a row (at most 372 records, with a loss on every port). The
+one loss and for losses in a row (at most 374 records, with a loss on every port). The
 asynchronous FIFO adds 16 more places in front of the SDRAM.
 
 The merge's head registers leave this bound as it is. The merge still takes one record
@@ -150,7 +151,7 @@ refills its head at the end of the pop cycle. The take thus reaches only the hea
 registers' clock enables and the pop flops, and nothing runs from the winner,
 ``stop_now`` or the usable cycle to a port FIFO in the same cycle.
 
-A head may leave once the sequencer has released its cycle. The merge samples
+A head may leave once the sequencer has released a later cycle (the limit, below). The merge samples
 ``released_cycle`` every 16 core cycles and uses the sample taken before, so the cycle
 it uses is at least 16 cycles old. An event's record reaches its FIFO head within 8
 core cycles and the merge's head register one cycle later, and the sequencer cannot
@@ -186,9 +187,11 @@ loaded even when the FIFO head is empty and only the valid flag follows
 ``head_valid``, so the valid line that crosses the die reaches two flops and none of
 the 128 clock enables.
 
-The limit is the usable released cycle, or the capture end once that is earlier. When
-the usable cycle has reached the capture end and no head register at or before it is
-left, the merge sends a stop marker and stops. While stopped it discards released
+The limit is the cycle before the usable released cycle, so the records of a cycle
+leave only once a later cycle has been released. Once the usable cycle has reached the
+capture end, the limit is the capture end itself. When the usable cycle has reached
+the capture end and no head register at or before it is left, the merge sends a stop
+marker and stops. While stopped it discards released
 heads. Eligibility, the capture end and the loss rules below are all decided on the
 head registers.
 
@@ -198,9 +201,20 @@ port core (Budgets, Link loss). Its drained records therefore reach the merge in
 cycle order like those of any live port. Its loss record is written right behind
 them, within 4 core cycles of ``loss_drained``, and ``port_live`` falls 4 core cycles
 after ``loss_drained``. The loss record reaches the merge's head register within 9
-core cycles of ``loss_drained``, while a cycle released once the port has left reaches
-the merge at least 16 core cycles after its release, so no record of a later cycle can
-pass the loss record.
+core cycles of ``loss_drained``. Its cycle is the last good cycle ``X``, which the
+sequencer may well have released while the port was still delivering. That is why a
+cycle's records wait for a later release: the sequencer releases ``X + 1`` only once
+``port_live`` has fallen, and the merge uses that release at least 16 core cycles
+later, so the loss record is in its head register before any other port's record of
+``X`` may leave. Holding on ``loss_open`` alone would not do, because the loss is seen
+up to 21 core cycles after the last ``sclk`` edge (Budgets), later than the merge can
+take a cycle released while the port was live.
+
+When ``X + 1`` is released by its deadline instead, the merge uses it at least 88 core
+cycles after the first summary of ``X + 1`` reached the sequencer. A port that was
+delivering within its deadline had its last ``sclk`` edge less than 67 core cycles
+after that summary, so its loss is open by then, and the ``loss_open`` rule below
+holds the merge until the loss record is in its head register.
 
 The filter raises ``loss_open`` with the loss and drops it once every loss it holds has
 left its FIFO for the merge's head register. While a port's ``loss_open`` is high and
@@ -215,8 +229,9 @@ For example, take port 1 with the last good cycle 0x10c8 and its records of 0x10
 delivered up to 0x10c8 and go on. The sequencer releases 0x10c2 to 0x10c8 as port 1's
 summaries arrive, and 0x10c9 only once ``port_live`` of port 1 has fallen. Port 1 keeps
 only AR, so its drained records reach its FIFO head about one every 5 core cycles,
-and each leaves in its place, then its loss record, then the other ports' records of
-0x10c9 and later. The ``drain`` case of the trace unit testbench is harder on the
+and each leaves in its place. The records of 0x10c8 wait for the release of 0x10c9:
+port 0's, then port 1's drained records of 0x10c8 and its loss record, then those of
+ports 2 and 3, then 0x10c9 and later. The ``drain`` case of the trace unit testbench is harder on the
 merge: its released cycle jumps to 0x10c8 at once, as if the sequencer did not wait
 for port 1, and the ``loss_open`` rule alone keeps every record in the model's
 order.
@@ -237,15 +252,18 @@ hold of its own. A released cycle that it uses is at least 16 core cycles old, a
 capture end reaches it a few core cycles after the release of ``c + P``.
 
 The host's stop command sends the stop marker at once, and a restart command, or the
-capture end falling when the host releases the stop latch, sends a restart marker. A capture end that was already set
-at a restart belongs to the old capture and does not stop the new one.
+capture end falling when the host releases the stop latch, sends a restart marker. The
+capture end restarts only a stopped trace, so a release of the stop latch while a
+restarted trace is already running leaves its ring as it is. A capture end that was
+already set at a restart belongs to the old capture and does not stop the new one.
 
 SDRAM controller
 ----------------
 
 Record ``k`` of the ring lies in bank ``k[8:7]``, row ``k[21:9]`` and columns
-``4 k[6:0]`` to ``4 k[6:0] + 3``, so one row holds 128 records and consecutive rows
-go to consecutive banks. The mode register sets burst length 4, and each record is
+``4 k[6:0]`` to ``4 k[6:0] + 3``, with record bits ``32 i + 31`` to ``32 i`` in column
+``4 k[6:0] + i``, so one row holds 128 records and consecutive rows go to consecutive
+banks. The mode register sets burst length 4, and each record is
 one WRITE. WRITEs four cycles apart in an open row give an unbroken stream of data,
 and the controller can stop at any record. While a row is written, the next bank's
 row is opened and the bank before it is closed in the cycles between WRITEs, so a
@@ -769,7 +787,33 @@ counters (64). ``trace_top`` joins the same modules for the unit testbench. It t
 core's ``loss_drained``, the settings bus, ``released_cycle`` with ``released_valid``,
 the capture end (``end_valid``, ``end_cycle``) and two host command pulses. It decodes
 ``TRACE_FILTER``, ``TRACE_ID``, ``TRACE_RANGES`` and ``TRACE_BUDGET`` from the
-settings bus itself, with the same register stage as the other port settings.
+settings bus itself, with the same register stage as the other port settings. Its
+settings data input is ``set_data[23:0]``, narrower than the 32-bit settings bus of
+Units, so in the unit testbench ``TRACE_RANGES`` bits 25 and 24 (the range set for
+ranges 16 and 17) stay zero.
+
+Block space 9 is read through ``trace_top``'s readout port, one read at a time. The
+reader must wait for ``read_valid`` before it sends the next request.
+
+.. list-table:: Readout port of ``trace_top``
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``read_request``
+     - in
+     - high for one core cycle to read one word
+   * - ``read_address[32:0]``
+     - in
+     - word address in block space 9, valid with ``read_request``
+   * - ``read_valid``
+     - out
+     - high for one core cycle when the word is ready
+   * - ``read_data[31:0]``
+     - out
+     - the word, valid with ``read_valid`` (zero while the trace runs or past four
+       times the stored count)
 
 .. list-table:: Registers the trace adds
    :header-rows: 1

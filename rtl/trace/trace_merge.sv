@@ -1,6 +1,6 @@
 // Merge of the four port FIFOs in order of cycle, port and event position
 //
-// A head record may leave once the sequencer has released its cycle. Among the heads
+// A head record may leave once the sequencer has released a later cycle. Among the heads
 // that may leave, the one with the earliest cycle goes first, and the lower port wins
 // a tie; each FIFO is already in event order. A port whose link is lost keeps its place
 // in that order until its loss record has left, so while its head is empty nothing

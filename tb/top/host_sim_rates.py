@@ -99,7 +99,9 @@ def main():
         stored = read_register(simulation, TRACE_STORED)
         print(f"capture frozen, {stored} trace records, at {simulation.status()}")
 
-        for name, space, count in (("history of port 0", 1, 10240), ("trace", 9, min(4 * stored, 65536))):
+        blocks = (("breakpoint log", 0, 1024), ("history of port 0", 1, 10240),
+                  ("histograms of port 0", 5, 1024), ("trace", 9, min(4 * stored, 65536)))
+        for name, space, count in blocks:
             wall = time.monotonic()
             before = simulation.status()
             words, pins_ns = pin_rate(simulation, space, 0, count)
