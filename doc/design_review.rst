@@ -172,9 +172,10 @@ release 1 corrections.
        held out of the sequencer for ever.
      - serious
      - A reset transmitter sends only idle frames until it has reloaded the global
-       cycle count. A held-out port is rechecked at every record and admitted when
-       its count is back inside the window.
-     - top-level testbench ``restart_count``, ``restart_live`` and ``restart_hold``;
+       cycle count. A held-out port is rechecked at its records, in turn with any
+       other held-out port, and admitted when its count is back inside the window.
+     - top-level testbench ``restart_count``, ``restart_live``, ``restart_hold``,
+       ``admit_in_step`` and ``admit_two_held``;
        sequencer unit testbench (held-out port admitted when its count returns)
    * - W1
      - After a cable pull an AW of a still unsynchronized ID (4 beats at ``0x1040``)

@@ -444,6 +444,16 @@ B, or an R beat, with no outstanding transaction counts in ``ANOMALIES`` only (o
 beat), also while the settle window runs. ``HITS`` adds one for every condition fired. ``RECORDS`` is
 not exact across a link loss, because records cut by the loss are not counted.
 
+``TRACE_STATUS`` bit 1 follows the merge in the core clock, while bits 2 and 3 and
+``TRACE_STORED`` come from the SDRAM side through a handshake, so they lag bit 1. After
+a stop they show the stopped ring at most 68 core cycles (904 ns) after bit 1 falls,
+or 77 when a stop and a restart given just before are still ahead of it. After a
+restart they show the empty ring at most 67 core cycles after bit 1 rises, and at
+most 28 when the trace was stopped. Until then they show the previous state, so a
+host that restarts and stops again quickly must wait that long before it trusts bit
+2. The bounds are worked from the SDRAM controller's timing (run record Trace status
+lag).
+
 Unused bits of RW registers read as zero. Reading ``RELEASED_LOW`` captures bits 39
 to 32 of the same cycle number for the next read of ``RELEASED_HIGH``. The flash
 master runs SPI mode 0 at a quarter of the core clock, with the clock on CCLK through

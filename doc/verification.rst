@@ -493,6 +493,34 @@ wrong expectation, and that run passes only by failing on the line it names.
        ``DEADLINE_COUNT`` zero
      - R2, V3
      - pass
+   * - ``admit_in_step``
+     - ``admit_in_step`` at 5 MHz, ``+links_in_step`` with equal skews (every
+       transmitter on port 0's clock offset and drift, all powered up together so the
+       word boundaries match), port 1 sending the count plus 317
+       (``+count_offset1=317``, as the scenario's ``counts.txt`` gives). Ports 1 to 3
+       carry the same records, so their summaries reach the sequencer in one core cycle
+     - ports checked for the first time go ahead of a held-out port's re-checks, so
+       ports 2 and 3 are admitted beside a held-out port 1 and their conditions count
+     - ``PORT_STATUS`` 0x23, 0x25, 0x23, 0x23 and the admission and hold-out entries
+       read at a hold after 500 records, then the full compare without the capture
+       readout (breakpoints on ports 2 and 3 at their cycles); the ``_wrong`` twin
+       expects port 1 admitted. On 36c0c7b ports 2 and 3 read 0x21 and both
+       breakpoints are missing
+     - S6
+     - pass on 19f4a40 in ``make -C tb/top admission-tests``, seeds 1 and 3
+   * - ``admit_two_held``
+     - as ``admit_in_step``, with ports 1 and 2 sending the count plus 317 and 400.
+       Port 3 breaks at 0x10c8 and its cable is out from 0x112c to 0x1231, and the
+       host flushes port 0 at 0x1209, with its resume point 20 cycles later
+     - two held-out ports take their re-checks in turn. With no port admitted, the
+       one whose turn it is at 0x1209 (port 2) is admitted alone, and the returning
+       ports 0 and 3 are held out against it
+     - ``PORT_STATUS`` and the admission entries after 500 and 580 records against
+       the model, then the full compare without the capture readout (``RELEASED``
+       follows port 2's count). On 36c0c7b port 2 is never checked before the flush
+       and port 1 is admitted in its place
+     - S6
+     - pass on 19f4a40 in ``make -C tb/top admission-tests``, seeds 1 and 3
    * - ``relock_stopped``
      - ``reorder``, port 1's cable out for 20 µs after the first stop
      - reconnect while the prototype is stopped
@@ -556,6 +584,26 @@ wrong expectation, and that run passes only by failing on the line it names.
      - full compare (the breakpoint is taken), no loss record in the trace and no
        loss entry in port 1's history, since the loss starts after the capture end
      - S5, V5
+     - pass
+   * - ``resume_deficit``
+     - ``resume_deficit``, ``+hit_checks +resume_hits=2``
+     - port 0 resumes after a cable pull with a balance of -3 and ``SETTLE`` at 8; a
+       read at the hit-enable cycle, the absorbing write six cycles later and a second
+       read after it
+     - full compare, every hit, ``HITS`` up by 2 from the resume point
+     - R1
+     - pass on 19f4a40, fails on 36c0c7b
+   * - ``resume_deficit_late``
+     - ``resume_deficit_late``, ``+hit_checks +resume_hits=2``
+     - the same with the first read two cycles after the hit-enable cycle
+     - as ``resume_deficit``
+     - R1
+     - pass on 19f4a40, fails on 36c0c7b
+   * - ``resume_balanced``
+     - ``resume_balanced``, ``+hit_checks +resume_hits=3``
+     - the same traffic without the early W beats (balance 0, AWLEN 0)
+     - full compare, every hit, ``HITS`` up by 3
+     - R1
      - pass
    * - ``trigger_window``
      - ``trigger_hit``, ``+trigger_live``
@@ -664,14 +712,14 @@ wrong expectation, and that run passes only by failing on the line it names.
        within 74 core cycles, and the merge no longer waiting on the port (its loss
        open and its head register in the merge empty) within 80; the other ports'
        cycles released within 80 of ``rx_lost`` over their usual latency; port 0's
-       trace FIFO and the merge's head register at most 308 records; ``LATE_COUNT``
+       trace FIFO and the merge's head register at most 310 records; ``LATE_COUNT``
        unchanged across the loss
      - N3
      - fails on 90a2891, listed
    * - ``loss_two_ports``
      - ``loss_two_ports``, ``+stop_hold=4``
      - losses on two ports two cycles apart
-     - as ``loss_budget``, with a hold of at most 160 and a FIFO bound of 329
+     - as ``loss_budget``, with a hold of at most 160 and a FIFO bound of 331
      - N3
      - fails on 90a2891, listed
    * - ``loss_twice``
@@ -688,6 +736,21 @@ wrong expectation, and that run passes only by failing on the line it names.
        ``port_live`` low within 74 core cycles, ``LATE_COUNT`` unchanged
      - N3
      - fails on 90a2891, listed
+   * - ``loss_order``
+     - ``loss_order``, ``+stop_hold=4 +order_checks``
+     - random traffic on all four ports with every event kept, the four cables pulled
+       three cycles apart, and port 0 pulled again at port 3's resume point
+     - full compare; the ring in cycle and port order with each loss record after its
+       port's records of its last good cycle, five loss records
+     - R5, V7
+     - pass on 9edbb4e, fails on 36c0c7b
+   * - ``loss_order_b``
+     - ``loss_order_b``, ``+stop_hold=4 +order_checks``
+     - the same with the pulls in the port order 0, 3, 1, 2 two cycles apart, and port
+       0 pulled again at port 1's resume point
+     - as ``loss_order``
+     - R5, V7
+     - pass on 9edbb4e, fails on 36c0c7b
    * - ``acceptance``
      - ``acceptance``, ``+stop_hold=4 +hit_checks``
      - the release acceptance traffic: out-of-order completions, interleaved and
@@ -773,6 +836,52 @@ because the testbench holds the prototype at every resume point until all 512 pa
 are synchronized (Scenarios and the reference model, Driving a scenario), so no AW can
 meet an unsynchronized ID at the pins. The port core tests below are the check of all
 three rules.
+
+The three resume tests place port 0's handshakes by hand, and the other ports stay
+idle. Three W beats of a four-beat write go out before the cable is pulled, and the
+write's AW comes six cycles after the hit-enable cycle together with its last beat, so
+it absorbs the whole deficit. The reads around it must still hit, because only a write
+that absorbs beats is tracked without hits (Port data path, Resynchronization, steps 2
+and 6). The generator checks in the model's results that both reads fire condition 0,
+that condition 1 (writes) fires only in ``resume_balanced``, and that from the resume
+point on the quiet bit (bit 52) of a history entry is set exactly on the entries of the
+write's ID 7. The breakpoint needs two hits of condition 0, so the frozen history holds
+every event up to the second read. ``+resume_hits=N`` reads ``HITS`` while the
+prototype is held at the resume point and again at the stop, or after the last cycle
+if no stop comes, and fails unless it rose by ``N``. On 36c0c7b, where stage C0 marked every request quiet while a deficit
+remained, ``resume_deficit`` and ``resume_deficit_late`` failed with ``HITS`` 1 against
+2, no breakpoint, and bit 52 set in the first read's R entry, while ``resume_balanced``
+passed. The twin ``resume_deficit_wrong`` expects a rise of 1 and must fail on ``FAIL:
+port 0 HITS rose by 2 from the resume point, expected 1``, which it did on 19f4a40.
+
+The two ``loss_order`` tests pull every cable within about 1 µs in random traffic and
+check where each loss record lands in the ring. ``model/gen_traffic.py loss_order
+loss_order_b`` draws 40 random bursts a port between cycles 0x1078 and 0x135c, keeps
+every event kind with budgets of 8 sixteenths a port, and pulls the four cables for 61
+cycles each, starting between 0x112c and 0x1135. Port 0 is pulled once more at another
+port's resume point (port 3's at 0x1172 in ``loss_order``, port 1's at 0x116d in
+``loss_order_b``). The runner holds the prototype there until that port has
+resynchronized, so port 0's last good cycle is released several microseconds before
+its ``rx_lost``, and the other ports' records of that cycle reach the merge long before
+the loss is seen. The generator checks in the model's results that a higher port
+stores a record of that cycle (port 1's R and port 2's W of 0x1171, port 3's R of
+0x116c), so the loss record has records of its own cycle on both sides. With
+``+order_checks`` the testbench reads the ring once more without the model. Each record
+must sort after the one before it by cycle, then port, with a loss record after its
+port's other records of the same cycle, and the ring must hold as many loss records as
+the model (five).
+
+On 36c0c7b, where a record could leave as soon as its own cycle was released, both
+tests failed the full compare and the order check. Port 0's loss record of 0x1171 was
+stored behind port 1's R and port 2's W of that cycle, and that of 0x116c behind port
+3's R. The four losses of the first group were in place in the same runs. In three
+earlier runs of 36c0c7b with the same pull cycles, other traffic seeds and a debug
+print in the testbench (not kept), their last good cycles were released 3 to 13 core
+cycles after ``rx_lost``, so the loss was open before the merge could take those
+cycles. A pull inside a running record frame at 10 MHz therefore does not show the
+fault in this testbench, and both tests rely on the held prototype. Every port loses
+its link, so the bounds of ``+loss_checks``, which compare the lost ports with one that
+keeps its link, are not checked.
 
 Ranges 16 and 17 and the user test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1523,6 +1632,18 @@ must fail on.
        loss record bound of 1 core cycle, which no run can meet
      - ``FAIL: port 0 trace FIFO peak``, ``FAIL: hold of 2 losses: merge waits``,
        ``FAIL: port 1 loss 1: loss record written``
+   * - ``loss_order_wrong``
+     - port 0's second loss record after port 1's record of the same cycle
+     - ``differs  trace record 0001a4``
+   * - ``loss_order_b_wrong``
+     - port 0's second loss record after port 3's record of the same cycle, the order
+       that 36c0c7b stored
+     - ``differs  trace record 000168``
+   * - ``loss_order_check_wrong``
+     - no expected file changed; ``+order_swap=420`` exchanges ring records 0x1a4 and
+       0x1a5 (port 0's second loss record and port 1's R) before the order check, which
+       alone must fail
+     - ``FAIL: trace order: 1 of 1291 records out of cycle and port order``
    * - ``acceptance_wrong``
      - the breakpoint on port 0's reused read ID one cycle later
      - ``missing  type 1 port 0 condition 0 read id 44 cycle 0000001658``
@@ -1534,6 +1655,11 @@ Every twin failed on its line in the run above. The two ``acceptance`` twins wer
 added later and failed on their lines in ``make -C tb/top full`` on commit 26f79ae,
 where 76 of the 77 runs passed and ``trigger_live`` failed as listed (run record
 Release acceptance traffic).
+
+The three ``loss_order`` twins failed on their lines in ``make -C tb/top
+loss-order-tests`` on 9edbb4e, whose merge is that of 50fb36b, and both tests passed
+there. On 36c0c7b ``loss_order_b_wrong`` passed the full compare, because its expected
+order is the one that commit stored, and failed on the order check alone.
 
 ``disarm_wrong`` runs ``disarm`` against the results that the model predicts for the
 same traffic without the ``DISARM`` write (``model/gen_traffic.py --twin disarm``), and

@@ -2,6 +2,7 @@
 """Writes the traffic scenarios of tests/cases/traffic and their expected results."""
 
 import argparse
+import dataclasses
 import os
 import random
 import sys
@@ -1298,6 +1299,90 @@ def restart_hold(builder):
     return check
 
 
+def admission_notes(results):
+    return [(entry["type"], entry["port"], entry["cycle"]) for entry in results["log"]
+            if entry["type"] in ("admitted", "heldout")]
+
+
+def same_records(builder, source, ports):
+    """The ports carry copies of the source port's records, so with the links in step
+    their records of every cycle reach the sequencer in the same core cycle."""
+    records = builder.scenario.records
+    for port in ports:
+        records[port] = {cycle: dataclasses.replace(record) for cycle, record in records[source].items()}
+
+
+def admit_in_step(builder):
+    """For the links in step: port 1's transmitter sends the prototype's count plus
+    317, so it is held out, while ports 2 and 3 must still be admitted at their first
+    checks. Ports 1, 2 and 3 carry the same records, background traffic from cycle
+    0x1030 and two reads, one for a breakpoint on port 2 and one for port 3. Port 0
+    carries traffic of its own."""
+    first = builder.first
+    builder.background(0, first + 0x30, first + 560, 50)
+    builder.background(2, first + 0x30, first + 560, 50)
+    page = builder.page(2)
+    on_port2 = builder.single(2, False, 0x52, page, first + 200)
+    on_port3 = builder.single(2, False, 0x53, page + 0x100, first + 326)
+    pairs = reg.range_writes(2, 0, page, page + 0xFF)
+    pairs += reg.range_writes(3, 0, page + 0x100, page + 0x1FF)
+    pairs += reg.condition_writes(2, 0, writes=False, ranges=1)
+    pairs += reg.condition_writes(3, 0, writes=False, ranges=1)
+    builder.start(pairs)
+    builder.arm(first, [(reg.source(2, 0), 1, 0)])
+    builder.arm(first + 250, [(reg.source(3, 0), 1, 0)])
+    builder.scenario.count_offsets = {1: 317}
+    builder.build(first + 600)
+    same_records(builder, 2, (1, 3))
+
+    def check(results, pod):
+        completes(on_port2, first + 200)
+        completes(on_port3, first + 326)
+        breaks(results, [first + 200, first + 326])
+        expect([item["port"] for item in results["breakpoints"]] == [2, 3], "breakpoint ports")
+        expect(admission_notes(results) == [("admitted", 0, first), ("heldout", 1, first + 317),
+                                            ("admitted", 2, first), ("admitted", 3, first)],
+               f"admission entries {admission_notes(results)}")
+    return check
+
+
+def admit_two_held(builder):
+    """For the links in step: ports 1 and 2 send the count plus 317 and plus 400 and
+    are held out, and port 3 is admitted and breaks at cycle 0x10c8. Ports 1, 2 and 3
+    carry the same records. Port 3's cable is out from cycle 0x112c to 0x1231, and at
+    cycle 0x1209 the host flushes port 0, which resumes 20 cycles later. The held-out
+    port re-checked at cycle 0x1209 is then admitted alone. Held-out ports take their
+    re-checks in turn, and it is port 2's turn, so port 2 is admitted, port 1 stays out
+    and the returning ports 0 and 3 are held out."""
+    first = builder.first
+    flush_cycle = first + 521
+    pull = (3, first + 300, flush_cycle + 40)
+    builder.background(0, first + 0x30, first + 450, 40)
+    builder.background(3, first + 0x30, first + 260, 30)
+    page = builder.page(3)
+    on_port3 = builder.single(3, False, 0x63, page, first + 200)
+    pairs = reg.range_writes(3, 0, page, page + 0xFF)
+    pairs += reg.condition_writes(3, 0, writes=False, ranges=1)
+    builder.start(pairs)
+    builder.arm(first, [(reg.source(3, 0), 1, 0)])
+    builder.at(flush_cycle, [(reg.CONTROL, reg.flush(0))])
+    builder.scenario.count_offsets = {1: 317, 2: 400}
+    builder.scenario.pulls = [pull]
+    builder.scenario.resume = {0: [flush_cycle + 20]}
+    builder.build(first + 600)
+    same_records(builder, 3, (1, 2))
+
+    def check(results, pod):
+        completes(on_port3, first + 200)
+        breaks(results, [first + 200])
+        expected = [("admitted", 0, first), ("heldout", 1, first + 317), ("heldout", 2, first + 400),
+                    ("admitted", 3, first), ("admitted", 2, flush_cycle + 400),
+                    ("heldout", 0, flush_cycle + 20), ("heldout", 3, pull[2] + 1)]
+        expect(admission_notes(results) == expected, f"admission entries {admission_notes(results)}")
+        expect(results["globals"]["RELEASED"] == first + 600 + 400, "released cycle")
+    return check
+
+
 def only_faults(builder, port, allowed):
     """A port marked faulty on purpose breaks the protocol only in the ways allowed."""
     scenario = builder.scenario
@@ -1963,6 +2048,66 @@ def loss_drained_end(builder):
         later = [event for event in pod.ports[1].events.get(hit + 1, []) if event.kind != EV_NONE]
         expect(later, "port 1 has no events in the drained record after the hit")
     return check
+
+
+def loss_order(builder, order=(0, 1, 2, 3), spacing=3, again=0, behind=3):
+    """Random traffic on all four ports with every event kept, the four cables pulled
+    `spacing` cycles apart in the given port order (within about 1 us at 10 MHz), and
+    port `again` pulled once more at the resume point of port `behind`. A breakpoint
+    on port 0 comes once every port has resumed, and the capture runs to c + 4."""
+    first = builder.first
+    pull_at = first + 300
+    for port in range(4):
+        builder.background(port, first + 120, first + 860, 40)
+    page = builder.page(0)
+    target = builder.single(0, False, 0x4C, page, first + 780)
+    pairs = reg.range_writes(0, 0, page, page + 0xFF)
+    pairs += reg.condition_writes(0, 0, writes=False, ranges=1)
+    pairs += [(reg.POST_COUNT, 4)]
+    builder.start(pairs)
+    keep_everything(builder, (8, 8, 8, 8))
+    builder.arm(first, [(reg.source(0, 0), 1, 0)])
+    builder.build(first + 900)
+
+    # The testbench holds the prototype at every resume point until that port has
+    # resynchronized, so the second pull's last good cycle is released long before its
+    # loss is seen.
+    pulls = [(port, pull_at + spacing * index, pull_at + spacing * index + 60)
+             for index, port in enumerate(order)]
+    builder.scenario.pulls = list(pulls)
+    results, _ = builder.predict()
+    resumes = {(entry["port"], entry["cycle"]) for entry in results["log"]
+               if entry["type"] == "resume" and entry["cycle"] > pull_at}
+    held = [cycle for port, cycle in resumes if port == behind]
+    resumed = [cycle for port, cycle in resumes if port == again]
+    expect(len(held) == 1 and len(resumed) == 1 and resumed[0] < held[0],
+           f"port {again} resumes at {resumed}, port {behind} at {held}")
+    repull = (again, held[0], held[0] + 60)
+    builder.scenario.pulls.append(repull)
+
+    def check(results, pod):
+        hit = first_break(results)
+        expect(target.complete_cycle == hit, "breakpoint is not the target read")
+        breaks(results, [hit])
+        records = [int(record, 16) for record in results["trace"]]
+        cycle_of = lambda record: record >> 5 & (1 << 40) - 1
+        every = pulls + [repull]
+        losses = sorted((record >> 3 & 3, cycle_of(record)) for record in records if record & 7 == 7)
+        lost = sorted((port, start - 1) for port, start, _ in every)
+        expect(losses == lost, f"loss records {losses}, pulls {lost}")
+        later = [record for record in records if record & 7 != 7 and cycle_of(record) == held[0] - 1
+                 and record >> 3 & 3 > again]
+        expect(later, f"no record of a port above {again} in cycle {held[0] - 1:#x}")
+        for port in range(4):
+            expect(any(record >> 3 & 3 == port and record & 7 != 7 for record in records),
+                   f"port {port} stores nothing")
+    return check
+
+
+def loss_order_b(builder):
+    """The same with the pulls in the order 0, 3, 1, 2, two cycles apart, and port 0
+    pulled again at port 1's resume point."""
+    return loss_order(builder, order=(0, 3, 1, 2), spacing=2, again=0, behind=1)
 
 
 # release acceptance traffic
@@ -2712,6 +2857,76 @@ def user_random(builder):
     return check
 
 
+# resumes with a write deficit
+
+RESUME_SETTLE = 8
+
+
+def resume_reads(builder, lead=3, read_at=0):
+    """Port 0 alone: `lead` W beats of a write whose AW has not been sent, a cable
+    pull with the prototype held until the port has resynchronized, then a read at
+    hit-enable cycle h + `read_at`, the write at h + 6 with its last beat, and a
+    second read at h + 12. Only the write absorbs the deficit, so both reads hit."""
+    first = builder.first
+    hand = builder.placed(0)
+    base = builder.page(0)
+    pull = (first + 50, first + 119)
+    resume = pull[1] + 1
+    hits_on = resume + RESUME_SETTLE
+    early = [first + 40 + beat for beat in range(lead)]
+    read1 = hand.read(0x05, base, hits_on + read_at, [hits_on + read_at + 3])
+    write = hand.write(0x07, base + 0x100, hits_on + 6, early + [hits_on + 6], hits_on + 9)
+    read2 = hand.read(0x06, base + 0x200, hits_on + 12, [hits_on + 15])
+    builder.scenario.pulls = [(0, *pull)]
+    pairs = [(reg.SETTLE, RESUME_SETTLE)]
+    pairs += reg.condition_writes(0, 0, writes=False)
+    pairs += reg.condition_writes(0, 1, reads=False)
+    builder.start(pairs)
+    builder.arm(first, [(reg.source(0, 0), 2, 0)])
+    builder.build(hits_on + 60)
+
+    def check(results, pod):
+        marks = [(entry["type"], entry["cycle"]) for entry in results["log"]
+                 if entry["port"] == 0 and entry["type"] in ("resume", "hitson")]
+        expect(marks[-2:] == [("resume", resume), ("hitson", hits_on)],
+               f"port 0 resume and hit-enable entries {marks}")
+        reads = [hit["cycle"] for hit in fires(results, 0, 0, count=2)]
+        expect(reads == [read1.complete_cycle, read2.complete_cycle], f"read hits at {reads}")
+        if lead:
+            never(results, 0, 1)
+        else:
+            expect([hit["cycle"] for hit in fires(results, 0, 1, count=1)] == [write.complete_cycle],
+                   "write hit")
+        expect(results["counters"][0]["HITS"] == (2 if lead else 3), "HITS")
+        breaks(results, [read2.complete_cycle])
+        counted = {item["read"]: item["count"] for item in results["latency"] if item["port"] == 0}
+        expect(counted == {0: 1, 1: 2}, f"completions counted {counted}")
+
+        # the quiet bit only on the write's own entries after the resume point
+        for value in (int(entry, 16) for entry in results["history"][0]):
+            cycle, axi_id, quiet = value >> 4 & (1 << 40) - 1, value >> 44 & 0xFF, value >> 52 & 1
+            if cycle >= resume:
+                expect(quiet == (lead > 0 and axi_id == write.id),
+                       f"history entry of ID {axi_id:#x} at {cycle:#x} with quiet bit {quiet}")
+    return check
+
+
+def resume_deficit(builder):
+    """Reads after a resume with a balance of -3, the first read at the hit-enable
+    cycle."""
+    return resume_reads(builder)
+
+
+def resume_deficit_late(builder):
+    """The same with the first read two cycles after the hit-enable cycle."""
+    return resume_reads(builder, read_at=2)
+
+
+def resume_balanced(builder):
+    """The same traffic without the early W beats (balance 0, AWLEN 0)."""
+    return resume_reads(builder, lead=0)
+
+
 SCENARIOS = {
     "ooo_reads": (ooo_reads, 11, FIRST),
     "write_lead": (write_lead, 12, FIRST),
@@ -2731,6 +2946,8 @@ SCENARIOS = {
     "aw_backlog": (aw_backlog, 26, FIRST),
     "pull_after_hit": (pull_after_hit, 27, FIRST),
     "restart_hold": (restart_hold, 28, FIRST),
+    "admit_in_step": (admit_in_step, 47, FIRST),
+    "admit_two_held": (admit_two_held, 48, FIRST),
     "b_before_data": (b_before_data, 29, FIRST),
     "wrap_rebuild": (wrap_rebuild, 30, FIRST),
     "link_resets": (link_resets, 30, FIRST),
@@ -2750,6 +2967,8 @@ SCENARIOS = {
     "loss_two_ports": (loss_two_ports, 38, FIRST),
     "loss_twice": (loss_twice, 40, FIRST),
     "loss_drained_end": (loss_drained_end, 39, FIRST),
+    "loss_order": (loss_order, 56, FIRST),
+    "loss_order_b": (loss_order_b, 59, FIRST),
     "range16_17": (range16_17, 40, FIRST),
     "user_match": (user_match, 41, FIRST),
     "user_wrong_last": (user_wrong_last, 42, FIRST),
@@ -2757,6 +2976,9 @@ SCENARIOS = {
     "user_writes_back_to_back": (user_writes_back_to_back, 44, FIRST),
     "user_random": (user_random, 45, FIRST),
     "user_two_ports": (user_two_ports, 46, FIRST),
+    "resume_deficit": (resume_deficit, 53, FIRST),
+    "resume_deficit_late": (resume_deficit_late, 54, FIRST),
+    "resume_balanced": (resume_balanced, 55, FIRST),
 }
 
 # Wrong expectations that the model itself writes: the scenario's traffic predicted

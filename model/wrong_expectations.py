@@ -149,6 +149,10 @@ TWINS = {
                                "the capture end one cycle before the breakpoint"),
     "loss_drained_end": ("loss_drained_end", "expected.txt", capture_line(lambda c: c + 1),
                          "the capture end one cycle after the breakpoint, in the drained record"),
+    "loss_order": ("loss_order", "expected.txt", TraceSwap(0x1A4),
+                   "port 0's second loss record after port 1's record of the same cycle"),
+    "loss_order_b": ("loss_order_b", "expected.txt", TraceSwap(0x168),
+                     "port 0's second loss record after port 3's record of the same cycle"),
 }
 
 

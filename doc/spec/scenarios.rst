@@ -33,6 +33,10 @@ Files
    * - ``events.txt``
      - generator
      - link faults, trigger inputs and timing values given to the model
+   * - ``counts.txt`` (optional)
+     - generator
+     - ``port offset`` lines (decimal) for transmitters that send the prototype's
+       count plus an offset; the testbench's ``+count_offsetN`` must agree with it
    * - ``expected.txt``
      - model
      - hits, breakpoints, log entries, counters, latency, trace
@@ -272,7 +276,13 @@ Where the other pages leave a choice open, the model behaves as follows.
        the first record, and the hit-enable cycle at the first record plus
        ``SETTLE``
    * - admission
-     - an admitted entry (type 6) is logged at every resume point, with that cycle
+     - every port's records of a cycle are taken to reach the sequencer in one core
+       cycle, so one port is checked a record: first checks lowest port first, then
+       re-checks of held-out ports in turn, with none in the record after an
+       admission; a port that is not checked waits for its next record, and the
+       checked record is not queued. Entries carry the port's own count. An admitted
+       port whose count differs from another admitted port's, or an offset beside a
+       trigger input, is refused as a scenario the model cannot follow
    * - synchronization
      - kind 1 idle frames between the first kind 0 frame and the resume record
        synchronize their IDs with the counts at that point
@@ -414,7 +424,8 @@ Committed scenarios
 -------------------
 
 Every scenario writes ``SETTLE`` as 32 cycles, so the hit-enable cycle after reset
-is 32 cycles after the first record. Every planned hit is on a transaction requested
+is 32 cycles after the first record. The ``resume_*`` scenarios then write 8 before
+their cable pull. Every planned hit is on a transaction requested
 at or after the hit-enable cycle of its port, and an absorbing write that must not
 fire is requested after it too, so that only the absorbed beats keep it quiet.
 
@@ -624,6 +635,24 @@ fire is requested after it too, so that only the absorbed beats keep it quiet.
      - 901
      - random traffic on every port with user fields from a small set, random user
        values and masks, ranges 16 and 17 in random conditions and trace range sets
+   * - ``resume_deficit``, ``resume_deficit_late``, ``resume_balanced``
+     - 189
+     - on port 0, three W beats of a write whose AW is not yet sent, a cable pull
+       with the prototype paused, then reads at the hit-enable cycle (or 2 later) and
+       a write that absorbs the deficit; both reads must hit and only the write is
+       quiet. ``resume_balanced`` has no early beats and gives three hits
+   * - ``admit_in_step``, ``admit_two_held``
+     - 601
+     - all four links on one clock with equal records on ports 1 to 3 at 5 MHz, port
+       1's count 317 ahead (and port 2's 400 ahead in the second), so ports 2 and 3
+       must be admitted while port 1 is held out; the second pulls port 3 and flushes
+       port 0 so that a held-out port's re-check is seen
+   * - ``loss_order``, ``loss_order_b``
+     - 901
+     - random traffic on all four ports with every kind kept, all four cables pulled
+       within 10 cycles and port 0 pulled again at another port's resume point, while
+       the prototype is held; every loss record must follow its port's events of its
+       last good cycle and precede the other ports' records of that cycle
 
 Acceptance traffic
 ------------------

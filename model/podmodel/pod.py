@@ -58,6 +58,7 @@ class PortRun:
         self.losses = 0
         self.overflows = 0
         self.dropping = True
+        self.received = False
         self.resync = None
         self.events = {}       # cycle -> list of PortEvent
         self.resyncs = []
@@ -80,6 +81,9 @@ class Pod:
         self.resume_overrides = {p: sorted(scenario.resume.get(p, [])) for p in range(PORTS)}
         self.hits_on_overrides = {p: sorted(scenario.hits_on.get(p, [])) for p in range(PORTS)}
         self.released = None
+        self.admission = seq.Admission(PORTS)
+        self.offsets = [scenario.count_offsets.get(port, 0) for port in range(PORTS)]
+        self.live_since = [None] * PORTS
         self.capture = Capture(PORTS)
         self.holdoffs = self._assign_holdoffs()
 
@@ -215,6 +219,7 @@ class Pod:
         return None
 
     def _start_resync(self, run, cause, flush_cycle, earliest_resume):
+        self.admission.leave(run.number)
         run.tracker.flush()
         run.dropping = True
         resume = self._take_override(self.resume_overrides, run.number, earliest_resume,
@@ -224,15 +229,18 @@ class Pod:
         run.resyncs.append(run.resync)
 
     def _host_flush(self, run, cycle):
-        self._log(cycle, seq.LogEntry(seq.LOG_FLUSH, port=run.number, cycle=cycle - 1))
+        self._log(cycle, seq.LogEntry(seq.LOG_FLUSH, port=run.number,
+                                      cycle=self._count(run.number, cycle - 1)))
         self._start_resync(run, "flush", cycle, cycle)
 
     def _resume(self, run, cycle):
         resync = run.resync
         tracker = run.tracker
         tracker.resume(run.counts.balance)
-        self._log(cycle, seq.LogEntry(seq.LOG_RESUME, port=run.number, cycle=cycle))
-        self._log(cycle, seq.LogEntry(seq.LOG_ADMITTED, port=run.number, cycle=cycle))
+        self._log(cycle, seq.LogEntry(seq.LOG_RESUME, port=run.number,
+                                      cycle=self._count(run.number, cycle)))
+        self.admission.go_live(run.number, self._count(run.number, cycle))
+        self.live_since[run.number] = cycle
         syncs = self.scenario.syncs.get(run.number, {})
         limit = self._next_flush(run.number, cycle)
         later = 0
@@ -265,7 +273,7 @@ class Pod:
         if link.loss is not None:
             reason, last_good, earliest = link.loss
             run.losses += 1
-            self._log(cycle, seq.LogEntry(seq.LOG_LOSS, port=port, cycle=last_good,
+            self._log(cycle, seq.LogEntry(seq.LOG_LOSS, port=port, cycle=self._count(port, last_good),
                                           reason=reason))
             self.capture.loss(port, last_good, reason)
             self._start_resync(run, "loss", cycle, earliest)
@@ -278,9 +286,11 @@ class Pod:
                 if at == cycle:
                     run.tracker.sync(key[0], key[1], run.counts.outstanding[key[0]][key[1]])
             if cycle == resync.hits_on:
-                self._log(cycle, seq.LogEntry(seq.LOG_HITS_ON, port=port, cycle=cycle))
+                self._log(cycle, seq.LogEntry(seq.LOG_HITS_ON, port=port,
+                                              cycle=self._count(port, cycle)))
 
         events = []
+        run.received = not link.lost
         if not link.lost:
             run.records += 1
             if not run.dropping:
@@ -289,7 +299,8 @@ class Pod:
                 except Overflow as overflow:
                     events = overflow.args[0] if overflow.args else []
                     run.overflows += 1
-                    self._log(cycle, seq.LogEntry(seq.LOG_OVERFLOW, port=port, cycle=cycle))
+                    self._log(cycle, seq.LogEntry(seq.LOG_OVERFLOW, port=port,
+                                                  cycle=self._count(port, cycle)))
                     self._start_resync(run, "overflow", cycle + 1, cycle + 1)
         run.counts.add(record)
         run.events[cycle] = events
@@ -316,6 +327,7 @@ class Pod:
                     for axi_id in range(256):
                         run.tracker.sync(read, axi_id, 0)
                 run.tracker.hits_from = first
+                self.admission.admit(run.number, self._count(run.number, first))
 
         for cycle in range(first, last + 1):
             while position < len(writes) and writes[position][0] <= cycle:
@@ -323,31 +335,71 @@ class Pod:
                 position += 1
             sources = triggers.get(cycle, 0)
             first_event = {}
+            admitted = self.admission.active()
+            port_events = [self._port_cycle(run, cycle, scenario.records[run.number].get(cycle, Record()))
+                           for run in self.ports]
+            self._admission_cycle(cycle)
+            kept = [port for port in admitted if self.ports[port].received]
             for run in self.ports:
-                record = scenario.records[run.number].get(cycle, Record())
-                events = self._port_cycle(run, cycle, record)
-                for event in events:
-                    if event.end_of_cycle and event.trigger:
+                for event in port_events[run.number]:
+                    reaches = run.number in kept
+                    if reaches and event.end_of_cycle and event.trigger:
                         sources |= 1 << seq.PROTOTYPE_TRIGGER
                     for condition in range(8):
                         if not event.hits >> condition & 1:
                             continue
-                        hit = Hit(cycle, run.number, condition, 1 - event.write, event.id,
-                                  event.txn_addr, min(event.latency, 0xFFFF), event.kind)
+                        hit = Hit(self._count(run.number, cycle), run.number, condition,
+                                  1 - event.write, event.id, event.txn_addr,
+                                  min(event.latency, 0xFFFF), event.kind)
                         self.hits.append(hit)
-                        first_event.setdefault(8 * run.number + condition, hit)
-                        sources |= 1 << (8 * run.number + condition)
-            selected = self.sequencer.process(cycle, sources)
-            self.released = cycle
+                        if reaches:
+                            first_event.setdefault(8 * run.number + condition, hit)
+                            sources |= 1 << (8 * run.number + condition)
+            released = self._sequenced_cycle(cycle, kept, triggers)
+            selected = self.sequencer.process(released, sources)
+            self.released = released
             if selected is not None:
-                self._breakpoint(cycle, selected, first_event)
+                self._breakpoint(released, selected, first_event, cycle)
                 if self.capture.capture_end is None:
                     self._check_capture_end(cycle)
                 self.capture.breakpoint(cycle, self.post_count, scenario.capture_end)
             self.capture.end_cycle(cycle)
         self._check_overrides()
 
-    def _breakpoint(self, cycle, selected, first_event):
+    # admission
+
+    def _count(self, port, cycle):
+        """The count that the port's transmitter sends for a global cycle."""
+        return cycle + self.offsets[port]
+
+    def _admission_cycle(self, cycle):
+        """The admission check of one cycle. A port's hits reach the sequencer from the
+        cycle after it is admitted, and still in the cycle of its overflow. A note of
+        a port's first check is ordered at the cycle it went live, as its entry names
+        that record."""
+        counts = {run.number: self._count(run.number, cycle) for run in self.ports
+                  if run.received and not run.dropping}
+        _, notes = self.admission.cycle(counts)
+        for port, entry, first_check in notes:
+            self._log(self.live_since[port] if first_check else cycle, entry)
+
+    def _sequenced_cycle(self, cycle, kept, triggers):
+        """The cycle number the sequencer releases: the count of the admitted ports.
+        Admitted ports with different count offsets, and trigger inputs beside a count
+        offset, are not modeled."""
+        offsets = {self.offsets[port] for port in kept}
+        if len(offsets) > 1:
+            raise ValueError(f"cycle {cycle:#x}: admitted ports {kept} have different count "
+                             "offsets, which the model does not follow")
+        if any(self.offsets) and triggers:
+            raise ValueError("trigger inputs with a count offset are not modeled")
+        released = cycle + (offsets.pop() if offsets else 0)
+        if self.released is not None and released <= self.released:
+            raise ValueError(f"cycle {cycle:#x}: the admitted ports' count {released:#x} is not "
+                             f"newer than the released cycle {self.released:#x}")
+        return released
+
+    def _breakpoint(self, cycle, selected, first_event, key=None):
         """The lowest selected source names the port and condition. A breakpoint on
         trigger sources alone carries them in the reason field instead."""
         self.break_count += 1
@@ -362,7 +414,7 @@ class Pod:
         else:
             entry.reason = selected >> seq.TRIGGER_SOURCE & 0xF
         self.breakpoints.append((source, entry))
-        self._log(cycle, entry)
+        self._log(cycle if key is None else key, entry)
 
     def _check_capture_end(self, cycle):
         """The capture ends at the earlier of c + P and the last cycle the prototype

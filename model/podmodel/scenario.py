@@ -13,6 +13,7 @@ EVENTS_FILE = "events.txt"
 EXPECTED_TEXT = "expected.txt"
 EXPECTED_JSON = "expected.json"
 HISTORY_FILE = "history.txt"
+COUNTS_FILE = "counts.txt"
 EVENT_KEYWORDS = ("pull", "reset", "biterror", "resume", "hitson", "sync", "trigger", "capture",
                   "holdoff")
 HOLDOFF_WALK = 136         # events a walk that finds the fill engine idle can hold off
@@ -50,6 +51,7 @@ class Scenario:
     triggers: list = field(default_factory=list)      # (input, cycle)
     capture_end: int = None
     holdoffs: list = field(default_factory=list)      # (port, cycle, event, count)
+    count_offsets: dict = field(default_factory=dict)  # port -> count sent minus global count
 
     # link events, cycle by cycle
 
@@ -190,6 +192,19 @@ def read_scenario(folder):
             if b >= 512:
                 raise ScenarioError(f"{path}:{number}: pair {b}")
             scenario.syncs.setdefault(a, {})[(b >> 8, b & 0xFF)] = c
+
+    # Optional: ports whose transmitters send the prototype's count plus an offset,
+    # one "port offset" line each, in decimal.
+    path = os.path.join(folder, COUNTS_FILE)
+    if os.path.exists(path):
+        for number, tokens in _data_lines(path):
+            try:
+                port, offset = (int(token, 10) for token in tokens)
+            except ValueError:
+                raise ScenarioError(f"{path}:{number}: expected a port and a decimal offset") from None
+            if not 0 <= port < PORTS or port in scenario.count_offsets:
+                raise ScenarioError(f"{path}:{number}: port {port}")
+            scenario.count_offsets[port] = offset
     scenario.validate()
     return scenario
 
@@ -235,6 +250,10 @@ def write_scenario(folder, scenario, header):
     for port, cycle, position, count in scenario.holdoffs:
         lines.append(f"holdoff {port:x} {cycle:010x} {position:x} {count:x}\n")
     _write(os.path.join(folder, EVENTS_FILE), lines)
+
+    if scenario.count_offsets:
+        lines = [comment] + [f"{port} {offset}\n" for port, offset in sorted(scenario.count_offsets.items())]
+        _write(os.path.join(folder, COUNTS_FILE), lines)
 
 
 def _write(path, lines):

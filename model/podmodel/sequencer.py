@@ -103,3 +103,83 @@ class Sequencer:
         self.active += 1
         self.previous = cycle
         return None
+
+
+ADMIT_WINDOW = 64
+
+
+class Admission:
+    """Which ports the sequencer takes hits from. The ports' records of one cycle are
+    taken to reach the sequencer in one core cycle, as they do with the links in step,
+    so one port is checked a cycle. A port's first check goes ahead of any re-check,
+    lowest port first, and held-out ports take their re-checks in turn, starting after
+    the port re-checked last. A port that is not checked waits for its next record."""
+
+    def __init__(self, ports):
+        self.ports = ports
+        self.live = [False] * ports
+        self.admitted = [False] * ports
+        self.held_out = [False] * ports
+        self.first = [0] * ports
+        self.delivered = [0] * ports
+        self.recheck_next = 0
+
+    def go_live(self, port, count):
+        """count is the port's count in its first record from now on."""
+        self.live[port] = True
+        self.admitted[port] = False
+        self.held_out[port] = False
+        self.first[port] = count
+
+    def admit(self, port, count):
+        """A port taken as admitted from the start, without a check or a note."""
+        self.go_live(port, count)
+        self.admitted[port] = True
+        self.delivered[port] = count
+
+    def leave(self, port):
+        self.live[port] = False
+        self.admitted[port] = False
+        self.held_out[port] = False
+
+    def active(self):
+        return [port for port in range(self.ports) if self.live[port] and self.admitted[port]]
+
+    def cycle(self, counts):
+        """One cycle's records, `counts` giving each port that sent one its count.
+        Returns the ports whose records reach the sequencer, which are those admitted
+        before this cycle, and the log notes as (port, entry, first check)."""
+        kept = [port for port in self.active() if port in counts]
+        candidates = [port for port in range(self.ports)
+                      if port in counts and self.live[port] and not self.admitted[port]]
+        first_checks = [port for port in candidates if not self.held_out[port]]
+        if first_checks:
+            port = first_checks[0]
+        elif candidates:
+            order = [(self.recheck_next + k) % self.ports for k in range(self.ports)]
+            port = next(number for number in order if number in candidates)
+        else:
+            port = None
+
+        notes = []
+        if port is not None:
+            active = self.active()
+            count = counts[port]
+            # the newest count delivered before this cycle, within the window either way
+            newest = max((self.delivered[number] for number in active), default=None)
+            recheck = self.held_out[port]
+            if newest is None or abs(count - newest) <= ADMIT_WINDOW:
+                cycle = count if recheck else self.first[port]
+                notes.append((port, LogEntry(LOG_ADMITTED, port=port, cycle=cycle), not recheck))
+                self.admitted[port] = True
+                self.held_out[port] = False
+                self.delivered[port] = count
+            elif not recheck:
+                notes.append((port, LogEntry(LOG_HELD_OUT, port=port, cycle=self.first[port]), True))
+                self.held_out[port] = True
+            if recheck:
+                self.recheck_next = (port + 1) % self.ports
+
+        for number in kept:
+            self.delivered[number] = counts[number]
+        return kept, notes

@@ -76,6 +76,12 @@ module link_tx
     for (int i = 0; i < 512; i++) outstanding[i] = 0;
   end
 
+  // +count_offsetN=K makes port N send the prototype's count plus K
+  initial begin
+    longint offset;
+    if ($value$plusargs($sformatf("count_offset%0d=%%d", PORT), offset)) cycle_offset = -offset;
+  end
+
   task automatic set_record(longint cycle, bit [319:0] payload);
     longint index;
     if (records.size() == 0) record_base = cycle;

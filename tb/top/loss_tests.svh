@@ -10,14 +10,68 @@
   int  fifo_bound     = -1;
   bit  past_end_check = 0;
 
+  // +order_checks checks the ring read back for cycle and port order around every loss
+  // record, and +order_swap=N exchanges ring records N and N + 1 for that check alone.
+  bit  order_checks   = 0;
+  int  order_swap     = -1;
+
   task automatic loss_settings();
     loss_checks    = $test$plusargs("loss_checks");
     past_end_check = $test$plusargs("past_end_check");
+    order_checks   = $test$plusargs("order_checks");
+    void'($value$plusargs("order_swap=%d", order_swap));
     void'($value$plusargs("live_bound=%d", live_bound));
     void'($value$plusargs("record_bound=%d", record_bound));
     void'($value$plusargs("head_bound=%d", head_bound));
     void'($value$plusargs("hold_bound=%d", hold_bound));
     void'($value$plusargs("fifo_bound=%d", fifo_bound));
+  endtask
+
+  // Every record of the ring must sort after the one before it by cycle, then port, with
+  // a port's loss record after its other records of the same cycle. The model's order is
+  // not used here, so a wrong expectation cannot hide a record out of place.
+  function automatic bit [42:0] order_key(input bit [127:0] record);
+    order_key = {record[44:5], record[4:3], record[2:0] == 3'd7};
+  endfunction
+
+  // ring position i as the order check reads it, with +order_swap applied
+  function automatic int order_position(input int i);
+    if (order_swap >= 0 && order_swap + 1 < ring_records.size()) begin
+      if (i == order_swap) return order_swap + 1;
+      if (i == order_swap + 1) return order_swap;
+    end
+    return i;
+  endfunction
+
+  task automatic order_finish();
+    bit [127:0] record;
+    bit [127:0] previous;
+    int expected_losses = 0;
+    int losses = 0;
+    int misplaced = 0;
+    if (!order_checks) return;
+    foreach (expected_trace[i]) begin
+      record = expected_trace[i];
+      expected_losses += record[2:0] == 3'd7;
+    end
+
+    for (int i = 0; i < ring_records.size(); i++) begin
+      record = ring_records[order_position(i)];
+      losses += record[2:0] == 3'd7;
+      if (i > 0 && order_key(previous) > order_key(record)) begin
+        misplaced++;
+        if (misplaced <= SHOWN)
+          $display("  order    trace record %06h (%s) follows %06h (%s)", i, trace_fields(record), i - 1,
+                   trace_fields(previous));
+      end
+      previous = record;
+    end
+    $display("order: %0d records read, %0d loss records, %0d out of order", ring_records.size(), losses,
+             misplaced);
+    check(expected_losses > 0 && losses == expected_losses,
+          $sformatf("trace order: %0d loss records in the ring, the model has %0d", losses, expected_losses));
+    check(misplaced == 0, $sformatf("trace order: %0d of %0d records out of cycle and port order", misplaced,
+                                    ring_records.size()));
   endtask
 
   // ports with a link event in the scenario
@@ -155,6 +209,7 @@
     bit grew;
     longint normal_cycle, held_cycle;
 
+    order_finish();
     for (int port = 0; port < 4; port++)
       $display("loss: port %0d trace FIFO peak %0d of %0d places, %0d losses, %0d loss records written",
                port, trace_fill_peak[port], TRACE_FIFO_PLACES, lost_at[port].size(), record_at[port].size());
@@ -262,6 +317,7 @@
   endtask
 `else
   task automatic loss_finish();
+    order_finish();
     if (loss_checks) check(0, "loss probes compiled in (+define+POD_PROBES)");
   endtask
 `endif

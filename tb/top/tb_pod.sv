@@ -457,7 +457,7 @@ module tb_pod;
   end
 
   // +version=00010000 runs the list against the release 1 RTL
-  bit [31:0] expected_version = 32'h0002_0001;
+  bit [31:0] expected_version = 32'h0002_0002;
   initial void'($value$plusargs("version=%h", expected_version));
 
   // power-up: the pod answers, its PLLs lock and every link locks
@@ -719,6 +719,8 @@ module tb_pod;
   `include "reset_tests.svh"
   `include "rate_checks.svh"
   `include "flash_tests.svh"
+  `include "admission_tests.svh"
+  `include "resume_tests.svh"
 `ifdef HOST_BRIDGE
   `include "host_bridge.svh"
 `endif
@@ -785,6 +787,7 @@ module tb_pod;
     readout_settings();
     user_settings();
     skew_settings();
+    resume_settings();
     if ($value$plusargs("usb_stalls=%d", stalls)) begin
       host.usb.rx_stall_percent = stalls;
       host.usb.tx_stall_percent = stalls;
