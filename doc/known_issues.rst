@@ -467,6 +467,43 @@ Design weaknesses
        IDCODE names the die, not the board, so an LFE5U-85F image built for other pins
        is written too. Random bytes and an LFE5U-45F IDCODE (``41 11 20 43``) were
        refused with exit 7 on the fake pod before any connection was opened
+   * - a trace restart after a partial readout
+     - the restart never takes effect. The SDRAM reader waits in ``READ_PUSH`` for room
+       in the full readout FIFO, and the restart marker waits for the reader to be
+       idle, so ``TRACE_STATUS`` stays at 0x7 and the merge runs on into a full trace
+       FIFO. Seen in a trace unit sweep with a partial read before the restart (run
+       record Trace status lag). Whether a later stop and a read to the end free it
+       was not tried; it is outside this release's changes and not mended
+   * - a host trace stop while a restart is pending
+     - the merge takes a stop only while it runs, so a stop that arrives in the 2 to 14
+       core cycles in which it is stopped with a restart pending is dropped and the new
+       capture runs on. Seen 851 times in the same sweep
+   * - ``TRACE_STATUS`` after a stop and a restart close together
+     - bit 2 can rise again after bit 1 is back at 1, and a stop that follows a stop
+       and restart pair can show bit 2 with the earlier capture's ``TRACE_STORED``
+       before its own state arrives. The lag bound of the interface holds; a host that
+       issues such pairs must wait it out
+   * - the trace order at a loss when the next cycle is released by its deadline
+     - the merge keeps a loss record ahead of other ports' records of its last good
+       cycle ``X`` because ``X + 1`` waits for ``port_live`` to fall. When ``X + 1``
+       is released by its deadline instead, the order rests on the ``loss_open`` hold,
+       which the Trace design notes argue holds for a port that delivered within its
+       deadline. No test releases ``X + 1`` by deadline during a drain (the trace unit
+       bench has no deadline, and the top-level drains finish first), and a port that
+       was already late is not covered by the argument
+   * - admitted ports whose counts differ by more than a few cycles
+     - by reasoning, not run: the window admits a port within 64 cycles of the newest,
+       but a port more than about 4 cycles behind at 5 MHz (the 960 ns deadline) makes
+       every cycle wait for its deadline and its summaries arrive late
+   * - the user fill's reset-walk check in simulation
+     - with ``+verilator+rand+reset+2 +verilator+seed+2`` every top-level run stops at
+       1,340 ns on the assertion in ``user_fill`` (settings bus busy during the reset
+       walk). The check samples at the first ``clk_core`` edge, while ``rst_host_n`` is
+       still low and the registers still hold their random start values, before the
+       reset has acted; on the device those flops start at their reset values, and the
+       check is left out of synthesis. Guarding the check with ``rst_n`` removes it
+       (seed 2 then passes ``reorder`` and ``windows`` in a clone); the change was not
+       made in this release, whose lists run on Verilator seed 1
 
 Missing tests
 -------------
@@ -596,6 +633,39 @@ Missing tests
      - the test plants an exception in ``Pod.resynchronize``. Python also exits with 1
        on an exception that nothing catches, so the test cannot tell a handled package
        fault from an unhandled one
+   * - the readout hang at full size
+     - the trace unit bench shows the read of word 0 after the last word of a full ring
+       with the 2,048-record ring only (``readout``); a full 4,194,304-record ring and
+       a block read ending at word 16,777,215 were not simulated
+   * - a trace stop with the prototype halted
+     - a cycle's records now leave once a later cycle is released, so a trace stop
+       leaves out the newest released cycle (Interface, Trace). No test reads the trace
+       after a host stop without a breakpoint, so that behaviour is stated, not run
+   * - the loss order with a pull inside a running frame
+     - ``loss_order`` and ``loss_order_b`` fail on the old merge only where a cable is
+       pulled while the testbench holds the prototype between two cycles. With pulls
+       inside running frames at 10 MHz the last good cycle was released 3 to 13 core
+       cycles after ``rx_lost`` in this testbench, and those losses kept their place on
+       the old merge too. The trace unit case ``loss_order`` covers the late loss
+       (``loss_valid`` 24 to 44 core cycles after the release)
+   * - admission with links apart
+     - the model takes every port's records of a cycle to reach the sequencer in one
+       core cycle, so it can follow the admission order only with the links in step
+       (``+links_in_step``, equal skews). With links apart the pod can check several
+       ports in one record's time, and the model's results for held-out ports and for
+       hits in the first records after a port goes live could differ. The model
+       refuses admitted ports with different count offsets and an offset beside a
+       trigger input
+   * - ``admit_in_step`` needs equal records on ports 1 to 3
+     - a record that carries events delays its port's summary, so with other traffic
+       on ports 2 and 3 the old sequencer checked them alone and admitted them. The
+       test gives ports 1 to 3 copies of the same records so that the summaries meet
+   * - module declarations in the hierarchy check
+     - ``flow/hierarchy.py`` finds ``module`` declarations with a pattern, without the
+       preprocessor, so a module under an inactive ``ifdef`` would be reported unused
+       and one declared through a macro would be missed. It checks the synthesis view
+       (``SYNTHESIS`` defined) only. The device model ``DELAYF`` is listed but used by
+       nothing; it is not project RTL and is not counted
 
 Simulation transport
 --------------------
