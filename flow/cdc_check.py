@@ -20,6 +20,7 @@ PLL_CONTROLS = ('RST', 'STDBY', 'PHASESEL0', 'PHASESEL1', 'PHASEDIR', 'PHASESTEP
                 'PHASELOADREG', 'PLLWAKESYNC', 'ENCLKOP', 'ENCLKOS', 'ENCLKOS2', 'ENCLKOS3')
 INPUT_GEARING = ('IDDRX1F', 'IDDRX2F', 'IDDR71B', 'IDDRX2DQA')
 OUTPUT_GEARING = ('ODDRX1F', 'ODDRX2F', 'ODDR71B')
+GEARING_PINS = {'RST': 'LSR', 'ALIGNWD': 'SLIP'}
 PASS_THROUGH = {'DELAYG': {'Z': ['A']}, 'DELAYF': {'Z': ['A']}, 'INV': {'Z': ['A']},
                 'PFUMX': {'Z': ['ALUT', 'BLUT', 'C0']}, 'L6MUX21': {'Z': ['D0', 'D1', 'SD']}}
 
@@ -75,15 +76,29 @@ class Waivers:
                 continue
             fields = text.split(None, 3)
             kind = fields[0]
-            if kind in ('static', 'gray', 'phase') and len(fields) >= 3:
+            edges = 1
+            if len(fields) >= 3 and fields[2].startswith('edges='):
+                if kind != 'static':
+                    raise CheckError(f'{path}:{number}: edges= is only for static lines, got: {text}')
+                value = fields[2][len('edges='):]
+                if not re.fullmatch(r'[0-9]+', value) or int(value) < 1:
+                    raise CheckError(f'{path}:{number}: edges= takes a positive whole number of '
+                                     f'capture periods, got: {fields[2]}')
+                edges = int(value)
+                fields = [fields[0], fields[1]] + text.split(None, 3)[3:]
+            if kind == 'static' and len(fields) >= 3:
+                reason = ' '.join(fields[2:])
+                self.static.append((number, fields[1], glob(fields[1]), reason, edges))
+            elif kind in ('gray', 'phase') and len(fields) >= 3:
                 reason = ' '.join(fields[2:])
                 entry = (number, fields[1], glob(fields[1]), reason)
-                {'static': self.static, 'gray': self.gray, 'phase': self.phase}[kind].append(entry)
+                {'gray': self.gray, 'phase': self.phase}[kind].append(entry)
             elif kind == 'input' and len(fields) == 4:
                 self.inputs.append((number, fields[1], glob(fields[1]), fields[2], fields[3]))
             else:
-                raise CheckError(f'{path}:{number}: expected "static|gray|phase <net> <reason>" '
-                                 f'or "input <pin> <clock> <reason>", got: {text}')
+                raise CheckError(f'{path}:{number}: expected "static <net> [edges=N] <reason>", '
+                                 '"gray|phase <net> <reason>" or "input <pin> <clock> <reason>", '
+                                 f'got: {text}')
 
     def match(self, entries, names):
         for entry in entries:
@@ -281,6 +296,7 @@ class Analysis:
         self.shared = {}
         self.notes = []
         self.unclocked = defaultdict(int)
+        self.groups = []
 
     # clock tracing
 
@@ -553,7 +569,8 @@ class Analysis:
 
     def run(self):
         crossings = []
-        for capture in self.captures():
+        self.groups = self.captures()
+        for capture in self.groups:
             data = self.pin_cone(capture.cell, capture.data) | set(capture.contents)
             reset = self.pin_cone(capture.cell, capture.reset)
             crossing = self.classify(capture, data, reset=False)
@@ -590,6 +607,7 @@ class Analysis:
         if entry:
             crossing['kind'] = 'static'
             crossing['reason'] = entry[3]
+            crossing['waivers'] = {source: entry for source in foreign}
             return crossing
         covered = self.static_cover(capture, capture.reset if reset else capture.data)
         waived = [covered[source] for source in foreign if source in covered]
@@ -598,6 +616,8 @@ class Analysis:
             if waived:
                 crossing['kind'] = 'static'
                 crossing['reason'] = waived[0][3]
+                crossing['waivers'] = {source: covered[source] for source in foreign
+                                       if source in covered}
             else:
                 crossing['kind'] = 'fifo'
             return crossing
@@ -811,6 +831,30 @@ class RoutedDesign:
         self.clock_to_out = {}
         for instance, pin, _, output, delay in self.graph.launches:
             self.clock_to_out[(instance, output)] = delay
+        self.driver_names = None
+
+    def home(self, netlist, cell):
+        """Routed cell of a synthesized one; nextpnr renames gearing cells after their pin."""
+        if cell in self.cells:
+            return cell
+        if self.driver_names is None:
+            self.driver_names = {}
+            for name, info in self.cells.items():
+                directions = info.get('port_directions', {})
+                for port, bits in info.get('connections', {}).items():
+                    if directions.get(port) == 'output':
+                        for bit in bits:
+                            for label in self.bit_names.get(bit, []):
+                                self.driver_names[label] = name
+        info = netlist.cells[cell]
+        for port, bits in info.get('connections', {}).items():
+            if info.get('port_directions', {}).get(port) != 'output':
+                continue
+            for bit in bits:
+                for label in netlist.names(bit):
+                    if label in self.driver_names:
+                        return self.driver_names[label]
+        raise CheckError(f'{cell} is not in the routed netlist and no routed cell drives its outputs')
 
     def period(self, cell, pin):
         """Constrained period in ns of the clock at a routed cell pin."""
@@ -840,8 +884,75 @@ class RoutedDesign:
         return clock_to_out[0] + shortest, clock_to_out[1] + longest
 
 
-def bound(crossings, routed, netlist):
-    """Routed first-stage delays and Gray bus skews, against the clock periods."""
+def routed_capture(capture, reset, routed, netlist):
+    """Routed cell, capture pins and clock pin of a capture group."""
+    ports = capture.reset if reset else capture.data
+    if capture.celltype == 'TRELLIS_FF':
+        pins = [pin for port in ports for pin in (['DI', 'M'] if port == 'DI' else [port])]
+        return capture.cell, pins, 'CLK'
+    if capture.celltype in INPUT_GEARING:
+        return routed.home(netlist, capture.cell), [GEARING_PINS.get(port, port) for port in ports], 'CLK'
+    if capture.celltype in ('ECLKSYNCB', 'CLKDIVF'):
+        return capture.cell, list(ports), capture.clock_pin
+    raise CheckError(f'static crossing into {capture.celltype} {capture.cell}: the check has no '
+                     'routed model of this cell type')
+
+
+def edge_period(analysis, routed, netlist, domain):
+    """Period of an edge clock, which nextpnr does not time, from the CLKDIVF it feeds:
+    the divided clock's constraint over the divider ratio."""
+    for cell, info in netlist.cells.items():
+        if info['type'] != 'CLKDIVF' or analysis.cell_domain(cell, 'CLKI') is not domain:
+            continue
+        divided = analysis.domains.get((cell, 'CDIVX'))
+        registers = [group.cell for group in analysis.groups
+                     if group.domain is divided and group.celltype == 'TRELLIS_FF'
+                     and group.cell in routed.cells]
+        if not registers:
+            continue
+        text = netlist.param(cell, 'DIV', '2.0')
+        try:
+            ratio = float(text)
+        except ValueError:
+            raise CheckError(f'{cell}: cannot read DIV "{text}"')
+        return routed.period(registers[0], 'CLK') / ratio
+    raise CheckError(f'no constrained clock gives the period of {domain.name}')
+
+
+def static_bounds(crossings, routed, netlist, analysis):
+    """Routed delays of waived static crossings, against edges= capture periods."""
+    rows = []
+    unrouted = []
+    periods = {}
+    for crossing in crossings:
+        if crossing['kind'] != 'static':
+            continue
+        capture = crossing['capture']
+        launches = [source for source in crossing['sources'] if source.kind != 'ram']
+        unrouted += [(source, capture) for source in launches if source.kind != 'flop']
+        flops = [source for source in launches if source.kind == 'flop']
+        if not flops:
+            continue
+        cell, pins, clock_pin = routed_capture(capture, crossing['reset'], routed, netlist)
+        if capture.celltype in ('ECLKSYNCB', 'CLKDIVF'):
+            if capture.domain.key not in periods:
+                try:
+                    periods[capture.domain.key] = routed.period(cell, clock_pin)
+                except CheckError:
+                    periods[capture.domain.key] = edge_period(analysis, routed, netlist, capture.domain)
+            period = periods[capture.domain.key]
+        else:
+            period = routed.period(cell, clock_pin)
+        for source in flops:
+            edges = crossing['waivers'][source][4]
+            _, high = routed.delay(source.cell, cell, pins)
+            rows.append({'crossing': crossing, 'source': source, 'max': high, 'edges': edges,
+                         'limit': edges * period, 'ok': high / 1000.0 <= edges * period})
+    return rows, unrouted
+
+
+def bound(crossings, routed, netlist, analysis):
+    """Routed first-stage delays, Gray bus skews and static crossings, against the clock periods."""
     # nextpnr moves pin registers into the I/O cells, so those may be missing; any
     # other difference means the two netlists do not belong together
     synthesized = set(name for name, cell in netlist.cells.items() if cell['type'] == 'TRELLIS_FF')
@@ -898,7 +1009,8 @@ def bound(crossings, routed, netlist):
         skews.append({'bus': bus, 'to': domain, 'from': members[0]['source'].domain.name,
                       'bits': len(members), 'skew': skew, 'limit': limit,
                       'ok': skew / 1000.0 <= limit})
-    return rows, skews
+    statics, unrouted = static_bounds(crossings, routed, netlist, analysis)
+    return rows, skews, statics, unrouted
 
 
 # report
@@ -952,7 +1064,7 @@ def markdown(analysis, crossings, bounds, netlist_path):
         lines += ['## Failing crossings', ''] + table(['Launch', 'Capture', 'Fault'], rows) + ['']
 
     if bounds is not None:
-        rows_bound, skews = bounds
+        rows_bound, skews, statics, unrouted = bounds
         rows = []
         for row in sorted(rows_bound, key=lambda item: -item['max']):
             crossing = row['crossing']
@@ -971,6 +1083,17 @@ def markdown(analysis, crossings, bounds, netlist_path):
                   'Skew is the latest bit arrival minus the earliest, in ns, against the period '
                   'of the faster clock.', ''] + \
             table(['Bus', 'From', 'To', 'Bits', 'Skew', 'Limit', 'Result'], rows) + ['']
+        rows = []
+        for row in sorted(statics, key=lambda item: -item['max']):
+            crossing = row['crossing']
+            rows.append([f"`{row['source'].label}`", f"`{crossing['capture'].cell}`",
+                         f"`{crossing['capture'].domain.name}`", f"{row['max'] / 1000:.3f}",
+                         f"{row['limit']:.3f}", 'pass' if row['ok'] else 'FAIL'])
+        lines += ['## Routed static crossings', '',
+                  'Delay is the launch clock-to-out plus the longest routed path to the capture '
+                  'pins (data and clock enable, or the reset pin), in ns, against as many capture '
+                  'clock periods as the waiver line\'s edges= field gives (one without it).', ''] + \
+            table(['Launch', 'Capture', 'Capture clock', 'Delay', 'Limit', 'Result'], rows) + ['']
 
     # limits
     notes = ['Pad-side inputs of I/O registers (IDDRX2F data) are source-synchronous and are '
@@ -984,7 +1107,16 @@ def markdown(analysis, crossings, bounds, netlist_path):
              'word stable while it is read is left to the FIFO design and its tests.',
              'A fixed-phase crossing is bounded on its setup side only, without the capture '
              "register's setup time or the skew between the two clock trees; its launch edge "
-             'comes after the capture edge before it, so a wire of any length meets hold.']
+             'comes after the capture edge before it, so a wire of any length meets hold.',
+             "Static crossings, like first stages, are bounded without the capture register's "
+             'setup time or clock tree skew, and their edges= counts are taken from the waiver '
+             'file, not proved here.']
+    if bounds is not None:
+        origins = {'pin': 'a pin', 'async': 'a PLL lock output', 'io': 'an I/O register',
+                   'bram': 'a block RAM output', 'clock': 'a clock net'}
+        for source, capture in sorted(set(bounds[3]), key=lambda item: (item[1].cell, item[0].label)):
+            notes.append(f'Static crossing from `{source.label}` ({origins.get(source.kind, source.kind)}) '
+                         f'into `{capture.cell}` has no launching register and gets no routed bound.')
     notes += analysis.notes
     for celltype, count in sorted(analysis.unclocked.items()):
         notes.append(f'{count} {celltype} cell(s) have a constant clock and are skipped.')
@@ -1016,7 +1148,7 @@ def main():
         crossings = analysis.run()
         bounds = None
         if args.routed:
-            bounds = bound(crossings, RoutedDesign(args.routed, args.sdf, args.report), netlist)
+            bounds = bound(crossings, RoutedDesign(args.routed, args.sdf, args.report), netlist, analysis)
     except CheckError as error:
         print(f'cdc: {error}', file=sys.stderr)
         return 2
@@ -1031,6 +1163,7 @@ def main():
     if bounds is not None:
         faults += sum(1 for row in bounds[0] if not row['ok'])
         faults += sum(1 for skew in bounds[1] if not skew['ok'])
+        faults += sum(1 for row in bounds[2] if not row['ok'])
     if faults:
         print(f'cdc: FAIL, {faults} fault(s)', file=sys.stderr)
         return 1

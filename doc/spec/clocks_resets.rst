@@ -271,14 +271,18 @@ synthesized flip-flop of the same name.
 Clock crossings
 ---------------
 
-Every crossing below is checked by ``make cdc`` on the routed netlist and SDF, with the
-first stage of each synchronizer and the skew of each Gray bus bounded by the routed
-delays. The ``clk_dq7`` crossing is declared in ``flow/cdc_waivers.txt`` as a fixed-phase
-crossing, and the check works its window from the PLL settings in the netlist (43
-eighths of a VCO period, 7.167 ns) and fails if the two clocks are not outputs of one
-PLL with one divider or if the routed path is longer than the window. The release run's figures (seed 2) are in the run record Clock crossings of the
-release run: the longest first-stage path is 6.81 ns against 8.0 ns (``por_n`` into a
-link clock's reset synchronizer) and the largest Gray bus skew 0.59 ns.
+Every crossing below is checked by ``make cdc`` on the routed netlist and SDF, with
+the first stage of each synchronizer, the skew of each Gray bus and the path of each
+static crossing bounded by the routed delays. The ``clk_dq7`` crossing is declared in
+``flow/cdc_waivers.txt`` as a fixed-phase crossing, and the check works its window
+from the PLL settings in the netlist (43 eighths of a VCO period, 7.167 ns) and fails
+if the two clocks are not outputs of one PLL with one divider or if the routed path is
+longer than the window. The release run's figures (seed 2) are in the run record Clock
+crossings of the release run: the longest first-stage path is 6.81 ns against 8.0 ns
+(``por_n`` into a link clock's reset synchronizer) and the largest Gray bus skew 0.59
+ns. That run predates the bound on static crossings; their routed figures are in the
+release 2.2 record (section Clock crossings), where the longest is 2.518 ns against
+4 ns (``eclk_stop`` into an edge clock sync, seed 3).
 
 .. list-table::
    :header-rows: 1
@@ -290,22 +294,28 @@ link clock's reset synchronizer) and the largest Gray bus skew 0.59 ns.
      - ``clk_core``
      - record FIFO with Gray pointers; lock and loss as two-flop synchronized levels;
        overflow as a marker inside the FIFO; the loss record (last good cycle and
-       reason) as static data sampled after the receiver has frozen it
+       reason) as static data, sampled in ``RUN`` two core edges after the loss
+       level's first synchronizer stage
    * - ``clk_core``
      - ``sclk_N``
      - reset with synchronized release; alignment slip by toggle handshake; resync
-       mode and hold as two-flop synchronized levels
+       mode and hold as two-flop synchronized levels; the ``IDDRX2F`` reset
+       (``divider_reset``) as a static control
    * - ``clk_core``
      - ``ECLKSYNCB``, ``CLKDIVF``
-     - static controls held through the start-up sequence
+     - static controls, each level held for at least 8 core cycles by the start-up
+       sequence and the loss handling
    * - ``clk_core``
      - ``clk_sdram``
-     - trace FIFO with Gray pointers; control by handshake; ``rst_core`` into the
-       FIFO's read side through a two-flop synchronizer and two more flops
+     - trace FIFO with Gray pointers; the readout start word as static data under a
+       toggle handshake; ``rst_core`` into the FIFO's read side through a two-flop
+       synchronizer and two more flops
    * - ``clk_sdram``
      - ``clk_core``
-     - readout FIFO with Gray pointers; ``rst_sdram`` into the FIFO's read side
-       through a two-flop synchronizer and two more flops
+     - readout FIFO with Gray pointers; ready and stopped as two-flop synchronized
+       levels; the ring status snapshot as static data under a toggle handshake;
+       ``rst_sdram`` into the FIFO's read side through a two-flop synchronizer and two
+       more flops
    * - ``clk_dq7``
      - ``clk_sdram``
      - DQ7's read bit into the read buffer without a synchronizer, because both are
@@ -335,3 +345,57 @@ link clock's reset synchronizer) and the largest Gray bus skew 0.59 ns.
 Every Gray-coded pointer bus is bounded in the routed design: the skew between its
 bits must stay under one period of the faster of its two clocks. The flow reports
 these paths from the routed netlist, because nextpnr does not honour false paths.
+
+A static crossing has no synchronizer of its own. Its bus is safe only if it settles
+before the handshake that guards it lets the capture register load it, so the check
+bounds the launch clock-to-out plus the longest routed path to the capture pins by a
+whole number of capture periods. That number counts the capture edges from the launch
+to the earliest load, taking the guarding synchronizer's first stage to catch the
+toggle on the first capture edge after the launch. For example, the start word
+(``request_word``) is launched on the core edge that toggles ``request_level``.
+``request_sync``'s first stage may take the toggle on the next ``clk_sdram`` edge and
+its second stage one edge later, and ``start_word`` loads on the edge after that, so
+the word has two ``clk_sdram`` periods (16 ns). Where the handshake gives no more, the
+limit is one capture period.
+
+.. list-table:: Static crossings
+   :header-rows: 1
+
+   * - Net
+     - Capture
+     - Load after the first synchronizer stage
+     - Limit
+   * - ``request_word``
+     - ``start_word`` in the SDRAM engine (``clk_sdram``)
+     - two edges
+     - 2 periods, 16 ns
+   * - ``snap_sdram``
+     - ``snap_core`` (``clk_core``)
+     - two edges
+     - 2 periods, 26.667 ns
+   * - receiver ``loss_reason``
+     - manager ``reason`` (``clk_core``)
+     - two edges
+     - 2 periods, 26.667 ns
+   * - receiver ``last_good``, ``have_good``
+     - manager ``loss_cycle``, ``loss_have_good`` (``clk_core``)
+     - two edges, but the receiver may move them one ``sclk`` cycle after its loss
+       level, which leaves 18.667 ns
+     - 1 period, 13.333 ns
+   * - ``eclk_stop``
+     - ``ECLKSYNCB`` ``STOP`` (``linkN_clk``)
+     - no handshake, each level lasts at least 8 core cycles
+     - 1 period, 4 ns
+   * - ``divider_reset``
+     - ``CLKDIVF`` ``RST`` (``linkN_clk``), ``IDDRX2F`` reset (``sclk_N``)
+     - no handshake, each level lasts at least 8 core cycles
+     - 1 period, 4 ns and 8 ns
+
+``eclk_stop`` also rises in ``RUN`` on a loss, when the link may still be running. By
+then the receiver has latched its loss and commits nothing after the record it had
+already passed, or the link clock has been still for 16 core cycles. ``divider_reset``
+is set in ``RESTART`` and released on the same core edge as ``eclk_stop`` at its end,
+so the divider can leave reset while the edge clock restarts. The link reset is
+asserted from the first ``RESTART`` edge to the end of ``START_CLOCK``, and the divider
+is reset again with the edge clock stopped before the link reset is released. The
+reason for each static crossing is given on its line of ``flow/cdc_waivers.txt``.

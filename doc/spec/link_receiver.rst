@@ -356,9 +356,11 @@ Loss handling
 A loss is either ``lost`` from the receiver or a quiet clock, and both are acted on
 only in ``RUN``. The manager stops the edge clock so that nothing more can be written
 even if the clock comes back, raises ``hold`` towards the receiver as a second guard,
-and samples the receiver's reason and last good cycle. These are frozen by then,
-because the receiver latched them before its loss level crossed, or the clock has
-been still for 16 cycles.
+and samples the receiver's reason and last good cycle, still in ``RUN``. The reason
+is latched before the loss level crosses. The last good cycle can still move once,
+one ``sclk`` cycle after the loss level rises, because its commit is registered, or it
+is still because the clock has been still for 16 cycles, so it arrives well inside
+the core cycle in which it is sampled.
 
 .. list-table:: After a loss
    :header-rows: 1
@@ -464,7 +466,7 @@ Clock crossings
      - changes every 32 ns, two flops
    * - ``loss_reason``, ``have_good``, ``last_good``
      - ``sclk_N``, ``clk_core``
-     - static when sampled, see Loss handling
+     - still or settled when sampled (Loss handling), bounded in the routed delays
    * - ``slip_grant``
      - ``clk_core``, ``sclk_N``
      - toggle, two flops
@@ -476,7 +478,8 @@ Clock crossings
      - asserted at once, released through ``reset_sync``
    * - ``eclk_stop``, ``divider_reset``
      - ``clk_core``, ``ECLKSYNCB``, ``CLKDIVF``, ``IDDRX2F``
-     - static, changed only in the start-up sequence
+     - levels of at least 8 core cycles, set and released in the start-up sequence
+       (``eclk_stop`` also on a loss in ``RUN``), bounded in the routed delays
 
 The placement harness runs ``flow/cdc_check.py`` on its routed netlist. In run
 ``place-seed1`` every crossing above passed, the longest routed path into a first

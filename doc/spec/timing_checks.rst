@@ -5,7 +5,7 @@ nextpnr-ecp5 0.11 reports setup only, as a maximum frequency per clock. It ignor
 false paths, times no path between unrelated clocks and reports no hold. Two
 scripts fill the gap after place and route. ``flow/cdc_check.py`` finds every clock
 crossing in the synthesized netlist, sorts it into an accepted scheme or a fault,
-and bounds the synchronized ones in the routed delays. ``flow/hold_check.py``
+and bounds the synchronized and static ones in the routed delays. ``flow/hold_check.py``
 checks hold on every register-to-register path inside one clock from the SDF that
 nextpnr writes.
 
@@ -73,8 +73,9 @@ The waiver file holds one crossing per line. Only ``*`` and ``?`` are wildcards,
 
    * - Line
      - Meaning
-   * - ``static <net> <reason>``
-     - the named net is held still whenever the other clock samples it
+   * - ``static <net> [edges=N] <reason>``
+     - the named net is held still whenever the other clock samples it, and its
+       routed path must fit in ``N`` capture periods (one without the field)
    * - ``gray <bus> <reason>``
      - the named launch bus changes in one bit at a time
    * - ``input <ball> <clock> <reason>``
@@ -112,6 +113,23 @@ DQ7's flops).
 For example, the record FIFO's write pointer runs from ``sclk_N`` (125 MHz) into
 ``clk_core`` (75 MHz). Each first stage may take up to 13.33 ns and the four bits may
 skew by up to 8 ns.
+
+A static crossing is bounded from each launching register to its capture pins: the
+data, clock enable and synchronous ``LSR`` pins, or the reset pin when the crossing is
+an asynchronous reset, with the ``IDDRX2F`` reset found on the ``LSR`` of the I/O cell
+that nextpnr names after the ball. The limit is one capture period, or ``N`` periods
+for a waiver line with ``edges=N``. ``N`` must be the number of capture edges that the
+guarding handshake lets pass between the launch and the earliest load, counting the
+handshake synchronizer's first stage as catching the toggle on the first capture edge
+after the launch (Clocks and resets, Clock crossings). The value applies to every
+capture through the named net. nextpnr does not time the edge clocks, so the period at
+``ECLKSYNCB`` and ``CLKDIVF`` is the constraint of the divided clock over the
+``CLKDIVF`` ratio (4 ns for a 125 MHz ``sclk_N``). A static crossing from a ball or a
+PLL lock output has no launching register, and the report lists it by name under Not
+checked. A launch or capture register without a routed path in the SDF stops the check
+as an error, and a bad ``edges=`` field is refused with its line number. The results
+are in the report's Routed static crossings table, and a path over its limit is a
+fault.
 
 Hold check
 ----------
