@@ -89,12 +89,12 @@
     wait (loaded);
     offsets_used = 0;
     load_counts();
-    for (int p = 0; p < 4; p++) offsets_used |= scenario_offset[p] != 0 || tx_count_offset(p) != 0;
+    for (int port = 0; port < 4; port++) offsets_used |= scenario_offset[port] != 0 || tx_count_offset(port) != 0;
     if (offsets_used) begin
-      for (int p = 0; p < 4; p++)
-        check(tx_count_offset(p) == scenario_offset[p],
-              $sformatf("port %0d transmitter sends the count plus %0d, counts.txt gives %0d", p,
-                        tx_count_offset(p), scenario_offset[p]));
+      for (int port = 0; port < 4; port++)
+        check(tx_count_offset(port) == scenario_offset[port],
+              $sformatf("port %0d transmitter sends the count plus %0d, counts.txt gives %0d", port,
+                        tx_count_offset(port), scenario_offset[port]));
       // the model's admission order holds only when every port's record of a cycle
       // reaches the sequencer in the same core cycle
       check(links_in_step && skew_ns[1] == skew_ns[0] && skew_ns[2] == skew_ns[0] && skew_ns[3] == skew_ns[0],
@@ -104,10 +104,10 @@
 
     if ($value$plusargs("status_after=%d", after)) status_after.push_back(after);
     if ($value$plusargs("status_again_after=%d", after)) status_after.push_back(after);
-    for (int p = 0; p < 4; p++)
-      if ($value$plusargs($sformatf("status_expect%0d=%%h", p), expect_value)) begin
-        status_expect[p] = expect_value;
-        $display("port %0d PORT_STATUS expected to read %08h", p, status_expect[p]);
+    for (int port = 0; port < 4; port++)
+      if ($value$plusargs($sformatf("status_expect%0d=%%h", port), expect_value)) begin
+        status_expect[port] = expect_value;
+        $display("port %0d PORT_STATUS expected to read %08h", port, status_expect[port]);
       end
     // Each check counts as failed until it has run, so a run that ends before the
     // hold fails.
@@ -124,25 +124,25 @@
   // reads locked and synchronized, in its settle window until its hit-enable entry, and
   // admitted or held out after its note. Of a port that has lost its link or been
   // flushed only the two admission bits are known, and they must be clear.
-  task automatic model_status(input int port, input longint cycle, output bit [31:0] want,
-                              output bit [31:0] mask);
-    want = 32'h0;
-    mask = 32'h6;
+  task automatic model_status(input int port, input longint cycle, output bit [31:0] status_want,
+                              output bit [31:0] status_mask);
+    status_want = 32'h0;
+    status_mask = 32'h6;
     foreach (expected_log[i]) begin
       if (entry_port(expected_log[i]) != port) continue;
       if (entry_cycle(expected_log[i]) - scenario_offset[port] > cycle) continue;
       case (entry_type(expected_log[i]))
         2, 7, 8: begin
-          want = 32'h0;
-          mask = 32'h6;
+          status_want = 32'h0;
+          status_mask = 32'h6;
         end
         3: begin
-          want = 32'h31;
-          mask = 32'hFFFF_FFFF;
+          status_want = 32'h31;
+          status_mask = 32'hFFFF_FFFF;
         end
-        4: want[4] = 1'b0;
-        5: want[2] = 1'b1;
-        6: want[2:1] = 2'b01;
+        4: status_want[4] = 1'b0;
+        5: status_want[2] = 1'b1;
+        6: status_want[2:1] = 2'b01;
         default: ;
       endcase
     end
@@ -159,44 +159,44 @@
     bit [31:0] value;
     bit [127:0] entry;
     longint count;
-    bit [31:0] want, mask;
+    bit [31:0] status_want, status_mask;
     string got_notes, want_notes;
     wait (proto.holding && longint'(proto_cycle) == target);
     failed--;
-    for (int p = 0; p < 4; p++) begin
-      port_status(p, value);
-      model_status(p, target - 1, want, mask);
-      if (status_expect[p] >= 0) begin
-        want = status_expect[p];
-        mask = 32'hFFFF_FFFF;
+    for (int port = 0; port < 4; port++) begin
+      port_status(port, value);
+      model_status(port, target - 1, status_want, status_mask);
+      if (status_expect[port] >= 0) begin
+        status_want = status_expect[port];
+        status_mask = 32'hFFFF_FFFF;
       end
-      check(read_ok && (value & mask) == want,
-            $sformatf("port %0d PORT_STATUS %08h after %0d records, expected %08h under mask %08h", p,
-                      value, target - first_cycle, want, mask));
+      check(read_ok && (value & status_mask) == status_want,
+            $sformatf("port %0d PORT_STATUS %08h after %0d records, expected %08h under mask %08h", port,
+                      value, target - first_cycle, status_want, status_mask));
     end
 
     // admission and hold-out entries so far, port by port, against the model's
     reg_read(LOG_COUNT, value);
     count = longint'(value);
     read_log(count);
-    for (int p = 0; p < 4; p++) begin
+    for (int port = 0; port < 4; port++) begin
       got_notes = "";
       want_notes = "";
       foreach (pod_log[i]) begin
         entry = pod_log[i];
-        if (entry_port(entry) == p && (entry_type(entry) == 5 || entry_type(entry) == 6))
+        if (entry_port(entry) == port && (entry_type(entry) == 5 || entry_type(entry) == 6))
           got_notes = {got_notes, $sformatf(" %s %010h", entry_type(entry) == 5 ? "held-out" : "admitted", entry_cycle(entry))};
       end
       foreach (expected_log[i]) begin
         entry = expected_log[i];
-        if (entry_port(entry) == p && (entry_type(entry) == 5 || entry_type(entry) == 6)
-            && entry_cycle(entry) - scenario_offset[p] < target)
+        if (entry_port(entry) == port && (entry_type(entry) == 5 || entry_type(entry) == 6)
+            && entry_cycle(entry) - scenario_offset[port] < target)
           want_notes = {want_notes, $sformatf(" %s %010h", entry_type(entry) == 5 ? "held-out" : "admitted", entry_cycle(entry))};
       end
-      $display("port %0d admission entries after %0d records:%s", p, target - first_cycle,
+      $display("port %0d admission entries after %0d records:%s", port, target - first_cycle,
                or_none(got_notes));
       check(got_notes == want_notes,
-            $sformatf("port %0d admission entries after %0d records as the model's (expected%s)", p,
+            $sformatf("port %0d admission entries after %0d records as the model's (expected%s)", port,
                       target - first_cycle, or_none(want_notes)));
     end
   endtask

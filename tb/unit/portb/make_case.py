@@ -219,9 +219,12 @@ def build(folder, port):
                 event.cycle, EV_NONE if event.staged else event.kind, event.hits, event.anomaly, event.id & 0xFF,
                 int(event.dropped), int(event.completion), int(event.eligible),
                 min(event.latency, 0xFFFF), event.addr, event.txn_addr))
+    # The bench sends the global count, while the model logs a port whose transmitter
+    # adds an offset (counts.txt) in its own count.
+    offset = scenario.count_offsets.get(port, 0)
     for entry in pod.ordered_log():
         if entry.port == port and entry.type in PORT_LOG_TYPES:
-            expect.append(f"l {entry.type:x} {entry.cycle:010x}\n")
+            expect.append(f"l {entry.type:x} {entry.cycle - offset:010x}\n")
     counters = pod.counters(port)
     expect.append("n {:08x} {:08x} {:08x} {:08x} {:08x} {:08x}\n".format(
         counters["RECORDS"], counters["OVERFLOWS"], counters["UNTRACKED"],
