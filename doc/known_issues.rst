@@ -70,12 +70,11 @@ remain.
        registers add 20 to ``trace_merge``, and the registered host decodes take 16
        off ``regbank`` and 2 off ``flash_spi``. Nothing was cut to make room
    * - thin ``clk_core`` margin on some seeds
-     - full run 29 on release 2.1's RTL meets every clock on all six seeds, but seed 5
-       gives 75.5 MHz, 0.7 % above 75 (release 2.1 record). Four seeds are limited by
-       the sequencer's release decision into a queue's read pointer (13.25 ns on seed
-       5, 11.23 ns of it routing across the four queues), two by port 0's C2
-       allocation into the user hold-off counter (release 2.1 record, Paths that now
-       limit ``clk_core``). Registering the release decision was not tried
+     - full run 30 on release 2.2's RTL meets every clock on all four seeds, but seed 3
+       gives 76.3 MHz, 1.8 % above 75 (release 2.2 record). Seeds 1 and 3 are limited
+       by the sequencer's release decision into a queue's read pointer (13.10 ns on
+       seed 3, 11.08 ns of it routing), as four of the six seeds of full run 29 were
+       (75.5 MHz on its seed 5). Registering the release decision was not tried
    * - matchers alone out of context after the shared fill
      - the last recorded run of ``make -C tb/unit/seq match-ooc`` is at 2fef0b3 (run
        record Release 2 matchers), before the shared fill changed ``user_match``. The

@@ -2008,6 +2008,13 @@ CI and release runs
      - the acceptance traffic over 10,400 cycles on each generator seed (outside CI)
    * - ``make -C tb/unit/trace sdram-reset``
      - the ``clk_sdram`` reset on the trace unit, and its wrong expectation
+   * - ``make -C tb/unit/trace readout loss-order loss-order-wrong``
+     - a read of word 0 after the last word of a wrapped 2,048-record ring, and the
+       ring order at losses that come up to 44 core cycles after the release of the
+       last good cycle, with its swapped twin (also in ``all``)
+   * - ``make hierarchy``
+     - every module of ``flow/sources.f`` instantiated under ``pod_top`` as synthesis
+       reads it (part of ``make test``)
    * - ``make -C tb/top full-seeds SEEDS="1 2 3"``
      - the full list on each seed in turn, results in ``build/tb/runs-seedN``
    * - ``make -C tb/top netlist-smoke``

@@ -7,22 +7,24 @@ sequences the hits of all four ports, and stops the prototype's clock within 1.5
 a matching completion. The specification starts at `doc/specification.rst`; what the
 host sees is in `doc/interface.rst` and the pins in `doc/pinout.rst`.
 
-## Release 3.0 and image release 2.1
+## Release 3.0 and image release 2.2
 
-This state is release 3.0, the host software, running against image release 2.1. The
+This state is release 3.0, the host software, running against image release 2.2. The
 host package `reunion_pod` (`host/`, command `pod`) loads settings, arms, waits for a
 breakpoint, reads the log, histories, latency figures and trace as decoded records and
 updates the flash; its reference is `doc/host_reference.rst` and its user guide
 `doc/host_guide.rst`. Its figures come from commit f77532d (release record
-`runs/release_3_0.md`). Image release 2.1 takes release 2.0's two `clk_core` limits
-out of the single cycle (head registers at the trace merge, a registered host decode)
-and times the port core's ID table loop at 100 MHz on four seeds. Its RTL,
-constraints and flow are those of commit bb5a050, and its place-and-route figures come
-from full run 29 (release record `runs/release_2_1.md`). Commit 0cc5dc2 rewrites one
-expression of `rtl/link/crc16.sv` as a parameter so that Verilator folds it; the
-synthesized netlist stays byte-identical, and the top-level list and coverage ran on
-0cc5dc2. Release
-2.0's record is `runs/release_2_0.md`, release 1.1's `runs/release_1_1.md`.
+`runs/release_3_0.md`). Image release 2.2 mends five faults of release 2.1: a trace
+read of word 0 after the ring's last word went unanswered, reads lost their hits after
+a resume with a write deficit, a port in step with a held-out port was never checked
+for admission, a loss record could leave after other ports' records of its last good
+cycle, and an unused synchronizer was delivered. The crossing check now bounds every
+static crossing in the routed delays, and `VERSION` reads 0x00020002. Its RTL and
+constraints are those of commit 19f4a40, and its place-and-route figures come from full
+run 30 (release record `runs/release_2_2.md`). Later commits change tests, documents,
+the crossing check and one comment, and the synthesized netlist of a17c2d8 is
+byte-identical to full run 30's. Release 2.1's record is `runs/release_2_1.md`,
+release 2.0's `runs/release_2_0.md`.
 
 ### Host software
 
@@ -38,30 +40,32 @@ synthesized netlist stays byte-identical, and the top-level list and coverage ra
 | readout rate | history 8.330 M words/s and trace 12.475 M words/s at the FT232H pins in simulation; a full ring of 4,194,304 records works out to 1.345 s on the pod side, about 1.7 s at the FT232H's assumed 40 MB/s (worked out, not run) | `runs/host_e2e.md` |
 | user guide | installation, bring-up from `ID`, `VERSION`, the lock bits and counters, a worked settings example kept loadable by a test, sessions, trace reading, flash update, what was run | `doc/host_guide.rst` |
 
-### Image release 2.1
+### Image release 2.2
 
 | Requirement | Target | Measured | Run |
 |---|---|---|---|
-| Device and resources | LFE5U-85F-8BG381, about 44,800 LUTs and 142 block RAMs | 60,441 of 83,640 LUT4 and carry cells, 53,751 flip-flops, 157 of 208 block RAMs, 122 I/O cells on 158 balls | full run 29 |
-| Release 2 LUT bar | the logic both features add under a tenth of the four ports' release 1 matchers | 1,016 LUT sites added against a bar of 988 (not met, see below), beside 17 block RAMs for the user test (3,072 bits; 157 of 208 in the image) | `make lut-bar` on bb5a050 (`runs/lut_bar.md`) |
-| Clocks | link `sclk` 125, `clk_core` 75, `clk_sdram` 125, `clk_dq7` 125, `clk_usb` 60 MHz, met on the committed seed and one of three others, hold too, no allow-fail option | met on all six seeds run: `clk_core` 79.1, 79.3 (seed 2, committed), 80.0, 76.8, 75.5, 80.1 MHz; `clk_sdram` 132.9 to 172.4; `clk_usb` 129.1 to 150.2; no hold violation (worst 0.258 ns) | full run 29 (`runs/release_2_1.md`) |
-| Stop latency | 1.5 µs from a matching completion, every queue full | worst 1,188.9 ns after the cycle end at the pin (`queues_deadline`), 1,383.3 ns rebuilt from the stamp with the budget's 370 ns; `clk_stop` pad step bounded at 10.6 ns | `make -C tb/top full` on 0cc5dc2 (115 of 116, `trigger_live` as listed), External interface timing |
+| Device and resources | LFE5U-85F-8BG381, about 44,800 LUTs and 142 block RAMs | 60,486 of 83,640 LUT4 and carry cells, 53,753 flip-flops, 157 of 208 block RAMs, 122 I/O cells on 158 balls (seed 2) | full run 30 |
+| Release 2 LUT bar | the logic both features add under a tenth of the four ports' release 1 matchers | 1,016 LUT sites added against a bar of 988 (not met, see below), beside 17 block RAMs for the user test; not rerun on release 2.2, whose mends add 45 LUT4 and carry cells to the image | `make lut-bar` on bb5a050 (`runs/lut_bar.md`) |
+| Clocks | link `sclk` 125, `clk_core` 75, `clk_sdram` 125, `clk_dq7` 125, `clk_usb` 60 MHz, met on the committed seed and one of three others, hold too, no allow-fail option | met on all four seeds run: `clk_core` 78.7, 80.0 (seed 2, committed), 76.3, 86.7 MHz; `clk_sdram` 142.2 to 165.8; `clk_usb` 126.6 to 140.4; link `sclk` 139.4 to 174.9; no hold violation (worst 0.258 ns) | full run 30 (`runs/release_2_2.md`) |
+| Stop latency | 1.5 µs from a matching completion, every queue full | worst 1,188.9 ns after the cycle end at the pin (`queues_deadline`), 1,383.3 ns rebuilt from the stamp with the budget's 370 ns (`silent`); `clk_stop` pad step bounded at 10.6 ns | `make -C tb/top full` on 5979526 (127 of 128, `trigger_live` as listed), External interface timing |
 | Breakpoint cycle | each breakpoint names its exact prototype cycle | exact for every port source in every run; a trigger-input source is stamped 2 to 5 cycles early (not met, see below) | `make -C tb/top full` |
-| Ranges 16 and 17, user test | the same base and limit test as ranges 0 to 15; value and mask on `AWUSER`/`ARUSER` applied to every beat and the completion | `range16_17`, `user_match`, `user_wrong_last`, `user_w_replay_write`, `user_writes_back_to_back`, `user_random`, `user_reset_mid_fill`, `user_two_ports`, `user_reset_pass`, `user_walk_tie`, `user_first_write` pass with every hit checked against the model, each twin fails | `make -C tb/top full` on 0cc5dc2 |
-| Throughput | every channel of every port busy every cycle at 10 MHz | `rates` passes: 10,400 cycles on all four ports, breakpoints and trace equal to the model | `make -C tb/top rates` on the release RTL |
-| Trace | 20 M records/s stored at 70 % SDRAM efficiency, marked gap on overflow | 20.000 M records/s stored with the specification's budgets; SDRAM capacity 30.665 M records/s, 98.1 % efficiency (`rates_capacity`) | `make -C tb/top rates` |
-| Link loss | flush, log and retrain within 100 µs of the clock's return, other ports lose nothing | a lost port leaves the live set within 74 core cycles of the loss; `loss_budget`, `loss_two_ports`, `loss_twice`, `loss_drained_end` pass with a port at its full trace budget beside the loss | `make -C tb/top full` on 0cc5dc2 |
-| Pin plan | 36 LVDS pairs, 57 SDRAM, 15 USB, 8 trigger and stop, 6 flash; links two a side, USB and triggers on top at 3.3 V LVCMOS, SDRAM on the bottom | 158 balls as planned and as in release 1.1, every I/O cell of the routed image on its ball with its standard on all four seeds; the SDRAM takes bank 8 and the lower banks 6 and 3 (not met, see below) | `make pins`, `make pins-routed` |
-| Acceptance traffic | out-of-order completions, interleaved reads, same-ID beats, ID reuse, a cable pulled mid-burst, every breakpoint cycle and trace record matching the model | `acceptance` (with conditions on ranges 16 and 17 and on user values) passes, both twins fail; `acceptance-long` passes on generator seeds 1 to 5, 10,401 cycles each (6,430 to 6,591 trace records) | `make -C tb/top full` on 0cc5dc2, `acceptance-long` on bb5a050 |
-| Clock crossings | listed, synchronized, bounded in the routed delays | every crossing passes on the routed netlist and SDF of all four seeds; `clk_dq7` to `clk_sdram` at 0.950 ns (seed 2) of its 7.167 ns window | `make cdc` in full run 28 |
-| External interfaces | a timing budget each, assumed figures marked | links, SDRAM, FT232H, flash, trigger and stop pins in External interface timing; DQ7 on `clk_dq7`: read setup 0.647 and hold 0.818 ns, write 0.594 / 2.703 ns on seeds 2 and 3 | `make dq7-margin` |
-| Line coverage | 90 % of the RTL's lines, per unit | 97.9 % in all; link receiver 94.2 (the CRC's 25 lines run at elaboration only), port core 99.6, matchers (with the user lookup) 100, sequencer 99.5, history and capture 100, latency 98.7, trace 98.6, host bridge (with the fill engine, 100 % of its lines) 95.0, clocks and common 100 %; every unhit line has a noted reason | `make -C tb/top coverage` on 0cc5dc2 (`runs/coverage.md`) |
-| Netlist smoke test | passes on the synthesized netlist | 4 of 4 (`negative` fails on its moved breakpoint as it must) | `make -C tb/top netlist-smoke` |
-| Four-state run | no unknown control output after reset (Icarus) | 19 passed, 0 failed | `make sim4` on the release RTL |
-| Protocol models | the message and pipeline models run to a verdict | no error: message model 129,618 and 5,100 states, pipeline model 2,518,903 states, and each of the 12 broken copies gives its counterexample; rerun in a clone of 0cc5dc2 in 15 min 32 s. The models are written from the design and do not read the RTL; whether release 2.1's C1 forwarding choice changes what the pipeline model describes was not checked | `make model` (`runs/make_model.md`) |
-| Planted faults | at least three, one in constraints or flow settings, each caught | 5 rows (one in the pin constraints), each caught, in 395 s in the clean-clone CI of 0cc5dc2 | `make test` |
-| Bitstream | packs, reproducibly | `make full` ends with `full: PASS` on seeds 1 to 6 in a clean clone with an empty HOME; a second clone's seed 2 gives a byte-identical bitstream | full run 29 |
-| CI | about 20 minutes, clean checkout, empty HOME | 19 of 19 parts pass in a clean clone of 0cc5dc2 with an empty HOME, 13 min 1 s (the short top-level run 413 s, planted faults 395 s, host tests 386 s and synthesis 385 s in parallel); the top-level testbench now builds in about a minute (`runs/ci_time.md`) | `.ci/run` |
+| Ranges 16 and 17, user test | the same base and limit test as ranges 0 to 15; value and mask on `AWUSER`/`ARUSER` applied to every beat and the completion | `range16_17`, `user_match`, `user_wrong_last`, `user_w_replay_write`, `user_writes_back_to_back`, `user_random`, `user_reset_mid_fill`, `user_two_ports`, `user_reset_pass`, `user_walk_tie`, `user_first_write` pass with every hit checked against the model, each twin fails | `make -C tb/top full` on 5979526 |
+| Resynchronization and admission | every transaction requested at or after the hit-enable cycle takes part in hits; a port within 64 cycles of an admitted port is admitted | `resume_deficit`, `resume_deficit_late` (2 hits after a resume with three W beats owed, 1 on release 2.1), `resume_balanced`, `admit_in_step` and `admit_two_held` (ports in step with a held-out port admitted, re-checks in turn) pass, twins fail | `make -C tb/top full` on 5979526 |
+| Throughput | every channel of every port busy every cycle at 10 MHz | `rates` passes: 10,400 cycles on all four ports, breakpoints and trace equal to the model | `make -C tb/top rates` on 5979526 |
+| Trace | 20 M records/s stored at 70 % SDRAM efficiency, marked gap on overflow, records in order of cycle, port and event | 20.000 M records/s stored with the specification's budgets; SDRAM capacity 30.664 M records/s, 98.1 % efficiency (`rates_capacity`); the ring in cycle, port and event order across losses on all four ports (`loss_order`, `loss_order_b`, trace unit `loss_order`); a read after the ring's last word answered (trace unit `readout`) | `make -C tb/top rates`, `make -C tb/top full`, `make trace-unit` |
+| Link loss | flush, log and retrain within 100 µs of the clock's return, other ports lose nothing | a lost port leaves the live set within 74 core cycles of the loss; `loss_budget`, `loss_two_ports`, `loss_twice`, `loss_drained_end` pass with a port at its full trace budget beside the loss | `make -C tb/top full` on 5979526 |
+| Pin plan | 36 LVDS pairs, 57 SDRAM, 15 USB, 8 trigger and stop, 6 flash; links two a side, USB and triggers on top at 3.3 V LVCMOS, SDRAM on the bottom | 158 balls as planned and as in release 1.1, every I/O cell of the routed image on its ball with its standard on all four seeds; the SDRAM takes bank 8 and the lower banks 6 and 3 (not met, see below) | `make pins`, `make pins-routed` in full run 30 |
+| Acceptance traffic | out-of-order completions, interleaved reads, same-ID beats, ID reuse, a cable pulled mid-burst, every breakpoint cycle and trace record matching the model | `acceptance` passes, both twins fail; `acceptance-long` passed on generator seeds 1 to 5 on bb5a050 and was not rerun | `make -C tb/top full` on 5979526 |
+| Clock crossings | listed, synchronized, bounded in the routed delays | every crossing passes on the routed netlist and SDF of all four seeds, the 265 static crossings included: longest static path 2.518 ns against 4 ns (seed 3), longest first stage 6.693 ns against 8 ns, largest Gray skew 0.831 ns | `flow/cdc_check.py` of ae15e39 on full run 30 (`runs/release_2_2.md`) |
+| External interfaces | a timing budget each, assumed figures marked | links, SDRAM, FT232H, flash, trigger and stop pins in External interface timing; every DQ7 margin at least 0 on all four seeds | `make dq7-margin` in full run 30 |
+| Line coverage | 90 % of the RTL's lines, per unit | 97.9 % in all; link receiver 94.2 (the CRC's 25 lines run at elaboration only), port core 99.6, matchers (with the user lookup) 100, sequencer 99.5, history and capture 100, latency 98.7, trace 98.6, host bridge (with the fill engine) 95.0, clocks and common 100 %; all 78 unhit lines have a noted reason | `make -C tb/top coverage` on a17c2d8 (`runs/coverage.md`) |
+| Netlist smoke test | passes on the synthesized netlist | 4 of 4 (`reorder`, `link_events`, `saturate_stalls` pass, `negative` fails on its moved breakpoint as it must) | `make -C tb/top netlist-smoke` on 5979526 |
+| Four-state run | no unknown control output after reset (Icarus) | 19 passed, 0 failed | `make sim4` on 5979526 |
+| Hierarchy | no dead code | every module of the source list is instantiated under `pod_top` (51 of 51); `toggle_sync`, which nothing used, was removed | `make hierarchy` |
+| Protocol models | the message and pipeline models run to a verdict | no error on 0cc5dc2 (`runs/make_model.md`); not rerun on release 2.2, and whether the C1 forwarding choice of release 2.1 changes what the pipeline model describes was not checked | `make model` |
+| Planted faults | at least three, one in constraints or flow settings, each caught | 5 rows (one in the pin constraints), each caught, in 526 s in the clean-clone CI of abd1f2d | `make test` |
+| Bitstream | packs | `make full` ends with `full: PASS` on seeds 1 to 4 in a clean clone with an empty HOME; the byte-for-byte repeat of release 2.1 was not repeated | full run 30 |
+| CI | about 20 minutes, clean checkout, empty HOME | 20 of 20 parts pass in a clean clone of abd1f2d with an empty HOME, 20 min 30 s beside the coverage run and the netlist build (the short top-level run 583 s, synthesis 595 s, planted faults 526 s in parallel); a first run on ae15e39 failed two parts, fixed in abd1f2d (`runs/ci_time.md`) | `.ci/run` |
 
 Not met, in short (each with its reason in `doc/known_issues.rst`):
 
@@ -70,7 +74,10 @@ Not met, in short (each with its reason in `doc/known_issues.rst`):
   user test takes 131 in the fill engine and the lookups, and its gates, the settings,
   the trace filter's range set and the status bit the rest. Four attempts at the user
   test's cost were made, the last the shared fill (1,672 to 1,026).
-- `clk_core` is met on all six seeds of full run 29, with 0.7 % to spare on seed 5 (75.5 MHz).
+- `clk_core` is met on all four seeds of full run 30, with 1.8 % to spare on seed 3 (76.3 MHz).
+- Found in this release and not mended, because they lie outside its changes: a trace
+  restart given after a partial readout never takes effect, and a host trace stop that
+  arrives while a restart is pending is dropped (run record Trace status lag).
 - A breakpoint whose last source is a trigger input cannot name its exact prototype
   cycle on these pins (no prototype clock pin), so `trigger_live` fails as listed; the
   prototype trigger bit in the record gives the exact cycle.
@@ -81,15 +88,16 @@ Not met, in short (each with its reason in `doc/known_issues.rst`):
   reasons per unit in the known issues; nothing was padded or cut.
 
 
-The top-level list and the line coverage ran on 0cc5dc2, whose netlist is
-byte-identical to bb5a050's; `rates`, `acceptance-long`, the netlist smoke test and
-the four-state run ran on bb5a050 (`runs/release_2_1.md`).
+The top-level list, the netlist smoke test, `rates` and the four-state run ran on
+5979526 and the line coverage on a17c2d8, whose netlists are byte-identical to full run
+30's; `acceptance-long`, the LUT bar and the Murphi models were not rerun on release
+2.2 (`runs/release_2_2.md`).
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test command: unit tests of the reference model and of the flow checks, the host package's tests against the fake pod, the pin check, the model's expected results, the planted faults, the testbench self-test, the unit benches of the host bridge and user-table fill, sequencer, trace unit, history and port core, lint, the start-value check, the short top-level run, the four-state run, whole-design synthesis (which fails if ABC aborts), the pin direction check, nextpnr's packer alone with the I/O tile check, and the crossing check on the synthesized netlist; it ends with every part's result and time. It does not place, route or make a bitstream |
+| `make test` | the CI test command: unit tests of the reference model and of the flow checks, the host package's tests against the fake pod, the pin check, the model's expected results, the planted faults, the testbench self-test, the unit benches of the host bridge and user-table fill, sequencer, trace unit, history and port core, lint, the hierarchy check (every module of the source list instantiated), the start-value check, the short top-level run, the four-state run, whole-design synthesis (which fails if ABC aborts), the pin direction check, nextpnr's packer alone with the I/O tile check, and the crossing check on the synthesized netlist; it ends with every part's result and time. It does not place, route or make a bitstream |
 | `make full SEED=n` | the release run of one seed: synthesis, timing-driven heap placement with the floorplan, routing of the placed netlist with router1 without the timing-driven cost (`flow/route.sh`), packing only with every clock met (no allow-fail option), then the hold, clock-crossing, routed pin and DQ7 margin checks; every step runs, and the target fails if any failed |
 | `make model` | runs both Murphi models to a verdict |
 | `make host-tests` | installs the host package from `host/` into the venv and runs its tests against the byte-level fake pod (`tests/host`); fails while `host/` is missing |
@@ -97,7 +105,7 @@ the four-state run ran on bb5a050 (`runs/release_2_1.md`).
 | `make lut-bar` | hierarchical syntheses of release 1.1's RTL and of `HEAD`, LUT sites per unit and the release 2 bar's verdict |
 | `make host-ooc` | the host bridge out of context on one commit's RTL, seeds side by side (`HOST_OOC_COMMIT`, `HOST_OOC_SEEDS`), `clk` at 100 and `usb_clk` at 80 MHz |
 | `make sim`, `make sim4` | the short top-level run in Verilator, the four-state run in Icarus |
-| `make -C tb/top full`, `full-seeds SEEDS="1 2 3"` | every top-level test of `doc/verification.rst`, on one or several Verilator seeds (116 runs, 67 minutes at `JOBS=6` on 0cc5dc2) |
+| `make -C tb/top full`, `full-seeds SEEDS="1 2 3"` | every top-level test of `doc/verification.rst`, on one or several Verilator seeds (128 runs, 73 minutes at `JOBS=7` on 5979526) |
 | `make -C tb/top acceptance-long SEEDS="1 2 3 4 5"` | the acceptance traffic over 10,400 prototype cycles per generator seed |
 | `make -C tb/top rates` | the stated rates: 10,400 cycles of every channel busy, trace rate and SDRAM efficiency |
 | `make -C tb/top coverage`, `netlist-smoke` | line coverage of the full list per unit and file, the smoke list on the synthesized netlist |

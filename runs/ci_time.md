@@ -52,3 +52,16 @@ A second clean-clone run, on b36f9d7 (records and one coverage note changed sinc
 0cc5dc2), passed 19 of 19 in 18 min 5 s, with `make model` running beside it for its
 first 15 minutes. Its longest parts were the short top-level run (479 s), synthesis
 (466 s) and the planted faults (462 s).
+
+## Release 2.2
+
+`.ci/run` in a clean clone with an empty `HOME`, beside the coverage run and the
+netlist smoke test's build:
+
+| Commit | Result | Time | Cause and fix |
+|---|---|---|---|
+| ae15e39 | 18 of 20 parts, `tbself` and `portb-unit` failed | 17 min 21 s | the oracle build, which uses `-Wall`, stopped on four VARHIDDEN warnings in `admission_tests.svh`; the port core bench expected `admit_in_step_p1`'s log entries in port 1's own count (317 ahead) while it sends the global count. abd1f2d renames the variables and takes the offset back out in `make_case.py` |
+| abd1f2d | 20 of 20 parts pass | 20 min 30 s | the short top-level run 583 s, synthesis 595 s, planted faults 526 s (5 of 5 caught), host tests 401 s |
+
+The new part `hierarchy` takes 8 s; the trace unit's new cases add about 6 s to its
+part.

@@ -259,3 +259,28 @@ runs at elaboration only, where before `position_of` ran in the simulation and i
 lines counted as hit. Those lines were noted already as elaboration only, and
 `position_of` got a note of its own after the run; the report step, run again on the
 same data, gives the same figures. Every one of the 78 unhit lines has a note.
+
+## Release 2.2
+
+`make -C tb/top coverage` in a clean clone of a17c2d8 (the RTL of full run 30),
+Verilator seed 1, `JOBS=5`, 62 min 10 s beside the CI run and the netlist build. The
+coverage list is the full list less `negative` and the twins: 75 runs, 74 pass and
+`trigger_live` fails as listed. The new tests `resume_*`, `admit_*` and `loss_order*`
+are in it.
+
+| Unit | Lines hit | Lines | Coverage | Unhit with a note |
+|---|---:|---:|---:|---:|
+| link receiver | 407 | 432 | 94.2 % | 25 |
+| port core | 766 | 769 | 99.6 % | 3 |
+| matchers | 66 | 66 | 100.0 % | 0 |
+| sequencer | 595 | 598 | 99.5 % | 3 |
+| history and capture | 156 | 156 | 100.0 % | 0 |
+| latency | 77 | 78 | 98.7 % | 1 |
+| trace | 853 | 865 | 98.6 % | 12 |
+| host bridge | 651 | 685 | 95.0 % | 34 |
+| clocks, resets and common | 110 | 110 | 100.0 % | 0 |
+| total | 3,681 | 3,759 | 97.9 % | 78 |
+
+The totals are those of release 2.1. `toggle_sync`, which had no line points, is gone
+from the file list, and the lines the mends add in `sequencer.sv`, `trace_core.sv`,
+`trace_merge.sv` and `ctx_front.sv` are hit.
