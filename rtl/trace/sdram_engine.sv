@@ -720,6 +720,12 @@ module sdram_engine #(
     if (!rst_ctrl_n) read_in_ring <= 1'b0;
     else             read_in_ring <= read_left != '0;
 
+  // A new start word ends the stream, and so does a restart marker waiting while
+  // stopped, since a host that stops reading leaves the reader waiting for room in the
+  // readout FIFO and the restart needs the reader idle.
+  logic read_abort;
+
+  assign read_abort   = start_pending || (state[STOPPED] && head_restart);
   assign word_valid   = reader == READ_PUSH;
   assign word_address = next_word;
   assign word_data    = push_buffer[push_pick];
@@ -776,7 +782,7 @@ module sdram_engine #(
         end
 
         READ_PUSH:
-          if (start_pending) begin
+          if (read_abort) begin
             reader <= READ_IDLE;
           end else if (word_ready) begin
             push_index <= push_index + 1'b1;
@@ -802,7 +808,7 @@ module sdram_engine #(
       push_pick <= '0;
     else if (reader == READ_DATA && read_count == 4'(READ_LATENCY + 4))
       push_pick <= next_word[1:0];
-    else if (reader == READ_PUSH && !start_pending && word_ready)
+    else if (reader == READ_PUSH && !read_abort && word_ready)
       push_pick <= push_pick + 1'b1;
 
   // The read buffer sits in the data lanes beside the DQ balls. Its load enables are

@@ -1,6 +1,7 @@
 // Merge of the four port FIFOs in order of cycle, port and event position
 //
-// A head record may leave once the sequencer has released a later cycle. Among the heads
+// A head record may leave once the sequencer has released a later cycle, or once its
+// cycle has stayed the newest released one for 256 core cycles. Among the heads
 // that may leave, the one with the earliest cycle goes first, and the lower port wins
 // a tie; each FIFO is already in event order. A port whose link is lost keeps its place
 // in that order until its loss record has left, so while its head is empty nothing
@@ -10,7 +11,8 @@
 // compares the heads and the next takes the winner, so a record leaves every second
 // core cycle at most. The capture end or a host command stops the capture with a stop
 // marker behind the last record, and a restart sends a start marker; both markers
-// travel in the FIFO to the SDRAM controller.
+// travel in the FIFO to the SDRAM controller. After a restart, heads of cycles released
+// before it are discarded.
 module trace_merge
   import pod_pkg::*;
 (
@@ -50,16 +52,23 @@ module trace_merge
   // released cycle sampled every 16 core cycles and held for 16 more, which is always
   // at least 16 cycles old.
   //
-  // A cycle's records leave only once the next cycle is released, or at the capture
-  // end. A port that loses its link after delivering cycle c holds c + 1 until it has
+  // A cycle's records leave once the next cycle is released, or at the capture end.
+  // A port that loses its link after delivering cycle c holds c + 1 until it has
   // written its loss record, whose cycle is c, so that record cannot be passed by
-  // another port's records of c.
+  // another port's records of c. A usable cycle that has not changed for 16 sample
+  // periods is settled, and then its own records leave too, because a held prototype
+  // releases nothing more.
   logic [3:0]         sample_timer;
   logic               released_seen;
   logic               sample_valid;
   logic [CYCLE_W-1:0] sample;
   logic               usable_valid;
   logic [CYCLE_W-1:0] usable;
+  logic [CYCLE_W-1:0] usable_before;
+  logic [4:0]         quiet;
+  logic               settled;
+
+  assign settled = quiet[4];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -69,14 +78,20 @@ module trace_merge
       sample        <= '0;
       usable_valid  <= 1'b0;
       usable        <= '0;
+      usable_before <= '0;
+      quiet         <= '0;
     end else begin
       sample_timer <= sample_timer + 1'b1;
       if (released_valid) released_seen <= 1'b1;
       if (sample_timer == '1) begin
-        sample       <= released_cycle;
-        sample_valid <= released_seen;
-        usable       <= sample;
-        usable_valid <= sample_valid;
+        sample        <= released_cycle;
+        sample_valid  <= released_seen;
+        usable        <= sample;
+        usable_before <= sample - 1'b1;
+        usable_valid  <= sample_valid;
+
+        if (sample != usable || !sample_valid) quiet <= '0;
+        else if (!settled)                     quiet <= quiet + 1'b1;
       end
     end
 
@@ -105,8 +120,9 @@ module trace_merge
     end else begin
       limit_valid  <= usable_valid;
       limit_is_end <= running_q && end_active && usable_valid && !earlier(usable, end_cycle);
-      limit        <= running_q && end_active && !earlier(usable, end_cycle) ? end_cycle
-                                                                           : usable - 1'b1;
+      if (running_q && end_active && !earlier(usable, end_cycle)) limit <= end_cycle;
+      else if (settled)                                            limit <= usable;
+      else                                                         limit <= usable_before;
     end
 
   // head registers, one a port, loaded from the port FIFO's head
@@ -168,9 +184,43 @@ module trace_merge
     if (!rst_n) loss_hold <= 1'b0;
     else        loss_hold <= (loss_open & ~held_valid) != '0;
 
+  // restart floor
+  //
+  // The restart marker loads the released cycle of its core cycle as the floor, and
+  // every head at or before the floor is then discarded, running or stopped. Once the
+  // usable cycle is past the floor, every record at or before it is in a head register
+  // or behind one in its FIFO, which is in cycle order. The floor is dropped after two
+  // cycles in a row with no such head, since a record loaded from the FIFO head in the
+  // first of them is in its head register by the second.
+  logic               floor_valid;
+  logic [CYCLE_W-1:0] floor_cycle;
+  logic [PORTS-1:0]   at_floor;
+  logic               floor_clear;
+  logic               floor_clear_q;
+
+  always_comb
+    for (int p = 0; p < PORTS; p++)
+      at_floor[p] = floor_valid && !earlier(floor_cycle, held_record[128*p + 5 +: CYCLE_W]);
+
+  // A new floor starts both checks again.
+  logic floor_load;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      floor_clear   <= 1'b0;
+      floor_clear_q <= 1'b0;
+    end else if (floor_load) begin
+      floor_clear   <= 1'b0;
+      floor_clear_q <= 1'b0;
+    end else begin
+      floor_clear   <= usable_valid && earlier(floor_cycle, usable) && (held_valid & at_floor) == '0;
+      floor_clear_q <= floor_clear;
+    end
+
   // compare stage
   logic                   phase;
   logic [PORTS-1:0]       eligible;
+  logic [PORTS-1:0]       stale;
   logic [PORTS*PORTS-1:0] ahead;
   logic                   at_end;
 
@@ -178,13 +228,15 @@ module trace_merge
     if (!rst_n) begin
       phase    <= 1'b0;
       eligible <= '0;
+      stale    <= '0;
       ahead    <= '0;
       at_end   <= 1'b0;
     end else begin
       phase  <= !phase;
       at_end <= limit_is_end;
+      stale  <= held_valid & at_floor;
       for (int p = 0; p < PORTS; p++)
-        eligible[p] <= held_valid[p] && limit_valid &&
+        eligible[p] <= held_valid[p] && limit_valid && !at_floor[p] &&
                        !earlier(limit, held_record[128*p + 5 +: CYCLE_W]) &&
                        !(limit_is_end && held_record[128*p +: 3] == 3'd7 &&
                          held_record[128*p + 5 +: CYCLE_W] == limit);
@@ -228,17 +280,24 @@ module trace_merge
   assign capture_done = at_end && eligible == '0 && !loss_waits && !loss_hold;
   assign stop_now     = running_q && (stop_request || stop_pending || restart_pending || capture_done);
   assign restart_now  = !running_q && restart_pending;
+  assign floor_load   = phase && out_free && !stop_now && restart_now;
 
-  // While stopped, released heads are discarded.
+  // While stopped, released heads are discarded, and heads at or before the floor
+  // always are.
   always_comb begin
     take = '0;
     if (phase) begin
+      take = stale;
       if (!running_q)
-        take = eligible;
+        take = take | eligible;
       else if (out_free && !stop_now && !loss_hold)
-        take = winner;
+        take = take | winner;
     end
   end
+
+  // A stop that comes while a restart is pending belongs after the restart, so it is
+  // kept apart and becomes a stop once the restart marker has gone out.
+  logic stop_after_restart;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -246,6 +305,9 @@ module trace_merge
       ended_q         <= 1'b0;
       restart_pending <= 1'b0;
       stop_pending    <= 1'b0;
+      stop_after_restart <= 1'b0;
+      floor_valid     <= 1'b0;
+      floor_cycle     <= '0;
       end_valid_q     <= 1'b0;
       end_armed       <= 1'b0;
       fifo_valid      <= 1'b0;
@@ -261,7 +323,10 @@ module trace_merge
 
       // The host's stop is a one-cycle pulse, and the take acts only in a phase cycle
       // with the output free, so it is held until the stop marker goes out.
-      if (stop_request && running_q) stop_pending <= 1'b1;
+      if (stop_request && restart_pending)   stop_after_restart <= 1'b1;
+      else if (stop_request && running_q)    stop_pending       <= 1'b1;
+
+      if (floor_clear && floor_clear_q) floor_valid <= 1'b0;
 
       if (phase && out_free) begin
         if (stop_now) begin
@@ -277,6 +342,10 @@ module trace_merge
           ended_q         <= 1'b0;
           restart_pending <= 1'b0;
           end_armed       <= 1'b0;
+          stop_pending       <= stop_after_restart || stop_request;
+          stop_after_restart <= 1'b0;
+          floor_valid     <= released_seen;
+          floor_cycle     <= released_cycle;
         end else if (running_q && winner != '0 && !loss_hold) begin
           fifo_valid <= 1'b1;
           fifo_data  <= {2'b00, winner_record};
