@@ -95,7 +95,7 @@ def synthetic_load(flush, passes=2):
 
     add(0x04)
     add(0x02, address('ID'), reply=0x42504F44)
-    add(0x02, address('VERSION'), reply=0x00020002)
+    add(0x02, address('VERSION'), reply=0x00020003)
     for where in ORDER:
         add(0x02, where)
     add(0x01, CONTROL, 0x8)
