@@ -120,7 +120,7 @@ Addresses are word addresses. Registers not listed read as zero and ignore write
    * - ``0x0001``
      - ``VERSION``
      - R
-     - ``0x00020002``, minor 2 for release 2.2 (release 2.1 read ``0x00020001``, release 2.0 ``0x00020000``, release 1 ``0x00010000``)
+     - ``0x00020003``, minor 3 for release 2.3 (release 2.2 read ``0x00020002``, release 2.1 ``0x00020001``, release 2.0 ``0x00020000``, release 1 ``0x00010000``)
    * - ``0x0002``
      - ``CONTROL``
      - W
@@ -128,7 +128,8 @@ Addresses are word addresses. Registers not listed read as zero and ignore write
        stopped trace and leaves a running one as it is), bit 1 set the stop
        latch, bit 2 arm the sequencer, bit 3 disarm, bit 4 stop the trace, bit 5
        restart the trace with an empty ring and start a new capture (with bit 4 in the
-       same write, the trace stops first), bits 11 to 8 flush port 0 to 3; bits read as
+       same write, the trace stops first, and a stop written after a restart stops the
+       restarted trace however soon it follows), bits 11 to 8 flush port 0 to 3; bits read as
        zero
    * - ``0x0003``
      - ``STATUS``
@@ -645,12 +646,21 @@ gap record marks every run of records it drops (History, latency and trace page 
 specification, section Trace). Records are 128 bits in the format of the Trace record
 table there. The merge writes the four ports' records to the SDRAM ring in order of
 cycle, port and event, and the ring stops after the records of the capture end cycle,
-or at once on a trace stop. A cycle's records are written once a later cycle has been
-released, or at the capture end. A trace stop therefore leaves out the records of the
-cycle that was the newest released one 16 to 32 core cycles before the stop, and of
-every cycle after it. A trace restart empties the ring. The host reads block
-space 9 when ``TRACE_STATUS`` shows the trace stopped; while it runs, reads return
-zeros.
+or at once on a trace stop. A cycle's records may leave the merge once a later cycle
+has been released, at the capture end, or at most 288 core cycles (3.84 µs) after the
+cycle's release when no later cycle is released. They leave at one record every
+second core cycle, behind any earlier records still waiting. A trace stop leaves out
+the records that have not left, so with the prototype held, a stop a few microseconds
+after the last release finds every kept record of every cycle the prototype ran.
+
+A trace restart empties the ring and starts a new capture with the cycle after the
+newest released one, as ``RELEASED_LOW`` shows it when the merge takes the restart.
+For a stopped trace that is at most 3 core cycles after the register bank takes the
+``CONTROL`` write, and a running trace sends its stop marker first. Records of that
+cycle and earlier are dropped, also those still on their way, so the new ring holds
+only cycles run after the restart. The same holds for the new capture that a release of the stop latch
+starts. The host reads block space 9 when ``TRACE_STATUS`` shows the trace stopped;
+while it runs, reads return zeros. A restart may follow any partial read of the ring.
 
 Prototype pins
 --------------

@@ -466,17 +466,18 @@ Design weaknesses
        IDCODE names the die, not the board, so an LFE5U-85F image built for other pins
        is written too. Random bytes and an LFE5U-45F IDCODE (``41 11 20 43``) were
        refused with exit 7 on the fake pod before any connection was opened
-   * - a trace restart after a partial readout
-     - the restart never takes effect. The SDRAM reader waits in ``READ_PUSH`` for room
-       in the full readout FIFO, and the restart marker waits for the reader to be
-       idle, so ``TRACE_STATUS`` stays at 0x7 and the merge runs on into a full trace
-       FIFO. Seen in a trace unit sweep with a partial read before the restart (run
-       record Trace status lag). Whether a later stop and a read to the end free it
-       was not tried; it is outside this release's changes and not mended
-   * - a host trace stop while a restart is pending
-     - the merge takes a stop only while it runs, so a stop that arrives in the 2 to 14
-       core cycles in which it is stopped with a restart pending is dropped and the new
-       capture runs on. Seen 851 times in the same sweep
+   * - a link lost while the prototype is held
+     - a cycle's records now leave 288 core cycles after its release when nothing
+       later is released, so a link lost more than about 256 core cycles after its
+       last good cycle ``X`` became usable, with no cycle released since, has its loss
+       record leave after the other ports' records of ``X`` (Trace design notes,
+       Merge). By reasoning; no test pulls a cable while the prototype is held that
+       long
+   * - a late record from before a restart
+     - the merge drops its restart floor once the usable cycle has passed it and no
+       head register holds a record at or before it. A port whose records of a cycle
+       before the restart arrive after that (the sequencer gave up waiting for it) has
+       them written into the new ring. By reasoning, not run
    * - ``TRACE_STATUS`` after a stop and a restart close together
      - bit 2 can rise again after bit 1 is back at 1, and a stop that follows a stop
        and restart pair can show bit 2 with the earlier capture's ``TRACE_STORED``
@@ -636,10 +637,6 @@ Missing tests
      - the trace unit bench shows the read of word 0 after the last word of a full ring
        with the 2,048-record ring only (``readout``); a full 4,194,304-record ring and
        a block read ending at word 16,777,215 were not simulated
-   * - a trace stop with the prototype halted
-     - a cycle's records now leave once a later cycle is released, so a trace stop
-       leaves out the newest released cycle (Interface, Trace). No test reads the trace
-       after a host stop without a breakpoint, so that behaviour is stated, not run
    * - the loss order with a pull inside a running frame
      - ``loss_order`` and ``loss_order_b`` fail on the old merge only where a cable is
        pulled while the testbench holds the prototype between two cycles. With pulls

@@ -187,11 +187,16 @@ loaded even when the FIFO head is empty and only the valid flag follows
 ``head_valid``, so the valid line that crosses the die reaches two flops and none of
 the 128 clock enables.
 
-The limit is the cycle before the usable released cycle, so the records of a cycle
-leave only once a later cycle has been released. Once the usable cycle has reached the
-capture end, the limit is the capture end itself. When the usable cycle has reached
-the capture end and no head register at or before it is left, the merge sends a stop
-marker and stops. While stopped it discards released
+The limit is normally the cycle before the usable released cycle, so the records of a
+cycle leave once a later cycle has been released (the loss rule below needs that).
+When the usable cycle has not changed for 256 core cycles, the prototype is held or
+runs very slowly, and the limit becomes the usable cycle itself, so the newest cycle's
+records leave too. The merge counts that time in its 16-cycle sample periods: a
+cycle released at core cycle ``r`` is usable from ``r + 17`` to ``r + 32`` and settled
+256 cycles later, so its records may leave from ``r + 288`` at the latest. Once the
+usable cycle has reached the capture end, the limit is the capture end itself. When
+the usable cycle has reached the capture end and no head register at or before it is
+left, the merge sends a stop marker and stops. While stopped it discards released
 heads. Eligibility, the capture end and the loss rules below are all decided on the
 head registers.
 
@@ -215,6 +220,14 @@ cycles after the first summary of ``X + 1`` reached the sequencer. A port that w
 delivering within its deadline had its last ``sclk`` edge less than 67 core cycles
 after that summary, so its loss is open by then, and the ``loss_open`` rule below
 holds the merge until the loss record is in its head register.
+
+The settled limit lets ``X`` leave without ``X + 1``, so the order then rests on the
+``loss_open`` rule alone. That holds when the loss is open within 256 core cycles of
+``X`` becoming usable. A link lost later than that with nothing released in between
+(the prototype held, or in a cycle longer than about 3 µs) has its loss record leave
+when it arrives, after the other ports' records of ``X``, like a late record. We
+accept that because holding ``X`` until ``X + 1`` would keep the newest cycle out of
+the ring for as long as the prototype stays held.
 
 The filter raises ``loss_open`` with the loss and drops it once every loss it holds has
 left its FIFO for the merge's head register. While a port's ``loss_open`` is high and
@@ -256,6 +269,21 @@ capture end falling when the host releases the stop latch, sends a restart marke
 capture end restarts only a stopped trace, so a release of the stop latch while a
 restarted trace is already running leaves its ring as it is. A capture end that was
 already set at a restart belongs to the old capture and does not stop the new one.
+
+With the restart marker the merge loads a floor, the ``released_cycle`` of that core
+cycle. While the floor is set, every head register at or before it is discarded in
+each take cycle, running or stopped, so no record made before the restart reaches the
+new ring, even one that was still in a port FIFO or not yet usable. The floor is
+dropped once the usable cycle is past it and every head register holds a later record
+or is empty with its FIFO empty. Each FIFO is in cycle order, so nothing at or before
+the floor can follow, apart from a late record, which then leaves out of order as
+usual.
+
+The commands keep their order however close together they come. A stop is held until
+its stop marker goes out. A stop that arrives while a restart is pending is held
+apart from it and becomes a new stop once the restart marker has gone out, so a
+restart followed by a stop always ends with the trace stopped and the ring empty. A
+write with both bits gives the stop first.
 
 SDRAM controller
 ----------------
@@ -768,7 +796,9 @@ FIFO and stops when the FIFO is full or at the end of the stored records. Each w
 carries its address, so ``clk_core`` drops words of an earlier stream by comparing
 addresses, and no FIFO needs clearing across the clock boundary. A word read ahead is
 always the ring's content, because the ring does not change while the capture is
-stopped.
+stopped. When the host stops reading, the reader waits with a word for a full FIFO.
+A restart marker at the controller's head ends that wait, and the word is dropped with
+the stream, so a restart after a partial read takes effect as after any other.
 
 Ports and registers
 -------------------
