@@ -288,8 +288,10 @@ module trace_core
   // next address is compared at full width because wanted + 1 wraps on a full ring.
   assign more_words = 33'(wanted) + 33'd1 < ring_words;
 
+  // Words left from a stream of the old ring are drained while the ring cannot be read,
+  // since a restart ends a stream wherever the host stopped reading it.
   assign head_matches    = head_word[WORD_W+31:32] == wanted;
-  assign head_word_ready = head_word_valid && waiting;
+  assign head_word_ready = head_word_valid && (waiting || !readable);
 
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin

@@ -108,18 +108,25 @@ module trace_merge
   // capture, so only an end raised while running stops it.
   assign end_active = end_valid && end_armed;
 
+  // A loss record of the limit cycle itself waits while that cycle may be the last one
+  // of the capture, at the capture end or with the limit settled, because its first
+  // lost cycle lies after it.
   logic               limit_is_end;
+  logic               limit_may_end;
   logic               limit_valid;
   logic [CYCLE_W-1:0] limit;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      limit_is_end <= 1'b0;
-      limit_valid  <= 1'b0;
-      limit        <= '0;
+      limit_is_end  <= 1'b0;
+      limit_may_end <= 1'b0;
+      limit_valid   <= 1'b0;
+      limit         <= '0;
     end else begin
-      limit_valid  <= usable_valid;
-      limit_is_end <= running_q && end_active && usable_valid && !earlier(usable, end_cycle);
+      limit_valid   <= usable_valid;
+      limit_is_end  <= running_q && end_active && usable_valid && !earlier(usable, end_cycle);
+      limit_may_end <= (running_q && end_active && usable_valid && !earlier(usable, end_cycle)) ||
+                       settled;
       if (running_q && end_active && !earlier(usable, end_cycle)) limit <= end_cycle;
       else if (settled)                                            limit <= usable;
       else                                                         limit <= usable_before;
@@ -238,7 +245,7 @@ module trace_merge
       for (int p = 0; p < PORTS; p++)
         eligible[p] <= held_valid[p] && limit_valid && !at_floor[p] &&
                        !earlier(limit, held_record[128*p + 5 +: CYCLE_W]) &&
-                       !(limit_is_end && held_record[128*p +: 3] == 3'd7 &&
+                       !(limit_may_end && held_record[128*p +: 3] == 3'd7 &&
                          held_record[128*p + 5 +: CYCLE_W] == limit);
 
       // ahead[PORTS*j + i] for i < j: port j's head has an earlier cycle than port i's
@@ -276,8 +283,13 @@ module trace_merge
   logic stop_now;
   logic restart_now;
 
+  // While a head waits to be discarded below the floor, nothing leaves and the capture
+  // does not end, since that port's records of later cycles are still behind it.
+  logic floor_hold;
+
+  assign floor_hold   = stale != '0;
   assign out_free     = !fifo_valid;
-  assign capture_done = at_end && eligible == '0 && !loss_waits && !loss_hold;
+  assign capture_done = at_end && eligible == '0 && !loss_waits && !loss_hold && !floor_hold;
   assign stop_now     = running_q && (stop_request || stop_pending || restart_pending || capture_done);
   assign restart_now  = !running_q && restart_pending;
   assign floor_load   = phase && out_free && !stop_now && restart_now;
@@ -290,14 +302,19 @@ module trace_merge
       take = stale;
       if (!running_q)
         take = take | eligible;
-      else if (out_free && !stop_now && !loss_hold)
+      else if (out_free && !stop_now && !loss_hold && !floor_hold)
         take = take | winner;
     end
   end
 
   // A stop that comes while a restart is pending belongs after the restart, so it is
-  // kept apart and becomes a stop once the restart marker has gone out.
+  // kept apart and becomes a stop once the restart marker has gone out. A later restart
+  // cancels it, because a stop and a restart after a restart leave what the restart
+  // alone leaves.
   logic stop_after_restart;
+  logic restart_source;
+
+  assign restart_source = restart_request || (end_valid_q && !end_valid && !running_q);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -318,13 +335,13 @@ module trace_merge
 
       if (fifo_valid && fifo_ready) fifo_valid <= 1'b0;
 
-      if (restart_request || (end_valid_q && !end_valid && !running_q))
-        restart_pending <= 1'b1;
+      if (restart_source) restart_pending <= 1'b1;
 
       // The host's stop is a one-cycle pulse, and the take acts only in a phase cycle
       // with the output free, so it is held until the stop marker goes out.
       if (stop_request && restart_pending)   stop_after_restart <= 1'b1;
       else if (stop_request && running_q)    stop_pending       <= 1'b1;
+      if (restart_source)                    stop_after_restart <= 1'b0;
 
       if (floor_clear && floor_clear_q) floor_valid <= 1'b0;
 
@@ -342,11 +359,11 @@ module trace_merge
           ended_q         <= 1'b0;
           restart_pending <= 1'b0;
           end_armed       <= 1'b0;
-          stop_pending       <= stop_after_restart || stop_request;
+          stop_pending       <= (stop_after_restart || stop_request) && !restart_source;
           stop_after_restart <= 1'b0;
           floor_valid     <= released_seen;
           floor_cycle     <= released_cycle;
-        end else if (running_q && winner != '0 && !loss_hold) begin
+        end else if (running_q && winner != '0 && !loss_hold && !floor_hold) begin
           fifo_valid <= 1'b1;
           fifo_data  <= {2'b00, winner_record};
         end
