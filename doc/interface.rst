@@ -647,7 +647,7 @@ specification, section Trace). Records are 128 bits in the format of the Trace r
 table there. The merge writes the four ports' records to the SDRAM ring in order of
 cycle, port and event, and the ring stops after the records of the capture end cycle,
 or at once on a trace stop. A cycle's records may leave the merge once a later cycle
-has been released, at the capture end, or at most 288 core cycles (3.84 µs) after the
+has been released, at the capture end, or at most 292 core cycles (3.89 µs) after the
 cycle's release when no later cycle is released. They leave at one record every
 second core cycle, behind any earlier records still waiting. A trace stop leaves out
 the records that have not left, so with the prototype held, a stop a few microseconds

@@ -467,12 +467,11 @@ Design weaknesses
        is written too. Random bytes and an LFE5U-45F IDCODE (``41 11 20 43``) were
        refused with exit 7 on the fake pod before any connection was opened
    * - a link lost while the prototype is held
-     - a cycle's records now leave 288 core cycles after its release when nothing
-       later is released, so a link lost more than about 256 core cycles after its
-       last good cycle ``X`` became usable, with no cycle released since, has its loss
-       record leave after the other ports' records of ``X`` (Trace design notes,
-       Merge). By reasoning; no test pulls a cable while the prototype is held that
-       long
+     - a loss record of the newest cycle waits while that cycle is settled (Trace
+       design notes, Merge). If the prototype then runs on, it leaves after the higher
+       ports' records of its last good cycle, one place late. By reasoning and on a
+       bench of the merge alone; no top-level test pulls a cable while the prototype
+       is held
    * - a late record from before a restart
      - the merge drops its restart floor once the usable cycle has passed it and no
        head register holds a record at or before it. A port whose records of a cycle

@@ -151,7 +151,8 @@ refills its head at the end of the pop cycle. The take thus reaches only the hea
 registers' clock enables and the pop flops, and nothing runs from the winner,
 ``stop_now`` or the usable cycle to a port FIFO in the same cycle.
 
-A head may leave once the sequencer has released a later cycle (the limit, below). The merge samples
+A head may leave once the sequencer has released a later cycle, or once its own cycle
+has stayed the newest for a while (the limit, below). The merge samples
 ``released_cycle`` every 16 core cycles and uses the sample taken before, so the cycle
 it uses is at least 16 cycles old. An event's record reaches its FIFO head within 8
 core cycles and the merge's head register one cycle later, and the sequencer cannot
@@ -191,9 +192,12 @@ The limit is normally the cycle before the usable released cycle, so the records
 cycle leave once a later cycle has been released (the loss rule below needs that).
 When the usable cycle has not changed for 256 core cycles, the prototype is held or
 runs very slowly, and the limit becomes the usable cycle itself, so the newest cycle's
-records leave too. The merge counts that time in its 16-cycle sample periods: a
-cycle released at core cycle ``r`` is usable from ``r + 17`` to ``r + 32`` and settled
-256 cycles later, so its records may leave from ``r + 288`` at the latest. Once the
+records leave too. The merge counts that time in its 16-cycle sample periods, so a
+cycle released at core cycle ``r`` is settled 273 to 288 cycles later, and its first
+record is in the output register 277 to 292 cycles after ``r`` (a sweep of the release
+over every sample phase on a bench of the merge alone). A loss record of the settled
+cycle waits, as one of the capture end cycle does (below), because the prototype may
+never run its first lost cycle. Once the
 usable cycle has reached the capture end, the limit is the capture end itself. When
 the usable cycle has reached the capture end and no head register at or before it is
 left, the merge sends a stop marker and stops. While stopped it discards released
@@ -221,13 +225,13 @@ delivering within its deadline had its last ``sclk`` edge less than 67 core cycl
 after that summary, so its loss is open by then, and the ``loss_open`` rule below
 holds the merge until the loss record is in its head register.
 
-The settled limit lets ``X`` leave without ``X + 1``, so the order then rests on the
-``loss_open`` rule alone. That holds when the loss is open within 256 core cycles of
-``X`` becoming usable. A link lost later than that with nothing released in between
-(the prototype held, or in a cycle longer than about 3 µs) has its loss record leave
-when it arrives, after the other ports' records of ``X``, like a late record. We
-accept that because holding ``X`` until ``X + 1`` would keep the newest cycle out of
-the ring for as long as the prototype stays held.
+The settled limit lets ``X`` leave without ``X + 1``. A loss record of ``X`` then
+waits in its head register while ``X`` is settled. It stays out of a capture that ends
+at ``X`` and of a ring stopped by the host, and if the prototype runs on it leaves as
+soon as ``X + 1`` is released, after the records of ``X`` of the higher ports that have
+already gone. We accept that one misplaced record, because holding ``X`` until
+``X + 1`` would keep the newest cycle out of the ring for as long as the prototype
+stays held.
 
 The filter raises ``loss_open`` with the loss and drops it once every loss it holds has
 left its FIFO for the merge's head register. While a port's ``loss_open`` is high and
@@ -273,7 +277,9 @@ already set at a restart belongs to the old capture and does not stop the new on
 With the restart marker the merge loads a floor, the ``released_cycle`` of that core
 cycle. While the floor is set, every head register at or before it is discarded in
 each take cycle, running or stopped, so no record made before the restart reaches the
-new ring, even one that was still in a port FIFO or not yet usable. The floor is
+new ring, even one that was still in a port FIFO or not yet usable. While any head
+waits to be discarded, no record leaves and the capture does not end, because that
+port's records of later cycles are still behind it. The floor is
 dropped once the usable cycle is past it and every head register holds a later record
 or is empty with its FIFO empty. Each FIFO is in cycle order, so nothing at or before
 the floor can follow, apart from a late record, which then leaves out of order as
@@ -283,7 +289,9 @@ The commands keep their order however close together they come. A stop is held u
 its stop marker goes out. A stop that arrives while a restart is pending is held
 apart from it and becomes a new stop once the restart marker has gone out, so a
 restart followed by a stop always ends with the trace stopped and the ring empty. A
-write with both bits gives the stop first.
+restart that follows cancels such a held stop, since a restart, a stop and a restart
+leave the same running, empty ring as one restart. A write with both bits gives the
+stop first.
 
 SDRAM controller
 ----------------
@@ -797,8 +805,10 @@ carries its address, so ``clk_core`` drops words of an earlier stream by compari
 addresses, and no FIFO needs clearing across the clock boundary. A word read ahead is
 always the ring's content, because the ring does not change while the capture is
 stopped. When the host stops reading, the reader waits with a word for a full FIFO.
-A restart marker at the controller's head ends that wait, and the word is dropped with
-the stream, so a restart after a partial read takes effect as after any other.
+A restart marker at the controller's head ends that wait, and the stream ends there,
+so a restart after a partial read takes effect as after any other. While the ring
+cannot be read, ``clk_core`` pops every word that reaches the readout FIFO, so words
+of the old ring are gone before the new one can be read.
 
 Ports and registers
 -------------------
