@@ -110,7 +110,10 @@ module trace_merge
 
   // A loss record of the limit cycle itself waits while that cycle may be the last one
   // of the capture, at the capture end or with the limit settled, because its first
-  // lost cycle lies after it.
+  // lost cycle lies after it. A settled cycle with a loss of its own, open or in a head
+  // register, stays behind the limit, so its records keep their order around the loss
+  // record until the next release or the capture end.
+  logic               loss_at_usable;
   logic               limit_is_end;
   logic               limit_may_end;
   logic               limit_valid;
@@ -128,7 +131,7 @@ module trace_merge
       limit_may_end <= (running_q && end_active && usable_valid && !earlier(usable, end_cycle)) ||
                        settled;
       if (running_q && end_active && !earlier(usable, end_cycle)) limit <= end_cycle;
-      else if (settled)                                            limit <= usable;
+      else if (settled && !loss_at_usable)                         limit <= usable;
       else                                                         limit <= usable_before;
     end
 
@@ -161,6 +164,18 @@ module trace_merge
   always_ff @(posedge clk)
     for (int p = 0; p < PORTS; p++)
       if (load[p]) held_record[128*p +: 128] <= head_record[128*p +: 128];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      loss_at_usable <= 1'b0;
+    end else begin
+      loss_at_usable <= 1'b0;
+      for (int p = 0; p < PORTS; p++)
+        if ((loss_open[p] && loss_open_cycle[CYCLE_W*p +: CYCLE_W] == usable) ||
+            (held_valid[p] && held_record[128*p +: 3] == 3'd7 &&
+             held_record[128*p + 5 +: CYCLE_W] == usable))
+          loss_at_usable <= 1'b1;
+    end
 
   // A loss belongs to the capture when its first lost cycle is at or before the capture
   // end. Its record carries the last good cycle, so at the end a loss record of the end
