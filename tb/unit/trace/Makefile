@@ -15,8 +15,13 @@ VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wn
 
 CASE_NAMES := oversubscribed skewed filters drain
 
-.PHONY: all fifo onehot depth verilator icarus dq7-late wrong drain-wrong losses losses-wrong loss-order loss-order-wrong readout dense rate sdram-reset sdram-reset-phase sdram-reset-refresh core-reset merge merge-wrong merge-stop cases ooc place clean
-all: fifo onehot depth verilator icarus dq7-late wrong drain-wrong losses losses-wrong loss-order loss-order-wrong readout dense rate sdram-reset sdram-reset-phase sdram-reset-refresh core-reset merge merge-wrong merge-stop
+.PHONY: all fifo onehot depth verilator icarus dq7-late wrong drain-wrong losses losses-wrong loss-order loss-order-wrong readout dense rate sdram-reset sdram-reset-phase sdram-reset-refresh core-reset merge merge-wrong merge-stop cases ooc place clean \
+        stop-ended stop-ended-wrong restart-end restart-end-wrong restart-running restart-running-wrong \
+        restart-stop restart-stop-wrong restart-partial restart-partial-wrong loss-held loss-held-short \
+        loss-held-short-wrong
+all: fifo onehot depth verilator icarus dq7-late wrong drain-wrong losses losses-wrong loss-order loss-order-wrong readout dense rate sdram-reset sdram-reset-phase sdram-reset-refresh core-reset merge merge-wrong merge-stop \
+     stop-ended stop-ended-wrong restart-end restart-end-wrong restart-running restart-running-wrong \
+     restart-stop restart-stop-wrong restart-partial restart-partial-wrong loss-held loss-held-short loss-held-short-wrong
 
 # full ring, and a ring of 2,048 records that the oversubscribed case wraps
 $(BUILD)/vl_full/tb_trace: $(RTL) $(TB)
@@ -106,6 +111,105 @@ readout: $(BUILD)/vl_small/tb_trace $(BUILD)/vl_full/tb_trace $(CASES)/readout/e
 	cd $(REPO) && $(BUILD)/vl_full/tb_trace +case=tests/cases/trace/readout > $(BUILD)/run/readout_part.log || true
 	@grep -E "^(FAIL|stop|readout|case)" $(BUILD)/run/readout_part.log
 	grep -q "^RESULT: PASS" $(BUILD)/run/readout_part.log
+
+# One run of a case on the full ring, its log in run/<name>.log: $(1) case, $(2) log
+# name, $(3) options. The run may fail, and the lines after it decide.
+CASE_RUN = mkdir -p $(BUILD)/run; cd $(REPO) && $(BUILD)/vl_full/tb_trace +case=tests/cases/trace/$(1) \
+  $(3) > $(BUILD)/run/$(2).log 2>&1 || true
+
+# The prototype held after the last cycle, whose 20 records are the newest, and a host
+# stop 600 core cycles after its release. The ring must hold every record. The twin
+# flips a bit of the newest expected record and must fail on it.
+stop-ended: $(BUILD)/vl_full/tb_trace $(CASES)/stop_ended/expected.txt
+	$(call CASE_RUN,stop_ended,stop_ended)
+	@grep -E "^(FAIL|stop|case)" $(BUILD)/run/stop_ended.log
+	grep -q "^RESULT: PASS" $(BUILD)/run/stop_ended.log
+
+stop-ended-wrong: $(BUILD)/vl_full/tb_trace $(CASES)/stop_ended/expected.txt
+	$(call CASE_RUN,stop_ended,stop_ended_wrong,+wrong_last)
+	grep -m 1 "^FAIL record" $(BUILD)/run/stop_ended_wrong.log
+	! grep -q "^RESULT: PASS" $(BUILD)/run/stop_ended_wrong.log
+
+# The trace stops at a capture end with traffic running on, and the host restarts it,
+# or in the second run releases the stop latch (end_valid falls). After a second stop
+# the new ring must hold exactly the model's records after the released cycle at the
+# restart. The twin also expects the records of the newest cycle at or before it and
+# must fail.
+restart-end: $(BUILD)/vl_full/tb_trace $(CASES)/restart_end/stream.txt
+	$(call CASE_RUN,restart_end,restart_end)
+	$(call CASE_RUN,restart_end,restart_end_latch,+latch_release)
+	@grep -hE "^(FAIL|end|restart|stop)" $(BUILD)/run/restart_end.log $(BUILD)/run/restart_end_latch.log
+	grep -q "^RESULT: PASS" $(BUILD)/run/restart_end.log
+	grep -q "^RESULT: PASS" $(BUILD)/run/restart_end_latch.log
+
+restart-end-wrong: $(BUILD)/vl_full/tb_trace $(CASES)/restart_end/stream.txt
+	$(call CASE_RUN,restart_end,restart_end_wrong,+wrong_floor)
+	grep -m 1 "^FAIL new ring of" $(BUILD)/run/restart_end_wrong.log
+	! grep -q "^RESULT: PASS" $(BUILD)/run/restart_end_wrong.log
+
+# A restart of the running trace in a flood, with records of the last released cycles
+# still in the port FIFOs and head registers. Same checks and twin as restart-end.
+restart-running: $(BUILD)/vl_full/tb_trace $(CASES)/restart_running/stream.txt
+	$(call CASE_RUN,restart_running,restart_running)
+	@grep -E "^(FAIL|restart|stop)" $(BUILD)/run/restart_running.log
+	grep -q "^RESULT: PASS" $(BUILD)/run/restart_running.log
+
+restart-running-wrong: $(BUILD)/vl_full/tb_trace $(CASES)/restart_running/stream.txt
+	$(call CASE_RUN,restart_running,restart_running_wrong,+wrong_floor)
+	grep -m 1 "^FAIL new ring of" $(BUILD)/run/restart_running_wrong.log
+	! grep -q "^RESULT: PASS" $(BUILD)/run/restart_running_wrong.log
+
+# 40 rounds of a restart of the stopped trace and a stop 1 to 20 core cycles later,
+# with records flowing: every round must end stopped with an empty ring. The twin
+# leaves out the stop in the rounds with k = 1 and must fail on them.
+restart-stop: $(BUILD)/vl_full/tb_trace $(CASES)/restart_stop/expected.txt
+	$(call CASE_RUN,restart_stop,restart_stop)
+	@grep -E "^(FAIL|rounds)" $(BUILD)/run/restart_stop.log
+	grep -q "^RESULT: PASS" $(BUILD)/run/restart_stop.log
+
+restart-stop-wrong: $(BUILD)/vl_full/tb_trace $(CASES)/restart_stop/expected.txt
+	$(call CASE_RUN,restart_stop,restart_stop_wrong,+skip_stop)
+	grep -m 1 "^FAIL round .*, k = 1: the trace still runs" $(BUILD)/run/restart_stop_wrong.log
+	! grep -q "^RESULT: PASS" $(BUILD)/run/restart_stop_wrong.log
+
+# A host stop, words 1,558 to 1,814 of the ring read, and a restart 100 core cycles
+# later with the reader waiting for room: TRACE_STATUS must show 0x03 within 28 core
+# cycles of bit 1 rising, and the new capture must read back as the model. The twins
+# narrow that bound to 2 core cycles, and expect the newest old records in the new
+# ring. Each must fail.
+restart-partial: $(BUILD)/vl_full/tb_trace $(CASES)/restart_partial/stream.txt
+	$(call CASE_RUN,restart_partial,restart_partial)
+	@grep -E "^(FAIL|readout|restart|stop)" $(BUILD)/run/restart_partial.log
+	grep -q "^RESULT: PASS" $(BUILD)/run/restart_partial.log
+
+restart-partial-wrong: $(BUILD)/vl_full/tb_trace $(CASES)/restart_partial/stream.txt
+	$(call CASE_RUN,restart_partial,restart_partial_lag,+status_limit=2)
+	grep -m 1 "^FAIL TRACE_STATUS .* limit 2" $(BUILD)/run/restart_partial_lag.log
+	! grep -q "^RESULT: PASS" $(BUILD)/run/restart_partial_lag.log
+	$(call CASE_RUN,restart_partial,restart_partial_wrong,+wrong_floor)
+	grep -m 1 "^FAIL new ring of" $(BUILD)/run/restart_partial_wrong.log
+	! grep -q "^RESULT: PASS" $(BUILD)/run/restart_partial_wrong.log
+
+# Losses seen 20 to 200 core cycles after the release of their last good cycle with
+# the prototype held after it, so nothing later is released for 600 core cycles
+# (loss_held) or 240 (loss_held_short, which ends before the cycle settles). Each loss
+# record must sit behind its port's records of that cycle and ahead of the higher
+# ports' records of it, as the model stores it. The twin swaps the first loss record
+# with the record after it.
+loss-held: $(BUILD)/vl_full/tb_trace $(CASES)/loss_held/expected.txt
+	$(call CASE_RUN,loss_held,loss_held)
+	@grep -E "^(FAIL|case)" $(BUILD)/run/loss_held.log
+	grep -q "^RESULT: PASS" $(BUILD)/run/loss_held.log
+
+loss-held-short: $(BUILD)/vl_full/tb_trace $(CASES)/loss_held_short/expected.txt
+	$(call CASE_RUN,loss_held_short,loss_held_short)
+	@grep -E "^(FAIL|case)" $(BUILD)/run/loss_held_short.log
+	grep -q "^RESULT: PASS" $(BUILD)/run/loss_held_short.log
+
+loss-held-short-wrong: $(BUILD)/vl_full/tb_trace $(CASES)/loss_held_short/expected.txt
+	$(call CASE_RUN,loss_held_short,loss_held_short_wrong,+wrong_order)
+	grep -m 1 "^FAIL record" $(BUILD)/run/loss_held_short_wrong.log
+	! grep -q "^RESULT: PASS" $(BUILD)/run/loss_held_short_wrong.log
 
 # Back-to-back events must store the same records. The filters case has a link that
 # comes back at once after its loss, which a real port cannot do, and the loss-order
@@ -373,7 +477,7 @@ fifo:
 # busy. The wrong copy drops the held stop, so a pulse outside a take cycle is lost.
 merge-stop:
 	@mkdir -p $(BUILD)/merge_stop
-	sed -e "s/if (stop_request \&\& running_q) stop_pending <= 1'b1;//" $(REPO)/rtl/trace/trace_merge.sv \
+	sed -e "s/else if (stop_request \&\& running_q) *stop_pending *<= 1'b1;//" $(REPO)/rtl/trace/trace_merge.sv \
 	  > $(BUILD)/merge_stop/held_not.sv
 	! cmp -s $(REPO)/rtl/trace/trace_merge.sv $(BUILD)/merge_stop/held_not.sv
 	iverilog -g2012 -o $(BUILD)/merge_stop/good $(REPO)/rtl/pkg/pod_pkg.sv $(REPO)/rtl/trace/trace_merge.sv tb_merge_stop.sv

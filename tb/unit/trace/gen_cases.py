@@ -9,6 +9,7 @@ the model's Capture class, fed with the same events.
 """
 
 import argparse
+import copy
 import pathlib
 import random
 import sys
@@ -94,19 +95,29 @@ class Case:
         self.break_cycle = None
         self.end_cycle = None
         self.meta = []
+        self.stream = None
+        self.held = 0
+
+    def follow(self):
+        """A second model of the same events that never stops at a capture end: the
+        records a new capture after a restart draws from, written as stream.txt."""
+        self.stream = Capture(PORTS)
+        self.stream.settings = copy.deepcopy(self.capture.settings)
 
     def port_record(self, port, cycle, events, start=None):
         """Send one record's events and run the model's trace rules on them."""
         if not events:
             events = [PortEvent(cycle, EV_NONE)]
         events[-1].end_of_cycle = True
-        arrival = self.skews[port] + int((cycle - self.first) * CORE_PER_CYCLE)
+        arrival = self.held + self.skews[port] + int((cycle - self.first) * CORE_PER_CYCLE)
         time = max(arrival if start is None else start, self.free_at[port])
         for event in events:
             self.lines[port].append(event_line(time, event))
             time += 1
         self.free_at[port] = time
         self.capture.port_cycle(port, cycle, events, self.matches[port])
+        if self.stream:
+            self.stream.port_cycle(port, cycle, events, self.matches[port])
 
     def loss(self, port, last_good, reason, time=None, drained=False):
         """A loss line; with `drained` the port core reports a loss drained in the same
@@ -117,6 +128,8 @@ class Case:
                                 f"{reason:010x} 00 0000 00 0 0 {0:016x} 00 0 0")
         self.free_at[port] = time + 1
         self.capture.loss(port, last_good, reason)
+        if self.stream:
+            self.stream.loss(port, last_good, reason)
 
     def drained(self, port, time):
         """The port core's answer to its oldest unanswered loss."""
@@ -140,6 +153,9 @@ class Case:
         (folder / "settings.txt").write_text("\n".join(self.settings.lines) + "\n")
         records = self.capture.trace_records()
         (folder / "expected.txt").write_text("".join(f"{r:032x}\n" for r in records))
+        if self.stream:
+            stream = self.stream.trace_records()
+            (folder / "stream.txt").write_text("".join(f"{r:032x}\n" for r in stream))
         dropped = " ".join(f"{d:x}" for d in self.capture.trace_dropped)
         meta = [f"records {len(records):x}",
                 f"break {self.break_cycle:010x}",
@@ -414,13 +430,201 @@ def loss_order(length):
             f"loss_order: the loss record of port {port} has no higher port's record of its cycle behind it"
     return case
 
+
+def light_record(case, port, cycle, odds):
+    kinds = [k for k in (EV_B, EV_R, EV_AW, EV_W, EV_AR) if case.rng.random() < odds]
+    return [random_event(case.rng, kind, cycle, list(range(16)), [0x10_0000_0000, 0x20_0000_0000])
+            for kind in kinds]
+
+
+def stream_settings(case, rate, resume=8):
+    for port in range(PORTS):
+        case.settings.trace(port, TRACE_FILTER, 0x1F)
+        case.settings.trace(port, TRACE_BUDGET, rate | resume << 8)
+    case.follow()
+
+
+NEVER = (1 << 40) - 1
+
+
+def stop_ended(length):
+    """Light traffic, then a flood in the last cycle, after which the prototype sends
+    nothing more and released_cycle stays at that cycle. The host stops the trace
+    600 core cycles after the release, and the ring must hold the last cycle's
+    records too."""
+    case = Case("stop_ended", 8, length, skews=[0, 13, 40, 5])
+    for port in range(PORTS):
+        case.settings.trace(port, TRACE_FILTER, 0x1F)
+        case.settings.trace(port, TRACE_BUDGET, 12 | 8 << 8)
+    last = case.first + length - 1
+    for cycle in range(case.first, last + 1):
+        for port in range(PORTS):
+            events = flood_record(case, port, cycle) if cycle == last else light_record(case, port, cycle, 0.1)
+            case.port_record(port, cycle, events)
+        case.cycle_done(cycle)
+    newest = [item for item in case.capture.trace if item[0] == last]
+    assert len(newest) == 4 * 5, f"stop_ended: {len(newest)} records in the last cycle"
+    case.break_cycle = last
+    case.end_cycle = last
+    case.meta += [f"stop {last:010x}", f"stop_after {600:x}"]
+    return case
+
+
+def restart_end(length, break_at, post_count):
+    """A capture end while traffic runs on; the host restarts the stopped trace (or
+    releases the stop latch) and stops it again after a quiet tail. Every cycle from
+    the end onwards has records, so the records of the newest released cycle at the
+    restart are in the head registers and FIFOs."""
+    case = Case("restart_end", 9, length, skews=[0, 13, 40, 5])
+    stream_settings(case, 12)
+    traffic = case.first + length - 12
+    for cycle in range(case.first, case.first + length):
+        for port in range(PORTS):
+            events = light_record(case, port, cycle, 0.14) if cycle <= traffic else []
+            # one port in turn always sends, so no cycle of the traffic is empty
+            if cycle <= traffic and port == cycle % PORTS and not events:
+                events = light_record(case, port, cycle, 1.0)[:1]
+            case.port_record(port, cycle, events)
+        case.cycle_done(cycle)
+        if cycle == case.first + break_at:
+            case.end_capture(cycle, post_count)
+    case.meta += ["restart_end 1", f"second_stop {case.first + length - 1:010x}"]
+    return case
+
+
+def restart_running(length, restart_at):
+    """Traffic without a capture end. The host restarts the running trace once
+    released_cycle reaches restart_at, in a run of flooded cycles whose records still
+    wait in the FIFOs and head registers, and stops it again after a quiet tail."""
+    case = Case("restart_running", 10, length, skews=[0, 13, 40, 5])
+    stream_settings(case, 12)
+    traffic = case.first + length - 12
+    burst = range(case.first + restart_at - 6, case.first + restart_at + 3)
+    for cycle in range(case.first, case.first + length):
+        for port in range(PORTS):
+            if cycle in burst:
+                events = flood_record(case, port, cycle)
+            elif cycle <= traffic:
+                events = light_record(case, port, cycle, 0.12)
+            else:
+                events = []
+            case.port_record(port, cycle, events)
+        case.cycle_done(cycle)
+    case.break_cycle = NEVER
+    case.end_cycle = NEVER
+    case.meta += [f"restart_at {case.first + restart_at:010x}",
+                  f"second_stop {case.first + length - 1:010x}"]
+    return case
+
+
+def restart_stop(length, rounds):
+    """Light traffic without a capture end, long enough for the host's rounds of a
+    restart and a stop k core cycles after it."""
+    case = Case("restart_stop", 11, length, skews=[0, 13, 40, 5])
+    for port in range(PORTS):
+        case.settings.trace(port, TRACE_FILTER, 0x1F)
+        case.settings.trace(port, TRACE_BUDGET, 8 | 8 << 8)
+    for cycle in range(case.first, case.first + length):
+        for port in range(PORTS):
+            case.port_record(port, cycle, light_record(case, port, cycle, 0.06))
+        case.cycle_done(cycle)
+    case.break_cycle = NEVER
+    case.end_cycle = NEVER
+    case.meta.append(f"restart_stop {rounds:x}")
+    return case
+
+
+def restart_partial(first_length, quiet, second_length):
+    """A host stop after a first stretch of traffic and a quiet tail, a partial read of
+    the ring, a restart in the quiet cycles that follow, then a second stretch of
+    traffic, which must be stored alone, and a second host stop."""
+    length = first_length + quiet + second_length + 12
+    case = Case("restart_partial", 12, length, skews=[0, 13, 40, 5])
+    stream_settings(case, 12)
+    stop = case.first + first_length + 8
+    second = range(case.first + first_length + quiet, case.first + first_length + quiet + second_length)
+    for cycle in range(case.first, case.first + length):
+        for port in range(PORTS):
+            busy = cycle < case.first + first_length or cycle in second
+            case.port_record(port, cycle, light_record(case, port, cycle, 0.2) if busy else [])
+        case.cycle_done(cycle)
+    case.break_cycle = stop
+    case.end_cycle = stop
+    stored = sum(1 for item in case.capture.trace if item[0] <= stop)
+    assert 4 * stored > 1558 + 257, f"restart_partial: {stored} records before the stop"
+    case.meta += [f"stop {stop:010x}", f"partial {1558:x} {257:x}",
+                  f"second_stop {case.first + length - 1:010x}"]
+    # the first ring: every record up to the first stop
+    case.capture.capture_end = stop
+    return case
+
+
+def loss_held(name, length, hold):
+    """A port loses its link after delivering cycle X, and the prototype is held
+    after X for `hold` core cycles, so released_cycle stays at X. loss_valid comes 20
+    to 200 core cycles after released_cycle shows X, and loss_drained 14 cycles
+    later. The lost port has one event in X and every other port five. Each loss
+    record must sit behind its port's events of X and ahead of the higher ports'
+    records of X. A hold of 600 lets X settle in the merge before X + 1 is released,
+    and one of 240 does not."""
+    case = Case(name, 13, length, skews=[12, 0, 4, 8])
+    for port in range(PORTS):
+        case.settings.trace(port, TRACE_FILTER, 0x1F)
+        case.settings.trace(port, TRACE_BUDGET, 8 | 8 << 8)
+    first = case.first
+    delays = [20, 50, 80, 110, 140, 170, 200, 35, 125]
+    plans = [(index % 3, first + 40 + 60 * index, delay) for index, delay in enumerate(delays)]
+    outage = 30
+    out = {}
+    for port, last_good, _ in plans:
+        out.setdefault(port, []).append(range(last_good + 1, last_good + 1 + outage))
+    losses_at = {last_good: (port, delay) for port, last_good, delay in plans}
+
+    def away(port, cycle):
+        return any(cycle in span for span in out.get(port, []))
+
+    for cycle in range(first, first + length):
+        for port in range(PORTS):
+            if away(port, cycle):
+                continue
+            if cycle in losses_at and losses_at[cycle][0] == port:
+                events = [random_event(case.rng, case.rng.choice((EV_B, EV_R, EV_AW, EV_W, EV_AR)),
+                                       cycle, list(range(16)), [0x10_0000_0000])]
+            elif cycle in losses_at:
+                events = flood_record(case, port, cycle)
+            else:
+                events = light_record(case, port, cycle, 0.08)
+            case.port_record(port, cycle, events)
+        if cycle in losses_at:
+            port, delay = losses_at[cycle]
+            released = 3 + max(case.free_at[other] - 1 for other in range(PORTS) if not away(other, cycle))
+            case.loss(port, cycle, 0b1000, time=released + delay)
+            case.drained(port, released + delay + 14)
+            # the prototype is held after X, and runs on once the hold is over
+            case.held += hold
+        case.cycle_done(cycle)
+    case.end_capture(first + length - 1, 0)
+    case.meta.append("live_until_drained 1")
+
+    records = case.capture.trace_records()
+    for port, last_good, _ in plans:
+        at = next(i for i, r in enumerate(records)
+                  if r & 7 == 7 and (r >> 3) & 3 == port and (r >> 5) & NEVER == last_good)
+        behind = records[at + 1]
+        assert (behind >> 5) & NEVER == last_good and (behind >> 3) & 3 > port, \
+            f"{name}: the loss record of port {port} has no higher port's record of its cycle behind it"
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases" / "trace"))
     args = parser.parse_args()
     out = pathlib.Path(args.out)
     for case in (oversubscribed(1500), skewed(1100, 1000), filters(1600), drain(400), losses(600),
-                 readout(1700, 8), loss_order(900)):
+                 readout(1700, 8), loss_order(900), stop_ended(300), restart_end(420, 150, 20),
+                 restart_running(360, 150), restart_stop(4000, 40), restart_partial(260, 240, 150),
+                 loss_held("loss_held", 640, 600), loss_held("loss_held_short", 640, 240)):
         records = case.write(out / case.name)
         gaps = sum(1 for r in records if r & 7 == 5)
         print(f"{case.name}: {len(records)} records, {gaps} gap records, "

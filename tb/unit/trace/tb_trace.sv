@@ -18,6 +18,12 @@ module tb_trace;
   logic  wrong_expectation;
   logic  dense;
   logic  wrong_order;
+  logic  wrong_floor;
+  logic  wrong_last;
+  logic  latch_release;
+  logic  skip_stop;
+  // +status_limit=n narrows the restart status bound, so that a twin run must fail on it
+  int    status_limit;
 
   //--------------------------------------------------------------------------
   // clocks and resets
@@ -155,6 +161,20 @@ module tb_trace;
   logic               host_stop = 1'b0;
   logic [CYCLE_W-1:0] stop_cycle = '0;
   logic               live_until_drained = 1'b0;
+  // Host commands of the restart cases, and the stream model's records, which a new
+  // capture after a restart draws from. stop_after stops the trace that many core
+  // cycles after the stop cycle's release, without waiting for its records.
+  int                 stop_after = 0;
+  logic               restart_end = 1'b0;
+  logic               restart_running = 1'b0;
+  logic [CYCLE_W-1:0] restart_at = '0;
+  int                 restart_rounds = 0;
+  int                 partial_first = 0;
+  int                 partial_words = 0;
+  logic               partial_read = 1'b0;
+  logic [CYCLE_W-1:0] second_stop = '0;
+  logic [127:0]       stream [MAX_RECORDS];
+  int                 stream_count = 0;
 
   // event line layout
   function automatic logic [31:0] line_time(input event_line line);
@@ -223,10 +243,41 @@ module tb_trace;
       end else if (kind == "live_until_drained") begin
         code               = $fscanf(fd, "%h\n", value32);
         live_until_drained = value32 != 0;
+      end else if (kind == "stop_after") begin
+        code       = $fscanf(fd, "%h\n", value32);
+        stop_after = int'(value32);
+      end else if (kind == "restart_end") begin
+        code        = $fscanf(fd, "%h\n", value32);
+        restart_end = value32 != 0;
+      end else if (kind == "restart_at") begin
+        code            = $fscanf(fd, "%h\n", restart_at);
+        restart_running = 1'b1;
+      end else if (kind == "restart_stop") begin
+        code           = $fscanf(fd, "%h\n", value32);
+        restart_rounds = int'(value32);
+      end else if (kind == "partial") begin
+        code          = $fscanf(fd, "%h %h\n", port, value32);
+        partial_first = int'(port);
+        partial_words = int'(value32);
+        partial_read  = 1'b1;
+      end else if (kind == "second_stop") begin
+        code = $fscanf(fd, "%h\n", second_stop);
       end
       else code = $fscanf(fd, "%h\n", value32);
     end
     $fclose(fd);
+
+    fd = $fopen({case_dir, "/stream.txt"}, "r");
+    if (fd != 0) begin
+      while (!$feof(fd)) begin
+        code = $fscanf(fd, "%h\n", record);
+        if (code == 1 && stream_count < MAX_RECORDS) begin
+          stream[stream_count] = record;
+          stream_count++;
+        end
+      end
+      $fclose(fd);
+    end
 
     // settings: register writes on the bus, ranges straight into the vector
     fd = $fopen({case_dir, "/settings.txt"}, "r");
@@ -268,6 +319,13 @@ module tb_trace;
           break;
         end
 
+    // the newest record with one payload bit flipped
+    if (wrong_last && expected_count > 0) begin
+      record                       = expected[expected_count - 1];
+      record[60]                   = !record[60];
+      expected[expected_count - 1] = record;
+    end
+
     if (wrong_expectation) begin
       int flipped;
       flipped = 0;
@@ -301,6 +359,8 @@ module tb_trace;
   int                 leave_at [PORTS];
   logic [CYCLE_W-1:0] release_pipe [3];
   logic [2:0]         release_ok;
+  // the host releases the stop latch: the capture end falls and stays low
+  logic               end_release = 1'b0;
 
   initial begin
     for (int p = 0; p < PORTS; p++) begin
@@ -420,7 +480,9 @@ module tb_trace;
     released_cycle  <= release_pipe[2];
     released_valid  <= release_ok[2];
 
-    if (!host_stop && released_valid && released_cycle >= break_cycle) begin
+    if (end_release) begin
+      end_valid <= 1'b0;
+    end else if (!host_stop && released_valid && released_cycle >= break_cycle) begin
       end_valid <= 1'b1;
       end_cycle <= capture_end;
     end
@@ -565,6 +627,8 @@ module tb_trace;
   logic [127:0] accepted [$];
   realtime      accepted_time [$];
   int           accepted_before;
+  // records the trace FIFO had taken when it took the last restart marker
+  int           restart_index = 0;
   int           accepts_in_reset;
   realtime      first_live;
   logic         first_live_offered;
@@ -605,6 +669,8 @@ module tb_trace;
       if (dut.core.trace_fifo.wr_data[129:128] == 2'b00) begin
         accepted.push_back(dut.core.trace_fifo.wr_data[127:0]);
         accepted_time.push_back($realtime);
+      end else if (dut.core.trace_fifo.wr_data[129:128] == 2'b10) begin
+        restart_index = accepted.size();
       end
     end
     if (reset_end >= 0.0 && first_live < 0.0 && dut.core.trace_fifo.wr_live_n) begin
@@ -826,6 +892,18 @@ module tb_trace;
       errors++;
       $display("FAIL cycle %010h not released before the host stop", stop_cycle);
     end
+    if (stop_after > 0) begin
+      $display("stop: cycle %010h released at %.1f ns with %0d records not yet at the trace FIFO",
+               stop_cycle, $realtime, expected_count - accepted.size());
+      repeat (stop_after - 1) @(posedge clk_core);
+      @(negedge clk_core);
+      stop_request = 1'b1;
+      @(negedge clk_core);
+      stop_request = 1'b0;
+      $display("stop: host stop %0d core cycles after the release, %0d records in the trace FIFO",
+               stop_after, accepted.size());
+      return;
+    end
     waited = 0;
     while (accepted.size() < expected_count && waited < 150000) begin
       @(posedge clk_core);
@@ -846,6 +924,408 @@ module tb_trace;
   endtask
 
   //--------------------------------------------------------------------------
+  // restarts: the command pulses, the floor and the new ring
+
+  localparam int WAIT_LIMIT = 30000;
+
+  function automatic logic [CYCLE_W-1:0] cycle_of(input logic [127:0] record);
+    return record[44:5];
+  endfunction
+
+  task automatic pulse_stop();
+    @(negedge clk_core);
+    stop_request = 1'b1;
+    @(negedge clk_core);
+    stop_request = 1'b0;
+  endtask
+
+  // The merge takes a restart at one of the edges from the command to its restart
+  // marker at the trace FIFO, and its floor is the released_cycle of that edge, so
+  // every value released_cycle takes in between is a candidate floor.
+  localparam int CANDIDATES = 16;
+
+  logic               watching = 1'b0;
+  int                 watched = 0;
+  logic [CYCLE_W-1:0] candidate [CANDIDATES];
+  int                 candidate_count = 0;
+
+  always @(posedge clk_core)
+    if (watching) begin
+      if ((candidate_count == 0 || candidate[candidate_count - 1] != released_cycle) &&
+          candidate_count < CANDIDATES) begin
+        candidate[candidate_count] = released_cycle;
+        candidate_count++;
+      end
+      watched++;
+      if (dut.core.trace_fifo.wr_valid && dut.core.trace_fifo.wr_data[129:128] == 2'b10)
+        watching = 1'b0;
+    end
+
+  // a restart pulse, or with by_latch the fall of the capture end
+  task automatic restart_trace(input logic by_latch);
+    int waited;
+
+    candidate_count = 0;
+    watched         = 0;
+    @(negedge clk_core);
+    watching = 1'b1;
+    if (by_latch) begin
+      end_release = 1'b1;
+    end else begin
+      restart_request = 1'b1;
+      @(negedge clk_core);
+      restart_request = 1'b0;
+    end
+    waited = 0;
+    while (watching && waited < 400) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (watching) begin
+      watching = 1'b0;
+      errors++;
+      $display("FAIL no restart marker at the trace FIFO within 400 core cycles of the restart");
+    end
+    $display("restart: %s at %.1f ns, marker at the trace FIFO %0d core cycles later, released_cycle %010h to %010h",
+             by_latch ? "stop latch released" : "restart command", $realtime - waited * CORE_PERIOD,
+             watched, candidate[0], candidate[candidate_count - 1]);
+  endtask
+
+  // After a restart TRACE_STATUS must show a running trace and an empty ring (0x03)
+  // within limit core cycles of bit 1 rising. Records of the new capture may reach
+  // the ring before that, so TRACE_STORED may count those.
+  task automatic check_restart_status(input int limit);
+    int   since;
+    int   rise;
+    logic running_before;
+    logic shown;
+
+    if (status_limit > 0 && status_limit < limit) limit = status_limit;
+    running_before = trace_status[1];
+    rise           = 0;
+    since          = 0;
+    shown          = trace_status[4:0] == 5'b00011 && int'(trace_stored) <= accepted.size() - restart_index;
+    while (!shown && since - rise <= limit) begin
+      @(negedge clk_core);
+      since++;
+      if (trace_status[1] && !running_before) rise = since;
+      running_before = trace_status[1];
+      shown = trace_status[4:0] == 5'b00011 && int'(trace_stored) <= accepted.size() - restart_index;
+    end
+    if (!shown) begin
+      errors++;
+      $display("FAIL TRACE_STATUS %02h, TRACE_STORED %0d %0d core cycles after bit 1 rose, limit %0d",
+               trace_status[7:0], trace_stored, since - rise, limit);
+    end else begin
+      $display("restart: TRACE_STATUS 03 and TRACE_STORED %0d %0d core cycles after bit 1 rose (limit %0d)",
+               trace_stored, since - rise, limit);
+    end
+  endtask
+
+  task automatic wait_stopped(input string what);
+    int waited;
+
+    waited = 0;
+    while (!(!dut.core.running && trace_status[2]) && waited < WAIT_LIMIT) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!(!dut.core.running && trace_status[2])) begin
+      errors++;
+      $display("FAIL %s: the trace did not stop", what);
+    end
+  endtask
+
+  // the model's records of cycles after floor up to the last cycle, in want
+  task automatic new_ring_model(input logic [CYCLE_W-1:0] floor, input logic [CYCLE_W-1:0] last);
+    logic [127:0] record;
+
+    want.delete();
+    for (int i = 0; i < stream_count; i++) begin
+      record = stream[i];
+      if (cycle_of(record) > floor && cycle_of(record) <= last) want.push_back(record);
+    end
+  endtask
+
+  // The host stops the new capture once its last cycle is released and the records
+  // of even the highest candidate floor have reached the trace FIFO.
+  task automatic stop_new_capture();
+    int waited;
+    int needed;
+
+    new_ring_model(candidate[candidate_count - 1], second_stop);
+    needed = want.size();
+    waited = 0;
+    while (!(released_valid && released_cycle >= second_stop) && waited < WAIT_LIMIT) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    waited = 0;
+    while (accepted.size() - restart_index < needed && waited < WAIT_LIMIT) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    repeat (200) @(negedge clk_core);
+    pulse_stop();
+    $display("stop: host stop of the new capture at %.1f ns with cycle %010h released, %0d records since the restart",
+             $realtime, released_cycle, accepted.size() - restart_index);
+    wait_stopped("second stop");
+  endtask
+
+  // The new ring must hold the model's records after one of the candidate floors and
+  // none of a cycle at or before the lowest. +wrong_floor expects the newest records
+  // at or before the lowest candidate too, and must fail.
+  task automatic check_new_ring();
+    int           stored;
+    int           early;
+    int           matched;
+    int           best;
+    int           best_at;
+    int           same;
+    logic [31:0]  word;
+    logic [127:0] record;
+    logic [CYCLE_W-1:0] lowest;
+    logic [CYCLE_W-1:0] floors [CANDIDATES];
+    int           floor_count;
+
+    lowest = candidate[0];
+    for (int c = 0; c < candidate_count; c++)
+      if (candidate[c] < lowest) lowest = candidate[c];
+    floor_count = candidate_count;
+    for (int c = 0; c < candidate_count; c++) floors[c] = candidate[c];
+    if (wrong_floor) begin
+      floors[0] = '0;
+      for (int i = 0; i < stream_count; i++) begin
+        record = stream[i];
+        if (cycle_of(record) <= lowest) floors[0] = cycle_of(record) - 1'b1;
+      end
+      floor_count = 1;
+    end
+
+    stored = int'(trace_stored);
+    got.delete();
+    for (int r = 0; r < stored; r++) begin
+      for (int w = 0; w < 4; w++) begin
+        read_word(33'(4 * r + w), word);
+        record[32*w +: 32] = word;
+      end
+      got.push_back(record);
+    end
+
+    early = 0;
+    for (int r = 0; r < stored; r++) begin
+      record = got[r];
+      if (cycle_of(record) <= lowest) early++;
+    end
+    if (stored > 0) begin
+      record = got[0];
+      if (cycle_of(record) <= lowest) begin
+        errors++;
+        $display("FAIL the new ring begins with port %0d's record of cycle %010h, at or before the released cycle %010h at the restart (%0d such records)",
+                 port_of(record), cycle_of(record), lowest, early);
+      end else if (early != 0) begin
+        errors++;
+        $display("FAIL the new ring holds %0d records of cycles at or before %010h", early, lowest);
+      end
+    end
+
+    matched = -1;
+    best    = -1;
+    best_at = 0;
+    for (int c = 0; c < floor_count && matched < 0; c++) begin
+      new_ring_model(floors[c], second_stop);
+      same = 0;
+      while (same < stored && same < want.size() && got[same] === want[same]) same++;
+      if (same == stored && stored == want.size()) matched = c;
+      else if (same > best) begin
+        best    = same;
+        best_at = c;
+      end
+    end
+    if (matched < 0) begin
+      errors++;
+      new_ring_model(floors[best_at], second_stop);
+      $display("FAIL new ring of %0d records against the model's %0d after cycle %010h: first difference at record %0d, read %032h, expected %032h",
+               stored, want.size(), floors[best_at], best,
+               best < stored ? got[best] : 128'd0, best < want.size() ? want[best] : 128'd0);
+    end else begin
+      $display("restart: new ring of %0d records equal to the model's records of cycles %010h to %010h",
+               stored, floors[matched] + 1'b1, second_stop);
+    end
+  endtask
+
+  // host stop with the stream ended: the newest cycle's records must all be in
+  task automatic check_newest();
+    int           want_newest;
+    int           got_newest;
+    logic [127:0] record;
+
+    want_newest = 0;
+    got_newest  = 0;
+    for (int i = 0; i < expected_count; i++) begin
+      record = expected[i];
+      if (cycle_of(record) == stop_cycle) want_newest++;
+    end
+    for (int i = 0; i < accepted.size(); i++)
+      if (cycle_of(accepted[i]) == stop_cycle) got_newest++;
+    if (got_newest != want_newest) begin
+      errors++;
+      $display("FAIL %0d of the %0d records of the newest released cycle %010h left the merge before the stop",
+               got_newest, want_newest, stop_cycle);
+    end else begin
+      $display("stop: all %0d records of the newest released cycle %010h left the merge before the stop",
+               want_newest, stop_cycle);
+    end
+  endtask
+
+  // a capture end with traffic running on, then a restart or a release of the stop latch
+  task automatic run_restart_end();
+    wait (end_valid);
+    wait_stopped("capture end");
+    if (!trace_status[4]) begin
+      errors++;
+      $display("FAIL TRACE_STATUS %02h does not show the capture end", trace_status[7:0]);
+    end
+    if (int'(trace_stored) != expected_count) begin
+      errors++;
+      $display("FAIL TRACE_STORED %0d at the capture end, expected %0d", trace_stored, expected_count);
+    end
+    $display("end: stopped at the capture end %010h at %.1f ns, %0d records, released_cycle %010h",
+             capture_end, $realtime, trace_stored, released_cycle);
+    restart_trace(latch_release);
+    check_restart_status(28);
+    stop_new_capture();
+    check_new_ring();
+  endtask
+
+  task automatic run_restart_running();
+    int waited;
+
+    waited = 0;
+    while (!(released_valid && released_cycle >= restart_at) && waited < WAIT_LIMIT) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    $display("restart: %0d records taken by the trace FIFO, %0d waiting in the port FIFOs",
+             accepted.size(), fill[0] + fill[1] + fill[2] + fill[3]);
+    restart_trace(1'b0);
+    check_restart_status(67);
+    stop_new_capture();
+    check_new_ring();
+  endtask
+
+  task automatic run_restart_partial();
+    host_stop_trace();
+    wait_stopped("first stop");
+    if (int'(trace_stored) != expected_count) begin
+      errors++;
+      $display("FAIL TRACE_STORED %0d after the first stop, expected %0d", trace_stored, expected_count);
+    end
+    for (int w = partial_first; w < partial_first + partial_words; w++) read_again(0, w);
+    // by now the reader has filled the readout FIFO and waits with a word
+    repeat (100) @(negedge clk_core);
+    $display("readout: words %0d to %0d of %0d read, a restart 100 core cycles later", partial_first,
+             partial_first + partial_words - 1, 4 * int'(trace_stored));
+    restart_trace(1'b0);
+    check_restart_status(28);
+    stop_new_capture();
+    check_new_ring();
+  endtask
+
+  // Rounds of a restart of the stopped trace and a stop k core cycles later. Before
+  // each round the trace runs 300 core cycles and is stopped, so the ring holds
+  // records. Each round must end with the trace stopped and the ring empty, within
+  // 77 core cycles of bit 1 falling. +skip_stop leaves out the stop of the rounds with
+  // k = 1, and must fail.
+  localparam int STOP_LAG = 77;
+  localparam int STILL_RUNNING = 150;
+
+  task automatic run_restart_stop();
+    int   k;
+    int   since;
+    int   fall;
+    int   lag;
+    int   worst;
+    int   failed;
+    int   stored_before;
+    logic running_before;
+    logic shown;
+
+    repeat (400) @(negedge clk_core);
+    pulse_stop();
+    wait_stopped("first stop");
+    worst  = 0;
+    failed = 0;
+    for (int round = 0; round < restart_rounds; round++) begin
+      k = 1 + round % 20;
+      if (next_line[0] >= event_count[0]) begin
+        errors++;
+        $display("FAIL the port streams ended before round %0d", round);
+        break;
+      end
+      if (round > 0) begin
+        restart_trace(1'b0);
+        repeat (300) @(negedge clk_core);
+        pulse_stop();
+        wait_stopped("stop before a round");
+        repeat (100) @(negedge clk_core);
+      end
+      stored_before = int'(trace_stored);
+      repeat (round % 3) @(negedge clk_core);
+
+      @(negedge clk_core);
+      restart_request = 1'b1;
+      @(negedge clk_core);
+      restart_request = 1'b0;
+      repeat (k - 1) @(negedge clk_core);
+      if (!(skip_stop && k == 1)) stop_request = 1'b1;
+      @(negedge clk_core);
+      stop_request = 1'b0;
+
+      // bit 1 may rise and fall again after the stop pulse, so the lag runs from its
+      // last fall
+      running_before = trace_status[1];
+      fall  = 0;
+      since = 0;
+      shown = 1'b0;
+      while (!shown && !(since >= STILL_RUNNING && trace_status[1]) &&
+             !(since - fall > STOP_LAG && !trace_status[1])) begin
+        @(negedge clk_core);
+        since++;
+        if (!trace_status[1] && running_before) fall = since;
+        running_before = trace_status[1];
+        shown = trace_status[4:0] == 5'b00101 && trace_stored == 0;
+      end
+      lag = since - fall;
+      if (!shown) begin
+        errors++;
+        failed++;
+        if (trace_status[1])
+          $display("FAIL round %0d, k = %0d: the trace still runs %0d core cycles after the stop (TRACE_STATUS %02h)",
+                   round, k, since, trace_status[7:0]);
+        else
+          $display("FAIL round %0d, k = %0d: TRACE_STATUS %02h, TRACE_STORED %0d %0d core cycles after bit 1 fell",
+                   round, k, trace_status[7:0], trace_stored, lag);
+      end else begin
+        if (lag > worst) worst = lag;
+
+        // the trace must stay stopped with the ring empty
+        repeat (200) @(negedge clk_core);
+        if (trace_status[4:0] != 5'b00101 || trace_stored != 0) begin
+          errors++;
+          failed++;
+          $display("FAIL round %0d, k = %0d: TRACE_STATUS %02h, TRACE_STORED %0d 200 core cycles after it showed the empty ring",
+                   round, k, trace_status[7:0], trace_stored);
+        end
+        $display("round %0d, k = %0d: %0d records before, stopped and empty %0d core cycles after bit 1 fell",
+                 round, k, stored_before, lag);
+      end
+    end
+    $display("rounds: %0d rounds, %0d failed, worst lag %0d core cycles after bit 1 fell (limit %0d)",
+             restart_rounds, failed, worst, STOP_LAG);
+  endtask
+
+  //--------------------------------------------------------------------------
   // run
 
   initial begin
@@ -858,6 +1338,11 @@ module tb_trace;
     wrong_expectation = $test$plusargs("wrong_expectation");
     dense             = $test$plusargs("dense");
     wrong_order       = $test$plusargs("wrong_order");
+    wrong_floor       = $test$plusargs("wrong_floor");
+    wrong_last        = $test$plusargs("wrong_last");
+    latch_release     = $test$plusargs("latch_release");
+    skip_stop         = $test$plusargs("skip_stop");
+    if (!$value$plusargs("status_limit=%d", status_limit)) status_limit = 0;
     wrong_reset       = $test$plusargs("wrong_reset_expectation");
     reset_mode        = $value$plusargs("sdram_reset=%f", reset_after_ns);
     if (!$value$plusargs("reset_phase=%f", reset_phase_ns)) reset_phase_ns = -1.0;
@@ -900,6 +1385,21 @@ module tb_trace;
         errors++;
         $display("FAIL below 70 %% of the raw rate");
       end
+    end else if (restart_end || restart_running || partial_read || restart_rounds > 0) begin
+      if (restart_end)          run_restart_end();
+      else if (restart_running) run_restart_running();
+      else if (partial_read)    run_restart_partial();
+      else                      run_restart_stop();
+      if (trace_status[4]) begin
+        errors++;
+        $display("FAIL TRACE_STATUS shows the capture end after a host stop");
+      end
+      // TRACE_DROPPED counts on across a restart and is not compared here
+      for (int p = 0; p < PORTS; p++)
+        if (overflows[p*32 +: 32] != 0) begin
+          errors++;
+          $display("FAIL port %0d lost %0d records to FIFO overflow", p, overflows[p*32 +: 32]);
+        end
     end else begin
       if (host_stop) host_stop_trace();
       else wait (end_valid);
@@ -915,6 +1415,7 @@ module tb_trace;
         errors++;
         $display("FAIL TRACE_STATUS shows the capture end after a host stop");
       end
+      if (stop_after > 0) check_newest();
       if (reset_mode) check_after_reset();
       else check_readback();
       for (int p = 0; p < PORTS && !reset_mode; p++) begin
