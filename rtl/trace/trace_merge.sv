@@ -129,7 +129,7 @@ module trace_merge
       limit_valid   <= usable_valid;
       limit_is_end  <= running_q && end_active && usable_valid && !earlier(usable, end_cycle);
       limit_may_end <= (running_q && end_active && usable_valid && !earlier(usable, end_cycle)) ||
-                       settled;
+                       (settled && !loss_at_usable);
       if (running_q && end_active && !earlier(usable, end_cycle)) limit <= end_cycle;
       else if (settled && !loss_at_usable)                         limit <= usable;
       else                                                         limit <= usable_before;
