@@ -18,10 +18,11 @@ CASE_NAMES := oversubscribed skewed filters drain
 .PHONY: all fifo onehot depth verilator icarus dq7-late wrong drain-wrong losses losses-wrong loss-order loss-order-wrong readout dense rate sdram-reset sdram-reset-phase sdram-reset-refresh core-reset merge merge-wrong merge-stop cases ooc place clean \
         stop-ended stop-ended-wrong restart-end restart-end-wrong restart-running restart-running-wrong \
         restart-stop restart-stop-wrong restart-partial restart-partial-wrong loss-held loss-held-short \
-        loss-held-short-wrong
+        loss-held-short-wrong merge-restart
 all: fifo onehot depth verilator icarus dq7-late wrong drain-wrong losses losses-wrong loss-order loss-order-wrong readout dense rate sdram-reset sdram-reset-phase sdram-reset-refresh core-reset merge merge-wrong merge-stop \
      stop-ended stop-ended-wrong restart-end restart-end-wrong restart-running restart-running-wrong \
-     restart-stop restart-stop-wrong restart-partial restart-partial-wrong loss-held loss-held-short loss-held-short-wrong
+     restart-stop restart-stop-wrong restart-partial restart-partial-wrong loss-held loss-held-short loss-held-short-wrong \
+     merge-restart
 
 # full ring, and a ring of 2,048 records that the oversubscribed case wraps
 $(BUILD)/vl_full/tb_trace: $(RTL) $(TB)
@@ -487,3 +488,69 @@ merge-stop:
 	grep -q "^RESULT: PASS" $(BUILD)/merge_stop/good.log
 	grep -m 1 "^FAIL stop at offset" $(BUILD)/merge_stop/wrong.log
 	! grep -q "^RESULT: PASS" $(BUILD)/merge_stop/wrong.log
+
+# The merge alone behind behavioural port FIFOs, in Icarus. The bound run releases the
+# newest cycle at 34 phases of the merge's sampling, and its first record must leave
+# 256 to 292 core cycles later. The backlog runs restart the trace while port 0 holds 40
+# records of the floor cycle, the second with a capture end in the new capture. The rsr
+# run gives close restart and stop commands with the output busy, and held_loss a loss
+# of the held cycle followed by a capture end or by the next release.
+#
+# Each twin is a copy of the merge with one rule taken out, and must fail on its line.
+# The first three lose the floor hold, the cancel of a held stop by a later restart and
+# the hold of a settled cycle with a loss. The others settle one sample period early or
+# late, end one cycle short, drop the held stop after a restart, let a loss record of
+# the end cycle out and never load the floor.
+RESTART := $(BUILD)/merge_restart
+RESTART_BUILD = iverilog -g2012 -o $(RESTART)/$(1) $(REPO)/rtl/pkg/pod_pkg.sv $(2) tb_merge_restart.sv \
+  2> $(RESTART)/$(1).build.log
+RESTART_RUN = vvp -n $(RESTART)/$(1) +mode=$(2) > $(RESTART)/$(3).log 2>&1 || true
+RESTART_COPY = sed $(2) $(REPO)/rtl/trace/trace_merge.sv > $(RESTART)/$(1).sv && \
+  ! cmp -s $(RESTART)/$(1).sv $(REPO)/rtl/trace/trace_merge.sv && \
+  $(call RESTART_BUILD,$(1),$(RESTART)/$(1).sv)
+
+merge-restart:
+	@mkdir -p $(RESTART)
+	$(call RESTART_BUILD,good,$(REPO)/rtl/trace/trace_merge.sv)
+	for run in bound backlog backlog_end rsr held_loss; do \
+	  vvp -n $(RESTART)/good +mode=$$run > $(RESTART)/$$run.log 2>&1 || true; done
+	@grep -hE "^(bound|backlog|rsr|held_loss|FAIL)" $(RESTART)/bound.log $(RESTART)/backlog.log \
+	  $(RESTART)/backlog_end.log $(RESTART)/rsr.log $(RESTART)/held_loss.log
+	for run in bound backlog backlog_end rsr held_loss; do \
+	  grep -q "^RESULT: PASS" $(RESTART)/$$run.log || { echo "merge-restart: $$run failed"; exit 1; }; done
+	$(call RESTART_COPY,no_floor_hold,"s/assign floor_hold   = stale != '0;/assign floor_hold   = 1'b0;/")
+	$(call RESTART_RUN,no_floor_hold,backlog,no_floor_hold)
+	grep -m 1 "^FAIL backlog: .* out of order" $(RESTART)/no_floor_hold.log
+	! grep -q "^RESULT: PASS" $(RESTART)/no_floor_hold.log
+	$(call RESTART_COPY,no_cancel,"/if (restart_source) *stop_after_restart <= 1'b0;/d")
+	$(call RESTART_RUN,no_cancel,rsr,no_cancel)
+	grep -m 1 "^FAIL rsr restart, stop, restart: running 0" $(RESTART)/no_cancel.log
+	! grep -q "^RESULT: PASS" $(RESTART)/no_cancel.log
+	$(call RESTART_COPY,no_loss_hold,"s/ && !loss_at_usable//g")
+	$(call RESTART_RUN,no_loss_hold,held_loss,no_loss_hold)
+	grep -m 1 "^FAIL held_loss run-on, .* out of order" $(RESTART)/no_loss_hold.log
+	! grep -q "^RESULT: PASS" $(RESTART)/no_loss_hold.log
+	$(call RESTART_COPY,settle_early,"s/assign settled = quiet\[4\];/assign settled = quiet[3];/")
+	$(call RESTART_RUN,settle_early,bound,settle_early)
+	grep -m 1 "^FAIL bound offset .* less than 256" $(RESTART)/settle_early.log
+	! grep -q "^RESULT: PASS" $(RESTART)/settle_early.log
+	$(call RESTART_COPY,settle_late,"s/assign settled = quiet\[4\];/assign settled = quiet[4] \&\& quiet[0];/")
+	$(call RESTART_RUN,settle_late,bound,settle_late)
+	grep -m 1 "^FAIL bound offset .* more than 292" $(RESTART)/settle_late.log
+	! grep -q "^RESULT: PASS" $(RESTART)/settle_late.log
+	$(call RESTART_COPY,end_short,"s/limit <= end_cycle;/limit <= end_cycle - 1'b1;/")
+	$(call RESTART_RUN,end_short,backlog_end,end_short)
+	grep -m 1 "^FAIL backlog_end, items after the restart marker: item 8" $(RESTART)/end_short.log
+	! grep -q "^RESULT: PASS" $(RESTART)/end_short.log
+	$(call RESTART_COPY,stop_dropped,"s/<= (stop_after_restart || stop_request) && !restart_source;/<= 1'b0;/")
+	$(call RESTART_RUN,stop_dropped,rsr,stop_dropped)
+	grep -m 1 "^FAIL rsr restart, stop: running 1" $(RESTART)/stop_dropped.log
+	! grep -q "^RESULT: PASS" $(RESTART)/stop_dropped.log
+	$(call RESTART_COPY,loss_at_end,"s/limit_may_end && held_record/1'b0 \&\& held_record/")
+	$(call RESTART_RUN,loss_at_end,held_loss,loss_at_end)
+	grep -m 1 "^FAIL held_loss end, .* past the capture end" $(RESTART)/loss_at_end.log
+	! grep -q "^RESULT: PASS" $(RESTART)/loss_at_end.log
+	$(call RESTART_COPY,no_floor,"s/floor_valid     <= released_seen;/floor_valid     <= 1'b0;/")
+	$(call RESTART_RUN,no_floor,backlog,no_floor)
+	grep -m 1 "^FAIL backlog: .* at or before the floor" $(RESTART)/no_floor.log
+	! grep -q "^RESULT: PASS" $(RESTART)/no_floor.log
