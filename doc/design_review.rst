@@ -564,3 +564,83 @@ on 6c4b791 and on f77532d (run record Host end-to-end tests).
        ``hold_open_flush`` and ``hold_open_no_flush`` (a write held open across a
        load: no hit after the flush, the old result firing without it) and their
        twin
+
+Release 2.3 trace mends
+-----------------------
+
+The release 2.3 changes to the trace merge and the SDRAM reader (the settled limit,
+the restart floor, the stop held behind a pending restart and the reader leaving a
+full readout FIFO) were reviewed once from the documents and the RTL by working cases
+on a bench of the merge alone, before the full run. Rows M1 to M6 are its findings
+and M7 a fault that the trace unit's ``loss_held`` case showed in the fix for M3. All
+were fixed before layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - A restart while port 0 holds 40 records of the floor cycle, with cycles
+       released every 8 core cycles: port 0's old heads are discarded one every second
+       cycle, and meanwhile ports 1 to 3 write cycles 11 to 15 ahead of port 0's
+       cycle 11.
+     - serious
+     - While any head waits to be discarded below the floor, nothing leaves
+       (``floor_hold``).
+     - trace unit ``merge-restart`` (``backlog``, and its copy without the hold fails
+       on the order check), ``restart_running`` and ``restart_end``
+   * - M2
+     - The same backlog with a capture end at cycle 13 of the new capture: the merge
+       sees no eligible head while port 0's heads wait to be discarded, stops with
+       ``ended`` set, and port 0's records of 11 to 13 never reach the ring.
+     - serious
+     - The capture does not end while ``floor_hold`` is set.
+     - trace unit ``merge-restart`` (``backlog_end``)
+   * - M3
+     - Prototype held at cycle 20 with the capture end there, known only after 1,024
+       quiet core cycles. Port 1's link drops 100 core cycles after the release, and
+       its loss record of cycle 20 leaves under the settled limit, although its first
+       lost cycle lies past the end.
+     - moderate
+     - A settled cycle with a loss of its own, open or in a head register, keeps the
+       limit at the cycle before it (``loss_at_usable``), so its records wait for the
+       next release or the capture end.
+     - trace unit ``merge-restart`` (``held_loss``, capture end at 20 and the
+       prototype running on) and ``loss_held`` (M7)
+   * - M4
+     - Running, output busy: restart, a stop 9 core cycles later and a restart 9 after
+       that end with the trace stopped; so does a restart followed by a write with
+       both bits.
+     - moderate
+     - A restart cancels a stop held behind a pending restart.
+     - trace unit ``merge-restart`` (``rsr``, four sequences, and its copy without
+       the cancel fails) and ``restart_stop``
+   * - M5
+     - After a partial read of words 0 to 3 the readout FIFO holds old words 4 to
+       about 23. After a restart and a new stop, a first read of word 4 is answered
+       with the old ring's word 4.
+     - moderate
+     - ``clk_core`` pops every word of the readout FIFO while the ring cannot be read.
+     - by reasoning; trace unit ``restart_partial`` reads the new ring from word 0, not
+       from a word that the old stream had fetched
+   * - M6
+     - A release of the newest cycle at each of the 17 phases of the merge's sample
+       timer: its first record reaches the output register 277 to 292 core cycles
+       later, while the Interface gave 288.
+     - minor
+     - The Interface and the Trace design notes give 292 core cycles (3.89 µs).
+     - trace unit ``merge-restart`` (``bound``, 34 release phases, 277 to 292 core
+       cycles)
+   * - M7
+     - The first fix for M3 held a loss record of the settled cycle back on its own,
+       so the higher ports' records of that cycle left ahead of it.
+     - serious
+     - Replaced by the fix in row M3.
+     - trace unit ``loss_held`` (nine losses seen 20 to 200 core cycles after the
+       release, prototype held 600 core cycles) fails on 5036b16 and passes on
+       dd5aef4

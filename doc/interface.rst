@@ -651,7 +651,9 @@ has been released, at the capture end, or at most 292 core cycles (3.89 µs) aft
 cycle's release when no later cycle is released. They leave at one record every
 second core cycle, behind any earlier records still waiting. A trace stop leaves out
 the records that have not left, so with the prototype held, a stop a few microseconds
-after the last release finds every kept record of every cycle the prototype ran.
+after the last release finds every kept record of every cycle the prototype ran. The
+exception is a link lost after the last cycle: its records then wait for the next
+release or the capture end (Trace design notes, Merge).
 
 A trace restart empties the ring and starts a new capture with the cycle after the
 newest released one, as ``RELEASED_LOW`` shows it when the merge takes the restart.

@@ -467,11 +467,12 @@ Design weaknesses
        is written too. Random bytes and an LFE5U-45F IDCODE (``41 11 20 43``) were
        refused with exit 7 on the fake pod before any connection was opened
    * - a link lost while the prototype is held
-     - a loss record of the newest cycle waits while that cycle is settled (Trace
-       design notes, Merge). If the prototype then runs on, it leaves after the higher
-       ports' records of its last good cycle, one place late. By reasoning and on a
-       bench of the merge alone; no top-level test pulls a cable while the prototype
-       is held
+     - a loss seen after the held cycle ``X`` has settled (about 288 core cycles after
+       its release) has its loss record leave when ``X + 1`` is released, after the
+       higher ports' records of ``X``, one place late. A loss seen earlier holds ``X``
+       back, so a host stop while the prototype stays held then leaves out the records
+       of ``X``. Both on the merge bench (``merge-restart``, a probe copy for the late
+       loss); no top-level test pulls a cable while the prototype is held
    * - a late record from before a restart
      - the merge drops its restart floor once the usable cycle has passed it and no
        head register holds a record at or before it. A port whose records of a cycle

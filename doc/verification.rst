@@ -2040,6 +2040,112 @@ be compared line by line with ``diff``. ``+zero_beat`` (RTL only) deposits zero 
 the clock monitors' beat counters and their reset synchronizers at time 0. Both now
 start at zero from their declared start values, so the option no longer changes a run.
 
+Trace stop and restart
+----------------------
+
+The trace unit testbench drives the host's stop and restart pulses, the release of
+the stop latch and held prototypes straight into ``trace_top``, where the number of
+core cycles between two commands can be set exactly. A case that restarts the trace
+also gets ``stream.txt``, the records of a second model of the same events that never
+stops at a capture end, because the filter budgets run on across a restart. The new
+ring is compared with the records of that model after the floor. The testbench takes
+every ``released_cycle`` value from the restart command to the restart marker at the
+trace FIFO as a candidate floor, and the ring must equal the model for one of them; in
+every passing run there was exactly one.
+
+.. list-table:: Host command and held-prototype cases (``make -C tb/unit/trace``, all in ``all``)
+   :header-rows: 1
+
+   * - Target
+     - Case and commands
+     - Passes when
+     - Twin, and the line it must fail on
+   * - ``stop-ended``
+     - ``stop_ended``: light traffic, then 20 records in the last cycle, after which
+       the prototype sends nothing and ``released_cycle`` stays there; host stop 600
+       core cycles after that release
+     - every record is in the ring, the 20 of the newest cycle included, and
+       ``TRACE_STATUS`` bit 4 is clear
+     - ``stop-ended-wrong``, a payload bit of the newest expected record flipped,
+       ``FAIL record 617``
+   * - ``restart-end``
+     - ``restart_end``: a capture end with traffic running on; a restart command once
+       ``TRACE_STATUS`` shows the stopped capture end, and in a second run a release of
+       the stop latch (``end_valid`` falls); a host stop after a quiet tail
+     - ``TRACE_STORED`` equals the first capture at the end, ``TRACE_STATUS`` shows
+       0x03 within 28 core cycles of bit 1 rising, and the new ring holds exactly the
+       model's records after the floor, none of them of the floor cycle or earlier
+     - ``restart-end-wrong``, the floor one cycle below the newest cycle with records
+       at or before it, ``FAIL new ring of``
+   * - ``restart-running``
+     - ``restart_running``: a restart of the running trace once ``released_cycle``
+       reaches 0x1096, in nine flooded cycles (98 records in the port FIFOs at the
+       command)
+     - as ``restart-end``, with the status bound at 67 core cycles
+     - ``restart-running-wrong``, as ``restart-end-wrong``
+   * - ``restart-stop``
+     - ``restart_stop``: 40 rounds, each a restart of the stopped trace and a stop
+       ``k`` core cycles later, ``k`` from 1 to 20 in turn, with light traffic; before
+       each round the trace runs 300 core cycles and is stopped, so the ring holds
+       records
+     - every round ends with ``TRACE_STATUS`` 0x05 and ``TRACE_STORED`` 0 within 77
+       core cycles of the last fall of bit 1, bit 1 low 150 core cycles after the stop
+       at the latest, and the same status 200 core cycles later
+     - ``restart-stop-wrong``, the stop left out in the rounds with ``k`` = 1,
+       ``FAIL round 0, k = 1: the trace still runs``
+   * - ``restart-partial``
+     - ``restart_partial``: a host stop with 766 records, words 1,558 to 1,814 of
+       3,064 read, a restart 100 core cycles later with the reader waiting for room in
+       the readout FIFO, a second stretch of traffic and a second host stop
+     - the words read equal the model, ``TRACE_STATUS`` shows 0x03 and
+       ``TRACE_STORED`` 0 within 28 core cycles of bit 1 rising, and the new ring
+       equals the model after the floor
+     - ``restart-partial-wrong``: the status bound narrowed to 2 core cycles
+       (``FAIL TRACE_STATUS .* limit 2``), and the wrong floor (``FAIL new ring of``)
+   * - ``loss-held-short``
+     - ``loss_held_short``: nine link losses, each after its port delivered cycle
+       ``X``, seen 20 to 200 core cycles after the release of ``X``, with the
+       prototype held 240 core cycles after ``X``, less than the merge needs to settle
+       ``X``
+     - the ring equals the model, so each loss record sits behind its port's records
+       of ``X`` and ahead of the higher ports' records of ``X``
+     - ``loss-held-short-wrong``, the first loss record swapped with the record after
+       it, ``FAIL record 52``
+   * - ``loss-held``
+     - ``loss_held``: the same losses with the prototype held 600 core cycles after
+       ``X``, so ``X`` settles before ``X + 1`` is released
+     - the ring equals the model, as for ``loss-held-short``
+     - the twin of ``loss-held-short``; the merge copy without ``loss_at_usable`` in
+       ``merge-restart``
+   * - ``merge-restart``
+     - the merge alone behind behavioural port FIFOs (Icarus, ``tb_merge_restart.sv``).
+       ``bound`` releases the newest cycle at 34 phases of the merge's sampling.
+       ``backlog`` restarts while port 0 holds 40 records of the floor cycle and
+       cycles 11 to 30 are released, ``backlog_end`` adds a capture end at 13.
+       ``rsr`` gives restart, stop and restart 9 core cycles apart with the output
+       busy, the same with a write of both bits last, a restart followed by a write of
+       both bits, and a restart followed by a stop. ``held_loss`` has port 1's loss of
+       the held cycle 20 seen 20, 100 and 200 core cycles after its release, then a
+       capture end at 20 or the release of 21
+     - the first record of the newest cycle leaves 256 to 292 core cycles after its
+       release; every record after the restart marker lies after the floor, in cycle
+       and port order, all 80 present; every port's records of 11 to 13, the stop
+       marker and ``ended``; the first three sequences end running and the last
+       stopped; four records of 20 and no loss record at the end, or the loss record
+       between port 1's and port 2's records of 20
+     - nine sed copies of the merge, each failing on its own line: no floor hold
+       (order), no cancel of a held stop (``rsr``), no ``loss_at_usable`` (held loss
+       order), settling one sample period early (159 core cycles) or late (303),
+       ending one cycle short, dropping the held stop at the restart marker, letting a
+       loss record of the end cycle out, and never loading the floor
+
+On 2be57f9 ``stop-ended``, ``restart-end``, ``restart-running``, ``restart-partial``
+and ``restart-stop`` (23 of 40 rounds) fail, and ``loss-held`` fails on 5036b16, the
+first form of the settled limit. The restart cases do not compare ``TRACE_DROPPED``,
+the first rings of ``restart_end`` and ``restart_running`` are not read back, and some
+guards of the merge bench (a pop of an empty bench FIFO, an overflow, a missing
+restart marker) were not seen to fail on a bad input.
+
 Misses and open points
 ----------------------
 

@@ -225,11 +225,16 @@ delivering within its deadline had its last ``sclk`` edge less than 67 core cycl
 after that summary, so its loss is open by then, and the ``loss_open`` rule below
 holds the merge until the loss record is in its head register.
 
-The settled limit lets ``X`` leave without ``X + 1``. A loss record of ``X`` then
-waits in its head register while ``X`` is settled. It stays out of a capture that ends
-at ``X`` and of a ring stopped by the host, and if the prototype runs on it leaves as
-soon as ``X + 1`` is released, after the records of ``X`` of the higher ports that have
-already gone. We accept that one misplaced record, because holding ``X`` until
+The settled limit lets ``X`` leave without ``X + 1``, so a loss of ``X`` needs care.
+While a loss of the usable cycle is open, or its loss record is in a head register,
+the limit stays at the cycle before it (``loss_at_usable``), so the records of ``X``
+wait for ``X + 1`` or the capture end and then leave in order around the loss record.
+A loss record of the settled limit cycle itself is not eligible either, for the short
+time until that hold takes effect. A loss seen only after ``X`` has settled, when the
+records of ``X`` have already gone, has its loss record leave once ``X + 1`` is
+released, after the higher ports' records of ``X``. A bench of the merge alone kept
+the loss record in place for a loss seen 284 core cycles after the release and not
+for one seen at 288. We accept that one misplaced record, because holding ``X`` until
 ``X + 1`` would keep the newest cycle out of the ring for as long as the prototype
 stays held.
 
