@@ -1,7 +1,6 @@
 // Merge of the four port FIFOs in order of cycle, port and event position
 //
-// A head record may leave once the sequencer has released a later cycle, or once its
-// cycle has stayed the newest released one for 256 core cycles. Among the heads
+// A head record may leave once the sequencer has released a later cycle. Among the heads
 // that may leave, the one with the earliest cycle goes first, and the lower port wins
 // a tie; each FIFO is already in event order. A port whose link is lost keeps its place
 // in that order until its loss record has left, so while its head is empty nothing
@@ -11,8 +10,9 @@
 // compares the heads and the next takes the winner, so a record leaves every second
 // core cycle at most. The capture end or a host command stops the capture with a stop
 // marker behind the last record, and a restart sends a start marker; both markers
-// travel in the FIFO to the SDRAM controller. After a restart, heads of cycles released
-// before it are discarded.
+// travel in the FIFO to the SDRAM controller. A host stop with the prototype held ends
+// the capture at the newest cycle, as a capture end there would. After a restart,
+// heads of cycles released before it are discarded.
 module trace_merge
   import pod_pkg::*;
 (
@@ -56,8 +56,8 @@ module trace_merge
   // A port that loses its link after delivering cycle c holds c + 1 until it has
   // written its loss record, whose cycle is c, so that record cannot be passed by
   // another port's records of c. A usable cycle that has not changed for 16 sample
-  // periods is settled, and then its own records leave too, because a held prototype
-  // releases nothing more.
+  // periods is settled: the prototype is held, and a host stop then writes that cycle's
+  // records before it stops.
   logic [3:0]         sample_timer;
   logic               released_seen;
   logic               sample_valid;
@@ -108,31 +108,28 @@ module trace_merge
   // capture, so only an end raised while running stops it.
   assign end_active = end_valid && end_armed;
 
-  // A loss record of the limit cycle itself waits while that cycle may be the last one
-  // of the capture, at the capture end or with the limit settled, because its first
-  // lost cycle lies after it. A settled cycle with a loss of its own, open or in a head
-  // register, stays behind the limit, so its records keep their order around the loss
-  // record until the next release or the capture end.
-  logic               loss_at_usable;
+  // A host stop with the usable cycle settled drains: the limit becomes the usable
+  // cycle of the stop, and the capture ends there as at a capture end.
+  logic               stop_drain;
+  logic [CYCLE_W-1:0] stop_end;
+  logic               end_reached;
   logic               limit_is_end;
-  logic               limit_may_end;
   logic               limit_valid;
   logic [CYCLE_W-1:0] limit;
 
+  assign end_reached = running_q && end_active && !earlier(usable, end_cycle);
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      limit_is_end  <= 1'b0;
-      limit_may_end <= 1'b0;
-      limit_valid   <= 1'b0;
-      limit         <= '0;
+      limit_is_end <= 1'b0;
+      limit_valid  <= 1'b0;
+      limit        <= '0;
     end else begin
-      limit_valid   <= usable_valid;
-      limit_is_end  <= running_q && end_active && usable_valid && !earlier(usable, end_cycle);
-      limit_may_end <= (running_q && end_active && usable_valid && !earlier(usable, end_cycle)) ||
-                       (settled && !loss_at_usable);
-      if (running_q && end_active && !earlier(usable, end_cycle)) limit <= end_cycle;
-      else if (settled && !loss_at_usable)                         limit <= usable;
-      else                                                         limit <= usable_before;
+      limit_valid  <= usable_valid;
+      limit_is_end <= (end_reached && usable_valid) || stop_drain;
+      if (end_reached)     limit <= end_cycle;
+      else if (stop_drain) limit <= stop_end;
+      else                 limit <= usable_before;
     end
 
   // head registers, one a port, loaded from the port FIFO's head
@@ -165,22 +162,11 @@ module trace_merge
     for (int p = 0; p < PORTS; p++)
       if (load[p]) held_record[128*p +: 128] <= head_record[128*p +: 128];
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      loss_at_usable <= 1'b0;
-    end else begin
-      loss_at_usable <= 1'b0;
-      for (int p = 0; p < PORTS; p++)
-        if ((loss_open[p] && loss_open_cycle[CYCLE_W*p +: CYCLE_W] == usable) ||
-            (held_valid[p] && held_record[128*p +: 3] == 3'd7 &&
-             held_record[128*p + 5 +: CYCLE_W] == usable))
-          loss_at_usable <= 1'b1;
-    end
-
   // A loss belongs to the capture when its first lost cycle is at or before the capture
   // end. Its record carries the last good cycle, so at the end a loss record of the end
   // cycle itself stays out, and the capture waits for every loss record that belongs to it
-  // and has not yet reached its head register.
+  // and has not yet reached its head register. The limit is the end whenever at_end is
+  // set, the end of a draining stop included, so the wait compares against it.
   logic loss_waits;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -189,7 +175,7 @@ module trace_merge
     end else begin
       loss_waits <= 1'b0;
       for (int p = 0; p < PORTS; p++)
-        if (loss_open[p] && earlier(loss_open_cycle[CYCLE_W*p +: CYCLE_W], end_cycle))
+        if (loss_open[p] && earlier(loss_open_cycle[CYCLE_W*p +: CYCLE_W], limit))
           loss_waits <= 1'b1;
     end
 
@@ -260,7 +246,7 @@ module trace_merge
       for (int p = 0; p < PORTS; p++)
         eligible[p] <= held_valid[p] && limit_valid && !at_floor[p] &&
                        !earlier(limit, held_record[128*p + 5 +: CYCLE_W]) &&
-                       !(limit_may_end && held_record[128*p +: 3] == 3'd7 &&
+                       !(limit_is_end && held_record[128*p +: 3] == 3'd7 &&
                          held_record[128*p + 5 +: CYCLE_W] == limit);
 
       // ahead[PORTS*j + i] for i < j: port j's head has an earlier cycle than port i's
@@ -305,7 +291,10 @@ module trace_merge
   assign floor_hold   = stale != '0;
   assign out_free     = !fifo_valid;
   assign capture_done = at_end && eligible == '0 && !loss_waits && !loss_hold && !floor_hold;
-  assign stop_now     = running_q && (stop_request || stop_pending || restart_pending || capture_done);
+  logic stop_at_once;
+
+  assign stop_at_once = stop_request && !restart_pending && !settled;
+  assign stop_now     = running_q && (stop_at_once || stop_pending || restart_pending || capture_done);
   assign restart_now  = !running_q && restart_pending;
   assign floor_load   = phase && out_free && !stop_now && restart_now;
 
@@ -338,6 +327,8 @@ module trace_merge
       restart_pending <= 1'b0;
       stop_pending    <= 1'b0;
       stop_after_restart <= 1'b0;
+      stop_drain      <= 1'b0;
+      stop_end        <= '0;
       floor_valid     <= 1'b0;
       floor_cycle     <= '0;
       end_valid_q     <= 1'b0;
@@ -355,7 +346,11 @@ module trace_merge
       // The host's stop is a one-cycle pulse, and the take acts only in a phase cycle
       // with the output free, so it is held until the stop marker goes out.
       if (stop_request && restart_pending)   stop_after_restart <= 1'b1;
-      else if (stop_request && running_q)    stop_pending       <= 1'b1;
+      else if (stop_request && running_q && !settled) stop_pending <= 1'b1;
+      else if (stop_request && running_q && !stop_drain) begin
+        stop_drain <= 1'b1;
+        stop_end   <= usable;
+      end
       if (restart_source)                    stop_after_restart <= 1'b0;
 
       if (floor_clear && floor_clear_q) floor_valid <= 1'b0;
@@ -366,7 +361,9 @@ module trace_merge
           fifo_data  <= {2'b01, 128'd0};
           running_q    <= 1'b0;
           stop_pending <= 1'b0;
-          ended_q      <= capture_done && !stop_request && !stop_pending && !restart_pending;
+          stop_drain   <= 1'b0;
+          ended_q      <= capture_done && !stop_request && !stop_pending && !restart_pending &&
+                          !stop_drain;
         end else if (restart_now) begin
           fifo_valid      <= 1'b1;
           fifo_data       <= {2'b10, 128'd0};

@@ -478,7 +478,7 @@ fifo:
 # busy. The wrong copy drops the held stop, so a pulse outside a take cycle is lost.
 merge-stop:
 	@mkdir -p $(BUILD)/merge_stop
-	sed -e "s/else if (stop_request \&\& running_q) *stop_pending *<= 1'b1;//" $(REPO)/rtl/trace/trace_merge.sv \
+	sed -e "s/else if (stop_request \&\& running_q \&\& !settled) stop_pending <= 1'b1;/else if (stop_request \&\& running_q \&\& !settled) ;/" $(REPO)/rtl/trace/trace_merge.sv \
 	  > $(BUILD)/merge_stop/held_not.sv
 	! cmp -s $(REPO)/rtl/trace/trace_merge.sv $(BUILD)/merge_stop/held_not.sv
 	iverilog -g2012 -o $(BUILD)/merge_stop/good $(REPO)/rtl/pkg/pod_pkg.sv $(REPO)/rtl/trace/trace_merge.sv tb_merge_stop.sv

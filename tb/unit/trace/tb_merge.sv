@@ -618,13 +618,12 @@ module tb_merge;
       end
     end
 
-    // Without a later release a cycle's records leave once it has settled, at most 292
-    // core cycles after its release and well inside the 400 quiet cycles above, so only
-    // records of cycles never released stay in the head registers.
+    // A cycle's records leave only once a later cycle is released, so without a capture
+    // end the records of the last released cycle stay in the head registers.
     held = 0;
     if (mode != "end") begin
       foreach (records[i])
-        if (!released_valid || released_cycle < records[i].cycle) held++;
+        if (!released_valid || !(records[i].cycle < released_cycle)) held++;
       count -= held;
     end
 
