@@ -2110,6 +2110,105 @@ def loss_order_b(builder):
     return loss_order(builder, order=(0, 3, 1, 2), spacing=2, again=0, behind=1)
 
 
+# trace stop and restart with the prototype held
+
+TRACE_STOP_RATES = (16, 5, 5, 5)
+KIND_B = 0
+
+
+def record_cycle(record):
+    return record >> 5 & (1 << 40) - 1
+
+
+def kept_b(records, port, cycle):
+    return any(record & 7 == KIND_B and record >> 3 & 3 == port and record_cycle(record) == cycle
+               for record in records)
+
+
+def light_traffic(builder, start, end, counts):
+    """Random bursts on every port, every event kind kept, budgets of 16 on port 0
+    and 5 on the others, no condition enabled."""
+    for port, count in enumerate(counts):
+        builder.background(port, start, end, count, ids=8)
+    keep_everything(builder, TRACE_STOP_RATES)
+
+
+def trace_stop_held(builder):
+    """Light traffic on all four ports, held after a last cycle in which port 0 has
+    a B, so the host stops the trace with the newest cycle's records still to leave
+    the merge."""
+    first = builder.first
+    last = first + 420
+    light_traffic(builder, first + 4, last - 60, (26, 10, 10, 10))
+    closing = builder.single(0, True, 0x0B, builder.page(0), last)
+    builder.build(last)
+
+    def check(results, pod):
+        completes(closing, last)
+        expect(not results["breakpoints"], "no breakpoint expected")
+        records = [int(record, 16) for record in results["trace"]]
+        expect(kept_b(records, 0, last), f"no B of port 0 in the last cycle {last:#x}")
+        expect(440 <= len(records) <= 520, f"{len(records)} trace records")
+        expect({record >> 3 & 3 for record in records} == {0, 1, 2, 3}, "a port stores nothing")
+    return check
+
+
+def trace_restart(builder, restart, last, counts):
+    """Traffic across a trace restart written at cycle `restart`, with the
+    prototype held there after a cycle in which port 0 has a B, and again after the
+    last cycle, which ends with a B of port 0. Port 1 has a B in the first cycle of
+    the new ring."""
+    first = builder.first
+    light_traffic(builder, first + 4, last - 60, counts)
+    ends = [builder.single(0, True, 0x0B, builder.page(0), restart - 1),
+            builder.single(1, True, 0x1B, builder.page(1), restart),
+            builder.single(0, True, 0x0C, builder.page(0), last)]
+    builder.at(restart, [(reg.CONTROL, reg.RESTART_TRACE)])
+    builder.build(last)
+
+    def check(results, pod):
+        for txn, cycle in zip(ends, (restart - 1, restart, last)):
+            completes(txn, cycle)
+        expect(not results["breakpoints"], "no breakpoint expected")
+        rings = results.get("rings", [])
+        expect(len(rings) == 1 and rings[0]["released"] == restart - 1,
+               f"one ring ended at the restart, after cycle {restart - 1:#x}")
+        before = [int(record, 16) for record in rings[0]["trace"]]
+        after = [int(record, 16) for record in results["trace"]]
+        expect(kept_b(before, 0, restart - 1), "no B of port 0 in the ring before the restart")
+        expect(max(map(record_cycle, before)) == restart - 1, "the first ring ends before the restart")
+        expect(min(map(record_cycle, after)) == restart, "the new ring starts after the restart")
+        expect(kept_b(after, 1, restart) and kept_b(after, 0, last), "B of port 1 or 0 not kept")
+        return before, after
+    return check
+
+
+def trace_restart_held(builder):
+    """A trace restart with the prototype held after a host stop: the new ring holds
+    the kept records of the cycles after the restart only."""
+    first = builder.first
+    check = trace_restart(builder, first + 401, first + 720, (50, 18, 18, 18))
+
+    def sizes(results, pod):
+        before, after = check(results, pod)
+        expect(400 <= len(before) <= 560 and len(after) >= 300,
+               f"{len(before)} records before the restart, {len(after)} after")
+    return sizes
+
+
+def trace_restart_partial(builder):
+    """The same after a partial readout of a ring of several hundred records, with
+    the prototype held by the stop latch."""
+    first = builder.first
+    check = trace_restart(builder, first + 521, first + 820, (55, 22, 22, 22))
+
+    def sizes(results, pod):
+        before, after = check(results, pod)
+        expect(650 <= len(before) <= 800 and len(after) >= 250,
+               f"{len(before)} records before the restart, {len(after)} after")
+    return sizes
+
+
 # release acceptance traffic
 
 ACCEPTANCE_CYCLES = 2_000
@@ -2969,6 +3068,9 @@ SCENARIOS = {
     "loss_drained_end": (loss_drained_end, 39, FIRST),
     "loss_order": (loss_order, 56, FIRST),
     "loss_order_b": (loss_order_b, 59, FIRST),
+    "trace_stop_held": (trace_stop_held, 60, FIRST),
+    "trace_restart_held": (trace_restart_held, 61, FIRST),
+    "trace_restart_partial": (trace_restart_partial, 67, FIRST),
     "range16_17": (range16_17, 40, FIRST),
     "user_match": (user_match, 41, FIRST),
     "user_wrong_last": (user_wrong_last, 42, FIRST),

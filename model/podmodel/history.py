@@ -1,5 +1,5 @@
 """History, latency statistics and trace of the four ports, frozen at the capture
-end of the first breakpoint."""
+end of the first breakpoint, or of the first one after a trace restart."""
 
 from dataclasses import dataclass, field
 
@@ -90,6 +90,8 @@ class Capture:
         self.trace_dropped = [0] * ports
         self.capture_end = None
         self.frozen = False
+        self.floor = None          # newest released cycle at the last trace restart
+        self.rings = []            # (released cycle, records) of every ring a restart ended
 
     def recorded(self, events):
         """Events that history and trace see: every channel event, with a staged W
@@ -120,6 +122,16 @@ class Capture:
         self.history[port].append(entry)
         record = KIND_LOSS | port << 3 | (last_good & (1 << 40) - 1) << 5
         self.trace.append((last_good, port, 1 << 20, record | loss_payload(last_good, reason) << 53))
+
+    def restart(self, released):
+        """A trace restart keeps the ring so far as an earlier one and starts a new
+        capture. The new ring holds only cycles after the newest released one, also
+        when a record of that cycle or earlier, such as a loss record, comes later."""
+        self.rings.append((released, self.trace_records()))
+        self.trace = []
+        self.floor = released
+        self.capture_end = None
+        self.frozen = False
 
     def end_cycle(self, cycle):
         if self.capture_end is not None and cycle >= self.capture_end:
@@ -195,4 +207,5 @@ class Capture:
     def trace_records(self):
         ordered = sorted(self.trace, key=lambda item: item[:3])
         end = self.capture_end
-        return [item[3] for item in ordered if end is None or item[0] <= end]
+        return [item[3] for item in ordered if (end is None or item[0] <= end)
+                and (self.floor is None or item[0] > self.floor)]

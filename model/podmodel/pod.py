@@ -9,8 +9,8 @@ from .history import Capture
 from .scenario import HOLDOFF_WALK
 from .matchers import CONDITIONS, USER_BASE, PortMatch
 from .registers import (ARM, CONTROL, DISARM, HISTOGRAM_SHIFT, PORT_BASE, PORT_STRIDE,
-                        POST_COUNT, RELEASE, SETTLE, STEP_BASE, STEPS, STOP, TRACE_BUDGET,
-                        TRACE_FILTER, TRACE_ID, TRACE_RANGES, TRIGGER_OUT)
+                        POST_COUNT, RELEASE, RESTART_TRACE, SETTLE, STEP_BASE, STEPS, STOP,
+                        TRACE_BUDGET, TRACE_FILTER, TRACE_ID, TRACE_RANGES, TRIGGER_OUT)
 from .tracker import Overflow, PortTracker
 
 PORTS = 4
@@ -141,6 +141,9 @@ class Pod:
                 self.sequencer.disarm()
             if data & ARM:
                 self.sequencer.arm()
+            if data & RESTART_TRACE:
+                released = self.released
+                self.capture.restart(self.scenario.first_cycle - 1 if released is None else released)
             for port in range(PORTS):
                 if data >> (CONTROL_FLUSH_SHIFT + port) & 1:
                     self._host_flush(self.ports[port], cycle)
@@ -521,6 +524,9 @@ def predict(scenario, initial_resync=True):
                                        "bins": {str(k): v for k, v in sorted(stats.bins.items())}})
     results["trace_dropped"] = list(capture.trace_dropped)
     results["trace"] = [f"{record:032x}" for record in capture.trace_records()]
+    if capture.rings:
+        results["rings"] = [{"released": released, "trace": [f"{record:032x}" for record in records]}
+                            for released, records in capture.rings]
     results["history"] = [[f"{entry:036x}" for entry in capture.frozen_history(port)]
                           for port in range(PORTS)]
     return results, pod

@@ -13,6 +13,8 @@ RELEASE = 1 << 0
 STOP = 1 << 1
 ARM = 1 << 2
 DISARM = 1 << 3
+STOP_TRACE = 1 << 4
+RESTART_TRACE = 1 << 5
 
 
 # Trace and histogram settings of a port block. The interface lists no registers for

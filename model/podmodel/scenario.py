@@ -13,6 +13,7 @@ EVENTS_FILE = "events.txt"
 EXPECTED_TEXT = "expected.txt"
 EXPECTED_JSON = "expected.json"
 HISTORY_FILE = "history.txt"
+RINGS_FILE = "rings.txt"
 COUNTS_FILE = "counts.txt"
 EVENT_KEYWORDS = ("pull", "reset", "biterror", "resume", "hitson", "sync", "trigger", "capture",
                   "holdoff")
@@ -301,9 +302,22 @@ def history_text(results, header):
     return "".join(lines)
 
 
+def rings_text(results, header):
+    """The rings that trace restarts ended, each after the released cycle at its
+    restart."""
+    lines = [f"// {header}\n"]
+    for number, ring in enumerate(results["rings"]):
+        lines.append(f"restart {number:x} {ring['released']:010x} {len(ring['trace']):06x}\n")
+        for index, record in enumerate(ring["trace"]):
+            lines.append(f"ring {number:x} {index:06x} {record}\n")
+    return "".join(lines)
+
+
 def write_expected(folder, results, header, command):
     _write(os.path.join(folder, EXPECTED_TEXT), [expected_text(results, header)])
     _write(os.path.join(folder, HISTORY_FILE), [history_text(results, header)])
+    if results.get("rings"):
+        _write(os.path.join(folder, RINGS_FILE), [rings_text(results, header)])
     document = {"generator": command}
     document.update({key: value for key, value in results.items() if key != "history"})
     with open(os.path.join(folder, EXPECTED_JSON), "w") as handle:

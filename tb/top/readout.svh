@@ -150,7 +150,7 @@
       end_cycle = longint'({high[7:0], low});
       check(read_ok && end_cycle == expected_capture,
             $sformatf("CAPTURE_END %010h, expected %010h", end_cycle, expected_capture));
-    end else begin
+    end else if (!held_stop_taken()) begin
       // No breakpoint: the merge gets time to empty before the host stops the trace.
       #5000;
       reg_write(CONTROL, STOP_TRACE);

@@ -402,7 +402,9 @@ module tb_pod;
       if (trigger_cycle[i] == cycle && !trigger_live) proto.pulse_trigger(trigger_index[i], 100.0);
     if (busy) #300;
 
+    trace_stop_before(cycle);
     apply_settings(cycle);
+    trace_stop_after(cycle);
     user_pause(cycle);
     for (int i = 0; i < resume_cycle.size(); i++)
       if (resume_cycle[i] == cycle) wait_resynchronized(resume_port[i]);
@@ -721,6 +723,7 @@ module tb_pod;
   `include "flash_tests.svh"
   `include "admission_tests.svh"
   `include "resume_tests.svh"
+  `include "trace_stop_tests.svh"
 `ifdef HOST_BRIDGE
   `include "host_bridge.svh"
 `endif
@@ -788,6 +791,7 @@ module tb_pod;
     user_settings();
     skew_settings();
     resume_settings();
+    trace_stop_settings();
     if ($value$plusargs("usb_stalls=%d", stalls)) begin
       host.usb.rx_stall_percent = stalls;
       host.usb.tx_stall_percent = stalls;
