@@ -568,12 +568,13 @@ on 6c4b791 and on f77532d (run record Host end-to-end tests).
 Release 2.3 trace mends
 -----------------------
 
-The release 2.3 changes to the trace merge and the SDRAM reader (the settled limit,
-the restart floor, the stop held behind a pending restart and the reader leaving a
-full readout FIFO) were reviewed once from the documents and the RTL by working cases
-on a bench of the merge alone, before the full run. Rows M1 to M6 are its findings
-and M7 a fault that the trace unit's ``loss_held`` case showed in the fix for M3. All
-were fixed before layout.
+The first form of the release 2.3 changes to the trace merge and the SDRAM reader (a
+settled limit that let a held cycle leave, the restart floor, the stop held behind a
+pending restart and the reader leaving a full readout FIFO) was reviewed once from the
+documents and the RTL by working cases on a bench of the merge alone. Rows M1 to M6
+are its findings. Row M7 is what the trace unit's ``loss_held`` and the top-level
+``loss_order`` tests then showed, which replaced the settled limit by a draining host
+stop. All were fixed before the full run.
 
 .. list-table::
    :header-rows: 1
@@ -604,14 +605,14 @@ were fixed before layout.
    * - M3
      - Prototype held at cycle 20 with the capture end there, known only after 1,024
        quiet core cycles. Port 1's link drops 100 core cycles after the release, and
-       its loss record of cycle 20 leaves under the settled limit, although its first
-       lost cycle lies past the end.
+       under the settled limit of the first mend its loss record of cycle 20 leaves,
+       although its first lost cycle lies past the end.
      - moderate
-     - A settled cycle with a loss of its own, open or in a head register, keeps the
-       limit at the cycle before it (``loss_at_usable``), so its records wait for the
-       next release or the capture end.
-     - trace unit ``merge-restart`` (``held_loss``, capture end at 20 and the
-       prototype running on) and ``loss_held`` (M7)
+     - The settled limit is gone (row M7). A held cycle is written only by a capture
+       end or by a host stop that drains, and both keep a loss record of their last
+       cycle out.
+     - trace unit ``merge-restart`` (``held_loss``, a capture end at 20, a host stop,
+       and the prototype running on)
    * - M4
      - Running, output busy: restart, a stop 9 core cycles later and a restart 9 after
        that end with the trace stopped; so does a restart followed by a write with
@@ -630,17 +631,25 @@ were fixed before layout.
        from a word that the old stream had fetched
    * - M6
      - A release of the newest cycle at each of the 17 phases of the merge's sample
-       timer: its first record reaches the output register 277 to 292 core cycles
-       later, while the Interface gave 288.
+       timer: under the settled limit its first record reached the output register 277
+       to 292 core cycles later, while the Interface gave 288.
      - minor
-     - The Interface and the Trace design notes give 292 core cycles (3.89 µs).
-     - trace unit ``merge-restart`` (``bound``, 34 release phases, 277 to 292 core
-       cycles)
+     - With the drain (row M7) the figure that matters is when the usable cycle counts
+       as settled, 273 to 288 core cycles after the release, which the Interface and
+       the Trace design notes give.
+     - trace unit ``merge-restart`` (``bound``, 34 release phases, a stop before and
+       after the settle time)
    * - M7
-     - The first fix for M3 held a loss record of the settled cycle back on its own,
-       so the higher ports' records of that cycle left ahead of it.
+     - Any limit that lets a held cycle ``X`` leave before ``X + 1`` is released lets a
+       loss record of ``X`` come after it: the top-level ``loss_order`` and
+       ``loss_order_b`` pull port 0's cable while the testbench holds the prototype,
+       and port 0's loss record was written after the other ports' records of its last
+       good cycle (also with the first fix for M3, which held only the loss record
+       back, in the trace unit's ``loss_held``).
      - serious
-     - Replaced by the fix in row M3.
-     - trace unit ``loss_held`` (nine losses seen 20 to 200 core cycles after the
-       release, prototype held 600 core cycles) fails on 5036b16 and passes on
-       dd5aef4
+     - The limit stays at the cycle before the usable one. The held cycle is written
+       by a host stop taken with the usable cycle settled, which drains up to it as a
+       capture end there would (``stop_drain``).
+     - ``loss_order``, ``loss_order_b`` and trace unit ``loss_held`` fail on c72a8b0
+       and 5036b16 and pass on 6576f84; ``stop_ended`` and ``trace_stop_held`` show the
+       drain

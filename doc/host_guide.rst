@@ -648,9 +648,8 @@ A tracking overflow also drops a port's records up to its resume point, but leav
 trace record. Only the log shows it (``tracking_overflow``).
 
 The trace stops at the capture end. To read it without a breakpoint, ``pod read trace
---stop`` stops it first. With the prototype held, the stop finds every record of the
-cycles the prototype ran, once 4 µs have passed since the last cycle was released
-(a few more for a cycle with many records).
+--stop`` stops it first. With the prototype held, the stop writes every record of the
+cycles the prototype ran once 4 µs have passed since the last cycle was released.
 
 A full ring holds 4,194,304 records of 16 bytes, 64 MB, read in 256 block reads of
 65,536 words. The SDRAM streams words far faster than USB, so the FT232H sets the

@@ -646,14 +646,14 @@ gap record marks every run of records it drops (History, latency and trace page 
 specification, section Trace). Records are 128 bits in the format of the Trace record
 table there. The merge writes the four ports' records to the SDRAM ring in order of
 cycle, port and event, and the ring stops after the records of the capture end cycle,
-or at once on a trace stop. A cycle's records may leave the merge once a later cycle
-has been released, at the capture end, or at most 292 core cycles (3.89 µs) after the
-cycle's release when no later cycle is released. They leave at one record every
-second core cycle, behind any earlier records still waiting. A trace stop leaves out
-the records that have not left, so with the prototype held, a stop a few microseconds
-after the last release finds every kept record of every cycle the prototype ran. The
-exception is a link lost after the last cycle: its records then wait for the next
-release or the capture end (Trace design notes, Merge).
+or at a trace stop. A cycle's records are written once a later cycle has been
+released, or at the capture end, at one record every second core cycle. A trace stop
+taken while the prototype is held ends the ring like a capture end at the newest
+released cycle: the merge writes every kept record up to that cycle (a loss record of
+that cycle itself stays out, as at the capture end), then stops. It counts the
+prototype as held once no cycle has been released for 288 core cycles (3.84 µs). A
+trace stop taken sooner, with the prototype running, stops the ring at once and leaves
+out the records of the newest released cycles.
 
 A trace restart empties the ring and starts a new capture with the cycle after the
 newest released one, as ``RELEASED_LOW`` shows it when the merge takes the restart.

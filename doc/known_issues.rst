@@ -466,13 +466,12 @@ Design weaknesses
        IDCODE names the die, not the board, so an LFE5U-85F image built for other pins
        is written too. Random bytes and an LFE5U-45F IDCODE (``41 11 20 43``) were
        refused with exit 7 on the fake pod before any connection was opened
-   * - a link lost while the prototype is held
-     - a loss seen after the held cycle ``X`` has settled (about 288 core cycles after
-       its release) has its loss record leave when ``X + 1`` is released, after the
-       higher ports' records of ``X``, one place late. A loss seen earlier holds ``X``
-       back, so a host stop while the prototype stays held then leaves out the records
-       of ``X``. Both on the merge bench (``merge-restart``, a probe copy for the late
-       loss); no top-level test pulls a cable while the prototype is held
+   * - a host stop right after the prototype is held
+     - a host stop taken less than 288 core cycles (3.84 µs) after the last release
+       stops the ring at once and leaves out the newest released cycles, because the
+       merge cannot tell a held prototype from a slow one before then (Interface,
+       Trace). A prototype slower than about 260 kHz is taken for held between its
+       cycles, which does no harm
    * - a late record from before a restart
      - the merge drops its restart floor once the usable cycle has passed it and no
        head register holds a record at or before it. A port whose records of a cycle
@@ -546,10 +545,11 @@ Missing tests
      - the RTL-build probes count them in ``acceptance`` (4 to 16 a port one cycle
        apart) and in each long seed, but the counts are printed, not checked, and a
        netlist run has no such figure
-   * - readout of a capture without a breakpoint
-     - the testbench stops the trace with ``CONTROL`` bit 4 and reads an unfrozen
-       history when a scenario has no breakpoint, but every committed scenario has one,
-       so that path has not run against the pod
+   * - the testbench's own trace stop without a breakpoint
+     - the three trace stop tests stop the trace themselves and read an unfrozen
+       history. The testbench's default stop 5 µs after the last release, for a
+       scenario without a breakpoint and without ``+held_stop_us``, has not run
+       against the pod
    * - ``TRACE_DROPPED`` with ``POST_COUNT`` below the port's lead
      - the interface makes the count exact only when the capture end is known before a
        port processes a cycle past it; with ``POST_COUNT`` at 0 and the prototype
@@ -619,6 +619,19 @@ Missing tests
      - the queue fills are read through probes of the RTL build, so the R6 and R7
        tests cannot run on the synthesized netlist; Verilator's netlist run is
        two-state and has no delays
+   * - trace restart lag with a read in progress and a refresh
+     - the 28-cycle bound for a restart of a stopped trace assumes a READ just issued
+       and a refresh in the window. ``trace_restart_partial`` restarts with the reader
+       waiting on a full readout FIFO and gave 9 core cycles; the worst case was not
+       aimed at, and the 67-cycle bound of a restart while running is not run at the
+       pins. The lag probe reads the register bank's inputs and exists in the RTL
+       build only
+   * - trace commands at the pins
+     - a release of the stop latch that restarts a stopped trace, a restart written
+       while the trace runs, bits 4 and 5 in one write and a stop soon after a restart
+       run on the trace unit bench only; at the pins each test stops the trace and
+       waits for bit 2 before its restart, and the model knows only a restart written
+       with the prototype held
    * - host end-to-end cases without a test
      - ``make host-e2e`` has no test of a link loss seen through ``pod status``, of
        ``pod read`` in CSV, of a wrapped history or trace ring, or of ``pod flash``

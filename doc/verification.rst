@@ -751,6 +751,42 @@ wrong expectation, and that run passes only by failing on the line it names.
      - as ``loss_order``
      - R5, V7
      - pass on 9edbb4e, fails on 36c0c7b
+   * - ``trace_stop_held``
+     - ``trace_stop_held``, ``+held_stop_us=12``
+     - light random traffic on all four ports at 10 MHz, every event kind kept, budgets
+       of 16 sixteenths on port 0 and 5 on the others, no condition; the prototype is
+       held after cycle 0x11a4, in which port 0 has a B, and the host stops the trace
+       12 µs later
+     - ``RELEASED_LOW`` reads 0x11a4 before the stop; full compare, 470 trace records
+       with port 0's B of 0x11a4 last, an unfrozen history on every port
+     -
+     - pass on c72a8b0 and ef5da6c, fails on 2be57f9 (469 records, the B of 0x11a4
+       missing)
+   * - ``trace_restart_held``
+     - ``trace_restart_held``, ``+held_stop_us=37 +restart_lag_bound=28``
+     - the same traffic shape to cycle 0x12d0; at the hold after 0x1190 the host stops
+       the trace 37 µs in, reads the ring whole and writes ``CONTROL`` bit 5, then the
+       prototype runs on and the trace is stopped again at the hold after 0x12d0
+     - first ring equal to the model's 486 records up to 0x1190; ``TRACE_STATUS`` 0x03
+       and ``TRACE_STORED`` 0 within 28 core cycles of bit 1 rising and at the next
+       host read; full compare of the new ring, 489 records of 0x1191 to 0x12d0
+     -
+     - pass on c72a8b0 and ef5da6c, fails on 2be57f9 (first ring 484 records without
+       cycle 0x1190,
+       new ring 490 records starting with 0x1190)
+   * - ``trace_restart_partial``
+     - ``trace_restart_partial``, ``+held_stop_us=25 +restart_stop_latch
+       +partial_read=1558 +partial_words=257 +restart_lag_bound=28``
+     - at the hold after 0x1208 the host sets the stop latch, stops the trace 25 µs in,
+       reads 257 words of the 737-record ring from word 1,558, writes ``CONTROL`` bit 5
+       and releases the stop latch; the prototype runs 300 more cycles
+     - ``STATUS`` shows the stop latch and the acknowledge, no trigger output pulse for
+       that stop; the words read equal the model's; ``TRACE_STATUS`` 0x03 and
+       ``TRACE_STORED`` 0 within 28 core cycles, at the next host read and again after
+       the release; full compare of the new ring, 376 records of 0x1209 to 0x1334
+     -
+     - pass on c72a8b0 and ef5da6c, fails on 2be57f9 (``TRACE_STATUS`` stays 0x07 with
+       ``TRACE_STORED`` 735, and the first ring lacks cycle 0x1208)
    * - ``acceptance``
      - ``acceptance``, ``+stop_hold=4 +hit_checks``
      - the release acceptance traffic: out-of-order completions, interleaved and
@@ -853,6 +889,84 @@ remained, ``resume_deficit`` and ``resume_deficit_late`` failed with ``HITS`` 1 
 2, no breakpoint, and bit 52 set in the first read's R entry, while ``resume_balanced``
 passed. The twin ``resume_deficit_wrong`` expects a rise of 1 and must fail on ``FAIL:
 port 0 HITS rose by 2 from the resume point, expected 1``, which it did on 19f4a40.
+
+The three trace stop tests run the readout of a capture without a breakpoint. The
+scenarios come from ``model/gen_traffic.py trace_stop_held trace_restart_held
+trace_restart_partial``, which draws random bursts of up to 16 beats on all four ports
+(26 to 55 on port 0 and 10 to 22 on each other port), keeps every event kind with
+budgets of 16 sixteenths on port 0 and 5 on ports 1 to 3, and places a one-beat write
+of port 0 so that its B lands in the cycle after which the prototype is held. In the
+restart scenarios a second write puts a B of port 1 in the first cycle after the
+restart, and a third one a B of port 0 in the last cycle. The generator checks in the
+model's results that those B records are kept, that the first ring ends with the
+cycle before the restart and that the new ring starts with the cycle after it.
+
+With ``+held_stop_us=T`` the testbench takes the time at which the prototype is held.
+``T`` µs later it reads ``RELEASED_LOW``, which must show the held cycle, writes
+``CONTROL`` bit 4 and polls ``TRACE_STATUS`` until bit 2 is set. The run fails unless
+that stop lies 10 to 40 µs after the hold. At the hold after the last cycle the
+readout then goes on as for every other test, with ``TRACE_STORED`` and the whole
+ring compared with the model.
+
+A ``CONTROL`` write with bit 5 in ``settings.txt`` is a trace restart. The model
+keeps the ring it ends in ``rings.txt`` beside the expected results and starts the new
+ring after the newest released cycle, which is the cycle before the write because the
+testbench holds the prototype there. At that hold the testbench stops the trace as
+above and compares ``TRACE_STORED`` and the ring, whole or the words of
+``+partial_read`` and ``+partial_words``, with the model's first ring. It then sends the
+restart. ``+restart_lag_bound=C`` samples ``TRACE_STATUS`` and ``TRACE_STORED`` as the
+register bank takes them (pod_top's ``trace_status`` and ``trace_stored``) at every
+falling edge of ``clk_core``, and fails unless they read 0x03 and 0 within ``C``
+samples of the first one with bit 1 set. The probe needs the build with
+``POD_PROBES``, and without it the option fails the run. The first host reads after
+the restart must also show 0x03 and 0. With ``+restart_stop_latch`` the host sets the
+stop latch at the start of the hold and releases it after those reads. That stop has
+no breakpoint, so the testbench takes it out of the stop times, and the trigger
+outputs must not pulse for it.
+
+On 2be57f9 ``trace_stop_held`` stored 469 records against 470, without port 0's B of
+0x11a4. ``trace_restart_held`` stored 484 records up to 0x1190, without both records
+of that cycle, and its new ring held 490 records that began with those two records of
+0x1190. In ``trace_restart_partial`` the restart never took effect: ``TRACE_STATUS``
+stayed 0x07 and ``TRACE_STORED`` 735, the probe saw no empty ring within 2,000 core
+cycles, and the final stop read 392 records of zeros. After the mends the restarted
+ring showed empty 11 (``trace_restart_held``) and 9 (``trace_restart_partial``) core
+cycles after bit 1 rose, against the Interface's 28 for a stopped trace.
+
+Each of the three has a ``_wrong`` twin, and there are five more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Twin
+     - Wrong expectation
+     - Fails on
+   * - ``trace_stop_held_wrong``
+     - port 0's B of the held cycle left out of the ring (``+trace_remove=469``), which
+       is the ring that 2be57f9 stores
+     - ``extra    trace record 0001d5``
+   * - ``trace_restart_held_wrong``
+     - the new ring's first two records swapped (``+trace_swap=0``)
+     - ``differs  trace record 000000``
+   * - ``trace_restart_held_ring_wrong``
+     - port 0's B of 0x1190 left out of the first ring (``+ring_remove=484``)
+     - ``differs  ring 0 word 000790 (record 0001e4)``
+   * - ``trace_restart_partial_wrong``
+     - the new ring's first record left out (``+trace_remove=0``)
+     - ``differs  trace record 000000``
+   * - ``trace_restart_partial_read_wrong``
+     - record 400 left out of the first ring, so the partial read is expected one
+       record late from word 1,600 on (``+ring_remove=400``)
+     - ``differs  ring 0 word 000640 (record 000190)``
+   * - ``trace_restart_partial_lag_wrong``
+     - a lag bound of 2 core cycles (``+restart_lag_bound=2``, given first)
+     - ``FAIL: restarted ring shown empty``
+   * - ``trace_stop_held_early_wrong``
+     - the host stop 5 µs after the hold (``+held_stop_us=5``, given first)
+     - ``FAIL: host stop 10 to 40 us after the hold (5000.0 ns)``
+   * - ``trace_restart_held_rings_wrong``
+     - the first ring read from a file that does not exist (``+rings=``, given first)
+     - ``FAIL: cannot open`` and the file's name
 
 The two ``loss_order`` tests pull every cable within about 1 µs in random traffic and
 check where each loss record lands in the ring. ``model/gen_traffic.py loss_order
@@ -2155,8 +2269,9 @@ Misses and open points
 * ``TRACE_DROPPED`` is compared as a lower bound where the interface does not make it
   exact (``POST_COUNT`` below the port's lead and the prototype running past the
   capture end), as in ``trace_budget`` and every scenario with ``POST_COUNT`` at 0.
-* No committed scenario is without a breakpoint, so the readout after a host trace
-  stop has not run against the pod.
+* The readout after a host trace stop runs in the three trace stop tests; the
+  testbench's own stop 5 µs after the last release, used when no ``+held_stop_us`` is
+  given, has not run against the pod.
 * A reset of ``clk_sdram`` alone cannot be caused from the pins, because PLL0 also
   resets the core. The trace unit testbench covers it (``sdram-reset``).
 * At the top level no asynchronous FIFO is offered a transfer in its first live

@@ -151,8 +151,7 @@ refills its head at the end of the pop cycle. The take thus reaches only the hea
 registers' clock enables and the pop flops, and nothing runs from the winner,
 ``stop_now`` or the usable cycle to a port FIFO in the same cycle.
 
-A head may leave once the sequencer has released a later cycle, or once its own cycle
-has stayed the newest for a while (the limit, below). The merge samples
+A head may leave once the sequencer has released a later cycle (the limit, below). The merge samples
 ``released_cycle`` every 16 core cycles and uses the sample taken before, so the cycle
 it uses is at least 16 cycles old. An event's record reaches its FIFO head within 8
 core cycles and the merge's head register one cycle later, and the sequencer cannot
@@ -188,21 +187,25 @@ loaded even when the FIFO head is empty and only the valid flag follows
 ``head_valid``, so the valid line that crosses the die reaches two flops and none of
 the 128 clock enables.
 
-The limit is normally the cycle before the usable released cycle, so the records of a
-cycle leave once a later cycle has been released (the loss rule below needs that).
-When the usable cycle has not changed for 256 core cycles, the prototype is held or
-runs very slowly, and the limit becomes the usable cycle itself, so the newest cycle's
-records leave too. The merge counts that time in its 16-cycle sample periods, so a
-cycle released at core cycle ``r`` is settled 273 to 288 cycles later, and its first
-record is in the output register 277 to 292 cycles after ``r`` (a sweep of the release
-over every sample phase on a bench of the merge alone). A loss record of the settled
-cycle waits, as one of the capture end cycle does (below), because the prototype may
-never run its first lost cycle. Once the
-usable cycle has reached the capture end, the limit is the capture end itself. When
-the usable cycle has reached the capture end and no head register at or before it is
-left, the merge sends a stop marker and stops. While stopped it discards released
-heads. Eligibility, the capture end and the loss rules below are all decided on the
-head registers.
+The limit is the cycle before the usable released cycle, so the records of a cycle
+leave once a later cycle has been released (the loss rule below needs that). Once the
+usable cycle has reached the capture end, the limit is the capture end itself. When the
+usable cycle has reached the capture end and no head register at or before it is left,
+the merge sends a stop marker and stops. While stopped it discards released heads.
+Eligibility, the capture end and the loss rules below are all decided on the head
+registers.
+
+With the prototype held nothing more is released, so the newest cycle's records stay
+in their head registers. They matter only when the host stops the trace, because a
+capture end or a restart handles them anyway, so the host stop handles them too. The
+merge counts the usable cycle as settled once it has not changed for 16 sample
+periods, which for a cycle released at core cycle ``r`` is 273 to 288 cycles later. A
+host stop taken while the usable cycle is settled sets ``stop_drain``: the limit
+becomes that usable cycle, ``at_end`` is set as at a capture end, and the capture ends
+there by the capture end's rules below, after which the stop marker goes out with
+``ended`` clear. A stop taken sooner goes out at once as before. Holding the cycle
+until the stop, rather than letting it leave once settled, keeps the loss order for a
+cable pulled at any time during the hold.
 
 A lost port needs one more rule. The port stays live, and the sequencer goes on
 waiting for it, until the records it received whole before the loss have passed its
@@ -224,19 +227,6 @@ cycles after the first summary of ``X + 1`` reached the sequencer. A port that w
 delivering within its deadline had its last ``sclk`` edge less than 67 core cycles
 after that summary, so its loss is open by then, and the ``loss_open`` rule below
 holds the merge until the loss record is in its head register.
-
-The settled limit lets ``X`` leave without ``X + 1``, so a loss of ``X`` needs care.
-While a loss of the usable cycle is open, or its loss record is in a head register,
-the limit stays at the cycle before it (``loss_at_usable``), so the records of ``X``
-wait for ``X + 1`` or the capture end and then leave in order around the loss record.
-A loss record of the settled limit cycle itself is not eligible either, for the short
-time until that hold takes effect. A loss seen only after ``X`` has settled, when the
-records of ``X`` have already gone, has its loss record leave once ``X + 1`` is
-released, after the higher ports' records of ``X``. A bench of the merge alone kept
-the loss record in place for a loss seen 284 core cycles after the release and not
-for one seen at 288. We accept that one misplaced record, because holding ``X`` until
-``X + 1`` would keep the newest cycle out of the ring for as long as the prototype
-stays held.
 
 The filter raises ``loss_open`` with the loss and drops it once every loss it holds has
 left its FIFO for the merge's head register. While a port's ``loss_open`` is high and
@@ -273,7 +263,8 @@ still live, the sequencer processes that summary in cycle order, and the capture
 hold of its own. A released cycle that it uses is at least 16 core cycles old, and the
 capture end reaches it a few core cycles after the release of ``c + P``.
 
-The host's stop command sends the stop marker at once, and a restart command, or the
+The host's stop command sends the stop marker at once, or after the drain above with
+the prototype held, and a restart command, or the
 capture end falling when the host releases the stop latch, sends a restart marker. The
 capture end restarts only a stopped trace, so a release of the stop latch while a
 restarted trace is already running leaves its ring as it is. A capture end that was
