@@ -2227,38 +2227,49 @@ every passing run there was exactly one.
        it, ``FAIL record 52``
    * - ``loss-held``
      - ``loss_held``: the same losses with the prototype held 600 core cycles after
-       ``X``, so ``X`` settles before ``X + 1`` is released
+       ``X``, so ``X`` is settled before ``X + 1`` is released
      - the ring equals the model, as for ``loss-held-short``
-     - the twin of ``loss-held-short``; the merge copy without ``loss_at_usable`` in
-       ``merge-restart``
+     - the twin of ``loss-held-short``; in ``merge-restart`` the merge copy whose limit
+       becomes the settled usable cycle
    * - ``merge-restart``
      - the merge alone behind behavioural port FIFOs (Icarus, ``tb_merge_restart.sv``).
-       ``bound`` releases the newest cycle at 34 phases of the merge's sampling.
+       ``bound`` releases the newest cycle 5 (six records on four ports, and a record
+       of the unreleased cycle 6 behind them) at offsets 0 to 33 of the merge's
+       sampling and gives a host stop 260 and 292 core cycles later, then one core
+       cycle before and on the cycle at which the merge counts 5 as settled.
        ``backlog`` restarts while port 0 holds 40 records of the floor cycle and
-       cycles 11 to 30 are released, ``backlog_end`` adds a capture end at 13.
-       ``rsr`` gives restart, stop and restart 9 core cycles apart with the output
-       busy, the same with a write of both bits last, a restart followed by a write of
-       both bits, and a restart followed by a stop. ``held_loss`` has port 1's loss of
-       the held cycle 20 seen 20, 100 and 200 core cycles after its release, then a
-       capture end at 20 or the release of 21
-     - the first record of the newest cycle leaves 256 to 292 core cycles after its
-       release; every record after the restart marker lies after the floor, in cycle
-       and port order, all 80 present; every port's records of 11 to 13, the stop
-       marker and ``ended``; the first three sequences end running and the last
-       stopped; four records of 20 and no loss record at the end, or the loss record
-       between port 1's and port 2's records of 20
-     - nine sed copies of the merge, each failing on its own line: no floor hold
-       (order), no cancel of a held stop (``rsr``), no ``loss_at_usable`` (held loss
-       order), settling one sample period early (159 core cycles) or late (303),
-       ending one cycle short, dropping the held stop at the restart marker, letting a
-       loss record of the end cycle out, and never loading the floor
+       cycles 11 to 30 are released, and ends with a host stop 332 core cycles after
+       the release of 30; ``backlog_end`` has a capture end at 13 instead. ``rsr``
+       gives restart, stop and restart 9 core cycles apart with the output busy, the
+       same with a write of both bits last, a restart followed by a write of both
+       bits, and a restart followed by a stop. ``held_loss`` has port 1's loss of the
+       held cycle 20 seen 20, 100, 200 and 400 core cycles after its release, then
+       after 600 core cycles a capture end at 20, the release of 21 or a host stop
+     - a stop at +260 writes no record of 5, a stop at +292 all six in order, never
+       the record of 6, each then the stop marker with ``running`` and ``ended`` 0;
+       5 is settled 273 to 288 core cycles after its release, a stop one core cycle
+       sooner goes out at once and a stop on that cycle drains. After the restart
+       marker all 80 records of 11 to 30 in cycle and port order, none at or before
+       the floor, then the stop marker; every port's records of 11 to 13, the stop
+       marker and ``ended`` at the capture end; the first three command sequences end
+       running and the last stopped; four records of 20 and no loss record at the end
+       and at the host stop, or the loss record between port 1's and port 2's records
+       of 20 when 21 is released
+     - ten sed copies of the merge, each failing on its own line: no floor hold
+       (order), no cancel of a held stop (``rsr``), the limit raised to the settled
+       usable cycle (held loss at +400, order), settling eight sample periods early or
+       one late, a settled stop taken at once, ending one cycle short, dropping the
+       held stop at the restart marker, letting a loss record of the end cycle out,
+       and never loading the floor
 
 On 2be57f9 ``stop-ended``, ``restart-end``, ``restart-running``, ``restart-partial``
-and ``restart-stop`` (23 of 40 rounds) fail, and ``loss-held`` fails on 5036b16, the
-first form of the settled limit. The restart cases do not compare ``TRACE_DROPPED``,
+and ``restart-stop`` (23 of 40 rounds) fail, and ``loss-held`` fails on 5036b16, whose
+limit let a settled cycle leave. The restart cases do not compare ``TRACE_DROPPED``,
 the first rings of ``restart_end`` and ``restart_running`` are not read back, and some
 guards of the merge bench (a pop of an empty bench FIFO, an overflow, a missing
-restart marker) were not seen to fail on a bad input.
+restart marker) were not seen to fail on a bad input. The merge bench has no draining
+stop while a loss of an earlier cycle is open, and no restart, second stop or release
+during a drain.
 
 Misses and open points
 ----------------------

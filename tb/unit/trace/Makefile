@@ -490,17 +490,20 @@ merge-stop:
 	! grep -q "^RESULT: PASS" $(BUILD)/merge_stop/wrong.log
 
 # The merge alone behind behavioural port FIFOs, in Icarus. The bound run releases the
-# newest cycle at 34 phases of the merge's sampling, and its first record must leave
-# 256 to 292 core cycles later. The backlog runs restart the trace while port 0 holds 40
-# records of the floor cycle, the second with a capture end in the new capture. The rsr
-# run gives close restart and stop commands with the output busy, and held_loss a loss
-# of the held cycle followed by a capture end or by the next release.
+# newest cycle at 34 phases of the merge's sampling, and a host stop 260 core cycles
+# later must go out at once while one 292 later must first drain that cycle. The
+# backlog runs restart the trace while port 0 holds 40 records of the floor cycle, the
+# first ending with a stop after the newest cycle has settled, the second with a
+# capture end in the new capture. The rsr run gives close restart and stop commands
+# with the output busy, and held_loss a loss of the held cycle followed by a capture
+# end, a host stop or the next release.
 #
 # Each twin is a copy of the merge with one rule taken out, and must fail on its line.
 # The first three lose the floor hold, the cancel of a held stop by a later restart and
-# the hold of a settled cycle with a loss. The others settle one sample period early or
-# late, end one cycle short, drop the held stop after a restart, let a loss record of
-# the end cycle out and never load the floor.
+# the hold of the newest cycle until a later release (the limit becomes the settled
+# cycle, as before the drain). The others settle eight sample periods early or one
+# late, take a settled stop at once, end one cycle short, drop the held stop after a
+# restart, let a loss record of the end cycle out and never load the floor.
 RESTART := $(BUILD)/merge_restart
 RESTART_BUILD = iverilog -g2012 -o $(RESTART)/$(1) $(REPO)/rtl/pkg/pod_pkg.sv $(2) tb_merge_restart.sv \
   2> $(RESTART)/$(1).build.log
@@ -526,18 +529,22 @@ merge-restart:
 	$(call RESTART_RUN,no_cancel,rsr,no_cancel)
 	grep -m 1 "^FAIL rsr restart, stop, restart: running 0" $(RESTART)/no_cancel.log
 	! grep -q "^RESULT: PASS" $(RESTART)/no_cancel.log
-	$(call RESTART_COPY,no_loss_hold,"s/ && !loss_at_usable//g")
-	$(call RESTART_RUN,no_loss_hold,held_loss,no_loss_hold)
-	grep -m 1 "^FAIL held_loss run-on, .* out of order" $(RESTART)/no_loss_hold.log
-	! grep -q "^RESULT: PASS" $(RESTART)/no_loss_hold.log
+	$(call RESTART_COPY,settled_leaves,"s/else                 limit <= usable_before;/else if (settled)    limit <= usable; else limit <= usable_before;/")
+	$(call RESTART_RUN,settled_leaves,held_loss,settled_leaves)
+	grep -m 1 "^FAIL held_loss run-on, loss at +400: loss record out of order" $(RESTART)/settled_leaves.log
+	! grep -q "^RESULT: PASS" $(RESTART)/settled_leaves.log
 	$(call RESTART_COPY,settle_early,"s/assign settled = quiet\[4\];/assign settled = quiet[3];/")
 	$(call RESTART_RUN,settle_early,bound,settle_early)
-	grep -m 1 "^FAIL bound offset .* less than 256" $(RESTART)/settle_early.log
+	grep -m 1 "^FAIL bound offset .*, stop at +260: " $(RESTART)/settle_early.log
 	! grep -q "^RESULT: PASS" $(RESTART)/settle_early.log
 	$(call RESTART_COPY,settle_late,"s/assign settled = quiet\[4\];/assign settled = quiet[4] \&\& quiet[0];/")
 	$(call RESTART_RUN,settle_late,bound,settle_late)
-	grep -m 1 "^FAIL bound offset .* more than 292" $(RESTART)/settle_late.log
+	grep -m 1 "^FAIL bound offset .*, stop at +292: " $(RESTART)/settle_late.log
 	! grep -q "^RESULT: PASS" $(RESTART)/settle_late.log
+	$(call RESTART_COPY,no_drain,"s/ \&\& !settled//g")
+	$(call RESTART_RUN,no_drain,bound,no_drain)
+	grep -m 1 "^FAIL bound offset .*, stop at +292: " $(RESTART)/no_drain.log
+	! grep -q "^RESULT: PASS" $(RESTART)/no_drain.log
 	$(call RESTART_COPY,end_short,"s/limit <= end_cycle;/limit <= end_cycle - 1'b1;/")
 	$(call RESTART_RUN,end_short,backlog_end,end_short)
 	grep -m 1 "^FAIL backlog_end, items after the restart marker: item 8" $(RESTART)/end_short.log
@@ -546,9 +553,10 @@ merge-restart:
 	$(call RESTART_RUN,stop_dropped,rsr,stop_dropped)
 	grep -m 1 "^FAIL rsr restart, stop: running 1" $(RESTART)/stop_dropped.log
 	! grep -q "^RESULT: PASS" $(RESTART)/stop_dropped.log
-	$(call RESTART_COPY,loss_at_end,"s/limit_may_end && held_record/1'b0 \&\& held_record/")
+	$(call RESTART_COPY,loss_at_end,"s/limit_is_end \&\& held_record/1'b0 \&\& held_record/")
 	$(call RESTART_RUN,loss_at_end,held_loss,loss_at_end)
 	grep -m 1 "^FAIL held_loss end, .* past the capture end" $(RESTART)/loss_at_end.log
+	grep -m 1 "^FAIL held_loss stop, .* past the draining stop's end" $(RESTART)/loss_at_end.log
 	! grep -q "^RESULT: PASS" $(RESTART)/loss_at_end.log
 	$(call RESTART_COPY,no_floor,"s/floor_valid     <= released_seen;/floor_valid     <= 1'b0;/")
 	$(call RESTART_RUN,no_floor,backlog,no_floor)

@@ -9,10 +9,12 @@ module tb_merge_restart;
 
   localparam int DEPTH = 64;
 
-  // The first record of the newest cycle leaves at most 292 core cycles after its
-  // release, and not before the cycle has been the newest for 256.
-  localparam int BOUND_LOW  = 256;
-  localparam int BOUND_HIGH = 292;
+  // A cycle released at core cycle r is settled 273 to 288 core cycles later. A host
+  // stop at r + 260 must go out at once and one at r + 292 must drain the cycle.
+  localparam int SETTLE_FIRST = 273;
+  localparam int SETTLE_LAST  = 288;
+  localparam int STOP_SOON    = 260;
+  localparam int STOP_SETTLED = 292;
 
   localparam logic [1:0] TAG_RECORD  = 2'b00;
   localparam logic [1:0] TAG_STOP    = 2'b01;
@@ -116,20 +118,12 @@ module tb_merge_restart;
 
   logic [129:0] written [1024];
   int           written_count = 0;
-  int           first_tick = -1;
-  int           first_cycle = -1;
 
   always @(posedge clk)
     if (rst_n && fifo_valid && fifo_ready) begin
       if (written_count < 1024) written[written_count] = fifo_data;
       written_count++;
     end
-
-  // edge after which fifo_valid first shows a record of first_cycle
-  always @(negedge clk)
-    if (first_tick < 0 && fifo_valid && fifo_data[129:128] == TAG_RECORD &&
-        fifo_data[44:5] == CYCLE_W'(first_cycle))
-      first_tick = tick;
 
   function automatic string describe(input logic [129:0] item);
     if (item[129:128] == TAG_STOP)    return "stop marker";
@@ -150,6 +144,13 @@ module tb_merge_restart;
   task automatic expect_item(input logic [1:0] tag, input logic [127:0] record);
     expected[expected_count] = {tag, record};
     expected_count++;
+  endtask
+
+  // whether the written items from `start` on are exactly the expected ones, silently
+  task automatic same(input int start, output logic equal);
+    equal = written_count - start == expected_count;
+    for (int i = 0; i < expected_count && i < written_count - start; i++)
+      if (written[start + i] !== expected[i]) equal = 1'b0;
   endtask
 
   // The written items from `start` on must be exactly the expected ones.
@@ -214,8 +215,6 @@ module tb_merge_restart;
     end
     written_count  = 0;
     expected_count = 0;
-    first_tick     = -1;
-    first_cycle    = -1;
     step(3);
     rst_n = 1'b1;
     step(1);
@@ -236,64 +235,115 @@ module tb_merge_restart;
   endtask
 
   //--------------------------------------------------------------------------
-  // bound: the newest cycle released at every phase of the merge's sampling
+  // bound: a host stop before and after the newest cycle settles, at every phase of
+  // the merge's sampling
+
+  // records of the newest cycle 5 in the order they leave
+  function automatic logic [127:0] newest_record(input int index);
+    case (index)
+      0:       return event_record(0, 5, 0, EV_NONE);
+      1:       return event_record(0, 5, 1, EV_AW);
+      2:       return event_record(1, 5, 0, EV_NONE);
+      3:       return event_record(2, 5, 0, EV_NONE);
+      4:       return event_record(3, 5, 0, EV_AR);
+      default: return event_record(3, 5, 1, EV_NONE);
+    endcase
+  endfunction
+
+  localparam int NEWEST_COUNT = 6;
+
+  // The merge's own settled flag is watched only to pick the two delays that show
+  // where the drain starts.
+  int settle_tick = -1;
+
+  always @(negedge clk)
+    if (settle_tick < 0 && released_cycle == CYCLE_W'(5) && merge.settled) settle_tick = tick;
+
+  // Port 1 also holds a record of cycle 6, which is never released and must stay out
+  // of a drain.
+  task automatic bound_trial(input int offset, input int delay, output int release_tick);
+    logic [127:0] record;
+
+    fresh_start();
+    push(0, event_record(0, 4, 0, EV_NONE));
+    for (int i = 0; i < NEWEST_COUNT; i++) begin
+      record = newest_record(i);
+      push(record[4:3], record);
+      if (i == 2) push(1, event_record(1, 6, 0, EV_NONE));
+    end
+    release_cycle(4);
+    step(40 + offset);
+
+    // released_cycle changes after edge release_tick, and the stop is on edge
+    // release_tick + delay + 1
+    settle_tick = -1;
+    release_cycle(5);
+    release_tick = tick;
+    step(delay);
+    command(1'b1, 1'b0);
+    step(40);
+  endtask
+
+  task automatic bound_expect(input logic drain);
+    expected_count = 0;
+    expect_item(TAG_RECORD, event_record(0, 4, 0, EV_NONE));
+    if (drain)
+      for (int i = 0; i < NEWEST_COUNT; i++) expect_item(TAG_RECORD, newest_record(i));
+    expect_item(TAG_STOP, '0);
+  endtask
+
+  task automatic bound_check(input int offset, input int delay, input logic drain,
+                             output int release_tick);
+    string run;
+
+    run = $sformatf("bound offset %0d, stop at +%0d", offset, delay);
+    bound_trial(offset, delay, release_tick);
+    bound_expect(drain);
+    compare(run, 0);
+    expect_state(run, 1'b0, 1'b0);
+  endtask
 
   task automatic run_bound;
-    int delay;
     int release_tick;
+    int settle;
     int earliest;
     int latest;
-    int measured;
+    int errors_before;
 
+    errors_before = errors;
     earliest = 1 << 30;
     latest   = -1;
-    measured = 0;
     for (int offset = 0; offset <= 33; offset++) begin
-      fresh_start();
-      first_cycle = 5;
-      push(0, event_record(0, 4, 0, EV_NONE));
-      push(1, event_record(1, 5, 0, EV_NONE));
-      release_cycle(4);
-      step(100 + offset);
+      bound_check(offset, STOP_SOON, 1'b0, release_tick);
+      bound_check(offset, STOP_SETTLED, 1'b1, release_tick);
 
-      // released_cycle changes here, after edge release_tick
-      release_cycle(5);
-      release_tick = tick;
-      step(BOUND_HIGH + 40);
-
-      delay = first_tick - release_tick;
-      if (first_tick < 0) begin
-        $display("FAIL bound offset %0d: no record of cycle 5 within %0d core cycles", offset,
-                 BOUND_HIGH + 40);
+      // A stop on the edge after the one that sets settled must drain, and a stop one
+      // core cycle sooner must go out at once.
+      settle = settle_tick - release_tick;
+      if (settle_tick < 0) begin
+        $display("FAIL bound offset %0d: settled never rose within %0d core cycles of the release",
+                 offset, STOP_SETTLED + 40);
         errors++;
       end else begin
-        measured++;
-        if (delay < earliest) earliest = delay;
-        if (delay > latest)   latest   = delay;
+        if (settle < SETTLE_FIRST || settle > SETTLE_LAST) begin
+          $display("FAIL bound offset %0d: settled %0d core cycles after the release, outside %0d to %0d",
+                   offset, settle, SETTLE_FIRST, SETTLE_LAST);
+          errors++;
+        end
+        if (settle > STOP_SOON && settle <= STOP_SETTLED) begin
+          bound_check(offset, settle - 1, 1'b0, release_tick);
+          bound_check(offset, settle, 1'b1, release_tick);
+        end
+        if (settle < earliest) earliest = settle;
+        if (settle > latest)   latest   = settle;
       end
-      if (first_tick >= 0 && delay > BOUND_HIGH) begin
-        $display("FAIL bound offset %0d: first record of cycle 5 after %0d core cycles, more than %0d",
-                 offset, delay, BOUND_HIGH);
-        errors++;
-      end
-      if (first_tick >= 0 && delay < BOUND_LOW) begin
-        $display("FAIL bound offset %0d: first record of cycle 5 after %0d core cycles, less than %0d",
-                 offset, delay, BOUND_LOW);
-        errors++;
-      end
-
-      expect_item(TAG_RECORD, event_record(0, 4, 0, EV_NONE));
-      expect_item(TAG_RECORD, event_record(1, 5, 0, EV_NONE));
-      compare($sformatf("bound offset %0d", offset), 0);
     end
-    // a run that measured fewer phases has not shown the bound
-    if (measured != 34) begin
-      $display("FAIL bound: %0d of 34 offsets measured", measured);
-      errors++;
-    end else begin
-      $display("bound: offsets 0 to 33, first record of the newest cycle %0d to %0d core cycles after its release",
-               earliest, latest);
-    end
+    if (latest < 0)
+      $display("bound: offsets 0 to 33, stops at +%0d and +%0d, settled never seen, %0d failures",
+               STOP_SOON, STOP_SETTLED, errors - errors_before);
+    else
+      $display("bound: offsets 0 to 33, stops at +%0d and +%0d, settled +%0d to +%0d after the release, %0d failures",
+               STOP_SOON, STOP_SETTLED, earliest, latest, errors - errors_before);
   endtask
 
   //--------------------------------------------------------------------------
@@ -322,12 +372,13 @@ module tb_merge_restart;
       step(4);
     end
 
-    // the last cycle leaves once it has settled
-    step(BOUND_HIGH + 100);
+    // long enough for the last cycle to settle
+    step(SETTLE_LAST + 40);
   endtask
 
   task automatic run_backlog;
     int   restart_at;
+    int   last_item;
     int   last_port;
     int   last_cycle;
     int   cycle;
@@ -338,6 +389,8 @@ module tb_merge_restart;
 
     fresh_start();
     backlog_traffic(1'b0);
+    command(1'b1, 1'b0);
+    step(60);
 
     // a running trace sends its stop marker ahead of the restart marker
     find(0, {TAG_RESTART, 128'd0}, restart_at);
@@ -351,12 +404,16 @@ module tb_merge_restart;
       errors++;
     end
 
+    // the stop drains the settled cycle 30, and its marker comes last
+    last_item = written_count;
+    if (written_count > 0 && written[written_count - 1][129:128] == TAG_STOP) last_item--;
+
     floor_ok   = 1'b1;
     order_ok   = 1'b1;
     checked    = 0;
     last_cycle = -1;
     last_port  = -1;
-    for (int i = restart_at + 1; i < written_count; i++) begin
+    for (int i = restart_at + 1; i < last_item; i++) begin
       cycle = written[i][44:5];
       port  = written[i][4:3];
       if (written[i][129:128] != TAG_RECORD) begin
@@ -383,8 +440,9 @@ module tb_merge_restart;
 
     for (int c = FLOOR + 1; c <= LAST_CYCLE; c++)
       for (int p = 0; p < PORTS; p++) expect_item(TAG_RECORD, event_record(p, c, 0, EV_NONE));
+    expect_item(TAG_STOP, '0);
     compare("backlog, items after the restart marker", restart_at + 1);
-    expect_state("backlog", 1'b1, 1'b0);
+    expect_state("backlog", 1'b0, 1'b0);
     $display("backlog: %0d items, restart marker at %0d, %0d items after it checked for floor and order",
              written_count, restart_at, checked);
   endtask
@@ -467,14 +525,15 @@ module tb_merge_restart;
 
   localparam int HELD = 20;
 
-  task automatic run_held(input int offset, input logic run_on);
+  // After 600 core cycles of the hold comes a capture end at 20 ("end"), the release
+  // of 21 ("run-on") or a host stop, which finds 20 settled and drains it ("stop").
+  task automatic run_held(input int offset, input string variant);
     string run;
     int    loss_at;
     int    before_at;
     int    after_at;
 
-    if (run_on) run = $sformatf("held_loss run-on, loss at +%0d", offset);
-    else        run = $sformatf("held_loss end, loss at +%0d", offset);
+    run = $sformatf("held_loss %s, loss at +%0d", variant, offset);
     fresh_start();
     for (int p = 0; p < PORTS; p++) push(p, event_record(p, HELD, 0, EV_NONE));
     release_cycle(HELD - 1);
@@ -488,7 +547,8 @@ module tb_merge_restart;
     push(1, loss_record(1, HELD));
     step(600 - offset - 5);
 
-    if (run_on) release_cycle(HELD + 1);
+    if (variant == "run-on") release_cycle(HELD + 1);
+    else if (variant == "stop") command(1'b1, 1'b0);
     else begin
       end_cycle = CYCLE_W'(HELD);
       end_valid = 1'b1;
@@ -501,7 +561,7 @@ module tb_merge_restart;
     end
 
     find(0, {TAG_RECORD, loss_record(1, HELD)}, loss_at);
-    if (run_on) begin
+    if (variant == "run-on") begin
       find(0, {TAG_RECORD, event_record(1, HELD, 0, EV_NONE)}, before_at);
       find(0, {TAG_RECORD, event_record(2, HELD, 0, EV_NONE)}, after_at);
       if (loss_at < 0 || before_at < 0 || after_at < 0 || loss_at < before_at || loss_at > after_at) begin
@@ -517,25 +577,37 @@ module tb_merge_restart;
       compare(run, 0);
       expect_state(run, 1'b1, 1'b0);
     end else begin
-      // its first lost cycle lies past the capture end
+      // its first lost cycle lies past the end, whether that is the capture end or
+      // the cycle a draining stop ends at
       if (loss_at >= 0) begin
-        $display("FAIL %s: loss record of cycle %0d written as item %0d, past the capture end",
-                 run, HELD, loss_at);
+        if (variant == "stop")
+          $display("FAIL %s: loss record of cycle %0d written as item %0d, past the draining stop's end",
+                   run, HELD, loss_at);
+        else
+          $display("FAIL %s: loss record of cycle %0d written as item %0d, past the capture end",
+                   run, HELD, loss_at);
         errors++;
       end
       for (int p = 0; p < PORTS; p++) expect_item(TAG_RECORD, event_record(p, HELD, 0, EV_NONE));
       expect_item(TAG_STOP, '0);
       compare(run, 0);
-      expect_state(run, 1'b0, 1'b1);
+      expect_state(run, 1'b0, variant == "end");
     end
     $display("%s: %0d items, loss record at %0d", run, written_count, loss_at);
   endtask
 
+  // The loss at +400 is seen after 20 has settled.
   task automatic run_held_loss;
-    for (int run_on = 0; run_on < 2; run_on++) begin
-      run_held(20, run_on[0]);
-      run_held(100, run_on[0]);
-      run_held(200, run_on[0]);
+    string variant;
+
+    for (int v = 0; v < 3; v++) begin
+      if (v == 0)      variant = "end";
+      else if (v == 1) variant = "run-on";
+      else             variant = "stop";
+      run_held(20, variant);
+      run_held(100, variant);
+      run_held(200, variant);
+      run_held(400, variant);
     end
   endtask
 
