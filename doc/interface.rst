@@ -651,17 +651,18 @@ released, or at the capture end, at one record every second core cycle. A trace 
 taken while the prototype is held ends the ring like a capture end at the newest
 released cycle: the merge writes every kept record up to that cycle (a loss record of
 that cycle itself stays out, as at the capture end), then stops. It counts the
-prototype as held once no cycle has been released for 288 core cycles (3.84 µs). A
-trace stop taken sooner, with the prototype running, stops the ring at once and leaves
-out the records of the newest released cycles.
+prototype as held from 273 to 288 core cycles after the last release (3.84 µs at
+most), depending on where the release falls in its 16-cycle sampling. A trace stop
+taken sooner, or with the prototype running, stops the ring at once and leaves out the
+records of the newest released cycles.
 
 A trace restart empties the ring and starts a new capture with the cycle after the
 newest released one, as ``RELEASED_LOW`` shows it when the merge takes the restart.
 For a stopped trace that is at most 3 core cycles after the register bank takes the
 ``CONTROL`` write, and a running trace sends its stop marker first. Records of that
 cycle and earlier are dropped, also those still on their way, so the new ring holds
-only cycles run after the restart. The same holds for the new capture that a release of the stop latch
-starts. The host reads block space 9 when ``TRACE_STATUS`` shows the trace stopped;
+only cycles run after the restart. The same holds for the new capture that a release
+of the stop latch starts. The host reads block space 9 when ``TRACE_STATUS`` shows the trace stopped;
 while it runs, reads return zeros. A restart may follow any partial read of the ring.
 
 Prototype pins
