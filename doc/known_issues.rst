@@ -139,7 +139,13 @@ Every unit of the specification is in the image since commit b0775b8.
    * - Item
      - Reason
    * - trace unit timing out of context
-     - ``clk_sdram`` missed on seed 2 of four with the merge's head registers: 173.25,
+     - on the release 2.3 RTL (6576f84) ``clk_sdram`` gave 174.46, 162.50 and 158.33 MHz
+       on seeds 1 to 3 against the 166 MHz unit target, and ``clk_core`` 118.60,
+       120.63 and 114.12 MHz against 100. Seeds 2 and 3 are limited by the same trace
+       FIFO read path as below (from ``valid_next``), which release 2.3 does not touch;
+       on the first form of the mends (ef5da6c) the three seeds gave 171.85, 179.44 and
+       172.29 MHz (run record Release 2.3). Before that, ``clk_sdram`` missed on seed 2
+       of four with the merge's head registers: 173.25,
        163.83, 170.42 and 178.28 MHz against the 166 MHz unit target, ``clk_core``
        122.88, 123.17, 111.99 and 124.64 MHz against 100. Seed 2 is limited by the
        trace FIFO's read address (``valid_next`` to ``read_address``, 4.45 ns of
