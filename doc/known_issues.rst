@@ -69,12 +69,17 @@ remain.
        forwarding choice takes 30 sites off ``ctx_pipeline``, the merge's head
        registers add 20 to ``trace_merge``, and the registered host decodes take 16
        off ``regbank`` and 2 off ``flash_spi``. Nothing was cut to make room
-   * - thin ``clk_core`` margin on some seeds
-     - full run 30 on release 2.2's RTL meets every clock on all four seeds, but seed 3
-       gives 76.3 MHz, 1.8 % above 75 (release 2.2 record). Seeds 1 and 3 are limited
-       by the sequencer's release decision into a queue's read pointer (13.10 ns on
-       seed 3, 11.08 ns of it routing), as four of the six seeds of full run 29 were
-       (75.5 MHz on its seed 5). Registering the release decision was not tried
+   * - ``clk_core`` missed on seeds 1 and 4 of full run 31
+     - release 2.3 meets every clock on the committed seed 2 (78.3 MHz) and on seed 3
+       (76.4 MHz), as the requirements ask, but seeds 1 and 4 give 71.3 and 73.0 MHz
+       against 75 (release 2.3 record). Seed 1 is limited by the sequencer's release
+       decision into a queue's read pointer (14.03 ns, 12.38 ns of it routing), as in
+       full runs 29 and 30; registering that decision was not tried. Seed 4 is limited
+       inside the trace merge, from the usable cycle through the 40-bit capture end
+       compare to ``limit_is_end`` (13.69 ns, 10.00 ns routing), a compare release 2.2
+       had in the same form; registering ``earlier(usable, end_cycle)`` a cycle ahead was
+       not tried. Full run 30 on release 2.2 met all four seeds with 1.8 % to spare on
+       seed 3
    * - matchers alone out of context after the shared fill
      - the last recorded run of ``make -C tb/unit/seq match-ooc`` is at 2fef0b3 (run
        record Release 2 matchers), before the shared fill changed ``user_match``. The

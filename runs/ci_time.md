@@ -65,3 +65,15 @@ netlist smoke test's build:
 
 The new part `hierarchy` takes 8 s; the trace unit's new cases add about 6 s to its
 part.
+
+## Release 2.3
+
+`.ci/run` in a clean clone of 3f67cb1 with an empty `HOME`, beside the end of full run
+31's routing and the netlist smoke test:
+
+| Commit | Result | Time | Longest parts |
+|---|---|---|---|
+| 3f67cb1 | 20 of 20 parts pass | 17 min 47 s | the short top-level run 466 s, the trace unit 444 s, synthesis 442 s, planted faults 441 s (5 of 5 caught), host tests 391 s |
+
+The trace unit's part grew from about 5 to 7.4 minutes with its new stop and restart
+cases and the merge restart bench.
