@@ -168,11 +168,11 @@ Addresses are word addresses. Registers not listed read as zero and ignore write
    * - ``0x000A``
      - ``RELEASED_LOW``
      - R
-     - bits 31 to 0 of the newest released cycle
+     - bits 31 to 0 of the last released cycle
    * - ``0x000B``
      - ``RELEASED_HIGH``
      - R
-     - bits 7 to 0: bits 39 to 32 of the newest released cycle
+     - bits 7 to 0: bits 39 to 32 of the last released cycle
    * - ``0x0020``
      - ``FLASH_CONTROL``
      - RW
@@ -188,7 +188,9 @@ Addresses are word addresses. Registers not listed read as zero and ignore write
      - ``LATE_COUNT``
      - R
      - port summaries that arrived after their cycle was released and were processed
-       at once, out of cycle order
+       at once, out of cycle order. Once no port is live and admitted and the
+       sequencer holds nothing, no cycle counts as released until the next release,
+       so a prototype restarted as a whole adds nothing here
    * - ``0x000D``
      - ``DEADLINE_COUNT``
      - R

@@ -33,6 +33,13 @@ order. A port whose link is lost counts as live until the records it received
 before the loss have passed its pipeline (Budgets, Link loss), so those records are
 sequenced in cycle order with the other ports'. A cycle with no hits needs no processing beyond the window checks.
 
+Once no port is live and admitted and no summary or trigger edge waits in the
+sequencer, the sequencer forgets its last released cycle, as after a reset. When the
+whole prototype restarts and every port comes back with a count below that cycle,
+its summaries are sequenced in cycle order from the first one admitted, and none of
+them counts in ``LATE_COUNT``. ``RELEASED_LOW`` and ``RELEASED_HIGH`` keep showing the
+old cycle until the first release after the restart.
+
 Steps
 -----
 

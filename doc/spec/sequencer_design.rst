@@ -207,6 +207,12 @@ losing its link costs every cycle its full deadline (``deadline_count`` counts t
 releases), and its backlog then arrives late. A lost port holds up later cycles only
 until its drain is done and ``port_live`` falls (Admission).
 
+A head is late only while ``released_valid`` is set. The flag falls when no port is
+active (live and admitted) and every queue, the trigger queue too, is empty. After
+every port has gone and the queues have drained, a count of any value therefore
+starts in cycle order, as after reset. ``released`` itself keeps its value for
+``RELEASED_LOW`` and ``RELEASED_HIGH`` until the next release.
+
 Admission
 ---------
 
