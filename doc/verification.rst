@@ -1339,6 +1339,16 @@ run time under ``build/``.
        where the lagging queue heads need two, and one that waits only the second
      - pass, fill 11, 1,396.7 ns at the pin before the pad; all five copies fail
      - R6, R2
+   * - ``tb_seq_restart``, same
+     - a run from reset and two restarts of the whole prototype, every port gone for
+       a flush walk and back with a count below the last released cycle: every queued
+       cycle released once and in order, ``late_count``, ``deadline_count`` and
+       ``drop_count`` unchanged, ``released_cycle`` at the old cycle until the first
+       release after the restart, and a two-step breakpoint at its cycle with its log
+       entry
+     - ``released_valid`` kept set once every port has gone and the queues are empty
+     - pass, 53 checks; the copy counts 134 summaries late after the first restart
+     - none
    * - ``w_placeholder``, ``w_after_b``, ``wrap_lengths``,
        ``make -C tb/unit/portb rules``
      - W beat fields of the three settled rules, in the port core and in the model
@@ -1360,6 +1370,24 @@ on a loaded machine, Verilator builds included, of which the rule tests and thei
 three copies take about 45 seconds. ``tb_seq_bound`` runs 9 µs of simulated time, well under a second in either
 simulator, and the three planted copies take 2 seconds together in Icarus. The port
 core rule target takes 12 seconds with its Verilator build.
+
+**Restart of the whole prototype.** Sequencer and stop, Release rule, says that the
+sequencer forgets its last released cycle once no port is live and admitted and nothing
+waits in it. ``tb_seq_restart`` drives the sequencer's ports directly. Each port sends
+one record every 8 core cycles, and port 0 runs 22 core cycles behind the others, so its
+hit for step 1 at offset 9 arrives after port 3's hit at offset 10 that completes step
+0 and counts only if the cycles are taken in order. The bench runs cycles 5000 to 5039
+from reset, then lowers every ``port_live`` (and ``port_synced`` for a flush walk of
+512 cycles) and brings the ports back at cycle 0, and then does the same again at cycle
+38, one below the last released cycle. Each run releases its cycles in order from the
+one after the admission record and breaks at offset 25, with nothing counted late, at
+the deadline or dropped, and ``released_cycle`` does not move while the ports are gone.
+On the copy with ``released_valid`` kept set, 134 summaries after the first restart
+are counted late and 21 dropped, no cycle is released and the breakpoint is lost. The
+bench takes 1.2 s in Icarus and 13 s in Verilator with its build, and the copy 1.4 s
+(``make -C tb/unit/seq all`` on ce63f6f with the bench added). It drives no trigger
+edge, so the part of the rule that waits for the trigger queue to empty is not reached
+here, and every port lowers ``port_live`` only after its queue has emptied.
 
 **Queue bound and stop time.** The bound of the Sequencer design notes, section
 Queues and release, assumes that a summary waits in its queue from its stamp until it

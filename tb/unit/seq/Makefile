@@ -9,11 +9,12 @@ SEQ := $(RTL)/seq/seq_sync.sv $(RTL)/seq/seq_queue.sv $(RTL)/seq/hit_collect.sv 
        $(RTL)/seq/stop_latch.sv $(RTL)/seq/bkpt_log.sv
 MATCH := $(RTL)/port/beat_match.sv $(RTL)/port/txn_match.sv
 
-TESTS := tb_beat_match tb_txn_match tb_seq tb_seq_bound
+TESTS := tb_beat_match tb_txn_match tb_seq tb_seq_bound tb_seq_restart
 SOURCES_tb_beat_match := $(PKG) $(RTL)/port/beat_match.sv
 SOURCES_tb_txn_match  := $(PKG) $(RTL)/port/txn_match.sv
 SOURCES_tb_seq        := $(PKG) $(SEQ)
 SOURCES_tb_seq_bound  := $(PKG) $(SEQ)
+SOURCES_tb_seq_restart := $(PKG) $(SEQ)
 
 # shorter runs in Icarus, which is about fifty times slower here
 ICARUS_ARGS_tb_beat_match := +beats=4000
@@ -52,8 +53,9 @@ wrong: $(BUILD)/verilator/tb_seq.pass
 # The queue bound test on copies of the RTL with one fault planted each: a longer deadline
 # (bound 12), queues of 8, a queue that loses its eleventh entry without counting it, and
 # a decision loop that waits one cycle after a pop where the lagging heads need two, or
-# only the second cycle. Each copy must fail with the message given.
-PLANTED := deadline_80 depth_8 lost_eleventh stale_flags pop_after_pop
+# only the second cycle. The restart test runs on a copy whose sequencer never forgets its
+# released cycle once every port has gone. Each copy must fail with the message given.
+PLANTED := deadline_80 depth_8 lost_eleventh stale_flags pop_after_pop released_kept
 file_deadline_80   := pkg/pod_pkg.sv
 edit_deadline_80   := s/DEADLINE_CYCLES  = 72;/DEADLINE_CYCLES  = 80;/
 fail_deadline_80   := FAIL port 0 queue held 12 at most, bound 11
@@ -69,18 +71,24 @@ fail_stale_flags   := sequencer: decision on a stale head cycle
 file_pop_after_pop := seq/sequencer.sv
 edit_pop_after_pop := s/fresh             = !popped_q \&\& !popped_qq;/fresh             = !popped_qq;/
 fail_pop_after_pop := seq_queue: pop in the cycle after a pop
+file_released_kept  := seq/sequencer.sv
+edit_released_kept  := s/released_valid <= 1'\''b0;/released_valid <= 1'\''b1;/
+fail_released_kept  := FAIL restart to 0: late_count rose by 134
+bench_released_kept := tb_seq_restart
+
+planted_bench = $(or $(bench_$*),tb_seq_bound)
 
 planted: $(PLANTED:%=$(BUILD)/planted/%.caught)
 
-$(BUILD)/planted/%.caught: tb_seq_bound.sv $(PKG) $(SEQ)
+$(BUILD)/planted/%.caught: tb_seq_bound.sv tb_seq_restart.sv $(PKG) $(SEQ)
 	@mkdir -p $(BUILD)/planted/$*
 	sed '$(edit_$*)' $(RTL)/$(file_$*) > $(BUILD)/planted/$*/$(notdir $(file_$*))
 	! cmp -s $(RTL)/$(file_$*) $(BUILD)/planted/$*/$(notdir $(file_$*))
-	iverilog -g2012 -o $(BUILD)/planted/$*/tb_seq_bound \
-	  $(patsubst $(RTL)/$(file_$*),$(BUILD)/planted/$*/$(notdir $(file_$*)),$(PKG) $(SEQ)) tb_seq_bound.sv \
+	iverilog -g2012 -o $(BUILD)/planted/$*/$(planted_bench) \
+	  $(patsubst $(RTL)/$(file_$*),$(BUILD)/planted/$*/$(notdir $(file_$*)),$(PKG) $(SEQ)) $(planted_bench).sv \
 	  2> $(BUILD)/planted/$*/build.log
-	! vvp -n $(BUILD)/planted/$*/tb_seq_bound > $(BUILD)/planted/$*/run.log
-	! grep -q "tb_seq_bound PASSED" $(BUILD)/planted/$*/run.log
+	! vvp -n $(BUILD)/planted/$*/$(planted_bench) > $(BUILD)/planted/$*/run.log
+	! grep -q "$(planted_bench) PASSED" $(BUILD)/planted/$*/run.log
 	grep -qF "$(fail_$*)" $(BUILD)/planted/$*/run.log
 	@echo "$*: caught, $$(grep -c FAIL $(BUILD)/planted/$*/run.log) failed checks, first: $$(grep -m1 FAIL $(BUILD)/planted/$*/run.log)"
 	@touch $@
