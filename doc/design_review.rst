@@ -39,8 +39,8 @@ release 1 corrections.
        after the stamp. A port whose cycle is outside a 64-cycle window is held out.
        Any unexpected word is a loss.
      - top-level testbench ``two_port_hits``, ``silent``, ``queues_deadline``,
-       ``restart_count``, ``restart_live`` and ``restart_hold``; sequencer unit
-       testbench (deadline release, admission)
+       ``restart_count``, ``restart_live``, ``restart_hold`` and ``restart_all``;
+       sequencer unit testbench (deadline release, admission, ``tb_seq_restart``)
    * - R3
      - Lock needed 4 record frames. With the prototype stopped, a reseated cable never
        relocks, and below 40 kHz 4 frames take over 100 µs.
@@ -175,7 +175,7 @@ release 1 corrections.
        cycle count. A held-out port is rechecked at its records, in turn with any
        other held-out port, and admitted when its count is back inside the window.
      - top-level testbench ``restart_count``, ``restart_live``, ``restart_hold``,
-       ``admit_in_step`` and ``admit_two_held``;
+       ``restart_all``, ``admit_in_step`` and ``admit_two_held``;
        sequencer unit testbench (held-out port admitted when its count returns)
    * - W1
      - After a cable pull an AW of a still unsynchronized ID (4 beats at ``0x1040``)

@@ -501,6 +501,21 @@ Design weaknesses
        deadline. No test releases ``X + 1`` by deadline during a drain (the trace unit
        bench has no deadline, and the top-level drains finish first), and a port that
        was already late is not covered by the argument
+   * - the trace and the histories after a restart of the whole prototype
+     - seen in a probe copy of the top-level test ``restart_all`` that read the capture,
+       port 0's history and the trace ring at each stop (the probe is not committed,
+       and no committed test checks these). The capture of the first breakpoint after
+       the restart ends at its restarted count (``CAPTURE_END`` 0x1c5), but the ring
+       (237 records) and port 0's frozen history both end at 0x1281, before the
+       restart, without the four loss entries at 0x1286 or any event with a restarted
+       count, the breakpoint's own beat included. After the stop latch is released no
+       record reaches the SDRAM (``TRACE_STORED`` 0 at a host stop 20 µs after the
+       run, port 0's trace FIFO full at 515 places). The histories take restarted
+       counts again after that release. The likely cause, not confirmed in the RTL,
+       is that the merge's limit, its restart floor and the capture end still compare
+       against cycles from before the restart, so each port's loss record of 0x1286
+       waits at its FIFO head until the new count passes it. The sequencer itself
+       restarts in order (``restart_all``, ``tb_seq_restart``)
    * - admitted ports whose counts differ by more than a few cycles
      - by reasoning, not run: the window admits a port within 64 cycles of the newest,
        but a port more than about 4 cycles behind at 5 MHz (the 960 ns deadline) makes
@@ -523,6 +538,12 @@ Missing tests
 
    * - Item
      - Reason
+   * - parts of the sequencer's rule for a restart of the whole prototype
+     - the released cycle is forgotten only once no port is live and admitted and
+       the port and trigger queues are empty. ``tb_seq_restart`` and ``restart_all``
+       bring every port back only after its queue has emptied and send no trigger
+       edge across the restart, so neither a summary nor a trigger edge waiting when
+       the last port leaves is tested
    * - an event at the user tables in the first core cycle after a core reset
      - the links retrain and the register bank walks its mirror after every core
        reset, so the first access that the pins can make is a host command.

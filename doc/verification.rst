@@ -493,6 +493,27 @@ wrong expectation, and that run passes only by failing on the line it names.
        ``DEADLINE_COUNT`` zero
      - R2, V3
      - pass
+   * - ``restart_all``
+     - ``restart_hold``, ``+directed=restart_all +restart_at=1287``. The prototype
+       is held after 0x1286, all four FPGAs reset together and count from the hold
+       (0x1514 arrives as 0x28d), and the hold lasts until every port has relocked
+       and synchronized. The records resume at 0x1289, where no port owes W beats of
+       an earlier write, because the scenario's traffic does not abandon its
+       transactions as a reset prototype would
+     - a prototype restarted as a whole is sequenced in cycle order from its first
+       admitted cycle, although every restarted count lies below the last cycle
+       released before the restart
+     - ``RELEASED`` 0x1286 before the restart and while held after it, exactly 0x28d
+       at the end; ``LATE_COUNT`` and ``DEADLINE_COUNT`` unchanged; the first
+       breakpoint as the model gives it and the second with its restarted count
+       0x1c5, each stop under 1.5 µs; a loss at 0x1286 and an admission with a
+       restarted count for every port. The ``_wrong`` twin expects ``LATE_COUNT`` to
+       rise by 1 and must fail on ``FAIL: LATE_COUNT rose by 0 across the restart,
+       expected 1``. In a copy of the tree whose sequencer keeps its released cycle
+       after the last port has gone, the test failed with ``RELEASED 0000001286 at
+       the end`` and ``LATE_COUNT`` up by 1,679
+     - R2, S6
+     - pass on the RTL of ce63f6f in 21 to 25 s, and the twin fails on its line
    * - ``admit_in_step``
      - ``admit_in_step`` at 5 MHz, ``+links_in_step`` with equal skews (every
        transmitter on port 0's clock offset and drift, all powered up together so the
@@ -2120,12 +2141,14 @@ CI and release runs
        expectation, the edited history and WR# lowered with OE# low, and the
        four-state run against the stand-in pod, clean and with an unknown output
    * - ``make -C tb/top smoke``
-     - ``reorder``, ``link_events``, ``saturate_stalls`` and ``negative`` against the
-       RTL, two at a time, with drifting transmitter clocks on every run. The smoke
-       list reads its captures with ``+readout_stalls=0``, because ``saturate_stalls``
-       reads four wrapped history rings (40,960 words) and took 458 s with the USB
-       FIFO stalling 30 % of the time through the readout, and 166 s without. The
-       list took 2.8 minutes with three jobs; the full list reads with the stalls
+     - ``reorder``, ``link_events``, ``saturate_stalls``, ``negative`` and
+       ``restart_all`` against the RTL, two at a time, with drifting transmitter
+       clocks on every run. The smoke list reads its captures with
+       ``+readout_stalls=0``, because ``saturate_stalls`` reads four wrapped history
+       rings (40,960 words) and took 458 s with the USB FIFO stalling 30 % of the time
+       through the readout, and 166 s without. The list took 2.8 minutes with three
+       jobs, and with ``restart_all`` added 3.0 minutes with four jobs on the RTL of
+       ce63f6f; the full list reads with the stalls
    * - ``make -C tb/top four-state``
      - Icarus, ``reorder`` with ``+four_state``: reset, register access and 40 cycles
        of traffic with the X check, and the FT232H strobes from time 0

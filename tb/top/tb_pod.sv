@@ -724,6 +724,7 @@ module tb_pod;
   `include "admission_tests.svh"
   `include "resume_tests.svh"
   `include "trace_stop_tests.svh"
+  `include "restart_all_tests.svh"
 `ifdef HOST_BRIDGE
   `include "host_bridge.svh"
 `endif
