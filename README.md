@@ -51,6 +51,7 @@ tree, and none was needed for this layout. The records of earlier releases are
 | Breakpoint cycle | each breakpoint names its exact prototype cycle | exact for every port source in every run; a trigger-input source is stamped 2 to 5 cycles early (not met, see below) | `make -C tb/top full` |
 | Ranges 16 and 17, user test | the same base and limit test as ranges 0 to 15; value and mask on `AWUSER`/`ARUSER` applied to every beat and the completion | `range16_17`, `user_match`, `user_wrong_last`, `user_w_replay_write`, `user_writes_back_to_back`, `user_random`, `user_reset_mid_fill`, `user_two_ports`, `user_reset_pass`, `user_walk_tie`, `user_first_write` pass with every hit checked against the model, each twin fails | `make -C tb/top full` on 73763b6 |
 | Resynchronization and admission | every transaction requested at or after the hit-enable cycle takes part in hits; a port within 64 cycles of an admitted port is admitted | `resume_deficit`, `resume_deficit_late` (2 hits after a resume with three W beats owed, 1 on release 2.1), `resume_balanced`, `admit_in_step` and `admit_two_held` (ports in step with a held-out port admitted, re-checks in turn) pass, twins fail | `make -C tb/top full` on 73763b6 |
+| Prototype restart | a prototype restarted as a whole, every count below the last released cycle, is sequenced in order (Sequencer and stop, Release rule) | `restart_all` passes: `RELEASED` reaches exactly the restarted last cycle, `LATE_COUNT` and `DEADLINE_COUNT` unchanged, both stops in time; it fails on a copy whose sequencer keeps its released cycle (`LATE_COUNT` up by 1,679), and its twin fails; `tb_seq_restart` passes and its planted copy is caught in CI. The trace and histories after such a restart are not right (below) | `make sim` in the clean-clone CI of cb1d4c0 (`runs/restart_all.md`) |
 | Throughput | every channel of every port busy every cycle at 10 MHz | `rates` passes: 10,400 cycles on all four ports, breakpoints and trace equal to the model | `make -C tb/top rates` on 73763b6 |
 | Trace | 20 M records/s stored at 70 % SDRAM efficiency, marked gap on overflow, records in order of cycle, port and event | 20.000 M records/s stored with the specification's budgets; SDRAM capacity 30.664 M records/s, 98.1 % efficiency (`rates_capacity`); the ring in cycle, port and event order across losses on all four ports (`loss_order`, `loss_order_b`, trace unit `loss_order`); a read after the ring's last word answered (trace unit `readout`); with the prototype held a host stop writes every record of the cycles it ran (`trace_stop_held`), a restart starts the ring after the newest released cycle (`trace_restart_held`) and takes effect after a partial read within 28 core cycles (`trace_restart_partial`, 9 core cycles), and a stop k core cycles after a restart, k from 1 to 20, leaves the trace stopped and empty (trace unit `restart_stop`, 40 rounds) | `make -C tb/top rates`, `make -C tb/top full`, `make trace-unit` on 73763b6 |
 | Link loss | flush, log and retrain within 100 µs of the clock's return, other ports lose nothing | a lost port leaves the live set within 74 core cycles of the loss; `loss_budget`, `loss_two_ports`, `loss_twice`, `loss_drained_end` pass with a port at its full trace budget beside the loss | `make -C tb/top full` on 73763b6 |
@@ -65,7 +66,7 @@ tree, and none was needed for this layout. The records of earlier releases are
 | Protocol models | the message and pipeline models run to a verdict | no error on 0cc5dc2 (`runs/make_model.md`); not rerun on releases 2.2 and 2.3, and whether the C1 forwarding choice of release 2.1 changes what the pipeline model describes was not checked | `make model` |
 | Planted faults | at least three, one in constraints or flow settings, each caught | 5 rows (one in the pin constraints), each caught, in 441 s in the clean-clone CI of 3f67cb1 | `make test` |
 | Bitstream | packs | `make full` ends with `full: PASS` on seeds 2 and 3 in a clean clone with an empty HOME, bitstreams packed; seeds 1 and 4 fail on `clk_core` and pack none | full run 31 |
-| CI | about 20 minutes, clean checkout, empty HOME | 20 of 20 parts pass in a clean clone of 3f67cb1 with an empty HOME, 17 min 47 s beside the end of full run 31 (the short top-level run 466 s, the trace unit 444 s, synthesis 442 s, planted faults 441 s in parallel); later commits change the README, records and documents only (`runs/ci_time.md`) | `.ci/run` |
+| CI | about 20 minutes, clean checkout, empty HOME | 20 of 20 parts pass in a clean clone of cb1d4c0 with an empty HOME, 12 min 19 s (host tests 384 s, synthesis 321 s, the trace unit 305 s, the short top-level run 280 s in parallel); later commits change the README, records and documents only (`runs/ci_time.md`) | `.ci/run` |
 
 Not met, in short (each with its reason in `doc/known_issues.rst`):
 
@@ -82,6 +83,11 @@ Not met, in short (each with its reason in `doc/known_issues.rst`):
   touch; the full image meets `clk_sdram` with room.
 - A host trace stop within 288 core cycles of the last release, or with the prototype
   running, stops the ring at once and leaves out the newest released cycles.
+- After a restart of the whole prototype the sequencer restarts in order, but the
+  trace and the histories keep comparing against the cycles from before it: the next
+  capture holds no event with a restarted count, and the trace stores nothing more
+  until the new count passes the old one. Seen in a probe of `restart_all`, not yet
+  in a committed test.
 - A breakpoint whose last source is a trigger input cannot name its exact prototype
   cycle on these pins (no prototype clock pin), so `trigger_live` fails as listed; the
   prototype trigger bit in the record gives the exact cycle.
@@ -93,7 +99,9 @@ Not met, in short (each with its reason in `doc/known_issues.rst`):
 
 
 The top-level list, the netlist smoke test and `rates` ran on 73763b6 and the
-four-state run on 4b20628, whose RTL is that of full run 31; the line coverage is
+four-state run on 4b20628, whose RTL is that of full run 31; `restart_all` and
+`tb_seq_restart`, added later on the same RTL, ran in the CI of cb1d4c0 and are not yet
+in a run of the full list or of the netlist smoke test; the line coverage is
 release 2.2's, on a17c2d8. `acceptance-long`, the LUT bar, the Murphi models and the
 host end-to-end tests were not rerun on release 2.3 (`runs/release_2_3.md`).
 
@@ -109,7 +117,7 @@ host end-to-end tests were not rerun on release 2.3 (`runs/release_2_3.md`).
 | `make lut-bar` | hierarchical syntheses of release 1.1's RTL and of `HEAD`, LUT sites per unit and the release 2 bar's verdict |
 | `make host-ooc` | the host bridge out of context on one commit's RTL, seeds side by side (`HOST_OOC_COMMIT`, `HOST_OOC_SEEDS`), `clk` at 100 and `usb_clk` at 80 MHz |
 | `make sim`, `make sim4` | the short top-level run in Verilator, the four-state run in Icarus |
-| `make -C tb/top full`, `full-seeds SEEDS="1 2 3"` | every top-level test of `doc/verification.rst`, on one or several Verilator seeds (139 runs, 77 minutes at `JOBS=6` on 73763b6) |
+| `make -C tb/top full`, `full-seeds SEEDS="1 2 3"` | every top-level test of `doc/verification.rst`, on one or several Verilator seeds (139 runs, 77 minutes at `JOBS=6` on 73763b6; 141 with `restart_all` and its twin since) |
 | `make -C tb/top acceptance-long SEEDS="1 2 3 4 5"` | the acceptance traffic over 10,400 prototype cycles per generator seed |
 | `make -C tb/top rates` | the stated rates: 10,400 cycles of every channel busy, trace rate and SDRAM efficiency |
 | `make -C tb/top coverage`, `netlist-smoke` | line coverage of the full list per unit and file, the smoke list on the synthesized netlist |

@@ -77,3 +77,16 @@ part.
 
 The trace unit's part grew from about 5 to 7.4 minutes with its new stop and restart
 cases and the merge restart bench.
+
+## Restart of the whole prototype
+
+`.ci/run` in a clean clone with an empty `HOME`, on a machine otherwise idle apart
+from one Verilator build of a faulty copy:
+
+| Commit | Result | Time | Longest parts |
+|---|---|---|---|
+| ce63f6f | 20 of 20 parts pass | 11 min 20 s | host tests 375 s, synthesis 272 s, the short top-level run 258 s, planted faults 239 s |
+| cb1d4c0 | 20 of 20 parts pass | 12 min 19 s | host tests 384 s, synthesis 321 s, the trace unit 305 s, the short top-level run 280 s (`restart_all` 25 s of it), planted faults 275 s |
+
+The sequencer unit part grew from 116 to 141 s with `tb_seq_restart` and its planted
+copy.
