@@ -629,6 +629,12 @@ section Link loss).
 A capture starts at reset, at a release of the stop latch and at a trace restart.
 Re-arming the sequencer alone does not start one.
 
+After a restart of the whole prototype (every port gone, then back with a count below
+``RELEASED``) the old count ends the ring: each port's loss entry of the old count follows
+its last events of that count, and its restarted events follow the loss entry. A capture
+waiting for ``c + P`` when the last port goes ends at the last released cycle. A capture
+started before the first release of the new count holds only events of the new count.
+
 Trace
 -----
 
@@ -664,7 +670,11 @@ For a stopped trace that is at most 3 core cycles after the register bank takes 
 ``CONTROL`` write, and a running trace sends its stop marker first. Records of that
 cycle and earlier are dropped, also those still on their way, so the new ring holds
 only cycles run after the restart. The same holds for the new capture that a release
-of the stop latch starts. The host reads block space 9 when ``TRACE_STATUS`` shows the trace stopped;
+of the stop latch starts. After a restart of the whole prototype, the records of the old
+count, each port's loss record included, come before every record of the restarted
+count, whatever the cycle numbers. A trace restart or a release of the stop latch before
+the first release of the new count drops every record of the old count, so that capture
+starts with the first restarted cycle. The host reads block space 9 when ``TRACE_STATUS`` shows the trace stopped;
 while it runs, reads return zeros. A restart may follow any partial read of the ring.
 
 Prototype pins

@@ -16,18 +16,21 @@ buffer of 64 events, which covers the 960 ns deadline at one event per core cycl
 Capture end
 -----------
 
-After a breakpoint at cycle ``c`` the capture ends at the earlier of two points:
+After a breakpoint at cycle ``c`` the capture ends at the earliest of three points:
 
 * every event of cycle ``c + P`` has been committed (``P`` is ``POST_COUNT``);
 * the prototype has stopped: the stop acknowledge input is high and no live port has
-  received a record frame for 1,024 core cycles (13.7 µs).
+  received a record frame for 1,024 core cycles (13.7 µs);
+* the sequencer has forgotten its released cycle (Sequencer and stop, Release rule), so
+  no later cycle of that count will come.
 
 The second point matters because the stop pin halts the prototype a cycle or two
 after ``c``. Without it, a prototype at 1 MHz with ``P = 8`` would never reach
 ``c + 8`` and the capture would never end. At capture end every pending event of a
 released cycle is committed, history freezes, and the trace ring stops after its
 last record. The capture end cycle is ``min(c + P, s)``, where ``s`` is the last
-cycle the prototype ran, and it is readable by the host.
+cycle the prototype ran (the last released cycle in the two later cases), and it is
+readable by the host.
 
 A link loss belongs to the capture when its first lost cycle, the last good cycle
 plus one, is at or before the capture end cycle. Its history entry and its trace record
@@ -51,6 +54,25 @@ processed alone (Sequencer and stop). For a drained record this can only happen 
 the record misses its deadline, which the stop latency budget excludes, so in every
 test ``LATE_COUNT`` must stay unchanged across a loss.
 
+**Restart of the whole prototype.** Once every port has gone and the sequencer has
+forgotten its released cycle, every cycle of the count that ran before has been released,
+and the count that follows may start below it. History and trace then take the old count
+as ended: all of it comes before all of the new count, whatever the cycle numbers. Each
+port's loss entry and loss record of the old count stand after the port's last events of
+that count and before its restarted events. A capture that ends in the new count keeps
+them, since their first lost cycles lie before its end, and its ring and trace go on from
+them with the restarted events up to the capture end cycle. A capture that ends at the
+forgetting itself ends at the last released cycle, and a loss whose last good cycle is that
+cycle stays out by the rule above. A capture started before the first release of the new
+count, by a trace restart or a release of the stop latch, starts with the first cycle of
+the new count: nothing of the old count is in it, loss entries and loss records included.
+Events of the new count are committed only once the sequencer has released their cycles,
+as always. For example, with the old count last released at 0x3AB2BAFEF7, a restart at
+0x1BA7 and a breakpoint at 0x1D14 with ``P = 2``, each port's frozen history ends with its
+events of 0x1D16, after its loss entry of 0x3AB2BAFEF7 and its events from 0x1BA7, and the
+trace holds every kept record of the old count, the four loss records and every kept
+record of 0x1BA7 to 0x1D16, in that order.
+
 History
 -------
 
@@ -62,7 +84,9 @@ writes a loss entry with the last good cycle. Every loss writes its own entry, i
 order of the losses and after the port's events before it, also when a second loss
 comes before the port has finished flushing after the first. History and trace freeze at the first
 breakpoint after arming, and re-arming does not restart them until the host releases
-the stop latch.
+the stop latch. After a restart of the whole prototype the ring goes on past the port's
+loss entry with the restarted events, in the order of section Capture end, and no event
+waits for a cycle of the old count, so ``HISTORY_OVERFLOWS`` stays zero.
 
 .. list-table:: History entry
    :header-rows: 1

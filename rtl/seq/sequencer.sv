@@ -32,6 +32,7 @@ module sequencer
   output logic [1:0]                      active_step,
   output logic [CYCLE_W-1:0]              released_cycle,
   output logic                            released_any,
+  output logic                            released_forgotten,
 
   output logic                            break_pulse,
   output logic [CYCLE_W-1:0]              break_cycle,
@@ -568,6 +569,11 @@ module sequencer
   end
 
   assign released_cycle = released;
+
+  // High from the forgetting of the released cycle until the next release: every cycle of the
+  // count that ran before has been released, and the next release may come from a restarted
+  // count below it. The histories and the trace take this as the end of the old count.
+  assign released_forgotten = released_any && !released_valid;
 
   //--------------------------------------------------------------------------
   // steps, in two stages: counts, then the step update

@@ -133,7 +133,7 @@ module pod_top (
   logic [PORTS*CYCLE_W-1:0]    trace_loss_open_cycle;
   logic [PORTS*32-1:0]         trace_dropped, trace_overflows;
 
-  logic               commit_valid, capture_frozen, capture_waiting;
+  logic               commit_valid, commit_forgotten, capture_frozen, capture_waiting;
   logic [CYCLE_W-1:0] commit_cycle, capture_end_cycle;
 
   logic        port_read;
@@ -230,16 +230,18 @@ module pod_top (
     assign port_locked[p] = rx_locked;
 
     // capture commit bound, registered once more where the port sits
-    logic               commit_valid_q, capture_frozen_q;
+    logic               commit_valid_q, commit_forgotten_q, capture_frozen_q;
     logic [CYCLE_W-1:0] commit_cycle_q;
 
     always_ff @(posedge clk_core or negedge rst_port_n[p])
       if (!rst_port_n[p]) begin
         commit_valid_q   <= 1'b0;
+        commit_forgotten_q <= 1'b0;
         commit_cycle_q   <= '0;
         capture_frozen_q <= 1'b0;
       end else begin
         commit_valid_q   <= commit_valid;
+        commit_forgotten_q <= commit_forgotten;
         commit_cycle_q   <= commit_cycle;
         capture_frozen_q <= capture_frozen;
       end
@@ -259,7 +261,7 @@ module pod_top (
       .loss_valid(rx_lost), .loss_reason(rx_loss_reason), .loss_last_good(rx_last_good),
       .loss_drained,
       .commit_valid(commit_valid_q), .commit_cycle(commit_cycle_q),
-      .capture_frozen(capture_frozen_q),
+      .commit_forgotten(commit_forgotten_q), .capture_frozen(capture_frozen_q),
       .read_address(history_address), .read_data(history_data),
       .write_pointer(history_pointer), .wrapped(history_wrapped), .frozen(history_frozen),
       .overflows(history_overflows)
@@ -322,7 +324,7 @@ module pod_top (
   logic                trig_valid;
   logic [TRIGGERS-1:0] trig_bits;
   logic [CYCLE_W-1:0]  trig_cycle, released_cycle, break_cycle;
-  logic                armed, break_pulse, stopped, released_any;
+  logic                armed, break_pulse, stopped, released_any, released_forgotten;
   logic [1:0]          active_step;
   logic                seq_log_valid, seq_log_ready;
   logic [LOG_W-1:0]    seq_log_entry;
@@ -340,7 +342,7 @@ module pod_top (
     .trig_valid, .trig_bits, .trig_cycle,
     .arm, .disarm, .last_step(steps_used), .steps,
     .log_select, .port_admitted, .port_held_out, .armed, .active_step, .released_cycle,
-    .released_any,
+    .released_any, .released_forgotten,
     .break_pulse, .break_cycle,
     .log_valid(seq_log_valid), .log_entry(seq_log_entry), .log_ready(seq_log_ready),
     .late_count, .deadline_count, .drop_count
@@ -422,10 +424,12 @@ module pod_top (
   // capture end, for history and trace; a release of the stop latch starts a new one
   capture u_capture (
     .clk(clk_core), .rst_n(rst_seq_n),
-    .released_valid(released_any), .released_cycle, .break_pulse, .break_cycle, .post_count,
+    .released_valid(released_any), .released_cycle, .released_forgotten,
+    .break_pulse, .break_cycle, .post_count,
     .stop_ack(stop_ack_sync), .record_arrival, .port_live,
     .restart(release_stop || trace_restart),
-    .commit_valid, .commit_cycle, .waiting(capture_waiting), .frozen(capture_frozen),
+    .commit_valid, .commit_cycle, .commit_forgotten, .waiting(capture_waiting),
+    .frozen(capture_frozen),
     .capture_end(), .end_cycle(capture_end_cycle)
   );
 
@@ -434,7 +438,7 @@ module pod_top (
     .clk_core, .rst_core_n(rst_trace_n), .clk_sdram, .clk_dq7, .rst_sdram_n, .rst_sdram_power_n,
     .head_valid(trace_head_valid), .head_record(trace_head_record), .head_pop(trace_head_pop),
     .loss_open(trace_loss_open), .loss_open_cycle(trace_loss_open_cycle),
-    .released_cycle, .released_valid(released_any),
+    .released_cycle, .released_valid(released_any), .released_forgotten, .port_live,
     .end_valid(capture_frozen), .end_cycle(capture_end_cycle),
     .stop_request(trace_stop), .restart_request(trace_restart),
     .read_request(trace_read), .read_address(trace_read_address),

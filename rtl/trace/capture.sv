@@ -2,8 +2,12 @@
 // The commit cycle tells the histories how far they may commit. It follows the released cycle
 // until a breakpoint at cycle c, and then goes no further than c + POST_COUNT. The capture ends
 // when the released cycle reaches c + POST_COUNT, or earlier when the prototype has stopped
-// (stop acknowledge high and no record on a live port for 1,024 core cycles). The commit cycle
-// then stays at the capture end cycle until a restart.
+// (stop acknowledge high and no record on a live port for 1,024 core cycles), or when the
+// sequencer forgets its released cycle, since no later cycle of that count will come; both end
+// at the last released cycle. The commit cycle then stays at the capture end cycle until a
+// restart. commit_forgotten tells the histories, beside the commit cycle, that the sequencer has
+// forgotten it: every cycle of the count that ran before is released, and nothing of a restarted
+// count is yet. It is low in a capture that has ended.
 module capture
   import pod_pkg::*;
 (
@@ -12,6 +16,7 @@ module capture
 
   input  logic               released_valid,
   input  logic [CYCLE_W-1:0] released_cycle,
+  input  logic               released_forgotten,
   input  logic               break_pulse,
   input  logic [CYCLE_W-1:0] break_cycle,
   input  logic [31:0]        post_count,
@@ -22,6 +27,7 @@ module capture
 
   output logic               commit_valid,
   output logic [CYCLE_W-1:0] commit_cycle,
+  output logic               commit_forgotten,
   output logic               waiting,
   output logic               frozen,
   output logic               capture_end,
@@ -67,6 +73,7 @@ module capture
       capture_end  <= 1'b0;
       commit_valid <= 1'b0;
       commit_cycle <= '0;
+      commit_forgotten <= 1'b0;
       target       <= '0;
       end_cycle    <= '0;
     end else begin
@@ -76,7 +83,7 @@ module capture
         waiting <= 1'b0;
         frozen  <= 1'b0;
       end else if (waiting) begin
-        if (reached || stopped) begin
+        if (reached || stopped || released_forgotten) begin
           waiting     <= 1'b0;
           frozen      <= 1'b1;
           capture_end <= 1'b1;
@@ -89,6 +96,7 @@ module capture
 
       if (!frozen || restart) begin
         commit_valid <= released_valid;
+        commit_forgotten <= released_forgotten && (!waiting || restart);
         if (waiting && reached)
           commit_cycle <= target;
         else if (!waiting && break_pulse)

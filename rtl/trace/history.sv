@@ -3,6 +3,12 @@
 // reached its cycle, and is then written in order into a ring of 2,048 entries. Once the capture
 // has ended, the port commits what is left up to the capture end cycle and freezes until the
 // capture restarts. The host reads the ring as 32-bit words at entry * 5 + word.
+//
+// While the sequencer has forgotten its released cycle (commit_forgotten), every cycle of the
+// count that ran before is released, so a loss entry at the head may go whatever its last good
+// cycle; what follows it is of a count not yet released and waits for the next release, as do
+// the events that follow an empty or frozen history in that time. A restarted count therefore
+// never compares against a cycle of the old one.
 module history
   import pod_pkg::*;
 (
@@ -32,6 +38,7 @@ module history
 
   input  logic               commit_valid,
   input  logic [CYCLE_W-1:0] commit_cycle,
+  input  logic               commit_forgotten,
   input  logic               capture_frozen,
 
   input  logic [13:0]        read_address,
@@ -201,13 +208,34 @@ module history
   logic               commit;
   logic               drained;
 
-  // A loss entry carries its last good cycle and belongs after it, so it waits for the next.
-  assign ready   = commit_valid && (head[2:0] == KIND_LOSS ? earlier(head[43:4], commit_cycle)
-                                                            : !earlier(commit_cycle, head[43:4]));
+  // A loss entry carries its last good cycle and belongs after it, so it waits for the next,
+  // or for the sequencer to forget its released cycle. hold_new keeps the events of a new count
+  // back until its first release.
+  logic hold_new;
+  logic empty;
+  logic loss_passed;
+
+  assign loss_passed = earlier(head[43:4], commit_cycle);
+  assign ready   = commit_valid && (head[2:0] == KIND_LOSS
+                                      ? (loss_passed || commit_forgotten)
+                                      : (!earlier(commit_cycle, head[43:4]) && !hold_new));
   assign commit  = head_valid && ready && !frozen;
   assign advance = fetched_valid && (!head_valid || commit);
   assign fetch   = stored != '0 && (!fetched_valid || advance);
   assign drained = head_valid ? !ready : !fetched_valid && stored == '0;
+
+  // Empty: no event, loss or entry anywhere in the history, so while the sequencer has forgotten
+  // its released cycle the next one is of a new count. So is whatever follows a loss entry that
+  // leaves only because the cycle was forgotten.
+  assign empty = !input_valid && !tail_valid && loss_count == '0 && stored == '0 &&
+                 !fetched_valid && !head_valid;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      hold_new <= 1'b0;
+    else
+      hold_new <= commit_forgotten &&
+                  (hold_new || frozen || empty || (commit && head[2:0] == KIND_LOSS && !loss_passed));
 
   always_ff @(posedge clk)
     if (fetch)

@@ -24,6 +24,8 @@ module trace_core
   // sequencer, capture end and host commands
   input  logic [CYCLE_W-1:0]                 released_cycle,
   input  logic                               released_valid,
+  input  logic                               released_forgotten,
+  input  logic [PORTS-1:0]                   port_live,
   input  logic                               end_valid,
   input  logic [CYCLE_W-1:0]                 end_cycle,
   input  logic                               stop_request,
@@ -70,6 +72,8 @@ module trace_core
     .loss_open_cycle (loss_open_cycle),
     .released_cycle  (released_cycle),
     .released_valid  (released_valid),
+    .released_forgotten (released_forgotten),
+    .port_live       (port_live),
     .end_valid       (end_valid),
     .end_cycle       (end_cycle),
     .stop_request    (stop_request),

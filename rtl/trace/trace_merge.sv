@@ -13,6 +13,15 @@
 // travel in the FIFO to the SDRAM controller. A host stop with the prototype held ends
 // the capture at the newest cycle, as a capture end there would. After a restart,
 // heads of cycles released before it are discarded.
+//
+// Counts. When the sequencer forgets its released cycle, every cycle of the count that ran
+// before is released, and the next release may come from a restarted count below it. The
+// merge then opens a new count: every cycle it holds carries a one-bit count tag beside it
+// (count_now for the current count), and a cycle of the older count comes before every cycle
+// of the current one. Until the first release of the new count, the usable cycle is the end of
+// the older count, after all of its cycles. A port keeps the older tag while it still holds
+// records of that count: until its loss record has left, or, with nothing open and its link
+// gone, at once. A port still live with no loss open takes the new tag at the first release.
 module trace_merge
   import pod_pkg::*;
 (
@@ -27,6 +36,8 @@ module trace_merge
 
   input  logic [CYCLE_W-1:0]     released_cycle,
   input  logic                   released_valid,
+  input  logic                   released_forgotten,
+  input  logic [PORTS-1:0]       port_live,
   input  logic                   end_valid,
   input  logic [CYCLE_W-1:0]     end_cycle,
   input  logic                   stop_request,
@@ -45,6 +56,20 @@ module trace_merge
     logic [CYCLE_W-1:0] difference;
     difference = a - b;
     return difference[CYCLE_W-1];
+  endfunction
+
+  // Cycles tagged with their count. An end-of-count cycle (all) lies after every cycle of its
+  // count. Two tags that differ are the older count and the current one, count_now.
+  logic count_now;
+
+  // a strictly before b
+  function automatic logic precedes(input logic a_tag, input logic a_all, input logic [CYCLE_W-1:0] a,
+                                  input logic b_tag, input logic b_all, input logic [CYCLE_W-1:0] b,
+                                  input logic now);
+    if (a_tag != b_tag) return a_tag != now;
+    if (a_all)          return 1'b0;
+    if (b_all)          return 1'b1;
+    return earlier(a, b);
   endfunction
 
   // Records reach the FIFOs a few core cycles after the port core's end-of-cycle
@@ -67,8 +92,16 @@ module trace_merge
   logic [CYCLE_W-1:0] usable_before;
   logic [4:0]         quiet;
   logic               settled;
+  logic               forgot_seen;
+  logic               sample_forgotten;
+  logic               usable_forgotten;
+  logic               usable_tag;
+  logic [PORTS-1:0]   port_tag;
 
   assign settled = quiet[4];
+
+  // While the new count has no release, the usable cycle is the end of the older count.
+  assign usable_tag = usable_forgotten ? !count_now : count_now;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -80,15 +113,25 @@ module trace_merge
       usable        <= '0;
       usable_before <= '0;
       quiet         <= '0;
+      forgot_seen      <= 1'b0;
+      sample_forgotten <= 1'b0;
+      usable_forgotten <= 1'b0;
+      count_now        <= 1'b0;
     end else begin
       sample_timer <= sample_timer + 1'b1;
       if (released_valid) released_seen <= 1'b1;
+      // a forgetting shorter than a sample period still opens a new count
+      if (released_forgotten) forgot_seen <= 1'b1;
       if (sample_timer == '1) begin
         sample        <= released_cycle;
         sample_valid  <= released_seen;
         usable        <= sample;
         usable_before <= sample - 1'b1;
         usable_valid  <= sample_valid;
+        forgot_seen      <= 1'b0;
+        sample_forgotten <= forgot_seen || released_forgotten;
+        usable_forgotten <= sample_forgotten;
+        if (sample_forgotten && !usable_forgotten) count_now <= !count_now;
 
         if (sample != usable || !sample_valid) quiet <= '0;
         else if (!settled)                     quiet <= quiet + 1'b1;
@@ -112,24 +155,50 @@ module trace_merge
   // cycle of the stop, and the capture ends there as at a capture end.
   logic               stop_drain;
   logic [CYCLE_W-1:0] stop_end;
+  logic               stop_tag;
+  logic               stop_all;
+  logic               end_tag;
+  logic               end_passed;
   logic               end_reached;
   logic               limit_is_end;
   logic               limit_valid;
   logic [CYCLE_W-1:0] limit;
+  logic               limit_tag;
+  logic               limit_all;
 
-  assign end_reached = running_q && end_active && !earlier(usable, end_cycle);
+  // The capture end is compared with the usable cycle a stage ahead, off the limit's path.
+  // Both change only at a sample or a capture end, so the stage only delays the end by a cycle.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) end_passed <= 1'b0;
+    else        end_passed <= !precedes(usable_tag, usable_forgotten, usable,
+                                          end_tag, 1'b0, end_cycle, count_now);
+
+  // end_valid_q: the end cycle has been in place for a cycle, so end_passed is of it
+  assign end_reached = running_q && end_active && end_valid_q && end_passed;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       limit_is_end <= 1'b0;
       limit_valid  <= 1'b0;
       limit        <= '0;
+      limit_tag    <= 1'b0;
+      limit_all    <= 1'b0;
     end else begin
       limit_valid  <= usable_valid;
       limit_is_end <= (end_reached && usable_valid) || stop_drain;
-      if (end_reached)     limit <= end_cycle;
-      else if (stop_drain) limit <= stop_end;
-      else                 limit <= usable_before;
+      if (end_reached) begin
+        limit     <= end_cycle;
+        limit_tag <= end_tag;
+        limit_all <= 1'b0;
+      end else if (stop_drain) begin
+        limit     <= stop_end;
+        limit_tag <= stop_tag;
+        limit_all <= stop_all;
+      end else begin
+        limit     <= usable_before;
+        limit_tag <= usable_tag;
+        limit_all <= usable_forgotten;
+      end
     end
 
   // head registers, one a port, loaded from the port FIFO's head
@@ -175,7 +244,8 @@ module trace_merge
     end else begin
       loss_waits <= 1'b0;
       for (int p = 0; p < PORTS; p++)
-        if (loss_open[p] && earlier(loss_open_cycle[CYCLE_W*p +: CYCLE_W], limit))
+        if (loss_open[p] && precedes(port_tag[p], 1'b0, loss_open_cycle[CYCLE_W*p +: CYCLE_W],
+                                   limit_tag, limit_all, limit, count_now))
           loss_waits <= 1'b1;
     end
 
@@ -200,15 +270,23 @@ module trace_merge
   // or behind one in its FIFO, which is in cycle order. The floor is dropped after two
   // cycles in a row with no such head, since a record loaded from the FIFO head in the
   // first of them is in its head register by the second.
+  //
+  // A restart while the sequencer has forgotten its released cycle takes the end of the older
+  // count as the floor, so every record of that count goes and the new capture starts with
+  // the first cycle of the new count.
   logic               floor_valid;
   logic [CYCLE_W-1:0] floor_cycle;
+  logic               floor_tag;
+  logic               floor_all;
   logic [PORTS-1:0]   at_floor;
   logic               floor_clear;
   logic               floor_clear_q;
 
   always_comb
     for (int p = 0; p < PORTS; p++)
-      at_floor[p] = floor_valid && !earlier(floor_cycle, held_record[128*p + 5 +: CYCLE_W]);
+      at_floor[p] = floor_valid && !precedes(floor_tag, floor_all, floor_cycle,
+                                           port_tag[p], 1'b0, held_record[128*p + 5 +: CYCLE_W],
+                                           count_now);
 
   // A new floor starts both checks again.
   logic floor_load;
@@ -221,7 +299,9 @@ module trace_merge
       floor_clear   <= 1'b0;
       floor_clear_q <= 1'b0;
     end else begin
-      floor_clear   <= usable_valid && earlier(floor_cycle, usable) && (held_valid & at_floor) == '0;
+      floor_clear   <= usable_valid && (held_valid & at_floor) == '0 &&
+                       precedes(floor_tag, floor_all, floor_cycle,
+                              usable_tag, usable_forgotten, usable, count_now);
       floor_clear_q <= floor_clear;
     end
 
@@ -245,16 +325,19 @@ module trace_merge
       stale  <= held_valid & at_floor;
       for (int p = 0; p < PORTS; p++)
         eligible[p] <= held_valid[p] && limit_valid && !at_floor[p] &&
-                       !earlier(limit, held_record[128*p + 5 +: CYCLE_W]) &&
-                       !(limit_is_end && held_record[128*p +: 3] == 3'd7 &&
+                       !precedes(limit_tag, limit_all, limit,
+                               port_tag[p], 1'b0, held_record[128*p + 5 +: CYCLE_W], count_now) &&
+                       !(limit_is_end && !limit_all && port_tag[p] == limit_tag &&
+                         held_record[128*p +: 3] == 3'd7 &&
                          held_record[128*p + 5 +: CYCLE_W] == limit);
 
       // ahead[PORTS*j + i] for i < j: port j's head has an earlier cycle than port i's
       ahead <= '0;
       for (int i = 0; i < PORTS; i++)
         for (int j = i + 1; j < PORTS; j++)
-          ahead[PORTS*j + i] <= earlier(held_record[128*j + 5 +: CYCLE_W],
-                                         held_record[128*i + 5 +: CYCLE_W]);
+          ahead[PORTS*j + i] <= precedes(port_tag[j], 1'b0, held_record[128*j + 5 +: CYCLE_W],
+                                        port_tag[i], 1'b0, held_record[128*i + 5 +: CYCLE_W],
+                                        count_now);
     end
 
   // winner
@@ -329,15 +412,23 @@ module trace_merge
       stop_after_restart <= 1'b0;
       stop_drain      <= 1'b0;
       stop_end        <= '0;
+      stop_tag        <= 1'b0;
+      stop_all        <= 1'b0;
       floor_valid     <= 1'b0;
       floor_cycle     <= '0;
+      floor_tag       <= 1'b0;
+      floor_all       <= 1'b0;
+      end_tag         <= 1'b0;
       end_valid_q     <= 1'b0;
       end_armed       <= 1'b0;
       fifo_valid      <= 1'b0;
       fifo_data       <= '0;
     end else begin
       end_valid_q <= end_valid;
-      if (end_valid && !end_valid_q) end_armed <= 1'b1;
+      if (end_valid && !end_valid_q) begin
+        end_armed <= 1'b1;
+        end_tag   <= count_now;
+      end
 
       if (fifo_valid && fifo_ready) fifo_valid <= 1'b0;
 
@@ -350,6 +441,8 @@ module trace_merge
       else if (stop_request && running_q && !stop_drain) begin
         stop_drain <= 1'b1;
         stop_end   <= usable;
+        stop_tag   <= usable_tag;
+        stop_all   <= usable_forgotten;
       end
       if (restart_source)                    stop_after_restart <= 1'b0;
 
@@ -375,10 +468,38 @@ module trace_merge
           stop_after_restart <= 1'b0;
           floor_valid     <= released_seen;
           floor_cycle     <= released_cycle;
+          floor_all       <= released_forgotten;
+          floor_tag       <= released_forgotten && usable_forgotten ? !count_now : count_now;
         end else if (running_q && winner != '0 && !loss_hold && !floor_hold) begin
           fifo_valid <= 1'b1;
           fifo_data  <= {2'b00, winner_record};
         end
+      end
+    end
+
+  // port count tags
+  //
+  // A port holds records of the older count until its last open loss record has left, taken
+  // or discarded; a port with nothing open or held and its link gone holds none; and a port
+  // with no loss open or held at the first release of the new count runs on in it.
+  logic usable_forgotten_q;
+  logic count_released;
+
+  assign count_released = usable_forgotten_q && !usable_forgotten;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      usable_forgotten_q <= 1'b0;
+      port_tag           <= '0;
+    end else begin
+      usable_forgotten_q <= usable_forgotten;
+      for (int p = 0; p < PORTS; p++) begin
+        logic loss_held;
+        loss_held = held_valid[p] && held_record[128*p +: 3] == 3'd7;
+        if ((take[p] && loss_held && !loss_open[p]) ||
+            (!port_live[p] && !held_valid[p] && !head_valid[p] && !loss_open[p] && !pop_pending[p]) ||
+            (count_released && !loss_open[p] && !loss_held))
+          port_tag[p] <= count_now;
       end
     end
 

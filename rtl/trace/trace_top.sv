@@ -47,6 +47,8 @@ module trace_top
   // sequencer, capture end and host commands
   input  logic [CYCLE_W-1:0]                 released_cycle,
   input  logic                               released_valid,
+  input  logic                               released_forgotten,
+  input  logic [PORTS-1:0]                   port_live,
   input  logic                               end_valid,
   input  logic [CYCLE_W-1:0]                 end_cycle,
   input  logic                               stop_request,
@@ -128,7 +130,7 @@ module trace_top
     .clk_core, .rst_core_n, .clk_sdram, .clk_dq7, .rst_sdram_n,
     .rst_sdram_power_n,
     .head_valid, .head_record, .head_pop, .loss_open, .loss_open_cycle,
-    .released_cycle, .released_valid, .end_valid, .end_cycle, .stop_request,
+    .released_cycle, .released_valid, .released_forgotten, .port_live, .end_valid, .end_cycle, .stop_request,
     .restart_request, .read_request, .read_address, .read_valid, .read_data,
     .trace_status, .trace_stored,
     .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_ba, .sdram_a,

@@ -27,7 +27,7 @@ module history_ooc_top
   localparam int EVENT_W   = 3 + 1 + CYCLE_W + ID_W + 1 + ADDR_W + 8 + 3 + 2 + USER_W + DATA_W
                            + STRB_W + 1 + 2 + 1 + 1 + 1 + 16 + 1;
   localparam int CONTROL_W = 4 + CYCLE_W + 3 + 1 + 10 + 14 + 1 + CYCLE_W + 1 + CYCLE_W + 32 + 1
-                           + PORTS + PORTS + 1 + 1;
+                           + PORTS + PORTS + 1 + 1 + 1;
 
   logic [EVENT_W-1:0]   stream;
   logic [CONTROL_W-1:0] control;
@@ -79,8 +79,10 @@ module history_ooc_top
   logic [PORTS-1:0]   port_live;
   logic               loss_valid;
   logic               loss_drained;
+  logic               released_forgotten;
+  logic               commit_forgotten;
 
-  assign {loss_drained, loss_valid, port_live, record_arrival, stop_ack, post_count, break_cycle, break_pulse,
+  assign {released_forgotten, loss_drained, loss_valid, port_live, record_arrival, stop_ack, post_count, break_cycle, break_pulse,
           released_cycle, released_valid, history_address, histogram_address, histogram_read,
           histogram_shift, loss_last_good, loss_reason} = control;
 
@@ -89,10 +91,11 @@ module history_ooc_top
 
   capture u_capture (
     .clk, .rst_n,
-    .released_valid, .released_cycle, .break_pulse, .break_cycle, .post_count, .stop_ack,
+    .released_valid, .released_cycle, .released_forgotten, .break_pulse, .break_cycle,
+    .post_count, .stop_ack,
     .record_arrival, .port_live,
     .restart        (1'b0),
-    .commit_valid, .commit_cycle, .waiting,
+    .commit_valid, .commit_cycle, .commit_forgotten, .waiting,
     .frozen         (capture_frozen),
     .capture_end, .end_cycle
   );
@@ -104,7 +107,7 @@ module history_ooc_top
     .event_cycle, .event_id, .event_dropped, .event_addr, .event_len, .event_size,
     .event_burst, .event_user, .event_data, .event_strb, .event_last, .event_resp,
     .loss_valid, .loss_reason, .loss_last_good, .loss_drained,
-    .commit_valid, .commit_cycle, .capture_frozen,
+    .commit_valid, .commit_cycle, .commit_forgotten, .capture_frozen,
     .read_address       (history_address),
     .read_data          (history_data),
     .write_pointer, .wrapped, .frozen, .overflows

@@ -113,6 +113,8 @@ module tb_history;
   int                     forwarded_before [PORTS];
 
   logic                   released_valid;
+  logic                   released_forgotten = 1'b0;
+  logic                   commit_forgotten;
   logic [CYCLE_W-1:0]     released_cycle;
   logic                   break_pulse;
   logic [CYCLE_W-1:0]     break_cycle;
@@ -127,12 +129,12 @@ module tb_history;
 
   capture u_capture (
     .clk, .rst_n,
-    .released_valid, .released_cycle, .break_pulse, .break_cycle,
+    .released_valid, .released_cycle, .released_forgotten, .break_pulse, .break_cycle,
     .post_count     (post),
     .stop_ack, .record_arrival,
     .port_live      ('1),
     .restart,
-    .commit_valid, .commit_cycle, .waiting,
+    .commit_valid, .commit_cycle, .commit_forgotten, .waiting,
     .frozen         (capture_frozen),
     .capture_end, .end_cycle
   );
@@ -141,15 +143,18 @@ module tb_history;
   logic                   stage_valid  [COMMIT_STAGES];
   logic [CYCLE_W-1:0]     stage_cycle  [COMMIT_STAGES];
   logic                   stage_frozen [COMMIT_STAGES];
+  logic                   stage_forgotten [COMMIT_STAGES];
 
   always_ff @(posedge clk) begin
     stage_valid[0]  <= commit_valid;
     stage_cycle[0]  <= commit_cycle;
     stage_frozen[0] <= capture_frozen;
+    stage_forgotten[0] <= commit_forgotten;
     for (int s = 1; s < COMMIT_STAGES; s++) begin
       stage_valid[s]  <= stage_valid[s-1];
       stage_cycle[s]  <= stage_cycle[s-1];
       stage_frozen[s] <= stage_frozen[s-1];
+      stage_forgotten[s] <= stage_forgotten[s-1];
     end
   end
 
@@ -177,6 +182,7 @@ module tb_history;
       .loss_drained         (loss_drained[p]),
       .commit_valid       (stage_valid[COMMIT_STAGES-1]),
       .commit_cycle       (stage_cycle[COMMIT_STAGES-1]),
+      .commit_forgotten   (stage_forgotten[COMMIT_STAGES-1]),
       .capture_frozen     (stage_frozen[COMMIT_STAGES-1]),
       .read_address       (history_address[p]),
       .read_data          (history_data[p]),
