@@ -117,6 +117,21 @@ its first lost cycle (History, latency and trace, Capture end), so it needs its 
 good cycle to be before ``commit_cycle``. Entries leave in the order they arrived, so
 an entry that may not leave yet holds back everything behind it.
 
+A restart of the whole prototype needs one more input. Once the sequencer has forgotten
+its released cycle, every cycle of the old count is released, and the restarted count
+that follows lies below the loss entries' last good cycles, so a plain compare would keep
+each loss entry at the head for good and the restarted events would pile up behind it
+until the pending buffer overflows. The capture unit therefore passes
+``commit_forgotten`` beside the commit bound, and while it is high a loss entry at the
+head leaves whatever its cycle. Events behind a loss entry that left that way belong to
+the new count, and so do events that reach a history that was empty or frozen in that
+time. A flag (``hold_new``) keeps them back until the first release of the new count
+brings ``commit_forgotten`` down and ``commit_cycle`` into the new count. Losses are
+taken when the receiver reports them, before the port leaves the sequencer's live set, so
+a port that lost its link is never empty before its loss entry is in. With
+``commit_forgotten`` low in a capture that has ended, a capture that ends at the
+forgetting keeps its loss entries of the end cycle out, as any capture end does.
+
 The pending buffer is 64 entries of 126 bits in four ``DP16KD`` used as 512 x 36
 blocks. Its head passes through two stages, the block RAM output and a head register,
 so the commit test starts from flip-flops and one entry can still leave every cycle.
@@ -213,9 +228,9 @@ same core cycle as the pulse, and the run record lists the cases that fail when 
 bound is taken from the released cycle instead.
 
 The capture ends, and ``frozen`` rises with a one-cycle ``capture_end`` pulse, when
-the released cycle reaches ``c + POST_COUNT``, or when the prototype has stopped.
-``end_cycle`` then holds ``c + POST_COUNT`` in the first case and the released cycle
-in the second. The prototype counts as stopped when ``stop_ack`` (already
+the released cycle reaches ``c + POST_COUNT``, when the prototype has stopped, or when
+the sequencer forgets its released cycle (``released_forgotten``). ``end_cycle`` then
+holds ``c + POST_COUNT`` in the first case and the released cycle in the others. The prototype counts as stopped when ``stop_ack`` (already
 synchronized) is high and no live port has taken a record from its record FIFO for
 1,024 core cycles. By then every record the prototype sent has long been released,
 because the sequencer's deadline is 72 core cycles.

@@ -289,6 +289,54 @@ restart that follows cancels such a held stop, since a restart, a stop and a res
 leave the same running, empty ring as one restart. A write with both bits gives the
 stop first.
 
+Restart of the whole prototype
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every compare above is a serial-number compare over 40 bits, which is right as long as
+one count runs. When every port has gone, the sequencer forgets its released cycle
+(``released_forgotten``), and the whole prototype may come back with a count below the
+old one. Without more, each port's loss record of the old count would stay in its head
+register for good, since the limit never passes its last good cycle again, and every
+restarted record would queue behind it.
+
+The merge therefore tags each cycle it compares with a one-bit count. ``count_now``
+toggles when a sampled ``released_forgotten`` first shows up in the usable cycle, 16 to
+32 core cycles after the forgetting, which is later than any record of the old count
+reaches its head register. Two cycles with different tags are the older count and the
+current one, and the older comes first whatever the numbers. Until the new count's first
+release the usable cycle is the end of the older count, after every cycle of it, so the
+older count's records, its loss records and the records of its last released cycle all
+leave in cycle, port and event order, and nothing of the new count does.
+
+.. list-table:: Count tags
+   :header-rows: 1
+
+   * - Cycle
+     - Tag
+   * - a port's head register
+     - the port's tag: older until its last open loss record has left (taken or
+       discarded), or at once with nothing open, held or in its FIFO and the link not
+       live, or at the new count's first release with no loss open or held
+   * - usable cycle and the limit from it
+     - older and end of count while ``released_forgotten`` is in the sample, else current
+   * - capture end
+     - ``count_now`` when the capture end rose
+   * - draining host stop
+     - the usable cycle's tag at the stop
+   * - restart floor
+     - end of the older count when the restart is taken with ``released_forgotten``
+       high, else ``released_cycle`` in the current count
+
+A restart or a release of the stop latch before the first release of the new count thus
+discards every record of the older count, loss records included, and the floor clears
+once the usable cycle is in the new count. A capture that ended at the forgetting has an
+older-count end, which the new count has passed, so its records leave up to the end and
+the loss records of the end cycle stay out as usual. The third rule for the port tag
+keeps a port whose link stayed up, for example one held out of the sequencer, from
+holding the older tag for good. Its records then sort as the current count, which they
+are. The capture end compare against the usable cycle is registered a stage ahead of the
+limit, and the limit uses it only once the end cycle has stood for a cycle.
+
 SDRAM controller
 ----------------
 
