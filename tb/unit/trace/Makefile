@@ -553,7 +553,7 @@ merge-restart:
 	$(call RESTART_RUN,stop_dropped,rsr,stop_dropped)
 	grep -m 1 "^FAIL rsr restart, stop: running 1" $(RESTART)/stop_dropped.log
 	! grep -q "^RESULT: PASS" $(RESTART)/stop_dropped.log
-	$(call RESTART_COPY,loss_at_end,"s/!(limit_is_end \&\& !limit_all/!(1'b0 \&\& !limit_all/")
+	$(call RESTART_COPY,loss_at_end,"s/limit_is_end \&\& !limit_all \&\& port_tag/1'b0 \&\& !limit_all \&\& port_tag/")
 	$(call RESTART_RUN,loss_at_end,held_loss,loss_at_end)
 	grep -m 1 "^FAIL held_loss end, .* past the capture end" $(RESTART)/loss_at_end.log
 	grep -m 1 "^FAIL held_loss stop, .* past the draining stop's end" $(RESTART)/loss_at_end.log
