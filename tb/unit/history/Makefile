@@ -17,8 +17,8 @@ ICARUS_CASES := ooo_reads cable_pull:edge cable_pull:inside write_lead:stop trac
 
 name = $(subst :,_,$(1))
 
-.PHONY: all verilator icarus wrong ooc clean
-all: verilator icarus wrong
+.PHONY: all verilator icarus wrong restart planted ooc clean
+all: verilator icarus wrong restart planted
 
 verilator: $(foreach c,$(CASES),$(BUILD)/verilator/$(call name,$(c)).pass)
 icarus: $(foreach c,$(ICARUS_CASES),$(BUILD)/icarus/$(call name,$(c)).pass)
@@ -57,6 +57,70 @@ wrong: $(BUILD)/cases/ooo_reads/case.txt $(BUILD)/verilator/tb_history
 	! $(BUILD)/verilator/tb_history +case=$(BUILD)/cases/ooo_reads +batch=3 +wrong_expectation > $(BUILD)/verilator/wrong.log
 	grep "FAIL" $(BUILD)/verilator/wrong.log
 
+# Restart of the whole prototype: every port gone, the sequencer's released cycle forgotten
+# and the count back far below it, in both simulators
+RESTART_MODES := whole staggered ended first
+restart: $(foreach m,$(RESTART_MODES),$(BUILD)/restart/verilator_$(m).pass $(BUILD)/restart/icarus_$(m).pass)
+
+$(BUILD)/restart/verilator/tb_history_restart: tb_history_restart.sv $(PKG) $(UNIT)
+	@mkdir -p $(dir $@)
+	verilator --binary --timing -j 2 -Wno-fatal --top-module tb_history_restart -Mdir $(dir $@) \
+	  -o tb_history_restart $(PKG) $(UNIT) tb_history_restart.sv > $(BUILD)/restart/verilator_build.log 2>&1
+
+$(BUILD)/restart/icarus/tb_history_restart: tb_history_restart.sv $(PKG) $(UNIT)
+	@mkdir -p $(dir $@)
+	iverilog -g2012 -o $@ $(PKG) $(UNIT) tb_history_restart.sv
+
+$(BUILD)/restart/verilator_%.pass: $(BUILD)/restart/verilator/tb_history_restart
+	$< +mode=$* > $(BUILD)/restart/verilator_$*.log
+	grep -q "tb_history_restart PASSED $*" $(BUILD)/restart/verilator_$*.log
+	@touch $@
+
+$(BUILD)/restart/icarus_%.pass: $(BUILD)/restart/icarus/tb_history_restart
+	vvp -n $< +mode=$* > $(BUILD)/restart/icarus_$*.log
+	grep -q "tb_history_restart PASSED $*" $(BUILD)/restart/icarus_$*.log
+	@touch $@
+
+# Copies of the RTL that keep the behaviour from before the restart rules: a history that
+# ignores commit_forgotten, one that lets the events of a new count commit before its first
+# release, a capture that ignores released_forgotten, and one that passes the flag on to the
+# histories in the cycle the capture ends. Each must fail on the line given.
+PLANTED := history_old history_early capture_old capture_end_flag
+
+file_history_old       := trace/history.sv
+edit_history_old       := /input/!s/commit_forgotten\b/1'\''b0/g
+mode_history_old       := whole
+fail_history_old       := FAIL whole port 0: [0-9]+ pending buffer overflows
+
+file_history_early     := trace/history.sv
+edit_history_early     := s/ \&\& !hold_new))/))/
+mode_history_early     := first
+fail_history_early     := FAIL first port 0: [0-9]+ ring entries, expected 248
+
+file_capture_old       := trace/capture.sv
+edit_capture_old       := /input/!s/released_forgotten\b/1'\''b0/g
+mode_capture_old       := ended
+fail_capture_old       := FAIL ended, first capture: capture did not end
+
+file_capture_end_flag  := trace/capture.sv
+edit_capture_end_flag  := s/released_forgotten \&\& (!waiting || restart)/released_forgotten/
+mode_capture_end_flag  := ended
+fail_capture_end_flag  := FAIL ended, first capture, port 0: 276 entries, expected 275
+
+planted: $(PLANTED:%=$(BUILD)/planted/%.caught)
+
+$(BUILD)/planted/%.caught: tb_history_restart.sv $(PKG) $(UNIT)
+	@mkdir -p $(BUILD)/planted/$*
+	sed '$(edit_$*)' $(RTL)/$(file_$*) > $(BUILD)/planted/$*/$(notdir $(file_$*))
+	! cmp -s $(RTL)/$(file_$*) $(BUILD)/planted/$*/$(notdir $(file_$*))
+	iverilog -g2012 -o $(BUILD)/planted/$*/tb_history_restart \
+	  $(patsubst $(RTL)/$(file_$*),$(BUILD)/planted/$*/$(notdir $(file_$*)),$(PKG) $(UNIT)) tb_history_restart.sv
+	! vvp -n $(BUILD)/planted/$*/tb_history_restart +mode=$(mode_$*) > $(BUILD)/planted/$*/run.log
+	! grep -q "tb_history_restart PASSED" $(BUILD)/planted/$*/run.log
+	grep -qE "$(fail_$*)" $(BUILD)/planted/$*/run.log
+	@echo "$*: caught, first: $$(grep -m1 FAIL $(BUILD)/planted/$*/run.log)"
+	@touch $@
+
 SEED ?= 1
 ooc: $(BUILD)/ooc/pnr_$(SEED).log
 
@@ -82,4 +146,4 @@ $(BUILD)/ooc/pnr_%.log: $(BUILD)/ooc/history_ooc.json
 	grep "Max frequency for clock" $@ | tail -1
 
 clean:
-	rm -rf $(BUILD)/verilator $(BUILD)/icarus $(BUILD)/cases $(BUILD)/ooc
+	rm -rf $(BUILD)/verilator $(BUILD)/icarus $(BUILD)/cases $(BUILD)/ooc $(BUILD)/restart $(BUILD)/planted
