@@ -529,7 +529,7 @@ merge-restart:
 	$(call RESTART_RUN,no_cancel,rsr,no_cancel)
 	grep -m 1 "^FAIL rsr restart, stop, restart: running 0" $(RESTART)/no_cancel.log
 	! grep -q "^RESULT: PASS" $(RESTART)/no_cancel.log
-	$(call RESTART_COPY,settled_leaves,"s/else                 limit <= usable_before;/else if (settled)    limit <= usable; else limit <= usable_before;/")
+	$(call RESTART_COPY,settled_leaves,"s/limit     <= usable_before;/limit     <= settled ? usable : usable_before;/")
 	$(call RESTART_RUN,settled_leaves,held_loss,settled_leaves)
 	grep -m 1 "^FAIL held_loss run-on, loss at +400: loss record out of order" $(RESTART)/settled_leaves.log
 	! grep -q "^RESULT: PASS" $(RESTART)/settled_leaves.log
@@ -545,7 +545,7 @@ merge-restart:
 	$(call RESTART_RUN,no_drain,bound,no_drain)
 	grep -m 1 "^FAIL bound offset .*, stop at +292: " $(RESTART)/no_drain.log
 	! grep -q "^RESULT: PASS" $(RESTART)/no_drain.log
-	$(call RESTART_COPY,end_short,"s/limit <= end_cycle;/limit <= end_cycle - 1'b1;/")
+	$(call RESTART_COPY,end_short,"s/limit     <= end_cycle;/limit     <= end_cycle - 1'b1;/")
 	$(call RESTART_RUN,end_short,backlog_end,end_short)
 	grep -m 1 "^FAIL backlog_end, items after the restart marker: item 8" $(RESTART)/end_short.log
 	! grep -q "^RESULT: PASS" $(RESTART)/end_short.log
@@ -553,7 +553,7 @@ merge-restart:
 	$(call RESTART_RUN,stop_dropped,rsr,stop_dropped)
 	grep -m 1 "^FAIL rsr restart, stop: running 1" $(RESTART)/stop_dropped.log
 	! grep -q "^RESULT: PASS" $(RESTART)/stop_dropped.log
-	$(call RESTART_COPY,loss_at_end,"s/limit_is_end \&\& held_record/1'b0 \&\& held_record/")
+	$(call RESTART_COPY,loss_at_end,"s/\(!.\)limit_is_end \&\& !limit_all/\11'b0 \&\& !limit_all/")
 	$(call RESTART_RUN,loss_at_end,held_loss,loss_at_end)
 	grep -m 1 "^FAIL held_loss end, .* past the capture end" $(RESTART)/loss_at_end.log
 	grep -m 1 "^FAIL held_loss stop, .* past the draining stop's end" $(RESTART)/loss_at_end.log
