@@ -18,11 +18,11 @@ CASE_NAMES := oversubscribed skewed filters drain
 .PHONY: all fifo onehot depth verilator icarus dq7-late wrong drain-wrong losses losses-wrong loss-order loss-order-wrong readout dense rate sdram-reset sdram-reset-phase sdram-reset-refresh core-reset merge merge-wrong merge-stop cases ooc place clean \
         stop-ended stop-ended-wrong restart-end restart-end-wrong restart-running restart-running-wrong \
         restart-stop restart-stop-wrong restart-partial restart-partial-wrong loss-held loss-held-short \
-        loss-held-short-wrong merge-restart
+        loss-held-short-wrong merge-restart merge-count
 all: fifo onehot depth verilator icarus dq7-late wrong drain-wrong losses losses-wrong loss-order loss-order-wrong readout dense rate sdram-reset sdram-reset-phase sdram-reset-refresh core-reset merge merge-wrong merge-stop \
      stop-ended stop-ended-wrong restart-end restart-end-wrong restart-running restart-running-wrong \
      restart-stop restart-stop-wrong restart-partial restart-partial-wrong loss-held loss-held-short loss-held-short-wrong \
-     merge-restart
+     merge-restart merge-count
 
 # full ring, and a ring of 2,048 records that the oversubscribed case wraps
 $(BUILD)/vl_full/tb_trace: $(RTL) $(TB)
@@ -562,3 +562,58 @@ merge-restart:
 	$(call RESTART_RUN,no_floor,backlog,no_floor)
 	grep -m 1 "^FAIL backlog: .* at or before the floor" $(RESTART)/no_floor.log
 	! grep -q "^RESULT: PASS" $(RESTART)/no_floor.log
+
+# Four filters and the merge through a restart of the whole prototype: every port's link
+# lost at the same last good cycle, the sequencer's released cycle forgotten and the count
+# back far below it (tb_merge_count.sv), in Icarus and Verilator. whole and backlog expect
+# the old count, the four loss records and the new count up to a capture end in it, the
+# second with the crossing stalled until after the first release of the new count and a
+# forgetting shorter than a sample period. restart sends a restart command while forgotten
+# with old records still queued; latch releases the stop latch while forgotten, and
+# latch_new after the new count's first release with the release held; live keeps port 3
+# live, held out and without a loss. The copies keep the merge's old behaviour (no count
+# at all), never move a live port with no loss to the new count, take the restart floor in
+# the new count, or move every port to the new count at once; each must fail on its line.
+COUNT := $(BUILD)/merge_count
+COUNT_MODES := whole backlog restart latch latch_new live
+COUNT_SOURCES := $(REPO)/rtl/pkg/pod_pkg.sv $(REPO)/rtl/trace/trace_filter.sv
+COUNT_RUN = vvp -n $(COUNT)/$(1) +mode=$(2) > $(COUNT)/$(3).log 2>&1 || true
+COUNT_COPY = sed $(2) $(REPO)/rtl/trace/trace_merge.sv > $(COUNT)/$(1).sv && \
+  ! cmp -s $(COUNT)/$(1).sv $(REPO)/rtl/trace/trace_merge.sv && \
+  iverilog -g2012 -o $(COUNT)/$(1) $(COUNT_SOURCES) $(COUNT)/$(1).sv tb_merge_count.sv 2> $(COUNT)/$(1).build.log
+
+# Verilator unrolls and inlines the bench's loops into one 39 MB function by default, which
+# takes minutes to compile; with --unroll-count 1 it builds in seconds.
+$(COUNT)/vl/tb_merge_count: $(COUNT_SOURCES) $(REPO)/rtl/trace/trace_merge.sv tb_merge_count.sv
+	@mkdir -p $(dir $@)
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  --unroll-count 1 --top-module tb_merge_count -Mdir $(dir $@) -o tb_merge_count \
+	  $(COUNT_SOURCES) $(REPO)/rtl/trace/trace_merge.sv tb_merge_count.sv > $(COUNT)/vl_build.log 2>&1
+
+merge-count: $(COUNT)/vl/tb_merge_count
+	@mkdir -p $(COUNT)
+	iverilog -g2012 -o $(COUNT)/good $(COUNT_SOURCES) $(REPO)/rtl/trace/trace_merge.sv tb_merge_count.sv \
+	  2> $(COUNT)/good.build.log
+	for run in $(COUNT_MODES); do \
+	  vvp -n $(COUNT)/good +mode=$$run > $(COUNT)/$$run.log 2>&1 || true; \
+	  $(COUNT)/vl/tb_merge_count +mode=$$run > $(COUNT)/vl_$$run.log 2>&1 || true; done
+	@grep -hE "^(whole|backlog|restart|latch|live|FAIL)" $(foreach m,$(COUNT_MODES),$(COUNT)/$(m).log)
+	for run in $(COUNT_MODES); do \
+	  grep -q "^RESULT: PASS" $(COUNT)/$$run.log || { echo "merge-count: $$run failed in Icarus"; exit 1; }; \
+	  grep -q "^RESULT: PASS" $(COUNT)/vl_$$run.log || { echo "merge-count: $$run failed in Verilator"; exit 1; }; done
+	$(call COUNT_COPY,no_count,"/input/!s/released_forgotten\b/1'b0/g")
+	$(call COUNT_RUN,no_count,whole,no_count)
+	grep -m 1 -E "^FAIL whole: [0-9]+ of the 225 records of the old count left before the new count's first release" $(COUNT)/no_count.log
+	! grep -q "^RESULT: PASS" $(COUNT)/no_count.log
+	$(call COUNT_COPY,live_kept,"s/(count_released \&\& !loss_open\[p\] \&\& !loss_held)/1'b0/")
+	$(call COUNT_RUN,live_kept,live,live_kept)
+	grep -m 1 "^FAIL live: item 227 is the record of port 3, cycle 0000001baf" $(COUNT)/live_kept.log
+	! grep -q "^RESULT: PASS" $(COUNT)/live_kept.log
+	$(call COUNT_COPY,floor_new,"s/floor_tag       <= released_forgotten \&\& usable_forgotten ? !count_now : count_now;/floor_tag       <= count_now;/")
+	$(call COUNT_RUN,floor_new,restart,floor_new)
+	grep -m 1 "^FAIL restart, after the restart marker: item 0 is the stop marker, expected the record of port 0, cycle 0000001ba7" $(COUNT)/floor_new.log
+	! grep -q "^RESULT: PASS" $(COUNT)/floor_new.log
+	$(call COUNT_COPY,tag_at_once,"s/(take\[p\] \&\& loss_held \&\& !loss_open\[p\]) ||/1'b1 ||/")
+	$(call COUNT_RUN,tag_at_once,backlog,tag_at_once)
+	grep -m 1 "^FAIL backlog: item 134 is the stop marker, expected the record of port 1, cycle 3ab2bafee2" $(COUNT)/tag_at_once.log
+	! grep -q "^RESULT: PASS" $(COUNT)/tag_at_once.log
