@@ -565,17 +565,22 @@ merge-restart:
 
 # Four filters and the merge through a restart of the whole prototype: every port's link
 # lost at the same last good cycle, the sequencer's released cycle forgotten and the count
-# back far below it (tb_merge_count.sv), in Icarus and Verilator. whole and backlog expect
+# back far below it (tb_merge_count.sv), in Verilator and in Icarus at four phases of the
+# merge's sampling of the released cycle. whole and backlog expect
 # the old count, the four loss records and the new count up to a capture end in it, the
 # second with the crossing stalled until after the first release of the new count and a
 # forgetting shorter than a sample period. restart sends a restart command while forgotten
 # with old records still queued; latch releases the stop latch while forgotten, and
 # latch_new after the new count's first release with the release held; live keeps port 3
-# live, held out and without a loss. The copies keep the merge's old behaviour (no count
+# live, held out and without a loss. ended has the capture end at the last released cycle
+# reach the merge 1 core cycle after released_forgotten, as the capture unit gives it, and
+# 16 cycles after, at all 16 phases: the old count without the loss records. Its twin
+# raises the end 24 cycles after, once the merge has opened the new count, and must fail.
+# The copies keep the merge's old behaviour (no count
 # at all), never move a live port with no loss to the new count, take the restart floor in
 # the new count, or move every port to the new count at once; each must fail on its line.
 COUNT := $(BUILD)/merge_count
-COUNT_MODES := whole backlog restart latch latch_new live
+COUNT_MODES := whole backlog restart latch latch_new live ended
 COUNT_SOURCES := $(REPO)/rtl/pkg/pod_pkg.sv $(REPO)/rtl/trace/trace_filter.sv
 COUNT_RUN = vvp -n $(COUNT)/$(1) +mode=$(2) > $(COUNT)/$(3).log 2>&1 || true
 COUNT_COPY = sed $(2) $(REPO)/rtl/trace/trace_merge.sv > $(COUNT)/$(1).sv && \
@@ -588,19 +593,23 @@ $(COUNT)/vl/tb_merge_count: $(COUNT_SOURCES) $(REPO)/rtl/trace/trace_merge.sv tb
 	@mkdir -p $(dir $@)
 	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
 	  --unroll-count 1 --top-module tb_merge_count -Mdir $(dir $@) -o tb_merge_count \
-	  $(COUNT_SOURCES) $(REPO)/rtl/trace/trace_merge.sv tb_merge_count.sv > $(COUNT)/vl_build.log 2>&1
+	  $(COUNT_SOURCES) $(REPO)/rtl/trace/trace_merge.sv tb_merge_count.sv > $(COUNT)/build_vl.log 2>&1
 
 merge-count: $(COUNT)/vl/tb_merge_count
 	@mkdir -p $(COUNT)
 	iverilog -g2012 -o $(COUNT)/good $(COUNT_SOURCES) $(REPO)/rtl/trace/trace_merge.sv tb_merge_count.sv \
 	  2> $(COUNT)/good.build.log
 	for run in $(COUNT_MODES); do \
-	  vvp -n $(COUNT)/good +mode=$$run > $(COUNT)/$$run.log 2>&1 || true; \
-	  $(COUNT)/vl/tb_merge_count +mode=$$run > $(COUNT)/vl_$$run.log 2>&1 || true; done
-	@grep -hE "^(whole|backlog|restart|latch|live|FAIL)" $(foreach m,$(COUNT_MODES),$(COUNT)/$(m).log)
-	for run in $(COUNT_MODES); do \
-	  grep -q "^RESULT: PASS" $(COUNT)/$$run.log || { echo "merge-count: $$run failed in Icarus"; exit 1; }; \
-	  grep -q "^RESULT: PASS" $(COUNT)/vl_$$run.log || { echo "merge-count: $$run failed in Verilator"; exit 1; }; done
+	  $(COUNT)/vl/tb_merge_count +mode=$$run > $(COUNT)/vl_$$run.log 2>&1 || true; \
+	  for phase in 0 4 8 12; do \
+	    vvp -n $(COUNT)/good +mode=$$run +phase=$$phase > $(COUNT)/$${run}_$$phase.log 2>&1 || true; done; done
+	for phase in 1 2 3 5 6 7 9 10 11 13 14 15; do \
+	  vvp -n $(COUNT)/good +mode=ended +phase=$$phase > $(COUNT)/ended_$$phase.log 2>&1 || true; done
+	for phase in 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15; do \
+	  vvp -n $(COUNT)/good +mode=ended +phase=$$phase +end_delay=16 > $(COUNT)/ended_late_$$phase.log 2>&1 || true; done
+	@grep -hE "^(whole|backlog|restart|latch|live|ended|FAIL)" $(foreach m,$(COUNT_MODES),$(COUNT)/$(m)_0.log)
+	for log in $(COUNT)/vl_*.log $(COUNT)/*_[0-9].log $(COUNT)/*_[0-9][0-9].log; do \
+	  grep -q "^RESULT: PASS" $$log || { echo "merge-count: $$log failed"; exit 1; }; done
 	$(call COUNT_COPY,no_count,"/input/!s/released_forgotten\b/1'b0/g")
 	$(call COUNT_RUN,no_count,whole,no_count)
 	grep -m 1 -E "^FAIL whole: [0-9]+ of the 225 records of the old count left before the new count's first release" $(COUNT)/no_count.log
@@ -617,3 +626,6 @@ merge-count: $(COUNT)/vl/tb_merge_count
 	$(call COUNT_RUN,tag_at_once,backlog,tag_at_once)
 	grep -m 1 "^FAIL backlog: item 134 is the stop marker, expected the record of port 1, cycle 3ab2bafee2" $(COUNT)/tag_at_once.log
 	! grep -q "^RESULT: PASS" $(COUNT)/tag_at_once.log
+	$(call COUNT_RUN,good,ended +end_delay=24,ended_too_late)
+	grep -m 1 "^FAIL ended: item 219 is the loss record of port 0, cycle 3ab2bafef7" $(COUNT)/ended_too_late.log
+	! grep -q "^RESULT: PASS" $(COUNT)/ended_too_late.log

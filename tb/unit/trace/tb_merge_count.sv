@@ -488,6 +488,8 @@ module tb_merge_count;
   localparam int OLD_CYCLES = 60;
 
   int gap;
+  int phase;
+  int end_delay;
   int answer [PORTS];
 
   // Old count up to LAST_GOOD on the ports in `lose`, each then losing its link; after the
@@ -671,6 +673,27 @@ module tb_merge_count;
     if (!ended) fail($sformatf("%s: ended low after the second capture end", mode));
   endtask
 
+  // ended: the capture unit ends a capture that waits for its end when the sequencer forgets,
+  // at the last released cycle and end_delay core cycles later; the ring holds the old count
+  // without the loss records of that cycle
+  task automatic run_ended();
+    build('1, 3, 5);
+    expect_count(1'b0, 1'b1, '0, LAST_GOOD, 1'b0);
+    expect_marker(TAG_STOP);
+
+    wait_forgotten(mode);
+    wait_ticks(end_delay - 1);
+    end_valid = 1'b1;
+    end_cycle = released_cycle;
+    open_gates('1, gap, 13);
+    while (first_new_release < 0) @(negedge clk);
+    wait_ticks(200);
+    wait_stopped(mode, 20000);
+
+    compare(mode, 0, 0);
+    if (!ended) fail($sformatf("%s: ended low after the capture end", mode));
+  endtask
+
   // live: port 3 keeps its link and has no loss, and the sequencer holds it out; it sends
   // the old count with the others and the new count from the first release of it
   task automatic run_live();
@@ -705,6 +728,8 @@ module tb_merge_count;
   initial begin
     if (!$value$plusargs("mode=%s", mode)) mode = "whole";
     if (!$value$plusargs("gap=%d", gap)) gap = 400;
+    // the capture unit raises its end one core cycle after released_forgotten
+    if (!$value$plusargs("end_delay=%d", end_delay)) end_delay = 1;
     for (int p = 0; p < PORTS; p++) begin
       items[p]         = 0;
       port_free[p]     = 0;
@@ -718,9 +743,11 @@ module tb_merge_count;
       for (int d = 0; d < DELAY_LINE; d++) seen_any[p][d] = 1'b0;
     end
 
+    // phase moves the whole run against the merge's 16-cycle sampling of the released cycle
+    if (!$value$plusargs("phase=%d", phase)) phase = 0;
     #100;
     rst_n = 1'b1;
-    wait_ticks(4);
+    wait_ticks(4 + phase);
     streaming = 1'b1;
 
     if      (mode == "whole")     run_whole(1'b0);
@@ -729,6 +756,7 @@ module tb_merge_count;
     else if (mode == "latch")     run_latch(1'b0);
     else if (mode == "latch_new") run_latch(1'b1);
     else if (mode == "live")      run_live();
+    else if (mode == "ended")     run_ended();
     else fail({"unknown mode ", mode});
 
     for (int p = 0; p < PORTS; p++)
