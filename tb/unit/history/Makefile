@@ -59,7 +59,7 @@ wrong: $(BUILD)/cases/ooo_reads/case.txt $(BUILD)/verilator/tb_history
 
 # Restart of the whole prototype: every port gone, the sequencer's released cycle forgotten
 # and the count back far below it, in both simulators
-RESTART_MODES := whole staggered ended first
+RESTART_MODES := whole staggered ended first twice
 restart: $(foreach m,$(RESTART_MODES),$(BUILD)/restart/verilator_$(m).pass $(BUILD)/restart/icarus_$(m).pass)
 
 $(BUILD)/restart/verilator/tb_history_restart: tb_history_restart.sv $(PKG) $(UNIT)

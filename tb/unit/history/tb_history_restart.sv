@@ -10,6 +10,7 @@ module tb_history_restart;
 
   localparam logic [CYCLE_W-1:0] LAST_GOOD = 40'h3A_B2BA_FEF7;
   localparam logic [CYCLE_W-1:0] RESTART   = 40'h00_0000_1BA7;
+  localparam logic [CYCLE_W-1:0] SECOND    = 40'h00_0000_0100;
 
   localparam int ITEM_EVENT = 0;
   localparam int ITEM_NONE  = 1;
@@ -178,7 +179,7 @@ module tb_history_restart;
   // each port's stream, built before the run
 
   int                 item_type  [PORTS][MAX_ITEMS];
-  logic               item_new   [PORTS][MAX_ITEMS];
+  int                 item_new   [PORTS][MAX_ITEMS];
   logic [CYCLE_W-1:0] item_cycle [PORTS][MAX_ITEMS];
   logic [2:0]         item_kind  [PORTS][MAX_ITEMS];
   logic               item_end   [PORTS][MAX_ITEMS];
@@ -214,7 +215,7 @@ module tb_history_restart;
     return entry;
   endfunction
 
-  task automatic add_item(input int p, input int kind, input logic fresh, input logic [CYCLE_W-1:0] cycle);
+  task automatic add_item(input int p, input int kind, input int fresh, input logic [CYCLE_W-1:0] cycle);
     int i;
     i = items[p];
     if (i == MAX_ITEMS) begin
@@ -236,7 +237,7 @@ module tb_history_restart;
 
   // Cycles first to last of one count: 0 to 3 channel events a record, and a NONE event for
   // a record with no handshake.
-  task automatic add_cycles(input int p, input logic fresh, input logic [CYCLE_W-1:0] first,
+  task automatic add_cycles(input int p, input int fresh, input logic [CYCLE_W-1:0] first,
                             input logic [CYCLE_W-1:0] last);
     int events;
     for (logic [CYCLE_W-1:0] cycle = first; cycle <= last; cycle++) begin
@@ -266,14 +267,14 @@ module tb_history_restart;
   logic [PORTS-1:0]   ahead_free = '0;
   logic [PORTS-1:0]   flushing = '0;
   logic [CYCLE_W-1:0] delivered [PORTS];
-  logic               delivered_new [PORTS];
+  int                 delivered_new [PORTS];
   logic               delivered_any [PORTS];
   int                 pending_at_loss [PORTS];
   int                 pending_at_forget [PORTS];
 
   // delivered cycles as the sequencer sees them HOLD core cycles later
   logic [CYCLE_W-1:0] seen_cycle [PORTS][DELAY_LINE];
-  logic               seen_new   [PORTS][DELAY_LINE];
+  int                 seen_new   [PORTS][DELAY_LINE];
   logic               seen_any   [PORTS][DELAY_LINE];
 
   task automatic drive_ports();
@@ -297,7 +298,10 @@ module tb_history_restart;
       if (i >= items[p] || flushing[p] || (drained_at[p] >= 0 && now < drained_at[p] + 4))
         continue;
       if (item_type[p][i] == ITEM_GATE) begin
-        if (gate_open[p]) position[p]++;
+        if (gate_open[p]) begin
+          position[p]++;
+          gate_open[p] = 1'b0;
+        end
         continue;
       end
       if (item_type[p][i] == ITEM_LOSS) begin
@@ -357,9 +361,11 @@ module tb_history_restart;
   // every delivered cycle released it forgets the released cycle, and the next release is
   // the first cycle of the new count.
 
-  logic               in_new = 1'b0;
+  int                 in_new = 0;
+  int                 forgets = 0;
+  logic [CYCLE_W-1:0] count_start [3] = '{'0, RESTART, SECOND};
   logic               break_planned = 1'b0;
-  logic               break_new = 1'b0;
+  int                 break_new = 0;
   logic [CYCLE_W-1:0] break_at = '0;
   int                 break_countdown = -1;
   longint             forgot_at = -1;
@@ -380,20 +386,20 @@ module tb_history_restart;
     if (break_countdown >= 0) break_countdown--;
 
     back = int'((now - HOLD) % DELAY_LINE);
-    candidate = released_forgotten ? RESTART : released_cycle + 1'b1;
+    candidate = released_forgotten ? count_start[in_new + 1] : released_cycle + 1'b1;
     if (!released_valid) candidate = item_cycle[0][0];
     // A cycle waits while some port, live or gone, has delivered it, and is released once
     // every live port has.
     ready    = 1'b0;
     any_live = 1'b0;
     for (int p = 0; p < PORTS; p++)
-      if (now >= HOLD && seen_any[p][back] && seen_new[p][back] == (in_new || released_forgotten) &&
+      if (now >= HOLD && seen_any[p][back] && seen_new[p][back] == in_new + int'(released_forgotten) &&
           seen_cycle[p][back] >= candidate)
         ready = 1'b1;
     for (int p = 0; p < PORTS; p++)
       if (live[p]) begin
         any_live = 1'b1;
-        if (!seen_any[p][back] || seen_new[p][back] != (in_new || released_forgotten) ||
+        if (!seen_any[p][back] || seen_new[p][back] != in_new + int'(released_forgotten) ||
             seen_cycle[p][back] < candidate)
           ready = 1'b0;
       end
@@ -404,7 +410,7 @@ module tb_history_restart;
       released_cycle     = candidate;
       released_valid     = 1'b1;
       if (released_forgotten) first_new_release = now;
-      if (released_forgotten) in_new = 1'b1;
+      if (released_forgotten) in_new++;
       released_forgotten = 1'b0;
       spacing            = 1'b0;
       if (break_planned && break_new == in_new && candidate == break_at) begin
@@ -415,12 +421,13 @@ module tb_history_restart;
       spacing = 1'b1;
     end
 
-    if (!in_new && !released_forgotten && released_valid && !any_live) begin
+    if (!released_forgotten && released_valid && !any_live) begin
       for (int p = 0; p < PORTS; p++)
-        if (delivered[p] > released_cycle) any_live = 1'b1;
+        if (delivered_new[p] == in_new && delivered[p] > released_cycle) any_live = 1'b1;
       if (!any_live) begin
         released_forgotten = 1'b1;
         forgot_at = now;
+        forgets++;
         for (int p = 0; p < PORTS; p++) pending_at_forget[p] = held_events(p);
       end
     end
@@ -440,15 +447,23 @@ module tb_history_restart;
   int           expected_count [PORTS];
 
   // the items of each port that the ring holds, in stream order
+  logic [CYCLE_W-1:0] keep_end [3];
+
   task automatic expect_ring(input logic [CYCLE_W-1:0] old_end, input logic with_loss,
                              input logic [CYCLE_W-1:0] new_end);
+    keep_end[0] = old_end;
+    keep_end[1] = new_end;
+    keep_end[2] = new_end;
+    expect_counts(with_loss);
+  endtask
+
+  task automatic expect_counts(input logic with_loss);
     for (int p = 0; p < PORTS; p++) begin
       expected_count[p] = 0;
       for (int i = 0; i < items[p]; i++) begin
         if (item_type[p][i] == ITEM_LOSS && !with_loss) continue;
         if (item_type[p][i] == ITEM_NONE || item_type[p][i] == ITEM_GATE) continue;
-        if (item_type[p][i] == ITEM_EVENT && !item_new[p][i] && item_cycle[p][i] > old_end) continue;
-        if (item_type[p][i] == ITEM_EVENT && item_new[p][i] && item_cycle[p][i] > new_end) continue;
+        if (item_type[p][i] == ITEM_EVENT && item_cycle[p][i] > keep_end[item_new[p][i]]) continue;
         expected[p][expected_count[p]] = entry_of(p, i);
         expected_count[p]++;
       end
@@ -631,6 +646,36 @@ module tb_history_restart;
     for (int p = 0; p < PORTS; p++) check_ring(mode, p);
   endtask
 
+  // twice: the count restarts at 0x1BA7, runs 40 cycles, and every port is lost again and
+  // comes back at 0x0100, where a breakpoint at 0x0114 ends the capture at 0x0116; each ring
+  // holds the three counts and the two loss entries in turn
+  task automatic run_twice();
+    for (int p = 0; p < PORTS; p++) begin
+      add_cycles(p, 0, LAST_GOOD - 199, LAST_GOOD);
+      add_item(p, ITEM_LOSS, 0, LAST_GOOD);
+      add_item(p, ITEM_GATE, 0, '0);
+      add_cycles(p, 1, RESTART, RESTART + 39);
+      add_item(p, ITEM_LOSS, 1, RESTART + 39);
+      add_item(p, ITEM_GATE, 1, '0);
+      add_cycles(p, 2, SECOND, SECOND + 30);
+    end
+    post          = 2;
+    break_at      = SECOND + 20;
+    break_new     = 2;
+    break_planned = 1'b1;
+    keep_end[0] = LAST_GOOD;
+    keep_end[1] = RESTART + 39;
+    keep_end[2] = SECOND + 22;
+    expect_counts(1'b1);
+
+    wait_forgotten(mode);
+    open_gates(400);
+    while (forgets < 2) @(negedge clk);
+    open_gates(400);
+    wait_frozen(mode, SECOND + 22);
+    for (int p = 0; p < PORTS; p++) check_ring(mode, p);
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("mode=%s", mode)) mode = "whole";
@@ -663,11 +708,12 @@ module tb_history_restart;
     else if (mode == "staggered") run_whole(1'b1);
     else if (mode == "ended")     run_ended();
     else if (mode == "first")     run_first();
+    else if (mode == "twice")     run_twice();
     else                          fail({"unknown mode ", mode});
 
     // the case must reach the state it is written for
     for (int p = 0; p < PORTS; p++)
-      if (mode != "first" && mode != "ended" && pending_at_loss[p] == 0)
+      if ((mode == "whole" || mode == "staggered") && pending_at_loss[p] == 0)
         fail($sformatf("port %0d: nothing was waiting for its commit at the loss", p));
     if (mode == "staggered" && (pending_at_forget[2] != 0 || pending_at_forget[0] == 0))
       fail("staggered: port 2 was not empty, or port 0 was, when the sequencer forgot");

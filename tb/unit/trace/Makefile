@@ -18,7 +18,7 @@ CASE_NAMES := oversubscribed skewed filters drain
 .PHONY: all fifo onehot depth verilator icarus dq7-late wrong drain-wrong losses losses-wrong loss-order loss-order-wrong readout dense rate sdram-reset sdram-reset-phase sdram-reset-refresh core-reset merge merge-wrong merge-stop cases ooc place clean \
         stop-ended stop-ended-wrong restart-end restart-end-wrong restart-running restart-running-wrong \
         restart-stop restart-stop-wrong restart-partial restart-partial-wrong loss-held loss-held-short \
-        loss-held-short-wrong merge-restart merge-count
+        loss-held-short-wrong merge-restart merge-count merge-count-twice-backlog
 all: fifo onehot depth verilator icarus dq7-late wrong drain-wrong losses losses-wrong loss-order loss-order-wrong readout dense rate sdram-reset sdram-reset-phase sdram-reset-refresh core-reset merge merge-wrong merge-stop \
      stop-ended stop-ended-wrong restart-end restart-end-wrong restart-running restart-running-wrong \
      restart-stop restart-stop-wrong restart-partial restart-partial-wrong loss-held loss-held-short loss-held-short-wrong \
@@ -576,11 +576,11 @@ merge-restart:
 # reach the merge 1 core cycle after released_forgotten, as the capture unit gives it, and
 # 16 cycles after, at all 16 phases: the old count without the loss records. Its twin
 # raises the end 24 cycles after, once the merge has opened the new count, and must fail.
-# The copies keep the merge's old behaviour (no count
+# twice restarts the count twice, at 0x1BA7 and then at 0x0100. The copies keep the merge's old behaviour (no count
 # at all), never move a live port with no loss to the new count, take the restart floor in
 # the new count, or move every port to the new count at once; each must fail on its line.
 COUNT := $(BUILD)/merge_count
-COUNT_MODES := whole backlog restart latch latch_new live ended
+COUNT_MODES := whole backlog restart latch latch_new live ended twice
 COUNT_SOURCES := $(REPO)/rtl/pkg/pod_pkg.sv $(REPO)/rtl/trace/trace_filter.sv
 COUNT_RUN = vvp -n $(COUNT)/$(1) +mode=$(2) > $(COUNT)/$(3).log 2>&1 || true
 COUNT_COPY = sed $(2) $(REPO)/rtl/trace/trace_merge.sv > $(COUNT)/$(1).sv && \
@@ -607,7 +607,7 @@ merge-count: $(COUNT)/vl/tb_merge_count
 	  vvp -n $(COUNT)/good +mode=ended +phase=$$phase > $(COUNT)/ended_$$phase.log 2>&1 || true; done
 	for phase in 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15; do \
 	  vvp -n $(COUNT)/good +mode=ended +phase=$$phase +end_delay=16 > $(COUNT)/ended_late_$$phase.log 2>&1 || true; done
-	@grep -hE "^(whole|backlog|restart|latch|live|ended|FAIL)" $(foreach m,$(COUNT_MODES),$(COUNT)/$(m)_0.log)
+	@grep -hE "^(whole|backlog|restart|latch|live|ended|twice|FAIL)" $(foreach m,$(COUNT_MODES),$(COUNT)/$(m)_0.log)
 	for log in $(COUNT)/vl_*.log $(COUNT)/*_[0-9].log $(COUNT)/*_[0-9][0-9].log; do \
 	  grep -q "^RESULT: PASS" $$log || { echo "merge-count: $$log failed"; exit 1; }; done
 	$(call COUNT_COPY,no_count,"/input/!s/released_forgotten\b/1'b0/g")
@@ -629,3 +629,18 @@ merge-count: $(COUNT)/vl/tb_merge_count
 	$(call COUNT_RUN,good,ended +end_delay=24,ended_too_late)
 	grep -m 1 "^FAIL ended: item 219 is the loss record of port 0, cycle 3ab2bafef7" $(COUNT)/ended_too_late.log
 	! grep -q "^RESULT: PASS" $(COUNT)/ended_too_late.log
+
+# Two restarts of the whole prototype with the crossing stalled from before the first
+# losses until after the first release of the third count, so records of all three counts
+# wait in the port FIFOs at once. Every record of a count must leave before every record of
+# the next. It fails on this merge, whose one-bit count tag gives the first and the third
+# count the same tag: the records of the first are then taken for records of the third with
+# cycles past its capture end, and the capture ends without them. It stays outside all
+# until the merge keeps three counts apart.
+merge-count-twice-backlog:
+	@mkdir -p $(COUNT)
+	iverilog -g2012 -o $(COUNT)/good $(COUNT_SOURCES) $(REPO)/rtl/trace/trace_merge.sv tb_merge_count.sv \
+	  2> $(COUNT)/good.build.log
+	$(call COUNT_RUN,good,twice_backlog,twice_backlog)
+	@grep -E "^(FAIL|twice)" $(COUNT)/twice_backlog.log
+	grep -q "^RESULT: PASS" $(COUNT)/twice_backlog.log

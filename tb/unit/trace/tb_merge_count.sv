@@ -12,6 +12,7 @@ module tb_merge_count;
   localparam logic [CYCLE_W-1:0] LAST_GOOD = 40'h3A_B2BA_FEF7;
   localparam logic [CYCLE_W-1:0] RESTART   = 40'h00_0000_1BA7;
   localparam logic [CYCLE_W-1:0] NEW_END   = RESTART + 30;
+  localparam logic [CYCLE_W-1:0] SECOND    = 40'h00_0000_0100;
 
   localparam int ITEM_EVENT   = 0;
   localparam int ITEM_NONE    = 1;
@@ -149,7 +150,7 @@ module tb_merge_count;
   int                 item_at    [PORTS][MAX_ITEMS];
   int                 item_type  [PORTS][MAX_ITEMS];
   logic [CYCLE_W-1:0] item_cycle [PORTS][MAX_ITEMS];
-  logic               item_new   [PORTS][MAX_ITEMS];
+  int                 item_new   [PORTS][MAX_ITEMS];
   logic               item_end   [PORTS][MAX_ITEMS];
   logic [127:0]       item_record [PORTS][MAX_ITEMS];
   int                 items      [PORTS];
@@ -181,7 +182,7 @@ module tb_merge_count;
     return {31'd0, 4'b1000, last_good, 8'd0, last_good, 2'(p), 3'd7};
   endfunction
 
-  task automatic add_item(input int p, input int kind, input int at, input logic fresh,
+  task automatic add_item(input int p, input int kind, input int at, input int fresh,
                           input logic [CYCLE_W-1:0] cycle);
     int i;
     i = items[p];
@@ -197,7 +198,7 @@ module tb_merge_count;
 
   // One record a prototype cycle, every 8 core cycles from `start`, with 0 to `most` AR
   // events, or a NONE event when there are none. After a gate, times count from its opening.
-  task automatic add_cycles(input int p, input int start, input logic fresh,
+  task automatic add_cycles(input int p, input int start, input int fresh,
                             input logic [CYCLE_W-1:0] first, input logic [CYCLE_W-1:0] last,
                             input int most);
     int events;
@@ -215,10 +216,11 @@ module tb_merge_count;
     end
   endtask
 
-  task automatic add_loss(input int p, input logic [CYCLE_W-1:0] last_good, input int answer);
-    add_item(p, ITEM_LOSS, port_free[p] + 2, 1'b0, last_good);
+  task automatic add_loss(input int p, input logic [CYCLE_W-1:0] last_good, input int answer,
+                          input int count);
+    add_item(p, ITEM_LOSS, port_free[p] + 2, count, last_good);
     item_record[p][items[p] - 1] = loss_record(p, last_good);
-    add_item(p, ITEM_DRAINED, port_free[p] + answer, 1'b0, last_good);
+    add_item(p, ITEM_DRAINED, port_free[p] + answer, count, last_good);
   endtask
 
   //--------------------------------------------------------------------------
@@ -230,13 +232,16 @@ module tb_merge_count;
   logic [PORTS-1:0]   gate_open = '0;
   longint             leave_at [PORTS];
   logic [CYCLE_W-1:0] delivered [PORTS];
-  logic               delivered_new [PORTS];
+  int                 delivered_new [PORTS];
   logic               delivered_any [PORTS];
   logic [CYCLE_W-1:0] seen_cycle [PORTS][DELAY_LINE];
-  logic               seen_new   [PORTS][DELAY_LINE];
+  int                 seen_new   [PORTS][DELAY_LINE];
   logic               seen_any   [PORTS][DELAY_LINE];
   logic [PORTS-1:0]   admitted = '1;
-  logic               in_new = 1'b0;
+  int                 in_new = 0;
+  int                 forgets = 0;
+  longint             count_release [3] = '{-1, -1, -1};
+  logic [CYCLE_W-1:0] count_start [3] = '{'0, RESTART, SECOND};
   logic               spacing = 1'b1;
   longint             forgot_at = -1;
   longint             first_new_release = -1;
@@ -244,7 +249,7 @@ module tb_merge_count;
 
   // a capture end raised END_DELAY core cycles after the release of its cycle
   logic               end_planned = 1'b0;
-  logic               end_in_new = 1'b0;
+  int                 end_in_new = 0;
   logic [CYCLE_W-1:0] end_at = '0;
   longint             end_raise = -1;
 
@@ -264,6 +269,7 @@ module tb_merge_count;
         if (gate_open[p]) begin
           next_item[p]++;
           gate_base[p] = tick;
+          gate_open[p] = 1'b0;
         end
         continue;
       end
@@ -289,8 +295,8 @@ module tb_merge_count;
             delivered_new[p] = item_new[p][i];
             delivered_any[p] = 1'b1;
           end
-          if (item_new[p][i] && forgot_at < 0)
-            fail($sformatf("port %0d sent a record of the new count before the sequencer forgot", p));
+          if (item_new[p][i] > forgets)
+            fail($sformatf("port %0d sent a record of count %0d before the sequencer forgot", p, item_new[p][i]));
         end
         ITEM_LOSS: begin
           loss_valid[p]     = 1'b1;
@@ -312,7 +318,7 @@ module tb_merge_count;
   task automatic drive_sequencer();
     logic               ready;
     logic               any_live;
-    logic               now_new;
+    int                 now_new;
     logic [CYCLE_W-1:0] candidate;
     int                 back;
 
@@ -322,8 +328,8 @@ module tb_merge_count;
     end
 
     back      = int'((tick - HOLD) % DELAY_LINE);
-    now_new   = in_new || released_forgotten;
-    candidate = released_forgotten ? RESTART : released_cycle + 1'b1;
+    now_new   = in_new + (released_forgotten ? 1 : 0);
+    candidate = released_forgotten ? count_start[now_new] : released_cycle + 1'b1;
     if (!released_valid) candidate = item_cycle[0][0];
 
     // A cycle waits while some port has delivered it, and is released once every live,
@@ -344,7 +350,8 @@ module tb_merge_count;
     if (now_new && candidate > new_cap) ready = 1'b0;
 
     if (ready && spacing) begin
-      if (released_forgotten) first_new_release = tick;
+      if (released_forgotten) count_release[now_new] = tick;
+      if (released_forgotten && now_new == 1) first_new_release = tick;
       in_new             = now_new;
       released_cycle     = candidate;
       released_valid     = 1'b1;
@@ -358,12 +365,13 @@ module tb_merge_count;
       spacing = 1'b1;
     end
 
-    if (!in_new && !released_forgotten && released_valid && !any_live) begin
+    if (!released_forgotten && released_valid && !any_live) begin
       for (int p = 0; p < PORTS; p++)
-        if (admitted[p] && delivered[p] > released_cycle) any_live = 1'b1;
+        if (admitted[p] && delivered_new[p] == in_new && delivered[p] > released_cycle) any_live = 1'b1;
       if (!any_live) begin
         released_forgotten = 1'b1;
         forgot_at          = tick;
+        forgets++;
       end
     end
   endtask
@@ -404,18 +412,18 @@ module tb_merge_count;
   // expectations
 
   logic [129:0] expected [MAX_OUT];
-  logic         expected_new [MAX_OUT];
+  int           expected_new [MAX_OUT];
   int           expected_count = 0;
 
   task automatic expect_marker(input logic [1:0] tag);
     expected[expected_count]     = {tag, 128'd0};
-    expected_new[expected_count] = 1'b1;
+    expected_new[expected_count] = -1;
     expected_count++;
   endtask
 
   // The records of one count in order of cycle, port and position, from the cycle after
   // `above` (or from the first when `all`) to `through`, loss records included when asked.
-  task automatic expect_count(input logic fresh, input logic all, input logic [CYCLE_W-1:0] above,
+  task automatic expect_count(input int fresh, input logic all, input logic [CYCLE_W-1:0] above,
                               input logic [CYCLE_W-1:0] through, input logic losses);
     logic [CYCLE_W-1:0] lowest;
     logic               found;
@@ -470,13 +478,14 @@ module tb_merge_count;
     int early;
     early = 0;
     for (int i = 0; i < written_count && i < MAX_OUT; i++)
-      if (written[i][129:128] == TAG_RECORD && written_at[i] <= first_new_release)
+      if (written[i][129:128] == TAG_RECORD)
         for (int p = 0; p < PORTS; p++)
           for (int k = 0; k < items[p]; k++)
-            if (item_new[p][k] && item_record[p][k] != '0 && {TAG_RECORD, item_record[p][k]} === written[i]) begin
+            if (item_new[p][k] > 0 && item_record[p][k] != '0 && {TAG_RECORD, item_record[p][k]} === written[i] &&
+                (count_release[item_new[p][k]] < 0 || written_at[i] <= count_release[item_new[p][k]])) begin
               if (early == 0)
-                fail($sformatf("%s: the %s left at core cycle %0d, before the new count's first release at %0d",
-                               run, describe(written[i]), written_at[i], first_new_release));
+                fail($sformatf("%s: the %s left at core cycle %0d, before the first release of its count at %0d",
+                               run, describe(written[i]), written_at[i], count_release[item_new[p][k]]));
               early++;
             end
     $display("%s: %0d records of the new count left before its first release", run, early);
@@ -497,7 +506,7 @@ module tb_merge_count;
   task automatic build(input logic [PORTS-1:0] lose, input int skew, input int new_start);
     for (int p = 0; p < PORTS; p++) begin
       add_cycles(p, 10 + skew * p, 1'b0, LAST_GOOD - CYCLE_W'(OLD_CYCLES - 1), LAST_GOOD, 2);
-      if (lose[p]) add_loss(p, LAST_GOOD, answer[p]);
+      if (lose[p]) add_loss(p, LAST_GOOD, answer[p], 0);
       add_item(p, ITEM_GATE, 0, 1'b0, '0);
       port_free[p] = 0;
       add_cycles(p, new_start + skew * p, 1'b1, lose[p] ? RESTART : RESTART + 8, NEW_END + 8, 2);
@@ -694,6 +703,49 @@ module tb_merge_count;
     if (!ended) fail($sformatf("%s: ended low after the capture end", mode));
   endtask
 
+  // twice, twice_backlog: the count restarts twice, at 0x1BA7 and after 40 cycles of it at
+  // 0x0100; the second with the crossing stalled from before the first losses until after
+  // the first release of the third count, so records of all three counts are queued at once
+  task automatic run_twice(input logic backlog);
+    for (int p = 0; p < PORTS; p++) begin
+      add_cycles(p, 10 + 3 * p, 0, LAST_GOOD - CYCLE_W'(OLD_CYCLES - 1), LAST_GOOD, 2);
+      add_loss(p, LAST_GOOD, answer[p], 0);
+      add_item(p, ITEM_GATE, 0, 0, '0);
+      port_free[p] = 0;
+      add_cycles(p, 5 + 3 * p, 1, RESTART, RESTART + 40, 2);
+      add_loss(p, RESTART + 40, answer[3 - p], 1);
+      add_item(p, ITEM_GATE, 0, 0, '0);
+      port_free[p] = 0;
+      add_cycles(p, 5 + 3 * p, 2, SECOND, SECOND + 38, 2);
+    end
+    end_planned = 1'b1;
+    end_in_new  = 2;
+    end_at      = SECOND + 30;
+    expect_count(0, 1'b1, '0, LAST_GOOD, 1'b1);
+    expect_count(1, 1'b1, '0, RESTART + 40, 1'b1);
+    expect_count(2, 1'b1, '0, SECOND + 30, 1'b0);
+    expect_marker(TAG_STOP);
+
+    if (backlog) begin
+      wait_ticks(OLD_CYCLES * 8 - 120);
+      fifo_ready = 1'b0;
+    end
+    wait_forgotten(mode);
+    open_gates('1, backlog ? 20 : gap, 13);
+    while (forgets < 2 && tick < 100000) @(negedge clk);
+    open_gates('1, backlog ? 20 : gap, 13);
+    if (backlog) begin
+      while (count_release[2] < 0) @(negedge clk);
+      wait_ticks(100);
+      fifo_ready = 1'b1;
+    end
+    wait_stopped(mode, 20000);
+
+    compare(mode, 0, 0);
+    check_early(mode);
+    if (!ended) fail($sformatf("%s: ended low after the capture end", mode));
+  endtask
+
   // live: port 3 keeps its link and has no loss, and the sequencer holds it out; it sends
   // the old count with the others and the new count from the first release of it
   task automatic run_live();
@@ -757,14 +809,16 @@ module tb_merge_count;
     else if (mode == "latch_new") run_latch(1'b1);
     else if (mode == "live")      run_live();
     else if (mode == "ended")     run_ended();
+    else if (mode == "twice")     run_twice(1'b0);
+    else if (mode == "twice_backlog") run_twice(1'b1);
     else fail({"unknown mode ", mode});
 
     for (int p = 0; p < PORTS; p++)
       if (overflows[p] != 0 || dropped[p] != 0)
         fail($sformatf("port %0d: %0d records lost to a full FIFO, %0d dropped by the budget", p,
                        overflows[p], dropped[p]));
-    $display("%s: %0d items written, %0d expected, forgotten from core cycle %0d to %0d", mode,
-             written_count, expected_count, forgot_at, first_new_release);
+    $display("%s: %0d items written, %0d expected, %0d forgettings, the last at core cycle %0d, first releases of the new counts at %0d and %0d",
+             mode, written_count, expected_count, forgets, forgot_at, count_release[1], count_release[2]);
     if (errors == 0) $display("RESULT: PASS");
     else             $display("RESULT: FAIL (%0d)", errors);
     $finish;
