@@ -576,7 +576,11 @@ merge-restart:
 # reach the merge 1 core cycle after released_forgotten, as the capture unit gives it, and
 # 16 cycles after, at all 16 phases: the old count without the loss records. Its twin
 # raises the end 24 cycles after, once the merge has opened the new count, and must fail.
-# twice restarts the count twice, at 0x1BA7 and then at 0x0100. The copies keep the merge's old behaviour (no count
+# twice restarts the count twice, at 0x1BA7 and then at 0x0100. restart also runs with the
+# ports back at once, so new records are queued when the command comes 40 or 46 core cycles
+# after the forgetting; the floor is the released cycle when the merge takes the restart
+# (the end of the old count, or 0x1BA7 when the stalled crossing holds the restart marker
+# past the first release). The copies keep the merge's old behaviour (no count
 # at all), never move a live port with no loss to the new count, take the restart floor in
 # the new count, or move every port to the new count at once; each must fail on its line.
 COUNT := $(BUILD)/merge_count
@@ -603,6 +607,9 @@ merge-count: $(COUNT)/vl/tb_merge_count
 	  $(COUNT)/vl/tb_merge_count +mode=$$run > $(COUNT)/vl_$$run.log 2>&1 || true; \
 	  for phase in 0 4 8 12; do \
 	    vvp -n $(COUNT)/good +mode=$$run +phase=$$phase > $(COUNT)/$${run}_$$phase.log 2>&1 || true; done; done
+	for phase in 0 4 8 12; do \
+	  vvp -n $(COUNT)/good +mode=restart +gap=0 +restart_after=40 +phase=$$phase > $(COUNT)/queued_$$phase.log 2>&1 || true; \
+	  vvp -n $(COUNT)/good +mode=restart +gap=0 +restart_after=46 +phase=$$phase > $(COUNT)/queued_late_$$phase.log 2>&1 || true; done
 	for phase in 1 2 3 5 6 7 9 10 11 13 14 15; do \
 	  vvp -n $(COUNT)/good +mode=ended +phase=$$phase > $(COUNT)/ended_$$phase.log 2>&1 || true; done
 	for phase in 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15; do \

@@ -392,6 +392,26 @@ module tb_merge_count;
   longint       written_at [MAX_OUT];
   int           written_count = 0;
 
+  // The merge loads its restart floor from the released cycle of the edge at which it
+  // loads the restart marker, one edge before the marker shows at its output.
+  logic [CYCLE_W-1:0] edge_released = '0;
+  logic               edge_forgotten = 1'b0;
+  logic [CYCLE_W-1:0] marker_floor = '0;
+  logic               marker_forgotten = 1'b0;
+  logic               marker_seen = 1'b0;
+  logic               fifo_valid_q = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n && fifo_valid && !fifo_valid_q && fifo_data[129:128] == TAG_RESTART) begin
+      marker_floor     = edge_released;
+      marker_forgotten = edge_forgotten;
+      marker_seen      = 1'b1;
+    end
+    fifo_valid_q   = fifo_valid && !fifo_ready;
+    edge_released  = released_cycle;
+    edge_forgotten = released_forgotten;
+  end
+
   always @(posedge clk)
     if (rst_n && fifo_valid && fifo_ready) begin
       if (written_count < MAX_OUT) begin
@@ -497,6 +517,7 @@ module tb_merge_count;
   localparam int OLD_CYCLES = 60;
 
   int gap;
+  int restart_after;
   int phase;
   int end_delay;
   int answer [PORTS];
@@ -535,9 +556,14 @@ module tb_merge_count;
       end
   endtask
 
+  // the stop that ends a run comes after its capture end is raised
   task automatic wait_stopped(input string run, input int limit);
     int timeout;
     timeout = 0;
+    while ((end_planned || (end_raise >= 0 && tick <= end_raise)) && timeout < limit) begin
+      @(negedge clk);
+      timeout++;
+    end
     while (running && timeout < limit) begin
       @(negedge clk);
       timeout++;
@@ -595,28 +621,59 @@ module tb_merge_count;
   // restart: a restart command while the sequencer has forgotten, with old records still
   // queued; after its marker only the new count, all of it up to the capture end
   task automatic run_restart();
-    int   restart_at;
-    int   from;
+    int               restart_at;
+    int               from;
+    int               queued_new;
+    string            floor_text;
+    logic [PORTS-1:0] opened;
     build('1, 3, 5);
     end_planned = 1'b1;
     end_in_new  = 1'b1;
     end_at      = NEW_END;
     expect_count(1'b0, 1'b1, '0, LAST_GOOD, 1'b1);
     from = expected_count;
-    expect_count(1'b1, 1'b1, '0, NEW_END, 1'b0);
-    expect_marker(TAG_STOP);
 
     wait_ticks(OLD_CYCLES * 8 - 120);
     fifo_ready = 1'b0;
     wait_forgotten(mode);
-    wait_ticks(40);
-    restart_request = 1'b1;
-    wait_ticks(1);
+
+    // the gates open gap + 13 p core cycles after the forgetting, and the restart comes
+    // restart_after core cycles after it, so new records can be queued at the restart
+    opened     = '0;
+    restart_at = -1;
+    while (opened != '1 || restart_at < 0 || tick < restart_at + 12) begin
+      for (int p = 0; p < PORTS; p++)
+        if (!opened[p] && tick >= forgot_at + gap + 13 * p) begin
+          gate_open[p] = 1'b1;
+          opened[p]    = 1'b1;
+        end
+      restart_request = 1'b0;
+      if (restart_at < 0 && tick >= forgot_at + restart_after) begin
+        restart_request = 1'b1;
+        restart_at      = int'(tick);
+        queued_new      = 0;
+        for (int p = 0; p < PORTS; p++)
+          for (int k = 0; k < next_item[p]; k++)
+            if (item_new[p][k] > 0 && item_record[p][k] != '0) queued_new++;
+      end
+      if (restart_at >= 0 && tick == restart_at + 10) fifo_ready = 1'b1;
+      @(negedge clk);
+    end
     restart_request = 1'b0;
-    wait_ticks(10);
-    fifo_ready = 1'b1;
-    open_gates('1, gap, 13);
+    if (first_new_release >= 0 && first_new_release <= restart_at)
+      fail($sformatf("%s: the restart came after the new count's first release", mode));
     wait_stopped(mode, 20000);
+
+    // The new capture starts after the released cycle that the merge saw when it took the
+    // restart: every record of the new count while the sequencer had forgotten, and those
+    // after that cycle once the new count was released.
+    if (!marker_seen) fail($sformatf("%s: no restart marker seen", mode));
+    expect_count(1'b1, marker_forgotten, marker_floor, NEW_END, 1'b0);
+    expect_marker(TAG_STOP);
+    if (marker_forgotten) floor_text = "the end of the old count";
+    else                  floor_text = $sformatf("cycle %h", marker_floor);
+    $display("%s: restart %0d core cycles after the forgetting, %0d records of the new count sent before it, floor %s",
+             mode, restart_at - forgot_at, queued_new, floor_text);
 
     // a running trace sends its stop marker ahead of the restart marker
     restart_at = -1;
@@ -780,6 +837,7 @@ module tb_merge_count;
   initial begin
     if (!$value$plusargs("mode=%s", mode)) mode = "whole";
     if (!$value$plusargs("gap=%d", gap)) gap = 400;
+    if (!$value$plusargs("restart_after=%d", restart_after)) restart_after = 40;
     // the capture unit raises its end one core cycle after released_forgotten
     if (!$value$plusargs("end_delay=%d", end_delay)) end_delay = 1;
     for (int p = 0; p < PORTS; p++) begin
