@@ -1370,6 +1370,50 @@ run time under ``build/``.
      - ``released_valid`` kept set once every port has gone and the queues are empty
      - pass, 53 checks; the copy counts 134 summaries late after the first restart
      - none
+   * - ``tb_history_restart``, ``make -C tb/unit/history restart planted``
+     - four histories and the capture unit through a restart of the whole prototype:
+       every port lost at 0x3AB2BAFEF7 with events still waiting for their commit,
+       the released cycle forgotten and the count back at 0x1BA7. Every frozen ring
+       holds exactly the old events, the loss entry and the restarted events up to the
+       capture end 0x1D16, with no overflow; also with two ports lost a few cycles
+       earlier, so one history is empty when the sequencer forgets; a capture waiting
+       for its end at the forgetting ends at the last released cycle without the loss
+       entries, and a release of the stop latch while forgotten takes only restarted
+       events; a breakpoint on the first restarted cycle with ``POST_COUNT`` 0 while
+       the ports run ahead of its release; two restarts in a row
+     - a history that ignores ``commit_forgotten``; one whose new count commits
+       before its first release; a capture that ignores ``released_forgotten``; one
+       that passes the flag on in the cycle the capture ends
+     - pass, five cases in Icarus and Verilator; the copies fail on 504 pending
+       buffer overflows on port 0, 279 ring entries against 248, a capture that never
+       ends, and a first capture of 276 entries against 275
+     - none
+   * - ``tb_merge_count``, ``make -C tb/unit/trace merge-count``
+     - four trace filters and the merge through the same restart: the old count in
+       order of cycle, port and event, the four loss records behind their ports'
+       records of 0x3AB2BAFEF7, then the new count up to a capture end in it; every
+       old record out and no new one before the new count's first release; the same
+       with the crossing stalled until after that release and a forgetting of 7 core
+       cycles; a restart command while forgotten with 92 old records queued, and with
+       13 new records queued as well; a release of the stop latch while forgotten and
+       after the first release; port 3 live, held out and without a loss; a capture
+       end at the forgetting, which keeps the loss records out; two restarts in a row
+     - the merge without counts; a live port with no loss kept in the old count; the
+       restart floor taken in the new count; every port moved to the new count at
+       once; twin: the capture end at the forgetting reaching the merge 24 core
+       cycles late
+     - pass, eight cases in Verilator and 68 Icarus runs over the merge's sampling
+       phases; each copy and the twin fail on their own line
+     - none
+   * - ``twice_backlog``, ``make -C tb/unit/trace merge-count-twice-backlog``,
+       outside ``all``
+     - two restarts in a row with the crossing stalled from before the first losses
+       until after the first release of the third count, so records of all three
+       counts wait in the port FIFOs together, each count before the next
+     - none
+     - fail at phases 0, 4, 8 and 12, for example ``FAIL twice_backlog: item 132 is
+       the stop marker, expected the record of port 1, cycle 3ab2bafede``
+     - none
    * - ``w_placeholder``, ``w_after_b``, ``wrap_lengths``,
        ``make -C tb/unit/portb rules``
      - W beat fields of the three settled rules, in the port core and in the model
@@ -1409,6 +1453,35 @@ bench takes 1.2 s in Icarus and 13 s in Verilator with its build, and the copy 1
 (``make -C tb/unit/seq all`` on ce63f6f with the bench added). It drives no trigger
 edge, so the part of the rule that waits for the trigger queue to empty is not reached
 here, and every port lowers ``port_live`` only after its queue has emptied.
+
+**Histories and trace after a restart of the whole prototype.** ``tb_history_restart``
+and ``tb_merge_count`` check the rules of History, latency and trace, section Capture
+end, and the Interface, sections History and Trace, for a prototype restarted as a
+whole. Each bench has its own stand-in for the sequencer: a cycle is released once
+every live port has delivered it a set number of core cycles ago, and the released cycle is
+forgotten once no port is live and no delivered cycle waits, with
+``released_forgotten`` high until the first release of the new count, as the sequencer
+gives it. The history bench stages the commit bound, ``commit_forgotten`` and the
+freeze through three registers to the four histories, reads every ring through the
+host port and compares it with the events it sent. The merge bench drives four
+``trace_filter`` instances from port core streams and compares everything the merge
+sends, markers included. Its stand-in raises the capture end six core cycles after the
+release of the end cycle, except in ``ended``, where the end comes one core cycle after
+``released_forgotten`` as the capture unit raises it. Neither bench models admission,
+deadlines or trigger edges, and the restart is not run at the top level here.
+
+The merge opens a new count 17 to 32 core cycles after ``released_forgotten`` rises. A
+capture end at the forgetting must reach it before then, or it is taken for a cycle of
+the new count: the loss records of the end cycle then leave and the trace runs on. At
+the top level the end comes one core cycle after the flag. In the probe the end was
+handled at every phase when it came 16 core cycles late, and was missed at phases 3 and
+4 from 17 and at every phase from 24. The merge also takes a port that is live and has
+no loss into the new count only once it has used the first release, so a record of the
+new count from such a port that reaches the merge sooner would sort with the old count.
+A restarted count always brings a link loss, so ``live`` starts port 3's new count 40
+core cycles after the first release. On commit 2dfbfc9, with the machine at a load of
+about 14, ``make -C tb/unit/history restart planted`` took 1 min 40 s from an empty
+build folder and ``make -C tb/unit/trace merge-count`` 1 min 25 s, both run alone.
 
 **Queue bound and stop time.** The bound of the Sequencer design notes, section
 Queues and release, assumes that a summary waits in its queue from its stamp until it
