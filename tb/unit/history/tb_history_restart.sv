@@ -544,8 +544,8 @@ module tb_history_restart;
 
   localparam logic [CYCLE_W-1:0] BREAK_NEW = 40'h1D14;
 
-  // Every port loses its link with its last good cycle last_good[p] after old_cycles cycles,
-  // and comes back gap[p] core cycles after the forgetting, or when the bench opens its gate.
+  // Every port loses its link with last good cycle last_good[p] after old_cycles cycles, and
+  // waits at a gate until the bench lets it go on with the new count.
   logic [CYCLE_W-1:0] last_good [PORTS];
 
   task automatic build(input int old_cycles, input logic [CYCLE_W-1:0] new_last);

@@ -619,7 +619,7 @@ module tb_merge_count;
   endtask
 
   // restart: a restart command while the sequencer has forgotten, with old records still
-  // queued; after its marker only the new count, all of it up to the capture end
+  // queued; after its marker only the new count after the floor, up to the capture end
   task automatic run_restart();
     int               restart_at;
     int               from;
@@ -804,7 +804,7 @@ module tb_merge_count;
   endtask
 
   // live: port 3 keeps its link and has no loss, and the sequencer holds it out; it sends
-  // the old count with the others and the new count from the first release of it
+  // the old count with the others, and the new count once it has been released
   task automatic run_live();
     admitted = 4'b0111;
     build(4'b0111, 0, 5);
