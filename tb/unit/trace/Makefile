@@ -18,11 +18,11 @@ CASE_NAMES := oversubscribed skewed filters drain
 .PHONY: all fifo onehot depth verilator icarus dq7-late wrong drain-wrong losses losses-wrong loss-order loss-order-wrong readout dense rate sdram-reset sdram-reset-phase sdram-reset-refresh core-reset merge merge-wrong merge-stop cases ooc place clean \
         stop-ended stop-ended-wrong restart-end restart-end-wrong restart-running restart-running-wrong \
         restart-stop restart-stop-wrong restart-partial restart-partial-wrong loss-held loss-held-short \
-        loss-held-short-wrong merge-restart
+        loss-held-short-wrong merge-restart merge-count merge-count-twice-backlog
 all: fifo onehot depth verilator icarus dq7-late wrong drain-wrong losses losses-wrong loss-order loss-order-wrong readout dense rate sdram-reset sdram-reset-phase sdram-reset-refresh core-reset merge merge-wrong merge-stop \
      stop-ended stop-ended-wrong restart-end restart-end-wrong restart-running restart-running-wrong \
      restart-stop restart-stop-wrong restart-partial restart-partial-wrong loss-held loss-held-short loss-held-short-wrong \
-     merge-restart
+     merge-restart merge-count
 
 # full ring, and a ring of 2,048 records that the oversubscribed case wraps
 $(BUILD)/vl_full/tb_trace: $(RTL) $(TB)
@@ -529,7 +529,7 @@ merge-restart:
 	$(call RESTART_RUN,no_cancel,rsr,no_cancel)
 	grep -m 1 "^FAIL rsr restart, stop, restart: running 0" $(RESTART)/no_cancel.log
 	! grep -q "^RESULT: PASS" $(RESTART)/no_cancel.log
-	$(call RESTART_COPY,settled_leaves,"s/        limit     <= usable_before;/        limit     <= settled ? usable : usable_before;/")
+	$(call RESTART_COPY,settled_leaves,"s/limit     <= usable_before;/limit     <= settled ? usable : usable_before;/")
 	$(call RESTART_RUN,settled_leaves,held_loss,settled_leaves)
 	grep -m 1 "^FAIL held_loss run-on, loss at +400: loss record out of order" $(RESTART)/settled_leaves.log
 	! grep -q "^RESULT: PASS" $(RESTART)/settled_leaves.log
@@ -553,7 +553,7 @@ merge-restart:
 	$(call RESTART_RUN,stop_dropped,rsr,stop_dropped)
 	grep -m 1 "^FAIL rsr restart, stop: running 1" $(RESTART)/stop_dropped.log
 	! grep -q "^RESULT: PASS" $(RESTART)/stop_dropped.log
-	$(call RESTART_COPY,loss_at_end,"s/limit_is_end \&\& !limit_all \&\& port_tag/1'b0 \&\& !limit_all \&\& port_tag/")
+	$(call RESTART_COPY,loss_at_end,"s/\(!.\)limit_is_end \&\& !limit_all/\11'b0 \&\& !limit_all/")
 	$(call RESTART_RUN,loss_at_end,held_loss,loss_at_end)
 	grep -m 1 "^FAIL held_loss end, .* past the capture end" $(RESTART)/loss_at_end.log
 	grep -m 1 "^FAIL held_loss stop, .* past the draining stop's end" $(RESTART)/loss_at_end.log
@@ -562,3 +562,92 @@ merge-restart:
 	$(call RESTART_RUN,no_floor,backlog,no_floor)
 	grep -m 1 "^FAIL backlog: .* at or before the floor" $(RESTART)/no_floor.log
 	! grep -q "^RESULT: PASS" $(RESTART)/no_floor.log
+
+# Four filters and the merge through a restart of the whole prototype: every port's link
+# lost at the same last good cycle, the sequencer's released cycle forgotten and the count
+# back far below it (tb_merge_count.sv), in Verilator and in Icarus at four phases of the
+# merge's sampling of the released cycle. whole and backlog expect
+# the old count, the four loss records and the new count up to a capture end in it, the
+# second with the crossing stalled until after the first release of the new count and a
+# forgetting shorter than a sample period. restart sends a restart command while forgotten
+# with old records still queued; latch releases the stop latch while forgotten, and
+# latch_new after the new count's first release with the release held; live keeps port 3
+# live, held out and without a loss. ended has the capture end at the last released cycle
+# reach the merge 1 core cycle after released_forgotten, as the capture unit gives it, and
+# 16 cycles after, at all 16 phases: the old count without the loss records. Its twin
+# raises the end 24 cycles after, once the merge has opened the new count, and must fail.
+# twice restarts the count twice, at 0x1BA7 and then at 0x0100. restart also runs with the
+# ports back at once, so new records are queued when the command comes 40 or 46 core cycles
+# after the forgetting; the floor is the released cycle when the merge takes the restart
+# (the end of the old count, or 0x1BA7 when the stalled crossing holds the restart marker
+# past the first release). The copies keep the merge's old behaviour (no count
+# at all), never move a live port with no loss to the new count, take the restart floor in
+# the new count, or move every port to the new count at once; each must fail on its line.
+COUNT := $(BUILD)/merge_count
+COUNT_MODES := whole backlog restart latch latch_new live ended twice
+COUNT_SOURCES := $(REPO)/rtl/pkg/pod_pkg.sv $(REPO)/rtl/trace/trace_filter.sv
+COUNT_RUN = vvp -n $(COUNT)/$(1) +mode=$(2) > $(COUNT)/$(3).log 2>&1 || true
+COUNT_COPY = sed $(2) $(REPO)/rtl/trace/trace_merge.sv > $(COUNT)/$(1).sv && \
+  ! cmp -s $(COUNT)/$(1).sv $(REPO)/rtl/trace/trace_merge.sv && \
+  iverilog -g2012 -o $(COUNT)/$(1) $(COUNT_SOURCES) $(COUNT)/$(1).sv tb_merge_count.sv 2> $(COUNT)/$(1).build.log
+
+# Verilator unrolls and inlines the bench's loops into one 39 MB function by default, which
+# takes minutes to compile; with --unroll-count 1 it builds in seconds.
+$(COUNT)/vl/tb_merge_count: $(COUNT_SOURCES) $(REPO)/rtl/trace/trace_merge.sv tb_merge_count.sv
+	@mkdir -p $(dir $@)
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  --unroll-count 1 --top-module tb_merge_count -Mdir $(dir $@) -o tb_merge_count \
+	  $(COUNT_SOURCES) $(REPO)/rtl/trace/trace_merge.sv tb_merge_count.sv > $(COUNT)/build_vl.log 2>&1
+
+merge-count: $(COUNT)/vl/tb_merge_count
+	@mkdir -p $(COUNT)
+	iverilog -g2012 -o $(COUNT)/good $(COUNT_SOURCES) $(REPO)/rtl/trace/trace_merge.sv tb_merge_count.sv \
+	  2> $(COUNT)/good.build.log
+	for run in $(COUNT_MODES); do \
+	  $(COUNT)/vl/tb_merge_count +mode=$$run > $(COUNT)/vl_$$run.log 2>&1 || true; \
+	  for phase in 0 4 8 12; do \
+	    vvp -n $(COUNT)/good +mode=$$run +phase=$$phase > $(COUNT)/$${run}_$$phase.log 2>&1 || true; done; done
+	for phase in 0 4 8 12; do \
+	  vvp -n $(COUNT)/good +mode=restart +gap=0 +restart_after=40 +phase=$$phase > $(COUNT)/queued_$$phase.log 2>&1 || true; \
+	  vvp -n $(COUNT)/good +mode=restart +gap=0 +restart_after=46 +phase=$$phase > $(COUNT)/queued_late_$$phase.log 2>&1 || true; done
+	for phase in 1 2 3 5 6 7 9 10 11 13 14 15; do \
+	  vvp -n $(COUNT)/good +mode=ended +phase=$$phase > $(COUNT)/ended_$$phase.log 2>&1 || true; done
+	for phase in 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15; do \
+	  vvp -n $(COUNT)/good +mode=ended +phase=$$phase +end_delay=16 > $(COUNT)/ended_late_$$phase.log 2>&1 || true; done
+	@grep -hE "^(whole|backlog|restart|latch|live|ended|twice|FAIL)" $(foreach m,$(COUNT_MODES),$(COUNT)/$(m)_0.log)
+	for log in $(COUNT)/vl_*.log $(COUNT)/*_[0-9].log $(COUNT)/*_[0-9][0-9].log; do \
+	  grep -q "^RESULT: PASS" $$log || { echo "merge-count: $$log failed"; exit 1; }; done
+	$(call COUNT_COPY,no_count,"/input/!s/released_forgotten\b/1'b0/g")
+	$(call COUNT_RUN,no_count,whole,no_count)
+	grep -m 1 -E "^FAIL whole: [0-9]+ of the 225 records of the old count left before the new count's first release" $(COUNT)/no_count.log
+	! grep -q "^RESULT: PASS" $(COUNT)/no_count.log
+	$(call COUNT_COPY,live_kept,"s/(count_released \&\& !loss_open\[p\] \&\& !loss_held)/1'b0/")
+	$(call COUNT_RUN,live_kept,live,live_kept)
+	grep -m 1 "^FAIL live: item 227 is the record of port 3, cycle 0000001baf" $(COUNT)/live_kept.log
+	! grep -q "^RESULT: PASS" $(COUNT)/live_kept.log
+	$(call COUNT_COPY,floor_new,"s/floor_tag       <= released_forgotten \&\& usable_forgotten ? !count_now : count_now;/floor_tag       <= count_now;/")
+	$(call COUNT_RUN,floor_new,restart,floor_new)
+	grep -m 1 "^FAIL restart, after the restart marker: item 0 is the stop marker, expected the record of port 0, cycle 0000001ba7" $(COUNT)/floor_new.log
+	! grep -q "^RESULT: PASS" $(COUNT)/floor_new.log
+	$(call COUNT_COPY,tag_at_once,"s/(take\[p\] \&\& loss_held \&\& !loss_open\[p\]) ||/1'b1 ||/")
+	$(call COUNT_RUN,tag_at_once,backlog,tag_at_once)
+	grep -m 1 "^FAIL backlog: item 134 is the stop marker, expected the record of port 1, cycle 3ab2bafee2" $(COUNT)/tag_at_once.log
+	! grep -q "^RESULT: PASS" $(COUNT)/tag_at_once.log
+	$(call COUNT_RUN,good,ended +end_delay=24,ended_too_late)
+	grep -m 1 "^FAIL ended: item 219 is the loss record of port 0, cycle 3ab2bafef7" $(COUNT)/ended_too_late.log
+	! grep -q "^RESULT: PASS" $(COUNT)/ended_too_late.log
+
+# Two restarts of the whole prototype with the crossing stalled from before the first
+# losses until after the first release of the third count, so records of all three counts
+# wait in the port FIFOs at once. Every record of a count must leave before every record of
+# the next. It fails on this merge, whose one-bit count tag gives the first and the third
+# count the same tag: the records of the first are then taken for records of the third with
+# cycles past its capture end, and the capture ends without them. It stays outside all
+# until the merge keeps three counts apart.
+merge-count-twice-backlog:
+	@mkdir -p $(COUNT)
+	iverilog -g2012 -o $(COUNT)/good $(COUNT_SOURCES) $(REPO)/rtl/trace/trace_merge.sv tb_merge_count.sv \
+	  2> $(COUNT)/good.build.log
+	$(call COUNT_RUN,good,twice_backlog,twice_backlog)
+	@grep -E "^(FAIL|twice)" $(COUNT)/twice_backlog.log
+	grep -q "^RESULT: PASS" $(COUNT)/twice_backlog.log
