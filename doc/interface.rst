@@ -672,9 +672,10 @@ cycle and earlier are dropped, also those still on their way, so the new ring ho
 only cycles run after the restart. The same holds for the new capture that a release
 of the stop latch starts. After a restart of the whole prototype, the records of the old
 count, each port's loss record included, come before every record of the restarted
-count, whatever the cycle numbers. A trace restart or a release of the stop latch before
-the first release of the new count drops every record of the old count, so that capture
-starts with the first restarted cycle. The host reads block space 9 when ``TRACE_STATUS`` shows the trace stopped;
+count, whatever the cycle numbers. A trace restart or a release of the stop latch that
+the merge takes before the first release of the new count drops every record of the old
+count, so that capture starts with the first restarted cycle. One that it takes after
+that release starts after the released cycle, as above. The host reads block space 9 when ``TRACE_STATUS`` shows the trace stopped;
 while it runs, reads return zeros. A restart may follow any partial read of the ring.
 
 Prototype pins

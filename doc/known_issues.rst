@@ -369,6 +369,15 @@ Failing tests
        1 + ceil((170 - 30) / 100) = 3 cycles early, inside the 2 to 5 of Sequencer
        and stop. ``trigger_window`` checks the stamp against that window and passes.
        The test stays in the list as a miss of the requirement
+   * - trace unit ``twice_backlog`` (``make -C tb/unit/trace merge-count-twice-backlog``,
+       outside ``all``)
+     - two restarts of the whole prototype in a row with the merge's output stalled
+       from before the first losses until the third count is released, so records of
+       three counts are queued at once. The one-bit count tag reads the first count's
+       records as the third's, far past the capture end, and they are lost: ``FAIL
+       twice_backlog: item 132 is the stop marker, expected the record of port 1, cycle
+       3ab2bafede``, at every sampling phase tried. Outside ``all`` because it fails;
+       real traffic needs two restarts within about 55 µs with the SDRAM side stalled
 
 Design weaknesses
 -----------------
@@ -501,21 +510,19 @@ Design weaknesses
        deadline. No test releases ``X + 1`` by deadline during a drain (the trace unit
        bench has no deadline, and the top-level drains finish first), and a port that
        was already late is not covered by the argument
-   * - the trace and the histories after a restart of the whole prototype
-     - seen in a probe copy of the top-level test ``restart_all`` that read the capture,
-       port 0's history and the trace ring at each stop (the probe is not committed,
-       and no committed test checks these). The capture of the first breakpoint after
-       the restart ends at its restarted count (``CAPTURE_END`` 0x1c5), but the ring
-       (237 records) and port 0's frozen history both end at 0x1281, before the
-       restart, without the four loss entries at 0x1286 or any event with a restarted
-       count, the breakpoint's own beat included. After the stop latch is released no
-       record reaches the SDRAM (``TRACE_STORED`` 0 at a host stop 20 µs after the
-       run, port 0's trace FIFO full at 515 places). The histories take restarted
-       counts again after that release. The likely cause, not confirmed in the RTL,
-       is that the merge's limit, its restart floor and the capture end still compare
-       against cycles from before the restart, so each port's loss record of 0x1286
-       waits at its FIFO head until the new count passes it. The sequencer itself
-       restarts in order (``restart_all``, ``tb_seq_restart``)
+   * - two restarts of the whole prototype within one trace drain
+     - the merge tags cycles with a one-bit count (Trace design notes, Restart of the
+       whole prototype), so records of three counts queued at once read the first as
+       the third. That needs a second restart before the FIFOs have drained the first,
+       at most 4 x 512 records at one every second core cycle (55 µs), with the SDRAM
+       side stalled. The merge bench's ``twice_backlog`` fails on it (Failing tests)
+   * - a port whose link stays up while every admitted port goes
+     - by reasoning, not run: a port that is live but not admitted (held out, or still
+       waiting for admission) keeps the older count tag in the merge until the new
+       count's first release, and while the usable cycle is the end of the older count
+       its records leave as they reach the head register rather than in cycle order
+       with the other ports'. In a restart of the whole prototype every link drops, so
+       this is only seen when the admitted ports lose their links without a restart
    * - admitted ports whose counts differ by more than a few cycles
      - by reasoning, not run: the window admits a port within 64 cycles of the newest,
        but a port more than about 4 cycles behind at 5 MHz (the 960 ns deadline) makes

@@ -334,7 +334,10 @@ older-count end, which the new count has passed, so its records leave up to the 
 the loss records of the end cycle stay out as usual. The third rule for the port tag
 keeps a port whose link stayed up, for example one held out of the sequencer, from
 holding the older tag for good. Its records then sort as the current count, which they
-are. The capture end compare against the usable cycle is registered a stage ahead of the
+are. The capture end takes ``count_now`` when it rises, so a capture that ends at the
+forgetting must reach the merge within 16 core cycles of ``released_forgotten``; it
+arrives one cycle after it (the ``ended`` case of the merge bench and its twin, which
+delays it by 24 cycles and fails). The capture end compare against the usable cycle is registered a stage ahead of the
 limit, and the limit uses it only once the end cycle has stood for a cycle.
 
 SDRAM controller
