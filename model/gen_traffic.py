@@ -10,8 +10,9 @@ import sys
 from podmodel import registers as reg
 from podmodel.matchers import FIXED, INCR, WRAP
 from podmodel.frames import Record
+from podmodel.history import KIND_LOSS
 from podmodel.pod import predict
-from podmodel.scenario import Scenario, expected_text, write_scenario
+from podmodel.scenario import Scenario, expected_text, history_text, write_scenario
 from podmodel.tracker import EV_NONE
 from podmodel.traffic import PortTraffic, Txn, check_axi, random_request
 from run_model import REPO, write_results
@@ -2956,6 +2957,117 @@ def user_random(builder):
     return check
 
 
+# restart of the whole prototype
+
+RESTART_GONE = 0x3A_B2BA_FEF8     # first cycle that no transmitter sends
+RESTART_FIRST = RESTART_GONE - 180
+RESTART_RELOAD = 2                # cycles the transmitters drop while they reload
+RESTART_HOLD = 4                  # the testbench's +stop_hold after the first breakpoint
+RESTART_KEPT = 0x15               # B, AW and AR
+RESTART_RATE = 8
+
+
+def restart_requests(builder, start, end):
+    """AW and AR each with probability 0.1 a cycle, 1 to 4 beats, random completion
+    order."""
+    for port in range(4):
+        engine = builder.engines[port]
+        rng = engine.rng
+        for cycle in range(start, end):
+            for write in (True, False):
+                if rng.random() >= 0.1:
+                    continue
+                txn = random_request(rng, write, rng.randrange(16), port_base(port), 0x10_0000,
+                                     beats=rng.randint(1, 4), size=rng.choice((3, 3, 2)),
+                                     unaligned=0.1)
+                txn.issue_at = cycle
+                txn.latency = rng.randint(2, 30)
+                engine.add(txn)
+
+
+def whole_restart(builder, breakpoints, last):
+    """Traffic on every port, with every prototype FPGA reset at RESTART_GONE in
+    mid-traffic: the open transactions are abandoned, and after the reload new ones
+    start from an idle bus. The prototype trigger bit of port 0 marks each breakpoint,
+    and the sequencer is armed again at the hold after the first one. The testbench
+    sends the restarted cycles with a count of their own."""
+    first = builder.first
+    back = RESTART_GONE + RESTART_RELOAD
+    restart_requests(builder, first + 100, RESTART_GONE)
+    for engine in builder.engines:
+        engine.run(RESTART_GONE - 1)
+        engine.skip_to(back)
+        engine.abandon()
+    restart_requests(builder, back, breakpoints[-1])
+    builder.scenario.resets = [(port, RESTART_GONE, back - 1) for port in range(4)]
+
+    pairs = [(reg.SETTLE, 8), (reg.POST_COUNT, 2)]
+    for port in range(4):
+        pairs += [(reg.port_address(port, reg.TRACE_FILTER), RESTART_KEPT),
+                  (reg.port_address(port, reg.TRACE_BUDGET), RESTART_RATE)]
+    builder.start(pairs)
+    builder.arm(first, [(reg.PROTOTYPE_TRIGGER, 1, 0)])
+    builder.arm(breakpoints[0] + RESTART_HOLD + 1, [(reg.PROTOTYPE_TRIGGER, 1, 0)])
+    for cycle in breakpoints:
+        builder.edit(0, cycle, trigger=1)
+
+    # The abandoned writes leave W beats owed, which check_axi would give to the
+    # first writes after the reload, so each side of the reset is checked alone.
+    builder.faulty.update(range(4))
+    scenario = builder.build(last)
+    for port in range(4):
+        for start, end in ((first, RESTART_GONE - 1), (back, last)):
+            faults = check_axi(scenario.records[port], start, end)
+            expect(not faults, f"{builder.name}: port {port}: " + "; ".join(faults[:5]))
+
+    def check(results, pod):
+        breaks(results, breakpoints)
+        expect(not any(results["trace_dropped"]), f"trace drops {results['trace_dropped']}")
+        records = [int(record, 16) for record in results["trace"]]
+        losses = [record for record in records if record & 7 == KIND_LOSS]
+        for port in range(4):
+            expect(any(record >> 3 & 3 == port and record & 7 != KIND_LOSS for record in records),
+                   f"port {port} keeps no record in the first capture")
+        return records, losses
+    return check
+
+
+def restart_capture(builder):
+    """A restart of the whole prototype ahead of two breakpoints on the prototype
+    trigger bit: the first capture holds the old count, the losses and the restarted
+    cycles, and the release after it starts a capture of the restarted count alone."""
+    back = RESTART_GONE + RESTART_RELOAD
+    breakpoints = [back + 90, back + 135]
+    check = whole_restart(builder, breakpoints, breakpoints[1] + 30)
+
+    def captures(results, pod):
+        records, losses = check(results, pod)
+        expect(len(losses) == 4, f"{len(losses)} loss records in the first capture")
+        for port in range(4):
+            mine = [record for record in records if record >> 3 & 3 == port and record & 7 != KIND_LOSS]
+            expect(any(record_cycle(record) < RESTART_GONE for record in mine)
+                   and any(record_cycle(record) >= back for record in mine),
+                   f"port {port} keeps no record of the old count or none of the restarted one")
+    captures.later = {"release": breakpoints[0] + RESTART_HOLD + 1, "trace_restart": back - 1}
+    return captures
+
+
+def restart_release(builder):
+    """The same restart with a breakpoint before it, whose stop latch the host releases
+    while every port is gone, and one after it."""
+    back = RESTART_GONE + RESTART_RELOAD
+    breakpoints = [RESTART_GONE - RESTART_HOLD - 1, back + 90]
+    check = whole_restart(builder, breakpoints, breakpoints[1] + 30)
+
+    def captures(results, pod):
+        records, losses = check(results, pod)
+        expect(not losses, "loss records in a capture that ends before the restart")
+        expect(max(len(entries) for entries in results["history"]) < 2048 - 400,
+               "a history wraps, so the second capture would not keep the first one's entries")
+    captures.later = {"release": back - 1}
+    return captures
+
+
 # resumes with a write deficit
 
 RESUME_SETTLE = 8
@@ -3081,6 +3193,8 @@ SCENARIOS = {
     "resume_deficit": (resume_deficit, 53, FIRST),
     "resume_deficit_late": (resume_deficit_late, 54, FIRST),
     "resume_balanced": (resume_balanced, 55, FIRST),
+    "restart_capture": (restart_capture, 68, RESTART_FIRST),
+    "restart_release": (restart_release, 69, RESTART_FIRST),
 }
 
 # Wrong expectations that the model itself writes: the scenario's traffic predicted
@@ -3104,7 +3218,24 @@ def generate(name, seed, out):
     command = f"model/gen_traffic.py {name} --seed {seed}"
     write_scenario(folder, builder.scenario, "generated by " + command)
     write_results(folder, results)
+    for prefix, cycle in getattr(check, "later", {}).items():
+        later_capture(builder, folder, prefix, cycle, command)
     return results
+
+
+def later_capture(builder, folder, prefix, cycle, command):
+    """Expected results of a capture that the testbench starts itself, by a release
+    of the stop latch or a trace restart: the model takes a trace restart written at
+    `cycle` in its place, which starts a capture after the same released cycle."""
+    settings = sorted(builder.scenario.settings + [(cycle, reg.CONTROL, reg.RESTART_TRACE)],
+                      key=lambda item: item[0])
+    results, _ = predict(dataclasses.replace(builder.scenario, settings=settings))
+    header = (f"generated by {command}: the capture started by the testbench after cycle "
+              f"{cycle - 1:#x}")
+    with open(os.path.join(folder, f"{prefix}_expected.txt"), "w") as handle:
+        handle.write(expected_text(results, header))
+    with open(os.path.join(folder, f"{prefix}_history.txt"), "w") as handle:
+        handle.write(history_text(results, header))
 
 
 def generate_twin(name, out):

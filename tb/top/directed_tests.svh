@@ -13,7 +13,8 @@
 
   // a directed test that runs the whole scenario but checks only what it names
   function automatic bit directed_checks_only();
-    return directed == "restart_hold" || directed == "restart_live" || directed == "restart_all";
+    return directed == "restart_hold" || directed == "restart_live" || directed == "restart_all"
+           || directed == "restart_capture";
   endfunction
 
   function automatic bit directed_keeps_stop();
@@ -133,7 +134,7 @@
     check(first_break_cycle > first_cycle + 20, "scenario has a breakpoint for the directed test");
     check(directed_port != first_break_port || directed == "relock_stopped"
           || directed == "relock_slow" || directed == "usb_reset" || directed == "core_reset"
-          || directed == "core_reset_stopped" || directed == "restart_all",
+          || directed == "core_reset_stopped" || directed == "restart_all" || directed == "restart_capture",
           "directed port differs from the breakpoint's port");
 
     // The port stops sending records, or its lanes die, a few cycles before the
@@ -151,6 +152,7 @@
 
     if (directed == "restart_hold") restart_hold_start();
     if (directed == "restart_all") restart_all_start();
+    if (directed == "restart_capture") restart_capture_start();
 
     // The port's FPGA restarts its cycle count 60 cycles before the breakpoint. Its
     // link is down for 50 cycles, and at 10 MHz the count frames of all 512 ID pairs
@@ -330,6 +332,7 @@
 
     if (directed == "restart_hold") restart_hold_pause(cycle);
     if (directed == "restart_all") restart_all_pause(cycle);
+    if (directed == "restart_capture") restart_capture_pause(cycle);
     if (directed == "restart_count" || directed == "restart_live") restart_count_pause(cycle);
 
     // The USB clock stops while traffic flows; a read sent meanwhile waits in the
@@ -391,6 +394,8 @@
     if (directed == "restart_live") restart_live_finish();
 
     if (directed == "restart_all") restart_all_finish();
+
+    if (directed == "restart_capture") restart_capture_finish();
 
     if (directed == "silent" || directed == "dead_lanes" || directed == "restart_count") begin
       check_first_break();

@@ -94,6 +94,10 @@
   // a new capture. The last cycle the prototype ran is taken once it has stopped.
   task automatic stop_seen();
     realtime start = $realtime;
+    if (directed == "restart_capture") begin
+      restart_capture_stop();
+      return;
+    end
     if (!readout_done && readout_applies()) begin
       while (stop_ack !== 1'b1 && $realtime - start < 5000.0) #50;
       stopped_after = longint'(proto_cycle) - 1;

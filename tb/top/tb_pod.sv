@@ -143,6 +143,9 @@ module tb_pod;
   longint restore_through[4];
   bit     loaded = 0;
 
+  // set when a directed test drives the transmitters through the scenario's resets
+  bit     resets_directed = 0;
+
   genvar p;
   for (p = 0; p < 4; p++) begin : transmitter
     link_tx #(.PORT(p), .PPM(port_ppm(p)), .DRIFT_PPM(20.0), .DRIFT_PERIOD_NS(37000.0 + 6000.0 * p),
@@ -159,7 +162,7 @@ module tb_pod;
       restore_through[p] = -1;
       wait (loaded);
       for (int i = 0; i < event_kind.size(); i++) begin
-        done.push_back(event_port[i] != p || event_kind[i] == 2);
+        done.push_back(event_port[i] != p || event_kind[i] == 2 || (event_kind[i] == 1 && resets_directed));
         if (event_port[i] == p && event_kind[i] == 2)
           tx.corrupt_record(event_first[i], event_word[i], event_bit[i]);
       end
@@ -346,7 +349,8 @@ module tb_pod;
     end
   endtask
 
-  task automatic wait_released(longint cycle);
+  task automatic wait_released(longint global_cycle);
+    longint cycle = restarted(global_cycle);
     longint released;
     realtime start = $realtime;
     read_released(released);
@@ -725,6 +729,7 @@ module tb_pod;
   `include "resume_tests.svh"
   `include "trace_stop_tests.svh"
   `include "restart_all_tests.svh"
+  `include "restart_capture_tests.svh"
 `ifdef HOST_BRIDGE
   `include "host_bridge.svh"
 `endif
@@ -781,6 +786,7 @@ module tb_pod;
     if (!$value$plusargs("history=%s", history_path)) history_path = {folder, "/history.txt"};
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("directed=%s", directed));
+    resets_directed = directed == "restart_capture";
     void'($value$plusargs("directed_port=%d", directed_port));
     trigger_live = $test$plusargs("trigger_live");
     trigger_window = $test$plusargs("trigger_window");
