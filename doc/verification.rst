@@ -514,6 +514,53 @@ wrong expectation, and that run passes only by failing on the line it names.
        the end`` and ``LATE_COUNT`` up by 1,679
      - R2, S6
      - pass on the RTL of ce63f6f in 21 to 25 s, and the twin fails on its line
+   * - ``restart_capture``
+     - ``restart_capture``, ``+directed=restart_capture +stop_hold=4
+       +restart_count=1ba7``. At 10 MHz with B, AW and AR kept on every port at 8
+       sixteenths, every FPGA resets after 0x3ab2bafef7 with transactions open, and
+       once all four ports are back (``PORT_STATUS`` 0x21) the cycles from
+       0x3ab2bafefa go out counted from 0x1ba7. Breakpoints on port 0's prototype
+       trigger bit at 0x1c01 and 0x1c2e, ``POST_COUNT`` 2, the stop latch released
+       at 0x1c05
+     - history and trace carry on through a restart of the whole prototype: the old
+       count, each port's loss and the restarted cycles in that order, and a capture
+       after the release of the cycles after the released one
+     - at both capture ends ``CAPTURE_END``, ``TRACE_STORED``, the whole trace ring,
+       every port's ``HISTORY_STATUS`` and frozen ring against the model's results
+       with every cycle from 0x3ab2bafefa on moved to the restarted count, and
+       ``HISTORY_OVERFLOWS`` zero; ``RELEASED`` 0x3ab2bafef7 once every port has gone;
+       both breakpoints in the log with their restarted counts and a loss at
+       0x3ab2bafef7 for every port. The ``_wrong`` twin expects the first loss record
+       one place early and must fail on ``differs  trace record 000063``. On the RTL
+       of 506d795 the first ring held 99 of 206 records and the second none, and
+       ``HISTORY_OVERFLOWS`` read 24 and 3 on ports 0 and 2
+     - R5, R8, S6
+     - pass on the RTL of 394d0be in 56 to 80 s, and the twin fails on its line
+   * - ``restart_capture_trace``
+     - as ``restart_capture``, with ``+restart_trace_gone``: the host restarts the
+       trace once every port has gone and before the clocks return
+     - a trace restart before the first release of the new count drops every record of
+       the old count
+     - as ``restart_capture``, with a first ring of the restarted cycles alone (100
+       records) and ``TRACE_STATUS`` 0x3 with ``TRACE_STORED`` 0 after the restart. The
+       ``_wrong`` twin expects the four loss records at the head of that ring and must
+       fail on ``differs  trace record 000000``. On 506d795 the first ring was empty
+     - R5, R8, S6
+     - pass on the RTL of 394d0be in 54 to 77 s, and the twin fails on its line
+   * - ``restart_release``
+     - ``restart_release`` with the options of ``restart_capture``: the first
+       breakpoint at 0x3ab2bafef3 ends its capture at 0x3ab2bafef5, the prototype is
+       held after 0x3ab2bafef7, and the host releases the stop latch once every port
+       has gone, before the clocks return. The second breakpoint is at 0x1c01
+     - a release of the stop latch while every port is gone starts a capture of the
+       restarted count alone, with neither loss entries nor loss records
+     - both captures as in ``restart_capture``, and ``TRACE_STATUS`` 0x3 with
+       ``TRACE_STORED`` 0 after the release. The ``_wrong`` twin expects port 0's
+       loss entry after the entries of the first capture and must fail on
+       ``FAIL: port 0 history holds 157 entries, expected 158``. On 506d795 the second
+       ring was empty (``TRACE_STORED 0, expected 106``)
+     - R5, R8, S6
+     - pass on the RTL of 394d0be in 43 to 55 s, and the twin fails on its line
    * - ``admit_in_step``
      - ``admit_in_step`` at 5 MHz, ``+links_in_step`` with equal skews (every
        transmitter on port 0's clock offset and drift, all powered up together so the
@@ -2141,14 +2188,16 @@ CI and release runs
        expectation, the edited history and WR# lowered with OE# low, and the
        four-state run against the stand-in pod, clean and with an unknown output
    * - ``make -C tb/top smoke``
-     - ``reorder``, ``link_events``, ``saturate_stalls``, ``negative`` and
-       ``restart_all`` against the RTL, two at a time, with drifting transmitter
-       clocks on every run. The smoke list reads its captures with
+     - ``reorder``, ``link_events``, ``saturate_stalls``, ``negative``,
+       ``restart_all`` and ``restart_capture`` against the RTL, two at a time, with
+       drifting transmitter clocks on every run. The smoke list reads its captures with
        ``+readout_stalls=0``, because ``saturate_stalls`` reads four wrapped history
        rings (40,960 words) and took 458 s with the USB FIFO stalling 30 % of the time
        through the readout, and 166 s without. The list took 2.8 minutes with three
        jobs, and with ``restart_all`` added 3.0 minutes with four jobs on the RTL of
-       ce63f6f; the full list reads with the stalls
+       ce63f6f. ``restart_capture`` took 56 s alone with ``+readout_stalls=0`` on the
+       RTL of 394d0be, and the list with it was not timed; the full list reads with
+       the stalls
    * - ``make -C tb/top four-state``
      - Icarus, ``reorder`` with ``+four_state``: reset, register access and 40 cycles
        of traffic with the X check, and the FT232H strobes from time 0
