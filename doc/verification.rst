@@ -535,7 +535,8 @@ wrong expectation, and that run passes only by failing on the line it names.
        of 506d795 the first ring held 99 of 206 records and the second none, and
        ``HISTORY_OVERFLOWS`` read 24 and 3 on ports 0 and 2
      - R5, R8, S6
-     - pass on the RTL of 394d0be in 56 to 80 s, and the twin fails on its line
+     - pass on the RTL of 394d0be in 56 s alone and up to 143 s with eight runs at once,
+       and the twin fails on its line
    * - ``restart_capture_trace``
      - as ``restart_capture``, with ``+restart_trace_gone``: the host restarts the
        trace once every port has gone and before the clocks return
@@ -546,7 +547,7 @@ wrong expectation, and that run passes only by failing on the line it names.
        ``_wrong`` twin expects the four loss records at the head of that ring and must
        fail on ``differs  trace record 000000``. On 506d795 the first ring was empty
      - R5, R8, S6
-     - pass on the RTL of 394d0be in 54 to 77 s, and the twin fails on its line
+     - pass on the RTL of 394d0be in 54 to 95 s, and the twin fails on its line
    * - ``restart_release``
      - ``restart_release`` with the options of ``restart_capture``: the first
        breakpoint at 0x3ab2bafef3 ends its capture at 0x3ab2bafef5, the prototype is
@@ -560,7 +561,23 @@ wrong expectation, and that run passes only by failing on the line it names.
        ``FAIL: port 0 history holds 157 entries, expected 158``. On 506d795 the second
        ring was empty (``TRACE_STORED 0, expected 106``)
      - R5, R8, S6
-     - pass on the RTL of 394d0be in 43 to 55 s, and the twin fails on its line
+     - pass on the RTL of 394d0be in 43 to 72 s, and the twin fails on its line
+   * - ``restart_forget``
+     - ``restart_forget``, ``+directed=restart_capture +stop_hold=1
+       +restart_count=1ba7 +restart_forget``: the first breakpoint at 0x3ab2bafef6
+       with ``POST_COUNT`` 2, the prototype held after 0x3ab2bafef7 and every FPGA
+       reset there, so the capture still waits for 0x3ab2bafef8 when the last port
+       goes. The second breakpoint is at 0x1c01
+     - a capture waiting for ``c + P`` ends once the sequencer has forgotten its
+       released cycle, at that cycle, and the losses of that cycle stay out
+     - ``CAPTURE_STATUS`` frozen within 13 µs of the hold (the stopped-prototype rule
+       needs 13.7 µs without a record) and ``CAPTURE_END`` 0x3ab2bafef7, then both
+       captures as in ``restart_capture``. The ``_wrong`` twin expects the first
+       capture end one cycle later and must fail on ``FAIL: CAPTURE_END 3ab2bafef7,
+       expected 3ab2bafef8``. On 506d795 the capture froze 14.6 µs after the hold and
+       the second ring was empty
+     - R5, R8, S6
+     - pass on the RTL of 394d0be in 63 to 68 s, and the twin fails on its line
    * - ``admit_in_step``
      - ``admit_in_step`` at 5 MHz, ``+links_in_step`` with equal skews (every
        transmitter on port 0's clock offset and drift, all powered up together so the

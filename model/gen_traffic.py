@@ -2985,7 +2985,7 @@ def restart_requests(builder, start, end):
                 engine.add(txn)
 
 
-def whole_restart(builder, breakpoints, last):
+def whole_restart(builder, breakpoints, last, hold=RESTART_HOLD):
     """Traffic on every port, with every prototype FPGA reset at RESTART_GONE in
     mid-traffic: the open transactions are abandoned, and after the reload new ones
     start from an idle bus. The prototype trigger bit of port 0 marks each breakpoint,
@@ -3007,7 +3007,7 @@ def whole_restart(builder, breakpoints, last):
                   (reg.port_address(port, reg.TRACE_BUDGET), RESTART_RATE)]
     builder.start(pairs)
     builder.arm(first, [(reg.PROTOTYPE_TRIGGER, 1, 0)])
-    builder.arm(breakpoints[0] + RESTART_HOLD + 1, [(reg.PROTOTYPE_TRIGGER, 1, 0)])
+    builder.arm(breakpoints[0] + hold + 1, [(reg.PROTOTYPE_TRIGGER, 1, 0)])
     for cycle in breakpoints:
         builder.edit(0, cycle, trigger=1)
 
@@ -3062,6 +3062,25 @@ def restart_release(builder):
     def captures(results, pod):
         records, losses = check(results, pod)
         expect(not losses, "loss records in a capture that ends before the restart")
+        expect(max(len(entries) for entries in results["history"]) < 2048 - 400,
+               "a history wraps, so the second capture would not keep the first one's entries")
+    captures.later = {"release": back - 1}
+    return captures
+
+
+def restart_forget(builder):
+    """The same restart two cycles after a breakpoint with POST_COUNT 2, the prototype
+    held after it: the last port goes while the capture waits for the cycle that
+    follows, so the capture ends at the last released cycle and the losses stay out."""
+    back = RESTART_GONE + RESTART_RELOAD
+    breakpoints = [RESTART_GONE - 2, back + 90]
+    check = whole_restart(builder, breakpoints, breakpoints[1] + 30, hold=1)
+    builder.scenario.capture_end = RESTART_GONE - 1
+
+    def captures(results, pod):
+        records, losses = check(results, pod)
+        expect(results["capture_end"] == RESTART_GONE - 1, "capture end")
+        expect(not losses, "loss records in a capture that ends at the last released cycle")
         expect(max(len(entries) for entries in results["history"]) < 2048 - 400,
                "a history wraps, so the second capture would not keep the first one's entries")
     captures.later = {"release": back - 1}
@@ -3195,6 +3214,7 @@ SCENARIOS = {
     "resume_balanced": (resume_balanced, 55, FIRST),
     "restart_capture": (restart_capture, 68, RESTART_FIRST),
     "restart_release": (restart_release, 69, RESTART_FIRST),
+    "restart_forget": (restart_forget, 70, RESTART_FIRST),
 }
 
 # Wrong expectations that the model itself writes: the scenario's traffic predicted

@@ -363,9 +363,11 @@ class Pod:
             self.released = released
             if selected is not None:
                 self._breakpoint(released, selected, first_event, cycle)
-                if self.capture.capture_end is None:
+                # the capture line names the end of the first breakpoint's capture only
+                given = scenario.capture_end if self.break_count == 1 else None
+                if given is not None:
                     self._check_capture_end(cycle)
-                self.capture.breakpoint(cycle, self.post_count, scenario.capture_end)
+                self.capture.breakpoint(cycle, self.post_count, given)
             self.capture.end_cycle(cycle)
         self._check_overrides()
 

@@ -12,17 +12,22 @@
 # restart_capture_trace restarts the trace while every port is gone, so its first ring
 # holds restarted cycles alone. restart_release ends its first capture at 0x3ab2bafef5,
 # before the restart, and releases the stop latch while every port is gone.
+# restart_forget breaks at 0x3ab2bafef6 and holds the prototype after 0x3ab2bafef7, so
+# the capture still waits for 0x3ab2bafef8 when the last port goes. It must end then,
+# within 13 us of the hold, at 0x3ab2bafef7, without the losses.
 # The twins expect the first loss record one place early, the four loss records at the
-# head of the trace-restarted ring, and port 0's loss entry in the second capture of
-# restart_release.
-RESTART_CAPTURE := restart_capture restart_capture_trace restart_release
-RESTART_CAPTURE_WRONG := restart_capture_wrong restart_capture_trace_wrong restart_release_wrong
+# head of the trace-restarted ring, port 0's loss entry in the second capture of
+# restart_release, and the first capture end of restart_forget one cycle later.
+RESTART_CAPTURE := restart_capture restart_capture_trace restart_release restart_forget
+RESTART_CAPTURE_WRONG := restart_capture_wrong restart_capture_trace_wrong restart_release_wrong \
+                         restart_forget_wrong
 FULL += $(RESTART_CAPTURE) $(RESTART_CAPTURE_WRONG)
 
 args_restart_capture              := +directed=restart_capture +stop_hold=4 +restart_count=1ba7
 scenario_restart_capture_trace    := restart_capture
 args_restart_capture_trace        := $(args_restart_capture) +restart_trace_gone
 args_restart_release              := $(args_restart_capture)
+args_restart_forget               := +directed=restart_capture +stop_hold=1 +restart_count=1ba7 +restart_forget
 
 scenario_restart_capture_wrong       := restart_capture
 args_restart_capture_wrong           := $(args_restart_capture) +restart_twin=loss_early
@@ -33,6 +38,9 @@ fail_restart_capture_trace_wrong     := differs  trace record 000000
 scenario_restart_release_wrong       := restart_release
 args_restart_release_wrong           := $(args_restart_release) +restart_twin=history_loss
 fail_restart_release_wrong           := FAIL: port 0 history holds 157 entries, expected 158
+scenario_restart_forget_wrong        := restart_forget
+args_restart_forget_wrong            := $(args_restart_forget) +restart_twin=end_late
+fail_restart_forget_wrong            := FAIL: CAPTURE_END 3ab2bafef7, expected 3ab2bafef8
 
 .PHONY: restart-capture-tests
 restart-capture-tests:

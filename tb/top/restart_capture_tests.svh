@@ -9,6 +9,7 @@
   longint restart_count = 'h1BA7;
   bit     restart_trace_gone = 0;
   bit     restart_release_gone = 0;
+  bit     restart_forget = 0;
   string  restart_twin = "";
   int     restart_captures = 0;
   longint restart_breaks[$];
@@ -54,13 +55,14 @@
     void'($value$plusargs("restart_count=%h", restart_count));
     void'($value$plusargs("restart_twin=%s", restart_twin));
     restart_trace_gone = $test$plusargs("restart_trace_gone");
+    restart_forget = $test$plusargs("restart_forget");
     for (int i = 0; i < expected_log.size(); i++) begin
       restart_log_want.push_back(expected_log[i]);
       if (entry_type(expected_log[i]) == 1) restart_breaks.push_back(entry_cycle(expected_log[i]));
     end
     check(restart_breaks.size() == 2 && restart_breaks[1] > restart_back,
           $sformatf("scenario has two breakpoints, the second after the restart (%0d)", restart_breaks.size()));
-    restart_release_gone = restart_breaks.size() > 0 && restart_breaks[0] < restart_gone;
+    restart_release_gone = !restart_forget && restart_breaks.size() > 0 && restart_breaks[0] < restart_gone;
 
     // Each port was seen out of synchronization when it went, so the resume point only
     // waits for all four to come back. The usual wait, port by port, would look for a
@@ -71,7 +73,7 @@
         resume_port.delete(i);
       end
     add_pause(restart_back);
-    if (restart_release_gone)
+    if (restart_release_gone || restart_forget)
       check(stop_hold_cycle == restart_gone,
             $sformatf("+stop_hold holds the prototype at %010h, where every FPGA resets", restart_gone));
     else
@@ -88,6 +90,7 @@
     longint released;
     realtime took;
     for (int port = 0; port < 4; port++) tx_power_down(port);
+    if (restart_forget) restart_forget_end();
     poll(STATUS, 32'h0000_F000, 32'h0, 20000.0, took);
     check(took >= 0.0, "every port leaves the live set once its FPGA resets");
     for (int port = 0; port < 4; port++) begin
@@ -138,6 +141,28 @@
     restart_all_back();
   endtask
 
+  // The capture waits for c + P when the last port goes, and must end then at the last
+  // released cycle. Ended by the stopped prototype instead, it would freeze no sooner
+  // than 1,024 core cycles (13.7 us) after the last record frame, which left after the
+  // prototype was held, so the bound is taken from the hold.
+  task automatic restart_forget_end();
+    bit [31:0] value, low, high;
+    realtime since;
+    realtime start = $realtime;
+    $display("every transmitter stopped %0.1f ns after the prototype was held", start - held_since);
+    do reg_read(CAPTURE_STATUS, value);
+    while (value[1:0] != 2'b10 && $realtime - start < 40000.0);
+    since = $realtime - held_since;
+    $display("capture seen frozen %0.1f ns after the prototype was held", since);
+    check(value[1:0] == 2'b10 && since < 13000.0,
+          $sformatf("CAPTURE_STATUS %08h %0.1f ns after the hold, frozen within 13 us", value, since));
+    reg_read(CAPTURE_END_LOW, low);
+    reg_read(CAPTURE_END_HIGH, high);
+    check(longint'({high[7:0], low}) == restart_gone - 1,
+          $sformatf("CAPTURE_END %010h once every port has gone, expected %010h", {high[7:0], low},
+                    restart_gone - 1));
+  endtask
+
   // the model's cycles of the expected results moved to the restarted count
   task automatic restart_expectations(string prefix);
     bit [127:0] record;
@@ -164,8 +189,9 @@
   endtask
 
   // Twins: loss_early expects the first loss record one place early, old_kept the four
-  // loss records at the head of a ring that must hold none, and history_loss port 0's
-  // loss entry after the entries of the first capture.
+  // loss records at the head of a ring that must hold none, history_loss port 0's loss
+  // entry after the entries of the first capture, and end_late the first capture end
+  // one cycle later.
   task automatic restart_twin_edit();
     bit [127:0] record;
     bit [143:0] entry;
@@ -183,6 +209,7 @@
         expected_trace[at - 1] = record;
       end
     end
+    if (restart_twin == "end_late" && restart_captures == 0) expected_capture++;
     if (restart_twin == "old_kept" && restart_captures == 0)
       for (int port = 3; port >= 0; port--) begin
         record = '0;
@@ -214,6 +241,9 @@
     realtime start = $realtime;
     longint hold;
     while (stop_ack !== 1'b1 && $realtime - start < 5000.0) #50;
+    // A capture line of the scenario names the end of the first capture alone.
+    if (restart_captures > 0) events_capture = -1;
+    if (events_capture >= 0) stopped_after = longint'(proto_cycle) - 1;
     $display("capture %0d read back at %0.1f ns", restart_captures, $realtime);
     if (restart_captures == 0) restart_expectations(restart_trace_gone ? "trace_restart" : "");
     else restart_expectations("release");
