@@ -2212,9 +2212,10 @@ CI and release runs
        rings (40,960 words) and took 458 s with the USB FIFO stalling 30 % of the time
        through the readout, and 166 s without. The list took 2.8 minutes with three
        jobs, and with ``restart_all`` added 3.0 minutes with four jobs on the RTL of
-       ce63f6f. ``restart_capture`` took 56 s alone with ``+readout_stalls=0`` on the
-       RTL of 394d0be, and the list with it was not timed; the full list reads with
-       the stalls
+       ce63f6f. With ``restart_capture`` added the list took 5.7 minutes with two jobs
+       on the RTL of 394d0be, on a machine loaded by other jobs (load about 13), where
+       ``restart_capture`` took 82 s and ``restart_all`` 33 s. Alone it took 56 s. The
+       full list reads with the stalls
    * - ``make -C tb/top four-state``
      - Icarus, ``reorder`` with ``+four_state``: reset, register access and 40 cycles
        of traffic with the X check, and the FT232H strobes from time 0
