@@ -261,7 +261,8 @@
       proto.hold_at = restart_gone;
       restart_all_gone();
       reg_write(CONTROL, RELEASE_STOP);
-      while (clk_stop === 1'b1 && $realtime - start < 100000.0) #100;
+      start = $realtime;
+      while (clk_stop === 1'b1 && $realtime - start < 20000.0) #100;
       check(clk_stop !== 1'b1, "stop latch released by the host while every port is gone");
       restart_ring_empty("the release of the stop latch");
       restart_all_back();
