@@ -153,8 +153,10 @@
     end
   end
 
+  // Before reset_done the pod's flops may hold start values, so a release seen then
+  // could name any cycle, and the fill below would run to the first real one.
   always @(posedge dut.clk_core)
-    if (dut.released_any) begin
+    if (reset_done && dut.released_any) begin
       if (released_seen < 0) begin
         released_seen  = longint'(dut.released_cycle) - 1;
         first_released = longint'(dut.released_cycle);
