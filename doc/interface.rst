@@ -633,7 +633,8 @@ After a restart of the whole prototype (every port gone, then back with a count 
 ``RELEASED``) the old count ends the ring: each port's loss entry of the old count follows
 its last events of that count, and its restarted events follow the loss entry. A capture
 waiting for ``c + P`` when the last port goes ends at the last released cycle. A capture
-started before the first release of the new count holds only events of the new count.
+started before the first release of the new count commits only events of the new count,
+after the entries that the ring already held.
 
 Trace
 -----

@@ -65,9 +65,11 @@ them with the restarted events up to the capture end cycle. A capture that ends 
 forgetting itself ends at the last released cycle, and a loss whose last good cycle is that
 cycle stays out by the rule above. A capture started before the first release of the new
 count, by a trace restart or a release of the stop latch, starts with the first cycle of
-the new count: nothing of the old count is in it, loss entries and loss records included.
-For the trace, "before" means before the merge takes the restart (Interface, section
-Trace), which a running trace does only after its stop marker has gone out.
+the new count. Its trace holds nothing of the old count, loss records included, and its
+histories commit nothing more of it, loss entries included, while the ring keeps the
+entries it already held, as at every restart. For the trace, "before" means before the
+merge takes the restart (Interface, section Trace), which a running trace does only
+after its stop marker has gone out.
 Events of the new count are committed only once the sequencer has released their cycles,
 as always. For example, with the old count last released at 0x3AB2BAFEF7, a restart at
 0x1BA7 and a breakpoint at 0x1D14 with ``P = 2``, each port's frozen history ends with its

@@ -47,6 +47,12 @@ Files
      - model
      - the contents of ``expected.txt`` as JSON, with the model's resume and
        hits-resumed cycles, for Python tests
+   * - ``NAME_expected.txt``, ``NAME_history.txt`` (optional)
+     - model
+     - ``expected.txt`` and ``history.txt`` for a capture that the testbench starts
+       itself (``release`` after a release of the stop latch, ``trace_restart`` after a
+       trace restart), from the model's run of the same traffic with a trace restart at
+       the cycle that the first line's comment names
 
 Every file is line oriented. Numbers are lowercase hexadecimal without a prefix,
 and fields are separated by one space. A line that starts with ``//`` is a comment,
