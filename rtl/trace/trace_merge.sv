@@ -166,15 +166,22 @@ module trace_merge
   logic               limit_tag;
   logic               limit_all;
 
-  // The capture end is compared with the usable cycle a stage ahead, off the limit's path.
-  // Both change only at a sample or a capture end, so the stage only delays the end by a cycle.
+  // The capture end cycle comes from the capture unit across the die, so it is copied here
+  // first, and compared with the usable cycle a stage ahead of the limit. Both change only
+  // at a sample or a capture end, so the two stages only delay the end by two cycles.
+  logic [CYCLE_W-1:0] end_local;
+  logic               end_valid_qq;
+
+  always_ff @(posedge clk)
+    end_local <= end_cycle;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) end_passed <= 1'b0;
     else        end_passed <= !precedes(usable_tag, usable_forgotten, usable,
-                                          end_tag, 1'b0, end_cycle, count_now);
+                                          end_tag, 1'b0, end_local, count_now);
 
-  // end_valid_q: the end cycle has been in place for a cycle, so end_passed is of it
-  assign end_reached = running_q && end_active && end_valid_q && end_passed;
+  // end_valid_qq: the end cycle has stood for two cycles, so end_passed is of it
+  assign end_reached = running_q && end_active && end_valid_qq && end_passed;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -187,7 +194,7 @@ module trace_merge
       limit_valid  <= usable_valid;
       limit_is_end <= (end_reached && usable_valid) || stop_drain;
       if (end_reached) begin
-        limit     <= end_cycle;
+        limit     <= end_local;
         limit_tag <= end_tag;
         limit_all <= 1'b0;
       end else if (stop_drain) begin
@@ -420,11 +427,13 @@ module trace_merge
       floor_all       <= 1'b0;
       end_tag         <= 1'b0;
       end_valid_q     <= 1'b0;
+      end_valid_qq    <= 1'b0;
       end_armed       <= 1'b0;
       fifo_valid      <= 1'b0;
       fifo_data       <= '0;
     end else begin
       end_valid_q <= end_valid;
+      end_valid_qq <= end_valid_q;
       if (end_valid && !end_valid_q) begin
         end_armed <= 1'b1;
         end_tag   <= count_now;

@@ -545,7 +545,7 @@ merge-restart:
 	$(call RESTART_RUN,no_drain,bound,no_drain)
 	grep -m 1 "^FAIL bound offset .*, stop at +292: " $(RESTART)/no_drain.log
 	! grep -q "^RESULT: PASS" $(RESTART)/no_drain.log
-	$(call RESTART_COPY,end_short,"s/limit     <= end_cycle;/limit     <= end_cycle - 1'b1;/")
+	$(call RESTART_COPY,end_short,"s/limit     <= end_local;/limit     <= end_local - 1'b1;/")
 	$(call RESTART_RUN,end_short,backlog_end,end_short)
 	grep -m 1 "^FAIL backlog_end, items after the restart marker: item 8" $(RESTART)/end_short.log
 	! grep -q "^RESULT: PASS" $(RESTART)/end_short.log
