@@ -135,7 +135,7 @@ lut-bar:
 	$(PYTHON) flow/lut_bar.py build/lut-bar/base/sites.json build/lut-bar/commit/sites.json
 
 # synthesis, place and route
-SEED ?= 2
+SEED ?= 4
 PLACER ?= heap
 FLOORPLAN ?= flow/floorplan.py
 RTL_INPUTS := @flow/sources.f @flow/sim_primitives.f flow/sources.f flow/sim_primitives.f flow/blackboxes.txt flow/synth.sh

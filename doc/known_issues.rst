@@ -69,17 +69,20 @@ remain.
        forwarding choice takes 30 sites off ``ctx_pipeline``, the merge's head
        registers add 20 to ``trace_merge``, and the registered host decodes take 16
        off ``regbank`` and 2 off ``flash_spi``. Nothing was cut to make room
-   * - ``clk_core`` missed on seeds 1 and 4 of full run 31
-     - release 2.3 meets every clock on the committed seed 2 (78.3 MHz) and on seed 3
-       (76.4 MHz), as the requirements ask, but seeds 1 and 4 give 71.3 and 73.0 MHz
-       against 75 (release 2.3 record). Seed 1 is limited by the sequencer's release
-       decision into a queue's read pointer (14.03 ns, 12.38 ns of it routing), as in
-       full runs 29 and 30; registering that decision was not tried. Seed 4 is limited
-       inside the trace merge, from the usable cycle through the 40-bit capture end
-       compare to ``limit_is_end`` (13.69 ns, 10.00 ns routing), a compare release 2.2
-       had in the same form; registering ``earlier(usable, end_cycle)`` a cycle ahead was
-       not tried. Full run 30 on release 2.2 met all four seeds with 1.8 % to spare on
-       seed 3
+   * - ``clk_core`` missed on seed 2 of full run 33
+     - release 2.4 meets every clock on the committed seed 4 (76.0 MHz) and on seed 3
+       (75.4 MHz), but seed 2, the committed seed of releases 2.0 to 2.3, gives 71.8 MHz
+       against 75 (release 2.4 record). On every seed of full runs 32 and 33 the worst
+       ``clk_core`` path is the trace merge's compare of the usable cycle with the
+       capture end cycle. Two changes were made to it: the compare was registered a stage
+       ahead of the limit (full run 32, 74.1, 70.2, 76.3 and 73.9 MHz on seeds 1 to 4),
+       and the end cycle was copied into a register in the merge first (full run 33).
+       The copy sits with the merge (rows 66 to 72 on seed 2), but the placer puts the
+       compare's 40-bit carry chain at row 30, at the edge of the merge's spread, so 10.5
+       of seed 2's 13.9 ns are still routing to and from it. A third form, which decides
+       the end from a sample of the released cycle taken after the capture ended and needs
+       no compare, was not tried. Seed 1 of run 33 was still routing when this release was
+       recorded
    * - matchers alone out of context after the shared fill
      - the last recorded run of ``make -C tb/unit/seq match-ooc`` is at 2fef0b3 (run
        record Release 2 matchers), before the shared fill changed ``user_match``. The
@@ -144,7 +147,13 @@ Every unit of the specification is in the image since commit b0775b8.
    * - Item
      - Reason
    * - trace unit timing out of context
-     - on the release 2.3 RTL (6576f84) ``clk_sdram`` gave 174.46, 162.50 and 158.33 MHz
+     - on the release 2.4 RTL (38e67b3) ``clk_sdram`` gave 157.21 and 192.49 MHz on seeds
+       1 and 2 against the 166 MHz unit target, and ``clk_core`` 121.70 and 103.70 MHz
+       against 100 (on 394d0be, before the end cycle's copy: 160.90 and 169.81, and 120.64
+       and 124.75 MHz). Seed 1 misses on the same trace FIFO read path (``valid_next`` to
+       ``read_address``), which release 2.4 does not touch, and ``clk_core`` is limited
+       by a filter's token budget on both seeds (run record Release 2.4). On the release
+       2.3 RTL (6576f84) ``clk_sdram`` gave 174.46, 162.50 and 158.33 MHz
        on seeds 1 to 3 against the 166 MHz unit target, and ``clk_core`` 118.60,
        120.63 and 114.12 MHz against 100. Seeds 2 and 3 are limited by the same trace
        FIFO read path as below (from ``valid_next``), which release 2.3 does not touch;

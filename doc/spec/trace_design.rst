@@ -337,8 +337,9 @@ holding the older tag for good. Its records then sort as the current count, whic
 are. The capture end takes ``count_now`` when it rises, so a capture that ends at the
 forgetting must reach the merge within 16 core cycles of ``released_forgotten``; it
 arrives one cycle after it (the ``ended`` case of the merge bench and its twin, which
-delays it by 24 cycles and fails). The capture end compare against the usable cycle is registered a stage ahead of the
-limit, and the limit uses it only once the end cycle has stood for a cycle.
+delays it by 24 cycles and fails). The capture end cycle is copied into a register of the
+merge, compared with the usable cycle a stage ahead of the limit, and used only once it
+has stood for two cycles.
 
 SDRAM controller
 ----------------
