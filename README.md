@@ -7,24 +7,26 @@ sequences the hits of all four ports, and stops the prototype's clock within 1.5
 a matching completion. The specification starts at `doc/specification.rst`; what the
 host sees is in `doc/interface.rst` and the pins in `doc/pinout.rst`.
 
-## Release 3.0 and image release 2.3
+## Release 3.0 and image release 2.4
 
-This state is release 3.0, the host software, running against image release 2.3. The
+This state is release 3.0, the host software, running against image release 2.4. The
 host package `reunion_pod` (`host/`, command `pod`) loads settings, arms, waits for a
 breakpoint, reads the log, histories, latency figures and trace as decoded records and
 updates the flash; its reference is `doc/host_reference.rst` and its user guide
 `doc/host_guide.rst`. Its figures come from commit f77532d (release record
-`runs/release_3_0.md`). Image release 2.3 mends three trace faults of release 2.2: with
-the prototype held, a host stop left out the newest cycle's records and a restart put
-them at the head of the new ring; a restart after a partial readout never took effect;
-and a stop that came while a restart was pending was dropped. A host stop now ends the
-ring at the newest cycle once the prototype has been held for 288 core cycles, a
-restart drops every record of the cycles released before it, and `VERSION` reads
-0x00020003. Its RTL and constraints are those of commit 6576f84, and its
-place-and-route figures come from full run 31 (release record `runs/release_2_3.md`).
-Later commits change tests and documents only. No ECO script or patch exists in the
-tree, and none was needed for this layout. The records of earlier releases are
-`runs/release_2_2.md`, `runs/release_2_1.md` and `runs/release_2_0.md`.
+`runs/release_3_0.md`). Image release 2.4 mends the histories and the trace after a
+restart of the whole prototype: once every port had gone and the count came back below
+the last released cycle, each port's loss entry and loss record of the old count held
+back every restarted event until the pending buffers overflowed, and a trace restart or a
+release of the stop latch in that time dropped every restarted record. The old count now
+ends the ring and the trace, each port's loss of it first, and the restarted events
+follow (History, latency and trace, Capture end). `VERSION` reads 0x00020004. Its RTL
+and constraints are those of commit 38e67b3, and its place-and-route figures come from
+full run 33 (release record `runs/release_2_4.md`), whose committed seed is now 4.
+Later commits change documents and run records only. No ECO script or patch exists in
+the tree, and none was needed for this layout. Release 2.3's faults and their mends are
+in `runs/release_2_3.md`; earlier records are `runs/release_2_2.md`,
+`runs/release_2_1.md` and `runs/release_2_0.md`.
 
 ### Host software
 
@@ -40,33 +42,33 @@ tree, and none was needed for this layout. The records of earlier releases are
 | readout rate | history 8.330 M words/s and trace 12.475 M words/s at the FT232H pins in simulation; a full ring of 4,194,304 records works out to 1.345 s on the pod side, about 1.7 s at the FT232H's assumed 40 MB/s (worked out, not run) | `runs/host_e2e.md` |
 | user guide | installation, bring-up from `ID`, `VERSION`, the lock bits and counters, a worked settings example kept loadable by a test, sessions, trace reading, flash update, what was run | `doc/host_guide.rst` |
 
-### Image release 2.3
+### Image release 2.4
 
 | Requirement | Target | Measured | Run |
 |---|---|---|---|
-| Device and resources | LFE5U-85F-8BG381, about 44,800 LUTs and 142 block RAMs | 60,837 of 83,640 LUT4 and carry cells, 53,887 flip-flops, 157 of 208 block RAMs, 122 I/O cells on 158 balls (seed 2) | full run 31 |
-| Release 2 LUT bar | the logic both features add under a tenth of the four ports' release 1 matchers | 1,016 LUT sites added against a bar of 988 (not met, see below), beside 17 block RAMs for the user test; not rerun on releases 2.2 and 2.3, whose mends add 45 and 351 LUT4 and carry cells to the image | `make lut-bar` on bb5a050 (`runs/lut_bar.md`) |
-| Clocks | link `sclk` 125, `clk_core` 75, `clk_sdram` 125, `clk_dq7` 125, `clk_usb` 60 MHz, met on the committed seed and one of three others, hold too, no allow-fail option | met on the committed seed 2 and on seed 3: `clk_core` 78.3 (seed 2) and 76.4 MHz, `clk_sdram` 162.9 and 142.4, `clk_usb` 138.9 and 135.4, link `sclk` 138.1 to 168.2; seeds 1 and 4 miss `clk_core` at 71.3 and 73.0 MHz (see below); no hold violation on any seed (worst 0.258 ns) | full run 31 (`runs/release_2_3.md`) |
-| Stop latency | 1.5 µs from a matching completion, every queue full | worst 1,188.9 ns after the cycle end at the pin (`queues_deadline`), 1,383.3 ns rebuilt from the stamp with the budget's 370 ns (`silent`); `clk_stop` pad step bounded at 10.6 ns | `make -C tb/top full` on 73763b6 (138 of 139, `trigger_live` as listed), External interface timing |
+| Device and resources | LFE5U-85F-8BG381, about 44,800 LUTs and 142 block RAMs | 60,758 of 83,640 LUT4 and carry cells, 53,954 flip-flops, 157 of 208 block RAMs, 122 I/O cells on 158 balls (seed 4) | full run 33 |
+| Release 2 LUT bar | the logic both features add under a tenth of the four ports' release 1 matchers | 1,016 LUT sites added against a bar of 988 (not met, see below), beside 17 block RAMs for the user test; not rerun on releases 2.2 to 2.4, whose mends change the image by +45, +351 and -79 LUT4 and carry cells | `make lut-bar` on bb5a050 (`runs/lut_bar.md`) |
+| Clocks | link `sclk` 125, `clk_core` 75, `clk_sdram` 125, `clk_dq7` 125, `clk_usb` 60 MHz, met on the committed seed and one of three others, hold too, no allow-fail option | met on the committed seed 4 and on seeds 1 and 3: `clk_core` 76.0 (seed 4), 76.6 and 75.4 MHz, `clk_sdram` 141.1, 168.2 and 145.8, `clk_usb` 140.9, 138.0 and 133.4, link `sclk` 142.7 to 175.9; seed 2 misses `clk_core` at 71.8 MHz (see below); no hold violation on any seed (worst 0.258 ns) | full run 33 (`runs/release_2_4.md`) |
+| Stop latency | 1.5 µs from a matching completion, every queue full | worst 1,188.9 ns after the cycle end at the pin (`queues_deadline`), 1,383.3 ns rebuilt from the stamp with the budget's 370 ns (`silent`); `clk_stop` pad step bounded at 10.6 ns | `make -C tb/top full` on 38e67b3 (148 of 149, `trigger_live` as listed), External interface timing |
 | Breakpoint cycle | each breakpoint names its exact prototype cycle | exact for every port source in every run; a trigger-input source is stamped 2 to 5 cycles early (not met, see below) | `make -C tb/top full` |
-| Ranges 16 and 17, user test | the same base and limit test as ranges 0 to 15; value and mask on `AWUSER`/`ARUSER` applied to every beat and the completion | `range16_17`, `user_match`, `user_wrong_last`, `user_w_replay_write`, `user_writes_back_to_back`, `user_random`, `user_reset_mid_fill`, `user_two_ports`, `user_reset_pass`, `user_walk_tie`, `user_first_write` pass with every hit checked against the model, each twin fails | `make -C tb/top full` on 73763b6 |
-| Resynchronization and admission | every transaction requested at or after the hit-enable cycle takes part in hits; a port within 64 cycles of an admitted port is admitted | `resume_deficit`, `resume_deficit_late` (2 hits after a resume with three W beats owed, 1 on release 2.1), `resume_balanced`, `admit_in_step` and `admit_two_held` (ports in step with a held-out port admitted, re-checks in turn) pass, twins fail | `make -C tb/top full` on 73763b6 |
-| Prototype restart | a prototype restarted as a whole, every count below the last released cycle, is sequenced in order (Sequencer and stop, Release rule) | `restart_all` passes: `RELEASED` reaches exactly the restarted last cycle, `LATE_COUNT` and `DEADLINE_COUNT` unchanged, both stops in time; it fails on a copy whose sequencer keeps its released cycle (`LATE_COUNT` up by 1,679), and its twin fails; `tb_seq_restart` passes and its planted copy is caught in CI. The trace and histories after such a restart are not right (below) | `make sim` in the clean-clone CI of cb1d4c0 (`runs/restart_all.md`) |
-| Throughput | every channel of every port busy every cycle at 10 MHz | `rates` passes: 10,400 cycles on all four ports, breakpoints and trace equal to the model | `make -C tb/top rates` on 73763b6 |
-| Trace | 20 M records/s stored at 70 % SDRAM efficiency, marked gap on overflow, records in order of cycle, port and event | 20.000 M records/s stored with the specification's budgets; SDRAM capacity 30.664 M records/s, 98.1 % efficiency (`rates_capacity`); the ring in cycle, port and event order across losses on all four ports (`loss_order`, `loss_order_b`, trace unit `loss_order`); a read after the ring's last word answered (trace unit `readout`); with the prototype held a host stop writes every record of the cycles it ran (`trace_stop_held`), a restart starts the ring after the newest released cycle (`trace_restart_held`) and takes effect after a partial read within 28 core cycles (`trace_restart_partial`, 9 core cycles), and a stop k core cycles after a restart, k from 1 to 20, leaves the trace stopped and empty (trace unit `restart_stop`, 40 rounds) | `make -C tb/top rates`, `make -C tb/top full`, `make trace-unit` on 73763b6 |
-| Link loss | flush, log and retrain within 100 µs of the clock's return, other ports lose nothing | a lost port leaves the live set within 74 core cycles of the loss; `loss_budget`, `loss_two_ports`, `loss_twice`, `loss_drained_end` pass with a port at its full trace budget beside the loss | `make -C tb/top full` on 73763b6 |
-| Pin plan | 36 LVDS pairs, 57 SDRAM, 15 USB, 8 trigger and stop, 6 flash; links two a side, USB and triggers on top at 3.3 V LVCMOS, SDRAM on the bottom | 158 balls as planned and as in release 1.1, every I/O cell of the routed image on its ball with its standard on all four seeds; the SDRAM takes bank 8 and the lower banks 6 and 3 (not met, see below) | `make pins`, `make pins-routed` in full run 31 |
-| Acceptance traffic | out-of-order completions, interleaved reads, same-ID beats, ID reuse, a cable pulled mid-burst, every breakpoint cycle and trace record matching the model | `acceptance` passes, both twins fail; `acceptance-long` passed on generator seeds 1 to 5 on bb5a050 and was not rerun | `make -C tb/top full` on 73763b6 |
-| Clock crossings | listed, synchronized, bounded in the routed delays | every crossing passes on the routed netlist and SDF of all four seeds, the 265 static crossings included: tightest static bound 2.466 ns against 4 ns (seed 1), longest first stage 6.696 ns against 8 ns, largest Gray skew 1.040 ns | `flow/cdc_check.py` in `make full`, full run 31 (`runs/release_2_3.md`) |
-| External interfaces | a timing budget each, assumed figures marked | links, SDRAM, FT232H, flash, trigger and stop pins in External interface timing; every DQ7 margin at least 0 on every seed routed | `make dq7-margin` in full run 31 |
-| Line coverage | 90 % of the RTL's lines, per unit | 97.9 % in all; link receiver 94.2 (the CRC's 25 lines run at elaboration only), port core 99.6, matchers (with the user lookup) 100, sequencer 99.5, history and capture 100, latency 98.7, trace 98.6, host bridge (with the fill engine) 95.0, clocks and common 100 %; all 78 unhit lines have a noted reason; not rerun on release 2.3, whose mends change the trace merge, SDRAM engine and readout | `make -C tb/top coverage` on a17c2d8 (`runs/coverage.md`) |
-| Netlist smoke test | passes on the synthesized netlist | 4 of 4 (`reorder`, `link_events`, `saturate_stalls` pass, `negative` fails on its moved breakpoint as it must) | `make -C tb/top netlist-smoke` on 73763b6, the netlist of full run 31 |
-| Four-state run | no unknown control output after reset (Icarus) | 19 passed, 0 failed | `make sim4` on 4b20628 |
+| Ranges 16 and 17, user test | the same base and limit test as ranges 0 to 15; value and mask on `AWUSER`/`ARUSER` applied to every beat and the completion | `range16_17`, `user_match`, `user_wrong_last`, `user_w_replay_write`, `user_writes_back_to_back`, `user_random`, `user_reset_mid_fill`, `user_two_ports`, `user_reset_pass`, `user_walk_tie`, `user_first_write` pass with every hit checked against the model, each twin fails | `make -C tb/top full` on 38e67b3 |
+| Resynchronization and admission | every transaction requested at or after the hit-enable cycle takes part in hits; a port within 64 cycles of an admitted port is admitted | `resume_deficit`, `resume_deficit_late` (2 hits after a resume with three W beats owed, 1 on release 2.1), `resume_balanced`, `admit_in_step` and `admit_two_held` (ports in step with a held-out port admitted, re-checks in turn) pass, twins fail | `make -C tb/top full` on 38e67b3 |
+| Prototype restart | a prototype restarted as a whole, every count below the last released cycle, is sequenced in order (Sequencer and stop, Release rule), and the histories and trace carry on (History, latency and trace, Capture end) | `restart_all` passes: `RELEASED` reaches exactly the restarted last cycle, `LATE_COUNT` and `DEADLINE_COUNT` unchanged, both stops in time. `restart_capture`, `restart_capture_trace`, `restart_release` and `restart_forget` compare the trace ring and every port's frozen history exactly at each capture end across such a restart, with a release of the stop latch, a trace restart or a release while every port is gone, and a capture that ends when the last port goes; all four fail on 506d795 (`TRACE_STORED 99, expected 206`, `port 0 HISTORY_OVERFLOWS 24`) and each twin fails. Unit benches `tb_history_restart` and `tb_merge_count` pass with their planted copies caught; the merge's `twice_backlog` fails (below) | `make -C tb/top full` on 38e67b3, `make test` (`runs/release_2_4.md`) |
+| Throughput | every channel of every port busy every cycle at 10 MHz | `rates` passes: 10,400 cycles on all four ports, breakpoints and trace equal to the model | `make -C tb/top rates` on d7c588c |
+| Trace | 20 M records/s stored at 70 % SDRAM efficiency, marked gap on overflow, records in order of cycle, port and event | 20.000 M records/s stored with the specification's budgets; SDRAM capacity 30.664 M records/s, 98.1 % efficiency (`rates_capacity`); the ring in cycle, port and event order across losses on all four ports (`loss_order`, `loss_order_b`, trace unit `loss_order`); a read after the ring's last word answered (trace unit `readout`); with the prototype held a host stop writes every record of the cycles it ran (`trace_stop_held`), a restart starts the ring after the newest released cycle (`trace_restart_held`) and takes effect after a partial read within 28 core cycles (`trace_restart_partial`, 9 core cycles), a stop k core cycles after a restart, k from 1 to 20, leaves the trace stopped and empty (trace unit `restart_stop`, 40 rounds), and after a restart of the whole prototype the old count, its loss records and the restarted count follow in that order (`restart_capture`, trace unit `merge-count`) | `make -C tb/top rates` on d7c588c, `make -C tb/top full` and `make trace-unit` on 38e67b3 |
+| Link loss | flush, log and retrain within 100 µs of the clock's return, other ports lose nothing | a lost port leaves the live set within 74 core cycles of the loss; `loss_budget`, `loss_two_ports`, `loss_twice`, `loss_drained_end` pass with a port at its full trace budget beside the loss | `make -C tb/top full` on 38e67b3 |
+| Pin plan | 36 LVDS pairs, 57 SDRAM, 15 USB, 8 trigger and stop, 6 flash; links two a side, USB and triggers on top at 3.3 V LVCMOS, SDRAM on the bottom | 158 balls as planned and as in release 1.1, every I/O cell of the routed image on its ball with its standard on all four seeds; the SDRAM takes bank 8 and the lower banks 6 and 3 (not met, see below) | `make pins`, `make pins-routed` in full run 33 |
+| Acceptance traffic | out-of-order completions, interleaved reads, same-ID beats, ID reuse, a cable pulled mid-burst, every breakpoint cycle and trace record matching the model | `acceptance` passes, both twins fail; `acceptance-long` passed on generator seeds 1 to 5 on bb5a050 and was not rerun | `make -C tb/top full` on 38e67b3 |
+| Clock crossings | listed, synchronized, bounded in the routed delays | every crossing passes on the routed netlist and SDF of all four seeds, the 265 static crossings included: tightest static bound 2.379 ns against 4 ns (seed 3), longest first stage 7.481 ns against 8 ns (seed 1), largest Gray skew 0.944 ns | `flow/cdc_check.py` in `make full`, full run 33 (`runs/release_2_4.md`) |
+| External interfaces | a timing budget each, assumed figures marked | links, SDRAM, FT232H, flash, trigger and stop pins in External interface timing; every DQ7 margin at least 0 on every seed | `make dq7-margin` in full run 33 |
+| Line coverage | 90 % of the RTL's lines, per unit | 97.9 % in all; link receiver 94.2 (the CRC's 25 lines run at elaboration only), port core 99.6, matchers (with the user lookup) 100, sequencer 99.5, history and capture 100, latency 98.7, trace 98.6, host bridge (with the fill engine) 95.0, clocks and common 100 %; all 78 unhit lines have a noted reason; not rerun on releases 2.3 and 2.4, whose mends change the trace merge, SDRAM engine, readout, history, capture and sequencer | `make -C tb/top coverage` on a17c2d8 (`runs/coverage.md`) |
+| Netlist smoke test | passes on the synthesized netlist | not finished on release 2.4 when this was recorded: the netlist of full run 33 was building; release 2.3's netlist passed 4 of 4 | `make -C tb/top netlist-smoke` |
+| Four-state run | no unknown control output after reset (Icarus) | 19 passed, 0 failed | `make sim4` on 38e67b3 |
 | Hierarchy | no dead code | every module of the source list is instantiated under `pod_top` (51 of 51) | `make hierarchy` in CI |
 | Protocol models | the message and pipeline models run to a verdict | no error on 0cc5dc2 (`runs/make_model.md`); not rerun on releases 2.2 and 2.3, and whether the C1 forwarding choice of release 2.1 changes what the pipeline model describes was not checked | `make model` |
 | Planted faults | at least three, one in constraints or flow settings, each caught | 5 rows (one in the pin constraints), each caught, in 441 s in the clean-clone CI of 3f67cb1 | `make test` |
-| Bitstream | packs | `make full` ends with `full: PASS` on seeds 2 and 3 in a clean clone with an empty HOME, bitstreams packed; seeds 1 and 4 fail on `clk_core` and pack none | full run 31 |
-| CI | about 20 minutes, clean checkout, empty HOME | 20 of 20 parts pass in a clean clone of cb1d4c0 with an empty HOME, 12 min 19 s (host tests 384 s, synthesis 321 s, the trace unit 305 s, the short top-level run 280 s in parallel); later commits change the README, records and documents only (`runs/ci_time.md`) | `.ci/run` |
+| Bitstream | packs | `make full` ends with `full: PASS` on seeds 1, 3 and 4 in a clean clone with an empty HOME, bitstreams packed; seed 2 fails on `clk_core` and packs none | full run 33 |
+| CI | about 20 minutes, clean checkout, empty HOME | 20 of 20 parts pass in a clean clone of ce83d77 with an empty HOME, 11 min 45 s (host tests 379 s, the short top-level run 338 s with `restart_capture`, synthesis 313 s, planted faults 313 s); later commits change the README, records and documents only (`runs/ci_time.md`) | `.ci/run` |
 
 Not met, in short (each with its reason in `doc/known_issues.rst`):
 
@@ -75,35 +77,36 @@ Not met, in short (each with its reason in `doc/known_issues.rst`):
   user test takes 131 in the fill engine and the lookups, and its gates, the settings,
   the trace filter's range set and the status bit the rest. Four attempts at the user
   test's cost were made, the last the shared fill (1,672 to 1,026).
-- `clk_core` is met on the committed seed 2 (78.3 MHz) and seed 3 (76.4 MHz) of full run
-  31 but missed on seeds 1 and 4 (71.3 and 73.0 MHz), by a sequencer path and by the
-  merge's capture end compare; release 2.2 met all four seeds.
-- The trace unit alone misses its 166 MHz `clk_sdram` target on seeds 2 and 3 of three
-  (162.50 and 158.33 MHz) on the trace FIFO's read side, which release 2.3 does not
-  touch; the full image meets `clk_sdram` with room.
+- `clk_core` is met on the committed seed 4 (76.0 MHz) and seeds 1 and 3 (76.6 and 75.4
+  MHz) of full run 33 but missed on seed 2 (71.8 MHz), the committed seed of releases
+  2.0 to 2.3, by the merge's capture end compare, whose carry chain the placer puts 36
+  rows from the merge; two changes to that compare were made (full runs 32 and 33) and a
+  third form without the compare was not tried.
+- The trace unit alone misses its 166 MHz `clk_sdram` target on one of two seeds
+  (157.21 MHz, seed 1) on the trace FIFO's read side, which release 2.4 does not touch;
+  the full image meets `clk_sdram` with room.
 - A host trace stop within 288 core cycles of the last release, or with the prototype
   running, stops the ring at once and leaves out the newest released cycles.
-- After a restart of the whole prototype the sequencer restarts in order, but the
-  trace and the histories keep comparing against the cycles from before it: the next
-  capture holds no event with a restarted count, and the trace stores nothing more
-  until the new count passes the old one. Seen in a probe of `restart_all`, not yet
-  in a committed test.
+- Two restarts of the whole prototype within one trace drain (about 55 µs, with the
+  SDRAM side stalled) can put records of three counts in the port FIFOs at once, which
+  the merge's one-bit count tag cannot order; the merge bench's `twice_backlog` fails
+  on it and is listed.
 - A breakpoint whose last source is a trigger input cannot name its exact prototype
   cycle on these pins (no prototype clock pin), so `trigger_live` fails as listed; the
   prototype trigger bit in the record gives the exact cycle.
 - The SDRAM is not on the bottom edge alone, because CABGA381 bonds too few balls
   there, and each link's forwarded clock sits on a PCLKT ball of the other bank of
   its side; both are forced by the package and the tools (`doc/pinout.rst`).
-- The image takes 60,837 LUT4 and carry cells against the plan's 44,800 LUTs, with the
+- The image takes 60,758 LUT4 and carry cells against the plan's 44,800 LUTs, with the
   reasons per unit in the known issues; nothing was padded or cut.
 
 
-The top-level list, the netlist smoke test and `rates` ran on 73763b6 and the
-four-state run on 4b20628, whose RTL is that of full run 31; `restart_all` and
-`tb_seq_restart`, added later on the same RTL, ran in the CI of cb1d4c0 and are not yet
-in a run of the full list or of the netlist smoke test; the line coverage is
-release 2.2's, on a17c2d8. `acceptance-long`, the LUT bar, the Murphi models and the
-host end-to-end tests were not rerun on release 2.3 (`runs/release_2_3.md`).
+The top-level list (149 runs), the four-state run and the unit benches ran on 38e67b3,
+the RTL of full run 33, and the netlist smoke test on that run's own netlist; `rates`
+ran on d7c588c, whose RTL differs only in the merge's copy of the capture end cycle. The
+line coverage is release 2.2's, on a17c2d8. `acceptance-long`, the LUT bar, the Murphi
+models and the host end-to-end tests were not rerun on releases 2.3 and 2.4
+(`runs/release_2_4.md`).
 
 ## Commands
 
@@ -117,7 +120,7 @@ host end-to-end tests were not rerun on release 2.3 (`runs/release_2_3.md`).
 | `make lut-bar` | hierarchical syntheses of release 1.1's RTL and of `HEAD`, LUT sites per unit and the release 2 bar's verdict |
 | `make host-ooc` | the host bridge out of context on one commit's RTL, seeds side by side (`HOST_OOC_COMMIT`, `HOST_OOC_SEEDS`), `clk` at 100 and `usb_clk` at 80 MHz |
 | `make sim`, `make sim4` | the short top-level run in Verilator, the four-state run in Icarus |
-| `make -C tb/top full`, `full-seeds SEEDS="1 2 3"` | every top-level test of `doc/verification.rst`, on one or several Verilator seeds (139 runs, 77 minutes at `JOBS=6` on 73763b6; 141 with `restart_all` and its twin since) |
+| `make -C tb/top full`, `full-seeds SEEDS="1 2 3"` | every top-level test of `doc/verification.rst`, on one or several Verilator seeds (149 runs, 61 minutes at `JOBS=4` on 38e67b3) |
 | `make -C tb/top acceptance-long SEEDS="1 2 3 4 5"` | the acceptance traffic over 10,400 prototype cycles per generator seed |
 | `make -C tb/top rates` | the stated rates: 10,400 cycles of every channel busy, trace rate and SDRAM efficiency |
 | `make -C tb/top coverage`, `netlist-smoke` | line coverage of the full list per unit and file, the smoke list on the synthesized netlist |
