@@ -70,8 +70,8 @@ remain.
        registers add 20 to ``trace_merge``, and the registered host decodes take 16
        off ``regbank`` and 2 off ``flash_spi``. Nothing was cut to make room
    * - ``clk_core`` missed on seed 2 of full run 33
-     - release 2.4 meets every clock on the committed seed 4 (76.0 MHz) and on seed 3
-       (75.4 MHz), but seed 2, the committed seed of releases 2.0 to 2.3, gives 71.8 MHz
+     - release 2.4 meets every clock on the committed seed 4 (76.0 MHz) and on seeds 1
+       and 3 (76.6 and 75.4 MHz), but seed 2, the committed seed of releases 2.0 to 2.3, gives 71.8 MHz
        against 75 (release 2.4 record). On every seed of full runs 32 and 33 the worst
        ``clk_core`` path is the trace merge's compare of the usable cycle with the
        capture end cycle. Two changes were made to it: the compare was registered a stage
@@ -81,8 +81,7 @@ remain.
        compare's 40-bit carry chain at row 30, at the edge of the merge's spread, so 10.5
        of seed 2's 13.9 ns are still routing to and from it. A third form, which decides
        the end from a sample of the released cycle taken after the capture ended and needs
-       no compare, was not tried. Seed 1 of run 33 was still routing when this release was
-       recorded
+       no compare, was not tried
    * - matchers alone out of context after the shared fill
      - the last recorded run of ``make -C tb/unit/seq match-ooc`` is at 2fef0b3 (run
        record Release 2 matchers), before the shared fill changed ``user_match``. The

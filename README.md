@@ -23,8 +23,8 @@ ends the ring and the trace, each port's loss of it first, and the restarted eve
 follow (History, latency and trace, Capture end). `VERSION` reads 0x00020004. Its RTL
 and constraints are those of commit 38e67b3, and its place-and-route figures come from
 full run 33 (release record `runs/release_2_4.md`), whose committed seed is now 4.
-Later commits change documents and run records only. No ECO script or patch exists in
-the tree, and none was needed for this layout. Release 2.3's faults and their mends are
+Later commits change the committed seed, documents and run records only. No ECO script
+or patch exists in the tree, and none was needed for this layout. Release 2.3's faults and their mends are
 in `runs/release_2_3.md`; earlier records are `runs/release_2_2.md`,
 `runs/release_2_1.md` and `runs/release_2_0.md`.
 

@@ -3,8 +3,8 @@
 Release 2.4 mends the histories and the trace after a restart of the whole prototype.
 The RTL is that of 38e67b3: the mend of 394d0be, `VERSION` 0x00020004 (d7c588c) and the
 capture end copied beside the merge (38e67b3). Full run 33 placed and routed 38e67b3.
-Later commits change documents and run records only. Tools: yosys 0.69, nextpnr-ecp5
-0.11.1, Verilator 5.046, Icarus 13.
+Later commits change the committed seed (ce83d77), documents and run records only.
+Tools: yosys 0.69, nextpnr-ecp5 0.11.1, Verilator 5.046, Icarus 13.
 
 ## Cause and mend
 
