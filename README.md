@@ -62,7 +62,7 @@ in `runs/release_2_3.md`; earlier records are `runs/release_2_2.md`,
 | Clock crossings | listed, synchronized, bounded in the routed delays | every crossing passes on the routed netlist and SDF of all four seeds, the 265 static crossings included: tightest static bound 2.379 ns against 4 ns (seed 3), longest first stage 7.481 ns against 8 ns (seed 1), largest Gray skew 0.944 ns | `flow/cdc_check.py` in `make full`, full run 33 (`runs/release_2_4.md`) |
 | External interfaces | a timing budget each, assumed figures marked | links, SDRAM, FT232H, flash, trigger and stop pins in External interface timing; every DQ7 margin at least 0 on every seed | `make dq7-margin` in full run 33 |
 | Line coverage | 90 % of the RTL's lines, per unit | 97.9 % in all; link receiver 94.2 (the CRC's 25 lines run at elaboration only), port core 99.6, matchers (with the user lookup) 100, sequencer 99.5, history and capture 100, latency 98.7, trace 98.6, host bridge (with the fill engine) 95.0, clocks and common 100 %; all 78 unhit lines have a noted reason; not rerun on releases 2.3 and 2.4, whose mends change the trace merge, SDRAM engine, readout, history, capture and sequencer | `make -C tb/top coverage` on a17c2d8 (`runs/coverage.md`) |
-| Netlist smoke test | passes on the synthesized netlist | not finished on release 2.4 when this was recorded: the netlist of full run 33 was building; release 2.3's netlist passed 4 of 4 | `make -C tb/top netlist-smoke` |
+| Netlist smoke test | passes on the synthesized netlist | 6 of 6 (`reorder`, `link_events`, `saturate_stalls`, `restart_all` and `restart_capture` pass, `negative` fails on its moved breakpoint as it must) | `make -C tb/top netlist-smoke` on the netlist of full run 33 (38e67b3) |
 | Four-state run | no unknown control output after reset (Icarus) | 19 passed, 0 failed | `make sim4` on 38e67b3 |
 | Hierarchy | no dead code | every module of the source list is instantiated under `pod_top` (51 of 51) | `make hierarchy` in CI |
 | Protocol models | the message and pipeline models run to a verdict | no error on 0cc5dc2 (`runs/make_model.md`); not rerun on releases 2.2 and 2.3, and whether the C1 forwarding choice of release 2.1 changes what the pipeline model describes was not checked | `make model` |

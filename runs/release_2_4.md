@@ -128,7 +128,7 @@ No crossing was added: `released_forgotten`, `commit_forgotten` and `port_live` 
 | `make -C tb/top rates`, clean clone of d7c588c, `JOBS=2` | `rates` pass (137 checks), 20.000 M records/s stored; `rates_capacity` pass (123 checks), 30.664 M records/s, 98.1 % of the bus; 10 min 48 s |
 | `make sim4` on 38e67b3 | 19 passed, 0 failed |
 | `make trace-unit` on 38e67b3, `make history-unit` on f3defe4 | pass, every planted copy caught; the merge bench's `twice_backlog`, outside `all`, fails as listed |
-| `make -C tb/top netlist-smoke` on the netlist of full run 33 | not finished when this record was written |
+| `make -C tb/top netlist-smoke` on the netlist of full run 33, `JOBS=2` | 6 of 6: `reorder`, `link_events`, `saturate_stalls` (751 s), `restart_all` and `restart_capture` (213 s) pass, `negative` fails on its moved breakpoint as it must; 2 h 16 min with the netlist build, whose object files were compiled eight at a time beside its own make to save time |
 
 Line coverage was not rerun on releases 2.3 and 2.4: the last figure is 97.9 % on
 a17c2d8 (release 2.2). `acceptance-long`, the LUT bar, the Murphi models and the host
