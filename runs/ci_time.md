@@ -100,6 +100,7 @@ copy.
 | 790361a | 18 of 20 parts, `tbself` and `host-unit` failed | 12 min 34 s | the stand-in pod and the host bridge bench still expected `VERSION` 0x00020003; 0965a5a moves both to 0x00020004 |
 | 0965a5a | 20 of 20 parts pass | 13 min 28 s | host tests 380 s, the trace unit 392 s, the short top-level run 329 s, planted faults 325 s |
 | ce83d77 | 20 of 20 parts pass | 11 min 45 s | host tests 379 s, the short top-level run 338 s (`restart_capture` 60 s, `restart_all` 22 s), synthesis 313 s, planted faults 313 s, the trace unit 253 s |
+| f1601aa | 20 of 20 parts pass | 14 min 16 s | host tests 383 s, the trace unit 375 s, the short top-level run 370 s, planted faults 343 s, synthesis 299 s |
 
 The short top-level run gained `restart_capture`; the history and trace unit parts gained
 `tb_history_restart` and `tb_merge_count` with their planted copies.
