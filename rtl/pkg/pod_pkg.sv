@@ -10,6 +10,8 @@ package pod_pkg;
   localparam int CYCLE_W      = 40;
   localparam int RECORD_W     = 320;
   localparam int STAMP_W      = 16;
+  // trace count tag: which restart of the whole prototype a trace record belongs to
+  localparam int COUNT_W      = 16;
 
   // link framing
   localparam logic [7:0] SYNC_RECORD = 8'hD8;

@@ -131,6 +131,8 @@ module pod_top (
   logic [PORTS-1:0]            trace_head_valid, trace_head_pop, trace_loss_open, record_arrival;
   logic [PORTS*128-1:0]        trace_head_record;
   logic [PORTS*CYCLE_W-1:0]    trace_loss_open_cycle;
+  logic [PORTS*COUNT_W-1:0]    trace_head_count, trace_loss_open_count;
+  logic [COUNT_W-1:0]          trace_count;
   logic [PORTS*32-1:0]         trace_dropped, trace_overflows;
 
   logic               commit_valid, commit_forgotten, capture_frozen, capture_waiting;
@@ -309,10 +311,12 @@ module pod_top (
       .out_data, .out_strb, .out_last, .out_resp,
       .loss_valid(rx_lost), .loss_last_good(rx_last_good), .loss_reason(rx_loss_reason),
       .loss_drained,
-      .end_valid(capture_frozen), .end_cycle(capture_end_cycle),
+      .end_valid(capture_frozen), .end_cycle(capture_end_cycle), .count_now(trace_count),
       .head_valid(trace_head_valid[p]), .head_record(trace_head_record[128*p +: 128]),
+      .head_count(trace_head_count[COUNT_W*p +: COUNT_W]),
       .head_pop(trace_head_pop[p]), .loss_open(trace_loss_open[p]),
       .loss_open_cycle(trace_loss_open_cycle[CYCLE_W*p +: CYCLE_W]),
+      .loss_open_count(trace_loss_open_count[COUNT_W*p +: COUNT_W]),
       .dropped(trace_dropped[32*p +: 32]), .overflows(trace_overflows[32*p +: 32])
     );
 
@@ -437,8 +441,10 @@ module pod_top (
   trace_core u_trace (
     .clk_core, .rst_core_n(rst_trace_n), .clk_sdram, .clk_dq7, .rst_sdram_n, .rst_sdram_power_n,
     .head_valid(trace_head_valid), .head_record(trace_head_record), .head_pop(trace_head_pop),
-    .loss_open(trace_loss_open), .loss_open_cycle(trace_loss_open_cycle),
-    .released_cycle, .released_valid(released_any), .released_forgotten, .port_live,
+    .head_count(trace_head_count), .loss_open(trace_loss_open),
+    .loss_open_cycle(trace_loss_open_cycle), .loss_open_count(trace_loss_open_count),
+    .count_now(trace_count),
+    .released_cycle, .released_valid(released_any), .released_forgotten,
     .end_valid(capture_frozen), .end_cycle(capture_end_cycle),
     .stop_request(trace_stop), .restart_request(trace_restart),
     .read_request(trace_read), .read_address(trace_read_address),

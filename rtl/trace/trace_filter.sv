@@ -8,8 +8,10 @@
 // level, when a gap record goes first. Stored records wait in a block RAM FIFO until
 // the merge takes them; a record that finds the FIFO full is lost and an overflow gap
 // record reports it. Link losses wait in a queue of two until the port core reports
-// that the events received before the loss have passed, and each loss stays open to
-// the merge until its record has left the FIFO head.
+// that the events received before the loss have passed and their record is written, and
+// each loss stays open to the merge until its record has left the FIFO head. Every record
+// carries the merge's count tag beside it in the FIFO: the tag of the time its event came,
+// for a loss record the tag of the time its loss came.
 module trace_filter
   import pod_pkg::*;
 #(
@@ -57,14 +59,19 @@ module trace_filter
   input  logic                         end_valid,
   input  logic [CYCLE_W-1:0]           end_cycle,
 
+  // the merge's current count tag
+  input  logic [COUNT_W-1:0]           count_now,
+
   // FIFO head
   output logic                         head_valid,
   output logic [127:0]                 head_record,
+  output logic [COUNT_W-1:0]           head_count,
   input  logic                         head_pop,
 
-  // the oldest loss whose record the merge has not yet taken
+  // a loss whose record the merge has not yet taken, and the newest such loss
   output logic                         loss_open,
   output logic [CYCLE_W-1:0]           loss_open_cycle,
+  output logic [COUNT_W-1:0]           loss_open_count,
 
   output logic [31:0]                  dropped,
   output logic [31:0]                  overflows
@@ -131,6 +138,15 @@ module trace_filter
     s1_payload <= payload;
   end
 
+  // The count tag comes from the merge across the die and changes 16 to 32 core cycles
+  // after a forgetting, long before the first record of a restarted count, which comes
+  // more than 800 core cycles after the port's loss (Budgets, Link loss), so one copy
+  // register is enough.
+  logic [COUNT_W-1:0] count_here;
+
+  always_ff @(posedge clk)
+    count_here <= count_now;
+
   //--------------------------------------------------------------------------
   // stage 2: record boundary, capture end
 
@@ -146,6 +162,7 @@ module trace_filter
   // the last event before the one entering stage 2
   logic               seen;
   logic [CYCLE_W-1:0] last_cycle;
+  logic [COUNT_W-1:0] last_count;
   logic [CYCLE_W-1:0] previous_cycle;
   logic               previous_valid;
 
@@ -157,11 +174,13 @@ module trace_filter
       s2_valid   <= 1'b0;
       seen       <= 1'b0;
       last_cycle <= '0;
+      last_count <= '0;
     end else begin
       s2_valid <= s1_valid;
       if (s2_valid) begin
         seen       <= 1'b1;
         last_cycle <= s2_cycle;
+        last_count <= count_here;
       end
     end
 
@@ -296,25 +315,27 @@ module trace_filter
 
   // A gap record needs a dropped record before the next one, and a dropped record
   // leaves a cycle without a push, so two entries are enough.
-  logic [1:0]   q_valid;
-  logic [1:0]   q_special;
-  logic [127:0] q_record [2];
+  logic [1:0]         q_valid;
+  logic [1:0]         q_special;
+  logic [127:0]       q_record [2];
+  logic [COUNT_W-1:0] q_count [2];
 
   // link losses and the overflow gap, written when the queue is idle
   localparam int LOSSES = 2;
 
-  logic [CYCLE_W-1:0] loss_good [LOSSES];
-  logic [3:0]         loss_why  [LOSSES];
-  logic [1:0]         loss_count;
-  logic [1:0]         loss_answered;
-  logic [1:0]         loss_written;
-  logic               loss_take;
-  logic               loss_drop;
-  logic               loss_answer;
-  logic               loss_leave;
-  logic               loss_next;
-  logic [CYCLE_W-1:0] loss_cycle;
-  logic [3:0]         loss_reason_next;
+  logic [CYCLE_W-1:0]    loss_good [LOSSES];
+  logic [3:0]            loss_why  [LOSSES];
+  logic [COUNT_W-1:0]    loss_tag  [LOSSES];
+  logic [1:0]            loss_count;
+  logic [1:0]            loss_answered;
+  // loss records in the RAM, its output register or the FIFO head
+  logic [DEPTH_LOG2+1:0] loss_stored;
+  logic                  loss_take;
+  logic                  loss_drop;
+  logic                  loss_answer;
+  logic                  loss_leave;
+  logic [CYCLE_W-1:0]    loss_cycle;
+  logic [3:0]            loss_reason_next;
 
   logic               overflow_pending;
   logic [31:0]        overflow_count;
@@ -336,44 +357,61 @@ module trace_filter
   // the RAM rather than being lost.
   assign queue_idle      = q_valid == '0 && !s2_valid;
   assign insert_overflow = queue_idle && overflow_pending && !full;
-  assign insert_loss     = queue_idle && !overflow_pending && !full && loss_written != loss_answered;
+  assign insert_loss     = queue_idle && !overflow_pending && !full && loss_answered != '0;
 
-  // Entries below loss_written are in the FIFO, those below loss_answered have drained,
-  // and the rest wait for their loss_drained. A loss_drained answers the oldest loss not
-  // yet answered, never one taken in the same cycle. Entry 0 is the oldest open loss.
+  // The queue holds the losses whose records are not yet written, entry 0 the oldest;
+  // those below loss_answered have drained, and the rest wait for their loss_drained. A
+  // loss_drained answers the oldest loss not yet answered, never one taken in the same
+  // cycle. A written loss leaves the queue, and loss_stored counts it until its record
+  // leaves the FIFO head, so the losses open at once are bounded only by the FIFO.
   assign loss_leave  = head_pop && head_record[2:0] == KIND_LOSS;
-  assign loss_take   = loss_valid && (loss_count != 2'(LOSSES) || loss_leave);
+  assign loss_take   = loss_valid && (loss_count != 2'(LOSSES) || insert_loss);
   assign loss_drop   = loss_valid && !loss_take;
   assign loss_answer = loss_drained && loss_answered != loss_count;
-  assign loss_next   = loss_written[0];
-  assign loss_cycle  = loss_good[loss_next];
-  assign loss_reason_next = loss_why[loss_next];
+  assign loss_cycle  = loss_good[0];
+  assign loss_reason_next = loss_why[0];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       loss_count    <= '0;
       loss_answered <= '0;
-      loss_written  <= '0;
+      loss_stored   <= '0;
     end else begin
-      loss_count    <= loss_count + 2'(loss_take) - 2'(loss_leave);
-      loss_answered <= loss_answered + 2'(loss_answer) - 2'(loss_leave);
-      loss_written  <= loss_written + 2'(insert_loss) - 2'(loss_leave);
+      loss_count    <= loss_count + 2'(loss_take) - 2'(insert_loss);
+      loss_answered <= loss_answered + 2'(loss_answer) - 2'(insert_loss);
+      loss_stored   <= loss_stored + (DEPTH_LOG2 + 2)'(insert_loss) - (DEPTH_LOG2 + 2)'(loss_leave);
     end
 
   always_ff @(posedge clk)
     for (int i = 0; i < LOSSES; i++)
-      if (loss_take && 2'(i) == loss_count - 2'(loss_leave)) begin
+      if (loss_take && 2'(i) == loss_count - 2'(insert_loss)) begin
         loss_good[i] <= loss_last_good;
         loss_why[i]  <= loss_reason;
-      end else if (loss_leave && i < LOSSES - 1) begin
+        loss_tag[i]  <= count_here;
+      end else if (insert_loss && i < LOSSES - 1) begin
         loss_good[i] <= loss_good[i < LOSSES - 1 ? i + 1 : i];
         loss_why[i]  <= loss_why[i < LOSSES - 1 ? i + 1 : i];
+        loss_tag[i]  <= loss_tag[i < LOSSES - 1 ? i + 1 : i];
       end
 
-  assign loss_open       = loss_count != '0;
-  assign loss_open_cycle = loss_good[0];
+  // The merge waits for an open loss of the capture only while the port's head register
+  // is empty or holds a record before it, which comes no later than the oldest open loss
+  // in the port's order, so the newest open loss is enough to compare.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      loss_open_cycle <= '0;
+      loss_open_count <= '0;
+    end else if (loss_take) begin
+      loss_open_cycle <= loss_last_good;
+      loss_open_count <= count_here;
+    end
 
-  logic [127:0] special_record;
+  assign loss_open = loss_count != '0 || loss_stored != '0;
+
+  logic [127:0]       special_record;
+  logic [COUNT_W-1:0] special_count;
+
+  assign special_count = insert_overflow ? last_count : loss_tag[0];
 
   assign special_record = insert_overflow
     ? pack_record(KIND_OVERFLOW, port_index, last_cycle, '0,
@@ -383,11 +421,12 @@ module trace_filter
 
   // queue update: the head always leaves, then up to two entries join in the order
   // held entry, gap record, event record
-  logic         q0_valid_next;
-  logic         q1_valid_next;
-  logic         q0_special_next;
-  logic [127:0] q0_record_next;
-  logic [127:0] q1_record_next;
+  logic               q0_valid_next;
+  logic               q1_valid_next;
+  logic               q0_special_next;
+  logic [127:0]       q0_record_next;
+  logic [127:0]       q1_record_next;
+  logic [COUNT_W-1:0] q0_count_next;
 
   logic insert;
 
@@ -399,6 +438,7 @@ module trace_filter
   assign q0_record_next  = insert ? special_record :
                            q_valid[1] ? q_record[1] : push_gap ? gap_record : event_record;
   assign q1_record_next  = q_valid[1] && push_gap ? gap_record : event_record;
+  assign q0_count_next   = insert ? special_count : q_valid[1] ? q_count[1] : count_here;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -412,6 +452,8 @@ module trace_filter
   always_ff @(posedge clk) begin
     q_record[0] <= q0_record_next;
     q_record[1] <= q1_record_next;
+    q_count[0]  <= q0_count_next;
+    q_count[1]  <= count_here;
   end
 
 `ifndef SYNTHESIS
@@ -430,7 +472,7 @@ module trace_filter
   // sends only the events received before the loss until it resumes, so no event of a
   // later cycle can overtake the record.
   always @(posedge clk)
-    if (was_reset && loss_written != loss_count && s2_valid && earlier(loss_cycle, s2_cycle))
+    if (was_reset && loss_count != '0 && s2_valid && earlier(loss_cycle, s2_cycle))
       $error("trace_filter: an event of cycle %h ahead of the loss record of cycle %h",
              s2_cycle, loss_cycle);
 `endif
@@ -438,15 +480,15 @@ module trace_filter
   //--------------------------------------------------------------------------
   // FIFO write, overflow and loss bookkeeping
 
-  logic [127:0] memory [DEPTH];
-  logic         write;
-  logic         lose;
+  logic [COUNT_W+127:0] memory [DEPTH];
+  logic                 write;
+  logic                 lose;
 
   assign write = q_valid[0] && (q_special[0] || (!overflow_pending && !full));
   assign lose  = q_valid[0] && !write;
 
   always_ff @(posedge clk)
-    if (write) memory[wr_pointer] <= q_record[0];
+    if (write) memory[wr_pointer] <= {q_count[0], q_record[0]};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -473,8 +515,8 @@ module trace_filter
   // FIFO read: the RAM's output register, then the head register in fabric, so
   // the merge compares heads that leave a flop rather than the RAM
 
-  logic [127:0] ram_record;
-  logic         ram_valid;
+  logic [COUNT_W+127:0] ram_record;
+  logic                 ram_valid;
   logic         ram_moves;
   logic         read;
 
@@ -485,7 +527,7 @@ module trace_filter
     if (read) ram_record <= memory[rd_pointer];
 
   always_ff @(posedge clk)
-    if (ram_moves) head_record <= ram_record;
+    if (ram_moves) {head_count, head_record} <= ram_record;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

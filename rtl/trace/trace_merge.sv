@@ -16,12 +16,13 @@
 //
 // Counts. When the sequencer forgets its released cycle, every cycle of the count that ran
 // before is released, and the next release may come from a restarted count below it. The
-// merge then opens a new count: every cycle it holds carries a one-bit count tag beside it
-// (count_now for the current count), and a cycle of the older count comes before every cycle
-// of the current one. Until the first release of the new count, the usable cycle is the end of
-// the older count, after all of its cycles. A port keeps the older tag while it still holds
-// records of that count: until its loss record has left, or, with nothing open and its link
-// gone, at once. A port still live with no loss open takes the new tag at the first release.
+// merge then opens a new count: count_now, a tag of COUNT_W bits, steps on by one in the
+// cycle after the forgetting, and every cycle the merge compares carries the tag of its count
+// beside it. A cycle of an older count comes before every cycle of a newer one, so records of
+// any number of counts below 2 ** (COUNT_W - 1) may wait in the FIFOs at once. The filters
+// write the tag beside each record in their FIFOs. Until the first release of the new count,
+// the usable cycle is the end of the count before it, after all of its cycles and those of
+// every older count.
 module trace_merge
   import pod_pkg::*;
 (
@@ -30,14 +31,18 @@ module trace_merge
 
   input  logic [PORTS-1:0]       head_valid,
   input  logic [PORTS*128-1:0]   head_record,
+  input  logic [PORTS*COUNT_W-1:0] head_count,
   output logic [PORTS-1:0]       head_pop,
   input  logic [PORTS-1:0]       loss_open,
   input  logic [PORTS*CYCLE_W-1:0] loss_open_cycle,
+  input  logic [PORTS*COUNT_W-1:0] loss_open_count,
+
+  // the current count tag, to the filters
+  output logic [COUNT_W-1:0]     count,
 
   input  logic [CYCLE_W-1:0]     released_cycle,
   input  logic                   released_valid,
   input  logic                   released_forgotten,
-  input  logic [PORTS-1:0]       port_live,
   input  logic                   end_valid,
   input  logic [CYCLE_W-1:0]     end_cycle,
   input  logic                   stop_request,
@@ -59,18 +64,51 @@ module trace_merge
   endfunction
 
   // Cycles tagged with their count. An end-of-count cycle (all) lies after every cycle of its
-  // count. Two tags that differ are the older count and the current one, count_now.
-  logic count_now;
+  // count. Tags are compared like cycles, as serial numbers.
+  function automatic logic older(input logic [COUNT_W-1:0] a, input logic [COUNT_W-1:0] b);
+    logic [COUNT_W-1:0] difference;
+    difference = a - b;
+    return difference[COUNT_W-1];
+  endfunction
 
   // a strictly before b
-  function automatic logic precedes(input logic a_tag, input logic a_all, input logic [CYCLE_W-1:0] a,
-                                  input logic b_tag, input logic b_all, input logic [CYCLE_W-1:0] b,
-                                  input logic now);
-    if (a_tag != b_tag) return a_tag != now;
+  function automatic logic precedes(input logic [COUNT_W-1:0] a_tag, input logic a_all,
+                                    input logic [CYCLE_W-1:0] a,
+                                    input logic [COUNT_W-1:0] b_tag, input logic b_all,
+                                    input logic [CYCLE_W-1:0] b);
+    if (a_tag != b_tag) return older(a_tag, b_tag);
     if (a_all)          return 1'b0;
     if (b_all)          return 1'b1;
     return earlier(a, b);
   endfunction
+
+  // count_now steps on in the cycle after released_forgotten rises; count_before is the
+  // tag before it. The released cycle belongs to the count before while released_forgotten
+  // is high.
+  logic [COUNT_W-1:0] count_now;
+  logic [COUNT_W-1:0] count_before;
+  logic               forgotten_q;
+  logic               count_step;
+  logic [COUNT_W-1:0] step_now;
+  logic [COUNT_W-1:0] step_before;
+  logic [COUNT_W-1:0] released_tag;
+
+  assign count        = count_now;
+  assign count_step   = released_forgotten && !forgotten_q;
+  assign step_now     = count_step ? count_now + 1'b1 : count_now;
+  assign step_before  = count_step ? count_now : count_before;
+  assign released_tag = released_forgotten ? step_before : count_now;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      forgotten_q  <= 1'b0;
+      count_now    <= '0;
+      count_before <= '1;
+    end else begin
+      forgotten_q  <= released_forgotten;
+      count_now    <= step_now;
+      count_before <= step_before;
+    end
 
   // Records reach the FIFOs a few core cycles after the port core's end-of-cycle
   // event, and the sequencer can release that cycle sooner. We therefore use a
@@ -95,13 +133,10 @@ module trace_merge
   logic               forgot_seen;
   logic               sample_forgotten;
   logic               usable_forgotten;
-  logic               usable_tag;
-  logic [PORTS-1:0]   port_tag;
+  logic [COUNT_W-1:0] sample_tag;
+  logic [COUNT_W-1:0] usable_tag;
 
   assign settled = quiet[4];
-
-  // While the new count has no release, the usable cycle is the end of the older count.
-  assign usable_tag = usable_forgotten ? !count_now : count_now;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -116,7 +151,8 @@ module trace_merge
       forgot_seen      <= 1'b0;
       sample_forgotten <= 1'b0;
       usable_forgotten <= 1'b0;
-      count_now        <= 1'b0;
+      sample_tag       <= '0;
+      usable_tag       <= '0;
     end else begin
       sample_timer <= sample_timer + 1'b1;
       if (released_valid) released_seen <= 1'b1;
@@ -131,7 +167,10 @@ module trace_merge
         forgot_seen      <= 1'b0;
         sample_forgotten <= forgot_seen || released_forgotten;
         usable_forgotten <= sample_forgotten;
-        if (sample_forgotten && !usable_forgotten) count_now <= !count_now;
+        // While the new count has no release, the usable cycle is the end of the count
+        // before it.
+        sample_tag <= forgot_seen || released_forgotten ? step_before : count_now;
+        usable_tag <= sample_tag;
 
         if (sample != usable || !sample_valid) quiet <= '0;
         else if (!settled)                     quiet <= quiet + 1'b1;
@@ -155,15 +194,15 @@ module trace_merge
   // cycle of the stop, and the capture ends there as at a capture end.
   logic               stop_drain;
   logic [CYCLE_W-1:0] stop_end;
-  logic               stop_tag;
+  logic [COUNT_W-1:0] stop_tag;
   logic               stop_all;
-  logic               end_tag;
+  logic [COUNT_W-1:0] end_tag;
   logic               end_passed;
   logic               end_reached;
   logic               limit_is_end;
   logic               limit_valid;
   logic [CYCLE_W-1:0] limit;
-  logic               limit_tag;
+  logic [COUNT_W-1:0] limit_tag;
   logic               limit_all;
 
   // The capture end cycle comes from the capture unit across the die, so it is copied here
@@ -178,7 +217,7 @@ module trace_merge
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) end_passed <= 1'b0;
     else        end_passed <= !precedes(usable_tag, usable_forgotten, usable,
-                                          end_tag, 1'b0, end_local, count_now);
+                                          end_tag, 1'b0, end_local);
 
   // end_valid_qq: the end cycle has stood for two cycles, so end_passed is of it
   assign end_reached = running_q && end_active && end_valid_qq && end_passed;
@@ -188,7 +227,7 @@ module trace_merge
       limit_is_end <= 1'b0;
       limit_valid  <= 1'b0;
       limit        <= '0;
-      limit_tag    <= 1'b0;
+      limit_tag    <= '0;
       limit_all    <= 1'b0;
     end else begin
       limit_valid  <= usable_valid;
@@ -216,6 +255,7 @@ module trace_merge
   // after the pop, in time for the next take two cycles after this one.
   logic [PORTS-1:0]       held_valid;
   logic [PORTS*128-1:0]   held_record;
+  logic [COUNT_W-1:0]     held_count [PORTS];
   logic [PORTS-1:0]       take;
   logic [PORTS-1:0]       load;
   logic [PORTS-1:0]       pop_pending;
@@ -236,13 +276,19 @@ module trace_merge
   // reaches the two flags above and never the clock enable of the record.
   always_ff @(posedge clk)
     for (int p = 0; p < PORTS; p++)
-      if (load[p]) held_record[128*p +: 128] <= head_record[128*p +: 128];
+      if (load[p]) begin
+        held_record[128*p +: 128] <= head_record[128*p +: 128];
+        held_count[p]             <= head_count[COUNT_W*p +: COUNT_W];
+      end
 
   // A loss belongs to the capture when its first lost cycle is at or before the capture
   // end. Its record carries the last good cycle, so at the end a loss record of the end
   // cycle itself stays out, and the capture waits for every loss record that belongs to it
   // and has not yet reached its head register. The limit is the end whenever at_end is
-  // set, the end of a draining stop included, so the wait compares against it.
+  // set, the end of a draining stop included, so the wait compares against it. The filter
+  // gives the newest open loss: an older one of the capture lies behind a record of the
+  // capture in the port's order, which keeps the capture going while it waits in the head
+  // register, and loss_hold covers an empty head register.
   logic loss_waits;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -251,8 +297,9 @@ module trace_merge
     end else begin
       loss_waits <= 1'b0;
       for (int p = 0; p < PORTS; p++)
-        if (loss_open[p] && precedes(port_tag[p], 1'b0, loss_open_cycle[CYCLE_W*p +: CYCLE_W],
-                                   limit_tag, limit_all, limit, count_now))
+        if (loss_open[p] && precedes(loss_open_count[COUNT_W*p +: COUNT_W], 1'b0,
+                                     loss_open_cycle[CYCLE_W*p +: CYCLE_W],
+                                     limit_tag, limit_all, limit))
           loss_waits <= 1'b1;
     end
 
@@ -283,7 +330,7 @@ module trace_merge
   // the first cycle of the new count.
   logic               floor_valid;
   logic [CYCLE_W-1:0] floor_cycle;
-  logic               floor_tag;
+  logic [COUNT_W-1:0] floor_tag;
   logic               floor_all;
   logic [PORTS-1:0]   at_floor;
   logic               floor_clear;
@@ -292,8 +339,7 @@ module trace_merge
   always_comb
     for (int p = 0; p < PORTS; p++)
       at_floor[p] = floor_valid && !precedes(floor_tag, floor_all, floor_cycle,
-                                           port_tag[p], 1'b0, held_record[128*p + 5 +: CYCLE_W],
-                                           count_now);
+                                             held_count[p], 1'b0, held_record[128*p + 5 +: CYCLE_W]);
 
   // A new floor starts both checks again.
   logic floor_load;
@@ -308,7 +354,7 @@ module trace_merge
     end else begin
       floor_clear   <= usable_valid && (held_valid & at_floor) == '0 &&
                        precedes(floor_tag, floor_all, floor_cycle,
-                              usable_tag, usable_forgotten, usable, count_now);
+                                usable_tag, usable_forgotten, usable);
       floor_clear_q <= floor_clear;
     end
 
@@ -333,8 +379,8 @@ module trace_merge
       for (int p = 0; p < PORTS; p++)
         eligible[p] <= held_valid[p] && limit_valid && !at_floor[p] &&
                        !precedes(limit_tag, limit_all, limit,
-                               port_tag[p], 1'b0, held_record[128*p + 5 +: CYCLE_W], count_now) &&
-                       !(limit_is_end && !limit_all && port_tag[p] == limit_tag &&
+                                 held_count[p], 1'b0, held_record[128*p + 5 +: CYCLE_W]) &&
+                       !(limit_is_end && !limit_all && held_count[p] == limit_tag &&
                          held_record[128*p +: 3] == 3'd7 &&
                          held_record[128*p + 5 +: CYCLE_W] == limit);
 
@@ -342,9 +388,8 @@ module trace_merge
       ahead <= '0;
       for (int i = 0; i < PORTS; i++)
         for (int j = i + 1; j < PORTS; j++)
-          ahead[PORTS*j + i] <= precedes(port_tag[j], 1'b0, held_record[128*j + 5 +: CYCLE_W],
-                                        port_tag[i], 1'b0, held_record[128*i + 5 +: CYCLE_W],
-                                        count_now);
+          ahead[PORTS*j + i] <= precedes(held_count[j], 1'b0, held_record[128*j + 5 +: CYCLE_W],
+                                         held_count[i], 1'b0, held_record[128*i + 5 +: CYCLE_W]);
     end
 
   // winner
@@ -419,13 +464,13 @@ module trace_merge
       stop_after_restart <= 1'b0;
       stop_drain      <= 1'b0;
       stop_end        <= '0;
-      stop_tag        <= 1'b0;
+      stop_tag        <= '0;
       stop_all        <= 1'b0;
       floor_valid     <= 1'b0;
       floor_cycle     <= '0;
-      floor_tag       <= 1'b0;
+      floor_tag       <= '0;
       floor_all       <= 1'b0;
-      end_tag         <= 1'b0;
+      end_tag         <= '0;
       end_valid_q     <= 1'b0;
       end_valid_qq    <= 1'b0;
       end_armed       <= 1'b0;
@@ -436,7 +481,7 @@ module trace_merge
       end_valid_qq <= end_valid_q;
       if (end_valid && !end_valid_q) begin
         end_armed <= 1'b1;
-        end_tag   <= count_now;
+        end_tag   <= released_tag;
       end
 
       if (fifo_valid && fifo_ready) fifo_valid <= 1'b0;
@@ -478,37 +523,11 @@ module trace_merge
           floor_valid     <= released_seen;
           floor_cycle     <= released_cycle;
           floor_all       <= released_forgotten;
-          floor_tag       <= released_forgotten && usable_forgotten ? !count_now : count_now;
+          floor_tag       <= released_tag;
         end else if (running_q && winner != '0 && !loss_hold && !floor_hold) begin
           fifo_valid <= 1'b1;
           fifo_data  <= {2'b00, winner_record};
         end
-      end
-    end
-
-  // port count tags
-  //
-  // A port holds records of the older count until its last open loss record has left, taken
-  // or discarded; a port with nothing open or held and its link gone holds none; and a port
-  // with no loss open or held at the first release of the new count runs on in it.
-  logic usable_forgotten_q;
-  logic count_released;
-
-  assign count_released = usable_forgotten_q && !usable_forgotten;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      usable_forgotten_q <= 1'b0;
-      port_tag           <= '0;
-    end else begin
-      usable_forgotten_q <= usable_forgotten;
-      for (int p = 0; p < PORTS; p++) begin
-        logic loss_held;
-        loss_held = held_valid[p] && held_record[128*p +: 3] == 3'd7;
-        if ((take[p] && loss_held && !loss_open[p]) ||
-            (!port_live[p] && !held_valid[p] && !head_valid[p] && !loss_open[p] && !pop_pending[p]) ||
-            (count_released && !loss_open[p] && !loss_held))
-          port_tag[p] <= count_now;
       end
     end
 

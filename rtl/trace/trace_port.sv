@@ -45,12 +45,17 @@ module trace_port
   input  logic                  end_valid,
   input  logic [CYCLE_W-1:0]    end_cycle,
 
+  // the merge's current count tag
+  input  logic [COUNT_W-1:0]    count_now,
+
   // to the merge
   output logic                  head_valid,
   output logic [127:0]          head_record,
+  output logic [COUNT_W-1:0]    head_count,
   input  logic                  head_pop,
   output logic                  loss_open,
   output logic [CYCLE_W-1:0]    loss_open_cycle,
+  output logic [COUNT_W-1:0]    loss_open_count,
 
   output logic [31:0]           dropped,
   output logic [31:0]           overflows
@@ -150,11 +155,14 @@ module trace_port
     .loss_drained     (loss_drained),
     .end_valid        (end_valid),
     .end_cycle        (end_cycle),
+    .count_now        (count_now),
     .head_valid       (head_valid),
     .head_record      (head_record),
+    .head_count       (head_count),
     .head_pop         (head_pop),
     .loss_open        (loss_open),
     .loss_open_cycle  (loss_open_cycle),
+    .loss_open_count  (loss_open_count),
     .dropped          (dropped),
     .overflows        (overflows)
   );

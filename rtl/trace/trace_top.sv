@@ -48,7 +48,6 @@ module trace_top
   input  logic [CYCLE_W-1:0]                 released_cycle,
   input  logic                               released_valid,
   input  logic                               released_forgotten,
-  input  logic [PORTS-1:0]                   port_live,
   input  logic                               end_valid,
   input  logic [CYCLE_W-1:0]                 end_cycle,
   input  logic                               stop_request,
@@ -79,9 +78,12 @@ module trace_top
 
   logic [PORTS-1:0]         head_valid;
   logic [PORTS*128-1:0]     head_record;
+  logic [PORTS*COUNT_W-1:0] head_count;
   logic [PORTS-1:0]         head_pop;
   logic [PORTS-1:0]         loss_open;
   logic [PORTS*CYCLE_W-1:0] loss_open_cycle;
+  logic [PORTS*COUNT_W-1:0] loss_open_count;
+  logic [COUNT_W-1:0]       count_now;
 
   for (genvar p = 0; p < PORTS; p++) begin : port
     trace_port #(.PORT(p)) u_trace_port (
@@ -112,11 +114,14 @@ module trace_top
       .loss_drained     (loss_drained[p]),
       .end_valid        (end_valid),
       .end_cycle        (end_cycle),
+      .count_now        (count_now),
       .head_valid       (head_valid[p]),
       .head_record      (head_record[p*128 +: 128]),
+      .head_count       (head_count[p*COUNT_W +: COUNT_W]),
       .head_pop         (head_pop[p]),
       .loss_open        (loss_open[p]),
       .loss_open_cycle  (loss_open_cycle[p*CYCLE_W +: CYCLE_W]),
+      .loss_open_count  (loss_open_count[p*COUNT_W +: COUNT_W]),
       .dropped          (dropped[p*32 +: 32]),
       .overflows        (overflows[p*32 +: 32])
     );
@@ -129,8 +134,9 @@ module trace_top
   ) core (
     .clk_core, .rst_core_n, .clk_sdram, .clk_dq7, .rst_sdram_n,
     .rst_sdram_power_n,
-    .head_valid, .head_record, .head_pop, .loss_open, .loss_open_cycle,
-    .released_cycle, .released_valid, .released_forgotten, .port_live, .end_valid, .end_cycle, .stop_request,
+    .head_valid, .head_record, .head_count, .head_pop, .loss_open, .loss_open_cycle,
+    .loss_open_count, .count_now,
+    .released_cycle, .released_valid, .released_forgotten, .end_valid, .end_cycle, .stop_request,
     .restart_request, .read_request, .read_address, .read_valid, .read_data,
     .trace_status, .trace_stored,
     .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_ba, .sdram_a,

@@ -49,9 +49,12 @@ module tb_merge;
 
   logic [PORTS-1:0]         head_valid;
   logic [PORTS*128-1:0]     head_record;
+  logic [PORTS*COUNT_W-1:0] head_count;
   logic [PORTS-1:0]         head_pop;
   logic [PORTS-1:0]         loss_open;
   logic [PORTS*CYCLE_W-1:0] loss_open_cycle;
+  logic [PORTS*COUNT_W-1:0] loss_open_count;
+  logic [COUNT_W-1:0]       count_now;
   logic [31:0]              dropped [PORTS];
   logic [31:0]              overflows [PORTS];
 
@@ -113,19 +116,23 @@ module tb_merge;
       .loss_drained    (loss_drained[p]),
       .end_valid       (end_valid),
       .end_cycle       (end_cycle),
+      .count_now       (count_now),
       .head_valid      (head_valid[p]),
       .head_record     (head_record[128*p +: 128]),
+      .head_count      (head_count[COUNT_W*p +: COUNT_W]),
       .head_pop        (head_pop[p]),
       .loss_open       (loss_open[p]),
       .loss_open_cycle (loss_open_cycle[CYCLE_W*p +: CYCLE_W]),
+      .loss_open_count (loss_open_count[COUNT_W*p +: COUNT_W]),
       .dropped         (dropped[p]),
       .overflows       (overflows[p])
     );
   end
 
   trace_merge merge (
-    .clk, .rst_n, .head_valid, .head_record, .head_pop, .loss_open, .loss_open_cycle,
-    .released_cycle, .released_valid, .released_forgotten(1'b0), .port_live('1),
+    .clk, .rst_n, .head_valid, .head_record, .head_count, .head_pop, .loss_open,
+    .loss_open_cycle, .loss_open_count, .count(count_now),
+    .released_cycle, .released_valid, .released_forgotten(1'b0),
     .end_valid, .end_cycle,
     .stop_request(1'b0), .restart_request(1'b0),
     .fifo_valid, .fifo_ready, .fifo_data, .running, .ended

@@ -54,8 +54,9 @@ module tb_merge_restart;
   logic                     ended;
 
   trace_merge merge (
-    .clk, .rst_n, .head_valid, .head_record, .head_pop, .loss_open, .loss_open_cycle,
-    .released_cycle, .released_valid, .released_forgotten(1'b0), .port_live('1),
+    .clk, .rst_n, .head_valid, .head_record, .head_count('0), .head_pop, .loss_open,
+    .loss_open_cycle, .loss_open_count('0), .count(),
+    .released_cycle, .released_valid, .released_forgotten(1'b0),
     .end_valid, .end_cycle,
     .stop_request, .restart_request,
     .fifo_valid, .fifo_ready, .fifo_data, .running, .ended

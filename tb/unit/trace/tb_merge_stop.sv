@@ -18,8 +18,9 @@ module tb_merge_stop;
 
   trace_merge merge (
     .clk, .rst_n,
-    .head_valid('0), .head_record('0), .head_pop, .loss_open('0), .loss_open_cycle('0),
-    .released_cycle('0), .released_valid(1'b0), .released_forgotten(1'b0), .port_live('1), .end_valid(1'b0), .end_cycle('0),
+    .head_valid('0), .head_record('0), .head_count('0), .head_pop, .loss_open('0),
+    .loss_open_cycle('0), .loss_open_count('0), .count(),
+    .released_cycle('0), .released_valid(1'b0), .released_forgotten(1'b0), .end_valid(1'b0), .end_cycle('0),
     .stop_request, .restart_request,
     .fifo_valid, .fifo_ready, .fifo_data, .running, .ended
   );

@@ -117,7 +117,7 @@ module tb_trace;
     .out_kind, .out_id, .out_addr,
     .out_latency, .out_len, .out_size, .out_burst, .out_data, .out_strb, .out_last, .out_resp,
     .loss_valid, .loss_last_good, .loss_reason, .loss_drained,
-    .released_cycle, .released_valid, .released_forgotten(1'b0), .port_live('1),
+    .released_cycle, .released_valid, .released_forgotten(1'b0),
     .end_valid, .end_cycle, .stop_request, .restart_request,
     .read_request, .read_address, .read_valid, .read_data,
     .trace_status, .trace_stored, .dropped, .overflows,
