@@ -361,8 +361,8 @@ Every port register resets to zero.
      - ``TRACE_OVERFLOWS``
      - R
      - records lost to a full port trace FIFO, and link losses dropped because two
-       losses of the port were still open in its trace filter (zero in normal
-       operation)
+       losses of the port were still waiting to be written in its trace filter, which
+       takes a full FIFO (zero in normal operation)
    * - ``0x10 + 4r``
      - ``RANGE_BASE_LOW[r]``
      - RW
@@ -673,7 +673,8 @@ cycle and earlier are dropped, also those still on their way, so the new ring ho
 only cycles run after the restart. The same holds for the new capture that a release
 of the stop latch starts. After a restart of the whole prototype, the records of the old
 count, each port's loss record included, come before every record of the restarted
-count, whatever the cycle numbers. A trace restart or a release of the stop latch that
+count, whatever the cycle numbers, and with several restarts in a row each count comes
+before the next, however long the records wait in the port FIFOs. A trace restart or a release of the stop latch that
 the merge takes before the first release of the new count drops every record of the old
 count, so that capture starts with the first restarted cycle. One that it takes after
 that release starts after the released cycle, as above. The host reads block space 9 when ``TRACE_STATUS`` shows the trace stopped;

@@ -377,15 +377,6 @@ Failing tests
        1 + ceil((170 - 30) / 100) = 3 cycles early, inside the 2 to 5 of Sequencer
        and stop. ``trigger_window`` checks the stamp against that window and passes.
        The test stays in the list as a miss of the requirement
-   * - trace unit ``twice_backlog`` (``make -C tb/unit/trace merge-count-twice-backlog``,
-       outside ``all``)
-     - two restarts of the whole prototype in a row with the merge's output stalled
-       from before the first losses until the third count is released, so records of
-       three counts are queued at once. The one-bit count tag reads the first count's
-       records as the third's, far past the capture end, and they are lost: ``FAIL
-       twice_backlog: item 132 is the stop marker, expected the record of port 1, cycle
-       3ab2bafede``, at every sampling phase tried. Outside ``all`` because it fails;
-       real traffic needs two restarts within about 55 µs with the SDRAM side stalled
 
 Design weaknesses
 -----------------
@@ -518,19 +509,28 @@ Design weaknesses
        deadline. No test releases ``X + 1`` by deadline during a drain (the trace unit
        bench has no deadline, and the top-level drains finish first), and a port that
        was already late is not covered by the argument
-   * - two restarts of the whole prototype within one trace drain
-     - the merge tags cycles with a one-bit count (Trace design notes, Restart of the
-       whole prototype), so records of three counts queued at once read the first as
-       the third. That needs a second restart before the FIFOs have drained the first,
-       at most 4 x 512 records at one every second core cycle (55 µs), with the SDRAM
-       side stalled. The merge bench's ``twice_backlog`` fails on it (Failing tests)
+   * - 32,768 or more counts waiting in the trace at once
+     - by reasoning, not run: the merge's count tags are 16-bit serial numbers (Trace
+       design notes, Restart of the whole prototype), so a record that waits in a port
+       FIFO while 32,768 restarts of the whole prototype follow would sort as a newer
+       count than it is. With at least 814 core cycles from one loss of a port to the
+       next, that needs the SDRAM side held in reset for more than 0.35 s through that
+       many restarts
+   * - records lost to a full port FIFO on both sides of a link loss
+     - by reasoning, not run: records lost while the overflow gap waits for room all go
+       into one gap, which is written ahead of the loss record that waits behind it. If
+       the FIFO stays full through the port's training, past 800 core cycles with the
+       SDRAM side stalled, the gap counts records of the restarted count too and carries
+       the cycle and count tag of the last of them, so it sorts in the new count and
+       the loss record behind it leaves after other ports' records of the new count.
+       The counts stay exact. No test fills a port FIFO across a loss
    * - a port whose link stays up while every admitted port goes
      - by reasoning, not run: a port that is live but not admitted (held out, or still
-       waiting for admission) keeps the older count tag in the merge until the new
-       count's first release, and while the usable cycle is the end of the older count
-       its records leave as they reach the head register rather than in cycle order
-       with the other ports'. In a restart of the whole prototype every link drops, so
-       this is only seen when the admitted ports lose their links without a restart
+       waiting for admission) sends records across the forgetting, and they take the
+       count tag of the time they pass its filter. Records before the forgetting sort
+       with the old count and later ones with the new, whose cycles continue the old
+       numbers when the admitted ports come back without a restart. In a restart of the
+       whole prototype every link drops, so the port cannot stay up then
    * - admitted ports whose counts differ by more than a few cycles
      - by reasoning, not run: the window admits a port within 64 cycles of the newest,
        but a port more than about 4 cycles behind at 5 MHz (the 960 ns deadline) makes

@@ -59,7 +59,8 @@ forgotten its released cycle, every cycle of the count that ran before has been 
 and the count that follows may start below it. History and trace then take the old count
 as ended: all of it comes before all of the new count, whatever the cycle numbers. Each
 port's loss entry and loss record of the old count stand after the port's last events of
-that count and before its restarted events. A capture that ends in the new count keeps
+that count and before its restarted events. With several restarts in a row, each count
+comes before the next in the same way, however many wait in the trace at once. A capture that ends in the new count keeps
 them, since their first lost cycles lie before its end, and its ring and trace go on from
 them with the restarted events up to the capture end cycle. A capture that ends at the
 forgetting itself ends at the last released cycle, and a loss whose last good cycle is that

@@ -74,8 +74,10 @@ next one, and a cycle with a dropped record adds nothing to the queue. The testb
 checks this with an assertion.
 
 Loss records bypass filter and budget. The filter takes a loss from ``loss_valid``
-and keeps it in a queue of two, in the order the losses came, until its record has
-left the FIFO head. Like the overflow gap record, a loss record waits for room in the
+and keeps it in a queue of two, in the order the losses came, until its record is
+written. From then on a counter of loss records in the FIFO keeps the loss open until
+its record has left the FIFO head, so the number of open losses is bounded by the FIFO
+and not by the queue. Like the overflow gap record, a loss record waits for room in the
 RAM rather than being lost to a full FIFO. Each ``loss_drained`` pulse from
 the port core answers the oldest loss not yet answered, and never a loss that arrives
 in the same cycle. An answered loss is written in the first cycle in which the write
@@ -85,10 +87,11 @@ its resume point, so nothing can overtake the loss record, and an assertion chec
 this in simulation. For example, a loss with last good cycle 0x504f and a second
 loss with last good cycle 0x5053 that arrives before the first is answered each get
 their own record, the first at the first ``loss_drained`` and the second at the next.
-A loss that finds two losses of the port still open is dropped and counted in
-``TRACE_OVERFLOWS``. At the top level a port cannot have a second loss within about
-814 core cycles of the first (Budgets, Link loss), so the second place is never
-needed there, but the filter does not rely on it. The same
+A loss that finds two losses of the port still waiting to be written is dropped and
+counted in ``TRACE_OVERFLOWS``. Since a loss is written within 4 core cycles of its drain
+unless the RAM is full, that takes a full FIFO. At the top level a port cannot have a
+second loss within about 814 core cycles of the first (Budgets, Link loss), so the second
+place is needed there only while the FIFO stays full, but the filter does not rely on it. The same
 idle cycle writes an overflow gap record (kind 6) after records were lost to a full
 FIFO. Records that arrive while an overflow gap is pending are lost and counted too,
 so the gap's count is exact. The budget itself runs as if every stored record fitted,
@@ -97,7 +100,8 @@ so which records are kept never depends on the FIFO.
 Record FIFO
 -----------
 
-Each port's FIFO is 512 records of 128 bits in four DP16KD (512 x 36), plus the RAM's
+Each port's FIFO is 512 words of 144 bits in four DP16KD (512 x 36), a record of 128
+bits and its count tag of 16 (Restart of the whole prototype, below), plus the RAM's
 output register and a head register in fabric, 514 places in all. The merge keeps one
 more record of each port in its own head register (Merge, below), so a port holds at
 most 515 records between its filter and the merge. The specification
@@ -252,10 +256,14 @@ Two rules apply the loss rule of History, latency and trace, Capture end. With t
 limit at the capture end, a loss record of the end cycle itself may not leave, since
 its first lost cycle lies after the end. And the merge does not stop while a filter
 holds a loss record that belongs to the capture and has not yet left its FIFO
-(``loss_open``, with ``loss_open_cycle`` the last good cycle of the oldest open loss).
-A loss record that has reached the head register and belongs to the capture is at or
-before the limit, so it, or a record ahead of it, is eligible and the merge does not
-stop either.
+(``loss_open``, with ``loss_open_cycle`` and ``loss_open_count`` the last good cycle and
+count tag of the newest open loss). A loss record that has reached the head register and
+belongs to the capture is at or before the limit, so it, or a record ahead of it, is
+eligible and the merge does not stop either. The newest open loss is enough. An older
+open loss that belongs to the capture has a record of the capture, or nothing, ahead of it
+in the head register, because a filter writes no event of a later cycle ahead of a loss
+record (an assertion checks it). Such a record is eligible, and an empty head register
+with a loss open holds the merge anyway.
 
 A breakpoint can also come from a lost port's drained records. Because the port is
 still live, the sequencer processes that summary in cycle order, and the capture end
@@ -299,14 +307,24 @@ old one. Without more, each port's loss record of the old count would stay in it
 register for good, since the limit never passes its last good cycle again, and every
 restarted record would queue behind it.
 
-The merge therefore tags each cycle it compares with a one-bit count. ``count_now``
-toggles when a sampled ``released_forgotten`` first shows up in the usable cycle, 16 to
-32 core cycles after the forgetting, which is later than any record of the old count
-reaches its head register. Two cycles with different tags are the older count and the
-current one, and the older comes first whatever the numbers. Until the new count's first
-release the usable cycle is the end of the older count, after every cycle of it, so the
-older count's records, its loss records and the records of its last released cycle all
-leave in cycle, port and event order, and nothing of the new count does.
+The merge therefore numbers the counts. ``count_now`` is a 16-bit count tag that steps on
+by one in the core cycle after ``released_forgotten`` rises, and the filters copy it and
+write it beside every record in their FIFOs (Record FIFO). An event's record takes the tag
+of the core cycle its event passes the budget stage, a gap record likewise, an overflow gap
+the tag of the last event the filter took, and a loss record the tag of the cycle its loss
+came. Every cycle the merge compares carries a tag, and two cycles with different tags
+are ordered by their tags, again as serial numbers, whatever their cycle numbers. A
+record of an older count thus comes before every record of a newer one, for any number of
+counts waiting in the FIFOs at once, up to 32,767.
+
+A record of the old count passes its filter's budget stage before the port's
+``loss_drained``, and its loss comes earlier still, while ``released_forgotten`` rises only
+after every port's ``port_live`` has fallen, 4 core cycles after its drain. A record of a
+restarted count comes after its port's training, more than 800 core cycles after the loss
+(Budgets, Link loss), while the filters see the new tag 2 core cycles after
+``released_forgotten`` rises. So each record gets the tag of its own count. A port whose
+link stayed up, for example one held out of the sequencer, gets the new tag for its later
+records too, and they sort in the new count, which they are.
 
 .. list-table:: Count tags
    :header-rows: 1
@@ -314,32 +332,43 @@ leave in cycle, port and event order, and nothing of the new count does.
    * - Cycle
      - Tag
    * - a port's head register
-     - the port's tag: older until its last open loss record has left (taken or
-       discarded), or at once with nothing open, held or in its FIFO and the link not
-       live, or at the new count's first release with no loss open or held
+     - the record's own tag, from its FIFO
+   * - an open loss (the capture's loss wait)
+     - the tag of the time the loss came
    * - usable cycle and the limit from it
-     - older and end of count while ``released_forgotten`` is in the sample, else current
+     - the count before ``count_now``, at its end, while ``released_forgotten`` is in the
+       sample, else ``count_now``
    * - capture end
-     - ``count_now`` when the capture end rose
+     - the released cycle's count when the capture end rose
    * - draining host stop
      - the usable cycle's tag at the stop
    * - restart floor
-     - end of the older count when the restart is taken with ``released_forgotten``
-       high, else ``released_cycle`` in the current count
+     - the end of the count before ``count_now`` when the restart is taken with
+       ``released_forgotten`` high, else ``released_cycle`` in ``count_now``
 
-A restart or a release of the stop latch before the first release of the new count thus
-discards every record of the older count, loss records included, and the floor clears
-once the usable cycle is in the new count. A capture that ended at the forgetting has an
-older-count end, which the new count has passed, so its records leave up to the end and
-the loss records of the end cycle stay out as usual. The third rule for the port tag
-keeps a port whose link stayed up, for example one held out of the sequencer, from
-holding the older tag for good. Its records then sort as the current count, which they
-are. The capture end takes ``count_now`` when it rises, so a capture that ends at the
-forgetting must reach the merge within 16 core cycles of ``released_forgotten``; it
-arrives one cycle after it (the ``ended`` case of the merge bench and its twin, which
-delays it by 24 cycles and fails). The capture end cycle is copied into a register of the
-merge, compared with the usable cycle a stage ahead of the limit, and used only once it
-has stood for two cycles.
+Until the new count's first release the usable cycle is the end of the count before it,
+after every cycle of it and of every older count, so their records, their loss records and
+the records of the last released cycle all leave in count, cycle, port and event order,
+and nothing of the new count does. A restart or a release of the stop latch before the
+first release of the new count thus discards every record of the older counts, loss
+records included, and the floor clears once the usable cycle is in the new count. A
+capture that ended at the forgetting has an end in the old count, which the new count has
+passed, so its records leave up to the end and the loss records of the end cycle stay out
+as usual. The released cycle belongs to the count before ``count_now`` while
+``released_forgotten`` is high, so a capture end that the capture unit raises one core
+cycle after the forgetting takes the old count's tag. The capture end cycle is copied into
+a register of the merge, compared with the usable cycle a stage ahead of the limit, and
+used only once it has stood for two cycles.
+
+For example, with the SDRAM side in reset, counts A, B and C may all wait in the FIFOs
+with tags 5, 6 and 7 (``count_now`` 7 once C runs). A's records and loss records leave
+first in cycle order, whatever their cycle numbers against B's or C's, then B's, and C's
+as their cycles are released.
+
+Tags are serial numbers of 16 bits, so 32,768 or more counts waiting at once would alias.
+Each count needs the port's training between two losses, at least 814 core cycles, so
+that takes the SDRAM side held in reset for more than 0.35 s while the whole prototype
+restarts 32,768 times (Known issues).
 
 SDRAM controller
 ----------------
@@ -927,7 +956,7 @@ reader must wait for ``read_valid`` before it sends the next request.
    * - ``TRACE_OVERFLOWS`` (port offset ``0x9C``)
      - R
      - records lost to a full port FIFO, and losses dropped because two losses of the
-       port were still open
+       port were still waiting to be written
 
 ``TRACE_DROPPED`` matches the model's count when the capture end is known before the
 port has processed a cycle past it, which holds when ``POST_COUNT`` covers the port's

@@ -87,10 +87,6 @@ Not met, in short (each with its reason in `doc/known_issues.rst`):
   the full image meets `clk_sdram` with room.
 - A host trace stop within 288 core cycles of the last release, or with the prototype
   running, stops the ring at once and leaves out the newest released cycles.
-- Two restarts of the whole prototype within one trace drain (about 55 µs, with the
-  SDRAM side stalled) can put records of three counts in the port FIFOs at once, which
-  the merge's one-bit count tag cannot order; the merge bench's `twice_backlog` fails
-  on it and is listed.
 - A breakpoint whose last source is a trigger input cannot name its exact prototype
   cycle on these pins (no prototype clock pin), so `trigger_live` fails as listed; the
   prototype trigger bit in the record gives the exact cycle.
