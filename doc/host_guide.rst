@@ -80,7 +80,7 @@ result::
 
    pod
      id: 0x42504f44
-     version: 0x00020004
+     version: 0x00020005
      stop latched: no
      armed: no
      ...

@@ -120,7 +120,7 @@ Addresses are word addresses. Registers not listed read as zero and ignore write
    * - ``0x0001``
      - ``VERSION``
      - R
-     - ``0x00020004``, minor 4 for release 2.4 (release 2.3 read ``0x00020003``, release 2.2 ``0x00020002``, release 2.1 ``0x00020001``, release 2.0 ``0x00020000``, release 1 ``0x00010000``)
+     - ``0x00020005``, minor 5 for release 2.5 (release 2.4 read ``0x00020004``, release 2.3 read ``0x00020003``, release 2.2 ``0x00020002``, release 2.1 ``0x00020001``, release 2.0 ``0x00020000``, release 1 ``0x00010000``)
    * - ``0x0002``
      - ``CONTROL``
      - W

@@ -113,7 +113,7 @@ module regbank
   localparam logic [15:0] A_TRACE_STORED  = 16'h0034;
 
   localparam logic [31:0] ID_VALUE      = 32'h42504F44;
-  localparam logic [31:0] VERSION_VALUE = 32'h00020004;
+  localparam logic [31:0] VERSION_VALUE = 32'h00020005;
 
   localparam int LOG_WORDS       = 1024;
   localparam int HISTORY_WORDS   = 2048 * 5;

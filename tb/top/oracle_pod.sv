@@ -215,7 +215,7 @@ module oracle_pod (
     longint cycle = released();
     int port = (address >> 8) - 1;
     if (address == 0) return 32'h4250_4F44;
-    if (address == 1) return 32'h0002_0004;
+    if (address == 1) return 32'h0002_0005;
     if (address == 3) return {10'h0, 2'b11, 4'h0, locked, locked, 7'h0, clk_stop};
     if (address == 8) return 32'(log_count);
     if (address == 9) return 32'(break_count);

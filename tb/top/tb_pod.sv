@@ -463,7 +463,7 @@ module tb_pod;
   end
 
   // +version=00010000 runs the list against the release 1 RTL
-  bit [31:0] expected_version = 32'h0002_0004;
+  bit [31:0] expected_version = 32'h0002_0005;
   initial void'($value$plusargs("version=%h", expected_version));
 
   // power-up: the pod answers, its PLLs lock and every link locks

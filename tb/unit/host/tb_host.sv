@@ -524,7 +524,7 @@ module tb_host;
 
     // fixed registers
     read_reg(16'h0000, plant_wrong ? 32'h4250_4F45 : 32'h4250_4F44);
-    read_reg(16'h0001, 32'h0002_0004);
+    read_reg(16'h0001, 32'h0002_0005);
     read_reg(16'h0003, 32'h0031_6A19);
     read_reg(16'h0006, 32'd4096);
     check(settle == 32'd4096, "SETTLE output after reset");
@@ -557,7 +557,7 @@ module tb_host;
 
     // settings and globals never reach the ports
     requests_before = port_requests;
-    read_reg(16'h0001, 32'h0002_0004);
+    read_reg(16'h0001, 32'h0002_0005);
     read_reg(16'h0108, 32'd0);
     read_reg(16'h019D, 32'd0);
     read_reg(16'h01FF, 32'd0);
@@ -647,7 +647,7 @@ module tb_host;
     send_write(16'h0006, 32'd99);
     ft.push(8'h00);
     send_read(16'h0006);
-    expect_read(16'h0001, 32'h0002_0004);
+    expect_read(16'h0001, 32'h0002_0005);
     expect_byte(8'h84, "nop reply");
     expect_byte(8'hFF, "unknown opcode reply");
     expect_byte(8'h81, "write reply");
@@ -727,7 +727,7 @@ module tb_host;
     repeat (20) @(posedge clk);
     @(posedge clk) rst_n <= 1'b1;
     host_resync();
-    read_reg(16'h0001, 32'h0002_0004);
+    read_reg(16'h0001, 32'h0002_0005);
 
     // USB reset alone in the middle of a block read
     send_block(8'd0, 32'd0, 16'd2048);
@@ -745,7 +745,7 @@ module tb_host;
     send_read(16'h0001);
     repeat (10) @(posedge usb_clk);
     @(posedge usb_clk) usb_rst_n <= 1'b1;
-    expect_read(16'h0001, 32'h0002_0004);
+    expect_read(16'h0001, 32'h0002_0005);
 
     repeat (100) @(posedge usb_clk);
     check(ft.errors == 0, $sformatf("%0d bus protocol errors", ft.errors));
