@@ -317,12 +317,12 @@ are ordered by their tags, again as serial numbers, whatever their cycle numbers
 record of an older count thus comes before every record of a newer one, for any number of
 counts waiting in the FIFOs at once, up to 32,767.
 
-A record of the old count passes its filter's budget stage before the port's
-``loss_drained``, and its loss comes earlier still, while ``released_forgotten`` rises only
-after every port's ``port_live`` has fallen, 4 core cycles after its drain. A record of a
-restarted count comes after its port's training, more than 800 core cycles after the loss
-(Budgets, Link loss), while the filters see the new tag 2 core cycles after
-``released_forgotten`` rises. So each record gets the tag of its own count. A port whose
+An event of the old count leaves the port core by the port's ``loss_drained`` and passes
+the budget stage 2 core cycles later, and its loss came earlier still. ``released_forgotten``
+rises only after every port's ``port_live`` has fallen, 4 core cycles after its drain, and
+the filters see the new tag 2 core cycles after that. A record of a restarted count comes
+after its port's training, more than 800 core cycles after the loss (Budgets, Link loss).
+So each record gets the tag of its own count. A port whose
 link stayed up, for example one held out of the sequencer, gets the new tag for its later
 records too, and they sort in the new count, which they are.
 
