@@ -576,20 +576,32 @@ merge-restart:
 # reach the merge 1 core cycle after released_forgotten, as the capture unit gives it, and
 # 16 cycles after, at all 16 phases: the old count without the loss records. Its twin
 # raises the end 24 cycles after, once the merge has opened the new count, and must fail.
-# twice restarts the count twice, at 0x1BA7 and then at 0x0100. restart also runs with the
-# ports back at once, so new records are queued when the command comes 40 or 46 core cycles
-# after the forgetting; the floor is the released cycle when the merge takes the restart
-# (the end of the old count, or 0x1BA7 when the stalled crossing holds the restart marker
-# past the first release). The copies keep the merge's old behaviour (no count
-# at all), never move a live port with no loss to the new count, take the restart floor in
-# the new count, or move every port to the new count at once; each must fail on its line.
+# twice restarts the count twice, at 0x1BA7 and then at 0x0100, and twice_backlog does so
+# with the crossing stalled from before the first losses until after the first release of
+# the third count, so records of three counts wait in the port FIFOs at once. late_drain
+# holds port 3 out of the sequencer, and its loss record is written about 45 core cycles
+# after the forgetting, in the new count, yet must still end the old count. restart also
+# runs with the ports back at once, so new records are queued when the command comes 40
+# or 46 core cycles after the forgetting; the floor is the released cycle when the merge
+# takes the restart (the end of the old count, or 0x1BA7 when the stalled crossing holds
+# the restart marker past the first release).
+#
+# The copies keep the merge's old behaviour (no count at all), narrow the count tag to two
+# bits in the package, so that the first and the third count compare both ways, take the
+# restart floor or the capture end's tag as count_now, and write a loss record with the tag
+# of its write rather than that of its loss; each must fail on its line.
 COUNT := $(BUILD)/merge_count
-COUNT_MODES := whole backlog restart latch latch_new live ended twice
+COUNT_MODES := whole backlog restart latch latch_new live ended twice twice_backlog late_drain
 COUNT_SOURCES := $(REPO)/rtl/pkg/pod_pkg.sv $(REPO)/rtl/trace/trace_filter.sv
+COUNT_ALL := $(COUNT_SOURCES) $(REPO)/rtl/trace/trace_merge.sv
 COUNT_RUN = vvp -n $(COUNT)/$(1) +mode=$(2) > $(COUNT)/$(3).log 2>&1 || true
 COUNT_COPY = sed $(2) $(REPO)/rtl/trace/trace_merge.sv > $(COUNT)/$(1).sv && \
   ! cmp -s $(COUNT)/$(1).sv $(REPO)/rtl/trace/trace_merge.sv && \
   iverilog -g2012 -o $(COUNT)/$(1) $(COUNT_SOURCES) $(COUNT)/$(1).sv tb_merge_count.sv 2> $(COUNT)/$(1).build.log
+# a copy of source $(2), built in its place
+COUNT_PLANT = sed $(3) $(2) > $(COUNT)/$(1).sv && ! cmp -s $(COUNT)/$(1).sv $(2) && \
+  iverilog -g2012 -o $(COUNT)/$(1) $(subst $(2),$(COUNT)/$(1).sv,$(COUNT_ALL)) tb_merge_count.sv \
+    2> $(COUNT)/$(1).build.log
 
 # Verilator unrolls and inlines the bench's loops into one 39 MB function by default, which
 # takes minutes to compile; with --unroll-count 1 it builds in seconds.
@@ -614,40 +626,37 @@ merge-count: $(COUNT)/vl/tb_merge_count
 	  vvp -n $(COUNT)/good +mode=ended +phase=$$phase > $(COUNT)/ended_$$phase.log 2>&1 || true; done
 	for phase in 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15; do \
 	  vvp -n $(COUNT)/good +mode=ended +phase=$$phase +end_delay=16 > $(COUNT)/ended_late_$$phase.log 2>&1 || true; done
-	@grep -hE "^(whole|backlog|restart|latch|live|ended|twice|FAIL)" $(foreach m,$(COUNT_MODES),$(COUNT)/$(m)_0.log)
+	@grep -hE "^(whole|backlog|restart|latch|live|ended|twice|late_drain|FAIL)" $(foreach m,$(COUNT_MODES),$(COUNT)/$(m)_0.log)
 	for log in $(COUNT)/vl_*.log $(COUNT)/*_[0-9].log $(COUNT)/*_[0-9][0-9].log; do \
 	  grep -q "^RESULT: PASS" $$log || { echo "merge-count: $$log failed"; exit 1; }; done
 	$(call COUNT_COPY,no_count,"/input/!s/released_forgotten\b/1'b0/g")
 	$(call COUNT_RUN,no_count,whole,no_count)
 	grep -m 1 -E "^FAIL whole: [0-9]+ of the 225 records of the old count left before the new count's first release" $(COUNT)/no_count.log
 	! grep -q "^RESULT: PASS" $(COUNT)/no_count.log
-	$(call COUNT_COPY,live_kept,"s/(count_released \&\& !loss_open\[p\] \&\& !loss_held)/1'b0/")
-	$(call COUNT_RUN,live_kept,live,live_kept)
-	grep -m 1 "^FAIL live: item 227 is the record of port 3, cycle 0000001baf" $(COUNT)/live_kept.log
-	! grep -q "^RESULT: PASS" $(COUNT)/live_kept.log
-	$(call COUNT_COPY,floor_new,"s/floor_tag       <= released_forgotten \&\& usable_forgotten ? !count_now : count_now;/floor_tag       <= count_now;/")
-	$(call COUNT_RUN,floor_new,restart,floor_new)
-	grep -m 1 "^FAIL restart, after the restart marker: item 0 is the stop marker, expected the record of port 0, cycle 0000001ba7" $(COUNT)/floor_new.log
-	! grep -q "^RESULT: PASS" $(COUNT)/floor_new.log
-	$(call COUNT_COPY,tag_at_once,"s/(take\[p\] \&\& loss_held \&\& !loss_open\[p\]) ||/1'b1 ||/")
-	$(call COUNT_RUN,tag_at_once,backlog,tag_at_once)
-	grep -m 1 "^FAIL backlog: item 134 is the stop marker, expected the record of port 1, cycle 3ab2bafee2" $(COUNT)/tag_at_once.log
-	! grep -q "^RESULT: PASS" $(COUNT)/tag_at_once.log
+	$(call COUNT_PLANT,narrow_tag,$(REPO)/rtl/pkg/pod_pkg.sv,"s/COUNT_W      = 16/COUNT_W      = 2/")
+	$(call COUNT_RUN,narrow_tag,twice_backlog,narrow_tag)
+	grep -m 1 -x -F "FAIL twice_backlog: 132 items written, expected 545" $(COUNT)/narrow_tag.log
+	! grep -q "^RESULT: PASS" $(COUNT)/narrow_tag.log
+	$(call COUNT_COPY,floor_now,"s/floor_tag       <= released_tag;/floor_tag       <= count_now;/")
+	$(call COUNT_RUN,floor_now,restart,floor_now)
+	grep -m 1 -x -F "FAIL restart, after the restart marker: item 0 is the stop marker, expected the record of port 0, cycle 0000001ba7, address 0000000054" $(COUNT)/floor_now.log
+	! grep -q "^RESULT: PASS" $(COUNT)/floor_now.log
+	$(call COUNT_COPY,end_now,"s/end_tag   <= released_tag;/end_tag   <= count_now;/")
+	$(call COUNT_RUN,end_now,ended,end_now)
+	grep -m 1 -x -F "FAIL ended: item 219 is the loss record of port 0, cycle 3ab2bafef7, expected the record of port 1, cycle 3ab2bafef7, address 4000000047" $(COUNT)/end_now.log
+	! grep -q "^RESULT: PASS" $(COUNT)/end_now.log
+	$(call COUNT_PLANT,loss_at_write,$(REPO)/rtl/trace/trace_filter.sv,"s/assign special_count = insert_overflow ? last_count : loss_tag\[0\];/assign special_count = insert_overflow ? last_count : count_here;/")
+	$(call COUNT_RUN,loss_at_write,late_drain,loss_at_write)
+	grep -m 1 -x -F "FAIL late_drain: item 224 is the record of port 0, cycle 0000001ba7, address 0000000054, expected the loss record of port 3, cycle 3ab2bafef7" $(COUNT)/loss_at_write.log
+	! grep -q "^RESULT: PASS" $(COUNT)/loss_at_write.log
 	$(call COUNT_RUN,good,ended +end_delay=24,ended_too_late)
-	grep -m 1 "^FAIL ended: item 219 is the loss record of port 0, cycle 3ab2bafef7" $(COUNT)/ended_too_late.log
+	grep -m 1 -x -F "FAIL ended: item 219 is the loss record of port 0, cycle 3ab2bafef7, expected the record of port 1, cycle 3ab2bafef7, address 4000000047" $(COUNT)/ended_too_late.log
 	! grep -q "^RESULT: PASS" $(COUNT)/ended_too_late.log
 
-# Two restarts of the whole prototype with the crossing stalled from before the first
-# losses until after the first release of the third count, so records of all three counts
-# wait in the port FIFOs at once. Every record of a count must leave before every record of
-# the next. It fails on this merge, whose one-bit count tag gives the first and the third
-# count the same tag: the records of the first are then taken for records of the third with
-# cycles past its capture end, and the capture ends without them. It stays outside all
-# until the merge keeps three counts apart.
+# twice_backlog alone, the run that Known issues names
 merge-count-twice-backlog:
 	@mkdir -p $(COUNT)
-	iverilog -g2012 -o $(COUNT)/good $(COUNT_SOURCES) $(REPO)/rtl/trace/trace_merge.sv tb_merge_count.sv \
-	  2> $(COUNT)/good.build.log
+	iverilog -g2012 -o $(COUNT)/good $(COUNT_ALL) tb_merge_count.sv 2> $(COUNT)/good.build.log
 	$(call COUNT_RUN,good,twice_backlog,twice_backlog)
 	@grep -E "^(FAIL|twice)" $(COUNT)/twice_backlog.log
 	grep -q "^RESULT: PASS" $(COUNT)/twice_backlog.log

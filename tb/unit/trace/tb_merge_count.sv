@@ -810,6 +810,47 @@ module tb_merge_count;
     if (!ended) fail($sformatf("%s: ended low after the capture end", mode));
   endtask
 
+  // late_drain: port 3 is held out of the sequencer and loses its link with the others, and its
+  // drain ends after the forgetting, so its loss record is written once the new count is open.
+  // That record still ends the old count.
+  task automatic run_late_drain();
+    longint written_late;
+    // Ports 0 to 2 drain in 8 core cycles and port 3 in 60, inside the drain bound, so
+    // the sequencer forgets about 45 core cycles before port 3's loss record is written.
+    admitted = 4'b0111;
+    for (int p = 0; p < 3; p++) answer[p] = 8;
+    answer[3] = 60;
+    build('1, 0, 5);
+    end_planned = 1'b1;
+    end_in_new  = 1'b1;
+    end_at      = NEW_END;
+    expect_count(1'b0, 1'b1, '0, LAST_GOOD, 1'b1);
+    expect_count(1'b1, 1'b1, '0, NEW_END, 1'b0);
+    expect_marker(TAG_STOP);
+
+    wait_forgotten(mode);
+    if (live[3] !== 1'b1) fail("late_drain: port 3 has drained before the forgetting");
+    // the new count admits every port, so its first release waits for port 3 too
+    admitted = '1;
+    written_late = -1;
+    while (written_late < 0 && tick < forgot_at + 400) begin
+      @(negedge clk);
+      if (port[3].filter.insert_loss) written_late = tick;
+    end
+    if (written_late < forgot_at + 3)
+      fail($sformatf("late_drain: port 3's loss record written at core cycle %0d, the forgetting at %0d",
+                     written_late, forgot_at));
+    else
+      $display("late_drain: port 3's loss record written %0d core cycles after the forgetting",
+               written_late - forgot_at);
+    open_gates('1, gap, 13);
+    wait_stopped(mode, 20000);
+
+    compare(mode, 0, 0);
+    check_early(mode);
+    if (!ended) fail($sformatf("%s: ended low after the capture end", mode));
+  endtask
+
   // live: port 3 keeps its link and has no loss, and the sequencer holds it out; it sends
   // the old count with the others, and the new count once it has been released
   task automatic run_live();
@@ -876,6 +917,7 @@ module tb_merge_count;
     else if (mode == "ended")     run_ended();
     else if (mode == "twice")     run_twice(1'b0);
     else if (mode == "twice_backlog") run_twice(1'b1);
+    else if (mode == "late_drain") run_late_drain();
     else fail({"unknown mode ", mode});
 
     for (int p = 0; p < PORTS; p++)
