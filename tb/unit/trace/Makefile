@@ -18,11 +18,12 @@ CASE_NAMES := oversubscribed skewed filters drain
 .PHONY: all fifo onehot depth verilator icarus dq7-late wrong drain-wrong losses losses-wrong loss-order loss-order-wrong readout dense rate sdram-reset sdram-reset-phase sdram-reset-refresh core-reset merge merge-wrong merge-stop cases ooc place clean \
         stop-ended stop-ended-wrong restart-end restart-end-wrong restart-running restart-running-wrong \
         restart-stop restart-stop-wrong restart-partial restart-partial-wrong loss-held loss-held-short \
-        loss-held-short-wrong merge-restart merge-count merge-count-twice-backlog
+        loss-held-short-wrong merge-restart merge-count merge-count-twice-backlog \
+        backlog-twice backlog-twice-wrong backlog-thrice backlog-thrice-wrong
 all: fifo onehot depth verilator icarus dq7-late wrong drain-wrong losses losses-wrong loss-order loss-order-wrong readout dense rate sdram-reset sdram-reset-phase sdram-reset-refresh core-reset merge merge-wrong merge-stop \
      stop-ended stop-ended-wrong restart-end restart-end-wrong restart-running restart-running-wrong \
      restart-stop restart-stop-wrong restart-partial restart-partial-wrong loss-held loss-held-short loss-held-short-wrong \
-     merge-restart merge-count
+     merge-restart merge-count backlog-twice backlog-twice-wrong backlog-thrice backlog-thrice-wrong
 
 # full ring, and a ring of 2,048 records that the oversubscribed case wraps
 $(BUILD)/vl_full/tb_trace: $(RTL) $(TB)
@@ -211,6 +212,45 @@ loss-held-short-wrong: $(BUILD)/vl_full/tb_trace $(CASES)/loss_held_short/expect
 	$(call CASE_RUN,loss_held_short,loss_held_short_wrong,+wrong_order)
 	grep -m 1 "^FAIL record" $(BUILD)/run/loss_held_short_wrong.log
 	! grep -q "^RESULT: PASS" $(BUILD)/run/loss_held_short_wrong.log
+
+# clk_sdram alone in reset from before the first record until 400 core cycles after the
+# last, across two restarts of the whole prototype (backlog_twice) or three
+# (backlog_thrice), so every count waits in the port FIFOs at once. Once the SDRAM writes
+# have stopped, a host stop with the prototype held: the ring must hold every count in
+# turn, each with its four loss records, and TRACE_STORED, TRACE_OVERFLOWS and
+# TRACE_DROPPED must equal the model. Then a trace restart, 0x1E0 cycles of traffic and a
+# capture end, and the new ring must equal the model too. The twins swap the first loss
+# record with the record after it, and put the newest old record at the head of the new
+# ring, and must fail on those records.
+backlog-twice: $(BUILD)/vl_full/tb_trace $(CASES)/backlog_twice/expected.txt
+	$(call CASE_RUN,backlog_twice,backlog_twice)
+	@grep -E "^(FAIL|reset|count|stop|end|counters|peak)" $(BUILD)/run/backlog_twice.log
+	grep -q "^RESULT: PASS" $(BUILD)/run/backlog_twice.log
+
+backlog-twice-wrong: $(BUILD)/vl_full/tb_trace $(CASES)/backlog_twice/expected.txt
+	$(call CASE_RUN,backlog_twice,backlog_twice_order,+wrong_order)
+	grep -m 1 -x -F "FAIL record 309: read 0000000107565753c86007565753c867, expected 0000000107565753c86007565753c86f" \
+	  $(BUILD)/run/backlog_twice_order.log
+	! grep -q "^RESULT: PASS" $(BUILD)/run/backlog_twice_order.log
+	$(call CASE_RUN,backlog_twice,backlog_twice_restart,+wrong_restart)
+	grep -m 1 -x -F "FAIL new ring record 0: read 000000000000007fffa060000003f840, expected 00000106820000001700c0000003f434" \
+	  $(BUILD)/run/backlog_twice_restart.log
+	! grep -q "^RESULT: PASS" $(BUILD)/run/backlog_twice_restart.log
+
+backlog-thrice: $(BUILD)/vl_full/tb_trace $(CASES)/backlog_thrice/expected.txt
+	$(call CASE_RUN,backlog_thrice,backlog_thrice)
+	@grep -E "^(FAIL|reset|count|stop|end|counters|peak)" $(BUILD)/run/backlog_thrice.log
+	grep -q "^RESULT: PASS" $(BUILD)/run/backlog_thrice.log
+
+backlog-thrice-wrong: $(BUILD)/vl_full/tb_trace $(CASES)/backlog_thrice/expected.txt
+	$(call CASE_RUN,backlog_thrice,backlog_thrice_order,+wrong_order)
+	grep -m 1 -x -F "FAIL record 299: read 0000000107565753c86007565753c867, expected 3c623db94fc0c7021ca0e7565753c86b" \
+	  $(BUILD)/run/backlog_thrice_order.log
+	! grep -q "^RESULT: PASS" $(BUILD)/run/backlog_thrice_order.log
+	$(call CASE_RUN,backlog_thrice,backlog_thrice_restart,+wrong_restart)
+	grep -m 1 -x -F "FAIL new ring record 0: read 000001f5840000001200000000019a74, expected 00b590ab1354e795fca0200000019659" \
+	  $(BUILD)/run/backlog_thrice_restart.log
+	! grep -q "^RESULT: PASS" $(BUILD)/run/backlog_thrice_restart.log
 
 # Back-to-back events must store the same records. The filters case has a link that
 # comes back at once after its loss, which a real port cannot do, and the loss-order

@@ -97,6 +97,9 @@ class Case:
         self.meta = []
         self.stream = None
         self.held = 0
+        # the first ring when the model's own order does not give it, and further rings
+        self.records = None
+        self.rings = {}
 
     def follow(self):
         """A second model of the same events that never stops at a capture end: the
@@ -151,8 +154,10 @@ class Case:
             text = "\n".join(self.lines[port]) + "\n"
             (folder / f"events_{port}.txt").write_text(text)
         (folder / "settings.txt").write_text("\n".join(self.settings.lines) + "\n")
-        records = self.capture.trace_records()
+        records = self.capture.trace_records() if self.records is None else self.records
         (folder / "expected.txt").write_text("".join(f"{r:032x}\n" for r in records))
+        for name, ring in self.rings.items():
+            (folder / name).write_text("".join(f"{r:032x}\n" for r in ring))
         if self.stream:
             stream = self.stream.trace_records()
             (folder / "stream.txt").write_text("".join(f"{r:032x}\n" for r in stream))
@@ -616,6 +621,74 @@ def loss_held(name, length, hold):
     return case
 
 
+def whole_restarts(name, seed, counts, gaps):
+    """Restarts of the whole prototype while clk_sdram alone is in reset, so every count
+    waits in the port FIFOs at once. Each count is (first cycle, first cycle with events,
+    last cycle with events, last cycle), and every channel handshakes with probability
+    0.1 a cycle. A count other than the last ends with a loss on every port when the
+    record after its last cycle was due, last good cycle its last, and loss_drained 10
+    core cycles later; the next count's records start gaps[i] core cycles after the
+    sequencer forgets. The last count ends with quiet cycles and the prototype holds,
+    and clk_sdram leaves reset 400 core cycles after its last record.
+
+    The model keeps one Capture, so the budgets run on across the counts, and each
+    count's records are taken out of it at its end: the first ring is every count in
+    turn, each in order of cycle, port and event, with its loss records. After the host
+    stop the trace restarts with the prototype held, and 0x1E0 cycles of traffic
+    follow up to a capture end at their last cycle, which is the second ring."""
+    case = Case(name, seed, 0, skews=[0, 13, 40, 5], first_cycle=counts[0][0])
+    for port in range(PORTS):
+        case.settings.trace(port, TRACE_FILTER, 0x1F)
+        case.settings.trace(port, TRACE_ID, 0)
+        case.settings.trace(port, TRACE_RANGES, 0)
+        case.settings.trace(port, TRACE_BUDGET, 8)
+    ring = []
+    case.held = 100
+    for index, (first, busy_from, busy_to, last) in enumerate(counts):
+        case.first = first
+        for cycle in range(first, last + 1):
+            for port in range(PORTS):
+                busy = busy_from <= cycle <= busy_to
+                case.port_record(port, cycle, light_record(case, port, cycle, 0.1) if busy else [])
+        if index == len(counts) - 1:
+            break
+        drained = 0
+        for port in range(PORTS):
+            due = case.held + case.skews[port] + int((last + 1 - first) * CORE_PER_CYCLE)
+            time = max(due, case.free_at[port])
+            case.loss(port, last, 0b1000, time=time)
+            case.drained(port, time + 10)
+            drained = max(drained, time + 10)
+        ring += case.capture.trace_records()
+        case.capture.trace = []
+        # port_live falls 4 core cycles after the last loss_drained, and the released
+        # cycle reaches the unit 4 core cycles after the sequencer forgets it
+        case.held = drained + 9 + gaps[index]
+        case.free_at = [0] * PORTS
+    ring += case.capture.trace_records()
+    case.records = ring
+    case.meta.append(f"dropped_first {' '.join(f'{d:x}' for d in case.capture.trace_dropped)}")
+
+    hold = max(case.free_at)
+    case.meta += [f"counts {len(counts) - 1:x}", f"sdram_hold {hold + 400:x}", f"pause {hold + 401:x}"]
+
+    # trace restart with the prototype held at the last cycle, then the new traffic
+    held_at = counts[-1][3]
+    case.capture.restart(held_at)
+    case.held = hold + 450
+    case.first = held_at + 1
+    busy_to = held_at + 0x1E0
+    for cycle in range(held_at + 1, busy_to + 9):
+        for port in range(PORTS):
+            busy = cycle <= busy_to
+            case.port_record(port, cycle, light_record(case, port, cycle, 0.1) if busy else [])
+        if cycle == busy_to - 0x10:
+            case.end_capture(cycle, 0x10)
+        case.cycle_done(cycle)
+    case.rings["restarted.txt"] = case.capture.trace_records()
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases" / "trace"))
@@ -624,7 +697,16 @@ def main():
     for case in (oversubscribed(1500), skewed(1100, 1000), filters(1600), drain(400), losses(600),
                  readout(1700, 8), loss_order(900), stop_ended(300), restart_end(420, 150, 20),
                  restart_running(360, 150), restart_stop(4000, 40), restart_partial(260, 240, 150),
-                 loss_held("loss_held", 640, 600), loss_held("loss_held_short", 640, 240)):
+                 loss_held("loss_held", 640, 600), loss_held("loss_held_short", 640, 240),
+                 whole_restarts("backlog_twice", 14,
+                                [(0x3A_B2BA_9D04, 0x3A_B2BA_9DA4, 0x3A_B2BA_9E43, 0x3A_B2BA_9E43),
+                                 (0x1174, 0x1174, 0x122F, 0x122F),
+                                 (0x1F20, 0x1F20, 0x1FA1, 0x1FC1)], [225, 1500]),
+                 whole_restarts("backlog_thrice", 15,
+                                [(0x3A_B2BA_9D04, 0x3A_B2BA_9DA4, 0x3A_B2BA_9E43, 0x3A_B2BA_9E43),
+                                 (0x1174, 0x1174, 0x122F, 0x122F),
+                                 (0x1F20, 0x1F20, 0x1FA1, 0x1FA1),
+                                 (0x0C31, 0x0C31, 0x0CB2, 0x0CD2)], [1500, 225, 800])):
         records = case.write(out / case.name)
         gaps = sum(1 for r in records if r & 7 == 5)
         print(f"{case.name}: {len(records)} records, {gaps} gap records, "

@@ -90,6 +90,7 @@ module tb_trace;
 
   logic [CYCLE_W-1:0] released_cycle = '0;
   logic               released_valid = 1'b0;
+  logic               released_forgotten = 1'b0;
   logic               end_valid = 1'b0;
   logic [CYCLE_W-1:0] end_cycle = '0;
   logic               stop_request = 1'b0;
@@ -117,7 +118,7 @@ module tb_trace;
     .out_kind, .out_id, .out_addr,
     .out_latency, .out_len, .out_size, .out_burst, .out_data, .out_strb, .out_last, .out_resp,
     .loss_valid, .loss_last_good, .loss_reason, .loss_drained,
-    .released_cycle, .released_valid, .released_forgotten(1'b0),
+    .released_cycle, .released_valid, .released_forgotten,
     .end_valid, .end_cycle, .stop_request, .restart_request,
     .read_request, .read_address, .read_valid, .read_data,
     .trace_status, .trace_stored, .dropped, .overflows,
@@ -174,6 +175,18 @@ module tb_trace;
   int                 partial_words = 0;
   logic               partial_read = 1'b0;
   logic [CYCLE_W-1:0] second_stop = '0;
+  // Restarts of the whole prototype (counts): a port's records after its k-th loss are
+  // of count k. rst_sdram_n is low from the start of the streams to the line time
+  // sdram_hold, and the streams stop at the line time pause until the trace restart.
+  // restarted.txt holds the ring of the capture after that restart.
+  int                 counts = 0;
+  int                 sdram_hold = -1;
+  int                 pause_at = -1;
+  logic               resumed = 1'b0;
+  logic               wrong_restart;
+  logic [31:0]        dropped_first [PORTS];
+  logic [127:0]       restarted [MAX_RECORDS];
+  int                 restarted_count = 0;
   logic [127:0]       stream [MAX_RECORDS];
   int                 stream_count = 0;
 
@@ -261,6 +274,18 @@ module tb_trace;
         partial_first = int'(port);
         partial_words = int'(value32);
         partial_read  = 1'b1;
+      end else if (kind == "counts") begin
+        code   = $fscanf(fd, "%h\n", value32);
+        counts = int'(value32);
+      end else if (kind == "sdram_hold") begin
+        code       = $fscanf(fd, "%h\n", value32);
+        sdram_hold = int'(value32);
+      end else if (kind == "pause") begin
+        code     = $fscanf(fd, "%h\n", value32);
+        pause_at = int'(value32);
+      end else if (kind == "dropped_first") begin
+        code = $fscanf(fd, "%h %h %h %h\n", dropped_first[0], dropped_first[1], dropped_first[2],
+                       dropped_first[3]);
       end else if (kind == "second_stop") begin
         code = $fscanf(fd, "%h\n", second_stop);
       end
@@ -275,6 +300,18 @@ module tb_trace;
         if (code == 1 && stream_count < MAX_RECORDS) begin
           stream[stream_count] = record;
           stream_count++;
+        end
+      end
+      $fclose(fd);
+    end
+
+    fd = $fopen({case_dir, "/restarted.txt"}, "r");
+    if (fd != 0) begin
+      while (!$feof(fd)) begin
+        code = $fscanf(fd, "%h\n", record);
+        if (code == 1 && restarted_count < MAX_RECORDS) begin
+          restarted[restarted_count] = record;
+          restarted_count++;
         end
       end
       $fclose(fd);
@@ -379,9 +416,101 @@ module tb_trace;
     now        = 0;
   end
 
+  // Stand-in sequencer of a case with counts. A cycle of the current count is released
+  // once every live port has delivered it, and the released cycle is forgotten once no
+  // port is live and nothing waits. port_live falls 4 core cycles after the unit takes
+  // loss_drained and rises with the port's next record. All four ports restart together,
+  // so the first release of a new count waits for all of them, and no record is late.
+  int                 port_count [PORTS];
+  int                 done_count [PORTS];
+  int                 live_off [PORTS];
+  logic [PORTS-1:0]   port_live = '0;
+  logic [CYCLE_W-1:0] sequence_cycle = '0;
+  logic               sequence_valid = 1'b0;
+  logic               sequence_forgotten = 1'b0;
+  int                 sequence_count = 0;
+  logic [2:0]         forgotten_pipe = '0;
+  int                 count_pipe [3];
+  int                 released_count = 0;
+  // the line time at which the unit saw each forgetting, and the first record of each count
+  int                 forgot_seen [8];
+  int                 count_first [8];
+  int                 forgets_seen = 0;
+  logic               forgotten_before = 1'b0;
+  logic               sent_early = 1'b0;
+
+  initial
+    for (int p = 0; p < PORTS; p++) begin
+      port_count[p] = 0;
+      done_count[p] = 0;
+      live_off[p]   = -1;
+    end
+
+  initial begin
+    for (int i = 0; i < 3; i++) count_pipe[i] = 0;
+    for (int k = 0; k < 8; k++) count_first[k] = -1;
+  end
+
+  task sequence_counts();
+    logic               ready;
+    logic               found;
+    logic               waiting;
+    logic [CYCLE_W-1:0] oldest;
+    int                 target;
+
+    for (int p = 0; p < PORTS; p++)
+      if (live_off[p] >= 0 && now >= live_off[p]) begin
+        port_live[p] = 1'b0;
+        live_off[p]  = -1;
+      end
+
+    target = sequence_forgotten ? sequence_count + 1 : sequence_count;
+    ready  = done_seen == '1;
+    found  = 1'b0;
+    oldest = '0;
+    for (int p = 0; p < PORTS; p++)
+      if (port_live[p]) begin
+        if (done_count[p] != target) begin
+          ready = 1'b0;
+        end else if (!found || done_cycle[p] < oldest) begin
+          oldest = done_cycle[p];
+          found  = 1'b1;
+        end
+      end
+    if (sequence_forgotten && port_live != '1) ready = 1'b0;
+    if (ready && found && (sequence_forgotten || !sequence_valid || oldest > sequence_cycle)) begin
+      sequence_cycle     = oldest;
+      sequence_valid     = 1'b1;
+      sequence_count     = target;
+      sequence_forgotten = 1'b0;
+    end
+
+    if (sequence_valid && !sequence_forgotten && port_live == '0) begin
+      waiting = 1'b0;
+      for (int p = 0; p < PORTS; p++)
+        if (done_count[p] == sequence_count && done_cycle[p] > sequence_cycle) waiting = 1'b1;
+      if (!waiting) sequence_forgotten = 1'b1;
+    end
+
+    release_pipe[0]   <= sequence_cycle;
+    release_ok[0]     <= sequence_valid;
+    forgotten_pipe[0] <= sequence_forgotten;
+    count_pipe[0]     <= sequence_count;
+  endtask
+
   always @(posedge clk_core) begin
     logic [CYCLE_W-1:0] lowest;
     logic               any;
+
+    if (streaming && counts > 0) begin
+      for (int p = 0; p < PORTS; p++)
+        if (loss_drained[p]) live_off[p] = now + 4;
+      if (released_forgotten && !forgotten_before && forgets_seen < 8) begin
+        forgot_seen[forgets_seen] = now;
+        forgets_seen++;
+      end
+      forgotten_before = released_forgotten;
+    end
 
     // the loss_drained that the unit takes at this edge
     if (streaming && live_until_drained)
@@ -392,7 +521,7 @@ module tb_trace;
     loss_valid       <= '0;
     loss_drained     <= '0;
 
-    if (streaming) begin
+    if (streaming && !(pause_at >= 0 && now >= pause_at && !resumed)) begin
       for (int p = 0; p < PORTS; p++) begin
         // +dense sends every port's lines back to back, one a core cycle, whatever
         // their times, which must not change what is stored
@@ -416,6 +545,7 @@ module tb_trace;
               lost_cycle[p]                           = line[223:184];
               if (!drained_lines[p]) drains_owed[p]++;
               quiet_for[p]                            = -1;
+              port_count[p]++;
             end else begin
               out_valid[p]                            <= 1'b1;
               out_cycle[p*CYCLE_W +: CYCLE_W]         <= line[223:184];
@@ -435,7 +565,19 @@ module tb_trace;
               quiet_for[p] = -1;
               if (line[179]) begin
                 done_cycle[p] = line[223:184];
+                done_count[p] = port_count[p];
                 done_seen[p]  = 1'b1;
+              end
+              if (counts > 0) begin
+                port_live[p] = 1'b1;
+                if (port_count[p] > forgets_seen && !sent_early) begin
+                  errors++;
+                  sent_early = 1'b1;
+                  $display("FAIL port %0d sent a record of count %0d at line time %0d, before the unit saw the sequencer forget",
+                           p, port_count[p], now);
+                end
+                if (port_count[p] > 0 && port_count[p] < 8 && count_first[port_count[p]] < 0)
+                  count_first[port_count[p]] = now;
               end
             end
           end
@@ -471,7 +613,9 @@ module tb_trace;
         lowest = done_cycle[p];
         any    = 1'b1;
       end
-    if (done_seen == '1 && any && (!release_ok[0] || lowest > release_pipe[0])) begin
+    if (counts > 0) begin
+      sequence_counts();
+    end else if (done_seen == '1 && any && (!release_ok[0] || lowest > release_pipe[0])) begin
       release_pipe[0] <= lowest;
       release_ok[0]   <= 1'b1;
     end
@@ -480,10 +624,17 @@ module tb_trace;
     release_ok[2:1] <= release_ok[1:0];
     released_cycle  <= release_pipe[2];
     released_valid  <= release_ok[2];
+    forgotten_pipe[2:1] <= forgotten_pipe[1:0];
+    count_pipe[1]       <= count_pipe[0];
+    count_pipe[2]       <= count_pipe[1];
+    released_forgotten  <= forgotten_pipe[2];
+    released_count      <= count_pipe[2];
 
+    // with counts, the capture end falls in the last count, after the trace restart
     if (end_release) begin
       end_valid <= 1'b0;
-    end else if (!host_stop && released_valid && released_cycle >= break_cycle) begin
+    end else if (!host_stop && released_valid && released_cycle >= break_cycle &&
+                 (counts == 0 || (resumed && released_count == counts))) begin
       end_valid <= 1'b1;
       end_cycle <= capture_end;
     end
@@ -560,7 +711,7 @@ module tb_trace;
     end
   endtask
 
-  task automatic check_readback();
+  task automatic check_readback(input string what);
     int          stored;
     int          first;
     int          shown;
@@ -571,7 +722,7 @@ module tb_trace;
     first  = expected_count > (1 << RING_LOG2) ? expected_count - (1 << RING_LOG2) : 0;
     if (stored != expected_count - first) begin
       errors++;
-      $display("FAIL TRACE_STORED %0d, expected %0d", stored, expected_count - first);
+      $display("FAIL %sTRACE_STORED %0d, expected %0d", what, stored, expected_count - first);
     end
     if ((expected_count > (1 << RING_LOG2)) != trace_status[3]) begin
       errors++;
@@ -587,7 +738,7 @@ module tb_trace;
       if (record !== expected[first + r]) begin
         errors++;
         if (shown < 8)
-          $display("FAIL record %0d: read %032h, expected %032h", r, record, expected[first + r]);
+          $display("FAIL %srecord %0d: read %032h, expected %032h", what, r, record, expected[first + r]);
         shown++;
       end
     end
@@ -1327,6 +1478,137 @@ module tb_trace;
   endtask
 
   //--------------------------------------------------------------------------
+  // restarts of the whole prototype with clk_sdram alone in reset across them
+
+  // the SDRAM writes count as stopped after this many core cycles without one
+  localparam int WRITES_QUIET = 2000;
+
+  task automatic check_counters(input string what, input logic first_ring);
+    logic [31:0] want;
+
+    for (int p = 0; p < PORTS; p++) begin
+      want = first_ring ? dropped_first[p] : expected_dropped[p];
+      if (overflows[p*32 +: 32] != 0) begin
+        errors++;
+        $display("FAIL port %0d TRACE_OVERFLOWS %0d %s, expected 0", p, overflows[p*32 +: 32], what);
+      end
+      if (dropped[p*32 +: 32] != want) begin
+        errors++;
+        $display("FAIL port %0d TRACE_DROPPED %0d %s, expected %0d", p, dropped[p*32 +: 32], what, want);
+      end
+    end
+    $display("counters %s: TRACE_OVERFLOWS %0d %0d %0d %0d, TRACE_DROPPED %0d %0d %0d %0d", what,
+             overflows[31:0], overflows[63:32], overflows[95:64], overflows[127:96],
+             dropped[31:0], dropped[63:32], dropped[95:64], dropped[127:96]);
+  endtask
+
+  // Once the controller is ready again and its writes have stopped, the host stops the
+  // trace with the prototype held and the whole ring is read. The trace is then
+  // restarted, the streams go on to a capture end, and the new ring is read.
+  // +wrong_restart expects the newest record of the first ring at the head of the new
+  // one, and must fail on it.
+  task automatic run_counts();
+    int           quiet;
+    int           waited;
+    int           writes_before;
+    logic [127:0] newest;
+
+    if (sdram_hold < 0 || pause_at < 0 || restarted_count == 0) begin
+      errors++;
+      $display("FAIL the case gives counts without sdram_hold, pause or restarted.txt");
+      return;
+    end
+
+    while (now < sdram_hold) @(negedge clk_core);
+    @(negedge clk_sdram);
+    rst_sdram_n = 1'b1;
+    reset_end   = $realtime;
+    waited = 0;
+    while (!trace_status[0] && waited < WAIT_LIMIT) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!trace_status[0]) begin
+      errors++;
+      $display("FAIL the SDRAM did not initialize again within %0d core cycles of the reset", WAIT_LIMIT);
+    end
+    ready_again = $realtime;
+    $display("reset: clk_sdram reset from %.1f to %.1f ns, SDRAM ready again %.1f ns after the release",
+             reset_begin, reset_end, ready_again - reset_end);
+    for (int k = 0; k < forgets_seen && k < 7; k++)
+      $display("count: forgetting %0d seen at line time %0d, first record of count %0d %0d core cycles later",
+               k + 1, forgot_seen[k], k + 1, count_first[k + 1] - forgot_seen[k]);
+    if (forgets_seen != counts) begin
+      errors++;
+      $display("FAIL %0d forgettings of the released cycle, expected %0d", forgets_seen, counts);
+    end
+    if (accepts_in_reset != 0) begin
+      errors++;
+      $display("FAIL %0d records accepted by the trace FIFO while a side was in reset", accepts_in_reset);
+    end
+
+    quiet         = 0;
+    waited        = 0;
+    writes_before = chip.writes;
+    while (quiet < WRITES_QUIET && waited < 20 * WAIT_LIMIT) begin
+      @(negedge clk_core);
+      waited++;
+      if (chip.writes != writes_before) begin
+        quiet         = 0;
+        writes_before = chip.writes;
+      end else begin
+        quiet++;
+      end
+    end
+    if (quiet < WRITES_QUIET) begin
+      errors++;
+      $display("FAIL the SDRAM writes did not stop");
+    end
+    pulse_stop();
+    wait_stopped("host stop after the backlog");
+    $display("stop: host stop at %.1f ns with cycle %010h of count %0d released, %0d records taken by the trace FIFO",
+             $realtime, released_cycle, released_count, accepted.size());
+    if (trace_status[4]) begin
+      errors++;
+      $display("FAIL TRACE_STATUS shows the capture end after a host stop");
+    end
+    check_readback("");
+    check_counters("after the backlog", 1'b1);
+
+    restart_trace(1'b0);
+    check_restart_status(28);
+    resumed = 1'b1;
+    waited  = 0;
+    while (!end_valid && waited < 20 * WAIT_LIMIT) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!end_valid) begin
+      errors++;
+      $display("FAIL no capture end in the new capture, cycle %010h not released", break_cycle);
+    end
+    wait_stopped("capture end of the new capture");
+    if (!trace_status[4]) begin
+      errors++;
+      $display("FAIL TRACE_STATUS %02h does not show the capture end of the new capture", trace_status[7:0]);
+    end
+    $display("end: new capture ended at %010h at %.1f ns, %0d records", capture_end, $realtime, trace_stored);
+
+    newest         = expected[expected_count - 1];
+    expected_count = 0;
+    if (wrong_restart) begin
+      expected[0]    = newest;
+      expected_count = 1;
+    end
+    for (int i = 0; i < restarted_count; i++) begin
+      expected[expected_count] = restarted[i];
+      expected_count++;
+    end
+    check_readback("new ring ");
+    check_counters("at the capture end", 1'b0);
+  endtask
+
+  //--------------------------------------------------------------------------
   // run
 
   initial begin
@@ -1343,6 +1625,7 @@ module tb_trace;
     wrong_last        = $test$plusargs("wrong_last");
     latch_release     = $test$plusargs("latch_release");
     skip_stop         = $test$plusargs("skip_stop");
+    wrong_restart     = $test$plusargs("wrong_restart");
     if (!$value$plusargs("status_limit=%d", status_limit)) status_limit = 0;
     wrong_reset       = $test$plusargs("wrong_reset_expectation");
     reset_mode        = $value$plusargs("sdram_reset=%f", reset_after_ns);
@@ -1371,6 +1654,12 @@ module tb_trace;
     repeat (4) @(negedge clk_core);
     streaming = 1'b1;
     if (reset_mode) fork reset_sdram_domain(); join_none
+    if (counts > 0) begin
+      @(negedge clk_sdram);
+      #1.3;
+      rst_sdram_n = 1'b0;
+      reset_begin = $realtime;
+    end
 
     if (rate_mode) begin
       // the flood of the oversubscribed case lasts 150 us
@@ -1386,6 +1675,8 @@ module tb_trace;
         errors++;
         $display("FAIL below 70 %% of the raw rate");
       end
+    end else if (counts > 0) begin
+      run_counts();
     end else if (restart_end || restart_running || partial_read || restart_rounds > 0) begin
       if (restart_end)          run_restart_end();
       else if (restart_running) run_restart_running();
@@ -1418,7 +1709,7 @@ module tb_trace;
       end
       if (stop_after > 0) check_newest();
       if (reset_mode) check_after_reset();
-      else check_readback();
+      else check_readback("");
       for (int p = 0; p < PORTS && !reset_mode; p++) begin
         if (overflows[p*32 +: 32] != 0) begin
           errors++;
