@@ -1462,21 +1462,38 @@ run time under ``build/``.
        13 new records queued as well; a release of the stop latch while forgotten and
        after the first release; port 3 live, held out and without a loss; a capture
        end at the forgetting, which keeps the loss records out; two restarts in a row
-     - the merge without counts; a live port with no loss kept in the old count; the
-       restart floor taken in the new count; every port moved to the new count at
-       once; twin: the capture end at the forgetting reaching the merge 24 core
-       cycles late
-     - pass, eight cases in Verilator and 68 Icarus runs over the merge's sampling
-       phases; each copy and the twin fail on their own line
+     - the merge without counts (``FAIL whole: 218 of the 225 records``); the count
+       tag narrowed to two bits in the package (``FAIL twice_backlog: 132 items
+       written, expected 545``); the restart floor's tag taken as ``count_now``
+       (``FAIL restart, after the restart marker: item 0 is the stop marker``); the
+       capture end's tag taken as ``count_now`` (``FAIL ended: item 219 is the loss
+       record of port 0``); a loss record written with the tag of its write
+       (``late_drain``, below); twin: the capture end at the forgetting reaching the
+       merge 24 core cycles late
+     - pass, ten cases in Verilator and 76 Icarus runs over the merge's sampling
+       phases; each copy and the twin fail on their own whole line
      - none
-   * - ``twice_backlog``, ``make -C tb/unit/trace merge-count-twice-backlog``,
-       outside ``all``
+   * - ``twice_backlog``, in ``make -C tb/unit/trace merge-count``, also alone as
+       ``merge-count-twice-backlog``
      - two restarts in a row with the crossing stalled from before the first losses
        until after the first release of the third count, so records of all three
        counts wait in the port FIFOs together, each count before the next
+     - the two-bit tag above
+     - pass at phases 0, 4, 8 and 12 and in Verilator; fails on eae2234, the merge of
+       one-bit tags, at every phase, for example ``FAIL twice_backlog: item 132 is the
+       stop marker, expected the record of port 1, cycle 3ab2bafede``
      - none
-     - fail at phases 0, 4, 8 and 12, for example ``FAIL twice_backlog: item 132 is
-       the stop marker, expected the record of port 1, cycle 3ab2bafede``
+   * - ``late_drain``, in ``make -C tb/unit/trace merge-count``
+     - port 3 held out of the sequencer loses its link with the others and drains in
+       60 core cycles against their 8, so the sequencer forgets and the merge opens the
+       new count 49 core cycles before port 3's loss record is written; that record
+       must still end the old count
+     - the filter writing a loss record with ``count_here`` in place of the tag of its
+       loss, ``FAIL late_drain: item 224 is the record of port 0, cycle 0000001ba7,
+       address 0000000054, expected the loss record of port 3, cycle 3ab2bafef7``
+     - pass at phases 0, 4, 8 and 12 and in Verilator. It also passes on eae2234,
+       whose merge kept a lost port in the old count until its loss record had left,
+       so it guards the filter's tag and not the fault that eae2234 had
      - none
    * - ``w_placeholder``, ``w_after_b``, ``wrap_lengths``,
        ``make -C tb/unit/portb rules``
@@ -1534,18 +1551,20 @@ release of the end cycle, except in ``ended``, where the end comes one core cycl
 ``released_forgotten`` as the capture unit raises it. Neither bench models admission,
 deadlines or trigger edges, and the restart is not run at the top level here.
 
-The merge opens a new count 17 to 32 core cycles after ``released_forgotten`` rises. A
-capture end at the forgetting must reach it before then, or it is taken for a cycle of
-the new count: the loss records of the end cycle then leave and the trace runs on. At
-the top level the end comes one core cycle after the flag. In the probe the end was
-handled at every phase when it came 16 core cycles late, and was missed at phases 3 and
-4 from 17 and at every phase from 24. The merge also takes a port that is live and has
-no loss into the new count only once it has used the first release, so a record of the
-new count from such a port that reaches the merge sooner would sort with the old count.
-A restarted count always brings a link loss, so ``live`` starts port 3's new count 40
-core cycles after the first release. On commit 2dfbfc9, with the machine at a load of
-about 14, ``make -C tb/unit/history restart planted`` took 1 min 40 s from an empty
-build folder and ``make -C tb/unit/trace merge-count`` 1 min 25 s, both run alone.
+The merge's usable cycle becomes the end of the old count 17 to 32 core cycles after
+``released_forgotten`` rises. A capture end at the forgetting must reach the merge
+before then, or a loss record of the end cycle leaves ahead of it (223 items against 222
+in the twin). At the top level the end comes one core cycle after the flag. On the merge
+of one-bit tags the end was handled at every phase when it came 16 core cycles late, and
+was missed at phases 3 and 4 from 17 and at every phase from 24. On the merge of 16-bit
+tags a probe at phases 0, 3, 4 and 8 passed with the end 16 and 17 core cycles late and
+failed at phases 3 and 4 with 20, and the twin at 24 fails. ``live`` starts port 3's
+new count 40 core cycles after the first release. On commit 2dfbfc9, with the machine at
+a load of about 14, ``make -C tb/unit/history restart planted`` took 1 min 40 s from an empty
+build folder and ``make -C tb/unit/trace merge-count`` 1 min 25 s, both run alone. On
+0d117e7, at a load of about 12, ``make -C tb/unit/trace all -j4`` took 5 min 40 s from an
+empty build folder, ``merge-count`` alone 2 min 2 s with its Verilator build in place,
+and the four backlog targets 12 s.
 
 **Queue bound and stop time.** The bound of the Sequencer design notes, section
 Queues and release, assumes that a summary waits in its queue from its stamp until it
@@ -2422,6 +2441,32 @@ every passing run there was exactly one.
      - the ring equals the model, as for ``loss-held-short``
      - the twin of ``loss-held-short``; in ``merge-restart`` the merge copy whose limit
        becomes the settled usable cycle
+   * - ``backlog-twice``
+     - ``backlog_twice``: ``clk_sdram`` alone in reset from before the first record
+       until 400 core cycles after the last, while the whole prototype restarts twice.
+       Count A runs 0x3AB2BA9D04 to 0x3AB2BA9E43, B 0x1174 to 0x122F and C 0x1F20 to
+       0x1FC1, events with probability 0.1 a channel and cycle (none before
+       0x3AB2BA9DA4 or after 0x1FA1). Every port's loss comes when the next record was
+       due and ``loss_drained`` 10 core cycles later, and a count's first record comes
+       225 or 1,500 core cycles after the forgetting. Once the SDRAM writes have
+       stopped, a host stop with the prototype held; then a trace restart, 0x1E0 cycles
+       of traffic and a capture end at 0x21A1
+     - the ring holds exactly the model's 972 records, A, B and C in turn, each in
+       order of cycle, port and event with its ports' loss records behind their last
+       records of it, ``TRACE_STORED`` is 972, ``TRACE_OVERFLOWS`` 0 and
+       ``TRACE_DROPPED`` the model's on every port; after the restart the new ring is
+       the model's 929 records of 0x1FC2 to 0x21A1, with the same counters
+     - ``backlog-twice-wrong``: the first loss record swapped with the record after
+       it (``FAIL record 309``), and the newest old record expected at the head of the
+       new ring (``FAIL new ring record 0``)
+   * - ``backlog-thrice``
+     - ``backlog_thrice``: the same with a third restart, C 0x1F20 to 0x1FA1 and a
+       count D 0x0C31 to 0x0CD2 (events to 0x0CB2), the forgettings 1,500, 225 and
+       800 core cycles before the next count; the new capture ends at 0x0EB2
+     - as ``backlog-twice``, with 1,263 records in the first ring and 963 in the new
+       one
+     - ``backlog-thrice-wrong``: ``FAIL record 299`` and ``FAIL new ring record 0``,
+       as above
    * - ``merge-restart``
      - the merge alone behind behavioural port FIFOs (Icarus, ``tb_merge_restart.sv``).
        ``bound`` releases the newest cycle 5 (six records on four ports, and a record
@@ -2455,12 +2500,31 @@ every passing run there was exactly one.
 
 On 2be57f9 ``stop-ended``, ``restart-end``, ``restart-running``, ``restart-partial``
 and ``restart-stop`` (23 of 40 rounds) fail, and ``loss-held`` fails on 5036b16, whose
-limit let a settled cycle leave. The restart cases do not compare ``TRACE_DROPPED``,
-the first rings of ``restart_end`` and ``restart_running`` are not read back, and some
-guards of the merge bench (a pop of an empty bench FIFO, an overflow, a missing
+limit let a settled cycle leave. ``restart-end``, ``restart-running``,
+``restart-partial`` and ``restart-stop`` do not compare ``TRACE_DROPPED``, the first
+rings of ``restart_end`` and ``restart_running`` are not read back, and some guards of
+the merge bench (a pop of an empty bench FIFO, an overflow, a missing
 restart marker) were not seen to fail on a bad input. The merge bench has no draining
 stop while a loss of an earlier cycle is open, and no restart, second stop or release
 during a drain.
+
+The backlog cases are written by ``gen_cases.py``, whose model keeps one ``Capture`` for
+the budgets and takes each count's records out of it when the count ends, so the
+expectation does not depend on the merge's tags. The bench's stand-in sequencer releases
+a cycle of the current count once every live port has delivered it, forgets the released
+cycle once no port is live and nothing waits, and holds the first release of a new count
+until all four ports are back, so no record is late. ``port_live`` falls 4 core cycles
+after the unit takes ``loss_drained`` and rises with the port's next record, and the
+bench fails if a record of a new count comes before the unit has seen the forgetting.
+Built against the trace RTL of eae2234, the merge of one-bit tags, ``backlog-twice``
+fails on ``FAIL TRACE_STORED 1, expected 972`` and then ``FAIL new ring TRACE_STORED 0,
+expected 929``, and ``backlog-thrice`` on ``FAIL TRACE_STORED 720, expected 1263``,
+with the third loss of every port dropped (``TRACE_OVERFLOWS`` 1). On the current RTL
+the port FIFOs peaked at 256 and 344 records of 514. No budget drops a record in either
+case, so ``TRACE_DROPPED`` is compared only at 0, and the cases run at the full ring
+alone. The guard on early records failed as it should on a copy of ``backlog_twice``
+whose count B starts 15 core cycles before the last ``loss_drained``, and a copy without
+``restarted.txt`` fails at once.
 
 Misses and open points
 ----------------------
