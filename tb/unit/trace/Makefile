@@ -693,7 +693,7 @@ merge-count: $(COUNT)/vl/tb_merge_count
 	grep -m 1 -x -F "FAIL ended: item 219 is the loss record of port 0, cycle 3ab2bafef7, expected the record of port 1, cycle 3ab2bafef7, address 4000000047" $(COUNT)/ended_too_late.log
 	! grep -q "^RESULT: PASS" $(COUNT)/ended_too_late.log
 
-# twice_backlog alone, the run that Known issues names
+# twice_backlog alone
 merge-count-twice-backlog:
 	@mkdir -p $(COUNT)
 	iverilog -g2012 -o $(COUNT)/good $(COUNT_ALL) tb_merge_count.sv 2> $(COUNT)/good.build.log
