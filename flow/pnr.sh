@@ -10,9 +10,12 @@ floorplan=()
 [ -n "${FLOORPLAN:-}" ] && floorplan=(--pre-place "$FLOORPLAN")
 
 # The heap legaliser's limit of tries per cell is max(10,000, cells^2 / N), but nextpnr
-# squares the cell count in a 32-bit int, which overflows beyond 46,340 cells, so this
-# image gets 10,000 whatever N is. No limit at all (N = 0) kept seeds 3 and 4 of full
-# run 9 in their first legalisation for 20 minutes, so the default stays.
+# squares the cell count in a 32-bit int, which overflows beyond 46,340 cells. Until
+# release 2.4 the wrapped square was negative and this image got 10,000. At 118,584 cells
+# it wraps positive, and with the default N of 8 the limit was 147,157,896: every seed of
+# full run 34 sat in its first legalisation for 80 minutes. No limit at all (N = 0) kept
+# seeds 3 and 4 of full run 9 there for 20 minutes. N of 2,000,000,000 brings any wrapped
+# square under 10,000, so the limit is 10,000 again whatever the cell count.
 
 # Placement is timing-driven, routing is not. With timing-driven costs the arcs of a
 # failing clock hardly pay for congestion, and router2 stalled near 5,000 overused
@@ -23,6 +26,7 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --threads 4 \
   --json "$netlist" \
   --lpf constraints/pod.lpf --lpf constraints/timing.lpf \
   --placer "$placer" --seed "$seed" "${floorplan[@]}" \
+  --placer-heap-cell-placement-timeout 2000000000 \
   --no-route --write "$out/placed.json" \
   --log "$out/place.log"
 status=$?
