@@ -9,13 +9,14 @@ top=${TOP:-pod_top}
 floorplan=()
 [ -n "${FLOORPLAN:-}" ] && floorplan=(--pre-place "$FLOORPLAN")
 
-# The heap legaliser's limit of tries per cell is max(10,000, cells^2 / N), but nextpnr
-# squares the cell count in a 32-bit int, which overflows beyond 46,340 cells. Until
-# release 2.4 the wrapped square was negative and this image got 10,000. At 118,584 cells
-# it wraps positive, and with the default N of 8 the limit was 147,157,896: every seed of
-# full run 34 sat in its first legalisation for 80 minutes. No limit at all (N = 0) kept
-# seeds 3 and 4 of full run 9 there for 20 minutes. N of 2,000,000,000 brings any wrapped
-# square under 10,000, so the limit is 10,000 again whatever the cell count.
+# The heap legaliser's limit of tries per cell is max(10,000, cells^2 / N), with the
+# square taken in a 32-bit int that wraps: with the default N of 8 it was 77,047,017 for
+# release 2.4's netlist and 147,157,896 for release 2.5's. A cell that it cannot place
+# then holds the run for hours rather than failing (full run 34 sat 80 minutes in its
+# first legalisation on every seed). N of 2,000,000,000 gives 10,000 whatever the count,
+# so such a run fails within minutes and names the cell. Release 2.4's netlist passes its
+# first legalisation with that limit as with its own (seed 1, 270 s each). No limit at
+# all (N = 0) kept seeds 3 and 4 of full run 9 there for 20 minutes.
 
 # Placement is timing-driven, routing is not. With timing-driven costs the arcs of a
 # failing clock hardly pay for congestion, and router2 stalled near 5,000 overused
