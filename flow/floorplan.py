@@ -50,11 +50,50 @@ for name, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
 
-def region_of(cell_name):
+# Synthesis names the user lookup logic of a port after the table's hold flag, and it
+# may take the name of another port's copy of that flag: by name, most of it went into
+# port 0's region in release 2.4 and into port 2's in release 2.5, where the heap
+# legaliser then found no place for a link FIFO flop on any seed (full run 34). Such a
+# cell goes where most of the cells on its nets go by name.
+SHARED = tuple(f"g_port[{p}].u_port.u_pipe.u_user.hold_" for p in range(4))
+
+
+def name_region(cell_name):
+    if cell_name.startswith(SHARED):
+        return None
     for name in PREFIXES:
         if cell_name.startswith(PREFIXES[name]):
             return name
     return None
+
+
+vote_region = {}
+for cell_name, cell in ctx.cells:
+    if not cell_name.startswith(SHARED):
+        continue
+    votes = {}
+    for port_name, port in cell.ports:
+        net = port.net
+        if net is None:
+            continue
+        neighbours = []
+        for user in net.users:
+            neighbours.append(user.cell)
+        if len(neighbours) > 64:
+            continue
+        if net.driver.cell is not None:
+            neighbours.append(net.driver.cell)
+        for other in neighbours:
+            region = name_region(other.name)
+            if region is not None:
+                votes[region] = votes.get(region, 0) + 1
+    vote_region[cell_name] = max(votes, key=votes.get) if votes else None
+
+
+def region_of(cell_name):
+    if cell_name in vote_region:
+        return vote_region[cell_name]
+    return name_region(cell_name)
 
 
 # carry chains, joined through their FCO to FCI nets
