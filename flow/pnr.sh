@@ -11,11 +11,12 @@ floorplan=()
 
 # The heap legaliser's limit of tries per cell is max(10,000, cells^2 / N), with the
 # square taken in a 32-bit int that wraps: with the default N of 8 it was 77,047,017 for
-# release 2.4's netlist and 147,157,896 for release 2.5's (118,584 cells). Release 2.5's
-# netlist stayed in its first legalisation for 80 minutes on every seed with that limit
-# and failed within minutes with 10,000 (full run 34), on a flop of a link FIFO or a
-# reset synchronizer, with or without the floorplan. N of 1,177 gives it 1,000,223
-# tries. No limit at all (N = 0) kept seeds 3 and 4 of full run 9 there for 20 minutes.
+# release 2.4's netlist and 147,157,896 for release 2.5's (118,584 cells). A cell that
+# cannot be placed then holds the run for hours (full run 34, 80 minutes on every seed).
+# N of 2,000,000,000 gives 10,000 whatever the count, so such a run fails within minutes
+# and names the cell. Release 2.4's netlist passes its first legalisation with either
+# limit (seed 1, 270 s). No limit at all (N = 0) kept seeds 3 and 4 of full run 9 there
+# for 20 minutes.
 
 # Placement is timing-driven, routing is not. With timing-driven costs the arcs of a
 # failing clock hardly pay for congestion, and router2 stalled near 5,000 overused
@@ -26,7 +27,7 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --threads 4 \
   --json "$netlist" \
   --lpf constraints/pod.lpf --lpf constraints/timing.lpf \
   --placer "$placer" --seed "$seed" "${floorplan[@]}" \
-  --placer-heap-cell-placement-timeout 1177 \
+  --placer-heap-cell-placement-timeout 2000000000 \
   --no-route --write "$out/placed.json" \
   --log "$out/place.log"
 status=$?
