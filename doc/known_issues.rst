@@ -39,6 +39,22 @@ Requirements not met
        promises instead is a stamp that is never late and, at 10 MHz, 2 to 5 cycles
        early (``L`` from 150 to 370 ns), and the exact cycle through the prototype
        trigger bit of the record (source bit 35)
+   * - clocks met on release 2.5, a layout of it
+     - no layout of release 2.5's RTL (29e027e) finished (run record Release 2.5). The
+       heap placer fails its first legalisation on all four seeds on a flip-flop of a
+       small control set (a link FIFO flop or a reset synchronizer stage of port 0 or 2),
+       with 10,000 or 1,000,223 tries per cell, with or without the floorplan, and with
+       the density limit at 0.8 or 0.7; with nextpnr's own limit of 147,157,896 tries
+       it was still in that legalisation after 80 minutes. Release 2.4's netlist passes
+       it in 270 s. The count tags add 923 flip-flops to the two largest control sets,
+       and the 224 control sets need at least 6,993 of the 10,455 slice tiles (6,878
+       before), since nextpnr gives a tile's flip-flops one clock and one reset net. The
+       static placer legalises, and its routed seeds 3 and 4 meet every clock but
+       ``clk_sdram`` (116.41 and 113.53 MHz, a reset fanout and the trace FIFO's read
+       side) and pass hold, but fail the routed crossing bounds of port 1's
+       ``eclk_stop`` and ``divider_reset``. Three placers or settings were tried after
+       the first; a change that cuts the flip-flops of small control sets, or packs
+       them, was not. The last finished layout is full run 33 of 38e67b3 (release 2.4)
 
 Release 2
 ---------
@@ -146,7 +162,11 @@ Every unit of the specification is in the image since commit b0775b8.
    * - Item
      - Reason
    * - trace unit timing out of context
-     - on the release 2.4 RTL (38e67b3) ``clk_sdram`` gave 157.21 and 192.49 MHz on seeds
+     - on the release 2.5 RTL (29e027e) both seeds meet the unit targets: ``clk_sdram``
+       186.29 and 170.65 MHz against 166, ``clk_core`` 109.31 and 119.70 MHz against 100,
+       seed 1 limited by a filter's token budget (run record Release 2.5). The entry stays
+       for the earlier misses on the same trace FIFO read path. On the release 2.4 RTL
+       (38e67b3) ``clk_sdram`` gave 157.21 and 192.49 MHz on seeds
        1 and 2 against the 166 MHz unit target, and ``clk_core`` 121.70 and 103.70 MHz
        against 100 (on 394d0be, before the end cycle's copy: 160.90 and 169.81, and 120.64
        and 124.75 MHz). Seed 1 misses on the same trace FIFO read path (``valid_next`` to
