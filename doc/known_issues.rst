@@ -52,9 +52,11 @@ Requirements not met
        static placer legalises, and its routed seeds 3 and 4 meet every clock but
        ``clk_sdram`` (116.41 and 113.53 MHz, a reset fanout and the trace FIFO's read
        side) and pass hold, but fail the routed crossing bounds of port 1's
-       ``eclk_stop`` and ``divider_reset``. Three placers or settings were tried after
-       the first; a change that cuts the flip-flops of small control sets, or packs
-       them, was not. The last finished layout is full run 33 of 38e67b3 (release 2.4)
+       ``eclk_stop`` and ``divider_reset``. Since fe98092 synthesis maps synchronous
+       resets and sets into logic, which cuts the control sets from 224 to 57, and every
+       seed of full run 36 passes its first legalisation, but none had routed when this
+       state was written. The last finished layout is full run 33 of 38e67b3 (release
+       2.4)
 
 Release 2
 ---------
@@ -231,6 +233,11 @@ Unchecked or assumed
 
    * - Item
      - Reason
+   * - netlist smoke test on the netlist of fe98092's synthesis
+     - synthesis maps synchronous resets and sets into logic since fe98092 (Release 2.5
+       record). The smoke test passed 6 of 6 on release 2.5's RTL as the earlier flow
+       synthesized it (29e027e); on the new netlist its testbench build was stopped after
+       20 minutes to leave the machine to the place-and-route runs, so it was not run
    * - release 1.1 from a clean checkout
      - the clean clone's ``make full SEED=1`` of commit c311caf passes every check
        (``clk_core`` 75.5 MHz), but its bitstream differs from the working checkout's

@@ -20,11 +20,13 @@ reset: the merge's one-bit count tag could tell two counts apart, not three, so 
 restarts it stored one record where 972 were kept. Each record now carries a 16-bit count
 tag beside it in its port FIFO, and each count comes before the next (Trace design notes,
 Restart of the whole prototype). `VERSION` reads 0x00020005. Its RTL is that of commit
-29e027e; later commits change tests, documents and the place-and-route scripts.
+29e027e; later commits change tests, documents and the synthesis and place-and-route
+scripts.
 
-No layout of release 2.5 finished. The heap placer fails its first legalisation on every
-seed, and the static placer, which legalises, misses `clk_sdram` (release record
-`runs/release_2_5.md`). The last finished layout is full run 33 of commit 38e67b3
+No layout of release 2.5 finished. With the synthesis of 29e027e the heap placer fails its
+first legalisation on every seed and the static placer, which legalises, misses
+`clk_sdram`; with synchronous resets mapped into logic (fe98092) every seed legalises,
+but none had routed when this state was written (release record `runs/release_2_5.md`). The last finished layout is full run 33 of commit 38e67b3
 (release 2.4, `runs/release_2_4.md`), and every place-and-route figure below is that
 layout's. No ECO script or patch exists in the tree. Earlier records are
 `runs/release_2_3.md`, `runs/release_2_2.md`, `runs/release_2_1.md` and
@@ -50,7 +52,7 @@ layout's. No ECO script or patch exists in the tree. Earlier records are
 |---|---|---|---|
 | Device and resources | LFE5U-85F-8BG381, about 44,800 LUTs and 142 block RAMs | release 2.5 synthesizes to 62,224 of 83,640 LUT4 and carry cells, 54,877 flip-flops, 157 of 208 block RAMs, 122 I/O (no layout); release 2.4's layout: 60,758 LUT4 and carry cells, 53,954 flip-flops, 157 block RAMs, 122 I/O cells on 158 balls (seed 4) | `make synth` on 29e027e, full run 33 |
 | Release 2 LUT bar | the logic both features add under a tenth of the four ports' release 1 matchers | 1,016 LUT sites added against a bar of 988 (not met, see below), beside 17 block RAMs for the user test; not rerun on releases 2.2 to 2.4, whose mends change the image by +45, +351 and -79 LUT4 and carry cells | `make lut-bar` on bb5a050 (`runs/lut_bar.md`) |
-| Clocks | link `sclk` 125, `clk_core` 75, `clk_sdram` 125, `clk_dq7` 125, `clk_usb` 60 MHz, met on the committed seed and one of three others, hold too, no allow-fail option | not met on release 2.5, which has no layout: the heap placer fails its first legalisation on all four seeds, and the static placer's routed seeds 3 and 4 meet `clk_core` (78.4 and 82.4 MHz) but miss `clk_sdram` (116.4 and 113.5 MHz). Release 2.4's layout met them on the committed seed 4 and on seeds 1 and 3: `clk_core` 76.0 (seed 4), 76.6 and 75.4 MHz, `clk_sdram` 141.1, 168.2 and 145.8, `clk_usb` 140.9, 138.0 and 133.4, link `sclk` 142.7 to 175.9; seed 2 missed `clk_core` at 71.8 MHz; no hold violation (worst 0.258 ns) | full runs 34 and 35 (`runs/release_2_5.md`), full run 33 (`runs/release_2_4.md`) |
+| Clocks | link `sclk` 125, `clk_core` 75, `clk_sdram` 125, `clk_dq7` 125, `clk_usb` 60 MHz, met on the committed seed and one of three others, hold too, no allow-fail option | not met on release 2.5, which has no finished layout: with 29e027e's synthesis the heap placer fails its first legalisation on all four seeds, and the static placer's routed seeds 3 and 4 meet `clk_core` (78.4 and 82.4 MHz) but miss `clk_sdram` (116.4 and 113.5 MHz); with fe98092's synthesis every seed of full run 36 legalises but none had routed when this state was written. Release 2.4's layout met them on the committed seed 4 and on seeds 1 and 3: `clk_core` 76.0 (seed 4), 76.6 and 75.4 MHz, `clk_sdram` 141.1, 168.2 and 145.8, `clk_usb` 140.9, 138.0 and 133.4, link `sclk` 142.7 to 175.9; seed 2 missed `clk_core` at 71.8 MHz; no hold violation (worst 0.258 ns) | full runs 34 to 36 (`runs/release_2_5.md`), full run 33 (`runs/release_2_4.md`) |
 | Stop latency | 1.5 µs from a matching completion, every queue full | worst 1,188.9 ns after the cycle end at the pin (`queues_deadline`), 1,383.3 ns rebuilt from the stamp with the budget's 370 ns (`silent`); `clk_stop` pad step bounded at 10.6 ns (release 2.4's layout) | `make -C tb/top full` on 29e027e (148 of 149, `trigger_live` as listed), External interface timing |
 | Breakpoint cycle | each breakpoint names its exact prototype cycle | exact for every port source in every run; a trigger-input source is stamped 2 to 5 cycles early (not met, see below) | `make -C tb/top full` |
 | Ranges 16 and 17, user test | the same base and limit test as ranges 0 to 15; value and mask on `AWUSER`/`ARUSER` applied to every beat and the completion | `range16_17`, `user_match`, `user_wrong_last`, `user_w_replay_write`, `user_writes_back_to_back`, `user_random`, `user_reset_mid_fill`, `user_two_ports`, `user_reset_pass`, `user_walk_tie`, `user_first_write` pass with every hit checked against the model, each twin fails | `make -C tb/top full` on 38e67b3 |
@@ -64,22 +66,26 @@ layout's. No ECO script or patch exists in the tree. Earlier records are
 | Clock crossings | listed, synchronized, bounded in the routed delays | release 2.5 adds no crossing and passes the check on its synthesized netlist; on the static placer's routed seeds 3 and 4 port 1's `eclk_stop` (4.939 and 5.164 ns against 4) and on seed 4 its `divider_reset` (4.245 ns) fail. In release 2.4's layout every crossing passes on the routed netlist and SDF of all four seeds, the 265 static crossings included: tightest static bound 2.379 ns against 4 ns (seed 3), longest first stage 7.481 ns against 8 ns (seed 1), largest Gray skew 0.944 ns | `flow/cdc_check.py` in `make full`, full run 33 (`runs/release_2_4.md`) |
 | External interfaces | a timing budget each, assumed figures marked | links, SDRAM, FT232H, flash, trigger and stop pins in External interface timing; every DQ7 margin at least 0 on every seed | `make dq7-margin` in full run 33 |
 | Line coverage | 90 % of the RTL's lines, per unit | 97.9 % in all; link receiver 94.2 (the CRC's 25 lines run at elaboration only), port core 99.6, matchers (with the user lookup) 100, sequencer 99.5, history and capture 100, latency 98.7, trace 98.6, host bridge (with the fill engine) 95.0, clocks and common 100 %; all 78 unhit lines have a noted reason; not rerun on releases 2.3 and 2.4, whose mends change the trace merge, SDRAM engine, readout, history, capture and sequencer | `make -C tb/top coverage` on a17c2d8 (`runs/coverage.md`) |
-| Netlist smoke test | passes on the synthesized netlist | 6 of 6 (`reorder`, `link_events`, `saturate_stalls`, `restart_all` and `restart_capture` pass, `negative` fails on its moved breakpoint as it must) | `make -C tb/top netlist-smoke` on the netlist of full run 33 (38e67b3) |
+| Netlist smoke test | passes on the synthesized netlist | 6 of 6 on release 2.5's RTL as synthesized by 29e027e's flow (`reorder`, `link_events`, `saturate_stalls`, `restart_all` and `restart_capture` pass, `negative` fails on its moved breakpoint as it must); not run on the netlist of fe98092's synthesis, which maps synchronous resets into logic (not met, see below) | `make -C tb/top netlist-smoke` on 29e027e |
 | Four-state run | no unknown control output after reset (Icarus) | 19 passed, 0 failed | `make sim4` on 29e027e |
 | Hierarchy | no dead code | every module of the source list is instantiated under `pod_top` (51 of 51) | `make hierarchy` in CI |
 | Protocol models | the message and pipeline models run to a verdict | no error on 0cc5dc2 (`runs/make_model.md`); not rerun on releases 2.2 and 2.3, and whether the C1 forwarding choice of release 2.1 changes what the pipeline model describes was not checked | `make model` |
 | Planted faults | at least three, one in constraints or flow settings, each caught | 5 rows (one in the pin constraints), each caught, in 441 s in the clean-clone CI of 3f67cb1 | `make test` |
 | Bitstream | packs | none for release 2.5 (no layout). Release 2.4: `make full` ends with `full: PASS` on seeds 1, 3 and 4 in a clean clone with an empty HOME, bitstreams packed; seed 2 fails on `clk_core` and packs none | full run 33 |
-| CI | about 20 minutes, clean checkout, empty HOME | 20 of 20 parts pass in a clean clone of ce83d77 with an empty HOME, 11 min 45 s (host tests 379 s, the short top-level run 338 s with `restart_capture`, synthesis 313 s, planted faults 313 s); later commits change the README, records and documents only (`runs/ci_time.md`) | `.ci/run` |
+| CI | about 20 minutes, clean checkout, empty HOME | 20 of 20 parts pass in clean clones with an empty HOME: b8236c7 in 21 min 25 s and fe98092 in 28 min 37 s, both beside four place-and-route runs (the trace unit 989 s, the short top-level run 788 s, synthesis 669 s on fe98092); 11 min 45 s on ce83d77 on a quiet machine (`runs/ci_time.md`) | `.ci/run` |
 
 Not met, in short (each with its reason in `doc/known_issues.rst`):
 
-- Release 2.5 has no layout, so no clock is met on it. nextpnr's heap placer fails its
-  first legalisation on every seed with 10,000 or 1,000,223 tries per cell, with or
-  without the floorplan and with a lower density limit, on flip-flops of small control
-  sets; the 923 flip-flops the count tags add bring the control sets to 6,993 of 10,455
-  tiles. The static placer legalises but misses `clk_sdram` (116.4 and 113.5 MHz) and
-  two routed crossing bounds. The last finished layout is release 2.4's (38e67b3).
+- Release 2.5 has no finished layout, so no clock is met on it. With the synthesis of
+  29e027e nextpnr's heap placer fails its first legalisation on every seed, with 10,000
+  or 1,000,223 tries per cell, with or without the floorplan and with a lower density
+  limit, on flip-flops of small control sets; the static placer legalises but misses
+  `clk_sdram` (116.4 and 113.5 MHz) and two routed crossing bounds. fe98092 maps
+  synchronous resets into logic, which cuts the control sets from 224 to 57, and every
+  seed of full run 36 then legalises, but none had routed when this state was written.
+  The last finished layout is release 2.4's (38e67b3).
+- The netlist smoke test passed on release 2.5's RTL as 29e027e synthesized it, not on
+  the netlist of fe98092's synthesis.
 - The release 2 LUT bar: the features add 1,016 LUT sites against 988 (17 block RAMs beside). The two
   ranges and their selects take 736 of them, the carry chains the plan priced; the
   user test takes 131 in the fill engine and the lookups, and its gates, the settings,

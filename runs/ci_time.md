@@ -104,3 +104,17 @@ copy.
 
 The short top-level run gained `restart_capture`; the history and trace unit parts gained
 `tb_history_restart` and `tb_merge_count` with their planted copies.
+
+## Release 2.5
+
+`.ci/run` in clean clones with an empty `HOME`, beside four place-and-route runs and the
+netlist build (machine load 12 to 16):
+
+| Commit | Result | Time | Longest parts |
+|---|---|---|---|
+| b8236c7 | 20 of 20 parts pass | 21 min 25 s | the trace unit 662 s, planted faults 544 s, the short top-level run 451 s, synthesis 413 s, host tests 392 s |
+| fe98092 | 20 of 20 parts pass | 28 min 37 s | the trace unit 989 s, the short top-level run 788 s, synthesis 669 s, planted faults 584 s, host tests 431 s |
+
+The trace unit part gained `backlog-twice`, `backlog-thrice` and ten more merge bench
+runs, and took 5 min 10 s alone on 7ac9630. The times above are of a loaded machine;
+fe98092's synthesis also maps synchronous resets into logic.

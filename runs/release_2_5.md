@@ -83,6 +83,18 @@ lookup logic, named after one port's copy of the table hold flag, into port 2's 
 (19,782 cells in release 2.4, 21,659 now); b8236c7 places those cells by their nets, which
 brings port 2's region to 20,216 cells, but not the legalisation.
 
+Full run 36 (fe98092) keeps the RTL and changes synthesis: synchronous resets and sets go
+into the LUTs ahead of the flip-flops instead of onto their LSR pins (`flow/synth.sh`). The
+control sets drop from 224 to 57, those with a logic-driven LSR from 164 (1,771 flip-flops)
+to 6 (184), and the tiles they need at least from 6,993 to 6,895; LUT4 cells grow by 791
+(37,401) and flip-flops stay at 54,877. Synthesis stage `8f13ea25`. Every seed passes its
+first legalisation with 10,000 tries per cell.
+
+Full run 36 placed seeds 1 to 4 side by side in a clean clone. When this record was
+written all four were past the heap placer and in its annealing refinement (seeds 1 and 4
+at iteration 25 after 45 minutes), and none had routed; the session ended before they
+could, so full run 36 gives no timing figure.
+
 The static placer packs control sets itself and legalises. Its `clk_sdram` misses come
 from a reset fanout on seed 3 (`u_rst_sdram_power` placed at row 8, 8.59 ns to the SDRAM
 engine at row 93) and the trace FIFO's read side along the bottom edge, and its crossing
@@ -108,8 +120,9 @@ seeds it fails as above.
 | `make -C tb/top rates`, clone of 29e027e, `JOBS=2` | `rates` pass (137 checks), 20.000 M records/s stored; `rates_capacity` pass (123 checks), 30.664 M records/s, 98.1 % of the bus; 20 min 4 s beside the place-and-route runs |
 | `make sim4` on 29e027e | 19 passed, 0 failed |
 | `make -C tb/unit/trace all` on 7ac9630 | pass, every planted copy and twin caught, 5 min 10 s |
-| `make -C tb/top netlist-smoke` on the synthesized netlist of 29e027e (`5f3b004b...`), `JOBS=2` | SMOKE |
-| `.ci/run`, clean clone of b8236c7, empty `HOME` | 20 of 20 parts in 21 min 25 s beside four place-and-route runs (host tests 392 s, trace unit 662 s, planted faults 544 s, the short top-level run 451 s, synthesis 413 s) |
+| `make -C tb/top netlist-smoke` on the synthesized netlist of 29e027e (`5f3b004b...`), `JOBS=2` | 6 of 6: `reorder`, `link_events`, `saturate_stalls` (1,368 s), `restart_all` and `restart_capture` pass, `negative` fails on its moved breakpoint as it must; 3 h 45 min with the netlist build beside the place-and-route runs, some objects compiled beside its own make |
+| the same on fe98092's netlist (synchronous resets in logic) | not run: its testbench build was stopped after 20 minutes to leave the machine to the place-and-route runs |
+| `.ci/run`, clean clones of b8236c7 and fe98092, empty `HOME` | 20 of 20 parts in 21 min 25 s and 28 min 37 s beside four place-and-route runs (`runs/ci_time.md`) |
 
 Line coverage, `acceptance-long`, the LUT bar, the Murphi models and the host end-to-end
 tests were not rerun.
