@@ -82,7 +82,7 @@ Not met, in short (each with its reason in `doc/known_issues.rst`):
   limit, on flip-flops of small control sets; the static placer legalises but misses
   `clk_sdram` (116.4 and 113.5 MHz) and two routed crossing bounds. fe98092 maps
   synchronous resets into logic, which cuts the control sets from 224 to 57, and every
-  seed of full run 36 then legalises, but none had routed when this state was written.
+  seed of full run 36 then legalises; it was stopped while routing.
   The last finished layout is release 2.4's (38e67b3).
 - The netlist smoke test passed on release 2.5's RTL as 29e027e synthesized it, not on
   the netlist of fe98092's synthesis.

@@ -90,10 +90,11 @@ to 6 (184), and the tiles they need at least from 6,993 to 6,895; LUT4 cells gro
 (37,401) and flip-flops stay at 54,877. Synthesis stage `8f13ea25`. Every seed passes its
 first legalisation with 10,000 tries per cell.
 
-Full run 36 placed seeds 1 to 4 side by side in a clean clone. When this record was
-written all four were past the heap placer and in its annealing refinement (seeds 1 and 4
-at iteration 25 after 45 minutes), and none had routed; the session ended before they
-could, so full run 36 gives no timing figure.
+Full run 36 placed seeds 1 to 4 side by side in a clean clone. Their placer estimates
+were `clk_core` 73.08 and 74.70 MHz and `clk_sdram` 105.50 and 100.24 MHz on seeds 1 and 4.
+When this record was written all four were routing, with 142,754 to 174,257 arcs left
+after 8 to 14 minutes of router1, and the run was stopped there, so full run 36 gives no
+routed figure.
 
 The static placer packs control sets itself and legalises. Its `clk_sdram` misses come
 from a reset fanout on seed 3 (`u_rst_sdram_power` placed at row 8, 8.59 ns to the SDRAM
