@@ -1,11 +1,13 @@
-# Release 2.5 run (full runs 34 and 35)
+# Release 2.5 run (full runs 34 to 36)
 
 Release 2.5 mends the trace merge for several restarts of the whole prototype queued in
 the port FIFOs at once. The RTL is that of 29e027e: the mend of 0c144a7 and `VERSION`
-0x00020005. Later commits change tests, documents, the floorplan script and the
-place-and-route script. No layout of this RTL finished: the heap placer cannot legalise
-the netlist on any seed, and the static placer, which can, misses `clk_sdram`. The last
-finished layout is still full run 33 of 38e67b3 (`runs/release_2_4.md`).
+0x00020005. Later commits change tests, documents, the floorplan script, synthesis and the
+place-and-route script. No layout of this RTL finished: with the synthesis of 29e027e the
+heap placer cannot legalise the netlist on any seed and the static placer, which can,
+misses `clk_sdram`; with synchronous resets in logic (fe98092) every seed legalises, and
+the run was stopped while routing. The last finished layout is still full run 33 of
+38e67b3 (`runs/release_2_4.md`).
 Tools: yosys 0.69, nextpnr-ecp5 0.11.1, Verilator 5.046, Icarus 13.
 
 ## Cause and mend
